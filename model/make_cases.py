@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from c2r_model import formats as f
+from c2r_model.cases import item_from_batch, write_case
+from c2r_model.workloads import (WORKLOADS, WIDTH_SCHEMAS, cols, make_batch, sized_batch,
+                                 width_batch, I8, I16, I32, I64)
+
+GENERATOR = "model/make_cases.py"
+
+# rows of the short cases; the others need their full size
+SHORT_ROWS = {
+    "int64_aligned": 64,
+    "string_misaligned": 32,
+    "narrow_bytes_8": 64,
+    "narrow_shorts_8": 64,
+    "narrow_mixed_8": 64,
+    "narrow_bytes_32": 64,
+    "round_robin_p2": 64,
+    "round_robin_p4": 64,
+    "round_robin_p8": 64,
+    "rows_136": 32,
+    "rows_120": 32,
+}
+
+FULL_ROWS = ["exact_64k_single", "oversize_65537", "oversize_81920", "two_partitions_40k",
+             "header_only_p1", "header_only_p2", "header_only_p256", "late_single_row"]
+
+
+def single(name, rows):
+    return [item_from_batch(WORKLOADS[name](rows, 1))]
+
+
+def wrong_format():
+    rng = random.Random(90)
+    other = make_batch(1, cols(I32, I16), [], [rng.randrange(4) for _ in range(16)], 4, rng,
+                       fmt=f.FORMAT_KEY_HASH, key_widths=(8,))
+    return [item_from_batch(other), item_from_batch(width_batch(16, "p4", 16, 2))]
+
+
+def swapped_offsets(batch):
+    offsets = [0]
+    for value in batch.variable_values[0]:
+        offsets.append(offsets[-1] + len(value))
+    offsets[4], offsets[5] = offsets[5] + 1, offsets[4]
+    return offsets
+
+
+def malformed_each():
+    def good(seq, **extra):
+        rng = random.Random(100 + seq)
+        pids = [rng.randrange(5) for _ in range(12)]
+        return make_batch(seq, cols(I32, I8, nullable=(1,)), [True], pids, 5, rng,
+                          [[rng.randrange(0, 9) for _ in range(12)]], **extra)
+
+    items = [item_from_batch(good(1))]
+
+    items.append(item_from_batch(good(2, header_patch={0: 0})))
+    items.append(item_from_batch(good(3, header_patch={10: 1})))
+    items.append(item_from_batch(good(4, length_delta=1)))
+    bad_pid = good(5)
+    bad_pid.partition_ids[7] = 5
+    items.append(item_from_batch(bad_pid))
+    bad_offsets = good(6)
+    bad_offsets.offsets_override = {0: swapped_offsets(bad_offsets)}
+    items.append(item_from_batch(bad_offsets))
+
+    # partition and offsets both broken: the lower reason code is reported
+    both = good(7)
+    both.partition_ids[0] = 200
+    both.offsets_override = {0: swapped_offsets(both)}
+    items.append(item_from_batch(both))
+
+    rng = random.Random(108)
+    items.append(item_from_batch(make_batch(8, cols(*([64] * 64)), [], [0] * 17, 1, rng)))
+    frame_fault = sized_batch(9, cols(I64, I32), [], [], "p4", 64, 109)
+    items.append(item_from_batch(frame_fault, faults=[("crc", 1)]))
+    items.append(item_from_batch(good(10)))
+    return items
+
+
+def basic_mixed():
+    items = [item_from_batch(width_batch(64, "p8", 24, 1)),
+             item_from_batch(width_batch(32, "uniform", 40, 2)),
+             item_from_batch(width_batch(128, "hot", 16, 3)),
+             item_from_batch(sized_batch(4, cols(I8, I64, I16, nullable=(0, 2)), [True, False], [7, 3], "p3", 20, 111))]
+    return items
+
+
+def width_sweep():
+    return [item_from_batch(width_batch(width, "p4", 16, i + 1)) for i, width in enumerate(sorted(WIDTH_SCHEMAS))]
+
+
+def all_cases():
+    cases = {name: (lambda n=name: single(n, SHORT_ROWS[n])) for name in SHORT_ROWS}
+    cases.update({name: (lambda n=name: single(n, 2048)) for name in FULL_ROWS})
+    cases["wrong_format"] = wrong_format
+    cases["malformed_each"] = malformed_each
+    cases["basic_mixed"] = basic_mixed
+    cases["width_sweep"] = width_sweep
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    cases = all_cases()
+    for name in args.names or sorted(cases):
+        items = cases[name]()
+        write_case(os.path.join(args.out, name), items, GENERATOR)
+        summary = ", ".join(f"{i.sequence} {i.outcome.kind}" + (f" {i.outcome.reason}" if i.outcome.reason else "") for i in items)
+        print(f"{name}: {summary}")
+
+
+if __name__ == "__main__":
+    main()
