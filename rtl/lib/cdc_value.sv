@@ -1,0 +1,61 @@
+// a value sampled in the source domain and held until the destination
+// acknowledges it, so every bit of one sample arrives together
+module cdc_value #(
+  parameter int WIDTH = 8
+) (
+  input  logic             source_clk,
+  input  logic             source_rst,
+  input  logic [WIDTH-1:0] source_value,
+
+  input  logic             destination_clk,
+  input  logic             destination_rst,
+  output logic [WIDTH-1:0] destination_value,
+  output logic             destination_update
+);
+
+  logic [WIDTH-1:0] held;
+  logic             request;
+  logic             acknowledge;
+  logic             acknowledge_sync;
+  logic             request_sync;
+
+  // source side
+  always_ff @(posedge source_clk)
+    if (source_rst) begin
+      held    <= '0;
+      request <= 1'b0;
+    end else if (request == acknowledge_sync) begin
+      held    <= source_value;
+      request <= ~request;
+    end
+
+  sync_bit acknowledge_synchronizer (
+    .clk (source_clk),
+    .rst (source_rst),
+    .in  (acknowledge),
+    .out (acknowledge_sync)
+  );
+
+  // destination side
+  sync_bit request_synchronizer (
+    .clk (destination_clk),
+    .rst (destination_rst),
+    .in  (request),
+    .out (request_sync)
+  );
+
+  always_ff @(posedge destination_clk)
+    if (destination_rst) begin
+      destination_value  <= '0;
+      destination_update <= 1'b0;
+      acknowledge        <= 1'b0;
+    end else begin
+      destination_update <= 1'b0;
+      if (request_sync != acknowledge) begin
+        destination_value  <= held;
+        destination_update <= 1'b1;
+        acknowledge        <= request_sync;
+      end
+    end
+
+endmodule
