@@ -6,8 +6,308 @@ A batch of up to 2,048 rows arrives on the ingress link, its rows are sized and
 given a place in their partition's block, their fields are scattered into one
 half of a double-buffered staging memory, and the blocks leave on the egress
 link in partition order while the next batch fills the other half. The device
-is the LFE5U-85F-8BG554C. All byte orders are little-endian and bit 0 is the
-least significant bit.
+is the LFE5U-85F-8BG554C (83,640 LUT4, 208 EBR, 156 MULT18, four PLLs). All
+byte orders are little-endian and bit 0 is the least significant bit.
+
+Design
+------
+
+Data path
+~~~~~~~~~
+
+The ingress link receives 16 LVDS lanes and a forwarded clock on the left side
+of the device. The receiver deskews the lanes, finds the frames, checks them
+and writes the payload of every good frame into the ingress FIFO, which
+crosses into core_clk. The batch parser reads one 16-byte batch word a cycle,
+checks the batch header and walks the sections.
+
+Row r of a batch is held in metadata lane r mod 4. The lanes keep each row's
+partition, size and relative offset, and they absorb the narrow columns at one
+word a cycle. The cursor engine takes four rows a cycle in step with the last
+section that fixes row sizes (the partition IDs when there is no
+variable-length column, otherwise the last offset array), gives each row its
+offset inside its partition's block and, after the last row, forms the block
+bases. Each 4-byte slice of a row's prefix is written to staging as soon as
+the columns it holds have arrived, so the lanes never hold whole prefixes.
+
+The four scatter lanes cut prefix slices, wide fields and variable-length
+tails into chunks of at most four bytes. The crossbar rotates each chunk to
+its byte place, merges writes that fall in one staging word and queues them
+for the 16 staging banks, which correct, merge and encode every partial write.
+When the last chunk of a batch is in staging, its half is sealed. The egress
+builder then reads the half block by block, clearing every word as it is read,
+and writes block headers, block words and notices into the egress FIFO, which
+crosses into the transmitter's clock. The next batch fills the other half
+meanwhile.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Columnar input rate
+     - 1.0 GB/s sustained in full-length runs, for rows of 8 to 512 bytes, any
+       partition skew and a row form up to 10% larger than the columnar form
+   * - First-block latency
+     - 2 us
+   * - Detection of a lost forwarded clock or a failed lane
+     - 10 us
+   * - Clocks
+     - every clock met, setup and hold, after routing
+
+The latency of a batch is measured at the pins. It runs from the end of the
+batch's last input word, or from the end of the last word of the previous
+batch's last block where that is later, to the start of the header word of the
+batch's first block. A batch's blocks are read only from a sealed half, so
+no block word waits on staging once the first has left. "Rate and latency
+budget" derives the cost of every rate workload and the latency figures.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+     - Chapter
+   * - ``link_rx``
+     - rx_sclk
+     - gearing, lane training and deskew, frame hunt, header and CRC checks,
+       writes good frames into the ingress FIFO and rolls back bad ones
+     - Link protocol
+   * - ``ingress_fifo``
+     - rx_sclk, core_clk
+     - 64-bit writes with commit and rollback, ``ingress_pair_t`` reads
+     - Link protocol
+   * - ``link_tx``
+     - tx_sclk
+     - training bursts, framing, CRC, idle frames, gearing
+     - Link protocol
+   * - ``egress_fifo``
+     - core_clk, tx_sclk
+     - ``egress_word_t`` entries
+     - Egress
+   * - ``credit_control``
+     - core_clk
+     - ingress grant with the work gate, egress credit, epochs
+     - Link protocol
+   * - ``batch_parser``
+     - core_clk
+     - header checks, section walk, drop detection, work estimate
+     - Batch path
+   * - ``meta_lane`` (4)
+     - core_clk
+     - row metadata, row sizes, narrow-column absorption, prefix slices
+     - Batch path
+   * - ``cursor_engine``
+     - core_clk
+     - per-partition cursors, relative offsets, prefix sum, base tables,
+       block table writes
+     - Cursor pipeline
+   * - ``scatter_lane`` (4)
+     - core_clk
+     - chunk addresses for prefix slices, wide fields and tails
+     - Batch path
+   * - ``crossbar``
+     - core_clk
+     - rotation, split, same-word merge, per-bank queues, arbitration
+     - Staging memory
+   * - ``staging_bank`` (16)
+     - core_clk
+     - two halves of 512 x 72, SECDED read-modify-write, clear on read, sweep
+     - Staging memory
+   * - ``batch_control``
+     - core_clk
+     - half ownership, seal, drop, sweep, notice records
+     - Egress
+   * - ``egress_builder``
+     - core_clk
+     - block table, staging reads, block headers, notices
+     - Egress
+   * - ``register_block``
+     - reg_clk
+     - SPI port, registers, counters, error log, clock supervisor
+     - Interface
+
+The top level holds the I/O buffers, the gearing and clock primitives, the two
+PLLs and a reset synchronizer for each clock domain.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Made by
+   * - reg_clk
+     - 25 MHz
+     - 40 ns
+     - ref_clk pin (PCLKT0_0) on the primary clock network
+   * - core_clk
+     - 93.75 MHz
+     - 10.667 ns
+     - EHXPLLL from ref_clk
+   * - tx_eclk
+     - 300 MHz
+     - 3.333 ns
+     - EHXPLLL from ref_clk, ECLKSYNCB in bank 3, ECLKBRIDGECS to bank 2
+   * - tx_sclk
+     - 150 MHz
+     - 6.667 ns
+     - CLKDIVF divide by 2 of tx_eclk
+   * - rx_eclk
+     - 300 MHz
+     - 3.333 ns
+     - rx_clk pin (PCLKT6_0), DLLDELD, ECLKSYNCB in bank 6
+   * - rx_sclk
+     - 150 MHz
+     - 6.667 ns
+     - CLKDIVF divide by 2 of rx_eclk
+
+.. list-table:: PLL settings
+   :header-rows: 1
+
+   * - PLL
+     - CLKI_DIV
+     - CLKFB_DIV
+     - CLKOP_DIV
+     - Feedback
+     - PFD
+     - VCO
+     - CLKOP
+   * - core
+     - 4
+     - 15
+     - 6
+     - CLKOP
+     - 6.25 MHz
+     - 562.5 MHz
+     - 93.75 MHz
+   * - tx
+     - 1
+     - 12
+     - 2
+     - CLKOP
+     - 25 MHz
+     - 600 MHz
+     - 300 MHz
+
+Both settings lie inside the EHXPLLL ranges (PFD at least 3.125 MHz, VCO 400
+to 800 MHz) and give the nominal frequencies exactly. The tx PLL is placed on
+the right side beside the egress banks. The egress clocks come from the local
+oscillator and never from the ingress clock, so completed batches keep
+draining while the ingress link is down.
+
+The receiver delays the forwarded clock by a quarter period in a DLLDELD,
+whose code comes from a DDRDLLA locked on the same clock, so the edge clock
+samples the edge-aligned data in the middle of the bit. Every logic port on a
+gearing boundary is clocked by the sclk of its own CLKDIVF.
+
+Oscillator and host clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 25 MHz reference is assumed to be within 50 ppm, and the host's link
+clocks within 100 ppm of the card's. Every crossing below is asynchronous and
+every rate has a margin of several percent, so these tolerances only move the
+timers of the failure detection by the same parts per million.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Carries
+     - Synchronizer
+     - Bound
+   * - rx_sclk
+     - core_clk
+     - frame payload and frame status
+     - ingress FIFO in EBR, Gray pointers
+     - 6.667 ns
+   * - rx_sclk
+     - core_clk
+     - host's grant, host's sent count, epoch
+     - value held under request and acknowledge
+     - 6.667 ns
+   * - core_clk
+     - rx_sclk
+     - FIFO flush
+     - request and acknowledge
+     - 6.667 ns
+   * - core_clk
+     - tx_sclk
+     - block words and notices
+     - egress FIFO in EBR, Gray pointers
+     - 6.667 ns
+   * - core_clk
+     - tx_sclk
+     - ingress grant, sent count, epoch, link state
+     - value held under request and acknowledge
+     - 6.667 ns
+   * - tx_sclk
+     - core_clk
+     - far end trained, FIFO flushed, notice sent
+     - two-flop synchronizer on a level held until acknowledged
+     - 6.667 ns
+   * - rx_sclk, tx_sclk
+     - core_clk
+     - clock activity
+     - toggle every eighth source cycle, two-flop synchronizer
+     - 6.667 ns
+   * - reg_clk
+     - core_clk
+     - register writes, soft resets
+     - request and acknowledge, data held stable
+     - 10.667 ns
+   * - reg_clk
+     - rx_sclk, tx_sclk
+     - register writes, soft resets, DELAYF moves
+     - request and acknowledge, data held stable
+     - 6.667 ns
+   * - core_clk
+     - reg_clk
+     - counters, status, log events
+     - snapshot under request and acknowledge
+     - 10.667 ns
+   * - rx_sclk, tx_sclk
+     - reg_clk
+     - lane taps, trained and failure status
+     - snapshot under request and acknowledge
+     - 6.667 ns
+   * - PLL lock outputs
+     - core_clk, tx_sclk
+     - lock
+     - two-flop synchronizer
+     - none
+   * - pins
+     - reg_clk
+     - board_rst_n, spi_sck, spi_cs_n, spi_mosi
+     - two-flop synchronizer
+     - 10 ns skew between spi_sck and the other SPI inputs
+
+The bound applies to the routed delay of every path from a flip-flop in the
+source clock to the first flip-flop in the destination clock. It is the
+shorter of the two periods. For a Gray pointer it keeps the bits of one
+pointer value arriving in the order they were launched, and for a held value it
+lets the data settle before the synchronized request selects it. nextpnr does
+not honour false paths, so ``make pnr`` reads every path between two clocks
+from the routed timing report and fails when one exceeds its bound or when a
+crossing listed here has no path in the report.
+
+The activity toggle changes every eighth source cycle (9.375 MHz) to keep it
+well below half of core_clk, because a toggle at the full 75 MHz would be seen
+by core_clk only as its alias.
 
 Link format
 -----------
@@ -62,7 +362,8 @@ when it has nothing else to send.
      - data frame that carries the last word of a batch
    * - 53:47
      - length
-     - payload words; 0 for idle, even and 2 to 64 for data, 1 to 8 for notice
+     - payload words; 0 for idle, 1 to 8 for notice, 2 to 64 and even for
+       ingress data, 1 to 64 for egress data
    * - 46:43
      - epoch
      - sender's credit epoch
@@ -103,6 +404,10 @@ none. Each header carries the sender's cumulative grant for the reverse
 direction and its cumulative count of units sent, both modulo 512, so a lost
 frame loses neither a grant nor the record of what was sent. The ingress window
 is 6 units.
+
+A count modulo 512 is unambiguous while the units granted and not yet reported
+sent stay at most 511. Each end keeps its grant within that distance of the
+far end's last reported sent count.
 
 Batch format
 ------------
@@ -258,6 +563,12 @@ partition 64i+j was read from staging with an uncorrectable error. A drop or
 abort notice has one word. The host accepts no block of a batch before its end
 notice has arrived.
 
+Batches leave in the order their first words arrived, and every batch the card
+has begun to receive ends with one end, drop or abort notice, except after a
+core reset (see Resets). An uncorrectable error found after its block's header
+has left is reported only in the end notice's bitmap. A drop notice for a later
+batch never overtakes the blocks or the end notice of a batch being drained.
+
 .. list-table:: Drop and abort reasons
    :header-rows: 1
 
@@ -284,10 +595,10 @@ notice has arrived.
      - blocks need more than 65,536 bytes
    * - 7
      - link
-     - the ingress link failed during the batch
+     - the ingress link failed, or the rx domain was reset, during the batch
    * - 8
      - reset
-     - a core reset dropped the batch
+     - a core reset dropped the batch (assigned by the host, never sent)
    * - 9
      - egress
      - a tx reset aborted the batch
@@ -307,57 +618,6 @@ Units and internal interfaces
 The structures and constants named here are defined in ``rtl/c2r_pkg.sv``.
 Every unit has an active-high synchronous reset ``rst`` in its own clock
 domain.
-
-.. list-table:: Units
-   :header-rows: 1
-
-   * - Module
-     - Clock
-     - Function
-   * - ``link_rx``
-     - rx_sclk
-     - gearing, lane training and deskew, frame hunt, header and CRC checks,
-       writes good frames into the ingress FIFO and rolls back bad ones
-   * - ``ingress_fifo``
-     - rx_sclk, core_clk
-     - 64-bit writes with commit and rollback, ``ingress_pair_t`` reads
-   * - ``link_tx``
-     - tx_sclk
-     - training bursts, framing, CRC, idle frames, gearing
-   * - ``egress_fifo``
-     - core_clk, tx_sclk
-     - ``egress_word_t`` entries
-   * - ``credit_control``
-     - core_clk
-     - ingress grant with the work gate, egress credit, epochs
-   * - ``batch_parser``
-     - core_clk
-     - header checks, section walk, drop detection, work estimate
-   * - ``meta_lane`` (4)
-     - core_clk
-     - row metadata, row sizes, narrow-column absorption, prefix slices
-   * - ``cursor_engine``
-     - core_clk
-     - per-partition cursors, relative offsets, prefix sum, base tables,
-       block table writes
-   * - ``scatter_lane`` (4)
-     - core_clk
-     - chunk addresses for prefix slices, wide fields and tails
-   * - ``crossbar``
-     - core_clk
-     - rotation, split, same-word merge, per-bank queues, arbitration
-   * - ``staging_bank`` (16)
-     - core_clk
-     - two halves of 512 x 72, SECDED read-modify-write, clear on read, sweep
-   * - ``batch_control``
-     - core_clk
-     - half ownership, seal, drop, sweep, notice records
-   * - ``egress_builder``
-     - core_clk
-     - block table, staging reads, block headers, notices
-   * - ``register_block``
-     - reg_clk
-     - SPI port, registers, counters, error log, clock supervisor
 
 Cursor engine
 ~~~~~~~~~~~~~
@@ -401,3 +661,477 @@ The egress builder writes ``egress_word_t`` entries: a batch's block headers
 and block words with ``notice`` low, and each notice's words with ``notice``
 high. The transmitter cuts a batch's data into data frames of at most 64 words
 and sends each notice as one notice frame.
+
+Link training and failure detection
+-----------------------------------
+
+Training
+~~~~~~~~
+
+A receiver leaves reset untrained, and the card's egress headers carry
+trained = 0 until it has trained, so the host sends training bursts between
+its frames. For each lane the receiver sets the DELAYF tap in the middle of
+the eye, slips bits until the training nibble is in place and delays the lane
+by one word where its marker arrives early. It then hunts for a frame header,
+and after the first good frame it reports trained = 1 and the host stops the
+bursts. The card's transmitter sends bursts in the same way while the host's
+headers carry trained = 0. Training steps, time-outs and retraining are given
+in "Link protocol". The taps and slips of every lane are readable through the
+register port.
+
+Failure detection
+~~~~~~~~~~~~~~~~~
+
+The clock supervisor runs in core_clk and watches the ingress link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failure
+     - Detected when
+     - Worst detection time
+   * - lost forwarded clock
+     - the rx_sclk activity toggle has not changed for 94 core_clk cycles
+       (1.003 us)
+     - 1.04 us
+   * - failed lane
+     - three consecutive frames fail their CRC check or have an illegal
+       header
+     - 3.44 us
+   * - failed lane
+     - no good frame for 375 core_clk cycles (4.000 us)
+     - 4.04 us
+
+The worst times add three core_clk cycles of synchronizer to each threshold.
+For bad frames they assume that the failure spoils the frame in progress and
+that the two frames after it start at the host's minimum rate of one frame a
+microsecond, each up to 66 words (0.44 us) long. A lane that corrupts every
+word also breaks the frame hunt, so it is found by the 4 us timer. The worst
+case over all three is 4.04 us, which leaves 5.96 us of the 10 us limit.
+
+On detection the batch in progress is dropped with reason 7, the ingress FIFO
+is flushed from both sides, and the rx domain is held in reset. When the
+forwarded clock is running (a failed lane) the reset lasts 16 rx_sclk cycles.
+When it was lost, the reset lasts until the clock has run for 1 us. The link
+then retrains while sealed batches keep draining on the egress link.
+
+A lane that spoils only some frames is not declared failed when no three bad
+frames come in a row and a good frame arrives every 4 us. Every batch with a
+bad frame is then dropped with reason 1, the frame counters show the rate, and
+software can force a retrain with the rx soft reset.
+
+Malformed input
+---------------
+
+The card checks every frame and every batch it receives and drops a batch that
+breaks a rule. A dropped batch's remaining words are discarded as they arrive,
+its credit is returned as usual, and its half, if it had started filling, is
+swept before it is used again. Its drop notice leaves after the notices of all
+earlier batches, possibly before its own last word has arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Check
+     - Reason
+     - Outcome
+   * - word in a header position with a bad magic or header check
+     - magic, CRC-8
+     - none
+     - frame hunt restarts, header error counted
+   * - header of type 3, or a length not allowed for its type
+     - header fields
+     - none
+     - as above
+   * - notice frame on the ingress link
+     - type
+     - none
+     - frame discarded, header error counted
+   * - data frame with a bad CRC word
+     - CRC-32 and its complement
+     - 1
+     - frame rolled back, its batch dropped, CRC error counted
+   * - good header whose sent count is ahead of the units received
+     - sent count
+     - 1
+     - a data frame was lost, the batch in progress is dropped
+   * - data frame that does not continue the batch in progress (first flag
+       set, or another sequence)
+     - flags, sequence
+     - 1
+     - batch in progress dropped, the frame starts a new batch if its first
+       flag is set
+   * - data frame without the first flag while no batch is in progress
+     - flags
+     - 1
+     - the batch named by the frame's sequence is dropped, its frames are
+       discarded up to its last
+   * - data frame beyond the granted credit
+     - ingress FIFO space
+     - 1
+     - frame rolled back, its batch dropped, credit overrun logged
+   * - frame or batch header format code not implemented by this image
+     - image format, header byte 0
+     - 2
+     - batch dropped, link stays up
+   * - batch header field out of range, nonzero reserved or unused bytes, a
+       sequence other than the frames', or a length other than the sum of
+       the sections
+     - header checks
+     - 3
+     - batch dropped
+   * - batch whose last frame ends before or after its stated length
+     - word count
+     - 3
+     - batch dropped
+   * - partition ID not below P
+     - each row
+     - 4
+     - batch dropped
+   * - offset array whose first offset is not zero, that decreases or that
+       holds a value longer than 65,535 bytes
+     - each offset
+     - 5
+     - batch dropped
+   * - blocks that need more than 65,536 bytes
+     - 17-bit totals after the prefix sum
+     - 6
+     - batch dropped
+   * - nonzero padding after a section, validity bits past row N-1
+     - none
+     - none
+     - ignored
+
+A batch that breaks several rules is reported with the reason of the first
+rule broken in stream order. When one word breaks two rules, the lower code
+is reported. A frame header whose epoch differs from the current one is
+handled as given in "Link protocol".
+
+Resets
+------
+
+Power-up
+~~~~~~~~
+
+While board_rst_n is low, every domain is held in reset and both PLLs are
+reset. The reset of each domain is released through a two-flop synchronizer
+in that domain and lasts at least 16 cycles of its clock. After board_rst_n
+rises, the domains leave reset under these conditions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Leaves reset when
+   * - reg
+     - board_rst_n has been high for 16 reg_clk cycles
+   * - core
+     - the core PLL is locked
+   * - tx
+     - the tx PLL is locked and the edge clock is running
+   * - rx
+     - the forwarded clock has run for 1 us
+
+Loss of lock of a PLL resets the domain it feeds, as a soft reset would.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+Each domain can also be reset alone, through its soft reset bit in the
+register port. The rx domain is also reset by the failure detection. A reset
+of one domain has these effects, as seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+   * - rx
+     - The card's egress headers carry trained = 0, and the host trains the
+       link again. Every batch not yet wholly read by the core from the ingress
+       FIFO is dropped with reason 7, and the FIFO is flushed from both sides.
+       The ingress grant and the epoch do not change. Credit for units that
+       the host sent but the card never received is returned once the host's
+       next header arrives. Sealed batches keep draining.
+   * - tx
+     - tx_clk and tx_data are held low. After the reset the transmitter sends
+       training bursts until the host's headers carry trained = 1. The egress
+       FIFO is flushed from both sides, and the core writes nothing into it
+       until the link has trained again. A batch whose blocks or end notice
+       had entered the FIFO and whose end notice was not confirmed sent is
+       then reported with an abort notice of reason 9, and its half is swept
+       before it is freed. A drop notice not confirmed sent is sent again.
+       Sealed batches not yet started follow in order. Credit counts and the
+       epoch do not change.
+   * - core
+     - While the core is in reset, the card grants no credit and sends only
+       idle frames. After it, the card starts a new epoch, credit counts
+       restart on both links once both ends have seen it, both staging halves
+       are swept, and the egress FIFO is flushed from both sides. A frame cut
+       by the flush ends with a failing CRC word. Every batch in the card is
+       dropped. Its records are lost with the core's state, so the card sends
+       no notice for it. The new epoch is the report, and the host takes every
+       batch without an end or drop notice as dropped with reason 8 and sends
+       it again. The core's counters are cleared.
+   * - reg
+     - Registers, the error log and the interrupt status return to their reset
+       values, and irq_n goes high. An SPI transfer in progress is discarded,
+       and so is one whose spi_cs_n was already low when the reset ended. The
+       data path is not affected. Events that reach the log during the reset
+       are lost.
+
+No port accepts a transfer while the logic behind it is in reset. The ingress
+grant does not advance while the rx or core domain is in reset, and frames that
+arrive meanwhile are discarded. The SPI port answers every transfer with the
+not-ready status while the reg domain, or the domain of the addressed
+register, is in reset.
+
+Every domain takes a transfer in the first cycle after its reset ends. The
+core can read the ingress FIFO, the transmitter starts a training burst, the
+receiver starts its lane search and an SPI transfer whose spi_cs_n falls in
+the first reg_clk cycle is served.
+
+Notices after a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The host accepts no block of a batch before the batch's end notice. It ignores
+an abort notice, or a repeated drop notice, for a sequence whose end or drop
+notice it has already received, and it ignores a batch's blocks when an abort
+notice follows them.
+
+Error log and counters
+----------------------
+
+The register block keeps a log of events and a set of counters, both readable
+through the SPI port. Events are taken into the log in the order they reach
+the reg domain. The log holds 512 entries and keeps the oldest when it is
+full, counting the events it could not keep.
+
+.. list-table:: Log events
+   :header-rows: 1
+
+   * - Kind
+     - Event
+     - Detail
+     - Argument
+   * - 1
+     - batch dropped
+     - reason
+     - sequence
+   * - 2
+     - batch aborted
+     - reason
+     - sequence
+   * - 3
+     - ingress frame with a bad CRC word
+     - frame type
+     - host's sent count of the frame
+   * - 4
+     - ingress header error
+     - 0
+     - 0
+   * - 5
+     - corrected staging error
+     - 0
+     - half and word address
+   * - 6
+     - uncorrectable staging error
+     - partition
+     - half and word address
+   * - 7
+     - ingress link failure
+     - 1 lost clock, 2 bad frames, 3 no good frame
+     - 0
+   * - 8
+     - domain reset
+     - bit 0 rx, bit 1 tx, bit 2 core
+     - 0
+   * - 9
+     - ingress credit overrun
+     - 0
+     - host's sent count of the frame
+   * - 10
+     - link trained
+     - 0 ingress, 1 egress
+     - 0
+
+Counters count batches by outcome and drop reason, rows, bytes in and out,
+frames and errors. Each counter runs in the core domain, wraps at its width
+and is cleared by a core reset and by the clear command. A read returns a
+snapshot no more than 1 us old. The register addresses and widths are in the
+interface specification.
+
+Sizes and margins
+-----------------
+
+Assumed figures
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+   * - host round trip, from a frame leaving the card to the host's header
+       that answers it arriving at the card
+     - at most 1.3 us
+   * - lane-to-lane skew at the card's balls, host and board included
+     - within one word (6.667 ns) of the forwarded clock
+   * - tolerance of the 25 MHz reference
+     - 50 ppm
+   * - host link clocks against the card's
+     - within 100 ppm
+   * - SPI master's input setup time on spi_miso, board delay included
+     - at most 25 ns
+
+Egress rate
+~~~~~~~~~~~
+
+At 1.0 GB/s of columnar input and a row form 10% larger, headers and padding
+included, the egress must carry 1.1 GB/s. A full data frame carries 64 payload
+words in 66, so the payload rate is 64/66 x 1.2 GB/s = 1.164 GB/s. The margin
+is 5.5% of the payload rate. The end notice frame (7 words) and the shorter
+last frame of each batch come out of this margin.
+
+Ingress credit window
+~~~~~~~~~~~~~~~~~~~~~
+
+The window is 6 units of 256 bytes, 1,536 bytes. At the payload rate of
+1.164 GB/s it lasts 1.32 us, which covers the assumed host round trip of
+1.3 us, so the host is never held back by credit while the core keeps up.
+The work gate that also governs the grant is derived in "Rate and latency
+budget".
+
+Egress credit
+~~~~~~~~~~~~~
+
+A full batch leaves as at most 8,192 block words and 256 block headers, 132
+frames and 264 units. Two such batches need 514 or more units, more than the
+511 that a count modulo 512 can carry. The host therefore never grants more
+than 511 units beyond the card's last reported sent count. It grants the next
+batch's output in steps as the current batch drains, and every header from the
+card carries a new sent count.
+
+Staging capacity
+~~~~~~~~~~~~~~~~
+
+A half is 16 banks of 512 words of 64 bits, 65,536 bytes, which is exactly
+the largest batch. Each bank takes four PDPW16KD (512 x 36), two side by side
+for each half, for 72 bits with the check bits. The 16 banks use 64 EBR.
+
+Metadata
+~~~~~~~~
+
+Each metadata lane holds 512 rows of a batch and works on two batches, so it
+keeps 1,024 row records. The largest record is 206 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - partition
+     - 8
+   * - row size, saturating
+     - 17
+   * - relative offset
+     - 17
+   * - lengths of four variable columns
+     - 64
+   * - null bits of 64 fixed and 4 variable columns
+     - 68
+   * - prefix slice being filled
+     - 32
+
+1,024 records of 206 bits are 210,944 bits, within the 12 EBR of a lane (six
+wide and two deep as 512 x 36, 216 bits a record). A lane that held whole
+prefixes would need 136 bytes a row for 64 nullable 2-byte columns, 544 KiB
+for two batches, against 108 KiB in 48 EBR. The record
+layout is given in "Batch path".
+
+Block RAM
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - EBR
+     - Use
+   * - ingress link
+     - 8
+     - ingress FIFO
+   * - metadata lanes
+     - 48
+     - row records, 12 a lane
+   * - cursor engine
+     - 4
+     - one base table a scatter lane
+   * - staging banks
+     - 64
+     - two halves of 16 banks
+   * - egress
+     - 8
+     - egress FIFO and block table
+   * - register block
+     - 2
+     - error log, 512 entries of 64 bits
+   * - total
+     - 134
+     - 64.4% of 208
+
+Logic
+~~~~~
+
+The requirements give these estimates, which sum to their stated total:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUT4
+   * - ingress link
+     - 1
+     - 3,500
+   * - metadata buffer and row-size lane
+     - 4
+     - 10,000
+   * - partition cursor engine
+     - 1
+     - 6,000
+   * - scatter address lane
+     - 4
+     - 8,000
+   * - crossbar and bank arbiter
+     - 1
+     - 9,000
+   * - staging bank with ECC
+     - 16
+     - 8,000
+   * - egress block builder and link
+     - 1
+     - 4,000
+   * - registers, counters, error log, supervisor
+     - 1
+     - 2,500
+   * - total
+     - 
+     - 51,000 (61.0% of 83,640)
+
+The cursor store needs about 10,000 LUT4 by its structure (four read and four
+write ports over 256 entries of LUT RAM with a live-value table), 4,000 more
+than its estimate, which would bring the total to 55,000 (65.8%). The
+requirements' 51,000 is kept as the target, and the synthesized figure of each
+unit is reported against it. The key-hash upgrade may add at most 10% to the
+shipping image as built and uses at most 48 MULT18 of 156.
+
+Pins
+~~~~
+
+Two links of 16 lanes and a forwarded clock take 34 LVDS pairs, as the
+requirements state. Bank 6 holds 24 pairs and takes the whole ingress link. The
+egress needs 17 pairs able to drive true LVDS, which exist only as A/B pairs,
+and banks 2 and 3 hold 20 of them together. The balls are given in the
+interface specification.
