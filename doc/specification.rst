@@ -28,15 +28,16 @@ section that fixes row sizes (the partition IDs when there is no
 variable-length column, otherwise the last offset array), gives each row its
 offset inside its partition's block and, after the last row, forms the block
 bases. Each 4-byte slice of a row's prefix is written to staging as soon as
-the columns it holds have arrived, so the lanes never hold whole prefixes.
+the block bases are known and the columns it holds have arrived, so the lanes
+never hold whole prefixes.
 
 The four scatter lanes cut prefix slices, wide fields and variable-length
 tails into chunks of at most four bytes. The crossbar rotates each chunk to
 its byte place, merges writes that fall in one staging word and queues them
 for the 16 staging banks, which correct, merge and encode every partial write.
 When the last chunk of a batch is in staging, its half is sealed. The egress
-builder then reads the half block by block, clearing every word as it is read,
-and writes block headers, block words and notices into the egress FIFO, which
+builder reads the half block by block, clearing every word as it is read, and
+writes block headers, block words and notices into the egress FIFO, which
 crosses into the transmitter's clock. The next batch fills the other half
 meanwhile.
 
@@ -61,9 +62,9 @@ Targets
 The latency of a batch is measured at the pins. It runs from the end of the
 batch's last input word, or from the end of the last word of the previous
 batch's last block where that is later, to the start of the header word of the
-batch's first block. A batch's blocks are read only from a sealed half, so
-no block word waits on staging once the first has left. "Rate and latency
-budget" derives the cost of every rate workload and the latency figures.
+batch's first block. The top-level testbench checks it on every batch. "Rate
+and latency budget" derives the cost of every rate workload and the latency
+figures.
 
 Units
 ~~~~~

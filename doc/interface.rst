@@ -1,0 +1,880 @@
+Interface specification
+=======================
+
+The card is seen from outside through two LVDS links, a 25 MHz reference
+clock, a board reset and an SPI port to the board controller, with an
+interrupt line. The links carry the frames given in the specification. This
+chapter gives the pins and the register port.
+
+Pins
+----
+
+Banks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Use
+   * - 0
+     - top
+     - 3.3 V
+     - ref_clk
+   * - 1
+     - top
+     - 3.3 V
+     - SPI port, irq_n, board_rst_n
+   * - 2
+     - right
+     - 2.5 V
+     - egress link, lanes 0 to 6
+   * - 3
+     - right
+     - 2.5 V
+     - egress link, forwarded clock and lanes 7 to 15
+   * - 4
+     - bottom
+     - set by the board
+     - no ports
+   * - 6
+     - left
+     - 2.5 V
+     - ingress link
+   * - 7
+     - left
+     - set by the board
+     - no ports
+   * - 8
+     - bottom
+     - 3.3 V
+     - configuration flash
+
+The configuration flash is wired to the dedicated master SPI pins of bank 8
+(CCLK, AE2 for MOSI, AD2 for MISO and AB2 for the chip select). The image uses
+none of the bank 8 pins as user I/O.
+
+Ports
+~~~~~
+
+Every LVDS pair is given by its true ball (the A or C pio of a pair) and its
+complement. The constraint file locates only the true ball of each pair. The
+LVDS inputs use the on-die 100 ohm differential termination. The egress pairs
+are A/B pairs, which are the only ones that drive true LVDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Standard
+     - Ball
+     - Complement
+     - Bank
+     - Note
+   * - rx_clk_p / rx_clk_n
+     - in
+     - LVDS
+     - H2
+     - H1
+     - 6
+     - PCLKT6_0, pair C/D
+   * - rx_data_p[0] / rx_data_n[0]
+     - in
+     - LVDS
+     - H3
+     - J3
+     - 6
+     - PCLKT6_1, pair A/B
+   * - rx_data_p[1] / rx_data_n[1]
+     - in
+     - LVDS
+     - K2
+     - J1
+     - 6
+     - GR_PCLK6_0, pair A/B
+   * - rx_data_p[2] / rx_data_n[2]
+     - in
+     - LVDS
+     - K3
+     - L3
+     - 6
+     - GR_PCLK6_1, pair C/D
+   * - rx_data_p[3] / rx_data_n[3]
+     - in
+     - LVDS
+     - L2
+     - M1
+     - 6
+     - pair A/B
+   * - rx_data_p[4] / rx_data_n[4]
+     - in
+     - LVDS
+     - K1
+     - L1
+     - 6
+     - pair C/D
+   * - rx_data_p[5] / rx_data_n[5]
+     - in
+     - LVDS
+     - N3
+     - M3
+     - 6
+     - pair C/D
+   * - rx_data_p[6] / rx_data_n[6]
+     - in
+     - LVDS
+     - P4
+     - P5
+     - 6
+     - pair A/B
+   * - rx_data_p[7] / rx_data_n[7]
+     - in
+     - LVDS
+     - P6
+     - N4
+     - 6
+     - pair C/D
+   * - rx_data_p[8] / rx_data_n[8]
+     - in
+     - LVDS
+     - R4
+     - T5
+     - 6
+     - pair A/B
+   * - rx_data_p[9] / rx_data_n[9]
+     - in
+     - LVDS
+     - R6
+     - T4
+     - 6
+     - pair C/D
+   * - rx_data_p[10] / rx_data_n[10]
+     - in
+     - LVDS
+     - V4
+     - U5
+     - 6
+     - pair A/B
+   * - rx_data_p[11] / rx_data_n[11]
+     - in
+     - LVDS
+     - U6
+     - U4
+     - 6
+     - pair C/D
+   * - rx_data_p[12] / rx_data_n[12]
+     - in
+     - LVDS
+     - W4
+     - V6
+     - 6
+     - pair A/B
+   * - rx_data_p[13] / rx_data_n[13]
+     - in
+     - LVDS
+     - W5
+     - W6
+     - 6
+     - pair C/D
+   * - rx_data_p[14] / rx_data_n[14]
+     - in
+     - LVDS
+     - T3
+     - U3
+     - 6
+     - pair A/B
+   * - rx_data_p[15] / rx_data_n[15]
+     - in
+     - LVDS
+     - R3
+     - P3
+     - 6
+     - pair C/D
+   * - tx_clk_p / tx_clk_n
+     - out
+     - LVDS
+     - H24
+     - J24
+     - 3
+     - PCLKT3_1, pair A/B
+   * - tx_data_p[0] / tx_data_n[0]
+     - out
+     - LVDS
+     - D23
+     - D24
+     - 2
+     - pair A/B
+   * - tx_data_p[1] / tx_data_n[1]
+     - out
+     - LVDS
+     - D25
+     - E26
+     - 2
+     - pair A/B
+   * - tx_data_p[2] / tx_data_n[2]
+     - out
+     - LVDS
+     - F25
+     - F26
+     - 2
+     - pair A/B
+   * - tx_data_p[3] / tx_data_n[3]
+     - out
+     - LVDS
+     - F22
+     - F23
+     - 2
+     - pair A/B
+   * - tx_data_p[4] / tx_data_n[4]
+     - out
+     - LVDS
+     - J21
+     - K21
+     - 2
+     - pair A/B
+   * - tx_data_p[5] / tx_data_n[5]
+     - out
+     - LVDS
+     - K22
+     - J23
+     - 2
+     - GR_PCLK2_1, pair A/B
+   * - tx_data_p[6] / tx_data_n[6]
+     - out
+     - LVDS
+     - K23
+     - L23
+     - 2
+     - PCLKT2_1, pair A/B
+   * - tx_data_p[7] / tx_data_n[7]
+     - out
+     - LVDS
+     - K25
+     - J26
+     - 3
+     - GR_PCLK3_0, pair A/B
+   * - tx_data_p[8] / tx_data_n[8]
+     - out
+     - LVDS
+     - L25
+     - M26
+     - 3
+     - pair A/B
+   * - tx_data_p[9] / tx_data_n[9]
+     - out
+     - LVDS
+     - P23
+     - P22
+     - 3
+     - pair A/B
+   * - tx_data_p[10] / tx_data_n[10]
+     - out
+     - LVDS
+     - R23
+     - T22
+     - 3
+     - pair A/B
+   * - tx_data_p[11] / tx_data_n[11]
+     - out
+     - LVDS
+     - V23
+     - U22
+     - 3
+     - pair A/B
+   * - tx_data_p[12] / tx_data_n[12]
+     - out
+     - LVDS
+     - W23
+     - V21
+     - 3
+     - pair A/B
+   * - tx_data_p[13] / tx_data_n[13]
+     - out
+     - LVDS
+     - T24
+     - U24
+     - 3
+     - pair A/B
+   * - tx_data_p[14] / tx_data_n[14]
+     - out
+     - LVDS
+     - P25
+     - P26
+     - 3
+     - pair A/B
+   * - tx_data_p[15] / tx_data_n[15]
+     - out
+     - LVDS
+     - V26
+     - U25
+     - 3
+     - pair A/B
+   * - ref_clk
+     - in
+     - LVCMOS33
+     - A12
+     -
+     - 0
+     - PCLKT0_0, primary clock input
+   * - board_rst_n
+     - in
+     - LVCMOS33
+     - E16
+     -
+     - 1
+     - pull-up
+   * - spi_sck
+     - in
+     - LVCMOS33
+     - B13
+     -
+     - 1
+     -
+   * - spi_cs_n
+     - in
+     - LVCMOS33
+     - B14
+     -
+     - 1
+     - pull-up
+   * - spi_mosi
+     - in
+     - LVCMOS33
+     - A14
+     -
+     - 1
+     -
+   * - spi_miso
+     - out
+     - LVCMOS33
+     - A15
+     -
+     - 1
+     - 8 mA, slow slew
+   * - irq_n
+     - out
+     - LVCMOS33
+     - D16
+     -
+     - 1
+     - 8 mA, slow slew
+
+
+The lane order inside the 64-bit link word is given in the specification
+(lane L is rx_data or tx_data bit L). ref_clk enters on PCLKT0_0, from where
+the primary clock network takes it to the register block and to the CLKI of
+both PLLs. board_rst_n and spi_cs_n have the internal pull-up enabled, so a
+floating line holds the card in reset and the SPI port idle.
+
+SPI port
+--------
+
+Transfers
+~~~~~~~~~
+
+The port is an SPI slave in mode 0 (SCK idles low, data are sampled on the
+rising edge), most significant bit first. A transfer is exactly 64 SCK cycles
+while spi_cs_n is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Direction
+     - Content
+   * - 1 to 8
+     - MOSI
+     - command, ``8'h80`` read or ``8'h00`` write
+   * - 9 to 24
+     - MOSI
+     - register address in bytes, a multiple of 4
+   * - 25 to 32
+     - MISO
+     - status
+   * - 33 to 64
+     - MOSI for a write, MISO for a read
+     - register data
+
+MISO is low outside the status and read data bits. The card is the only slave
+on the bus and always drives spi_miso.
+
+.. list-table:: Status byte
+   :header-rows: 1
+
+   * - Value
+     - Meaning
+   * - ``8'hA5``
+     - ready. A read returns the register, and a write takes effect when the
+       transfer ends.
+   * - ``8'hA0``
+     - not ready, because the domain of the addressed register is in reset.
+       Read data are zero and a write is ignored.
+   * - ``8'h00``
+     - not ready, because the reg domain is in reset. MISO stays low for the
+       whole transfer.
+
+The port decides the status when it has seen the 28th rising edge, and it
+takes the read data at the same moment. A write takes effect only when spi_cs_n rises after exactly
+64 cycles and the register's domain is still out of reset. A write that finds
+its domain in reset at that point is ignored and sets the write-ignored bit of
+the interrupt status. A transfer of any other length, or with any other
+command, has no effect, and a read of the error log in it does not remove an
+entry.
+
+Timing
+~~~~~~
+
+The port samples spi_sck, spi_cs_n and spi_mosi with reg_clk through two-flop
+synchronizers. It updates spi_miso after it has seen the rising edge of SCK,
+not the falling edge, because the falling edge reaches it 80 to 120 ns late,
+which is after the master's next sampling edge at 6.25 MHz. spi_miso then
+changes 80 to 130 ns after each rising edge, output delay included, and holds
+its value until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+   * - SCK frequency
+     -
+     - 6.25 MHz
+   * - SCK high time, SCK low time
+     - 80 ns
+     -
+   * - spi_cs_n falling to the first SCK rising edge
+     - 80 ns
+     -
+   * - last SCK falling edge to spi_cs_n rising
+     - 80 ns
+     -
+   * - spi_cs_n high between transfers
+     - 400 ns
+     -
+   * - spi_mosi stable around the SCK rising edge, each side
+     - 40 ns
+     -
+   * - spi_miso change after the SCK rising edge
+     - 80 ns
+     - 130 ns
+
+At 6.25 MHz spi_miso is valid 30 ns before the next rising edge, which covers
+the assumed master setup time of 25 ns given in the specification.
+
+irq_n is driven low while any enabled bit of the interrupt status is set, and
+high otherwise and while the reg domain is in reset.
+
+Registers
+---------
+
+Registers are 32 bits wide. Every register belongs to one clock domain, and an
+access to it is answered as not ready while that domain is in reset. Writes to
+read-only registers and to unused addresses are ignored, and reads of unused
+addresses and of unused bits return zero.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Domain
+   * - ``16'h0000``
+     - ID
+     - RO
+     - ``32'hC2E0_0101``
+     - reg
+   * - ``16'h0004``
+     - CONTROL
+     - RW
+     - ``32'h0000_0300``
+     - reg
+   * - ``16'h0008``
+     - STATUS
+     - RO
+     -
+     - reg
+   * - ``16'h000C``
+     - SCRATCH
+     - RW
+     - ``32'h0000_0000``
+     - reg
+   * - ``16'h0010``
+     - HASH_SEED
+     - RO in this image
+     - ``32'h0000_0000``
+     - reg
+   * - ``16'h0014``
+     - IRQ_STATUS
+     - W1C
+     - ``32'h0000_0000``
+     - reg
+   * - ``16'h0018``
+     - IRQ_ENABLE
+     - RW
+     - ``32'h0000_0000``
+     - reg
+   * - ``16'h0100`` to ``16'h0164``
+     - counters
+     - RO
+     - zero
+     - core
+   * - ``16'h0180``
+     - COUNTER_CLEAR
+     - WO
+     -
+     - core
+   * - ``16'h0200``
+     - LOG_LEVEL
+     - RO
+     - ``32'h0000_0000``
+     - reg
+   * - ``16'h0204``
+     - LOG_WORD0
+     - RO
+     - ``32'h0000_0000``
+     - reg
+   * - ``16'h0208``
+     - LOG_WORD1
+     - RO, removes the entry
+     - ``32'h0000_0000``
+     - reg
+   * - ``16'h0300``
+     - INGRESS_CREDIT
+     - RO
+     -
+     - core
+   * - ``16'h0304``
+     - EGRESS_CREDIT
+     - RO
+     -
+     - core
+   * - ``16'h0308``
+     - WORK_QUEUED
+     - RO
+     -
+     - core
+   * - ``16'h0400`` + 4L
+     - LANE L (0 to 15)
+     - RO
+     -
+     - rx
+
+ID
+~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:16
+     - card
+     - ``16'hC2E0``
+   * - 15:8
+     - image format
+     - 1 in the shipping image, 2 in the key-hash image
+   * - 7:0
+     - register map version
+     - 1
+
+CONTROL
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 0
+     - rx_reset
+     - 0
+     - holds the rx domain in reset while 1
+   * - 1
+     - tx_reset
+     - 0
+     - holds the tx domain in reset while 1
+   * - 2
+     - core_reset
+     - 0
+     - holds the core domain in reset while 1
+   * - 3
+     - reg_reset
+     - 0
+     - writing 1 resets the reg domain for 16 reg_clk cycles after the
+       transfer ends, reads 0
+   * - 8
+     - ingress_enable
+     - 1
+     - when 0, the ingress grant stops advancing, and a batch already
+       granted still completes
+   * - 9
+     - egress_enable
+     - 1
+     - when 0, the egress starts no new batch and sends idle frames after the
+       current batch's notice
+
+A domain held by its reset bit stays in reset for at least 16 cycles of its
+clock, however short the bit was set. The automatic rx reset of the failure
+detection acts alongside rx_reset.
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - rx_clock_present
+     - the forwarded clock has run for at least 1 us
+   * - 1
+     - ingress_trained
+     - the card's receiver is trained
+   * - 2
+     - egress_trained
+     - the host reports its receiver trained
+   * - 3
+     - core_pll_locked
+     -
+   * - 4
+     - tx_pll_locked
+     -
+   * - 5
+     - rx_in_reset
+     -
+   * - 6
+     - tx_in_reset
+     -
+   * - 7
+     - core_in_reset
+     -
+   * - 8
+     - link_failed
+     - a failure has been detected and the link has not trained since
+   * - 10:9
+     - failure_cause
+     - cause of the last failure, as the detail of log kind 7
+   * - 31:16
+     - lane_trained
+     - bit L set when lane L passed training
+
+HASH_SEED
+~~~~~~~~~
+
+The Murmur3 seed of the key-hash image. The address is reserved in the
+shipping image, which reads zero and ignores writes. In the key-hash image it
+is RW with reset value zero.
+
+IRQ_STATUS and IRQ_ENABLE
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An event sets its IRQ_STATUS bit, and writing 1 to a bit clears it. IRQ_ENABLE
+has the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 0
+     - batch dropped
+   * - 1
+     - batch aborted
+   * - 2
+     - ingress frame with a bad CRC word
+   * - 3
+     - corrected staging error
+   * - 4
+     - uncorrectable staging error
+   * - 5
+     - ingress link failure
+   * - 6
+     - ingress link trained
+   * - 7
+     - egress link trained
+   * - 8
+     - error log not empty
+   * - 9
+     - error log full, an event was lost
+   * - 10
+     - a register write was ignored because its domain was in reset
+
+Counters
+~~~~~~~~
+
+A 64-bit counter is read as its low word at the given address and its high
+word at the next. Reading the low word latches the high word, so the two make
+one value. The other counters are 32 bits wide. Writing 1 to bit 0 of
+COUNTER_CLEAR clears every counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Width
+     - Counts
+   * - ``16'h0100``
+     - 64
+     - batches ended with an end notice
+   * - ``16'h0108``
+     - 64
+     - rows of those batches
+   * - ``16'h0110``
+     - 64
+     - bytes of batch words read from the ingress FIFO, dropped batches
+       included
+   * - ``16'h0118``
+     - 64
+     - bytes of block headers and block words written to the egress FIFO
+   * - ``16'h0120``
+     - 64
+     - good ingress frames
+   * - ``16'h0128``
+     - 32
+     - ingress frames with a bad CRC word
+   * - ``16'h012C``
+     - 32
+     - ingress header errors
+   * - ``16'h0130``
+     - 32
+     - corrected staging errors
+   * - ``16'h0134``
+     - 32
+     - uncorrectable staging errors
+   * - ``16'h0138``
+     - 32
+     - batches aborted
+   * - ``16'h013C``
+     - 32
+     - ingress link failures
+   * - ``16'h0140`` + 4(r-1)
+     - 32
+     - batches dropped with reason r, for r from 1 to 9
+   * - ``16'h0164``
+     - 32
+     - log events lost because the log was full
+
+Error log
+~~~~~~~~~
+
+LOG_LEVEL gives the number of entries held (0 to 512) in bits 9:0. LOG_WORD0
+and LOG_WORD1 give the oldest entry, and reading LOG_WORD1 removes it. Both read
+zero when the log is empty. The kinds, details and arguments are given in the
+specification's table of log events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+   * - LOG_WORD0
+     - 7:0
+     - kind
+   * - LOG_WORD0
+     - 15:8
+     - detail
+   * - LOG_WORD0
+     - 31:16
+     - zero
+   * - LOG_WORD1
+     - 31:0
+     - argument, the sequence in 15:0 or the staging half in 13 and word in
+       12:0
+
+Credit state
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+   * - INGRESS_CREDIT
+     - 8:0
+     - cumulative grant sent to the host
+   * - INGRESS_CREDIT
+     - 24:16
+     - host's last reported sent count
+   * - INGRESS_CREDIT
+     - 31:28
+     - card's epoch
+   * - EGRESS_CREDIT
+     - 8:0
+     - host's last grant
+   * - EGRESS_CREDIT
+     - 24:16
+     - card's sent count
+   * - EGRESS_CREDIT
+     - 31:28
+     - host's epoch
+   * - WORK_QUEUED
+     - 15:0
+     - core work queued behind the ingress FIFO, in core_clk cycles
+
+LANE
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - DELAYF tap, 0 to 127
+   * - 9:8
+     - bit slip, 0 to 3
+   * - 12
+     - lane delayed by one word
+   * - 16
+     - lane trained
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - an event and a write of 1 to the same IRQ_STATUS bit in one reg_clk
+       cycle
+     - the bit stays set
+   * - a counter increment and COUNTER_CLEAR
+     - the counter is zero after the clear and counts every event after the
+       core_clk cycle in which the clear took effect
+   * - an event entering the error log and a read of LOG_WORD1
+     - both take place, the level is unchanged
+   * - an event reaching a full log
+     - the event is dropped and counted, the log keeps its oldest entries
+   * - a reg reset during an SPI transfer
+     - the transfer is discarded, a write does not take effect and a read of
+       LOG_WORD1 removes nothing
+   * - a reset of the addressed register's domain during a transfer
+     - a read returns the data taken at the 28th rising edge, and a write
+       that finds the domain in reset when the transfer ends is ignored and
+       flagged in IRQ_STATUS bit 10
+   * - a CONTROL write and the failure detection both resetting the rx domain
+     - the rx domain stays in reset until both have released it
+   * - a batch dropped while earlier batches drain
+     - the draining batches and their end notices leave first, the drop
+       notice follows
+   * - an uncorrectable staging error in a block whose header has left
+     - the block is sent as read and marked in the end notice's bitmap
+   * - two chunks for one staging word in one cycle
+     - merged into one write, since their bytes never overlap
+   * - two chunks for one staging word in different cycles
+     - the order is free, both take effect, because the read-modify-write
+       pipeline forwards its own data and no byte is written twice in a batch
