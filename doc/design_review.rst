@@ -13,7 +13,7 @@ writing the specification. Top-level cases are named by their folder under
    :header-rows: 1
    :widths: 3 40 8 35 14
 
-   * - #
+   * - Row
      - Case
      - Severity
      - Fix

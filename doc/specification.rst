@@ -133,7 +133,7 @@ Units
    * - ``register_block``
      - reg_clk
      - SPI port, registers, counters, error log, clock supervisor
-     - Interface
+     - Interface specification
 
 The top level holds the I/O buffers, the gearing and clock primitives, the two
 PLLs and a reset synchronizer for each clock domain.
@@ -290,21 +290,24 @@ Clock crossings
      - core_clk, tx_sclk
      - lock
      - two-flop synchronizer
-     - none
+     - not timed
    * - pins
      - reg_clk
      - board_rst_n, spi_sck, spi_cs_n, spi_mosi
      - two-flop synchronizer
-     - 10 ns skew between spi_sck and the other SPI inputs
+     - 10 ns between spi_sck and each other SPI input
 
-The bound applies to the routed delay of every path from a flip-flop in the
-source clock to the first flip-flop in the destination clock. It is the
-shorter of the two periods. For a Gray pointer it keeps the bits of one
+Between two clocks, the bound applies to the routed delay of every path from
+a flip-flop in the source clock to the first flip-flop in the destination
+clock. It is the shorter of the two periods. For a Gray pointer it keeps the bits of one
 pointer value arriving in the order they were launched, and for a held value it
 lets the data settle before the synchronized request selects it. nextpnr does
 not honour false paths, so ``make pnr`` reads every path between two clocks
 from the routed timing report and fails when one exceeds its bound or when a
-crossing listed here has no path in the report.
+crossing between two clocks listed here has no path in the report. The SPI
+inputs are bounded by the difference of their routed delays from the balls,
+so that each is sampled in the same reg_clk cycle as spi_sck within the
+margins of the SPI timing.
 
 The activity toggle changes every eighth source cycle (9.375 MHz) to keep it
 well below half of core_clk, because a toggle at the full 75 MHz would be seen
@@ -698,23 +701,23 @@ The clock supervisor runs in core_clk and watches the ingress link.
    * - failed lane
      - three consecutive frames fail their CRC check or have an illegal
        header
-     - 3.44 us
+     - 3.35 us
    * - failed lane
      - no good frame for 375 core_clk cycles (4.000 us)
      - 4.04 us
 
 The worst times add three core_clk cycles of synchronizer to each threshold.
 For bad frames they assume that the failure spoils the frame in progress and
-that the two frames after it start at the host's minimum rate of one frame a
-microsecond, each up to 66 words (0.44 us) long. A lane that corrupts every
+that the two frames after it follow with gaps of up to 1 us, each frame up to
+66 words (0.44 us) long. A lane that corrupts every
 word also breaks the frame hunt, so it is found by the 4 us timer. The worst
 case over all three is 4.04 us, which leaves 5.96 us of the 10 us limit.
 
-On detection the batch in progress is dropped with reason 7, the ingress FIFO
-is flushed from both sides, and the rx domain is held in reset. When the
-forwarded clock is running (a failed lane) the reset lasts 16 rx_sclk cycles.
-When it was lost, the reset lasts until the clock has run for 1 us. The link
-then retrains while sealed batches keep draining on the egress link.
+On detection the rx domain is reset, with the effects given under Resets (the
+partial batch is dropped with reason 7 and the ingress FIFO is flushed). When
+the forwarded clock is running (a failed lane) the reset lasts 16 rx_sclk
+cycles. When it was lost, the reset lasts until the clock has run for 1 us.
+The link then retrains while sealed batches keep draining on the egress link.
 
 A lane that spoils only some frames is not declared failed when no three bad
 frames come in a row and a good frame arrives every 4 us. Every batch with a
@@ -869,7 +872,7 @@ of one domain has these effects, as seen at the ports:
      - While the core is in reset, the card grants no credit and sends only
        idle frames. After it, the card starts a new epoch, credit counts
        restart on both links once both ends have seen it, both staging halves
-       are swept, and the egress FIFO is flushed from both sides. A frame cut
+       are swept, and both FIFOs are flushed from both sides. A frame cut
        by the flush ends with a failing CRC word. Every batch in the card is
        dropped. Its records are lost with the core's state, so the card sends
        no notice for it. The new epoch is the report, and the host takes every
@@ -1009,10 +1012,10 @@ Egress credit
 
 A full batch leaves as at most 8,192 block words and 256 block headers, 132
 frames and 264 units. Two such batches need 514 or more units, more than the
-511 that a count modulo 512 can carry. The host therefore never grants more
-than 511 units beyond the card's last reported sent count. It grants the next
-batch's output in steps as the current batch drains, and every header from the
-card carries a new sent count.
+511 that a count modulo 512 can carry, which is why a grant is kept within
+511 units of the reported sent count. The host grants the next batch's output
+in steps as the current batch drains, and every header from the card carries a
+new sent count.
 
 Staging capacity
 ~~~~~~~~~~~~~~~~
