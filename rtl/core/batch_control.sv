@@ -1,0 +1,356 @@
+module batch_control
+  import c2r_pkg::*;
+#(
+  parameter int RECORDS       = 8,
+  parameter int SETTLE_CYCLES = 4
+)(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        batch_begin,
+  input  logic [15:0] batch_begin_sequence,
+  output logic        batch_grant,
+  output logic        batch_half,
+  input  logic        batch_end,
+  input  logic        batch_drop,
+  input  logic [15:0] batch_drop_sequence,
+  input  logic [7:0]  batch_drop_reason,
+  output logic        batch_drop_ready,
+
+  input  logic        bases_valid,
+  input  logic        oversize,
+  input  logic        crossbar_idle,
+
+  output logic        sweep_start,
+  output logic        sweep_half,
+  input  logic        sweep_busy,
+
+  output logic        filling,
+  output logic        filling_half,
+  output logic        job_valid,
+  output logic        job_drain,
+  output logic        job_half,
+  output logic [15:0] job_sequence,
+  output logic [7:0]  job_kind,
+  output logic [7:0]  job_reason,
+  input  logic        job_take,
+  input  logic        job_done,
+  input  logic        egress_read_idle,
+  output logic        egress_hold,
+
+  input  logic        notice_sent,
+  input  logic [15:0] notice_sent_sequence,
+  input  logic        tx_flush,
+  output logic        tx_flush_ack,
+  input  logic        tx_trained,
+
+  output logic        confirm_mismatch,
+  output logic [1:0]  halves_free
+);
+
+  localparam int INDEX_BITS = $clog2(RECORDS);
+
+  typedef enum logic [2:0] {
+    HALF_FREE, HALF_FILLING, HALF_SEALED, HALF_DRAINING, HALF_HELD,
+    HALF_DROPPED, HALF_ABORTED, HALF_SWEEPING
+  } half_state_e;
+
+  typedef enum logic [2:0] {
+    RECORD_FILLING, RECORD_SEALED, RECORD_DRAINING, RECORD_ENDED, RECORD_DROPPED, RECORD_ABORTED
+  } record_state_e;
+
+  typedef enum logic [1:0] {FLUSH_NONE, FLUSH_WAIT, FLUSH_ACKED, FLUSH_RETRAIN} flush_state_e;
+
+  half_state_e   half_state [2];
+  record_state_e record_state [RECORDS];
+  logic [15:0]   record_sequence [RECORDS];
+  logic          record_half [RECORDS];
+  logic [7:0]    record_reason [RECORDS];
+
+  // ring of records in grant order: confirmed below head, notice written below issue
+  logic [INDEX_BITS:0] head;
+  logic [INDEX_BITS:0] issue;
+  logic [INDEX_BITS:0] tail;
+  logic [INDEX_BITS-1:0] head_index;
+  logic [INDEX_BITS-1:0] issue_index;
+  logic [INDEX_BITS-1:0] tail_index;
+  logic                ring_full;
+
+  assign head_index = head[INDEX_BITS-1:0];
+  assign issue_index = issue[INDEX_BITS-1:0];
+  assign tail_index = tail[INDEX_BITS-1:0];
+  assign ring_full = (tail - head) == (INDEX_BITS+1)'(RECORDS);
+
+  // filling batch
+  logic [INDEX_BITS-1:0] filling_index;
+  logic                  ended;
+  logic                  bases_seen;
+  logic                  bases_before;
+  logic                  bases_rise;
+  logic [3:0]            idle_run;
+  logic                  settled;
+  logic                  seal;
+  logic                  overflow;
+  logic                  drop_filling;
+  logic                  drop_alone;
+  logic                  drop_repeat;
+  logic                  last_oversize;
+  logic [15:0]           last_oversize_sequence;
+
+  assign bases_rise = bases_valid && !bases_before;
+  assign settled = 32'(idle_run) >= SETTLE_CYCLES;
+
+  assign batch_half = half_state[0] == HALF_FREE ? 1'b0 : 1'b1;
+  assign batch_grant = !rst && batch_begin && !filling && !ring_full &&
+                       (half_state[0] == HALF_FREE || half_state[1] == HALF_FREE);
+
+  // an oversize batch is dropped here, so the parser's drop for it is absorbed
+  assign drop_repeat = last_oversize && batch_drop_reason == REASON_OVERSIZE &&
+                       batch_drop_sequence == last_oversize_sequence;
+  assign batch_drop_ready = !rst && (filling || drop_repeat || !ring_full && !batch_grant);
+  assign drop_filling = batch_drop && batch_drop_ready && filling;
+  assign drop_alone = batch_drop && batch_drop_ready && !filling && !drop_repeat;
+
+  assign overflow = filling && !drop_filling && bases_rise && oversize;
+  assign seal = filling && !drop_filling && ended && bases_seen && settled;
+
+  // flush
+  flush_state_e flush_state;
+  logic         trained_low_seen;
+  logic         convert;
+
+  assign convert = flush_state == FLUSH_WAIT && egress_read_idle;
+
+  // confirmation
+  logic confirm;
+
+  assign confirm = notice_sent && !convert && head != issue &&
+                   record_sequence[head_index] == notice_sent_sequence;
+
+  // job for the egress
+  logic job_busy;
+
+  always_comb begin
+    job_valid = 1'b0;
+    job_drain = 1'b0;
+    job_kind = NOTICE_END;
+    if (!rst && !egress_hold && !job_busy && issue != tail) begin
+      case (record_state[issue_index])
+        RECORD_SEALED: begin
+          job_valid = 1'b1;
+          job_drain = 1'b1;
+        end
+        RECORD_DROPPED: begin
+          job_valid = 1'b1;
+          job_kind = NOTICE_DROP;
+        end
+        RECORD_ABORTED: begin
+          job_valid = 1'b1;
+          job_kind = NOTICE_ABORT;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign job_half = record_half[issue_index];
+  assign job_sequence = record_sequence[issue_index];
+  assign job_reason = job_drain ? 8'd0 : record_reason[issue_index];
+
+  // records and pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      issue <= '0;
+      tail <= '0;
+      filling <= 1'b0;
+      job_busy <= 1'b0;
+      last_oversize <= 1'b0;
+    end else begin
+      if (batch_grant) begin
+        record_state[tail_index] <= RECORD_FILLING;
+        record_sequence[tail_index] <= batch_begin_sequence;
+        record_half[tail_index] <= batch_half;
+        record_reason[tail_index] <= '0;
+        filling_index <= tail_index;
+        filling_half <= batch_half;
+        filling <= 1'b1;
+        tail <= tail + 1'b1;
+      end
+
+      if (drop_alone) begin
+        record_state[tail_index] <= RECORD_DROPPED;
+        record_sequence[tail_index] <= batch_drop_sequence;
+        record_reason[tail_index] <= batch_drop_reason;
+        tail <= tail + 1'b1;
+      end
+
+      if (drop_filling) begin
+        record_state[filling_index] <= RECORD_DROPPED;
+        record_sequence[filling_index] <= batch_drop_sequence;
+        record_reason[filling_index] <= batch_drop_reason;
+        filling <= 1'b0;
+      end else if (overflow) begin
+        record_state[filling_index] <= RECORD_DROPPED;
+        record_reason[filling_index] <= REASON_OVERSIZE;
+        filling <= 1'b0;
+        last_oversize <= 1'b1;
+        last_oversize_sequence <= record_sequence[filling_index];
+      end else if (seal) begin
+        record_state[filling_index] <= RECORD_SEALED;
+        filling <= 1'b0;
+      end
+      if (batch_grant || drop_alone) last_oversize <= 1'b0;
+
+      if (job_take) begin
+        job_busy <= 1'b1;
+        if (job_drain) record_state[issue_index] <= RECORD_DRAINING;
+      end
+
+      if (job_done) begin
+        job_busy <= 1'b0;
+        issue <= issue + 1'b1;
+        if (record_state[issue_index] == RECORD_DRAINING) record_state[issue_index] <= RECORD_ENDED;
+      end
+
+      if (confirm) head <= head + 1'b1;
+
+      // every batch whose data reached the FIFO is aborted, and unconfirmed notices go again
+      if (convert) begin
+        for (int i = 0; i < RECORDS; i++)
+          if (record_state[i] == RECORD_DRAINING || record_state[i] == RECORD_ENDED) begin
+            record_state[i] <= RECORD_ABORTED;
+            record_reason[i] <= REASON_EGRESS;
+          end
+        issue <= head;
+        job_busy <= 1'b0;
+      end
+    end
+  end
+
+  // filling batch progress
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ended <= 1'b0;
+      bases_seen <= 1'b0;
+      bases_before <= 1'b0;
+      idle_run <= '0;
+    end else begin
+      bases_before <= bases_valid;
+      if (batch_grant) begin
+        ended <= 1'b0;
+        bases_seen <= 1'b0;
+      end else if (filling) begin
+        if (batch_end) ended <= 1'b1;
+        if (bases_rise) bases_seen <= 1'b1;
+      end
+
+      // writes issued with or just before the event may not yet show in crossbar_idle
+      if (!crossbar_idle || batch_end || batch_drop || overflow) idle_run <= '0;
+      else if (!settled) idle_run <= idle_run + 4'd1;
+    end
+  end
+
+  // halves
+  logic       sweep_active;
+  logic [1:0] sweep_guard;
+  logic       sweep_ready [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++)
+      sweep_ready[h] = half_state[h] == HALF_DROPPED && settled ||
+                       half_state[h] == HALF_ABORTED && egress_read_idle;
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_start <= 1'b0;
+    if (rst) begin
+      // the banks sweep both halves after reset
+      half_state[0] <= HALF_SWEEPING;
+      half_state[1] <= HALF_SWEEPING;
+      sweep_active <= 1'b1;
+      sweep_guard <= 2'd3;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        case (half_state[h])
+          HALF_FREE:
+            if (batch_grant && batch_half == h[0]) half_state[h] <= HALF_FILLING;
+          HALF_FILLING:
+            if (drop_filling || overflow) half_state[h] <= HALF_DROPPED;
+            else if (seal) half_state[h] <= HALF_SEALED;
+          HALF_SEALED:
+            if (job_take && job_drain && job_half == h[0]) half_state[h] <= HALF_DRAINING;
+          HALF_DRAINING:
+            if (convert) half_state[h] <= HALF_ABORTED;
+            else if (job_done) half_state[h] <= HALF_HELD;
+          HALF_HELD:
+            if (convert) half_state[h] <= HALF_ABORTED;
+            else if (confirm && record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0])
+              half_state[h] <= HALF_FREE;
+          default: ;
+        endcase
+      end
+
+      if (!sweep_active) begin
+        if (!sweep_busy && (sweep_ready[0] || sweep_ready[1])) begin
+          half_state[!sweep_ready[0]] <= HALF_SWEEPING;
+          sweep_start <= 1'b1;
+          sweep_half <= !sweep_ready[0];
+          sweep_active <= 1'b1;
+          sweep_guard <= 2'd3;
+        end
+      end else if (sweep_guard != '0) begin
+        sweep_guard <= sweep_guard - 2'd1;
+      end else if (!sweep_busy) begin
+        sweep_active <= 1'b0;
+        for (int h = 0; h < 2; h++)
+          if (half_state[h] == HALF_SWEEPING) half_state[h] <= HALF_FREE;
+      end
+    end
+  end
+
+  // flush handshake with the transmit side
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_state <= FLUSH_NONE;
+      egress_hold <= 1'b0;
+      tx_flush_ack <= 1'b0;
+      trained_low_seen <= 1'b0;
+    end else begin
+      if (!tx_trained) trained_low_seen <= 1'b1;
+      case (flush_state)
+        FLUSH_NONE:
+          if (tx_flush) begin
+            egress_hold <= 1'b1;
+            trained_low_seen <= !tx_trained;
+            flush_state <= FLUSH_WAIT;
+          end
+        FLUSH_WAIT:
+          if (convert) begin
+            tx_flush_ack <= 1'b1;
+            flush_state <= FLUSH_ACKED;
+          end
+        FLUSH_ACKED:
+          if (!tx_flush) begin
+            tx_flush_ack <= 1'b0;
+            flush_state <= FLUSH_RETRAIN;
+          end
+        FLUSH_RETRAIN:
+          if (tx_flush) begin
+            flush_state <= FLUSH_WAIT;
+          end else if (trained_low_seen && tx_trained) begin
+            egress_hold <= 1'b0;
+            flush_state <= FLUSH_NONE;
+          end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    confirm_mismatch <= !rst && notice_sent && !confirm;
+  end
+
+  assign halves_free = {half_state[1] == HALF_FREE, half_state[0] == HALF_FREE};
+
+endmodule

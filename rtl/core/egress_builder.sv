@@ -1,0 +1,532 @@
+module egress_builder
+  import c2r_pkg::*;
+#(
+  parameter int READ_LATENCY = 5,
+  parameter int QUEUE_DEPTH  = 16
+)(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         table_write,
+  input  logic [7:0]   table_partition,
+  input  block_entry_t table_entry,
+  input  logic         table_enable,
+  input  logic         table_half,
+  input  logic         table_clear,
+  input  logic         table_clear_half,
+
+  input  logic         job_valid,
+  input  logic         job_drain,
+  input  logic         job_half,
+  input  logic [15:0]  job_sequence,
+  input  logic [7:0]   job_kind,
+  input  logic [7:0]   job_reason,
+  output logic         job_take,
+  output logic         job_done,
+
+  input  logic         hold,
+  input  logic         tx_flush,
+  output logic         read_idle,
+
+  output bank_read_t   bank_read [BANKS],
+  input  bank_data_t   bank_data [BANKS],
+
+  output logic [1:0]   fifo_write,
+  output egress_word_t fifo_word [2],
+  input  logic         fifo_almost_full,
+
+  output logic         read_fault
+);
+
+  localparam int STAGES     = READ_LATENCY + 2;
+  localparam int BLOCK_SLOTS = 4;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
+  typedef struct packed {
+    logic        valid;
+    logic        read;
+    logic        notice;
+    logic        first;
+    logic        last;
+    logic [2:0]  bitmap;     // end notice word 1 to 4, else 0
+    logic [7:0]  partition;
+    logic [3:0]  bank;
+    logic [63:0] data;
+  } slot_t;
+
+  typedef struct packed {
+    logic [7:0]   partition;
+    logic         last;
+    block_entry_t entry;
+  } block_t;
+
+  typedef enum logic [1:0] {PHASE_IDLE, PHASE_BLOCKS, PHASE_NOTICE} phase_e;
+
+  function automatic logic [3:0] lowest_of(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--)
+      if (bits[i]) index = 4'(i);
+    return index;
+  endfunction
+
+  logic abort;
+
+  assign abort = tx_flush || hold;
+
+  // block tables
+  logic [255:0] occupied [2];
+  block_entry_t table_memory [512];
+  block_entry_t table_data;
+  logic         table_read;
+  logic [8:0]   table_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupied[0] <= '0;
+      occupied[1] <= '0;
+    end else begin
+      if (table_clear) occupied[table_clear_half] <= '0;
+      if (table_write && table_enable)
+        occupied[table_half][table_partition] <= table_entry.rows != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && table_write && table_enable) table_memory[{table_half, table_partition}] <= table_entry;
+    if (table_read) table_data <= table_memory[table_address];
+  end
+
+  // job
+  phase_e      phase;
+  logic        active_half;
+  logic        active_drain;
+  logic [15:0] active_sequence;
+  logic [7:0]  active_kind;
+  logic [7:0]  active_reason;
+  logic [8:0]  blocks_sent;
+  logic        batch_first;
+  logic [2:0]  notice_index;
+
+  assign job_take = !rst && !abort && job_valid && phase == PHASE_IDLE;
+
+  // partition walk
+  logic [15:0] group_pending;
+  logic [15:0] group_bits;
+  logic [3:0]  group_index;
+  logic        walk_active;
+  logic        walk_emit;
+  logic        walk_last;
+  logic [15:0] group_rest;
+  logic [15:0] group_any;
+  logic        read_pending;
+  logic [7:0]  pending_partition;
+  logic        pending_last;
+
+  block_t      block_queue [BLOCK_SLOTS];
+  logic [1:0]  block_head;
+  logic [1:0]  block_tail;
+  logic [2:0]  block_count;
+  logic        block_push;
+  logic        block_pop;
+  block_t      next_block;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) group_any[g] = |occupied[job_half][16*g +: 16];
+  end
+
+  assign group_rest = group_bits & (group_bits - 16'd1);
+  assign walk_emit = walk_active && group_bits != '0 &&
+                     32'(block_count) + 32'(read_pending) < BLOCK_SLOTS;
+  assign walk_last = group_rest == '0 && group_pending == '0;
+  assign table_read = walk_emit;
+  assign table_address = {active_half, group_index, lowest_of(group_bits)};
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      walk_active <= 1'b0;
+      group_pending <= '0;
+      group_bits <= '0;
+      group_index <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= walk_emit;
+      pending_partition <= table_address[7:0];
+      pending_last <= walk_last;
+
+      if (job_take && job_drain) begin
+        walk_active <= 1'b1;
+        group_pending <= group_any;
+        group_bits <= '0;
+      end else if (walk_active && (group_bits == '0 || walk_emit)) begin
+        if (group_rest == '0) begin
+          if (group_pending == '0) begin
+            walk_active <= 1'b0;
+            group_bits <= '0;
+          end else begin
+            group_index <= lowest_of(group_pending);
+            group_bits <= occupied[active_half][16*lowest_of(group_pending) +: 16];
+            group_pending[lowest_of(group_pending)] <= 1'b0;
+          end
+        end else begin
+          group_bits <= group_rest;
+        end
+      end
+    end
+  end
+
+  assign block_push = read_pending;
+  assign next_block = block_queue[block_head];
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      block_head <= '0;
+      block_tail <= '0;
+      block_count <= '0;
+    end else begin
+      if (block_push) begin
+        block_queue[block_tail] <= '{partition: pending_partition, last: pending_last, entry: table_data};
+        block_tail <= block_tail + 2'd1;
+      end
+      if (block_pop) block_head <= block_head + 2'd1;
+      block_count <= block_count + 3'(block_push) - 3'(block_pop);
+    end
+  end
+
+  // slot issue
+  logic        block_valid;
+  logic        block_header;
+  block_t      block;
+  logic [13:0] block_word;
+  logic [13:0] block_end;
+
+  slot_t       issue_slot [2];
+  logic [12:0] issue_word [2];
+  logic [1:0]  issue_count;
+  logic        issue_ok;
+  logic [5:0]  reserved;
+  logic [1:0]  written;
+  logic        walk_finished;
+  logic [13:0] word_after;
+  logic        block_finished;
+  logic        next_header_issued;
+  logic [13:0] next_start;
+  logic [13:0] next_end;
+
+  assign issue_ok = 32'(reserved) + 2 <= QUEUE_DEPTH;
+  assign walk_finished = !walk_active && !read_pending && block_count == '0 && !block_valid;
+
+  function automatic slot_t header_slot(input logic [7:0] partition, input logic [16:0] bytes,
+                                        input logic [11:0] rows, input logic first,
+                                        input logic [15:0] batch_sequence);
+    slot_t slot;
+    slot = '0;
+    slot.valid = 1'b1;
+    slot.first = first;
+    slot.partition = partition;
+    slot.data = {batch_sequence, 11'd0, bytes, rows, partition};
+    return slot;
+  endfunction
+
+  function automatic slot_t read_slot(input logic [13:0] word, input logic [7:0] partition,
+                                      input logic last, input logic [13:0] word_end);
+    slot_t slot;
+    slot = '0;
+    slot.valid = 1'b1;
+    slot.read = 1'b1;
+    slot.last = last && word + 14'd1 == word_end;
+    slot.partition = partition;
+    slot.bank = bank_of(word[12:0]);
+    return slot;
+  endfunction
+
+  assign next_start = {1'b0, next_block.entry.start_word};
+  assign next_end = next_start + 14'((next_block.entry.bytes + 17'd7) >> 3);
+
+  always_comb begin
+    issue_slot[0] = '0;
+    issue_slot[1] = '0;
+    issue_word[0] = block_word[12:0];
+    issue_word[1] = block_word[12:0] + 13'd1;
+    block_pop = 1'b0;
+    word_after = block_word;
+    block_finished = 1'b0;
+    next_header_issued = 1'b0;
+
+    if (phase == PHASE_BLOCKS && !abort) begin
+      if (!block_valid) begin
+        block_pop = block_count != '0;
+      end else if (issue_ok) begin
+        if (block_header) begin
+          issue_slot[0] = header_slot(block.partition, block.entry.bytes, block.entry.rows,
+                                      batch_first, active_sequence);
+          issue_slot[1] = read_slot(block_word, block.partition, block.last, block_end);
+          issue_word[1] = block_word[12:0];
+          word_after = block_word + 14'd1;
+        end else begin
+          issue_slot[0] = read_slot(block_word, block.partition, block.last, block_end);
+          if (block_word + 14'd1 < block_end && !block_word[0]) begin
+            issue_slot[1] = read_slot(block_word + 14'd1, block.partition, block.last, block_end);
+            word_after = block_word + 14'd2;
+          end else begin
+            word_after = block_word + 14'd1;
+          end
+        end
+
+        block_finished = word_after == block_end;
+        if (block_finished && block_count != '0) begin
+          block_pop = 1'b1;
+          if (!issue_slot[1].valid) begin
+            issue_slot[1] = header_slot(next_block.partition, next_block.entry.bytes,
+                                        next_block.entry.rows, 1'b0, active_sequence);
+            next_header_issued = 1'b1;
+          end
+        end
+      end
+    end
+
+    if (phase == PHASE_NOTICE && !abort && issue_ok) begin
+      issue_slot[0].valid = 1'b1;
+      issue_slot[0].notice = 1'b1;
+      if (notice_index == '0) begin
+        issue_slot[0].first = 1'b1;
+        issue_slot[0].data = {active_sequence, 23'd0, active_drain ? blocks_sent : 9'd0,
+                              active_reason, active_kind};
+        issue_slot[0].last = !active_drain;
+      end else begin
+        issue_slot[0].bitmap = notice_index;
+        issue_slot[0].last = notice_index == 3'd4;
+      end
+      if (active_drain && notice_index != 3'd4) begin
+        issue_slot[1].valid = 1'b1;
+        issue_slot[1].notice = 1'b1;
+        issue_slot[1].bitmap = notice_index + 3'd1;
+      end
+    end
+
+    issue_count = 2'(issue_slot[0].valid) + 2'(issue_slot[1].valid);
+  end
+
+  // job sequencing
+  always_ff @(posedge clk) begin
+    job_done <= 1'b0;
+    if (rst || abort) begin
+      phase <= PHASE_IDLE;
+      block_valid <= 1'b0;
+    end else begin
+      if (job_take) begin
+        active_half <= job_half;
+        active_drain <= job_drain;
+        active_sequence <= job_sequence;
+        active_kind <= job_kind;
+        active_reason <= job_reason;
+        blocks_sent <= '0;
+        batch_first <= 1'b1;
+        notice_index <= '0;
+        phase <= job_drain ? PHASE_BLOCKS : PHASE_NOTICE;
+      end
+
+      if (phase == PHASE_BLOCKS) begin
+        if (issue_slot[0].valid && issue_slot[0].read == 1'b0) batch_first <= 1'b0;
+        blocks_sent <= blocks_sent + 9'(issue_slot[0].valid && !issue_slot[0].read)
+                                   + 9'(issue_slot[1].valid && !issue_slot[1].read);
+
+        if (!block_valid) begin
+          if (block_pop) begin
+            block <= next_block;
+            block_valid <= 1'b1;
+            block_header <= 1'b1;
+            block_word <= next_start;
+            block_end <= next_end;
+          end else if (walk_finished) begin
+            phase <= PHASE_NOTICE;
+          end
+        end else if (issue_count != '0) begin
+          if (block_finished && block_pop) begin
+            block <= next_block;
+            block_header <= !next_header_issued;
+            block_word <= next_start;
+            block_end <= next_end;
+          end else if (block_finished) begin
+            block_valid <= 1'b0;
+          end else begin
+            block_header <= 1'b0;
+            block_word <= word_after;
+          end
+        end
+      end
+
+      if (phase == PHASE_NOTICE && issue_slot[0].valid) begin
+        if (issue_slot[0].last || issue_slot[1].last) begin
+          phase <= PHASE_IDLE;
+          job_done <= 1'b1;
+        end else begin
+          notice_index <= notice_index + 3'd2;
+        end
+      end
+    end
+  end
+
+  // staging reads
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_read[b].valid <= 1'b0;
+      bank_read[b].half <= active_half;
+      bank_read[b].word <= issue_word[0][12:4];
+      for (int s = 1; s >= 0; s--)
+        if (!rst && issue_slot[s].read && issue_slot[s].bank == 4'(b)) begin
+          bank_read[b].valid <= 1'b1;
+          bank_read[b].word <= issue_word[s][12:4];
+        end
+    end
+  end
+
+  // read pipeline
+  slot_t       stage_slot [STAGES][2];
+  logic [15:0] stage_sequence [STAGES];
+  logic [1:0]  stage_reads [STAGES];
+  logic [63:0] return_data [2];
+  logic [1:0]  return_bad;
+  logic [1:0]  return_lost;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < STAGES; k++) begin
+      if (rst || abort) begin
+        stage_slot[k][0].valid <= 1'b0;
+        stage_slot[k][1].valid <= 1'b0;
+      end else if (k == 0) begin
+        stage_slot[0] <= issue_slot;
+        stage_sequence[0] <= active_sequence;
+      end else begin
+        stage_slot[k] <= stage_slot[k-1];
+        stage_sequence[k] <= stage_sequence[k-1];
+      end
+      // reads already at the banks still complete after an abort
+      if (rst) stage_reads[k] <= '0;
+      else if (k == 0) stage_reads[0] <= {issue_slot[1].read, issue_slot[0].read};
+      else stage_reads[k] <= stage_reads[k-1];
+    end
+
+    for (int s = 0; s < 2; s++) begin
+      return_data[s] <= bank_data[stage_slot[READ_LATENCY][s].bank].data;
+      return_bad[s] <= bank_data[stage_slot[READ_LATENCY][s].bank].uncorrectable;
+      return_lost[s] <= !bank_data[stage_slot[READ_LATENCY][s].bank].valid;
+    end
+  end
+
+  always_comb begin
+    read_idle = issue_slot[0].read == 1'b0 && issue_slot[1].read == 1'b0;
+    for (int k = 0; k < STAGES; k++) read_idle = read_idle && stage_reads[k] == '0;
+  end
+
+  // bad-block bitmap and output words
+  logic [255:0] bad;
+  slot_t        out_slot [2];
+  egress_word_t push_word [2];
+  logic [63:0]  push_data [2];
+  logic [1:0]   push_count;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      out_slot[s] = stage_slot[STAGES-1][s];
+      push_data[s] = out_slot[s].data;
+      if (out_slot[s].read) push_data[s] = return_data[s];
+      if (out_slot[s].bitmap != '0) push_data[s] = bad[{out_slot[s].bitmap[1:0] - 2'd1, 6'd0} +: 64];
+      push_word[s] = '{out_slot[s].notice, out_slot[s].first, out_slot[s].last,
+                       stage_sequence[STAGES-1], push_data[s]};
+    end
+    push_count = 2'(out_slot[0].valid) + 2'(out_slot[1].valid);
+  end
+
+  always_ff @(posedge clk) begin
+    read_fault <= 1'b0;
+    if (rst || abort) begin
+      bad <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (out_slot[s].valid && out_slot[s].read && (return_bad[s] || return_lost[s]))
+          bad[out_slot[s].partition] <= 1'b1;
+        if (out_slot[s].valid && out_slot[s].read && return_lost[s]) read_fault <= 1'b1;
+      end
+      // a notice never shares a cycle with reads, so the clear loses no error
+      if (out_slot[0].valid && out_slot[0].bitmap == 3'd4 || out_slot[1].valid && out_slot[1].bitmap == 3'd4)
+        bad <= '0;
+    end
+  end
+
+  // output queue, even and odd positions in separate memories
+  egress_word_t      queue_even [QUEUE_DEPTH/2];
+  egress_word_t      queue_odd [QUEUE_DEPTH/2];
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS:0]   queue_count;
+  logic [QUEUE_BITS-1:0] write_second;
+  logic [QUEUE_BITS-1:0] read_second;
+  egress_word_t      queue_first;
+  egress_word_t      queue_next;
+  logic [1:0]        pop_count;
+  logic [1:0]        out_valid;
+  logic              accept;
+
+  assign write_second = queue_write + 1'b1;
+  assign read_second = queue_read + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (push_count != '0) begin
+      if (queue_write[0]) queue_odd[queue_write[QUEUE_BITS-1:1]] <= push_word[0];
+      else queue_even[queue_write[QUEUE_BITS-1:1]] <= push_word[0];
+    end
+    if (push_count == 2'd2) begin
+      if (write_second[0]) queue_odd[write_second[QUEUE_BITS-1:1]] <= push_word[1];
+      else queue_even[write_second[QUEUE_BITS-1:1]] <= push_word[1];
+    end
+  end
+
+  assign queue_first = queue_read[0] ? queue_odd[queue_read[QUEUE_BITS-1:1]]
+                                     : queue_even[queue_read[QUEUE_BITS-1:1]];
+  assign queue_next = read_second[0] ? queue_odd[read_second[QUEUE_BITS-1:1]]
+                                     : queue_even[read_second[QUEUE_BITS-1:1]];
+
+  assign accept = out_valid[0] && !fifo_almost_full && !abort;
+  assign written = accept ? 2'(out_valid[0]) + 2'(out_valid[1]) : 2'd0;
+
+  always_comb begin
+    pop_count = '0;
+    if (!out_valid[0] || accept) pop_count = queue_count >= 2 ? 2'd2 : 2'(queue_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      out_valid <= '0;
+      reserved <= '0;
+    end else begin
+      queue_write <= queue_write + QUEUE_BITS'(push_count);
+      queue_read <= queue_read + QUEUE_BITS'(pop_count);
+      queue_count <= queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(pop_count);
+      reserved <= reserved + 6'(issue_count) - 6'(written);
+
+      if (!out_valid[0] || accept) begin
+        out_valid <= {pop_count == 2'd2, pop_count != 2'd0};
+        fifo_word[0] <= queue_first;
+        fifo_word[1] <= queue_next;
+      end
+    end
+  end
+
+  assign fifo_write = out_valid & {2{!fifo_almost_full && !abort}};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(issue_slot[0].read && issue_slot[1].read && issue_slot[0].bank == issue_slot[1].bank))
+        else $error("egress_builder: two reads of one bank in a cycle");
+      assert (!(issue_slot[1].valid && !issue_slot[0].valid))
+        else $error("egress_builder: second slot without first");
+    end
+  end
+`endif
+
+endmodule
