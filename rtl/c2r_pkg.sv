@@ -49,7 +49,7 @@ package c2r_pkg;
     logic [3:0]  epoch;
     logic [8:0]  grant;
     logic [8:0]  sent;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic        trained;
     logic [7:0]  check;
   } frame_header_t;
@@ -106,7 +106,7 @@ package c2r_pkg;
     logic        notice;  // word of a notice frame
     logic        first;   // first word of a batch's data, or of a notice
     logic        last;    // last word of a batch's data, or of a notice
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic [63:0] data;
   } egress_word_t;
 
