@@ -1,0 +1,263 @@
+// Frames are cut on the write side, where up to two words arrive a cycle, and
+// each complete frame is described by one entry of a small descriptor queue.
+// The read side sees only whole frames, so it can send a header with the
+// right length before the payload.
+module egress_fifo
+  import c2r_pkg::*;
+(
+  // core_clk write side
+  input  logic               write_clk,
+  input  logic               write_rst,
+  input  logic               flush,
+  output logic               flushing,
+  input  logic [1:0]         write,
+  input  egress_word_t       write_word [2],
+  output logic               almost_full,
+  input  logic               units_restart,
+  output logic [8:0]         units_written,
+
+  // tx_sclk read side
+  input  logic               read_clk,
+  input  logic               read_rst,
+  output logic               read_hold,
+  output logic [8:0]         start_sent,
+  output logic               frame_valid,
+  output logic               frame_notice,
+  output logic               frame_first,
+  output logic               frame_last,
+  output logic [6:0]         frame_length,
+  output logic [15:0]        frame_sequence,
+  output logic [8:0]         frame_sent,
+  input  logic               frame_take,
+  input  logic               word_read,
+  output logic [63:0]        word_data
+);
+
+  localparam int WORDS = 1024;
+  localparam int DESCRIPTORS = 32;
+
+  typedef struct packed {
+    logic        notice;
+    logic        first;
+    logic        last;
+    logic [6:0]  length;
+    logic [15:0] sequence_number;
+    logic [8:0]  sent;
+  } descriptor_t;
+
+  function automatic logic [10:0] to_gray(input logic [10:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [10:0] from_gray(input logic [10:0] value);
+    logic [10:0] result;
+    result[10] = value[10];
+    for (int i = 9; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  logic [63:0]  even_bank [512];
+  logic [63:0]  odd_bank [512];
+  descriptor_t  even_descriptors [16];
+  descriptor_t  odd_descriptors [16];
+
+  logic write_hold;
+
+  flush_handshake flusher (
+    .a_clk   (write_clk),
+    .a_rst   (write_rst),
+    .a_flush (flush),
+    .a_hold  (write_hold),
+    .b_clk   (read_clk),
+    .b_rst   (read_rst),
+    .b_hold  (read_hold)
+  );
+
+  assign flushing = write_hold;
+
+  // write side
+  logic [10:0]  word_pointer;
+  logic [5:0]   descriptor_pointer;
+  logic [5:0]   descriptor_gray;
+  logic [10:0]  read_word_gray;
+  logic [10:0]  read_word_sync;
+  logic [5:0]   read_descriptor_gray;
+  logic [5:0]   read_descriptor_sync;
+  logic         open;
+  logic         write_ready;
+  descriptor_t  current;
+
+  for (genvar i = 0; i < 11; i++) begin : read_word_synchronizer
+    sync_bit bit_sync (
+      .clk (write_clk),
+      .rst (write_rst),
+      .in  (read_word_gray[i]),
+      .out (read_word_sync[i])
+    );
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : read_descriptor_synchronizer
+    sync_bit bit_sync (
+      .clk (write_clk),
+      .rst (write_rst),
+      .in  (read_descriptor_gray[i]),
+      .out (read_descriptor_sync[i])
+    );
+  end
+
+  logic [10:0] words_used;
+  logic [5:0]  descriptors_used;
+
+  assign words_used       = word_pointer - from_gray(read_word_sync);
+  assign descriptors_used = descriptor_pointer - 6'(from_gray({5'd0, read_descriptor_sync}));
+  assign almost_full      = !write_ready;
+  assign write_ready      = !write_hold && words_used <= 11'(WORDS - 2)
+                         && descriptors_used <= 6'(DESCRIPTORS - 2);
+
+  // cut frames from the words of this cycle, in order
+  logic         next_open [3];
+  descriptor_t  next_current [3];
+  logic         closes [2];
+  descriptor_t  closed [2];
+  logic [8:0]   next_units [3];
+
+  always_comb begin
+    next_open[0]    = open;
+    next_current[0] = current;
+    next_units[0]   = units_written;
+    for (int k = 0; k < 2; k++) begin
+      next_open[k+1]    = next_open[k];
+      next_current[k+1] = next_current[k];
+      next_units[k+1]   = next_units[k];
+      closes[k]         = 1'b0;
+      closed[k]         = next_current[k];
+      if (write[k] && write_ready) begin
+        if (!next_open[k]) begin
+          next_current[k+1].notice          = write_word[k].notice;
+          next_current[k+1].first           = !write_word[k].notice && write_word[k].first;
+          next_current[k+1].last            = 1'b0;
+          next_current[k+1].length          = 7'd1;
+          next_current[k+1].sequence_number = write_word[k].notice ? 16'd0 : write_word[k].sequence_number;
+          next_current[k+1].sent            = next_units[k];
+        end else begin
+          next_current[k+1].length = next_current[k].length + 7'd1;
+        end
+        next_current[k+1].last = !write_word[k].notice && write_word[k].last;
+        closes[k] = write_word[k].last
+                 || !write_word[k].notice && next_current[k+1].length == 7'd64
+                 || write_word[k].notice && next_current[k+1].length == 7'd8;
+        closed[k]       = next_current[k+1];
+        next_open[k+1]  = !closes[k];
+        if (closes[k] && !write_word[k].notice)
+          next_units[k+1] = next_units[k] + 9'(credit_units(next_current[k+1].length));
+      end
+    end
+  end
+
+  always_ff @(posedge write_clk)
+    if (write_hold) begin
+      word_pointer       <= '0;
+      descriptor_pointer <= '0;
+      descriptor_gray    <= '0;
+      open               <= 1'b0;
+      current            <= '0;
+      if (units_restart) units_written <= '0;
+    end else begin
+      word_pointer       <= word_pointer + (write_ready ? 11'(write[0]) + 11'(write[1]) : 11'd0);
+      descriptor_pointer <= descriptor_pointer + 6'(closes[0]) + 6'(closes[1]);
+      descriptor_gray    <= 6'(to_gray({5'd0, descriptor_pointer}));
+      open               <= next_open[2];
+      current            <= next_current[2];
+      units_written      <= next_units[2];
+    end
+
+  // word k of a cycle lands in bank (pointer + k) mod 2
+  logic [9:0] second_pointer;
+  logic [4:0] descriptor_second;
+
+  assign second_pointer    = word_pointer[9:0] + 10'(write[0]);
+  assign descriptor_second = descriptor_pointer[4:0] + 5'(closes[0]);
+
+  always_ff @(posedge write_clk)
+    if (write_ready) begin
+      if (write[0]) begin
+        if (word_pointer[0]) odd_bank[word_pointer[9:1]]  <= write_word[0].data;
+        else                 even_bank[word_pointer[9:1]] <= write_word[0].data;
+      end
+      if (write[1]) begin
+        if (second_pointer[0]) odd_bank[second_pointer[9:1]]  <= write_word[1].data;
+        else                   even_bank[second_pointer[9:1]] <= write_word[1].data;
+      end
+    end
+
+  always_ff @(posedge write_clk)
+    if (!write_hold) begin
+      if (closes[0]) begin
+        if (descriptor_pointer[0]) odd_descriptors[descriptor_pointer[4:1]]  <= closed[0];
+        else                       even_descriptors[descriptor_pointer[4:1]] <= closed[0];
+      end
+      if (closes[1]) begin
+        if (descriptor_second[0]) odd_descriptors[descriptor_second[4:1]]  <= closed[1];
+        else                      even_descriptors[descriptor_second[4:1]] <= closed[1];
+      end
+    end
+
+  // read side
+  logic [10:0] read_word_pointer;
+  logic [5:0]  read_descriptor_pointer;
+  logic [5:0]  write_descriptor_sync;
+  logic        odd_selected;
+  logic [63:0] even_word;
+  logic [63:0] odd_word;
+  descriptor_t head;
+  logic        load;
+
+  for (genvar i = 0; i < 6; i++) begin : descriptor_synchronizer
+    sync_bit bit_sync (
+      .clk (read_clk),
+      .rst (read_rst),
+      .in  (descriptor_gray[i]),
+      .out (write_descriptor_sync[i])
+    );
+  end
+
+  assign load = !read_hold && (!frame_valid || frame_take)
+             && read_descriptor_pointer != 6'(from_gray({5'd0, write_descriptor_sync}));
+
+  always_ff @(posedge read_clk)
+    if (read_hold) begin
+      read_word_pointer       <= '0;
+      read_descriptor_pointer <= '0;
+      read_word_gray          <= '0;
+      read_descriptor_gray    <= '0;
+      frame_valid             <= 1'b0;
+      head                    <= '0;
+      start_sent              <= units_written;
+    end else begin
+      if (word_read) read_word_pointer <= read_word_pointer + 11'd1;
+      read_word_gray <= to_gray(read_word_pointer);
+      if (load) begin
+        head                    <= read_descriptor_pointer[0] ? odd_descriptors[read_descriptor_pointer[4:1]]
+                                                              : even_descriptors[read_descriptor_pointer[4:1]];
+        read_descriptor_pointer <= read_descriptor_pointer + 6'd1;
+      end
+      read_descriptor_gray <= 6'(to_gray({5'd0, read_descriptor_pointer}));
+      frame_valid          <= load || frame_valid && !frame_take;
+    end
+
+  always_ff @(posedge read_clk)
+    if (word_read) begin
+      odd_selected <= read_word_pointer[0];
+      even_word    <= even_bank[read_word_pointer[9:1]];
+      odd_word     <= odd_bank[read_word_pointer[9:1]];
+    end
+
+  assign word_data      = odd_selected ? odd_word : even_word;
+  assign frame_notice   = head.notice;
+  assign frame_first    = head.first;
+  assign frame_last     = head.last;
+  assign frame_length   = head.length;
+  assign frame_sequence = head.sequence_number;
+  assign frame_sent     = head.sent;
+
+endmodule

@@ -1,0 +1,189 @@
+module lane_trainer #(
+  parameter int TAPS   = 128,
+  parameter int WINDOW = 128,
+  parameter int RUN    = 48,
+  parameter int SETTLE = 16
+) (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic [3:0] nibble,
+
+  output logic       delay_load_n,
+  output logic       delay_move,
+  output logic       align_word,
+  output logic       done,
+  output logic       failed
+);
+
+  localparam int TAP_WIDTH   = $clog2(TAPS + 1);
+  localparam int COUNT_WIDTH = $clog2(WINDOW + SETTLE + RUN + 1);
+
+  typedef enum logic [3:0] {
+    LOAD, SETTLE_SCAN, OBSERVE, STEP, CHOOSE, LOAD_CENTRE, STEP_CENTRE,
+    SETTLE_ALIGN, ALIGN, SLIP, DONE, FAIL
+  } state_t;
+
+  state_t                 state;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [COUNT_WIDTH-1:0] run;
+  logic [3:0]             previous;
+  logic                   stable;
+  logic [TAP_WIDTH-1:0]   tap;
+  logic [TAP_WIDTH-1:0]   good_start;
+  logic [TAP_WIDTH-1:0]   good_length;
+  logic [TAP_WIDTH-1:0]   best_start;
+  logic [TAP_WIDTH-1:0]   best_length;
+  logic [TAP_WIDTH-1:0]   target;
+  logic [2:0]             slips;
+
+  logic one_hot;
+  logic repeated;
+
+  assign one_hot  = $onehot(nibble);
+  assign repeated = one_hot && nibble == previous;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state        <= LOAD;
+      count        <= '0;
+      run          <= '0;
+      previous     <= '0;
+      stable       <= 1'b0;
+      tap          <= '0;
+      good_start   <= '0;
+      good_length  <= '0;
+      best_start   <= '0;
+      best_length  <= '0;
+      target       <= '0;
+      slips        <= '0;
+      delay_load_n <= 1'b0;
+      delay_move   <= 1'b0;
+      align_word   <= 1'b0;
+    end else begin
+      previous <= nibble;
+      case (state)
+
+        // eye scan from tap 0 upwards
+        LOAD: begin
+          delay_load_n <= 1'b0;
+          tap          <= '0;
+          good_length  <= '0;
+          best_length  <= '0;
+          count        <= count + 1'b1;
+          if (count == 3) begin
+            delay_load_n <= 1'b1;
+            count        <= '0;
+            state        <= SETTLE_SCAN;
+          end
+        end
+
+        SETTLE_SCAN: begin
+          count  <= count + 1'b1;
+          run    <= '0;
+          stable <= 1'b0;
+          if (count == COUNT_WIDTH'(SETTLE - 1)) begin
+            count <= '0;
+            state <= OBSERVE;
+          end
+        end
+
+        // a tap is good when it shows a long run of one training nibble
+        OBSERVE: begin
+          count <= count + 1'b1;
+          run   <= repeated ? run + 1'b1 : '0;
+          if (run == COUNT_WIDTH'(RUN)) stable <= 1'b1;
+          if (count == COUNT_WIDTH'(WINDOW - 1)) begin
+            count <= '0;
+            if (stable) begin
+              good_length <= good_length + 1'b1;
+              if (good_length == '0) good_start <= tap;
+              if (good_length + 1'b1 > best_length) begin
+                best_length <= good_length + 1'b1;
+                best_start  <= good_length == '0 ? tap : good_start;
+              end
+            end else begin
+              good_length <= '0;
+            end
+            state <= tap == TAP_WIDTH'(TAPS - 1) ? CHOOSE : STEP;
+          end
+        end
+
+        STEP: begin
+          count      <= count + 1'b1;
+          delay_move <= count < 2;
+          if (count == 3) begin
+            tap   <= tap + 1'b1;
+            count <= '0;
+            state <= SETTLE_SCAN;
+          end
+        end
+
+        // centre of the widest good window
+        CHOOSE: begin
+          target <= best_start + (best_length >> 1);
+          tap    <= '0;
+          state  <= best_length == '0 ? FAIL : LOAD_CENTRE;
+        end
+
+        LOAD_CENTRE: begin
+          delay_load_n <= 1'b0;
+          count        <= count + 1'b1;
+          if (count == 3) begin
+            delay_load_n <= 1'b1;
+            count        <= '0;
+            state        <= tap == target ? SETTLE_ALIGN : STEP_CENTRE;
+          end
+        end
+
+        STEP_CENTRE: begin
+          count      <= count + 1'b1;
+          delay_move <= count < 2;
+          if (count == 3) begin
+            tap   <= tap + 1'b1;
+            count <= '0;
+            state <= tap + 1'b1 == target ? SETTLE_ALIGN : STEP_CENTRE;
+          end
+        end
+
+        // word boundary: the training nibble must read 4'b0001
+        SETTLE_ALIGN: begin
+          count <= count + 1'b1;
+          run   <= '0;
+          if (count == COUNT_WIDTH'(SETTLE - 1)) begin
+            count <= '0;
+            state <= ALIGN;
+          end
+        end
+
+        ALIGN: begin
+          run <= repeated ? run + 1'b1 : '0;
+          if (run == 8) begin
+            if (nibble == 4'b0001) state <= DONE;
+            else if (slips == 3'd7) state <= FAIL;
+            else begin
+              slips <= slips + 1'b1;
+              count <= '0;
+              state <= SLIP;
+            end
+          end
+        end
+
+        SLIP: begin
+          count      <= count + 1'b1;
+          align_word <= count < 2;
+          if (count == 3) begin
+            count <= '0;
+            state <= SETTLE_ALIGN;
+          end
+        end
+
+        DONE: ;
+
+        default: ;
+      endcase
+    end
+
+  assign done   = state == DONE;
+  assign failed = state == FAIL;
+
+endmodule

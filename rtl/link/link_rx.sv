@@ -1,0 +1,398 @@
+module link_rx
+  import c2r_pkg::*;
+#(
+  parameter int TAPS   = 128,
+  parameter int WINDOW = 128
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // gearing
+  input  logic [63:0] raw_word,
+  output logic [15:0] delay_load_n,
+  output logic [15:0] delay_move,
+  output logic [15:0] align_word,
+
+  // ingress fifo write side
+  input  logic [10:0] fifo_space,
+  output logic        fifo_write,
+  output logic [63:0] fifo_data,
+  output logic [4:0]  fifo_tags,
+  output logic        fifo_commit,
+  output logic        fifo_rollback,
+  output logic        fifo_marker,
+  output logic [23:0] fifo_marker_data,
+
+  // far end, from the last good frame
+  output logic        far_update,
+  output logic [3:0]  far_epoch,
+  output logic [8:0]  far_grant,
+  output logic [8:0]  far_sent,
+  output logic        far_trained,
+  output logic [1:0]  far_format,
+
+  // status
+  output logic        aligned,
+  output logic        trained,
+  output logic        frame_good,
+  output logic        frame_bad,
+  output logic        frame_lost,
+  output logic        overflow,
+  output logic        lane_failed,
+  output logic        good_toggle
+);
+
+  // lane training
+  logic [15:0] lane_done;
+  logic [15:0] lane_failed_any;
+  logic        retrain;
+  logic        trainer_rst;
+
+  assign trainer_rst = rst || retrain;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : lanes
+    lane_trainer #(
+      .TAPS   (TAPS),
+      .WINDOW (WINDOW)
+    ) trainer (
+      .clk          (clk),
+      .rst          (trainer_rst),
+      .nibble       (raw_word[4*lane +: 4]),
+      .delay_load_n (delay_load_n[lane]),
+      .delay_move   (delay_move[lane]),
+      .align_word   (align_word[lane]),
+      .done         (lane_done[lane]),
+      .failed       (lane_failed_any[lane])
+    );
+  end
+
+  // deskew by the marker word
+  typedef enum logic [2:0] {TRAIN, WAIT_MARK, COLLECT, VERIFY, ALIGNED} align_state_t;
+
+  align_state_t align_state;
+  logic [3:0]   history [16][4];
+  logic [1:0]   delay [16];
+  logic [1:0]   offset [16];
+  logic [15:0]  arrived;
+  logic [1:0]   collect_count;
+  logic [1:0]   latest;
+  logic [8:0]   verify_count;
+  logic         mark_seen;
+  logic [3:0]   attempts;
+  logic [63:0]  deskewed;
+  logic [15:0]  mark_now;
+
+  always_comb
+    for (int lane = 0; lane < 16; lane++) begin
+      deskewed[4*lane +: 4] = history[lane][delay[lane]];
+      mark_now[lane]        = raw_word[4*lane +: 4] == 4'b0011;
+    end
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 16; lane++) begin
+      history[lane][0] <= raw_word[4*lane +: 4];
+      for (int age = 1; age < 4; age++) history[lane][age] <= history[lane][age-1];
+    end
+
+  always_ff @(posedge clk)
+    if (trainer_rst) begin
+      align_state   <= TRAIN;
+      arrived       <= '0;
+      collect_count <= '0;
+      latest        <= '0;
+      verify_count  <= '0;
+      retrain       <= 1'b0;
+      attempts      <= '0;
+      mark_seen     <= 1'b0;
+      for (int lane = 0; lane < 16; lane++) begin
+        delay[lane]  <= '0;
+        offset[lane] <= '0;
+      end
+    end else begin
+      case (align_state)
+        TRAIN: begin
+          if (|lane_failed_any) retrain <= 1'b1;
+          else if (&lane_done) align_state <= WAIT_MARK;
+        end
+
+        WAIT_MARK: begin
+          collect_count <= '0;
+          latest        <= '0;
+          arrived       <= mark_now;
+          for (int lane = 0; lane < 16; lane++) offset[lane] <= '0;
+          if (|mark_now) align_state <= COLLECT;
+        end
+
+        // markers of all lanes must arrive within three more words
+        COLLECT: begin
+          collect_count <= collect_count + 1'b1;
+          if (collect_count != 2'd3) begin
+            for (int lane = 0; lane < 16; lane++)
+              if (mark_now[lane] && !arrived[lane]) begin
+                arrived[lane] <= 1'b1;
+                offset[lane]  <= collect_count + 1'b1;
+                latest        <= collect_count + 1'b1;
+              end
+          end else begin
+            if (&arrived) begin
+              for (int lane = 0; lane < 16; lane++) delay[lane] <= latest - offset[lane];
+              verify_count <= '0;
+              mark_seen    <= 1'b0;
+              align_state  <= VERIFY;
+            end else begin
+              attempts    <= attempts + 1'b1;
+              retrain     <= attempts == 4'd7;
+              align_state <= WAIT_MARK;
+            end
+          end
+        end
+
+        // the next marker must come out whole within four words
+        VERIFY: begin
+          verify_count <= verify_count + 1'b1;
+          if (|mark_now && !mark_seen) begin
+            mark_seen    <= 1'b1;
+            verify_count <= '0;
+          end
+          if (deskewed == TRAIN_MARK) begin
+            attempts    <= '0;
+            align_state <= ALIGNED;
+          end else if (mark_seen && verify_count == 9'd4 || verify_count == '1) begin
+            attempts    <= attempts + 1'b1;
+            retrain     <= attempts == 4'd7;
+            align_state <= WAIT_MARK;
+          end
+        end
+
+        ALIGNED: ;
+
+        default: align_state <= TRAIN;
+      endcase
+    end
+
+  assign aligned = align_state == ALIGNED;
+
+  // header check one stage ahead of the frame state machine
+  logic [63:0] word;
+  logic        header_ok;
+  logic [7:0]  header_check;
+  logic        length_ok;
+
+  crc8_header header_crc (
+    .bits  (deskewed[63:8]),
+    .check (header_check)
+  );
+
+  always_comb
+    case (deskewed[59:58])
+      FRAME_IDLE:   length_ok = deskewed[53:47] == 7'd0;
+      FRAME_DATA:   length_ok = !deskewed[47] && deskewed[53:47] != 7'd0 && deskewed[53:47] <= 7'd64;
+      FRAME_NOTICE: length_ok = deskewed[53:47] != 7'd0 && deskewed[53:47] <= 7'd8;
+      default:      length_ok = deskewed[53:47] <= 7'd64;
+    endcase
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      word      <= '0;
+      header_ok <= 1'b0;
+    end else begin
+      word      <= deskewed;
+      header_ok <= aligned && deskewed[63:60] == FRAME_MAGIC && header_check == deskewed[7:0] && length_ok;
+    end
+
+  // header fields
+  logic [1:0]  h_kind;
+  logic        h_first;
+  logic [6:0]  h_length;
+  logic [8:0]  h_sent;
+  logic [15:0] h_sequence;
+
+  assign h_kind     = word[59:58];
+  assign h_first    = word[55];
+  assign h_length   = word[53:47];
+  assign h_sent     = word[33:25];
+  assign h_sequence = word[24:9];
+
+  // frame state
+  typedef enum logic [1:0] {HUNT, PAYLOAD, CHECK} frame_state_t;
+
+  frame_state_t frame_state;
+  logic [31:0]  crc;
+  logic [31:0]  crc_next;
+  logic [59:8]  header;
+  logic [6:0]   remaining;
+  logic [6:0]   index;
+  logic         keep;
+
+  logic         sent_known;
+  logic [3:0]   epoch_seen;
+  logic [8:0]   expected_sent;
+  logic         batch_open;
+  logic [15:0]  open_sequence;
+  logic         discarding;
+  logic [15:0]  discard_sequence;
+  logic         marker_pending;
+  logic [15:0]  marker_sequence;
+  logic [1:0]   bad_run;
+
+  crc32_word frame_crc (
+    .crc_in  (frame_state == HUNT ? 32'hFFFF_FFFF : crc),
+    .data    (word),
+    .crc_out (crc_next)
+  );
+
+  // decisions on a data header
+  logic starting;
+  logic lost;
+  logic refuse;
+  logic continuing;
+  logic close_open;
+  logic keep_new;
+  logic reported;
+  logic crc_good;
+
+  assign starting   = frame_state == HUNT && header_ok;
+  assign lost       = sent_known && word[46:43] == epoch_seen && h_sent != expected_sent;
+  assign refuse     = fifo_space < 11'(h_length) + 11'd4;
+  assign continuing = batch_open && !lost && !h_first && h_sequence == open_sequence;
+  assign close_open = batch_open && (h_kind != FRAME_DATA ? lost : !continuing || refuse);
+  assign keep_new   = h_kind == FRAME_DATA && (h_first || continuing) && !refuse;
+  assign reported   = close_open && h_sequence == open_sequence
+                   || discarding && h_sequence == discard_sequence;
+  assign crc_good   = word[31:0] == ~crc && word[63:32] == crc;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      frame_state      <= HUNT;
+      crc              <= '0;
+      header           <= '0;
+      remaining        <= '0;
+      index            <= '0;
+      keep             <= 1'b0;
+      sent_known       <= 1'b0;
+      epoch_seen       <= '0;
+      expected_sent    <= '0;
+      batch_open       <= 1'b0;
+      open_sequence    <= '0;
+      discarding       <= 1'b0;
+      discard_sequence <= '0;
+      marker_pending   <= 1'b0;
+      marker_sequence  <= '0;
+      bad_run          <= '0;
+      lane_failed      <= 1'b0;
+      trained          <= 1'b0;
+      good_toggle      <= 1'b0;
+    end else begin
+      case (frame_state)
+        HUNT:
+          if (starting) begin
+            header        <= word[59:8];
+            crc           <= crc_next;
+            remaining     <= h_length;
+            index         <= '0;
+            sent_known    <= 1'b1;
+            epoch_seen    <= word[46:43];
+            expected_sent <= h_sent + (h_kind == FRAME_DATA ? 9'(credit_units(h_length)) : 9'd0);
+            keep          <= keep_new;
+            frame_state   <= h_length == '0 ? CHECK : PAYLOAD;
+
+            if (close_open) batch_open <= 1'b0;
+            if (keep_new && h_first) begin
+              batch_open    <= 1'b1;
+              open_sequence <= h_sequence;
+              discarding    <= 1'b0;
+            end
+            if (h_kind == FRAME_DATA && !keep_new) begin
+              discarding       <= 1'b1;
+              discard_sequence <= h_sequence;
+              marker_pending   <= !reported;
+              marker_sequence  <= h_sequence;
+            end else if (h_kind != FRAME_DATA && close_open) begin
+              discarding       <= 1'b1;
+              discard_sequence <= open_sequence;
+            end
+          end
+
+        PAYLOAD: begin
+          crc            <= crc_next;
+          remaining      <= remaining - 1'b1;
+          index          <= index + 1'b1;
+          marker_pending <= 1'b0;
+          if (remaining == 7'd1) frame_state <= CHECK;
+        end
+
+        CHECK: begin
+          frame_state <= HUNT;
+          if (crc_good) begin
+            bad_run     <= '0;
+            trained     <= 1'b1;
+            good_toggle <= ~good_toggle;
+            if (keep && header[54]) batch_open <= 1'b0;
+          end else begin
+            if (bad_run != 2'd3) bad_run <= bad_run + 1'b1;
+            if (bad_run == 2'd2) lane_failed <= 1'b1;
+            if (keep) begin
+              batch_open       <= 1'b0;
+              discarding       <= 1'b1;
+              discard_sequence <= header[24:9];
+            end
+          end
+        end
+
+        default: frame_state <= HUNT;
+      endcase
+    end
+
+  // fifo operations
+  logic close_marker;
+  logic bad_marker;
+
+  assign close_marker = starting && close_open;
+  assign bad_marker   = frame_state == CHECK && keep && !crc_good;
+
+  always_comb begin
+    fifo_write       = frame_state == PAYLOAD && keep;
+    fifo_data        = word;
+    fifo_tags        = '0;
+    if (index[0]) begin
+      fifo_tags[3] = header[55] && index == 7'd1;
+      fifo_tags[2] = header[54] && remaining == 7'd1;
+      fifo_tags[1:0] = remaining == 7'd1 ? 2'(credit_units(header[53:47])) : 2'd0;
+    end
+    fifo_commit      = frame_state == CHECK && keep && crc_good;
+    fifo_rollback    = bad_marker;
+    fifo_marker      = close_marker || bad_marker || marker_pending && frame_state == PAYLOAD;
+    fifo_marker_data = {REASON_FRAME, close_marker ? open_sequence
+                                    : bad_marker   ? header[24:9]
+                                    : marker_sequence};
+  end
+
+  // far end fields and events
+  always_ff @(posedge clk)
+    if (rst) begin
+      far_update  <= 1'b0;
+      far_epoch   <= '0;
+      far_grant   <= '0;
+      far_sent    <= '0;
+      far_trained <= 1'b0;
+      far_format  <= '0;
+      frame_good  <= 1'b0;
+      frame_bad   <= 1'b0;
+      frame_lost  <= 1'b0;
+      overflow    <= 1'b0;
+    end else begin
+      far_update <= frame_state == CHECK && crc_good;
+      frame_good <= frame_state == CHECK && crc_good;
+      frame_bad  <= frame_state == CHECK && !crc_good;
+      frame_lost <= starting && lost;
+      overflow   <= starting && h_kind == FRAME_DATA && refuse;
+      if (frame_state == CHECK && crc_good) begin
+        far_epoch   <= header[46:43];
+        far_grant   <= header[42:34];
+        far_sent    <= header[33:25] + (header[59:58] == FRAME_DATA ? 9'(credit_units(header[53:47])) : 9'd0);
+        far_trained <= header[8];
+        far_format  <= header[57:56];
+      end
+    end
+
+endmodule

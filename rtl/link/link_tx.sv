@@ -1,0 +1,248 @@
+module link_tx
+  import c2r_pkg::*;
+#(
+  parameter logic [1:0] IMAGE_FORMAT  = 2'd1,
+  parameter int         IDLE_INTERVAL = 140
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // values from core_clk
+  input  logic [3:0]  epoch,
+  input  logic [8:0]  grant,
+  input  logic        rx_trained,
+  input  logic        far_trained,
+
+  // egress fifo read side
+  input  logic        fifo_hold,
+  input  logic [8:0]  start_sent,
+  input  logic        frame_valid,
+  input  logic        frame_notice,
+  input  logic        frame_first,
+  input  logic        frame_last,
+  input  logic [6:0]  frame_length,
+  input  logic [15:0] frame_sequence,
+  input  logic [8:0]  frame_sent,
+  output logic        frame_take,
+  output logic        word_read,
+  input  logic [63:0] word_data,
+
+  // gearing
+  output logic [63:0] tx_word,
+
+  // notice confirmation
+  input  logic        notice_busy,
+  output logic        notice_sent,
+  output logic [15:0] notice_sequence,
+
+  // status
+  output logic        sent_data_frame
+);
+
+  typedef enum logic [1:0] {GAP, BURST, PAYLOAD, CHECK} state_t;
+  typedef enum logic [1:0] {PLAN_IDLE, PLAN_DATA, PLAN_NOTICE, PLAN_BURST} plan_t;
+
+  state_t      state;
+  logic [6:0]  remaining;
+  logic [5:0]  burst_count;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic [8:0]  sent_count;
+  plan_t       sending;
+  logic [6:0]  plan_length_sent;
+  logic [7:0]  since_header;
+  logic [8:0]  grant_sent;
+  logic [3:0]  epoch_sent;
+  logic        trained_sent;
+  logic        last_was_burst;
+  logic        spoiled;
+  logic        must_train;
+  logic        untrained_seen;
+  logic [10:0] train_timer;
+
+  // the next frame is planned while the current one ends, so frames follow
+  // back to back and each header has its check ready a cycle ahead
+  logic        planned;
+  plan_t       plan;
+  logic [63:0] plan_header;
+  logic [6:0]  plan_length;
+  logic [8:0]  plan_sent_after;
+
+  // sent_count already includes every frame started, so a header planned
+  // during a data frame carries the count after it
+
+  logic        may_plan;
+  logic        fields_changed;
+  logic [55:0] header_bits;
+  logic [7:0]  header_check;
+  plan_t       choice;
+  logic        choose;
+
+  assign may_plan = !planned && (state == GAP || state == CHECK
+                                 || state == PAYLOAD && remaining <= 7'd2);
+  assign fields_changed = grant != grant_sent || epoch != epoch_sent || rx_trained != trained_sent;
+
+  always_comb begin
+    choose = 1'b1;
+    choice = PLAN_IDLE;
+    if (!far_trained || must_train) choice = last_was_burst ? PLAN_IDLE : PLAN_BURST;
+    else if (frame_valid && !fifo_hold && !(frame_notice && notice_busy))
+      choice = frame_notice ? PLAN_NOTICE : PLAN_DATA;
+    else if (since_header < 8'(IDLE_INTERVAL) && !fields_changed) choose = 1'b0;
+  end
+
+  always_comb begin
+    header_bits = '0;
+    header_bits[63-8 -: 4] = FRAME_MAGIC;
+    header_bits[57-8 -: 2] = IMAGE_FORMAT;
+    header_bits[46-8 -: 4] = epoch;
+    header_bits[42-8 -: 9] = grant;
+    header_bits[33-8 -: 9] = sent_count;
+    header_bits[8-8]       = rx_trained;
+    case (choice)
+      PLAN_DATA: begin
+        header_bits[59-8 -: 2] = FRAME_DATA;
+        header_bits[55-8]      = frame_first;
+        header_bits[54-8]      = frame_last;
+        header_bits[53-8 -: 7] = frame_length;
+        header_bits[33-8 -: 9] = frame_sent;
+        header_bits[24-8 -: 16] = frame_sequence;
+      end
+      PLAN_NOTICE: begin
+        header_bits[59-8 -: 2] = FRAME_NOTICE;
+        header_bits[53-8 -: 7] = frame_length;
+      end
+      default: header_bits[59-8 -: 2] = FRAME_IDLE;
+    endcase
+  end
+
+  crc8_header header_crc (
+    .bits  (header_bits),
+    .check (header_check)
+  );
+
+  assign frame_take = may_plan && choose && (choice == PLAN_DATA || choice == PLAN_NOTICE);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      planned         <= 1'b0;
+      plan            <= PLAN_IDLE;
+      plan_header     <= '0;
+      plan_length     <= '0;
+      plan_sent_after <= '0;
+    end else if (may_plan && choose) begin
+      planned         <= 1'b1;
+      plan            <= choice;
+      plan_header     <= {header_bits, header_check};
+      plan_length     <= choice == PLAN_DATA || choice == PLAN_NOTICE ? frame_length : 7'd0;
+      plan_sent_after <= choice == PLAN_DATA ? frame_sent + 9'(credit_units(frame_length)) : sent_count;
+    end else if (state == GAP && planned) begin
+      planned <= 1'b0;
+    end
+
+  // After a reset the far end has lost this link, but its headers may still
+  // say trained for a while. Bursts are sent until they say untrained, or for
+  // at most 10 us if they never do.
+  always_ff @(posedge clk)
+    if (rst) begin
+      must_train     <= 1'b1;
+      untrained_seen <= 1'b0;
+      train_timer    <= '0;
+    end else if (must_train) begin
+      train_timer <= train_timer + 1'b1;
+      if (!far_trained) untrained_seen <= 1'b1;
+      if (untrained_seen && far_trained || train_timer == 11'd1500) must_train <= 1'b0;
+    end
+
+  // sending
+  logic starting;
+
+  assign starting  = state == GAP && planned;
+  assign word_read = starting && plan != PLAN_BURST && plan_length != '0
+                  || state == PAYLOAD && remaining > 7'd1;
+
+  crc32_word frame_crc (
+    .crc_in  (state == GAP ? 32'hFFFF_FFFF : crc),
+    .data    (state == GAP ? plan_header : word_data),
+    .crc_out (crc_next)
+  );
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state             <= GAP;
+      tx_word           <= '0;
+      remaining         <= '0;
+      burst_count       <= '0;
+      crc               <= '0;
+      sent_count        <= '0;
+      sending           <= PLAN_IDLE;
+      plan_length_sent  <= '0;
+      since_header      <= '0;
+      grant_sent        <= '0;
+      epoch_sent        <= '0;
+      trained_sent      <= 1'b0;
+      last_was_burst    <= 1'b0;
+      spoiled           <= 1'b0;
+      notice_sent       <= 1'b0;
+      notice_sequence   <= '0;
+      sent_data_frame   <= 1'b0;
+    end else begin
+      notice_sent     <= 1'b0;
+      sent_data_frame <= 1'b0;
+      if (since_header != '1) since_header <= since_header + 1'b1;
+      if (fifo_hold) sent_count <= start_sent;
+      if (fifo_hold && state != GAP && state != BURST) spoiled <= 1'b1;
+
+      case (state)
+        GAP: begin
+          tx_word <= '0;
+          if (planned) begin
+            last_was_burst <= plan == PLAN_BURST;
+            if (plan == PLAN_BURST) begin
+              tx_word     <= TRAIN_WORD;
+              burst_count <= 6'd1;
+              state       <= BURST;
+            end else begin
+              tx_word      <= plan_header;
+              crc          <= crc_next;
+              sending      <= plan;
+              plan_length_sent <= plan_length;
+              spoiled      <= 1'b0;
+              if (!fifo_hold) sent_count <= plan_sent_after;
+              remaining    <= plan_length;
+              since_header <= '0;
+              grant_sent   <= plan_header[42:34];
+              epoch_sent   <= plan_header[46:43];
+              trained_sent <= plan_header[8];
+              state        <= plan_length == '0 ? CHECK : PAYLOAD;
+            end
+          end
+        end
+
+        BURST: begin
+          tx_word     <= burst_count == 6'd63 ? TRAIN_MARK : TRAIN_WORD;
+          burst_count <= burst_count + 1'b1;
+          if (burst_count == 6'd63) state <= GAP;
+        end
+
+        PAYLOAD: begin
+          tx_word   <= word_data;
+          if (sending == PLAN_NOTICE && remaining == plan_length_sent) notice_sequence <= word_data[63:48];
+          crc       <= crc_next;
+          remaining <= remaining - 1'b1;
+          if (remaining == 7'd1) state <= CHECK;
+        end
+
+        // a frame cut short by a flush ends with a failing check word
+        CHECK: begin
+          tx_word <= spoiled || fifo_hold ? {~crc, crc} : {crc, ~crc};
+          state   <= GAP;
+          if (sending == PLAN_NOTICE && !spoiled && !fifo_hold) notice_sent <= 1'b1;
+          if (sending == PLAN_DATA) sent_data_frame <= 1'b1;
+        end
+
+        default: state <= GAP;
+      endcase
+    end
+
+endmodule

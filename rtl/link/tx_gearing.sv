@@ -1,0 +1,160 @@
+// Lanes 0 to 6 sit in bank 2 and the clock and lanes 7 to 15 in bank 3. The
+// edge clock is made in bank 3 and bridged to bank 2.
+// unused primitive outputs are left open
+/* verilator lint_off PINCONNECTEMPTY */
+module tx_gearing (
+  input  logic        ref_clk,
+
+  // start-up sequence, in core_clk
+  input  logic        control_clk,
+  input  logic        control_rst,
+  input  logic        domain_rst,
+  output logic        ready,
+
+  // tx_sclk side
+  output logic        sclk,
+  input  logic [63:0] word,
+
+  output logic        tx_clk,
+  output logic [15:0] tx_data
+);
+
+  localparam logic [15:0] BANK2_LANES = 16'h007F;
+
+  logic pll_clk;
+  logic pll_lock;
+  logic bank3_eclk;
+  logic bank2_eclk;
+  logic pll_rst;
+  logic divider_rst;
+  logic gearing_rst;
+  logic stop;
+
+  // 25 MHz x 12, VCO 600 MHz
+  EHXPLLL #(
+    .CLKI_DIV     (1),
+    .CLKFB_DIV    (12),
+    .CLKOP_DIV    (2),
+    .CLKOP_CPHASE (1),
+    .CLKOP_ENABLE ("ENABLED"),
+    .FEEDBK_PATH  ("CLKOP")
+  ) pll (
+    .CLKI         (ref_clk),
+    .CLKFB        (pll_clk),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (pll_rst),
+    .ENCLKOP      (1'b1),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (pll_clk),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (pll_lock),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  ECLKSYNCB edge_sync (
+    .ECLKI (pll_clk),
+    .STOP  (stop),
+    .ECLKO (bank3_eclk)
+  );
+
+  ECLKBRIDGECS bridge (
+    .CLK0   (bank3_eclk),
+    .CLK1   (1'b0),
+    .SEL    (1'b0),
+    .ECSOUT (bank2_eclk)
+  );
+
+  CLKDIVF #(.DIV("2.0")) divider (
+    .CLKI    (bank3_eclk),
+    .RST     (divider_rst),
+    .ALIGNWD (1'b0),
+    .CDIVX   (sclk)
+  );
+
+  // lanes and the forwarded clock, sent edge aligned with the data
+  for (genvar lane = 0; lane < 16; lane++) begin : lanes
+    ODDRX2F serializer (
+      .SCLK (sclk),
+      .ECLK (BANK2_LANES[lane] ? bank2_eclk : bank3_eclk),
+      .RST  (gearing_rst),
+      .D0   (word[4*lane]),
+      .D1   (word[4*lane + 1]),
+      .D2   (word[4*lane + 2]),
+      .D3   (word[4*lane + 3]),
+      .Q    (tx_data[lane])
+    );
+  end
+
+  ODDRX2F clock_serializer (
+    .SCLK (sclk),
+    .ECLK (bank3_eclk),
+    .RST  (gearing_rst),
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .D2   (1'b1),
+    .D3   (1'b0),
+    .Q    (tx_clk)
+  );
+
+  // start-up as in the receiver, after the pll has locked
+  typedef enum logic [2:0] {RESET, LOCKING, STOPPING, DIVIDING, STARTING, READY} state_t;
+
+  state_t     state;
+  logic [4:0] count;
+  logic       lock_sync;
+
+  sync_bit lock_synchronizer (
+    .clk (control_clk),
+    .rst (control_rst),
+    .in  (pll_lock),
+    .out (lock_sync)
+  );
+
+  always_ff @(posedge control_clk)
+    if (control_rst) begin
+      state <= RESET;
+      count <= '0;
+    end else begin
+      count <= count + 1'b1;
+      case (state)
+        RESET:    if (count == '1) state <= LOCKING;
+        LOCKING:  if (lock_sync) begin
+                    state <= STOPPING;
+                    count <= '0;
+                  end
+        STOPPING: if (count == 5'd7) begin
+                    state <= DIVIDING;
+                    count <= '0;
+                  end
+        DIVIDING: if (count == 5'd7) begin
+                    state <= STARTING;
+                    count <= '0;
+                  end
+        STARTING: if (count == 5'd7) state <= READY;
+        READY:    if (!lock_sync) begin
+                    state <= RESET;
+                    count <= '0;
+                  end
+        default:  state <= RESET;
+      endcase
+    end
+
+  assign pll_rst     = state == RESET;
+  assign stop        = state == STOPPING || state == DIVIDING;
+  assign divider_rst = state == RESET || state == LOCKING || state == STOPPING;
+  assign gearing_rst = state != READY || domain_rst;
+  assign ready       = state == READY;
+
+endmodule
