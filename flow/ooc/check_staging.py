@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Fail unless the out-of-context staging run met its clock and mapped every
+staging half into EBR."""
+
+import re
+import sys
+
+TARGET_MHZ = 125.0
+BANKS = 16
+EBR = 64
+
+
+def fail(message):
+    print(f"check_staging: FAIL: {message}")
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: check_staging.py SYNTH_LOG PNR_LOG")
+    try:
+        synth = open(sys.argv[1]).read()
+        pnr = open(sys.argv[2]).read()
+    except OSError as error:
+        fail(str(error))
+
+    # every half of every bank in block RAM
+    halves = set(re.findall(r"mapping memory \S*bank\[(\d+)\]\.staging_bank\.(half[01]) via \$__PDPW16KD_", synth))
+    if len(halves) != 2 * BANKS:
+        fail(f"{len(halves)} of {2 * BANKS} staging halves mapped to PDPW16KD")
+
+    # final report after routing
+    frequencies = re.findall(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", pnr)
+    if not frequencies:
+        fail("no max frequency line in the nextpnr log")
+    clock, achieved, _, target = frequencies[-1]
+    if float(target) != TARGET_MHZ:
+        fail(f"clock {clock} constrained at {target} MHz, not {TARGET_MHZ}")
+    if float(achieved) < TARGET_MHZ:
+        fail(f"clock {clock} reaches {achieved} MHz, below {TARGET_MHZ}")
+
+    usage = dict(re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*\d+", pnr, re.M))
+    for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):
+        if cell not in usage:
+            fail(f"no {cell} line in the nextpnr utilisation report")
+    if int(usage["DP16KD"]) != EBR:
+        fail(f"{usage['DP16KD']} EBR used, expected {EBR}")
+    if "Routing complete" not in pnr:
+        fail("routing did not complete")
+
+    print(f"check_staging: PASS: {clock} {achieved} MHz, "
+          f"LUT {usage['TRELLIS_COMB']} FF {usage['TRELLIS_FF']} "
+          f"RAMW {usage.get('TRELLIS_RAMW', '0')} EBR {usage['DP16KD']}")
+
+
+if __name__ == "__main__":
+    main()
