@@ -35,6 +35,7 @@ module batch_control
   output logic [7:0]  job_reason,
   input  logic        job_take,
   input  logic        job_done,
+  input  logic [11:0] job_rows,
   input  logic        egress_read_idle,
   output logic        egress_hold,
 
@@ -43,7 +44,13 @@ module batch_control
   input  logic        tx_flush,
   output logic        tx_flush_ack,
   input  logic        tx_trained,
+  input  logic        egress_enable,
 
+  output logic        event_valid,
+  output logic [7:0]  event_kind,
+  output logic [7:0]  event_reason,
+  output logic [15:0] event_sequence,
+  output logic [11:0] event_rows,
   output logic        confirm_mismatch,
   output logic [1:0]  halves_free
 );
@@ -66,6 +73,7 @@ module batch_control
   logic [15:0]   record_sequence [RECORDS];
   logic          record_half [RECORDS];
   logic [7:0]    record_reason [RECORDS];
+  logic [11:0]   record_rows [RECORDS];
 
   // ring of records in grant order: confirmed below head, notice written below issue
   logic [INDEX_BITS:0] head;
@@ -134,7 +142,7 @@ module batch_control
     job_valid = 1'b0;
     job_drain = 1'b0;
     job_kind = NOTICE_END;
-    if (!rst && !egress_hold && !job_busy && issue != tail) begin
+    if (!rst && egress_enable && !egress_hold && !job_busy && issue != tail) begin
       case (record_state[issue_index])
         RECORD_SEALED: begin
           job_valid = 1'b1;
@@ -210,6 +218,7 @@ module batch_control
       if (job_done) begin
         job_busy <= 1'b0;
         issue <= issue + 1'b1;
+        record_rows[issue_index] <= job_rows;
         if (record_state[issue_index] == RECORD_DRAINING) record_state[issue_index] <= RECORD_ENDED;
       end
 
@@ -347,8 +356,18 @@ module batch_control
     end
   end
 
+  // one event a batch, when its last notice is confirmed
   always_ff @(posedge clk) begin
     confirm_mismatch <= !rst && notice_sent && !confirm;
+    event_valid <= !rst && confirm;
+    event_sequence <= record_sequence[head_index];
+    event_reason <= record_reason[head_index];
+    event_rows <= record_state[head_index] == RECORD_ENDED ? record_rows[head_index] : 12'd0;
+    case (record_state[head_index])
+      RECORD_DROPPED: event_kind <= NOTICE_DROP;
+      RECORD_ABORTED: event_kind <= NOTICE_ABORT;
+      default: event_kind <= NOTICE_END;
+    endcase
   end
 
   assign halves_free = {half_state[1] == HALF_FREE, half_state[0] == HALF_FREE};

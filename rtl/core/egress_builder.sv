@@ -23,6 +23,7 @@ module egress_builder
   input  logic [7:0]   job_reason,
   output logic         job_take,
   output logic         job_done,
+  output logic [11:0]  job_rows,
 
   input  logic         hold,
   input  logic         tx_flush,
@@ -35,6 +36,11 @@ module egress_builder
   output egress_word_t fifo_word [2],
   input  logic         fifo_almost_full,
 
+  output logic [1:0]   data_words_written,
+  output logic [1:0]   uncorrectable,
+  output logic [7:0]   uncorrectable_partition [2],
+  output logic [12:0]  uncorrectable_word [2],
+  output logic         uncorrectable_half,
   output logic         read_fault
 );
 
@@ -74,21 +80,45 @@ module egress_builder
 
   assign abort = tx_flush || hold;
 
-  // block tables
-  logic [255:0] occupied [2];
+  // block tables and occupancy, a 16-bit word for each group of 16 partitions
   block_entry_t table_memory [512];
   block_entry_t table_data;
   logic         table_read;
   logic [8:0]   table_address;
+  logic [15:0]  group_memory [32];
+  logic [15:0]  group_live [2];
+  logic [15:0]  group_nonzero [2];
+  logic [15:0]  group_old;
+  logic [15:0]  group_new;
+  logic [4:0]   group_write_address;
+  logic [4:0]   group_read_address;
+  logic [15:0]  group_read;
+
+  assign group_write_address = {table_half, table_partition[7:4]};
+  assign group_old = group_live[table_half][table_partition[7:4]] ? group_memory[group_write_address] : '0;
+  assign group_new = table_entry.rows != '0 ? group_old | (16'd1 << table_partition[3:0])
+                                            : group_old & ~(16'd1 << table_partition[3:0]);
+  assign group_read = group_memory[group_read_address];
+
+  always_ff @(posedge clk) begin
+    if (!rst && table_write && table_enable) group_memory[group_write_address] <= group_new;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      occupied[0] <= '0;
-      occupied[1] <= '0;
+      group_live[0] <= '0;
+      group_live[1] <= '0;
+      group_nonzero[0] <= '0;
+      group_nonzero[1] <= '0;
     end else begin
-      if (table_clear) occupied[table_clear_half] <= '0;
-      if (table_write && table_enable)
-        occupied[table_half][table_partition] <= table_entry.rows != '0;
+      if (table_clear) begin
+        group_live[table_clear_half] <= '0;
+        group_nonzero[table_clear_half] <= '0;
+      end
+      if (table_write && table_enable) begin
+        group_live[table_half][table_partition[7:4]] <= 1'b1;
+        group_nonzero[table_half][table_partition[7:4]] <= group_new != '0;
+      end
     end
   end
 
@@ -118,7 +148,6 @@ module egress_builder
   logic        walk_emit;
   logic        walk_last;
   logic [15:0] group_rest;
-  logic [15:0] group_any;
   logic        read_pending;
   logic [7:0]  pending_partition;
   logic        pending_last;
@@ -131,16 +160,13 @@ module egress_builder
   logic        block_pop;
   block_t      next_block;
 
-  always_comb begin
-    for (int g = 0; g < 16; g++) group_any[g] = |occupied[job_half][16*g +: 16];
-  end
-
   assign group_rest = group_bits & (group_bits - 16'd1);
   assign walk_emit = walk_active && group_bits != '0 &&
                      32'(block_count) + 32'(read_pending) < BLOCK_SLOTS;
   assign walk_last = group_rest == '0 && group_pending == '0;
   assign table_read = walk_emit;
   assign table_address = {active_half, group_index, lowest_of(group_bits)};
+  assign group_read_address = {active_half, lowest_of(group_pending)};
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -156,7 +182,7 @@ module egress_builder
 
       if (job_take && job_drain) begin
         walk_active <= 1'b1;
-        group_pending <= group_any;
+        group_pending <= group_nonzero[job_half];
         group_bits <= '0;
       end else if (walk_active && (group_bits == '0 || walk_emit)) begin
         if (group_rest == '0) begin
@@ -165,7 +191,7 @@ module egress_builder
             group_bits <= '0;
           end else begin
             group_index <= lowest_of(group_pending);
-            group_bits <= occupied[active_half][16*lowest_of(group_pending) +: 16];
+            group_bits <= group_read;
             group_pending[lowest_of(group_pending)] <= 1'b0;
           end
         end else begin
@@ -237,6 +263,7 @@ module egress_builder
     slot.last = last && word + 14'd1 == word_end;
     slot.partition = partition;
     slot.bank = bank_of(word[12:0]);
+    slot.data[12:0] = word[12:0];
     return slot;
   endfunction
 
@@ -321,6 +348,7 @@ module egress_builder
         active_kind <= job_kind;
         active_reason <= job_reason;
         blocks_sent <= '0;
+        job_rows <= '0;
         batch_first <= 1'b1;
         notice_index <= '0;
         phase <= job_drain ? PHASE_BLOCKS : PHASE_NOTICE;
@@ -330,6 +358,8 @@ module egress_builder
         if (issue_slot[0].valid && issue_slot[0].read == 1'b0) batch_first <= 1'b0;
         blocks_sent <= blocks_sent + 9'(issue_slot[0].valid && !issue_slot[0].read)
                                    + 9'(issue_slot[1].valid && !issue_slot[1].read);
+        job_rows <= job_rows + (issue_slot[0].valid && !issue_slot[0].read ? issue_slot[0].data[19:8] : 12'd0)
+                             + (issue_slot[1].valid && !issue_slot[1].read ? issue_slot[1].data[19:8] : 12'd0);
 
         if (!block_valid) begin
           if (block_pop) begin
@@ -368,26 +398,27 @@ module egress_builder
   end
 
   // staging reads
+  // the reads of a cycle are words w and w+1 of one even pair, so they share bank word w[12:4]
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_read[b].valid <= 1'b0;
+      bank_read[b].valid <= !rst && (issue_slot[0].read && issue_slot[0].bank == 4'(b) ||
+                                     issue_slot[1].read && issue_slot[1].bank == 4'(b));
       bank_read[b].half <= active_half;
-      bank_read[b].word <= issue_word[0][12:4];
-      for (int s = 1; s >= 0; s--)
-        if (!rst && issue_slot[s].read && issue_slot[s].bank == 4'(b)) begin
-          bank_read[b].valid <= 1'b1;
-          bank_read[b].word <= issue_word[s][12:4];
-        end
+      bank_read[b].word <= issue_slot[0].read ? issue_word[0][12:4] : issue_word[1][12:4];
     end
   end
 
   // read pipeline
   slot_t       stage_slot [STAGES][2];
   logic [15:0] stage_sequence [STAGES];
+  logic        stage_read_half [STAGES];
+  logic        stage_half;
   logic [1:0]  stage_reads [STAGES];
   logic [63:0] return_data [2];
   logic [1:0]  return_bad;
   logic [1:0]  return_lost;
+  logic [2:0]  return_pair;
+  bank_data_t  pair_data [2];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < STAGES; k++) begin
@@ -397,9 +428,11 @@ module egress_builder
       end else if (k == 0) begin
         stage_slot[0] <= issue_slot;
         stage_sequence[0] <= active_sequence;
+        stage_read_half[0] <= active_half;
       end else begin
         stage_slot[k] <= stage_slot[k-1];
         stage_sequence[k] <= stage_sequence[k-1];
+        stage_read_half[k] <= stage_read_half[k-1];
       end
       // reads already at the banks still complete after an abort
       if (rst) stage_reads[k] <= '0;
@@ -408,11 +441,19 @@ module egress_builder
     end
 
     for (int s = 0; s < 2; s++) begin
-      return_data[s] <= bank_data[stage_slot[READ_LATENCY][s].bank].data;
-      return_bad[s] <= bank_data[stage_slot[READ_LATENCY][s].bank].uncorrectable;
-      return_lost[s] <= !bank_data[stage_slot[READ_LATENCY][s].bank].valid;
+      return_data[s] <= pair_data[stage_slot[READ_LATENCY][s].bank[0]].data;
+      return_bad[s] <= pair_data[stage_slot[READ_LATENCY][s].bank[0]].uncorrectable;
+      return_lost[s] <= !pair_data[stage_slot[READ_LATENCY][s].bank[0]].valid;
     end
   end
+
+  // both reads of a cycle fall in banks 2k and 2k+1
+  assign return_pair = stage_slot[READ_LATENCY][0].read ? stage_slot[READ_LATENCY][0].bank[3:1]
+                                                        : stage_slot[READ_LATENCY][1].bank[3:1];
+  assign pair_data[0] = bank_data[{return_pair, 1'b0}];
+  assign pair_data[1] = bank_data[{return_pair, 1'b1}];
+
+  assign stage_half = stage_read_half[STAGES-1];
 
   always_comb begin
     read_idle = issue_slot[0].read == 1'b0 && issue_slot[1].read == 1'b0;
@@ -425,6 +466,12 @@ module egress_builder
   egress_word_t push_word [2];
   logic [63:0]  push_data [2];
   logic [1:0]   push_count;
+  logic         bad_set;
+  logic [7:0]   bad_partition;
+
+  assign bad_set = out_slot[0].valid && out_slot[0].read && (return_bad[0] || return_lost[0]) ||
+                   out_slot[1].valid && out_slot[1].read && (return_bad[1] || return_lost[1]);
+  assign bad_partition = out_slot[0].read ? out_slot[0].partition : out_slot[1].partition;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -440,14 +487,19 @@ module egress_builder
 
   always_ff @(posedge clk) begin
     read_fault <= 1'b0;
+    uncorrectable_half <= stage_half;
+    for (int s = 0; s < 2; s++) begin
+      uncorrectable[s] <= !rst && !abort && out_slot[s].valid && out_slot[s].read && return_bad[s];
+      uncorrectable_partition[s] <= out_slot[s].partition;
+      uncorrectable_word[s] <= out_slot[s].data[12:0];
+    end
     if (rst || abort) begin
       bad <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (out_slot[s].valid && out_slot[s].read && (return_bad[s] || return_lost[s]))
-          bad[out_slot[s].partition] <= 1'b1;
+      // reads of one cycle always belong to one block
+      if (bad_set) bad[bad_partition] <= 1'b1;
+      for (int s = 0; s < 2; s++)
         if (out_slot[s].valid && out_slot[s].read && return_lost[s]) read_fault <= 1'b1;
-      end
       // a notice never shares a cycle with reads, so the clear loses no error
       if (out_slot[0].valid && out_slot[0].bitmap == 3'd4 || out_slot[1].valid && out_slot[1].bitmap == 3'd4)
         bad <= '0;
@@ -517,6 +569,7 @@ module egress_builder
   end
 
   assign fifo_write = out_valid & {2{!fifo_almost_full && !abort}};
+  assign data_words_written = 2'(fifo_write[0] && !fifo_word[0].notice) + 2'(fifo_write[1] && !fifo_word[1].notice);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -525,6 +578,9 @@ module egress_builder
         else $error("egress_builder: two reads of one bank in a cycle");
       assert (!(issue_slot[1].valid && !issue_slot[0].valid))
         else $error("egress_builder: second slot without first");
+      assert (!(issue_slot[0].read && issue_slot[1].read &&
+                (issue_word[0][0] || issue_word[1] != issue_word[0] + 13'd1)))
+        else $error("egress_builder: reads of a cycle are not one even pair");
     end
   end
 `endif
