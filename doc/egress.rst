@@ -1,0 +1,410 @@
+Egress
+======
+
+Batch control and the egress builder run in core_clk between the staging
+banks and the egress FIFO. Batch control owns the two staging halves and keeps
+a record of every batch until the transmitter confirms that the batch's last
+notice was sent. The egress builder holds the block tables, walks a sealed
+half partition by partition, reads its words two at a time and writes block
+headers, block words and notices into the egress FIFO. Formats are those of
+the specification's "Egress stream" section.
+
+Staging halves
+--------------
+
+Each half moves through these states. A half is granted only when it is free,
+which means it is all zero with valid check bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - free
+     - a sweep ends, or the end notice of its batch is confirmed sent
+     - the parser's ``batch_begin`` is granted
+   * - filling
+     - granted
+     - the batch is sealed, dropped, or its bases report oversize
+   * - sealed
+     - ``batch_end`` has been seen, ``bases_valid`` has risen since the grant,
+       and ``crossbar_idle`` has been high for 4 cycles after the last of
+       these
+     - the egress takes it
+   * - draining
+     - the egress takes it
+     - the egress has issued the end notice
+   * - held
+     - end notice issued
+     - the notice is confirmed sent (free), or a FIFO flush (aborted)
+   * - dropped
+     - the filling batch is dropped
+     - ``crossbar_idle`` has been high for 4 cycles and no sweep is running
+   * - aborted
+     - a FIFO flush finds the half draining or held
+     - the builder has no read in flight and no sweep is running
+   * - sweeping
+     - reset, or ``sweep_start`` for a dropped or aborted half
+     - ``sweep_busy`` is low, at least 3 cycles after the start
+
+After reset both halves wait for the banks' own sweep of both halves, so no
+``sweep_start`` is sent for it. A drained half is all zero because every word
+the egress reads is cleared, so it needs no sweep. Sweeps run one at a time.
+
+The seal waits for four idle cycles after ``batch_end`` because a chunk taken
+in the same cycle as ``batch_end`` does not yet show in ``crossbar_idle``.
+Note that ``crossbar_idle`` covers both halves, so writes of the next batch
+can delay a seal. The next batch writes nothing to staging before its bases
+are known, which is at least nine cycles after its grant (its 8-word header
+and one word of its first section).
+
+Batch records
+-------------
+
+Batch control keeps eight records in a ring, in the order the batches were
+granted or dropped. A batch that the parser drops before asking for a half
+still gets a record. The grant and a lone drop both wait while the ring is
+full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - state
+     - 3
+     - filling, sealed, draining, ended, dropped, aborted
+   * - sequence
+     - 16
+     - batch sequence number, from the grant or the drop
+   * - half
+     - 1
+     - staging half of a granted batch
+   * - reason
+     - 8
+     - drop or abort reason
+   * - rows
+     - 12
+     - rows sent, for the ended-batch counter
+
+Three pointers divide the ring. Records behind the head are confirmed and
+free. Records from the head to the issue pointer have their last notice in
+the FIFO and wait for the transmitter's ``notice_sent``. The record at the
+issue pointer is the next job of the egress builder, and the tail is where the
+next record goes. The egress takes jobs strictly in ring order, so a drop
+notice never overtakes the blocks or end notice of an earlier batch.
+
+A confirmation pops the head only when its sequence equals the head's. Any
+other confirmation is ignored and raises ``confirm_mismatch`` for a cycle.
+Each pop emits one event (end, drop or abort, with reason, sequence and rows)
+for the counters and the error log, so every batch is counted once even when
+its notice is sent twice.
+
+A batch whose bases report oversize is dropped here with reason 6. A later
+``batch_drop`` from the parser with reason 6 and the same sequence is taken
+and ignored, so the batch gets one notice.
+
+Block walk
+----------
+
+The cursor engine writes one ``block_entry_t`` per partition into the block
+table of the filling half (512 entries of 42 bits in two EBR). Each write also
+sets or clears the partition's bit in a 16-bit occupancy word for its group of
+16 partitions, held in LUT RAM, and a flag per group records whether the group
+has any partition with rows. The grant clears the flags of the granted half,
+so stale entries from an earlier batch are never read.
+
+The walk loads the 16 group flags, then takes the lowest group that remains
+and walks its occupancy word lowest bit first, one partition a cycle. The
+next group is loaded in the cycle that the current group's last partition is
+taken, so the walk runs at one block a cycle for any spread of partitions.
+Each partition found reads its table entry, and up to four entries wait in a
+block queue ahead of the read stage. The last partition found is marked, so
+the batch's last block word carries ``last``.
+
+Read pipeline
+-------------
+
+Each cycle the issue stage emits up to two slots. A slot is a block header, a
+staging read or a notice word. Two reads in one cycle are always words w and
+w+1 of one block with w even, which lie in banks 2k and 2k+1 at one bank word.
+A header shares its cycle with the block's first word, and a block's last word
+shares its cycle with the next block's header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after issue
+     - Step
+   * - 1
+     - ``bank_read`` registered at the banks
+   * - 6
+     - ``bank_data`` from the bank pair selected, registered
+   * - 7
+     - word formed, uncorrectable flag recorded, pushed into the output queue
+   * - 8
+     - output register, written into the egress FIFO when ``fifo_almost_full``
+       is low
+
+The bank latency is the parameter ``READ_LATENCY`` (5, from the staging
+memory's latency table). Slots are issued only while the words in flight, in
+the output queue (16 words) and in the output register leave room for two
+more, so the FIFO never overflows whatever the pipeline holds.
+
+An uncorrectable word marks its partition in a 256-bit bad-block bitmap, and a
+word returned without ``valid`` is treated the same way and raises
+``read_fault``. The bitmap is cleared after the end notice's last word has
+passed the output stage. No notice slot shares a cycle with a read, so an
+error found in the batch's last read is already in the bitmap when the notice
+words are formed.
+
+Rate
+~~~~
+
+The egress must carry 1.1 GB/s, 1.47 words per core cycle, and the FIFO is
+drained at most at the payload rate of 1.164 GB/s, 1.55 words per core
+cycle. The builder issues two words a cycle within a block. A block loses at
+most one cycle, when it starts on an even word and has three or more words,
+because its second word is odd and has no partner. A batch of 8-word blocks at
+even starts therefore runs at 9 words in 6 cycles, 1.5 words a cycle, above
+the required 1.47. Each batch also spends about 14 cycles between its take
+and its first header and 3 cycles on its end notice.
+
+Latency
+~~~~~~~
+
+A sealed half is taken in the cycle after its seal when the egress is idle.
+In the smoke run the first header reached the FIFO at most 24 cycles
+(0.26 us) after the take, including cycles when the FIFO was still full of
+the previous batch.
+
+Notices
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Notice
+     - Words
+     - Written when
+   * - end
+     - 5
+     - after the batch's last block word, with the blocks sent and the
+       bad-block bitmap
+   * - drop
+     - 1
+     - at the drop record's turn in the ring
+   * - abort
+     - 1
+     - at the aborted record's turn after a FIFO flush
+
+Every notice's first word has ``first`` set and its last word ``last``. All
+jobs wait while ``egress_enable`` is low, so the egress stops after the
+current notice.
+
+FIFO flush
+----------
+
+A tx reset flushes the egress FIFO. While ``tx_flush`` is high the builder
+drops its job, its walk, its queues and its bitmap at once and writes nothing
+more. Batch control raises ``egress_hold`` and waits until no read is in
+flight, then in one cycle:
+
+#. turns every draining or ended record into an aborted one with reason 9,
+#. marks the halves of those records aborted, for a sweep,
+#. moves the issue pointer back to the head, and
+#. raises ``tx_flush_ack`` until ``tx_flush`` falls.
+
+Dropped and aborted records keep their state, so their notices are written
+again. Sealed and filling records are not touched and follow in order.
+``egress_hold`` falls once ``tx_trained`` has been seen low after the flush
+began and is high again, so nothing reaches the FIFO until the link has
+trained. The host ignores an abort, or a repeated drop, for a sequence whose
+end or drop notice it has already received, which covers a notice that was
+sent but whose confirmation was lost in the reset.
+
+A core reset clears every record, as the specification's reset table states.
+
+Ports
+-----
+
+The ports are in core_clk, and ``rst`` is the core domain's synchronous reset.
+No handshake completes while ``rst`` is high.
+
+.. list-table:: batch_control
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``batch_begin``, ``batch_begin_sequence``
+     - in
+     - 1, 16
+     - request for a half, held until granted
+   * - ``batch_grant``, ``batch_half``
+     - out
+     - 1, 1
+     - grant in the cycle the request is taken, and the half granted
+   * - ``batch_end``
+     - in
+     - 1
+     - pulse, every chunk of the filling batch is issued
+   * - ``batch_drop``, ``batch_drop_sequence``, ``batch_drop_reason``
+     - in
+     - 1, 16, 8
+     - drop the filling batch, or record a batch that never got a half
+   * - ``batch_drop_ready``
+     - out
+     - 1
+     - a drop is taken in a cycle where both are high
+   * - ``bases_valid``, ``oversize``
+     - in
+     - 1, 1
+     - from the cursor engine, ``bases_valid`` rising once per batch after
+       its grant
+   * - ``crossbar_idle``
+     - in
+     - 1
+     - no staging write pending
+   * - ``sweep_start``, ``sweep_half``
+     - out
+     - 1, 1
+     - one-cycle sweep request to every bank
+   * - ``sweep_busy``
+     - in
+     - 1
+     - OR of the banks' ``sweep_busy``
+   * - ``filling``, ``filling_half``
+     - out
+     - 1, 1
+     - enables the block table writes
+   * - ``job_valid``, ``job_drain``, ``job_half``, ``job_sequence``,
+       ``job_kind``, ``job_reason``
+     - out
+     - 1, 1, 1, 16, 8, 8
+     - the record at the issue pointer, as a drain or a notice
+   * - ``job_take``, ``job_done``, ``job_rows``
+     - in
+     - 1, 1, 12
+     - from the builder
+   * - ``egress_read_idle``
+     - in
+     - 1
+     - no staging read in flight
+   * - ``egress_hold``
+     - out
+     - 1
+     - stops the builder during a flush and until the link has trained
+   * - ``notice_sent``, ``notice_sent_sequence``
+     - in
+     - 1, 16
+     - pulse, a notice frame left the transmitter
+   * - ``tx_flush``, ``tx_flush_ack``
+     - in, out
+     - 1, 1
+     - the egress FIFO's write side is flushing, and its acknowledge
+   * - ``tx_trained``
+     - in
+     - 1
+     - the host reports its receiver trained
+   * - ``egress_enable``
+     - in
+     - 1
+     - CONTROL bit 9
+   * - ``event_valid``, ``event_kind``, ``event_reason``,
+       ``event_sequence``, ``event_rows``
+     - out
+     - 1, 8, 8, 16, 12
+     - one event per batch, at its confirmation
+   * - ``confirm_mismatch``, ``halves_free``
+     - out
+     - 1, 2
+     - status
+
+.. list-table:: egress_builder
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``table_write``, ``table_partition``, ``table_entry``
+     - in
+     - 1, 8, 42
+     - block table write from the cursor engine
+   * - ``table_enable``, ``table_half``
+     - in
+     - 1, 1
+     - ``filling`` and ``filling_half`` from batch control
+   * - ``table_clear``, ``table_clear_half``
+     - in
+     - 1, 1
+     - ``batch_grant`` and ``batch_half``
+   * - job ports, ``hold``, ``tx_flush``, ``read_idle``
+     - 
+     - 
+     - as for batch control
+   * - ``bank_read``
+     - out
+     - 16 x ``bank_read_t``
+     - at most two valid, in banks 2k and 2k+1, at one bank word
+   * - ``bank_data``
+     - in
+     - 16 x ``bank_data_t``
+     - ``READ_LATENCY`` cycles after the read
+   * - ``fifo_write``, ``fifo_word``
+     - out
+     - 2, 2 x ``egress_word_t``
+     - ``2'b01`` or ``2'b11``, word 0 first
+   * - ``fifo_almost_full``
+     - in
+     - 1
+     - fewer than two entries free
+   * - ``data_words_written``
+     - out
+     - 2
+     - block headers and block words written this cycle
+   * - ``uncorrectable``, ``uncorrectable_partition``,
+       ``uncorrectable_word``, ``uncorrectable_half``
+     - out
+     - 2, 2 x 8, 2 x 13, 1
+     - log event 6 with its partition and word address
+   * - ``read_fault``
+     - out
+     - 1
+     - a read came back without ``valid``
+
+Resources
+---------
+
+Each module was synthesized alone with ``synth_ecp5`` (Yosys 0.69). Neither
+was placed or routed, so its timing at 93.75 MHz is not yet checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - LUT4
+     - LUT RAM (DPR16X4)
+     - Flip-flops
+     - Carry cells
+     - EBR
+   * - ``egress_builder``
+     - 2,973
+     - 71
+     - 2,133
+     - 64
+     - 2
+   * - ``batch_control``
+     - 526
+     - 15
+     - 202
+     - 0
+     - 0
+
+The builder's longest paths are expected in the partition walk (a 16-bit
+lowest-bit search feeding the group load) and in the bank-pair select of the
+returned data, which comes from banks spread over two EBR rows.
