@@ -75,7 +75,7 @@ module batch_control
   logic [7:0]    record_reason [RECORDS];
   logic [11:0]   record_rows [RECORDS];
 
-  // ring of records in grant order: confirmed below head, notice written below issue
+  // record ring in grant order
   logic [INDEX_BITS:0] head;
   logic [INDEX_BITS:0] issue;
   logic [INDEX_BITS:0] tail;

@@ -397,7 +397,6 @@ module egress_builder
     end
   end
 
-  // staging reads
   // the reads of a cycle are words w and w+1 of one even pair, so they share bank word w[12:4]
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
