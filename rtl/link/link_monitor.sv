@@ -13,6 +13,7 @@ module link_monitor #(
   input  logic rx_trained,
 
   output logic rx_reset,
+  output logic gearing_restart,
   output logic clock_active,
   output logic trained,
   output logic link_up,
@@ -107,7 +108,8 @@ module link_monitor #(
       endcase
     end
 
-  assign rx_reset = state == HELD;
+  assign rx_reset        = state == HELD;
+  assign gearing_restart = failure_clock;
   assign link_up  = state == UP;
 
 endmodule

@@ -7,6 +7,7 @@ module rx_gearing (
   // start-up sequence, in core_clk
   input  logic        control_clk,
   input  logic        control_rst,
+  input  logic        restart,
   input  logic        domain_rst,
   output logic        ready,
 
@@ -110,7 +111,7 @@ module rx_gearing (
   );
 
   always_ff @(posedge control_clk)
-    if (control_rst) begin
+    if (control_rst || restart) begin
       state <= RESET;
       count <= '0;
     end else begin

@@ -28,7 +28,35 @@ module DELAYF (
       else if (DIRECTION && tap > 0) tap = tap - 1;
     end
 
-  always @(A) Z <= #(tap * TAP_PS) A;
+  // Each edge is queued with its due time and delivered by one process, so
+  // pulses shorter than the delay survive in every simulator.
+  time    due [0:63];
+  reg     level [0:63];
+  integer head;
+  integer tail;
+  event   queued;
+
+  initial begin
+    head = 0;
+    tail = 0;
+  end
+
+  always @(A) begin
+    due[tail] = $time + tap * TAP_PS;
+    if (head != tail && due[tail] < due[(tail + 63) % 64]) due[tail] = due[(tail + 63) % 64];
+    level[tail] = A;
+    tail = (tail + 1) % 64;
+    -> queued;
+  end
+
+  always begin
+    if (head == tail) @(queued);
+    else begin
+      if (due[head] > $time) #(due[head] - $time);
+      Z = level[head];
+      head = (head + 1) % 64;
+    end
+  end
 
   assign CFLAG = (!DIRECTION && tap == 127) || (DIRECTION && tap == 0);
 

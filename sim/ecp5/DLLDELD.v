@@ -33,7 +33,35 @@ module DLLDELD (
   always @(posedge MOVE)
     if (LOADN) offset = DIRECTION ? offset - 1 : offset + 1;
 
-  always @(A) Z <= #((DDRDEL ? period / 4 : 0) + (offset > 0 ? offset * TAP_PS : 0)) A;
+  // Each edge is queued with its due time and delivered by one process, so
+  // pulses shorter than the delay survive in every simulator.
+  time    due [0:63];
+  reg     level [0:63];
+  integer head;
+  integer tail;
+  event   queued;
+
+  initial begin
+    head = 0;
+    tail = 0;
+  end
+
+  always @(A) begin
+    due[tail] = $time + (DDRDEL ? period / 4 : 0) + (offset > 0 ? offset * TAP_PS : 0);
+    if (head != tail && due[tail] < due[(tail + 63) % 64]) due[tail] = due[(tail + 63) % 64];
+    level[tail] = A;
+    tail = (tail + 1) % 64;
+    -> queued;
+  end
+
+  always begin
+    if (head == tail) @(queued);
+    else begin
+      if (due[head] > $time) #(due[head] - $time);
+      Z = level[head];
+      head = (head + 1) % 64;
+    end
+  end
 
   assign CFLAG = 1'b0;
 
