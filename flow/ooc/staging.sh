@@ -7,18 +7,15 @@ seed=1
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-# the package names a field 'sequence', a reserved word for every parser
-sed -E 's/\bsequence\b/sequence_number/g' rtl/c2r_pkg.sv > "$out/c2r_pkg.sv"
-
 yosys -q -l "$out/synth.log" -p "
-  read_slang -D SYNTHESIS $out/c2r_pkg.sv rtl/lib/secded_pkg.sv rtl/core/crossbar.sv
+  read_slang -D SYNTHESIS rtl/c2r_pkg.sv rtl/lib/secded_pkg.sv rtl/core/crossbar.sv
     rtl/core/staging_bank.sv rtl/core/staging_memory.sv --top staging_memory;
   synth_ecp5 -nowidelut -top staging_memory -json $out/staging_memory.json;
   tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
   --seed "$seed" --freq 125 --json "$out/staging_memory.json" \
-  --pre-place flow/floorplan/staging_banks.py \
+  --pre-pack flow/floorplan/staging_banks.py \
   --report "$out/report.json" --log "$out/pnr.log" --quiet
 
 python3 flow/ooc/check_staging.py "$out/synth.log" "$out/pnr.log"
