@@ -1,0 +1,60 @@
+# nextpnr pre-place script of the whole design, run from the repository root
+import re
+
+# logic regions, x0, y0, x1, y1 on the 127 x 96 grid of the LFE5U-85F
+REGIONS = {
+    "metadata": (2, 9, 124, 42),
+    "scatter": (8, 47, 118, 69),
+    "ingress": (1, 40, 24, 94),
+    "egress": (102, 12, 125, 94),
+    "registers": (56, 1, 120, 8),
+}
+
+GROUPS = [
+    ("scatter", r"^core\.front\.(lanes\[\d\]\.scatter|chunker)\.|^core\.staging\.crossbar\."),
+    ("metadata", r"^core\.front\.|^core\.cursors\."),
+    ("ingress", r"^(rx_gear|receiver|ingress|monitor)\."),
+    ("egress", r"^(egress|transmitter|tx_gear|grant_crossing|notice_crossing)\."),
+    ("registers", r"^(registers|status|lane_tracker)\."),
+]
+
+LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE"}
+
+
+class StagingView:
+    """ctx with every block RAM outside the staging banks hidden, so that the
+    staging area's own floorplan script places its banks unchanged"""
+
+    def __init__(self, context):
+        self._context = context
+
+    def __getattr__(self, name):
+        return getattr(self._context, name)
+
+    @property
+    def cells(self):
+        return [(name, cell) for name, cell in self._context.cells
+                if cell.type != "DP16KD" or ".staging.bank[" in name]
+
+
+# staging banks in EBR rows 46 and 70
+exec(open("flow/floorplan/staging_banks.py").read(), {"ctx": StagingView(ctx)})
+
+for name, (x0, y0, x1, y1) in REGIONS.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+# logic of each unit into its region, block RAM and multipliers left to the placer
+counts = {region: 0 for region in REGIONS}
+patterns = [(region, re.compile(pattern)) for region, pattern in GROUPS]
+for name, cell in ctx.cells:
+    if cell.type not in LOGIC:
+        continue
+    for region, pattern in patterns:
+        if pattern.search(name):
+            ctx.constrainCellToRegion(name, region)
+            counts[region] += 1
+            break
+
+for region, count in counts.items():
+    assert count > 0, f"floorplan region {region} matched no cell"
+print("floorplan:", ", ".join(f"{region} {count}" for region, count in counts.items()))

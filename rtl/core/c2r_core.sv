@@ -1,0 +1,279 @@
+module c2r_core
+  import c2r_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  // ingress fifo, read side
+  input  logic          in_valid,
+  input  ingress_pair_t in_pair,
+  output logic          in_ready,
+
+  // egress fifo, write side
+  output logic [1:0]    egress_write,
+  output egress_word_t  egress_word [2],
+  input  logic          egress_almost_full,
+  input  logic          egress_flushing,
+
+  // tx side, already in core_clk
+  input  logic          notice_sent,
+  input  logic [15:0]   notice_sent_sequence,
+  input  logic          tx_trained,
+  input  logic          egress_enable,
+
+  // work gate for the ingress credit
+  output logic [12:0]   work_backlog,
+  output logic [5:0]    work_cost,
+  output logic [13:0]   work_section_words,
+
+  // status
+  output logic          batch_event,
+  output logic [7:0]    batch_kind,
+  output logic [7:0]    batch_reason,
+  output logic [15:0]   batch_sequence,
+  output logic [11:0]   batch_rows,
+  output logic [1:0]    egress_words,
+  output logic [BANKS-1:0] corrected,
+  output logic [BANKS-1:0] uncorrectable,
+  output logic [BANKS-1:0] error_half,
+  output logic [8:0]       error_word [BANKS],
+  output logic          egress_uncorrectable,
+  output logic [7:0]    egress_partition,
+  output logic          egress_half,
+  output logic [12:0]   egress_word_address
+);
+
+  // batch path
+  logic             batch_begin, batch_grant, batch_half;
+  logic [15:0]      batch_begin_sequence;
+  logic             batch_end, batch_drop, batch_drop_ready;
+  logic [15:0]      batch_drop_sequence;
+  logic [7:0]       batch_drop_reason;
+
+  logic             cursor_start;
+  logic [3:0]       row_valid;
+  logic [3:0][7:0]  row_partition;
+  logic [3:0][16:0] row_size;
+  logic             row_ready;
+  logic             rows_done;
+  logic [3:0]       offset_valid;
+  logic [3:0][16:0] offset;
+  logic             bases_valid, oversize;
+  logic [3:0][7:0]  base_address;
+  logic [3:0][16:0] base_data;
+
+  chunk_t [3:0]     lane_chunk;
+  chunk_t           chunk [LANES];
+  logic             crossbar_ready, crossbar_idle;
+
+  front_path front (
+    .clk,
+    .rst,
+    .in_valid,
+    .in_pair,
+    .in_ready,
+    .batch_begin,
+    .batch_begin_sequence,
+    .batch_grant,
+    .batch_end,
+    .batch_drop,
+    .batch_drop_sequence,
+    .batch_drop_reason,
+    .batch_drop_ready,
+    .batch_start        (cursor_start),
+    .row_valid,
+    .row_partition,
+    .row_size,
+    .row_ready,
+    .rows_done,
+    .offset_valid,
+    .offset,
+    .bases_valid,
+    .oversize,
+    .base_address,
+    .base_data,
+    .chunk              (lane_chunk),
+    .crossbar_ready,
+    .work_backlog,
+    .work_cost,
+    .work_section_words
+  );
+
+  // the front hands its chunks over as a packed array, the crossbar takes an unpacked one
+  always_comb
+    for (int lane = 0; lane < LANES; lane++) chunk[lane] = lane_chunk[lane];
+
+  // cursors and block bases
+  logic         table_write;
+  logic [7:0]   table_partition;
+  block_entry_t table_entry;
+  logic         filling, filling_half;
+
+  cursor_engine cursors (
+    .clk,
+    .rst,
+    .batch_start     (cursor_start),
+    .row_valid,
+    .row_partition,
+    .row_size,
+    .row_ready,
+    .rows_done,
+    .offset_valid,
+    .offset,
+    .bases_valid,
+    .oversize,
+    .base_address,
+    .base_data,
+    .table_write,
+    .table_partition,
+    .table_entry
+  );
+
+  // staging
+  bank_read_t       bank_read [BANKS];
+  bank_data_t       bank_data [BANKS];
+  logic             sweep_start, sweep_half;
+  logic [BANKS-1:0] sweep_busy;
+  logic [BANKS-1:0] rmw_error, rmw_error_uncorrectable, rmw_error_half;
+  logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
+  logic [8:0]       rmw_error_word [BANKS];
+  logic [8:0]       read_error_word [BANKS];
+
+  staging_memory staging (
+    .clk,
+    .rst,
+    .fill_half      (filling_half),
+    .chunk,
+    .crossbar_ready,
+    .crossbar_idle,
+    .bank_read,
+    .bank_data,
+    .sweep_start,
+    .sweep_half,
+    .sweep_busy,
+    .rmw_error,
+    .rmw_error_uncorrectable,
+    .rmw_error_half,
+    .rmw_error_word,
+    .read_error,
+    .read_error_uncorrectable,
+    .read_error_half,
+    .read_error_word
+  );
+
+  always_comb
+    for (int bank = 0; bank < BANKS; bank++) begin
+      corrected[bank]     = rmw_error[bank] && !rmw_error_uncorrectable[bank]
+                            || read_error[bank] && !read_error_uncorrectable[bank];
+      uncorrectable[bank] = rmw_error[bank] && rmw_error_uncorrectable[bank]
+                            || read_error[bank] && read_error_uncorrectable[bank];
+      error_half[bank]    = rmw_error[bank] ? rmw_error_half[bank] : read_error_half[bank];
+      error_word[bank]    = rmw_error[bank] ? rmw_error_word[bank] : read_error_word[bank];
+    end
+
+  // half ownership and notices
+  logic        job_valid, job_drain, job_half, job_take, job_done;
+  logic [15:0] job_sequence;
+  logic [7:0]  job_kind, job_reason;
+  logic [11:0] job_rows;
+  logic        egress_read_idle, egress_hold;
+  logic        tx_flush_ack, confirm_mismatch;
+  logic [1:0]  halves_free;
+
+  batch_control control (
+    .clk,
+    .rst,
+    .batch_begin,
+    .batch_begin_sequence,
+    .batch_grant,
+    .batch_half,
+    .batch_end,
+    .batch_drop,
+    .batch_drop_sequence,
+    .batch_drop_reason,
+    .batch_drop_ready,
+    .bases_valid,
+    .oversize,
+    .crossbar_idle,
+    .sweep_start,
+    .sweep_half,
+    .sweep_busy           (|sweep_busy),
+    .filling,
+    .filling_half,
+    .job_valid,
+    .job_drain,
+    .job_half,
+    .job_sequence,
+    .job_kind,
+    .job_reason,
+    .job_take,
+    .job_done,
+    .job_rows,
+    .egress_read_idle,
+    .egress_hold,
+    .notice_sent,
+    .notice_sent_sequence,
+    .tx_flush             (egress_flushing),
+    .tx_flush_ack,
+    .tx_trained,
+    .egress_enable,
+    .event_valid          (batch_event),
+    .event_kind           (batch_kind),
+    .event_reason         (batch_reason),
+    .event_sequence       (batch_sequence),
+    .event_rows           (batch_rows),
+    .confirm_mismatch,
+    .halves_free
+  );
+
+  // egress
+  logic [1:0]  uncorrectable_read;
+  logic [7:0]  uncorrectable_partition [2];
+  logic [12:0] uncorrectable_word [2];
+  logic        uncorrectable_half, read_fault;
+
+  // a half's block table is cleared when a batch is granted into it
+  egress_builder egress (
+    .clk,
+    .rst,
+    .table_write,
+    .table_partition,
+    .table_entry,
+    .table_enable      (filling),
+    .table_half        (filling_half),
+    .table_clear       (batch_begin && batch_grant),
+    .table_clear_half  (batch_half),
+    .job_valid,
+    .job_drain,
+    .job_half,
+    .job_sequence,
+    .job_kind,
+    .job_reason,
+    .job_take,
+    .job_done,
+    .job_rows,
+    .hold              (egress_hold),
+    .tx_flush          (egress_flushing),
+    .read_idle         (egress_read_idle),
+    .bank_read,
+    .bank_data,
+    .fifo_write        (egress_write),
+    .fifo_word         (egress_word),
+    .fifo_almost_full  (egress_almost_full),
+    .data_words_written (egress_words),
+    .uncorrectable     (uncorrectable_read),
+    .uncorrectable_partition,
+    .uncorrectable_word,
+    .uncorrectable_half,
+    .read_fault
+  );
+
+  assign egress_uncorrectable = |uncorrectable_read;
+  assign egress_partition     = uncorrectable_read[0] ? uncorrectable_partition[0] : uncorrectable_partition[1];
+  assign egress_word_address  = uncorrectable_read[0] ? uncorrectable_word[0] : uncorrectable_word[1];
+  assign egress_half          = uncorrectable_half;
+
+  logic unused;
+  assign unused = ^{tx_flush_ack, confirm_mismatch, halves_free, read_fault};
+
+endmodule

@@ -1,0 +1,235 @@
+module core_status
+  import c2r_pkg::*;
+#(
+  parameter int EVENT_DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        counter_clear,
+
+  // batch outcomes
+  input  logic        batch_event,
+  input  logic [7:0]  batch_kind,
+  input  logic [7:0]  batch_reason,
+  input  logic [15:0] batch_sequence,
+  input  logic [11:0] batch_rows,
+
+  // traffic
+  input  logic        pair_read,
+  input  logic [1:0]  egress_words,
+
+  // staging errors
+  input  logic [BANKS-1:0] corrected,
+  input  logic [BANKS-1:0] uncorrectable,
+  input  logic [BANKS-1:0] error_half,
+  input  logic [8:0]       error_word [BANKS],
+  input  logic             egress_uncorrectable,
+  input  logic [7:0]       egress_partition,
+  input  logic             egress_half,
+  input  logic [12:0]      egress_word,
+
+  // link
+  input  logic        failure_clock,
+  input  logic        failure_lane,
+
+  // frame events in rx_sclk
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  input  logic        rx_frame_good,
+  input  logic        rx_frame_bad,
+  input  logic        rx_header_error,
+  input  logic        rx_overflow,
+  input  logic [8:0]  rx_far_sent,
+
+  // registers
+  input  logic [2:0][31:0] credit_words,
+  input  logic [3:0]       status_bits,
+  output logic [29:0][31:0] words,
+  output logic              event_valid,
+  output logic [47:0]       event_entry,
+  input  logic              event_ready
+);
+
+  // frame counts, free running in rx_sclk
+  logic [15:0] good_count, bad_count, header_count, overflow_count;
+
+  always_ff @(posedge rx_clk)
+    if (rx_rst) begin
+      good_count     <= '0;
+      bad_count      <= '0;
+      header_count   <= '0;
+      overflow_count <= '0;
+    end else begin
+      good_count     <= good_count + 16'(rx_frame_good);
+      bad_count      <= bad_count + 16'(rx_frame_bad);
+      header_count   <= header_count + 16'(rx_header_error);
+      overflow_count <= overflow_count + 16'(rx_overflow);
+    end
+
+  logic [15:0] good_seen, bad_seen, header_seen, overflow_seen;
+  logic [8:0]  far_sent;
+  logic        frames_update;
+
+  cdc_value #(.WIDTH(73)) frame_counts (
+    .source_clk         (rx_clk),
+    .source_rst         (rx_rst),
+    .source_value       ({good_count, bad_count, header_count, overflow_count, rx_far_sent}),
+    .destination_clk    (clk),
+    .destination_rst    (rst),
+    .destination_value  ({good_seen, bad_seen, header_seen, overflow_seen, far_sent}),
+    .destination_update (frames_update)
+  );
+
+  // the first value after either reset is only a baseline, because the rx
+  // counts restart with the rx domain and not with the core
+  logic [15:0] good_last, bad_last, header_last, overflow_last;
+  logic        baseline;
+  logic        rx_in_reset;
+  logic [15:0] good_delta, bad_delta, header_delta, overflow_delta;
+
+  sync_bit #(.RESET_VALUE(1'b1)) rx_reset_synchronizer (.clk(clk), .rst(rst), .in(rx_rst), .out(rx_in_reset));
+
+  always_ff @(posedge clk)
+    if (rst || rx_in_reset) begin
+      baseline      <= 1'b1;
+      good_last     <= '0;
+      bad_last      <= '0;
+      header_last   <= '0;
+      overflow_last <= '0;
+    end else if (frames_update) begin
+      baseline      <= 1'b0;
+      good_last     <= good_seen;
+      bad_last      <= bad_seen;
+      header_last   <= header_seen;
+      overflow_last <= overflow_seen;
+    end
+
+  always_comb begin
+    good_delta     = '0;
+    bad_delta      = '0;
+    header_delta   = '0;
+    overflow_delta = '0;
+    if (frames_update && !baseline && !rx_in_reset) begin
+      good_delta     = good_seen - good_last;
+      bad_delta      = bad_seen - bad_last;
+      header_delta   = header_seen - header_last;
+      overflow_delta = overflow_seen - overflow_last;
+    end
+  end
+
+  // staging error summary
+  logic [4:0] corrected_count, uncorrectable_count;
+  logic       corrected_any;
+  logic [3:0] corrected_bank;
+
+  always_comb begin
+    corrected_count     = '0;
+    uncorrectable_count = '0;
+    corrected_any       = 1'b0;
+    corrected_bank      = '0;
+    for (int bank = BANKS - 1; bank >= 0; bank--) begin
+      corrected_count     = corrected_count + 5'(corrected[bank]);
+      uncorrectable_count = uncorrectable_count + 5'(uncorrectable[bank]);
+      if (corrected[bank]) begin
+        corrected_any  = 1'b1;
+        corrected_bank = 4'(bank);
+      end
+    end
+  end
+
+  // the bank number gives back the low four bits of the half's word address
+  logic [12:0] corrected_address;
+  logic [8:0]  corrected_row;
+
+  assign corrected_row     = error_word[corrected_bank];
+  assign corrected_address = {corrected_row,
+                              corrected_bank ^ {corrected_row[2:0], corrected_row[3]}
+                                             ^ {corrected_row[5:4], corrected_row[7:6]} ^ {3'b000, corrected_row[8]}};
+
+  // counter increments
+  logic [25:0][31:0] counters;
+  logic [25:0][31:0] amounts;
+  logic              batch_ended, batch_dropped, batch_aborted;
+
+  assign batch_ended   = batch_event && batch_kind == NOTICE_END;
+  assign batch_dropped = batch_event && batch_kind == NOTICE_DROP;
+  assign batch_aborted = batch_event && batch_kind == NOTICE_ABORT;
+
+  logic event_lost;
+
+  always_comb begin
+    amounts      = '0;
+    amounts[0]   = 32'(batch_ended);
+    amounts[2]   = batch_ended ? 32'(batch_rows) : '0;
+    amounts[4]   = pair_read ? 32'd16 : '0;
+    amounts[6]   = 32'(egress_words) << 3;
+    amounts[8]   = 32'(good_delta);
+    amounts[10]  = 32'(bad_delta);
+    amounts[11]  = 32'(header_delta);
+    amounts[12]  = 32'(corrected_count);
+    amounts[13]  = 32'(uncorrectable_count);
+    amounts[14]  = 32'(batch_aborted);
+    amounts[15]  = 32'(failure_clock || failure_lane);
+    for (int reason = 1; reason <= 9; reason++)
+      amounts[15 + reason] = 32'(batch_dropped && batch_reason == 8'(reason));
+    amounts[25]  = 32'(event_lost);
+  end
+
+  always_ff @(posedge clk)
+    if (rst || counter_clear) counters <= '0;
+    else begin
+      for (int pair = 0; pair < 5; pair++)
+        {counters[2 * pair + 1], counters[2 * pair]} <= {counters[2 * pair + 1], counters[2 * pair]} + 64'(amounts[2 * pair]);
+      for (int index = 10; index < 26; index++)
+        counters[index] <= counters[index] + amounts[index];
+    end
+
+  assign words = {{28'd0, status_bits}, credit_words, counters};
+
+  // log events, one a cycle into a small queue
+  logic        push;
+  logic [47:0] entry;
+
+  always_comb begin
+    push  = 1'b1;
+    entry = '0;
+    if (batch_dropped)                entry = {8'd1, batch_reason, 16'd0, batch_sequence};
+    else if (batch_aborted)           entry = {8'd2, batch_reason, 16'd0, batch_sequence};
+    else if (failure_clock)           entry = {8'd7, 8'd1, 32'd0};
+    else if (failure_lane)            entry = {8'd7, 8'd2, 32'd0};
+    else if (egress_uncorrectable)    entry = {8'd6, egress_partition, 18'd0, egress_half, egress_word};
+    else if (uncorrectable != '0)     entry = {8'd6, 8'd0, 32'd0};
+    else if (corrected_any)           entry = {8'd5, 8'd0, 18'd0, error_half[corrected_bank], corrected_address};
+    else if (bad_delta != '0)         entry = {8'd3, 8'd1, 23'd0, far_sent};
+    else if (header_delta != '0)      entry = {8'd4, 8'd0, 32'd0};
+    else if (overflow_delta != '0)    entry = {8'd9, 8'd0, 23'd0, far_sent};
+    else                              push  = 1'b0;
+  end
+
+  localparam int EVENT_BITS = $clog2(EVENT_DEPTH);
+
+  logic [47:0]         queue [EVENT_DEPTH];
+  logic [EVENT_BITS-1:0] head, tail;
+  logic [EVENT_BITS:0]   level;
+  logic                  pop;
+
+  assign pop         = event_ready && level != '0;
+  assign event_valid = level != '0;
+  assign event_entry = queue[head];
+  assign event_lost  = push && level == (EVENT_BITS + 1)'(EVENT_DEPTH) && !pop;
+
+  always_ff @(posedge clk)
+    if (push && !event_lost) queue[tail] <= entry;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      head  <= '0;
+      tail  <= '0;
+      level <= '0;
+    end else begin
+      if (push && !event_lost) tail <= tail + 1'b1;
+      if (pop) head <= head + 1'b1;
+      level <= level + (EVENT_BITS + 1)'(push && !event_lost) - (EVENT_BITS + 1)'(pop);
+    end
+
+endmodule

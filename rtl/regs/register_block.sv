@@ -1,0 +1,459 @@
+module register_block
+  import c2r_pkg::*;
+#(
+  parameter logic [7:0] IMAGE_FORMAT = FORMAT_PARTITION_ID,
+  parameter int         CORE_WORDS   = 30,
+  parameter int         LOG_DEPTH    = 512
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // spi pins
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        irq_n,
+
+  // domain state, asynchronous
+  input  logic        rx_in_reset,
+  input  logic        tx_in_reset,
+  input  logic        core_in_reset,
+  input  logic        core_pll_locked,
+  input  logic        tx_pll_locked,
+
+  // soft resets, levels in reg_clk
+  output logic        rx_reset,
+  output logic        tx_reset,
+  output logic        core_reset,
+  output logic        reg_reset,
+
+  // core_clk side
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic [CORE_WORDS-1:0][31:0] core_words,
+  output logic        ingress_enable,
+  output logic        egress_enable,
+  output logic        counter_clear,
+  input  logic        event_valid,
+  input  logic [47:0] event_entry,
+  output logic        event_ready,
+
+  // rx_sclk side
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  input  logic [15:0][16:0] rx_lanes,
+  input  logic        rx_trained,
+  input  logic        rx_far_trained
+);
+
+  localparam int LOG_BITS = $clog2(LOG_DEPTH);
+
+  // core word indices
+  localparam int WORD_LOG_LOST = 25;
+  localparam int WORD_STATUS   = 29;
+
+  // synchronizers
+  logic sck_sync, cs_n_sync, mosi_sync;
+  logic rx_in_reset_sync, tx_in_reset_sync, core_in_reset_sync;
+  logic core_locked_sync, tx_locked_sync;
+
+  sync_bit sck_synchronizer  (.clk(clk), .rst(rst), .in(spi_sck),  .out(sck_sync));
+  sync_bit #(.RESET_VALUE(1'b1)) cs_synchronizer (.clk(clk), .rst(rst), .in(spi_cs_n), .out(cs_n_sync));
+  sync_bit mosi_synchronizer (.clk(clk), .rst(rst), .in(spi_mosi), .out(mosi_sync));
+  sync_bit #(.RESET_VALUE(1'b1)) rx_reset_synchronizer   (.clk(clk), .rst(rst), .in(rx_in_reset),   .out(rx_in_reset_sync));
+  sync_bit #(.RESET_VALUE(1'b1)) tx_reset_synchronizer   (.clk(clk), .rst(rst), .in(tx_in_reset),   .out(tx_in_reset_sync));
+  sync_bit #(.RESET_VALUE(1'b1)) core_reset_synchronizer (.clk(clk), .rst(rst), .in(core_in_reset), .out(core_in_reset_sync));
+  sync_bit core_lock_synchronizer (.clk(clk), .rst(rst), .in(core_pll_locked), .out(core_locked_sync));
+  sync_bit tx_lock_synchronizer   (.clk(clk), .rst(rst), .in(tx_pll_locked),   .out(tx_locked_sync));
+
+  // core snapshot
+  logic [CORE_WORDS-1:0][31:0] core_crossed, core_view;
+  logic                        core_update;
+
+  cdc_value #(.WIDTH(CORE_WORDS * 32)) core_snapshot (
+    .source_clk         (core_clk),
+    .source_rst         (core_rst),
+    .source_value       (core_words),
+    .destination_clk    (clk),
+    .destination_rst    (rst),
+    .destination_value  (core_crossed),
+    .destination_update (core_update)
+  );
+
+  // a copy older than the last core reset must never be read
+  logic core_fresh;
+
+  always_ff @(posedge clk)
+    if (rst || core_in_reset_sync) core_fresh <= 1'b0;
+    else if (core_update)          core_fresh <= 1'b1;
+
+  assign core_view = core_fresh ? core_crossed : '0;
+
+  // rx snapshot
+  logic [15:0][16:0] lanes;
+  logic              ingress_trained, far_trained;
+  logic              rx_update;
+
+  cdc_value #(.WIDTH(16 * 17 + 2)) rx_snapshot (
+    .source_clk         (rx_clk),
+    .source_rst         (rx_rst),
+    .source_value       ({rx_lanes, rx_trained, rx_far_trained}),
+    .destination_clk    (clk),
+    .destination_rst    (rst),
+    .destination_value  ({lanes, ingress_trained, far_trained}),
+    .destination_update (rx_update)
+  );
+
+  // registers
+  logic [31:0] scratch;
+  logic [31:0] irq_status, irq_enable;
+  logic [3:0]  control_resets;
+  logic        control_ingress, control_egress;
+  logic        clear_request;
+  logic [31:0] log_lost;
+  logic [31:0] high_latch;
+  logic [15:0] high_latch_address;
+
+  // control into core_clk, sent as disables so that a reset source means enabled
+  logic [1:0] disables;
+  logic       control_update;
+
+  cdc_value #(.WIDTH(2)) control_crossing (
+    .source_clk         (clk),
+    .source_rst         (rst),
+    .source_value       ({!control_egress, !control_ingress}),
+    .destination_clk    (core_clk),
+    .destination_rst    (core_rst),
+    .destination_value  (disables),
+    .destination_update (control_update)
+  );
+
+  assign ingress_enable = !disables[0];
+  assign egress_enable  = !disables[1];
+
+  // counter clear, four-phase handshake
+  logic clear_seen_core, clear_acknowledge, clear_acknowledge_sync;
+
+  sync_bit clear_synchronizer (.clk(core_clk), .rst(core_rst), .in(clear_request), .out(clear_acknowledge));
+  sync_bit clear_return (.clk(clk), .rst(rst), .in(clear_acknowledge), .out(clear_acknowledge_sync));
+
+  always_ff @(posedge core_clk)
+    if (core_rst) clear_seen_core <= 1'b0;
+    else          clear_seen_core <= clear_acknowledge;
+
+  assign counter_clear = clear_acknowledge && !clear_seen_core;
+
+  // log events from core_clk, four-phase handshake with the entry held
+  logic        event_request, event_request_sync, event_acknowledge_sync, event_request_seen;
+  logic [47:0] event_held;
+
+  always_ff @(posedge core_clk)
+    if (core_rst) begin
+      event_request <= 1'b0;
+      event_held    <= '0;
+    end else if (event_request) begin
+      if (event_acknowledge_sync) event_request <= 1'b0;
+    end else if (event_valid && !event_acknowledge_sync) begin
+      event_request <= 1'b1;
+      event_held    <= event_entry;
+    end
+
+  assign event_ready = !event_request && !event_acknowledge_sync;
+
+  sync_bit event_synchronizer (.clk(clk), .rst(rst), .in(event_request), .out(event_request_sync));
+  sync_bit event_return (.clk(core_clk), .rst(core_rst), .in(event_request_sync), .out(event_acknowledge_sync));
+
+  always_ff @(posedge clk)
+    if (rst) event_request_seen <= 1'b0;
+    else     event_request_seen <= event_request_sync;
+
+  logic core_event;
+  assign core_event = event_request_sync && !event_request_seen;
+
+  // events raised in reg_clk: domain resets and training
+  logic [2:0] in_reset_seen;
+  logic [1:0] trained_seen;
+  logic [2:0] reset_pending;
+  logic [1:0] trained_pending;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      in_reset_seen   <= '1;
+      trained_seen    <= '0;
+      reset_pending   <= '0;
+      trained_pending <= '0;
+    end else begin
+      in_reset_seen <= {core_in_reset_sync, tx_in_reset_sync, rx_in_reset_sync};
+      trained_seen  <= {far_trained, ingress_trained};
+      reset_pending   <= reset_pending | ({core_in_reset_sync, tx_in_reset_sync, rx_in_reset_sync} & ~in_reset_seen);
+      trained_pending <= trained_pending | ({far_trained, ingress_trained} & ~trained_seen);
+      if (!core_event) begin
+        if (|reset_pending)        reset_pending   <= '0;
+        else if (trained_pending[0]) trained_pending[0] <= 1'b0;
+        else if (trained_pending[1]) trained_pending[1] <= 1'b0;
+      end
+    end
+
+  logic        log_push;
+  logic [47:0] log_entry;
+
+  always_comb begin
+    log_push  = 1'b1;
+    log_entry = '0;
+    if (core_event)              log_entry = event_held;
+    else if (|reset_pending)     log_entry = {8'd8, 5'd0, reset_pending, 32'd0};
+    else if (trained_pending[0]) log_entry = {8'd10, 8'd0, 32'd0};
+    else if (trained_pending[1]) log_entry = {8'd10, 8'd1, 32'd0};
+    else                         log_push  = 1'b0;
+  end
+
+  // error log
+  logic [47:0]       log_memory [LOG_DEPTH];
+  logic [LOG_BITS-1:0] log_head, log_tail;
+  logic [LOG_BITS:0]   log_level;
+  logic [47:0]       log_oldest;
+  logic              log_pop;
+  logic              log_full;
+
+  assign log_full = log_level == (LOG_BITS + 1)'(LOG_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (log_push && !log_full) log_memory[log_tail] <= log_entry;
+    log_oldest <= log_memory[log_head];
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      log_head  <= '0;
+      log_tail  <= '0;
+      log_level <= '0;
+    end else begin
+      if (log_push && !log_full) log_tail <= log_tail + 1'b1;
+      if (log_pop) log_head <= log_head + 1'b1;
+      log_level <= log_level + (LOG_BITS + 1)'(log_push && !log_full) - (LOG_BITS + 1)'(log_pop);
+    end
+
+  // spi receive
+  logic        sck_seen;
+  logic        sck_rise;
+  logic [6:0]  edges;
+  logic [23:0] command_address;
+  logic [31:0] write_data;
+  logic        transfer_valid;
+  logic [7:0]  command;
+  logic [15:0] address;
+
+  assign sck_rise = sck_sync && !sck_seen;
+  assign command  = command_address[23:16];
+  assign address  = command_address[15:0];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      sck_seen        <= 1'b0;
+      edges           <= '0;
+      command_address <= '0;
+      write_data      <= '0;
+      transfer_valid  <= 1'b0;
+    end else begin
+      sck_seen <= sck_sync;
+      if (cs_n_sync) begin
+        edges          <= '0;
+        transfer_valid <= 1'b1;
+      end else if (sck_rise && transfer_valid) begin
+        if (edges != 7'd127) edges <= edges + 1'b1;
+        if (edges < 7'd24)   command_address <= {command_address[22:0], mosi_sync};
+        else if (edges >= 7'd32 && edges < 7'd64) write_data <= {write_data[30:0], mosi_sync};
+      end
+    end
+
+  // a transfer whose spi_cs_n was already low when the reset ended is discarded,
+  // because transfer_valid only sets while spi_cs_n is high
+
+  typedef enum logic [1:0] {DOMAIN_REG, DOMAIN_CORE, DOMAIN_RX} domain_e;
+
+  domain_e domain;
+
+  always_comb
+    if (address >= 16'h0100 && address < 16'h0200 || address >= 16'h0300 && address < 16'h0400)
+      domain = DOMAIN_CORE;
+    else if (address >= 16'h0400 && address < 16'h0440)
+      domain = DOMAIN_RX;
+    else
+      domain = DOMAIN_REG;
+
+  logic domain_in_reset;
+
+  always_comb
+    case (domain)
+      DOMAIN_CORE: domain_in_reset = core_in_reset_sync;
+      DOMAIN_RX:   domain_in_reset = rx_in_reset_sync;
+      default:     domain_in_reset = 1'b0;
+    endcase
+
+  // register read
+  logic [31:0] status_word;
+  logic [31:0] read_value;
+  logic [15:0] lane_trained;
+
+  always_comb
+    for (int lane = 0; lane < 16; lane++) lane_trained[lane] = lanes[lane][16];
+
+  assign status_word = {lane_trained, 5'd0, core_view[WORD_STATUS][3:1], core_in_reset_sync,
+                        tx_in_reset_sync, rx_in_reset_sync, tx_locked_sync, core_locked_sync,
+                        far_trained, ingress_trained, core_view[WORD_STATUS][0]};
+
+  always_comb begin
+    read_value = '0;
+    case (address)
+      16'h0000: read_value = {16'hC2E0, IMAGE_FORMAT, 8'd1};
+      16'h0004: read_value = {22'd0, control_egress, control_ingress, 5'd0, control_resets[2:0]};
+      16'h0008: read_value = status_word;
+      16'h000C: read_value = scratch;
+      16'h0014: read_value = irq_status;
+      16'h0018: read_value = irq_enable;
+      16'h0200: read_value = {22'd0, log_level};
+      16'h0204: read_value = log_level != 0 ? {16'd0, log_oldest[39:32], log_oldest[47:40]} : '0;
+      16'h0208: read_value = log_level != 0 ? log_oldest[31:0] : '0;
+      16'h0300: read_value = core_view[26];
+      16'h0304: read_value = core_view[27];
+      16'h0308: read_value = core_view[28];
+      default: begin
+        if (address >= 16'h0100 && address <= 16'h0164 && address[1:0] == 2'd0) begin
+          if (address == 16'h0164)
+            read_value = core_view[WORD_LOG_LOST] + log_lost;
+          else if (address < 16'h0128 && address[2] && high_latch_address == address - 16'd4)
+            read_value = high_latch;
+          else
+            read_value = core_view[5'(address[7:2])];
+        end
+        if (address >= 16'h0400 && address < 16'h0440 && address[1:0] == 2'd0)
+          read_value = {15'd0, lanes[address[5:2]]};
+      end
+    endcase
+  end
+
+  // decision at the 28th rising edge
+  logic        decided_ready;
+  logic [31:0] read_data;
+  logic        decide;
+
+  assign decide = sck_rise && transfer_valid && !cs_n_sync && edges == 7'd27;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      decided_ready      <= 1'b0;
+      read_data          <= '0;
+      high_latch         <= '0;
+      high_latch_address <= 16'hFFFF;
+    end else if (decide) begin
+      decided_ready <= !domain_in_reset;
+      read_data     <= command == 8'h80 && !domain_in_reset ? read_value : '0;
+      if (command == 8'h80 && !domain_in_reset && address >= 16'h0100 && address < 16'h0128 && !address[2]) begin
+        high_latch         <= core_view[5'(address[7:2]) + 5'd1];
+        high_latch_address <= address;
+      end
+    end
+
+  // miso shifts after each rising edge, bit k+1 after edge k
+  logic [7:0] status_byte;
+
+  assign status_byte = (decide ? !domain_in_reset : decided_ready) ? 8'hA5 : 8'hA0;
+
+  always_ff @(posedge clk)
+    if (rst || cs_n_sync) spi_miso <= 1'b0;
+    else if (sck_rise && transfer_valid) begin
+      if (edges >= 7'd23 && edges < 7'd31)      spi_miso <= status_byte[3'(7'd30 - edges)];
+      else if (edges >= 7'd31 && edges < 7'd63) spi_miso <= command == 8'h80 && read_data[5'(7'd62 - edges)];
+      else                                      spi_miso <= 1'b0;
+    end
+
+  // end of transfer
+  logic cs_n_seen;
+  logic transfer_end;
+  logic complete;
+  logic write_now, write_ignored;
+
+  always_ff @(posedge clk)
+    if (rst) cs_n_seen <= 1'b1;
+    else     cs_n_seen <= cs_n_sync;
+
+  assign transfer_end  = cs_n_sync && !cs_n_seen && transfer_valid;
+  assign complete      = transfer_end && edges == 7'd64;
+  assign write_now     = complete && command == 8'h00 && !domain_in_reset;
+  assign write_ignored = complete && command == 8'h00 && domain_in_reset;
+  assign log_pop       = complete && command == 8'h80 && address == 16'h0208 && decided_ready && log_level != 0;
+
+  // register writes and events
+  logic [10:0] irq_events;
+  logic [7:0]  entry_kind;
+
+  assign entry_kind = event_held[47:40];
+
+  always_comb begin
+    irq_events = '0;
+    if (core_event) begin
+      irq_events[0] = entry_kind == 8'd1;
+      irq_events[1] = entry_kind == 8'd2;
+      irq_events[2] = entry_kind == 8'd3;
+      irq_events[3] = entry_kind == 8'd5;
+      irq_events[4] = entry_kind == 8'd6;
+      irq_events[5] = entry_kind == 8'd7;
+    end
+    irq_events[6]  = ingress_trained && !trained_seen[0];
+    irq_events[7]  = far_trained && !trained_seen[1];
+    irq_events[8]  = log_level != 0;
+    irq_events[9]  = log_push && log_full;
+    irq_events[10] = write_ignored;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      scratch         <= '0;
+      irq_status      <= '0;
+      irq_enable      <= '0;
+      control_resets  <= '0;
+      control_ingress <= 1'b1;
+      control_egress  <= 1'b1;
+      clear_request   <= 1'b0;
+      log_lost        <= '0;
+    end else begin
+      control_resets[3] <= 1'b0;
+      if (clear_acknowledge_sync) clear_request <= 1'b0;
+      if (log_push && log_full) log_lost <= log_lost + 1'b1;
+
+      if (write_now)
+        case (address)
+          16'h0004: begin
+            control_resets  <= write_data[3:0];
+            control_ingress <= write_data[8];
+            control_egress  <= write_data[9];
+          end
+          16'h000C: scratch    <= write_data;
+          16'h0014: irq_status <= irq_status & ~write_data;
+          16'h0018: irq_enable <= write_data & 32'h0000_07FF;
+          16'h0180: if (write_data[0]) begin
+            clear_request <= 1'b1;
+            log_lost      <= '0;
+          end
+          default: ;
+        endcase
+
+      // an event wins over a clear of the same bit
+      irq_status[10:0] <= (write_now && address == 16'h0014 ? irq_status[10:0] & ~write_data[10:0] : irq_status[10:0])
+                          | irq_events;
+    end
+
+  assign rx_reset   = control_resets[0];
+  assign tx_reset   = control_resets[1];
+  assign core_reset = control_resets[2];
+  assign reg_reset  = control_resets[3];
+
+  always_ff @(posedge clk)
+    if (rst) irq_n <= 1'b1;
+    else     irq_n <= !(|(irq_status & irq_enable));
+
+  logic unused;
+  assign unused = ^{rx_update, control_update, core_view[WORD_STATUS][31:4], high_latch_address[1:0]};
+
+endmodule
