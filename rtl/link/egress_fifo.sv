@@ -108,11 +108,15 @@ module egress_fifo
   logic [10:0] words_used;
   logic [5:0]  descriptors_used;
 
+  // ready is registered with room for the two words and two frames that may
+  // be written while it falls
   assign words_used       = word_pointer - from_gray(read_word_sync);
   assign descriptors_used = descriptor_pointer - 6'(from_gray({5'd0, read_descriptor_sync}));
   assign almost_full      = !write_ready;
-  assign write_ready      = !write_hold && words_used <= 11'(WORDS - 2)
-                         && descriptors_used <= 6'(DESCRIPTORS - 2);
+
+  always_ff @(posedge write_clk)
+    if (write_hold) write_ready <= 1'b0;
+    else            write_ready <= words_used <= 11'(WORDS - 4) && descriptors_used <= 6'(DESCRIPTORS - 4);
 
   // cut frames from the words of this cycle, in order
   logic         next_open [3];
@@ -221,8 +225,13 @@ module egress_fifo
     );
   end
 
-  assign load = !read_hold && (!frame_valid || frame_take)
-             && read_descriptor_pointer != 6'(from_gray({5'd0, write_descriptor_sync}));
+  logic available;
+
+  assign load = !read_hold && (!frame_valid || frame_take) && available;
+
+  always_ff @(posedge read_clk)
+    if (read_hold) available <= 1'b0;
+    else           available <= read_descriptor_pointer + 6'(load) != 6'(from_gray({5'd0, write_descriptor_sync}));
 
   always_ff @(posedge read_clk)
     if (read_hold) begin

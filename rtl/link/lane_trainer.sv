@@ -39,7 +39,7 @@ module lane_trainer #(
   logic one_hot;
   logic repeated;
 
-  assign one_hot  = $onehot(nibble);
+  assign one_hot  = nibble == 4'b0001 || nibble == 4'b0010 || nibble == 4'b0100 || nibble == 4'b1000;
   assign repeated = one_hot && nibble == previous;
 
   always_ff @(posedge clk)

@@ -172,6 +172,28 @@ module link_rx
 
   assign aligned = align_state == ALIGNED;
 
+  // frame state
+  typedef enum logic [1:0] {HUNT, PAYLOAD, CHECK} frame_state_t;
+
+  frame_state_t frame_state;
+  logic [31:0]  crc;
+  logic [31:0]  crc_next;
+  logic [59:8]  header;
+  logic [6:0]   remaining;
+  logic [6:0]   index;
+  logic         keep;
+
+  logic         sent_known;
+  logic [3:0]   epoch_seen;
+  logic [8:0]   expected_sent;
+  logic         batch_open;
+  logic [15:0]  open_sequence;
+  logic         discarding;
+  logic [15:0]  discard_sequence;
+  logic         marker_pending;
+  logic [15:0]  marker_sequence;
+  logic [1:0]   bad_run;
+
   // header check one stage ahead of the frame state machine
   logic [63:0] word;
   logic        header_ok;
@@ -200,6 +222,33 @@ module link_rx
       header_ok <= aligned && deskewed[63:60] == FRAME_MAGIC && header_check == deskewed[7:0] && length_ok;
     end
 
+  // Comparisons for the next header are made here as well. Each register they
+  // read changes at a header or check word, at least one cycle before the
+  // next header reaches this stage, except the discarded sequence, whose
+  // update at a check word is selected directly.
+  logic        sent_match;
+  logic        epoch_match;
+  logic        open_match;
+  logic        discard_match;
+  logic        room;
+  logic [31:0] data_term;
+  logic [31:0] data_term_next;
+
+  crc32_word data_crc (
+    .crc_in  ('0),
+    .data    (deskewed),
+    .crc_out (data_term_next)
+  );
+
+  always_ff @(posedge clk) begin
+    sent_match    <= deskewed[33:25] == expected_sent;
+    epoch_match   <= deskewed[46:43] == epoch_seen;
+    open_match    <= deskewed[24:9] == open_sequence;
+    discard_match <= deskewed[24:9] == (frame_state == CHECK && keep ? header[24:9] : discard_sequence);
+    room          <= fifo_space >= 11'(deskewed[53:47]) + 11'd4;
+    data_term     <= data_term_next;
+  end
+
   // header fields
   logic [1:0]  h_kind;
   logic        h_first;
@@ -213,33 +262,17 @@ module link_rx
   assign h_sent     = word[33:25];
   assign h_sequence = word[24:9];
 
-  // frame state
-  typedef enum logic [1:0] {HUNT, PAYLOAD, CHECK} frame_state_t;
 
-  frame_state_t frame_state;
-  logic [31:0]  crc;
-  logic [31:0]  crc_next;
-  logic [59:8]  header;
-  logic [6:0]   remaining;
-  logic [6:0]   index;
-  logic         keep;
+  // the crc is linear, so the data term computed a stage ahead is added here
+  logic [31:0] crc_term;
 
-  logic         sent_known;
-  logic [3:0]   epoch_seen;
-  logic [8:0]   expected_sent;
-  logic         batch_open;
-  logic [15:0]  open_sequence;
-  logic         discarding;
-  logic [15:0]  discard_sequence;
-  logic         marker_pending;
-  logic [15:0]  marker_sequence;
-  logic [1:0]   bad_run;
-
-  crc32_word frame_crc (
+  crc32_word state_crc (
     .crc_in  (frame_state == HUNT ? 32'hFFFF_FFFF : crc),
-    .data    (word),
-    .crc_out (crc_next)
+    .data    (64'd0),
+    .crc_out (crc_term)
   );
+
+  assign crc_next = crc_term ^ data_term;
 
   // decisions on a data header
   logic starting;
@@ -252,13 +285,12 @@ module link_rx
   logic crc_good;
 
   assign starting   = frame_state == HUNT && header_ok;
-  assign lost       = sent_known && word[46:43] == epoch_seen && h_sent != expected_sent;
-  assign refuse     = fifo_space < 11'(h_length) + 11'd4;
-  assign continuing = batch_open && !lost && !h_first && h_sequence == open_sequence;
+  assign lost       = sent_known && epoch_match && !sent_match;
+  assign refuse     = !room;
+  assign continuing = batch_open && !lost && !h_first && open_match;
   assign close_open = batch_open && (h_kind != FRAME_DATA ? lost : !continuing || refuse);
   assign keep_new   = h_kind == FRAME_DATA && (h_first || continuing) && !refuse;
-  assign reported   = close_open && h_sequence == open_sequence
-                   || discarding && h_sequence == discard_sequence;
+  assign reported   = close_open && open_match || discarding && discard_match;
   assign crc_good   = word[31:0] == ~crc && word[63:32] == crc;
 
   always_ff @(posedge clk)
@@ -350,22 +382,32 @@ module link_rx
   assign close_marker = starting && close_open;
   assign bad_marker   = frame_state == CHECK && keep && !crc_good;
 
-  always_comb begin
-    fifo_write       = frame_state == PAYLOAD && keep;
-    fifo_data        = word;
-    fifo_tags        = '0;
-    if (index[0]) begin
-      fifo_tags[3] = header[55] && index == 7'd1;
-      fifo_tags[2] = header[54] && remaining == 7'd1;
-      fifo_tags[1:0] = remaining == 7'd1 ? 2'(credit_units(header[53:47])) : 2'd0;
+  // fifo operations leave through a register stage, all in the same order
+  always_ff @(posedge clk)
+    if (rst) begin
+      fifo_write       <= 1'b0;
+      fifo_data        <= '0;
+      fifo_tags        <= '0;
+      fifo_commit      <= 1'b0;
+      fifo_rollback    <= 1'b0;
+      fifo_marker      <= 1'b0;
+      fifo_marker_data <= '0;
+    end else begin
+      fifo_write       <= frame_state == PAYLOAD && keep;
+      fifo_data        <= word;
+      fifo_tags        <= '0;
+      if (index[0]) begin
+        fifo_tags[3]   <= header[55] && index == 7'd1;
+        fifo_tags[2]   <= header[54] && remaining == 7'd1;
+        fifo_tags[1:0] <= remaining == 7'd1 ? 2'(credit_units(header[53:47])) : 2'd0;
+      end
+      fifo_commit      <= frame_state == CHECK && keep && crc_good;
+      fifo_rollback    <= bad_marker;
+      fifo_marker      <= close_marker || bad_marker || marker_pending && frame_state == PAYLOAD;
+      fifo_marker_data <= {REASON_FRAME, close_marker ? open_sequence
+                                       : bad_marker   ? header[24:9]
+                                       : marker_sequence};
     end
-    fifo_commit      = frame_state == CHECK && keep && crc_good;
-    fifo_rollback    = bad_marker;
-    fifo_marker      = close_marker || bad_marker || marker_pending && frame_state == PAYLOAD;
-    fifo_marker_data = {REASON_FRAME, close_marker ? open_sequence
-                                    : bad_marker   ? header[24:9]
-                                    : marker_sequence};
-  end
 
   // far end fields and events
   always_ff @(posedge clk)

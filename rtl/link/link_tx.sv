@@ -46,7 +46,6 @@ module link_tx
   logic [6:0]  remaining;
   logic [5:0]  burst_count;
   logic [31:0] crc;
-  logic [31:0] crc_next;
   logic [8:0]  sent_count;
   plan_t       sending;
   logic [6:0]  plan_length_sent;
@@ -80,7 +79,14 @@ module link_tx
 
   assign may_plan = !planned && (state == GAP || state == CHECK
                                  || state == PAYLOAD && remaining <= 7'd2);
+  // the values last planned into a header are compared a cycle early
+  logic quiet;
+
   assign fields_changed = grant != grant_sent || epoch != epoch_sent || rx_trained != trained_sent;
+
+  always_ff @(posedge clk)
+    if (rst) quiet <= 1'b0;
+    else     quiet <= since_header < 8'(IDLE_INTERVAL - 1) && !fields_changed;
 
   always_comb begin
     choose = 1'b1;
@@ -88,7 +94,7 @@ module link_tx
     if (!far_trained || must_train) choice = last_was_burst ? PLAN_IDLE : PLAN_BURST;
     else if (frame_valid && !fifo_hold && !(frame_notice && notice_busy))
       choice = frame_notice ? PLAN_NOTICE : PLAN_DATA;
-    else if (since_header < 8'(IDLE_INTERVAL) && !fields_changed) choose = 1'b0;
+    else if (quiet) choose = 1'b0;
   end
 
   always_comb begin
@@ -130,8 +136,16 @@ module link_tx
       plan_header     <= '0;
       plan_length     <= '0;
       plan_sent_after <= '0;
+      grant_sent      <= '0;
+      epoch_sent      <= '0;
+      trained_sent    <= 1'b0;
     end else if (may_plan && choose) begin
       planned         <= 1'b1;
+      if (choice != PLAN_BURST) begin
+        grant_sent   <= grant;
+        epoch_sent   <= epoch;
+        trained_sent <= rx_trained;
+      end
       plan            <= choice;
       plan_header     <= {header_bits, header_check};
       plan_length     <= choice == PLAN_DATA || choice == PLAN_NOTICE ? frame_length : 7'd0;
@@ -155,94 +169,131 @@ module link_tx
     end
 
   // sending
-  logic starting;
+  typedef enum logic [1:0] {WORD_OTHER, WORD_HEADER, WORD_PAYLOAD, WORD_CHECK} word_kind_t;
+
+  logic        starting;
+  logic [63:0] stage_word;
+  word_kind_t  stage_kind;
+  logic        stage_spoil;
 
   assign starting  = state == GAP && planned;
   assign word_read = starting && plan != PLAN_BURST && plan_length != '0
                   || state == PAYLOAD && remaining > 7'd1;
 
-  crc32_word frame_crc (
-    .crc_in  (state == GAP ? 32'hFFFF_FFFF : crc),
-    .data    (state == GAP ? plan_header : word_data),
-    .crc_out (crc_next)
-  );
-
   always_ff @(posedge clk)
     if (rst) begin
-      state             <= GAP;
-      tx_word           <= '0;
-      remaining         <= '0;
-      burst_count       <= '0;
-      crc               <= '0;
-      sent_count        <= '0;
-      sending           <= PLAN_IDLE;
-      plan_length_sent  <= '0;
-      since_header      <= '0;
-      grant_sent        <= '0;
-      epoch_sent        <= '0;
-      trained_sent      <= 1'b0;
-      last_was_burst    <= 1'b0;
-      spoiled           <= 1'b0;
-      notice_sent       <= 1'b0;
-      notice_sequence   <= '0;
-      sent_data_frame   <= 1'b0;
+      state            <= GAP;
+      stage_word       <= '0;
+      stage_kind       <= WORD_OTHER;
+      stage_spoil      <= 1'b0;
+      remaining        <= '0;
+      burst_count      <= '0;
+      sent_count       <= '0;
+      sending          <= PLAN_IDLE;
+      plan_length_sent <= '0;
+      since_header     <= '0;
+      last_was_burst   <= 1'b0;
+      spoiled          <= 1'b0;
+      notice_sent      <= 1'b0;
+      notice_sequence  <= '0;
+      sent_data_frame  <= 1'b0;
     end else begin
       notice_sent     <= 1'b0;
       sent_data_frame <= 1'b0;
+      stage_kind      <= WORD_OTHER;
+      stage_spoil     <= 1'b0;
       if (since_header != '1) since_header <= since_header + 1'b1;
+      if (may_plan && choose && choice != PLAN_BURST) since_header <= '0;
       if (fifo_hold) sent_count <= start_sent;
       if (fifo_hold && state != GAP && state != BURST) spoiled <= 1'b1;
 
       case (state)
         GAP: begin
-          tx_word <= '0;
+          stage_word <= '0;
           if (planned) begin
             last_was_burst <= plan == PLAN_BURST;
             if (plan == PLAN_BURST) begin
-              tx_word     <= TRAIN_WORD;
+              stage_word  <= TRAIN_WORD;
               burst_count <= 6'd1;
               state       <= BURST;
             end else begin
-              tx_word      <= plan_header;
-              crc          <= crc_next;
-              sending      <= plan;
+              stage_word       <= plan_header;
+              stage_kind       <= WORD_HEADER;
+              remaining        <= plan_length;
+              sending          <= plan;
               plan_length_sent <= plan_length;
-              spoiled      <= 1'b0;
+              spoiled          <= 1'b0;
               if (!fifo_hold) sent_count <= plan_sent_after;
-              remaining    <= plan_length;
-              since_header <= '0;
-              grant_sent   <= plan_header[42:34];
-              epoch_sent   <= plan_header[46:43];
-              trained_sent <= plan_header[8];
-              state        <= plan_length == '0 ? CHECK : PAYLOAD;
+              state            <= plan_length == '0 ? CHECK : PAYLOAD;
             end
           end
         end
 
         BURST: begin
-          tx_word     <= burst_count == 6'd63 ? TRAIN_MARK : TRAIN_WORD;
+          stage_word  <= burst_count == 6'd63 ? TRAIN_MARK : TRAIN_WORD;
           burst_count <= burst_count + 1'b1;
           if (burst_count == 6'd63) state <= GAP;
         end
 
         PAYLOAD: begin
-          tx_word   <= word_data;
+          stage_word <= word_data;
+          stage_kind <= WORD_PAYLOAD;
+          remaining  <= remaining - 1'b1;
           if (sending == PLAN_NOTICE && remaining == plan_length_sent) notice_sequence <= word_data[63:48];
-          crc       <= crc_next;
-          remaining <= remaining - 1'b1;
           if (remaining == 7'd1) state <= CHECK;
         end
 
         // a frame cut short by a flush ends with a failing check word
         CHECK: begin
-          tx_word <= spoiled || fifo_hold ? {~crc, crc} : {crc, ~crc};
-          state   <= GAP;
+          stage_word  <= '0;
+          stage_kind  <= WORD_CHECK;
+          stage_spoil <= spoiled || fifo_hold;
+          state       <= GAP;
           if (sending == PLAN_NOTICE && !spoiled && !fifo_hold) notice_sent <= 1'b1;
           if (sending == PLAN_DATA) sent_data_frame <= 1'b1;
         end
 
         default: state <= GAP;
       endcase
+    end
+
+  // The crc runs a stage behind the words, with its data term registered
+  // first, so the block RAM output never feeds the crc directly.
+  logic [63:0] crc_word;
+  word_kind_t  crc_kind;
+  logic        crc_spoil;
+  logic [31:0] data_term;
+  logic [31:0] data_term_next;
+  logic [31:0] crc_term;
+
+  crc32_word data_crc (
+    .crc_in  ('0),
+    .data    (stage_word),
+    .crc_out (data_term_next)
+  );
+
+  crc32_word state_crc (
+    .crc_in  (crc_kind == WORD_HEADER ? 32'hFFFF_FFFF : crc),
+    .data    (64'd0),
+    .crc_out (crc_term)
+  );
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      crc_word  <= '0;
+      crc_kind  <= WORD_OTHER;
+      crc_spoil <= 1'b0;
+      data_term <= '0;
+      crc       <= '0;
+      tx_word   <= '0;
+    end else begin
+      crc_word  <= stage_word;
+      crc_kind  <= stage_kind;
+      crc_spoil <= stage_spoil;
+      data_term <= data_term_next;
+      if (crc_kind == WORD_HEADER || crc_kind == WORD_PAYLOAD) crc <= crc_term ^ data_term;
+      if (crc_kind == WORD_CHECK) tx_word <= crc_spoil ? {~crc, crc} : {crc, ~crc};
+      else                        tx_word <= crc_word;
     end
 
 endmodule

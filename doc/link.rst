@@ -1,0 +1,301 @@
+Link
+====
+
+Both links move one 64-bit word per sclk cycle (150 MHz), four bits per lane
+in each cycle on 16 LVDS lanes at 600 Mb/s. The receiver recovers the word
+stream from the forwarded clock, trains each lane, finds the frames and writes
+the payload of every good data frame into the ingress FIFO. The transmitter
+reads whole frames from the egress FIFO and sends them with their header and
+CRC word. The ECP5 primitives are instantiated only in ``rx_gearing`` and
+``tx_gearing``, and everything behind them is plain RTL.
+
+Gearing
+-------
+
+In the receiver the forwarded clock passes through a DLLDELD, whose code comes
+from a DDRDLLA locked on the edge clock, and then through ECLKSYNCB to form
+rx_eclk. The DLLDELD shifts the clock by a quarter period, so the edge-aligned
+data are sampled in the middle of the bit. CLKDIVF divides rx_eclk by 2 into
+rx_sclk. Each data lane passes through a DELAYF and an IDDRX2F, which returns
+four bits per rx_sclk cycle with Q0 the oldest, and ``word[4*L + k]`` is Qk of
+lane L.
+
+In the transmitter an EHXPLLL multiplies the 25 MHz reference by 12 (VCO
+600 MHz, CLKOP divided by 2) into tx_eclk. The edge clock is made by
+ECLKSYNCB in bank 3, which holds the forwarded clock and lanes 7 to 15, and
+reaches bank 2 (lanes 0 to 6) through ECLKBRIDGECS. CLKDIVF in bank 3 gives
+tx_sclk. Each lane has an ODDRX2F that sends D0 first. The forwarded clock is
+an ODDRX2F fed with 1, 0, 1, 0, so its edges coincide with the data edges.
+
+Each wrapper runs a start-up sequence in core_clk. It waits for the DLL or
+PLL to lock, stops the edge clock, releases CLKDIVF, restarts the edge clock
+and then releases the gearing reset, so that sclk starts in a known phase of
+eclk. Loss of lock restarts the sequence, and in the receiver so does a lost
+forwarded clock (``restart``). ``domain_rst`` holds the IDDRX2F or ODDRX2F in
+reset, and in the transmitter this holds tx_clk and tx_data low.
+
+.. list-table:: rx_gearing and tx_gearing ports
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``rx_clk``, ``rx_data[15:0]``
+     - pins
+     - forwarded clock and lanes, from the LVDS input buffers
+   * - ``ref_clk``
+     - pin
+     - 25 MHz reference of the tx PLL
+   * - ``control_clk``, ``control_rst``
+     - core_clk
+     - start-up sequence
+   * - ``restart``
+     - core_clk
+     - restart the receiver's sequence after a lost clock
+   * - ``domain_rst``
+     - asynchronous
+     - hold the gearing in reset with its domain
+   * - ``ready``
+     - core_clk
+     - sequence complete, sclk running
+   * - ``sclk``
+     - \-
+     - rx_sclk or tx_sclk
+   * - ``word[63:0]``
+     - sclk
+     - link word, received or to send
+   * - ``delay_load_n``, ``delay_move``, ``align_word`` (16 each)
+     - rx_sclk
+     - DELAYF load and step, IDDRX2F ALIGNWD, one bit per lane
+   * - ``tx_clk``, ``tx_data[15:0]``
+     - pins
+     - to the LVDS output buffers
+
+nextpnr-ecp5 places every primitive used here (IOLOGIC in IDDRX2F and ODDRX2F
+mode, DELAYF, DLLDELD, DDRDLLA, ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, EHXPLLL).
+Their behavioural models for simulation are in ``sim/ecp5``.
+
+Training
+--------
+
+Each lane has its own ``lane_trainer``. It first scans the eye. The DELAYF is
+loaded to tap 0 and stepped through all 128 taps. At each tap the trainer
+waits 16 cycles and then watches the lane for 128 cycles. The tap is good
+when it saw a run of 48 equal nibbles that are a rotation of the training
+nibble. The far end sends 63 training words in every burst of 64, so a good
+tap sees such a run in any window of 128 cycles as long as no more than 65
+cycles of frames lie between bursts. The trainer keeps the widest run of
+good taps and returns the DELAYF to its centre. A scan takes about 19,000
+cycles (126 us).
+
+The trainer then aligns the word boundary. It waits for eight equal one-hot
+nibbles and, unless the nibble is ``4'b0001``, pulses ALIGNWD, which moves the
+boundary by one bit, and tries again. A lane that finds no good tap or needs
+more than seven slips fails.
+
+When all 16 lanes are aligned, the receiver deskews them by the marker word.
+The first lane to show the marker nibble ``4'b0011`` starts a window of three
+more words, in which every other lane must show it too. Each lane is then
+delayed by up to three words, so that all lanes show the marker in the latest
+lane's word. The next marker must come out whole within four words of its
+first nibble. Eight failed attempts, or a failed lane, restart the training
+of all lanes. The receiver is aligned once the deskewed marker is seen, and
+trained once it has accepted a good frame of any kind.
+
+Receiving frames
+----------------
+
+The header check is computed one cycle ahead, so the frame state machine sees
+each word together with a registered flag that says it is a valid header:
+magic ``4'hA``, a good CRC-8 and a length allowed for the type. While hunting,
+any other word is skipped. After a header the receiver counts its payload
+words, runs the CRC-32 over header and payload, and compares the CRC word
+with the running value and its complement.
+
+The payload of a data frame is written into the ingress FIFO as it arrives.
+The good CRC word commits it, and a bad one rolls it back, so bad frames never
+reach the core. The pair tags are set on the odd word of each pair: first on
+the first pair of a frame with the first flag, last on the last pair of a
+frame with the last flag, and on the last pair of every frame the credit
+units it used.
+
+Every header carries the sender's count of units sent before it. The receiver
+keeps the count it expects next (the header's count plus the units of the
+frame) and finds a lost frame when a header of the same epoch carries another
+count. A header of a new epoch sets the expected count without a loss.
+
+The receiver keeps the sequence of the batch in progress. A data frame
+continues the batch when no frame was lost, its first flag is clear and its
+sequence matches. These cases end the batch in progress with an abort marker
+(reason 1):
+
+* a frame was lost;
+* a data frame does not continue the batch, or has no room in the FIFO;
+* the batch's frame fails its CRC word.
+
+A data frame with its first flag set starts a new batch. Any other data frame
+that does not continue the batch in progress is discarded, and so are all
+later frames of its sequence up to the next first frame. When its batch was
+not already reported, an abort marker is written for it too. A data frame is
+taken only when the FIFO has room for its payload and two markers (4 words).
+
+An abort marker is one pair with the abort tag set and the sequence and
+reason in ``data[23:0]``. It is written at a frame boundary, where the FIFO
+holds no uncommitted word, and is committed at once. A marker found at a
+header is written in the header's cycle, a second one in the next cycle, and
+one for a failed CRC word in the same cycle as the rollback.
+
+.. list-table:: link_rx outputs to the core side
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``far_update``
+     - pulse after each good frame
+   * - ``far_epoch``, ``far_grant``, ``far_trained``, ``far_format``
+     - fields of the last good header
+   * - ``far_sent``
+     - the far end's count of units sent, up to and including the last good
+       frame
+   * - ``aligned``, ``trained``
+     - lanes deskewed, good frame accepted
+   * - ``frame_good``, ``frame_bad``, ``frame_lost``, ``overflow``
+     - one pulse per event
+   * - ``lane_failed``
+     - three consecutive frames failed their CRC word, held until reset
+   * - ``good_toggle``
+     - changes after each good frame, for the 4 us timer in core_clk
+
+Ingress FIFO
+------------
+
+The ingress FIFO holds 1,024 words in two banks of even and odd words, each
+512 x 72 in two EBR, so 4 EBR in all. It is written one word per rx_sclk
+cycle and read as ``ingress_pair_t`` in core_clk, one pair per cycle with the
+first pair falling through. The write side keeps a working pointer and a
+committed pointer. ``commit`` copies the working pointer, ``rollback``
+returns to the committed one, and ``marker`` writes a whole pair at the
+committed pointer (after the rollback of the same cycle) and commits it. Only
+the committed pointer crosses to the read side, as a Gray count of pairs. The
+read pointer crosses back as a Gray count, and ``space`` gives the free words
+seen from the working pointer.
+
+Transmitting frames
+-------------------
+
+The egress FIFO cuts the ``egress_word_t`` stream into frames on its write
+side. A data frame ends at a word with ``last`` set or at its 64th word, and
+a notice frame at a word with ``last`` set or at its eighth word. A batch's
+data must end with a ``last`` word before its notice. Up to two words are
+written per core_clk cycle (``write[0]`` first, ``write[1]`` only with
+``write[0]``), and nothing may be written while ``almost_full`` is high. Each
+closed frame is described in a descriptor queue (32 entries in LUT RAM) with
+its type, flags, length, sequence and the units sent before it, which the
+write side counts as it closes data frames. The words are held in two banks
+of 512 x 64 (4 EBR). Only the descriptor pointer crosses to tx_sclk, and the
+words of a frame are written before its descriptor, so the transmitter only
+sees frames that are complete.
+
+The transmitter plans each frame while the previous one ends, in the last two
+payload words, in the CRC word or in a gap cycle, and keeps the planned header
+with its CRC-8 in a register. Frames therefore follow back to back. It
+chooses, in order:
+
+#. while the far end reports untrained, or after a tx reset until the far end
+   has reported untrained once (at most 10 us), a training burst and an idle
+   frame in turn;
+#. the next frame of the egress FIFO, except that a notice waits while the
+   previous notice's confirmation is still crossing (``notice_busy``);
+#. an idle frame when 140 cycles have passed since the last header or when
+   the epoch, grant or trained value to send has changed.
+
+A zero word is sent in a cycle with nothing planned. Each header carries the
+epoch, grant and receiver state from core_clk, and the count of units sent
+before it, which is the descriptor's count for a data frame and the count
+after the last data frame started for any other frame. After each notice
+frame ``notice_sent`` pulses with the sequence from its first word. When the
+FIFO is flushed during a frame, the frame ends with a CRC word that fails,
+and the unit count restarts from the value the write side held at the flush
+(``start_sent``).
+
+Flush
+-----
+
+Both FIFOs are flushed from both sides under one handshake
+(``flush_handshake``). Side a is the core_clk side, side b the rx_sclk or
+tx_sclk side. Side a starts on its ``flush`` input or its reset, side b on its
+reset. Side a then holds its pointers at zero and raises a request, side b
+holds its own pointers at zero and acknowledges once it has seen the request
+for two cycles, and side a lets go and accepts nothing until the acknowledge
+has fallen again. While the rx clock is stopped side a stays in hold, since
+side b cannot acknowledge. ``flushing`` is high on the core side throughout.
+The unit count of the egress FIFO is held while it is flushed, and
+``units_restart`` clears it only then.
+
+Failure detection
+-----------------
+
+``link_monitor`` runs in core_clk. The rx_sclk activity toggle changes every
+eighth rx_sclk cycle. The monitor holds the rx domain in reset (``rx_reset``)
+until rx_sclk has run for 94 cycles, then lets it train. It reports a failure
+and resets the rx domain when:
+
+* the toggle has not changed for 94 cycles (``failure_clock``), after which
+  the reset lasts until rx_sclk has run for 94 cycles and the gearing
+  sequence is restarted;
+* ``lane_failed`` is set, or the link is up and no good frame has arrived for
+  375 cycles (``failure_lane``), after which the reset lasts 16 cycles.
+
+The rx domain reset combines ``rx_reset``, the core reset, any soft reset and
+``ready`` of the receiver gearing through a ``reset_sync`` in rx_sclk, which
+asserts at once and releases on the third rx_sclk edge.
+
+Clock crossings
+---------------
+
+Every crossing uses one of these primitives. The bound in the last column is
+the routed delay from the source flip-flop to the first destination
+flip-flop, which must be checked in the routed timing report because nextpnr
+does not honour false paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Primitive
+     - Use
+     - Path to bound
+     - Bound
+   * - ``sync_bit``
+     - single levels
+     - source flip-flop to first stage
+     - shorter of the two periods
+   * - ``cdc_value``
+     - a value sampled and held until acknowledged
+     - held register to destination register, and request to first stage
+     - shorter of the two periods
+   * - ``cdc_event``
+     - one event with data at a time (notice confirmation)
+     - as ``cdc_value``
+     - shorter of the two periods
+   * - ``flush_handshake``
+     - FIFO flush
+     - request and acknowledge to first stage
+     - shorter of the two periods
+   * - FIFO Gray pointers
+     - ingress committed and read pointers, egress descriptor and read
+       pointers
+     - Gray register to first stage
+     - shorter of the two periods
+   * - FIFO storage
+     - EBR words, egress descriptors in LUT RAM, ``start_sent``
+     - write to read register, written at least two destination cycles
+       before the pointer can show them
+     - two periods of the destination clock
+   * - ``activity_monitor``
+     - clock activity
+     - toggle flip-flop to first stage
+     - shorter of the two periods
+   * - ``reset_sync``
+     - domain reset release
+     - reset input to the stages (asynchronous assertion)
+     - not timed
