@@ -18,8 +18,11 @@ specification's staging memory section defines. The crossbar calls
 that function.
 
 Banks 0 to 7 are placed in EBR row 46 and banks 8 to 15 in EBR row 70, on
-the 32 block RAM columns nearest the middle of each row, in bank order from
-left to right. The crossbar sits in the band between the two rows.
+the 32 block RAM sites nearest the middle of each row (columns 26 to 98), in
+bank order from left to right. Within a bank the four sites hold half 0 bits
+35:0, half 0 bits 71:36, half 1 bits 35:0 and half 1 bits 71:36, from left
+to right. The crossbar sits in the band between the two rows. The sites are
+fixed by the pre-pack script ``flow/floorplan/staging_banks.py``.
 
 Bank word
 ---------
@@ -125,6 +128,12 @@ issuing cycle.
    * - queue inputs
      - 2
      - merged writes a bank takes in one cycle
+
+The queue depth is the starting value, not yet derived from the rate
+model. A bank drains one write a cycle, and a set of chunks brings a bank at
+most two, so a queue fills only while the same bank keeps receiving two
+writes a cycle. A depth of 16 absorbs 16 such cycles in a row, or a longer
+run in which the bank's share is below two.
 
 ``crossbar_idle`` is registered. It is high in the cycle after one in which
 no chunk was taken, no write was held in any stage or queue and every bank
