@@ -1,0 +1,385 @@
+// testbench processes use blocking assignments on the falling edge
+/* verilator lint_off BLKSEQ */
+module tb_secded;
+  import c2r_pkg::*;
+
+  `include "check.svh"
+
+  // the code as the staging memory chapter states it
+  logic [7:0] column [72];
+  logic [63:0] equation [8];
+
+  initial begin : matrix
+    automatic int next = 0;
+    for (int value = 0; value < 256; value++)
+      if ($countones(value) == 3) begin
+        column[next] = 8'(value);
+        next = next + 1;
+      end
+    column[56] = 8'h1F;
+    column[57] = 8'h3E;
+    column[58] = 8'h7C;
+    column[59] = 8'hF8;
+    column[60] = 8'hF1;
+    column[61] = 8'hE3;
+    column[62] = 8'hC7;
+    column[63] = 8'h8F;
+    for (int j = 0; j < 8; j++) column[64 + j] = 8'h01 << j;
+  end
+
+  // check bit equations table
+  function automatic logic [63:0] bits_of(input int list []);
+    logic [63:0] mask;
+    mask = '0;
+    foreach (list[i]) mask[list[i]] = 1'b1;
+    return mask;
+  endfunction
+
+  initial begin : table_rows
+    equation[0] = bits_of('{0, 1, 2, 4, 5, 7, 10, 11, 13, 16, 20, 21, 23, 26, 30, 35, 36, 38, 41, 45, 50, 56, 60, 61, 62, 63});
+    equation[1] = bits_of('{0, 1, 3, 4, 6, 8, 10, 12, 14, 17, 20, 22, 24, 27, 31, 35, 37, 39, 42, 46, 51, 56, 57, 61, 62, 63});
+    equation[2] = bits_of('{0, 2, 3, 5, 6, 9, 11, 12, 15, 18, 21, 22, 25, 28, 32, 36, 37, 40, 43, 47, 52, 56, 57, 58, 62, 63});
+    equation[3] = bits_of('{1, 2, 3, 7, 8, 9, 13, 14, 15, 19, 23, 24, 25, 29, 33, 38, 39, 40, 44, 48, 53, 56, 57, 58, 59, 63});
+    equation[4] = bits_of('{4, 5, 6, 7, 8, 9, 16, 17, 18, 19, 26, 27, 28, 29, 34, 41, 42, 43, 44, 49, 54, 56, 57, 58, 59, 60});
+    equation[5] = bits_of('{10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 30, 31, 32, 33, 34, 45, 46, 47, 48, 49, 55, 57, 58, 59, 60, 61});
+    equation[6] = bits_of('{20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34, 50, 51, 52, 53, 54, 55, 58, 59, 60, 61, 62});
+    equation[7] = bits_of('{35, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 54, 55, 59, 60, 61, 62, 63});
+  end
+
+  function automatic logic [7:0] reference_check(input logic [63:0] data);
+    logic [7:0] check_bits;
+    for (int j = 0; j < 8; j++) check_bits[j] = ^(data & equation[j]);
+    return check_bits;
+  endfunction
+
+  // decode of a stored word: {check, data}
+  task automatic decode(input logic [71:0] word, output logic [63:0] data, output logic is_error, output logic is_uncorrectable);
+    logic [7:0] syndrome;
+    syndrome = secded_pkg::syndrome_of(word);
+    data = secded_pkg::corrected_data(word[63:0], syndrome);
+    is_error = syndrome != 8'h00;
+    is_uncorrectable = secded_pkg::uncorrectable(syndrome);
+  endtask
+
+  function automatic logic [63:0] random_word();
+    return {$urandom, $urandom};
+  endfunction
+
+  // bank under test
+  logic        clk;
+  logic        rst = 1'b1;
+  bank_write_t write;
+  bank_read_t  read;
+  bank_data_t  read_data;
+  logic        idle, sweep_busy;
+  logic        rmw_error, rmw_error_uncorrectable, rmw_error_half;
+  logic [8:0]  rmw_error_word;
+  logic        read_error, read_error_uncorrectable, read_error_half;
+  logic [8:0]  read_error_word;
+
+  initial clk = 1'b0;
+  always #5 clk = !clk;
+
+  staging_bank bank (
+    .clk, .rst,
+    .write, .idle,
+    .read, .read_data,
+    .sweep_start (1'b0), .sweep_half (1'b0), .sweep_busy,
+    .rmw_error, .rmw_error_uncorrectable, .rmw_error_half, .rmw_error_word,
+    .read_error, .read_error_uncorrectable, .read_error_half, .read_error_word
+  );
+
+  // event records
+  int          rmw_events;
+  logic        rmw_last_uncorrectable, rmw_last_half;
+  logic [8:0]  rmw_last_word;
+  int          read_events;
+  logic        read_last_uncorrectable, read_last_half;
+  logic [8:0]  read_last_word;
+
+  // the testbench drives and samples on the falling edge
+  always @(negedge clk) begin
+    if (rmw_error) begin
+      rmw_events++;
+      rmw_last_uncorrectable = rmw_error_uncorrectable;
+      rmw_last_half = rmw_error_half;
+      rmw_last_word = rmw_error_word;
+    end
+    if (read_error) begin
+      read_events++;
+      read_last_uncorrectable = read_error_uncorrectable;
+      read_last_half = read_error_half;
+      read_last_word = read_error_word;
+    end
+  end
+
+  task automatic put(input logic half, input logic [8:0] word, input logic [63:0] data, input logic [7:0] mask);
+    write = '{valid: 1'b1, half: half, word: word, data: data, mask: mask};
+    @(negedge clk);
+    write = '0;
+  endtask
+
+  task automatic settle();
+    repeat (10) @(negedge clk);
+    check(idle, "write pipeline not idle after 10 cycles");
+  endtask
+
+  // egress read, data taken 5 cycles after the read is presented
+  task automatic fetch(input logic half, input logic [8:0] word, output bank_data_t result);
+    read = '{valid: 1'b1, half: half, word: word};
+    @(negedge clk);
+    read = '0;
+    repeat (4) @(negedge clk);
+    result = read_data;
+    check(result.valid, $sformatf("no bank_data 5 cycles after the read of %0d.%0d", half, word));
+    @(negedge clk);
+    check(!read_data.valid, "bank_data valid for more than one cycle");
+  endtask
+
+  function automatic logic [71:0] stored(input logic half, input logic [8:0] word);
+    return half ? bank.half1[word] : bank.half0[word];
+  endfunction
+
+  initial begin : main
+    automatic logic [63:0] words [8];
+    automatic logic [63:0] data, got;
+    automatic logic is_error, is_uncorrectable;
+    automatic bank_data_t result;
+    automatic logic [71:0] marked;
+
+    words[0] = 64'h0;
+    words[1] = 64'hFFFF_FFFF_FFFF_FFFF;
+    words[2] = 64'h0123_4567_89AB_CDEF;
+    words[3] = 64'hA5A5_5A5A_F00F_0FF0;
+    for (int i = 4; i < 8; i++) words[i] = random_word();
+    #1;
+
+    // package functions
+    begin_case("matrix columns are distinct, odd weight and match the equation table");
+    for (int i = 0; i < 72; i++) begin
+      check($countones(column[i]) % 2 == 1, $sformatf("column %0d weight", i));
+      for (int k = 0; k < i; k++) check(column[i] != column[k], $sformatf("columns %0d and %0d equal", k, i));
+    end
+    for (int j = 0; j < 8; j++) begin
+      check($countones(equation[j]) == 26, $sformatf("check bit %0d covers %0d bits", j, $countones(equation[j])));
+      for (int i = 0; i < 64; i++)
+        check(equation[j][i] == column[i][j], $sformatf("table row %0d bit %0d against column %h", j, i, column[i]));
+    end
+    end_case();
+
+    begin_case("encode against the check bit equations");
+    for (int i = 0; i < 64; i++) begin
+      data = 64'h1 << i;
+      check(secded_pkg::encode(data) == {reference_check(data), data}, $sformatf("walking one %0d", i));
+    end
+    for (int t = 0; t < 5000; t++) begin
+      data = random_word();
+      check(secded_pkg::encode(data) == {reference_check(data), data},
+            $sformatf("data %h encoded %h want check %h", data, secded_pkg::encode(data), reference_check(data)));
+    end
+    check(secded_pkg::encode(64'h0) == 72'h0, "zero data encodes to the zero word");
+    end_case();
+
+    begin_case("clean words decode without error");
+    for (int t = 0; t < 2000; t++) begin
+      data = t < 8 ? words[t] : random_word();
+      decode(secded_pkg::encode(data), got, is_error, is_uncorrectable);
+      check(got == data && !is_error && !is_uncorrectable, $sformatf("data %h", data));
+    end
+    end_case();
+
+    begin_case("every single-bit error of the 72-bit word corrected");
+    for (int w = 0; w < 8; w++)
+      for (int position = 0; position < 72; position++) begin
+        logic [71:0] word;
+        word = {reference_check(words[w]), words[w]} ^ (72'h1 << position);
+        decode(word, got, is_error, is_uncorrectable);
+        check(is_error && !is_uncorrectable && got == words[w],
+              $sformatf("data %h bit %0d: got %h error %b uncorrectable %b", words[w], position, got, is_error, is_uncorrectable));
+        check(secded_pkg::syndrome_of(word) == column[position],
+              $sformatf("bit %0d syndrome %h want %h", position, secded_pkg::syndrome_of(word), column[position]));
+      end
+    end_case();
+
+    begin_case("every double-bit error detected and left uncorrected");
+    for (int w = 0; w < 4; w++)
+      for (int first = 0; first < 72; first++)
+        for (int second = first + 1; second < 72; second++) begin
+          logic [71:0] word;
+          word = {reference_check(words[w]), words[w]} ^ (72'h1 << first) ^ (72'h1 << second);
+          decode(word, got, is_error, is_uncorrectable);
+          check(is_error && is_uncorrectable && got == word[63:0],
+                $sformatf("data %h bits %0d and %0d: got %h uncorrectable %b", words[w], first, second, got, is_uncorrectable));
+        end
+    end_case();
+
+    begin_case("syndrome decoding table over all 256 syndromes");
+    for (int s = 0; s < 256; s++) begin
+      int match;
+      logic [63:0] flip;
+      match = -1;
+      for (int i = 0; i < 72; i++) if (column[i] == 8'(s)) match = i;
+      flip = match >= 0 && match < 64 ? 64'h1 << match : 64'h0;
+      data = random_word();
+      check(secded_pkg::corrected_data(data, 8'(s)) == (data ^ flip), $sformatf("syndrome %h flips", s));
+      check(secded_pkg::uncorrectable(8'(s)) == (s != 0 && match < 0), $sformatf("syndrome %h class", s));
+    end
+    end_case();
+
+    // flags of a bank
+    write = '0;
+    read = '0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    wait (!sweep_busy);
+    repeat (2) @(negedge clk);
+    rmw_events = 0;
+    read_events = 0;
+
+    begin_case("bank: single-bit errors corrected on egress read with flag and event");
+    for (int position = 0; position < 72; position += 1) begin
+      logic half;
+      logic [8:0] word;
+      half = 1'(position);
+      word = 9'(position * 7);
+      data = words[position % 8] ^ 64'(position);
+      put(half, word, data, 8'hFF);
+      settle();
+      check(stored(half, word) == {reference_check(data), data}, $sformatf("stored word at %0d.%0d", half, word));
+      bank.flip_bit(half, word, position);
+      read_events = 0;
+      fetch(half, word, result);
+      check(result.valid && result.data == data && result.corrected && !result.uncorrectable,
+            $sformatf("bit %0d: data %h corrected %b uncorrectable %b", position, result.data, result.corrected, result.uncorrectable));
+      repeat (2) @(negedge clk);
+      check(read_events == 1 && !read_last_uncorrectable && read_last_half == half && read_last_word == word,
+            $sformatf("bit %0d: %0d events, uncorrectable %b at %0d.%0d", position, read_events, read_last_uncorrectable, read_last_half, read_last_word));
+      check(stored(half, word) == 72'h0, "word not cleared after the read");
+    end
+    check(rmw_events == 0, "rmw event without a partial write");
+    end_case();
+
+    begin_case("bank: double-bit error flagged uncorrectable on egress read");
+    for (int t = 0; t < 40; t++) begin
+      logic half;
+      logic [8:0] word;
+      int first, second;
+      half = 1'(t);
+      word = 9'(100 + t);
+      first = $urandom % 72;
+      second = (first + 1 + $urandom % 71) % 72;
+      data = random_word();
+      put(half, word, data, 8'hFF);
+      settle();
+      bank.flip_bit(half, word, first);
+      bank.flip_bit(half, word, second);
+      read_events = 0;
+      fetch(half, word, result);
+      check(!result.corrected && result.uncorrectable, $sformatf("bits %0d %0d: corrected %b uncorrectable %b", first, second, result.corrected, result.uncorrectable));
+      repeat (2) @(negedge clk);
+      check(read_events == 1 && read_last_uncorrectable && read_last_half == half && read_last_word == word,
+            $sformatf("bits %0d %0d: %0d events", first, second, read_events));
+    end
+    end_case();
+
+    begin_case("bank: clean read raises no flag and no event");
+    data = random_word();
+    put(1'b0, 9'd300, data, 8'hFF);
+    settle();
+    read_events = 0;
+    fetch(1'b0, 9'd300, result);
+    repeat (2) @(negedge clk);
+    check(result.data == data && !result.corrected && !result.uncorrectable && read_events == 0,
+          $sformatf("data %h flags %b%b events %0d", result.data, result.corrected, result.uncorrectable, read_events));
+    end_case();
+
+    begin_case("bank: partial write corrects a single-bit error of the old word");
+    for (int position = 0; position < 72; position += 5) begin
+      logic [63:0] update;
+      data = random_word();
+      update = random_word();
+      put(1'b1, 9'd400, data, 8'hFF);
+      settle();
+      bank.flip_bit(1'b1, 9'd400, position);
+      rmw_events = 0;
+      put(1'b1, 9'd400, update, 8'h0F);
+      settle();
+      check(rmw_events == 1 && !rmw_last_uncorrectable && rmw_last_half && rmw_last_word == 9'd400,
+            $sformatf("bit %0d: %0d rmw events", position, rmw_events));
+      data = {data[63:32], update[31:0]};
+      check(stored(1'b1, 9'd400) == {reference_check(data), data}, $sformatf("bit %0d: merged word %h", position, stored(1'b1, 9'd400)));
+      read_events = 0;
+      fetch(1'b1, 9'd400, result);
+      repeat (2) @(negedge clk);
+      check(result.data == data && !result.corrected && !result.uncorrectable && read_events == 0,
+            $sformatf("bit %0d: read back %h", position, result.data));
+    end
+    end_case();
+
+    begin_case("bank: full write over a corrupted word is encoded directly");
+    data = random_word();
+    put(1'b0, 9'd401, data, 8'hFF);
+    settle();
+    bank.flip_bit(1'b0, 9'd401, 3);
+    bank.flip_bit(1'b0, 9'd401, 40);
+    rmw_events = 0;
+    data = random_word();
+    put(1'b0, 9'd401, data, 8'hFF);
+    settle();
+    check(rmw_events == 0, "full write raised an rmw event");
+    check(stored(1'b0, 9'd401) == {reference_check(data), data}, "full write stored word");
+    fetch(1'b0, 9'd401, result);
+    check(result.data == data && !result.corrected && !result.uncorrectable, "full write read back");
+    end_case();
+
+    begin_case("bank: partial write over an uncorrectable word keeps the mark");
+    data = random_word();
+    put(1'b0, 9'd402, data, 8'hFF);
+    settle();
+    bank.flip_bit(1'b0, 9'd402, 10);
+    bank.flip_bit(1'b0, 9'd402, 11);
+    rmw_events = 0;
+    put(1'b0, 9'd402, 64'h0000_0000_0000_00AB, 8'h01);
+    put(1'b0, 9'd402, 64'h0000_0000_0000_CD00, 8'h02);
+    settle();
+    check(rmw_events == 1 && rmw_last_uncorrectable && !rmw_last_half && rmw_last_word == 9'd402,
+          $sformatf("%0d rmw events, uncorrectable %b", rmw_events, rmw_last_uncorrectable));
+    marked = stored(1'b0, 9'd402);
+    check(marked[71:64] == (reference_check(marked[63:0]) ^ 8'h03) && marked[15:0] == 16'hCDAB,
+          $sformatf("stored %h, check bits want %h", marked, reference_check(marked[63:0]) ^ 8'h03));
+    read_events = 0;
+    fetch(1'b0, 9'd402, result);
+    repeat (2) @(negedge clk);
+    check(result.uncorrectable && read_events == 1 && read_last_uncorrectable, "marked word not read as uncorrectable");
+    put(1'b0, 9'd403, random_word(), 8'hFF);
+    settle();
+    bank.flip_bit(1'b0, 9'd403, 0);
+    bank.flip_bit(1'b0, 9'd403, 71);
+    put(1'b0, 9'd403, 64'h0, 8'hF0);
+    settle();
+    put(1'b0, 9'd403, 64'h1, 8'h0F);
+    settle();
+    fetch(1'b0, 9'd403, result);
+    check(result.uncorrectable, "mark lost by a second partial write");
+    put(1'b0, 9'd404, random_word(), 8'hFF);
+    settle();
+    bank.flip_bit(1'b0, 9'd404, 20);
+    bank.flip_bit(1'b0, 9'd404, 30);
+    put(1'b0, 9'd404, 64'h0, 8'h0F);
+    put(1'b0, 9'd404, 64'h5555_5555_5555_5555, 8'hFF);
+    settle();
+    fetch(1'b0, 9'd404, result);
+    check(!result.uncorrectable && result.data == 64'h5555_5555_5555_5555, "full write did not clear the mark");
+    end_case();
+
+    finish_report();
+  end
+
+  initial begin
+    #10ms;
+    $display("MISS time-out");
+    $display("0 passed, 1 failed");
+    $fatal(1, "time-out");
+  end
+
+endmodule
