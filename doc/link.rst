@@ -12,27 +12,35 @@ CRC word. The ECP5 primitives are instantiated only in ``rx_gearing`` and
 Gearing
 -------
 
-In the receiver the forwarded clock passes through a DLLDELD, whose code comes
-from a DDRDLLA locked on the edge clock, and then through ECLKSYNCB to form
-rx_eclk. The DLLDELD shifts the clock by a quarter period, so the edge-aligned
-data are sampled in the middle of the bit. CLKDIVF divides rx_eclk by 2 into
-rx_sclk. Each data lane passes through a DELAYF and an IDDRX2F, which returns
-four bits per rx_sclk cycle with Q0 the oldest, and ``word[4*L + k]`` is Qk of
-lane L.
+In the receiver the forwarded clock drives ECLKSYNCB directly to form rx_eclk,
+and CLKDIVF divides rx_eclk by 2 into rx_sclk. Each data lane passes through
+a DELAYF and an IDDRX2F, which returns four bits per rx_sclk cycle with Q0 the
+oldest, and ``word[4*L + k]`` is Qk of lane L. The data arrive edge aligned
+with the clock, so the centre of each eye lies about half a bit (833 ps, about
+33 taps) after the clock edge. The eye search on each lane finds it.
+
+The specification shifts the forwarded clock by a quarter period in a DLLDELD
+locked by a DDRDLLA. nextpnr-ecp5 0.11.1 has no DLLDELD cell and cannot route
+a DELAYF output into ECLKSYNCB, so that shift is not made. The DELAYF range of
+128 taps of about 25 ps covers close to two bits, which leaves room for the
+half-bit offset together with the lane skew.
 
 In the transmitter an EHXPLLL multiplies the 25 MHz reference by 12 (VCO
-600 MHz, CLKOP divided by 2) into tx_eclk. The edge clock is made by
-ECLKSYNCB in bank 3, which holds the forwarded clock and lanes 7 to 15, and
-reaches bank 2 (lanes 0 to 6) through ECLKBRIDGECS. CLKDIVF in bank 3 gives
-tx_sclk. Each lane has an ODDRX2F that sends D0 first. The forwarded clock is
-an ODDRX2F fed with 1, 0, 1, 0, so its edges coincide with the data edges.
+600 MHz, CLKOP divided by 2) into tx_eclk. Lanes 0 to 6 sit in bank 2 and the
+forwarded clock and lanes 7 to 15 in bank 3. The PLL output enters
+ECLKBRIDGECS ahead of the ECLKSYNCB, because nextpnr-ecp5 routes the bridge
+only from a PLL, and the one bridged edge clock then serves the IOLOGIC of
+both banks. CLKDIVF gives tx_sclk. Each lane has an ODDRX2F that sends D0
+first. The forwarded clock is an ODDRX2F fed with 1, 0, 1, 0, so its edges
+coincide with the data edges.
 
-Each wrapper runs a start-up sequence in core_clk. It waits for the DLL or
-PLL to lock, stops the edge clock, releases CLKDIVF, restarts the edge clock
-and then releases the gearing reset, so that sclk starts in a known phase of
-eclk. Loss of lock restarts the sequence, and in the receiver so does a lost
-forwarded clock (``restart``). ``domain_rst`` holds the IDDRX2F or ODDRX2F in
-reset, and in the transmitter this holds tx_clk and tx_data low.
+Each wrapper runs a start-up sequence in core_clk. The transmitter waits for
+the PLL to lock. Both then stop the edge clock, release CLKDIVF, restart the
+edge clock and release the gearing reset, so that sclk starts in a known
+phase of eclk. Loss of PLL lock restarts the transmitter's sequence, and a
+lost forwarded clock restarts the receiver's (``restart``). ``domain_rst``
+holds the IDDRX2F or ODDRX2F in reset, and in the transmitter this holds
+tx_clk and tx_data low.
 
 .. list-table:: rx_gearing and tx_gearing ports
    :header-rows: 1
@@ -51,7 +59,7 @@ reset, and in the transmitter this holds tx_clk and tx_data low.
      - start-up sequence
    * - ``restart``
      - core_clk
-     - restart the receiver's sequence after a lost clock
+     - restart the receiver's sequence after a lost clock (receiver only)
    * - ``domain_rst``
      - asynchronous
      - hold the gearing in reset with its domain
@@ -71,9 +79,13 @@ reset, and in the transmitter this holds tx_clk and tx_data low.
      - pins
      - to the LVDS output buffers
 
-nextpnr-ecp5 places every primitive used here (IOLOGIC in IDDRX2F and ODDRX2F
-mode, DELAYF, DLLDELD, DDRDLLA, ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, EHXPLLL).
-Their behavioural models for simulation are in ``sim/ecp5``.
+nextpnr-ecp5 places and routes every primitive used here (IOLOGIC in IDDRX2F
+and ODDRX2F mode, DELAYF, ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, EHXPLLL) on the
+balls of the pin table. Their behavioural models for simulation are in
+``sim/ecp5``. The IDDRX2F model draws a random bit when the data change within
+60 ps of a sampling edge, so that the eye search sees real eye edges, and the
+DELAYF model delays every edge on its own, so that pulses shorter than the
+delay survive.
 
 Training
 --------

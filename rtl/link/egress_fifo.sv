@@ -225,13 +225,21 @@ module egress_fifo
     );
   end
 
-  logic available;
+  // the hold resets every register below, so load need not look at it
+  logic       available;
+  logic [5:0] write_descriptor_count;
 
-  assign load = !read_hold && (!frame_valid || frame_take) && available;
+  assign load = (!frame_valid || frame_take) && available;
 
   always_ff @(posedge read_clk)
-    if (read_hold) available <= 1'b0;
-    else           available <= read_descriptor_pointer + 6'(load) != 6'(from_gray({5'd0, write_descriptor_sync}));
+    if (read_hold) begin
+      available              <= 1'b0;
+      write_descriptor_count <= '0;
+    end else begin
+      write_descriptor_count <= 6'(from_gray({5'd0, write_descriptor_sync}));
+      available              <= load ? read_descriptor_pointer + 6'd1 != write_descriptor_count
+                                     : read_descriptor_pointer != write_descriptor_count;
+    end
 
   always_ff @(posedge read_clk)
     if (read_hold) begin

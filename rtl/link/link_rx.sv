@@ -353,8 +353,11 @@ module link_rx
           if (remaining == 7'd1) frame_state <= CHECK;
         end
 
+        // a kept frame always names its batch for discarding, which only
+        // counts once the check word fails
         CHECK: begin
           frame_state <= HUNT;
+          if (keep) discard_sequence <= header[24:9];
           if (crc_good) begin
             bad_run     <= '0;
             trained     <= 1'b1;
@@ -364,9 +367,8 @@ module link_rx
             if (bad_run != 2'd3) bad_run <= bad_run + 1'b1;
             if (bad_run == 2'd2) lane_failed <= 1'b1;
             if (keep) begin
-              batch_open       <= 1'b0;
-              discarding       <= 1'b1;
-              discard_sequence <= header[24:9];
+              batch_open <= 1'b0;
+              discarding <= 1'b1;
             end
           end
         end
@@ -404,8 +406,8 @@ module link_rx
       fifo_commit      <= frame_state == CHECK && keep && crc_good;
       fifo_rollback    <= bad_marker;
       fifo_marker      <= close_marker || bad_marker || marker_pending && frame_state == PAYLOAD;
-      fifo_marker_data <= {REASON_FRAME, close_marker ? open_sequence
-                                       : bad_marker   ? header[24:9]
+      fifo_marker_data <= {REASON_FRAME, frame_state == HUNT  ? open_sequence
+                                       : frame_state == CHECK ? header[24:9]
                                        : marker_sequence};
     end
 

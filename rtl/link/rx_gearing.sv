@@ -20,44 +20,15 @@ module rx_gearing (
 );
 
   logic eclk;
-  logic delayed_clk;
-  logic dll_code;
-  logic dll_lock;
-  logic dll_rst;
   logic divider_rst;
   logic gearing_rst;
   logic stop;
 
-  // quarter-period shift of the forwarded clock
-  DDRDLLA dll (
-    .CLK      (eclk),
-    .RST      (dll_rst),
-    .UDDCNTLN (1'b1),
-    .FREEZE   (1'b0),
-    .DDRDEL   (dll_code),
-    .LOCK     (dll_lock),
-    .DCNTL7   (),
-    .DCNTL6   (),
-    .DCNTL5   (),
-    .DCNTL4   (),
-    .DCNTL3   (),
-    .DCNTL2   (),
-    .DCNTL1   (),
-    .DCNTL0   ()
-  );
-
-  DLLDELD clock_delay (
-    .A         (rx_clk),
-    .DDRDEL    (dll_code),
-    .LOADN     (1'b1),
-    .MOVE      (1'b0),
-    .DIRECTION (1'b0),
-    .Z         (delayed_clk),
-    .CFLAG     ()
-  );
-
+  // The forwarded clock drives the edge clock directly. nextpnr-ecp5 has no
+  // DLLDELD cell and cannot route a DELAYF output to ECLKSYNCB, so the
+  // quarter-period shift is left to the eye search on the data lanes.
   ECLKSYNCB edge_sync (
-    .ECLKI (delayed_clk),
+    .ECLKI (rx_clk),
     .STOP  (stop),
     .ECLKO (eclk)
   );
@@ -95,20 +66,12 @@ module rx_gearing (
     );
   end
 
-  // Start-up: lock the DLL, then release the divider while the edge clock is
-  // stopped, so that sclk starts in a known phase of eclk.
-  typedef enum logic [2:0] {RESET, LOCKING, STOPPING, DIVIDING, STARTING, READY} state_t;
+  // Start-up: release the divider while the edge clock is stopped, so that
+  // sclk starts in a known phase of eclk.
+  typedef enum logic [2:0] {RESET, STOPPING, DIVIDING, STARTING, READY} state_t;
 
   state_t     state;
   logic [4:0] count;
-  logic       lock_sync;
-
-  sync_bit lock_synchronizer (
-    .clk (control_clk),
-    .rst (control_rst),
-    .in  (dll_lock),
-    .out (lock_sync)
-  );
 
   always_ff @(posedge control_clk)
     if (control_rst || restart) begin
@@ -117,8 +80,7 @@ module rx_gearing (
     end else begin
       count <= count + 1'b1;
       case (state)
-        RESET:    if (count == '1) state <= LOCKING;
-        LOCKING:  if (lock_sync) begin
+        RESET:    if (count == '1) begin
                     state <= STOPPING;
                     count <= '0;
                   end
@@ -131,17 +93,13 @@ module rx_gearing (
                     count <= '0;
                   end
         STARTING: if (count == 5'd7) state <= READY;
-        READY:    if (!lock_sync) begin
-                    state <= RESET;
-                    count <= '0;
-                  end
+        READY:    ;
         default:  state <= RESET;
       endcase
     end
 
-  assign dll_rst     = state == RESET;
   assign stop        = state == STOPPING || state == DIVIDING;
-  assign divider_rst = state == RESET || state == LOCKING || state == STOPPING;
+  assign divider_rst = state == RESET || state == STOPPING;
   assign gearing_rst = state != READY || domain_rst;
   assign ready       = state == READY;
 

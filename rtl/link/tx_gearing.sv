@@ -1,5 +1,7 @@
 // Lanes 0 to 6 sit in bank 2 and the clock and lanes 7 to 15 in bank 3. The
-// edge clock is made in bank 3 and bridged to bank 2.
+// pll output enters the edge clock bridge ahead of its ECLKSYNCB, because
+// nextpnr-ecp5 routes the bridge only from a pll, and the one bridged edge
+// clock then serves both banks.
 // unused primitive outputs are left open
 /* verilator lint_off PINCONNECTEMPTY */
 module tx_gearing (
@@ -19,12 +21,9 @@ module tx_gearing (
   output logic [15:0] tx_data
 );
 
-  localparam logic [15:0] BANK2_LANES = 16'h007F;
-
   logic pll_clk;
   logic pll_lock;
-  logic bank3_eclk;
-  logic bank2_eclk;
+  logic eclk;
   logic pll_rst;
   logic divider_rst;
   logic gearing_rst;
@@ -63,21 +62,23 @@ module tx_gearing (
     .CLKINTFB     ()
   );
 
-  ECLKSYNCB edge_sync (
-    .ECLKI (pll_clk),
-    .STOP  (stop),
-    .ECLKO (bank3_eclk)
-  );
+  logic bridged_clk;
 
   ECLKBRIDGECS bridge (
-    .CLK0   (bank3_eclk),
-    .CLK1   (1'b0),
+    .CLK0   (pll_clk),
+    .CLK1   (pll_clk),
     .SEL    (1'b0),
-    .ECSOUT (bank2_eclk)
+    .ECSOUT (bridged_clk)
+  );
+
+  ECLKSYNCB edge_sync (
+    .ECLKI (bridged_clk),
+    .STOP  (stop),
+    .ECLKO (eclk)
   );
 
   CLKDIVF #(.DIV("2.0")) divider (
-    .CLKI    (bank3_eclk),
+    .CLKI    (eclk),
     .RST     (divider_rst),
     .ALIGNWD (1'b0),
     .CDIVX   (sclk)
@@ -87,7 +88,7 @@ module tx_gearing (
   for (genvar lane = 0; lane < 16; lane++) begin : lanes
     ODDRX2F serializer (
       .SCLK (sclk),
-      .ECLK (BANK2_LANES[lane] ? bank2_eclk : bank3_eclk),
+      .ECLK (eclk),
       .RST  (gearing_rst),
       .D0   (word[4*lane]),
       .D1   (word[4*lane + 1]),
@@ -99,7 +100,7 @@ module tx_gearing (
 
   ODDRX2F clock_serializer (
     .SCLK (sclk),
-    .ECLK (bank3_eclk),
+    .ECLK (eclk),
     .RST  (gearing_rst),
     .D0   (1'b1),
     .D1   (1'b0),
