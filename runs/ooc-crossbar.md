@@ -54,21 +54,36 @@ the `BEL` attribute set in a pre-pack script, in the order half 0 low, half
 ## Run 2: banks on fixed BEL sites
 
 With the sites fixed the RAM overlap is zero from the first iteration and
-the static placer converges (`overlap: COMB=10.0%, FF=2.2%, RAM=0.0%`). The
-refinement that follows is slow at this size:
+the static placer converges (`overlap: COMB=10.0%, FF=2.2%, RAM=0.0%`).
+Refinement took 33 iterations and 519 s. The estimate after placement is far
+below the target:
 
-    Info:   at iteration #1: temp = 0.000000, timing cost = 1328, wirelen = 341848
-    Info:   at iteration #15: temp = 0.000000, timing cost = 1159, wirelen = 308487
+    Info: SA placement time 519.03s
+    Info: Max frequency for clock 'clk': 46.49 MHz (FAIL at 125.00 MHz)
+    Info: [-13508, -12470) |+
+    Info: [ -1052,    -14) |*********+
+
+Most endpoints have positive slack. A few hundred lie between -14 ns and
+-1 ns, which points at a small number of deep cones rather than at the
+centre-to-bank nets. The likeliest are the centre's hold decision
+(`set_done`, from the pending mask through the per-bank picks and queue room
+to the enable of about 800 flip-flops) and the lane stage, where the 28 word
+comparisons and the merge selections follow the skid multiplexer.
 
 | Run | Floorplan | Placement | Fmax |
 |---|---|---|---|
 | 1 | regions over the bank sites | RAM never legal, stopped | none |
-| 2 | fixed BEL sites | legal, refinement running | not reached |
+| 2 | fixed BEL sites | legal in 519 s of refinement | 46.49 MHz after placement |
+
+The fixes planned next are to register the per-bank pick counts and room
+flags one stage ahead of the hold decision, to split the lane stage into a
+comparison stage and a merge stage, and to compute the queue room with
+5-bit arithmetic instead of 32-bit sums.
 
 ## Not checked
 
-No routed result exists yet, so the 125 MHz target is neither met nor
-missed, and the critical path has not been read. The crossbar's expected
-limits are the centre's hold decision (`set_done`), which enables about 800
-flip-flops, and the long nets from the centre registers to the banks at the
-row ends, 36 columns and 12 rows away.
+The 125 MHz target is not met. Routing of run 2 had not finished when this
+record was written, so its critical path has not been read and the causes
+named above are not confirmed. The long nets from the centre registers
+to the banks at the row ends, 36 columns and 12 rows away, are not yet
+judged either.
