@@ -1,0 +1,780 @@
+module batch_parser
+  import c2r_pkg::*;
+  import front_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic                in_valid,
+  input  ingress_pair_t       in_pair,
+  output logic                in_ready,
+
+  output logic                batch_begin,
+  output logic [15:0]         batch_begin_sequence,
+  input  logic                batch_grant,
+  output logic                batch_end,
+  output logic                batch_drop,
+  output logic [15:0]         batch_drop_sequence,
+  output logic [7:0]          batch_drop_reason,
+  input  logic                batch_drop_ready,
+  output logic                granted,
+
+  output logic                cursor_batch_start,
+  input  logic                cursor_rows_done,
+  input  logic                bases_valid,
+  input  logic                oversize,
+
+  output logic                restart,
+  output logic [11:0]         rows,
+  output logic [7:0]          prefix_bytes,
+  output logic [5:0]          slices,
+  output logic [3:0][9:0]     lane_rows,
+  output logic [12:0]         fixed_bytes,
+  output logic [3:0]          null_bytes,
+  output logic [2:0]          variables,
+
+  output lane_cmd_t [3:0]     lane_cmd,
+  output logic                section_start,
+  output logic [5:0]          complete_before,
+  output logic [5:0]          complete_after,
+  input  logic                groups_space,
+  output logic                emit_enable,
+  input  logic [3:0][5:0]     emit_slice,
+  input  logic [3:0][8:0]     emit_row,
+  input  logic [3:0]          emit_done,
+  input  logic [3:0][14:0]    pending,
+  input  logic                lanes_idle,
+
+  output logic                stream_start,
+  output logic [1:0]          stream_column,
+  output logic                stream_enable,
+
+  output logic                chunk_start,
+  output logic                chunk_tails,
+  output logic [6:0]          chunk_width,
+  output logic [12:0]         chunk_field_offset,
+  output logic [16:0]         chunk_buffer_bytes,
+  output logic                chunk_word_valid,
+  output logic [13:0]         chunk_word_index,
+  input  logic                chunk_word_done,
+  input  logic                scatter_busy,
+
+  output logic [12:0]         work_backlog,
+  output logic [5:0]          work_cost,
+  output logic [13:0]         work_section_words
+);
+
+  typedef enum logic [3:0] {
+    IDLE, HEADER, DECODE, NEXT, WALK, FINISH, DROPPING, DISCARD
+  } state_e;
+
+  typedef enum logic [2:0] {
+    SECTION_IDS, SECTION_BITMAP, SECTION_OFFSETS, SECTION_NARROW, SECTION_WIDE, SECTION_VAR, SECTION_END
+  } section_e;
+
+  state_e       state;
+  section_e     section;
+
+  // header fields
+  logic [2:0]   header_word;
+  logic [7:0]   format;
+  logic [7:0]   fixed_columns;
+  logic [7:0]   var_columns;
+  logic [15:0]  sequence_number;
+  logic [15:0]  partitions;
+  logic [31:0]  batch_length;
+  logic [63:0][6:0] column_width;
+  logic [63:0]  narrow_mask, wide_mask;
+  logic [3:0]   var_nullable;
+  logic [6:0]   fixed_nullable;
+  logic [7:0]   narrow_bytes;
+  logic [12:0]  wide_bytes;
+  logic         header_error;
+
+  logic [127:0] word;
+  assign word = in_pair.data;
+
+  // credit units are counted by credit control as the pair is read
+  logic unused_units;
+  assign unused_units = ^in_pair.units;
+
+  function automatic logic [7:0] byte_at(input logic [127:0] data, input int index);
+    return data[8*index +: 8];
+  endfunction
+
+  function automatic logic width_ok(input logic [6:0] width);
+    return width == 7'd1 || width == 7'd2 || (width >= 7'd4 && width <= 7'd64 && width[1:0] == 2'b00);
+  endfunction
+
+  // descriptors of one header word
+  logic         words_error;
+  logic [15:0]  word_narrow, word_wide;
+  logic [7:0]   word_narrow_bytes;
+  logic [12:0]  word_wide_bytes;
+  logic [4:0]   word_nullable_count;
+
+  always_comb begin
+    words_error = 1'b0;
+    word_narrow = '0;
+    word_wide = '0;
+    word_narrow_bytes = '0;
+    word_wide_bytes = '0;
+    word_nullable_count = '0;
+    for (int i = 0; i < 16; i++) begin
+      logic [7:0] descriptor;
+      logic [6:0] column;
+      descriptor = byte_at(word, i);
+      column = 7'(16 * (int'(header_word) - 1) + i);
+      if (8'(column) < fixed_columns) begin
+        if (!width_ok(descriptor[6:0])) words_error = 1'b1;
+        word_narrow[i] = descriptor[6:0] <= 7'd2;
+        word_wide[i] = descriptor[6:0] > 7'd2;
+        if (descriptor[6:0] <= 7'd2) word_narrow_bytes = word_narrow_bytes + 8'(descriptor[6:0]);
+        else word_wide_bytes = word_wide_bytes + 13'(descriptor[6:0]);
+        word_nullable_count = word_nullable_count + 5'(descriptor[7]);
+      end else if (descriptor != 8'd0) begin
+        words_error = 1'b1;
+      end
+    end
+  end
+
+  // checks of word 0 and word 5
+  logic first_error, first_format_error;
+  logic fifth_error;
+
+  always_comb begin
+    logic [7:0]  fixed_count, var_count;
+    logic [15:0] row_count, partition_count;
+    fixed_count = byte_at(word, 1);
+    var_count = byte_at(word, 2);
+    row_count = word[63:48];
+    partition_count = word[79:64];
+    first_format_error = byte_at(word, 0) != FORMAT_PARTITION_ID;
+    first_error = fixed_count > 8'd64 || var_count > 8'd4 || (fixed_count == 8'd0 && var_count == 8'd0) ||
+                  byte_at(word, 3) != 8'd0 || row_count == 16'd0 || row_count > 16'd2048 ||
+                  partition_count == 16'd0 || partition_count > 16'd256 || word[95:80] != 16'd0 ||
+                  word[127:96] <= 32'd8;
+    fifth_error = word[127:32] != '0;
+    for (int c = 0; c < 4; c++) begin
+      if (8'(c) < var_columns) begin
+        if (byte_at(word, c)[6:0] != 7'd0) fifth_error = 1'b1;
+      end else if (byte_at(word, c) != 8'd0) begin
+        fifth_error = 1'b1;
+      end
+    end
+  end
+
+  // derived sizes
+  logic [6:0]  nullable_count;
+  logic [3:0]  null_count_bytes;
+  logic [7:0]  prefix_total;
+
+  always_comb begin
+    nullable_count = fixed_nullable;
+    for (int c = 0; c < 4; c++)
+      if (8'(c) < var_columns && var_nullable[c]) nullable_count = nullable_count + 7'd1;
+    null_count_bytes = 4'((nullable_count + 7'd7) >> 3);
+    prefix_total = 8'(null_count_bytes) + {var_columns[6:0], 1'b0} + narrow_bytes;
+  end
+
+  // section walk state
+  logic [13:0]  section_words;
+  logic [13:0]  word_index;
+  logic [6:0]   section_index;
+  logic [6:0]   width;
+  logic [7:0]   fill;
+  logic [7:0]   place;
+  logic [12:0]  field_offset;
+  logic [12:0]  wide_done;
+  logic [3:0][16:0] buffer_bytes;
+  logic [31:0]  words_seen;
+  logic         last_seen;
+  logic         prefix_pending;
+  logic         bases_seen;
+  logic [31:0]  previous_offset;
+
+  logic         oversize_seen;
+
+  assign stream_enable = bases_seen && !oversize_seen;
+  assign emit_enable = bases_seen && !oversize_seen;
+
+  function automatic logic [5:0] complete_of(input logic [7:0] bytes_filled, input logic [7:0] prefix);
+    return bytes_filled >= prefix ? 6'((prefix + 8'd3) >> 2) : 6'(bytes_filled >> 2);
+  endfunction
+
+  function automatic logic [6:0] first_from(input logic [63:0] mask, input logic [6:0] from);
+    logic [6:0] found;
+    found = 7'd64;
+    for (int j = 63; j >= 0; j--)
+      if (mask[j] && 7'(j) >= from) found = 7'(j);
+    return found;
+  endfunction
+
+  // next section
+  section_e    next_section;
+  logic [6:0]  next_index;
+
+  always_comb begin
+    logic [6:0] narrow_next, wide_next, from;
+    next_section = SECTION_END;
+    next_index = '0;
+    from = (section == SECTION_NARROW) ? section_index + 7'd1 : 7'd0;
+    narrow_next = first_from(narrow_mask, from);
+    from = (section == SECTION_WIDE) ? section_index + 7'd1 : 7'd0;
+    wide_next = first_from(wide_mask, from);
+    case (section)
+      SECTION_IDS: begin
+        if (nullable_count != 7'd0) next_section = SECTION_BITMAP;
+        else if (var_columns != 8'd0) next_section = SECTION_OFFSETS;
+        else if (narrow_next != 7'd64) begin next_section = SECTION_NARROW; next_index = narrow_next; end
+        else if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
+      end
+      SECTION_BITMAP: begin
+        if (section_index + 7'd1 < nullable_count) begin next_section = SECTION_BITMAP; next_index = section_index + 7'd1; end
+        else if (var_columns != 8'd0) next_section = SECTION_OFFSETS;
+        else if (narrow_next != 7'd64) begin next_section = SECTION_NARROW; next_index = narrow_next; end
+        else if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
+      end
+      SECTION_OFFSETS: begin
+        if (8'(section_index) + 8'd1 < var_columns) begin next_section = SECTION_OFFSETS; next_index = section_index + 7'd1; end
+        else if (narrow_next != 7'd64) begin next_section = SECTION_NARROW; next_index = narrow_next; end
+        else if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
+        else next_section = SECTION_VAR;
+      end
+      SECTION_NARROW: begin
+        if (narrow_next != 7'd64) begin next_section = SECTION_NARROW; next_index = narrow_next; end
+        else if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
+        else if (var_columns != 8'd0) next_section = SECTION_VAR;
+      end
+      SECTION_WIDE: begin
+        if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
+        else if (var_columns != 8'd0) next_section = SECTION_VAR;
+      end
+      SECTION_VAR: begin
+        if (8'(section_index) + 8'd1 < var_columns) begin next_section = SECTION_VAR; next_index = section_index + 7'd1; end
+      end
+      default: next_section = SECTION_END;
+    endcase
+  end
+
+  // size of the chosen section
+  logic [13:0] next_words;
+  logic [6:0]  next_width;
+  logic [7:0]  next_fill;
+
+  always_comb begin
+    logic [18:0] product;
+    next_width = column_width[next_index[5:0]];
+    product = 19'(rows) * 19'(next_width);
+    next_fill = fill;
+    next_words = '0;
+    case (next_section)
+      SECTION_BITMAP: begin
+        next_words = 14'((14'(rows) + 14'd127) >> 7);
+        if (next_index + 7'd1 == nullable_count) next_fill = 8'(null_count_bytes);
+        else if (next_index[2:0] == 3'd7) next_fill = 8'((next_index + 7'd1) >> 3);
+      end
+      SECTION_OFFSETS: begin
+        next_words = 14'((13'(rows) + 13'd4) >> 2);
+        next_fill = 8'(null_count_bytes) + {next_index, 1'b0} + 8'd2;
+      end
+      SECTION_NARROW: begin
+        next_words = 14'((product + 19'd15) >> 4);
+        next_fill = fill + 8'(next_width);
+      end
+      SECTION_WIDE: next_words = 14'((product + 19'd15) >> 4);
+      SECTION_VAR: next_words = 14'((buffer_bytes[next_index[1:0]] + 17'd15) >> 4);
+      default: next_words = '0;
+    endcase
+  end
+
+  // lane commands for the word at the head of the ingress FIFO
+  logic [1:0]  place_next;
+  lane_cmd_t [3:0] lane_raw;
+  logic        issue;
+
+  assign place_next = place[3:2] + 2'(place[1:0] == 2'b11);
+
+  logic [2:0]  quad_step;
+  logic [2:0]  quad_last;
+  logic        word_stall;
+  logic [7:0]  word_error_reason;
+  logic        word_error;
+
+  always_comb begin
+    logic [13:0] rows_left;
+    rows_left = 14'(rows) - {word_index[6:0], 7'd0};
+    quad_last = rows_left >= 14'd128 ? 3'd7 : 3'((rows_left - 14'd1) >> 4);
+  end
+
+  always_comb begin
+    logic [31:0] value [4];
+    logic [11:0] row;
+    logic [3:0]  used;
+    logic [5:0]  high_slice;
+    logic [8:0]  high_row;
+    logic [31:0] finish, start;
+    logic [12:0] index;
+    logic [1:0]  second, position;
+    row = '0;
+    used = '0;
+    high_slice = '0;
+    high_row = '0;
+    finish = '0;
+    start = '0;
+    index = '0;
+    second = '0;
+    position = '0;
+    lane_raw = '0;
+    word_stall = 1'b0;
+    word_error = 1'b0;
+    word_error_reason = REASON_HEADER;
+    for (int s = 0; s < 4; s++) value[s] = word[32*s +: 32];
+    case (section)
+      SECTION_IDS: begin
+        if (var_columns == 8'd0 && !groups_space) word_stall = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          row = {word_index[9:0], 2'(i)};
+          lane_raw[i].op = LANE_PID;
+          lane_raw[i].row = word_index[8:0];
+          lane_raw[i].partition = value[i][7:0];
+          if (row < rows) begin
+            lane_raw[i].valid = 1'b1;
+            lane_raw[i].size_out = var_columns == 8'd0;
+            if (value[i] >= 32'(partitions)) begin
+              word_error = 1'b1;
+              word_error_reason = REASON_PARTITION;
+            end
+          end
+        end
+      end
+      SECTION_BITMAP: begin
+        for (int i = 0; i < 4; i++) begin
+          lane_raw[i].op = LANE_NULL;
+          lane_raw[i].null_first = section_index[2:0] == 3'd0;
+          used = '0;
+          for (int p = 0; p < 4; p++) begin
+            row = {word_index[4:0], quad_step, 2'(p), 2'(i)};
+            if (row < rows) begin
+              used[p] = 1'b1;
+              lane_raw[i].ring_data[section_index[4:3]][8*p +: 8] =
+                8'(!word[16*quad_step + 4*p + i]) << section_index[2:0];
+            end
+          end
+          lane_raw[i].valid = used != 4'd0;
+          lane_raw[i].rows = 3'(used[0]) + 3'(used[1]) + 3'(used[2]) + 3'(used[3]);
+          lane_raw[i].ring_write[section_index[4:3]] = 1'b1;
+          lane_raw[i].ring_address[section_index[4:3]] = {word_index[3:0], quad_step, section_index[6:5]};
+          lane_raw[i].ring_enable[section_index[4:3]] = used;
+        end
+      end
+      SECTION_OFFSETS: begin
+        if (section_index + 7'd1 == 7'(var_columns) && !groups_space) word_stall = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          finish = value[(i + 1) % 4];
+          start = i == 3 ? previous_offset : value[i];
+          index = {word_index[10:0], 2'(i + 1)};
+          if (i == 3) index = {word_index[10:0], 2'b00};
+          row = 12'(index - 13'd1);
+          lane_raw[i].op = LANE_VAR;
+          lane_raw[i].column = section_index[1:0];
+          lane_raw[i].row = i == 3 ? 9'(word_index - 14'd1) : word_index[8:0];
+          lane_raw[i].end_offset = finish[16:0];
+          lane_raw[i].length = 16'(finish - start);
+          if (index != 13'd0 && index <= 13'(rows)) begin
+            lane_raw[i].valid = 1'b1;
+            lane_raw[i].rows = 3'd1;
+            lane_raw[i].size_out = section_index + 7'd1 == 7'(var_columns);
+            if (finish < start || finish - start > 32'd65535) begin
+              word_error = 1'b1;
+              word_error_reason = REASON_OFFSETS;
+            end
+          end
+        end
+        if (word_index == 14'd0 && value[0] != 32'd0) begin
+          word_error = 1'b1;
+          word_error_reason = REASON_OFFSETS;
+        end
+      end
+      SECTION_NARROW: begin
+        high_slice = 6'((place + 8'(width) - 8'd1) >> 2);
+        for (int i = 0; i < 4; i++) begin
+          lane_raw[i].op = LANE_RING;
+          used = '0;
+          if (width == 7'd1) begin
+            high_row = {word_index[6:0], 2'b11};
+            for (int p = 0; p < 4; p++) begin
+              row = {word_index[7:0], 2'(p), 2'(i)};
+              if (row < rows) used[p] = 1'b1;
+              lane_raw[i].ring_data[place[1:0]][8*p +: 8] = byte_at(word, 4*p + i);
+            end
+            lane_raw[i].ring_write[place[1:0]] = 1'b1;
+            lane_raw[i].ring_address[place[1:0]] = {word_index[6:0], place[3:2]};
+            lane_raw[i].ring_enable[place[1:0]] = used;
+          end else begin
+            high_row = {word_index[7:0], 1'b1};
+            second = place[1:0] + 2'd1;
+            for (int m = 0; m < 2; m++) begin
+              position = {word_index[0], 1'(m)};
+              row = {word_index[8:0], 1'(m), 2'(i)};
+              if (row < rows) used[position] = 1'b1;
+              lane_raw[i].ring_data[place[1:0]][8*position +: 8] = byte_at(word, 8*m + 2*i);
+              lane_raw[i].ring_data[second][8*position +: 8] = byte_at(word, 8*m + 2*i + 1);
+            end
+            lane_raw[i].ring_write[place[1:0]] = 1'b1;
+            lane_raw[i].ring_address[place[1:0]] = {word_index[7:1], place[3:2]};
+            lane_raw[i].ring_enable[place[1:0]] = used;
+            lane_raw[i].ring_write[second] = 1'b1;
+            lane_raw[i].ring_address[second] = {word_index[7:1], place_next};
+            lane_raw[i].ring_enable[second] = used;
+          end
+          lane_raw[i].valid = used != 4'd0;
+          lane_raw[i].rows = 3'(used[0]) + 3'(used[1]) + 3'(used[2]) + 3'(used[3]);
+          // a ring slot is reused only after its older slice has left for every row written
+          if (used != 4'd0 && high_slice >= 6'd4 && (emit_slice[i] < high_slice - 6'd4 ||
+              (emit_slice[i] == high_slice - 6'd4 && emit_row[i] <= high_row)))
+            word_stall = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    lane_cmd = lane_raw;
+    for (int i = 0; i < 4; i++) if (!issue) lane_cmd[i].valid = 1'b0;
+  end
+
+  // consumption of the head word
+  logic bitmap_more;
+  logic walk_take;
+
+  assign bitmap_more = section == SECTION_BITMAP && quad_step != quad_last;
+
+  always_comb begin
+    walk_take = 1'b0;
+    if (state == WALK && in_valid && !in_pair.abort && !in_pair.first) begin
+      case (section)
+        SECTION_IDS, SECTION_OFFSETS, SECTION_NARROW: walk_take = !word_stall;
+        SECTION_BITMAP: walk_take = !bitmap_more;
+        SECTION_WIDE, SECTION_VAR: walk_take = chunk_word_done;
+        default: walk_take = 1'b0;
+      endcase
+    end
+  end
+
+  assign issue = state == WALK && in_valid && !in_pair.abort && !in_pair.first && !word_stall &&
+                 (section == SECTION_IDS || section == SECTION_BITMAP || section == SECTION_OFFSETS ||
+                  section == SECTION_NARROW);
+
+
+  assign chunk_word_valid = state == WALK && !stream_start && in_valid && !in_pair.abort && !in_pair.first && bases_seen && !oversize_seen &&
+                            (section == SECTION_WIDE || section == SECTION_VAR);
+  assign chunk_word_index = word_index;
+  assign chunk_tails = section == SECTION_VAR;
+  assign chunk_width = width;
+  assign chunk_field_offset = field_offset;
+  assign chunk_buffer_bytes = buffer_bytes[section_index[1:0]];
+
+  logic take_header;
+  assign take_header = (state == IDLE && in_valid && !in_pair.abort && in_pair.first && !prefix_pending) ||
+                       (state == HEADER && in_valid && !in_pair.abort && !in_pair.first);
+
+  always_comb begin
+    in_ready = 1'b0;
+    case (state)
+      IDLE: in_ready = in_valid && (in_pair.abort || !in_pair.first || !prefix_pending);
+      HEADER: in_ready = in_valid && !in_pair.first;
+      WALK: in_ready = in_valid && (in_pair.abort || (!in_pair.first && walk_take));
+      DISCARD: in_ready = in_valid && !in_pair.first;
+      default: in_ready = 1'b0;
+    endcase
+  end
+
+  // mismatch of the stated length, the last flag and the walk
+  logic section_last_word;
+  logic length_error;
+  assign section_last_word = word_index + 14'd1 == section_words;
+  assign length_error = in_pair.last ? !section_last_word : (words_seen + 32'd1 >= batch_length && !section_last_word);
+
+  // drop request
+  logic        drop_now;
+  logic [7:0]  drop_reason_now;
+  logic [15:0] drop_sequence_now;
+  logic        drop_discard;
+
+  always_comb begin
+    drop_now = 1'b0;
+    drop_reason_now = REASON_HEADER;
+    drop_sequence_now = sequence_number;
+    drop_discard = 1'b1;
+    case (state)
+      IDLE: if (in_valid && in_pair.abort) begin
+        drop_now = 1'b1;
+        drop_reason_now = in_pair.data[23:16];
+        drop_sequence_now = in_pair.data[15:0];
+        drop_discard = 1'b0;
+      end
+      HEADER, WALK: begin
+        if (in_valid && in_pair.abort) begin
+          drop_now = 1'b1;
+          drop_reason_now = in_pair.data[23:16];
+          drop_sequence_now = in_pair.data[15:0];
+          drop_discard = 1'b0;
+        end else if (in_valid && in_pair.first) begin
+          drop_now = 1'b1;
+          drop_reason_now = REASON_FRAME;
+          drop_discard = 1'b0;
+        end else if (state == HEADER && in_valid && in_pair.last) begin
+          drop_now = 1'b1;
+          drop_reason_now = (header_word == 3'd0 && first_format_error) || format != FORMAT_PARTITION_ID ?
+                            REASON_FORMAT : REASON_HEADER;
+          if (header_word == 3'd0) drop_sequence_now = word[47:32];
+          drop_discard = 1'b0;
+        end else if (state == WALK && oversize_seen) begin
+          drop_now = 1'b1;
+          drop_reason_now = REASON_OVERSIZE;
+        end else if (state == WALK && in_valid && (walk_take || issue) && length_error) begin
+          drop_now = 1'b1;
+          drop_reason_now = REASON_HEADER;
+          drop_discard = !in_pair.last;
+        end else if (state == WALK && in_valid && issue && word_error) begin
+          drop_now = 1'b1;
+          drop_reason_now = word_error_reason;
+          drop_discard = !in_pair.last;
+        end
+      end
+      DECODE: if (format != FORMAT_PARTITION_ID || header_error) begin
+        drop_now = 1'b1;
+        drop_reason_now = format != FORMAT_PARTITION_ID ? REASON_FORMAT : REASON_HEADER;
+      end
+      NEXT: if (next_section == SECTION_END && (!last_seen || words_seen != batch_length)) begin
+        drop_now = 1'b1;
+        drop_discard = !last_seen;
+      end else if (next_section != SECTION_END && (last_seen || words_seen >= batch_length)) begin
+        drop_now = 1'b1;
+        drop_discard = !last_seen;
+      end else if (oversize_seen) begin
+        drop_now = 1'b1;
+        drop_reason_now = REASON_OVERSIZE;
+      end
+      FINISH: if (oversize_seen) begin
+        drop_now = 1'b1;
+        drop_reason_now = REASON_OVERSIZE;
+        drop_discard = 1'b0;
+      end
+      default: ;
+    endcase
+  end
+
+  // main sequence
+  logic        discard_after;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      section <= SECTION_IDS;
+      header_word <= '0;
+      batch_begin <= 1'b0;
+      granted <= 1'b0;
+      batch_end <= 1'b0;
+      batch_drop <= 1'b0;
+      cursor_batch_start <= 1'b0;
+      restart <= 1'b1;
+      section_start <= 1'b0;
+      stream_start <= 1'b0;
+      chunk_start <= 1'b0;
+      prefix_pending <= 1'b0;
+      bases_seen <= 1'b0;
+      oversize_seen <= 1'b0;
+      quad_step <= '0;
+      word_index <= '0;
+      words_seen <= '0;
+      last_seen <= 1'b0;
+      discard_after <= 1'b0;
+      format <= '0;
+      header_error <= 1'b0;
+    end else begin
+      batch_end <= 1'b0;
+      cursor_batch_start <= 1'b0;
+      restart <= 1'b0;
+      section_start <= 1'b0;
+      stream_start <= 1'b0;
+      chunk_start <= 1'b0;
+
+      if (batch_begin && batch_grant) begin
+        batch_begin <= 1'b0;
+        granted <= 1'b1;
+      end
+      if (cursor_rows_done) prefix_pending <= 1'b1;
+      if (bases_valid && prefix_pending) begin
+        prefix_pending <= 1'b0;
+        bases_seen <= 1'b1;
+        oversize_seen <= oversize;
+      end
+
+      if (in_valid && in_ready && state != IDLE && state != DISCARD) words_seen <= words_seen + 32'd1;
+
+      if (drop_now && state != DROPPING) begin
+        state <= DROPPING;
+        batch_drop <= 1'b1;
+        batch_drop_reason <= drop_reason_now;
+        batch_drop_sequence <= drop_sequence_now;
+        batch_begin <= 1'b0;
+        granted <= 1'b0;
+        restart <= 1'b1;
+        discard_after <= drop_discard && !(in_valid && in_ready && in_pair.last);
+      end else begin
+        case (state)
+          IDLE: if (take_header) begin
+            state <= HEADER;
+            header_word <= 3'd1;
+            words_seen <= 32'd1;
+            format <= byte_at(word, 0);
+            fixed_columns <= byte_at(word, 1);
+            var_columns <= byte_at(word, 2);
+            sequence_number <= word[47:32];
+            rows <= word[59:48];
+            partitions <= word[79:64];
+            batch_length <= word[127:96];
+            header_error <= first_error;
+            narrow_mask <= '0;
+            wide_mask <= '0;
+            narrow_bytes <= '0;
+            wide_bytes <= '0;
+            fixed_nullable <= '0;
+            last_seen <= 1'b0;
+            bases_seen <= 1'b0;
+            oversize_seen <= 1'b0;
+          end
+          HEADER: if (take_header) begin
+            header_word <= header_word + 3'd1;
+            if (header_word >= 3'd1 && header_word <= 3'd4) begin
+              for (int i = 0; i < 16; i++)
+                column_width[16 * (int'(header_word) - 1) + i] <= byte_at(word, i)[6:0];
+              narrow_mask[16 * (int'(header_word) - 1) +: 16] <= word_narrow;
+              wide_mask[16 * (int'(header_word) - 1) +: 16] <= word_wide;
+              narrow_bytes <= narrow_bytes + word_narrow_bytes;
+              wide_bytes <= wide_bytes + word_wide_bytes;
+              fixed_nullable <= fixed_nullable + 7'(word_nullable_count);
+              if (words_error) header_error <= 1'b1;
+            end
+            if (header_word == 3'd5) begin
+              for (int c = 0; c < 4; c++) var_nullable[c] <= byte_at(word, c)[7];
+              if (fifth_error) header_error <= 1'b1;
+            end
+            if (header_word >= 3'd6 && word != '0) header_error <= 1'b1;
+            if (header_word == 3'd7) begin
+              state <= DECODE;
+              restart <= 1'b1;
+            end
+          end
+          DECODE: begin
+            section <= SECTION_IDS;
+            section_index <= '0;
+            section_words <= 14'((14'(rows) + 14'd3) >> 2);
+            word_index <= '0;
+            fill <= '0;
+            wide_done <= '0;
+            prefix_bytes <= prefix_total;
+            slices <= 6'((prefix_total + 8'd3) >> 2);
+            fixed_bytes <= 13'(prefix_total) + wide_bytes;
+            null_bytes <= null_count_bytes;
+            variables <= var_columns[2:0];
+            for (int i = 0; i < 4; i++) lane_rows[i] <= 10'((rows + 12'd3 - 12'(i)) >> 2);
+            batch_begin <= 1'b1;
+            batch_begin_sequence <= sequence_number;
+            cursor_batch_start <= 1'b1;
+            state <= WALK;
+            section_start <= 1'b1;
+            complete_before <= '0;
+            complete_after <= '0;
+          end
+          WALK: begin
+            if (in_valid && in_ready && !in_pair.abort) begin
+              word_index <= word_index + 14'd1;
+              quad_step <= '0;
+              last_seen <= in_pair.last;
+              if (section == SECTION_OFFSETS) begin
+                previous_offset <= word[127:96];
+                for (int s = 0; s < 4; s++)
+                  if ({word_index[10:0], 2'(s)} == 13'(rows)) buffer_bytes[section_index[1:0]] <= word[32*s +: 17];
+              end
+              if (section_last_word) state <= NEXT;
+            end else if (issue && bitmap_more) begin
+              quad_step <= quad_step + 3'd1;
+            end
+          end
+          NEXT: begin
+            section <= next_section;
+            section_index <= next_index;
+            section_words <= next_words;
+            word_index <= '0;
+            quad_step <= '0;
+            width <= next_width;
+            place <= fill;
+            field_offset <= 13'(prefix_bytes) + wide_done;
+            if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
+            fill <= next_fill;
+            section_start <= 1'b1;
+            complete_before <= complete_of(fill, prefix_bytes);
+            complete_after <= complete_of(next_fill, prefix_bytes);
+            stream_start <= next_section == SECTION_WIDE || next_section == SECTION_VAR;
+            stream_column <= next_index[1:0];
+            chunk_start <= 1'b1;
+            if (next_section == SECTION_END) state <= FINISH;
+            else if (next_words == 14'd0) state <= NEXT;
+            else state <= WALK;
+          end
+          FINISH: begin
+            if (granted && bases_seen && !oversize_seen && (&emit_done) && lanes_idle && !scatter_busy) begin
+              batch_end <= 1'b1;
+              granted <= 1'b0;
+              state <= IDLE;
+            end
+          end
+          DROPPING: begin
+            if (batch_drop_ready) begin
+              batch_drop <= 1'b0;
+              state <= discard_after ? DISCARD : IDLE;
+            end
+          end
+          DISCARD: begin
+            if (in_valid && in_pair.first) state <= IDLE;
+            else if (in_valid && in_ready && in_pair.last) state <= IDLE;
+          end
+          default: state <= IDLE;
+        endcase
+      end
+    end
+  end
+
+  // work estimate
+  always_comb begin
+    logic [14:0] most;
+    logic [2:0]  slices_per_row;
+    most = '0;
+    for (int i = 0; i < 4; i++) if (pending[i] > most) most = pending[i];
+    work_backlog = 13'(most > 15'd8000 ? 15'd8000 : most) + (prefix_pending ? 13'd64 : 13'd0);
+    work_section_words = state == WALK ? section_words - word_index : 14'd0;
+    slices_per_row = 3'(complete_after - complete_before);
+    case (section)
+      SECTION_BITMAP: work_cost = 6'd32;
+      SECTION_NARROW: begin
+        if (slices_per_row == 3'd0) work_cost = 6'd4;
+        else if (width == 7'd1) work_cost = 6'd16 * 6'(slices_per_row);
+        else work_cost = 6'd8 * 6'(slices_per_row);
+      end
+      SECTION_VAR: begin
+        logic [17:0] buffered;
+        buffered = 18'(buffer_bytes[section_index[1:0]]);
+        if (buffered >= 18'({rows, 4'b0000})) work_cost = 6'd5;
+        else if (buffered >= 18'({rows, 2'b00})) work_cost = 6'd8;
+        else if (buffered >= 18'(rows)) work_cost = 6'd20;
+        else work_cost = 6'd36;
+      end
+      default: work_cost = 6'd4;
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,77 @@
+module front_groups (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             restart,
+  input  logic [11:0]      rows,
+
+  input  logic [3:0]       size_valid,
+  input  logic [3:0][7:0]  size_partition,
+  input  logic [3:0][16:0] size_value,
+  output logic             space,
+
+  output logic [3:0]       row_valid,
+  output logic [3:0][7:0]  row_partition,
+  output logic [3:0][16:0] row_size,
+  input  logic             row_ready,
+  output logic             rows_done
+);
+
+  logic [24:0] fifo [4][8];
+  logic [3:0][2:0] fifo_read, fifo_write;
+  logic [3:0][3:0] fifo_count;
+  logic [9:0]  group;
+  logic [3:0]  needed;
+  logic        ready_all;
+  logic        take;
+  logic        finished;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) needed[i] = {group, 2'(i)} < rows;
+  end
+
+  always_comb begin
+    ready_all = !finished && needed[0];
+    space = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (needed[i] && fifo_count[i] == 4'd0) ready_all = 1'b0;
+      if (fifo_count[i] > 4'd4) space = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      row_valid[i] = ready_all && needed[i];
+      {row_partition[i], row_size[i]} = fifo[i][fifo_read[i]];
+    end
+  end
+
+  assign take = ready_all && row_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      fifo_read <= '0;
+      fifo_write <= '0;
+      fifo_count <= '0;
+      group <= '0;
+      finished <= 1'b0;
+      rows_done <= 1'b0;
+    end else begin
+      rows_done <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        logic pop;
+        pop = take && needed[i];
+        if (size_valid[i]) begin
+          fifo[i][fifo_write[i]] <= {size_partition[i], size_value[i]};
+          fifo_write[i] <= fifo_write[i] + 3'd1;
+        end
+        if (pop) fifo_read[i] <= fifo_read[i] + 3'd1;
+        fifo_count[i] <= fifo_count[i] + 4'(size_valid[i]) - 4'(pop);
+      end
+      if (take) begin
+        group <= group + 10'd1;
+        if ({group + 10'd1, 2'b00} >= rows) begin
+          finished <= 1'b1;
+          rows_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

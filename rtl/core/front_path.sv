@@ -1,0 +1,134 @@
+module front_path
+  import c2r_pkg::*;
+  import front_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic                in_valid,
+  input  ingress_pair_t       in_pair,
+  output logic                in_ready,
+
+  output logic                batch_begin,
+  output logic [15:0]         batch_begin_sequence,
+  input  logic                batch_grant,
+  output logic                batch_end,
+  output logic                batch_drop,
+  output logic [15:0]         batch_drop_sequence,
+  output logic [7:0]          batch_drop_reason,
+  input  logic                batch_drop_ready,
+
+  output logic                batch_start,
+  output logic [3:0]          row_valid,
+  output logic [3:0][7:0]     row_partition,
+  output logic [3:0][16:0]    row_size,
+  input  logic                row_ready,
+  output logic                rows_done,
+  input  logic [3:0]          offset_valid,
+  input  logic [3:0][16:0]    offset,
+  input  logic                bases_valid,
+  input  logic                oversize,
+  output logic [3:0][7:0]     base_address,
+  input  logic [3:0][16:0]    base_data,
+
+  output chunk_t [3:0]        chunk,
+  input  logic                crossbar_ready,
+
+  output logic [12:0]         work_backlog,
+  output logic [5:0]          work_cost,
+  output logic [13:0]         work_section_words
+);
+
+  logic               restart;
+  logic               granted;
+  logic [11:0]        rows;
+  logic [7:0]         prefix_bytes;
+  logic [5:0]         slices;
+  logic [3:0][9:0]    lane_rows;
+  logic [12:0]        fixed_bytes;
+  logic [3:0]         null_bytes;
+  logic [2:0]         variables;
+  lane_cmd_t [3:0]    lane_cmd;
+  logic               section_start;
+  logic [5:0]         complete_before, complete_after;
+  logic               groups_space;
+  logic               emit_enable;
+  logic [3:0][5:0]    emit_slice;
+  logic [3:0][8:0]    emit_row;
+  logic [3:0]         emit_done;
+  logic [3:0][14:0]   pending;
+  logic               stream_start;
+  logic [1:0]         stream_column;
+  logic               stream_enable;
+  logic               chunk_start;
+  logic               chunk_tails;
+  logic [6:0]         chunk_width;
+  logic [12:0]        chunk_field_offset;
+  logic [16:0]        chunk_buffer_bytes;
+  logic               chunk_word_valid;
+  logic [13:0]        chunk_word_index;
+  logic               chunk_word_done;
+  logic [3:0]         size_valid;
+  logic [3:0][7:0]    size_partition;
+  logic [3:0][16:0]   size_value;
+  logic [3:0]         head_valid;
+  row_record_t [3:0]  head;
+  logic [3:0]         head_pop;
+  scatter_req_t [3:0] slice_req;
+  logic [3:0]         slice_ready;
+  scatter_req_t [3:0] data_req;
+  logic [3:0]         data_ready;
+  logic [3:0]         scatter_busy;
+  logic               lanes_idle;
+
+  assign lanes_idle = !(slice_req[0].valid || slice_req[1].valid || slice_req[2].valid || slice_req[3].valid);
+
+  batch_parser parser (
+    .clk, .rst,
+    .in_valid, .in_pair, .in_ready,
+    .batch_begin, .batch_begin_sequence, .batch_grant, .batch_end,
+    .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready, .granted,
+    .cursor_batch_start(batch_start), .cursor_rows_done(rows_done), .bases_valid, .oversize,
+    .restart, .rows, .prefix_bytes, .slices, .lane_rows, .fixed_bytes, .null_bytes, .variables,
+    .lane_cmd, .section_start, .complete_before, .complete_after, .groups_space,
+    .emit_enable, .emit_slice, .emit_row, .emit_done, .pending, .lanes_idle,
+    .stream_start, .stream_column, .stream_enable,
+    .chunk_start, .chunk_tails, .chunk_width, .chunk_field_offset, .chunk_buffer_bytes,
+    .chunk_word_valid, .chunk_word_index, .chunk_word_done, .scatter_busy(|scatter_busy),
+    .work_backlog, .work_cost, .work_section_words);
+
+  for (genvar i = 0; i < 4; i++) begin : lanes
+    meta_lane lane (
+      .clk, .rst, .restart,
+      .prefix_bytes, .slices, .rows(lane_rows[i]), .fixed_bytes, .null_bytes, .variables,
+      .cmd(lane_cmd[i]), .section_start, .complete_before, .complete_after,
+      .size_valid(size_valid[i]), .size_partition(size_partition[i]), .size_value(size_value[i]),
+      .relative_valid(offset_valid[i]), .relative_value(offset[i]),
+      .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),
+      .slice_req(slice_req[i]), .slice_ready(slice_ready[i]), .pending(pending[i]),
+      .stream_start, .stream_column, .stream_enable,
+      .head_valid(head_valid[i]), .head(head[i]), .head_pop(head_pop[i]));
+
+    scatter_lane scatter (
+      .clk, .rst, .restart, .granted,
+      .data_req(data_req[i]), .data_ready(data_ready[i]),
+      .slice_req(slice_req[i]), .slice_ready(slice_ready[i]),
+      .base_address(base_address[i]), .base_data(base_data[i]),
+      .chunk(chunk[i]), .crossbar_ready, .busy(scatter_busy[i]));
+  end
+
+  front_groups groups (
+    .clk, .rst, .restart, .rows,
+    .size_valid, .size_partition, .size_value, .space(groups_space),
+    .row_valid, .row_partition, .row_size, .row_ready, .rows_done);
+
+  front_chunker chunker (
+    .clk, .rst, .start(chunk_start),
+    .tails(chunk_tails), .rows, .width(chunk_width), .field_offset(chunk_field_offset),
+    .buffer_bytes(chunk_buffer_bytes),
+    .word_valid(chunk_word_valid), .word(in_pair.data), .word_index(chunk_word_index),
+    .word_done(chunk_word_done),
+    .head_valid, .head, .head_pop,
+    .request(data_req), .request_ready(data_ready));
+
+endmodule

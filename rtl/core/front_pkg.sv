@@ -1,0 +1,46 @@
+package front_pkg;
+
+  typedef enum logic [1:0] {
+    LANE_PID  = 2'd0,
+    LANE_VAR  = 2'd1,
+    LANE_RING = 2'd2,
+    LANE_NULL = 2'd3
+  } lane_op_e;
+
+  // one absorb command a cycle for each metadata lane
+  typedef struct packed {
+    logic             valid;
+    lane_op_e         op;
+    logic [8:0]       row;
+    logic [7:0]       partition;
+    logic [1:0]       column;
+    logic [16:0]      end_offset;
+    logic [15:0]      length;
+    logic             size_out;
+    logic [2:0]       rows;
+    logic [3:0]       ring_write;
+    logic [3:0][8:0]  ring_address;
+    logic [3:0][31:0] ring_data;
+    logic [3:0][3:0]  ring_enable;
+    logic             null_first;
+  } lane_cmd_t;
+
+  // row record of a row stream, read in row order during wide and tail sections
+  typedef struct packed {
+    logic [7:0]  partition;
+    logic [16:0] relative;
+    logic [16:0] end_offset;
+    logic [15:0] length;
+    logic [16:0] tail;
+  } row_record_t;
+
+  // request to a scatter lane; offset is relative to the block base
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  partition;
+    logic [16:0] offset;
+    logic [31:0] data;
+    logic [2:0]  length;
+  } scatter_req_t;
+
+endpackage

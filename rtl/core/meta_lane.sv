@@ -1,0 +1,304 @@
+module meta_lane
+  import front_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         restart,
+
+  input  logic [7:0]   prefix_bytes,
+  input  logic [5:0]   slices,
+  input  logic [9:0]   rows,
+  input  logic [12:0]  fixed_bytes,
+  input  logic [3:0]   null_bytes,
+  input  logic [2:0]   variables,
+
+  input  lane_cmd_t    cmd,
+  input  logic         section_start,
+  input  logic [5:0]   complete_before,
+  input  logic [5:0]   complete_after,
+
+  output logic         size_valid,
+  output logic [7:0]   size_partition,
+  output logic [16:0]  size_value,
+
+  input  logic         relative_valid,
+  input  logic [16:0]  relative_value,
+
+  input  logic         emit_enable,
+  output logic [5:0]   emit_slice,
+  output logic [8:0]   emit_row,
+  output logic         emit_done,
+  output scatter_req_t slice_req,
+  input  logic         slice_ready,
+  output logic [14:0]  pending,
+
+  input  logic         stream_start,
+  input  logic [1:0]   stream_column,
+  input  logic         stream_enable,
+  output logic         head_valid,
+  output row_record_t  head,
+  input  logic         head_pop
+);
+
+  // stores
+  logic [8:0]  partition_read_address, relative_read_address, variable_read_address;
+  logic [7:0]  partition_read;
+  logic [16:0] relative_read;
+  logic [3:0][32:0] variable_read;
+  logic [3:0][8:0]  ring_read_address;
+  logic [3:0][31:0] ring_read;
+
+  lane_cmd_t   staged;
+  logic [3:0][31:0] ring_write_data;
+  logic [8:0]  relative_count;
+
+  front_ram #(.WIDTH(8), .DEPTH(512)) partition_store (
+    .clk, .write(staged.valid && staged.op == LANE_PID), .write_address(staged.row),
+    .write_data(staged.partition), .write_enable(1'b1),
+    .read_address(partition_read_address), .read_data(partition_read));
+
+  front_ram #(.WIDTH(17), .DEPTH(512)) relative_store (
+    .clk, .write(relative_valid), .write_address(relative_count),
+    .write_data(relative_value), .write_enable(1'b1),
+    .read_address(relative_read_address), .read_data(relative_read));
+
+  for (genvar c = 0; c < 4; c++) begin : variable_stores
+    front_ram #(.WIDTH(33), .DEPTH(512)) store (
+      .clk, .write(staged.valid && staged.op == LANE_VAR && staged.column == 2'(c)),
+      .write_address(staged.row), .write_data({staged.end_offset[16:0], staged.length}),
+      .write_enable(1'b1), .read_address(variable_read_address), .read_data(variable_read[c]));
+  end
+
+  // byte e of every slice, four rows a word, one enable a row
+  for (genvar e = 0; e < 4; e++) begin : ring_stores
+    front_ram #(.WIDTH(32), .DEPTH(512), .LANES(4)) store (
+      .clk, .write(staged.valid && staged.ring_write[e] && (staged.op == LANE_RING || staged.op == LANE_NULL)),
+      .write_address(staged.ring_address[e]), .write_data(ring_write_data[e]),
+      .write_enable(staged.ring_enable[e]), .read_address(ring_read_address[e]),
+      .read_data(ring_read[e]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) relative_count <= '0;
+    else if (relative_valid) relative_count <= relative_count + 9'd1;
+  end
+
+  // port owners, the command first
+  logic command_read, stream_read, emit_read;
+  logic stream_want, emit_want;
+  logic [8:0] stream_row, emit_address_row;
+
+  assign command_read = cmd.valid && cmd.size_out && cmd.op == LANE_VAR;
+  assign stream_read = stream_want && !command_read;
+  assign emit_read = emit_want && !command_read && !stream_want && !(cmd.valid && cmd.op == LANE_NULL);
+
+  always_comb begin
+    partition_read_address = emit_address_row;
+    relative_read_address = emit_address_row;
+    variable_read_address = emit_address_row;
+    if (command_read) begin
+      partition_read_address = cmd.row;
+      variable_read_address = cmd.row;
+    end else if (stream_want) begin
+      partition_read_address = stream_row;
+      relative_read_address = stream_row;
+      variable_read_address = stream_row;
+    end
+  end
+
+  // null bits are merged into the ring byte by read-modify-write
+  logic [3:0][31:0] last_write_data;
+  logic [3:0][8:0]  last_write_address;
+  logic [3:0]       last_write;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      ring_read_address[e] = {emit_row[8:2], emit_slice[1:0]};
+      if (cmd.valid && cmd.op == LANE_NULL) ring_read_address[e] = cmd.ring_address[e];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic [31:0] old;
+      old = (last_write[e] && last_write_address[e] == staged.ring_address[e]) ? last_write_data[e] : ring_read[e];
+      ring_write_data[e] = staged.ring_data[e];
+      if (staged.op == LANE_NULL && !staged.null_first) ring_write_data[e] = old | staged.ring_data[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      staged <= '0;
+      last_write <= '0;
+    end else begin
+      staged <= cmd;
+      for (int e = 0; e < 4; e++) begin
+        last_write[e] <= staged.valid && staged.ring_write[e] && staged.op == LANE_NULL;
+        last_write_address[e] <= staged.ring_address[e];
+        last_write_data[e] <= ring_write_data[e];
+      end
+    end
+  end
+
+  // row sizes for the cursor engine
+  logic [18:0] size_sum;
+
+  always_comb begin
+    size_sum = 19'(fixed_bytes) + 19'(staged.length);
+    for (int c = 0; c < 3; c++)
+      if (2'(c) < staged.column) size_sum = size_sum + 19'(variable_read[c][15:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) size_valid <= 1'b0;
+    else size_valid <= staged.valid && staged.size_out;
+    size_partition <= staged.op == LANE_VAR ? partition_read : staged.partition;
+    size_value <= staged.op == LANE_PID ? 17'(fixed_bytes) : (size_sum > 19'h1FFFF ? 17'h1FFFF : size_sum[16:0]);
+  end
+
+  // slice completion
+  logic [8:0]  written;
+  logic [14:0] completed;
+  logic [14:0] emitted;
+  logic [5:0]  before_now, after_now;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      written <= '0;
+      completed <= '0;
+      before_now <= '0;
+      after_now <= '0;
+    end else begin
+      if (staged.valid && staged.op != LANE_PID)
+        completed <= completed + 15'(staged.rows) * 15'(after_now - before_now);
+      if (section_start) begin
+        written <= '0;
+        before_now <= complete_before;
+        after_now <= complete_after;
+      end else if (staged.valid && staged.op != LANE_PID) begin
+        written <= written + 9'(staged.rows);
+      end
+    end
+  end
+
+  assign pending = completed - emitted;
+
+  // slice emitter, slice by slice over the lane's rows
+  logic        issued;
+  logic [5:0]  issued_slice;
+  logic [1:0]  issued_position;
+  logic [1:0]  queue_count;
+  logic        slice_complete;
+  scatter_req_t queue [2];
+  logic        queue_head;
+  scatter_req_t built;
+
+  assign emit_done = emit_slice >= slices || rows == 10'd0;
+  assign slice_complete = emit_slice < before_now || (emit_slice < after_now && emit_row < written);
+  assign emit_want = emit_enable && !emit_done && slice_complete && (2'(queue_count) + 2'(issued)) < 2'd2;
+  assign emit_address_row = emit_row;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      emit_slice <= '0;
+      emit_row <= '0;
+      emitted <= '0;
+      issued <= 1'b0;
+    end else begin
+      issued <= emit_read;
+      issued_slice <= emit_slice;
+      issued_position <= emit_row[1:0];
+      if (emit_read) begin
+        emitted <= emitted + 15'd1;
+        if (10'(emit_row) + 10'd1 >= rows) begin
+          emit_row <= '0;
+          emit_slice <= emit_slice + 6'd1;
+        end else begin
+          emit_row <= emit_row + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    logic [7:0] first, length_place, remaining;
+    first = {issued_slice, 2'b00};
+    built.valid = 1'b1;
+    built.partition = partition_read;
+    built.offset = relative_read + 17'(first);
+    remaining = prefix_bytes - first;
+    built.length = remaining > 8'd4 ? 3'd4 : remaining[2:0];
+    for (int e = 0; e < 4; e++) begin
+      built.data[8*e +: 8] = ring_read[e][8*issued_position +: 8];
+      length_place = first + 8'(e) - 8'(null_bytes);
+      if (first + 8'(e) >= 8'(null_bytes) && length_place < {4'd0, variables, 1'b0})
+        built.data[8*e +: 8] = variable_read[length_place[2:1]][8*length_place[0] +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      queue_count <= '0;
+      queue_head <= 1'b0;
+    end else begin
+      logic pop;
+      pop = queue_count != 2'd0 && slice_ready;
+      if (issued) queue[queue_head ^ queue_count[0]] <= built;
+      if (pop) queue_head <= !queue_head;
+      queue_count <= queue_count + 2'(issued) - 2'(pop);
+    end
+  end
+
+  always_comb begin
+    slice_req = queue[queue_head];
+    slice_req.valid = queue_count != 2'd0;
+  end
+
+  // row stream for wide fields and tails
+  logic        stream_active;
+  logic [1:0]  column;
+  logic        fetched;
+  row_record_t fifo [4];
+  logic [1:0]  fifo_read, fifo_write;
+  logic [2:0]  fifo_count;
+  row_record_t record;
+
+  assign stream_want = stream_active && stream_enable && 10'(stream_row) < rows &&
+                       (fifo_count + 3'(fetched)) < 3'd4 && !command_read;
+
+  always_comb begin
+    record.partition = partition_read;
+    record.relative = relative_read;
+    record.end_offset = variable_read[column][32:16];
+    record.length = variable_read[column][15:0];
+    record.tail = 17'(fixed_bytes);
+    for (int c = 0; c < 3; c++)
+      if (2'(c) < column) record.tail = record.tail + 17'(variable_read[c][15:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || stream_start) begin
+      stream_active <= stream_start && !restart && !rst;
+      column <= stream_column;
+      stream_row <= '0;
+      fetched <= 1'b0;
+      fifo_read <= '0;
+      fifo_write <= '0;
+      fifo_count <= '0;
+    end else begin
+      fetched <= stream_read;
+      if (stream_read) stream_row <= stream_row + 9'd1;
+      if (fetched) begin
+        fifo[fifo_write] <= record;
+        fifo_write <= fifo_write + 2'd1;
+      end
+      if (head_pop && fifo_count != 3'd0) fifo_read <= fifo_read + 2'd1;
+      fifo_count <= fifo_count + 3'(fetched) - 3'(head_pop && fifo_count != 3'd0);
+    end
+  end
+
+  assign head_valid = fifo_count != 3'd0;
+  assign head = fifo[fifo_read];
+
+endmodule
