@@ -551,7 +551,7 @@ module batch_parser
       NEXT: if (next_section == SECTION_END && (!last_seen || words_seen != batch_length)) begin
         drop_now = 1'b1;
         drop_discard = !last_seen;
-      end else if (next_section != SECTION_END && (last_seen || words_seen >= batch_length)) begin
+      end else if (next_section != SECTION_END && next_words != 14'd0 && (last_seen || words_seen >= batch_length)) begin
         drop_now = 1'b1;
         drop_discard = !last_seen;
       end else if (oversize_seen) begin
