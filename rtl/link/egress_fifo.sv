@@ -29,6 +29,7 @@ module egress_fifo
   output logic [15:0]        frame_sequence,
   output logic [8:0]         frame_sent,
   input  logic               frame_take,
+  output logic [1:0]         words_ready,
   input  logic               word_read,
   output logic [63:0]        word_data
 );
@@ -79,6 +80,7 @@ module egress_fifo
   logic [10:0]  word_pointer;
   logic [5:0]   descriptor_pointer;
   logic [5:0]   descriptor_gray;
+  logic [10:0]  word_gray;
   logic [10:0]  read_word_gray;
   logic [10:0]  read_word_sync;
   logic [5:0]   read_descriptor_gray;
@@ -163,6 +165,7 @@ module egress_fifo
       word_pointer       <= '0;
       descriptor_pointer <= '0;
       descriptor_gray    <= '0;
+      word_gray          <= '0;
       open               <= 1'b0;
       current            <= '0;
       if (units_restart) units_written <= '0;
@@ -170,6 +173,7 @@ module egress_fifo
       word_pointer       <= word_pointer + (write_ready ? 11'(write[0]) + 11'(write[1]) : 11'd0);
       descriptor_pointer <= descriptor_pointer + 6'(closes[0]) + 6'(closes[1]);
       descriptor_gray    <= 6'(to_gray({5'd0, descriptor_pointer}));
+      word_gray          <= to_gray(word_pointer);
       open               <= next_open[2];
       current            <= next_current[2];
       units_written      <= next_units[2];
@@ -207,12 +211,11 @@ module egress_fifo
     end
 
   // read side
-  logic [10:0] read_word_pointer;
+  logic [10:0] fetch_pointer;
+  logic [10:0] write_word_sync;
+  logic [10:0] write_word_count;
   logic [5:0]  read_descriptor_pointer;
   logic [5:0]  write_descriptor_sync;
-  logic        odd_selected;
-  logic [63:0] even_word;
-  logic [63:0] odd_word;
   descriptor_t head;
   logic        load;
 
@@ -243,7 +246,6 @@ module egress_fifo
 
   always_ff @(posedge read_clk)
     if (read_hold) begin
-      read_word_pointer       <= '0;
       read_descriptor_pointer <= '0;
       read_word_gray          <= '0;
       read_descriptor_gray    <= '0;
@@ -251,8 +253,6 @@ module egress_fifo
       head                    <= '0;
       start_sent              <= units_written;
     end else begin
-      if (word_read) read_word_pointer <= read_word_pointer + 11'd1;
-      read_word_gray <= to_gray(read_word_pointer);
       if (load) begin
         head                    <= read_descriptor_pointer[0] ? odd_descriptors[read_descriptor_pointer[4:1]]
                                                               : even_descriptors[read_descriptor_pointer[4:1]];
@@ -262,14 +262,58 @@ module egress_fifo
       frame_valid          <= load || frame_valid && !frame_take;
     end
 
+  // Words are fetched ahead into a three-word queue, so that the block RAM
+  // output only feeds a register and the transmitter reads a register. Three
+  // words cover the two cycles from fetch to queue.
+  for (genvar i = 0; i < 11; i++) begin : word_synchronizer
+    sync_bit bit_sync (
+      .clk (read_clk),
+      .rst (read_rst),
+      .in  (word_gray[i]),
+      .out (write_word_sync[i])
+    );
+  end
+
+  logic        fetch;
+  logic        fetched;
+  logic        fetched_odd;
+  logic [63:0] even_word;
+  logic [63:0] odd_word;
+  logic [63:0] queue [3];
+  logic [1:0]  queued;
+
+  assign fetch = fetch_pointer != write_word_count && 3'(queued) + 3'(fetched) - 3'(word_read) < 3'd3;
+
   always_ff @(posedge read_clk)
-    if (word_read) begin
-      odd_selected <= read_word_pointer[0];
-      even_word    <= even_bank[read_word_pointer[9:1]];
-      odd_word     <= odd_bank[read_word_pointer[9:1]];
+    if (read_hold) begin
+      fetch_pointer    <= '0;
+      write_word_count <= '0;
+      read_word_gray   <= '0;
+      fetched          <= 1'b0;
+      queued           <= '0;
+    end else begin
+      write_word_count <= from_gray(write_word_sync);
+      if (fetch) fetch_pointer <= fetch_pointer + 11'd1;
+      read_word_gray  <= to_gray(fetch_pointer);
+      fetched         <= fetch;
+      queued          <= queued + 2'(fetched) - 2'(word_read);
     end
 
-  assign word_data      = odd_selected ? odd_word : even_word;
+  always_ff @(posedge read_clk) begin
+    if (fetch) begin
+      fetched_odd <= fetch_pointer[0];
+      even_word   <= even_bank[fetch_pointer[9:1]];
+      odd_word    <= odd_bank[fetch_pointer[9:1]];
+    end
+    if (word_read) begin
+      queue[0] <= queue[1];
+      queue[1] <= queue[2];
+    end
+    if (fetched) queue[2'(queued) - 2'(word_read)] <= fetched_odd ? odd_word : even_word;
+  end
+
+  assign word_data      = queue[0];
+  assign words_ready    = queued;
   assign frame_notice   = head.notice;
   assign frame_first    = head.first;
   assign frame_last     = head.last;

@@ -200,17 +200,22 @@ module link_rx
   logic [7:0]  header_check;
   logic        length_ok;
 
+  // the deskew multiplexers get a register stage of their own
+  logic [63:0] lane_word;
+
+  always_ff @(posedge clk) lane_word <= deskewed;
+
   crc8_header header_crc (
-    .bits  (deskewed[63:8]),
+    .bits  (lane_word[63:8]),
     .check (header_check)
   );
 
   always_comb
-    case (deskewed[59:58])
-      FRAME_IDLE:   length_ok = deskewed[53:47] == 7'd0;
-      FRAME_DATA:   length_ok = !deskewed[47] && deskewed[53:47] != 7'd0 && deskewed[53:47] <= 7'd64;
-      FRAME_NOTICE: length_ok = deskewed[53:47] != 7'd0 && deskewed[53:47] <= 7'd8;
-      default:      length_ok = deskewed[53:47] <= 7'd64;
+    case (lane_word[59:58])
+      FRAME_IDLE:   length_ok = lane_word[53:47] == 7'd0;
+      FRAME_DATA:   length_ok = !lane_word[47] && lane_word[53:47] != 7'd0 && lane_word[53:47] <= 7'd64;
+      FRAME_NOTICE: length_ok = lane_word[53:47] != 7'd0 && lane_word[53:47] <= 7'd8;
+      default:      length_ok = lane_word[53:47] <= 7'd64;
     endcase
 
   always_ff @(posedge clk)
@@ -218,8 +223,8 @@ module link_rx
       word      <= '0;
       header_ok <= 1'b0;
     end else begin
-      word      <= deskewed;
-      header_ok <= aligned && deskewed[63:60] == FRAME_MAGIC && header_check == deskewed[7:0] && length_ok;
+      word      <= lane_word;
+      header_ok <= aligned && lane_word[63:60] == FRAME_MAGIC && header_check == lane_word[7:0] && length_ok;
     end
 
   // Comparisons for the next header are made here as well. Each register they
@@ -236,16 +241,16 @@ module link_rx
 
   crc32_word data_crc (
     .crc_in  ('0),
-    .data    (deskewed),
+    .data    (lane_word),
     .crc_out (data_term_next)
   );
 
   always_ff @(posedge clk) begin
-    sent_match    <= deskewed[33:25] == expected_sent;
-    epoch_match   <= deskewed[46:43] == epoch_seen;
-    open_match    <= deskewed[24:9] == open_sequence;
-    discard_match <= deskewed[24:9] == (frame_state == CHECK && keep ? header[24:9] : discard_sequence);
-    room          <= fifo_space >= 11'(deskewed[53:47]) + 11'd4;
+    sent_match    <= lane_word[33:25] == expected_sent;
+    epoch_match   <= lane_word[46:43] == epoch_seen;
+    open_match    <= lane_word[24:9] == open_sequence;
+    discard_match <= lane_word[24:9] == (frame_state == CHECK && keep ? header[24:9] : discard_sequence);
+    room          <= fifo_space >= 11'(lane_word[53:47]) + 11'd4;
     data_term     <= data_term_next;
   end
 

@@ -24,6 +24,7 @@ module link_tx
   input  logic [15:0] frame_sequence,
   input  logic [8:0]  frame_sent,
   output logic        frame_take,
+  input  logic [1:0]  words_ready,
   output logic        word_read,
   input  logic [63:0] word_data,
 
@@ -71,6 +72,7 @@ module link_tx
   // during a data frame carries the count after it
 
   logic        may_plan;
+  logic        starting;
   logic        fields_changed;
   logic [55:0] header_bits;
   logic [7:0]  header_check;
@@ -150,7 +152,7 @@ module link_tx
       plan_header     <= {header_bits, header_check};
       plan_length     <= choice == PLAN_DATA || choice == PLAN_NOTICE ? frame_length : 7'd0;
       plan_sent_after <= choice == PLAN_DATA ? frame_sent + 9'(credit_units(frame_length)) : sent_count;
-    end else if (state == GAP && planned) begin
+    end else if (starting) begin
       planned <= 1'b0;
     end
 
@@ -171,14 +173,18 @@ module link_tx
   // sending
   typedef enum logic [1:0] {WORD_OTHER, WORD_HEADER, WORD_PAYLOAD, WORD_CHECK} word_kind_t;
 
-  logic        starting;
   logic [63:0] stage_word;
   word_kind_t  stage_kind;
   logic        stage_spoil;
 
-  assign starting  = state == GAP && planned;
-  assign word_read = starting && plan != PLAN_BURST && plan_length != '0
-                  || state == PAYLOAD && remaining > 7'd1;
+  // a frame starts once its first words wait in the fifo's queue, which then
+  // keeps pace with one word a cycle
+  logic words_waiting;
+
+  assign words_waiting = plan == PLAN_BURST || plan_length == '0
+                      || 7'(words_ready) >= (plan_length < 7'd3 ? plan_length : 7'd3);
+  assign starting  = state == GAP && planned && words_waiting;
+  assign word_read = state == PAYLOAD;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -210,7 +216,7 @@ module link_tx
       case (state)
         GAP: begin
           stage_word <= '0;
-          if (planned) begin
+          if (starting) begin
             last_was_burst <= plan == PLAN_BURST;
             if (plan == PLAN_BURST) begin
               stage_word  <= TRAIN_WORD;
