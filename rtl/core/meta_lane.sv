@@ -188,15 +188,15 @@ module meta_lane
   logic        issued;
   logic [5:0]  issued_slice;
   logic [1:0]  issued_position;
-  logic [1:0]  queue_count;
+  logic [2:0]  queue_count;
   logic        slice_complete;
-  scatter_req_t queue [2];
-  logic        queue_head;
+  scatter_req_t queue [4];
+  logic [1:0]  queue_head;
   scatter_req_t built;
 
   assign emit_done = emit_slice >= slices || rows == 10'd0;
   assign slice_complete = emit_slice < before_now || (emit_slice < after_now && emit_row < written);
-  assign emit_want = emit_enable && !emit_done && slice_complete && (2'(queue_count) + 2'(issued)) < 2'd2;
+  assign emit_want = emit_enable && !emit_done && slice_complete && (queue_count + 3'(issued)) < 3'd4;
   assign emit_address_row = emit_row;
 
   always_ff @(posedge clk) begin
@@ -240,19 +240,19 @@ module meta_lane
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       queue_count <= '0;
-      queue_head <= 1'b0;
+      queue_head <= '0;
     end else begin
       logic pop;
-      pop = queue_count != 2'd0 && slice_ready;
-      if (issued) queue[queue_head ^ queue_count[0]] <= built;
-      if (pop) queue_head <= !queue_head;
-      queue_count <= queue_count + 2'(issued) - 2'(pop);
+      pop = queue_count != 3'd0 && slice_ready;
+      if (issued) queue[queue_head + queue_count[1:0]] <= built;
+      if (pop) queue_head <= queue_head + 2'd1;
+      queue_count <= queue_count + 3'(issued) - 3'(pop);
     end
   end
 
   always_comb begin
     slice_req = queue[queue_head];
-    slice_req.valid = queue_count != 2'd0;
+    slice_req.valid = queue_count != 3'd0;
   end
 
   // row stream for wide fields and tails
