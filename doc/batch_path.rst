@@ -1,0 +1,499 @@
+Batch path
+==========
+
+The batch path front end reads batch words from the ingress FIFO, checks each
+batch, keeps the metadata of every row and turns prefixes, wide fields and
+variable-length tails into chunks for the crossbar. It runs in core_clk and is
+built from these modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``front_path``
+     - the front end, wiring of the modules below
+   * - ``batch_parser``
+     - header checks, section walk, lane commands, drops, work estimate
+   * - ``meta_lane`` (4)
+     - row stores, row sizes, slice emitter, row stream
+   * - ``front_groups``
+     - groups of four rows for the cursor engine
+   * - ``front_chunker``
+     - chunks of wide fields and tails
+   * - ``scatter_lane`` (4)
+     - base lookup, chunk queue
+   * - ``front_ram``
+     - one-write, one-read RAM with write enables, mapped to EBR
+   * - ``front_pkg``
+     - lane commands, row records and scatter requests
+
+The front end works on one batch at a time. The header of the next batch is
+read once the previous batch has ended or has been dropped, and once its
+prefix sum, if started, has finished.
+
+Section walk
+------------
+
+The parser takes the word at the head of the ingress FIFO when ``in_valid``
+and ``in_ready`` are both high. The eight header words are checked as they
+arrive. The fixed column descriptors are summed sixteen at a time, so the
+narrow and wide widths, the nullable count and the column masks are ready
+when the last header word has been read. One decode cycle follows, which
+computes the prefix size, requests a half and starts the cursor engine.
+
+The sections are then walked in the order of the batch format. A section ends
+after its word count, and one idle cycle follows each section while the next
+is chosen. Value buffers of zero words are skipped.
+
+.. list-table:: Section words and costs
+   :header-rows: 1
+
+   * - Section
+     - Words
+     - Cycles a word
+   * - partition IDs
+     - ``ceil(N / 4)``
+     - 1
+   * - validity bitmap (one per nullable column)
+     - ``ceil(N / 128)``
+     - up to 8, one for each group of 16 rows
+   * - offset array (one per variable column)
+     - ``ceil((N + 1) / 4)``
+     - 1
+   * - narrow value buffer
+     - ``ceil(N w / 16)``
+     - 1
+   * - wide value buffer
+     - ``ceil(N w / 16)``
+     - 1 when the row streams keep up
+   * - variable value buffer
+     - ``ceil(offset[N] / 16)``
+     - one cycle for every four chunks or empty rows
+
+Row r is held in lane r mod 4 at lane row r / 4. A partition-ID word carries
+one row for each lane. An offset word carries offsets 4k to 4k+3, which end
+rows 4k-1 to 4k+2, so lanes 0 to 2 take rows of group k and lane 3 takes the
+last row of group k-1, using the last offset of the previous word as its
+start. A word of a 1-byte column carries four rows for each lane, and a word
+of a 2-byte column two rows, written in one cycle.
+
+Wide and variable value buffers are chunked only once the block bases are
+valid, because every chunk address needs its base.
+
+Rows for the cursor engine
+--------------------------
+
+The cursor engine takes rows in step with the last section that fixes row
+sizes. Without variable columns that is the partition-ID section, and every
+row has the fixed size. Otherwise it is the last offset array, and the size is
+the fixed size plus the lengths of all variable columns, read from the
+variable store of the row's lane. Sizes of 17'h1FFFF or more saturate.
+
+Each lane passes its sizes through a queue of eight entries in
+``front_groups``, which presents group g when every lane with a row in it has
+an entry. The skew of lane 3 in the offset arrays is absorbed there. The
+parser stops the row-size section while any queue holds more than four
+entries. ``rows_done`` is a one-cycle pulse in the cycle after the last group
+is taken.
+
+Relative offsets return on ``offset_valid`` and are written to the lane's
+relative store in arrival order.
+
+Lane storage
+------------
+
+Each lane holds one batch, 512 rows.
+
+.. list-table:: Stores of one lane
+   :header-rows: 1
+
+   * - Store
+     - Shape
+     - Written by
+     - Read by
+     - EBR
+   * - partition
+     - 512 x 8
+     - partition IDs
+     - row sizes, row stream, slice emitter
+     - 1
+   * - relative offset
+     - 512 x 17
+     - cursor engine
+     - row stream, slice emitter
+     - 1
+   * - variable column c (4)
+     - 512 x 33, end offset and length
+     - offset array c
+     - row sizes, row stream, slice emitter
+     - 4
+   * - slice ring, byte e of a slice (4)
+     - 512 x 32, four rows of one byte
+     - bitmaps, narrow columns
+     - slice emitter
+     - 4
+
+The four lanes use 40 EBR. A ring address is ``{row / 4, slice mod 4}``, and
+ring store e holds byte e of every slice, one byte for each of four rows, with
+a write enable for each row. A 2-byte field that crosses a slice boundary
+writes two stores at different addresses in the same cycle, so no field costs
+a second cycle.
+
+The null bytes and narrow fields are kept in the ring. The 16-bit lengths are
+not copied into the ring; the slice emitter takes them from the variable
+stores. Each read port is shared in this order: row sizes, row stream, slice
+emitter. The ring read port is shared between the null-bit read-modify-write
+and the slice emitter, in that order.
+
+Null bits
+~~~~~~~~~
+
+A bitmap word carries 128 rows, 32 for each lane in eight groups of four. For
+each group the lane reads the ring byte, sets the row's bit and writes the
+byte back in the next cycle. The first column of each null byte writes the
+byte without reading it, so bits of another batch never survive. When two
+operations in a row address the same ring word, the second takes the data of
+the first from a bypass register instead of the RAM.
+
+Slice rule
+----------
+
+A row's prefix is cut into slices at prefix offsets 0, 4, 8, and so on, and
+the last slice holds the remaining one to three bytes. A slice is complete
+when the last of its bytes has been written for its row:
+
+- null byte b, after the validity bitmap of nullable column ``min(8b+7, K-1)``;
+- the two bytes of a length, after the offset array of that column;
+- a narrow field, after its own value buffer.
+
+The parser gives every lane, at the start of each section, the number of
+slices complete before and after it. A lane counts the rows it has written in
+the current section, so slice k of lane row q is complete when k is below the
+count before the section, or below the count after it and q has been written.
+
+Each lane emits its slices in order, slice k for all of its rows and then
+slice k+1, one slice a cycle, once the bases are valid. Emission runs while
+later columns are still being absorbed. A slice chunk has the row's partition,
+the offset ``relative + 4k``, the bytes of the slice and the length
+``min(4, prefix - 4k)``.
+
+The ring keeps four slices of every row. A narrow word that writes slice k
+waits while slice k-4 of any of its rows has not been emitted. Only the
+bitmaps and lengths can complete slices before the bases are valid, and they
+reach at most slice 2 in the ring, so the wait can never hold up the
+row-size section.
+
+A prefix is never merged with the row's first wide field. Every chunk is at
+most four bytes, so a merged chunk would save no scatter cycle.
+
+Chunks
+------
+
+Scatter requests
+~~~~~~~~~~~~~~~~
+
+A scatter request carries a partition, an offset inside the partition's block,
+up to four data bytes and a length. Scatter lane i takes requests from the
+chunker on its own index first and slice requests from metadata lane i when
+the chunker has none. It presents the partition on its base-table port, adds
+``base[p]`` in the next cycle and queues the chunk in a queue of four. A chunk
+is presented to the crossbar only after the half has been granted, and the
+four queue heads leave together when ``crossbar_ready`` is high.
+
+Row streams
+~~~~~~~~~~~
+
+For a wide or variable section every lane reads its rows in order into a queue
+of four row records (partition, relative offset, end offset, length and tail
+offset), starting when the bases are valid. The tail offset of variable column
+c is the fixed size plus the lengths of columns 0 to c-1. The chunker sees the
+heads of the four queues as a window of rows r to r+3 and pops the rows it
+finishes.
+
+Wide fields
+~~~~~~~~~~~
+
+A wide value word is cut into its four 4-byte slots, one chunk on each scatter
+lane. Every slot lies inside one row's field, because sections start on
+16-byte boundaries and widths are multiples of 4. The chunk offset is
+``relative + field + byte``, where field is the prefix size plus the widths of
+the earlier wide columns and byte is the slot's place inside the field. A word
+is taken only when every row it touches has its record at a queue head and all
+four scatter lanes can take a request.
+
+Tails
+~~~~~
+
+A variable value word is cut at its 4-byte slots and at row ends. The chunker
+makes up to four steps a cycle. A step either skips a row that ends at or
+before the current place (an empty value) or makes one chunk, from the current
+place to the nearest of the slot end, the row end and the end of the buffer,
+on the scatter lane of the step's number. The chunk offset is
+``relative + tail + (position - start)``, with position the byte's place in
+the value buffer and start the row's first offset. A word that needs more than
+four steps stays at the head of the FIFO for further cycles.
+
+Stalls
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - Section
+     - Cause
+   * - group queues
+     - row-size section
+     - any lane's size queue holds more than four entries
+   * - bitmap groups
+     - validity bitmaps
+     - one cycle for each group of 16 rows in the word
+   * - ring slot
+     - narrow value buffers
+     - slice k-4 of a row in the word not yet emitted
+   * - bases
+     - wide and variable value buffers
+     - block bases not yet valid
+   * - row records
+     - wide and variable value buffers
+     - a row of the word not yet at its queue head
+   * - scatter lanes
+     - wide and variable value buffers
+     - a scatter lane cannot take a request
+   * - grant
+     - every chunk
+     - the half has not been granted, so the scatter queues fill
+
+Work estimate
+-------------
+
+Three outputs describe the core work behind the ingress FIFO for the credit
+work gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Bits
+     - Meaning
+   * - ``work_backlog``
+     - 13
+     - cycles of work already inside the front end: the largest number of
+       complete slices not yet emitted in any lane, plus 64 while the prefix
+       sum runs
+   * - ``work_cost``
+     - 6
+     - cost of one word of the current section in quarter cycles
+   * - ``work_section_words``
+     - 14
+     - words of the current section not yet read, zero outside the walk
+
+.. list-table:: Cost of a word in quarter cycles
+   :header-rows: 1
+
+   * - Section
+     - Cost
+   * - validity bitmap
+     - 32
+   * - narrow, completing d slices a row
+     - 4 when d is 0, otherwise 16 d for 1-byte and 8 d for 2-byte columns
+   * - variable, with B buffer bytes for N rows
+     - 5 when B >= 16N, 8 when B >= 4N, 20 when B >= N, otherwise 36
+   * - every other section
+     - 4
+
+The narrow cost counts the slice emission that the word releases, so pacing the
+last narrow section by its cost leaves less than one word's slices after the
+last input word.
+
+Drop handling
+-------------
+
+The parser drops a batch when it finds one of the faults below. It raises
+``batch_drop`` with the reason and sequence until ``batch_drop_ready``, clears
+every lane, queue and scatter lane, and then discards the remaining words of
+the batch up to its last pair. No chunk of the batch is issued after the drop.
+The crossbar may still hold earlier chunks, so the half must not be swept
+before ``crossbar_idle``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Reason
+   * - abort marker from the ingress FIFO (sequence and reason from the marker)
+     - from the marker
+   * - a pair with the first flag while a batch is open (the pair then starts
+       the next batch)
+     - 1
+   * - format byte other than 1
+     - 2
+   * - a header field out of range, nonzero reserved or unused bytes, a stated
+       length of eight words or less
+     - 3
+   * - a last flag before the walk ends, no last flag on the final word, or a
+       stated length other than the words of the walk
+     - 3
+   * - a partition ID of a row below N that is not below P
+     - 4
+   * - offset 0 not zero, an offset below the previous one, or a length above
+       65,535
+     - 5
+   * - ``oversize`` with the bases
+     - 6
+
+An abort marker that arrives with no batch open is reported as a drop with the
+marker's sequence and reason. Pairs without the first flag are discarded while
+no batch is open. A drop found in the header may be reported without a
+preceding ``batch_begin``.
+
+Ports
+-----
+
+All ports of ``front_path`` are in core_clk. Structures are those of
+``c2r_pkg``.
+
+.. list-table:: Ingress FIFO
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``in_valid``
+     - in
+     - 1
+     - a pair is at the FIFO head
+   * - ``in_pair``
+     - in
+     - ``ingress_pair_t``
+     - the head pair, stable until it is taken
+   * - ``in_ready``
+     - out
+     - 1
+     - the head pair is taken in this cycle; it may depend on the head's
+       first and abort flags
+
+.. list-table:: Batch control
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``batch_begin``
+     - out
+     - 1
+     - request for a swept half, held from the decode cycle until
+       ``batch_grant`` or a drop
+   * - ``batch_begin_sequence``
+     - out
+     - 16
+     - sequence of the requesting batch
+   * - ``batch_grant``
+     - in
+     - 1
+     - the request is granted in this cycle; chunks flow from the next cycle
+   * - ``batch_end``
+     - out
+     - 1
+     - one-cycle pulse when every chunk of the batch has been handed to the
+       crossbar
+   * - ``batch_drop``
+     - out
+     - 1
+     - drop report, held until ``batch_drop_ready``
+   * - ``batch_drop_sequence``
+     - out
+     - 16
+     - sequence of the dropped batch
+   * - ``batch_drop_reason``
+     - out
+     - 8
+     - reason code
+   * - ``batch_drop_ready``
+     - in
+     - 1
+     - the drop report is taken
+
+Every ``batch_begin`` is followed by exactly one ``batch_end`` or
+``batch_drop`` for the same sequence. ``batch_end`` is raised only after the
+bases were valid without ``oversize``.
+
+.. list-table:: Cursor engine
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``batch_start``
+     - out
+     - 1
+     - one-cycle pulse in the cycle after the header decode
+   * - ``row_valid``
+     - out
+     - 4
+     - rows of the group, contiguous from lane 0
+   * - ``row_partition``
+     - out
+     - 4 x 8
+     - partition of each row
+   * - ``row_size``
+     - out
+     - 4 x 17
+     - size of each row
+   * - ``row_ready``
+     - in
+     - 1
+     - the group is taken
+   * - ``rows_done``
+     - out
+     - 1
+     - one-cycle pulse after the last group
+   * - ``offset_valid``
+     - in
+     - 4
+     - a relative offset for the lane's next row
+   * - ``offset``
+     - in
+     - 4 x 17
+     - relative offsets
+   * - ``bases_valid``
+     - in
+     - 1
+     - bases of the batch are ready; it must be low from ``batch_start``
+       until then
+   * - ``oversize``
+     - in
+     - 1
+     - sampled in the first cycle of ``bases_valid``
+   * - ``base_address``
+     - out
+     - 4 x 8
+     - partition on each scatter lane's base-table port
+   * - ``base_data``
+     - in
+     - 4 x 17
+     - ``base[p]`` one cycle after the address
+
+.. list-table:: Crossbar and work gate
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``chunk``
+     - out
+     - 4 x ``chunk_t``
+     - one chunk a scatter lane
+   * - ``crossbar_ready``
+     - in
+     - 1
+     - the four chunks are taken
+   * - ``work_backlog``, ``work_cost``, ``work_section_words``
+     - out
+     - 13, 6, 14
+     - work estimate
