@@ -5,9 +5,10 @@ rtl=${UNIT_RTL:-$root/rtl}
 out=${UNIT_OUT:-$root/build/unit}/crc
 mkdir -p "$out"
 
-verilator --binary -Wall -Wno-fatal -I"$root/tests/unit" -Mdir "$out/obj" -o tb --top-module tb_crc \
+verilator --binary -j 0 -Wall -Wno-fatal -I"$root/tests/unit" "$root/tests/unit/lint.vlt" -Mdir "$out/obj" -o tb --top-module tb_crc \
   "$rtl/link/crc32_word.sv" "$rtl/link/crc8_header.sv" "$root/tests/unit/crc/tb_crc.sv" \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
-timeout 120 "$out/obj/tb" | tee "$out/run.log"
-grep -Eq '^[0-9]+ passed, 0 failed$' "$out/run.log"
+timeout 120 "$out/obj/tb" +verilator+quiet > "$out/run.log" 2>&1 || status=$?
+grep -v '^- ' "$out/run.log"
+[ "${status:-0}" -eq 0 ] && grep -Eq '^[0-9]*[1-9][0-9]* passed, 0 failed$' "$out/run.log"

@@ -5,7 +5,7 @@ rtl=${UNIT_RTL:-$root/rtl}
 out=${UNIT_OUT:-$root/build/unit}/secded
 mkdir -p "$out"
 
-verilator --binary -Wall -Wno-fatal -I"$root/tests/unit" -Mdir "$out/obj" -o tb --top-module tb_secded \
+verilator --binary -j 0 -Wall -Wno-fatal -I"$root/tests/unit" "$root/tests/unit/lint.vlt" -Mdir "$out/obj" -o tb --top-module tb_secded \
   +define+C2R_FAULT_INJECT "$rtl/c2r_pkg.sv" "$rtl/lib/secded_pkg.sv" "$rtl/core/staging_bank.sv" "$root/tests/unit/secded/tb_secded.sv" \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 

@@ -1,0 +1,748 @@
+// testbench processes use blocking assignments on the falling edge
+/* verilator lint_off BLKSEQ */
+module tb_staging;
+  import c2r_pkg::*;
+
+  `include "check.svh"
+
+  typedef chunk_t [LANES-1:0] set_t;
+
+  logic             clk;
+  logic             rst;
+  logic             fill_half;
+  chunk_t           chunk [LANES];
+  logic             crossbar_ready, crossbar_idle;
+  bank_read_t       bank_read [BANKS];
+  bank_data_t       bank_data [BANKS];
+  logic             sweep_start, sweep_half;
+  logic [BANKS-1:0] sweep_busy;
+  logic [BANKS-1:0] rmw_error, read_error;
+
+  // no event is expected on clean traffic, so its details are not looked at
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BANKS-1:0] rmw_error_uncorrectable, rmw_error_half;
+  logic [8:0]       rmw_error_word [BANKS];
+  logic [BANKS-1:0] read_error_uncorrectable, read_error_half;
+  logic [8:0]       read_error_word [BANKS];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  initial clk = 1'b0;
+  always #5 clk = !clk;
+
+  staging_memory dut (
+    .clk, .rst,
+    .fill_half, .chunk, .crossbar_ready, .crossbar_idle,
+    .bank_read, .bank_data,
+    .sweep_start, .sweep_half, .sweep_busy,
+    .rmw_error, .rmw_error_uncorrectable, .rmw_error_half, .rmw_error_word,
+    .read_error, .read_error_uncorrectable, .read_error_half, .read_error_word
+  );
+
+  // bank map, one equation per bank bit
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [3:0] map_bank(input int word);
+    logic [12:0] w;
+    w = 13'(word);
+    return {w[3] ^ w[6] ^ w[9], w[2] ^ w[5] ^ w[8], w[1] ^ w[4] ^ w[11], w[0] ^ w[7] ^ w[10] ^ w[12]};
+  endfunction
+
+  // staging word held in bank word x of bank b
+  function automatic int word_at(input int bank, input int x);
+    logic [3:0] low;
+    low = 4'(bank) ^ map_bank(x << 4);
+    return (x << 4) | int'(low);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // reference image of both halves
+  byte unsigned image [2][65536];
+  bit           written [2][65536];
+
+  int cycle;
+  always @(posedge clk) cycle = cycle + 1;
+
+  // bank write monitor
+  int writes_seen, full_writes_seen, stray_writes;
+  int writes_to_bank [BANKS];
+  int first_write_cycle;
+
+  always @(negedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_write_t write;
+      write = dut.bank_write[b];
+      if (!rst && write.valid) begin
+        int w;
+        bit good;
+        w = word_at(b, int'(write.word));
+        good = write.mask != 8'h00;
+        for (int l = 0; l < 8; l++)
+          if (write.mask[l])
+            good &= written[write.half][8*w + l] && write.data[8*l +: 8] == image[write.half][8*w + l];
+        if (!good) begin
+          stray_writes++;
+          if (stray_writes <= 8)
+            $display("note: bank %0d write half %0d word %0d (staging word %0d) mask %h data %h not in the reference",
+                     b, write.half, write.word, w, write.mask, write.data);
+        end
+        writes_seen++;
+        writes_to_bank[b]++;
+        if (write.mask == 8'hFF) full_writes_seen++;
+        if (first_write_cycle < 0) first_write_cycle = cycle;
+      end
+    end
+  end
+
+  // egress read capture
+  bank_data_t captured [BANKS][$];
+  int         captured_cycle [BANKS][$];
+  int         read_events;
+
+  always @(negedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_data[b].valid) begin
+        captured[b].push_back(bank_data[b]);
+        captured_cycle[b].push_back(cycle);
+      end
+      if (read_error[b] || rmw_error[b]) read_events++;
+    end
+  end
+
+  // expected writes of the sets taken
+  int expected_writes, expected_full_writes;
+  int expected_to_bank [BANKS];
+  int sets_taken, ready_low_cycles, take_cycle;
+
+  task automatic reset_counts();
+    writes_seen = 0;
+    full_writes_seen = 0;
+    stray_writes = 0;
+    expected_writes = 0;
+    expected_full_writes = 0;
+    sets_taken = 0;
+    ready_low_cycles = 0;
+    first_write_cycle = -1;
+    for (int b = 0; b < BANKS; b++) begin
+      writes_to_bank[b] = 0;
+      expected_to_bank[b] = 0;
+    end
+  endtask
+
+  function automatic bit any_valid(input set_t set);
+    for (int i = 0; i < LANES; i++) if (set[i].valid) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // record a taken set in the reference
+  task automatic account(input set_t set, input logic half);
+    int words [$];
+    logic [7:0] masks [$];
+    for (int i = 0; i < LANES; i++) begin
+      if (!set[i].valid) continue;
+      for (int n = 0; n < int'(set[i].length); n++) begin
+        int address, w, k;
+        address = int'(set[i].address) + n;
+        check(address < 65536, $sformatf("planned chunk past the half at %0d", address));
+        check(!written[half][address], $sformatf("plan writes byte %0d of half %0d twice", address, half));
+        image[half][address] = set[i].data[8*n +: 8];
+        written[half][address] = 1'b1;
+        w = address / 8;
+        k = -1;
+        foreach (words[j]) if (words[j] == w) k = j;
+        if (k < 0) begin
+          words.push_back(w);
+          masks.push_back(8'h00);
+          k = words.size() - 1;
+        end
+        masks[k][address % 8] = 1'b1;
+      end
+    end
+    expected_writes += words.size();
+    foreach (words[j]) begin
+      expected_to_bank[map_bank(words[j])]++;
+      if (masks[j] == 8'hFF) expected_full_writes++;
+    end
+  endtask
+
+  // present a set until it is taken; the crossbar samples it at the next rising edge
+  task automatic present(input set_t set);
+    bit taking;
+    for (int i = 0; i < LANES; i++) chunk[i] = set[i];
+    if (!any_valid(set)) begin
+      @(negedge clk);
+      return;
+    end
+    forever begin
+      taking = crossbar_ready;
+      if (!taking) ready_low_cycles++;
+      @(negedge clk);
+      if (taking) break;
+    end
+    account(set, fill_half);
+    sets_taken++;
+    take_cycle = cycle - 1;
+    check(!crossbar_idle, "crossbar_idle high in the cycle after a set was taken");
+    for (int i = 0; i < LANES; i++) chunk[i] = '0;
+  endtask
+
+  task automatic run_plan(ref set_t plan [$]);
+    foreach (plan[n]) present(plan[n]);
+    for (int i = 0; i < LANES; i++) chunk[i] = '0;
+  endtask
+
+  // wait for crossbar_idle, then compare the bank writes with the sets taken
+  task automatic settle(input string what);
+    int waited;
+    waited = 0;
+    while (!crossbar_idle && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(crossbar_idle, $sformatf("%s: crossbar_idle not high 2000 cycles after the last set", what));
+    check(writes_seen == expected_writes,
+          $sformatf("%s: %0d bank writes, %0d merged writes expected", what, writes_seen, expected_writes));
+    check(full_writes_seen == expected_full_writes,
+          $sformatf("%s: %0d full-word writes, %0d expected", what, full_writes_seen, expected_full_writes));
+    check(stray_writes == 0, $sformatf("%s: %0d bank writes not matching the reference", what, stray_writes));
+    for (int b = 0; b < BANKS; b++)
+      check(writes_to_bank[b] == expected_to_bank[b],
+            $sformatf("%s: bank %0d took %0d writes, the map gives %0d", what, b, writes_to_bank[b], expected_to_bank[b]));
+  endtask
+
+  // read a whole half, 16 banks a cycle, and compare with the reference
+  task automatic readback(input logic half, input string what);
+    int misses, start;
+    misses = 0;
+    start = cycle;
+    for (int b = 0; b < BANKS; b++) begin
+      captured[b].delete();
+      captured_cycle[b].delete();
+    end
+    read_events = 0;
+    for (int x = 0; x < BANK_WORDS; x++) begin
+      for (int b = 0; b < BANKS; b++) bank_read[b] = '{valid: 1'b1, half: half, word: 9'(x)};
+      @(negedge clk);
+    end
+    for (int b = 0; b < BANKS; b++) bank_read[b] = '0;
+    repeat (8) @(negedge clk);
+    for (int b = 0; b < BANKS; b++) begin
+      check(captured[b].size() == BANK_WORDS,
+            $sformatf("%s: bank %0d returned %0d words for 512 reads", what, b, captured[b].size()));
+      for (int x = 0; x < BANK_WORDS && x < captured[b].size(); x++) begin
+        logic [63:0] want;
+        int w;
+        w = word_at(b, x);
+        for (int l = 0; l < 8; l++) want[8*l +: 8] = image[half][8*w + l];
+        if (captured[b][x].data != want || captured[b][x].corrected || captured[b][x].uncorrectable) begin
+          misses++;
+          if (misses <= 6)
+            check(1'b0, $sformatf("%s: half %0d word %0d (bank %0d.%0d) read %h flags %b%b, want %h",
+                                  what, half, w, b, x, captured[b][x].data, captured[b][x].corrected,
+                                  captured[b][x].uncorrectable, want));
+        end
+      end
+      foreach (captured_cycle[b][x])
+        if (captured_cycle[b][x] != start + x + 5) begin
+          check(1'b0, $sformatf("%s: bank %0d data %0d came %0d cycles after its read", what, b, x,
+                                captured_cycle[b][x] - start - x));
+          break;
+        end
+    end
+    check(misses == 0, $sformatf("%s: %0d words differ from the reference", what, misses));
+    check(read_events == 0, $sformatf("%s: %0d error events on clean data", what, read_events));
+    for (int a = 0; a < 65536; a++) begin
+      image[half][a] = 8'h00;
+      written[half][a] = 1'b0;
+    end
+  endtask
+
+  // plans
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic chunk_t make_chunk(input int address, input int length);
+    chunk_t c;
+    c.valid = 1'b1;
+    c.address = 16'(address);
+    c.length = 3'(length);
+    c.data = $urandom;
+    for (int n = length; n < 4; n++) c.data[8*n +: 8] = 8'h00;
+    return c;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  task automatic plan_offsets(ref set_t plan [$], input int base);
+    int k;
+    k = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int length = 1; length <= 4; length++)
+        for (int offset = 0; offset < 8; offset++) begin
+          set_t set;
+          set = '0;
+          set[lane] = make_chunk(base + 16 * k + offset, length);
+          plan.push_back(set);
+          k++;
+        end
+  endtask
+
+  // a random split of a region into chunks of 1 to 4 bytes
+  task automatic split_region(ref chunk_t pieces [$], input int base, input int bytes);
+    int address;
+    address = base;
+    while (address < base + bytes) begin
+      int length;
+      length = 1 + $urandom % 4;
+      if (address + length > base + bytes) length = base + bytes - address;
+      pieces.push_back(make_chunk(address, length));
+      address += length;
+    end
+  endtask
+
+  // random lanes, some left empty
+  task automatic deal(ref set_t plan [$], ref chunk_t pieces [$], input int empty_percent);
+    while (pieces.size() != 0) begin
+      set_t set;
+      set = '0;
+      for (int i = 0; i < LANES && pieces.size() != 0; i++)
+        if ($urandom % 100 >= empty_percent) set[i] = pieces.pop_front();
+      plan.push_back(set);
+    end
+  endtask
+
+  // lane i writes rows 4g+i slice by slice, as the scatter lanes do for wide fields
+  task automatic plan_rows(ref set_t plan [$], input int width);
+    int rows;
+    rows = 65536 / width;
+    for (int group = 0; group < (rows + 3) / 4; group++)
+      for (int slice = 0; slice < width / 4; slice++) begin
+        set_t set;
+        set = '0;
+        for (int i = 0; i < LANES; i++)
+          if (4 * group + i < rows) set[i] = make_chunk((4 * group + i) * width + 4 * slice, 4);
+        plan.push_back(set);
+      end
+  endtask
+
+  task automatic shuffle(ref chunk_t pieces [$]);
+    for (int i = pieces.size() - 1; i > 0; i--) begin
+      int j;
+      chunk_t t;
+      j = $urandom % (i + 1);
+      t = pieces[i];
+      pieces[i] = pieces[j];
+      pieces[j] = t;
+    end
+  endtask
+
+  task automatic idle_inputs();
+    for (int i = 0; i < LANES; i++) chunk[i] = '0;
+    for (int b = 0; b < BANKS; b++) bank_read[b] = '0;
+    sweep_start = 1'b0;
+    sweep_half = 1'b0;
+  endtask
+
+  // length of the last sweep, counted after reset ends or from sweep_start
+  int sweep_length, sweep_run;
+
+  always @(negedge clk) begin
+    if (rst) sweep_run = 0;
+    else if (sweep_busy != '0) sweep_run++;
+    else if (sweep_run != 0) begin
+      sweep_length = sweep_run;
+      sweep_run = 0;
+    end
+  end
+
+  task automatic wait_sweep(input string what);
+    int waited;
+    waited = 0;
+    while (sweep_busy != '0 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    check(sweep_busy == '0, $sformatf("%s: sweep_busy still high after 1000 cycles", what));
+    check(sweep_length == 512, $sformatf("%s: sweep took %0d cycles, 512 expected", what, sweep_length));
+  endtask
+
+  // egress reads beside the main process
+  bit   drain_request, drain_done;
+  logic drain_half;
+
+  initial begin : drainer
+    forever begin
+      @(negedge clk);
+      if (drain_request) begin
+        drain_request = 1'b0;
+        readback(drain_half, "drained half");
+        drain_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic clear_reference();
+    for (int h = 0; h < 2; h++)
+      for (int a = 0; a < 65536; a++) begin
+        image[h][a] = 8'h00;
+        written[h][a] = 1'b0;
+      end
+  endtask
+
+  set_t   plan [$];
+  chunk_t pieces [$];
+
+  initial begin : main
+
+    idle_inputs();
+    fill_half = 1'b0;
+    rst = 1'b1;
+    clear_reference();
+    reset_counts();
+
+    begin_case("bank map of the specification is one-to-one and spreads pairs and rows");
+    begin
+      bit seen [BANKS][BANK_WORDS];
+      for (int w = 0; w < HALF_WORDS; w++) begin
+        check(!seen[map_bank(w)][w >> 4], $sformatf("word %0d shares a bank word", w));
+        seen[map_bank(w)][w >> 4] = 1'b1;
+        check(word_at(int'(map_bank(w)), w >> 4) == w, $sformatf("word %0d inverse", w));
+        if (w % 2 == 0) check(map_bank(w) != map_bank(w + 1), $sformatf("words %0d and %0d in one bank", w, w + 1));
+      end
+      // a group of four rows costs as many cycles as its busiest bank
+      for (int n = 0; n < 2; n++) begin
+        int width, rows, total, groups, worst;
+        width = n == 0 ? 120 : 136;
+        rows = 65536 / width;
+        total = 0;
+        groups = 0;
+        worst = 0;
+        for (int offset = 0; offset < width; offset += 4)
+          for (int group = 0; group < (rows + 3) / 4; group++) begin
+            int count [BANKS];
+            int most;
+            most = 0;
+            for (int b = 0; b < BANKS; b++) count[b] = 0;
+            for (int r = 4 * group; r < 4 * group + 4 && r < rows; r++) count[map_bank((r * width + offset) / 8)]++;
+            for (int b = 0; b < BANKS; b++) if (count[b] > most) most = count[b];
+            total += most;
+            groups++;
+            if (most > worst) worst = most;
+          end
+        check(worst <= 2, $sformatf("rows of %0d bytes: worst group needs %0d cycles", width, worst));
+        check(total * 100 < groups * 110, $sformatf("rows of %0d bytes: %0d cycles for %0d groups", width, total, groups));
+      end
+    end
+    end_case();
+
+    // reset and the sweep after it
+    repeat (4) @(negedge clk);
+    begin_case("reset: no set taken in reset, sweep of both halves for 512 cycles");
+    check(!crossbar_ready, "crossbar_ready high in reset");
+    check(sweep_busy == '1, "sweep_busy low in reset");
+    rst = 1'b0;
+    @(negedge clk);
+    check(sweep_busy == '1, "sweep_busy low after reset");
+    wait_sweep("after reset");
+    end_case();
+
+    begin_case("every length at every byte offset, one chunk a set");
+    reset_counts();
+    plan.delete();
+    plan_offsets(plan, 0);
+    plan_offsets(plan, 4096);
+    run_plan(plan);
+    settle("offsets");
+    fill_half = 1'b1;
+    readback(1'b0, "offsets");
+    readback(1'b0, "offsets read again");
+    end_case();
+
+    begin_case("latencies: chunk to bank write 4 cycles, bank read to bank data 5");
+    reset_counts();
+    plan.delete();
+    begin
+      set_t set;
+      set = '0;
+      set[2] = make_chunk(8 * 77 + 3, 2);
+      plan.push_back(set);
+    end
+    repeat (4) @(negedge clk);
+    run_plan(plan);
+    settle("latency");
+    check(first_write_cycle - take_cycle == 4,
+          $sformatf("bank write %0d cycles after the take", first_write_cycle - take_cycle));
+    fill_half = 1'b0;
+    readback(1'b1, "latency");
+    end_case();
+
+    begin_case("four chunks merged into one word, full-word writes");
+    reset_counts();
+    plan.delete();
+    for (int n = 0; n < 40; n++) begin
+      set_t set;
+      int base;
+      base = 8 * (100 + 3 * n);
+      set = '0;
+      case (n % 5)
+        0: for (int i = 0; i < 4; i++) set[i] = make_chunk(base + 2 * i, 2);
+        1: for (int i = 0; i < 4; i++) set[i] = make_chunk(base + 2 * (3 - i), 2);
+        2: begin
+          set[0] = make_chunk(base, 1);
+          set[1] = make_chunk(base + 1, 3);
+          set[2] = make_chunk(base + 4, 1);
+          set[3] = make_chunk(base + 5, 3);
+        end
+        3: begin
+          set[1] = make_chunk(base + 4, 4);
+          set[3] = make_chunk(base, 4);
+        end
+        default: begin
+          // a split chunk completes the next word with two other lanes
+          set[0] = make_chunk(base + 6, 4);
+          set[1] = make_chunk(base + 10, 4);
+          set[2] = make_chunk(base + 14, 2);
+          set[3] = make_chunk(base + 1, 1);
+        end
+      endcase
+      plan.push_back(set);
+    end
+    run_plan(plan);
+    settle("merge");
+    check(full_writes_seen >= 32, $sformatf("only %0d full-word writes", full_writes_seen));
+    fill_half = 1'b1;
+    readback(1'b0, "merge");
+    end_case();
+
+    begin_case("conflicts on one bank and queue back-pressure");
+    reset_counts();
+    plan.delete();
+    begin
+      int same [$];
+      for (int w = 0; w < HALF_WORDS; w++) if (map_bank(w) == 4'd5) same.push_back(w);
+      // four words of one bank a set, then splits that put eight writes in two banks
+      for (int n = 0; n + 3 < same.size(); n += 4) begin
+        set_t set;
+        for (int i = 0; i < LANES; i++) set[i] = make_chunk(8 * same[n + i] + 2, 3);
+        plan.push_back(set);
+      end
+      for (int n = 0; n < 64; n++) begin
+        set_t set;
+        for (int i = 0; i < LANES; i++) set[i] = make_chunk(8 * same[4 * n + i] + 6, 4);
+        plan.push_back(set);
+      end
+    end
+    run_plan(plan);
+    settle("conflicts");
+    check(ready_low_cycles > 100, $sformatf("crossbar_ready low for only %0d cycles", ready_low_cycles));
+    fill_half = 1'b0;
+    readback(1'b1, "conflicts");
+    end_case();
+
+    begin_case("back-to-back read-modify-write on one word, every gap");
+    reset_counts();
+    plan.delete();
+    for (int gap = 0; gap < 8; gap++)
+      for (int byte_index = 0; byte_index < 8; byte_index++) begin
+        set_t set;
+        set = '0;
+        set[(gap + byte_index) % LANES] = make_chunk(8 * (2000 + 5 * gap) + byte_index, 1);
+        plan.push_back(set);
+        for (int g = 0; g < gap; g++) plan.push_back('0);
+      end
+    for (int n = 0; n < 8; n++) begin
+      set_t set;
+      set = '0;
+      set[0] = make_chunk(8 * 3000 + 2 * n, 2);
+      plan.push_back(set);
+    end
+    run_plan(plan);
+    settle("read-modify-write");
+    fill_half = 1'b1;
+    readback(1'b0, "read-modify-write");
+    end_case();
+
+    begin_case("random fill of a whole half, shuffled chunks");
+    reset_counts();
+    plan.delete();
+    pieces.delete();
+    split_region(pieces, 0, 65536);
+    shuffle(pieces);
+    deal(plan, pieces, 15);
+    run_plan(plan);
+    settle("random fill");
+    fill_half = 1'b0;
+    readback(1'b1, "random fill");
+    readback(1'b1, "random fill read again");
+    end_case();
+
+    for (int n = 0; n < 2; n++) begin
+      int width;
+      int start;
+      width = n == 0 ? 136 : 120;
+      begin_case($sformatf("rows of %0d bytes written slice by slice on four lanes", width));
+      reset_counts();
+      plan.delete();
+      plan_rows(plan, width);
+      start = cycle;
+      run_plan(plan);
+      check(100 * plan.size() >= 80 * (cycle - start),
+            $sformatf("%0d sets took %0d cycles, below 0.8 a cycle", plan.size(), cycle - start));
+      settle($sformatf("rows %0d", width));
+      fill_half = !fill_half;
+      readback(!fill_half, $sformatf("rows %0d", width));
+      end_case();
+    end
+
+    begin_case("fill one half while the other drains");
+    reset_counts();
+    plan.delete();
+    pieces.delete();
+    split_region(pieces, 0, 32768);
+    shuffle(pieces);
+    deal(plan, pieces, 0);
+    run_plan(plan);
+    settle("first half");
+    fill_half = !fill_half;
+    reset_counts();
+    plan.delete();
+    pieces.delete();
+    split_region(pieces, 0, 65536);
+    shuffle(pieces);
+    deal(plan, pieces, 30);
+    drain_half = !fill_half;
+    drain_done = 1'b0;
+    drain_request = 1'b1;
+    run_plan(plan);
+    while (!drain_done) @(negedge clk);
+    settle("second half");
+    fill_half = !fill_half;
+    readback(!fill_half, "filled half");
+    end_case();
+
+    begin_case("fill_half switched the cycle after a set, writes finish on their own half");
+    reset_counts();
+    for (int n = 0; n < 32; n++) begin
+      set_t set;
+      set = '0;
+      set[n % LANES] = make_chunk(8 * 4000 + 8 * (n / 2) + 4 * (n % 2) + n % 4 / 2, 2);
+      present(set);
+      fill_half = !fill_half;
+    end
+    for (int i = 0; i < LANES; i++) chunk[i] = '0;
+    settle("half switch");
+    readback(!fill_half, "half switch, first half");
+    fill_half = !fill_half;
+    readback(!fill_half, "half switch, second half");
+    end_case();
+
+    begin_case("fill_half switched while a taken set waits behind a held one");
+    reset_counts();
+    plan.delete();
+    begin
+      int same [$];
+      for (int w = 0; w < HALF_WORDS; w++) if (map_bank(w) == 4'd9) same.push_back(w);
+      for (int n = 0; n < 40; n++) begin
+        set_t set;
+        for (int i = 0; i < LANES; i++) set[i] = make_chunk(8 * same[4 * n + i], 4);
+        plan.push_back(set);
+      end
+    end
+    run_plan(plan);
+    fill_half = !fill_half;
+    settle("switch under back-pressure");
+    readback(!fill_half, "switch under back-pressure");
+    end_case();
+
+    begin_case("sweep of one half while the other fills");
+    reset_counts();
+    plan.delete();
+    pieces.delete();
+    split_region(pieces, 0, 65536);
+    shuffle(pieces);
+    deal(plan, pieces, 10);
+    run_plan(plan);
+    settle("before sweep");
+    sweep_half = fill_half;
+    sweep_start = 1'b1;
+    @(negedge clk);
+    sweep_start = 1'b0;
+    sweep_half = 1'b0;
+    @(negedge clk);
+    check(sweep_busy == '1, "sweep_busy low after sweep_start");
+    for (int a = 0; a < 65536; a++) begin
+      image[fill_half][a] = 8'h00;
+      written[fill_half][a] = 1'b0;
+    end
+    fill_half = !fill_half;
+    reset_counts();
+    plan.delete();
+    pieces.delete();
+    split_region(pieces, 0, 65536);
+    shuffle(pieces);
+    deal(plan, pieces, 10);
+    run_plan(plan);
+    wait_sweep("half sweep");
+    settle("during sweep");
+    readback(!fill_half, "swept half");
+    fill_half = !fill_half;
+    readback(!fill_half, "half filled during the sweep");
+    end_case();
+
+    begin_case("reset in mid-traffic drops queued writes and sweeps both halves");
+    reset_counts();
+    plan.delete();
+    begin
+      int same [$];
+      for (int w = 0; w < HALF_WORDS; w++) if (map_bank(w) == 4'd3) same.push_back(w);
+      for (int n = 0; n < 60; n++) begin
+        set_t set;
+        for (int i = 0; i < LANES; i++) set[i] = make_chunk(8 * same[4 * n + i] + 1, 4);
+        plan.push_back(set);
+      end
+    end
+    for (int n = 0; n < 30; n++) present(plan[n]);
+    check(ready_low_cycles > 10, "queues not full when the reset came");
+    rst = 1'b1;
+    idle_inputs();
+    @(negedge clk);
+    check(!crossbar_ready, "crossbar_ready high in reset");
+    repeat (3) @(negedge clk);
+    clear_reference();
+    reset_counts();
+    rst = 1'b0;
+    @(negedge clk);
+    wait_sweep("mid-traffic reset");
+    check(writes_seen == 0, $sformatf("%0d bank writes after the reset", writes_seen));
+    readback(1'b0, "half 0 after reset");
+    readback(1'b1, "half 1 after reset");
+    end_case();
+
+    begin_case("a set in the first cycle after the sweep that follows reset");
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    reset_counts();
+    clear_reference();
+    while (sweep_busy != '0) @(negedge clk);
+    plan.delete();
+    begin
+      set_t set;
+      for (int i = 0; i < LANES; i++) set[i] = make_chunk(8 * (50 + i) + i, 4);
+      plan.push_back(set);
+    end
+    fill_half = 1'b0;
+    run_plan(plan);
+    check(ready_low_cycles == 0, "first set not taken at once");
+    settle("after reset");
+    fill_half = 1'b1;
+    readback(1'b0, "after reset");
+    end_case();
+
+    finish_report();
+  end
+
+  initial begin
+    #50ms;
+    $display("MISS time-out");
+    $display("%0d passed, %0d failed", cases_passed, cases_failed + 1);
+    $fatal(1, "time-out");
+  end
+
+endmodule
