@@ -11,13 +11,14 @@ task automatic begin_case(input string name);
   case_name = name;
   case_checks = 0;
   case_misses = 0;
+  misses_shown = 0;
 endtask
 
 task automatic check(input bit condition, input string message);
   case_checks++;
   if (!condition) begin
     case_misses++;
-    if (misses_shown < 40) $display("MISS %s: %s", case_name, message);
+    if (misses_shown < 12) $display("MISS %s: %s", case_name, message);
     misses_shown++;
   end
 endtask

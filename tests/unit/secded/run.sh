@@ -10,5 +10,5 @@ verilator --binary -j 0 -Wall -Wno-fatal -I"$root/tests/unit" "$root/tests/unit/
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
 timeout 120 "$out/obj/tb" +verilator+quiet > "$out/run.log" 2>&1 || status=$?
-grep -v '^- ' "$out/run.log"
+grep -v -e '^- ' -e '%Fatal: .*unit testbench failed' -e 'Verilog \$stop' -e '^Aborting' "$out/run.log" || true
 [ "${status:-0}" -eq 0 ] && grep -Eq '^[0-9]*[1-9][0-9]* passed, 0 failed$' "$out/run.log"

@@ -1,0 +1,513 @@
+// testbench processes use blocking assignments on the falling edge
+/* verilator lint_off BLKSEQ */
+// lint does not follow reads of class members, and integer row fields are cut to the port widths
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off DECLFILENAME */
+module tb_cursor;
+  import c2r_pkg::*;
+
+  `include "check.svh"
+
+  logic                        clk;
+  logic                        rst;
+  logic                        batch_start;
+  logic [LANES-1:0]            row_valid;
+  logic [LANES-1:0][7:0]       row_partition;
+  logic [LANES-1:0][16:0]      row_size;
+  logic                        row_ready;
+  logic                        rows_done;
+  logic [LANES-1:0]            offset_valid;
+  logic [LANES-1:0][16:0]      offset;
+  logic [LANES-1:0]            block_valid;
+  logic [LANES-1:0][7:0]       block_partition;
+  block_entry_t [LANES-1:0]    block_entry;
+  logic                        bases_valid;
+  logic                        oversize;
+  logic [LANES-1:0][7:0]       base_partition;
+  logic [LANES-1:0][15:0]      base;
+
+  initial clk = 1'b0;
+  always #5 clk = !clk;
+
+  cursor_engine dut (
+    .core_clk (clk),
+    .rst, .batch_start,
+    .row_valid, .row_partition, .row_size, .row_ready, .rows_done,
+    .offset_valid, .offset,
+    .block_valid, .block_partition, .block_entry,
+    .bases_valid, .oversize,
+    .base_partition, .base
+  );
+
+  int cycle;
+  always @(posedge clk) cycle = cycle + 1;
+
+  // expected results of one batch, from the sequential definition
+  class batch_record;
+    string name;
+    longint total [MAX_PARTS];
+    int     rows [MAX_PARTS];
+    longint start_word [MAX_PARTS];
+    bit     too_large;
+    int     done_cycle;
+    bit     full_read;
+    int     entries_seen;
+    bit     entry_seen [MAX_PARTS];
+
+    function new(input string batch_name);
+      name = batch_name;
+      for (int p = 0; p < MAX_PARTS; p++) begin
+        total[p] = 0;
+        rows[p] = 0;
+        entry_seen[p] = 1'b0;
+      end
+      entries_seen = 0;
+      full_read = 1'b1;
+    endfunction
+
+    function void close();
+      longint run;
+      run = 0;
+      too_large = 1'b0;
+      for (int p = 0; p < MAX_PARTS; p++) begin
+        start_word[p] = run;
+        run += (total[p] + 7) / 8;
+        if (total[p] > 65536) too_large = 1'b1;
+      end
+      if (run > 8192) too_large = 1'b1;
+    endfunction
+  endclass
+
+  typedef struct {
+    int  value;
+    int  due;
+    bit  known;
+  } offset_expect_t;
+
+  offset_expect_t expected_offsets [$];
+  batch_record    block_batches [$];
+  batch_record    base_batches [$];
+
+  // offsets, in row order on contiguous lanes
+  always @(negedge clk) begin
+    if (rst) expected_offsets.delete();
+    else begin
+      bit gap;
+      gap = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        if (offset_valid[i]) begin
+          offset_expect_t want;
+          check(!gap, $sformatf("offset_valid %b not contiguous from lane 0", offset_valid));
+          if (expected_offsets.size() == 0) begin
+            check(1'b0, $sformatf("offset on lane %0d at cycle %0d with no row outstanding", i, cycle));
+            continue;
+          end
+          want = expected_offsets.pop_front();
+          check(cycle == want.due, $sformatf("offset at cycle %0d, due at %0d", cycle, want.due));
+          if (want.known)
+            check(int'(offset[i]) == want.value,
+                  $sformatf("%s: lane %0d offset %0d, want %0d", case_name, i, offset[i], want.value));
+        end else gap = 1'b1;
+      end
+      if (expected_offsets.size() != 0 && expected_offsets[0].due < cycle) begin
+        check(1'b0, $sformatf("offset due at cycle %0d never came", expected_offsets[0].due));
+        void'(expected_offsets.pop_front());
+      end
+    end
+  end
+
+  // block table entries
+  always @(negedge clk) begin
+    if (rst) block_batches.delete();
+    else if (block_valid != '0) begin
+      if (block_batches.size() == 0) check(1'b0, $sformatf("block entry at cycle %0d with no batch", cycle));
+      else begin
+        batch_record batch;
+        batch = block_batches[0];
+        check(cycle >= batch.done_cycle + 10 && cycle <= batch.done_cycle + 73,
+              $sformatf("%s: block entries at t+%0d", batch.name, cycle - batch.done_cycle));
+        for (int i = 0; i < LANES; i++) begin
+          int p;
+          check(block_valid[i], $sformatf("block_valid %b, not all four lanes", block_valid));
+          p = int'(block_partition[i]);
+          check(p % LANES == i, $sformatf("partition %0d on lane %0d", p, i));
+          check(!batch.entry_seen[p], $sformatf("%s: partition %0d entry written twice", batch.name, p));
+          batch.entry_seen[p] = 1'b1;
+          batch.entries_seen++;
+          if (!batch.too_large) begin
+            check(int'(block_entry[i].rows) == batch.rows[p] && longint'(block_entry[i].bytes) == batch.total[p],
+                  $sformatf("%s: partition %0d entry rows %0d bytes %0d, want %0d and %0d", batch.name, p,
+                            block_entry[i].rows, block_entry[i].bytes, batch.rows[p], batch.total[p]));
+            check(longint'(block_entry[i].start_word) == batch.start_word[p] % 8192,
+                  $sformatf("%s: partition %0d start word %0d, want %0d", batch.name, p,
+                            block_entry[i].start_word, batch.start_word[p]));
+          end
+        end
+        if (batch.entries_seen == MAX_PARTS) void'(block_batches.pop_front());
+      end
+    end
+  end
+
+  // bases: the flag, then reads on all four ports while it stays high
+  logic bases_before;
+  int   base_checks;
+
+  initial begin : base_reader
+    base_partition = '0;
+    bases_before = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (!rst && bases_valid && !bases_before) begin
+        if (base_batches.size() == 0) check(1'b0, "bases_valid with no batch");
+        else begin
+          batch_record batch;
+          int reads;
+          batch = base_batches.pop_front();
+          check(cycle == batch.done_cycle + 74,
+                $sformatf("%s: bases_valid at t+%0d, want t+74", batch.name, cycle - batch.done_cycle));
+          check(oversize == batch.too_large, $sformatf("%s: oversize %b, want %b", batch.name, oversize, batch.too_large));
+          reads = batch.full_read ? MAX_PARTS : MAX_PARTS / LANES;
+          for (int k = 0; k <= reads && bases_valid; k++) begin
+            logic [LANES-1:0][7:0] asked;
+            asked = base_partition;
+            if (k < reads)
+              for (int r = 0; r < LANES; r++)
+                base_partition[r] = batch.full_read ? 8'((k * 37 + r * 64 + 5) % MAX_PARTS)
+                                                    : 8'(4 * k + (k + r) % LANES);
+            if (k > 0 && !batch.too_large)
+              for (int r = 0; r < LANES; r++) begin
+                check(longint'(base[r]) == (8 * batch.start_word[asked[r]]) % 65536,
+                      $sformatf("%s: port %0d base of partition %0d is %0d, want %0d", batch.name, r,
+                                asked[r], base[r], 8 * batch.start_word[asked[r]]));
+                base_checks++;
+              end
+            @(negedge clk);
+          end
+        end
+      end
+      bases_before = bases_valid;
+    end
+  end
+
+  // feeding rows
+  typedef struct {
+    int partition;
+    int size;
+  } row_t;
+
+  row_t        rows [$];
+  batch_record current;
+  int          bubble_percent;
+  int          done_delay;
+
+  task automatic idle_lanes();
+    row_valid = '0;
+    row_partition = '0;
+    row_size = '0;
+  endtask
+
+  task automatic start_batch(input string name);
+    batch_start = 1'b1;
+    @(negedge clk);
+    batch_start = 1'b0;
+    current = new(name);
+  endtask
+
+  // offer every row of the batch, then rows_done
+  task automatic feed(input bit wait_ready);
+    int n;
+    int waited;
+    n = 0;
+    waited = 0;
+    while (!row_ready && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (wait_ready) check(row_ready, "row_ready not high 200 cycles after batch_start");
+    while (n < rows.size()) begin
+      int count;
+      if (below(100) < bubble_percent) begin
+        idle_lanes();
+        @(negedge clk);
+        continue;
+      end
+      count = rows.size() - n < LANES ? rows.size() - n : LANES;
+      idle_lanes();
+      for (int i = 0; i < count; i++) begin
+        row_valid[i] = 1'b1;
+        row_partition[i] = 8'(rows[n + i].partition);
+        row_size[i] = 17'(rows[n + i].size);
+      end
+      rows_done = n + count == rows.size() && done_delay == 0;
+      if (row_ready) begin
+        for (int i = 0; i < count; i++) begin
+          offset_expect_t want;
+          int p;
+          p = rows[n + i].partition;
+          want.value = int'(current.total[p]);
+          want.known = current.total[p] < 131072;
+          want.due = cycle + 6;
+          expected_offsets.push_back(want);
+          current.total[p] += longint'(rows[n + i].size);
+          current.rows[p]++;
+        end
+        n += count;
+        if (rows_done) current.done_cycle = cycle;
+      end
+      @(negedge clk);
+    end
+    idle_lanes();
+    if (done_delay != 0) begin
+      repeat (done_delay - 1) @(negedge clk);
+      rows_done = 1'b1;
+      current.done_cycle = cycle;
+      @(negedge clk);
+    end
+    rows_done = 1'b0;
+    current.close();
+    block_batches.push_back(current);
+    base_batches.push_back(current);
+  endtask
+
+  // wait until every result of the batches fed so far has been checked
+  task automatic drain(input string what);
+    int waited;
+    waited = 0;
+    while ((block_batches.size() != 0 || base_batches.size() != 0 || expected_offsets.size() != 0 ||
+            bases_valid && !bases_before) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (300) @(negedge clk);
+    check(block_batches.size() == 0 && base_batches.size() == 0 && expected_offsets.size() == 0,
+          $sformatf("%s: results outstanding after 2,000 cycles", what));
+  endtask
+
+  task automatic run_batch(input string name, input bit full_read);
+    start_batch(name);
+    current.full_read = full_read;
+    feed(1'b1);
+  endtask
+
+  // one batch alone, all results checked
+  task automatic single(input string name);
+    begin_case(name);
+    run_batch(name, 1'b1);
+    drain(name);
+    end_case();
+  endtask
+
+  function automatic int below(input int limit);
+    return int'($urandom_range(32'(limit - 1), 0));
+  endfunction
+
+  function automatic int random_size(input int largest);
+    case (below(4))
+      0: return 1 + below(16);
+      1: return 1 + below(128);
+      2: return 1 + below(largest);
+      default: return 8 * (1 + below((largest / 8)));
+    endcase
+  endfunction
+
+  task automatic make_rows(input int count, input int parts, input int largest);
+    rows.delete();
+    for (int r = 0; r < count; r++) rows.push_back('{partition: below(parts), size: random_size(largest)});
+  endtask
+
+  initial begin : main
+    rst = 1'b1;
+    batch_start = 1'b0;
+    rows_done = 1'b0;
+    idle_lanes();
+    bubble_percent = 0;
+    done_delay = 0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+
+    // one partition
+    for (int k = 0; k < 3; k++) begin
+      int p;
+      p = k == 0 ? 0 : k == 1 ? 255 : 77;
+      rows.delete();
+      for (int r = 0; r < MAX_ROWS; r++) rows.push_back('{partition: p, size: 32});
+      single($sformatf("2,048 rows of 32 bytes to partition %0d, exactly 65,536 bytes", p));
+    end
+    rows.delete();
+    for (int r = 0; r < MAX_ROWS; r++) rows.push_back('{partition: 9, size: r == 1000 ? 33 : 32});
+    single("2,048 rows to one partition, 65,537 bytes, oversize");
+    rows.delete();
+    begin
+      int left;
+      left = 65536;
+      for (int r = 0; r < MAX_ROWS - 1; r++) begin
+        int size;
+        size = 1 + below(60);
+        rows.push_back('{partition: 3, size: size});
+        left -= size;
+      end
+      rows.push_back('{partition: 3, size: left});
+    end
+    single("2,048 rows of random sizes to one partition, exactly 65,536 bytes");
+    rows.delete();
+    for (int r = 0; r < 1000; r++) rows.push_back('{partition: 4, size: r < 999 ? 65 : 65536 - 999 * 65 - 7});
+    rows.push_back('{partition: 5, size: 8});
+    single("65,529 bytes in one partition and 8 in the next, 65,544 after rounding, oversize");
+
+    rows.delete();
+    rows.push_back('{partition: 0, size: 65536});
+    rows.push_back('{partition: 0, size: 65536});
+    single("two rows of 65,536 bytes, a 17-bit total that wraps to zero");
+    rows.delete();
+    for (int r = 0; r < 4; r++) rows.push_back('{partition: 1, size: 40000});
+    single("a group of four 40,000-byte rows, the group sum overflows");
+    rows.delete();
+    rows.push_back('{partition: 2, size: 131071});
+    rows.push_back('{partition: 2, size: 10});
+    single("saturated row size 17'h1FFFF");
+    rows.delete();
+    for (int r = 0; r < MAX_ROWS; r++) rows.push_back('{partition: r % 4, size: 128});
+    single("four partitions of 65,536 bytes, the 14-bit run wraps");
+    rows.delete();
+    for (int r = 0; r < MAX_ROWS; r++) rows.push_back('{partition: r % 2, size: 64});
+    single("two partitions of 65,536 bytes");
+    rows.delete();
+    for (int r = 0; r < 256; r++) rows.push_back('{partition: r, size: 256});
+    single("256 partitions of 256 bytes, exactly 65,536");
+    rows.delete();
+    for (int r = 0; r < 256; r++) rows.push_back('{partition: r, size: r == 255 ? 257 : 256});
+    single("256 partitions, last one 257 bytes, oversize");
+
+    // partition patterns
+    rows.delete();
+    for (int r = 0; r < MAX_ROWS; r++) rows.push_back('{partition: r % 2, size: 1 + r % 31});
+    single("alternating partitions 0 and 1");
+    rows.delete();
+    for (int r = 0; r < 999; r++) rows.push_back('{partition: r % 3 == 0 ? 200 : 7, size: 1 + below(60)});
+    single("partitions 200, 7, 7 repeating, partial last group");
+    for (int n = 1; n <= 7; n++) begin
+      rows.delete();
+      for (int r = 0; r < n; r++) rows.push_back('{partition: below(2), size: 1 << r % 4});
+      single($sformatf("%0d rows, two partitions", n));
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      int parts;
+      parts = k == 0 ? 1 : k == 1 ? 2 : 256;
+      for (int t = 0; t < 4; t++) begin
+        int count;
+        count = t == 0 ? MAX_ROWS : 1 + below(MAX_ROWS);
+        make_rows(count, parts, 65536 / count);
+        single($sformatf("random sizes, P = %0d, %0d rows", parts, count));
+      end
+    end
+
+    // bubbles and late rows_done
+    bubble_percent = 50;
+    for (int t = 0; t < 6; t++) begin
+      make_rows(40 + below(400), 1 + t % 3, 100);
+      single($sformatf("bubbles between groups, %0d partitions", 1 + t % 3));
+    end
+    bubble_percent = 0;
+    begin_case("every gap of bubbles between groups of two partitions");
+    for (int gap = 0; gap < 5; gap++) begin
+      start_batch("gaps");
+      while (!row_ready) @(negedge clk);
+      for (int g = 0; g < 12; g++) begin
+        row_t group [LANES];
+        for (int i = 0; i < LANES; i++) group[i] = '{partition: (below(2)), size: 1 << i};
+        idle_lanes();
+        for (int i = 0; i < LANES; i++) begin
+          row_valid[i] = 1'b1;
+          row_partition[i] = 8'(group[i].partition);
+          row_size[i] = 17'(group[i].size);
+          expected_offsets.push_back('{value: int'(current.total[group[i].partition]), due: cycle + 6, known: 1'b1});
+          current.total[group[i].partition] += longint'(group[i].size);
+          current.rows[group[i].partition]++;
+        end
+        rows_done = g == 11;
+        if (rows_done) current.done_cycle = cycle;
+        @(negedge clk);
+        idle_lanes();
+        rows_done = 1'b0;
+        repeat ((g % 3 == 2) ? gap : (g % 2) * gap) @(negedge clk);
+      end
+      current.close();
+      block_batches.push_back(current);
+      base_batches.push_back(current);
+      drain("gaps");
+    end
+    end_case();
+
+    for (int delay = 1; delay < 5; delay++) begin
+      done_delay = delay;
+      make_rows(9, 2, 30);
+      single($sformatf("rows_done %0d cycles after the last group", delay));
+    end
+    done_delay = 0;
+
+    // batches back to back, each batch_start right after rows_done
+    begin_case("back-to-back batches clear the cursors");
+    start_batch("back-to-back");
+    for (int t = 0; t < 12; t++) begin
+      int done;
+      make_rows(t % 3 == 0 ? 1 + below(8) : 1 + below(600), 1 + below(8), 100);
+      current.name = $sformatf("back-to-back %0d", t);
+      current.full_read = 1'b0;
+      feed(1'b1);
+      done = current.done_cycle;
+      start_batch("next");
+      while (!row_ready && cycle < done + 200) @(negedge clk);
+      check(cycle == done + 73, $sformatf("row_ready for the next batch at t+%0d, want t+73", cycle - done));
+    end
+    rows.delete();
+    rows.push_back('{partition: 1, size: 1});
+    current.name = "back-to-back last";
+    current.full_read = 1'b1;
+    feed(1'b1);
+    drain("back-to-back");
+    end_case();
+
+    // reset in mid-traffic
+    begin_case("reset in mid-traffic, then a batch in the first cycle after it");
+    make_rows(2000, 16, 30);
+    start_batch("before reset");
+    while (!row_ready) @(negedge clk);
+    for (int g = 0; g < 100; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        int p;
+        p = rows[4 * g + i].partition;
+        row_valid[i] = 1'b1;
+        row_partition[i] = 8'(p);
+        row_size[i] = 17'(rows[4 * g + i].size);
+        expected_offsets.push_back('{value: int'(current.total[p]), due: cycle + 6, known: 1'b1});
+        current.total[p] += longint'(rows[4 * g + i].size);
+      end
+      @(negedge clk);
+    end
+    rst = 1'b1;
+    idle_lanes();
+    @(negedge clk);
+    check(!row_ready, "row_ready high in reset");
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
+    make_rows(300, 5, 100);
+    run_batch("after reset", 1'b1);
+    drain("after reset");
+    end_case();
+
+    begin_case("base reads checked");
+    check(base_checks > 10000, $sformatf("only %0d base reads checked", base_checks));
+    end_case();
+
+    finish_report();
+  end
+
+  initial begin
+    #20ms;
+    $display("MISS time-out");
+    $display("%0d passed, %0d failed", cases_passed, cases_failed + 1);
+    $fatal(1, "time-out");
+  end
+
+endmodule
