@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+from multiprocessing import Pool
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from c2r_model import ratemodel as rm
+from c2r_model.workloads import WORKLOADS, WIDTH_SCHEMAS, full_rows, sized_batch, sweep_schema, width_batch
+
+SWEEP = [("int32", "one"), ("int64", "uniform"), ("mixed", "uniform"), ("string", "one")]
+SKEWS = ["one", "uniform", "rr2", "rr4", "rr8", "hot"]
+DROPPED = {"oversize_65537", "oversize_81920", "two_partitions_40k"}
+
+
+def rate_workloads(quick=False):
+    jobs = [("named", name) for name in WORKLOADS if name not in DROPPED]
+    widths = [8, 64, 136, 512] if quick else range(8, 513, 8)
+    jobs += [("sweep", family, skew, width) for family, skew in SWEEP for width in widths]
+    jobs += [("skew", width, skew) for width in sorted(WIDTH_SCHEMAS) for skew in SKEWS]
+    return jobs
+
+
+def build(job):
+    if job[0] == "named":
+        return job[1], WORKLOADS[job[1]](2048, 1)
+    if job[0] == "sweep":
+        _, family, skew, width = job
+        fixed, variable, means = sweep_schema(family, width)
+        rows = full_rows(width, 256 if skew == "uniform" else 1)
+        return f"{family}_{width}_{skew}", sized_batch(1, fixed, variable, means, skew, rows, 1000 + width,
+                                                      misaligned=family == "string")
+    _, width, skew = job
+    return f"width_{width}_{skew}", width_batch(width, skew, full_rows(width, 256), 1)
+
+
+def run_job(job):
+    name, batch = build(job)
+    work = rm.batch_work(batch)
+    core = rm.evaluate(work, linked=False)
+    spec = rm.evaluate(work)
+    wide = rm.evaluate(work, window=8)
+    return (name, work.rows, work.columnar_bytes, rm.allowed_cycles(work), core.cycles_per_batch,
+            spec.cycles_per_batch, spec.latency_ns, wide.cycles_per_batch, wide.latency_ns,
+            max(spec.queue_peak, wide.queue_peak))
+
+
+def mark(cycles, allowed):
+    return "" if cycles <= allowed else " miss"
+
+
+def rates(args):
+    jobs = rate_workloads(args.quick)
+    with Pool(args.jobs) as pool:
+        results = pool.map(run_job, jobs, chunksize=1)
+    print(f"{'workload':24s} {'rows':>5s} {'bytes':>6s} {'allowed':>7s} {'core':>6s} "
+          f"{'6 units':>12s} {'lat ns':>11s} {'8 units':>12s} {'lat ns':>11s} {'queue':>5s}")
+    misses = 0
+    for name, rows, size, allowed, core, spec, latency, wide, wide_latency, queue in results:
+        flags = [mark(spec, allowed), " miss" if latency > 2000 else "", mark(wide, allowed),
+                 " miss" if wide_latency > 2000 else ""]
+        misses += any(flags)
+        print(f"{name:24s} {rows:5d} {size:6d} {allowed:7.0f} {core:6.0f} {spec:7.0f}{flags[0]:5s} "
+              f"{latency:6.0f}{flags[1]:5s} {wide:7.0f}{flags[2]:5s} {wide_latency:6.0f}{flags[3]:5s} {queue:5d}")
+    print(f"{len(results)} workloads, {misses} with a miss")
+
+
+def banks(args):
+    depths = (1, 2, 4, 8)
+    maps = {"specification": rm.bank_of, "plain fold": rm.plain_fold}
+    for label, bank_map in maps.items():
+        jobs = [(w, 4, bank_map, depths) for w in range(8, 513)] + [(w, 8, bank_map, depths) for w in range(8, 513, 8)]
+        if args.quick:
+            jobs = [job for job in jobs if job[0] % 8 == 0 or job[0] in (120, 136)]
+        with Pool(args.jobs) as pool:
+            results = pool.map(rm.sweep_width, jobs, chunksize=4)
+        print(f"bank map: {label}")
+        print(f"{'field':>5s} {'widths':>7s} {'depth':>5s} {'worst':>6s} {'at width':>8s} {'offset':>6s} {'mean':>6s} {'over 1.1':>8s}")
+        for field, step in ((4, 1), (4, 8), (8, 8)):
+            chosen = [r for r in results if r[1] == field and r[0] % step == 0]
+            for depth in depths:
+                worst = max(chosen, key=lambda r: r[2][depth][0])
+                mean = sum(r[2][depth][2] for r in chosen) / len(chosen)
+                over = sum(1 for r in chosen if r[2][depth][0] > 1.1)
+                print(f"{field:5d} {'step ' + str(step):>7s} {depth:5d} {worst[2][depth][0]:6.3f} {worst[0]:8d} "
+                      f"{worst[2][depth][1]:6d} {mean:6.3f} {over:8d}")
+        for width in (120, 136):
+            entry = next(r for r in results if r[0] == width and r[1] == 4)
+            print(f"rows of {width} bytes, 4-byte fields: " +
+                  ", ".join(f"depth {d} worst {entry[2][d][0]:.3f}" for d in depths))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="rate and latency model of the core")
+    parser.add_argument("what", choices=["rates", "banks"])
+    parser.add_argument("--quick", action="store_true", help="a few widths only")
+    parser.add_argument("--jobs", type=int, default=os.cpu_count())
+    args = parser.parse_args()
+    rates(args) if args.what == "rates" else banks(args)
+
+
+if __name__ == "__main__":
+    main()
