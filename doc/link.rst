@@ -117,9 +117,12 @@ trained once it has accepted a good frame of any kind.
 Receiving frames
 ----------------
 
-The header check is computed one cycle ahead, so the frame state machine sees
-each word together with a registered flag that says it is a valid header:
-magic ``4'hA``, a good CRC-8 and a length allowed for the type. While hunting,
+The deskewed word is registered, and the header check is computed one cycle
+ahead of the frame state machine, which sees each word together with a
+registered flag that says it is a valid header: magic ``4'hA``, a good CRC-8
+and a length allowed for the type. The comparisons of the sent count, epoch
+and sequences are made in the same stage, and so is the data term of the
+CRC-32, which is linear in its inputs. While hunting,
 any other word is skipped. After a header the receiver counts its payload
 words, runs the CRC-32 over header and payload, and compares the CRC word
 with the running value and its complement.
@@ -154,8 +157,9 @@ taken only when the FIFO has room for its payload and two markers (4 words).
 An abort marker is one pair with the abort tag set and the sequence and
 reason in ``data[23:0]``. It is written at a frame boundary, where the FIFO
 holds no uncommitted word, and is committed at once. A marker found at a
-header is written in the header's cycle, a second one in the next cycle, and
-one for a failed CRC word in the same cycle as the rollback.
+header is written with the header, a second one with the next word, and one
+for a failed CRC word together with the rollback. All FIFO operations leave
+``link_rx`` through one register stage, so they keep their order.
 
 .. list-table:: link_rx outputs to the core side
    :header-rows: 1
@@ -198,15 +202,46 @@ Transmitting frames
 The egress FIFO cuts the ``egress_word_t`` stream into frames on its write
 side. A data frame ends at a word with ``last`` set or at its 64th word, and
 a notice frame at a word with ``last`` set or at its eighth word. A batch's
-data must end with a ``last`` word before its notice. Up to two words are
-written per core_clk cycle (``write[0]`` first, ``write[1]`` only with
-``write[0]``), and nothing may be written while ``almost_full`` is high. Each
-closed frame is described in a descriptor queue (32 entries in LUT RAM) with
-its type, flags, length, sequence and the units sent before it, which the
-write side counts as it closes data frames. The words are held in two banks
-of 512 x 64 (4 EBR). Only the descriptor pointer crosses to tx_sclk, and the
-words of a frame are written before its descriptor, so the transmitter only
-sees frames that are complete.
+data must end with a ``last`` word before its notice. Each closed frame is
+described in a descriptor queue (32 entries in LUT RAM) with its type, flags,
+length, sequence and the units sent before it, which the write side counts as
+it closes data frames. The words are held in two banks of 512 x 64 (4 EBR).
+The words of a frame are written before its descriptor, so the transmitter
+only sees frames that are complete. On the read side the words are fetched
+ahead into a queue of three registers, so that no block RAM output feeds the
+transmitter's logic, and ``words_ready`` gives the number queued.
+
+.. list-table:: egress_fifo ports
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``write[1:0]``, ``write_word[2]``
+     - core_clk
+     - up to two entries a cycle, ``write[1]`` only with ``write[0]``
+   * - ``almost_full``
+     - core_clk
+     - registered, nothing may be written while it is high
+   * - ``flush``, ``flushing``
+     - core_clk
+     - flush request and its progress, see Flush
+   * - ``units_restart``, ``units_written``
+     - core_clk
+     - count of data frame units cut so far, cleared only while flushing
+   * - ``read_hold``, ``start_sent``
+     - tx_sclk
+     - read side flushing, unit count held by the write side at the flush
+   * - ``frame_valid``, ``frame_notice``, ``frame_first``, ``frame_last``,
+       ``frame_length``, ``frame_sequence``, ``frame_sent``
+     - tx_sclk
+     - descriptor of the next complete frame
+   * - ``frame_take``
+     - tx_sclk
+     - descriptor taken
+   * - ``words_ready``, ``word_data``, ``word_read``
+     - tx_sclk
+     - queued words, the oldest of them, and its removal
 
 The transmitter plans each frame while the previous one ends, in the last two
 payload words, in the CRC word or in a gap cycle, and keeps the planned header
@@ -217,7 +252,9 @@ chooses, in order:
    has reported untrained once (at most 10 us), a training burst and an idle
    frame in turn;
 #. the next frame of the egress FIFO, except that a notice waits while the
-   previous notice's confirmation is still crossing (``notice_busy``);
+   previous notice's confirmation is still crossing (``notice_busy``). The
+   frame starts once the FIFO queue holds its first three words (or all of a
+   shorter frame), after which the queue keeps pace with one word a cycle;
 #. an idle frame when 140 cycles have passed since the last header or when
    the epoch, grant or trained value to send has changed.
 

@@ -262,9 +262,9 @@ module egress_fifo
       frame_valid          <= load || frame_valid && !frame_take;
     end
 
-  // Words are fetched ahead into a three-word queue, so that the block RAM
-  // output only feeds a register and the transmitter reads a register. Three
-  // words cover the two cycles from fetch to queue.
+  // Words are fetched ahead into a queue of four registers, so that the
+  // block RAM output only feeds a register and the transmitter reads a
+  // register. Four words cover the three cycles from fetch to queue.
   for (genvar i = 0; i < 11; i++) begin : word_synchronizer
     sync_bit bit_sync (
       .clk (read_clk),
@@ -277,12 +277,15 @@ module egress_fifo
   logic        fetch;
   logic        fetched;
   logic        fetched_odd;
+  logic        landed;
   logic [63:0] even_word;
   logic [63:0] odd_word;
-  logic [63:0] queue [3];
-  logic [1:0]  queued;
+  logic [63:0] landing;
+  logic [63:0] queue [4];
+  logic [2:0]  queued;
 
-  assign fetch = fetch_pointer != write_word_count && 3'(queued) + 3'(fetched) - 3'(word_read) < 3'd3;
+  assign fetch = fetch_pointer != write_word_count
+              && queued + 3'(fetched) + 3'(landed) - 3'(word_read) < 3'd4;
 
   always_ff @(posedge read_clk)
     if (read_hold) begin
@@ -290,13 +293,15 @@ module egress_fifo
       write_word_count <= '0;
       read_word_gray   <= '0;
       fetched          <= 1'b0;
+      landed           <= 1'b0;
       queued           <= '0;
     end else begin
       write_word_count <= from_gray(write_word_sync);
       if (fetch) fetch_pointer <= fetch_pointer + 11'd1;
-      read_word_gray  <= to_gray(fetch_pointer);
-      fetched         <= fetch;
-      queued          <= queued + 2'(fetched) - 2'(word_read);
+      read_word_gray <= to_gray(fetch_pointer);
+      fetched        <= fetch;
+      landed         <= fetched;
+      queued         <= queued + 3'(landed) - 3'(word_read);
     end
 
   always_ff @(posedge read_clk) begin
@@ -305,15 +310,14 @@ module egress_fifo
       even_word   <= even_bank[fetch_pointer[9:1]];
       odd_word    <= odd_bank[fetch_pointer[9:1]];
     end
-    if (word_read) begin
-      queue[0] <= queue[1];
-      queue[1] <= queue[2];
-    end
-    if (fetched) queue[2'(queued) - 2'(word_read)] <= fetched_odd ? odd_word : even_word;
+    landing <= fetched_odd ? odd_word : even_word;
+    if (word_read)
+      for (int i = 0; i < 3; i++) queue[i] <= queue[i+1];
+    if (landed) queue[2'(queued - 3'(word_read))] <= landing;
   end
 
   assign word_data      = queue[0];
-  assign words_ready    = queued;
+  assign words_ready    = queued > 3'd3 ? 2'd3 : queued[1:0];
   assign frame_notice   = head.notice;
   assign frame_first    = head.first;
   assign frame_last     = head.last;

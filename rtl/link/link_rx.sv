@@ -80,6 +80,7 @@ module link_rx
   logic         mark_seen;
   logic [3:0]   attempts;
   logic [63:0]  deskewed;
+  logic [63:0]  lane_word;
   logic [15:0]  mark_now;
 
   always_comb
@@ -147,17 +148,18 @@ module link_rx
           end
         end
 
-        // the next marker must come out whole within four words
+        // the next marker must come out whole within five words, one of them
+        // the register after the deskew
         VERIFY: begin
           verify_count <= verify_count + 1'b1;
           if (|mark_now && !mark_seen) begin
             mark_seen    <= 1'b1;
             verify_count <= '0;
           end
-          if (deskewed == TRAIN_MARK) begin
+          if (lane_word == TRAIN_MARK) begin
             attempts    <= '0;
             align_state <= ALIGNED;
-          end else if (mark_seen && verify_count == 9'd4 || verify_count == '1) begin
+          end else if (mark_seen && verify_count == 9'd5 || verify_count == '1) begin
             attempts    <= attempts + 1'b1;
             retrain     <= attempts == 4'd7;
             align_state <= WAIT_MARK;
@@ -200,9 +202,7 @@ module link_rx
   logic [7:0]  header_check;
   logic        length_ok;
 
-  // the deskew multiplexers get a register stage of their own
-  logic [63:0] lane_word;
-
+  // deskew multiplexers get their own register stage
   always_ff @(posedge clk) lane_word <= deskewed;
 
   crc8_header header_crc (
@@ -236,6 +236,7 @@ module link_rx
   logic        open_match;
   logic        discard_match;
   logic        room;
+  logic        complement_ok;
   logic [31:0] data_term;
   logic [31:0] data_term_next;
 
@@ -251,6 +252,7 @@ module link_rx
     open_match    <= lane_word[24:9] == open_sequence;
     discard_match <= lane_word[24:9] == (frame_state == CHECK && keep ? header[24:9] : discard_sequence);
     room          <= fifo_space >= 11'(lane_word[53:47]) + 11'd4;
+    complement_ok <= lane_word[63:32] == ~lane_word[31:0];
     data_term     <= data_term_next;
   end
 
@@ -296,7 +298,7 @@ module link_rx
   assign close_open = batch_open && (h_kind != FRAME_DATA ? lost : !continuing || refuse);
   assign keep_new   = h_kind == FRAME_DATA && (h_first || continuing) && !refuse;
   assign reported   = close_open && open_match || discarding && discard_match;
-  assign crc_good   = word[31:0] == ~crc && word[63:32] == crc;
+  assign crc_good   = complement_ok && word[31:0] == ~crc;
 
   always_ff @(posedge clk)
     if (rst) begin

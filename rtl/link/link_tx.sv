@@ -67,6 +67,7 @@ module link_tx
   logic [63:0] plan_header;
   logic [6:0]  plan_length;
   logic [8:0]  plan_sent_after;
+  logic [1:0]  plan_need;
 
   // sent_count already includes every frame started, so a header planned
   // during a data frame carries the count after it
@@ -138,6 +139,7 @@ module link_tx
       plan_header     <= '0;
       plan_length     <= '0;
       plan_sent_after <= '0;
+      plan_need       <= '0;
       grant_sent      <= '0;
       epoch_sent      <= '0;
       trained_sent    <= 1'b0;
@@ -151,6 +153,8 @@ module link_tx
       plan            <= choice;
       plan_header     <= {header_bits, header_check};
       plan_length     <= choice == PLAN_DATA || choice == PLAN_NOTICE ? frame_length : 7'd0;
+      plan_need       <= choice != PLAN_DATA && choice != PLAN_NOTICE ? 2'd0
+                       : frame_length < 7'd3 ? 2'(frame_length) : 2'd3;
       plan_sent_after <= choice == PLAN_DATA ? frame_sent + 9'(credit_units(frame_length)) : sent_count;
     end else if (starting) begin
       planned <= 1'b0;
@@ -181,8 +185,7 @@ module link_tx
   // keeps pace with one word a cycle
   logic words_waiting;
 
-  assign words_waiting = plan == PLAN_BURST || plan_length == '0
-                      || 7'(words_ready) >= (plan_length < 7'd3 ? plan_length : 7'd3);
+  assign words_waiting = words_ready >= plan_need;
   assign starting  = state == GAP && planned && words_waiting;
   assign word_read = state == PAYLOAD;
 
