@@ -21,6 +21,11 @@ IOBUF PORT "irq_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=SLOW;
 
 # ingress link, rx_eclk and rx_sclk
 FREQUENCY PORT "rx_clk_p" 300 MHZ;
+
+# nextpnr derives no clock through the DLLDELD, so both rx clocks are given by name
+FREQUENCY NET "rx_gear.eclk" 300 MHZ;
+FREQUENCY NET "rx_sclk" 150 MHZ;
+
 LOCATE COMP "rx_clk_p" SITE "H2";
 LOCATE COMP "rx_data_p[0]" SITE "H3";
 LOCATE COMP "rx_data_p[1]" SITE "K2";

@@ -20,6 +20,16 @@ GROUPS = [
 
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE"}
 
+# The static placer rejects the delay and DLL cells, so they are fixed here.
+# The DLLDELD at row 47 is the one fed by PCLKT6_0, the DDRDLL at the lower
+# left corner serves bank 6, and the tx PLL sits at the lower right beside bank 3.
+FIXED = {
+    "rx_gear.clock_delay": "X0/Y47/DLLDEL",
+    "rx_gear.dll": "X0/Y95/DDRDLL",
+    "tx_gear.pll": "X124/Y94/EHXPLL_LR",
+    "pll.pll": "X125/Y4/EHXPLL_UR",
+}
+
 
 class StagingView:
     """ctx with every block RAM outside the staging banks hidden, so that the
@@ -33,12 +43,24 @@ class StagingView:
 
     @property
     def cells(self):
-        return [(name, cell) for name, cell in self._context.cells
-                if cell.type != "DP16KD" or ".staging.bank[" in name]
+        # the map's iterator cannot be taken by a comprehension, only by a for loop
+        visible = []
+        for name, cell in self._context.cells:
+            if cell.type != "DP16KD" or ".staging.bank[" in name:
+                visible.append((name, cell))
+        return visible
 
 
 # staging banks in EBR rows 46 and 70
 exec(open("flow/floorplan/staging_banks.py").read(), {"ctx": StagingView(ctx)})
+
+# clock and delay primitives
+fixed = 0
+for name, cell in ctx.cells:
+    if name in FIXED:
+        ctx.bindBel(FIXED[name], cell, STRENGTH_USER)
+        fixed += 1
+assert fixed == len(FIXED), f"{fixed} of {len(FIXED)} clock primitives found"
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)

@@ -104,13 +104,14 @@ module c2r_core
     for (int lane = 0; lane < LANES; lane++) chunk[lane] = lane_chunk[lane];
 
   // cursors and block bases
-  logic         table_write;
-  logic [7:0]   table_partition;
-  block_entry_t table_entry;
-  logic         filling, filling_half;
+  logic                    filling, filling_half;
+  logic [3:0]              block_valid;
+  logic [3:0][7:0]         block_partition;
+  block_entry_t [3:0]      block_entry;
+  logic [3:0][15:0]        base;
 
   cursor_engine cursors (
-    .clk,
+    .core_clk        (clk),
     .rst,
     .batch_start     (cursor_start),
     .row_valid,
@@ -120,14 +121,77 @@ module c2r_core
     .rows_done,
     .offset_valid,
     .offset,
+    .block_valid,
+    .block_partition,
+    .block_entry,
     .bases_valid,
     .oversize,
-    .base_address,
-    .base_data,
-    .table_write,
-    .table_partition,
-    .table_entry
+    .base_partition  (base_address),
+    .base
   );
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++) base_data[lane] = {1'b0, base[lane]};
+
+  // The cursor engine writes four block table entries a cycle and the egress
+  // builder takes one, so the entries of occupied partitions are queued and
+  // batch control sees the bases only once the queue has drained, because the
+  // egress may start on the table as soon as the half is sealed.
+  typedef struct packed {
+    logic [7:0]   partition;
+    block_entry_t entry;
+  } table_item_t;
+
+  table_item_t           table_queue [4][64];
+  logic [3:0][6:0]       queue_tail, queue_head;
+  logic [3:0]            queue_ready;
+  logic                  table_write;
+  logic [7:0]            table_partition;
+  block_entry_t          table_entry;
+  logic                  tables_drained;
+  logic                  control_bases_valid;
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < LANES; lane++)
+      if (block_valid[lane] && block_entry[lane].rows != '0)
+        table_queue[lane][queue_tail[lane][5:0]] <= '{partition: block_partition[lane], entry: block_entry[lane]};
+
+  logic       queue_found;
+  logic [1:0] queue_pick;
+
+  always_comb begin
+    queue_ready = '0;
+    queue_found = 1'b0;
+    queue_pick  = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_ready[lane] = queue_head[lane] != queue_tail[lane];
+      if (queue_ready[lane] && !queue_found) begin
+        queue_found = 1'b1;
+        queue_pick  = 2'(lane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      queue_tail  <= '0;
+      queue_head  <= '0;
+      table_write <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (block_valid[lane] && block_entry[lane].rows != '0) queue_tail[lane] <= queue_tail[lane] + 1'b1;
+      table_write <= queue_found;
+      if (queue_found) queue_head[queue_pick] <= queue_head[queue_pick] + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (queue_found) begin
+      table_partition <= table_queue[queue_pick][queue_head[queue_pick][5:0]].partition;
+      table_entry     <= table_queue[queue_pick][queue_head[queue_pick][5:0]].entry;
+    end
+
+  assign tables_drained      = queue_ready == '0 && !table_write && block_valid == '0;
+  assign control_bases_valid = bases_valid && tables_drained;
 
   // staging
   bank_read_t       bank_read [BANKS];
@@ -192,7 +256,7 @@ module c2r_core
     .batch_drop_sequence,
     .batch_drop_reason,
     .batch_drop_ready,
-    .bases_valid,
+    .bases_valid          (control_bases_valid),
     .oversize,
     .crossbar_idle,
     .sweep_start,

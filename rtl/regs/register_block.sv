@@ -296,8 +296,9 @@ module register_block
   logic [31:0] read_value;
   logic [15:0] lane_trained;
 
-  always_comb
-    for (int lane = 0; lane < 16; lane++) lane_trained[lane] = lanes[lane][16];
+  for (genvar lane = 0; lane < 16; lane++) begin : trained_bits
+    assign lane_trained[lane] = lanes[lane][16];
+  end
 
   assign status_word = {lane_trained, 5'd0, core_view[WORD_STATUS][3:1], core_in_reset_sync,
                         tx_in_reset_sync, rx_in_reset_sync, tx_locked_sync, core_locked_sync,
