@@ -208,7 +208,7 @@ length, sequence and the units sent before it, which the write side counts as
 it closes data frames. The words are held in two banks of 512 x 64 (4 EBR).
 The words of a frame are written before its descriptor, so the transmitter
 only sees frames that are complete. On the read side the words are fetched
-ahead into a queue of three registers, so that no block RAM output feeds the
+ahead into a queue of four registers, so that no block RAM output feeds the
 transmitter's logic, and ``words_ready`` gives the number queued.
 
 .. list-table:: egress_fifo ports

@@ -247,7 +247,6 @@ module egress_fifo
   always_ff @(posedge read_clk)
     if (read_hold) begin
       read_descriptor_pointer <= '0;
-      read_word_gray          <= '0;
       read_descriptor_gray    <= '0;
       frame_valid             <= 1'b0;
       head                    <= '0;

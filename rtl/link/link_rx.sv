@@ -281,6 +281,14 @@ module link_rx
 
   assign crc_next = crc_term ^ data_term;
 
+  // Byte matches are kept as wires, so that synthesis builds the check as a
+  // shallow tree and not as a chain through every bit.
+  (* keep *) logic [3:0] byte_match;
+
+  always_comb
+    for (int b = 0; b < 4; b++)
+      byte_match[b] = word[8*b +: 8] == ~crc[8*b +: 8];
+
   // decisions on a data header
   logic starting;
   logic lost;
@@ -298,7 +306,7 @@ module link_rx
   assign close_open = batch_open && (h_kind != FRAME_DATA ? lost : !continuing || refuse);
   assign keep_new   = h_kind == FRAME_DATA && (h_first || continuing) && !refuse;
   assign reported   = close_open && open_match || discarding && discard_match;
-  assign crc_good   = complement_ok && word[31:0] == ~crc;
+  assign crc_good   = complement_ok && &byte_match;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -317,10 +325,6 @@ module link_rx
       discard_sequence <= '0;
       marker_pending   <= 1'b0;
       marker_sequence  <= '0;
-      bad_run          <= '0;
-      lane_failed      <= 1'b0;
-      trained          <= 1'b0;
-      good_toggle      <= 1'b0;
     end else begin
       case (frame_state)
         HUNT:
@@ -365,19 +369,8 @@ module link_rx
         CHECK: begin
           frame_state <= HUNT;
           if (keep) discard_sequence <= header[24:9];
-          if (crc_good) begin
-            bad_run     <= '0;
-            trained     <= 1'b1;
-            good_toggle <= ~good_toggle;
-            if (keep && header[54]) batch_open <= 1'b0;
-          end else begin
-            if (bad_run != 2'd3) bad_run <= bad_run + 1'b1;
-            if (bad_run == 2'd2) lane_failed <= 1'b1;
-            if (keep) begin
-              batch_open <= 1'b0;
-              discarding <= 1'b1;
-            end
-          end
+          if (keep && (!crc_good || header[54])) batch_open <= 1'b0;
+          if (keep && !crc_good) discarding <= 1'b1;
         end
 
         default: frame_state <= HUNT;
@@ -418,31 +411,50 @@ module link_rx
                                        : marker_sequence};
     end
 
-  // far end fields and events
+  // Everything else that follows the check word is updated a cycle later,
+  // from a registered outcome, to keep the check off long paths. The header
+  // register still holds the frame in that cycle.
+  logic checked;
+  logic checked_good;
+
   always_ff @(posedge clk)
     if (rst) begin
-      far_update  <= 1'b0;
-      far_epoch   <= '0;
-      far_grant   <= '0;
-      far_sent    <= '0;
-      far_trained <= 1'b0;
-      far_format  <= '0;
-      frame_good  <= 1'b0;
-      frame_bad   <= 1'b0;
-      frame_lost  <= 1'b0;
-      overflow    <= 1'b0;
+      checked      <= 1'b0;
+      checked_good <= 1'b0;
+      bad_run      <= '0;
+      lane_failed  <= 1'b0;
+      trained      <= 1'b0;
+      good_toggle  <= 1'b0;
+      far_update   <= 1'b0;
+      far_epoch    <= '0;
+      far_grant    <= '0;
+      far_sent     <= '0;
+      far_trained  <= 1'b0;
+      far_format   <= '0;
+      frame_good   <= 1'b0;
+      frame_bad    <= 1'b0;
+      frame_lost   <= 1'b0;
+      overflow     <= 1'b0;
     end else begin
-      far_update <= frame_state == CHECK && crc_good;
-      frame_good <= frame_state == CHECK && crc_good;
-      frame_bad  <= frame_state == CHECK && !crc_good;
-      frame_lost <= starting && lost;
-      overflow   <= starting && h_kind == FRAME_DATA && refuse;
-      if (frame_state == CHECK && crc_good) begin
+      checked      <= frame_state == CHECK;
+      checked_good <= crc_good;
+      far_update   <= checked && checked_good;
+      frame_good   <= checked && checked_good;
+      frame_bad    <= checked && !checked_good;
+      frame_lost   <= starting && lost;
+      overflow     <= starting && h_kind == FRAME_DATA && refuse;
+      if (checked && checked_good) begin
+        bad_run     <= '0;
+        trained     <= 1'b1;
+        good_toggle <= ~good_toggle;
         far_epoch   <= header[46:43];
         far_grant   <= header[42:34];
         far_sent    <= header[33:25] + (header[59:58] == FRAME_DATA ? 9'(credit_units(header[53:47])) : 9'd0);
         far_trained <= header[8];
         far_format  <= header[57:56];
+      end else if (checked) begin
+        if (bad_run != 2'd3) bad_run <= bad_run + 1'b1;
+        if (bad_run == 2'd2) lane_failed <= 1'b1;
       end
     end
 

@@ -87,9 +87,16 @@ module link_tx
 
   assign fields_changed = grant != grant_sent || epoch != epoch_sent || rx_trained != trained_sent;
 
+  logic plan_made;
+
   always_ff @(posedge clk)
-    if (rst) quiet <= 1'b0;
-    else     quiet <= since_header < 8'(IDLE_INTERVAL - 1) && !fields_changed;
+    if (rst) begin
+      quiet     <= 1'b0;
+      plan_made <= 1'b0;
+    end else begin
+      plan_made <= may_plan && choose && choice != PLAN_BURST;
+      quiet     <= (since_header < 8'(IDLE_INTERVAL - 2) || plan_made) && !fields_changed;
+    end
 
   always_comb begin
     choose = 1'b1;
@@ -212,7 +219,7 @@ module link_tx
       stage_kind      <= WORD_OTHER;
       stage_spoil     <= 1'b0;
       if (since_header != '1) since_header <= since_header + 1'b1;
-      if (may_plan && choose && choice != PLAN_BURST) since_header <= '0;
+      if (plan_made) since_header <= '0;
       if (fifo_hold) sent_count <= start_sent;
       if (fifo_hold && state != GAP && state != BURST) spoiled <= 1'b1;
 
