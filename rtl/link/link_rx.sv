@@ -202,13 +202,19 @@ module link_rx
   logic [7:0]  header_check;
   logic        length_ok;
 
-  // deskew multiplexers get their own register stage
-  always_ff @(posedge clk) lane_word <= deskewed;
+  // The deskew multiplexers get their own register stage, and the header
+  // check is computed alongside it from the word before.
+  (* keep *) logic [7:0] deskewed_check;
 
   crc8_header header_crc (
-    .bits  (lane_word[63:8]),
-    .check (header_check)
+    .bits  (deskewed[63:8]),
+    .check (deskewed_check)
   );
+
+  always_ff @(posedge clk) begin
+    lane_word    <= deskewed;
+    header_check <= deskewed_check;
+  end
 
   always_comb
     case (lane_word[59:58])

@@ -76,7 +76,7 @@ module link_tx
   logic        starting;
   logic        fields_changed;
   logic [55:0] header_bits;
-  logic [7:0]  header_check;
+  (* keep *) logic [7:0] header_check;
   plan_t       choice;
   logic        choose;
 
@@ -102,7 +102,7 @@ module link_tx
     choose = 1'b1;
     choice = PLAN_IDLE;
     if (!far_trained || must_train) choice = last_was_burst ? PLAN_IDLE : PLAN_BURST;
-    else if (frame_valid && !fifo_hold && !(frame_notice && notice_busy))
+    else if (frame_valid && !(frame_notice && notice_busy))
       choice = frame_notice ? PLAN_NOTICE : PLAN_DATA;
     else if (quiet) choose = 1'b0;
   end
@@ -163,7 +163,7 @@ module link_tx
       plan_need       <= choice != PLAN_DATA && choice != PLAN_NOTICE ? 2'd0
                        : frame_length < 7'd3 ? 2'(frame_length) : 2'd3;
       plan_sent_after <= choice == PLAN_DATA ? frame_sent + 9'(credit_units(frame_length)) : sent_count;
-    end else if (starting) begin
+    end else if (starting || fifo_hold && (plan == PLAN_DATA || plan == PLAN_NOTICE)) begin
       planned <= 1'b0;
     end
 
