@@ -65,80 +65,128 @@ module tb_secded;
     return {$urandom, $urandom};
   endfunction
 
-  // bank under test
-  logic        clk;
-  logic        rst = 1'b1;
-  bank_write_t write;
-  bank_read_t  read;
-  bank_data_t  read_data;
-  logic        idle, sweep_busy;
-  logic        rmw_error, rmw_error_uncorrectable, rmw_error_half;
-  logic [8:0]  rmw_error_word;
-  logic        read_error, read_error_uncorrectable, read_error_half;
-  logic [8:0]  read_error_word;
+  // staging memory under test; the flag tests use the words of one bank
+  localparam int BANK = 6;
+
+  logic             clk;
+  logic             rst;
+  logic             fill_half;
+  chunk_t           chunk [LANES];
+  logic             crossbar_ready, crossbar_idle;
+  bank_read_t       bank_read [BANKS];
+  bank_data_t       bank_data [BANKS];
+  logic [BANKS-1:0] sweep_busy;
+  logic [BANKS-1:0] rmw_error, rmw_error_uncorrectable, rmw_error_half;
+  logic [8:0]       rmw_error_word [BANKS];
+  logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
+  logic [8:0]       read_error_word [BANKS];
 
   initial clk = 1'b0;
   always #5 clk = !clk;
 
-  staging_bank bank (
+  staging_memory dut (
     .clk, .rst,
-    .write, .idle,
-    .read, .read_data,
+    .fill_half, .chunk, .crossbar_ready, .crossbar_idle,
+    .bank_read, .bank_data,
     .sweep_start (1'b0), .sweep_half (1'b0), .sweep_busy,
     .rmw_error, .rmw_error_uncorrectable, .rmw_error_half, .rmw_error_word,
     .read_error, .read_error_uncorrectable, .read_error_half, .read_error_word
   );
 
-  // event records
-  int          rmw_events;
+  // bank map of the specification
+  function automatic logic [3:0] map_bank(input logic [12:0] w);
+    return {w[3] ^ w[6] ^ w[9], w[2] ^ w[5] ^ w[8], w[1] ^ w[4] ^ w[11], w[0] ^ w[7] ^ w[10] ^ w[12]};
+  endfunction
+
+  logic [12:0] bank_words [$];
+
+  initial
+    for (int w = 0; w < HALF_WORDS; w++)
+      if (map_bank(13'(w)) == 4'(BANK)) bank_words.push_back(13'(w));
+
+  // event records, the testbench drives and samples on the falling edge
+  int          rmw_events, other_events;
   logic        rmw_last_uncorrectable, rmw_last_half;
   logic [8:0]  rmw_last_word;
   int          read_events;
   logic        read_last_uncorrectable, read_last_half;
   logic [8:0]  read_last_word;
 
-  // the testbench drives and samples on the falling edge
   always @(negedge clk) begin
-    if (rmw_error) begin
+    if (rmw_error[BANK]) begin
       rmw_events++;
-      rmw_last_uncorrectable = rmw_error_uncorrectable;
-      rmw_last_half = rmw_error_half;
-      rmw_last_word = rmw_error_word;
+      rmw_last_uncorrectable = rmw_error_uncorrectable[BANK];
+      rmw_last_half = rmw_error_half[BANK];
+      rmw_last_word = rmw_error_word[BANK];
     end
-    if (read_error) begin
+    if (read_error[BANK]) begin
       read_events++;
-      read_last_uncorrectable = read_error_uncorrectable;
-      read_last_half = read_error_half;
-      read_last_word = read_error_word;
+      read_last_uncorrectable = read_error_uncorrectable[BANK];
+      read_last_half = read_error_half[BANK];
+      read_last_word = read_error_word[BANK];
     end
+    for (int b = 0; b < BANKS; b++)
+      if (b != BANK && (rmw_error[b] || read_error[b])) other_events++;
   end
 
-  task automatic put(input logic half, input logic [8:0] word, input logic [63:0] data, input logic [7:0] mask);
-    write = '{valid: 1'b1, half: half, word: word, data: data, mask: mask};
-    @(negedge clk);
-    write = '0;
+  // one masked write of staging word w, cut into chunks of at most four bytes
+  task automatic put(input logic half, input logic [12:0] w, input logic [63:0] data, input logic [7:0] mask);
+    int lane;
+    bit taking;
+    lane = 0;
+    for (int i = 0; i < LANES; i++) chunk[i] = '0;
+    for (int l = 0; l < 8; l++) begin
+      if (!mask[l]) continue;
+      if (lane > 0 && chunk[lane - 1].address == {w, 3'b000} + 16'(l) - 16'(chunk[lane - 1].length) &&
+          chunk[lane - 1].length < 3'd4) begin
+        chunk[lane - 1].data[8 * int'(chunk[lane - 1].length) +: 8] = data[8*l +: 8];
+        chunk[lane - 1].length++;
+      end else begin
+        chunk[lane] = '{valid: 1'b1, address: {w, 3'b000} + 16'(l), length: 3'd1, data: {24'h0, data[8*l +: 8]}};
+        lane++;
+      end
+    end
+    fill_half = half;
+    forever begin
+      taking = crossbar_ready;
+      @(negedge clk);
+      if (taking) break;
+    end
+    for (int i = 0; i < LANES; i++) chunk[i] = '0;
   endtask
 
   task automatic settle();
-    repeat (10) @(negedge clk);
-    check(idle, "write pipeline not idle after 10 cycles");
+    int waited;
+    waited = 0;
+    while (!crossbar_idle && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(crossbar_idle, "crossbar not idle 100 cycles after a write");
   endtask
 
   // egress read, data taken 5 cycles after the read is presented
-  task automatic fetch(input logic half, input logic [8:0] word, output bank_data_t result);
-    read = '{valid: 1'b1, half: half, word: word};
+  task automatic fetch(input logic half, input logic [12:0] w, output bank_data_t result);
+    bank_read[BANK] = '{valid: 1'b1, half: half, word: w[12:4]};
     @(negedge clk);
-    read = '0;
+    bank_read[BANK] = '0;
     repeat (4) @(negedge clk);
-    result = read_data;
-    check(result.valid, $sformatf("no bank_data 5 cycles after the read of %0d.%0d", half, word));
+    result = bank_data[BANK];
+    check(result.valid, $sformatf("no bank_data 5 cycles after the read of %0d.%0d", half, w));
     @(negedge clk);
-    check(!read_data.valid, "bank_data valid for more than one cycle");
+    check(!bank_data[BANK].valid, "bank_data valid for more than one cycle");
   endtask
 
-  function automatic logic [71:0] stored(input logic half, input logic [8:0] word);
-    return half ? bank.half1[word] : bank.half0[word];
+  // a staging word of bank BANK, whose low bits only select the bank
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [71:0] stored(input logic half, input logic [12:0] w);
+    return half ? dut.bank[BANK].staging_bank.half1[w[12:4]] : dut.bank[BANK].staging_bank.half0[w[12:4]];
   endfunction
+
+  task automatic flip(input logic half, input logic [12:0] w, input int position);
+    dut.bank[BANK].staging_bank.flip_bit(half, w[12:4], position);
+  endtask
+  /* verilator lint_on UNUSEDSIGNAL */
 
   initial begin : main
     automatic logic [63:0] words [8];
@@ -216,22 +264,24 @@ module tb_secded;
     begin_case("syndrome decoding table over all 256 syndromes");
     for (int s = 0; s < 256; s++) begin
       int match;
-      logic [63:0] flip;
+      logic [63:0] flipped;
       match = -1;
       for (int i = 0; i < 72; i++) if (column[i] == 8'(s)) match = i;
-      flip = match >= 0 && match < 64 ? 64'h1 << match : 64'h0;
+      flipped = match >= 0 && match < 64 ? 64'h1 << match : 64'h0;
       data = random_word();
-      check(secded_pkg::corrected_data(data, 8'(s)) == (data ^ flip), $sformatf("syndrome %h flips", s));
+      check(secded_pkg::corrected_data(data, 8'(s)) == (data ^ flipped), $sformatf("syndrome %h flips", s));
       check(secded_pkg::uncorrectable(8'(s)) == (s != 0 && match < 0), $sformatf("syndrome %h class", s));
     end
     end_case();
 
     // flags of a bank
-    write = '0;
-    read = '0;
+    for (int i = 0; i < LANES; i++) chunk[i] = '0;
+    for (int b = 0; b < BANKS; b++) bank_read[b] = '0;
+    fill_half = 1'b0;
+    rst = 1'b1;
     repeat (4) @(negedge clk);
     rst = 1'b0;
-    wait (!sweep_busy);
+    while (sweep_busy != '0) @(negedge clk);
     repeat (2) @(negedge clk);
     rmw_events = 0;
     read_events = 0;
@@ -239,20 +289,20 @@ module tb_secded;
     begin_case("bank: single-bit errors corrected on egress read with flag and event");
     for (int position = 0; position < 72; position += 1) begin
       logic half;
-      logic [8:0] word;
+      logic [12:0] word;
       half = 1'(position);
-      word = 9'(position * 7);
+      word = bank_words[position * 7];
       data = words[position % 8] ^ 64'(position);
       put(half, word, data, 8'hFF);
       settle();
       check(stored(half, word) == {reference_check(data), data}, $sformatf("stored word at %0d.%0d", half, word));
-      bank.flip_bit(half, word, position);
+      flip(half, word, position);
       read_events = 0;
       fetch(half, word, result);
       check(result.valid && result.data == data && result.corrected && !result.uncorrectable,
             $sformatf("bit %0d: data %h corrected %b uncorrectable %b", position, result.data, result.corrected, result.uncorrectable));
       repeat (2) @(negedge clk);
-      check(read_events == 1 && !read_last_uncorrectable && read_last_half == half && read_last_word == word,
+      check(read_events == 1 && !read_last_uncorrectable && read_last_half == half && read_last_word == word[12:4],
             $sformatf("bit %0d: %0d events, uncorrectable %b at %0d.%0d", position, read_events, read_last_uncorrectable, read_last_half, read_last_word));
       check(stored(half, word) == 72'h0, "word not cleared after the read");
     end
@@ -262,32 +312,32 @@ module tb_secded;
     begin_case("bank: double-bit error flagged uncorrectable on egress read");
     for (int t = 0; t < 40; t++) begin
       logic half;
-      logic [8:0] word;
+      logic [12:0] word;
       int first, second;
       half = 1'(t);
-      word = 9'(100 + t);
+      word = bank_words[100 + t];
       first = $urandom % 72;
       second = (first + 1 + $urandom % 71) % 72;
       data = random_word();
       put(half, word, data, 8'hFF);
       settle();
-      bank.flip_bit(half, word, first);
-      bank.flip_bit(half, word, second);
+      flip(half, word, first);
+      flip(half, word, second);
       read_events = 0;
       fetch(half, word, result);
       check(!result.corrected && result.uncorrectable, $sformatf("bits %0d %0d: corrected %b uncorrectable %b", first, second, result.corrected, result.uncorrectable));
       repeat (2) @(negedge clk);
-      check(read_events == 1 && read_last_uncorrectable && read_last_half == half && read_last_word == word,
+      check(read_events == 1 && read_last_uncorrectable && read_last_half == half && read_last_word == word[12:4],
             $sformatf("bits %0d %0d: %0d events", first, second, read_events));
     end
     end_case();
 
     begin_case("bank: clean read raises no flag and no event");
     data = random_word();
-    put(1'b0, 9'd300, data, 8'hFF);
+    put(1'b0, bank_words[300], data, 8'hFF);
     settle();
     read_events = 0;
-    fetch(1'b0, 9'd300, result);
+    fetch(1'b0, bank_words[300], result);
     repeat (2) @(negedge clk);
     check(result.data == data && !result.corrected && !result.uncorrectable && read_events == 0,
           $sformatf("data %h flags %b%b events %0d", result.data, result.corrected, result.uncorrectable, read_events));
@@ -298,18 +348,18 @@ module tb_secded;
       logic [63:0] update;
       data = random_word();
       update = random_word();
-      put(1'b1, 9'd400, data, 8'hFF);
+      put(1'b1, bank_words[400], data, 8'hFF);
       settle();
-      bank.flip_bit(1'b1, 9'd400, position);
+      flip(1'b1, bank_words[400], position);
       rmw_events = 0;
-      put(1'b1, 9'd400, update, 8'h0F);
+      put(1'b1, bank_words[400], update, 8'h0F);
       settle();
-      check(rmw_events == 1 && !rmw_last_uncorrectable && rmw_last_half && rmw_last_word == 9'd400,
+      check(rmw_events == 1 && !rmw_last_uncorrectable && rmw_last_half && rmw_last_word == bank_words[400][12:4],
             $sformatf("bit %0d: %0d rmw events", position, rmw_events));
       data = {data[63:32], update[31:0]};
-      check(stored(1'b1, 9'd400) == {reference_check(data), data}, $sformatf("bit %0d: merged word %h", position, stored(1'b1, 9'd400)));
+      check(stored(1'b1, bank_words[400]) == {reference_check(data), data}, $sformatf("bit %0d: merged word %h", position, stored(1'b1, bank_words[400])));
       read_events = 0;
-      fetch(1'b1, 9'd400, result);
+      fetch(1'b1, bank_words[400], result);
       repeat (2) @(negedge clk);
       check(result.data == data && !result.corrected && !result.uncorrectable && read_events == 0,
             $sformatf("bit %0d: read back %h", position, result.data));
@@ -318,58 +368,59 @@ module tb_secded;
 
     begin_case("bank: full write over a corrupted word is encoded directly");
     data = random_word();
-    put(1'b0, 9'd401, data, 8'hFF);
+    put(1'b0, bank_words[401], data, 8'hFF);
     settle();
-    bank.flip_bit(1'b0, 9'd401, 3);
-    bank.flip_bit(1'b0, 9'd401, 40);
+    flip(1'b0, bank_words[401], 3);
+    flip(1'b0, bank_words[401], 40);
     rmw_events = 0;
     data = random_word();
-    put(1'b0, 9'd401, data, 8'hFF);
+    put(1'b0, bank_words[401], data, 8'hFF);
     settle();
     check(rmw_events == 0, "full write raised an rmw event");
-    check(stored(1'b0, 9'd401) == {reference_check(data), data}, "full write stored word");
-    fetch(1'b0, 9'd401, result);
+    check(stored(1'b0, bank_words[401]) == {reference_check(data), data}, "full write stored word");
+    fetch(1'b0, bank_words[401], result);
     check(result.data == data && !result.corrected && !result.uncorrectable, "full write read back");
     end_case();
 
     begin_case("bank: partial write over an uncorrectable word keeps the mark");
     data = random_word();
-    put(1'b0, 9'd402, data, 8'hFF);
+    put(1'b0, bank_words[402], data, 8'hFF);
     settle();
-    bank.flip_bit(1'b0, 9'd402, 10);
-    bank.flip_bit(1'b0, 9'd402, 11);
+    flip(1'b0, bank_words[402], 10);
+    flip(1'b0, bank_words[402], 11);
     rmw_events = 0;
-    put(1'b0, 9'd402, 64'h0000_0000_0000_00AB, 8'h01);
-    put(1'b0, 9'd402, 64'h0000_0000_0000_CD00, 8'h02);
+    put(1'b0, bank_words[402], 64'h0000_0000_0000_00AB, 8'h01);
+    put(1'b0, bank_words[402], 64'h0000_0000_0000_CD00, 8'h02);
     settle();
-    check(rmw_events == 1 && rmw_last_uncorrectable && !rmw_last_half && rmw_last_word == 9'd402,
+    check(rmw_events == 1 && rmw_last_uncorrectable && !rmw_last_half && rmw_last_word == bank_words[402][12:4],
           $sformatf("%0d rmw events, uncorrectable %b", rmw_events, rmw_last_uncorrectable));
-    marked = stored(1'b0, 9'd402);
+    marked = stored(1'b0, bank_words[402]);
     check(marked[71:64] == (reference_check(marked[63:0]) ^ 8'h03) && marked[15:0] == 16'hCDAB,
           $sformatf("stored %h, check bits want %h", marked, reference_check(marked[63:0]) ^ 8'h03));
     read_events = 0;
-    fetch(1'b0, 9'd402, result);
+    fetch(1'b0, bank_words[402], result);
     repeat (2) @(negedge clk);
     check(result.uncorrectable && read_events == 1 && read_last_uncorrectable, "marked word not read as uncorrectable");
-    put(1'b0, 9'd403, random_word(), 8'hFF);
+    put(1'b0, bank_words[403], random_word(), 8'hFF);
     settle();
-    bank.flip_bit(1'b0, 9'd403, 0);
-    bank.flip_bit(1'b0, 9'd403, 71);
-    put(1'b0, 9'd403, 64'h0, 8'hF0);
+    flip(1'b0, bank_words[403], 0);
+    flip(1'b0, bank_words[403], 71);
+    put(1'b0, bank_words[403], 64'h0, 8'hF0);
     settle();
-    put(1'b0, 9'd403, 64'h1, 8'h0F);
+    put(1'b0, bank_words[403], 64'h1, 8'h0F);
     settle();
-    fetch(1'b0, 9'd403, result);
+    fetch(1'b0, bank_words[403], result);
     check(result.uncorrectable, "mark lost by a second partial write");
-    put(1'b0, 9'd404, random_word(), 8'hFF);
+    put(1'b0, bank_words[404], random_word(), 8'hFF);
     settle();
-    bank.flip_bit(1'b0, 9'd404, 20);
-    bank.flip_bit(1'b0, 9'd404, 30);
-    put(1'b0, 9'd404, 64'h0, 8'h0F);
-    put(1'b0, 9'd404, 64'h5555_5555_5555_5555, 8'hFF);
+    flip(1'b0, bank_words[404], 20);
+    flip(1'b0, bank_words[404], 30);
+    put(1'b0, bank_words[404], 64'h0, 8'h0F);
+    put(1'b0, bank_words[404], 64'h5555_5555_5555_5555, 8'hFF);
     settle();
-    fetch(1'b0, 9'd404, result);
+    fetch(1'b0, bank_words[404], result);
     check(!result.uncorrectable && result.data == 64'h5555_5555_5555_5555, "full write did not clear the mark");
+    check(other_events == 0, $sformatf("%0d error events from banks that were not touched", other_events));
     end_case();
 
     finish_report();

@@ -208,46 +208,53 @@ module tb_staging;
             $sformatf("%s: bank %0d took %0d writes, the map gives %0d", what, b, writes_to_bank[b], expected_to_bank[b]));
   endtask
 
-  // read a whole half, 16 banks a cycle, and compare with the reference
+  // read a whole half as the egress does, words w and w+1 (w even) in one cycle
   task automatic readback(input logic half, input string what);
-    int misses, start;
+    int misses;
+    int issued_word [BANKS][$];
+    int issued_cycle [BANKS][$];
     misses = 0;
-    start = cycle;
     for (int b = 0; b < BANKS; b++) begin
       captured[b].delete();
       captured_cycle[b].delete();
     end
     read_events = 0;
-    for (int x = 0; x < BANK_WORDS; x++) begin
-      for (int b = 0; b < BANKS; b++) bank_read[b] = '{valid: 1'b1, half: half, word: 9'(x)};
+    for (int w = 0; w < HALF_WORDS; w += 2) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [3:0] b;
+        b = map_bank(w + k);
+        bank_read[b] = '{valid: 1'b1, half: half, word: 9'((w + k) >> 4)};
+        issued_word[b].push_back(w + k);
+        issued_cycle[b].push_back(cycle);
+      end
       @(negedge clk);
+      for (int b = 0; b < BANKS; b++) bank_read[b] = '0;
     end
-    for (int b = 0; b < BANKS; b++) bank_read[b] = '0;
-    repeat (8) @(negedge clk);
+    repeat (12) @(negedge clk);
     for (int b = 0; b < BANKS; b++) begin
-      check(captured[b].size() == BANK_WORDS,
-            $sformatf("%s: bank %0d returned %0d words for 512 reads", what, b, captured[b].size()));
-      for (int x = 0; x < BANK_WORDS && x < captured[b].size(); x++) begin
+      check(captured[b].size() == issued_word[b].size(),
+            $sformatf("%s: bank %0d returned %0d words for %0d reads", what, b, captured[b].size(), issued_word[b].size()));
+      for (int n = 0; n < issued_word[b].size() && n < captured[b].size(); n++) begin
         logic [63:0] want;
         int w;
-        w = word_at(b, x);
+        w = issued_word[b][n];
         for (int l = 0; l < 8; l++) want[8*l +: 8] = image[half][8*w + l];
-        if (captured[b][x].data != want || captured[b][x].corrected || captured[b][x].uncorrectable) begin
+        if (captured[b][n].data != want || captured[b][n].corrected || captured[b][n].uncorrectable) begin
           misses++;
           if (misses <= 6)
             check(1'b0, $sformatf("%s: half %0d word %0d (bank %0d.%0d) read %h flags %b%b, want %h",
-                                  what, half, w, b, x, captured[b][x].data, captured[b][x].corrected,
-                                  captured[b][x].uncorrectable, want));
+                                  what, half, w, b, w >> 4, captured[b][n].data, captured[b][n].corrected,
+                                  captured[b][n].uncorrectable, want));
+        end
+        if (captured_cycle[b][n] != issued_cycle[b][n] + 5) begin
+          misses++;
+          if (misses <= 6)
+            check(1'b0, $sformatf("%s: bank %0d data of word %0d came %0d cycles after its read", what, b, w,
+                                  captured_cycle[b][n] - issued_cycle[b][n]));
         end
       end
-      foreach (captured_cycle[b][x])
-        if (captured_cycle[b][x] != start + x + 5) begin
-          check(1'b0, $sformatf("%s: bank %0d data %0d came %0d cycles after its read", what, b, x,
-                                captured_cycle[b][x] - start - x));
-          break;
-        end
     end
-    check(misses == 0, $sformatf("%s: %0d words differ from the reference", what, misses));
+    check(misses == 0, $sformatf("%s: %0d reads differ from the reference", what, misses));
     check(read_events == 0, $sformatf("%s: %0d error events on clean data", what, read_events));
     for (int a = 0; a < 65536; a++) begin
       image[half][a] = 8'h00;

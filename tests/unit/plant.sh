@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# runs each bench on a copy of the RTL with one planted fault; every bench must fail
+set -uo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+base=${UNIT_RTL:-$root/rtl}
+work=$root/build/unit/planted
+
+# bench, file, sed expression
+faults=(
+  "crc|link/crc32_word.sv|s/32'hEDB8_8320 : 32'h0/32'hEDB8_8321 : 32'h0/"
+  "crc|link/crc8_header.sv|s/8'h07 : 8'h00/8'h0B : 8'h00/"
+  "secded|lib/secded_pkg.sv|s/8'hC7, 8'h8F/8'h8F, 8'hC7/"
+  "secded|core/staging_bank.sv|s/POISON = 8'h03/POISON = 8'h00/"
+  "staging|c2r_pkg.sv|s/{3'b000, word\\[12\\]}/{3'b000, 1'b0}/"
+  "cursor|core/cursor_engine.sv|s/if (s5_match1\\[i\\]\\[j\\]) start |= s6_value\\[j\\];/if (s5_match1[i][j]) start |= '0;/"
+  "cursor|core/cursor_engine.sv|s/15'(s6_value\\[i\\]\\[16:3\\]) + 15'(|s6_value\\[i\\]\\[2:0\\])/15'(s6_value[i][16:3])/"
+)
+
+survived=0
+for n in "${!faults[@]}"; do
+  IFS='|' read -r bench file expression <<< "${faults[$n]}"
+  copy=$work/$n
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$base" "$copy/rtl"
+  sed -i "$expression" "$copy/rtl/$file"
+  if cmp -s "$base/$file" "$copy/rtl/$file"; then
+    echo "fault $n ($bench, $file): expression does not change the file"
+    survived=$((survived + 1))
+    continue
+  fi
+  if UNIT_RTL=$copy/rtl UNIT_OUT=$copy "$here/$bench/run.sh" > "$copy/log" 2>&1; then
+    echo "fault $n ($bench, $file): survived"
+    survived=$((survived + 1))
+  else
+    echo "fault $n ($bench, $file): caught, $(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$copy/log" || echo 'no closing line')"
+  fi
+done
+
+echo "${#faults[@]} faults, $survived survived"
+[ "$survived" -eq 0 ]
