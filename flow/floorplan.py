@@ -20,14 +20,9 @@ GROUPS = [
 
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE"}
 
-# The static placer rejects the delay and DLL cells, so they are fixed here.
-# The DLLDELD at row 47 is the one fed by PCLKT6_0, the DDRDLL at the lower
-# left corner serves bank 6, and the tx PLL sits at the lower right beside bank 3.
+# the tx PLL sits at the lower right corner, beside bank 3 and its edge clock
 FIXED = {
-    "rx_gear.clock_delay": "X0/Y47/DLLDEL",
-    "rx_gear.dll": "X0/Y95/DDRDLL",
     "tx_gear.pll": "X124/Y94/EHXPLL_LR",
-    "pll.pll": "X125/Y4/EHXPLL_UR",
 }
 
 
@@ -54,7 +49,7 @@ class StagingView:
 # staging banks in EBR rows 46 and 70
 exec(open("flow/floorplan/staging_banks.py").read(), {"ctx": StagingView(ctx)})
 
-# clock and delay primitives
+# clock primitives
 fixed = 0
 for name, cell in ctx.cells:
     if name in FIXED:

@@ -1,22 +1,30 @@
 #!/bin/sh
 # flow/pnr.sh pack   pack only, for CI
-# flow/pnr.sh SEED   full place and route, timing check and bitstream
+# flow/pnr.sh SEED   pack, full place and route, timing check and bitstream
 set -eu
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 netlist=build/synth/c2r_top.json
 device="--85k --package CABGA554 --speed 8"
+mode=${1:?usage: flow/pnr.sh pack | SEED}
 [ -f "$netlist" ] || { echo "pnr: $netlist missing, run flow/synth.sh first" >&2; exit 1; }
 
-if [ "${1:-}" = pack ]; then
-  out=build/pnr/pack
-  mkdir -p "$out"
-  nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf --pack-only \
-    --log "$out/pack.log" --quiet
-  exit 0
-fi
+# packing
+mkdir -p build/pnr/pack
+nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf --pack-only \
+  --log build/pnr/pack/pack.log --quiet
 
-seed=${1:?usage: flow/pnr.sh pack | SEED}
+# the static placer never converges on a resource above its capacity, so stop here
+awk '$1 == "Info:" && $3 ~ /^[0-9]+\/$/ && $5 ~ /%$/ {
+       lines++; used = $3 + 0
+       if (used > $4 + 0) { print "pnr: " $2 " " used " of " $4; over = 1 }
+     }
+     END { if (lines == 0) print "pnr: no utilization in the pack log"; exit (over || lines == 0) }' \
+  build/pnr/pack/pack.log
+
+[ "$mode" = pack ] && exit 0
+
+seed=$mode
 out=build/pnr/seed$seed
 mkdir -p "$out"
 

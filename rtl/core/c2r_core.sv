@@ -142,19 +142,25 @@ module c2r_core
     block_entry_t entry;
   } table_item_t;
 
-  table_item_t           table_queue [4][64];
   logic [3:0][6:0]       queue_tail, queue_head;
   logic [3:0]            queue_ready;
+  table_item_t [3:0]     queue_out;
   logic                  table_write;
   logic [7:0]            table_partition;
   block_entry_t          table_entry;
   logic                  tables_drained;
   logic                  control_bases_valid;
 
-  always_ff @(posedge clk)
-    for (int lane = 0; lane < LANES; lane++)
+  // one LUT RAM per lane, each with its own read port
+  for (genvar lane = 0; lane < LANES; lane++) begin : table_queues
+    table_item_t queue [64];
+
+    always_ff @(posedge clk)
       if (block_valid[lane] && block_entry[lane].rows != '0)
-        table_queue[lane][queue_tail[lane][5:0]] <= '{partition: block_partition[lane], entry: block_entry[lane]};
+        queue[queue_tail[lane][5:0]] <= '{partition: block_partition[lane], entry: block_entry[lane]};
+
+    assign queue_out[lane] = queue[queue_head[lane][5:0]];
+  end
 
   logic       queue_found;
   logic [1:0] queue_pick;
@@ -186,8 +192,8 @@ module c2r_core
 
   always_ff @(posedge clk)
     if (queue_found) begin
-      table_partition <= table_queue[queue_pick][queue_head[queue_pick][5:0]].partition;
-      table_entry     <= table_queue[queue_pick][queue_head[queue_pick][5:0]].entry;
+      table_partition <= queue_out[queue_pick].partition;
+      table_entry     <= queue_out[queue_pick].entry;
     end
 
   assign tables_drained      = queue_ready == '0 && !table_write && block_valid == '0;

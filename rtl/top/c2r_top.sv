@@ -282,6 +282,7 @@ module c2r_top
   logic [6:0]  frame_length;
   logic [15:0] frame_sequence;
   logic [63:0] word_data;
+  logic [1:0]  words_ready;
 
   egress_fifo egress (
     .write_clk      (core_clk),
@@ -306,7 +307,8 @@ module c2r_top
     .frame_sent,
     .frame_take,
     .word_read,
-    .word_data
+    .word_data,
+    .words_ready
   );
 
   logic [3:0]  tx_epoch;
@@ -349,6 +351,7 @@ module c2r_top
     .frame_take,
     .word_read,
     .word_data,
+    .words_ready,
     .tx_word,
     .notice_busy,
     .notice_sent,
