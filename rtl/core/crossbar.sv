@@ -15,235 +15,232 @@ module crossbar
   input  logic [BANKS-1:0] bank_idle
 );
 
-  localparam int CANDIDATES = 2 * LANES;
-  localparam int PORTS = 2;
+  localparam int PARTS = 2 * LANES;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
-
-  // a candidate is the low (2i) or high (2i+1) staging word of chunk i
-  typedef struct packed {
-    logic                      first;
-    logic [8:0]                word;
-    logic [BANKS-1:0]          bank;
-    logic [LANES-1:0][7:0]     select;
-  } candidate_t;
-
-  typedef struct packed {
-    logic                      valid;
-    logic [8:0]                word;
-    logic [LANES-1:0][7:0]     select;
-  } port_t;
 
   // input skid
   chunk_t skid [LANES];
   logic   skid_valid;
-  logic   stage1_valid;
-  logic   stage1_load;
-  logic   set_done;
+  logic   skid_half;
   logic   input_valid;
-  chunk_t source [LANES];
+  logic   take;
+  logic   lane_load;
+  logic   advance;
+
+  chunk_t lane [LANES];
+  logic   lane_valid;
+  logic   lane_half;
 
   always_comb begin
     input_valid = 1'b0;
     for (int i = 0; i < LANES; i++) input_valid |= chunk[i].valid;
-    for (int i = 0; i < LANES; i++) source[i] = skid_valid ? skid[i] : chunk[i];
   end
 
-  assign stage1_load = !stage1_valid || set_done;
+  assign take = crossbar_ready && input_valid;
+  assign lane_load = !lane_valid || advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
       crossbar_ready <= 1'b0;
+      lane_valid <= 1'b0;
     end else begin
-      if (skid_valid && stage1_load) skid_valid <= 1'b0;
-      else if (crossbar_ready && input_valid && !stage1_load) skid_valid <= 1'b1;
-      crossbar_ready <= !(skid_valid && !stage1_load) && !(crossbar_ready && input_valid && !stage1_load);
+      if (skid_valid && lane_load) skid_valid <= 1'b0;
+      else if (take && !lane_load) skid_valid <= 1'b1;
+      crossbar_ready <= !(skid_valid && !lane_load) && !(take && !lane_load);
+      if (lane_load) lane_valid <= skid_valid || take;
     end
-    if (crossbar_ready && !skid_valid) skid <= chunk;
+    if (take && !lane_load) begin
+      skid <= chunk;
+      skid_half <= fill_half;
+    end
+    if (lane_load) begin
+      lane <= skid_valid ? skid : chunk;
+      lane_half <= skid_valid ? skid_half : fill_half;
+    end
   end
 
-  // rotate and split at the lanes
+  // split each chunk into a low part (word w) and a high part (word w+1)
+  logic [12:0]            part_word [PARTS];
+  logic                   part_valid [PARTS];
+  logic [3:0]             part_bank [PARTS];
   logic [LANES-1:0][63:0] rotated;
-  logic [12:0]            cand_word [CANDIDATES];
-  logic                   cand_valid [CANDIDATES];
-  logic [7:0]             cand_mask [CANDIDATES];
-  candidate_t             candidate_next [CANDIDATES];
-  logic                   source_valid;
+  logic [7:0]             low_bytes [LANES];
+  logic [7:0]             high_bytes [LANES];
 
   always_comb begin
-    source_valid = skid_valid || (crossbar_ready && input_valid);
     for (int i = 0; i < LANES; i++) begin
       logic [15:0] bytes;
       logic [2:0]  offset;
-      offset = source[i].address[2:0];
-      bytes = 16'((16'h000F >> (3'd4 - source[i].length)) << offset);
-      rotated[i] = 64'({32'h0, source[i].data} << (8 * offset)) |
-                   64'({32'h0, source[i].data} >> (64 - 8 * int'(offset)));
-      cand_word[2*i] = source[i].address[15:3];
-      cand_word[2*i+1] = source[i].address[15:3] + 13'd1;
-      cand_valid[2*i] = source_valid && source[i].valid;
-      cand_valid[2*i+1] = source_valid && source[i].valid && bytes[15:8] != 8'h00;
-      cand_mask[2*i] = bytes[7:0];
-      cand_mask[2*i+1] = bytes[15:8];
+      offset = lane[i].address[2:0];
+      bytes = 16'((16'h000F >> (3'd4 - lane[i].length)) << offset);
+      low_bytes[i] = bytes[7:0];
+      high_bytes[i] = bytes[15:8];
+      rotated[i] = 64'({32'h0, lane[i].data} << (8 * offset)) |
+                   64'({32'h0, lane[i].data} >> (64 - 8 * int'(offset)));
+      part_word[2*i] = lane[i].address[15:3];
+      part_word[2*i+1] = lane[i].address[15:3] + 13'd1;
+      part_valid[2*i] = lane_valid && lane[i].valid;
+      part_valid[2*i+1] = lane_valid && lane[i].valid && bytes[15:8] != 8'h00;
     end
-
-    // merge writes to one word, masks never overlap
-    for (int k = 0; k < CANDIDATES; k++) begin
-      candidate_next[k].first = cand_valid[k];
-      for (int j = 0; j < k; j++)
-        if (cand_valid[j] && cand_word[j] == cand_word[k]) candidate_next[k].first = 1'b0;
-      candidate_next[k].word = cand_word[k][12:4];
-      candidate_next[k].bank = BANKS'(1) << bank_of(cand_word[k]);
-      for (int i = 0; i < LANES; i++)
-        candidate_next[k].select[i] =
-          (cand_valid[2*i] && cand_word[2*i] == cand_word[k] ? cand_mask[2*i] : 8'h00) |
-          (cand_valid[2*i+1] && cand_word[2*i+1] == cand_word[k] ? cand_mask[2*i+1] : 8'h00);
-    end
+    for (int k = 0; k < PARTS; k++) part_bank[k] = bank_of(part_word[k]);
   end
 
-  candidate_t             candidate [CANDIDATES];
-  logic [LANES-1:0][63:0] stage1_data;
-  logic                   stage1_half;
-  logic [CANDIDATES-1:0]  pending;
-  logic [CANDIDATES-1:0]  issued;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage1_valid <= 1'b0;
-      pending <= '0;
-    end else if (stage1_load) begin
-      stage1_valid <= source_valid;
-      for (int k = 0; k < CANDIDATES; k++) pending[k] <= candidate_next[k].first;
-    end else begin
-      pending <= pending & ~issued;
-    end
-    if (stage1_load) begin
-      candidate <= candidate_next;
-      stage1_data <= rotated;
-      stage1_half <= fill_half;
-    end
-  end
-
-  // arbitrate at the centre
-  logic [CANDIDATES-1:0] hits [BANKS];
-  logic [CANDIDATES-1:0] pick [BANKS][PORTS];
-  logic [1:0]            pick_count [BANKS];
-  logic                  overflow [BANKS];
-  logic                  room [BANKS];
-  logic [COUNT_BITS-1:0] queue_count [BANKS];
-  logic [1:0]            flight [BANKS][2];
-  port_t                 port_next [BANKS][PORTS];
+  // same-word merge: every part follows the lowest part of its word, which leads it
+  logic [PARTS-1:0]   leader_next;
+  logic [PARTS-1:0]   follows_next [PARTS];
+  logic [PARTS-1:0]   same_bank_next [PARTS];
+  logic [BANKS-1:0]   target_next [PARTS];
 
   always_comb begin
-    issued = '0;
-    set_done = 1'b1;
-    for (int b = 0; b < BANKS; b++) begin
-      logic [CANDIDATES-1:0] rest;
-      for (int k = 0; k < CANDIDATES; k++) hits[b][k] = pending[k] && candidate[k].bank[b];
-      rest = hits[b];
-      for (int p = 0; p < PORTS; p++) begin
-        pick[b][p] = rest & (~rest + 1'b1);
-        rest = rest & ~pick[b][p];
-      end
-      overflow[b] = rest != '0;
-      pick_count[b] = 2'(pick[b][0] != '0) + 2'(pick[b][1] != '0);
-      room[b] = 32'(queue_count[b]) + 32'(flight[b][0]) + 32'(flight[b][1]) + 32'(pick_count[b]) <= QUEUE_DEPTH;
-      if (room[b]) issued |= pick[b][0] | pick[b][1];
-      if (overflow[b] || (!room[b] && hits[b] != '0)) set_done = 1'b0;
-
-      for (int p = 0; p < PORTS; p++) begin
-        port_next[b][p] = '0;
-        port_next[b][p].valid = room[b] && pick[b][p] != '0;
-        for (int k = 0; k < CANDIDATES; k++)
-          if (pick[b][p][k]) begin
-            port_next[b][p].word |= candidate[k].word;
-            port_next[b][p].select |= candidate[k].select;
-          end
-      end
+    for (int k = 0; k < PARTS; k++) begin
+      logic found;
+      found = 1'b0;
+      follows_next[k] = '0;
+      for (int j = 0; j < k; j++)
+        if (!found && part_valid[j] && part_word[j] == part_word[k]) begin
+          found = 1'b1;
+          follows_next[k][j] = 1'b1;
+        end
+      if (!found) follows_next[k][k] = part_valid[k];
+      leader_next[k] = part_valid[k] && !found;
+      target_next[k] = BANKS'(1) << part_bank[k];
+      for (int j = 0; j < PARTS; j++) same_bank_next[k][j] = j < k && part_bank[j] == part_bank[k];
     end
+  end
+
+  // centre: leaders of one set, one word per bank per cycle
+  logic [PARTS-1:0]       pending;
+  logic [PARTS-1:0]       follows [PARTS];
+  logic [PARTS-1:0]       same_bank [PARTS];
+  logic [BANKS-1:0]       target [PARTS];
+  logic [8:0]             bank_word [PARTS];
+  logic [LANES-1:0][63:0] centre_data;
+  logic [7:0]             centre_low [LANES];
+  logic [7:0]             centre_high [LANES];
+  logic                   centre_half;
+  logic [BANKS-1:0]       room;
+
+  logic [PARTS-1:0]       issued;
+  logic [PARTS-1:0]       part_issued;
+  logic [BANKS-1:0]       wanted;
+  logic                   stall;
+  logic                   conflict;
+
+  always_comb begin
+    wanted = '0;
+    for (int k = 0; k < PARTS; k++)
+      if (pending[k]) wanted |= target[k];
+    stall = (wanted & ~room) != '0;
+
+    conflict = 1'b0;
+    for (int k = 0; k < PARTS; k++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < k; j++) blocked |= pending[j] && same_bank[k][j];
+      issued[k] = pending[k] && !blocked && !stall;
+      conflict |= pending[k] && blocked;
+    end
+
+    for (int j = 0; j < PARTS; j++) part_issued[j] = (follows[j] & issued) != '0;
+  end
+
+  assign advance = lane_valid && (pending == '0 || (!stall && !conflict));
+
+  always_ff @(posedge clk) begin
+    if (rst) pending <= '0;
+    else if (advance) pending <= leader_next;
+    else pending <= pending & ~issued;
+    if (advance) begin
+      follows <= follows_next;
+      same_bank <= same_bank_next;
+      target <= target_next;
+      for (int k = 0; k < PARTS; k++) bank_word[k] <= part_word[k][12:4];
+      centre_data <= rotated;
+      centre_low <= low_bytes;
+      centre_high <= high_bytes;
+      centre_half <= lane_half;
+    end
+  end
+
+  // port of each bank: word, byte mask and the lane that supplies each byte
+  typedef struct packed {
+    logic                  valid;
+    logic                  half;
+    logic [8:0]            word;
+    logic [7:0]            mask;
+    logic [7:0][1:0]       source;
+  } port_t;
+
+  port_t port_next [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      port_next[b] = '0;
+      port_next[b].half = centre_half;
+      for (int k = 0; k < PARTS; k++)
+        if (part_issued[k] && target[k][b]) begin
+          port_next[b].valid = 1'b1;
+          port_next[b].word |= bank_word[k];
+        end
+      for (int l = 0; l < 8; l++)
+        for (int i = 0; i < LANES; i++)
+          if (part_issued[2*i] && target[2*i][b] && centre_low[i][l] ||
+              part_issued[2*i+1] && target[2*i+1][b] && centre_high[i][l]) begin
+            port_next[b].mask[l] = 1'b1;
+            port_next[b].source[l] |= 2'(i);
+          end
+    end
+  end
+
+  // port registers, lane data copied once for each RAM row
+  port_t                  port [BANKS];
+  logic [LANES-1:0][63:0] row_data [2];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      port[b] <= port_next[b];
+      if (rst) port[b].valid <= 1'b0;
+    end
+    for (int r = 0; r < 2; r++) row_data[r] <= centre_data;
   end
 
   // queue occupancy as the bank side will see it, from the issue history
+  logic [COUNT_BITS-1:0] queue_count [BANKS];
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
+      logic [COUNT_BITS-1:0] count_next;
+      count_next = queue_count[b] + COUNT_BITS'(port[b].valid) - COUNT_BITS'(queue_count[b] != '0);
       if (rst) begin
         queue_count[b] <= '0;
-        flight[b][0] <= '0;
-        flight[b][1] <= '0;
+        room[b] <= 1'b0;
       end else begin
-        flight[b][0] <= room[b] ? pick_count[b] : 2'd0;
-        flight[b][1] <= flight[b][0];
-        queue_count[b] <= queue_count[b] + COUNT_BITS'(flight[b][1]) - COUNT_BITS'(queue_count[b] != '0);
+        queue_count[b] <= count_next;
+        room[b] <= 32'(count_next) + 32'(port_next[b].valid) < QUEUE_DEPTH;
       end
     end
   end
 
-  // centre registers, data copied once for each RAM row
-  port_t                  port [BANKS][PORTS];
-  logic [LANES-1:0][63:0] row_data [2];
-  logic                   row_half [2];
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++)
-      for (int p = 0; p < PORTS; p++) begin
-        port[b][p] <= port_next[b][p];
-        if (rst || !stage1_valid) port[b][p].valid <= 1'b0;
-      end
-    for (int r = 0; r < 2; r++) begin
-      row_data[r] <= stage1_data;
-      row_half[r] <= stage1_half;
-    end
-  end
-
-  // assemble beside each bank
-  logic        entry_valid [BANKS][PORTS];
-  logic [81:0] entry [BANKS][PORTS];
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        logic [63:0] data;
-        logic [7:0]  mask;
-        data = '0;
-        mask = '0;
-        for (int i = 0; i < LANES; i++)
-          for (int l = 0; l < 8; l++)
-            if (port[b][p].select[i][l]) begin
-              data[8*l +: 8] |= row_data[b / 8][i][8*l +: 8];
-              mask[l] = 1'b1;
-            end
-        entry_valid[b][p] <= !rst && port[b][p].valid;
-        entry[b][p] <= {row_half[b / 8], port[b][p].word, mask, data};
-      end
-    end
-  end
-
-  // queues, two entries a cycle in, one out
+  // assemble beside each bank straight into its queue, one write in and one out a cycle
   logic [BANKS-1:0] queue_empty;
 
   for (genvar b = 0; b < BANKS; b++) begin : queue
-    logic [81:0]           even [QUEUE_DEPTH/2];
-    logic [81:0]           odd [QUEUE_DEPTH/2];
+    logic [81:0]           entries [QUEUE_DEPTH];
     logic [INDEX_BITS-1:0] head, tail;
     logic [COUNT_BITS-1:0] count;
+    logic [63:0]           data;
     logic [81:0]           head_entry;
-    logic [1:0]            arrivals;
 
-    assign arrivals = 2'(entry_valid[b][0]) + 2'(entry_valid[b][1]);
+    always_comb
+      for (int l = 0; l < 8; l++)
+        data[8*l +: 8] = row_data[b / 8][port[b].source[l]][8*l +: 8];
 
-    always_ff @(posedge clk) begin
-      if (entry_valid[b][0]) begin
-        if (tail[0]) odd[tail[INDEX_BITS-1:1]] <= entry[b][0];
-        else even[tail[INDEX_BITS-1:1]] <= entry[b][0];
-      end
-      if (entry_valid[b][1]) begin
-        if (tail[0]) even[tail[INDEX_BITS-1:1] + 1'b1] <= entry[b][1];
-        else odd[tail[INDEX_BITS-1:1]] <= entry[b][1];
-      end
-    end
+    always_ff @(posedge clk)
+      if (port[b].valid) entries[tail] <= {port[b].half, port[b].word, port[b].mask, data};
 
-    assign head_entry = head[0] ? odd[head[INDEX_BITS-1:1]] : even[head[INDEX_BITS-1:1]];
+    assign head_entry = entries[head];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -251,12 +248,13 @@ module crossbar
         tail <= '0;
         count <= '0;
       end else begin
-        tail <= tail + INDEX_BITS'(arrivals);
+        tail <= tail + INDEX_BITS'(port[b].valid);
         head <= head + INDEX_BITS'(count != '0);
-        count <= count + COUNT_BITS'(arrivals) - COUNT_BITS'(count != '0);
+        count <= count + COUNT_BITS'(port[b].valid) - COUNT_BITS'(count != '0);
       end
     end
 
+    // bytes outside the mask carry no meaning, the bank ignores them
     always_comb begin
       bank_write[b].valid = count != '0;
       bank_write[b].half = head_entry[81];
@@ -269,7 +267,7 @@ module crossbar
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-      if (!rst) assert (32'(count) + 32'(arrivals) - 32'(count != '0) <= QUEUE_DEPTH)
+      if (!rst) assert (32'(count) + 32'(port[b].valid) - 32'(count != '0) <= QUEUE_DEPTH)
         else $error("crossbar: queue %0d overflow", b);
 `endif
   end
@@ -277,10 +275,8 @@ module crossbar
   // idle
   always_ff @(posedge clk) begin
     logic busy;
-    busy = (crossbar_ready && input_valid) || skid_valid || stage1_valid || queue_empty != '1 || bank_idle != '1;
-    for (int b = 0; b < BANKS; b++)
-      for (int p = 0; p < PORTS; p++)
-        busy |= port[b][p].valid || entry_valid[b][p];
+    busy = take || skid_valid || lane_valid || pending != '0 || queue_empty != '1 || bank_idle != '1;
+    for (int b = 0; b < BANKS; b++) busy |= port[b].valid;
     crossbar_idle <= !rst && !busy;
   end
 

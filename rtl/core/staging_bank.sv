@@ -8,7 +8,8 @@ module staging_bank
   output logic             idle,
 
   input  bank_read_t       read,
-  output bank_data_t       read_data,
+  output logic [71:0]      read_word [2],
+  output logic             read_valid,
 
   input  logic             sweep_start,
   input  logic             sweep_half,
@@ -17,23 +18,10 @@ module staging_bank
   output logic             rmw_error,
   output logic             rmw_error_uncorrectable,
   output logic             rmw_error_half,
-  output logic [8:0]       rmw_error_word,
-  output logic             read_error,
-  output logic             read_error_uncorrectable,
-  output logic             read_error_half,
-  output logic [8:0]       read_error_word
+  output logic [8:0]       rmw_error_word
 );
 
-  localparam int FORWARD_DEPTH = 5;
   localparam logic [7:0] POISON = 8'h03;
-
-  typedef struct packed {
-    logic        valid;
-    logic        half;
-    logic [8:0]  word;
-    logic        poison;
-    logic [63:0] data;
-  } merged_t;
 
   // memory
   logic [71:0] half0 [BANK_WORDS];
@@ -56,122 +44,132 @@ module staging_bank
     if (read_enable[1]) read_word1 <= half1[read_address[1]];
   end
 
-  // write pipeline
-  bank_write_t stage0, stage1, stage2, stage3;
-  logic        partial0, partial1, partial2, partial3;
-  logic [71:0] raw2;
-  logic [63:0] word3;
-  logic [7:0]  syndrome3;
-  merged_t     recent [FORWARD_DEPTH];
-  merged_t     merged;
-  logic [71:0] encoded5;
-  logic        write5, half5;
-  logic [8:0]  address5;
+  // write pipeline: the old word is read as the write enters stage 0 and the
+  // merged word is written at the end of stage 2
+  typedef struct packed {
+    logic       valid;
+    logic       half;
+    logic [8:0] word;
+    logic       partial;
+    logic       forwarded;
+  } tag_t;
 
-  // egress read pipeline
-  bank_read_t  read0, read1, read2, read3;
-  logic [71:0] read_raw2;
-  logic [63:0] read_word3;
-  logic [7:0]  read_syndrome3;
+  tag_t        tag0, tag1, tag2;
+  logic [63:0] data0;
+  logic [7:0]  mask0;
+  logic [63:0] near1, near2, near3;
+  logic [7:0]  near_mask1, near_mask2;
+  logic        collided, near_poison;
+  logic [63:0] bytes1;
+  logic [7:0]  covered1;
+  logic        poison1, poison2;
+  logic [71:0] old1;
 
-  // sweep
-  logic [8:0]  sweep_address;
-  logic [1:0]  sweep_halves;
+  logic        partial;
+  logic        match0, match1, match2;
+  logic [63:0] bytes0;
+  logic [7:0]  covered0;
+  logic [63:0] merged;
+
+  assign partial = write.valid && write.mask != 8'hFF;
+
+  // a partial write that meets an older write of its word still in the pipeline
+  // takes that write's bytes, because the RAM does not hold them yet
+  always_comb begin
+    match0 = partial && tag0.valid && tag0.half == write.half && tag0.word == write.word;
+    match1 = partial && tag1.valid && tag1.half == write.half && tag1.word == write.word;
+    match2 = partial && tag2.valid && tag2.half == write.half && tag2.word == write.word;
+    bytes0 = data0 | near1 | near2 | near3;
+    covered0 = mask0 | near_mask1 | near_mask2 | {8{collided}};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage0 <= '0;
-      stage1 <= '0;
-      stage2 <= '0;
-      stage3 <= '0;
-      read0 <= '0;
-      read1 <= '0;
-      read2 <= '0;
-      read3 <= '0;
-      write5 <= 1'b0;
-      for (int i = 0; i < FORWARD_DEPTH; i++) recent[i].valid <= 1'b0;
+      tag0 <= '0;
+      tag1 <= '0;
+      tag2 <= '0;
     end else begin
-      stage0 <= write;
-      stage1 <= stage0;
-      stage2 <= stage1;
-      stage3 <= stage2;
-      read0 <= read;
-      read1 <= read0;
-      read2 <= read1;
-      read3 <= read2;
-      recent[0] <= merged;
-      for (int i = 1; i < FORWARD_DEPTH; i++) recent[i] <= recent[i-1];
-      write5 <= recent[0].valid;
+      tag0 <= '{write.valid, write.half, write.word, partial, match0 || match1 || match2};
+      tag1 <= tag0;
+      tag2 <= tag1;
     end
 
-    partial1 <= partial0;
-    partial2 <= partial1;
-    partial3 <= partial2;
-    raw2 <= stage1.half ? read_word1 : read_word0;
-    word3 <= raw2[63:0];
-    syndrome3 <= secded_pkg::syndrome_of(raw2);
-    encoded5 <= secded_pkg::encode(recent[0].data) ^ {recent[0].poison ? POISON : 8'h00, 64'h0};
-    half5 <= recent[0].half;
-    address5 <= recent[0].word;
+    mask0 <= write.valid ? write.mask : 8'h00;
+    for (int l = 0; l < 8; l++) data0[8*l +: 8] <= write.mask[l] ? write.data[8*l +: 8] : 8'h00;
 
-    read_raw2 <= read1.half ? read_word1 : read_word0;
-    read_word3 <= read_raw2[63:0];
-    read_syndrome3 <= secded_pkg::syndrome_of(read_raw2);
+    near1 <= match0 ? bytes0 : 64'h0;
+    near_mask1 <= match0 ? covered0 : 8'h00;
+    near2 <= match1 ? bytes1 : 64'h0;
+    near_mask2 <= match1 ? covered1 : 8'h00;
+
+    // the write two ahead lands on the edge that reads the old word, so its
+    // whole result is taken, less the bytes of the writes between
+    collided <= match2;
+    near_poison <= match2 && poison2;
+    for (int l = 0; l < 8; l++)
+      near3[8*l +: 8] <= match2 && !(write.mask[l] || match0 && covered0[l] || match1 && covered1[l])
+                         ? merged[8*l +: 8] : 8'h00;
   end
 
-  assign partial0 = stage0.valid && stage0.mask != 8'hFF;
+  // stage 1: old word, nothing to read when the new bytes cover it
+  always_ff @(posedge clk) begin
+    bytes1 <= bytes0;
+    covered1 <= covered0;
+    poison1 <= near_poison;
+    old1 <= tag0.partial && !collided ? (tag0.half ? read_word1 : read_word0) : 72'h0;
+  end
 
-  // correct, forward and merge
-  logic        forwarded;
-  logic [63:0] old_data;
-  logic        old_poison;
-  logic        old_uncorrectable;
-
-  assign old_uncorrectable = secded_pkg::uncorrectable(syndrome3);
+  // stage 1: old word corrected, new bytes placed over it
+  logic [7:0]  syndrome1;
+  logic [63:0] flip1;
+  logic [63:0] placed1;
+  logic [63:0] written2 [2];
+  logic        uncorrectable2, error2;
 
   always_comb begin
-    forwarded = 1'b0;
-    old_data = secded_pkg::corrected_data(word3, syndrome3);
-    old_poison = old_uncorrectable;
-    for (int i = FORWARD_DEPTH - 1; i >= 0; i--)
-      if (recent[i].valid && recent[i].half == stage3.half && recent[i].word == stage3.word) begin
-        forwarded = 1'b1;
-        old_data = recent[i].data;
-        old_poison = recent[i].poison;
-      end
-
-    merged.valid = stage3.valid;
-    merged.half = stage3.half;
-    merged.word = stage3.word;
-    merged.poison = partial3 && old_poison;
-    for (int b = 0; b < 8; b++)
-      merged.data[8*b +: 8] = stage3.mask[b] ? stage3.data[8*b +: 8] : old_data[8*b +: 8];
+    syndrome1 = secded_pkg::syndrome_of(old1);
+    flip1 = secded_pkg::corrected_data(64'h0, syndrome1);
+    for (int l = 0; l < 8; l++)
+      placed1[8*l +: 8] = covered1[l] ? bytes1[8*l +: 8] : old1[8*l +: 8] ^ flip1[8*l +: 8];
   end
 
+  // each half gets its own copy of the merged data, zero when the half is not
+  // written by this pipeline, so a clear or sweep on the other half needs no gate
   always_ff @(posedge clk) begin
-    rmw_error <= !rst && stage3.valid && partial3 && !forwarded && syndrome3 != 8'h00;
-    rmw_error_uncorrectable <= old_uncorrectable;
-    rmw_error_half <= stage3.half;
-    rmw_error_word <= stage3.word;
+    merged <= placed1;
+    for (int h = 0; h < 2; h++) written2[h] <= tag1.valid && tag1.half == h[0] ? placed1 : 64'h0;
+    uncorrectable2 <= secded_pkg::uncorrectable(syndrome1);
+    error2 <= syndrome1 != 8'h00;
+    poison2 <= poison1 || tag1.partial && secded_pkg::uncorrectable(syndrome1) && covered1 != 8'hFF;
   end
 
-  // egress data and clear
-  logic read_uncorrectable;
+  // stage 2: check bits
+  logic [7:0] check2;
 
-  assign read_uncorrectable = secded_pkg::uncorrectable(read_syndrome3);
+  always_comb check2 = secded_pkg::check_bits(merged) ^ (poison2 ? POISON : 8'h00);
 
   always_ff @(posedge clk) begin
-    read_data.valid <= !rst && read3.valid;
-    read_data.data <= secded_pkg::corrected_data(read_word3, read_syndrome3);
-    read_data.corrected <= read_syndrome3 != 8'h00 && !read_uncorrectable;
-    read_data.uncorrectable <= read_uncorrectable;
-    read_error <= !rst && read3.valid && read_syndrome3 != 8'h00;
-    read_error_uncorrectable <= read_uncorrectable;
-    read_error_half <= read3.half;
-    read_error_word <= read3.word;
+    rmw_error <= !rst && tag2.valid && tag2.partial && !tag2.forwarded && error2;
+    rmw_error_uncorrectable <= uncorrectable2;
+    rmw_error_half <= tag2.half;
+    rmw_error_word <= tag2.word;
+  end
+
+  // egress read, raw code word and clear one cycle later
+  bank_read_t read1;
+
+  always_ff @(posedge clk) begin
+    if (rst) read1 <= '0;
+    else read1 <= read;
+    read_valid <= !rst && read1.valid;
+    read_word[0] <= read1.valid && !read1.half ? read_word0 : 72'h0;
+    read_word[1] <= read1.valid && read1.half ? read_word1 : 72'h0;
   end
 
   // sweep both halves after reset
+  logic [8:0] sweep_address;
+  logic [1:0] sweep_halves;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_halves <= 2'b11;
@@ -191,22 +189,22 @@ module staging_bank
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       read_enable[h] = 1'b0;
-      read_address[h] = read0.word;
-      if (partial0 && stage0.half == h[0]) begin
+      read_address[h] = read.word;
+      if (partial && write.half == h[0]) begin
         read_enable[h] = 1'b1;
-        read_address[h] = stage0.word;
-      end else if (read0.valid && read0.half == h[0]) begin
+        read_address[h] = write.word;
+      end else if (read.valid && read.half == h[0]) begin
         read_enable[h] = 1'b1;
       end
 
       // cleared and swept words are zero, which is a valid code word
       write_enable[h] = 1'b0;
       write_address[h] = read1.word;
-      write_word[h] = '0;
-      if (write5 && half5 == h[0]) begin
+      write_word[h] = {8'h00, written2[h]};
+      if (tag2.valid && tag2.half == h[0]) begin
         write_enable[h] = 1'b1;
-        write_address[h] = address5;
-        write_word[h] = encoded5;
+        write_address[h] = tag2.word;
+        write_word[h][71:64] = check2;
       end else if (read1.valid && read1.half == h[0]) begin
         write_enable[h] = 1'b1;
       end else if (sweep_halves[h]) begin
@@ -216,8 +214,7 @@ module staging_bank
     end
   end
 
-  assign idle = !(stage0.valid || stage1.valid || stage2.valid || stage3.valid ||
-                  recent[0].valid || write5);
+  assign idle = !(tag0.valid || tag1.valid || tag2.valid);
 
 `ifdef C2R_FAULT_INJECT
   task automatic flip_bit(input logic half, input logic [8:0] word, input int position);
@@ -227,12 +224,28 @@ module staging_bank
 `endif
 
 `ifndef SYNTHESIS
-  // a half serves either the write pipeline or the egress and sweep, never both
+  // bytes written by the writes forwarded to stage 0, old bytes of a collision left out
+  logic [7:0] owned0, owned1, owned2;
+  logic [7:0] near_owned1, near_owned2, near_owned3;
+
+  assign owned0 = mask0 | near_owned1 | near_owned2 | near_owned3;
+
+  always_ff @(posedge clk) begin
+    near_owned1 <= match0 ? owned0 : 8'h00;
+    near_owned2 <= match1 ? owned1 : 8'h00;
+    near_owned3 <= match2 ? owned2 : 8'h00;
+    owned1 <= owned0;
+    owned2 <= owned1;
+  end
+
+  // the OR of forwarded bytes is exact only because no byte of a word is written twice
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(partial0 && read0.valid && stage0.half == read0.half))
+      assert (!(tag0.valid && (mask0 & (near_owned1 | near_owned2 | near_owned3)) != 8'h00))
+        else $error("staging_bank: forwarded bytes overlap a write to word %0d", tag0.word);
+      assert (!(partial && read.valid && write.half == read.half))
         else $error("staging_bank: write and egress read on one half");
-      assert (!(write5 && read1.valid && half5 == read1.half))
+      assert (!(tag2.valid && read1.valid && tag2.half == read1.half))
         else $error("staging_bank: write and clear on one half");
       assert (!(write.valid && sweep_halves[write.half]))
         else $error("staging_bank: write to a half being swept");

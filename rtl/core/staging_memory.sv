@@ -26,8 +26,12 @@ module staging_memory
   output logic [8:0]       read_error_word [BANKS]
 );
 
+  localparam int PAIRS = BANKS / 2;
+
   bank_write_t      bank_write [BANKS];
   logic [BANKS-1:0] bank_idle;
+  logic [71:0]      read_word [BANKS][2];
+  logic [BANKS-1:0] read_valid;
 
   crossbar crossbar (
     .clk,
@@ -44,22 +48,125 @@ module staging_memory
     staging_bank staging_bank (
       .clk,
       .rst,
-      .write                    (bank_write[b]),
-      .idle                     (bank_idle[b]),
-      .read                     (bank_read[b]),
-      .read_data                (bank_data[b]),
+      .write                   (bank_write[b]),
+      .idle                    (bank_idle[b]),
+      .read                    (bank_read[b]),
+      .read_word               (read_word[b]),
+      .read_valid              (read_valid[b]),
       .sweep_start,
       .sweep_half,
-      .sweep_busy               (sweep_busy[b]),
-      .rmw_error                (rmw_error[b]),
-      .rmw_error_uncorrectable  (rmw_error_uncorrectable[b]),
-      .rmw_error_half           (rmw_error_half[b]),
-      .rmw_error_word           (rmw_error_word[b]),
-      .read_error               (read_error[b]),
-      .read_error_uncorrectable (read_error_uncorrectable[b]),
-      .read_error_half          (read_error_half[b]),
-      .read_error_word          (read_error_word[b])
+      .sweep_busy              (sweep_busy[b]),
+      .rmw_error               (rmw_error[b]),
+      .rmw_error_uncorrectable (rmw_error_uncorrectable[b]),
+      .rmw_error_half          (rmw_error_half[b]),
+      .rmw_error_word          (rmw_error_word[b])
     );
   end
+
+  // half and word of each read, kept until its code word returns
+  bank_read_t read_delay [2][BANKS];
+
+  always_ff @(posedge clk) begin
+    read_delay[0] <= bank_read;
+    read_delay[1] <= read_delay[0];
+  end
+
+  // the egress reads one bank pair a cycle, so each parity gets one shared decoder;
+  // a bank returns zero when it was not read
+  logic [71:0] pair_word [2];
+  logic        pair_valid [2];
+  logic [2:0]  pair_index [2];
+  logic        pair_half [2];
+  logic [8:0]  pair_address [2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic [71:0] word;
+      logic [2:0]  index;
+      logic        half;
+      logic [8:0]  address;
+      logic        valid;
+      word = '0;
+      valid = 1'b0;
+      index = '0;
+      half = 1'b0;
+      address = '0;
+      for (int k = 0; k < PAIRS; k++) begin
+        word |= read_word[2*k + p][0] | read_word[2*k + p][1];
+        if (read_valid[2*k + p]) begin
+          valid = 1'b1;
+          index |= 3'(k);
+          half |= read_delay[1][2*k + p].half;
+          address |= read_delay[1][2*k + p].word;
+        end
+      end
+      pair_word[p] <= word;
+      pair_valid[p] <= !rst && valid;
+      pair_index[p] <= index;
+      pair_half[p] <= half;
+      pair_address[p] <= address;
+    end
+  end
+
+  // decode in two steps
+  logic [63:0] check_data [2];
+  logic [7:0]  syndrome [2];
+  logic        check_valid [2];
+  logic [2:0]  check_index [2];
+  logic        check_half [2];
+  logic [8:0]  check_address [2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      check_data[p] <= pair_word[p][63:0];
+      syndrome[p] <= secded_pkg::syndrome_of(pair_word[p]);
+      check_valid[p] <= !rst && pair_valid[p];
+      check_index[p] <= pair_index[p];
+      check_half[p] <= pair_half[p];
+      check_address[p] <= pair_address[p];
+    end
+  end
+
+  bank_data_t decoded [2];
+  logic       decoded_error [2];
+  logic [2:0] decoded_index [2];
+  logic       decoded_half [2];
+  logic [8:0] decoded_address [2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic uncorrectable;
+      uncorrectable = secded_pkg::uncorrectable(syndrome[p]);
+      decoded[p].valid <= !rst && check_valid[p];
+      decoded[p].data <= secded_pkg::corrected_data(check_data[p], syndrome[p]);
+      decoded[p].corrected <= syndrome[p] != 8'h00 && !uncorrectable;
+      decoded[p].uncorrectable <= uncorrectable;
+      decoded_error[p] <= syndrome[p] != 8'h00;
+      decoded_index[p] <= check_index[p];
+      decoded_half[p] <= check_half[p];
+      decoded_address[p] <= check_address[p];
+    end
+  end
+
+  // every bank of a parity sees its decoder, only the bank that was read sees valid
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic mine;
+      mine = decoded_index[b % 2] == 3'(b / 2);
+      bank_data[b] = decoded[b % 2];
+      bank_data[b].valid = decoded[b % 2].valid && mine;
+      read_error[b] = decoded[b % 2].valid && mine && decoded_error[b % 2];
+      read_error_uncorrectable[b] = decoded[b % 2].uncorrectable;
+      read_error_half[b] = decoded_half[b % 2];
+      read_error_word[b] = decoded_address[b % 2];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      if (!rst) assert ($countones(read_valid & {PAIRS{p == 0 ? 2'b01 : 2'b10}}) <= 1)
+        else $error("staging_memory: two banks of one parity read in one cycle");
+`endif
 
 endmodule
