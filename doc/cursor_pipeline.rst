@@ -1,0 +1,368 @@
+Cursor engine pipeline
+======================
+
+The cursor engine gives every row its relative offset, which is the position of
+the row inside its partition's block. Row r of a batch receives
+
+``offset[r] = sum of size[q] over every row q < r with partition[q] = partition[r]``
+
+and this sequential definition is what the pipeline must match for every order
+of partitions, including a batch whose rows all go to one partition. The engine
+takes a group of four rows in every cycle (row 4g+i on lane i) at 93.75 MHz.
+After the last group it turns the 256 partition totals into block bases, writes
+the block table entries and fills the base tables that the scatter lanes read.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high
+   * - ``batch_start``
+     - in
+     - 1
+     - pulse, a new batch follows; the engine clears its cursors before it
+       raises ``row_ready``
+   * - ``row_valid``
+     - in
+     - 4
+     - rows present on lanes, contiguous from lane 0
+   * - ``row_partition``
+     - in
+     - 4 x 8
+     - partition of each row
+   * - ``row_size``
+     - in
+     - 4 x 17
+     - size of each row in bytes, saturated at ``17'h1FFFF``
+   * - ``row_ready``
+     - out
+     - 1
+     - the group on the lanes is taken when ``row_valid[0]`` is also high
+   * - ``rows_done``
+     - in
+     - 1
+     - pulse in the cycle of the last group or in any later cycle
+   * - ``offset_valid``
+     - out
+     - 4
+     - a relative offset is on the lane, six cycles after its group was taken
+   * - ``offset``
+     - out
+     - 4 x 17
+     - relative offset of the row
+   * - ``block_valid``
+     - out
+     - 4
+     - a block table entry is on the lane
+   * - ``block_partition``
+     - out
+     - 4 x 8
+     - partition of the entry, 4k+i on lane i
+   * - ``block_entry``
+     - out
+     - 4 x ``block_entry_t``
+     - start word, byte count and row count of the partition's block
+   * - ``bases_valid``
+     - out
+     - 1
+     - every base of the batch is in the base tables
+   * - ``oversize``
+     - out
+     - 1
+     - the blocks need more than 65,536 bytes, valid while ``bases_valid``
+   * - ``base_partition``
+     - in
+     - 4 x 8
+     - base table read address, one port per scatter lane
+   * - ``base``
+     - out
+     - 4 x 16
+     - byte address of the partition's block, one cycle after the address
+
+Offsets leave in row order with no handshake, because the engine never waits
+on its consumer. The block table is written with four entries a cycle, so all
+256 entries are written in the 64 cycles of the prefix sum. A single entry a
+cycle would take 256 cycles (2.7 us), which alone is longer than the latency
+limit of 2 us for a batch with few rows and many partitions.
+
+Widths
+------
+
+A partition can hold exactly 65,536 bytes, so cursors and totals are 17 bits
+wide with a sticky overflow bit, and the sum of a group's sizes is saturated to
+17 bits with its own overflow flag. Every cursor also carries the partition's
+row count (12 bits, at most 2,048), so one store word is 30 bits: rows in bits
+29:18, the overflow in bit 17 and bytes in bits 16:0. The row count is updated
+by the same select as the bytes and adds only a 3-bit increment.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Size
+     - Written
+     - Read
+   * - cursor store
+     - 16 copies of 256 x 30 bits in LUT RAM (2,048 DPR16X4)
+     - copy (j, i) by writer lane j in stage 6
+     - copy (j, i) by lane i in the cycle its group sits in stage 3
+   * - live-value table
+     - 256 x (valid, lane) in flip-flops
+     - by each writer lane in stage 6, valid cleared at restart
+     - by lane i with the store
+   * - base tables
+     - 4 copies x 4 banks of 64 x 13 bits in LUT RAM
+     - bank i of every copy from stage 10
+     - copy r by scatter lane r, bank chosen by ``base_partition[1:0]``
+
+Each of the four writer lanes has its own bank of the store, and each bank is
+copied once for each of the four read lanes, so every copy has one write and
+one read port. The live-value table records which bank holds the newest value
+of a partition, and its valid bit tells whether the partition has been written
+in this batch. An entry whose valid bit is clear reads as zero, so clearing
+the 256 cursors costs one cycle and no pass over the store.
+
+Pipeline
+--------
+
+A group moves one stage a cycle and never waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Holds
+     - Work in the cycle the group sits here
+   * - 1 input
+     - valid rows, partitions, sizes
+     - compare every lane pair
+   * - 2 pair
+     - ``same[i][j]`` for j < i, sizes masked by it
+     - sum the masked sizes
+   * - 3 sums
+     - ``local[i]`` (earlier rows of the same partition in the group),
+       ``incl[i]`` (the same with row i), row increment, writer flag
+     - read store copies and live-value table, compare with the writer lanes
+       of stages 4, 5 and 6
+   * - 4 read
+     - four store words per lane, live lane and valid, ``match1`` to
+       ``match3``
+     - select the newest word or a forwarded one
+   * - 5 merge
+     - merged word, ``match1``
+     - the loop: select and add
+   * - 6 update
+     - new cursor per lane, offset per lane
+     - offsets out, writer lanes write their bank and the live-value table
+   * - 7 retired
+     - the words of stage 6, one cycle later
+     - forwarding source only
+
+The writer of a partition in a group is the last lane that carries it, and its
+new cursor is ``start + incl``, where ``start`` is the cursor before the group.
+Every lane's offset is ``start + local``.
+
+Bypasses
+--------
+
+A read in stage 3 sees every write made up to the cycle before. The three
+groups ahead of it have not written yet: the one in stage 6 writes in that very
+cycle, the ones in stages 5 and 4 later. The read cycle therefore compares the
+lane's partition with the writer lanes of these three stages and registers the
+result as one-hot ``match3``, ``match2`` and ``match1``. Writer lanes of one
+group carry different partitions, so at most one bit of each is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Priority
+     - Source
+   * - 4 to 5
+     - 1
+     - stage 6 word of the writer lane in ``match2`` (two groups ahead)
+   * - 4 to 5
+     - 2
+     - stage 7 word of the writer lane in ``match3`` (three groups ahead)
+   * - 4 to 5
+     - 3
+     - store copy named by the live-value table, zero when not valid
+   * - 5 to 6
+     - overrides all
+     - stage 6 word of the writer lane in ``match1`` (the group just ahead)
+
+The loop from the stage 6 register through the ``match1`` select and the add
+back into stage 6 is the only feedback path. The matches and the merge are
+decided a cycle or two earlier, so the loop holds an AND-OR select of five
+words and one 17-bit add.
+
+A store read in the same cycle as a write to the same entry returns data that
+is never used, because that write is in stage 6 and ``match3`` takes its value
+from stage 7. The store can therefore use memories that give undefined data on
+such a collision.
+
+Batch boundary
+--------------
+
+``row_ready`` is high only while the engine is taking a batch's rows. After
+``rows_done`` the engine injects 64 readout groups into stage 1, with
+partitions 4k to 4k+3 on lanes 0 to 3, size zero and no writer lane. They pass
+the same reads and bypasses as rows, so each comes out of stage 6 with the
+partition's final total and row count, whatever the last rows still had in
+flight.
+
+A ``batch_start`` pulse is held until the engine is idle and stages 1 to 6
+are empty. The engine then clears every valid bit of the live-value table in
+one cycle and raises ``row_ready`` in the next. Waiting for the pipeline to
+drain keeps a late write of the previous batch from setting a valid bit after
+the clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - ``rows_done`` (or last group) taken
+     - t
+   * - readout groups enter stage 1
+     - t+2 to t+65
+   * - block table entries written
+     - t+10 to t+73
+   * - ``bases_valid`` high
+     - t+74
+   * - earliest clear for the next batch, ``row_ready`` high
+     - t+72, t+73
+
+Prefix sum
+----------
+
+Stages 8 to 10 follow stage 6 for readout groups only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 8 round
+     - each total rounded up to 8-byte words, ``words = bytes[16:3] + |bytes[2:0]``
+   * - 9 sum
+     - exclusive prefix of the four lanes' words and their sum
+   * - 10 base
+     - ``start_word = run + prefix``, then ``run = run + sum``, the second loop
+       of the engine
+
+In the cycle a group sits in stage 10 its four entries are on the block lanes
+and its four start words are written into bank i of every base table copy.
+``run`` is 14 bits with a sticky flag for a carry out of bit 13. ``oversize``
+is set when any total has its overflow bit, when the flag is set, or when the
+final ``run`` exceeds 8,192 words. It is registered with ``bases_valid``, which
+rises after the last write of partition 255 and falls in the cycle before the
+next batch writes its first base. A scatter lane must have read its last base
+of a batch by then.
+
+Formal model
+------------
+
+``formal/cursor.m`` is a Murphi model of stages 1 to 10 cycle by cycle, with
+the store banks, the live-value table, the base table, the readout and the
+restart rule. Every cycle the environment may offer a full group, a last
+partial group, a bubble, ``rows_done`` and ``batch_start`` within the
+protocol above, and batches follow each other without end. The model checks
+every offset against the sequential definition, every readout total and row
+count, every base, that a pending ``batch_start`` is applied within 8 cycles
+and that the base table holds the batch's bases while ``bases_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Model
+     - Engine
+   * - lanes
+     - 4
+     - 4
+   * - partitions
+     - 2
+     - 256
+   * - row groups per batch
+     - 1 to 2
+     - 1 to 512
+   * - row sizes
+     - 1, 2, 4 and 8 bytes on lanes 0 to 3
+     - 1 to ``17'h1FFFF``
+   * - readout groups
+     - 1
+     - 64
+
+Four lanes and two partitions are the smallest size at which rows collide
+inside a group and across groups. The readout group reads every partition, so
+two row groups and the readout, with bubbles between them, reach every pair of
+sources in the bypass table, for example ``match1`` over ``match2`` (two
+adjacent groups, then the readout) or ``match3`` over the store (a group, idle
+cycles, a group, two bubbles, the readout). Lane i carries 2^i
+bytes, so every subset of a group's rows has its own sum and a row that is
+counted twice, left out or taken from another lane or group always changes an
+offset. The model selects the store copy at the read instead of a cycle later,
+which gives the same value. It holds poison in every copy that is not the
+newest, in an entry that a read meets in the cycle it is written, and in every
+entry after a clear, so any use of such data fails a check. Overflow, the
+17-bit widths and runs of more than two row groups are not modelled.
+
+The model is compiled with ``rumur formal/cursor.m --output cursor.c`` and
+``cc -O2 -mcx16 cursor.c -lpthread``. It explores 779,108 states in about 40
+seconds on 15 threads and finds no error.
+
+Cases found by the model
+------------------------
+
+Each case below is a counterexample that the model gives when the named rule
+is taken out. A unit testbench replays it with 256 partitions and checks every
+offset, entry and base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule it forced
+   * - One group with two rows of partition 0 on lanes 0 and 1, then
+       ``rows_done``. The total of partition 0 lacks the row on lane 1.
+     - The writer of a partition is the last lane that carries it in the
+       group.
+   * - A group with a row of partition p, two idle cycles, then a reader of p
+       (a group of rows, or the readout after ``rows_done``). The reader meets
+       the write in its read cycle and misses it.
+     - ``match3`` forwards from stage 7 the write made during the read.
+   * - Groups A and B, adjacent and both carrying partition p, one idle cycle,
+       then a reader of p. The reader sees A in stage 7 and B in stage 6 and
+       must take B.
+     - ``match2`` takes priority over ``match3``.
+   * - ``rows_done``, then ``batch_start`` as soon as the engine is idle. The
+       last readout groups are still in stages 2 to 6, read cleared cursors and
+       give totals of zero for partitions 252 to 255.
+     - The clear waits until stages 1 to 6 are empty.
+   * - ``batch_start`` in the cycle after ``rows_done``. The next batch's first
+       group is taken at t+73, one cycle before the previous batch's
+       ``bases_valid`` rises, while stage 10 still writes partitions 252 to 255.
+       The previous batch's bases and ``oversize`` must not change.
+     - The prefix stages are not part of the drain, and ``run`` restarts on the
+       readout group of partition 0.
+   * - Two batches with ``bases_valid`` high in between. The base table changed
+       while ``bases_valid`` was high.
+     - ``bases_valid`` falls one cycle before the first base write of the next
+       batch.

@@ -1,0 +1,503 @@
+-- cursor engine pipeline, one rule per core_clk cycle
+
+const
+  LANES: 4;
+  PARTS: 2;
+  MAX_SIZE: 8;
+  MAX_GROUPS: 2;
+  MAX_VALUE: 30;
+  POISON: 31;
+  MAX_ROWS: 8;
+  POISON_ROWS: 9;
+  MAX_BASE: 511;
+  MAX_WAIT: 8;
+
+type
+  lane_t: 0..LANES-1;
+  slot_t: 0..LANES;
+  part_t: 0..PARTS-1;
+  size_t: 0..MAX_SIZE;
+  value_t: 0..POISON;
+  rows_t: 0..POISON_ROWS;
+  base_t: 0..MAX_BASE;
+  count_t: 0..MAX_GROUPS;
+  phase_t: enum { IDLE, ROWS, READOUT };
+
+  row_t: record
+    valid: boolean;
+    part: part_t;
+    size: size_t;
+  end;
+
+  stage_t: record
+    valid: boolean;
+    readout: boolean;
+    row: array [lane_t] of row_t;
+    same: array [lane_t] of array [lane_t] of boolean;
+    local: array [lane_t] of value_t;
+    incl: array [lane_t] of value_t;
+    rows_incl: array [lane_t] of rows_t;
+    writer: array [lane_t] of boolean;
+    bank_value: array [lane_t] of value_t;
+    bank_rows: array [lane_t] of rows_t;
+    match1: array [lane_t] of slot_t;
+    match2: array [lane_t] of slot_t;
+    match3: array [lane_t] of slot_t;
+    merged: array [lane_t] of value_t;
+    merged_rows: array [lane_t] of rows_t;
+    value: array [lane_t] of value_t;
+    rows: array [lane_t] of rows_t;
+    offset: array [lane_t] of value_t;
+  end;
+
+  prefix_t: record
+    valid: boolean;
+    first: boolean;
+    last: boolean;
+    lane_valid: array [lane_t] of boolean;
+    part: array [lane_t] of part_t;
+    rounded: array [lane_t] of base_t;
+    before: array [lane_t] of base_t;
+    group_sum: base_t;
+    base: array [lane_t] of base_t;
+    expect_base: array [lane_t] of base_t;
+  end;
+
+var
+  -- engine
+  phase: phase_t;
+  pending: boolean;
+  readout_next: 0..1;
+  s1: stage_t; s2: stage_t; s3: stage_t; s4: stage_t;
+  s5: stage_t; s6: stage_t; s7: stage_t;
+  p8: prefix_t; p9: prefix_t;
+  run: base_t;
+  bank_value: array [lane_t] of array [part_t] of value_t;
+  bank_rows: array [lane_t] of array [part_t] of rows_t;
+  lvt_valid: array [part_t] of boolean;
+  lvt_lane: array [part_t] of lane_t;
+  base_table: array [part_t] of base_t;
+  bases_valid: boolean;
+
+  -- environment and reference
+  open: boolean;
+  closed: boolean;
+  taken: count_t;
+  ref_total: array [part_t] of value_t;
+  ref_rows: array [part_t] of rows_t;
+  ref_base: array [part_t] of base_t;
+  wait: 0..MAX_WAIT + 1;
+
+function round8(v: value_t): base_t;
+begin
+  return ((v + 7) / 8) * 8;
+end;
+
+procedure empty_stage(var s: stage_t);
+begin
+  undefine s;
+  s.valid := false;
+end;
+
+procedure empty_prefix(var p: prefix_t);
+begin
+  undefine p;
+  p.valid := false;
+end;
+
+function pipeline_empty(): boolean;
+begin
+  return !s1.valid & !s2.valid & !s3.valid & !s4.valid & !s5.valid & !s6.valid;
+end;
+
+-- stage 1 to 2: pairwise partition equality
+function pair_stage(s: stage_t): stage_t;
+var n: stage_t;
+begin
+  if !s.valid then empty_stage(n); return n; endif;
+  undefine n;
+  n.valid := true;
+  n.readout := s.readout;
+  n.row := s.row;
+  for i: lane_t do
+    for j: lane_t do
+      n.same[i][j] := j < i & s.row[i].valid & s.row[j].valid & s.row[i].part = s.row[j].part;
+    endfor;
+  endfor;
+  return n;
+end;
+
+-- stage 2 to 3: in-group sums and writer lanes
+function sum_stage(s: stage_t): stage_t;
+var n: stage_t; later: boolean;
+begin
+  if !s.valid then empty_stage(n); return n; endif;
+  undefine n;
+  n.valid := true;
+  n.readout := s.readout;
+  n.row := s.row;
+  for i: lane_t do
+    if s.row[i].valid then
+      n.local[i] := 0;
+      n.rows_incl[i] := 1;
+      for j: lane_t do
+        if s.same[i][j] then
+          n.local[i] := n.local[i] + s.row[j].size;
+          n.rows_incl[i] := n.rows_incl[i] + 1;
+        endif;
+      endfor;
+      n.incl[i] := n.local[i] + s.row[i].size;
+      if s.readout then
+        n.rows_incl[i] := 0;
+      endif;
+      later := false;
+      for j: lane_t do
+        if s.same[j][i] then later := true; endif;
+      endfor;
+      n.writer[i] := !s.readout & !later;
+    else
+      n.writer[i] := false;
+    endif;
+  endfor;
+  return n;
+end;
+
+function match_in(s: stage_t; p: part_t): slot_t;
+begin
+  if s.valid then
+    for j: lane_t do
+      if s.writer[j] & s.row[j].part = p then return j; endif;
+    endfor;
+  endif;
+  return LANES;
+end;
+
+-- a read of an entry that stage 6 writes in the same cycle returns poison
+function written(p: part_t; j: lane_t): boolean;
+begin
+  return s6.valid & s6.writer[j] & s6.row[j].part = p;
+end;
+
+-- stage 3 to 4: bank and table reads, matches against the stages ahead
+function read_stage(s: stage_t): stage_t;
+var n: stage_t; p: part_t;
+begin
+  if !s.valid then empty_stage(n); return n; endif;
+  n := s;
+  undefine n.same;
+  for i: lane_t do
+    if s.row[i].valid then
+      p := s.row[i].part;
+      if lvt_valid[p] & written(p, lvt_lane[p]) then
+        n.bank_value[i] := POISON;
+        n.bank_rows[i] := POISON_ROWS;
+      elsif lvt_valid[p] then
+        n.bank_value[i] := bank_value[lvt_lane[p]][p];
+        n.bank_rows[i] := bank_rows[lvt_lane[p]][p];
+      else
+        n.bank_value[i] := 0;
+        n.bank_rows[i] := 0;
+      endif;
+      n.match1[i] := match_in(s4, p);
+      n.match2[i] := match_in(s5, p);
+      n.match3[i] := match_in(s6, p);
+    endif;
+  endfor;
+  return n;
+end;
+
+-- stage 4 to 5: newest copy, or a value from stages 6 and 7
+function merge_stage(s: stage_t): stage_t;
+var n: stage_t;
+begin
+  if !s.valid then empty_stage(n); return n; endif;
+  n := s;
+  undefine n.bank_value;
+  undefine n.bank_rows;
+  undefine n.match2;
+  undefine n.match3;
+  for i: lane_t do
+    if s.row[i].valid then
+      if s.match2[i] != LANES then
+        n.merged[i] := s6.value[s.match2[i]];
+        n.merged_rows[i] := s6.rows[s.match2[i]];
+      elsif s.match3[i] != LANES then
+        n.merged[i] := s7.value[s.match3[i]];
+        n.merged_rows[i] := s7.rows[s.match3[i]];
+      else
+        n.merged[i] := s.bank_value[i];
+        n.merged_rows[i] := s.bank_rows[i];
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- stage 5 to 6: the loop, one select and one add
+function add_stage(s: stage_t): stage_t;
+var n: stage_t; base: value_t; base_rows: rows_t;
+begin
+  if !s.valid then empty_stage(n); return n; endif;
+  n := s;
+  undefine n.match1;
+  undefine n.merged;
+  undefine n.merged_rows;
+  for i: lane_t do
+    if s.row[i].valid then
+      if s.match1[i] != LANES then
+        base := s6.value[s.match1[i]];
+        base_rows := s6.rows[s.match1[i]];
+      else
+        base := s.merged[i];
+        base_rows := s.merged_rows[i];
+      endif;
+      n.value[i] := base + s.incl[i];
+      n.rows[i] := base_rows + s.rows_incl[i];
+      n.offset[i] := base + s.local[i];
+    endif;
+  endfor;
+  return n;
+end;
+
+-- stage 6 to 8: round, in-group prefix
+function round_stage(s: stage_t): prefix_t;
+var n: prefix_t; sum: base_t;
+begin
+  if !s.valid | !s.readout then empty_prefix(n); return n; endif;
+  undefine n;
+  n.valid := true;
+  n.first := s.row[0].part = 0;
+  n.last := true;
+  sum := 0;
+  for i: lane_t do
+    n.lane_valid[i] := s.row[i].valid;
+    if s.row[i].valid then
+      n.part[i] := s.row[i].part;
+      n.rounded[i] := round8(s.value[i]);
+      n.before[i] := sum;
+      n.expect_base[i] := ref_base[s.row[i].part];
+      sum := sum + n.rounded[i];
+    endif;
+  endfor;
+  n.group_sum := sum;
+  return n;
+end;
+
+-- stage 8 to 9: running base
+function base_stage(p: prefix_t): prefix_t;
+var n: prefix_t; start: base_t;
+begin
+  if !p.valid then empty_prefix(n); return n; endif;
+  n := p;
+  undefine n.rounded;
+  if p.first then start := 0; else start := run; endif;
+  for i: lane_t do
+    if p.lane_valid[i] then n.base[i] := start + p.before[i]; endif;
+  endfor;
+  undefine n.before;
+  return n;
+end;
+
+procedure cycle(count: 0..LANES; part: array [lane_t] of part_t; size: array [lane_t] of size_t;
+                done: boolean; start: boolean);
+var
+  n1: stage_t; n2: stage_t; n3: stage_t; n4: stage_t; n5: stage_t; n6: stage_t;
+  n8: prefix_t; n9: prefix_t;
+  restart: boolean;
+begin
+  -- outputs of stage 6, against the sequential definition in row order
+  if s6.valid & s6.readout then
+    for i: lane_t do
+      if s6.row[i].valid then
+        assert s6.value[i] = ref_total[s6.row[i].part] "partition total differs from the sum of its rows";
+        assert s6.rows[i] = ref_rows[s6.row[i].part] "partition row count differs";
+        ref_base[s6.row[i].part] := 0;
+        for q: part_t do
+          if q < s6.row[i].part then
+            ref_base[s6.row[i].part] := ref_base[s6.row[i].part] + round8(ref_total[q]);
+          endif;
+        endfor;
+      endif;
+    endfor;
+  elsif s6.valid then
+    for i: lane_t do
+      if s6.row[i].valid then
+        assert s6.offset[i] = ref_total[s6.row[i].part] "relative offset differs from the sequential definition";
+        ref_total[s6.row[i].part] := ref_total[s6.row[i].part] + s6.row[i].size;
+        ref_rows[s6.row[i].part] := ref_rows[s6.row[i].part] + 1;
+      endif;
+    endfor;
+  endif;
+
+  -- outputs of stage 9
+  if p9.valid then
+    for i: lane_t do
+      if p9.lane_valid[i] then
+        assert p9.base[i] = p9.expect_base[i] "block base differs";
+      endif;
+    endfor;
+  endif;
+
+  -- next state of every stage from the present state
+  n2 := pair_stage(s1);
+  n3 := sum_stage(s2);
+  n4 := read_stage(s3);
+  n5 := merge_stage(s4);
+  n6 := add_stage(s5);
+  n8 := round_stage(s6);
+  n9 := base_stage(p8);
+
+  -- stage 1 input
+  undefine n1;
+  n1.valid := false;
+  if phase = ROWS & count > 0 then
+    n1.valid := true;
+    n1.readout := false;
+    for i: lane_t do
+      n1.row[i].valid := i < count;
+      if i < count then
+        n1.row[i].part := part[i];
+        n1.row[i].size := size[i];
+      endif;
+    endfor;
+  elsif phase = READOUT then
+    n1.valid := true;
+    n1.readout := true;
+    for i: lane_t do
+      n1.row[i].valid := i < PARTS;
+      if i < PARTS then
+        n1.row[i].part := i;
+        n1.row[i].size := 0;
+      endif;
+    endfor;
+  endif;
+
+  -- table writes from stage 6
+  if s6.valid then
+    for j: lane_t do
+      if s6.writer[j] then
+        -- the other banks' copies of the entry are stale from now on
+        for k: lane_t do
+          bank_value[k][s6.row[j].part] := POISON;
+          bank_rows[k][s6.row[j].part] := POISON_ROWS;
+        endfor;
+        bank_value[j][s6.row[j].part] := s6.value[j];
+        bank_rows[j][s6.row[j].part] := s6.rows[j];
+        lvt_valid[s6.row[j].part] := true;
+        lvt_lane[s6.row[j].part] := j;
+      endif;
+    endfor;
+  endif;
+
+  -- base table writes from stage 9
+  if p9.valid then
+    assert !bases_valid "base table written while bases_valid";
+    for i: lane_t do
+      if p9.lane_valid[i] then base_table[p9.part[i]] := p9.base[i]; endif;
+    endfor;
+    if p9.last then
+      bases_valid := true;
+      for p: part_t do
+        assert base_table[p] = ref_base[p] "base table differs from the batch's bases";
+      endfor;
+      undefine base_table;
+    endif;
+  endif;
+  if n9.valid & n9.first then bases_valid := false; endif;
+  if p8.valid then
+    if p8.first then run := p8.group_sum; else run := run + p8.group_sum; endif;
+    if p8.last then undefine run; endif;
+  endif;
+
+  -- control
+  restart := phase = IDLE & pending & pipeline_empty();
+  if restart then
+    for p: part_t do
+      lvt_valid[p] := false;
+      undefine lvt_lane[p];
+      for j: lane_t do
+        bank_value[j][p] := POISON;
+        bank_rows[j][p] := POISON_ROWS;
+      endfor;
+      ref_total[p] := 0;
+      ref_rows[p] := 0;
+    endfor;
+    taken := 0;
+    closed := false;
+    pending := false;
+    wait := 0;
+    phase := ROWS;
+  elsif phase = ROWS & done then
+    phase := READOUT;
+  elsif phase = READOUT then
+    phase := IDLE;
+  endif;
+  if phase = IDLE & pending then wait := wait + 1; endif;
+  if start then pending := true; open := true; endif;
+  if done then open := false; endif;
+  if count > 0 then
+    taken := taken + 1;
+    if count < LANES then closed := true; endif;
+  endif;
+
+  empty_stage(s7);
+  if s6.valid then
+    s7.valid := true;
+    s7.value := s6.value;
+    s7.rows := s6.rows;
+  endif;
+  s6 := n6; s5 := n5; s4 := n4; s3 := n3; s2 := n2; s1 := n1;
+  p9 := n9; p8 := n8;
+end;
+
+startstate
+begin
+  phase := IDLE;
+  pending := false;
+  readout_next := 0;
+  empty_stage(s1); empty_stage(s2); empty_stage(s3); empty_stage(s4);
+  empty_stage(s5); empty_stage(s6); empty_stage(s7);
+  empty_prefix(p8); empty_prefix(p9);
+  undefine run;
+  for p: part_t do
+    lvt_valid[p] := false;
+    undefine lvt_lane[p];
+    for j: lane_t do
+      bank_value[j][p] := POISON;
+      bank_rows[j][p] := POISON_ROWS;
+    endfor;
+    ref_total[p] := 0;
+    ref_rows[p] := 0;
+    undefine base_table[p];
+    undefine ref_base[p];
+  endfor;
+  bases_valid := false;
+  open := false;
+  closed := false;
+  taken := 0;
+  wait := 0;
+end;
+
+-- Lane i always carries a row of 2^i bytes. Every subset of a group's rows
+-- then has its own sum, so a row counted twice, left out or taken from the
+-- wrong lane or group always shows in the offset.
+ruleset count: 0..LANES; p0: part_t; p1: part_t; p2: part_t; p3: part_t;
+        done: boolean; start: boolean do
+  rule "cycle"
+    -- rows only while row_ready, row_valid contiguous from lane 0, unused lanes fixed
+    (count = 0 | (phase = ROWS & !closed & taken < MAX_GROUPS)) &
+    (count > 0 | p0 = 0) & (count > 1 | p1 = 0) &
+    (count > 2 | p2 = 0) & (count > 3 | p3 = 0) &
+    (!done | (phase = ROWS & (taken > 0 | count > 0))) &
+    (!start | (!open & !pending & !done))
+  ==>
+  var part: array [lane_t] of part_t; size: array [lane_t] of size_t;
+  begin
+    part[0] := p0; part[1] := p1; part[2] := p2; part[3] := p3;
+    size[0] := 1; size[1] := 2; size[2] := 4; size[3] := 8;
+    cycle(count, part, size, done, start);
+  end;
+endruleset;
+
+invariant "batch_start is applied within a bounded wait"
+  wait <= MAX_WAIT;
