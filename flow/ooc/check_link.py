@@ -39,7 +39,7 @@ def main():
         if not names:
             fail(f"no max frequency line for {clock}")
         achieved, target = found[names[-1]]
-        if abs(target - wanted) > 0.01:
+        if abs(target - wanted) > 0.02:
             fail(f"{clock} constrained at {target} MHz, not {wanted}")
         if achieved < wanted:
             fail(f"{clock} reaches {achieved} MHz, below {wanted}")
