@@ -23,9 +23,10 @@ module staging_bank
 
   localparam logic [7:0] POISON = 8'h03;
 
-  // memory
-  logic [71:0] half0 [BANK_WORDS];
-  logic [71:0] half1 [BANK_WORDS];
+  // no read ever uses a word on the edge that writes it, the write pipeline
+  // forwards that case, so yosys must not add read-first logic around the EBR
+  (* no_rw_check *) logic [71:0] half0 [BANK_WORDS];
+  (* no_rw_check *) logic [71:0] half1 [BANK_WORDS];
 
   logic        read_enable [2];
   logic [8:0]  read_address [2];
