@@ -109,8 +109,8 @@ When all 16 lanes are aligned, the receiver deskews them by the marker word.
 The first lane to show the marker nibble ``4'b0011`` starts a window of three
 more words, in which every other lane must show it too. Each lane is then
 delayed by up to three words, so that all lanes show the marker in the latest
-lane's word. The next marker must come out whole within four words of its
-first nibble. Eight failed attempts, or a failed lane, restart the training
+lane's word. The next marker must come out whole within five words of its
+first nibble, one of them the register after the deskew. Eight failed attempts, or a failed lane, restart the training
 of all lanes. The receiver is aligned once the deskewed marker is seen, and
 trained once it has accepted a good frame of any kind.
 
@@ -122,10 +122,15 @@ ahead of the frame state machine, which sees each word together with a
 registered flag that says it is a valid header: magic ``4'hA``, a good CRC-8
 and a length allowed for the type. The comparisons of the sent count, epoch
 and sequences are made in the same stage, and so is the data term of the
-CRC-32, which is linear in its inputs. While hunting,
-any other word is skipped. After a header the receiver counts its payload
+CRC-32, which is linear in its inputs. After a header the receiver counts its payload
 words, runs the CRC-32 over header and payload, and compares the CRC word
-with the running value and its complement.
+with the running value and its complement. While hunting, any other word is
+skipped. A word with the magic that directly follows a check word but is not
+a valid header is an illegal header. It counts as a bad frame, like a failing
+check word, and raises ``header_error``. A notice frame is read to its end,
+discarded and also raises ``header_error``. Status that follows the check
+word (``trained``, the far end's fields and the bad-frame count) is updated a
+cycle after it.
 
 The payload of a data frame is written into the ingress FIFO as it arrives.
 The good CRC word commits it, and a bad one rolls it back, so bad frames never
@@ -177,8 +182,11 @@ for a failed CRC word together with the rollback. All FIFO operations leave
      - lanes deskewed, good frame accepted
    * - ``frame_good``, ``frame_bad``, ``frame_lost``, ``overflow``
      - one pulse per event
+   * - ``header_error``
+     - pulse for an illegal header or a notice frame
    * - ``lane_failed``
-     - three consecutive frames failed their CRC word, held until reset
+     - three consecutive bad frames (failing check word or illegal header),
+       held until reset
    * - ``good_toggle``
      - changes after each good frame, for the 4 us timer in core_clk
 

@@ -40,7 +40,7 @@ module link_ooc
   logic [63:0] data;
   logic [4:0]  tags;
   logic [23:0] marker_data;
-  logic        far_update, far_trained_rx, aligned, trained, good, bad, lost, overflow, lane_failed, good_toggle;
+  logic        far_update, far_trained_rx, aligned, trained, good, bad, lost, overflow, header_error, lane_failed, good_toggle;
   logic [3:0]  far_epoch;
   logic [8:0]  far_grant, far_sent;
   logic [1:0]  far_format;
@@ -51,12 +51,12 @@ module link_ooc
     .fifo_commit (commit), .fifo_rollback (rollback), .fifo_marker (marker),
     .fifo_marker_data (marker_data), .far_update, .far_epoch, .far_grant, .far_sent,
     .far_trained (far_trained_rx), .far_format, .aligned, .trained, .frame_good (good),
-    .frame_bad (bad), .frame_lost (lost), .overflow, .lane_failed, .good_toggle
+    .frame_bad (bad), .frame_lost (lost), .overflow, .header_error, .lane_failed, .good_toggle
   );
 
   always_ff @(posedge rx_sclk)
     rx_status <= ^{far_update, far_epoch, far_grant, far_sent, far_trained_rx, far_format,
-                   aligned, trained, good, bad, lost, overflow, lane_failed, good_toggle};
+                   aligned, trained, good, bad, lost, overflow, header_error, lane_failed, good_toggle};
 
   ingress_fifo ingress (
     .write_clk (rx_sclk), .write_rst (rx_rst), .space, .write, .write_data (data),

@@ -38,6 +38,7 @@ module link_rx
   output logic        frame_bad,
   output logic        frame_lost,
   output logic        overflow,
+  output logic        header_error,
   output logic        lane_failed,
   output logic        good_toggle
 );
@@ -221,7 +222,7 @@ module link_rx
       FRAME_IDLE:   length_ok = lane_word[53:47] == 7'd0;
       FRAME_DATA:   length_ok = !lane_word[47] && lane_word[53:47] != 7'd0 && lane_word[53:47] <= 7'd64;
       FRAME_NOTICE: length_ok = lane_word[53:47] != 7'd0 && lane_word[53:47] <= 7'd8;
-      default:      length_ok = lane_word[53:47] <= 7'd64;
+      default:      length_ok = 1'b0;
     endcase
 
   always_ff @(posedge clk)
@@ -422,6 +423,11 @@ module link_rx
   // register still holds the frame in that cycle.
   logic checked;
   logic checked_good;
+  logic illegal_header;
+
+  // A word with the magic right after a check word that is not a valid
+  // header counts as a bad frame, and a notice frame is only counted.
+  assign illegal_header = frame_state == HUNT && checked && word[63:60] == FRAME_MAGIC && !header_ok;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -441,6 +447,7 @@ module link_rx
       frame_bad    <= 1'b0;
       frame_lost   <= 1'b0;
       overflow     <= 1'b0;
+      header_error <= 1'b0;
     end else begin
       checked      <= frame_state == CHECK;
       checked_good <= crc_good;
@@ -449,8 +456,8 @@ module link_rx
       frame_bad    <= checked && !checked_good;
       frame_lost   <= starting && lost;
       overflow     <= starting && h_kind == FRAME_DATA && refuse;
+      header_error <= illegal_header || starting && h_kind == FRAME_NOTICE;
       if (checked && checked_good) begin
-        bad_run     <= '0;
         trained     <= 1'b1;
         good_toggle <= ~good_toggle;
         far_epoch   <= header[46:43];
@@ -458,9 +465,12 @@ module link_rx
         far_sent    <= header[33:25] + (header[59:58] == FRAME_DATA ? 9'(credit_units(header[53:47])) : 9'd0);
         far_trained <= header[8];
         far_format  <= header[57:56];
-      end else if (checked) begin
+      end
+      if (checked && !checked_good || illegal_header) begin
         if (bad_run != 2'd3) bad_run <= bad_run + 1'b1;
         if (bad_run == 2'd2) lane_failed <= 1'b1;
+      end else if (checked) begin
+        bad_run <= '0;
       end
     end
 
