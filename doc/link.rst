@@ -110,8 +110,8 @@ The first lane to show the marker nibble ``4'b0011`` starts a window of three
 more words, in which every other lane must show it too. Each lane is then
 delayed by up to three words, so that all lanes show the marker in the latest
 lane's word. The next marker must come out whole within five words of its
-first nibble, one of them the register after the deskew. Eight failed attempts, or a failed lane, restart the training
-of all lanes. The receiver is aligned once the deskewed marker is seen, and
+first nibble, one of them the register after the deskew. Eight failed
+attempts, or a failed lane, restart the training of all lanes. The receiver is aligned once the deskewed marker is seen, and
 trained once it has accepted a good frame of any kind.
 
 Receiving frames
@@ -119,11 +119,11 @@ Receiving frames
 
 The deskewed word is registered, and the header check is computed one cycle
 ahead of the frame state machine, which sees each word together with a
-registered flag that says it is a valid header: magic ``4'hA``, a good CRC-8
-and a length allowed for the type. The comparisons of the sent count, epoch
-and sequences are made in the same stage, and so is the data term of the
-CRC-32, which is linear in its inputs. After a header the receiver counts its payload
-words, runs the CRC-32 over header and payload, and compares the CRC word
+registered flag that says it is a valid header: magic ``4'hA``, a good CRC-8,
+a type other than 3 and a length allowed for the type. The comparisons of the
+sent count, epoch and sequences are made in the same stage, and so is the
+data term of the CRC-32, which is linear in its inputs. After a header the
+receiver counts its payload words, runs the CRC-32 over header and payload, and compares the CRC word
 with the running value and its complement. While hunting, any other word is
 skipped. A word with the magic that directly follows a check word but is not
 a valid header is an illegal header. It counts as a bad frame, like a failing
