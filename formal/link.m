@@ -1060,6 +1060,7 @@ var e: egress_entry;
 begin
   e := egress[0];
   egress_pop();
+  assert e.sequence = tx_next_notice "notice or block out of number order";
   undefine f;
   f.kind := e.kind;
   f.epoch := card_epoch;
@@ -1152,7 +1153,7 @@ invariant "a half holds a batch with an open record"
     -> records[halves[h].sequence] = OPEN
   end;
 
-invariant "a sealed half is clean"
+invariant "a free half is clean"
   forall h: half_id do
     halves[h].state != FREE | !halves[h].dirty
   end;

@@ -1,0 +1,435 @@
+Link protocol
+=============
+
+The host sends batches on the ingress link, and the card returns row blocks
+and notices on the egress link. Neither end ever replays a frame. A frame that
+is lost or fails its check costs the receiver whatever it carried, and the
+protocol turns every such loss into a dropped batch that the host sends again
+under a new batch number. Credit, batch numbers and notices are arranged so
+that this holds through lost and corrupted frames, retraining, and a reset of
+any one clock domain of the card. Every batch the host sends is closed by
+exactly one outcome at the host, and the host never accepts rows that belong
+to another batch.
+
+The frame format is given in the specification (section "Link format"). This
+chapter fixes what each end puts into the header fields and how it reacts to
+what it receives. The rules were checked with the Murphi model
+``formal/link.m`` before the RTL was written.
+
+Header fields
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Card (``link_tx``)
+     - Host
+   * - epoch
+     - card epoch from ``credit_control``
+     - the last card epoch it has seen
+   * - grant
+     - ingress granted count from ``credit_control``
+     - egress granted count
+   * - sent
+     - egress units sent before this frame, counted in ``link_tx``
+     - ingress units sent before this frame
+   * - sequence, data frame
+     - the batch number
+     - the batch number
+   * - sequence, notice frame
+     - the batch number of the notice
+     - (the host sends no notices)
+   * - sequence, idle frame
+     - the oldest batch whose notice has not yet been sent
+     - the oldest batch not yet sent whole
+   * - trained
+     - ``link_rx`` is aligned and has accepted a good frame
+     - the host receiver is aligned and has accepted a good frame
+
+The sequence field of idle and notice frames carries a batch number, because a
+receiver can otherwise never learn that a whole batch or a notice was lost
+when nothing follows it. The specification's frame header table gives zero for
+these two cases, and must be read with this chapter until it is changed to
+match.
+
+A receiver takes the epoch, grant, sent and sequence fields only from a frame
+whose header check and CRC both pass. A frame that fails its CRC is discarded
+whole.
+
+Credits
+-------
+
+Both directions use the same rule. Counts are cumulative credit units of 256
+bytes, modulo 512. A data frame of n payload words uses ``ceil(n / 32)`` units.
+The receiver keeps R, the units of good data frames it has received, and F,
+the units it has freed from its buffer since the counts last restarted. At
+every good header it takes S from the sent field and computes the grant
+
+``G = S + W - (R - F)``
+
+where R is the value before the frame that carries S is counted, and W is the
+window. Units that the sender spent on frames the receiver never received are
+in S and not in R, so they come back with the next good header. The granted
+count only moves forward: a new value replaces the old one when it is ahead by
+1 to W units, modulo 512, and is ignored otherwise. A sender sends a data
+frame of u units only when the last grant it received is ahead of its own sent
+count by u to W units. W must be below 256 for the modulo comparison to hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Window W
+     - Receiver keeps R
+     - Receiver keeps F and G
+   * - ingress (card receives)
+     - ``INGRESS_WINDOW_UNITS`` = 6
+     - ``link_rx``, rx_sclk, units of frames committed to the ingress FIFO
+     - ``credit_control``, core_clk, ``units`` of each pair read from the
+       ingress FIFO
+   * - egress (host receives)
+     - set by the host, 1 to 255
+     - host
+     - host, freed as its receive buffer drains into host memory
+
+``link_rx`` passes S, R, the host's egress grant and the host's epoch to
+``credit_control`` as one value held under a request/acknowledge handshake. The
+granted count is kept in ``credit_control``, so an rx reset never moves it, and
+reaches ``link_tx`` as a held value under a second handshake. No count crosses
+a clock domain as a Gray code, because a count jumps by many units at once.
+
+R and F restart together. R restarts at zero when ``link_rx`` leaves reset and
+at the first header of a new host epoch. F restarts at zero whenever the
+ingress FIFO is flushed. After a flush ``credit_control`` discards any (S, R)
+value captured before it and waits for a new one, so R - F is always what the
+FIFO holds. ``credit_control`` raises G only while the core work queued behind
+the FIFO is under ``WORK_GATE_CYCLES`` (94 cycles, 1.0 us).
+
+On the egress side ``credit_control`` also keeps I, the units the egress builder
+has written into the egress FIFO, counted with the transmitter's rule of one
+frame for every 64 words of a batch and one unit for every 32 words or part of
+them in a frame. The builder writes a frame's words only while the host's
+grant is ahead of I by at least their units. ``link_tx`` counts the sent field
+itself and loads it from I when it leaves reset.
+
+Batch numbers
+-------------
+
+The host numbers batches consecutively, modulo 2^16, from zero in every card
+epoch. A batch that is sent again gets a new number. The host keeps at most two
+batches open, so it sends batch n only when every batch below n - 1 is closed.
+Every comparison of two batch numbers is made within -2 to +2.
+
+``batch_control`` keeps ``expected``, the number after the last batch it has
+started or dropped. A first pair of batch n drops every open number below n,
+then takes a half for n and sets ``expected`` to n + 1. A batch dropped this way
+or by a marker gets a drop notice with reason frame.
+
+Abort markers
+~~~~~~~~~~~~~
+
+``link_rx`` reports losses to the core in order with the data, as abort markers
+in the ingress FIFO (``ingress_pair_t`` with ``abort`` set). A marker carries a
+batch number w and a reason, and means that every batch numbered below w is
+finished. The core drops each of them that is neither sealed nor already
+dropped, including a batch that is filling a half.
+
+``link_rx`` keeps ``rx_next``, the number after the last batch that it has
+written whole or marked, and writes a marker only when w is ahead of
+``rx_next``. It then sets ``rx_next`` to w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event seen by ``link_rx``
+     - Action
+   * - sent field differs from the previous header's sent plus its units,
+       while in a batch
+     - marker for the batch in progress plus one, leave the batch
+   * - frame fails its CRC while in a batch
+     - the same
+   * - first frame while in a batch
+     - the same, then start the new batch
+   * - data frame without the first flag while not in a batch
+     - discard the frame, marker for its number plus one
+   * - idle frame while not in a batch
+     - marker for the header's number
+
+A marker uses a FIFO entry but no credit. Since ``rx_next`` only moves forward
+and at most two batches are open, the ingress FIFO must keep room for three
+markers beyond the window, and ``link_rx`` never waits for FIFO space. When
+``link_rx`` leaves reset, ``batch_control`` loads ``rx_next`` with ``expected``. At
+a core reset it is loaded with zero.
+
+Notices
+-------
+
+``batch_control`` keeps a record of each batch from its first pair, or from its
+drop, until ``link_tx`` confirms that the batch's notice was sent. A record
+holds the batch number and its outcome (open, ended, dropped with a reason, or
+aborted).
+
+The egress builder writes notices in batch number order. ``next_notice`` is the
+oldest batch whose notice has not been written. When its record is a drop or
+an abort, the builder writes that notice. When its half is sealed, the builder
+drains the half and writes the end notice. Otherwise it waits. It also waits
+while two notices are unconfirmed, so at most two records are ever held past
+their notice.
+
+``link_tx`` keeps the number after the last notice frame it has sent and returns
+it to ``batch_control`` as a level held until acknowledged. ``batch_control``
+frees each record below it. ``link_tx`` puts the same number into the sequence
+field of its idle frames.
+
+Staging halves
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - free
+     - swept, or read out whole by the egress
+     - the first pair of a batch arrives (the half must be clean)
+   * - filling
+     - first pair
+     - last pair (to sealed), or the batch is dropped (to swept)
+   * - sealed
+     - last pair and bases valid
+     - the egress builder starts on it, in notice order
+   * - draining
+     - first staging read
+     - last read (to free), or a tx reset (to swept)
+   * - swept
+     - drop, abort, core reset
+     - 512 cycles later (to free)
+
+A half is written only while filling. Every read clears the word, so a half
+read out whole is clean and is freed as soon as its end notice is written. Its
+record stays until the notice is confirmed, and is what a tx reset reports.
+
+Host rules
+----------
+
+The host closes its oldest open batch on one of these events:
+
+* the batch's end notice, after all its blocks arrived with no gap in the
+  card's sent count and no bad frame between its first block and the notice
+  (accepted);
+* an end notice with a loss, or a drop or abort notice (sent again);
+* a good card header whose sequence field is ahead of the batch, so that the
+  batch's notice was lost (sent again);
+* a new card epoch, which closes every open batch (sent again).
+
+A gap in the card's sent count, or a bad frame, marks the batch named in the
+next good header as damaged. A notice for a batch one or two behind the oldest
+open one is a repeat and is ignored. A block or notice for a batch that was
+never sent is an error. When a batch is closed while it is still being sent,
+the host sends none of its remaining frames. The host accepts no block of a
+batch before its end notice.
+
+Epochs and resets
+-----------------
+
+The card epoch is a 4-bit register in ``credit_control``. It is cleared at
+configuration, is incremented by every core reset and is not cleared by one.
+The host follows the card's epoch and never starts one of its own. Counts
+restart only when both ends have seen the new epoch: the host when it first
+sees the new value in a good card header, the card when it first sees a host
+header carrying it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Card
+     - Host
+   * - core reset
+     - epoch plus one. Counts, ``expected``, notice numbers and records restart
+       at zero, both FIFOs are flushed from both sides, every half is swept,
+       and ``link_tx`` restarts its sent count and notice number at zero.
+       ``link_rx`` discards every frame whose epoch is not the card's and
+       leaves its batch, but neither link retrains. ``credit_control`` ignores
+       held values of another epoch.
+     - On the new epoch it closes every open batch, restarts its sent count,
+       egress R and F at zero and numbers batches from zero.
+   * - rx reset, lost forwarded clock, failed lane
+     - ``link_rx`` is held in reset and counts nothing. ``batch_control``
+       flushes the ingress FIFO, drops the filling batch (reason link), sets F
+       to zero and discards its (S, R) value. ``link_rx`` leaves reset only
+       after the flush and retrains. G is unchanged.
+     - Frames lost meanwhile are covered by the loss rules.
+   * - tx reset
+     - The egress FIFO is flushed from both sides. ``next_notice`` goes back
+       to the oldest unconfirmed notice, every unconfirmed end becomes an abort
+       (reason egress), unconfirmed drops are written again, and a draining
+       half is aborted and swept. The core writes nothing into the FIFO until
+       ``link_tx`` has retrained. ``link_tx`` leaves reset with sent equal to I
+       and its notice number equal to the oldest unconfirmed notice.
+     - Flushed units appear as sent and never received, so their credit
+       returns. Repeats of notices it already has are ignored.
+   * - egress retraining
+     - ``link_tx`` sends training bursts and holds the FIFO.
+     - Frames lost meanwhile are covered by the loss rules.
+
+Sealed batches keep draining while the ingress link retrains, since the egress
+clocks and ``link_tx`` do not depend on the ingress.
+
+Model
+-----
+
+``formal/link.m`` holds the host, ``link_rx``, the core (credit control, batch
+control with both halves and the records) and ``link_tx``, joined by two links
+that lose or corrupt frames, with rx, tx and core resets and parser drops. A
+message that a state does not expect is an error. ``make model`` runs it
+through ``formal/run_models.sh``.
+
+.. list-table:: Model sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Reason
+   * - ingress window
+     - 2 units, one a data frame, two frames a batch
+     - a batch can fill the window, and a loss can fall inside a batch
+   * - egress window
+     - 2 units, one data frame a batch
+     - both open batches can hold blocks at the host
+   * - counts
+     - modulo 8
+     - more than twice the window, and they wrap every four batches
+   * - batch numbers
+     - modulo 8
+     - comparisons within -2 to +2 need at least 5
+   * - epoch
+     - modulo 2
+     - at most two epochs are ever on the links (see below)
+   * - frames in flight
+     - one on each link
+     - frames still cross, and a lost frame is followed by a later one
+   * - ingress FIFO
+     - 5 entries
+     - window plus three markers, overflow is an error
+   * - egress FIFO, records
+     - 3 entries, 2 records
+     - two notices and a block can be queued
+   * - faults
+     - at most two a run
+     - every case below needs one or two
+
+Two halves, two open batches, two unconfirmed notices and a full window are
+the smallest sizes at which each of those resources is contested, and the
+counts and numbers wrap within a run.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - ownership
+     - a half is filled only when clean, every half in use has an open
+       record, no two halves hold one batch, every unconfirmed notice has a
+       record
+   * - data
+     - every block the host receives holds the rows of the batch in its
+       header and of a batch the host has open, and arrives once
+   * - order
+     - notices reach the host in number order, and blocks of a batch before
+       its notice
+   * - credit
+     - ingress FIFO data plus ingress frames in flight never exceed the
+       window, and host buffer plus egress frames in flight never exceed the
+       egress window
+   * - progress
+     - from every reachable state, once faults stop, a state is reachable in
+       which the host accepts a batch (Rumur ``liveness``)
+
+The deadlock check is the weak one (no rule enabled), which idle frames always
+pass, so the liveness property carries the deadlock check. Murphi has no
+fairness, so the model shows that acceptance stays possible, not that it is
+inevitable.
+
+The model leaves out the following:
+
+* frames of more than one unit, partial units, and blocks spread over several
+  frames;
+* the latency of the handshakes. Counts pass from ``link_rx`` to the core and
+  from the core to ``link_tx`` at once, and the grant is raised as soon as the
+  rule allows, which is the worst case for the window because the work gate
+  only delays it;
+* R and F as separate counters. The model uses the FIFO occupancy, which is
+  what R - F equals because they restart together;
+* restarting counts at zero at a new epoch. The model lets them run on and
+  shifts all counts and batch numbers to a fixed origin after each step,
+  which is exact because only differences are used;
+* training bursts, frame hunting and the trained flag. Retraining is modelled
+  as an rx reset that loses the frames on the link, and egress retraining as
+  lost frames;
+* idle frames while a frame is already on the link;
+* a core reset while a frame of the previous epoch is still on a link. A core
+  reset lasts far longer than a frame's flight, and the 4-bit epoch leaves
+  wide margin;
+* the reasons of parser drops, which the model takes as one nondeterministic
+  drop of a filling batch;
+* runs with more than two faults.
+
+Cases found by the model
+------------------------
+
+Each case below is a counterexample that the checker found while the protocol
+was being written, or found again when the rule was removed from a copy of the
+model. Each is also a top-level testbench case of the same name.
+
+``lost_frame_credit``
+  The host sends the first frame of a batch and it is lost on the link. The
+  card sees a gap in the sent count at the next header, and drops the batch.
+  The same happens to the next batch. Without the sent field the two lost
+  units are never returned, the window of two is used up and nothing more is
+  sent. Rule: the grant is ``S + W - (R - F)``, taken from every good header.
+
+``tx_reset_two_batches``
+  Batches n and n + 1 are drained and both end notices are in the egress FIFO
+  when the tx resets. Without the rewind neither notice is ever sent, the
+  card's idle frames still name n, and the host waits for both forever. Rule:
+  on a tx reset every unconfirmed end becomes an abort, unconfirmed drops are
+  repeated, and notices restart from the oldest unconfirmed one.
+
+``tx_reset_mid_drain``
+  The tx resets while batch n is draining. If its half is freed without a
+  sweep, the next batch is filled into a half that still holds rows of n.
+  Rule: an aborted half is swept before it is freed.
+
+``rx_reset_mid_batch``
+  The rx resets while batch n is in progress, and the rest of n arrives after
+  retraining. With ``rx_next`` unknown, ``link_rx`` writes a marker for every
+  idle frame and stray frame, and with the core stalled the markers overflow
+  the ingress FIFO. Rule: ``rx_next`` is loaded from ``expected`` when
+  ``link_rx`` leaves reset, markers are written only when ahead of it, and the
+  FIFO keeps room for three markers beyond the window.
+
+``drop_while_sending``
+  The first frame of batch n is corrupted and an idle frame follows, so the
+  card drops n and its drop notice reaches the host before the host has sent
+  the last frame of n. Rule: the host sends nothing more of a closed batch,
+  and the card discards frames of a batch it has dropped.
+
+``lost_end_notice``
+  The end notice of batch n is lost on the egress link, and the abort notice
+  of n + 1 is corrupted. The card's idle frames then name n + 2. Rule: a card
+  header whose number is ahead of an open batch closes it as failed, for
+  every open batch below that number.
+
+``tx_reset_unconfirmed_notice``
+  The end notice of n reaches the host, which accepts n, but the tx resets
+  before the confirmation reaches the core, so an abort notice for n follows.
+  Rule: a notice one or two behind the host's oldest open batch is a repeat,
+  and batch numbers are compared only within -2 to +2.
+
+``notice_confirm_stall``
+  Notices go out faster than their confirmations return, and the records of
+  unconfirmed notices outgrow the record table. Rule: the egress builder waits
+  while two notices are unconfirmed.
