@@ -88,33 +88,41 @@ stored data.
 Crossbar
 --------
 
-The crossbar is pipelined in three register stages: beside the lanes, at the
-centre of the device and beside each bank. Routing between the two RAM rows
-sets its delay, so every long net starts at a register and ends at one.
+The crossbar is pipelined in four register stages: the lane stage, the
+centre, the port registers and the queue beside each bank. Routing between
+the two RAM rows sets its delay, so the long nets run from the port
+registers and the row copies of the lane data to the queues, with one level
+of selection in between.
 
-In the lane stage, each chunk is rotated to its byte position in a 64-bit
-lane word and split into a low write (word ``address / 8``) and a high write
-(the next word) with byte masks. The high write exists only when the chunk
-crosses a word boundary. Writes of one cycle that fall on the same staging
-word are merged into the write of the lowest lane. Their masks never overlap
-because no byte of a half is written twice in a batch. Every merged write
-carries, for each of its eight bytes, the lane that supplies it, and the
-bank word and bank from ``bank_of``.
+In the lane stage each chunk is rotated to its byte position in a 64-bit
+lane word and split into a low part (word ``address / 8``) and a high part
+(the next word), each with its byte mask. The high part exists only when the
+chunk crosses a word boundary. The same rotated word serves both parts,
+because their bytes never overlap. Every part follows the lowest part of the
+cycle with the same word, its leader, so writes of one cycle to one word are
+merged. Their masks never overlap because no byte of a half is written twice
+in a batch.
 
-At the centre, each bank takes up to two of the cycle's merged writes into
-its write queue, lowest lane first. The lane data is registered once for
-each RAM row, and the stage beside the bank assembles each write's data and
-mask from the lane selections. The queue takes up to two writes a cycle and
-hands the oldest to the bank every cycle it is not empty.
+The centre holds the leaders of one set of chunks and issues, in every
+cycle, the lowest pending leader of each bank together with its followers.
+A bank therefore takes at most one merged write a cycle. A set leaves the
+centre in the cycle in which no two of its pending leaders share a bank and
+every bank it still needs has room in its queue. Otherwise the set is held,
+its issued leaders are cleared, and the next set waits in the lane stage.
+``crossbar_ready`` is registered and drops while a set waits behind a held
+one, and a one-set skid buffer takes the set that arrives in the cycle the
+hold begins. ``fill_half`` is sampled with the set, also in the skid.
 
-A cycle's chunks are held at the centre until all their writes have entered
-the queues. ``crossbar_ready`` is registered and drops for as long as a set
-of chunks is held and another set is waiting behind it. A set is held when a
-bank's queue lacks room for its writes, or when three or more of the set's
-merged writes fall in one bank. The centre keeps an exact copy of each
-queue's occupancy from the writes it has issued, because the bank drains its
-queue at one write a cycle, so no status has to cross the device in the
-issuing cycle.
+The centre registers, for each bank, the bank word, the byte mask and a
+2-bit lane number for each byte, and copies the four rotated lane words once
+for each RAM row. Beside the bank each data byte is selected from the row
+copy by its lane number and written straight into the queue. Bytes outside
+the mask carry no meaning.
+
+The centre keeps an exact copy of each queue's occupancy from the writes it
+has issued, because the bank drains its queue at one write a cycle whenever
+it is not empty. A bank has room when its occupancy after the cycle's
+changes, plus the write in the port register, is below ``QUEUE_DEPTH``.
 
 .. list-table:: Crossbar parameters
    :header-rows: 1
@@ -126,14 +134,14 @@ issuing cycle.
      - 16
      - writes held for each bank, a power of two
    * - queue inputs
-     - 2
+     - 1
      - merged writes a bank takes in one cycle
 
-The queue depth is the starting value, not yet derived from the rate
-model. A bank drains one write a cycle, and a set of chunks brings a bank at
-most two, so a queue fills only while the same bank keeps receiving two
-writes a cycle. A depth of 16 absorbs 16 such cycles in a row, or a longer
-run in which the bank's share is below two.
+A set whose merged writes put two words in one bank takes two cycles at the
+centre. The queue absorbs a run of cycles in which the banks' share of
+writes is uneven, up to 16 writes for one bank. The rate effect of one queue
+input instead of two is that a set with two words in one bank costs one
+extra cycle, which the rate model covers.
 
 ``crossbar_idle`` is registered. It is high in the cycle after one in which
 no chunk was taken, no write was held in any stage or queue and every bank
@@ -142,60 +150,70 @@ reported its write pipeline empty.
 Write pipeline
 --------------
 
-Every write runs through the same six stages, so a bank sustains one write
-a cycle whatever its mask. A write that covers all eight bytes is encoded
-directly and its read result is ignored. A partial write reads the old word
-from its half, corrects it, merges the new bytes and encodes the result.
+Every write runs through the same three stages, so a bank sustains one write
+a cycle whatever its mask. The bank sees the head of its queue one cycle
+ahead, so a partial write reads its old word on the edge that moves it into
+stage 0. A write that covers all eight bytes reads nothing and is encoded
+directly.
 
 .. list-table:: Write pipeline
    :header-rows: 1
 
    * - Stage
      - Work
+   * - head
+     - read of the old word (partial writes only), comparison with the
+       writes in stages 0, 1 and 2
    * - 0
-     - write registered at the bank, read of the old word on the half's read
-       port (partial writes only)
+     - block RAM output, new bytes ORed with the forwarded bytes
    * - 1
-     - block RAM output
+     - old word registered, syndrome, correction, new bytes placed over the
+       old ones
    * - 2
-     - old word registered, syndrome
-   * - 3
-     - correction, forwarding, merge of the new bytes
-   * - 4
-     - encoding
-   * - 5
-     - write on the half's write port
+     - check bits, write on the half's write port
 
-A write that follows another write to the same word by one to five cycles
-reads the word before that write has reached the RAM. The merge stage
-therefore compares its word with the five writes that left it most recently
-and takes the old data from the newest match. The write five cycles ahead
-writes the RAM on the clock edge that samples the read, and it is forwarded
-too, because block RAM read and write ports on one address at one edge give
-no defined read data. Back-to-back partial writes to one word are therefore
-merged correctly at one a cycle.
+A partial write that follows another write to the same word by one or two
+cycles reads the word before that write has reached the RAM. The older
+write's bytes and byte mask, including everything it had itself forwarded,
+are therefore loaded into a forwarding register that is cleared unless the
+words match, and stage 0 ORs the forwarding registers into the new bytes.
+The OR is exact only because the masks of two writes to one word never
+overlap, which a simulation assertion in ``staging_bank`` checks. A write
+that follows by three cycles reads on the edge on which the older write
+lands, where the block RAM gives no defined read data. It takes the older
+write's whole result instead, less the bytes of the writes between, and
+ignores the RAM. Back-to-back partial writes to one word are therefore
+merged correctly at one a cycle. Both halves carry the ``no_rw_check``
+attribute, since no read result is used on the edge that writes its word.
 
-When the old word of a partial write is uncorrectable, the merged word is
-written with check bits XOR ``8'h03``. The syndrome of that word then has
-weight 2, so every later read reports it uncorrectable and the error reaches
-the egress, where the block is marked bad in the end notice. A forwarded
-write keeps the mark. A write that covers all eight bytes clears it.
+When the old word of a partial write is uncorrectable and the new bytes do
+not cover it, the merged word is written with check bits XOR ``8'h03``. The
+syndrome of that word then has weight 2, so every later read reports it
+uncorrectable and the error reaches the egress, where the block is marked
+bad in the end notice. A write that takes an older write's whole result
+keeps its mark. A write that covers all eight bytes clears it.
 
-Two writes that meet on one word, in one cycle or in different cycles, leave
-the union of their bytes, whatever order they reach the bank in. This holds
-only because their masks never overlap. A byte written twice in a batch
-keeps whichever value reached the bank last, which is not defined.
+The merged data is registered once for each half, cleared when the write
+goes to the other half, so a clear or sweep on the other half in the same
+cycle writes zero without a gate on the data bits.
 
 Egress reads and clear on read
 ------------------------------
 
 A bank takes one ``bank_read_t`` a cycle for the half that is draining. The
-word is read, corrected and returned as a ``bank_data_t`` with the
-``corrected`` and ``uncorrectable`` flags. One cycle after the read, the
-word is written back as 72 zero bits on the same half's write port, so the
-half starts its next batch all zero with valid check bits. The clear is
-delayed by a cycle so that the read and the clear never meet on one clock
+read goes straight to the RAM address. One cycle later the bank registers the
+raw code word, zero unless it was read, and writes the word back as 72 zero
+bits on the same half's write port, so the half starts its next batch all
+zero with valid check bits. The read and the clear never meet on one clock
 edge. A word must not be read again before the next batch writes it.
+
+The egress reads one bank pair (banks 2k and 2k+1) a cycle, so
+``staging_memory`` holds one decoder for the even banks and one for the odd
+banks. Each ORs the raw words of its eight banks, registers them, forms the
+syndrome and returns the corrected word. Every ``bank_data`` of a parity
+carries that decoder's data and flags, and ``valid`` is set only for the
+bank that was read. Two banks of one parity must not be read in one cycle,
+and a simulation assertion reports it.
 
 Sweep
 -----
@@ -216,15 +234,15 @@ Latencies
    * - From
      - To
      - Cycles
-   * - ``bank_read`` valid at the bank
+   * - ``bank_read`` valid
      - ``bank_data`` valid
      - 5
-   * - ``bank_read`` valid at the bank
+   * - ``bank_read`` valid
      - word cleared in the RAM
-     - 3
+     - 2
    * - ``bank_write`` valid at the bank
      - word written in the RAM
-     - 6
+     - 4
    * - chunk taken, no queue wait
      - ``bank_write`` valid at the bank
      - 4
@@ -232,17 +250,73 @@ Latencies
      - sweep done, ``sweep_busy`` low
      - 512
 
+Ports
+-----
+
+.. list-table:: Ports of ``staging_memory``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``fill_half``
+     - in
+     - half written by the chunks taken in this cycle
+   * - ``chunk[4]``, ``crossbar_ready``, ``crossbar_idle``
+     - in, out, out
+     - chunks of the scatter lanes, as the specification defines
+   * - ``bank_read[16]``
+     - in
+     - egress read of one bank word, at most one bank of each parity a cycle
+   * - ``bank_data[16]``
+     - out
+     - decoded word and flags, 5 cycles after the read
+   * - ``sweep_start``, ``sweep_half``, ``sweep_busy[16]``
+     - in, in, out
+     - sweep of one half
+   * - ``rmw_error*[16]``
+     - out
+     - errors found by partial writes, one bit per bank
+   * - ``read_error*[16]``
+     - out
+     - errors found by the egress decoders, on the bank that was read
+
+.. list-table:: Ports of ``staging_bank``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``write``
+     - in
+     - head of the bank's queue, taken every cycle
+   * - ``idle``
+     - out
+     - no write in the pipeline
+   * - ``read``
+     - in
+     - egress read of the draining half
+   * - ``read_word[2]``, ``read_valid``
+     - out
+     - raw code word of each half, zero unless read, one cycle after the read
+   * - ``sweep_start``, ``sweep_half``, ``sweep_busy``
+     - in, in, out
+     - sweep of one half
+   * - ``rmw_error*``
+     - out
+     - error event of a partial write
+
 Errors
 ------
 
-Each bank reports the errors that its two decoders find, one cycle after
-the decode, with the half and bank word. The write pipeline reports only
-errors in words that it read from the RAM, not in forwarded data. The egress
-read reports every error it returns. A word therefore gives one event when a
-partial write corrects it and another when the egress reads it, if the
-error was not fixed by the write.
+A bank reports an error of the old word of a partial write one cycle after
+stage 2, with the half and bank word. Only words read from the RAM are
+checked, so a write that forwarded from an older write reports nothing. The
+egress decoders report every error they return. A word therefore gives one
+event when a partial write corrects it and another when the egress reads
+it, if the error was not fixed by the write.
 
-.. list-table:: Error event outputs of ``staging_bank``
+.. list-table:: Error event outputs
    :header-rows: 1
 
    * - Signal

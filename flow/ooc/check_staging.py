@@ -8,6 +8,7 @@ import sys
 TARGET_MHZ = 125.0
 BANKS = 16
 EBR = 64
+LUT_LIMIT = 20000
 
 
 def fail(message):
@@ -29,6 +30,13 @@ def main():
     if len(halves) != 2 * BANKS:
         fail(f"{len(halves)} of {2 * BANKS} staging halves mapped to PDPW16KD")
 
+    # size of both units after synthesis, last statistics block
+    luts = re.findall(r"^\s+(\d+)\s+LUT4$", synth, re.M)
+    if not luts:
+        fail("no LUT4 count in the synthesis log")
+    if int(luts[-1]) > LUT_LIMIT:
+        fail(f"{luts[-1]} LUT4 after synthesis, more than {LUT_LIMIT}")
+
     # final report after routing
     frequencies = re.findall(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", pnr)
     if not frequencies:
@@ -48,8 +56,8 @@ def main():
     if "Routing complete" not in pnr:
         fail("routing did not complete")
 
-    print(f"check_staging: PASS: {clock} {achieved} MHz, "
-          f"LUT {usage['TRELLIS_COMB']} FF {usage['TRELLIS_FF']} "
+    print(f"check_staging: PASS: {clock} {achieved} MHz, LUT4 {luts[-1]}, "
+          f"COMB {usage['TRELLIS_COMB']} FF {usage['TRELLIS_FF']} "
           f"RAMW {usage.get('TRELLIS_RAMW', '0')} EBR {usage['DP16KD']}")
 
 
