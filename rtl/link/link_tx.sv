@@ -69,9 +69,6 @@ module link_tx
   logic [8:0]  plan_sent_after;
   logic [1:0]  plan_need;
 
-  // sent_count already includes every frame started, so a header planned
-  // during a data frame carries the count after it
-
   logic        may_plan;
   logic        starting;
   logic        fields_changed;
@@ -79,15 +76,14 @@ module link_tx
   (* keep *) logic [7:0] header_check;
   plan_t       choice;
   logic        choose;
+  logic        quiet;
+  logic        plan_made;
 
   assign may_plan = !planned && (state == GAP || state == CHECK
                                  || state == PAYLOAD && remaining <= 7'd2);
-  // the values last planned into a header are compared a cycle early
-  logic quiet;
 
+  // values last planned into a header, compared a cycle early
   assign fields_changed = grant != grant_sent || epoch != epoch_sent || rx_trained != trained_sent;
-
-  logic plan_made;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -113,6 +109,8 @@ module link_tx
     header_bits[57-8 -: 2] = IMAGE_FORMAT;
     header_bits[46-8 -: 4] = epoch;
     header_bits[42-8 -: 9] = grant;
+    // sent_count already counts every frame started, so a header planned
+    // during a data frame carries the count after it
     header_bits[33-8 -: 9] = sent_count;
     header_bits[8-8]       = rx_trained;
     case (choice)
