@@ -197,7 +197,7 @@ module link_rx
   logic [15:0]  marker_sequence;
   logic [1:0]   bad_run;
 
-  // header check one stage ahead of the frame state machine
+  // header stage
   logic [63:0] word;
   logic        header_ok;
   logic [7:0]  header_check;
@@ -275,7 +275,6 @@ module link_rx
   assign h_length   = word[53:47];
   assign h_sent     = word[33:25];
   assign h_sequence = word[24:9];
-
 
   // the crc is linear, so the data term computed a stage ahead is added here
   logic [31:0] crc_term;
