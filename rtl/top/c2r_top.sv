@@ -109,7 +109,7 @@ module c2r_top
   logic [3:0]  far_epoch;
   logic [8:0]  far_grant, far_sent;
   logic [1:0]  far_format;
-  logic        frame_good, frame_bad, frame_lost, frame_overflow, lane_failed, good_toggle;
+  logic        frame_good, frame_bad, frame_lost, header_error, frame_overflow, lane_failed, good_toggle;
 
   link_rx receiver (
     .clk              (rx_sclk),
@@ -137,6 +137,7 @@ module c2r_top
     .frame_good,
     .frame_bad,
     .frame_lost,
+    .header_error,
     .overflow         (frame_overflow),
     .lane_failed,
     .good_toggle
@@ -421,7 +422,7 @@ module c2r_top
     .rx_rst               (rx_rst),
     .rx_frame_good        (frame_good),
     .rx_frame_bad         (frame_bad),
-    .rx_header_error      (frame_lost),
+    .rx_header_error      (header_error),
     .rx_overflow          (frame_overflow),
     .rx_far_sent          (far_sent),
     .credit_words,
@@ -443,7 +444,7 @@ module c2r_top
   );
 
   logic unused;
-  assign unused = ^{far_format, ingress_flushing, link_up, tx_values_update, sent_data_frame};
+  assign unused = ^{far_format, frame_lost, ingress_flushing, link_up, tx_values_update, sent_data_frame};
 
   register_block registers (
     .clk             (reg_clk),
