@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# runs each bench on a copy of the RTL with one planted fault; every bench must fail
+# runs a bench on a copy of the RTL with one planted fault, which it must catch
+# usage: plant.sh [BENCH...], with UNIT_RTL naming another RTL tree to copy
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -15,11 +16,15 @@ faults=(
   "staging|c2r_pkg.sv|s/{3'b000, word\\[12\\]}/{3'b000, 1'b0}/"
   "cursor|core/cursor_engine.sv|s/if (s5_match1\\[i\\]\\[j\\]) start |= s6_value\\[j\\];/if (s5_match1[i][j]) start |= '0;/"
   "cursor|core/cursor_engine.sv|s/15'(s6_value\\[i\\]\\[16:3\\]) + 15'(|s6_value\\[i\\]\\[2:0\\])/15'(s6_value[i][16:3])/"
+  "egress|core/batch_control.sv|s/(INDEX_BITS+1)'(RECORDS);/(INDEX_BITS+1)'(RECORDS + 1);/"
+  "egress|core/batch_control.sv|s/record_sequence\\[head_index\\] == notice_sent_sequence;/1'b1;/"
+  "egress|core/egress_builder.sv|s/next_start + 14'((next_block.entry.bytes + 17'd7) >> 3)/next_start + 14'(next_block.entry.bytes >> 3)/"
 )
 
 survived=0
 for n in "${!faults[@]}"; do
   IFS='|' read -r bench file expression <<< "${faults[$n]}"
+  if [ $# -gt 0 ] && [[ " $* " != *" $bench "* ]]; then continue; fi
   copy=$work/$n
   rm -rf "$copy"
   mkdir -p "$copy"
@@ -38,5 +43,5 @@ for n in "${!faults[@]}"; do
   fi
 done
 
-echo "${#faults[@]} faults, $survived survived"
+echo "$survived survived"
 [ "$survived" -eq 0 ]

@@ -504,8 +504,8 @@ module tb_cursor;
   end
 
   initial begin
-    #20ms;
-    $display("MISS time-out");
+    wait (cycle >= 1_000_000);
+    $display("MISS time-out after 1,000,000 cycles");
     $display("%0d passed, %0d failed", cases_passed, cases_failed + 1);
     $fatal(1, "time-out");
   end

@@ -84,6 +84,9 @@ module tb_secded;
   initial clk = 1'b0;
   always #5 clk = !clk;
 
+  int cycle;
+  always @(posedge clk) cycle = cycle + 1;
+
   staging_memory dut (
     .clk, .rst,
     .fill_half, .chunk, .crossbar_ready, .crossbar_idle,
@@ -427,9 +430,9 @@ module tb_secded;
   end
 
   initial begin
-    #10ms;
-    $display("MISS time-out");
-    $display("0 passed, 1 failed");
+    wait (cycle >= 200_000);
+    $display("MISS time-out after 200,000 cycles");
+    $display("%0d passed, %0d failed", cases_passed, cases_failed + 1);
     $fatal(1, "time-out");
   end
 

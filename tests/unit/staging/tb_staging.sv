@@ -746,8 +746,8 @@ module tb_staging;
   end
 
   initial begin
-    #50ms;
-    $display("MISS time-out");
+    wait (cycle >= 1_000_000);
+    $display("MISS time-out after 1,000,000 cycles");
     $display("%0d passed, %0d failed", cases_passed, cases_failed + 1);
     $fatal(1, "time-out");
   end
