@@ -46,3 +46,154 @@ it must be sent.
      - the batch is dropped with a drop notice of that reason, no data words
    * - ``batch SEQ abort REASON``
      - an abort notice for a batch whose data may have been partly sent
+
+Unit testbenches
+----------------
+
+Every unit that is complete has a self-checking testbench in ``tests/unit/``,
+written from the specification chapters and run in Verilator. A bench holds
+its own reference and never takes an expected value from the RTL. The
+references are a bit-serial CRC, the Hsiao matrix built from the rule in
+"Staging memory", a byte image of both staging halves, the sequential
+definition of the relative offset, and the egress stream format.
+
+``tests/unit/BENCH/run.sh`` builds and runs one bench under ``build/unit/``
+and ``tests/unit/run_all.sh`` runs all of them. A bench prints one line for
+each case and closes with ``N passed, M failed``. It exits non-zero on a
+failed case, on a case that checked nothing, on a time-out and when its
+closing line is missing. ``UNIT_RTL`` points a bench at another RTL tree.
+Stimulus is driven and outputs are sampled on the falling edge of the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Units
+     - Cases
+   * - ``crc``
+     - ``crc32_word`` (8 bytes and 1 byte), ``crc8_header``
+     - check value of ``123456789``, single bits of data and state, 20,000
+       random steps, 3,000 random frames of 1 to 65 words with the CRC word
+       and its complement, CRC-8 of every header bit, random headers and
+       the zero remainder of a checked header
+   * - ``secded``
+     - ``secded_pkg``, ``staging_memory``
+     - matrix against the check bit table, every single-bit error of the
+       72-bit word for 8 data words, every double-bit error for 4 data words,
+       all 256 syndromes, and through the staging memory the read flags and
+       events, correction by a partial write, a full write over a bad word,
+       and the poison mark kept through forwarding and cleared by a full
+       write
+   * - ``staging``
+     - ``staging_memory`` (crossbar and 16 banks)
+     - bank map properties, lengths 1 to 4 at every byte offset, four-chunk
+       merges and full-word writes, conflicts on one bank with queue
+       back-pressure, read-modify-write on one word at every gap from 0 to
+       7 cycles, shuffled fills of a whole half, rows of 120 and 136 bytes at
+       0.8 sets a cycle or better, filling one half while the other drains,
+       a change of ``fill_half`` after a set, sweeps, reset in mid-traffic and
+       a set in the first cycle after the sweep
+   * - ``cursor``
+     - ``cursor_engine``
+     - 2,048 rows to one partition with exactly 65,536 and 65,537 bytes,
+       17-bit wrap and group-sum overflow, the saturated size, runs past 8,192
+       words, alternating and repeating partitions, 1 to 7 rows, random sizes
+       for P of 1, 2 and 256, bubbles between groups, late ``rows_done``,
+       back-to-back batches, reset in mid-traffic, and reads of all 256 bases
+       on the four ports
+   * - ``egress``
+     - ``batch_control``, ``egress_builder``
+     - the egress stream of random batches against behavioural staging banks
+       and a FIFO with random ``fifo_almost_full``, 256 blocks, the bad-block
+       bitmap, drop of the filling batch and a lone drop in ring order,
+       oversize, a confirmation that does not match the head, a full ring of
+       eight records, a tx flush in the middle of a drain, and a core reset
+
+The bank map is computed in the staging benches from one equation for each
+bank bit. For rows of 120 and 136 bytes the bench requires every group of four
+rows to need at most 2 cycles of its busiest bank, and the average to stay
+below 1.10, the figures given in the design review.
+
+The checks were each seen to fail on planted faults. ``tests/unit/plant.sh``
+copies the RTL, changes one line, runs the bench and fails when the bench
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Planted fault
+     - Result
+   * - ``crc``
+     - CRC-32 polynomial ``32'hEDB88321``
+     - 5 of 10 cases fail
+   * - ``crc``
+     - CRC-8 polynomial ``8'h0B``
+     - 4 of 10 cases fail
+   * - ``secded``
+     - check columns of data bits 62 and 63 swapped
+     - 7 of 12 cases fail
+   * - ``secded``
+     - poison mark ``8'h00``
+     - 1 of 12 cases fails
+   * - ``staging``
+     - bit 12 left out of ``bank_of``
+     - 7 of 16 cases fail
+   * - ``cursor``
+     - the ``match1`` forward gives zero
+     - 45 of 48 cases fail
+   * - ``cursor``
+     - totals rounded down instead of up
+     - 34 of 48 cases fail
+   * - ``egress``
+     - a ring of nine records
+     - time-out
+   * - ``egress``
+     - every confirmation taken as a match
+     - 4 of 12 cases fail
+   * - ``egress``
+     - block length rounded down
+     - time-out
+
+Results of the last run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Passed
+     - Failed
+   * - ``crc``
+     - 10
+     - 0
+   * - ``secded``
+     - 12
+     - 0
+   * - ``staging``
+     - 15
+     - 1
+   * - ``cursor``
+     - 47
+     - 1
+   * - ``egress``
+     - 12
+     - 0
+
+The two failing cases stay in the benches:
+
+* ``staging``, "fill_half switched while a taken set waits behind a held
+  one". Forty sets of four 4-byte chunks go to words of bank 9 in half 1, and
+  ``fill_half`` changes to 0 in the cycle after the last set is taken. The
+  last set's words (2502, 2516, 2530 and 2544) are written to half 0 instead
+  of half 1, because the crossbar samples ``fill_half`` when a set leaves its
+  input skid register, not when the set is taken. Batch control changes the
+  half only after ``crossbar_idle`` has been high, so the full design does
+  not meet the case.
+* ``cursor``, "back-to-back batches clear the cursors". With ``batch_start``
+  given the cycle after ``rows_done``, ``row_ready`` rises at t+72, and the
+  cursor pipeline chapter gives t+73. Block entries (t+10 to t+73) and
+  ``bases_valid`` (t+74) match the chapter.
+
+The cursor pipeline chapter lists no cases found by the model yet, so the
+``cursor`` bench has none of them. The link units (frame hunt, ingress FIFO
+commit and rollback, abort marker) have no unit testbench yet.
