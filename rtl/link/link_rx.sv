@@ -82,6 +82,7 @@ module link_rx
   logic [3:0]   attempts;
   logic [63:0]  deskewed;
   logic [63:0]  lane_word;
+  logic [15:0]  lane_marked;
   logic [15:0]  mark_now;
 
   always_comb
@@ -157,7 +158,7 @@ module link_rx
             mark_seen    <= 1'b1;
             verify_count <= '0;
           end
-          if (lane_word == TRAIN_MARK) begin
+          if (&lane_marked) begin
             attempts    <= '0;
             align_state <= ALIGNED;
           end else if (mark_seen && verify_count == 9'd5 || verify_count == '1) begin
@@ -215,6 +216,8 @@ module link_rx
   always_ff @(posedge clk) begin
     lane_word    <= deskewed;
     header_check <= deskewed_check;
+    for (int lane = 0; lane < 16; lane++)
+      lane_marked[lane] <= deskewed[4*lane +: 4] == TRAIN_MARK[4*lane +: 4];
   end
 
   always_comb
