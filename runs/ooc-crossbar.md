@@ -80,10 +80,78 @@ flags one stage ahead of the hold decision, to split the lane stage into a
 comparison stage and a merge stage, and to compute the queue room with
 5-bit arithmetic instead of 32-bit sums.
 
+## Run 3: one queue input, shared egress decoders
+
+The first version was rebuilt for area, with the same function.
+
+- The centre issues one merged write per bank per cycle, so each queue takes
+  one entry a cycle. The per-bank selection among the eight parts is done
+  once, and the queue LUT RAM halves. A set with two words in one bank
+  costs one more cycle at the centre.
+- The centre sends each bank a 2-bit lane number per byte instead of 32
+  lane-byte selects, and the byte is picked from the row copy of the rotated
+  lane data as it is written into the queue. Rotating beside the bank would
+  need a 32-to-64-bit rotator per lane and bank, so the rotation stays at
+  the lanes.
+- The egress reads one bank pair a cycle, so the 32 per-bank decoders were
+  replaced by two in `staging_memory`, after an OR of the raw words that the
+  banks return (zero when not read). The 5-cycle read latency is unchanged.
+- The read-modify-write pipeline is three stages instead of six. The bank
+  reads the old word from the queue head a cycle early, and a write that
+  meets an older write of its word in the pipeline ORs in that write's bytes
+  from a forwarding register that is cleared unless the words match. The
+  rule that makes the OR exact is checked by an assertion in
+  `staging_bank`, seen to fire on a planted double write of one byte.
+- The merged data is registered once per half and cleared for the other
+  half, so a clear on the other half needs no gate on 64 data bits.
+- yosys had wrapped every staging half in read-first emulation logic
+  (`emulate_read_first` in the log), 146 LUT4 a bank. Both halves now carry
+  `no_rw_check`, because no read result is ever used on the edge that
+  writes its word.
+
+| Unit | LUT4 before | LUT4 after |
+|---|---|---|
+| crossbar with queues | about 20,000 | 6,711 |
+| one staging bank | 1,357 | 682 |
+| `staging_memory` | 41,811 | 18,750 |
+
+| Cell | Before | After |
+|---|---|---|
+| LUT4 | 41,811 | 18,750 |
+| TRELLIS_FF | 30,151 | 16,366 |
+| TRELLIS_DPR16X4 | 672 | 336 |
+| CCU2C | 378 | 252 |
+| DP16KD | 64 | 64 |
+
+The unit testbenches `tests/unit/staging` (16 cases) and `tests/unit/secded`
+(12 cases) pass on this version.
+
+### Place and route
+
+Both seeds were placed from the same netlist with the BEL-fixed banks. The
+static placer converged in 494 iterations (seed 1) and the estimate after
+placement improved from 46.49 MHz, but is still far below the target:
+
+    Info: SA placement time 172.38s
+    Info: Max frequency for clock 'clk': 67.50 MHz (FAIL at 125.00 MHz)
+    Info: [ -6814,  -6111) |+
+
+| Run | Netlist | Seed | LUT4 | FF | DPR16X4 | EBR | MHz after placement | MHz after routing |
+|---|---|---|---|---|---|---|---|---|
+| 2 | first version | 1 | 41,811 | 30,151 | 672 | 64 | 46.49 | not finished |
+| 3 | rebuilt | 1 | 18,750 | 16,366 | 336 | 64 | 67.50 | see below |
+| 3 | rebuilt | 2 | 18,750 | 16,366 | 336 | 64 | 69.81 | see below |
+
+About 1,100 endpoints (of 28,700 cells) have negative slack after placement,
+the worst near -6.8 ns.
+
 ## Not checked
 
-The 125 MHz target is not met. Routing of run 2 had not finished when this
-record was written, so its critical path has not been read and the causes
-named above are not confirmed. The long nets from the centre registers
-to the banks at the row ends, 36 columns and 12 rows away, are not yet
-judged either.
+The 125 MHz target is not met. The critical paths of run 3 had not been
+read when this record was written, because the timing report comes only
+after routing, so the causes of the remaining negative slack are not yet
+named. Candidates are the centre's hold decision, which enables about 900
+flip-flops, the lane stage (carry, word comparisons and leader selection in
+one cycle), and the queue head to RAM address and forwarding-register
+clear paths in each bank. The LUT4 count is under the 20,000 limit but above
+the 17,000 of the estimates.
