@@ -35,12 +35,21 @@ def build(job):
     return f"width_{width}_{skew}", width_batch(width, skew, full_rows(width, 256), 1)
 
 
-def run_job(job):
+def bank_maps():
+    maps = {"specification": rm.bank_of, "plain fold": rm.plain_fold}
+    if rm.PROPOSED_MASKS:
+        maps["proposed"] = rm.masked_map(rm.PROPOSED_MASKS)
+    return maps
+
+
+def run_job(args):
+    job, label = args
+    bank_map = bank_maps()[label]
     name, batch = build(job)
     work = rm.batch_work(batch)
-    core = rm.evaluate(work, linked=False)
-    spec = rm.evaluate(work)
-    wide = rm.evaluate(work, window=8)
+    core = rm.evaluate(work, linked=False, bank_map=bank_map)
+    spec = rm.evaluate(work, bank_map=bank_map)
+    wide = rm.evaluate(work, window=8, bank_map=bank_map)
     return (name, work.rows, work.columnar_bytes, rm.allowed_cycles(work), core.cycles_per_batch,
             spec.cycles_per_batch, spec.latency_ns, wide.cycles_per_batch, wide.latency_ns,
             max(spec.queue_peak, wide.queue_peak))
@@ -51,9 +60,10 @@ def mark(cycles, allowed):
 
 
 def rates(args):
-    jobs = rate_workloads(args.quick)
+    jobs = [(job, args.map) for job in rate_workloads(args.quick)]
     with Pool(args.jobs) as pool:
         results = pool.map(run_job, jobs, chunksize=1)
+    print(f"bank map: {args.map}")
     print(f"{'workload':24s} {'rows':>5s} {'bytes':>6s} {'allowed':>7s} {'core':>6s} "
           f"{'6 units':>12s} {'lat ns':>11s} {'8 units':>12s} {'lat ns':>11s} {'queue':>5s}")
     misses = 0
@@ -68,8 +78,9 @@ def rates(args):
 
 def banks(args):
     depths = (1, 2, 4, 8)
-    maps = {"specification": rm.bank_of, "plain fold": rm.plain_fold}
-    for label, bank_map in maps.items():
+    maps = bank_maps()
+    for label in args.maps or maps:
+        bank_map = maps[label]
         jobs = [(w, 4, bank_map, depths) for w in range(8, 513)] + [(w, 8, bank_map, depths) for w in range(8, 513, 8)]
         if args.quick:
             jobs = [job for job in jobs if job[0] % 8 == 0 or job[0] in (120, 136)]
@@ -96,6 +107,8 @@ def main():
     parser.add_argument("what", choices=["rates", "banks"])
     parser.add_argument("--quick", action="store_true", help="a few widths only")
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
+    parser.add_argument("--map", default="specification", help="bank map of the rate runs")
+    parser.add_argument("--maps", nargs="*", help="bank maps of the sweep")
     args = parser.parse_args()
     rates(args) if args.what == "rates" else banks(args)
 

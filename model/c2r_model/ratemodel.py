@@ -42,6 +42,22 @@ def plain_fold(word):
     return (word & 15) ^ (word >> 4) & 15 ^ (word >> 8) & 15 ^ (word >> 12) & 1
 
 
+def masked_map(masks):
+    """Bank bit i is w[i] xor the parity of w[12:4] & masks[i]; one-to-one for any masks."""
+    table = []
+    for word in range(f.HALF_BYTES // 8):
+        upper = word >> 4
+        bank = word & 15
+        for i, mask in enumerate(masks):
+            bank ^= (bin(upper & mask).count("1") & 1) << i
+        table.append(bank)
+    return table.__getitem__
+
+
+# bank bit 0 = w[0]^w[8]^w[9], 1 = w[1]^w[5]^w[7]^w[8], 2 = w[2]^w[6]^w[7]^w[11], 3 = w[3]^w[4]^w[10]^w[12]
+PROPOSED_MASKS = (0b000110000, 0b000011010, 0b010001100, 0b101000001)
+
+
 # chunk: (first staging word, second staging word or -1)
 
 def chunk(address, length):

@@ -49,3 +49,20 @@ def test_final_unit_gate_bounds_queued_work():
     queued = [d - a for d, a in zip(gated.done, gated.last_arrival)]
     assert max(queued) <= rm.WORK_GATE_CYCLES
     assert max(d - a for d, a in zip(open_gate.done, open_gate.last_arrival)) > 2 * rm.WORK_GATE_CYCLES
+
+
+def test_proposed_map_formula():
+    bank = rm.masked_map(rm.PROPOSED_MASKS)
+    seen = set()
+    for w in range(8192):
+        b = [(w >> i) & 1 for i in range(13)]
+        want = ((b[0] ^ b[8] ^ b[9]) | (b[1] ^ b[5] ^ b[7] ^ b[8]) << 1
+                | (b[2] ^ b[6] ^ b[7] ^ b[11]) << 2 | (b[3] ^ b[4] ^ b[10] ^ b[12]) << 3)
+        assert bank(w) == want
+        seen.add((want, w >> 4))
+    assert len(seen) == 8192
+    # blocks a power of two apart stay in different banks
+    for k in range(4, 13):
+        for j in (1, 2, 3):
+            if j << k < 8192:
+                assert bank(j << k) != bank(0)
