@@ -304,8 +304,9 @@ and resets the rx domain when:
   375 cycles (``failure_lane``), after which the reset lasts 16 cycles.
 
 The rx domain reset combines ``rx_reset``, the core reset, any soft reset and
-``ready`` of the receiver gearing through a ``reset_sync`` in rx_sclk, which
-asserts at once and releases on the third rx_sclk edge.
+``ready`` of the receiver gearing. It asserts at once through ``reset_sync``,
+even while rx_sclk is stopped, and releases on the third rx_sclk edge after
+the request has gone, before the top level's count of 16 cycles.
 
 Clock crossings
 ---------------
