@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 netlist=build/synth/c2r_top.json
 device="--85k --package CABGA554 --speed 8"
-mode=${1:?usage: flow/pnr.sh pack | SEED}
+# seed 1 is the committed seed
+mode=${1:-1}
 [ -f "$netlist" ] || { echo "pnr: $netlist missing, run flow/synth.sh first" >&2; exit 1; }
 
 # packing
