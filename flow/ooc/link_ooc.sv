@@ -29,6 +29,8 @@ module link_ooc
   output logic [8:0]    units_written,
 
   input  logic [3:0]    epoch,
+  input  logic [15:0]   rx_next_start,
+  input  logic [15:0]   notice_start,
   input  logic [8:0]    grant,
   input  logic          far_trained,
   output logic [63:0]   tx_word,
@@ -42,20 +44,20 @@ module link_ooc
   logic [23:0] marker_data;
   logic        far_update, far_trained_rx, aligned, trained, good, bad, lost, overflow, header_error, lane_failed, good_toggle;
   logic [3:0]  far_epoch;
-  logic [8:0]  far_grant, far_sent;
+  logic [8:0]  far_grant, far_sent, far_received;
   logic [1:0]  far_format;
 
   link_rx receiver (
-    .clk (rx_sclk), .rst (rx_rst), .raw_word, .delay_load_n, .delay_move, .align_word,
+    .clk (rx_sclk), .rst (rx_rst), .card_epoch (epoch), .rx_next_start, .raw_word, .delay_load_n, .delay_move, .align_word,
     .fifo_space (space), .fifo_write (write), .fifo_data (data), .fifo_tags (tags),
     .fifo_commit (commit), .fifo_rollback (rollback), .fifo_marker (marker),
     .fifo_marker_data (marker_data), .far_update, .far_epoch, .far_grant, .far_sent,
-    .far_trained (far_trained_rx), .far_format, .aligned, .trained, .frame_good (good),
+    .far_received, .far_trained (far_trained_rx), .far_format, .aligned, .trained, .frame_good (good),
     .frame_bad (bad), .frame_lost (lost), .overflow, .header_error, .lane_failed, .good_toggle
   );
 
   always_ff @(posedge rx_sclk)
-    rx_status <= ^{far_update, far_epoch, far_grant, far_sent, far_trained_rx, far_format,
+    rx_status <= ^{far_update, far_epoch, far_grant, far_sent, far_received, far_trained_rx, far_format,
                    aligned, trained, good, bad, lost, overflow, header_error, lane_failed, good_toggle};
 
   ingress_fifo ingress (
@@ -68,7 +70,7 @@ module link_ooc
   logic        read_hold, frame_valid, frame_notice, frame_first, frame_last, frame_take, word_read;
   logic [8:0]  start_sent, frame_sent;
   logic [6:0]  frame_length;
-  logic [15:0] frame_sequence, notice_sequence;
+  logic [15:0] frame_sequence, notice_sequence, notice_next;
   logic [63:0] word_data;
   logic [1:0]  words_ready;
   logic        notice_sent, sent_data_frame;
@@ -86,11 +88,12 @@ module link_ooc
     .clk (tx_sclk), .rst (tx_rst), .epoch, .grant, .rx_trained (trained), .far_trained,
     .fifo_hold (read_hold), .start_sent, .frame_valid, .frame_notice, .frame_first,
     .frame_last, .frame_length, .frame_sequence, .frame_sent, .frame_take, .words_ready,
-    .word_read, .word_data, .tx_word, .notice_busy (1'b0), .notice_sent, .notice_sequence,
+    .word_read, .word_data, .tx_word, .notice_start, .notice_busy (1'b0), .notice_sent, .notice_sequence,
+    .notice_next,
     .sent_data_frame
   );
 
   always_ff @(posedge tx_sclk)
-    tx_status <= ^{notice_sent, notice_sequence, sent_data_frame};
+    tx_status <= ^{notice_sent, notice_sequence, notice_next, sent_data_frame};
 
 endmodule

@@ -143,7 +143,7 @@ module egress_fifo
           next_current[k+1].first           = !write_word[k].notice && write_word[k].first;
           next_current[k+1].last            = 1'b0;
           next_current[k+1].length          = 7'd1;
-          next_current[k+1].sequence_number = write_word[k].notice ? 16'd0 : write_word[k].sequence_number;
+          next_current[k+1].sequence_number = write_word[k].sequence_number;
           next_current[k+1].sent            = next_units[k];
         end else begin
           next_current[k+1].length = next_current[k].length + 7'd1;

@@ -7,6 +7,10 @@ module link_rx
   input  logic        clk,
   input  logic        rst,
 
+  // from the core side, held
+  input  logic [3:0]  card_epoch,
+  input  logic [15:0] rx_next_start,
+
   // gearing
   input  logic [63:0] raw_word,
   output logic [15:0] delay_load_n,
@@ -28,6 +32,7 @@ module link_rx
   output logic [3:0]  far_epoch,
   output logic [8:0]  far_grant,
   output logic [8:0]  far_sent,
+  output logic [8:0]  far_received,
   output logic        far_trained,
   output logic [1:0]  far_format,
 
@@ -186,16 +191,16 @@ module link_rx
   logic [6:0]   remaining;
   logic [6:0]   index;
   logic         keep;
+  logic         accepted;
+  logic         lost_seen;
 
   logic         sent_known;
   logic [3:0]   epoch_seen;
   logic [8:0]   expected_sent;
+  logic [8:0]   received;
   logic         batch_open;
   logic [15:0]  open_sequence;
-  logic         discarding;
-  logic [15:0]  discard_sequence;
-  logic         marker_pending;
-  logic [15:0]  marker_sequence;
+  logic [15:0]  rx_next;
   logic [1:0]   bad_run;
 
   // header stage
@@ -239,12 +244,11 @@ module link_rx
 
   // Comparisons for the next header are made here as well. Each register they
   // read changes at a header or check word, at least one cycle before the
-  // next header reaches this stage, except the discarded sequence, whose
-  // update at a check word is selected directly.
+  // next header reaches this stage.
   logic        sent_match;
   logic        epoch_match;
+  logic        card_match;
   logic        open_match;
-  logic        discard_match;
   logic        room;
   logic        complement_ok;
   logic [31:0] data_term;
@@ -259,9 +263,9 @@ module link_rx
   always_ff @(posedge clk) begin
     sent_match    <= lane_word[33:25] == expected_sent;
     epoch_match   <= lane_word[46:43] == epoch_seen;
+    card_match    <= lane_word[46:43] == card_epoch;
     open_match    <= lane_word[24:9] == open_sequence;
-    discard_match <= lane_word[24:9] == (frame_state == CHECK && keep ? header[24:9] : discard_sequence);
-    room          <= fifo_space >= 11'(lane_word[53:47]) + 11'd4;
+    room          <= fifo_space >= 11'(lane_word[53:47]) + 11'd6;
     complement_ok <= lane_word[63:32] == ~lane_word[31:0];
     data_term     <= data_term_next;
   end
@@ -293,107 +297,127 @@ module link_rx
   // Byte matches are kept as wires, so that synthesis builds the check as a
   // shallow tree and not as a chain through every bit.
   (* keep *) logic [3:0] byte_match;
+  logic              crc_good;
 
   always_comb
     for (int b = 0; b < 4; b++)
       byte_match[b] = word[8*b +: 8] == ~crc[8*b +: 8];
 
-  // decisions on a data header
+  assign crc_good = complement_ok && &byte_match;
+
+  // Decisions on a header. A marker for the batch in progress must reach the
+  // fifo ahead of the frame's own words, so it is decided here on a header
+  // whose CRC-8 is good. Every other decision waits for the check word.
   logic starting;
   logic lost;
-  logic refuse;
   logic continuing;
   logic close_open;
   logic keep_new;
-  logic reported;
-  logic crc_good;
 
-  assign starting   = frame_state == HUNT && header_ok;
-  assign lost       = sent_known && epoch_match && !sent_match;
-  assign refuse     = !room;
-  assign continuing = batch_open && !lost && !h_first && open_match;
-  assign close_open = batch_open && (h_kind != FRAME_DATA ? lost : !continuing || refuse);
-  assign keep_new   = h_kind == FRAME_DATA && (h_first || continuing) && !refuse;
-  assign reported   = close_open && open_match || discarding && discard_match;
-  assign crc_good   = complement_ok && &byte_match;
+  assign starting       = frame_state == HUNT && header_ok;
+  assign lost           = sent_known && epoch_match && !sent_match;
+  assign continuing     = batch_open && !lost && !h_first && open_match;
+  assign close_open     = card_match && batch_open
+                       && (h_kind == FRAME_DATA ? !continuing || !room : 1'b0);
+  assign keep_new       = card_match && h_kind == FRAME_DATA && (h_first || continuing) && room;
+
+  // decisions at the check word, where a marker goes out only when its number
+  // is one to three ahead of rx_next
+  logic [15:0] ahead_distance;
+  logic        ahead;
+  logic        bad_kept;
+  logic        stray_marker;
+  logic        idle_marker;
+  logic        idle_close;
+
+  assign ahead_distance = header[24:9] + (header[59:58] == FRAME_DATA ? 16'd1 : 16'd0) - rx_next;
+  assign ahead          = ahead_distance != '0 && ahead_distance <= 16'd3;
+  assign bad_kept       = frame_state == CHECK && keep && !crc_good;
+  assign stray_marker   = frame_state == CHECK && accepted && !keep && crc_good && !batch_open
+                       && header[59:58] == FRAME_DATA && ahead;
+  assign idle_marker    = frame_state == CHECK && accepted && crc_good && !batch_open
+                       && header[59:58] == FRAME_IDLE && ahead;
+  assign idle_close     = frame_state == CHECK && accepted && crc_good && batch_open
+                       && header[59:58] == FRAME_IDLE && lost_seen;
 
   always_ff @(posedge clk)
     if (rst) begin
-      frame_state      <= HUNT;
-      crc              <= '0;
-      header           <= '0;
-      remaining        <= '0;
-      index            <= '0;
-      keep             <= 1'b0;
-      sent_known       <= 1'b0;
-      epoch_seen       <= '0;
-      expected_sent    <= '0;
-      batch_open       <= 1'b0;
-      open_sequence    <= '0;
-      discarding       <= 1'b0;
-      discard_sequence <= '0;
-      marker_pending   <= 1'b0;
-      marker_sequence  <= '0;
+      frame_state   <= HUNT;
+      crc           <= '0;
+      header        <= '0;
+      remaining     <= '0;
+      index         <= '0;
+      keep          <= 1'b0;
+      accepted      <= 1'b0;
+      lost_seen     <= 1'b0;
+      sent_known    <= 1'b0;
+      epoch_seen    <= '0;
+      expected_sent <= '0;
+      received      <= '0;
+      batch_open    <= 1'b0;
+      open_sequence <= '0;
+      rx_next       <= rx_next_start;
     end else begin
       case (frame_state)
         HUNT:
           if (starting) begin
-            header        <= word[59:8];
-            crc           <= crc_next;
-            remaining     <= h_length;
-            index         <= '0;
-            sent_known    <= 1'b1;
-            epoch_seen    <= word[46:43];
-            expected_sent <= h_sent + (h_kind == FRAME_DATA ? 9'(credit_units(h_length)) : 9'd0);
-            keep          <= keep_new;
-            frame_state   <= h_length == '0 ? CHECK : PAYLOAD;
+            header      <= word[59:8];
+            crc         <= crc_next;
+            remaining   <= h_length;
+            index       <= '0;
+            keep        <= keep_new;
+            accepted    <= card_match;
+            lost_seen   <= lost;
+            frame_state <= h_length == '0 ? CHECK : PAYLOAD;
 
-            if (close_open) batch_open <= 1'b0;
+            // frames of another card epoch are discarded and leave the batch
+            if (card_match) begin
+              sent_known    <= 1'b1;
+              epoch_seen    <= word[46:43];
+              expected_sent <= h_sent + (h_kind == FRAME_DATA ? 9'(credit_units(h_length)) : 9'd0);
+              if (!epoch_match) received <= '0;
+            end else begin
+              batch_open <= 1'b0;
+            end
+
+            if (close_open) begin
+              batch_open <= 1'b0;
+              rx_next    <= open_sequence + 16'd1;
+            end
             if (keep_new && h_first) begin
               batch_open    <= 1'b1;
               open_sequence <= h_sequence;
-              discarding    <= 1'b0;
-            end
-            if (h_kind == FRAME_DATA && !keep_new) begin
-              discarding       <= 1'b1;
-              discard_sequence <= h_sequence;
-              marker_pending   <= !reported;
-              marker_sequence  <= h_sequence;
-            end else if (h_kind != FRAME_DATA && close_open) begin
-              discarding       <= 1'b1;
-              discard_sequence <= open_sequence;
+            end else if (card_match && h_kind == FRAME_DATA && !keep_new) begin
+              batch_open <= 1'b0;
             end
           end
 
         PAYLOAD: begin
-          crc            <= crc_next;
-          remaining      <= remaining - 1'b1;
-          index          <= index + 1'b1;
-          marker_pending <= 1'b0;
+          crc       <= crc_next;
+          remaining <= remaining - 1'b1;
+          index     <= index + 1'b1;
           if (remaining == 7'd1) frame_state <= CHECK;
         end
 
-        // a kept frame always names its batch for discarding, which only
-        // counts once the check word fails
         CHECK: begin
           frame_state <= HUNT;
-          if (keep) discard_sequence <= header[24:9];
-          if (keep && (!crc_good || header[54])) batch_open <= 1'b0;
-          if (keep && !crc_good) discarding <= 1'b1;
+          if (keep && crc_good) received <= received + 9'(credit_units(header[53:47]));
+          if (keep && crc_good && header[54]) rx_next <= open_sequence + 16'd1;
+          if (bad_kept || idle_close) rx_next <= open_sequence + 16'd1;
+          if (stray_marker) rx_next <= header[24:9] + 16'd1;
+          if (idle_marker) rx_next <= header[24:9];
+          if (keep && (!crc_good || header[54]) || idle_close) batch_open <= 1'b0;
         end
 
         default: frame_state <= HUNT;
       endcase
     end
 
-  // fifo operations
+  // fifo operations leave through a register stage, all in the same order
   logic close_marker;
-  logic bad_marker;
 
   assign close_marker = starting && close_open;
-  assign bad_marker   = frame_state == CHECK && keep && !crc_good;
 
-  // fifo operations leave through a register stage, all in the same order
   always_ff @(posedge clk)
     if (rst) begin
       fifo_write       <= 1'b0;
@@ -413,19 +437,22 @@ module link_rx
         fifo_tags[1:0] <= remaining == 7'd1 ? 2'(credit_units(header[53:47])) : 2'd0;
       end
       fifo_commit      <= frame_state == CHECK && keep && crc_good;
-      fifo_rollback    <= bad_marker;
-      fifo_marker      <= close_marker || bad_marker || marker_pending && frame_state == PAYLOAD;
-      fifo_marker_data <= {REASON_FRAME, frame_state == HUNT  ? open_sequence
-                                       : frame_state == CHECK ? header[24:9]
-                                       : marker_sequence};
+      fifo_rollback    <= bad_kept;
+      fifo_marker      <= close_marker || bad_kept || stray_marker || idle_marker || idle_close;
+      fifo_marker_data <= {REASON_FRAME, frame_state == HUNT ? open_sequence + 16'd1
+                                       : stray_marker        ? header[24:9] + 16'd1
+                                       : idle_marker         ? header[24:9]
+                                       : open_sequence + 16'd1};
     end
 
   // Everything else that follows the check word is updated a cycle later,
   // from a registered outcome, to keep the check off long paths. The header
-  // register still holds the frame in that cycle.
-  logic checked;
-  logic checked_good;
-  logic illegal_header;
+  // register still holds the frame in that cycle, and the received count has
+  // only just taken this frame's units, so the value before it is kept.
+  logic       checked;
+  logic       checked_good;
+  logic       illegal_header;
+  logic [8:0] received_before;
 
   // A word with the magic right after a check word that is not a valid
   // header counts as a bad frame, and a notice frame is only counted.
@@ -433,40 +460,46 @@ module link_rx
 
   always_ff @(posedge clk)
     if (rst) begin
-      checked      <= 1'b0;
-      checked_good <= 1'b0;
-      bad_run      <= '0;
-      lane_failed  <= 1'b0;
-      trained      <= 1'b0;
-      good_toggle  <= 1'b0;
-      far_update   <= 1'b0;
-      far_epoch    <= '0;
-      far_grant    <= '0;
-      far_sent     <= '0;
-      far_trained  <= 1'b0;
-      far_format   <= '0;
-      frame_good   <= 1'b0;
-      frame_bad    <= 1'b0;
-      frame_lost   <= 1'b0;
-      overflow     <= 1'b0;
-      header_error <= 1'b0;
+      checked         <= 1'b0;
+      checked_good    <= 1'b0;
+      received_before <= '0;
+      bad_run         <= '0;
+      lane_failed     <= 1'b0;
+      trained         <= 1'b0;
+      good_toggle     <= 1'b0;
+      far_update      <= 1'b0;
+      far_epoch       <= '0;
+      far_grant       <= '0;
+      far_sent        <= '0;
+      far_received    <= '0;
+      far_trained     <= 1'b0;
+      far_format      <= '0;
+      frame_good      <= 1'b0;
+      frame_bad       <= 1'b0;
+      frame_lost      <= 1'b0;
+      overflow        <= 1'b0;
+      header_error    <= 1'b0;
     end else begin
-      checked      <= frame_state == CHECK;
-      checked_good <= crc_good;
-      far_update   <= checked && checked_good;
-      frame_good   <= checked && checked_good;
-      frame_bad    <= checked && !checked_good;
-      frame_lost   <= starting && lost;
-      overflow     <= starting && h_kind == FRAME_DATA && refuse;
-      header_error <= illegal_header || starting && h_kind == FRAME_NOTICE;
+      checked         <= frame_state == CHECK;
+      checked_good    <= crc_good;
+      received_before <= received;
+      far_update      <= checked && checked_good && accepted;
+      frame_good      <= checked && checked_good;
+      frame_bad       <= checked && !checked_good;
+      frame_lost      <= starting && card_match && lost;
+      overflow        <= starting && card_match && h_kind == FRAME_DATA && !room;
+      header_error    <= illegal_header || starting && h_kind == FRAME_NOTICE;
       if (checked && checked_good) begin
         trained     <= 1'b1;
         good_toggle <= ~good_toggle;
-        far_epoch   <= header[46:43];
-        far_grant   <= header[42:34];
-        far_sent    <= header[33:25] + (header[59:58] == FRAME_DATA ? 9'(credit_units(header[53:47])) : 9'd0);
-        far_trained <= header[8];
-        far_format  <= header[57:56];
+      end
+      if (checked && checked_good && accepted) begin
+        far_epoch    <= header[46:43];
+        far_grant    <= header[42:34];
+        far_sent     <= header[33:25];
+        far_received <= received_before;
+        far_trained  <= header[8];
+        far_format   <= header[57:56];
       end
       if (checked && !checked_good || illegal_header) begin
         if (bad_run != 2'd3) bad_run <= bad_run + 1'b1;

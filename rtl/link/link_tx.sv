@@ -32,9 +32,11 @@ module link_tx
   output logic [63:0] tx_word,
 
   // notice confirmation
+  input  logic [15:0] notice_start,
   input  logic        notice_busy,
   output logic        notice_sent,
   output logic [15:0] notice_sequence,
+  output logic [15:0] notice_next,
 
   // status
   output logic        sent_data_frame
@@ -123,10 +125,14 @@ module link_tx
         header_bits[24-8 -: 16] = frame_sequence;
       end
       PLAN_NOTICE: begin
-        header_bits[59-8 -: 2] = FRAME_NOTICE;
-        header_bits[53-8 -: 7] = frame_length;
+        header_bits[59-8 -: 2]  = FRAME_NOTICE;
+        header_bits[53-8 -: 7]  = frame_length;
+        header_bits[24-8 -: 16] = frame_sequence;
       end
-      default: header_bits[59-8 -: 2] = FRAME_IDLE;
+      default: begin
+        header_bits[59-8 -: 2]  = FRAME_IDLE;
+        header_bits[24-8 -: 16] = notice_next;
+      end
     endcase
   end
 
@@ -210,6 +216,7 @@ module link_tx
       spoiled          <= 1'b0;
       notice_sent      <= 1'b0;
       notice_sequence  <= '0;
+      notice_next      <= notice_start;
       sent_data_frame  <= 1'b0;
     end else begin
       notice_sent     <= 1'b0;
@@ -218,7 +225,10 @@ module link_tx
       stage_spoil     <= 1'b0;
       if (since_header != '1) since_header <= since_header + 1'b1;
       if (plan_made) since_header <= '0;
-      if (fifo_hold) sent_count <= start_sent;
+      if (fifo_hold) begin
+        sent_count  <= start_sent;
+        notice_next <= notice_start;
+      end
       if (fifo_hold && state != GAP && state != BURST) spoiled <= 1'b1;
 
       case (state)
@@ -263,7 +273,10 @@ module link_tx
           stage_kind  <= WORD_CHECK;
           stage_spoil <= spoiled || fifo_hold;
           state       <= GAP;
-          if (sending == PLAN_NOTICE && !spoiled && !fifo_hold) notice_sent <= 1'b1;
+          if (sending == PLAN_NOTICE && !spoiled && !fifo_hold) begin
+            notice_sent <= 1'b1;
+            notice_next <= notice_sequence + 16'd1;
+          end
           if (sending == PLAN_DATA) sent_data_frame <= 1'b1;
         end
 
