@@ -141,30 +141,43 @@ units it used.
 
 Every header carries the sender's count of units sent before it. The receiver
 keeps the count it expects next (the header's count plus the units of the
-frame) and finds a lost frame when a header of the same epoch carries another
-count. A header of a new epoch sets the expected count without a loss.
+frame) and finds a lost frame when a header of the same host epoch carries
+another count. Frames whose epoch is not the card epoch (``card_epoch``) are
+discarded and end the batch in progress without a marker. The first header of
+a new host epoch sets the expected count without a loss and restarts the
+count of units received.
 
-The receiver keeps the sequence of the batch in progress. A data frame
-continues the batch when no frame was lost, its first flag is clear and its
-sequence matches. These cases end the batch in progress with an abort marker
-(reason 1):
+The marker rules are those of the link protocol chapter (section "Abort
+markers"). A marker carries a batch number w and means that every batch below
+w is finished. The receiver keeps ``rx_next``, loaded from ``rx_next_start``
+at reset, and writes a marker only when w is one to three ahead of it. These
+cases end the batch in progress n with a marker for n + 1 (reason 1):
 
-* a frame was lost;
-* a data frame does not continue the batch, or has no room in the FIFO;
-* the batch's frame fails its CRC word.
+* the header of a data frame shows a lost frame;
+* a data frame does not continue the batch (its first flag is set, or its
+  sequence differs) or has no room in the FIFO;
+* the batch's frame fails its CRC word;
+* a good idle frame shows a lost frame.
 
 A data frame with its first flag set starts a new batch. Any other data frame
-that does not continue the batch in progress is discarded, and so are all
-later frames of its sequence up to the next first frame. When its batch was
-not already reported, an abort marker is written for it too. A data frame is
-taken only when the FIFO has room for its payload and two markers (4 words).
+that does not continue the batch in progress is discarded, and when its CRC
+word is good it is followed by a marker for its sequence plus one. A good
+idle frame while no batch is in progress is followed by a marker for its own
+sequence. The last frame of a batch sets ``rx_next`` to the batch plus one.
+A data frame is taken only when the FIFO has room for its payload and three
+markers (6 words).
 
-An abort marker is one pair with the abort tag set and the sequence and
-reason in ``data[23:0]``. It is written at a frame boundary, where the FIFO
-holds no uncommitted word, and is committed at once. A marker found at a
-header is written with the header, a second one with the next word, and one
-for a failed CRC word together with the rollback. All FIFO operations leave
-``link_rx`` through one register stage, so they keep their order.
+The protocol takes header fields only from frames whose CRC word is good.
+The one exception here is the marker that ends the batch in progress at a
+data header, which must reach the FIFO ahead of the frame's own words. It is
+decided on a header whose CRC-8 is good.
+
+An abort marker is one pair with the abort tag set and w and the reason in
+``data[23:0]``. It is written at a frame boundary, where the FIFO holds no
+uncommitted word, and is committed at once. A marker found at a header is
+written with the header, and one found at a check word together with the
+rollback or in place of the commit. All FIFO operations leave ``link_rx``
+through one register stage, so they keep their order.
 
 .. list-table:: link_rx outputs to the core side
    :header-rows: 1
@@ -175,9 +188,11 @@ for a failed CRC word together with the rollback. All FIFO operations leave
      - pulse after each good frame
    * - ``far_epoch``, ``far_grant``, ``far_trained``, ``far_format``
      - fields of the last good header
-   * - ``far_sent``
-     - the far end's count of units sent, up to and including the last good
-       frame
+   * - ``far_sent``, ``far_received``
+     - sent field S of the last good header of the card epoch, and the units
+       received R before that frame was counted
+   * - ``card_epoch``, ``rx_next_start`` (inputs)
+     - card epoch, and the batch number that ``rx_next`` takes at reset
    * - ``aligned``, ``trained``
      - lanes deskewed, good frame accepted
    * - ``frame_good``, ``frame_bad``, ``frame_lost``, ``overflow``
@@ -265,6 +280,11 @@ chooses, in order:
    shorter frame), after which the queue keeps pace with one word a cycle;
 #. an idle frame when 140 cycles have passed since the last header or when
    the epoch, grant or trained value to send has changed.
+
+The sequence field of a notice frame carries its batch number, and that of an
+idle frame ``notice_next``, the number after the last notice frame sent. It
+is loaded from ``notice_start`` at reset and at a flush, and is held for the
+core side as a level.
 
 A zero word is sent in a cycle with nothing planned. Each header carries the
 epoch, grant and receiver state from core_clk, and the count of units sent
