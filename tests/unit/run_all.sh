@@ -2,7 +2,7 @@
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 
-benches=(crc secded staging cursor egress)
+benches=(crc secded staging cursor egress link)
 failed=()
 for bench in "${benches[@]}"; do
   echo "== $bench"
