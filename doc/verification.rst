@@ -108,6 +108,12 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        bitmap, drop of the filling batch and a lone drop in ring order,
        oversize, a confirmation that does not match the head, a full ring of
        eight records, a tx flush in the middle of a drain, and a core reset
+   * - ``link``
+     - ``ingress_fifo``
+     - committed frames with their pair tags, rolled-back frames, abort
+       markers alone and with a rollback, a full FIFO under a slow reader,
+       random traffic, and a flush, a core reset and an rx reset in
+       mid-traffic, with rx_sclk and core_clk at unrelated phases
 
 The bank map is computed in the staging benches from one equation for each
 bank bit. For rows of 120 and 136 bytes the bench requires every group of four
@@ -154,6 +160,12 @@ passes.
    * - ``egress``
      - block length rounded down
      - time-out
+   * - ``link``
+     - marker written at the working pointer after a rollback
+     - 6 of 10 cases fail
+   * - ``link``
+     - abort tag of a marker left clear
+     - 6 of 10 cases fail
 
 Results of the last run:
 
@@ -178,8 +190,11 @@ Results of the last run:
    * - ``egress``
      - 12
      - 0
+   * - ``link``
+     - 8
+     - 2
 
-The two failing cases stay in the benches:
+The failing cases stay in the benches:
 
 * ``staging``, "fill_half switched while a taken set waits behind a held
   one". Forty sets of four 4-byte chunks go to words of bank 9 in half 1, and
@@ -193,7 +208,14 @@ The two failing cases stay in the benches:
   given the cycle after ``rows_done``, ``row_ready`` rises at t+72, and the
   cursor pipeline chapter gives t+73. Block entries (t+10 to t+73) and
   ``bases_valid`` (t+74) match the chapter.
+* ``link``, "flush from the core side with data inside" and "rx reset alone
+  in mid-traffic". With committed pairs in the FIFO and the reader stalled,
+  ``pair_valid`` stays high in the first cycle of ``flushing``, so a core that
+  is ready in that cycle takes a pair from before the flush. The core reset
+  case does not show it because ``pair_valid`` is cleared in reset.
 
 The cursor pipeline chapter lists no cases found by the model yet, so the
-``cursor`` bench has none of them. The link units (frame hunt, ingress FIFO
-commit and rollback, abort marker) have no unit testbench yet.
+``cursor`` bench has none of them. The tag bits of ``write_tags`` are taken
+in the field order of ``ingress_pair_t`` (abort, first, last, units), which
+no chapter states. The receiver (frame hunt, lost frames, the markers that
+``link_rx`` writes) and the transmitter have no unit testbench yet.
