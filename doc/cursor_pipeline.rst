@@ -125,7 +125,7 @@ Tables
    * - live-value table
      - 256 x (valid, lane) in flip-flops
      - by each writer lane in stage 6, valid cleared at restart
-     - by lane i with the store
+     - by lane i with the store, as an AND-OR tree on the one-hot nibbles
    * - base tables
      - 4 copies x 4 banks of 64 x 13 bits in LUT RAM
      - bank i of every copy from stage 10
@@ -137,6 +137,14 @@ one read port. The live-value table records which bank holds the newest value
 of a partition, and its valid bit tells whether the partition has been written
 in this batch. An entry whose valid bit is clear reads as zero, so clearing
 the 256 cursors costs one cycle and no pass over the store.
+
+The store holds 16 x 256 x 30 = 122,880 bits, or 2,048 DPR16X4 of 16 x 4
+bits. Each DPR16X4 takes four LUT positions for the memory and a write slice,
+and each copy needs a 16:1 read multiplexer of 30 bits, so the store dominates
+the engine's size (28,382 logic cells in the first placed build, against about
+10,000 estimated). Mapping the copies to EBR instead takes 16 DP16KD and
+about 10,400 logic cells, but the EBR output then arrives 4.3 ns into the
+cycle.
 
 Pipeline
 --------
@@ -157,7 +165,8 @@ A group moves one stage a cycle and never waits.
      - sum the masked sizes
    * - 3 sums
      - ``local[i]`` (earlier rows of the same partition in the group),
-       ``incl[i]`` (the same with row i), row increment, writer flag
+       ``incl[i]`` (the same with row i), row increment, writer flag,
+       one-hot high and low nibbles of the partition
      - read store copies and live-value table, compare with the writer lanes
        of stages 4, 5 and 6
    * - 4 read
@@ -247,7 +256,7 @@ the clear.
    * - ``bases_valid`` high
      - t+74
    * - earliest clear for the next batch, ``row_ready`` high
-     - t+72, t+73
+     - t+71, t+72
 
 Prefix sum
 ----------
@@ -357,8 +366,8 @@ offset, entry and base.
        give totals of zero for partitions 252 to 255.
      - The clear waits until stages 1 to 6 are empty.
    * - ``batch_start`` in the cycle after ``rows_done``. The next batch's first
-       group is taken at t+73, one cycle before the previous batch's
-       ``bases_valid`` rises, while stage 10 still writes partitions 252 to 255.
+       group is taken at t+72, two cycles before the previous batch's
+       ``bases_valid`` rises, while stage 10 still writes partitions 248 to 255.
        The previous batch's bases and ``oversize`` must not change.
      - The prefix stages are not part of the drain, and ``run`` restarts on the
        readout group of partition 0.
