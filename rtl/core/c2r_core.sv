@@ -157,7 +157,7 @@ module c2r_core
 
     always_ff @(posedge clk)
       if (block_valid[lane] && block_entry[lane].rows != '0)
-        queue[queue_tail[lane][5:0]] <= '{partition: block_partition[lane], entry: block_entry[lane]};
+        queue[queue_tail[lane][5:0]] <= {block_partition[lane], block_entry[lane]};
 
     assign queue_out[lane] = queue[queue_head[lane][5:0]];
   end
