@@ -131,13 +131,14 @@ Abort markers
 
 ``link_rx`` reports losses to the core in order with the data, as abort markers
 in the ingress FIFO (``ingress_pair_t`` with ``abort`` set). A marker carries a
-batch number w and a reason, and means that every batch numbered below w is
-finished. The core drops each of them that is neither sealed nor already
-dropped, including a batch that is filling a half.
+batch number m in ``data[15:0]`` and a reason in ``data[23:16]``, and means
+that batch m and every batch below it are finished. The core drops each of
+them that is neither sealed nor already dropped, including a batch that is
+filling a half.
 
 ``link_rx`` keeps ``rx_next``, the number after the last batch that it has
-written whole or marked, and writes a marker only when w is ahead of
-``rx_next``. It then sets ``rx_next`` to w.
+written whole or marked, and writes a marker only when m + 1 is ahead of
+``rx_next``. It then sets ``rx_next`` to m + 1.
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +147,15 @@ written whole or marked, and writes a marker only when w is ahead of
      - Action
    * - sent field differs from the previous header's sent plus its units,
        while in a batch
-     - marker for the batch in progress plus one, leave the batch
+     - marker for the batch in progress, leave the batch
    * - frame fails its CRC while in a batch
      - the same
    * - first frame while in a batch
      - the same, then start the new batch
    * - data frame without the first flag while not in a batch
-     - discard the frame, marker for its number plus one
+     - discard the frame, marker for its number
    * - idle frame while not in a batch
-     - marker for the header's number
+     - marker for the header's number minus one
 
 A marker uses a FIFO entry but no credit. Since ``rx_next`` only moves forward
 and at most two batches are open, the ingress FIFO must keep room for three
@@ -385,11 +386,11 @@ was being written, or found again when the rule was removed from a copy of the
 model. Each is also a top-level testbench case of the same name.
 
 ``lost_frame_credit``
-  The host sends the first frame of a batch and it is lost on the link. The
-  card sees a gap in the sent count at the next header, and drops the batch.
-  The same happens to the next batch. Without the sent field the two lost
-  units are never returned, the window of two is used up and nothing more is
-  sent. Rule: the grant is ``S + W - (R - F)``, taken from every good header.
+  The rx resets while the host sends the last frame of batch n and the first
+  frame of n + 1, and both frames are lost. When credit is returned only for
+  units received, the two lost units never come back, the window of two is
+  used up and the host sends nothing more. Rule: the grant is
+  ``S + W - (R - F)``, taken from every good header.
 
 ``tx_reset_two_batches``
   Batches n and n + 1 are drained and both end notices are in the egress FIFO
@@ -405,11 +406,13 @@ model. Each is also a top-level testbench case of the same name.
 
 ``rx_reset_mid_batch``
   The rx resets while batch n is in progress, and the rest of n arrives after
-  retraining. With ``rx_next`` unknown, ``link_rx`` writes a marker for every
-  idle frame and stray frame, and with the core stalled the markers overflow
-  the ingress FIFO. Rule: ``rx_next`` is loaded from ``expected`` when
-  ``link_rx`` leaves reset, markers are written only when ahead of it, and the
-  FIFO keeps room for three markers beyond the window.
+  retraining, while the core reads nothing. When ``link_rx`` writes a marker
+  for every idle frame whose number differs from ``rx_next``, an idle frame
+  sent while the host waits for credit in mid-batch names an older batch,
+  and the markers overflow the ingress FIFO. Rule: a marker is written only
+  when it is ahead of ``rx_next``, and the FIFO keeps room for three markers
+  beyond the window. Loading ``rx_next`` from ``expected`` when ``link_rx``
+  leaves reset saves the marker that would otherwise follow every rx reset.
 
 ``drop_while_sending``
   The first frame of batch n is corrupted and an idle frame follows, so the

@@ -48,7 +48,7 @@ type
   -- ingress FIFO entry: a committed data frame or an abort marker
   ingress_entry: record
     marker: boolean;
-    sequence: seq_t;    -- marker: every batch below this number is finished
+    sequence: seq_t;    -- marker: this batch and every one below it are finished
     first: boolean;
     last: boolean;
   end;
@@ -699,7 +699,7 @@ begin
 
     -- a gap in the sent count ends the batch in progress
     if rx_expect_valid & f.sent != rx_expect & rx_in_batch then
-      ingress_marker(seq_plus(rx_sequence, 1));
+      ingress_marker(rx_sequence);
       rx_next_valid := true;
       rx_next := seq_plus(rx_sequence, 1);
       rx_in_batch := false;
@@ -718,7 +718,7 @@ begin
       rx_expect_valid := true;
       rx_expect := plus(f.sent, 1);
       if f.first & rx_in_batch then
-        ingress_marker(seq_plus(rx_sequence, 1));
+        ingress_marker(rx_sequence);
         rx_next_valid := true;
         rx_next := seq_plus(rx_sequence, 1);
         rx_in_batch := false;
@@ -744,14 +744,14 @@ begin
       else
         -- rest of a batch whose first frame was lost
         if rx_in_batch then
-          ingress_marker(seq_plus(rx_sequence, 1));
+          ingress_marker(rx_sequence);
           rx_next_valid := true;
           rx_next := seq_plus(rx_sequence, 1);
           rx_in_batch := false;
           undefine rx_sequence;
         endif;
         if !rx_next_valid | seq_diff(seq_plus(f.sequence, 1), rx_next) = 1 then
-          ingress_marker(seq_plus(f.sequence, 1));
+          ingress_marker(f.sequence);
           rx_next_valid := true;
           rx_next := seq_plus(f.sequence, 1);
         endif;
@@ -762,7 +762,7 @@ begin
       rx_expect := f.sent;
       if !rx_in_batch & (!rx_next_valid
           | (seq_diff(f.sequence, rx_next) >= 1 & seq_diff(f.sequence, rx_next) <= 2)) then
-        ingress_marker(f.sequence);
+        ingress_marker(seq_plus(f.sequence, SEQ_MOD - 1));
         rx_next_valid := true;
         rx_next := f.sequence;
       endif;
@@ -781,7 +781,7 @@ begin
   faults := faults + 1;
   down_pop();
   if rx_in_batch then
-    ingress_marker(seq_plus(rx_sequence, 1));
+    ingress_marker(rx_sequence);
     rx_next_valid := true;
     rx_next := seq_plus(rx_sequence, 1);
     rx_in_batch := false;
@@ -860,7 +860,7 @@ begin
   ingress_pop();
 
   if e.marker then
-    drop_below(e.sequence);
+    drop_below(seq_plus(e.sequence, 1));
   else
     -- the grant is raised as soon as it may be, the worst case for the
     -- window, since the work gate only delays it
