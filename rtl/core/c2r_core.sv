@@ -21,6 +21,9 @@ module c2r_core
   input  logic          tx_trained,
   input  logic          egress_enable,
 
+  // batch number the receiver expects after an rx reset
+  output logic [15:0]   next_batch,
+
   // work gate for the ingress credit
   output logic [12:0]   work_backlog,
   output logic [5:0]    work_cost,
@@ -98,6 +101,19 @@ module c2r_core
     .work_cost,
     .work_section_words
   );
+
+  // the batch after the last one the parser ended or dropped
+  logic [15:0] begun_sequence;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      begun_sequence <= '0;
+      next_batch     <= '0;
+    end else begin
+      if (batch_begin) begun_sequence <= batch_begin_sequence;
+      if (batch_drop && batch_drop_ready) next_batch <= batch_drop_sequence + 1'b1;
+      else if (batch_end)                 next_batch <= begun_sequence + 1'b1;
+    end
 
   // the front hands its chunks over as a packed array, the crossbar takes an unpacked one
   always_comb

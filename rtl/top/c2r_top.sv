@@ -22,6 +22,10 @@ module c2r_top
 
   assign reg_clk = ref_clk;
 
+  // core values that the links take
+  logic [3:0]  card_epoch;
+  logic [15:0] next_batch;
+
   // clocks
   logic core_locked;
 
@@ -107,13 +111,30 @@ module c2r_top
   logic [23:0] fifo_marker_data;
   logic        far_update, far_trained, rx_trained, rx_aligned;
   logic [3:0]  far_epoch;
-  logic [8:0]  far_grant, far_sent;
+  logic [8:0]  far_grant, far_sent, far_received;
   logic [1:0]  far_format;
   logic        frame_good, frame_bad, frame_lost, header_error, frame_overflow, lane_failed, good_toggle;
+
+  // epoch and next batch number, held for the receiver
+  logic [3:0]  rx_card_epoch;
+  logic [15:0] rx_next_start;
+  logic        rx_values_update;
+
+  cdc_value #(.WIDTH(20)) receiver_crossing (
+    .source_clk         (core_clk),
+    .source_rst         (core_rst),
+    .source_value       ({card_epoch, next_batch}),
+    .destination_clk    (rx_sclk),
+    .destination_rst    (rx_rst),
+    .destination_value  ({rx_card_epoch, rx_next_start}),
+    .destination_update (rx_values_update)
+  );
 
   link_rx receiver (
     .clk              (rx_sclk),
     .rst              (rx_rst),
+    .card_epoch       (rx_card_epoch),
+    .rx_next_start,
     .raw_word         (rx_raw_word),
     .delay_load_n,
     .delay_move,
@@ -130,6 +151,7 @@ module c2r_top
     .far_epoch,
     .far_grant,
     .far_sent,
+    .far_received,
     .far_trained,
     .far_format,
     .aligned          (rx_aligned),
@@ -229,6 +251,7 @@ module c2r_top
     .notice_sent_sequence (notice_sequence_core),
     .tx_trained           (host_trained_core),
     .egress_enable,
+    .next_batch,
     .work_backlog,
     .work_cost,
     .work_section_words,
@@ -249,7 +272,6 @@ module c2r_top
   );
 
   // credits
-  logic [3:0]  card_epoch;
   logic [8:0]  ingress_grant;
   logic        units_restart;
   logic [8:0]  units_written;
@@ -331,7 +353,26 @@ module c2r_top
   sync_bit host_trained_tx_synchronizer (.clk(tx_sclk), .rst(tx_rst), .in(far_trained), .out(host_trained_tx));
 
   logic        notice_busy, notice_sent, sent_data_frame;
-  logic [15:0] notice_sequence;
+  logic [15:0] notice_sequence, notice_next;
+
+  // number after the last notice confirmed in core_clk, which the transmitter
+  // takes at its reset and at a flush
+  logic [15:0] notice_start_core, notice_start;
+  logic        notice_start_update;
+
+  always_ff @(posedge core_clk)
+    if (core_rst)              notice_start_core <= '0;
+    else if (notice_sent_core) notice_start_core <= notice_sequence_core + 1'b1;
+
+  cdc_value #(.WIDTH(16)) notice_start_crossing (
+    .source_clk         (core_clk),
+    .source_rst         (core_rst),
+    .source_value       (notice_start_core),
+    .destination_clk    (tx_sclk),
+    .destination_rst    (tx_rst),
+    .destination_value  (notice_start),
+    .destination_update (notice_start_update)
+  );
 
   link_tx transmitter (
     .clk             (tx_sclk),
@@ -354,9 +395,11 @@ module c2r_top
     .word_data,
     .words_ready,
     .tx_word,
+    .notice_start,
     .notice_busy,
     .notice_sent,
     .notice_sequence,
+    .notice_next,
     .sent_data_frame
   );
 
@@ -444,7 +487,7 @@ module c2r_top
   );
 
   logic unused;
-  assign unused = ^{far_format, frame_lost, ingress_flushing, link_up, tx_values_update, sent_data_frame};
+  assign unused = ^{far_format, far_received, rx_values_update, notice_next, notice_start_update, frame_lost, ingress_flushing, link_up, tx_values_update, sent_data_frame};
 
   register_block registers (
     .clk             (reg_clk),
