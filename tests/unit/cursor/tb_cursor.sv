@@ -174,6 +174,7 @@ module tb_cursor;
               for (int r = 0; r < LANES; r++)
                 base_partition[r] = batch.full_read ? 8'((k * 37 + r * 64 + 5) % MAX_PARTS)
                                                     : 8'(4 * k + (k + r) % LANES);
+            check(oversize == batch.too_large, $sformatf("%s: oversize changed while bases_valid was high", batch.name));
             if (k > 0 && !batch.too_large)
               for (int r = 0; r < LANES; r++) begin
                 check(longint'(base[r]) == (8 * batch.start_word[asked[r]]) % 65536,
@@ -315,6 +316,42 @@ module tb_cursor;
     for (int r = 0; r < count; r++) rows.push_back('{partition: below(parts), size: random_size(largest)});
   endtask
 
+  // groups given lane by lane (partition or -1 for no row), each followed by its idle cycles
+  task automatic scripted(input string name, input int parts [][LANES], input int gaps [], input int delay);
+    start_batch(name);
+    while (!row_ready) @(negedge clk);
+    foreach (parts[g]) begin
+      idle_lanes();
+      for (int i = 0; i < LANES; i++)
+        if (parts[g][i] >= 0) begin
+          int p;
+          p = parts[g][i];
+          row_valid[i] = 1'b1;
+          row_partition[i] = 8'(p);
+          row_size[i] = 17'(1 << i);
+          expected_offsets.push_back('{value: int'(current.total[p]), due: cycle + 6, known: 1'b1});
+          current.total[p] += longint'(1 << i);
+          current.rows[p]++;
+        end
+      rows_done = g == parts.size() - 1 && delay == 0;
+      if (rows_done) current.done_cycle = cycle;
+      @(negedge clk);
+      idle_lanes();
+      rows_done = 1'b0;
+      repeat (gaps[g]) @(negedge clk);
+    end
+    if (delay != 0) begin
+      repeat (delay - 1) @(negedge clk);
+      rows_done = 1'b1;
+      current.done_cycle = cycle;
+      @(negedge clk);
+      rows_done = 1'b0;
+    end
+    current.close();
+    block_batches.push_back(current);
+    base_batches.push_back(current);
+  endtask
+
   initial begin : main
     rst = 1'b1;
     batch_start = 1'b0;
@@ -445,6 +482,50 @@ module tb_cursor;
       single($sformatf("rows_done %0d cycles after the last group", delay));
     end
     done_delay = 0;
+
+    // cases found by the model
+    begin_case("model case: two rows of partition 0 on lanes 0 and 1, then rows_done");
+    scripted("writer lane", '{'{0, 0, -1, -1}}, '{0}, 0);
+    drain("writer lane");
+    end_case();
+
+    begin_case("model case: a row of p, two idle cycles, then a reader of p");
+    for (int p = 0; p < 4; p++) begin
+      scripted("match3 rows", '{'{p, -1, -1, -1}, '{p, p, -1, -1}}, '{2, 0}, 0);
+      drain("match3 rows");
+      for (int delay = 1; delay < 4; delay++) begin
+        scripted("match3 readout", '{'{p, -1, -1, -1}, '{p, p, -1, -1}}, '{0, 0}, delay);
+        drain("match3 readout");
+      end
+    end
+    end_case();
+
+    begin_case("model case: adjacent groups A and B with p, one idle cycle, then a reader of p");
+    for (int gap = 1; gap < 3; gap++) begin
+      scripted("match2 over match3", '{'{1, 2, 1, 3}, '{1, 1, 0, 2}, '{1, 0, 1, 1}}, '{0, gap, 0}, 0);
+      drain("match2 over match3");
+    end
+    end_case();
+
+    begin_case("model case: batch_start as soon as idle, rows in partitions 252 to 255");
+    start_batch("last partitions");
+    for (int t = 0; t < 3; t++) begin
+      int done;
+      rows.delete();
+      for (int r = 0; r < 64; r++) rows.push_back('{partition: 252 + r % 4, size: 1 + r});
+      current.name = $sformatf("last partitions %0d", t);
+      current.full_read = 1'b0;
+      feed(1'b1);
+      done = current.done_cycle;
+      start_batch("last partitions next");
+      while (!row_ready && cycle < done + 200) @(negedge clk);
+    end
+    rows.delete();
+    rows.push_back('{partition: 255, size: 3});
+    current.full_read = 1'b1;
+    feed(1'b1);
+    drain("last partitions");
+    end_case();
 
     // batches back to back, each batch_start right after rows_done
     begin_case("back-to-back batches clear the cursors");
