@@ -334,6 +334,19 @@ module register_block
     endcase
   end
 
+  // high word of the 64-bit counter whose low word is addressed
+  logic [31:0] high_word;
+
+  always_comb
+    case (address[5:3])
+      3'd0:    high_word = core_view[1];
+      3'd1:    high_word = core_view[3];
+      3'd2:    high_word = core_view[5];
+      3'd3:    high_word = core_view[7];
+      3'd4:    high_word = core_view[9];
+      default: high_word = '0;
+    endcase
+
   // decision at the 28th rising edge
   logic        decided_ready;
   logic [31:0] read_data;
@@ -351,7 +364,7 @@ module register_block
       decided_ready <= !domain_in_reset;
       read_data     <= command == 8'h80 && !domain_in_reset ? read_value : '0;
       if (command == 8'h80 && !domain_in_reset && address >= 16'h0100 && address < 16'h0128 && !address[2]) begin
-        high_latch         <= core_view[5'(address[7:2]) + 5'd1];
+        high_latch         <= high_word;
         high_latch_address <= address;
       end
     end
