@@ -193,6 +193,9 @@ module link_rx
   logic         keep;
   logic         accepted;
   logic         lost_seen;
+  logic         ahead;
+  logic [15:0]  open_next;
+  logic [15:0]  header_next;
 
   logic         sent_known;
   logic [3:0]   epoch_seen;
@@ -321,17 +324,18 @@ module link_rx
                        && (h_kind == FRAME_DATA ? !continuing || !room : 1'b0);
   assign keep_new       = card_match && h_kind == FRAME_DATA && (h_first || continuing) && room;
 
-  // decisions at the check word, where a marker goes out only when its number
-  // is one to three ahead of rx_next
-  logic [15:0] ahead_distance;
-  logic        ahead;
+  // Decisions at the check word, where a marker goes out only when its number
+  // is one to three ahead of rx_next. The numbers and the ahead test are
+  // registered during the frame, so the check word only selects among them.
+  logic [15:0] idle_distance;
+  logic [15:0] stray_distance;
   logic        bad_kept;
   logic        stray_marker;
   logic        idle_marker;
   logic        idle_close;
 
-  assign ahead_distance = header[24:9] + (header[59:58] == FRAME_DATA ? 16'd1 : 16'd0) - rx_next;
-  assign ahead          = ahead_distance != '0 && ahead_distance <= 16'd3;
+  assign idle_distance  = h_sequence - rx_next;
+  assign stray_distance = header_next - rx_next;
   assign bad_kept       = frame_state == CHECK && keep && !crc_good;
   assign stray_marker   = frame_state == CHECK && accepted && !keep && crc_good && !batch_open
                        && header[59:58] == FRAME_DATA && ahead;
@@ -350,6 +354,7 @@ module link_rx
       keep          <= 1'b0;
       accepted      <= 1'b0;
       lost_seen     <= 1'b0;
+      ahead         <= 1'b0;
       sent_known    <= 1'b0;
       epoch_seen    <= '0;
       expected_sent <= '0;
@@ -368,6 +373,7 @@ module link_rx
             keep        <= keep_new;
             accepted    <= card_match;
             lost_seen   <= lost;
+            ahead       <= idle_distance != '0 && idle_distance <= 16'd3;
             frame_state <= h_length == '0 ? CHECK : PAYLOAD;
 
             // frames of another card epoch are discarded and leave the batch
@@ -382,7 +388,7 @@ module link_rx
 
             if (close_open) begin
               batch_open <= 1'b0;
-              rx_next    <= open_sequence + 16'd1;
+              rx_next    <= open_next;
             end
             if (keep_new && h_first) begin
               batch_open    <= 1'b1;
@@ -393,6 +399,7 @@ module link_rx
           end
 
         PAYLOAD: begin
+          ahead     <= stray_distance != '0 && stray_distance <= 16'd3;
           crc       <= crc_next;
           remaining <= remaining - 1'b1;
           index     <= index + 1'b1;
@@ -402,9 +409,9 @@ module link_rx
         CHECK: begin
           frame_state <= HUNT;
           if (keep && crc_good) received <= received + 9'(credit_units(header[53:47]));
-          if (keep && crc_good && header[54]) rx_next <= open_sequence + 16'd1;
-          if (bad_kept || idle_close) rx_next <= open_sequence + 16'd1;
-          if (stray_marker) rx_next <= header[24:9] + 16'd1;
+          if (keep && crc_good && header[54]) rx_next <= open_next;
+          if (bad_kept || idle_close) rx_next <= open_next;
+          if (stray_marker) rx_next <= header_next;
           if (idle_marker) rx_next <= header[24:9];
           if (keep && (!crc_good || header[54]) || idle_close) batch_open <= 1'b0;
         end
@@ -412,6 +419,12 @@ module link_rx
         default: frame_state <= HUNT;
       endcase
     end
+
+  // a cycle behind their sources, which change at least two cycles before use
+  always_ff @(posedge clk) begin
+    open_next   <= open_sequence + 16'd1;
+    header_next <= header[24:9] + 16'd1;
+  end
 
   // fifo operations leave through a register stage, all in the same order
   logic close_marker;
@@ -439,10 +452,10 @@ module link_rx
       fifo_commit      <= frame_state == CHECK && keep && crc_good;
       fifo_rollback    <= bad_kept;
       fifo_marker      <= close_marker || bad_kept || stray_marker || idle_marker || idle_close;
-      fifo_marker_data <= {REASON_FRAME, frame_state == HUNT ? open_sequence + 16'd1
-                                       : stray_marker        ? header[24:9] + 16'd1
+      fifo_marker_data <= {REASON_FRAME, frame_state == HUNT ? open_next
+                                       : stray_marker        ? header_next
                                        : idle_marker         ? header[24:9]
-                                       : open_sequence + 16'd1};
+                                       : open_next};
     end
 
   // Everything else that follows the check word is updated a cycle later,
