@@ -99,8 +99,9 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        17-bit wrap and group-sum overflow, the saturated size, runs past 8,192
        words, alternating and repeating partitions, 1 to 7 rows, random sizes
        for P of 1, 2 and 256, bubbles between groups, late ``rows_done``,
-       back-to-back batches, reset in mid-traffic, and reads of all 256 bases
-       on the four ports
+       the cases found by the cursor model, back-to-back batches, reset in
+       mid-traffic, and reads of all 256 bases on the four ports while
+       ``bases_valid`` and ``oversize`` hold
    * - ``egress``
      - ``batch_control``, ``egress_builder``
      - the egress stream of random batches against behavioural staging banks
@@ -147,10 +148,10 @@ passes.
      - 7 of 16 cases fail
    * - ``cursor``
      - the ``match1`` forward gives zero
-     - 45 of 48 cases fail
+     - 49 of 52 cases fail
    * - ``cursor``
      - totals rounded down instead of up
-     - 34 of 48 cases fail
+     - 37 of 52 cases fail
    * - ``egress``
      - a ring of nine records
      - time-out
@@ -185,7 +186,7 @@ Results of the last run:
      - 15
      - 1
    * - ``cursor``
-     - 47
+     - 51
      - 1
    * - ``egress``
      - 12
@@ -206,7 +207,8 @@ The failing cases stay in the benches:
   not meet the case.
 * ``cursor``, "back-to-back batches clear the cursors". With ``batch_start``
   given the cycle after ``rows_done``, ``row_ready`` rises at t+72, and the
-  cursor pipeline chapter gives t+73. Block entries (t+10 to t+73) and
+  cursor pipeline chapter gives t+73, for the first group of the next batch
+  as well. Block entries (t+10 to t+73) and
   ``bases_valid`` (t+74) match the chapter.
 * ``link``, "flush from the core side with data inside" and "rx reset alone
   in mid-traffic". With committed pairs in the FIFO and the reader stalled,
@@ -214,8 +216,9 @@ The failing cases stay in the benches:
   is ready in that cycle takes a pair from before the flush. The core reset
   case does not show it because ``pair_valid`` is cleared in reset.
 
-The cursor pipeline chapter lists no cases found by the model yet, so the
-``cursor`` bench has none of them. The tag bits of ``write_tags`` are taken
+The cases found by the cursor model are replayed with their own names, except
+the two on ``bases_valid``, which the base reads of every back-to-back batch
+cover. The tag bits of ``write_tags`` are taken
 in the field order of ``ingress_pair_t`` (abort, first, last, units), which
 no chapter states. The receiver (frame hunt, lost frames, the markers that
 ``link_rx`` writes) and the transmitter have no unit testbench yet.
