@@ -13,8 +13,8 @@ to another batch.
 
 The frame format is given in the specification (section "Link format"). This
 chapter fixes what each end puts into the header fields and how it reacts to
-what it receives. The rules were checked with the Murphi model
-``formal/link.m`` before the RTL was written.
+what it receives. The rules are checked by the Murphi model ``formal/link.m``
+described at the end of the chapter.
 
 Header fields
 -------------
@@ -381,9 +381,9 @@ The model leaves out the following:
 Cases found by the model
 ------------------------
 
-Each case below is a counterexample that the checker found while the protocol
-was being written, or found again when the rule was removed from a copy of the
-model. Each is also a top-level testbench case of the same name.
+Each case below is a counterexample of the model, given with the rule that
+it forced. Each is the scenario of the top-level testbench case of the same
+name.
 
 ``lost_frame_credit``
   The rx resets while the host sends the last frame of batch n and the first

@@ -1,7 +1,3 @@
--- Link protocol at message level: host, card rx, card core, card tx and the
--- two lossy links. Sizes are the smallest at which requests collide, and the
--- reasons for each are given in the link protocol chapter.
-
 const
   WINDOW: 2;          -- ingress credit units, one unit a data frame
   EGRESS_WINDOW: 2;   -- host receive buffer, one unit a batch
@@ -323,100 +319,100 @@ end;
 -- shift each family of counts so that host_sent and issued are zero, since
 -- the protocol only ever uses differences
 procedure normalize();
-var d: count_t;
+var shift: count_t;
 begin
-  d := host_sent;
-  host_sent := diff(host_sent, d);
-  host_grant_seen := diff(host_grant_seen, d);
-  granted := diff(granted, d);
+  shift := host_sent;
+  host_sent := diff(host_sent, shift);
+  host_grant_seen := diff(host_grant_seen, shift);
+  granted := diff(granted, shift);
   if rx_expect_valid then
-    rx_expect := diff(rx_expect, d);
+    rx_expect := diff(rx_expect, shift);
   endif;
   for i := 0 to LINK_DEPTH-1 do
     if i < down_count then
-      down_link[i].sent := diff(down_link[i].sent, d);
+      down_link[i].sent := diff(down_link[i].sent, shift);
     endif;
     if i < up_count then
-      up_link[i].grant := diff(up_link[i].grant, d);
+      up_link[i].grant := diff(up_link[i].grant, shift);
     endif;
   endfor;
 
-  d := issued;
-  issued := diff(issued, d);
-  host_grant := diff(host_grant, d);
-  egress_grant := diff(egress_grant, d);
+  shift := issued;
+  issued := diff(issued, shift);
+  host_grant := diff(host_grant, shift);
+  egress_grant := diff(egress_grant, shift);
   if host_expect_valid then
-    host_expect := diff(host_expect, d);
+    host_expect := diff(host_expect, shift);
   endif;
   if !isundefined(tx_sent) then
-    tx_sent := diff(tx_sent, d);
+    tx_sent := diff(tx_sent, shift);
   endif;
   for i := 0 to LINK_DEPTH-1 do
     if i < down_count then
-      down_link[i].grant := diff(down_link[i].grant, d);
+      down_link[i].grant := diff(down_link[i].grant, shift);
     endif;
     if i < up_count then
-      up_link[i].sent := diff(up_link[i].sent, d);
+      up_link[i].sent := diff(up_link[i].sent, shift);
     endif;
   endfor;
 end;
 
 -- rotate batch numbers so that host_oldest is zero
 procedure rotate();
-var d: seq_t;
-var r: array [seq_t] of record_state;
-var b: array [seq_t] of boolean;
-var g: array [seq_t] of boolean;
+var shift: seq_t;
+var moved_records: array [seq_t] of record_state;
+var moved_blocks: array [seq_t] of boolean;
+var moved_damaged: array [seq_t] of boolean;
 begin
-  d := host_oldest;
-  if d != 0 then
+  shift := host_oldest;
+  if shift != 0 then
     for s: seq_t do
-      r[s] := records[seq_plus(s, d)];
-      b[s] := host_blocks[seq_plus(s, d)];
-      g[s] := host_damaged[seq_plus(s, d)];
+      moved_records[s] := records[seq_plus(s, shift)];
+      moved_blocks[s] := host_blocks[seq_plus(s, shift)];
+      moved_damaged[s] := host_damaged[seq_plus(s, shift)];
     endfor;
-    records := r;
-    host_blocks := b;
-    host_damaged := g;
+    records := moved_records;
+    host_blocks := moved_blocks;
+    host_damaged := moved_damaged;
     host_oldest := 0;
-    expected := seq_diff(expected, d);
-    next_notice := seq_diff(next_notice, d);
-    confirmed := seq_diff(confirmed, d);
+    expected := seq_diff(expected, shift);
+    next_notice := seq_diff(next_notice, shift);
+    confirmed := seq_diff(confirmed, shift);
     if !isundefined(tx_next_notice) then
-      tx_next_notice := seq_diff(tx_next_notice, d);
+      tx_next_notice := seq_diff(tx_next_notice, shift);
     endif;
     if rx_in_batch then
-      rx_sequence := seq_diff(rx_sequence, d);
+      rx_sequence := seq_diff(rx_sequence, shift);
     endif;
     if rx_next_valid then
-      rx_next := seq_diff(rx_next, d);
+      rx_next := seq_diff(rx_next, shift);
     endif;
     for h: half_id do
       if !isundefined(halves[h].sequence) then
-        halves[h].sequence := seq_diff(halves[h].sequence, d);
+        halves[h].sequence := seq_diff(halves[h].sequence, shift);
       endif;
     endfor;
     for i := 0 to LINK_DEPTH-1 do
       if i < down_count then
-        down_link[i].sequence := seq_diff(down_link[i].sequence, d);
+        down_link[i].sequence := seq_diff(down_link[i].sequence, shift);
       endif;
       if i < up_count then
-        up_link[i].sequence := seq_diff(up_link[i].sequence, d);
+        up_link[i].sequence := seq_diff(up_link[i].sequence, shift);
         if up_link[i].kind = DATA then
-          up_link[i].owner := seq_diff(up_link[i].owner, d);
+          up_link[i].owner := seq_diff(up_link[i].owner, shift);
         endif;
       endif;
     endfor;
     for i := 0 to INGRESS_DEPTH-1 do
       if i < ingress_count then
-        ingress[i].sequence := seq_diff(ingress[i].sequence, d);
+        ingress[i].sequence := seq_diff(ingress[i].sequence, shift);
       endif;
     endfor;
     for i := 0 to EGRESS_DEPTH-1 do
       if i < egress_count then
-        egress[i].sequence := seq_diff(egress[i].sequence, d);
+        egress[i].sequence := seq_diff(egress[i].sequence, shift);
         if egress[i].kind = DATA then
-          egress[i].owner := seq_diff(egress[i].owner, d);
+          egress[i].owner := seq_diff(egress[i].owner, shift);
         endif;
       endif;
     endfor;
@@ -434,7 +430,7 @@ end;
 procedure drop_below(w: seq_t);
 var s: seq_t;
 begin
-  -- a watermark behind the expected number is old news
+  -- a marker behind the expected number is old news
   if seq_diff(w, expected) > SEQ_MOD / 2 then
     return;
   endif;
@@ -828,8 +824,6 @@ rule "frame lost while rx is in reset"
 begin
   down_pop();
 end;
-
--- card core: credit
 
 -- card core: rx reset
 
