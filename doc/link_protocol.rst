@@ -68,7 +68,7 @@ every good header it takes S from the sent field and computes the grant
 
 ``G = S + W - (R - F)``
 
-where R is the value before the frame that carries S is counted, and W is the
+where R is taken before the frame that carries S is counted, and W is the
 window. Units that the sender spent on frames the receiver never received are
 in S and not in R, so they come back with the next good header. The granted
 count only moves forward: a new value replaces the old one when it is ahead by
@@ -124,7 +124,8 @@ Every comparison of two batch numbers is made within -2 to +2.
 ``batch_control`` keeps ``expected``, the number after the last batch it has
 started or dropped. A first pair of batch n drops every open number below n,
 then takes a half for n and sets ``expected`` to n + 1. A batch dropped this way
-or by a marker gets a drop notice with reason frame.
+gets a drop notice with reason frame, and one dropped by a marker gets the
+marker's reason.
 
 Abort markers
 ~~~~~~~~~~~~~
@@ -159,7 +160,8 @@ written whole or marked, and writes a marker only when m + 1 is ahead of
 
 A marker uses a FIFO entry but no credit. Since ``rx_next`` only moves forward
 and at most two batches are open, the ingress FIFO must keep room for three
-markers beyond the window, and ``link_rx`` never waits for FIFO space. When
+markers beyond the window, and ``link_rx`` never waits for FIFO space. The
+window of 6 units is 96 pairs, so the FIFO needs at least 99 pairs. When
 ``link_rx`` leaves reset, ``batch_control`` loads ``rx_next`` with ``expected``. At
 a core reset it is loaded with zero.
 
@@ -220,7 +222,8 @@ The host closes its oldest open batch on one of these events:
 * the batch's end notice, after all its blocks arrived with no gap in the
   card's sent count and no bad frame between its first block and the notice
   (accepted);
-* an end notice with a loss, or a drop or abort notice (sent again);
+* an end notice with a loss or with a bad-block bitmap that is not zero, or a
+  drop or abort notice (sent again);
 * a good card header whose sequence field is ahead of the batch, so that the
   batch's notice was lost (sent again);
 * a new card epoch, which closes every open batch (sent again).
@@ -252,8 +255,9 @@ header carrying it.
      - epoch plus one. Counts, ``expected``, notice numbers and records restart
        at zero, both FIFOs are flushed from both sides, every half is swept,
        and ``link_tx`` restarts its sent count and notice number at zero.
-       ``link_rx`` discards every frame whose epoch is not the card's and
-       leaves its batch, but neither link retrains. ``credit_control`` ignores
+       ``link_rx``, which receives the card epoch as a held value, discards
+       every frame whose epoch is not the card's and leaves its batch, but
+       neither link retrains. ``credit_control`` ignores
        held values of another epoch.
      - On the new epoch it closes every open batch, restarts its sent count,
        egress R and F at zero and numbers batches from zero.
@@ -371,6 +375,8 @@ The model leaves out the following:
   as an rx reset that loses the frames on the link, and egress retraining as
   lost frames;
 * idle frames while a frame is already on the link;
+* a host that frees egress credit before it closes a batch. The model frees
+  it at the close, which can only hold credit back for longer;
 * a core reset while a frame of the previous epoch is still on a link. A core
   reset lasts far longer than a frame's flight, and the 4-bit epoch leaves
   wide margin;
