@@ -24,7 +24,10 @@ if [ ! -e "${models[0]}" ]; then
   exit 1
 fi
 
-mkdir -p "$out"
+if ! mkdir -p "$out"; then
+  echo "FAIL: cannot create $out" >&2
+  exit 1
+fi
 failed=0
 for model in "${models[@]}"; do
   name=$(basename "$model" .m)
