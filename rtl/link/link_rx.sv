@@ -193,7 +193,6 @@ module link_rx
   logic         keep;
   logic         accepted;
   logic         lost_seen;
-  logic         ahead;
   logic [15:0]  open_next;
   logic [15:0]  header_next;
 
@@ -324,25 +323,53 @@ module link_rx
                        && (h_kind == FRAME_DATA ? !continuing || !room : 1'b0);
   assign keep_new       = card_match && h_kind == FRAME_DATA && (h_first || continuing) && room;
 
-  // Decisions at the check word, where a marker goes out only when its number
-  // is one to three ahead of rx_next. The numbers and the ahead test are
-  // registered during the frame, so the check word only selects among them.
-  logic [15:0] idle_distance;
-  logic [15:0] stray_distance;
+  // Markers and rx_next follow the check word a cycle later, from candidates
+  // registered at the check word and its registered outcome. The cycle after
+  // a check word never holds a marker of its own, because a header there
+  // ends no batch: the batch is either already closed or continues.
+  logic [15:0] distance;
+  logic        ahead;
+  logic        idle_close;
+  logic        later_kept;
+  logic        later_last;
+  logic        later_stray;
+  logic        later_idle;
+  logic        later_close;
+  logic        later_ahead;
+  logic        later_good;
   logic        bad_kept;
   logic        stray_marker;
   logic        idle_marker;
-  logic        idle_close;
+  logic        close_after;
 
-  assign idle_distance  = h_sequence - rx_next;
-  assign stray_distance = header_next - rx_next;
-  assign bad_kept       = frame_state == CHECK && keep && !crc_good;
-  assign stray_marker   = frame_state == CHECK && accepted && !keep && crc_good && !batch_open
-                       && header[59:58] == FRAME_DATA && ahead;
-  assign idle_marker    = frame_state == CHECK && accepted && crc_good && !batch_open
-                       && header[59:58] == FRAME_IDLE && ahead;
-  assign idle_close     = frame_state == CHECK && accepted && crc_good && batch_open
-                       && header[59:58] == FRAME_IDLE && lost_seen;
+  assign distance   = (header[59:58] == FRAME_DATA ? header_next : header[24:9]) - rx_next;
+  assign ahead      = distance != '0 && distance <= 16'd3;
+  assign idle_close = frame_state == CHECK && accepted && crc_good && batch_open
+                   && header[59:58] == FRAME_IDLE && lost_seen;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      later_kept  <= 1'b0;
+      later_last  <= 1'b0;
+      later_stray <= 1'b0;
+      later_idle  <= 1'b0;
+      later_close <= 1'b0;
+      later_ahead <= 1'b0;
+      later_good  <= 1'b0;
+    end else begin
+      later_kept  <= frame_state == CHECK && keep;
+      later_last  <= header[54];
+      later_stray <= frame_state == CHECK && accepted && !keep && !batch_open && header[59:58] == FRAME_DATA;
+      later_idle  <= frame_state == CHECK && accepted && !batch_open && header[59:58] == FRAME_IDLE;
+      later_close <= frame_state == CHECK && accepted && batch_open && header[59:58] == FRAME_IDLE && lost_seen;
+      later_ahead <= ahead;
+      later_good  <= crc_good;
+    end
+
+  assign bad_kept     = later_kept && !later_good;
+  assign stray_marker = later_stray && later_good && later_ahead;
+  assign idle_marker  = later_idle && later_good && later_ahead;
+  assign close_after  = later_close && later_good;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -354,7 +381,6 @@ module link_rx
       keep          <= 1'b0;
       accepted      <= 1'b0;
       lost_seen     <= 1'b0;
-      ahead         <= 1'b0;
       sent_known    <= 1'b0;
       epoch_seen    <= '0;
       expected_sent <= '0;
@@ -373,7 +399,6 @@ module link_rx
             keep        <= keep_new;
             accepted    <= card_match;
             lost_seen   <= lost;
-            ahead       <= idle_distance != '0 && idle_distance <= 16'd3;
             frame_state <= h_length == '0 ? CHECK : PAYLOAD;
 
             // frames of another card epoch are discarded and leave the batch
@@ -399,7 +424,6 @@ module link_rx
           end
 
         PAYLOAD: begin
-          ahead     <= stray_distance != '0 && stray_distance <= 16'd3;
           crc       <= crc_next;
           remaining <= remaining - 1'b1;
           index     <= index + 1'b1;
@@ -409,15 +433,15 @@ module link_rx
         CHECK: begin
           frame_state <= HUNT;
           if (keep && crc_good) received <= received + 9'(credit_units(header[53:47]));
-          if (keep && crc_good && header[54]) rx_next <= open_next;
-          if (bad_kept || idle_close) rx_next <= open_next;
-          if (stray_marker) rx_next <= header_next;
-          if (idle_marker) rx_next <= header[24:9];
           if (keep && (!crc_good || header[54]) || idle_close) batch_open <= 1'b0;
         end
 
         default: frame_state <= HUNT;
       endcase
+
+      if (later_kept && later_good && later_last || bad_kept || close_after) rx_next <= open_next;
+      if (stray_marker) rx_next <= header_next;
+      if (idle_marker)  rx_next <= header[24:9];
     end
 
   // a cycle behind their sources, which change at least two cycles before use
@@ -451,10 +475,9 @@ module link_rx
       end
       fifo_commit      <= frame_state == CHECK && keep && crc_good;
       fifo_rollback    <= bad_kept;
-      fifo_marker      <= close_marker || bad_kept || stray_marker || idle_marker || idle_close;
-      fifo_marker_data <= {REASON_FRAME, frame_state == HUNT ? open_next
-                                       : stray_marker        ? header_next
-                                       : idle_marker         ? header[24:9]
+      fifo_marker      <= close_marker || bad_kept || stray_marker || idle_marker || close_after;
+      fifo_marker_data <= {REASON_FRAME, stray_marker ? header_next
+                                       : idle_marker  ? header[24:9]
                                        : open_next};
     end
 
