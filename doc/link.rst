@@ -175,9 +175,12 @@ decided on a header whose CRC-8 is good.
 An abort marker is one pair with the abort tag set and w and the reason in
 ``data[23:0]``. It is written at a frame boundary, where the FIFO holds no
 uncommitted word, and is committed at once. A marker found at a header is
-written with the header, and one found at a check word together with the
-rollback or in place of the commit. All FIFO operations leave ``link_rx``
-through one register stage, so they keep their order.
+written with the header. Markers and ``rx_next`` updates that depend on a
+check word follow it a cycle later, together with the rollback of a failed
+frame, from candidates registered at the check word. A header in that cycle
+never needs a marker of its own, since the batch is then either closed or
+continuing. All FIFO operations leave ``link_rx`` through one register
+stage, so they keep their order.
 
 .. list-table:: link_rx outputs to the core side
    :header-rows: 1
