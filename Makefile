@@ -1,0 +1,55 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+PYTHON ?= python3
+SEED ?= 1
+
+.PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate release clean
+
+test: lint pytest pins unit top synth pack mutants
+
+lint:
+	flow/lint.sh
+
+pytest:
+	$(PYTHON) -m pytest -q model/tests
+
+pins:
+	$(PYTHON) scripts/check_pinout.py
+	$(PYTHON) scripts/check_pins.py
+
+unit:
+	tests/unit/run_all.sh
+
+top:
+	tests/top/run_cases.sh
+
+synth:
+	scripts/cached build/synth/stamp build/synth/c2r_top.json rtl flow/synth.sh flow/primitives.sv -- flow/synth.sh
+
+pack: synth
+	flow/pnr.sh pack
+
+mutants:
+	$(PYTHON) scripts/mutants.py run
+
+model:
+	formal/run_models.sh
+
+ooc:
+	flow/ooc/cursor.sh
+	flow/ooc/staging.sh
+
+pnr: synth
+	flow/pnr.sh $(SEED)
+
+seeds: synth
+	flow/seeds.sh
+
+rate:
+	$(PYTHON) model/rate.py
+
+release: test model ooc seeds rate
+	tests/release/run.sh
+
+clean:
+	rm -rf build/*
