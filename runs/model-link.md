@@ -17,8 +17,10 @@ trying to prove remaining liveness constraints...
 PASS: link: 3440393 states, 17604220 rules fired, 123 s wall
 ```
 
-Wall time over five runs of the final model was 100 to 140 s, about half of it
-spent proving the liveness property after the search.
+Wall time over six runs of the final model was 100 to 195 s, about half of it
+spent proving the liveness property after the search. The 195 s came from
+`make model` running `formal/cursor.m` first on the same loaded machine, so
+the margin to the 300 s limit is thin when the machine is busy.
 
 ## Protocol faults found
 
