@@ -246,3 +246,12 @@ writing the specification. Top-level cases are named by their folder under
        bit errors. The frame counters and the log show the rate, and
        software retrains the link with the rx soft reset.
      - crc_alternate
+   * - 25
+     - A window of 6 units (1,536 bytes) against 1,513 bytes in flight over
+       the assumed 1.3 us host round trip. Unit granularity, the FIFO
+       crossing and the reader's stalls leave the link idle, and 45 of 314
+       rate workloads of the rate model fall below 1.0 GB/s.
+     - high
+     - The ingress window is 8 units (2,048 bytes), and the ingress FIFO
+       keeps room for the window and three abort markers.
+     - ``make rate``

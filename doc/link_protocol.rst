@@ -84,7 +84,7 @@ count by u to W units. W must be below 256 for the modulo comparison to hold.
      - Receiver keeps R
      - Receiver keeps F and G
    * - ingress (card receives)
-     - ``INGRESS_WINDOW_UNITS`` = 6
+     - ``INGRESS_WINDOW_UNITS`` = 8
      - ``link_rx``, rx_sclk, units of frames committed to the ingress FIFO
      - ``credit_control``, core_clk, ``units`` of each pair read from the
        ingress FIFO
@@ -161,7 +161,7 @@ written whole or marked, and writes a marker only when m + 1 is ahead of
 A marker uses a FIFO entry but no credit. Since ``rx_next`` only moves forward
 and at most two batches are open, the ingress FIFO must keep room for three
 markers beyond the window, and ``link_rx`` never waits for FIFO space. The
-window of 6 units is 96 pairs, so the FIFO needs at least 99 pairs. When
+window of 8 units is 128 pairs, so the FIFO needs at least 131 pairs. When
 ``link_rx`` leaves reset, ``batch_control`` loads ``rx_next`` with ``expected``. At
 a core reset it is loaded with zero.
 

@@ -379,7 +379,9 @@ when it has nothing else to send.
      - cumulative credit units sent by this end before this frame, modulo 512
    * - 24:9
      - sequence
-     - batch sequence number of a data frame, zero otherwise
+     - batch sequence number of a data frame; in idle and notice frames the
+       oldest batch not yet closed at the sender, as the "Link protocol"
+       chapter gives it
    * - 8
      - trained
      - the sender's own receiver is aligned and has accepted a good frame
@@ -407,7 +409,7 @@ words uses ``ceil(n / 32)`` units, so 1 or 2. Idle and notice frames use
 none. Each header carries the sender's cumulative grant for the reverse
 direction and its cumulative count of units sent, both modulo 512, so a lost
 frame loses neither a grant nor the record of what was sent. The ingress window
-is 6 units.
+is 8 units.
 
 A count modulo 512 is unambiguous while the units granted and not yet reported
 sent stay at most 511. Each end keeps its grant within that distance of the
@@ -1001,11 +1003,14 @@ last frame of each batch come out of this margin.
 Ingress credit window
 ~~~~~~~~~~~~~~~~~~~~~
 
-The window is 6 units of 256 bytes, 1,536 bytes. At the payload rate of
-1.164 GB/s it lasts 1.32 us, which covers the assumed host round trip of
-1.3 us, so the host is never held back by credit while the core keeps up.
-The work gate that also governs the grant is derived in "Rate and latency
-budget".
+The window is 8 units of 256 bytes, 2,048 bytes. At the payload rate of
+1.164 GB/s it lasts 1.76 us against the assumed host round trip of 1.3 us.
+A window of 6 units (1.32 us) would cover the round trip on paper, but unit
+granularity, the FIFO crossing and the reader's stalls (prefix sum, lane-bound
+words) then leave the link idle, and the rate model shows 45 of its 314
+workloads below 1.0 GB/s at 6 units. At 8 units only the misses listed in
+"Rate and latency budget" remain, none of them caused by the window. The work gate that
+also governs the grant is derived in "Rate and latency budget".
 
 Egress credit
 ~~~~~~~~~~~~~

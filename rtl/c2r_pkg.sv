@@ -17,7 +17,7 @@ package c2r_pkg;
   localparam logic [63:0] TRAIN_MARK   = 64'h3333_3333_3333_3333;
   localparam int TRAIN_BURST_WORDS     = 64;
   localparam int CREDIT_UNIT_WORDS     = 32;
-  localparam int INGRESS_WINDOW_UNITS  = 6;
+  localparam int INGRESS_WINDOW_UNITS  = 8;
   localparam int WORK_GATE_CYCLES      = 94;
 
   // image formats
