@@ -201,7 +201,9 @@ LUT4 like the specification's map:
 Every bit of ``w[12:4]`` is used, and neighbouring bits feed different bank
 bits, so blocks 2, 3 or 4 times a power of two apart in words never share a
 bank. It was chosen by the lowest worst case among 240 random maps of this
-form, each scored on the first 16 offsets of 128 rows. With queues of 8 its
+form, each scored on the first 16 offsets of 128 rows
+(``python3 model/rate.py search``, which prints the masks over ``w[12:4]``
+with bank bit 0 first). With queues of 8 its
 worst pattern is 1.18 cycles a word and with queues of 4 it is 1.28.
 
 A queue depth of 8 is therefore proposed with this map, plus whatever skid the

@@ -102,15 +102,45 @@ def banks(args):
                   ", ".join(f"depth {d} worst {entry[2][d][0]:.3f}" for d in depths))
 
 
+def map_score(masks):
+    bank_map = rm.masked_map(masks)
+    values = [rm.column_cycles(width, offset, 4, bank_map, 4, rows=min(128, 65536 // width))
+              for width in range(8, 513) for offset in range(min(width - 3, 16))]
+    return max(values), sum(values) / len(values), masks
+
+
+def light_maps(rng, count):
+    """Maps with every bit of w[12:4] used, neighbouring bits on different bank bits, four inputs a bank bit."""
+    maps = []
+    while len(maps) < count:
+        columns = [rng.choice((1, 2, 4, 8) if rng.random() < 0.7 else (3, 5, 6, 9, 10, 12)) for _ in range(9)]
+        if any(a == b for a, b in zip(columns, columns[1:])):
+            continue
+        masks = tuple(sum(((c >> i) & 1) << m for m, c in enumerate(columns)) for i in range(4))
+        if all(bin(mask).count("1") <= 3 for mask in masks):
+            maps.append(masks)
+    return maps
+
+
+def search(args):
+    import random
+    candidates = light_maps(random.Random(11), 240)
+    with Pool(args.jobs) as pool:
+        results = pool.map(map_score, candidates, chunksize=1)
+    results.sort(key=lambda r: (r[0], r[1]))
+    for worst, mean, masks in results[:5]:
+        print(f"worst {worst:.3f} mean {mean:.4f} masks " + " ".join(f"{m:09b}" for m in masks))
+
+
 def main():
     parser = argparse.ArgumentParser(description="rate and latency model of the core")
-    parser.add_argument("what", choices=["rates", "banks"])
+    parser.add_argument("what", choices=["rates", "banks", "search"])
     parser.add_argument("--quick", action="store_true", help="a few widths only")
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
     parser.add_argument("--map", default="specification", help="bank map of the rate runs")
     parser.add_argument("--maps", nargs="*", help="bank maps of the sweep")
     args = parser.parse_args()
-    rates(args) if args.what == "rates" else banks(args)
+    {"rates": rates, "banks": banks, "search": search}[args.what](args)
 
 
 if __name__ == "__main__":

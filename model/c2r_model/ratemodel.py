@@ -2,7 +2,7 @@ import math
 from dataclasses import dataclass
 
 from . import formats as f
-from .card import Layout, build_rows, check_batch
+from .card import build_rows, check_batch
 from .host import encode_batch
 
 CORE_HZ = 93.75e6
@@ -204,14 +204,6 @@ class Result:
     stall_cycles: int
     gate_closed: int
 
-    @property
-    def meets_rate(self):
-        return self.cycles_per_batch <= self.allowed_cycles
-
-    @property
-    def meets_latency(self):
-        return self.latency_ns <= 2000
-
 
 class Core:
     """Cycle-approximate model of the core fed by a credited ingress link."""
@@ -289,11 +281,8 @@ class Core:
         bases_ready = [math.inf] * len(works)
         lanes_free_at = [0] * len(works)   # meta lanes: batch b may start once b-2 has issued every slice
         issued_all = [math.inf] * len(works)
-        last_accept = [0] * len(works)
         retire = [0] * len(works)
         remaining = [len(work.words) for work in works]
-        last_arrival = [0] * len(works)
-        backlog_at_last = [0.0] * len(works)
         worst_backlog = 0.0
 
         cycle = 0
@@ -357,7 +346,6 @@ class Core:
                             queue_peak = max(queue_peak, occupancy[b])
                     finish = cycle + max(occupancy[b] for b in range(16) if add[b])
                     for batch, _ in lanes:
-                        last_accept[batch] = cycle
                         retire[batch] = max(retire[batch], finish)
                     for batch, _ in lanes[:take_pending] if self.slices_first else lanes[take_stage:]:
                         pending_count[batch] -= 1
@@ -434,10 +422,6 @@ class Core:
                     units.append(unit.stop)
                     credit_arrivals.append((cycle + self.round_trip, len(unit)))
 
-            for b in range(len(works)):
-                end = batch_start[b] + len(works[b].words) - 1
-                if read > end and last_arrival[b] == 0:
-                    last_arrival[b] = arrival_cycle[end]
             if all(issued_all[b] != math.inf for b in range(len(works))) and cycle > max(retire):
                 break
         else:

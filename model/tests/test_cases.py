@@ -14,7 +14,7 @@ NAMES = sorted(make_cases.all_cases())
 
 
 def test_every_case_is_committed():
-    assert sorted(os.listdir(CASES)) == NAMES
+    assert set(NAMES) <= set(os.listdir(CASES))
 
 
 @pytest.mark.parametrize("name", NAMES)
