@@ -735,6 +735,12 @@ its credit is returned as usual, and its half, if it had started filling, is
 swept before it is used again. Its drop notice leaves after the notices of all
 earlier batches, possibly before its own last word has arrived.
 
+When a batch breaks several rules, the lowest reason code is reported. A
+length that disagrees with the header's length field, or with the section
+layout that follows from ``offset[N]``, counts as a header error. Each
+validity bitmap, offset array and value buffer is a section of its own and
+starts on a 16-byte boundary.
+
 .. list-table::
    :header-rows: 1
 
