@@ -97,7 +97,7 @@ module lane_trainer #(
             if (stable) begin
               good_length <= good_length + 1'b1;
               if (good_length == '0) good_start <= tap;
-              if (good_length + 1'b1 > best_length) begin
+              if (good_length >= best_length) begin
                 best_length <= good_length + 1'b1;
                 best_start  <= good_length == '0 ? tap : good_start;
               end
