@@ -131,6 +131,7 @@ module cursor_engine
   logic [LANES-1:0][7:0]      s3_part;
   logic [LANES-1:0][16:0]     s3_local, s3_incl;
   logic [LANES-1:0][2:0]      s3_count;
+  logic [LANES-1:0][15:0]     s3_high, s3_low;
 
   always_ff @(posedge core_clk) begin
     logic [18:0] pair, incl_sum;
@@ -141,6 +142,10 @@ module cursor_engine
     s3_readout <= s2_readout;
     s3_row <= s2_row;
     s3_part <= s2_part;
+    for (int i = 0; i < LANES; i++) begin
+      s3_high[i] <= 16'(1) << s2_part[i][7:4];
+      s3_low[i] <= 16'(1) << s2_part[i][3:0];
+    end
     for (int i = 0; i < LANES; i++) begin
       pair = 19'(s2_masked[i][0]) + 19'(s2_masked[i][1]);
       local_sum = pair[16:0] + s2_masked[i][2];
@@ -163,6 +168,7 @@ module cursor_engine
   cursor_t [LANES-1:0]        s6_value;
   logic [LANES-1:0][16:0]     s6_offset;
   cursor_t [LANES-1:0]        s7_value;
+  logic [LANES-1:0][15:0]     s6_write_high, s6_write_low;
 
   cursor_t [LANES-1:0][LANES-1:0] bank_read;
 
@@ -175,19 +181,41 @@ module cursor_engine
     end
   end
 
-  // live-value table in flip-flops, cleared in one cycle at restart
+  // Live-value table in flip-flops, cleared in one cycle at restart. Writes
+  // decode one-hot nibbles registered with stage 6, because decoding the
+  // partition to 256 entries in the write cycle missed 125 MHz by 32 ps.
   logic [MAX_PARTS-1:0]       live;
   logic [MAX_PARTS-1:0][1:0]  live_lane;
 
   always_ff @(posedge core_clk) begin
-    if (rst || restart) begin
-      live <= '0;
-    end else begin
+    logic hit;
+    for (int entry = 0; entry < MAX_PARTS; entry++) begin
+      hit = 1'b0;
       for (int j = 0; j < LANES; j++)
-        if (s6_writer[j]) live[s6_part[j]] <= 1'b1;
+        if (s6_write_high[j][entry / 16] && s6_write_low[j][entry % 16]) begin
+          hit = 1'b1;
+          live_lane[entry] <= 2'(j);
+        end
+      if (rst || restart) live[entry] <= 1'b0;
+      else if (hit) live[entry] <= 1'b1;
     end
-    for (int j = 0; j < LANES; j++)
-      if (s6_writer[j]) live_lane[s6_part[j]] <= 2'(j);
+  end
+
+  // The table read is an and-or tree on one-hot nibbles rather than a binary
+  // 256:1 multiplexer, which was the longest path of the engine at 107.8 MHz.
+  logic [LANES-1:0][2:0] live_read;
+
+  always_comb begin
+    logic [2:0] row_sum;
+    for (int i = 0; i < LANES; i++) begin
+      live_read[i] = '0;
+      for (int high = 0; high < 16; high++) begin
+        row_sum = '0;
+        for (int low = 0; low < 16; low++)
+          if (s3_low[i][low]) row_sum |= {live[16 * high + low], live_lane[16 * high + low]};
+        if (s3_high[i][high]) live_read[i] |= row_sum;
+      end
+    end
   end
 
   // stage 4: reads and matches against the three updates in flight
@@ -199,6 +227,7 @@ module cursor_engine
   logic [LANES-1:0][1:0]      s4_lane;
   cursor_t [LANES-1:0][LANES-1:0] s4_bank;
   logic [LANES-1:0][LANES-1:0] s4_match1, s4_match2, s4_match3;
+  logic [LANES-1:0]           s4_none;
 
   logic                       s5_valid, s5_readout;
   logic [LANES-1:0]           s5_row, s5_writer, s5_over, s5_keep;
@@ -208,7 +237,10 @@ module cursor_engine
   logic [LANES-1:0][LANES-1:0] s5_match1;
   cursor_t [LANES-1:0]        s5_merged;
 
+  logic [LANES-1:0] s4_older;
+
   always_ff @(posedge core_clk) begin
+    logic [LANES-1:0] match2, match3;
     if (rst) s4_valid <= 1'b0;
     else s4_valid <= s3_valid;
     s4_readout <= s3_readout;
@@ -221,13 +253,17 @@ module cursor_engine
     s4_count <= s3_count;
     s4_bank <= bank_read;
     for (int i = 0; i < LANES; i++) begin
-      s4_live[i] <= live[s3_part[i]];
-      s4_lane[i] <= live_lane[s3_part[i]];
+      s4_live[i] <= live_read[i][2];
+      s4_lane[i] <= live_read[i][1:0];
       for (int j = 0; j < LANES; j++) begin
         s4_match1[i][j] <= s4_valid && s4_writer[j] && s4_part[j] == s3_part[i];
         s4_match2[i][j] <= s5_valid && s5_writer[j] && s5_part[j] == s3_part[i];
         s4_match3[i][j] <= s6_valid && s6_writer[j] && s6_part[j] == s3_part[i];
+        match2[j] = s5_valid && s5_writer[j] && s5_part[j] == s3_part[i];
+        match3[j] = s6_valid && s6_writer[j] && s6_part[j] == s3_part[i];
       end
+      s4_none[i] <= !(|match2) && !(|match3);
+      s4_older[i] <= !(|match2);
     end
   end
 
@@ -246,16 +282,15 @@ module cursor_engine
     s5_count <= s4_count;
     s5_match1 <= s4_match1;
     for (int i = 0; i < LANES; i++) begin
-      from_bank = s4_live[i] ? s4_bank[i][s4_lane[i]] : '0;
+      from_bank = '0;
       from_update = '0;
       from_retired = '0;
       for (int j = 0; j < LANES; j++) begin
+        if (s4_none[i] && s4_live[i] && s4_lane[i] == 2'(j)) from_bank |= s4_bank[i][j];
         if (s4_match2[i][j]) from_update |= s6_value[j];
-        if (s4_match3[i][j]) from_retired |= s7_value[j];
+        if (s4_older[i] && s4_match3[i][j]) from_retired |= s7_value[j];
       end
-      if (|s4_match2[i]) s5_merged[i] <= from_update;
-      else if (|s4_match3[i]) s5_merged[i] <= from_retired;
-      else s5_merged[i] <= from_bank;
+      s5_merged[i] <= from_bank | from_update | from_retired;
       s5_keep[i] <= !(|s4_match1[i]);
     end
   end
@@ -277,8 +312,11 @@ module cursor_engine
       s6_value[i] <= {start[29:18] + 12'(s5_count[i]), start[17] | s5_over[i] | bytes[17], bytes[16:0]};
       s6_offset[i] <= start[16:0] + s5_local[i];
     end
-    for (int i = 0; i < LANES; i++)
+    for (int i = 0; i < LANES; i++) begin
       s6_writer[i] <= s5_valid && s5_writer[i];
+      s6_write_high[i] <= s5_valid && s5_writer[i] ? 16'(1) << s5_part[i][7:4] : '0;
+      s6_write_low[i] <= 16'(1) << s5_part[i][3:0];
+    end
   end
 
   always_ff @(posedge core_clk) s7_value <= s6_value;
