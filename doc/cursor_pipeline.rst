@@ -124,7 +124,8 @@ Tables
      - copy (j, i) by lane i in the cycle its group sits in stage 3
    * - live-value table
      - 256 x (valid, lane) in flip-flops
-     - by each writer lane in stage 6, valid cleared at restart
+     - by each writer lane in stage 6 through its one-hot nibbles, valid
+       cleared at restart
      - by lane i with the store, as an AND-OR tree on the one-hot nibbles
    * - base tables
      - 4 copies x 4 banks of 64 x 13 bits in LUT RAM
@@ -177,7 +178,8 @@ A group moves one stage a cycle and never waits.
      - merged word, ``match1``
      - the loop: select and add
    * - 6 update
-     - new cursor per lane, offset per lane
+     - new cursor per lane, offset per lane, one-hot nibbles of each writer's
+       partition
      - offsets out, writer lanes write their bank and the live-value table
    * - 7 retired
      - the words of stage 6, one cycle later

@@ -1,0 +1,90 @@
+# Out-of-context timing of the cursor engine
+
+Every run uses `flow/ooc/cursor.sh`: Yosys `synth_ecp5 -nowidelut`, then
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1`
+with core_clk constrained to 125 MHz by `flow/ooc/cursor_clocks.py`. The
+script fails when the post-route `Max frequency` line for core_clk is missing
+or below 125 MHz. A run takes about 30 minutes, most of it in placement
+(720 s) and routing (770 s).
+
+## Run 1: LUT RAM store, binary table read
+
+The first build keeps the 16 cursor copies in LUT RAM as planned. Yosys infers
+TRELLIS_DPR16X4 for every copy (2,048 of them) and for the base tables (256).
+
+```
+synthesis:  13978 LUT4   231 CCU2C   2304 TRELLIS_DPR16X4   3220 TRELLIS_FF
+Info:         TRELLIS_FF:    3220/  83640     3%
+Info:       TRELLIS_COMB:   28382/  83640    33%
+Info:       TRELLIS_RAMW:    2304/  10455    22%
+ERROR: Max frequency for clock 'core_clk': 107.78 MHz (FAIL at 125.00 MHz)
+Info: clk-to-q 0.40  Source s3_part_TRELLIS_FF_Q_19.Q
+Info: routing  2.89  Net s3_part[17] (71,45) -> (76,89)
+Info: ... seven LUT4 levels ...
+Info: setup    0.00  9.28  Source s4_lane_TRELLIS_FF_Q_2.DI
+Info: 1.65 ns logic, 7.62 ns routing
+```
+
+The critical path is the read of the live-value table, a 256:1 multiplexer of
+flip-flops for each of the three bits (valid and lane) on each read lane,
+addressed by the stage 3 partition. The address net also drives the read
+ports of 512 DPR16X4 cells, so its routing alone takes 2.9 ns. Only a few
+endpoints fail; the slack histogram shows every path through the store
+copies and the loop with positive slack.
+
+The fix registers one-hot nibbles of the partition in stage 3 and reads the
+table as an AND-OR tree on them. The merge in stage 4 is rewritten as an
+AND-OR select with its priority decided one cycle earlier. The pipeline keeps
+its cycle timing, so the Murphi model still describes it.
+
+## Run 2: one-hot table read
+
+```
+synthesis:  13427 LUT4   231 CCU2C   2304 TRELLIS_DPR16X4   3356 TRELLIS_FF
+Info:         TRELLIS_FF:    3356/  83640     4%
+Info:       TRELLIS_COMB:   27831/  83640    33%
+ERROR: Max frequency for clock 'core_clk': 124.50 MHz (FAIL at 125.00 MHz)
+Info: clk-to-q 0.40  Source s6_part_TRELLIS_FF_Q.Q
+Info: routing  1.93  ... (44,56) -> (58,39)
+Info: routing  2.81  ... (58,39) -> (34,66)
+Info: ... six LUT4 levels in all ...
+Info: setup    0.00  8.03  Source live_lane_TRELLIS_FF_Q_95.DI
+Info: Slack histogram:
+Info: [   -32,    335) |+
+```
+
+The table read now has slack, and the failing path moved to the write side of
+the same table. The stage 6 partition of each writer lane is decoded to 256
+entries in the write cycle, and the decode nets cross the engine twice (4.7 ns
+of routing). Only this path fails, by 32 ps. The fix registers one-hot nibbles
+of each writer's partition with stage 6, so that an entry's write enable is one
+AND of two registered bits.
+
+A third run with the stage 3 read address replicated per store bank was
+stopped during placement once run 2 had shown the store reads with positive
+slack.
+
+## Comparison: cursor store in EBR
+
+Without the `ram_style` attribute Yosys folds the stage 4 register into the
+memories and maps the 16 copies to 16 DP16KD. This run was made once to size
+the alternative and is not the committed design.
+
+```
+synthesis:  8285 LUT4   231 CCU2C   16 DP16KD   256 TRELLIS_DPR16X4   2764 TRELLIS_FF
+Info:       TRELLIS_COMB:   10401/  83640    12%
+ERROR: Max frequency for clock 'core_clk': 108.33 MHz (FAIL at 125.00 MHz)
+Info: clk-to-q 4.26  Source g_bank[0].g_copy[3].copy.0.0.DOB6
+Info: ... six LUT4 levels ...
+Info: setup    0.00  9.23  Source s5_merged_TRELLIS_FF_Q_114.DI
+Info: 5.34 ns logic, 3.89 ns routing
+```
+
+The EBR store saves about 18,000 LUT positions, but its output is late
+(4.26 ns clock to output) and feeds the merge directly. It would need the EBR
+output register and therefore one more stage and a fourth bypass.
+
+| Run | Store | LUT4 (synth) | TRELLIS_COMB | DPR16X4 | EBR | Fmax (MHz) | Critical path |
+|---|---|---|---|---|---|---|---|
+| 1 | LUT RAM | 13,978 | 28,382 | 2,304 | 0 | 107.78 | table read, stage 3 to 4 |
+| EBR comparison | EBR | 8,285 | 10,401 | 256 | 16 | 108.33 | EBR output to merge, stage 4 to 5 |
