@@ -10,8 +10,10 @@ export TMPDIR=/tmp
 yosys -q -l "$out/synth.log" -p "read_slang $root/rtl/c2r_pkg.sv $root/rtl/core/cursor_engine.sv --top cursor_engine; synth_ecp5 -nowidelut -top cursor_engine -json $out/cursor_engine.json; tee -o $out/stat.txt stat"
 
 grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$' "$out/stat.txt"
-if ! grep -qE '^ +[0-9]+ +TRELLIS_DPR16X4$' "$out/stat.txt"; then
-  echo "FAIL: no TRELLIS_DPR16X4 in the netlist, the cursor store was not mapped to LUT RAM"
+# 16 cursor copies of 128 cells and 16 base table banks of 16 cells
+dpr=$(awk '$2 == "TRELLIS_DPR16X4" { print $1 }' "$out/stat.txt")
+if [ "${dpr:-0}" -ne 2304 ] || grep -qE '^ +[0-9]+ +DP16KD$' "$out/stat.txt"; then
+  echo "FAIL: ${dpr:-no} TRELLIS_DPR16X4 instead of 2304, or EBR in the netlist"
   exit 1
 fi
 
