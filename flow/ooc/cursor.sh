@@ -11,7 +11,7 @@ yosys -q -l "$out/synth.log" -p "read_slang $root/rtl/c2r_pkg.sv $root/rtl/core/
 
 grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$' "$out/stat.txt"
 # 16 cursor copies of 128 cells and 16 base table banks of 16 cells
-dpr=$(awk '$2 == "TRELLIS_DPR16X4" { print $1 }' "$out/stat.txt")
+dpr=$(awk '$2 == "TRELLIS_DPR16X4" { count = $1 } END { print count + 0 }' "$out/stat.txt")
 if [ "${dpr:-0}" -ne 2304 ] || grep -qE '^ +[0-9]+ +DP16KD$' "$out/stat.txt"; then
   echo "FAIL: ${dpr:-no} TRELLIS_DPR16X4 instead of 2304, or EBR in the netlist"
   exit 1
