@@ -6,9 +6,9 @@ const
   MAX_SIZE: 8;
   MAX_GROUPS: 2;
   MAX_VALUE: 30;
-  POISON: 31;
+  POISON: MAX_VALUE + 1;
   MAX_ROWS: 8;
-  POISON_ROWS: 9;
+  POISON_ROWS: MAX_ROWS + 1;
   MAX_BASE: 511;
   MAX_WAIT: 8;
 
@@ -67,7 +67,6 @@ var
   -- engine
   phase: phase_t;
   pending: boolean;
-  readout_next: 0..1;
   s1: stage_t; s2: stage_t; s3: stage_t; s4: stage_t;
   s5: stage_t; s6: stage_t; s7: stage_t;
   p8: prefix_t; p9: prefix_t;
@@ -454,7 +453,6 @@ startstate
 begin
   phase := IDLE;
   pending := false;
-  readout_next := 0;
   empty_stage(s1); empty_stage(s2); empty_stage(s3); empty_stage(s4);
   empty_stage(s5); empty_stage(s6); empty_stage(s7);
   empty_prefix(p8); empty_prefix(p9);
