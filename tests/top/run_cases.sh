@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# usage: tests/top/run_cases.sh [case ...]
+# builds the top-level testbench once and runs the named cases, or every line
+# of tests/top/ci_cases.txt; extra sources (TOPTB_EXTRA) are added to the build
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/toptb
+jobs=${JOBS:-$(( $(nproc) > 12 ? 12 : $(nproc) ))}
+export TMPDIR=/tmp
+
+if [ $# -gt 0 ]; then
+  list=("$@")
+else
+  mapfile -t list < <(grep -v '^\s*#' "$root/tests/top/ci_cases.txt" | grep -v '^\s*$')
+fi
+[ ${#list[@]} -gt 0 ] || { echo "no case to run"; echo "0 passed, 1 failed"; exit 1; }
+
+# build
+mkdir -p "$out/logs"
+sources=("$root/rtl/c2r_pkg.sv" "$root/rtl/lib/secded_pkg.sv" "$root/rtl/core/front_pkg.sv")
+for file in "$root"/rtl/lib/*.sv "$root"/rtl/link/*.sv "$root"/rtl/core/*.sv "$root"/rtl/regs/*.sv "$root"/rtl/top/*.sv; do
+  case "$file" in *_pkg.sv) ;; *) sources+=("$file") ;; esac
+done
+sources+=("$root"/sim/ecp5/*.v ${TOPTB_EXTRA:-} "$root/tests/top/tb_top.sv")
+
+if ! verilator --binary --timing -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+     --top-module tb_top -Mdir "$out/obj" -o tb_top "${sources[@]}" > "$out/build.log" 2>&1; then
+  grep -E '%Error' "$out/build.log" | head -5
+  echo "build failed, see $out/build.log"
+  echo "0 passed, ${#list[@]} failed"
+  exit 1
+fi
+
+# run, several cases at once; every line is a case folder name and its plusargs
+run_one() {
+  local index=$1; shift
+  local name=$1; shift
+  local log=$out/logs/$(printf '%02d' "$index")_$name.log
+  timeout "${CASE_SECONDS:-600}" "$out/obj/tb_top" +case="$root/tests/cases/$name" +verilator+error+limit+100000 "$@" > "$log" 2>&1
+  echo "exit $?" >> "$log"
+}
+export -f run_one
+export root out
+
+started=$(date +%s)
+for index in "${!list[@]}"; do echo "$index ${list[$index]}"; done \
+  | xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _
+
+# verdicts: a case passes only with its RESULT PASS line, a clean exit, no
+# miss, no design error and at least one check
+passed=0
+failed=0
+for index in "${!list[@]}"; do
+  set -- ${list[$index]}
+  name=$1
+  log=$out/logs/$(printf '%02d' "$index")_$name.log
+  label="${list[$index]}"
+  if [ ! -f "$log" ]; then
+    echo "FAIL $label: no log"; failed=$((failed + 1)); continue
+  fi
+  result=$(grep -E '^RESULT ' "$log" | tail -1)
+  first_miss=$(grep -m1 -E '^MISS |%Error|Assertion failed' "$log")
+  checks=$(sed -n 's/^checks \([0-9]*\),.*/\1/p' "$log" | tail -1)
+  code=$(sed -n 's/^exit \([0-9]*\)$/\1/p' "$log" | tail -1)
+  if [ "$code" = "124" ]; then
+    echo "FAIL $label: wall-clock time-out"; failed=$((failed + 1))
+  elif [ -z "$result" ]; then
+    echo "FAIL $label: no result line (exit $code) ${first_miss:-}"; failed=$((failed + 1))
+  elif [[ "$result" == "RESULT PASS $name "* ]] && [ -z "$first_miss" ] && [ "$code" = "0" ] && [ "${checks:-0}" -gt 0 ]; then
+    echo "pass $label ($checks checks, $(grep -m1 '^latency:' "$log" | sed 's/^latency: //'))"; passed=$((passed + 1))
+  else
+    echo "FAIL $label: ${first_miss:-$result}"; failed=$((failed + 1))
+  fi
+done
+
+echo "wall time $(( $(date +%s) - started )) s, logs in $out/logs"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -1,0 +1,1095 @@
+`timescale 1ps/1ps
+
+module tb_top;
+  import c2r_pkg::*;
+
+  localparam real BIT_PS         = 1.0e6 / 600.0;
+  localparam int  RING           = 64;
+  localparam int  LEAD           = 8;
+  localparam int  FRAME_PAYLOAD_WORDS = 64;
+  localparam int  REG_CONTROL    = 16'h0004;
+  localparam int  REG_STATUS     = 16'h0008;
+  localparam int  REG_SCRATCH    = 16'h000C;
+  localparam int  CONTROL_RESET  = 32'h0000_0300;
+
+  // board
+  logic        ref_clk = 1'b0;
+  logic        board_rst_n = 1'b0;
+  logic        spi_sck = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        spi_miso, irq_n;
+  logic        rx_clk_p;
+  logic [15:0] rx_data_p;
+  logic        tx_clk_p;
+  logic [15:0] tx_data_p;
+
+  c2r_top dut (.*);
+
+  always #20000 ref_clk = !ref_clk;
+
+  // run settings
+  string case_dir, case_name;
+  real   host_ppm = 90.0;
+  real   wander_ppm = 20.0;
+  real   wander_us = 37.0;
+  int    skew_spread_ps = 3000;
+  int    seed = 1;
+  int    egress_window = 320;
+  real   latency_limit_ns = 2000.0;
+  real   timeout_us = 0.0;
+  int    stall_percent = 12;
+
+  int    skew_ps [16];
+  int    skew_max_ps;
+
+  // verdict
+  int checks = 0;
+  int misses = 0;
+  int misses_shown = 0;
+
+  function automatic void check(input bit condition, input string message);
+    checks++;
+    if (!condition) begin
+      misses++;
+      if (misses_shown < 40) $display("MISS %s: %s", case_name, message);
+      misses_shown++;
+    end
+  endfunction
+
+  function automatic void fatal_miss(input string message);
+    misses++;
+    $display("MISS %s: %s", case_name, message);
+  endfunction
+
+  // case files
+
+  class batch_item;
+    int           number;
+    logic [127:0] words [$];
+    string        fault_kind [$];
+    int           fault_arg [$];
+  endclass
+
+  class outcome;
+    int           number;
+    string        kind;
+    int           reason;
+    logic [63:0]  words [$];
+    int           blocks;
+    logic [255:0] bad;
+    real          input_ps;
+    real          previous_ps;
+    real          first_ps;
+  endclass
+
+  batch_item batches [$];
+  outcome    expected [$];
+  outcome    received [$];
+
+  function automatic string trim(input string text);
+    int first, last;
+    first = 0;
+    last = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t")) first++;
+    while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n" || text[last] == "\r")) last--;
+    return first > last ? "" : text.substr(first, last);
+  endfunction
+
+  function automatic bit is_hex(input string text, input int digits);
+    if (text.len() != digits) return 0;
+    for (int i = 0; i < digits; i++)
+      if (!(text[i] inside {["0":"9"], ["a":"f"], ["A":"F"]})) return 0;
+    return 1;
+  endfunction
+
+  function automatic void split(input string text, output string parts [$]);
+    int start;
+    parts.delete();
+    start = -1;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " " || text[i] == "\t") begin
+        if (start >= 0) parts.push_back(text.substr(start, i - 1));
+        start = -1;
+      end else if (start < 0) begin
+        start = i;
+      end
+    end
+  endfunction
+
+  function automatic void read_ingress(input string path);
+    int           file, number, fields, argument;
+    string        line, first, second, third;
+    string        parts [$];
+    string        pending_kind [$];
+    int           pending_arg [$];
+    batch_item    current;
+    logic [127:0] value;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fatal_miss({"cannot open ", path});
+      return;
+    end
+    number = 0;
+    current = null;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      number++;
+      line = trim(line);
+      if (line.len() == 0 || line[0] == "#") continue;
+      split(line, parts);
+      fields = parts.size();
+      first = parts[0];
+      second = fields > 1 ? parts[1] : "";
+      third = fields > 2 ? parts[2] : "";
+      if (first == "fault" && fields == 3 && current == null
+          && second inside {"crc", "rx_reset", "tx_reset", "core_reset", "reg_reset", "clock_stop"}
+          && $sscanf(third, "%d", argument) == 1) begin
+        pending_kind.push_back(second);
+        pending_arg.push_back(argument);
+      end else if (first == "batch" && fields == 2 && current == null && $sscanf(second, "%d", argument) == 1) begin
+        current = new;
+        current.number = argument;
+        current.fault_kind = pending_kind;
+        current.fault_arg = pending_arg;
+        pending_kind.delete();
+        pending_arg.delete();
+      end else if (first == "end" && fields == 1 && current != null) begin
+        batches.push_back(current);
+        current = null;
+      end else if (fields == 1 && current != null && is_hex(first, 32)) begin
+        void'($sscanf(first, "%h", value));
+        current.words.push_back(value);
+      end else begin
+        fatal_miss($sformatf("%s:%0d: cannot parse '%s'", path, number, line));
+      end
+    end
+    $fclose(file);
+    if (current != null || pending_kind.size() != 0) fatal_miss({path, ": ends inside a batch"});
+  endfunction
+
+  function automatic void read_expect(input string path);
+    int          file, number, fields, argument, code;
+    string       line, first, second, third, fourth;
+    string       parts [$];
+    outcome      item;
+    logic [63:0] word;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fatal_miss({"cannot open ", path});
+      return;
+    end
+    number = 0;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      number++;
+      line = trim(line);
+      if (line.len() == 0 || line[0] == "#") continue;
+      split(line, parts);
+      fields = parts.size();
+      first = parts[0];
+      second = fields > 1 ? parts[1] : "";
+      third = fields > 2 ? parts[2] : "";
+      fourth = fields > 3 ? parts[3] : "";
+      if (first == "batch" && fields == 4 && third inside {"end", "drop", "abort"}
+          && $sscanf(second, "%d", argument) == 1 && $sscanf(fourth, "%d", code) == 1) begin
+        item = new;
+        item.number = argument;
+        item.kind = third;
+        item.reason = third == "end" ? 0 : code;
+        item.blocks = third == "end" ? code : 0;
+        item.bad = '0;
+        expected.push_back(item);
+      end else if (first == "w" && fields == 2 && is_hex(second, 16) && expected.size() > 0
+                   && expected[$].kind == "end") begin
+        void'($sscanf(second, "%h", word));
+        expected[$].words.push_back(word);
+      end else if (first == "bad" && fields == 2 && is_hex(second, 64) && expected.size() > 0
+                   && expected[$].kind == "end") begin
+        void'($sscanf(second, "%h", expected[$].bad));
+      end else begin
+        fatal_miss($sformatf("%s:%0d: cannot parse '%s'", path, number, line));
+      end
+    end
+    $fclose(file);
+  endfunction
+
+  // frame checks
+
+  function automatic logic [7:0] header_check(input logic [63:0] header);
+    logic [7:0] c;
+    c = '0;
+    for (int i = 63; i >= 8; i--)
+      c = {c[6:0], 1'b0} ^ ((c[7] ^ header[i]) ? 8'h07 : 8'h00);
+    return c;
+  endfunction
+
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [63:0] word);
+    logic [31:0] c;
+    c = crc;
+    for (int i = 0; i < 64; i++)
+      c = (c >> 1) ^ ((c[0] ^ word[i]) ? 32'hEDB8_8320 : 32'h0);
+    return c;
+  endfunction
+
+  function automatic logic [63:0] crc_word(input logic [31:0] running);
+    return {running, ~running};
+  endfunction
+
+  function automatic int units_of(input int words);
+    return (words + CREDIT_UNIT_WORDS - 1) / CREDIT_UNIT_WORDS;
+  endfunction
+
+  function automatic int count_diff(input int a, input int b);
+    return (a - b + 512) % 512;
+  endfunction
+
+  // host clock: offset and slow sinusoidal wander against the card's reference
+
+  real    start_ps = 0.0;
+  real    pause_ps [$];
+  longint pause_word [$];
+
+  function automatic real bit_time(input longint k);
+    real t, span, kk;
+    kk = real'(k);
+    span = wander_us * 1.0e6 / BIT_PS;
+    t = start_ps + kk * BIT_PS * (1.0 + host_ppm * 1.0e-6)
+        + BIT_PS * wander_ppm * 1.0e-6 * span / (2.0 * 3.14159265358979) * (1.0 - $cos(2.0 * 3.14159265358979 * kk / span));
+    foreach (pause_ps[i])
+      if (k >= 4 * pause_word[i]) t += pause_ps[i];
+    return t;
+  endfunction
+
+  // host transmitter: word ring and lane drivers
+
+  logic [63:0] ring [RING];
+  longint      ring_index [RING];
+  longint      next_word = 0;
+  bit          batches_sent = 0;
+  bit          host_running = 0;
+
+  task automatic emit(input logic [63:0] word);
+    real due;
+    due = bit_time(4 * (next_word - LEAD));
+    if (due > $realtime) #(due - $realtime);
+    ring[next_word % RING] = word;
+    ring_index[next_word % RING] = next_word;
+    next_word++;
+  endtask
+
+  initial foreach (ring[i]) begin
+    ring[i] = '0;
+    ring_index[i] = -1;
+  end
+
+  logic forwarded;
+  assign rx_clk_p = forwarded;
+
+  initial begin
+    longint k;
+    real    t;
+    forwarded = 1'b0;
+    wait (host_running);
+    k = 0;
+    forever begin
+      t = bit_time(k);
+      if (t > $realtime) #(t - $realtime);
+      forwarded = k[0] == 1'b0;
+      k++;
+    end
+  end
+
+  for (genvar lane = 0; lane < 16; lane++) begin : host_lanes
+    logic value;
+    assign rx_data_p[lane] = value;
+
+    initial begin
+      longint k;
+      real    t;
+      value = 1'b0;
+      wait (host_running);
+      k = 0;
+      forever begin
+        t = bit_time(k) + real'(skew_ps[lane]);
+        if (t > $realtime) #(t - $realtime);
+        // a word the framer has not written in time goes out as zero
+        value = ring_index[(k >> 2) % RING] == (k >> 2) ? ring[(k >> 2) % RING][4 * lane + int'(k[1:0])] : 1'b0;
+        k++;
+      end
+    end
+  end
+
+  // host link state
+
+  bit        card_seen = 0;
+  bit        card_trained = 0;
+  bit        card_untrained_seen = 0;
+  int        host_epoch = 0;
+  int        host_sent = 0;
+  int        grant_seen = 0;
+  int        egress_grant = 0;
+  bit        egress_expect_valid = 0;
+  int        egress_expect = 0;
+  int        epochs_seen = 0;
+  bit        host_locked = 0;
+  bit        host_trained = 0;
+  int        bad_frames = 0;
+  bit        bad_frames_allowed = 0;
+
+  // batches the host has started and holds no notice for, in order
+  int          in_flight [$];
+  logic [63:0] held_words [int][$];
+  int          held_units [int];
+  bit          closed [int];
+
+  // latency bookkeeping
+  real input_end [int];
+  real first_block [int];
+  real last_block_end = 0.0;
+  real previous_end [int];
+  real fault_start [$];
+  real fault_end [$];
+  int  latency_measured = 0;
+  int  latency_exempt = 0;
+  real latency_worst = 0.0;
+
+  // the host numbers batches from zero in every card epoch; the case's own
+  // numbers are mapped onto these, in the batch header and the expected records
+  int link_of [int];
+  int case_of [int];
+  int next_link = 0;
+  int oldest_unsent = 0;
+
+  function automatic void renumber(ref logic [63:0] words [$], input int number);
+    int next;
+    next = 0;
+    while (next < words.size()) begin
+      words[next][63:48] = 16'(number);
+      next += 1 + (int'(words[next][36:20]) + 7) / 8;
+    end
+  endfunction
+
+  function automatic int held_total();
+    int total;
+    total = 0;
+    foreach (held_units[s]) total += held_units[s];
+    return total;
+  endfunction
+
+  // scoreboard
+
+  function automatic void compare(input outcome got);
+    outcome want;
+    int     index, differ, mapped;
+    logic [63:0] renumbered [$];
+    index = received.size();
+    received.push_back(got);
+    if (index >= expected.size()) begin
+      check(0, $sformatf("record %0d: batch %0d %s beyond the %0d expected", index, got.number, got.kind, expected.size()));
+      return;
+    end
+    want = expected[index];
+    mapped = link_of.exists(want.number) ? link_of[want.number] : -1;
+    check(mapped == got.number && want.kind == got.kind,
+          $sformatf("record %0d: batch %0d %s, expected batch %0d (case %0d) %s", index, got.number, got.kind, mapped, want.number, want.kind));
+    if (mapped != got.number || want.kind != got.kind) return;
+    if (want.kind != "end") begin
+      check(want.reason == got.reason, $sformatf("batch %0d %s: reason %0d, expected %0d", got.number, got.kind, got.reason, want.reason));
+      return;
+    end
+    differ = 0;
+    renumbered = want.words;
+    renumber(renumbered, mapped);
+    for (int i = 0; i < want.words.size() && i < got.words.size(); i++) begin
+      logic [63:0] word;
+      word = renumbered[i];
+      checks++;
+      if (word != got.words[i]) begin
+        if (differ < 3) $display("MISS %s: batch %0d word %0d: %016h, expected %016h", case_name, got.number, i, got.words[i], word);
+        differ++;
+      end
+    end
+    misses += differ;
+    if (differ > 3) $display("MISS %s: batch %0d: %0d words differ in all", case_name, got.number, differ);
+    check(want.words.size() == got.words.size(), $sformatf("batch %0d: %0d data words, expected %0d", got.number, got.words.size(), want.words.size()));
+    check(want.blocks == got.blocks, $sformatf("batch %0d: end notice %0d blocks, expected %0d", got.number, got.blocks, want.blocks));
+    check(want.bad == got.bad, $sformatf("batch %0d: bad-block bitmap %064h, expected %064h", got.number, got.bad, want.bad));
+  endfunction
+
+  function automatic void close_batch(input int number, input string kind, input int reason, input int blocks, input logic [255:0] bad);
+    outcome got;
+    got = new;
+    got.number = number;
+    got.kind = kind;
+    got.reason = reason;
+    got.blocks = blocks;
+    got.bad = bad;
+    if (kind == "end" && held_words.exists(number)) got.words = held_words[number];
+    got.input_ps = input_end.exists(number) ? input_end[number] : -1.0;
+    got.previous_ps = previous_end.exists(number) ? previous_end[number] : -1.0;
+    got.first_ps = first_block.exists(number) ? first_block[number] : -1.0;
+    input_end.delete(number);
+    previous_end.delete(number);
+    first_block.delete(number);
+    held_words.delete(number);
+    held_units.delete(number);
+    closed[number] = 1;
+    foreach (in_flight[i])
+      if (in_flight[i] == number) begin
+        in_flight.delete(i);
+        break;
+      end
+    compare(got);
+  endfunction
+
+  // a new card epoch ends every batch in flight, which the host takes as dropped with reason 8
+  function automatic void new_epoch();
+    int lost [$];
+    lost = in_flight;
+    foreach (lost[i]) close_batch(lost[i], "drop", REASON_RESET, 0, '0);
+    next_link = 0;
+    oldest_unsent = 0;
+    closed.delete();
+    held_words.delete();
+    held_units.delete();
+    input_end.delete();
+    previous_end.delete();
+    first_block.delete();
+  endfunction
+
+  function automatic void handle_frame(input logic [63:0] header, input logic [63:0] payload [$]);
+    int          kind, epoch, grant, sent, number, length;
+    logic [63:0] notice;
+    int          notice_number, notice_kind;
+    logic [255:0] bitmap;
+
+    kind = int'(header[59:58]);
+    length = int'(header[53:47]);
+    epoch = int'(header[46:43]);
+    grant = int'(header[42:34]);
+    sent = int'(header[33:25]);
+    number = int'(header[24:9]);
+
+    check(header[57:56] == 2'd1, $sformatf("egress frame of image format %0d", header[57:56]));
+
+    if (!card_seen || epoch != host_epoch) begin
+      if (card_seen) begin
+        new_epoch();
+        epochs_seen++;
+      end
+      card_seen = 1;
+      host_epoch = epoch;
+      host_sent = grant;
+      grant_seen = grant;
+      egress_grant = (sent + egress_window) % 512;
+      egress_expect_valid = 0;
+    end
+
+    grant_seen = grant;
+    if (!header[8]) card_untrained_seen = 1;
+    card_trained = header[8];
+
+    // a gap in the card's sent count means data frames were lost
+    if (egress_expect_valid && sent != egress_expect && !bad_frames_allowed)
+      check(0, $sformatf("egress sent count %0d, expected %0d", sent, egress_expect));
+
+    // units sent and never received come back as credit
+    begin
+      int offer;
+      offer = (sent - held_total() + egress_window + 1024) % 512;
+      if (count_diff(offer, egress_grant) <= egress_window) egress_grant = offer;
+    end
+    egress_expect_valid = 1;
+    egress_expect = kind == FRAME_DATA ? (sent + units_of(length)) % 512 : sent;
+
+    // an idle frame names the oldest batch whose notice the card has not sent,
+    // so an open batch below it has lost its notice
+    if (kind == FRAME_IDLE)
+      while (in_flight.size() > 0 && (number - in_flight[0] + 65536) % 65536 inside {[1:2]})
+        close_batch(in_flight[0], "lost", 0, 0, '0);
+
+    if (kind == FRAME_DATA) begin
+      if (closed.exists(number) || !(number inside {in_flight})) begin
+        check(0, $sformatf("data frame of batch %0d, which is not in flight", number));
+        return;
+      end
+      if (header[55]) begin
+        check(!held_words.exists(number) || held_words[number].size() == 0,
+              $sformatf("batch %0d starts twice", number));
+        if (!first_block.exists(number)) first_block[number] = payload_start_ps;
+        previous_end[number] = last_block_end;
+      end else begin
+        check(held_words.exists(number) && held_words[number].size() > 0,
+              $sformatf("batch %0d continues without a first frame", number));
+      end
+      foreach (payload[i]) held_words[number].push_back(payload[i]);
+      held_units[number] = (held_units.exists(number) ? held_units[number] : 0) + units_of(length);
+      if (header[54]) last_block_end = payload_end_ps;
+    end else if (kind == FRAME_NOTICE) begin
+      notice = payload[0];
+      notice_kind = int'(notice[7:0]);
+      notice_number = int'(notice[63:48]);
+      check(notice[47:25] == '0, $sformatf("notice word %016h has nonzero reserved bits", notice));
+      check(notice_number == number || number == 0, $sformatf("notice of batch %0d in a frame of batch %0d", notice_number, number));
+      if (notice_kind == NOTICE_END) begin
+        check(length == 5, $sformatf("end notice of %0d words", length));
+        bitmap = {payload[4], payload[3], payload[2], payload[1]};
+        if (closed.exists(notice_number)) check(0, $sformatf("second end notice for batch %0d", notice_number));
+        else if (!(notice_number inside {in_flight})) check(0, $sformatf("end notice for batch %0d, which was never sent", notice_number));
+        else begin
+          check(in_flight[0] == notice_number, $sformatf("end notice for batch %0d ahead of batch %0d", notice_number, in_flight[0]));
+          close_batch(notice_number, "end", 0, int'(notice[24:16]), bitmap);
+        end
+      end else if (notice_kind == NOTICE_DROP || notice_kind == NOTICE_ABORT) begin
+        check(length == 1, $sformatf("drop or abort notice of %0d words", length));
+        // repeats and aborts of batches already closed are ignored, as the host does
+        if (!closed.exists(notice_number)) begin
+          if (!(notice_number inside {in_flight}))
+            check(0, $sformatf("notice for batch %0d, which was never sent", notice_number));
+          else begin
+            check(notice_kind == NOTICE_ABORT || !held_words.exists(notice_number) || held_words[notice_number].size() == 0,
+                  $sformatf("drop notice for batch %0d after its blocks", notice_number));
+            close_batch(notice_number, notice_kind == NOTICE_DROP ? "drop" : "abort", int'(notice[15:8]), 0, '0);
+          end
+        end
+      end else begin
+        check(0, $sformatf("notice of kind %0d", notice_kind));
+      end
+    end
+  endfunction
+
+  // host receiver: samples the card's lanes a quarter clock after each forwarded edge
+
+  real         last_edge_ps = 0.0;
+  logic [3:0]  history [16];
+  logic [63:0] candidates [4];
+  longint      bit_count = 0;
+  int          phase = 0;
+  real         bit_start [4];
+  real         word_start_ps = 0.0;
+  real         word_end_ps = 0.0;
+  real         payload_start_ps = 0.0;
+  real         payload_end_ps = 0.0;
+
+  typedef enum int { HUNT, PAYLOAD } receive_state_t;
+  receive_state_t receive_state = HUNT;
+  logic [63:0]    frame_header;
+  logic [63:0]    frame_payload [$];
+  logic [31:0]    frame_crc;
+  int             frame_remaining;
+  int             junk_words = 0;
+
+  function automatic bit header_good(input logic [63:0] word);
+    int kind, length;
+    kind = int'(word[59:58]);
+    length = int'(word[53:47]);
+    if (word[63:60] != FRAME_MAGIC || header_check(word) != word[7:0]) return 0;
+    case (kind)
+      0: return length == 0;
+      1: return length >= 1 && length <= 64;
+      2: return length >= 1 && length <= 8;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void receive_word(input logic [63:0] word);
+    case (receive_state)
+      HUNT: begin
+        if (header_good(word)) begin
+          frame_header = word;
+          frame_payload.delete();
+          frame_crc = crc_step(32'hFFFF_FFFF, word);
+          frame_remaining = int'(word[53:47]);
+          receive_state = PAYLOAD;
+        end else if (word != '0 && word != TRAIN_WORD && word != TRAIN_MARK) begin
+          junk_words++;
+          if (!bad_frames_allowed) check(0, $sformatf("egress word %016h outside a frame", word));
+        end
+      end
+      PAYLOAD: begin
+        if (frame_remaining > 0) begin
+          if (frame_payload.size() == 0) payload_start_ps = word_start_ps;
+          payload_end_ps = word_end_ps;
+          frame_payload.push_back(word);
+          frame_crc = crc_step(frame_crc, word);
+          frame_remaining--;
+        end else begin
+          receive_state = HUNT;
+          if (word == crc_word(frame_crc)) begin
+            if (host_locked) host_trained = 1;
+            handle_frame(frame_header, frame_payload);
+          end else begin
+            bad_frames++;
+            if (!bad_frames_allowed)
+              check(0, $sformatf("egress frame %016h with CRC word %016h, expected %016h", frame_header, word, crc_word(frame_crc)));
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void receive_bit(input logic [15:0] lanes, input real sample_ps);
+    logic [63:0] candidate;
+    int          slot;
+    for (int lane = 0; lane < 16; lane++) history[lane] = {lanes[lane], history[lane][3:1]};
+    for (int lane = 0; lane < 16; lane++)
+      for (int k = 0; k < 4; k++) candidate[4 * lane + k] = history[lane][k];
+    slot = int'(bit_count % 4);
+    bit_start[slot] = sample_ps - BIT_PS / 2.0;
+    if (!host_locked) begin
+      if (candidate == TRAIN_MARK && candidates[slot] == TRAIN_WORD) begin
+        host_locked = 1;
+        phase = slot;
+        receive_state = HUNT;
+      end
+    end else if (slot == phase) begin
+      word_start_ps = bit_start[(slot + 1) % 4];
+      word_end_ps = sample_ps + BIT_PS / 2.0;
+      receive_word(candidate);
+    end
+    candidates[slot] = candidate;
+    bit_count++;
+  endfunction
+
+  always @(tx_clk_p) begin
+    last_edge_ps = $realtime;
+    #(BIT_PS / 2.0);
+    receive_bit(tx_data_p, $realtime);
+  end
+
+  // no forwarded clock for 20 ns: the host receiver unlocks and reports untrained
+  initial forever begin
+    #10000;
+    if (host_locked && $realtime - last_edge_ps > 20000.0) begin
+      host_locked = 0;
+      host_trained = 0;
+      receive_state = HUNT;
+    end
+  end
+
+  // host framer
+
+  task automatic send_frame(input int kind, input logic [63:0] payload [$], input int number,
+                            input bit first, input bit last, input int flip);
+    logic [63:0] header;
+    logic [31:0] crc;
+    int          length;
+    length = payload.size();
+    header = '0;
+    header[63:60] = FRAME_MAGIC;
+    header[59:58] = 2'(kind);
+    header[57:56] = 2'd1;
+    header[55] = first;
+    header[54] = last;
+    header[53:47] = 7'(length);
+    header[46:43] = 4'(host_epoch);
+    header[42:34] = 9'(egress_grant);
+    header[33:25] = 9'(host_sent);
+    header[24:9] = 16'(number);
+    header[8] = host_trained;
+    header[7:0] = header_check(header);
+    crc = crc_step(32'hFFFF_FFFF, header);
+    foreach (payload[i]) crc = crc_step(crc, payload[i]);
+    emit(header);
+    foreach (payload[i]) emit(i == 0 && flip >= 0 ? payload[i] ^ (64'd1 << flip) : payload[i]);
+    emit(crc_word(crc));
+    if (kind == FRAME_DATA) host_sent = (host_sent + units_of(length)) % 512;
+  endtask
+
+  logic [63:0] no_payload [$];
+  longint      last_header_word = 0;
+  int          advertised_grant = -1;
+  bit          advertised_trained = 0;
+
+  task automatic send_idle();
+    last_header_word = next_word;
+    advertised_grant = egress_grant;
+    advertised_trained = host_trained;
+    send_frame(FRAME_IDLE, no_payload, oldest_unsent, 0, 0, -1);
+  endtask
+
+  // one step of waiting: a training burst while the card is untrained, an
+  // idle frame when one is due, otherwise a gap word
+  task automatic idle_step();
+    if (!card_trained) begin
+      for (int i = 0; i < TRAIN_BURST_WORDS - 1; i++) emit(TRAIN_WORD);
+      emit(TRAIN_MARK);
+      send_idle();
+    end else if (next_word - last_header_word > 100 || egress_grant != advertised_grant
+                 || host_trained != advertised_trained) begin
+      send_idle();
+    end else begin
+      emit('0);
+    end
+  endtask
+
+  function automatic bit credit_for(input int units);
+    int available;
+    available = count_diff(grant_seen, host_sent);
+    return card_trained && available >= units && available <= 2 * INGRESS_WINDOW_UNITS + 64;
+  endfunction
+
+  // board controller: SPI master
+
+  task automatic spi_transfer(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                              output logic [7:0] status, output logic [31:0] read_data);
+    logic [63:0] out, in;
+    out = {command, address, 8'h00, data};
+    in = '0;
+    spi_cs_n = 1'b0;
+    for (int i = 63; i >= 0; i--) begin
+      spi_mosi = out[i];
+      #80000;
+      spi_sck = 1'b1;
+      in[i] = spi_miso;
+      #80000;
+      spi_sck = 1'b0;
+    end
+    #80000;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #400000;
+    status = in[39:32];
+    read_data = in[31:0];
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data, input string what);
+    logic [7:0]  status;
+    logic [31:0] ignored;
+    spi_transfer(8'h00, address, data, status, ignored);
+    check(status == 8'hA5, $sformatf("SPI write of %s at %04h: status %02h", what, address, status));
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] value, input string what);
+    logic [7:0] status;
+    spi_transfer(8'h80, address, '0, status, value);
+    check(status == 8'hA5, $sformatf("SPI read of %s at %04h: status %02h", what, address, status));
+  endtask
+
+  // a transfer whose spi_cs_n falls in the first reg_clk cycle after the domain's reset ends
+  task automatic first_cycle_access(input string domain);
+    logic [31:0] value;
+    case (domain)
+      "rx":   @(negedge dut.rx_rst);
+      "tx":   @(negedge dut.tx_rst);
+      "core": @(negedge dut.core_rst);
+      default: @(negedge dut.reg_rst);
+    endcase
+    @(posedge ref_clk);
+    #1000;
+    case (domain)
+      "rx": begin
+        spi_write(16'h0400, 32'hFFFF_FFFF, "read-only LANE 0 after the rx reset");
+        spi_read(16'h0400, value, "LANE 0");
+      end
+      "core": spi_write(16'h0180, 32'h1, "COUNTER_CLEAR after the core reset");
+      default: begin
+        spi_write(REG_SCRATCH, 32'h5C00_0000 | 32'(epochs_seen) << 8 | 32'(checks % 256), {"SCRATCH after the ", domain, " reset"});
+        spi_read(REG_SCRATCH, value, "SCRATCH");
+        check(value[31:24] == 8'h5C, $sformatf("SCRATCH reads %08h after the %s reset", value, domain));
+      end
+    endcase
+  endtask
+
+  string fault_request = "";
+  bit    fault_done = 0;
+
+  task automatic reset_sequence(input string domain);
+    logic [31:0] value;
+    case (domain)
+      "rx": begin
+        spi_write(REG_CONTROL, CONTROL_RESET | 32'h1, "CONTROL rx_reset");
+        spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
+        first_cycle_access("rx");
+      end
+      "tx": begin
+        spi_write(REG_CONTROL, CONTROL_RESET | 32'h2, "CONTROL tx_reset");
+        spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
+        first_cycle_access("tx");
+      end
+      "core": begin
+        spi_write(REG_CONTROL, CONTROL_RESET | 32'h4, "CONTROL core_reset");
+        spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
+        first_cycle_access("core");
+      end
+      default: begin
+        spi_write(REG_SCRATCH, 32'hDEAD_0001, "SCRATCH before the reg reset");
+        spi_write(REG_CONTROL, CONTROL_RESET | 32'h8, "CONTROL reg_reset");
+        first_cycle_access("reg");
+        spi_read(REG_CONTROL, value, "CONTROL after the reg reset");
+        check(value == CONTROL_RESET, $sformatf("CONTROL reads %08h after the reg reset", value));
+      end
+    endcase
+  endtask
+
+  initial begin
+    wait (host_running);
+    forever begin
+      wait (fault_request != "");
+      reset_sequence(fault_request);
+      fault_request = "";
+      fault_done = 1;
+    end
+  end
+
+  // a fault that stops the batch: the host sends idle frames or training until
+  // the board controller is done and the link is back
+  task automatic apply_fault(input string kind, input int argument, input int number);
+    real    started;
+    started = $realtime;
+    fault_start.push_back(started);
+    fault_end.push_back(1.0e30);
+    bad_frames_allowed = 1;
+    card_untrained_seen = 0;
+    if (kind == "clock_stop") begin
+      pause_word.push_back(next_word);
+      pause_ps.push_back(real'(argument) * 1000.0);
+      emit('0);
+    end else begin
+      fault_done = 0;
+      fault_request = kind.substr(0, kind.len() - 7);
+      while (!fault_done) idle_step();
+    end
+
+    // the link is back once the card has reported untrained and trained again
+    if (kind inside {"rx_reset", "core_reset", "clock_stop"}) begin
+      while (!card_untrained_seen || !card_trained) idle_step();
+      $display("%0t: link retrained after %s of batch %0d", $time, kind, number);
+    end
+    if (kind == "tx_reset") begin
+      while (!host_trained) idle_step();
+      $display("%0t: egress retrained after tx_reset of batch %0d", $time, number);
+    end
+    repeat (200) idle_step();
+    bad_frames_allowed = 0;
+    fault_end[$] = $realtime;
+  endtask
+
+  // the batch is framed under credit, with short frames and gaps now and
+  // then; a reset or clock fault cuts it after its Nth word
+  task automatic send_batch(input batch_item batch);
+    logic [63:0] link [$];
+    logic [63:0] payload [$];
+    int          position, frame, length, cut, crc_frame, flip, number, epoch_at_start;
+    string       cut_kind;
+    int          cut_argument;
+
+    epoch_at_start = epochs_seen;
+    number = next_link;
+    next_link = (next_link + 1) % 65536;
+    link_of[batch.number] = number;
+    case_of[number] = batch.number;
+    batch.words[0][47:32] = 16'(number);
+    foreach (batch.words[i]) begin
+      link.push_back(batch.words[i][63:0]);
+      link.push_back(batch.words[i][127:64]);
+    end
+    cut = -1;
+    crc_frame = -1;
+    cut_kind = "";
+    foreach (batch.fault_kind[i]) begin
+      if (batch.fault_kind[i] == "crc") crc_frame = batch.fault_arg[i];
+      else if (batch.fault_kind[i] == "clock_stop") begin
+        cut = (link.size() / 4) * 2;
+        cut_kind = "clock_stop";
+        cut_argument = batch.fault_arg[i];
+      end else begin
+        cut = 2 * batch.fault_arg[i];
+        cut_kind = batch.fault_kind[i];
+      end
+    end
+
+    position = 0;
+    frame = 0;
+    while (position < link.size()) begin
+      if (position == cut) begin
+        apply_fault(cut_kind, cut_argument, batch.number);
+        cut = -1;
+      end
+      // the card closes a batch cut by an rx or core reset or a lost clock,
+      // and the host then sends none of its remaining frames
+      if (cut_kind inside {"rx_reset", "core_reset", "clock_stop"} && position > 0) begin
+        while (!closed.exists(number) && epochs_seen == epoch_at_start) idle_step();
+        oldest_unsent = next_link;
+        return;
+      end
+      length = link.size() - position;
+      if (length > FRAME_PAYLOAD_WORDS) length = FRAME_PAYLOAD_WORDS;
+      if ($urandom_range(99) < stall_percent && length > 2) length = 2 * $urandom_range(1, (length - 1) / 2);
+      if (cut > position && position + length > cut) length = cut - position;
+      while (!credit_for(units_of(length))) idle_step();
+      if ($urandom_range(99) < stall_percent) repeat ($urandom_range(1, 24)) emit('0);
+      payload.delete();
+      for (int i = 0; i < length; i++) payload.push_back(link[position + i]);
+      flip = frame == crc_frame ? 5 : -1;
+      if (position == 0) in_flight.push_back(number);
+      // a batch the card has already closed is not sent further
+      if (closed.exists(number) || epochs_seen != epoch_at_start) break;
+      send_frame(FRAME_DATA, payload, number, position == 0, position + length == link.size(), flip);
+      last_header_word = next_word;
+      position += length;
+      frame++;
+    end
+    if (cut == position) apply_fault(cut_kind, cut_argument, batch.number);
+    input_end[number] = bit_time(4 * next_word) + real'(skew_max_ps);
+    oldest_unsent = next_link;
+  endtask
+
+  // latency check on every batch that ended with an end notice
+
+  function automatic bit during_fault(input real from, input real to);
+    foreach (fault_start[i])
+      if (from <= fault_end[i] && to >= fault_start[i]) return 1;
+    return 0;
+  endfunction
+
+  function automatic void latency_report();
+    real begin_ps, latency_ns;
+    foreach (received[i]) begin
+      outcome r;
+      r = received[i];
+      if (r.kind != "end" || r.first_ps < 0.0 || r.input_ps < 0.0) continue;
+      begin_ps = r.input_ps > r.previous_ps ? r.input_ps : r.previous_ps;
+      latency_ns = (r.first_ps - begin_ps) / 1000.0;
+      if (during_fault(begin_ps, r.first_ps) || during_fault(r.input_ps - 1.0, r.input_ps)) begin
+        latency_exempt++;
+        continue;
+      end
+      latency_measured++;
+      $display("latency of batch %0d: %.0f ns", r.number, latency_ns);
+      if (latency_ns > latency_worst) latency_worst = latency_ns;
+      check(latency_ns < latency_limit_ns, $sformatf("batch %0d: first block %.0f ns after its last input word", r.number, latency_ns));
+    end
+  endfunction
+
+  // closing register reads
+
+  task automatic closing_reads();
+    logic [31:0] value;
+    int          ended, aborted, dropped [10];
+    int          since;
+    spi_read(16'h0000, value, "ID");
+    check(value == 32'hC2E0_0101, $sformatf("ID reads %08h", value));
+    spi_read(REG_STATUS, value, "STATUS");
+    check(value[4:0] == 5'b11111 && value[7:5] == 3'b000 && value[31:16] == 16'hFFFF,
+          $sformatf("STATUS reads %08h", value));
+
+    // counters restart with the core, so only records after the last new epoch count
+    ended = 0;
+    aborted = 0;
+    foreach (dropped[r]) dropped[r] = 0;
+    since = 0;
+    foreach (received[i]) if (received[i].kind == "drop" && received[i].reason == REASON_RESET) since = i + 1;
+    for (int i = since; i < received.size(); i++) begin
+      if (received[i].kind == "end") ended++;
+      else if (received[i].kind == "abort") aborted++;
+      else if (received[i].reason < 10) dropped[received[i].reason]++;
+    end
+    spi_read(16'h0100, value, "batches ended");
+    check(value == 32'(ended), $sformatf("ended-batch counter %0d, expected %0d", value, ended));
+    spi_read(16'h0138, value, "batches aborted");
+    check(value == 32'(aborted), $sformatf("aborted-batch counter %0d, expected %0d", value, aborted));
+    for (int r = 1; r <= 7; r++) begin
+      spi_read(16'(16'h0140 + 4 * (r - 1)), value, $sformatf("drops of reason %0d", r));
+      check(value == 32'(dropped[r]), $sformatf("reason %0d drop counter %0d, expected %0d", r, value, dropped[r]));
+    end
+  endtask
+
+  task automatic finish_case();
+    string verdict;
+    latency_report();
+    check(received.size() == expected.size(), $sformatf("%0d records received, expected %0d", received.size(), expected.size()));
+    if (checks == 0) fatal_miss("nothing was checked");
+    $display("latency: %0d batches measured, worst %.0f ns, %0d exempt around faults", latency_measured, latency_worst, latency_exempt);
+    $display("checks %0d, misses %0d, bad egress frames %0d, stray words %0d, new epochs %0d", checks, misses, bad_frames, junk_words, epochs_seen);
+    verdict = misses == 0 ? "PASS" : "FAIL";
+    $display("RESULT %s %s at %0t ps", verdict, case_name, $time);
+    $finish;
+  endtask
+
+  // run
+
+  initial begin
+    real     limit_ps;
+    longint  batch_words;
+
+    if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR given");
+    case_name = case_dir;
+    for (int i = case_dir.len() - 1; i >= 0; i--)
+      if (case_dir[i] == "/") begin
+        case_name = case_dir.substr(i + 1, case_dir.len() - 1);
+        break;
+      end
+    void'($value$plusargs("ppm=%f", host_ppm));
+    void'($value$plusargs("wander_ppm=%f", wander_ppm));
+    void'($value$plusargs("skew_ps=%d", skew_spread_ps));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    if ($test$plusargs("progress"))
+      fork
+        forever begin
+          #10000000;
+          $display("%0t: words %0d, card trained %0b, host trained %0b, records %0d, in flight %0d, credit %0d",
+                   $time, next_word, card_trained, host_trained, received.size(), in_flight.size(), count_diff(grant_seen, host_sent));
+        end
+      join_none
+    void'($urandom(seed));
+
+    skew_max_ps = 0;
+    foreach (skew_ps[lane]) begin
+      skew_ps[lane] = $urandom_range(skew_spread_ps);
+      if (skew_ps[lane] > skew_max_ps) skew_max_ps = skew_ps[lane];
+    end
+
+    read_ingress({case_dir, "/ingress.txt"});
+    read_expect({case_dir, "/expect.txt"});
+    if (batches.size() == 0) fatal_miss("no batch in ingress.txt");
+    if (expected.size() == 0) fatal_miss("no record in expect.txt");
+
+    batch_words = 0;
+    foreach (batches[i]) batch_words += batches[i].words.size();
+    if (timeout_us == 0.0) begin
+      timeout_us = 400.0 + 0.05 * real'(batch_words) + 5.0 * real'(batches.size());
+      foreach (batches[i]) foreach (batches[i].fault_kind[j]) timeout_us += 400.0;
+    end
+    limit_ps = timeout_us * 1.0e6;
+    $display("case %s: %0d batches, %0d words, %0d records expected, ppm %.1f, wander %.1f, lane skew up to %0d ps",
+             case_name, batches.size(), batch_words, expected.size(), host_ppm, wander_ppm, skew_max_ps);
+
+    fork
+      begin
+        #(limit_ps);
+        fatal_miss($sformatf("time-out after %.0f us: %0d of %0d records received, %0d batches in flight",
+                             timeout_us, received.size(), expected.size(), in_flight.size()));
+        finish_case();
+      end
+    join_none
+
+    #1000000;
+    if (misses != 0) finish_case();
+    board_rst_n = 1'b1;
+    start_ps = $realtime;
+    host_running = 1;
+
+    // the host keeps framing while the board controller reads the registers
+    fork
+      begin
+        foreach (batches[i]) send_batch(batches[i]);
+        batches_sent = 1;
+        forever idle_step();
+      end
+    join_none
+
+    wait (batches_sent && received.size() >= expected.size());
+    #10000000;
+    closing_reads();
+    finish_case();
+  end
+
+endmodule
