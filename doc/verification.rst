@@ -145,7 +145,7 @@ passes.
      - 1 of 12 cases fails
    * - ``staging``
      - bit 12 left out of ``bank_of``
-     - 7 of 16 cases fail
+     - 6 of 16 cases fail
    * - ``cursor``
      - the ``match1`` forward gives zero
      - 49 of 52 cases fail
@@ -183,8 +183,8 @@ Results of the last run:
      - 12
      - 0
    * - ``staging``
-     - 15
-     - 1
+     - 16
+     - 0
    * - ``cursor``
      - 51
      - 1
@@ -197,19 +197,11 @@ Results of the last run:
 
 The failing cases stay in the benches:
 
-* ``staging``, "fill_half switched while a taken set waits behind a held
-  one". Forty sets of four 4-byte chunks go to words of bank 9 in half 1, and
-  ``fill_half`` changes to 0 in the cycle after the last set is taken. The
-  last set's words (2502, 2516, 2530 and 2544) are written to half 0 instead
-  of half 1, because the crossbar samples ``fill_half`` when a set leaves its
-  input skid register, not when the set is taken. Batch control changes the
-  half only after ``crossbar_idle`` has been high, so the full design does
-  not meet the case.
 * ``cursor``, "back-to-back batches clear the cursors". With ``batch_start``
   given the cycle after ``rows_done``, ``row_ready`` rises at t+72, and the
   cursor pipeline chapter gives t+73, for the first group of the next batch
-  as well. Block entries (t+10 to t+73) and
-  ``bases_valid`` (t+74) match the chapter.
+  as well. Block entries (t+10 to t+73) and ``bases_valid`` (t+74) match the
+  chapter.
 * ``link``, "flush from the core side with data inside" and "rx reset alone
   in mid-traffic". With committed pairs in the FIFO and the reader stalled,
   ``pair_valid`` stays high in the first cycle of ``flushing``, so a core that
@@ -218,7 +210,6 @@ The failing cases stay in the benches:
 
 The cases found by the cursor model are replayed with their own names, except
 the two on ``bases_valid``, which the base reads of every back-to-back batch
-cover. The tag bits of ``write_tags`` are taken
-in the field order of ``ingress_pair_t`` (abort, first, last, units), which
-no chapter states. The receiver (frame hunt, lost frames, the markers that
+cover. The tag bits of ``write_tags`` are taken in the field order of
+``ingress_pair_t`` (abort, first, last, units), which no chapter states. The receiver (frame hunt, lost frames, the markers that
 ``link_rx`` writes) and the transmitter have no unit testbench yet.

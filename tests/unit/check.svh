@@ -1,5 +1,3 @@
-// case bookkeeping shared by the unit testbenches
-
 int    cases_passed = 0;
 int    cases_failed = 0;
 int    case_checks = 0;

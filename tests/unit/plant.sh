@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# runs a bench on a copy of the RTL with one planted fault, which it must catch
 # usage: plant.sh [BENCH...], with UNIT_RTL naming another RTL tree to copy
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
