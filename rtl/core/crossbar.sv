@@ -12,6 +12,7 @@ module crossbar
   output logic         crossbar_idle,
 
   output bank_write_t  bank_write [BANKS],
+  output logic [BANKS-1:0] bank_partial,
   input  logic [BANKS-1:0] bank_idle
 );
 
@@ -19,8 +20,33 @@ module crossbar
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
 
+  // words, banks and masks of both parts, formed from the chunk before the lane register
+  typedef struct packed {
+    logic [1:0]       valid;
+    logic [1:0][12:0] word;
+    logic [1:0][3:0]  bank;
+    logic [1:0][7:0]  mask;
+    logic [2:0]       offset;
+    logic [31:0]      data;
+  } split_t;
+
+  split_t incoming [LANES];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [15:0] bytes;
+      bytes = 16'((16'h000F >> (3'd4 - chunk[i].length)) << chunk[i].address[2:0]);
+      incoming[i].valid = {chunk[i].valid && bytes[15:8] != 8'h00, chunk[i].valid};
+      incoming[i].word = {chunk[i].address[15:3] + 13'd1, chunk[i].address[15:3]};
+      incoming[i].bank = {bank_of(incoming[i].word[1]), bank_of(incoming[i].word[0])};
+      incoming[i].mask = bytes;
+      incoming[i].offset = chunk[i].address[2:0];
+      incoming[i].data = chunk[i].data;
+    end
+  end
+
   // input skid
-  chunk_t skid [LANES];
+  split_t skid [LANES];
   logic   skid_valid;
   logic   skid_half;
   logic   input_valid;
@@ -28,7 +54,7 @@ module crossbar
   logic   lane_load;
   logic   advance;
 
-  chunk_t lane [LANES];
+  split_t lane [LANES];
   logic   lane_valid;
   logic   lane_half;
 
@@ -52,114 +78,122 @@ module crossbar
       if (lane_load) lane_valid <= skid_valid || take;
     end
     if (take && !lane_load) begin
-      skid <= chunk;
+      skid <= incoming;
       skid_half <= fill_half;
     end
     if (lane_load) begin
-      lane <= skid_valid ? skid : chunk;
+      lane <= skid_valid ? skid : incoming;
       lane_half <= skid_valid ? skid_half : fill_half;
     end
   end
 
-  // split each chunk into a low part (word w) and a high part (word w+1)
+  // lane stage: parts 2i and 2i+1 are the low and high word of lane i
+  logic [PARTS-1:0]       part_valid;
   logic [12:0]            part_word [PARTS];
-  logic                   part_valid [PARTS];
   logic [3:0]             part_bank [PARTS];
+  logic [7:0]             part_mask [PARTS];
   logic [LANES-1:0][63:0] rotated;
-  logic [7:0]             low_bytes [LANES];
-  logic [7:0]             high_bytes [LANES];
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      logic [15:0] bytes;
-      logic [2:0]  offset;
-      offset = lane[i].address[2:0];
-      bytes = 16'((16'h000F >> (3'd4 - lane[i].length)) << offset);
-      low_bytes[i] = bytes[7:0];
-      high_bytes[i] = bytes[15:8];
-      rotated[i] = 64'({32'h0, lane[i].data} << (8 * offset)) |
-                   64'({32'h0, lane[i].data} >> (64 - 8 * int'(offset)));
-      part_word[2*i] = lane[i].address[15:3];
-      part_word[2*i+1] = lane[i].address[15:3] + 13'd1;
-      part_valid[2*i] = lane_valid && lane[i].valid;
-      part_valid[2*i+1] = lane_valid && lane[i].valid && bytes[15:8] != 8'h00;
+      rotated[i] = 64'({32'h0, lane[i].data} << (8 * lane[i].offset)) |
+                   64'({32'h0, lane[i].data} >> (64 - 8 * int'(lane[i].offset)));
+      for (int h = 0; h < 2; h++) begin
+        part_valid[2*i+h] = lane[i].valid[h];
+        part_word[2*i+h] = lane[i].word[h];
+        part_bank[2*i+h] = lane[i].bank[h];
+        part_mask[2*i+h] = lane[i].mask[h];
+      end
     end
-    for (int k = 0; k < PARTS; k++) part_bank[k] = bank_of(part_word[k]);
   end
 
-  // same-word merge: every part follows the lowest part of its word, which leads it
-  logic [PARTS-1:0]   leader_next;
-  logic [PARTS-1:0]   follows_next [PARTS];
-  logic [PARTS-1:0]   same_bank_next [PARTS];
-  logic [BANKS-1:0]   target_next [PARTS];
+  // same-word merge: the lowest valid part of a word leads it and carries the
+  // bytes of every part of that word, so the centre handles leaders only
+  logic [PARTS-1:0]     member [PARTS];
+  logic [PARTS-1:0]     leader_next;
+  logic [PARTS-1:0]     same_bank_next [PARTS];
+  logic [BANKS-1:0]     target_next [PARTS];
+  logic [7:0]           merged_mask_next [PARTS];
+  logic [7:0][1:0]      merged_source_next [PARTS];
+  logic                 conflict_next;
 
   always_comb begin
+    conflict_next = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
-      logic found;
-      found = 1'b0;
-      follows_next[k] = '0;
-      for (int j = 0; j < k; j++)
-        if (!found && part_valid[j] && part_word[j] == part_word[k]) begin
-          found = 1'b1;
-          follows_next[k][j] = 1'b1;
-        end
-      if (!found) follows_next[k][k] = part_valid[k];
-      leader_next[k] = part_valid[k] && !found;
-      target_next[k] = BANKS'(1) << part_bank[k];
+      for (int j = 0; j < PARTS; j++)
+        member[k][j] = part_valid[j] && (j == k || j / 2 != k / 2 && part_word[j] == part_word[k]);
+      leader_next[k] = part_valid[k];
+      for (int j = 0; j < k; j++) leader_next[k] &= !member[k][j];
       for (int j = 0; j < PARTS; j++) same_bank_next[k][j] = j < k && part_bank[j] == part_bank[k];
+      target_next[k] = BANKS'(1) << part_bank[k];
+      merged_mask_next[k] = '0;
+      merged_source_next[k] = '0;
+      for (int j = k; j < PARTS; j++)
+        for (int l = 0; l < 8; l++)
+          if (member[k][j] && part_mask[j][l]) begin
+            merged_mask_next[k][l] = 1'b1;
+            merged_source_next[k][l] |= 2'(j / 2);
+          end
+      // two words of one set in one bank need a second cycle at the centre
+      for (int j = 0; j < k; j++)
+        conflict_next |= part_valid[j] && part_valid[k] && same_bank_next[k][j] && !member[k][j];
     end
   end
 
   // centre: leaders of one set, one word per bank per cycle
   logic [PARTS-1:0]       pending;
-  logic [PARTS-1:0]       follows [PARTS];
   logic [PARTS-1:0]       same_bank [PARTS];
   logic [BANKS-1:0]       target [PARTS];
   logic [8:0]             bank_word [PARTS];
+  logic [7:0]             merged_mask [PARTS];
+  logic [7:0][1:0]        merged_source [PARTS];
   logic [LANES-1:0][63:0] centre_data;
-  logic [7:0]             centre_low [LANES];
-  logic [7:0]             centre_high [LANES];
   logic                   centre_half;
-  logic [BANKS-1:0]       room;
+  logic                   centre_empty;
+  logic                   conflict;
+  logic                   stall;
 
   logic [PARTS-1:0]       issued;
-  logic [PARTS-1:0]       part_issued;
-  logic [BANKS-1:0]       wanted;
-  logic                   stall;
-  logic                   conflict;
+  logic                   conflict_left;
 
   always_comb begin
-    wanted = '0;
-    for (int k = 0; k < PARTS; k++)
-      if (pending[k]) wanted |= target[k];
-    stall = (wanted & ~room) != '0;
-
-    conflict = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
       logic blocked;
       blocked = 1'b0;
       for (int j = 0; j < k; j++) blocked |= pending[j] && same_bank[k][j];
       issued[k] = pending[k] && !blocked && !stall;
-      conflict |= pending[k] && blocked;
     end
-
-    for (int j = 0; j < PARTS; j++) part_issued[j] = (follows[j] & issued) != '0;
+    conflict_left = 1'b0;
+    for (int k = 0; k < PARTS; k++)
+      for (int j = 0; j < k; j++)
+        conflict_left |= pending[j] && !issued[j] && pending[k] && !issued[k] && same_bank[k][j];
   end
 
-  assign advance = lane_valid && (pending == '0 || (!stall && !conflict));
+  // conflict and empty are kept one cycle ahead, so the hold decision is one
+  // LUT from registers; it enables about 900 flip-flops
+  assign advance = lane_valid && !conflict && (centre_empty || !stall);
 
   always_ff @(posedge clk) begin
-    if (rst) pending <= '0;
-    else if (advance) pending <= leader_next;
-    else pending <= pending & ~issued;
+    if (rst) begin
+      pending <= '0;
+      centre_empty <= 1'b1;
+      conflict <= 1'b0;
+    end else if (advance) begin
+      pending <= leader_next;
+      centre_empty <= 1'b0;
+      conflict <= conflict_next;
+    end else if (!stall) begin
+      pending <= pending & ~issued;
+      centre_empty <= !conflict;
+      conflict <= conflict_left;
+    end
     if (advance) begin
-      follows <= follows_next;
       same_bank <= same_bank_next;
       target <= target_next;
       for (int k = 0; k < PARTS; k++) bank_word[k] <= part_word[k][12:4];
+      merged_mask <= merged_mask_next;
+      merged_source <= merged_source_next;
       centre_data <= rotated;
-      centre_low <= low_bytes;
-      centre_high <= high_bytes;
       centre_half <= lane_half;
     end
   end
@@ -177,20 +211,19 @@ module crossbar
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      logic [PARTS-1:0] candidate;
+      logic [PARTS-1:0] pick;
+      for (int k = 0; k < PARTS; k++) candidate[k] = pending[k] && target[k][b];
+      for (int k = 0; k < PARTS; k++) pick[k] = candidate[k] && (candidate & ((PARTS'(1) << k) - PARTS'(1))) == '0 && !stall;
       port_next[b] = '0;
       port_next[b].half = centre_half;
+      port_next[b].valid = candidate != '0 && !stall;
       for (int k = 0; k < PARTS; k++)
-        if (part_issued[k] && target[k][b]) begin
-          port_next[b].valid = 1'b1;
+        if (pick[k]) begin
           port_next[b].word |= bank_word[k];
+          port_next[b].mask |= merged_mask[k];
+          port_next[b].source |= merged_source[k];
         end
-      for (int l = 0; l < 8; l++)
-        for (int i = 0; i < LANES; i++)
-          if (part_issued[2*i] && target[2*i][b] && centre_low[i][l] ||
-              part_issued[2*i+1] && target[2*i+1][b] && centre_high[i][l]) begin
-            port_next[b].mask[l] = 1'b1;
-            port_next[b].source[l] |= 2'(i);
-          end
     end
   end
 
@@ -208,66 +241,76 @@ module crossbar
 
   // queue occupancy as the bank side will see it, from the issue history
   logic [COUNT_BITS-1:0] queue_count [BANKS];
+  logic [COUNT_BITS-1:0] count_next [BANKS];
+  logic [BANKS-1:0]      nearly_full;
+
+  // the stall is registered and spans all banks, which needs a margin of the
+  // two writes that can still reach a queue after it is decided
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      count_next[b] = queue_count[b] + COUNT_BITS'(port[b].valid) - COUNT_BITS'(queue_count[b] != '0);
+      nearly_full[b] = 32'(count_next[b]) + 2 >= QUEUE_DEPTH;
+    end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [COUNT_BITS-1:0] count_next;
-      count_next = queue_count[b] + COUNT_BITS'(port[b].valid) - COUNT_BITS'(queue_count[b] != '0);
-      if (rst) begin
-        queue_count[b] <= '0;
-        room[b] <= 1'b0;
-      end else begin
-        queue_count[b] <= count_next;
-        room[b] <= 32'(count_next) + 32'(port_next[b].valid) < QUEUE_DEPTH;
-      end
-    end
+    for (int b = 0; b < BANKS; b++)
+      if (rst) queue_count[b] <= '0;
+      else queue_count[b] <= count_next[b];
+    stall <= !rst && nearly_full != '0;
   end
 
   // assemble beside each bank straight into its queue, one write in and one out a cycle
   logic [BANKS-1:0] queue_empty;
 
   for (genvar b = 0; b < BANKS; b++) begin : queue
-    logic [81:0]           entries [QUEUE_DEPTH];
+    logic [82:0]           entries [QUEUE_DEPTH];
     logic [INDEX_BITS-1:0] head, tail;
     logic [COUNT_BITS-1:0] count;
+    logic                  head_valid;
     logic [63:0]           data;
-    logic [81:0]           head_entry;
+    logic [82:0]           head_entry;
 
     always_comb
       for (int l = 0; l < 8; l++)
         data[8*l +: 8] = row_data[b / 8][port[b].source[l]][8*l +: 8];
 
     always_ff @(posedge clk)
-      if (port[b].valid) entries[tail] <= {port[b].half, port[b].word, port[b].mask, data};
+      if (port[b].valid)
+        entries[tail] <= {port[b].mask != 8'hFF, port[b].half, port[b].word, port[b].mask, data};
 
     assign head_entry = entries[head];
 
     always_ff @(posedge clk) begin
+      logic [COUNT_BITS-1:0] occupancy_next;
+      occupancy_next = count + COUNT_BITS'(port[b].valid) - COUNT_BITS'(head_valid);
       if (rst) begin
         head <= '0;
         tail <= '0;
         count <= '0;
+        head_valid <= 1'b0;
       end else begin
         tail <= tail + INDEX_BITS'(port[b].valid);
-        head <= head + INDEX_BITS'(count != '0);
-        count <= count + COUNT_BITS'(port[b].valid) - COUNT_BITS'(count != '0);
+        head <= head + INDEX_BITS'(head_valid);
+        count <= occupancy_next;
+        head_valid <= occupancy_next != '0;
       end
     end
 
     // bytes outside the mask carry no meaning, the bank ignores them
     always_comb begin
-      bank_write[b].valid = count != '0;
+      bank_write[b].valid = head_valid;
       bank_write[b].half = head_entry[81];
       bank_write[b].word = head_entry[80:72];
       bank_write[b].mask = head_entry[71:64];
       bank_write[b].data = head_entry[63:0];
+      bank_partial[b] = head_valid && head_entry[82];
     end
 
-    assign queue_empty[b] = count == '0;
+    assign queue_empty[b] = !head_valid;
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-      if (!rst) assert (32'(count) + 32'(port[b].valid) - 32'(count != '0) <= QUEUE_DEPTH)
+      if (!rst) assert (32'(count) + 32'(port[b].valid) - 32'(head_valid) <= QUEUE_DEPTH)
         else $error("crossbar: queue %0d overflow", b);
 `endif
   end
@@ -275,7 +318,7 @@ module crossbar
   // idle
   always_ff @(posedge clk) begin
     logic busy;
-    busy = take || skid_valid || lane_valid || pending != '0 || queue_empty != '1 || bank_idle != '1;
+    busy = take || skid_valid || lane_valid || !centre_empty || queue_empty != '1 || bank_idle != '1;
     for (int b = 0; b < BANKS; b++) busy |= port[b].valid;
     crossbar_idle <= !rst && !busy;
   end

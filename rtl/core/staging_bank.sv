@@ -5,6 +5,7 @@ module staging_bank
   input  logic             rst,
 
   input  bank_write_t      write,
+  input  logic             write_partial,
   output logic             idle,
 
   input  bank_read_t       read,
@@ -72,7 +73,8 @@ module staging_bank
   logic [7:0]  covered0;
   logic [63:0] merged;
 
-  assign partial = write.valid && write.mask != 8'hFF;
+  // the queue stores the partial flag with the write, so the RAM address does not wait for a mask test
+  assign partial = write_partial;
 
   // a partial write that meets an older write of its word still in the pipeline
   // takes that write's bytes, because the RAM does not hold them yet
@@ -215,7 +217,7 @@ module staging_bank
     end
   end
 
-  assign idle = !(tag0.valid || tag1.valid || tag2.valid);
+  always_ff @(posedge clk) idle <= rst || !(write.valid || tag0.valid || tag1.valid);
 
 `ifdef C2R_FAULT_INJECT
   task automatic flip_bit(input logic half, input logic [8:0] word, input int position);

@@ -29,6 +29,7 @@ module staging_memory
   localparam int PAIRS = BANKS / 2;
 
   bank_write_t      bank_write [BANKS];
+  logic [BANKS-1:0] bank_partial;
   logic [BANKS-1:0] bank_idle;
   logic [71:0]      read_word [BANKS][2];
   logic [BANKS-1:0] read_valid;
@@ -41,6 +42,7 @@ module staging_memory
     .crossbar_ready,
     .crossbar_idle,
     .bank_write,
+    .bank_partial,
     .bank_idle
   );
 
@@ -49,6 +51,7 @@ module staging_memory
       .clk,
       .rst,
       .write                   (bank_write[b]),
+      .write_partial           (bank_partial[b]),
       .idle                    (bank_idle[b]),
       .read                    (bank_read[b]),
       .read_word               (read_word[b]),
