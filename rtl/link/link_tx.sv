@@ -75,7 +75,7 @@ module link_tx
   logic        starting;
   logic        fields_changed;
   logic [55:0] header_bits;
-  (* keep *) logic [7:0] header_check;
+  logic [7:0]  header_check;
   plan_t       choice;
   logic        choose;
   logic        quiet;
@@ -105,41 +105,47 @@ module link_tx
     else if (quiet) choose = 1'b0;
   end
 
+  // The frame and idle headers are built and checked side by side, so the
+  // choice only selects a finished header.
+  logic [55:0] frame_bits;
+  logic [55:0] idle_bits;
+  (* keep *) logic [7:0] frame_check;
+  (* keep *) logic [7:0] idle_check;
+
   always_comb begin
-    header_bits = '0;
-    header_bits[63-8 -: 4] = FRAME_MAGIC;
-    header_bits[57-8 -: 2] = IMAGE_FORMAT;
-    header_bits[46-8 -: 4] = epoch;
-    header_bits[42-8 -: 9] = grant;
+    idle_bits = '0;
+    idle_bits[63-8 -: 4]  = FRAME_MAGIC;
+    idle_bits[59-8 -: 2]  = FRAME_IDLE;
+    idle_bits[57-8 -: 2]  = IMAGE_FORMAT;
+    idle_bits[46-8 -: 4]  = epoch;
+    idle_bits[42-8 -: 9]  = grant;
     // sent_count already counts every frame started, so a header planned
     // during a data frame carries the count after it
-    header_bits[33-8 -: 9] = sent_count;
-    header_bits[8-8]       = rx_trained;
-    case (choice)
-      PLAN_DATA: begin
-        header_bits[59-8 -: 2] = FRAME_DATA;
-        header_bits[55-8]      = frame_first;
-        header_bits[54-8]      = frame_last;
-        header_bits[53-8 -: 7] = frame_length;
-        header_bits[33-8 -: 9] = frame_sent;
-        header_bits[24-8 -: 16] = frame_sequence;
-      end
-      PLAN_NOTICE: begin
-        header_bits[59-8 -: 2]  = FRAME_NOTICE;
-        header_bits[53-8 -: 7]  = frame_length;
-        header_bits[24-8 -: 16] = frame_sequence;
-      end
-      default: begin
-        header_bits[59-8 -: 2]  = FRAME_IDLE;
-        header_bits[24-8 -: 16] = notice_next;
-      end
-    endcase
+    idle_bits[33-8 -: 9]  = sent_count;
+    idle_bits[24-8 -: 16] = notice_next;
+    idle_bits[8-8]        = rx_trained;
+
+    frame_bits = idle_bits;
+    frame_bits[59-8 -: 2]  = frame_notice ? FRAME_NOTICE : FRAME_DATA;
+    frame_bits[55-8]       = !frame_notice && frame_first;
+    frame_bits[54-8]       = !frame_notice && frame_last;
+    frame_bits[53-8 -: 7]  = frame_length;
+    frame_bits[33-8 -: 9]  = frame_notice ? sent_count : frame_sent;
+    frame_bits[24-8 -: 16] = frame_sequence;
   end
 
-  crc8_header header_crc (
-    .bits  (header_bits),
-    .check (header_check)
+  crc8_header frame_crc8 (
+    .bits  (frame_bits),
+    .check (frame_check)
   );
+
+  crc8_header idle_crc8 (
+    .bits  (idle_bits),
+    .check (idle_check)
+  );
+
+  assign header_bits  = choice == PLAN_DATA || choice == PLAN_NOTICE ? frame_bits : idle_bits;
+  assign header_check = choice == PLAN_DATA || choice == PLAN_NOTICE ? frame_check : idle_check;
 
   assign frame_take = may_plan && choose && (choice == PLAN_DATA || choice == PLAN_NOTICE);
 
