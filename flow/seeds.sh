@@ -1,0 +1,24 @@
+#!/bin/sh
+# the committed seed 1 and three others, one after another since they share the pack step
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/pnr
+met=""
+missed=""
+
+for seed in 1 2 3 4; do
+  if flow/pnr.sh "$seed" > "build/pnr/seed$seed.out" 2>&1; then
+    met="$met $seed"
+  else
+    missed="$missed $seed"
+  fi
+  echo "seed $seed:"
+  tail -n 20 "build/pnr/seed$seed.out"
+done
+
+echo "seeds met:${met:- none}"
+echo "seeds missed:${missed:- none}"
+
+# the committed seed and at least one other must meet every clock
+case " $met " in *" 1 "*) ;; *) exit 1 ;; esac
+[ "$(echo $met | wc -w)" -ge 2 ]
