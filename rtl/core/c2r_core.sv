@@ -149,10 +149,10 @@ module c2r_core
   always_comb
     for (int lane = 0; lane < LANES; lane++) base_data[lane] = {1'b0, base[lane]};
 
-  // The cursor engine writes four block table entries a cycle and the egress
-  // builder takes one, so the entries of occupied partitions are queued and
-  // batch control sees the bases only once the queue has drained, because the
-  // egress may start on the table as soon as the half is sealed.
+  // the cursor engine writes four block table entries a cycle and the egress
+  // builder takes one, so the entries of occupied partitions are queued, and
+  // batch control sees the bases only once the queue has drained because the
+  // egress may start on the table as soon as the half is sealed
   typedef struct packed {
     logic [7:0]   partition;
     block_entry_t entry;
@@ -167,7 +167,7 @@ module c2r_core
   logic                  tables_drained;
   logic                  control_bases_valid;
 
-  // one LUT RAM per lane, each with its own read port
+  // one memory per lane, each with its own read port
   for (genvar lane = 0; lane < LANES; lane++) begin : table_queues
     table_item_t queue [64];
 

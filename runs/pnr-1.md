@@ -69,8 +69,8 @@ An earlier netlist, from the sources before the crossbar
 rework and before the block table queue was fixed, was also taken through
 placement to see how the static placer behaves over capacity. The queue
 there had been written as one array read at a variable lane, so synthesis
-built it from flip-flops and multiplexers. It now sits in one LUT RAM per
-lane.
+built it from flip-flops and multiplexers. It now sits in one memory per
+lane, which synthesis puts in two EBR each.
 
 | Figure | Earlier netlist | Run 1 |
 |---|---|---|
