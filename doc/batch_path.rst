@@ -57,7 +57,7 @@ is chosen. Value buffers of zero words are skipped.
      - 1
    * - validity bitmap (one per nullable column)
      - ``ceil(N / 128)``
-     - up to 8, one for each group of 16 rows
+     - 1
    * - offset array (one per variable column)
      - ``ceil((N + 1) / 4)``
      - 1
@@ -130,31 +130,49 @@ Each lane holds one batch, 512 rows.
      - 4
    * - slice ring, byte e of a slice (4)
      - 512 x 32, four rows of one byte
-     - bitmaps, narrow columns
+     - null merge, narrow columns
      - slice emitter
      - 4
+   * - null planes
+     - 256 x 32, 32 rows of one nullable column
+     - bitmaps
+     - null merge
+     - 1
 
-The four lanes use 40 EBR. A ring address is ``{row / 4, slice mod 4}``, and
+The four lanes use 44 EBR. A ring address is ``{row / 4, slice mod 4}``, and
 ring store e holds byte e of every slice, one byte for each of four rows, with
 a write enable for each row. A 2-byte field that crosses a slice boundary
 writes two stores at different addresses in the same cycle, so no field costs
 a second cycle.
 
 The null bytes and narrow fields are kept in the ring. The 16-bit lengths are
-not copied into the ring; the slice emitter takes them from the variable
-stores. Each read port is shared in this order: row sizes, row stream, slice
-emitter. The ring read port is shared between the null-bit read-modify-write
-and the slice emitter, in that order.
+not copied into the ring, because the slice emitter takes them from the
+variable stores. Each read port is shared in this order: row sizes, row
+stream, slice emitter. The ring read port belongs to the slice emitter. The
+ring write port of store e is shared between narrow columns and the null
+merge, in that order.
 
 Null bits
 ~~~~~~~~~
 
-A bitmap word carries 128 rows, 32 for each lane in eight groups of four. For
-each group the lane reads the ring byte, sets the row's bit and writes the
-byte back in the next cycle. The first column of each null byte writes the
-byte without reading it, so bits of another batch never survive. When two
-operations in a row address the same ring word, the second takes the data of
-the first from a bypass register instead of the RAM.
+A bitmap word carries 128 rows, 32 for each lane, and is taken in one cycle.
+Each lane writes its 32 null bits (the inverted validity bits) as one word of
+the null plane store at ``{b mod 2, c mod 8, w}``, for null byte b, nullable
+column c and bitmap word w. The store holds two null bytes, so the bitmaps of
+byte b+1 can be absorbed while byte b is merged.
+
+After the last word of the last column of byte b, the lane merges the byte
+into ring store ``b mod 4`` at slice ``b / 4``. The merge reads the eight
+planes of a block of 32 rows into one of two 256-bit buffers, one plane a
+cycle, while the other buffer is written to the ring, one ring word of four
+rows a cycle. Planes of columns above ``K - 8b`` are masked, so bits of
+another batch or byte never survive. A merge write yields to a narrow column
+write on the same store. A merge of ``ceil(n / 4)`` ring words, for n lane
+rows, takes about as long as the eight bitmap sections of the next byte.
+
+A bitmap word of byte b waits while any lane is still merging byte b-2 or has
+it queued, because both use the same plane set. ``null_busy`` carries this
+state from the lanes to the parser.
 
 Slice rule
 ----------
@@ -163,14 +181,18 @@ A row's prefix is cut into slices at prefix offsets 0, 4, 8, and so on, and
 the last slice holds the remaining one to three bytes. A slice is complete
 when the last of its bytes has been written for its row:
 
-- null byte b, after the validity bitmap of nullable column ``min(8b+7, K-1)``;
+- null byte b, after its merge has written the row's ring word;
 - the two bytes of a length, after the offset array of that column;
 - a narrow field, after its own value buffer.
 
 The parser gives every lane, at the start of each section, the number of
-slices complete before and after it. A lane counts the rows it has written in
-the current section, so slice k of lane row q is complete when k is below the
-count before the section, or below the count after it and q has been written.
+slices complete before and after it, counting a null byte as written by its
+last bitmap section. A lane counts the rows it has written in the current
+section, so slice k of lane row q is complete when k is below the count
+before the section, or below the count after it and q has been written. A
+slice with null bytes must in addition have the highest of them merged for
+row q. The lane counts the merged bytes and the rows of the byte being
+merged.
 
 Each lane emits its slices in order, slice k for all of its rows and then
 slice k+1, one slice a cycle, once the bases are valid. Emission runs while
@@ -246,9 +268,10 @@ Stalls
    * - group queues
      - row-size section
      - any lane's size queue holds more than four entries
-   * - bitmap groups
+   * - null planes
      - validity bitmaps
-     - one cycle for each group of 16 rows in the word
+     - a lane still merges or has queued the null byte two before the
+       word's byte
    * - ring slot
      - narrow value buffers
      - slice k-4 of a row in the word not yet emitted
@@ -294,8 +317,6 @@ work gate.
 
    * - Section
      - Cost
-   * - validity bitmap
-     - 32
    * - narrow, completing d slices a row
      - 4 when d is 0, otherwise 16 d for 1-byte and 8 d for 2-byte columns
    * - variable, with B buffer bytes for N rows

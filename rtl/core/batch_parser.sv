@@ -38,6 +38,7 @@ module batch_parser
   output logic [5:0]          complete_before,
   output logic [5:0]          complete_after,
   input  logic                groups_space,
+  input  logic [1:0]          null_busy,
   output logic                emit_enable,
   input  logic [3:0][5:0]     emit_slice,
   input  logic [3:0][8:0]     emit_row,
@@ -292,19 +293,26 @@ module batch_parser
   logic [1:0]  place_next;
   lane_cmd_t [3:0] lane_raw;
   logic        issue;
+  logic        section_last_word;
 
   assign place_next = place[3:2] + 2'(place[1:0] == 2'b11);
 
-  logic [2:0]  quad_step;
-  logic [2:0]  quad_last;
+  logic [7:0]  bitmap_rows;
+  logic [3:0]  byte_columns;
+  logic        byte_last;
   logic        word_stall;
   logic [7:0]  word_error_reason;
   logic        word_error;
 
+  // rows of the bitmap word and nullable columns of its null byte
   always_comb begin
     logic [13:0] rows_left;
+    logic [6:0]  columns_left;
     rows_left = 14'(rows) - {word_index[6:0], 7'd0};
-    quad_last = rows_left >= 14'd128 ? 3'd7 : 3'((rows_left - 14'd1) >> 4);
+    bitmap_rows = rows_left >= 14'd128 ? 8'd128 : 8'(rows_left);
+    columns_left = nullable_count - {section_index[6:3], 3'b000};
+    byte_columns = columns_left >= 7'd8 ? 4'd8 : 4'(columns_left);
+    byte_last = section_index[2:0] == 3'd7 || section_index + 7'd1 == nullable_count;
   end
 
   always_comb begin
@@ -349,23 +357,17 @@ module batch_parser
         end
       end
       SECTION_BITMAP: begin
+        if (null_busy[section_index[3]]) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           lane_raw[i].op = LANE_NULL;
-          lane_raw[i].null_first = section_index[2:0] == 3'd0;
-          used = '0;
-          for (int p = 0; p < 4; p++) begin
-            row = {word_index[4:0], quad_step, 2'(p), 2'(i)};
-            if (row < rows) begin
-              used[p] = 1'b1;
-              lane_raw[i].ring_data[section_index[4:3]][8*p +: 8] =
-                8'(!word[16*quad_step + 4*p + i]) << section_index[2:0];
-            end
-          end
-          lane_raw[i].valid = used != 4'd0;
-          lane_raw[i].rows = 3'(used[0]) + 3'(used[1]) + 3'(used[2]) + 3'(used[3]);
-          lane_raw[i].ring_write[section_index[4:3]] = 1'b1;
-          lane_raw[i].ring_address[section_index[4:3]] = {word_index[3:0], quad_step, section_index[6:5]};
-          lane_raw[i].ring_enable[section_index[4:3]] = used;
+          lane_raw[i].valid = 1'b1;
+          lane_raw[i].row = 9'(word_index[3:0]);
+          lane_raw[i].null_plane = section_index[2:0];
+          lane_raw[i].null_byte = section_index[6:3];
+          lane_raw[i].null_columns = byte_columns;
+          lane_raw[i].null_last = section_last_word && byte_last;
+          for (int j = 0; j < 32; j++) lane_raw[i].null_bits[j] = !word[4*j + i];
+          lane_raw[i].rows = bitmap_rows > 8'(i) ? 6'((bitmap_rows + 8'd3 - 8'(i)) >> 2) : 6'd0;
         end
       end
       SECTION_OFFSETS: begin
@@ -383,7 +385,7 @@ module batch_parser
           lane_raw[i].length = 16'(finish - start);
           if (index != 13'd0 && index <= 13'(rows)) begin
             lane_raw[i].valid = 1'b1;
-            lane_raw[i].rows = 3'd1;
+            lane_raw[i].rows = 6'd1;
             lane_raw[i].size_out = section_index + 7'd1 == 7'(var_columns);
             if (finish < start || finish - start > 32'd65535) begin
               word_error = 1'b1;
@@ -429,7 +431,7 @@ module batch_parser
             lane_raw[i].ring_enable[second] = used;
           end
           lane_raw[i].valid = used != 4'd0;
-          lane_raw[i].rows = 3'(used[0]) + 3'(used[1]) + 3'(used[2]) + 3'(used[3]);
+          lane_raw[i].rows = 6'(used[0]) + 6'(used[1]) + 6'(used[2]) + 6'(used[3]);
           // a ring slot is reused only after its older slice has left for every row written
           if (used != 4'd0 && high_slice >= 6'd4 && (emit_slice[i] < high_slice - 6'd4 ||
               (emit_slice[i] == high_slice - 6'd4 && emit_row[i] <= high_row)))
@@ -446,17 +448,13 @@ module batch_parser
   end
 
   // consumption of the head word
-  logic bitmap_more;
   logic walk_take;
-
-  assign bitmap_more = section == SECTION_BITMAP && quad_step != quad_last;
 
   always_comb begin
     walk_take = 1'b0;
     if (state == WALK && in_valid && !in_pair.abort && !in_pair.first) begin
       case (section)
-        SECTION_IDS, SECTION_OFFSETS, SECTION_NARROW: walk_take = !word_stall;
-        SECTION_BITMAP: walk_take = !bitmap_more;
+        SECTION_IDS, SECTION_BITMAP, SECTION_OFFSETS, SECTION_NARROW: walk_take = !word_stall;
         SECTION_WIDE, SECTION_VAR: walk_take = chunk_word_done;
         default: walk_take = 1'b0;
       endcase
@@ -492,7 +490,6 @@ module batch_parser
   end
 
   // mismatch of the stated length, the last flag and the walk
-  logic section_last_word;
   logic length_error;
   assign section_last_word = word_index + 14'd1 == section_words;
   assign length_error = in_pair.last ? !section_last_word : (words_seen + 32'd1 >= batch_length && !section_last_word);
@@ -587,7 +584,6 @@ module batch_parser
       prefix_pending <= 1'b0;
       bases_seen <= 1'b0;
       oversize_seen <= 1'b0;
-      quad_step <= '0;
       word_index <= '0;
       words_seen <= '0;
       last_seen <= 1'b0;
@@ -693,7 +689,6 @@ module batch_parser
           WALK: begin
             if (in_valid && in_ready && !in_pair.abort) begin
               word_index <= word_index + 14'd1;
-              quad_step <= '0;
               last_seen <= in_pair.last;
               if (section == SECTION_OFFSETS) begin
                 previous_offset <= word[127:96];
@@ -701,8 +696,6 @@ module batch_parser
                   if ({word_index[10:0], 2'(s)} == 13'(rows)) buffer_bytes[section_index[1:0]] <= word[32*s +: 17];
               end
               if (section_last_word) state <= NEXT;
-            end else if (issue && bitmap_more) begin
-              quad_step <= quad_step + 3'd1;
             end
           end
           NEXT: begin
@@ -710,7 +703,6 @@ module batch_parser
             section_index <= next_index;
             section_words <= next_words;
             word_index <= '0;
-            quad_step <= '0;
             width <= next_width;
             place <= fill;
             field_offset <= 13'(prefix_bytes) + wide_done;
@@ -753,21 +745,20 @@ module batch_parser
   always_comb begin
     logic [14:0] most;
     logic [2:0]  slices_per_row;
+    logic [17:0] buffered;
     most = '0;
+    buffered = 18'(buffer_bytes[section_index[1:0]]);
     for (int i = 0; i < 4; i++) if (pending[i] > most) most = pending[i];
     work_backlog = 13'(most > 15'd8000 ? 15'd8000 : most) + (prefix_pending ? 13'd64 : 13'd0);
     work_section_words = state == WALK ? section_words - word_index : 14'd0;
     slices_per_row = 3'(complete_after - complete_before);
     case (section)
-      SECTION_BITMAP: work_cost = 6'd32;
       SECTION_NARROW: begin
         if (slices_per_row == 3'd0) work_cost = 6'd4;
         else if (width == 7'd1) work_cost = 6'd16 * 6'(slices_per_row);
         else work_cost = 6'd8 * 6'(slices_per_row);
       end
       SECTION_VAR: begin
-        logic [17:0] buffered;
-        buffered = 18'(buffer_bytes[section_index[1:0]]);
         if (buffered >= 18'({rows, 4'b0000})) work_cost = 6'd5;
         else if (buffered >= 18'({rows, 2'b00})) work_cost = 6'd8;
         else if (buffered >= 18'(rows)) work_cost = 6'd20;

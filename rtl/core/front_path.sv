@@ -52,6 +52,8 @@ module front_path
   logic               section_start;
   logic [5:0]         complete_before, complete_after;
   logic               groups_space;
+  logic [3:0][1:0]    lane_null_busy;
+  logic [1:0]         null_busy;
   logic               emit_enable;
   logic [3:0][5:0]    emit_slice;
   logic [3:0][8:0]    emit_row;
@@ -81,6 +83,7 @@ module front_path
   logic [3:0]         scatter_busy;
   logic               lanes_idle;
 
+  assign null_busy = lane_null_busy[0] | lane_null_busy[1] | lane_null_busy[2] | lane_null_busy[3];
   assign lanes_idle = !(slice_req[0].valid || slice_req[1].valid || slice_req[2].valid || slice_req[3].valid);
 
   batch_parser parser (
@@ -90,7 +93,7 @@ module front_path
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready, .granted,
     .cursor_batch_start(batch_start), .cursor_rows_done(rows_done), .bases_valid, .oversize,
     .restart, .rows, .prefix_bytes, .slices, .lane_rows, .fixed_bytes, .null_bytes, .variables,
-    .lane_cmd, .section_start, .complete_before, .complete_after, .groups_space,
+    .lane_cmd, .section_start, .complete_before, .complete_after, .groups_space, .null_busy,
     .emit_enable, .emit_slice, .emit_row, .emit_done, .pending, .lanes_idle,
     .stream_start, .stream_column, .stream_enable,
     .chunk_start, .chunk_tails, .chunk_width, .chunk_field_offset, .chunk_buffer_bytes,
@@ -101,7 +104,7 @@ module front_path
     meta_lane lane (
       .clk, .rst, .restart,
       .prefix_bytes, .slices, .rows(lane_rows[i]), .fixed_bytes, .null_bytes, .variables,
-      .cmd(lane_cmd[i]), .section_start, .complete_before, .complete_after,
+      .cmd(lane_cmd[i]), .section_start, .complete_before, .complete_after, .null_busy(lane_null_busy[i]),
       .size_valid(size_valid[i]), .size_partition(size_partition[i]), .size_value(size_value[i]),
       .relative_valid(offset_valid[i]), .relative_value(offset[i]),
       .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),

@@ -17,12 +17,16 @@ package front_pkg;
     logic [16:0]      end_offset;
     logic [15:0]      length;
     logic             size_out;
-    logic [2:0]       rows;
+    logic [5:0]       rows;
     logic [3:0]       ring_write;
     logic [3:0][8:0]  ring_address;
     logic [3:0][31:0] ring_data;
     logic [3:0][3:0]  ring_enable;
-    logic             null_first;
+    logic [2:0]       null_plane;
+    logic [3:0]       null_byte;
+    logic [3:0]       null_columns;
+    logic             null_last;
+    logic [31:0]      null_bits;
   } lane_cmd_t;
 
   // row record of a row stream, read in row order during wide and tail sections

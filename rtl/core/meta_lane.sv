@@ -16,6 +16,7 @@ module meta_lane
   input  logic         section_start,
   input  logic [5:0]   complete_before,
   input  logic [5:0]   complete_after,
+  output logic [1:0]   null_busy,
 
   output logic         size_valid,
   output logic [7:0]   size_partition,
@@ -49,7 +50,10 @@ module meta_lane
   logic [3:0][31:0] ring_read;
 
   lane_cmd_t   staged;
+  logic [3:0]       ring_write;
+  logic [3:0][8:0]  ring_write_address;
   logic [3:0][31:0] ring_write_data;
+  logic [3:0][3:0]  ring_write_enable;
   logic [8:0]  relative_count;
 
   front_ram #(.WIDTH(8), .DEPTH(512)) partition_store (
@@ -72,9 +76,9 @@ module meta_lane
   // byte e of every slice, four rows a word, one enable a row
   for (genvar e = 0; e < 4; e++) begin : ring_stores
     front_ram #(.WIDTH(32), .DEPTH(512), .LANES(4)) store (
-      .clk, .write(staged.valid && staged.ring_write[e] && (staged.op == LANE_RING || staged.op == LANE_NULL)),
-      .write_address(staged.ring_address[e]), .write_data(ring_write_data[e]),
-      .write_enable(staged.ring_enable[e]), .read_address(ring_read_address[e]),
+      .clk, .write(ring_write[e]),
+      .write_address(ring_write_address[e]), .write_data(ring_write_data[e]),
+      .write_enable(ring_write_enable[e]), .read_address(ring_read_address[e]),
       .read_data(ring_read[e]));
   end
 
@@ -90,7 +94,7 @@ module meta_lane
 
   assign command_read = cmd.valid && cmd.size_out && cmd.op == LANE_VAR;
   assign stream_read = stream_want && !command_read;
-  assign emit_read = emit_want && !command_read && !stream_want && !(cmd.valid && cmd.op == LANE_NULL);
+  assign emit_read = emit_want && !command_read && !stream_want;
 
   always_comb begin
     partition_read_address = emit_address_row;
@@ -106,39 +110,141 @@ module meta_lane
     end
   end
 
-  // null bits are merged into the ring byte by read-modify-write
-  logic [3:0][31:0] last_write_data;
-  logic [3:0][8:0]  last_write_address;
-  logic [3:0]       last_write;
+  // null bit planes, 32 rows of one nullable column a word, one null byte in each of two sets
+  logic [7:0]  plane_read_address;
+  logic [31:0] plane_read;
+
+  front_ram #(.WIDTH(32), .DEPTH(256)) plane_store (
+    .clk, .write(staged.valid && staged.op == LANE_NULL),
+    .write_address({staged.null_byte[0], staged.null_plane, staged.row[3:0]}),
+    .write_data(staged.null_bits), .write_enable(1'b1),
+    .read_address(plane_read_address), .read_data(plane_read));
+
+  // merge of a finished null byte into the ring, eight planes of 32 rows loaded into one of
+  // two buffers while the other is written out four rows a cycle
+  logic        merge_active, merge_queued;
+  logic [3:0]  merge_byte, queued_byte;
+  logic [3:0]  merge_columns, queued_columns;
+  logic [5:0]  merge_blocks;
+  logic [7:0]  merge_words;
+  logic [4:0]  load_block;
+  logic [2:0]  load_plane;
+  logic        load_bank, load_issue;
+  logic        landing;
+  logic        landing_bank;
+  logic [2:0]  landing_plane;
+  logic [1:0]  bank_full;
+  logic [1:0][7:0][31:0] bank;
+  logic        write_bank;
+  logic [6:0]  write_word;
+  logic        merge_write, merge_blocked, merge_step, merge_last;
+  logic [31:0] merge_data;
+  logic [3:0]  merged_bytes;
+  logic [9:0]  merged_rows;
+
+  assign merge_blocks = 6'((rows + 10'd31) >> 5);
+  assign merge_words = 8'((rows + 10'd3) >> 2);
+  assign load_issue = merge_active && 6'(load_block) < merge_blocks && !bank_full[load_bank];
+  assign plane_read_address = {merge_byte[0], load_plane, load_block[3:0]};
+
+  assign merge_write = merge_active && bank_full[write_bank];
+  assign merge_blocked = staged.valid && staged.op == LANE_RING && staged.ring_write[merge_byte[1:0]];
+  assign merge_step = merge_write && !merge_blocked;
+  assign merge_last = 8'(write_word) + 8'd1 >= merge_words;
 
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      ring_read_address[e] = {emit_row[8:2], emit_slice[1:0]};
-      if (cmd.valid && cmd.op == LANE_NULL) ring_read_address[e] = cmd.ring_address[e];
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      logic [31:0] old;
-      old = (last_write[e] && last_write_address[e] == staged.ring_address[e]) ? last_write_data[e] : ring_read[e];
-      ring_write_data[e] = staged.ring_data[e];
-      if (staged.op == LANE_NULL && !staged.null_first) ring_write_data[e] = old | staged.ring_data[e];
-    end
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 8; c++)
+        merge_data[8*p + c] = 4'(c) < merge_columns && bank[write_bank][c][{write_word[2:0], 2'(p)}];
   end
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
-      staged <= '0;
-      last_write <= '0;
+      merge_active <= 1'b0;
+      merge_queued <= 1'b0;
+      landing <= 1'b0;
+      bank_full <= '0;
+      merged_bytes <= '0;
+      merged_rows <= '0;
+      null_busy <= '0;
     end else begin
-      staged <= cmd;
-      for (int e = 0; e < 4; e++) begin
-        last_write[e] <= staged.valid && staged.ring_write[e] && staged.op == LANE_NULL;
-        last_write_address[e] <= staged.ring_address[e];
-        last_write_data[e] <= ring_write_data[e];
+      landing <= load_issue;
+      landing_bank <= load_bank;
+      landing_plane <= load_plane;
+      if (load_issue) begin
+        load_plane <= load_plane + 3'd1;
+        if (load_plane == 3'd7) begin
+          load_block <= load_block + 5'd1;
+          load_bank <= !load_bank;
+        end
+      end
+      if (landing) begin
+        bank[landing_bank][landing_plane] <= plane_read;
+        if (landing_plane == 3'd7) bank_full[landing_bank] <= 1'b1;
+      end
+
+      if (merge_step) begin
+        write_word <= write_word + 7'd1;
+        merged_rows <= merged_rows + 10'd4;
+        if (write_word[2:0] == 3'd7 || merge_last) begin
+          bank_full[write_bank] <= 1'b0;
+          write_bank <= !write_bank;
+        end
+        if (merge_last) begin
+          merge_active <= 1'b0;
+          merged_bytes <= merged_bytes + 4'd1;
+          merged_rows <= '0;
+          null_busy[merge_byte[0]] <= 1'b0;
+        end
+      end
+
+      if (staged.valid && staged.op == LANE_NULL && staged.null_last) begin
+        null_busy[staged.null_byte[0]] <= 1'b1;
+        queued_byte <= staged.null_byte;
+        queued_columns <= staged.null_columns;
+        merge_queued <= 1'b1;
+      end
+      if (merge_queued && !merge_active) begin
+        merge_queued <= 1'b0;
+        merge_byte <= queued_byte;
+        merge_columns <= queued_columns;
+        load_block <= '0;
+        load_plane <= '0;
+        load_bank <= 1'b0;
+        write_bank <= 1'b0;
+        write_word <= '0;
+        if (merge_words != 8'd0) begin
+          merge_active <= 1'b1;
+        end else begin
+          merged_bytes <= merged_bytes + 4'd1;
+          null_busy[queued_byte[0]] <= 1'b0;
+        end
       end
     end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      ring_write[e] = staged.valid && staged.op == LANE_RING && staged.ring_write[e];
+      ring_write_address[e] = staged.ring_address[e];
+      ring_write_data[e] = staged.ring_data[e];
+      ring_write_enable[e] = staged.ring_enable[e];
+      if (!ring_write[e] && merge_write && merge_byte[1:0] == 2'(e)) begin
+        ring_write[e] = 1'b1;
+        ring_write_address[e] = {write_word, merge_byte[3:2]};
+        ring_write_data[e] = merge_data;
+        ring_write_enable[e] = 4'hF;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) ring_read_address[e] = {emit_row[8:2], emit_slice[1:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) staged <= '0;
+    else staged <= cmd;
   end
 
   // row sizes for the cursor engine
@@ -195,7 +301,19 @@ module meta_lane
   scatter_req_t built;
 
   assign emit_done = emit_slice >= slices || rows == 10'd0;
-  assign slice_complete = emit_slice < before_now || (emit_slice < after_now && emit_row < written);
+  // null bytes of the slice must also have been merged for the row
+  logic       nulls_merged;
+
+  always_comb begin
+    logic [7:0] first, high;
+    first = {emit_slice, 2'b00};
+    high = first + 8'd3 < 8'(null_bytes) ? first + 8'd3 : 8'(null_bytes) - 8'd1;
+    nulls_merged = first >= 8'(null_bytes) || high < 8'(merged_bytes) ||
+                   (high == 8'(merged_bytes) && 10'(emit_row) < merged_rows);
+  end
+
+  assign slice_complete = nulls_merged &&
+                          (emit_slice < before_now || (emit_slice < after_now && emit_row < written));
   assign emit_want = emit_enable && !emit_done && slice_complete && (queue_count + 3'(issued)) < 3'd4;
   assign emit_address_row = emit_row;
 
