@@ -239,25 +239,11 @@ module crossbar
     for (int r = 0; r < 2; r++) row_data[r] <= centre_data;
   end
 
-  // queue occupancy as the bank side will see it, from the issue history
-  logic [COUNT_BITS-1:0] queue_count [BANKS];
-  logic [COUNT_BITS-1:0] count_next [BANKS];
-  logic [BANKS-1:0]      nearly_full;
-
-  // the stall is registered and spans all banks, which needs a margin of the
+  // the stall is registered and spans all banks, so it leaves a margin of the
   // two writes that can still reach a queue after it is decided
-  always_comb
-    for (int b = 0; b < BANKS; b++) begin
-      count_next[b] = queue_count[b] + COUNT_BITS'(port[b].valid) - COUNT_BITS'(queue_count[b] != '0);
-      nearly_full[b] = 32'(count_next[b]) + 2 >= QUEUE_DEPTH;
-    end
+  logic [BANKS-1:0] nearly_full;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++)
-      if (rst) queue_count[b] <= '0;
-      else queue_count[b] <= count_next[b];
-    stall <= !rst && nearly_full != '0;
-  end
+  always_ff @(posedge clk) stall <= !rst && nearly_full != '0;
 
   // assemble beside each bank straight into its queue, one write in and one out a cycle
   logic [BANKS-1:0] queue_empty;
@@ -280,9 +266,11 @@ module crossbar
 
     assign head_entry = entries[head];
 
+    logic [COUNT_BITS-1:0] occupancy_next;
+
+    assign occupancy_next = count + COUNT_BITS'(port[b].valid) - COUNT_BITS'(head_valid);
+
     always_ff @(posedge clk) begin
-      logic [COUNT_BITS-1:0] occupancy_next;
-      occupancy_next = count + COUNT_BITS'(port[b].valid) - COUNT_BITS'(head_valid);
       if (rst) begin
         head <= '0;
         tail <= '0;
@@ -295,6 +283,8 @@ module crossbar
         head_valid <= occupancy_next != '0;
       end
     end
+
+    assign nearly_full[b] = 32'(occupancy_next) + 2 >= QUEUE_DEPTH;
 
     // bytes outside the mask carry no meaning, the bank ignores them
     always_comb begin
