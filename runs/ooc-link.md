@@ -36,32 +36,56 @@ made it a tree.
 | 5 | landing register and four-word queue, check complement precomputed | 149.93 | 140.39 | 111.12 |
 | 7 | status a cycle after the check word, words needed by a frame registered | 148.37 | 149.72 | 108.39 |
 | 8 | byte tree for the check compare, header CRC-8 beside the deskew register | 153.12 | 165.23 | 112.69 |
+| 9 | illegal headers counted as bad frames | 152.88 | 160.51 | 107.16 |
+| 10 | deskew marker matched lane by lane | 152.44 | 165.32 | 107.52 |
+| 11 | marker and epoch rules of the link protocol chapter | 127.45 | met | met |
+| 12 | marker numbers registered during the frame | 112.20 | 180.12 | 106.75 |
+| 13 | markers and rx_next a cycle after the check word | 149.03 | 156.76 | 98.95 |
+| 14 | trainer run lengths compared without an adder | 155.71 | 150.76 | 104.90 |
+| 15 | frame and idle headers checked side by side | 165.04 | 156.94 | 111.42 |
 
-Figures are MHz after routing. Run 6 is not counted, because its netlist had a second driver on the egress read pointer,
-which Yosys resolved to a constant.
+Figures are MHz after routing, seed 1 (for run 11 only the failing clock was
+kept). Run 6 is not counted, because its
+netlist had a second driver on the egress read pointer, which Yosys resolved
+to a constant. Run 11 put the chapter's marker rules on the check word, where
+the new sequence arithmetic lengthened the path from the CRC compare to
+``rx_next``, and run 12 still selected among the numbers after the compare.
+Run 13 moved every marker that depends on a check word, and the ``rx_next``
+update, one cycle later, from candidates registered at the check word. On
+run 9's netlist seeds 2 and 3 missed rx_sclk by less than 0.2 ns (149.12 and
+148.35 MHz) on the 64-bit marker compare, which run 10 removed, and seed 2 of
+run 10's netlist then reached 151.81 MHz.
 
 The final report:
 
 ```
-Info: Max frequency for clock 'core_clk': 112.69 MHz (PASS at 93.76 MHz)
-Info: Max frequency for clock  'tx_sclk': 165.23 MHz (PASS at 150.01 MHz)
-Info: Max frequency for clock  'rx_sclk': 153.12 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock 'core_clk': 111.42 MHz (PASS at 93.76 MHz)
+Info: Max frequency for clock  'tx_sclk': 156.94 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock  'rx_sclk': 165.04 MHz (PASS at 150.01 MHz)
 check_link: PASS
 ```
 
-The worst routed crossing paths, against a bound of 6.667 ns, were 1.54 ns
-from core_clk to rx_sclk, 1.64 ns from core_clk to tx_sclk, 1.13 ns from
-rx_sclk to core_clk and 1.14 ns from tx_sclk to core_clk. The 3.09 ns path
-from rx_sclk to tx_sclk belongs to the harness, which wires the trained flag
-across without a synchronizer.
+Seeds 2 and 3 of run 15's netlist also met every clock:
+
+| Seed | rx_sclk | tx_sclk | core_clk |
+|---|---|---|---|
+| 1 | 165.04 | 156.94 | 111.42 |
+| 2 | 161.42 | 155.50 | 108.35 |
+| 3 | 163.32 | 158.63 | 102.40 |
+
+The worst routed crossing paths of run 15, against a bound of 6.667 ns, were
+1.58 ns from core_clk to rx_sclk, 1.54 ns from core_clk to tx_sclk, 1.13 ns
+from rx_sclk to core_clk and 1.19 ns from tx_sclk to core_clk. The 3.10 ns
+path from rx_sclk to tx_sclk belongs to the harness, which wires the trained
+flag across without a synchronizer.
 
 ## Size
 
 | Cell | Count |
 |---|---|
-| LUT4 | 5,317 |
-| CCU2C | 595 |
-| TRELLIS_FF | 3,339 |
+| LUT4 | 5,298 |
+| CCU2C | 628 |
+| TRELLIS_FF | 3,426 |
 | TRELLIS_DPR16X4 | 18 |
 | DP16KD | 8 |
 
@@ -85,7 +109,10 @@ both egress banks.
 
 ## Not checked
 
-Only seed 1 was run. nextpnr-ecp5 reports no hold figures here, and it does
-not time the 300 MHz edge clocks, whose paths lie inside the IOLOGIC. The
-eye search and the word alignment were exercised only against the
-behavioural models, in a private loopback smoke test.
+nextpnr-ecp5 reports no hold figures here, and it does
+not time the 300 MHz edge clocks, whose paths lie inside the IOLOGIC. Seed 0,
+which a release also asks for, was not run here. The eye search, word
+alignment, deskew, frame path, abort marker on a corrupted frame and
+retraining after a 4.3 us clock stop were exercised only against the
+behavioural models, in a loopback smoke test that is not part of the
+repository.
