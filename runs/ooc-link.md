@@ -109,9 +109,8 @@ both egress banks.
 
 ## Not checked
 
-nextpnr-ecp5 reports no hold figures here, and it does
-not time the 300 MHz edge clocks, whose paths lie inside the IOLOGIC. Seed 0,
-which a release also asks for, was not run here. The eye search, word
+nextpnr-ecp5 reports no hold figures here, and it does not time the 300 MHz
+edge clocks, whose paths lie inside the IOLOGIC. The eye search, word
 alignment, deskew, frame path, abort marker on a corrupted frame and
 retraining after a 4.3 us clock stop were exercised only against the
 behavioural models, in a loopback smoke test that is not part of the
