@@ -20,7 +20,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants" / "table.csv"
-FIELDS = ["id", "file", "anchor", "operator", "check"]
+FIELDS = ["id", "file", "anchor", "operator", "check", "note"]
 
 # operator name -> (pattern that the line must match, replacement)
 OPERATORS = {
@@ -77,15 +77,19 @@ def draw(args):
     rows = load()
     rng = random.Random(args.seed)
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
-    for _ in range(args.count):
+    drawn = 0
+    for _ in range(100 * args.count):
+        if drawn == args.count:
+            break
         operator = rng.choice(args.operators)
         path = rng.choice(args.files)
         lines = candidates(path, operator)
         if not lines:
             print(f"draw: no line of {path} takes {operator}, drawing again")
             continue
+        drawn += 1
         rows.append({"id": str(next_id), "file": path, "anchor": rng.choice(lines),
-                     "operator": operator, "check": args.check})
+                     "operator": operator, "check": args.check, "note": ""})
         print(f"draw: row {next_id} {path} {operator}")
         next_id += 1
     save(rows)
@@ -100,6 +104,10 @@ def run(args):
         rows = [row for row in rows if row["id"] in args.ids]
     work = Path(args.work)
     survivors = []
+    equivalent = [row for row in rows if row.get("note", "").startswith("equivalent")]
+    for row in equivalent:
+        print(f"mutants: row {row['id']} not run, {row['note']}")
+    rows = [row for row in rows if row not in equivalent]
     for row in rows:
         copy = work / f"mutant-{row['id']}"
         if copy.exists():
