@@ -3,6 +3,7 @@ module front_chunker
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                restart,
   input  logic                start,
 
   input  logic                tails,
@@ -12,9 +13,10 @@ module front_chunker
   input  logic [16:0]         buffer_bytes,
 
   input  logic                word_valid,
-  input  logic [127:0]        word,
-  input  logic [13:0]         word_index,
+  input  logic [127:0]        word_in,
+  input  logic [13:0]         word_index_in,
   output logic                word_done,
+  output logic                idle,
 
   input  logic [3:0]          head_valid,
   input  row_record_t [3:0]   head,
@@ -24,12 +26,44 @@ module front_chunker
   input  logic [3:0]          request_ready
 );
 
+  // two words are buffered, so the parser takes a word on registered state only
+  logic [1:0][127:0] buffer_word;
+  logic [1:0][12:0]  buffer_index;
+  logic [1:0]        buffer_count;
+  logic              buffer_head;
+  logic [127:0]      word;
+  logic [12:0]       word_index;
+  logic              finished;
+
+  assign word_done = word_valid && buffer_count != 2'd2;
+  assign idle = buffer_count == 2'd0;
+  assign word = buffer_word[buffer_head];
+  assign word_index = buffer_index[buffer_head];
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) begin
+      buffer_count <= '0;
+      buffer_head <= 1'b0;
+    end else begin
+      if (word_done) begin
+        buffer_word[buffer_head ^ (buffer_count != 2'd0)] <= word_in;
+        buffer_index[buffer_head ^ (buffer_count != 2'd0)] <= word_index_in[12:0];
+      end
+      if (finished) buffer_head <= !buffer_head;
+      buffer_count <= buffer_count + 2'(word_done) - 2'(finished);
+    end
+  end
+
+  // a value buffer holds at most 4,096 words
+  logic unused_index;
+  assign unused_index = word_index_in[13];
+
   logic [11:0] row;
   logic [6:0]  field_byte;
-  logic [4:0]  position;
+  logic [3:0]  position;
   logic        fire;
 
-  assign fire = word_valid && (&request_ready);
+  assign fire = buffer_count != 2'd0 && (&request_ready);
 
   // window of four rows starting at row, each from its own lane
   row_record_t window [4];
@@ -40,7 +74,7 @@ module front_chunker
       logic [1:0] lane;
       lane = row[1:0] + 2'(i);
       window[i] = head[lane];
-      window_valid[i] = head_valid[lane];
+      window_valid[i] = head_valid[lane] && row + 12'(i) < rows;
     end
   end
 
@@ -83,98 +117,122 @@ module front_chunker
     wide_field_byte = slot_byte;
   end
 
-  // tails: cut at 4-byte slots and at row ends, one row or one chunk a step
-  scatter_req_t [3:0] tail_request;
-  logic [3:0]  tail_pop;
-  logic [4:0]  tail_position;
-  logic [2:0]  tail_used;
-  logic        tail_word_done;
+  // tails: every window row is cut at 4-byte slots on its own, then the
+  // first four steps of the rows in order are issued
   logic [4:0]  word_end;
 
   always_comb begin
-    logic [16:0] base;
     logic [16:0] remaining;
-    base = 17'({word_index, 4'b0000});
-    remaining = buffer_bytes - base;
+    remaining = buffer_bytes - {word_index, 4'b0000};
     word_end = remaining > 17'd16 ? 5'd16 : remaining[4:0];
   end
 
+  logic [3:0][4:0] row_start, row_end;
+  logic [3:0]      row_reached, row_finishes;
+  logic [3:0][2:0] row_chunks;
+  logic [4:0][3:0] steps_before;
+
   always_comb begin
-    logic [4:0]  at;
-    logic [2:0]  used;
-    logic        stopped;
-    logic [16:0] row_end;
-    logic [4:0]  relative_end;
-    logic [4:0]  stop;
-    logic [16:0] base;
-    base = 17'({word_index, 4'b0000});
-    stop = '0;
-    relative_end = '0;
-    at = position;
-    used = '0;
-    stopped = 1'b0;
-    tail_pop = '0;
+    logic [4:0]  previous_end;
+    logic        previous_reached;
+    logic [2:0]  steps;
+    logic [3:0]  running;
+    previous_end = 5'(position);
+    previous_reached = 1'b1;
+    running = '0;
+    steps_before[0] = '0;
+    for (int i = 0; i < 4; i++) begin
+      logic [17:0] distance;
+      logic [4:0]  relative_end;
+      distance = {1'b0, window[i].end_offset} - {1'b0, word_index, 4'b0000};
+      if (distance[17] || distance == 18'd0) relative_end = '0;
+      else if (distance > 18'd16) relative_end = 5'd17;
+      else relative_end = distance[4:0];
+      row_start[i] = previous_end;
+      row_end[i] = relative_end < word_end ? relative_end : word_end;
+      row_finishes[i] = relative_end <= word_end;
+      row_reached[i] = previous_reached && window_valid[i] && previous_end < word_end;
+      if (row_end[i] > row_start[i])
+        row_chunks[i] = 3'(((row_end[i] - 5'd1) >> 2) - (row_start[i] >> 2)) + 3'd1;
+      else
+        row_chunks[i] = '0;
+      steps = row_chunks[i];
+      if (row_finishes[i] && row_chunks[i] == 3'd0) steps = 3'd1;
+      if (!row_reached[i]) steps = '0;
+      running = running + 4'(steps);
+      steps_before[i + 1] = running;
+      previous_reached = row_reached[i] && row_finishes[i];
+      if (relative_end > previous_end) previous_end = relative_end;
+    end
+  end
+
+  scatter_req_t [3:0] tail_request;
+  logic [3:0]  tail_pop;
+  logic [3:0]  tail_position;
+  logic [2:0]  tail_used;
+  logic        tail_word_done;
+
+  always_comb begin
+    logic [4:0] chunk_start, chunk_stop;
+    logic [2:0] slot;
+    logic [3:0] step;
+    chunk_start = '0;
+    chunk_stop = '0;
+    slot = '0;
+    tail_position = position;
+    tail_word_done = 1'b0;
+    tail_used = '0;
+    for (int i = 0; i < 4; i++) begin
+      tail_pop[row[1:0] + 2'(i)] = row_reached[i] && row_finishes[i] && steps_before[i + 1] <= 4'd4;
+      if (row_reached[i] && row_finishes[i] && steps_before[i + 1] <= 4'd4) tail_used = 3'(i + 1);
+      if (row_reached[i] && row_end[i] == word_end && steps_before[i + 1] <= 4'd4) tail_word_done = 1'b1;
+    end
     for (int s = 0; s < 4; s++) begin
       tail_request[s] = '0;
-      row_end = window[used[1:0]].end_offset;
-      if (row_end <= base) relative_end = '0;
-      else if (row_end - base > 17'd16) relative_end = 5'd17;
-      else relative_end = 5'(row_end - base);
-      if (used == 3'd4 || at >= word_end || row + 12'(used) >= rows || !window_valid[used[1:0]])
-        stopped = 1'b1;
-      if (!stopped) begin
-        if (relative_end <= at) begin
-          tail_pop[row[1:0] + used[1:0]] = 1'b1;
-          used = used + 3'd1;
-        end else begin
-          stop = {at[4:2], 2'b00} + 5'd4;
-          if (relative_end < stop) stop = relative_end;
-          if (word_end < stop) stop = word_end;
+      for (int i = 0; i < 4; i++) begin
+        step = 4'(s) - steps_before[i];
+        if (4'(s) >= steps_before[i] && 4'(s) < steps_before[i + 1] && step < 4'(row_chunks[i])) begin
+          slot = row_start[i][4:2] + 3'(step);
+          chunk_start = step == 4'd0 ? row_start[i] : {slot, 2'b00};
+          chunk_stop = {slot, 2'b00} + 5'd4;
+          if (row_end[i] < chunk_stop) chunk_stop = row_end[i];
           tail_request[s].valid = 1'b1;
-          tail_request[s].partition = window[used[1:0]].partition;
-          tail_request[s].offset = window[used[1:0]].relative + window[used[1:0]].tail +
-                                   (base + 17'(at)) - (row_end - 17'(window[used[1:0]].length));
-          tail_request[s].data = 32'(word >> (8 * at));
-          tail_request[s].length = 3'(stop - at);
-          at = stop;
-          if (stop == relative_end) begin
-            tail_pop[row[1:0] + used[1:0]] = 1'b1;
-            used = used + 3'd1;
-          end
+          tail_request[s].partition = window[i].partition;
+          tail_request[s].offset = window[i].origin + {word_index, chunk_start[3:0]};
+          tail_request[s].data = 32'(word >> (8 * chunk_start[3:0]));
+          tail_request[s].length = 3'(chunk_stop - chunk_start);
+          tail_position = chunk_stop[3:0];
         end
       end
     end
-    tail_position = at;
-    tail_used = used;
-    tail_word_done = at >= word_end;
   end
 
   always_comb begin
     request = '0;
     head_pop = '0;
-    word_done = 1'b0;
+    finished = 1'b0;
     if (fire) begin
       if (tails) begin
         request = tail_request;
         head_pop = tail_pop;
-        word_done = tail_word_done;
+        finished = tail_word_done;
       end else if (wide_ready) begin
         request = wide_request;
         head_pop = wide_pop;
-        word_done = 1'b1;
+        finished = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst || restart || start) begin
       row <= '0;
       field_byte <= '0;
       position <= '0;
     end else if (fire) begin
       if (tails) begin
         row <= row + 12'(tail_used);
-        position <= tail_word_done ? 5'd0 : tail_position;
+        position <= tail_word_done ? 4'd0 : tail_position;
       end else if (wide_ready) begin
         row <= wide_row;
         field_byte <= wide_field_byte;

@@ -29,13 +29,14 @@ package front_pkg;
     logic [31:0]      null_bits;
   } lane_cmd_t;
 
-  // row record of a row stream, read in row order during wide and tail sections
+  // row record of a row stream, read in row order during wide and tail sections;
+  // origin is relative + tail offset - first offset, so a tail byte at buffer
+  // position x goes to origin + x
   typedef struct packed {
     logic [7:0]  partition;
     logic [16:0] relative;
     logic [16:0] end_offset;
-    logic [15:0] length;
-    logic [16:0] tail;
+    logic [16:0] origin;
   } row_record_t;
 
   // request to a scatter lane; offset is relative to the block base

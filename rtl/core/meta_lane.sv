@@ -373,26 +373,37 @@ module meta_lane
     slice_req.valid = queue_count != 3'd0;
   end
 
-  // row stream for wide fields and tails
+  // row stream for wide fields and tails, a read stage, a sum stage and a queue of four
   logic        stream_active;
   logic [1:0]  column;
-  logic        fetched;
+  logic        fetched, summed;
   row_record_t fifo [4];
   logic [1:0]  fifo_read, fifo_write;
   logic [2:0]  fifo_count;
+  logic [7:0]  sum_partition;
+  logic [16:0] sum_relative, sum_end, sum_start;
+  logic [2:0][15:0] sum_lengths;
   row_record_t record;
 
   assign stream_want = stream_active && stream_enable && 10'(stream_row) < rows &&
-                       (fifo_count + 3'(fetched)) < 3'd4 && !command_read;
+                       (fifo_count + 3'(fetched) + 3'(summed)) < 3'd4 && !command_read;
 
   always_comb begin
-    record.partition = partition_read;
-    record.relative = relative_read;
-    record.end_offset = variable_read[column][32:16];
-    record.length = variable_read[column][15:0];
-    record.tail = 17'(fixed_bytes);
-    for (int c = 0; c < 3; c++)
-      if (2'(c) < column) record.tail = record.tail + 17'(variable_read[c][15:0]);
+    record.partition = sum_partition;
+    record.relative = sum_relative;
+    record.end_offset = sum_end;
+    record.origin = sum_relative + 17'(fixed_bytes) + 17'(sum_lengths[0]) + 17'(sum_lengths[1]) +
+                    17'(sum_lengths[2]) - sum_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetched) begin
+      sum_partition <= partition_read;
+      sum_relative <= relative_read;
+      sum_end <= variable_read[column][32:16];
+      sum_start <= variable_read[column][32:16] - 17'(variable_read[column][15:0]);
+      for (int c = 0; c < 3; c++) sum_lengths[c] <= 2'(c) < column ? variable_read[c][15:0] : 16'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -401,18 +412,20 @@ module meta_lane
       column <= stream_column;
       stream_row <= '0;
       fetched <= 1'b0;
+      summed <= 1'b0;
       fifo_read <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
     end else begin
       fetched <= stream_read;
+      summed <= fetched;
       if (stream_read) stream_row <= stream_row + 9'd1;
-      if (fetched) begin
+      if (summed) begin
         fifo[fifo_write] <= record;
         fifo_write <= fifo_write + 2'd1;
       end
       if (head_pop && fifo_count != 3'd0) fifo_read <= fifo_read + 2'd1;
-      fifo_count <= fifo_count + 3'(fetched) - 3'(head_pop && fifo_count != 3'd0);
+      fifo_count <= fifo_count + 3'(summed) - 3'(head_pop && fifo_count != 3'd0);
     end
   end
 
