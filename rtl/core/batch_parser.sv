@@ -58,6 +58,7 @@ module batch_parser
   output logic                chunk_word_valid,
   output logic [13:0]         chunk_word_index,
   input  logic                chunk_word_done,
+  input  logic                chunk_idle,
   input  logic                scatter_busy,
 
   output logic [12:0]         work_backlog,
@@ -211,82 +212,104 @@ module batch_parser
     return found;
   endfunction
 
-  // next section
-  section_e    next_section;
-  logic [6:0]  next_index;
+  // The next section is chosen in three register stages while the current
+  // section is walked, so NEXT waits until choice_age reaches 3.
+  section_e    search_section, pick_section, next_section;
+  logic [6:0]  search_index, pick_index, next_index;
+  logic [6:0]  pick_width;
+  logic [1:0]  choice_age;
 
   always_comb begin
     logic [6:0] narrow_next, wide_next, from;
-    next_section = SECTION_END;
-    next_index = '0;
+    section_e   found_section;
+    logic [6:0] found_index;
+    found_section = SECTION_END;
+    found_index = '0;
     from = (section == SECTION_NARROW) ? section_index + 7'd1 : 7'd0;
     narrow_next = first_from(narrow_mask, from);
     from = (section == SECTION_WIDE) ? section_index + 7'd1 : 7'd0;
     wide_next = first_from(wide_mask, from);
     case (section)
       SECTION_IDS: begin
-        if (nullable_count != 7'd0) next_section = SECTION_BITMAP;
-        else if (var_columns != 8'd0) next_section = SECTION_OFFSETS;
-        else if (narrow_next != 7'd64) begin next_section = SECTION_NARROW; next_index = narrow_next; end
-        else if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
+        if (nullable_count != 7'd0) found_section = SECTION_BITMAP;
+        else if (var_columns != 8'd0) found_section = SECTION_OFFSETS;
+        else if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
+        else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
       end
       SECTION_BITMAP: begin
-        if (section_index + 7'd1 < nullable_count) begin next_section = SECTION_BITMAP; next_index = section_index + 7'd1; end
-        else if (var_columns != 8'd0) next_section = SECTION_OFFSETS;
-        else if (narrow_next != 7'd64) begin next_section = SECTION_NARROW; next_index = narrow_next; end
-        else if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
+        if (section_index + 7'd1 < nullable_count) begin found_section = SECTION_BITMAP; found_index = section_index + 7'd1; end
+        else if (var_columns != 8'd0) found_section = SECTION_OFFSETS;
+        else if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
+        else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
       end
       SECTION_OFFSETS: begin
-        if (8'(section_index) + 8'd1 < var_columns) begin next_section = SECTION_OFFSETS; next_index = section_index + 7'd1; end
-        else if (narrow_next != 7'd64) begin next_section = SECTION_NARROW; next_index = narrow_next; end
-        else if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
-        else next_section = SECTION_VAR;
+        if (8'(section_index) + 8'd1 < var_columns) begin found_section = SECTION_OFFSETS; found_index = section_index + 7'd1; end
+        else if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
+        else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
+        else found_section = SECTION_VAR;
       end
       SECTION_NARROW: begin
-        if (narrow_next != 7'd64) begin next_section = SECTION_NARROW; next_index = narrow_next; end
-        else if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
-        else if (var_columns != 8'd0) next_section = SECTION_VAR;
+        if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
+        else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
+        else if (var_columns != 8'd0) found_section = SECTION_VAR;
       end
       SECTION_WIDE: begin
-        if (wide_next != 7'd64) begin next_section = SECTION_WIDE; next_index = wide_next; end
-        else if (var_columns != 8'd0) next_section = SECTION_VAR;
+        if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
+        else if (var_columns != 8'd0) found_section = SECTION_VAR;
       end
       SECTION_VAR: begin
-        if (8'(section_index) + 8'd1 < var_columns) begin next_section = SECTION_VAR; next_index = section_index + 7'd1; end
+        if (8'(section_index) + 8'd1 < var_columns) begin found_section = SECTION_VAR; found_index = section_index + 7'd1; end
       end
-      default: next_section = SECTION_END;
+      default: found_section = SECTION_END;
     endcase
+    search_section = found_section;
+    search_index = found_index;
+  end
+
+  always_ff @(posedge clk) begin
+    pick_section <= search_section;
+    pick_index <= search_index;
+    pick_width <= column_width[search_index[5:0]];
   end
 
   // size of the chosen section
-  logic [13:0] next_words;
+  logic [13:0] next_words, fixed_words;
   logic [6:0]  next_width;
   logic [7:0]  next_fill;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic [18:0] product;
-    next_width = column_width[next_index[5:0]];
-    product = 19'(rows) * 19'(next_width);
-    next_fill = fill;
-    next_words = '0;
-    case (next_section)
+    product = 19'(rows) * 19'(pick_width);
+    next_section <= pick_section;
+    next_index <= pick_index;
+    next_width <= pick_width;
+    next_fill <= fill;
+    fixed_words <= '0;
+    case (pick_section)
       SECTION_BITMAP: begin
-        next_words = 14'((14'(rows) + 14'd127) >> 7);
-        if (next_index + 7'd1 == nullable_count) next_fill = 8'(null_count_bytes);
-        else if (next_index[2:0] == 3'd7) next_fill = 8'((next_index + 7'd1) >> 3);
+        fixed_words <= 14'((14'(rows) + 14'd127) >> 7);
+        if (pick_index + 7'd1 == nullable_count) next_fill <= 8'(null_count_bytes);
+        else if (pick_index[2:0] == 3'd7) next_fill <= 8'((pick_index + 7'd1) >> 3);
       end
       SECTION_OFFSETS: begin
-        next_words = 14'((13'(rows) + 13'd4) >> 2);
-        next_fill = 8'(null_count_bytes) + {next_index, 1'b0} + 8'd2;
+        fixed_words <= 14'((13'(rows) + 13'd4) >> 2);
+        next_fill <= 8'(null_count_bytes) + {pick_index, 1'b0} + 8'd2;
       end
       SECTION_NARROW: begin
-        next_words = 14'((product + 19'd15) >> 4);
-        next_fill = fill + 8'(next_width);
+        fixed_words <= 14'((product + 19'd15) >> 4);
+        next_fill <= fill + 8'(pick_width);
       end
-      SECTION_WIDE: next_words = 14'((product + 19'd15) >> 4);
-      SECTION_VAR: next_words = 14'((buffer_bytes[next_index[1:0]] + 17'd15) >> 4);
-      default: next_words = '0;
+      SECTION_WIDE: fixed_words <= 14'((product + 19'd15) >> 4);
+      default: fixed_words <= '0;
     endcase
+  end
+
+  // value buffer sizes are known only after the last offset word
+  assign next_words = next_section == SECTION_VAR ? 14'((buffer_bytes[next_index[1:0]] + 17'd15) >> 4) : fixed_words;
+
+  always_ff @(posedge clk) begin
+    if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunk_idle)) choice_age <= '0;
+    else if (choice_age != 2'd3) choice_age <= choice_age + 2'd1;
   end
 
   // lane commands for the word at the head of the ingress FIFO
@@ -545,7 +568,8 @@ module batch_parser
         drop_now = 1'b1;
         drop_reason_now = format != FORMAT_PARTITION_ID ? REASON_FORMAT : REASON_HEADER;
       end
-      NEXT: if (next_section == SECTION_END && (!last_seen || words_seen != batch_length)) begin
+      NEXT: if (choice_age != 2'd3) begin
+      end else if (next_section == SECTION_END && (!last_seen || words_seen != batch_length)) begin
         drop_now = 1'b1;
         drop_discard = !last_seen;
       end else if (next_section != SECTION_END && next_words != 14'd0 && (last_seen || words_seen >= batch_length)) begin
@@ -698,7 +722,7 @@ module batch_parser
               if (section_last_word) state <= NEXT;
             end
           end
-          NEXT: begin
+          NEXT: if (chunk_idle && choice_age == 2'd3) begin
             section <= next_section;
             section_index <= next_index;
             section_words <= next_words;
