@@ -43,8 +43,11 @@ when the last header word has been read. One decode cycle follows, which
 computes the prefix size, requests a half and starts the cursor engine.
 
 The sections are then walked in the order of the batch format. A section ends
-after its word count, and one idle cycle follows each section while the next
-is chosen. Value buffers of zero words are skipped.
+after its word count, and one idle cycle follows each section. The next
+section, its column and its size are chosen in three register stages while
+the current section is walked, so a section of one or two words adds one or
+two more idle cycles. A wide or variable section is followed by the next only
+when the chunker is empty. Value buffers of zero words are skipped.
 
 .. list-table:: Section words and costs
    :header-rows: 1
@@ -227,11 +230,17 @@ Row streams
 ~~~~~~~~~~~
 
 For a wide or variable section every lane reads its rows in order into a queue
-of four row records (partition, relative offset, end offset, length and tail
-offset), starting when the bases are valid. The tail offset of variable column
-c is the fixed size plus the lengths of columns 0 to c-1. The chunker sees the
+of four row records, starting when the bases are valid. A record holds the
+partition, the relative offset, the end offset and the origin of the row's
+tail, ``relative + tail - start``. The tail offset of variable column c is the
+fixed size plus the lengths of columns 0 to c-1, and start is the row's first
+offset. The store outputs are registered before the origin is summed, so a
+record reaches the queue three cycles after its read. The chunker sees the
 heads of the four queues as a window of rows r to r+3 and pops the rows it
 finishes.
+
+The chunker holds two value words, so the parser passes a word on when the
+chunker has room and never waits on the chunk logic.
 
 Wide fields
 ~~~~~~~~~~~
@@ -247,14 +256,15 @@ four scatter lanes can take a request.
 Tails
 ~~~~~
 
-A variable value word is cut at its 4-byte slots and at row ends. The chunker
-makes up to four steps a cycle. A step either skips a row that ends at or
-before the current place (an empty value) or makes one chunk, from the current
-place to the nearest of the slot end, the row end and the end of the buffer,
-on the scatter lane of the step's number. The chunk offset is
-``relative + tail + (position - start)``, with position the byte's place in
-the value buffer and start the row's first offset. A word that needs more than
-four steps stays at the head of the FIFO for further cycles.
+A variable value word is cut at its 4-byte slots and at row ends. Every row of
+the window is cut on its own: it starts where the previous row ends, or at the
+current place for the first row, and it ends at its own end or at the end of
+the word. A row that is reached needs one step for each slot it touches, or one
+step when it is empty. The steps of the window rows are counted in row order,
+and the first four are issued, step s on scatter lane s. A chunk goes to
+``origin + position``, with position the byte's place in the value buffer. A
+row is popped when its last step is among the four, and a word that needs more
+than four steps stays in the chunker for further cycles.
 
 Stalls
 ------

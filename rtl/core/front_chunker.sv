@@ -34,9 +34,10 @@ module front_chunker
   logic [127:0]      word;
   logic [12:0]       word_index;
   logic              finished;
+  logic              out_valid;
 
   assign word_done = word_valid && buffer_count != 2'd2;
-  assign idle = buffer_count == 2'd0;
+  assign idle = buffer_count == 2'd0 && !out_valid;
   assign word = buffer_word[buffer_head];
   assign word_index = buffer_index[buffer_head];
 
@@ -63,7 +64,15 @@ module front_chunker
   logic [3:0]  position;
   logic        fire;
 
-  assign fire = buffer_count != 2'd0 && (&request_ready);
+  // chunks leave from a register, and the four are taken together
+  scatter_req_t [3:0] held;
+
+  always_comb begin
+    request = held;
+    for (int s = 0; s < 4; s++) request[s].valid = held[s].valid && out_valid && (&request_ready);
+  end
+
+  assign fire = buffer_count != 2'd0 && (!out_valid || (&request_ready));
 
   // window of four rows starting at row, each from its own lane
   row_record_t window [4];
@@ -149,6 +158,7 @@ module front_chunker
       else if (distance > 18'd16) relative_end = 5'd17;
       else relative_end = distance[4:0];
       row_start[i] = previous_end;
+      // ends are in row order, so the previous row's end is the furthest so far
       row_end[i] = relative_end < word_end ? relative_end : word_end;
       row_finishes[i] = relative_end <= word_end;
       row_reached[i] = previous_reached && window_valid[i] && previous_end < word_end;
@@ -162,7 +172,7 @@ module front_chunker
       running = running + 4'(steps);
       steps_before[i + 1] = running;
       previous_reached = row_reached[i] && row_finishes[i];
-      if (relative_end > previous_end) previous_end = relative_end;
+      previous_end = relative_end > 5'(position) ? relative_end : 5'(position);
     end
   end
 
@@ -182,8 +192,12 @@ module front_chunker
     tail_position = position;
     tail_word_done = 1'b0;
     tail_used = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [1:0] i;
+      i = 2'(lane) - row[1:0];
+      tail_pop[lane] = row_reached[i] && row_finishes[i] && steps_before[3'(i) + 3'd1] <= 4'd4;
+    end
     for (int i = 0; i < 4; i++) begin
-      tail_pop[row[1:0] + 2'(i)] = row_reached[i] && row_finishes[i] && steps_before[i + 1] <= 4'd4;
       if (row_reached[i] && row_finishes[i] && steps_before[i + 1] <= 4'd4) tail_used = 3'(i + 1);
       if (row_reached[i] && row_end[i] == word_end && steps_before[i + 1] <= 4'd4) tail_word_done = 1'b1;
     end
@@ -207,20 +221,37 @@ module front_chunker
     end
   end
 
+  scatter_req_t [3:0] issued;
+  logic        issue;
+
   always_comb begin
-    request = '0;
+    issued = '0;
     head_pop = '0;
     finished = 1'b0;
+    issue = 1'b0;
     if (fire) begin
       if (tails) begin
-        request = tail_request;
+        issued = tail_request;
         head_pop = tail_pop;
         finished = tail_word_done;
+        issue = 1'b1;
       end else if (wide_ready) begin
-        request = wide_request;
+        issued = wide_request;
         head_pop = wide_pop;
         finished = 1'b1;
+        issue = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) begin
+      out_valid <= 1'b0;
+    end else if (issue) begin
+      out_valid <= 1'b1;
+      held <= issued;
+    end else if (&request_ready) begin
+      out_valid <= 1'b0;
     end
   end
 
