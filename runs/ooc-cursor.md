@@ -60,9 +60,35 @@ of routing). Only this path fails, by 32 ps. The fix registers one-hot nibbles
 of each writer's partition with stage 6, so that an entry's write enable is one
 AND of two registered bits.
 
+The same netlist placed with seed 2 passes at 127.16 MHz. Its critical path
+is the one-hot table read (0.40 ns clock to output, 1.48 ns of logic and
+6.39 ns of routing in all, ending at `s4_lane`), so the read keeps little
+margin on either seed.
+
 A third run with the stage 3 read address replicated per store bank was
 stopped during placement once run 2 had shown the store reads with positive
 slack.
+
+## Run 4: one-hot table write
+
+```
+synthesis:  12970 LUT4   231 CCU2C   2304 TRELLIS_DPR16X4   3484 TRELLIS_FF
+Info:       TRELLIS_COMB:   27374/  83640    32%
+ERROR: Max frequency for clock 'core_clk': 117.08 MHz (FAIL at 125.00 MHz)
+Info: clk-to-q 0.40  Source s3_part_TRELLIS_FF_Q_12.Q
+Info: routing  4.63  Net s3_part[9] (65,73) -> (20,31)
+Info: logic    0.18  Source g_bank[0].g_copy[1].copy.0.30$DPRAM_COMB1.F
+Info: ... four LUT4 levels of the 16:1 read multiplexer ...
+Info: setup    0.00  8.54  Source s4_bank_TRELLIS_FF_Q_309.DI
+seed 2: ERROR: Max frequency for clock 'core_clk': 117.33 MHz (FAIL at 125.00 MHz)
+```
+
+Both table paths now pass, and the store read fails on both seeds with the same
+shape. One stage 3 partition register drives the read address of all 512
+DPR16X4 of its lane, which the placer spreads over the die, so the address net
+alone takes 4.6 ns. The fix replicates the read address once per store bank,
+so that each register drives 128 cells. Yosys would merge the equal registers,
+so the flow marks them `keep` before synthesis.
 
 ## Comparison: cursor store in EBR
 
