@@ -107,46 +107,47 @@ module crossbar
     end
   end
 
-  // same-word merge: the lowest valid part of a word leads it and carries the
-  // bytes of every part of that word, so the centre handles leaders only
+  // same-word merge: every part follows the lowest valid part of its word, its leader
   logic [PARTS-1:0]     member [PARTS];
   logic [PARTS-1:0]     leader_next;
   logic [PARTS-1:0]     same_bank_next [PARTS];
+  logic [PARTS-1:0]     ahead_next [PARTS];
   logic [BANKS-1:0]     target_next [PARTS];
-  logic [7:0]           merged_mask_next [PARTS];
-  logic [7:0][1:0]      merged_source_next [PARTS];
   logic                 conflict_next;
 
   always_comb begin
     conflict_next = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
+      logic below_leader;
       for (int j = 0; j < PARTS; j++)
         member[k][j] = part_valid[j] && (j == k || j / 2 != k / 2 && part_word[j] == part_word[k]);
       leader_next[k] = part_valid[k];
       for (int j = 0; j < k; j++) leader_next[k] &= !member[k][j];
       for (int j = 0; j < PARTS; j++) same_bank_next[k][j] = j < k && part_bank[j] == part_bank[k];
+
+      // a leader of this bank below the part's own leader issues first
+      below_leader = 1'b1;
+      for (int j = 0; j < PARTS; j++) begin
+        below_leader &= !member[k][j];
+        ahead_next[k][j] = below_leader && part_bank[j] == part_bank[k];
+      end
+
       target_next[k] = BANKS'(1) << part_bank[k];
-      merged_mask_next[k] = '0;
-      merged_source_next[k] = '0;
-      for (int j = k; j < PARTS; j++)
-        for (int l = 0; l < 8; l++)
-          if (member[k][j] && part_mask[j][l]) begin
-            merged_mask_next[k][l] = 1'b1;
-            merged_source_next[k][l] |= 2'(j / 2);
-          end
+
       // two words of one set in one bank need a second cycle at the centre
       for (int j = 0; j < k; j++)
         conflict_next |= part_valid[j] && part_valid[k] && same_bank_next[k][j] && !member[k][j];
     end
   end
 
-  // centre: leaders of one set, one word per bank per cycle
+  // centre: one set, the lowest pending leader of each bank with its followers a cycle
   logic [PARTS-1:0]       pending;
+  logic [PARTS-1:0]       part_pending;
   logic [PARTS-1:0]       same_bank [PARTS];
+  logic [PARTS-1:0]       ahead [PARTS];
   logic [BANKS-1:0]       target [PARTS];
   logic [8:0]             bank_word [PARTS];
-  logic [7:0]             merged_mask [PARTS];
-  logic [7:0][1:0]        merged_source [PARTS];
+  logic [7:0]             centre_mask [PARTS];
   logic [LANES-1:0][63:0] centre_data;
   logic                   centre_half;
   logic                   centre_empty;
@@ -154,14 +155,19 @@ module crossbar
   logic                   stall;
 
   logic [PARTS-1:0]       issued;
+  logic [PARTS-1:0]       part_issued;
   logic                   conflict_left;
 
+  // leaders and parts are issued by the same rule, so a part leaves with its leader
   always_comb begin
     for (int k = 0; k < PARTS; k++) begin
-      logic blocked;
+      logic blocked, part_blocked;
       blocked = 1'b0;
+      part_blocked = 1'b0;
       for (int j = 0; j < k; j++) blocked |= pending[j] && same_bank[k][j];
+      for (int j = 0; j < PARTS; j++) part_blocked |= pending[j] && ahead[k][j];
       issued[k] = pending[k] && !blocked && !stall;
+      part_issued[k] = part_pending[k] && !part_blocked && !stall;
     end
     conflict_left = 1'b0;
     for (int k = 0; k < PARTS; k++)
@@ -176,27 +182,51 @@ module crossbar
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
+      part_pending <= '0;
       centre_empty <= 1'b1;
       conflict <= 1'b0;
     end else if (advance) begin
       pending <= leader_next;
+      part_pending <= part_valid;
       centre_empty <= 1'b0;
       conflict <= conflict_next;
     end else if (!stall) begin
       pending <= pending & ~issued;
+      part_pending <= part_pending & ~part_issued;
       centre_empty <= !conflict;
       conflict <= conflict_left;
     end
     if (advance) begin
       same_bank <= same_bank_next;
+      ahead <= ahead_next;
       target <= target_next;
-      for (int k = 0; k < PARTS; k++) bank_word[k] <= part_word[k][12:4];
-      merged_mask <= merged_mask_next;
-      merged_source <= merged_source_next;
+      for (int k = 0; k < PARTS; k++) begin
+        bank_word[k] <= part_word[k][12:4];
+        centre_mask[k] <= part_mask[k];
+      end
       centre_data <= rotated;
       centre_half <= lane_half;
     end
   end
+
+`ifndef SYNTHESIS
+  // a part leaves exactly when its leader does, and a bank takes one word a cycle
+  logic [PARTS-1:0] centre_member [PARTS];
+
+  always_ff @(posedge clk) if (advance) centre_member <= member;
+
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int k = 0; k < PARTS; k++)
+        for (int j = 0; j < PARTS; j++) begin
+          if (pending[k] && centre_member[k][j])
+            assert (part_pending[j] && part_issued[j] == issued[k])
+              else $error("crossbar: part %0d and its leader %0d issued apart", j, k);
+          if (part_issued[k] && part_issued[j] && target[k] == target[j])
+            assert (bank_word[k] == bank_word[j])
+              else $error("crossbar: parts %0d and %0d give bank %0d two words", k, j, $clog2(target[k]));
+        end
+`endif
 
   // port of each bank: word, byte mask and the lane that supplies each byte
   typedef struct packed {
@@ -211,18 +241,15 @@ module crossbar
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [PARTS-1:0] candidate;
-      logic [PARTS-1:0] pick;
-      for (int k = 0; k < PARTS; k++) candidate[k] = pending[k] && target[k][b];
-      for (int k = 0; k < PARTS; k++) pick[k] = candidate[k] && (candidate & ((PARTS'(1) << k) - PARTS'(1))) == '0 && !stall;
       port_next[b] = '0;
       port_next[b].half = centre_half;
-      port_next[b].valid = candidate != '0 && !stall;
       for (int k = 0; k < PARTS; k++)
-        if (pick[k]) begin
+        if (part_issued[k] && target[k][b]) begin
+          port_next[b].valid = 1'b1;
           port_next[b].word |= bank_word[k];
-          port_next[b].mask |= merged_mask[k];
-          port_next[b].source |= merged_source[k];
+          port_next[b].mask |= centre_mask[k];
+          for (int l = 0; l < 8; l++)
+            if (centre_mask[k][l]) port_next[b].source[l] |= 2'(k / 2);
         end
     end
   end

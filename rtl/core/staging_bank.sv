@@ -9,7 +9,7 @@ module staging_bank
   output logic             idle,
 
   input  bank_read_t       read,
-  output logic [71:0]      read_word,
+  output logic [71:0]      read_word [2],
   output logic             read_valid,
 
   input  logic             sweep_start,
@@ -165,7 +165,8 @@ module staging_bank
     if (rst) read1 <= '0;
     else read1 <= read;
     read_valid <= !rst && read1.valid;
-    read_word <= !read1.valid ? 72'h0 : read1.half ? read_word1 : read_word0;
+    read_word[0] <= read1.valid && !read1.half ? read_word0 : 72'h0;
+    read_word[1] <= read1.valid && read1.half ? read_word1 : 72'h0;
   end
 
   // sweep both halves after reset

@@ -31,7 +31,7 @@ module staging_memory
   bank_write_t      bank_write [BANKS];
   logic [BANKS-1:0] bank_partial;
   logic [BANKS-1:0] bank_idle;
-  logic [71:0]      read_word [BANKS];
+  logic [71:0]      read_word [BANKS][2];
   logic [BANKS-1:0] read_valid;
 
   crossbar crossbar (
@@ -95,7 +95,7 @@ module staging_memory
       half = 1'b0;
       address = '0;
       for (int k = 0; k < PAIRS; k++) begin
-        word |= read_word[2*k + p];
+        word |= read_word[2*k + p][0] | read_word[2*k + p][1];
         if (read_valid[2*k + p]) begin
           valid = 1'b1;
           index |= 3'(k);
