@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: tests/top/run_cases.sh [case ...]
 # builds the top-level testbench once and runs the named cases, or every line
-# of tests/top/ci_cases.txt; extra sources (TOPTB_EXTRA) are added to the build
+# of tests/top/ci_cases.txt; a case is a folder under tests/cases or a path.
+# TOPTB_TREE takes rtl/ and sim/ from another tree, TOPTB_EXTRA adds sources
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -18,11 +19,13 @@ fi
 
 # build
 mkdir -p "$out/logs"
-sources=("$root/rtl/c2r_pkg.sv" "$root/rtl/lib/secded_pkg.sv" "$root/rtl/core/front_pkg.sv")
-for file in "$root"/rtl/lib/*.sv "$root"/rtl/link/*.sv "$root"/rtl/core/*.sv "$root"/rtl/regs/*.sv "$root"/rtl/top/*.sv; do
+rm -f "$out"/logs/*.log
+tree=${TOPTB_TREE:-$root}
+sources=("$tree/rtl/c2r_pkg.sv" "$tree/rtl/lib/secded_pkg.sv" "$tree/rtl/core/front_pkg.sv")
+for file in "$tree"/rtl/lib/*.sv "$tree"/rtl/link/*.sv "$tree"/rtl/core/*.sv "$tree"/rtl/regs/*.sv "$tree"/rtl/top/*.sv; do
   case "$file" in *_pkg.sv) ;; *) sources+=("$file") ;; esac
 done
-sources+=("$root"/sim/ecp5/*.v ${TOPTB_EXTRA:-} "$root/tests/top/tb_top.sv")
+sources+=("$tree"/sim/ecp5/*.v ${TOPTB_EXTRA:-} "$root/tests/top/tb_top.sv")
 
 if ! verilator --binary --timing -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
      --top-module tb_top -Mdir "$out/obj" -o tb_top "${sources[@]}" > "$out/build.log" 2>&1; then
@@ -36,8 +39,10 @@ fi
 run_one() {
   local index=$1; shift
   local name=$1; shift
-  local log=$out/logs/$(printf '%02d' "$index")_$name.log
-  timeout "${CASE_SECONDS:-600}" "$out/obj/tb_top" +case="$root/tests/cases/$name" +verilator+error+limit+100000 "$@" > "$log" 2>&1
+  local log=$out/logs/$(printf '%02d' "$index")_$(basename "$name").log
+  local folder=$root/tests/cases/$name
+  case "$name" in */*) folder=$name ;; esac
+  timeout "${CASE_SECONDS:-600}" "$out/obj/tb_top" +case="$folder" +verilator+error+limit+100000 "$@" > "$log" 2>&1
   echo "exit $?" >> "$log"
 }
 export -f run_one
@@ -53,7 +58,7 @@ passed=0
 failed=0
 for index in "${!list[@]}"; do
   set -- ${list[$index]}
-  name=$1
+  name=$(basename "$1")
   log=$out/logs/$(printf '%02d' "$index")_$name.log
   label="${list[$index]}"
   if [ ! -f "$log" ]; then

@@ -1,5 +1,8 @@
 `timescale 1ps/1ps
 
+// the host's delays follow its drifting clock and are computed at run time
+/* verilator lint_off ZERODLY */
+
 module tb_top;
   import c2r_pkg::*;
 
@@ -7,13 +10,13 @@ module tb_top;
   localparam int  RING           = 64;
   localparam int  LEAD           = 8;
   localparam int  FRAME_PAYLOAD_WORDS = 64;
-  localparam int  REG_CONTROL    = 16'h0004;
-  localparam int  REG_STATUS     = 16'h0008;
-  localparam int  REG_SCRATCH    = 16'h000C;
-  localparam int  CONTROL_RESET  = 32'h0000_0300;
+  localparam logic [15:0] REG_CONTROL   = 16'h0004;
+  localparam logic [15:0] REG_STATUS    = 16'h0008;
+  localparam logic [15:0] REG_SCRATCH   = 16'h000C;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0300;
 
   // board
-  logic        ref_clk = 1'b0;
+  logic        ref_clk;
   logic        board_rst_n = 1'b0;
   logic        spi_sck = 1'b0;
   logic        spi_cs_n = 1'b1;
@@ -21,12 +24,18 @@ module tb_top;
   logic        spi_miso, irq_n;
   logic        rx_clk_p;
   logic [15:0] rx_data_p;
+  // driven by the ODDRX2F model, whose edge processes lint counts as drivers
+  /* verilator lint_off MULTIDRIVEN */
   logic        tx_clk_p;
+  /* verilator lint_on MULTIDRIVEN */
   logic [15:0] tx_data_p;
 
   c2r_top dut (.*);
 
-  always #20000 ref_clk = !ref_clk;
+  initial begin
+    ref_clk = 1'b0;
+    forever #20000 ref_clk = !ref_clk;
+  end
 
   // run settings
   string case_dir, case_name;
@@ -39,6 +48,7 @@ module tb_top;
   real   latency_limit_ns = 2000.0;
   real   timeout_us = 0.0;
   int    stall_percent = 12;
+  bit    trace_frames = 0;
 
   int    skew_ps [16];
   int    skew_max_ps;
@@ -64,6 +74,9 @@ module tb_top;
 
   // case files
 
+  // class members are read through handles, which lint does not follow
+  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_off DECLFILENAME */
   class batch_item;
     int           number;
     logic [127:0] words [$];
@@ -82,6 +95,8 @@ module tb_top;
     real          previous_ps;
     real          first_ps;
   endclass
+  /* verilator lint_on DECLFILENAME */
+  /* verilator lint_on UNUSEDSIGNAL */
 
   batch_item batches [$];
   outcome    expected [$];
@@ -270,15 +285,20 @@ module tb_top;
   logic [63:0] ring [RING];
   longint      ring_index [RING];
   longint      next_word = 0;
+  longint      payload_end_word = 0;
   bit          batches_sent = 0;
   bit          host_running = 0;
 
+  function automatic int slot_of(input longint word);
+    return int'(word % longint'(RING));
+  endfunction
+
   task automatic emit(input logic [63:0] word);
     real due;
-    due = bit_time(4 * (next_word - LEAD));
+    due = bit_time(4 * (next_word - longint'(LEAD)));
     if (due > $realtime) #(due - $realtime);
-    ring[next_word % RING] = word;
-    ring_index[next_word % RING] = next_word;
+    ring[slot_of(next_word)] = word;
+    ring_index[slot_of(next_word)] = next_word;
     next_word++;
   endtask
 
@@ -318,7 +338,7 @@ module tb_top;
         t = bit_time(k) + real'(skew_ps[lane]);
         if (t > $realtime) #(t - $realtime);
         // a word the framer has not written in time goes out as zero
-        value = ring_index[(k >> 2) % RING] == (k >> 2) ? ring[(k >> 2) % RING][4 * lane + int'(k[1:0])] : 1'b0;
+        value = ring_index[slot_of(k >> 2)] == (k >> 2) ? ring[slot_of(k >> 2)][4 * lane + int'(k[1:0])] : 1'b0;
         k++;
       end
     end
@@ -365,11 +385,11 @@ module tb_top;
   int next_link = 0;
   int oldest_unsent = 0;
 
-  function automatic void renumber(ref logic [63:0] words [$], input int number);
+  function automatic void renumber(ref logic [63:0] words [$], input logic [15:0] number);
     int next;
     next = 0;
     while (next < words.size()) begin
-      words[next][63:48] = 16'(number);
+      words[next][63:48] = number;
       next += 1 + (int'(words[next][36:20]) + 7) / 8;
     end
   endfunction
@@ -404,7 +424,7 @@ module tb_top;
     end
     differ = 0;
     renumbered = want.words;
-    renumber(renumbered, mapped);
+    renumber(renumbered, 16'(mapped));
     for (int i = 0; i < want.words.size() && i < got.words.size(); i++) begin
       logic [63:0] word;
       word = renumbered[i];
@@ -451,7 +471,7 @@ module tb_top;
   function automatic void new_epoch();
     int lost [$];
     lost = in_flight;
-    foreach (lost[i]) close_batch(lost[i], "drop", REASON_RESET, 0, '0);
+    foreach (lost[i]) close_batch(lost[i], "drop", int'(REASON_RESET), 0, '0);
     next_link = 0;
     oldest_unsent = 0;
     closed.delete();
@@ -462,6 +482,8 @@ module tb_top;
     first_block.delete();
   endfunction
 
+  // magic and header check were tested by the hunt
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic void handle_frame(input logic [63:0] header, input logic [63:0] payload [$]);
     int          kind, epoch, grant, sent, number, length;
     logic [63:0] notice;
@@ -475,6 +497,11 @@ module tb_top;
     sent = int'(header[33:25]);
     number = int'(header[24:9]);
 
+    if (trace_frames)
+      $display("%0t: card %s frame, batch %0d%s%s, %0d words, epoch %0d, grant %0d, sent %0d, trained %0b%s",
+               $time, kind == 0 ? "idle" : kind == 1 ? "data" : "notice", number, header[55] ? " first" : "",
+               header[54] ? " last" : "", length, epoch, grant, sent, header[8],
+               kind == 2 ? $sformatf(", notice %016h", payload[0]) : "");
     check(header[57:56] == 2'd1, $sformatf("egress frame of image format %0d", header[57:56]));
 
     if (!card_seen || epoch != host_epoch) begin
@@ -505,15 +532,15 @@ module tb_top;
       if (count_diff(offer, egress_grant) <= egress_window) egress_grant = offer;
     end
     egress_expect_valid = 1;
-    egress_expect = kind == FRAME_DATA ? (sent + units_of(length)) % 512 : sent;
+    egress_expect = kind == int'(FRAME_DATA) ? (sent + units_of(length)) % 512 : sent;
 
     // an idle frame names the oldest batch whose notice the card has not sent,
     // so an open batch below it has lost its notice
-    if (kind == FRAME_IDLE)
+    if (kind == int'(FRAME_IDLE))
       while (in_flight.size() > 0 && (number - in_flight[0] + 65536) % 65536 inside {[1:2]})
         close_batch(in_flight[0], "lost", 0, 0, '0);
 
-    if (kind == FRAME_DATA) begin
+    if (kind == int'(FRAME_DATA)) begin
       if (closed.exists(number) || !(number inside {in_flight})) begin
         check(0, $sformatf("data frame of batch %0d, which is not in flight", number));
         return;
@@ -530,13 +557,13 @@ module tb_top;
       foreach (payload[i]) held_words[number].push_back(payload[i]);
       held_units[number] = (held_units.exists(number) ? held_units[number] : 0) + units_of(length);
       if (header[54]) last_block_end = payload_end_ps;
-    end else if (kind == FRAME_NOTICE) begin
+    end else if (kind == int'(FRAME_NOTICE)) begin
       notice = payload[0];
       notice_kind = int'(notice[7:0]);
       notice_number = int'(notice[63:48]);
       check(notice[47:25] == '0, $sformatf("notice word %016h has nonzero reserved bits", notice));
       check(notice_number == number || number == 0, $sformatf("notice of batch %0d in a frame of batch %0d", notice_number, number));
-      if (notice_kind == NOTICE_END) begin
+      if (notice_kind == int'(NOTICE_END)) begin
         check(length == 5, $sformatf("end notice of %0d words", length));
         bitmap = {payload[4], payload[3], payload[2], payload[1]};
         if (closed.exists(notice_number)) check(0, $sformatf("second end notice for batch %0d", notice_number));
@@ -545,16 +572,16 @@ module tb_top;
           check(in_flight[0] == notice_number, $sformatf("end notice for batch %0d ahead of batch %0d", notice_number, in_flight[0]));
           close_batch(notice_number, "end", 0, int'(notice[24:16]), bitmap);
         end
-      end else if (notice_kind == NOTICE_DROP || notice_kind == NOTICE_ABORT) begin
+      end else if (notice_kind == int'(NOTICE_DROP) || notice_kind == int'(NOTICE_ABORT)) begin
         check(length == 1, $sformatf("drop or abort notice of %0d words", length));
         // repeats and aborts of batches already closed are ignored, as the host does
         if (!closed.exists(notice_number)) begin
           if (!(notice_number inside {in_flight}))
             check(0, $sformatf("notice for batch %0d, which was never sent", notice_number));
           else begin
-            check(notice_kind == NOTICE_ABORT || !held_words.exists(notice_number) || held_words[notice_number].size() == 0,
+            check(notice_kind == int'(NOTICE_ABORT) || !held_words.exists(notice_number) || held_words[notice_number].size() == 0,
                   $sformatf("drop notice for batch %0d after its blocks", notice_number));
-            close_batch(notice_number, notice_kind == NOTICE_DROP ? "drop" : "abort", int'(notice[15:8]), 0, '0);
+            close_batch(notice_number, notice_kind == int'(NOTICE_DROP) ? "drop" : "abort", int'(notice[15:8]), 0, '0);
           end
         end
       end else begin
@@ -563,9 +590,11 @@ module tb_top;
     end
   endfunction
 
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // host receiver: samples the card's lanes a quarter clock after each forwarded edge
 
-  real         last_edge_ps = 0.0;
+  real         last_edge_ps;
   logic [3:0]  history [16];
   logic [63:0] candidates [4];
   longint      bit_count = 0;
@@ -656,6 +685,8 @@ module tb_top;
     bit_count++;
   endfunction
 
+  initial last_edge_ps = 0.0;
+
   always @(tx_clk_p) begin
     last_edge_ps = $realtime;
     #(BIT_PS / 2.0);
@@ -674,7 +705,7 @@ module tb_top;
 
   // host framer
 
-  task automatic send_frame(input int kind, input logic [63:0] payload [$], input int number,
+  task automatic send_frame(input int kind, input logic [63:0] payload [$], input logic [15:0] number,
                             input bit first, input bit last, input int flip);
     logic [63:0] header;
     logic [31:0] crc;
@@ -690,15 +721,19 @@ module tb_top;
     header[46:43] = 4'(host_epoch);
     header[42:34] = 9'(egress_grant);
     header[33:25] = 9'(host_sent);
-    header[24:9] = 16'(number);
+    header[24:9] = number;
     header[8] = host_trained;
     header[7:0] = header_check(header);
     crc = crc_step(32'hFFFF_FFFF, header);
     foreach (payload[i]) crc = crc_step(crc, payload[i]);
+    if (trace_frames && kind != 0)
+      $display("%0t: host %s frame, batch %0d%s%s, %0d words, sent %0d, grant seen %0d%s", $time, kind == 1 ? "data" : "other",
+               number, first ? " first" : "", last ? " last" : "", length, host_sent, grant_seen, flip >= 0 ? ", corrupted" : "");
     emit(header);
     foreach (payload[i]) emit(i == 0 && flip >= 0 ? payload[i] ^ (64'd1 << flip) : payload[i]);
+    payload_end_word = next_word;
     emit(crc_word(crc));
-    if (kind == FRAME_DATA) host_sent = (host_sent + units_of(length)) % 512;
+    if (kind == int'(FRAME_DATA)) host_sent = (host_sent + units_of(length)) % 512;
   endtask
 
   logic [63:0] no_payload [$];
@@ -710,7 +745,7 @@ module tb_top;
     last_header_word = next_word;
     advertised_grant = egress_grant;
     advertised_trained = host_trained;
-    send_frame(FRAME_IDLE, no_payload, oldest_unsent, 0, 0, -1);
+    send_frame(int'(FRAME_IDLE), no_payload, 16'(oldest_unsent), 0, 0, -1);
   endtask
 
   // one step of waiting: a training burst while the card is untrained, an
@@ -756,12 +791,14 @@ module tb_top;
     #400000;
     status = in[39:32];
     read_data = in[31:0];
+    check(in[63:40] == '0, $sformatf("spi_miso high during the command and address of a transfer to %04h", address));
   endtask
 
   task automatic spi_write(input logic [15:0] address, input logic [31:0] data, input string what);
     logic [7:0]  status;
     logic [31:0] ignored;
     spi_transfer(8'h00, address, data, status, ignored);
+    check(ignored == '0, $sformatf("spi_miso high during the data of a write to %04h", address));
     check(status == 8'hA5, $sformatf("SPI write of %s at %04h: status %02h", what, address, status));
   endtask
 
@@ -930,13 +967,13 @@ module tb_top;
       if (position == 0) in_flight.push_back(number);
       // a batch the card has already closed is not sent further
       if (closed.exists(number) || epochs_seen != epoch_at_start) break;
-      send_frame(FRAME_DATA, payload, number, position == 0, position + length == link.size(), flip);
+      send_frame(int'(FRAME_DATA), payload, 16'(number), position == 0, position + length == link.size(), flip);
       last_header_word = next_word;
       position += length;
       frame++;
     end
     if (cut == position) apply_fault(cut_kind, cut_argument, batch.number);
-    input_end[number] = bit_time(4 * next_word) + real'(skew_max_ps);
+    input_end[number] = bit_time(4 * payload_end_word) + real'(skew_max_ps);
     oldest_unsent = next_link;
   endtask
 
@@ -973,6 +1010,7 @@ module tb_top;
     logic [31:0] value;
     int          ended, aborted, dropped [10];
     int          since;
+    check(irq_n == 1'b1, "irq_n low with every interrupt disabled");
     spi_read(16'h0000, value, "ID");
     check(value == 32'hC2E0_0101, $sformatf("ID reads %08h", value));
     spi_read(REG_STATUS, value, "STATUS");
@@ -984,7 +1022,7 @@ module tb_top;
     aborted = 0;
     foreach (dropped[r]) dropped[r] = 0;
     since = 0;
-    foreach (received[i]) if (received[i].kind == "drop" && received[i].reason == REASON_RESET) since = i + 1;
+    foreach (received[i]) if (received[i].kind == "drop" && received[i].reason == int'(REASON_RESET)) since = i + 1;
     for (int i = since; i < received.size(); i++) begin
       if (received[i].kind == "end") ended++;
       else if (received[i].kind == "abort") aborted++;
@@ -1031,6 +1069,10 @@ module tb_top;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("timeout_us=%f", timeout_us));
+    // the latency limit can be tightened for a run, never raised
+    void'($value$plusargs("latency_ns=%f", latency_limit_ns));
+    if (latency_limit_ns > 2000.0) fatal_miss($sformatf("latency limit %.0f ns above the 2 us of the specification", latency_limit_ns));
+    trace_frames = $test$plusargs("trace");
     if ($test$plusargs("progress"))
       fork
         forever begin
@@ -1053,7 +1095,7 @@ module tb_top;
     if (expected.size() == 0) fatal_miss("no record in expect.txt");
 
     batch_words = 0;
-    foreach (batches[i]) batch_words += batches[i].words.size();
+    foreach (batches[i]) batch_words += longint'(batches[i].words.size());
     if (timeout_us == 0.0) begin
       timeout_us = 400.0 + 0.05 * real'(batch_words) + 5.0 * real'(batches.size());
       foreach (batches[i]) foreach (batches[i].fault_kind[j]) timeout_us += 400.0;
