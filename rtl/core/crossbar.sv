@@ -169,10 +169,12 @@ module crossbar
       issued[k] = pending[k] && !blocked && !stall;
       part_issued[k] = part_pending[k] && !part_blocked && !stall;
     end
+    // two leaders of one bank are left after an issue when the bank had three
     conflict_left = 1'b0;
     for (int k = 0; k < PARTS; k++)
       for (int j = 0; j < k; j++)
-        conflict_left |= pending[j] && !issued[j] && pending[k] && !issued[k] && same_bank[k][j];
+        for (int i = 0; i < j; i++)
+          conflict_left |= pending[i] && pending[j] && pending[k] && same_bank[j][i] && same_bank[k][j];
   end
 
   // conflict and empty are kept one cycle ahead, so the hold decision is one
