@@ -108,6 +108,7 @@ module ingress_fifo
   logic [9:0]  read_pointer;
   logic [9:0]  write_gray_sync;
   logic        fetch;
+  logic        fetched;
   logic [63:0] even_word;
   logic [68:0] odd_word;
 
@@ -120,6 +121,10 @@ module ingress_fifo
     );
   end
 
+  // the held pair is dropped in the first cycle of a flush, before the
+  // registers below have seen the hold
+  assign pair_valid = fetched && !read_hold;
+
   assign fetch = !read_hold && read_pointer != from_gray(write_gray_sync)
               && (!pair_valid || pair_ready);
 
@@ -127,11 +132,11 @@ module ingress_fifo
     if (read_hold) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      pair_valid   <= 1'b0;
+      fetched      <= 1'b0;
     end else begin
       if (fetch) read_pointer <= read_pointer + 10'd1;
-      read_gray  <= to_gray(read_pointer + (fetch ? 10'd1 : 10'd0));
-      pair_valid <= fetch || pair_valid && !pair_ready;
+      read_gray <= to_gray(read_pointer + (fetch ? 10'd1 : 10'd0));
+      fetched   <= fetch || fetched && !pair_ready;
     end
 
   always_ff @(posedge read_clk)
