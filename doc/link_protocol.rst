@@ -283,6 +283,97 @@ header carrying it.
 Sealed batches keep draining while the ingress link retrains, since the egress
 clocks and ``link_tx`` do not depend on the ingress.
 
+Card choices
+------------
+
+The rules above leave the following points to the card. They are fixed here
+as ``credit_control`` and the top level implement them.
+
+Grant steps
+~~~~~~~~~~~
+
+``credit_control`` computes the target ``S + W - (R - F)`` every cycle from
+the last (S, R) value of the card epoch and the current F, and raises G by one
+unit when the target is 1 to W units ahead. It raises G at most once every
+four cycles, so the work gate below always sees the previous step. A unit
+every four cycles is four times the rate at which the core frees units, so the
+steps never hold back the window.
+
+Work gate
+~~~~~~~~~
+
+The card cannot tell which unit holds a batch's last word before the batch's
+header has been read, and the parser gives the cost only of its current
+section. The gate is therefore built as follows. The length field of each
+batch header gives the words of the batch not yet read (L). A unit whose words
+all lie ahead of the end of the batch being read is granted freely. Any other
+unit, one that holds or follows the end of that batch or any unit while no
+batch header has been read, is granted only when
+
+``Q + c(O) <= 94 + min(122, Q + c(K))``
+
+where Q is ``work_backlog``, O the words granted and neither read nor lost
+after the step, K the words known to be in the ingress FIFO (R - F units), and ``c(n)``
+prices the first n words at ``work_cost`` up to ``work_section_words`` and
+every later word at one cycle. A unit that holds or follows the end of the
+batch being read is in addition held until that batch's last section is the
+current one, so that every word up to the batch's end is priced at its own
+section's cost. The 122 cycles are the assumed shortest host round trip.
+
+This keeps the bound of the rate budget for every batch whose header is read
+before its last unit is granted. A batch smaller than the window (128 words)
+can be granted whole before its header is read, and its words are then priced
+at one cycle, so up to its own extra cost can be queued behind its last word.
+The cost in rate is at most one host round trip a batch, while the last unit
+waits for the last section: 122 of the 1,548 cycles allowed for a 64 KiB
+batch, against the 16% of the allowed time that the link's payload rate leaves
+spare. The full-length rate runs have not yet measured it.
+
+Epoch
+~~~~~
+
+The epoch register starts at zero in the bitstream and steps by one as each
+core reset ends, the reset after configuration included. Host values (S, R,
+the egress grant) are taken only when their epoch is the card epoch.
+
+Held values
+~~~~~~~~~~~
+
+``link_rx`` holds S, R, the host's egress grant and the host's epoch in
+registers that change together after a good frame, and one ``cdc_value``
+carries all four to core_clk. Its core side is held in reset while the
+ingress FIFO is flushed, so a value sampled before the flush never arrives
+after it. The ingress grant and the card epoch reach ``link_tx``, and the
+card epoch and ``rx_next_start`` reach ``link_rx``, each through one
+``cdc_value``.
+
+``batch_control`` exports neither ``expected`` nor the oldest unconfirmed
+notice, so the core derives both. ``rx_next_start`` is the number after the
+last batch the parser ended or dropped, and ``notice_start`` is the number
+after the last notice confirmed in core_clk.
+
+Egress credit
+~~~~~~~~~~~~~
+
+The egress builder writes into the egress FIFO only while the host's grant is
+at least 5 units ahead of I (``units_written``). I counts only frames that
+are closed, and the margin covers the open frame of up to 2 units, a frame
+closed in the last cycle and the first words of the next frame. Notice words
+wait for the margin too, since the builder's write port takes both kinds.
+The host's window must therefore exceed a batch's whole output plus the
+egress FIFO (32 units) by the margin, because the host holds a batch's blocks
+until its end notice.
+
+Flushes
+~~~~~~~
+
+The ingress FIFO's core side is flushed on the link monitor's rx reset, which
+covers a stopped rx clock, and its rx side starts the same handshake at an rx
+reset. The egress FIFO's core side is held in its flush until batch control
+raises ``tx_flush_ack``, so the FIFO's handshake and batch control's rewind
+of the records complete as one. I is cleared only in the flush of a core
+reset.
+
 Model
 -----
 

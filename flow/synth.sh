@@ -2,7 +2,7 @@
 set -eu
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-out=build/synth
+out=${SYNTH_OUT:-build/synth}
 mkdir -p "$out"
 
 # packages first, then every unit; EXTRA_SOURCES lets a planted-bug copy add files

@@ -13,7 +13,9 @@ module c2r_core
   output logic [1:0]    egress_write,
   output egress_word_t  egress_word [2],
   input  logic          egress_almost_full,
+  input  logic          egress_credit,
   input  logic          egress_flushing,
+  output logic          egress_flush,
 
   // tx side, already in core_clk
   input  logic          notice_sent,
@@ -28,6 +30,7 @@ module c2r_core
   output logic [12:0]   work_backlog,
   output logic [5:0]    work_cost,
   output logic [13:0]   work_section_words,
+  output logic [15:0]   batch_words_left,
 
   // status
   output logic          batch_event,
@@ -114,6 +117,21 @@ module c2r_core
       if (batch_drop && batch_drop_ready) next_batch <= batch_drop_sequence + 1'b1;
       else if (batch_end)                 next_batch <= begun_sequence + 1'b1;
     end
+
+  // words of the batch being read, from the length in its first header word
+  logic taken;
+
+  assign taken = in_valid && in_ready;
+
+  always_ff @(posedge clk)
+    if (rst)
+      batch_words_left <= '0;
+    else if (taken && !in_pair.abort && in_pair.first)
+      batch_words_left <= in_pair.data[127:112] != '0 ? 16'hFFFF : in_pair.data[111:96] - 16'd1;
+    else if (taken && in_pair.abort || batch_drop && batch_drop_ready)
+      batch_words_left <= '0;
+    else if (taken && batch_words_left != '0)
+      batch_words_left <= batch_words_left - 16'd1;
 
   // the front hands its chunks over as a packed array, the crossbar takes an unpacked one
   always_comb
@@ -345,7 +363,7 @@ module c2r_core
     .bank_data,
     .fifo_write        (egress_write),
     .fifo_word         (egress_word),
-    .fifo_almost_full  (egress_almost_full),
+    .fifo_almost_full  (egress_almost_full || !egress_credit),
     .data_words_written (egress_words),
     .uncorrectable     (uncorrectable_read),
     .uncorrectable_partition,
@@ -359,7 +377,11 @@ module c2r_core
   assign egress_word_address  = uncorrectable_read[0] ? uncorrectable_word[0] : uncorrectable_word[1];
   assign egress_half          = uncorrectable_half;
 
+  // The fifo stays in its flush until batch control has turned the records
+  // back, so one handshake covers both sides and the records.
+  assign egress_flush = egress_flushing && !tx_flush_ack;
+
   logic unused;
-  assign unused = ^{tx_flush_ack, confirm_mismatch, halves_free, read_fault};
+  assign unused = ^{confirm_mismatch, halves_free, read_fault};
 
 endmodule

@@ -181,7 +181,7 @@ module c2r_top
     .marker_data (fifo_marker_data),
     .read_clk    (core_clk),
     .read_rst    (core_rst),
-    .flush       (1'b0),
+    .flush       (monitor_rx_reset),
     .flushing    (ingress_flushing),
     .pair_valid,
     .pair,
@@ -210,7 +210,7 @@ module c2r_top
   // core
   logic [1:0]   egress_write;
   egress_word_t egress_word [2];
-  logic         egress_almost_full, egress_flushing;
+  logic         egress_almost_full, egress_flushing, egress_flush, egress_credit;
   logic         notice_sent_core;
   logic [15:0]  notice_sequence_core;
   logic         host_trained_core;
@@ -218,6 +218,7 @@ module c2r_top
   logic [12:0]  work_backlog;
   logic [5:0]   work_cost;
   logic [13:0]  work_section_words;
+  logic [15:0]  batch_words_left;
 
   logic             batch_event;
   logic [7:0]       batch_kind, batch_reason;
@@ -246,7 +247,9 @@ module c2r_top
     .egress_write,
     .egress_word,
     .egress_almost_full,
+    .egress_credit,
     .egress_flushing,
+    .egress_flush,
     .notice_sent          (notice_sent_core),
     .notice_sent_sequence (notice_sequence_core),
     .tx_trained           (host_trained_core),
@@ -255,6 +258,7 @@ module c2r_top
     .work_backlog,
     .work_cost,
     .work_section_words,
+    .batch_words_left,
     .batch_event,
     .batch_kind,
     .batch_reason,
@@ -282,18 +286,22 @@ module c2r_top
     .rst                (core_rst),
     .rx_clk             (rx_sclk),
     .rx_rst             (rx_rst),
-    .far_update,
     .far_epoch,
     .far_grant,
     .far_sent,
+    .far_received,
+    .ingress_flushing,
     .pair_read          (pair_valid && pair_ready),
     .pair_units         (pair.units),
     .ingress_enable,
     .work_backlog,
     .work_cost,
     .work_section_words,
+    .batch_words_left,
+    .egress_flushing,
     .units_restart,
     .units_written,
+    .egress_credit,
     .epoch              (card_epoch),
     .grant              (ingress_grant),
     .words              (credit_words)
@@ -310,7 +318,7 @@ module c2r_top
   egress_fifo egress (
     .write_clk      (core_clk),
     .write_rst      (core_rst),
-    .flush          (1'b0),
+    .flush          (egress_flush),
     .flushing       (egress_flushing),
     .write          (egress_write),
     .write_word     (egress_word),
@@ -487,7 +495,7 @@ module c2r_top
   );
 
   logic unused;
-  assign unused = ^{far_format, far_received, rx_values_update, notice_next, notice_start_update, frame_lost, ingress_flushing, link_up, tx_values_update, sent_data_frame};
+  assign unused = ^{far_format, far_update, rx_values_update, notice_next, notice_start_update, frame_lost, link_up, tx_values_update, sent_data_frame};
 
   register_block registers (
     .clk             (reg_clk),

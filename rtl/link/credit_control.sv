@@ -1,0 +1,207 @@
+module credit_control
+  import c2r_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  // last good host header, rx_sclk
+  input  logic             rx_clk,
+  input  logic             rx_rst,
+  input  logic [3:0]       far_epoch,
+  input  logic [8:0]       far_grant,
+  input  logic [8:0]       far_sent,
+  input  logic [8:0]       far_received,
+
+  // ingress fifo, read side
+  input  logic             ingress_flushing,
+  input  logic             pair_read,
+  input  logic [1:0]       pair_units,
+  input  logic             ingress_enable,
+
+  // work behind the fifo
+  input  logic [12:0]      work_backlog,
+  input  logic [5:0]       work_cost,
+  input  logic [13:0]      work_section_words,
+  input  logic [15:0]      batch_words_left,
+
+  // egress fifo, write side
+  input  logic             egress_flushing,
+  output logic             units_restart,
+  input  logic [8:0]       units_written,
+  output logic             egress_credit,
+
+  output logic [3:0]       epoch,
+  output logic [8:0]       grant,
+  output logic [2:0][31:0] words
+);
+
+  localparam logic [8:0] WINDOW = 9'(INGRESS_WINDOW_UNITS);
+  localparam int UNIT_PAIRS = CREDIT_UNIT_WORDS / 2;
+  localparam int ROUND_TRIP_CYCLES = 122;
+  localparam logic [8:0] EGRESS_MARGIN_UNITS = 9'd5;
+
+  // card epoch
+  // The epoch starts from its configuration value, keeps it through every
+  // reset and steps as each core reset ends, so the host sees every core
+  // reset. The initial values are the bitstream's, hence the waiver.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] epoch_count = '0;
+  logic       rst_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    rst_seen <= rst;
+    if (rst_seen && !rst) epoch_count <= epoch_count + 4'd1;
+  end
+
+  assign epoch = epoch_count;
+
+  // host values
+  // The crossing's core side is held in reset through an ingress flush, so a
+  // value sampled before the flush never arrives after it.
+  logic [3:0] host_epoch;
+  logic [8:0] host_grant, host_sent, host_received;
+  logic       host_update;
+
+  cdc_value #(.WIDTH(31)) host_crossing (
+    .source_clk         (rx_clk),
+    .source_rst         (rx_rst),
+    .source_value       ({far_epoch, far_grant, far_sent, far_received}),
+    .destination_clk    (clk),
+    .destination_rst    (rst || ingress_flushing),
+    .destination_value  ({host_epoch, host_grant, host_sent, host_received}),
+    .destination_update (host_update)
+  );
+
+  logic       counts_valid, egress_valid;
+  logic [8:0] sent_count, received_count, egress_grant, freed;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      counts_valid   <= 1'b0;
+      egress_valid   <= 1'b0;
+      sent_count     <= '0;
+      received_count <= '0;
+      egress_grant   <= '0;
+    end else begin
+      if (ingress_flushing) counts_valid <= 1'b0;
+      else if (host_update && host_epoch == epoch) begin
+        counts_valid   <= 1'b1;
+        sent_count     <= host_sent;
+        received_count <= host_received;
+      end
+      if (host_update && host_epoch == epoch) begin
+        egress_valid <= 1'b1;
+        egress_grant <= host_grant;
+      end
+    end
+
+  // units freed from the ingress fifo
+  always_ff @(posedge clk)
+    if (rst || ingress_flushing) freed <= '0;
+    else if (pair_read)          freed <= freed + 9'(pair_units);
+
+  // ingress grant
+  logic [8:0] target, ahead;
+  logic [8:0] outstanding, queued_units;
+
+  assign target = sent_count + WINDOW - received_count + freed;
+  assign ahead  = target - grant;
+
+  // outstanding counts units granted and neither freed nor lost, after one
+  // more unit; queued counts the units known to be in the fifo
+  assign outstanding  = grant + 9'd1 + received_count - freed - sent_count;
+  assign queued_units = received_count - freed;
+
+  // work gate, three register stages
+  logic [8:0]  outstanding_pairs, queued_pairs;
+  logic [13:0] section_pairs;
+  logic [5:0]  cost;
+  logic [14:0] backlog_quarters;
+  logic [15:0] batch_pairs;
+
+  always_ff @(posedge clk) begin
+    outstanding_pairs <= outstanding > WINDOW + 9'd1 ? 9'(UNIT_PAIRS * (INGRESS_WINDOW_UNITS + 1))
+                                                     : 9'(outstanding * 9'(UNIT_PAIRS));
+    queued_pairs      <= queued_units > WINDOW ? 9'(UNIT_PAIRS * INGRESS_WINDOW_UNITS)
+                                               : 9'(queued_units * 9'(UNIT_PAIRS));
+    section_pairs     <= work_section_words;
+    cost              <= work_cost;
+    backlog_quarters  <= {work_backlog, 2'b00};
+    batch_pairs       <= batch_words_left;
+  end
+
+  // words of the current section at its cost, every later word at one cycle
+  function automatic logic [15:0] price(input logic [8:0] pairs, input logic [13:0] section, input logic [5:0] each);
+    logic [8:0] current_pairs;
+    current_pairs = 14'(pairs) > section ? 9'(section) : pairs;
+    return 16'(current_pairs) * 16'(each) + 16'({pairs - current_pairs, 2'b00});
+  endfunction
+
+  logic [16:0] granted_work, present_work;
+  logic        batch_known, batch_covered, last_section;
+
+  always_ff @(posedge clk) begin
+    granted_work  <= 17'(backlog_quarters) + 17'(price(outstanding_pairs, section_pairs, cost));
+    present_work  <= 17'(backlog_quarters) + 17'(price(queued_pairs, section_pairs, cost));
+    batch_known   <= batch_pairs != '0;
+    batch_covered <= 16'(outstanding_pairs) >= batch_pairs;
+    last_section  <= 16'(section_pairs) >= batch_pairs;
+  end
+
+  // A unit that may hold a batch's last word waits until the parser is in the
+  // batch's last section, because only that section's cost is known. Words of
+  // a batch whose header is still unread are taken at one cycle.
+  logic gate_open;
+
+  always_ff @(posedge clk)
+    gate_open <= batch_known && !batch_covered
+              || (!batch_known || last_section)
+                 && granted_work <= 17'(4 * WORK_GATE_CYCLES)
+                                    + (present_work > 17'(4 * ROUND_TRIP_CYCLES) ? 17'(4 * ROUND_TRIP_CYCLES)
+                                                                                 : present_work);
+
+  // one unit at a time, four cycles apart, so the gate always sees the last raise
+  logic [1:0] pace;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      grant <= '0;
+      pace  <= '0;
+    end else if (pace != '0) begin
+      pace <= pace - 2'd1;
+    end else if (counts_valid && !ingress_flushing && ingress_enable && gate_open
+                 && ahead != '0 && ahead <= WINDOW) begin
+      grant <= grant + 9'd1;
+      pace  <= 2'd3;
+    end
+
+  // egress credit against the units cut into frames
+  // The margin covers the open frame, a frame closed in the last cycle and the
+  // first words of the next, none of which units_written counts yet.
+  logic [8:0] egress_ahead;
+
+  assign egress_ahead = egress_grant - units_written;
+
+  always_ff @(posedge clk)
+    if (rst) egress_credit <= 1'b0;
+    else     egress_credit <= egress_valid && egress_ahead >= EGRESS_MARGIN_UNITS;
+
+  // the fifo keeps its unit count through a tx flush and clears it only in
+  // the flush of a core reset
+  logic restart_pending;
+
+  always_ff @(posedge clk)
+    if (rst)                   restart_pending <= 1'b1;
+    else if (!egress_flushing) restart_pending <= 1'b0;
+
+  assign units_restart = restart_pending;
+
+  // status
+  always_ff @(posedge clk) begin
+    words[0] <= {epoch, 3'd0, sent_count, 7'd0, grant};
+    words[1] <= {egress_valid ? epoch : 4'd0, 3'd0, units_written, 7'd0, egress_grant};
+    words[2] <= {16'd0, 16'(present_work[16:2])};
+  end
+
+endmodule
