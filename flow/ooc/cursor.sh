@@ -6,8 +6,8 @@ out=${OUT:-$root/build/cursor/ooc}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-# synthesis
-yosys -q -l "$out/synth.log" -p "read_slang $root/rtl/c2r_pkg.sv $root/rtl/core/cursor_engine.sv --top cursor_engine; synth_ecp5 -nowidelut -top cursor_engine -json $out/cursor_engine.json; tee -o $out/stat.txt stat"
+# synthesis, keeping the replicated store read addresses apart
+yosys -q -l "$out/synth.log" -p "read_slang $root/rtl/c2r_pkg.sv $root/rtl/core/cursor_engine.sv --top cursor_engine; proc; select -set replicas w:s3_address %ci1:+\$dff[Q] t:\$dff %i; setattr -set keep 1 @replicas; synth_ecp5 -nowidelut -top cursor_engine -json $out/cursor_engine.json; tee -o $out/stat.txt stat"
 
 grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$' "$out/stat.txt"
 # 16 cursor copies of 128 cells and 16 base table banks of 16 cells

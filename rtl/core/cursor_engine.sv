@@ -133,6 +133,10 @@ module cursor_engine
   logic [LANES-1:0][2:0]      s3_count;
   logic [LANES-1:0][15:0]     s3_high, s3_low;
 
+  // One read address register per store bank, so that no address net drives
+  // all 512 read ports of a lane. The flow marks them keep against merging.
+  logic [LANES-1:0][LANES-1:0][7:0] s3_address;
+
   always_ff @(posedge core_clk) begin
     logic [18:0] pair, incl_sum;
     logic [16:0] local_sum;
@@ -143,6 +147,7 @@ module cursor_engine
     s3_row <= s2_row;
     s3_part <= s2_part;
     for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < LANES; j++) s3_address[i][j] <= s2_part[i];
       s3_high[i] <= 16'(1) << s2_part[i][7:4];
       s3_low[i] <= 16'(1) << s2_part[i][3:0];
     end
@@ -177,7 +182,7 @@ module cursor_engine
       (* ram_style = "distributed" *) cursor_t copy [MAX_PARTS];
       always_ff @(posedge core_clk)
         if (s6_writer[j]) copy[s6_part[j]] <= s6_value[j];
-      assign bank_read[i][j] = copy[s3_part[i]];
+      assign bank_read[i][j] = copy[s3_address[i][j]];
     end
   end
 

@@ -4,8 +4,7 @@ Every run uses `flow/ooc/cursor.sh`: Yosys `synth_ecp5 -nowidelut`, then
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1`
 with core_clk constrained to 125 MHz by `flow/ooc/cursor_clocks.py`. The
 script fails when the post-route `Max frequency` line for core_clk is missing
-or below 125 MHz. A run takes about 30 minutes, most of it in placement
-(720 s) and routing (770 s).
+or below 125 MHz. A run takes 10 to 30 minutes, most of it in placement and routing.
 
 ## Run 1: LUT RAM store, binary table read
 
@@ -90,6 +89,26 @@ alone takes 4.6 ns. The fix replicates the read address once per store bank,
 so that each register drives 128 cells. Yosys would merge the equal registers,
 so the flow marks them `keep` before synthesis.
 
+## Run 5: replicated read address, met
+
+```
+synthesis:  12953 LUT4   231 CCU2C   2304 TRELLIS_DPR16X4   3580 TRELLIS_FF
+Info:         TRELLIS_FF:    3580/  83640     4%
+Info:       TRELLIS_COMB:   27357/  83640    32%
+Info:       TRELLIS_RAMW:    2304/  10455    22%
+Info: Max frequency for clock 'core_clk': 129.47 MHz (PASS at 125.00 MHz)
+Info: clk-to-q 0.40  Source s3_low_TRELLIS_FF_Q_10.Q
+Info: setup    0.00  7.72  Source s4_lane_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 6.25 ns routing
+seed 2: Info: Max frequency for clock 'core_clk': 125.34 MHz (PASS at 125.00 MHz)
+seed 2: critical path s3_low to s4_lane, 7.98 ns, 6.50 ns routing
+```
+
+The engine meets 125 MHz on the committed seed with 4.2 MHz to spare and on
+seed 2 with 0.3 MHz. The critical path on both seeds is again the one-hot read
+of the live-value table, now mostly routing, which is where the next margin
+must come from. Seeds 3 and 4 were not run.
+
 ## Comparison: cursor store in EBR
 
 Without the `ram_style` attribute Yosys folds the stage 4 register into the
@@ -113,4 +132,7 @@ output register and therefore one more stage and a fourth bypass.
 | Run | Store | LUT4 (synth) | TRELLIS_COMB | DPR16X4 | EBR | Fmax (MHz) | Critical path |
 |---|---|---|---|---|---|---|---|
 | 1 | LUT RAM | 13,978 | 28,382 | 2,304 | 0 | 107.78 | table read, stage 3 to 4 |
+| 2 | LUT RAM, one-hot table read | 13,427 | 27,831 | 2,304 | 0 | 124.50 (seed 2: 127.16) | table write decode, stage 6 |
+| 4 | LUT RAM, one-hot table write | 12,970 | 27,374 | 2,304 | 0 | 117.08 (seed 2: 117.33) | store read address fanout, stage 3 to 4 |
+| 5 | LUT RAM, read address per bank | 12,953 | 27,357 | 2,304 | 0 | 129.47 (seed 2: 125.34) | table read, stage 3 to 4 |
 | EBR comparison | EBR | 8,285 | 10,401 | 256 | 16 | 108.33 | EBR output to merge, stage 4 to 5 |
