@@ -142,8 +142,8 @@ the 256 cursors costs one cycle and no pass over the store.
 The store holds 16 x 256 x 30 = 122,880 bits, or 2,048 DPR16X4 of 16 x 4
 bits. Each DPR16X4 takes four LUT positions for the memory and a write slice,
 and each copy needs a 16:1 read multiplexer of 30 bits, so the store dominates
-the engine's size (28,382 logic cells in the first placed build, against about
-10,000 estimated). Mapping the copies to EBR instead takes 16 DP16KD and
+the engine's size (27,357 logic cells placed, of which 9,216 hold the memory,
+against about 10,000 estimated). Mapping the copies to EBR instead takes 16 DP16KD and
 about 10,400 logic cells, but the EBR output then arrives 4.3 ns into the
 cycle.
 
@@ -167,7 +167,8 @@ A group moves one stage a cycle and never waits.
    * - 3 sums
      - ``local[i]`` (earlier rows of the same partition in the group),
        ``incl[i]`` (the same with row i), row increment, writer flag,
-       one-hot high and low nibbles of the partition
+       one-hot high and low nibbles of the partition, one copy of the
+       partition per store bank as read address
      - read store copies and live-value table, compare with the writer lanes
        of stages 4, 5 and 6
    * - 4 read
