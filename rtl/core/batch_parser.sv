@@ -108,36 +108,52 @@ module batch_parser
     return width == 7'd1 || width == 7'd2 || (width >= 7'd4 && width <= 7'd64 && width[1:0] == 2'b00);
   endfunction
 
-  // descriptors of one header word
+  // Descriptors are checked and summed one cycle after their header word is
+  // taken, as a tree, because a chain of sixteen adders does not fit a cycle.
+  logic         descriptor_valid;
+  logic [1:0]   descriptor_group;
+  logic [127:0] descriptor_word;
   logic         words_error;
   logic [15:0]  word_narrow, word_wide;
   logic [7:0]   word_narrow_bytes;
   logic [12:0]  word_wide_bytes;
   logic [4:0]   word_nullable_count;
 
+  function automatic logic [10:0] sum16(input logic [15:0][6:0] value);
+    logic [7:0][7:0] first;
+    logic [3:0][8:0] second;
+    logic [1:0][9:0] third;
+    for (int k = 0; k < 8; k++) first[k] = 8'(value[2*k]) + 8'(value[2*k + 1]);
+    for (int k = 0; k < 4; k++) second[k] = 9'(first[2*k]) + 9'(first[2*k + 1]);
+    for (int k = 0; k < 2; k++) third[k] = 10'(second[2*k]) + 10'(second[2*k + 1]);
+    return 11'(third[0]) + 11'(third[1]);
+  endfunction
+
   always_comb begin
+    logic [15:0][6:0] narrow_value, wide_value, nullable_value;
     words_error = 1'b0;
     word_narrow = '0;
     word_wide = '0;
-    word_narrow_bytes = '0;
-    word_wide_bytes = '0;
-    word_nullable_count = '0;
+    narrow_value = '0;
+    wide_value = '0;
+    nullable_value = '0;
     for (int i = 0; i < 16; i++) begin
       logic [7:0] descriptor;
-      logic [6:0] column;
-      descriptor = byte_at(word, i);
-      column = 7'(16 * (int'(header_word) - 1) + i);
-      if (8'(column) < fixed_columns) begin
+      descriptor = byte_at(descriptor_word, i);
+      if (8'({descriptor_group, 4'(i)}) < fixed_columns) begin
         if (!width_ok(descriptor[6:0])) words_error = 1'b1;
         word_narrow[i] = descriptor[6:0] <= 7'd2;
         word_wide[i] = descriptor[6:0] > 7'd2;
-        if (descriptor[6:0] <= 7'd2) word_narrow_bytes = word_narrow_bytes + 8'(descriptor[6:0]);
-        else word_wide_bytes = word_wide_bytes + 13'(descriptor[6:0]);
-        word_nullable_count = word_nullable_count + 5'(descriptor[7]);
+        if (descriptor[6:0] <= 7'd2) narrow_value[i] = descriptor[6:0];
+        else wide_value[i] = descriptor[6:0];
+        nullable_value[i] = 7'(descriptor[7]);
       end else if (descriptor != 8'd0) begin
         words_error = 1'b1;
       end
     end
+    word_narrow_bytes = 8'(sum16(narrow_value));
+    word_wide_bytes = 13'(sum16(wide_value));
+    word_nullable_count = 5'(sum16(nullable_value));
   end
 
   // checks of word 0 and word 5
@@ -592,6 +608,13 @@ module batch_parser
   logic        discard_after;
 
   always_ff @(posedge clk) begin
+    if (rst) descriptor_valid <= 1'b0;
+    else descriptor_valid <= state == HEADER && take_header && header_word >= 3'd1 && header_word <= 3'd4;
+    descriptor_group <= 2'(header_word - 3'd1);
+    descriptor_word <= word;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       section <= SECTION_IDS;
@@ -635,6 +658,16 @@ module batch_parser
 
       if (in_valid && in_ready && state != IDLE && state != DISCARD) words_seen <= words_seen + 32'd1;
 
+      if (descriptor_valid && (state == HEADER || state == DECODE)) begin
+        for (int i = 0; i < 16; i++) column_width[{descriptor_group, 4'(i)}] <= byte_at(descriptor_word, i)[6:0];
+        narrow_mask[16 * descriptor_group +: 16] <= word_narrow;
+        wide_mask[16 * descriptor_group +: 16] <= word_wide;
+        narrow_bytes <= narrow_bytes + word_narrow_bytes;
+        wide_bytes <= wide_bytes + word_wide_bytes;
+        fixed_nullable <= fixed_nullable + 7'(word_nullable_count);
+        if (words_error) header_error <= 1'b1;
+      end
+
       if (drop_now && state != DROPPING) begin
         state <= DROPPING;
         batch_drop <= 1'b1;
@@ -669,16 +702,6 @@ module batch_parser
           end
           HEADER: if (take_header) begin
             header_word <= header_word + 3'd1;
-            if (header_word >= 3'd1 && header_word <= 3'd4) begin
-              for (int i = 0; i < 16; i++)
-                column_width[16 * (int'(header_word) - 1) + i] <= byte_at(word, i)[6:0];
-              narrow_mask[16 * (int'(header_word) - 1) +: 16] <= word_narrow;
-              wide_mask[16 * (int'(header_word) - 1) +: 16] <= word_wide;
-              narrow_bytes <= narrow_bytes + word_narrow_bytes;
-              wide_bytes <= wide_bytes + word_wide_bytes;
-              fixed_nullable <= fixed_nullable + 7'(word_nullable_count);
-              if (words_error) header_error <= 1'b1;
-            end
             if (header_word == 3'd5) begin
               for (int c = 0; c < 4; c++) var_nullable[c] <= byte_at(word, c)[7];
               if (fifth_error) header_error <= 1'b1;

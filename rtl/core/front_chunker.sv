@@ -74,16 +74,22 @@ module front_chunker
 
   assign fire = buffer_count != 2'd0 && (!out_valid || (&request_ready));
 
-  // window of four rows starting at row, each from its own lane
-  row_record_t window [4];
-  logic [3:0]  window_valid;
+  // Rows r to r+3 form the window, row r+i at the head of lane (r+i) mod 4.
+  // Records stay in lane order, only the small per-row results are rotated.
+  logic [3:0]      window_valid;
+  logic [3:0][4:0] lane_end, window_end;
 
   always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [17:0] distance;
+      distance = {1'b0, head[lane].end_offset} - {1'b0, word_index, 4'b0000};
+      if (distance[17] || distance == 18'd0) lane_end[lane] = '0;
+      else if (distance > 18'd16) lane_end[lane] = 5'd17;
+      else lane_end[lane] = distance[4:0];
+    end
     for (int i = 0; i < 4; i++) begin
-      logic [1:0] lane;
-      lane = row[1:0] + 2'(i);
-      window[i] = head[lane];
-      window_valid[i] = head_valid[lane] && row + 12'(i) < rows;
+      window_end[i] = lane_end[row[1:0] + 2'(i)];
+      window_valid[i] = head_valid[row[1:0] + 2'(i)] && row + 12'(i) < rows;
     end
   end
 
@@ -108,8 +114,8 @@ module front_chunker
       if (slot_row < rows) begin
         if (!window_valid[step[1:0]]) wide_ready = 1'b0;
         wide_request[s].valid = 1'b1;
-        wide_request[s].partition = window[step[1:0]].partition;
-        wide_request[s].offset = window[step[1:0]].relative + 17'(field_offset) + 17'(slot_byte);
+        wide_request[s].partition = head[row[1:0] + step[1:0]].partition;
+        wide_request[s].offset = head[row[1:0] + step[1:0]].relative + 17'(field_offset) + 17'(slot_byte);
         wide_request[s].data = word[32*s +: 32];
         wide_request[s].length = 3'd4;
       end
@@ -151,12 +157,8 @@ module front_chunker
     running = '0;
     steps_before[0] = '0;
     for (int i = 0; i < 4; i++) begin
-      logic [17:0] distance;
       logic [4:0]  relative_end;
-      distance = {1'b0, window[i].end_offset} - {1'b0, word_index, 4'b0000};
-      if (distance[17] || distance == 18'd0) relative_end = '0;
-      else if (distance > 18'd16) relative_end = 5'd17;
-      else relative_end = distance[4:0];
+      relative_end = window_end[i];
       row_start[i] = previous_end;
       // ends are in row order, so the previous row's end is the furthest so far
       row_end[i] = relative_end < word_end ? relative_end : word_end;
@@ -201,23 +203,30 @@ module front_chunker
       if (row_reached[i] && row_finishes[i] && steps_before[i + 1] <= 4'd4) tail_used = 3'(i + 1);
       if (row_reached[i] && row_end[i] == word_end && steps_before[i + 1] <= 4'd4) tail_word_done = 1'b1;
     end
+    // one adder and one shifter a step, after the row is selected
     for (int s = 0; s < 4; s++) begin
-      tail_request[s] = '0;
+      logic [1:0] chosen;
+      logic       live;
+      chosen = '0;
+      live = 1'b0;
+      step = '0;
       for (int i = 0; i < 4; i++) begin
-        step = 4'(s) - steps_before[i];
-        if (4'(s) >= steps_before[i] && 4'(s) < steps_before[i + 1] && step < 4'(row_chunks[i])) begin
-          slot = row_start[i][4:2] + 3'(step);
-          chunk_start = step == 4'd0 ? row_start[i] : {slot, 2'b00};
-          chunk_stop = {slot, 2'b00} + 5'd4;
-          if (row_end[i] < chunk_stop) chunk_stop = row_end[i];
-          tail_request[s].valid = 1'b1;
-          tail_request[s].partition = window[i].partition;
-          tail_request[s].offset = window[i].origin + {word_index, chunk_start[3:0]};
-          tail_request[s].data = 32'(word >> (8 * chunk_start[3:0]));
-          tail_request[s].length = 3'(chunk_stop - chunk_start);
-          tail_position = chunk_stop[3:0];
+        if (4'(s) >= steps_before[i] && 4'(s) < steps_before[i + 1] && 4'(s) - steps_before[i] < 4'(row_chunks[i])) begin
+          chosen = 2'(i);
+          live = 1'b1;
+          step = 4'(s) - steps_before[i];
         end
       end
+      slot = row_start[chosen][4:2] + 3'(step);
+      chunk_start = step == 4'd0 ? row_start[chosen] : {slot, 2'b00};
+      chunk_stop = {slot, 2'b00} + 5'd4;
+      if (row_end[chosen] < chunk_stop) chunk_stop = row_end[chosen];
+      tail_request[s].valid = live;
+      tail_request[s].partition = head[row[1:0] + chosen].partition;
+      tail_request[s].offset = head[row[1:0] + chosen].origin + {word_index, chunk_start[3:0]};
+      tail_request[s].data = 32'(word >> (8 * chunk_start[3:0]));
+      tail_request[s].length = 3'(chunk_stop - chunk_start);
+      if (live) tail_position = chunk_stop[3:0];
     end
   end
 
