@@ -247,20 +247,30 @@ module meta_lane
     else staged <= cmd;
   end
 
-  // row sizes for the cursor engine
+  // row sizes for the cursor engine, store outputs registered first
+  logic        sizing, sizing_fixed;
+  logic [7:0]  sizing_partition;
+  logic [15:0] sizing_length;
+  logic [2:0][15:0] sizing_lengths;
   logic [18:0] size_sum;
 
-  always_comb begin
-    size_sum = 19'(fixed_bytes) + 19'(staged.length);
-    for (int c = 0; c < 3; c++)
-      if (2'(c) < staged.column) size_sum = size_sum + 19'(variable_read[c][15:0]);
+  always_ff @(posedge clk) begin
+    if (rst || restart) sizing <= 1'b0;
+    else sizing <= staged.valid && staged.size_out;
+    sizing_fixed <= staged.op == LANE_PID;
+    sizing_partition <= staged.op == LANE_VAR ? partition_read : staged.partition;
+    sizing_length <= staged.length;
+    for (int c = 0; c < 3; c++) sizing_lengths[c] <= 2'(c) < staged.column ? variable_read[c][15:0] : 16'd0;
   end
+
+  assign size_sum = (19'(fixed_bytes) + 19'(sizing_length)) + (19'(sizing_lengths[0]) + 19'(sizing_lengths[1]) +
+                    19'(sizing_lengths[2]));
 
   always_ff @(posedge clk) begin
     if (rst || restart) size_valid <= 1'b0;
-    else size_valid <= staged.valid && staged.size_out;
-    size_partition <= staged.op == LANE_VAR ? partition_read : staged.partition;
-    size_value <= staged.op == LANE_PID ? 17'(fixed_bytes) : (size_sum > 19'h1FFFF ? 17'h1FFFF : size_sum[16:0]);
+    else size_valid <= sizing;
+    size_partition <= sizing_partition;
+    size_value <= sizing_fixed ? 17'(fixed_bytes) : (size_sum > 19'h1FFFF ? 17'h1FFFF : size_sum[16:0]);
   end
 
   // slice completion
@@ -291,13 +301,17 @@ module meta_lane
   assign pending = completed - emitted;
 
   // slice emitter, slice by slice over the lane's rows
-  logic        issued;
-  logic [5:0]  issued_slice;
+  logic        issued, loaded;
+  logic [5:0]  issued_slice, loaded_slice;
   logic [1:0]  issued_position;
-  logic [2:0]  queue_count;
+  logic [7:0]  loaded_partition;
+  logic [16:0] loaded_relative;
+  logic [31:0] loaded_ring;
+  logic [3:0][15:0] loaded_lengths;
+  logic [3:0]  queue_count;
   logic        slice_complete;
-  scatter_req_t queue [4];
-  logic [1:0]  queue_head;
+  scatter_req_t queue [8];
+  logic [2:0]  queue_head;
   scatter_req_t built;
 
   assign emit_done = emit_slice >= slices || rows == 10'd0;
@@ -314,7 +328,7 @@ module meta_lane
 
   assign slice_complete = nulls_merged &&
                           (emit_slice < before_now || (emit_slice < after_now && emit_row < written));
-  assign emit_want = emit_enable && !emit_done && slice_complete && (queue_count + 3'(issued)) < 3'd4;
+  assign emit_want = emit_enable && !emit_done && slice_complete && (queue_count + 4'(issued) + 4'(loaded)) < 4'd8;
   assign emit_address_row = emit_row;
 
   always_ff @(posedge clk) begin
@@ -323,8 +337,10 @@ module meta_lane
       emit_row <= '0;
       emitted <= '0;
       issued <= 1'b0;
+      loaded <= 1'b0;
     end else begin
       issued <= emit_read;
+      loaded <= issued;
       issued_slice <= emit_slice;
       issued_position <= emit_row[1:0];
       if (emit_read) begin
@@ -339,19 +355,28 @@ module meta_lane
     end
   end
 
+  // store outputs of an issued slice are registered before the chunk is built
+  always_ff @(posedge clk) begin
+    loaded_slice <= issued_slice;
+    loaded_partition <= partition_read;
+    loaded_relative <= relative_read;
+    for (int e = 0; e < 4; e++) loaded_ring[8*e +: 8] <= ring_read[e][8*issued_position +: 8];
+    for (int c = 0; c < 4; c++) loaded_lengths[c] <= variable_read[c][15:0];
+  end
+
   always_comb begin
     logic [7:0] first, length_place, remaining;
-    first = {issued_slice, 2'b00};
+    first = {loaded_slice, 2'b00};
     built.valid = 1'b1;
-    built.partition = partition_read;
-    built.offset = relative_read + 17'(first);
+    built.partition = loaded_partition;
+    built.offset = loaded_relative + 17'(first);
     remaining = prefix_bytes - first;
     built.length = remaining > 8'd4 ? 3'd4 : remaining[2:0];
     for (int e = 0; e < 4; e++) begin
-      built.data[8*e +: 8] = ring_read[e][8*issued_position +: 8];
+      built.data[8*e +: 8] = loaded_ring[8*e +: 8];
       length_place = first + 8'(e) - 8'(null_bytes);
       if (first + 8'(e) >= 8'(null_bytes) && length_place < {4'd0, variables, 1'b0})
-        built.data[8*e +: 8] = variable_read[length_place[2:1]][8*length_place[0] +: 8];
+        built.data[8*e +: 8] = loaded_lengths[length_place[2:1]][8*length_place[0] +: 8];
     end
   end
 
@@ -361,49 +386,58 @@ module meta_lane
       queue_head <= '0;
     end else begin
       logic pop;
-      pop = queue_count != 3'd0 && slice_ready;
-      if (issued) queue[queue_head + queue_count[1:0]] <= built;
-      if (pop) queue_head <= queue_head + 2'd1;
-      queue_count <= queue_count + 3'(issued) - 3'(pop);
+      pop = queue_count != 4'd0 && slice_ready;
+      if (loaded) queue[queue_head + queue_count[2:0]] <= built;
+      if (pop) queue_head <= queue_head + 3'd1;
+      queue_count <= queue_count + 4'(loaded) - 4'(pop);
     end
   end
 
   always_comb begin
     slice_req = queue[queue_head];
-    slice_req.valid = queue_count != 3'd0;
+    slice_req.valid = queue_count != 4'd0;
   end
 
-  // row stream for wide fields and tails, a read stage, a sum stage and a queue of four
+  // row stream for wide fields and tails: a read, two sum stages and a queue of eight
   logic        stream_active;
   logic [1:0]  column;
-  logic        fetched, summed;
-  row_record_t fifo [4];
-  logic [1:0]  fifo_read, fifo_write;
-  logic [2:0]  fifo_count;
-  logic [7:0]  sum_partition;
-  logic [16:0] sum_relative, sum_end, sum_start;
-  logic [2:0][15:0] sum_lengths;
+  logic        fetched, summed, finished_sum;
+  row_record_t fifo [8];
+  logic [2:0]  fifo_read, fifo_write;
+  logic [3:0]  fifo_count;
+  logic [7:0]  fetch_partition, sum_partition;
+  logic [16:0] fetch_relative, sum_relative;
+  logic [16:0] fetch_end, sum_end;
+  logic [15:0] fetch_length;
+  logic [2:0][15:0] fetch_lengths;
+  logic [16:0] sum_near, sum_lengths;
   row_record_t record;
 
   assign stream_want = stream_active && stream_enable && 10'(stream_row) < rows &&
-                       (fifo_count + 3'(fetched) + 3'(summed)) < 3'd4 && !command_read;
+                       (fifo_count + 4'(fetched) + 4'(summed) + 4'(finished_sum)) < 4'd8 && !command_read;
+
+  always_ff @(posedge clk) begin
+    if (fetched) begin
+      fetch_partition <= partition_read;
+      fetch_relative <= relative_read;
+      fetch_end <= variable_read[column][32:16];
+      fetch_length <= variable_read[column][15:0];
+      for (int c = 0; c < 3; c++) fetch_lengths[c] <= 2'(c) < column ? variable_read[c][15:0] : 16'd0;
+    end
+    if (summed) begin
+      sum_partition <= fetch_partition;
+      sum_relative <= fetch_relative;
+      sum_end <= fetch_end;
+      sum_near <= fetch_relative + 17'(fixed_bytes) + 17'(fetch_length);
+      sum_lengths <= 17'(fetch_lengths[0]) + 17'(fetch_lengths[1]) + 17'(fetch_lengths[2]);
+    end
+  end
 
   always_comb begin
     record.partition = sum_partition;
     record.relative = sum_relative;
     record.end_offset = sum_end;
-    record.origin = sum_relative + 17'(fixed_bytes) + 17'(sum_lengths[0]) + 17'(sum_lengths[1]) +
-                    17'(sum_lengths[2]) - sum_start;
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetched) begin
-      sum_partition <= partition_read;
-      sum_relative <= relative_read;
-      sum_end <= variable_read[column][32:16];
-      sum_start <= variable_read[column][32:16] - 17'(variable_read[column][15:0]);
-      for (int c = 0; c < 3; c++) sum_lengths[c] <= 2'(c) < column ? variable_read[c][15:0] : 16'd0;
-    end
+    record.origin = sum_near + sum_lengths - sum_end;
   end
 
   always_ff @(posedge clk) begin
@@ -413,23 +447,25 @@ module meta_lane
       stream_row <= '0;
       fetched <= 1'b0;
       summed <= 1'b0;
+      finished_sum <= 1'b0;
       fifo_read <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
     end else begin
       fetched <= stream_read;
       summed <= fetched;
+      finished_sum <= summed;
       if (stream_read) stream_row <= stream_row + 9'd1;
-      if (summed) begin
+      if (finished_sum) begin
         fifo[fifo_write] <= record;
-        fifo_write <= fifo_write + 2'd1;
+        fifo_write <= fifo_write + 3'd1;
       end
-      if (head_pop && fifo_count != 3'd0) fifo_read <= fifo_read + 2'd1;
-      fifo_count <= fifo_count + 3'(summed) - 3'(head_pop && fifo_count != 3'd0);
+      if (head_pop && fifo_count != 4'd0) fifo_read <= fifo_read + 3'd1;
+      fifo_count <= fifo_count + 4'(finished_sum) - 4'(head_pop && fifo_count != 4'd0);
     end
   end
 
-  assign head_valid = fifo_count != 3'd0;
+  assign head_valid = fifo_count != 4'd0;
   assign head = fifo[fifo_read];
 
 endmodule
