@@ -187,6 +187,7 @@ module front_chunker
   always_comb begin
     logic [4:0] chunk_start, chunk_stop;
     logic [2:0] slot;
+    logic [31:0] slot_word;
     logic [3:0] step;
     chunk_start = '0;
     chunk_stop = '0;
@@ -224,7 +225,9 @@ module front_chunker
       tail_request[s].valid = live;
       tail_request[s].partition = head[row[1:0] + chosen].partition;
       tail_request[s].offset = head[row[1:0] + chosen].origin + {word_index, chunk_start[3:0]};
-      tail_request[s].data = 32'(word >> (8 * chunk_start[3:0]));
+      // a chunk never crosses a slot, so only its slot is shifted
+      slot_word = word[32*chunk_start[3:2] +: 32];
+      tail_request[s].data = slot_word >> (8 * chunk_start[1:0]);
       tail_request[s].length = 3'(chunk_stop - chunk_start);
       if (live) tail_position = chunk_stop[3:0];
     end
