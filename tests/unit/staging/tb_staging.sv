@@ -18,10 +18,11 @@ module tb_staging;
   logic [BANKS-1:0] sweep_busy;
   logic [BANKS-1:0] rmw_error, read_error;
 
-  // no event is expected on clean traffic, so its details are not looked at
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [BANKS-1:0] rmw_error_uncorrectable, rmw_error_half;
   logic [8:0]       rmw_error_word [BANKS];
+
+  // read events are only counted, so their details are not looked at
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [BANKS-1:0] read_error_uncorrectable, read_error_half;
   logic [8:0]       read_error_word [BANKS];
   /* verilator lint_on UNUSEDSIGNAL */
@@ -106,6 +107,21 @@ module tb_staging;
       if (read_error[b] || rmw_error[b]) read_events++;
     end
   end
+
+  // read-modify-write events
+  typedef struct {
+    int   bank;
+    logic half;
+    int   word;
+    logic uncorrectable;
+  } rmw_event_t;
+
+  rmw_event_t rmw_events [$];
+
+  always @(negedge clk)
+    for (int b = 0; b < BANKS; b++)
+      if (!rst && rmw_error[b])
+        rmw_events.push_back('{b, rmw_error_half[b], int'(rmw_error_word[b]), rmw_error_uncorrectable[b]});
 
   // expected writes of the sets taken
   int expected_writes, expected_full_writes;
@@ -564,6 +580,78 @@ module tb_staging;
     fill_half = 1'b1;
     readback(1'b0, "read-modify-write");
     end_case();
+
+    // A flipped bit is seen only by a write that reads the RAM. Writes that
+    // follow by one to three cycles take the older write's bytes and must
+    // stay silent, later ones read the word the first write left behind.
+    for (int kind = 0; kind < 3; kind++) begin
+      string what;
+      what = kind == 0 ? "one data bit" : kind == 1 ? "one check bit" : "two data bits";
+      begin_case($sformatf("partial writes over %s flipped, one event unless the RAM is read again", what));
+      for (int gap = 0; gap < 8; gap++) begin
+        int same [$];
+        int w, bytes, events_expected, position;
+        logic half;
+        for (int x = 0; x < HALF_WORDS; x++) if (map_bank(x) == 4'd6) same.push_back(x);
+        w = same[40 * kind + 5 * gap + 3];
+        half = fill_half;
+        position = kind == 1 ? 64 + (gap % 8) : (7 * gap + 13 * kind) % 64;
+        dut.bank[6].staging_bank.flip_bit(half, 9'(w >> 4), position);
+        if (kind == 2) dut.bank[6].staging_bank.flip_bit(half, 9'(w >> 4), (position + 29) % 64);
+
+        // a double error is left uncovered in byte 7, so the word keeps its mark
+        bytes = kind == 2 ? 7 : 8;
+        events_expected = kind == 2 && gap >= 3 ? bytes : 1;
+        reset_counts();
+        rmw_events.delete();
+        plan.delete();
+        for (int byte_index = 0; byte_index < bytes; byte_index++) begin
+          set_t set;
+          set = '0;
+          set[byte_index % LANES] = make_chunk(8 * w + (5 * byte_index) % bytes, 1);
+          plan.push_back(set);
+          for (int g = 0; g < gap; g++) plan.push_back('0);
+        end
+        run_plan(plan);
+        settle($sformatf("gap %0d", gap));
+        repeat (8) @(negedge clk);
+
+        check(rmw_events.size() == events_expected,
+              $sformatf("gap %0d: %0d rmw events, %0d expected", gap, rmw_events.size(), events_expected));
+        foreach (rmw_events[n])
+          check(rmw_events[n].bank == 6 && rmw_events[n].half == half && rmw_events[n].word == w >> 4 &&
+                rmw_events[n].uncorrectable == (kind == 2),
+                $sformatf("gap %0d: event %0d on bank %0d half %0d word %0d uncorrectable %b", gap, n,
+                          rmw_events[n].bank, rmw_events[n].half, rmw_events[n].word, rmw_events[n].uncorrectable));
+
+        // read the word back as the egress does
+        for (int b = 0; b < BANKS; b++) captured[b].delete();
+        read_events = 0;
+        bank_read[6] = '{valid: 1'b1, half: half, word: 9'(w >> 4)};
+        @(negedge clk);
+        bank_read[6] = '0;
+        repeat (8) @(negedge clk);
+        check(captured[6].size() == 1, $sformatf("gap %0d: %0d words returned", gap, captured[6].size()));
+        if (captured[6].size() == 1) begin
+          logic [63:0] want;
+          for (int l = 0; l < 8; l++) want[8*l +: 8] = image[half][8*w + l];
+          if (kind == 2)
+            check(captured[6][0].uncorrectable && read_events == 1,
+                  $sformatf("gap %0d: uncovered double error read back with flags %b%b, %0d events", gap,
+                            captured[6][0].corrected, captured[6][0].uncorrectable, read_events));
+          else
+            check(captured[6][0].data == want && !captured[6][0].corrected && !captured[6][0].uncorrectable &&
+                  read_events == 0,
+                  $sformatf("gap %0d: read %h flags %b%b, want %h with no error", gap, captured[6][0].data,
+                            captured[6][0].corrected, captured[6][0].uncorrectable, want));
+        end
+        for (int l = 0; l < 8; l++) begin
+          image[half][8*w + l] = 8'h00;
+          written[half][8*w + l] = 1'b0;
+        end
+      end
+      end_case();
+    end
 
     begin_case("random fill of a whole half, shuffled chunks");
     reset_counts();
