@@ -808,17 +808,35 @@ module tb_top;
     check(status == 8'hA5, $sformatf("SPI read of %s at %04h: status %02h", what, address, status));
   endtask
 
-  // a transfer whose spi_cs_n falls in the first reg_clk cycle after the domain's reset ends
+  // the domain's reset in c2r_top, watched from before the releasing write
+  bit  released = 0;
+  real release_ps = 0.0;
+
+  task automatic watch_release(input string domain);
+    released = 0;
+    fork
+      begin
+        case (domain)
+          "rx":   @(negedge dut.rx_rst);
+          "tx":   @(negedge dut.tx_rst);
+          "core": @(negedge dut.core_rst);
+          default: @(negedge dut.reg_rst);
+        endcase
+        release_ps = $realtime;
+        released = 1;
+      end
+    join_none
+  endtask
+
+  // spi_cs_n falls in the first reg_clk cycle after the reset ends. A reset
+  // released by a CONTROL write can end inside the 400 ns that spi_cs_n must
+  // stay high, and the transfer then starts as soon as that time is over.
   task automatic first_cycle_access(input string domain);
     logic [31:0] value;
-    case (domain)
-      "rx":   @(negedge dut.rx_rst);
-      "tx":   @(negedge dut.tx_rst);
-      "core": @(negedge dut.core_rst);
-      default: @(negedge dut.reg_rst);
-    endcase
+    wait (released);
     @(posedge ref_clk);
     #1000;
+    $display("%0t: %s reset ended, transfer starts %.0f ns later", $time, domain, ($realtime - release_ps) / 1000.0);
     case (domain)
       "rx": begin
         spi_write(16'h0400, 32'hFFFF_FFFF, "read-only LANE 0 after the rx reset");
@@ -838,30 +856,21 @@ module tb_top;
 
   task automatic reset_sequence(input string domain);
     logic [31:0] value;
-    case (domain)
-      "rx": begin
-        spi_write(REG_CONTROL, CONTROL_RESET | 32'h1, "CONTROL rx_reset");
-        spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
-        first_cycle_access("rx");
-      end
-      "tx": begin
-        spi_write(REG_CONTROL, CONTROL_RESET | 32'h2, "CONTROL tx_reset");
-        spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
-        first_cycle_access("tx");
-      end
-      "core": begin
-        spi_write(REG_CONTROL, CONTROL_RESET | 32'h4, "CONTROL core_reset");
-        spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
-        first_cycle_access("core");
-      end
-      default: begin
-        spi_write(REG_SCRATCH, 32'hDEAD_0001, "SCRATCH before the reg reset");
-        spi_write(REG_CONTROL, CONTROL_RESET | 32'h8, "CONTROL reg_reset");
-        first_cycle_access("reg");
-        spi_read(REG_CONTROL, value, "CONTROL after the reg reset");
-        check(value == CONTROL_RESET, $sformatf("CONTROL reads %08h after the reg reset", value));
-      end
-    endcase
+    logic [31:0] bit_of;
+    bit_of = domain == "rx" ? 32'h1 : domain == "tx" ? 32'h2 : domain == "core" ? 32'h4 : 32'h8;
+    if (domain == "reg") begin
+      spi_write(REG_SCRATCH, 32'hDEAD_0001, "SCRATCH before the reg reset");
+      watch_release(domain);
+      spi_write(REG_CONTROL, CONTROL_RESET | bit_of, "CONTROL reg_reset");
+      first_cycle_access(domain);
+      spi_read(REG_CONTROL, value, "CONTROL after the reg reset");
+      check(value == CONTROL_RESET, $sformatf("CONTROL reads %08h after the reg reset", value));
+    end else begin
+      spi_write(REG_CONTROL, CONTROL_RESET | bit_of, {"CONTROL ", domain, "_reset"});
+      watch_release(domain);
+      spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
+      first_cycle_access(domain);
+    end
   endtask
 
   initial begin
