@@ -127,7 +127,9 @@ module staging_bank
   logic [63:0] flip1;
   logic [63:0] placed1;
   logic [63:0] written2 [2];
+  logic [7:0]  syndrome2;
   logic        uncorrectable2, error2;
+  logic        poison_kept2, exposed2;
 
   always_comb begin
     syndrome1 = secded_pkg::syndrome_of(old1);
@@ -141,10 +143,16 @@ module staging_bank
   always_ff @(posedge clk) begin
     merged <= placed1;
     for (int h = 0; h < 2; h++) written2[h] <= tag1.valid && tag1.half == h[0] ? placed1 : 64'h0;
-    uncorrectable2 <= secded_pkg::uncorrectable(syndrome1);
+    syndrome2 <= syndrome1;
     error2 <= syndrome1 != 8'h00;
-    poison2 <= poison1 || tag1.partial && secded_pkg::uncorrectable(syndrome1) && covered1 != 8'hFF;
+    poison_kept2 <= poison1;
+    exposed2 <= tag1.partial && covered1 != 8'hFF;
   end
+
+  // the syndrome is registered before the uncorrectable test, which would
+  // otherwise follow the syndrome trees in stage 1 and set its depth
+  assign uncorrectable2 = secded_pkg::uncorrectable(syndrome2);
+  assign poison2 = poison_kept2 || exposed2 && uncorrectable2;
 
   // stage 2: check bits
   logic [7:0] check2;
