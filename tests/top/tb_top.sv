@@ -383,7 +383,7 @@ module tb_top;
   int link_of [int];
   int case_of [int];
   int next_link = 0;
-  int oldest_unsent = 0;
+  logic [15:0] oldest_unsent = '0;
 
   function automatic void renumber(ref logic [63:0] words [$], input logic [15:0] number);
     int next;
@@ -473,7 +473,7 @@ module tb_top;
     lost = in_flight;
     foreach (lost[i]) close_batch(lost[i], "drop", int'(REASON_RESET), 0, '0);
     next_link = 0;
-    oldest_unsent = 0;
+    oldest_unsent = '0;
     closed.delete();
     held_words.delete();
     held_units.delete();
@@ -745,7 +745,7 @@ module tb_top;
     last_header_word = next_word;
     advertised_grant = egress_grant;
     advertised_trained = host_trained;
-    send_frame(int'(FRAME_IDLE), no_payload, 16'(oldest_unsent), 0, 0, -1);
+    send_frame(int'(FRAME_IDLE), no_payload, oldest_unsent, 0, 0, -1);
   endtask
 
   // one step of waiting: a training burst while the card is untrained, an
@@ -961,7 +961,7 @@ module tb_top;
       // and the host then sends none of its remaining frames
       if (cut_kind inside {"rx_reset", "core_reset", "clock_stop"} && position > 0) begin
         while (!closed.exists(number) && epochs_seen == epoch_at_start) idle_step();
-        oldest_unsent = next_link;
+        oldest_unsent = 16'(next_link);
         return;
       end
       length = link.size() - position;
@@ -983,7 +983,7 @@ module tb_top;
     end
     if (cut == position) apply_fault(cut_kind, cut_argument, batch.number);
     input_end[number] = bit_time(4 * payload_end_word) + real'(skew_max_ps);
-    oldest_unsent = next_link;
+    oldest_unsent = 16'(next_link);
   endtask
 
   // latency check on every batch that ended with an end notice
