@@ -85,7 +85,7 @@ module batch_parser
   logic [15:0]  sequence_number;
   logic [15:0]  partitions;
   logic [31:0]  batch_length;
-  logic [63:0][6:0] column_width;
+  logic [63:0][3:0] column_code;
   logic [63:0]  narrow_mask, wide_mask;
   logic [3:0]   var_nullable;
   logic [6:0]   fixed_nullable;
@@ -220,11 +220,11 @@ module batch_parser
     return bytes_filled >= prefix ? 6'((prefix + 8'd3) >> 2) : 6'(bytes_filled >> 2);
   endfunction
 
-  function automatic logic [6:0] first_from(input logic [63:0] mask, input logic [6:0] from);
+  function automatic logic [6:0] first_of(input logic [63:0] mask);
     logic [6:0] found;
     found = 7'd64;
     for (int j = 63; j >= 0; j--)
-      if (mask[j] && 7'(j) >= from) found = 7'(j);
+      if (mask[j]) found = 7'(j);
     return found;
   endfunction
 
@@ -236,15 +236,13 @@ module batch_parser
   logic [1:0]  choice_age;
 
   always_comb begin
-    logic [6:0] narrow_next, wide_next, from;
+    logic [6:0] narrow_next, wide_next;
     section_e   found_section;
     logic [6:0] found_index;
     found_section = SECTION_END;
     found_index = '0;
-    from = (section == SECTION_NARROW) ? section_index + 7'd1 : 7'd0;
-    narrow_next = first_from(narrow_mask, from);
-    from = (section == SECTION_WIDE) ? section_index + 7'd1 : 7'd0;
-    wide_next = first_from(wide_mask, from);
+    narrow_next = first_of(narrow_mask);
+    wide_next = first_of(wide_mask);
     case (section)
       SECTION_IDS: begin
         if (nullable_count != 7'd0) found_section = SECTION_BITMAP;
@@ -285,7 +283,9 @@ module batch_parser
   always_ff @(posedge clk) begin
     pick_section <= search_section;
     pick_index <= search_index;
-    pick_width <= column_width[search_index[5:0]];
+    // a narrow code is width - 1, a wide code is width / 4 - 1
+    if (search_section == SECTION_NARROW) pick_width <= 7'(column_code[search_index[5:0]]) + 7'd1;
+    else pick_width <= {column_code[search_index[5:0]] + 5'd1, 2'b00};
   end
 
   // size of the chosen section
@@ -659,7 +659,11 @@ module batch_parser
       if (in_valid && in_ready && state != IDLE && state != DISCARD) words_seen <= words_seen + 32'd1;
 
       if (descriptor_valid && (state == HEADER || state == DECODE)) begin
-        for (int i = 0; i < 16; i++) column_width[{descriptor_group, 4'(i)}] <= byte_at(descriptor_word, i)[6:0];
+        for (int i = 0; i < 16; i++) begin
+          logic [6:0] width_of;
+          width_of = byte_at(descriptor_word, i)[6:0];
+          column_code[{descriptor_group, 4'(i)}] <= width_of <= 7'd2 ? 4'(width_of - 7'd1) : 4'((width_of >> 2) - 7'd1);
+        end
         narrow_mask[16 * descriptor_group +: 16] <= word_narrow;
         wide_mask[16 * descriptor_group +: 16] <= word_wide;
         narrow_bytes <= narrow_bytes + word_narrow_bytes;
@@ -748,6 +752,8 @@ module batch_parser
           NEXT: if (chunk_idle && choice_age == 2'd3) begin
             section <= next_section;
             section_index <= next_index;
+            if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
+            if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
             section_words <= next_words;
             word_index <= '0;
             width <= next_width;
