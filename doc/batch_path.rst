@@ -37,9 +37,12 @@ Section walk
 
 The parser takes the word at the head of the ingress FIFO when ``in_valid``
 and ``in_ready`` are both high. The eight header words are checked as they
-arrive. The fixed column descriptors are summed sixteen at a time, so the
-narrow and wide widths, the nullable count and the column masks are ready
-when the last header word has been read. One decode cycle follows, which
+arrive. The fixed column descriptors of a header word are checked and summed
+as a tree in the cycle after the word is read, so the narrow and wide widths,
+the nullable count and the column masks are ready before the last header word
+has been read. Each column keeps a 4-bit width code (width - 1 for narrow
+columns, width / 4 - 1 for wide ones), and a column leaves the narrow or wide
+mask when its section starts, so the next column is the first one left. One decode cycle follows, which
 computes the prefix size, requests a half and starts the cursor engine.
 
 The sections are then walked in the order of the batch format. A section ends
@@ -97,7 +100,9 @@ Each lane passes its sizes through a queue of eight entries in
 ``front_groups``, which presents group g when every lane with a row in it has
 an entry. The skew of lane 3 in the offset arrays is absorbed there. The
 parser stops the row-size section while any queue holds more than four
-entries. ``rows_done`` is a one-cycle pulse in the cycle after the last group
+entries. A size reaches its queue four cycles after its word is taken, because
+the store outputs are registered before the sum, so at most four more sizes
+can be in flight and the queue never overflows. ``rows_done`` is a one-cycle pulse in the cycle after the last group
 is taken.
 
 Relative offsets return on ``offset_valid`` and are written to the lane's
@@ -201,7 +206,8 @@ Each lane emits its slices in order, slice k for all of its rows and then
 slice k+1, one slice a cycle, once the bases are valid. Emission runs while
 later columns are still being absorbed. A slice chunk has the row's partition,
 the offset ``relative + 4k``, the bytes of the slice and the length
-``min(4, prefix - 4k)``.
+``min(4, prefix - 4k)``. The store outputs of a slice are registered before
+the chunk is built, and each lane queues up to eight slice chunks.
 
 The ring keeps four slices of every row. A narrow word that writes slice k
 waits while slice k-4 of any of its rows has not been emitted. Only the
@@ -230,17 +236,19 @@ Row streams
 ~~~~~~~~~~~
 
 For a wide or variable section every lane reads its rows in order into a queue
-of four row records, starting when the bases are valid. A record holds the
+of eight row records, starting when the bases are valid. A record holds the
 partition, the relative offset, the end offset and the origin of the row's
 tail, ``relative + tail - start``. The tail offset of variable column c is the
 fixed size plus the lengths of columns 0 to c-1, and start is the row's first
-offset. The store outputs are registered before the origin is summed, so a
-record reaches the queue three cycles after its read. The chunker sees the
+offset. The store outputs are registered and the origin is summed in two
+further stages, so a record reaches the queue four cycles after its read. The chunker sees the
 heads of the four queues as a window of rows r to r+3 and pops the rows it
 finishes.
 
 The chunker holds two value words, so the parser passes a word on when the
-chunker has room and never waits on the chunk logic.
+chunker has room and never waits on the chunk logic. The chunks of a word are
+registered, and the four leave together when every scatter lane can take
+one.
 
 Wide fields
 ~~~~~~~~~~~
