@@ -92,7 +92,8 @@ module meta_lane
   logic stream_want, emit_want;
   logic [8:0] stream_row, emit_address_row;
 
-  assign command_read = cmd.valid && cmd.size_out && cmd.op == LANE_VAR;
+  // the ports are taken for a sizing word even while it stalls, to keep the stall off the read address
+  assign command_read = cmd.size_out && cmd.op == LANE_VAR;
   assign stream_read = stream_want && !command_read;
   assign emit_read = emit_want && !command_read && !stream_want;
 
