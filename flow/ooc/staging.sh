@@ -8,10 +8,25 @@ export TMPDIR=/tmp
 
 yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS rtl/c2r_pkg.sv rtl/lib/secded_pkg.sv rtl/core/crossbar.sv rtl/core/staging_bank.sv rtl/core/staging_memory.sv --top staging_memory; synth_ecp5 -nowidelut -top staging_memory -json $out/staging_memory.json; tee -o $out/stat.txt stat"
 
-seed=${STAGING_SEED:-1}
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-  --seed "$seed" --freq 125 --json "$out/staging_memory.json" \
-  --pre-pack flow/floorplan/staging_banks.py \
-  --report "$out/report.json" --log "$out/pnr.log" --quiet
+# the committed seed is 1; further seeds run side by side, one core each
+seeds=${STAGING_SEEDS:-1}
+pids=""
+for seed in $seeds; do
+  mkdir -p "$out/seed$seed"
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+    --seed "$seed" --freq 125 --json "$out/staging_memory.json" \
+    --pre-pack flow/floorplan/staging_banks.py \
+    --report "$out/seed$seed/report.json" --log "$out/seed$seed/pnr.log" --quiet &
+  pids="$pids $!"
+done
 
-python3 flow/ooc/check_staging.py "$out/synth.log" "$out/pnr.log"
+# a timing failure ends nextpnr with an error, which the check reports
+for pid in $pids; do
+  wait "$pid" || true
+done
+
+status=0
+for seed in $seeds; do
+  python3 flow/ooc/check_staging.py "$out/synth.log" "$out/seed$seed/pnr.log" || status=1
+done
+exit $status

@@ -329,8 +329,12 @@ module crossbar
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-      if (!rst) assert (32'(count) + 32'(port[b].valid) - 32'(head_valid) <= QUEUE_DEPTH)
-        else $error("crossbar: queue %0d overflow", b);
+      if (!rst) begin
+        assert (32'(count) + 32'(port[b].valid) - 32'(head_valid) <= QUEUE_DEPTH)
+          else $error("crossbar: queue %0d overflow", b);
+        assert (count <= 1)
+          else $error("crossbar: queue %0d holds %0d writes, the bank no longer drains it every cycle", b, count);
+      end
 `endif
   end
 
