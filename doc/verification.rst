@@ -213,3 +213,284 @@ the two on ``bases_valid``, which the base reads of every back-to-back batch
 cover. The tag bits of ``write_tags`` are taken in the field order of
 ``ingress_pair_t`` (abort, first, last, units), which no chapter states. The receiver (frame hunt, lost frames, the markers that
 ``link_rx`` writes) and the transmitter have no unit testbench yet.
+
+Top-level testbench
+-------------------
+
+The top-level testbench drives ``c2r_top`` at its pins, with the primitive
+models of ``sim/ecp5``, and plays the host and the board controller. It reads
+one case folder, sends the case's batches on the ingress lanes and compares
+every frame the card sends with ``expect.txt``. It is one SystemVerilog file,
+``tests/top/tb_top.sv``, built by Verilator with ``--binary --timing``.
+
+Host transmitter
+~~~~~~~~~~~~~~~~
+
+The host drives each of the 16 lanes and the forwarded clock bit by bit at
+600 Mb/s, with the clock edges on the bit edges. Every bit edge is placed
+on the host's own time base, which runs off the card's 25 MHz reference by a
+fixed offset and a slow sinusoidal wander, and each lane is delayed by its
+own board skew, drawn once per run. Frames follow the link format of the
+specification and the field rules of "Link protocol":
+
+* while the card's last header reports untrained, a training burst and an
+  idle frame in turn;
+* data frames of one batch, 64 words long except for the last one, under the
+  card's grant with the window rule of "Link protocol";
+* an idle frame when 100 words have passed since the last header, or when
+  the egress grant or the trained flag to send has changed, and zero words
+  otherwise.
+
+A stall draws, with the stall percentage, a short frame of random even length
+or a gap of 1 to 24 zero words ahead of a data frame. The sequence field of an
+idle frame names the oldest batch not yet sent whole, and the host sends no
+further frame of a batch that the card has closed.
+
+The host numbers batches from zero in every card epoch, as "Link protocol"
+requires, while a case may number them from any value. Batch k of an epoch
+is sent under number k, with the sequence field of its batch header
+rewritten, and the sequence of its expected block headers is rewritten to
+match before the comparison. Messages give the link number, and the case's
+number where they differ.
+
+Host receiver and scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver samples every egress lane half a bit after each edge of
+tx_clk, finds the word boundary from the training marker, and then hunts
+frames by their magic and header check. Every frame must pass its CRC word.
+Outside a frame only zero words and training words are allowed. The receiver
+loses lock when tx_clk stops for 20 ns and reports untrained until it sees a
+marker and a good frame again. It grants egress credit with the rule of "Link
+protocol" and a window of 320 units, which covers the 264 units of a full
+batch, so the grant for a batch's whole output is out before its last frame.
+
+The scoreboard keeps the batches the host has started and not closed, in
+order, and closes them as the host does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Record
+   * - end notice of the oldest open batch
+     - end, with the blocks received, the block count and the bitmap
+   * - drop or abort notice of an open batch
+     - drop or abort with its reason, and its blocks are discarded
+   * - drop or abort notice of a closed batch
+     - none (a repeat)
+   * - idle frame that names a batch 1 or 2 ahead of an open one
+     - lost, for each open batch below the named one
+   * - first header of a new card epoch
+     - drop with reason 8, for every open batch
+
+Each record is compared in order with the next record of ``expect.txt``:
+batch number, kind, reason, and for an end every data word (block headers,
+block words and padding), the number of words, the block count and the
+bitmap. A record beyond the expected ones, or a missing one, is a miss. The
+receiver also fails a data frame or notice of a batch never sent, an end
+notice that is not for the oldest open batch, a drop notice after blocks, a
+gap in the card's sent count and a notice word with nonzero reserved bits.
+Bad frames and stray words are allowed only while a fault is being applied.
+
+Latency monitor
+~~~~~~~~~~~~~~~
+
+For every batch that ends with an end notice, the monitor takes the later of
+the end of the batch's last input word at the card's balls (its slowest lane)
+and the end of the previous batch's last block word, and the start of the
+batch's first block header word on the egress lanes. The difference must stay
+below 2 us. Batches whose interval overlaps a fault, from the fault's start to
+the host's return to traffic, are counted as exempt and not measured.
+
+Board controller
+~~~~~~~~~~~~~~~~
+
+The board controller runs SPI transfers in mode 0 at 6.25 MHz with the
+minimum setup and hold times of the interface specification. Every transfer
+must return status ``8'hA5`` and keep spi_miso low outside the status and read
+data. After the last record of a case it checks irq_n high, reads ID
+(``32'hC2E0_0101``) and STATUS (both links trained, both PLLs locked, no
+domain in reset, all 16 lanes trained), and compares the counters of batches
+ended, batches aborted and batches dropped with reasons 1 to 7 with the
+records received since the last new epoch.
+
+Faults
+~~~~~~
+
+The fault lines of ``ingress.txt`` are applied to the next batch. The host
+cuts the batch after the named word, keeps the link busy with idle frames or
+training, and waits for the board controller. A soft reset is two CONTROL
+writes, one that sets the reset bit and one that clears it. In the first
+reg_clk cycle after the domain's reset ends (taken from the domain's reset
+in ``c2r_top``), the controller starts a transfer to that domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Applied as
+     - Access after the reset
+     - The host then
+   * - ``crc N``
+     - bit 5 of the first payload word of the batch's data frame N (0 is
+       the first) is inverted after the CRC word was computed
+     - none
+     - goes on with the batch until its notice closes it
+   * - ``rx_reset N``
+     - CONTROL rx_reset after word N
+     - write to LANE 0 (read-only, status must be ready), read of LANE 0
+     - waits until the card has reported untrained and trained again and
+       has closed the batch
+   * - ``tx_reset N``
+     - CONTROL tx_reset after word N
+     - write and read of SCRATCH
+     - waits until its receiver has trained again, then sends the rest
+   * - ``core_reset N``
+     - CONTROL core_reset after word N
+     - write to COUNTER_CLEAR
+     - waits for the new epoch and the card trained, then numbers from zero
+   * - ``reg_reset N``
+     - CONTROL reg_reset after word N (SCRATCH written first)
+     - write and read of SCRATCH, then CONTROL must read its reset value
+     - sends the rest of the batch
+   * - ``clock_stop N``
+     - forwarded clock and lanes stopped for N ns after half of the batch's
+       words, at a word boundary with the clock low
+     - none
+     - as for ``rx_reset``
+
+``reg_reset`` is a fault kind of this testbench in addition to those of the
+case format. The fault cases are written by ``tests/top/make_fault_cases.py``
+with the reference model's batches, and their outcomes follow the reset rules
+of the specification and "Link protocol". Every batch before the faulted one
+is small and is drained while the host waits, except in
+``tx_reset_mid_drain``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Expected
+   * - ``rx_reset_mid_batch``
+     - rx reset after word 9 of batch 1
+     - 0 end, 1 drop 7, 2 end
+   * - ``tx_reset_mid_drain``
+     - tx reset after word 2 of batch 1, about 11 us into the 50 us drain of
+       batch 0 (2,048 rows, about 60 KiB of blocks)
+     - 0 abort 9, 1 end, 2 end
+   * - ``core_reset_mid_batch``
+     - core reset after word 9 of batch 1
+     - 0 end, 1 drop 8 (no notice, new epoch), 2 end, 3 end
+   * - ``reg_reset_mid_batch``
+     - reg reset after word 9 of batch 1
+     - all end
+   * - ``clock_stop_mid_batch``
+     - forwarded clock stopped for 3 us in batch 1
+     - 0 end, 1 drop 7, 2 end
+   * - ``drop_while_sending``
+     - CRC error in the first of six frames of batch 1
+     - 0 end, 1 drop 1, 2 end
+
+Running
+~~~~~~~
+
+``tests/top/run_cases.sh`` builds the testbench once under ``build/toptb/`` and
+runs the cases of ``tests/top/ci_cases.txt``, or those named on its command
+line, several at once. Each line is a case folder and the plusargs of its
+run. A case passes only with its ``RESULT PASS`` line, a clean exit, at least
+one check, no miss and no assertion of the design. A time-out, an unparsed
+line, a missing file and a run that ends without its result line all fail.
+The script closes with ``N passed, M failed`` and exits non-zero on any
+failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+case=DIR``
+     - (required)
+     - case folder
+   * - ``+ppm=X``
+     - 90
+     - host clock offset against the card's reference, in ppm
+   * - ``+wander_ppm=X``
+     - 20
+     - amplitude of the wander (period 37 us), in ppm
+   * - ``+skew_ps=N``
+     - 3,000
+     - largest lane skew, in ps
+   * - ``+seed=N``
+     - 1
+     - skews, stalls and short frames
+   * - ``+stall=N``
+     - 12
+     - stall percentage
+   * - ``+timeout_us=X``
+     - 400 us, 0.05 us a word, 5 us a batch, 400 us a fault
+     - simulated time limit
+   * - ``+latency_ns=X``
+     - 2,000
+     - latency limit, which may only be lowered
+   * - ``+trace``, ``+progress``
+     -
+     - print every frame, or a line every 10 us
+
+Each check was seen to fail once on a bad input: a copy of a passing case
+with one bit changed in one expected word (``batch 0 word 36`` reported), with
+one expected word added (``258 data words, expected 259``), with an unparsed
+line in ``ingress.txt``, an empty case, and a run given too short a time
+limit. The latency monitor fails on the design as it stands (see below).
+
+Results of the last run, with ``credit_control`` as first committed, 6 of 30
+runs pass. Each failing case stays in the list with its first difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - First difference
+   * - ``wrong_format``, ``string_misaligned``, ``exact_64k_single``,
+       ``oversize_65537``, ``oversize_81920``, ``two_partitions_40k``
+     - pass
+     - worst latency 1,975 ns (``wrong_format``)
+   * - ``basic_mixed`` (second run), ``width_sweep``, ``tx_reset_mid_drain``,
+       ``reg_reset_mid_batch``, ``clock_stop_mid_batch``
+     - fail
+     - staging bank assertion "forwarded bytes overlap a write", then wrong
+       block words
+   * - ``basic_mixed`` (first run), ``narrow_bytes_32``, ``round_robin_p2``,
+       ``round_robin_p4``, ``round_robin_p8``, ``rows_120``, ``rows_136``
+     - fail
+     - time-out with batch 0 open. The card's grant stops one unit above the
+       8 units sent (``round_robin_p2``), so the rest of the batch is never
+       sent
+   * - ``int64_aligned``, ``narrow_bytes_8``, ``narrow_shorts_8``,
+       ``narrow_mixed_8``, ``late_single_row``
+     - fail
+     - first block 2,115 to 2,770 ns after the last input word
+   * - ``header_only_p1``, ``header_only_p2``, ``header_only_p256``
+     - fail
+     - time-out, no notice for the batch
+   * - ``malformed_each``
+     - fail
+     - the drop notice of batch 1 arrives before the end notice of batch 0
+   * - ``drop_while_sending``
+     - fail
+     - drop notice for batch 2 while only batches 0 and 1 were sent (the
+       marker's number, one above the batch), and batch 0 never ends
+   * - ``rx_reset_mid_batch``
+     - fail
+     - batch 1 dropped with reason 1 instead of 7
+   * - ``core_reset_mid_batch``
+     - fail
+     - time-out with the last batch open after the new epoch
+
+The list runs in about 150 s on 12 cores, after a build of 1.5 to 6 minutes
+depending on the machine's load. The case ``tx_reset_two_batches`` and the
+other counterexamples of "Link protocol" that need a lost or corrupted egress
+frame are not covered, since the host cannot yet lose frames on purpose.

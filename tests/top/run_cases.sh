@@ -27,6 +27,9 @@ for file in "$tree"/rtl/lib/*.sv "$tree"/rtl/link/*.sv "$tree"/rtl/core/*.sv "$t
 done
 sources+=("$tree"/sim/ecp5/*.v ${TOPTB_EXTRA:-} "$root/tests/top/tb_top.sv")
 
+# a rebuild over old objects rewrites the precompiled header under running
+# compiles (cc1plus bus errors), so every build starts clean
+rm -rf "$out/obj"
 command -v ccache > /dev/null && export OBJCACHE=ccache
 if ! verilator --binary --timing -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
      --top-module tb_top -Mdir "$out/obj" -o tb_top "${sources[@]}" > "$out/build.log" 2>&1; then
