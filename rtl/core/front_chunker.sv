@@ -59,8 +59,8 @@ module front_chunker
   logic unused_index;
   assign unused_index = word_index_in[13];
 
-  logic [11:0] row;
-  logic [6:0]  field_byte;
+  logic [11:0] row, rows_left;
+  logic [3:0]  field_slot;
   logic [3:0]  position;
   logic        fire;
 
@@ -89,47 +89,54 @@ module front_chunker
     end
     for (int i = 0; i < 4; i++) begin
       window_end[i] = lane_end[row[1:0] + 2'(i)];
-      window_valid[i] = head_valid[row[1:0] + 2'(i)] && row + 12'(i) < rows;
+      window_valid[i] = head_valid[row[1:0] + 2'(i)] && 12'(i) < rows_left;
     end
   end
 
-  // wide fields: one chunk a 4-byte slot
+  // Wide fields, one chunk a 4-byte slot. In slots of the field (width / 4),
+  // slot s of the word is slot field_slot + s of the row, and the row moves
+  // on each time that passes a multiple of the field.
   scatter_req_t [3:0] wide_request;
   logic [3:0]  wide_pop;
   logic        wide_ready;
-  logic [11:0] wide_row;
-  logic [6:0]  wide_field_byte;
+  logic [2:0]  wide_used;
+  logic [3:0]  wide_field_slot;
+  logic [4:0]  field_slots;
+
+  assign field_slots = 5'(width >> 2);
+
+  function automatic logic [2:0] crossings(input logic [4:0] place, input logic [4:0] field);
+    logic [6:0] reach;
+    reach = 7'(place);
+    return 3'(reach >= 7'(field)) + 3'(reach >= 7'(field) * 7'd2) + 3'(reach >= 7'(field) * 7'd3) +
+           3'(reach >= 7'(field) * 7'd4);
+  endfunction
 
   always_comb begin
-    logic [11:0] slot_row;
-    logic [6:0]  slot_byte;
-    logic [2:0]  step;
-    slot_row = row;
-    slot_byte = field_byte;
-    step = '0;
+    logic [4:0] place, slot_in_row;
+    logic [2:0] step;
+    logic [1:0] lane;
     wide_ready = 1'b1;
     wide_pop = '0;
     for (int s = 0; s < 4; s++) begin
+      place = 5'(field_slot) + 5'(s);
+      step = crossings(place, field_slots);
+      slot_in_row = place - 5'(step) * field_slots;
+      lane = row[1:0] + step[1:0];
       wide_request[s] = '0;
-      if (slot_row < rows) begin
-        if (!window_valid[step[1:0]]) wide_ready = 1'b0;
+      if (12'(step) < rows_left) begin
+        if (!head_valid[lane]) wide_ready = 1'b0;
         wide_request[s].valid = 1'b1;
-        wide_request[s].partition = head[row[1:0] + step[1:0]].partition;
-        wide_request[s].offset = head[row[1:0] + step[1:0]].relative + 17'(field_offset) + 17'(slot_byte);
+        wide_request[s].partition = head[lane].partition;
+        wide_request[s].offset = head[lane].relative + 17'(field_offset) + {10'd0, slot_in_row, 2'b00};
         wide_request[s].data = word[32*s +: 32];
         wide_request[s].length = 3'd4;
-      end
-      if (slot_byte + 7'd4 == width) begin
-        if (slot_row < rows) wide_pop[row[1:0] + step[1:0]] = 1'b1;
-        slot_row = slot_row + 12'd1;
-        slot_byte = '0;
-        step = step + 3'd1;
-      end else begin
-        slot_byte = slot_byte + 7'd4;
+        if (slot_in_row + 5'd1 == field_slots) wide_pop[lane] = 1'b1;
       end
     end
-    wide_row = slot_row;
-    wide_field_byte = slot_byte;
+    place = 5'(field_slot) + 5'd4;
+    wide_used = crossings(place, field_slots);
+    wide_field_slot = 4'(place - 5'(wide_used) * field_slots);
   end
 
   // tails: every window row is cut at 4-byte slots on its own, then the
@@ -270,15 +277,18 @@ module front_chunker
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       row <= '0;
-      field_byte <= '0;
+      rows_left <= rows;
+      field_slot <= '0;
       position <= '0;
     end else if (fire) begin
       if (tails) begin
         row <= row + 12'(tail_used);
+        rows_left <= rows_left - 12'(tail_used);
         position <= tail_word_done ? 4'd0 : tail_position;
       end else if (wide_ready) begin
-        row <= wide_row;
-        field_byte <= wide_field_byte;
+        row <= row + 12'(wide_used);
+        rows_left <= rows_left - 12'(wide_used);
+        field_slot <= wide_field_slot;
       end
     end
   end
