@@ -559,7 +559,7 @@ module tb_link_rx;
     begin_case("three bad frames in a row set lane_failed");
     clear_counts();
     for (int n = 0; n < 2; n++) begin
-      data_frame(16'd1, n, 4, 1'b1, 1'b1, 1'b0, 1'b1);
+      data_frame(16'd1, 8'(n), 4, 1'b1, 1'b1, 1'b0, 1'b1);
       line.push_back(64'h0);
     end
     drain_line();

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Write the stimulus and the expected staging image of the front end bench.
+
+Every batch of the named case folders is sent whole. The last argument set,
+cut, adds batches that end early with an abort marker or with the first pair
+of the next batch.
+"""
+import argparse
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from c2r_model import formats as f  # noqa: E402
+from c2r_model.card import build_rows, check_batch  # noqa: E402
+from c2r_model.cases import read_ingress  # noqa: E402
+
+
+def pairs(data, count=None):
+    words = [data[i:i + 16] for i in range(0, len(data), 16)]
+    if count is not None:
+        words = words[:count]
+    lines = []
+    for n, word in enumerate(words):
+        flags = ("f" if n == 0 else "") + ("l" if n == len(words) - 1 and count is None else "")
+        lines.append(f"p {int.from_bytes(word, 'little'):032x} {flags or '-'}")
+    return lines
+
+
+def outcome(sequence, data):
+    reason, layout = check_batch(data)
+    if reason:
+        return [f"expect {sequence} drop {reason}"]
+    header = layout.header
+    rows = build_rows(data, layout)
+    totals = [0] * header["partitions"]
+    for pid, row in rows:
+        totals[pid] += len(row)
+    bases = []
+    base = 0
+    for total in totals:
+        bases.append(base)
+        base += f.roundup(total, 8)
+    if base > f.HALF_BYTES:
+        return [f"expect {sequence} drop {f.REASON_OVERSIZE}"]
+    lines = [f"expect {sequence} end {len(rows)}"]
+    cursor = list(bases)
+    for pid, row in rows:
+        lines.append(f"row {pid} {len(row)} {cursor[pid]} {row.hex() or '-'}")
+        cursor[pid] += len(row)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output")
+    parser.add_argument("cases", nargs="+")
+    args = parser.parse_args()
+
+    out = []
+    for name in args.cases:
+        if name == "cut":
+            batches = read_ingress(ROOT / "tests" / "cases" / "basic_mixed" / "ingress.txt")
+            first, second, third = batches[0][2], batches[1][2], batches[2][2]
+            out.append("case cut")
+            # a marker names the batch it finishes, with the reason link
+            out += pairs(first, 5)
+            out.append(f"m {batches[0][0]} {f.REASON_LINK}")
+            out.append(f"expect {batches[0][0]} drop {f.REASON_LINK}")
+            # the next batch's first pair drops the open one with reason frame
+            out += pairs(second, 9)
+            out.append(f"expect {batches[1][0]} drop {f.REASON_FRAME}")
+            out += pairs(third)
+            out += outcome(batches[2][0], third)
+            # a marker with no batch open is reported as a drop of its own
+            out.append(f"m {batches[2][0] + 1} {f.REASON_FRAME}")
+            out.append(f"expect {batches[2][0] + 1} drop {f.REASON_FRAME}")
+            continue
+        out.append(f"case {name}")
+        for sequence, _faults, data in read_ingress(ROOT / "tests" / "cases" / name / "ingress.txt"):
+            out += pairs(data)
+            out += outcome(sequence, data)
+    out.append("done")
+    Path(args.output).write_text("\n".join(out) + "\n")
+
+
+if __name__ == "__main__":
+    main()
