@@ -29,6 +29,7 @@ module front_chunker
   // two words are buffered, so the parser takes a word on registered state only
   logic [1:0][127:0] buffer_word;
   logic [1:0][12:0]  buffer_index;
+  logic [1:0][4:0]   buffer_end;
   logic [1:0]        buffer_count;
   logic              buffer_head;
   logic [127:0]      word;
@@ -37,6 +38,15 @@ module front_chunker
   logic              out_valid;
 
   assign word_done = word_valid && buffer_count != 2'd2;
+
+  // bytes of the value buffer in the arriving word
+  logic [4:0] arriving_end;
+
+  always_comb begin
+    logic [16:0] remaining;
+    remaining = buffer_bytes - {word_index_in[12:0], 4'b0000};
+    arriving_end = remaining > 17'd16 ? 5'd16 : remaining[4:0];
+  end
   assign idle = buffer_count == 2'd0 && !out_valid;
   assign word = buffer_word[buffer_head];
   assign word_index = buffer_index[buffer_head];
@@ -49,6 +59,7 @@ module front_chunker
       if (word_done) begin
         buffer_word[buffer_head ^ (buffer_count != 2'd0)] <= word_in;
         buffer_index[buffer_head ^ (buffer_count != 2'd0)] <= word_index_in[12:0];
+        buffer_end[buffer_head ^ (buffer_count != 2'd0)] <= arriving_end;
       end
       if (finished) buffer_head <= !buffer_head;
       buffer_count <= buffer_count + 2'(word_done) - 2'(finished);
@@ -143,11 +154,7 @@ module front_chunker
   // first four steps of the rows in order are issued
   logic [4:0]  word_end;
 
-  always_comb begin
-    logic [16:0] remaining;
-    remaining = buffer_bytes - {word_index, 4'b0000};
-    word_end = remaining > 17'd16 ? 5'd16 : remaining[4:0];
-  end
+  assign word_end = buffer_end[buffer_head];
 
   logic [3:0][4:0] row_start, row_end;
   logic [3:0]      row_reached, row_finishes;
