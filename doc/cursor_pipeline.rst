@@ -119,14 +119,15 @@ Tables
      - Written
      - Read
    * - cursor store
-     - 16 copies of 256 x 30 bits in LUT RAM (2,048 DPR16X4)
-     - copy (j, i) by writer lane j in stage 6
-     - copy (j, i) by lane i in the cycle its group sits in stage 3
+     - 16 copies of 256 x 30 bits, one DP16KD each in 512 x 36 mode with
+       the output register enabled
+     - copy (j, i) by writer lane j from stage 6
+     - copy (j, i) by lane i, address from stage 2, word in stage 4
    * - live-value table
      - 256 x (valid, lane) in flip-flops
      - by each writer lane in stage 6 through its one-hot nibbles, valid
-       cleared at restart
-     - by lane i with the store, as an AND-OR tree on the one-hot nibbles
+       cleared in one cycle at restart
+     - by lane i in stage 3, as an AND-OR tree on the one-hot nibbles
    * - base tables
      - 4 copies x 4 banks of 64 x 13 bits in LUT RAM
      - bank i of every copy from stage 10
@@ -139,13 +140,20 @@ of a partition, and its valid bit tells whether the partition has been written
 in this batch. An entry whose valid bit is clear reads as zero, so clearing
 the 256 cursors costs one cycle and no pass over the store.
 
-The store holds 16 x 256 x 30 = 122,880 bits, or 2,048 DPR16X4 of 16 x 4
-bits. Each DPR16X4 takes four LUT positions for the memory and a write slice,
-and each copy needs a 16:1 read multiplexer of 30 bits, so the store dominates
-the engine's size (27,357 logic cells placed, of which 9,216 hold the memory,
-against about 10,000 estimated). Mapping the copies to EBR instead takes 16 DP16KD and
-about 10,400 logic cells, but the EBR output then arrives 4.3 ns into the
-cycle.
+The store holds 16 x 256 x 30 = 122,880 bits in 16 of the device's 208
+DP16KD. Each copy uses half of its block, because a block has one write and
+one read port at 36 bits and the copies cannot share one. The EBR registers
+the read address at the edge into stage 3, which takes the place of the
+stage 3 address register, and its output register takes the place of the
+stage 4 store register. The store in EBR therefore adds no cycle to the
+pipeline. Without the output register the word would arrive 4.3 ns into
+stage 4 and leave too little of the cycle for the merge. The same store in LUT
+RAM took 2,304 DPR16X4 and 27,357 logic cells placed.
+
+The base tables stay in LUT RAM. In EBR the four copies would need eight
+DP16KD, and ``base`` would come either straight from the EBR output, 4.3 ns
+into the scatter lane's cycle, or from the output register a cycle later than
+the port allows.
 
 Pipeline
 --------
@@ -163,17 +171,17 @@ A group moves one stage a cycle and never waits.
      - compare every lane pair
    * - 2 pair
      - ``same[i][j]`` for j < i, sizes masked by it
-     - sum the masked sizes
+     - sum the masked sizes, present the partition as the store read address
    * - 3 sums
      - ``local[i]`` (earlier rows of the same partition in the group),
        ``incl[i]`` (the same with row i), row increment, writer flag,
-       one-hot high and low nibbles of the partition, one copy of the
-       partition per store bank as read address
-     - read store copies and live-value table, compare with the writer lanes
-       of stages 4, 5 and 6
+       one-hot high and low nibbles of the partition, store read address
+       inside the EBR
+     - read the live-value table, compare with the writer lanes of stages
+       4 to 7
    * - 4 read
-     - four store words per lane, live lane and valid, ``match1`` to
-       ``match3``
+     - four store words per lane in the EBR output registers, live lane
+       and valid, ``match1`` to ``match4``
      - select the newest word or a forwarded one
    * - 5 merge
      - merged word, ``match1``
@@ -183,7 +191,8 @@ A group moves one stage a cycle and never waits.
        partition
      - offsets out, writer lanes write their bank and the live-value table
    * - 7 retired
-     - the words of stage 6, one cycle later
+     - the words, partitions and writer flags of stage 6 one cycle later,
+       and the words of the cycle before
      - forwarding source only
 
 The writer of a partition in a group is the last lane that carries it, and its
@@ -193,12 +202,15 @@ Every lane's offset is ``start + local``.
 Bypasses
 --------
 
-A read in stage 3 sees every write made up to the cycle before. The three
-groups ahead of it have not written yet: the one in stage 6 writes in that very
-cycle, the ones in stages 5 and 4 later. The read cycle therefore compares the
-lane's partition with the writer lanes of these three stages and registers the
-result as one-hot ``match3``, ``match2`` and ``match1``. Writer lanes of one
-group carry different partitions, so at most one bit of each is set.
+The store read is made at the edge into stage 3 and sees every write made
+before that edge. The four groups ahead of the reader have not written yet:
+the one leaving stage 6 writes at that very edge, and the ones in stages 5, 4
+and 3 write later. In the cycle the reader sits in stage 3 these groups are in
+stages 7, 6, 5 and 4, so the lane's partition is compared with their writer
+lanes and the results are registered as one-hot ``match4``, ``match3``,
+``match2`` and ``match1``. Writer lanes of one group carry different
+partitions, so at most one bit of each is set. ``match3`` and ``match4`` are
+registered already cleared by the newer matches.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +223,14 @@ group carry different partitions, so at most one bit of each is set.
      - stage 6 word of the writer lane in ``match2`` (two groups ahead)
    * - 4 to 5
      - 2
-     - stage 7 word of the writer lane in ``match3`` (three groups ahead)
+     - newer stage 7 word of the writer lane in ``match3`` (three groups
+       ahead)
    * - 4 to 5
      - 3
+     - older stage 7 word of the writer lane in ``match4`` (four groups
+       ahead)
+   * - 4 to 5
+     - 4
      - store copy named by the live-value table, zero when not valid
    * - 5 to 6
      - overrides all
@@ -224,10 +241,11 @@ back into stage 6 is the only feedback path. The matches and the merge are
 decided a cycle or two earlier, so the loop holds an AND-OR select of five
 words and one 17-bit add.
 
-A store read in the same cycle as a write to the same entry returns data that
-is never used, because that write is in stage 6 and ``match3`` takes its value
-from stage 7. The store can therefore use memories that give undefined data on
-such a collision.
+A store read at the same edge as a write to the same entry returns undefined
+data. That write belongs to the group four ahead, so ``match4`` replaces the
+word. The live-value table is read a cycle after the store and already holds
+that write, so it may name the bank whose read collided, which the
+``match4`` priority covers as well.
 
 Batch boundary
 --------------
@@ -240,16 +258,22 @@ partition's final total and row count, whatever the last rows still had in
 flight.
 
 A ``batch_start`` pulse is held until the engine is idle and stages 1 to 6
-are empty. The engine then clears every valid bit of the live-value table in
-one cycle and raises ``row_ready`` in the next. Waiting for the pipeline to
-drain keeps a late write of the previous batch from setting a valid bit after
-the clear.
+are empty. The engine then sets a clear register, which clears every valid
+bit of the live-value table at the end of its cycle, and raises ``row_ready``
+in the next. Waiting for the pipeline to drain keeps a late write of the
+previous batch from setting a valid bit after the clear. The clear comes from
+its own flip-flop rather than from the stage valid bits because it drives all
+256 valid bits, which costs one cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Cycle
+   * - group taken
+     - c
+   * - its offsets on the lanes
+     - c+6
    * - ``rows_done`` (or last group) taken
      - t
    * - readout groups enter stage 1
@@ -259,7 +283,7 @@ the clear.
    * - ``bases_valid`` high
      - t+74
    * - earliest clear for the next batch, ``row_ready`` high
-     - t+71, t+72
+     - t+72, t+73
 
 Prefix sum
 ----------
@@ -326,19 +350,20 @@ Four lanes and two partitions are the smallest size at which rows collide
 inside a group and across groups. The readout group reads every partition, so
 two row groups and the readout, with bubbles between them, reach every pair of
 sources in the bypass table, for example ``match1`` over ``match2`` (two
-adjacent groups, then the readout) or ``match3`` over the store (a group, idle
-cycles, a group, two bubbles, the readout). Lane i carries 2^i
-bytes, so every subset of a group's rows has its own sum and a row that is
-counted twice, left out or taken from another lane or group always changes an
-offset. The model selects the store copy at the read instead of a cycle later,
-which gives the same value. It holds poison in every copy that is not the
-newest, in an entry that a read meets in the cycle it is written, and in every
-entry after a clear, so any use of such data fails a check. Overflow, the
-17-bit widths and runs of more than two row groups are not modelled.
+adjacent groups, then the readout) or ``match4`` over the store (a group,
+then ``rows_done`` three cycles later). Lane i carries 2^i bytes, so every
+subset of a group's rows has its own sum and a row that is counted twice, left
+out or taken from another lane or group always changes an offset. The model
+reads all four banks at the edge into stage 3 and selects one with the
+live-value table a cycle later, as the engine does. It holds poison in every
+copy that is not the newest, in a word read at the edge that writes its entry,
+and in every entry after a clear, so any use of such data fails a check.
+Overflow, the 17-bit widths and runs of more than two row groups are not
+modelled.
 
 The model is compiled with ``rumur formal/cursor.m --output cursor.c`` and
-``cc -O2 -mcx16 cursor.c -lpthread``. It explores 779,108 states in about 40
-seconds on 15 threads and finds no error.
+``cc -O2 -mcx16 cursor.c -lpthread``. It explores 1,141,247 states in about
+85 seconds on 15 threads and finds no error.
 
 Cases found by the model
 ------------------------
@@ -357,21 +382,30 @@ offset, entry and base.
      - The writer of a partition is the last lane that carries it in the
        group.
    * - A group with a row of partition p, two idle cycles, then a reader of p
-       (a group of rows, or the readout after ``rows_done``). The reader meets
-       the write in its read cycle and misses it.
-     - ``match3`` forwards from stage 7 the write made during the read.
+       (a group of rows, or the readout after ``rows_done``). The reader's
+       store read comes one edge before the write and misses it.
+     - ``match3`` forwards the newer stage 7 word.
+   * - A group with a row of partition p, then ``rows_done`` three cycles
+       later. The readout group reads the store at the edge that writes p and
+       takes the undefined word.
+     - ``match4`` forwards the older stage 7 word, the write made at the
+       read edge.
    * - Groups A and B, adjacent and both carrying partition p, one idle cycle,
        then a reader of p. The reader sees A in stage 7 and B in stage 6 and
        must take B.
      - ``match2`` takes priority over ``match3``.
+   * - Groups A and B, adjacent and both carrying partition p, then
+       ``rows_done`` two cycles after B. The readout group sees A as the older
+       and B as the newer stage 7 word and must take B.
+     - ``match3`` takes priority over ``match4``.
    * - ``rows_done``, then ``batch_start`` as soon as the engine is idle. The
        last readout groups are still in stages 2 to 6, read cleared cursors and
        give totals of zero for partitions 252 to 255.
      - The clear waits until stages 1 to 6 are empty.
    * - ``batch_start`` in the cycle after ``rows_done``. The next batch's first
-       group is taken at t+72, two cycles before the previous batch's
-       ``bases_valid`` rises, while stage 10 still writes partitions 248 to 255.
-       The previous batch's bases and ``oversize`` must not change.
+       group is taken at t+73, one cycle before the previous batch's
+       ``bases_valid`` rises, while stage 10 still writes partitions 252 to
+       255. The previous batch's bases and ``oversize`` must not change.
      - The prefix stages are not part of the drain, and ``run`` restarts on the
        readout group of partition 0.
    * - Two batches with ``bases_valid`` high in between. The base table changed

@@ -38,11 +38,14 @@ type
     incl: array [lane_t] of value_t;
     rows_incl: array [lane_t] of rows_t;
     writer: array [lane_t] of boolean;
+    copy_value: array [lane_t] of array [lane_t] of value_t;
+    copy_rows: array [lane_t] of array [lane_t] of rows_t;
     bank_value: array [lane_t] of value_t;
     bank_rows: array [lane_t] of rows_t;
     match1: array [lane_t] of slot_t;
     match2: array [lane_t] of slot_t;
     match3: array [lane_t] of slot_t;
+    match4: array [lane_t] of slot_t;
     merged: array [lane_t] of value_t;
     merged_rows: array [lane_t] of rows_t;
     value: array [lane_t] of value_t;
@@ -67,8 +70,9 @@ var
   -- engine
   phase: phase_t;
   pending: boolean;
+  clearing: boolean;
   s1: stage_t; s2: stage_t; s3: stage_t; s4: stage_t;
-  s5: stage_t; s6: stage_t; s7: stage_t;
+  s5: stage_t; s6: stage_t; s7: stage_t; s7_older: stage_t;
   p8: prefix_t; p9: prefix_t;
   run: base_t;
   bank_value: array [lane_t] of array [part_t] of value_t;
@@ -126,9 +130,15 @@ begin
   return n;
 end;
 
--- stage 2 to 3: in-group sums and writer lanes
+-- a store read at the edge that also writes the entry returns poison
+function written(p: part_t; j: lane_t): boolean;
+begin
+  return s6.valid & s6.writer[j] & s6.row[j].part = p;
+end;
+
+-- stage 2 to 3: in-group sums, writer lanes, store read of every bank
 function sum_stage(s: stage_t): stage_t;
-var n: stage_t; later: boolean;
+var n: stage_t; later: boolean; p: part_t;
 begin
   if !s.valid then empty_stage(n); return n; endif;
   undefine n;
@@ -154,6 +164,16 @@ begin
         if s.same[j][i] then later := true; endif;
       endfor;
       n.writer[i] := !s.readout & !later;
+      p := s.row[i].part;
+      for j: lane_t do
+        if written(p, j) then
+          n.copy_value[i][j] := POISON;
+          n.copy_rows[i][j] := POISON_ROWS;
+        else
+          n.copy_value[i][j] := bank_value[j][p];
+          n.copy_rows[i][j] := bank_rows[j][p];
+        endif;
+      endfor;
     else
       n.writer[i] := false;
     endif;
@@ -171,28 +191,21 @@ begin
   return LANES;
 end;
 
--- a read of an entry that stage 6 writes in the same cycle returns poison
-function written(p: part_t; j: lane_t): boolean;
-begin
-  return s6.valid & s6.writer[j] & s6.row[j].part = p;
-end;
-
--- stage 3 to 4: bank and table reads, matches against the stages ahead
+-- stage 3 to 4: table read selects the bank, matches against the stages ahead
 function read_stage(s: stage_t): stage_t;
 var n: stage_t; p: part_t;
 begin
   if !s.valid then empty_stage(n); return n; endif;
   n := s;
   undefine n.same;
+  undefine n.copy_value;
+  undefine n.copy_rows;
   for i: lane_t do
     if s.row[i].valid then
       p := s.row[i].part;
-      if lvt_valid[p] & written(p, lvt_lane[p]) then
-        n.bank_value[i] := POISON;
-        n.bank_rows[i] := POISON_ROWS;
-      elsif lvt_valid[p] then
-        n.bank_value[i] := bank_value[lvt_lane[p]][p];
-        n.bank_rows[i] := bank_rows[lvt_lane[p]][p];
+      if lvt_valid[p] then
+        n.bank_value[i] := s.copy_value[i][lvt_lane[p]];
+        n.bank_rows[i] := s.copy_rows[i][lvt_lane[p]];
       else
         n.bank_value[i] := 0;
         n.bank_rows[i] := 0;
@@ -200,6 +213,7 @@ begin
       n.match1[i] := match_in(s4, p);
       n.match2[i] := match_in(s5, p);
       n.match3[i] := match_in(s6, p);
+      n.match4[i] := match_in(s7, p);
     endif;
   endfor;
   return n;
@@ -215,6 +229,7 @@ begin
   undefine n.bank_rows;
   undefine n.match2;
   undefine n.match3;
+  undefine n.match4;
   for i: lane_t do
     if s.row[i].valid then
       if s.match2[i] != LANES then
@@ -223,6 +238,9 @@ begin
       elsif s.match3[i] != LANES then
         n.merged[i] := s7.value[s.match3[i]];
         n.merged_rows[i] := s7.rows[s.match3[i]];
+      elsif s.match4[i] != LANES then
+        n.merged[i] := s7_older.value[s.match4[i]];
+        n.merged_rows[i] := s7_older.rows[s.match4[i]];
       else
         n.merged[i] := s.bank_value[i];
         n.merged_rows[i] := s.bank_rows[i];
@@ -408,8 +426,9 @@ begin
     if p8.last then undefine run; endif;
   endif;
 
-  -- control
-  restart := phase = IDLE & pending & pipeline_empty();
+  -- control, the clear is registered one cycle after the drain
+  restart := clearing;
+  clearing := !clearing & phase = IDLE & pending & pipeline_empty();
   if restart then
     for p: part_t do
       lvt_valid[p] := false;
@@ -439,9 +458,18 @@ begin
     if count < LANES then closed := true; endif;
   endif;
 
+  -- retired words, forwarding sources only
+  empty_stage(s7_older);
+  if s7.valid then
+    s7_older.valid := true;
+    s7_older.value := s7.value;
+    s7_older.rows := s7.rows;
+  endif;
   empty_stage(s7);
   if s6.valid then
     s7.valid := true;
+    s7.row := s6.row;
+    s7.writer := s6.writer;
     s7.value := s6.value;
     s7.rows := s6.rows;
   endif;
@@ -453,8 +481,9 @@ startstate
 begin
   phase := IDLE;
   pending := false;
+  clearing := false;
   empty_stage(s1); empty_stage(s2); empty_stage(s3); empty_stage(s4);
-  empty_stage(s5); empty_stage(s6); empty_stage(s7);
+  empty_stage(s5); empty_stage(s6); empty_stage(s7); empty_stage(s7_older);
   empty_prefix(p8); empty_prefix(p9);
   undefine run;
   for p: part_t do
