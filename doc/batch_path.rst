@@ -346,6 +346,21 @@ The narrow cost counts the slice emission that the word releases, so pacing the
 last narrow section by its cost leaves less than one word's slices after the
 last input word.
 
+Early release
+-------------
+
+Every slice waits for ``bases_valid``, so a batch whose prefix is complete by
+its last row-size section (a header-only batch, for example) still leaves all
+of its slices after the prefix sum. For 2,048 rows of one slice each, that is
+512 cycles after the last input word. Two changes are not built:
+
+- rows of partition 0 start at base 0, so their slices could leave as soon as
+  their relative offsets have returned. The emitter walks the rows of a lane
+  in order and would need a second pass that skips the rows already sent;
+- slices could be released in block order, so an egress following a per-block
+  watermark could start before the batch ends. The lanes hold rows in input
+  order and have no list of the rows of a partition.
+
 Drop handling
 -------------
 
