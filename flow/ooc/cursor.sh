@@ -3,22 +3,17 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/cursor/ooc}
+seed=${SEED:-1}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-# synthesis, keeping the replicated store read addresses apart
-yosys -q -l "$out/synth.log" -p "read_slang $root/rtl/c2r_pkg.sv $root/rtl/core/cursor_engine.sv --top cursor_engine; proc; select -set replicas w:s3_address %ci1:+\$dff[Q] t:\$dff %i; setattr -set keep 1 @replicas; synth_ecp5 -nowidelut -top cursor_engine -json $out/cursor_engine.json; tee -o $out/stat.txt stat"
+# synthesis with the block RAM instances of the cursor store
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $root/rtl/c2r_pkg.sv $root/rtl/core/cursor_engine.sv --top cursor_engine; synth_ecp5 -nowidelut -top cursor_engine -json $out/cursor_engine.json; tee -o $out/stat.txt stat"
 
 grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$' "$out/stat.txt"
-# 16 cursor copies of 128 cells and 16 base table banks of 16 cells
-dpr=$(awk '$2 == "TRELLIS_DPR16X4" { count = $1 } END { print count + 0 }' "$out/stat.txt")
-if [ "${dpr:-0}" -ne 2304 ] || grep -qE '^ +[0-9]+ +DP16KD$' "$out/stat.txt"; then
-  echo "FAIL: ${dpr:-no} TRELLIS_DPR16X4 instead of 2304, or EBR in the netlist"
-  exit 1
-fi
+python3 "$root/flow/ooc/check_cursor.py" "$out/cursor_engine.json"
 
-# place and route on the committed seed
-seed=1
+# place and route, committed seed 1 unless SEED is given
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$seed" \
   --json "$out/cursor_engine.json" --pre-pack "$root/flow/ooc/cursor_clocks.py" \

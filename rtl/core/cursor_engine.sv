@@ -38,12 +38,19 @@ module cursor_engine
   logic       pending;
   logic [5:0] readout_group;
   logic       pipeline_empty;
-  logic       restart;
+  logic       clear;
   logic       take;
 
   assign row_ready = phase == ROWS;
   assign take = row_ready && row_valid[0];
-  assign restart = phase == IDLE && pending && pipeline_empty;
+
+  // The table clear is registered and comes one cycle after the drain, so the
+  // 256 valid bits are cleared from a flip-flop rather than from the stage
+  // valid bits. row_ready therefore rises at t+73.
+  always_ff @(posedge core_clk) begin
+    if (rst) clear <= 1'b0;
+    else clear <= phase == IDLE && pending && pipeline_empty && !clear;
+  end
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -54,7 +61,7 @@ module cursor_engine
       if (batch_start) pending <= 1'b1;
       case (phase)
         IDLE:
-          if (restart) begin
+          if (clear) begin
             phase <= ROWS;
             pending <= 1'b0;
           end
@@ -133,10 +140,6 @@ module cursor_engine
   logic [LANES-1:0][2:0]      s3_count;
   logic [LANES-1:0][15:0]     s3_high, s3_low;
 
-  // One read address register per store bank, so that no address net drives
-  // all 512 read ports of a lane. The flow marks them keep against merging.
-  logic [LANES-1:0][LANES-1:0][7:0] s3_address;
-
   always_ff @(posedge core_clk) begin
     logic [18:0] pair, incl_sum;
     logic [16:0] local_sum;
@@ -147,7 +150,6 @@ module cursor_engine
     s3_row <= s2_row;
     s3_part <= s2_part;
     for (int i = 0; i < LANES; i++) begin
-      for (int j = 0; j < LANES; j++) s3_address[i][j] <= s2_part[i];
       s3_high[i] <= 16'(1) << s2_part[i][7:4];
       s3_low[i] <= 16'(1) << s2_part[i][3:0];
     end
@@ -172,21 +174,92 @@ module cursor_engine
   logic [LANES-1:0][7:0]      s6_part;
   cursor_t [LANES-1:0]        s6_value;
   logic [LANES-1:0][16:0]     s6_offset;
-  cursor_t [LANES-1:0]        s7_value;
   logic [LANES-1:0][15:0]     s6_write_high, s6_write_low;
+  logic [LANES-1:0]           s7_writer;
+  logic [LANES-1:0][7:0]      s7_part;
+  cursor_t [LANES-1:0]        s7_value, s7_older;
 
-  cursor_t [LANES-1:0][LANES-1:0] bank_read;
+  // Each copy is one EBR with its address taken from stage 2 and its output
+  // register enabled, so the word is in s4_bank two edges later. A read that
+  // meets the write of the same entry returns undefined data, which the
+  // fourth bypass replaces.
+  cursor_t [LANES-1:0][LANES-1:0] s4_bank;
 
   for (genvar j = 0; j < LANES; j++) begin : g_bank
     for (genvar i = 0; i < LANES; i++) begin : g_copy
-      (* ram_style = "distributed" *) cursor_t copy [MAX_PARTS];
-      always_ff @(posedge core_clk)
+`ifdef SYNTHESIS
+      logic [35:0] write_word, read_word;
+      logic [13:0] write_address, read_address;
+
+      assign write_word = 36'(s6_value[j]);
+      assign write_address = {1'b0, s6_part[j], 5'b01111};
+      assign read_address = {1'b0, s2_part[i], 5'b00000};
+      assign s4_bank[i][j] = read_word[WORD-1:0];
+
+      DP16KD #(
+        .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+        .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+        .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+        .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+        .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+        .GSR("DISABLED")
+      ) copy (
+        .CLKA(core_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(s6_writer[j]), .RSTA(1'b0),
+        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .ADA13(write_address[13]), .ADA12(write_address[12]), .ADA11(write_address[11]),
+        .ADA10(write_address[10]), .ADA9(write_address[9]), .ADA8(write_address[8]),
+        .ADA7(write_address[7]), .ADA6(write_address[6]), .ADA5(write_address[5]),
+        .ADA4(write_address[4]), .ADA3(write_address[3]), .ADA2(write_address[2]),
+        .ADA1(write_address[1]), .ADA0(write_address[0]),
+        .DIA17(write_word[17]), .DIA16(write_word[16]), .DIA15(write_word[15]),
+        .DIA14(write_word[14]), .DIA13(write_word[13]), .DIA12(write_word[12]),
+        .DIA11(write_word[11]), .DIA10(write_word[10]), .DIA9(write_word[9]),
+        .DIA8(write_word[8]), .DIA7(write_word[7]), .DIA6(write_word[6]),
+        .DIA5(write_word[5]), .DIA4(write_word[4]), .DIA3(write_word[3]),
+        .DIA2(write_word[2]), .DIA1(write_word[1]), .DIA0(write_word[0]),
+        .DIB17(write_word[35]), .DIB16(write_word[34]), .DIB15(write_word[33]),
+        .DIB14(write_word[32]), .DIB13(write_word[31]), .DIB12(write_word[30]),
+        .DIB11(write_word[29]), .DIB10(write_word[28]), .DIB9(write_word[27]),
+        .DIB8(write_word[26]), .DIB7(write_word[25]), .DIB6(write_word[24]),
+        .DIB5(write_word[23]), .DIB4(write_word[22]), .DIB3(write_word[21]),
+        .DIB2(write_word[20]), .DIB1(write_word[19]), .DIB0(write_word[18]),
+        .DOA17(read_word[17]), .DOA16(read_word[16]), .DOA15(read_word[15]),
+        .DOA14(read_word[14]), .DOA13(read_word[13]), .DOA12(read_word[12]),
+        .DOA11(read_word[11]), .DOA10(read_word[10]), .DOA9(read_word[9]),
+        .DOA8(read_word[8]), .DOA7(read_word[7]), .DOA6(read_word[6]),
+        .DOA5(read_word[5]), .DOA4(read_word[4]), .DOA3(read_word[3]),
+        .DOA2(read_word[2]), .DOA1(read_word[1]), .DOA0(read_word[0]),
+        .CLKB(core_clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .ADB13(read_address[13]), .ADB12(read_address[12]), .ADB11(read_address[11]),
+        .ADB10(read_address[10]), .ADB9(read_address[9]), .ADB8(read_address[8]),
+        .ADB7(read_address[7]), .ADB6(read_address[6]), .ADB5(read_address[5]),
+        .ADB4(read_address[4]), .ADB3(read_address[3]), .ADB2(read_address[2]),
+        .ADB1(read_address[1]), .ADB0(read_address[0]),
+        .DOB17(read_word[35]), .DOB16(read_word[34]), .DOB15(read_word[33]),
+        .DOB14(read_word[32]), .DOB13(read_word[31]), .DOB12(read_word[30]),
+        .DOB11(read_word[29]), .DOB10(read_word[28]), .DOB9(read_word[27]),
+        .DOB8(read_word[26]), .DOB7(read_word[25]), .DOB6(read_word[24]),
+        .DOB5(read_word[23]), .DOB4(read_word[22]), .DOB3(read_word[21]),
+        .DOB2(read_word[20]), .DOB1(read_word[19]), .DOB0(read_word[18])
+      );
+`else
+      cursor_t copy [MAX_PARTS];
+      cursor_t read_word;
+
+      // a read that meets a write of its entry returns all ones, so a bench
+      // sees any use of it
+      always_ff @(posedge core_clk) begin
         if (s6_writer[j]) copy[s6_part[j]] <= s6_value[j];
-      assign bank_read[i][j] = copy[s3_address[i][j]];
+        if (s6_writer[j] && s6_part[j] == s2_part[i]) read_word <= '1;
+        else read_word <= copy[s2_part[i]];
+        s4_bank[i][j] <= read_word;
+      end
+`endif
     end
   end
 
-  // Live-value table in flip-flops, cleared in one cycle at restart. Writes
+  // Live-value table in flip-flops, cleared in one cycle. Writes
   // decode one-hot nibbles registered with stage 6, because decoding the
   // partition to 256 entries in the write cycle missed 125 MHz by 32 ps.
   logic [MAX_PARTS-1:0]       live;
@@ -201,7 +274,7 @@ module cursor_engine
           hit = 1'b1;
           live_lane[entry] <= 2'(j);
         end
-      if (rst || restart) live[entry] <= 1'b0;
+      if (rst || clear) live[entry] <= 1'b0;
       else if (hit) live[entry] <= 1'b1;
     end
   end
@@ -223,15 +296,14 @@ module cursor_engine
     end
   end
 
-  // stage 4: reads and matches against the three updates in flight
+  // stage 4: reads and matches against the four updates in flight
   logic                       s4_valid, s4_readout;
   logic [LANES-1:0]           s4_row, s4_writer, s4_over, s4_live;
   logic [LANES-1:0][7:0]      s4_part;
   logic [LANES-1:0][16:0]     s4_local, s4_incl;
   logic [LANES-1:0][2:0]      s4_count;
   logic [LANES-1:0][1:0]      s4_lane;
-  cursor_t [LANES-1:0][LANES-1:0] s4_bank;
-  logic [LANES-1:0][LANES-1:0] s4_match1, s4_match2, s4_match3;
+  logic [LANES-1:0][LANES-1:0] s4_match1, s4_match2, s4_match3, s4_match4;
   logic [LANES-1:0]           s4_none;
 
   logic                       s5_valid, s5_readout;
@@ -242,10 +314,9 @@ module cursor_engine
   logic [LANES-1:0][LANES-1:0] s5_match1;
   cursor_t [LANES-1:0]        s5_merged;
 
-  logic [LANES-1:0] s4_older;
-
+  // match3 and match4 are registered already cleared by the newer matches
   always_ff @(posedge core_clk) begin
-    logic [LANES-1:0] match2, match3;
+    logic [LANES-1:0] match2, match3, match4;
     if (rst) s4_valid <= 1'b0;
     else s4_valid <= s3_valid;
     s4_readout <= s3_readout;
@@ -256,25 +327,25 @@ module cursor_engine
     s4_local <= s3_local;
     s4_incl <= s3_incl;
     s4_count <= s3_count;
-    s4_bank <= bank_read;
     for (int i = 0; i < LANES; i++) begin
       s4_live[i] <= live_read[i][2];
       s4_lane[i] <= live_read[i][1:0];
       for (int j = 0; j < LANES; j++) begin
         s4_match1[i][j] <= s4_valid && s4_writer[j] && s4_part[j] == s3_part[i];
-        s4_match2[i][j] <= s5_valid && s5_writer[j] && s5_part[j] == s3_part[i];
-        s4_match3[i][j] <= s6_valid && s6_writer[j] && s6_part[j] == s3_part[i];
         match2[j] = s5_valid && s5_writer[j] && s5_part[j] == s3_part[i];
         match3[j] = s6_valid && s6_writer[j] && s6_part[j] == s3_part[i];
+        match4[j] = s7_writer[j] && s7_part[j] == s3_part[i];
       end
-      s4_none[i] <= !(|match2) && !(|match3);
-      s4_older[i] <= !(|match2);
+      s4_match2[i] <= match2;
+      s4_match3[i] <= |match2 ? '0 : match3;
+      s4_match4[i] <= |match2 || |match3 ? '0 : match4;
+      s4_none[i] <= !(|match2) && !(|match3) && !(|match4);
     end
   end
 
-  // stage 5: newest copy, or the update two or three groups ahead
+  // stage 5: newest copy, or the update two to four groups ahead
   always_ff @(posedge core_clk) begin
-    cursor_t from_bank, from_update, from_retired;
+    cursor_t from_bank, from_update, from_retired, from_oldest;
     if (rst) s5_valid <= 1'b0;
     else s5_valid <= s4_valid;
     s5_readout <= s4_readout;
@@ -290,12 +361,14 @@ module cursor_engine
       from_bank = '0;
       from_update = '0;
       from_retired = '0;
+      from_oldest = '0;
       for (int j = 0; j < LANES; j++) begin
         if (s4_none[i] && s4_live[i] && s4_lane[i] == 2'(j)) from_bank |= s4_bank[i][j];
         if (s4_match2[i][j]) from_update |= s6_value[j];
-        if (s4_older[i] && s4_match3[i][j]) from_retired |= s7_value[j];
+        if (s4_match3[i][j]) from_retired |= s7_value[j];
+        if (s4_match4[i][j]) from_oldest |= s7_older[j];
       end
-      s5_merged[i] <= from_bank | from_update | from_retired;
+      s5_merged[i] <= from_bank | from_update | from_retired | from_oldest;
       s5_keep[i] <= !(|s4_match1[i]);
     end
   end
@@ -324,7 +397,14 @@ module cursor_engine
     end
   end
 
-  always_ff @(posedge core_clk) s7_value <= s6_value;
+  // retired updates, forwarding sources only
+  always_ff @(posedge core_clk) begin
+    if (rst) s7_writer <= '0;
+    else s7_writer <= s6_writer;
+    s7_part <= s6_part;
+    s7_value <= s6_value;
+    s7_older <= s7_value;
+  end
 
   assign pipeline_empty = !(s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid);
 
@@ -440,3 +520,36 @@ module cursor_engine
   end
 
 endmodule
+
+`ifdef SYNTHESIS
+// Port and parameter list of the ECP5 block RAM for read_slang, which must see
+// every module it elaborates. synth_ecp5 keeps the instances as its own cells.
+(* blackbox *)
+module DP16KD #(
+  parameter integer DATA_WIDTH_A = 18,
+  parameter integer DATA_WIDTH_B = 18,
+  parameter REGMODE_A = "NOREG",
+  parameter REGMODE_B = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_A = "0b000",
+  parameter CSDECODE_B = "0b000",
+  parameter WRITEMODE_A = "NORMAL",
+  parameter WRITEMODE_B = "NORMAL",
+  parameter GSR = "ENABLED"
+) (
+  input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+  input  DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  CEA, OCEA, CLKA, WEA, RSTA, CSA2, CSA1, CSA0,
+  output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+  output DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+  input  DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  CEB, OCEB, CLKB, WEB, RSTB, CSB2, CSB1, CSB0,
+  output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+  output DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+endmodule
+`endif
