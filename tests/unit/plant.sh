@@ -20,6 +20,10 @@ faults=(
   "egress|core/egress_builder.sv|s/next_start + 14'((next_block.entry.bytes + 17'd7) >> 3)/next_start + 14'(next_block.entry.bytes >> 3)/"
   "link|link/ingress_fifo.sv|s/assign marker_base = rollback ? commit_pointer : work_pointer;/assign marker_base = work_pointer;/"
   "link|link/ingress_fifo.sv|s/<= {5'b10000, 64'd0};/<= {5'b00000, 64'd0};/"
+  "link_rx|link/link_rx.sv|s/index == 7'd1;/index == 7'd3;/"
+  "link_rx|link/link_rx.sv|s/epoch_match .. !sent_match;/!sent_match;/"
+  "front|core/scatter_lane.sv|s/<= base_data\\[15:0\\] + looked.offset\\[15:0\\];/<= looked.offset[15:0];/"
+  "front|core/meta_lane.sv|s/remaining > 8'd4 ? 3'd4 : remaining\\[2:0\\];/remaining > 8'd4 ? 3'd4 : remaining[2:0] + 3'd1;/"
 )
 
 survived=0

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Write the stimulus and the expected staging image of the front end bench.
 
-Every batch of the named case folders is sent whole. The last argument set,
-cut, adds batches that end early with an abort marker or with the first pair
-of the next batch.
+Every batch of the named case folders is sent whole. Two further names build
+cases from basic_mixed: cut, with batches that end early with an abort marker
+or with the first pair of the next batch, and reset, with a reset inside a
+batch.
 """
 import argparse
 import sys
@@ -76,6 +77,17 @@ def main():
             # a marker with no batch open is reported as a drop of its own
             out.append(f"m {batches[2][0] + 1} {f.REASON_FRAME}")
             out.append(f"expect {batches[2][0] + 1} drop {f.REASON_FRAME}")
+            continue
+        if name == "reset":
+            batches = read_ingress(ROOT / "tests" / "cases" / "basic_mixed" / "ingress.txt")
+            out.append("case reset")
+            # reset in the header, and with the batch nearly read, each followed by a
+            # whole batch whose first pair is offered in the first cycle after reset
+            for cut, (sequence, _faults, data) in zip((4, len(batches[1][2]) // 16 - 2), batches[1:3]):
+                out += pairs(data, cut)
+                out.append("r")
+                out += pairs(batches[3][2])
+                out += outcome(batches[3][0], batches[3][2])
             continue
         out.append(f"case {name}")
         for sequence, _faults, data in read_ingress(ROOT / "tests" / "cases" / name / "ingress.txt"):

@@ -67,6 +67,7 @@ module tb_front;
   } outcome_t;
 
   ingress_pair_t stream [$];
+  bit            stream_reset [$];
   outcome_t      outcomes [$];
   string         case_names [$];
   int            case_outcomes [$];
@@ -103,6 +104,7 @@ module tb_front;
         pair.first = word == "f" || word == "fl";
         pair.last = word == "l" || word == "fl";
         stream.push_back(pair);
+        stream_reset.push_back(1'b0);
       end else if (kind == "m") begin
         ingress_pair_t pair;
         logic [15:0] sequence_number;
@@ -113,6 +115,7 @@ module tb_front;
         pair.abort = 1'b1;
         pair.data[23:0] = {reason, sequence_number};
         stream.push_back(pair);
+        stream_reset.push_back(1'b0);
       end else if (kind == "expect") begin
         outcome_t item;
         int sequence_number, value;
@@ -139,6 +142,9 @@ module tb_front;
         row_size_of[$].push_back(size);
         row_address_of[$].push_back(address);
         row_bytes_of[$].push_back(bytes);
+      end else if (kind == "r") begin
+        stream.push_back('0);
+        stream_reset.push_back(1'b1);
       end else if (kind == "done") begin
         count = -count;
       end else $fatal(1, "cannot parse %s", text);
@@ -152,13 +158,33 @@ module tb_front;
 
   always @(posedge clk) taken = in_valid && in_ready;
 
+  // a reset token holds rst for three cycles, and the next pair is offered in
+  // the first cycle after it
+  int reset_left;
+  int resets_done;
+
   always @(negedge clk) begin
-    if (rst) begin
-      in_valid = 1'b0;
-    end else begin
-      if (taken) void'(stream.pop_front());
-      in_valid = stream.size() != 0 && $urandom_range(99, 0) < 85;
+    if (reset_left != 0) begin
+      reset_left--;
+      rst = reset_left != 0;
+      in_valid = !rst && stream.size() != 0;
       in_pair = stream.size() != 0 ? stream[0] : '0;
+      if (!rst) resets_done++;
+    end else if (!rst) begin
+      if (taken) begin
+        void'(stream.pop_front());
+        void'(stream_reset.pop_front());
+      end
+      if (stream.size() != 0 && stream_reset[0]) begin
+        void'(stream.pop_front());
+        void'(stream_reset.pop_front());
+        rst = 1'b1;
+        reset_left = 3;
+        in_valid = 1'b0;
+      end else begin
+        in_valid = stream.size() != 0 && $urandom_range(99, 0) < 85;
+        in_pair = stream.size() != 0 ? stream[0] : '0;
+      end
     end
   end
 
@@ -277,7 +303,16 @@ module tb_front;
   bit           written [65536];
   int           chunk_errors;
 
+  task automatic clear_image();
+    for (int a = 0; a < 65536; a++) begin
+      image[a] = 8'h00;
+      written[a] = 1'b0;
+    end
+    chunk_errors = 0;
+  endtask
+
   always @(negedge clk) begin
+    if (rst) clear_image();
     crossbar_ready = !rst && $urandom_range(99, 0) < 80;
     if (crossbar_ready)
       for (int i = 0; i < 4; i++)
@@ -294,14 +329,6 @@ module tb_front;
             end
         end
   end
-
-  task automatic clear_image();
-    for (int a = 0; a < 65536; a++) begin
-      image[a] = 8'h00;
-      written[a] = 1'b0;
-    end
-    chunk_errors = 0;
-  endtask
 
   // compare one outcome with the next event
   task automatic judge(input int index);
@@ -387,6 +414,7 @@ module tb_front;
     check(stream.size() == 0, $sformatf("%0d pairs not taken", stream.size()));
     check(events.size() == 0, $sformatf("%0d events beyond the expected ones", events.size()));
     check(!batch_begin && !batch_drop, "batch request or drop still raised");
+    check(resets_done == 2, $sformatf("%0d resets applied, 2 expected", resets_done));
     end_case();
 
     finish_report();
