@@ -4,7 +4,8 @@ Every run uses `flow/ooc/cursor.sh`: Yosys `synth_ecp5 -nowidelut`, then
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1`
 with core_clk constrained to 125 MHz by `flow/ooc/cursor_clocks.py`. The
 script fails when the post-route `Max frequency` line for core_clk is missing
-or below 125 MHz. A run takes 10 to 30 minutes, most of it in placement and routing.
+or below 125 MHz. `SEED=2` places the same netlist with another seed. A run
+takes 7 to 30 minutes, most of it in placement and routing.
 
 ## Run 1: LUT RAM store, binary table read
 
@@ -129,10 +130,62 @@ The EBR store saves about 18,000 LUT positions, but its output is late
 (4.26 ns clock to output) and feeds the merge directly. It would need the EBR
 output register and therefore one more stage and a fourth bypass.
 
-| Run | Store | LUT4 (synth) | TRELLIS_COMB | DPR16X4 | EBR | Fmax (MHz) | Critical path |
-|---|---|---|---|---|---|---|---|
-| 1 | LUT RAM | 13,978 | 28,382 | 2,304 | 0 | 107.78 | table read, stage 3 to 4 |
-| 2 | LUT RAM, one-hot table read | 13,427 | 27,831 | 2,304 | 0 | 124.50 (seed 2: 127.16) | table write decode, stage 6 |
-| 4 | LUT RAM, one-hot table write | 12,970 | 27,374 | 2,304 | 0 | 117.08 (seed 2: 117.33) | store read address fanout, stage 3 to 4 |
-| 5 | LUT RAM, read address per bank | 12,953 | 27,357 | 2,304 | 0 | 129.47 (seed 2: 125.34) | table read, stage 3 to 4 |
-| EBR comparison | EBR | 8,285 | 10,401 | 256 | 16 | 108.33 | EBR output to merge, stage 4 to 5 |
+## Run 6: store in EBR with the output register
+
+The comparison showed that the store fits in 16 DP16KD but that the EBR
+output, 4.26 ns after the clock, cannot feed the merge. With the output
+register the clock to output is 0.72 ns (speed 8 timing data), and the
+register sits where the stage 4 store register was. The read address must then
+be registered one edge earlier, so it is taken from stage 2 and the EBR's own
+address register replaces the stage 3 read address copies. The pipeline keeps
+its length and the offsets their six-cycle latency. A write at the read edge
+now belongs to the group four ahead, which needs a fourth bypass from the
+older word of stage 7, and the Murphi model was changed and checked before
+the RTL.
+
+Yosys infers a DP16KD for each copy but never enables its output register, so
+the RTL instantiates the 16 blocks when `SYNTHESIS` is defined and keeps a
+behavioural store for simulation. The flow now checks the netlist with
+`flow/ooc/check_cursor.py` (16 DP16KD at 36 bits with `REGMODE_A` and
+`REGMODE_B` set to `OUTREG`, 256 DPR16X4 all in the base tables, nothing else
+in the store), and `flow/ooc/cursor_netlist.sh` runs the unit testbench on the
+synthesis view with a behavioural DP16KD (52 of 52 cases pass). The table
+clear was registered in the same change, which puts `row_ready` at t+73.
+
+```
+synthesis:  7273 LUT4   231 CCU2C   16 DP16KD   256 TRELLIS_DPR16X4   3025 TRELLIS_FF
+PASS: 16 DP16KD with output registers, 256 TRELLIS_DPR16X4 in the base tables
+Info:               DP16KD:      16/    208     7%
+Info:           TRELLIS_FF:    3025/  83640     3%
+Info:         TRELLIS_COMB:    9389/  83640    11%
+Info:         TRELLIS_RAMW:     256/  10455     2%
+Info: Max frequency for clock 'core_clk': 138.20 MHz (PASS at 125.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source s3_low_TRELLIS_FF_Q_56.Q
+Info:    routing  2.08  2.47 Net s3_low[46] (43,45) -> (20,57)
+Info: ... six LUT4 levels of the table read ...
+Info:      setup  0.00  7.24 Source s4_lane_TRELLIS_FF_Q_6.DI
+Info: 1.48 ns logic, 5.76 ns routing
+seed 2: Info: Max frequency for clock 'core_clk': 137.40 MHz (PASS at 125.00 MHz)
+seed 2: critical path s3_low to s4_lane, 7.28 ns, 5.80 ns routing
+```
+
+Both seeds meet 125 MHz with about 12 MHz to spare, and the engine takes
+9,389 logic cells instead of 27,357. The critical path on both seeds is still
+the one-hot read of the live-value table, now with less routing because the
+store no longer spreads the engine over the die. The base tables were left in LUT RAM (256 DPR16X4):
+in EBR they would cost 8 DP16KD and deliver `base` either 4.3 ns into the
+scatter lane's cycle or one cycle later than its port allows.
+
+Not checked: the DP16KD instance is simulated only against the behavioural
+model in `flow/ooc/cursor_dp16kd.sv`, which was written from the primitive's
+documented 512 x 36 mode and not from a vendor model, and the whole design has
+not been placed with the new engine in this run.
+
+| Run | Store | LUT4 (synth) | TRELLIS_FF | TRELLIS_COMB | DPR16X4 | EBR | Fmax (MHz) | Critical path |
+|---|---|---|---|---|---|---|---|---|
+| 1 | LUT RAM | 13,978 | 3,220 | 28,382 | 2,304 | 0 | 107.78 | table read, stage 3 to 4 |
+| 2 | LUT RAM, one-hot table read | 13,427 | 3,356 | 27,831 | 2,304 | 0 | 124.50 (seed 2: 127.16) | table write decode, stage 6 |
+| 4 | LUT RAM, one-hot table write | 12,970 | 3,484 | 27,374 | 2,304 | 0 | 117.08 (seed 2: 117.33) | store read address fanout, stage 3 to 4 |
+| 5 | LUT RAM, read address per bank | 12,953 | 3,580 | 27,357 | 2,304 | 0 | 129.47 (seed 2: 125.34) | table read, stage 3 to 4 |
+| EBR comparison | EBR | 8,285 | 2,764 | 10,401 | 256 | 16 | 108.33 | EBR output to merge, stage 4 to 5 |
+| 6 | EBR, output register, fourth bypass | 7,273 | 3,025 | 9,389 | 256 | 16 | 138.20 (seed 2: 137.40) | table read, stage 3 to 4 |
