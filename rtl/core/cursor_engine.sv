@@ -44,9 +44,8 @@ module cursor_engine
   assign row_ready = phase == ROWS;
   assign take = row_ready && row_valid[0];
 
-  // The table clear is registered and comes one cycle after the drain, so the
-  // 256 valid bits are cleared from a flip-flop rather than from the stage
-  // valid bits. row_ready therefore rises at t+73.
+  // The table clear drives all 256 valid bits, so it comes from its own
+  // flip-flop one cycle after the drain instead of from the stage valid bits.
   always_ff @(posedge core_clk) begin
     if (rst) clear <= 1'b0;
     else clear <= phase == IDLE && pending && pipeline_empty && !clear;
@@ -182,7 +181,8 @@ module cursor_engine
   // Each copy is one EBR with its address taken from stage 2 and its output
   // register enabled, so the word is in s4_bank two edges later. A read that
   // meets the write of the same entry returns undefined data, which the
-  // fourth bypass replaces.
+  // fourth bypass replaces. Yosys never enables the output register of an
+  // inferred block, so synthesis instantiates them.
   cursor_t [LANES-1:0][LANES-1:0] s4_bank;
 
   for (genvar j = 0; j < LANES; j++) begin : g_bank
@@ -191,6 +191,7 @@ module cursor_engine
       logic [35:0] write_word, read_word;
       logic [13:0] write_address, read_address;
 
+      // in 512 x 36 mode ADA3 to ADA0 are the byte enables and ADx4 is unused
       assign write_word = 36'(s6_value[j]);
       assign write_address = {1'b0, s6_part[j], 5'b01111};
       assign read_address = {1'b0, s2_part[i], 5'b00000};
