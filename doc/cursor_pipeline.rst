@@ -148,7 +148,13 @@ stage 3 address register, and its output register takes the place of the
 stage 4 store register. The store in EBR therefore adds no cycle to the
 pipeline. Without the output register the word would arrive 4.3 ns into
 stage 4 and leave too little of the cycle for the merge. The same store in LUT
-RAM took 2,304 DPR16X4 and 27,357 logic cells placed.
+RAM took 2,304 DPR16X4 and 27,357 logic cells placed, against 9,389 with
+the store in EBR.
+
+Yosys does not enable the output register of a block it infers, so the RTL
+instantiates the 16 DP16KD when ``SYNTHESIS`` is defined. Simulation uses a
+behavioural store with the same two registers, which returns all ones when a
+read meets a write of its entry, so a testbench sees any use of such a word.
 
 The base tables stay in LUT RAM. In EBR the four copies would need eight
 DP16KD, and ``base`` would come either straight from the EBR output, 4.3 ns
