@@ -351,8 +351,8 @@ Early release
 
 Every slice waits for ``bases_valid``, so a batch whose prefix is complete by
 its last row-size section (a header-only batch, for example) still leaves all
-of its slices after the prefix sum. For 2,048 rows of one slice each, that is
-512 cycles after the last input word. Two changes are not built:
+of its slices after the prefix sum. For 2,048 rows of one slice each, the last
+slice leaves more than 512 cycles after the last input word. Two changes are not built:
 
 - rows of partition 0 start at base 0, so their slices could leave as soon as
   their relative offsets have returned. The emitter walks the rows of a lane

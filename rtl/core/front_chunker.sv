@@ -27,17 +27,22 @@ module front_chunker
 );
 
   // two words are buffered, so the parser takes a word on registered state only
+  // the word in work is always entry 0, so no select sits in front of the chunk logic
   logic [1:0][127:0] buffer_word;
   logic [1:0][12:0]  buffer_index;
   logic [1:0][4:0]   buffer_end;
   logic [1:0]        buffer_count;
-  logic              buffer_head;
   logic [127:0]      word;
   logic [12:0]       word_index;
+  logic [4:0]        word_end;
   logic              finished;
   logic              out_valid;
 
   assign word_done = word_valid && buffer_count != 2'd2;
+  assign idle = buffer_count == 2'd0 && !out_valid;
+  assign word = buffer_word[0];
+  assign word_index = buffer_index[0];
+  assign word_end = buffer_end[0];
 
   // bytes of the value buffer in the arriving word
   logic [4:0] arriving_end;
@@ -47,21 +52,27 @@ module front_chunker
     remaining = buffer_bytes - {word_index_in[12:0], 4'b0000};
     arriving_end = remaining > 17'd16 ? 5'd16 : remaining[4:0];
   end
-  assign idle = buffer_count == 2'd0 && !out_valid;
-  assign word = buffer_word[buffer_head];
-  assign word_index = buffer_index[buffer_head];
 
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       buffer_count <= '0;
-      buffer_head <= 1'b0;
     end else begin
-      if (word_done) begin
-        buffer_word[buffer_head ^ (buffer_count != 2'd0)] <= word_in;
-        buffer_index[buffer_head ^ (buffer_count != 2'd0)] <= word_index_in[12:0];
-        buffer_end[buffer_head ^ (buffer_count != 2'd0)] <= arriving_end;
+      if (finished && buffer_count == 2'd2) begin
+        buffer_word[0] <= buffer_word[1];
+        buffer_index[0] <= buffer_index[1];
+        buffer_end[0] <= buffer_end[1];
       end
-      if (finished) buffer_head <= !buffer_head;
+      if (word_done) begin
+        if (buffer_count == 2'd0 || finished) begin
+          buffer_word[0] <= word_in;
+          buffer_index[0] <= word_index_in[12:0];
+          buffer_end[0] <= arriving_end;
+        end else begin
+          buffer_word[1] <= word_in;
+          buffer_index[1] <= word_index_in[12:0];
+          buffer_end[1] <= arriving_end;
+        end
+      end
       buffer_count <= buffer_count + 2'(word_done) - 2'(finished);
     end
   end
@@ -152,9 +163,6 @@ module front_chunker
 
   // tails: every window row is cut at 4-byte slots on its own, then the
   // first four steps of the rows in order are issued
-  logic [4:0]  word_end;
-
-  assign word_end = buffer_end[buffer_head];
 
   logic [3:0][4:0] row_start, row_end;
   logic [3:0]      row_reached, row_finishes;
