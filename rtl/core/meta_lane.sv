@@ -406,6 +406,7 @@ module meta_lane
   row_record_t fifo [8];
   logic [2:0]  fifo_read, fifo_write;
   logic [3:0]  fifo_count;
+  logic        take_queued, take_direct;
   logic [7:0]  fetch_partition, sum_partition;
   logic [16:0] fetch_relative, sum_relative;
   logic [16:0] fetch_end, sum_end;
@@ -415,7 +416,12 @@ module meta_lane
   row_record_t record;
 
   assign stream_want = stream_active && stream_enable && 10'(stream_row) < rows &&
-                       (fifo_count + 4'(fetched) + 4'(summed) + 4'(finished_sum)) < 4'd8 && !command_read;
+                       (fifo_count + 4'(head_valid) + 4'(fetched) + 4'(summed) + 4'(finished_sum)) < 4'd8 &&
+                       !command_read;
+
+  // the queue head is a register of its own, filled from the queue or straight from the sums
+  assign take_queued = (!head_valid || head_pop) && fifo_count != 4'd0;
+  assign take_direct = (!head_valid || head_pop) && fifo_count == 4'd0 && finished_sum;
 
   always_ff @(posedge clk) begin
     if (fetched) begin
@@ -452,21 +458,25 @@ module meta_lane
       fifo_read <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
+      head_valid <= 1'b0;
     end else begin
       fetched <= stream_read;
       summed <= fetched;
       finished_sum <= summed;
       if (stream_read) stream_row <= stream_row + 9'd1;
-      if (finished_sum) begin
+      if (finished_sum && !take_direct) begin
         fifo[fifo_write] <= record;
         fifo_write <= fifo_write + 3'd1;
       end
-      if (head_pop && fifo_count != 4'd0) fifo_read <= fifo_read + 3'd1;
-      fifo_count <= fifo_count + 4'(finished_sum) - 4'(head_pop && fifo_count != 4'd0);
+      if (take_queued) begin
+        head <= fifo[fifo_read];
+        fifo_read <= fifo_read + 3'd1;
+      end else if (take_direct) begin
+        head <= record;
+      end
+      head_valid <= (head_valid && !head_pop) || take_queued || take_direct;
+      fifo_count <= fifo_count + 4'(finished_sum && !take_direct) - 4'(take_queued);
     end
   end
-
-  assign head_valid = fifo_count != 4'd0;
-  assign head = fifo[fifo_read];
 
 endmodule
