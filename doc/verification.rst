@@ -55,7 +55,9 @@ written from the specification chapters and run in Verilator. A bench holds
 its own reference and never takes an expected value from the RTL. The
 references are a bit-serial CRC, the Hsiao matrix built from the rule in
 "Staging memory", a byte image of both staging halves, the sequential
-definition of the relative offset, and the egress stream format.
+definition of the relative offset, the egress stream format, the frame format
+with the marker rules of "Link protocol", and the rows and block bases of the
+reference model.
 
 ``tests/unit/BENCH/run.sh`` builds and runs one bench under ``build/unit/``
 and ``tests/unit/run_all.sh`` runs all of them. A bench prints one line for
@@ -92,7 +94,10 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        7 cycles, shuffled fills of a whole half, rows of 120 and 136 bytes at
        0.8 sets a cycle or better, filling one half while the other drains,
        a change of ``fill_half`` after a set, sweeps, reset in mid-traffic and
-       a set in the first cycle after the sweep
+       a set in the first cycle after the sweep, and a flipped data bit, check
+       bit or bit pair under single-byte partial writes to its word at every
+       gap from 0 to 7 cycles, with the number, half, word and kind of the
+       read-modify-write events and the word read back
    * - ``cursor``
      - ``cursor_engine``
      - 2,048 rows to one partition with exactly 65,536 and 65,537 bytes,
@@ -115,6 +120,57 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        markers alone and with a rollback, a full FIFO under a slow reader,
        random traffic, and a flush, a core reset and an rx reset in
        mid-traffic, with rx_sclk and core_clk at unrelated phases
+   * - ``link_rx``
+     - ``link_rx``, ``lane_trainer``, ``crc32_word``, ``crc8_header``
+     - training and deskew with lane skew and bit offsets, the number of
+       ALIGNWD slips of each lane, the far end's fields and units received,
+       frame hunt past words that are not valid headers, an illegal header
+       after a check word, first, last and unit tags over three frames, a
+       bad CRC word, a lost frame seen at a data header and at an idle
+       header, a first frame inside a batch, stray data frames, idle frames
+       naming later and older batches, frames of another epoch, a frame
+       without FIFO room, a new host epoch, three bad frames for
+       ``lane_failed``, and reset in mid-frame with ``rx_next_start``
+   * - ``front``
+     - ``front_path`` (parser, metadata lanes, groups, chunker, scatter
+       lanes)
+     - every batch of 20 case folders against the staging image of the
+       reference model, drops with their reasons, an abort marker inside a
+       batch and with no batch open, a first pair inside a batch, and reset
+       in a batch header and near the end of a batch with the next first
+       pair offered in the first cycle after it
+
+The staging bench flips bits through ``flip_bit`` of ``staging_bank`` and so
+defines ``C2R_FAULT_INJECT``. Only the first write of a run of partial writes
+reads the flipped word. A write that follows the one before by one to three
+cycles takes its bytes and reports nothing, while a write four or more cycles
+later reads the RAM again. One event is therefore expected for a single flip
+at every gap, and for a double flip at gaps up to 2 cycles. At larger gaps
+every write reads the marked word and reports it uncorrectable. The double
+flip leaves byte 7 unwritten, so the word still reads back uncorrectable.
+
+The ``link_rx`` bench drives ``raw_word``, the word after the gearing. Each
+lane is delayed by 0 to 2 words and starts at a bit offset of 0 to 3, and a
+rising ``align_word`` takes its nibbles one bit earlier, as the IDDRX2F model
+does. The delay lines are not modelled, so every tap is good and the eye
+search is not checked. A behavioural ingress FIFO applies the write,
+rollback, marker and commit of each cycle in that order, and every case
+compares the committed pairs and markers with its own list. A marker is
+expected to carry the number of the batch it finishes, as "Link protocol"
+gives it and as the batch parser reads it.
+
+The ``front`` bench holds behavioural models of the cursor engine (a cursor
+for each partition, offsets three cycles after the group, the bases 40 cycles
+after ``rows_done`` and the base ports one cycle after the address), of batch
+control (a grant 0 to 20 cycles after the request) and of the crossbar, which
+takes the chunks in 80% of the cycles. The ingress head is valid in 85% of
+the cycles. ``tests/unit/front/expect.py`` writes the pairs of each batch and
+its expected outcome with the reference model's ``check_batch`` and
+``build_rows``. For a batch that ends, every row must be written at
+``base[p]`` plus its place in the block, no other byte may be written and no
+byte twice, and the rows given to the cursor engine must carry the model's
+partitions and sizes in order. The cases ``cut`` and ``reset`` are built
+from ``basic_mixed``.
 
 The bank map is computed in the staging benches from one equation for each
 bank bit. For rows of 120 and 136 bytes the bench requires every group of four
@@ -167,6 +223,25 @@ passes.
    * - ``link``
      - abort tag of a marker left clear
      - 6 of 10 cases fail
+   * - ``link_rx``
+     - first tag on the second pair of a frame
+     - 4 more of 15 cases fail
+   * - ``link_rx``
+     - a loss found across a change of host epoch
+     - 1 more of 15 cases fails
+   * - ``front``
+     - chunk address without the block base
+     - 15 of 23 cases fail
+   * - ``front``
+     - slice chunks one byte too long
+     - 14 of 23 cases fail
+
+The planted fault of row 3 of ``tests/mutants/table.csv`` (the ``forwarded``
+tag of a partial write taken from ``match0 && match1 || match2``) is caught by
+the three flipped-bit cases of the ``staging`` bench, which see two events at
+gaps of 0 and 1 cycles. The ``link_rx`` faults were planted while the bench
+failed on the marker numbers (below), so their result is given as the cases
+that fail in addition.
 
 Results of the last run:
 
@@ -183,36 +258,43 @@ Results of the last run:
      - 12
      - 0
    * - ``staging``
-     - 16
+     - 19
      - 0
    * - ``cursor``
-     - 51
-     - 1
+     - 52
+     - 0
    * - ``egress``
      - 12
      - 0
    * - ``link``
-     - 8
-     - 2
+     - 10
+     - 0
+   * - ``link_rx``
+     - 5
+     - 10
+   * - ``front``
+     - 23
+     - 0
 
-The failing cases stay in the benches:
+The failing cases stay in the bench:
 
-* ``cursor``, "back-to-back batches clear the cursors". With ``batch_start``
-  given the cycle after ``rows_done``, ``row_ready`` rises at t+72, and the
-  cursor pipeline chapter gives t+73, for the first group of the next batch
-  as well. Block entries (t+10 to t+73) and ``bases_valid`` (t+74) match the
-  chapter.
-* ``link``, "flush from the core side with data inside" and "rx reset alone
-  in mid-traffic". With committed pairs in the FIFO and the reader stalled,
-  ``pair_valid`` stays high in the first cycle of ``flushing``, so a core that
-  is ready in that cycle takes a pair from before the flush. The core reset
-  case does not show it because ``pair_valid`` is cleared in reset.
+* ``link_rx``, every case with a marker (9 cases). The receiver writes the
+  number after the finished batch, as the link chapter describes it, and
+  "Link protocol" and the batch parser take the number of the finished batch
+  itself. A bad CRC word in the second frame of batch 13 gives the marker
+  ``24'h01000E`` where ``24'h01000D`` is expected, and an idle frame naming
+  batch 24 with ``rx_next`` at 23 gives ``24'h010018`` where ``24'h010017``
+  is expected. The top-level case ``drop_while_sending`` shows the same fault
+  as a drop notice for a batch never sent.
+* ``link_rx``, "a bad word with the magic right after a check word is an
+  illegal header". ``header_error`` pulses and the word counts towards
+  ``lane_failed``, but ``frame_bad`` does not pulse, while the link chapter
+  counts an illegal header as a bad frame.
 
 The cases found by the cursor model are replayed with their own names, except
 the two on ``bases_valid``, which the base reads of every back-to-back batch
 cover. The tag bits of ``write_tags`` are taken in the field order of
-``ingress_pair_t`` (abort, first, last, units), which no chapter states. The receiver (frame hunt, lost frames, the markers that
-``link_rx`` writes) and the transmitter have no unit testbench yet.
+``ingress_pair_t`` (abort, first, last, units), which no chapter states. The transmitter (``link_tx``) has no unit testbench yet.
 
 Top-level testbench
 -------------------
