@@ -30,7 +30,14 @@ module crossbar
     logic [31:0]      data;
   } split_t;
 
-  split_t incoming [LANES];
+  // word and bank comparisons of every pair of parts, part k against lower part j in [k][j]
+  typedef struct packed {
+    logic [PARTS-1:0][PARTS-1:0] word;
+    logic [PARTS-1:0][PARTS-1:0] bank;
+  } relation_t;
+
+  split_t    incoming [LANES];
+  relation_t incoming_relation;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -43,19 +50,29 @@ module crossbar
       incoming[i].offset = chunk[i].address[2:0];
       incoming[i].data = chunk[i].data;
     end
+
+    // the two parts of one chunk are never one word
+    incoming_relation = '0;
+    for (int k = 0; k < PARTS; k++)
+      for (int j = 0; j < k; j++) begin
+        incoming_relation.word[k][j] = j / 2 != k / 2 && incoming[j / 2].word[j % 2] == incoming[k / 2].word[k % 2];
+        incoming_relation.bank[k][j] = incoming[j / 2].bank[j % 2] == incoming[k / 2].bank[k % 2];
+      end
   end
 
   // input skid
-  split_t skid [LANES];
-  logic   skid_valid;
+  split_t    skid [LANES];
+  relation_t skid_relation;
+  logic      skid_valid;
   logic   skid_half;
   logic   input_valid;
   logic   take;
   logic   lane_load;
   logic   advance;
 
-  split_t lane [LANES];
-  logic   lane_valid;
+  split_t    lane [LANES];
+  relation_t lane_relation;
+  logic      lane_valid;
   logic   lane_half;
 
   always_comb begin
@@ -79,10 +96,12 @@ module crossbar
     end
     if (take && !lane_load) begin
       skid <= incoming;
+      skid_relation <= incoming_relation;
       skid_half <= fill_half;
     end
     if (lane_load) begin
       lane <= skid_valid ? skid : incoming;
+      lane_relation <= skid_valid ? skid_relation : incoming_relation;
       lane_half <= skid_valid ? skid_half : fill_half;
     end
   end
@@ -120,23 +139,23 @@ module crossbar
     for (int k = 0; k < PARTS; k++) begin
       logic below_leader;
       for (int j = 0; j < PARTS; j++)
-        member[k][j] = part_valid[j] && (j == k || j / 2 != k / 2 && part_word[j] == part_word[k]);
+        member[k][j] = j == k ? part_valid[k] : j < k && part_valid[j] && lane_relation.word[k][j];
       leader_next[k] = part_valid[k];
       for (int j = 0; j < k; j++) leader_next[k] &= !member[k][j];
-      for (int j = 0; j < PARTS; j++) same_bank_next[k][j] = j < k && part_bank[j] == part_bank[k];
+      same_bank_next[k] = lane_relation.bank[k];
 
       // a leader of this bank below the part's own leader issues first
       below_leader = 1'b1;
       for (int j = 0; j < PARTS; j++) begin
         below_leader &= !member[k][j];
-        ahead_next[k][j] = below_leader && part_bank[j] == part_bank[k];
+        ahead_next[k][j] = j < k && below_leader && lane_relation.bank[k][j];
       end
 
       target_next[k] = BANKS'(1) << part_bank[k];
 
       // two words of one set in one bank need a second cycle at the centre
       for (int j = 0; j < k; j++)
-        conflict_next |= part_valid[j] && part_valid[k] && same_bank_next[k][j] && !member[k][j];
+        conflict_next |= part_valid[j] && part_valid[k] && lane_relation.bank[k][j] && !lane_relation.word[k][j];
     end
   end
 
