@@ -88,41 +88,58 @@ stored data.
 Crossbar
 --------
 
-The crossbar is pipelined in four register stages: the lane stage, the
+The crossbar is pipelined in four register stages: the lane register, the
 centre, the port registers and the queue beside each bank. Routing between
 the two RAM rows sets its delay, so the long nets run from the port
 registers and the row copies of the lane data to the queues, with one level
 of selection in between.
 
-In the lane stage each chunk is rotated to its byte position in a 64-bit
-lane word and split into a low part (word ``address / 8``) and a high part
-(the next word), each with its byte mask. The high part exists only when the
-chunk crosses a word boundary. The same rotated word serves both parts,
-because their bytes never overlap. Every part follows the lowest part of the
-cycle with the same word, its leader, so writes of one cycle to one word are
-merged. Their masks never overlap because no byte of a half is written twice
-in a batch.
+Each chunk is split into a low part (word ``address / 8``) and a high part
+(the next word) before it is registered, each with its bank and byte mask.
+The high part exists only when the chunk crosses a word boundary. The
+word and the bank of every pair of parts are compared at the same point, and
+the lane register and the skid hold the split form with the comparison bits.
+The chunk inputs therefore see a 13-bit increment and three LUT levels before
+the skid select, which the path from the scatter lanes must allow for.
 
-The centre holds the leaders of one set of chunks and issues, in every
-cycle, the lowest pending leader of each bank together with its followers.
-A bank therefore takes at most one merged write a cycle. A set leaves the
-centre in the cycle in which no two of its pending leaders share a bank and
-every bank it still needs has room in its queue. Otherwise the set is held,
-its issued leaders are cleared, and the next set waits in the lane stage.
-``crossbar_ready`` is registered and drops while a set waits behind a held
-one, and a one-set skid buffer takes the set that arrives in the cycle the
-hold begins. ``fill_half`` is sampled with the set, also in the skid.
+In the lane stage each chunk is rotated to its byte position in a 64-bit
+lane word. The same rotated word serves both parts, because their bytes
+never overlap. Every part follows the lowest valid part of the set with the
+same word, its leader, so writes of one set to one word are merged. Their
+masks never overlap because no byte of a half is written twice in a batch.
+The lane stage also marks, for each part, the leaders of its bank that are
+lower than its own leader, and whether the set has two leaders in one bank.
+
+The centre holds one set and issues, in every cycle, the lowest pending
+leader of each bank together with its followers. A part is issued when no
+pending leader of its bank is marked ahead of it, which is the rule for its
+leader too, so a bank takes at most one merged write a cycle and a part
+always leaves with its leader. Simulation assertions check both. The set
+leaves the centre in the cycle that issues its last pending leaders, and
+the next set enters in the same cycle. Otherwise the issued leaders are
+cleared and the next set waits in the lane register. ``crossbar_ready`` is
+registered and drops while a set waits behind a held one, and a one-set
+skid buffer takes the set that arrives in the cycle the hold begins.
+``fill_half`` is sampled with the set, also in the skid.
+
+The hold decision enables about 900 flip-flops, so it is made one LUT from
+registers. The centre keeps two flags one cycle ahead: empty, and conflict
+(two pending leaders in one bank). When a set enters, conflict is taken
+from the lane stage. When a set is held, it is formed from the leaders that
+remain after the cycle's issue.
 
 The centre registers, for each bank, the bank word, the byte mask and a
 2-bit lane number for each byte, and copies the four rotated lane words once
 for each RAM row. Beside the bank each data byte is selected from the row
-copy by its lane number and written straight into the queue. Bytes outside
-the mask carry no meaning.
+copy by its lane number and written straight into the queue, together with
+a flag for a partial mask. Bytes outside the mask carry no meaning.
 
-The centre keeps an exact copy of each queue's occupancy from the writes it
-has issued, because the bank drains its queue at one write a cycle whenever
-it is not empty. A bank has room when its occupancy after the cycle's
-changes, plus the write in the port register, is below ``QUEUE_DEPTH``.
+The bank takes the head of its queue in every cycle in which the queue is
+not empty, and the centre issues at most one write per bank a cycle, so a
+queue never holds more than one write. The queue is kept as a guard. Every
+queue reports when its occupancy after the cycle's changes is within two of
+``QUEUE_DEPTH``, and a registered stall then holds the centre, which leaves
+room for the two writes still on their way to the queue.
 
 .. list-table:: Crossbar parameters
    :header-rows: 1
@@ -138,14 +155,14 @@ changes, plus the write in the port register, is below ``QUEUE_DEPTH``.
      - merged writes a bank takes in one cycle
 
 A set whose merged writes put two words in one bank takes two cycles at the
-centre. The queue absorbs a run of cycles in which the banks' share of
-writes is uneven, up to 16 writes for one bank. The rate effect of one queue
-input instead of two is that a set with two words in one bank costs one
-extra cycle, which the rate model covers.
+centre, and the hold reaches the chunk inputs through ``crossbar_ready``.
+The rate model covers this cost.
 
 ``crossbar_idle`` is registered. It is high in the cycle after one in which
 no chunk was taken, no write was held in any stage or queue and every bank
-reported its write pipeline empty.
+reported its write pipeline empty. The banks register their ``idle`` from
+the writes that enter their pipeline, so it matches the pipeline in the
+same cycle.
 
 Write pipeline
 --------------
@@ -170,7 +187,8 @@ directly.
      - old word registered, syndrome, correction, new bytes placed over the
        old ones
    * - 2
-     - check bits, write on the half's write port
+     - check bits, uncorrectable test of the registered syndrome, write on
+       the half's write port
 
 A partial write that follows another write to the same word by one or two
 cycles reads the word before that write has reached the RAM. The older
@@ -290,6 +308,9 @@ Ports
    * - ``write``
      - in
      - head of the bank's queue, taken every cycle
+   * - ``write_partial``
+     - in
+     - the head write has a partial mask and reads its old word
    * - ``idle``
      - out
      - no write in the pipeline

@@ -3,15 +3,15 @@ module crossbar
 #(
   parameter int QUEUE_DEPTH = 16
 ) (
-  input  logic         clk,
-  input  logic         rst,
+  input  logic             clk,
+  input  logic             rst,
 
-  input  logic         fill_half,
-  input  chunk_t       chunk [LANES],
-  output logic         crossbar_ready,
-  output logic         crossbar_idle,
+  input  logic             fill_half,
+  input  chunk_t           chunk [LANES],
+  output logic             crossbar_ready,
+  output logic             crossbar_idle,
 
-  output bank_write_t  bank_write [BANKS],
+  output bank_write_t      bank_write [BANKS],
   output logic [BANKS-1:0] bank_partial,
   input  logic [BANKS-1:0] bank_idle
 );
@@ -64,16 +64,16 @@ module crossbar
   split_t    skid [LANES];
   relation_t skid_relation;
   logic      skid_valid;
-  logic   skid_half;
-  logic   input_valid;
-  logic   take;
-  logic   lane_load;
-  logic   advance;
+  logic      skid_half;
+  logic      input_valid;
+  logic      take;
+  logic      lane_load;
+  logic      advance;
 
   split_t    lane [LANES];
   relation_t lane_relation;
   logic      lane_valid;
-  logic   lane_half;
+  logic      lane_half;
 
   always_comb begin
     input_valid = 1'b0;
@@ -188,6 +188,7 @@ module crossbar
       issued[k] = pending[k] && !blocked && !stall;
       part_issued[k] = part_pending[k] && !part_blocked && !stall;
     end
+
     // two leaders of one bank are left after an issue when the bank had three
     conflict_left = 1'b0;
     for (int k = 0; k < PARTS; k++)

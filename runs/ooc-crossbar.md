@@ -145,13 +145,75 @@ placement improved from 46.49 MHz, but is still far below the target:
 About 1,100 endpoints (of 28,700 cells) have negative slack after placement,
 the worst near -6.8 ns.
 
-## Not checked
+## Run 4: run 3 routed
 
-The 125 MHz target is not met. The critical paths of run 3 had not been
-read when this record was written, because the timing report comes only
-after routing, so the causes of the remaining negative slack are not yet
-named. Candidates are the centre's hold decision, which enables about 900
-flip-flops, the lane stage (carry, word comparisons and leader selection in
-one cycle), and the queue head to RAM address and forwarding-register
-clear paths in each bank. The LUT4 count is under the 20,000 limit but above
-the 17,000 of the estimates.
+The netlist of run 3 was placed and routed to the end on seed 1 with the
+default router1, which took 1,139 s after a 322 s placement. The run gave the
+first critical path of this version.
+
+    Info: Max frequency for clock 'clk': 67.50 MHz (FAIL at 125.00 MHz)
+    Info: Routing complete.
+    Info: Router1 time 1138.75s
+    Info:   clk-to-q  0.40  0.40 Source crossbar.target_TRELLIS_FF_Q_114.Q
+    ...
+    Info:    routing  1.65  7.99 Net crossbar.follows_..._LUT4_D_1_Z[1] (73,59) -> (53,54)
+    ...
+    Info:      logic  0.33 12.05 Source crossbar.room_..._CCU2C_S0$CCU2_COMB0.F
+    Info: 3.11 ns logic, 9.75 ns routing
+    ERROR: Max frequency for clock 'clk': 77.76 MHz (FAIL at 125.00 MHz)
+
+The path runs from a centre target bit through the issue of each part, the
+port word selection and the queue room sum to a room flag, eleven LUTs and a
+carry chain in one cycle. A LUT costs 0.18 ns, but every net between two
+LUTs costs 0.45 to 1.0 ns even inside the centre, so about eight LUT levels
+fit in the 8 ns period. About 4,000 endpoints had negative slack. The
+synthesized netlist showed the same picture: the centre reached 14 LUT
+levels, and the hold decision was 9 levels deep before it fanned out to
+about 900 enables.
+
+A run of router2 on the same netlist and seed was stopped after 35 iterations with
+the overused wires rising from 2,585 to 5,712, so the flow keeps router1.
+
+The fixes, all with unchanged cycle behaviour (the unit benches check the
+4-cycle chunk-to-write latency):
+
+- The stall is registered from the queues' own occupancy with a margin of
+  two writes, so room no longer depends on the cycle's issue.
+- Conflict (two pending leaders in one bank) and empty are kept as
+  registers one cycle ahead, so the hold decision is one LUT from registers.
+- Each part is issued from a registered mark of the leaders of its bank
+  ahead of its own leader, so the centre no longer chains leader issue and
+  follower lookup.
+- The queue stores a partial-mask flag and a registered head valid, so the
+  bank's RAM address follows the LUT RAM read through one LUT.
+- The bank registers its idle flag exactly.
+
+## Run 5: new centre
+
+| Cell | Run 3 | Run 5 |
+|---|---|---|
+| LUT4 | 18,750 | 18,854 |
+| TRELLIS_FF | 16,366 | 16,580 |
+| TRELLIS_DPR16X4 | 336 | 336 |
+| CCU2C | 252 | 188 |
+| DP16KD | 64 | 64 |
+
+A first version that carried the merged masks and lane numbers of every
+leader into the centre reached 20,634 LUT4 and was dropped before placement.
+Both seeds were placed and routed (router1 1,735 s and 1,597 s):
+
+    Info: Max frequency for clock 'clk': 76.68 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock 'clk': 97.99 MHz (FAIL at 125.00 MHz)
+    Info: Slack histogram:
+    Info: [ -2205,  -1729) |+
+    Info: [  -777,   -301) |****+
+    Info: [  -301,    175) |********+
+
+The critical path of both seeds now lies in a bank: the old word of a
+partial write (`old1`) through the syndrome trees and the uncorrectable test
+to the poison flag, eleven LUTs. Synthesis maps every cone up to the depth
+of the deepest one, so this path also set the depth of many others. The fix
+registers the syndrome at the end of stage 1 and moves the uncorrectable
+test into stage 2, where it runs beside the check bit trees. The bank alone
+then maps to 6 LUT levels instead of 11.
+
