@@ -37,9 +37,10 @@ module front_chunker
   logic [4:0]        word_end;
   logic              finished;
   logic              out_valid;
+  logic              plan_valid;
 
   assign word_done = word_valid && buffer_count != 2'd2;
-  assign idle = buffer_count == 2'd0 && !out_valid;
+  assign idle = buffer_count == 2'd0 && !plan_valid && !out_valid;
   assign word = buffer_word[0];
   assign word_index = buffer_index[0];
   assign word_end = buffer_end[0];
@@ -94,7 +95,6 @@ module front_chunker
     for (int s = 0; s < 4; s++) request[s].valid = held[s].valid && out_valid && (&request_ready);
   end
 
-  assign fire = buffer_count != 2'd0 && (!out_valid || (&request_ready));
 
   // Rows r to r+3 form the window, row r+i at the head of lane (r+i) mod 4.
   // Records stay in lane order, only the small per-row results are rotated.
@@ -200,90 +200,136 @@ module front_chunker
     end
   end
 
-  scatter_req_t [3:0] tail_request;
+  // next place and pops, from the per-row results only
   logic [3:0]  tail_pop;
   logic [3:0]  tail_position;
   logic [2:0]  tail_used;
   logic        tail_word_done;
 
   always_comb begin
-    logic [4:0] chunk_start, chunk_stop;
-    logic [2:0] slot;
-    logic [31:0] slot_word;
-    logic [3:0] step;
-    chunk_start = '0;
-    chunk_stop = '0;
-    slot = '0;
-    tail_position = position;
+    logic [4:0] reached_end;
+    logic       cut;
+    logic [3:0] cut_place;
     tail_word_done = 1'b0;
     tail_used = '0;
+    cut = 1'b0;
+    cut_place = '0;
+    reached_end = 5'(position);
     for (int lane = 0; lane < 4; lane++) begin
       logic [1:0] i;
       i = 2'(lane) - row[1:0];
       tail_pop[lane] = row_reached[i] && row_finishes[i] && steps_before[3'(i) + 3'd1] <= 4'd4;
     end
     for (int i = 0; i < 4; i++) begin
-      if (row_reached[i] && row_finishes[i] && steps_before[i + 1] <= 4'd4) tail_used = 3'(i + 1);
-      if (row_reached[i] && row_end[i] == word_end && steps_before[i + 1] <= 4'd4) tail_word_done = 1'b1;
+      if (row_reached[i] && steps_before[i + 1] <= 4'd4) begin
+        if (row_finishes[i]) tail_used = 3'(i + 1);
+        if (row_end[i] > reached_end) reached_end = row_end[i];
+        if (row_end[i] == word_end) tail_word_done = 1'b1;
+      end
+      // a row cut by the fourth step stops on a slot boundary
+      if (row_reached[i] && steps_before[i] < 4'd4 && steps_before[i + 1] > 4'd4) begin
+        cut = 1'b1;
+        cut_place = {2'(row_start[i][4:2] + 3'(4'd4 - steps_before[i])), 2'b00};
+      end
     end
-    // one adder and one shifter a step, after the row is selected
+    tail_position = cut ? cut_place : reached_end[3:0];
+  end
+
+  // The chunks are built one cycle later from a plan: the word, the per-row
+  // cuts and the lane heads as they were, so pops in between do not matter.
+  logic              plan_tails, plan_move;
+  logic [127:0]      plan_word;
+  logic [12:0]       plan_index;
+  logic [1:0]        plan_first_lane;
+  logic [3:0][4:0]   plan_start, plan_end;
+  logic [3:0][2:0]   plan_chunks;
+  logic [4:0][3:0]   plan_before;
+  logic [3:0][7:0]   plan_partition;
+  logic [3:0][16:0]  plan_origin;
+  scatter_req_t [3:0] plan_wide;
+  logic              issue;
+
+  assign plan_move = plan_valid && (!out_valid || (&request_ready));
+  assign fire = buffer_count != 2'd0 && (!plan_valid || plan_move);
+  assign issue = fire && (tails || wide_ready);
+
+  always_comb begin
+    head_pop = '0;
+    finished = 1'b0;
+    if (fire) begin
+      if (tails) begin
+        head_pop = tail_pop;
+        finished = tail_word_done;
+      end else if (wide_ready) begin
+        head_pop = wide_pop;
+        finished = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) plan_valid <= 1'b0;
+    else if (issue) plan_valid <= 1'b1;
+    else if (plan_move) plan_valid <= 1'b0;
+    if (issue) begin
+      plan_tails <= tails;
+      plan_word <= word;
+      plan_index <= word_index;
+      plan_first_lane <= row[1:0];
+      plan_start <= row_start;
+      plan_end <= row_end;
+      plan_chunks <= row_chunks;
+      plan_before <= steps_before;
+      for (int lane = 0; lane < 4; lane++) begin
+        plan_partition[lane] <= head[lane].partition;
+        plan_origin[lane] <= head[lane].origin;
+      end
+      plan_wide <= wide_request;
+    end
+  end
+
+  // one adder and one shifter a step, after the row is selected
+  scatter_req_t [3:0] tail_request;
+
+  always_comb begin
+    logic [4:0] chunk_start, chunk_stop;
+    logic [2:0] slot;
+    logic [31:0] slot_word;
+    logic [3:0] step;
+    logic [1:0] chosen, lane;
+    logic       live;
     for (int s = 0; s < 4; s++) begin
-      logic [1:0] chosen;
-      logic       live;
       chosen = '0;
       live = 1'b0;
       step = '0;
       for (int i = 0; i < 4; i++) begin
-        if (4'(s) >= steps_before[i] && 4'(s) < steps_before[i + 1] && 4'(s) - steps_before[i] < 4'(row_chunks[i])) begin
+        if (4'(s) >= plan_before[i] && 4'(s) < plan_before[i + 1] && 4'(s) - plan_before[i] < 4'(plan_chunks[i])) begin
           chosen = 2'(i);
           live = 1'b1;
-          step = 4'(s) - steps_before[i];
+          step = 4'(s) - plan_before[i];
         end
       end
-      slot = row_start[chosen][4:2] + 3'(step);
-      chunk_start = step == 4'd0 ? row_start[chosen] : {slot, 2'b00};
+      lane = plan_first_lane + chosen;
+      slot = plan_start[chosen][4:2] + 3'(step);
+      chunk_start = step == 4'd0 ? plan_start[chosen] : {slot, 2'b00};
       chunk_stop = {slot, 2'b00} + 5'd4;
-      if (row_end[chosen] < chunk_stop) chunk_stop = row_end[chosen];
+      if (plan_end[chosen] < chunk_stop) chunk_stop = plan_end[chosen];
       tail_request[s].valid = live;
-      tail_request[s].partition = head[row[1:0] + chosen].partition;
-      tail_request[s].offset = head[row[1:0] + chosen].origin + {word_index, chunk_start[3:0]};
+      tail_request[s].partition = plan_partition[lane];
+      tail_request[s].offset = plan_origin[lane] + {plan_index, chunk_start[3:0]};
       // a chunk never crosses a slot, so only its slot is shifted
-      slot_word = word[32*chunk_start[3:2] +: 32];
+      slot_word = plan_word[32*chunk_start[3:2] +: 32];
       tail_request[s].data = slot_word >> (8 * chunk_start[1:0]);
       tail_request[s].length = 3'(chunk_stop - chunk_start);
-      if (live) tail_position = chunk_stop[3:0];
-    end
-  end
-
-  scatter_req_t [3:0] issued;
-  logic        issue;
-
-  always_comb begin
-    issued = '0;
-    head_pop = '0;
-    finished = 1'b0;
-    issue = 1'b0;
-    if (fire) begin
-      if (tails) begin
-        issued = tail_request;
-        head_pop = tail_pop;
-        finished = tail_word_done;
-        issue = 1'b1;
-      end else if (wide_ready) begin
-        issued = wide_request;
-        head_pop = wide_pop;
-        finished = 1'b1;
-        issue = 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       out_valid <= 1'b0;
-    end else if (issue) begin
+    end else if (plan_move) begin
       out_valid <= 1'b1;
-      held <= issued;
+      held <= plan_tails ? tail_request : plan_wide;
     end else if (&request_ready) begin
       out_valid <= 1'b0;
     end
