@@ -134,8 +134,8 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
    * - ``front``
      - ``front_path`` (parser, metadata lanes, groups, chunker, scatter
        lanes)
-     - every batch of 20 case folders against the staging image of the
-       reference model, drops with their reasons, an abort marker inside a
+     - every batch of every case folder in ``tests/cases`` (whole, without
+       its fault lines) against the staging image of the reference model, drops with their reasons, an abort marker inside a
        batch and with no batch open, a first pair inside a batch, and reset
        in a batch header and near the end of a batch with the next first
        pair offered in the first cycle after it
@@ -231,10 +231,10 @@ passes.
      - 1 more of 15 cases fails
    * - ``front``
      - chunk address without the block base
-     - 15 of 23 cases fail
+     - 23 of 32 cases fail
    * - ``front``
      - slice chunks one byte too long
-     - 14 of 23 cases fail
+     - 21 of 32 cases fail
 
 The planted fault of row 3 of ``tests/mutants/table.csv`` (the ``forwarded``
 tag of a partial write taken from ``match0 && match1 || match2``) is caught by
@@ -273,7 +273,7 @@ Results of the last run:
      - 5
      - 10
    * - ``front``
-     - 23
+     - 32
      - 0
 
 The failing cases stay in the bench:

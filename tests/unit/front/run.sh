@@ -5,10 +5,10 @@ rtl=${UNIT_RTL:-$root/rtl}
 out=${UNIT_OUT:-$root/build/unit}/front
 mkdir -p "$out"
 
-cases=(basic_mixed width_sweep malformed_each wrong_format int64_aligned string_misaligned narrow_bytes_8
-       narrow_bytes_32 narrow_shorts_8 narrow_mixed_8 round_robin_p2 round_robin_p8 rows_120 rows_136
-       late_single_row header_only_p1 header_only_p256 exact_64k_single oversize_65537 two_partitions_40k cut reset)
-python3 "$root/tests/unit/front/expect.py" "$out/cases.txt" "${cases[@]}" > "$out/expect.log" 2>&1 || { cat "$out/expect.log"; exit 1; }
+cases=()
+for folder in "$root"/tests/cases/*/; do cases+=("$(basename "$folder")"); done
+[ ${#cases[@]} -gt 0 ] || { echo "no case folders"; exit 1; }
+python3 "$root/tests/unit/front/expect.py" "$out/cases.txt" "${cases[@]}" cut reset > "$out/expect.log" 2>&1 || { cat "$out/expect.log"; exit 1; }
 
 verilator --binary -j 0 -MAKEFLAGS "OPT_FAST=-O1" -Wall -Wno-fatal -I"$root/tests/unit" "$root/tests/unit/lint.vlt" -Mdir "$out/obj" -o tb --top-module tb_front \
   "$rtl/c2r_pkg.sv" "$rtl/core/front_pkg.sv" "$rtl/core/front_ram.sv" "$rtl/core/batch_parser.sv" "$rtl/core/meta_lane.sv" \
