@@ -241,13 +241,17 @@ partition, the relative offset, the end offset and the origin of the row's
 tail, ``relative + tail - start``. The tail offset of variable column c is the
 fixed size plus the lengths of columns 0 to c-1, and start is the row's first
 offset. The store outputs are registered and the origin is summed in two
-further stages, so a record reaches the queue four cycles after its read. The chunker sees the
+further stages, so a record reaches the queue four cycles after its read. The
+head of the queue is a register of its own. The chunker sees the
 heads of the four queues as a window of rows r to r+3 and pops the rows it
 finishes.
 
 The chunker holds two value words, so the parser passes a word on when the
-chunker has room and never waits on the chunk logic. The chunks of a word are
-registered, and the four leave together when every scatter lane can take
+chunker has room and never waits on the chunk logic. The chunker works in two
+stages. The first finds, for the word in work, the cut of every window row,
+the rows to pop and the next place, and registers them with the word and the
+four queue heads as a plan. The second builds the four chunks from the plan
+into a register, and the four leave together when every scatter lane can take
 one.
 
 Wide fields
