@@ -148,10 +148,11 @@ a new host epoch sets the expected count without a loss and restarts the
 count of units received.
 
 The marker rules are those of the link protocol chapter (section "Abort
-markers"). A marker carries a batch number w and means that every batch below
-w is finished. The receiver keeps ``rx_next``, loaded from ``rx_next_start``
-at reset, and writes a marker only when w is one to three ahead of it. These
-cases end the batch in progress n with a marker for n + 1 (reason 1):
+markers"). A marker carries a batch number m and means that batch m and every
+batch below it are finished. The receiver keeps ``rx_next``, loaded from
+``rx_next_start`` at reset, writes a marker only when m + 1 is one to three
+ahead of it, and then sets ``rx_next`` to m + 1. These cases end the batch in
+progress n with a marker for n (reason 1):
 
 * the header of a data frame shows a lost frame;
 * a data frame does not continue the batch (its first flag is set, or its
@@ -161,9 +162,9 @@ cases end the batch in progress n with a marker for n + 1 (reason 1):
 
 A data frame with its first flag set starts a new batch. Any other data frame
 that does not continue the batch in progress is discarded, and when its CRC
-word is good it is followed by a marker for its sequence plus one. A good
-idle frame while no batch is in progress is followed by a marker for its own
-sequence. The last frame of a batch sets ``rx_next`` to the batch plus one.
+word is good it is followed by a marker for its own sequence. A good idle
+frame while no batch is in progress is followed by a marker for its sequence
+minus one. The last frame of a batch sets ``rx_next`` to the batch plus one.
 A data frame is taken only when the FIFO has room for its payload and three
 markers (6 words).
 
@@ -172,7 +173,7 @@ The one exception here is the marker that ends the batch in progress at a
 data header, which must reach the FIFO ahead of the frame's own words. It is
 decided on a header whose CRC-8 is good.
 
-An abort marker is one pair with the abort tag set and w and the reason in
+An abort marker is one pair with the abort tag set and m and the reason in
 ``data[23:0]``. It is written at a frame boundary, where the FIFO holds no
 uncommitted word, and is committed at once. A marker found at a header is
 written with the header. Markers and ``rx_next`` updates that depend on a

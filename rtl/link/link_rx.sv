@@ -195,6 +195,7 @@ module link_rx
   logic         lost_seen;
   logic [15:0]  open_next;
   logic [15:0]  header_next;
+  logic [15:0]  header_before;
 
   logic         sent_known;
   logic [3:0]   epoch_seen;
@@ -446,8 +447,9 @@ module link_rx
 
   // a cycle behind their sources, which change at least two cycles before use
   always_ff @(posedge clk) begin
-    open_next   <= open_sequence + 16'd1;
-    header_next <= header[24:9] + 16'd1;
+    open_next     <= open_sequence + 16'd1;
+    header_next   <= header[24:9] + 16'd1;
+    header_before <= header[24:9] - 16'd1;
   end
 
   // fifo operations leave through a register stage, all in the same order
@@ -476,9 +478,9 @@ module link_rx
       fifo_commit      <= frame_state == CHECK && keep && crc_good;
       fifo_rollback    <= bad_kept;
       fifo_marker      <= close_marker || bad_kept || stray_marker || idle_marker || close_after;
-      fifo_marker_data <= {REASON_FRAME, stray_marker ? header_next
-                                       : idle_marker  ? header[24:9]
-                                       : open_next};
+      fifo_marker_data <= {REASON_FRAME, stray_marker ? header[24:9]
+                                       : idle_marker  ? header_before
+                                       : open_sequence};
     end
 
   // Everything else that follows the check word is updated a cycle later,
@@ -521,7 +523,7 @@ module link_rx
       received_before <= received;
       far_update      <= checked && checked_good && accepted;
       frame_good      <= checked && checked_good;
-      frame_bad       <= checked && !checked_good;
+      frame_bad       <= checked && !checked_good || illegal_header;
       frame_lost      <= starting && card_match && lost;
       overflow        <= starting && card_match && h_kind == FRAME_DATA && !room;
       header_error    <= illegal_header || starting && h_kind == FRAME_NOTICE;
