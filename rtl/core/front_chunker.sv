@@ -29,11 +29,11 @@ module front_chunker
   // two words are buffered, so the parser takes a word on registered state only
   // the word in work is always entry 0, so no select sits in front of the chunk logic
   logic [1:0][127:0] buffer_word;
-  logic [1:0][12:0]  buffer_index;
+  logic [1:0][12:0]  buffer_index, buffer_next;
   logic [1:0][4:0]   buffer_end;
   logic [1:0]        buffer_count;
   logic [127:0]      word;
-  logic [12:0]       word_index;
+  logic [12:0]       word_index, word_next;
   logic [4:0]        word_end;
   logic              finished;
   logic              out_valid;
@@ -43,6 +43,7 @@ module front_chunker
   assign idle = buffer_count == 2'd0 && !plan_valid && !out_valid;
   assign word = buffer_word[0];
   assign word_index = buffer_index[0];
+  assign word_next = buffer_next[0];
   assign word_end = buffer_end[0];
 
   // bytes of the value buffer in the arriving word
@@ -61,16 +62,19 @@ module front_chunker
       if (finished && buffer_count == 2'd2) begin
         buffer_word[0] <= buffer_word[1];
         buffer_index[0] <= buffer_index[1];
+        buffer_next[0] <= buffer_next[1];
         buffer_end[0] <= buffer_end[1];
       end
       if (word_done) begin
         if (buffer_count == 2'd0 || finished) begin
           buffer_word[0] <= word_in;
           buffer_index[0] <= word_index_in[12:0];
+          buffer_next[0] <= word_index_in[12:0] + 13'd1;
           buffer_end[0] <= arriving_end;
         end else begin
           buffer_word[1] <= word_in;
           buffer_index[1] <= word_index_in[12:0];
+          buffer_next[1] <= word_index_in[12:0] + 13'd1;
           buffer_end[1] <= arriving_end;
         end
       end
@@ -103,11 +107,14 @@ module front_chunker
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [17:0] distance;
-      distance = {1'b0, head[lane].end_offset} - {1'b0, word_index, 4'b0000};
-      if (distance[17] || distance == 18'd0) lane_end[lane] = '0;
-      else if (distance > 18'd16) lane_end[lane] = 5'd17;
-      else lane_end[lane] = distance[4:0];
+      logic [12:0] end_word;
+      logic [3:0]  end_byte;
+      end_word = head[lane].end_offset[16:4];
+      end_byte = head[lane].end_offset[3:0];
+      if (end_word == word_index) lane_end[lane] = {1'b0, end_byte};
+      else if (end_word == word_next && end_byte == 4'd0) lane_end[lane] = 5'd16;
+      else if (end_word < word_index) lane_end[lane] = '0;
+      else lane_end[lane] = 5'd17;
     end
     for (int i = 0; i < 4; i++) begin
       window_end[i] = lane_end[row[1:0] + 2'(i)];
