@@ -167,9 +167,12 @@ Info:      setup  0.00  7.24 Source s4_lane_TRELLIS_FF_Q_6.DI
 Info: 1.48 ns logic, 5.76 ns routing
 seed 2: Info: Max frequency for clock 'core_clk': 137.40 MHz (PASS at 125.00 MHz)
 seed 2: critical path s3_low to s4_lane, 7.28 ns, 5.80 ns routing
+seed 3: Info: Max frequency for clock 'core_clk': 129.65 MHz (PASS at 125.00 MHz)
+seed 3: critical path s3_low to s4_lane, 7.71 ns, 6.24 ns routing
 ```
 
-Both seeds meet 125 MHz with about 12 MHz to spare, and the engine takes
+Seeds 1 and 2 meet 125 MHz with about 12 MHz to spare and seed 3 with 4.6
+MHz, and the engine takes
 9,389 logic cells instead of 27,357. The critical path on both seeds is still
 the one-hot read of the live-value table, now with less routing because the
 store no longer spreads the engine over the die. The base tables were left in LUT RAM (256 DPR16X4):
@@ -188,4 +191,4 @@ not been placed with the new engine in this run.
 | 4 | LUT RAM, one-hot table write | 12,970 | 3,484 | 27,374 | 2,304 | 0 | 117.08 (seed 2: 117.33) | store read address fanout, stage 3 to 4 |
 | 5 | LUT RAM, read address per bank | 12,953 | 3,580 | 27,357 | 2,304 | 0 | 129.47 (seed 2: 125.34) | table read, stage 3 to 4 |
 | EBR comparison | EBR | 8,285 | 2,764 | 10,401 | 256 | 16 | 108.33 | EBR output to merge, stage 4 to 5 |
-| 6 | EBR, output register, fourth bypass | 7,273 | 3,025 | 9,389 | 256 | 16 | 138.20 (seed 2: 137.40) | table read, stage 3 to 4 |
+| 6 | EBR, output register, fourth bypass | 7,273 | 3,025 | 9,389 | 256 | 16 | 138.20 (seed 2: 137.40, seed 3: 129.65) | table read, stage 3 to 4 |
