@@ -310,24 +310,40 @@ all lie ahead of the end of the batch being read is granted freely. Any other
 unit, one that holds or follows the end of that batch or any unit while no
 batch header has been read, is granted only when
 
-``Q + c(O) <= 94 + min(122, Q + c(K))``
+``Q + c(O) <= 94``
 
 where Q is ``work_backlog``, O the words granted and neither read nor lost
-after the step, K the words known to be in the ingress FIFO (R - F units), and ``c(n)``
-prices the first n words at ``work_cost`` up to ``work_section_words`` and
-every later word at one cycle. A unit that holds or follows the end of the
-batch being read is in addition held until that batch's last section is the
-current one, so that every word up to the batch's end is priced at its own
-section's cost. The 122 cycles are the assumed shortest host round trip.
+after the step, and ``c(n)`` prices the first n words at ``work_cost`` up to
+``work_section_words`` and every later word at one cycle. A unit that holds
+or follows the end of the batch being read is in addition held until that
+batch's last section is the current one, so that every word up to the
+batch's end is priced at its own section's cost.
 
-This keeps the bound of the rate budget for every batch whose header is read
-before its last unit is granted. A batch smaller than the window (128 words)
-can be granted whole before its header is read, and its words are then priced
-at one cycle, so up to its own extra cost can be queued behind its last word.
-The cost in rate is at most one host round trip a batch, while the last unit
-waits for the last section: 122 of the 1,548 cycles allowed for a 64 KiB
-batch, against the 16% of the allowed time that the link's payload rate leaves
-spare. The full-length rate runs have not yet measured it.
+The parser may need the first words of that unit to reach the last section,
+and the host sends a frame only when it holds credit for all of it. Once the
+ingress FIFO is empty (R = F) and the host holds less than two units of unused
+credit, the unit is therefore granted as soon as Q alone is at most 94
+cycles.
+
+The rate budget adds ``min(122, Wp)`` to the 94 cycles, the work the core
+finishes while the last unit travels, on the assumption that no host returns
+data faster than 122 cycles after a grant. The top-level testbench's host
+returns the first committed pair about 28 cycles after a grant, since its
+reaction time is zero, and with the term its batches queued up to 1.74 us of
+work behind their last word (``late_single_row``). The term is therefore left
+out, which keeps the bound for a host of any speed.
+
+The bound holds for every batch whose header is read before its last unit is
+granted. A batch smaller than the window (128 words) can be granted whole
+before its header is read, its words are then priced at one cycle, and up to
+its own extra cost can be queued behind its last word. The same holds for
+the last two units granted after the FIFO has run empty. The cost in rate is
+that the host cannot send the next batch while more than 94 cycles of work
+are queued, so the core runs dry for about a round trip less 94 cycles at
+each batch boundary when the host is slower than 94 cycles, and every unit
+while no header has been read is limited to 94 cycles of queued work, about
+78 words in flight at one cycle a word. The full-length rate runs have not
+yet measured it.
 
 Epoch
 ~~~~~

@@ -8,6 +8,7 @@ module c2r_core
   input  logic          in_valid,
   input  ingress_pair_t in_pair,
   output logic          in_ready,
+  input  logic          in_flushing,
 
   // egress fifo, write side
   output logic [1:0]    egress_write,
@@ -75,9 +76,9 @@ module c2r_core
   front_path front (
     .clk,
     .rst,
-    .in_valid,
-    .in_pair,
-    .in_ready,
+    .in_valid           (front_valid),
+    .in_pair            (front_pair),
+    .in_ready           (front_ready),
     .batch_begin,
     .batch_begin_sequence,
     .batch_grant,
@@ -118,20 +119,49 @@ module c2r_core
       else if (batch_end)                 next_batch <= begun_sequence + 1'b1;
     end
 
+  // A flush of the ingress fifo loses the rest of the batch being read, so a
+  // marker with reason link is put ahead of the fifo for it. The link's own
+  // rules would only drop it later, with reason frame.
+  logic          front_valid, front_ready, link_marker, flushing_seen, taken;
+  ingress_pair_t front_pair;
+  logic [15:0]   reading_sequence;
+
+  always_comb begin
+    front_pair = in_pair;
+    if (link_marker) begin
+      front_pair        = '0;
+      front_pair.abort  = 1'b1;
+      front_pair.data[23:0] = {REASON_LINK, reading_sequence};
+    end
+  end
+
+  assign front_valid = in_valid || link_marker;
+  assign in_ready    = front_ready && !link_marker;
+  assign taken       = front_valid && front_ready;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      link_marker   <= 1'b0;
+      flushing_seen <= 1'b0;
+    end else begin
+      flushing_seen <= in_flushing;
+      if (in_flushing && !flushing_seen && batch_words_left != '0) link_marker <= 1'b1;
+      else if (front_ready)                                        link_marker <= 1'b0;
+    end
+
   // words of the batch being read, from the length in its first header word
-  logic taken;
-
-  assign taken = in_valid && in_ready;
-
   always_ff @(posedge clk)
     if (rst)
       batch_words_left <= '0;
-    else if (taken && !in_pair.abort && in_pair.first)
-      batch_words_left <= in_pair.data[127:112] != '0 ? 16'hFFFF : in_pair.data[111:96] - 16'd1;
-    else if (taken && in_pair.abort || batch_drop && batch_drop_ready)
+    else if (taken && !front_pair.abort && front_pair.first)
+      batch_words_left <= front_pair.data[127:112] != '0 ? 16'hFFFF : front_pair.data[111:96] - 16'd1;
+    else if (taken && front_pair.abort || batch_drop && batch_drop_ready)
       batch_words_left <= '0;
     else if (taken && batch_words_left != '0)
       batch_words_left <= batch_words_left - 16'd1;
+
+  always_ff @(posedge clk)
+    if (taken && !front_pair.abort && front_pair.first) reading_sequence <= front_pair.data[47:32];
 
   // the front hands its chunks over as a packed array, the crossbar takes an unpacked one
   always_comb

@@ -37,7 +37,6 @@ module credit_control
 
   localparam logic [8:0] WINDOW = 9'(INGRESS_WINDOW_UNITS);
   localparam int UNIT_PAIRS = CREDIT_UNIT_WORDS / 2;
-  localparam int ROUND_TRIP_CYCLES = 122;
   localparam logic [8:0] EGRESS_MARGIN_UNITS = 9'd5;
 
   // card epoch
@@ -139,7 +138,7 @@ module credit_control
   endfunction
 
   logic [16:0] granted_work, present_work;
-  logic        batch_known, batch_covered, last_section;
+  logic        batch_known, batch_covered, last_section, starved;
 
   always_ff @(posedge clk) begin
     granted_work  <= 17'(backlog_quarters) + 17'(price(outstanding_pairs, section_pairs, cost));
@@ -147,19 +146,21 @@ module credit_control
     batch_known   <= batch_pairs != '0;
     batch_covered <= 16'(outstanding_pairs) >= batch_pairs;
     last_section  <= 16'(section_pairs) >= batch_pairs;
+    starved       <= queued_units == '0 && grant - sent_count < 9'd2;
   end
 
   // A unit that may hold a batch's last word waits until the parser is in the
   // batch's last section, because only that section's cost is known. Words of
-  // a batch whose header is still unread are taken at one cycle.
+  // a batch whose header is still unread are taken at one cycle. Once the fifo
+  // is empty and the host holds less than a two-unit frame of credit, the unit
+  // follows the queued work alone, because the parser may need its first
+  // words to reach the last section and the host may need it to send at all.
   logic gate_open;
 
   always_ff @(posedge clk)
     gate_open <= batch_known && !batch_covered
-              || (!batch_known || last_section)
-                 && granted_work <= 17'(4 * WORK_GATE_CYCLES)
-                                    + (present_work > 17'(4 * ROUND_TRIP_CYCLES) ? 17'(4 * ROUND_TRIP_CYCLES)
-                                                                                 : present_work);
+              || starved && backlog_quarters <= 15'(4 * WORK_GATE_CYCLES)
+              || (!batch_known || last_section) && granted_work <= 17'(4 * WORK_GATE_CYCLES);
 
   // one unit at a time, four cycles apart, so the gate always sees the last raise
   logic [1:0] pace;
@@ -201,7 +202,7 @@ module credit_control
   always_ff @(posedge clk) begin
     words[0] <= {epoch, 3'd0, sent_count, 7'd0, grant};
     words[1] <= {egress_valid ? epoch : 4'd0, 3'd0, units_written, 7'd0, egress_grant};
-    words[2] <= {16'd0, 16'(present_work[16:2])};
+    words[2] <= {16'd0, 16'((present_work + 17'd3) >> 2)};
   end
 
 endmodule

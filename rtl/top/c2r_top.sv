@@ -244,6 +244,7 @@ module c2r_top
     .in_valid             (pair_valid),
     .in_pair              (pair),
     .in_ready             (pair_ready),
+    .in_flushing          (ingress_flushing),
     .egress_write,
     .egress_word,
     .egress_almost_full,
