@@ -115,9 +115,11 @@ module batch_control
   // an oversize batch is dropped here, so the parser's drop for it is absorbed
   assign drop_repeat = last_oversize && batch_drop_reason == REASON_OVERSIZE &&
                        batch_drop_sequence == last_oversize_sequence;
-  assign batch_drop_ready = !rst && (filling || drop_repeat || !ring_full && !batch_grant);
-  assign drop_filling = batch_drop && batch_drop_ready && filling;
-  assign drop_alone = batch_drop && batch_drop_ready && !filling && !drop_repeat;
+  // Once the filling batch has ended the parser is on a later batch, so a
+  // drop from then on gets its own record even though the half is not sealed.
+  assign batch_drop_ready = !rst && (filling && !ended || drop_repeat || !ring_full && !batch_grant);
+  assign drop_filling = batch_drop && batch_drop_ready && filling && !ended;
+  assign drop_alone = batch_drop && batch_drop_ready && !(filling && !ended) && !drop_repeat;
 
   assign overflow = filling && !drop_filling && bases_rise && oversize;
   assign seal = filling && !drop_filling && ended && bases_seen && settled;
