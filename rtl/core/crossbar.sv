@@ -179,22 +179,21 @@ module crossbar
 
   // leaders and parts are issued by the same rule, so a part leaves with its leader
   always_comb begin
+    conflict_left = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
-      logic blocked, part_blocked;
+      logic blocked, part_blocked, followed;
       blocked = 1'b0;
       part_blocked = 1'b0;
+      followed = 1'b0;
       for (int j = 0; j < k; j++) blocked |= pending[j] && same_bank[k][j];
+      for (int j = k + 1; j < PARTS; j++) followed |= pending[j] && same_bank[j][k];
       for (int j = 0; j < PARTS; j++) part_blocked |= pending[j] && ahead[k][j];
       issued[k] = pending[k] && !blocked && !stall;
       part_issued[k] = part_pending[k] && !part_blocked && !stall;
-    end
 
-    // two leaders of one bank are left after an issue when the bank had three
-    conflict_left = 1'b0;
-    for (int k = 0; k < PARTS; k++)
-      for (int j = 0; j < k; j++)
-        for (int i = 0; i < j; i++)
-          conflict_left |= pending[i] && pending[j] && pending[k] && same_bank[j][i] && same_bank[k][j];
+      // two leaders of one bank are left after an issue when the bank had three
+      conflict_left |= pending[k] && blocked && followed;
+    end
   end
 
   // conflict and empty are kept one cycle ahead, so the hold decision is one
@@ -298,20 +297,27 @@ module crossbar
   logic [BANKS-1:0] queue_empty;
 
   for (genvar b = 0; b < BANKS; b++) begin : queue
-    logic [82:0]           entries [QUEUE_DEPTH];
+    logic [71:0]           entries [QUEUE_DEPTH];
+    logic [10:0]           tags [QUEUE_DEPTH];
     logic [INDEX_BITS-1:0] head, tail;
     logic [COUNT_BITS-1:0] count;
     logic                  head_valid;
     logic [63:0]           data;
-    logic [82:0]           head_entry;
+    logic [10:0]           port_tag;
+    logic [10:0]           head_tag;
+    logic [71:0]           head_entry;
 
     always_comb
       for (int l = 0; l < 8; l++)
         data[8*l +: 8] = row_data[b / 8][port[b].source[l]][8*l +: 8];
 
+    assign port_tag = {port[b].mask != 8'hFF, port[b].half, port[b].word};
+
     always_ff @(posedge clk)
-      if (port[b].valid)
-        entries[tail] <= {port[b].mask != 8'hFF, port[b].half, port[b].word, port[b].mask, data};
+      if (port[b].valid) begin
+        entries[tail] <= {port[b].mask, data};
+        tags[tail] <= port_tag;
+      end
 
     assign head_entry = entries[head];
 
@@ -319,6 +325,9 @@ module crossbar
 
     assign occupancy_next = count + COUNT_BITS'(port[b].valid) - COUNT_BITS'(head_valid);
 
+    // the partial flag, half and word of the head are held in flip-flops, taken
+    // from the port when the queue runs empty, so the bank's RAM address and
+    // forwarding compares do not wait for the LUT RAM
     always_ff @(posedge clk) begin
       if (rst) begin
         head <= '0;
@@ -331,6 +340,7 @@ module crossbar
         count <= occupancy_next;
         head_valid <= occupancy_next != '0;
       end
+      head_tag <= count == COUNT_BITS'(head_valid) ? port_tag : tags[head + INDEX_BITS'(head_valid)];
     end
 
     assign nearly_full[b] = 32'(occupancy_next) + 2 >= QUEUE_DEPTH;
@@ -338,11 +348,11 @@ module crossbar
     // bytes outside the mask carry no meaning, the bank ignores them
     always_comb begin
       bank_write[b].valid = head_valid;
-      bank_write[b].half = head_entry[81];
-      bank_write[b].word = head_entry[80:72];
+      bank_write[b].half = head_tag[9];
+      bank_write[b].word = head_tag[8:0];
       bank_write[b].mask = head_entry[71:64];
       bank_write[b].data = head_entry[63:0];
-      bank_partial[b] = head_valid && head_entry[82];
+      bank_partial[b] = head_valid && head_tag[10];
     end
 
     assign queue_empty[b] = !head_valid;
