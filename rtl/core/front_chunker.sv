@@ -125,7 +125,9 @@ module front_chunker
   // Wide fields, one chunk a 4-byte slot. In slots of the field (width / 4),
   // slot s of the word is slot field_slot + s of the row, and the row moves
   // on each time that passes a multiple of the field.
-  scatter_req_t [3:0] wide_request;
+  logic [3:0]  wide_live;
+  logic [3:0][1:0] wide_lane;
+  logic [3:0][3:0] wide_slot;
   logic [3:0]  wide_pop;
   logic        wide_ready;
   logic [2:0]  wide_used;
@@ -152,14 +154,11 @@ module front_chunker
       step = crossings(place, field_slots);
       slot_in_row = place - 5'(step) * field_slots;
       lane = row[1:0] + step[1:0];
-      wide_request[s] = '0;
-      if (12'(step) < rows_left) begin
+      wide_lane[s] = lane;
+      wide_slot[s] = slot_in_row[3:0];
+      wide_live[s] = 12'(step) < rows_left;
+      if (wide_live[s]) begin
         if (!head_valid[lane]) wide_ready = 1'b0;
-        wide_request[s].valid = 1'b1;
-        wide_request[s].partition = head[lane].partition;
-        wide_request[s].offset = head[lane].relative + 17'(field_offset) + {10'd0, slot_in_row, 2'b00};
-        wide_request[s].data = word[32*s +: 32];
-        wide_request[s].length = 3'd4;
         if (slot_in_row + 5'd1 == field_slots) wide_pop[lane] = 1'b1;
       end
     end
@@ -252,8 +251,10 @@ module front_chunker
   logic [3:0][2:0]   plan_chunks;
   logic [4:0][3:0]   plan_before;
   logic [3:0][7:0]   plan_partition;
-  logic [3:0][16:0]  plan_origin;
-  scatter_req_t [3:0] plan_wide;
+  logic [3:0][16:0]  plan_base;
+  logic [3:0]        plan_wide_live;
+  logic [3:0][1:0]   plan_wide_lane;
+  logic [3:0][3:0]   plan_wide_slot;
   logic              issue;
 
   assign plan_move = plan_valid && (!out_valid || (&request_ready));
@@ -289,14 +290,16 @@ module front_chunker
       plan_before <= steps_before;
       for (int lane = 0; lane < 4; lane++) begin
         plan_partition[lane] <= head[lane].partition;
-        plan_origin[lane] <= head[lane].origin;
+        plan_base[lane] <= tails ? head[lane].origin : head[lane].relative + 17'(field_offset);
       end
-      plan_wide <= wide_request;
+      plan_wide_live <= wide_live;
+      plan_wide_lane <= wide_lane;
+      plan_wide_slot <= wide_slot;
     end
   end
 
-  // one adder and one shifter a step, after the row is selected
-  scatter_req_t [3:0] tail_request;
+  // one adder and one shifter a step, after the row or slot is selected
+  scatter_req_t [3:0] built;
 
   always_comb begin
     logic [4:0] chunk_start, chunk_stop;
@@ -305,6 +308,7 @@ module front_chunker
     logic [3:0] step;
     logic [1:0] chosen, lane;
     logic       live;
+    logic [16:0] addend;
     for (int s = 0; s < 4; s++) begin
       chosen = '0;
       live = 1'b0;
@@ -321,13 +325,21 @@ module front_chunker
       chunk_start = step == 4'd0 ? plan_start[chosen] : {slot, 2'b00};
       chunk_stop = {slot, 2'b00} + 5'd4;
       if (plan_end[chosen] < chunk_stop) chunk_stop = plan_end[chosen];
-      tail_request[s].valid = live;
-      tail_request[s].partition = plan_partition[lane];
-      tail_request[s].offset = plan_origin[lane] + {plan_index, chunk_start[3:0]};
+      addend = {plan_index, chunk_start[3:0]};
+      if (!plan_tails) begin
+        live = plan_wide_live[s];
+        lane = plan_wide_lane[s];
+        chunk_start = {3'(s), 2'b00};
+        chunk_stop = chunk_start + 5'd4;
+        addend = {11'd0, plan_wide_slot[s], 2'b00};
+      end
+      built[s].valid = live;
+      built[s].partition = plan_partition[lane];
+      built[s].offset = plan_base[lane] + addend;
       // a chunk never crosses a slot, so only its slot is shifted
       slot_word = plan_word[32*chunk_start[3:2] +: 32];
-      tail_request[s].data = slot_word >> (8 * chunk_start[1:0]);
-      tail_request[s].length = 3'(chunk_stop - chunk_start);
+      built[s].data = slot_word >> (8 * chunk_start[1:0]);
+      built[s].length = 3'(chunk_stop - chunk_start);
     end
   end
 
@@ -336,7 +348,7 @@ module front_chunker
       out_valid <= 1'b0;
     end else if (plan_move) begin
       out_valid <= 1'b1;
-      held <= plan_tails ? tail_request : plan_wide;
+      held <= built;
     end else if (&request_ready) begin
       out_valid <= 1'b0;
     end
