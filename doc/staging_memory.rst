@@ -132,7 +132,11 @@ The centre registers, for each bank, the bank word, the byte mask and a
 2-bit lane number for each byte, and copies the four rotated lane words once
 for each RAM row. Beside the bank each data byte is selected from the row
 copy by its lane number and written straight into the queue, together with
-a flag for a partial mask. Bytes outside the mask carry no meaning.
+a flag for a partial mask. Bytes outside the mask carry no meaning. The
+partial flag, half and word of the queue head are also held in flip-flops,
+loaded from the port register when the queue runs empty and from a LUT RAM
+copy of these fields otherwise, so the bank's RAM address and forwarding
+comparisons start from registers.
 
 The bank takes the head of its queue in every cycle in which the queue is
 not empty, and the centre issues at most one write per bank a cycle, so a
