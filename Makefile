@@ -37,7 +37,10 @@ model:
 
 ooc:
 	flow/ooc/cursor.sh
+	flow/ooc/cursor_netlist.sh
 	flow/ooc/staging.sh
+	flow/ooc/front.sh
+	flow/ooc/link.sh
 
 pnr: synth
 	flow/pnr.sh $(SEED)
