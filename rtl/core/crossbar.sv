@@ -287,8 +287,9 @@ module crossbar
     for (int r = 0; r < 2; r++) row_data[r] <= centre_data;
   end
 
-  // the stall is registered and spans all banks, so it leaves a margin of the
-  // two writes that can still reach a queue after it is decided
+  // each queue registers its own flag beside the bank before the centre ORs
+  // them, so the stall leaves a margin of the three writes that can still
+  // reach a queue after the flag is set
   logic [BANKS-1:0] nearly_full;
 
   always_ff @(posedge clk) stall <= !rst && nearly_full != '0;
@@ -343,7 +344,7 @@ module crossbar
       head_tag <= count == COUNT_BITS'(head_valid) ? port_tag : tags[head + INDEX_BITS'(head_valid)];
     end
 
-    assign nearly_full[b] = 32'(occupancy_next) + 2 >= QUEUE_DEPTH;
+    always_ff @(posedge clk) nearly_full[b] <= !rst && 32'(occupancy_next) + 3 >= QUEUE_DEPTH;
 
     // bytes outside the mask carry no meaning, the bank ignores them
     always_comb begin
