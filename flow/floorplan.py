@@ -75,3 +75,28 @@ for name, cell in ctx.cells:
 for region, count in counts.items():
     assert count > 0, f"floorplan region {region} matched no cell"
 print("floorplan:", ", ".join(f"{region} {count}" for region, count in counts.items()))
+
+# LUT fill of each region, which must leave the upgrade its tenth and the
+# placer some slack; regions that overlap share their LUTs, so this is a floor
+MOST_FILL = 0.85
+capacity = {region: 0 for region in REGIONS}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) != "TRELLIS_COMB":
+        continue
+    location = ctx.getBelLocation(bel)
+    for region, (x0, y0, x1, y1) in REGIONS.items():
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            capacity[region] += 1
+
+luts = {region: 0 for region in REGIONS}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_COMB":
+        for region, pattern in patterns:
+            if pattern.search(name):
+                luts[region] += 1
+                break
+
+for region in REGIONS:
+    fill = luts[region] / capacity[region]
+    print(f"floorplan: {region} {luts[region]} of {capacity[region]} LUTs, {100 * fill:.0f}%")
+    assert fill <= MOST_FILL, f"floorplan region {region} is {100 * fill:.0f}% full, above {100 * MOST_FILL:.0f}%"

@@ -51,6 +51,8 @@ module c2r_core
 );
 
   // batch path
+  logic             front_valid, front_ready, link_marker;
+  ingress_pair_t    front_pair;
   logic             batch_begin, batch_grant, batch_half;
   logic [15:0]      batch_begin_sequence;
   logic             batch_end, batch_drop, batch_drop_ready;
@@ -122,9 +124,8 @@ module c2r_core
   // A flush of the ingress fifo loses the rest of the batch being read, so a
   // marker with reason link is put ahead of the fifo for it. The link's own
   // rules would only drop it later, with reason frame.
-  logic          front_valid, front_ready, link_marker, flushing_seen, taken;
-  ingress_pair_t front_pair;
   logic [15:0]   reading_sequence;
+  logic          flushing_seen, taken;
 
   always_comb begin
     front_pair = in_pair;
