@@ -133,14 +133,19 @@ module front_chunker
   logic [2:0]  wide_used;
   logic [3:0]  wide_field_slot;
   logic [4:0]  field_slots;
+  logic [4:0][6:0] field_multiple;
 
-  assign field_slots = 5'(width >> 2);
+  // The multiples of the field are registered from the width, which is set
+  // at the section start, at least two cycles before the first word is cut.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) field_multiple[k] <= 7'(k) * 7'(width >> 2);
+  end
 
-  function automatic logic [2:0] crossings(input logic [4:0] place, input logic [4:0] field);
-    logic [6:0] reach;
-    reach = 7'(place);
-    return 3'(reach >= 7'(field)) + 3'(reach >= 7'(field) * 7'd2) + 3'(reach >= 7'(field) * 7'd3) +
-           3'(reach >= 7'(field) * 7'd4);
+  assign field_slots = field_multiple[1][4:0];
+
+  function automatic logic [2:0] crossings(input logic [4:0] place, input logic [4:1][6:0] multiple);
+    return 3'(7'(place) >= multiple[1]) + 3'(7'(place) >= multiple[2]) + 3'(7'(place) >= multiple[3]) +
+           3'(7'(place) >= multiple[4]);
   endfunction
 
   always_comb begin
@@ -151,8 +156,8 @@ module front_chunker
     wide_pop = '0;
     for (int s = 0; s < 4; s++) begin
       place = 5'(field_slot) + 5'(s);
-      step = crossings(place, field_slots);
-      slot_in_row = place - 5'(step) * field_slots;
+      step = crossings(place, field_multiple[4:1]);
+      slot_in_row = place - field_multiple[step][4:0];
       lane = row[1:0] + step[1:0];
       wide_lane[s] = lane;
       wide_slot[s] = slot_in_row[3:0];
@@ -163,8 +168,8 @@ module front_chunker
       end
     end
     place = 5'(field_slot) + 5'd4;
-    wide_used = crossings(place, field_slots);
-    wide_field_slot = 4'(place - 5'(wide_used) * field_slots);
+    wide_used = crossings(place, field_multiple[4:1]);
+    wide_field_slot = 4'(place - field_multiple[wide_used][4:0]);
   end
 
   // tails: every window row is cut at 4-byte slots on its own, then the
