@@ -278,9 +278,12 @@ chooses, in order:
 #. while the far end reports untrained, or after a tx reset until the far end
    has reported untrained once (at most 10 us), a training burst and an idle
    frame in turn;
-#. the next frame of the egress FIFO, except that a notice waits while the
-   previous notice's confirmation is still crossing (``notice_busy``). The
-   frame starts once the FIFO queue holds its first three words (or all of a
+#. the next frame of the egress FIFO, except that a notice waits while
+   another notice frame is planned or on the line, and until that notice's
+   confirmation has crossed (``notice_busy``). The crossing takes one
+   confirmation at a time and ``notice_busy`` rises two cycles after the
+   check word, so two notices sent back to back would otherwise lose the
+   second confirmation and leave its record unfreed. The frame starts once the FIFO queue holds its first three words (or all of a
    shorter frame), after which the queue keeps pace with one word a cycle;
 #. an idle frame when 140 cycles have passed since the last header or when
    the epoch, grant or trained value to send has changed.

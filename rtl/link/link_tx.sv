@@ -96,11 +96,21 @@ module link_tx
       quiet     <= (since_header < 8'(IDLE_INTERVAL - 2) || plan_made) && !fields_changed;
     end
 
+  // The confirmation crossing takes one notice at a time, and busy rises only
+  // two cycles after the check word, so a notice frame is never planned while
+  // another is planned, on the line or just confirmed. A second confirmation
+  // would otherwise be lost and batch control would never free its record.
+  logic notice_in_flight;
+
+  assign notice_in_flight = notice_busy || notice_sent
+                         || planned && plan == PLAN_NOTICE
+                         || (state == PAYLOAD || state == CHECK) && sending == PLAN_NOTICE;
+
   always_comb begin
     choose = 1'b1;
     choice = PLAN_IDLE;
     if (!far_trained || must_train) choice = last_was_burst ? PLAN_IDLE : PLAN_BURST;
-    else if (frame_valid && !(frame_notice && notice_busy))
+    else if (frame_valid && !(frame_notice && notice_in_flight))
       choice = frame_notice ? PLAN_NOTICE : PLAN_DATA;
     else if (quiet) choose = 1'b0;
   end
