@@ -37,6 +37,11 @@ module egress_fifo
   localparam int WORDS = 1024;
   localparam int DESCRIPTORS = 32;
 
+  // A frame leaves only once it is closed, and 64 words take 32 core cycles
+  // to write. The first frame of a batch is closed early so that its first
+  // block header is not held back by them.
+  localparam logic [6:0] FIRST_FRAME_WORDS = 7'd8;
+
   typedef struct packed {
     logic        notice;
     logic        first;
@@ -150,7 +155,7 @@ module egress_fifo
         end
         next_current[k+1].last = !write_word[k].notice && write_word[k].last;
         closes[k] = write_word[k].last
-                 || !write_word[k].notice && next_current[k+1].length == 7'd64
+                 || !write_word[k].notice && next_current[k+1].length == (next_current[k+1].first ? FIRST_FRAME_WORDS : 7'd64)
                  || write_word[k].notice && next_current[k+1].length == 7'd8;
         closed[k]       = next_current[k+1];
         next_open[k+1]  = !closes[k];
