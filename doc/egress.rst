@@ -64,8 +64,11 @@ Batch records
 
 Batch control keeps eight records in a ring, in the order the batches were
 granted or dropped. A batch that the parser drops before asking for a half
-still gets a record. The grant and a lone drop both wait while the ring is
-full.
+still gets a record. A drop is applied to the filling batch only until that
+batch's ``batch_end``. The half may still wait for its seal after that, while
+the parser already reads the next batch, so a later drop belongs to that
+batch and gets its own record behind the filling one. The grant and a lone
+drop both wait while the ring is full.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +258,8 @@ No handshake completes while ``rst`` is high.
    * - ``batch_drop``, ``batch_drop_sequence``, ``batch_drop_reason``
      - in
      - 1, 16, 8
-     - drop the filling batch, or record a batch that never got a half
+     - drop the filling batch before its ``batch_end``, or record a batch
+       that has no half
    * - ``batch_drop_ready``
      - out
      - 1
