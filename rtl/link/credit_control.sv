@@ -11,6 +11,7 @@ module credit_control
   input  logic [8:0]       far_grant,
   input  logic [8:0]       far_sent,
   input  logic [8:0]       far_received,
+  input  logic             far_trained,
 
   // ingress fifo, read side
   input  logic             ingress_flushing,
@@ -30,6 +31,7 @@ module credit_control
   input  logic [8:0]       units_written,
   output logic             egress_credit,
 
+  output logic             host_trained,
   output logic [3:0]       epoch,
   output logic [8:0]       grant,
   output logic [2:0][31:0] words
@@ -60,15 +62,15 @@ module credit_control
   // value sampled before the flush never arrives after it.
   logic [3:0] host_epoch;
   logic [8:0] host_grant, host_sent, host_received;
-  logic       host_update;
+  logic       host_update, host_receiver_trained;
 
-  cdc_value #(.WIDTH(31)) host_crossing (
+  cdc_value #(.WIDTH(32)) host_crossing (
     .source_clk         (rx_clk),
     .source_rst         (rx_rst),
-    .source_value       ({far_epoch, far_grant, far_sent, far_received}),
+    .source_value       ({far_epoch, far_grant, far_sent, far_received, far_trained}),
     .destination_clk    (clk),
     .destination_rst    (rst || ingress_flushing),
-    .destination_value  ({host_epoch, host_grant, host_sent, host_received}),
+    .destination_value  ({host_epoch, host_grant, host_sent, host_received, host_receiver_trained}),
     .destination_update (host_update)
   );
 
@@ -93,7 +95,19 @@ module credit_control
         egress_valid <= 1'b1;
         egress_grant <= host_grant;
       end
+
     end
+
+  // The host's receiver state outlives rx and core resets, so the egress keeps
+  // sending while the ingress retrains and a core reset retrains neither link.
+  /* verilator lint_off PROCASSINIT */
+  logic receiver_trained = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (host_update) receiver_trained <= host_receiver_trained;
+
+  assign host_trained = receiver_trained;
 
   // units freed from the ingress fifo
   always_ff @(posedge clk)

@@ -231,13 +231,6 @@ module c2r_top
   logic [7:0]       egress_partition;
   logic [12:0]      egress_word_address;
 
-  sync_bit host_trained_synchronizer (
-    .clk (core_clk),
-    .rst (core_rst),
-    .in  (far_trained),
-    .out (host_trained_core)
-  );
-
   c2r_core core (
     .clk                  (core_clk),
     .rst                  (core_rst),
@@ -291,6 +284,7 @@ module c2r_top
     .far_grant,
     .far_sent,
     .far_received,
+    .far_trained,
     .ingress_flushing,
     .pair_read          (pair_valid && pair_ready),
     .pair_units         (pair.units),
@@ -303,6 +297,7 @@ module c2r_top
     .units_restart,
     .units_written,
     .egress_credit,
+    .host_trained       (host_trained_core),
     .epoch              (card_epoch),
     .grant              (ingress_grant),
     .words              (credit_words)
@@ -359,7 +354,7 @@ module c2r_top
   );
 
   sync_bit rx_trained_synchronizer   (.clk(tx_sclk), .rst(tx_rst), .in(rx_trained),  .out(rx_trained_tx));
-  sync_bit host_trained_tx_synchronizer (.clk(tx_sclk), .rst(tx_rst), .in(far_trained), .out(host_trained_tx));
+  sync_bit host_trained_tx_synchronizer (.clk(tx_sclk), .rst(tx_rst), .in(host_trained_core), .out(host_trained_tx));
 
   logic        notice_busy, notice_sent, sent_data_frame;
   logic [15:0] notice_sequence, notice_next;
