@@ -217,3 +217,35 @@ registers the syndrome at the end of stage 1 and moves the uncorrectable
 test into stage 2, where it runs beside the check bit trees. The bank alone
 then maps to 6 LUT levels instead of 11.
 
+## Run 6: syndrome registered
+
+The netlist maps to 18,455 LUT4 and 16,708 FF, at most 8 LUT levels where
+run 5 had 11. Both seeds were placed (83.82 and 86.52 MHz estimated) and
+seed 2 routed in 1,973 s:
+
+    ERROR: Max frequency for clock 'clk': 108.94 MHz (FAIL at 125.00 MHz)
+    Info: [ -1179,   -755) |+
+    Info: [  -755,   -331) |*+
+    Info: [  -331,     93) |********+
+
+    Info:   clk-to-q  0.40 crossbar.port[0] (78,55)
+    Info:    routing  2.41 -> crossbar.queue[7].occupancy_next (24,55)
+    Info:      logic  ...    occupancy sum and compare, nearly-full OR
+    Info:    routing  2.07 -> crossbar.stall (58,59)
+
+The path now runs from a port register across the chip to the queue of
+bank 7, through the occupancy sum, and back across the chip to the stall
+register. Each queue's nearly-full flag is therefore registered beside its
+bank, and the margin grows from two writes to three.
+
+Two further changes were made before the next run. The word and bank of
+every pair of parts are compared ahead of the lane register, and the head's
+partial flag, half and word are held in flip-flops beside the LUT RAM
+queue, which takes the LUT RAM read off the bank's address and forwarding
+paths. Synthesis still reported 8 LUT levels, because the mapper works on
+the flattened design and lets every cone grow to the depth of the deepest
+cone of the crossbar. Mapped on its own, a bank needs 6 levels. The flow
+therefore keeps the hierarchy through LUT mapping (`read_slang
+--keep-hierarchy`, `synth_ecp5 -noflatten`) and flattens afterwards. The
+placement script and the EBR check match the flattened names unchanged.
+
