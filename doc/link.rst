@@ -149,8 +149,8 @@ count of units received.
 
 The marker rules are those of the link protocol chapter (section "Abort
 markers"). A marker carries a batch number m and means that batch m and every
-batch below it are finished. The receiver keeps ``rx_next``, loaded from
-``rx_next_start`` at reset, writes a marker only when m + 1 is one to three
+batch below it are finished. The receiver keeps ``rx_next``, which follows
+``rx_next_start`` from reset until the first check word, writes a marker only when m + 1 is one to three
 ahead of it, and then sets ``rx_next`` to m + 1. These cases end the batch in
 progress n with a marker for n (reason 1):
 
@@ -196,7 +196,9 @@ stage, so they keep their order.
      - sent field S of the last good header of the card epoch, and the units
        received R before that frame was counted
    * - ``card_epoch``, ``rx_next_start`` (inputs)
-     - card epoch, and the batch number that ``rx_next`` takes at reset
+     - card epoch, and the batch number that ``rx_next`` follows from reset
+       until the first check word, because the value crosses from core_clk
+       through a holder that restarts with the rx domain
    * - ``aligned``, ``trained``
      - lanes deskewed, good frame accepted
    * - ``frame_good``, ``frame_bad``, ``frame_lost``, ``overflow``

@@ -204,6 +204,7 @@ module link_rx
   logic         batch_open;
   logic [15:0]  open_sequence;
   logic [15:0]  rx_next;
+  logic         rx_next_loaded;
   logic [1:0]   bad_run;
 
   // header stage
@@ -389,7 +390,14 @@ module link_rx
       batch_open    <= 1'b0;
       open_sequence <= '0;
       rx_next       <= rx_next_start;
+      rx_next_loaded <= 1'b0;
     end else begin
+      // The start value crosses from core_clk and its holder restarts with
+      // this domain, so it may arrive after the reset. It is followed until
+      // the first check word, which training puts far beyond the crossing.
+      if (!rx_next_loaded) rx_next <= rx_next_start;
+      if (frame_state == CHECK) rx_next_loaded <= 1'b1;
+
       case (frame_state)
         HUNT:
           if (starting) begin
