@@ -115,6 +115,68 @@ followed keep the word in work in a fixed buffer entry, register each lane's
 queue head, take the next place from the per-row cuts, and split the chunker
 into a loop stage and a build stage with a registered plan between them.
 
+## Run 7: stopped
+
+Run 7 held the fixed buffer entry and the registered queue heads only. It was
+stopped during synthesis, to free the machine for run 8, which adds the split
+chunker.
+
+## Run 8: two-stage chunker
+
+```
+synthesis:  15422 LUT4   1960 CCU2C   44 DP16KD   11 MULT18X18D   10888 TRELLIS_FF
+ERROR: Max frequency for clock 'clk': 37.05 MHz (FAIL at 125.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source parser.width_TRELLIS_FF_Q_2.Q
+Info:                          Sink chunker.$81.step_LUT4_Z_B_MULT18X18D_P6.A0
+Info: ... wide slot placement, 22 cells, then a lane's queue head ...
+Info: setup ... 26.99 Source lanes[1].lane.fifo_count_TRELLIS_FF_Q_2.DI
+Info: 10.77 ns logic, 16.22 ns routing
+```
+
+The parallel wide placement multiplied the crossing count by the field width,
+and Yosys put those products in MULT18X18D blocks on the path. The build was
+also 19,342 LUTs, above the limit. The fixes register the multiples of the
+field width when a section starts, so a slot is placed by compares and one
+subtract, and build wide chunks in the second chunker stage from a per-lane
+base and a per-slot addend, which removes a 236-bit select in front of the
+chunk register.
+
+## Run 9: registered field multiples
+
+```
+synthesis:  15044 LUT4   1931 CCU2C   44 DP16KD   172 TRELLIS_DPR16X4   6 MULT18X18D   10726 TRELLIS_FF
+Info:         TRELLIS_COMB:   21544/  83640    25%
+ERROR: Max frequency for clock 'clk': 39.92 MHz (FAIL at 125.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source chunker.buffer_next_TRELLIS_FF_Q_22.Q
+Info: ... tail end of a lane to 5.43, row start and end to 8.91, slot counts to 12.41 ...
+Info: ... step sums to 17.94, pops to 21.47, lane queue head and write enable ...
+Info: setup ... 25.05 Source lanes[3].lane.fifo.0.5$DPRAM_COMB3.WRE
+Info: 6.22 ns logic, 18.83 ns routing
+```
+
+The wide path and the chunk build have left the critical path. What remains
+is the loop of the tail stage: from the lane queue heads and the word number,
+through each row's end in the word, its start, its slot count and the sum of
+the steps, to the pops, which decide the next queue heads. Both other seeds
+are listed below.
+
+## Remaining path
+
+The tail loop is about 30 LUT levels, and routing between the chunker and
+the four lanes, whose stores sit in different EBR columns, is three quarters
+of its delay. Cutting it to the 8 ns of 125 MHz needs the loop itself to
+change. Two ways are open and neither is built:
+
+- every lane works out the end of its current and its next row against the
+  current and the next word one cycle ahead, so the loop starts from a
+  4-way select of registered ends instead of compares (about 360 LUTs);
+- the window rows are cut two words ahead, with the rows of a word fixed
+  before its chunks are counted, so the pops no longer wait for the step sum.
+
+Paths in the parser, the lanes and the merge were not seen on a critical path
+after run 5, but they have not been timed at 125 MHz either, because the tail
+loop hides them.
+
 ## Summary
 
 | Run | Change | LUT4 + 2 CCU2C | FF | EBR | TRELLIS_COMB | Fmax (MHz) | Critical path |
@@ -125,3 +187,6 @@ into a loop stage and a build stage with a registered plan between them.
 | 4 | descriptor tree | 19,793 | 9,233 | 44 | 22,587 | 38.60 | wide slot walk |
 | 5 | registered store outputs, slot shifter | 18,963 | 10,306 | 44 | 21,721 | 39.67 | wide slot walk |
 | 6 | parallel wide slots, width codes | 18,728 | 10,113 | 44 | 21,386 | 38.22 | word select, tail cuts, chunk build |
+| 7 | fixed buffer entry, registered queue heads | | | | | stopped | |
+| 8 | two-stage chunker | 19,342 | 10,888 | 44 | 21,996 | 37.05 | wide slot multiply |
+| 9 | field multiples, shared chunk build, word numbers | 18,906 | 10,726 | 44 | 21,544 | 39.92 | tail loop |
