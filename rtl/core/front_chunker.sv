@@ -111,9 +111,9 @@ module front_chunker
       logic [3:0]  end_byte;
       end_word = head[lane].end_offset[16:4];
       end_byte = head[lane].end_offset[3:0];
+      // a window row never ends before the word in work, so equality is enough
       if (end_word == word_index) lane_end[lane] = {1'b0, end_byte};
       else if (end_word == word_next && end_byte == 4'd0) lane_end[lane] = 5'd16;
-      else if (end_word < word_index) lane_end[lane] = '0;
       else lane_end[lane] = 5'd17;
     end
     for (int i = 0; i < 4; i++) begin
