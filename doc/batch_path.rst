@@ -261,9 +261,13 @@ A wide value word is cut into its four 4-byte slots, one chunk on each scatter
 lane. Every slot lies inside one row's field, because sections start on
 16-byte boundaries and widths are multiples of 4. The chunk offset is
 ``relative + field + byte``, where field is the prefix size plus the widths of
-the earlier wide columns and byte is the slot's place inside the field. A word
-is taken only when every row it touches has its record at a queue head and all
-four scatter lanes can take a request.
+the earlier wide columns and byte is the slot's place inside the field. In
+units of slots, slot s of the word is slot ``f + s`` of the field sequence,
+where f is the slot of the field at which the word starts, so its row is the
+window row ``floor((f + s) / W)`` for a field of W slots. The chunker keeps W,
+2W, 3W and 4W in registers from the start of the section and finds each
+row by compares. A word is cut only when every row it touches has its record
+at a queue head.
 
 Tails
 ~~~~~
