@@ -233,7 +233,12 @@ seed 2 routed in 1,973 s:
     Info:      logic  ...    occupancy sum and compare, nearly-full OR
     Info:    routing  2.07 -> crossbar.stall (58,59)
 
-The path now runs from a port register across the chip to the queue of
+Seed 1 routed in 2,117 s to 105.73 MHz. Its critical path stays inside
+bank 8, from `old1` through the syndrome and correction to `merged`, eight
+LUTs at 0.5 to 1.5 ns of routing each, although the same cone maps to six
+levels when the bank is synthesized alone.
+
+On seed 2 the path runs from a port register across the chip to the queue of
 bank 7, through the occupancy sum, and back across the chip to the stall
 register. Each queue's nearly-full flag is therefore registered beside its
 bank, and the margin grows from two writes to three.
