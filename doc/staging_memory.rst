@@ -140,10 +140,12 @@ comparisons start from registers.
 
 The bank takes the head of its queue in every cycle in which the queue is
 not empty, and the centre issues at most one write per bank a cycle, so a
-queue never holds more than one write. The queue is kept as a guard. Every
-queue reports when its occupancy after the cycle's changes is within two of
-``QUEUE_DEPTH``, and a registered stall then holds the centre, which leaves
-room for the two writes still on their way to the queue.
+queue never holds more than one write, which a simulation assertion checks.
+The queue is kept as a guard. Every queue registers a flag beside its bank
+when its occupancy after the cycle's changes is within three of
+``QUEUE_DEPTH``, and the centre ORs the flags into a registered stall. The
+margin covers the three writes that can still reach the queue after the
+flag is set.
 
 .. list-table:: Crossbar parameters
    :header-rows: 1
