@@ -175,7 +175,7 @@ module batch_parser
     fifth_error = word[127:32] != '0;
     for (int c = 0; c < 4; c++) begin
       if (8'(c) < var_columns) begin
-        if (byte_at(word, c)[6:0] != 7'd0) fifth_error = 1'b1;
+        if (word[8*c +: 7] != 7'd0) fifth_error = 1'b1;
       end else if (byte_at(word, c) != 8'd0) begin
         fifth_error = 1'b1;
       end
@@ -661,7 +661,7 @@ module batch_parser
       if (descriptor_valid && (state == HEADER || state == DECODE)) begin
         for (int i = 0; i < 16; i++) begin
           logic [6:0] width_of;
-          width_of = byte_at(descriptor_word, i)[6:0];
+          width_of = descriptor_word[8*i +: 7];
           column_code[{descriptor_group, 4'(i)}] <= width_of <= 7'd2 ? 4'(width_of - 7'd1) : 4'((width_of >> 2) - 7'd1);
         end
         narrow_mask[16 * descriptor_group +: 16] <= word_narrow;
@@ -707,7 +707,7 @@ module batch_parser
           HEADER: if (take_header) begin
             header_word <= header_word + 3'd1;
             if (header_word == 3'd5) begin
-              for (int c = 0; c < 4; c++) var_nullable[c] <= byte_at(word, c)[7];
+              for (int c = 0; c < 4; c++) var_nullable[c] <= word[8*c + 7];
               if (fifth_error) header_error <= 1'b1;
             end
             if (header_word >= 3'd6 && word != '0) header_error <= 1'b1;
