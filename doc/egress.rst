@@ -179,9 +179,29 @@ Latency
 ~~~~~~~
 
 A sealed half is taken in the cycle after its seal when the egress is idle.
-In the smoke run the first header reached the FIFO at most 24 cycles
-(0.26 us) after the take, including cycles when the FIFO was still full of
-the previous batch.
+The seal itself follows ``batch_end`` by about 11 cycles, the time the
+crossbar and the bank pipelines take to drain plus the four settling cycles.
+In the top-level runs the first header reaches the FIFO 14 cycles (0.15 us)
+after the take. The egress FIFO closes the first data frame of a batch at
+eight words (see "Link"), so the header word reaches the egress pins about
+0.29 us after the seal.
+
+.. list-table:: First block, from the seal (clock_stop_mid_batch, batch 0)
+   :header-rows: 1
+
+   * - Step
+     - Time after the seal
+   * - take
+     - 11 ns
+   * - first FIFO write
+     - 160 ns
+   * - first frame header at the pins
+     - about 283 ns
+   * - first block header at the pins
+     - about 290 ns
+
+Before the short first frame, the header waited for 64 words to be written
+and the same step took about 0.68 us (int64_aligned).
 
 Notices
 -------
