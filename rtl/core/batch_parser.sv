@@ -108,7 +108,7 @@ module batch_parser
     return width == 7'd1 || width == 7'd2 || (width >= 7'd4 && width <= 7'd64 && width[1:0] == 2'b00);
   endfunction
 
-  // Descriptors are checked and summed one cycle after their header word is
+  // descriptors are checked and summed one cycle after their header word is
   // taken, as a tree, because a chain of sixteen adders does not fit a cycle.
   logic         descriptor_valid;
   logic [1:0]   descriptor_group;
@@ -228,7 +228,7 @@ module batch_parser
     return found;
   endfunction
 
-  // The next section is chosen in three register stages while the current
+  // the next section is chosen in three register stages while the current
   // section is walked, so NEXT waits until choice_age reaches 3.
   section_e    search_section, pick_section, next_section;
   logic [6:0]  search_index, pick_index, next_index;

@@ -26,8 +26,8 @@ module front_chunker
   input  logic [3:0]          request_ready
 );
 
-  // two words are buffered, so the parser takes a word on registered state only
-  // the word in work is always entry 0, so no select sits in front of the chunk logic
+  // two words are buffered, so the parser takes a word on registered state
+  // only. the word in work is always entry 0, to keep a select off the chunk logic.
   logic [1:0][127:0] buffer_word;
   logic [1:0][12:0]  buffer_index, buffer_next;
   logic [1:0][4:0]   buffer_end;
@@ -99,9 +99,8 @@ module front_chunker
     for (int s = 0; s < 4; s++) request[s].valid = held[s].valid && out_valid && (&request_ready);
   end
 
-
-  // Rows r to r+3 form the window, row r+i at the head of lane (r+i) mod 4.
-  // Records stay in lane order, only the small per-row results are rotated.
+  // rows r to r+3 form the window, row r+i at the head of lane (r+i) mod 4.
+  // records stay in lane order, only the small per-row results are rotated.
   logic [3:0]      window_valid;
   logic [3:0][4:0] lane_end, window_end;
 
@@ -122,7 +121,7 @@ module front_chunker
     end
   end
 
-  // Wide fields, one chunk a 4-byte slot. In slots of the field (width / 4),
+  // wide fields, one chunk a 4-byte slot. in slots of the field (width / 4),
   // slot s of the word is slot field_slot + s of the row, and the row moves
   // on each time that passes a multiple of the field.
   logic [3:0]  wide_live;
@@ -135,7 +134,7 @@ module front_chunker
   logic [4:0]  field_slots;
   logic [4:0][6:0] field_multiple;
 
-  // The multiples of the field are registered from the width, which is set
+  // the multiples of the field are registered from the width, which is set
   // at the section start, at least two cycles before the first word is cut.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) field_multiple[k] <= 7'(k) * 7'(width >> 2);
@@ -246,7 +245,7 @@ module front_chunker
     tail_position = cut ? cut_place : reached_end[3:0];
   end
 
-  // The chunks are built one cycle later from a plan: the word, the per-row
+  // the chunks are built one cycle later from a plan: the word, the per-row
   // cuts and the lane heads as they were, so pops in between do not matter.
   logic              plan_tails, plan_move;
   logic [127:0]      plan_word;
