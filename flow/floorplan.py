@@ -3,7 +3,7 @@ import re
 
 # logic regions, x0, y0, x1, y1 on the 127 x 96 grid of the LFE5U-85F
 REGIONS = {
-    "metadata": (2, 9, 124, 42),
+    "metadata": (2, 2, 124, 45),
     "scatter": (8, 47, 118, 69),
     "ingress": (1, 40, 24, 94),
     "egress": (102, 12, 125, 94),
