@@ -27,8 +27,11 @@ module front_chunker
 );
 
   // two words are buffered, so the parser takes a word on registered state
-  // only. the word in work is always entry 0, to keep a select off the chunk logic.
+  // only. the number and end of the word in work are always entry 0, to keep a
+  // select off the chunk logic, while the data alternate between two entries,
+  // so that finishing a word loads few flip-flops.
   logic [1:0][127:0] buffer_word;
+  logic              data_head;
   logic [1:0][12:0]  buffer_index, buffer_next;
   logic [1:0][4:0]   buffer_end;
   logic [1:0]        buffer_count;
@@ -41,7 +44,7 @@ module front_chunker
 
   assign word_done = word_valid && buffer_count != 2'd2;
   assign idle = buffer_count == 2'd0 && !plan_valid && !out_valid;
-  assign word = buffer_word[0];
+  assign word = buffer_word[data_head];
   assign word_index = buffer_index[0];
   assign word_next = buffer_next[0];
   assign word_end = buffer_end[0];
@@ -58,21 +61,21 @@ module front_chunker
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       buffer_count <= '0;
+      data_head <= 1'b0;
     end else begin
+      if (word_done) buffer_word[data_head ^ (buffer_count != 2'd0)] <= word_in;
+      if (finished) data_head <= !data_head;
       if (finished && buffer_count == 2'd2) begin
-        buffer_word[0] <= buffer_word[1];
         buffer_index[0] <= buffer_index[1];
         buffer_next[0] <= buffer_next[1];
         buffer_end[0] <= buffer_end[1];
       end
       if (word_done) begin
         if (buffer_count == 2'd0 || finished) begin
-          buffer_word[0] <= word_in;
           buffer_index[0] <= word_index_in[12:0];
           buffer_next[0] <= word_index_in[12:0] + 13'd1;
           buffer_end[0] <= arriving_end;
         end else begin
-          buffer_word[1] <= word_in;
           buffer_index[1] <= word_index_in[12:0];
           buffer_next[1] <= word_index_in[12:0] + 13'd1;
           buffer_end[1] <= arriving_end;
