@@ -157,8 +157,34 @@ Info: 6.22 ns logic, 18.83 ns routing
 The wide path and the chunk build have left the critical path. What remains
 is the loop of the tail stage: from the lane queue heads and the word number,
 through each row's end in the word, its start, its slot count and the sum of
-the steps, to the pops, which decide the next queue heads. Both other seeds
-are listed below.
+the steps, to the pops, which decide the next queue heads.
+
+The same build was placed and routed with seeds 2 and 3:
+
+| Seed | Fmax (MHz) | Critical path |
+|---|---|---|
+| 1 | 39.92 | tail loop to a lane queue write enable |
+| 2 | 40.56 | tail loop to the word buffer (finishing a word loads 282 flip-flops) |
+| 3 | 42.78 | tail loop to the word buffer |
+
+## Run 10: equality compares for tail ends
+
+A window row never ends before the word in work, so a lane's tail end needs
+only two equality compares of word numbers.
+
+```
+synthesis:  15056 LUT4   1877 CCU2C   44 DP16KD   172 TRELLIS_DPR16X4   6 MULT18X18D   10726 TRELLIS_FF
+Info:         TRELLIS_COMB:   21424/  83640    25%
+ERROR: Max frequency for clock 'clk': 40.79 MHz (FAIL at 125.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source chunker.buffer_next
+Info: ... row ends to 8.56, slot counts to 13.29, step sums to 16.73 ...
+Info: ... finished word, buffer count and entries to 24.52 ...
+Info: 5.63 ns logic, 18.88 ns routing
+```
+
+Finishing a word shifted 141 bits of the second buffer entry into the first,
+so the end of the loop drove about 300 loads. The word data now alternate
+between two entries, and only the word number, its end and the count shift.
 
 ## Remaining path
 
@@ -190,3 +216,4 @@ loop hides them.
 | 7 | fixed buffer entry, registered queue heads | | | | | stopped | |
 | 8 | two-stage chunker | 19,342 | 10,888 | 44 | 21,996 | 37.05 | wide slot multiply |
 | 9 | field multiples, shared chunk build, word numbers | 18,906 | 10,726 | 44 | 21,544 | 39.92 | tail loop |
+| 10 | equality compares for tail ends | 18,810 | 10,726 | 44 | 21,424 | 40.79 | tail loop to word buffer |
