@@ -42,8 +42,9 @@ as a tree in the cycle after the word is read, so the narrow and wide widths,
 the nullable count and the column masks are ready before the last header word
 has been read. Each column keeps a 4-bit width code (width - 1 for narrow
 columns, width / 4 - 1 for wide ones), and a column leaves the narrow or wide
-mask when its section starts, so the next column is the first one left. One decode cycle follows, which
-computes the prefix size, requests a half and starts the cursor engine.
+mask when its section starts, so the next column is the first one left. One
+decode cycle follows, which computes the prefix size, requests a half and
+starts the cursor engine.
 
 The sections are then walked in the order of the batch format. A section ends
 after its word count, and one idle cycle follows each section. The next
