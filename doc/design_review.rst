@@ -5,9 +5,11 @@ Before design work, concrete cases were worked through the architecture to
 break it: rates, buffer depths, clock crossings, resources and pins. Each row
 is a case that failed, with the fix that the design takes and the test or run
 that covers it. Rows 1 to 11 come from the first reading of the plan, rows 12
-to 17 from a second reading of the fixed plan, and the remaining rows from
-writing the specification. Top-level cases are named by their folder under
-``tests/cases``, unit testbenches by theirs under ``tests/unit``.
+to 17 from a second reading of the fixed plan, rows 18 to 25 from writing the
+specification, and the remaining rows from building and testing the design.
+Top-level cases are named by their folder under ``tests/cases``, unit
+testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
+their target. Where no test exists yet, the cell says so.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,8 @@ writing the specification. Top-level cases are named by their folder under
      - The crossbar merges the writes of one cycle that fall in one staging
        word before arbitration. A write that covers the whole word skips the
        read of the read-modify-write.
-     - int64_aligned, string_misaligned, ``make rate``
+     - int64_aligned, string_misaligned, ``tests/unit/staging`` (four-chunk
+       merges, full-word writes), ``make rate``
    * - 2
      - P = 1 and 2,048 rows of 32 bytes total 65,536 bytes. A 16-bit cursor
        wraps to 0, the block goes out empty and the half is never cleared.
@@ -38,27 +41,32 @@ writing the specification. Top-level cases are named by their folder under
      - Cursors and totals are 17 bits with a sticky overflow, and the size
        check uses the 17-bit totals.
      - exact_64k_single, oversize_65537, oversize_81920, two_partitions_40k,
-       ``tests/unit/cursor_engine``
+       ``tests/unit/cursor``
    * - 3
      - The latency budget let the 1.5 KiB ingress backlog drain at link rate,
        but the core drains it at the cost of its words. A last section of
        int16 values leaves 96 words and 2.05 us of work, 2.45 us in all. A
        last section of 1-byte values gives 4.5 us.
      - high
-     - Ingress credit is granted only while the core work queued behind the
-       FIFO, counted from each section's cost, stays under 1.0 us. Narrow
-       columns are absorbed at one word a cycle.
+     - The unit that holds or follows the end of a batch is granted only
+       while the core work queued behind the FIFO, priced at each section's
+       cost, stays within 94 cycles (1.0 us), and only once the batch's last
+       section is the current one. The round-trip term of the plan is left
+       out, so the bound holds for a host of any speed. Narrow columns are
+       absorbed at one word a cycle.
      - latency monitor on every case, narrow_shorts_8, int64_aligned,
-       late_single_row
+       late_single_row. ``credit_control`` has no unit testbench.
    * - 4
      - One variable-length column whose values are all empty, 2,048 rows.
        Every row header is written after the last input word, at least 512
        cycles or 5.5 us against 2 us.
      - high
-     - Prefixes are written in block address order and the egress follows
-       the writes behind a per-block watermark. Row 23 gives the remaining
-       case.
-     - header_only_p1, header_only_p2, header_only_p256
+     - Open. Prefix slices are written in row order once the bases are
+       known, and the egress starts at the seal. Writing the slices in block
+       order with the egress behind a per-block watermark is not built (see
+       row 23).
+     - header_only_p1, header_only_p2, header_only_p256, which at present
+       time out without a notice (see "Verification")
    * - 5
      - Narrow fields missed 1.0 GB/s, and the plan eased the target for
        them. Eight 1-byte columns give 0.50 GB/s and four 2-byte columns
@@ -67,7 +75,8 @@ writing the specification. Top-level cases are named by their folder under
      - The metadata lanes absorb narrow columns at one word a cycle, narrow
        columns are sent before wide ones and each row's prefix is written
        once. The target holds for every schema.
-     - narrow_bytes_8, narrow_shorts_8, narrow_mixed_8, ``make rate``
+     - narrow_bytes_8, narrow_shorts_8, narrow_mixed_8, ``tests/unit/front``,
+       ``make rate``
    * - 6
      - The bank hash left out w[12]. With P = 2 and alternating rows of 32
        bytes, partition 1 starts at word 4,096 and every row shares a bank
@@ -75,7 +84,8 @@ writing the specification. Top-level cases are named by their folder under
      - medium
      - w[12] is folded into bank bit 0, and the map stays one-to-one with
        bank word w[12:4].
-     - round_robin_p2, round_robin_p4, round_robin_p8, ``make rate``
+     - round_robin_p2, round_robin_p4, round_robin_p8, ``tests/unit/staging``
+       (bank map properties), ``make rate``
    * - 7
      - Credit counts crossed clock domains as Gray counters, but a grant
        jumps by many units. A grant from 200 to 400 units changes six Gray
@@ -85,7 +95,8 @@ writing the specification. Top-level cases are named by their folder under
      - Counts cross as values held under a request and acknowledge
        handshake, the granted count is kept in core_clk, and counts restart
        only on an epoch both ends have seen.
-     - ``make model``, rx_reset_mid_batch, ``tests/unit/credit_control``
+     - ``make model``, rx_reset_mid_batch, clock_stop_mid_batch. Not yet
+       covered by a unit testbench, since ``credit_control`` has none.
    * - 8
      - After a fallback to the golden image, the shipping image reads key
        columns as partition IDs, because one 4-byte key column has the same
@@ -94,7 +105,7 @@ writing the specification. Top-level cases are named by their folder under
      - A format code in every batch header and the image's format in every
        frame header. An image drops a batch of a format it does not
        implement, with reason 2.
-     - wrong_format
+     - wrong_format, ``tests/unit/front`` (drop reasons)
    * - 9
      - A tx reset alone freed a half that was only partly drained, so its
        stale rows went out as the next batch's padding, and old words left
@@ -103,15 +114,19 @@ writing the specification. Top-level cases are named by their folder under
      - The aborted half is swept before it is freed. The egress FIFO is
        flushed from both sides under one handshake, and the core writes
        nothing into it until the link has trained again.
-     - tx_reset_mid_drain
+     - tx_reset_mid_drain, ``tests/unit/egress`` (tx flush in the middle of a
+       drain), ``make model``
    * - 10
      - The cursor store in flip-flops with four read and four write ports
        costs about 18,600 LUT4 against 6,000 and fills its floorplan band to
        132%.
      - high
-     - LUT RAM copies with a live-value table, about 10,000 LUT4. Regions are
+     - Copies with one write and one read port and a live-value table in
+       flip-flops. The copies went into LUT RAM first and took 27,357 logic
+       cells placed, and the store is now built in EBR (row 28). Regions are
        sized from the synthesized units with room for the upgrade.
-     - ``make ooc``, region fill from ``make pnr``
+     - ``make ooc``. The region fill is checked by ``make pnr`` before
+       placement, and no whole-design run with the EBR store has been made.
    * - 11
      - Murmur3 with mixers in every lane needs 56 to 80 MULT18, against 52
        in the one DSP row inside the lanes' region.
@@ -119,7 +134,8 @@ writing the specification. Top-level cases are named by their folder under
      - Four mixers are shared by the lanes, within 48 MULT18 for mixing and
        finalization, and DSP rows 10 and 34 lie inside the lanes' region from
        the shipping floorplan on.
-     - key-hash image in ``make pnr``, key_hash_8 in ``make rate``
+     - not yet covered: the key-hash image is not built, and ``make rate`` has
+       no key-hash workload
    * - 12
      - A block header said whether its block was bad, but it leaves before
        the block's words are read. With P = 1 an uncorrectable error in word
@@ -127,7 +143,10 @@ writing the specification. Top-level cases are named by their folder under
      - medium
      - Uncorrectable errors are reported in the end notice's bad-block
        bitmap, and the host accepts no block before the end notice.
-     - ``tests/unit/egress_builder``, ``tests/unit/staging_bank``
+     - ``tests/unit/egress`` (bad-block bitmap), ``tests/unit/secded`` (poison
+       mark kept through the staging memory), ``tests/unit/staging`` (flipped
+       bits under partial writes). No top-level case injects a staging
+       error.
    * - 13
      - A 64-word data frame with a CRC error is discarded, and the 2 units it
        used are never granted back, since the receiver never held its words.
@@ -137,7 +156,10 @@ writing the specification. Top-level cases are named by their folder under
      - Every header carries the sender's cumulative units sent, and the
        receiver returns credit for units sent but never received, on both
        links.
-     - lost_frame_credit, ``make model``
+     - ``make model`` (the rule taken out in the copy ``lost_frame_credit``
+       fails liveness), ``tests/unit/link_rx`` (a lost frame at a data header
+       and at an idle header). Not yet covered at the top level, since the
+       testbench's host cannot lose a frame on purpose.
    * - 14
      - A tx reset while batch A's end notice and batch B's drop notice wait
        in the egress FIFO. The flush loses both, only the batch being sent
@@ -148,7 +170,10 @@ writing the specification. Top-level cases are named by their folder under
        confirms that its end or drop notice has been sent. After a flush
        every unconfirmed batch is reported aborted and unconfirmed drop
        notices are sent again.
-     - tx_reset_two_batches, tx_reset_mid_drain, ``make model``
+     - ``make model`` (copy ``tx_reset_two_batches``), ``tests/unit/egress``
+       (tx flush in the middle of a drain, full ring), tx_reset_mid_drain with
+       one batch in flight. Two waiting notices at a tx reset are not yet a
+       top-level case.
    * - 15
      - Eight 1-byte columns, 2,048 rows, P = 4. The prefix pass runs 512
        cycles (5.5 us) after the last input word and is not counted by the
@@ -157,10 +182,11 @@ writing the specification. Top-level cases are named by their folder under
        written until about 5.4 us after the last word.
      - high
      - No separate prefix pass. Each 4-byte slice of a prefix is written as
-       soon as its columns have arrived, and the work gate counts the slice
-       writes of the last section.
+       soon as its columns have arrived and the bases are known, and the work
+       gate prices a narrow word by the slices it completes (16 quarter
+       cycles a slice for 1-byte and 8 for 2-byte columns).
      - narrow_bytes_8, narrow_shorts_8, narrow_mixed_8 under the latency
-       monitor, ``make rate``
+       monitor, ``tests/unit/front``, ``make rate``
    * - 16
      - Rows of 136 bytes (17 words) under the plan's bank map start in bank
        0 for rows 0 to 7, and rows of 120 bytes (15 words) in bank 15 for
@@ -170,17 +196,23 @@ writing the specification. Top-level cases are named by their folder under
      - medium
      - The bank bits of w[7:4] and w[11:8] are rotated before they are
        folded in, which gives 1.09 cycles on average and 2 at worst for both
-       widths, and per-bank write queues absorb the short bursts.
-     - rows_136, rows_120, ``make rate``, ``tests/unit/crossbar``
+       widths. The per-bank queues absorb no burst as built: a set with two
+       words in one bank is held a second cycle at the crossbar's centre,
+       and a queue never holds more than one write.
+     - rows_136, rows_120, ``tests/unit/staging`` (rows of 120 and 136 bytes,
+       at most 2 cycles for every group and below 1.10 on average),
+       ``make rate``
    * - 17
      - The metadata lanes held whole prefixes until a prefix pass. With 32
        narrow 1-byte columns that is 64 KiB for a batch of 2,048 rows and
        128 KiB for the two batches in the lanes, against 108 KiB in their 48
        EBR. With 64 nullable 2-byte columns it is 544 KiB.
      - high
-     - Prefix slices are written as soon as their columns have arrived, so
-       a lane holds one slice a row. The largest row record is 206 bits.
-     - narrow_bytes_32, ``tests/unit/meta_lane``
+     - Prefix slices are written as soon as their columns have arrived. A
+       lane holds one batch and a ring of four slices for each of its 512
+       rows, and a narrow word that would overwrite a slice not yet emitted
+       waits. The four lanes take 44 EBR.
+     - narrow_bytes_32, ``tests/unit/front``
    * - 18
      - One row of 16 bytes in one partition leaves as a block header and two
        block words, 3 words. Data frames were allowed only an even length
@@ -188,7 +220,10 @@ writing the specification. Top-level cases are named by their folder under
      - high
      - Egress data frames carry 1 to 64 words. The even length stays for
        ingress frames, which carry 16-byte batch words.
-     - single_row_16, ``tests/unit/link_tx``
+     - every case whose batch output has an odd number of words (for example
+       exact_64k_single, 8,193 words), ``tests/unit/egress``. Not yet
+       covered: a batch shorter than 8 words (single_row_16 is not a case),
+       and ``link_tx`` has no unit testbench.
    * - 19
      - Two full batches granted at once need at least 2 x 257 = 514 egress
        units. Modulo 512 the grant then reads as 2 units ahead of the sent
@@ -198,7 +233,9 @@ writing the specification. Top-level cases are named by their folder under
      - Each end keeps its grant within 511 units of the far end's last
        reported sent count, and the host grants the next batch in steps as
        the current one drains.
-     - two_full_batches, ``make model``
+     - ``make model``, with windows of 2 units. Not yet covered: two full
+       batches in flight (two_full_batches is not a case), and the
+       testbench's host grants within a window of 320 units.
    * - 20
      - The SPI port shifted spi_miso on the falling edge of SCK, which it sees
        through a two-flop synchronizer 80 to 120 ns late. At 6.25 MHz the
@@ -207,7 +244,9 @@ writing the specification. Top-level cases are named by their folder under
      - spi_miso is updated on the rising edge seen through the synchronizer.
        It then changes 80 to 130 ns after the edge and is valid 30 ns before
        the next one.
-     - ``tests/unit/register_block``
+     - every SPI read of the top-level testbench, whose master samples at
+       the rising edge without a setup margin, so the 30 ns are not checked.
+       ``register_block`` has no unit testbench.
    * - 21
      - A reg reset ends while spi_cs_n is low, 20 bits into a write. The port
        takes bit 21 as the first command bit and can write another
@@ -215,7 +254,8 @@ writing the specification. Top-level cases are named by their folder under
      - medium
      - The spi_cs_n synchronizer resets to high, so a transfer that started
        in reset is ignored until spi_cs_n rises.
-     - ``tests/unit/register_block``
+     - not yet covered: reg_reset_mid_batch starts its transfer after the
+       reset has ended, and ``register_block`` has no unit testbench
    * - 22
      - A core reset with batch A draining and batch B filling. Their records
        are cleared with the core, so no notice can name them, and the host
@@ -224,7 +264,9 @@ writing the specification. Top-level cases are named by their folder under
      - The core reset starts a new epoch, which is the report. The host takes
        every batch without an end or drop notice as dropped with reason 8
        and sends it again.
-     - core_reset_two_batches, ``make model``
+     - core_reset_mid_batch with one batch in the card, ``make model``. Two
+       batches in the card at a core reset are not yet a case
+       (core_reset_two_batches).
    * - 23
      - One empty variable-length column, 2,048 rows, P = 2. Prefix slices can
        be written only once the block bases are known, and the bases follow
@@ -232,11 +274,13 @@ writing the specification. Top-level cases are named by their folder under
        sum, 6.1 us, come after the last input word. An egress that waits for
        the seal misses 2 us.
      - high
-     - For a batch with no value bytes after its last offset array, the
-       egress starts before the seal and follows the slice writes behind a
-       per-block watermark, as in the plan's fix for row 4.
+     - Open. The fix of the plan, an egress that starts before the seal and
+       follows the slice writes behind a per-block watermark, is not built,
+       and the lanes emit slices in row order with no list of a partition's
+       rows. The rate model gives 5.9 to 6.6 us.
      - header_only_p1, header_only_p2, header_only_p256 under the latency
-       monitor
+       monitor. They at present time out without a notice, so no latency is
+       measured.
    * - 24
      - A lane that spoils every second frame never gives three bad frames in
        a row and lets a good frame through every 4 us. No failure is
@@ -245,7 +289,9 @@ writing the specification. Top-level cases are named by their folder under
      - None in hardware, because a stricter rule would retrain on ordinary
        bit errors. The frame counters and the log show the rate, and
        software retrains the link with the rx soft reset.
-     - crc_alternate
+     - not yet covered (crc_alternate is not a case). A single CRC error is
+       covered by drop_while_sending, and three bad frames for
+       ``lane_failed`` by ``tests/unit/link_rx``.
    * - 25
      - A window of 6 units (1,536 bytes) against 1,513 bytes in flight over
        the assumed 1.3 us host round trip. Unit granularity, the FIFO
@@ -254,4 +300,76 @@ writing the specification. Top-level cases are named by their folder under
      - high
      - The ingress window is 8 units (2,048 bytes), and the ingress FIFO
        keeps room for the window and three abort markers.
-     - ``make rate``
+     - ``make rate``, ``tests/unit/link_rx`` (a frame without FIFO room)
+   * - 26
+     - The cursor engine wrote one block table entry a cycle. For 256
+       partitions that takes 256 cycles (2.7 us) after the prefix sum, longer
+       than the latency limit on its own for a batch of few rows.
+     - medium
+     - The engine writes four entries a cycle, all 256 within the 64 cycles
+       of the prefix sum. The core queues the entries of occupied partitions
+       in four queues of 64 (two EBR each) and writes one a cycle into the
+       egress builder's table, and batch control sees ``bases_valid`` only
+       once the queues have drained. A batch with every partition occupied
+       therefore still waits up to 256 cycles before its seal.
+     - ``tests/unit/cursor`` (reads of all 256 bases, block lanes),
+       header_only_p256 and round_robin_p8. Not yet covered: a batch of few
+       rows over 256 partitions.
+   * - 27
+     - A lane merged each validity bitmap word into the slice ring by
+       read-modify-write, one ring word of four rows a cycle, so a bitmap word
+       of 128 rows cost 8 cycles. narrow_mixed_8 took 1.50 cycles a batch
+       word against the 1.5 allowed.
+     - high
+     - Null bits are written as 32-bit planes at one word a cycle, and each
+       finished null byte is merged into the ring in the background. Bitmaps
+       of narrow_mixed_8 fall from 8.06 to 1.06 cycles a word. A bitmap of
+       byte b still waits while byte b-2 is merged.
+     - narrow_mixed_8, basic_mixed, ``tests/unit/front``. The figures come
+       from a harness that is not in the repository (run record of the
+       validity bitmap rate).
+   * - 28
+     - The cursor store in LUT RAM placed at 27,357 logic cells against the
+       6,000 LUT4 of its estimate, and its table read limited the engine to
+       107.78 MHz in the first run.
+     - high
+     - The 16 copies are DP16KD in 512 x 36 mode with the output register,
+       the read address is taken from stage 2 and a fourth bypass covers a
+       read at the edge that writes its entry. The engine places at 9,389
+       logic cells and 138.20 MHz. Yosys does not enable the output register,
+       so the RTL instantiates the blocks under ``SYNTHESIS``.
+     - ``make ooc`` (cursor flow and the unit testbench on the synthesis
+       view), ``tests/unit/cursor``, ``make model``. The DP16KD is simulated
+       only with a behavioural model.
+   * - 29
+     - The receiver shifted the forwarded clock by a quarter period in a
+       DLLDELD locked by a DDRDLLA. nextpnr-ecp5 0.11.1 has no DLLDELD cell
+       and cannot route a DELAYF output into ECLKSYNCB.
+     - high
+     - The forwarded clock drives ECLKSYNCB directly, and the eye search of
+       each lane takes the half-bit offset (about 33 of 128 taps) together
+       with the lane skew.
+     - ``make ooc`` (both gearing wrappers routed on the balls of the pin
+       table), every top-level case (the IDDRX2F model draws a random bit
+       near a sampling edge). Not yet covered: the tap size and eye width of
+       the device, and the 300 MHz edge clocks, which nextpnr does not
+       time.
+   * - 30
+     - The egress FIFO sent a data frame only once it was closed, at 64
+       words. The builder writes 64 words in about 32 cycles, so the first
+       block header left about 0.68 us after the seal, and int64_aligned,
+       narrow_bytes_8 and late_single_row missed 2 us.
+     - high
+     - The first data frame of a batch is closed at 8 words, which costs one
+       frame header, one check word and at most one unit a batch. The header
+       leaves about 0.29 us after the seal.
+     - int64_aligned, narrow_bytes_8, late_single_row under the latency
+       monitor
+   * - 31
+     - The notice confirmation crosses to core_clk one at a time. An end
+       notice and a drop notice sent back to back lost the second
+       confirmation, and its record blocked the ring.
+     - high
+     - The transmitter plans no notice frame while another is planned, on
+       the line or confirming (``notice_busy``).
+     - drop_while_sending, malformed_each
