@@ -31,8 +31,9 @@ bases. Each 4-byte slice of a row's prefix is written to staging as soon as
 the block bases are known and the columns it holds have arrived, so the lanes
 never hold whole prefixes.
 
-The four scatter lanes cut prefix slices, wide fields and variable-length
-tails into chunks of at most four bytes. The crossbar rotates each chunk to
+Prefix slices, wide fields and variable-length tails are cut into chunks of
+at most four bytes, which the four scatter lanes place at their block base.
+The crossbar rotates each chunk to
 its byte place, merges writes that fall in one staging word and queues them
 for the 16 staging banks, which correct, merge and encode every partial write.
 When the last chunk of a batch is in staging, its half is sealed. The egress
@@ -110,9 +111,13 @@ Units
      - per-partition cursors, relative offsets, prefix sum, base tables,
        block table writes
      - Cursor pipeline
+   * - ``front_chunker``
+     - core_clk
+     - chunks of wide fields and variable-length tails
+     - Batch path
    * - ``scatter_lane`` (4)
      - core_clk
-     - chunk addresses for prefix slices, wide fields and tails
+     - base lookup and chunk queue for prefix slices, wide fields and tails
      - Batch path
    * - ``crossbar``
      - core_clk
@@ -159,7 +164,8 @@ Clocks
    * - tx_eclk
      - 300 MHz
      - 3.333 ns
-     - EHXPLLL from ref_clk, ECLKSYNCB in bank 3, ECLKBRIDGECS to bank 2
+     - EHXPLLL from ref_clk, ECLKBRIDGECS, one ECLKSYNCB serving banks 2
+       and 3
    * - tx_sclk
      - 150 MHz
      - 6.667 ns
@@ -167,7 +173,7 @@ Clocks
    * - rx_eclk
      - 300 MHz
      - 3.333 ns
-     - rx_clk pin (PCLKT6_0), DLLDELD, ECLKSYNCB in bank 6
+     - rx_clk pin (PCLKT6_0), ECLKSYNCB in bank 6
    * - rx_sclk
      - 150 MHz
      - 6.667 ns
@@ -207,10 +213,14 @@ the right side beside the egress banks. The egress clocks come from the local
 oscillator and never from the ingress clock, so completed batches keep
 draining while the ingress link is down.
 
-The receiver delays the forwarded clock by a quarter period in a DLLDELD,
-whose code comes from a DDRDLLA locked on the same clock, so the edge clock
-samples the edge-aligned data in the middle of the bit. Every logic port on a
-gearing boundary is clocked by the sclk of its own CLKDIVF.
+The forwarded clock drives the receiver's ECLKSYNCB directly, with no
+DLLDELD or DDRDLLA, because nextpnr-ecp5 0.11.1 has no DLLDELD cell and
+cannot route a DELAYF output into ECLKSYNCB. The edge clock therefore falls
+on the edges of the edge-aligned data, and the eye search of each lane moves
+its DELAYF by the half-bit offset (about 33 taps) together with the lane
+skew, as "Link" describes. The tx PLL output enters ECLKBRIDGECS ahead of the
+ECLKSYNCB, since nextpnr-ecp5 routes the bridge only from a PLL. Every logic
+port on a gearing boundary is clocked by the sclk of its own CLKDIVF.
 
 Oscillator and host clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,6 +233,10 @@ timers of the failure detection by the same parts per million.
 Clock crossings
 ~~~~~~~~~~~~~~~
 
+The primitives (``sync_bit``, ``cdc_value``, ``cdc_event``,
+``flush_handshake``, ``activity_monitor`` and ``reset_sync``) are described
+in "Link".
+
 .. list-table::
    :header-rows: 1
 
@@ -233,68 +247,120 @@ Clock crossings
      - Bound
    * - rx_sclk
      - core_clk
-     - frame payload and frame status
+     - frame payload, pair tags and abort markers
      - ingress FIFO in EBR, Gray pointers
      - 6.667 ns
    * - rx_sclk
      - core_clk
-     - host's grant, host's sent count, epoch
-     - value held under request and acknowledge
+     - host's sent count, units received, host's grant, epoch and trained
+       flag
+     - ``cdc_value``, core side held in reset through an ingress flush
+     - 6.667 ns
+   * - rx_sclk
+     - core_clk
+     - frame counts and the host's sent count, for counters and log
+     - ``cdc_value``
+     - 6.667 ns
+   * - rx_sclk
+     - core_clk
+     - ``lane_failed``, good-frame toggle, receiver trained, rx domain in
+       reset
+     - ``sync_bit``
+     - 6.667 ns
+   * - rx_sclk
+     - core_clk
+     - clock activity
+     - ``activity_monitor``, toggle every eighth source cycle
      - 6.667 ns
    * - core_clk
      - rx_sclk
-     - FIFO flush
-     - request and acknowledge
+     - card epoch, ``rx_next_start``
+     - ``cdc_value``
+     - 6.667 ns
+   * - core_clk
+     - rx_sclk
+     - ingress FIFO flush
+     - ``flush_handshake``
      - 6.667 ns
    * - core_clk
      - tx_sclk
-     - block words and notices
-     - egress FIFO in EBR, Gray pointers
+     - block words, notices and frame descriptors
+     - egress FIFO, words in EBR and descriptors in LUT RAM, Gray pointers
      - 6.667 ns
    * - core_clk
      - tx_sclk
-     - ingress grant, sent count, epoch, link state
-     - value held under request and acknowledge
+     - ingress grant and card epoch, and separately ``notice_start``
+     - ``cdc_value``, one each
+     - 6.667 ns
+   * - core_clk
+     - tx_sclk
+     - host's trained flag
+     - ``sync_bit``
+     - 6.667 ns
+   * - core_clk
+     - tx_sclk
+     - egress FIFO flush, unit count at the flush (``start_sent``)
+     - ``flush_handshake``, count held while flushing
      - 6.667 ns
    * - tx_sclk
      - core_clk
-     - far end trained, FIFO flushed, notice sent
-     - two-flop synchronizer on a level held until acknowledged
+     - notice sent, with its batch number
+     - ``cdc_event``, one event at a time
      - 6.667 ns
-   * - rx_sclk, tx_sclk
-     - core_clk
-     - clock activity
-     - toggle every eighth source cycle, two-flop synchronizer
+   * - rx_sclk
+     - tx_sclk
+     - receiver trained, for the trained flag of the card's headers
+     - ``sync_bit``
      - 6.667 ns
    * - reg_clk
      - core_clk
-     - register writes, soft resets
-     - request and acknowledge, data held stable
+     - ``ingress_enable``, ``egress_enable``
+     - ``cdc_value``
      - 10.667 ns
    * - reg_clk
-     - rx_sclk, tx_sclk
-     - register writes, soft resets, DELAYF moves
-     - request and acknowledge, data held stable
-     - 6.667 ns
+     - core_clk
+     - counter clear
+     - level under a four-phase handshake, ``sync_bit`` each way
+     - 10.667 ns
    * - core_clk
      - reg_clk
-     - counters, status, log events
-     - snapshot under request and acknowledge
+     - counters, status and credit state
+     - ``cdc_value`` snapshot
      - 10.667 ns
-   * - rx_sclk, tx_sclk
+   * - core_clk
      - reg_clk
-     - lane taps, trained and failure status
-     - snapshot under request and acknowledge
+     - log events
+     - four-phase handshake, entry held
+     - 10.667 ns
+   * - rx_sclk
+     - reg_clk
+     - lane taps and slips, trained flags
+     - ``cdc_value`` snapshot
      - 6.667 ns
+   * - rx_sclk, tx_sclk, core_clk
+     - reg_clk
+     - domain in reset
+     - ``sync_bit``
+     - shorter of the two periods
+   * - reg_clk, core_clk
+     - every domain
+     - soft resets, PLL lock, gearing ready
+     - ``reset_sync`` (asynchronous assertion)
+     - not timed
+   * - core_clk
+     - gearing
+     - edge clock stop, CLKDIVF and IOLOGIC resets of the start-up sequence
+     - applied while the sclk concerned is stopped or held
+     - not timed
    * - PLL lock outputs
-     - core_clk, tx_sclk
-     - lock
-     - two-flop synchronizer
+     - reg_clk
+     - lock, for STATUS
+     - ``sync_bit``
      - not timed
    * - pins
      - reg_clk
      - board_rst_n, spi_sck, spi_cs_n, spi_mosi
-     - two-flop synchronizer
+     - ``sync_bit``, board_rst_n through ``reset_sync``
      - 10 ns between spi_sck and each other SPI input
 
 Between two clocks, the bound applies to the routed delay of every path from
@@ -303,15 +369,16 @@ clock. It is the shorter of the two periods. For a Gray pointer it keeps the bit
 pointer value arriving in the order they were launched, and for a held value it
 lets the data settle before the synchronized request selects it. nextpnr does
 not honour false paths, so ``make pnr`` reads every path between two clocks
-from the routed timing report and fails when one exceeds its bound or when a
-crossing between two clocks listed here has no path in the report. The SPI
+from the routed timing report and fails when one exceeds its bound or when one
+of the clock pairs in ``flow/check_timing.py`` has no path in the report. The SPI
 inputs are bounded by the difference of their routed delays from the balls,
 so that each is sampled in the same reg_clk cycle as spi_sck within the
-margins of the SPI timing.
+margins of the SPI timing. ``make pnr`` does not yet check that bound.
 
-The activity toggle changes every eighth source cycle (9.375 MHz) to keep it
+The activity toggle changes every eighth rx_sclk cycle (9.375 MHz) to keep it
 well below half of core_clk, because a toggle at the full 75 MHz would be seen
-by core_clk only as its alias.
+by core_clk only as its alias. tx_sclk has no activity monitor, since it comes
+from the card's own PLL, whose loss of lock resets the tx domain.
 
 Link format
 -----------
@@ -379,9 +446,9 @@ when it has nothing else to send.
      - cumulative credit units sent by this end before this frame, modulo 512
    * - 24:9
      - sequence
-     - batch sequence number of a data frame; in idle and notice frames the
-       oldest batch not yet closed at the sender, as the "Link protocol"
-       chapter gives it
+     - batch number of a data frame or notice frame. In an idle frame the
+       card sends the number after its last notice frame sent, and the host
+       the oldest batch it has not yet sent whole (see "Link protocol")
    * - 8
      - trained
      - the sender's own receiver is aligned and has accepted a good frame
@@ -634,9 +701,13 @@ high. Each row carries its partition (8 bits) and its size (17 bits, a size of
 ``17'h1FFFF`` or more saturates). Relative offsets return in row order with
 ``offset_valid`` per lane, and the engine never waits on its consumer.
 ``rows_done`` follows the last group. The engine then rounds each partition's
-total up to 8 bytes, forms the block bases, writes one ``block_entry_t`` per
-partition into the egress block table of the filling half, and raises
-``bases_valid`` with ``oversize`` when the blocks need more than 65,536 bytes.
+total up to 8 bytes, forms the block bases and presents four
+``block_entry_t`` a cycle with their partitions, all 256 within the 64 cycles
+of the prefix sum. It raises ``bases_valid`` with ``oversize`` when the blocks
+need more than 65,536 bytes. The core queues the entries of partitions with
+rows, one queue of 64 for each lane, and writes one a cycle into the egress
+block table of the filling half. Batch control sees ``bases_valid`` only once
+these queues have drained.
 Four base-table read ports, one per scatter lane, return ``base[p]`` one cycle
 after the address. ``batch_start`` clears every cursor for the next batch.
 
@@ -652,21 +723,27 @@ any bank's read-modify-write pipeline.
 Staging bank ports
 ~~~~~~~~~~~~~~~~~~
 
-A bank takes one ``bank_write_t`` every cycle. A write that covers all eight
-bytes is encoded directly. A partial write reads the old word, corrects it,
-merges the new bytes and encodes the result, and a write to a word that is
-still in this pipeline takes the old data from the pipeline. A bank also
-takes one ``bank_read_t`` a cycle on the other half, returns a ``bank_data_t``
-a fixed number of cycles later, and writes the word back as zero with valid
-check bits. ``sweep`` clears a whole half in 512 cycles.
+The crossbar issues at most one merged write to each bank a cycle, through a
+queue of 16 writes in front of the bank, and a bank takes the head of its
+queue every cycle. A write that covers all eight bytes is encoded directly. A
+partial write reads the old word, corrects it, merges the new bytes and
+encodes the result, and a write to a word that is still in this pipeline takes
+the old data from the pipeline. A bank also takes one ``bank_read_t`` a cycle
+on the other half, returns a ``bank_data_t`` 5 cycles later and writes the
+word back as zero with valid check bits 2 cycles after the read. At most one
+even and one odd bank are read in a cycle, because the staging memory has one
+decoder for each. A sweep clears a whole half in 512 cycles. The pipeline
+stages and latencies are given in "Staging memory".
 
 Egress FIFO
 ~~~~~~~~~~~
 
 The egress builder writes ``egress_word_t`` entries: a batch's block headers
 and block words with ``notice`` low, and each notice's words with ``notice``
-high. The transmitter cuts a batch's data into data frames of at most 64 words
-and sends each notice as one notice frame.
+high. The FIFO cuts a batch's data into data frames on its write side, 1 to 64
+words long, and closes the first data frame of a batch at 8 words, so that the
+first block header does not wait for 64 words to be written. Each notice is
+sent as one notice frame. The transmitter sends only closed frames.
 
 Link training and failure detection
 -----------------------------------
@@ -678,9 +755,9 @@ A receiver leaves reset untrained, and the card's egress headers carry
 trained = 0 until it has trained, so the host sends training bursts between
 its frames. For each lane the receiver sets the DELAYF tap in the middle of
 the eye, slips bits until the training nibble is in place and delays the lane
-by one word where its marker arrives early. It then hunts for a frame header,
-and after the first good frame it reports trained = 1 and the host stops the
-bursts. The card's transmitter sends bursts in the same way while the host's
+by up to three words, so that the markers of all lanes line up. It then
+hunts for a frame header, and after the first good frame it reports
+trained = 1 and the host stops the bursts. The card's transmitter sends bursts in the same way while the host's
 headers carry trained = 0. Training steps, time-outs and retraining are given
 in "Link protocol". The taps and slips of every lane are readable through the
 register port.
@@ -737,7 +814,12 @@ earlier batches, possibly before its own last word has arrived.
 
 When a batch breaks several rules, the lowest reason code is reported. A
 length that disagrees with the header's length field, or with the section
-layout that follows from ``offset[N]``, counts as a header error. Each
+layout that follows from ``offset[N]``, counts as a header error. The parser
+drops a batch at the first fault it finds, and the codes 2 to 6 follow the
+order in which the stream reveals them, with one exception. A length error
+can show only at the end of the walk, so a batch that also has a partition ID,
+an offset or blocks out of range is reported with reason 4, 5 or 6 where the
+rule gives 3. No test case combines the two. Each
 validity bitmap, offset array and value buffer is a section of its own and
 starts on a 16-byte boundary.
 
@@ -815,10 +897,8 @@ starts on a 16-byte boundary.
      - none
      - ignored
 
-A batch that breaks several rules is reported with the reason of the first
-rule broken in stream order. When one word breaks two rules, the lower code
-is reported. A frame header whose epoch differs from the current one is
-handled as given in "Link protocol".
+A frame header whose epoch differs from the current one is handled as given
+in "Link protocol".
 
 Resets
 ------
@@ -918,7 +998,9 @@ Error log and counters
 The register block keeps a log of events and a set of counters, both readable
 through the SPI port. Events are taken into the log in the order they reach
 the reg domain. The log holds 512 entries and keeps the oldest when it is
-full, counting the events it could not keep.
+full, counting the events it could not keep. The core takes at most one event
+a cycle into the log, by priority (kinds 1, 2, 7, 6, 5, 3, 4, then 9), and an
+event that meets a higher one in the same cycle is counted but not logged.
 
 .. list-table:: Log events
    :header-rows: 1
@@ -936,9 +1018,9 @@ full, counting the events it could not keep.
      - reason
      - sequence
    * - 3
-     - ingress frame with a bad CRC word
-     - frame type
-     - host's sent count of the frame
+     - ingress frame with a bad CRC word or an illegal header
+     - 1
+     - host's sent count of the last good header
    * - 4
      - ingress header error
      - 0
@@ -949,22 +1031,23 @@ full, counting the events it could not keep.
      - half and word address
    * - 6
      - uncorrectable staging error
-     - partition
-     - half and word address
+     - partition (egress read), 0 (partial write)
+     - half and word address (egress read), 0 (partial write)
    * - 7
      - ingress link failure
-     - 1 lost clock, 2 bad frames, 3 no good frame
+     - 1 lost clock, 2 failed lane (three bad frames, or no good frame for
+       4 us)
      - 0
    * - 8
-     - domain reset
+     - domain reset (not logged by this image)
      - bit 0 rx, bit 1 tx, bit 2 core
      - 0
    * - 9
      - ingress credit overrun
      - 0
-     - host's sent count of the frame
+     - host's sent count of the last good header
    * - 10
-     - link trained
+     - link trained (not logged by this image)
      - 0 ingress, 1 egress
      - 0
 
@@ -1003,8 +1086,9 @@ Egress rate
 At 1.0 GB/s of columnar input and a row form 10% larger, headers and padding
 included, the egress must carry 1.1 GB/s. A full data frame carries 64 payload
 words in 66, so the payload rate is 64/66 x 1.2 GB/s = 1.164 GB/s. The margin
-is 5.5% of the payload rate. The end notice frame (7 words) and the shorter
-last frame of each batch come out of this margin.
+is 5.5% of the payload rate. The end notice frame (7 words), the short first
+data frame (8 words in 10) and the shorter last frame of each batch come out
+of this margin.
 
 Ingress credit window
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1021,9 +1105,10 @@ also governs the grant is derived in "Rate and latency budget".
 Egress credit
 ~~~~~~~~~~~~~
 
-A full batch leaves as at most 8,192 block words and 256 block headers, 132
-frames and 264 units. Two such batches need 514 or more units, more than the
-511 that a count modulo 512 can carry, which is why a grant is kept within
+A full batch leaves as at most 8,192 block words and 256 block headers. With
+the first data frame closed at 8 words that is 133 frames and 265 units. Two
+such batches need 530 units, more than the 511 that a count modulo 512 can
+carry, which is why a grant is kept within
 511 units of the reported sent count. The host grants the next batch's output
 in steps as the current batch drains, and every header from the card carries a
 new sent count.
@@ -1038,32 +1123,16 @@ for each half, for 72 bits with the check bits. The 16 banks use 64 EBR.
 Metadata
 ~~~~~~~~
 
-Each metadata lane holds 512 rows of a batch and works on two batches, so it
-keeps 1,024 row records. The largest record is 206 bits:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Field
-     - Bits
-   * - partition
-     - 8
-   * - row size, saturating
-     - 17
-   * - relative offset
-     - 17
-   * - lengths of four variable columns
-     - 64
-   * - null bits of 64 fixed and 4 variable columns
-     - 68
-   * - prefix slice being filled
-     - 32
-
-1,024 records of 206 bits are 210,944 bits, within the 12 EBR of a lane (six
-wide and two deep as 512 x 36, 216 bits a record). A lane that held whole
-prefixes would need 136 bytes a row for 64 nullable 2-byte columns, 544 KiB
-for two batches, against 108 KiB in 48 EBR. The record
-layout is given in "Batch path".
+The front end works on one batch at a time, and each metadata lane holds the
+512 rows of that batch that fall to it. A lane keeps, for every row, its
+partition, its relative offset, the end offset and length of each variable
+column, and four slices of its prefix in a ring. The null bits of up to two
+null bytes wait in a plane store until they are merged into the ring. A
+narrow word that would overwrite a slice not yet emitted waits, so a lane
+never holds a whole prefix. Whole prefixes would need 136 bytes a row for 64
+nullable 2-byte columns, 272 KiB for a batch of 2,048 rows, against 99 KiB in
+the lanes' 44 EBR. The stores take 11 EBR a lane, and their shapes are given in
+"Batch path".
 
 Block RAM
 ~~~~~~~~~
@@ -1075,26 +1144,32 @@ Block RAM
      - EBR
      - Use
    * - ingress link
-     - 8
-     - ingress FIFO
-   * - metadata lanes
-     - 48
-     - row records, 12 a lane
-   * - cursor engine
      - 4
-     - one base table a scatter lane
+     - ingress FIFO, 1,024 words
+   * - metadata lanes
+     - 44
+     - row stores, 11 a lane
+   * - cursor engine
+     - 16
+     - cursor store, 16 copies of 256 entries
    * - staging banks
      - 64
      - two halves of 16 banks
-   * - egress
+   * - block table queues
      - 8
-     - egress FIFO and block table
+     - four queues of 64 entries in the core
+   * - egress builder
+     - 2
+     - block tables of both halves
+   * - egress FIFO
+     - 4
+     - 1,024 words
    * - register block
      - 2
-     - error log, 512 entries of 64 bits
+     - error log, 512 entries of 48 bits
    * - total
-     - 134
-     - 64.4% of 208
+     - 144
+     - 69.2% of 208
 
 Logic
 ~~~~~
@@ -1135,11 +1210,11 @@ The requirements give these estimates, which sum to their stated total:
      - 
      - 51,000 (61.0% of 83,640)
 
-The cursor store needs about 10,000 LUT4 by its structure (four read and four
-write ports over 256 entries of LUT RAM with a live-value table), 4,000 more
-than its estimate, which would bring the total to 55,000 (65.8%). The
-requirements' 51,000 is kept as the target, and the synthesized figure of each
-unit is reported against it. The key-hash upgrade may add at most 10% to the
+The cursor store is held in 16 DP16KD rather than LUT RAM, because the LUT RAM
+copies took 27,357 logic cells placed against the estimate of 6,000, and the
+engine now places at 9,389 ("Cursor engine pipeline"). The requirements'
+51,000 is kept as the target, and the synthesized figure of each unit is
+reported against it. The key-hash upgrade may add at most 10% to the
 shipping image as built and uses at most 48 MULT18 of 156.
 
 Pins
