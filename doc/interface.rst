@@ -649,7 +649,7 @@ STATUS
      -
    * - 4
      - tx_pll_locked
-     -
+     - the tx PLL is locked and the egress gearing has started
    * - 5
      - rx_in_reset
      -
@@ -667,7 +667,7 @@ STATUS
      - cause of the last failure, as the detail of log kind 7
    * - 31:16
      - lane_trained
-     - bit L set when lane L passed training
+     - bit L of LANE L, so all bits are set once the receiver is aligned
 
 HASH_SEED
 ~~~~~~~~~
@@ -680,7 +680,9 @@ IRQ_STATUS and IRQ_ENABLE
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An event sets its IRQ_STATUS bit, and writing 1 to a bit clears it. IRQ_ENABLE
-has the same layout.
+has the same layout. Bits 0 to 5 are set by the events that enter the error
+log, so an event that the core does not log (see the specification's error
+log) sets no bit.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +694,7 @@ has the same layout.
    * - 1
      - batch aborted
    * - 2
-     - ingress frame with a bad CRC word
+     - ingress frame with a bad CRC word or an illegal header
    * - 3
      - corrected staging error
    * - 4
@@ -742,10 +744,10 @@ COUNTER_CLEAR clears every counter.
      - good ingress frames
    * - ``16'h0128``
      - 32
-     - ingress frames with a bad CRC word
+     - ingress frames with a bad CRC word, and illegal headers
    * - ``16'h012C``
      - 32
-     - ingress header errors
+     - ingress header errors (illegal headers and notice frames)
    * - ``16'h0130``
      - 32
      - corrected staging errors
@@ -835,11 +837,12 @@ LANE
    * - 6:0
      - DELAYF tap, 0 to 127
    * - 9:8
-     - bit slip, 0 to 3
+     - ALIGNWD slips since the rx reset, modulo 4
    * - 12
-     - lane delayed by one word
+     - zero, since the word delay of a lane is not visible outside the
+       receiver
    * - 16
-     - lane trained
+     - the receiver has aligned all lanes, the same in every LANE register
 
 Requests that meet
 ------------------
