@@ -50,7 +50,7 @@ it must be sent.
 Unit testbenches
 ----------------
 
-Every unit that is complete has a self-checking testbench in ``tests/unit/``,
+The units listed below have self-checking testbenches in ``tests/unit/``,
 written from the specification chapters and run in Verilator. A bench holds
 its own reference and never takes an expected value from the RTL. The
 references are a bit-serial CRC, the Hsiao matrix built from the rule in
@@ -225,10 +225,10 @@ passes.
      - 6 of 10 cases fail
    * - ``link_rx``
      - first tag on the second pair of a frame
-     - 4 more of 15 cases fail
+     - 13 of 15 cases fail
    * - ``link_rx``
      - a loss found across a change of host epoch
-     - 1 more of 15 cases fails
+     - 1 of 15 cases fails
    * - ``front``
      - chunk address without the block base
      - 23 of 32 cases fail
@@ -239,11 +239,9 @@ passes.
 The planted fault of row 3 of ``tests/mutants/table.csv`` (the ``forwarded``
 tag of a partial write taken from ``match0 && match1 || match2``) is caught by
 the three flipped-bit cases of the ``staging`` bench, which see two events at
-gaps of 0 and 1 cycles. The ``link_rx`` faults were planted while the bench
-failed on the marker numbers (below), so their result is given as the cases
-that fail in addition.
+gaps of 0 and 1 cycles.
 
-Results of the last run:
+Results of the last run, at commit ``c3f334e``, where all 8 benches pass:
 
 .. list-table::
    :header-rows: 1
@@ -270,31 +268,18 @@ Results of the last run:
      - 10
      - 0
    * - ``link_rx``
-     - 5
-     - 10
+     - 15
+     - 0
    * - ``front``
      - 32
      - 0
 
-The failing cases stay in the bench:
-
-* ``link_rx``, every case with a marker (9 cases). The receiver writes the
-  number after the finished batch, as the link chapter describes it, and
-  "Link protocol" and the batch parser take the number of the finished batch
-  itself. A bad CRC word in the second frame of batch 13 gives the marker
-  ``24'h01000E`` where ``24'h01000D`` is expected, and an idle frame naming
-  batch 24 with ``rx_next`` at 23 gives ``24'h010018`` where ``24'h010017``
-  is expected. The top-level case ``drop_while_sending`` shows the same fault
-  as a drop notice for a batch never sent.
-* ``link_rx``, "a bad word with the magic right after a check word is an
-  illegal header". ``header_error`` pulses and the word counts towards
-  ``lane_failed``, but ``frame_bad`` does not pulse, while the link chapter
-  counts an illegal header as a bad frame.
-
 The cases found by the cursor model are replayed with their own names, except
 the two on ``bases_valid``, which the base reads of every back-to-back batch
 cover. The tag bits of ``write_tags`` are taken in the field order of
-``ingress_pair_t`` (abort, first, last, units), which no chapter states. The transmitter (``link_tx``) has no unit testbench yet.
+``ingress_pair_t`` (abort, first, last, units), which no chapter states.
+``link_tx``, ``egress_fifo``, ``credit_control`` and ``register_block`` have
+no unit testbench yet.
 
 Top-level testbench
 -------------------
@@ -344,7 +329,7 @@ frames by their magic and header check. Every frame must pass its CRC word.
 Outside a frame only zero words and training words are allowed. The receiver
 loses lock when tx_clk stops for 20 ns and reports untrained until it sees a
 marker and a good frame again. It grants egress credit with the rule of "Link
-protocol" and a window of 320 units, which covers the 264 units of a full
+protocol" and a window of 320 units, which covers the 265 units of a full
 batch, so the grant for a batch's whole output is out before its last frame.
 
 The scoreboard keeps the batches the host has started and not closed, in
@@ -525,10 +510,12 @@ Each check was seen to fail once on a bad input: a copy of a passing case
 with one bit changed in one expected word (``batch 0 word 36`` reported), with
 one expected word added (``258 data words, expected 259``), with an unparsed
 line in ``ingress.txt``, an empty case, and a run given too short a time
-limit. The latency monitor fails on the design as it stands (see below).
+limit. The latency monitor failed int64_aligned, narrow_bytes_8,
+narrow_shorts_8, narrow_mixed_8 and late_single_row (2,115 to 2,770 ns)
+before the egress closed the first data frame of a batch at 8 words.
 
-Results of the last run, with ``credit_control`` as first committed, 6 of 30
-runs pass. Each failing case stays in the list with its first difference:
+Results of the last run, at commit ``c3f334e``: 19 of 30 runs pass. Each
+failing case stays in the list with its first difference.
 
 .. list-table::
    :header-rows: 1
@@ -536,43 +523,62 @@ runs pass. Each failing case stays in the list with its first difference:
    * - Case
      - Result
      - First difference
-   * - ``wrong_format``, ``string_misaligned``, ``exact_64k_single``,
-       ``oversize_65537``, ``oversize_81920``, ``two_partitions_40k``
+   * - ``wrong_format``, ``int64_aligned``, ``string_misaligned``,
+       ``narrow_bytes_8``, ``narrow_bytes_32``, ``narrow_shorts_8``,
+       ``narrow_mixed_8``, ``round_robin_p2``, ``round_robin_p4``,
+       ``round_robin_p8``, ``rows_120``, ``rows_136``, ``late_single_row``,
+       ``exact_64k_single``, ``oversize_65537``, ``oversize_81920``,
+       ``two_partitions_40k``, ``drop_while_sending``, ``rx_reset_mid_batch``
      - pass
-     - worst latency 1,975 ns (``wrong_format``)
-   * - ``basic_mixed`` (second run), ``width_sweep``, ``tx_reset_mid_drain``,
-       ``reg_reset_mid_batch``, ``clock_stop_mid_batch``
+     - worst latency 1,848 ns (``narrow_bytes_8``)
+   * - ``basic_mixed`` (both runs), ``width_sweep``, ``malformed_each``,
+       ``tx_reset_mid_drain``, ``reg_reset_mid_batch``,
+       ``clock_stop_mid_batch``
      - fail
      - staging bank assertion "forwarded bytes overlap a write", then wrong
-       block words
-   * - ``basic_mixed`` (first run), ``narrow_bytes_32``, ``round_robin_p2``,
-       ``round_robin_p4``, ``round_robin_p8``, ``rows_120``, ``rows_136``
-     - fail
-     - time-out with batch 0 open. The card's grant stops one unit above the
-       8 units sent (``round_robin_p2``), so the rest of the batch is never
-       sent
-   * - ``int64_aligned``, ``narrow_bytes_8``, ``narrow_shorts_8``,
-       ``narrow_mixed_8``, ``late_single_row``
-     - fail
-     - first block 2,115 to 2,770 ns after the last input word
+       block words in the batches after the first
    * - ``header_only_p1``, ``header_only_p2``, ``header_only_p256``
      - fail
-     - time-out, no notice for the batch
-   * - ``malformed_each``
-     - fail
-     - the drop notice of batch 1 arrives before the end notice of batch 0
-   * - ``drop_while_sending``
-     - fail
-     - drop notice for batch 2 while only batches 0 and 1 were sent (the
-       marker's number, one above the batch), and batch 0 never ends
-   * - ``rx_reset_mid_batch``
-     - fail
-     - batch 1 dropped with reason 1 instead of 7
+     - time-out after 457 us, no notice for the batch
    * - ``core_reset_mid_batch``
      - fail
-     - time-out with the last batch open after the new epoch
+     - wrong block words after the new epoch (``batch 1 word 42``, 8 words
+       differ)
 
-The list runs in about 150 s on 12 cores, after a build of 1.5 to 6 minutes
-depending on the machine's load. The case ``tx_reset_two_batches`` and the
-other counterexamples of "Link protocol" that need a lost or corrupted egress
-frame are not covered, since the host cannot yet lose frames on purpose.
+.. list-table:: Latency of the passing cases that measure one
+   :header-rows: 1
+
+   * - Case
+     - Worst latency (ns)
+   * - ``narrow_bytes_8``
+     - 1,848
+   * - ``drop_while_sending``
+     - 1,835
+   * - ``narrow_mixed_8``
+     - 1,822
+   * - ``wrong_format``
+     - 1,808
+   * - ``narrow_shorts_8``
+     - 1,782
+   * - ``int64_aligned``
+     - 1,728
+   * - ``late_single_row``
+     - 1,324
+   * - ``rx_reset_mid_batch``
+     - 1,259
+   * - ``rows_136``, ``rows_120``
+     - 1,162 and 1,156
+   * - ``narrow_bytes_32``
+     - 1,017
+   * - ``round_robin_p2``, ``round_robin_p4``, ``round_robin_p8``
+     - 902, 897 and 902
+   * - ``exact_64k_single``
+     - 868
+   * - ``string_misaligned``
+     - 835
+
+The list ran in 171 s with six cases at a time, after a build of about 4.5
+minutes, on a shared machine with 15 cores. The case ``tx_reset_two_batches``
+and the other counterexamples of "Link protocol" that need a lost or
+corrupted egress frame are not covered, since the host cannot yet lose frames
+on purpose.
