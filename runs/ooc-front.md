@@ -186,6 +186,23 @@ Finishing a word shifted 141 bits of the second buffer entry into the first,
 so the end of the loop drove about 300 loads. The word data now alternate
 between two entries, and only the word number, its end and the count shift.
 
+## Run 11: alternating word data, seeds 1 and 2
+
+```
+synthesis:  14881 LUT4   1879 CCU2C   44 DP16KD   172 TRELLIS_DPR16X4   6 MULT18X18D   10727 TRELLIS_FF
+Info:         TRELLIS_COMB:   21245/  83640    25%
+ERROR: Max frequency for clock 'clk': 42.57 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 41.84 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source lanes[3].lane.head_TRELLIS_FF_Q_23.Q
+Info: ... row ends to 8.36, slot counts to 12.95, step sums and finished to 21.58 ...
+Info: setup ... 23.49 Source chunker.position_TRELLIS_FF_Q.DI
+Info: 7.76 ns logic, 15.73 ns routing
+```
+
+This is the committed build. The path now runs from a lane's queue head
+through the tail loop to the next place in the word, and the word buffer is
+no longer an endpoint. The check fails, so 125 MHz is not met.
+
 ## Remaining path
 
 The tail loop is about 30 LUT levels, and routing between the chunker and
@@ -217,3 +234,4 @@ loop hides them.
 | 8 | two-stage chunker | 19,342 | 10,888 | 44 | 21,996 | 37.05 | wide slot multiply |
 | 9 | field multiples, shared chunk build, word numbers | 18,906 | 10,726 | 44 | 21,544 | 39.92 | tail loop |
 | 10 | equality compares for tail ends | 18,810 | 10,726 | 44 | 21,424 | 40.79 | tail loop to word buffer |
+| 11 | alternating word data (seed 1, seed 2) | 18,639 | 10,727 | 44 | 21,245 | 42.57, 41.84 | tail loop to next place |
