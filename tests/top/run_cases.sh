@@ -60,29 +60,49 @@ for index in "${!list[@]}"; do echo "$index ${list[$index]}"; done \
 # miss, no design error and at least one check
 passed=0
 failed=0
+listed=0
+misses=$root/tests/top/known_misses.txt
+reason_of() {
+  [ -f "$misses" ] || return 0
+  grep -v '^\s*#' "$misses" | awk -F' [|] ' -v label="$1" '$1 == label { print $2 }' | head -1
+}
+verdict() {
+  local label=$1 outcome=$2 detail=$3 reason
+  reason=$(reason_of "$label")
+  if [ "$outcome" = pass ] && [ -n "$reason" ]; then
+    echo "FAIL $label: passes but is listed as a miss, take it off tests/top/known_misses.txt"; failed=$((failed + 1))
+  elif [ "$outcome" = pass ]; then
+    echo "pass $label ($detail)"; passed=$((passed + 1))
+  elif [ -n "$reason" ]; then
+    echo "listed miss $label: $detail [$reason]"; listed=$((listed + 1))
+  else
+    echo "FAIL $label: $detail"; failed=$((failed + 1))
+  fi
+}
 for index in "${!list[@]}"; do
   set -- ${list[$index]}
   name=$(basename "$1")
   log=$out/logs/$(printf '%02d' "$index")_$name.log
   label="${list[$index]}"
   if [ ! -f "$log" ]; then
-    echo "FAIL $label: no log"; failed=$((failed + 1)); continue
+    verdict "$label" fail "no log"; continue
   fi
   result=$(grep -E '^RESULT ' "$log" | tail -1)
   first_miss=$(grep -m1 -E '^MISS |%Error|Assertion failed' "$log")
   checks=$(sed -n 's/^checks \([0-9]*\),.*/\1/p' "$log" | tail -1)
   code=$(sed -n 's/^exit \([0-9]*\)$/\1/p' "$log" | tail -1)
   if [ "$code" = "124" ]; then
-    echo "FAIL $label: wall-clock time-out"; failed=$((failed + 1))
+    verdict "$label" fail "wall-clock time-out"
   elif [ -z "$result" ]; then
-    echo "FAIL $label: no result line (exit $code) ${first_miss:-}"; failed=$((failed + 1))
+    verdict "$label" fail "no result line (exit $code) ${first_miss:-}"
   elif [[ "$result" == "RESULT PASS $name "* ]] && [ -z "$first_miss" ] && [ "$code" = "0" ] && [ "${checks:-0}" -gt 0 ]; then
-    echo "pass $label ($checks checks, $(grep -m1 '^latency:' "$log" | sed 's/^latency: //'))"; passed=$((passed + 1))
+    verdict "$label" pass "$checks checks, $(grep -m1 '^latency:' "$log" | sed 's/^latency: //')"
   else
-    echo "FAIL $label: ${first_miss:-$result}"; failed=$((failed + 1))
+    verdict "$label" fail "${first_miss:-$result}"
   fi
 done
 
 echo "wall time $(( $(date +%s) - started )) s, logs in $out/logs"
+echo "$listed listed misses, each with its reason in tests/top/known_misses.txt"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
