@@ -254,3 +254,68 @@ therefore keeps the hierarchy through LUT mapping (`read_slang
 --keep-hierarchy`, `synth_ecp5 -noflatten`) and flattens afterwards. The
 placement script and the EBR check match the flattened names unchanged.
 
+## Run 7: hierarchy kept through mapping
+
+`flow/ooc/staging.sh` as committed, seeds 1 to 4 placed side by side:
+
+    STAGING_SEEDS="1 2 3 4" flow/ooc/staging.sh
+
+The netlist maps to 18,824 LUT4, 16,904 FF, 336 DPR16X4, 236 CCU2C and
+64 DP16KD. Each bank maps to 6 LUT levels and the crossbar to 7.
+
+    Info: Max frequency for clock 'clk': 98.76 MHz (FAIL at 125.00 MHz)
+    Info: Router1 time 1432.22s
+    ERROR: Max frequency for clock 'clk': 122.80 MHz (FAIL at 125.00 MHz)
+    Info: [  -143,    229) |+
+    Info: [   229,    601) |**+
+
+    Info:   clk-to-q  0.40  0.40 crossbar.queue[9].head_valid (25,59)
+    Info:    routing  1.11  1.50 -> crossbar.bank_partial (32,68)
+    Info:    routing  1.13  2.81 -> bank[9].staging_bank.write_partial (34,72)
+    Info:    ...             three LUTs of the match with stage 2
+    Info:    routing  1.34  5.60 -> ... (36,63)
+    Info:    routing  0.82  7.17 -> bank[9].staging_bank.near3 reset (40,60)
+    Info:      setup  0.29  8.14 bank[9].staging_bank.near3 (42,59)
+
+Seed 1 misses the period by 0.14 ns on fewer than 75 endpoints. Seed 2
+reaches 114.16 MHz with the same kind of path (queue 6, worst slack
+-0.76 ns). The path starts at the queue's head valid flag, is ANDed with the
+held partial flag beside the queue, crosses to the bank, and runs through
+the word comparison with stage 2 into the clear of the collision register
+`near3`, six LUTs and 5.1 ns of routing.
+
+The next fix is to register the partial flag of the head as one flip-flop
+(head valid and partial together), which removes a LUT and a net of about
+1.1 ns from this path, and to place that register beside the bank. It was
+not run.
+
+| Run | Change | LUT4 | FF | Seed | MHz after placement | MHz after routing |
+|---|---|---|---|---|---|---|
+| 4 | area version (run 3) | 18,750 | 16,366 | 1 | 67.50 | 77.76 |
+| 5 | registered hold decision, parts issued by leaders ahead | 18,854 | 16,580 | 1 | 76.68 | 97.99 |
+| 5 | | | | 2 | 75.24 | 98.16 |
+| 6 | syndrome registered before the uncorrectable test | 18,455 | 16,708 | 1 | 83.82 | 105.73 |
+| 6 | | | | 2 | 86.52 | 108.94 |
+| 7 | compares before the lane register, head fields in flip-flops, nearly-full registered, hierarchy kept | 18,824 | 16,904 | 1 | 98.76 | 122.80 |
+| 7 | | | | 2 | 89.94 | 114.16 |
+
+All runs use 336 DPR16X4 and 64 DP16KD. Router1 took 1,139 s to 2,117 s.
+Two intermediate netlists were placed but stopped before routing, because
+the next netlist already contained their fixes.
+
+## Not checked
+
+- The 125 MHz target is not met. The committed seed reaches 122.80 MHz.
+- The stall and its margin of three writes are never exercised, because no
+  queue holds more than one write. That is asserted in simulation, and the
+  margin is argued in the staging memory chapter only.
+- The chunk inputs now carry a 13-bit increment and three LUT levels before
+  the skid select. Out of context these inputs are not timed, and the
+  scatter lanes drive `chunk` from a FIFO read multiplexer, so the path from
+  the scatter lanes has to be checked in the full design.
+- `read_slang --keep-hierarchy` is marked experimental in yosys-slang.
+- A region that keeps the crossbar logic between the two EBR rows was not
+  tried.
+- The 16-deep queues never hold more than one write in this structure, so
+  they absorb no burst. Bursts are absorbed by holding the centre and
+  dropping `crossbar_ready`.
