@@ -26,28 +26,28 @@ module front_chunker
   input  logic [3:0]          request_ready
 );
 
-  // two words are buffered, so the parser takes a word on registered state
-  // only. the number and end of the word in work are always entry 0, to keep a
-  // select off the chunk logic, while the data alternate between two entries,
-  // so that finishing a word loads few flip-flops.
-  logic [1:0][127:0] buffer_word;
-  logic              data_head;
-  logic [1:0][12:0]  buffer_index, buffer_next;
-  logic [1:0][4:0]   buffer_end;
-  logic [1:0]        buffer_count;
-  logic [127:0]      word;
-  logic [12:0]       word_index, word_next;
-  logic [4:0]        word_end;
-  logic              finished;
+  // tail words pass three stages: the row stage pops the rows that end in
+  // the word, up to four a cycle, and registers them as a group; the cut
+  // stage counts the steps of each group into a queue; the issue stage sends
+  // a group's steps, four a cycle. no stage waits on a later one except
+  // through the registered group count.
+
+  // word store
+  logic [3:0][127:0] buffer_word;
+  logic [3:0][12:0]  buffer_index;
+  logic [3:0][4:0]   buffer_end;
+  logic [1:0]        write_slot, read_slot, row_slot;
+  logic [2:0]        buffer_count, rows_pending;
+  logic              finished, row_word_done;
   logic              out_valid;
   logic              plan_valid;
+  logic              plan_free;
+  logic [127:0]      word;
+  logic [12:0]       word_index;
 
-  assign word_done = word_valid && buffer_count != 2'd2;
-  assign idle = buffer_count == 2'd0 && !plan_valid && !out_valid;
-  assign word = buffer_word[data_head];
-  assign word_index = buffer_index[0];
-  assign word_next = buffer_next[0];
-  assign word_end = buffer_end[0];
+  assign word_done = word_valid && buffer_count != 3'd4;
+  assign word = buffer_word[read_slot];
+  assign word_index = buffer_index[read_slot];
 
   // bytes of the value buffer in the arriving word
   logic [4:0] arriving_end;
@@ -59,29 +59,23 @@ module front_chunker
   end
 
   always_ff @(posedge clk) begin
+    if (word_done) begin
+      buffer_word[write_slot] <= word_in;
+      buffer_index[write_slot] <= word_index_in[12:0];
+      buffer_end[write_slot] <= arriving_end;
+    end
     if (rst || restart || start) begin
       buffer_count <= '0;
-      data_head <= 1'b0;
+      rows_pending <= '0;
+      write_slot <= '0;
+      read_slot <= '0;
+      row_slot <= '0;
     end else begin
-      if (word_done) buffer_word[data_head ^ (buffer_count != 2'd0)] <= word_in;
-      if (finished) data_head <= !data_head;
-      if (finished && buffer_count == 2'd2) begin
-        buffer_index[0] <= buffer_index[1];
-        buffer_next[0] <= buffer_next[1];
-        buffer_end[0] <= buffer_end[1];
-      end
-      if (word_done) begin
-        if (buffer_count == 2'd0 || finished) begin
-          buffer_index[0] <= word_index_in[12:0];
-          buffer_next[0] <= word_index_in[12:0] + 13'd1;
-          buffer_end[0] <= arriving_end;
-        end else begin
-          buffer_index[1] <= word_index_in[12:0];
-          buffer_next[1] <= word_index_in[12:0] + 13'd1;
-          buffer_end[1] <= arriving_end;
-        end
-      end
-      buffer_count <= buffer_count + 2'(word_done) - 2'(finished);
+      if (word_done) write_slot <= write_slot + 2'd1;
+      if (finished) read_slot <= read_slot + 2'd1;
+      if (row_word_done) row_slot <= row_slot + 2'd1;
+      buffer_count <= buffer_count + 3'(word_done) - 3'(finished);
+      rows_pending <= rows_pending + 3'(word_done && tails) - 3'(row_word_done);
     end
   end
 
@@ -91,38 +85,6 @@ module front_chunker
 
   logic [11:0] row, rows_left;
   logic [3:0]  field_slot;
-  logic [3:0]  position;
-  logic        fire;
-
-  // chunks leave from a register, and the four are taken together
-  scatter_req_t [3:0] held;
-
-  always_comb begin
-    request = held;
-    for (int s = 0; s < 4; s++) request[s].valid = held[s].valid && out_valid && (&request_ready);
-  end
-
-  // rows r to r+3 form the window, row r+i at the head of lane (r+i) mod 4.
-  // records stay in lane order, only the small per-row results are rotated.
-  logic [3:0]      window_valid;
-  logic [3:0][4:0] lane_end, window_end;
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [12:0] end_word;
-      logic [3:0]  end_byte;
-      end_word = head[lane].end_offset[16:4];
-      end_byte = head[lane].end_offset[3:0];
-      // a window row never ends before the word in work, so equality is enough
-      if (end_word == word_index) lane_end[lane] = {1'b0, end_byte};
-      else if (end_word == word_next && end_byte == 4'd0) lane_end[lane] = 5'd16;
-      else lane_end[lane] = 5'd17;
-    end
-    for (int i = 0; i < 4; i++) begin
-      window_end[i] = lane_end[row[1:0] + 2'(i)];
-      window_valid[i] = head_valid[row[1:0] + 2'(i)] && 12'(i) < rows_left;
-    end
-  end
 
   // wide fields, one chunk a 4-byte slot. in slots of the field (width / 4),
   // slot s of the word is slot field_slot + s of the row, and the row moves
@@ -174,83 +136,191 @@ module front_chunker
     wide_field_slot = 4'(place - field_multiple[wide_used][4:0]);
   end
 
-  // tails: every window row is cut at 4-byte slots on its own, then the
-  // first four steps of the rows in order are issued
 
+  // row stage: rows r to r+3 form the window, row r+i at the head of lane
+  // (r+i) mod 4. words of a section arrive in order from 0, so the word
+  // number is a counter.
+  logic [12:0]     row_word, row_word_next;
+  logic [4:0]      row_word_end;
+  logic [4:0]      row_position;
+  logic [2:0]      groups;
+  logic            row_emit;
+  logic [3:0]      window_valid, window_reached, window_finishes;
+  logic [3:0][4:0] lane_end, window_end;
+  logic [3:0]      tail_pop;
+  logic [2:0]      tail_used;
+
+  assign row_word_end = buffer_end[row_slot];
+
+  always_comb begin
+    logic ended;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [12:0] end_word;
+      logic [3:0]  end_byte;
+      end_word = head[lane].end_offset[16:4];
+      end_byte = head[lane].end_offset[3:0];
+      // a window row never ends before the word in work, so equality is enough
+      if (end_word == row_word) lane_end[lane] = {1'b0, end_byte};
+      else if (end_word == row_word_next && end_byte == 4'd0) lane_end[lane] = 5'd16;
+      else lane_end[lane] = 5'd17;
+    end
+    ended = 1'b0;
+    row_word_done = 1'b0;
+    tail_used = '0;
+    for (int i = 0; i < 4; i++) begin
+      window_end[i] = lane_end[row[1:0] + 2'(i)];
+      window_valid[i] = head_valid[row[1:0] + 2'(i)] && 12'(i) < rows_left;
+      window_reached[i] = window_valid[i] && !ended;
+      window_finishes[i] = window_end[i] <= row_word_end;
+      // a row that reaches the end of the word closes it, and the rows after
+      // it start in the next word
+      if (window_reached[i] && window_end[i] >= row_word_end) row_word_done = 1'b1;
+      if (window_reached[i] && window_finishes[i]) tail_used = 3'(i + 1);
+      if (!window_reached[i] || !window_finishes[i] || window_end[i] >= row_word_end) ended = 1'b1;
+    end
+    row_emit = tails && rows_pending != 3'd0 && groups != 3'd4 && window_reached[0];
+    if (!row_emit) begin
+      row_word_done = 1'b0;
+      tail_used = '0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [1:0] i;
+      i = 2'(lane) - row[1:0];
+      tail_pop[lane] = row_emit && window_reached[i] && window_finishes[i];
+    end
+  end
+
+  // group register
+  logic              group_valid;
+  logic [12:0]       group_word;
+  logic              group_last;
+  logic [4:0]        group_position, group_word_end;
+  logic [1:0]        group_first_lane;
+  logic [3:0]        group_reached, group_finishes;
+  logic [3:0][4:0]   group_end;
+  logic [3:0][7:0]   group_partition;
+  logic [3:0][16:0]  group_origin;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) begin
+      group_valid <= 1'b0;
+      row_word <= '0;
+      row_word_next <= 13'd1;
+      row_position <= '0;
+    end else begin
+      group_valid <= row_emit;
+      if (row_word_done) begin
+        row_word <= row_word_next;
+        row_word_next <= row_word_next + 13'd1;
+        row_position <= '0;
+      end else if (row_emit) begin
+        row_position <= window_end[tail_used[1:0] - 2'd1];
+      end
+    end
+    if (row_emit) begin
+      group_word <= row_word;
+      group_last <= row_word_done;
+      group_position <= row_position;
+      group_word_end <= row_word_end;
+      group_first_lane <= row[1:0];
+      group_reached <= window_reached;
+      group_finishes <= window_finishes;
+      group_end <= window_end;
+      for (int lane = 0; lane < 4; lane++) begin
+        group_partition[lane] <= head[lane].partition;
+        group_origin[lane] <= head[lane].origin;
+      end
+    end
+  end
+
+  // cut stage: every row of a group is cut at 4-byte slots on its own, and
+  // its steps are counted in row order. a group needs at most seven steps.
   logic [3:0][4:0] row_start, row_end;
-  logic [3:0]      row_reached, row_finishes;
   logic [3:0][2:0] row_chunks;
   logic [4:0][3:0] steps_before;
 
   always_comb begin
     logic [4:0]  previous_end;
-    logic        previous_reached;
     logic [2:0]  steps;
     logic [3:0]  running;
-    previous_end = 5'(position);
-    previous_reached = 1'b1;
+    previous_end = group_position;
     running = '0;
     steps_before[0] = '0;
     for (int i = 0; i < 4; i++) begin
-      logic [4:0]  relative_end;
-      relative_end = window_end[i];
       row_start[i] = previous_end;
-      // ends are in row order, so the previous row's end is the furthest so far
-      row_end[i] = relative_end < word_end ? relative_end : word_end;
-      row_finishes[i] = relative_end <= word_end;
-      row_reached[i] = previous_reached && window_valid[i] && previous_end < word_end;
+      row_end[i] = group_end[i] < group_word_end ? group_end[i] : group_word_end;
       if (row_end[i] > row_start[i])
         row_chunks[i] = 3'(((row_end[i] - 5'd1) >> 2) - (row_start[i] >> 2)) + 3'd1;
       else
         row_chunks[i] = '0;
       steps = row_chunks[i];
-      if (row_finishes[i] && row_chunks[i] == 3'd0) steps = 3'd1;
-      if (!row_reached[i]) steps = '0;
+      if (group_finishes[i] && row_chunks[i] == 3'd0) steps = 3'd1;
+      if (!group_reached[i]) steps = '0;
       running = running + 4'(steps);
       steps_before[i + 1] = running;
-      previous_reached = row_reached[i] && row_finishes[i];
-      previous_end = relative_end > 5'(position) ? relative_end : 5'(position);
+      previous_end = group_end[i] > group_position ? group_end[i] : group_position;
     end
   end
 
-  // next place and pops, from the per-row results only
-  logic [3:0]  tail_pop;
-  logic [3:0]  tail_position;
-  logic [2:0]  tail_used;
-  logic        tail_word_done;
+  // group queue of four, filled from the group register; the row stage emits
+  // only while fewer than four groups are held, so there is always room
+  typedef struct packed {
+    logic             last;
+    logic             second;
+    logic [12:0]      word;
+    logic [1:0]       first_lane;
+    logic [3:0][4:0]  start;
+    logic [3:0][4:0]  stop;
+    logic [3:0][2:0]  chunks;
+    logic [4:0][3:0]  steps;
+    logic [3:0][7:0]  partition;
+    logic [3:0][16:0] origin;
+  } group_t;
 
-  always_comb begin
-    logic [4:0] reached_end;
-    logic       cut;
-    logic [3:0] cut_place;
-    tail_word_done = 1'b0;
-    tail_used = '0;
-    cut = 1'b0;
-    cut_place = '0;
-    reached_end = 5'(position);
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [1:0] i;
-      i = 2'(lane) - row[1:0];
-      tail_pop[lane] = row_reached[i] && row_finishes[i] && steps_before[3'(i) + 3'd1] <= 4'd4;
+  group_t [3:0] queue;
+  group_t       queue_head;
+  logic [1:0]   queue_write, queue_read;
+  logic [2:0]   queue_count;
+  logic         issue_half;
+  logic         tail_issue, tail_last;
+
+  assign queue_head = queue[queue_read];
+  assign tail_issue = tails && queue_count != 3'd0 && plan_free;
+  assign tail_last = issue_half || !queue_head.second;
+
+  always_ff @(posedge clk) begin
+    logic taken;
+    taken = tail_issue && tail_last;
+    if (group_valid) begin
+      queue[queue_write].last <= group_last;
+      queue[queue_write].second <= steps_before[4] > 4'd4;
+      queue[queue_write].word <= group_word;
+      queue[queue_write].first_lane <= group_first_lane;
+      queue[queue_write].start <= row_start;
+      queue[queue_write].stop <= row_end;
+      queue[queue_write].chunks <= row_chunks;
+      queue[queue_write].steps <= steps_before;
+      queue[queue_write].partition <= group_partition;
+      queue[queue_write].origin <= group_origin;
     end
-    for (int i = 0; i < 4; i++) begin
-      if (row_reached[i] && steps_before[i + 1] <= 4'd4) begin
-        if (row_finishes[i]) tail_used = 3'(i + 1);
-        if (row_end[i] > reached_end) reached_end = row_end[i];
-        if (row_end[i] == word_end) tail_word_done = 1'b1;
-      end
-      // a row cut by the fourth step stops on a slot boundary
-      if (row_reached[i] && steps_before[i] < 4'd4 && steps_before[i + 1] > 4'd4) begin
-        cut = 1'b1;
-        cut_place = {2'(row_start[i][4:2] + 3'(4'd4 - steps_before[i])), 2'b00};
-      end
+    if (rst || restart || start) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      groups <= '0;
+      issue_half <= 1'b0;
+    end else begin
+      if (group_valid) queue_write <= queue_write + 2'd1;
+      if (taken) queue_read <= queue_read + 2'd1;
+      queue_count <= queue_count + 3'(group_valid) - 3'(taken);
+      groups <= groups + 3'(row_emit) - 3'(taken);
+      if (tail_issue) issue_half <= !tail_last;
     end
-    tail_position = cut ? cut_place : reached_end[3:0];
   end
 
-  // the chunks are built one cycle later from a plan: the word, the per-row
-  // cuts and the lane heads as they were, so pops in between do not matter.
-  logic              plan_tails, plan_move;
+
+  // issue stage: the chunks are built one cycle later from a plan
+  logic              plan_tails, plan_move, plan_half;
   logic [127:0]      plan_word;
   logic [12:0]       plan_index;
   logic [1:0]        plan_first_lane;
@@ -262,23 +332,23 @@ module front_chunker
   logic [3:0]        plan_wide_live;
   logic [3:0][1:0]   plan_wide_lane;
   logic [3:0][3:0]   plan_wide_slot;
-  logic              issue;
+  logic              wide_issue, issue;
 
   assign plan_move = plan_valid && (!out_valid || (&request_ready));
-  assign fire = buffer_count != 2'd0 && (!plan_valid || plan_move);
-  assign issue = fire && (tails || wide_ready);
+  assign plan_free = !plan_valid || plan_move;
+  assign wide_issue = !tails && buffer_count != 3'd0 && plan_free && wide_ready;
+  assign issue = tail_issue || wide_issue;
+  assign idle = buffer_count == 3'd0 && groups == 3'd0 && !group_valid && !plan_valid && !out_valid;
 
   always_comb begin
     head_pop = '0;
     finished = 1'b0;
-    if (fire) begin
-      if (tails) begin
-        head_pop = tail_pop;
-        finished = tail_word_done;
-      end else if (wide_ready) begin
-        head_pop = wide_pop;
-        finished = 1'b1;
-      end
+    if (tails) begin
+      head_pop = tail_pop;
+      finished = tail_issue && tail_last && queue_head.last;
+    end else if (wide_issue) begin
+      head_pop = wide_pop;
+      finished = 1'b1;
     end
   end
 
@@ -289,15 +359,22 @@ module front_chunker
     if (issue) begin
       plan_tails <= tails;
       plan_word <= word;
-      plan_index <= word_index;
-      plan_first_lane <= row[1:0];
-      plan_start <= row_start;
-      plan_end <= row_end;
-      plan_chunks <= row_chunks;
-      plan_before <= steps_before;
-      for (int lane = 0; lane < 4; lane++) begin
-        plan_partition[lane] <= head[lane].partition;
-        plan_base[lane] <= tails ? head[lane].origin : head[lane].relative + 17'(field_offset);
+      plan_half <= issue_half;
+      if (tails) begin
+        plan_index <= queue_head.word;
+        plan_first_lane <= queue_head.first_lane;
+        plan_start <= queue_head.start;
+        plan_end <= queue_head.stop;
+        plan_chunks <= queue_head.chunks;
+        plan_before <= queue_head.steps;
+        plan_partition <= queue_head.partition;
+        plan_base <= queue_head.origin;
+      end else begin
+        plan_index <= word_index;
+        for (int lane = 0; lane < 4; lane++) begin
+          plan_partition[lane] <= head[lane].partition;
+          plan_base[lane] <= head[lane].relative + 17'(field_offset);
+        end
       end
       plan_wide_live <= wide_live;
       plan_wide_lane <= wide_lane;
@@ -312,7 +389,7 @@ module front_chunker
     logic [4:0] chunk_start, chunk_stop;
     logic [2:0] slot;
     logic [31:0] slot_word;
-    logic [3:0] step;
+    logic [3:0] step, place;
     logic [1:0] chosen, lane;
     logic       live;
     logic [16:0] addend;
@@ -320,11 +397,12 @@ module front_chunker
       chosen = '0;
       live = 1'b0;
       step = '0;
+      place = {1'b0, plan_half, 2'(s)};
       for (int i = 0; i < 4; i++) begin
-        if (4'(s) >= plan_before[i] && 4'(s) < plan_before[i + 1] && 4'(s) - plan_before[i] < 4'(plan_chunks[i])) begin
+        if (place >= plan_before[i] && place < plan_before[i + 1] && place - plan_before[i] < 4'(plan_chunks[i])) begin
           chosen = 2'(i);
           live = 1'b1;
-          step = 4'(s) - plan_before[i];
+          step = place - plan_before[i];
         end
       end
       lane = plan_first_lane + chosen;
@@ -350,6 +428,14 @@ module front_chunker
     end
   end
 
+  // chunks leave from a register, and the four are taken together
+  scatter_req_t [3:0] held;
+
+  always_comb begin
+    request = held;
+    for (int s = 0; s < 4; s++) request[s].valid = held[s].valid && out_valid && (&request_ready);
+  end
+
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       out_valid <= 1'b0;
@@ -366,17 +452,13 @@ module front_chunker
       row <= '0;
       rows_left <= rows;
       field_slot <= '0;
-      position <= '0;
-    end else if (fire) begin
-      if (tails) begin
-        row <= row + 12'(tail_used);
-        rows_left <= rows_left - 12'(tail_used);
-        position <= tail_word_done ? 4'd0 : tail_position;
-      end else if (wide_ready) begin
-        row <= row + 12'(wide_used);
-        rows_left <= rows_left - 12'(wide_used);
-        field_slot <= wide_field_slot;
-      end
+    end else if (tails) begin
+      row <= row + 12'(tail_used);
+      rows_left <= rows_left - 12'(tail_used);
+    end else if (wide_issue) begin
+      row <= row + 12'(wide_used);
+      rows_left <= rows_left - 12'(wide_used);
+      field_slot <= wide_field_slot;
     end
   end
 
