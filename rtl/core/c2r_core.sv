@@ -53,6 +53,7 @@ module c2r_core
   // batch path
   logic             front_valid, front_ready, link_marker;
   ingress_pair_t    front_pair;
+  logic [15:0]      reading_sequence;
   logic             batch_begin, batch_grant, batch_half;
   logic [15:0]      batch_begin_sequence;
   logic             batch_end, batch_drop, batch_drop_ready;
@@ -108,23 +109,26 @@ module c2r_core
     .work_section_words
   );
 
-  // the batch after the last one the parser ended or dropped
-  logic [15:0] begun_sequence;
+  // The batch after the last one the parser ended or dropped. A batch still
+  // being read counts as ended, because an rx reset that loads this number
+  // also drops that batch with a link marker.
+  logic [15:0] begun_sequence, settled_next;
 
   always_ff @(posedge clk)
     if (rst) begin
       begun_sequence <= '0;
-      next_batch     <= '0;
+      settled_next   <= '0;
     end else begin
       if (batch_begin) begun_sequence <= batch_begin_sequence;
-      if (batch_drop && batch_drop_ready) next_batch <= batch_drop_sequence + 1'b1;
-      else if (batch_end)                 next_batch <= begun_sequence + 1'b1;
+      if (batch_drop && batch_drop_ready) settled_next <= batch_drop_sequence + 1'b1;
+      else if (batch_end)                 settled_next <= begun_sequence + 1'b1;
     end
+
+  assign next_batch = batch_words_left != '0 ? reading_sequence + 16'd1 : settled_next;
 
   // A flush of the ingress fifo loses the rest of the batch being read, so a
   // marker with reason link is put ahead of the fifo for it. The link's own
   // rules would only drop it later, with reason frame.
-  logic [15:0]   reading_sequence;
   logic          flushing_seen, taken;
 
   always_comb begin

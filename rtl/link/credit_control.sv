@@ -7,6 +7,7 @@ module credit_control
   // last good host header, rx_sclk
   input  logic             rx_clk,
   input  logic             rx_rst,
+  input  logic             far_update,
   input  logic [3:0]       far_epoch,
   input  logic [8:0]       far_grant,
   input  logic [8:0]       far_sent,
@@ -62,15 +63,20 @@ module credit_control
   // value sampled before the flush never arrives after it.
   logic [3:0] host_epoch;
   logic [8:0] host_grant, host_sent, host_received;
-  logic       host_update, host_receiver_trained;
+  logic       host_update, host_receiver_trained, far_valid, host_valid;
 
-  cdc_value #(.WIDTH(32)) host_crossing (
+  // the receiver's fields hold reset values until its first good frame
+  always_ff @(posedge rx_clk)
+    if (rx_rst)          far_valid <= 1'b0;
+    else if (far_update) far_valid <= 1'b1;
+
+  cdc_value #(.WIDTH(33)) host_crossing (
     .source_clk         (rx_clk),
     .source_rst         (rx_rst),
-    .source_value       ({far_epoch, far_grant, far_sent, far_received, far_trained}),
+    .source_value       ({far_valid, far_epoch, far_grant, far_sent, far_received, far_trained}),
     .destination_clk    (clk),
     .destination_rst    (rst || ingress_flushing),
-    .destination_value  ({host_epoch, host_grant, host_sent, host_received, host_receiver_trained}),
+    .destination_value  ({host_valid, host_epoch, host_grant, host_sent, host_received, host_receiver_trained}),
     .destination_update (host_update)
   );
 
@@ -86,12 +92,12 @@ module credit_control
       egress_grant   <= '0;
     end else begin
       if (ingress_flushing) counts_valid <= 1'b0;
-      else if (host_update && host_epoch == epoch) begin
+      else if (host_update && host_valid && host_epoch == epoch) begin
         counts_valid   <= 1'b1;
         sent_count     <= host_sent;
         received_count <= host_received;
       end
-      if (host_update && host_epoch == epoch) begin
+      if (host_update && host_valid && host_epoch == epoch) begin
         egress_valid <= 1'b1;
         egress_grant <= host_grant;
       end
@@ -105,7 +111,7 @@ module credit_control
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
-    if (host_update) receiver_trained <= host_receiver_trained;
+    if (host_update && host_valid) receiver_trained <= host_receiver_trained;
 
   assign host_trained = receiver_trained;
 

@@ -115,7 +115,9 @@ module c2r_top
   logic [1:0]  far_format;
   logic        frame_good, frame_bad, frame_lost, header_error, frame_overflow, lane_failed, good_toggle;
 
-  // epoch and next batch number, held for the receiver
+  // Epoch and next batch number, held for the receiver. The receiving side
+  // keeps running through an rx reset, because link_rx loads rx_next_start
+  // while it is held in reset.
   logic [3:0]  rx_card_epoch;
   logic [15:0] rx_next_start;
   logic        rx_values_update;
@@ -125,7 +127,7 @@ module c2r_top
     .source_rst         (core_rst),
     .source_value       ({card_epoch, next_batch}),
     .destination_clk    (rx_sclk),
-    .destination_rst    (rx_rst),
+    .destination_rst    (1'b0),
     .destination_value  ({rx_card_epoch, rx_next_start}),
     .destination_update (rx_values_update)
   );
@@ -280,6 +282,7 @@ module c2r_top
     .rst                (core_rst),
     .rx_clk             (rx_sclk),
     .rx_rst             (rx_rst),
+    .far_update,
     .far_epoch,
     .far_grant,
     .far_sent,
@@ -491,7 +494,7 @@ module c2r_top
   );
 
   logic unused;
-  assign unused = ^{far_format, far_update, rx_values_update, notice_next, notice_start_update, frame_lost, link_up, tx_values_update, sent_data_frame};
+  assign unused = ^{far_format, rx_values_update, notice_next, notice_start_update, frame_lost, link_up, tx_values_update, sent_data_frame};
 
   register_block registers (
     .clk             (reg_clk),
