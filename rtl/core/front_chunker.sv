@@ -20,6 +20,7 @@ module front_chunker
 
   input  logic [3:0]          head_valid,
   input  row_record_t [3:0]   head,
+  input  logic [3:0][16:0]    head_coming_end,
   output logic [3:0]          head_pop,
 
   output scatter_req_t [3:0]  request,
@@ -140,10 +141,11 @@ module front_chunker
   // row stage: rows r to r+3 form the window, row r+i at the head of lane
   // (r+i) mod 4. words of a section arrive in order from 0, so the word
   // number is a counter.
-  logic [12:0]     row_word, row_word_next;
+  logic [12:0]     row_word, row_word_next, row_word_after;
   logic [4:0]      row_word_end;
   logic [4:0]      row_position;
   logic [2:0]      groups;
+  logic            ends_ready;
   logic            row_emit;
   logic [3:0]      window_valid, window_reached, window_finishes;
   logic [3:0][4:0] lane_end, window_end;
@@ -154,16 +156,6 @@ module front_chunker
 
   always_comb begin
     logic ended;
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [12:0] end_word;
-      logic [3:0]  end_byte;
-      end_word = head[lane].end_offset[16:4];
-      end_byte = head[lane].end_offset[3:0];
-      // a window row never ends before the word in work, so equality is enough
-      if (end_word == row_word) lane_end[lane] = {1'b0, end_byte};
-      else if (end_word == row_word_next && end_byte == 4'd0) lane_end[lane] = 5'd16;
-      else lane_end[lane] = 5'd17;
-    end
     ended = 1'b0;
     row_word_done = 1'b0;
     tail_used = '0;
@@ -178,7 +170,7 @@ module front_chunker
       if (window_reached[i] && window_finishes[i]) tail_used = 3'(i + 1);
       if (!window_reached[i] || !window_finishes[i] || window_end[i] >= row_word_end) ended = 1'b1;
     end
-    row_emit = tails && rows_pending != 3'd0 && groups != 3'd4 && window_reached[0];
+    row_emit = tails && ends_ready && rows_pending != 3'd0 && groups != 3'd4 && window_reached[0];
     if (!row_emit) begin
       row_word_done = 1'b0;
       tail_used = '0;
@@ -187,6 +179,31 @@ module front_chunker
       logic [1:0] i;
       i = 2'(lane) - row[1:0];
       tail_pop[lane] = row_emit && window_reached[i] && window_finishes[i];
+    end
+  end
+
+  // place of a row end in word w: its byte, 16 for the first byte of word w+1,
+  // and 17 for anything later. a window row never ends before the word in
+  // work, so equality is enough.
+  function automatic logic [4:0] end_place(input logic [16:0] end_offset, input logic [12:0] current,
+                                           input logic [12:0] next);
+    if (end_offset[16:4] == current) return {1'b0, end_offset[3:0]};
+    else if (end_offset[16:4] == next && end_offset[3:0] == 4'd0) return 5'd16;
+    else return 5'd17;
+  endfunction
+
+  // lane ends are placed one cycle ahead for the head that stays or the one
+  // that comes, against the word that stays or the next, so the loop starts
+  // at a register
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [4:0] stay_same, stay_next, coming_same, coming_next;
+      stay_same = end_place(head[lane].end_offset, row_word, row_word_next);
+      stay_next = end_place(head[lane].end_offset, row_word_next, row_word_after);
+      coming_same = end_place(head_coming_end[lane], row_word, row_word_next);
+      coming_next = end_place(head_coming_end[lane], row_word_next, row_word_after);
+      if (head_pop[lane] || !head_valid[lane]) lane_end[lane] <= row_word_done ? coming_next : coming_same;
+      else lane_end[lane] <= row_word_done ? stay_next : stay_same;
     end
   end
 
@@ -204,14 +221,18 @@ module front_chunker
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       group_valid <= 1'b0;
+      ends_ready <= 1'b0;
       row_word <= '0;
       row_word_next <= 13'd1;
+      row_word_after <= 13'd2;
       row_position <= '0;
     end else begin
       group_valid <= row_emit;
+      ends_ready <= 1'b1;
       if (row_word_done) begin
         row_word <= row_word_next;
-        row_word_next <= row_word_next + 13'd1;
+        row_word_next <= row_word_after;
+        row_word_after <= row_word_after + 13'd1;
         row_position <= '0;
       end else if (row_emit) begin
         row_position <= window_end[tail_used[1:0] - 2'd1];

@@ -76,6 +76,7 @@ module front_path
   logic [3:0][16:0]   size_value;
   logic [3:0]         head_valid;
   row_record_t [3:0]  head;
+  logic [3:0][16:0]   head_coming_end;
   logic [3:0]         head_pop;
   scatter_req_t [3:0] slice_req;
   logic [3:0]         slice_ready;
@@ -111,7 +112,8 @@ module front_path
       .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),
       .slice_req(slice_req[i]), .slice_ready(slice_ready[i]), .pending(pending[i]),
       .stream_start, .stream_column, .stream_enable,
-      .head_valid(head_valid[i]), .head(head[i]), .head_pop(head_pop[i]));
+      .head_valid(head_valid[i]), .head(head[i]), .head_coming_end(head_coming_end[i]),
+      .head_pop(head_pop[i]));
 
     scatter_lane scatter (
       .clk, .rst, .restart, .granted,
@@ -132,7 +134,7 @@ module front_path
     .buffer_bytes(chunk_buffer_bytes),
     .word_valid(chunk_word_valid), .word_in(in_pair.data), .word_index_in(chunk_word_index),
     .word_done(chunk_word_done), .idle(chunk_idle),
-    .head_valid, .head, .head_pop,
+    .head_valid, .head, .head_coming_end, .head_pop,
     .request(data_req), .request_ready(data_ready));
 
 endmodule

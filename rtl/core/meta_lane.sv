@@ -38,6 +38,7 @@ module meta_lane
   input  logic         stream_enable,
   output logic         head_valid,
   output row_record_t  head,
+  output logic [16:0]  head_coming_end,
   input  logic         head_pop
 );
 
@@ -422,6 +423,9 @@ module meta_lane
   // the queue head is a register of its own, filled from the queue or straight from the sums
   assign take_queued = (!head_valid || head_pop) && fifo_count != 4'd0;
   assign take_direct = (!head_valid || head_pop) && fifo_count == 4'd0 && finished_sum;
+
+  // end of the record the head takes next, so the chunker can place it a cycle ahead
+  assign head_coming_end = fifo_count != 4'd0 ? fifo[fifo_read].end_offset : record.end_offset;
 
   always_ff @(posedge clk) begin
     if (fetched) begin
