@@ -305,7 +305,7 @@ module crossbar
     logic                  head_valid;
     logic [63:0]           data;
     logic [10:0]           port_tag;
-    logic [10:0]           head_tag;
+    logic [9:0]            head_tag;
     logic [71:0]           head_entry;
 
     always_comb
@@ -323,8 +323,11 @@ module crossbar
     assign head_entry = entries[head];
 
     logic [COUNT_BITS-1:0] occupancy_next;
+    logic [10:0]           next_tag;
+    logic                  head_partial;
 
     assign occupancy_next = count + COUNT_BITS'(port[b].valid) - COUNT_BITS'(head_valid);
+    assign next_tag = count == COUNT_BITS'(head_valid) ? port_tag : tags[head + INDEX_BITS'(head_valid)];
 
     // the partial flag, half and word of the head are held in flip-flops, taken
     // from the port when the queue runs empty, so the bank's RAM address and
@@ -341,7 +344,8 @@ module crossbar
         count <= occupancy_next;
         head_valid <= occupancy_next != '0;
       end
-      head_tag <= count == COUNT_BITS'(head_valid) ? port_tag : tags[head + INDEX_BITS'(head_valid)];
+      head_partial <= !rst && occupancy_next != '0 && next_tag[10];
+      head_tag <= next_tag[9:0];
     end
 
     always_ff @(posedge clk) nearly_full[b] <= !rst && 32'(occupancy_next) + 3 >= QUEUE_DEPTH;
@@ -353,7 +357,7 @@ module crossbar
       bank_write[b].word = head_tag[8:0];
       bank_write[b].mask = head_entry[71:64];
       bank_write[b].data = head_entry[63:0];
-      bank_partial[b] = head_valid && head_tag[10];
+      bank_partial[b] = head_partial;
     end
 
     assign queue_empty[b] = !head_valid;
