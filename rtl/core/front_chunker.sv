@@ -95,9 +95,9 @@ module front_chunker
   logic [3:0][3:0] wide_slot;
   logic [3:0]  wide_pop;
   logic        wide_ready;
+  logic        wide_issue;
   logic [2:0]  wide_used;
   logic [3:0]  wide_field_slot;
-  logic [4:0]  field_slots;
   logic [4:0][6:0] field_multiple;
 
   // the multiples of the field are registered from the width, which is set
@@ -106,37 +106,66 @@ module front_chunker
     for (int k = 0; k < 5; k++) field_multiple[k] <= 7'(k) * 7'(width >> 2);
   end
 
-  assign field_slots = field_multiple[1][4:0];
-
   function automatic logic [2:0] crossings(input logic [4:0] place, input logic [4:1][6:0] multiple);
     return 3'(7'(place) >= multiple[1]) + 3'(7'(place) >= multiple[2]) + 3'(7'(place) >= multiple[3]) +
            3'(7'(place) >= multiple[4]);
   endfunction
 
-  always_comb begin
-    logic [4:0] place, slot_in_row;
-    logic [2:0] step;
-    logic [1:0] lane;
-    wide_ready = 1'b1;
-    wide_pop = '0;
+  // the cut of a word for field slot f: the row step and the slot in the row
+  // of each of its slots, and the field slot of the next word
+  typedef struct packed {
+    logic [3:0][2:0] step;
+    logic [3:0][3:0] slot;
+    logic [3:0]      last;
+    logic [2:0]      used;
+    logic [3:0]      next;
+  } wide_cut_t;
+
+  function automatic wide_cut_t cut_at(input logic [3:0] first, input logic [4:0][6:0] multiple);
+    wide_cut_t   cut;
+    logic [4:0]  place, slot_in_row;
     for (int s = 0; s < 4; s++) begin
-      place = 5'(field_slot) + 5'(s);
-      step = crossings(place, field_multiple[4:1]);
-      slot_in_row = place - field_multiple[step][4:0];
-      lane = row[1:0] + step[1:0];
-      wide_lane[s] = lane;
-      wide_slot[s] = slot_in_row[3:0];
-      wide_live[s] = 12'(step) < rows_left;
-      if (wide_live[s]) begin
-        if (!head_valid[lane]) wide_ready = 1'b0;
-        if (slot_in_row + 5'd1 == field_slots) wide_pop[lane] = 1'b1;
-      end
+      place = 5'(first) + 5'(s);
+      cut.step[s] = crossings(place, multiple[4:1]);
+      slot_in_row = place - multiple[cut.step[s]][4:0];
+      cut.slot[s] = slot_in_row[3:0];
+      cut.last[s] = slot_in_row + 5'd1 == multiple[1][4:0];
     end
-    place = 5'(field_slot) + 5'd4;
-    wide_used = crossings(place, field_multiple[4:1]);
-    wide_field_slot = 4'(place - field_multiple[wide_used][4:0]);
+    place = 5'(first) + 5'd4;
+    cut.used = crossings(place, multiple[4:1]);
+    cut.next = 4'(place - multiple[cut.used][4:0]);
+    return cut;
+  endfunction
+
+  // the cut of the word in work is registered, and the next one is taken
+  // from its own next field slot. it follows the width two cycles late, so
+  // a section's first word waits for it.
+  wide_cut_t  wide_cut;
+  logic [1:0] wide_settled;
+
+  always_ff @(posedge clk) begin
+    wide_cut <= cut_at(wide_issue ? wide_cut.next : field_slot, field_multiple);
+    if (rst || restart || start) wide_settled <= '0;
+    else wide_settled <= {wide_settled[0], 1'b1};
   end
 
+  always_comb begin
+    logic [1:0] lane;
+    wide_ready = wide_settled[1];
+    wide_pop = '0;
+    for (int s = 0; s < 4; s++) begin
+      lane = row[1:0] + wide_cut.step[s][1:0];
+      wide_lane[s] = lane;
+      wide_slot[s] = wide_cut.slot[s];
+      wide_live[s] = 12'(wide_cut.step[s]) < rows_left;
+      if (wide_live[s]) begin
+        if (!head_valid[lane]) wide_ready = 1'b0;
+        if (wide_cut.last[s]) wide_pop[lane] = 1'b1;
+      end
+    end
+    wide_used = wide_cut.used;
+    wide_field_slot = wide_cut.next;
+  end
 
   // row stage: rows r to r+3 form the window, row r+i at the head of lane
   // (r+i) mod 4. words of a section arrive in order from 0, so the word
@@ -353,7 +382,7 @@ module front_chunker
   logic [3:0]        plan_wide_live;
   logic [3:0][1:0]   plan_wide_lane;
   logic [3:0][3:0]   plan_wide_slot;
-  logic              wide_issue, issue;
+  logic              issue;
 
   assign plan_move = plan_valid && (!out_valid || (&request_ready));
   assign plan_free = !plan_valid || plan_move;
