@@ -241,6 +241,8 @@ module tb_credit;
     begin_case("a count behind the grant moves nothing");
     window_check = 1'b0;
     host_header(epoch, 105, 2, 0, 1'b1);
+    batch_words_left = 16'd1000;
+    work_section_words = 14'd900;
     core_cycles(80);
     check(grant == 9'd27, $sformatf("grant %0d after a header whose target is behind it, expected 27", grant));
     end_case();
