@@ -34,9 +34,11 @@ module front_chunker
   // through the registered group count.
 
   // word store
-  logic [3:0][127:0] buffer_word;
-  logic [3:0][12:0]  buffer_index;
-  logic [3:0][4:0]   buffer_end;
+  // entries are written once and read at a registered slot, so they map to
+  // distributed RAM
+  logic [127:0]      buffer_word [4];
+  logic [12:0]       buffer_index [4];
+  logic [4:0]        buffer_end [4];
   logic [1:0]        write_slot, read_slot, row_slot;
   logic [2:0]        buffer_count, rows_pending;
   logic              finished, row_word_done;
@@ -65,6 +67,9 @@ module front_chunker
       buffer_index[write_slot] <= word_index_in[12:0];
       buffer_end[write_slot] <= arriving_end;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       buffer_count <= '0;
       rows_pending <= '0;
@@ -327,32 +332,38 @@ module front_chunker
     logic [3:0][16:0] origin;
   } group_t;
 
-  group_t [3:0] queue;
-  group_t       queue_head;
+  group_t       queue [4];
+  group_t       queue_entry, queue_head;
   logic [1:0]   queue_write, queue_read;
   logic [2:0]   queue_count;
   logic         issue_half;
   logic         tail_issue, tail_last;
 
   assign queue_head = queue[queue_read];
+
+  always_comb begin
+    queue_entry.last = group_last;
+    queue_entry.second = steps_before[4] > 4'd4;
+    queue_entry.word = group_word;
+    queue_entry.first_lane = group_first_lane;
+    queue_entry.start = row_start;
+    queue_entry.stop = row_end;
+    queue_entry.chunks = row_chunks;
+    queue_entry.steps = steps_before;
+    queue_entry.partition = group_partition;
+    queue_entry.origin = group_origin;
+  end
+
   assign tail_issue = tails && queue_count != 3'd0 && plan_free;
   assign tail_last = issue_half || !queue_head.second;
 
   always_ff @(posedge clk) begin
+    if (group_valid) queue[queue_write] <= queue_entry;
+  end
+
+  always_ff @(posedge clk) begin
     logic taken;
     taken = tail_issue && tail_last;
-    if (group_valid) begin
-      queue[queue_write].last <= group_last;
-      queue[queue_write].second <= steps_before[4] > 4'd4;
-      queue[queue_write].word <= group_word;
-      queue[queue_write].first_lane <= group_first_lane;
-      queue[queue_write].start <= row_start;
-      queue[queue_write].stop <= row_end;
-      queue[queue_write].chunks <= row_chunks;
-      queue[queue_write].steps <= steps_before;
-      queue[queue_write].partition <= group_partition;
-      queue[queue_write].origin <= group_origin;
-    end
     if (rst || restart || start) begin
       queue_write <= '0;
       queue_read <= '0;
@@ -367,7 +378,6 @@ module front_chunker
       if (tail_issue) issue_half <= !tail_last;
     end
   end
-
 
   // issue stage: the chunks are built one cycle later from a plan
   logic              plan_tails, plan_move, plan_half;
