@@ -13,11 +13,21 @@ sources="rtl/c2r_pkg.sv rtl/core/front_pkg.sv rtl/core/front_ram.sv rtl/core/met
 # synthesis
 yosys -q -l "$out/synth.log" -p "read_slang $(echo $sources) --top front_path; synth_ecp5 -nowidelut -top front_path -json $out/front_path.json; tee -o $out/stat.txt stat"
 
-# place and route on the committed seed
-seed=${FRONT_SEED:-1}
-status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-  --seed "$seed" --freq 125 --json "$out/front_path.json" \
-  --report "$out/report.json" --log "$out/pnr.log" --quiet || status=$?
+# place and route, the seeds side by side
+seeds=${FRONT_SEEDS:-1}
+for seed in $seeds; do
+  mkdir -p "$out/seed$seed"
+  ( status=0
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+      --seed "$seed" --freq 125 --json "$out/front_path.json" \
+      --report "$out/seed$seed/report.json" --log "$out/seed$seed/pnr.log" --quiet || status=$?
+    echo "$status" > "$out/seed$seed/status" ) &
+done
+wait
 
-python3 flow/ooc/check_front.py "$out/stat.txt" "$out/pnr.log" "$status"
+result=0
+for seed in $seeds; do
+  echo "seed $seed"
+  python3 flow/ooc/check_front.py "$out/stat.txt" "$out/seed$seed/pnr.log" "$(cat "$out/seed$seed/status" 2>/dev/null || echo missing)" || result=1
+done
+exit $result
