@@ -256,9 +256,9 @@ placement script and the EBR check match the flattened names unchanged.
 
 ## Run 7: hierarchy kept through mapping
 
-`flow/ooc/staging.sh` as committed, seeds 1 to 4 placed side by side:
+`flow/ooc/staging.sh` with seeds 1 and 2 side by side:
 
-    STAGING_SEEDS="1 2 3 4" flow/ooc/staging.sh
+    STAGING_SEEDS="1 2" flow/ooc/staging.sh
 
 The netlist maps to 18,824 LUT4, 16,904 FF, 336 DPR16X4, 236 CCU2C and
 64 DP16KD. Each bank maps to 6 LUT levels and the crossbar to 7.
