@@ -367,8 +367,12 @@ card epoch and ``rx_next_start`` reach ``link_rx``, each through one
 
 ``batch_control`` exports neither ``expected`` nor the oldest unconfirmed
 notice, so the core derives both. ``rx_next_start`` is the number after the
-last batch the parser ended or dropped, and ``notice_start`` is the number
-after the last notice confirmed in core_clk.
+batch whose words the core is reading, or after the last batch the parser
+ended or dropped when none is being read. A batch still being read counts
+because an ingress flush drops it (see Flushes). ``notice_start`` is the
+number after the last notice confirmed in core_clk. The crossing that takes
+the card epoch and ``rx_next_start`` to rx_sclk is not reset with the rx
+domain, because ``link_rx`` loads ``rx_next`` while it is held in reset.
 
 Egress credit
 ~~~~~~~~~~~~~
@@ -387,7 +391,9 @@ Flushes
 
 The ingress FIFO's core side is flushed on the link monitor's rx reset, which
 covers a stopped rx clock, and its rx side starts the same handshake at an rx
-reset. The egress FIFO's core side is held in its flush until batch control
+reset. When a flush begins while a batch is being read, the core puts an
+abort marker for that batch with reason link ahead of the FIFO, which is how
+``batch_control`` learns to drop it with that reason. The egress FIFO's core side is held in its flush until batch control
 raises ``tx_flush_ack``, so the FIFO's handshake and batch control's rewind
 of the records complete as one. I is cleared only in the flush of a core
 reset.
