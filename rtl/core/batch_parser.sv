@@ -195,6 +195,12 @@ module batch_parser
     prefix_total = 8'(null_count_bytes) + {var_columns[6:0], 1'b0} + narrow_bytes;
   end
 
+  // the section walk uses a registered copy, which settles in the first walk
+  // cycle, two cycles before the first section choice is taken
+  logic [6:0]  nullable_total;
+
+  always_ff @(posedge clk) nullable_total <= nullable_count;
+
   // section walk state
   logic [13:0]  section_words;
   logic [13:0]  word_index;
@@ -245,13 +251,13 @@ module batch_parser
     wide_next = first_of(wide_mask);
     case (section)
       SECTION_IDS: begin
-        if (nullable_count != 7'd0) found_section = SECTION_BITMAP;
+        if (nullable_total != 7'd0) found_section = SECTION_BITMAP;
         else if (var_columns != 8'd0) found_section = SECTION_OFFSETS;
         else if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
         else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
       end
       SECTION_BITMAP: begin
-        if (section_index + 7'd1 < nullable_count) begin found_section = SECTION_BITMAP; found_index = section_index + 7'd1; end
+        if (section_index + 7'd1 < nullable_total) begin found_section = SECTION_BITMAP; found_index = section_index + 7'd1; end
         else if (var_columns != 8'd0) found_section = SECTION_OFFSETS;
         else if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
         else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
@@ -280,12 +286,23 @@ module batch_parser
     search_index = found_index;
   end
 
+  // code of the first column left in a mask, found beside its index rather
+  // than selected by it. the width matters for narrow and wide sections only.
+  function automatic logic [3:0] first_code(input logic [63:0] mask, input logic [63:0][3:0] code);
+    logic [63:0] lowest;
+    logic [3:0]  found;
+    lowest = mask & (~mask + 64'd1);
+    found = '0;
+    for (int j = 0; j < 64; j++) found = found | (lowest[j] ? code[j] : 4'd0);
+    return found;
+  endfunction
+
   always_ff @(posedge clk) begin
     pick_section <= search_section;
     pick_index <= search_index;
     // a narrow code is width - 1, a wide code is width / 4 - 1
-    if (search_section == SECTION_NARROW) pick_width <= 7'(column_code[search_index[5:0]]) + 7'd1;
-    else pick_width <= {column_code[search_index[5:0]] + 5'd1, 2'b00};
+    if (search_section == SECTION_NARROW) pick_width <= 7'(first_code(narrow_mask, column_code)) + 7'd1;
+    else pick_width <= {first_code(wide_mask, column_code) + 5'd1, 2'b00};
   end
 
   // size of the chosen section
@@ -304,7 +321,7 @@ module batch_parser
     case (pick_section)
       SECTION_BITMAP: begin
         fixed_words <= 14'((14'(rows) + 14'd127) >> 7);
-        if (pick_index + 7'd1 == nullable_count) next_fill <= 8'(null_count_bytes);
+        if (pick_index + 7'd1 == nullable_total) next_fill <= 8'(null_count_bytes);
         else if (pick_index[2:0] == 3'd7) next_fill <= 8'((pick_index + 7'd1) >> 3);
       end
       SECTION_OFFSETS: begin
@@ -349,9 +366,9 @@ module batch_parser
     logic [6:0]  columns_left;
     rows_left = 14'(rows) - {word_index[6:0], 7'd0};
     bitmap_rows = rows_left >= 14'd128 ? 8'd128 : 8'(rows_left);
-    columns_left = nullable_count - {section_index[6:3], 3'b000};
+    columns_left = nullable_total - {section_index[6:3], 3'b000};
     byte_columns = columns_left >= 7'd8 ? 4'd8 : 4'(columns_left);
-    byte_last = section_index[2:0] == 3'd7 || section_index + 7'd1 == nullable_count;
+    byte_last = section_index[2:0] == 3'd7 || section_index + 7'd1 == nullable_total;
   end
 
   always_comb begin
