@@ -207,7 +207,7 @@ module batch_parser
   logic [6:0]   section_index;
   logic [6:0]   width;
   logic [7:0]   fill;
-  logic [7:0]   place;
+  logic [3:0]   place;
   logic [12:0]  field_offset;
   logic [12:0]  wide_done;
   logic [3:0][16:0] buffer_bytes;
@@ -353,6 +353,15 @@ module batch_parser
 
   assign place_next = place[3:2] + 2'(place[1:0] == 2'b11);
 
+  // last ring slice of a narrow section and the slice it reuses, set with
+  // the section so the ring stall starts at registers
+  logic       ring_wraps;
+  logic [5:0] ring_reuse;
+
+  function automatic logic [5:0] ring_high(input logic [7:0] first, input logic [6:0] bytes);
+    return 6'((first + 8'(bytes) - 8'd1) >> 2);
+  endfunction
+
   logic [7:0]  bitmap_rows;
   logic [3:0]  byte_columns;
   logic        byte_last;
@@ -375,14 +384,12 @@ module batch_parser
     logic [31:0] value [4];
     logic [11:0] row;
     logic [3:0]  used;
-    logic [5:0]  high_slice;
     logic [8:0]  high_row;
     logic [31:0] finish, start;
     logic [12:0] index;
     logic [1:0]  second, position;
     row = '0;
     used = '0;
-    high_slice = '0;
     high_row = '0;
     finish = '0;
     start = '0;
@@ -455,7 +462,6 @@ module batch_parser
         end
       end
       SECTION_NARROW: begin
-        high_slice = 6'((place + 8'(width) - 8'd1) >> 2);
         for (int i = 0; i < 4; i++) begin
           lane_raw[i].op = LANE_RING;
           used = '0;
@@ -489,8 +495,8 @@ module batch_parser
           lane_raw[i].valid = used != 4'd0;
           lane_raw[i].rows = 6'(used[0]) + 6'(used[1]) + 6'(used[2]) + 6'(used[3]);
           // a ring slot is reused only after its older slice has left for every row written
-          if (used != 4'd0 && high_slice >= 6'd4 && (emit_slice[i] < high_slice - 6'd4 ||
-              (emit_slice[i] == high_slice - 6'd4 && emit_row[i] <= high_row)))
+          if (used != 4'd0 && ring_wraps && (emit_slice[i] < ring_reuse ||
+              (emit_slice[i] == ring_reuse && emit_row[i] <= high_row)))
             word_stall = 1'b1;
         end
       end
@@ -774,7 +780,9 @@ module batch_parser
             section_words <= next_words;
             word_index <= '0;
             width <= next_width;
-            place <= fill;
+            place <= fill[3:0];
+            ring_wraps <= ring_high(fill, next_width) >= 6'd4;
+            ring_reuse <= ring_high(fill, next_width) - 6'd4;
             field_offset <= 13'(prefix_bytes) + wide_done;
             if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
             fill <= next_fill;

@@ -149,7 +149,7 @@ module front_chunker
   logic [1:0] wide_settled;
 
   always_ff @(posedge clk) begin
-    wide_cut <= cut_at(wide_issue ? wide_cut.next : field_slot, field_multiple);
+    wide_cut <= wide_issue ? cut_at(wide_cut.next, field_multiple) : cut_at(field_slot, field_multiple);
     if (rst || restart || start) wide_settled <= '0;
     else wide_settled <= {wide_settled[0], 1'b1};
   end
