@@ -204,7 +204,7 @@ module front_chunker
       if (window_reached[i] && window_finishes[i]) tail_used = 3'(i + 1);
       if (!window_reached[i] || !window_finishes[i] || window_end[i] >= row_word_end) ended = 1'b1;
     end
-    row_emit = tails && ends_ready && rows_pending != 3'd0 && groups != 3'd4 && window_reached[0];
+    row_emit = tails && ends_ready && rows_pending != 3'd0 && groups < 3'd6 && window_reached[0];
     if (!row_emit) begin
       row_word_done = 1'b0;
       tail_used = '0;
@@ -289,36 +289,57 @@ module front_chunker
   end
 
   // cut stage: every row of a group is cut at 4-byte slots on its own, and
-  // its steps are counted in row order. a group needs at most seven steps.
-  logic [3:0][4:0] row_start, row_end;
-  logic [3:0][2:0] row_chunks;
+  // the steps of the rows are registered, then counted in row order in the
+  // next cycle. a group needs at most seven steps.
+  logic            cut_valid;
+  logic            cut_last;
+  logic [12:0]     cut_word;
+  logic [1:0]      cut_first_lane;
+  logic [3:0][4:0] cut_start, cut_end;
+  logic [3:0][2:0] cut_chunks, cut_steps;
+  logic [3:0][7:0]  cut_partition;
+  logic [3:0][16:0] cut_origin;
   logic [4:0][3:0] steps_before;
 
-  always_comb begin
-    logic [4:0]  previous_end;
-    logic [2:0]  steps;
-    logic [3:0]  running;
+  always_ff @(posedge clk) begin
+    logic [4:0] previous_end;
+    logic [4:0] row_first, row_last;
+    logic [2:0] chunks;
+    if (rst || restart || start) cut_valid <= 1'b0;
+    else cut_valid <= group_valid;
+    cut_last <= group_last;
+    cut_word <= group_word;
+    cut_first_lane <= group_first_lane;
+    cut_partition <= group_partition;
+    cut_origin <= group_origin;
     previous_end = group_position;
-    running = '0;
-    steps_before[0] = '0;
     for (int i = 0; i < 4; i++) begin
-      row_start[i] = previous_end;
-      row_end[i] = group_end[i] < group_word_end ? group_end[i] : group_word_end;
-      if (row_end[i] > row_start[i])
-        row_chunks[i] = 3'(((row_end[i] - 5'd1) >> 2) - (row_start[i] >> 2)) + 3'd1;
-      else
-        row_chunks[i] = '0;
-      steps = row_chunks[i];
-      if (group_finishes[i] && row_chunks[i] == 3'd0) steps = 3'd1;
-      if (!group_reached[i]) steps = '0;
-      running = running + 4'(steps);
-      steps_before[i + 1] = running;
+      row_first = previous_end;
+      row_last = group_end[i] < group_word_end ? group_end[i] : group_word_end;
+      if (row_last > row_first) chunks = 3'(((row_last - 5'd1) >> 2) - (row_first >> 2)) + 3'd1;
+      else chunks = '0;
+      cut_start[i] <= row_first;
+      cut_end[i] <= row_last;
+      cut_chunks[i] <= chunks;
+      if (!group_reached[i]) cut_steps[i] <= '0;
+      else if (group_finishes[i] && chunks == 3'd0) cut_steps[i] <= 3'd1;
+      else cut_steps[i] <= chunks;
       previous_end = group_end[i] > group_position ? group_end[i] : group_position;
     end
   end
 
-  // group queue of four, filled from the group register; the row stage emits
-  // only while fewer than four groups are held, so there is always room
+  always_comb begin
+    logic [3:0] running;
+    running = '0;
+    steps_before[0] = '0;
+    for (int i = 0; i < 4; i++) begin
+      running = running + 4'(cut_steps[i]);
+      steps_before[i + 1] = running;
+    end
+  end
+
+  // group queue of eight, filled from the cut stage; the row stage emits
+  // only while fewer than six groups are held, so there is always room
   typedef struct packed {
     logic             last;
     logic             second;
@@ -332,33 +353,33 @@ module front_chunker
     logic [3:0][16:0] origin;
   } group_t;
 
-  group_t       queue [4];
+  group_t       queue [8];
   group_t       queue_entry, queue_head;
-  logic [1:0]   queue_write, queue_read;
-  logic [2:0]   queue_count;
+  logic [2:0]   queue_write, queue_read;
+  logic [3:0]   queue_count;
   logic         issue_half;
   logic         tail_issue, tail_last;
 
   assign queue_head = queue[queue_read];
 
   always_comb begin
-    queue_entry.last = group_last;
+    queue_entry.last = cut_last;
     queue_entry.second = steps_before[4] > 4'd4;
-    queue_entry.word = group_word;
-    queue_entry.first_lane = group_first_lane;
-    queue_entry.start = row_start;
-    queue_entry.stop = row_end;
-    queue_entry.chunks = row_chunks;
+    queue_entry.word = cut_word;
+    queue_entry.first_lane = cut_first_lane;
+    queue_entry.start = cut_start;
+    queue_entry.stop = cut_end;
+    queue_entry.chunks = cut_chunks;
     queue_entry.steps = steps_before;
-    queue_entry.partition = group_partition;
-    queue_entry.origin = group_origin;
+    queue_entry.partition = cut_partition;
+    queue_entry.origin = cut_origin;
   end
 
-  assign tail_issue = tails && queue_count != 3'd0 && plan_free;
+  assign tail_issue = tails && queue_count != 4'd0 && plan_free;
   assign tail_last = issue_half || !queue_head.second;
 
   always_ff @(posedge clk) begin
-    if (group_valid) queue[queue_write] <= queue_entry;
+    if (cut_valid) queue[queue_write] <= queue_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -371,22 +392,23 @@ module front_chunker
       groups <= '0;
       issue_half <= 1'b0;
     end else begin
-      if (group_valid) queue_write <= queue_write + 2'd1;
-      if (taken) queue_read <= queue_read + 2'd1;
-      queue_count <= queue_count + 3'(group_valid) - 3'(taken);
+      if (cut_valid) queue_write <= queue_write + 3'd1;
+      if (taken) queue_read <= queue_read + 3'd1;
+      queue_count <= queue_count + 4'(cut_valid) - 4'(taken);
       groups <= groups + 3'(row_emit) - 3'(taken);
       if (tail_issue) issue_half <= !tail_last;
     end
   end
 
   // issue stage: the chunks are built one cycle later from a plan
-  logic              plan_tails, plan_move, plan_half;
+  logic              plan_tails, plan_move;
   logic [127:0]      plan_word;
   logic [12:0]       plan_index;
   logic [1:0]        plan_first_lane;
   logic [3:0][4:0]   plan_start, plan_end;
-  logic [3:0][2:0]   plan_chunks;
-  logic [4:0][3:0]   plan_before;
+  logic [3:0]        plan_live;
+  logic [3:0][1:0]   plan_chosen;
+  logic [3:0][2:0]   plan_step;
   logic [3:0][7:0]   plan_partition;
   logic [3:0][16:0]  plan_base;
   logic [3:0]        plan_wide_live;
@@ -398,7 +420,7 @@ module front_chunker
   assign plan_free = !plan_valid || plan_move;
   assign wide_issue = !tails && buffer_count != 3'd0 && plan_free && wide_ready;
   assign issue = tail_issue || wide_issue;
-  assign idle = buffer_count == 3'd0 && groups == 3'd0 && !group_valid && !plan_valid && !out_valid;
+  assign idle = buffer_count == 3'd0 && groups == 3'd0 && !group_valid && !cut_valid && !plan_valid && !out_valid;
 
   always_comb begin
     head_pop = '0;
@@ -419,14 +441,27 @@ module front_chunker
     if (issue) begin
       plan_tails <= tails;
       plan_word <= word;
-      plan_half <= issue_half;
       if (tails) begin
         plan_index <= queue_head.word;
         plan_first_lane <= queue_head.first_lane;
         plan_start <= queue_head.start;
         plan_end <= queue_head.stop;
-        plan_chunks <= queue_head.chunks;
-        plan_before <= queue_head.steps;
+        // step s of this cycle is step s or s + 4 of the group
+        for (int s = 0; s < 4; s++) begin
+          logic [3:0] place;
+          place = {1'b0, issue_half, 2'(s)};
+          plan_live[s] <= 1'b0;
+          plan_chosen[s] <= '0;
+          plan_step[s] <= '0;
+          for (int i = 0; i < 4; i++) begin
+            if (place >= queue_head.steps[i] && place < queue_head.steps[i + 1] &&
+                place - queue_head.steps[i] < 4'(queue_head.chunks[i])) begin
+              plan_live[s] <= 1'b1;
+              plan_chosen[s] <= 2'(i);
+              plan_step[s] <= 3'(place - queue_head.steps[i]);
+            end
+          end
+        end
         plan_partition <= queue_head.partition;
         plan_base <= queue_head.origin;
       end else begin
@@ -449,25 +484,17 @@ module front_chunker
     logic [4:0] chunk_start, chunk_stop;
     logic [2:0] slot;
     logic [31:0] slot_word;
-    logic [3:0] step, place;
+    logic [2:0] step;
     logic [1:0] chosen, lane;
     logic       live;
     logic [16:0] addend;
     for (int s = 0; s < 4; s++) begin
-      chosen = '0;
-      live = 1'b0;
-      step = '0;
-      place = {1'b0, plan_half, 2'(s)};
-      for (int i = 0; i < 4; i++) begin
-        if (place >= plan_before[i] && place < plan_before[i + 1] && place - plan_before[i] < 4'(plan_chunks[i])) begin
-          chosen = 2'(i);
-          live = 1'b1;
-          step = place - plan_before[i];
-        end
-      end
+      chosen = plan_chosen[s];
+      live = plan_live[s];
+      step = plan_step[s];
       lane = plan_first_lane + chosen;
-      slot = plan_start[chosen][4:2] + 3'(step);
-      chunk_start = step == 4'd0 ? plan_start[chosen] : {slot, 2'b00};
+      slot = plan_start[chosen][4:2] + step;
+      chunk_start = step == 3'd0 ? plan_start[chosen] : {slot, 2'b00};
       chunk_stop = {slot, 2'b00} + 5'd4;
       if (plan_end[chosen] < chunk_stop) chunk_stop = plan_end[chosen];
       addend = {plan_index, chunk_start[3:0]};
