@@ -36,11 +36,11 @@ module front_chunker
   // word store
   // entries are written once and read at a registered slot, so they map to
   // distributed RAM
-  logic [127:0]      buffer_word [4];
-  logic [12:0]       buffer_index [4];
-  logic [4:0]        buffer_end [4];
-  logic [1:0]        write_slot, read_slot, row_slot;
-  logic [2:0]        buffer_count, rows_pending;
+  logic [127:0]      buffer_word [8];
+  logic [12:0]       buffer_index [8];
+  logic [4:0]        buffer_end [8];
+  logic [2:0]        write_slot, read_slot, row_slot;
+  logic [3:0]        buffer_count, rows_pending;
   logic              finished, row_word_done;
   logic              out_valid;
   logic              plan_valid;
@@ -48,7 +48,7 @@ module front_chunker
   logic [127:0]      word;
   logic [12:0]       word_index;
 
-  assign word_done = word_valid && buffer_count != 3'd4;
+  assign word_done = word_valid && buffer_count != 4'd8;
   assign word = buffer_word[read_slot];
   assign word_index = buffer_index[read_slot];
 
@@ -77,11 +77,11 @@ module front_chunker
       read_slot <= '0;
       row_slot <= '0;
     end else begin
-      if (word_done) write_slot <= write_slot + 2'd1;
-      if (finished) read_slot <= read_slot + 2'd1;
-      if (row_word_done) row_slot <= row_slot + 2'd1;
-      buffer_count <= buffer_count + 3'(word_done) - 3'(finished);
-      rows_pending <= rows_pending + 3'(word_done && tails) - 3'(row_word_done);
+      if (word_done) write_slot <= write_slot + 3'd1;
+      if (finished) read_slot <= read_slot + 3'd1;
+      if (row_word_done) row_slot <= row_slot + 3'd1;
+      buffer_count <= buffer_count + 4'(word_done) - 4'(finished);
+      rows_pending <= rows_pending + 4'(word_done && tails) - 4'(row_word_done);
     end
   end
 
@@ -204,7 +204,7 @@ module front_chunker
       if (window_reached[i] && window_finishes[i]) tail_used = 3'(i + 1);
       if (!window_reached[i] || !window_finishes[i] || window_end[i] >= row_word_end) ended = 1'b1;
     end
-    row_emit = tails && ends_ready && rows_pending != 3'd0 && groups < 3'd6 && window_reached[0];
+    row_emit = tails && ends_ready && rows_pending != 4'd0 && groups < 3'd6 && window_reached[0];
     if (!row_emit) begin
       row_word_done = 1'b0;
       tail_used = '0;
@@ -418,9 +418,9 @@ module front_chunker
 
   assign plan_move = plan_valid && (!out_valid || (&request_ready));
   assign plan_free = !plan_valid || plan_move;
-  assign wide_issue = !tails && buffer_count != 3'd0 && plan_free && wide_ready;
+  assign wide_issue = !tails && buffer_count != 4'd0 && plan_free && wide_ready;
   assign issue = tail_issue || wide_issue;
-  assign idle = buffer_count == 3'd0 && groups == 3'd0 && !group_valid && !cut_valid && !plan_valid && !out_valid;
+  assign idle = buffer_count == 4'd0 && groups == 3'd0 && !group_valid && !cut_valid && !plan_valid && !out_valid;
 
   always_comb begin
     head_pop = '0;
