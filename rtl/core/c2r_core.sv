@@ -310,6 +310,18 @@ module c2r_core
       error_word[bank]    = rmw_error[bank] ? rmw_error_word[bank] : read_error_word[bank];
     end
 
+  // Batch control lets the egress go after a flush once it has seen the host
+  // untrained and trained again. The host's flag survives a core reset, in
+  // which neither link retrains, so it is shown low until the flush of the
+  // reset has ended.
+  logic reset_flush, control_trained;
+
+  always_ff @(posedge clk)
+    if (rst)                   reset_flush <= 1'b1;
+    else if (!egress_flushing) reset_flush <= 1'b0;
+
+  assign control_trained = tx_trained && !reset_flush;
+
   // half ownership and notices
   logic        job_valid, job_drain, job_half, job_take, job_done;
   logic [15:0] job_sequence;
@@ -354,7 +366,7 @@ module c2r_core
     .notice_sent_sequence,
     .tx_flush             (egress_flushing),
     .tx_flush_ack,
-    .tx_trained,
+    .tx_trained           (control_trained),
     .egress_enable,
     .event_valid          (batch_event),
     .event_kind           (batch_kind),
