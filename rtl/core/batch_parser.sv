@@ -240,6 +240,14 @@ module batch_parser
   logic [6:0]  search_index, pick_index, next_index;
   logic [6:0]  pick_width;
   logic [1:0]  choice_age;
+  logic [6:0]  narrow_first, wide_first;
+
+  // the first columns left are registered, so they follow a mask change one
+  // cycle late, still two cycles before the choice is taken
+  always_ff @(posedge clk) begin
+    narrow_first <= first_of(narrow_mask);
+    wide_first <= first_of(wide_mask);
+  end
 
   always_comb begin
     logic [6:0] narrow_next, wide_next;
@@ -247,8 +255,8 @@ module batch_parser
     logic [6:0] found_index;
     found_section = SECTION_END;
     found_index = '0;
-    narrow_next = first_of(narrow_mask);
-    wide_next = first_of(wide_mask);
+    narrow_next = narrow_first;
+    wide_next = wide_first;
     case (section)
       SECTION_IDS: begin
         if (nullable_total != 7'd0) found_section = SECTION_BITMAP;
@@ -286,23 +294,13 @@ module batch_parser
     search_index = found_index;
   end
 
-  // code of the first column left in a mask, found beside its index rather
-  // than selected by it. the width matters for narrow and wide sections only.
-  function automatic logic [3:0] first_code(input logic [63:0] mask, input logic [63:0][3:0] code);
-    logic [63:0] lowest;
-    logic [3:0]  found;
-    lowest = mask & (~mask + 64'd1);
-    found = '0;
-    for (int j = 0; j < 64; j++) found = found | (lowest[j] ? code[j] : 4'd0);
-    return found;
-  endfunction
-
   always_ff @(posedge clk) begin
     pick_section <= search_section;
     pick_index <= search_index;
-    // a narrow code is width - 1, a wide code is width / 4 - 1
-    if (search_section == SECTION_NARROW) pick_width <= 7'(first_code(narrow_mask, column_code)) + 7'd1;
-    else pick_width <= {first_code(wide_mask, column_code) + 5'd1, 2'b00};
+    // a narrow code is width - 1, a wide code is width / 4 - 1. the width
+    // matters for narrow and wide sections only.
+    if (search_section == SECTION_NARROW) pick_width <= 7'(column_code[narrow_first[5:0]]) + 7'd1;
+    else pick_width <= {column_code[wide_first[5:0]] + 5'd1, 2'b00};
   end
 
   // size of the chosen section
