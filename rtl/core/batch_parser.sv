@@ -502,9 +502,16 @@ module batch_parser
     endcase
   end
 
+  // lanes read their stores for the row sizes during the last offsets
+  // section from a register, so the read address does not wait on the word
+  logic size_reads;
+
   always_comb begin
     lane_cmd = lane_raw;
-    for (int i = 0; i < 4; i++) if (!issue) lane_cmd[i].valid = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (!issue) lane_cmd[i].valid = 1'b0;
+      lane_cmd[i].size_read = size_reads;
+    end
   end
 
   // consumption of the head word
@@ -658,6 +665,7 @@ module batch_parser
       discard_after <= 1'b0;
       format <= '0;
       header_error <= 1'b0;
+      size_reads <= 1'b0;
     end else begin
       batch_end <= 1'b0;
       cursor_batch_start <= 1'b0;
@@ -701,6 +709,7 @@ module batch_parser
         batch_begin <= 1'b0;
         granted <= 1'b0;
         restart <= 1'b1;
+        size_reads <= 1'b0;
         discard_after <= drop_discard && !(in_valid && in_ready && in_pair.last);
       end else begin
         case (state)
@@ -739,6 +748,7 @@ module batch_parser
           end
           DECODE: begin
             section <= SECTION_IDS;
+            size_reads <= 1'b0;
             section_index <= '0;
             section_words <= 14'((14'(rows) + 14'd3) >> 2);
             word_index <= '0;
@@ -767,12 +777,16 @@ module batch_parser
                 for (int s = 0; s < 4; s++)
                   if ({word_index[10:0], 2'(s)} == 13'(rows)) buffer_bytes[section_index[1:0]] <= word[32*s +: 17];
               end
-              if (section_last_word) state <= NEXT;
+              if (section_last_word) begin
+                state <= NEXT;
+                size_reads <= 1'b0;
+              end
             end
           end
           NEXT: if (chunk_idle && choice_age == 2'd3) begin
             section <= next_section;
             section_index <= next_index;
+            size_reads <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
             if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
             if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
             section_words <= next_words;

@@ -17,6 +17,7 @@ package front_pkg;
     logic [16:0]      end_offset;
     logic [15:0]      length;
     logic             size_out;
+    logic             size_read;
     logic [5:0]       rows;
     logic [3:0]       ring_write;
     logic [3:0][8:0]  ring_address;

@@ -50,7 +50,10 @@ module meta_lane
   logic [3:0][8:0]  ring_read_address;
   logic [3:0][31:0] ring_read;
 
+  // the size read flag is taken from the command, never from its staged copy
+  /* verilator lint_off UNUSEDSIGNAL */
   lane_cmd_t   staged;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]       ring_write;
   logic [3:0][8:0]  ring_write_address;
   logic [3:0][31:0] ring_write_data;
@@ -94,7 +97,7 @@ module meta_lane
   logic [8:0] stream_row, emit_address_row;
 
   // the ports are taken for a sizing word even while it stalls, to keep the stall off the read address
-  assign command_read = cmd.size_out && cmd.op == LANE_VAR;
+  assign command_read = cmd.size_read;
   assign stream_read = stream_want && !command_read;
   assign emit_read = emit_want && !command_read && !stream_want;
 
