@@ -78,7 +78,8 @@ Ports
    * - ``bases_valid``
      - out
      - 1
-     - every base of the batch is in the base tables
+     - every base of the batch is in the base tables; low from the cycle
+       after ``batch_start`` until the batch's own bases are written
    * - ``oversize``
      - out
      - 1
@@ -270,6 +271,11 @@ in the next. Waiting for the pipeline to drain keeps a late write of the
 previous batch from setting a valid bit after the clear. The clear comes from
 its own flip-flop rather than from the stage valid bits because it drives all
 256 valid bits, which costs one cycle.
+
+A batch that is dropped while its rows are still arriving never sends
+``rows_done``. A ``batch_start`` that arrives while the engine still takes
+rows therefore abandons that batch, and the engine drains and clears as
+above before it takes the next batch's rows.
 
 .. list-table::
    :header-rows: 1

@@ -64,10 +64,14 @@ module cursor_engine
             phase <= ROWS;
             pending <= 1'b0;
           end
+        // a batch dropped before its last row never sends rows_done, so the
+        // next batch_start abandons it and waits for the drain and the clear
         ROWS:
           if (rows_done) begin
             phase <= READOUT;
             readout_group <= '0;
+          end else if (batch_start) begin
+            phase <= IDLE;
           end
         default: begin
           readout_group <= readout_group + 6'd1;
@@ -496,6 +500,9 @@ module cursor_engine
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
+      bases_valid <= 1'b0;
+      oversize <= 1'b0;
+    end else if (batch_start) begin
       bases_valid <= 1'b0;
       oversize <= 1'b0;
     end else if (p10_valid && p10_last) begin
