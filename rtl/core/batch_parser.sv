@@ -295,12 +295,14 @@ module batch_parser
   end
 
   always_ff @(posedge clk) begin
+    logic [3:0] code;
     pick_section <= search_section;
     pick_index <= search_index;
     // a narrow code is width - 1, a wide code is width / 4 - 1. the width
     // matters for narrow and wide sections only.
-    if (search_section == SECTION_NARROW) pick_width <= 7'(column_code[narrow_first[5:0]]) + 7'd1;
-    else pick_width <= {column_code[wide_first[5:0]] + 5'd1, 2'b00};
+    code = column_code[search_section == SECTION_NARROW ? narrow_first[5:0] : wide_first[5:0]];
+    if (search_section == SECTION_NARROW) pick_width <= 7'(code) + 7'd1;
+    else pick_width <= {code + 5'd1, 2'b00};
   end
 
   // size of the chosen section

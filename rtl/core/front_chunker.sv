@@ -103,17 +103,22 @@ module front_chunker
   logic        wide_issue;
   logic [2:0]  wide_used;
   logic [3:0]  wide_field_slot;
-  logic [4:0][6:0] field_multiple;
+  logic [4:0][4:0] field_multiple;
 
   // the multiples of the field are registered from the width, which is set
   // at the section start, at least two cycles before the first word is cut.
+  // a place is at most 19, so they are held saturated at 31 in five bits.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) field_multiple[k] <= 7'(k) * 7'(width >> 2);
+    for (int k = 0; k < 5; k++) begin
+      logic [6:0] multiple;
+      multiple = 7'(k) * 7'(width >> 2);
+      field_multiple[k] <= multiple > 7'd31 ? 5'd31 : multiple[4:0];
+    end
   end
 
-  function automatic logic [2:0] crossings(input logic [4:0] place, input logic [4:1][6:0] multiple);
-    return 3'(7'(place) >= multiple[1]) + 3'(7'(place) >= multiple[2]) + 3'(7'(place) >= multiple[3]) +
-           3'(7'(place) >= multiple[4]);
+  function automatic logic [2:0] crossings(input logic [4:0] place, input logic [4:1][4:0] multiple);
+    return 3'(place >= multiple[1]) + 3'(place >= multiple[2]) + 3'(place >= multiple[3]) +
+           3'(place >= multiple[4]);
   endfunction
 
   // the cut of a word for field slot f: the row step and the slot in the row
@@ -126,19 +131,19 @@ module front_chunker
     logic [3:0]      next;
   } wide_cut_t;
 
-  function automatic wide_cut_t cut_at(input logic [3:0] first, input logic [4:0][6:0] multiple);
+  function automatic wide_cut_t cut_at(input logic [3:0] first, input logic [4:0][4:0] multiple);
     wide_cut_t   cut;
     logic [4:0]  place, slot_in_row;
     for (int s = 0; s < 4; s++) begin
       place = 5'(first) + 5'(s);
       cut.step[s] = crossings(place, multiple[4:1]);
-      slot_in_row = place - multiple[cut.step[s]][4:0];
+      slot_in_row = place - multiple[cut.step[s]];
       cut.slot[s] = slot_in_row[3:0];
-      cut.last[s] = slot_in_row + 5'd1 == multiple[1][4:0];
+      cut.last[s] = slot_in_row + 5'd1 == multiple[1];
     end
     place = 5'(first) + 5'd4;
     cut.used = crossings(place, multiple[4:1]);
-    cut.next = 4'(place - multiple[cut.used][4:0]);
+    cut.next = 4'(place - multiple[cut.used]);
     return cut;
   endfunction
 
@@ -296,7 +301,8 @@ module front_chunker
   logic [12:0]     cut_word;
   logic [1:0]      cut_first_lane;
   logic [3:0][4:0] cut_start, cut_end;
-  logic [3:0][2:0] cut_chunks, cut_steps;
+  logic [3:0]      cut_empty;
+  logic [3:0][2:0] cut_steps;
   logic [3:0][7:0]  cut_partition;
   logic [3:0][16:0] cut_origin;
   logic [4:0][3:0] steps_before;
@@ -320,7 +326,7 @@ module front_chunker
       else chunks = '0;
       cut_start[i] <= row_first;
       cut_end[i] <= row_last;
-      cut_chunks[i] <= chunks;
+      cut_empty[i] <= chunks == 3'd0;
       if (!group_reached[i]) cut_steps[i] <= '0;
       else if (group_finishes[i] && chunks == 3'd0) cut_steps[i] <= 3'd1;
       else cut_steps[i] <= chunks;
@@ -347,7 +353,7 @@ module front_chunker
     logic [1:0]       first_lane;
     logic [3:0][4:0]  start;
     logic [3:0][4:0]  stop;
-    logic [3:0][2:0]  chunks;
+    logic [3:0]       empty;
     logic [4:0][3:0]  steps;
     logic [3:0][7:0]  partition;
     logic [3:0][16:0] origin;
@@ -369,7 +375,7 @@ module front_chunker
     queue_entry.first_lane = cut_first_lane;
     queue_entry.start = cut_start;
     queue_entry.stop = cut_end;
-    queue_entry.chunks = cut_chunks;
+    queue_entry.empty = cut_empty;
     queue_entry.steps = steps_before;
     queue_entry.partition = cut_partition;
     queue_entry.origin = cut_origin;
@@ -454,8 +460,8 @@ module front_chunker
           plan_chosen[s] <= '0;
           plan_step[s] <= '0;
           for (int i = 0; i < 4; i++) begin
-            if (place >= queue_head.steps[i] && place < queue_head.steps[i + 1] &&
-                place - queue_head.steps[i] < 4'(queue_head.chunks[i])) begin
+            // an empty row's step carries no chunk
+            if (place >= queue_head.steps[i] && place < queue_head.steps[i + 1] && !queue_head.empty[i]) begin
               plan_live[s] <= 1'b1;
               plan_chosen[s] <= 2'(i);
               plan_step[s] <= 3'(place - queue_head.steps[i]);
