@@ -33,6 +33,12 @@ module front_chunker
   // a group's steps, four a cycle. no stage waits on a later one except
   // through the registered group count.
 
+  // the section kind is registered, since no word reaches the chunker in the
+  // cycle of its start
+  logic tail_section;
+
+  always_ff @(posedge clk) tail_section <= tails;
+
   // word store
   // entries are written once and read at a registered slot, so they map to
   // distributed RAM
@@ -81,7 +87,7 @@ module front_chunker
       if (finished) read_slot <= read_slot + 3'd1;
       if (row_word_done) row_slot <= row_slot + 3'd1;
       buffer_count <= buffer_count + 4'(word_done) - 4'(finished);
-      rows_pending <= rows_pending + 4'(word_done && tails) - 4'(row_word_done);
+      rows_pending <= rows_pending + 4'(word_done && tail_section) - 4'(row_word_done);
     end
   end
 
@@ -90,6 +96,11 @@ module front_chunker
   assign unused_index = word_index_in[13];
 
   logic [11:0] row, rows_left;
+  logic [2:0]  rows_near;
+
+  function automatic logic [2:0] near(input logic [11:0] count);
+    return count > 12'd4 ? 3'd4 : count[2:0];
+  endfunction
   logic [3:0]  field_slot;
 
   // wide fields, one chunk a 4-byte slot. in slots of the field (width / 4),
@@ -167,7 +178,7 @@ module front_chunker
       lane = row[1:0] + wide_cut.step[s][1:0];
       wide_lane[s] = lane;
       wide_slot[s] = wide_cut.slot[s];
-      wide_live[s] = 12'(wide_cut.step[s]) < rows_left;
+      wide_live[s] = wide_cut.step[s] < rows_near;
       if (wide_live[s]) begin
         if (!head_valid[lane]) wide_ready = 1'b0;
         if (wide_cut.last[s]) wide_pop[lane] = 1'b1;
@@ -200,7 +211,7 @@ module front_chunker
     tail_used = '0;
     for (int i = 0; i < 4; i++) begin
       window_end[i] = lane_end[row[1:0] + 2'(i)];
-      window_valid[i] = head_valid[row[1:0] + 2'(i)] && 12'(i) < rows_left;
+      window_valid[i] = head_valid[row[1:0] + 2'(i)] && 3'(i) < rows_near;
       window_reached[i] = window_valid[i] && !ended;
       window_finishes[i] = window_end[i] <= row_word_end;
       // a row that reaches the end of the word closes it, and the rows after
@@ -209,7 +220,7 @@ module front_chunker
       if (window_reached[i] && window_finishes[i]) tail_used = 3'(i + 1);
       if (!window_reached[i] || !window_finishes[i] || window_end[i] >= row_word_end) ended = 1'b1;
     end
-    row_emit = tails && ends_ready && rows_pending != 4'd0 && groups < 3'd6 && window_reached[0];
+    row_emit = tail_section && ends_ready && rows_pending != 4'd0 && groups < 3'd6 && window_reached[0];
     if (!row_emit) begin
       row_word_done = 1'b0;
       tail_used = '0;
@@ -381,7 +392,7 @@ module front_chunker
     queue_entry.origin = cut_origin;
   end
 
-  assign tail_issue = tails && queue_count != 4'd0 && plan_free;
+  assign tail_issue = tail_section && queue_count != 4'd0 && plan_free;
   assign tail_last = issue_half || !queue_head.second;
 
   always_ff @(posedge clk) begin
@@ -424,14 +435,14 @@ module front_chunker
 
   assign plan_move = plan_valid && (!out_valid || (&request_ready));
   assign plan_free = !plan_valid || plan_move;
-  assign wide_issue = !tails && buffer_count != 4'd0 && plan_free && wide_ready;
+  assign wide_issue = !tail_section && buffer_count != 4'd0 && plan_free && wide_ready;
   assign issue = tail_issue || wide_issue;
   assign idle = buffer_count == 4'd0 && groups == 3'd0 && !group_valid && !cut_valid && !plan_valid && !out_valid;
 
   always_comb begin
     head_pop = '0;
     finished = 1'b0;
-    if (tails) begin
+    if (tail_section) begin
       head_pop = tail_pop;
       finished = tail_issue && tail_last && queue_head.last;
     end else if (wide_issue) begin
@@ -445,9 +456,9 @@ module front_chunker
     else if (issue) plan_valid <= 1'b1;
     else if (plan_move) plan_valid <= 1'b0;
     if (issue) begin
-      plan_tails <= tails;
+      plan_tails <= tail_section;
       plan_word <= word;
-      if (tails) begin
+      if (tail_section) begin
         plan_index <= queue_head.word;
         plan_first_lane <= queue_head.first_lane;
         plan_start <= queue_head.start;
@@ -544,13 +555,16 @@ module front_chunker
     if (rst || restart || start) begin
       row <= '0;
       rows_left <= rows;
+      rows_near <= near(rows);
       field_slot <= '0;
-    end else if (tails) begin
+    end else if (tail_section) begin
       row <= row + 12'(tail_used);
       rows_left <= rows_left - 12'(tail_used);
+      rows_near <= near(rows_left - 12'(tail_used));
     end else if (wide_issue) begin
       row <= row + 12'(wide_used);
       rows_left <= rows_left - 12'(wide_used);
+      rows_near <= near(rows_left - 12'(wide_used));
       field_slot <= wide_field_slot;
     end
   end
