@@ -226,11 +226,20 @@ module batch_parser
     return bytes_filled >= prefix ? 6'((prefix + 8'd3) >> 2) : 6'(bytes_filled >> 2);
   endfunction
 
+  // lowest set bit, 64 when none, found in groups of 16 to keep it shallow
   function automatic logic [6:0] first_of(input logic [63:0] mask);
-    logic [6:0] found;
+    logic [3:0][3:0] low;
+    logic [3:0]      any;
+    logic [6:0]      found;
+    for (int g = 0; g < 4; g++) begin
+      any[g] = mask[16*g +: 16] != 16'd0;
+      low[g] = '0;
+      for (int j = 15; j >= 0; j--)
+        if (mask[16*g + j]) low[g] = 4'(j);
+    end
     found = 7'd64;
-    for (int j = 63; j >= 0; j--)
-      if (mask[j]) found = 7'(j);
+    for (int g = 3; g >= 0; g--)
+      if (any[g]) found = {1'b0, 2'(g), low[g]};
     return found;
   endfunction
 
