@@ -249,6 +249,10 @@ end or drop notice it has already received, which covers a notice that was
 sent but whose confirmation was lost in the reset.
 
 A core reset clears every record, as the specification's reset table states.
+The egress FIFO's flush handshake is still running when the reset ends, so
+batch control sees one more flush with no record to convert. A core reset
+retrains neither link, so the hold of that flush falls as soon as
+``tx_trained`` is high, without waiting for it to go low first.
 
 Ports
 -----

@@ -127,6 +127,7 @@ module batch_control
   // flush
   flush_state_e flush_state;
   logic         trained_low_seen;
+  logic         reset_flush;
   logic         convert;
 
   assign convert = flush_state == FLUSH_WAIT && egress_read_idle;
@@ -327,8 +328,14 @@ module batch_control
       egress_hold <= 1'b0;
       tx_flush_ack <= 1'b0;
       trained_low_seen <= 1'b0;
+      reset_flush <= 1'b1;
     end else begin
       if (!tx_trained) trained_low_seen <= 1'b1;
+
+      // The flush that a core reset leaves running retrains nothing, so its
+      // end does not wait for the link. Any flush after it is a tx reset.
+      if (flush_state == FLUSH_NONE && !tx_flush) reset_flush <= 1'b0;
+
       case (flush_state)
         FLUSH_NONE:
           if (tx_flush) begin
@@ -349,7 +356,7 @@ module batch_control
         FLUSH_RETRAIN:
           if (tx_flush) begin
             flush_state <= FLUSH_WAIT;
-          end else if (trained_low_seen && tx_trained) begin
+          end else if ((trained_low_seen || reset_flush) && tx_trained) begin
             egress_hold <= 1'b0;
             flush_state <= FLUSH_NONE;
           end
