@@ -37,6 +37,12 @@ int64_aligned   seal 135,648,926 ps   first frame at the pins about 136,330,000 
 clock_stop      seal 135,872,912 ps   first frame at the pins about 136,156,000 ps   (after)
 ```
 
+After a core reset the egress FIFO's flush handshake is still running, and
+batch control waited for the host to report its receiver untrained before
+it released the egress. A core reset retrains neither link, so at 64fb19e
+`core_reset_mid_batch` sealed both batches of the new epoch and sent
+neither. That flush now ends as soon as the link reports trained.
+
 After an rx reset, `rx_next_start` reached `link_rx` only after the reset,
 because its crossing restarts with the rx domain, so `rx_next` started at 0
 and the first idle frame gave a second drop notice for an ended batch. It now
@@ -73,6 +79,12 @@ sum takes 0.78 us between `rows_done` and `bases_valid`.
    as queued work and never grants the unit that completes them. Without the
    deadlock they would still need 512 cycles of slices after the bases, more
    than 2 us, so the latency target is not met for them.
+
+4. At 64fb19e `malformed_each +seed=5` shows rows of a batch dropped in the
+   middle of its partition IDs in the next batch's block (3 rows instead of
+   1): the cursor engine leaves its row phase only through `rows_done`, so
+   the next `batch_start` does not clear it. With fixes 1 and 2 and the
+   core reset fix above, 26 of 30 pass at 64fb19e.
 
 The tx reset with two unconfirmed notices and a lost egress frame are still
 not exercised by any case.
