@@ -50,8 +50,11 @@ The sections are then walked in the order of the batch format. A section ends
 after its word count, and one idle cycle follows each section. The next
 section, its column and its size are chosen in three register stages while
 the current section is walked, so a section of one or two words adds one or
-two more idle cycles. A wide or variable section is followed by the next only
-when the chunker is empty. Value buffers of zero words are skipped.
+two more idle cycles. The choice reads the nullable column count and the first
+narrow and wide columns left from registers. These follow a change of the
+header or of a mask one cycle late, which is still two cycles before the
+choice is taken. A wide or variable section is followed by the next only when
+the chunker is empty. Value buffers of zero words are skipped.
 
 .. list-table:: Section words and costs
    :header-rows: 1
@@ -95,7 +98,10 @@ The cursor engine takes rows in step with the last section that fixes row
 sizes. Without variable columns that is the partition-ID section, and every
 row has the fixed size. Otherwise it is the last offset array, and the size is
 the fixed size plus the lengths of all variable columns, read from the
-variable store of the row's lane. Sizes of 17'h1FFFF or more saturate.
+variable store of the row's lane. Sizes of 17'h1FFFF or more saturate. The
+lanes read their stores for the sizes while a flag in the lane command is set.
+The parser registers this flag when the last offset array starts, so the read
+address does not wait on the logic of the offsets word.
 
 Each lane passes its sizes through a queue of eight entries in
 ``front_groups``, which presents group g when every lane with a row in it has
@@ -211,10 +217,11 @@ the offset ``relative + 4k``, the bytes of the slice and the length
 the chunk is built, and each lane queues up to eight slice chunks.
 
 The ring keeps four slices of every row. A narrow word that writes slice k
-waits while slice k-4 of any of its rows has not been emitted. Only the
-bitmaps and lengths can complete slices before the bases are valid, and they
-reach at most slice 2 in the ring, so the wait can never hold up the
-row-size section.
+waits while slice k-4 of any of its rows has not been emitted. The last slice
+that the section writes, and the slice four below it, are registered when the
+section starts. Only the bitmaps and lengths can complete slices before the
+bases are valid, and they reach at most slice 2 in the ring, so the wait can
+never hold up the row-size section.
 
 A prefix is never merged with the row's first wide field. Every chunk is at
 most four bytes, so a merged chunk would save no scatter cycle.
@@ -247,13 +254,12 @@ head of the queue is a register of its own. The chunker sees the
 heads of the four queues as a window of rows r to r+3 and pops the rows it
 finishes.
 
-The chunker holds two value words, so the parser passes a word on when the
-chunker has room and never waits on the chunk logic. The chunker works in two
-stages. The first finds, for the word in work, the cut of every window row,
-the rows to pop and the next place, and registers them with the word and the
-four queue heads as a plan. The second builds the four chunks from the plan
-into a register, and the four leave together when every scatter lane can take
-one.
+The chunker holds eight value words, so the parser passes a word on when the
+chunker has room and never waits on the chunk logic. A wide word is cut in one
+stage, which finds the row of each slot and pops the rows it finishes. The
+plan stage then registers the word, the cut and the four queue heads, and the
+build stage makes the four chunks from the plan into a register. The four
+chunks leave together when every scatter lane can take one.
 
 Wide fields
 ~~~~~~~~~~~
@@ -267,21 +273,50 @@ units of slots, slot s of the word is slot ``f + s`` of the field sequence,
 where f is the slot of the field at which the word starts, so its row is the
 window row ``floor((f + s) / W)`` for a field of W slots. The chunker keeps W,
 2W, 3W and 4W in registers from the start of the section and finds each
-row by compares. A word is cut only when every row it touches has its record
-at a queue head.
+row by compares. The cut of the word in work is held in a register with the
+field slot of the next word, from which the next cut is found, so a word is
+taken on the queue heads and registered values only. The cut follows the
+width two cycles late, and the first word of a section waits for it. A word is
+cut only when every row it touches has its record at a queue head.
 
 Tails
 ~~~~~
 
-A variable value word is cut at its 4-byte slots and at row ends. Every row of
-the window is cut on its own: it starts where the previous row ends, or at the
-current place for the first row, and it ends at its own end or at the end of
-the word. A row that is reached needs one step for each slot it touches, or one
-step when it is empty. The steps of the window rows are counted in row order,
-and the first four are issued, step s on scatter lane s. A chunk goes to
-``origin + position``, with position the byte's place in the value buffer. A
-row is popped when its last step is among the four, and a word that needs more
-than four steps stays in the chunker for further cycles.
+A variable value word is cut at its 4-byte slots and at row ends, in three
+stages that are joined by queues, so the cycle of each stage depends only on
+its own registers.
+
+The row stage takes the rows that end in the word in work, up to four a
+cycle, and pops them. A window row ends in word w when its end offset lies in
+word w, or at the first byte of word w+1. A row that reaches the end of the
+word closes the word, and the rows after it start in the next word. The rows
+taken in one cycle, the row that closes the word if it does not end there, the
+place where the first of them starts and the heads of the four queues form a
+group. The row stage runs while fewer than six groups are held. To keep its
+loop short, the place of each lane's row end is registered a cycle ahead, for
+the head that stays and for the record the lane takes next, against the word
+in work and the next word, and the pops and the closed word select one of the
+four.
+
+The cut stage cuts every row of a group on its own. A row starts where the
+previous row ends, or at the group's place for the first row, and it ends at
+its own end or at the end of the word. It needs one step for each slot it
+touches, or one step when it is empty. The cuts are registered, then the steps
+are counted in row order in the next cycle, and the group is queued with its
+cut in a queue of eight. A group needs at most seven steps, one for
+each of its up to four rows and one more for each of the three inner slot
+boundaries that a row crosses.
+
+The issue stage sends the steps of the group at the head of the queue, four a
+cycle, step s of the cycle on scatter lane s, so a group of more than four
+steps takes two cycles. The row of each step is found when the plan is
+loaded, and the chunks are built from the plan in the next cycle. A chunk goes to ``origin + position``, with position
+the byte's place in the value buffer. The word is released with the last
+group that closes it.
+
+A row that starts at the end of a word is taken in the next word, as an empty
+row at its first byte. Empty rows after the end of the last value word are
+not taken, and the row streams are restarted at the next section.
 
 Stalls
 ------
