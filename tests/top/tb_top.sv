@@ -959,7 +959,7 @@ module tb_top;
       end
       // the card closes a batch cut by an rx or core reset or a lost clock,
       // and the host then sends none of its remaining frames
-      if (cut_kind inside {"rx_reset", "core_reset", "clock_stop"} && position > 0) begin
+      if (cut_kind inside {"rx_reset", "core_reset", "clock_stop"} && position > 0 && cut < 0) begin
         while (!closed.exists(number) && epochs_seen == epoch_at_start) idle_step();
         oldest_unsent = 16'(next_link);
         return;
