@@ -74,8 +74,13 @@ RAM overlap left before legalization:
 
 ## Not finished
 
-Strict legalization of the 76,565 cells was still running after 30 minutes
-on a shared machine with a load of about 30 on 15 cores, and routing had
-not started when this record was written. No achieved frequency, hold
+The analytic phase reached that state after 11 minutes. Strict legalization
+of the 76,565 cells then ran for more than 50 minutes, on a shared machine
+with a load of about 30 on 15 cores, without a further log line, and the run
+was stopped there. Routing never started. No achieved frequency, hold
 figure, crossing delay, critical path, placement picture or bitstream exists
-yet for this run, so every clock counts as a miss until a run completes.
+for this run, so every clock counts as a miss until a run completes. Whether
+the regions make the legalizer this slow, or the load alone, was not found
+out. The next run should time the legalizer on an idle machine, and with
+the cursor engine's 16 EBR and the front end's 44 fixed to sites as the
+staging banks are, before any region is changed.
