@@ -2,7 +2,7 @@
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 
-benches=(crc secded staging cursor egress link link_rx front)
+benches=(crc secded staging cursor egress link link_rx front credit)
 failed=()
 for bench in "${benches[@]}"; do
   echo "== $bench"
