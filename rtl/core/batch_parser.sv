@@ -362,10 +362,11 @@ module batch_parser
 
   assign place_next = place[3:2] + 2'(place[1:0] == 2'b11);
 
-  // last ring slice of a narrow section and the slice it reuses, set with
-  // the section so the ring stall starts at registers
+  // last ring slice of a narrow section, the slice it reuses and the
+  // one-byte width, set with the section so the ring stall starts at registers
   logic       ring_wraps;
   logic [5:0] ring_reuse;
+  logic       single_bytes;
 
   function automatic logic [5:0] ring_high(input logic [7:0] first, input logic [6:0] bytes);
     return 6'((first + 8'(bytes) - 8'd1) >> 2);
@@ -474,7 +475,7 @@ module batch_parser
         for (int i = 0; i < 4; i++) begin
           lane_raw[i].op = LANE_RING;
           used = '0;
-          if (width == 7'd1) begin
+          if (single_bytes) begin
             high_row = {word_index[6:0], 2'b11};
             for (int p = 0; p < 4; p++) begin
               row = {word_index[7:0], 2'(p), 2'(i)};
@@ -805,6 +806,7 @@ module batch_parser
             width <= next_width;
             place <= fill[3:0];
             ring_wraps <= ring_high(fill, next_width) >= 6'd4;
+            single_bytes <= next_width == 7'd1;
             ring_reuse <= ring_high(fill, next_width) - 6'd4;
             field_offset <= 13'(prefix_bytes) + wide_done;
             if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
