@@ -367,6 +367,24 @@ module batch_parser
   logic       ring_wraps;
   logic [5:0] ring_reuse;
   logic       single_bytes;
+  logic [3:0][3:0] narrow_used;
+
+  // rows of each lane in narrow word index, registered a word ahead
+  function automatic logic [3:0][3:0] narrow_rows(input logic [8:0] index, input logic single,
+                                                  input logic [11:0] count);
+    logic [3:0][3:0] used;
+    used = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (single) begin
+        for (int p = 0; p < 4; p++)
+          if ({index[7:0], 2'(p), 2'(i)} < count) used[i][p] = 1'b1;
+      end else begin
+        for (int m = 0; m < 2; m++)
+          if ({index[8:0], 1'(m), 2'(i)} < count) used[i][{index[0], 1'(m)}] = 1'b1;
+      end
+    end
+    return used;
+  endfunction
 
   function automatic logic [5:0] ring_high(input logic [7:0] first, input logic [6:0] bytes);
     return 6'((first + 8'(bytes) - 8'd1) >> 2);
@@ -477,9 +495,8 @@ module batch_parser
           used = '0;
           if (single_bytes) begin
             high_row = {word_index[6:0], 2'b11};
+            used = narrow_used[i];
             for (int p = 0; p < 4; p++) begin
-              row = {word_index[7:0], 2'(p), 2'(i)};
-              if (row < rows) used[p] = 1'b1;
               lane_raw[i].ring_data[place[1:0]][8*p +: 8] = byte_at(word, 4*p + i);
             end
             lane_raw[i].ring_write[place[1:0]] = 1'b1;
@@ -488,10 +505,9 @@ module batch_parser
           end else begin
             high_row = {word_index[7:0], 1'b1};
             second = place[1:0] + 2'd1;
+            used = narrow_used[i];
             for (int m = 0; m < 2; m++) begin
               position = {word_index[0], 1'(m)};
-              row = {word_index[8:0], 1'(m), 2'(i)};
-              if (row < rows) used[position] = 1'b1;
               lane_raw[i].ring_data[place[1:0]][8*position +: 8] = byte_at(word, 8*m + 2*i);
               lane_raw[i].ring_data[second][8*position +: 8] = byte_at(word, 8*m + 2*i + 1);
             end
@@ -783,6 +799,7 @@ module batch_parser
           WALK: begin
             if (in_valid && in_ready && !in_pair.abort) begin
               word_index <= word_index + 14'd1;
+              narrow_used <= narrow_rows(9'(word_index + 14'd1), single_bytes, rows);
               last_seen <= in_pair.last;
               if (section == SECTION_OFFSETS) begin
                 previous_offset <= word[127:96];
@@ -807,6 +824,7 @@ module batch_parser
             place <= fill[3:0];
             ring_wraps <= ring_high(fill, next_width) >= 6'd4;
             single_bytes <= next_width == 7'd1;
+            narrow_used <= narrow_rows('0, next_width == 7'd1, rows);
             ring_reuse <= ring_high(fill, next_width) - 6'd4;
             field_offset <= 13'(prefix_bytes) + wide_done;
             if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
