@@ -288,6 +288,32 @@ The fix that followed registers the partial flag of the head as one
 flip-flop (head valid and partial together), which removes a LUT and a net
 of about 1.1 ns from this path.
 
+## Run 8: partial flag registered
+
+Same flow and seeds. The netlist maps to 18,823 LUT4 and 16,904 FF.
+
+    Info: Max frequency for clock 'clk': 103.90 MHz (FAIL at 125.00 MHz)
+    Info: Router1 time 1635.83s
+    ERROR: Max frequency for clock 'clk': 124.21 MHz (FAIL at 125.00 MHz)
+    Info: [   -51,    317) |+
+
+    Info: Router1 time 1921.17s
+    Info: Max frequency for clock 'clk': 125.30 MHz (PASS at 125.00 MHz)
+    Info: [    19,    383) |+
+    check_staging: PASS: clk 125.30 MHz, LUT4 18823, COMB 21583 FF 16904 RAMW 336 EBR 64
+
+Seed 2 meets 125 MHz and passes `check_staging.py`. The committed seed 1
+misses by 51 ps on a few endpoints. Its critical path (8.05 ns) and the
+worst path of seed 2 (7.98 ns) both run in a bank from the registered
+syndrome `syndrome2` through the uncorrectable test, which synthesis builds
+partly on a carry chain (the weight-one test), into the poison XOR of the
+check bits and the EBR write data.
+
+The next fix, not run, is to write the uncorrectable test as a plain LUT
+function of the eight syndrome bits, or to register the poison decision
+one stage earlier from the stage 1 syndrome split into its two nibble
+decodes.
+
 | Run | Change | LUT4 | FF | Seed | MHz after placement | MHz after routing |
 |---|---|---|---|---|---|---|
 | 4 | area version (run 3) | 18,750 | 16,366 | 1 | 67.50 | 77.76 |
@@ -297,6 +323,8 @@ of about 1.1 ns from this path.
 | 6 | | | | 2 | 86.52 | 108.94 |
 | 7 | compares before the lane register, head fields in flip-flops, nearly-full registered, hierarchy kept | 18,824 | 16,904 | 1 | 98.76 | 122.80 |
 | 7 | | | | 2 | 89.94 | 114.16 |
+| 8 | head partial flag registered with its valid | 18,823 | 16,904 | 1 | 103.90 | 124.21 |
+| 8 | | | | 2 | 105.25 | 125.30 |
 
 All runs use 336 DPR16X4 and 64 DP16KD. Router1 took 1,139 s to 2,172 s.
 Two intermediate netlists were placed but stopped before routing, because
@@ -306,7 +334,8 @@ path of run 6 still critical, which confirms that fix.
 
 ## Not checked
 
-- The 125 MHz target is not met. The committed seed reaches 122.80 MHz.
+- The committed seed 1 reaches 124.21 MHz and fails the check by 51 ps.
+  Seed 2 passes at 125.30 MHz.
 - The stall and its margin of three writes are never exercised, because no
   queue holds more than one write. That is asserted in simulation, and the
   margin is argued in the staging memory chapter only.
