@@ -319,6 +319,15 @@ or follows the end of the batch being read is in addition held until that
 batch's last section is the current one, so that every word up to the
 batch's end is priced at its own section's cost.
 
+Slices that complete before the batch's block bases are known can be written
+only after the prefix sum, which starts after the batch's last offset. Holding
+back credit cannot shorten them, and a header-only batch would never receive
+the unit that holds its last offsets. From the parser's start of a batch until
+its bases are valid, ``c2r_core`` therefore gives the gate as Q the smaller of
+``work_backlog`` and the backlog at the batch's start less one slice for every
+cycle since, which is the most a lane writes. Such batches miss the latency
+target by the slices they hold (see the rate budget chapter).
+
 The parser may need the first words of that unit to reach the last section,
 and the host sends a frame only when it holds credit for all of it. Once the
 ingress FIFO is empty (R = F) and the host holds less than two units of unused

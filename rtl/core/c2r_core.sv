@@ -75,6 +75,7 @@ module c2r_core
   chunk_t [3:0]     lane_chunk;
   chunk_t           chunk [LANES];
   logic             crossbar_ready, crossbar_idle;
+  logic [12:0]      front_backlog;
 
   front_path front (
     .clk,
@@ -104,10 +105,33 @@ module c2r_core
     .base_data,
     .chunk              (lane_chunk),
     .crossbar_ready,
-    .work_backlog,
+    .work_backlog       (front_backlog),
     .work_cost,
     .work_section_words
   );
+
+  // work gate backlog
+  // Slices completed before the batch's bases can only be written after its
+  // last word, so holding back credit never shortens them, and counting them
+  // kept the unit with the last offsets out for good. Until the bases arrive
+  // the gate sees only the backlog carried in from the previous batch, less a
+  // slice a cycle, the most a lane writes.
+  logic [12:0] carried_backlog;
+  logic        bases_pending;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      bases_pending   <= 1'b0;
+      carried_backlog <= '0;
+    end else if (cursor_start) begin
+      bases_pending   <= 1'b1;
+      carried_backlog <= front_backlog;
+    end else begin
+      if (bases_valid) bases_pending <= 1'b0;
+      if (carried_backlog != '0) carried_backlog <= carried_backlog - 13'd1;
+    end
+
+  assign work_backlog = bases_pending && carried_backlog < front_backlog ? carried_backlog : front_backlog;
 
   // The batch after the last one the parser ended or dropped. A batch still
   // being read counts as ended, because an rx reset that loads this number

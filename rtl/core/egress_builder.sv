@@ -244,13 +244,13 @@ module egress_builder
 
   function automatic slot_t header_slot(input logic [7:0] partition, input logic [16:0] bytes,
                                         input logic [11:0] rows, input logic first,
-                                        input logic [15:0] batch_sequence);
+                                        input logic [15:0] sequence_number);
     slot_t slot;
     slot = '0;
     slot.valid = 1'b1;
     slot.first = first;
     slot.partition = partition;
-    slot.data = {batch_sequence, 11'd0, bytes, rows, partition};
+    slot.data = {sequence_number, 11'd0, bytes, rows, partition};
     return slot;
   endfunction
 
