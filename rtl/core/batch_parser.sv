@@ -369,18 +369,25 @@ module batch_parser
   logic       single_bytes;
   logic [3:0][3:0] narrow_used;
 
-  // rows of each lane in narrow word index, registered a word ahead
+  // rows of each lane in narrow word index, registered a word ahead. the rows
+  // left from the word's first row are compared with the small row offsets.
   function automatic logic [3:0][3:0] narrow_rows(input logic [8:0] index, input logic single,
                                                   input logic [11:0] count);
     logic [3:0][3:0] used;
+    logic [12:0]     left;
+    logic [4:0]      near;
+    left = {1'b0, count} - (single ? {1'b0, index[7:0], 4'b0000} : {1'b0, index, 3'b000});
+    if (left[12]) near = '0;
+    else if (left > 13'd16) near = 5'd16;
+    else near = left[4:0];
     used = '0;
     for (int i = 0; i < 4; i++) begin
       if (single) begin
         for (int p = 0; p < 4; p++)
-          if ({index[7:0], 2'(p), 2'(i)} < count) used[i][p] = 1'b1;
+          if (5'(4 * p + i) < near) used[i][p] = 1'b1;
       end else begin
         for (int m = 0; m < 2; m++)
-          if ({index[8:0], 1'(m), 2'(i)} < count) used[i][{index[0], 1'(m)}] = 1'b1;
+          if (5'(4 * m + i) < near) used[i][{index[0], 1'(m)}] = 1'b1;
       end
     end
     return used;
