@@ -9,9 +9,10 @@ mkdir -p "$out"
 units=$(ls rtl/lib/*.sv rtl/link/*.sv rtl/core/*.sv rtl/regs/*.sv rtl/top/*.sv | grep -v '_pkg\.sv$' | tr '\n' ' ')
 sources="flow/primitives.sv rtl/c2r_pkg.sv rtl/lib/secded_pkg.sv rtl/core/front_pkg.sv $units ${EXTRA_SOURCES:-}"
 
-yosys -l "$out/synth.log" -p "
+yosys -q -l "$out/synth.log" -p "
   read_slang -D SYNTHESIS $sources --top c2r_top;
   synth_ecp5 -nowidelut -top c2r_top -json $out/c2r_top.json;
   tee -o $out/utilization.txt stat"
 
+grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_DPR16X4|CCU2C" "$out/utilization.txt"
 python3 flow/unit_sizes.py "$out/c2r_top.json" | tee "$out/units.txt"
