@@ -2,6 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
 SEED ?= 1
+REGIONS ?= 1
 
 .PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate release clean
 
@@ -43,10 +44,10 @@ ooc:
 	flow/ooc/link.sh
 
 pnr: synth
-	flow/pnr.sh $(SEED)
+	C2R_REGIONS=$(REGIONS) flow/pnr.sh $(SEED)
 
 seeds: synth
-	flow/seeds.sh
+	C2R_REGIONS=$(REGIONS) flow/seeds.sh
 
 rate:
 	$(PYTHON) model/rate.py

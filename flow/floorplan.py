@@ -1,4 +1,5 @@
 # nextpnr pre-place script of the whole design, run from the repository root
+import os
 import re
 
 # logic regions, x0, y0, x1, y1 on the 127 x 96 grid of the LFE5U-85F
@@ -57,46 +58,49 @@ for name, cell in ctx.cells:
         fixed += 1
 assert fixed == len(FIXED), f"{fixed} of {len(FIXED)} clock primitives found"
 
-for name, (x0, y0, x1, y1) in REGIONS.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+# C2R_REGIONS=0 keeps only the fixed block RAM and PLL sites: the static
+# placer has not legalized the whole design with the logic regions below
+if os.environ.get("C2R_REGIONS", "1") != "0":
+    for name, (x0, y0, x1, y1) in REGIONS.items():
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# logic of each unit into its region, block RAM and multipliers left to the placer
-counts = {region: 0 for region in REGIONS}
-patterns = [(region, re.compile(pattern)) for region, pattern in GROUPS]
-for name, cell in ctx.cells:
-    if cell.type not in LOGIC:
-        continue
-    for region, pattern in patterns:
-        if pattern.search(name):
-            ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
-            break
-
-for region, count in counts.items():
-    assert count > 0, f"floorplan region {region} matched no cell"
-print("floorplan:", ", ".join(f"{region} {count}" for region, count in counts.items()))
-
-# LUT fill of each region, which must leave the upgrade its tenth and the
-# placer some slack; regions that overlap share their LUTs, so this is a floor
-MOST_FILL = 0.85
-capacity = {region: 0 for region in REGIONS}
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) != "TRELLIS_COMB":
-        continue
-    location = ctx.getBelLocation(bel)
-    for region, (x0, y0, x1, y1) in REGIONS.items():
-        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
-            capacity[region] += 1
-
-luts = {region: 0 for region in REGIONS}
-for name, cell in ctx.cells:
-    if cell.type == "TRELLIS_COMB":
+    # logic of each unit into its region, block RAM and multipliers left to the placer
+    counts = {region: 0 for region in REGIONS}
+    patterns = [(region, re.compile(pattern)) for region, pattern in GROUPS]
+    for name, cell in ctx.cells:
+        if cell.type not in LOGIC:
+            continue
         for region, pattern in patterns:
             if pattern.search(name):
-                luts[region] += 1
+                ctx.constrainCellToRegion(name, region)
+                counts[region] += 1
                 break
 
-for region in REGIONS:
-    fill = luts[region] / capacity[region]
-    print(f"floorplan: {region} {luts[region]} of {capacity[region]} LUTs, {100 * fill:.0f}%")
-    assert fill <= MOST_FILL, f"floorplan region {region} is {100 * fill:.0f}% full, above {100 * MOST_FILL:.0f}%"
+    for region, count in counts.items():
+        assert count > 0, f"floorplan region {region} matched no cell"
+    print("floorplan:", ", ".join(f"{region} {count}" for region, count in counts.items()))
+
+    # LUT fill of each region, which must leave the upgrade its tenth and the
+    # placer some slack; regions that overlap share their LUTs, so this is a floor
+    MOST_FILL = 0.85
+    capacity = {region: 0 for region in REGIONS}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "TRELLIS_COMB":
+            continue
+        location = ctx.getBelLocation(bel)
+        for region, (x0, y0, x1, y1) in REGIONS.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                capacity[region] += 1
+
+    luts = {region: 0 for region in REGIONS}
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_COMB":
+            for region, pattern in patterns:
+                if pattern.search(name):
+                    luts[region] += 1
+                    break
+
+    for region in REGIONS:
+        fill = luts[region] / capacity[region]
+        print(f"floorplan: {region} {luts[region]} of {capacity[region]} LUTs, {100 * fill:.0f}%")
+        assert fill <= MOST_FILL, f"floorplan region {region} is {100 * fill:.0f}% full, above {100 * MOST_FILL:.0f}%"
