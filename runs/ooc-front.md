@@ -3,6 +3,9 @@
 Every run uses `flow/ooc/front.sh`: Yosys `synth_ecp5 -nowidelut` of
 `front_path` with all four lanes, then
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1 --freq 125`.
+From run 13 the script synthesizes once and places every seed of
+`FRONT_SEEDS` side by side, each checked on its own. A seed without a
+placement status is passed to the check as `missing`, which it fails on.
 `flow/ooc/check_front.py` fails when nextpnr exits with an error, when a
 report line is missing, when synthesis gives other than 44 DP16KD or more than
 19,223 LUT4 (CCU2C counted as two, the size of the first build), or when the
@@ -199,26 +202,227 @@ Info: setup ... 23.49 Source chunker.position_TRELLIS_FF_Q.DI
 Info: 7.76 ns logic, 15.73 ns routing
 ```
 
-This is the committed build. The path now runs from a lane's queue head
+This build is the starting point of run 12. The path now runs from a lane's queue head
 through the tail loop to the next place in the word, and the word buffer is
 no longer an endpoint. The check fails, so 125 MHz is not met.
 
-## Remaining path
+## Run 12: row, cut and issue stages for tails
 
-The tail loop is about 30 LUT levels, and routing between the chunker and
-the four lanes, whose stores sit in different EBR columns, is three quarters
-of its delay. Cutting it to the 8 ns of 125 MHz needs the loop itself to
-change. Two ways are open and neither is built:
+The tail loop is taken apart. A row stage pops the rows that end in the word
+in work, up to four a cycle, and registers them with the four queue heads as
+a group. A cut stage counts the steps of each group into a queue, and the
+issue stage sends a group's steps four a cycle, in two cycles when it has
+more than four. The pops no longer wait for the step sums, and the issue
+reaches the row stage only through a registered group count. The RTL of
+every run from here on passed the front unit bench (32 of 32) and matched the
+run 11 build on every batch of the smoke harness, for every case in
+`tests/cases` and the full-size cases, with and without output stalls.
 
-- every lane works out the end of its current and its next row against the
-  current and the next word one cycle ahead, so the loop starts from a
-  4-way select of registered ends instead of compares (about 360 LUTs);
-- the window rows are cut two words ahead, with the rows of a word fixed
-  before its chunks are counted, so the pops no longer wait for the step sum.
+```
+synthesis:  15687 LUT4   1917 CCU2C   44 DP16KD   172 TRELLIS_DPR16X4   6 MULT18X18D   11904 TRELLIS_FF
+Info:         TRELLIS_COMB:   22159/  83640    26%
+ERROR: Max frequency for clock 'clk': 43.60 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 46.79 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.var_columns_TRELLIS_FF_Q_6.Q
+Info: ... nullable count adders to 10.59, section search to 15.26 ...
+Info:      setup  0.00  21.37 Source parser.pick_width_TRELLIS_FF_Q_3.DI
+Info: 7.36 ns logic, 14.01 ns routing
+```
 
-Paths in the parser, the lanes and the merge were not seen on a critical path
-after run 5, but they have not been timed at 125 MHz either, because the tail
-loop hides them.
+The tail loop left the critical path on both seeds. The new one is in the
+parser's section choice: the nullable column count was summed from the
+header registers in the cycle of use, compared with the section index, and
+the chosen index then selected a width code out of 64. The build held the
+four value words and the group queue in flip-flops behind wide selects,
+which took it 298 LUTs over the limit.
+
+## Run 13: lane ends a cycle ahead, registered wide cut, RAM queues
+
+Each lane's row end is now placed in the word a cycle ahead, for the head
+that stays and for the record the lane takes next (a new `head_coming_end`
+output of `meta_lane`), against the word in work and the next word. The row
+stage loop starts at these registers. The cut of the wide word in work is
+registered, and the next cut is found from its own next field slot. The value
+words and the group queue moved to distributed RAM read at a registered slot.
+
+```
+synthesis:  15150 LUT4   1898 CCU2C   44 DP16KD   255 TRELLIS_DPR16X4   6 MULT18X18D   10697 TRELLIS_FF
+Info:         TRELLIS_COMB:   22058/  83640    26%
+ERROR: Max frequency for clock 'clk': 46.13 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 45.67 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.var_columns_TRELLIS_FF_Q_6.Q          seed 2
+Info: ... nullable count to 12.48, section search to 15.88 ...
+Info:      setup  0.00  21.90 Source parser.pick_width_TRELLIS_FF_Q_5.DI
+Info: 7.42 ns logic, 14.48 ns routing
+```
+
+The section choice is still critical, since the parser fix came after this
+run was started.
+
+## Run 14: registered section choice inputs
+
+The section search reads a registered copy of the nullable count, which
+settles in the first walk cycle, two cycles before the first choice is taken.
+The width code of the first narrow or wide column was found beside its index
+from the lowest mask bit. The narrow ring stall compares against the last
+slice and the reused slice, registered when the section starts, instead of
+summing the place and the width in the cycle of use.
+
+```
+synthesis:  15680 LUT4   1965 CCU2C   44 DP16KD   255 TRELLIS_DPR16X4   6 MULT18X18D   10704 TRELLIS_FF
+Info:         TRELLIS_COMB:   22734/  83640    27%
+ERROR: Max frequency for clock 'clk': 52.11 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 54.90 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.section_TRELLIS_FF_Q.Q
+Info: ... chunk_tails 3.16 of routing, wide issue, next field slot, wide cut ...
+Info:      setup  0.00  19.19 Source chunker.wide_cut_TRELLIS_FF_Q_18.DI
+Info: 5.13 ns logic, 14.06 ns routing
+```
+
+The lowest-bit search cost about 400 LUTs, and the build was 387 LUTs over
+the limit. The critical path runs from the parser's section register through
+the wide issue (lane heads, rows left, the section kind) into the select of
+the next wide cut, which was placed in front of the cut logic.
+
+## Run 15: stopped
+
+Run 15 was stopped during synthesis to free the machine for run 16. It held
+the trims below without the last chunker change.
+
+## Run 16: chunker stages split, trims
+
+Changes against run 14:
+
+- both wide cuts are computed and the issue selects one at the register;
+- the chunker registers the section kind and keeps the rows left up to four
+  in three bits, so the wide issue and the row window use small compares;
+- the cut of each row is registered before the steps are counted, and the
+  row of each step is found when the plan is loaded, not in the chunk build;
+- the chunker holds eight value words and eight groups, because the longer
+  pipeline from the row stage to the issue starved the row stage on long
+  strings (5,305 cycles for the full string case instead of 4,628);
+- the first narrow and wide columns are registered, and one width code is
+  selected behind the section choice, instead of the lowest-bit search;
+- the field multiples are held in five bits, saturated at 31, and a queued
+  row carries an empty flag instead of its chunk count;
+- a lane reads its stores for the row sizes on a flag of the lane command,
+  registered by the parser when the last offset array starts.
+
+```
+synthesis:  15300 LUT4   1912 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10913 TRELLIS_FF
+Info:         TRELLIS_COMB:   22284/  83640    26%
+ERROR: Max frequency for clock 'clk': 54.08 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 54.02 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.width_TRELLIS_FF_Q_6.Q
+Info: ... width compare, twelve row compares of the narrow word to 7.43 ...
+Info: ... ring stall to 9.80, word take and drop logic to 15.83 ...
+Info:      setup  0.29  18.49 Source parser.stream_start_TRELLIS_FF_Q.LSR
+Info: 4.46 ns logic, 14.03 ns routing
+```
+
+The build is back under the limit, 19,124 LUT4 with CCU2C as two, 485 more
+than run 11. Both seeds now fail on the same parser path: a narrow word's
+lane commands compared every row of the word with the batch's row count,
+then the ring stall, the word take and the drop logic decide the enables of
+most parser registers. No chunker path is among the worst.
+
+## Run 17: narrow rows a word ahead
+
+The parser registers the one-byte width with the section and, whenever a
+word is taken, the rows of each lane in the next narrow word. The ring
+commands and the ring stall start at these registers.
+
+```
+synthesis:  15444 LUT4   1980 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10930 TRELLIS_FF
+Info:         TRELLIS_COMB:   22620/  83640    27%
+ERROR: Max frequency for clock 'clk': 58.07 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 56.50 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.next_index_TRELLIS_FF_Q.Q              seed 1
+Info: ... size of the next section (value buffer select, add, shift) to 7.80 ...
+Info: ... next state, header error, drop logic to 14.31 ...
+Info:      setup  0.00  17.22 Source parser.previous_offset_TRELLIS_FF_Q_26.CE
+Info: 4.07 ns logic, 13.15 ns routing
+Info:   clk-to-q  0.40  0.40 Source parser.section_index_TRELLIS_FF_Q_6.Q         seed 2
+Info: ... lane command of the offsets word to 6.55, ring stall, word take, drop logic ...
+Info:      setup  0.29  17.70 Source parser.stream_start_TRELLIS_FF_Q.LSR
+```
+
+Each lane row was found by its own 12-bit compare, twice over, which took the
+build 181 LUTs over the limit.
+
+## Run 18: narrow rows from one subtract
+
+The rows of a narrow word's lanes are found from the rows left after the
+word's first row, one subtract saturated at 16, and compares with the small
+row offsets. The RTL of this run is the committed one.
+
+```
+synthesis:  15497 LUT4   1816 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10930 TRELLIS_FF
+Info:         TRELLIS_COMB:   22261/  83640    26%
+ERROR: Max frequency for clock 'clk': 55.76 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 56.44 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.word_index_TRELLIS_FF_Q_4.Q            seed 1
+Info: ... ring stall row compare to 8.31, word take to 10.83, drop logic to 14.73 ...
+Info:      setup  0.00  17.93 Source parser.single_bytes_TRELLIS_FF_Q.CE
+Info: 3.82 ns logic, 14.12 ns routing
+Info:   clk-to-q  0.40  0.40 Source parser.section_index_TRELLIS_FF_Q.Q           seed 2
+Info: ... section search to 8.77, width code select to 10.44 ...
+Info:      setup  0.00  17.72 Source parser.pick_width_TRELLIS_FF_Q_4.DI
+Info: 5.13 ns logic, 12.59 ns routing
+```
+
+The build is 19,129 LUT4 with CCU2C as two, 94 under the limit and 490 more
+than run 11 (2.6% of the front end, 0.6% of the device's LUTs). It also has
+203 more flip-flops and 81 more distributed RAM cells. The committed build
+reaches 55.76 and 56.44 MHz, against 42.57 and 41.84 MHz for run 11. The best
+figure of this series is 58.07 MHz (run 17, seed 1), from a build that was
+over the LUT limit. The check still fails, so 125 MHz is not met. On seed 2
+the width code select, which runs 16 to 18 placed behind the section choice to
+save LUTs, is critical again. Selecting both codes from their registered
+columns and choosing between them afterwards would take it off, for about 90
+LUTs, which the limit no longer leaves.
+
+## Throughput
+
+The smoke harness counts the cycles of every batch from its first word to its
+end, and the cycles after its last word. Against run 11 the restructured
+chunker costs a few cycles a section for its longer pipeline, and it loses
+some steps where a group of four rows needs five to seven steps, which the
+old window shared with the following rows. Nullable tails, with many empty
+rows, lose the most.
+
+| Case, no stalls | Run 11 cycles | Run 18 cycles | Run 11 after last word | Run 18 after last word |
+|---|---|---|---|---|
+| full string_misaligned | 4,628 | 4,631 | 122 | 128 |
+| full nullable_26 | 6,061 | 6,194 | 568 | 585 |
+| full odd_widths | 4,307 | 4,311 | 24 | 30 |
+| full narrow_bytes_8 | 1,946 | 1,946 | 394 | 394 |
+| full rows_136 | 4,332 | 4,332 | 7 | 10 |
+| basic_mixed, 4 batches | 824 | 841 | 31 | 68 |
+| width_sweep, 7 batches | 2,115 | 2,142 | 55 | 97 |
+
+## Remaining paths
+
+All paths that now limit the clock are in the parser, and most end in the
+enables and resets of its registers. The word in work is stalled by the ring
+stall, the null planes or the group queues. The stall decides whether the
+word is taken, and taking it, the header checks and the drop decision then
+drive the enables of the section registers, so about ten LUT levels follow
+the stall, with long routes to the lanes and back. The size of the next
+section is on the same kind of path, because it is summed from the value
+buffer size in the cycle the section starts. The width code select behind the
+section choice ends at the chosen width. The next fixes are to take the drop
+decision a cycle later from registered checks, to register the size of the
+next section once the value buffer sizes are known, to compute the stall of a
+word one cycle ahead, and to select the narrow and wide codes before the
+section choice.
+
+The chunker is no longer on a critical path. The deepest chunker logic left
+is the wide issue, from the lane heads and the scatter lanes' ready to the
+select of the next wide cut, and the row stage, from the registered lane ends
+to the lane heads and queue counts. After synthesis both have about two
+thirds of the LUT levels of the parser paths. Paths in the lanes, the merge
+and the scatter lanes have still not been timed at 125 MHz.
 
 ## Summary
 
@@ -235,3 +439,10 @@ loop hides them.
 | 9 | field multiples, shared chunk build, word numbers | 18,906 | 10,726 | 44 | 21,544 | 39.92 | tail loop |
 | 10 | equality compares for tail ends | 18,810 | 10,726 | 44 | 21,424 | 40.79 | tail loop to word buffer |
 | 11 | alternating word data (seed 1, seed 2) | 18,639 | 10,727 | 44 | 21,245 | 42.57, 41.84 | tail loop to next place |
+| 12 | row, cut and issue stages for tails (seed 1, seed 2) | 19,521 | 11,904 | 44 | 22,159 | 43.60, 46.79 | parser section choice |
+| 13 | lane ends a cycle ahead, registered wide cut, RAM queues | 18,946 | 10,697 | 44 | 22,058 | 46.13, 45.67 | parser section choice |
+| 14 | registered choice inputs, ring stall registers | 19,610 | 10,704 | 44 | 22,734 | 52.11, 54.90 | wide issue to wide cut select |
+| 15 | stopped | | | | | | |
+| 16 | chunker stages split, trims | 19,124 | 10,913 | 44 | 22,284 | 54.08, 54.02 | narrow row compares, word take, drop |
+| 17 | narrow rows a word ahead | 19,404 | 10,930 | 44 | 22,620 | 58.07, 56.50 | next section size, word take, drop |
+| 18 | narrow rows from one subtract | 19,129 | 10,930 | 44 | 22,261 | 55.76, 56.44 | ring stall, word take, drop; width code select |
