@@ -219,9 +219,10 @@ the chunk is built, and each lane queues up to eight slice chunks.
 The ring keeps four slices of every row. A narrow word that writes slice k
 waits while slice k-4 of any of its rows has not been emitted. The last slice
 that the section writes, and the slice four below it, are registered when the
-section starts. Only the bitmaps and lengths can complete slices before the
-bases are valid, and they reach at most slice 2 in the ring, so the wait can
-never hold up the row-size section.
+section starts, and the rows that each lane holds in the next narrow word are
+registered whenever a word is taken. Only the bitmaps and lengths can
+complete slices before the bases are valid, and they reach at most slice 2 in
+the ring, so the wait can never hold up the row-size section.
 
 A prefix is never merged with the row's first wide field. Every chunk is at
 most four bytes, so a merged chunk would save no scatter cycle.
