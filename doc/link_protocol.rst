@@ -183,7 +183,9 @@ their notice.
 ``link_tx`` keeps the number after the last notice frame it has sent and returns
 it to ``batch_control`` as a level held until acknowledged. ``batch_control``
 frees each record below it. ``link_tx`` puts the same number into the sequence
-field of its idle frames.
+field of its idle frames. A reset of either the tx or the core domain clears
+both sides of that crossing, because a crossing reset on one side only would
+deliver its last confirmation again.
 
 Staging halves
 --------------

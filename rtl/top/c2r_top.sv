@@ -410,14 +410,31 @@ module c2r_top
     .sent_data_frame
   );
 
+  // Either domain's reset clears both sides of the notice crossing. A reset of
+  // one side alone leaves request and acknowledge apart, and the last
+  // confirmation would then arrive a second time.
+  logic notice_source_rst, notice_destination_rst;
+
+  reset_sync notice_source_reset (
+    .clk     (tx_sclk),
+    .rst_in  (tx_rst || core_rst),
+    .rst_out (notice_source_rst)
+  );
+
+  reset_sync notice_destination_reset (
+    .clk     (core_clk),
+    .rst_in  (tx_rst || core_rst),
+    .rst_out (notice_destination_rst)
+  );
+
   cdc_event #(.WIDTH(16)) notice_crossing (
     .source_clk        (tx_sclk),
-    .source_rst        (tx_rst),
+    .source_rst        (notice_source_rst),
     .source_event      (notice_sent),
     .source_data       (notice_sequence),
     .source_busy       (notice_busy),
     .destination_clk   (core_clk),
-    .destination_rst   (core_rst),
+    .destination_rst   (notice_destination_rst),
     .destination_event (notice_sent_core),
     .destination_data  (notice_sequence_core)
   );

@@ -77,3 +77,24 @@ The carried backlog assumes the previous batch's slices drain at a slice a
 cycle. Crossbar stalls make the real drain slower, and the last unit of a
 batch whose header is taken while those slices drain can then be granted
 somewhat early. No case measures that.
+
+## Notice crossing after a core reset
+
+In `core_reset_mid_batch` a second confirmation of batch 0 reached batch
+control right after the core reset, and `confirm_mismatch` rose:
+
+```
+137291490 P notice_sent 0
+155775668 P notice_sent 0
+155786334 P confirm mismatch
+```
+
+The crossing that carries `link_tx`'s confirmations reset its core side with
+the core reset and its tx side with the tx reset only. The core side's
+acknowledge went back to zero while the request stayed toggled, so the last
+confirmation was delivered again. A tx reset alone does the same in the other
+direction. Both sides are now reset by either domain's reset, each through
+its own synchronizer. After the change the repeat is gone, the notices of
+`tx_reset_mid_drain` are unchanged (0, 1, 2), and the 30 lines give the same
+results and latencies as before. The record ring was empty at that point in
+every case run, so no test result changed.
