@@ -125,7 +125,7 @@ var
   quiet: boolean;
   progress: boolean;
 
--- modular helpers
+-- modular arithmetic
 
 function plus(a: count_t; b: 0..COUNT_MOD): count_t;
 begin

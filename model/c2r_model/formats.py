@@ -172,7 +172,7 @@ def parse_batch_header(header):
                 rows=rows, partitions=partitions, length=length)
 
 
-# column order helpers
+# column order
 
 def nullable_columns(fixed, variable):
     return ([i for i, (_, nullable) in enumerate(fixed) if nullable]
