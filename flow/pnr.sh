@@ -10,10 +10,16 @@ device="--85k --package CABGA554 --speed 8"
 mode=${1:-1}
 [ -f "$netlist" ] || { echo "pnr: $netlist missing, run flow/synth.sh first" >&2; exit 1; }
 
+if [ "$mode" = pack ]; then
+  out=build/pnr/pack
+else
+  out=build/pnr/seed$mode
+fi
+mkdir -p "$out"
+
 # packing
-mkdir -p build/pnr/pack
 nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf --pack-only \
-  --log build/pnr/pack/pack.log --quiet
+  --log "$out/pack.log" --quiet
 
 # the static placer never converges on a resource above its capacity, so stop here
 awk '$1 == "Info:" && $3 ~ /^[0-9]+\/$/ && $5 ~ /%$/ {
@@ -21,17 +27,14 @@ awk '$1 == "Info:" && $3 ~ /^[0-9]+\/$/ && $5 ~ /%$/ {
        if (used > $4 + 0) { print "pnr: " $2 " " used " of " $4; over = 1 }
      }
      END { if (lines == 0) print "pnr: no utilization in the pack log"; exit (over || lines == 0) }' \
-  build/pnr/pack/pack.log
+  "$out/pack.log"
 
 [ "$mode" = pack ] && exit 0
 
-seed=$mode
-out=build/pnr/seed$seed
-mkdir -p "$out"
-
 # placement and routing
+# router1 left 180,133 arcs unrouted after 49 minutes on this placement density, so router2
 nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf \
-  --placer static --seed "$seed" --pre-place flow/floorplan.py \
+  --placer static --router router2 --seed "$mode" --pre-place flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placed.svg" --textcfg "$out/c2r_top.config" \
   --log "$out/pnr.log" --quiet

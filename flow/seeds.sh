@@ -1,13 +1,18 @@
 #!/bin/sh
-# the committed seed 1 and three others, one after another since they share the pack step
+# the committed seed 1 and three others, side by side since nextpnr uses one core
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/pnr
-met=""
-missed=""
 
 for seed in 1 2 3 4; do
-  if flow/pnr.sh "$seed" > "build/pnr/seed$seed.out" 2>&1; then
+  ( flow/pnr.sh "$seed" > "build/pnr/seed$seed.out" 2>&1; echo $? > "build/pnr/seed$seed.status" ) &
+done
+wait
+
+met=""
+missed=""
+for seed in 1 2 3 4; do
+  if [ "$(cat "build/pnr/seed$seed.status")" = 0 ]; then
     met="$met $seed"
   else
     missed="$missed $seed"
