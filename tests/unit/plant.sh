@@ -24,7 +24,30 @@ faults=(
   "link_rx|link/link_rx.sv|s/epoch_match .. !sent_match;/!sent_match;/"
   "front|core/scatter_lane.sv|s/<= base_data\\[15:0\\] + looked.offset\\[15:0\\];/<= looked.offset[15:0];/"
   "front|core/meta_lane.sv|s/remaining > 8'd4 ? 3'd4 : remaining\\[2:0\\];/remaining > 8'd4 ? 3'd4 : remaining[2:0] + 3'd1;/"
+  "scatter|core/scatter_lane.sv|s/<= base_data\\[15:0\\] + looked.offset\\[15:0\\];/<= looked.offset[15:0];/"
+  "scatter|core/scatter_lane.sv|s/assign slice_ready = space .. !data_req.valid;/assign slice_ready = space;/"
+  "scatter|core/scatter_lane.sv|s/< 3'd4;/< 3'd3;/"
+  "egress_fifo|link/egress_fifo.sv|s/FIRST_FRAME_WORDS = 7'd8;/FIRST_FRAME_WORDS = 7'd9;/"
+  "egress_fifo|link/egress_fifo.sv|s/next_current\\[k+1\\].length == 7'd8;/next_current[k+1].length == 7'd7;/"
+  "egress_fifo|link/egress_fifo.sv|s/if (units_restart) units_written <= '0;/units_written <= '0;/"
+  "link_tx|link/link_tx.sv|s/assign notice_in_flight = notice_busy ||/assign notice_in_flight = 1'b0 ||/"
+  "link_tx|link/link_tx.sv|s/: {crc, ~crc};/: {~crc, crc};/"
+  "link_tx|link/link_tx.sv|s/int         IDLE_INTERVAL = 140/int         IDLE_INTERVAL = 160/"
+  "registers|regs/register_block.sv|s/8'hA5 : 8'hA0;/8'hA5 : 8'hA5;/"
+  "registers|regs/register_block.sv|s/{16'd0, log_oldest\\[39:32\\], log_oldest\\[47:40\\]}/{16'd0, log_oldest[47:40], log_oldest[39:32]}/"
+  "registers|regs/register_block.sv|s/assign log_full = log_level == (LOG_BITS + 1)'(LOG_DEPTH);/assign log_full = 1'b0;/"
 )
+
+# a bench with listed misses counts as passing when exactly those cases fail
+misses=$here/known_misses.txt
+bench_passed() {
+  local bench=$1 log=$2 status=$3 expected failing
+  expected=$(grep -v '^\s*#' "$misses" 2> /dev/null | awk -F' [|] ' -v bench="$bench" '$1 == bench { print $2 }' | sort)
+  [ "$status" -eq 0 ] && return 0
+  [ -n "$expected" ] || return 1
+  failing=$(sed -n 's/^FAIL \(.*\) ([0-9]* of [0-9]* checks missed)$/\1/p' "$log" | sort)
+  [ "$failing" = "$expected" ] && grep -Eq "^[1-9][0-9]* passed, $(grep -c . <<< "$expected") failed$" "$log"
+}
 
 survived=0
 for n in "${!faults[@]}"; do
@@ -40,7 +63,9 @@ for n in "${!faults[@]}"; do
     survived=$((survived + 1))
     continue
   fi
-  if UNIT_RTL=$copy/rtl UNIT_OUT=$copy "$here/$bench/run.sh" > "$copy/log" 2>&1; then
+  UNIT_RTL=$copy/rtl UNIT_OUT=$copy "$here/$bench/run.sh" > "$copy/log" 2>&1
+  status=$?
+  if bench_passed "$bench" "$copy/log" "$status"; then
     echo "fault $n ($bench, $file): survived"
     survived=$((survived + 1))
   else
