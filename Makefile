@@ -4,7 +4,7 @@ PYTHON ?= python3
 SEED ?= 1
 REGIONS ?= 1
 
-.PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate release clean
+.PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate coverage release clean
 
 test: lint pytest pins unit top synth pack mutants
 
@@ -51,6 +51,9 @@ seeds: synth
 
 rate:
 	$(PYTHON) model/rate.py
+
+coverage:
+	tests/top/coverage.sh
 
 release: test model ooc seeds rate
 	tests/release/run.sh

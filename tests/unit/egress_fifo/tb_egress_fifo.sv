@@ -108,7 +108,7 @@ module tb_egress_fifo;
     end
   endtask
 
-  // write side: up to two words a cycle while almost_full is low
+  // write side, up to two words a cycle
   int  write_rate;
   bit  flush_pending;
   bit  flushing_before;
@@ -151,9 +151,8 @@ module tb_egress_fifo;
     units_history[0] = units;
   end
 
-  // read side: a transmitter that takes a descriptor, waits for the first three
-  // words (or all of a shorter frame), sends a header cycle and then reads one
-  // word a cycle
+  // The reader waits for the first three words of a frame (or all of a shorter
+  // one) and a header cycle, then reads a word every cycle as link_tx does.
   int   take_rate;
   frame reading;
   int   read_index, need, waited;

@@ -76,8 +76,7 @@ module tb_link_tx;
     return (length + 31) / 32;
   endfunction
 
-  // egress FIFO read side: closed frames, and their words fetched into a
-  // queue of four at one word a cycle
+  // read side of the egress FIFO, words fetched into a queue of four
   class frame;
     bit          notice;
     bit          first;
@@ -126,7 +125,7 @@ module tb_link_tx;
     offered.push_back(f);
   endtask
 
-  // one batch: data frames of 8, then 64, as the FIFO cuts them, and an end notice
+  // one batch cut as the FIFO cuts it, with its end notice
   task automatic add_batch(input int words, input int number);
     int left, length;
     bit first;
@@ -141,7 +140,7 @@ module tb_link_tx;
     add_frame(1'b1, 1'b0, 1'b0, 5, number);
   endtask
 
-  // confirmation crossing: busy from the cycle after notice_sent until the far side has answered
+  // notice confirmation crossing
   int  busy_left;
   int  busy_low_since;
   int  confirmations [$];
@@ -442,7 +441,7 @@ module tb_link_tx;
     check(confirmations_lost == 0, $sformatf("%s: %0d confirmations while the crossing was busy", what, confirmations_lost));
   endtask
 
-  // reset as the top level applies it: the FIFO's read side holds with it and a little after
+  // reset, with the FIFO's read side held a little longer as at the top level
   task automatic reset_link(input int sent_value, input int notice_value, input bit host_trained);
     rst = 1'b1;
     fifo_hold = 1'b1;

@@ -64,8 +64,7 @@ module tb_registers;
   localparam logic [15:0] LOG_WORD1     = 16'h0208;
   localparam logic [15:0] LOST_EVENTS   = 16'h0164;
 
-  // SPI master, mode 0 at 6.25 MHz with the minimum times of the interface
-  // specification; every rising edge is counted for processes that act at an edge
+  // SPI master at the minimum times of the interface, rising edges counted
   int       spi_edges;
   longint   last_rise;
   bit       miso_timing;
@@ -136,7 +135,7 @@ module tb_registers;
     check(status == STATUS_READY, $sformatf("%s: write of %h status %h", what, address, status));
   endtask
 
-  // core side: log events under the core's handshake, and counter clears
+  // core side, log events and counter clears
   logic [47:0] events_waiting [$];
   logic [47:0] log_model [$];
   int          lost_model;
@@ -156,7 +155,8 @@ module tb_registers;
     if (!core_rst && counter_clear) clear_pulses++;
   end
 
-  // coincidences of a log push and a removal, counted only to show that a case reached them
+  // Same-cycle pushes and removals are counted from the block's own signals,
+  // only to show that the case reached them.
   int push_and_pop;
   always @(posedge clk) if (dut.log_push && dut.log_pop) push_and_pop++;
 

@@ -38,7 +38,7 @@ module tb_scatter;
   int cycle;
   always @(posedge clk) cycle = cycle + 1;
 
-  // base table of the cursor engine, one read port a lane, data a cycle after the address
+  // base table, one read port a lane
   logic [16:0] bases [MAX_PARTS];
 
   always @(posedge clk)
@@ -82,7 +82,8 @@ module tb_scatter;
     return result;
   endfunction
 
-  // drive after the main process has set its controls, then sample
+  // Inputs are driven 2 ps after the falling edge, so that the main process
+  // has set its controls, and sampled once the outputs settle.
   always @(negedge clk) begin
     #2;
     for (int i = 0; i < LANES; i++) begin
