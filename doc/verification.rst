@@ -139,6 +139,50 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        batch and with no batch open, a first pair inside a batch, and reset
        in a batch header and near the end of a batch with the next first
        pair offered in the first cycle after it
+   * - ``credit``
+     - ``credit_control``
+     - the epoch step of a core reset, the grant window ``S + W - (R - F)``
+       on every cycle, the work gate of a batch's last unit, units read and
+       lost, a flush, stale counts, the egress margin of 5 units and the
+       trained flag through an rx reset
+   * - ``scatter``
+     - ``scatter_lane`` (4)
+     - chunk address ``base[p]`` plus the offset with length and data kept,
+       bases up to the top of the half, chunker requests ahead of slice
+       requests, one chunk a cycle, the queue of four under a held
+       crossbar, no chunk before the grant, random gaps and back-pressure,
+       restart, reset in mid-traffic and a request in the first cycle after
+       restart and reset, and no request taken in reset
+   * - ``egress_fifo``
+     - ``egress_fifo``
+     - frames cut at ``last``, at 64 words and at 8 for a batch's first
+       frame, notice frames at 8 words, every descriptor field with the
+       units sent before it past 512, random traffic at two words a cycle
+       against a slower reader, at least 1,020 words and 28 frames held
+       behind a stopped reader, flushes from the core side, from a read-side
+       reset and from both resets with ``start_sent`` and ``units_restart``,
+       and nothing accepted in reset, with core_clk and tx_sclk at unrelated
+       phases
+   * - ``link_tx``
+     - ``link_tx``, ``crc32_word``, ``crc8_header``
+     - bursts and idle frames in turn while the host is untrained, bursts
+       for 10 us after a reset when the host never reports untrained, every
+       header's check, fields, sent count and sequence, every check word,
+       idle frames 140 to 150 cycles apart and within 8 cycles of a new
+       grant, epoch or trained value, data frames back to back, one notice
+       confirmation in flight, bursts only between frames when the host
+       retrains, and a flush in a data frame, long and short
+   * - ``registers``
+     - ``register_block``
+     - SPI transfers at the minimum times of the interface specification
+       with the MISO bits and change times checked, reset values, the
+       register map with read-only and unused addresses, CONTROL, STATUS,
+       LANE, counters and credit state, the 64-bit counter latch, a snapshot
+       read 1.0 us after a change, COUNTER_CLEAR, the error log in order,
+       full and under reads, IRQ_STATUS and irq_n, transfers of other
+       lengths and commands, not-ready domains, domain resets during a
+       transfer, and reg resets with a transfer in progress, begun in the
+       reset and begun in the first cycle after it
 
 The staging bench flips bits through ``flip_bit`` of ``staging_bank`` and so
 defines ``C2R_FAULT_INJECT``. Only the first write of a run of partial writes
@@ -172,6 +216,37 @@ byte twice, and the rows given to the cursor engine must carry the model's
 partitions and sizes in order. The cases ``cut`` and ``reset`` are built
 from ``basic_mixed``.
 
+The ``scatter`` bench drives four lanes from request queues that hold a
+request until it is taken, answers the base ports one cycle after the address
+from a table that changes only between batches, and takes the chunks when a
+random ``crossbar_ready`` is high. A chunk must be presented two cycles after
+its request is taken once the half is granted.
+
+The ``egress_fifo`` bench writes batches of block words and their notices up
+to two a cycle whenever ``almost_full`` is low, and cuts its own copy of the
+frames by the rules of "Link". Its reader takes a descriptor, waits for the
+first three words (or all of a shorter frame), spends a cycle on the header
+and then reads one word a cycle, as the transmitter does, and a read from an
+empty queue is a miss. A flush forgets every frame not yet read, and
+``start_sent`` must equal the model's unit count when ``read_hold`` falls.
+
+The ``link_tx`` bench plays the read side of the egress FIFO, whose words
+reach a queue of four two cycles after they are fetched, and the notice
+crossing, which is busy from the cycle after ``notice_sent`` for 6 to 25
+cycles. It parses every word on the line into bursts, frames and zero words.
+The epoch, grant and trained bit of a header must be among the values of the
+last 12 cycles. A frame on the line while ``fifo_hold`` is high must end with
+a failing check word, and its payload is not compared.
+
+The ``registers`` bench runs reg_clk, core_clk and rx_sclk at unrelated
+phases and plays the core's event queue with its handshake. The master samples
+MISO at every rising edge of SCK, and every change of MISO during a transfer
+must fall 80 to 130 ns after a rising edge. The case on removals under traffic
+counts, through the register block's own push and pop signals, the cycles in
+which an event entered the log as an entry was removed, and requires at least
+one. The core words, the event entry and the lane fields are packed as
+``c2r_top`` packs them.
+
 The bank map is computed in the staging benches from one equation for each
 bank bit. For rows of 120 and 136 bytes the bench requires every group of four
 rows to need at most 2 cycles of its busiest bank, and the average to stay
@@ -179,7 +254,8 @@ below 1.10, the figures given in the design review.
 
 The checks were each seen to fail on planted faults. ``tests/unit/plant.sh``
 copies the RTL, changes one line, runs the bench and fails when the bench
-passes.
+passes. A bench with listed misses counts as passing when exactly its listed
+cases fail.
 
 .. list-table::
    :header-rows: 1
@@ -235,13 +311,52 @@ passes.
    * - ``front``
      - slice chunks one byte too long
      - 21 of 32 cases fail
+   * - ``scatter``
+     - chunk address without the block base
+     - 9 cases fail beyond the listed one
+   * - ``scatter``
+     - slice requests taken with a chunker request waiting
+     - 7 cases fail beyond the listed one
+   * - ``scatter``
+     - a queue of three
+     - 2 cases fail beyond the listed one
+   * - ``egress_fifo``
+     - first data frame of a batch closed at 9 words
+     - 10 cases fail beyond the listed one
+   * - ``egress_fifo``
+     - notice frame closed at 7 words
+     - 1 case fails beyond the listed one
+   * - ``egress_fifo``
+     - unit count cleared by every flush
+     - 3 cases fail beyond the listed one
+   * - ``link_tx``
+     - a notice planned while the crossing is busy
+     - 2 cases fail beyond the listed one
+   * - ``link_tx``
+     - halves of the check word swapped
+     - 12 cases fail beyond the listed one
+   * - ``link_tx``
+     - idle interval of 160 cycles
+     - 4 cases fail beyond the listed one
+   * - ``registers``
+     - status ``8'hA5`` for a domain in reset
+     - 1 case fails beyond the five listed
+   * - ``registers``
+     - kind and detail swapped in LOG_WORD0
+     - 6 cases fail beyond the five listed
+   * - ``registers``
+     - the log never full
+     - 1 case fails beyond the five listed
 
 The planted fault of row 3 of ``tests/mutants/table.csv`` (the ``forwarded``
 tag of a partial write taken from ``match0 && match1 || match2``) is caught by
 the three flipped-bit cases of the ``staging`` bench, which see two events at
 gaps of 0 and 1 cycles.
 
-Results of the last run, at commit ``c3f334e``, where all 8 benches pass:
+Results of the last run, at commit ``c48f818``. The 13 benches took 5 min
+6 s with their builds from an empty build folder, 31 s more than the nine
+benches before them. Each of the four new benches builds in about 20 s and
+runs in under 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -273,13 +388,122 @@ Results of the last run, at commit ``c3f334e``, where all 8 benches pass:
    * - ``front``
      - 32
      - 0
+   * - ``credit``
+     - 12
+     - 0
+   * - ``scatter``
+     - 9
+     - 1 listed
+   * - ``egress_fifo``
+     - 11
+     - 1 listed
+   * - ``link_tx``
+     - 12
+     - 1 listed
+   * - ``registers``
+     - 17
+     - 5 listed
+
+Listed misses
+~~~~~~~~~~~~~
+
+A case that fails on the design as built, where the RTL disagrees with a
+chapter, stays in its bench and is listed in ``tests/unit/known_misses.txt``
+with its cause. ``run_all.sh`` passes a bench whose failing cases are exactly
+its listed ones, and fails it when a listed case passes or another case fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and case
+     - Document
+     - RTL
+   * - ``scatter``, no request taken while in reset
+     - specification, "Resets": no port accepts a transfer while the logic
+       behind it is in reset
+     - ``scatter_lane.sv`` lines 31 to 33, ``data_ready`` and ``slice_ready``
+       follow the queue count alone, and a request taken in reset is lost
+   * - ``egress_fifo``, nothing accepted while the write side is in reset
+     - specification, "Resets", as above
+     - ``egress_fifo.sv`` lines 122 and 125, ``almost_full`` is the
+       registered ``write_ready``, which falls a cycle after the flush
+       handshake holds, so it is low in the first two cycles of
+       ``write_rst``
+   * - ``link_tx``, a short flush in a data frame
+     - "Link", section "Transmitting frames": the frame cut by a flush ends
+       with a failing check word, and the FIFO's queue keeps pace only with
+       the words of a frame it holds
+     - ``link_tx.sv`` line 217, ``word_read`` follows the PAYLOAD state,
+       so a frame cut by a hold shorter than its rest goes on reading the
+       flushed FIFO (22 reads from an empty queue after a hold of 30
+       cycles). In ``egress_fifo.sv`` line 308 such a read would take the
+       3-bit queue count below zero, which no bench has run.
+   * - ``registers``, a read of LOG_WORD1 from an empty log removes nothing
+     - interface specification, "Error log": LOG_WORD0 and LOG_WORD1 give the
+       oldest entry and reading LOG_WORD1 removes it, and both read zero when
+       the log is empty
+     - ``register_block.sv`` line 399, the removal tests the level when
+       spi_cs_n rises, so an entry that arrives after the 28th edge of a
+       read that returned zero is removed unread
+   * - ``registers``, a write answered not ready is ignored
+     - interface specification, "Transfers": with status ``8'hA0`` a write
+       is ignored, and a write takes effect only when its domain is still
+       out of reset at the end
+     - ``register_block.sv`` line 397, ``write_now`` looks only at the
+       domain at the end of the transfer
+   * - ``registers``, domain resets and link training are not logged
+     - specification, "Error log and counters": kinds 8 and 10 are not
+       logged by this image
+     - ``register_block.sv`` lines 205 to 207 log kind 8 on each rise of a
+       domain reset and kind 10 on each rise of a trained flag
+   * - ``registers``, a reg reset with both links trained
+     - specification, "Resets": a reg reset returns the registers, the log
+       and the interrupt status to their reset values
+     - ``register_block.sv`` lines 183, 417 and 418, the previous trained
+       flags restart at zero, so IRQ_STATUS bits 6 and 7 rise and two kind-10
+       entries are logged after the reset
+   * - ``registers``, a transfer whose spi_cs_n was low when the reset ended
+     - specification, "Resets": such a transfer is discarded
+     - ``register_block.sv`` lines 62 and 262, the spi_cs_n synchronizer
+       restarts at 1, so ``transfer_valid`` is set while spi_cs_n is low and
+       the transfer is served
+
+Open questions
+~~~~~~~~~~~~~~
+
+The chapters leave these points open. The benches do not test them, and the
+expected answer is the one a user of the card would assume.
+
+* Is an unused address inside the range of a domain (``16'h0168`` in the
+  core range) answered not ready while that domain is in reset? A user would
+  expect the unused address to belong to no domain and always read zero with
+  ``8'hA5``.
+* What does a read of the high word of a 64-bit counter return when the low
+  word was not read just before it? A user would expect the latched value of
+  the last low read only in the read that follows it.
+* What does a read of the write-only COUNTER_CLEAR return? A user would
+  expect zero.
+* Is a core event that reaches the register block's handshake during a reg
+  reset lost, as the reset table says of events reaching the log, or logged
+  after the reset, as the register block does? A user would expect the
+  table's wording to cover only the cycles of the reset.
+* How soon after a change of the grant, the epoch or the trained flag must
+  the idle frame that carries it start? The bench allows 8 cycles.
+* Must a frame cut by a flush keep its stated length on the line? The bench
+  assumes so, since the host finds the check word by the length.
+* The egress chapter defines ``fifo_almost_full`` as fewer than two entries
+  free, while the FIFO raises it with up to four free. The bench requires
+  only that 1,020 words and 28 frames can be held.
 
 The cases found by the cursor model are replayed with their own names, except
 the two on ``bases_valid``, which the base reads of every back-to-back batch
 cover. The tag bits of ``write_tags`` are taken in the field order of
 ``ingress_pair_t`` (abort, first, last, units), which no chapter states.
-``link_tx``, ``egress_fifo``, ``credit_control`` and ``register_block`` have
-no unit testbench yet.
+Every unit in the specification's table of units has a bench of its own or
+runs inside one (``batch_parser``, ``meta_lane`` and ``front_chunker`` in
+``front``, ``crossbar`` and ``staging_bank`` in ``staging``). ``core_status``,
+``lane_status``, ``link_monitor`` and the gearing wrappers run only in the
+top-level testbench.
 
 Top-level testbench
 -------------------
@@ -582,3 +806,30 @@ minutes, on a shared machine with 15 cores. The case ``tx_reset_two_batches``
 and the other counterexamples of "Link protocol" that need a lost or
 corrupted egress frame are not covered, since the host cannot yet lose frames
 on purpose.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` runs ``tests/top/coverage.sh`` outside CI. It builds the
+testbench with ``--coverage-line`` under ``build/coverage/``, runs every line
+of ``tests/top/ci_cases.txt`` with its own data file, merges the files with
+``verilator_coverage`` and reports the RTL files from the merged lcov file,
+worst first. A case that leaves no data file fails the measurement, and a
+case that fails its checks still counts the lines it ran. Verilator counts a
+line where it places a coverage point, one for each statement block and
+branch, so the total is of those lines and not of every line in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - RTL line coverage of the CI cases
+     - 90%
+     - 96.9% (3,312 of 3,417 lines)
+
+The figure is from the run at commit ``c48f818`` in ``runs/coverage.md``,
+which also names the lines not reached. Toggle and branch coverage, the
+coverage of the unit benches and that of the full-length runs are not
+measured.

@@ -30,6 +30,7 @@ for, not installed.
 | `make pnr` | full place and route on the committed seed, timing check, bitstream | no |
 | `make seeds` | place and route on four seeds side by side | no |
 | `make rate` | the rate and latency model's tables | no |
+| `make coverage` | line coverage of the RTL by the top-level testbench over the CI cases | no |
 
 `build/` holds every generated file and is never committed. Stages that take
 long (synthesis) are redone when the content of their inputs changes, not
@@ -59,7 +60,7 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,141,247 states, 29 s | yes | `runs/model.md`, `fc7c61a` |
-| unit testbenches | pass | 9 of 9 benches pass | yes | `tests/unit/run_all.sh` at `3826cf6` |
+| unit testbenches | pass | 13 benches, 9 pass whole, 4 fail only their 8 listed cases, where the RTL disagrees with the documents | no | `tests/unit/run_all.sh` at `c48f818` |
 | top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `3826cf6` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
@@ -71,6 +72,7 @@ records in `runs/` give the commands and report lines.
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routing not finished; post-placement estimate core_clk 30.87, rx_sclk 94.38, tx_sclk 119.66 MHz | no | `runs/pnr-4.md`, `fbbfaca` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
+| testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
 | first block within 2 us | every batch | worst passing short case 1,848 ns; header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `3826cf6` |
 
 ## Known issues
@@ -130,31 +132,40 @@ Every missed target, failing test and unbuilt part, with its cause.
 10. **Drop reason precedence.** The parser reports the first fault in stream
     order, the model the lowest code; a batch with a bad length and a later
     partition, offset or oversize fault gets the higher code from the RTL.
-11. **Coverage gaps.** No unit bench for `link_tx`, `egress_fifo`,
-    `register_block` or the scatter lanes; the top-level testbench has no
-    case that loses or corrupts egress frames (`lost_end_notice`,
+11. **Coverage gaps.** The top-level testbench has no case that loses or
+    corrupts egress frames (`lost_end_notice`,
     `tx_reset_unconfirmed_notice`, `notice_confirm_stall`,
     `tx_reset_two_batches`, `lost_frame_credit` are covered by the link model
-    only); egress lanes have no skew or drift in the testbench; the line
-    coverage of the testbench has not been measured.
-12. **Not built yet:** the release runs (full-length rate runs, coverage,
+    only); egress lanes have no skew or drift in the testbench. Line
+    coverage of the CI cases is 96.9% against the 90% release target
+    (`runs/coverage.md`), while toggle and branch coverage are not measured.
+12. **RTL against the documents.** Eight unit bench cases fail and stand in
+    `tests/unit/known_misses.txt`: the scatter lanes and the egress FIFO's
+    write side accept a transfer in reset, `link_tx` reads the flushed FIFO
+    for the rest of a data frame cut by a hold shorter than that rest, and
+    the register block removes a log entry that arrived during a read of an
+    empty log, performs a write answered not ready, logs kinds 8 and 10,
+    raises IRQ_STATUS bits 6 and 7 and two log entries after a reg reset with
+    the links trained, and serves a transfer whose spi_cs_n was low when the
+    reg reset ended. "Verification" gives the section and RTL line of each.
+13. **Not built yet:** the release runs (full-length rate runs,
     gate-level smoke test, four-state Icarus run; the front end does not
     elaborate in Icarus 13), the four-seed place and route, the bitstream of
     the whole design, the flash image with both images, and the key-hashing
     field upgrade.
-13. **Receiver clocking.** nextpnr-ecp5 0.11.1 has no DLLDELD cell and cannot
+14. **Receiver clocking.** nextpnr-ecp5 0.11.1 has no DLLDELD cell and cannot
     route a DELAYF into ECLKSYNCB, so the forwarded clock drives ECLKSYNCB
     directly and each lane's eye search absorbs the half-bit offset. nextpnr
     does not time the 300 MHz edge clocks. The DELAYF step of 25 ps and the
     IDDRX2F bit order are assumed.
-14. **Error log.** One event a cycle is logged by priority; events of the
+15. **Error log.** One event a cycle is logged by priority; events of the
     same cycle are counted but not logged. The LANE register's word-delay bit
     reads zero.
-15. **Lint of the simulation build.** `flow/lint.sh` (with the primitive
+16. **Lint of the simulation build.** `flow/lint.sh` (with the primitive
     declarations used for synthesis) is clean, but linting `c2r_top` with the
     behavioural primitive models gives SYNCASYNCNET at `tx_gearing.sv` and
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
-16. **CI time.** `make -j4 test` took about 14 minutes to the top-level
+17. **CI time.** `make -j4 test` took about 14 minutes to the top-level
     verdict in a clean clone, against the 20-minute aim; synthesis alone takes
     about 13 minutes.
