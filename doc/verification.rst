@@ -485,15 +485,15 @@ expected answer is the one a user of the card would assume.
   expect zero.
 * Is a core event that reaches the register block's handshake during a reg
   reset lost, as the reset table says of events reaching the log, or logged
-  after the reset, as the register block does? A user would expect the
-  table's wording to cover only the cycles of the reset.
+  after the reset, as the RTL is written to do (not run)? A user would expect
+  the table's wording to cover only the cycles of the reset.
 * How soon after a change of the grant, the epoch or the trained flag must
   the idle frame that carries it start? The bench allows 8 cycles.
 * Must a frame cut by a flush keep its stated length on the line? The bench
   assumes so, since the host finds the check word by the length.
 * The egress chapter defines ``fifo_almost_full`` as fewer than two entries
-  free, while the FIFO raises it with up to four free. The bench requires
-  only that 1,020 words and 28 frames can be held.
+  free, while the FIFO as written raises it with three words still free. The
+  bench requires only that 1,020 words and 28 frames can be held.
 
 The cases found by the cursor model are replayed with their own names, except
 the two on ``bases_valid``, which the base reads of every back-to-back batch
