@@ -161,12 +161,14 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        against a slower reader, at least 1,020 words and 28 frames held
        behind a stopped reader, flushes from the core side, from a read-side
        reset and from both resets with ``start_sent`` and ``units_restart``,
-       and nothing accepted in reset, with core_clk and tx_sclk at unrelated
+       a write in the first cycle that the FIFO is ready after a reset, and
+       nothing accepted in reset, with core_clk and tx_sclk at unrelated
        phases
    * - ``link_tx``
      - ``link_tx``, ``crc32_word``, ``crc8_header``
-     - bursts and idle frames in turn while the host is untrained, bursts
-       for 10 us after a reset when the host never reports untrained, every
+     - bursts and idle frames in turn while the host is untrained, the
+       first burst word on the line 5 cycles after a reset and bursts for
+       10 us when the host never reports untrained, every
        header's check, fields, sent count and sequence, every check word,
        idle frames 140 to 150 cycles apart and within 8 cycles of a new
        grant, epoch or trained value, data frames back to back, one notice
@@ -322,13 +324,13 @@ cases fail.
      - 2 cases fail beyond the listed one
    * - ``egress_fifo``
      - first data frame of a batch closed at 9 words
-     - 10 cases fail beyond the listed one
+     - 11 cases fail beyond the listed one
    * - ``egress_fifo``
      - notice frame closed at 7 words
      - 1 case fails beyond the listed one
    * - ``egress_fifo``
      - unit count cleared by every flush
-     - 3 cases fail beyond the listed one
+     - 5 cases fail beyond the listed one
    * - ``link_tx``
      - a notice planned while the crossing is busy
      - 2 cases fail beyond the listed one
@@ -395,7 +397,7 @@ runs in under 2 s.
      - 9
      - 1 listed
    * - ``egress_fifo``
-     - 11
+     - 12
      - 1 listed
    * - ``link_tx``
      - 12

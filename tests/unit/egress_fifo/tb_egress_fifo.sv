@@ -364,6 +364,19 @@ module tb_egress_fifo;
     drain("after the write-side reset", 40000);
     end_case();
 
+    begin_case("a write in the first cycle that almost_full is low after a reset is delivered");
+    write_rate = 100;
+    write_rst = 1'b1;
+    write_cycles(6);
+    add_random_batches(6, 150);
+    start_count = words_accepted;
+    write_rst = 1'b0;
+    while (flushing || almost_full) write_cycles(1);
+    write_cycles(1);
+    check(words_accepted - start_count >= 1, "nothing written in the first cycle after the reset's flush");
+    drain("first cycle after the reset", 20000);
+    end_case();
+
     begin_case("a flush with both sides in reset together, then traffic");
     add_random_batches(10, 300);
     write_cycles(300);

@@ -263,7 +263,7 @@ module tb_link_tx;
   int            check_cycle;
   int            sent_model, notice_model;
   int            hold_cycle;
-  int            last_burst_cycle, first_data_cycle;
+  int            last_burst_cycle, first_data_cycle, first_burst_cycle;
   int            notice_headers [$];
   bit            in_reset_window;
   int            notice_busy_at_header;
@@ -295,6 +295,7 @@ module tb_link_tx;
           else if (tx_word == TRAIN_WORD) begin
             line_state = LINE_BURST;
             burst_index = 1;
+            if (first_burst_cycle < 0) first_burst_cycle = cycle;
             last_burst_cycle = cycle;
             bursts++;
             note("B");
@@ -418,6 +419,7 @@ module tb_link_tx;
     take_without_frame = 0;
     confirmations_lost = 0;
     first_data_cycle = -1;
+    first_burst_cycle = -1;
     notice_headers.delete();
   endtask
 
@@ -619,6 +621,9 @@ module tb_link_tx;
     add_batch(40, sequence_number++);
     cycles(1300);
     check(data_frames == 0, "data frame within 1,300 cycles of the reset with the host never untrained");
+    check(first_burst_cycle >= reset_end_cycle && first_burst_cycle - reset_end_cycle <= 5,
+          $sformatf("first burst word %0d cycles after the reset, want the first cycle and 4 of pipeline",
+                    first_burst_cycle - reset_end_cycle));
     drain("after the reset", 1000);
     check(last_burst_cycle - reset_end_cycle >= 1350, $sformatf("last burst %0d cycles after the reset", last_burst_cycle - reset_end_cycle));
     check(first_data_cycle - reset_end_cycle <= 1700, $sformatf("first data frame %0d cycles after the reset", first_data_cycle - reset_end_cycle));
