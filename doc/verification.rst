@@ -355,10 +355,10 @@ tag of a partial write taken from ``match0 && match1 || match2``) is caught by
 the three flipped-bit cases of the ``staging`` bench, which see two events at
 gaps of 0 and 1 cycles.
 
-Results of the last run, at commit ``c48f818``. The 13 benches took 5 min
-6 s with their builds from an empty build folder, 31 s more than the nine
-benches before them. Each of the four new benches builds in about 20 s and
-runs in under 2 s.
+Results of the last run, at commit ``7c20425``. From an empty build folder
+the 13 benches took 5 min 6 s with their builds at ``c48f818``, 31 s more
+than the nine benches before them. Each of the four new benches builds in
+about 20 s and runs in under 2 s.
 
 .. list-table::
    :header-rows: 1

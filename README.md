@@ -60,7 +60,7 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,141,247 states, 29 s | yes | `runs/model.md`, `fc7c61a` |
-| unit testbenches | pass | 13 benches, 9 pass whole, 4 fail only their 8 listed cases, where the RTL disagrees with the documents | no | `tests/unit/run_all.sh` at `c48f818` |
+| unit testbenches | pass | 13 benches, 9 pass whole, 4 fail only their 8 listed cases, where the RTL disagrees with the documents | no | `tests/unit/run_all.sh` at `7c20425` |
 | top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `3826cf6` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
