@@ -28,7 +28,7 @@ module scatter_lane
   logic [2:0]   fifo_count;
   logic         pop;
 
-  assign space = (fifo_count + 3'(looked.valid)) < 3'd4;
+  assign space = (fifo_count + 3'(looked.valid)) < 3'd4 && !rst;
   assign data_ready = space;
   assign slice_ready = space && !data_req.valid;
   assign take_data = data_req.valid && space;

@@ -26,7 +26,7 @@ faults=(
   "front|core/meta_lane.sv|s/remaining > 8'd4 ? 3'd4 : remaining\\[2:0\\];/remaining > 8'd4 ? 3'd4 : remaining[2:0] + 3'd1;/"
   "scatter|core/scatter_lane.sv|s/<= base_data\\[15:0\\] + looked.offset\\[15:0\\];/<= looked.offset[15:0];/"
   "scatter|core/scatter_lane.sv|s/assign slice_ready = space .. !data_req.valid;/assign slice_ready = space;/"
-  "scatter|core/scatter_lane.sv|s/< 3'd4;/< 3'd3;/"
+  "scatter|core/scatter_lane.sv|s/< 3'd4 \&\& !rst;/< 3'd3 \&\& !rst;/"
   "egress_fifo|link/egress_fifo.sv|s/FIRST_FRAME_WORDS = 7'd8;/FIRST_FRAME_WORDS = 7'd9;/"
   "egress_fifo|link/egress_fifo.sv|s/next_current\\[k+1\\].length == 7'd8;/next_current[k+1].length == 7'd7;/"
   "egress_fifo|link/egress_fifo.sv|s/if (units_restart) units_written <= '0;/units_written <= '0;/"
