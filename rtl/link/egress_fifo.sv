@@ -115,11 +115,12 @@ module egress_fifo
   logic [10:0] words_used;
   logic [5:0]  descriptors_used;
 
-  // ready is registered with room for the two words and two frames that may
-  // be written while it falls
+  // Ready is registered with room for the two words and two frames that may
+  // be written while it falls. The reset is ORed in directly, because the
+  // flush hold reaches write_ready only two cycles into a reset.
   assign words_used       = word_pointer - from_gray(read_word_sync);
   assign descriptors_used = descriptor_pointer - 6'(from_gray({5'd0, read_descriptor_sync}));
-  assign almost_full      = !write_ready;
+  assign almost_full      = !write_ready || write_rst;
 
   always_ff @(posedge write_clk)
     if (write_hold) write_ready <= 1'b0;
