@@ -275,7 +275,8 @@ transmitter's logic, and ``words_ready`` gives the number queued.
      - descriptor taken
    * - ``words_ready``, ``word_data``, ``word_read``
      - tx_sclk
-     - queued words, the oldest of them, and its removal
+     - queued words, the oldest of them, and its removal, allowed only while
+       ``words_ready`` is nonzero
 
 The transmitter plans each frame while the previous one ends, in the last two
 payload words, in the CRC word or in a gap cycle, and keeps the planned header
@@ -304,10 +305,17 @@ A zero word is sent in a cycle with nothing planned. Each header carries the
 epoch, grant and receiver state from core_clk, and the count of units sent
 before it, which is the descriptor's count for a data frame and the count
 after the last data frame started for any other frame. After each notice
-frame ``notice_sent`` pulses with the sequence from its first word. When the
-FIFO is flushed during a frame, the frame ends with a CRC word that fails,
-and the unit count restarts from the value the write side held at the flush
-(``start_sent``).
+frame ``notice_sent`` pulses with the sequence from its first word.
+
+A frame on the line when the FIFO is flushed from the core side (a core reset
+or the ``flush`` input) still runs to the length given in its header, because
+the far end finds the check word by that length. From the first cycle of the
+flush the transmitter reads no more words from the FIFO, whose queue no longer
+holds them, so the payload words after that point carry no defined data, and
+the check word fails. A notice frame cut in this way raises no
+``notice_sent``. The unit count then restarts from the value the write side
+held at the flush (``start_sent``). The host discards the frame as it does any
+frame with a failing check word.
 
 Flush
 -----

@@ -321,6 +321,12 @@ module egress_fifo
     if (landed) queue[2'(queued - 3'(word_read))] <= landing;
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge read_clk)
+    if (!read_hold)
+      assert (!(word_read && queued == 3'd0)) else $error("egress_fifo: word read from an empty queue");
+`endif
+
   assign word_data      = queue[0];
   assign words_ready    = queued > 3'd3 ? 2'd3 : queued[1:0];
   assign frame_notice   = head.notice;

@@ -208,13 +208,15 @@ module link_tx
   word_kind_t  stage_kind;
   logic        stage_spoil;
 
-  // a frame starts once its first words wait in the fifo's queue, which then
-  // keeps pace with one word a cycle
+  // A frame starts once its first words wait in the fifo's queue, which then
+  // keeps pace with one word a cycle. A frame cut by a flush reads nothing
+  // more, since the flushed fifo no longer holds its words, and runs to its
+  // stated length with whatever the queue shows.
   logic words_waiting;
 
   assign words_waiting = words_ready >= plan_need;
   assign starting  = state == GAP && planned && words_waiting;
-  assign word_read = state == PAYLOAD;
+  assign word_read = state == PAYLOAD && !spoiled;
 
   always_ff @(posedge clk)
     if (rst) begin
