@@ -349,6 +349,7 @@ module register_block
 
   // decision at the 28th rising edge
   logic        decided_ready;
+  logic        decided_entry;
   logic [31:0] read_data;
   logic        decide;
 
@@ -357,11 +358,13 @@ module register_block
   always_ff @(posedge clk)
     if (rst) begin
       decided_ready      <= 1'b0;
+      decided_entry      <= 1'b0;
       read_data          <= '0;
       high_latch         <= '0;
       high_latch_address <= 16'hFFFF;
     end else if (decide) begin
       decided_ready <= !domain_in_reset;
+      decided_entry <= log_level != 0;
       read_data     <= command == 8'h80 && !domain_in_reset ? read_value : '0;
       if (command == 8'h80 && !domain_in_reset && address >= 16'h0100 && address < 16'h0128 && !address[2]) begin
         high_latch         <= high_word;
@@ -396,7 +399,7 @@ module register_block
   assign complete      = transfer_end && edges == 7'd64;
   assign write_now     = complete && command == 8'h00 && !domain_in_reset;
   assign write_ignored = complete && command == 8'h00 && domain_in_reset;
-  assign log_pop       = complete && command == 8'h80 && address == 16'h0208 && decided_ready && log_level != 0;
+  assign log_pop       = complete && command == 8'h80 && address == 16'h0208 && decided_ready && decided_entry;
 
   // register writes and events
   logic [10:0] irq_events;
