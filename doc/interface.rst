@@ -417,10 +417,11 @@ on the bus and always drives spi_miso.
        whole transfer.
 
 The port decides the status when it has seen the 28th rising edge, and it
-takes the read data at the same moment. A write takes effect only when spi_cs_n rises after exactly
-64 cycles and the register's domain is still out of reset. A write that finds
-its domain in reset at that point is ignored and sets the write-ignored bit of
-the interrupt status. A transfer of any other length, or with any other
+takes the read data at the same moment. A write takes effect only when it was
+answered ready and spi_cs_n rises after exactly 64 cycles with the register's
+domain still out of reset. A write answered not ready, or one that finds its
+domain in reset when spi_cs_n rises, is ignored and sets the write-ignored bit
+of the interrupt status. A transfer of any other length, or with any other
 command, has no effect, and a read of the error log in it does not remove an
 entry.
 

@@ -397,8 +397,8 @@ module register_block
 
   assign transfer_end  = cs_n_sync && !cs_n_seen && transfer_valid;
   assign complete      = transfer_end && edges == 7'd64;
-  assign write_now     = complete && command == 8'h00 && !domain_in_reset;
-  assign write_ignored = complete && command == 8'h00 && domain_in_reset;
+  assign write_now     = complete && command == 8'h00 && decided_ready && !domain_in_reset;
+  assign write_ignored = complete && command == 8'h00 && (!decided_ready || domain_in_reset);
   assign log_pop       = complete && command == 8'h80 && address == 16'h0208 && decided_ready && decided_entry;
 
   // register writes and events

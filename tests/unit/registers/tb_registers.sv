@@ -578,6 +578,7 @@ module tb_registers;
     end_case();
 
     begin_case("a write answered not ready is ignored when its domain leaves reset before the end");
+    expect_write(IRQ_STATUS, 32'hFFFF_FFFF, "IRQ_STATUS");
     reg_cycles(50);
     clear_pulses = 0;
     core_rst = 1'b1;
@@ -592,6 +593,8 @@ module tb_registers;
     check(status == STATUS_NOT_READY, $sformatf("write with the core in reset at edge 28: status %h", status));
     reg_cycles(60);
     check(clear_pulses == 0, "a write answered A0 cleared the counters");
+    read_register(IRQ_STATUS, value, status);
+    check(value[10], $sformatf("IRQ_STATUS %h, bit 10 not set by the write answered A0", value));
     end_case();
 
     begin_case("domain resets and link training are not logged by this image");
