@@ -171,42 +171,18 @@ module register_block
   logic core_event;
   assign core_event = event_request_sync && !event_request_seen;
 
-  // events raised in reg_clk: domain resets and training
-  logic [2:0] in_reset_seen;
+  // trained flags, for IRQ_STATUS bits 6 and 7
   logic [1:0] trained_seen;
-  logic [2:0] reset_pending;
-  logic [1:0] trained_pending;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      in_reset_seen   <= '1;
-      trained_seen    <= '0;
-      reset_pending   <= '0;
-      trained_pending <= '0;
-    end else begin
-      in_reset_seen <= {core_in_reset_sync, tx_in_reset_sync, rx_in_reset_sync};
-      trained_seen  <= {far_trained, ingress_trained};
-      reset_pending   <= reset_pending | ({core_in_reset_sync, tx_in_reset_sync, rx_in_reset_sync} & ~in_reset_seen);
-      trained_pending <= trained_pending | ({far_trained, ingress_trained} & ~trained_seen);
-      if (!core_event) begin
-        if (|reset_pending)        reset_pending   <= '0;
-        else if (trained_pending[0]) trained_pending[0] <= 1'b0;
-        else if (trained_pending[1]) trained_pending[1] <= 1'b0;
-      end
-    end
+    if (rst) trained_seen <= '0;
+    else     trained_seen <= {far_trained, ingress_trained};
 
   logic        log_push;
   logic [47:0] log_entry;
 
-  always_comb begin
-    log_push  = 1'b1;
-    log_entry = '0;
-    if (core_event)              log_entry = event_held;
-    else if (|reset_pending)     log_entry = {8'd8, 5'd0, reset_pending, 32'd0};
-    else if (trained_pending[0]) log_entry = {8'd10, 8'd0, 32'd0};
-    else if (trained_pending[1]) log_entry = {8'd10, 8'd1, 32'd0};
-    else                         log_push  = 1'b0;
-  end
+  assign log_push  = core_event;
+  assign log_entry = event_held;
 
   // error log
   logic [47:0]       log_memory [LOG_DEPTH];
