@@ -683,7 +683,8 @@ IRQ_STATUS and IRQ_ENABLE
 An event sets its IRQ_STATUS bit, and writing 1 to a bit clears it. IRQ_ENABLE
 has the same layout. Bits 0 to 5 are set by the events that enter the error
 log, so an event that the core does not log (see the specification's error
-log) sets no bit.
+log) sets no bit. Bits 6 and 7 are set when the trained flag of their link
+rises, and a link that stays trained through a reg reset sets neither.
 
 .. list-table::
    :header-rows: 1

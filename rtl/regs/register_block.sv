@@ -171,12 +171,19 @@ module register_block
   logic core_event;
   assign core_event = event_request_sync && !event_request_seen;
 
-  // trained flags, for IRQ_STATUS bits 6 and 7
+  // The trained flags start from the first rx snapshot after a reg reset, so
+  // links that stayed trained through it raise no IRQ_STATUS bit.
+  logic       rx_fresh;
   logic [1:0] trained_seen;
 
   always_ff @(posedge clk)
-    if (rst) trained_seen <= '0;
-    else     trained_seen <= {far_trained, ingress_trained};
+    if (rst) begin
+      rx_fresh     <= 1'b0;
+      trained_seen <= '0;
+    end else begin
+      if (rx_update) rx_fresh <= 1'b1;
+      trained_seen <= {far_trained, ingress_trained};
+    end
 
   logic        log_push;
   logic [47:0] log_entry;
@@ -393,8 +400,8 @@ module register_block
       irq_events[4] = entry_kind == 8'd6;
       irq_events[5] = entry_kind == 8'd7;
     end
-    irq_events[6]  = ingress_trained && !trained_seen[0];
-    irq_events[7]  = far_trained && !trained_seen[1];
+    irq_events[6]  = rx_fresh && ingress_trained && !trained_seen[0];
+    irq_events[7]  = rx_fresh && far_trained && !trained_seen[1];
     irq_events[8]  = log_level != 0;
     irq_events[9]  = log_push && log_full;
     irq_events[10] = write_ignored;
@@ -447,6 +454,6 @@ module register_block
     else     irq_n <= !(|(irq_status & irq_enable));
 
   logic unused;
-  assign unused = ^{rx_update, control_update, core_view[WORD_STATUS][31:4], high_latch_address[1:0]};
+  assign unused = ^{control_update, core_view[WORD_STATUS][31:4], high_latch_address[1:0]};
 
 endmodule
