@@ -59,7 +59,7 @@ module register_block
   logic core_locked_sync, tx_locked_sync;
 
   sync_bit sck_synchronizer  (.clk(clk), .rst(rst), .in(spi_sck),  .out(sck_sync));
-  sync_bit #(.RESET_VALUE(1'b1)) cs_synchronizer (.clk(clk), .rst(rst), .in(spi_cs_n), .out(cs_n_sync));
+  sync_bit cs_synchronizer   (.clk(clk), .rst(rst), .in(spi_cs_n), .out(cs_n_sync));
   sync_bit mosi_synchronizer (.clk(clk), .rst(rst), .in(spi_mosi), .out(mosi_sync));
   sync_bit #(.RESET_VALUE(1'b1)) rx_reset_synchronizer   (.clk(clk), .rst(rst), .in(rx_in_reset),   .out(rx_in_reset_sync));
   sync_bit #(.RESET_VALUE(1'b1)) tx_reset_synchronizer   (.clk(clk), .rst(rst), .in(tx_in_reset),   .out(tx_in_reset_sync));
@@ -250,8 +250,10 @@ module register_block
       end
     end
 
-  // a transfer whose spi_cs_n was already low when the reset ended is discarded,
-  // because transfer_valid only sets while spi_cs_n is high
+  // The spi_cs_n synchronizer restarts low, so transfer_valid sets only on a
+  // high spi_cs_n sampled after the reset. A transfer whose spi_cs_n was low
+  // when the reset ended is discarded, and one whose spi_cs_n falls in the
+  // first cycle after it is served.
 
   typedef enum logic [1:0] {DOMAIN_REG, DOMAIN_CORE, DOMAIN_RX} domain_e;
 
