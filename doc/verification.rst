@@ -315,47 +315,51 @@ cases fail.
      - 21 of 32 cases fail
    * - ``scatter``
      - chunk address without the block base
-     - 9 cases fail beyond the listed one
+     - 10 of 10 cases fail
    * - ``scatter``
      - slice requests taken with a chunker request waiting
-     - 7 cases fail beyond the listed one
+     - 8 of 10 cases fail
    * - ``scatter``
      - a queue of three
-     - 2 cases fail beyond the listed one
+     - 2 of 10 cases fail
    * - ``egress_fifo``
      - first data frame of a batch closed at 9 words
-     - 11 cases fail beyond the listed one
+     - 12 of 13 cases fail
    * - ``egress_fifo``
      - notice frame closed at 7 words
-     - 1 case fails beyond the listed one
+     - 1 of 13 cases fails
    * - ``egress_fifo``
      - unit count cleared by every flush
-     - 5 cases fail beyond the listed one
+     - 6 of 13 cases fail
    * - ``link_tx``
      - a notice planned while the crossing is busy
-     - 2 cases fail beyond the listed one
+     - 2 of 13 cases fail
    * - ``link_tx``
      - halves of the check word swapped
-     - 12 cases fail beyond the listed one
+     - 13 of 13 cases fail
    * - ``link_tx``
      - idle interval of 160 cycles
-     - 4 cases fail beyond the listed one
+     - 5 of 13 cases fail
    * - ``registers``
      - status ``8'hA5`` for a domain in reset
-     - 1 case fails beyond the five listed
+     - 2 of 22 cases fail
    * - ``registers``
      - kind and detail swapped in LOG_WORD0
-     - 6 cases fail beyond the five listed
+     - 7 of 22 cases fail
    * - ``registers``
      - the log never full
-     - 1 case fails beyond the five listed
+     - 1 of 22 cases fails
+
+The rows of ``front``, ``scatter``, ``egress_fifo``, ``link_tx`` and
+``registers`` are from the run of ``plant.sh`` at commit ``9c1cccf``, the
+others from earlier runs of their benches.
 
 The planted fault of row 3 of ``tests/mutants/table.csv`` (the ``forwarded``
 tag of a partial write taken from ``match0 && match1 || match2``) is caught by
 the three flipped-bit cases of the ``staging`` bench, which see two events at
 gaps of 0 and 1 cycles.
 
-Results of the last run, at commit ``7c20425``. From an empty build folder
+Results of the last run, at commit ``9c1cccf``. From an empty build folder
 the 13 benches took 5 min 6 s with their builds at ``c48f818``, 31 s more
 than the nine benches before them. Each of the four new benches builds in
 about 20 s and runs in under 2 s.
@@ -394,17 +398,17 @@ about 20 s and runs in under 2 s.
      - 12
      - 0
    * - ``scatter``
-     - 9
-     - 1 listed
+     - 10
+     - 0
    * - ``egress_fifo``
-     - 12
-     - 1 listed
+     - 13
+     - 0
    * - ``link_tx``
-     - 12
-     - 1 listed
+     - 13
+     - 0
    * - ``registers``
-     - 17
-     - 5 listed
+     - 22
+     - 0
 
 Listed misses
 ~~~~~~~~~~~~~
@@ -414,61 +418,57 @@ chapter, stays in its bench and is listed in ``tests/unit/known_misses.txt``
 with its cause. ``run_all.sh`` passes a bench whose failing cases are exactly
 its listed ones, and fails it when a listed case passes or another case fails.
 
+No case is listed at commit ``9c1cccf``. The eight cases listed before were
+each resolved in the RTL, and the chapters that left a point open now state
+it.
+
 .. list-table::
    :header-rows: 1
 
    * - Bench and case
      - Document
-     - RTL
+     - Resolution
    * - ``scatter``, no request taken while in reset
      - specification, "Resets": no port accepts a transfer while the logic
        behind it is in reset
-     - ``scatter_lane.sv`` lines 31 to 33, ``data_ready`` and ``slice_ready``
-       follow the queue count alone, and a request taken in reset is lost
+     - ``data_ready`` and ``slice_ready`` are low while ``rst`` is high
    * - ``egress_fifo``, nothing accepted while the write side is in reset
      - specification, "Resets", as above
-     - ``egress_fifo.sv`` lines 122 and 125, ``almost_full`` is the
-       registered ``write_ready``, which falls a cycle after the flush
-       handshake holds, so it is low in the first two cycles of
-       ``write_rst``
+     - ``almost_full`` is high while ``write_rst`` is high, besides the
+       registered ``write_ready``, which the flush hold reaches only in the
+       third cycle of the reset
    * - ``link_tx``, a short flush in a data frame
-     - "Link", section "Transmitting frames": the frame cut by a flush ends
-       with a failing check word, and the FIFO's queue keeps pace only with
-       the words of a frame it holds
-     - ``link_tx.sv`` line 217, ``word_read`` follows the PAYLOAD state,
-       so a frame cut by a hold shorter than its rest goes on reading the
-       flushed FIFO (22 reads from an empty queue after a hold of 30
-       cycles). In ``egress_fifo.sv`` line 308 such a read would take the
-       3-bit queue count below zero, which no bench has run.
+     - "Link", section "Transmitting frames"
+     - ``word_read`` is low once the frame is cut by ``fifo_hold``, and the
+       frame still runs to its stated length. "Link" now gives the cut frame
+       on the line and allows ``word_read`` only while ``words_ready`` is
+       nonzero. ``egress_fifo`` asserts this in simulation, so every
+       unit and top-level run that includes the FIFO checks that its 3-bit
+       queue count never goes below zero.
    * - ``registers``, a read of LOG_WORD1 from an empty log removes nothing
-     - interface specification, "Error log": LOG_WORD0 and LOG_WORD1 give the
-       oldest entry and reading LOG_WORD1 removes it, and both read zero when
-       the log is empty
-     - ``register_block.sv`` line 399, the removal tests the level when
-       spi_cs_n rises, so an entry that arrives after the 28th edge of a
-       read that returned zero is removed unread
+     - interface specification, "Error log"
+     - the removal uses whether the log held an entry at the 28th edge, as
+       the chapter now states
    * - ``registers``, a write answered not ready is ignored
-     - interface specification, "Transfers": with status ``8'hA0`` a write
-       is ignored, and a write takes effect only when its domain is still
-       out of reset at the end
-     - ``register_block.sv`` line 397, ``write_now`` looks only at the
-       domain at the end of the transfer
+     - interface specification, "Transfers"
+     - a write takes effect only when it was answered ``8'hA5``. A write
+       answered ``8'hA0`` sets IRQ_STATUS bit 10 like one that ends in
+       reset, which the chapter now states and the case checks
    * - ``registers``, domain resets and link training are not logged
      - specification, "Error log and counters": kinds 8 and 10 are not
        logged by this image
-     - ``register_block.sv`` lines 205 to 207 log kind 8 on each rise of a
-       domain reset and kind 10 on each rise of a trained flag
+     - the register block no longer logs kinds 8 and 10, and the log takes
+       core events only
    * - ``registers``, a reg reset with both links trained
      - specification, "Resets": a reg reset returns the registers, the log
        and the interrupt status to their reset values
-     - ``register_block.sv`` lines 183, 417 and 418, the previous trained
-       flags restart at zero, so IRQ_STATUS bits 6 and 7 rise and two kind-10
-       entries are logged after the reset
+     - the trained flags are taken from the first rx snapshot after the
+       reset without raising IRQ_STATUS bits 6 and 7
    * - ``registers``, a transfer whose spi_cs_n was low when the reset ended
      - specification, "Resets": such a transfer is discarded
-     - ``register_block.sv`` lines 62 and 262, the spi_cs_n synchronizer
-       restarts at 1, so ``transfer_valid`` is set while spi_cs_n is low and
-       the transfer is served
+     - the spi_cs_n synchronizer restarts low, so only a high spi_cs_n
+       sampled after the reset opens a transfer. One whose spi_cs_n falls in
+       the first cycle after the reset is still served.
 
 Open questions
 ~~~~~~~~~~~~~~
@@ -491,8 +491,6 @@ expected answer is the one a user of the card would assume.
   the table's wording to cover only the cycles of the reset.
 * How soon after a change of the grant, the epoch or the trained flag must
   the idle frame that carries it start? The bench allows 8 cycles.
-* Must a frame cut by a flush keep its stated length on the line? The bench
-  assumes so, since the host finds the check word by the length.
 * The egress chapter defines ``fifo_almost_full`` as fewer than two entries
   free, while the FIFO as written raises it with three words still free. The
   bench requires only that 1,020 words and 28 frames can be held.
@@ -740,8 +738,9 @@ limit. The latency monitor failed int64_aligned, narrow_bytes_8,
 narrow_shorts_8, narrow_mixed_8 and late_single_row (2,115 to 2,770 ns)
 before the egress closed the first data frame of a batch at 8 words.
 
-Results of the last run, at commit ``c3f334e``: 19 of 30 runs pass. Each
-failing case stays in the list with its first difference.
+Results of the last run, at commit ``9c1cccf``: 27 of 30 runs pass. The
+three header-only cases are the listed misses of ``tests/top/known_misses.txt``
+and fail only on the latency limit.
 
 .. list-table::
    :header-rows: 1
@@ -749,65 +748,65 @@ failing case stays in the list with its first difference.
    * - Case
      - Result
      - First difference
-   * - ``wrong_format``, ``int64_aligned``, ``string_misaligned``,
-       ``narrow_bytes_8``, ``narrow_bytes_32``, ``narrow_shorts_8``,
-       ``narrow_mixed_8``, ``round_robin_p2``, ``round_robin_p4``,
-       ``round_robin_p8``, ``rows_120``, ``rows_136``, ``late_single_row``,
-       ``exact_64k_single``, ``oversize_65537``, ``oversize_81920``,
-       ``two_partitions_40k``, ``drop_while_sending``, ``rx_reset_mid_batch``
+   * - every case but the three below
      - pass
-     - worst latency 1,848 ns (``narrow_bytes_8``)
-   * - ``basic_mixed`` (both runs), ``width_sweep``, ``malformed_each``,
-       ``tx_reset_mid_drain``, ``reg_reset_mid_batch``,
-       ``clock_stop_mid_batch``
-     - fail
-     - staging bank assertion "forwarded bytes overlap a write", then wrong
-       block words in the batches after the first
+     - worst latency 1,955 ns (``malformed_each``)
    * - ``header_only_p1``, ``header_only_p2``, ``header_only_p256``
-     - fail
-     - time-out after 457 us, no notice for the batch
-   * - ``core_reset_mid_batch``
-     - fail
-     - wrong block words after the new epoch (``batch 1 word 42``, 8 words
-       differ)
+     - listed miss
+     - first block 7,271, 7,176 and 9,005 ns after the last input word
 
 .. list-table:: Latency of the passing cases that measure one
    :header-rows: 1
 
    * - Case
      - Worst latency (ns)
+   * - ``malformed_each``
+     - 1,955
    * - ``narrow_bytes_8``
      - 1,848
+   * - ``core_reset_mid_batch``, ``clock_stop_mid_batch``
+     - 1,839 each
    * - ``drop_while_sending``
      - 1,835
    * - ``narrow_mixed_8``
-     - 1,822
+     - 1,828
+   * - ``rx_reset_mid_batch``
+     - 1,812
    * - ``wrong_format``
      - 1,808
    * - ``narrow_shorts_8``
      - 1,782
    * - ``int64_aligned``
      - 1,728
+   * - ``width_sweep``
+     - 1,662
    * - ``late_single_row``
      - 1,324
-   * - ``rx_reset_mid_batch``
-     - 1,259
    * - ``rows_136``, ``rows_120``
-     - 1,162 and 1,156
+     - 1,169 and 1,156
+   * - ``basic_mixed`` (two runs)
+     - 1,096 and 837
+   * - ``tx_reset_mid_drain``
+     - 1,021
    * - ``narrow_bytes_32``
      - 1,017
    * - ``round_robin_p2``, ``round_robin_p4``, ``round_robin_p8``
-     - 902, 897 and 902
-   * - ``exact_64k_single``
-     - 868
+     - 902, 904 and 902
    * - ``string_misaligned``
-     - 835
+     - 882
+   * - ``reg_reset_mid_batch``
+     - 875
+   * - ``exact_64k_single``
+     - 862
 
-The list ran in 171 s with six cases at a time, after a build of about 4.5
-minutes, on a shared machine with 15 cores. The case ``tx_reset_two_batches``
-and the other counterexamples of "Link protocol" that need a lost or
-corrupted egress frame are not covered, since the host cannot yet lose frames
-on purpose.
+The oversize cases (``oversize_65537``, ``oversize_81920`` and
+``two_partitions_40k``) measure no latency, since their batches are dropped.
+``malformed_each`` gives the same 1,955 ns at commit ``561d1de``, before the
+fixes of the unit misses. The list ran in 129 s with eight cases at a time,
+after the build, on a shared machine with 15 cores. The case
+``tx_reset_two_batches`` and the other counterexamples of "Link protocol" that
+need a lost or corrupted egress frame are not covered, since the host cannot
+yet lose frames on purpose.
 
 Line coverage
 ~~~~~~~~~~~~~

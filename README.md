@@ -60,8 +60,8 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,141,247 states, 29 s | yes | `runs/model.md`, `fc7c61a` |
-| unit testbenches | pass | 13 benches, 9 pass whole, 4 fail only their 8 listed cases, where the RTL disagrees with the documents | no | `tests/unit/run_all.sh` at `7c20425` |
-| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `3826cf6` |
+| unit testbenches | pass | 13 benches, 232 cases, all pass, none listed | yes | `tests/unit/run_all.sh` at `9c1cccf`, `runs/unit-misses.md` |
+| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `9c1cccf` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design on the LFE5U-85F | 70,069 of 83,640 LUT cells (83%), 144 of 208 EBR, 8 MULT18 | yes | placement at `fbbfaca`, `runs/pnr-4.md` |
@@ -73,7 +73,7 @@ records in `runs/` give the commands and report lines.
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routing not finished; post-placement estimate core_clk 30.87, rx_sclk 94.38, tx_sclk 119.66 MHz | no | `runs/pnr-4.md`, `fbbfaca` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
-| first block within 2 us | every batch | worst passing short case 1,848 ns; header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `3826cf6` |
+| first block within 2 us | every batch | worst passing short case 1,955 ns (`malformed_each`); header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `9c1cccf` |
 
 ## Known issues
 
@@ -136,18 +136,21 @@ Every missed target, failing test and unbuilt part, with its cause.
     corrupts egress frames (`lost_end_notice`,
     `tx_reset_unconfirmed_notice`, `notice_confirm_stall`,
     `tx_reset_two_batches`, `lost_frame_credit` are covered by the link model
-    only); egress lanes have no skew or drift in the testbench. Line
-    coverage of the CI cases is 96.9% against the 90% release target
-    (`runs/coverage.md`), while toggle and branch coverage are not measured.
-12. **RTL against the documents.** Eight unit bench cases fail and stand in
-    `tests/unit/known_misses.txt`: the scatter lanes and the egress FIFO's
-    write side accept a transfer in reset, `link_tx` reads the flushed FIFO
-    for the rest of a data frame cut by a hold shorter than that rest, and
-    the register block removes a log entry that arrived during a read of an
-    empty log, performs a write answered not ready, logs kinds 8 and 10,
-    raises IRQ_STATUS bits 6 and 7 and two log entries after a reg reset with
-    the links trained, and serves a transfer whose spi_cs_n was low when the
-    reg reset ended. "Verification" gives the section and RTL line of each.
+    only); egress lanes have no skew or drift in the testbench. No case
+    cuts an egress data frame with a core reset shorter than the rest of
+    the frame, because a core reset through CONTROL lasts at least one SPI
+    transfer (about 10 us), so the transmitter's handling of such a frame is
+    checked by the `link_tx` bench alone. Line coverage of the CI cases is
+    96.9% against the 90% release target (`runs/coverage.md`), while toggle
+    and branch coverage are not measured.
+12. **Points the documents leave open.** No unit bench case is listed as a
+    miss since the eight disagreements between the RTL and the documents were
+    resolved ("Verification", section "Listed misses"). Six points that the
+    chapters leave open are untested and stand under "Open questions" there:
+    an unused address inside a domain's range, the high word of a counter
+    read alone, a read of COUNTER_CLEAR, a core event reaching the log during
+    a reg reset, how soon an idle frame carries a changed field, and the
+    egress FIFO's almost_full margin.
 13. **Not built yet:** the release runs (full-length rate runs,
     gate-level smoke test, four-state Icarus run; the front end does not
     elaborate in Icarus 13), the four-seed place and route, the bitstream of
