@@ -67,5 +67,17 @@ commits.
 Both netlists have 5,314 LUT4. The tx_sclk critical path at `9c1cccf` runs
 from the egress FIFO's block RAM output to the landing register (4.26 ns
 clock to output, 1.82 ns of routing), not through `word_read`, so the drop
-is placement. The scatter lanes' `rst` term was not timed out of context,
-and no place and route of the whole design was made.
+is placement.
+
+`flow/ooc/front.sh` (seed 1, 125 MHz asked):
+
+| Figure | `561d1de` | `9c1cccf` |
+|---|---|---|
+| LUT4 | 15,497 | 15,508 |
+| Fmax | 55.76 MHz | 54.40 MHz |
+
+Both fail 125 MHz on the parser's next-section word sum, as in
+`runs/ooc-front.md`, and no scatter lane cell is on the critical path. In
+both harnesses the resets are ports, so the new `rst` terms of the scatter
+lanes and of `almost_full` were not checked against a flip-flop source. No
+place and route of the whole design was made.
