@@ -2,7 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
 SEED ?= 1
-REGIONS ?= 1
+REGIONS ?= 0
 
 .PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate coverage release clean
 

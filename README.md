@@ -64,13 +64,13 @@ records in `runs/` give the commands and report lines.
 | top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `9c1cccf` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
-| device fit | whole design on the LFE5U-85F | 70,069 of 83,640 LUT cells (83%), 144 of 208 EBR, 8 MULT18 | yes | placement at `fbbfaca`, `runs/pnr-4.md` |
+| device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
 | LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
 | cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
 | crossbar and staging banks out of context | 125 MHz | 124.21 MHz seed 1 (51 ps short), 125.30 seed 2 | seed 2 only | `runs/ooc-crossbar.md`, `fc7c61a` |
 | batch path front end out of context | 125 MHz | 55.76 MHz seed 1, 56.44 seed 2 | no | `runs/ooc-front.md`, `1f6769c` |
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routing not finished; post-placement estimate core_clk 30.87, rx_sclk 94.38, tx_sclk 119.66 MHz | no | `runs/pnr-4.md`, `fbbfaca` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 | no | `runs/pnr-5.md`, `5c928f2` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
 | first block within 2 us | every batch | worst passing short case 1,955 ns (`malformed_each`); header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `9c1cccf` |
@@ -79,17 +79,20 @@ records in `runs/` give the commands and report lines.
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **Timing not closed on the whole device.** Routing of the whole design has
-   not finished in a run yet, and the post-placement estimate of core_clk is
-   30.87 MHz against 93.75 MHz. The batch path front end reaches only 56 MHz
-   out of context (parser word take and drop logic, next-section size sum), so
-   it sets core_clk. Two placements with the floorplan's logic regions never
-   legalized with the static placer (`runs/pnr-3.md`); the placement of
-   record keeps only the staging EBR and the tx PLL on fixed sites
-   (`make pnr REGIONS=0`). Router1 left 178,286 arcs after 45 minutes on a
-   congested placement, and router2 was still iterating when the session ended.
-   No hold figure, crossing delay check or bitstream of the whole design
-   exists yet, and no four-seed run has been made.
+1. **The whole design does not route.** At 83% of the LUT cells, router2
+   stops converging after its fifth iteration with 56,000 to 61,000 wires
+   overused on two static placements and does no better on a heap
+   placement, and router1 left 180,133 arcs after 49 minutes
+   (`runs/pnr-4.md`, `runs/pnr-5.md`). The overuse covers every wire type
+   over the whole device, highest beside the staging EBR rows. The netlist
+   is 27% above the plan's 51,000 LUT4 (item 4), and bringing it back
+   towards that estimate is the fix that follows. So no routed frequency,
+   hold figure, routed crossing delay, bitstream or four-seed result of the
+   whole design exists. After placement, nextpnr estimates core_clk at 28.57
+   to 37.81 MHz against 93.75 MHz, set by the batch path front end, which
+   reaches only 56 MHz out of context. Two placements with the floorplan's
+   logic regions never legalized with the static placer (`runs/pnr-3.md`),
+   so `make pnr` keeps only the staging EBR and the PLLs on fixed sites.
 2. **Header-only batches.** `header_only_p1`, `header_only_p2` and
    `header_only_p256` send their first block 7,271, 7,176 and 9,005 ns after
    the last input word against 2,000 ns, and stand as listed misses in
