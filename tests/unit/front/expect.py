@@ -4,7 +4,8 @@
 Every batch of the named case folders is sent whole. Two further names build
 cases from basic_mixed: cut, with batches that end early with an abort marker
 or with the first pair of the next batch, and reset, with a reset inside a
-batch.
+batch. A name full:WORKLOAD sends the named workload at full size, and
+width:W the width schema of W bytes a row over 256 partitions.
 """
 import argparse
 import sys
@@ -16,6 +17,8 @@ sys.path.insert(0, str(ROOT / "model"))
 from c2r_model import formats as f  # noqa: E402
 from c2r_model.card import build_rows, check_batch  # noqa: E402
 from c2r_model.cases import read_ingress  # noqa: E402
+from c2r_model.host import encode_batch  # noqa: E402
+from c2r_model.workloads import WORKLOADS, full_rows, width_batch  # noqa: E402
 
 
 def pairs(data, count=None):
@@ -88,6 +91,17 @@ def main():
                 out.append("r")
                 out += pairs(batches[3][2])
                 out += outcome(batches[3][0], batches[3][2])
+            continue
+        if name.startswith("full:") or name.startswith("width:"):
+            kind, _, value = name.partition(":")
+            if kind == "full":
+                batch = WORKLOADS[value](f.MAX_ROWS, 1)
+            else:
+                batch = width_batch(int(value), "uniform", full_rows(int(value), 256), 1)
+            data = encode_batch(batch)
+            out.append(f"case {name}")
+            out += pairs(data)
+            out += outcome(batch.sequence, data)
             continue
         out.append(f"case {name}")
         for sequence, _faults, data in read_ingress(ROOT / "tests" / "cases" / name / "ingress.txt"):

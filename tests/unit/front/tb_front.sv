@@ -57,6 +57,11 @@ module tb_front;
   int cycle;
   always @(posedge clk) cycle = cycle + 1;
 
+  // +steady offers every pair at once and never holds the front end, and
+  // prints the cycles of each batch from its first pair to its end or drop
+  bit steady;
+  initial steady = $test$plusargs("steady");
+
   // stimulus and expected outcomes from the reference model
   typedef struct {
     int          sequence_number;
@@ -182,7 +187,7 @@ module tb_front;
         reset_left = 3;
         in_valid = 1'b0;
       end else begin
-        in_valid = stream.size() != 0 && $urandom_range(99, 0) < 85;
+        in_valid = stream.size() != 0 && (steady || $urandom_range(99, 0) < 85);
         in_pair = stream.size() != 0 ? stream[0] : '0;
       end
     end
@@ -215,7 +220,7 @@ module tb_front;
     end else begin
       if (batch_begin && !requested) begin
         requested = 1'b1;
-        grant_wait = $urandom_range(20, 0);
+        grant_wait = steady ? 0 : $urandom_range(20, 0);
         begin_sequence = int'(batch_begin_sequence);
       end
       if (requested && batch_begin) begin
@@ -226,7 +231,7 @@ module tb_front;
         end else grant_wait--;
       end else if (requested && !batch_begin) requested = 1'b0;
 
-      batch_drop_ready = batch_drop && $urandom_range(1, 0) == 1;
+      batch_drop_ready = batch_drop && (steady || $urandom_range(1, 0) == 1);
       if (batch_drop && batch_drop_ready)
         events.push_back('{1'b0, int'(batch_drop_sequence), int'(batch_drop_reason), '{}, '{}});
       if (batch_end) events.push_back('{1'b1, begin_sequence, 0, current_rows, current_sizes});
@@ -261,7 +266,7 @@ module tb_front;
       void'(offset_due_cycle.pop_front());
     end
 
-    row_ready = !rst && $urandom_range(99, 0) < 75;
+    row_ready = !rst && (steady || $urandom_range(99, 0) < 75);
     if (row_ready && row_valid != 4'b0) begin
       logic [3:0][16:0] offsets;
       for (int i = 0; i < 4; i++) begin
@@ -313,7 +318,7 @@ module tb_front;
 
   always @(negedge clk) begin
     if (rst) clear_image();
-    crossbar_ready = !rst && $urandom_range(99, 0) < 80;
+    crossbar_ready = !rst && (steady || $urandom_range(99, 0) < 80);
     if (crossbar_ready)
       for (int i = 0; i < 4; i++)
         if (chunk[i].valid) begin
@@ -328,6 +333,17 @@ module tb_front;
               image[a] = chunk[i].data[8*n +: 8];
             end
         end
+  end
+
+  // cycles of each batch
+  int first_taken, last_taken;
+
+  always @(posedge clk) begin
+    if (steady && (batch_end || (batch_drop && batch_drop_ready)))
+      $display("- cycles %s batch %0d: %0d, %0d after the last pair", case_name,
+               batch_end ? begin_sequence : int'(batch_drop_sequence), cycle - first_taken, cycle - last_taken);
+    if (in_valid && in_ready && in_pair.first) first_taken = cycle;
+    if (in_valid && in_ready && in_pair.last) last_taken = cycle;
   end
 
   // compare one outcome with the next event
