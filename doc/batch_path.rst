@@ -53,8 +53,12 @@ the current section is walked, so a section of one or two words adds one or
 two more idle cycles. The choice reads the nullable column count and the first
 narrow and wide columns left from registers. These follow a change of the
 header or of a mask one cycle late, which is still two cycles before the
-choice is taken. A wide or variable section is followed by the next only when
-the chunker is empty. Value buffers of zero words are skipped.
+choice is taken. The widths of the first narrow and the first wide column are
+both read beside the search, and the registered choice selects one of them.
+The size of a variable value buffer is registered in words with the last word
+of its offset array, so the next section's size is a select of registers. A
+wide or variable section is followed by the next only when the chunker is
+empty. Value buffers of zero words are skipped.
 
 .. list-table:: Section words and costs
    :header-rows: 1
@@ -220,7 +224,11 @@ The ring keeps four slices of every row. A narrow word that writes slice k
 waits while slice k-4 of any of its rows has not been emitted. The last slice
 that the section writes, and the slice four below it, are registered when the
 section starts, and the rows that each lane holds in the next narrow word are
-registered whenever a word is taken. Only the bitmaps and lengths can
+registered whenever a word is taken. The wait itself is registered a cycle
+ahead, for the word in work and for the word after it, from the emit
+positions of that cycle. Emission only moves forward, so a word can wait one
+cycle longer than needed, and the first word of a section that wraps the ring
+waits at least one cycle. Only the bitmaps and lengths can
 complete slices before the bases are valid, and they reach at most slice 2 in
 the ring, so the wait can never hold up the row-size section.
 
@@ -409,7 +417,9 @@ slice leaves more than 512 cycles after the last input word. Two changes are not
 Drop handling
 -------------
 
-The parser drops a batch when it finds one of the faults below. It raises
+The parser drops a batch when it finds one of the faults below. A fault of a
+taken section word (a length, partition or offset fault) is registered, and
+the drop follows in the next cycle, in which no pair is taken. It raises
 ``batch_drop`` with the reason and sequence until ``batch_drop_ready``, clears
 every lane, queue and scatter lane, and then discards the remaining words of
 the batch up to its last pair. No chunk of the batch is issued after the drop.

@@ -212,6 +212,12 @@ module batch_parser
   logic [12:0]  wide_done;
   logic [3:0][16:0] buffer_bytes;
   logic [31:0]  words_seen;
+  logic         seen_equal, seen_reached, seen_near;
+  logic         walk_take;
+  logic         word_fault;
+  logic         fault_pending;
+  logic [7:0]   fault_reason;
+  logic         fault_discard;
   logic         last_seen;
   logic         prefix_pending;
   logic         bases_seen;
@@ -303,16 +309,20 @@ module batch_parser
     search_index = found_index;
   end
 
+  // a narrow code is width - 1, a wide code is width / 4 - 1. both widths are
+  // read beside the search and one is taken after the register, because the
+  // code select behind the section choice did not fit the cycle. the width
+  // matters for narrow and wide sections only.
+  logic [6:0] narrow_width, wide_width;
+
   always_ff @(posedge clk) begin
-    logic [3:0] code;
     pick_section <= search_section;
     pick_index <= search_index;
-    // a narrow code is width - 1, a wide code is width / 4 - 1. the width
-    // matters for narrow and wide sections only.
-    code = column_code[search_section == SECTION_NARROW ? narrow_first[5:0] : wide_first[5:0]];
-    if (search_section == SECTION_NARROW) pick_width <= 7'(code) + 7'd1;
-    else pick_width <= {code + 5'd1, 2'b00};
+    narrow_width <= 7'(column_code[narrow_first[5:0]]) + 7'd1;
+    wide_width <= {column_code[wide_first[5:0]] + 5'd1, 2'b00};
   end
+
+  assign pick_width = pick_section == SECTION_NARROW ? narrow_width : wide_width;
 
   // size of the chosen section
   logic [13:0] next_words, fixed_words;
@@ -346,8 +356,11 @@ module batch_parser
     endcase
   end
 
-  // value buffer sizes are known only after the last offset word
-  assign next_words = next_section == SECTION_VAR ? 14'((buffer_bytes[next_index[1:0]] + 17'd15) >> 4) : fixed_words;
+  // value buffer sizes are known only after the last offset word, and may be
+  // read in the next cycle
+  logic [3:0][13:0] buffer_words;
+
+  assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] : fixed_words;
 
   always_ff @(posedge clk) begin
     if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunk_idle)) choice_age <= '0;
@@ -365,6 +378,7 @@ module batch_parser
   // last ring slice of a narrow section, the slice it reuses and the
   // one-byte width, set with the section so the ring stall starts at registers
   logic       ring_wraps;
+  logic       ring_stall;
   logic [5:0] ring_reuse;
   logic       single_bytes;
   logic [3:0][3:0] narrow_used;
@@ -419,13 +433,11 @@ module batch_parser
     logic [31:0] value [4];
     logic [11:0] row;
     logic [3:0]  used;
-    logic [8:0]  high_row;
     logic [31:0] finish, start;
     logic [12:0] index;
     logic [1:0]  second, position;
     row = '0;
     used = '0;
-    high_row = '0;
     finish = '0;
     start = '0;
     index = '0;
@@ -501,7 +513,6 @@ module batch_parser
           lane_raw[i].op = LANE_RING;
           used = '0;
           if (single_bytes) begin
-            high_row = {word_index[6:0], 2'b11};
             used = narrow_used[i];
             for (int p = 0; p < 4; p++) begin
               lane_raw[i].ring_data[place[1:0]][8*p +: 8] = byte_at(word, 4*p + i);
@@ -510,7 +521,6 @@ module batch_parser
             lane_raw[i].ring_address[place[1:0]] = {word_index[6:0], place[3:2]};
             lane_raw[i].ring_enable[place[1:0]] = used;
           end else begin
-            high_row = {word_index[7:0], 1'b1};
             second = place[1:0] + 2'd1;
             used = narrow_used[i];
             for (int m = 0; m < 2; m++) begin
@@ -527,14 +537,44 @@ module batch_parser
           end
           lane_raw[i].valid = used != 4'd0;
           lane_raw[i].rows = 6'(used[0]) + 6'(used[1]) + 6'(used[2]) + 6'(used[3]);
-          // a ring slot is reused only after its older slice has left for every row written
-          if (used != 4'd0 && ring_wraps && (emit_slice[i] < ring_reuse ||
-              (emit_slice[i] == ring_reuse && emit_row[i] <= high_row)))
-            word_stall = 1'b1;
         end
+        if (ring_stall) word_stall = 1'b1;
       end
       default: ;
     endcase
+  end
+
+  // a ring slot is reused only after its older slice has left for every row
+  // written. the stall of the word in the next cycle is registered, for the
+  // word that stays and for the word after it, from the emit positions of
+  // this cycle. the emitters only move forward, so the stall can at worst
+  // last one cycle longer than needed. a section that wraps the ring stalls
+  // in its first cycle.
+  function automatic logic ring_behind(input logic [3:0][5:0] slice, input logic [3:0][8:0] row,
+                                       input logic [3:0][3:0] used, input logic [5:0] reuse,
+                                       input logic [8:0] high);
+    logic behind;
+    behind = 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (used[i] != 4'd0 && (slice[i] < reuse || (slice[i] == reuse && row[i] <= high))) behind = 1'b1;
+    return behind;
+  endfunction
+
+  logic [3:0][3:0] narrow_used_after;
+  logic [8:0]      word_after;
+  logic [8:0]      high_row_now, high_row_after;
+  logic            stall_stay, stall_after;
+
+  assign word_after = word_index[8:0] + 9'd1;
+  assign narrow_used_after = narrow_rows(word_after, single_bytes, rows);
+  assign high_row_now = single_bytes ? {word_index[6:0], 2'b11} : {word_index[7:0], 1'b1};
+  assign high_row_after = single_bytes ? {word_after[6:0], 2'b11} : {word_after[7:0], 1'b1};
+  assign stall_stay = ring_behind(emit_slice, emit_row, narrow_used, ring_reuse, high_row_now);
+  assign stall_after = ring_behind(emit_slice, emit_row, narrow_used_after, ring_reuse, high_row_after);
+
+  always_ff @(posedge clk) begin
+    if (state == WALK) ring_stall <= ring_wraps && (walk_take ? stall_after : stall_stay);
+    else ring_stall <= ring_high(fill, next_width) >= 6'd4;
   end
 
   // lanes read their stores for the row sizes during the last offsets
@@ -550,11 +590,9 @@ module batch_parser
   end
 
   // consumption of the head word
-  logic walk_take;
-
   always_comb begin
     walk_take = 1'b0;
-    if (state == WALK && in_valid && !in_pair.abort && !in_pair.first) begin
+    if (state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending) begin
       case (section)
         SECTION_IDS, SECTION_BITMAP, SECTION_OFFSETS, SECTION_NARROW: walk_take = !word_stall;
         SECTION_WIDE, SECTION_VAR: walk_take = chunk_word_done;
@@ -563,12 +601,13 @@ module batch_parser
     end
   end
 
-  assign issue = state == WALK && in_valid && !in_pair.abort && !in_pair.first && !word_stall &&
+  assign issue = state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending && !word_stall &&
                  (section == SECTION_IDS || section == SECTION_BITMAP || section == SECTION_OFFSETS ||
                   section == SECTION_NARROW);
 
 
-  assign chunk_word_valid = state == WALK && !stream_start && in_valid && !in_pair.abort && !in_pair.first && bases_seen && !oversize_seen &&
+  assign chunk_word_valid = state == WALK && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
+                            !fault_pending && bases_seen && !oversize_seen &&
                             (section == SECTION_WIDE || section == SECTION_VAR);
   assign chunk_word_index = word_index;
   assign chunk_tails = section == SECTION_VAR;
@@ -585,7 +624,7 @@ module batch_parser
     case (state)
       IDLE: in_ready = in_valid && (in_pair.abort || !in_pair.first || !prefix_pending);
       HEADER: in_ready = in_valid && !in_pair.first;
-      WALK: in_ready = in_valid && (in_pair.abort || (!in_pair.first && walk_take));
+      WALK: in_ready = in_valid && !fault_pending && (in_pair.abort || (!in_pair.first && walk_take));
       DISCARD: in_ready = in_valid && !in_pair.first;
       default: in_ready = 1'b0;
     endcase
@@ -594,7 +633,18 @@ module batch_parser
   // mismatch of the stated length, the last flag and the walk
   logic length_error;
   assign section_last_word = word_index + 14'd1 == section_words;
-  assign length_error = in_pair.last ? !section_last_word : (words_seen + 32'd1 >= batch_length && !section_last_word);
+  assign length_error = in_pair.last ? !section_last_word : (seen_near && !section_last_word);
+
+  // a fault of a taken word is registered and the batch is dropped in the
+  // next cycle, in which no pair is taken. the drop then starts at registers
+  // instead of following the take.
+  assign word_fault = walk_take && !oversize_seen && (length_error || (issue && word_error));
+
+  always_ff @(posedge clk) begin
+    fault_pending <= !rst && word_fault;
+    fault_reason <= length_error ? REASON_HEADER : word_error_reason;
+    fault_discard <= !in_pair.last;
+  end
 
   // drop request
   logic        drop_now;
@@ -633,14 +683,6 @@ module batch_parser
         end else if (state == WALK && oversize_seen) begin
           drop_now = 1'b1;
           drop_reason_now = REASON_OVERSIZE;
-        end else if (state == WALK && in_valid && (walk_take || issue) && length_error) begin
-          drop_now = 1'b1;
-          drop_reason_now = REASON_HEADER;
-          drop_discard = !in_pair.last;
-        end else if (state == WALK && in_valid && issue && word_error) begin
-          drop_now = 1'b1;
-          drop_reason_now = word_error_reason;
-          drop_discard = !in_pair.last;
         end
       end
       DECODE: if (format != FORMAT_PARTITION_ID || header_error) begin
@@ -648,10 +690,10 @@ module batch_parser
         drop_reason_now = format != FORMAT_PARTITION_ID ? REASON_FORMAT : REASON_HEADER;
       end
       NEXT: if (choice_age != 2'd3) begin
-      end else if (next_section == SECTION_END && (!last_seen || words_seen != batch_length)) begin
+      end else if (next_section == SECTION_END && (!last_seen || !seen_equal)) begin
         drop_now = 1'b1;
         drop_discard = !last_seen;
-      end else if (next_section != SECTION_END && next_words != 14'd0 && (last_seen || words_seen >= batch_length)) begin
+      end else if (next_section != SECTION_END && next_words != 14'd0 && (last_seen || seen_reached)) begin
         drop_now = 1'b1;
         drop_discard = !last_seen;
       end else if (oversize_seen) begin
@@ -665,6 +707,12 @@ module batch_parser
       end
       default: ;
     endcase
+    if (fault_pending) begin
+      drop_now = 1'b1;
+      drop_reason_now = fault_reason;
+      drop_sequence_now = sequence_number;
+      drop_discard = fault_discard;
+    end
   end
 
   // main sequence
@@ -696,6 +744,9 @@ module batch_parser
       oversize_seen <= 1'b0;
       word_index <= '0;
       words_seen <= '0;
+      seen_equal <= 1'b0;
+      seen_reached <= 1'b0;
+      seen_near <= 1'b0;
       last_seen <= 1'b0;
       discard_after <= 1'b0;
       format <= '0;
@@ -720,7 +771,12 @@ module batch_parser
         oversize_seen <= oversize;
       end
 
-      if (in_valid && in_ready && state != IDLE && state != DISCARD) words_seen <= words_seen + 32'd1;
+      if (in_valid && in_ready && state != IDLE && state != DISCARD) begin
+        words_seen <= words_seen + 32'd1;
+        seen_equal <= words_seen + 32'd1 == batch_length;
+        seen_reached <= seen_near;
+        seen_near <= words_seen + 32'd2 >= batch_length;
+      end
 
       if (descriptor_valid && (state == HEADER || state == DECODE)) begin
         for (int i = 0; i < 16; i++) begin
@@ -752,6 +808,9 @@ module batch_parser
             state <= HEADER;
             header_word <= 3'd1;
             words_seen <= 32'd1;
+            seen_equal <= word[127:96] == 32'd1;
+            seen_reached <= word[127:96] <= 32'd1;
+            seen_near <= word[127:96] <= 32'd2;
             format <= byte_at(word, 0);
             fixed_columns <= byte_at(word, 1);
             var_columns <= byte_at(word, 2);
@@ -806,12 +865,15 @@ module batch_parser
           WALK: begin
             if (in_valid && in_ready && !in_pair.abort) begin
               word_index <= word_index + 14'd1;
-              narrow_used <= narrow_rows(9'(word_index + 14'd1), single_bytes, rows);
+              narrow_used <= narrow_used_after;
               last_seen <= in_pair.last;
               if (section == SECTION_OFFSETS) begin
                 previous_offset <= word[127:96];
                 for (int s = 0; s < 4; s++)
-                  if ({word_index[10:0], 2'(s)} == 13'(rows)) buffer_bytes[section_index[1:0]] <= word[32*s +: 17];
+                  if ({word_index[10:0], 2'(s)} == 13'(rows)) begin
+                    buffer_bytes[section_index[1:0]] <= word[32*s +: 17];
+                    buffer_words[section_index[1:0]] <= 14'((word[32*s +: 17] + 17'd15) >> 4);
+                  end
               end
               if (section_last_word) begin
                 state <= NEXT;

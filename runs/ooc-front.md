@@ -382,6 +382,48 @@ save LUTs, is critical again. Selecting both codes from their registered
 columns and choosing between them afterwards would take it off, for about 90
 LUTs, which the limit no longer leaves.
 
+## Run 19: drop a cycle later, registered stall and sizes
+
+Run 18 was repeated first on the same RTL and gave the same figures
+(55.76 and 56.44 MHz). Its seed 1 path runs from `word_index` through the
+ring stall compares (8.31 ns, most of it routing to and from the lanes' emit
+positions), the word take (10.83 ns) and the drop logic (14.73 ns) to the
+enables of the section registers (17.93 ns). Run 19 makes the four changes
+named above:
+
+- a length, partition or offset fault of a taken word is registered, and the
+  batch is dropped in the next cycle, in which no pair is taken. The length
+  checks use flags that are updated with the count of words seen;
+- a variable value buffer's size in words is registered with its size in
+  bytes, so the size of the next section is a select of registers;
+- the ring stall is registered a cycle ahead, for the word in work and for
+  the word after it, from the emit positions of that cycle;
+- the widths of the first narrow and the first wide column are both read
+  beside the section search and selected after the register.
+
+```
+synthesis:  15926 LUT4   1898 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10998 TRELLIS_FF
+Info:         TRELLIS_COMB:   22898/  83640    27%
+ERROR: Max frequency for clock 'clk': 66.69 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 67.02 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.var_columns_TRELLIS_FF_Q_6.Q          seed 1
+Info: ... nullable count to 9.15, null bytes to 10.87, prefix size to 13.11 ...
+Info:      setup  0.00  14.99 Source parser.slices_TRELLIS_FF_Q_5.DI
+Info: 6.22 ns logic, 8.78 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.wide_cut_TRELLIS_FF_Q_30.Q          seed 2
+Info: ... next field slot and row compares of the next wide cut ...
+Info:      setup  0.00  14.92 Source chunker.wide_cut_TRELLIS_FF_Q_28.DI
+Info: 5.27 ns logic, 9.65 ns routing
+```
+
+The word take and the drop logic have left the critical path on both seeds.
+Seed 1 now ends in the header decode, where the nullable count, the null
+bytes and the prefix size are summed from the header registers in the DECODE
+cycle. Seed 2 ends in the chunker's loop from the registered wide cut to the
+next one. The build is 19,722 LUT4 with CCU2C as two, 499 over the check's
+limit and 593 more than run 18. The steady bench (below) gives the same cycles
+as run 18 except 16 more for `narrow_bytes_32`, whose sections wrap the ring.
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -446,3 +488,4 @@ and the scatter lanes have still not been timed at 125 MHz.
 | 16 | chunker stages split, trims | 19,124 | 10,913 | 44 | 22,284 | 54.08, 54.02 | narrow row compares, word take, drop |
 | 17 | narrow rows a word ahead | 19,404 | 10,930 | 44 | 22,620 | 58.07, 56.50 | next section size, word take, drop |
 | 18 | narrow rows from one subtract | 19,129 | 10,930 | 44 | 22,261 | 55.76, 56.44 | ring stall, word take, drop; width code select |
+| 19 | drop a cycle later, registered ring stall and section size, both width codes | 19,722 | 10,998 | 44 | 22,898 | 66.69, 67.02 | header decode sums; chunker wide cut loop |
