@@ -84,7 +84,6 @@ module batch_parser
   logic [7:0]   var_columns;
   logic [15:0]  sequence_number;
   logic [15:0]  partitions;
-  logic [31:0]  batch_length;
   logic [63:0][3:0] column_code;
   logic [63:0]  narrow_mask, wide_mask;
   logic [3:0]   var_nullable;
@@ -182,8 +181,11 @@ module batch_parser
     end
   end
 
-  // derived sizes
+  // derived sizes, registered in two steps. their last inputs, the
+  // descriptors of word 4 and the nullable flags of word 5, are set two
+  // cycles before DECODE at the earliest, so the sizes are ready in DECODE.
   logic [6:0]  nullable_count;
+  logic [6:0]  nullable_total;
   logic [3:0]  null_count_bytes;
   logic [7:0]  prefix_total;
 
@@ -191,15 +193,13 @@ module batch_parser
     nullable_count = fixed_nullable;
     for (int c = 0; c < 4; c++)
       if (8'(c) < var_columns && var_nullable[c]) nullable_count = nullable_count + 7'd1;
-    null_count_bytes = 4'((nullable_count + 7'd7) >> 3);
-    prefix_total = 8'(null_count_bytes) + {var_columns[6:0], 1'b0} + narrow_bytes;
   end
 
-  // the section walk uses a registered copy, which settles in the first walk
-  // cycle, two cycles before the first section choice is taken
-  logic [6:0]  nullable_total;
-
-  always_ff @(posedge clk) nullable_total <= nullable_count;
+  always_ff @(posedge clk) begin
+    nullable_total <= nullable_count;
+    null_count_bytes <= 4'((nullable_total + 7'd7) >> 3);
+    prefix_total <= 8'((nullable_total + 7'd7) >> 3) + {var_columns[6:0], 1'b0} + narrow_bytes;
+  end
 
   // section walk state
   logic [13:0]  section_words;
@@ -211,7 +211,7 @@ module batch_parser
   logic [12:0]  field_offset;
   logic [12:0]  wide_done;
   logic [3:0][16:0] buffer_bytes;
-  logic [31:0]  words_seen;
+  logic [32:0]  words_left;
   logic         seen_equal, seen_reached, seen_near;
   logic         walk_take;
   logic         word_fault;
@@ -359,6 +359,9 @@ module batch_parser
   // value buffer sizes are known only after the last offset word, and may be
   // read in the next cycle
   logic [3:0][13:0] buffer_words;
+  logic [16:0]      buffer_end;
+
+  assign buffer_end = word[32*rows[1:0] +: 17];
 
   assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] : fixed_words;
 
@@ -743,7 +746,7 @@ module batch_parser
       bases_seen <= 1'b0;
       oversize_seen <= 1'b0;
       word_index <= '0;
-      words_seen <= '0;
+      words_left <= '0;
       seen_equal <= 1'b0;
       seen_reached <= 1'b0;
       seen_near <= 1'b0;
@@ -772,10 +775,10 @@ module batch_parser
       end
 
       if (in_valid && in_ready && state != IDLE && state != DISCARD) begin
-        words_seen <= words_seen + 32'd1;
-        seen_equal <= words_seen + 32'd1 == batch_length;
+        words_left <= words_left - 33'd1;
+        seen_equal <= words_left == 33'd1;
         seen_reached <= seen_near;
-        seen_near <= words_seen + 32'd2 >= batch_length;
+        seen_near <= $signed(words_left) <= 33'sd2;
       end
 
       if (descriptor_valid && (state == HEADER || state == DECODE)) begin
@@ -807,7 +810,7 @@ module batch_parser
           IDLE: if (take_header) begin
             state <= HEADER;
             header_word <= 3'd1;
-            words_seen <= 32'd1;
+            words_left <= {1'b0, word[127:96]} - 33'd1;
             seen_equal <= word[127:96] == 32'd1;
             seen_reached <= word[127:96] <= 32'd1;
             seen_near <= word[127:96] <= 32'd2;
@@ -817,7 +820,6 @@ module batch_parser
             sequence_number <= word[47:32];
             rows <= word[59:48];
             partitions <= word[79:64];
-            batch_length <= word[127:96];
             header_error <= first_error;
             narrow_mask <= '0;
             wide_mask <= '0;
@@ -869,11 +871,10 @@ module batch_parser
               last_seen <= in_pair.last;
               if (section == SECTION_OFFSETS) begin
                 previous_offset <= word[127:96];
-                for (int s = 0; s < 4; s++)
-                  if ({word_index[10:0], 2'(s)} == 13'(rows)) begin
-                    buffer_bytes[section_index[1:0]] <= word[32*s +: 17];
-                    buffer_words[section_index[1:0]] <= 14'((word[32*s +: 17] + 17'd15) >> 4);
-                  end
+                if ({word_index[10:0], rows[1:0]} == 13'(rows)) begin
+                  buffer_bytes[section_index[1:0]] <= buffer_end;
+                  buffer_words[section_index[1:0]] <= 14'((buffer_end + 17'd15) >> 4);
+                end
               end
               if (section_last_word) begin
                 state <= NEXT;

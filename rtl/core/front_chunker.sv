@@ -127,11 +127,6 @@ module front_chunker
     end
   end
 
-  function automatic logic [2:0] crossings(input logic [4:0] place, input logic [4:1][4:0] multiple);
-    return 3'(place >= multiple[1]) + 3'(place >= multiple[2]) + 3'(place >= multiple[3]) +
-           3'(place >= multiple[4]);
-  endfunction
-
   // the cut of a word for field slot f: the row step and the slot in the row
   // of each of its slots, and the field slot of the next word
   typedef struct packed {
@@ -142,19 +137,41 @@ module front_chunker
     logic [3:0]      next;
   } wide_cut_t;
 
+  // every compare and difference with the multiples is made at once and the
+  // highest multiple passed selects among them, to keep the loop from the
+  // next field slot to the cut shallow. a slot is the last of its row when
+  // the place after it is a multiple.
   function automatic wide_cut_t cut_at(input logic [3:0] first, input logic [4:0][4:0] multiple);
     wide_cut_t   cut;
-    logic [4:0]  place, slot_in_row;
-    for (int s = 0; s < 4; s++) begin
+    logic [4:0]  place;
+    logic [3:0]  slot_in_row;
+    logic [4:1]  passed;
+    logic [2:0]  step;
+    logic        ends;
+    cut = '0;
+    for (int s = 0; s <= 4; s++) begin
       place = 5'(first) + 5'(s);
-      cut.step[s] = crossings(place, multiple[4:1]);
-      slot_in_row = place - multiple[cut.step[s]];
-      cut.slot[s] = slot_in_row[3:0];
-      cut.last[s] = slot_in_row + 5'd1 == multiple[1];
+      ends = 1'b0;
+      for (int k = 1; k <= 4; k++) begin
+        passed[k] = place >= multiple[k];
+        if (place + 5'd1 == multiple[k]) ends = 1'b1;
+      end
+      step = 3'd0;
+      slot_in_row = place[3:0];
+      for (int k = 1; k <= 4; k++)
+        if (passed[k]) begin
+          step = 3'(k);
+          slot_in_row = 4'(place - multiple[k]);
+        end
+      if (s < 4) begin
+        cut.step[s] = step;
+        cut.slot[s] = slot_in_row;
+        cut.last[s] = ends;
+      end else begin
+        cut.used = step;
+        cut.next = slot_in_row;
+      end
     end
-    place = 5'(first) + 5'd4;
-    cut.used = crossings(place, multiple[4:1]);
-    cut.next = 4'(place - multiple[cut.used]);
     return cut;
   endfunction
 

@@ -424,6 +424,43 @@ next one. The build is 19,722 LUT4 with CCU2C as two, 499 over the check's
 limit and 593 more than run 18. The steady bench (below) gives the same cycles
 as run 18 except 16 more for `narrow_bytes_32`, whose sections wrap the ring.
 
+## Run 20: header sizes registered, parallel wide cut, trims
+
+Three changes follow from run 19:
+
+- the null bytes and the prefix size are registered from the registered
+  nullable count. Their last inputs, the descriptors of header word 4 and the
+  nullable flags of word 5, are set at least two cycles before DECODE, so
+  both are ready there;
+- the chunker's wide cut compares the places of all five slots with every
+  multiple of the field and forms every difference at once, and the highest
+  multiple passed selects among them. It gives the same cut as before for
+  every field slot below the field width, the only ones that occur;
+- two trims bring the build back under the limit: a value buffer's end
+  offset is selected from the word once and rounded by one adder, and the
+  length checks count the words left of the stated length down, in place of
+  comparing the words seen with the stated length.
+
+```
+synthesis:  15430 LUT4   1843 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10975 TRELLIS_FF
+Info:         TRELLIS_COMB:   22250/  83640    26%
+ERROR: Max frequency for clock 'clk': 73.63 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 61.29 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.section_index_TRELLIS_FF_Q_6.Q        seed 1
+Info: ... section index plus one against the variable column count, carry chains to 5.91 ...
+Info: ... group queue stall, word take to 9.81 ...
+Info:      setup  0.00  13.58 Source parser.buffer_bytes_TRELLIS_FF_Q_7.CE
+Info: 3.63 ns logic, 9.95 ns routing
+```
+
+Both seeds end on the same path, 13.58 ns on seed 1 and 16.32 ns on seed 2
+(to `buffer_words`), where routing is 12.68 ns of the delay. The group queue
+stall of the offset arrays compared the section index plus one with the
+number of variable columns in the cycle of the take, and the take then drives
+the enables of the word index, the value buffer sizes and the lane commands.
+The header decode and the wide cut no longer appear. The build is 19,116
+LUT4 with CCU2C as two, 107 under the limit and 13 under run 18.
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -489,3 +526,4 @@ and the scatter lanes have still not been timed at 125 MHz.
 | 17 | narrow rows a word ahead | 19,404 | 10,930 | 44 | 22,620 | 58.07, 56.50 | next section size, word take, drop |
 | 18 | narrow rows from one subtract | 19,129 | 10,930 | 44 | 22,261 | 55.76, 56.44 | ring stall, word take, drop; width code select |
 | 19 | drop a cycle later, registered ring stall and section size, both width codes | 19,722 | 10,998 | 44 | 22,898 | 66.69, 67.02 | header decode sums; chunker wide cut loop |
+| 20 | header sizes registered, parallel wide cut, trims | 19,116 | 10,975 | 44 | 22,250 | 73.63, 61.29 | group queue stall compare, word take |
