@@ -214,6 +214,10 @@ module batch_parser
   logic [32:0]  words_left;
   logic         seen_equal, seen_reached, seen_near;
   logic         walk_take;
+
+  // the section that gives the cursor engine its rows, set with the section
+  // so the group queue stall starts at a register
+  logic         sizes_section;
   logic         word_fault;
   logic         fault_pending;
   logic [7:0]   fault_reason;
@@ -453,7 +457,7 @@ module batch_parser
     for (int s = 0; s < 4; s++) value[s] = word[32*s +: 32];
     case (section)
       SECTION_IDS: begin
-        if (var_columns == 8'd0 && !groups_space) word_stall = 1'b1;
+        if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           row = {word_index[9:0], 2'(i)};
           lane_raw[i].op = LANE_PID;
@@ -461,7 +465,7 @@ module batch_parser
           lane_raw[i].partition = value[i][7:0];
           if (row < rows) begin
             lane_raw[i].valid = 1'b1;
-            lane_raw[i].size_out = var_columns == 8'd0;
+            lane_raw[i].size_out = sizes_section;
             if (value[i] >= 32'(partitions)) begin
               word_error = 1'b1;
               word_error_reason = REASON_PARTITION;
@@ -484,7 +488,7 @@ module batch_parser
         end
       end
       SECTION_OFFSETS: begin
-        if (section_index + 7'd1 == 7'(var_columns) && !groups_space) word_stall = 1'b1;
+        if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           finish = value[(i + 1) % 4];
           start = i == 3 ? previous_offset : value[i];
@@ -499,7 +503,7 @@ module batch_parser
           if (index != 13'd0 && index <= 13'(rows)) begin
             lane_raw[i].valid = 1'b1;
             lane_raw[i].rows = 6'd1;
-            lane_raw[i].size_out = section_index + 7'd1 == 7'(var_columns);
+            lane_raw[i].size_out = sizes_section;
             if (finish < start || finish - start > 32'd65535) begin
               word_error = 1'b1;
               word_error_reason = REASON_OFFSETS;
@@ -845,6 +849,7 @@ module batch_parser
           DECODE: begin
             section <= SECTION_IDS;
             size_reads <= 1'b0;
+            sizes_section <= var_columns == 8'd0;
             section_index <= '0;
             section_words <= 14'((14'(rows) + 14'd3) >> 2);
             word_index <= '0;
@@ -886,6 +891,7 @@ module batch_parser
             section <= next_section;
             section_index <= next_index;
             size_reads <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
+            sizes_section <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
             if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
             if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
             section_words <= next_words;

@@ -461,6 +461,34 @@ the enables of the word index, the value buffer sizes and the lane commands.
 The header decode and the wide cut no longer appear. The build is 19,116
 LUT4 with CCU2C as two, 107 under the limit and 13 under run 18.
 
+## Run 21: registered rows section flag
+
+The section that gives the cursor engine its rows (the partition IDs without
+variable columns, otherwise the last offset array) is flagged in a register
+set with the section. The group queue stall and the lane commands' size flag
+read it, in place of comparing the section index plus one with the variable
+column count.
+
+```
+synthesis:  15410 LUT4   1827 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10976 TRELLIS_FF
+Info:         TRELLIS_COMB:   22192/  83640    26%
+ERROR: Max frequency for clock 'clk': 74.60 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 59.61 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.next_index_TRELLIS_FF_Q.Q              seed 1
+Info: ... next section size select and zero check to 6.23, next state drop checks to 9.39 ...
+Info: ... take and drop enable to 12.25, routed across the device to 14.99 ...
+Info:      setup  0.00  16.78 Source parser.buffer_words_TRELLIS_FF_Q_25.CE
+Info: 3.10 ns logic, 13.68 ns routing
+```
+
+Both seeds end on the same path again, 16.78 ns on seed 1 and 13.40 ns on
+seed 2. The drop checks of the NEXT state test whether the next section has
+any words, from a select of the section sizes, and every register of the
+word in work is written only when no drop is raised, so the NEXT checks reach
+their enables although they never apply in the same state. Seed 1 improves
+by 1 MHz and seed 2 falls by 1.7 MHz, which is placement spread on the same
+kind of path.
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -527,3 +555,4 @@ and the scatter lanes have still not been timed at 125 MHz.
 | 18 | narrow rows from one subtract | 19,129 | 10,930 | 44 | 22,261 | 55.76, 56.44 | ring stall, word take, drop; width code select |
 | 19 | drop a cycle later, registered ring stall and section size, both width codes | 19,722 | 10,998 | 44 | 22,898 | 66.69, 67.02 | header decode sums; chunker wide cut loop |
 | 20 | header sizes registered, parallel wide cut, trims | 19,116 | 10,975 | 44 | 22,250 | 73.63, 61.29 | group queue stall compare, word take |
+| 21 | registered rows section flag | 19,064 | 10,976 | 44 | 22,192 | 74.60, 59.61 | next section drop checks to the walk register enables |
