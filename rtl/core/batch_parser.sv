@@ -333,41 +333,61 @@ module batch_parser
   logic [6:0]  next_width;
   logic [7:0]  next_fill;
 
+  logic        fixed_filled;
+
   always_ff @(posedge clk) begin
     logic [18:0] product;
+    logic [13:0] words;
     product = 19'(rows) * 19'(pick_width);
     next_section <= pick_section;
     next_index <= pick_index;
     next_width <= pick_width;
     next_fill <= fill;
-    fixed_words <= '0;
+    words = '0;
     case (pick_section)
       SECTION_BITMAP: begin
-        fixed_words <= 14'((14'(rows) + 14'd127) >> 7);
+        words = 14'((14'(rows) + 14'd127) >> 7);
         if (pick_index + 7'd1 == nullable_total) next_fill <= 8'(null_count_bytes);
         else if (pick_index[2:0] == 3'd7) next_fill <= 8'((pick_index + 7'd1) >> 3);
       end
       SECTION_OFFSETS: begin
-        fixed_words <= 14'((13'(rows) + 13'd4) >> 2);
+        words = 14'((13'(rows) + 13'd4) >> 2);
         next_fill <= 8'(null_count_bytes) + {pick_index, 1'b0} + 8'd2;
       end
       SECTION_NARROW: begin
-        fixed_words <= 14'((product + 19'd15) >> 4);
+        words = 14'((product + 19'd15) >> 4);
         next_fill <= fill + 8'(pick_width);
       end
-      SECTION_WIDE: fixed_words <= 14'((product + 19'd15) >> 4);
-      default: fixed_words <= '0;
+      SECTION_WIDE: words = 14'((product + 19'd15) >> 4);
+      default: words = '0;
     endcase
+    fixed_words <= words;
+    fixed_filled <= words != 14'd0;
   end
 
   // value buffer sizes are known only after the last offset word, and may be
-  // read in the next cycle
+  // read in the next cycle. a size is written while its word waits at the
+  // head, not when it is taken, so the write does not follow the stall.
   logic [3:0][13:0] buffer_words;
+  logic [3:0]       buffer_filled;
   logic [16:0]      buffer_end;
+  logic             next_filled;
 
   assign buffer_end = word[32*rows[1:0] +: 17];
 
+  always_ff @(posedge clk) begin
+    logic [13:0] words;
+    words = 14'((buffer_end + 17'd15) >> 4);
+    if (state == WALK && section == SECTION_OFFSETS && in_valid && !in_pair.abort && !in_pair.first &&
+        {word_index[10:0], rows[1:0]} == 13'(rows)) begin
+      buffer_bytes[section_index[1:0]] <= buffer_end;
+      buffer_words[section_index[1:0]] <= words;
+      buffer_filled[section_index[1:0]] <= words != 14'd0;
+    end
+  end
+
   assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] : fixed_words;
+  assign next_filled = next_section == SECTION_VAR ? buffer_filled[next_index[1:0]] : fixed_filled;
 
   always_ff @(posedge clk) begin
     if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunk_idle)) choice_age <= '0;
@@ -700,7 +720,7 @@ module batch_parser
       end else if (next_section == SECTION_END && (!last_seen || !seen_equal)) begin
         drop_now = 1'b1;
         drop_discard = !last_seen;
-      end else if (next_section != SECTION_END && next_words != 14'd0 && (last_seen || seen_reached)) begin
+      end else if (next_section != SECTION_END && next_filled && (last_seen || seen_reached)) begin
         drop_now = 1'b1;
         drop_discard = !last_seen;
       end else if (oversize_seen) begin
@@ -720,6 +740,21 @@ module batch_parser
       drop_sequence_now = sequence_number;
       drop_discard = fault_discard;
     end
+  end
+
+  // registers of the word in work. they follow the take alone, since after a
+  // drop they are set again before they are read.
+  always_ff @(posedge clk) begin
+    if (rst || state != WALK) begin
+      word_index <= '0;
+      narrow_used <= narrow_rows('0, next_width == 7'd1, rows);
+    end else if (walk_take) begin
+      word_index <= word_index + 14'd1;
+      narrow_used <= narrow_used_after;
+    end
+    if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
+    else if (walk_take) last_seen <= in_pair.last;
+    if (walk_take && section == SECTION_OFFSETS) previous_offset <= word[127:96];
   end
 
   // main sequence
@@ -749,12 +784,10 @@ module batch_parser
       prefix_pending <= 1'b0;
       bases_seen <= 1'b0;
       oversize_seen <= 1'b0;
-      word_index <= '0;
       words_left <= '0;
       seen_equal <= 1'b0;
       seen_reached <= 1'b0;
       seen_near <= 1'b0;
-      last_seen <= 1'b0;
       discard_after <= 1'b0;
       format <= '0;
       header_error <= 1'b0;
@@ -830,7 +863,6 @@ module batch_parser
             narrow_bytes <= '0;
             wide_bytes <= '0;
             fixed_nullable <= '0;
-            last_seen <= 1'b0;
             bases_seen <= 1'b0;
             oversize_seen <= 1'b0;
           end
@@ -852,7 +884,6 @@ module batch_parser
             sizes_section <= var_columns == 8'd0;
             section_index <= '0;
             section_words <= 14'((14'(rows) + 14'd3) >> 2);
-            word_index <= '0;
             fill <= '0;
             wide_done <= '0;
             prefix_bytes <= prefix_total;
@@ -870,17 +901,7 @@ module batch_parser
             complete_after <= '0;
           end
           WALK: begin
-            if (in_valid && in_ready && !in_pair.abort) begin
-              word_index <= word_index + 14'd1;
-              narrow_used <= narrow_used_after;
-              last_seen <= in_pair.last;
-              if (section == SECTION_OFFSETS) begin
-                previous_offset <= word[127:96];
-                if ({word_index[10:0], rows[1:0]} == 13'(rows)) begin
-                  buffer_bytes[section_index[1:0]] <= buffer_end;
-                  buffer_words[section_index[1:0]] <= 14'((buffer_end + 17'd15) >> 4);
-                end
-              end
+            if (walk_take) begin
               if (section_last_word) begin
                 state <= NEXT;
                 size_reads <= 1'b0;
@@ -895,12 +916,10 @@ module batch_parser
             if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
             if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
             section_words <= next_words;
-            word_index <= '0;
             width <= next_width;
             place <= fill[3:0];
             ring_wraps <= ring_high(fill, next_width) >= 6'd4;
             single_bytes <= next_width == 7'd1;
-            narrow_used <= narrow_rows('0, next_width == 7'd1, rows);
             ring_reuse <= ring_high(fill, next_width) - 6'd4;
             field_offset <= 13'(prefix_bytes) + wide_done;
             if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
@@ -912,7 +931,7 @@ module batch_parser
             stream_column <= next_index[1:0];
             chunk_start <= 1'b1;
             if (next_section == SECTION_END) state <= FINISH;
-            else if (next_words == 14'd0) state <= NEXT;
+            else if (!next_filled) state <= NEXT;
             else state <= WALK;
           end
           FINISH: begin

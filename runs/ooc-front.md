@@ -489,6 +489,36 @@ their enables although they never apply in the same state. Seed 1 improves
 by 1 MHz and seed 2 falls by 1.7 MHz, which is placement spread on the same
 kind of path.
 
+## Run 22: walk registers off the drop logic
+
+Three changes take the NEXT checks off the registers of the word in work:
+
+- whether the next section has any words is registered with the section
+  sizes, so the checks read one select of flags;
+- the word index, the narrow rows, the last flag and the previous offset are
+  written on the take alone, outside the state machine's drop branch. After a
+  drop each of them is set again before it is read;
+- a value buffer's size is written while the offset word that holds it waits
+  at the FIFO head, which gives the same value as writing it at the take,
+  because the head pair is stable until it is taken.
+
+```
+synthesis:  15445 LUT4   1848 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10981 TRELLIS_FF
+Info:         TRELLIS_COMB:   22281/  83640    26%
+ERROR: Max frequency for clock 'clk': 71.86 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 74.42 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_3.Q             seed 1
+Info: ... window ends and reached rows to 6.15, rows left minus the pops and ...
+Info: ... the saturating compare, two 12-bit carry chains, to 13.32 ...
+Info:      setup  0.00  13.44 Source chunker.rows_near_TRELLIS_FF_Q.DI
+Info: 4.72 ns logic, 8.71 ns routing
+```
+
+No parser path is among the worst on either seed. Both end in the chunker's
+row stage, where the count of rows popped from the window is subtracted from
+the rows left and the result is saturated at four, through two 12-bit carry
+chains, for the next window.
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -556,3 +586,4 @@ and the scatter lanes have still not been timed at 125 MHz.
 | 19 | drop a cycle later, registered ring stall and section size, both width codes | 19,722 | 10,998 | 44 | 22,898 | 66.69, 67.02 | header decode sums; chunker wide cut loop |
 | 20 | header sizes registered, parallel wide cut, trims | 19,116 | 10,975 | 44 | 22,250 | 73.63, 61.29 | group queue stall compare, word take |
 | 21 | registered rows section flag | 19,064 | 10,976 | 44 | 22,192 | 74.60, 59.61 | next section drop checks to the walk register enables |
+| 22 | walk registers off the drop logic | 19,141 | 10,981 | 44 | 22,281 | 71.86, 74.42 | chunker row stage, rows near |
