@@ -519,6 +519,36 @@ row stage, where the count of rows popped from the window is subtracted from
 the rows left and the result is saturated at four, through two 12-bit carry
 chains, for the next window.
 
+## Run 23: rows near from a saturated count
+
+The rows near the window after the pops are found from the rows left
+saturated at eight and a 4-bit subtract, which gives the same value as the
+12-bit subtract and compare for every count of up to four rows taken.
+
+```
+synthesis:  15537 LUT4   1824 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10981 TRELLIS_FF
+Info:         TRELLIS_COMB:   22307/  83640    26%
+ERROR: Max frequency for clock 'clk': 74.45 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 78.52 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.choice_age_TRELLIS_FF_Q_1.Q            seed 1
+Info: ... chunker idle to 3.17, next state start to 6.09, routed to 9.95 ...
+Info:      setup  0.00  12.74 Source parser.wide_done_TRELLIS_FF_Q_9.CE
+Info: 1.84 ns logic, 10.90 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_2.Q             seed 2
+Info: ... window ends and reached rows to 7.14, pops to 10.02 ...
+Info: ... lane queue head take and queue write enable ...
+Info:      setup  0.27  13.43 Source lanes[3].lane.fifo.0.1$DPRAM_COMB3.WRE
+Info: 3.56 ns logic, 9.87 ns routing
+```
+
+Seed 1 ends at the section registers of the parser, whose enable waits for
+the chunker's idle flag. The flag is formed beside the chunker, which is
+placed across the device from the parser, and the path has 10.90 ns of
+routing for 1.84 ns of logic. Seed 2 runs from the row stage's pops into a
+lane, where a finished row record was written into the queue only when the
+head did not take it directly, so the queue's write enable followed the
+pops.
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -587,3 +617,4 @@ and the scatter lanes have still not been timed at 125 MHz.
 | 20 | header sizes registered, parallel wide cut, trims | 19,116 | 10,975 | 44 | 22,250 | 73.63, 61.29 | group queue stall compare, word take |
 | 21 | registered rows section flag | 19,064 | 10,976 | 44 | 22,192 | 74.60, 59.61 | next section drop checks to the walk register enables |
 | 22 | walk registers off the drop logic | 19,141 | 10,981 | 44 | 22,281 | 71.86, 74.42 | chunker row stage, rows near |
+| 23 | rows near from a saturated count | 19,185 | 10,981 | 44 | 22,307 | 74.45, 78.52 | chunker idle to section enables; pops to lane queue write |
