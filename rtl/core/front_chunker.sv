@@ -464,7 +464,14 @@ module front_chunker
   assign plan_free = !plan_valid || plan_move;
   assign wide_issue = !tail_section && buffer_count != 4'd0 && plan_free && wide_ready;
   assign issue = tail_issue || wide_issue;
-  assign idle = buffer_count == 4'd0 && groups == 3'd0 && !group_valid && !cut_valid && !plan_valid && !out_valid;
+  // idle is registered, because it reaches every section register enable of
+  // the parser. with every stage but the output empty and no word coming in,
+  // the chunker is idle in the next cycle once the output leaves.
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) idle <= 1'b1;
+    else idle <= buffer_count == 4'd0 && groups == 3'd0 && !group_valid && !cut_valid && !plan_valid &&
+                 (!out_valid || (&request_ready)) && !word_done;
+  end
 
   always_comb begin
     head_pop = '0;

@@ -471,7 +471,9 @@ module meta_lane
       summed <= fetched;
       finished_sum <= summed;
       if (stream_read) stream_row <= stream_row + 9'd1;
-      if (finished_sum && !take_direct) begin
+      // every finished record is written, and one the head takes directly is
+      // read out again at once, so the write does not wait for the pops
+      if (finished_sum) begin
         fifo[fifo_write] <= record;
         fifo_write <= fifo_write + 3'd1;
       end
@@ -480,6 +482,7 @@ module meta_lane
         fifo_read <= fifo_read + 3'd1;
       end else if (take_direct) begin
         head <= record;
+        fifo_read <= fifo_read + 3'd1;
       end
       head_valid <= (head_valid && !head_pop) || take_queued || take_direct;
       fifo_count <= fifo_count + 4'(finished_sum && !take_direct) - 4'(take_queued);

@@ -549,6 +549,36 @@ lane, where a finished row record was written into the queue only when the
 head did not take it directly, so the queue's write enable followed the
 pops.
 
+## Run 24: registered chunker idle, lane queue written on every record
+
+Both paths of run 23 are cut:
+
+- the chunker registers its idle flag. With every stage but the output empty
+  and no word coming in, the chunker is idle in the next cycle once its
+  output leaves, so the register gives the same value as the flag it
+  replaces. A copy of the old flag was compared with it in the front bench on
+  the random and the steady cases and never differed;
+- a lane writes every finished row record into its queue, and reads a record
+  that the head takes directly out again in the same cycle, so the queue's
+  write enable no longer waits for the pops.
+
+```
+synthesis:  15458 LUT4   1825 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10982 TRELLIS_FF
+Info:         TRELLIS_COMB:   22240/  83640    26%
+ERROR: Max frequency for clock 'clk': 80.40 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 78.92 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_7.Q             seed 1
+Info: ... window ends, compare with the word end, reached rows to 5.88 ...
+Info: ... pops, rows near after the pops to 12.55 ...
+Info:      setup  0.00  12.67 Source chunker.rows_near_TRELLIS_FF_Q_2.DI
+Info: 3.78 ns logic, 8.89 ns routing
+```
+
+Both seeds now end in the loop of the chunker's row stage, from the registered
+lane ends through the window select, the compare with the end of the word,
+the chain of reached rows and the count of rows taken to the rows near the
+next window (12.67 ns on seed 1, 12.44 ns on seed 2).
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -618,3 +648,4 @@ and the scatter lanes have still not been timed at 125 MHz.
 | 21 | registered rows section flag | 19,064 | 10,976 | 44 | 22,192 | 74.60, 59.61 | next section drop checks to the walk register enables |
 | 22 | walk registers off the drop logic | 19,141 | 10,981 | 44 | 22,281 | 71.86, 74.42 | chunker row stage, rows near |
 | 23 | rows near from a saturated count | 19,185 | 10,981 | 44 | 22,307 | 74.45, 78.52 | chunker idle to section enables; pops to lane queue write |
+| 24 | registered chunker idle, lane queue written on every record | 19,108 | 10,982 | 44 | 22,240 | 80.40, 78.92 | chunker row stage loop |
