@@ -155,6 +155,18 @@ module batch_parser
     word_nullable_count = 5'(sum16(nullable_value));
   end
 
+  // the byte sums of a word are registered once more before they are added
+  // up, since they are read only in DECODE
+  logic        sum_valid;
+  logic [7:0]  sum_narrow_bytes;
+  logic [12:0] sum_wide_bytes;
+
+  always_ff @(posedge clk) begin
+    sum_valid <= !rst && descriptor_valid;
+    sum_narrow_bytes <= word_narrow_bytes;
+    sum_wide_bytes <= word_wide_bytes;
+  end
+
   // checks of word 0 and word 5
   logic first_error, first_format_error;
   logic fifth_error;
@@ -181,9 +193,10 @@ module batch_parser
     end
   end
 
-  // derived sizes, registered in two steps. their last inputs, the
-  // descriptors of word 4 and the nullable flags of word 5, are set two
-  // cycles before DECODE at the earliest, so the sizes are ready in DECODE.
+  // derived sizes, registered in two steps. the nullable flags of word 5 and
+  // the nullable count of word 4 are set two cycles before DECODE at the
+  // earliest, and the byte sums of word 4 one cycle before, so the sizes are
+  // ready in DECODE.
   logic [6:0]  nullable_count;
   logic [6:0]  nullable_total;
   logic [3:0]  null_count_bytes;
@@ -818,6 +831,11 @@ module batch_parser
         seen_near <= $signed(words_left) <= 33'sd2;
       end
 
+      if (sum_valid && (state == HEADER || state == DECODE)) begin
+        narrow_bytes <= narrow_bytes + sum_narrow_bytes;
+        wide_bytes <= wide_bytes + sum_wide_bytes;
+      end
+
       if (descriptor_valid && (state == HEADER || state == DECODE)) begin
         for (int i = 0; i < 16; i++) begin
           logic [6:0] width_of;
@@ -826,8 +844,6 @@ module batch_parser
         end
         narrow_mask[16 * descriptor_group +: 16] <= word_narrow;
         wide_mask[16 * descriptor_group +: 16] <= word_wide;
-        narrow_bytes <= narrow_bytes + word_narrow_bytes;
-        wide_bytes <= wide_bytes + word_wide_bytes;
         fixed_nullable <= fixed_nullable + 7'(word_nullable_count);
         if (words_error) header_error <= 1'b1;
       end

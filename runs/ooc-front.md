@@ -472,8 +472,8 @@ column count.
 ```
 synthesis:  15410 LUT4   1827 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10976 TRELLIS_FF
 Info:         TRELLIS_COMB:   22192/  83640    26%
-ERROR: Max frequency for clock 'clk': 74.60 MHz (FAIL at 125.00 MHz)     seed 1
-ERROR: Max frequency for clock 'clk': 59.61 MHz (FAIL at 125.00 MHz)     seed 2
+ERROR: Max frequency for clock 'clk': 59.61 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 74.60 MHz (FAIL at 125.00 MHz)     seed 2
 Info:   clk-to-q  0.40  0.40 Source parser.next_index_TRELLIS_FF_Q.Q              seed 1
 Info: ... next section size select and zero check to 6.23, next state drop checks to 9.39 ...
 Info: ... take and drop enable to 12.25, routed across the device to 14.99 ...
@@ -485,8 +485,8 @@ Both seeds end on the same path again, 16.78 ns on seed 1 and 13.40 ns on
 seed 2. The drop checks of the NEXT state test whether the next section has
 any words, from a select of the section sizes, and every register of the
 word in work is written only when no drop is raised, so the NEXT checks reach
-their enables although they never apply in the same state. Seed 1 improves
-by 1 MHz and seed 2 falls by 1.7 MHz, which is placement spread on the same
+their enables although they never apply in the same state. Seed 1 falls by
+14 MHz and seed 2 rises by 13 MHz, which is placement spread on the same
 kind of path.
 
 ## Run 22: walk registers off the drop logic
@@ -505,8 +505,8 @@ Three changes take the NEXT checks off the registers of the word in work:
 ```
 synthesis:  15445 LUT4   1848 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10981 TRELLIS_FF
 Info:         TRELLIS_COMB:   22281/  83640    26%
-ERROR: Max frequency for clock 'clk': 71.86 MHz (FAIL at 125.00 MHz)     seed 1
-ERROR: Max frequency for clock 'clk': 74.42 MHz (FAIL at 125.00 MHz)     seed 2
+ERROR: Max frequency for clock 'clk': 74.42 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 71.86 MHz (FAIL at 125.00 MHz)     seed 2
 Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_3.Q             seed 1
 Info: ... window ends and reached rows to 6.15, rows left minus the pops and ...
 Info: ... the saturating compare, two 12-bit carry chains, to 13.32 ...
@@ -528,8 +528,8 @@ saturated at eight and a 4-bit subtract, which gives the same value as the
 ```
 synthesis:  15537 LUT4   1824 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10981 TRELLIS_FF
 Info:         TRELLIS_COMB:   22307/  83640    26%
-ERROR: Max frequency for clock 'clk': 74.45 MHz (FAIL at 125.00 MHz)     seed 1
-ERROR: Max frequency for clock 'clk': 78.52 MHz (FAIL at 125.00 MHz)     seed 2
+ERROR: Max frequency for clock 'clk': 78.52 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 74.45 MHz (FAIL at 125.00 MHz)     seed 2
 Info:   clk-to-q  0.40  0.40 Source parser.choice_age_TRELLIS_FF_Q_1.Q            seed 1
 Info: ... chunker idle to 3.17, next state start to 6.09, routed to 9.95 ...
 Info:      setup  0.00  12.74 Source parser.wide_done_TRELLIS_FF_Q_9.CE
@@ -565,8 +565,8 @@ Both paths of run 23 are cut:
 ```
 synthesis:  15458 LUT4   1825 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10982 TRELLIS_FF
 Info:         TRELLIS_COMB:   22240/  83640    26%
-ERROR: Max frequency for clock 'clk': 80.40 MHz (FAIL at 125.00 MHz)     seed 1
-ERROR: Max frequency for clock 'clk': 78.92 MHz (FAIL at 125.00 MHz)     seed 2
+ERROR: Max frequency for clock 'clk': 78.92 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 80.40 MHz (FAIL at 125.00 MHz)     seed 2
 Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_7.Q             seed 1
 Info: ... window ends, compare with the word end, reached rows to 5.88 ...
 Info: ... pops, rows near after the pops to 12.55 ...
@@ -578,6 +578,63 @@ Both seeds now end in the loop of the chunker's row stage, from the registered
 lane ends through the window select, the compare with the end of the word,
 the chain of reached rows and the count of rows taken to the rows near the
 next window (12.67 ns on seed 1, 12.44 ns on seed 2).
+
+## Run 25: lane flags registered, not kept
+
+Run 25 registered, with each lane end, whether the row finishes in the word
+and whether it closes it, against word ends kept in registers from the word
+counters, and found the rows near after the pops by a select among the five
+possible counts.
+
+```
+synthesis:  15592 LUT4   1889 CCU2C   44 DP16KD   251 TRELLIS_DPR16X4   6 MULT18X18D   10999 TRELLIS_FF
+Info:         TRELLIS_COMB:   22556/  83640    26%
+ERROR: Max frequency for clock 'clk': 78.44 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 80.16 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source lanes[1].lane.head_valid_TRELLIS_FF_Q.Q       seed 1
+Info: ... reached rows to 5.95, pops to 8.96, routed into lane 3 ...
+Info:      setup  0.00  12.75 Source lanes[3].lane.head_TRELLIS_FF_Q_38.CE
+Info:   clk-to-q  0.40  0.40 Source parser.fixed_columns_TRELLIS_FF_Q_4.Q         seed 2
+Info: ... descriptor checks, width select and the sixteen-way sum tree ...
+Info:      setup  0.00  12.48 Source parser.wide_bytes_TRELLIS_FF_Q_12.DI
+```
+
+The build was 19,370 LUT4 with CCU2C as two, 147 over the limit, and the
+worst paths stayed at 12.5 to 12.8 ns: the pops into the lanes' queue heads
+on seed 1, and on seed 2 the header descriptor sums into the running wide
+byte count. The change was reverted. A synthesis with the word ends found by
+an equality compare in place of the subtract was still 100 LUTs over.
+
+## Run 26: header byte sums registered before they are added
+
+The narrow and wide byte sums of a descriptor word are registered once more
+before they are added to the running counts. The counts are read only in
+DECODE, and the prefix size is registered from the narrow count one cycle
+after it is set, so both are still ready in DECODE when the header words
+arrive back to back.
+
+```
+synthesis:  15407 LUT4   1855 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
+Info:         TRELLIS_COMB:   22265/  83640    26%
+ERROR: Max frequency for clock 'clk': 71.39 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 80.87 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 1
+Info: ... window end select, compare, reached rows to 6.86, pops to 8.55 ...
+Info: ... routed into lane 3 to 11.47, queue head take ...
+Info:      setup  0.00  14.01 Source lanes[3].lane.head_TRELLIS_FF_Q_33.CE
+Info: 3.47 ns logic, 10.53 ns routing
+Info:   clk-to-q  0.40  0.40 Source parser.pick_section_TRELLIS_FF_Q_2.Q          seed 2
+Info: ... width select to 2.17, MULT18X18D to 6.47, section size to 10.61 ...
+Info:      setup  0.00  12.36 Source parser.fixed_filled_TRELLIS_FF_Q.DI
+Info: 5.82 ns logic, 6.55 ns routing
+```
+
+The descriptor sums left the critical path. Seed 1 ends in the pops of the
+row stage again, routed from the chunker into the queue head of lane 3 with
+10.53 ns of routing. On seed 2 the width chosen after the section register
+feeds the multiplier of the section size, and the nonzero flag of run 22 was
+taken from the size after the multiplier. The build is 19,117 LUT4 with
+CCU2C as two.
 
 ## Throughput
 
@@ -645,7 +702,9 @@ and the scatter lanes have still not been timed at 125 MHz.
 | 18 | narrow rows from one subtract | 19,129 | 10,930 | 44 | 22,261 | 55.76, 56.44 | ring stall, word take, drop; width code select |
 | 19 | drop a cycle later, registered ring stall and section size, both width codes | 19,722 | 10,998 | 44 | 22,898 | 66.69, 67.02 | header decode sums; chunker wide cut loop |
 | 20 | header sizes registered, parallel wide cut, trims | 19,116 | 10,975 | 44 | 22,250 | 73.63, 61.29 | group queue stall compare, word take |
-| 21 | registered rows section flag | 19,064 | 10,976 | 44 | 22,192 | 74.60, 59.61 | next section drop checks to the walk register enables |
-| 22 | walk registers off the drop logic | 19,141 | 10,981 | 44 | 22,281 | 71.86, 74.42 | chunker row stage, rows near |
-| 23 | rows near from a saturated count | 19,185 | 10,981 | 44 | 22,307 | 74.45, 78.52 | chunker idle to section enables; pops to lane queue write |
-| 24 | registered chunker idle, lane queue written on every record | 19,108 | 10,982 | 44 | 22,240 | 80.40, 78.92 | chunker row stage loop |
+| 21 | registered rows section flag | 19,064 | 10,976 | 44 | 22,192 | 59.61, 74.60 | next section drop checks to the walk register enables |
+| 22 | walk registers off the drop logic | 19,141 | 10,981 | 44 | 22,281 | 74.42, 71.86 | chunker row stage, rows near |
+| 23 | rows near from a saturated count | 19,185 | 10,981 | 44 | 22,307 | 78.52, 74.45 | chunker idle to section enables; pops to lane queue write |
+| 24 | registered chunker idle, lane queue written on every record | 19,108 | 10,982 | 44 | 22,240 | 78.92, 80.40 | chunker row stage loop |
+| 25 | lane flags registered (reverted) | 19,370 | 10,999 | 44 | 22,556 | 78.44, 80.16 | pops to lane heads; header descriptor sums |
+| 26 | header byte sums registered | 19,117 | 11,002 | 44 | 22,265 | 71.39, 80.87 | pops to lane heads; width select to multiplier |
