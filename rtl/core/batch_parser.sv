@@ -348,6 +348,8 @@ module batch_parser
 
   logic        fixed_filled;
 
+  // whether the size is nonzero is found from the row count and the width
+  // alone, so the flag does not wait for the multiplier
   always_ff @(posedge clk) begin
     logic [18:0] product;
     logic [13:0] words;
@@ -375,7 +377,12 @@ module batch_parser
       default: words = '0;
     endcase
     fixed_words <= words;
-    fixed_filled <= words != 14'd0;
+    case (pick_section)
+      SECTION_BITMAP: fixed_filled <= rows != 12'd0;
+      SECTION_OFFSETS: fixed_filled <= 1'b1;
+      SECTION_NARROW, SECTION_WIDE: fixed_filled <= rows != 12'd0 && pick_width != 7'd0;
+      default: fixed_filled <= 1'b0;
+    endcase
   end
 
   // value buffer sizes are known only after the last offset word, and may be

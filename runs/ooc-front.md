@@ -636,6 +636,67 @@ feeds the multiplier of the section size, and the nonzero flag of run 22 was
 taken from the size after the multiplier. The build is 19,117 LUT4 with
 CCU2C as two.
 
+## Run 27: row stage in lane order, not kept
+
+Run 27 worked out the window of the row stage in lane order, so that the
+pops needed no rotation back from window order, and found the section size's
+nonzero flag from the row count and the width. It also multiplied both
+widths and selected the product after, which Yosys merged back into one
+multiplier behind the select (still 6 MULT18X18D).
+
+```
+synthesis:  15458 LUT4   1847 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
+Info:         TRELLIS_COMB:   22288/  83640    26%
+ERROR: Max frequency for clock 'clk': 70.77 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 63.40 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 2
+Info: ... lane places and reached rows to 6.85, row emit to 7.63 ...
+Info: ... pops counted after the emit, rows near to 15.65 ...
+Info:      setup  0.00  15.77 Source chunker.rows_near_TRELLIS_FF_Q_2.DI
+Info: 3.99 ns logic, 11.78 ns routing
+```
+
+In lane order the count of rows taken was summed from the pops after the
+emit decision, which made the path longer on both seeds. The row stage change
+and the second multiplier were reverted, and the nonzero flag was kept for
+run 28.
+
+## Run 28: nonzero size flag from the row count and width
+
+Run 28 is run 26 with the nonzero flag of the section size found from the row
+count and the width (nonzero for an offset array, for a bitmap when there are
+rows, for a narrow or wide buffer when there are rows and a width). The RTL of
+this run is the committed one.
+
+```
+synthesis:  15393 LUT4   1844 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
+Info:         TRELLIS_COMB:   22213/  83640    26%
+ERROR: Max frequency for clock 'clk': 74.90 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 76.92 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 1
+Info: ... window end select to 2.77, compare to 4.37, reached rows to 6.64 ...
+Info: ... rows taken, rows near after the pops ...
+Info:      setup  0.00  13.35 Source chunker.rows_near_TRELLIS_FF_Q.DI
+Info: 3.83 ns logic, 9.52 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_2.Q             seed 2
+Info: ... window end select, compare, finishing rows to 6.00, pops to 8.70 ...
+Info: ... routed into lane 3 to 10.35, queue head take ...
+Info:      setup  0.00  13.00 Source lanes[3].lane.head_TRELLIS_FF_Q_39.CE
+Info: 2.56 ns logic, 10.44 ns routing
+```
+
+The build is 19,081 LUT4 with CCU2C as two, 142 under the limit and 48 under
+run 18, with 72 more flip-flops. It reaches 74.90 and 76.92 MHz against 55.76
+and 56.44 MHz for run 18, and the check still fails, so 125 MHz is not met.
+Runs 24, 26 and 28 differ in a few parser registers only, and their spread
+(71.39 to 80.87 MHz) is placement on the same row stage paths. The best
+figure of this series is 80.87 MHz (run 26, seed 2).
+
+With this RTL the front bench passes 32 of 32 cases, `tests/unit/run_all.sh`
+passes 9 of 9 benches, `tests/top/run_cases.sh` passes 27 of 30 runs with the
+three header-only cases failing as listed (7,271, 7,176 and 9,005 ns), and
+`flow/lint.sh` is clean.
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -655,28 +716,54 @@ rows, lose the most.
 | basic_mixed, 4 batches | 824 | 841 | 31 | 68 |
 | width_sweep, 7 batches | 2,115 | 2,142 | 55 | 97 |
 
+From run 19 on, the cycles are counted by the front bench in its steady mode
+(`build/unit/front/obj/tb +steady +cases=...`, after `tests/unit/front/run.sh`,
+with a case file written by `tests/unit/front/expect.py` for the names in the
+table). It offers every pair at once, never holds the front end, grants at
+once and returns the bases 40 cycles after the last group. Its figures differ
+from the harness above by a few cycles a batch, so the run 18 RTL was measured
+with it again. The RTL of run 28 gives the same cycles as run 19 on every
+case.
+
+| Case, steady bench | Run 18 cycles | Run 28 cycles | Run 18 after last word | Run 28 after last word |
+|---|---|---|---|---|
+| basic_mixed, 4 batches | 912 | 912 | 68 | 68 |
+| width_sweep, 7 batches | 2,277 | 2,277 | 97 | 97 |
+| full:string_misaligned | 4,651 | 4,651 | 128 | 128 |
+| full:int64_aligned | 1,599 | 1,599 | 10 | 10 |
+| full:narrow_bytes_8 | 1,946 | 1,946 | 394 | 394 |
+| full:narrow_mixed_8 | 1,871 | 1,871 | 400 | 400 |
+| full:narrow_bytes_32 | 5,042 | 5,058 | 394 | 394 |
+| full:rows_136 | 4,352 | 4,352 | 10 | 10 |
+| width:32 | 4,769 | 4,769 | 356 | 356 |
+| width:128 | 5,259 | 5,259 | 200 | 200 |
+| width:512 | 4,792 | 4,792 | 13 | 13 |
+
+The only change is `narrow_bytes_32` (16 cycles, 0.3%), whose narrow sections
+wrap the ring and now wait one cycle at their start. The nullable and odd
+width workloads of the table above are not named workloads of the model and
+were not run again; `width:32` and `width:512` hold nullable columns.
+
 ## Remaining paths
 
-All paths that now limit the clock are in the parser, and most end in the
-enables and resets of its registers. The word in work is stalled by the ring
-stall, the null planes or the group queues. The stall decides whether the
-word is taken, and taking it, the header checks and the drop decision then
-drive the enables of the section registers, so about ten LUT levels follow
-the stall, with long routes to the lanes and back. The size of the next
-section is on the same kind of path, because it is summed from the value
-buffer size in the cycle the section starts. The width code select behind the
-section choice ends at the chosen width. The next fixes are to take the drop
-decision a cycle later from registered checks, to register the size of the
-next section once the value buffer sizes are known, to compute the stall of a
-word one cycle ahead, and to select the narrow and wide codes before the
-section choice.
+No parser path has been among the worst since run 22. The clock is now set by
+the loop of the chunker's row stage: from the registered lane ends and the row
+counter through the window select, the compare with the end of the word, the
+chain of reached rows and the pops, which go back into the lane ends, the
+rows near the window and the queue heads of the lanes. The loop has eight to
+ten LUT levels, and 9.5 to 10.5 ns of its 13 ns are routing, because the lane
+heads sit beside the lanes' block RAM, across the device from the chunker.
+Registering the finish and close flags with the lane ends (run 25) and working
+the window out in lane order (run 27) did not shorten it.
 
-The chunker is no longer on a critical path. The deepest chunker logic left
-is the wide issue, from the lane heads and the scatter lanes' ready to the
-select of the next wide cut, and the row stage, from the registered lane ends
-to the lane heads and queue counts. After synthesis both have about two
-thirds of the LUT levels of the parser paths. Paths in the lanes, the merge
-and the scatter lanes have still not been timed at 125 MHz.
+The next step is to make the lane heads local to the row stage, so that a pop
+only moves registers beside it, for example a second head register in the
+chunker for each lane that the lane fills a cycle ahead. A stage that takes at
+most two rows a cycle would shorten the chain further but costs rate on short
+tails. The wide issue, the header descriptor tree and the section size behind
+the width select have appeared on one seed each and lie within about 1 ns of
+the loop. Paths in the lanes, the merge and the scatter lanes have not been
+timed at 125 MHz on their own.
 
 ## Summary
 
@@ -708,3 +795,5 @@ and the scatter lanes have still not been timed at 125 MHz.
 | 24 | registered chunker idle, lane queue written on every record | 19,108 | 10,982 | 44 | 22,240 | 78.92, 80.40 | chunker row stage loop |
 | 25 | lane flags registered (reverted) | 19,370 | 10,999 | 44 | 22,556 | 78.44, 80.16 | pops to lane heads; header descriptor sums |
 | 26 | header byte sums registered | 19,117 | 11,002 | 44 | 22,265 | 71.39, 80.87 | pops to lane heads; width select to multiplier |
+| 27 | row stage in lane order (reverted) | 19,152 | 11,002 | 44 | 22,288 | 70.77, 63.40 | row emit to rows taken to rows near |
+| 28 | nonzero size flag from the row count and width | 19,081 | 11,002 | 44 | 22,213 | 74.90, 76.92 | chunker row stage loop; pops to lane heads |
