@@ -59,19 +59,19 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,141,247 states, 29 s | yes | `runs/model.md`, `fc7c61a` |
-| unit testbenches | pass | 9 of 9 benches pass | yes | `tests/unit/run_all.sh` at `3826cf6` |
-| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `3826cf6` |
+| unit testbenches | pass | 9 of 9 benches pass | yes | `tests/unit/run_all.sh` at `385eb20` |
+| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `385eb20` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design on the LFE5U-85F | 70,069 of 83,640 LUT cells (83%), 144 of 208 EBR, 8 MULT18 | yes | placement at `fbbfaca`, `runs/pnr-4.md` |
 | LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
 | cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
 | crossbar and staging banks out of context | 125 MHz | 124.21 MHz seed 1 (51 ps short), 125.30 seed 2 | seed 2 only | `runs/ooc-crossbar.md`, `fc7c61a` |
-| batch path front end out of context | 125 MHz | 55.76 MHz seed 1, 56.44 seed 2 | no | `runs/ooc-front.md`, `1f6769c` |
+| batch path front end out of context | 125 MHz | 74.90 MHz seed 1, 76.92 seed 2 | no | `runs/ooc-front.md`, `385eb20` |
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routing not finished; post-placement estimate core_clk 30.87, rx_sclk 94.38, tx_sclk 119.66 MHz | no | `runs/pnr-4.md`, `fbbfaca` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
-| first block within 2 us | every batch | worst passing short case 1,848 ns; header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `3826cf6` |
+| first block within 2 us | every batch | worst passing short case 1,955 ns (`malformed_each`); header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `385eb20` |
 
 ## Known issues
 
@@ -79,9 +79,9 @@ Every missed target, failing test and unbuilt part, with its cause.
 
 1. **Timing not closed on the whole device.** Routing of the whole design has
    not finished in a run yet, and the post-placement estimate of core_clk is
-   30.87 MHz against 93.75 MHz. The batch path front end reaches only 56 MHz
-   out of context (parser word take and drop logic, next-section size sum), so
-   it sets core_clk. Two placements with the floorplan's logic regions never
+   30.87 MHz against 93.75 MHz. The batch path front end reaches 74.90 and
+   76.92 MHz out of context (the chunker's row stage loop into the lanes'
+   queue heads), so it still sets core_clk. Two placements with the floorplan's logic regions never
    legalized with the static placer (`runs/pnr-3.md`); the placement of
    record keeps only the staging EBR and the tx PLL on fixed sites
    (`make pnr REGIONS=0`). Router1 left 178,286 arcs after 45 minutes on a
