@@ -38,13 +38,15 @@ Section walk
 The parser takes the word at the head of the ingress FIFO when ``in_valid``
 and ``in_ready`` are both high. The eight header words are checked as they
 arrive. The fixed column descriptors of a header word are checked and summed
-as a tree in the cycle after the word is read, so the narrow and wide widths,
-the nullable count and the column masks are ready before the last header word
-has been read. Each column keeps a 4-bit width code (width - 1 for narrow
+as a tree in the cycle after the word is read, and the byte sums are added to
+the narrow and wide widths in the cycle after that, so the widths, the
+nullable count and the column masks are ready before the last header word has
+been read. Each column keeps a 4-bit width code (width - 1 for narrow
 columns, width / 4 - 1 for wide ones), and a column leaves the narrow or wide
-mask when its section starts, so the next column is the first one left. One
-decode cycle follows, which computes the prefix size, requests a half and
-starts the cursor engine.
+mask when its section starts, so the next column is the first one left. The
+null bytes and the prefix size are registered from these in the two cycles
+before DECODE. One decode cycle follows, which takes the prefix size, requests
+a half and starts the cursor engine.
 
 The sections are then walked in the order of the batch format. A section ends
 after its word count, and one idle cycle follows each section. The next

@@ -354,7 +354,7 @@ build 181 LUTs over the limit.
 
 The rows of a narrow word's lanes are found from the rows left after the
 word's first row, one subtract saturated at 16, and compares with the small
-row offsets. The RTL of this run is the committed one.
+row offsets. This RTL was the committed one before run 19.
 
 ```
 synthesis:  15497 LUT4   1816 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10930 TRELLIS_FF
@@ -373,7 +373,7 @@ Info: 5.13 ns logic, 12.59 ns routing
 
 The build is 19,129 LUT4 with CCU2C as two, 94 under the limit and 490 more
 than run 11 (2.6% of the front end, 0.6% of the device's LUTs). It also has
-203 more flip-flops and 81 more distributed RAM cells. The committed build
+203 more flip-flops and 81 more distributed RAM cells. The build
 reaches 55.76 and 56.44 MHz, against 42.57 and 41.84 MHz for run 11. The best
 figure of this series is 58.07 MHz (run 17, seed 1), from a build that was
 over the LUT limit. The check still fails, so 125 MHz is not met. On seed 2
