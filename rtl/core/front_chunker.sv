@@ -102,15 +102,19 @@ module front_chunker
     return count > 12'd4 ? 3'd4 : count[2:0];
   endfunction
 
-  // rows near after taking used rows, from the rows left saturated at 8
-  // before the subtract, so the pops reach rows_near through a 4-bit
-  // subtract instead of two 12-bit carry chains
+  // rows near after taking up to four rows, found for every count from the
+  // rows left saturated at 8, so the pops only select one of them
   function automatic logic [2:0] near_after(input logic [11:0] count, input logic [2:0] used);
     logic [3:0] few, left;
     few = count > 12'd8 ? 4'd8 : count[3:0];
     left = few - 4'(used);
     return left > 4'd4 ? 3'd4 : left[2:0];
   endfunction
+
+  logic [4:0][2:0] near_of;
+
+  always_comb
+    for (int used = 0; used <= 4; used++) near_of[used] = near_after(rows_left, 3'(used));
   logic [3:0]  field_slot;
 
   // wide fields, one chunk a 4-byte slot. in slots of the field (width / 4),
@@ -594,11 +598,11 @@ module front_chunker
     end else if (tail_section) begin
       row <= row + 12'(tail_used);
       rows_left <= rows_left - 12'(tail_used);
-      rows_near <= near_after(rows_left, tail_used);
+      rows_near <= near_of[tail_used];
     end else if (wide_issue) begin
       row <= row + 12'(wide_used);
       rows_left <= rows_left - 12'(wide_used);
-      rows_near <= near_after(rows_left, wide_used);
+      rows_near <= near_of[wide_used];
       field_slot <= wide_field_slot;
     end
   end

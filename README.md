@@ -67,7 +67,7 @@ records in `runs/` give the commands and report lines.
 | LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
 | cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
 | crossbar and staging banks out of context | 125 MHz | 124.21 MHz seed 1 (51 ps short), 125.30 seed 2 | seed 2 only | `runs/ooc-crossbar.md`, `fc7c61a` |
-| batch path front end out of context | 125 MHz | 74.90 MHz seed 1, 76.92 seed 2 | no | `runs/ooc-front.md`, `385eb20` |
+| batch path front end out of context | 125 MHz | 78.14 MHz seed 1, 83.62 seed 2 | no | `runs/ooc-front.md`, run 29 |
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routing not finished; post-placement estimate core_clk 30.87, rx_sclk 94.38, tx_sclk 119.66 MHz | no | `runs/pnr-4.md`, `fbbfaca` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
@@ -79,9 +79,10 @@ Every missed target, failing test and unbuilt part, with its cause.
 
 1. **Timing not closed on the whole device.** Routing of the whole design has
    not finished in a run yet, and the post-placement estimate of core_clk is
-   30.87 MHz against 93.75 MHz. The batch path front end reaches 74.90 and
-   76.92 MHz out of context (the chunker's row stage loop into the lanes'
-   queue heads), so it still sets core_clk. Two placements with the floorplan's logic regions never
+   30.87 MHz against 93.75 MHz. The batch path front end reaches 78.14 and
+   83.62 MHz out of context (a lane's store read port select, and the
+   chunker's row stage loop into the lanes' queues), so it still sets
+   core_clk. Two placements with the floorplan's logic regions never
    legalized with the static placer (`runs/pnr-3.md`); the placement of
    record keeps only the staging EBR and the tx PLL on fixed sites
    (`make pnr REGIONS=0`). Router1 left 178,286 arcs after 45 minutes on a

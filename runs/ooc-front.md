@@ -665,8 +665,7 @@ run 28.
 
 Run 28 is run 26 with the nonzero flag of the section size found from the row
 count and the width (nonzero for an offset array, for a bitmap when there are
-rows, for a narrow or wide buffer when there are rows and a width). The RTL of
-this run is the committed one.
+rows, for a narrow or wide buffer when there are rows and a width).
 
 ```
 synthesis:  15393 LUT4   1844 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
@@ -685,17 +684,47 @@ Info:      setup  0.00  13.00 Source lanes[3].lane.head_TRELLIS_FF_Q_39.CE
 Info: 2.56 ns logic, 10.44 ns routing
 ```
 
-The build is 19,081 LUT4 with CCU2C as two, 142 under the limit and 48 under
-run 18, with 72 more flip-flops. It reaches 74.90 and 76.92 MHz against 55.76
-and 56.44 MHz for run 18, and the check still fails, so 125 MHz is not met.
 Runs 24, 26 and 28 differ in a few parser registers only, and their spread
-(71.39 to 80.87 MHz) is placement on the same row stage paths. The best
-figure of this series is 80.87 MHz (run 26, seed 2).
+(71.39 to 80.87 MHz) is placement on the same row stage paths. Seed 1 ends in
+the rows near after the pops, which are still found by a subtract and a
+compare after the count of rows taken.
+
+## Run 29: rows near selected from precomputed counts
+
+The rows near the next window are found for each count of rows taken, zero to
+four, from the rows left, and the count taken only selects one of them. The
+RTL of this run is the committed one.
+
+```
+synthesis:  15408 LUT4   1822 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
+Info:         TRELLIS_COMB:   22182/  83640    26%
+ERROR: Max frequency for clock 'clk': 78.14 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 83.62 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source lanes[0].lane.fetched_TRELLIS_FF_Q.Q          seed 1
+Info: ... row stream read request to 6.99, read address select to 8.91 ...
+Info:      setup  0.00  12.80 Source lanes[0].lane.partition_store.memory.0.0_DOB5_TRELLIS_FF_Q.DI
+Info: 2.38 ns logic, 10.42 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 2
+Info: ... window end select, compare, reached rows to 5.74, pops to 8.13 ...
+Info: ... routed into lane 2 to 9.81, queue count ...
+Info:      setup  0.00  11.96 Source lanes[2].lane.fifo_count_TRELLIS_FF_Q_2.DI
+Info: 3.11 ns logic, 8.85 ns routing
+```
+
+The build is 19,052 LUT4 with CCU2C as two, 171 under the limit and 77 under
+run 18, with 72 more flip-flops. It reaches 78.14 and 83.62 MHz against 55.76
+and 56.44 MHz for run 18, the best figures of this series on both seeds, and
+the check still fails, so 125 MHz is not met. On seed 1 a path inside a lane
+is critical for the first time: from the row stream's fetch flag through the
+choice between the row stream, the row sizes and the slice emitter for the
+store read port, to the registered store output, with 10.42 ns of routing
+across a lane that is spread over 30 columns and 30 rows. On seed 2 the pops
+of the row stage reach the queue count of lane 2.
 
 With this RTL the front bench passes 32 of 32 cases, `tests/unit/run_all.sh`
 passes 9 of 9 benches, `tests/top/run_cases.sh` passes 27 of 30 runs with the
 three header-only cases failing as listed (7,271, 7,176 and 9,005 ns), and
-`flow/lint.sh` is clean.
+`flow/lint.sh` is clean. The steady bench gives the same cycles as run 28.
 
 ## Throughput
 
@@ -722,10 +751,10 @@ with a case file written by `tests/unit/front/expect.py` for the names in the
 table). It offers every pair at once, never holds the front end, grants at
 once and returns the bases 40 cycles after the last group. Its figures differ
 from the harness above by a few cycles a batch, so the run 18 RTL was measured
-with it again. The RTL of run 28 gives the same cycles as run 19 on every
+with it again. The RTL of run 29 gives the same cycles as run 19 on every
 case.
 
-| Case, steady bench | Run 18 cycles | Run 28 cycles | Run 18 after last word | Run 28 after last word |
+| Case, steady bench | Run 18 cycles | Run 29 cycles | Run 18 after last word | Run 29 after last word |
 |---|---|---|---|---|
 | basic_mixed, 4 batches | 912 | 912 | 68 | 68 |
 | width_sweep, 7 batches | 2,277 | 2,277 | 97 | 97 |
@@ -747,23 +776,29 @@ were not run again; `width:32` and `width:512` hold nullable columns.
 ## Remaining paths
 
 No parser path has been among the worst since run 22. The clock is now set by
-the loop of the chunker's row stage: from the registered lane ends and the row
+the paths into the lanes: a lane's own store read port select (run 29, seed 1)
+and the loop of the chunker's row stage: from the registered lane ends and the row
 counter through the window select, the compare with the end of the word, the
 chain of reached rows and the pops, which go back into the lane ends, the
-rows near the window and the queue heads of the lanes. The loop has eight to
-ten LUT levels, and 9.5 to 10.5 ns of its 13 ns are routing, because the lane
-heads sit beside the lanes' block RAM, across the device from the chunker.
+rows near the window and the queue heads and counts of the lanes. The loop
+has eight to ten LUT levels, and 8.9 to 10.5 ns of its 12 to 14 ns are
+routing, because the lane heads sit beside the lanes' block RAM, across the
+device from the chunker.
 Registering the finish and close flags with the lane ends (run 25) and working
-the window out in lane order (run 27) did not shorten it.
+the window out in lane order (run 27) did not shorten it. Inside a lane, the
+read port of the partition, relative and variable stores is shared by the row
+sizes, the row stream and the slice emitter, and the choice between them sets
+the read address of several block RAMs spread over the lane.
 
-The next step is to make the lane heads local to the row stage, so that a pop
+The next steps are to register the read port choice of each lane a cycle
+ahead and to make the lane heads local to the row stage, so that a pop
 only moves registers beside it, for example a second head register in the
 chunker for each lane that the lane fills a cycle ahead. A stage that takes at
 most two rows a cycle would shorten the chain further but costs rate on short
-tails. The wide issue, the header descriptor tree and the section size behind
-the width select have appeared on one seed each and lie within about 1 ns of
-the loop. Paths in the lanes, the merge and the scatter lanes have not been
-timed at 125 MHz on their own.
+tails. Of the other paths seen in this series, the section size behind the
+width select and the multiplier (run 26, seed 2) is the deepest left. The
+lanes, the merge and the scatter lanes have not been timed at 125 MHz on their
+own.
 
 ## Summary
 
@@ -797,3 +832,4 @@ timed at 125 MHz on their own.
 | 26 | header byte sums registered | 19,117 | 11,002 | 44 | 22,265 | 71.39, 80.87 | pops to lane heads; width select to multiplier |
 | 27 | row stage in lane order (reverted) | 19,152 | 11,002 | 44 | 22,288 | 70.77, 63.40 | row emit to rows taken to rows near |
 | 28 | nonzero size flag from the row count and width | 19,081 | 11,002 | 44 | 22,213 | 74.90, 76.92 | chunker row stage loop; pops to lane heads |
+| 29 | rows near selected from precomputed counts | 19,052 | 11,002 | 44 | 22,182 | 78.14, 83.62 | lane store read port select; pops to lane queue count |
