@@ -59,19 +59,19 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,141,247 states, 29 s | yes | `runs/model.md`, `fc7c61a` |
-| unit testbenches | pass | 9 of 9 benches pass | yes | `tests/unit/run_all.sh` at `385eb20` |
-| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `385eb20` |
+| unit testbenches | pass | 9 of 9 benches pass | yes | `tests/unit/run_all.sh` at `1c658bd` |
+| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `1c658bd` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design on the LFE5U-85F | 70,069 of 83,640 LUT cells (83%), 144 of 208 EBR, 8 MULT18 | yes | placement at `fbbfaca`, `runs/pnr-4.md` |
 | LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
 | cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
 | crossbar and staging banks out of context | 125 MHz | 124.21 MHz seed 1 (51 ps short), 125.30 seed 2 | seed 2 only | `runs/ooc-crossbar.md`, `fc7c61a` |
-| batch path front end out of context | 125 MHz | 78.14 MHz seed 1, 83.62 seed 2 | no | `runs/ooc-front.md`, run 29 |
+| batch path front end out of context | 125 MHz | 78.14 MHz seed 1, 83.62 seed 2 | no | `runs/ooc-front.md`, `1c658bd` |
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routing not finished; post-placement estimate core_clk 30.87, rx_sclk 94.38, tx_sclk 119.66 MHz | no | `runs/pnr-4.md`, `fbbfaca` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
-| first block within 2 us | every batch | worst passing short case 1,955 ns (`malformed_each`); header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `385eb20` |
+| first block within 2 us | every batch | worst passing short case 1,955 ns (`malformed_each`); header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `1c658bd` |
 
 ## Known issues
 
