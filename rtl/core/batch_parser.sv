@@ -84,7 +84,6 @@ module batch_parser
   logic [7:0]   var_columns;
   logic [15:0]  sequence_number;
   logic [15:0]  partitions;
-  logic [31:0]  batch_length;
   logic [63:0][3:0] column_code;
   logic [63:0]  narrow_mask, wide_mask;
   logic [3:0]   var_nullable;
@@ -156,6 +155,18 @@ module batch_parser
     word_nullable_count = 5'(sum16(nullable_value));
   end
 
+  // the byte sums of a word are registered once more before they are added
+  // up, since they are read only in DECODE
+  logic        sum_valid;
+  logic [7:0]  sum_narrow_bytes;
+  logic [12:0] sum_wide_bytes;
+
+  always_ff @(posedge clk) begin
+    sum_valid <= !rst && descriptor_valid;
+    sum_narrow_bytes <= word_narrow_bytes;
+    sum_wide_bytes <= word_wide_bytes;
+  end
+
   // checks of word 0 and word 5
   logic first_error, first_format_error;
   logic fifth_error;
@@ -182,8 +193,12 @@ module batch_parser
     end
   end
 
-  // derived sizes
+  // derived sizes, registered in two steps. the nullable flags of word 5 and
+  // the nullable count of word 4 are set two cycles before DECODE at the
+  // earliest, and the byte sums of word 4 one cycle before, so the sizes are
+  // ready in DECODE.
   logic [6:0]  nullable_count;
+  logic [6:0]  nullable_total;
   logic [3:0]  null_count_bytes;
   logic [7:0]  prefix_total;
 
@@ -191,15 +206,13 @@ module batch_parser
     nullable_count = fixed_nullable;
     for (int c = 0; c < 4; c++)
       if (8'(c) < var_columns && var_nullable[c]) nullable_count = nullable_count + 7'd1;
-    null_count_bytes = 4'((nullable_count + 7'd7) >> 3);
-    prefix_total = 8'(null_count_bytes) + {var_columns[6:0], 1'b0} + narrow_bytes;
   end
 
-  // the section walk uses a registered copy, which settles in the first walk
-  // cycle, two cycles before the first section choice is taken
-  logic [6:0]  nullable_total;
-
-  always_ff @(posedge clk) nullable_total <= nullable_count;
+  always_ff @(posedge clk) begin
+    nullable_total <= nullable_count;
+    null_count_bytes <= 4'((nullable_total + 7'd7) >> 3);
+    prefix_total <= 8'((nullable_total + 7'd7) >> 3) + {var_columns[6:0], 1'b0} + narrow_bytes;
+  end
 
   // section walk state
   logic [13:0]  section_words;
@@ -211,7 +224,17 @@ module batch_parser
   logic [12:0]  field_offset;
   logic [12:0]  wide_done;
   logic [3:0][16:0] buffer_bytes;
-  logic [31:0]  words_seen;
+  logic [32:0]  words_left;
+  logic         seen_equal, seen_reached, seen_near;
+  logic         walk_take;
+
+  // the section that gives the cursor engine its rows, set with the section
+  // so the group queue stall starts at a register
+  logic         sizes_section;
+  logic         word_fault;
+  logic         fault_pending;
+  logic [7:0]   fault_reason;
+  logic         fault_discard;
   logic         last_seen;
   logic         prefix_pending;
   logic         bases_seen;
@@ -303,51 +326,88 @@ module batch_parser
     search_index = found_index;
   end
 
+  // a narrow code is width - 1, a wide code is width / 4 - 1. both widths are
+  // read beside the search and one is taken after the register, because the
+  // code select behind the section choice did not fit the cycle. the width
+  // matters for narrow and wide sections only.
+  logic [6:0] narrow_width, wide_width;
+
   always_ff @(posedge clk) begin
-    logic [3:0] code;
     pick_section <= search_section;
     pick_index <= search_index;
-    // a narrow code is width - 1, a wide code is width / 4 - 1. the width
-    // matters for narrow and wide sections only.
-    code = column_code[search_section == SECTION_NARROW ? narrow_first[5:0] : wide_first[5:0]];
-    if (search_section == SECTION_NARROW) pick_width <= 7'(code) + 7'd1;
-    else pick_width <= {code + 5'd1, 2'b00};
+    narrow_width <= 7'(column_code[narrow_first[5:0]]) + 7'd1;
+    wide_width <= {column_code[wide_first[5:0]] + 5'd1, 2'b00};
   end
+
+  assign pick_width = pick_section == SECTION_NARROW ? narrow_width : wide_width;
 
   // size of the chosen section
   logic [13:0] next_words, fixed_words;
   logic [6:0]  next_width;
   logic [7:0]  next_fill;
 
+  logic        fixed_filled;
+
+  // whether the size is nonzero is found from the row count and the width
+  // alone, so the flag does not wait for the multiplier
   always_ff @(posedge clk) begin
     logic [18:0] product;
+    logic [13:0] words;
     product = 19'(rows) * 19'(pick_width);
     next_section <= pick_section;
     next_index <= pick_index;
     next_width <= pick_width;
     next_fill <= fill;
-    fixed_words <= '0;
+    words = '0;
     case (pick_section)
       SECTION_BITMAP: begin
-        fixed_words <= 14'((14'(rows) + 14'd127) >> 7);
+        words = 14'((14'(rows) + 14'd127) >> 7);
         if (pick_index + 7'd1 == nullable_total) next_fill <= 8'(null_count_bytes);
         else if (pick_index[2:0] == 3'd7) next_fill <= 8'((pick_index + 7'd1) >> 3);
       end
       SECTION_OFFSETS: begin
-        fixed_words <= 14'((13'(rows) + 13'd4) >> 2);
+        words = 14'((13'(rows) + 13'd4) >> 2);
         next_fill <= 8'(null_count_bytes) + {pick_index, 1'b0} + 8'd2;
       end
       SECTION_NARROW: begin
-        fixed_words <= 14'((product + 19'd15) >> 4);
+        words = 14'((product + 19'd15) >> 4);
         next_fill <= fill + 8'(pick_width);
       end
-      SECTION_WIDE: fixed_words <= 14'((product + 19'd15) >> 4);
-      default: fixed_words <= '0;
+      SECTION_WIDE: words = 14'((product + 19'd15) >> 4);
+      default: words = '0;
+    endcase
+    fixed_words <= words;
+    case (pick_section)
+      SECTION_BITMAP: fixed_filled <= rows != 12'd0;
+      SECTION_OFFSETS: fixed_filled <= 1'b1;
+      SECTION_NARROW, SECTION_WIDE: fixed_filled <= rows != 12'd0 && pick_width != 7'd0;
+      default: fixed_filled <= 1'b0;
     endcase
   end
 
-  // value buffer sizes are known only after the last offset word
-  assign next_words = next_section == SECTION_VAR ? 14'((buffer_bytes[next_index[1:0]] + 17'd15) >> 4) : fixed_words;
+  // value buffer sizes are known only after the last offset word, and may be
+  // read in the next cycle. a size is written while its word waits at the
+  // head, not when it is taken, so the write does not follow the stall.
+  logic [3:0][13:0] buffer_words;
+  logic [3:0]       buffer_filled;
+  logic [16:0]      buffer_end;
+  logic             next_filled;
+
+  assign buffer_end = word[32*rows[1:0] +: 17];
+
+  always_ff @(posedge clk) begin
+    logic [13:0] words;
+    words = 14'((buffer_end + 17'd15) >> 4);
+    if (state == WALK && section == SECTION_OFFSETS && in_valid && !in_pair.abort && !in_pair.first &&
+        {word_index[10:0], rows[1:0]} == 13'(rows)) begin
+      buffer_bytes[section_index[1:0]] <= buffer_end;
+      buffer_words[section_index[1:0]] <= words;
+      buffer_filled[section_index[1:0]] <= words != 14'd0;
+    end
+  end
+
+  assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] : fixed_words;
+  assign next_filled = next_section == SECTION_VAR ? buffer_filled[next_index[1:0]] : fixed_filled;
 
   always_ff @(posedge clk) begin
     if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunk_idle)) choice_age <= '0;
@@ -365,6 +425,7 @@ module batch_parser
   // last ring slice of a narrow section, the slice it reuses and the
   // one-byte width, set with the section so the ring stall starts at registers
   logic       ring_wraps;
+  logic       ring_stall;
   logic [5:0] ring_reuse;
   logic       single_bytes;
   logic [3:0][3:0] narrow_used;
@@ -419,13 +480,11 @@ module batch_parser
     logic [31:0] value [4];
     logic [11:0] row;
     logic [3:0]  used;
-    logic [8:0]  high_row;
     logic [31:0] finish, start;
     logic [12:0] index;
     logic [1:0]  second, position;
     row = '0;
     used = '0;
-    high_row = '0;
     finish = '0;
     start = '0;
     index = '0;
@@ -438,7 +497,7 @@ module batch_parser
     for (int s = 0; s < 4; s++) value[s] = word[32*s +: 32];
     case (section)
       SECTION_IDS: begin
-        if (var_columns == 8'd0 && !groups_space) word_stall = 1'b1;
+        if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           row = {word_index[9:0], 2'(i)};
           lane_raw[i].op = LANE_PID;
@@ -446,7 +505,7 @@ module batch_parser
           lane_raw[i].partition = value[i][7:0];
           if (row < rows) begin
             lane_raw[i].valid = 1'b1;
-            lane_raw[i].size_out = var_columns == 8'd0;
+            lane_raw[i].size_out = sizes_section;
             if (value[i] >= 32'(partitions)) begin
               word_error = 1'b1;
               word_error_reason = REASON_PARTITION;
@@ -469,7 +528,7 @@ module batch_parser
         end
       end
       SECTION_OFFSETS: begin
-        if (section_index + 7'd1 == 7'(var_columns) && !groups_space) word_stall = 1'b1;
+        if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           finish = value[(i + 1) % 4];
           start = i == 3 ? previous_offset : value[i];
@@ -484,7 +543,7 @@ module batch_parser
           if (index != 13'd0 && index <= 13'(rows)) begin
             lane_raw[i].valid = 1'b1;
             lane_raw[i].rows = 6'd1;
-            lane_raw[i].size_out = section_index + 7'd1 == 7'(var_columns);
+            lane_raw[i].size_out = sizes_section;
             if (finish < start || finish - start > 32'd65535) begin
               word_error = 1'b1;
               word_error_reason = REASON_OFFSETS;
@@ -501,7 +560,6 @@ module batch_parser
           lane_raw[i].op = LANE_RING;
           used = '0;
           if (single_bytes) begin
-            high_row = {word_index[6:0], 2'b11};
             used = narrow_used[i];
             for (int p = 0; p < 4; p++) begin
               lane_raw[i].ring_data[place[1:0]][8*p +: 8] = byte_at(word, 4*p + i);
@@ -510,7 +568,6 @@ module batch_parser
             lane_raw[i].ring_address[place[1:0]] = {word_index[6:0], place[3:2]};
             lane_raw[i].ring_enable[place[1:0]] = used;
           end else begin
-            high_row = {word_index[7:0], 1'b1};
             second = place[1:0] + 2'd1;
             used = narrow_used[i];
             for (int m = 0; m < 2; m++) begin
@@ -527,14 +584,44 @@ module batch_parser
           end
           lane_raw[i].valid = used != 4'd0;
           lane_raw[i].rows = 6'(used[0]) + 6'(used[1]) + 6'(used[2]) + 6'(used[3]);
-          // a ring slot is reused only after its older slice has left for every row written
-          if (used != 4'd0 && ring_wraps && (emit_slice[i] < ring_reuse ||
-              (emit_slice[i] == ring_reuse && emit_row[i] <= high_row)))
-            word_stall = 1'b1;
         end
+        if (ring_stall) word_stall = 1'b1;
       end
       default: ;
     endcase
+  end
+
+  // a ring slot is reused only after its older slice has left for every row
+  // written. the stall of the word in the next cycle is registered, for the
+  // word that stays and for the word after it, from the emit positions of
+  // this cycle. the emitters only move forward, so the stall can at worst
+  // last one cycle longer than needed. a section that wraps the ring stalls
+  // in its first cycle.
+  function automatic logic ring_behind(input logic [3:0][5:0] slice, input logic [3:0][8:0] row,
+                                       input logic [3:0][3:0] used, input logic [5:0] reuse,
+                                       input logic [8:0] high);
+    logic behind;
+    behind = 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (used[i] != 4'd0 && (slice[i] < reuse || (slice[i] == reuse && row[i] <= high))) behind = 1'b1;
+    return behind;
+  endfunction
+
+  logic [3:0][3:0] narrow_used_after;
+  logic [8:0]      word_after;
+  logic [8:0]      high_row_now, high_row_after;
+  logic            stall_stay, stall_after;
+
+  assign word_after = word_index[8:0] + 9'd1;
+  assign narrow_used_after = narrow_rows(word_after, single_bytes, rows);
+  assign high_row_now = single_bytes ? {word_index[6:0], 2'b11} : {word_index[7:0], 1'b1};
+  assign high_row_after = single_bytes ? {word_after[6:0], 2'b11} : {word_after[7:0], 1'b1};
+  assign stall_stay = ring_behind(emit_slice, emit_row, narrow_used, ring_reuse, high_row_now);
+  assign stall_after = ring_behind(emit_slice, emit_row, narrow_used_after, ring_reuse, high_row_after);
+
+  always_ff @(posedge clk) begin
+    if (state == WALK) ring_stall <= ring_wraps && (walk_take ? stall_after : stall_stay);
+    else ring_stall <= ring_high(fill, next_width) >= 6'd4;
   end
 
   // lanes read their stores for the row sizes during the last offsets
@@ -550,11 +637,9 @@ module batch_parser
   end
 
   // consumption of the head word
-  logic walk_take;
-
   always_comb begin
     walk_take = 1'b0;
-    if (state == WALK && in_valid && !in_pair.abort && !in_pair.first) begin
+    if (state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending) begin
       case (section)
         SECTION_IDS, SECTION_BITMAP, SECTION_OFFSETS, SECTION_NARROW: walk_take = !word_stall;
         SECTION_WIDE, SECTION_VAR: walk_take = chunk_word_done;
@@ -563,12 +648,13 @@ module batch_parser
     end
   end
 
-  assign issue = state == WALK && in_valid && !in_pair.abort && !in_pair.first && !word_stall &&
+  assign issue = state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending && !word_stall &&
                  (section == SECTION_IDS || section == SECTION_BITMAP || section == SECTION_OFFSETS ||
                   section == SECTION_NARROW);
 
 
-  assign chunk_word_valid = state == WALK && !stream_start && in_valid && !in_pair.abort && !in_pair.first && bases_seen && !oversize_seen &&
+  assign chunk_word_valid = state == WALK && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
+                            !fault_pending && bases_seen && !oversize_seen &&
                             (section == SECTION_WIDE || section == SECTION_VAR);
   assign chunk_word_index = word_index;
   assign chunk_tails = section == SECTION_VAR;
@@ -585,7 +671,7 @@ module batch_parser
     case (state)
       IDLE: in_ready = in_valid && (in_pair.abort || !in_pair.first || !prefix_pending);
       HEADER: in_ready = in_valid && !in_pair.first;
-      WALK: in_ready = in_valid && (in_pair.abort || (!in_pair.first && walk_take));
+      WALK: in_ready = in_valid && !fault_pending && (in_pair.abort || (!in_pair.first && walk_take));
       DISCARD: in_ready = in_valid && !in_pair.first;
       default: in_ready = 1'b0;
     endcase
@@ -594,7 +680,18 @@ module batch_parser
   // mismatch of the stated length, the last flag and the walk
   logic length_error;
   assign section_last_word = word_index + 14'd1 == section_words;
-  assign length_error = in_pair.last ? !section_last_word : (words_seen + 32'd1 >= batch_length && !section_last_word);
+  assign length_error = in_pair.last ? !section_last_word : (seen_near && !section_last_word);
+
+  // a fault of a taken word is registered and the batch is dropped in the
+  // next cycle, in which no pair is taken. the drop then starts at registers
+  // instead of following the take.
+  assign word_fault = walk_take && !oversize_seen && (length_error || (issue && word_error));
+
+  always_ff @(posedge clk) begin
+    fault_pending <= !rst && word_fault;
+    fault_reason <= length_error ? REASON_HEADER : word_error_reason;
+    fault_discard <= !in_pair.last;
+  end
 
   // drop request
   logic        drop_now;
@@ -633,14 +730,6 @@ module batch_parser
         end else if (state == WALK && oversize_seen) begin
           drop_now = 1'b1;
           drop_reason_now = REASON_OVERSIZE;
-        end else if (state == WALK && in_valid && (walk_take || issue) && length_error) begin
-          drop_now = 1'b1;
-          drop_reason_now = REASON_HEADER;
-          drop_discard = !in_pair.last;
-        end else if (state == WALK && in_valid && issue && word_error) begin
-          drop_now = 1'b1;
-          drop_reason_now = word_error_reason;
-          drop_discard = !in_pair.last;
         end
       end
       DECODE: if (format != FORMAT_PARTITION_ID || header_error) begin
@@ -648,10 +737,10 @@ module batch_parser
         drop_reason_now = format != FORMAT_PARTITION_ID ? REASON_FORMAT : REASON_HEADER;
       end
       NEXT: if (choice_age != 2'd3) begin
-      end else if (next_section == SECTION_END && (!last_seen || words_seen != batch_length)) begin
+      end else if (next_section == SECTION_END && (!last_seen || !seen_equal)) begin
         drop_now = 1'b1;
         drop_discard = !last_seen;
-      end else if (next_section != SECTION_END && next_words != 14'd0 && (last_seen || words_seen >= batch_length)) begin
+      end else if (next_section != SECTION_END && next_filled && (last_seen || seen_reached)) begin
         drop_now = 1'b1;
         drop_discard = !last_seen;
       end else if (oversize_seen) begin
@@ -665,6 +754,27 @@ module batch_parser
       end
       default: ;
     endcase
+    if (fault_pending) begin
+      drop_now = 1'b1;
+      drop_reason_now = fault_reason;
+      drop_sequence_now = sequence_number;
+      drop_discard = fault_discard;
+    end
+  end
+
+  // registers of the word in work. they follow the take alone, since after a
+  // drop they are set again before they are read.
+  always_ff @(posedge clk) begin
+    if (rst || state != WALK) begin
+      word_index <= '0;
+      narrow_used <= narrow_rows('0, next_width == 7'd1, rows);
+    end else if (walk_take) begin
+      word_index <= word_index + 14'd1;
+      narrow_used <= narrow_used_after;
+    end
+    if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
+    else if (walk_take) last_seen <= in_pair.last;
+    if (walk_take && section == SECTION_OFFSETS) previous_offset <= word[127:96];
   end
 
   // main sequence
@@ -694,9 +804,10 @@ module batch_parser
       prefix_pending <= 1'b0;
       bases_seen <= 1'b0;
       oversize_seen <= 1'b0;
-      word_index <= '0;
-      words_seen <= '0;
-      last_seen <= 1'b0;
+      words_left <= '0;
+      seen_equal <= 1'b0;
+      seen_reached <= 1'b0;
+      seen_near <= 1'b0;
       discard_after <= 1'b0;
       format <= '0;
       header_error <= 1'b0;
@@ -720,7 +831,17 @@ module batch_parser
         oversize_seen <= oversize;
       end
 
-      if (in_valid && in_ready && state != IDLE && state != DISCARD) words_seen <= words_seen + 32'd1;
+      if (in_valid && in_ready && state != IDLE && state != DISCARD) begin
+        words_left <= words_left - 33'd1;
+        seen_equal <= words_left == 33'd1;
+        seen_reached <= seen_near;
+        seen_near <= $signed(words_left) <= 33'sd2;
+      end
+
+      if (sum_valid && (state == HEADER || state == DECODE)) begin
+        narrow_bytes <= narrow_bytes + sum_narrow_bytes;
+        wide_bytes <= wide_bytes + sum_wide_bytes;
+      end
 
       if (descriptor_valid && (state == HEADER || state == DECODE)) begin
         for (int i = 0; i < 16; i++) begin
@@ -730,8 +851,6 @@ module batch_parser
         end
         narrow_mask[16 * descriptor_group +: 16] <= word_narrow;
         wide_mask[16 * descriptor_group +: 16] <= word_wide;
-        narrow_bytes <= narrow_bytes + word_narrow_bytes;
-        wide_bytes <= wide_bytes + word_wide_bytes;
         fixed_nullable <= fixed_nullable + 7'(word_nullable_count);
         if (words_error) header_error <= 1'b1;
       end
@@ -751,21 +870,22 @@ module batch_parser
           IDLE: if (take_header) begin
             state <= HEADER;
             header_word <= 3'd1;
-            words_seen <= 32'd1;
+            words_left <= {1'b0, word[127:96]} - 33'd1;
+            seen_equal <= word[127:96] == 32'd1;
+            seen_reached <= word[127:96] <= 32'd1;
+            seen_near <= word[127:96] <= 32'd2;
             format <= byte_at(word, 0);
             fixed_columns <= byte_at(word, 1);
             var_columns <= byte_at(word, 2);
             sequence_number <= word[47:32];
             rows <= word[59:48];
             partitions <= word[79:64];
-            batch_length <= word[127:96];
             header_error <= first_error;
             narrow_mask <= '0;
             wide_mask <= '0;
             narrow_bytes <= '0;
             wide_bytes <= '0;
             fixed_nullable <= '0;
-            last_seen <= 1'b0;
             bases_seen <= 1'b0;
             oversize_seen <= 1'b0;
           end
@@ -784,9 +904,9 @@ module batch_parser
           DECODE: begin
             section <= SECTION_IDS;
             size_reads <= 1'b0;
+            sizes_section <= var_columns == 8'd0;
             section_index <= '0;
             section_words <= 14'((14'(rows) + 14'd3) >> 2);
-            word_index <= '0;
             fill <= '0;
             wide_done <= '0;
             prefix_bytes <= prefix_total;
@@ -804,15 +924,7 @@ module batch_parser
             complete_after <= '0;
           end
           WALK: begin
-            if (in_valid && in_ready && !in_pair.abort) begin
-              word_index <= word_index + 14'd1;
-              narrow_used <= narrow_rows(9'(word_index + 14'd1), single_bytes, rows);
-              last_seen <= in_pair.last;
-              if (section == SECTION_OFFSETS) begin
-                previous_offset <= word[127:96];
-                for (int s = 0; s < 4; s++)
-                  if ({word_index[10:0], 2'(s)} == 13'(rows)) buffer_bytes[section_index[1:0]] <= word[32*s +: 17];
-              end
+            if (walk_take) begin
               if (section_last_word) begin
                 state <= NEXT;
                 size_reads <= 1'b0;
@@ -823,15 +935,14 @@ module batch_parser
             section <= next_section;
             section_index <= next_index;
             size_reads <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
+            sizes_section <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
             if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
             if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
             section_words <= next_words;
-            word_index <= '0;
             width <= next_width;
             place <= fill[3:0];
             ring_wraps <= ring_high(fill, next_width) >= 6'd4;
             single_bytes <= next_width == 7'd1;
-            narrow_used <= narrow_rows('0, next_width == 7'd1, rows);
             ring_reuse <= ring_high(fill, next_width) - 6'd4;
             field_offset <= 13'(prefix_bytes) + wide_done;
             if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
@@ -843,7 +954,7 @@ module batch_parser
             stream_column <= next_index[1:0];
             chunk_start <= 1'b1;
             if (next_section == SECTION_END) state <= FINISH;
-            else if (next_words == 14'd0) state <= NEXT;
+            else if (!next_filled) state <= NEXT;
             else state <= WALK;
           end
           FINISH: begin

@@ -101,6 +101,20 @@ module front_chunker
   function automatic logic [2:0] near(input logic [11:0] count);
     return count > 12'd4 ? 3'd4 : count[2:0];
   endfunction
+
+  // rows near after taking up to four rows, found for every count from the
+  // rows left saturated at 8, so the pops only select one of them
+  function automatic logic [2:0] near_after(input logic [11:0] count, input logic [2:0] used);
+    logic [3:0] few, left;
+    few = count > 12'd8 ? 4'd8 : count[3:0];
+    left = few - 4'(used);
+    return left > 4'd4 ? 3'd4 : left[2:0];
+  endfunction
+
+  logic [4:0][2:0] near_of;
+
+  always_comb
+    for (int used = 0; used <= 4; used++) near_of[used] = near_after(rows_left, 3'(used));
   logic [3:0]  field_slot;
 
   // wide fields, one chunk a 4-byte slot. in slots of the field (width / 4),
@@ -127,11 +141,6 @@ module front_chunker
     end
   end
 
-  function automatic logic [2:0] crossings(input logic [4:0] place, input logic [4:1][4:0] multiple);
-    return 3'(place >= multiple[1]) + 3'(place >= multiple[2]) + 3'(place >= multiple[3]) +
-           3'(place >= multiple[4]);
-  endfunction
-
   // the cut of a word for field slot f: the row step and the slot in the row
   // of each of its slots, and the field slot of the next word
   typedef struct packed {
@@ -142,19 +151,41 @@ module front_chunker
     logic [3:0]      next;
   } wide_cut_t;
 
+  // every compare and difference with the multiples is made at once and the
+  // highest multiple passed selects among them, to keep the loop from the
+  // next field slot to the cut shallow. a slot is the last of its row when
+  // the place after it is a multiple.
   function automatic wide_cut_t cut_at(input logic [3:0] first, input logic [4:0][4:0] multiple);
     wide_cut_t   cut;
-    logic [4:0]  place, slot_in_row;
-    for (int s = 0; s < 4; s++) begin
+    logic [4:0]  place;
+    logic [3:0]  slot_in_row;
+    logic [4:1]  passed;
+    logic [2:0]  step;
+    logic        ends;
+    cut = '0;
+    for (int s = 0; s <= 4; s++) begin
       place = 5'(first) + 5'(s);
-      cut.step[s] = crossings(place, multiple[4:1]);
-      slot_in_row = place - multiple[cut.step[s]];
-      cut.slot[s] = slot_in_row[3:0];
-      cut.last[s] = slot_in_row + 5'd1 == multiple[1];
+      ends = 1'b0;
+      for (int k = 1; k <= 4; k++) begin
+        passed[k] = place >= multiple[k];
+        if (place + 5'd1 == multiple[k]) ends = 1'b1;
+      end
+      step = 3'd0;
+      slot_in_row = place[3:0];
+      for (int k = 1; k <= 4; k++)
+        if (passed[k]) begin
+          step = 3'(k);
+          slot_in_row = 4'(place - multiple[k]);
+        end
+      if (s < 4) begin
+        cut.step[s] = step;
+        cut.slot[s] = slot_in_row;
+        cut.last[s] = ends;
+      end else begin
+        cut.used = step;
+        cut.next = slot_in_row;
+      end
     end
-    place = 5'(first) + 5'd4;
-    cut.used = crossings(place, multiple[4:1]);
-    cut.next = 4'(place - multiple[cut.used]);
     return cut;
   endfunction
 
@@ -437,7 +468,14 @@ module front_chunker
   assign plan_free = !plan_valid || plan_move;
   assign wide_issue = !tail_section && buffer_count != 4'd0 && plan_free && wide_ready;
   assign issue = tail_issue || wide_issue;
-  assign idle = buffer_count == 4'd0 && groups == 3'd0 && !group_valid && !cut_valid && !plan_valid && !out_valid;
+  // idle is registered, because it reaches every section register enable of
+  // the parser. with every stage but the output empty and no word coming in,
+  // the chunker is idle in the next cycle once the output leaves.
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) idle <= 1'b1;
+    else idle <= buffer_count == 4'd0 && groups == 3'd0 && !group_valid && !cut_valid && !plan_valid &&
+                 (!out_valid || (&request_ready)) && !word_done;
+  end
 
   always_comb begin
     head_pop = '0;
@@ -560,11 +598,11 @@ module front_chunker
     end else if (tail_section) begin
       row <= row + 12'(tail_used);
       rows_left <= rows_left - 12'(tail_used);
-      rows_near <= near(rows_left - 12'(tail_used));
+      rows_near <= near_of[tail_used];
     end else if (wide_issue) begin
       row <= row + 12'(wide_used);
       rows_left <= rows_left - 12'(wide_used);
-      rows_near <= near(rows_left - 12'(wide_used));
+      rows_near <= near_of[wide_used];
       field_slot <= wide_field_slot;
     end
   end

@@ -68,7 +68,7 @@ records in `runs/` give the commands and report lines.
 | LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
 | cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
 | crossbar and staging banks out of context | 125 MHz | 124.21 MHz seed 1 (51 ps short), 125.30 seed 2 | seed 2 only | `runs/ooc-crossbar.md`, `fc7c61a` |
-| batch path front end out of context | 125 MHz | 55.76 MHz seed 1, 56.44 seed 2 | no | `runs/ooc-front.md`, `1f6769c` |
+| batch path front end out of context | 125 MHz | 78.14 MHz seed 1, 83.62 seed 2 | no | `runs/ooc-front.md`, `1c658bd` |
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 | no | `runs/pnr-5.md`, `5c928f2` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
@@ -89,8 +89,10 @@ Every missed target, failing test and unbuilt part, with its cause.
    towards that estimate is the fix that follows. So no routed frequency,
    hold figure, routed crossing delay, bitstream or four-seed result of the
    whole design exists. After placement, nextpnr estimates core_clk at 28.57
-   to 37.81 MHz against 93.75 MHz, set by the batch path front end, which
-   reaches only 56 MHz out of context. Two placements with the floorplan's
+   to 37.81 MHz against 93.75 MHz at `5c928f2`, set by the batch path front
+   end, which then reached 56 MHz out of context and now 78.14 to 83.62 MHz
+   (`runs/ooc-front.md`, lane store read-port choice and the chunker's row
+   stage critical). Two placements with the floorplan's
    logic regions never legalized with the static placer (`runs/pnr-3.md`),
    so `make pnr` keeps only the staging EBR and the PLLs on fixed sites.
 2. **Header-only batches.** `header_only_p1`, `header_only_p2` and

@@ -354,7 +354,7 @@ build 181 LUTs over the limit.
 
 The rows of a narrow word's lanes are found from the rows left after the
 word's first row, one subtract saturated at 16, and compares with the small
-row offsets. The RTL of this run is the committed one.
+row offsets. This RTL was the committed one before run 19.
 
 ```
 synthesis:  15497 LUT4   1816 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10930 TRELLIS_FF
@@ -373,7 +373,7 @@ Info: 5.13 ns logic, 12.59 ns routing
 
 The build is 19,129 LUT4 with CCU2C as two, 94 under the limit and 490 more
 than run 11 (2.6% of the front end, 0.6% of the device's LUTs). It also has
-203 more flip-flops and 81 more distributed RAM cells. The committed build
+203 more flip-flops and 81 more distributed RAM cells. The build
 reaches 55.76 and 56.44 MHz, against 42.57 and 41.84 MHz for run 11. The best
 figure of this series is 58.07 MHz (run 17, seed 1), from a build that was
 over the LUT limit. The check still fails, so 125 MHz is not met. On seed 2
@@ -381,6 +381,350 @@ the width code select, which runs 16 to 18 placed behind the section choice to
 save LUTs, is critical again. Selecting both codes from their registered
 columns and choosing between them afterwards would take it off, for about 90
 LUTs, which the limit no longer leaves.
+
+## Run 19: drop a cycle later, registered stall and sizes
+
+Run 18 was repeated first on the same RTL and gave the same figures
+(55.76 and 56.44 MHz). Its seed 1 path runs from `word_index` through the
+ring stall compares (8.31 ns, most of it routing to and from the lanes' emit
+positions), the word take (10.83 ns) and the drop logic (14.73 ns) to the
+enables of the section registers (17.93 ns). Run 19 makes the four changes
+named above:
+
+- a length, partition or offset fault of a taken word is registered, and the
+  batch is dropped in the next cycle, in which no pair is taken. The length
+  checks use flags that are updated with the count of words seen;
+- a variable value buffer's size in words is registered with its size in
+  bytes, so the size of the next section is a select of registers;
+- the ring stall is registered a cycle ahead, for the word in work and for
+  the word after it, from the emit positions of that cycle;
+- the widths of the first narrow and the first wide column are both read
+  beside the section search and selected after the register.
+
+```
+synthesis:  15926 LUT4   1898 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10998 TRELLIS_FF
+Info:         TRELLIS_COMB:   22898/  83640    27%
+ERROR: Max frequency for clock 'clk': 66.69 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 67.02 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.var_columns_TRELLIS_FF_Q_6.Q          seed 1
+Info: ... nullable count to 9.15, null bytes to 10.87, prefix size to 13.11 ...
+Info:      setup  0.00  14.99 Source parser.slices_TRELLIS_FF_Q_5.DI
+Info: 6.22 ns logic, 8.78 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.wide_cut_TRELLIS_FF_Q_30.Q          seed 2
+Info: ... next field slot and row compares of the next wide cut ...
+Info:      setup  0.00  14.92 Source chunker.wide_cut_TRELLIS_FF_Q_28.DI
+Info: 5.27 ns logic, 9.65 ns routing
+```
+
+The word take and the drop logic have left the critical path on both seeds.
+Seed 1 now ends in the header decode, where the nullable count, the null
+bytes and the prefix size are summed from the header registers in the DECODE
+cycle. Seed 2 ends in the chunker's loop from the registered wide cut to the
+next one. The build is 19,722 LUT4 with CCU2C as two, 499 over the check's
+limit and 593 more than run 18. The steady bench (below) gives the same cycles
+as run 18 except 16 more for `narrow_bytes_32`, whose sections wrap the ring.
+
+## Run 20: header sizes registered, parallel wide cut, trims
+
+Three changes follow from run 19:
+
+- the null bytes and the prefix size are registered from the registered
+  nullable count. Their last inputs, the descriptors of header word 4 and the
+  nullable flags of word 5, are set at least two cycles before DECODE, so
+  both are ready there;
+- the chunker's wide cut compares the places of all five slots with every
+  multiple of the field and forms every difference at once, and the highest
+  multiple passed selects among them. It gives the same cut as before for
+  every field slot below the field width, the only ones that occur;
+- two trims bring the build back under the limit: a value buffer's end
+  offset is selected from the word once and rounded by one adder, and the
+  length checks count the words left of the stated length down, in place of
+  comparing the words seen with the stated length.
+
+```
+synthesis:  15430 LUT4   1843 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10975 TRELLIS_FF
+Info:         TRELLIS_COMB:   22250/  83640    26%
+ERROR: Max frequency for clock 'clk': 73.63 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 61.29 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.section_index_TRELLIS_FF_Q_6.Q        seed 1
+Info: ... section index plus one against the variable column count, carry chains to 5.91 ...
+Info: ... group queue stall, word take to 9.81 ...
+Info:      setup  0.00  13.58 Source parser.buffer_bytes_TRELLIS_FF_Q_7.CE
+Info: 3.63 ns logic, 9.95 ns routing
+```
+
+Both seeds end on the same path, 13.58 ns on seed 1 and 16.32 ns on seed 2
+(to `buffer_words`), where routing is 12.68 ns of the delay. The group queue
+stall of the offset arrays compared the section index plus one with the
+number of variable columns in the cycle of the take, and the take then drives
+the enables of the word index, the value buffer sizes and the lane commands.
+The header decode and the wide cut no longer appear. The build is 19,116
+LUT4 with CCU2C as two, 107 under the limit and 13 under run 18.
+
+## Run 21: registered rows section flag
+
+The section that gives the cursor engine its rows (the partition IDs without
+variable columns, otherwise the last offset array) is flagged in a register
+set with the section. The group queue stall and the lane commands' size flag
+read it, in place of comparing the section index plus one with the variable
+column count.
+
+```
+synthesis:  15410 LUT4   1827 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10976 TRELLIS_FF
+Info:         TRELLIS_COMB:   22192/  83640    26%
+ERROR: Max frequency for clock 'clk': 59.61 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 74.60 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.next_index_TRELLIS_FF_Q.Q              seed 1
+Info: ... next section size select and zero check to 6.23, next state drop checks to 9.39 ...
+Info: ... take and drop enable to 12.25, routed across the device to 14.99 ...
+Info:      setup  0.00  16.78 Source parser.buffer_words_TRELLIS_FF_Q_25.CE
+Info: 3.10 ns logic, 13.68 ns routing
+```
+
+Both seeds end on the same path again, 16.78 ns on seed 1 and 13.40 ns on
+seed 2. The drop checks of the NEXT state test whether the next section has
+any words, from a select of the section sizes, and every register of the
+word in work is written only when no drop is raised, so the NEXT checks reach
+their enables although they never apply in the same state. Seed 1 falls by
+14 MHz and seed 2 rises by 13 MHz, which is placement spread on the same
+kind of path.
+
+## Run 22: walk registers off the drop logic
+
+Three changes take the NEXT checks off the registers of the word in work:
+
+- whether the next section has any words is registered with the section
+  sizes, so the checks read one select of flags;
+- the word index, the narrow rows, the last flag and the previous offset are
+  written on the take alone, outside the state machine's drop branch. After a
+  drop each of them is set again before it is read;
+- a value buffer's size is written while the offset word that holds it waits
+  at the FIFO head, which gives the same value as writing it at the take,
+  because the head pair is stable until it is taken.
+
+```
+synthesis:  15445 LUT4   1848 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10981 TRELLIS_FF
+Info:         TRELLIS_COMB:   22281/  83640    26%
+ERROR: Max frequency for clock 'clk': 74.42 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 71.86 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_3.Q             seed 1
+Info: ... window ends and reached rows to 6.15, rows left minus the pops and ...
+Info: ... the saturating compare, two 12-bit carry chains, to 13.32 ...
+Info:      setup  0.00  13.44 Source chunker.rows_near_TRELLIS_FF_Q.DI
+Info: 4.72 ns logic, 8.71 ns routing
+```
+
+No parser path is among the worst on either seed. Both end in the chunker's
+row stage, where the count of rows popped from the window is subtracted from
+the rows left and the result is saturated at four, through two 12-bit carry
+chains, for the next window.
+
+## Run 23: rows near from a saturated count
+
+The rows near the window after the pops are found from the rows left
+saturated at eight and a 4-bit subtract, which gives the same value as the
+12-bit subtract and compare for every count of up to four rows taken.
+
+```
+synthesis:  15537 LUT4   1824 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10981 TRELLIS_FF
+Info:         TRELLIS_COMB:   22307/  83640    26%
+ERROR: Max frequency for clock 'clk': 78.52 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 74.45 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source parser.choice_age_TRELLIS_FF_Q_1.Q            seed 1
+Info: ... chunker idle to 3.17, next state start to 6.09, routed to 9.95 ...
+Info:      setup  0.00  12.74 Source parser.wide_done_TRELLIS_FF_Q_9.CE
+Info: 1.84 ns logic, 10.90 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_2.Q             seed 2
+Info: ... window ends and reached rows to 7.14, pops to 10.02 ...
+Info: ... lane queue head take and queue write enable ...
+Info:      setup  0.27  13.43 Source lanes[3].lane.fifo.0.1$DPRAM_COMB3.WRE
+Info: 3.56 ns logic, 9.87 ns routing
+```
+
+Seed 1 ends at the section registers of the parser, whose enable waits for
+the chunker's idle flag. The flag is formed beside the chunker, which is
+placed across the device from the parser, and the path has 10.90 ns of
+routing for 1.84 ns of logic. Seed 2 runs from the row stage's pops into a
+lane, where a finished row record was written into the queue only when the
+head did not take it directly, so the queue's write enable followed the
+pops.
+
+## Run 24: registered chunker idle, lane queue written on every record
+
+Both paths of run 23 are cut:
+
+- the chunker registers its idle flag. With every stage but the output empty
+  and no word coming in, the chunker is idle in the next cycle once its
+  output leaves, so the register gives the same value as the flag it
+  replaces. A copy of the old flag was compared with it in the front bench on
+  the random and the steady cases and never differed;
+- a lane writes every finished row record into its queue, and reads a record
+  that the head takes directly out again in the same cycle, so the queue's
+  write enable no longer waits for the pops.
+
+```
+synthesis:  15458 LUT4   1825 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   10982 TRELLIS_FF
+Info:         TRELLIS_COMB:   22240/  83640    26%
+ERROR: Max frequency for clock 'clk': 78.92 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 80.40 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_7.Q             seed 1
+Info: ... window ends, compare with the word end, reached rows to 5.88 ...
+Info: ... pops, rows near after the pops to 12.55 ...
+Info:      setup  0.00  12.67 Source chunker.rows_near_TRELLIS_FF_Q_2.DI
+Info: 3.78 ns logic, 8.89 ns routing
+```
+
+Both seeds now end in the loop of the chunker's row stage, from the registered
+lane ends through the window select, the compare with the end of the word,
+the chain of reached rows and the count of rows taken to the rows near the
+next window (12.67 ns on seed 1, 12.44 ns on seed 2).
+
+## Run 25: lane flags registered, not kept
+
+Run 25 registered, with each lane end, whether the row finishes in the word
+and whether it closes it, against word ends kept in registers from the word
+counters, and found the rows near after the pops by a select among the five
+possible counts.
+
+```
+synthesis:  15592 LUT4   1889 CCU2C   44 DP16KD   251 TRELLIS_DPR16X4   6 MULT18X18D   10999 TRELLIS_FF
+Info:         TRELLIS_COMB:   22556/  83640    26%
+ERROR: Max frequency for clock 'clk': 78.44 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 80.16 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source lanes[1].lane.head_valid_TRELLIS_FF_Q.Q       seed 1
+Info: ... reached rows to 5.95, pops to 8.96, routed into lane 3 ...
+Info:      setup  0.00  12.75 Source lanes[3].lane.head_TRELLIS_FF_Q_38.CE
+Info:   clk-to-q  0.40  0.40 Source parser.fixed_columns_TRELLIS_FF_Q_4.Q         seed 2
+Info: ... descriptor checks, width select and the sixteen-way sum tree ...
+Info:      setup  0.00  12.48 Source parser.wide_bytes_TRELLIS_FF_Q_12.DI
+```
+
+The build was 19,370 LUT4 with CCU2C as two, 147 over the limit, and the
+worst paths stayed at 12.5 to 12.8 ns: the pops into the lanes' queue heads
+on seed 1, and on seed 2 the header descriptor sums into the running wide
+byte count. The change was reverted. A synthesis with the word ends found by
+an equality compare in place of the subtract was still 100 LUTs over.
+
+## Run 26: header byte sums registered before they are added
+
+The narrow and wide byte sums of a descriptor word are registered once more
+before they are added to the running counts. The counts are read only in
+DECODE, and the prefix size is registered from the narrow count one cycle
+after it is set, so both are still ready in DECODE when the header words
+arrive back to back.
+
+```
+synthesis:  15407 LUT4   1855 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
+Info:         TRELLIS_COMB:   22265/  83640    26%
+ERROR: Max frequency for clock 'clk': 71.39 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 80.87 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 1
+Info: ... window end select, compare, reached rows to 6.86, pops to 8.55 ...
+Info: ... routed into lane 3 to 11.47, queue head take ...
+Info:      setup  0.00  14.01 Source lanes[3].lane.head_TRELLIS_FF_Q_33.CE
+Info: 3.47 ns logic, 10.53 ns routing
+Info:   clk-to-q  0.40  0.40 Source parser.pick_section_TRELLIS_FF_Q_2.Q          seed 2
+Info: ... width select to 2.17, MULT18X18D to 6.47, section size to 10.61 ...
+Info:      setup  0.00  12.36 Source parser.fixed_filled_TRELLIS_FF_Q.DI
+Info: 5.82 ns logic, 6.55 ns routing
+```
+
+The descriptor sums left the critical path. Seed 1 ends in the pops of the
+row stage again, routed from the chunker into the queue head of lane 3 with
+10.53 ns of routing. On seed 2 the width chosen after the section register
+feeds the multiplier of the section size, and the nonzero flag of run 22 was
+taken from the size after the multiplier. The build is 19,117 LUT4 with
+CCU2C as two.
+
+## Run 27: row stage in lane order, not kept
+
+Run 27 worked out the window of the row stage in lane order, so that the
+pops needed no rotation back from window order, and found the section size's
+nonzero flag from the row count and the width. It also multiplied both
+widths and selected the product after, which Yosys merged back into one
+multiplier behind the select (still 6 MULT18X18D).
+
+```
+synthesis:  15458 LUT4   1847 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
+Info:         TRELLIS_COMB:   22288/  83640    26%
+ERROR: Max frequency for clock 'clk': 70.77 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 63.40 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 2
+Info: ... lane places and reached rows to 6.85, row emit to 7.63 ...
+Info: ... pops counted after the emit, rows near to 15.65 ...
+Info:      setup  0.00  15.77 Source chunker.rows_near_TRELLIS_FF_Q_2.DI
+Info: 3.99 ns logic, 11.78 ns routing
+```
+
+In lane order the count of rows taken was summed from the pops after the
+emit decision, which made the path longer on both seeds. The row stage change
+and the second multiplier were reverted, and the nonzero flag was kept for
+run 28.
+
+## Run 28: nonzero size flag from the row count and width
+
+Run 28 is run 26 with the nonzero flag of the section size found from the row
+count and the width (nonzero for an offset array, for a bitmap when there are
+rows, for a narrow or wide buffer when there are rows and a width).
+
+```
+synthesis:  15393 LUT4   1844 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
+Info:         TRELLIS_COMB:   22213/  83640    26%
+ERROR: Max frequency for clock 'clk': 74.90 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 76.92 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 1
+Info: ... window end select to 2.77, compare to 4.37, reached rows to 6.64 ...
+Info: ... rows taken, rows near after the pops ...
+Info:      setup  0.00  13.35 Source chunker.rows_near_TRELLIS_FF_Q.DI
+Info: 3.83 ns logic, 9.52 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_2.Q             seed 2
+Info: ... window end select, compare, finishing rows to 6.00, pops to 8.70 ...
+Info: ... routed into lane 3 to 10.35, queue head take ...
+Info:      setup  0.00  13.00 Source lanes[3].lane.head_TRELLIS_FF_Q_39.CE
+Info: 2.56 ns logic, 10.44 ns routing
+```
+
+Runs 24, 26 and 28 differ in a few parser registers only, and their spread
+(71.39 to 80.87 MHz) is placement on the same row stage paths. Seed 1 ends in
+the rows near after the pops, which are still found by a subtract and a
+compare after the count of rows taken.
+
+## Run 29: rows near selected from precomputed counts
+
+The rows near the next window are found for each count of rows taken, zero to
+four, from the rows left, and the count taken only selects one of them. The
+RTL of this run is the committed one.
+
+```
+synthesis:  15408 LUT4   1822 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
+Info:         TRELLIS_COMB:   22182/  83640    26%
+ERROR: Max frequency for clock 'clk': 78.14 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 83.62 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source lanes[0].lane.fetched_TRELLIS_FF_Q.Q          seed 1
+Info: ... row stream read request to 6.99, read address select to 8.91 ...
+Info:      setup  0.00  12.80 Source lanes[0].lane.partition_store.memory.0.0_DOB5_TRELLIS_FF_Q.DI
+Info: 2.38 ns logic, 10.42 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 2
+Info: ... window end select, compare, reached rows to 5.74, pops to 8.13 ...
+Info: ... routed into lane 2 to 9.81, queue count ...
+Info:      setup  0.00  11.96 Source lanes[2].lane.fifo_count_TRELLIS_FF_Q_2.DI
+Info: 3.11 ns logic, 8.85 ns routing
+```
+
+The build is 19,052 LUT4 with CCU2C as two, 171 under the limit and 77 under
+run 18, with 72 more flip-flops. It reaches 78.14 and 83.62 MHz against 55.76
+and 56.44 MHz for run 18, the best figures of this series on both seeds, and
+the check still fails, so 125 MHz is not met. On seed 1 a path inside a lane
+is critical for the first time: from the row stream's fetch flag through the
+choice between the row stream, the row sizes and the slice emitter for the
+store read port, to the registered store output, with 10.42 ns of routing
+across a lane that is spread over 30 columns and 30 rows. On seed 2 the pops
+of the row stage reach the queue count of lane 2.
+
+With this RTL the front bench passes 32 of 32 cases, `tests/unit/run_all.sh`
+passes 9 of 9 benches, `tests/top/run_cases.sh` passes 27 of 30 runs with the
+three header-only cases failing as listed (7,271, 7,176 and 9,005 ns), and
+`flow/lint.sh` is clean. The steady bench gives the same cycles as run 28.
 
 ## Throughput
 
@@ -401,28 +745,60 @@ rows, lose the most.
 | basic_mixed, 4 batches | 824 | 841 | 31 | 68 |
 | width_sweep, 7 batches | 2,115 | 2,142 | 55 | 97 |
 
+From run 19 on, the cycles are counted by the front bench in its steady mode
+(`build/unit/front/obj/tb +steady +cases=...`, after `tests/unit/front/run.sh`,
+with a case file written by `tests/unit/front/expect.py` for the names in the
+table). It offers every pair at once, never holds the front end, grants at
+once and returns the bases 40 cycles after the last group. Its figures differ
+from the harness above by a few cycles a batch, so the run 18 RTL was measured
+with it again. The RTL of run 29 gives the same cycles as run 19 on every
+case.
+
+| Case, steady bench | Run 18 cycles | Run 29 cycles | Run 18 after last word | Run 29 after last word |
+|---|---|---|---|---|
+| basic_mixed, 4 batches | 912 | 912 | 68 | 68 |
+| width_sweep, 7 batches | 2,277 | 2,277 | 97 | 97 |
+| full:string_misaligned | 4,651 | 4,651 | 128 | 128 |
+| full:int64_aligned | 1,599 | 1,599 | 10 | 10 |
+| full:narrow_bytes_8 | 1,946 | 1,946 | 394 | 394 |
+| full:narrow_mixed_8 | 1,871 | 1,871 | 400 | 400 |
+| full:narrow_bytes_32 | 5,042 | 5,058 | 394 | 394 |
+| full:rows_136 | 4,352 | 4,352 | 10 | 10 |
+| width:32 | 4,769 | 4,769 | 356 | 356 |
+| width:128 | 5,259 | 5,259 | 200 | 200 |
+| width:512 | 4,792 | 4,792 | 13 | 13 |
+
+The only change is `narrow_bytes_32` (16 cycles, 0.3%), whose narrow sections
+wrap the ring and now wait one cycle at their start. The nullable and odd
+width workloads of the table above are not named workloads of the model and
+were not run again; `width:32` and `width:512` hold nullable columns.
+
 ## Remaining paths
 
-All paths that now limit the clock are in the parser, and most end in the
-enables and resets of its registers. The word in work is stalled by the ring
-stall, the null planes or the group queues. The stall decides whether the
-word is taken, and taking it, the header checks and the drop decision then
-drive the enables of the section registers, so about ten LUT levels follow
-the stall, with long routes to the lanes and back. The size of the next
-section is on the same kind of path, because it is summed from the value
-buffer size in the cycle the section starts. The width code select behind the
-section choice ends at the chosen width. The next fixes are to take the drop
-decision a cycle later from registered checks, to register the size of the
-next section once the value buffer sizes are known, to compute the stall of a
-word one cycle ahead, and to select the narrow and wide codes before the
-section choice.
+No parser path has been among the worst since run 22. The clock is now set by
+the paths into the lanes: a lane's own store read port select (run 29, seed 1)
+and the loop of the chunker's row stage: from the registered lane ends and the row
+counter through the window select, the compare with the end of the word, the
+chain of reached rows and the pops, which go back into the lane ends, the
+rows near the window and the queue heads and counts of the lanes. The loop
+has eight to ten LUT levels, and 8.9 to 10.5 ns of its 12 to 14 ns are
+routing, because the lane heads sit beside the lanes' block RAM, across the
+device from the chunker.
+Registering the finish and close flags with the lane ends (run 25) and working
+the window out in lane order (run 27) did not shorten it. Inside a lane, the
+read port of the partition, relative and variable stores is shared by the row
+sizes, the row stream and the slice emitter, and the choice between them sets
+the read address of several block RAMs spread over the lane.
 
-The chunker is no longer on a critical path. The deepest chunker logic left
-is the wide issue, from the lane heads and the scatter lanes' ready to the
-select of the next wide cut, and the row stage, from the registered lane ends
-to the lane heads and queue counts. After synthesis both have about two
-thirds of the LUT levels of the parser paths. Paths in the lanes, the merge
-and the scatter lanes have still not been timed at 125 MHz.
+The next steps are to register the read port choice of each lane a cycle
+ahead and to make the lane heads local to the row stage, so that a pop
+only moves registers beside it, for example a second head register in the
+chunker for each lane that the lane fills a cycle ahead. A stage that takes at
+most two rows a cycle would shorten the chain further but costs rate on short
+tails. Of the other paths seen in this series, the section size behind the
+width select and the multiplier (run 26, seed 2) is the deepest left. The
+lanes, the merge and the scatter lanes have not been timed at 125 MHz on their
+own.
 
 ## Summary
 
@@ -446,3 +822,14 @@ and the scatter lanes have still not been timed at 125 MHz.
 | 16 | chunker stages split, trims | 19,124 | 10,913 | 44 | 22,284 | 54.08, 54.02 | narrow row compares, word take, drop |
 | 17 | narrow rows a word ahead | 19,404 | 10,930 | 44 | 22,620 | 58.07, 56.50 | next section size, word take, drop |
 | 18 | narrow rows from one subtract | 19,129 | 10,930 | 44 | 22,261 | 55.76, 56.44 | ring stall, word take, drop; width code select |
+| 19 | drop a cycle later, registered ring stall and section size, both width codes | 19,722 | 10,998 | 44 | 22,898 | 66.69, 67.02 | header decode sums; chunker wide cut loop |
+| 20 | header sizes registered, parallel wide cut, trims | 19,116 | 10,975 | 44 | 22,250 | 73.63, 61.29 | group queue stall compare, word take |
+| 21 | registered rows section flag | 19,064 | 10,976 | 44 | 22,192 | 59.61, 74.60 | next section drop checks to the walk register enables |
+| 22 | walk registers off the drop logic | 19,141 | 10,981 | 44 | 22,281 | 74.42, 71.86 | chunker row stage, rows near |
+| 23 | rows near from a saturated count | 19,185 | 10,981 | 44 | 22,307 | 78.52, 74.45 | chunker idle to section enables; pops to lane queue write |
+| 24 | registered chunker idle, lane queue written on every record | 19,108 | 10,982 | 44 | 22,240 | 78.92, 80.40 | chunker row stage loop |
+| 25 | lane flags registered (reverted) | 19,370 | 10,999 | 44 | 22,556 | 78.44, 80.16 | pops to lane heads; header descriptor sums |
+| 26 | header byte sums registered | 19,117 | 11,002 | 44 | 22,265 | 71.39, 80.87 | pops to lane heads; width select to multiplier |
+| 27 | row stage in lane order (reverted) | 19,152 | 11,002 | 44 | 22,288 | 70.77, 63.40 | row emit to rows taken to rows near |
+| 28 | nonzero size flag from the row count and width | 19,081 | 11,002 | 44 | 22,213 | 74.90, 76.92 | chunker row stage loop; pops to lane heads |
+| 29 | rows near selected from precomputed counts | 19,052 | 11,002 | 44 | 22,182 | 78.14, 83.62 | lane store read port select; pops to lane queue count |
