@@ -120,14 +120,14 @@ Tables
      - Written
      - Read
    * - cursor store
-     - 16 copies of 256 x 30 bits, one DP16KD each in 512 x 36 mode with
-       the output register enabled
+     - 16 copies of 256 x 32 bits (word and bank code), one DP16KD each in
+       512 x 36 mode with the output register enabled
      - copy (j, i) by writer lane j from stage 6
      - copy (j, i) by lane i, address from stage 2, word in stage 4
-   * - live-value table
-     - 256 x (valid, lane) in flip-flops
-     - by each writer lane in stage 6 through its one-hot nibbles, valid
-       cleared in one cycle at restart
+   * - valid table
+     - 256 bits in flip-flops
+     - by each writer lane in stage 6 through its one-hot nibbles, cleared
+       in one cycle at restart
      - by lane i in stage 3, as an AND-OR tree on the one-hot nibbles
    * - base tables
      - 4 copies x 4 banks of 64 x 13 bits in LUT RAM
@@ -136,12 +136,24 @@ Tables
 
 Each of the four writer lanes has its own bank of the store, and each bank is
 copied once for each of the four read lanes, so every copy has one write and
-one read port. The live-value table records which bank holds the newest value
-of a partition, and its valid bit tells whether the partition has been written
-in this batch. An entry whose valid bit is clear reads as zero, so clearing
-the 256 cursors costs one cycle and no pass over the store.
+one read port. The valid table tells whether a partition has been written in
+this batch. An entry whose valid bit is clear reads as zero, so clearing the
+256 cursors costs one cycle and no pass over the store.
 
-The store holds 16 x 256 x 30 = 122,880 bits in 16 of the device's 208
+Every store word carries a 2-bit bank code, and the exclusive or of the four
+codes of an entry names the bank that was written last. A read lane gets all
+four banks' words of its partition, so it finds the newest copy without a
+table. Writer lane j writes the code ``j xor c_k xor c_l xor c_m``, where
+``c_k``, ``c_l`` and ``c_m`` are the codes that the other three banks hold
+for the entry at that moment. These codes come with the word through the
+same bypasses, because a group still in flight may have written one of them.
+The codes therefore need no reset and no clear. Block RAM powers up cleared,
+and any other start names some bank whose valid bit is clear. A table of
+the newest lane in flip-flops, with four write and four read ports, cost
+1,973 LUT4 more in the engine's own synthesis (run record of the LUT
+reduction).
+
+The store holds 16 x 256 x 32 = 131,072 bits in 16 of the device's 208
 DP16KD. Each copy uses half of its block, because a block has one write and
 one read port at 36 bits and the copies cannot share one. The EBR registers
 the read address at the edge into stage 3, which takes the place of the
@@ -184,22 +196,22 @@ A group moves one stage a cycle and never waits.
        ``incl[i]`` (the same with row i), row increment, writer flag,
        one-hot high and low nibbles of the partition, store read address
        inside the EBR
-     - read the live-value table, compare with the writer lanes of stages
-       4 to 7
+     - read the valid table, compare with the writer lanes of stages 4 to 7
    * - 4 read
-     - four store words per lane in the EBR output registers, live lane
-       and valid, ``match1`` to ``match4``
-     - select the newest word or a forwarded one
+     - four store words and codes per lane in the EBR output registers,
+       valid, ``match1`` to ``match4``
+     - select the word that the codes name, or a forwarded one, with its
+       codes
    * - 5 merge
-     - merged word, ``match1``
-     - the loop: select and add
+     - merged word and codes, ``match1``
+     - the loop: select and add, and the writer's own code
    * - 6 update
-     - new cursor per lane, offset per lane, one-hot nibbles of each writer's
-       partition
-     - offsets out, writer lanes write their bank and the live-value table
+     - new cursor and codes per lane, offset per lane, one-hot nibbles of
+       each writer's partition
+     - offsets out, writer lanes write their bank and the valid table
    * - 7 retired
-     - the words, partitions and writer flags of stage 6 one cycle later,
-       and the words of the cycle before
+     - the words, codes, partitions and writer flags of stage 6 one cycle
+       later, and the words and codes of the cycle before
      - forwarding source only
 
 The writer of a partition in a group is the last lane that carries it, and its
@@ -238,7 +250,7 @@ registered already cleared by the newer matches.
        ahead)
    * - 4 to 5
      - 4
-     - store copy named by the live-value table, zero when not valid
+     - store copy named by the codes, zero when not valid
    * - 5 to 6
      - overrides all
      - stage 6 word of the writer lane in ``match1`` (the group just ahead)
@@ -250,9 +262,7 @@ words and one 17-bit add.
 
 A store read at the same edge as a write to the same entry returns undefined
 data. That write belongs to the group four ahead, so ``match4`` replaces the
-word. The live-value table is read a cycle after the store and already holds
-that write, so it may name the bank whose read collided, which the
-``match4`` priority covers as well.
+word and its codes, which are undefined as well.
 
 Batch boundary
 --------------
@@ -266,7 +276,7 @@ flight.
 
 A ``batch_start`` pulse is held until the engine is idle and stages 1 to 6
 are empty. The engine then sets a clear register, which clears every valid
-bit of the live-value table at the end of its cycle, and raises ``row_ready``
+bit of the valid table at the end of its cycle, and raises ``row_ready``
 in the next. Waiting for the pipeline to drain keeps a late write of the
 previous batch from setting a valid bit after the clear. The clear comes from
 its own flip-flop rather than from the stage valid bits because it drives all
@@ -328,7 +338,8 @@ Formal model
 ------------
 
 ``formal/cursor.m`` is a Murphi model of stages 1 to 10 cycle by cycle, with
-the store banks, the live-value table, the base table, the readout and the
+the store banks and their codes, the valid table, the base table, the
+readout and the
 restart rule. Every cycle the environment may offer a full group, a last
 partial group, a bubble, ``rows_done`` and ``batch_start`` within the
 protocol above, and batches follow each other without end. The model checks
@@ -366,16 +377,20 @@ adjacent groups, then the readout) or ``match4`` over the store (a group,
 then ``rows_done`` three cycles later). Lane i carries 2^i bytes, so every
 subset of a group's rows has its own sum and a row that is counted twice, left
 out or taken from another lane or group always changes an offset. The model
-reads all four banks at the edge into stage 3 and selects one with the
-live-value table a cycle later, as the engine does. It holds poison in every
-copy that is not the newest, in a word read at the edge that writes its entry,
-and in every entry after a clear, so any use of such data fails a check.
-Overflow, the 17-bit widths and runs of more than two row groups are not
-modelled.
+reads all four banks and their codes at the edge into stage 3 and selects one
+by the codes a cycle later, as the engine does. It holds poison in every copy
+that is not the newest, in a word and code read at the edge that writes its
+entry, and in every entry after a clear, so any use of such data fails a
+check. Overflow, the 17-bit widths and runs of more than two row groups are
+not modelled. The model sets every code to zero at a clear, which the engine
+does not do. This keeps the codes of earlier batches out of the state count
+and changes no result, because only the exclusive or of an entry's codes is
+ever read, and the first write of an entry in a batch sets it to the writer's
+lane whatever the codes were before.
 
 The model is compiled with ``rumur formal/cursor.m --output cursor.c`` and
-``cc -O2 -mcx16 cursor.c -lpthread``. It explores 1,141,247 states in about
-85 seconds on 15 threads and finds no error.
+``cc -O2 -mcx16 cursor.c -lpthread``. It explores 1,143,671 states in 70
+seconds on 15 threads and finds no error (run record of the LUT reduction).
 
 Cases found by the model
 ------------------------

@@ -15,6 +15,7 @@ const
 type
   lane_t: 0..LANES-1;
   slot_t: 0..LANES;
+  code_t: 0..LANES;
   part_t: 0..PARTS-1;
   size_t: 0..MAX_SIZE;
   value_t: 0..POISON;
@@ -40,16 +41,18 @@ type
     writer: array [lane_t] of boolean;
     copy_value: array [lane_t] of array [lane_t] of value_t;
     copy_rows: array [lane_t] of array [lane_t] of rows_t;
-    bank_value: array [lane_t] of value_t;
-    bank_rows: array [lane_t] of rows_t;
+    copy_code: array [lane_t] of array [lane_t] of code_t;
+    live: array [lane_t] of boolean;
     match1: array [lane_t] of slot_t;
     match2: array [lane_t] of slot_t;
     match3: array [lane_t] of slot_t;
     match4: array [lane_t] of slot_t;
     merged: array [lane_t] of value_t;
     merged_rows: array [lane_t] of rows_t;
+    merged_codes: array [lane_t] of array [lane_t] of code_t;
     value: array [lane_t] of value_t;
     rows: array [lane_t] of rows_t;
+    codes: array [lane_t] of array [lane_t] of code_t;
     offset: array [lane_t] of value_t;
   end;
 
@@ -77,8 +80,8 @@ var
   run: base_t;
   bank_value: array [lane_t] of array [part_t] of value_t;
   bank_rows: array [lane_t] of array [part_t] of rows_t;
-  lvt_valid: array [part_t] of boolean;
-  lvt_lane: array [part_t] of lane_t;
+  bank_code: array [lane_t] of array [part_t] of code_t;
+  live: array [part_t] of boolean;
   base_table: array [part_t] of base_t;
   bases_valid: boolean;
 
@@ -94,6 +97,18 @@ var
 function round8(v: value_t): base_t;
 begin
   return ((v + 7) / 8) * 8;
+end;
+
+-- two-bit exclusive or; a poisoned code is an error wherever it is used
+function xor2(a: code_t; b: code_t): lane_t;
+begin
+  assert a != LANES & b != LANES "poisoned bank code used";
+  return (a % 2 + b % 2) % 2 + 2 * ((a / 2 + b / 2) % 2);
+end;
+
+function newest(c: array [lane_t] of code_t): lane_t;
+begin
+  return xor2(xor2(c[0], c[1]), xor2(c[2], c[3]));
 end;
 
 procedure empty_stage(var s: stage_t);
@@ -169,9 +184,11 @@ begin
         if written(p, j) then
           n.copy_value[i][j] := POISON;
           n.copy_rows[i][j] := POISON_ROWS;
+          n.copy_code[i][j] := LANES;
         else
           n.copy_value[i][j] := bank_value[j][p];
           n.copy_rows[i][j] := bank_rows[j][p];
+          n.copy_code[i][j] := bank_code[j][p];
         endif;
       endfor;
     else
@@ -191,25 +208,17 @@ begin
   return LANES;
 end;
 
--- stage 3 to 4: table read selects the bank, matches against the stages ahead
+-- stage 3 to 4: valid bit read, matches against the stages ahead
 function read_stage(s: stage_t): stage_t;
 var n: stage_t; p: part_t;
 begin
   if !s.valid then empty_stage(n); return n; endif;
   n := s;
   undefine n.same;
-  undefine n.copy_value;
-  undefine n.copy_rows;
   for i: lane_t do
     if s.row[i].valid then
       p := s.row[i].part;
-      if lvt_valid[p] then
-        n.bank_value[i] := s.copy_value[i][lvt_lane[p]];
-        n.bank_rows[i] := s.copy_rows[i][lvt_lane[p]];
-      else
-        n.bank_value[i] := 0;
-        n.bank_rows[i] := 0;
-      endif;
+      n.live[i] := live[p];
       n.match1[i] := match_in(s4, p);
       n.match2[i] := match_in(s5, p);
       n.match3[i] := match_in(s6, p);
@@ -219,14 +228,16 @@ begin
   return n;
 end;
 
--- stage 4 to 5: newest copy, or a value from stages 6 and 7
+-- stage 4 to 5: the copy that the codes name, or a value from stages 6 and 7
 function merge_stage(s: stage_t): stage_t;
-var n: stage_t;
+var n: stage_t; bank: lane_t;
 begin
   if !s.valid then empty_stage(n); return n; endif;
   n := s;
-  undefine n.bank_value;
-  undefine n.bank_rows;
+  undefine n.copy_value;
+  undefine n.copy_rows;
+  undefine n.copy_code;
+  undefine n.live;
   undefine n.match2;
   undefine n.match3;
   undefine n.match4;
@@ -235,42 +246,60 @@ begin
       if s.match2[i] != LANES then
         n.merged[i] := s6.value[s.match2[i]];
         n.merged_rows[i] := s6.rows[s.match2[i]];
+        n.merged_codes[i] := s6.codes[s.match2[i]];
       elsif s.match3[i] != LANES then
         n.merged[i] := s7.value[s.match3[i]];
         n.merged_rows[i] := s7.rows[s.match3[i]];
+        n.merged_codes[i] := s7.codes[s.match3[i]];
       elsif s.match4[i] != LANES then
         n.merged[i] := s7_older.value[s.match4[i]];
         n.merged_rows[i] := s7_older.rows[s.match4[i]];
+        n.merged_codes[i] := s7_older.codes[s.match4[i]];
       else
-        n.merged[i] := s.bank_value[i];
-        n.merged_rows[i] := s.bank_rows[i];
+        n.merged_codes[i] := s.copy_code[i];
+        if s.live[i] then
+          bank := newest(s.copy_code[i]);
+          n.merged[i] := s.copy_value[i][bank];
+          n.merged_rows[i] := s.copy_rows[i][bank];
+        else
+          n.merged[i] := 0;
+          n.merged_rows[i] := 0;
+        endif;
       endif;
     endif;
   endfor;
   return n;
 end;
 
--- stage 5 to 6: the loop, one select and one add
+-- stage 5 to 6: the loop, one select and one add; a writer's own code makes
+-- the four codes name its bank
 function add_stage(s: stage_t): stage_t;
-var n: stage_t; base: value_t; base_rows: rows_t;
+var n: stage_t; base: value_t; base_rows: rows_t; codes: array [lane_t] of code_t;
 begin
   if !s.valid then empty_stage(n); return n; endif;
   n := s;
   undefine n.match1;
   undefine n.merged;
   undefine n.merged_rows;
+  undefine n.merged_codes;
   for i: lane_t do
     if s.row[i].valid then
       if s.match1[i] != LANES then
         base := s6.value[s.match1[i]];
         base_rows := s6.rows[s.match1[i]];
+        codes := s6.codes[s.match1[i]];
       else
         base := s.merged[i];
         base_rows := s.merged_rows[i];
+        codes := s.merged_codes[i];
       endif;
       n.value[i] := base + s.incl[i];
       n.rows[i] := base_rows + s.rows_incl[i];
       n.offset[i] := base + s.local[i];
+      if s.writer[i] then
+        codes[i] := xor2(i, xor2(newest(codes), codes[i]));
+        n.codes[i] := codes;
+      endif;
     endif;
   endfor;
   return n;
@@ -400,8 +429,8 @@ begin
         endfor;
         bank_value[j][s6.row[j].part] := s6.value[j];
         bank_rows[j][s6.row[j].part] := s6.rows[j];
-        lvt_valid[s6.row[j].part] := true;
-        lvt_lane[s6.row[j].part] := j;
+        bank_code[j][s6.row[j].part] := s6.codes[j][j];
+        live[s6.row[j].part] := true;
       endif;
     endfor;
   endif;
@@ -426,16 +455,19 @@ begin
     if p8.last then undefine run; endif;
   endif;
 
-  -- control, the clear is registered one cycle after the drain
+  -- Control, the clear is registered one cycle after the drain. The engine
+  -- keeps the bank codes over a clear. The model sets them to zero, which
+  -- changes no result: only their exclusive or is read, and the first write of
+  -- an entry sets that whatever the codes were.
   restart := clearing;
   clearing := !clearing & phase = IDLE & pending & pipeline_empty();
   if restart then
     for p: part_t do
-      lvt_valid[p] := false;
-      undefine lvt_lane[p];
+      live[p] := false;
       for j: lane_t do
         bank_value[j][p] := POISON;
         bank_rows[j][p] := POISON_ROWS;
+        bank_code[j][p] := 0;
       endfor;
       ref_total[p] := 0;
       ref_rows[p] := 0;
@@ -464,6 +496,7 @@ begin
     s7_older.valid := true;
     s7_older.value := s7.value;
     s7_older.rows := s7.rows;
+    s7_older.codes := s7.codes;
   endif;
   empty_stage(s7);
   if s6.valid then
@@ -472,6 +505,7 @@ begin
     s7.writer := s6.writer;
     s7.value := s6.value;
     s7.rows := s6.rows;
+    s7.codes := s6.codes;
   endif;
   s6 := n6; s5 := n5; s4 := n4; s3 := n3; s2 := n2; s1 := n1;
   p9 := n9; p8 := n8;
@@ -487,11 +521,11 @@ begin
   empty_prefix(p8); empty_prefix(p9);
   undefine run;
   for p: part_t do
-    lvt_valid[p] := false;
-    undefine lvt_lane[p];
+    live[p] := false;
     for j: lane_t do
       bank_value[j][p] := POISON;
       bank_rows[j][p] := POISON_ROWS;
+      bank_code[j][p] := 0;
     endfor;
     ref_total[p] := 0;
     ref_rows[p] := 0;

@@ -31,6 +31,9 @@ module cursor_engine
   // store word: rows, sticky overflow, bytes
   typedef logic [WORD-1:0] cursor_t;
 
+  // bank codes of one entry, two bits per bank
+  typedef logic [LANES-1:0][1:0] codes_t;
+
   // control
   typedef enum logic [1:0] { IDLE, ROWS, READOUT } phase_t;
 
@@ -176,11 +179,13 @@ module cursor_engine
   logic [LANES-1:0]           s6_row, s6_writer;
   logic [LANES-1:0][7:0]      s6_part;
   cursor_t [LANES-1:0]        s6_value;
+  codes_t [LANES-1:0]         s6_codes;
   logic [LANES-1:0][16:0]     s6_offset;
   logic [LANES-1:0][15:0]     s6_write_high, s6_write_low;
   logic [LANES-1:0]           s7_writer;
   logic [LANES-1:0][7:0]      s7_part;
   cursor_t [LANES-1:0]        s7_value, s7_older;
+  codes_t [LANES-1:0]         s7_codes, s7_older_codes;
 
   // Each copy is one EBR with its address taken from stage 2 and its output
   // register enabled, so the word is in s4_bank two edges later. A read that
@@ -188,6 +193,7 @@ module cursor_engine
   // fourth bypass replaces. Yosys never enables the output register of an
   // inferred block, so synthesis instantiates them.
   cursor_t [LANES-1:0][LANES-1:0] s4_bank;
+  logic [LANES-1:0][LANES-1:0][1:0] s4_code;
 
   for (genvar j = 0; j < LANES; j++) begin : g_bank
     for (genvar i = 0; i < LANES; i++) begin : g_copy
@@ -196,10 +202,11 @@ module cursor_engine
       logic [13:0] write_address, read_address;
 
       // in 512 x 36 mode ADA3 to ADA0 are the byte enables and ADx4 is unused
-      assign write_word = 36'(s6_value[j]);
+      assign write_word = 36'({s6_codes[j][j], s6_value[j]});
       assign write_address = {1'b0, s6_part[j], 5'b01111};
       assign read_address = {1'b0, s2_part[i], 5'b00000};
       assign s4_bank[i][j] = read_word[WORD-1:0];
+      assign s4_code[i][j] = read_word[WORD+1:WORD];
 
       DP16KD #(
         .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
@@ -249,53 +256,52 @@ module cursor_engine
         .DOB2(read_word[20]), .DOB1(read_word[19]), .DOB0(read_word[18])
       );
 `else
-      cursor_t copy [MAX_PARTS];
-      cursor_t read_word;
+      logic [WORD+1:0] copy [MAX_PARTS];
+      logic [WORD+1:0] read_word;
+
+      // block RAM powers up cleared
+      initial for (int entry = 0; entry < MAX_PARTS; entry++) copy[entry] = '0;
 
       // a read that meets a write of its entry returns all ones, so a bench
       // sees any use of it
       always_ff @(posedge core_clk) begin
-        if (s6_writer[j]) copy[s6_part[j]] <= s6_value[j];
+        if (s6_writer[j]) copy[s6_part[j]] <= {s6_codes[j][j], s6_value[j]};
         if (s6_writer[j] && s6_part[j] == s2_part[i]) read_word <= '1;
         else read_word <= copy[s2_part[i]];
-        s4_bank[i][j] <= read_word;
+        {s4_code[i][j], s4_bank[i][j]} <= read_word;
       end
 `endif
     end
   end
 
-  // Live-value table in flip-flops, cleared in one cycle. Writes
-  // decode one-hot nibbles registered with stage 6, because decoding the
-  // partition to 256 entries in the write cycle missed 125 MHz by 32 ps.
+  // Valid bits in flip-flops, cleared in one cycle. Writes decode one-hot
+  // nibbles registered with stage 6, because decoding the partition to 256
+  // entries in the write cycle missed 125 MHz by 32 ps.
   logic [MAX_PARTS-1:0]       live;
-  logic [MAX_PARTS-1:0][1:0]  live_lane;
 
   always_ff @(posedge core_clk) begin
     logic hit;
     for (int entry = 0; entry < MAX_PARTS; entry++) begin
       hit = 1'b0;
       for (int j = 0; j < LANES; j++)
-        if (s6_write_high[j][entry / 16] && s6_write_low[j][entry % 16]) begin
-          hit = 1'b1;
-          live_lane[entry] <= 2'(j);
-        end
+        hit |= s6_write_high[j][entry / 16] && s6_write_low[j][entry % 16];
       if (rst || clear) live[entry] <= 1'b0;
       else if (hit) live[entry] <= 1'b1;
     end
   end
 
-  // The table read is an and-or tree on one-hot nibbles rather than a binary
+  // The valid read is an and-or tree on one-hot nibbles rather than a binary
   // 256:1 multiplexer, which was the longest path of the engine at 107.8 MHz.
-  logic [LANES-1:0][2:0] live_read;
+  logic [LANES-1:0] live_read;
 
   always_comb begin
-    logic [2:0] row_sum;
+    logic row_sum;
     for (int i = 0; i < LANES; i++) begin
-      live_read[i] = '0;
+      live_read[i] = 1'b0;
       for (int high = 0; high < 16; high++) begin
-        row_sum = '0;
+        row_sum = 1'b0;
         for (int low = 0; low < 16; low++)
-          if (s3_low[i][low]) row_sum |= {live[16 * high + low], live_lane[16 * high + low]};
+          if (s3_low[i][low]) row_sum |= live[16 * high + low];
         if (s3_high[i][high]) live_read[i] |= row_sum;
       end
     end
@@ -307,7 +313,6 @@ module cursor_engine
   logic [LANES-1:0][7:0]      s4_part;
   logic [LANES-1:0][16:0]     s4_local, s4_incl;
   logic [LANES-1:0][2:0]      s4_count;
-  logic [LANES-1:0][1:0]      s4_lane;
   logic [LANES-1:0][LANES-1:0] s4_match1, s4_match2, s4_match3, s4_match4;
   logic [LANES-1:0]           s4_none;
 
@@ -318,6 +323,7 @@ module cursor_engine
   logic [LANES-1:0][2:0]      s5_count;
   logic [LANES-1:0][LANES-1:0] s5_match1;
   cursor_t [LANES-1:0]        s5_merged;
+  codes_t [LANES-1:0]         s5_codes;
 
   // match3 and match4 are registered already cleared by the newer matches
   always_ff @(posedge core_clk) begin
@@ -333,8 +339,7 @@ module cursor_engine
     s4_incl <= s3_incl;
     s4_count <= s3_count;
     for (int i = 0; i < LANES; i++) begin
-      s4_live[i] <= live_read[i][2];
-      s4_lane[i] <= live_read[i][1:0];
+      s4_live[i] <= live_read[i];
       for (int j = 0; j < LANES; j++) begin
         s4_match1[i][j] <= s4_valid && s4_writer[j] && s4_part[j] == s3_part[i];
         match2[j] = s5_valid && s5_writer[j] && s5_part[j] == s3_part[i];
@@ -348,9 +353,14 @@ module cursor_engine
     end
   end
 
-  // stage 5: newest copy, or the update two to four groups ahead
+  // Stage 5: newest copy, or the update two to four groups ahead. The codes
+  // of an entry's four copies add up (xor) to the bank written last, and they
+  // follow the word through every bypass, so a writer always sees the codes
+  // that the store will hold when it writes.
   always_ff @(posedge core_clk) begin
     cursor_t from_bank, from_update, from_retired, from_oldest;
+    codes_t  codes;
+    logic [1:0] newest;
     if (rst) s5_valid <= 1'b0;
     else s5_valid <= s4_valid;
     s5_readout <= s4_readout;
@@ -363,17 +373,29 @@ module cursor_engine
     s5_count <= s4_count;
     s5_match1 <= s4_match1;
     for (int i = 0; i < LANES; i++) begin
+      newest = s4_code[i][0] ^ s4_code[i][1] ^ s4_code[i][2] ^ s4_code[i][3];
       from_bank = '0;
       from_update = '0;
       from_retired = '0;
       from_oldest = '0;
+      codes = s4_none[i] ? s4_code[i] : '0;
       for (int j = 0; j < LANES; j++) begin
-        if (s4_none[i] && s4_live[i] && s4_lane[i] == 2'(j)) from_bank |= s4_bank[i][j];
-        if (s4_match2[i][j]) from_update |= s6_value[j];
-        if (s4_match3[i][j]) from_retired |= s7_value[j];
-        if (s4_match4[i][j]) from_oldest |= s7_older[j];
+        if (s4_none[i] && s4_live[i] && newest == 2'(j)) from_bank |= s4_bank[i][j];
+        if (s4_match2[i][j]) begin
+          from_update |= s6_value[j];
+          codes |= s6_codes[j];
+        end
+        if (s4_match3[i][j]) begin
+          from_retired |= s7_value[j];
+          codes |= s7_codes[j];
+        end
+        if (s4_match4[i][j]) begin
+          from_oldest |= s7_older[j];
+          codes |= s7_older_codes[j];
+        end
       end
       s5_merged[i] <= from_bank | from_update | from_retired | from_oldest;
+      s5_codes[i] <= codes;
       s5_keep[i] <= !(|s4_match1[i]);
     end
   end
@@ -381,6 +403,7 @@ module cursor_engine
   // stage 6: the loop, one select and one add
   always_ff @(posedge core_clk) begin
     cursor_t     start;
+    codes_t      codes;
     logic [17:0] bytes;
     if (rst) s6_valid <= 1'b0;
     else s6_valid <= s5_valid;
@@ -394,6 +417,13 @@ module cursor_engine
       bytes = {1'b0, start[16:0]} + {1'b0, s5_incl[i]};
       s6_value[i] <= {start[29:18] + 12'(s5_count[i]), start[17] | s5_over[i] | bytes[17], bytes[16:0]};
       s6_offset[i] <= start[16:0] + s5_local[i];
+
+      // own code chosen so that the four codes name this lane
+      codes = s5_keep[i] ? s5_codes[i] : '0;
+      for (int j = 0; j < LANES; j++)
+        if (s5_match1[i][j]) codes |= s6_codes[j];
+      codes[i] = 2'(i) ^ codes[0] ^ codes[1] ^ codes[2] ^ codes[3] ^ codes[i];
+      s6_codes[i] <= codes;
     end
     for (int i = 0; i < LANES; i++) begin
       s6_writer[i] <= s5_valid && s5_writer[i];
@@ -409,6 +439,8 @@ module cursor_engine
     s7_part <= s6_part;
     s7_value <= s6_value;
     s7_older <= s7_value;
+    s7_codes <= s6_codes;
+    s7_older_codes <= s7_codes;
   end
 
   assign pipeline_empty = !(s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid);
