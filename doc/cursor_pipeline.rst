@@ -130,9 +130,11 @@ Tables
        in one cycle at restart
      - by lane i in stage 3, as an AND-OR tree on the one-hot nibbles
    * - base tables
-     - 4 copies x 4 banks of 64 x 13 bits in LUT RAM
-     - bank i of every copy from stage 10
-     - copy r by scatter lane r, bank chosen by ``base_partition[1:0]``
+     - 4 copies of 64 x 52 bits in LUT RAM, row k holding the start words of
+       partitions 4k to 4k+3
+     - row k of every copy from stage 10 by readout group k
+     - copy r by scatter lane r, row chosen by ``base_partition[7:2]`` and
+       word by ``base_partition[1:0]``
 
 Each of the four writer lanes has its own bank of the store, and each bank is
 copied once for each of the four read lanes, so every copy has one write and
@@ -172,7 +174,9 @@ read meets a write of its entry, so a testbench sees any use of such a word.
 The base tables stay in LUT RAM. In EBR the four copies would need eight
 DP16KD, and ``base`` would come either straight from the EBR output, 4.3 ns
 into the scatter lane's cycle, or from the output register a cycle later than
-the port allows.
+the port allows. A row of four 13-bit words fills 13 DPR16X4 columns exactly,
+so a copy takes 52 cells. Four banks of 13-bit words took 64 cells a copy,
+because each bank left three bits of its fourth column unused.
 
 Pipeline
 --------
@@ -326,7 +330,7 @@ Stages 8 to 10 follow stage 6 for readout groups only.
        of the engine
 
 In the cycle a group sits in stage 10 its four entries are on the block lanes
-and its four start words are written into bank i of every base table copy.
+and its four start words are written as one row of every base table copy.
 ``run`` is 14 bits with a sticky flag for a carry out of bit 13. ``oversize``
 is set when any total has its overflow bit, when the flag is set, or when the
 final ``run`` exceeds 8,192 words. It is registered with ``bases_valid``, which

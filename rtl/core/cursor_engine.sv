@@ -546,17 +546,19 @@ module cursor_engine
     end
   end
 
-  // base tables, one copy per scatter lane, banked by partition mod 4
+  // Base tables, one copy per scatter lane. A readout group carries
+  // partitions 4k to 4k+3, so its four words are written as one row of 52
+  // bits, which leaves no DPR16X4 bit unused.
   for (genvar r = 0; r < LANES; r++) begin : g_base_copy
-    logic [LANES-1:0][12:0] bank_word;
-    for (genvar i = 0; i < LANES; i++) begin : g_base_bank
-      (* ram_style = "distributed" *) logic [12:0] table_word [GROUPS];
-      always_ff @(posedge core_clk)
-        if (p10_valid) table_word[p10_part[i][7:2]] <= p10_word[i];
-      assign bank_word[i] = table_word[base_partition[r][7:2]];
-    end
+    (* ram_style = "distributed" *) logic [LANES-1:0][12:0] table_row [GROUPS];
+    logic [LANES-1:0][12:0] row;
+
     always_ff @(posedge core_clk)
-      base[r] <= {bank_word[base_partition[r][1:0]], 3'b000};
+      if (p10_valid) table_row[p10_part[0][7:2]] <= p10_word;
+    assign row = table_row[base_partition[r][7:2]];
+
+    always_ff @(posedge core_clk)
+      base[r] <= {row[base_partition[r][1:0]], 3'b000};
   end
 
 endmodule
