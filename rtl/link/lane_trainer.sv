@@ -16,7 +16,8 @@ module lane_trainer #(
 );
 
   localparam int TAP_WIDTH   = $clog2(TAPS + 1);
-  localparam int COUNT_WIDTH = $clog2(WINDOW + SETTLE + RUN + 1);
+  localparam int COUNT_WIDTH = $clog2(WINDOW > SETTLE ? WINDOW : SETTLE);
+  localparam int RUN_WIDTH   = $clog2(RUN + 1) > 4 ? $clog2(RUN + 1) : 4;
 
   typedef enum logic [3:0] {
     LOAD, SETTLE_SCAN, OBSERVE, STEP, CHOOSE, LOAD_CENTRE, STEP_CENTRE,
@@ -25,15 +26,14 @@ module lane_trainer #(
 
   state_t                 state;
   logic [COUNT_WIDTH-1:0] count;
-  logic [COUNT_WIDTH-1:0] run;
+  logic [RUN_WIDTH-1:0]   run;
   logic [3:0]             previous;
   logic                   stable;
   logic [TAP_WIDTH-1:0]   tap;
-  logic [TAP_WIDTH-1:0]   good_start;
   logic [TAP_WIDTH-1:0]   good_length;
-  logic [TAP_WIDTH-1:0]   best_start;
+  logic [TAP_WIDTH-1:0]   best_end;
+  logic [TAP_WIDTH-1:0]   best_half;
   logic [TAP_WIDTH-1:0]   best_length;
-  logic [TAP_WIDTH-1:0]   target;
   logic [2:0]             slips;
 
   logic one_hot;
@@ -50,11 +50,10 @@ module lane_trainer #(
       previous     <= '0;
       stable       <= 1'b0;
       tap          <= '0;
-      good_start   <= '0;
       good_length  <= '0;
-      best_start   <= '0;
+      best_end     <= '0;
+      best_half    <= '0;
       best_length  <= '0;
-      target       <= '0;
       slips        <= '0;
       delay_load_n <= 1'b0;
       delay_move   <= 1'b0;
@@ -87,19 +86,20 @@ module lane_trainer #(
           end
         end
 
-        // a tap is good when it shows a long run of one training nibble
+        // A tap is good when it shows a long run of one training nibble. The
+        // run counter may wrap once stable is set.
         OBSERVE: begin
           count <= count + 1'b1;
           run   <= repeated ? run + 1'b1 : '0;
-          if (run == COUNT_WIDTH'(RUN)) stable <= 1'b1;
+          if (run == RUN_WIDTH'(RUN)) stable <= 1'b1;
           if (count == COUNT_WIDTH'(WINDOW - 1)) begin
             count <= '0;
             if (stable) begin
               good_length <= good_length + 1'b1;
-              if (good_length == '0) good_start <= tap;
               if (good_length >= best_length) begin
                 best_length <= good_length + 1'b1;
-                best_start  <= good_length == '0 ? tap : good_start;
+                best_end    <= tap;
+                best_half   <= good_length >> 1;
               end
             end else begin
               good_length <= '0;
@@ -118,11 +118,12 @@ module lane_trainer #(
           end
         end
 
-        // centre of the widest good window
+        // Centre of the widest good window, best_end minus best_half. The tap
+        // counter starts at its complement and counts up to all ones, which
+        // reuses the scan's incrementer.
         CHOOSE: begin
-          target <= best_start + (best_length >> 1);
-          tap    <= '0;
-          state  <= best_length == '0 ? FAIL : LOAD_CENTRE;
+          tap   <= ~best_end + best_half;
+          state <= best_length == '0 ? FAIL : LOAD_CENTRE;
         end
 
         LOAD_CENTRE: begin
@@ -131,7 +132,7 @@ module lane_trainer #(
           if (count == 3) begin
             delay_load_n <= 1'b1;
             count        <= '0;
-            state        <= tap == target ? SETTLE_ALIGN : STEP_CENTRE;
+            state        <= &tap ? SETTLE_ALIGN : STEP_CENTRE;
           end
         end
 
@@ -141,7 +142,7 @@ module lane_trainer #(
           if (count == 3) begin
             tap   <= tap + 1'b1;
             count <= '0;
-            state <= tap + 1'b1 == target ? SETTLE_ALIGN : STEP_CENTRE;
+            state <= tap == {{(TAP_WIDTH - 1){1'b1}}, 1'b0} ? SETTLE_ALIGN : STEP_CENTRE;
           end
         end
 
