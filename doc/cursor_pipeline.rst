@@ -149,8 +149,9 @@ table. Writer lane j writes the code ``j xor c_k xor c_l xor c_m``, where
 ``c_k``, ``c_l`` and ``c_m`` are the codes that the other three banks hold
 for the entry at that moment. These codes come with the word through the
 same bypasses, because a group still in flight may have written one of them.
-The codes therefore need no reset and no clear. Block RAM powers up cleared,
-and any other start names some bank whose valid bit is clear. A table of
+The codes need no reset and no clear. Until the first write of an entry in a
+batch its valid bit is clear and the named bank is not used, and that write
+sets the exclusive or to the writer's lane whatever the codes held. A table of
 the newest lane in flip-flops, with four write and four read ports, cost
 1,973 LUT4 more in the engine's own synthesis (run record of the LUT
 reduction).
@@ -164,7 +165,8 @@ stage 4 store register. The store in EBR therefore adds no cycle to the
 pipeline. Without the output register the word would arrive 4.3 ns into
 stage 4 and leave too little of the cycle for the merge. The same store in LUT
 RAM took 2,304 DPR16X4 and 27,357 logic cells placed, against 9,389 with
-the store in EBR.
+the store in EBR and 7,056 with the bank codes and the packed base tables
+below (run record of the LUT reduction).
 
 Yosys does not enable the output register of a block it infers, so the RTL
 instantiates the 16 DP16KD when ``SYNTHESIS`` is defined. Simulation uses a

@@ -353,10 +353,10 @@ module cursor_engine
     end
   end
 
-  // Stage 5: newest copy, or the update two to four groups ahead. The codes
-  // of an entry's four copies add up (xor) to the bank written last, and they
-  // follow the word through every bypass, so a writer always sees the codes
-  // that the store will hold when it writes.
+  // Stage 5: newest copy, or the update two to four groups ahead. The xor of
+  // an entry's four codes names the bank written last. The codes follow the
+  // word through every bypass, so a writer sees the codes that the store will
+  // hold when it writes.
   always_ff @(posedge core_clk) begin
     cursor_t from_bank, from_update, from_retired, from_oldest;
     codes_t  codes;
