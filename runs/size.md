@@ -66,6 +66,12 @@ Whole design, `flow/synth.sh` on clean exports of `561d1de` and `c98d891`:
 | top and unassigned | 0 | 437 | 302 | -135 |
 | total | 51,000 | 64,791 | 61,776 | -3,015 |
 
+Packing the two netlists (`nextpnr-ecp5 --pack-only` with
+`constraints/c2r.lpf`, as `flow/pnr.sh pack` does):
+
+    561d1de: TRELLIS_COMB: 69709/ 83640 83%   TRELLIS_RAMW: 960/ 10455 9%
+    c98d891: TRELLIS_COMB: 66598/ 83640 79%   TRELLIS_RAMW: 912/ 10455 8%
+
 Only the cursor engine and the lane trainers changed. The other rows move
 because ABC maps the flattened design differently, so the front path's +665
 and credit control's +181 are not caused by their own RTL. The ingress link
