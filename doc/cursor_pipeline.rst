@@ -151,7 +151,14 @@ for the entry at that moment. These codes come with the word through the
 same bypasses, because a group still in flight may have written one of them.
 The codes need no reset and no clear. Until the first write of an entry in a
 batch its valid bit is clear and the named bank is not used, and that write
-sets the exclusive or to the writer's lane whatever the codes held. A table of
+sets the exclusive or to the writer's lane whatever the codes held. This holds
+only while the four copies of a bank hold the same codes, because each read
+lane sees its own copies. They do, since block RAM is cleared at configuration
+and every write goes to all four copies of its bank. Two consequences follow.
+A simulation must start the copies equal (the behavioural store and the DP16KD
+model start cleared), and an upset in one copy's code, unlike an upset in a
+word or a valid bit, is not removed by the next batch. It lasts until the lane
+that owns that bank writes the entry again. A table of
 the newest lane in flip-flops, with four write and four read ports, cost
 1,973 LUT4 more in the engine's own synthesis (run record of the LUT
 reduction).

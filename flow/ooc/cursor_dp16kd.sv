@@ -51,6 +51,9 @@ module DP16KD #(
       $fatal(1, "DP16KD model: only 512 x 36 with output registers is modelled");
   end
 
+  // cleared at configuration, as INITVAL defaults to zero
+  initial for (int word = 0; word < 512; word++) memory[word] = '0;
+
   // ADA3 to ADA0 are the byte enables in this mode and ADx4 must be low
   always_ff @(posedge CLKA) begin
     if (CEA && WEA && !CSA0 && !CSA1 && !CSA2) begin

@@ -259,7 +259,8 @@ module cursor_engine
       logic [WORD+1:0] copy [MAX_PARTS];
       logic [WORD+1:0] read_word;
 
-      // block RAM powers up cleared
+      // The four copies of a bank must start with the same codes, as block
+      // RAM does after configuration. A reset leaves the codes alone.
       initial for (int entry = 0; entry < MAX_PARTS; entry++) copy[entry] = '0;
 
       // a read that meets a write of its entry returns all ones, so a bench

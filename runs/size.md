@@ -134,6 +134,21 @@ not change. The check fails on either netlist with one of the two seeds.
   should: a writer that stores its own lane as its code ("partition total
   differs from the sum of its rows") and a fourth bypass that takes the store
   codes ("poisoned bank code used").
+- The cursor bench binary at `c98d891` passed 52 of 52 on each of 24
+  Verilator seeds (`+verilator+seed+1` to `+24`), which change its random
+  cases.
+- Start contents of the store. Built with `--x-initial unique` and run with
+  `+verilator+rand+reset+2`, so that every register and the behavioural store
+  start random, the engine at `c98d891` failed on every seed tried, for
+  example "random sizes, P = 256, 2048 rows (3274 of 8773 checks missed)",
+  while `561d1de` passed 52 of 52. The four copies of a bank then start with
+  different codes, and each read lane finds another newest bank. The device
+  clears block RAM at configuration and writes the four copies of a bank
+  together, so the copies never differ there. The behavioural store and the
+  DP16KD model of the netlist check now start cleared. With that, the same
+  random start of every register passed 52 of 52 on six seeds, and a start in
+  which each bank's copies hold equal but arbitrary codes and words (set from
+  the entry and bank number) passed 52 of 52 on four seeds.
 - Two changed copies of the engine fail the cursor bench: the same own-lane
   code (18 of 52 cases fail) and the fourth bypass forwarding the newer codes
   (10 of 52). A swapped base table word fails 38 of 52.
@@ -149,8 +164,11 @@ not change. The check fails on either netlist with one of the two seeds.
   congestion is not known.
 - A bounded Yosys SAT check of the two trainers at reduced parameters was
   stopped unfinished after about eight minutes.
-- The bank codes rely on the codes found in the EBR, whatever they are. The
-  behavioural store starts cleared and Verilator starts the DP16KD model at
-  zero, so no simulation starts from other codes. The Murphi model sets the codes to
-  zero at every clear (cursor pipeline chapter, section "Formal model").
+- An upset in one copy's code is not removed at the next batch, as an upset
+  in a word or a valid bit was. It lasts until the lane that owns the bank
+  writes that entry again, and until then a read lane can take a stale copy
+  of that partition's cursor. No upset rate was estimated.
+- The Murphi model starts every code at zero and sets it to zero at every
+  clear (cursor pipeline chapter, section "Formal model"), so it does not
+  cover copies that differ.
 - The design review table has no row for the bank codes.
