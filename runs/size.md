@@ -101,7 +101,8 @@ record:
 
 The critical path now ends at the bypass matches of stage 4 rather than at the
 live-value table read. `flow/ooc/cursor_netlist.sh` (the unit bench on the
-synthesis view with the 16 DP16KD) passed 52 of 52 at both cursor commits.
+synthesis view with the 16 DP16KD) passed 52 of 52 at both cursor commits
+and at `37788b5`.
 
 Link (`flow/ooc/link.sh`, seed 1, and the same netlists placed again with
 seed 2):
@@ -126,8 +127,8 @@ not change. The check fails on either netlist with one of the two seeds.
 - `tests/unit/plant.sh cursor` at `c30b9dc` and at `6b6a1a0`: both faults
   caught. `tests/unit/plant.sh link_rx` at `c98d891`: both faults caught.
 - `tests/top/run_cases.sh` on the tree of `c30b9dc` with the trainer change,
-  and again at `c98d891`: 27 passed, the three header-only cases failing as
-  listed (7,271, 7,176 and 9,005 ns).
+  at `c98d891` and at `37788b5`: 27 passed, the three header-only cases
+  failing as listed (7,271, 7,176 and 9,005 ns).
 - `flow/lint.sh`: clean.
 - `formal/run_models.sh formal/cursor.m`: 1,143,671 states, 1,672,360 rules
   fired, 70 s wall, no error. Two changed copies of the model fail as they
@@ -137,16 +138,18 @@ not change. The check fails on either netlist with one of the two seeds.
 - The cursor bench binary at `c98d891` passed 52 of 52 on each of 24
   Verilator seeds (`+verilator+seed+1` to `+24`), which change its random
   cases.
-- Start contents of the store. Built with `--x-initial unique` and run with
-  `+verilator+rand+reset+2`, so that every register and the behavioural store
-  start random, the engine at `c98d891` failed on every seed tried, for
-  example "random sizes, P = 256, 2048 rows (3274 of 8773 checks missed)",
-  while `561d1de` passed 52 of 52. The four copies of a bank then start with
-  different codes, and each read lane finds another newest bank. The device
-  clears block RAM at configuration and writes the four copies of a bank
-  together, so the copies never differ there. The behavioural store and the
-  DP16KD model of the netlist check now start cleared. With that, the same
-  random start of every register passed 52 of 52 on six seeds, and a start in
+- Start contents of the store. With the clear of the behavioural store taken
+  out of a copy of the engine at `c98d891`, built with `--x-initial unique`
+  and run with `+verilator+rand+reset+2` so that every register and the store
+  start random, the bench failed on all eight seeds tried, for example
+  "random sizes, P = 256, 2048 rows (3274 of 8773 checks missed)", while
+  `561d1de` passed 52 of 52 under the same settings. The four copies of a
+  bank then start with different codes, and each read lane finds another
+  newest bank. The device clears block RAM at configuration and writes the
+  four copies of a bank together, so its copies never differ. The
+  behavioural store is cleared from `c30b9dc` on, and the DP16KD model of the
+  netlist check is now cleared as well. With the clear in place, the random
+  start of every other register passed 52 of 52 on six seeds, and a start in
   which each bank's copies hold equal but arbitrary codes and words (set from
   the entry and bank number) passed 52 of 52 on four seeds.
 - Two changed copies of the engine fail the cursor bench: the same own-lane
