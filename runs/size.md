@@ -86,14 +86,18 @@ the whole design was made after the change.
 
 ## Out of context
 
-Cursor engine (`flow/ooc/cursor.sh`, `SEED=1` and `SEED=2` side by side),
-against 138.20 and 137.40 MHz and 9,389 logic cells in run 6 of the cursor
-record:
+Cursor engine (`flow/ooc/cursor.sh`, `SEED=1` and `SEED=2` side by side).
+The starting point was run again from a clean export of `561d1de`, and run 6
+of the cursor record had given 138.20 and 137.40 MHz at 9,389 logic cells:
 
 | Commit | Seed 1 | Seed 2 | TRELLIS_COMB | TRELLIS_RAMW |
 |---|---|---|---|---|
+| `561d1de` | 130.36 MHz | 131.56 MHz | 9,391 | 256 |
 | `c30b9dc` | 145.50 MHz | 148.21 MHz | 7,418 | 256 |
 | `6b6a1a0` | 147.86 MHz | 146.33 MHz | 7,056 | 208 |
+
+At `561d1de` the critical path of seed 1 ends at `s4_lane`, the lane field of
+the live-value table read.
 
     Info: Max frequency for clock 'core_clk': 147.86 MHz (PASS at 125.00 MHz)
     Info:      setup  0.29  6.76 Source s4_match4_TRELLIS_FF_Q.LSR
