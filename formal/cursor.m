@@ -99,7 +99,7 @@ begin
   return ((v + 7) / 8) * 8;
 end;
 
--- two-bit exclusive or; a poisoned code is an error wherever it is used
+-- two-bit exclusive or, which fails on a poisoned code
 function xor2(a: code_t; b: code_t): lane_t;
 begin
   assert a != LANES & b != LANES "poisoned bank code used";
@@ -271,8 +271,7 @@ begin
   return n;
 end;
 
--- stage 5 to 6: the loop, one select and one add; a writer's own code makes
--- the four codes name its bank
+-- stage 5 to 6: the loop, one select and one add, and each writer's own code
 function add_stage(s: stage_t): stage_t;
 var n: stage_t; base: value_t; base_rows: rows_t; codes: array [lane_t] of code_t;
 begin
@@ -455,13 +454,13 @@ begin
     if p8.last then undefine run; endif;
   endif;
 
-  -- Control, the clear is registered one cycle after the drain. The engine
-  -- keeps the bank codes over a clear. The model sets them to zero, which
-  -- changes no result: only their exclusive or is read, and the first write of
-  -- an entry sets that whatever the codes were.
+  -- control, the clear is registered one cycle after the drain
   restart := clearing;
   clearing := !clearing & phase = IDLE & pending & pipeline_empty();
   if restart then
+    -- The engine keeps the bank codes over a clear. The model sets them to
+    -- zero, which changes no result, because only their exclusive or is read
+    -- and the first write of an entry sets it whatever the codes were.
     for p: part_t do
       live[p] := false;
       for j: lane_t do
