@@ -373,3 +373,17 @@ their target. Where no test exists yet, the cell says so.
      - The transmitter plans no notice frame while another is planned, on
        the line or confirming (``notice_busy``).
      - drop_while_sending, malformed_each
+   * - 32
+     - The cursor engine's live-value table kept the newest lane of each of
+       the 256 partitions in flip-flops with four write and four read ports,
+       about 2,430 LUT4 of the engine's 8,761, while the whole design did not
+       route at 83% of the LUT cells.
+     - medium
+     - Each store word carries a 2-bit bank code, and the exclusive or of an
+       entry's four codes names the bank written last. The four copies of a
+       bank must hold equal codes, which block RAM cleared at configuration
+       gives. An upset code bit lasts until the owning lane writes the entry
+       again, where an upset word lasted one batch.
+     - ``make model`` (cursor model with codes, and a copy whose writer
+       stores its own lane fails), ``tests/unit/cursor``,
+       ``flow/ooc/cursor_netlist.sh``. No case injects an upset code.

@@ -59,14 +59,14 @@ records in `runs/` give the commands and report lines.
 |---|---|---|---|---|
 | reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
-| cursor pipeline model | no error, under 5 min | 1,141,247 states, 29 s | yes | `runs/model.md`, `fc7c61a` |
+| cursor pipeline model | no error, under 5 min | 1,143,671 states, 70 s (with the bank codes) | yes | `runs/size.md`, `c30b9dc` |
 | unit testbenches | pass | 13 benches, 232 cases, all pass, none listed | yes | `tests/unit/run_all.sh` at `9c1cccf`, `runs/unit-misses.md` |
 | top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `9c1cccf` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
-| LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
-| cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
+| LUT estimate | 51,000 | 61,776 LUT4 by unit (CCU2C as two, DPR16X4 as four); packed 66,598 of 83,640 LUT cells (79%) | no | `runs/size.md`, `c98d891` |
+| cursor engine out of context | 125 MHz | 147.86 MHz seed 1, 146.33 seed 2 | yes | `runs/size.md`, `6b6a1a0` |
 | crossbar and staging banks out of context | 125 MHz | 124.21 MHz seed 1 (51 ps short), 125.30 seed 2 | seed 2 only | `runs/ooc-crossbar.md`, `fc7c61a` |
 | batch path front end out of context | 125 MHz | 78.14 MHz seed 1, 83.62 seed 2 | no | `runs/ooc-front.md`, `1c658bd` |
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
@@ -109,10 +109,15 @@ Every missed target, failing test and unbuilt part, with its cause.
    125 MHz by 51 ps on the committed seed and meets it on seed 2; the link's
    core-side logic reaches 102.40 MHz, below the 125 MHz that the whole device
    needs for core_clk.
-4. **Size above the estimate.** 64,519 LUT4 against 51,000: the front end
-   (20,110), the crossbar and banks (20,754) and the ingress link (5,004) are
-   over their estimates. The upgrade's tenth is still free on the device (83%
-   used), but not inside the floorplan's regions.
+4. **Size above the estimate.** 61,776 LUT4 against 51,000 at `c98d891`
+   (`runs/size.md`): the front path (19,419), the crossbar and banks
+   (20,694), the cursor engine (7,216), the ingress link (4,699) and batch
+   control with the egress builder (3,600) are over their estimates. Packed,
+   that is 79% of the LUT cells, which leaves the upgrade less than its tenth
+   of the device. The cursor engine's bank codes, which saved 1,973 LUT4,
+   keep a 2-bit code per store word in block RAM across batches, so an upset
+   code bit stays until the partition's owning lane next writes it, and the
+   four copies of a bank must start with equal codes (design review row 32).
 5. **Rate misses in the rate model** at the 8-unit window: `late_single_row`,
    `string_8_one`, `string_16_one` and `mixed_24_uniform` (up to 8%), and the
    header-only latency. The ingress window was widened from the plan's 6 units
