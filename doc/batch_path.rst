@@ -397,14 +397,23 @@ Early release
 Every slice waits for ``bases_valid``, so a batch whose prefix is complete by
 its last row-size section (a header-only batch, for example) still leaves all
 of its slices after the prefix sum. For 2,048 rows of one slice each, the last
-slice leaves more than 512 cycles after the last input word. Two changes are not built:
+slice leaves more than 512 cycles after the last input word. The slices are
+still emitted in row order, but a batch of prefix slices only is followed by
+the egress as its rows land (see "Egress", section Following the writes), so
+its first block leaves once the first word of that block is written rather
+than after the last slice. Two changes that would shorten the slice phase
+itself are not built:
 
 - rows of partition 0 start at base 0, so their slices could leave as soon as
   their relative offsets have returned. The emitter walks the rows of a lane
   in order and would need a second pass that skips the rows already sent;
-- slices could be released in block order, so an egress following a per-block
-  watermark could start before the batch ends. The lanes hold rows in input
+- slices could be released in block order, so that the first block is written
+  first whatever the partition of each row. The lanes hold rows in input
   order and have no list of the rows of a partition.
+
+The parser raises ``batch_committed`` while it waits in its last state for
+the batch's slices, once the bases are valid without oversize. No drop of the
+batch can follow, so the egress may start on it.
 
 Drop handling
 -------------
@@ -515,10 +524,16 @@ All ports of ``front_path`` are in core_clk. Structures are those of
      - in
      - 1
      - the drop report is taken
+   * - ``batch_committed``
+     - out
+     - 1
+     - level, the batch's last word has been taken and its bases are valid
+       without ``oversize``, until ``batch_end``
 
 Every ``batch_begin`` is followed by exactly one ``batch_end`` or
 ``batch_drop`` for the same sequence. ``batch_end`` is raised only after the
-bases were valid without ``oversize``.
+bases were valid without ``oversize``, and ``batch_committed`` is never
+followed by ``batch_drop`` for the same batch.
 
 .. list-table:: Cursor engine
    :header-rows: 1
@@ -596,3 +611,8 @@ bases were valid without ``oversize``.
      - out
      - 13, 6, 14
      - work estimate
+   * - ``prefix_bytes``, ``slices``, ``lane_rows``
+     - out
+     - 8, 6, 4 x 10
+     - prefix size, slices of a prefix and rows of each lane, from the
+       decode of the batch's header

@@ -61,12 +61,13 @@ their target. Where no test exists yet, the cell says so.
        Every row header is written after the last input word, at least 512
        cycles or 5.5 us against 2 us.
      - high
-     - Open. Prefix slices are written in row order once the bases are
-       known, and the egress starts at the seal. Writing the slices in block
-       order with the egress behind a per-block watermark is not built (see
-       row 23).
-     - header_only_p1, header_only_p2, header_only_p256, which at present
-       time out without a notice (see "Verification")
+     - The egress follows a batch made of prefix slices only from the
+       moment the parser has committed it, behind a watermark of the rows
+       whose last slice has landed, released in row order (see row 23). The
+       slices are still written in row order, so a block whose rows lie late
+       in the batch still waits for them.
+     - header_only_p1, header_only_p2, header_only_p256 under the latency
+       monitor, and the directed cases of row 23
    * - 5
      - Narrow fields missed 1.0 GB/s, and the plan eased the target for
        them. Eight 1-byte columns give 0.50 GB/s and four 2-byte columns
@@ -274,13 +275,20 @@ their target. Where no test exists yet, the cell says so.
        sum, 6.1 us, come after the last input word. An egress that waits for
        the seal misses 2 us.
      - high
-     - Open. The fix of the plan, an egress that starts before the seal and
-       follows the slice writes behind a per-block watermark, is not built,
-       and the lanes emit slices in row order with no list of a partition's
-       rows. The rate model gives 5.9 to 6.6 us.
+     - The egress takes a batch whose rows are all prefixes once the parser
+       has taken its last word and its bases are in the block table, before
+       its seal. Each lane's last slices are counted as they land, rows are
+       released in row order, and the builder reads a word of its current
+       block only below the largest released row end inside that block, and
+       only while it holds the crossbar, so neither the partial write's read
+       nor the clear on read meets another access on the half's ports. Block
+       headers wait for their first word and the end notice for the seal.
      - header_only_p1, header_only_p2, header_only_p256 under the latency
-       monitor. They at present time out without a notice, so no latency is
-       measured.
+       monitor, and the directed cases header_only_late_p2 (the egress waits
+       in the middle of block 0 for its last row) and header_only_nulls_p3
+       (three slices a row, so the watermark follows the last pass). The
+       port rule is checked by the assertions of ``staging_bank`` in every
+       top-level case.
    * - 24
      - A lane that spoils every second frame never gives three bad frames in
        a row and lets a good frame through every 4 us. No failure is

@@ -4,10 +4,12 @@ Egress
 Batch control and the egress builder run in core_clk between the staging
 banks and the egress FIFO. Batch control owns the two staging halves and keeps
 a record of every batch until the transmitter confirms that the batch's last
-notice was sent. The egress builder holds the block tables, walks a sealed
-half partition by partition, reads its words two at a time and writes block
-headers, block words and notices into the egress FIFO. Formats are those of
-the specification's "Egress stream" section.
+notice was sent. The egress builder holds the block tables, walks a half
+partition by partition, reads its words two at a time and writes block
+headers, block words and notices into the egress FIFO. A half is normally
+walked once it is sealed. A batch whose every write is a prefix slice is
+walked while it still fills, behind a watermark (see Following the writes).
+Formats are those of the specification's "Egress stream" section.
 
 Staging halves
 --------------
@@ -32,8 +34,11 @@ which means it is all zero with valid check bits.
        and ``crossbar_idle`` has been high for 4 cycles after the last of
        these
      - the egress takes it
+   * - followed
+     - the egress takes a followed batch before its seal
+     - the seal (draining), or a FIFO flush (aborted)
    * - draining
-     - the egress takes it
+     - the egress takes a sealed half, or a followed half is sealed
      - the egress has issued the end notice
    * - held
      - end notice issued
@@ -42,8 +47,9 @@ which means it is all zero with valid check bits.
      - the filling batch is dropped
      - ``crossbar_idle`` has been high for 4 cycles and no sweep is running
    * - aborted
-     - a FIFO flush finds the half draining or held
-     - the builder has no read in flight and no sweep is running
+     - a FIFO flush finds the half followed, draining or held
+     - the builder has no read in flight, no sweep is running and the half is
+       no longer filling
    * - sweeping
      - reset, or ``sweep_start`` for a dropped or aborted half
      - ``sweep_busy`` is low, at least 3 cycles after the start
@@ -203,6 +209,96 @@ eight words (see "Link"), so the header word reaches the egress pins about
 Before the short first frame, the header waited for 64 words to be written
 and the same step took about 0.68 us (int64_aligned).
 
+A followed batch is taken in the cycle after it is committed, with no seal in
+its path. Its first header then waits for the first word of its first block
+to land, for one hold of the crossbar and for the short first frame, so its
+latency depends on where the rows of its first partition lie in the batch.
+
+Following the writes
+--------------------
+
+A batch is followed when each of its rows is its prefix alone: at least one
+slice, no wide field and no variable-length byte. The core compares every row
+size with the prefix size as the cursor engine takes the row. Such a batch (a
+header-only batch, or one of narrow columns only) writes nothing but prefix
+slices. Each metadata lane emits slice k of all its rows before slice k+1, so
+a row is complete once its last slice is in staging, and the rows of one lane
+complete in order.
+
+Batch control offers a followed batch to the egress as soon as it is
+committed, which means that the parser has taken its last word without a
+fault, its bases are valid without oversize and the block table queues have
+drained. The parser can no longer drop it, so the batch ends with its end
+notice unless a tx reset aborts it or a core reset clears it. Every other
+batch is offered at its seal, as before.
+
+Watermark
+~~~~~~~~~
+
+``write_watermark`` tracks the filling batch from its grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - take
+     - For each chunk that the crossbar takes, a pass and row counter of its
+       lane tells whether it is the row's last slice. The end address
+       (address plus length) of a last slice goes into a queue of 32 for its
+       lane, and each taken set records its marked lanes in a set queue.
+   * - landing
+     - The crossbar reports every set that leaves its centre (``set_done``).
+       Six cycles after the centre's last issue of a set its writes are in
+       the block RAM, and the marked lanes advance their landed pointers.
+   * - release
+     - Rows are released in row order, four at a time. Group g is released
+       once every lane with a row in group g has that row landed, so every
+       row of a released group, and every row before it, is in staging.
+   * - watermark
+     - The largest end of a released row that does not exceed the padded end
+       of the builder's current block (``block_end_bytes``). It only rises
+       during a batch.
+
+A partition's rows lie in its block in batch order, so every byte of the
+current block below the watermark has been written, and word w can be read
+once ``8 (w + 1) <= watermark``. A word shared by two rows is read only after
+the later row is released, and no word is read before its last write has
+landed, so the clear on read never removes a byte that is still to be merged.
+A row of a later block released while the builder is on an earlier block does
+not count when the builder reaches it, so the watermark is a safe lower bound
+there, and that block waits for its next row or for the last release. Once
+every group is released (``rows_landed``) every word of the batch can be
+read, padding included. The stale block end of the cycle in which the builder
+moves to a new block only leaves rows out, so it is also safe.
+
+The queues hold 32 rows for each lane. If a lane's last slices run more than
+32 rows ahead of the slowest lane, the watermark stops rising for the batch
+and the builder reads the rest after the seal.
+
+Reads of a filling half
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A half has one read port, used by partial writes, and one write port, used by
+writes and by the clear one cycle after each egress read. A bank read in
+cycle t meets no partial write if the crossbar's centre issued nothing in
+cycle t-2, and its clear meets no write in stage 2 if the centre issued
+nothing in cycle t-4. The builder therefore raises the registered
+``crossbar_hold``, the crossbar ORs it into its registered stall, and the
+builder reads a filling half only when ``crossbar_hold`` was high 2, 3 and 4
+cycles before the cycle of the read's issue. The assertions of
+``staging_bank`` on both ports check the rule in every simulation.
+
+The hold starts when 8 words of the current block can be read, or all that
+remain of it, and lasts while a readable word is left and the output queue
+has room. No write reaches the banks during a hold, so each read cycle costs
+one crossbar cycle and each hold another 4 cycles before its first read. A
+sealed half is read without a hold.
+
+The header of a block is issued with its first word, so it waits for the
+watermark too. The end notice waits for the seal, so that every write of the
+batch has landed before the half can be held for its confirmation.
+
 Notices
 -------
 
@@ -214,8 +310,8 @@ Notices
      - Written when
    * - end
      - 5
-     - after the batch's last block word, with the blocks sent and the
-       bad-block bitmap
+     - after the batch's last block word and its seal, with the blocks sent
+       and the bad-block bitmap
    * - drop
      - 1
      - at the drop record's turn in the ring
@@ -236,7 +332,9 @@ more. Batch control raises ``egress_hold`` and waits until no read is in
 flight, then in one cycle:
 
 #. turns every draining or ended record into an aborted one with reason 9,
-#. marks the halves of those records aborted, for a sweep,
+#. marks the halves of those records aborted, for a sweep that waits until
+   a followed half has stopped filling, because the parser still hands the
+   rest of its chunks to the crossbar until its seal,
 #. moves the issue pointer back to the head, and
 #. raises ``tx_flush_ack`` until ``tx_flush`` falls.
 
@@ -293,6 +391,10 @@ No handshake completes while ``rst`` is high.
      - 1, 1
      - from the cursor engine, ``bases_valid`` rising once per batch after
        its grant
+   * - ``batch_followable``
+     - in
+     - 1
+     - the filling batch is committed and made of prefix slices only
    * - ``crossbar_idle``
      - in
      - 1
@@ -375,6 +477,19 @@ No handshake completes while ``rst`` is high.
      - 
      - 
      - as for batch control
+   * - ``watermark``, ``rows_landed``
+     - in
+     - 17, 1
+     - from ``write_watermark``
+   * - ``block_end_bytes``
+     - out
+     - 17
+     - padded end of the current block, a byte address
+   * - ``crossbar_hold``
+     - out
+     - 1
+     - registered, the centre of the crossbar issues nothing in the next
+       cycle
    * - ``bank_read``
      - out
      - 16 x ``bank_read_t``
@@ -404,6 +519,39 @@ No handshake completes while ``rst`` is high.
      - out
      - 1
      - a read came back without ``valid``
+
+.. list-table:: write_watermark
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``start``
+     - in
+     - 1
+     - the grant of a half, which starts a batch
+   * - ``slices``, ``lane_rows``
+     - in
+     - 6, 4 x 10
+     - slices of a prefix and rows of each lane, taken at ``start``
+   * - ``chunk``, ``crossbar_ready``
+     - in
+     - 4 x ``chunk_t``, 1
+     - the crossbar's inputs, a set is taken when a chunk is valid and
+       ``crossbar_ready`` is high
+   * - ``set_done``
+     - in
+     - 1
+     - from the crossbar, one cycle after the centre's last issue of a set
+   * - ``block_end_bytes``
+     - in
+     - 17
+     - from the builder
+   * - ``watermark``, ``rows_landed``
+     - out
+     - 17, 1
+     - see Watermark
 
 Resources
 ---------

@@ -587,6 +587,51 @@ retirement of the batch's last staging write, and adds the three assumed
 parts. The worst latency in the tables, apart from the misses below, is
 1,317 ns at 6 units and 1,328 ns at 8 units.
 
+A batch whose rows are prefixes only has no work before its last word that
+the gate could hold back, and all of its slices follow the prefix sum. The
+egress follows such a batch as its rows land (see "Egress"), so its latency
+has the parts below instead, at a core cycle of 10.67 ns.
+
+.. list-table:: First block of a followed batch
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Source
+   * - last pair taken to ``rows_done``
+     - 5
+     - run record of the header-only work gate
+   * - prefix sum over 64 groups and block table
+     - 88
+     - same run record
+   * - slices of the rows that fill the first 8 words of the first block
+     - R / 4
+     - four lanes, R rows in the batch up to the last of those rows
+   * - scatter lane, crossbar and landing
+     - 10
+     - base lookup, queue, lane register, centre, 6 cycles to the RAM
+   * - release, watermark and read limit
+     - 4
+     - ``write_watermark`` and the builder's limit register
+   * - crossbar hold before the first read
+     - 4
+     - port rule of "Staging memory"
+   * - read, output queue and first frame of 8 words
+     - 12
+     - read pipeline and two-word issue
+   * - transmitter, frame header and gearing to the first block header
+     - 12
+     - measured from the egress FIFO in "Egress"
+
+The first frame holds the header and 7 words, 56 bytes or 28 rows of
+2 bytes. R is then 28 for one partition and 56 for two in round robin, and
+the sum is 142 or 149 cycles, 1.5 or 1.6 us. With 256 partitions the eight words
+span the first three blocks, each complete only with the last of its rows,
+which lie anywhere in the batch, so the first frame waits for most of the
+slice phase. A prefix of S slices has every row's last slice in the last
+pass, so R grows by (S - 1) times the batch's rows, and a full-size batch of
+two or more slices a row misses 2 us for any partition count.
+
 Misses
 ------
 
@@ -612,6 +657,8 @@ the workload list.
        2,048 prefix slices (the 16-bit lengths) are released after the last
        word and take 512 lane cycles after the prefix sum. The work gate
        cannot help because this work does not exist before the last word.
+       The model takes the seal as the egress start and does not model the
+       egress that follows the slices, which the RTL now has.
    * - ``late_single_row``
      - rate, 1,594 against 1,548 cycles at 8 units
      - Rows are four 1-byte fields, so the last column releases one slice
@@ -637,10 +684,10 @@ The following changes are proposed and are not yet in the specification:
 * an ingress window of 8 units (2 KiB), with an ingress FIFO of at least that
   size;
 * for a batch whose last section fixes row size, slices released in block
-  order with the egress following behind a per-block watermark, or at least
-  the base of partition 0, which is always zero, used before the prefix sum
-  so that the slices of single-partition batches follow the offset array (not
-  yet modelled);
+  order, so that the followed egress finds its first block written first
+  whatever the partitions of the rows, or at least the base of partition 0,
+  which is always zero, used before the prefix sum so that the slices of
+  single-partition batches follow the offset array (not yet modelled);
 * a cheaper slice for rows whose prefix is the whole row, for example one
   chunk for two rows of 2 bytes that lie next to each other in staging.
 

@@ -40,7 +40,9 @@ When the last chunk of a batch is in staging, its half is sealed. The egress
 builder reads the half block by block, clearing every word as it is read, and
 writes block headers, block words and notices into the egress FIFO, which
 crosses into the transmitter's clock. The next batch fills the other half
-meanwhile.
+meanwhile. A batch whose rows are prefixes only is read before its seal,
+behind a watermark of the rows already in staging, because all of its slices
+are written after its last input word.
 
 Targets
 ~~~~~~~
@@ -728,9 +730,11 @@ queue of 16 writes in front of the bank, and a bank takes the head of its
 queue every cycle. A write that covers all eight bytes is encoded directly. A
 partial write reads the old word, corrects it, merges the new bytes and
 encodes the result, and a write to a word that is still in this pipeline takes
-the old data from the pipeline. A bank also takes one ``bank_read_t`` a cycle
-on the other half, returns a ``bank_data_t`` 5 cycles later and writes the
-word back as zero with valid check bits 2 cycles after the read. At most one
+the old data from the pipeline. A bank also takes one ``bank_read_t`` a cycle,
+returns a ``bank_data_t`` 5 cycles later and writes the word back as zero
+with valid check bits 2 cycles after the read. The read is of the other half,
+or of the filling half when the crossbar has issued no write 2 and 4 cycles
+before it, and only of a word whose writes have all landed. At most one
 even and one odd bank are read in a cycle, because the staging memory has one
 decoder for each. A sweep clears a whole half in 512 cycles. The pipeline
 stages and latencies are given in "Staging memory".

@@ -164,6 +164,14 @@ A set whose merged writes put two words in one bank takes two cycles at the
 centre, and the hold reaches the chunk inputs through ``crossbar_ready``.
 The rate model covers this cost.
 
+The egress builder's ``crossbar_hold`` is ORed into the same registered
+stall, so the centre issues nothing in the cycle after it. The builder uses
+this to read a half that is still filling (see "Egress"). ``set_done`` is
+registered high in the cycle after one in which the centre held a set and
+issued all of its pending leaders. Sets leave the centre in the order they
+were taken, and the writes of a set are in the block RAM from the sixth cycle
+after its last issue (port register, queue head, stages 0 to 2).
+
 ``crossbar_idle`` is registered. It is high in the cycle after one in which
 no chunk was taken, no write was held in any stage or queue and every bank
 reported its write pipeline empty. The banks register their ``idle`` from
@@ -286,6 +294,10 @@ Ports
    * - ``fill_half``
      - in
      - half written by the chunks taken in this cycle
+   * - ``crossbar_hold``, ``set_done``
+     - in, out
+     - stall of the crossbar's centre for the egress, and the end of a set's
+       issue
    * - ``chunk[4]``, ``crossbar_ready``, ``crossbar_idle``
      - in, out, out
      - chunks of the scatter lanes, as the specification defines
@@ -365,9 +377,13 @@ and ``half1`` of the bank directly. The synthesized design has no such port.
 Usage rules
 -----------
 
-A half serves either the write pipeline or the egress reads and sweep at any
-time. The write pipeline has priority on a half's write port if the rule is
-broken, and simulation assertions in ``staging_bank`` report it. The filling
+A half serves either the write pipeline or the egress reads and sweep in any
+cycle. A half that is still filling may be read by the egress only in a
+cycle t for which the crossbar's centre issued nothing in cycles t-2 and t-4,
+because those are the issues whose partial read and whose write would meet
+the egress read and its clear on the half's two ports. The write pipeline
+has priority on a half's write port if the rule is broken, and simulation
+assertions in ``staging_bank`` report it. The filling
 half is given to the crossbar by ``fill_half`` and travels with every write,
 so writes of the previous batch still in the queues finish on their own
 half.

@@ -514,6 +514,17 @@ limit. The latency monitor failed int64_aligned, narrow_bytes_8,
 narrow_shorts_8, narrow_mixed_8 and late_single_row (2,115 to 2,770 ns)
 before the egress closed the first data frame of a batch at 8 words.
 
+Two directed cases make the egress wait for the watermark in the middle of
+a block. In ``header_only_late_p2`` (2,048 header-only rows) partition 0
+holds rows 0 to 1,023 and row 2,047, partition 1 the rows between, so the
+builder reads block 0 while its rows land and then waits for the last row of
+the batch before the last word of block 0. In ``header_only_nulls_p3``
+(64 rows, two nullable and two plain empty variable columns, P = 3) a prefix
+is 9 bytes in three slices, so a row is complete only in the last pass of
+its lane. No top-level case injects a staging error, so an uncorrectable
+error in a followed block is covered by the bad-block bitmap test of
+``tests/unit/egress`` only, on a sealed half.
+
 Results of the last run, at commit ``c3f334e``: 19 of 30 runs pass. Each
 failing case stays in the list with its first difference.
 
