@@ -19,6 +19,7 @@ module batch_control
 
   input  logic        bases_valid,
   input  logic        oversize,
+  input  logic        batch_followable,
   input  logic        crossbar_idle,
 
   output logic        sweep_start,
@@ -57,9 +58,9 @@ module batch_control
 
   localparam int INDEX_BITS = $clog2(RECORDS);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     HALF_FREE, HALF_FILLING, HALF_SEALED, HALF_DRAINING, HALF_HELD,
-    HALF_DROPPED, HALF_ABORTED, HALF_SWEEPING
+    HALF_DROPPED, HALF_ABORTED, HALF_SWEEPING, HALF_FOLLOWED
   } half_state_e;
 
   typedef enum logic [2:0] {
@@ -93,6 +94,7 @@ module batch_control
   logic [INDEX_BITS-1:0] filling_index;
   logic                  ended;
   logic                  bases_seen;
+  logic                  follow_seen;
   logic                  bases_before;
   logic                  bases_rise;
   logic [3:0]            idle_run;
@@ -151,6 +153,11 @@ module batch_control
           job_valid = 1'b1;
           job_drain = 1'b1;
         end
+        // a committed batch of prefix slices is drained while it still fills
+        RECORD_FILLING: begin
+          job_valid = filling && filling_index == issue_index && follow_seen && bases_seen;
+          job_drain = job_valid;
+        end
         RECORD_DROPPED: begin
           job_valid = 1'b1;
           job_kind = NOTICE_DROP;
@@ -208,7 +215,7 @@ module batch_control
         last_oversize <= 1'b1;
         last_oversize_sequence <= record_sequence[filling_index];
       end else if (seal) begin
-        record_state[filling_index] <= RECORD_SEALED;
+        if (record_state[filling_index] == RECORD_FILLING) record_state[filling_index] <= RECORD_SEALED;
         filling <= 1'b0;
       end
       if (batch_grant || drop_alone) last_oversize <= 1'b0;
@@ -245,6 +252,7 @@ module batch_control
     if (rst) begin
       ended <= 1'b0;
       bases_seen <= 1'b0;
+      follow_seen <= 1'b0;
       bases_before <= 1'b0;
       idle_run <= '0;
     end else begin
@@ -252,9 +260,11 @@ module batch_control
       if (batch_grant) begin
         ended <= 1'b0;
         bases_seen <= 1'b0;
+        follow_seen <= 1'b0;
       end else if (filling) begin
         if (batch_end) ended <= 1'b1;
         if (bases_rise) bases_seen <= 1'b1;
+        if (batch_followable) follow_seen <= 1'b1;
       end
 
       // writes issued with or just before the event may not yet show in crossbar_idle
@@ -271,7 +281,7 @@ module batch_control
   always_comb begin
     for (int h = 0; h < 2; h++)
       sweep_ready[h] = half_state[h] == HALF_DROPPED && settled ||
-                       half_state[h] == HALF_ABORTED && egress_read_idle;
+                       half_state[h] == HALF_ABORTED && egress_read_idle && !(filling && filling_half == h[0]);
   end
 
   always_ff @(posedge clk) begin
@@ -289,7 +299,11 @@ module batch_control
             if (batch_grant && batch_half == h[0]) half_state[h] <= HALF_FILLING;
           HALF_FILLING:
             if (drop_filling || overflow) half_state[h] <= HALF_DROPPED;
+            else if (job_take && job_drain && job_half == h[0]) half_state[h] <= seal ? HALF_DRAINING : HALF_FOLLOWED;
             else if (seal) half_state[h] <= HALF_SEALED;
+          HALF_FOLLOWED:
+            if (convert) half_state[h] <= HALF_ABORTED;
+            else if (seal) half_state[h] <= HALF_DRAINING;
           HALF_SEALED:
             if (job_take && job_drain && job_half == h[0]) half_state[h] <= HALF_DRAINING;
           HALF_DRAINING:
@@ -380,5 +394,17 @@ module batch_control
   end
 
   assign halves_free = {half_state[1] == HALF_FREE, half_state[0] == HALF_FREE};
+
+`ifndef SYNTHESIS
+  // a followed batch is committed, so nothing may drop it, and its notice waits for the seal
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!((drop_filling || overflow) && record_state[filling_index] != RECORD_FILLING))
+        else $error("batch_control: drop of a batch that the egress follows");
+      assert (!(job_done && (half_state[0] == HALF_FOLLOWED && job_half == 1'b0 ||
+                             half_state[1] == HALF_FOLLOWED && job_half == 1'b1)))
+        else $error("batch_control: end notice of a followed batch before its seal");
+    end
+`endif
 
 endmodule

@@ -18,6 +18,7 @@ module batch_parser
   output logic [7:0]          batch_drop_reason,
   input  logic                batch_drop_ready,
   output logic                granted,
+  output logic                batch_committed,
 
   output logic                cursor_batch_start,
   input  logic                cursor_rows_done,
@@ -666,6 +667,9 @@ module batch_parser
       default: ;
     endcase
   end
+
+  // in the last state no drop but oversize remains, and that is settled with the bases
+  assign batch_committed = state == FINISH && granted && bases_seen && !oversize_seen;
 
   // main sequence
   logic        discard_after;

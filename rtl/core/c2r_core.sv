@@ -56,9 +56,12 @@ module c2r_core
   logic [15:0]      reading_sequence;
   logic             batch_begin, batch_grant, batch_half;
   logic [15:0]      batch_begin_sequence;
-  logic             batch_end, batch_drop, batch_drop_ready;
+  logic             batch_end, batch_drop, batch_drop_ready, batch_committed;
   logic [15:0]      batch_drop_sequence;
   logic [7:0]       batch_drop_reason;
+  logic [7:0]       prefix_bytes;
+  logic [5:0]       slices;
+  logic [3:0][9:0]  lane_rows;
 
   logic             cursor_start;
   logic [3:0]       row_valid;
@@ -91,6 +94,7 @@ module c2r_core
     .batch_drop_sequence,
     .batch_drop_reason,
     .batch_drop_ready,
+    .batch_committed,
     .batch_start        (cursor_start),
     .row_valid,
     .row_partition,
@@ -107,8 +111,23 @@ module c2r_core
     .crossbar_ready,
     .work_backlog       (front_backlog),
     .work_cost,
-    .work_section_words
+    .work_section_words,
+    .prefix_bytes,
+    .slices,
+    .lane_rows
   );
+
+  // a batch whose every row is its prefix writes nothing but slices, so the
+  // egress can follow it before its seal
+  logic sizes_mixed, batch_followable;
+
+  always_ff @(posedge clk)
+    if (rst || cursor_start) sizes_mixed <= 1'b0;
+    else
+      for (int lane = 0; lane < LANES; lane++)
+        if (row_valid[lane] && row_ready && row_size[lane] != 17'(prefix_bytes)) sizes_mixed <= 1'b1;
+
+  assign batch_followable = batch_committed && !sizes_mixed && slices != '0;
 
   // work gate backlog
   // Slices completed before the batch's bases can only be written after its
@@ -297,6 +316,7 @@ module c2r_core
   bank_data_t       bank_data [BANKS];
   logic             sweep_start, sweep_half;
   logic [BANKS-1:0] sweep_busy;
+  logic             crossbar_hold, set_done;
   logic [BANKS-1:0] rmw_error, rmw_error_uncorrectable, rmw_error_half;
   logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
   logic [8:0]       rmw_error_word [BANKS];
@@ -309,6 +329,8 @@ module c2r_core
     .chunk,
     .crossbar_ready,
     .crossbar_idle,
+    .crossbar_hold,
+    .set_done,
     .bank_read,
     .bank_data,
     .sweep_start,
@@ -369,6 +391,7 @@ module c2r_core
     .batch_drop_ready,
     .bases_valid          (control_bases_valid),
     .oversize,
+    .batch_followable,
     .crossbar_idle,
     .sweep_start,
     .sweep_half,
@@ -406,6 +429,22 @@ module c2r_core
   logic [7:0]  uncorrectable_partition [2];
   logic [12:0] uncorrectable_word [2];
   logic        uncorrectable_half, read_fault;
+  logic [16:0] watermark, block_end_bytes;
+  logic        rows_landed;
+
+  write_watermark landed (
+    .clk,
+    .rst,
+    .start           (batch_begin && batch_grant),
+    .slices,
+    .lane_rows,
+    .chunk,
+    .crossbar_ready,
+    .set_done,
+    .block_end_bytes,
+    .watermark,
+    .rows_landed
+  );
 
   // a half's block table is cleared when a batch is granted into it
   egress_builder egress (
@@ -430,6 +469,10 @@ module c2r_core
     .hold              (egress_hold),
     .tx_flush          (egress_flushing),
     .read_idle         (egress_read_idle),
+    .watermark,
+    .rows_landed,
+    .block_end_bytes,
+    .crossbar_hold,
     .bank_read,
     .bank_data,
     .fifo_write        (egress_write),

@@ -10,6 +10,8 @@ module crossbar
   input  chunk_t           chunk [LANES],
   output logic             crossbar_ready,
   output logic             crossbar_idle,
+  input  logic             hold,
+  output logic             set_done,
 
   output bank_write_t      bank_write [BANKS],
   output logic [BANKS-1:0] bank_partial,
@@ -292,7 +294,11 @@ module crossbar
   // reach a queue after the flag is set
   logic [BANKS-1:0] nearly_full;
 
-  always_ff @(posedge clk) stall <= !rst && nearly_full != '0;
+  // the egress holds the centre for a cycle to read a half that is still filling
+  always_ff @(posedge clk) stall <= !rst && (nearly_full != '0 || hold);
+
+  // a set is done in the cycle that issues its last pending leaders
+  always_ff @(posedge clk) set_done <= !rst && !centre_empty && !stall && !conflict;
 
   // assemble beside each bank straight into its queue, one write in and one out a cycle
   logic [BANKS-1:0] queue_empty;

@@ -29,6 +29,11 @@ module egress_builder
   input  logic         tx_flush,
   output logic         read_idle,
 
+  input  logic [16:0]  watermark,
+  input  logic         rows_landed,
+  output logic [16:0]  block_end_bytes,
+  output logic         crossbar_hold,
+
   output bank_read_t   bank_read [BANKS],
   input  bank_data_t   bank_data [BANKS],
 
@@ -270,6 +275,47 @@ module egress_builder
   assign next_start = {1'b0, next_block.entry.start_word};
   assign next_end = next_start + 14'((next_block.entry.bytes + 17'd7) >> 3);
 
+  // a followed half still fills: words below the limit only, and only under the crossbar hold
+  logic        following;
+  logic [13:0] limit;
+  logic [4:1]  held;
+  logic        read_allowed;
+  logic        first_ready;
+  logic        second_ready;
+  logic        hold_next;
+
+  assign following = active_drain && phase != PHASE_IDLE && table_enable && table_half == active_half;
+  assign block_end_bytes = {block_end, 3'b000};
+
+  // a partly written last word waits for the last release or the seal
+  always_ff @(posedge clk) limit <= rows_landed ? 14'h3FFF : watermark[16:3];
+
+  logic unused_bytes;
+  assign unused_bytes = ^watermark[2:0];
+
+  // a read in cycle t meets no write on the half's ports when the centre
+  // issued nothing in cycles t-2 and t-4, which the hold of two and four
+  // cycles before the issue gives
+  assign read_allowed = held[2] && held[4];
+  assign first_ready = !following || read_allowed && block_word < limit;
+  assign second_ready = !following || read_allowed && block_word + 14'd1 < limit;
+
+  always_comb begin
+    hold_next = 1'b0;
+    if (following && phase == PHASE_BLOCKS && block_valid && issue_ok && block_word < limit)
+      hold_next = crossbar_hold || block_word + 14'd4 <= limit || limit >= block_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      crossbar_hold <= 1'b0;
+      held <= '0;
+    end else begin
+      crossbar_hold <= hold_next;
+      held <= {held[3:1], crossbar_hold};
+    end
+  end
+
   always_comb begin
     issue_slot[0] = '0;
     issue_slot[1] = '0;
@@ -283,7 +329,7 @@ module egress_builder
     if (phase == PHASE_BLOCKS && !abort) begin
       if (!block_valid) begin
         block_pop = block_count != '0;
-      end else if (issue_ok) begin
+      end else if (issue_ok && first_ready) begin
         if (block_header) begin
           issue_slot[0] = header_slot(block.partition, block.entry.bytes, block.entry.rows,
                                       batch_first, active_sequence);
@@ -292,7 +338,7 @@ module egress_builder
           word_after = block_word + 14'd1;
         end else begin
           issue_slot[0] = read_slot(block_word, block.partition, block.last, block_end);
-          if (block_word + 14'd1 < block_end && !block_word[0]) begin
+          if (block_word + 14'd1 < block_end && !block_word[0] && second_ready) begin
             issue_slot[1] = read_slot(block_word + 14'd1, block.partition, block.last, block_end);
             word_after = block_word + 14'd2;
           end else begin
@@ -303,7 +349,8 @@ module egress_builder
         block_finished = word_after == block_end;
         if (block_finished && block_count != '0) begin
           block_pop = 1'b1;
-          if (!issue_slot[1].valid) begin
+          // a followed block's header waits for the block's own first word
+          if (!issue_slot[1].valid && !following) begin
             issue_slot[1] = header_slot(next_block.partition, next_block.entry.bytes,
                                         next_block.entry.rows, 1'b0, active_sequence);
             next_header_issued = 1'b1;
@@ -312,7 +359,7 @@ module egress_builder
       end
     end
 
-    if (phase == PHASE_NOTICE && !abort && issue_ok) begin
+    if (phase == PHASE_NOTICE && !abort && issue_ok && !following) begin
       issue_slot[0].valid = 1'b1;
       issue_slot[0].notice = 1'b1;
       if (notice_index == '0) begin

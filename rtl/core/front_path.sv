@@ -17,6 +17,7 @@ module front_path
   output logic [15:0]         batch_drop_sequence,
   output logic [7:0]          batch_drop_reason,
   input  logic                batch_drop_ready,
+  output logic                batch_committed,
 
   output logic                batch_start,
   output logic [3:0]          row_valid,
@@ -36,15 +37,16 @@ module front_path
 
   output logic [12:0]         work_backlog,
   output logic [5:0]          work_cost,
-  output logic [13:0]         work_section_words
+  output logic [13:0]         work_section_words,
+
+  output logic [7:0]          prefix_bytes,
+  output logic [5:0]          slices,
+  output logic [3:0][9:0]     lane_rows
 );
 
   logic               restart;
   logic               granted;
   logic [11:0]        rows;
-  logic [7:0]         prefix_bytes;
-  logic [5:0]         slices;
-  logic [3:0][9:0]    lane_rows;
   logic [12:0]        fixed_bytes;
   logic [3:0]         null_bytes;
   logic [2:0]         variables;
@@ -92,7 +94,7 @@ module front_path
     .clk, .rst,
     .in_valid, .in_pair, .in_ready,
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_end,
-    .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready, .granted,
+    .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready, .granted, .batch_committed,
     .cursor_batch_start(batch_start), .cursor_rows_done(rows_done), .bases_valid, .oversize,
     .restart, .rows, .prefix_bytes, .slices, .lane_rows, .fixed_bytes, .null_bytes, .variables,
     .lane_cmd, .section_start, .complete_before, .complete_after, .groups_space, .null_busy,

@@ -8,6 +8,8 @@ module staging_memory
   input  chunk_t           chunk [LANES],
   output logic             crossbar_ready,
   output logic             crossbar_idle,
+  input  logic             crossbar_hold,
+  output logic             set_done,
 
   input  bank_read_t       bank_read [BANKS],
   output bank_data_t       bank_data [BANKS],
@@ -41,6 +43,8 @@ module staging_memory
     .chunk,
     .crossbar_ready,
     .crossbar_idle,
+    .hold           (crossbar_hold),
+    .set_done,
     .bank_write,
     .bank_partial,
     .bank_idle

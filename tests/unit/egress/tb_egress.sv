@@ -62,6 +62,10 @@ module tb_egress;
   logic [7:0]   uncorrectable_partition [2];
   logic [12:0]  uncorrectable_word [2];
   logic         uncorrectable_half, read_fault;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]  block_end_bytes;
+  logic         crossbar_hold;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   initial clk = 1'b0;
   always #5 clk = !clk;
@@ -70,7 +74,7 @@ module tb_egress;
     .clk, .rst,
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_half, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready,
-    .bases_valid, .oversize, .crossbar_idle,
+    .bases_valid, .oversize, .batch_followable (1'b0), .crossbar_idle,
     .sweep_start, .sweep_half, .sweep_busy,
     .filling, .filling_half,
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
@@ -90,6 +94,7 @@ module tb_egress;
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
     .job_take, .job_done, .job_rows,
     .hold (egress_hold), .tx_flush, .read_idle (egress_read_idle),
+    .watermark ('0), .rows_landed (1'b0), .block_end_bytes, .crossbar_hold,
     .bank_read, .bank_data,
     .fifo_write, .fifo_word, .fifo_almost_full,
     .data_words_written, .uncorrectable, .uncorrectable_partition, .uncorrectable_word,

@@ -38,6 +38,10 @@ module tb_front;
   logic [12:0]         work_backlog;
   logic [5:0]          work_cost;
   logic [13:0]         work_section_words;
+  logic                batch_committed;
+  logic [7:0]          prefix_bytes;
+  logic [5:0]          slices;
+  logic [3:0][9:0]     lane_rows;
   /* verilator lint_on UNUSEDSIGNAL */
 
   initial clk = 1'b0;
@@ -51,7 +55,8 @@ module tb_front;
     .batch_start, .row_valid, .row_partition, .row_size, .row_ready, .rows_done,
     .offset_valid, .offset, .bases_valid, .oversize, .base_address, .base_data,
     .chunk, .crossbar_ready,
-    .work_backlog, .work_cost, .work_section_words
+    .work_backlog, .work_cost, .work_section_words,
+    .batch_committed, .prefix_bytes, .slices, .lane_rows
   );
 
   int cycle;

@@ -81,6 +81,10 @@ module tb_secded;
   logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
   logic [8:0]       read_error_word [BANKS];
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic set_done;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   initial clk = 1'b0;
   always #5 clk = !clk;
 
@@ -90,6 +94,7 @@ module tb_secded;
   staging_memory dut (
     .clk, .rst,
     .fill_half, .chunk, .crossbar_ready, .crossbar_idle,
+    .crossbar_hold (1'b0), .set_done,
     .bank_read, .bank_data,
     .sweep_start (1'b0), .sweep_half (1'b0), .sweep_busy,
     .rmw_error, .rmw_error_uncorrectable, .rmw_error_half, .rmw_error_word,

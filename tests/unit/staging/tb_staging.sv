@@ -27,12 +27,17 @@ module tb_staging;
   logic [8:0]       read_error_word [BANKS];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic set_done;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   initial clk = 1'b0;
   always #5 clk = !clk;
 
   staging_memory dut (
     .clk, .rst,
     .fill_half, .chunk, .crossbar_ready, .crossbar_idle,
+    .crossbar_hold (1'b0), .set_done,
     .bank_read, .bank_data,
     .sweep_start, .sweep_half, .sweep_busy,
     .rmw_error, .rmw_error_uncorrectable, .rmw_error_half, .rmw_error_word,
