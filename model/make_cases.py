@@ -84,6 +84,20 @@ def malformed_each():
     return items
 
 
+def header_only_late_p2():
+    # block 0 is rows 0 to 1,023 and the batch's last row, so the egress waits inside it
+    rng = random.Random(44)
+    pids = [0] * 1024 + [1] * 1023 + [0]
+    return [item_from_batch(make_batch(1, [], [False], pids, 2, rng, [[0] * 2048]))]
+
+
+def header_only_nulls_p3():
+    # a 9-byte prefix of three slices, complete only in the last pass of each lane
+    rng = random.Random(45)
+    pids = [rng.randrange(3) for _ in range(64)]
+    return [item_from_batch(make_batch(1, [], [True, True, False, False], pids, 3, rng, [[0] * 64] * 4))]
+
+
 def basic_mixed():
     items = [item_from_batch(width_batch(64, "p8", 24, 1)),
              item_from_batch(width_batch(32, "uniform", 40, 2)),
@@ -103,6 +117,8 @@ def all_cases():
     cases["malformed_each"] = malformed_each
     cases["basic_mixed"] = basic_mixed
     cases["width_sweep"] = width_sweep
+    cases["header_only_late_p2"] = header_only_late_p2
+    cases["header_only_nulls_p3"] = header_only_nulls_p3
     return cases
 
 
