@@ -284,7 +284,12 @@ module egress_builder
   logic        second_ready;
   logic        hold_next;
 
-  assign following = active_drain && phase != PHASE_IDLE && table_enable && table_half == active_half;
+  // set at the take of a half that still fills, cleared a cycle after its seal
+  always_ff @(posedge clk)
+    if (rst || abort) following <= 1'b0;
+    else if (job_take) following <= job_drain && table_enable && table_half == job_half;
+    else if (!table_enable) following <= 1'b0;
+
   assign block_end_bytes = {block_end, 3'b000};
 
   // a partly written last word waits for the last release or the seal
@@ -300,10 +305,20 @@ module egress_builder
   assign first_ready = !following || read_allowed && block_word < limit;
   assign second_ready = !following || read_allowed && block_word + 14'd1 < limit;
 
+  // Every held cycle costs the slices a crossbar cycle and a hold needs four
+  // before its first read, so holds are long and few. The batch's first hold
+  // starts at 4 readable words for the latency, later ones at 32 or at the
+  // block's end, and a hold ends at the limit it started with.
+  logic [13:0] hold_limit;
+  logic        hold_start;
+
+  assign hold_start = block_word < limit &&
+                      (block_word + (batch_first ? 14'd4 : 14'd32) <= limit || limit >= block_end);
+
   always_comb begin
     hold_next = 1'b0;
-    if (following && phase == PHASE_BLOCKS && block_valid && issue_ok && block_word < limit)
-      hold_next = crossbar_hold || block_word + 14'd4 <= limit || limit >= block_end;
+    if (following && phase == PHASE_BLOCKS && block_valid && !fifo_almost_full)
+      hold_next = crossbar_hold ? block_word < hold_limit : hold_start;
   end
 
   always_ff @(posedge clk) begin
@@ -314,6 +329,7 @@ module egress_builder
       crossbar_hold <= hold_next;
       held <= {held[3:1], crossbar_hold};
     end
+    if (!crossbar_hold) hold_limit <= limit;
   end
 
   always_comb begin

@@ -113,18 +113,21 @@ module write_watermark
       else landing[k] <= landing[k-1];
 
   // per lane queue of last slice ends: written at the take, landed, released
-  logic [16:0]                 ends [LANES][QUEUE_DEPTH];
   logic [LANES-1:0][QUEUE_BITS:0] write_pointer, landed_pointer, read_pointer;
-  logic                        lost;
-  logic [LANES-1:0]            full;
+  logic [LANES-1:0][16:0]         head_end;
+  logic                           lost;
+  logic [LANES-1:0]               full;
 
-  always_comb
-    for (int l = 0; l < LANES; l++)
-      full[l] = write_pointer[l] - read_pointer[l] == (QUEUE_BITS+1)'(QUEUE_DEPTH);
+  for (genvar l = 0; l < LANES; l++) begin : queues
+    logic [16:0] ends [QUEUE_DEPTH];
 
-  always_ff @(posedge clk)
-    for (int l = 0; l < LANES; l++)
-      if (staged_marked[l] && !full[l]) ends[l][write_pointer[l][QUEUE_BITS-1:0]] <= staged_end[l];
+    assign full[l] = write_pointer[l] - read_pointer[l] == (QUEUE_BITS+1)'(QUEUE_DEPTH);
+
+    always_ff @(posedge clk)
+      if (staged_marked[l] && !full[l]) ends[write_pointer[l][QUEUE_BITS-1:0]] <= staged_end[l];
+
+    assign head_end[l] = ends[read_pointer[l][QUEUE_BITS-1:0]];
+  end
 
   // release four rows at a time, in row order
   logic [9:0]       group;
@@ -161,7 +164,7 @@ module write_watermark
       if (release_group) group <= group + 10'd1;
       released <= release_group ? present : '0;
     end
-    for (int l = 0; l < LANES; l++) released_end[l] <= ends[l][read_pointer[l][QUEUE_BITS-1:0]];
+    released_end <= head_end;
   end
 
   // largest released end inside the builder's block
