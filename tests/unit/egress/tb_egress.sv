@@ -25,6 +25,9 @@ module tb_egress;
   logic         batch_drop_ready;
   logic         bases_valid, oversize;
   logic         crossbar_idle;
+  logic         followable;
+  logic [16:0]  watermark;
+  logic         rows_landed;
   logic         table_write;
   logic [7:0]   table_partition;
   block_entry_t table_entry;
@@ -64,8 +67,8 @@ module tb_egress;
   logic         uncorrectable_half, read_fault;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [16:0]  block_end_bytes;
-  logic         crossbar_hold;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic         crossbar_hold;
 
   initial clk = 1'b0;
   always #5 clk = !clk;
@@ -74,7 +77,7 @@ module tb_egress;
     .clk, .rst,
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_half, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready,
-    .bases_valid, .oversize, .batch_followable (1'b0), .crossbar_idle,
+    .bases_valid, .oversize, .batch_followable (followable), .crossbar_idle,
     .sweep_start, .sweep_half, .sweep_busy,
     .filling, .filling_half,
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
@@ -94,7 +97,7 @@ module tb_egress;
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
     .job_take, .job_done, .job_rows,
     .hold (egress_hold), .tx_flush, .read_idle (egress_read_idle),
-    .watermark ('0), .rows_landed (1'b0), .block_end_bytes, .crossbar_hold,
+    .watermark, .rows_landed, .block_end_bytes, .crossbar_hold,
     .bank_read, .bank_data,
     .fifo_write, .fifo_word, .fifo_almost_full,
     .data_words_written, .uncorrectable, .uncorrectable_partition, .uncorrectable_word,
@@ -327,6 +330,28 @@ module tb_egress;
     end
   end
 
+  // reads of the filling half: below the watermark, and with the crossbar
+  // held 3 and 5 cycles before the read reaches the banks
+  logic [5:1] hold_history;
+  int         followed_reads;
+  bit         notice_before_seal;
+
+  always @(negedge clk) begin
+    if (!rst && filling)
+      for (int b = 0; b < BANKS; b++)
+        if (bank_read[b].valid && bank_read[b].half == filling_half) begin
+          logic [12:0] w;
+          w = {bank_read[b].word, 4'(b) ^ map_bank({bank_read[b].word, 4'h0})};
+          followed_reads++;
+          check(rows_landed || 17'(w) * 17'd8 + 17'd8 <= watermark,
+                $sformatf("word %0d of the filling half read above watermark %0d", w, watermark));
+          check(hold_history[3] && hold_history[5], $sformatf("word %0d of the filling half read without the hold", w));
+        end
+    if (!rst && filling && (fifo_write[0] && fifo_word[0].notice || fifo_write[1] && fifo_word[1].notice))
+      notice_before_seal = 1'b1;
+    hold_history = rst ? '0 : {hold_history[4:1], crossbar_hold};
+  end
+
   // uncorrectable events
   int uncorrectable_seen;
   always @(negedge clk)
@@ -491,6 +516,9 @@ module tb_egress;
     bases_valid = 1'b0;
     oversize = 1'b0;
     crossbar_idle = 1'b1;
+    followable = 1'b0;
+    watermark = '0;
+    rows_landed = 1'b0;
     table_write = 1'b0;
     table_partition = '0;
     table_entry = '0;
@@ -689,6 +717,101 @@ module tb_egress;
     begin_case("a batch after the flush drains normally");
     good_batch(number++, 20, 30, 100);
     drain("after flush", 5000);
+    end_case();
+
+    begin_case("followed batch: reads below the watermark under the hold, notice after the seal");
+    for (int p = 0; p < MAX_PARTS; p++) blocks[p] = '{rows: 0, bytes: 0};
+    blocks[0] = '{rows: 100, bytes: 800};
+    blocks[9] = '{rows: 9, bytes: 70};
+    followed_reads = 0;
+    notice_before_seal = 1'b0;
+    begin_batch(number++, r);
+    fill_batch(r, 1'b0, 1'b0);
+    r.decided = 1'b1;
+    followable = 1'b1;
+    repeat (30) @(negedge clk);
+    check(r.taken, "followed batch not taken before its seal");
+    check(stream_word == 0, $sformatf("%0d words written with no word below the watermark", stream_word));
+    // the first hold starts at 4 readable words, the header goes with the first word
+    watermark = 17'd100;
+    repeat (60) @(negedge clk);
+    check(stream_word == 1 + 12, $sformatf("%0d words written with 12 below the watermark", stream_word));
+    // later holds wait for 32 readable words or the end of the block
+    watermark = 17'd352;
+    repeat (60) @(negedge clk);
+    check(stream_word == 1 + 44, $sformatf("%0d words written with 44 below the watermark", stream_word));
+    watermark = 17'd480;
+    repeat (60) @(negedge clk);
+    check(stream_word == 1 + 44, $sformatf("%0d words written while fewer than 32 wait", stream_word));
+    watermark = 17'd800;
+    repeat (100) @(negedge clk);
+    check(stream_word == 1 + 100, $sformatf("%0d words written, block 0 has 100", stream_word));
+    // the next block's header waits for its own first word
+    rows_landed = 1'b1;
+    repeat (100) @(negedge clk);
+    check(!r.notice_seen && stream_word == r.words.size() - 5, "end notice or words missing before the seal");
+    followable = 1'b0;
+    batch_end = 1'b1;
+    crossbar_idle = 1'b0;
+    @(negedge clk);
+    batch_end = 1'b0;
+    repeat (3) @(negedge clk);
+    crossbar_idle = 1'b1;
+    drain("followed", 3000);
+    rows_landed = 1'b0;
+    watermark = '0;
+    check(followed_reads == 109, $sformatf("%0d reads of the filling half, 109 expected", followed_reads));
+    check(!notice_before_seal, "end notice before the seal");
+    end_case();
+
+    begin_case("tx flush of a followed batch aborts it and sweeps its half after the seal");
+    auto_confirm = 1'b0;
+    for (int p = 0; p < MAX_PARTS; p++) blocks[p] = '{rows: 0, bytes: 0};
+    blocks[3] = '{rows: 100, bytes: 800};
+    begin_batch(number, r);
+    fill_batch(r, 1'b0, 1'b0);
+    r.decided = 1'b1;
+    followable = 1'b1;
+    watermark = 17'd400;
+    while (stream_word < 20) @(negedge clk);
+    planned = sweeps[r.half];
+    tx_flush = 1'b1;
+    tx_trained = 1'b0;
+    begin
+      int waited;
+      waited = 0;
+      #1;
+      while (!tx_flush_ack && waited < 2000) begin
+        @(negedge clk);
+        #1;
+        waited++;
+      end
+      check(tx_flush_ack, "no tx_flush_ack");
+    end
+    @(negedge clk);
+    tx_flush = 1'b0;
+    r.kind = 3;
+    r.reason = 9;
+    r.words.delete();
+    r.words.push_back(word_of(1'b1, 1'b1, 1'b1, r.sequence_number, short_notice(3, 9, r.sequence_number)));
+    stream_record = 0;
+    stream_word = 0;
+    tx_trained = 1'b1;
+    repeat (300) @(negedge clk);
+    check(sweeps[r.half] == planned, "followed half swept while it still fills");
+    followable = 1'b0;
+    watermark = '0;
+    batch_end = 1'b1;
+    crossbar_idle = 1'b0;
+    @(negedge clk);
+    batch_end = 1'b0;
+    repeat (3) @(negedge clk);
+    crossbar_idle = 1'b1;
+    auto_confirm = 1'b1;
+    confirm_now(number++);
+    drain("followed flush", 5000);
+    repeat (SWEEP_CYCLES + 20) @(negedge clk);
+    check(sweeps[r.half] == planned + 1, "aborted followed half not swept after its seal");
     end_case();
 
     begin_case("core reset clears every record, then a batch in the first cycle after it");
