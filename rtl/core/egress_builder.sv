@@ -397,6 +397,16 @@ module egress_builder
     issue_count = 2'(issue_slot[0].valid) + 2'(issue_slot[1].valid);
   end
 
+  // the rows of the headers issued are summed a cycle later, off the issue path
+  logic [1:0]  header_issued;
+  logic [11:0] header_rows [2];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++) begin
+      header_issued[k] <= !rst && !abort && phase == PHASE_BLOCKS && issue_slot[k].valid && !issue_slot[k].read;
+      header_rows[k] <= issue_slot[k].data[19:8];
+    end
+
   // job sequencing
   always_ff @(posedge clk) begin
     job_done <= 1'b0;
@@ -421,8 +431,7 @@ module egress_builder
         if (issue_slot[0].valid && issue_slot[0].read == 1'b0) batch_first <= 1'b0;
         blocks_sent <= blocks_sent + 9'(issue_slot[0].valid && !issue_slot[0].read)
                                    + 9'(issue_slot[1].valid && !issue_slot[1].read);
-        job_rows <= job_rows + (issue_slot[0].valid && !issue_slot[0].read ? issue_slot[0].data[19:8] : 12'd0)
-                             + (issue_slot[1].valid && !issue_slot[1].read ? issue_slot[1].data[19:8] : 12'd0);
+        job_rows <= job_rows + (header_issued[0] ? header_rows[0] : 12'd0) + (header_issued[1] ? header_rows[1] : 12'd0);
 
         if (!block_valid) begin
           if (block_pop) begin
