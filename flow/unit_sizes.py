@@ -10,7 +10,7 @@ UNITS = [
     ("front path: parser, metadata and scatter lanes", r"^core\.front\.", 18000, 48),
     ("cursor engine", r"^core\.cursors\.", 6000, 4),
     ("crossbar and staging banks", r"^core\.staging\.", 17000, 64),
-    ("batch control and egress builder", r"^core\.(control|egress)\.", 2000, 4),
+    ("batch control and egress builder", r"^core\.(control|egress|landed)\.", 2000, 4),
     ("block table queue", r"^core\.(table_queues|queue_|table_)", 0, 0),
     ("egress fifo and link", r"^(egress|transmitter|tx_gear|grant_crossing|notice_crossing)\.", 2000, 4),
     ("credit control", r"^credits\.", 0, 0),
