@@ -66,8 +66,10 @@ their target. Where no test exists yet, the cell says so.
        whose last slice has landed, released in row order (see row 23). The
        slices are still written in row order, so a block whose rows lie late
        in the batch still waits for them.
-     - header_only_p1, header_only_p2, header_only_p256 under the latency
-       monitor, and the directed cases of row 23
+     - header_only_p1 and header_only_p2 pass under the latency monitor
+       (1,843 and 1,788 ns). header_only_p256 stays a listed miss at
+       8,965 ns, because its first blocks complete only near the end of the
+       slices (see row 23)
    * - 5
      - Narrow fields missed 1.0 GB/s, and the plan eased the target for
        them. Eight 1-byte columns give 0.50 GB/s and four 2-byte columns
@@ -283,12 +285,16 @@ their target. Where no test exists yet, the cell says so.
        only while it holds the crossbar, so neither the partial write's read
        nor the clear on read meets another access on the half's ports. Block
        headers wait for their first word and the end notice for the seal.
-     - header_only_p1, header_only_p2, header_only_p256 under the latency
-       monitor, and the directed cases header_only_late_p2 (the egress waits
-       in the middle of block 0 for its last row) and header_only_nulls_p3
-       (three slices a row, so the watermark follows the last pass). The
-       port rule is checked by the assertions of ``staging_bank`` in every
-       top-level case.
+     - header_only_p1, header_only_p2 and header_only_late_p2 (the egress
+       waits in the middle of block 0 for the batch's last row) pass under
+       the latency monitor. header_only_nulls_p3 (three slices a row) checks
+       the last-pass watermark byte for byte and is a listed miss at
+       2,283 ns, and so is header_only_p256 at 8,965 ns, since slices are
+       still written in row order. The port rule is checked by the
+       assertions of ``staging_bank`` in every top-level case, and
+       ``tests/unit/egress`` checks reads below the watermark under the
+       hold, the notice after the seal and a tx flush of a followed batch.
+       No top-level case resets the tx domain during a followed batch.
    * - 24
      - A lane that spoils every second frame never gives three bad frames in
        a row and lets a good frame through every 4 us. No failure is

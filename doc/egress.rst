@@ -245,12 +245,13 @@ Watermark
    * - take
      - For each chunk that the crossbar takes, a pass and row counter of its
        lane tells whether it is the row's last slice. The end address
-       (address plus length) of a last slice goes into a queue of 32 for its
+       (address plus length) of a last slice goes into a queue of 16 for its
        lane, and each taken set records its marked lanes in a set queue.
    * - landing
      - The crossbar reports every set that leaves its centre (``set_done``).
-       Six cycles after the centre's last issue of a set its writes are in
-       the block RAM, and the marked lanes advance their landed pointers.
+       The writes of a set reach the block RAM on the edge that ends the
+       fifth cycle after the centre's last issue for it, and the marked
+       lanes advance their landed pointers on the same edge.
    * - release
      - Rows are released in row order, four at a time. Group g is released
        once every lane with a row in group g has that row landed, so every
@@ -272,9 +273,10 @@ every group is released (``rows_landed``) every word of the batch can be
 read, padding included. The stale block end of the cycle in which the builder
 moves to a new block only leaves rows out, so it is also safe.
 
-The queues hold 32 rows for each lane. If a lane's last slices run more than
-32 rows ahead of the slowest lane, the watermark stops rising for the batch
-and the builder reads the rest after the seal.
+The queues hold 16 rows for each lane. If a lane's last slices run more than
+16 rows ahead of the slowest lane, the watermark stops rising for the batch
+and the builder reads the rest after the seal. No case is known to reach
+this path.
 
 Reads of a filling half
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,15 +287,20 @@ cycle t meets no partial write if the crossbar's centre issued nothing in
 cycle t-2, and its clear meets no write in stage 2 if the centre issued
 nothing in cycle t-4. The builder therefore raises the registered
 ``crossbar_hold``, the crossbar ORs it into its registered stall, and the
-builder reads a filling half only when ``crossbar_hold`` was high 2, 3 and 4
-cycles before the cycle of the read's issue. The assertions of
+builder reads a filling half only when ``crossbar_hold`` was high 2 and 4
+cycles before the cycle in which it issues the read. The assertions of
 ``staging_bank`` on both ports check the rule in every simulation.
 
-The hold starts when 8 words of the current block can be read, or all that
-remain of it, and lasts while a readable word is left and the output queue
-has room. No write reaches the banks during a hold, so each read cycle costs
-one crossbar cycle and each hold another 4 cycles before its first read. A
-sealed half is read without a hold.
+No write reaches the banks during a hold, so each read cycle costs the
+slices one crossbar cycle and each hold another 4 cycles before its first
+read. Holds are therefore few and long. The batch's first hold starts when
+4 words of its first block can be read, which keeps the first header early.
+Every later hold starts when 32 words can be read, or every word left in the
+block. A hold ends when the builder reaches the limit it started with or the
+egress FIFO is almost full. A sealed half is read without a hold.
+
+``following`` is a register, set when the builder takes a drain job whose
+half is still filling and cleared in the cycle after the seal.
 
 The header of a block is issued with its first word, so it waits for the
 watermark too. The end notice waits for the seal, so that every write of the
@@ -556,8 +563,10 @@ No handshake completes while ``rst`` is high.
 Resources
 ---------
 
-Each module was synthesized alone with ``synth_ecp5`` (Yosys 0.69). Neither
-was placed or routed, so its timing at 93.75 MHz is not yet checked.
+``egress_builder`` and ``write_watermark`` are synthesized alone with
+``synth_ecp5 -nowidelut`` (Yosys 0.69) and placed and routed out of context
+on seed 1 with a 125 MHz clock by ``flow/ooc/egress.sh`` (nextpnr-ecp5
+0.11.1). ``batch_control`` was synthesized alone and not placed.
 
 .. list-table::
    :header-rows: 1
@@ -568,19 +577,35 @@ was placed or routed, so its timing at 93.75 MHz is not yet checked.
      - Flip-flops
      - Carry cells
      - EBR
+     - Out of context
    * - ``egress_builder``
-     - 2,973
+     - 2,902
      - 71
-     - 2,133
-     - 64
+     - 2,153
+     - 98
      - 2
+     - 82.90 MHz
+   * - ``write_watermark``
+     - 391
+     - 22
+     - 421
+     - 208
+     - 0
+     - 131.82 MHz
    * - ``batch_control``
      - 526
      - 15
      - 202
      - 0
      - 0
+     - not placed
 
-The builder's longest paths are expected in the partition walk (a 16-bit
-lowest-bit search feeding the group load) and in the bank-pair select of the
-returned data, which comes from banks spread over two EBR rows.
+The builder reached 81.84 MHz in the same flow before it followed any
+batch, with 2,880 LUT4, 2,133 flip-flops and 64 carry cells, so it misses
+125 MHz out of context on its own. Its critical path runs from
+``block_word`` through the issue decision of the cycle (the compare with
+the block end, and now also with the read limit) into the block pop and the
+row count of the headers issued (``job_rows``), 12.0 ns of which 7.5 ns are
+routing. ``crossbar_hold`` and ``following`` are registers, and the limit is
+registered from the watermark, so the follow logic adds a compare in
+parallel with the block end compare.

@@ -589,48 +589,52 @@ parts. The worst latency in the tables, apart from the misses below, is
 
 A batch whose rows are prefixes only has no work before its last word that
 the gate could hold back, and all of its slices follow the prefix sum. The
-egress follows such a batch as its rows land (see "Egress"), so its latency
-has the parts below instead, at a core cycle of 10.67 ns.
+egress follows such a batch as its rows land (see "Egress"). Its latency
+then has the parts below, measured for ``header_only_p1`` in the run record
+of the followed egress. The two parts marked about are the rest of the
+measured total, split as in "Egress".
 
-.. list-table:: First block of a followed batch
+.. list-table:: First block of a followed batch (header_only_p1)
    :header-rows: 1
 
    * - Part
-     - Cycles
-     - Source
-   * - last pair taken to ``rows_done``
-     - 5
-     - run record of the header-only work gate
-   * - prefix sum over 64 groups and block table
-     - 88
-     - same run record
-   * - slices of the rows that fill the first 8 words of the first block
-     - R / 4
-     - four lanes, R rows in the batch up to the last of those rows
-   * - scatter lane, crossbar and landing
-     - 10
-     - base lookup, queue, lane register, centre, 6 cycles to the RAM
-   * - release, watermark and read limit
-     - 4
-     - ``write_watermark`` and the builder's limit register
-   * - crossbar hold before the first read
-     - 4
-     - port rule of "Staging memory"
-   * - read, output queue and first frame of 8 words
-     - 12
-     - read pipeline and two-word issue
-   * - transmitter, frame header and gearing to the first block header
-     - 12
-     - measured from the egress FIFO in "Egress"
+     - ns
+   * - last input word at the pins to ``rows_done``
+     - about 455
+   * - prefix sum over 64 groups and block table, to ``bases_valid``
+     - 789
+   * - commit and take of the job
+     - 21
+   * - first slices through the scatter lanes, crossbar and landing, release
+       and watermark
+     - 256
+   * - slices until 4 words of the first block can be read
+     - 53
+   * - crossbar hold, reads and read pipeline to the egress FIFO
+     - 139
+   * - first frame of 8 words to the header word at the pins
+     - about 130
+   * - total
+     - 1,843
 
-The first frame holds the header and 7 words, 56 bytes or 28 rows of
-2 bytes. R is then 28 for one partition and 56 for two in round robin, and
-the sum is 142 or 149 cycles, 1.5 or 1.6 us. With 256 partitions the eight words
-span the first three blocks, each complete only with the last of its rows,
-which lie anywhere in the batch, so the first frame waits for most of the
-slice phase. A prefix of S slices has every row's last slice in the last
-pass, so R grows by (S - 1) times the batch's rows, and a full-size batch of
-two or more slices a row misses 2 us for any partition count.
+The margin is 157 ns, and 212 ns for ``header_only_p2``. A batch whose first
+block starts late gains nothing from following it. With 256 partitions the
+first frame of 8 words spans the first three blocks, each complete only with
+its last row, which may lie anywhere in the batch, and the 256 block table
+entries drain for 2.1 us before the take (``header_only_p256``, 8,965 ns).
+A prefix of S slices completes every row in its last pass only, so the first
+word lands after (S - 1) / S of the slice phase. ``header_only_nulls_p3``
+(64 rows of 3 slices) misses at 2,283 ns for that reason, and so would any
+larger batch of two or more slices a row.
+
+The holds cost the slices a crossbar cycle for every two words read and four
+cycles for each hold. In ``header_only_p1`` the slice phase, from the take
+to ``batch_end``, grows from 512 cycles to about 855, and the case ends
+0.68 us later in simulated time than with the egress at the seal, whose
+reads came after the slices but ran at two words a cycle with no hold. A
+followed batch of narrow columns
+holds the crossbar only for the few slices after its commit, and the short
+narrow cases ended as before. No full-length rate run covers the cost.
 
 Misses
 ------

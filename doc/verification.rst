@@ -217,6 +217,12 @@ passes.
    * - ``egress``
      - block length rounded down
      - time-out
+   * - ``egress``
+     - a filling half read with the hold of 2 cycles before only
+     - 1 of 14 cases fails (reads without the hold)
+   * - ``egress``
+     - end notice of a followed batch not held for the seal
+     - the ``batch_control`` assertion stops the bench
    * - ``link``
      - marker written at the working pointer after a rollback
      - 6 of 10 cases fail
@@ -241,7 +247,7 @@ tag of a partial write taken from ``match0 && match1 || match2``) is caught by
 the three flipped-bit cases of the ``staging`` bench, which see two events at
 gaps of 0 and 1 cycles.
 
-Results of the last run, at commit ``c3f334e``, where all 8 benches pass:
+Results of the last run, at commit ``37bae69``, where all 9 benches pass:
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +268,7 @@ Results of the last run, at commit ``c3f334e``, where all 8 benches pass:
      - 52
      - 0
    * - ``egress``
-     - 12
+     - 14
      - 0
    * - ``link``
      - 10
@@ -271,15 +277,18 @@ Results of the last run, at commit ``c3f334e``, where all 8 benches pass:
      - 15
      - 0
    * - ``front``
-     - 32
+     - 34
+     - 0
+   * - ``credit``
+     - 12
      - 0
 
 The cases found by the cursor model are replayed with their own names, except
 the two on ``bases_valid``, which the base reads of every back-to-back batch
 cover. The tag bits of ``write_tags`` are taken in the field order of
 ``ingress_pair_t`` (abort, first, last, units), which no chapter states.
-``link_tx``, ``egress_fifo``, ``credit_control`` and ``register_block`` have
-no unit testbench yet.
+``link_tx``, ``egress_fifo`` and ``register_block`` have no unit testbench
+yet.
 
 Top-level testbench
 -------------------
@@ -521,12 +530,26 @@ builder reads block 0 while its rows land and then waits for the last row of
 the batch before the last word of block 0. In ``header_only_nulls_p3``
 (64 rows, two nullable and two plain empty variable columns, P = 3) a prefix
 is 9 bytes in three slices, so a row is complete only in the last pass of
-its lane. No top-level case injects a staging error, so an uncorrectable
-error in a followed block is covered by the bad-block bitmap test of
-``tests/unit/egress`` only, on a sealed half.
+its lane. It checks that watermark byte for byte and misses the latency
+limit (2,283 ns), so it is a listed miss. No top-level case injects a
+staging error, so an uncorrectable error in a followed block is covered by
+the bad-block bitmap test of ``tests/unit/egress`` only, on a sealed half.
+No top-level case resets the tx domain while a batch is followed. With the
+fault on word k of the next batch, k of 40 or less left the host before the
+batch's commit and k of 56 or more only after its seal, because the work
+gate holds the credit while the slices drain.
 
-Results of the last run, at commit ``c3f334e``: 19 of 30 runs pass. Each
-failing case stays in the list with its first difference.
+Two top-level faults were planted in copies of the design. Reading a filling
+half with only the hold of 2 cycles before (not the one of 4) raised the
+``staging_bank`` assertion "write and clear on one half" in
+``header_only_p2`` and ``header_only_nulls_p3``. Releasing rows when their
+last slice is taken instead of when it lands gave wrong block words in
+``narrow_bytes_8`` and ``narrow_shorts_8`` (``batch 0 word 12``), while the
+header-only cases still passed.
+
+Results of the last run, at commit ``37bae69``: 30 of 32 runs pass, and the
+other two are listed misses of the latency limit. The first block latency of
+every line is given in the run record of the followed egress.
 
 .. list-table::
    :header-rows: 1
@@ -534,62 +557,18 @@ failing case stays in the list with its first difference.
    * - Case
      - Result
      - First difference
-   * - ``wrong_format``, ``int64_aligned``, ``string_misaligned``,
-       ``narrow_bytes_8``, ``narrow_bytes_32``, ``narrow_shorts_8``,
-       ``narrow_mixed_8``, ``round_robin_p2``, ``round_robin_p4``,
-       ``round_robin_p8``, ``rows_120``, ``rows_136``, ``late_single_row``,
-       ``exact_64k_single``, ``oversize_65537``, ``oversize_81920``,
-       ``two_partitions_40k``, ``drop_while_sending``, ``rx_reset_mid_batch``
+   * - every line of ``tests/top/ci_cases.txt`` but the two below
      - pass
-     - worst latency 1,848 ns (``narrow_bytes_8``)
-   * - ``basic_mixed`` (both runs), ``width_sweep``, ``malformed_each``,
-       ``tx_reset_mid_drain``, ``reg_reset_mid_batch``,
-       ``clock_stop_mid_batch``
-     - fail
-     - staging bank assertion "forwarded bytes overlap a write", then wrong
-       block words in the batches after the first
-   * - ``header_only_p1``, ``header_only_p2``, ``header_only_p256``
-     - fail
-     - time-out after 457 us, no notice for the batch
-   * - ``core_reset_mid_batch``
-     - fail
-     - wrong block words after the new epoch (``batch 1 word 42``, 8 words
-       differ)
+     - worst latency 1,955 ns (``malformed_each``)
+   * - ``header_only_p256``
+     - listed miss
+     - first block 8,965 ns after the last input word
+   * - ``header_only_nulls_p3``
+     - listed miss
+     - first block 2,283 ns after the last input word
 
-.. list-table:: Latency of the passing cases that measure one
-   :header-rows: 1
-
-   * - Case
-     - Worst latency (ns)
-   * - ``narrow_bytes_8``
-     - 1,848
-   * - ``drop_while_sending``
-     - 1,835
-   * - ``narrow_mixed_8``
-     - 1,822
-   * - ``wrong_format``
-     - 1,808
-   * - ``narrow_shorts_8``
-     - 1,782
-   * - ``int64_aligned``
-     - 1,728
-   * - ``late_single_row``
-     - 1,324
-   * - ``rx_reset_mid_batch``
-     - 1,259
-   * - ``rows_136``, ``rows_120``
-     - 1,162 and 1,156
-   * - ``narrow_bytes_32``
-     - 1,017
-   * - ``round_robin_p2``, ``round_robin_p4``, ``round_robin_p8``
-     - 902, 897 and 902
-   * - ``exact_64k_single``
-     - 868
-   * - ``string_misaligned``
-     - 835
-
-The list ran in 171 s with six cases at a time, after a build of about 4.5
-minutes, on a shared machine with 15 cores. The case ``tx_reset_two_batches``
+The list ran in 145 s with twelve cases at a time, after a build of about
+4.5 minutes, on a shared machine with 15 cores. The case ``tx_reset_two_batches``
 and the other counterexamples of "Link protocol" that need a lost or
 corrupted egress frame are not covered, since the host cannot yet lose frames
 on purpose.

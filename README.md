@@ -59,8 +59,8 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,141,247 states, 29 s | yes | `runs/model.md`, `fc7c61a` |
-| unit testbenches | pass | 9 of 9 benches pass | yes | `tests/unit/run_all.sh` at `3826cf6` |
-| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `3826cf6` |
+| unit testbenches | pass | 9 of 9 benches pass | yes | `tests/unit/run_all.sh` at `37bae69` |
+| top-level short cases | pass | 30 of 32 runs pass; `header_only_p256` and `header_only_nulls_p3` are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `37bae69`, `runs/header-latency.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design on the LFE5U-85F | 70,069 of 83,640 LUT cells (83%), 144 of 208 EBR, 8 MULT18 | yes | placement at `fbbfaca`, `runs/pnr-4.md` |
@@ -71,7 +71,8 @@ records in `runs/` give the commands and report lines.
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routing not finished; post-placement estimate core_clk 30.87, rx_sclk 94.38, tx_sclk 119.66 MHz | no | `runs/pnr-4.md`, `fbbfaca` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
-| first block within 2 us | every batch | worst passing short case 1,848 ns; header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `3826cf6` |
+| first block within 2 us | every batch | worst passing case 1,955 ns (`malformed_each`); `header_only_p1` 1,843 ns and `header_only_p2` 1,788 ns; `header_only_p256` 8,965 ns and `header_only_nulls_p3` 2,283 ns | no | `tests/top/run_cases.sh` at `37bae69` |
+| egress builder out of context | 125 MHz | 81.85, 87.46 and 83.77 MHz on seeds 1 to 3 | no | `flow/ooc/egress.sh`, `runs/header-latency.md` |
 
 ## Known issues
 
@@ -88,20 +89,29 @@ Every missed target, failing test and unbuilt part, with its cause.
    congested placement, and router2 was still iterating when the session ended.
    No hold figure, crossing delay check or bitstream of the whole design
    exists yet, and no four-seed run has been made.
-2. **Header-only batches.** `header_only_p1`, `header_only_p2` and
-   `header_only_p256` send their first block 7,271, 7,176 and 9,005 ns after
-   the last input word against 2,000 ns, and stand as listed misses in
-   `tests/top/known_misses.txt`. Their prefix slices (the 16-bit lengths) can
-   only be written after the prefix sum (938 ns, all 64 readout groups
-   whatever P is), then 512 lane cycles follow, and the egress starts only at
-   the seal. The rate model predicted 5.9 to 6.6 us because it leaves out the
-   full readout and the crossbar's bank holds. The fix, a slice release in
-   block order with the egress following behind a per-block watermark, is not
-   built (design review rows 4 and 23).
+2. **Header-only batches.** The egress now follows a batch made of prefix
+   slices only from its commit, behind a watermark of the rows whose last
+   slice has landed (`runs/header-latency.md`). `header_only_p1`,
+   `header_only_p2` and `header_only_late_p2` pass at 1,843, 1,788 and
+   1,837 ns, with 157 ns of margin at worst. `header_only_p256` (8,965 ns)
+   stays a listed miss because the slices are still written in row order, so
+   each of the first three blocks is complete only near the end of the
+   batch, and its 256 block table entries drain for 2.1 us before the take.
+   `header_only_nulls_p3` (2,283 ns) is a listed miss because a row of three
+   slices is complete only in the last pass. A slice release in block order
+   would fix both and is not built. The crossbar holds that keep the filling
+   half's ports apart lengthen the slice phase of `header_only_p1` from 512
+   to about 855 cycles; no rate run measures that cost. No top-level case
+   resets the tx domain while a batch is followed, because the host cannot
+   send the fault's word while the work gate holds the credit; the egress
+   unit bench covers that flush.
 3. **Out-of-context margins.** The crossbar with the staging banks misses
    125 MHz by 51 ps on the committed seed and meets it on seed 2; the link's
    core-side logic reaches 102.40 MHz, below the 125 MHz that the whole device
-   needs for core_clk.
+   needs for core_clk. The egress builder alone reaches 81.85 to 87.46 MHz
+   (`flow/ooc/egress.sh`), limited by its issue decision (block word,
+   block end compare, block pop, output queue reservation); it was 81.84 to
+   83.31 MHz before the followed egress.
 4. **Size above the estimate.** 64,519 LUT4 against 51,000: the front end
    (20,110), the crossbar and banks (20,754) and the ingress link (5,004) are
    over their estimates. The upgrade's tenth is still free on the device (83%
