@@ -547,6 +547,12 @@ last slice is taken instead of when it lands gave wrong block words in
 ``narrow_bytes_8`` and ``narrow_shorts_8`` (``batch 0 word 12``), while the
 header-only cases still passed.
 
+A case in ``tests/top/known_misses.txt`` counts as a listed miss only when
+it ends with its result line and without a design error, so an assertion or a
+hang fails the run even for a listed case. Before, any failure of a listed
+case was taken as its listed miss, and ``header_only_nulls_p3`` hid the
+assertion of the first planted fault above.
+
 Results of the last run, at commit ``37bae69``: 30 of 32 runs pass, and the
 other two are listed misses of the latency limit. The first block latency of
 every line is given in the run record of the followed egress.

@@ -73,7 +73,7 @@ verdict() {
     echo "FAIL $label: passes but is listed as a miss, take it off tests/top/known_misses.txt"; failed=$((failed + 1))
   elif [ "$outcome" = pass ]; then
     echo "pass $label ($detail)"; passed=$((passed + 1))
-  elif [ -n "$reason" ]; then
+  elif [ -n "$reason" ] && [ "$listable" = 1 ]; then
     echo "listed miss $label: $detail [$reason]"; listed=$((listed + 1))
   else
     echo "FAIL $label: $detail"; failed=$((failed + 1))
@@ -84,11 +84,16 @@ for index in "${!list[@]}"; do
   name=$(basename "$1")
   log=$out/logs/$(printf '%02d' "$index")_$name.log
   label="${list[$index]}"
+  listable=0
   if [ ! -f "$log" ]; then
     verdict "$label" fail "no log"; continue
   fi
   result=$(grep -E '^RESULT ' "$log" | tail -1)
   first_miss=$(grep -m1 -E '^MISS |%Error|Assertion failed' "$log")
+  # a listed case fails only by its checks; a design error or a hang is never listed
+  design_error=$(grep -m1 -E '%Error|Assertion failed' "$log")
+  [ -n "$result" ] && [ -z "$design_error" ] && listable=1
+  [ -n "$design_error" ] && first_miss=$design_error
   checks=$(sed -n 's/^checks \([0-9]*\),.*/\1/p' "$log" | tail -1)
   code=$(sed -n 's/^exit \([0-9]*\)$/\1/p' "$log" | tail -1)
   if [ "$code" = "124" ]; then

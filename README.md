@@ -64,6 +64,7 @@ records in `runs/` give the commands and report lines.
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design on the LFE5U-85F | 70,069 of 83,640 LUT cells (83%), 144 of 208 EBR, 8 MULT18 | yes | placement at `fbbfaca`, `runs/pnr-4.md` |
+| size of the followed egress | small | 1,083 LUT4 by unit more than at `5c928f2` (64,791 to 65,874), 489 flip-flops, not placed | | synthesis at `37bae69`, `runs/header-latency.md` |
 | LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
 | cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
 | crossbar and staging banks out of context | 125 MHz | 124.21 MHz seed 1 (51 ps short), 125.30 seed 2 | seed 2 only | `runs/ooc-crossbar.md`, `fc7c61a` |

@@ -117,21 +117,22 @@ the same latency. `header_only_p1` now ends 0.68 us later in simulated time
 than before.
 
 Synthesis of the whole design (`flow/synth.sh`, Yosys 0.69), 5c928f2 against
-54e1e2a:
+37bae69:
 
 | Cell | Before | After |
 |---|---|---|
-| LUT4 | 53,325 | 53,766 |
-| CCU2C | 3,813 | 4,061 |
+| LUT4 | 53,325 | 53,818 |
+| CCU2C | 3,813 | 4,064 |
 | TRELLIS_DPR16X4 | 960 | 982 |
-| TRELLIS_FF | 41,005 | 41,468 |
-| LUT4 by unit (CCU2C as two, DPR16X4 as four) | 64,791 | 65,816 |
+| TRELLIS_FF | 41,005 | 41,494 |
+| LUT4 by unit (CCU2C as two, DPR16X4 as four) | 64,791 | 65,874 |
 
-The batch control and egress builder unit grows from 3,911 to 4,540 LUT4 by
-unit. The other units also moved by up to 770 LUT4 in either direction
-without a change of their own, so only the total is a fair figure. The
-design has not been placed, so the 83% of LUT cells of the last placement
-is not updated.
+The total grows by 1,083 LUT4 by unit (1.7%) and 489 flip-flops. The batch
+control and egress builder unit, which now holds the watermark, grows from
+3,911 to 4,551. The other units also moved by up to 790 LUT4 in either
+direction without a change of their own, so only the total is a fair figure.
+The design has not been placed, so the 83% of LUT cells of the last
+placement is not updated.
 
 Out of context (`flow/ooc/egress.sh`, seeds 1 to 3, 125 MHz clock):
 
