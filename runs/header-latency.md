@@ -147,6 +147,25 @@ before its row sum was moved a cycle later it reached 80.67, 82.76 and
 runs from `block_word` through the block end compare and the block pop into
 the read stage and the output reservation, as before.
 
+Crossbar with the staging banks out of context (`flow/ooc/staging.sh`,
+125 MHz, the committed floorplan of the banks):
+
+| Seed | Before (5c928f2) | After (37bae69) |
+|---|---|---|
+| 1 | 124.21 MHz | 121.40 MHz |
+| 2 | 125.30 MHz | 121.37 MHz |
+| 3 | | 123.90 MHz |
+
+The figures before repeat run 8 of the crossbar's run record exactly. The
+netlist maps to 18,806 LUT4 and 16,905 flip-flops, against 18,823 and
+16,904. The change adds the hold to the registered stall and the `set_done`
+flip-flop. The critical path of seed 1 runs from `pending` through the
+centre's issue into a port register (8.24 ns, 6.94 ns of it routing), and
+those of seeds 2 and 3 in a bank from `syndrome2` through the poison test
+into the EBR write data, the path of run 8. Neither contains the new logic,
+so the loss comes from the placement of a changed netlist, but no seed of
+the three meets 125 MHz any more, where seed 2 did before.
+
 ## Checks that failed on purpose
 
 Copies of the design with one fault each:
@@ -172,5 +191,4 @@ commit of the RTL.
   cannot inject one.
 - The overflow of the watermark's lane queues (16 rows of skew).
 - The rate cost of the holds in a full-length run; no rate run exists.
-- Place and route of the whole design with the change, and the crossbar's
-  out-of-context timing with the new stall term and `set_done`.
+- Place and route of the whole design with the change.
