@@ -154,7 +154,9 @@ Crossbar with the staging banks out of context (`flow/ooc/staging.sh`,
 |---|---|---|
 | 1 | 124.21 MHz | 121.40 MHz |
 | 2 | 125.30 MHz | 121.37 MHz |
-| 3 | | 123.90 MHz |
+| 3 | 120.42 MHz | 123.90 MHz |
+| 4 | | 123.61 MHz |
+| 5 | | 125.41 MHz, passes `check_staging.py` |
 
 The figures before repeat run 8 of the crossbar's run record exactly. The
 netlist maps to 18,806 LUT4 and 16,905 flip-flops, against 18,823 and
@@ -162,9 +164,10 @@ netlist maps to 18,806 LUT4 and 16,905 flip-flops, against 18,823 and
 flip-flop. The critical path of seed 1 runs from `pending` through the
 centre's issue into a port register (8.24 ns, 6.94 ns of it routing), and
 those of seeds 2 and 3 in a bank from `syndrome2` through the poison test
-into the EBR write data, the path of run 8. Neither contains the new logic,
-so the loss comes from the placement of a changed netlist, but no seed of
-the three meets 125 MHz any more, where seed 2 did before.
+into the EBR write data, the path of run 8. Neither contains the new logic.
+The unit spreads by about 4% over seeds either way (120.42 to 125.30 MHz
+before, 121.37 to 125.41 MHz after), so the committed seed 1 now misses by
+0.29 ns instead of 51 ps, and seed 5 meets 125 MHz where seed 2 did before.
 
 ## Checks that failed on purpose
 
