@@ -107,7 +107,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    send the fault's word while the work gate holds the credit; the egress
    unit bench covers that flush.
 3. **Out-of-context margins.** The crossbar with the staging banks misses
-   125 MHz on the committed seed by 0.29 ns (121.40 MHz) and meets it on
+   125 MHz on the committed seed by 0.24 ns (121.40 MHz) and meets it on
    seed 5 of five. Before the followed egress added its hold to the stall
    and the `set_done` flip-flop it missed by 51 ps on seed 1 and met it on
    seed 2 of three. The critical paths (the centre's issue, a bank's poison

@@ -167,7 +167,7 @@ those of seeds 2 and 3 in a bank from `syndrome2` through the poison test
 into the EBR write data, the path of run 8. Neither contains the new logic.
 The unit spreads by about 4% over seeds either way (120.42 to 125.30 MHz
 before, 121.37 to 125.41 MHz after), so the committed seed 1 now misses by
-0.29 ns instead of 51 ps, and seed 5 meets 125 MHz where seed 2 did before.
+0.24 ns instead of 51 ps, and seed 5 meets 125 MHz where seed 2 did before.
 
 ## Checks that failed on purpose
 
