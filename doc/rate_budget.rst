@@ -587,6 +587,55 @@ retirement of the batch's last staging write, and adds the three assumed
 parts. The worst latency in the tables, apart from the misses below, is
 1,317 ns at 6 units and 1,328 ns at 8 units.
 
+A batch whose rows are prefixes only has no work before its last word that
+the gate could hold back, and all of its slices follow the prefix sum. The
+egress follows such a batch as its rows land (see "Egress"). Its latency
+then has the parts below, measured for ``header_only_p1`` in the run record
+of the followed egress. The two parts marked about are the rest of the
+measured total, split as in "Egress".
+
+.. list-table:: First block of a followed batch (header_only_p1)
+   :header-rows: 1
+
+   * - Part
+     - ns
+   * - last input word at the pins to ``rows_done``
+     - about 455
+   * - prefix sum over 64 groups and block table, to ``bases_valid``
+     - 789
+   * - commit and take of the job
+     - 21
+   * - first slices through the scatter lanes, crossbar and landing, release
+       and watermark
+     - 256
+   * - slices until 4 words of the first block can be read
+     - 53
+   * - crossbar hold, reads and read pipeline to the egress FIFO
+     - 139
+   * - first frame of 8 words to the header word at the pins
+     - about 130
+   * - total
+     - 1,843
+
+The margin is 157 ns, and 212 ns for ``header_only_p2``. A batch whose first
+block starts late gains nothing from following it. With 256 partitions the
+first frame of 8 words spans the first three blocks, each complete only with
+its last row, which may lie anywhere in the batch, and the 256 block table
+entries drain for 2.1 us before the take (``header_only_p256``, 8,965 ns).
+A prefix of S slices completes every row in its last pass only, so the first
+word lands after (S - 1) / S of the slice phase. ``header_only_nulls_p3``
+(64 rows of 3 slices) misses at 2,283 ns for that reason, and so would any
+larger batch of two or more slices a row.
+
+The holds cost the slices a crossbar cycle for every two words read and four
+cycles for each hold. In ``header_only_p1`` the slice phase, from the take
+to ``batch_end``, grows from 512 cycles to about 855, and the case ends
+0.68 us later in simulated time than with the egress at the seal, whose
+reads came after the slices but ran at two words a cycle with no hold. A
+followed batch of narrow columns
+holds the crossbar only for the few slices after its commit, and the short
+narrow cases ended as before. No full-length rate run covers the cost.
+
 Misses
 ------
 
@@ -612,6 +661,8 @@ the workload list.
        2,048 prefix slices (the 16-bit lengths) are released after the last
        word and take 512 lane cycles after the prefix sum. The work gate
        cannot help because this work does not exist before the last word.
+       The model takes the seal as the egress start and does not model the
+       egress that follows the slices, which the RTL now has.
    * - ``late_single_row``
      - rate, 1,594 against 1,548 cycles at 8 units
      - Rows are four 1-byte fields, so the last column releases one slice
@@ -637,10 +688,10 @@ The following changes are proposed and are not yet in the specification:
 * an ingress window of 8 units (2 KiB), with an ingress FIFO of at least that
   size;
 * for a batch whose last section fixes row size, slices released in block
-  order with the egress following behind a per-block watermark, or at least
-  the base of partition 0, which is always zero, used before the prefix sum
-  so that the slices of single-partition batches follow the offset array (not
-  yet modelled);
+  order, so that the followed egress finds its first block written first
+  whatever the partitions of the rows, or at least the base of partition 0,
+  which is always zero, used before the prefix sum so that the slices of
+  single-partition batches follow the offset array (not yet modelled);
 * a cheaper slice for rows whose prefix is the whole row, for example one
   chunk for two rows of 2 bytes that lie next to each other in staging.
 

@@ -295,6 +295,12 @@ cases fail.
    * - ``egress``
      - block length rounded down
      - time-out
+   * - ``egress``
+     - a filling half read with the hold of 2 cycles before only
+     - 1 of 14 cases fails (reads without the hold)
+   * - ``egress``
+     - end notice of a followed batch not held for the seal
+     - the ``batch_control`` assertion stops the bench
    * - ``link``
      - marker written at the working pointer after a rollback
      - 6 of 10 cases fail
@@ -383,7 +389,7 @@ about 20 s and runs in under 2 s.
      - 52
      - 0
    * - ``egress``
-     - 12
+     - 14
      - 0
    * - ``link``
      - 10
@@ -392,7 +398,7 @@ about 20 s and runs in under 2 s.
      - 15
      - 0
    * - ``front``
-     - 32
+     - 34
      - 0
    * - ``credit``
      - 12
@@ -738,9 +744,39 @@ limit. The latency monitor failed int64_aligned, narrow_bytes_8,
 narrow_shorts_8, narrow_mixed_8 and late_single_row (2,115 to 2,770 ns)
 before the egress closed the first data frame of a batch at 8 words.
 
-Results of the last run, at commit ``9c1cccf``: 27 of 30 runs pass. The
-three header-only cases are the listed misses of ``tests/top/known_misses.txt``
-and fail only on the latency limit.
+Two directed cases make the egress wait for the watermark in the middle of
+a block. In ``header_only_late_p2`` (2,048 header-only rows) partition 0
+holds rows 0 to 1,023 and row 2,047, partition 1 the rows between, so the
+builder reads block 0 while its rows land and then waits for the last row of
+the batch before the last word of block 0. In ``header_only_nulls_p3``
+(64 rows, two nullable and two plain empty variable columns, P = 3) a prefix
+is 9 bytes in three slices, so a row is complete only in the last pass of
+its lane. It checks that watermark byte for byte and misses the latency
+limit (2,283 ns), so it is a listed miss. No top-level case injects a
+staging error, so an uncorrectable error in a followed block is covered by
+the bad-block bitmap test of ``tests/unit/egress`` only, on a sealed half.
+No top-level case resets the tx domain while a batch is followed. With the
+fault on word k of the next batch, k of 40 or less left the host before the
+batch's commit and k of 56 or more only after its seal, because the work
+gate holds the credit while the slices drain.
+
+Two top-level faults were planted in copies of the design. Reading a filling
+half with only the hold of 2 cycles before (not the one of 4) raised the
+``staging_bank`` assertion "write and clear on one half" in
+``header_only_p2`` and ``header_only_nulls_p3``. Releasing rows when their
+last slice is taken instead of when it lands gave wrong block words in
+``narrow_bytes_8`` and ``narrow_shorts_8`` (``batch 0 word 12``), while the
+header-only cases still passed.
+
+A case in ``tests/top/known_misses.txt`` counts as a listed miss only when
+it ends with its result line and without a design error, so an assertion or a
+hang fails the run even for a listed case. Before, any failure of a listed
+case was taken as its listed miss, and ``header_only_nulls_p3`` hid the
+assertion of the first planted fault above.
+
+Results of the last run, at commit ``37bae69``: 30 of 32 runs pass, and the
+other two are listed misses of the latency limit. The first block latency of
+every line is given in the run record of the followed egress.
 
 .. list-table::
    :header-rows: 1
@@ -748,62 +784,21 @@ and fail only on the latency limit.
    * - Case
      - Result
      - First difference
-   * - every case but the three below
+   * - every line of ``tests/top/ci_cases.txt`` but the two below
      - pass
      - worst latency 1,955 ns (``malformed_each``)
-   * - ``header_only_p1``, ``header_only_p2``, ``header_only_p256``
+   * - ``header_only_p256``
      - listed miss
-     - first block 7,271, 7,176 and 9,005 ns after the last input word
+     - first block 8,965 ns after the last input word
+   * - ``header_only_nulls_p3``
+     - listed miss
+     - first block 2,283 ns after the last input word
 
-.. list-table:: Latency of the passing cases that measure one
-   :header-rows: 1
-
-   * - Case
-     - Worst latency (ns)
-   * - ``malformed_each``
-     - 1,955
-   * - ``narrow_bytes_8``
-     - 1,848
-   * - ``core_reset_mid_batch``, ``clock_stop_mid_batch``
-     - 1,839 each
-   * - ``drop_while_sending``
-     - 1,835
-   * - ``narrow_mixed_8``
-     - 1,828
-   * - ``rx_reset_mid_batch``
-     - 1,812
-   * - ``wrong_format``
-     - 1,808
-   * - ``narrow_shorts_8``
-     - 1,782
-   * - ``int64_aligned``
-     - 1,728
-   * - ``width_sweep``
-     - 1,662
-   * - ``late_single_row``
-     - 1,324
-   * - ``rows_136``, ``rows_120``
-     - 1,169 and 1,156
-   * - ``basic_mixed`` (two runs)
-     - 1,096 and 837
-   * - ``tx_reset_mid_drain``
-     - 1,021
-   * - ``narrow_bytes_32``
-     - 1,017
-   * - ``round_robin_p2``, ``round_robin_p4``, ``round_robin_p8``
-     - 902, 904 and 902
-   * - ``string_misaligned``
-     - 882
-   * - ``reg_reset_mid_batch``
-     - 875
-   * - ``exact_64k_single``
-     - 862
 
 The oversize cases (``oversize_65537``, ``oversize_81920`` and
 ``two_partitions_40k``) measure no latency, since their batches are dropped.
-``malformed_each`` gives the same 1,955 ns at commit ``561d1de``, before the
-fixes of the unit misses. The list ran in 129 s with eight cases at a time,
-after the build, on a shared machine with 15 cores. The case
+The first-block latency of every line is given in the run record of the
+followed egress. The case
 ``tx_reset_two_batches`` and the other counterexamples of "Link protocol" that
 need a lost or corrupted egress frame are not covered, since the host cannot
 yet lose frames on purpose.

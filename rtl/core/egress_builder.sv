@@ -29,6 +29,11 @@ module egress_builder
   input  logic         tx_flush,
   output logic         read_idle,
 
+  input  logic [16:0]  watermark,
+  input  logic         rows_landed,
+  output logic [16:0]  block_end_bytes,
+  output logic         crossbar_hold,
+
   output bank_read_t   bank_read [BANKS],
   input  bank_data_t   bank_data [BANKS],
 
@@ -270,6 +275,63 @@ module egress_builder
   assign next_start = {1'b0, next_block.entry.start_word};
   assign next_end = next_start + 14'((next_block.entry.bytes + 17'd7) >> 3);
 
+  // a followed half still fills: words below the limit only, and only under the crossbar hold
+  logic        following;
+  logic [13:0] limit;
+  logic [4:1]  held;
+  logic        read_allowed;
+  logic        first_ready;
+  logic        second_ready;
+  logic        hold_next;
+
+  // set at the take of a half that still fills, cleared a cycle after its seal
+  always_ff @(posedge clk)
+    if (rst || abort) following <= 1'b0;
+    else if (job_take) following <= job_drain && table_enable && table_half == job_half;
+    else if (!table_enable) following <= 1'b0;
+
+  assign block_end_bytes = {block_end, 3'b000};
+
+  // a partly written last word waits for the last release or the seal
+  always_ff @(posedge clk) limit <= rows_landed ? 14'h3FFF : watermark[16:3];
+
+  logic unused_bytes;
+  assign unused_bytes = ^watermark[2:0];
+
+  // a read in cycle t meets no write on the half's ports when the centre
+  // issued nothing in cycles t-2 and t-4, which the hold of two and four
+  // cycles before the issue gives
+  assign read_allowed = held[2] && held[4];
+  assign first_ready = !following || read_allowed && block_word < limit;
+  assign second_ready = !following || read_allowed && block_word + 14'd1 < limit;
+
+  // Every held cycle costs the slices a crossbar cycle and a hold needs four
+  // before its first read, so holds are long and few. The batch's first hold
+  // starts at 4 readable words for the latency, later ones at 32 or at the
+  // block's end, and a hold ends at the limit it started with.
+  logic [13:0] hold_limit;
+  logic        hold_start;
+
+  assign hold_start = block_word < limit &&
+                      (block_word + (batch_first ? 14'd4 : 14'd32) <= limit || limit >= block_end);
+
+  always_comb begin
+    hold_next = 1'b0;
+    if (following && phase == PHASE_BLOCKS && block_valid && !fifo_almost_full)
+      hold_next = crossbar_hold ? block_word < hold_limit : hold_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      crossbar_hold <= 1'b0;
+      held <= '0;
+    end else begin
+      crossbar_hold <= hold_next;
+      held <= {held[3:1], crossbar_hold};
+    end
+    if (!crossbar_hold) hold_limit <= limit;
+  end
+
   always_comb begin
     issue_slot[0] = '0;
     issue_slot[1] = '0;
@@ -283,7 +345,7 @@ module egress_builder
     if (phase == PHASE_BLOCKS && !abort) begin
       if (!block_valid) begin
         block_pop = block_count != '0;
-      end else if (issue_ok) begin
+      end else if (issue_ok && first_ready) begin
         if (block_header) begin
           issue_slot[0] = header_slot(block.partition, block.entry.bytes, block.entry.rows,
                                       batch_first, active_sequence);
@@ -292,7 +354,7 @@ module egress_builder
           word_after = block_word + 14'd1;
         end else begin
           issue_slot[0] = read_slot(block_word, block.partition, block.last, block_end);
-          if (block_word + 14'd1 < block_end && !block_word[0]) begin
+          if (block_word + 14'd1 < block_end && !block_word[0] && second_ready) begin
             issue_slot[1] = read_slot(block_word + 14'd1, block.partition, block.last, block_end);
             word_after = block_word + 14'd2;
           end else begin
@@ -303,7 +365,8 @@ module egress_builder
         block_finished = word_after == block_end;
         if (block_finished && block_count != '0) begin
           block_pop = 1'b1;
-          if (!issue_slot[1].valid) begin
+          // a followed block's header waits for the block's own first word
+          if (!issue_slot[1].valid && !following) begin
             issue_slot[1] = header_slot(next_block.partition, next_block.entry.bytes,
                                         next_block.entry.rows, 1'b0, active_sequence);
             next_header_issued = 1'b1;
@@ -312,7 +375,7 @@ module egress_builder
       end
     end
 
-    if (phase == PHASE_NOTICE && !abort && issue_ok) begin
+    if (phase == PHASE_NOTICE && !abort && issue_ok && !following) begin
       issue_slot[0].valid = 1'b1;
       issue_slot[0].notice = 1'b1;
       if (notice_index == '0) begin
@@ -333,6 +396,16 @@ module egress_builder
 
     issue_count = 2'(issue_slot[0].valid) + 2'(issue_slot[1].valid);
   end
+
+  // the rows of the headers issued are summed a cycle later, off the issue path
+  logic [1:0]  header_issued;
+  logic [11:0] header_rows [2];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++) begin
+      header_issued[k] <= !rst && !abort && phase == PHASE_BLOCKS && issue_slot[k].valid && !issue_slot[k].read;
+      header_rows[k] <= issue_slot[k].data[19:8];
+    end
 
   // job sequencing
   always_ff @(posedge clk) begin
@@ -358,8 +431,7 @@ module egress_builder
         if (issue_slot[0].valid && issue_slot[0].read == 1'b0) batch_first <= 1'b0;
         blocks_sent <= blocks_sent + 9'(issue_slot[0].valid && !issue_slot[0].read)
                                    + 9'(issue_slot[1].valid && !issue_slot[1].read);
-        job_rows <= job_rows + (issue_slot[0].valid && !issue_slot[0].read ? issue_slot[0].data[19:8] : 12'd0)
-                             + (issue_slot[1].valid && !issue_slot[1].read ? issue_slot[1].data[19:8] : 12'd0);
+        job_rows <= job_rows + (header_issued[0] ? header_rows[0] : 12'd0) + (header_issued[1] ? header_rows[1] : 12'd0);
 
         if (!block_valid) begin
           if (block_pop) begin
