@@ -365,7 +365,7 @@ tag of a partial write taken from ``match0 && match1 || match2``) is caught by
 the three flipped-bit cases of the ``staging`` bench, which see two events at
 gaps of 0 and 1 cycles.
 
-Results of the last run, at commit ``9c1cccf``. From an empty build folder
+Results of the last run, at commit ``6a6e2f0``. From an empty build folder
 the 13 benches took 5 min 6 s with their builds at ``c48f818``, 31 s more
 than the nine benches before them. Each of the four new benches builds in
 about 20 s and runs in under 2 s.
@@ -774,7 +774,7 @@ hang fails the run even for a listed case. Before, any failure of a listed
 case was taken as its listed miss, and ``header_only_nulls_p3`` hid the
 assertion of the first planted fault above.
 
-Results of the last run, at commit ``37bae69``: 30 of 32 runs pass, and the
+Results of the last run, at commit ``6a6e2f0``: 30 of 32 runs pass, and the
 other two are listed misses of the latency limit. The first block latency of
 every line is given in the run record of the followed egress.
 

@@ -57,11 +57,11 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
+| reference model tests | pass | 74 passed | yes | `make pytest` at `6a6e2f0` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,143,671 states, 70 s (with the bank codes) | yes | `runs/size.md`, `c30b9dc` |
-| unit testbenches | pass | 13 benches, 232 cases, all pass, none listed | yes | `tests/unit/run_all.sh` at `9c1cccf`, `runs/unit-misses.md` |
-| top-level short cases | pass | 30 of 32 runs pass; `header_only_p256` and `header_only_nulls_p3` are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `37bae69`, `runs/header-latency.md` |
+| unit testbenches | pass | 13 benches, 236 cases, all pass, none listed | yes | `tests/unit/run_all.sh` at `6a6e2f0` |
+| top-level short cases | pass | 30 of 32 runs pass; `header_only_p256` and `header_only_nulls_p3` are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `6a6e2f0`, `runs/header-latency.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
