@@ -410,7 +410,6 @@ module meta_lane
   row_record_t fifo [8];
   logic [2:0]  fifo_read, fifo_write;
   logic [3:0]  fifo_count;
-  logic        take_queued, take_direct;
   logic [7:0]  fetch_partition, sum_partition;
   logic [16:0] fetch_relative, sum_relative;
   logic [16:0] fetch_end, sum_end;
@@ -418,14 +417,22 @@ module meta_lane
   logic [2:0][15:0] fetch_lengths;
   logic [16:0] sum_near, sum_lengths;
   row_record_t record;
+  logic [3:0]  stream_held;
+  logic        head_take, head_fill;
+  logic [3:0]  count_taken, count_kept;
 
-  assign stream_want = stream_active && stream_enable && 10'(stream_row) < rows &&
-                       (fifo_count + 4'(head_valid) + 4'(fetched) + 4'(summed) + 4'(finished_sum)) < 4'd8 &&
+  // records in flight from the read to the head, counted as they go so the read port choice
+  // sees a register rather than a sum
+  assign stream_want = stream_active && stream_enable && 10'(stream_row) < rows && !stream_held[3] &&
                        !command_read;
 
   // the queue head is a register of its own, filled from the queue or straight from the sums
-  assign take_queued = (!head_valid || head_pop) && fifo_count != 4'd0;
-  assign take_direct = (!head_valid || head_pop) && fifo_count == 4'd0 && finished_sum;
+  assign head_take = !head_valid || head_pop;
+  assign head_fill = fifo_count != 4'd0 || finished_sum;
+
+  // the pop arrives late from the chunker, so it only selects between counts found without it
+  assign count_kept = fifo_count + 4'(finished_sum);
+  assign count_taken = fifo_count != 4'd0 ? count_kept - 4'd1 : 4'd0;
 
   // end of the record the head takes next, so the chunker can place it a cycle ahead
   assign head_coming_end = fifo_count != 4'd0 ? fifo[fifo_read].end_offset : record.end_offset;
@@ -465,6 +472,7 @@ module meta_lane
       fifo_read <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
+      stream_held <= '0;
       head_valid <= 1'b0;
     end else begin
       fetched <= stream_read;
@@ -477,15 +485,13 @@ module meta_lane
         fifo[fifo_write] <= record;
         fifo_write <= fifo_write + 3'd1;
       end
-      if (take_queued) begin
-        head <= fifo[fifo_read];
-        fifo_read <= fifo_read + 3'd1;
-      end else if (take_direct) begin
-        head <= record;
+      if (head_take && head_fill) begin
+        head <= fifo_count != 4'd0 ? fifo[fifo_read] : record;
         fifo_read <= fifo_read + 3'd1;
       end
-      head_valid <= (head_valid && !head_pop) || take_queued || take_direct;
-      fifo_count <= fifo_count + 4'(finished_sum && !take_direct) - 4'(take_queued);
+      head_valid <= head_take ? head_fill : 1'b1;
+      fifo_count <= head_take ? count_taken : count_kept;
+      stream_held <= head_valid && head_pop ? stream_held + 4'(stream_read) - 4'd1 : stream_held + 4'(stream_read);
     end
   end
 

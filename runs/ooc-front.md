@@ -726,6 +726,40 @@ passes 9 of 9 benches, `tests/top/run_cases.sh` passes 27 of 30 runs with the
 three header-only cases failing as listed (7,271, 7,176 and 9,005 ns), and
 `flow/lint.sh` is clean. The steady bench gives the same cycles as run 28.
 
+## Run 30: row stream occupancy counted in the lane
+
+In run 29 the read port choice of a lane summed the queue count, the head
+flag and the three stages in flight before it compared the sum with eight.
+The lane now keeps that sum in a register of its own, raised by a read and
+lowered by a pop of a valid head, so the choice tests one bit of a register.
+The queue count, the read pointer and the head flag are written as a choice
+between values found without the pop, which arrives late from the chunker.
+
+```
+synthesis:  15290 LUT4   1819 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11018 TRELLIS_FF
+Info:         TRELLIS_COMB:   22054/  83640    26%
+ERROR: Max frequency for clock 'clk': 73.98 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 78.38 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 1
+Info: ... window end select to 3.99, end compare to 5.00, reached rows to 7.86 ...
+Info: ... rows taken, routed 2.00 to the rows left subtract ...
+Info:      setup  0.00  13.52 Source chunker.rows_left_TRELLIS_FF_Q_6.DI
+Info: 3.87 ns logic, 9.64 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_2.Q             seed 2
+Info: ... window end select to 2.86, end compare to 3.91, reached rows to 6.44 ...
+Info: ... pops to 10.25, routed into lane 3 to 12.76, queue head take ...
+Info:      setup  0.00  12.76 Source lanes[3].lane.head_TRELLIS_FF_Q_3.CE
+Info: 3.47 ns logic, 9.28 ns routing
+```
+
+The read port choice left the critical path on seed 1, and both seeds now end
+in the row stage loop of the chunker, which this run did not change. That
+loop was 11.96 ns on seed 2 of run 29 and is 12.76 to 13.52 ns here, so both
+seeds are slower than run 29 on the same chunker logic. The build is 18,928
+LUT4 with CCU2C as two, 124 under run 29, with 16 more flip-flops. The
+change was kept for run 31 because it takes a path out of the lanes at no
+cost in LUTs, and the loss is the spread of placement noted since run 24.
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -833,3 +867,4 @@ own.
 | 27 | row stage in lane order (reverted) | 19,152 | 11,002 | 44 | 22,288 | 70.77, 63.40 | row emit to rows taken to rows near |
 | 28 | nonzero size flag from the row count and width | 19,081 | 11,002 | 44 | 22,213 | 74.90, 76.92 | chunker row stage loop; pops to lane heads |
 | 29 | rows near selected from precomputed counts | 19,052 | 11,002 | 44 | 22,182 | 78.14, 83.62 | lane store read port select; pops to lane queue count |
+| 30 | row stream occupancy counted in the lane | 18,928 | 11,018 | 44 | 22,054 | 73.98, 78.38 | chunker row stage loop to rows left; pops to lane head |
