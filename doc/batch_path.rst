@@ -261,7 +261,9 @@ tail, ``relative + tail - start``. The tail offset of variable column c is the
 fixed size plus the lengths of columns 0 to c-1, and start is the row's first
 offset. The store outputs are registered and the origin is summed in two
 further stages, so a record reaches the queue four cycles after its read. The
-head of the queue is a register of its own. The chunker sees the
+head of the queue is a register of its own. A lane reads the next row while
+fewer than eight records are held between the read and the head, which it
+counts in a register. The chunker sees the
 heads of the four queues as a window of rows r to r+3 and pops the rows it
 finishes.
 

@@ -760,6 +760,63 @@ LUT4 with CCU2C as two, 124 under run 29, with 16 more flip-flops. The
 change was kept for run 31 because it takes a path out of the lanes at no
 cost in LUTs, and the loss is the spread of placement noted since run 24.
 
+## Run 31: end compares registered with the lane ends, not kept
+
+Both paths of run 30 pass the compare of the selected lane end with the end of
+the word, and seed 1 ends in the subtract of the rows left. Run 31 registers,
+for every lane, whether its end finishes the row in the word and whether it
+reaches the end of the word, next to the lane end itself, with the end of the
+word found from the word number and the buffer size. The row number and the
+rows left after taking zero to four rows are found ahead, and the rows taken
+only select one of them. A first build made the two compares for each of the
+four lane end candidates before the pop selects one, and synthesized to 19,433
+LUT4 with CCU2C as two, 210 over the limit, so it was stopped before
+placement. The run below compares after the select.
+
+```
+synthesis:  15436 LUT4   1859 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11023 TRELLIS_FF
+Info:         TRELLIS_COMB:   22302/  83640    26%
+ERROR: Max frequency for clock 'clk': 72.51 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 71.32 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source lanes[0].lane.head_valid_TRELLIS_FF_Q.Q       seed 1
+Info: ... window valid, reached rows to 5.81, word closed to 6.48, pops ...
+Info: ... lane end select to 11.47, end compare to 13.34 ...
+Info:      setup  0.00  13.79 Source chunker.lane_finishes_TRELLIS_FF_Q_3.DI
+Info:   clk-to-q  0.40  0.40 Source lanes[1].lane.head_valid_TRELLIS_FF_Q.Q       seed 2
+Info: ... reached rows to 6.30, pops to 10.32, end compare to 12.12 ...
+Info:      setup  0.00  14.02 Source chunker.lane_finishes_TRELLIS_FF_Q.DI
+```
+
+The compare left the start of the loop but reappeared at its end, after the
+pops select the lane end, and both seeds lost against run 30. The end compares
+were reverted. The front bench passed and the steady bench gave the cycles of
+run 29 with this RTL. The row counts found ahead were kept for run 32.
+
+## Run 32: row counts found ahead, not kept
+
+Run 32 is run 30 with the row number and the rows left after taking zero to
+four rows found ahead of the rows taken, as in run 31, for the rows left
+subtract at the end of the seed 1 path of run 30.
+
+```
+synthesis:  15418 LUT4   1858 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11018 TRELLIS_FF
+Info:         TRELLIS_COMB:   22274/  83640    26%
+ERROR: Max frequency for clock 'clk': 73.03 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 73.81 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_1.Q            seed 2
+Info: ... window end select to 2.64, end compare to 4.19, reached rows to 7.28 ...
+Info: ... rows taken, selects of the counts found ahead ...
+Info:      setup  0.00  13.55 Source chunker.rows_near_TRELLIS_FF_Q_1.DI
+```
+
+Both seeds end in the same loop as run 30 and the selects take as many LUT
+levels as the subtract did. The build is 206 LUT4 larger than run 30 and no
+faster, so the change was reverted. The front bench, the steady bench (cycles
+of run 29 on every case), `tests/unit/run_all.sh` (13 of 13 benches) and
+`tests/top/run_cases.sh` (27 of 30, the three header-only misses at 7,271,
+7,176 and 9,005 ns) passed with this RTL, as they did with that of runs 30
+and 31.
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -868,3 +925,5 @@ own.
 | 28 | nonzero size flag from the row count and width | 19,081 | 11,002 | 44 | 22,213 | 74.90, 76.92 | chunker row stage loop; pops to lane heads |
 | 29 | rows near selected from precomputed counts | 19,052 | 11,002 | 44 | 22,182 | 78.14, 83.62 | lane store read port select; pops to lane queue count |
 | 30 | row stream occupancy counted in the lane | 18,928 | 11,018 | 44 | 22,054 | 73.98, 78.38 | chunker row stage loop to rows left; pops to lane head |
+| 31 | end compares registered with the lane ends (reverted), row counts found ahead | 19,154 | 11,023 | 44 | 22,302 | 72.51, 71.32 | row stage loop, pops to the registered end compares |
+| 32 | row counts found ahead (reverted) | 19,134 | 11,018 | 44 | 22,274 | 73.03, 73.81 | row stage loop to rows near |
