@@ -60,20 +60,20 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,141,247 states, 29 s | yes | `runs/model.md`, `fc7c61a` |
-| unit testbenches | pass | 13 benches, 232 cases, all pass, none listed | yes | `tests/unit/run_all.sh` at `9c1cccf`, `runs/unit-misses.md` |
-| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `9c1cccf` |
+| unit testbenches | pass | 13 benches, 232 cases, all pass, none listed | yes | `tests/unit/run_all.sh` at `9c1cccf` and `c7ba105`, `runs/unit-misses.md` |
+| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `9c1cccf` and `c7ba105` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
 | LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
 | cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
 | crossbar and staging banks out of context | 125 MHz | 124.21 MHz seed 1 (51 ps short), 125.30 seed 2 | seed 2 only | `runs/ooc-crossbar.md`, `fc7c61a` |
-| batch path front end out of context | 125 MHz | 78.14 MHz seed 1, 83.62 seed 2 | no | `runs/ooc-front.md`, `1c658bd` |
+| batch path front end out of context | 125 MHz | 73.98 MHz seed 1, 78.38 seed 2, 79.50 seed 3 (the RTL before it 78.14, 83.62 and 78.90) | no | `runs/ooc-front.md` run 30, `c7ba105` |
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 | no | `runs/pnr-5.md`, `5c928f2` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
-| first block within 2 us | every batch | worst passing short case 1,955 ns (`malformed_each`); header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `9c1cccf` |
+| first block within 2 us | every batch | worst passing short case 1,955 ns (`malformed_each`); header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `9c1cccf` and `c7ba105` |
 
 ## Known issues
 
@@ -90,9 +90,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    hold figure, routed crossing delay, bitstream or four-seed result of the
    whole design exists. After placement, nextpnr estimates core_clk at 28.57
    to 37.81 MHz against 93.75 MHz at `5c928f2`, set by the batch path front
-   end, which then reached 56 MHz out of context and now 78.14 to 83.62 MHz
-   (`runs/ooc-front.md`, lane store read-port choice and the chunker's row
-   stage critical). Two placements with the floorplan's
+   end, which then reached 56 MHz out of context and now 73.98 to 79.50 MHz
+   on three seeds (`runs/ooc-front.md`, run 30, with the chunker's row stage
+   loop critical). Two placements with the floorplan's
    logic regions never legalized with the static placer (`runs/pnr-3.md`),
    so `make pnr` keeps only the staging EBR and the PLLs on fixed sites.
 2. **Header-only batches.** `header_only_p1`, `header_only_p2` and

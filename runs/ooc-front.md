@@ -693,7 +693,7 @@ compare after the count of rows taken.
 
 The rows near the next window are found for each count of rows taken, zero to
 four, from the rows left, and the count taken only selects one of them. The
-RTL of this run is the committed one.
+RTL of this run was the committed one up to run 30.
 
 ```
 synthesis:  15408 LUT4   1822 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
@@ -760,6 +760,20 @@ LUT4 with CCU2C as two, 124 under run 29, with 16 more flip-flops. The
 change was kept for run 31 because it takes a path out of the lanes at no
 cost in LUTs, and the loss is the spread of placement noted since run 24.
 
+To check that, the netlist of this run and a fresh synthesis of the RTL before
+it (`63a1743`, run 29's RTL with a one-line scatter lane change, 19,077 LUT4
+with CCU2C as two) were both placed on seed 3.
+
+| Seed 3 | Fmax | Worst path |
+|---|---|---|
+| before run 30 | 78.90 MHz | `lanes[0].lane.fetched` to the registered output of variable store 1, 12.67 ns, 10.12 ns routing |
+| run 30 | 79.50 MHz | `parser.word_index` through the ring wrap compares to `parser.ring_stall`, 12.58 ns, 7.82 ns routing |
+
+On seed 3 the lane read port choice is again the worst path before the change
+and is gone after it, and the two builds are within 0.6 MHz. The RTL of run 30
+is the committed one, and its figures of record are 73.98, 78.38 and 79.50 MHz
+on seeds 1, 2 and 3.
+
 ## Run 31: end compares registered with the lane ends, not kept
 
 Both paths of run 30 pass the compare of the selected lane end with the end of
@@ -771,7 +785,8 @@ rows left after taking zero to four rows are found ahead, and the rows taken
 only select one of them. A first build made the two compares for each of the
 four lane end candidates before the pop selects one, and synthesized to 19,433
 LUT4 with CCU2C as two, 210 over the limit, so it was stopped before
-placement. The run below compares after the select.
+placement. The run below compares after the select. Run 25 had
+registered the same flags and was reverted for its size.
 
 ```
 synthesis:  15436 LUT4   1859 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11023 TRELLIS_FF
@@ -815,7 +830,7 @@ faster, so the change was reverted. The front bench, the steady bench (cycles
 of run 29 on every case), `tests/unit/run_all.sh` (13 of 13 benches) and
 `tests/top/run_cases.sh` (27 of 30, the three header-only misses at 7,271,
 7,176 and 9,005 ns) passed with this RTL, as they did with that of runs 30
-and 31.
+and 31, and `flow/lint.sh` was clean on all three.
 
 ## Throughput
 
@@ -843,7 +858,7 @@ table). It offers every pair at once, never holds the front end, grants at
 once and returns the bases 40 cycles after the last group. Its figures differ
 from the harness above by a few cycles a batch, so the run 18 RTL was measured
 with it again. The RTL of run 29 gives the same cycles as run 19 on every
-case.
+case, and so does the RTL of runs 30, 31 and 32.
 
 | Case, steady bench | Run 18 cycles | Run 29 cycles | Run 18 after last word | Run 29 after last word |
 |---|---|---|---|---|
@@ -866,30 +881,28 @@ were not run again; `width:32` and `width:512` hold nullable columns.
 
 ## Remaining paths
 
-No parser path has been among the worst since run 22. The clock is now set by
-the paths into the lanes: a lane's own store read port select (run 29, seed 1)
-and the loop of the chunker's row stage: from the registered lane ends and the row
-counter through the window select, the compare with the end of the word, the
-chain of reached rows and the pops, which go back into the lane ends, the
-rows near the window and the queue heads and counts of the lanes. The loop
-has eight to ten LUT levels, and 8.9 to 10.5 ns of its 12 to 14 ns are
-routing, because the lane heads sit beside the lanes' block RAM, across the
-device from the chunker.
-Registering the finish and close flags with the lane ends (run 25) and working
-the window out in lane order (run 27) did not shorten it. Inside a lane, the
-read port of the partition, relative and variable stores is shared by the row
-sizes, the row stream and the slice emitter, and the choice between them sets
-the read address of several block RAMs spread over the lane.
+No parser path has been among the worst since run 22, and no path inside a
+lane since run 30. Every worst path of runs 30 to 32 lies in the loop of the
+chunker's row stage: from the registered lane ends, the row counter or a
+lane's head flag, through the window select, the compare with the end of the
+word, the chain of reached rows, the rows taken and the pops, back into the
+lane ends, the row counts and the rows near, and across the device into the
+lanes' queue heads and counts. The loop has nine to eleven LUT levels, and
+9.3 to 9.6 ns of its 12.8 to 14.0 ns are routing.
 
-The next steps are to register the read port choice of each lane a cycle
-ahead and to make the lane heads local to the row stage, so that a pop
-only moves registers beside it, for example a second head register in the
-chunker for each lane that the lane fills a cycle ahead. A stage that takes at
-most two rows a cycle would shorten the chain further but costs rate on short
-tails. Of the other paths seen in this series, the section size behind the
-width select and the multiplier (run 26, seed 2) is the deepest left. The
-lanes, the merge and the scatter lanes have not been timed at 125 MHz on their
-own.
+Registering the end compares with the lane ends (runs 25 and 31) only moves
+the compare behind the pops, working the window out in lane order (run 27)
+lengthened the rows taken, and selecting counts found ahead (runs 29 and 32)
+leaves as many levels as the subtract. The lane heads are still registers of
+the lanes, so every pop still crosses the device. A copy of the heads beside
+the chunker that takes the pops alone needs the lane to see a pop a cycle
+later and to offer the record after the next one, which changes the ports
+between the lanes and the chunker in `front_path`. That change, and a row
+stage that takes at most two rows a cycle (shorter chain, but less rate on
+short tails), are the steps left. Of the other paths seen in this series, the
+section size behind the width select and the multiplier (run 26, seed 2) is
+the deepest left. The lanes, the merge and the scatter lanes have not been
+timed at 125 MHz on their own.
 
 ## Summary
 
@@ -924,6 +937,6 @@ own.
 | 27 | row stage in lane order (reverted) | 19,152 | 11,002 | 44 | 22,288 | 70.77, 63.40 | row emit to rows taken to rows near |
 | 28 | nonzero size flag from the row count and width | 19,081 | 11,002 | 44 | 22,213 | 74.90, 76.92 | chunker row stage loop; pops to lane heads |
 | 29 | rows near selected from precomputed counts | 19,052 | 11,002 | 44 | 22,182 | 78.14, 83.62 | lane store read port select; pops to lane queue count |
-| 30 | row stream occupancy counted in the lane | 18,928 | 11,018 | 44 | 22,054 | 73.98, 78.38 | chunker row stage loop to rows left; pops to lane head |
+| 30 | row stream occupancy counted in the lane | 18,928 | 11,018 | 44 | 22,054 | 73.98, 78.38, 79.50 (seed 3) | chunker row stage loop to rows left; pops to lane head; parser ring stall (seed 3) |
 | 31 | end compares registered with the lane ends (reverted), row counts found ahead | 19,154 | 11,023 | 44 | 22,302 | 72.51, 71.32 | row stage loop, pops to the registered end compares |
 | 32 | row counts found ahead (reverted) | 19,134 | 11,018 | 44 | 22,274 | 73.03, 73.81 | row stage loop to rows near |
