@@ -897,7 +897,9 @@ leaves as many levels as the subtract. The lane heads are still registers of
 the lanes, so every pop still crosses the device. A copy of the heads beside
 the chunker that takes the pops alone needs the lane to see a pop a cycle
 later and to offer the record after the next one, which changes the ports
-between the lanes and the chunker in `front_path`. That change, and a row
+between the lanes and the chunker in `front_path`. Inside the lane, the head
+register takes its enable together with the reset and the stream start, so a
+pop still passes two LUTs there (run 30, seed 2). That change, and a row
 stage that takes at most two rows a cycle (shorter chain, but less rate on
 short tails), are the steps left. Of the other paths seen in this series, the
 section size behind the width select and the multiplier (run 26, seed 2) is
