@@ -68,7 +68,7 @@ records in `runs/` give the commands and report lines.
 | LUT estimate | 51,000 | 61,776 LUT4 by unit (CCU2C as two, DPR16X4 as four); packed 66,598 of 83,640 LUT cells (79%) | no | `runs/size.md`, `c98d891` |
 | cursor engine out of context | 125 MHz | 147.86 MHz seed 1, 146.33 seed 2 | yes | `runs/size.md`, `6b6a1a0` |
 | crossbar and staging banks out of context | 125 MHz | 121.40 MHz seed 1, 121.37 to 125.41 on seeds 2 to 5 (124.21, 125.30 and 120.42 on seeds 1 to 3 before the followed egress) | seed 5 only | `runs/header-latency.md`, `37bae69` |
-| batch path front end out of context | 125 MHz | 78.14 MHz seed 1, 83.62 seed 2 | no | `runs/ooc-front.md`, `1c658bd` |
+| batch path front end out of context | 125 MHz | 73.98 MHz seed 1, 78.38 seed 2, 79.50 seed 3 (the RTL before it 78.14, 83.62 and 78.90) | no | `runs/ooc-front.md` run 30, `c7ba105` |
 | links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 | no | `runs/pnr-5.md`, `5c928f2` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
@@ -91,9 +91,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    hold figure, routed crossing delay, bitstream or four-seed result of the
    whole design exists. After placement, nextpnr estimates core_clk at 28.57
    to 37.81 MHz against 93.75 MHz at `5c928f2`, set by the batch path front
-   end, which then reached 56 MHz out of context and now 78.14 to 83.62 MHz
-   (`runs/ooc-front.md`, lane store read-port choice and the chunker's row
-   stage critical). Two placements with the floorplan's
+   end, which then reached 56 MHz out of context and now 73.98 to 79.50 MHz
+   on three seeds (`runs/ooc-front.md`, run 30, with the chunker's row stage
+   loop critical). Two placements with the floorplan's
    logic regions never legalized with the static placer (`runs/pnr-3.md`),
    so `make pnr` keeps only the staging EBR and the PLLs on fixed sites.
 2. **Header-only batches.** The egress now follows a batch made of prefix

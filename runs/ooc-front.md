@@ -693,7 +693,7 @@ compare after the count of rows taken.
 
 The rows near the next window are found for each count of rows taken, zero to
 four, from the rows left, and the count taken only selects one of them. The
-RTL of this run is the committed one.
+RTL of this run was the committed one up to run 30.
 
 ```
 synthesis:  15408 LUT4   1822 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11002 TRELLIS_FF
@@ -726,6 +726,112 @@ passes 9 of 9 benches, `tests/top/run_cases.sh` passes 27 of 30 runs with the
 three header-only cases failing as listed (7,271, 7,176 and 9,005 ns), and
 `flow/lint.sh` is clean. The steady bench gives the same cycles as run 28.
 
+## Run 30: row stream occupancy counted in the lane
+
+In run 29 the read port choice of a lane summed the queue count, the head
+flag and the three stages in flight before it compared the sum with eight.
+The lane now keeps that sum in a register of its own, raised by a read and
+lowered by a pop of a valid head, so the choice tests one bit of a register.
+The queue count, the read pointer and the head flag are written as a choice
+between values found without the pop, which arrives late from the chunker.
+
+```
+synthesis:  15290 LUT4   1819 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11018 TRELLIS_FF
+Info:         TRELLIS_COMB:   22054/  83640    26%
+ERROR: Max frequency for clock 'clk': 73.98 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 78.38 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.row_TRELLIS_FF_Q_1.Q                  seed 1
+Info: ... window end select to 3.99, end compare to 5.00, reached rows to 7.86 ...
+Info: ... rows taken, routed 2.00 to the rows left subtract ...
+Info:      setup  0.00  13.52 Source chunker.rows_left_TRELLIS_FF_Q_6.DI
+Info: 3.87 ns logic, 9.64 ns routing
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_2.Q             seed 2
+Info: ... window end select to 2.86, end compare to 3.91, reached rows to 6.44 ...
+Info: ... pops to 10.25, routed into lane 3 to 12.76, queue head take ...
+Info:      setup  0.00  12.76 Source lanes[3].lane.head_TRELLIS_FF_Q_3.CE
+Info: 3.47 ns logic, 9.28 ns routing
+```
+
+The read port choice left the critical path on seed 1, and both seeds now end
+in the row stage loop of the chunker, which this run did not change. That
+loop was 11.96 ns on seed 2 of run 29 and is 12.76 to 13.52 ns here, so both
+seeds are slower than run 29 on the same chunker logic. The build is 18,928
+LUT4 with CCU2C as two, 124 under run 29, with 16 more flip-flops. The
+change was kept for run 31 because it takes a path out of the lanes at no
+cost in LUTs, and the loss is the spread of placement noted since run 24.
+
+To check that, the netlist of this run and a fresh synthesis of the RTL before
+it (`63a1743`, run 29's RTL with a one-line scatter lane change, 19,077 LUT4
+with CCU2C as two) were both placed on seed 3.
+
+| Seed 3 | Fmax | Worst path |
+|---|---|---|
+| before run 30 | 78.90 MHz | `lanes[0].lane.fetched` to the registered output of variable store 1, 12.67 ns, 10.12 ns routing |
+| run 30 | 79.50 MHz | `parser.word_index` through the ring wrap compares to `parser.ring_stall`, 12.58 ns, 7.82 ns routing |
+
+On seed 3 the lane read port choice is again the worst path before the change
+and is gone after it, and the two builds are within 0.6 MHz. The RTL of run 30
+is the committed one, and its figures of record are 73.98, 78.38 and 79.50 MHz
+on seeds 1, 2 and 3.
+
+## Run 31: end compares registered with the lane ends, not kept
+
+Both paths of run 30 pass the compare of the selected lane end with the end of
+the word, and seed 1 ends in the subtract of the rows left. Run 31 registers,
+for every lane, whether its end finishes the row in the word and whether it
+reaches the end of the word, next to the lane end itself, with the end of the
+word found from the word number and the buffer size. The row number and the
+rows left after taking zero to four rows are found ahead, and the rows taken
+only select one of them. A first build made the two compares for each of the
+four lane end candidates before the pop selects one, and synthesized to 19,433
+LUT4 with CCU2C as two, 210 over the limit, so it was stopped before
+placement. The run below compares after the select. Run 25 had
+registered the same flags and was reverted for its size.
+
+```
+synthesis:  15436 LUT4   1859 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11023 TRELLIS_FF
+Info:         TRELLIS_COMB:   22302/  83640    26%
+ERROR: Max frequency for clock 'clk': 72.51 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 71.32 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source lanes[0].lane.head_valid_TRELLIS_FF_Q.Q       seed 1
+Info: ... window valid, reached rows to 5.81, word closed to 6.48, pops ...
+Info: ... lane end select to 11.47, end compare to 13.34 ...
+Info:      setup  0.00  13.79 Source chunker.lane_finishes_TRELLIS_FF_Q_3.DI
+Info:   clk-to-q  0.40  0.40 Source lanes[1].lane.head_valid_TRELLIS_FF_Q.Q       seed 2
+Info: ... reached rows to 6.30, pops to 10.32, end compare to 12.12 ...
+Info:      setup  0.00  14.02 Source chunker.lane_finishes_TRELLIS_FF_Q.DI
+```
+
+The compare left the start of the loop but reappeared at its end, after the
+pops select the lane end, and both seeds lost against run 30. The end compares
+were reverted. The front bench passed and the steady bench gave the cycles of
+run 29 with this RTL. The row counts found ahead were kept for run 32.
+
+## Run 32: row counts found ahead, not kept
+
+Run 32 is run 30 with the row number and the rows left after taking zero to
+four rows found ahead of the rows taken, as in run 31, for the rows left
+subtract at the end of the seed 1 path of run 30.
+
+```
+synthesis:  15418 LUT4   1858 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11018 TRELLIS_FF
+Info:         TRELLIS_COMB:   22274/  83640    26%
+ERROR: Max frequency for clock 'clk': 73.03 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 73.81 MHz (FAIL at 125.00 MHz)     seed 2
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_1.Q            seed 2
+Info: ... window end select to 2.64, end compare to 4.19, reached rows to 7.28 ...
+Info: ... rows taken, selects of the counts found ahead ...
+Info:      setup  0.00  13.55 Source chunker.rows_near_TRELLIS_FF_Q_1.DI
+```
+
+Both seeds end in the same loop as run 30 and the selects take as many LUT
+levels as the subtract did. The build is 206 LUT4 larger than run 30 and no
+faster, so the change was reverted. The front bench, the steady bench (cycles
+of run 29 on every case), `tests/unit/run_all.sh` (13 of 13 benches) and
+`tests/top/run_cases.sh` (27 of 30, the three header-only misses at 7,271,
+7,176 and 9,005 ns) passed with this RTL, as they did with that of runs 30
+and 31, and `flow/lint.sh` was clean on all three.
+
 ## Throughput
 
 The smoke harness counts the cycles of every batch from its first word to its
@@ -752,7 +858,7 @@ table). It offers every pair at once, never holds the front end, grants at
 once and returns the bases 40 cycles after the last group. Its figures differ
 from the harness above by a few cycles a batch, so the run 18 RTL was measured
 with it again. The RTL of run 29 gives the same cycles as run 19 on every
-case.
+case, and so does the RTL of runs 30, 31 and 32.
 
 | Case, steady bench | Run 18 cycles | Run 29 cycles | Run 18 after last word | Run 29 after last word |
 |---|---|---|---|---|
@@ -775,30 +881,30 @@ were not run again; `width:32` and `width:512` hold nullable columns.
 
 ## Remaining paths
 
-No parser path has been among the worst since run 22. The clock is now set by
-the paths into the lanes: a lane's own store read port select (run 29, seed 1)
-and the loop of the chunker's row stage: from the registered lane ends and the row
-counter through the window select, the compare with the end of the word, the
-chain of reached rows and the pops, which go back into the lane ends, the
-rows near the window and the queue heads and counts of the lanes. The loop
-has eight to ten LUT levels, and 8.9 to 10.5 ns of its 12 to 14 ns are
-routing, because the lane heads sit beside the lanes' block RAM, across the
-device from the chunker.
-Registering the finish and close flags with the lane ends (run 25) and working
-the window out in lane order (run 27) did not shorten it. Inside a lane, the
-read port of the partition, relative and variable stores is shared by the row
-sizes, the row stream and the slice emitter, and the choice between them sets
-the read address of several block RAMs spread over the lane.
+No parser path has been among the worst since run 22, and no path inside a
+lane since run 30. Every worst path of runs 30 to 32 lies in the loop of the
+chunker's row stage: from the registered lane ends, the row counter or a
+lane's head flag, through the window select, the compare with the end of the
+word, the chain of reached rows, the rows taken and the pops, back into the
+lane ends, the row counts and the rows near, and across the device into the
+lanes' queue heads and counts. The loop has nine to eleven LUT levels, and
+9.3 to 9.6 ns of its 12.8 to 14.0 ns are routing.
 
-The next steps are to register the read port choice of each lane a cycle
-ahead and to make the lane heads local to the row stage, so that a pop
-only moves registers beside it, for example a second head register in the
-chunker for each lane that the lane fills a cycle ahead. A stage that takes at
-most two rows a cycle would shorten the chain further but costs rate on short
-tails. Of the other paths seen in this series, the section size behind the
-width select and the multiplier (run 26, seed 2) is the deepest left. The
-lanes, the merge and the scatter lanes have not been timed at 125 MHz on their
-own.
+Registering the end compares with the lane ends (runs 25 and 31) only moves
+the compare behind the pops, working the window out in lane order (run 27)
+lengthened the rows taken, and selecting counts found ahead (runs 29 and 32)
+leaves as many levels as the subtract. The lane heads are still registers of
+the lanes, so every pop still crosses the device. A copy of the heads beside
+the chunker that takes the pops alone needs the lane to see a pop a cycle
+later and to offer the record after the next one, which changes the ports
+between the lanes and the chunker in `front_path`. Inside the lane, the head
+register takes its enable together with the reset and the stream start, so a
+pop still passes two LUTs there (run 30, seed 2). That change, and a row
+stage that takes at most two rows a cycle (shorter chain, but less rate on
+short tails), are the steps left. Of the other paths seen in this series, the
+section size behind the width select and the multiplier (run 26, seed 2) is
+the deepest left. The lanes, the merge and the scatter lanes have not been
+timed at 125 MHz on their own.
 
 ## Summary
 
@@ -833,3 +939,6 @@ own.
 | 27 | row stage in lane order (reverted) | 19,152 | 11,002 | 44 | 22,288 | 70.77, 63.40 | row emit to rows taken to rows near |
 | 28 | nonzero size flag from the row count and width | 19,081 | 11,002 | 44 | 22,213 | 74.90, 76.92 | chunker row stage loop; pops to lane heads |
 | 29 | rows near selected from precomputed counts | 19,052 | 11,002 | 44 | 22,182 | 78.14, 83.62 | lane store read port select; pops to lane queue count |
+| 30 | row stream occupancy counted in the lane | 18,928 | 11,018 | 44 | 22,054 | 73.98, 78.38, 79.50 (seed 3) | chunker row stage loop to rows left; pops to lane head; parser ring stall (seed 3) |
+| 31 | end compares registered with the lane ends (reverted), row counts found ahead | 19,154 | 11,023 | 44 | 22,302 | 72.51, 71.32 | row stage loop, pops to the registered end compares |
+| 32 | row counts found ahead (reverted) | 19,134 | 11,018 | 44 | 22,274 | 73.03, 73.81 | row stage loop to rows near |
