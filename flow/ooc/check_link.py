@@ -4,7 +4,7 @@
 import re
 import sys
 
-TARGETS = {"rx_sclk": 150.0, "tx_sclk": 150.0, "core_clk": 93.75}
+TARGETS = {"rx_sclk": 150.0, "tx_sclk": 150.0, "core_clk": 125.0}
 EBR = 8
 
 

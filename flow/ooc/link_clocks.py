@@ -1,3 +1,4 @@
 ctx.addClock("rx_sclk", 150)
 ctx.addClock("tx_sclk", 150)
-ctx.addClock("core_clk", 93.75)
+# core_clk runs at 93.75 MHz in the device, the core side alone must reach 125 MHz
+ctx.addClock("core_clk", 125)

@@ -34,7 +34,14 @@ module link_ooc
   input  logic [8:0]    grant,
   input  logic          far_trained,
   output logic [63:0]   tx_word,
-  output logic          tx_status
+  output logic          tx_status,
+
+  input  logic          ingress_enable,
+  input  logic [12:0]   work_backlog,
+  input  logic [5:0]    work_cost,
+  input  logic [13:0]   work_section_words,
+  input  logic [15:0]   batch_words_left,
+  output logic          core_status
 );
 
   logic [10:0] space;
@@ -74,15 +81,42 @@ module link_ooc
   logic [63:0] word_data;
   logic [1:0]  words_ready;
   logic        notice_sent, sent_data_frame;
+  logic        units_restart, egress_credit, host_trained;
 
   egress_fifo egress (
     .write_clk (core_clk), .write_rst (core_rst), .flush (egress_flush),
     .flushing (egress_flushing), .write (egress_write), .write_word (egress_word),
-    .almost_full (egress_almost_full), .units_restart (1'b0), .units_written,
+    .almost_full (egress_almost_full), .units_restart, .units_written,
     .read_clk (tx_sclk), .read_rst (tx_rst), .read_hold, .start_sent, .frame_valid,
     .frame_notice, .frame_first, .frame_last, .frame_length, .frame_sequence, .frame_sent,
     .frame_take, .words_ready, .word_read, .word_data
   );
+
+  // credits and failure detection on the core side
+  logic [3:0]       card_epoch;
+  logic [8:0]       ingress_grant;
+  logic [2:0][31:0] credit_words;
+
+  credit_control credits (
+    .clk (core_clk), .rst (core_rst), .rx_clk (rx_sclk), .rx_rst, .far_update, .far_epoch,
+    .far_grant, .far_sent, .far_received, .far_trained (far_trained_rx), .ingress_flushing,
+    .pair_read (pair_valid && pair_ready), .pair_units (pair.units), .ingress_enable,
+    .work_backlog, .work_cost, .work_section_words, .batch_words_left, .egress_flushing,
+    .units_restart, .units_written, .egress_credit, .host_trained, .epoch (card_epoch),
+    .grant (ingress_grant), .words (credit_words)
+  );
+
+  logic monitor_rx_reset, gearing_restart, clock_active, monitor_trained, link_up, failure_clock, failure_lane;
+
+  link_monitor monitor (
+    .clk (core_clk), .rst (core_rst), .rx_sclk, .rx_lane_failed (lane_failed), .rx_good_toggle (good_toggle),
+    .rx_trained (trained), .rx_reset (monitor_rx_reset), .gearing_restart, .clock_active,
+    .trained (monitor_trained), .link_up, .failure_clock, .failure_lane
+  );
+
+  always_ff @(posedge core_clk)
+    core_status <= ^{egress_credit, host_trained, card_epoch, ingress_grant, credit_words, monitor_rx_reset,
+                     gearing_restart, clock_active, monitor_trained, link_up, failure_clock, failure_lane};
 
   link_tx transmitter (
     .clk (tx_sclk), .rst (tx_rst), .epoch, .grant, .rx_trained (trained), .far_trained,
