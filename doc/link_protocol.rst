@@ -299,7 +299,9 @@ the last (S, R) value of the card epoch and the current F, and raises G by one
 unit when the target is 1 to W units ahead. It raises G at most once every
 four cycles, so the work gate below always sees the previous step. A unit
 every four cycles is four times the rate at which the core frees units, so the
-steps never hold back the window.
+steps never hold back the window. The distance to the target is registered
+and is a cycle old. A new (S, R) value may lower the target, so no step is
+taken in the cycle after one.
 
 Work gate
 ~~~~~~~~~

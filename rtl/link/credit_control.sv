@@ -80,8 +80,11 @@ module credit_control
     .destination_update (host_update)
   );
 
+  // S + W - R and R - S are loaded with the counts, so the grant and the
+  // work gate add no more than three terms
   logic       counts_valid, egress_valid;
   logic [8:0] sent_count, received_count, egress_grant, freed;
+  logic [8:0] limit, spent;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -89,6 +92,8 @@ module credit_control
       egress_valid   <= 1'b0;
       sent_count     <= '0;
       received_count <= '0;
+      limit          <= WINDOW;
+      spent          <= '0;
       egress_grant   <= '0;
     end else begin
       if (ingress_flushing) counts_valid <= 1'b0;
@@ -96,6 +101,8 @@ module credit_control
         counts_valid   <= 1'b1;
         sent_count     <= host_sent;
         received_count <= host_received;
+        limit          <= host_sent + WINDOW - host_received;
+        spent          <= host_received - host_sent;
       end
       if (host_update && host_valid && host_epoch == epoch) begin
         egress_valid <= 1'b1;
@@ -120,24 +127,24 @@ module credit_control
     if (rst || ingress_flushing) freed <= '0;
     else if (pair_read)          freed <= freed + 9'(pair_units);
 
-  // ingress grant
-  logic [8:0] target, ahead;
+  // ingress grant, target S + W - (R - F)
+  logic [8:0] ahead;
   logic [8:0] outstanding, queued_units;
 
-  assign target = sent_count + WINDOW - received_count + freed;
-  assign ahead  = target - grant;
+  assign ahead = limit + freed - grant;
 
   // outstanding counts units granted and neither freed nor lost, after one
   // more unit; queued counts the units known to be in the fifo
-  assign outstanding  = grant + 9'd1 + received_count - freed - sent_count;
+  assign outstanding  = grant + 9'd1 + spent - freed;
   assign queued_units = received_count - freed;
 
   // work gate, three register stages
-  logic [8:0]  outstanding_pairs, queued_pairs;
-  logic [13:0] section_pairs;
-  logic [5:0]  cost;
-  logic [14:0] backlog_quarters;
-  logic [15:0] batch_pairs;
+  logic [8:0]         outstanding_pairs, queued_pairs;
+  logic [13:0]        section_pairs;
+  logic [5:0]         cost;
+  logic [14:0]        backlog_quarters;
+  logic [15:0]        batch_pairs;
+  logic signed [21:0] section_credit;
 
   always_ff @(posedge clk) begin
     outstanding_pairs <= outstanding > WINDOW + 9'd1 ? 9'(UNIT_PAIRS * (INGRESS_WINDOW_UNITS + 1))
@@ -148,25 +155,34 @@ module credit_control
     cost              <= work_cost;
     backlog_quarters  <= {work_backlog, 2'b00};
     batch_pairs       <= batch_words_left;
+    section_credit    <= signed'(22'({work_section_words, 2'b00})) - signed'(22'(work_section_words) * 22'(work_cost));
   end
 
-  // words of the current section at its cost, every later word at one cycle
-  function automatic logic [15:0] price(input logic [8:0] pairs, input logic [13:0] section, input logic [5:0] each);
-    logic [8:0] current_pairs;
-    current_pairs = 14'(pairs) > section ? 9'(section) : pairs;
-    return 16'(current_pairs) * 16'(each) + 16'({pairs - current_pairs, 2'b00});
-  endfunction
+  // The gate asks for Q + c(n) <= 94 cycles, in quarters. Inside the section
+  // that is n times the cost against 376 - Q. Past its end it is 4n against
+  // the same room less the section's price plus four for each of its pairs.
+  // Both rooms are registered from values that do not follow the grant, so
+  // only a product and a compare lie between a grant and the gate.
+  localparam logic signed [21:0] GATE_QUARTERS = 22'(4 * WORK_GATE_CYCLES);
 
-  logic [16:0] granted_work, present_work;
-  logic        batch_known, batch_covered, last_section, starved;
+  logic [15:0]        granted_whole;
+  logic               granted_over;
+  logic [10:0]        granted_quarters;
+  logic signed [21:0] whole_room, over_room;
+  logic [14:0]        backlog_delayed;
+  logic               batch_known, batch_covered, last_section, starved;
 
   always_ff @(posedge clk) begin
-    granted_work  <= 17'(backlog_quarters) + 17'(price(outstanding_pairs, section_pairs, cost));
-    present_work  <= 17'(backlog_quarters) + 17'(price(queued_pairs, section_pairs, cost));
-    batch_known   <= batch_pairs != '0;
-    batch_covered <= 16'(outstanding_pairs) >= batch_pairs;
-    last_section  <= 16'(section_pairs) >= batch_pairs;
-    starved       <= queued_units == '0 && grant - sent_count < 9'd2;
+    granted_whole    <= 16'(outstanding_pairs) * 16'(cost);
+    granted_over     <= 14'(outstanding_pairs) > section_pairs;
+    granted_quarters <= {outstanding_pairs, 2'b00};
+    whole_room       <= GATE_QUARTERS - signed'(22'(backlog_quarters));
+    over_room        <= GATE_QUARTERS - signed'(22'(backlog_quarters)) + section_credit;
+    backlog_delayed  <= backlog_quarters;
+    batch_known      <= batch_pairs != '0;
+    batch_covered    <= 16'(outstanding_pairs) >= batch_pairs;
+    last_section     <= 16'(section_pairs) >= batch_pairs;
+    starved          <= queued_units == '0 && grant - sent_count < 9'd2;
   end
 
   // A unit that may hold a batch's last word waits until the parser is in the
@@ -175,15 +191,41 @@ module credit_control
   // is empty and the host holds less than a two-unit frame of credit, the unit
   // follows the queued work alone, because the parser may need its first
   // words to reach the last section and the host may need it to send at all.
-  logic gate_open;
+  logic gate_open, priced_in;
+
+  assign priced_in = granted_over ? signed'(22'(granted_quarters)) <= over_room
+                                 : signed'(22'(granted_whole)) <= whole_room;
 
   always_ff @(posedge clk)
     gate_open <= batch_known && !batch_covered
               || starved && backlog_quarters <= 15'(4 * WORK_GATE_CYCLES)
-              || (!batch_known || last_section) && granted_work <= 17'(4 * WORK_GATE_CYCLES);
+              || (!batch_known || last_section) && priced_in;
 
-  // one unit at a time, four cycles apart, so the gate always sees the last raise
+  // queued work for the status word, two stages behind the counts
+  logic [15:0] present_whole, section_price;
+  logic        present_over;
+  logic [10:0] present_later;
+  logic [16:0] present_work;
+
+  always_ff @(posedge clk) begin
+    present_whole <= 16'(queued_pairs) * 16'(cost);
+    section_price <= 16'(section_pairs) * 16'(cost);
+    present_over  <= 14'(queued_pairs) > section_pairs;
+    present_later <= {queued_pairs - 9'(section_pairs), 2'b00};
+    present_work  <= 17'(backlog_delayed) + (present_over ? 17'(section_price) + 17'(present_later) : 17'(present_whole));
+  end
+
+  // One unit at a time, four cycles apart, so the gate always sees the last
+  // raise. The distance to the target is registered, so it is a cycle old. A
+  // count update can lower the target, so no unit is granted in the cycle
+  // after one.
   logic [1:0] pace;
+  logic       room, counts_moved;
+
+  always_ff @(posedge clk) begin
+    room         <= ahead != '0 && ahead <= WINDOW;
+    counts_moved <= !ingress_flushing && host_update && host_valid && host_epoch == epoch;
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -191,8 +233,7 @@ module credit_control
       pace  <= '0;
     end else if (pace != '0) begin
       pace <= pace - 2'd1;
-    end else if (counts_valid && !ingress_flushing && ingress_enable && gate_open
-                 && ahead != '0 && ahead <= WINDOW) begin
+    end else if (counts_valid && !counts_moved && !ingress_flushing && ingress_enable && gate_open && room) begin
       grant <= grant + 9'd1;
       pace  <= 2'd3;
     end
