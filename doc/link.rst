@@ -241,7 +241,10 @@ described in a descriptor queue (32 entries in LUT RAM) with its type, flags,
 length, sequence and the units sent before it, which the write side counts as
 it closes data frames. The words are held in two banks of 512 x 64 (4 EBR).
 The words of a frame are written before its descriptor, so the transmitter
-only sees frames that are complete. On the read side the words are fetched
+only sees frames that are complete. A descriptor is written into the LUT RAM
+a cycle after its frame closes, on the edge that registers the Gray code of
+the descriptor pointer, so the read side, which sees that code through its
+synchronizer, never reads an entry before it has landed. On the read side the words are fetched
 ahead into a queue of four registers, so that no block RAM output feeds the
 transmitter's logic, and ``words_ready`` gives the number queued.
 

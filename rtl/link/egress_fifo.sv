@@ -126,22 +126,38 @@ module egress_fifo
     else            write_ready <= words_used <= 11'(WORDS - 4) && descriptors_used <= 6'(DESCRIPTORS - 4);
 
   // cut frames from the words of this cycle, in order
+  // The length tests of both words compare the registered length with
+  // constants, so no increment lies ahead of the cut and the unit count.
   logic         next_open [3];
   descriptor_t  next_current [3];
   logic         closes [2];
   descriptor_t  closed [2];
   logic [8:0]   next_units [3];
+  logic [1:0]   increment [2];
+  logic [2:0]   added [2];
+  logic         at_first [2], at_notice [2], at_full [2], over_unit [2];
 
   always_comb begin
+    // word 1 sees the length after word 0 when word 0 was written
+    for (int k = 0; k < 2; k++) begin
+      logic after_first;
+      after_first  = k == 1 && write[0] && write_ready;
+      at_first[k]  = after_first ? open && current.length == FIRST_FRAME_WORDS - 7'd2
+                                 : current.length == FIRST_FRAME_WORDS - 7'd1;
+      at_notice[k] = after_first ? open && current.length == 7'd6 : current.length == 7'd7;
+      at_full[k]   = after_first ? open && current.length == 7'd62 : current.length == 7'd63;
+      over_unit[k] = after_first ? open && current.length >= 7'd31 : current.length >= 7'd32;
+    end
+
     next_open[0]    = open;
     next_current[0] = current;
     next_units[0]   = units_written;
     for (int k = 0; k < 2; k++) begin
       next_open[k+1]    = next_open[k];
       next_current[k+1] = next_current[k];
-      next_units[k+1]   = next_units[k];
       closes[k]         = 1'b0;
       closed[k]         = next_current[k];
+      increment[k]      = 2'd0;
       if (write[k] && write_ready) begin
         if (!next_open[k]) begin
           next_current[k+1].notice          = write_word[k].notice;
@@ -155,13 +171,15 @@ module egress_fifo
         end
         next_current[k+1].last = !write_word[k].notice && write_word[k].last;
         closes[k] = write_word[k].last
-                 || !write_word[k].notice && next_current[k+1].length == (next_current[k+1].first ? FIRST_FRAME_WORDS : 7'd64)
-                 || write_word[k].notice && next_current[k+1].length == 7'd8;
+                 || !write_word[k].notice && next_open[k] && (next_current[k+1].first ? at_first[k] : at_full[k])
+                 || write_word[k].notice && next_open[k] && at_notice[k];
         closed[k]       = next_current[k+1];
         next_open[k+1]  = !closes[k];
         if (closes[k] && !write_word[k].notice)
-          next_units[k+1] = next_units[k] + 9'(credit_units(next_current[k+1].length));
+          increment[k] = next_open[k] && over_unit[k] ? 2'd2 : 2'd1;
       end
+      added[k]        = k == 0 ? 3'(increment[0]) : 3'(increment[0]) + 3'(increment[1]);
+      next_units[k+1] = units_written + 9'(added[k]);
     end
   end
 
@@ -203,17 +221,33 @@ module egress_fifo
       end
     end
 
+  // Descriptors are written a cycle after their cut, so the unit sums of the
+  // cut do not feed the LUT RAM. The write lands on the edge that registers
+  // the pointer's Gray code, and the read side sees that code only through
+  // its synchronizer. The two descriptors of a cycle always go to different
+  // banks, so each bank gets one registered write.
+  logic [1:0]  descriptor_write;
+  logic [3:0]  descriptor_address [2];
+  descriptor_t descriptor_data [2];
+
   always_ff @(posedge write_clk)
-    if (!write_hold) begin
-      if (closes[0]) begin
-        if (descriptor_pointer[0]) odd_descriptors[descriptor_pointer[4:1]]  <= closed[0];
-        else                       even_descriptors[descriptor_pointer[4:1]] <= closed[0];
-      end
-      if (closes[1]) begin
-        if (descriptor_second[0]) odd_descriptors[descriptor_second[4:1]]  <= closed[1];
-        else                      even_descriptors[descriptor_second[4:1]] <= closed[1];
+    for (int parity = 0; parity < 2; parity++) begin
+      descriptor_write[parity] <= 1'b0;
+      if (!write_hold && closes[0] && descriptor_pointer[0] == parity[0]) begin
+        descriptor_write[parity]   <= 1'b1;
+        descriptor_address[parity] <= descriptor_pointer[4:1];
+        descriptor_data[parity]    <= closed[0];
+      end else if (!write_hold && closes[1] && descriptor_second[0] == parity[0]) begin
+        descriptor_write[parity]   <= 1'b1;
+        descriptor_address[parity] <= descriptor_second[4:1];
+        descriptor_data[parity]    <= closed[1];
       end
     end
+
+  always_ff @(posedge write_clk) begin
+    if (descriptor_write[0]) even_descriptors[descriptor_address[0]] <= descriptor_data[0];
+    if (descriptor_write[1]) odd_descriptors[descriptor_address[1]]  <= descriptor_data[1];
+  end
 
   // read side
   logic [10:0] fetch_pointer;
