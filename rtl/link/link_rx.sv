@@ -329,7 +329,6 @@ module link_rx
   // registered at the check word and its registered outcome. The cycle after
   // a check word never holds a marker of its own, because a header there
   // ends no batch: the batch is either already closed or continues.
-  logic [15:0] distance;
   logic        ahead;
   logic        idle_close;
   logic        later_kept;
@@ -344,8 +343,16 @@ module link_rx
   logic        idle_marker;
   logic        close_after;
 
-  assign distance   = (header[59:58] == FRAME_DATA ? header_next : header[24:9]) - rx_next;
-  assign ahead      = distance != '0 && distance <= 16'd3;
+  // both distances are taken from registers and the frame type picks the
+  // result, so no selection lies ahead of the subtraction
+  function automatic logic within_three(input logic [15:0] number, input logic [15:0] base);
+    logic [15:0] distance;
+    distance = number - base;
+    return distance != '0 && distance <= 16'd3;
+  endfunction
+
+  assign ahead      = header[59:58] == FRAME_DATA ? within_three(header_next, rx_next)
+                                                 : within_three(header[24:9], rx_next);
   assign idle_close = frame_state == CHECK && accepted && crc_good && batch_open
                    && header[59:58] == FRAME_IDLE && lost_seen;
 
