@@ -79,6 +79,112 @@ from rx_sclk to core_clk and 1.19 ns from tx_sclk to core_clk. The 3.10 ns
 path from rx_sclk to tx_sclk belongs to the harness, which wires the trained
 flag across without a synchronizer.
 
+## Core side at 125 MHz
+
+The whole device needs core_clk timed alone about a third above its
+93.75 MHz, as the cursor engine and the crossbar are, so `flow/ooc/link.sh`
+now constrains core_clk at 125 MHz and `check_link.py` requires it. The
+harness also takes `credit_control` and `link_monitor`, the remaining core
+side of the links, so the core side is the ingress FIFO read side, the egress
+FIFO write side, the credits and the failure monitor. `LINK_SEEDS` places
+seeds side by side:
+
+    LINK_SEEDS="1 2 3" flow/ooc/link.sh
+
+Run 16 is the committed RTL in this harness. The work gate's price was the
+critical path, from the registered pair count through the section compare,
+a MULT18X18D (3.07 ns) and two sums into `present_work`:
+
+    Info:   clk-to-q  0.40  0.40 Source credits.queued_pairs_TRELLIS_FF_Q_2.Q
+    Info:      logic  3.07  7.32 Source credits.present_work_TRELLIS_FF_Q_DI_MULT18X18D_P1.P7
+    Info:      setup  0.00 10.49 credits.present_work_TRELLIS_FF_Q_15.DI
+    ERROR: Max frequency for clock 'core_clk': 95.32 MHz (FAIL at 125.00 MHz)
+
+The gate asks for Q + c(n) <= 94 cycles. Inside the current section that is
+n times the cost against 376 - Q quarters, and past its end it is 4n against
+the same room less the section's price plus four quarters for each of its
+pairs. Both rooms now come from registers that do not follow the grant, and
+only the product of the granted pairs, the compare and the gate's OR lie
+between a grant and `gate_open`, so the gate keeps its three stages and its
+four-cycle pace. The rewrite was compared with the old sum on 20 million
+random pair counts, sections, costs and backlogs, with no difference. Runs
+17 to 22 had instead registered the products in a fourth stage with a pace of
+five cycles.
+
+The next paths were in the egress FIFO write side, where the two words of a
+cycle are cut into frames. The length of each word's frame was an increment
+followed by compares, then the unit count took two chained sums, and the
+`sent` field of a frame opened by the second word reached the descriptor LUT
+RAM through a sum (8.10 ns in run 18). The lengths are now tested by constant
+compares of the registered length, the two increments are summed before one
+add, and descriptors are registered and written a cycle after their cut, on
+the edge that registers the Gray code of the descriptor pointer. A first
+version of that write left yosys unable to prove the two write ports of each
+descriptor bank exclusive, so the descriptors went into 1,200 flip-flops
+(run 19). Each bank now gets one registered write, since the two descriptors
+of a cycle always go to different banks. Runs 19 to 23 also held the Gray
+code a further cycle. With that and the pace of five, the first blocks of the
+short cases left 6 to 83 ns later than with the committed RTL (most by 7 to
+14 ns), so both were dropped. Against the committed egress FIFO, the new one gave the same frames
+(68,595 frames, 2.0 million words) and the same `units_written` in every
+cycle over two million random core cycles of batches and notices, in a
+Verilator comparison outside the repository.
+
+In `credit_control` the grant's distance to the target and the outstanding
+count were five-term sums (8.19 ns in run 19). S + W - R and R - S are now
+loaded with the counts, the distance is registered, and no unit is granted in
+the cycle after a count update, since a new (S, R) can lower the target. In
+`link_rx` the marker distance subtracted after a selection by frame type
+(7.01 ns in rx_sclk, run 18), and both distances are now taken from
+registers.
+
+| Run | Change | LUT4 | FF | MULT18 | Seed | rx_sclk | tx_sclk | core_clk |
+|---|---|---|---|---|---|---|---|---|
+| 16 | harness with credits and monitor, core_clk at 125 MHz | 5,602 | 3,775 | 2 | 1 | 160.08 | 170.30 | 95.32 |
+| 17 | price products registered, pace five | 5,558 | 3,860 | 3 | 1 | 153.82 | 159.87 | 106.67 |
+| 18 | frame lengths by constant compares | 5,567 | 3,860 | 3 | 1 | 142.63 | 161.68 | 123.47 |
+| 19 | descriptors written a cycle later (in flip-flops) | 7,560 | 5,068 | 3 | 1 | 146.95 | 148.77 | 122.09 |
+| 20 | grant distance registered, rx marker distance split | 7,548 | 5,070 | 3 | 1 | 147.58 | 132.15 | 132.00 |
+| 21 | S + W - R and R - S loaded with the counts | 7,593 | 5,088 | 3 | 1 | 170.77 | 160.90 | 134.77 |
+| 21 | | | | | 2 | 165.59 | 171.35 | 137.84 |
+| 22 | descriptors back in LUT RAM | 5,560 | 3,966 | 3 | 1 | 163.19 | 164.23 | 145.52 |
+| 23 | gate priced against rooms, pace four | 5,561 | 3,997 | 4 | 1 | 167.64 | 171.03 | 143.76 |
+| 23 | | | | | 2 | 162.18 | 176.55 | 137.55 |
+| 24 | Gray code of the descriptor pointer on the write edge | 5,563 | 3,991 | 4 | 1 | 164.47 | 156.81 | 135.70 |
+| 24 | | | | | 2 | 166.81 | 169.03 | 137.36 |
+| 24 | | | | | 3 | 167.42 | 164.93 | 136.35 |
+
+Runs 17 to 20 were synthesized with `-nowidelut -D SYNTHESIS`, as the whole
+design is, and runs 16 and 21 to 24 with the committed options of
+`link.sh`. In those four runs rx_sclk fell to 142.63 MHz and tx_sclk to
+132.15 MHz on paths whose RTL had not changed, where placement spread the
+transmitter and the egress FIFO read side apart (1.8 ns and 1.3 ns nets). The
+flow was set back so that the runs compare with the record above, and the
+link units were not checked again with `-nowidelut`.
+
+Run 24 is the committed netlist. Its worst core_clk path on every seed runs
+from `grant` through the outstanding count and the window compare into the
+synchronous set of `outstanding_pairs` (7.37 ns on seed 1). The worst
+rx_sclk path is a lane trainer's tap compare (6.08 ns) and the worst tx_sclk
+path the egress word EBR output into its landing register (6.38 ns, 4.26 ns of
+it the block RAM's clock to output).
+
+    check_link: rx_sclk 164.47 MHz against 150.0 MHz
+    check_link: tx_sclk 156.81 MHz against 150.0 MHz
+    check_link: core_clk 135.70 MHz against 125.0 MHz
+    check_link: PASS
+
+The worst routed crossing paths of run 24 on seed 1 were 1.69 ns from
+core_clk to rx_sclk, 1.57 ns from core_clk to tx_sclk, 1.26 ns from rx_sclk to
+core_clk and 1.01 ns from tx_sclk to core_clk, against 6.667 ns. The 5.15 ns
+path from rx_sclk to tx_sclk is the harness's unsynchronized trained flag.
+
+With run 24's RTL the unit benches (`tests/unit/run_all.sh`, 9 of 9), the
+top-level short cases (27 passed, the three header-only misses unchanged at
+7,271, 7,176 and 9,005 ns) and `flow/lint.sh` pass. Every first-block latency
+of the short cases is the committed one except `exact_64k_single`, 868 ns
+against 862 ns. `egress_fifo` still has no unit bench of its own.
+
 ## Size
 
 | Cell | Count |
