@@ -85,6 +85,11 @@ stored data.
    * - any other value
      - uncorrectable, the data is returned uncorrected
 
+The uncorrectable syndromes are built as the union of six products of a set
+of low nibbles and a set of high nibbles, which ``scripts/hsiao_matrix.py``
+derives from the matrix. Each set is one LUT on its nibble, so the test takes
+three LUT levels and no carry chain.
+
 Crossbar
 --------
 

@@ -24,6 +24,32 @@ def check_rows(cols):
     return rows
 
 
+def uncorrectable_cover(cols):
+    """Cover the uncorrectable syndromes with products of a low and a high
+    nibble set, largest first, so the test is one LUT per set and nibble."""
+    known = set(cols) | {0} | {1 << j for j in range(8)}
+    target = set(range(256)) - known
+    high_sets = {low: frozenset(h for h in range(16) if h << 4 | low in target) for low in range(16)}
+    candidates = sorted({high_sets[a] & high_sets[b] for a in range(16) for b in range(16)} - {frozenset()},
+                        key=sorted)
+    left, cover = set(target), []
+    while left:
+        best = None
+        for highs in candidates:
+            lows = frozenset(low for low in range(16) if highs <= high_sets[low])
+            gain = sum(1 for low in lows for h in highs if h << 4 | low in left)
+            if best is None or gain > best[0]:
+                best = (gain, lows, highs)
+        _, lows, highs = best
+        cover.append((lows, highs))
+        left -= {h << 4 | low for low in lows for h in highs}
+    return cover
+
+
+def mask(values):
+    return sum(1 << v for v in values)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--format", choices=["sv", "rst"], default="sv")
@@ -38,6 +64,10 @@ def main():
         print("  localparam logic [7:0] DATA_COLUMN [64] = '{")
         print(body)
         print("  };")
+        cover = uncorrectable_cover(cols)
+        for name, side in (("LOW_SET", 0), ("HIGH_SET", 1)):
+            values = ", ".join(f"16'h{mask(sets[side]):04X}" for sets in cover)
+            print(f"  localparam logic [15:0] {name} [{len(cover)}] = '{{{values}}};")
         return
 
     print(".. list-table:: Check bit equations")

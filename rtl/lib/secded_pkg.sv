@@ -11,6 +11,8 @@ package secded_pkg;
     8'hA8, 8'hB0, 8'hC1, 8'hC2, 8'hC4, 8'hC8, 8'hD0, 8'hE0,
     8'h1F, 8'h3E, 8'h7C, 8'hF8, 8'hF1, 8'hE3, 8'hC7, 8'h8F
   };
+  localparam logic [15:0] LOW_SET [6] = '{16'hAEE8, 16'h6996, 16'hFE60, 16'h9668, 16'hBE69, 16'hE894};
+  localparam logic [15:0] HIGH_SET [6] = '{16'hAEE8, 16'h6996, 16'hFE60, 16'hBE69, 16'h9668, 16'hE894};
 
   function automatic logic [7:0] check_bits(input logic [63:0] data);
     logic [7:0] check;
@@ -42,13 +44,18 @@ package secded_pkg;
     return data ^ flip;
   endfunction
 
-  // a nonzero syndrome that is no column of the matrix
+  // A nonzero syndrome that is no column of the matrix. The uncorrectable
+  // syndromes are the union of six products of a low and a high nibble set,
+  // so each set costs one LUT on its nibble and each pair of products one more.
+  function automatic logic [2:0] uncorrectable_pairs(input logic [7:0] syndrome);
+    logic [5:0] product;
+    for (int k = 0; k < 6; k++)
+      product[k] = LOW_SET[k][syndrome[3:0]] && HIGH_SET[k][syndrome[7:4]];
+    return {product[5] || product[4], product[3] || product[2], product[1] || product[0]};
+  endfunction
+
   function automatic logic uncorrectable(input logic [7:0] syndrome);
-    logic known;
-    known = syndrome == 8'h00 || $countones(syndrome) == 1;
-    for (int i = 0; i < 64; i++)
-      known |= syndrome == DATA_COLUMN[i];
-    return !known;
+    return uncorrectable_pairs(syndrome) != 3'b000;
   endfunction
 
 endpackage
