@@ -59,19 +59,19 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 70 passed | yes | `make pytest`, CI run at `d60e3ff` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,141,247 states, 29 s | yes | `runs/model.md`, `fc7c61a` |
-| unit testbenches | pass | 9 of 9 benches pass | yes | `tests/unit/run_all.sh` at `3826cf6` |
-| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `3826cf6` |
+| unit testbenches | pass | 9 of 9 benches pass | yes | `tests/unit/run_all.sh` at `c0c1af0` |
+| top-level short cases | pass | 27 of 30 runs pass; the three header-only cases are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `c0c1af0` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design on the LFE5U-85F | 70,069 of 83,640 LUT cells (83%), 144 of 208 EBR, 8 MULT18 | yes | placement at `fbbfaca`, `runs/pnr-4.md` |
 | LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
 | cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
-| crossbar and staging banks out of context | 125 MHz | 124.21 MHz seed 1 (51 ps short), 125.30 seed 2 | seed 2 only | `runs/ooc-crossbar.md`, `fc7c61a` |
+| crossbar and staging banks out of context | 125 MHz | 124.64 MHz seed 1 (23 ps short), 125.50 seed 2, 125.09 seed 3 | seeds 2 and 3 only | `runs/ooc-crossbar.md`, run 12 at `c0c1af0` |
 | batch path front end out of context | 125 MHz | 55.76 MHz seed 1, 56.44 seed 2 | no | `runs/ooc-front.md`, `1f6769c` |
-| links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3: rx_sclk 164.47, 166.81, 167.42; tx_sclk 156.81, 169.03, 164.93; core side 135.70, 137.36, 136.35 MHz | yes | `runs/ooc-link.md`, run 24 at `ade6063` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routing not finished; post-placement estimate core_clk 30.87, rx_sclk 94.38, tx_sclk 119.66 MHz | no | `runs/pnr-4.md`, `fbbfaca` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
-| first block within 2 us | every batch | worst passing short case 1,848 ns; header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `3826cf6` |
+| first block within 2 us | every batch | worst passing short case 1,955 ns (`malformed_each`); header-only batches 7,176 to 9,005 ns | no | `tests/top/run_cases.sh` at `c0c1af0` |
 
 ## Known issues
 
@@ -99,9 +99,17 @@ Every missed target, failing test and unbuilt part, with its cause.
    block order with the egress following behind a per-block watermark, is not
    built (design review rows 4 and 23).
 3. **Out-of-context margins.** The crossbar with the staging banks misses
-   125 MHz by 51 ps on the committed seed and meets it on seed 2; the link's
-   core-side logic reaches 102.40 MHz, below the 125 MHz that the whole device
-   needs for core_clk.
+   125 MHz by 23 ps on the committed seed and meets it on seeds 2 and 3 with
+   less than half a percent, which the whole device will not keep. Stage 1 of
+   a bank (syndrome, correction and new bytes, six LUT levels) and the
+   forwarding compares into the clears of `near3` are critical. A four-stage
+   write pipeline maps to five levels but came to 20,299 LUT4, over the
+   unit's limit of 20,000, and was not routed. The link units meet every
+   clock on three seeds, but only with the synthesis options of
+   `flow/ooc/link.sh`, which leave out the whole design's `-nowidelut`. With
+   it, rx_sclk fell to 142.63 and tx_sclk to 132.15 MHz on unchanged paths in
+   some runs. The whole design is synthesized flattened, so its cones are not
+   mapped by unit as they are out of context.
 4. **Size above the estimate.** 64,519 LUT4 against 51,000: the front end
    (20,110), the crossbar and banks (20,754) and the ingress link (5,004) are
    over their estimates. The upgrade's tenth is still free on the device (83%

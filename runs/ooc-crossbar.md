@@ -332,10 +332,125 @@ the next netlist already contained their fixes. A third, run 7 without the
 registered nearly-full flags, routed to 109.25 MHz on seed 2 with the stall
 path of run 6 still critical, which confirms that fix.
 
+## Runs 9 to 13: the poison path and stage 1
+
+The committed netlist of run 8 was placed and routed again on seeds 1 and 2
+with `STAGING_SEEDS="1 2" flow/ooc/staging.sh`, and on seed 3 from the same
+netlist. Seeds 1 and 2 repeat run 8 exactly, and seed 3 reaches 120.42 MHz,
+limited by the forwarding compare with stage 2 into the clear of `near3`
+(8.30 ns). On seeds 1 and 2 the critical path runs from the registered
+syndrome through the uncorrectable test, which synthesis builds partly on a
+carry chain (the weight-one test), into the poison of the check bits and the
+block RAM write data:
+
+    Info:   clk-to-q  0.40  0.40 Source bank[2].staging_bank.syndrome2_TRELLIS_FF_Q_6.Q
+    Info:      logic  0.35  3.58 Source bank[2].staging_bank.exposed2_..._CCU2C_S1$CCU2_COMB0.FCO
+    Info:    routing  1.54  7.06 Net bank[2].staging_bank.exposed2_LUT4_A_Z[3] (39,35) -> (50,45)
+    Info:      setup  0.13  8.05 bank[2].staging_bank.half1.0.1.DIB11
+    ERROR: Max frequency for clock 'clk': 124.21 MHz (FAIL at 125.00 MHz)
+
+The uncorrectable syndromes are now the union of six products of a low and a
+high nibble set, which `scripts/hsiao_matrix.py` derives from the matrix, so
+the test is three LUT levels and no carry chain. The `secded` bench checks
+the function against the decoding table on all 256 syndromes. In the
+synthesized netlist the block RAM write data of a bank fell from 7 to 5 LUT
+levels, and the registers of the two egress decoders, which use the same
+test, from 7 to 4. Run 12 is this change alone. The poison path is gone, and
+the critical path of seed 1 is stage 1 of a bank, from the old word through
+the syndrome trees and the correction into `merged`, six LUTs with 6.55 ns of
+routing:
+
+    Info:   clk-to-q  0.40  0.40 Source bank[12].staging_bank.old1_TRELLIS_FF_Q_37.Q
+    Info:    routing  1.51  4.85 Net bank[12].staging_bank.placed1_... (69,74) -> (68,76)
+    Info:    routing  1.01  8.02 Net bank[12].staging_bank.placed1[31] (66,78) -> (65,86)
+    Info:      setup  0.00  8.02 bank[12].staging_bank.merged_TRELLIS_FF_Q_31.M
+    ERROR: Max frequency for clock 'clk': 124.64 MHz (FAIL at 125.00 MHz)
+
+Four other netlists were placed and dropped.
+
+- Run 9 registered the nibble products at the end of stage 1 instead of the
+  syndrome. The bank's deepest cone grew to 7 LUT levels and synthesis let
+  stage 1 grow with it. Seed 1 reached 120.66 MHz, limited by the forwarding
+  compare with stage 2 into the clear of `near3` (8.29 ns), and seed 3
+  115.81 MHz on stage 1 (7 LUTs, 8.64 ns).
+- Run 10 registered the three match flags and kept the older bytes
+  unconditionally, so that a compare no longer drives the clears of 192 data
+  bits. It cost 1,112 LUT4, because the forwarded bytes then take two LUTs a
+  bit in stage 0, and it was stopped after placement (107.35 and 99.41 MHz
+  estimated).
+- Run 11 compared the half and word of the queue's next head with the bank's
+  pipeline a cycle ahead, so that each match is one LUT from registers. The
+  compare then followed the queue's own next-head choice, its LUT RAM read and
+  a long net into the bank, which became critical on seed 1 (123.14 MHz,
+  8.12 ns). Seed 2 reached 124.89 MHz on stage 1 and seed 3 118.26 MHz on the
+  crossbar centre, from `pending` through the issue of a part into its port
+  register (six LUTs, 8.46 ns, one net of 2.66 ns).
+- Run 13 made the write pipeline four stages, with the syndrome registered
+  between its trees and the correction, a fourth forwarding register and a
+  collision four cycles after a write. The bank then maps to at most 5 LUT
+  levels, but only once its sweep counter is built from LUTs, because the
+  carry chain of the counter set the delay to which synthesis let every other
+  cone of the bank grow. The netlist came to 20,299 LUT4 and 20,440 FF, over
+  the 20,000 LUT4 that `check_staging.py` allows, mostly because stage 0 then
+  ORs five sources a bit. It was stopped during routing. The unit benches and
+  the top-level short cases passed on it, with first blocks one core cycle
+  later.
+
+| Run | Change | LUT4 | FF | CCU2C | Seed | MHz after placement | MHz after routing |
+|---|---|---|---|---|---|---|---|
+| 8 | committed netlist, placed again | 18,823 | 16,904 | 236 | 1 | 103.90 | 124.21 |
+| 8 | | | | | 2 | 105.25 | 125.30 |
+| 8 | | | | | 3 | 96.92 | 120.42 |
+| 9 | nibble products registered in stage 1 | 18,583 | 16,824 | 204 | 1 | 98.80 | 120.66 |
+| 9 | | | | | 3 | 100.03 | 115.81 |
+| 10 | match flags registered, older bytes kept | 19,695 | 15,960 | 204 | 1 | 107.35 | stopped |
+| 10 | | | | | 2 | 99.41 | stopped |
+| 11 | nibble products from the registered syndrome, matches a cycle ahead | 18,292 | 17,016 | 204 | 1 | 103.23 | 123.14 |
+| 11 | | | | | 2 | 98.20 | 124.89 |
+| 11 | | | | | 3 | 103.23 | 118.26 |
+| 12 | nibble products from the registered syndrome | 18,329 | 16,968 | 204 | 1 | 104.57 | 124.64 |
+| 12 | | | | | 2 | 101.29 | 125.50 |
+| 12 | | | | | 3 | 101.93 | 125.09 |
+| 13 | four-stage write pipeline, sweep counter in LUTs | 20,299 | 20,440 | 124 | 1 | 106.64 | stopped |
+| 13 | | | | | 2 | 101.29 | stopped |
+
+Run 12 is the committed netlist. Router1 took 1,522 s to 2,609 s in these
+runs. Seeds 2 and 3 pass `check_staging.py`, and the committed seed 1 still
+misses 125 MHz by 23 ps:
+
+    check_staging: PASS: clk 125.50 MHz, LUT4 18329, COMB 20963 FF 16968 RAMW 336 EBR 64
+    check_staging: PASS: clk 125.09 MHz, LUT4 18329, COMB 20963 FF 16968 RAMW 336 EBR 64
+
+The worst paths of run 12 are stage 1 of a bank on seeds 1 and 3 (8.02 and
+7.99 ns, six LUTs with 6.5 ns of routing) and, on seed 2, the queue head's
+word through the forwarding compare with stage 2 into the clear of `near3`
+(7.97 ns). A margin of a few percent on all three seeds was not reached.
+
+With run 12's RTL the unit benches (`tests/unit/run_all.sh`, 9 of 9), the
+top-level short cases (27 passed, the three header-only misses unchanged)
+and `flow/lint.sh` pass.
+
+Synthesis maps every module to the delay of its deepest cone, so the depth
+of a bank's stage 1 is set by whatever cone is deepest in the bank, and the
+crossbar's by the split of the chunk inputs, whose 13-bit increment and 28
+word compares are not timed out of context. The mapper's delay estimate for
+the crossbar was 2,914 ps in run 12's synthesis, and 2,815 ps for the
+crossbar synthesized alone with that split moved into a module of its own.
+That change was not placed.
+
 ## Not checked
 
-- The committed seed 1 reaches 124.21 MHz and fails the check by 51 ps.
-  Seed 2 passes at 125.30 MHz.
+- The committed seed 1 reaches 124.64 MHz with run 12's netlist and fails
+  the check by 23 ps. Seeds 2 and 3 pass at 125.50 and 125.09 MHz, with less
+  than half a percent of margin.
+- Stage 1 of a bank needs six LUT levels (syndrome trees, nibble decode,
+  correction and the choice of new bytes), and the forwarding compares
+  drive the clears of 64 flip-flops. A four-stage write pipeline maps to five
+  levels but was over the LUT limit as built (run 13), and matches made a
+  cycle ahead moved the path into the queue (run 11).
+- The whole design is synthesized flattened, so there every cone may grow to
+  the depth of the deepest cone of the design, not of its own unit. These
+  out-of-context figures rely on the hierarchy being kept through mapping.
 - The stall and its margin of three writes are never exercised, because no
   queue holds more than one write. That is asserted in simulation, and the
   margin is argued in the staging memory chapter only.
