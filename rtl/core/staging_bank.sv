@@ -115,11 +115,19 @@ module staging_bank
   end
 
   // stage 1: old word, nothing to read when the new bytes cover it
+  // The bytes that stand unless corrected are chosen as the old word is
+  // registered, so the correction is the last LUT of stage 1.
+  logic [71:0] old0;
+  logic [63:0] base1;
+
+  assign old0 = tag0.partial && !collided ? (tag0.half ? read_word1 : read_word0) : 72'h0;
+
   always_ff @(posedge clk) begin
     bytes1 <= bytes0;
     covered1 <= covered0;
     poison1 <= near_poison;
-    old1 <= tag0.partial && !collided ? (tag0.half ? read_word1 : read_word0) : 72'h0;
+    old1 <= old0;
+    for (int l = 0; l < 8; l++) base1[8*l +: 8] <= covered0[l] ? bytes0[8*l +: 8] : old0[8*l +: 8];
   end
 
   // stage 1: old word corrected, new bytes placed over it
@@ -135,7 +143,7 @@ module staging_bank
     syndrome1 = secded_pkg::syndrome_of(old1);
     flip1 = secded_pkg::corrected_data(64'h0, syndrome1);
     for (int l = 0; l < 8; l++)
-      placed1[8*l +: 8] = covered1[l] ? bytes1[8*l +: 8] : old1[8*l +: 8] ^ flip1[8*l +: 8];
+      placed1[8*l +: 8] = base1[8*l +: 8] ^ (covered1[l] ? 8'h00 : flip1[8*l +: 8]);
   end
 
   // each half gets its own copy of the merged data, zero when the half is not
@@ -181,12 +189,15 @@ module staging_bank
   logic [8:0] sweep_address;
   logic [1:0] sweep_halves;
 
+  // The sweep address counts in LUTs, each bit toggling when the bits below
+  // are all ones. A carry chain here set the delay to which synthesis let
+  // every other cone of the bank grow.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_halves <= 2'b11;
       sweep_address <= '0;
     end else if (sweep_halves != 2'b00) begin
-      sweep_address <= sweep_address + 9'd1;
+      for (int i = 0; i < 9; i++) sweep_address[i] <= sweep_address[i] ^ (&(sweep_address | ~9'((1 << i) - 1)));
       if (sweep_address == 9'd511) sweep_halves <= 2'b00;
     end else if (sweep_start) begin
       sweep_halves <= sweep_half ? 2'b10 : 2'b01;

@@ -66,7 +66,7 @@ records in `runs/` give the commands and report lines.
 | device fit | whole design on the LFE5U-85F | 70,069 of 83,640 LUT cells (83%), 144 of 208 EBR, 8 MULT18 | yes | placement at `fbbfaca`, `runs/pnr-4.md` |
 | LUT estimate | 51,000 | 64,519 LUT4 by unit (CCU2C as two, DPR16X4 as four) | no | synthesis at `d60e3ff` |
 | cursor engine out of context | 125 MHz | 138.20 MHz seed 1, 137.40 seed 2, 129.65 seed 3 | yes | `runs/ooc-cursor.md`, `22fbb41` |
-| crossbar and staging banks out of context | 125 MHz | 124.64 MHz seed 1 (23 ps short), 125.50 seed 2, 125.09 seed 3 | seeds 2 and 3 only | `runs/ooc-crossbar.md`, run 12 at `c0c1af0` |
+| crossbar and staging banks out of context | 125 MHz | 131.96 MHz seed 1, seeds 2 and 3 not run (the netlist before reached 124.64, 125.50 and 125.09) | seed 1 | `runs/ooc-crossbar.md`, run 14 |
 | batch path front end out of context | 125 MHz | 55.76 MHz seed 1, 56.44 seed 2 | no | `runs/ooc-front.md`, `1f6769c` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3: rx_sclk 164.47, 166.81, 167.42; tx_sclk 156.81, 169.03, 164.93; core side 135.70, 137.36, 136.35 MHz | yes | `runs/ooc-link.md`, run 24 at `ade6063` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routing not finished; post-placement estimate core_clk 30.87, rx_sclk 94.38, tx_sclk 119.66 MHz | no | `runs/pnr-4.md`, `fbbfaca` |
@@ -98,11 +98,11 @@ Every missed target, failing test and unbuilt part, with its cause.
    full readout and the crossbar's bank holds. The fix, a slice release in
    block order with the egress following behind a per-block watermark, is not
    built (design review rows 4 and 23).
-3. **Out-of-context margins.** The crossbar with the staging banks misses
-   125 MHz by 23 ps on the committed seed and meets it on seeds 2 and 3 with
-   less than half a percent, which the whole device will not keep. Stage 1 of
-   a bank (syndrome, correction and new bytes, six LUT levels) and the
-   forwarding compares into the clears of `near3` are critical. A four-stage
+3. **Out-of-context margins.** The crossbar with the staging banks reaches
+   131.96 MHz on the committed seed (run 14), but seeds 2 and 3 of that
+   netlist were not run. The netlist before it met 125 MHz on seeds 2 and 3
+   only, by less than half a percent. Stage 1 of a bank and the forwarding
+   compares into the clears of `near3` are its critical paths. A four-stage
    write pipeline maps to five levels but came to 20,299 LUT4, over the
    unit's limit of 20,000, and was not routed. The link units meet every
    clock on three seeds, but only with the synthesis options of

@@ -414,8 +414,8 @@ Four other netlists were placed and dropped.
 | 13 | four-stage write pipeline, sweep counter in LUTs | 20,299 | 20,440 | 124 | 1 | 106.64 | stopped |
 | 13 | | | | | 2 | 101.29 | stopped |
 
-Run 12 is the committed netlist. Router1 took 1,522 s to 2,609 s in these
-runs. Seeds 2 and 3 pass `check_staging.py`, and the committed seed 1 still
+Run 12 was the committed netlist until run 14. Router1 took 1,522 s to 2,609 s in these
+runs. Seeds 2 and 3 pass `check_staging.py`, and seed 1 still
 misses 125 MHz by 23 ps:
 
     check_staging: PASS: clk 125.50 MHz, LUT4 18329, COMB 20963 FF 16968 RAMW 336 EBR 64
@@ -438,11 +438,36 @@ the crossbar was 2,914 ps in run 12's synthesis, and 2,815 ps for the
 crossbar synthesized alone with that split moved into a module of its own.
 That change was not placed.
 
+## Run 14: bytes chosen at the old-word register, sweep counter in LUTs
+
+Run 12's bank was changed in two ways. The bytes that stand unless corrected
+(new bytes where the mask covers them, the old word elsewhere) are chosen as
+the old word is registered, so stage 1 ends in one LUT of the base byte, the
+mask and the two nibble decodes. The sweep address counts in LUTs instead of
+on a carry chain, whose delay had set the depth to which synthesis let the
+other cones of the bank grow. The netlist has 19,177 LUT4 (848 more than run
+12, under the 20,000 of the check), 17,992 FF and 124 CCU2C. It was placed and
+routed on seed 1 only, from a copy of the tree:
+
+    Info: Router1 time 1298.98s
+    Info: Max frequency for clock 'clk': 131.96 MHz (PASS at 125.00 MHz)
+
+The critical path is still stage 1, from `old1` into `written2` (7.58 ns,
+6.28 ns of it routing). Seeds 2 and 3 were not run before the end of the
+session, so this netlist has no figure on them. With run 14's RTL the
+`staging` and `secded` benches, the top-level short cases (27 passed, the
+three header-only misses unchanged) and `flow/lint.sh` pass. The other unit
+benches were not run again on it.
+
+| Run | Change | LUT4 | FF | CCU2C | Seed | MHz after placement | MHz after routing |
+|---|---|---|---|---|---|---|---|
+| 14 | bytes chosen at the old-word register, sweep counter in LUTs | 19,177 | 17,992 | 124 | 1 | 105.25 | 131.96 |
+
 ## Not checked
 
-- The committed seed 1 reaches 124.64 MHz with run 12's netlist and fails
-  the check by 23 ps. Seeds 2 and 3 pass at 125.50 and 125.09 MHz, with less
-  than half a percent of margin.
+- Run 14, the committed netlist, was routed on seed 1 only (131.96 MHz).
+  Seeds 2 and 3 are open. Run 12 reached 124.64, 125.50 and 125.09 MHz on
+  seeds 1 to 3.
 - Stage 1 of a bank needs six LUT levels (syndrome trees, nibble decode,
   correction and the choice of new bytes), and the forwarding compares
   drive the clears of 64 flip-flops. A four-stage write pipeline maps to five
