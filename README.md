@@ -67,9 +67,9 @@ records in `runs/` give the commands and report lines.
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
 | LUT estimate | 51,000 | 61,776 LUT4 by unit (CCU2C as two, DPR16X4 as four); packed 66,598 of 83,640 LUT cells (79%) | no | `runs/size.md`, `c98d891` |
 | cursor engine out of context | 125 MHz | 147.86 MHz seed 1, 146.33 seed 2 | yes | `runs/size.md`, `6b6a1a0` |
-| crossbar and staging banks out of context | 125 MHz | 121.40 MHz seed 1, 121.37 to 125.41 on seeds 2 to 5 (124.21, 125.30 and 120.42 on seeds 1 to 3 before the followed egress) | seed 5 only | `runs/header-latency.md`, `37bae69` |
+| crossbar and staging banks out of context | 125 MHz | 131.96 MHz seed 1 with the SECDED and stage 1 fixes, seeds 2 and 3 not run; with the followed egress's hold and without those fixes 121.40 MHz seed 1, 121.37 to 125.41 on seeds 2 to 5 | seed 1 yes, merged netlist not run | `runs/ooc-crossbar.md` run 14, `cbf03a1`; `runs/header-latency.md`, `37bae69` |
 | batch path front end out of context | 125 MHz | 73.98 MHz seed 1, 78.38 seed 2, 79.50 seed 3 (the RTL before it 78.14, 83.62 and 78.90) | no | `runs/ooc-front.md` run 30, `c7ba105` |
-| links out of context | 150 MHz sclk, core side 125 MHz | rx_sclk 161.42, tx_sclk 155.50, core side 102.40 MHz | sclk yes, core side no | `runs/ooc-link.md`, `c132e1c` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3: rx_sclk 164.47 to 167.42, tx_sclk 156.81 to 169.03, core side 135.70 to 137.36 MHz | yes | `runs/ooc-link.md` run 24, `0ea7ce6` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 | no | `runs/pnr-5.md`, `5c928f2` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
@@ -112,16 +112,16 @@ Every missed target, failing test and unbuilt part, with its cause.
    resets the tx domain while a batch is followed, because the host cannot
    send the fault's word while the work gate holds the credit; the egress
    unit bench covers that flush.
-3. **Out-of-context margins.** The crossbar with the staging banks misses
-   125 MHz on the committed seed by 0.24 ns (121.40 MHz) and meets it on
-   seed 5 of five. Before the followed egress added its hold to the stall
-   and the `set_done` flip-flop it missed by 51 ps on seed 1 and met it on
-   seed 2 of three. The critical paths (the centre's issue, a bank's poison
-   test) do not contain the new logic, and the unit spreads by about 4% over
-   seeds either way; the next fix of the crossbar's run record, the
-   uncorrectable test as a plain LUT function, is still open. The link's
-   core-side logic reaches 102.40 MHz, below the 125 MHz that the whole device
-   needs for core_clk. The egress builder alone reaches 81.85 to 87.46 MHz
+3. **Out-of-context margins.** The crossbar with the staging banks reaches
+   131.96 MHz on the committed seed with the SECDED and stage 1 fixes
+   (`runs/ooc-crossbar.md`, run 14), but seeds 2 and 3 of that netlist were
+   not run, and the merged netlist, which adds the followed egress's hold
+   and `set_done`, has not been timed out of context. With the hold and
+   without the fixes it missed 125 MHz on the committed seed by 0.24 ns.
+   Stage 1 of a bank (old word to `written2` and `merged`) stays closest.
+   The link out-of-context run still synthesizes without `-nowidelut`, and
+   with it rx_sclk fell to 142.63 and tx_sclk to 132.15 MHz in runs 17 to
+   20. The egress builder alone reaches 81.85 to 87.46 MHz
    (`flow/ooc/egress.sh`), limited by its issue decision (block word,
    block end compare, block pop, output queue reservation); it was 81.84 to
    83.31 MHz before the followed egress.
