@@ -62,10 +62,10 @@ records in `runs/` give the commands and report lines.
 | cursor pipeline model | no error, under 5 min | 1,143,671 states, 70 s (with the bank codes) | yes | `runs/size.md`, `c30b9dc` |
 | unit testbenches | pass | 13 benches, 236 cases, all pass, none listed | yes | `tests/unit/run_all.sh` at `6a6e2f0` |
 | top-level short cases | pass | 30 of 32 runs pass; `header_only_p256` and `header_only_nulls_p3` are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `6a6e2f0`, `runs/header-latency.md` |
-| planted bugs | every row caught | 4 of 4 caught | yes | CI run at `d60e3ff` |
+| planted bugs | every row caught | 4 of 4 caught | yes | CI run at `ada877e` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
-| LUT estimate | 51,000 | 61,776 LUT4 by unit (CCU2C as two, DPR16X4 as four); packed 66,598 of 83,640 LUT cells (79%) | no | `runs/size.md`, `c98d891` |
+| LUT estimate | 51,000 | 62,373 LUT4 by unit (CCU2C as two, DPR16X4 as four); packed 67,379 of 83,640 LUT cells (80%), 42,288 FF, 144 EBR, 10 MULT18 | no | CI run at `ada877e` |
 | cursor engine out of context | 125 MHz | 147.86 MHz seed 1, 146.33 seed 2 | yes | `runs/size.md`, `6b6a1a0` |
 | crossbar and staging banks out of context | 125 MHz | 131.96 MHz seed 1 with the SECDED and stage 1 fixes, seeds 2 and 3 not run; with the followed egress's hold and without those fixes 121.40 MHz seed 1, 121.37 to 125.41 on seeds 2 to 5 | seed 1 yes, merged netlist not run | `runs/ooc-crossbar.md` run 14, `cbf03a1`; `runs/header-latency.md`, `37bae69` |
 | batch path front end out of context | 125 MHz | 73.98 MHz seed 1, 78.38 seed 2, 79.50 seed 3 (the RTL before it 78.14, 83.62 and 78.90) | no | `runs/ooc-front.md` run 30, `c7ba105` |
@@ -125,15 +125,17 @@ Every missed target, failing test and unbuilt part, with its cause.
    (`flow/ooc/egress.sh`), limited by its issue decision (block word,
    block end compare, block pop, output queue reservation); it was 81.84 to
    83.31 MHz before the followed egress.
-4. **Size above the estimate.** 61,776 LUT4 against 51,000 at `c98d891`
-   (`runs/size.md`): the front path (19,419), the crossbar and banks
-   (20,694), the cursor engine (7,216), the ingress link (4,699) and batch
-   control with the egress builder (3,600) are over their estimates. Packed,
-   that is 79% of the LUT cells, which leaves the upgrade less than its tenth
-   of the device. The cursor engine's bank codes, which saved 1,973 LUT4,
-   keep a 2-bit code per store word in block RAM across batches, so an upset
-   code bit stays until the partition's owning lane next writes it, and the
-   four copies of a bank must start with equal codes (design review row 32).
+4. **Size above the estimate.** 62,373 LUT4 by unit against 51,000 at
+   `ada877e` (CI synthesis): the front path (19,385), the crossbar and banks
+   (20,431), the cursor engine (7,208), the ingress link (4,688) and batch
+   control with the egress builder and the write watermark (4,480) are over
+   their estimates. Packed, that is 80% of the LUT cells, which leaves the
+   upgrade less than its tenth of the device. The LUT reduction of
+   `runs/size.md` took 3,015 LUT4 out, and the followed egress added about
+   1,083. The cursor engine's bank codes, which saved 1,973 LUT4, keep a
+   2-bit code per store word in block RAM across batches, so an upset code
+   bit stays until the partition's owning lane next writes it, and the four
+   copies of a bank must start with equal codes (design review row 32).
 5. **Rate misses in the rate model** at the 8-unit window: `late_single_row`,
    `string_8_one`, `string_16_one` and `mixed_24_uniform` (up to 8%), and the
    header-only latency. The ingress window was widened from the plan's 6 units
@@ -195,6 +197,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     behavioural primitive models gives SYNCASYNCNET at `tx_gearing.sv` and
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
-17. **CI time.** `make -j4 test` took about 14 minutes to the top-level
-    verdict in a clean clone, against the 20-minute aim; synthesis alone takes
-    about 13 minutes.
+17. **CI time.** `make -j4 test` took 12 min 39 s in a clean clone at
+    `ada877e` with an empty HOME, on a machine shared with other runs,
+    against the 20-minute aim. Synthesis takes most of it (about 13 minutes
+    alone on an idle core), so CI time grows with the design.
