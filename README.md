@@ -57,11 +57,11 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| reference model tests | pass | 74 passed | yes | `make pytest` at `6a6e2f0` |
+| reference model tests | pass | 74 passed | yes | CI run at `ada877e` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,143,671 states, 70 s (with the bank codes) | yes | `runs/size.md`, `c30b9dc` |
-| unit testbenches | pass | 13 benches, 236 cases, all pass, none listed | yes | `tests/unit/run_all.sh` at `6a6e2f0` |
-| top-level short cases | pass | 30 of 32 runs pass; `header_only_p256` and `header_only_nulls_p3` are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `6a6e2f0`, `runs/header-latency.md` |
+| unit testbenches | pass | 13 benches, 236 cases, all pass, none listed | yes | CI run at `ada877e` |
+| top-level short cases | pass | 30 of 32 runs pass; `header_only_p256` and `header_only_nulls_p3` are listed misses of the latency limit | no | CI run at `ada877e`, `runs/header-latency.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `ada877e` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
@@ -73,7 +73,7 @@ records in `runs/` give the commands and report lines.
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 | no | `runs/pnr-5.md`, `5c928f2` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
-| first block within 2 us | every batch | worst passing case 1,955 ns (`malformed_each`); `header_only_p1` 1,843 ns and `header_only_p2` 1,788 ns; `header_only_p256` 8,965 ns and `header_only_nulls_p3` 2,283 ns | no | `tests/top/run_cases.sh` at `37bae69` |
+| first block within 2 us | every batch | worst passing case 1,955 ns (`malformed_each`); `header_only_p1` 1,843 ns and `header_only_p2` 1,788 ns; `header_only_p256` 8,965 ns and `header_only_nulls_p3` 2,283 ns | no | CI run at `ada877e` |
 | egress builder out of context | 125 MHz | 81.85, 87.46 and 83.77 MHz on seeds 1 to 3 | no | `flow/ooc/egress.sh`, `runs/header-latency.md` |
 
 ## Known issues
