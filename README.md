@@ -67,7 +67,7 @@ records in `runs/` give the commands and report lines.
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
 | LUT estimate | 51,000 | 62,373 LUT4 by unit (CCU2C as two, DPR16X4 as four); packed 67,379 of 83,640 LUT cells (80%), 42,288 FF, 144 EBR, 10 MULT18 | no | CI run at `ada877e` |
 | cursor engine out of context | 125 MHz | 147.86 MHz seed 1, 146.33 seed 2 | yes | `runs/size.md`, `6b6a1a0` |
-| crossbar and staging banks out of context | 125 MHz | 131.96 MHz seed 1 with the SECDED and stage 1 fixes, seeds 2 and 3 not run; with the followed egress's hold and without those fixes 121.40 MHz seed 1, 121.37 to 125.41 on seeds 2 to 5 | seed 1 yes, merged netlist not run | `runs/ooc-crossbar.md` run 14, `cbf03a1`; `runs/header-latency.md`, `37bae69` |
+| crossbar and staging banks out of context | 125 MHz | 134.41 MHz seed 1, 134.52 seed 2, 131.20 seed 3 | yes | `runs/ooc-crossbar.md` run 15, `ada877e` |
 | batch path front end out of context | 125 MHz | 73.98 MHz seed 1, 78.38 seed 2, 79.50 seed 3 (the RTL before it 78.14, 83.62 and 78.90) | no | `runs/ooc-front.md` run 30, `c7ba105` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3: rx_sclk 164.47 to 167.42, tx_sclk 156.81 to 169.03, core side 135.70 to 137.36 MHz | yes | `runs/ooc-link.md` run 24, `0ea7ce6` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 | no | `runs/pnr-5.md`, `5c928f2` |
@@ -112,19 +112,16 @@ Every missed target, failing test and unbuilt part, with its cause.
    resets the tx domain while a batch is followed, because the host cannot
    send the fault's word while the work gate holds the credit; the egress
    unit bench covers that flush.
-3. **Out-of-context margins.** The crossbar with the staging banks reaches
-   131.96 MHz on the committed seed with the SECDED and stage 1 fixes
-   (`runs/ooc-crossbar.md`, run 14), but seeds 2 and 3 of that netlist were
-   not run, and the merged netlist, which adds the followed egress's hold
-   and `set_done`, has not been timed out of context. With the hold and
-   without the fixes it missed 125 MHz on the committed seed by 0.24 ns.
-   Stage 1 of a bank (old word to `written2` and `merged`) stays closest.
-   The link out-of-context run still synthesizes without `-nowidelut`, and
-   with it rx_sclk fell to 142.63 and tx_sclk to 132.15 MHz in runs 17 to
-   20. The egress builder alone reaches 81.85 to 87.46 MHz
-   (`flow/ooc/egress.sh`), limited by its issue decision (block word,
-   block end compare, block pop, output queue reservation); it was 81.84 to
-   83.31 MHz before the followed egress.
+3. **Out-of-context margins.** The crossbar with the staging banks meets
+   125 MHz on three seeds with 5% to 7.6% to spare (`runs/ooc-crossbar.md`,
+   run 15), and the links meet every clock on three seeds, but the link
+   out-of-context run still synthesizes without `-nowidelut`, and with it
+   rx_sclk fell to 142.63 and tx_sclk to 132.15 MHz in runs 17 to 20 of
+   `runs/ooc-link.md`. The egress builder alone reaches 81.85 to 87.46 MHz
+   (`flow/ooc/egress.sh`), limited by its issue decision (block word, block
+   end compare, block pop, output queue reservation). Units are synthesized
+   with their hierarchy kept out of context, while the whole design is
+   flattened, so their depth gains may not all carry over.
 4. **Size above the estimate.** 62,373 LUT4 by unit against 51,000 at
    `ada877e` (CI synthesis): the front path (19,385), the crossbar and banks
    (20,431), the cursor engine (7,208), the ingress link (4,688) and batch

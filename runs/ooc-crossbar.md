@@ -465,9 +465,8 @@ benches were not run again on it.
 
 ## Not checked
 
-- Run 14, the committed netlist, was routed on seed 1 only (131.96 MHz).
-  Seeds 2 and 3 are open. Run 12 reached 124.64, 125.50 and 125.09 MHz on
-  seeds 1 to 3.
+- Run 14 was routed on seed 1 only (131.96 MHz). Run 12 reached 124.64,
+  125.50 and 125.09 MHz on seeds 1 to 3.
 - Stage 1 of a bank needs six LUT levels (syndrome trees, nibble decode,
   correction and the choice of new bytes), and the forwarding compares
   drive the clears of 64 flip-flops. A four-stage write pipeline maps to five
@@ -489,3 +488,25 @@ benches were not run again on it.
 - The 16-deep queues never hold more than one write in this structure, so
   they absorb no burst. Bursts are absorbed by holding the centre and
   dropping `crossbar_ready`.
+
+## Run 15, the merged tree
+
+`STAGING_SEEDS="1 2 3" flow/ooc/staging.sh` on `ada877e`, where the run 14
+bank and SECDED changes meet the followed egress's `crossbar_hold` and
+`set_done`, three seeds side by side (30 minutes):
+
+    check_staging: PASS: clk 134.41 MHz, LUT4 19122, COMB 21532 FF 17993 RAMW 336 EBR 64
+    check_staging: PASS: clk 134.52 MHz, LUT4 19122, COMB 21532 FF 17993 RAMW 336 EBR 64
+    check_staging: PASS: clk 131.20 MHz, LUT4 19122, COMB 21532 FF 17993 RAMW 336 EBR 64
+
+The critical path of seed 1 is still stage 1 of a bank, from `old1` through
+the correction and the choice of new bytes into `merged` (1.48 ns logic,
+5.97 ns routing).
+
+| Netlist | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| run 8 (`fc7c61a`) | 124.21 | 125.30 | 120.42 |
+| followed egress alone (`37bae69`) | 121.40 | 121.37 | 123.90 |
+| run 15 (`ada877e`) | 134.41 | 134.52 | 131.20 |
+
+All three seeds meet 125 MHz with 5% to 7.6% to spare.
