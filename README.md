@@ -69,7 +69,7 @@ records in `runs/` give the commands and report lines.
 | cursor engine out of context | 125 MHz | 147.86 MHz seed 1, 146.33 seed 2 | yes | `runs/size.md`, `6b6a1a0` |
 | crossbar and staging banks out of context | 125 MHz | 134.41 MHz seed 1, 134.52 seed 2, 131.20 seed 3 | yes | `runs/ooc-crossbar.md` run 15, `ada877e` |
 | batch path front end out of context | 125 MHz | 73.98 MHz seed 1, 78.38 seed 2, 79.50 seed 3 (the RTL before it 78.14, 83.62 and 78.90) | no | `runs/ooc-front.md` run 30, `c7ba105` |
-| links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3: rx_sclk 164.47 to 167.42, tx_sclk 156.81 to 169.03, core side 135.70 to 137.36 MHz | yes | `runs/ooc-link.md` run 24, `0ea7ce6` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3: rx_sclk 151.06 to 156.74, tx_sclk 150.97 to 169.98, core side 136.31 to 142.09 MHz | yes | `runs/ooc-link.md` run 25, `ada877e` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 | no | `runs/pnr-5.md`, `5c928f2` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |

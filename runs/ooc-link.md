@@ -221,3 +221,18 @@ alignment, deskew, frame path, abort marker on a corrupted frame and
 retraining after a 4.3 us clock stop were exercised only against the
 behavioural models, in a loopback smoke test that is not part of the
 repository.
+
+## Run 25, the merged tree
+
+`LINK_SEEDS="1 2 3" flow/ooc/link.sh` on `ada877e`, where this work meets
+the lane trainer reduction (`runs/size.md`) and the fixes of `link_tx` and
+the egress FIFO from the unit benches:
+
+| Seed | rx_sclk | tx_sclk | core_clk | `check_link.py` |
+|---|---|---|---|---|
+| 1 | 154.04 | 150.97 | 142.09 | pass |
+| 2 | 151.06 | 153.73 | 136.31 | pass |
+| 3 | 156.74 | 169.98 | 140.43 | pass |
+
+Every clock passes on three seeds, the sclk domains by 0.6% to 13%. The
+run still synthesizes without `-nowidelut`, unlike the whole design.
