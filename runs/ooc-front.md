@@ -942,3 +942,16 @@ timed at 125 MHz on their own.
 | 30 | row stream occupancy counted in the lane | 18,928 | 11,018 | 44 | 22,054 | 73.98, 78.38, 79.50 (seed 3) | chunker row stage loop to rows left; pops to lane head; parser ring stall (seed 3) |
 | 31 | end compares registered with the lane ends (reverted), row counts found ahead | 19,154 | 11,023 | 44 | 22,302 | 72.51, 71.32 | row stage loop, pops to the registered end compares |
 | 32 | row counts found ahead (reverted) | 19,134 | 11,018 | 44 | 22,274 | 73.03, 73.81 | row stage loop to rows near |
+
+## Merged tree
+
+`FRONT_SEEDS="1 2 3" flow/ooc/front.sh` on `1f6cfb5`, where run 30 meets
+the followed egress's watermark outputs in `front_path`: 15,357 LUT4,
+1,835 CCU2C (19,027 with the CCU2C counted as two) and 11,018 flip-flops.
+
+    ERROR: Max frequency for clock 'clk': 78.14 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock 'clk': 80.28 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock 'clk': 75.03 MHz (FAIL at 125.00 MHz)
+
+Seeds 1 to 3 reach 78.14, 80.28 and 75.03 MHz, within the spread of runs
+29 and 30, and `check_front.py` fails all three against 125 MHz.
