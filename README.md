@@ -68,9 +68,9 @@ records in `runs/` give the commands and report lines.
 | LUT estimate | 51,000 | 62,373 LUT4 by unit (CCU2C as two, DPR16X4 as four); packed 67,379 of 83,640 LUT cells (80%), 42,288 FF, 144 EBR, 10 MULT18 | no | CI run at `ada877e` |
 | cursor engine out of context | 125 MHz | 147.86 MHz seed 1, 146.33 seed 2 | yes | `runs/size.md`, `6b6a1a0` |
 | crossbar and staging banks out of context | 125 MHz | 134.41 MHz seed 1, 134.52 seed 2, 131.20 seed 3 | yes | `runs/ooc-crossbar.md` run 15, `ada877e` |
-| batch path front end out of context | 125 MHz | 73.98 MHz seed 1, 78.38 seed 2, 79.50 seed 3 (the RTL before it 78.14, 83.62 and 78.90) | no | `runs/ooc-front.md` run 30, `c7ba105` |
+| batch path front end out of context | 125 MHz | 78.14 MHz seed 1, 80.28 seed 2, 75.03 seed 3 | no | `runs/ooc-front.md`, merged tree at `1f6cfb5` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3: rx_sclk 151.06 to 156.74, tx_sclk 150.97 to 169.98, core side 136.31 to 142.09 MHz | yes | `runs/ooc-link.md` run 25, `ada877e` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 | no | `runs/pnr-5.md`, `5c928f2` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires at `5c928f2`; at `c9c06b2` placement not legalized in 96 minutes); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 at `5c928f2` | no | `runs/pnr-5.md`, `runs/pnr-6.md` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
 | first block within 2 us | every batch | worst passing case 1,955 ns (`malformed_each`); `header_only_p1` 1,843 ns and `header_only_p2` 1,788 ns; `header_only_p256` 8,965 ns and `header_only_nulls_p3` 2,283 ns | no | CI run at `ada877e` |
@@ -85,17 +85,19 @@ Every missed target, failing test and unbuilt part, with its cause.
    overused on two static placements and does no better on a heap
    placement, and router1 left 180,133 arcs after 49 minutes
    (`runs/pnr-4.md`, `runs/pnr-5.md`). The overuse covers every wire type
-   over the whole device, highest beside the staging EBR rows. The netlist
-   is 27% above the plan's 51,000 LUT4 (item 4), and bringing it back
-   towards that estimate is the fix that follows. So no routed frequency,
-   hold figure, routed crossing delay, bitstream or four-seed result of the
-   whole design exists. After placement, nextpnr estimates core_clk at 28.57
-   to 37.81 MHz against 93.75 MHz at `5c928f2`, set by the batch path front
-   end, which then reached 56 MHz out of context and now 73.98 to 79.50 MHz
-   on three seeds (`runs/ooc-front.md`, run 30, with the chunker's row stage
-   loop critical). Two placements with the floorplan's
-   logic regions never legalized with the static placer (`runs/pnr-3.md`),
-   so `make pnr` keeps only the staging EBR and the PLLs on fixed sites.
+   over the whole device, highest beside the staging EBR rows, so the fix is
+   a smaller netlist (item 4). After the LUT reduction (79%), the static
+   placer stalled at 15.8% overlap and its strict legalisation had not
+   finished after 96 minutes on either seed (`runs/pnr-6.md`).
+   So no routed frequency, hold figure, routed crossing delay, bitstream or
+   four-seed result of the whole design exists. After placement at
+   `5c928f2`, nextpnr estimated core_clk at 28.57 to 37.81 MHz against
+   93.75 MHz, set by the batch path front end, which then reached 56 MHz out
+   of context and now 75.03 to 80.28 MHz on three seeds
+   (`runs/ooc-front.md`, with the chunker's row stage loop critical). Two
+   placements with the floorplan's logic regions never legalized with the
+   static placer (`runs/pnr-3.md`), so `make pnr` keeps only the staging EBR
+   and the PLLs on fixed sites.
 2. **Header-only batches.** The egress now follows a batch made of prefix
    slices only from its commit, behind a watermark of the rows whose last
    slice has landed (`runs/header-latency.md`). `header_only_p1`,
@@ -195,6 +197,6 @@ Every missed target, failing test and unbuilt part, with its cause.
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
 17. **CI time.** `make -j4 test` took 12 min 39 s in a clean clone at
-    `ada877e` with an empty HOME, on a machine shared with other runs,
+    `ada877e` and 12 min 45 s at `1f6cfb5`, with an empty HOME, on a machine shared with other runs,
     against the 20-minute aim. Synthesis takes most of it (about 13 minutes
     alone on an idle core), so CI time grows with the design.
