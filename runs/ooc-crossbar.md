@@ -453,8 +453,8 @@ routed on seed 1 only, from a copy of the tree:
     Info: Max frequency for clock 'clk': 131.96 MHz (PASS at 125.00 MHz)
 
 The critical path is still stage 1, from `old1` into `written2` (7.58 ns,
-6.28 ns of it routing). Seeds 2 and 3 were not run before the end of the
-session, so this netlist has no figure on them. With run 14's RTL the
+6.28 ns of it routing). Seeds 2 and 3 were not run on this netlist; run 15
+below places the merged tree on three seeds. With run 14's RTL the
 `staging` and `secded` benches, the top-level short cases (27 passed, the
 three header-only misses unchanged) and `flow/lint.sh` pass. The other unit
 benches were not run again on it.
