@@ -110,18 +110,18 @@ the skid select, which the path from the scatter lanes must allow for.
 In the lane stage each chunk is rotated to its byte position in a 64-bit
 lane word. The same rotated word serves both parts, because their bytes
 never overlap. Every part follows the lowest valid part of the set with the
-same word, its leader, so writes of one set to one word are merged. Their
+same word, its owner, so writes of one set to one word are merged. Their
 masks never overlap because no byte of a half is written twice in a batch.
-The lane stage also marks, for each part, the leaders of its bank that are
-lower than its own leader, and whether the set has two leaders in one bank.
+The lane stage also marks, for each part, the owners of its bank that are
+lower than its own owner, and whether the set has two owners in one bank.
 
 The centre holds one set and issues, in every cycle, the lowest pending
-leader of each bank together with its followers. A part is issued when no
-pending leader of its bank is marked ahead of it, which is the rule for its
-leader too, so a bank takes at most one merged write a cycle and a part
-always leaves with its leader. Simulation assertions check both. The set
-leaves the centre in the cycle that issues its last pending leaders, and
-the next set enters in the same cycle. Otherwise the issued leaders are
+owner of each bank together with its followers. A part is issued when no
+pending owner of its bank is marked ahead of it, which is the rule for its
+owner too, so a bank takes at most one merged write a cycle and a part
+always leaves with its owner. Simulation assertions check both. The set
+leaves the centre in the cycle that issues its last pending owners, and
+the next set enters in the same cycle. Otherwise the issued owners are
 cleared and the next set waits in the lane register. ``crossbar_ready`` is
 registered and drops while a set waits behind a held one, and a one-set
 skid buffer takes the set that arrives in the cycle the hold begins.
@@ -129,8 +129,8 @@ skid buffer takes the set that arrives in the cycle the hold begins.
 
 The hold decision enables about 900 flip-flops, so it is made one LUT from
 registers. The centre keeps two flags one cycle ahead: empty, and conflict
-(two pending leaders in one bank). When a set enters, conflict is taken
-from the lane stage. When a set is held, it is formed from the leaders that
+(two pending owners in one bank). When a set enters, conflict is taken
+from the lane stage. When a set is held, it is formed from the owners that
 remain after the cycle's issue.
 
 The centre registers, for each bank, the bank word, the byte mask and a
@@ -173,7 +173,7 @@ The egress builder's ``crossbar_hold`` is ORed into the same registered
 stall, so the centre issues nothing in the cycle after it. The builder uses
 this to read a half that is still filling (see "Egress"). ``set_done`` is
 registered high in the cycle after one in which the centre held a set and
-issued all of its pending leaders. Sets leave the centre in the order they
+issued all of its pending owners. Sets leave the centre in the order they
 were taken, and the writes of a set are in the block RAM from the sixth cycle
 after its last issue (port register, queue head, stages 0 to 2).
 

@@ -128,9 +128,9 @@ module crossbar
     end
   end
 
-  // same-word merge: every part follows the lowest valid part of its word, its leader
+  // same-word merge: every part follows the lowest valid part of its word, its owner
   logic [PARTS-1:0]     member [PARTS];
-  logic [PARTS-1:0]     leader_next;
+  logic [PARTS-1:0]     owner_next;
   logic [PARTS-1:0]     same_bank_next [PARTS];
   logic [PARTS-1:0]     ahead_next [PARTS];
   logic [BANKS-1:0]     target_next [PARTS];
@@ -139,18 +139,18 @@ module crossbar
   always_comb begin
     conflict_next = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
-      logic below_leader;
+      logic below_owner;
       for (int j = 0; j < PARTS; j++)
         member[k][j] = j == k ? part_valid[k] : j < k && part_valid[j] && lane_relation.word[k][j];
-      leader_next[k] = part_valid[k];
-      for (int j = 0; j < k; j++) leader_next[k] &= !member[k][j];
+      owner_next[k] = part_valid[k];
+      for (int j = 0; j < k; j++) owner_next[k] &= !member[k][j];
       same_bank_next[k] = lane_relation.bank[k];
 
-      // a leader of this bank below the part's own leader issues first
-      below_leader = 1'b1;
+      // a owner of this bank below the part's own owner issues first
+      below_owner = 1'b1;
       for (int j = 0; j < PARTS; j++) begin
-        below_leader &= !member[k][j];
-        ahead_next[k][j] = j < k && below_leader && lane_relation.bank[k][j];
+        below_owner &= !member[k][j];
+        ahead_next[k][j] = j < k && below_owner && lane_relation.bank[k][j];
       end
 
       target_next[k] = BANKS'(1) << part_bank[k];
@@ -161,7 +161,7 @@ module crossbar
     end
   end
 
-  // centre: one set, the lowest pending leader of each bank with its followers a cycle
+  // centre: one set, the lowest pending owner of each bank with its followers a cycle
   logic [PARTS-1:0]       pending;
   logic [PARTS-1:0]       part_pending;
   logic [PARTS-1:0]       same_bank [PARTS];
@@ -179,7 +179,7 @@ module crossbar
   logic [PARTS-1:0]       part_issued;
   logic                   conflict_left;
 
-  // leaders and parts are issued by the same rule, so a part leaves with its leader
+  // owners and parts are issued by the same rule, so a part leaves with its owner
   always_comb begin
     conflict_left = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
@@ -193,7 +193,7 @@ module crossbar
       issued[k] = pending[k] && !blocked && !stall;
       part_issued[k] = part_pending[k] && !part_blocked && !stall;
 
-      // two leaders of one bank are left after an issue when the bank had three
+      // two owners of one bank are left after an issue when the bank had three
       conflict_left |= pending[k] && blocked && followed;
     end
   end
@@ -209,7 +209,7 @@ module crossbar
       centre_empty <= 1'b1;
       conflict <= 1'b0;
     end else if (advance) begin
-      pending <= leader_next;
+      pending <= owner_next;
       part_pending <= part_valid;
       centre_empty <= 1'b0;
       conflict <= conflict_next;
@@ -233,7 +233,7 @@ module crossbar
   end
 
 `ifndef SYNTHESIS
-  // a part leaves exactly when its leader does, and a bank takes one word a cycle
+  // a part leaves exactly when its owner does, and a bank takes one word a cycle
   logic [PARTS-1:0] centre_member [PARTS];
 
   always_ff @(posedge clk) if (advance) centre_member <= member;
@@ -244,7 +244,7 @@ module crossbar
         for (int j = 0; j < PARTS; j++) begin
           if (pending[k] && centre_member[k][j])
             assert (part_pending[j] && part_issued[j] == issued[k])
-              else $error("crossbar: part %0d and its leader %0d issued apart", j, k);
+              else $error("crossbar: part %0d and its owner %0d issued apart", j, k);
           if (part_issued[k] && part_issued[j] && target[k] == target[j])
             assert (bank_word[k] == bank_word[j])
               else $error("crossbar: parts %0d and %0d give bank %0d two words", k, j, $clog2(target[k]));
@@ -297,7 +297,7 @@ module crossbar
   // the egress holds the centre for a cycle to read a half that is still filling
   always_ff @(posedge clk) stall <= !rst && (nearly_full != '0 || hold);
 
-  // a set is done in the cycle that issues its last pending leaders
+  // a set is done in the cycle that issues its last pending owners
   always_ff @(posedge clk) set_done <= !rst && !centre_empty && !stall && !conflict;
 
   // assemble beside each bank straight into its queue, one write in and one out a cycle

@@ -179,10 +179,10 @@ The fixes, all with unchanged cycle behaviour (the unit benches check the
 
 - The stall is registered from the queues' own occupancy with a margin of
   two writes, so room no longer depends on the cycle's issue.
-- Conflict (two pending leaders in one bank) and empty are kept as
+- Conflict (two pending owners in one bank) and empty are kept as
   registers one cycle ahead, so the hold decision is one LUT from registers.
-- Each part is issued from a registered mark of the leaders of its bank
-  ahead of its own leader, so the centre no longer chains leader issue and
+- Each part is issued from a registered mark of the owners of its bank
+  ahead of its own owner, so the centre no longer chains owner issue and
   follower lookup.
 - The queue stores a partial-mask flag and a registered head valid, so the
   bank's RAM address follows the LUT RAM read through one LUT.
@@ -199,7 +199,7 @@ The fixes, all with unchanged cycle behaviour (the unit benches check the
 | DP16KD | 64 | 64 |
 
 A first version that carried the merged masks and lane numbers of every
-leader into the centre reached 20,634 LUT4 and was dropped before placement.
+owner into the centre reached 20,634 LUT4 and was dropped before placement.
 Both seeds were placed and routed (router1 1,735 s and 1,597 s):
 
     Info: Max frequency for clock 'clk': 76.68 MHz (FAIL at 125.00 MHz)
@@ -317,7 +317,7 @@ decodes.
 | Run | Change | LUT4 | FF | Seed | MHz after placement | MHz after routing |
 |---|---|---|---|---|---|---|
 | 4 | area version (run 3) | 18,750 | 16,366 | 1 | 67.50 | 77.76 |
-| 5 | registered hold decision, parts issued by leaders ahead | 18,854 | 16,580 | 1 | 76.68 | 97.99 |
+| 5 | registered hold decision, parts issued by owners ahead | 18,854 | 16,580 | 1 | 76.68 | 97.99 |
 | 5 | | | | 2 | 75.24 | 98.16 |
 | 6 | syndrome registered before the uncorrectable test | 18,455 | 16,708 | 1 | 83.82 | 105.73 |
 | 6 | | | | 2 | 86.52 | 108.94 |
