@@ -39,15 +39,7 @@ faults=(
 )
 
 # a bench with listed misses counts as passing when exactly those cases fail
-misses=$here/known_misses.txt
-bench_passed() {
-  local bench=$1 log=$2 status=$3 expected failing
-  expected=$(grep -v '^\s*#' "$misses" 2> /dev/null | awk -F' [|] ' -v bench="$bench" '$1 == bench { print $2 }' | sort)
-  [ "$status" -eq 0 ] && return 0
-  [ -n "$expected" ] || return 1
-  failing=$(sed -n 's/^FAIL \(.*\) ([0-9]* of [0-9]* checks missed)$/\1/p' "$log" | sort)
-  [ "$failing" = "$expected" ] && grep -Eq "^[1-9][0-9]* passed, $(grep -c . <<< "$expected") failed$" "$log"
-}
+source "$here/misses.sh"
 
 survived=0
 for n in "${!faults[@]}"; do
@@ -65,7 +57,7 @@ for n in "${!faults[@]}"; do
   fi
   UNIT_RTL=$copy/rtl UNIT_OUT=$copy "$here/$bench/run.sh" > "$copy/log" 2>&1
   status=$?
-  if bench_passed "$bench" "$copy/log" "$status"; then
+  if [ "$status" -eq 0 ] || fails_only_listed "$bench" "$(cat "$copy/log")"; then
     echo "fault $n ($bench, $file): survived"
     survived=$((survived + 1))
   else

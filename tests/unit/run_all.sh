@@ -5,11 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 benches=(crc secded staging cursor egress link link_rx front credit scatter egress_fifo link_tx registers)
 
 # a listed case must fail, and nothing else may; a listed case that passes fails the run
-misses=$here/known_misses.txt
-listed_cases() {
-  [ -f "$misses" ] || return 0
-  grep -v '^\s*#' "$misses" | awk -F' [|] ' -v bench="$1" '$1 == bench { print $2 }' | sort
-}
+source "$here/misses.sh"
 
 failed=()
 listed=0
@@ -24,14 +20,12 @@ for bench in "${benches[@]}"; do
   status=$?
   echo "$output"
   expected=$(listed_cases "$bench")
-  failing=$(sed -n 's/^FAIL \(.*\) ([0-9]* of [0-9]* checks missed)$/\1/p' <<< "$output" | sort)
-  closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' <<< "$output" | tail -1)
   if [ -z "$expected" ]; then
     [ "$status" -eq 0 ] || failed+=("$bench")
   elif [ "$status" -eq 0 ]; then
     echo "$bench passes but has listed misses, take them off tests/unit/known_misses.txt"
     failed+=("$bench")
-  elif [ "$failing" = "$expected" ] && [[ "$closing" =~ ^[1-9][0-9]*\ passed,\ $(grep -c . <<< "$expected")\ failed$ ]]; then
+  elif fails_only_listed "$bench" "$output"; then
     echo "$bench: listed misses only, each with its cause in tests/unit/known_misses.txt"
     listed=$((listed + $(grep -c . <<< "$expected")))
   else
