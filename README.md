@@ -200,3 +200,9 @@ Every missed target, failing test and unbuilt part, with its cause.
     `ada877e` and 12 min 45 s at `1f6cfb5`, with an empty HOME, on a machine shared with other runs,
     against the 20-minute aim. Synthesis takes most of it (about 13 minutes
     alone on an idle core), so CI time grows with the design.
+18. **Repeated code in the benches and flow scripts.** The unit benches of
+    `link_tx` and `link_rx` each carry their own bit-serial CRC and lane
+    helpers, close to those of the `crc` bench, the register bench repeats
+    its SPI transfer sequences case by case, and the out-of-context scripts
+    of the link and the staging memory repeat the same seed loop. A shared
+    bench package and one seed runner would remove them; neither is written.
