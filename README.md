@@ -197,12 +197,12 @@ Every missed target, failing test and unbuilt part, with its cause.
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
 17. **CI time.** `make -j4 test` took 12 min 39 s in a clean clone at
-    `ada877e` and 12 min 45 s at `1f6cfb5`, with an empty HOME, on a machine shared with other runs,
-    against the 20-minute aim. Synthesis takes most of it (about 13 minutes
+    `ada877e` and 12 min 45 s at `1f6cfb5`, with an empty HOME, on a
+    machine shared with other runs, against the 20-minute aim. Synthesis takes most of it (about 13 minutes
     alone on an idle core), so CI time grows with the design.
 18. **Repeated code in the benches and flow scripts.** The unit benches of
-    `link_tx` and `link_rx` each carry their own bit-serial CRC and lane
-    helpers, close to those of the `crc` bench, the register bench repeats
-    its SPI transfer sequences case by case, and the out-of-context scripts
+    `link_tx` and `link_rx` each carry their own bit-serial reference CRCs,
+    close to those of the `crc` bench, the register bench repeats the same
+    reset, read and check sequence in neighbouring cases, and the out-of-context scripts
     of the link and the staging memory repeat the same seed loop. A shared
     bench package and one seed runner would remove them; neither is written.
