@@ -142,6 +142,13 @@ w+1 of one block with w even, which lie in banks 2k and 2k+1 at one bank word.
 A header shares its cycle with the block's first word, and a block's last word
 shares its cycle with the next block's header.
 
+The issue stage keeps the number of words left in the current block, so the
+block's end is found by comparing that count with 1 and 2, and the contents of
+both slots follow from registers alone. The decision of the cycle sets only
+the slots' valid bits, the block pop and the block registers. A block's length
+in words is formed when the block leaves the block queue, because the table's
+block RAM output leaves no time for the adder when the entry is queued.
+
 .. list-table::
    :header-rows: 1
 
@@ -160,7 +167,9 @@ shares its cycle with the next block's header.
 The bank latency is the parameter ``READ_LATENCY`` (5, from the staging
 memory's latency table). Slots are issued only while the words in flight, in
 the output queue (16 words) and in the output register leave room for two
-more, so the FIFO never overflows whatever the pipeline holds.
+more, so the FIFO never overflows whatever the pipeline holds. The output
+queue is held in two LUT RAMs of 8 words, one for the even and one for the odd
+positions, and each takes at most one of the cycle's two words.
 
 An uncorrectable word marks its partition in a 256-bit bad-block bitmap, and a
 word returned without ``valid`` is treated the same way and raises
@@ -301,6 +310,15 @@ egress FIFO is almost full. A sealed half is read without a hold.
 
 ``following`` is a register, set when the builder takes a drain job whose
 half is still filling and cleared in the cycle after the seal.
+
+The read limit is the watermark in words (``watermark[16:3]``), registered,
+or the whole half once ``rows_landed`` is high. Its two compares are
+registered too. Each cycle the builder compares the next limit with the word
+it will be at in the next cycle (the next block's first word, or the current
+word plus 0, 1 or 2), and keeps whether that word is below the limit and
+whether the word after it is also below. The second flag serves a pair, which
+starts on an even word. The compares therefore give exactly the reads of an
+unregistered compare with the registered limit.
 
 The header of a block is issued with its first word, so it waits for the
 watermark too. The end notice waits for the seal, so that every write of the
@@ -565,8 +583,9 @@ Resources
 
 ``egress_builder`` and ``write_watermark`` are synthesized alone with
 ``synth_ecp5 -nowidelut`` (Yosys 0.69) and placed and routed out of context
-on seed 1 with a 125 MHz clock by ``flow/ooc/egress.sh`` (nextpnr-ecp5
-0.11.1). ``batch_control`` was synthesized alone and not placed.
+with a 125 MHz clock by ``flow/ooc/egress.sh`` (nextpnr-ecp5 0.11.1), the
+builder on seeds 1 to 3 and the watermark on seed 1. ``batch_control`` was
+synthesized alone and not placed.
 
 .. list-table::
    :header-rows: 1
@@ -579,12 +598,12 @@ on seed 1 with a 125 MHz clock by ``flow/ooc/egress.sh`` (nextpnr-ecp5
      - EBR
      - Out of context
    * - ``egress_builder``
-     - 2,902
+     - 2,785
      - 71
-     - 2,153
-     - 98
+     - 1,866
+     - 122
      - 2
-     - 82.90 MHz
+     - 135.48, 136.56 and 137.02 MHz
    * - ``write_watermark``
      - 391
      - 22
@@ -600,12 +619,9 @@ on seed 1 with a 125 MHz clock by ``flow/ooc/egress.sh`` (nextpnr-ecp5
      - 0
      - not placed
 
-The builder reached 81.84 MHz in the same flow before it followed any
-batch, with 2,880 LUT4, 2,133 flip-flops and 64 carry cells, so it misses
-125 MHz out of context on its own. Its critical path runs from
-``block_word`` through the issue decision of the cycle (the compare with
-the block end, and now also with the read limit) into the block pop and the
-row count of the headers issued (``job_rows``), 12.0 ns of which 7.5 ns are
-routing. ``crossbar_hold`` and ``following`` are registers, and the limit is
-registered from the watermark, so the follow logic adds a compare in
-parallel with the block end compare.
+The builder's critical path runs from ``reserved`` through the room check
+of the output queue and the issue decision into the clock enable of the
+block registers (7.38 ns on seed 1, 5.17 ns of it routing). The words left
+in a block, the slot contents that depend on registers only and the
+registered compares with the read limit keep every adder and compare off
+that path.

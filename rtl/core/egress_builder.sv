@@ -62,7 +62,7 @@ module egress_builder
     logic [2:0]  bitmap;     // end notice word 1 to 4, else 0
     logic [7:0]  partition;
     logic [3:0]  bank;
-    logic [63:0] data;
+    logic [28:0] data;       // header bytes and rows, read word, or notice fields
   } slot_t;
 
   typedef struct packed {
@@ -164,6 +164,7 @@ module egress_builder
   logic        block_push;
   logic        block_pop;
   block_t      next_block;
+  logic [13:0] next_words;
 
   assign group_rest = group_bits & (group_bits - 16'd1);
   assign walk_emit = walk_active && group_bits != '0 &&
@@ -230,50 +231,54 @@ module egress_builder
   block_t      block;
   logic [13:0] block_word;
   logic [13:0] block_end;
+  logic [13:0] words_left;
 
   slot_t       issue_slot [2];
-  logic [12:0] issue_word [2];
   logic [1:0]  issue_count;
   logic        issue_ok;
   logic [5:0]  reserved;
   logic [1:0]  written;
   logic        walk_finished;
-  logic [13:0] word_after;
+  logic        block_go;
+  logic        left_one;
+  logic        left_two;
+  logic        pair_possible;
+  logic        pair;
   logic        block_finished;
   logic        next_header_issued;
+  logic        notice_go;
   logic [13:0] next_start;
-  logic [13:0] next_end;
 
   assign issue_ok = 32'(reserved) + 2 <= QUEUE_DEPTH;
   assign walk_finished = !walk_active && !read_pending && block_count == '0 && !block_valid;
 
   function automatic slot_t header_slot(input logic [7:0] partition, input logic [16:0] bytes,
-                                        input logic [11:0] rows, input logic first,
-                                        input logic [15:0] sequence_number);
+                                        input logic [11:0] rows, input logic first);
     slot_t slot;
     slot = '0;
     slot.valid = 1'b1;
     slot.first = first;
     slot.partition = partition;
-    slot.data = {sequence_number, 11'd0, bytes, rows, partition};
+    slot.data = {bytes, rows};
     return slot;
   endfunction
 
-  function automatic slot_t read_slot(input logic [13:0] word, input logic [7:0] partition,
-                                      input logic last, input logic [13:0] word_end);
+  function automatic slot_t read_slot(input logic [12:0] word, input logic [7:0] partition,
+                                      input logic last);
     slot_t slot;
     slot = '0;
     slot.valid = 1'b1;
     slot.read = 1'b1;
-    slot.last = last && word + 14'd1 == word_end;
+    slot.last = last;
     slot.partition = partition;
-    slot.bank = bank_of(word[12:0]);
-    slot.data[12:0] = word[12:0];
+    slot.bank = bank_of(word);
+    slot.data[12:0] = word;
     return slot;
   endfunction
 
+  // the block length is formed at the pop, since the table's block RAM output leaves no time for it at the push
   assign next_start = {1'b0, next_block.entry.start_word};
-  assign next_end = next_start + 14'((next_block.entry.bytes + 17'd7) >> 3);
+  assign next_words = 14'((next_block.entry.bytes + 17'd7) >> 3);
 
   // a followed half still fills: words below the limit only, and only under the crossbar hold
   logic        following;
@@ -283,6 +288,11 @@ module egress_builder
   logic        first_ready;
   logic        second_ready;
   logic        hold_next;
+  logic [13:0] limit_next;
+  logic [14:0] room;
+  logic [14:0] room_next;
+  logic        word_readable;
+  logic        pair_readable;
 
   // set at the take of a half that still fills, cleared a cycle after its seal
   always_ff @(posedge clk)
@@ -293,7 +303,9 @@ module egress_builder
   assign block_end_bytes = {block_end, 3'b000};
 
   // a partly written last word waits for the last release or the seal
-  always_ff @(posedge clk) limit <= rows_landed ? 14'h3FFF : watermark[16:3];
+  assign limit_next = rows_landed ? 14'h3FFF : watermark[16:3];
+
+  always_ff @(posedge clk) limit <= limit_next;
 
   logic unused_bytes;
   assign unused_bytes = ^watermark[2:0];
@@ -302,8 +314,35 @@ module egress_builder
   // issued nothing in cycles t-2 and t-4, which the hold of two and four
   // cycles before the issue gives
   assign read_allowed = held[2] && held[4];
-  assign first_ready = !following || read_allowed && block_word < limit;
-  assign second_ready = !following || read_allowed && block_word + 14'd1 < limit;
+  assign first_ready = !following || read_allowed && word_readable;
+  assign second_ready = !following || read_allowed && pair_readable;
+
+  // The compares with the limit are registered for the word that the issue
+  // selects, so none of them lies on the issue path. word_readable is
+  // block_word < limit, and pair_readable is block_word + 2 <= limit, which
+  // is what the second word of a pair needs because a pair starts on an
+  // even word.
+  logic [4:1] room_at_least;
+
+  assign room = {1'b0, limit_next} - {1'b0, block_word};
+  assign room_next = {1'b0, limit_next} - {1'b0, next_start};
+  assign room_at_least[1] = !room[14] && room[13:0] != '0;
+  assign room_at_least[2] = !room[14] && room[13:1] != '0;
+  assign room_at_least[3] = !room[14] && (room[13:2] != '0 || room[1:0] == 2'd3);
+  assign room_at_least[4] = !room[14] && room[13:2] != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst && block_pop) begin
+      word_readable <= !room_next[14] && room_next[13:0] != '0;
+      pair_readable <= !room_next[14] && room_next[13:1] != '0;
+    end else if (!rst && block_go && !block_finished) begin
+      word_readable <= pair ? room_at_least[3] : room_at_least[2];
+      pair_readable <= pair ? room_at_least[4] : room_at_least[3];
+    end else begin
+      word_readable <= room_at_least[1];
+      pair_readable <= room_at_least[2];
+    end
+  end
 
   // Every held cycle costs the slices a crossbar cycle and a hold needs four
   // before its first read, so holds are long and few. The batch's first hold
@@ -332,67 +371,56 @@ module egress_builder
     if (!crossbar_hold) hold_limit <= limit;
   end
 
+  // The slot contents depend on registers only, and the issue decision drives
+  // the valid bits, the block pop and the block registers alone. The block's
+  // end is found from the words left.
+  assign left_one = words_left == 14'd1;
+  assign left_two = words_left == 14'd2;
+  assign pair_possible = !block_header && !block_word[0] && !left_one;
+  assign pair = pair_possible && second_ready;
+  assign block_finished = pair ? left_two : left_one;
+
+  assign block_go = phase == PHASE_BLOCKS && !abort && block_valid && issue_ok && first_ready;
+  assign block_pop = phase == PHASE_BLOCKS && !abort && block_count != '0 &&
+                     (!block_valid || block_go && block_finished);
+  // a followed block's header waits for the block's own first word
+  assign next_header_issued = block_go && block_finished && block_count != '0 &&
+                              !block_header && !pair && !following;
+  assign notice_go = phase == PHASE_NOTICE && !abort && issue_ok && !following;
+
   always_comb begin
     issue_slot[0] = '0;
     issue_slot[1] = '0;
-    issue_word[0] = block_word[12:0];
-    issue_word[1] = block_word[12:0] + 13'd1;
-    block_pop = 1'b0;
-    word_after = block_word;
-    block_finished = 1'b0;
-    next_header_issued = 1'b0;
 
-    if (phase == PHASE_BLOCKS && !abort) begin
-      if (!block_valid) begin
-        block_pop = block_count != '0;
-      end else if (issue_ok && first_ready) begin
-        if (block_header) begin
-          issue_slot[0] = header_slot(block.partition, block.entry.bytes, block.entry.rows,
-                                      batch_first, active_sequence);
-          issue_slot[1] = read_slot(block_word, block.partition, block.last, block_end);
-          issue_word[1] = block_word[12:0];
-          word_after = block_word + 14'd1;
-        end else begin
-          issue_slot[0] = read_slot(block_word, block.partition, block.last, block_end);
-          if (block_word + 14'd1 < block_end && !block_word[0] && second_ready) begin
-            issue_slot[1] = read_slot(block_word + 14'd1, block.partition, block.last, block_end);
-            word_after = block_word + 14'd2;
-          end else begin
-            word_after = block_word + 14'd1;
-          end
-        end
-
-        block_finished = word_after == block_end;
-        if (block_finished && block_count != '0) begin
-          block_pop = 1'b1;
-          // a followed block's header waits for the block's own first word
-          if (!issue_slot[1].valid && !following) begin
-            issue_slot[1] = header_slot(next_block.partition, next_block.entry.bytes,
-                                        next_block.entry.rows, 1'b0, active_sequence);
-            next_header_issued = 1'b1;
-          end
-        end
-      end
-    end
-
-    if (phase == PHASE_NOTICE && !abort && issue_ok && !following) begin
-      issue_slot[0].valid = 1'b1;
+    if (phase == PHASE_NOTICE) begin
       issue_slot[0].notice = 1'b1;
       if (notice_index == '0) begin
         issue_slot[0].first = 1'b1;
-        issue_slot[0].data = {active_sequence, 23'd0, active_drain ? blocks_sent : 9'd0,
-                              active_reason, active_kind};
+        issue_slot[0].data = {4'd0, active_drain ? blocks_sent : 9'd0, active_reason, active_kind};
         issue_slot[0].last = !active_drain;
       end else begin
         issue_slot[0].bitmap = notice_index;
         issue_slot[0].last = notice_index == 3'd4;
       end
-      if (active_drain && notice_index != 3'd4) begin
-        issue_slot[1].valid = 1'b1;
-        issue_slot[1].notice = 1'b1;
-        issue_slot[1].bitmap = notice_index + 3'd1;
-      end
+      issue_slot[1].notice = 1'b1;
+      issue_slot[1].bitmap = notice_index + 3'd1;
+    end else begin
+      if (block_header)
+        issue_slot[0] = header_slot(block.partition, block.entry.bytes, block.entry.rows, batch_first);
+      else
+        issue_slot[0] = read_slot(block_word[12:0], block.partition, block.last && left_one);
+
+      if (block_header)
+        issue_slot[1] = read_slot(block_word[12:0], block.partition, block.last && left_one);
+      else if (pair_possible)
+        issue_slot[1] = read_slot({block_word[12:1], 1'b1}, block.partition, block.last && left_two);
+      else
+        issue_slot[1] = header_slot(next_block.partition, next_block.entry.bytes, next_block.entry.rows, 1'b0);
     end
+
+    issue_slot[0].valid = block_go || notice_go;
+    issue_slot[1].valid = block_go && (block_header || pair || next_header_issued) ||
+                          notice_go && active_drain && notice_index != 3'd4;
 
     issue_count = 2'(issue_slot[0].valid) + 2'(issue_slot[1].valid);
   end
@@ -404,7 +432,7 @@ module egress_builder
   always_ff @(posedge clk)
     for (int k = 0; k < 2; k++) begin
       header_issued[k] <= !rst && !abort && phase == PHASE_BLOCKS && issue_slot[k].valid && !issue_slot[k].read;
-      header_rows[k] <= issue_slot[k].data[19:8];
+      header_rows[k] <= issue_slot[k].data[11:0];
     end
 
   // job sequencing
@@ -433,27 +461,22 @@ module egress_builder
                                    + 9'(issue_slot[1].valid && !issue_slot[1].read);
         job_rows <= job_rows + (header_issued[0] ? header_rows[0] : 12'd0) + (header_issued[1] ? header_rows[1] : 12'd0);
 
-        if (!block_valid) begin
-          if (block_pop) begin
-            block <= next_block;
-            block_valid <= 1'b1;
-            block_header <= 1'b1;
-            block_word <= next_start;
-            block_end <= next_end;
-          end else if (walk_finished) begin
-            phase <= PHASE_NOTICE;
-          end
-        end else if (issue_count != '0) begin
-          if (block_finished && block_pop) begin
-            block <= next_block;
-            block_header <= !next_header_issued;
-            block_word <= next_start;
-            block_end <= next_end;
-          end else if (block_finished) begin
+        if (block_pop) begin
+          block <= next_block;
+          block_valid <= 1'b1;
+          block_header <= !next_header_issued;
+          block_word <= next_start;
+          block_end <= next_start + next_words;
+          words_left <= next_words;
+        end else if (!block_valid) begin
+          if (walk_finished) phase <= PHASE_NOTICE;
+        end else if (block_go) begin
+          if (block_finished) begin
             block_valid <= 1'b0;
           end else begin
             block_header <= 1'b0;
-            block_word <= word_after;
+            block_word <= pair ? block_word + 14'd2 : block_word + 14'd1;
+            words_left <= pair ? words_left - 14'd2 : words_left - 14'd1;
           end
         end
       end
@@ -472,10 +495,10 @@ module egress_builder
   // the reads of a cycle are words w and w+1 of one even pair, so they share bank word w[12:4]
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_read[b].valid <= !rst && (issue_slot[0].read && issue_slot[0].bank == 4'(b) ||
-                                     issue_slot[1].read && issue_slot[1].bank == 4'(b));
+      bank_read[b].valid <= !rst && (issue_slot[0].valid && issue_slot[0].read && issue_slot[0].bank == 4'(b) ||
+                                     issue_slot[1].valid && issue_slot[1].read && issue_slot[1].bank == 4'(b));
       bank_read[b].half <= active_half;
-      bank_read[b].word <= issue_slot[0].read ? issue_word[0][12:4] : issue_word[1][12:4];
+      bank_read[b].word <= block_word[12:4];
     end
   end
 
@@ -507,7 +530,8 @@ module egress_builder
       end
       // reads already at the banks still complete after an abort
       if (rst) stage_reads[k] <= '0;
-      else if (k == 0) stage_reads[0] <= {issue_slot[1].read, issue_slot[0].read};
+      else if (k == 0) stage_reads[0] <= {issue_slot[1].valid && issue_slot[1].read,
+                                          issue_slot[0].valid && issue_slot[0].read};
       else stage_reads[k] <= stage_reads[k-1];
     end
 
@@ -527,7 +551,7 @@ module egress_builder
   assign stage_half = stage_read_half[STAGES-1];
 
   always_comb begin
-    read_idle = issue_slot[0].read == 1'b0 && issue_slot[1].read == 1'b0;
+    read_idle = !(issue_slot[0].valid && issue_slot[0].read) && !(issue_slot[1].valid && issue_slot[1].read);
     for (int k = 0; k < STAGES; k++) read_idle = read_idle && stage_reads[k] == '0;
   end
 
@@ -544,12 +568,20 @@ module egress_builder
                    out_slot[1].valid && out_slot[1].read && (return_bad[1] || return_lost[1]);
   assign bad_partition = out_slot[0].read ? out_slot[0].partition : out_slot[1].partition;
 
+  // notice bitmap words 2 and 4 always travel in slot 0, words 1 and 3 in slot 1
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       out_slot[s] = stage_slot[STAGES-1][s];
-      push_data[s] = out_slot[s].data;
-      if (out_slot[s].read) push_data[s] = return_data[s];
-      if (out_slot[s].bitmap != '0) push_data[s] = bad[{out_slot[s].bitmap[1:0] - 2'd1, 6'd0} +: 64];
+      if (out_slot[s].read)
+        push_data[s] = return_data[s];
+      else if (!out_slot[s].notice)
+        push_data[s] = {stage_sequence[STAGES-1], 11'd0, out_slot[s].data, out_slot[s].partition};
+      else if (out_slot[s].bitmap == '0)
+        push_data[s] = {stage_sequence[STAGES-1], 23'd0, out_slot[s].data[24:0]};
+      else if (s == 0)
+        push_data[s] = out_slot[s].bitmap[2] ? bad[255:192] : bad[127:64];
+      else
+        push_data[s] = out_slot[s].bitmap[1] ? bad[191:128] : bad[63:0];
       push_word[s] = '{out_slot[s].notice, out_slot[s].first, out_slot[s].last,
                        stage_sequence[STAGES-1], push_data[s]};
     end
@@ -578,37 +610,39 @@ module egress_builder
   end
 
   // output queue, even and odd positions in separate memories
-  egress_word_t      queue_even [QUEUE_DEPTH/2];
-  egress_word_t      queue_odd [QUEUE_DEPTH/2];
+  // Each memory takes at most one word a cycle, push word 0 or 1 by the
+  // parity of the write pointer, so both map to LUT RAM with one write port.
+  egress_word_t          queue_even [QUEUE_DEPTH/2];
+  egress_word_t          queue_odd [QUEUE_DEPTH/2];
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
   logic [QUEUE_BITS:0]   queue_count;
-  logic [QUEUE_BITS-1:0] write_second;
-  logic [QUEUE_BITS-1:0] read_second;
-  egress_word_t      queue_first;
-  egress_word_t      queue_next;
-  logic [1:0]        pop_count;
-  logic [1:0]        out_valid;
-  logic              accept;
+  logic                  even_write;
+  logic                  odd_write;
+  logic [QUEUE_BITS-2:0] even_write_address;
+  logic [QUEUE_BITS-2:0] even_read_address;
+  egress_word_t          even_word;
+  egress_word_t          odd_word;
+  egress_word_t          queue_first;
+  egress_word_t          queue_next;
+  logic [1:0]            pop_count;
+  logic [1:0]            out_valid;
+  logic                  accept;
 
-  assign write_second = queue_write + 1'b1;
-  assign read_second = queue_read + 1'b1;
+  assign even_write = queue_write[0] ? push_count == 2'd2 : push_count != '0;
+  assign odd_write = queue_write[0] ? push_count != '0 : push_count == 2'd2;
+  assign even_write_address = queue_write[QUEUE_BITS-1:1] + (QUEUE_BITS-1)'(queue_write[0]);
 
   always_ff @(posedge clk) begin
-    if (push_count != '0) begin
-      if (queue_write[0]) queue_odd[queue_write[QUEUE_BITS-1:1]] <= push_word[0];
-      else queue_even[queue_write[QUEUE_BITS-1:1]] <= push_word[0];
-    end
-    if (push_count == 2'd2) begin
-      if (write_second[0]) queue_odd[write_second[QUEUE_BITS-1:1]] <= push_word[1];
-      else queue_even[write_second[QUEUE_BITS-1:1]] <= push_word[1];
-    end
+    if (even_write) queue_even[even_write_address] <= queue_write[0] ? push_word[1] : push_word[0];
+    if (odd_write) queue_odd[queue_write[QUEUE_BITS-1:1]] <= queue_write[0] ? push_word[0] : push_word[1];
   end
 
-  assign queue_first = queue_read[0] ? queue_odd[queue_read[QUEUE_BITS-1:1]]
-                                     : queue_even[queue_read[QUEUE_BITS-1:1]];
-  assign queue_next = read_second[0] ? queue_odd[read_second[QUEUE_BITS-1:1]]
-                                     : queue_even[read_second[QUEUE_BITS-1:1]];
+  assign even_read_address = queue_read[QUEUE_BITS-1:1] + (QUEUE_BITS-1)'(queue_read[0]);
+  assign even_word = queue_even[even_read_address];
+  assign odd_word = queue_odd[queue_read[QUEUE_BITS-1:1]];
+  assign queue_first = queue_read[0] ? odd_word : even_word;
+  assign queue_next = queue_read[0] ? even_word : odd_word;
 
   assign accept = out_valid[0] && !fifo_almost_full && !abort;
   assign written = accept ? 2'(out_valid[0]) + 2'(out_valid[1]) : 2'd0;
@@ -645,13 +679,21 @@ module egress_builder
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(issue_slot[0].read && issue_slot[1].read && issue_slot[0].bank == issue_slot[1].bank))
+      assert (!(issue_count == 2'd2 && issue_slot[0].read && issue_slot[1].read &&
+                issue_slot[0].bank == issue_slot[1].bank))
         else $error("egress_builder: two reads of one bank in a cycle");
+      assert (!(issue_slot[0].valid && issue_slot[0].bitmap != '0 && issue_slot[0].bitmap[0] ||
+                issue_slot[1].valid && issue_slot[1].bitmap != '0 && !issue_slot[1].bitmap[0]))
+        else $error("egress_builder: notice bitmap word in the other slot");
       assert (!(issue_slot[1].valid && !issue_slot[0].valid))
         else $error("egress_builder: second slot without first");
-      assert (!(issue_slot[0].read && issue_slot[1].read &&
-                (issue_word[0][0] || issue_word[1] != issue_word[0] + 13'd1)))
+      assert (!(issue_count == 2'd2 && issue_slot[0].read && issue_slot[1].read &&
+                (issue_slot[0].data[0] || issue_slot[1].data[12:0] != issue_slot[0].data[12:0] + 13'd1)))
         else $error("egress_builder: reads of a cycle are not one even pair");
+      assert (!(phase == PHASE_BLOCKS && block_valid && (words_left == '0 || block_word + words_left != block_end)))
+        else $error("egress_builder: words left disagree with the block end");
+      assert (word_readable == (block_word < limit) && (block_word[0] || pair_readable == (block_word + 14'd2 <= limit)))
+        else $error("egress_builder: registered limit compare disagrees with the limit");
     end
   end
 `endif

@@ -17,7 +17,7 @@ faults=(
   "cursor|core/cursor_engine.sv|s/15'(s6_value\\[i\\]\\[16:3\\]) + 15'(|s6_value\\[i\\]\\[2:0\\])/15'(s6_value[i][16:3])/"
   "egress|core/batch_control.sv|s/(INDEX_BITS+1)'(RECORDS);/(INDEX_BITS+1)'(RECORDS + 1);/"
   "egress|core/batch_control.sv|s/record_sequence\\[head_index\\] == notice_sent_sequence;/1'b1;/"
-  "egress|core/egress_builder.sv|s/next_start + 14'((next_block.entry.bytes + 17'd7) >> 3)/next_start + 14'(next_block.entry.bytes >> 3)/"
+  "egress|core/egress_builder.sv|s/next_words = 14'((next_block.entry.bytes + 17'd7) >> 3);/next_words = 14'(next_block.entry.bytes >> 3);/"
   "link|link/ingress_fifo.sv|s/assign marker_base = rollback ? commit_pointer : work_pointer;/assign marker_base = work_pointer;/"
   "link|link/ingress_fifo.sv|s/<= {5'b10000, 64'd0};/<= {5'b00000, 64'd0};/"
   "link_rx|link/link_rx.sv|s/index == 7'd1;/index == 7'd3;/"
