@@ -276,7 +276,8 @@ module egress_builder
     return slot;
   endfunction
 
-  // the block length is formed at the pop, since the table's block RAM output leaves no time for it at the push
+  // The block length is formed at the pop, because the table's block RAM
+  // output leaves no time for the adder at the push.
   assign next_start = {1'b0, next_block.entry.start_word};
   assign next_words = 14'((next_block.entry.bytes + 17'd7) >> 3);
 
