@@ -55,7 +55,7 @@ builder subtracts the word it will be at from the next limit (the next
 block's first word, or the current word plus 0, 1 or 2) and keeps
 `block_word < limit` and `block_word + 2 <= limit`. An assertion checks both
 against the compare with the registered limit in every simulation, and was
-seen to fire on a copy that kept the wrong room after a single word. In
+seen to fire on a copy that kept the room of a single word after a pair. In
 run 4 the room tests took a variable floor and synthesized to carry chains
 (150 CCU2C), so run 5 tests the room against constant floors and muxes the
 results.
@@ -107,8 +107,8 @@ named after `batch_control` and `write_watermark`, whose RTL did not change,
 rise by 75 and 48, so the unit grows by 20 and the total by 24. Cells are
 named after the nets they drive, and these two move with the builder's
 inputs and outputs, so only the flip-flops and the builder's own count are
-firm figures. The CCU2C count rises by 54, of which the builder's two room
-subtracts and the words left account for about 25.
+firm figures. The CCU2C count rises by 54, 25 of them in the builder (107 to
+132), where the two room subtracts and the words left were added.
 
 The LUT4 named after `queue_even` (741 in the whole netlist) were not the
 queue. They form the words pushed into it (bitmap window, header, notice or
