@@ -42,6 +42,7 @@ ooc:
 	flow/ooc/staging.sh
 	flow/ooc/front.sh
 	flow/ooc/link.sh
+	flow/ooc/egress.sh
 
 pnr: synth
 	C2R_REGIONS=$(REGIONS) flow/pnr.sh $(SEED)
