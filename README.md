@@ -26,7 +26,7 @@ for, not installed.
 |---|---|---|
 | `make test` | all of the above | yes |
 | `make model` | Murphi models of the link protocol and the cursor pipeline (needs Debian's `rumur`) | no |
-| `make ooc` | out-of-context timing of the cursor engine and of the crossbar with the staging banks at 125 MHz | no |
+| `make ooc` | out-of-context timing at 125 MHz of the cursor engine, the crossbar with the staging banks, the front end, the egress builder and the write watermark, and of the links at their clocks | no |
 | `make pnr` | full place and route on the committed seed, timing check, bitstream | no |
 | `make seeds` | place and route on four seeds side by side | no |
 | `make rate` | the rate and latency model's tables | no |
@@ -74,7 +74,7 @@ records in `runs/` give the commands and report lines.
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
 | first block within 2 us | every batch | worst passing case 1,955 ns (`malformed_each`); `header_only_p1` 1,843 ns and `header_only_p2` 1,788 ns; `header_only_p256` 8,965 ns and `header_only_nulls_p3` 2,283 ns | no | CI run at `ada877e` |
-| egress builder out of context | 125 MHz | 81.85, 87.46 and 83.77 MHz on seeds 1 to 3 | no | `flow/ooc/egress.sh`, `runs/header-latency.md` |
+| egress builder out of context | 125 MHz | 135.48, 136.56 and 137.02 MHz on seeds 1 to 3 | yes | `runs/ooc-egress.md`, `2451fbc` |
 
 ## Known issues
 
@@ -119,9 +119,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    run 15), and the links meet every clock on three seeds, but the link
    out-of-context run still synthesizes without `-nowidelut`, and with it
    rx_sclk fell to 142.63 and tx_sclk to 132.15 MHz in runs 17 to 20 of
-   `runs/ooc-link.md`. The egress builder alone reaches 81.85 to 87.46 MHz
-   (`flow/ooc/egress.sh`), limited by its issue decision (block word, block
-   end compare, block pop, output queue reservation). Units are synthesized
+   `runs/ooc-link.md`. The egress builder meets 125 MHz with 7 to 9% to
+   spare, and its critical path now starts at the output queue's room
+   compare (`runs/ooc-egress.md`). Units are synthesized
    with their hierarchy kept out of context, while the whole design is
    flattened, so their depth gains may not all carry over.
 4. **Size above the estimate.** 62,373 LUT4 by unit against 51,000 at
