@@ -24,7 +24,8 @@ built from these modules:
    * - ``scatter_lane`` (4)
      - base lookup, chunk queue
    * - ``front_ram``
-     - one-write, one-read RAM with write enables, mapped to EBR
+     - one-write, one-read RAM with write enables, mapped to EBR without
+       read-during-write logic
    * - ``front_pkg``
      - lane commands, row records and scatter requests
 
@@ -41,9 +42,11 @@ arrive. The fixed column descriptors of a header word are checked and summed
 as a tree in the cycle after the word is read, and the byte sums are added to
 the narrow and wide widths in the cycle after that, so the widths, the
 nullable count and the column masks are ready before the last header word has
-been read. Each column keeps a 4-bit width code (width - 1 for narrow
-columns, width / 4 - 1 for wide ones), and a column leaves the narrow or wide
-mask when its section starts, so the next column is the first one left. The
+been read. A narrow column keeps a flag for a width of 2 bytes, and a wide
+column keeps the 4-bit code width / 4 - 1 in distributed RAM, in one memory
+for each of the 16 descriptor places of a header word. A column leaves the
+narrow or wide mask when its section starts, so the next column is the first
+one left. The
 null bytes and the prefix size are registered from these in the two cycles
 before DECODE. One decode cycle follows, which takes the prefix size, requests
 a half and starts the cursor engine.
@@ -109,9 +112,9 @@ lanes read their stores for the sizes while a flag in the lane command is set.
 The parser registers this flag when the last offset array starts, so the read
 address does not wait on the logic of the offsets word.
 
-Each lane passes its sizes through a queue of eight entries in
-``front_groups``, which presents group g when every lane with a row in it has
-an entry. The skew of lane 3 in the offset arrays is absorbed there. The
+Each lane passes its sizes through a queue of eight entries, held in
+distributed RAM, in ``front_groups``, which presents group g when every lane
+with a row in it has an entry. The skew of lane 3 in the offset arrays is absorbed there. The
 parser stops the row-size section while any queue holds more than four
 entries. A size reaches its queue four cycles after its word is taken, because
 the store outputs are registered before the sum, so at most four more sizes
@@ -150,7 +153,7 @@ Each lane holds one batch, 512 rows.
      - row sizes, row stream, slice emitter
      - 4
    * - slice ring, byte e of a slice (4)
-     - 512 x 32, four rows of one byte
+     - 512 x 32 written, four rows of one byte, 2048 x 8 read
      - null merge, narrow columns
      - slice emitter
      - 4
@@ -162,9 +165,26 @@ Each lane holds one batch, 512 rows.
 
 The four lanes use 44 EBR. A ring address is ``{row / 4, slice mod 4}``, and
 ring store e holds byte e of every slice, one byte for each of four rows, with
-a write enable for each row. A 2-byte field that crosses a slice boundary
-writes two stores at different addresses in the same cycle, so no field costs
-a second cycle.
+a write enable for each row. The emitter reads the byte of one row at
+``{row / 4, slice mod 4, row mod 4}``. A 2-byte field that crosses a slice
+boundary writes two stores at different addresses in the same cycle, so no
+field costs a second cycle.
+
+The stores have no logic for a read of the word that is written in the same
+cycle, and EBR then returns unknown data. No such read is used:
+
+- partition IDs are written before any read of them is used, and the
+  relative offsets arrive before the bases are valid, which no read precedes;
+- the row sizes read the variable stores of the columns before the current
+  one, and the current column's store is written one row behind the read;
+- a null byte's planes are read only after its last bitmap word, and the next
+  byte of the same plane set waits for the merge (see Null bits);
+- the ring word of a null byte is read only after the merge has written it;
+- the two words of a 2-byte column write the two halves of a ring word in
+  different cycles. When the emitter would read the first half's rows in the
+  cycle of the second write, it waits one cycle.
+
+The lane checks each of these in simulation.
 
 The null bytes and narrow fields are kept in the ring. The 16-bit lengths are
 not copied into the ring, because the slice emitter takes them from the
@@ -186,7 +206,11 @@ After the last word of the last column of byte b, the lane merges the byte
 into ring store ``b mod 4`` at slice ``b / 4``. The merge reads the eight
 planes of a block of 32 rows into one of two 256-bit buffers, one plane a
 cycle, while the other buffer is written to the ring, one ring word of four
-rows a cycle. Planes of columns above ``K - 8b`` are masked, so bits of
+rows a cycle. The buffers are eight 16 x 4 distributed RAMs. Nibble k of plane
+c (rows 4k to 4k+3) is held in RAM ``(c + k) mod 8`` at ``{buffer, c}``, so a
+plane is rotated by c nibbles and written to all eight RAMs at one address,
+and ring word k is read from all eight at their own addresses and rotated
+back by k. Planes of columns above ``K - 8b`` are masked, so bits of
 another batch or byte never survive. A merge write yields to a narrow column
 write on the same store. A merge of ``ceil(n / 4)`` ring words, for n lane
 rows, takes about as long as the eight bitmap sections of the next byte.
@@ -216,7 +240,8 @@ row q. The lane counts the merged bytes and the rows of the byte being
 merged.
 
 Each lane emits its slices in order, slice k for all of its rows and then
-slice k+1, one slice a cycle, once the bases are valid. Emission runs while
+slice k+1, one slice a cycle, once the bases are valid. An emitter that has
+caught up with a 2-byte column waits one cycle there (see Lane storage). Emission runs while
 later columns are still being absorbed. A slice chunk has the row's partition,
 the offset ``relative + 4k``, the bytes of the slice and the length
 ``min(4, prefix - 4k)``. The store outputs of a slice are registered before

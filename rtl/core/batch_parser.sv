@@ -84,8 +84,8 @@ module batch_parser
   logic [7:0]   fixed_columns;
   logic [7:0]   var_columns;
   logic [15:0]  sequence_number;
-  logic [15:0]  partitions;
-  logic [63:0][3:0] column_code;
+  logic [8:0]   partitions;
+  logic [63:0]  two_bytes;
   logic [63:0]  narrow_mask, wide_mask;
   logic [3:0]   var_nullable;
   logic [6:0]   fixed_nullable;
@@ -144,15 +144,15 @@ module batch_parser
         if (!width_ok(descriptor[6:0])) words_error = 1'b1;
         word_narrow[i] = descriptor[6:0] <= 7'd2;
         word_wide[i] = descriptor[6:0] > 7'd2;
-        if (descriptor[6:0] <= 7'd2) narrow_value[i] = descriptor[6:0];
-        else wide_value[i] = descriptor[6:0];
+        if (descriptor[6:0] <= 7'd2) narrow_value[i] = 7'(descriptor[1:0]);
+        else wide_value[i] = 7'(descriptor[6:2]);
         nullable_value[i] = 7'(descriptor[7]);
       end else if (descriptor != 8'd0) begin
         words_error = 1'b1;
       end
     end
     word_narrow_bytes = 8'(sum16(narrow_value));
-    word_wide_bytes = 13'(sum16(wide_value));
+    word_wide_bytes = {sum16(wide_value), 2'b00};
     word_nullable_count = 5'(sum16(nullable_value));
   end
 
@@ -327,17 +327,32 @@ module batch_parser
     search_index = found_index;
   end
 
-  // a narrow code is width - 1, a wide code is width / 4 - 1. both widths are
-  // read beside the search and one is taken after the register, because the
-  // code select behind the section choice did not fit the cycle. the width
-  // matters for narrow and wide sections only.
-  logic [6:0] narrow_width, wide_width;
+  // a narrow column keeps a flag for 2 bytes, and a wide column the code
+  // width / 4 - 1 in distributed RAM, one memory for each descriptor place of
+  // a header word. both widths are read beside the search and one is taken
+  // after the register, because the code select behind the section choice did
+  // not fit the cycle. the width matters for narrow and wide sections only.
+  logic [6:0]       narrow_width, wide_width;
+  logic [15:0][3:0] wide_codes;
+  logic             codes_write;
+
+  assign codes_write = !rst && descriptor_valid && (state == HEADER || state == DECODE);
+
+  for (genvar i = 0; i < 16; i++) begin : wide_code_stores
+    logic [3:0] memory [4];
+
+    always_ff @(posedge clk) begin
+      if (codes_write) memory[descriptor_group] <= 4'((descriptor_word[8*i +: 7] >> 2) - 7'd1);
+    end
+
+    assign wide_codes[i] = memory[wide_first[5:4]];
+  end
 
   always_ff @(posedge clk) begin
     pick_section <= search_section;
     pick_index <= search_index;
-    narrow_width <= 7'(column_code[narrow_first[5:0]]) + 7'd1;
-    wide_width <= {column_code[wide_first[5:0]] + 5'd1, 2'b00};
+    narrow_width <= two_bytes[narrow_first[5:0]] ? 7'd2 : 7'd1;
+    wide_width <= {wide_codes[wide_first[3:0]] + 5'd1, 2'b00};
   end
 
   assign pick_width = pick_section == SECTION_NARROW ? narrow_width : wide_width;
@@ -477,37 +492,78 @@ module batch_parser
     byte_last = section_index[2:0] == 3'd7 || section_index + 7'd1 == nullable_total;
   end
 
+  // fields that the lane reads only under another op are left as they fall, so they need no select
   always_comb begin
     logic [31:0] value [4];
     logic [11:0] row;
-    logic [3:0]  used;
     logic [31:0] finish, start;
+    logic [3:0][32:0] length;
     logic [12:0] index;
-    logic [1:0]  second, position;
+    logic [1:0]  second;
+    logic [6:0]  ring_row;
+    logic [31:0] low, high;
     row = '0;
-    used = '0;
-    finish = '0;
-    start = '0;
     index = '0;
-    second = '0;
-    position = '0;
-    lane_raw = '0;
     word_stall = 1'b0;
     word_error = 1'b0;
     word_error_reason = REASON_HEADER;
     for (int s = 0; s < 4; s++) value[s] = word[32*s +: 32];
+    second = place[1:0] + 2'd1;
+    ring_row = single_bytes ? word_index[6:0] : word_index[7:1];
+
+    for (int i = 0; i < 4; i++) begin
+      lane_raw[i] = '0;
+      case (section)
+        SECTION_IDS: lane_raw[i].op = LANE_PID;
+        SECTION_BITMAP: lane_raw[i].op = LANE_NULL;
+        SECTION_OFFSETS: lane_raw[i].op = LANE_VAR;
+        default: lane_raw[i].op = LANE_RING;
+      endcase
+      lane_raw[i].row = section == SECTION_OFFSETS && i == 3 ? 9'(word_index - 14'd1) : word_index[8:0];
+      lane_raw[i].size_out = sizes_section;
+
+      // partition IDs
+      lane_raw[i].partition = value[i][7:0];
+
+      // offsets, lane 3 ends the last row of the previous group
+      finish = value[(i + 1) % 4];
+      start = i == 3 ? previous_offset : value[i];
+      lane_raw[i].column = section_index[1:0];
+      length[i] = {1'b0, finish} - {1'b0, start};
+      lane_raw[i].end_offset = finish[16:0];
+      lane_raw[i].length = length[i][15:0];
+
+      // null bits
+      lane_raw[i].null_plane = section_index[2:0];
+      lane_raw[i].null_byte = section_index[6:3];
+      lane_raw[i].null_columns = byte_columns;
+      lane_raw[i].null_last = section_last_word && byte_last;
+      for (int j = 0; j < 32; j++) lane_raw[i].null_bits[j] = !word[4*j + i];
+
+      // narrow fields. a 2-byte word writes two of the four row bytes of a ring word, and its
+      // bytes are placed in both halves because the enables pick the half
+      if (single_bytes) begin
+        for (int p = 0; p < 4; p++) low[8*p +: 8] = byte_at(word, 4*p + i);
+      end else begin
+        for (int p = 0; p < 4; p++) low[8*p +: 8] = byte_at(word, 8*p[0] + 2*i);
+      end
+      for (int p = 0; p < 4; p++) high[8*p +: 8] = byte_at(word, 8*p[0] + 2*i + 1);
+      for (int e = 0; e < 4; e++) begin
+        lane_raw[i].ring_write[e] = 2'(e) == place[1:0] || (!single_bytes && 2'(e) == second);
+        lane_raw[i].ring_data[e] = 2'(e) == second ? high : low;
+        lane_raw[i].ring_address[e] = {ring_row, e == 0 && second == 2'd0 ? place_next : place[3:2]};
+        lane_raw[i].ring_enable[e] = narrow_used[i];
+      end
+    end
+
     case (section)
       SECTION_IDS: begin
         if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           row = {word_index[9:0], 2'(i)};
-          lane_raw[i].op = LANE_PID;
-          lane_raw[i].row = word_index[8:0];
-          lane_raw[i].partition = value[i][7:0];
           if (row < rows) begin
             lane_raw[i].valid = 1'b1;
-            lane_raw[i].size_out = sizes_section;
-            if (value[i] >= 32'(partitions)) begin
+            if (value[i][31:9] != '0 || value[i][8:0] >= partitions) begin
               word_error = 1'b1;
               word_error_reason = REASON_PARTITION;
             end
@@ -517,35 +573,20 @@ module batch_parser
       SECTION_BITMAP: begin
         if (null_busy[section_index[3]]) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
-          lane_raw[i].op = LANE_NULL;
           lane_raw[i].valid = 1'b1;
-          lane_raw[i].row = 9'(word_index[3:0]);
-          lane_raw[i].null_plane = section_index[2:0];
-          lane_raw[i].null_byte = section_index[6:3];
-          lane_raw[i].null_columns = byte_columns;
-          lane_raw[i].null_last = section_last_word && byte_last;
-          for (int j = 0; j < 32; j++) lane_raw[i].null_bits[j] = !word[4*j + i];
           lane_raw[i].rows = bitmap_rows > 8'(i) ? 6'((bitmap_rows + 8'd3 - 8'(i)) >> 2) : 6'd0;
         end
       end
       SECTION_OFFSETS: begin
         if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
-          finish = value[(i + 1) % 4];
-          start = i == 3 ? previous_offset : value[i];
           index = {word_index[10:0], 2'(i + 1)};
           if (i == 3) index = {word_index[10:0], 2'b00};
-          row = 12'(index - 13'd1);
-          lane_raw[i].op = LANE_VAR;
-          lane_raw[i].column = section_index[1:0];
-          lane_raw[i].row = i == 3 ? 9'(word_index - 14'd1) : word_index[8:0];
-          lane_raw[i].end_offset = finish[16:0];
-          lane_raw[i].length = 16'(finish - start);
           if (index != 13'd0 && index <= 13'(rows)) begin
             lane_raw[i].valid = 1'b1;
             lane_raw[i].rows = 6'd1;
-            lane_raw[i].size_out = sizes_section;
-            if (finish < start || finish - start > 32'd65535) begin
+            // a negative length borrows into bit 32
+            if (length[i][32:16] != '0) begin
               word_error = 1'b1;
               word_error_reason = REASON_OFFSETS;
             end
@@ -558,33 +599,9 @@ module batch_parser
       end
       SECTION_NARROW: begin
         for (int i = 0; i < 4; i++) begin
-          lane_raw[i].op = LANE_RING;
-          used = '0;
-          if (single_bytes) begin
-            used = narrow_used[i];
-            for (int p = 0; p < 4; p++) begin
-              lane_raw[i].ring_data[place[1:0]][8*p +: 8] = byte_at(word, 4*p + i);
-            end
-            lane_raw[i].ring_write[place[1:0]] = 1'b1;
-            lane_raw[i].ring_address[place[1:0]] = {word_index[6:0], place[3:2]};
-            lane_raw[i].ring_enable[place[1:0]] = used;
-          end else begin
-            second = place[1:0] + 2'd1;
-            used = narrow_used[i];
-            for (int m = 0; m < 2; m++) begin
-              position = {word_index[0], 1'(m)};
-              lane_raw[i].ring_data[place[1:0]][8*position +: 8] = byte_at(word, 8*m + 2*i);
-              lane_raw[i].ring_data[second][8*position +: 8] = byte_at(word, 8*m + 2*i + 1);
-            end
-            lane_raw[i].ring_write[place[1:0]] = 1'b1;
-            lane_raw[i].ring_address[place[1:0]] = {word_index[7:1], place[3:2]};
-            lane_raw[i].ring_enable[place[1:0]] = used;
-            lane_raw[i].ring_write[second] = 1'b1;
-            lane_raw[i].ring_address[second] = {word_index[7:1], place_next};
-            lane_raw[i].ring_enable[second] = used;
-          end
-          lane_raw[i].valid = used != 4'd0;
-          lane_raw[i].rows = 6'(used[0]) + 6'(used[1]) + 6'(used[2]) + 6'(used[3]);
+          lane_raw[i].valid = narrow_used[i] != 4'd0;
+          lane_raw[i].rows = 6'(narrow_used[i][0]) + 6'(narrow_used[i][1]) + 6'(narrow_used[i][2]) +
+                             6'(narrow_used[i][3]);
         end
         if (ring_stall) word_stall = 1'b1;
       end
@@ -848,11 +865,7 @@ module batch_parser
       end
 
       if (descriptor_valid && (state == HEADER || state == DECODE)) begin
-        for (int i = 0; i < 16; i++) begin
-          logic [6:0] width_of;
-          width_of = descriptor_word[8*i +: 7];
-          column_code[{descriptor_group, 4'(i)}] <= width_of <= 7'd2 ? 4'(width_of - 7'd1) : 4'((width_of >> 2) - 7'd1);
-        end
+        for (int i = 0; i < 16; i++) two_bytes[{descriptor_group, 4'(i)}] <= descriptor_word[8*i +: 7] == 7'd2;
         narrow_mask[16 * descriptor_group +: 16] <= word_narrow;
         wide_mask[16 * descriptor_group +: 16] <= word_wide;
         fixed_nullable <= fixed_nullable + 7'(word_nullable_count);
@@ -883,7 +896,7 @@ module batch_parser
             var_columns <= byte_at(word, 2);
             sequence_number <= word[47:32];
             rows <= word[59:48];
-            partitions <= word[79:64];
+            partitions <= word[72:64];
             header_error <= first_error;
             narrow_mask <= '0;
             wide_mask <= '0;

@@ -16,7 +16,6 @@ module front_groups (
   output logic             rows_done
 );
 
-  logic [24:0] fifo [4][8];
   logic [3:0][2:0] fifo_read, fifo_write;
   logic [3:0][3:0] fifo_count;
   logic [9:0]  group;
@@ -36,10 +35,18 @@ module front_groups (
       if (needed[i] && fifo_count[i] == 4'd0) ready_all = 1'b0;
       if (fifo_count[i] > 4'd4) space = 1'b0;
     end
-    for (int i = 0; i < 4; i++) begin
-      row_valid[i] = ready_all && needed[i];
-      {row_partition[i], row_size[i]} = fifo[i][fifo_read[i]];
+    for (int i = 0; i < 4; i++) row_valid[i] = ready_all && needed[i];
+  end
+
+  // one memory a lane, so each has a single write port and fits distributed RAM
+  for (genvar i = 0; i < 4; i++) begin : queues
+    logic [24:0] fifo [8];
+
+    always_ff @(posedge clk) begin
+      if (size_valid[i]) fifo[fifo_write[i]] <= {size_partition[i], size_value[i]};
     end
+
+    assign {row_partition[i], row_size[i]} = fifo[fifo_read[i]];
   end
 
   assign take = ready_all && row_ready;
@@ -57,10 +64,7 @@ module front_groups (
       for (int i = 0; i < 4; i++) begin
         logic pop;
         pop = take && needed[i];
-        if (size_valid[i]) begin
-          fifo[i][fifo_write[i]] <= {size_partition[i], size_value[i]};
-          fifo_write[i] <= fifo_write[i] + 3'd1;
-        end
+        if (size_valid[i]) fifo_write[i] <= fifo_write[i] + 3'd1;
         if (pop) fifo_read[i] <= fifo_read[i] + 3'd1;
         fifo_count[i] <= fifo_count[i] + 4'(size_valid[i]) - 4'(pop);
       end

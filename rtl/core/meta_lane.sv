@@ -47,8 +47,8 @@ module meta_lane
   logic [7:0]  partition_read;
   logic [16:0] relative_read;
   logic [3:0][32:0] variable_read;
-  logic [3:0][8:0]  ring_read_address;
-  logic [3:0][31:0] ring_read;
+  logic [10:0]      ring_read_address;
+  logic [3:0][7:0]  ring_read;
 
   // the size read flag is taken from the command, never from its staged copy
   /* verilator lint_off UNUSEDSIGNAL */
@@ -77,12 +77,12 @@ module meta_lane
       .write_enable(1'b1), .read_address(variable_read_address), .read_data(variable_read[c]));
   end
 
-  // byte e of every slice, four rows a word, one enable a row
+  // byte e of every slice, four rows a word, one enable a row, read one row at a time
   for (genvar e = 0; e < 4; e++) begin : ring_stores
-    front_ram #(.WIDTH(32), .DEPTH(512), .LANES(4)) store (
+    front_ram #(.WIDTH(32), .DEPTH(512), .LANES(4), .PART_READ(1'b1)) store (
       .clk, .write(ring_write[e]),
       .write_address(ring_write_address[e]), .write_data(ring_write_data[e]),
-      .write_enable(ring_write_enable[e]), .read_address(ring_read_address[e]),
+      .write_enable(ring_write_enable[e]), .read_address(ring_read_address),
       .read_data(ring_read[e]));
   end
 
@@ -139,7 +139,6 @@ module meta_lane
   logic        landing_bank;
   logic [2:0]  landing_plane;
   logic [1:0]  bank_full;
-  logic [1:0][7:0][31:0] bank;
   logic        write_bank;
   logic [6:0]  write_word;
   logic        merge_write, merge_blocked, merge_step, merge_last;
@@ -157,10 +156,40 @@ module meta_lane
   assign merge_step = merge_write && !merge_blocked;
   assign merge_last = 8'(write_word) + 8'd1 >= merge_words;
 
+  // the two buffers are held skewed in eight 16 x 4 RAMs, nibble k of plane c in RAM (c + k) mod 8 at
+  // {buffer, c}, so a plane is written in one cycle and a ring word read in one cycle. the plane is
+  // rotated by c nibbles on the way in, and the ring word by k on the way out
+  logic [31:0]     landing_word;
+  logic [7:0][3:0] skew_read;
+
   always_comb begin
-    for (int p = 0; p < 4; p++)
-      for (int c = 0; c < 8; c++)
-        merge_data[8*p + c] = 4'(c) < merge_columns && bank[write_bank][c][{write_word[2:0], 2'(p)}];
+    logic [31:0] turned;
+    turned = plane_read;
+    if (landing_plane[0]) turned = {turned[27:0], turned[31:28]};
+    if (landing_plane[1]) turned = {turned[23:0], turned[31:24]};
+    if (landing_plane[2]) turned = {turned[15:0], turned[31:16]};
+    landing_word = turned;
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : skew
+    logic [3:0] memory [16];
+
+    always_ff @(posedge clk) begin
+      if (landing) memory[{landing_bank, landing_plane}] <= landing_word[4*j +: 4];
+    end
+
+    assign skew_read[j] = memory[{write_bank, 3'(j) - write_word[2:0]}];
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [7:0] turned;
+      for (int j = 0; j < 8; j++) turned[j] = skew_read[j][p];
+      if (write_word[0]) turned = {turned[0], turned[7:1]};
+      if (write_word[1]) turned = {turned[1:0], turned[7:2]};
+      if (write_word[2]) turned = {turned[3:0], turned[7:4]};
+      for (int c = 0; c < 8; c++) merge_data[8*p + c] = 4'(c) < merge_columns && turned[c];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -184,7 +213,6 @@ module meta_lane
         end
       end
       if (landing) begin
-        bank[landing_bank][landing_plane] <= plane_read;
         if (landing_plane == 3'd7) bank_full[landing_bank] <= 1'b1;
       end
 
@@ -243,9 +271,7 @@ module meta_lane
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 4; e++) ring_read_address[e] = {emit_row[8:2], emit_slice[1:0]};
-  end
+  assign ring_read_address = {emit_row[8:2], emit_slice[1:0], emit_row[1:0]};
 
   always_ff @(posedge clk) begin
     if (rst || restart) staged <= '0;
@@ -308,7 +334,6 @@ module meta_lane
   // slice emitter, slice by slice over the lane's rows
   logic        issued, loaded;
   logic [5:0]  issued_slice, loaded_slice;
-  logic [1:0]  issued_position;
   logic [7:0]  loaded_partition;
   logic [16:0] loaded_relative;
   logic [31:0] loaded_ring;
@@ -333,7 +358,19 @@ module meta_lane
 
   assign slice_complete = nulls_merged &&
                           (emit_slice < before_now || (emit_slice < after_now && emit_row < written));
-  assign emit_want = emit_enable && !emit_done && slice_complete && (queue_count + 4'(issued) + 4'(loaded)) < 4'd8;
+  // a 2-byte column fills a ring word in two writes, and the store gives no data on a read of the word
+  // being written, so the emitter waits a cycle rather than read the first half during the second write
+  logic ring_clash;
+
+  always_comb begin
+    ring_clash = 1'b0;
+    for (int e = 0; e < 4; e++)
+      if (staged.ring_write[e] && staged.ring_address[e] == ring_read_address[10:2]) ring_clash = 1'b1;
+    ring_clash = ring_clash && staged.valid && staged.op == LANE_RING;
+  end
+
+  assign emit_want = emit_enable && !emit_done && slice_complete && !ring_clash &&
+                     (queue_count + 4'(issued) + 4'(loaded)) < 4'd8;
   assign emit_address_row = emit_row;
 
   always_ff @(posedge clk) begin
@@ -347,7 +384,6 @@ module meta_lane
       issued <= emit_read;
       loaded <= issued;
       issued_slice <= emit_slice;
-      issued_position <= emit_row[1:0];
       if (emit_read) begin
         emitted <= emitted + 15'd1;
         if (10'(emit_row) + 10'd1 >= rows) begin
@@ -365,7 +401,7 @@ module meta_lane
     loaded_slice <= issued_slice;
     loaded_partition <= partition_read;
     loaded_relative <= relative_read;
-    for (int e = 0; e < 4; e++) loaded_ring[8*e +: 8] <= ring_read[e][8*issued_position +: 8];
+    loaded_ring <= ring_read;
     for (int c = 0; c < 4; c++) loaded_lengths[c] <= variable_read[c][15:0];
   end
 
@@ -494,5 +530,30 @@ module meta_lane
       stream_held <= head_valid && head_pop ? stream_held + 4'(stream_read) - 4'd1 : stream_held + 4'(stream_read);
     end
   end
+
+`ifndef SYNTHESIS
+  // the stores have no read-during-write logic, so a read that is used never meets a write of its word
+  logic size_taken;
+  assign size_taken = command_read && cmd.valid && cmd.size_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(staged.valid && staged.op == LANE_PID && (size_taken || stream_read || emit_read) &&
+                partition_read_address == staged.row))
+        else $error("meta_lane: partition store read and written at row %0d", staged.row);
+      assert (!(relative_valid && (stream_read || emit_read) && relative_read_address == relative_count))
+        else $error("meta_lane: relative store read and written at row %0d", relative_count);
+      assert (!(staged.valid && staged.op == LANE_VAR && (size_taken || stream_read || emit_read) &&
+                variable_read_address == staged.row))
+        else $error("meta_lane: variable store read and written at row %0d", staged.row);
+      assert (!(staged.valid && staged.op == LANE_NULL && load_issue &&
+                plane_read_address == {staged.null_byte[0], staged.null_plane, staged.row[3:0]}))
+        else $error("meta_lane: plane store read and written at word %0d", plane_read_address);
+      for (int e = 0; e < 4; e++)
+        assert (!(ring_write[e] && emit_read && ring_write_address[e] == ring_read_address[10:2]))
+          else $error("meta_lane: ring store %0d read and written at word %0d", e, ring_read_address[10:2]);
+    end
+  end
+`endif
 
 endmodule
