@@ -417,13 +417,18 @@ on the bus and always drives spi_miso.
        whole transfer.
 
 The port decides the status when it has seen the 28th rising edge, and it
-takes the read data at the same moment. A write takes effect only when it was
-answered ready and spi_cs_n rises after exactly 64 cycles with the register's
-domain still out of reset. A write answered not ready, or one that finds its
-domain in reset when spi_cs_n rises, is ignored and sets the write-ignored bit
-of the interrupt status. A transfer of any other length, or with any other
-command, has no effect, and a read of the error log in it does not remove an
-entry.
+takes the read data at the same moment. A counter, credit state, WORK_QUEUED
+or LANE word is taken in its own domain once the port has seen the 23rd rising
+edge, by which the address bits that select it have arrived, and it is held
+until spi_cs_n rises. The handshake takes about 250 ns against the five SCK
+periods (800 ns at 6.25 MHz) before the decision. After a reset of the word's
+domain in between, the word is taken again, and a word not yet taken again at
+the decision reads zero. A write takes effect only when it was answered ready
+and spi_cs_n rises after exactly 64 cycles with the register's domain still
+out of reset. A write answered not ready, or one that finds its domain in
+reset when spi_cs_n rises, is ignored and sets the write-ignored bit of the
+interrupt status. A transfer of any other length, or with any other command,
+has no effect, and a read of the error log in it does not remove an entry.
 
 Timing
 ~~~~~~

@@ -324,10 +324,21 @@ in "Link".
      - counter clear
      - level under a four-phase handshake, ``sync_bit`` each way
      - 10.667 ns
+   * - reg_clk
+     - core_clk, rx_sclk
+     - word index of a register read
+     - held from before the request until spi_cs_n rises
+     - shorter of the two periods
    * - core_clk
      - reg_clk
-     - counters, status and credit state
-     - ``cdc_value`` snapshot
+     - the counter, credit or work word addressed by a read, with the high
+       word of its 64-bit counter
+     - word held under a four-phase handshake, ``sync_bit`` each way
+     - 10.667 ns
+   * - core_clk
+     - reg_clk
+     - forwarded clock present, link failure and its cause, for STATUS
+     - ``cdc_value``
      - 10.667 ns
    * - core_clk
      - reg_clk
@@ -336,8 +347,13 @@ in "Link".
      - 10.667 ns
    * - rx_sclk
      - reg_clk
-     - lane taps and slips, trained flags
-     - ``cdc_value`` snapshot
+     - the LANE word addressed by a read
+     - word held under a four-phase handshake, ``sync_bit`` each way
+     - 6.667 ns
+   * - rx_sclk
+     - reg_clk
+     - trained flags of the receiver, the host and every lane
+     - ``cdc_value``
      - 6.667 ns
    * - rx_sclk, tx_sclk, core_clk
      - reg_clk

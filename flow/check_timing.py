@@ -18,7 +18,7 @@ CLOCKS = {
 CROSSINGS = [
     ("rx_sclk", "core_clk"), ("core_clk", "rx_sclk"), ("core_clk", "tx_sclk"),
     ("tx_sclk", "core_clk"), ("reg_clk", "core_clk"), ("core_clk", "reg_clk"),
-    ("rx_sclk", "reg_clk"), ("rx_sclk", "tx_sclk"),
+    ("rx_sclk", "reg_clk"), ("rx_sclk", "tx_sclk"), ("reg_clk", "rx_sclk"),
 ]
 
 

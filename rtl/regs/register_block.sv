@@ -49,9 +49,7 @@ module register_block
 
   localparam int LOG_BITS = $clog2(LOG_DEPTH);
 
-  // core word indices
-  localparam int WORD_LOG_LOST = 25;
-  localparam int WORD_STATUS   = 29;
+  localparam int WORD_STATUS = 29;
 
   // synchronizers
   logic sck_sync, cs_n_sync, mosi_sync;
@@ -67,17 +65,17 @@ module register_block
   sync_bit core_lock_synchronizer (.clk(clk), .rst(rst), .in(core_pll_locked), .out(core_locked_sync));
   sync_bit tx_lock_synchronizer   (.clk(clk), .rst(rst), .in(tx_pll_locked),   .out(tx_locked_sync));
 
-  // core snapshot
-  logic [CORE_WORDS-1:0][31:0] core_crossed, core_view;
-  logic                        core_update;
+  // core status bits, sampled continuously for STATUS
+  logic [3:0] core_bits_crossed, core_bits;
+  logic       core_update;
 
-  cdc_value #(.WIDTH(CORE_WORDS * 32)) core_snapshot (
+  cdc_value #(.WIDTH(4)) core_status_crossing (
     .source_clk         (core_clk),
     .source_rst         (core_rst),
-    .source_value       (core_words),
+    .source_value       (core_words[WORD_STATUS][3:0]),
     .destination_clk    (clk),
     .destination_rst    (rst),
-    .destination_value  (core_crossed),
+    .destination_value  (core_bits_crossed),
     .destination_update (core_update)
   );
 
@@ -88,20 +86,24 @@ module register_block
     if (rst || core_in_reset_sync) core_fresh <= 1'b0;
     else if (core_update)          core_fresh <= 1'b1;
 
-  assign core_view = core_fresh ? core_crossed : '0;
+  assign core_bits = core_fresh ? core_bits_crossed : '0;
 
-  // rx snapshot
-  logic [15:0][16:0] lanes;
-  logic              ingress_trained, far_trained;
-  logic              rx_update;
+  // rx flags, sampled continuously for STATUS
+  logic [15:0] lane_trained, rx_lane_trained;
+  logic        ingress_trained, far_trained;
+  logic        rx_update;
 
-  cdc_value #(.WIDTH(16 * 17 + 2)) rx_snapshot (
+  for (genvar lane = 0; lane < 16; lane++) begin : trained_bits
+    assign rx_lane_trained[lane] = rx_lanes[lane][16];
+  end
+
+  cdc_value #(.WIDTH(18)) rx_status_crossing (
     .source_clk         (rx_clk),
     .source_rst         (rx_rst),
-    .source_value       ({rx_lanes, rx_trained, rx_far_trained}),
+    .source_value       ({rx_lane_trained, rx_trained, rx_far_trained}),
     .destination_clk    (clk),
     .destination_rst    (rst),
-    .destination_value  ({lanes, ingress_trained, far_trained}),
+    .destination_value  ({lane_trained, ingress_trained, far_trained}),
     .destination_update (rx_update)
   );
 
@@ -250,6 +252,75 @@ module register_block
       end
     end
 
+  // core and lane word reads
+  // The word is taken in its own clock once the address bits that select it
+  // have arrived, five SCK periods ahead of the decision, and it is held under
+  // a four-phase handshake until spi_cs_n rises. A reset of the word's domain
+  // drops the acknowledge, so a word taken before it is never read. A request
+  // is raised only while its acknowledge is low, so that an acknowledge left
+  // high by a stopped rx_sclk is never taken for an answer.
+  logic [4:0]  word_index;
+  logic        core_request, core_request_sync;
+  logic        core_acknowledge, core_acknowledge_sync;
+  logic [31:0] core_low, core_high;
+  logic [31:0] core_word, core_pair_high;
+  logic        lane_request, lane_request_sync;
+  logic        lane_acknowledge, lane_acknowledge_sync;
+  logic [16:0] lane_held, lane_word;
+  logic        word_asked;
+
+  assign word_asked = transfer_valid && !cs_n_sync && edges >= 7'd23;
+
+  always_ff @(posedge clk)
+    if (transfer_valid && edges == 7'd22)
+      word_index <= command_address[7] ? 5'd26 + 5'(command_address[1:0]) : command_address[4:0];
+
+  always_ff @(posedge clk)
+    if (rst || cs_n_sync) begin
+      core_request <= 1'b0;
+      lane_request <= 1'b0;
+    end else begin
+      if (word_asked && !core_acknowledge_sync) core_request <= 1'b1;
+      if (word_asked && !lane_acknowledge_sync) lane_request <= 1'b1;
+    end
+
+  sync_bit core_request_synchronizer (.clk(core_clk), .rst(core_rst), .in(core_request), .out(core_request_sync));
+
+  always_ff @(posedge core_clk)
+    if (core_rst) core_acknowledge <= 1'b0;
+    else          core_acknowledge <= core_request_sync;
+
+  always_ff @(posedge core_clk)
+    if (core_request_sync && !core_acknowledge) begin
+      core_low <= 32'(word_index) < CORE_WORDS ? core_words[word_index] : '0;
+      case (word_index[3:1])
+        3'd0:    core_high <= core_words[1];
+        3'd1:    core_high <= core_words[3];
+        3'd2:    core_high <= core_words[5];
+        3'd3:    core_high <= core_words[7];
+        3'd4:    core_high <= core_words[9];
+        default: core_high <= '0;
+      endcase
+    end
+
+  sync_bit core_acknowledge_synchronizer (.clk(clk), .rst(rst), .in(core_acknowledge), .out(core_acknowledge_sync));
+
+  assign core_word      = core_request && core_acknowledge_sync ? core_low : '0;
+  assign core_pair_high = core_request && core_acknowledge_sync ? core_high : '0;
+
+  sync_bit lane_request_synchronizer (.clk(rx_clk), .rst(rx_rst), .in(lane_request), .out(lane_request_sync));
+
+  always_ff @(posedge rx_clk)
+    if (rx_rst) lane_acknowledge <= 1'b0;
+    else        lane_acknowledge <= lane_request_sync;
+
+  always_ff @(posedge rx_clk)
+    if (lane_request_sync && !lane_acknowledge) lane_held <= rx_lanes[word_index[3:0]];
+
+  sync_bit lane_acknowledge_synchronizer (.clk(clk), .rst(rst), .in(lane_acknowledge), .out(lane_acknowledge_sync));
+
+  assign lane_word = lane_request && lane_acknowledge_sync ? lane_held : '0;
+
   // The spi_cs_n synchronizer restarts low, so transfer_valid sets only on a
   // high spi_cs_n sampled after the reset. A transfer whose spi_cs_n was low
   // when the reset ended is discarded, and one whose spi_cs_n falls in the
@@ -279,15 +350,9 @@ module register_block
   // register read
   logic [31:0] status_word;
   logic [31:0] read_value;
-  logic [15:0] lane_trained;
-
-  for (genvar lane = 0; lane < 16; lane++) begin : trained_bits
-    assign lane_trained[lane] = lanes[lane][16];
-  end
-
-  assign status_word = {lane_trained, 5'd0, core_view[WORD_STATUS][3:1], core_in_reset_sync,
+  assign status_word = {lane_trained, 5'd0, core_bits[3:1], core_in_reset_sync,
                         tx_in_reset_sync, rx_in_reset_sync, tx_locked_sync, core_locked_sync,
-                        far_trained, ingress_trained, core_view[WORD_STATUS][0]};
+                        far_trained, ingress_trained, core_bits[0]};
 
   always_comb begin
     read_value = '0;
@@ -301,36 +366,21 @@ module register_block
       16'h0200: read_value = {22'd0, log_level};
       16'h0204: read_value = log_level != 0 ? {16'd0, log_oldest[39:32], log_oldest[47:40]} : '0;
       16'h0208: read_value = log_level != 0 ? log_oldest[31:0] : '0;
-      16'h0300: read_value = core_view[26];
-      16'h0304: read_value = core_view[27];
-      16'h0308: read_value = core_view[28];
+      16'h0300, 16'h0304, 16'h0308: read_value = core_word;
       default: begin
         if (address >= 16'h0100 && address <= 16'h0164 && address[1:0] == 2'd0) begin
           if (address == 16'h0164)
-            read_value = core_view[WORD_LOG_LOST] + log_lost;
+            read_value = core_word + log_lost;
           else if (address < 16'h0128 && address[2] && high_latch_address == address - 16'd4)
             read_value = high_latch;
           else
-            read_value = core_view[5'(address[7:2])];
+            read_value = core_word;
         end
         if (address >= 16'h0400 && address < 16'h0440 && address[1:0] == 2'd0)
-          read_value = {15'd0, lanes[address[5:2]]};
+          read_value = {15'd0, lane_word};
       end
     endcase
   end
-
-  // high word of the 64-bit counter whose low word is addressed
-  logic [31:0] high_word;
-
-  always_comb
-    case (address[5:3])
-      3'd0:    high_word = core_view[1];
-      3'd1:    high_word = core_view[3];
-      3'd2:    high_word = core_view[5];
-      3'd3:    high_word = core_view[7];
-      3'd4:    high_word = core_view[9];
-      default: high_word = '0;
-    endcase
 
   // decision at the 28th rising edge
   logic        decided_ready;
@@ -352,7 +402,7 @@ module register_block
       decided_entry <= log_level != 0;
       read_data     <= command == 8'h80 && !domain_in_reset ? read_value : '0;
       if (command == 8'h80 && !domain_in_reset && address >= 16'h0100 && address < 16'h0128 && !address[2]) begin
-        high_latch         <= high_word;
+        high_latch         <= core_pair_high;
         high_latch_address <= address;
       end
     end
@@ -456,6 +506,6 @@ module register_block
     else     irq_n <= !(|(irq_status & irq_enable));
 
   logic unused;
-  assign unused = ^{control_update, core_view[WORD_STATUS][31:4], high_latch_address[1:0]};
+  assign unused = ^{control_update, high_latch_address[1:0]};
 
 endmodule

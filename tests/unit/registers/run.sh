@@ -5,7 +5,9 @@ rtl=${UNIT_RTL:-$root/rtl}
 out=${UNIT_OUT:-$root/build/unit}/registers
 mkdir -p "$out"
 
-verilator --binary -j 0 -MAKEFLAGS "OPT_FAST=-O1" --timescale 1ps/1ps -Wall -Wno-fatal -I"$root/tests/unit" "$root/tests/unit/lint.vlt" -Mdir "$out/obj" -o tb --top-module tb_registers \
+# Verilator 5.046 loses a fork's join state when it splits the long main
+# process into several functions, so the model is not split.
+verilator --binary -j 0 --output-split-cfuncs 0 -MAKEFLAGS "OPT_FAST=-O1" --timescale 1ps/1ps -Wall -Wno-fatal -I"$root/tests/unit" "$root/tests/unit/lint.vlt" -Mdir "$out/obj" -o tb --top-module tb_registers \
   "$rtl/c2r_pkg.sv" "$rtl/lib/sync_bit.sv" "$rtl/lib/cdc_value.sv" "$rtl/regs/register_block.sv" "$root/tests/unit/registers/tb_registers.sv" \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 

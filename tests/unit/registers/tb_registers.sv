@@ -194,6 +194,49 @@ module tb_registers;
     log_model.delete();
   endtask
 
+  // The domain named here is reset from the 25th to the 26th rising edge of
+  // the next transfer, and its word changes in the reset.
+  int reset_window;
+
+  initial begin
+    reset_window = 0;
+    forever begin
+      wait (reset_window != 0 && spi_edges == 25);
+      if (reset_window == 2) begin
+        rx_rst = 1'b1;
+        rx_lanes[9] = 17'h1_0B06;
+      end else begin
+        core_rst = 1'b1;
+        core_words[12] = 32'h3333_4444;
+      end
+      wait (spi_edges == 26);
+      rx_rst = 1'b0;
+      core_rst = 1'b0;
+      reset_window = 0;
+    end
+  end
+
+  task automatic reset_between_address_and_decision();
+    logic [31:0] value;
+    logic [7:0]  status;
+    begin_case("a reset of the word's domain between the address and the 28th edge: the word is taken again");
+    core_words[12] = 32'h1111_2222;
+    rx_lanes[9] = 17'h0_0A05;
+    reg_cycles(60);
+    reset_window = 1;
+    read_register(16'h0130, value, status);
+    check(status == STATUS_READY && value == 32'h3333_4444,
+          $sformatf("counter read across a core reset: status %h data %h, want the word after the reset", status, value));
+    reset_window = 2;
+    read_register(16'h0424, value, status);
+    check(status == STATUS_READY && value == 32'h0001_0B06,
+          $sformatf("LANE 9 read across an rx reset: status %h data %h, want the word after the reset", status, value));
+    reg_cycles(60);
+    expect_read(16'h0130, 32'h3333_4444, "counter after the core reset");
+    expect_read(16'h0424, 32'h0001_0B06, "LANE 9 after the rx reset");
+    end_case();
+  endtask
+
   initial begin : main
     logic [31:0] value, held_high;
     logic [7:0]  status;
@@ -596,6 +639,8 @@ module tb_registers;
     read_register(IRQ_STATUS, value, status);
     check(value[10], $sformatf("IRQ_STATUS %h, bit 10 not set by the write answered A0", value));
     end_case();
+
+    reset_between_address_and_decision();
 
     begin_case("domain resets and link training are not logged by this image");
     rx_trained = 1'b0;
