@@ -94,18 +94,19 @@ Crossbar
 --------
 
 The crossbar is pipelined in four register stages: the lane register, the
-centre, the port registers and the queue beside each bank. Routing between
-the two RAM rows sets its delay, so the long nets run from the port
-registers and the row copies of the lane data to the queues, with one level
-of selection in between.
+centre, the port registers and the head register beside each bank. Routing
+between the two RAM rows sets its delay, so the long nets run from the port
+registers and the row copies of the lane data to the heads, with no logic
+in between.
 
 Each chunk is split into a low part (word ``address / 8``) and a high part
 (the next word) before it is registered, each with its bank and byte mask.
 The high part exists only when the chunk crosses a word boundary. The
 word and the bank of every pair of parts are compared at the same point, and
-the lane register and the skid hold the split form with the comparison bits.
-The chunk inputs therefore see a 13-bit increment and three LUT levels before
-the skid select, which the path from the scatter lanes must allow for.
+the lane register holds the split form with the comparison bits. The skid
+holds raw chunks and is selected ahead of the split, so the chunk inputs
+see one select, a 13-bit increment and three LUT levels before the lane
+register, which the path from the scatter lanes must allow for.
 
 In the lane stage each chunk is rotated to its byte position in a 64-bit
 lane word. The same rotated word serves both parts, because their bytes
@@ -134,51 +135,31 @@ from the lane stage. When a set is held, it is formed from the owners that
 remain after the cycle's issue.
 
 The centre registers, for each bank, the bank word, the byte mask and a
-2-bit lane number for each byte, and copies the four rotated lane words once
-for each RAM row. Beside the bank each data byte is selected from the row
-copy by its lane number and written straight into the queue, together with
-a flag for a partial mask. Bytes outside the mask carry no meaning. The
-partial flag, half and word of the queue head are also held in flip-flops,
-loaded from the port register when the queue runs empty and from a LUT RAM
-copy of these fields otherwise, so the bank's RAM address and forwarding
-comparisons start from registers.
+2-bit lane number for each byte, and copies the four rotated lane words
+once for each RAM row. The port register of a bank moves into its head
+register with a flag for a partial mask, and the lane words move into a
+second pair of row copies in the same cycle. Beside the bank each data byte
+of the head is selected from the second row copy by its lane number. Bytes
+outside the mask carry no meaning. The partial flag, half and word of the
+head come straight from flip-flops, so the bank's RAM address and
+forwarding comparisons start from registers.
 
-The bank takes the head of its queue in every cycle in which the queue is
-not empty, and the centre issues at most one write per bank a cycle, so a
-queue never holds more than one write, which a simulation assertion checks.
-The queue is kept as a guard. Every queue registers a flag beside its bank
-when its occupancy after the cycle's changes is within three of
-``QUEUE_DEPTH``, and the centre ORs the flags into a registered stall. The
-margin covers the three writes that can still reach the queue after the
-flag is set.
+The centre issues at most one merged write per bank a cycle and the bank
+takes its head in every cycle, so the head is one register and no write
+waits beside a bank. A set whose merged writes put two words in one bank
+takes two cycles at the centre, and the hold reaches the chunk inputs
+through ``crossbar_ready``. The rate model covers this cost.
 
-.. list-table:: Crossbar parameters
-   :header-rows: 1
-
-   * - Parameter
-     - Value
-     - Meaning
-   * - ``QUEUE_DEPTH``
-     - 16
-     - writes held for each bank, a power of two
-   * - queue inputs
-     - 1
-     - merged writes a bank takes in one cycle
-
-A set whose merged writes put two words in one bank takes two cycles at the
-centre, and the hold reaches the chunk inputs through ``crossbar_ready``.
-The rate model covers this cost.
-
-The egress builder's ``crossbar_hold`` is ORed into the same registered
-stall, so the centre issues nothing in the cycle after it. The builder uses
+The egress builder's ``crossbar_hold`` is registered into a stall, so the
+centre issues nothing in the cycle after it. The builder uses
 this to read a half that is still filling (see "Egress"). ``set_done`` is
 registered high in the cycle after one in which the centre held a set and
 issued all of its pending owners. Sets leave the centre in the order they
 were taken, and the writes of a set are in the block RAM from the sixth cycle
-after its last issue (port register, queue head, stages 0 to 2).
+after its last issue (port register, head register, stages 0 to 2).
 
 ``crossbar_idle`` is registered. It is high in the cycle after one in which
-no chunk was taken, no write was held in any stage or queue and every bank
+no chunk was taken, no write was held in any stage and every bank
 reported its write pipeline empty. The banks register their ``idle`` from
 the writes that enter their pipeline, so it matches the pipeline in the
 same cycle.
@@ -187,8 +168,8 @@ Write pipeline
 --------------
 
 Every write runs through the same three stages, so a bank sustains one write
-a cycle whatever its mask. The bank sees the head of its queue one cycle
-ahead, so a partial write reads its old word on the edge that moves it into
+a cycle whatever its mask. The bank sees the crossbar's head register one
+cycle ahead, so a partial write reads its old word on the edge that moves it into
 stage 0. A write that covers all eight bytes reads nothing and is encoded
 directly.
 
@@ -247,7 +228,9 @@ edge. A word must not be read again before the next batch writes it.
 The egress reads one bank pair (banks 2k and 2k+1) a cycle, so
 ``staging_memory`` holds one decoder for the even banks and one for the odd
 banks. Each ORs the raw words of its eight banks, registers them, forms the
-syndrome and returns the corrected word. Every ``bank_data`` of a parity
+syndrome and returns the corrected word. The half, word and bank of each
+parity's read are picked from the banks' registered reads (``read_taken``)
+and travel with the code word. Every ``bank_data`` of a parity
 carries that decoder's data and flags, and ``valid`` is set only for the
 bank that was read. Two banks of one parity must not be read in one cycle,
 and a simulation assertion reports it.
@@ -330,7 +313,7 @@ Ports
      - Meaning
    * - ``write``
      - in
-     - head of the bank's queue, taken every cycle
+     - the crossbar's head register for the bank, taken every cycle
    * - ``write_partial``
      - in
      - the head write has a partial mask and reads its old word
@@ -340,9 +323,13 @@ Ports
    * - ``read``
      - in
      - egress read of the draining half
-   * - ``read_word[2]``, ``read_valid``
+   * - ``read_taken``
      - out
-     - raw code word of each half, zero unless read, one cycle after the read
+     - the read of the previous cycle, as registered by the bank
+   * - ``read_word[2]``
+     - out
+     - raw code word of each half, zero unless read, one cycle after
+       ``read_taken``
    * - ``sweep_start``, ``sweep_half``, ``sweep_busy``
      - in, in, out
      - sweep of one half
@@ -390,5 +377,5 @@ the egress read and its clear on the half's two ports. The write pipeline
 has priority on a half's write port if the rule is broken, and simulation
 assertions in ``staging_bank`` report it. The filling
 half is given to the crossbar by ``fill_half`` and travels with every write,
-so writes of the previous batch still in the queues finish on their own
+so writes of the previous batch still in the crossbar finish on their own
 half.

@@ -1,8 +1,6 @@
 module crossbar
   import c2r_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 16
-) (
+(
   input  logic             clk,
   input  logic             rst,
 
@@ -19,10 +17,21 @@ module crossbar
 );
 
   localparam int PARTS = 2 * LANES;
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
-  localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
 
-  // words, banks and masks of both parts, formed from the chunk before the lane register
+  // input skid, raw chunks
+  chunk_t    skid [LANES];
+  chunk_t    presented [LANES];
+  logic      skid_valid;
+  logic      skid_half;
+  logic      input_valid;
+  logic      take;
+  logic      lane_load;
+  logic      advance;
+
+  always_comb
+    for (int i = 0; i < LANES; i++) presented[i] = skid_valid ? skid[i] : chunk[i];
+
+  // words, banks and masks of both parts, formed before the lane register
   typedef struct packed {
     logic [1:0]       valid;
     logic [1:0][12:0] word;
@@ -44,13 +53,13 @@ module crossbar
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic [15:0] bytes;
-      bytes = 16'((16'h000F >> (3'd4 - chunk[i].length)) << chunk[i].address[2:0]);
-      incoming[i].valid = {chunk[i].valid && bytes[15:8] != 8'h00, chunk[i].valid};
-      incoming[i].word = {chunk[i].address[15:3] + 13'd1, chunk[i].address[15:3]};
+      bytes = 16'((16'h000F >> (3'd4 - presented[i].length)) << presented[i].address[2:0]);
+      incoming[i].valid = {presented[i].valid && bytes[15:8] != 8'h00, presented[i].valid};
+      incoming[i].word = {presented[i].address[15:3] + 13'd1, presented[i].address[15:3]};
       incoming[i].bank = {bank_of(incoming[i].word[1]), bank_of(incoming[i].word[0])};
       incoming[i].mask = bytes;
-      incoming[i].offset = chunk[i].address[2:0];
-      incoming[i].data = chunk[i].data;
+      incoming[i].offset = presented[i].address[2:0];
+      incoming[i].data = presented[i].data;
     end
 
     // the two parts of one chunk are never one word
@@ -61,16 +70,6 @@ module crossbar
         incoming_relation.bank[k][j] = incoming[j / 2].bank[j % 2] == incoming[k / 2].bank[k % 2];
       end
   end
-
-  // input skid
-  split_t    skid [LANES];
-  relation_t skid_relation;
-  logic      skid_valid;
-  logic      skid_half;
-  logic      input_valid;
-  logic      take;
-  logic      lane_load;
-  logic      advance;
 
   split_t    lane [LANES];
   relation_t lane_relation;
@@ -97,13 +96,12 @@ module crossbar
       if (lane_load) lane_valid <= skid_valid || take;
     end
     if (take && !lane_load) begin
-      skid <= incoming;
-      skid_relation <= incoming_relation;
+      skid <= chunk;
       skid_half <= fill_half;
     end
     if (lane_load) begin
-      lane <= skid_valid ? skid : incoming;
-      lane_relation <= skid_valid ? skid_relation : incoming_relation;
+      lane <= incoming;
+      lane_relation <= incoming_relation;
       lane_half <= skid_valid ? skid_half : fill_half;
     end
   end
@@ -289,101 +287,56 @@ module crossbar
     for (int r = 0; r < 2; r++) row_data[r] <= centre_data;
   end
 
-  // each queue registers its own flag beside the bank before the centre ORs
-  // them, so the stall leaves a margin of the three writes that can still
-  // reach a queue after the flag is set
-  logic [BANKS-1:0] nearly_full;
-
   // the egress holds the centre for a cycle to read a half that is still filling
-  always_ff @(posedge clk) stall <= !rst && (nearly_full != '0 || hold);
+  always_ff @(posedge clk) stall <= !rst && hold;
 
   // a set is done in the cycle that issues its last pending owners
   always_ff @(posedge clk) set_done <= !rst && !centre_empty && !stall && !conflict;
 
-  // assemble beside each bank straight into its queue, one write in and one out a cycle
-  logic [BANKS-1:0] queue_empty;
+  // Each bank takes its head every cycle and the centre issues at most one
+  // write per bank a cycle, so the head is a register, not a queue. The head
+  // keeps the byte sources, and its bytes are selected from a second copy of
+  // the lane data, one cycle behind the first.
+  typedef struct packed {
+    logic            valid;
+    logic            partial;
+    logic            half;
+    logic [8:0]      word;
+    logic [7:0]      mask;
+    logic [7:0][1:0] source;
+  } head_t;
 
-  for (genvar b = 0; b < BANKS; b++) begin : queue
-    logic [71:0]           entries [QUEUE_DEPTH];
-    logic [10:0]           tags [QUEUE_DEPTH];
-    logic [INDEX_BITS-1:0] head, tail;
-    logic [COUNT_BITS-1:0] count;
-    logic                  head_valid;
-    logic [63:0]           data;
-    logic [10:0]           port_tag;
-    logic [9:0]            head_tag;
-    logic [71:0]           head_entry;
+  head_t                  head [BANKS];
+  logic [LANES-1:0][63:0] head_data [2];
 
-    always_comb
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      head[b] <= '{port[b].valid, port[b].valid && port[b].mask != 8'hFF, port[b].half, port[b].word,
+                   port[b].mask, port[b].source};
+      if (rst) head[b].valid <= 1'b0;
+      if (rst) head[b].partial <= 1'b0;
+    end
+    head_data <= row_data;
+  end
+
+  // bytes outside the mask carry no meaning, the bank ignores them
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_write[b].valid = head[b].valid;
+      bank_write[b].half = head[b].half;
+      bank_write[b].word = head[b].word;
+      bank_write[b].mask = head[b].mask;
       for (int l = 0; l < 8; l++)
-        data[8*l +: 8] = row_data[b / 8][port[b].source[l]][8*l +: 8];
-
-    assign port_tag = {port[b].mask != 8'hFF, port[b].half, port[b].word};
-
-    always_ff @(posedge clk)
-      if (port[b].valid) begin
-        entries[tail] <= {port[b].mask, data};
-        tags[tail] <= port_tag;
-      end
-
-    assign head_entry = entries[head];
-
-    logic [COUNT_BITS-1:0] occupancy_next;
-    logic [10:0]           next_tag;
-    logic                  head_partial;
-
-    assign occupancy_next = count + COUNT_BITS'(port[b].valid) - COUNT_BITS'(head_valid);
-    assign next_tag = count == COUNT_BITS'(head_valid) ? port_tag : tags[head + INDEX_BITS'(head_valid)];
-
-    // the partial flag, half and word of the head are held in flip-flops, taken
-    // from the port when the queue runs empty, so the bank's RAM address and
-    // forwarding compares do not wait for the LUT RAM
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        head <= '0;
-        tail <= '0;
-        count <= '0;
-        head_valid <= 1'b0;
-      end else begin
-        tail <= tail + INDEX_BITS'(port[b].valid);
-        head <= head + INDEX_BITS'(head_valid);
-        count <= occupancy_next;
-        head_valid <= occupancy_next != '0;
-      end
-      head_partial <= !rst && occupancy_next != '0 && next_tag[10];
-      head_tag <= next_tag[9:0];
+        bank_write[b].data[8*l +: 8] = head_data[b / 8][head[b].source[l]][8*l +: 8];
+      bank_partial[b] = head[b].partial;
     end
-
-    always_ff @(posedge clk) nearly_full[b] <= !rst && 32'(occupancy_next) + 3 >= QUEUE_DEPTH;
-
-    // bytes outside the mask carry no meaning, the bank ignores them
-    always_comb begin
-      bank_write[b].valid = head_valid;
-      bank_write[b].half = head_tag[9];
-      bank_write[b].word = head_tag[8:0];
-      bank_write[b].mask = head_entry[71:64];
-      bank_write[b].data = head_entry[63:0];
-      bank_partial[b] = head_partial;
-    end
-
-    assign queue_empty[b] = !head_valid;
-
-`ifndef SYNTHESIS
-    always_ff @(posedge clk)
-      if (!rst) begin
-        assert (32'(count) + 32'(port[b].valid) - 32'(head_valid) <= QUEUE_DEPTH)
-          else $error("crossbar: queue %0d overflow", b);
-        assert (count <= 1)
-          else $error("crossbar: queue %0d holds %0d writes, the bank no longer drains it every cycle", b, count);
-      end
-`endif
   end
 
   // idle
   always_ff @(posedge clk) begin
     logic busy;
-    busy = take || skid_valid || lane_valid || !centre_empty || queue_empty != '1 || bank_idle != '1;
-    for (int b = 0; b < BANKS; b++) busy |= port[b].valid;
+    busy = take || skid_valid || lane_valid || !centre_empty || bank_idle != '1;
+    for (int b = 0; b < BANKS; b++) busy |= port[b].valid || head[b].valid;
     crossbar_idle <= !rst && !busy;
   end
 

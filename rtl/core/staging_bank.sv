@@ -10,7 +10,7 @@ module staging_bank
 
   input  bank_read_t       read,
   output logic [71:0]      read_word [2],
-  output logic             read_valid,
+  output bank_read_t       read_taken,
 
   input  logic             sweep_start,
   input  logic             sweep_half,
@@ -62,8 +62,8 @@ module staging_bank
   logic [63:0] near1, near2, near3;
   logic [7:0]  near_mask1, near_mask2;
   logic        collided, near_poison;
-  logic [63:0] bytes1;
   logic [7:0]  covered1;
+  logic [63:0] base1;
   logic        poison1, poison2;
   logic [71:0] old1;
 
@@ -73,7 +73,7 @@ module staging_bank
   logic [7:0]  covered0;
   logic [63:0] merged;
 
-  // the queue stores the partial flag with the write, so the RAM address does not wait for a mask test
+  // the crossbar registers the partial flag with the write, so the RAM address does not wait for a mask test
   assign partial = write_partial;
 
   // a partial write that meets an older write of its word still in the pipeline
@@ -102,7 +102,7 @@ module staging_bank
 
     near1 <= match0 ? bytes0 : 64'h0;
     near_mask1 <= match0 ? covered0 : 8'h00;
-    near2 <= match1 ? bytes1 : 64'h0;
+    for (int l = 0; l < 8; l++) near2[8*l +: 8] <= match1 && covered1[l] ? base1[8*l +: 8] : 8'h00;
     near_mask2 <= match1 ? covered1 : 8'h00;
 
     // the write two ahead lands on the edge that reads the old word, so its
@@ -118,12 +118,10 @@ module staging_bank
   // The bytes that stand unless corrected are chosen as the old word is
   // registered, so the correction is the last LUT of stage 1.
   logic [71:0] old0;
-  logic [63:0] base1;
 
   assign old0 = tag0.partial && !collided ? (tag0.half ? read_word1 : read_word0) : 72'h0;
 
   always_ff @(posedge clk) begin
-    bytes1 <= bytes0;
     covered1 <= covered0;
     poison1 <= near_poison;
     old1 <= old0;
@@ -177,10 +175,11 @@ module staging_bank
   // egress read, raw code word and clear one cycle later
   bank_read_t read1;
 
+  assign read_taken = read1;
+
   always_ff @(posedge clk) begin
     if (rst) read1 <= '0;
     else read1 <= read;
-    read_valid <= !rst && read1.valid;
     read_word[0] <= read1.valid && !read1.half ? read_word0 : 72'h0;
     read_word[1] <= read1.valid && read1.half ? read_word1 : 72'h0;
   end

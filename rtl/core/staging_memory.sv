@@ -34,7 +34,7 @@ module staging_memory
   logic [BANKS-1:0] bank_partial;
   logic [BANKS-1:0] bank_idle;
   logic [71:0]      read_word [BANKS][2];
-  logic [BANKS-1:0] read_valid;
+  bank_read_t       read_taken [BANKS];
 
   crossbar crossbar (
     .clk,
@@ -59,7 +59,7 @@ module staging_memory
       .idle                    (bank_idle[b]),
       .read                    (bank_read[b]),
       .read_word               (read_word[b]),
-      .read_valid              (read_valid[b]),
+      .read_taken              (read_taken[b]),
       .sweep_start,
       .sweep_half,
       .sweep_busy              (sweep_busy[b]),
@@ -70,16 +70,39 @@ module staging_memory
     );
   end
 
-  // half and word of each read, kept until its code word returns
-  bank_read_t read_delay [2][BANKS];
+  // The egress reads one bank pair a cycle, so each parity gets one shared
+  // decoder. The read of each parity is picked from the banks' own registered
+  // reads and kept until its code word returns. A bank returns zero when it
+  // was not read.
+  logic        read_valid [2];
+  logic [2:0]  read_index [2];
+  logic        read_half [2];
+  logic [8:0]  read_address [2];
 
   always_ff @(posedge clk) begin
-    read_delay[0] <= bank_read;
-    read_delay[1] <= read_delay[0];
+    for (int p = 0; p < 2; p++) begin
+      logic [2:0] index;
+      logic       half;
+      logic [8:0] address;
+      logic       valid;
+      valid = 1'b0;
+      index = '0;
+      half = 1'b0;
+      address = '0;
+      for (int k = 0; k < PAIRS; k++)
+        if (read_taken[2*k + p].valid) begin
+          valid = 1'b1;
+          index |= 3'(k);
+          half |= read_taken[2*k + p].half;
+          address |= read_taken[2*k + p].word;
+        end
+      read_valid[p] <= !rst && valid;
+      read_index[p] <= index;
+      read_half[p] <= half;
+      read_address[p] <= address;
+    end
   end
 
-  // the egress reads one bank pair a cycle, so each parity gets one shared decoder;
-  // a bank returns zero when it was not read
   logic [71:0] pair_word [2];
   logic        pair_valid [2];
   logic [2:0]  pair_index [2];
@@ -89,29 +112,13 @@ module staging_memory
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       logic [71:0] word;
-      logic [2:0]  index;
-      logic        half;
-      logic [8:0]  address;
-      logic        valid;
       word = '0;
-      valid = 1'b0;
-      index = '0;
-      half = 1'b0;
-      address = '0;
-      for (int k = 0; k < PAIRS; k++) begin
-        word |= read_word[2*k + p][0] | read_word[2*k + p][1];
-        if (read_valid[2*k + p]) begin
-          valid = 1'b1;
-          index |= 3'(k);
-          half |= read_delay[1][2*k + p].half;
-          address |= read_delay[1][2*k + p].word;
-        end
-      end
+      for (int k = 0; k < PAIRS; k++) word |= read_word[2*k + p][0] | read_word[2*k + p][1];
       pair_word[p] <= word;
-      pair_valid[p] <= !rst && valid;
-      pair_index[p] <= index;
-      pair_half[p] <= half;
-      pair_address[p] <= address;
+      pair_valid[p] <= !rst && read_valid[p];
+      pair_index[p] <= read_index[p];
+      pair_half[p] <= read_half[p];
+      pair_address[p] <= read_address[p];
     end
   end
 
@@ -170,9 +177,13 @@ module staging_memory
   end
 
 `ifndef SYNTHESIS
+  logic [BANKS-1:0] taken;
+
+  always_comb for (int b = 0; b < BANKS; b++) taken[b] = read_taken[b].valid;
+
   always_ff @(posedge clk)
     for (int p = 0; p < 2; p++)
-      if (!rst) assert ($countones(read_valid & {PAIRS{p == 0 ? 2'b01 : 2'b10}}) <= 1)
+      if (!rst) assert ($countones(taken & {PAIRS{p == 0 ? 2'b01 : 2'b10}}) <= 1)
         else $error("staging_memory: two banks of one parity read in one cycle");
 `endif
 
