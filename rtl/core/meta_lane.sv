@@ -47,6 +47,7 @@ module meta_lane
   logic [7:0]  partition_read;
   logic [16:0] relative_read;
   logic [3:0][32:0] variable_read;
+  logic [3:0][15:0] loaded_lengths;
   logic [10:0]      ring_read_address;
   logic [3:0][7:0]  ring_read;
 
@@ -282,7 +283,7 @@ module meta_lane
   logic        sizing, sizing_fixed;
   logic [7:0]  sizing_partition;
   logic [15:0] sizing_length;
-  logic [2:0][15:0] sizing_lengths;
+  logic [17:0] earlier_lengths;
   logic [18:0] size_sum;
 
   always_ff @(posedge clk) begin
@@ -291,11 +292,9 @@ module meta_lane
     sizing_fixed <= staged.op == LANE_PID;
     sizing_partition <= staged.op == LANE_VAR ? partition_read : staged.partition;
     sizing_length <= staged.length;
-    for (int c = 0; c < 3; c++) sizing_lengths[c] <= 2'(c) < staged.column ? variable_read[c][15:0] : 16'd0;
   end
 
-  assign size_sum = (19'(fixed_bytes) + 19'(sizing_length)) + (19'(sizing_lengths[0]) + 19'(sizing_lengths[1]) +
-                    19'(sizing_lengths[2]));
+  assign size_sum = (19'(fixed_bytes) + 19'(sizing_length)) + 19'(earlier_lengths);
 
   always_ff @(posedge clk) begin
     if (rst || restart) size_valid <= 1'b0;
@@ -337,7 +336,6 @@ module meta_lane
   logic [7:0]  loaded_partition;
   logic [16:0] loaded_relative;
   logic [31:0] loaded_ring;
-  logic [3:0][15:0] loaded_lengths;
   logic [3:0]  queue_count;
   logic        slice_complete;
   scatter_req_t queue [8];
@@ -450,8 +448,9 @@ module meta_lane
   logic [16:0] fetch_relative, sum_relative;
   logic [16:0] fetch_end, sum_end;
   logic [15:0] fetch_length;
-  logic [2:0][15:0] fetch_lengths;
   logic [16:0] sum_near, sum_lengths;
+  logic [1:0]  earlier_column;
+  logic [2:0][15:0] earlier;
   row_record_t record;
   logic [3:0]  stream_held;
   logic        head_take, head_fill;
@@ -479,15 +478,23 @@ module meta_lane
       fetch_relative <= relative_read;
       fetch_end <= variable_read[column][32:16];
       fetch_length <= variable_read[column][15:0];
-      for (int c = 0; c < 3; c++) fetch_lengths[c] <= 2'(c) < column ? variable_read[c][15:0] : 16'd0;
     end
     if (summed) begin
       sum_partition <= fetch_partition;
       sum_relative <= fetch_relative;
       sum_end <= fetch_end;
       sum_near <= fetch_relative + 17'(fixed_bytes) + 17'(fetch_length);
-      sum_lengths <= 17'(fetch_lengths[0]) + 17'(fetch_lengths[1]) + 17'(fetch_lengths[2]);
+      sum_lengths <= 17'(earlier_lengths);
     end
+  end
+
+  // the lengths of the columns before the current one, for the row sizes and for the row stream,
+  // which never read the stores in the same cycle
+  always_ff @(posedge clk) earlier_column <= fetched ? column : staged.column;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) earlier[c] = 2'(c) < earlier_column ? loaded_lengths[c] : 16'd0;
+    earlier_lengths = 18'(earlier[0]) + 18'(earlier[1]) + 18'(earlier[2]);
   end
 
   always_comb begin
@@ -521,14 +528,17 @@ module meta_lane
         fifo[fifo_write] <= record;
         fifo_write <= fifo_write + 3'd1;
       end
-      if (head_take && head_fill) begin
-        head <= fifo_count != 4'd0 ? fifo[fifo_read] : record;
-        fifo_read <= fifo_read + 3'd1;
-      end
+      if (head_take) fifo_read <= fifo_read + 3'(head_fill);
       head_valid <= head_take ? head_fill : 1'b1;
       fifo_count <= head_take ? count_taken : count_kept;
       stream_held <= head_valid && head_pop ? stream_held + 4'(stream_read) - 4'd1 : stream_held + 4'(stream_read);
     end
+  end
+
+  // the head is loaded on every take, so the late pop reaches its enable through one gate. a head
+  // loaded without a record is not valid, and the chunker does not read it
+  always_ff @(posedge clk) begin
+    if (head_take) head <= fifo_count != 4'd0 ? fifo[fifo_read] : record;
   end
 
 `ifndef SYNTHESIS
