@@ -84,7 +84,8 @@ drop both wait while the ring is full.
      - Use
    * - state
      - 3
-     - filling, sealed, draining, ended, dropped, aborted
+     - filling, sealed, draining, ended, dropped, aborted, dropped for
+       oversize
    * - sequence
      - 16
      - batch sequence number, from the grant or the drop
@@ -93,10 +94,16 @@ drop both wait while the ring is full.
      - staging half of a granted batch
    * - reason
      - 8
-     - drop or abort reason
+     - drop reason, taken from the parser's drop
    * - rows
      - 12
      - rows sent, for the ended-batch counter
+
+The sequence and reason fields are held in LUT RAM with one write a cycle.
+The grant and a lone drop write at the tail and a drop of the filling batch
+at its record, and no two of them fall in one cycle. An aborted record reads
+reason 9 and a record dropped for oversize reason 6 from its state, so the
+flush and the oversize drop change the state alone.
 
 Three pointers divide the ring. Records behind the head are confirmed and
 free. Records from the head to the issue pointer have their last notice in

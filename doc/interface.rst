@@ -779,11 +779,12 @@ Error log
 
 LOG_LEVEL gives the number of entries held (0 to 512) in bits 9:0. LOG_WORD0
 and LOG_WORD1 give the oldest entry, and reading LOG_WORD1 removes it. Both
-read zero when the log is empty. The entry is removed when the read ends, and
-only when the read found it at the 28th rising edge, so a read of an empty log
-removes nothing, not even an entry that arrives before the read ends. The
-kinds, details and arguments are given in the specification's table of log
-events.
+read zero when the log is empty, and an entry reaches them one reg_clk cycle
+after LOG_LEVEL counts it, because the log is read from block RAM. The entry
+is removed when the read ends, and only when the read found it at the 28th
+rising edge, so a read of an empty log removes nothing, not even an entry that
+arrives before the read ends. The kinds, details and arguments are given in
+the specification's table of log events.
 
 .. list-table::
    :header-rows: 1

@@ -245,8 +245,12 @@ only sees frames that are complete. A descriptor is written into the LUT RAM
 a cycle after its frame closes, on the edge that registers the Gray code of
 the descriptor pointer, so the read side, which sees that code through its
 synchronizer, never reads an entry before it has landed. On the read side the words are fetched
-ahead into a queue of four registers, so that no block RAM output feeds the
-transmitter's logic, and ``words_ready`` gives the number queued.
+ahead into a queue of four, so that no block RAM output feeds the
+transmitter's logic, and ``words_ready`` gives the number queued. The head of
+the queue is a register that drives ``word_data``. The words behind it wait
+in LUT RAM, and a word that arrives while the head is free and no word waits
+goes straight to the head, so a word reaches ``word_data`` in the same cycle
+as it would through a queue of registers.
 
 .. list-table:: egress_fifo ports
    :header-rows: 1

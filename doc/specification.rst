@@ -724,7 +724,9 @@ total up to 8 bytes, forms the block bases and presents four
 of the prefix sum. It raises ``bases_valid`` with ``oversize`` when the blocks
 need more than 65,536 bytes. The core queues the entries of partitions with
 rows, one queue of 64 for each lane, and writes one a cycle into the egress
-block table of the filling half. Batch control sees ``bases_valid`` only once
+block table of the filling half. An entry leaves its queue no earlier than the
+second cycle after its write, so that the queue's block RAM never reads the
+word it writes in the same cycle. Batch control sees ``bases_valid`` only once
 these queues have drained.
 Four base-table read ports, one per scatter lane, return ``base[p]`` one cycle
 after the address. ``batch_start`` clears every cursor for the next batch.

@@ -63,8 +63,11 @@ module batch_control
     HALF_DROPPED, HALF_ABORTED, HALF_SWEEPING, HALF_FOLLOWED
   } half_state_e;
 
+  // an oversize batch has its own state, so that no second write of its
+  // reason is needed in the cycle of its drop
   typedef enum logic [2:0] {
-    RECORD_FILLING, RECORD_SEALED, RECORD_DRAINING, RECORD_ENDED, RECORD_DROPPED, RECORD_ABORTED
+    RECORD_FILLING, RECORD_SEALED, RECORD_DRAINING, RECORD_ENDED, RECORD_DROPPED, RECORD_ABORTED,
+    RECORD_OVERSIZE
   } record_state_e;
 
   typedef enum logic [1:0] {FLUSH_NONE, FLUSH_WAIT, FLUSH_ACKED, FLUSH_RETRAIN} flush_state_e;
@@ -105,7 +108,7 @@ module batch_control
   logic                  drop_alone;
   logic                  drop_repeat;
   logic                  last_oversize;
-  logic [15:0]           last_oversize_sequence;
+  logic [15:0]           filling_sequence;
 
   assign bases_rise = bases_valid && !bases_before;
   assign settled = 32'(idle_run) >= SETTLE_CYCLES;
@@ -116,7 +119,7 @@ module batch_control
 
   // an oversize batch is dropped here, so the parser's drop for it is absorbed
   assign drop_repeat = last_oversize && batch_drop_reason == REASON_OVERSIZE &&
-                       batch_drop_sequence == last_oversize_sequence;
+                       batch_drop_sequence == filling_sequence;
   // Once the filling batch has ended the parser is on a later batch, so a
   // drop from then on gets its own record even though the half is not sealed.
   assign batch_drop_ready = !rst && (filling && !ended || drop_repeat || !ring_full && !batch_grant);
@@ -158,7 +161,7 @@ module batch_control
           job_valid = filling && filling_index == issue_index && follow_seen && bases_seen;
           job_drain = job_valid;
         end
-        RECORD_DROPPED: begin
+        RECORD_DROPPED, RECORD_OVERSIZE: begin
           job_valid = 1'b1;
           job_kind = NOTICE_DROP;
         end
@@ -171,9 +174,33 @@ module batch_control
     end
   end
 
+  // sequences and reasons, one write a cycle
+  // Grants and drops of a batch not filling write at the tail, drops of the
+  // filling batch at its record, and the two never meet in one cycle. The
+  // reasons of aborted and oversize records follow from their states.
+  logic                  record_write;
+  logic [INDEX_BITS-1:0] record_write_index;
+
+  assign record_write       = batch_grant || drop_alone || drop_filling;
+  assign record_write_index = drop_filling ? filling_index : tail_index;
+
+  always_ff @(posedge clk)
+    if (record_write) begin
+      record_sequence[record_write_index] <= batch_grant ? batch_begin_sequence : batch_drop_sequence;
+      record_reason[record_write_index]   <= batch_grant ? 8'd0 : batch_drop_reason;
+    end
+
+  function automatic logic [7:0] reason_of(input logic [INDEX_BITS-1:0] index);
+    case (record_state[index])
+      RECORD_ABORTED:  return REASON_EGRESS;
+      RECORD_OVERSIZE: return REASON_OVERSIZE;
+      default:         return record_reason[index];
+    endcase
+  endfunction
+
   assign job_half = record_half[issue_index];
   assign job_sequence = record_sequence[issue_index];
-  assign job_reason = job_drain ? 8'd0 : record_reason[issue_index];
+  assign job_reason = job_drain ? 8'd0 : reason_of(issue_index);
 
   // records and pointers
   always_ff @(posedge clk) begin
@@ -187,10 +214,9 @@ module batch_control
     end else begin
       if (batch_grant) begin
         record_state[tail_index] <= RECORD_FILLING;
-        record_sequence[tail_index] <= batch_begin_sequence;
         record_half[tail_index] <= batch_half;
-        record_reason[tail_index] <= '0;
         filling_index <= tail_index;
+        filling_sequence <= batch_begin_sequence;
         filling_half <= batch_half;
         filling <= 1'b1;
         tail <= tail + 1'b1;
@@ -198,22 +224,16 @@ module batch_control
 
       if (drop_alone) begin
         record_state[tail_index] <= RECORD_DROPPED;
-        record_sequence[tail_index] <= batch_drop_sequence;
-        record_reason[tail_index] <= batch_drop_reason;
         tail <= tail + 1'b1;
       end
 
       if (drop_filling) begin
         record_state[filling_index] <= RECORD_DROPPED;
-        record_sequence[filling_index] <= batch_drop_sequence;
-        record_reason[filling_index] <= batch_drop_reason;
         filling <= 1'b0;
       end else if (overflow) begin
-        record_state[filling_index] <= RECORD_DROPPED;
-        record_reason[filling_index] <= REASON_OVERSIZE;
+        record_state[filling_index] <= RECORD_OVERSIZE;
         filling <= 1'b0;
         last_oversize <= 1'b1;
-        last_oversize_sequence <= record_sequence[filling_index];
       end else if (seal) begin
         if (record_state[filling_index] == RECORD_FILLING) record_state[filling_index] <= RECORD_SEALED;
         filling <= 1'b0;
@@ -237,10 +257,8 @@ module batch_control
       // every batch whose data reached the FIFO is aborted, and unconfirmed notices go again
       if (convert) begin
         for (int i = 0; i < RECORDS; i++)
-          if (record_state[i] == RECORD_DRAINING || record_state[i] == RECORD_ENDED) begin
+          if (record_state[i] == RECORD_DRAINING || record_state[i] == RECORD_ENDED)
             record_state[i] <= RECORD_ABORTED;
-            record_reason[i] <= REASON_EGRESS;
-          end
         issue <= head;
         job_busy <= 1'b0;
       end
@@ -384,10 +402,10 @@ module batch_control
     confirm_mismatch <= !rst && notice_sent && !confirm;
     event_valid <= !rst && confirm;
     event_sequence <= record_sequence[head_index];
-    event_reason <= record_reason[head_index];
+    event_reason <= reason_of(head_index);
     event_rows <= record_state[head_index] == RECORD_ENDED ? record_rows[head_index] : 12'd0;
     case (record_state[head_index])
-      RECORD_DROPPED: event_kind <= NOTICE_DROP;
+      RECORD_DROPPED, RECORD_OVERSIZE: event_kind <= NOTICE_DROP;
       RECORD_ABORTED: event_kind <= NOTICE_ABORT;
       default: event_kind <= NOTICE_END;
     endcase

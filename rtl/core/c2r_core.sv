@@ -254,7 +254,7 @@ module c2r_core
     block_entry_t entry;
   } table_item_t;
 
-  logic [3:0][6:0]       queue_tail, queue_head;
+  logic [3:0][6:0]       queue_tail, queue_head, queue_next, queue_visible;
   logic [3:0]            queue_ready;
   table_item_t [3:0]     queue_out;
   logic                  table_write;
@@ -262,44 +262,49 @@ module c2r_core
   block_entry_t          table_entry;
   logic                  tables_drained;
   logic                  control_bases_valid;
+  logic                  queue_found;
+  logic [1:0]            queue_pick;
 
-  // one memory per lane, each with its own read port
+  // An entry is offered a cycle after its write, so the block RAM never reads
+  // an address in the cycle it is written and needs no bypass. Each queue
+  // reads its next head every cycle.
   for (genvar lane = 0; lane < LANES; lane++) begin : table_queues
-    table_item_t queue [64];
+    (* no_rw_check *) table_item_t queue [64];
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
       if (block_valid[lane] && block_entry[lane].rows != '0)
         queue[queue_tail[lane][5:0]] <= {block_partition[lane], block_entry[lane]};
-
-    assign queue_out[lane] = queue[queue_head[lane][5:0]];
+      queue_out[lane] <= queue[queue_next[lane][5:0]];
+    end
   end
-
-  logic       queue_found;
-  logic [1:0] queue_pick;
 
   always_comb begin
     queue_ready = '0;
     queue_found = 1'b0;
     queue_pick  = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      queue_ready[lane] = queue_head[lane] != queue_tail[lane];
+      queue_ready[lane] = queue_head[lane] != queue_visible[lane];
       if (queue_ready[lane] && !queue_found) begin
         queue_found = 1'b1;
         queue_pick  = 2'(lane);
       end
     end
+    for (int lane = 0; lane < LANES; lane++)
+      queue_next[lane] = queue_head[lane] + 7'(queue_found && queue_pick == 2'(lane));
   end
 
   always_ff @(posedge clk)
     if (rst) begin
-      queue_tail  <= '0;
-      queue_head  <= '0;
-      table_write <= 1'b0;
+      queue_tail    <= '0;
+      queue_visible <= '0;
+      queue_head    <= '0;
+      table_write   <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++)
         if (block_valid[lane] && block_entry[lane].rows != '0) queue_tail[lane] <= queue_tail[lane] + 1'b1;
-      table_write <= queue_found;
-      if (queue_found) queue_head[queue_pick] <= queue_head[queue_pick] + 1'b1;
+      queue_visible <= queue_tail;
+      queue_head    <= queue_next;
+      table_write   <= queue_found;
     end
 
   always_ff @(posedge clk)
@@ -308,7 +313,7 @@ module c2r_core
       table_entry     <= queue_out[queue_pick].entry;
     end
 
-  assign tables_drained      = queue_ready == '0 && !table_write && block_valid == '0;
+  assign tables_drained      = queue_head == queue_tail && !table_write && block_valid == '0;
   assign control_bases_valid = bases_valid && tables_drained;
 
   // staging

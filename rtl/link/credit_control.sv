@@ -260,10 +260,10 @@ module credit_control
   assign units_restart = restart_pending;
 
   // status
-  always_ff @(posedge clk) begin
-    words[0] <= {epoch, 3'd0, sent_count, 7'd0, grant};
-    words[1] <= {egress_valid ? epoch : 4'd0, 3'd0, units_written, 7'd0, egress_grant};
+  assign words[0] = {epoch, 3'd0, sent_count, 7'd0, grant};
+  assign words[1] = {egress_valid ? epoch : 4'd0, 3'd0, units_written, 7'd0, egress_grant};
+
+  always_ff @(posedge clk)
     words[2] <= {16'd0, 16'((present_work + 17'd3) >> 2)};
-  end
 
 endmodule

@@ -301,9 +301,11 @@ module egress_fifo
       frame_valid          <= load || frame_valid && !frame_take;
     end
 
-  // Words are fetched ahead into a queue of four registers, so that the
-  // block RAM output only feeds a register and the transmitter reads a
-  // register. Four words cover the three cycles from fetch to queue.
+  // Words are fetched ahead into a queue of four, so that the block RAM
+  // output only feeds a register and the transmitter reads a register. Four
+  // words cover the three cycles from fetch to queue. The head of the queue
+  // is the output register, the words behind it wait in LUT RAM, and a word
+  // that lands while the head is free and nothing waits goes straight to it.
   for (genvar i = 0; i < 11; i++) begin : word_synchronizer
     sync_bit bit_sync (
       .clk (read_clk),
@@ -320,8 +322,15 @@ module egress_fifo
   logic [63:0] even_word;
   logic [63:0] odd_word;
   logic [63:0] landing;
-  logic [63:0] queue [4];
   logic [2:0]  queued;
+  logic [63:0] head_word;
+  logic [63:0] behind [16];
+  logic [3:0]  behind_write, behind_read;
+  logic        behind_empty, head_free, pass_by;
+
+  assign behind_empty = behind_write == behind_read;
+  assign head_free    = queued == 3'd0 || word_read;
+  assign pass_by      = landed && head_free && behind_empty;
 
   assign fetch = fetch_pointer != write_word_count
               && queued + 3'(fetched) + 3'(landed) - 3'(word_read) < 3'd4;
@@ -334,6 +343,8 @@ module egress_fifo
       fetched          <= 1'b0;
       landed           <= 1'b0;
       queued           <= '0;
+      behind_write     <= '0;
+      behind_read      <= '0;
     end else begin
       write_word_count <= from_gray(write_word_sync);
       if (fetch) fetch_pointer <= fetch_pointer + 11'd1;
@@ -341,6 +352,8 @@ module egress_fifo
       fetched        <= fetch;
       landed         <= fetched;
       queued         <= queued + 3'(landed) - 3'(word_read);
+      if (landed && !pass_by)         behind_write <= behind_write + 4'd1;
+      if (head_free && !behind_empty) behind_read  <= behind_read + 4'd1;
     end
 
   always_ff @(posedge read_clk) begin
@@ -350,9 +363,9 @@ module egress_fifo
       odd_word    <= odd_bank[fetch_pointer[9:1]];
     end
     landing <= fetched_odd ? odd_word : even_word;
-    if (word_read)
-      for (int i = 0; i < 3; i++) queue[i] <= queue[i+1];
-    if (landed) queue[2'(queued - 3'(word_read))] <= landing;
+    if (landed && !pass_by) behind[behind_write] <= landing;
+    if (head_free && !behind_empty) head_word <= behind[behind_read];
+    else if (pass_by)               head_word <= landing;
   end
 
 `ifndef SYNTHESIS
@@ -361,7 +374,7 @@ module egress_fifo
       assert (!(word_read && queued == 3'd0)) else $error("egress_fifo: word read from an empty queue");
 `endif
 
-  assign word_data      = queue[0];
+  assign word_data      = head_word;
   assign words_ready    = queued > 3'd3 ? 2'd3 : queued[1:0];
   assign frame_notice   = head.notice;
   assign frame_first    = head.first;

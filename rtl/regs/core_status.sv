@@ -51,7 +51,12 @@ module core_status
 );
 
   // frame counts, free running in rx_sclk
-  logic [15:0] good_count, bad_count, header_count, overflow_count;
+  // The counts are eight bits wide, because a frame takes at least two
+  // rx_sclk cycles and one round of the crossing about ten, so the difference
+  // of two values that arrive one after the other stays far below 256.
+  localparam int FRAME_BITS = 8;
+
+  logic [FRAME_BITS-1:0] good_count, bad_count, header_count, overflow_count;
 
   always_ff @(posedge rx_clk)
     if (rx_rst) begin
@@ -60,17 +65,17 @@ module core_status
       header_count   <= '0;
       overflow_count <= '0;
     end else begin
-      good_count     <= good_count + 16'(rx_frame_good);
-      bad_count      <= bad_count + 16'(rx_frame_bad);
-      header_count   <= header_count + 16'(rx_header_error);
-      overflow_count <= overflow_count + 16'(rx_overflow);
+      good_count     <= good_count + FRAME_BITS'(rx_frame_good);
+      bad_count      <= bad_count + FRAME_BITS'(rx_frame_bad);
+      header_count   <= header_count + FRAME_BITS'(rx_header_error);
+      overflow_count <= overflow_count + FRAME_BITS'(rx_overflow);
     end
 
-  logic [15:0] good_seen, bad_seen, header_seen, overflow_seen;
-  logic [8:0]  far_sent;
-  logic        frames_update;
+  logic [FRAME_BITS-1:0] good_seen, bad_seen, header_seen, overflow_seen;
+  logic [8:0]            far_sent;
+  logic                  frames_update;
 
-  cdc_value #(.WIDTH(73)) frame_counts (
+  cdc_value #(.WIDTH(4 * FRAME_BITS + 9)) frame_counts (
     .source_clk         (rx_clk),
     .source_rst         (rx_rst),
     .source_value       ({good_count, bad_count, header_count, overflow_count, rx_far_sent}),
@@ -82,10 +87,10 @@ module core_status
 
   // the first value after either reset is only a baseline, because the rx
   // counts restart with the rx domain and not with the core
-  logic [15:0] good_last, bad_last, header_last, overflow_last;
-  logic        baseline;
-  logic        rx_in_reset;
-  logic [15:0] good_delta, bad_delta, header_delta, overflow_delta;
+  logic [FRAME_BITS-1:0] good_last, bad_last, header_last, overflow_last;
+  logic                  baseline;
+  logic                  rx_in_reset;
+  logic [FRAME_BITS-1:0] good_delta, bad_delta, header_delta, overflow_delta;
 
   sync_bit #(.RESET_VALUE(1'b1)) rx_reset_synchronizer (.clk(clk), .rst(rst), .in(rx_rst), .out(rx_in_reset));
 

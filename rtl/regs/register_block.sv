@@ -194,12 +194,13 @@ module register_block
   assign log_entry = event_held;
 
   // error log
-  logic [47:0]       log_memory [LOG_DEPTH];
+  (* no_rw_check *) logic [47:0] log_memory [LOG_DEPTH];
   logic [LOG_BITS-1:0] log_head, log_tail;
   logic [LOG_BITS:0]   log_level;
-  logic [47:0]       log_oldest;
-  logic              log_pop;
-  logic              log_full;
+  logic [47:0]         log_oldest;
+  logic                log_pop;
+  logic                log_full;
+  logic                log_present;
 
   assign log_full = log_level == (LOG_BITS + 1)'(LOG_DEPTH);
 
@@ -218,6 +219,14 @@ module register_block
       if (log_pop) log_head <= log_head + 1'b1;
       log_level <= log_level + (LOG_BITS + 1)'(log_push && !log_full) - (LOG_BITS + 1)'(log_pop);
     end
+
+  // The oldest entry is read a cycle after a write or a removal has settled,
+  // so LOG_WORD0 and LOG_WORD1 show an entry one cycle after LOG_LEVEL counts
+  // it. A read of the address being written is never used, so the block RAM
+  // needs no bypass.
+  always_ff @(posedge clk)
+    if (rst) log_present <= 1'b0;
+    else     log_present <= log_level != 0 && !log_pop;
 
   // spi receive
   logic        sck_seen;
@@ -259,7 +268,8 @@ module register_block
   // drops the acknowledge, so a word taken before it is never read. A request
   // is raised only while its acknowledge is low, so that an acknowledge left
   // high by a stopped rx_sclk is never taken for an answer.
-  logic [4:0]  word_index;
+  logic [4:0]  word_index, core_index;
+  logic [3:0]  lane_index;
   logic        core_request, core_request_sync;
   logic        core_acknowledge, core_acknowledge_sync;
   logic [31:0] core_low, core_high;
@@ -284,6 +294,12 @@ module register_block
       if (word_asked && !lane_acknowledge_sync) lane_request <= 1'b1;
     end
 
+  // The index is stable for a whole SCK period before its request, so it is
+  // only registered in each domain to keep the crossing path short.
+  always_ff @(posedge core_clk) core_index <= word_index;
+
+  always_ff @(posedge rx_clk) lane_index <= word_index[3:0];
+
   sync_bit core_request_synchronizer (.clk(core_clk), .rst(core_rst), .in(core_request), .out(core_request_sync));
 
   always_ff @(posedge core_clk)
@@ -292,8 +308,8 @@ module register_block
 
   always_ff @(posedge core_clk)
     if (core_request_sync && !core_acknowledge) begin
-      core_low <= 32'(word_index) < CORE_WORDS ? core_words[word_index] : '0;
-      case (word_index[3:1])
+      core_low <= 32'(core_index) < CORE_WORDS ? core_words[core_index] : '0;
+      case (core_index[3:1])
         3'd0:    core_high <= core_words[1];
         3'd1:    core_high <= core_words[3];
         3'd2:    core_high <= core_words[5];
@@ -315,7 +331,7 @@ module register_block
     else        lane_acknowledge <= lane_request_sync;
 
   always_ff @(posedge rx_clk)
-    if (lane_request_sync && !lane_acknowledge) lane_held <= rx_lanes[word_index[3:0]];
+    if (lane_request_sync && !lane_acknowledge) lane_held <= rx_lanes[lane_index];
 
   sync_bit lane_acknowledge_synchronizer (.clk(clk), .rst(rst), .in(lane_acknowledge), .out(lane_acknowledge_sync));
 
@@ -364,14 +380,14 @@ module register_block
       16'h0014: read_value = irq_status;
       16'h0018: read_value = irq_enable;
       16'h0200: read_value = {22'd0, log_level};
-      16'h0204: read_value = log_level != 0 ? {16'd0, log_oldest[39:32], log_oldest[47:40]} : '0;
-      16'h0208: read_value = log_level != 0 ? log_oldest[31:0] : '0;
+      16'h0204: read_value = log_present ? {16'd0, log_oldest[39:32], log_oldest[47:40]} : '0;
+      16'h0208: read_value = log_present ? log_oldest[31:0] : '0;
       16'h0300, 16'h0304, 16'h0308: read_value = core_word;
       default: begin
         if (address >= 16'h0100 && address <= 16'h0164 && address[1:0] == 2'd0) begin
           if (address == 16'h0164)
             read_value = core_word + log_lost;
-          else if (address < 16'h0128 && address[2] && high_latch_address == address - 16'd4)
+          else if (address < 16'h0128 && address[2] && high_latch_address == {address[15:3], 1'b0, address[1:0]})
             read_value = high_latch;
           else
             read_value = core_word;
@@ -399,7 +415,7 @@ module register_block
       high_latch_address <= 16'hFFFF;
     end else if (decide) begin
       decided_ready <= !domain_in_reset;
-      decided_entry <= log_level != 0;
+      decided_entry <= log_present;
       read_data     <= command == 8'h80 && !domain_in_reset ? read_value : '0;
       if (command == 8'h80 && !domain_in_reset && address >= 16'h0100 && address < 16'h0128 && !address[2]) begin
         high_latch         <= core_pair_high;
