@@ -28,7 +28,7 @@ faults=(
   "scatter|core/scatter_lane.sv|s/assign slice_ready = space .. !data_req.valid;/assign slice_ready = space;/"
   "scatter|core/scatter_lane.sv|s/< 3'd4 \&\& !rst;/< 3'd3 \&\& !rst;/"
   "egress_fifo|link/egress_fifo.sv|s/FIRST_FRAME_WORDS = 7'd8;/FIRST_FRAME_WORDS = 7'd9;/"
-  "egress_fifo|link/egress_fifo.sv|s/next_current\\[k+1\\].length == 7'd8;/next_current[k+1].length == 7'd7;/"
+  "egress_fifo|link/egress_fifo.sv|s/: current.length == FIRST_FRAME_WORDS - 7'd1;/: current.length == FIRST_FRAME_WORDS - 7'd2;/"
   "egress_fifo|link/egress_fifo.sv|s/if (units_restart) units_written <= '0;/units_written <= '0;/"
   "link_tx|link/link_tx.sv|s/assign notice_in_flight = notice_busy ||/assign notice_in_flight = 1'b0 ||/"
   "link_tx|link/link_tx.sv|s/: {crc, ~crc};/: {~crc, crc};/"
