@@ -93,8 +93,10 @@ register block's LUT4 are counted under "top and unassigned" (281 to 571).
 
 ## Checks
 
-Lint is clean, and the unit benches `registers` (23 cases, one new),
-`egress` (14), `egress_fifo` (13) and `credit` (12) pass. The top-level short
+Lint is clean, and `tests/unit/run_all.sh` passes all 13 benches with no
+listed miss, among them `registers` (23 cases, one new), `egress` (14),
+`egress_fifo` (13) and `credit` (12). Row 2 of `tests/mutants/table.csv`,
+whose line in batch control is unchanged, is still caught. The top-level short
 cases at `24a2ba8` give 30 passed with the two listed misses, and every
 first-block latency is unchanged. The new register case fails when the
 acknowledge and the request synchronizer ignore the domain reset. The planted
