@@ -63,8 +63,8 @@ module batch_control
     HALF_DROPPED, HALF_ABORTED, HALF_SWEEPING, HALF_FOLLOWED
   } half_state_e;
 
-  // an oversize batch has its own state, so that no second write of its
-  // reason is needed in the cycle of its drop
+  // An oversize drop has its own state, because a lone drop may write the
+  // reason memory in the same cycle.
   typedef enum logic [2:0] {
     RECORD_FILLING, RECORD_SEALED, RECORD_DRAINING, RECORD_ENDED, RECORD_DROPPED, RECORD_ABORTED,
     RECORD_OVERSIZE

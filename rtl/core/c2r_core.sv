@@ -265,9 +265,9 @@ module c2r_core
   logic                  queue_found;
   logic [1:0]            queue_pick;
 
-  // An entry is offered a cycle after its write, so the block RAM never reads
-  // an address in the cycle it is written and needs no bypass. Each queue
-  // reads its next head every cycle.
+  // An entry is offered a cycle after its write. The block RAM then never
+  // reads an address in the cycle it is written and needs no bypass. Each
+  // queue reads its next head every cycle.
   for (genvar lane = 0; lane < LANES; lane++) begin : table_queues
     (* no_rw_check *) table_item_t queue [64];
 

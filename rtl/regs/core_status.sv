@@ -51,9 +51,9 @@ module core_status
 );
 
   // frame counts, free running in rx_sclk
-  // The counts are eight bits wide, because a frame takes at least two
-  // rx_sclk cycles and one round of the crossing about ten, so the difference
-  // of two values that arrive one after the other stays far below 256.
+  // The counts are eight bits wide. A frame takes at least two rx_sclk cycles
+  // and one round of the crossing about ten, which keeps the difference of
+  // two successive values far below 256.
   localparam int FRAME_BITS = 8;
 
   logic [FRAME_BITS-1:0] good_count, bad_count, header_count, overflow_count;

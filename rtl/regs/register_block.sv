@@ -220,10 +220,9 @@ module register_block
       log_level <= log_level + (LOG_BITS + 1)'(log_push && !log_full) - (LOG_BITS + 1)'(log_pop);
     end
 
-  // The oldest entry is read a cycle after a write or a removal has settled,
-  // so LOG_WORD0 and LOG_WORD1 show an entry one cycle after LOG_LEVEL counts
-  // it. A read of the address being written is never used, so the block RAM
-  // needs no bypass.
+  // LOG_WORD0 and LOG_WORD1 show an entry one cycle after LOG_LEVEL counts
+  // it, because the block RAM has no bypass for a read of the address being
+  // written and that read is never used.
   always_ff @(posedge clk)
     if (rst) log_present <= 1'b0;
     else     log_present <= log_level != 0 && !log_pop;
@@ -262,12 +261,12 @@ module register_block
     end
 
   // core and lane word reads
-  // The word is taken in its own clock once the address bits that select it
-  // have arrived, five SCK periods ahead of the decision, and it is held under
-  // a four-phase handshake until spi_cs_n rises. A reset of the word's domain
-  // drops the acknowledge, so a word taken before it is never read. A request
-  // is raised only while its acknowledge is low, so that an acknowledge left
-  // high by a stopped rx_sclk is never taken for an answer.
+  // The word is taken in its own clock once its address bits have arrived,
+  // five SCK periods ahead of the decision, and held under a four-phase
+  // handshake until spi_cs_n rises. A reset of the word's domain drops the
+  // acknowledge, and the word is taken again after it. A request is raised
+  // only while its acknowledge is low, which keeps an acknowledge left high
+  // by a stopped rx_sclk from passing for an answer.
   logic [4:0]  word_index, core_index;
   logic [3:0]  lane_index;
   logic        core_request, core_request_sync;
@@ -294,8 +293,8 @@ module register_block
       if (word_asked && !lane_acknowledge_sync) lane_request <= 1'b1;
     end
 
-  // The index is stable for a whole SCK period before its request, so it is
-  // only registered in each domain to keep the crossing path short.
+  // The index settles a whole SCK period before its request and is only
+  // registered in each domain to keep the crossing path short.
   always_ff @(posedge core_clk) core_index <= word_index;
 
   always_ff @(posedge rx_clk) lane_index <= word_index[3:0];
