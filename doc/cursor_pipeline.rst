@@ -120,15 +120,10 @@ Tables
      - Written
      - Read
    * - cursor store
-     - 16 copies of 256 x 32 bits (word and bank code), one DP16KD each in
-       512 x 36 mode with the output register enabled
+     - 16 copies of 256 x 33 bits (stale bit, bank code and word), one DP16KD
+       each in 512 x 36 mode with the output register enabled
      - copy (j, i) by writer lane j from stage 6
      - copy (j, i) by lane i, address from stage 2, word in stage 4
-   * - valid table
-     - 256 bits in flip-flops
-     - by each writer lane in stage 6 through its one-hot nibbles, cleared
-       in one cycle at restart
-     - by lane i in stage 3, as an AND-OR tree on the one-hot nibbles
    * - base tables
      - 4 copies of 64 x 52 bits in LUT RAM, row k holding the start words of
        partitions 4k to 4k+3
@@ -138,9 +133,11 @@ Tables
 
 Each of the four writer lanes has its own bank of the store, and each bank is
 copied once for each of the four read lanes, so every copy has one write and
-one read port. The valid table tells whether a partition has been written in
-this batch. An entry whose valid bit is clear reads as zero, so clearing the
-256 cursors costs one cycle and no pass over the store.
+one read port. Every store word carries a stale bit. Each readout group writes
+its four partitions' totals back with the bit set, and a stale word reads as
+zero, so the next batch starts from zero cursors without a clear. A reset or
+a dropped batch has no readout, so it starts a scrub instead (section "Batch
+boundary").
 
 Every store word carries a 2-bit bank code, and the exclusive or of the four
 codes of an entry names the bank that was written last. A read lane gets all
@@ -150,20 +147,22 @@ table. Writer lane j writes the code ``j xor c_k xor c_l xor c_m``, where
 for the entry at that moment. These codes come with the word through the
 same bypasses, because a group still in flight may have written one of them.
 The codes need no reset and no clear. Until the first write of an entry in a
-batch its valid bit is clear and the named bank is not used, and that write
-sets the exclusive or to the writer's lane whatever the codes held. This holds
-only while the four copies of a bank hold the same codes, because each read
-lane sees its own copies. They do, since block RAM is cleared at configuration
+batch the named copy is the stale one of the last readout or scrub, and that
+write sets the exclusive or to the writer's lane whatever the codes held. This
+holds only while the four copies of a bank hold the same codes, because each
+read lane sees its own copies. They do, since block RAM is cleared at configuration
 and every write goes to all four copies of its bank. Two consequences follow.
 A simulation must start the copies equal (the behavioural store and the DP16KD
 model start cleared), and an upset in one copy's code, unlike an upset in a
-word or a valid bit, is not removed by the next batch. It lasts until the lane
-that owns that bank writes the entry again. A table of
+word or a stale bit, is not removed by the next readout. It lasts until the
+lane that owns that bank writes the entry again. A table of
 the newest lane in flip-flops, with four write and four read ports, cost
 1,973 LUT4 more in the engine's own synthesis (run record of the LUT
-reduction).
+reduction). A table of 256 valid bits in flip-flops, cleared in one cycle
+at restart and read by all four lanes, cost 1,546 LUT4 and about 490
+flip-flops more than the stale bit (run record of the cursor engine size).
 
-The store holds 16 x 256 x 32 = 131,072 bits in 16 of the device's 208
+The store holds 16 x 256 x 33 = 135,168 bits in 16 of the device's 208
 DP16KD. Each copy uses half of its block, because a block has one write and
 one read port at 36 bits and the copies cannot share one. The EBR registers
 the read address at the edge into stage 3, which takes the place of the
@@ -206,22 +205,20 @@ A group moves one stage a cycle and never waits.
      - sum the masked sizes, present the partition as the store read address
    * - 3 sums
      - ``local[i]`` (earlier rows of the same partition in the group),
-       ``incl[i]`` (the same with row i), row increment, writer flag,
-       one-hot high and low nibbles of the partition, store read address
-       inside the EBR
-     - read the valid table, compare with the writer lanes of stages 4 to 7
+       ``incl[i]`` (the same with row i), row increment, writer flag, store
+       read address inside the EBR
+     - compare with the writer lanes of stages 4 to 7
    * - 4 read
-     - four store words and codes per lane in the EBR output registers,
-       valid, ``match1`` to ``match4``
+     - four store words with their codes and stale bits per lane in the EBR
+       output registers, ``match1`` to ``match4``
      - select the word that the codes name, or a forwarded one, with its
        codes
    * - 5 merge
      - merged word and codes, ``match1``
      - the loop: select and add, and the writer's own code
    * - 6 update
-     - new cursor and codes per lane, offset per lane, one-hot nibbles of
-       each writer's partition
-     - offsets out, writer lanes write their bank and the valid table
+     - new cursor and codes per lane, offset per lane
+     - offsets out, writer lanes write their bank
    * - 7 retired
      - the words, codes, partitions and writer flags of stage 6 one cycle
        later, and the words and codes of the cycle before
@@ -263,7 +260,7 @@ registered already cleared by the newer matches.
        ahead)
    * - 4 to 5
      - 4
-     - store copy named by the codes, zero when not valid
+     - store copy named by the codes, zero when stale
    * - 5 to 6
      - overrides all
      - stage 6 word of the writer lane in ``match1`` (the group just ahead)
@@ -282,23 +279,31 @@ Batch boundary
 
 ``row_ready`` is high only while the engine is taking a batch's rows. After
 ``rows_done`` the engine injects 64 readout groups into stage 1, with
-partitions 4k to 4k+3 on lanes 0 to 3, size zero and no writer lane. They pass
-the same reads and bypasses as rows, so each comes out of stage 6 with the
-partition's final total and row count, whatever the last rows still had in
-flight.
+partitions 4k to 4k+3 on lanes 0 to 3 and size zero, and every lane is the
+writer of its partition. They pass the same reads and bypasses as rows, so
+each comes out of stage 6 with the partition's final total and row count,
+whatever the last rows still had in flight. Each lane then writes the total
+back to its bank with the stale bit set.
 
 A ``batch_start`` pulse is held until the engine is idle and stages 1 to 6
-are empty. The engine then sets a clear register, which clears every valid
-bit of the valid table at the end of its cycle, and raises ``row_ready``
-in the next. Waiting for the pipeline to drain keeps a late write of the
-previous batch from setting a valid bit after the clear. The clear comes from
-its own flip-flop rather than from the stage valid bits because it drives all
-256 valid bits, which costs one cycle.
+are empty. The engine then sets a restart register and raises ``row_ready``
+in the next cycle. The drain is needed because the readout groups are writers:
+a row of the next batch that met one of them in the bypasses would take the
+previous batch's total as its cursor. The restart comes from its own
+flip-flop, which keeps the cycles of the table below.
 
 A batch that is dropped while its rows are still arriving never sends
 ``rows_done``. A ``batch_start`` that arrives while the engine still takes
-rows therefore abandons that batch, and the engine drains and clears as
-above before it takes the next batch's rows.
+rows therefore abandons that batch. Its rows may have written any entry, so
+the engine runs a scrub, which is a readout with the same cycles as the one
+after ``rows_done`` whose groups stage 8 does not take. The scrub writes every
+entry back stale and writes no block table entry and no base, so
+``bases_valid``, which the ``batch_start`` has lowered, stays low. A reset
+starts the same scrub, with the first group in stage 1 in the first cycle
+after the reset. The next batch's rows are taken only after the scrub and the
+drain, so ``row_ready`` rises at t+73 after a ``batch_start`` that drops a
+batch, as after ``rows_done``, and at r+72 when reset is low from cycle r and
+a ``batch_start`` is pending.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +322,7 @@ above before it takes the next batch's rows.
      - t+10 to t+73
    * - ``bases_valid`` high
      - t+74
-   * - earliest clear for the next batch, ``row_ready`` high
+   * - earliest restart for the next batch, ``row_ready`` high
      - t+72, t+73
 
 Prefix sum
@@ -351,9 +356,8 @@ Formal model
 ------------
 
 ``formal/cursor.m`` is a Murphi model of stages 1 to 10 cycle by cycle, with
-the store banks and their codes, the valid table, the base table, the
-readout and the
-restart rule. Every cycle the environment may offer a full group, a last
+the store banks with their codes and stale bits, the base table, the readout
+and the restart rule. Every cycle the environment may offer a full group, a last
 partial group, a bubble, ``rows_done`` and ``batch_start`` within the
 protocol above, and batches follow each other without end. The model checks
 every offset against the sequential definition, every readout total and row
@@ -393,13 +397,16 @@ out or taken from another lane or group always changes an offset. The model
 reads all four banks and their codes at the edge into stage 3 and selects one
 by the codes a cycle later, as the engine does. It holds poison in every copy
 that is not the newest, in a word and code read at the edge that writes its
-entry, and in every entry after a clear, so any use of such data fails a
-check. Overflow, the 17-bit widths and runs of more than two row groups are
-not modelled. The model sets every code to zero at a clear, which the engine
-does not do. This keeps the codes of earlier batches out of the state count
-and changes no result, because only the exclusive or of an entry's codes is
-ever read, and the first write of an entry in a batch sets it to the writer's
-lane whatever the codes were before.
+entry, and in every word that a readout writes back, so any use of such data
+fails a check. Overflow, the 17-bit widths and runs of more than two row groups are
+not modelled, and neither are a reset and a dropped batch, so the scrub is
+checked by the unit testbench alone. At every restart the model checks that
+the newest copy of every entry is stale, and then sets every code to zero and
+every copy stale, which the engine does not do. This keeps the codes of
+earlier batches out of the state count and changes no result, because only
+the newest copy of an entry is ever read, a copy becomes the newest only by a
+write, and the first write of an entry in a batch sets the exclusive or to
+the writer's lane whatever the codes were before.
 
 The model is compiled with ``rumur formal/cursor.m --output cursor.c`` and
 ``cc -O2 -mcx16 cursor.c -lpthread``. It explores 1,143,671 states in 70

@@ -42,7 +42,7 @@ type
     copy_value: array [lane_t] of array [lane_t] of value_t;
     copy_rows: array [lane_t] of array [lane_t] of rows_t;
     copy_code: array [lane_t] of array [lane_t] of code_t;
-    live: array [lane_t] of boolean;
+    copy_stale: array [lane_t] of array [lane_t] of boolean;
     match1: array [lane_t] of slot_t;
     match2: array [lane_t] of slot_t;
     match3: array [lane_t] of slot_t;
@@ -73,7 +73,7 @@ var
   -- engine
   phase: phase_t;
   pending: boolean;
-  clearing: boolean;
+  restarting: boolean;
   s1: stage_t; s2: stage_t; s3: stage_t; s4: stage_t;
   s5: stage_t; s6: stage_t; s7: stage_t; s7_older: stage_t;
   p8: prefix_t; p9: prefix_t;
@@ -81,7 +81,7 @@ var
   bank_value: array [lane_t] of array [part_t] of value_t;
   bank_rows: array [lane_t] of array [part_t] of rows_t;
   bank_code: array [lane_t] of array [part_t] of code_t;
-  live: array [part_t] of boolean;
+  bank_stale: array [lane_t] of array [part_t] of boolean;
   base_table: array [part_t] of base_t;
   bases_valid: boolean;
 
@@ -109,6 +109,11 @@ end;
 function newest(c: array [lane_t] of code_t): lane_t;
 begin
   return xor2(xor2(c[0], c[1]), xor2(c[2], c[3]));
+end;
+
+function newest_code(p: part_t): lane_t;
+begin
+  return xor2(xor2(bank_code[0][p], bank_code[1][p]), xor2(bank_code[2][p], bank_code[3][p]));
 end;
 
 procedure empty_stage(var s: stage_t);
@@ -178,17 +183,19 @@ begin
       for j: lane_t do
         if s.same[j][i] then later := true; endif;
       endfor;
-      n.writer[i] := !s.readout & !later;
+      n.writer[i] := !later;
       p := s.row[i].part;
       for j: lane_t do
         if written(p, j) then
           n.copy_value[i][j] := POISON;
           n.copy_rows[i][j] := POISON_ROWS;
           n.copy_code[i][j] := LANES;
+          n.copy_stale[i][j] := false;
         else
           n.copy_value[i][j] := bank_value[j][p];
           n.copy_rows[i][j] := bank_rows[j][p];
           n.copy_code[i][j] := bank_code[j][p];
+          n.copy_stale[i][j] := bank_stale[j][p];
         endif;
       endfor;
     else
@@ -208,7 +215,7 @@ begin
   return LANES;
 end;
 
--- stage 3 to 4: valid bit read, matches against the stages ahead
+-- stage 3 to 4: matches against the stages ahead
 function read_stage(s: stage_t): stage_t;
 var n: stage_t; p: part_t;
 begin
@@ -218,7 +225,6 @@ begin
   for i: lane_t do
     if s.row[i].valid then
       p := s.row[i].part;
-      n.live[i] := live[p];
       n.match1[i] := match_in(s4, p);
       n.match2[i] := match_in(s5, p);
       n.match3[i] := match_in(s6, p);
@@ -237,7 +243,7 @@ begin
   undefine n.copy_value;
   undefine n.copy_rows;
   undefine n.copy_code;
-  undefine n.live;
+  undefine n.copy_stale;
   undefine n.match2;
   undefine n.match3;
   undefine n.match4;
@@ -257,8 +263,8 @@ begin
         n.merged_codes[i] := s7_older.codes[s.match4[i]];
       else
         n.merged_codes[i] := s.copy_code[i];
-        if s.live[i] then
-          bank := newest(s.copy_code[i]);
+        bank := newest(s.copy_code[i]);
+        if !s.copy_stale[i][bank] then
           n.merged[i] := s.copy_value[i][bank];
           n.merged_rows[i] := s.copy_rows[i][bank];
         else
@@ -426,10 +432,16 @@ begin
           bank_value[k][s6.row[j].part] := POISON;
           bank_rows[k][s6.row[j].part] := POISON_ROWS;
         endfor;
-        bank_value[j][s6.row[j].part] := s6.value[j];
-        bank_rows[j][s6.row[j].part] := s6.rows[j];
+        -- a readout write marks the entry stale, and its word is never read
+        if s6.readout then
+          bank_value[j][s6.row[j].part] := POISON;
+          bank_rows[j][s6.row[j].part] := POISON_ROWS;
+        else
+          bank_value[j][s6.row[j].part] := s6.value[j];
+          bank_rows[j][s6.row[j].part] := s6.rows[j];
+        endif;
         bank_code[j][s6.row[j].part] := s6.codes[j][j];
-        live[s6.row[j].part] := true;
+        bank_stale[j][s6.row[j].part] := s6.readout;
       endif;
     endfor;
   endif;
@@ -454,19 +466,21 @@ begin
     if p8.last then undefine run; endif;
   endif;
 
-  -- control, the clear is registered one cycle after the drain
-  restart := clearing;
-  clearing := !clearing & phase = IDLE & pending & pipeline_empty();
+  -- control, the restart is registered one cycle after the drain
+  restart := restarting;
+  restarting := !restarting & phase = IDLE & pending & pipeline_empty();
   if restart then
-    -- The engine keeps the bank codes over a clear. The model sets them to
-    -- zero, which changes no result, because only their exclusive or is read
-    -- and the first write of an entry sets it whatever the codes were.
+    -- The readout must have left the newest copy of every entry stale. The
+    -- engine keeps the codes and the older copies. The model sets the codes
+    -- to zero and every copy stale, which changes no result, because only the
+    -- newest copy is read and a copy becomes the newest only by a write.
     for p: part_t do
-      live[p] := false;
+      assert bank_stale[newest_code(p)][p] "entry not stale at the restart";
       for j: lane_t do
         bank_value[j][p] := POISON;
         bank_rows[j][p] := POISON_ROWS;
         bank_code[j][p] := 0;
+        bank_stale[j][p] := true;
       endfor;
       ref_total[p] := 0;
       ref_rows[p] := 0;
@@ -514,17 +528,17 @@ startstate
 begin
   phase := IDLE;
   pending := false;
-  clearing := false;
+  restarting := false;
   empty_stage(s1); empty_stage(s2); empty_stage(s3); empty_stage(s4);
   empty_stage(s5); empty_stage(s6); empty_stage(s7); empty_stage(s7_older);
   empty_prefix(p8); empty_prefix(p9);
   undefine run;
   for p: part_t do
-    live[p] := false;
     for j: lane_t do
       bank_value[j][p] := POISON;
       bank_rows[j][p] := POISON_ROWS;
       bank_code[j][p] := 0;
+      bank_stale[j][p] := true;
     endfor;
     ref_total[p] := 0;
     ref_rows[p] := 0;

@@ -28,7 +28,7 @@ module cursor_engine
   localparam int WORD = 30;
   localparam int GROUPS = MAX_PARTS / LANES;
 
-  // store word: rows, sticky overflow, bytes
+  // cursor: rows, sticky overflow, bytes
   typedef logic [WORD-1:0] cursor_t;
 
   // bank codes of one entry, two bits per bank
@@ -39,42 +39,46 @@ module cursor_engine
 
   phase_t     phase;
   logic       pending;
+  logic       scrub;
   logic [5:0] readout_group;
   logic       pipeline_empty;
-  logic       clear;
+  logic       restart;
   logic       take;
 
   assign row_ready = phase == ROWS;
   assign take = row_ready && row_valid[0];
 
-  // The table clear drives all 256 valid bits, so it comes from its own
-  // flip-flop one cycle after the drain instead of from the stage valid bits.
+  // restart one cycle after the drain
   always_ff @(posedge core_clk) begin
-    if (rst) clear <= 1'b0;
-    else clear <= phase == IDLE && pending && pipeline_empty && !clear;
+    if (rst) restart <= 1'b0;
+    else restart <= phase == IDLE && pending && pipeline_empty && !restart;
   end
 
+  // A reset or a dropped batch can leave live cursors in the store, so both
+  // start a scrub, a readout that marks every entry stale and writes no
+  // block table entry and no base.
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      phase <= IDLE;
+      phase <= READOUT;
       pending <= 1'b0;
+      scrub <= 1'b1;
       readout_group <= '0;
     end else begin
       if (batch_start) pending <= 1'b1;
       case (phase)
         IDLE:
-          if (clear) begin
+          if (restart) begin
             phase <= ROWS;
             pending <= 1'b0;
+            scrub <= 1'b0;
           end
         // a batch dropped before its last row never sends rows_done, so the
-        // next batch_start abandons it and waits for the drain and the clear
+        // next batch_start abandons it
         ROWS:
-          if (rows_done) begin
+          if (rows_done || batch_start) begin
             phase <= READOUT;
+            scrub <= !rows_done;
             readout_group <= '0;
-          end else if (batch_start) begin
-            phase <= IDLE;
           end
         default: begin
           readout_group <= readout_group + 6'd1;
@@ -144,7 +148,6 @@ module cursor_engine
   logic [LANES-1:0][7:0]      s3_part;
   logic [LANES-1:0][16:0]     s3_local, s3_incl;
   logic [LANES-1:0][2:0]      s3_count;
-  logic [LANES-1:0][15:0]     s3_high, s3_low;
 
   always_ff @(posedge core_clk) begin
     logic [18:0] pair, incl_sum;
@@ -156,10 +159,6 @@ module cursor_engine
     s3_row <= s2_row;
     s3_part <= s2_part;
     for (int i = 0; i < LANES; i++) begin
-      s3_high[i] <= 16'(1) << s2_part[i][7:4];
-      s3_low[i] <= 16'(1) << s2_part[i][3:0];
-    end
-    for (int i = 0; i < LANES; i++) begin
       pair = 19'(s2_masked[i][0]) + 19'(s2_masked[i][1]);
       local_sum = pair[16:0] + s2_masked[i][2];
       incl_sum = pair + (19'(s2_masked[i][2]) + 19'(s2_size[i]));
@@ -170,18 +169,19 @@ module cursor_engine
       s3_over[i] <= |incl_sum[18:17];
       s3_count[i] <= s2_readout ? 3'd0
                    : 3'd1 + 3'(s2_same[i][0]) + 3'(s2_same[i][1]) + 3'(s2_same[i][2]);
-      s3_writer[i] <= s2_row[i] && !s2_readout && !later;
+      s3_writer[i] <= s2_row[i] && !later;
     end
   end
 
-  // cursor store, one bank per writer lane, one copy per read lane
+  // Cursor store, one bank per writer lane, one copy per read lane. Every
+  // readout lane writes its entry back with the stale bit set, so the next
+  // batch reads each partition as zero until its first write.
   logic                       s6_valid, s6_readout;
   logic [LANES-1:0]           s6_row, s6_writer;
   logic [LANES-1:0][7:0]      s6_part;
   cursor_t [LANES-1:0]        s6_value;
   codes_t [LANES-1:0]         s6_codes;
   logic [LANES-1:0][16:0]     s6_offset;
-  logic [LANES-1:0][15:0]     s6_write_high, s6_write_low;
   logic [LANES-1:0]           s7_writer;
   logic [LANES-1:0][7:0]      s7_part;
   cursor_t [LANES-1:0]        s7_value, s7_older;
@@ -194,6 +194,7 @@ module cursor_engine
   // inferred block, so synthesis instantiates them.
   cursor_t [LANES-1:0][LANES-1:0] s4_bank;
   logic [LANES-1:0][LANES-1:0][1:0] s4_code;
+  logic [LANES-1:0][LANES-1:0]    s4_stale;
 
   for (genvar j = 0; j < LANES; j++) begin : g_bank
     for (genvar i = 0; i < LANES; i++) begin : g_copy
@@ -202,11 +203,12 @@ module cursor_engine
       logic [13:0] write_address, read_address;
 
       // in 512 x 36 mode ADA3 to ADA0 are the byte enables and ADx4 is unused
-      assign write_word = 36'({s6_codes[j][j], s6_value[j]});
+      assign write_word = 36'({s6_readout, s6_codes[j][j], s6_value[j]});
       assign write_address = {1'b0, s6_part[j], 5'b01111};
       assign read_address = {1'b0, s2_part[i], 5'b00000};
       assign s4_bank[i][j] = read_word[WORD-1:0];
       assign s4_code[i][j] = read_word[WORD+1:WORD];
+      assign s4_stale[i][j] = read_word[WORD+2];
 
       DP16KD #(
         .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
@@ -256,8 +258,8 @@ module cursor_engine
         .DOB2(read_word[20]), .DOB1(read_word[19]), .DOB0(read_word[18])
       );
 `else
-      logic [WORD+1:0] copy [MAX_PARTS];
-      logic [WORD+1:0] read_word;
+      logic [WORD+2:0] copy [MAX_PARTS];
+      logic [WORD+2:0] read_word;
 
       // The four copies of a bank must start with the same codes, as block
       // RAM does after configuration. A reset leaves the codes alone.
@@ -266,51 +268,18 @@ module cursor_engine
       // a read that meets a write of its entry returns all ones, so a bench
       // sees any use of it
       always_ff @(posedge core_clk) begin
-        if (s6_writer[j]) copy[s6_part[j]] <= {s6_codes[j][j], s6_value[j]};
+        if (s6_writer[j]) copy[s6_part[j]] <= {s6_readout, s6_codes[j][j], s6_value[j]};
         if (s6_writer[j] && s6_part[j] == s2_part[i]) read_word <= '1;
         else read_word <= copy[s2_part[i]];
-        {s4_code[i][j], s4_bank[i][j]} <= read_word;
+        {s4_stale[i][j], s4_code[i][j], s4_bank[i][j]} <= read_word;
       end
 `endif
     end
   end
 
-  // Valid bits in flip-flops, cleared in one cycle. Writes decode one-hot
-  // nibbles registered with stage 6, because decoding the partition to 256
-  // entries in the write cycle missed 125 MHz by 32 ps.
-  logic [MAX_PARTS-1:0]       live;
-
-  always_ff @(posedge core_clk) begin
-    logic hit;
-    for (int entry = 0; entry < MAX_PARTS; entry++) begin
-      hit = 1'b0;
-      for (int j = 0; j < LANES; j++)
-        hit |= s6_write_high[j][entry / 16] && s6_write_low[j][entry % 16];
-      if (rst || clear) live[entry] <= 1'b0;
-      else if (hit) live[entry] <= 1'b1;
-    end
-  end
-
-  // The valid read is an and-or tree on one-hot nibbles rather than a binary
-  // 256:1 multiplexer, which was the longest path of the engine at 107.8 MHz.
-  logic [LANES-1:0] live_read;
-
-  always_comb begin
-    logic row_sum;
-    for (int i = 0; i < LANES; i++) begin
-      live_read[i] = 1'b0;
-      for (int high = 0; high < 16; high++) begin
-        row_sum = 1'b0;
-        for (int low = 0; low < 16; low++)
-          if (s3_low[i][low]) row_sum |= live[16 * high + low];
-        if (s3_high[i][high]) live_read[i] |= row_sum;
-      end
-    end
-  end
-
   // stage 4: reads and matches against the four updates in flight
   logic                       s4_valid, s4_readout;
-  logic [LANES-1:0]           s4_row, s4_writer, s4_over, s4_live;
+  logic [LANES-1:0]           s4_row, s4_writer, s4_over;
   logic [LANES-1:0][7:0]      s4_part;
   logic [LANES-1:0][16:0]     s4_local, s4_incl;
   logic [LANES-1:0][2:0]      s4_count;
@@ -340,7 +309,6 @@ module cursor_engine
     s4_incl <= s3_incl;
     s4_count <= s3_count;
     for (int i = 0; i < LANES; i++) begin
-      s4_live[i] <= live_read[i];
       for (int j = 0; j < LANES; j++) begin
         s4_match1[i][j] <= s4_valid && s4_writer[j] && s4_part[j] == s3_part[i];
         match2[j] = s5_valid && s5_writer[j] && s5_part[j] == s3_part[i];
@@ -381,7 +349,7 @@ module cursor_engine
       from_oldest = '0;
       codes = s4_none[i] ? s4_code[i] : '0;
       for (int j = 0; j < LANES; j++) begin
-        if (s4_none[i] && s4_live[i] && newest == 2'(j)) from_bank |= s4_bank[i][j];
+        if (s4_none[i] && !s4_stale[i][j] && newest == 2'(j)) from_bank |= s4_bank[i][j];
         if (s4_match2[i][j]) begin
           from_update |= s6_value[j];
           codes |= s6_codes[j];
@@ -426,11 +394,7 @@ module cursor_engine
       codes[i] = 2'(i) ^ codes[0] ^ codes[1] ^ codes[2] ^ codes[3] ^ codes[i];
       s6_codes[i] <= codes;
     end
-    for (int i = 0; i < LANES; i++) begin
-      s6_writer[i] <= s5_valid && s5_writer[i];
-      s6_write_high[i] <= s5_valid && s5_writer[i] ? 16'(1) << s5_part[i][7:4] : '0;
-      s6_write_low[i] <= 16'(1) << s5_part[i][3:0];
-    end
+    for (int i = 0; i < LANES; i++) s6_writer[i] <= s5_valid && s5_writer[i];
   end
 
   // retired updates, forwarding sources only
@@ -453,17 +417,17 @@ module cursor_engine
 
   // stage 8: totals rounded up to 8-byte words
   logic                       p8_valid, p8_first, p8_last;
-  logic [LANES-1:0][7:0]      p8_part;
+  logic [5:0]                 p8_group;
   logic [LANES-1:0][28:0]     p8_total;
   logic [LANES-1:0][14:0]     p8_words;
   logic                       p8_over;
 
   always_ff @(posedge core_clk) begin
     if (rst) p8_valid <= 1'b0;
-    else p8_valid <= s6_valid && s6_readout;
-    p8_first <= s6_part[0] == 8'd0;
-    p8_last <= s6_part[LANES-1] == 8'(MAX_PARTS - 1);
-    p8_part <= s6_part;
+    else p8_valid <= s6_valid && s6_readout && !scrub;
+    p8_first <= s6_part[0][7:2] == 6'd0;
+    p8_last <= s6_part[0][7:2] == 6'(GROUPS - 1);
+    p8_group <= s6_part[0][7:2];
     p8_over <= s6_value[0][17] | s6_value[1][17] | s6_value[2][17] | s6_value[3][17];
     for (int i = 0; i < LANES; i++) begin
       p8_total[i] <= {s6_value[i][29:18], s6_value[i][16:0]};
@@ -473,7 +437,7 @@ module cursor_engine
 
   // stage 9: in-group prefix of the words
   logic                       p9_valid, p9_first, p9_last, p9_over;
-  logic [LANES-1:0][7:0]      p9_part;
+  logic [5:0]                 p9_group;
   logic [LANES-1:0][28:0]     p9_total;
   logic [LANES-1:0][16:0]     p9_before;
   logic [16:0]                p9_sum;
@@ -485,7 +449,7 @@ module cursor_engine
     p9_first <= p8_first;
     p9_last <= p8_last;
     p9_over <= p8_over;
-    p9_part <= p8_part;
+    p9_group <= p8_group;
     p9_total <= p8_total;
     pair = 17'(p8_words[0]) + 17'(p8_words[1]);
     p9_before[0] <= '0;
@@ -499,7 +463,7 @@ module cursor_engine
   logic [13:0]                run;
   logic                       run_over;
   logic                       p10_valid, p10_last, p10_over;
-  logic [LANES-1:0][7:0]      p10_part;
+  logic [5:0]                 p10_group;
   logic [LANES-1:0][28:0]     p10_total;
   logic [LANES-1:0][12:0]     p10_word;
 
@@ -518,7 +482,7 @@ module cursor_engine
     end
     p10_last <= p9_last;
     p10_over <= first_over | p9_over | (|next[17:14]) | (next[13:0] > 14'd8192);
-    p10_part <= p9_part;
+    p10_group <= p9_group;
     p10_total <= p9_total;
     for (int i = 0; i < LANES; i++)
       p10_word[i] <= first_word[12:0] + p9_before[i][12:0];
@@ -527,7 +491,7 @@ module cursor_engine
   // block table writes
   for (genvar i = 0; i < LANES; i++) begin : g_block
     assign block_valid[i] = p10_valid;
-    assign block_partition[i] = p10_part[i];
+    assign block_partition[i] = {p10_group, 2'(i)};
     assign block_entry[i] = '{start_word: p10_word[i], bytes: p10_total[i][16:0], rows: p10_total[i][28:17]};
   end
 
@@ -555,7 +519,7 @@ module cursor_engine
     logic [LANES-1:0][12:0] row;
 
     always_ff @(posedge core_clk)
-      if (p10_valid) table_row[p10_part[0][7:2]] <= p10_word;
+      if (p10_valid) table_row[p10_group] <= p10_word;
     assign row = table_row[base_partition[r][7:2]];
 
     always_ff @(posedge core_clk)

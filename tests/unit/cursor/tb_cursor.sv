@@ -549,6 +549,36 @@ module tb_cursor;
     drain("back-to-back");
     end_case();
 
+    // the next batch_start drops a batch before its rows_done
+    begin_case("dropped batch in mid-traffic, then a batch of the same partitions");
+    make_rows(400, 256, 300);
+    start_batch("dropped");
+    while (!row_ready) @(negedge clk);
+    for (int g = 0; g < 100; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        int p;
+        p = rows[4 * g + i].partition;
+        row_valid[i] = 1'b1;
+        row_partition[i] = 8'(p);
+        row_size[i] = 17'(rows[4 * g + i].size);
+        expected_offsets.push_back('{value: int'(current.total[p]), due: cycle + 6, known: 1'b1});
+        current.total[p] += longint'(rows[4 * g + i].size);
+      end
+      @(negedge clk);
+    end
+    idle_lanes();
+    make_rows(600, 256, 300);
+    begin
+      int dropped;
+      dropped = cycle;
+      start_batch("after the dropped batch");
+      while (!row_ready && cycle < dropped + 200) @(negedge clk);
+      check(cycle == dropped + 73, $sformatf("row_ready after the drop at t+%0d, want t+73", cycle - dropped));
+    end
+    feed(1'b1);
+    drain("after the dropped batch");
+    end_case();
+
     // reset in mid-traffic
     begin_case("reset in mid-traffic, then a batch in the first cycle after it");
     make_rows(2000, 16, 30);
@@ -573,7 +603,14 @@ module tb_cursor;
     repeat (2) @(negedge clk);
     rst = 1'b0;
     make_rows(300, 5, 100);
-    run_batch("after reset", 1'b1);
+    begin
+      int released;
+      released = cycle;
+      start_batch("after reset");
+      while (!row_ready && cycle < released + 200) @(negedge clk);
+      check(cycle == released + 72, $sformatf("row_ready after reset at r+%0d, want r+72", cycle - released));
+    end
+    feed(1'b1);
     drain("after reset");
     end_case();
 
