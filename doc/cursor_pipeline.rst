@@ -120,8 +120,9 @@ Tables
      - Written
      - Read
    * - cursor store
-     - 16 copies of 256 x 33 bits (stale bit, bank code and word), one DP16KD
-       each in 512 x 36 mode with the output register enabled
+     - 16 copies of 256 x 35 bits (generation, stale bit, bank code and
+       word), one DP16KD each in 512 x 36 mode with the output register
+       enabled
      - copy (j, i) by writer lane j from stage 6
      - copy (j, i) by lane i, address from stage 2, word in stage 4
    * - base tables
@@ -135,8 +136,10 @@ Each of the four writer lanes has its own bank of the store, and each bank is
 copied once for each of the four read lanes, so every copy has one write and
 one read port. Every store word carries a stale bit. Each readout group writes
 its four partitions' totals back with the bit set, and a stale word reads as
-zero, so the next batch starts from zero cursors without a clear. A reset or
-a dropped batch has no readout, so it starts a scrub instead (section "Batch
+zero, so the next batch starts from zero cursors without a clear. A dropped
+batch has no readout and leaves live words behind. Every word therefore also
+carries the 2-bit generation of its batch, which advances at every restart,
+and a word of another generation reads as zero as well (section "Batch
 boundary").
 
 Every store word carries a 2-bit bank code, and the exclusive or of the four
@@ -147,22 +150,22 @@ table. Writer lane j writes the code ``j xor c_k xor c_l xor c_m``, where
 for the entry at that moment. These codes come with the word through the
 same bypasses, because a group still in flight may have written one of them.
 The codes need no reset and no clear. Until the first write of an entry in a
-batch the named copy is the stale one of the last readout or scrub, and that
-write sets the exclusive or to the writer's lane whatever the codes held. This
-holds only while the four copies of a bank hold the same codes, because each
-read lane sees its own copies. They do, since block RAM is cleared at configuration
-and every write goes to all four copies of its bank. Two consequences follow.
-A simulation must start the copies equal (the behavioural store and the DP16KD
+batch the named copy is stale or of another generation, and that write sets
+the exclusive or to the writer's lane whatever the codes held. This holds only
+while the four copies of a bank hold the same codes, because each read lane
+sees its own copies. They do, since block RAM is cleared at configuration and
+every write goes to all four copies of its bank. Two consequences follow. A
+simulation must start the copies equal (the behavioural store and the DP16KD
 model start cleared), and an upset in one copy's code, unlike an upset in a
-word or a stale bit, is not removed by the next readout. It lasts until the
-lane that owns that bank writes the entry again. A table of
-the newest lane in flip-flops, with four write and four read ports, cost
-1,973 LUT4 more in the engine's own synthesis (run record of the LUT
-reduction). A table of 256 valid bits in flip-flops, cleared in one cycle
-at restart and read by all four lanes, cost 1,546 LUT4 and about 490
-flip-flops more than the stale bit (run record of the cursor engine size).
+word, a stale bit or a generation, is not removed by the next readout. It lasts
+until the lane that owns that bank writes the entry again. A table of the
+newest lane in flip-flops, with four write and four read ports, cost 1,973 LUT4
+more in the engine's own synthesis (run record of the LUT reduction). A table
+of 256 valid bits in flip-flops, cleared in one cycle at restart and read by
+all four lanes, cost 1,546 LUT4 and about 490 flip-flops more than the stale
+bit (run record of the cursor engine size).
 
-The store holds 16 x 256 x 33 = 135,168 bits in 16 of the device's 208
+The store holds 16 x 256 x 35 = 143,360 bits in 16 of the device's 208
 DP16KD. Each copy uses half of its block, because a block has one write and
 one read port at 36 bits and the copies cannot share one. The EBR registers
 the read address at the edge into stage 3, which takes the place of the
@@ -209,8 +212,8 @@ A group moves one stage a cycle and never waits.
        read address inside the EBR
      - compare with the writer lanes of stages 4 to 7
    * - 4 read
-     - four store words with their codes and stale bits per lane in the EBR
-       output registers, ``match1`` to ``match4``
+     - four store words with their codes, stale bits and generations per lane
+       in the EBR output registers, ``match1`` to ``match4``
      - select the word that the codes name, or a forwarded one, with its
        codes
    * - 5 merge
@@ -260,7 +263,8 @@ registered already cleared by the newer matches.
        ahead)
    * - 4 to 5
      - 4
-     - store copy named by the codes, zero when stale
+     - store copy named by the codes, zero when stale or of another
+       generation
    * - 5 to 6
      - overrides all
      - stage 6 word of the writer lane in ``match1`` (the group just ahead)
@@ -294,16 +298,29 @@ flip-flop, which keeps the cycles of the table below.
 
 A batch that is dropped while its rows are still arriving never sends
 ``rows_done``. A ``batch_start`` that arrives while the engine still takes
-rows therefore abandons that batch. Its rows may have written any entry, so
-the engine runs a scrub, which is a readout with the same cycles as the one
-after ``rows_done`` whose groups stage 8 does not take. The scrub writes every
-entry back stale and writes no block table entry and no base, so
-``bases_valid``, which the ``batch_start`` has lowered, stays low. A reset
-starts the same scrub, with the first group in stage 1 in the first cycle
-after the reset. The next batch's rows are taken only after the scrub and the
-drain, so ``row_ready`` rises at t+73 after a ``batch_start`` that drops a
-batch, as after ``rows_done``, and at r+72 when reset is low from cycle r and
-a ``batch_start`` is pending.
+rows therefore abandons that batch, and the engine drains and restarts as
+above before it takes the next batch's rows. The dropped batch's words stay
+live in the store, but the restart advances the generation, so the next batch
+reads them as zero. The generation is 2 bits wide and comes round again after
+four restarts, so the fourth batch dropped in a row starts a scrub instead.
+The scrub is a readout with the same cycles as the one after ``rows_done``,
+whose groups stage 8 does not take. It writes every entry back stale and
+writes no block table entry and no base, so ``bases_valid``, which the
+``batch_start`` has lowered, stays low. A reset starts the same scrub, with
+the first group in stage 1 in the first cycle after the reset, because the
+store may hold live words of any generation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``row_ready`` for the next batch
+   * - ``batch_start`` at t drops a batch whose rows were taken up to t
+     - t+8
+   * - the same for the fourth dropped batch in a row
+     - t+73
+   * - reset low from cycle r, ``batch_start`` pending
+     - r+72
 
 .. list-table::
    :header-rows: 1
@@ -390,22 +407,22 @@ Four lanes and two partitions are the smallest size at which rows collide
 inside a group and across groups. The readout group reads every partition, so
 two row groups and the readout, with bubbles between them, reach every pair of
 sources in the bypass table, for example ``match1`` over ``match2`` (two
-adjacent groups, then the readout) or ``match4`` over the store (a group,
-then ``rows_done`` three cycles later). Lane i carries 2^i bytes, so every
-subset of a group's rows has its own sum and a row that is counted twice, left
-out or taken from another lane or group always changes an offset. The model
-reads all four banks and their codes at the edge into stage 3 and selects one
-by the codes a cycle later, as the engine does. It holds poison in every copy
-that is not the newest, in a word and code read at the edge that writes its
-entry, and in every word that a readout writes back, so any use of such data
-fails a check. Overflow, the 17-bit widths and runs of more than two row groups are
-not modelled, and neither are a reset and a dropped batch, so the scrub is
-checked by the unit testbench alone. At every restart the model checks that
-the newest copy of every entry is stale, and then sets every code to zero and
-every copy stale, which the engine does not do. This keeps the codes of
-earlier batches out of the state count and changes no result, because only
-the newest copy of an entry is ever read, a copy becomes the newest only by a
-write, and the first write of an entry in a batch sets the exclusive or to
+adjacent groups, then the readout) or ``match4`` over the store (a group, then
+``rows_done`` three cycles later). Lane i carries 2^i bytes, so every subset of
+a group's rows has its own sum and a row that is counted twice, left out or
+taken from another lane or group always changes an offset. The model reads all
+four banks and their codes at the edge into stage 3 and selects one by the
+codes a cycle later, as the engine does. It holds poison in every copy that is
+not the newest, in a word and code read at the edge that writes its entry, and
+in every word that a readout writes back, so any use of such data fails a
+check. Overflow, the 17-bit widths and runs of more than two row groups are not
+modelled, and neither are a reset and a dropped batch, so the generations and
+the scrub are checked by the unit testbench alone. At every restart the model
+checks that the newest copy of every entry is stale, and then sets every code
+to zero and every copy stale, which the engine does not do. This keeps the
+codes of earlier batches out of the state count and changes no result, because
+only the newest copy of an entry is ever read, a copy becomes the newest only
+by a write, and the first write of an entry in a batch sets the exclusive or to
 the writer's lane whatever the codes were before.
 
 The model is compiled with ``rumur formal/cursor.m --output cursor.c`` and
@@ -446,9 +463,10 @@ offset, entry and base.
        and B as the newer stage 7 word and must take B.
      - ``match3`` takes priority over ``match4``.
    * - ``rows_done``, then ``batch_start`` as soon as the engine is idle. The
-       last readout groups are still in stages 2 to 6, read cleared cursors and
-       give totals of zero for partitions 252 to 255.
-     - The clear waits until stages 1 to 6 are empty.
+       last readout groups are still in stages 2 to 6 at the restart, read
+       cursors that the restart has retired and give totals of zero for
+       partitions 252 to 255.
+     - The restart waits until stages 1 to 6 are empty.
    * - ``batch_start`` in the cycle after ``rows_done``. The next batch's first
        group is taken at t+73, one cycle before the previous batch's
        ``bases_valid`` rises, while stage 10 still writes partitions 252 to

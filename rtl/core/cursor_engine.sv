@@ -40,6 +40,8 @@ module cursor_engine
   phase_t     phase;
   logic       pending;
   logic       scrub;
+  logic [1:0] generation;
+  logic [1:0] dropped;
   logic [5:0] readout_group;
   logic       pipeline_empty;
   logic       restart;
@@ -54,14 +56,18 @@ module cursor_engine
     else restart <= phase == IDLE && pending && pipeline_empty && !restart;
   end
 
-  // A reset or a dropped batch can leave live cursors in the store, so both
-  // start a scrub, a readout that marks every entry stale and writes no
-  // block table entry and no base.
+  // Words of a dropped batch stay live in the store, and only their
+  // generation tells them from the next batch's. A generation can come round
+  // again after four restarts, so the fourth drop in a row, and a reset,
+  // start a scrub, a readout that marks every entry stale and writes no block
+  // table entry and no base.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       phase <= READOUT;
       pending <= 1'b0;
       scrub <= 1'b1;
+      generation <= '0;
+      dropped <= '0;
       readout_group <= '0;
     end else begin
       if (batch_start) pending <= 1'b1;
@@ -71,14 +77,19 @@ module cursor_engine
             phase <= ROWS;
             pending <= 1'b0;
             scrub <= 1'b0;
+            generation <= generation + 2'd1;
           end
         // a batch dropped before its last row never sends rows_done, so the
         // next batch_start abandons it
         ROWS:
-          if (rows_done || batch_start) begin
+          if (rows_done || (batch_start && dropped == 2'd3)) begin
             phase <= READOUT;
             scrub <= !rows_done;
+            dropped <= '0;
             readout_group <= '0;
+          end else if (batch_start) begin
+            phase <= IDLE;
+            dropped <= dropped + 2'd1;
           end
         default: begin
           readout_group <= readout_group + 6'd1;
@@ -175,7 +186,8 @@ module cursor_engine
 
   // Cursor store, one bank per writer lane, one copy per read lane. Every
   // readout lane writes its entry back with the stale bit set, so the next
-  // batch reads each partition as zero until its first write.
+  // batch reads each partition as zero until its first write. A word of
+  // another generation reads as zero as well.
   logic                       s6_valid, s6_readout;
   logic [LANES-1:0]           s6_row, s6_writer;
   logic [LANES-1:0][7:0]      s6_part;
@@ -195,6 +207,7 @@ module cursor_engine
   cursor_t [LANES-1:0][LANES-1:0] s4_bank;
   logic [LANES-1:0][LANES-1:0][1:0] s4_code;
   logic [LANES-1:0][LANES-1:0]    s4_stale;
+  logic [LANES-1:0][LANES-1:0][1:0] s4_generation;
 
   for (genvar j = 0; j < LANES; j++) begin : g_bank
     for (genvar i = 0; i < LANES; i++) begin : g_copy
@@ -203,12 +216,13 @@ module cursor_engine
       logic [13:0] write_address, read_address;
 
       // in 512 x 36 mode ADA3 to ADA0 are the byte enables and ADx4 is unused
-      assign write_word = 36'({s6_readout, s6_codes[j][j], s6_value[j]});
+      assign write_word = 36'({generation, s6_readout, s6_codes[j][j], s6_value[j]});
       assign write_address = {1'b0, s6_part[j], 5'b01111};
       assign read_address = {1'b0, s2_part[i], 5'b00000};
       assign s4_bank[i][j] = read_word[WORD-1:0];
       assign s4_code[i][j] = read_word[WORD+1:WORD];
       assign s4_stale[i][j] = read_word[WORD+2];
+      assign s4_generation[i][j] = read_word[WORD+4:WORD+3];
 
       DP16KD #(
         .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
@@ -258,8 +272,8 @@ module cursor_engine
         .DOB2(read_word[20]), .DOB1(read_word[19]), .DOB0(read_word[18])
       );
 `else
-      logic [WORD+2:0] copy [MAX_PARTS];
-      logic [WORD+2:0] read_word;
+      logic [WORD+4:0] copy [MAX_PARTS];
+      logic [WORD+4:0] read_word;
 
       // The four copies of a bank must start with the same codes, as block
       // RAM does after configuration. A reset leaves the codes alone.
@@ -268,10 +282,10 @@ module cursor_engine
       // a read that meets a write of its entry returns all ones, so a bench
       // sees any use of it
       always_ff @(posedge core_clk) begin
-        if (s6_writer[j]) copy[s6_part[j]] <= {s6_readout, s6_codes[j][j], s6_value[j]};
+        if (s6_writer[j]) copy[s6_part[j]] <= {generation, s6_readout, s6_codes[j][j], s6_value[j]};
         if (s6_writer[j] && s6_part[j] == s2_part[i]) read_word <= '1;
         else read_word <= copy[s2_part[i]];
-        {s4_stale[i][j], s4_code[i][j], s4_bank[i][j]} <= read_word;
+        {s4_generation[i][j], s4_stale[i][j], s4_code[i][j], s4_bank[i][j]} <= read_word;
       end
 `endif
     end
@@ -349,7 +363,8 @@ module cursor_engine
       from_oldest = '0;
       codes = s4_none[i] ? s4_code[i] : '0;
       for (int j = 0; j < LANES; j++) begin
-        if (s4_none[i] && !s4_stale[i][j] && newest == 2'(j)) from_bank |= s4_bank[i][j];
+        if (s4_none[i] && !s4_stale[i][j] && s4_generation[i][j] == generation && newest == 2'(j))
+          from_bank |= s4_bank[i][j];
         if (s4_match2[i][j]) begin
           from_update |= s6_value[j];
           codes |= s6_codes[j];

@@ -549,34 +549,35 @@ module tb_cursor;
     drain("back-to-back");
     end_case();
 
-    // the next batch_start drops a batch before its rows_done
-    begin_case("dropped batch in mid-traffic, then a batch of the same partitions");
-    make_rows(400, 256, 300);
+    // the next batch_start drops a batch before its rows_done, five times in a row
+    begin_case("five dropped batches in mid-traffic, then a batch of the same partitions");
     start_batch("dropped");
-    while (!row_ready) @(negedge clk);
-    for (int g = 0; g < 100; g++) begin
-      for (int i = 0; i < LANES; i++) begin
-        int p;
-        p = rows[4 * g + i].partition;
-        row_valid[i] = 1'b1;
-        row_partition[i] = 8'(p);
-        row_size[i] = 17'(rows[4 * g + i].size);
-        expected_offsets.push_back('{value: int'(current.total[p]), due: cycle + 6, known: 1'b1});
-        current.total[p] += longint'(rows[4 * g + i].size);
-      end
-      @(negedge clk);
-    end
-    idle_lanes();
-    make_rows(600, 256, 300);
-    begin
+    for (int drop = 1; drop <= 5; drop++) begin
       int dropped;
+      while (!row_ready) @(negedge clk);
+      make_rows(4 * (20 + below(80)), 256, 300);
+      for (int g = 0; g < rows.size() / LANES; g++) begin
+        for (int i = 0; i < LANES; i++) begin
+          int p;
+          p = rows[4 * g + i].partition;
+          row_valid[i] = 1'b1;
+          row_partition[i] = 8'(p);
+          row_size[i] = 17'(rows[4 * g + i].size);
+          expected_offsets.push_back('{value: int'(current.total[p]), due: cycle + 6, known: 1'b1});
+          current.total[p] += longint'(rows[4 * g + i].size);
+        end
+        @(negedge clk);
+      end
+      idle_lanes();
       dropped = cycle;
-      start_batch("after the dropped batch");
+      start_batch(drop == 5 ? "after the dropped batches" : "dropped");
       while (!row_ready && cycle < dropped + 200) @(negedge clk);
-      check(cycle == dropped + 73, $sformatf("row_ready after the drop at t+%0d, want t+73", cycle - dropped));
+      check(cycle == dropped + (drop == 4 ? 73 : 8),
+            $sformatf("row_ready after drop %0d at t+%0d, want t+%0d", drop, cycle - dropped, drop == 4 ? 73 : 8));
     end
+    make_rows(600, 256, 300);
     feed(1'b1);
-    drain("after the dropped batch");
+    drain("after the dropped batches");
     end_case();
 
     // reset in mid-traffic

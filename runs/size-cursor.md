@@ -92,6 +92,35 @@ by side:
 The critical path of both seeds still ends at the stage 4 bypass matches.
 The runs at `c72fda3` repeat the figures of the LUT reduction record exactly.
 
+## Generations for dropped batches
+
+The scrub after every dropped batch delayed the next batch's rows by 65
+cycles. Every store word now also carries the 2-bit generation of its batch
+in two more spare bits, the generation advances at every restart, and a word
+of another generation reads as zero. A dropped batch then goes back to the
+drain and restart as before, and only the fourth drop in a row, whose next
+generation could meet live words of the first, starts a scrub. A reset still
+starts one, because the store may then hold live words of any generation.
+
+| Event | `c72fda3` | stale bit | generations |
+|---|---|---|---|
+| `row_ready` after a `batch_start` that drops a batch, rows up to that cycle | t+8 | t+73 | t+8 |
+| the same, fourth drop in a row | t+8 | t+73 | t+73 |
+| `row_ready` after reset, `batch_start` in the first cycle after it | r+3 | r+72 | r+72 |
+
+    generations: 3642 LUT4  231 CCU2C  208 TRELLIS_DPR16X4  2059 TRELLIS_FF  16 DP16KD
+
+The four more flip-flops are the generation and the count of drops in a row.
+The LUT4 count falls by 40 against the stale bit alone, which is ABC's
+mapping rather than the change, since the generation compare adds logic to
+the bank select. Out of context the generation netlist gives 152.42 MHz on
+seed 1 and 147.56 MHz on seed 2 with 5,470 TRELLIS_COMB, the critical path
+again ending at the stage 4 matches:
+
+    Info: Max frequency for clock 'core_clk': 147.56 MHz (PASS at 125.00 MHz)
+    Info:      setup  0.29  6.78 Source s4_match4_TRELLIS_FF_Q_14.LSR
+    Info: 1.76 ns logic, 5.01 ns routing
+
 ## Tried and not kept
 
 Masking the earlier lanes' sizes in stage 3 instead of registering them
@@ -121,3 +150,17 @@ DPR16X4 sets.
   (`MODEL_TIMEOUT=3000`). The limit of `make model` is five minutes on the
   whole machine, which was not run.
 - `flow/lint.sh`: clean.
+
+With the generations:
+
+- `tests/unit/cursor/run.sh`: 53 of 53. The dropped-batch case now drops
+  five batches in a row, each after 20 to 99 groups of rows in 256
+  partitions, checks `row_ready` at t+8 after drops 1 to 3 and 5 and at t+73
+  after drop 4, and then checks every offset, entry and base of a full batch.
+- A copy of the engine that ignores the generation in the bank select fails
+  that case (offsets of later batches wrong).
+- `flow/ooc/cursor_netlist.sh` (the bench on the synthesis view with the 16
+  DP16KD and their behavioural model): 53 of 53.
+- The Murphi model was not run again. It has no dropped batch and no reset,
+  and every word of an older generation that it can read is already stale,
+  so the change does not reach it.
