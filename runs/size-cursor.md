@@ -121,6 +121,34 @@ again ending at the stage 4 matches:
     Info:      setup  0.29  6.78 Source s4_match4_TRELLIS_FF_Q_14.LSR
     Info: 1.76 ns logic, 5.01 ns routing
 
+## Whole design
+
+`flow/synth.sh` on a clean export of `c72fda3` and on the tree of
+`e111d6c`, then `flow/pnr.sh pack` (the same `nextpnr-ecp5 --pack-only` for
+the export):
+
+    c72fda3: 50577 LUT4  4042 CCU2C  934 TRELLIS_DPR16X4  41961 TRELLIS_FF  144 DP16KD  10 MULT18X18D
+    e111d6c: 48939 LUT4  4022 CCU2C  934 TRELLIS_DPR16X4  41369 TRELLIS_FF  144 DP16KD  10 MULT18X18D
+    c72fda3: Info:       TRELLIS_COMB:   67425/  83640    80%
+    e111d6c: Info:       TRELLIS_COMB:   65739/  83640    78%
+
+| Figure | `c72fda3` | `e111d6c` | Change |
+|---|---|---|---|
+| LUT4 | 50,577 | 48,939 | -1,638 |
+| CCU2C | 4,042 | 4,022 | -20 |
+| TRELLIS_DPR16X4 | 934 | 934 | 0 |
+| TRELLIS_FF | 41,961 | 41,369 | -592 |
+| DP16KD | 144 | 144 | 0 |
+| cursor engine, LUT4 by unit (estimate 6,000) | 7,150 | 5,578 | -1,572 |
+| total, LUT4 by unit | 62,397 | 60,719 | -1,678 |
+| TRELLIS_COMB packed (of 83,640) | 67,425 | 65,739 | -1,686 |
+
+Only the cursor engine changed. The other units move by -82 to +78 LUT4
+because ABC maps the flattened design differently, except that about 900
+LUT4 pass from "top and unassigned" (1,420 to 427) to "registers, counters,
+error log" (1,747 to 2,645). Cells are named after the nets they drive, so
+that shift is a change of names, not of logic.
+
 ## Tried and not kept
 
 Masking the earlier lanes' sizes in stage 3 instead of registering them
@@ -147,8 +175,8 @@ DPR16X4 sets.
   r+3).
 - `formal/run_models.sh formal/cursor.m`: 1,145,727 states, 1,675,080 rules
   fired, no error, 647 s wall with the checker's 15 threads held to one core
-  (`MODEL_TIMEOUT=3000`). The limit of `make model` is five minutes on the
-  whole machine, which was not run.
+  (`MODEL_TIMEOUT=3000`). `make model` on every core, which has the
+  five-minute limit, was not run.
 - `flow/lint.sh`: clean.
 
 With the generations:
@@ -161,6 +189,28 @@ With the generations:
   that case (offsets of later batches wrong).
 - `flow/ooc/cursor_netlist.sh` (the bench on the synthesis view with the 16
   DP16KD and their behavioural model): 53 of 53.
+- `tests/top/run_cases.sh` at `e111d6c`: 30 passed, 0 failed, and the two
+  listed misses at their listed figures (header_only_p256 8,965 ns,
+  header_only_nulls_p3 2,283 ns). The cases with a reset or a drop in
+  mid-batch (drop_while_sending, rx_reset_mid_batch, core_reset_mid_batch,
+  reg_reset_mid_batch, clock_stop_mid_batch, malformed_each) all pass. The
+  top-level cases were not run at `7260686`, the stale bit alone.
 - The Murphi model was not run again. It has no dropped batch and no reset,
   and every word of an older generation that it can read is already stale,
   so the change does not reach it.
+- `tests/unit/plant.sh cursor` at `e111d6c`: both planted faults caught
+  (3 and 15 of 53 cases still pass).
+- `flow/lint.sh` at `e111d6c`: clean.
+
+## Not checked
+
+- The whole design was neither placed nor routed.
+- `make model` was not run on every core, and the model covers neither the
+  generations nor the scrub (section "Formal model" of the cursor pipeline
+  chapter).
+- After a reset the next batch's rows are taken at r+72 instead of r+3. No
+  top-level case measures this, and the reset cases pass.
+- The design review table has no row for the stale bit, the generations or
+  the scrub.
+- No upset rate was estimated for the stale bit and the generation, which
+  are held in block RAM like the codes.
