@@ -549,6 +549,37 @@ module tb_cursor;
     drain("back-to-back");
     end_case();
 
+    // the next batch_start drops a batch before its rows_done, five times in a row
+    begin_case("five dropped batches in mid-traffic, then a batch of the same partitions");
+    start_batch("dropped");
+    for (int drop = 1; drop <= 5; drop++) begin
+      int dropped;
+      while (!row_ready) @(negedge clk);
+      make_rows(4 * (20 + below(80)), 256, 300);
+      for (int g = 0; g < rows.size() / LANES; g++) begin
+        for (int i = 0; i < LANES; i++) begin
+          int p;
+          p = rows[4 * g + i].partition;
+          row_valid[i] = 1'b1;
+          row_partition[i] = 8'(p);
+          row_size[i] = 17'(rows[4 * g + i].size);
+          expected_offsets.push_back('{value: int'(current.total[p]), due: cycle + 6, known: 1'b1});
+          current.total[p] += longint'(rows[4 * g + i].size);
+        end
+        @(negedge clk);
+      end
+      idle_lanes();
+      dropped = cycle;
+      start_batch(drop == 5 ? "after the dropped batches" : "dropped");
+      while (!row_ready && cycle < dropped + 200) @(negedge clk);
+      check(cycle == dropped + (drop == 4 ? 73 : 8),
+            $sformatf("row_ready after drop %0d at t+%0d, want t+%0d", drop, cycle - dropped, drop == 4 ? 73 : 8));
+    end
+    make_rows(600, 256, 300);
+    feed(1'b1);
+    drain("after the dropped batches");
+    end_case();
+
     // reset in mid-traffic
     begin_case("reset in mid-traffic, then a batch in the first cycle after it");
     make_rows(2000, 16, 30);
@@ -573,7 +604,14 @@ module tb_cursor;
     repeat (2) @(negedge clk);
     rst = 1'b0;
     make_rows(300, 5, 100);
-    run_batch("after reset", 1'b1);
+    begin
+      int released;
+      released = cycle;
+      start_batch("after reset");
+      while (!row_ready && cycle < released + 200) @(negedge clk);
+      check(cycle == released + 72, $sformatf("row_ready after reset at r+%0d, want r+72", cycle - released));
+    end
+    feed(1'b1);
     drain("after reset");
     end_case();
 
