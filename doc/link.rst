@@ -90,17 +90,25 @@ delay survive.
 Training
 --------
 
-Each lane has its own ``lane_trainer``. It first scans the eye. The DELAYF is
-loaded to tap 0 and stepped through all 128 taps. At each tap the trainer
-waits 16 cycles and then watches the lane for 128 cycles. The tap is good
-when it saw a run of 48 equal nibbles that are a rotation of the training
-nibble. The far end sends 63 training words in every burst of 64, so a good
-tap sees such a run in any window of 128 cycles as long as no more than 65
-cycles of frames lie between bursts. The trainer keeps the widest run of
-good taps and returns the DELAYF to its centre. A scan takes about 19,000
-cycles (126 us).
+``lane_trainer`` trains all 16 lanes. It first scans the eye. Every DELAYF
+is loaded to tap 0 and stepped through all 128 taps. At each tap the trainer
+waits 16 cycles and then watches the lanes for 128 cycles. A tap is good on a
+lane when the lane showed a run of 48 equal nibbles that are a rotation of
+the training nibble. The far end sends 63 training words in every burst of
+64, so a good tap sees such a run in any window of 128 cycles as long as no
+more than 65 cycles of frames lie between bursts. Each lane keeps the widest
+run of its good taps (the later one of two equally wide runs) and the centre
+of that run, which for a run of n taps lies (n - 1)/2 taps, rounded down,
+below its last tap. A scan takes about 19,000 cycles (126 us).
 
-The trainer then aligns the word boundary. It waits for eight equal one-hot
+The scan and the return to the centre take the same cycles on every lane, so
+one sequencer times them for all lanes. After the scan it loads every DELAYF
+to tap 0 again and steps all lanes together, and each lane stops following
+the steps, and starts its word alignment, once it has reached its centre.
+Every lane's delay controls and its cycle of leaving are those that a
+trainer of its own would give.
+
+Each lane then aligns its word boundary. It waits for eight equal one-hot
 nibbles and, unless the nibble is ``4'b0001``, pulses ALIGNWD, which moves the
 boundary by one bit, and tries again. A lane that finds no good tap or needs
 more than seven slips fails.

@@ -1,190 +1,242 @@
 module lane_trainer #(
+  parameter int LANES  = 16,
   parameter int TAPS   = 128,
   parameter int WINDOW = 128,
   parameter int RUN    = 48,
   parameter int SETTLE = 16
 ) (
-  input  logic       clk,
-  input  logic       rst,
-  input  logic [3:0] nibble,
+  input  logic               clk,
+  input  logic               rst,
+  input  logic [4*LANES-1:0] nibbles,
 
-  output logic       delay_load_n,
-  output logic       delay_move,
-  output logic       align_word,
-  output logic       done,
-  output logic       failed
+  output logic [LANES-1:0]   delay_load_n,
+  output logic [LANES-1:0]   delay_move,
+  output logic [LANES-1:0]   align_word,
+  output logic [LANES-1:0]   done,
+  output logic [LANES-1:0]   failed
 );
 
-  localparam int TAP_WIDTH   = $clog2(TAPS + 1);
-  localparam int COUNT_WIDTH = $clog2(WINDOW > SETTLE ? WINDOW : SETTLE);
-  localparam int RUN_WIDTH   = $clog2(RUN + 1) > 4 ? $clog2(RUN + 1) : 4;
+  localparam int TAP_WIDTH    = $clog2(TAPS);
+  localparam int LENGTH_WIDTH = $clog2(TAPS + 1);
+  localparam int COUNT_WIDTH  = $clog2(WINDOW > SETTLE ? WINDOW : SETTLE);
+  localparam int RUN_BITS     = $clog2(RUN + 1) > 4 ? $clog2(RUN + 1) : 4;
+  localparam int RUN_WIDTH    = RUN_BITS > $clog2(SETTLE) ? RUN_BITS : $clog2(SETTLE);
 
-  typedef enum logic [3:0] {
-    LOAD, SETTLE_SCAN, OBSERVE, STEP, CHOOSE, LOAD_CENTRE, STEP_CENTRE,
-    SETTLE_ALIGN, ALIGN, SLIP, DONE, FAIL
-  } state_t;
+  // Scan timing shared by every lane. The eye scan and the return to the
+  // centre take the same cycles on every lane, so one sequencer steps all
+  // delay lines and each lane only keeps its own eye and its word alignment.
+  typedef enum logic [2:0] {
+    LOAD, SETTLE_SCAN, OBSERVE, STEP, CHOOSE, LOAD_CENTRE, STEP_CENTRE, FINISHED
+  } scan_t;
 
-  state_t                 state;
+  scan_t                  scan;
   logic [COUNT_WIDTH-1:0] count;
-  logic [RUN_WIDTH-1:0]   run;
-  logic [3:0]             previous;
-  logic                   stable;
   logic [TAP_WIDTH-1:0]   tap;
-  logic [TAP_WIDTH-1:0]   good_length;
-  logic [TAP_WIDTH-1:0]   best_end;
-  logic [TAP_WIDTH-1:0]   best_half;
-  logic [TAP_WIDTH-1:0]   best_length;
-  logic [2:0]             slips;
-
-  logic one_hot;
-  logic repeated;
-
-  assign one_hot  = nibble == 4'b0001 || nibble == 4'b0010 || nibble == 4'b0100 || nibble == 4'b1000;
-  assign repeated = one_hot && nibble == previous;
+  logic                   load_n;
+  logic                   move;
 
   always_ff @(posedge clk)
     if (rst) begin
-      state        <= LOAD;
-      count        <= '0;
-      run          <= '0;
-      previous     <= '0;
-      stable       <= 1'b0;
-      tap          <= '0;
-      good_length  <= '0;
-      best_end     <= '0;
-      best_half    <= '0;
-      best_length  <= '0;
-      slips        <= '0;
-      delay_load_n <= 1'b0;
-      delay_move   <= 1'b0;
-      align_word   <= 1'b0;
+      scan   <= LOAD;
+      count  <= '0;
+      tap    <= '0;
+      load_n <= 1'b0;
+      move   <= 1'b0;
     end else begin
-      previous <= nibble;
-      case (state)
-
-        // eye scan from tap 0 upwards
+      count <= count + 1'b1;
+      case (scan)
         LOAD: begin
-          delay_load_n <= 1'b0;
-          tap          <= '0;
-          good_length  <= '0;
-          best_length  <= '0;
-          count        <= count + 1'b1;
+          load_n <= 1'b0;
           if (count == 3) begin
-            delay_load_n <= 1'b1;
-            count        <= '0;
-            state        <= SETTLE_SCAN;
+            load_n <= 1'b1;
+            count  <= '0;
+            scan   <= SETTLE_SCAN;
           end
         end
 
-        SETTLE_SCAN: begin
-          count  <= count + 1'b1;
-          run    <= '0;
-          stable <= 1'b0;
+        SETTLE_SCAN:
           if (count == COUNT_WIDTH'(SETTLE - 1)) begin
             count <= '0;
-            state <= OBSERVE;
+            scan  <= OBSERVE;
           end
-        end
 
-        // A tap is good when it shows a long run of one training nibble. The
-        // run counter may wrap once stable is set.
-        OBSERVE: begin
-          count <= count + 1'b1;
-          run   <= repeated ? run + 1'b1 : '0;
-          if (run == RUN_WIDTH'(RUN)) stable <= 1'b1;
+        OBSERVE:
           if (count == COUNT_WIDTH'(WINDOW - 1)) begin
             count <= '0;
-            if (stable) begin
-              good_length <= good_length + 1'b1;
-              if (good_length >= best_length) begin
-                best_length <= good_length + 1'b1;
-                best_end    <= tap;
-                best_half   <= good_length >> 1;
-              end
-            end else begin
-              good_length <= '0;
-            end
-            state <= tap == TAP_WIDTH'(TAPS - 1) ? CHOOSE : STEP;
+            scan  <= tap == TAP_WIDTH'(TAPS - 1) ? CHOOSE : STEP;
           end
-        end
 
         STEP: begin
-          count      <= count + 1'b1;
-          delay_move <= count < 2;
+          move <= count < 2;
           if (count == 3) begin
             tap   <= tap + 1'b1;
             count <= '0;
-            state <= SETTLE_SCAN;
+            scan  <= SETTLE_SCAN;
           end
         end
 
-        // Centre of the widest good window, best_end minus best_half. The tap
-        // counter starts at its complement and counts up to all ones, which
-        // reuses the scan's incrementer.
+        // during the return the tap numbers the step in progress
         CHOOSE: begin
-          tap   <= ~best_end + best_half;
-          state <= best_length == '0 ? FAIL : LOAD_CENTRE;
+          count <= '0;
+          tap   <= '0;
+          scan  <= LOAD_CENTRE;
         end
 
         LOAD_CENTRE: begin
-          delay_load_n <= 1'b0;
-          count        <= count + 1'b1;
+          load_n <= 1'b0;
           if (count == 3) begin
-            delay_load_n <= 1'b1;
-            count        <= '0;
-            state        <= &tap ? SETTLE_ALIGN : STEP_CENTRE;
+            load_n <= 1'b1;
+            count  <= '0;
+            tap    <= tap + 1'b1;
+            scan   <= STEP_CENTRE;
           end
         end
 
         STEP_CENTRE: begin
-          count      <= count + 1'b1;
-          delay_move <= count < 2;
+          move <= count < 2;
           if (count == 3) begin
             tap   <= tap + 1'b1;
             count <= '0;
-            state <= tap == {{(TAP_WIDTH - 1){1'b1}}, 1'b0} ? SETTLE_ALIGN : STEP_CENTRE;
+            if (&tap) scan <= FINISHED;
           end
         end
 
-        // word boundary: the training nibble must read 4'b0001
-        SETTLE_ALIGN: begin
-          count <= count + 1'b1;
-          run   <= '0;
-          if (count == COUNT_WIDTH'(SETTLE - 1)) begin
-            count <= '0;
-            state <= ALIGN;
-          end
-        end
-
-        ALIGN: begin
-          run <= repeated ? run + 1'b1 : '0;
-          if (run == 8) begin
-            if (nibble == 4'b0001) state <= DONE;
-            else if (slips == 3'd7) state <= FAIL;
-            else begin
-              slips <= slips + 1'b1;
-              count <= '0;
-              state <= SLIP;
-            end
-          end
-        end
-
-        SLIP: begin
-          count      <= count + 1'b1;
-          align_word <= count < 2;
-          if (count == 3) begin
-            count <= '0;
-            state <= SETTLE_ALIGN;
-          end
-        end
-
-        DONE: ;
-
-        default: ;
+        default: count <= '0;
       endcase
     end
 
-  assign done   = state == DONE;
-  assign failed = state == FAIL;
+  logic settling;
+  logic observing;
+  logic window_end;
+  logic choosing;
+  logic centre_end;
+
+  assign settling   = scan == SETTLE_SCAN;
+  assign observing  = scan == OBSERVE;
+  assign window_end = observing && count == COUNT_WIDTH'(WINDOW - 1);
+  assign choosing   = scan == CHOOSE;
+  assign centre_end = (scan == LOAD_CENTRE || scan == STEP_CENTRE) && count == 3;
+
+  // lanes
+  typedef enum logic [2:0] {SCAN, CENTRE, SETTLE_ALIGN, ALIGN, SLIP, DONE, FAIL} lane_t;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    lane_t                   state;
+    logic [3:0]              nibble;
+    logic [3:0]              previous;
+    logic [RUN_WIDTH-1:0]    run;
+    logic                    counting;
+    logic                    stable;
+    logic [LENGTH_WIDTH-1:0] good_length;
+    logic [LENGTH_WIDTH-1:0] best_length;
+    logic                    leading;
+    logic [TAP_WIDTH-1:0]    best_end;
+    logic [TAP_WIDTH-1:0]    best_half;
+    logic [TAP_WIDTH-1:0]    centre;
+    logic                    at_centre;
+    logic [2:0]              slips;
+    logic                    one_hot;
+    logic                    repeated;
+
+    assign nibble   = nibbles[4*lane +: 4];
+    assign one_hot  = nibble == 4'b0001 || nibble == 4'b0010 || nibble == 4'b0100 || nibble == 4'b1000;
+    assign repeated = one_hot && nibble == previous;
+    assign centre   = best_end - best_half;
+
+    // The run counter also times the settling and the slips of the word
+    // alignment. In the scan it may wrap once stable is set.
+    always_comb
+      case (state)
+        SCAN:         counting = observing && repeated;
+        SETTLE_ALIGN: counting = run != RUN_WIDTH'(SETTLE - 1);
+        ALIGN:        counting = repeated && run != 8;
+        SLIP:         counting = run != 3;
+        default:      counting = 1'b0;
+      endcase
+
+    always_ff @(posedge clk)
+      if (rst) run <= '0;
+      else     run <= counting ? run + 1'b1 : '0;
+
+    // The tap holds for the four cycles of a step, so the centre is compared
+    // a cycle ahead of its use.
+    always_ff @(posedge clk)
+      at_centre <= tap == centre;
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        state       <= SCAN;
+        previous    <= '0;
+        stable      <= 1'b0;
+        good_length <= '0;
+        best_length <= '0;
+        leading     <= 1'b0;
+        best_end    <= '0;
+        best_half   <= '0;
+        slips       <= '0;
+      end else begin
+        previous <= nibble;
+        case (state)
+
+          // A tap is good when it shows a long run of one training nibble.
+          // Once the current window of good taps is as wide as the best, it
+          // leads for as long as it grows.
+          SCAN: begin
+            if (settling) stable <= 1'b0;
+            if (observing && run == RUN_WIDTH'(RUN)) stable <= 1'b1;
+            if (window_end) begin
+              if (stable) begin
+                good_length <= good_length + 1'b1;
+                if (leading || good_length == best_length) begin
+                  leading     <= 1'b1;
+                  best_length <= good_length + 1'b1;
+                  best_end    <= tap;
+                  best_half   <= TAP_WIDTH'(good_length >> 1);
+                end
+              end else begin
+                good_length <= '0;
+                leading     <= 1'b0;
+              end
+            end
+            if (choosing) state <= best_length == '0 ? FAIL : CENTRE;
+          end
+
+          // the lane leaves the shared return at the centre of its window
+          CENTRE:
+            if (centre_end && at_centre) state <= SETTLE_ALIGN;
+
+          // word boundary: the training nibble must read 4'b0001
+          SETTLE_ALIGN:
+            if (run == RUN_WIDTH'(SETTLE - 1)) state <= ALIGN;
+
+          ALIGN:
+            if (run == 8) begin
+              if (nibble == 4'b0001) state <= DONE;
+              else if (slips == 3'd7) state <= FAIL;
+              else begin
+                slips <= slips + 1'b1;
+                state <= SLIP;
+              end
+            end
+
+          SLIP:
+            if (run == 3) state <= SETTLE_ALIGN;
+
+          default: ;
+        endcase
+      end
+
+    // the shared delay controls reach only the lanes still following them
+    logic following;
+    logic slipping;
+
+    assign following          = state == SCAN || state == CENTRE;
+    assign slipping           = state == SLIP && (run == 1 || run == 2);
+    assign delay_load_n[lane] = load_n || !following;
+    assign delay_move[lane]   = move && following;
+    assign align_word[lane]   = slipping;
+    assign done[lane]         = state == DONE;
+    assign failed[lane]       = state == FAIL;
+  end
 
 endmodule

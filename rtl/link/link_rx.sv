@@ -56,21 +56,20 @@ module link_rx
 
   assign trainer_rst = rst || retrain;
 
-  for (genvar lane = 0; lane < 16; lane++) begin : lanes
-    lane_trainer #(
-      .TAPS   (TAPS),
-      .WINDOW (WINDOW)
-    ) trainer (
-      .clk          (clk),
-      .rst          (trainer_rst),
-      .nibble       (raw_word[4*lane +: 4]),
-      .delay_load_n (delay_load_n[lane]),
-      .delay_move   (delay_move[lane]),
-      .align_word   (align_word[lane]),
-      .done         (lane_done[lane]),
-      .failed       (lane_failed_any[lane])
-    );
-  end
+  lane_trainer #(
+    .LANES  (16),
+    .TAPS   (TAPS),
+    .WINDOW (WINDOW)
+  ) trainer (
+    .clk          (clk),
+    .rst          (trainer_rst),
+    .nibbles      (raw_word),
+    .delay_load_n (delay_load_n),
+    .delay_move   (delay_move),
+    .align_word   (align_word),
+    .done         (lane_done),
+    .failed       (lane_failed_any)
+  );
 
   // deskew by the marker word
   typedef enum logic [2:0] {TRAIN, WAIT_MARK, COLLECT, VERIFY, ALIGNED} align_state_t;
@@ -287,27 +286,31 @@ module link_rx
   assign h_sent     = word[33:25];
   assign h_sequence = word[24:9];
 
-  // the crc is linear, so the data term computed a stage ahead is added here
+  // The crc is linear, so the data term computed a stage ahead is added here.
+  // The crc register holds the seed while hunting, so no selection lies
+  // ahead of the state term.
   logic [31:0] crc_term;
 
   crc32_word state_crc (
-    .crc_in  (frame_state == HUNT ? 32'hFFFF_FFFF : crc),
+    .crc_in  (crc),
     .data    (64'd0),
     .crc_out (crc_term)
   );
 
   assign crc_next = crc_term ^ data_term;
 
-  // Byte matches are kept as wires, so that synthesis builds the check as a
-  // shallow tree and not as a chain through every bit.
-  (* keep *) logic [3:0] byte_match;
-  logic              crc_good;
+  // The check word is compared a cycle early, with the word before the
+  // register and the next crc. A check state always follows a cycle that
+  // loaded both, so the registered matches are the check's own. Nibble
+  // matches keep the compare two levels deep on either side of the register.
+  logic [7:0] nibble_match;
+  logic       crc_good;
 
-  always_comb
-    for (int b = 0; b < 4; b++)
-      byte_match[b] = word[8*b +: 8] == ~crc[8*b +: 8];
+  always_ff @(posedge clk)
+    for (int n = 0; n < 8; n++)
+      nibble_match[n] <= lane_word[4*n +: 4] == ~crc_next[4*n +: 4];
 
-  assign crc_good = complement_ok && &byte_match;
+  assign crc_good = complement_ok && &nibble_match;
 
   // Decisions on a header. A marker for the batch in progress must reach the
   // fifo ahead of the frame's own words, so it is decided here on a header
@@ -328,7 +331,9 @@ module link_rx
   // Markers and rx_next follow the check word a cycle later, from candidates
   // registered at the check word and its registered outcome. The cycle after
   // a check word never holds a marker of its own, because a header there
-  // ends no batch: the batch is either already closed or continues.
+  // ends no batch: the batch is either already closed or continues. A batch
+  // closed by a data header moves rx_next a cycle after the header as well,
+  // still ahead of the frame's check word.
   logic        ahead;
   logic        idle_close;
   logic        later_kept;
@@ -338,6 +343,7 @@ module link_rx
   logic        later_close;
   logic        later_ahead;
   logic        later_good;
+  logic        header_closed;
   logic        bad_kept;
   logic        stray_marker;
   logic        idle_marker;
@@ -348,7 +354,7 @@ module link_rx
   function automatic logic within_three(input logic [15:0] number, input logic [15:0] base);
     logic [15:0] distance;
     distance = number - base;
-    return distance != '0 && distance <= 16'd3;
+    return distance[15:2] == '0 && distance[1:0] != 2'd0;
   endfunction
 
   assign ahead      = header[59:58] == FRAME_DATA ? within_three(header_next, rx_next)
@@ -365,6 +371,7 @@ module link_rx
       later_close <= 1'b0;
       later_ahead <= 1'b0;
       later_good  <= 1'b0;
+      header_closed <= 1'b0;
     end else begin
       later_kept  <= frame_state == CHECK && keep;
       later_last  <= header[54];
@@ -373,6 +380,7 @@ module link_rx
       later_close <= frame_state == CHECK && accepted && batch_open && header[59:58] == FRAME_IDLE && lost_seen;
       later_ahead <= ahead;
       later_good  <= crc_good;
+      header_closed <= starting && close_open;
     end
 
   assign bad_kept     = later_kept && !later_good;
@@ -383,7 +391,7 @@ module link_rx
   always_ff @(posedge clk)
     if (rst) begin
       frame_state   <= HUNT;
-      crc           <= '0;
+      crc           <= '1;
       header        <= '0;
       remaining     <= '0;
       index         <= '0;
@@ -427,10 +435,7 @@ module link_rx
               batch_open <= 1'b0;
             end
 
-            if (close_open) begin
-              batch_open <= 1'b0;
-              rx_next    <= open_next;
-            end
+            if (close_open) batch_open <= 1'b0;
             if (keep_new && h_first) begin
               batch_open    <= 1'b1;
               open_sequence <= h_sequence;
@@ -448,14 +453,18 @@ module link_rx
 
         CHECK: begin
           frame_state <= HUNT;
+          crc         <= '1;
           if (keep && crc_good) received <= received + 9'(credit_units(header[53:47]));
           if (keep && (!crc_good || header[54]) || idle_close) batch_open <= 1'b0;
         end
 
-        default: frame_state <= HUNT;
+        default: begin
+          frame_state <= HUNT;
+          crc         <= '1;
+        end
       endcase
 
-      if (later_kept && later_good && later_last || bad_kept || close_after) rx_next <= open_next;
+      if (header_closed || later_kept && later_good && later_last || bad_kept || close_after) rx_next <= open_next;
       if (stray_marker) rx_next <= header_next;
       if (idle_marker)  rx_next <= header[24:9];
     end

@@ -81,8 +81,10 @@ module link_tx
   logic        quiet;
   logic        plan_made;
 
-  assign may_plan = !planned && (state == GAP || state == CHECK
-                                 || state == PAYLOAD && remaining <= 7'd2);
+  // payload_tail is state == PAYLOAD && remaining <= 2, registered
+  logic payload_tail;
+
+  assign may_plan = !planned && (state == GAP || state == CHECK || payload_tail);
 
   // values last planned into a header, compared a cycle early
   assign fields_changed = grant != grant_sent || epoch != epoch_sent || rx_trained != trained_sent;
@@ -100,11 +102,13 @@ module link_tx
   // two cycles after the check word, so a notice frame is never planned while
   // another is planned, on the line or just confirmed. A second confirmation
   // would otherwise be lost and batch control would never free its record.
+  // planned_notice and sending_notice register the plan and the frame in
+  // progress as notices, to keep the choice short
   logic notice_in_flight;
+  logic planned_notice;
+  logic sending_notice;
 
-  assign notice_in_flight = notice_busy || notice_sent
-                         || planned && plan == PLAN_NOTICE
-                         || (state == PAYLOAD || state == CHECK) && sending == PLAN_NOTICE;
+  assign notice_in_flight = notice_busy || notice_sent || planned_notice || sending_notice;
 
   always_comb begin
     choose = 1'b1;
@@ -162,6 +166,7 @@ module link_tx
   always_ff @(posedge clk)
     if (rst) begin
       planned         <= 1'b0;
+      planned_notice  <= 1'b0;
       plan            <= PLAN_IDLE;
       plan_header     <= '0;
       plan_length     <= '0;
@@ -172,6 +177,7 @@ module link_tx
       trained_sent    <= 1'b0;
     end else if (may_plan && choose) begin
       planned         <= 1'b1;
+      planned_notice  <= choice == PLAN_NOTICE;
       if (choice != PLAN_BURST) begin
         grant_sent   <= grant;
         epoch_sent   <= epoch;
@@ -184,7 +190,8 @@ module link_tx
                        : frame_length < 7'd3 ? 2'(frame_length) : 2'd3;
       plan_sent_after <= choice == PLAN_DATA ? frame_sent + 9'(credit_units(frame_length)) : sent_count;
     end else if (starting || fifo_hold && (plan == PLAN_DATA || plan == PLAN_NOTICE)) begin
-      planned <= 1'b0;
+      planned        <= 1'b0;
+      planned_notice <= 1'b0;
     end
 
   // After a reset the far end has lost this link, but its headers may still
@@ -225,9 +232,11 @@ module link_tx
       stage_kind       <= WORD_OTHER;
       stage_spoil      <= 1'b0;
       remaining        <= '0;
+      payload_tail     <= 1'b0;
       burst_count      <= '0;
       sent_count       <= '0;
       sending          <= PLAN_IDLE;
+      sending_notice   <= 1'b0;
       plan_length_sent <= '0;
       since_header     <= '0;
       last_was_burst   <= 1'b0;
@@ -241,6 +250,7 @@ module link_tx
       sent_data_frame <= 1'b0;
       stage_kind      <= WORD_OTHER;
       stage_spoil     <= 1'b0;
+      payload_tail    <= 1'b0;
       if (since_header != '1) since_header <= since_header + 1'b1;
       if (plan_made) since_header <= '0;
       if (fifo_hold) begin
@@ -262,7 +272,9 @@ module link_tx
               stage_word       <= plan_header;
               stage_kind       <= WORD_HEADER;
               remaining        <= plan_length;
+              payload_tail     <= plan_length != '0 && plan_length <= 7'd2;
               sending          <= plan;
+              sending_notice   <= plan == PLAN_NOTICE;
               plan_length_sent <= plan_length;
               spoiled          <= 1'b0;
               if (!fifo_hold) sent_count <= plan_sent_after;
@@ -281,6 +293,7 @@ module link_tx
           stage_word <= word_data;
           stage_kind <= WORD_PAYLOAD;
           remaining  <= remaining - 1'b1;
+          payload_tail <= remaining == 7'd2 || remaining == 7'd3;
           if (sending == PLAN_NOTICE && remaining == plan_length_sent) notice_sequence <= word_data[63:48];
           if (remaining == 7'd1) state <= CHECK;
         end
@@ -289,8 +302,9 @@ module link_tx
         CHECK: begin
           stage_word  <= '0;
           stage_kind  <= WORD_CHECK;
-          stage_spoil <= spoiled || fifo_hold;
-          state       <= GAP;
+          stage_spoil    <= spoiled || fifo_hold;
+          sending_notice <= 1'b0;
+          state          <= GAP;
           if (sending == PLAN_NOTICE && !spoiled && !fifo_hold) begin
             notice_sent <= 1'b1;
             notice_next <= notice_sequence + 16'd1;
@@ -298,7 +312,10 @@ module link_tx
           if (sending == PLAN_DATA) sent_data_frame <= 1'b1;
         end
 
-        default: state <= GAP;
+        default: begin
+          sending_notice <= 1'b0;
+          state          <= GAP;
+        end
       endcase
     end
 

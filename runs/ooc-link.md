@@ -236,3 +236,7 @@ the egress FIFO from the unit benches:
 
 Every clock passes on three seeds, the sclk domains by 0.6% to 13%. The
 run still synthesizes without `-nowidelut`, unlike the whole design.
+
+From run 26 on, `flow/ooc/link.sh` synthesizes with `-nowidelut -D
+SYNTHESIS`, as the whole design does, and the runs are recorded in
+`runs/size-link.md`.
