@@ -75,8 +75,7 @@ module link_rx
   typedef enum logic [2:0] {TRAIN, WAIT_MARK, COLLECT, VERIFY, ALIGNED} align_state_t;
 
   align_state_t align_state;
-  logic [3:0]   history [16][4];
-  logic [1:0]   delay [16];
+  logic [3:0]   write_slot;
   logic [1:0]   offset [16];
   logic [15:0]  arrived;
   logic [1:0]   collect_count;
@@ -90,16 +89,35 @@ module link_rx
   logic [15:0]  mark_now;
 
   always_comb
-    for (int lane = 0; lane < 16; lane++) begin
-      deskewed[4*lane +: 4] = history[lane][delay[lane]];
-      mark_now[lane]        = raw_word[4*lane +: 4] == 4'b0011;
-    end
+    for (int lane = 0; lane < 16; lane++) mark_now[lane] = raw_word[4*lane +: 4] == 4'b0011;
+
+  // Each lane's last four nibbles sit in a 16 by 4 LUT RAM, written in turn
+  // to its low four words. A lane delayed by d words reads the slot written
+  // d + 1 cycles before, and its read slot is a register that moves with the
+  // write slot, so that no logic lies ahead of the RAM.
+  logic deskew_set;
+
+  assign deskew_set = align_state == COLLECT && collect_count == 2'd3 && &arrived;
 
   always_ff @(posedge clk)
-    for (int lane = 0; lane < 16; lane++) begin
-      history[lane][0] <= raw_word[4*lane +: 4];
-      for (int age = 1; age < 4; age++) history[lane][age] <= history[lane][age-1];
-    end
+    if (rst) write_slot <= '0;
+    else     write_slot <= {2'b00, write_slot[1:0] + 2'd1};
+
+  for (genvar lane = 0; lane < 16; lane++) begin : lines
+    logic [3:0] line [16];
+    logic [1:0] read_slot;
+
+    always_ff @(posedge clk)
+      line[write_slot] <= raw_word[4*lane +: 4];
+
+    always_ff @(posedge clk)
+      if (rst)             read_slot <= 2'd3;
+      else if (retrain)    read_slot <= write_slot[1:0];
+      else if (deskew_set) read_slot <= write_slot[1:0] - (latest - offset[lane]);
+      else                 read_slot <= read_slot + 2'd1;
+
+    assign deskewed[4*lane +: 4] = line[{2'b00, read_slot}];
+  end
 
   always_ff @(posedge clk)
     if (trainer_rst) begin
@@ -111,10 +129,7 @@ module link_rx
       retrain       <= 1'b0;
       attempts      <= '0;
       mark_seen     <= 1'b0;
-      for (int lane = 0; lane < 16; lane++) begin
-        delay[lane]  <= '0;
-        offset[lane] <= '0;
-      end
+      for (int lane = 0; lane < 16; lane++) offset[lane] <= '0;
     end else begin
       case (align_state)
         TRAIN: begin
@@ -142,7 +157,6 @@ module link_rx
               end
           end else begin
             if (&arrived) begin
-              for (int lane = 0; lane < 16; lane++) delay[lane] <= latest - offset[lane];
               verify_count <= '0;
               mark_seen    <= 1'b0;
               align_state  <= VERIFY;

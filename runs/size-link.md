@@ -48,6 +48,11 @@ seed 1.
 | the same, 16 lanes | 1,808 | 416 | 2,640 | 1,200 |
 | `lane_trainer`, 16 lanes, shared scan | 1,216 | 187 | 1,590 | 855 |
 
+Synthesized alone, `link_rx` (with the trainers) went from 3,110 LUT4, 496
+CCU2C and 2,111 FF at `25def46` to 2,480 LUT4, 267 CCU2C and 1,791 FF at
+`0a47ef2`, and `link_tx` from 933 LUT4, 40 CCU2C and 441 FF to 936, 43 and
+444, the registers that the timing fixes below added.
+
 ## Out-of-context timing
 
 Run 26 is the RTL of `25def46` with the new synthesis options. Against run 25
@@ -127,11 +132,65 @@ count (5.82 ns, seed 3).
     check_link: core_clk 135.94 MHz against 125.0 MHz
     check_link: PASS
 
-## Not reached
+## Deskew lines in LUT RAM
+
+The deskew kept the last four nibbles of each lane in 16 flip-flops and
+picked one with a four-way selection per bit. Each lane now writes its
+nibble into the low four words of a 16 by 4 LUT RAM (TRELLIS_DPR16X4), one
+slot a cycle, and reads the slot written d + 1 cycles before for a delay of
+d words. In run 31 the read slot was computed from the write slot and the
+delay, and the LUT before the RAM put the deskew into the header CRC-8 path
+at 6.80 ns (147.10 MHz on seed 3):
+
+    ERROR: Max frequency for clock  'rx_sclk': 147.10 MHz (FAIL at 150.01 MHz)
+
+Run 32 makes the read slot a register per lane that steps with the write
+slot and is loaded when the delays are set, and it replaces the delay
+registers.
+
+| Run | LUT4 | CCU2C | DPR16X4 | FF | Seed | rx_sclk | tx_sclk | core_clk |
+|---|---|---|---|---|---|---|---|---|
+| 31 | 4,446 | 570 | 34 | 3,228 | 1 | 152.00 | 174.49 | 134.93 |
+| 31 | | | | | 2 | 154.23 | 171.73 | 140.33 |
+| 31 | | | | | 3 | 147.10 | 171.32 | 127.71 |
+| 32 | 4,533 | 570 | 34 | 3,228 | 1 | 165.65 | 177.43 | 132.98 |
+| 32 | | | | | 2 | 162.89 | 172.62 | 131.54 |
+| 32 | | | | | 3 | 172.77 | 175.22 | 135.63 |
+
+Synthesized alone, `link_rx` is then 2,369 LUT4, 267 CCU2C, 16 DPR16X4 and
+1,537 FF, which is 47 LUT4 fewer, with CCU2C as two and DPR16X4 as four, and
+254 FF fewer than at `0a47ef2`. How many LUT cells nextpnr spends on a
+DPR16X4 beside its four was not checked.
+
+## Whole design
+
+`flow/synth.sh` on the tree of each commit, with `flow/unit_sizes.py`
+for the unit column (LUT4 with CCU2C as two and DPR16X4 as four) and the
+cells of the same units counted from the netlist:
+
+| Commit | LUT4 | CCU2C | FF | ingress link | its LUT4 | its CCU2C | its FF | egress fifo and link |
+|---|---|---|---|---|---|---|---|---|
+| `25def46` | 50,661 | 3,988 | 42,288 | 4,688 | 3,450 | 619 | 2,274 | 1,885 |
+| `0a47ef2` | 50,085 | 3,769 | 41,971 | 3,415 | 2,731 | 342 | 1,954 | 1,887 |
+
+The other units moved by -76 to +118 between the two netlists with no change
+to their RTL, so differences of that size are synthesis noise of the
+flattened design.
+
+## Not reached or not checked
 
 200 MHz was not reached in either sclk domain. In rx_sclk it would need
 every path at four LUT levels or fewer, which the CRC-32 state term alone
 (up to 19 inputs a bit) does not allow without a further register in the
-CRC loop. tx_sclk stays near 150 MHz on some seeds because of the egress
-FIFO's unregistered block RAM output, which is outside the link
-transmitter.
+CRC loop. In run 32 tx_sclk reached 172 to 177 MHz, but in runs 26 to 30 the
+same kind of netlist gave 148 to 156 MHz on some seeds, set by the egress
+FIFO's unregistered block RAM output (4.26 ns clock to output) and its Gray
+decode, which lie outside the link transmitter.
+
+Each change was checked with the link, link_rx and link_tx unit benches,
+`flow/lint.sh` and the top-level short cases (30 passed, the two listed
+misses unchanged). The whole unit bench set (`tests/unit/run_all.sh`, 13
+benches) was run at `0a47ef2`. No whole-design place and route was made.
+The IDDRX2F and DELAYF models are the only check of the trainer against a
+real eye besides the comparison harness, which is not part of the
+repository.
