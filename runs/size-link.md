@@ -172,9 +172,13 @@ cells of the same units counted from the netlist:
 |---|---|---|---|---|---|---|---|---|
 | `25def46` | 50,661 | 3,988 | 42,288 | 4,688 | 3,450 | 619 | 2,274 | 1,885 |
 | `0a47ef2` | 50,085 | 3,769 | 41,971 | 3,415 | 2,731 | 342 | 1,954 | 1,887 |
+| `284f6fb` | 50,117 | 3,791 | 41,717 | 3,412 | 2,664 | 342 | 1,700 | 1,897 |
 
-The other units moved by -76 to +118 between the two netlists with no change
-to their RTL, so differences of that size are synthesis noise of the
+At `284f6fb` the ingress link also holds 16 DPR16X4 and the whole design
+950 (934 before).
+
+The other units moved by up to 200 LUT4 between these netlists with no
+change to their RTL, so differences of that size are synthesis noise of the
 flattened design.
 
 ## Not reached or not checked
