@@ -177,7 +177,7 @@ cells of the same units counted from the netlist:
 At `284f6fb` the ingress link also holds 16 DPR16X4 and the whole design
 950 (934 before).
 
-The other units moved by up to 200 LUT4 between these netlists with no
+The other units moved by up to 201 LUT4 between these netlists with no
 change to their RTL, so differences of that size are synthesis noise of the
 flattened design.
 
@@ -194,7 +194,9 @@ decode, which lie outside the link transmitter.
 Each change was checked with the link, link_rx and link_tx unit benches,
 `flow/lint.sh` and the top-level short cases (30 passed, the two listed
 misses unchanged). The whole unit bench set (`tests/unit/run_all.sh`, 13
-benches) was run at `0a47ef2`. No whole-design place and route was made.
+benches) was run at `0a47ef2`, and `python3 scripts/mutants.py run` caught
+all four planted faults at `284f6fb`. No whole-design place and route was
+made.
 The IDDRX2F and DELAYF models are the only check of the trainer against a
 real eye besides the comparison harness, which is not part of the
 repository.
