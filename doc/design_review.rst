@@ -6,7 +6,8 @@ break it: rates, buffer depths, clock crossings, resources and pins. Each row
 is a case that failed, with the fix that the design takes and the test or run
 that covers it. Rows 1 to 11 come from the first reading of the plan, rows 12
 to 17 from a second reading of the fixed plan, rows 18 to 25 from writing the
-specification, and the remaining rows from building and testing the design.
+specification, and rows 26 to 32 from building and testing the design. Row 33
+and later come from a reading of the changes made to fit the device.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.
@@ -401,3 +402,22 @@ their target. Where no test exists yet, the cell says so.
      - ``make model`` (cursor model with codes, and a copy whose writer
        stores its own lane fails), ``tests/unit/cursor``,
        ``flow/ooc/cursor_netlist.sh``. No case injects an upset code.
+   * - 33
+     - A LANE read whose request is raised at the 23rd rising edge as the
+       forwarded clock stops. The rx domain is reset only after the clock
+       monitor has seen 1 us without rx_sclk, so at the decision, 800 ns
+       later, the domain is out of reset and the word was never taken. The
+       port answered ``8'hA5`` with zero data (no lane aligned, tap 0) while
+       STATUS still showed every lane trained. A core reset that ends one
+       reg_clk cycle before the decision gave the same zero answered ready
+       for a counter or credit word, because the acknowledge rises three
+       core_clk cycles after the reset ends and then crosses the same two
+       reg_clk flip-flops as the reset.
+     - medium
+     - A read of a counter, credit, WORK_QUEUED or LANE word whose word has
+       not arrived at the decision is answered ``8'hA0`` with zero data, and
+       the high word of a 64-bit counter is not latched.
+     - ``tests/unit/registers`` (a LANE read with rx_sclk stopped 1 us
+       before the rx reset, a core reset that ends 5 ns before the reg_clk
+       edge that decides). No top-level case stops the forwarded clock during
+       a register read.

@@ -410,8 +410,9 @@ on the bus and always drives spi_miso.
      - ready. A read returns the register, and a write takes effect when the
        transfer ends.
    * - ``8'hA0``
-     - not ready, because the domain of the addressed register is in reset.
-       Read data are zero and a write is ignored.
+     - not ready, because the domain of the addressed register is in reset,
+       or because the word of a read has not arrived from its domain (see
+       below). Read data are zero and a write is ignored.
    * - ``8'h00``
      - not ready, because the reg domain is in reset. MISO stays low for the
        whole transfer.
@@ -422,13 +423,16 @@ or LANE word is taken in its own domain once the port has seen the 23rd rising
 edge, by which the address bits that select it have arrived, and it is held
 until spi_cs_n rises. The handshake takes about 250 ns against the five SCK
 periods (800 ns at 6.25 MHz) before the decision. After a reset of the word's
-domain in between, the word is taken again, and a word not yet taken again at
-the decision reads zero. A write takes effect only when it was answered ready
-and spi_cs_n rises after exactly 64 cycles with the register's domain still
-out of reset. A write answered not ready, or one that finds its domain in
-reset when spi_cs_n rises, is ignored and sets the write-ignored bit of the
-interrupt status. A transfer of any other length, or with any other command,
-has no effect, and a read of the error log in it does not remove an entry.
+domain in between, the word is taken again. A read whose word has not arrived
+at the decision is answered not ready. This happens when the domain left reset
+only a few cycles before the decision, and when its clock has stopped while the
+domain is not yet in reset (the first 1 us of a lost forwarded clock). A write
+takes effect only when it was answered ready and spi_cs_n rises after exactly
+64 cycles with the register's domain still out of reset. A write answered not
+ready, or one that finds its domain in reset when spi_cs_n rises, is ignored
+and sets the write-ignored bit of the interrupt status. A transfer of any
+other length, or with any other command, has no effect, and a read of the
+error log in it does not remove an entry.
 
 Timing
 ~~~~~~

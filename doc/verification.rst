@@ -184,8 +184,10 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        full and under reads, IRQ_STATUS and irq_n, transfers of other
        lengths and commands, not-ready domains, domain resets during a
        transfer, a core or rx reset between the address and the decision
-       with the word changed in the reset, and reg resets with a transfer in
-       progress, begun in the reset and begun in the first cycle after it
+       with the word changed in the reset, a core reset that ends just
+       before the decision, a LANE read with rx_sclk stopped before the rx
+       reset, and reg resets with a transfer in progress, begun in the reset
+       and begun in the first cycle after it
 
 The staging bench flips bits through ``flip_bit`` of ``staging_bank`` and so
 defines ``C2R_FAULT_INJECT``. Only the first write of a run of partial writes

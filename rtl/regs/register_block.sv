@@ -320,8 +320,11 @@ module register_block
 
   sync_bit core_acknowledge_synchronizer (.clk(clk), .rst(rst), .in(core_acknowledge), .out(core_acknowledge_sync));
 
-  assign core_word      = core_request && core_acknowledge_sync ? core_low : '0;
-  assign core_pair_high = core_request && core_acknowledge_sync ? core_high : '0;
+  logic core_taken, lane_taken;
+
+  assign core_taken     = core_request && core_acknowledge_sync;
+  assign core_word      = core_taken ? core_low : '0;
+  assign core_pair_high = core_taken ? core_high : '0;
 
   sync_bit lane_request_synchronizer (.clk(rx_clk), .rst(rx_rst), .in(lane_request), .out(lane_request_sync));
 
@@ -334,7 +337,8 @@ module register_block
 
   sync_bit lane_acknowledge_synchronizer (.clk(clk), .rst(rst), .in(lane_acknowledge), .out(lane_acknowledge_sync));
 
-  assign lane_word = lane_request && lane_acknowledge_sync ? lane_held : '0;
+  assign lane_taken = lane_request && lane_acknowledge_sync;
+  assign lane_word  = lane_taken ? lane_held : '0;
 
   // The spi_cs_n synchronizer restarts low, so transfer_valid sets only on a
   // high spi_cs_n sampled after the reset. A transfer whose spi_cs_n was low
@@ -365,12 +369,14 @@ module register_block
   // register read
   logic [31:0] status_word;
   logic [31:0] read_value;
+  logic        word_missing;
   assign status_word = {lane_trained, 5'd0, core_bits[3:1], core_in_reset_sync,
                         tx_in_reset_sync, rx_in_reset_sync, tx_locked_sync, core_locked_sync,
                         far_trained, ingress_trained, core_bits[0]};
 
   always_comb begin
-    read_value = '0;
+    read_value   = '0;
+    word_missing = 1'b0;
     case (address)
       16'h0000: read_value = {16'hC2E0, IMAGE_FORMAT, 8'd1};
       16'h0004: read_value = {22'd0, control_egress, control_ingress, 5'd0, control_resets[2:0]};
@@ -381,18 +387,26 @@ module register_block
       16'h0200: read_value = {22'd0, log_level};
       16'h0204: read_value = log_present ? {16'd0, log_oldest[39:32], log_oldest[47:40]} : '0;
       16'h0208: read_value = log_present ? log_oldest[31:0] : '0;
-      16'h0300, 16'h0304, 16'h0308: read_value = core_word;
+      16'h0300, 16'h0304, 16'h0308: begin
+        read_value   = core_word;
+        word_missing = !core_taken;
+      end
       default: begin
         if (address >= 16'h0100 && address <= 16'h0164 && address[1:0] == 2'd0) begin
-          if (address == 16'h0164)
+          word_missing = !core_taken;
+          if (address == 16'h0164) begin
             read_value = core_word + log_lost;
-          else if (address < 16'h0128 && address[2] && high_latch_address == {address[15:3], 1'b0, address[1:0]})
-            read_value = high_latch;
-          else
+          end else if (address < 16'h0128 && address[2] && high_latch_address == {address[15:3], 1'b0, address[1:0]}) begin
+            read_value   = high_latch;
+            word_missing = 1'b0;
+          end else begin
             read_value = core_word;
+          end
         end
-        if (address >= 16'h0400 && address < 16'h0440 && address[1:0] == 2'd0)
-          read_value = {15'd0, lane_word};
+        if (address >= 16'h0400 && address < 16'h0440 && address[1:0] == 2'd0) begin
+          read_value   = {15'd0, lane_word};
+          word_missing = !lane_taken;
+        end
       end
     endcase
   end
@@ -402,8 +416,14 @@ module register_block
   logic        decided_entry;
   logic [31:0] read_data;
   logic        decide;
+  logic        answer_ready;
 
   assign decide = sck_rise && transfer_valid && !cs_n_sync && edges == 7'd27;
+
+  // A word read from another domain that has not arrived by the decision is
+  // answered not ready. Its clock may have stopped before the clock monitor
+  // resets the domain, and a zero answered ready would pass for its value.
+  assign answer_ready = !domain_in_reset && !(command == 8'h80 && word_missing);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -413,10 +433,10 @@ module register_block
       high_latch         <= '0;
       high_latch_address <= 16'hFFFF;
     end else if (decide) begin
-      decided_ready <= !domain_in_reset;
+      decided_ready <= answer_ready;
       decided_entry <= log_present;
-      read_data     <= command == 8'h80 && !domain_in_reset ? read_value : '0;
-      if (command == 8'h80 && !domain_in_reset && address >= 16'h0100 && address < 16'h0128 && !address[2]) begin
+      read_data     <= command == 8'h80 && answer_ready ? read_value : '0;
+      if (command == 8'h80 && answer_ready && address >= 16'h0100 && address < 16'h0128 && !address[2]) begin
         high_latch         <= core_pair_high;
         high_latch_address <= address;
       end
@@ -425,7 +445,7 @@ module register_block
   // miso shifts after each rising edge, bit k+1 after edge k
   logic [7:0] status_byte;
 
-  assign status_byte = (decide ? !domain_in_reset : decided_ready) ? 8'hA5 : 8'hA0;
+  assign status_byte = (decide ? answer_ready : decided_ready) ? 8'hA5 : 8'hA0;
 
   always_ff @(posedge clk)
     if (rst || cs_n_sync) spi_miso <= 1'b0;

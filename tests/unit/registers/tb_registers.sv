@@ -31,10 +31,16 @@ module tb_registers;
     forever #5333 core_clk = !core_clk;
   end
 
+  // rx_clk_stopped holds rx_sclk low, as a lost forwarded clock does
+  bit rx_clk_stopped;
+
   initial begin
     rx_clk = 1'b0;
     #1100;
-    forever #3333 rx_clk = !rx_clk;
+    forever begin
+      #3333;
+      rx_clk = !rx_clk && !rx_clk_stopped;
+    end
   end
 
   register_block dut (
@@ -234,6 +240,82 @@ module tb_registers;
     reg_cycles(60);
     expect_read(16'h0130, 32'h3333_4444, "counter after the core reset");
     expect_read(16'h0424, 32'h0001_0B06, "LANE 9 after the rx reset");
+    end_case();
+  endtask
+
+  // The forwarded clock stops at the 23rd rising edge, before the request
+  // raised there reaches rx_sclk, and the rx domain is reset 1.0 us later,
+  // the least time the clock monitor takes.
+  bit stop_window;
+
+  initial begin
+    stop_window = 0;
+    forever begin
+      wait (stop_window && spi_edges == 23);
+      @(negedge rx_clk);
+      rx_clk_stopped = 1'b1;
+      #1000000;
+      rx_rst = 1'b1;
+      stop_window = 0;
+    end
+  end
+
+  task automatic read_with_rx_clock_stopped();
+    logic [31:0] value;
+    logic [7:0]  status;
+    begin_case("a LANE read while rx_sclk stops before the domain is reset: not ready, never a zero answered ready");
+    rx_lanes[5] = 17'h1_0213;
+    reg_cycles(60);
+    stop_window = 1;
+    read_register(16'h0414, value, status);
+    check(status == STATUS_NOT_READY || value == 32'h0001_0213,
+          $sformatf("LANE 5 read with rx_sclk stopped: status %h data %h, a word never taken answered ready", status, value));
+    wait (!stop_window);
+    reg_cycles(10);
+    read_register(16'h0414, value, status);
+    check(status == STATUS_NOT_READY, $sformatf("LANE 5 read with rx_sclk stopped and the rx domain in reset: status %h", status));
+    rx_clk_stopped = 1'b0;
+    repeat (20) @(negedge rx_clk);
+    rx_rst = 1'b0;
+    reg_cycles(20);
+    expect_read(16'h0414, 32'h0001_0213, "LANE 5 after rx_sclk runs again");
+    end_case();
+  endtask
+
+  // The core reset ends 5 ns before the first reg_clk edge that samples the
+  // 28th rising edge, so the port sees the domain out of reset at the
+  // decision while the word's acknowledge is still on its way back.
+  bit late_release;
+
+  initial begin
+    late_release = 0;
+    forever begin
+      longint rise, sample;
+      wait (late_release && spi_edges == 25);
+      core_rst = 1'b1;
+      core_words[14] = 32'h5555_6666;
+      wait (spi_edges == 27);
+      rise = longint'($time) + 160000;
+      sample = 20000 + 40000 * ((rise - 20000) / 40000 + 1);
+      if (sample - rise < 6000) sample += 40000;
+      #(sample - 5000 - longint'($time));
+      core_rst = 1'b0;
+      late_release = 0;
+    end
+  end
+
+  task automatic read_after_late_core_release();
+    logic [31:0] value;
+    logic [7:0]  status;
+    begin_case("a core reset that ends just before the decision: not ready, never a zero answered ready");
+    core_words[14] = 32'h1111_2222;
+    reg_cycles(60);
+    late_release = 1;
+    read_register(16'h0138, value, status);
+    check(status == STATUS_NOT_READY || value == 32'h5555_6666,
+          $sformatf("counter read as the core reset ends: status %h data %h, a word not yet taken answered ready", status, value));
+    reg_cycles(60);
+    expect_read(16'h0138, 32'h5555_6666, "counter after the core reset");
     end_case();
   endtask
 
@@ -641,6 +723,8 @@ module tb_registers;
     end_case();
 
     reset_between_address_and_decision();
+    read_with_rx_clock_stopped();
+    read_after_late_core_release();
 
     begin_case("domain resets and link training are not logged by this image");
     rx_trained = 1'b0;
