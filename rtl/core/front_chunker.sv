@@ -115,11 +115,11 @@ module front_chunker
 
   always_comb
     for (int used = 0; used <= 4; used++) near_of[used] = near_after(rows_left, 3'(used));
-  logic [3:0]  field_slot;
 
   // wide fields, one chunk a 4-byte slot. in slots of the field (width / 4),
-  // slot s of the word is slot field_slot + s of the row, and the row moves
-  // on each time that passes a multiple of the field.
+  // slot s of the word is slot f + s of the row, where f is the field slot at
+  // which the word starts, and the row moves on each time that passes a
+  // multiple of the field.
   logic [3:0]  wide_live;
   logic [3:0][1:0] wide_lane;
   logic [3:0][3:0] wide_slot;
@@ -127,7 +127,6 @@ module front_chunker
   logic        wide_ready;
   logic        wide_issue;
   logic [2:0]  wide_used;
-  logic [3:0]  wide_field_slot;
   logic [4:0][4:0] field_multiple;
 
   // the multiples of the field are registered from the width, which is set
@@ -190,13 +189,15 @@ module front_chunker
   endfunction
 
   // the cut of the word in work is registered, and the next one is taken
-  // from its own next field slot. it follows the width two cycles late, so
-  // a section's first word waits for it.
+  // from its own next field slot. a section starts at field slot 0, and its
+  // cut follows the width two cycles late, so the first word waits for it.
+  // the width holds for the section, so the cut then holds until an issue.
   wide_cut_t  wide_cut;
   logic [1:0] wide_settled;
 
   always_ff @(posedge clk) begin
-    wide_cut <= wide_issue ? cut_at(wide_cut.next, field_multiple) : cut_at(field_slot, field_multiple);
+    if (wide_issue) wide_cut <= cut_at(wide_cut.next, field_multiple);
+    else if (!wide_settled[1]) wide_cut <= cut_at(4'd0, field_multiple);
     if (rst || restart || start) wide_settled <= '0;
     else wide_settled <= {wide_settled[0], 1'b1};
   end
@@ -216,7 +217,6 @@ module front_chunker
       end
     end
     wide_used = wide_cut.used;
-    wide_field_slot = wide_cut.next;
   end
 
   // row stage: rows r to r+3 form the window, row r+i at the head of lane
@@ -594,7 +594,6 @@ module front_chunker
       row <= '0;
       rows_left <= rows;
       rows_near <= near(rows);
-      field_slot <= '0;
     end else if (tail_section) begin
       row <= row + 12'(tail_used);
       rows_left <= rows_left - 12'(tail_used);
@@ -603,7 +602,6 @@ module front_chunker
       row <= row + 12'(wide_used);
       rows_left <= rows_left - 12'(wide_used);
       rows_near <= near_of[wide_used];
-      field_slot <= wide_field_slot;
     end
   end
 

@@ -955,3 +955,36 @@ the followed egress's watermark outputs in `front_path`: 15,357 LUT4,
 
 Seeds 1 to 3 reach 78.14, 80.28 and 75.03 MHz, within the spread of runs
 29 and 30, and `check_front.py` fails all three against 125 MHz.
+
+## Wide cut held
+
+The merged tree at `25def46` was placed again with seeds 1 to 3 and gave
+the same 78.14, 80.28 and 75.03 MHz. All three seeds end in the same loop of
+the row stage, through 15 cells with 9.0 to 9.9 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_1.Q                    seed 1
+Info: ... window end select to 2.40, end compare (carry chain) to 4.70 ...
+Info: ... reached rows to 6.50, pop rotation (five cells) to 9.73 ...
+Info: ... routed into lane 1 to 10.95, queue head take ...
+Info:      setup  0.00  12.80 Source lanes[1].lane.head_TRELLIS_FF_Q_54.CE
+Info: 3.47 ns logic, 9.32 ns routing
+```
+
+The wide cut was found every cycle from the field slot register when no word
+was issued, beside the cut found from its own next field slot. A section
+starts at field slot 0 and its width holds for the section, so the cut is now
+found from slot 0 while it settles and then held until an issue, and the
+second cut and the field slot register go. The chunker synthesized alone
+(`synth_ecp5 -nowidelut -top front_chunker`):
+
+| Chunker | LUT4 | CCU2C | LUT4 with CCU2C as two | TRELLIS_DPR16X4 | FF |
+|---|---|---|---|---|---|
+| `25def46` | 2,700 | 233 | 3,166 | 82 | 1,097 |
+| wide cut held | 2,512 | 217 | 2,946 | 82 | 1,093 |
+
+The front bench passed (34 of 34), and in its steady mode every case of the
+throughput table gave the same cycles as run 29 (`basic_mixed`,
+`width_sweep`, `full:int64_aligned`, `full:rows_136`, `width:128` and
+`width:512` were run). `flow/lint.sh` was clean. The front end was not placed
+with this change alone.
