@@ -986,5 +986,7 @@ second cut and the field slot register go. The chunker synthesized alone
 The front bench passed (34 of 34), and in its steady mode every case of the
 throughput table gave the same cycles as run 29 (`basic_mixed`,
 `width_sweep`, `full:int64_aligned`, `full:rows_136`, `width:128` and
-`width:512` were run). `flow/lint.sh` was clean. The front end was not placed
-with this change alone.
+`width:512` were run). `flow/lint.sh` was clean, and `tests/top/run_cases.sh`
+passed 30 of 30 with the two listed misses. The front bench is the only unit
+bench that holds the chunker. The front end was not placed with this change
+alone.
