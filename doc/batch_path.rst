@@ -263,22 +263,14 @@ offset. The store outputs are registered and the origin is summed in two
 further stages, so a record reaches the queue four cycles after its read. The
 head of the queue is a register of its own. A lane reads the next row while
 fewer than eight records are held between the read and the head, which it
-counts in a register.
-
-The chunker copies every lane's head into a queue of two records of its own,
-so its pops never leave the chunker. It asks a lane for the head from a
-register while it holds fewer than two of the lane's records, and the lane
-gives the head up in the cycle it is copied. A copied record can be used in
-the next cycle, so the first row of a section reaches the chunker one cycle
-after it reaches the lane head. The first held records of the four lanes form
-a window of rows r to r+3, and the chunker pops the rows it finishes. The
-lanes hold records only for rows of the section, so the window needs no row
-count for tails.
+counts in a register. The chunker sees the
+heads of the four queues as a window of rows r to r+3 and pops the rows it
+finishes.
 
 The chunker holds eight value words, so the parser passes a word on when the
 chunker has room and never waits on the chunk logic. A wide word is cut in one
 stage, which finds the row of each slot and pops the rows it finishes. The
-plan stage then registers the word, the cut and the four held records, and the
+plan stage then registers the word, the cut and the four queue heads, and the
 build stage makes the four chunks from the plan into a register. The four
 chunks leave together when every scatter lane can take one.
 
@@ -296,11 +288,10 @@ window row ``floor((f + s) / W)`` for a field of W slots. The chunker keeps W,
 2W, 3W and 4W in registers from the start of the section and finds each
 row by compares. The cut of the word in work is held in a register with the
 field slot of the next word, from which the next cut is found, so a word is
-taken on the held records and registered values only. The cut follows the
+taken on the queue heads and registered values only. The cut follows the
 width two cycles late, and the first word of a section waits for it. The cut
 then holds until its word is issued, because the width holds for the section.
-A word is cut only when every row it touches has its record held by the
-chunker.
+A word is cut only when every row it touches has its record at a queue head.
 
 Tails
 ~~~~~
@@ -312,32 +303,23 @@ its own registers.
 The row stage takes the rows that end in the word in work, up to four a
 cycle, and pops them. A window row ends in word w when its end offset lies in
 word w, or at the first byte of word w+1. A row that reaches the end of the
-word closes the word, and the rows after it start in the next word. The last
-word of a value buffer of B bytes ends at byte ``(B - 1) mod 16 + 1``, and
-every other word at byte 16. The rows taken in one cycle, the row that closes
-the word if it does not end there, and the held records of the four lanes
-form a group. The row stage runs while fewer than six groups are held.
+word closes the word, and the rows after it start in the next word. The rows
+taken in one cycle, the row that closes the word if it does not end there, the
+place where the first of them starts and the heads of the four queues form a
+group. The row stage runs while fewer than six groups are held. To keep its
+loop short, the place of each lane's row end is registered a cycle ahead, for
+the head that stays and for the record the lane takes next, against the word
+in work and the next word, and the pops and the closed word select one of the
+four.
 
-To keep its loop short, the row stage reads three registers for each lane:
-the lane holds a row, the row ends before the end of the word in work, and
-the row ends by the end of the word. It works in lane order, starting at the
-lane of row r, so the pops need no rotation. Each held row end is kept as its
-byte and as whether its word is w, w+1 or w+2, and these relations shift when
-a word closes. The lane head is related in the same way a cycle ahead, from
-the end of the record that the lane takes next, so a copy takes its relation
-without a compare. The registers of the next cycle are formed for the first
-and the second held row against the word in work and the next word, and the
-pops and the closed word select among them.
-
-The cut stage cuts every row of a group on its own. It keeps the place where
-the next group starts, the end of the last row taken, or 0 once a word has
-closed. A row starts where the previous row ends, or at that place for the
-first row of a group, and it ends at its own end or at the end of the word. It
-needs one step for each slot it touches, or one step when it is empty. The
-cuts are registered, then the steps are counted in row order in the next
-cycle, and the group is queued with its cut in a queue of eight. A group needs
-at most seven steps, one for each of its up to four rows and one more for each
-of the three inner slot boundaries that a row crosses.
+The cut stage cuts every row of a group on its own. A row starts where the
+previous row ends, or at the group's place for the first row, and it ends at
+its own end or at the end of the word. It needs one step for each slot it
+touches, or one step when it is empty. The cuts are registered, then the steps
+are counted in row order in the next cycle, and the group is queued with its
+cut in a queue of eight. A group needs at most seven steps, one for
+each of its up to four rows and one more for each of the three inner slot
+boundaries that a row crosses.
 
 The issue stage sends the steps of the group at the head of the queue, four a
 cycle, step s of the cycle on scatter lane s, so a group of more than four
@@ -374,7 +356,7 @@ Stalls
      - block bases not yet valid
    * - row records
      - wide and variable value buffers
-     - a row of the word not yet held by the chunker
+     - a row of the word not yet at its queue head
    * - scatter lanes
      - wide and variable value buffers
      - a scatter lane cannot take a request

@@ -881,7 +881,16 @@ were not run again; `width:32` and `width:512` hold nullable columns.
 
 ## Remaining paths
 
-No parser path has been among the worst since run 22, and no path inside a
+In runs 33 and 34 (below) the worst path of every seed lies in the parser:
+the ring stall, from the word number through the ring wrap sums and a lane's
+ring command, and the section choice, from the next section register through
+the stream start, the drop ready and the header word enable to the narrow
+mask, with 9.53 ns of its 12.45 ns in routing. The seed 1 path of run 33
+ends in the header error behind the descriptor checks. The rest of this
+section gives the state up to run 32, which is also the state of the chunker
+on this branch.
+
+No parser path had been among the worst since run 22, and no path inside a
 lane since run 30. Every worst path of runs 30 to 32 lies in the loop of the
 chunker's row stage: from the registered lane ends, the row counter or a
 lane's head flag, through the window select, the compare with the end of the
@@ -942,6 +951,8 @@ timed at 125 MHz on their own.
 | 30 | row stream occupancy counted in the lane | 18,928 | 11,018 | 44 | 22,054 | 73.98, 78.38, 79.50 (seed 3) | chunker row stage loop to rows left; pops to lane head; parser ring stall (seed 3) |
 | 31 | end compares registered with the lane ends (reverted), row counts found ahead | 19,154 | 11,023 | 44 | 22,302 | 72.51, 71.32 | row stage loop, pops to the registered end compares |
 | 32 | row counts found ahead (reverted) | 19,134 | 11,018 | 44 | 22,274 | 73.03, 73.81 | row stage loop to rows near |
+| 33 | lane heads copied beside the chunker, row stage on registered flags | 19,314 | 11,285 | 44 | 22,702 | 75.22, 78.61, 81.49 | parser header error; parser ring stall (seeds 2, 3) |
+| 34 | wide cut held, subtracts for the rows near and the relations (taken out) | 18,983 | 11,281 | 44 | 22,351 | 83.22, 80.32, 80.44 | parser ring stall (seeds 1, 2); parser section choice to the narrow mask (seed 3) |
 
 ## Merged tree
 
@@ -958,9 +969,9 @@ Seeds 1 to 3 reach 78.14, 80.28 and 75.03 MHz, within the spread of runs
 
 ## Wide cut held
 
-The merged tree at `25def46` was placed again with seeds 1 to 3 and gave
-the same 78.14, 80.28 and 75.03 MHz. All three seeds end in the same loop of
-the row stage, through 15 cells with 9.0 to 9.9 ns of routing:
+The merged tree at `25def46` was placed again with seeds 1 to 3 and gave the
+same 78.14, 80.28 and 75.03 MHz. All three seeds end in the same loop of the
+row stage, through 15 cells with 9.0 to 9.9 ns of routing:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_1.Q                    seed 1
@@ -984,9 +995,132 @@ second cut and the field slot register go. The chunker synthesized alone
 | wide cut held | 2,512 | 217 | 2,946 | 82 | 1,093 |
 
 The front bench passed (34 of 34), and in its steady mode every case of the
-throughput table gave the same cycles as run 29 (`basic_mixed`,
-`width_sweep`, `full:int64_aligned`, `full:rows_136`, `width:128` and
-`width:512` were run). `flow/lint.sh` was clean, and `tests/top/run_cases.sh`
-passed 30 of 30 with the two listed misses. The front bench is the only unit
-bench that holds the chunker. The front end was not placed with this change
-alone.
+throughput table gave the same cycles as run 29 (`basic_mixed`, `width_sweep`,
+`full:int64_aligned`, `full:rows_136`, `width:128` and `width:512` were run).
+`flow/lint.sh` was clean, and `tests/top/run_cases.sh` passed 30 of 30 with
+the two listed misses. The front bench is the only unit bench that holds the
+chunker. The front end was not placed with this change alone.
+
+## Run 33: lane heads copied beside the chunker, row stage on flags
+
+Run 33 starts from `25def46`. The loop of the row stage shown above has three
+causes: the window is rotated into row order and the pops back into lane
+order, the end compare with the end of the word is made inside the loop, and
+every pop crosses the device to a lane's head and queue enables. Run 33
+removes all three:
+
+- the chunker copies each lane head into a queue of two records beside it
+  (distributed RAM for the partition, relative offset and origin). It asks a
+  lane for its head from a register, while it holds fewer than two of its
+  records, so `head_pop` into the lanes is a register decode and the lane
+  ports are unchanged;
+- the row stage reads three registers a lane (row held, ends before the end
+  of the word, ends by the end of the word) and works in lane order from the
+  lane of row r, so neither the window nor the pops are rotated;
+- every held row end is kept as its byte and as whether its word is w, w+1
+  or w+2. The lane head is related in the same way a cycle ahead from
+  `head_coming_end`, and the relations shift when a word closes, so the
+  registers of the next cycle need no word compare behind the pops. The word
+  ends come from the buffer size, not from a store of word ends;
+- the place where a group starts is kept by the cut stage, and the group
+  register loads without an enable.
+
+The row count of the window is dropped for tails, because a lane holds records
+only for rows of the section.
+
+```
+synthesis:  15672 LUT4   1821 CCU2C   44 DP16KD   295 TRELLIS_DPR16X4   6 MULT18X18D   11285 TRELLIS_FF
+ERROR: Max frequency for clock 'clk': 75.22 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 78.61 MHz (FAIL at 125.00 MHz)     seed 2
+ERROR: Max frequency for clock 'clk': 81.49 MHz (FAIL at 125.00 MHz)     seed 3
+Info:   clk-to-q  0.40  0.40 Source parser.fixed_columns_TRELLIS_FF_Q_1.Q         seed 1
+Info: ... descriptor checks (carry chain) to 2.22, eleven cells to 9.22 ...
+Info:      setup  0.00  12.72 Source parser.header_error_TRELLIS_FF_Q.DI
+Info:   clk-to-q  0.40  0.40 Source parser.word_index_TRELLIS_FF_Q.Q              seeds 2, 3
+Info: ... ring wrap sums (five carry chains) to 9.88, ring stall ...
+Info:      setup  0.00  13.29 Source parser.ring_stall_TRELLIS_FF_Q.DI
+```
+
+No chunker path is the worst on any seed. The build was 19,314 LUT4 with CCU2C
+as two, 91 over the limit. The front bench passed (34 of 34).
+
+## Run 34: trims of the wide path and the relations
+
+Three trims bring the build under the limit:
+
+- the wide cut is held as described above;
+- the rows near in a wide section are found from the rows left after the
+  issue by one subtract. The five precomputed counts served the tail loop,
+  which no longer reads them;
+- the relation of an arriving row end is found from one 13-bit subtract
+  from the word in work instead of five equality compares.
+
+```
+synthesis:  15321 LUT4   1831 CCU2C   44 DP16KD   295 TRELLIS_DPR16X4   6 MULT18X18D   11281 TRELLIS_FF
+ERROR: Max frequency for clock 'clk': 83.22 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 80.32 MHz (FAIL at 125.00 MHz)     seed 2
+ERROR: Max frequency for clock 'clk': 80.44 MHz (FAIL at 125.00 MHz)     seed 3
+Info:   clk-to-q  0.40  0.40 Source parser.word_index_TRELLIS_FF_Q.Q              seeds 1, 2
+Info: ... word number subtract, ring wrap sums (five carry chains) to 10.28 ...
+Info: ... lane 3 ring command, ring wraps to 11.68 ...
+Info:      setup  0.00  12.02 Source parser.ring_stall_TRELLIS_FF_Q.DI
+Info: 4.74 ns logic, 7.28 ns routing
+Info:   clk-to-q  0.40  0.40 Source parser.next_section_TRELLIS_FF_Q_2.Q          seed 3
+Info: ... stream start, next words, drop ready, header word enable to 7.27 ...
+Info: ... 2.58 ns of routing, descriptor checks ...
+Info:      setup  0.00  12.45 Source parser.narrow_mask_TRELLIS_FF_Q_35.DI
+Info: 2.91 ns logic, 9.53 ns routing
+```
+
+The build is 18,983 LUT4 with CCU2C as two, 44 under run 30 as merged, with
+263 more flip-flops and 42 more distributed RAM cells, which are the held
+records. Synthesized alone, the chunker has 2,645 LUT4, 239 CCU2C and 124
+TRELLIS_DPR16X4 against 2,700, 233 and 82 at `25def46`, so 3,619 LUT4 with
+CCU2C as two and a RAM cell as four against 3,494. Seeds 1 to 3 reach 83.22,
+80.32 and 80.44 MHz, and every worst path now lies in the parser. The check
+still fails, so 125 MHz is not met.
+
+The front bench passed (34 of 34) with the RTL of run 34, and so did
+`tests/unit/run_all.sh` (13 of 13 benches) and `flow/lint.sh`. In the steady
+mode of the front bench every wide or variable section takes one cycle more,
+because a lane head is used only in the cycle after it is copied. The cycles
+were counted with the RTL of run 33, and the trims of run 34 are equivalent by
+construction:
+
+| Case, steady bench | Run 29 cycles | Run 33 cycles | Run 29 after last word | Run 33 after last word |
+|---|---|---|---|---|
+| basic_mixed, 4 batches | 912 | 942 | 68 | 70 |
+| width_sweep, 7 batches | 2,277 | 2,359 | 97 | 100 |
+| full:string_misaligned | 4,651 | 4,652 | 128 | 127 |
+| full:int64_aligned | 1,599 | 1,600 | 10 | 11 |
+| full:narrow_mixed_8 | 1,871 | 1,875 | 400 | 404 |
+| full:rows_136 | 4,352 | 4,386 | 10 | 11 |
+| width:32 | 4,769 | 4,770 | 356 | 354 |
+| width:128 | 5,259 | 5,262 | 200 | 189 |
+| width:512 | 4,792 | 4,824 | 13 | 13 |
+
+`tests/top/run_cases.sh` passed 29 of 30 with the two listed misses, which
+moved by 20 ns. `malformed_each +seed=5` timed out with 9 of 10 records, and
+its batch 0 reached the first block 1,989 ns after its last word, against
+1,955 ns before and the 2 us of the specification. A monitor of
+`batch_control`, built into a copy of the tree, showed the cause. The tenth
+batch (sequence 9) waits about 4.6 us from its header for a half, while the
+other half is swept. The front end meanwhile gets its block bases (its first
+wide word is taken at 145.79 us, and the grant comes at 149.42 us) and ends
+the batch at 149.56 us, but `batch_control` sets `bases_seen` only on a rise
+of `bases_valid` while the half fills, so the half is never sealed:
+
+```
+BC 149418732 halves 5 0
+BC 149418732 grant seq 9 half 1
+BC 149429398 halves 7 1
+BC 149429398 sweep half 0
+BC 149557390 batch_end
+BC 154911722 halves 0 1
+```
+
+The case passes with the chunker of `25def46`, whose sections each start a
+cycle earlier, and that timing was not traced. The fault lies in batch
+control, and the new timing exposes it. Its oversize check reads the same
+rise. The chunker RTL of run 34 was taken out again until batch control is
+fixed, and the branch keeps the held wide cut alone.
