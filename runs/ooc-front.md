@@ -953,6 +953,7 @@ timed at 125 MHz on their own.
 | 32 | row counts found ahead (reverted) | 19,134 | 11,018 | 44 | 22,274 | 73.03, 73.81 | row stage loop to rows near |
 | 33 | lane heads copied beside the chunker, row stage on registered flags | 19,314 | 11,285 | 44 | 22,702 | 75.22, 78.61, 81.49 | parser header error; parser ring stall (seeds 2, 3) |
 | 34 | wide cut held, subtracts for the rows near and the relations (taken out) | 18,983 | 11,281 | 44 | 22,351 | 83.22, 80.32, 80.44 | parser ring stall (seeds 1, 2); parser section choice to the narrow mask (seed 3) |
+| 35 | wide cut held alone, the branch's chunker | 18,829 | 11,014 | 44 | 21,937 | 76.38, 75.13, 76.54 | chunker row stage loop to a lane head enable |
 
 ## Merged tree
 
@@ -999,7 +1000,7 @@ throughput table gave the same cycles as run 29 (`basic_mixed`, `width_sweep`,
 `full:int64_aligned`, `full:rows_136`, `width:128` and `width:512` were run).
 `flow/lint.sh` was clean, and `tests/top/run_cases.sh` passed 30 of 30 with
 the two listed misses. The front bench is the only unit bench that holds the
-chunker. The front end was not placed with this change alone.
+chunker. Run 35 places the front end with this change alone.
 
 ## Run 33: lane heads copied beside the chunker, row stage on flags
 
@@ -1124,3 +1125,23 @@ cycle earlier, and that timing was not traced. The fault lies in batch
 control, and the new timing exposes it. Its oversize check reads the same
 rise. The chunker RTL of run 34 was taken out again until batch control is
 fixed, and the branch keeps the held wide cut alone.
+
+## Run 35: held wide cut alone
+
+Run 35 places the RTL that the branch keeps, `25def46` with the held wide
+cut, with seeds 1 to 3.
+
+```
+synthesis:  15169 LUT4   1830 CCU2C   44 DP16KD   253 TRELLIS_DPR16X4   6 MULT18X18D   11014 TRELLIS_FF
+ERROR: Max frequency for clock 'clk': 76.38 MHz (FAIL at 125.00 MHz)     seed 1
+ERROR: Max frequency for clock 'clk': 75.13 MHz (FAIL at 125.00 MHz)     seed 2
+ERROR: Max frequency for clock 'clk': 76.54 MHz (FAIL at 125.00 MHz)     seed 3
+Info:   clk-to-q  0.40  0.40 Source chunker.lane_end_TRELLIS_FF_Q_19.Q           seed 1
+Info:      setup  0.00  13.09 Source lanes[3].lane.head_TRELLIS_FF_Q.CE
+Info: 3.47 ns logic, 9.62 ns routing
+```
+
+The build is 18,829 LUT4 with CCU2C as two, 198 under `25def46`, with four
+flip-flops fewer. Every seed ends in the row stage loop of `25def46`, at
+13.06 to 13.31 ns, so the trim moves the figures only within the spread of
+placement. The check fails, so 125 MHz is not met.
