@@ -1081,6 +1081,13 @@ CCU2C as two and a RAM cell as four against 3,494. Seeds 1 to 3 reach 83.22,
 80.32 and 80.44 MHz, and every worst path now lies in the parser. The check
 still fails, so 125 MHz is not met.
 
+Placed alone with seed 1 (`nextpnr-ecp5 --out-of-context` on the chunker,
+whose ports are not timed), the chunker of run 34 reaches 127.68 MHz, with
+its worst path in the cut stage (group end to cut steps, 7.83 ns, 4.83 ns of
+it routing). The chunker of `25def46` reaches 102.00 MHz placed the same way,
+with its worst path in the row stage loop (lane end to rows left, 9.80 ns).
+Other seeds were not run for the chunker alone.
+
 The front bench passed (34 of 34) with the RTL of run 34, and so did
 `tests/unit/run_all.sh` (13 of 13 benches) and `flow/lint.sh`. In the steady
 mode of the front bench every wide or variable section takes one cycle more,
@@ -1145,3 +1152,18 @@ The build is 18,829 LUT4 with CCU2C as two, 198 under `25def46`, with four
 flip-flops fewer. Every seed ends in the row stage loop of `25def46`, at
 13.06 to 13.31 ns, so the trim moves the figures only within the spread of
 placement. The check fails, so 125 MHz is not met.
+
+## Whole design with the held wide cut
+
+`flow/synth.sh` was run on the branch at `147ce48` and on a `git archive`
+copy of `25def46`:
+
+| Tree | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | `unit_sizes.py` total | front path |
+|---|---|---|---|---|---|---|---|
+| `25def46` | 50,661 | 3,988 | 934 | 42,288 | 144 | 62,373 | 19,385 |
+| `147ce48` | 50,631 | 4,010 | 934 | 42,284 | 144 | 62,387 | 19,224 |
+
+The front path is 161 LUT4 smaller by the names of its cells, but the whole
+design is 14 larger, so the 220 LUT4 that the chunker loses alone do not
+show once every unit is synthesized together. The difference lies within
+the changes that ABC makes to the rest of the netlist.
