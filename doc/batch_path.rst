@@ -314,8 +314,9 @@ window row ``floor((f + s) / W)`` for a field of W slots. The chunker keeps W,
 row by compares. The cut of the word in work is held in a register with the
 field slot of the next word, from which the next cut is found, so a word is
 taken on the queue heads and registered values only. The cut follows the
-width two cycles late, and the first word of a section waits for it. A word is
-cut only when every row it touches has its record at a queue head.
+width two cycles late, and the first word of a section waits for it. The cut
+then holds until its word is issued, because the width holds for the section.
+A word is cut only when every row it touches has its record at a queue head.
 
 Tails
 ~~~~~
