@@ -103,10 +103,9 @@ Each chunk is split into a low part (word ``address / 8``) and a high part
 (the next word) before it is registered, each with its bank and byte mask.
 The high part exists only when the chunk crosses a word boundary. The
 word and the bank of every pair of parts are compared at the same point, and
-the lane register holds the split form with the comparison bits. The skid
-holds raw chunks and is selected ahead of the split, so the chunk inputs
-see one select, a 13-bit increment and three LUT levels before the lane
-register, which the path from the scatter lanes must allow for.
+the lane register and the skid hold the split form with the comparison bits.
+The chunk inputs therefore see a 13-bit increment and three LUT levels before
+the skid select, which the path from the scatter lanes must allow for.
 
 In the lane stage each chunk is rotated to its byte position in a 64-bit
 lane word. The same rotated word serves both parts, because their bytes

@@ -18,20 +18,7 @@ module crossbar
 
   localparam int PARTS = 2 * LANES;
 
-  // input skid, raw chunks
-  chunk_t    skid [LANES];
-  chunk_t    presented [LANES];
-  logic      skid_valid;
-  logic      skid_half;
-  logic      input_valid;
-  logic      take;
-  logic      lane_load;
-  logic      advance;
-
-  always_comb
-    for (int i = 0; i < LANES; i++) presented[i] = skid_valid ? skid[i] : chunk[i];
-
-  // words, banks and masks of both parts, formed before the lane register
+  // words, banks and masks of both parts, formed from the chunk before the lane register
   typedef struct packed {
     logic [1:0]       valid;
     logic [1:0][12:0] word;
@@ -53,13 +40,13 @@ module crossbar
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic [15:0] bytes;
-      bytes = 16'((16'h000F >> (3'd4 - presented[i].length)) << presented[i].address[2:0]);
-      incoming[i].valid = {presented[i].valid && bytes[15:8] != 8'h00, presented[i].valid};
-      incoming[i].word = {presented[i].address[15:3] + 13'd1, presented[i].address[15:3]};
+      bytes = 16'((16'h000F >> (3'd4 - chunk[i].length)) << chunk[i].address[2:0]);
+      incoming[i].valid = {chunk[i].valid && bytes[15:8] != 8'h00, chunk[i].valid};
+      incoming[i].word = {chunk[i].address[15:3] + 13'd1, chunk[i].address[15:3]};
       incoming[i].bank = {bank_of(incoming[i].word[1]), bank_of(incoming[i].word[0])};
       incoming[i].mask = bytes;
-      incoming[i].offset = presented[i].address[2:0];
-      incoming[i].data = presented[i].data;
+      incoming[i].offset = chunk[i].address[2:0];
+      incoming[i].data = chunk[i].data;
     end
 
     // the two parts of one chunk are never one word
@@ -70,6 +57,16 @@ module crossbar
         incoming_relation.bank[k][j] = incoming[j / 2].bank[j % 2] == incoming[k / 2].bank[k % 2];
       end
   end
+
+  // input skid
+  split_t    skid [LANES];
+  relation_t skid_relation;
+  logic      skid_valid;
+  logic      skid_half;
+  logic      input_valid;
+  logic      take;
+  logic      lane_load;
+  logic      advance;
 
   split_t    lane [LANES];
   relation_t lane_relation;
@@ -96,12 +93,13 @@ module crossbar
       if (lane_load) lane_valid <= skid_valid || take;
     end
     if (take && !lane_load) begin
-      skid <= chunk;
+      skid <= incoming;
+      skid_relation <= incoming_relation;
       skid_half <= fill_half;
     end
     if (lane_load) begin
-      lane <= incoming;
-      lane_relation <= incoming_relation;
+      lane <= skid_valid ? skid : incoming;
+      lane_relation <= skid_valid ? skid_relation : incoming_relation;
       lane_half <= skid_valid ? skid_half : fill_half;
     end
   end

@@ -44,51 +44,86 @@ Three items stood out.
    selected from it beside the bank, so the bank sees the same write in the
    same cycle as before. The stall now comes from `crossbar_hold` alone,
    since the queue's full flag could never be set.
-2. The skid holds raw chunks and is selected ahead of the split. The
-   chunk inputs pass one select, the 13-bit increment and the comparisons
-   before the lane register, as before in a different order.
-3. The bank forwards `base1` masked by `covered1` and drops `bytes1`. Each
+2. The bank forwards `base1` masked by `covered1` and drops `bytes1`. Each
    bank exports its registered read (`read_taken`), and `staging_memory`
    picks the one read of each parity from it and carries only that.
 
 The anchored line of planted fault 3 in `staging_bank.sv` is unchanged.
 
+A third change, a skid of raw chunks selected ahead of the split, was
+built, placed and routed, and failed timing (run A below). It is not kept.
+
+## Run A: raw-chunk skid, `8077ad2`
+
+`STAGING_SEEDS="1 2 3" flow/ooc/staging.sh` on `8077ad2`, with all three
+changes, seeds side by side on a machine loaded by other work. Router1
+took 6,428 s on seed 1.
+
+    ERROR: Max frequency for clock 'clk': 114.85 MHz (FAIL at 125.00 MHz)    (seed 1)
+    ERROR: Max frequency for clock 'clk': 121.77 MHz (FAIL at 125.00 MHz)    (seed 2)
+
+Both critical paths run from `skid_valid` through the skid select, the
+13-bit increment of the high word, its bank and a bank comparison into
+`lane_relation` (seed 1: 8.71 ns, 2.26 ns logic, 6.45 ns routing, 2.70 ns
+of it the net from `skid_valid`). With the skid behind the split this path
+was one select long. Seed 3 was stopped after 5,361 s of routing with
+12,423 arcs left, to free its core. The fix was to return the skid to the
+split form, as at `25def46`, and keep the other two changes.
+
 ## Synthesis
 
 `flow/ooc/staging.sh` now also writes the per-module statistics before the
-flatten (`units.txt`). After the fix (this commit):
+flatten (`units.txt`).
 
 | Module | LUT4 | CCU2C | DPR16X4 | FF | EBR |
 |---|---|---|---|---|---|
-| crossbar | 6,108 | 28 | 0 | 2,756 | 0 |
-| one staging bank | 675 | 0 | 0 | 852 | 4 |
-| `staging_memory` itself (decoders) | 1,272 | 0 | 0 | 534 | 0 |
-| total | 18,174 | 28 | 0 | 16,922 | 64 |
+| crossbar, `25def46` | 6,987 | 124 | 336 | 2,495 | 0 |
+| crossbar, `8077ad2` (raw skid) | 6,108 | 28 | 0 | 2,756 | 0 |
+| crossbar, split skid | 6,388 | 28 | 0 | 2,896 | 0 |
+| one staging bank, `25def46` | 679 | 0 | 0 | 917 | 4 |
+| one staging bank, after | 675 | 0 | 0 | 852 | 4 |
+| `staging_memory` itself, `25def46` | 1,271 | 0 | 0 | 826 | 0 |
+| `staging_memory` itself, after | 1,272 | 0 | 0 | 534 | 0 |
+| total, `25def46` | 19,122 | 124 | 336 | 17,993 | 64 |
+| total, `8077ad2` (raw skid) | 18,174 | 28 | 0 | 16,922 | 64 |
+| total, split skid | 18,462 | 28 | 0 | 17,062 | 64 |
 
 Counted as in `flow/unit_sizes.py` (CCU2C as two LUT4, DPR16X4 as four),
-the crossbar falls from 8,579 to 6,164 LUT4 and the 16 banks from 10,864 to
-10,800, and the two units together from 20,714 to 18,230 (-2,484, -12%).
-Flip-flops fall by 1,071. The crossbar gains 261 flip-flops for the head
-registers and the second lane word copy, and the banks and decoders lose
-1,332.
+the two units fell from 20,714 to 18,230 at `8077ad2` and to 18,518 with
+the split-form skid (-2,196, -10.6%), with 931 fewer flip-flops. The crossbar gains
+flip-flops for the head registers and the second lane word copy, and the
+banks and decoders lose 1,332. The flattened netlist shows that yosys
+merges the two row copies of the lane words into one register, as it did
+before this change, so the crossbar carries one copy of each.
 
-The flattened netlist shows that yosys merges the two row copies of the
-lane words into one register, as it did before this change, so the
-crossbar carries one copy of each.
+The whole design at `8077ad2` (`flow/synth.sh`), the `25def46` figures
+being those of `make synth` at that commit. The split-form skid was not
+synthesized in the whole design.
+
+| Cell | `25def46` | `8077ad2` |
+|---|---|---|
+| LUT4 | 50,661 | 50,120 |
+| CCU2C | 3,988 | 3,927 |
+| TRELLIS_DPR16X4 | 934 | 598 |
+| TRELLIS_FF | 42,288 | 41,457 |
+| DP16KD | 144 | 144 |
+| crossbar and staging banks by unit | 20,743 | 18,271 |
 
 ## Tests
 
-With this RTL the `staging` bench (19 cases) and the `secded` bench pass,
-`flow/lint.sh` is clean and `tests/top/run_cases.sh` gives 30 passed and
-the two listed misses, with the same latencies as before to the
+With the step of `8077ad2` the `staging` bench (19 cases) and the `secded`
+bench pass, `flow/lint.sh` is clean and `tests/top/run_cases.sh` gives 30
+passed and the two listed misses, with the same latencies as before to the
 nanosecond. Planted fault 3 was caught (the staging bench ended with 16
 passed and 3 failed), but `scripts/mutants.py run 3` reported a time-out,
 because the bench build took 955 s on the loaded machine against the
-900 s limit.
+900 s limit. With the skid returned to the split form the `staging` bench
+passes and `flow/lint.sh` is clean.
 
 ## Not checked
 
-- Out-of-context timing of this netlist at 125 MHz. Placement estimates
-  were 89.35, 95.71 and 77.76 MHz on seeds 1 to 3, which say little
-  before routing.
-- The whole design was not synthesized again with this change.
+- Out-of-context timing with the split-form skid was started on seed 1
+  and had not finished. The other two changes add no logic level to a
+  path, but nextpnr reports only the worst path, and run A's histograms
+  hold up to 44 (seed 1) and 40 (seed 2) endpoints in their lowest bins,
+  so other failing paths are not ruled out.
