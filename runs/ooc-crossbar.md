@@ -510,3 +510,15 @@ the correction and the choice of new bytes into `merged` (1.48 ns logic,
 | run 15 (`ada877e`) | 134.41 | 134.52 | 131.20 |
 
 All three seeds meet 125 MHz with 5% to 7.6% to spare.
+
+## Run A of the size reduction
+
+The write queues became head registers and the skid briefly held raw
+chunks (`8077ad2`). That netlist failed at 114.85 MHz on seed 1 and
+121.77 MHz on seed 2, both on the skid path, and the skid went back to
+the split form. The figures and the open timing of the kept changes are in
+`runs/size-staging.md`.
+
+| Netlist | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| run A (`8077ad2`, raw-chunk skid) | 114.85 | 121.77 | stopped |
