@@ -96,18 +96,17 @@ banks and decoders lose 1,332. The flattened netlist shows that yosys
 merges the two row copies of the lane words into one register, as it did
 before this change, so the crossbar carries one copy of each.
 
-The whole design at `8077ad2` (`flow/synth.sh`), the `25def46` figures
-being those of `make synth` at that commit. The split-form skid was not
-synthesized in the whole design.
+The whole design (`flow/synth.sh`, units by `flow/unit_sizes.py`):
 
-| Cell | `25def46` | `8077ad2` |
-|---|---|---|
-| LUT4 | 50,661 | 50,120 |
-| CCU2C | 3,988 | 3,927 |
-| TRELLIS_DPR16X4 | 934 | 598 |
-| TRELLIS_FF | 42,288 | 41,457 |
-| DP16KD | 144 | 144 |
-| crossbar and staging banks by unit | 20,743 | 18,271 |
+| Cell | `25def46` | `8077ad2` (raw skid) | `05597a7` (kept) |
+|---|---|---|---|
+| LUT4 | 50,661 | 50,120 | 50,425 |
+| CCU2C | 3,988 | 3,927 | 3,896 |
+| TRELLIS_DPR16X4 | 934 | 598 | 598 |
+| TRELLIS_FF | 42,288 | 41,457 | 41,597 |
+| DP16KD | 144 | 144 | 144 |
+| crossbar and staging banks by unit | 20,431 | 18,271 | 18,426 |
+| all units | 62,373 | 60,366 | 60,609 |
 
 ## Tests
 
@@ -117,13 +116,16 @@ passed and the two listed misses, with the same latencies as before to the
 nanosecond. Planted fault 3 was caught (the staging bench ended with 16
 passed and 3 failed), but `scripts/mutants.py run 3` reported a time-out,
 because the bench build took 955 s on the loaded machine against the
-900 s limit. With the skid returned to the split form the `staging` bench
-passes and `flow/lint.sh` is clean.
+900 s limit. With the skid returned to the split form (`05597a7`) the
+`staging` bench passes, `flow/lint.sh` is clean, the top-level short cases
+give the same 30 passes and two listed misses with the same latencies, and
+`scripts/mutants.py run 3` catches planted fault 3.
 
 ## Not checked
 
-- Out-of-context timing with the split-form skid was started on seed 1
-  and had not finished. The other two changes add no logic level to a
+- Out-of-context timing with the split-form skid. Seeds 1 and 2 were
+  started and had not finished routing (seed 1 with 4,629 arcs left
+  after 1,633 s). Placement estimates were 92.42 and 90.86 MHz. The other two changes add no logic level to a
   path, but nextpnr reports only the worst path, and run A's histograms
   hold up to 44 (seed 1) and 40 (seed 2) endpoints in their lowest bins,
   so other failing paths are not ruled out.
