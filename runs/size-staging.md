@@ -123,9 +123,18 @@ give the same 30 passes and two listed misses with the same latencies, and
 
 ## Not checked
 
-- Out-of-context timing with the split-form skid. Seeds 1 and 2 were
-  started and had not finished routing (seed 1 with 4,629 arcs left
-  after 1,633 s). Placement estimates were 92.42 and 90.86 MHz. The other two changes add no logic level to a
+- Out-of-context timing of the kept step fails. `05597a7` on seed 1
+  (router1 1,839 s):
+
+      ERROR: Max frequency for clock 'clk': 114.96 MHz (FAIL at 125.00 MHz)
+
+  The critical path runs from a crossbar head register (`head[1]`) through
+  bank 14's forwarding compare and the clear conditions of `near_mask2`,
+  `near2` and `near3` into the reset of `near3` (8.70 ns, 1.76 ns logic,
+  6.94 ns routing). The queue's head fields used to sit beside the LUT RAM
+  that the placer kept near the bank, and the plain head registers are
+  placed away from it. Seed 2 was stopped during routing and seed 3 was
+  not run. No fix has been tried yet. The other two changes add no logic level to a
   path, but nextpnr reports only the worst path, and run A's histograms
   hold up to 44 (seed 1) and 40 (seed 2) endpoints in their lowest bins,
   so other failing paths are not ruled out.
