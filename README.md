@@ -59,17 +59,17 @@ records in `runs/` give the commands and report lines.
 |---|---|---|---|---|
 | reference model tests | pass | 74 passed | yes | CI run at `ada877e` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
-| cursor pipeline model | no error, under 5 min | 1,143,671 states, 70 s (with the bank codes) | yes | `runs/size.md`, `c30b9dc` |
+| cursor pipeline model | no error, under 5 min | 1,145,727 states, 59 s (stale bits in place of the valid table) | yes | `make model` (cursor) at `3575182` |
 | unit testbenches | pass | 13 benches, 236 cases, all pass, none listed | yes | CI run at `ada877e` |
-| top-level short cases | pass | 30 of 32 runs pass; `header_only_p256` and `header_only_nulls_p3` are listed misses of the latency limit | no | CI run at `ada877e`, `runs/header-latency.md` |
+| top-level short cases | pass | 30 of 32 runs pass; `header_only_p256` and `header_only_nulls_p3` are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `7876577`, `runs/header-latency.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `ada877e` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
-| LUT estimate | 51,000 | 62,373 LUT4 by unit (CCU2C as two, DPR16X4 as four); packed 67,379 of 83,640 LUT cells (80%), 42,288 FF, 144 EBR, 10 MULT18 | no | CI run at `ada877e` |
-| cursor engine out of context | 125 MHz | 147.86 MHz seed 1, 146.33 seed 2 | yes | `runs/size.md`, `6b6a1a0` |
-| crossbar and staging banks out of context | 125 MHz | 134.41 MHz seed 1, 134.52 seed 2, 131.20 seed 3 | yes | `runs/ooc-crossbar.md` run 15, `ada877e` |
-| batch path front end out of context | 125 MHz | 78.14 MHz seed 1, 80.28 seed 2, 75.03 seed 3 | no | `runs/ooc-front.md`, merged tree at `1f6cfb5` |
-| links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3: rx_sclk 151.06 to 156.74, tx_sclk 150.97 to 169.98, core side 136.31 to 142.09 MHz | yes | `runs/ooc-link.md` run 25, `ada877e` |
+| LUT estimate | 51,000 | 52,224 LUT4 by unit (CCU2C as two, DPR16X4 as four): 42,156 LUT4, 3,622 CCU2C, 706 DPR16X4; packed 56,410 of 83,640 LUT cells (67%), 31,884 FF, 144 EBR, 10 MULT18 | no | `flow/synth.sh` and `flow/pnr.sh pack` at `7876577` |
+| cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
+| crossbar and staging banks out of context | 125 MHz | 114.96 MHz seed 1 (seeds 2 and 3 not finished); 134.41, 134.52 and 131.20 MHz before the head registers | no | `runs/size-staging.md`, `05597a7`; `runs/ooc-crossbar.md` run 15, `ada877e` |
+| batch path front end out of context | 125 MHz | 73.25, 75.31 and 77.68 MHz on seeds 1 to 3 (72.47 to 79.83 on seeds 4 to 6) | no | `runs/size-front.md`, `079e90d` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3 with `-nowidelut`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz | yes | `runs/size-link.md` run 32, `284f6fb` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires at `5c928f2`; at `c9c06b2` placement not legalized in 96 minutes); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 at `5c928f2` | no | `runs/pnr-5.md`, `runs/pnr-6.md` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
