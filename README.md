@@ -114,27 +114,45 @@ Every missed target, failing test and unbuilt part, with its cause.
    resets the tx domain while a batch is followed, because the host cannot
    send the fault's word while the work gate holds the credit; the egress
    unit bench covers that flush.
-3. **Out-of-context margins.** The crossbar with the staging banks meets
-   125 MHz on three seeds with 5% to 7.6% to spare (`runs/ooc-crossbar.md`,
-   run 15), and the links meet every clock on three seeds, but the link
-   out-of-context run still synthesizes without `-nowidelut`, and with it
-   rx_sclk fell to 142.63 and tx_sclk to 132.15 MHz in runs 17 to 20 of
-   `runs/ooc-link.md`. The egress builder meets 125 MHz with 7 to 9% to
-   spare, and its critical path now starts at the output queue's room
-   compare (`runs/ooc-egress.md`). Units are synthesized
-   with their hierarchy kept out of context, while the whole design is
-   flattened, so their depth gains may not all carry over.
-4. **Size above the estimate.** 62,373 LUT4 by unit against 51,000 at
-   `ada877e` (CI synthesis): the front path (19,385), the crossbar and banks
-   (20,431), the cursor engine (7,208), the ingress link (4,688) and batch
-   control with the egress builder and the write watermark (4,480) are over
-   their estimates. Packed, that is 80% of the LUT cells, which leaves the
-   upgrade less than its tenth of the device. The LUT reduction of
-   `runs/size.md` took 3,015 LUT4 out, and the followed egress added about
-   1,083. The cursor engine's bank codes, which saved 1,973 LUT4, keep a
-   2-bit code per store word in block RAM across batches, so an upset code
-   bit stays until the partition's owning lane next writes it, and the four
-   copies of a bank must start with equal codes (design review row 32).
+3. **Out-of-context margins.** The crossbar with the staging banks missed
+   125 MHz after its write queues became head registers: 114.96 MHz on
+   seed 1 at `05597a7`, seeds 2 and 3 not finished (`runs/size-staging.md`).
+   The critical path runs from a crossbar head register through bank 14's
+   forwarding compare into the clear of `near2` and `near3`, 8.70 ns with
+   6.94 ns of routing, because the placer puts the plain head registers away
+   from their bank. Before the change the unit met 125 MHz on three seeds
+   (`runs/ooc-crossbar.md`, run 15). The batch path front end reaches 72.47
+   to 79.83 MHz on six seeds (`runs/size-front.md`), limited by the chunker's
+   row-stage loop through the lanes' queue heads; a lane-order row stage with
+   copies of the lane heads beside the chunker reached 83.22, 80.32 and
+   80.44 MHz and moved the limit into the parser, but it exposed item 19 and
+   was taken out (`runs/ooc-front.md`). The seeds of one front end netlist
+   differ by up to 19 MHz. The links meet every clock on three seeds with
+   `-nowidelut` (`runs/size-link.md`); tx_sclk depends on the seed through
+   the egress FIFO's unregistered block RAM read and its Gray decode. The
+   egress builder meets 125 MHz with 7 to 9% to spare
+   (`runs/ooc-egress.md`). Units are synthesized with their hierarchy kept
+   out of context, while the whole design is flattened, so their depth gains
+   may not all carry over.
+4. **Size above the estimate.** 52,224 LUT4 by unit against 51,000 at
+   `7876577`, down from 62,373 at `25def46`: the crossbar and banks (18,453
+   against 17,000) and batch control with the egress builder and the write
+   watermark (4,432 against 2,000) are still over their estimates, while the
+   front path (15,320), the cursor engine (4,889), the ingress link (3,326)
+   and the registers (2,131) are under theirs. `flow/unit_sizes.py` charges a
+   cell to the unit whose net it drives, so cells move between units when
+   only names change (up to a few hundred LUT4). Packed, the design fills 67%
+   of the LUT cells. The cursor engine's bank codes keep a 2-bit code per
+   store word in block RAM across batches, so an upset code bit stays until
+   the partition's owning lane next writes it, and the four copies of a bank
+   must start with equal codes (design review row 32). Its stale bit and
+   2-bit batch generation, which replaced the 256-entry valid table
+   (`runs/size-cursor.md`), are held in block RAM the same way and have no
+   upset estimate either; the Murphi model checks that every entry is stale
+   at each restart, but drops and resets are outside it and only the cursor
+   bench covers them. After a reset `row_ready` rises at r+72 instead of
+   r+3, and after the fourth dropped batch in a row at t+73 instead of t+8,
+   while the 64 groups are scrubbed; no top-level case measures either.
 5. **Rate misses in the rate model** at the 8-unit window: `late_single_row`,
    `string_8_one`, `string_16_one` and `mixed_24_uniform` (up to 8%), and the
    header-only latency. The ingress window was widened from the plan's 6 units
@@ -146,10 +164,13 @@ Every missed target, failing test and unbuilt part, with its cause.
    its bases, the gate counts the previous batch's slices as draining one a
    cycle, which is optimistic when the crossbar holds the lanes; no case
    measures the effect.
-7. **Per-bank write queues absorb no burst as built.** The centre issues at
-   most one write per bank a cycle, so a queue never holds more than one
-   write; a set with two words in one bank is held a second cycle at the
-   centre. Design review row 16.
+7. **No per-bank write queues.** The crossbar keeps one head register per
+   bank (`runs/size-staging.md`), and a set with two words in one bank is
+   held a second cycle at the centre. The specification's staging chapter,
+   the rate budget and design review row 16 still speak of per-bank queues
+   that absorb bursts, and the rate model assumes them. The per-row copies
+   of the lane words that the staging chapter describes are merged into one
+   register by Yosys.
 8. **Block table queue.** The cursor engine writes four block entries a cycle
    and the egress table takes one, so a queue in the core delays the seal by
    up to 256 cycles with 256 occupied partitions.
@@ -206,3 +227,36 @@ Every missed target, failing test and unbuilt part, with its cause.
     reset, read and check sequence in neighbouring cases, and the out-of-context scripts
     of the link and the staging memory repeat the same seed loop. A shared
     bench package and one seed runner would remove them; neither is written.
+19. **Seal of a batch whose bases come before its grant.** Batch control
+    sets `bases_seen` and tests the oversize drop only on a rise of
+    `bases_valid` while the half fills. A trace of `malformed_each +seed=5`
+    with the lane-order chunker showed a batch that waited 4.6 us for a
+    half, got its bases and ended before its grant, so its half was never
+    sealed (`runs/ooc-front.md`). The chunker on `main` passes the case only
+    because its sections start a cycle earlier.
+20. **Lane stores without read-during-write logic.** The metadata lanes'
+    block RAM stores rely on the rules of "Batch path", section "Lane
+    storage", that no used read meets a write of the same word; simulation
+    assertions check them, no proof does. The slice emitter waits a cycle
+    when it catches up with a 2-byte narrow column. In steady mode with a
+    single case file the front bench misses one check that the stream was
+    taken whole.
+21. **Register reads by address.** Counter, credit and LANE words are now
+    fetched from their domain under a four-phase handshake after the
+    address is known, and a word that has not arrived at the decision is
+    answered not ready (design review row 33). No top-level case stops the
+    forwarded clock during a register read, and the 8-bit frame counts of
+    `core_status` have no direct test. The register bench is built with
+    `--output-split-cfuncs 0` because Verilator 5.046 loses a `fork`'s join
+    state when it splits a long process. A block table entry now reaches
+    the egress table one cycle after it is written, which costs about 11 ns
+    of the first-block margin.
+22. **Design review of the size changes.** Rows 33 and on come from a
+    reading of the changes made to fit the device, which found the fault of
+    row 33. The egress FIFO head register, the parser's wide codes in LUT RAM
+    and the cursor engine's stale bits and generations were not part of that
+    reading.
+23. **Planted-bug time-out on a loaded machine.** The mutant harness gives
+    each bench 900 s, and on a loaded machine the staging bench's build
+    alone took 955 s, so a run can time out (which counts as a failure, not
+    a catch).
