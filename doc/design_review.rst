@@ -200,9 +200,9 @@ their target. Where no test exists yet, the cell says so.
      - medium
      - The bank bits of w[7:4] and w[11:8] are rotated before they are
        folded in, which gives 1.09 cycles on average and 2 at worst for both
-       widths. The per-bank queues absorb no burst as built: a set with two
-       words in one bank is held a second cycle at the crossbar's centre,
-       and a queue never holds more than one write.
+       widths. No per-bank queue absorbs a burst as built: each bank has one
+       head register, and a set with two words in one bank is held a second
+       cycle at the crossbar's centre. The rate model still assumes queues.
      - rows_136, rows_120, ``tests/unit/staging`` (rows of 120 and 136 bytes,
        at most 2 cycles for every group and below 1.10 on average),
        ``make rate``

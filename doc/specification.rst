@@ -123,7 +123,7 @@ Units
      - Batch path
    * - ``crossbar``
      - core_clk
-     - rotation, split, same-word merge, per-bank queues, arbitration
+     - rotation, split, same-word merge, per-bank head registers, arbitration
      - Staging memory
    * - ``staging_bank`` (16)
      - core_clk
@@ -744,8 +744,8 @@ Staging bank ports
 ~~~~~~~~~~~~~~~~~~
 
 The crossbar issues at most one merged write to each bank a cycle, through a
-queue of 16 writes in front of the bank, and a bank takes the head of its
-queue every cycle. A write that covers all eight bytes is encoded directly. A
+head register in front of the bank, and a bank takes that write in the cycle
+it is issued. A write that covers all eight bytes is encoded directly. A
 partial write reads the old word, corrects it, merges the new bytes and
 encodes the result, and a write to a word that is still in this pipeline takes
 the old data from the pipeline. A bank also takes one ``bank_read_t`` a cycle,

@@ -166,9 +166,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    measures the effect.
 7. **No per-bank write queues.** The crossbar keeps one head register per
    bank (`runs/size-staging.md`), and a set with two words in one bank is
-   held a second cycle at the centre. The specification's staging chapter,
-   the rate budget and design review row 16 still speak of per-bank queues
-   that absorb bursts, and the rate model assumes them. The per-row copies
+   held a second cycle at the centre. The rate budget chapter and the rate
+   model still assume per-bank queues that absorb bursts, so the model's
+   figures for bank conflicts are optimistic by an amount not measured. The per-row copies
    of the lane words that the staging chapter describes are merged into one
    register by Yosys.
 8. **Block table queue.** The cursor engine writes four block entries a cycle
