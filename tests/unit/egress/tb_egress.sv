@@ -482,6 +482,39 @@ module tb_egress;
     batch_drop = 1'b0;
   endtask
 
+  // Both halves are left holding unconfirmed batches, so the next batch
+  // waits for its grant while bases_valid is already high, as it is when the
+  // cursor engine finishes during a sweep or a drain.
+  task automatic begin_late_grant(input int number, input bit too_large, output record r);
+    auto_confirm = 1'b0;
+    good_batch(number - 2, 3, 4, 80);
+    good_batch(number - 1, 3, 4, 80);
+    while (stream_record != 2) @(negedge clk);
+    random_blocks(3, 4, 80);
+    batch_begin = 1'b1;
+    batch_begin_sequence = 16'(number);
+    bases_valid = 1'b1;
+    oversize = too_large;
+    repeat (30) begin
+      #1;
+      check(!batch_grant, "grant with both halves held");
+      @(negedge clk);
+    end
+    confirm_now(number - 2);
+    forever begin
+      #1;
+      if (batch_grant) break;
+      @(negedge clk);
+    end
+    r = new(number);
+    r.half = int'(batch_half);
+    records.push_back(r);
+    @(negedge clk);
+    batch_begin = 1'b0;
+    confirm_now(number - 1);
+    auto_confirm = 1'b1;
+  endtask
+
   task automatic good_batch(input int number, input int parts, input int used, input int largest);
     record r;
     random_blocks(parts, used, largest);
@@ -610,6 +643,23 @@ module tb_egress;
     drop(number++, 6, null, 1'b0);
     good_batch(number++, 3, 4, 80);
     drain("oversize", 8000);
+    end_case();
+
+    begin_case("bases valid before the grant count for the granted batch");
+    begin_late_grant(number + 2, 1'b0, r);
+    fill_batch(r, 1'b0, 1'b1);
+    number += 3;
+    drain("bases before the grant", 8000);
+    end_case();
+
+    begin_case("oversize bases valid before the grant drop the batch");
+    begin_late_grant(number + 2, 1'b1, r);
+    repeat (3) @(negedge clk);
+    check(!filling, "oversize batch still filling three cycles after its grant");
+    drop_record(r, 6);
+    drop(number + 2, 6, null, 1'b0);
+    number += 3;
+    drain("oversize bases before the grant", 8000);
     end_case();
 
     begin_case("confirmation that does not match the head raises confirm_mismatch");
