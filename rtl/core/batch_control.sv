@@ -98,8 +98,6 @@ module batch_control
   logic                  ended;
   logic                  bases_seen;
   logic                  follow_seen;
-  logic                  bases_before;
-  logic                  bases_rise;
   logic [3:0]            idle_run;
   logic                  settled;
   logic                  seal;
@@ -110,7 +108,6 @@ module batch_control
   logic                  last_oversize;
   logic [15:0]           filling_sequence;
 
-  assign bases_rise = bases_valid && !bases_before;
   assign settled = 32'(idle_run) >= SETTLE_CYCLES;
 
   assign batch_half = half_state[0] == HALF_FREE ? 1'b0 : 1'b1;
@@ -126,7 +123,10 @@ module batch_control
   assign drop_filling = batch_drop && batch_drop_ready && filling && !ended;
   assign drop_alone = batch_drop && batch_drop_ready && !(filling && !ended) && !drop_repeat;
 
-  assign overflow = filling && !drop_filling && bases_rise && oversize;
+  // Bases can be valid before the grant when the batch waits for a half, so
+  // their level is read. The previous batch's level is cleared by the cursor
+  // engine on the batch_start that comes with batch_begin, before filling rises.
+  assign overflow = filling && !drop_filling && bases_valid && oversize;
   assign seal = filling && !drop_filling && ended && bases_seen && settled;
 
   // flush
@@ -271,17 +271,15 @@ module batch_control
       ended <= 1'b0;
       bases_seen <= 1'b0;
       follow_seen <= 1'b0;
-      bases_before <= 1'b0;
       idle_run <= '0;
     end else begin
-      bases_before <= bases_valid;
       if (batch_grant) begin
         ended <= 1'b0;
         bases_seen <= 1'b0;
         follow_seen <= 1'b0;
       end else if (filling) begin
         if (batch_end) ended <= 1'b1;
-        if (bases_rise) bases_seen <= 1'b1;
+        if (bases_valid) bases_seen <= 1'b1;
         if (batch_followable) follow_seen <= 1'b1;
       end
 
