@@ -84,6 +84,21 @@ def malformed_each():
     return items
 
 
+def bases_before_grant():
+    # Batches 1 and 2 are dropped after their grants, so their halves are swept
+    # one after the other, and batch 3 gets its bases long before a half is free.
+    def batch(seq, bad_partition):
+        rng = random.Random(200 + seq)
+        pids = [rng.randrange(5) for _ in range(12)]
+        made = make_batch(seq, cols(I32, I8, nullable=(1,)), [True], pids, 5, rng,
+                          [[rng.randrange(0, 9) for _ in range(12)]])
+        if bad_partition:
+            made.partition_ids[7] = 5
+        return made
+
+    return [item_from_batch(batch(1, True)), item_from_batch(batch(2, True)), item_from_batch(batch(3, False))]
+
+
 def header_only_late_p2():
     # block 0 is rows 0 to 1,023 and the batch's last row, so the egress waits inside it
     rng = random.Random(44)
@@ -115,6 +130,7 @@ def all_cases():
     cases.update({name: (lambda n=name: single(n, 2048)) for name in FULL_ROWS})
     cases["wrong_format"] = wrong_format
     cases["malformed_each"] = malformed_each
+    cases["bases_before_grant"] = bases_before_grant
     cases["basic_mixed"] = basic_mixed
     cases["width_sweep"] = width_sweep
     cases["header_only_late_p2"] = header_only_late_p2

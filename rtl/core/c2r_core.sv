@@ -249,6 +249,10 @@ module c2r_core
   // builder takes one, so the entries of occupied partitions are queued, and
   // batch control sees the bases only once the queue has drained because the
   // egress may start on the table as soon as the half is sealed
+  //
+  // A batch that waits for a half can get its bases before its grant, so the
+  // entries stay queued until a batch fills. Entries of a dropped batch are
+  // discarded at the next batch_start that finds no batch filling.
   typedef struct packed {
     logic [7:0]   partition;
     block_entry_t entry;
@@ -283,7 +287,7 @@ module c2r_core
     queue_found = 1'b0;
     queue_pick  = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      queue_ready[lane] = queue_head[lane] != queue_visible[lane];
+      queue_ready[lane] = filling && queue_head[lane] != queue_visible[lane];
       if (queue_ready[lane] && !queue_found) begin
         queue_found = 1'b1;
         queue_pick  = 2'(lane);
@@ -303,7 +307,7 @@ module c2r_core
       for (int lane = 0; lane < LANES; lane++)
         if (block_valid[lane] && block_entry[lane].rows != '0) queue_tail[lane] <= queue_tail[lane] + 1'b1;
       queue_visible <= queue_tail;
-      queue_head    <= queue_next;
+      queue_head    <= cursor_start && !filling ? queue_tail : queue_next;
       table_write   <= queue_found;
     end
 
