@@ -7,7 +7,8 @@ is a case that failed, with the fix that the design takes and the test or run
 that covers it. Rows 1 to 11 come from the first reading of the plan, rows 12
 to 17 from a second reading of the fixed plan, rows 18 to 25 from writing the
 specification, and rows 26 to 32 from building and testing the design. Row 33
-and later come from a reading of the changes made to fit the device.
+comes from a reading of the changes made to fit the device, and row 34 from a
+top-level case that stopped when the front end's section timing changed.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.
@@ -421,3 +422,23 @@ their target. Where no test exists yet, the cell says so.
        before the rx reset, a core reset that ends 5 ns before the reg_clk
        edge that decides). No top-level case stops the forwarded clock during
        a register read.
+   * - 34
+     - Two batches dropped after their grants, then a batch of 12 rows. The
+       two halves are swept one after the other, so the third batch waits
+       for its grant while the cursor engine finishes its bases. Its block
+       table entries left the core's queues while no half was filling and
+       were lost, and batch control, which set its bases flag and its
+       oversize drop only on a rise of ``bases_valid`` while the half
+       filled, never saw that rise, so the half was never sealed and the
+       card stopped sending.
+     - high
+     - Block table entries stay queued until a half fills, and those of a
+       dropped batch are discarded at the next ``batch_start`` that finds no
+       batch filling. Batch control reads ``bases_valid`` as a level while
+       the half fills, for the seal and for the oversize drop. The previous
+       batch's level is always low by then, because the cursor engine
+       clears it on the ``batch_start`` that comes with ``batch_begin``.
+     - bases_before_grant (blocks and notices match, a listed miss of the
+       latency limit at 5,616 ns because the batch waits for a sweep),
+       ``tests/unit/egress`` (bases valid before the grant, with and without
+       oversize)

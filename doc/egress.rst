@@ -30,9 +30,9 @@ which means it is all zero with valid check bits.
      - granted
      - the batch is sealed, dropped, or its bases report oversize
    * - sealed
-     - ``batch_end`` has been seen, ``bases_valid`` has risen since the grant,
-       and ``crossbar_idle`` has been high for 4 cycles after the last of
-       these
+     - ``batch_end`` has been seen, ``bases_valid`` has been high in a cycle
+       after the grant, and ``crossbar_idle`` has been high for 4 cycles after
+       the last of these
      - the egress takes it
    * - followed
      - the egress takes a followed batch before its seal
@@ -61,9 +61,17 @@ the egress reads is cleared, so it needs no sweep. Sweeps run one at a time.
 The seal waits for four idle cycles after ``batch_end`` because a chunk taken
 in the same cycle as ``batch_end`` does not yet show in ``crossbar_idle``.
 Note that ``crossbar_idle`` covers both halves, so writes of the next batch
-can delay a seal. The next batch writes nothing to staging before its bases
-are known, which is at least nine cycles after its grant (its 8-word header
-and one word of its first section).
+can delay a seal. The next batch writes nothing to staging before both its
+grant and its bases.
+
+A batch that waits for a half, for example while both halves are swept after
+two drops, can have its bases before its grant. Batch control therefore reads
+``bases_valid`` and ``oversize`` as levels while the half fills. The level of
+the previous batch is always low by then, because the cursor engine clears it
+on the ``batch_start`` that comes with ``batch_begin``, and the half fills
+only from the cycle after the grant. The core keeps the batch's block table
+entries queued until the half fills (see the specification's "Cursor engine"
+section).
 
 Batch records
 -------------
@@ -421,8 +429,9 @@ No handshake completes while ``rst`` is high.
    * - ``bases_valid``, ``oversize``
      - in
      - 1, 1
-     - from the cursor engine, ``bases_valid`` rising once per batch after
-       its grant
+     - from the cursor engine once the block table queues have drained,
+       ``bases_valid`` high from the batch's bases until the next
+       ``batch_start``
    * - ``batch_followable``
      - in
      - 1

@@ -724,7 +724,10 @@ total up to 8 bytes, forms the block bases and presents four
 of the prefix sum. It raises ``bases_valid`` with ``oversize`` when the blocks
 need more than 65,536 bytes. The core queues the entries of partitions with
 rows, one queue of 64 for each lane, and writes one a cycle into the egress
-block table of the filling half. An entry leaves its queue no earlier than the
+block table of the filling half. A batch that waits for a half can have its
+entries before its grant, and they stay queued until the half fills. Entries
+of a dropped batch are discarded at the next ``batch_start`` that finds no
+batch filling. An entry leaves its queue no earlier than the
 second cycle after its write, so that the queue's block RAM never reads the
 word it writes in the same cycle. Batch control sees ``bases_valid`` only once
 these queues have drained.

@@ -777,8 +777,8 @@ hang fails the run even for a listed case. Before, any failure of a listed
 case was taken as its listed miss, and ``header_only_nulls_p3`` hid the
 assertion of the first planted fault above.
 
-Results of the last run, at commit ``6a6e2f0``: 30 of 32 runs pass, and the
-other two are listed misses of the latency limit. The first block latency of
+Results of the last run, at commit ``cff85c7``: 30 of 33 runs pass, and the
+other three are listed misses of the latency limit. The first block latency of
 every line is given in the run record of the followed egress.
 
 .. list-table::
@@ -787,7 +787,7 @@ every line is given in the run record of the followed egress.
    * - Case
      - Result
      - First difference
-   * - every line of ``tests/top/ci_cases.txt`` but the two below
+   * - every line of ``tests/top/ci_cases.txt`` but the three below
      - pass
      - worst latency 1,955 ns (``malformed_each``)
    * - ``header_only_p256``
@@ -796,6 +796,10 @@ every line is given in the run record of the followed egress.
    * - ``header_only_nulls_p3``
      - listed miss
      - first block 2,283 ns after the last input word
+   * - ``bases_before_grant``
+     - listed miss
+     - first block 5,616 ns after the last input word, which waits for the
+       sweep of a dropped half
 
 
 The oversize cases (``oversize_65537``, ``oversize_81920`` and
