@@ -112,7 +112,8 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
      - the egress stream of random batches against behavioural staging banks
        and a FIFO with random ``fifo_almost_full``, 256 blocks, the bad-block
        bitmap, drop of the filling batch and a lone drop in ring order,
-       oversize, a confirmation that does not match the head, a full ring of
+       oversize, bases valid before the grant with and without oversize, a
+       confirmation that does not match the head, a full ring of
        eight records, a tx flush in the middle of a drain, and a core reset
    * - ``link``
      - ``ingress_fifo``
