@@ -7,8 +7,9 @@ is a case that failed, with the fix that the design takes and the test or run
 that covers it. Rows 1 to 11 come from the first reading of the plan, rows 12
 to 17 from a second reading of the fixed plan, rows 18 to 25 from writing the
 specification, and rows 26 to 32 from building and testing the design. Row 33
-comes from a reading of the changes made to fit the device, and row 34 from a
-top-level case that stopped when the front end's section timing changed.
+comes from a reading of the changes made to fit the device, row 34 from a
+top-level case that stopped when the front end's section timing changed, and
+row 35 from a reading of the block table queue made for the fix of row 34.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.
@@ -442,3 +443,18 @@ their target. Where no test exists yet, the cell says so.
        latency limit at 5,616 ns because the batch waits for a sweep),
        ``tests/unit/egress`` (bases valid before the grant, with and without
        oversize)
+   * - 35
+     - A batch of 256 rows, one in each partition, then a batch of 12 rows.
+       The first batch's 256 block table entries leave the core's queues one
+       a cycle, which takes longer than the batch takes to end, so the second
+       batch's entries enter the same queues. Lane 0's queue is served first,
+       so the second batch's entries are written into the first batch's
+       table, the first batch is sealed on the second batch's
+       ``bases_valid``, and the second batch ends with no block. The first
+       batch's own ``bases_valid`` is cleared by the second ``batch_start``
+       before its table has drained.
+     - high
+     - None yet. The queued entries need a batch tag, offered only to the
+       batch of that tag, and batch control needs the filling batch's own
+       bases flag instead of the cursor engine's level.
+     - table_queue_p256, a listed miss

@@ -778,8 +778,9 @@ hang fails the run even for a listed case. Before, any failure of a listed
 case was taken as its listed miss, and ``header_only_nulls_p3`` hid the
 assertion of the first planted fault above.
 
-Results of the last run, at commit ``cff85c7``: 30 of 33 runs pass, and the
-other three are listed misses of the latency limit. The first block latency of
+Results of the last run, at commit ``cff85c7``: 30 of 34 runs pass, three
+are listed misses of the latency limit, and ``table_queue_p256`` is a listed
+miss of the block order. The first block latency of
 every line is given in the run record of the followed egress.
 
 .. list-table::
@@ -788,7 +789,7 @@ every line is given in the run record of the followed egress.
    * - Case
      - Result
      - First difference
-   * - every line of ``tests/top/ci_cases.txt`` but the three below
+   * - every line of ``tests/top/ci_cases.txt`` but the four below
      - pass
      - worst latency 1,955 ns (``malformed_each``)
    * - ``header_only_p256``
@@ -801,6 +802,10 @@ every line is given in the run record of the followed egress.
      - listed miss
      - first block 5,616 ns after the last input word, which waits for the
        sweep of a dropped half
+   * - ``table_queue_p256``
+     - listed miss
+     - batch 0 word 0 is the header of batch 1's partition 0, and batch 1
+       ends with no block
 
 
 The oversize cases (``oversize_65537``, ``oversize_81920`` and

@@ -99,6 +99,16 @@ def bases_before_grant():
     return [item_from_batch(batch(1, True)), item_from_batch(batch(2, True)), item_from_batch(batch(3, False))]
 
 
+def table_queue_p256():
+    # The block table of 256 entries drains one a cycle, for longer than the
+    # batch takes to end, so the next batch's entries reach the same queues.
+    rng = random.Random(302)
+    items = [item_from_batch(make_batch(1, cols(I64), [], list(range(256)), 256, rng))]
+    rng = random.Random(303)
+    items.append(item_from_batch(make_batch(2, cols(I8), [], [rng.randrange(4) for _ in range(12)], 4, rng)))
+    return items
+
+
 def header_only_late_p2():
     # block 0 is rows 0 to 1,023 and the batch's last row, so the egress waits inside it
     rng = random.Random(44)
@@ -131,6 +141,7 @@ def all_cases():
     cases["wrong_format"] = wrong_format
     cases["malformed_each"] = malformed_each
     cases["bases_before_grant"] = bases_before_grant
+    cases["table_queue_p256"] = table_queue_p256
     cases["basic_mixed"] = basic_mixed
     cases["width_sweep"] = width_sweep
     cases["header_only_late_p2"] = header_only_late_p2

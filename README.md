@@ -61,7 +61,7 @@ records in `runs/` give the commands and report lines.
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,143,671 states, 70 s (with the bank codes) | yes | `runs/size.md`, `c30b9dc` |
 | unit testbenches | pass | 13 benches, 236 cases, all pass, none listed | yes | CI run at `ada877e` |
-| top-level short cases | pass | 30 of 33 runs pass; `header_only_p256`, `header_only_nulls_p3` and `bases_before_grant` are listed misses of the latency limit | no | run at `cff85c7`, `runs/header-latency.md` |
+| top-level short cases | pass | 30 of 34 runs pass; `header_only_p256`, `header_only_nulls_p3` and `bases_before_grant` are listed misses of the latency limit, `table_queue_p256` a listed miss of the block order | no | run at `cff85c7`, `runs/header-latency.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `ada877e` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
@@ -212,3 +212,9 @@ Every missed target, failing test and unbuilt part, with its cause.
     its first block leaves 5,616 ns after its last input word against 2 us
     (design review row 34). Its blocks and notices are correct. A faster
     sweep is not built.
+20. **Block table queue shared by two batches.** A batch whose block table
+    entries take longer to drain than the batch takes to end (256 occupied
+    partitions) shares the core's queues with the next batch's entries, so
+    it sends some of the next batch's blocks and the next batch ends with
+    none (`table_queue_p256`, a listed miss, design review row 35). The
+    entries carry no batch tag.
