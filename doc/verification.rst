@@ -112,7 +112,8 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
      - the egress stream of random batches against behavioural staging banks
        and a FIFO with random ``fifo_almost_full``, 256 blocks, the bad-block
        bitmap, drop of the filling batch and a lone drop in ring order,
-       oversize, a confirmation that does not match the head, a full ring of
+       oversize, bases valid before the grant with and without oversize, a
+       confirmation that does not match the head, a full ring of
        eight records, a tx flush in the middle of a drain, and a core reset
    * - ``link``
      - ``ingress_fifo``
@@ -777,8 +778,9 @@ hang fails the run even for a listed case. Before, any failure of a listed
 case was taken as its listed miss, and ``header_only_nulls_p3`` hid the
 assertion of the first planted fault above.
 
-Results of the last run, at commit ``6a6e2f0``: 30 of 32 runs pass, and the
-other two are listed misses of the latency limit. The first block latency of
+Results of the last run, at commit ``cff85c7``: 30 of 34 runs pass, three
+are listed misses of the latency limit, and ``table_queue_p256`` is a listed
+miss of the block order. The first block latency of
 every line is given in the run record of the followed egress.
 
 .. list-table::
@@ -787,7 +789,7 @@ every line is given in the run record of the followed egress.
    * - Case
      - Result
      - First difference
-   * - every line of ``tests/top/ci_cases.txt`` but the two below
+   * - every line of ``tests/top/ci_cases.txt`` but the four below
      - pass
      - worst latency 1,955 ns (``malformed_each``)
    * - ``header_only_p256``
@@ -796,6 +798,14 @@ every line is given in the run record of the followed egress.
    * - ``header_only_nulls_p3``
      - listed miss
      - first block 2,283 ns after the last input word
+   * - ``bases_before_grant``
+     - listed miss
+     - first block 5,616 ns after the last input word, which waits for the
+       sweep of a dropped half
+   * - ``table_queue_p256``
+     - listed miss
+     - batch 0 word 0 is the header of batch 1's partition 0, and batch 1
+       ends with no block
 
 
 The oversize cases (``oversize_65537``, ``oversize_81920`` and

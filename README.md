@@ -61,7 +61,7 @@ records in `runs/` give the commands and report lines.
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,145,727 states, 59 s (stale bits in place of the valid table) | yes | `make model` (cursor) at `3575182` |
 | unit testbenches | pass | 13 benches, 236 cases, all pass, none listed | yes | CI run at `ada877e` |
-| top-level short cases | pass | 30 of 32 runs pass; `header_only_p256` and `header_only_nulls_p3` are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `7876577`, `runs/header-latency.md` |
+| top-level short cases | pass | 30 of 34 runs pass; `header_only_p256`, `header_only_nulls_p3` and `bases_before_grant` are listed misses of the latency limit, `table_queue_p256` a listed miss of the block order | no | run at `cff85c7`, `runs/header-latency.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI run at `ada877e` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
@@ -125,8 +125,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    to 79.83 MHz on six seeds (`runs/size-front.md`), limited by the chunker's
    row-stage loop through the lanes' queue heads; a lane-order row stage with
    copies of the lane heads beside the chunker reached 83.22, 80.32 and
-   80.44 MHz and moved the limit into the parser, but it exposed item 19 and
-   was taken out (`runs/ooc-front.md`). The seeds of one front end netlist
+   80.44 MHz and moved the limit into the parser, but it exposed a seal
+   fault in batch control, since fixed (design review row 34), and was taken
+   out again (`runs/ooc-front.md`); it has not been tried since the fix. The seeds of one front end netlist
    differ by up to 19 MHz. The links meet every clock on three seeds with
    `-nowidelut` (`runs/size-link.md`); tx_sclk depends on the seed through
    the egress FIFO's unregistered block RAM read and its Gray decode. The
@@ -227,21 +228,26 @@ Every missed target, failing test and unbuilt part, with its cause.
     reset, read and check sequence in neighbouring cases, and the out-of-context scripts
     of the link and the staging memory repeat the same seed loop. A shared
     bench package and one seed runner would remove them; neither is written.
-19. **Seal of a batch whose bases come before its grant.** Batch control
-    sets `bases_seen` and tests the oversize drop only on a rise of
-    `bases_valid` while the half fills. A trace of `malformed_each +seed=5`
-    with the lane-order chunker showed a batch that waited 4.6 us for a
-    half, got its bases and ended before its grant, so its half was never
-    sealed (`runs/ooc-front.md`). The chunker on `main` passes the case only
-    because its sections start a cycle earlier.
-20. **Lane stores without read-during-write logic.** The metadata lanes'
+19. **Latency after two drops.** When two batches are dropped after their
+    grants, their halves are swept one after the other, 512 cycles each, and
+    the next batch waits for the first sweep to end. In `bases_before_grant`
+    its first block leaves 5,616 ns after its last input word against 2 us
+    (design review row 34). Its blocks and notices are correct. A faster
+    sweep is not built.
+20. **Block table queue shared by two batches.** A batch whose block table
+    entries take longer to drain than the batch takes to end (256 occupied
+    partitions) shares the core's queues with the next batch's entries, so
+    it sends some of the next batch's blocks and the next batch ends with
+    none (`table_queue_p256`, a listed miss, design review row 35). The
+    entries carry no batch tag.
+21. **Lane stores without read-during-write logic.** The metadata lanes'
     block RAM stores rely on the rules of "Batch path", section "Lane
     storage", that no used read meets a write of the same word; simulation
     assertions check them, no proof does. The slice emitter waits a cycle
     when it catches up with a 2-byte narrow column. In steady mode with a
     single case file the front bench misses one check that the stream was
     taken whole.
-21. **Register reads by address.** Counter, credit and LANE words are now
+22. **Register reads by address.** Counter, credit and LANE words are now
     fetched from their domain under a four-phase handshake after the
     address is known, and a word that has not arrived at the decision is
     answered not ready (design review row 33). No top-level case stops the
@@ -251,12 +257,12 @@ Every missed target, failing test and unbuilt part, with its cause.
     state when it splits a long process. A block table entry now reaches
     the egress table one cycle after it is written, which costs about 11 ns
     of the first-block margin.
-22. **Design review of the size changes.** Rows 33 and on come from a
-    reading of the changes made to fit the device, which found the fault of
-    row 33. The egress FIFO head register, the parser's wide codes in LUT RAM
+23. **Design review of the size changes.** Rows 33 and on come from a
+    reading of the changes made to fit the device and from tracing their
+    cases, which found the faults of rows 33 to 35. The egress FIFO head register, the parser's wide codes in LUT RAM
     and the cursor engine's stale bits and generations were not part of that
     reading.
-23. **Planted-bug time-out on a loaded machine.** The mutant harness gives
+24. **Planted-bug time-out on a loaded machine.** The mutant harness gives
     each bench 900 s, and on a loaded machine the staging bench's build
     alone took 955 s, so a run can time out (which counts as a failure, not
     a catch).
