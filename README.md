@@ -57,15 +57,15 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| reference model tests | pass | 74 passed | yes | CI run at `ada877e` |
+| reference model tests | pass | 78 passed | yes | CI dry run at `daa39be` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,145,727 states, 59 s (stale bits in place of the valid table) | yes | `make model` (cursor) at `3575182` |
-| unit testbenches | pass | 13 benches, 236 cases, all pass, none listed | yes | CI run at `ada877e` |
-| top-level short cases | pass | 30 of 34 runs pass; `header_only_p256`, `header_only_nulls_p3` and `bases_before_grant` are listed misses of the latency limit, `table_queue_p256` a listed miss of the block order | no | run at `cff85c7`, `runs/header-latency.md` |
-| planted bugs | every row caught | 4 of 4 caught | yes | CI run at `ada877e` |
+| unit testbenches | pass | 13 benches, 244 cases, all pass, none listed | yes | CI dry run at `daa39be` |
+| top-level short cases | pass | 30 of 34 runs pass; `header_only_p256`, `header_only_nulls_p3` and `bases_before_grant` are listed misses of the latency limit, `table_queue_p256` a listed miss of the block order | no | CI dry run at `daa39be`, `runs/header-latency.md` |
+| planted bugs | every row caught | 4 of 4 caught | yes | CI dry run at `daa39be` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
-| LUT estimate | 51,000 | 52,224 LUT4 by unit (CCU2C as two, DPR16X4 as four): 42,156 LUT4, 3,622 CCU2C, 706 DPR16X4; packed 56,410 of 83,640 LUT cells (67%), 31,884 FF, 144 EBR, 10 MULT18 | no | `flow/synth.sh` and `flow/pnr.sh pack` at `7876577` |
+| LUT estimate | 51,000 | 52,320 LUT4 by unit (CCU2C as two, DPR16X4 as four): 42,224 LUT4, 3,636 CCU2C, 706 DPR16X4, 31,883 FF, 144 EBR, 10 MULT18; packed 56,410 of 83,640 LUT cells (67%) at `7876577` | no | CI dry run at `daa39be`; `flow/pnr.sh pack` at `7876577` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
 | crossbar and staging banks out of context | 125 MHz | 114.96 MHz seed 1 (seeds 2 and 3 not finished); 134.41, 134.52 and 131.20 MHz before the head registers | no | `runs/size-staging.md`, `05597a7`; `runs/ooc-crossbar.md` run 15, `ada877e` |
 | batch path front end out of context | 125 MHz | 73.25, 75.31 and 77.68 MHz on seeds 1 to 3 (72.47 to 79.83 on seeds 4 to 6) | no | `runs/size-front.md`, `079e90d` |
@@ -218,10 +218,10 @@ Every missed target, failing test and unbuilt part, with its cause.
     behavioural primitive models gives SYNCASYNCNET at `tx_gearing.sv` and
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
-17. **CI time.** `make -j4 test` took 12 min 39 s in a clean clone at
-    `ada877e` and 12 min 45 s at `1f6cfb5`, with an empty HOME, on a
-    machine shared with other runs, against the 20-minute aim. Synthesis takes most of it (about 13 minutes
-    alone on an idle core), so CI time grows with the design.
+17. **CI time.** `.ci/run` took 11 min 36 s in a clean clone at `daa39be`
+    with an empty HOME, on a machine shared with three place and route
+    runs, against the 20-minute aim. Synthesis takes most of it (about 10
+    minutes alone), so CI time grows with the design.
 18. **Repeated code in the benches and flow scripts.** The unit benches of
     `link_tx` and `link_rx` each carry their own bit-serial reference CRCs,
     close to those of the `crc` bench, the register bench repeats the same

@@ -44,9 +44,8 @@ run ended there when the
 machine it ran on was shut down; router2 had not converged and no routed
 result, hold figure or bitstream came out of it.
 
-`runs/pnr-4-placement.png` shows the placed cells per tile, darker where a
-tile holds more (made by `flow/placement_map.py` from nextpnr's placed SVG
-and rendered with rsvg-convert). The white stripes are the EBR and DSP rows.
+A map of the placed cells per tile was made for this run (`flow/placement_map.py`); the
+repository keeps only the latest one, `runs/pnr-12-placement.png` (run 12).
 
 ## Netlist at `b6c1b3f`
 
