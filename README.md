@@ -64,13 +64,13 @@ records in `runs/` give the commands and report lines.
 | top-level short cases | pass | 30 of 34 runs pass; `header_only_p256`, `header_only_nulls_p3` and `bases_before_grant` are listed misses of the latency limit, `table_queue_p256` a listed miss of the block order | no | CI dry run at `daa39be`, `runs/header-latency.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI dry run at `daa39be` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
-| device fit | whole design placed and routed on the LFE5U-85F | placed: 69,709 of 83,640 LUT cells (83%), 41,005 FF, 144 of 208 EBR, 8 MULT18; not routable at this size | no | `runs/pnr-5.md`, `5c928f2` |
+| device fit | whole design placed and routed on the LFE5U-85F | placed: 56,410 of 83,640 LUT cells (67%), 31,884 FF, 144 of 208 EBR, 10 MULT18; router2 stalls at 22,137 overused wires, not routed | no | `runs/pnr-11.md` run 12, `7876577` |
 | LUT estimate | 51,000 | 52,320 LUT4 by unit (CCU2C as two, DPR16X4 as four): 42,224 LUT4, 3,636 CCU2C, 706 DPR16X4, 31,883 FF, 144 EBR, 10 MULT18; packed 56,410 of 83,640 LUT cells (67%) at `7876577` | no | CI dry run at `daa39be`; `flow/pnr.sh pack` at `7876577` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
 | crossbar and staging banks out of context | 125 MHz | 114.96 MHz seed 1 (seeds 2 and 3 not finished); 134.41, 134.52 and 131.20 MHz before the head registers | no | `runs/size-staging.md`, `05597a7`; `runs/ooc-crossbar.md` run 15, `ada877e` |
 | batch path front end out of context | 125 MHz | 73.25, 75.31 and 77.68 MHz on seeds 1 to 3 (72.47 to 79.83 on seeds 4 to 6) | no | `runs/size-front.md`, `079e90d` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3 with `-nowidelut`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz | yes | `runs/size-link.md` run 32, `284f6fb` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | does not route (router2 diverges at 56,055 overused wires at `5c928f2`; at `c9c06b2` placement not legalized in 96 minutes); post-placement estimate core_clk 28.57, rx_sclk 96.96, tx_sclk 85.84 MHz on seed 1 at `5c928f2` | no | `runs/pnr-5.md`, `runs/pnr-6.md` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | not routed; estimate after placement core_clk 45.39, rx_sclk 115.75, tx_sclk 74.40 MHz (run 12, seed 1); no hold or crossing figure | no | `runs/pnr-11.md`, `7876577` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
 | first block within 2 us | every batch | worst passing case 1,955 ns (`malformed_each`); `header_only_p1` 1,843 ns and `header_only_p2` 1,788 ns; `header_only_p256` 8,965 ns and `header_only_nulls_p3` 2,283 ns | no | CI run at `ada877e` |
@@ -80,24 +80,25 @@ records in `runs/` give the commands and report lines.
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **The whole design does not route.** At 83% of the LUT cells, router2
-   stops converging after its fifth iteration with 56,000 to 61,000 wires
-   overused on two static placements and does no better on a heap
-   placement, and router1 left 180,133 arcs after 49 minutes
-   (`runs/pnr-4.md`, `runs/pnr-5.md`). The overuse covers every wire type
-   over the whole device, highest beside the staging EBR rows, so the fix is
-   a smaller netlist (item 4). After the LUT reduction (79%), the static
-   placer stalled at 15.8% overlap and its strict legalisation had not
-   finished after 96 minutes on either seed (`runs/pnr-6.md`).
-   So no routed frequency, hold figure, routed crossing delay, bitstream or
-   four-seed result of the whole design exists. After placement at
-   `5c928f2`, nextpnr estimated core_clk at 28.57 to 37.81 MHz against
-   93.75 MHz, set by the batch path front end, which then reached 56 MHz out
-   of context and now 75.03 to 80.28 MHz on three seeds
-   (`runs/ooc-front.md`, with the chunker's row stage loop critical). Two
-   placements with the floorplan's logic regions never legalized with the
+1. **The whole design does not route.** With the committed flow (static
+   placer, timing driven, router2) at 67% of the LUT cells, router2 fell to
+   22,137 overused wires at its seventh iteration and then rose again
+   (`runs/pnr-11.md`, run 12 at `7876577`). At 83%, 80% and 71% it stalled
+   near 56,000, 48,000 and 33,000 (`runs/pnr-5.md`, `pnr-7.md`,
+   `pnr-9.md`). Placing and routing without timing weights (run 7), spreading
+   the staging EBR over the whole width of their rows (run 8) or over all
+   four EBR rows (runs 10, 12 and 13) did not get further. At the stall three
+   quarters of the overuse lies on the staging memory's nets (banks 45%,
+   crossbar 20%, read words, pair words and write ports 10%), beside EBR rows
+   46 and 70, and it shrank far less than the rest of the design, so the next
+   work is in that unit (`runs/pnr-11.md`). So no routed frequency, hold
+   figure, routed crossing delay, bitstream or four-seed result of the whole
+   design exists. After placement nextpnr estimates core_clk at 41.09 to
+   46.80 MHz against 93.75 MHz, with the front end the slowest unit out of
+   context (item 3). The floorplan's logic regions never legalized with the
    static placer (`runs/pnr-3.md`), so `make pnr` keeps only the staging EBR
-   and the PLLs on fixed sites.
+   and the PLLs on fixed sites; the heap placer could not place a carry cell
+   inside them either (`runs/pnr-7.md`).
 2. **Header-only batches.** The egress now follows a batch made of prefix
    slices only from its commit, behind a watermark of the rows whose last
    slice has landed (`runs/header-latency.md`). `header_only_p1`,
