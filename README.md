@@ -219,9 +219,9 @@ Every missed target, failing test and unbuilt part, with its cause.
     behavioural primitive models gives SYNCASYNCNET at `tx_gearing.sv` and
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
-17. **CI time.** `.ci/run` took 11 min 36 s in a clean clone at `daa39be`
-    with an empty HOME, on a machine shared with three place and route
-    runs, against the 20-minute aim. Synthesis takes most of it (about 10
+17. **CI time.** `.ci/run` took 10 min 0 s in a clean clone at `d34c577`
+    with an empty HOME, and 11 min 36 s at `daa39be` on a machine shared with
+    three place and route runs, against the 20-minute aim. Synthesis takes most of it (about 10
     minutes alone), so CI time grows with the design.
 18. **Repeated code in the benches and flow scripts.** The unit benches of
     `link_tx` and `link_rx` each carry their own bit-serial reference CRCs,
