@@ -67,7 +67,7 @@ records in `runs/` give the commands and report lines.
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 56,410 of 83,640 LUT cells (67%), 31,884 FF, 144 of 208 EBR, 10 MULT18; router2 stalls at 22,137 overused wires, not routed | no | `runs/pnr-11.md` run 12, `7876577` |
 | LUT estimate | 51,000 | 52,320 LUT4 by unit (CCU2C as two, DPR16X4 as four): 42,224 LUT4, 3,636 CCU2C, 706 DPR16X4, 31,883 FF, 144 EBR, 10 MULT18; packed 56,410 of 83,640 LUT cells (67%) at `7876577` | no | CI dry run at `daa39be`; `flow/pnr.sh pack` at `7876577` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
-| crossbar and staging banks out of context | 125 MHz | 114.96 MHz seed 1 (seeds 2 and 3 not finished); 134.41, 134.52 and 131.20 MHz before the head registers | no | `runs/size-staging.md`, `05597a7`; `runs/ooc-crossbar.md` run 15, `ada877e` |
+| crossbar and staging banks out of context | 125 MHz | 114.96, 122.40 and 125.00 MHz on seeds 1 to 3, each reported failing by nextpnr; 134.41, 134.52 and 131.20 MHz before the head registers | no | `runs/size-staging.md`, `7876577`; `runs/ooc-crossbar.md` run 15, `ada877e` |
 | batch path front end out of context | 125 MHz | 73.25, 75.31 and 77.68 MHz on seeds 1 to 3 (72.47 to 79.83 on seeds 4 to 6) | no | `runs/size-front.md`, `079e90d` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3 with `-nowidelut`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz | yes | `runs/size-link.md` run 32, `284f6fb` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | not routed; estimate after placement core_clk 45.39, rx_sclk 115.75, tx_sclk 74.40 MHz (run 12, seed 1); no hold or crossing figure | no | `runs/pnr-11.md`, `7876577` |
@@ -116,8 +116,10 @@ Every missed target, failing test and unbuilt part, with its cause.
    send the fault's word while the work gate holds the credit; the egress
    unit bench covers that flush.
 3. **Out-of-context margins.** The crossbar with the staging banks missed
-   125 MHz after its write queues became head registers: 114.96 MHz on
-   seed 1 at `05597a7`, seeds 2 and 3 not finished (`runs/size-staging.md`).
+   125 MHz after its write queues became head registers: 114.96, 122.40 and
+   125.00 MHz on seeds 1 to 3 at `7876577`, the last just below its rounding
+   by nextpnr's verdict, which `flow/ooc/check_staging.py` passes because
+   it compares the printed figure (`runs/size-staging.md`).
    The critical path runs from a crossbar head register through bank 14's
    forwarding compare into the clear of `near2` and `near3`, 8.70 ns with
    6.94 ns of routing, because the placer puts the plain head registers away

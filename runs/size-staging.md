@@ -138,3 +138,22 @@ give the same 30 passes and two listed misses with the same latencies, and
   path, but nextpnr reports only the worst path, and run A's histograms
   hold up to 44 (seed 1) and 40 (seed 2) endpoints in their lowest bins,
   so other failing paths are not ruled out.
+
+## Seeds 2 and 3 on the merged tree
+
+`STAGING_SEEDS="1 2 3" flow/ooc/staging.sh` on the merged tree at `7876577`,
+whose staging RTL is that of `05597a7`, run side by side:
+
+    ERROR: Max frequency for clock 'clk': 114.96 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock 'clk': 122.40 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock 'clk': 125.00 MHz (FAIL at 125.00 MHz)
+
+| Seed | 1 | 2 | 3 |
+|---|---|---|---|
+| `ada877e` (run 15 of `runs/ooc-crossbar.md`) | 134.41 MHz | 134.52 MHz | 131.20 MHz |
+| `7876577` | 114.96 MHz | 122.40 MHz | 125.00 MHz |
+
+Seed 1 repeats the figure of `05597a7`. On seed 3 nextpnr reports a failure
+below the rounding of its printed figure, while `flow/ooc/check_staging.py`
+compares the printed 125.00 MHz and passes it, so the check is short of
+nextpnr's own verdict at the edge. The unit misses 125 MHz on every seed.
