@@ -43,11 +43,12 @@ def main():
     frequencies = re.findall(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", pnr)
     if not frequencies:
         fail("no max frequency line in the nextpnr log")
-    clock, achieved, _, target = frequencies[-1]
+    clock, achieved, verdict, target = frequencies[-1]
     if float(target) != TARGET_MHZ:
         fail(f"clock {clock} constrained at {target} MHz, not {TARGET_MHZ}")
-    if float(achieved) < TARGET_MHZ:
-        fail(f"clock {clock} reaches {achieved} MHz, below {TARGET_MHZ}")
+    # the printed figure is rounded, so nextpnr's own verdict decides at the edge
+    if float(achieved) < TARGET_MHZ or verdict != "PASS":
+        fail(f"clock {clock} reaches {achieved} MHz, {verdict} at {TARGET_MHZ} MHz")
 
     usage = dict(re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*\d+", pnr, re.M))
     for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):

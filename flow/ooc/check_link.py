@@ -31,18 +31,19 @@ def main():
 
     # last report of each clock, after routing
     found = {}
-    for clock, achieved, _, target in re.findall(
+    for clock, achieved, verdict, target in re.findall(
             r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", pnr):
-        found[clock] = (float(achieved), float(target))
+        found[clock] = (float(achieved), float(target), verdict)
     for clock, wanted in TARGETS.items():
         names = [name for name in found if name.split("$")[0] == clock]
         if not names:
             fail(f"no max frequency line for {clock}")
-        achieved, target = found[names[-1]]
+        achieved, target, verdict = found[names[-1]]
         if abs(target - wanted) > 0.02:
             fail(f"{clock} constrained at {target} MHz, not {wanted}")
-        if achieved < wanted:
-            fail(f"{clock} reaches {achieved} MHz, below {wanted}")
+        # the printed figure is rounded, so nextpnr's own verdict decides at the edge
+        if achieved < wanted or verdict != "PASS":
+            fail(f"{clock} reaches {achieved} MHz, {verdict} at {wanted} MHz")
         print(f"check_link: {clock} {achieved:.2f} MHz against {wanted} MHz")
     print("check_link: PASS")
 

@@ -2,7 +2,7 @@ import re
 import sys
 
 log, clock, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
-pattern = re.compile(r"Max frequency for clock '([^']*)': ([0-9.]+) MHz")
+pattern = re.compile(r"Max frequency for clock '([^']*)': ([0-9.]+) MHz \((PASS|FAIL) at")
 
 found = None
 try:
@@ -11,12 +11,14 @@ try:
             match = pattern.search(line)
             if match and clock in match.group(1):
                 found = float(match.group(2))
+                verdict = match.group(3)
 except OSError as error:
     sys.exit(f"FAIL: cannot read {log}: {error}")
 
 # the last report line is the one after routing
 if found is None:
     sys.exit(f"FAIL: no 'Max frequency' line for {clock} in {log}")
-if found < target:
-    sys.exit(f"FAIL: {clock} reaches {found:.2f} MHz, below {target:.2f} MHz")
+# the printed figure is rounded, so nextpnr's own verdict decides at the edge
+if found < target or verdict != "PASS":
+    sys.exit(f"FAIL: {clock} reaches {found:.2f} MHz, {verdict} at {target:.2f} MHz")
 print(f"PASS: {clock} reaches {found:.2f} MHz, target {target:.2f} MHz")
