@@ -118,8 +118,9 @@ Every missed target, failing test and unbuilt part, with its cause.
 3. **Out-of-context margins.** The crossbar with the staging banks missed
    125 MHz after its write queues became head registers: 114.96, 122.40 and
    125.00 MHz on seeds 1 to 3 at `7876577`, the last just below its rounding
-   by nextpnr's verdict, which `flow/ooc/check_staging.py` passes because
-   it compares the printed figure (`runs/size-staging.md`).
+   by nextpnr's verdict (`runs/size-staging.md`). The out-of-context checks
+   compared only the printed figure and passed that seed; they now follow
+   nextpnr's own verdict too.
    The critical path runs from a crossbar head register through bank 14's
    forwarding compare into the clear of `near2` and `near3`, 8.70 ns with
    6.94 ns of routing, because the placer puts the plain head registers away

@@ -155,5 +155,6 @@ whose staging RTL is that of `05597a7`, run side by side:
 
 Seed 1 repeats the figure of `05597a7`. On seed 3 nextpnr reports a failure
 below the rounding of its printed figure, while `flow/ooc/check_staging.py`
-compares the printed 125.00 MHz and passes it, so the check is short of
-nextpnr's own verdict at the edge. The unit misses 125 MHz on every seed.
+compared the printed 125.00 MHz and passed it. The checks of `flow/ooc/`
+now also require nextpnr's own PASS, and that log fails them. The unit
+misses 125 MHz on every seed.
