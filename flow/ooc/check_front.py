@@ -5,8 +5,9 @@ import sys
 TARGET_MHZ = 125.0
 EBR = 44
 
-# LUT4 with every CCU2C counted as two, the size of the first front end build
-LUT_LIMIT = 19223
+# LUT4 with every CCU2C counted as two, the specification's estimate for the
+# metadata and scatter lanes (the front end alone was 14,258 at 079e90d)
+LUT_LIMIT = 18000
 
 
 def fail(message):
