@@ -229,7 +229,10 @@ Every missed target, failing test and unbuilt part, with its cause.
 18. **Repeated code in the benches and flow scripts.** The unit benches of
     `link_tx` and `link_rx` each carry their own bit-serial reference CRCs,
     close to those of the `crc` bench, the register bench repeats the same
-    reset, read and check sequence in neighbouring cases, and the out-of-context scripts
+    reset, read and check sequence in neighbouring cases (its two new
+    not-ready cases too), the cursor bench's drop and reset cases and two
+    egress bench cases repeat their set-up lines, the crossbar declares its
+    port and head structures with the same fields but one, and the out-of-context scripts
     of the link and the staging memory repeat the same seed loop. A shared
     bench package and one seed runner would remove them; neither is written.
 19. **Latency after two drops.** When two batches are dropped after their

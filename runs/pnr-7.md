@@ -22,7 +22,10 @@ PLLs fixed as in `flow/pnr.sh`:
 A first pair of runs was started without `C2R_REGIONS=0`, so the floorplan's
 logic regions were applied. The heap placer stopped at once on a carry cell
 it could not place, and the static placer stalled at 13.9% overlap as in run 3.
-Both were stopped and are not counted below.
+Both were stopped and are not counted below. A third run of the heap
+placement with `--no-route` was made to read the critical paths after
+placement, but nextpnr writes no timing sections into `--report` without
+routing, so none were read.
 
 ## Results
 

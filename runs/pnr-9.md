@@ -54,3 +54,10 @@ banks' block RAM read and write words, old and merged words on top. The
 overuse falls with the netlist (from about 50,000 to 33,000 when the LUT
 cells fell from 80% to 71%), so the reduction goes on, in the staging banks
 first.
+
+## Synthesis with ABC9
+
+Before run 9 the whole design of `c72fda3` was also synthesized with
+`synth_ecp5 -abc9 -nowidelut` to see whether the other mapper saves LUTs. It
+gave the same counts as `flow/synth.sh` (50,577 LUT4, 4,042 CCU2C, 934
+TRELLIS_DPR16X4, 41,961 TRELLIS_FF) in 634 s, so the flow was left as it is.
