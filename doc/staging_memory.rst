@@ -325,10 +325,10 @@ Ports
    * - ``read_taken``
      - out
      - the read of the previous cycle, as registered by the bank
-   * - ``read_word[2]``
+   * - ``read_word``
      - out
-     - raw code word of each half, zero unless read, one cycle after
-       ``read_taken``
+     - raw code word of the half that was read, zero unless read, one
+       cycle after ``read_taken``
    * - ``sweep_start``, ``sweep_half``, ``sweep_busy``
      - in, in, out
      - sweep of one half

@@ -274,15 +274,19 @@ module crossbar
   end
 
   // port registers, lane data copied once for each RAM row
+  // Each copy is declared on its own and kept, because yosys merges equal
+  // registers and one merged copy would run to all 16 banks over both rows.
   port_t                  port [BANKS];
-  logic [LANES-1:0][63:0] row_data [2];
+  (* keep *) logic [LANES-1:0][63:0] row_data0;
+  (* keep *) logic [LANES-1:0][63:0] row_data1;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       port[b] <= port_next[b];
       if (rst) port[b].valid <= 1'b0;
     end
-    for (int r = 0; r < 2; r++) row_data[r] <= centre_data;
+    row_data0 <= centre_data;
+    row_data1 <= centre_data;
   end
 
   // the egress holds the centre for a cycle to read a half that is still filling
@@ -305,7 +309,8 @@ module crossbar
   } head_t;
 
   head_t                  head [BANKS];
-  logic [LANES-1:0][63:0] head_data [2];
+  (* keep *) logic [LANES-1:0][63:0] head_data0;
+  (* keep *) logic [LANES-1:0][63:0] head_data1;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
@@ -314,7 +319,8 @@ module crossbar
       if (rst) head[b].valid <= 1'b0;
       if (rst) head[b].partial <= 1'b0;
     end
-    head_data <= row_data;
+    head_data0 <= row_data0;
+    head_data1 <= row_data1;
   end
 
   // bytes outside the mask carry no meaning, the bank ignores them
@@ -325,7 +331,8 @@ module crossbar
       bank_write[b].word = head[b].word;
       bank_write[b].mask = head[b].mask;
       for (int l = 0; l < 8; l++)
-        bank_write[b].data[8*l +: 8] = head_data[b / 8][head[b].source[l]][8*l +: 8];
+        bank_write[b].data[8*l +: 8] = b < 8 ? head_data0[head[b].source[l]][8*l +: 8]
+                                             : head_data1[head[b].source[l]][8*l +: 8];
       bank_partial[b] = head[b].partial;
     end
   end

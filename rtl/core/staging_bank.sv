@@ -9,7 +9,7 @@ module staging_bank
   output logic             idle,
 
   input  bank_read_t       read,
-  output logic [71:0]      read_word [2],
+  output logic [71:0]      read_word,
   output bank_read_t       read_taken,
 
   input  logic             sweep_start,
@@ -180,8 +180,9 @@ module staging_bank
   always_ff @(posedge clk) begin
     if (rst) read1 <= '0;
     else read1 <= read;
-    read_word[0] <= read1.valid && !read1.half ? read_word0 : 72'h0;
-    read_word[1] <= read1.valid && read1.half ? read_word1 : 72'h0;
+    // one word leaves the bank, the half chosen here, so the parity's OR
+    // takes one word of each bank instead of one of each half
+    read_word <= read1.valid ? (read1.half ? read_word1 : read_word0) : 72'h0;
   end
 
   // sweep both halves after reset

@@ -33,7 +33,7 @@ module staging_memory
   bank_write_t      bank_write [BANKS];
   logic [BANKS-1:0] bank_partial;
   logic [BANKS-1:0] bank_idle;
-  logic [71:0]      read_word [BANKS][2];
+  logic [71:0]      read_word [BANKS];
   bank_read_t       read_taken [BANKS];
 
   crossbar crossbar (
@@ -113,7 +113,7 @@ module staging_memory
     for (int p = 0; p < 2; p++) begin
       logic [71:0] word;
       word = '0;
-      for (int k = 0; k < PAIRS; k++) word |= read_word[2*k + p][0] | read_word[2*k + p][1];
+      for (int k = 0; k < PAIRS; k++) word |= read_word[2*k + p];
       pair_word[p] <= word;
       pair_valid[p] <= !rst && read_valid[p];
       pair_index[p] <= read_index[p];
