@@ -109,6 +109,27 @@ def table_queue_p256():
     return items
 
 
+def table_queue_overlap():
+    # Two batches of 256 partitions back to back, then a batch of 12 rows: the
+    # rows of the second and third wait until the entries before them have
+    # left the block table queues, which would otherwise hold more than 64 on
+    # a lane.
+    rng = random.Random(304)
+    items = [item_from_batch(make_batch(1, cols(I64), [], list(range(256)), 256, rng))]
+    rng = random.Random(305)
+    items.append(item_from_batch(make_batch(2, cols(I8), [], list(range(255, -1, -1)), 256, rng)))
+    rng = random.Random(306)
+    items.append(item_from_batch(make_batch(3, cols(I8), [], [rng.randrange(4) for _ in range(12)], 4, rng)))
+    # Batch 4 is dropped for its length after its readout, before any half is
+    # free, so its entries wait in the queues until batch 5's batch_start, and
+    # batch 5 must get none of them.
+    rng = random.Random(308)
+    items.append(item_from_batch(make_batch(4, cols(I8), [], list(range(244, 256)), 256, rng, length_delta=1)))
+    rng = random.Random(309)
+    items.append(item_from_batch(make_batch(5, cols(I8), [], [rng.randrange(4) for _ in range(12)], 4, rng)))
+    return items
+
+
 def header_only_late_p2():
     # block 0 is rows 0 to 1,023 and the batch's last row, so the egress waits inside it
     rng = random.Random(44)
@@ -142,6 +163,7 @@ def all_cases():
     cases["malformed_each"] = malformed_each
     cases["bases_before_grant"] = bases_before_grant
     cases["table_queue_p256"] = table_queue_p256
+    cases["table_queue_overlap"] = table_queue_overlap
     cases["basic_mixed"] = basic_mixed
     cases["width_sweep"] = width_sweep
     cases["header_only_late_p2"] = header_only_late_p2

@@ -64,10 +64,10 @@ module c2r_core
   logic [3:0][9:0]  lane_rows;
 
   logic             cursor_start;
-  logic [3:0]       row_valid;
+  logic [3:0]       front_row_valid, row_valid;
   logic [3:0][7:0]  row_partition;
   logic [3:0][16:0] row_size;
-  logic             row_ready;
+  logic             engine_row_ready, row_ready;
   logic             rows_done;
   logic [3:0]       offset_valid;
   logic [3:0][16:0] offset;
@@ -96,7 +96,7 @@ module c2r_core
     .batch_drop_ready,
     .batch_committed,
     .batch_start        (cursor_start),
-    .row_valid,
+    .row_valid          (front_row_valid),
     .row_partition,
     .row_size,
     .row_ready,
@@ -229,7 +229,7 @@ module c2r_core
     .row_valid,
     .row_partition,
     .row_size,
-    .row_ready,
+    .row_ready       (engine_row_ready),
     .rows_done,
     .offset_valid,
     .offset,
@@ -245,18 +245,38 @@ module c2r_core
   always_comb
     for (int lane = 0; lane < LANES; lane++) base_data[lane] = {1'b0, base[lane]};
 
-  // the cursor engine writes four block table entries a cycle and the egress
-  // builder takes one, so the entries of occupied partitions are queued, and
-  // batch control sees the bases only once the queue has drained because the
-  // egress may start on the table as soon as the half is sealed
+  // Block table queues
   //
-  // A batch that waits for a half can get its bases before its grant, so the
-  // entries stay queued until a batch fills. Entries of a dropped batch are
-  // discarded at the next batch_start that finds no batch filling.
+  // The cursor engine writes four block table entries a cycle and the egress
+  // builder takes one, so the entries of occupied partitions are queued, one
+  // queue of 64 for each lane, and written one a cycle into the table of the
+  // filling half.
+  //
+  // The first row group of a batch waits until every queue is empty and no
+  // entry is on the lanes, so the queues hold the entries of one readout at a
+  // time, never more than 64 on a lane, and the next batch's entries are
+  // written only once the previous batch's have left. The queues carry the
+  // epoch of that readout's batch. Their entries are offered only while that
+  // batch fills, wait while it is the batch the parser reads, since a batch
+  // that waits for a half can have its bases before its grant, and are
+  // discarded at once when it is neither (a dropped batch).
+  //
+  // Batch control sees the filling batch's own bases, not the cursor engine's
+  // level, which the next batch_start clears, and sees them only once none of
+  // the batch's entries is left in a queue, because the egress may start on
+  // the table as soon as the half is sealed.
+  localparam int EPOCH_BITS = 4;
+  typedef logic [EPOCH_BITS-1:0] epoch_t;
+
   typedef struct packed {
     logic [7:0]   partition;
     block_entry_t entry;
   } table_item_t;
+
+  epoch_t                start_epoch, readout_epoch, filling_epoch;
+  logic                  bases_last, bases_known, bases_oversize;
+  logic                  filling_bases, filling_oversize;
+  logic                  queue_own, queue_stale;
 
   logic [3:0][6:0]       queue_tail, queue_head, queue_next, queue_visible;
   logic [3:0]            queue_ready;
@@ -264,10 +284,49 @@ module c2r_core
   logic                  table_write;
   logic [7:0]            table_partition;
   block_entry_t          table_entry;
-  logic                  tables_drained;
-  logic                  control_bases_valid;
+  logic                  queues_empty;
+  logic                  control_bases_valid, control_oversize;
   logic                  queue_found;
   logic [1:0]            queue_pick;
+
+  // Epochs count the batch_start pulses. A batch's rows_done follows its
+  // batch_start and comes before the next one, and its readout writes its
+  // entries after its rows_done, so the epoch taken at rows_done names the
+  // batch of the queued entries. A grant comes with its batch's batch_start or
+  // while the parser still reads that batch.
+  //
+  // A readout's bases are known from the rise of bases_valid until the next
+  // rows_done or batch_start. The filling batch keeps its own flag and
+  // oversize bit, because the next batch's batch_start can come while the
+  // filling batch's entries are still queued.
+  always_ff @(posedge clk)
+    if (rst) begin
+      start_epoch   <= '0;
+      readout_epoch <= '0;
+      filling_epoch <= '0;
+      bases_last    <= 1'b0;
+      bases_known   <= 1'b0;
+      filling_bases <= 1'b0;
+    end else begin
+      bases_last <= bases_valid;
+      if (cursor_start) start_epoch <= start_epoch + 1'b1;
+      if (batch_begin && batch_grant) filling_epoch <= cursor_start ? start_epoch + 1'b1 : start_epoch;
+      if (rows_done) readout_epoch <= start_epoch;
+
+      if (rows_done || cursor_start)       bases_known <= 1'b0;
+      else if (bases_valid && !bases_last) bases_known <= 1'b1;
+
+      if (batch_begin && batch_grant)        filling_bases <= 1'b0;
+      else if (queue_own && bases_known)     filling_bases <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (bases_valid && !bases_last) bases_oversize <= oversize;
+    if (!filling_bases) filling_oversize <= bases_oversize;
+  end
+
+  assign queue_own   = filling && readout_epoch == filling_epoch;
+  assign queue_stale = !queue_own && readout_epoch != start_epoch;
 
   // An entry is offered a cycle after its write. The block RAM then never
   // reads an address in the cycle it is written and needs no bypass. Each
@@ -287,7 +346,7 @@ module c2r_core
     queue_found = 1'b0;
     queue_pick  = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      queue_ready[lane] = filling && queue_head[lane] != queue_visible[lane];
+      queue_ready[lane] = queue_own && queue_head[lane] != queue_visible[lane];
       if (queue_ready[lane] && !queue_found) begin
         queue_found = 1'b1;
         queue_pick  = 2'(lane);
@@ -307,7 +366,7 @@ module c2r_core
       for (int lane = 0; lane < LANES; lane++)
         if (block_valid[lane] && block_entry[lane].rows != '0) queue_tail[lane] <= queue_tail[lane] + 1'b1;
       queue_visible <= queue_tail;
-      queue_head    <= cursor_start && !filling ? queue_tail : queue_next;
+      queue_head    <= queue_stale ? queue_tail : queue_next;
       table_write   <= queue_found;
     end
 
@@ -317,8 +376,36 @@ module c2r_core
       table_entry     <= queue_out[queue_pick].entry;
     end
 
-  assign tables_drained      = queue_head == queue_tail && !table_write && block_valid == '0;
-  assign control_bases_valid = bases_valid && tables_drained;
+  // The filling batch's entries have all left once the queues are empty or
+  // hold a later readout, which starts only on empty queues.
+  assign queues_empty        = queue_head == queue_tail && block_valid == '0;
+  assign control_bases_valid = filling && (filling_bases || queue_own && bases_known) &&
+                               (queue_head == queue_tail || readout_epoch != filling_epoch) && !table_write;
+  assign control_oversize    = filling_bases ? filling_oversize : bases_oversize;
+
+  // The first row group of a batch waits for empty queues.
+  logic rows_taken, rows_open;
+
+  always_ff @(posedge clk)
+    if (rst || cursor_start)                                      rows_taken <= 1'b0;
+    else if (engine_row_ready && front_row_valid[0] && rows_open) rows_taken <= 1'b1;
+
+  assign rows_open = rows_taken || queues_empty;
+  assign row_valid = front_row_valid & {LANES{rows_open}};
+  assign row_ready = engine_row_ready && rows_open;
+
+`ifndef SYNTHESIS
+  // a readout starts on empty queues, and no queue overflows
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!(rows_done && !queues_empty))
+        else $error("c2r_core: rows_done with block table entries queued");
+      for (int lane = 0; lane < LANES; lane++)
+        assert (!(block_valid[lane] && block_entry[lane].rows != '0 &&
+                  queue_tail[lane] - queue_head[lane] == 7'd64))
+          else $error("c2r_core: block table queue %0d overflows", lane);
+    end
+`endif
 
   // staging
   bank_read_t       bank_read [BANKS];
@@ -399,7 +486,7 @@ module c2r_core
     .batch_drop_reason,
     .batch_drop_ready,
     .bases_valid          (control_bases_valid),
-    .oversize,
+    .oversize             (control_oversize),
     .batch_followable,
     .crossbar_idle,
     .sweep_start,
