@@ -601,7 +601,8 @@ followed by ``batch_drop`` for the same batch.
    * - ``row_ready``
      - in
      - 1
-     - the group is taken
+     - the group is taken; the core holds it low for a batch's first group
+       while block table entries are queued
    * - ``rows_done``
      - out
      - 1

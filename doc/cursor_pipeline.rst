@@ -99,6 +99,18 @@ on its consumer. The block table is written with four entries a cycle, so all
 cycle would take 256 cycles (2.7 us), which alone is longer than the latency
 limit of 2 us for a batch with few rows and many partitions.
 
+The core queues the entries of occupied partitions, one queue of 64 for each
+lane, and writes one a cycle into the egress block table (see the
+specification's "Cursor engine" section). It holds ``row_valid`` and the
+front's ``row_ready`` low for the first group of a batch until every queue is
+empty and no entry is on the block lanes. The readout's entries are on the
+lanes from t+10 to t+73, so the hold covers the last group of a readout that
+is still in stage 10 when the next batch's first group is offered at t+73,
+and the queues never hold the entries of two batches. With 256 occupied
+partitions this holds the next batch's rows for up to 256 cycles after the
+readout, while the filling batch's table is written. The engine itself does
+not see the hold.
+
 Widths
 ------
 
@@ -341,6 +353,8 @@ store may hold live words of any generation.
      - t+74
    * - earliest restart for the next batch, ``row_ready`` high
      - t+72, t+73
+   * - next batch's first group taken, with the core's hold
+     - t+74 at the earliest, later while block table entries are queued
 
 Prefix sum
 ----------

@@ -454,7 +454,27 @@ their target. Where no test exists yet, the cell says so.
        batch's own ``bases_valid`` is cleared by the second ``batch_start``
        before its table has drained.
      - high
-     - None yet. The queued entries need a batch tag, offered only to the
-       batch of that tag, and batch control needs the filling batch's own
-       bases flag instead of the cursor engine's level.
-     - table_queue_p256, a listed miss
+     - The first row group of a batch waits until the core's block table
+       queues are empty, so they hold the entries of one batch at a time,
+       never more than 64 on a lane, and the next batch's entries are
+       written only after the previous batch's have left. The core numbers
+       the batches by their ``batch_start`` pulses and tags the queues with
+       the epoch of the queued batch, taken at its ``rows_done``. Its entries
+       are written only into its own table while it fills, wait while it is
+       the batch the parser reads, and are discarded at once when it is
+       neither. Batch control gets a flag of the filling batch's own bases,
+       with their oversize bit, kept for the batch until the next grant and
+       high only once none of its entries is left in a queue. The hold delays
+       the next batch's rows by up to 256 cycles after a readout of 256
+       entries, while the filling batch's table is written; no other case
+       changes its first-block latency.
+     - table_queue_p256 (batch 0 1,442 ns, batch 1 60 ns),
+       table_queue_overlap (two batches of 256 partitions back to back and a
+       batch of 12 rows, each held for the queues, then a batch dropped
+       after its readout while no half is free, whose entries are
+       discarded), simulation assertions in ``c2r_core`` (a ``rows_done`` on
+       queued entries, a queue overflow). Without the hold both cases fail
+       (blocks of the wrong batch, a queue overflow); with the engine's
+       ``bases_valid`` for batch control both time out. No case queues a
+       later batch's entries while the filling batch still waits for its
+       seal, the window that only the epoch check covers.

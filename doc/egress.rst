@@ -30,9 +30,10 @@ which means it is all zero with valid check bits.
      - granted
      - the batch is sealed, dropped, or its bases report oversize
    * - sealed
-     - ``batch_end`` has been seen, ``bases_valid`` has been high in a cycle
-       after the grant, and ``crossbar_idle`` has been high for 4 cycles after
-       the last of these
+     - ``batch_end`` has been seen, ``bases_valid`` (the batch's own bases,
+       with every block table entry of the batch in its table) has been high
+       in a cycle after the grant, and ``crossbar_idle`` has been high for 4
+       cycles after the last of these
      - the egress takes it
    * - followed
      - the egress takes a followed batch before its seal
@@ -66,12 +67,27 @@ grant and its bases.
 
 A batch that waits for a half, for example while both halves are swept after
 two drops, can have its bases before its grant. Batch control therefore reads
-``bases_valid`` and ``oversize`` as levels while the half fills. The level of
-the previous batch is always low by then, because the cursor engine clears it
-on the ``batch_start`` that comes with ``batch_begin``, and the half fills
-only from the cycle after the grant. The core keeps the batch's block table
-entries queued until the half fills (see the specification's "Cursor engine"
-section).
+``bases_valid`` and ``oversize`` as levels while the half fills. They do not
+come from the cursor engine directly. The engine's ``bases_valid`` is cleared
+by the next batch's ``batch_start``, which can come while the filling batch's
+block table entries are still queued: with 256 occupied partitions they leave
+the queues one a cycle for 256 cycles, longer than a short batch takes to end.
+The core therefore numbers the batches by their ``batch_start`` pulses and
+gives batch control a flag of the filling batch's own bases, raised at the
+rise of the engine's ``bases_valid`` for the batch's readout and kept for the
+filling batch until the next grant, together with the ``oversize`` bit of
+those bases. Batch control sees the flag high only once no entry of the batch
+is left in the queues and the last one has been written into the table, so
+the half is sealed, or dropped for oversize, only with the whole table of its
+own batch. The flag is low in the cycle after a grant, because the granted
+batch's entries are written into its table only while its half fills, which
+starts in that cycle.
+
+The core keeps a batch's block table entries queued until its half fills,
+writes them only into that half's table and discards them at once when the
+batch is dropped and the parser has begun the next one. The next batch's first row group waits until the queues are empty,
+so its entries never meet those of the batch before it (see the
+specification's "Cursor engine" section).
 
 Batch records
 -------------
@@ -251,8 +267,8 @@ complete in order.
 
 Batch control offers a followed batch to the egress as soon as it is
 committed, which means that the parser has taken its last word without a
-fault, its bases are valid without oversize and the block table queues have
-drained. The parser can no longer drop it, so the batch ends with its end
+fault, its bases are valid without oversize and none of its block table
+entries is left in the queues. The parser can no longer drop it, so the batch ends with its end
 notice unless a tx reset aborts it or a core reset clears it. Every other
 batch is offered at its seal, as before.
 
@@ -429,9 +445,9 @@ No handshake completes while ``rst`` is high.
    * - ``bases_valid``, ``oversize``
      - in
      - 1, 1
-     - from the cursor engine once the block table queues have drained,
-       ``bases_valid`` high from the batch's bases until the next
-       ``batch_start``
+     - the filling batch's own bases and their oversize bit, from the core,
+       ``bases_valid`` high while the batch fills once its bases are formed
+       and none of its block table entries is left in the queues
    * - ``batch_followable``
      - in
      - 1

@@ -724,13 +724,23 @@ total up to 8 bytes, forms the block bases and presents four
 of the prefix sum. It raises ``bases_valid`` with ``oversize`` when the blocks
 need more than 65,536 bytes. The core queues the entries of partitions with
 rows, one queue of 64 for each lane, and writes one a cycle into the egress
-block table of the filling half. A batch that waits for a half can have its
-entries before its grant, and they stay queued until the half fills. Entries
-of a dropped batch are discarded at the next ``batch_start`` that finds no
-batch filling. An entry leaves its queue no earlier than the
-second cycle after its write, so that the queue's block RAM never reads the
-word it writes in the same cycle. Batch control sees ``bases_valid`` only once
-these queues have drained.
+block table of the filling half. The first row group of a batch is taken only
+once every queue is empty and no entry is on the engine's lanes, so the
+queues hold the entries of one batch at a time, at most 64 on a lane, and the
+next batch's entries are written only after the previous batch's have left.
+The core numbers the batches by their ``batch_start`` pulses (a 4-bit epoch)
+and keeps the epoch of the batch whose entries are queued, taken at that
+batch's ``rows_done``. The entries are written only into the table of the
+batch of that epoch while it fills. While it is the batch the parser reads and
+has no half yet, they stay queued, since a batch that waits for a half can
+have its entries before its grant. Once their batch neither fills nor is the
+batch the parser reads, which means it was dropped, they are discarded at
+once. An entry leaves its queue no earlier than the second cycle after its
+write, so that the queue's block RAM never reads the word it writes in the
+same cycle. Batch control does not see the engine's ``bases_valid``, which the
+next ``batch_start`` clears, but a flag of the filling batch's own bases, with
+its own ``oversize``, that is raised only once none of the batch's entries is
+left in a queue (see "Egress", section Staging halves).
 Four base-table read ports, one per scatter lane, return ``base[p]`` one cycle
 after the address. ``batch_start`` clears every cursor for the next batch.
 

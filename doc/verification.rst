@@ -778,10 +778,30 @@ hang fails the run even for a listed case. Before, any failure of a listed
 case was taken as its listed miss, and ``header_only_nulls_p3`` hid the
 assertion of the first planted fault above.
 
-Results of the last run, at commit ``cff85c7``: 30 of 34 runs pass, three
-are listed misses of the latency limit, and ``table_queue_p256`` is a listed
-miss of the block order. The first block latency of
-every line is given in the run record of the followed egress.
+Two directed cases load the block table queues of the core. In
+``table_queue_p256`` a batch of 256 rows, one in each partition, is followed
+by a batch of 12 rows. The first batch's 256 entries are written into its
+table one a cycle for 256 cycles after its readout, longer than the batch
+takes to end, so the second batch's first row group waits for them.
+``table_queue_overlap`` follows two batches of 256
+partitions with a batch of 12 rows, each held for the queues, then a batch of
+12 rows in partitions 244 to 255 that is dropped for its length after its
+readout while no half is free, so its entries wait in the queues until the
+next ``batch_start`` discards them, and a batch of 12 rows that must get none
+of them. Three faults were planted in copies of ``c2r_core``. Without the
+hold of a batch's first row group, ``table_queue_p256`` sent blocks of the
+wrong batch (``batch 0 word 206``, 217 of 256 blocks) and
+``table_queue_overlap`` overflowed queue 3 (assertion). With the cursor
+engine's ``bases_valid`` and ``oversize`` for batch control in place of the
+filling batch's own flag, both timed out with no record. Offering the queued
+entries to whichever batch fills, without the epoch check, passed every case,
+because no case queues a later batch's entries while the filling batch still
+waits for its seal.
+
+Results of the last run, at commit ``229dd31``: 32 of 35 runs pass and three
+are listed misses of the latency limit. The first block latency of every line
+before and after the block table queue fix is given in
+``runs/table-queue.md``.
 
 .. list-table::
    :header-rows: 1
@@ -789,7 +809,7 @@ every line is given in the run record of the followed egress.
    * - Case
      - Result
      - First difference
-   * - every line of ``tests/top/ci_cases.txt`` but the four below
+   * - every line of ``tests/top/ci_cases.txt`` but the three below
      - pass
      - worst latency 1,955 ns (``malformed_each``)
    * - ``header_only_p256``
@@ -802,10 +822,6 @@ every line is given in the run record of the followed egress.
      - listed miss
      - first block 5,616 ns after the last input word, which waits for the
        sweep of a dropped half
-   * - ``table_queue_p256``
-     - listed miss
-     - batch 0 word 0 is the header of batch 1's partition 0, and batch 1
-       ends with no block
 
 
 The oversize cases (``oversize_65537``, ``oversize_81920`` and

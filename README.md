@@ -61,7 +61,7 @@ records in `runs/` give the commands and report lines.
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,145,727 states, 59 s (stale bits in place of the valid table) | yes | `make model` (cursor) at `3575182` |
 | unit testbenches | pass | 13 benches, 244 cases, all pass, none listed | yes | CI dry run at `daa39be` |
-| top-level short cases | pass | 30 of 34 runs pass; `header_only_p256`, `header_only_nulls_p3` and `bases_before_grant` are listed misses of the latency limit, `table_queue_p256` a listed miss of the block order | no | CI dry run at `daa39be`, `runs/header-latency.md` |
+| top-level short cases | pass | 32 of 35 runs pass; `header_only_p256`, `header_only_nulls_p3` and `bases_before_grant` are listed misses of the latency limit | no | `runs/table-queue.md`, `229dd31` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI dry run at `daa39be` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 56,410 of 83,640 LUT cells (67%), 31,884 FF, 144 of 208 EBR, 10 MULT18; router2 stalls at 22,137 overused wires, not routed | no | `runs/pnr-11.md` run 12, `7876577` |
@@ -178,7 +178,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    register by Yosys.
 8. **Block table queue.** The cursor engine writes four block entries a cycle
    and the egress table takes one, so a queue in the core delays the seal by
-   up to 256 cycles with 256 occupied partitions.
+   up to 256 cycles with 256 occupied partitions, and the next batch's first
+   row group waits as long, since the queues hold one batch's entries at a
+   time (design review row 35).
 9. **Egress credit window.** The builder needs the host's grant to exceed a
    batch's whole output plus 32 units, which conflicts with the protocol's
    window below 256 units for a 64 KiB batch.
@@ -241,12 +243,16 @@ Every missed target, failing test and unbuilt part, with its cause.
     its first block leaves 5,616 ns after its last input word against 2 us
     (design review row 34). Its blocks and notices are correct. A faster
     sweep is not built.
-20. **Block table queue shared by two batches.** A batch whose block table
-    entries take longer to drain than the batch takes to end (256 occupied
-    partitions) shares the core's queues with the next batch's entries, so
-    it sends some of the next batch's blocks and the next batch ends with
-    none (`table_queue_p256`, a listed miss, design review row 35). The
-    entries carry no batch tag.
+20. **Block table queue epochs.** The core's block table queues hold one
+    batch's entries at a time and carry that batch's epoch, and batch
+    control sees the filling batch's own bases (design review row 35;
+    `table_queue_p256` and `table_queue_overlap` pass). No case queues a
+    later batch's entries while the filling batch still waits for its seal,
+    so the epoch check that keeps them out of its table is untested: a
+    planted fault without it passes every case (`runs/table-queue.md`). The
+    4-bit epoch relies on a dropped batch's entries never outliving 16
+    `batch_start` pulses, and they are discarded in the cycle after the
+    first `batch_start` that follows their batch.
 21. **Lane stores without read-during-write logic.** The metadata lanes'
     block RAM stores rely on the rules of "Batch path", section "Lane
     storage", that no used read meets a write of the same word; simulation
@@ -273,3 +279,10 @@ Every missed target, failing test and unbuilt part, with its cause.
     each bench 900 s, and on a loaded machine the staging bench's build
     alone took 955 s, so a run can time out (which counts as a failure, not
     a catch).
+25. **Short batches of one 1-byte column.** A batch whose only column is 1
+    byte wide and which has 4 to 8 rows sends its block headers with zero
+    data words, before and after the block table fix; 12 rows, or an I32 or
+    I64 column, pass (`runs/table-queue.md`, cases made with the reference
+    model, not in CI). The cause is not traced. `malformed_each` with the
+    default seed 1 instead of its CI seed 5 misses the latency limit at
+    5,244 ns for batch 9, also before and after.
