@@ -699,4 +699,9 @@ What the model leaves out: the RTL's exact pipeline depths (the fixed
 latency parts are assumed), the egress watermark, frames lost on the link,
 resets, and the egress credit, which is taken as always granted. The prefix
 sum is taken as ``ceil(P / 4) + 4`` cycles. A prefix sum of a fixed 64 cycles
-adds up to 60 cycles to batches with few partitions.
+adds up to 60 cycles to batches with few partitions. The model also leaves out
+the core's hold of a batch's first row group while the block table entries of
+the batch before are queued, which lasts up to 256 cycles after a readout
+with 256 occupied partitions. It reaches a batch only when the batch before
+ends within about 256 cycles of its readout, which no rate workload does, since
+each batch of 2,048 rows or 64 KiB takes longer from its readout to its end.
