@@ -114,6 +114,13 @@ seal's settling after the queues empty.
 Other checks at 229dd31: `flow/lint.sh` clean, `tests/unit/egress/run.sh`
 16 passed.
 
+Synthesis (`SYNTH_OUT=... flow/synth.sh`, the whole design, 96d31f6 against
+229dd31): LUT4 43,080 to 43,085, TRELLIS_FF 30,731 to 30,749, CCU2C 3,634 to
+3,637, DP16KD 144 and TRELLIS_DPR16X4 706 unchanged. By `flow/unit_sizes.py`
+the total is 53,172 to 53,183 LUT4; the block table queue unit reads 299 and
+282 and its neighbours move by up to 212, since cells go to the unit whose net
+they drive. The queues stay at 8 EBR.
+
 Seen on the way, not changed: `malformed_each` without `+seed=5` (seed 1)
 misses the latency limit at 5,244 ns for batch 9 before and after the fix,
 and a batch of one 1-byte column with 4 to 8 rows (4 rows in 4 partitions,
