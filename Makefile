@@ -43,6 +43,7 @@ ooc:
 	flow/ooc/front.sh
 	flow/ooc/link.sh
 	flow/ooc/egress.sh
+	flow/ooc/row_copies.sh
 
 pnr: synth
 	C2R_REGIONS=$(REGIONS) flow/pnr.sh $(SEED)
