@@ -316,6 +316,23 @@ module tb_cursor;
     for (int r = 0; r < count; r++) rows.push_back('{partition: below(parts), size: random_size(largest)});
   endtask
 
+  // the first groups of rows, one a cycle with no rows_done, for a batch that is cut
+  task automatic offer_groups(input int count);
+    for (int g = 0; g < count; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        int p;
+        p = rows[LANES * g + i].partition;
+        row_valid[i] = 1'b1;
+        row_partition[i] = 8'(p);
+        row_size[i] = 17'(rows[LANES * g + i].size);
+        expected_offsets.push_back('{value: int'(current.total[p]), due: cycle + 6, known: 1'b1});
+        current.total[p] += longint'(rows[LANES * g + i].size);
+        current.rows[p]++;
+      end
+      @(negedge clk);
+    end
+  endtask
+
   // groups given lane by lane (partition or -1 for no row), each followed by its idle cycles
   task automatic scripted(input string name, input int parts [][LANES], input int gaps [], input int delay);
     start_batch(name);
@@ -613,6 +630,90 @@ module tb_cursor;
     end
     feed(1'b1);
     drain("after reset");
+    end_case();
+
+    // s6_writer has no reset, so a reset of one cycle leaves one write of the old batch
+    begin_case("one-cycle reset in mid-traffic, then a batch in the first cycle after it");
+    make_rows(800, 16, 30);
+    start_batch("before short reset");
+    while (!row_ready) @(negedge clk);
+    offer_groups(60);
+    rst = 1'b1;
+    expected_offsets.delete();
+    idle_lanes();
+    @(negedge clk);
+    rst = 1'b0;
+    make_rows(300, 16, 100);
+    begin
+      int released;
+      released = cycle;
+      start_batch("after short reset");
+      while (!row_ready && cycle < released + 200) @(negedge clk);
+      check(cycle == released + 72, $sformatf("row_ready after reset at r+%0d, want r+72", cycle - released));
+    end
+    feed(1'b1);
+    drain("after short reset");
+    end_case();
+
+    // the fourth batch_start after three drops comes with rows_done, so a readout
+    // runs instead of a scrub and the count of drops in a row starts again
+    begin_case("rows_done with the batch_start after three drops, then two more drops");
+    start_batch("dropped");
+    for (int drop = 1; drop <= 3; drop++) begin
+      int dropped;
+      while (!row_ready) @(negedge clk);
+      make_rows(4 * (10 + below(40)), 256, 300);
+      offer_groups(rows.size() / LANES);
+      idle_lanes();
+      dropped = cycle;
+      start_batch("dropped");
+      while (!row_ready && cycle < dropped + 200) @(negedge clk);
+      check(cycle == dropped + 8, $sformatf("row_ready after drop %0d at t+%0d, want t+8", drop, cycle - dropped));
+    end
+    begin
+      int done;
+      make_rows(4 * (10 + below(40)), 256, 300);
+      current.name = "ended with the next batch_start";
+      offer_groups(rows.size() / LANES - 1);
+      for (int i = 0; i < LANES; i++) begin
+        int p;
+        p = rows[rows.size() - LANES + i].partition;
+        row_valid[i] = 1'b1;
+        row_partition[i] = 8'(p);
+        row_size[i] = 17'(rows[rows.size() - LANES + i].size);
+        expected_offsets.push_back('{value: int'(current.total[p]), due: cycle + 6, known: 1'b1});
+        current.total[p] += longint'(rows[rows.size() - LANES + i].size);
+        current.rows[p]++;
+      end
+      rows_done = 1'b1;
+      batch_start = 1'b1;
+      done = cycle;
+      current.done_cycle = done;
+      current.close();
+      block_batches.push_back(current);
+      base_batches.push_back(current);
+      @(negedge clk);
+      rows_done = 1'b0;
+      batch_start = 1'b0;
+      idle_lanes();
+      current = new("dropped after a readout");
+      while (!row_ready && cycle < done + 200) @(negedge clk);
+      check(cycle == done + 73, $sformatf("row_ready after the readout at t+%0d, want t+73", cycle - done));
+    end
+    for (int drop = 1; drop <= 2; drop++) begin
+      int dropped;
+      make_rows(4 * (10 + below(40)), 256, 300);
+      offer_groups(rows.size() / LANES);
+      idle_lanes();
+      dropped = cycle;
+      start_batch(drop == 2 ? "after the readout and two drops" : "dropped after a readout");
+      while (!row_ready && cycle < dropped + 200) @(negedge clk);
+      check(cycle == dropped + 8,
+            $sformatf("row_ready after drop %0d past the readout at t+%0d, want t+8", drop, cycle - dropped));
+    end
+    make_rows(600, 256, 300);
+    feed(1'b1);
+    drain("after the readout and two drops");
     end_case();
 
     begin_case("base reads checked");
