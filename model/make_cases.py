@@ -131,6 +131,21 @@ def basic_mixed():
     return items
 
 
+def wide_codes_64():
+    # Wide widths 4 to 64 in every descriptor group, in reverse order in groups
+    # 2 and 3, so a code read from the wrong group gives a wrong width. The
+    # second batch puts other widths at the same places.
+    widths = [4 * (k + 1) for k in range(16)] + [4 * (16 - k) for k in range(16)]
+    first = []
+    for j in range(16):
+        first += [I8, widths[2 * j], I16, widths[2 * j + 1]]
+    second = []
+    for j in range(10):
+        second += [I16, 4 * ((14 * j + 3) % 16 + 1), I8, 4 * ((14 * j + 10) % 16 + 1)]
+    return [item_from_batch(sized_batch(1, cols(*first, nullable=(0, 5, 62)), [], [], "p4", 24, 120)),
+            item_from_batch(sized_batch(2, cols(*second, nullable=(3,)), [], [], "p3", 20, 121))]
+
+
 def width_sweep():
     return [item_from_batch(width_batch(width, "p4", 16, i + 1)) for i, width in enumerate(sorted(WIDTH_SCHEMAS))]
 
@@ -144,6 +159,7 @@ def all_cases():
     cases["table_queue_p256"] = table_queue_p256
     cases["basic_mixed"] = basic_mixed
     cases["width_sweep"] = width_sweep
+    cases["wide_codes_64"] = wide_codes_64
     cases["header_only_late_p2"] = header_only_late_p2
     cases["header_only_nulls_p3"] = header_only_nulls_p3
     return cases
