@@ -10,6 +10,9 @@ specification, and rows 26 to 32 from building and testing the design. Row 33
 comes from a reading of the changes made to fit the device, row 34 from a
 top-level case that stopped when the front end's section timing changed, and
 row 35 from a reading of the block table queue made for the fix of row 34.
+Rows 36 to 40 come from a reading of the size changes that row 33's reading
+left out. Row 36 is a fault. Rows 37 to 40 each name a change in which the
+cases worked found no fault, so their severity is none.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.
@@ -458,3 +461,97 @@ their target. Where no test exists yet, the cell says so.
        batch of that tag, and batch control needs the filling batch's own
        bases flag instead of the cursor engine's level.
      - table_queue_p256, a listed miss
+   * - 36
+     - The crossbar keeps one register copy of the lane data for each RAM
+       row, in the port stage (``row_data0``, ``row_data1``) and in the head
+       stage (``head_data0``, ``head_data1``), so that no lane data net runs
+       to both rows. The two copies of a stage always hold equal values, and
+       Yosys merges equal flip-flops whatever the ``keep`` attribute of their
+       wires says. Synthesized alone at ``96d31f6``, the crossbar drives all
+       256 bits of ``row_data1`` and of ``head_data1`` from the flip-flops of
+       ``row_data0`` and ``head_data0`` (2,896 flip-flops), and the
+       out-of-context staging netlist is merged the same way. One copy still
+       runs to all 16 banks over both rows, on the staging nets where most of
+       the router's overuse lies.
+     - medium
+     - None in the RTL yet. The attribute must reach the flip-flop cells.
+       With ``keep`` set on the copies' flip-flops after ``proc``, the
+       crossbar alone keeps 3,408 flip-flops, one copy per row in each stage,
+       and the check passes.
+     - ``flow/ooc/row_copies.sh`` in ``make ooc``, which fails at
+       ``96d31f6``. Not in CI, and no placement with separate copies has been
+       made.
+   * - 37
+     - Each staging bank returns one read word with the half chosen inside
+       it (``96d31f6``). Worked: a read of either half, a read of the
+       draining half in the cycle that a partial write reads the filling
+       half's old word into the other output register, a clear on the edge
+       of the next read, a core reset one cycle after a read (the word left
+       in ``read_word`` is dropped because ``pair_valid`` is low), and reads
+       of two banks of one parity in consecutive cycles. ``read1`` names one
+       half, so the word equals the OR of the two gated words it replaced in
+       every cycle.
+     - none
+     - None needed.
+     - ``tests/unit/staging`` (19 cases), ``tests/unit/egress`` (16 cases),
+       every line of ``tests/top/ci_cases.txt`` at ``96d31f6`` (30 pass and
+       the four listed misses at their listed figures)
+   * - 38
+     - The cursor engine's stale bit and 2-bit generation in every store word
+       replace the valid table. Worked cycle by cycle: a readout that writes
+       every entry back stale while the next ``batch_start`` waits for stages
+       1 to 6 to drain, a ``batch_start`` that drops a batch in the cycle a
+       group is taken, four drops in a row (the fourth batch's generation
+       would equal the first's, so its ``batch_start`` starts a scrub), the
+       same ``batch_start`` arriving with ``rows_done`` (a readout, and the
+       count of drops starts again), a reset of one cycle in mid-traffic
+       (``s6_writer`` has no reset and writes one word of the cut batch in
+       the first cycle after it, two edges before the scrub's first read), a
+       ``batch_start`` in the first cycle after reset, a store read on the
+       edge that writes its entry (``match4`` replaces word, codes, stale bit
+       and generation), and a ``batch_start`` in the cycle of the restart.
+       That last one is lost, which is harmless because the batch it would
+       drop has taken no rows and its generation holds no live word.
+     - none
+     - None needed.
+     - ``tests/unit/cursor`` (55 cases, among them five drops in a row,
+       resets of three cycles and of one, and ``rows_done`` with the fourth
+       ``batch_start``). A copy whose reset starts no scrub fails the two
+       reset cases on ``row_ready`` alone, because the words left by the cut
+       batch are of another generation. The ``batch_start`` in the restart
+       cycle has no case.
+   * - 39
+     - The egress FIFO keeps the head of its read queue in a register and the
+       words behind it in 16 x 64 LUT RAM. Worked: a word landing on an
+       empty queue (straight to the head), a word landing while the head is
+       read and words wait (the LUT RAM reads one entry and writes the next
+       in one cycle), the queue full at four while the reader waits for a
+       frame, the last word read with nothing landing, a read-side reset and
+       a flush in mid-frame with a word landing on the first edge of the
+       hold, and a frame started in the first cycle after the hold. The head
+       is occupied exactly when ``queued`` is nonzero and at most three
+       words wait, so the 4-bit pointers never meet a waiting word.
+     - none
+     - None needed.
+     - ``tests/unit/egress_fifo`` (13 cases), tx_reset_mid_drain,
+       core_reset_mid_batch
+   * - 40
+     - The parser keeps each wide column's code (width / 4 - 1) in 16 LUT
+       RAMs of four words, one for each descriptor place, written under the
+       same condition as the flip-flop table it replaced. Worked: 64 fixed
+       columns with wide columns in all four descriptor groups, a 64-byte
+       column (code 15), a header cut between two descriptor words and then
+       a whole batch (every group is written again before DECODE), the next
+       wide section chosen while a mask bit clears (the RAM is read at the
+       registered first column and the width is registered with the choice,
+       three cycles before NEXT takes it), no wide column left, and the first
+       batch after a reset, with the RAM still holding the previous batch's
+       codes. No earlier case had a wide column in descriptor groups 2 and 3
+       that reached the staging memory.
+     - none
+     - None needed.
+     - wide_codes_64 (wide widths 4 to 64 in every group, in reverse order in
+       groups 2 and 3, then a batch of other widths at the same places),
+       ``tests/unit/front`` (37 cases with cut and reset). A copy that reads
+       groups 2 and 3 as 0 and 1 fails wide_codes_64 alone, in the front
+       bench and at the top level.
