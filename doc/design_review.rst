@@ -534,7 +534,8 @@ their target. Where no test exists yet, the cell says so.
      - none
      - None needed.
      - ``tests/unit/egress_fifo`` (13 cases), tx_reset_mid_drain,
-       core_reset_mid_batch
+       core_reset_mid_batch, ``flow/ooc/link.sh`` on seeds 1 and 2 (tx_sclk
+       162.71 and 163.29 MHz, the first link run with the head register)
    * - 40
      - The parser keeps each wide column's code (width / 4 - 1) in 16 LUT
        RAMs of four words, one for each descriptor place, written under the

@@ -43,6 +43,8 @@ copies. It is the last step of `make ooc`, outside CI.
 | `flow/lint.sh` | clean |
 | `tests/top/run_cases.sh`, every CI line | 30 pass, the four listed misses at their figures |
 | wide_codes_64 `+seed=29` at the top level | pass, 5,891 checks, worst first block 791 ns |
+| `flow/ooc/cursor_netlist.sh` | 55 of 55 on the synthesis view |
+| `LINK_SEEDS="1 2" flow/ooc/link.sh` | pass on both seeds |
 
 The new cursor cases are a one-cycle reset in mid-traffic and a `rows_done`
 that comes with the `batch_start` after three drops. Each fails on a planted
@@ -53,6 +55,15 @@ those groups as 0 and 1 fails it while every other front case passes. At
 the top level the same copy fails it too:
 
     FAIL wide_codes_64 +seed=29: MISS wide_codes_64: batch 0 word 75: c9630e8551847408, expected bc3ac9f95e27f308
+
+The link run is the first since the egress FIFO's head register
+(`24a2ba8`), whose record left out-of-context timing unchecked. The words
+behind the head add 16 DPR16X4 (50 in the harness), and every clock passes:
+
+| Seed | rx_sclk | tx_sclk | core_clk |
+|---|---|---|---|
+| 1 | 161.45 | 162.71 | 128.82 |
+| 2 | 168.41 | 163.29 | 134.73 |
 
 A copy of the engine whose reset starts no scrub fails the reset cases on
 `row_ready` alone. The words that the cut batch leaves are of another
