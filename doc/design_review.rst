@@ -495,7 +495,9 @@ their target. Where no test exists yet, the cell says so.
      - None needed.
      - ``tests/unit/staging`` (19 cases), ``tests/unit/egress`` (16 cases),
        every line of ``tests/top/ci_cases.txt`` at ``96d31f6`` (30 pass and
-       the four listed misses at their listed figures)
+       the four listed misses at their listed figures). ``make ooc`` of the
+       staging memory gives 128.55, 128.16 and 118.23 MHz on seeds 1 to 3,
+       the last failing as before.
    * - 38
      - The cursor engine's stale bit and 2-bit generation in every store word
        replace the valid table. Worked cycle by cycle: a readout that writes

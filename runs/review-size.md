@@ -31,6 +31,24 @@ The 512 more flip-flops are the second copy of 256 bits in each stage. The
 check fails on a missing or unreadable netlist and on a netlist without the
 copies. It is the last step of `make ooc`, outside CI.
 
+The staging memory out of context (`flow/ooc/staging.sh`, seed 3 placed
+by hand with the same nextpnr command on the same netlist) had not been run
+since `7876577`. At `96d31f6`, with the copies still merged, it reaches:
+
+| Seed | `7876577` | `96d31f6` |
+|---|---|---|
+| 1 | 114.96 | 128.55 |
+| 2 | 122.40 | 128.16 |
+| 3 | 125.00, failing | 118.23, failing |
+
+    check_staging: FAIL: clock clk reaches 118.23 MHz, FAIL at 125.0 MHz
+
+The worst path of every seed still runs from a crossbar head register through
+a bank's forwarding compare into the clear of `near3` (7.78 ns on seed 1,
+8.46 ns on seed 3, 6.0 to 6.9 ns of it routing). The gain on seeds 1 and 2
+comes with the single read word, not with the copies. With 19,473 LUT4 and
+15,910 flip-flops the unit is the size it was.
+
 ## Changes without a fault
 
 | Bench or case | Result |
@@ -73,7 +91,7 @@ scrub in the data.
 ## Not checked
 
 No placement or timing run was made with separate row copies, so the gain
-that `96d31f6` aimed at is not measured. The `batch_start` that arrives in
+that they were meant to bring is not measured. The `batch_start` that arrives in
 the cursor engine's restart cycle is lost, which was worked on paper only.
 The output halves of the cursor store's DP16KD in 36-bit mode follow the
 Yosys block RAM mapping, while nextpnr's lowering of the PDPW16KD primitive
