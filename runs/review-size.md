@@ -45,8 +45,9 @@ since `7876577`. At `96d31f6`, with the copies still merged, it reaches:
 
 The worst path of every seed still runs from a crossbar head register through
 a bank's forwarding compare into the clear of `near3` (7.78 ns on seed 1,
-8.46 ns on seed 3, 6.0 to 6.9 ns of it routing). The gain on seeds 1 and 2
-comes with the single read word, not with the copies. With 19,473 LUT4 and
+8.46 ns on seed 3, 6.0 to 6.9 ns of it routing). The copies are merged in
+both netlists, so the change between them is the single read word, and seed
+3 moved the other way, so placement accounts for part of the difference. With 19,473 LUT4 and
 15,910 flip-flops the unit is the size it was.
 
 ## Changes without a fault
