@@ -43,12 +43,13 @@ since `7876577`. At `96d31f6`, with the copies still merged, it reaches:
 
     check_staging: FAIL: clock clk reaches 118.23 MHz, FAIL at 125.0 MHz
 
-The worst path of every seed still runs from a crossbar head register through
-a bank's forwarding compare into the clear of `near3` (7.78 ns on seed 1,
-8.46 ns on seed 3, 6.0 to 6.9 ns of it routing). The copies are merged in
-both netlists, so the change between them is the single read word, and seed
-3 moved the other way, so placement accounts for part of the difference. With 19,473 LUT4 and
-15,910 flip-flops the unit is the size it was.
+The worst path of every seed still runs from a crossbar head register
+through a bank's forwarding compare into the clear of `near3` (7.78 ns on
+seed 1, 8.46 ns on seed 3, 6.0 to 6.9 ns of it routing). The copies are
+merged in both netlists, so the change between them is the single read word,
+and seed 3 moved the other way, so placement accounts for part of the
+difference. With 19,473 LUT4 and 15,910 flip-flops the unit is the size it
+was.
 
 ## Changes without a fault
 
@@ -92,9 +93,9 @@ scrub in the data.
 ## Not checked
 
 No placement or timing run was made with separate row copies, so the gain
-that they were meant to bring is not measured. The `batch_start` that arrives in
-the cursor engine's restart cycle is lost, which was worked on paper only.
-The output halves of the cursor store's DP16KD in 36-bit mode follow the
-Yosys block RAM mapping, while nextpnr's lowering of the PDPW16KD primitive
-orders them the other way. The netlist check's DP16KD model takes the Yosys
-order, and no hardware settles which is right.
+that they were meant to bring is not measured. The `batch_start` that
+arrives in the cursor engine's restart cycle is lost, which was worked on
+paper only. The output halves of the cursor store's DP16KD in 36-bit mode
+follow the Yosys block RAM mapping, while nextpnr's lowering of the PDPW16KD
+primitive orders them the other way. The netlist check's DP16KD model takes
+the Yosys order, and no hardware settles which is right.
