@@ -503,9 +503,10 @@ their target. Where no test exists yet, the cell says so.
        replace the valid table. Worked cycle by cycle: a readout that writes
        every entry back stale while the next ``batch_start`` waits for stages
        1 to 6 to drain, a ``batch_start`` that drops a batch in the cycle a
-       group is taken, four drops in a row (the fourth batch's generation
-       would equal the first's, so its ``batch_start`` starts a scrub), the
-       same ``batch_start`` arriving with ``rows_done`` (a readout, and the
+       group is taken, four drops in a row (the batch after them would take
+       the first dropped batch's generation, so the fourth dropping
+       ``batch_start`` starts a scrub), the same ``batch_start`` arriving
+       with ``rows_done`` (a readout, and the
        count of drops starts again), a reset of one cycle in mid-traffic
        (``s6_writer`` has no reset and writes one word of the cut batch in
        the first cycle after it, two edges before the scrub's first read), a
