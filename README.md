@@ -270,11 +270,17 @@ Every missed target, failing test and unbuilt part, with its cause.
     state when it splits a long process. A block table entry now reaches
     the egress table one cycle after it is written, which costs about 11 ns
     of the first-block margin.
-23. **Design review of the size changes.** Rows 33 and on come from a
+23. **Design review of the size changes.** Rows 33 to 40 come from a
     reading of the changes made to fit the device and from tracing their
-    cases, which found the faults of rows 33 to 35. The egress FIFO head register, the parser's wide codes in LUT RAM
-    and the cursor engine's stale bits and generations were not part of that
-    reading.
+    cases, which found the faults of rows 33 to 36. Rows 37 to 40 (the
+    staging read word, the cursor engine's stale bits and generations, the
+    egress FIFO head register and the parser's wide codes) list the cases
+    worked with no fault found (`runs/review-size.md`). The cursor store's
+    block RAM in 36-bit mode takes the low half of a word from the A output,
+    as Yosys maps it, while nextpnr's lowering of the PDPW16KD primitive puts
+    it on the B output; which is right was not settled, and the netlist check
+    of the cursor bench follows Yosys. A `batch_start` in the cursor engine's
+    restart cycle is lost (harmless by reading) and has no case.
 24. **Planted-bug time-out on a loaded machine.** The mutant harness gives
     each bench 900 s, and on a loaded machine the staging bench's build
     alone took 955 s, so a run can time out (which counts as a failure, not
