@@ -144,6 +144,32 @@ def header_only_nulls_p3():
     return [item_from_batch(make_batch(1, [], [True, True, False, False], pids, 3, rng, [[0] * 64] * 4))]
 
 
+def single_column(width, first_seed):
+    # one narrow or word column at every row count up to two groups of four, and
+    # a few neighbours; a lane then holds at most two rows, so its last slices
+    # are still in the emitter when its queue runs empty
+    def build():
+        items = []
+        shapes = [(rows, 4) for rows in range(1, 10)] + [(4, 1), (8, 1), (12, 4)]
+        for sequence, (rows, partitions) in enumerate(shapes, 1):
+            rng = random.Random(first_seed + sequence)
+            pids = [rng.randrange(partitions) for _ in range(rows)]
+            items.append(item_from_batch(make_batch(sequence, cols(width), [], pids, partitions, rng)))
+        return items
+    return build
+
+
+def short_narrow_mixed():
+    # short batches whose prefix has a null byte or two slices
+    items = []
+    schemas = [(cols(I8, nullable=(0,)), 6), (cols(I8, I16), 5), (cols(*([I8] * 8)), 4), (cols(I16, I16, I32), 3)]
+    for sequence, (fixed, rows) in enumerate(schemas, 1):
+        rng = random.Random(420 + sequence)
+        pids = [rng.randrange(3) for _ in range(rows)]
+        items.append(item_from_batch(make_batch(sequence, fixed, [], pids, 3, rng, null_rate=0.3)))
+    return items
+
+
 def basic_mixed():
     items = [item_from_batch(width_batch(64, "p8", 24, 1)),
              item_from_batch(width_batch(32, "uniform", 40, 2)),
@@ -168,6 +194,10 @@ def all_cases():
     cases["width_sweep"] = width_sweep
     cases["header_only_late_p2"] = header_only_late_p2
     cases["header_only_nulls_p3"] = header_only_nulls_p3
+    cases["one_byte_column"] = single_column(I8, 400)
+    cases["two_byte_column"] = single_column(I16, 440)
+    cases["four_byte_column"] = single_column(I32, 480)
+    cases["short_narrow_mixed"] = short_narrow_mixed
     return cases
 
 
