@@ -61,6 +61,7 @@ module front_path
   logic [3:0][8:0]    emit_row;
   logic [3:0]         emit_done;
   logic [3:0][14:0]   pending;
+  logic [3:0]         slice_busy;
   logic               stream_start;
   logic [1:0]         stream_column;
   logic               stream_enable;
@@ -88,7 +89,7 @@ module front_path
   logic               lanes_idle;
 
   assign null_busy = lane_null_busy[0] | lane_null_busy[1] | lane_null_busy[2] | lane_null_busy[3];
-  assign lanes_idle = !(slice_req[0].valid || slice_req[1].valid || slice_req[2].valid || slice_req[3].valid);
+  assign lanes_idle = slice_busy == 4'd0;
 
   batch_parser parser (
     .clk, .rst,
@@ -113,6 +114,7 @@ module front_path
       .relative_valid(offset_valid[i]), .relative_value(offset[i]),
       .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),
       .slice_req(slice_req[i]), .slice_ready(slice_ready[i]), .pending(pending[i]),
+      .slice_busy(slice_busy[i]),
       .stream_start, .stream_column, .stream_enable,
       .head_valid(head_valid[i]), .head(head[i]), .head_coming_end(head_coming_end[i]),
       .head_pop(head_pop[i]));
@@ -138,5 +140,21 @@ module front_path
     .word_done(chunk_word_done), .idle(chunk_idle),
     .head_valid, .head, .head_coming_end, .head_pop,
     .request(data_req), .request_ready(data_ready));
+
+`ifndef SYNTHESIS
+  // every chunk of a batch has reached the crossbar by its batch_end
+  logic ended;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) ended <= 1'b0;
+    else if (batch_end) ended <= 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && !restart)
+      assert (!(ended && (!lanes_idle || (|scatter_busy) ||
+                         data_req[0].valid || data_req[1].valid || data_req[2].valid || data_req[3].valid)))
+        else $error("front_path: a chunk of the batch is still in the front end after its batch_end");
+`endif
 
 endmodule

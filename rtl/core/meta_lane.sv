@@ -32,6 +32,7 @@ module meta_lane
   output scatter_req_t slice_req,
   input  logic         slice_ready,
   output logic [14:0]  pending,
+  output logic         slice_busy,
 
   input  logic         stream_start,
   input  logic [1:0]   stream_column,
@@ -436,6 +437,9 @@ module meta_lane
     slice_req = queue[queue_head];
     slice_req.valid = queue_count != 4'd0;
   end
+
+  // a slice read in the last cycles is still on its way to the queue, and the batch must not end before it
+  assign slice_busy = issued || loaded || queue_count != 4'd0;
 
   // row stream for wide fields and tails: a read, two sum stages and a queue of eight
   logic        stream_active;
