@@ -247,6 +247,15 @@ the offset ``relative + 4k``, the bytes of the slice and the length
 ``min(4, prefix - 4k)``. The store outputs of a slice are registered before
 the chunk is built, and each lane queues up to eight slice chunks.
 
+A lane is busy while a slice is in its read stage, its load stage or its
+queue. The parser raises ``batch_end`` only when every lane has emitted its
+last slice, no lane is busy and every scatter lane is empty. The two stages
+must be counted. A lane that has only one or two slices to emit once the
+bases are valid (a batch of up to 8 rows and a one-slice prefix, for
+example) has emitted its last slice while its queue is still empty, and a
+batch that ended then would lose those slices, since the scatter lanes
+present nothing once the parser's grant is withdrawn.
+
 The ring keeps four slices of every row. A narrow word that writes slice k
 waits while slice k-4 of any of its rows has not been emitted. The last slice
 that the section writes, and the slice four below it, are registered when the

@@ -9,7 +9,8 @@ to 17 from a second reading of the fixed plan, rows 18 to 25 from writing the
 specification, and rows 26 to 32 from building and testing the design. Row 33
 comes from a reading of the changes made to fit the device, row 34 from a
 top-level case that stopped when the front end's section timing changed, and
-row 35 from a reading of the block table queue made for the fix of row 34.
+row 35 from a reading of the block table queue made for the fix of row 34,
+and row 36 from top-level cases of short batches of one narrow column.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.
@@ -478,3 +479,20 @@ their target. Where no test exists yet, the cell says so.
        ``bases_valid`` for batch control both time out. No case queues a
        later batch's entries while the filling batch still waits for its
        seal, the window that only the epoch check covers.
+   * - 36
+     - A batch of 1 to 8 rows whose only column is 1 or 2 bytes wide. Each
+       lane emits one or two slices once the bases are valid, and its queue
+       is still empty when the last of them is read, because the slices are
+       still in the emitter's read and load stages. The parser took the
+       empty queues for an idle front end and raised ``batch_end``, which
+       withdrew the grant, so the slices never left the scatter lanes and the
+       blocks went out with zero words.
+     - high
+     - The batch ends only once no lane holds a slice in its read stage, its
+       load stage or its queue. No other case changes its blocks or its
+       first-block latency.
+     - one_byte_column, two_byte_column (1 to 9, and 12, rows in P = 4, 4
+       and 8 rows in P = 1), four_byte_column, short_narrow_mixed,
+       simulation assertion in ``front_path`` (a slice or chunk left in the
+       front end after ``batch_end``), ``tests/unit/front`` on the same
+       cases

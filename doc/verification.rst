@@ -798,10 +798,33 @@ entries to whichever batch fills, without the epoch check, passed every case,
 because no case queues a later batch's entries while the filling batch still
 waits for its seal.
 
-Results of the last run, at commit ``229dd31``: 32 of 35 runs pass and three
-are listed misses of the latency limit. The first block latency of every line
-before and after the block table queue fix is given in
-``runs/table-queue.md``.
+Four cases send short batches of narrow columns. ``one_byte_column``,
+``two_byte_column`` and ``four_byte_column`` each hold twelve batches of a
+single column of 1, 2 or 4 bytes, with 1 to 9 rows in P = 4, 4 and 8 rows in
+P = 1, and 12 rows in P = 4. ``short_narrow_mixed`` sends a nullable 1-byte
+column of 6 rows, 1 and 2-byte columns of 5 rows, eight 1-byte columns of 4
+rows (a two-slice prefix) and two 2-byte columns with a 4-byte column of 3
+rows. Before the fix of design review row 36, every batch of a narrow column
+with up to 8 rows left with zero block words (``batch 0 word 1`` reported),
+the 4-byte column and the batches of 9 and 12 rows passed, and in
+``short_narrow_mixed`` the three batches without a wide column failed. A
+simulation assertion in ``front_path`` fails when a slice or chunk of a
+batch is still in the front end after its ``batch_end``. It stopped the
+``front`` bench at ``one_byte_column`` on the design before the fix.
+
+``malformed_each`` runs in CI with ``+seed=5`` and with the default seed 1.
+With seed 1 it is a listed miss. In link numbers, one below the case's,
+batches 3 and 4 are dropped after their grants, so both halves must be swept,
+and a sweep takes 512 cycles (5,461 ns) and runs alone. Batch 8 is granted
+half 0 as its sweep ends and is dropped for its CRC fault 235 ns later. Batch
+9 then waits 3,370 ns in the core for half 1 to be swept, and its first block
+leaves 5,244 ns after its last input word. With seed 5 the CRC fault reaches
+the parser while half 0 is still swept, so batch 8 is dropped without a grant
+and no third sweep is needed.
+
+Results of the last run, at commit ``0e96706``: 36 of 40 runs pass and four
+are listed misses of the latency limit. The first-block latency of every line
+before and after the fix of row 36 is given in ``runs/byte-column.md``.
 
 .. list-table::
    :header-rows: 1
@@ -809,9 +832,9 @@ before and after the block table queue fix is given in
    * - Case
      - Result
      - First difference
-   * - every line of ``tests/top/ci_cases.txt`` but the three below
+   * - every line of ``tests/top/ci_cases.txt`` but the four below
      - pass
-     - worst latency 1,955 ns (``malformed_each``)
+     - worst latency 1,955 ns (``malformed_each +seed=5``)
    * - ``header_only_p256``
      - listed miss
      - first block 8,965 ns after the last input word
@@ -822,6 +845,10 @@ before and after the block table queue fix is given in
      - listed miss
      - first block 5,616 ns after the last input word, which waits for the
        sweep of a dropped half
+   * - ``malformed_each +seed=1``
+     - listed miss
+     - first block of batch 9 5,244 ns after the last input word, which waits
+       for the second of three sweeps of dropped halves
 
 
 The oversize cases (``oversize_65537``, ``oversize_81920`` and
