@@ -144,8 +144,18 @@ and its sweep cleared a half that was already zero. Skipping the sweep of a
 half that no write reached would have freed half 1 at once. It is not built,
 and it would change the half states of "Egress".
 
+## Synthesis
+
+`SYNTH_OUT=... flow/synth.sh`, the whole design, 56e564e against 0e96706:
+LUT4 43,085 to 43,025, CCU2C 3,637 to 3,636, TRELLIS_FF 30,749, DP16KD 144,
+TRELLIS_DPR16X4 706 and MULT18X18D 10 unchanged. By `flow/unit_sizes.py` the
+front path goes from 15,532 to 15,417 LUT4 and the total from 53,183 to
+53,121. The change itself adds a few gates to the parser's last-state
+condition, so the drop comes from how ABC maps the logic around it, and
+neighbouring units move by up to 114 LUT4 as cells are charged to the net
+they drive.
+
 ## Not run
 
-Synthesis, out-of-context timing of the front end and the other unit
-benches were not run. The change adds a 4-input OR and three gates a lane
-to the parser's last-state condition, which is a register.
+Out-of-context timing of the front end, place and route, the planted-bug
+checks and the unit benches other than `front` were not run.
