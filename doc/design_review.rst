@@ -12,7 +12,8 @@ top-level case that stopped when the front end's section timing changed, and
 row 35 from a reading of the block table queue made for the fix of row 34.
 Rows 36 to 40 come from a reading of the size changes that row 33's reading
 left out. Row 36 is a fault. Rows 37 to 40 each name a change in which the
-cases worked found no fault, so their severity is none.
+cases worked found no fault, so their severity is none. Row 41 comes from
+top-level cases of short batches of one narrow column.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.
@@ -579,3 +580,20 @@ their target. Where no test exists yet, the cell says so.
        ``tests/unit/front`` (37 cases with cut and reset). A copy that reads
        groups 2 and 3 as 0 and 1 fails wide_codes_64 alone, in the front
        bench and at the top level.
+   * - 41
+     - A batch of 1 to 8 rows whose only column is 1 or 2 bytes wide. Each
+       lane emits one or two slices once the bases are valid, and its queue
+       is still empty when the last of them is read, because the slices are
+       still in the emitter's read and load stages. The parser took the
+       empty queues for an idle front end and raised ``batch_end``, which
+       withdrew the grant, so the slices never left the scatter lanes and the
+       blocks went out with zero words.
+     - high
+     - The batch ends only once no lane holds a slice in its read stage, its
+       load stage or its queue. No other case changes its blocks or its
+       first-block latency.
+     - one_byte_column, two_byte_column (1 to 9, and 12, rows in P = 4, 4
+       and 8 rows in P = 1), four_byte_column, short_narrow_mixed,
+       simulation assertion in ``front_path`` (a slice or chunk left in the
+       front end after ``batch_end``), ``tests/unit/front`` on the same
+       cases
