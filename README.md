@@ -61,7 +61,7 @@ records in `runs/` give the commands and report lines.
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,145,727 states, 59 s (stale bits in place of the valid table) | yes | `make model` (cursor) at `3575182` |
 | unit testbenches | pass | 13 benches, 244 cases, all pass, none listed | yes | CI dry run at `daa39be` |
-| top-level short cases | pass | 32 of 35 runs pass; `header_only_p256`, `header_only_nulls_p3` and `bases_before_grant` are listed misses of the latency limit | no | `runs/table-queue.md`, `229dd31` |
+| top-level short cases | pass | 36 of 40 runs pass; `header_only_p256`, `header_only_nulls_p3`, `bases_before_grant` and `malformed_each +seed=1` are listed misses of the latency limit | no | `runs/byte-column.md`, `818f042` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI dry run at `daa39be` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 56,410 of 83,640 LUT cells (67%), 31,884 FF, 144 of 208 EBR, 10 MULT18; router2 stalls at 22,137 overused wires, not routed | no | `runs/pnr-11.md` run 12, `7876577` |
@@ -285,10 +285,11 @@ Every missed target, failing test and unbuilt part, with its cause.
     each bench 900 s, and on a loaded machine the staging bench's build
     alone took 955 s, so a run can time out (which counts as a failure, not
     a catch).
-25. **Short batches of one 1-byte column.** A batch whose only column is 1
-    byte wide and which has 4 to 8 rows sends its block headers with zero
-    data words, before and after the block table fix; 12 rows, or an I32 or
-    I64 column, pass (`runs/table-queue.md`, cases made with the reference
-    model, not in CI). The cause is not traced. `malformed_each` with the
-    default seed 1 instead of its CI seed 5 misses the latency limit at
-    5,244 ns for batch 9, also before and after.
+25. **Dropped halves swept one at a time.** `malformed_each` with seed 1
+    instead of its CI seed 5 misses the latency limit at 5,244 ns for batch 9
+    (a listed miss): three halves dropped after their grants are swept for
+    512 cycles each, one after the other, and batch 9 waits 3,370 ns for a
+    free half (`runs/byte-column.md`). A half that no write reached is swept
+    all the same; skipping that sweep is not built. Short batches of one
+    narrow column, which sent zero block words before the fix of design
+    review row 41, pass.
