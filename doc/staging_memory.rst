@@ -133,15 +133,27 @@ registers. The centre keeps two flags one cycle ahead: empty, and conflict
 from the lane stage. When a set is held, it is formed from the owners that
 remain after the cycle's issue.
 
-The centre registers, for each bank, the bank word, the byte mask and a
-2-bit lane number for each byte, and copies the four rotated lane words
-once for each RAM row. The port register of a bank moves into its head
-register with a flag for a partial mask, and the lane words move into a
+The centre registers, for each bank, the bank word, the byte mask, a
+2-bit lane number for each byte and the half, and copies the four rotated
+lane words once for each RAM row. The port register of a bank moves into its
+head register with a flag for a partial mask, and the lane words move into a
 second pair of row copies in the same cycle. Beside the bank each data byte
 of the head is selected from the second row copy by its lane number. Bytes
 outside the mask carry no meaning. The partial flag, half and word of the
-head come straight from flip-flops, so the bank's RAM address and
-forwarding comparisons start from registers.
+head drive the bank's RAM address and nothing else.
+
+The half is the same in every port and the two row copies hold the same
+data, so yosys would merge each into one register that runs to all 16 banks
+over both RAM rows. Each copy is therefore written by a process of its own
+with the ``keep`` attribute. A ``keep`` on the signal alone does not stop
+the merge.
+
+The port register of each bank also goes to the bank as ``write_next``,
+the write that is its head in the next cycle. The bank registers its own
+copy of the head's valid flag, partial flag, half and word from it, and
+compares ``write_next`` with that copy and with its stages 0 and 1 a cycle
+ahead (see "Write pipeline"). These are the port register's own nets, so no
+bus is added between the centre and the banks.
 
 The centre issues at most one merged write per bank a cycle and the bank
 takes its head in every cycle, so the head is one register and no write
@@ -170,16 +182,21 @@ Every write runs through the same three stages, so a bank sustains one write
 a cycle whatever its mask. The bank sees the crossbar's head register one
 cycle ahead, so a partial write reads its old word on the edge that moves it into
 stage 0. A write that covers all eight bytes reads nothing and is encoded
-directly.
+directly. The bank sees the port register two cycles ahead, and compares it
+with the writes that will be in stages 0, 1 and 2 when it is the head, so
+the three match flags of the head come from flip-flops.
 
 .. list-table:: Write pipeline
    :header-rows: 1
 
    * - Stage
      - Work
+   * - port
+     - comparison with the head and the writes in stages 0 and 1, registered
+       as the head's match flags
    * - head
-     - read of the old word (partial writes only), comparison with the
-       writes in stages 0, 1 and 2
+     - read of the old word (partial writes only), forwarding registers
+       loaded under the match flags
    * - 0
      - block RAM output, new bytes ORed with the forwarded bytes
    * - 1
@@ -316,6 +333,10 @@ Ports
    * - ``write_partial``
      - in
      - the head write has a partial mask and reads its old word
+   * - ``write_next``
+     - in
+     - valid flag, half, word and mask of the crossbar's port register, the
+       head of the next cycle
    * - ``idle``
      - out
      - no write in the pipeline

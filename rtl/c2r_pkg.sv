@@ -80,6 +80,14 @@ package c2r_pkg;
     logic [7:0]  mask;
   } bank_write_t;
 
+  // the write that is the bank's head in the next cycle
+  typedef struct packed {
+    logic        valid;
+    logic        half;
+    logic [8:0]  word;
+    logic [7:0]  mask;
+  } bank_next_t;
+
   // egress read of the draining half; the bank clears the word it reads
   typedef struct packed {
     logic        valid;

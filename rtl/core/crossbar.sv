@@ -13,6 +13,7 @@ module crossbar
 
   output bank_write_t      bank_write [BANKS],
   output logic [BANKS-1:0] bank_partial,
+  output bank_next_t       bank_next [BANKS],
   input  logic [BANKS-1:0] bank_idle
 );
 
@@ -250,7 +251,6 @@ module crossbar
   // port of each bank: word, byte mask and the lane that supplies each byte
   typedef struct packed {
     logic                  valid;
-    logic                  half;
     logic [8:0]            word;
     logic [7:0]            mask;
     logic [7:0][1:0]       source;
@@ -261,7 +261,6 @@ module crossbar
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       port_next[b] = '0;
-      port_next[b].half = centre_half;
       for (int k = 0; k < PARTS; k++)
         if (part_issued[k] && target[k][b]) begin
           port_next[b].valid = 1'b1;
@@ -274,20 +273,31 @@ module crossbar
   end
 
   // port registers, lane data copied once for each RAM row
-  // Each copy is declared on its own and kept, because yosys merges equal
-  // registers and one merged copy would run to all 16 banks over both rows.
   port_t                  port [BANKS];
-  (* keep *) logic [LANES-1:0][63:0] row_data0;
-  (* keep *) logic [LANES-1:0][63:0] row_data1;
+  logic [BANKS-1:0]       port_half;
+  logic [LANES-1:0][63:0] row_data0;
+  logic [LANES-1:0][63:0] row_data1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     for (int b = 0; b < BANKS; b++) begin
       port[b] <= port_next[b];
       if (rst) port[b].valid <= 1'b0;
     end
-    row_data0 <= centre_data;
-    row_data1 <= centre_data;
+
+  // Equal registers are kept apart by a keep on each process of their own,
+  // since yosys merges equal flip-flops whatever their names. The half is the
+  // same in every port, and a merged copy of it or of the lane data would run
+  // to all 16 banks over both rows.
+  for (genvar b = 0; b < BANKS; b++) begin : half_copy
+    (* keep *) always_ff @(posedge clk) port_half[b] <= centre_half;
   end
+
+  (* keep *) always_ff @(posedge clk) row_data0 <= centre_data;
+  (* keep *) always_ff @(posedge clk) row_data1 <= centre_data;
+
+  // the bank forms its forwarding matches from the port a cycle ahead
+  always_comb
+    for (int b = 0; b < BANKS; b++) bank_next[b] = '{port[b].valid, port_half[b], port[b].word, port[b].mask};
 
   // the egress holds the centre for a cycle to read a half that is still filling
   always_ff @(posedge clk) stall <= !rst && hold;
@@ -309,12 +319,12 @@ module crossbar
   } head_t;
 
   head_t                  head [BANKS];
-  (* keep *) logic [LANES-1:0][63:0] head_data0;
-  (* keep *) logic [LANES-1:0][63:0] head_data1;
+  logic [LANES-1:0][63:0] head_data0;
+  logic [LANES-1:0][63:0] head_data1;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      head[b] <= '{port[b].valid, port[b].valid && port[b].mask != 8'hFF, port[b].half, port[b].word,
+      head[b] <= '{port[b].valid, port[b].valid && port[b].mask != 8'hFF, port_half[b], port[b].word,
                    port[b].mask, port[b].source};
       if (rst) head[b].valid <= 1'b0;
       if (rst) head[b].partial <= 1'b0;

@@ -6,6 +6,7 @@ module staging_bank
 
   input  bank_write_t      write,
   input  logic             write_partial,
+  input  bank_next_t       write_next,
   output logic             idle,
 
   input  bank_read_t       read,
@@ -68,6 +69,9 @@ module staging_bank
   logic [71:0] old1;
 
   logic        partial;
+  logic        next_partial;
+  logic        head_valid, head_half, head_partial;
+  logic [8:0]  head_word;
   logic        match0, match1, match2;
   logic [63:0] bytes0;
   logic [7:0]  covered0;
@@ -75,13 +79,40 @@ module staging_bank
 
   // the crossbar registers the partial flag with the write, so the RAM address does not wait for a mask test
   assign partial = write_partial;
+  assign next_partial = write_next.valid && write_next.mask != 8'hFF;
 
-  // a partial write that meets an older write of its word still in the pipeline
-  // takes that write's bytes, because the RAM does not hold them yet
+  // The head's tag is registered again here from the crossbar's port, so the
+  // crossbar's head drives only the RAM address and this copy stays beside
+  // the compares. The keep stops yosys from merging the two.
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_partial <= 1'b0;
+    end else begin
+      head_valid <= write_next.valid;
+      head_partial <= next_partial;
+    end
+    head_half <= write_next.half;
+    head_word <= write_next.word;
+  end
+
+  // A partial write that meets an older write of its word still in the
+  // pipeline takes that write's bytes, because the RAM does not hold them yet.
+  // The matches compare the next head with the head and stages 0 and 1, a
+  // cycle early, so each leaves a flip-flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      match0 <= 1'b0;
+      match1 <= 1'b0;
+      match2 <= 1'b0;
+    end else begin
+      match0 <= next_partial && head_valid && head_half == write_next.half && head_word == write_next.word;
+      match1 <= next_partial && tag0.valid && tag0.half == write_next.half && tag0.word == write_next.word;
+      match2 <= next_partial && tag1.valid && tag1.half == write_next.half && tag1.word == write_next.word;
+    end
+  end
+
   always_comb begin
-    match0 = partial && tag0.valid && tag0.half == write.half && tag0.word == write.word;
-    match1 = partial && tag1.valid && tag1.half == write.half && tag1.word == write.word;
-    match2 = partial && tag2.valid && tag2.half == write.half && tag2.word == write.word;
     bytes0 = data0 | near1 | near2 | near3;
     covered0 = mask0 | near_mask1 | near_mask2 | {8{collided}};
   end
@@ -92,7 +123,7 @@ module staging_bank
       tag1 <= '0;
       tag2 <= '0;
     end else begin
-      tag0 <= '{write.valid, write.half, write.word, partial, match0 || match1 || match2};
+      tag0 <= '{head_valid, head_half, head_word, head_partial, match0 || match1 || match2};
       tag1 <= tag0;
       tag2 <= tag1;
     end
@@ -236,7 +267,7 @@ module staging_bank
     end
   end
 
-  always_ff @(posedge clk) idle <= rst || !(write.valid || tag0.valid || tag1.valid);
+  always_ff @(posedge clk) idle <= rst || !(head_valid || tag0.valid || tag1.valid);
 
 `ifdef C2R_FAULT_INJECT
   task automatic flip_bit(input logic half, input logic [8:0] word, input int position);

@@ -32,6 +32,7 @@ module staging_memory
 
   bank_write_t      bank_write [BANKS];
   logic [BANKS-1:0] bank_partial;
+  bank_next_t       bank_next [BANKS];
   logic [BANKS-1:0] bank_idle;
   logic [71:0]      read_word [BANKS];
   bank_read_t       read_taken [BANKS];
@@ -47,6 +48,7 @@ module staging_memory
     .set_done,
     .bank_write,
     .bank_partial,
+    .bank_next,
     .bank_idle
   );
 
@@ -56,6 +58,7 @@ module staging_memory
       .rst,
       .write                   (bank_write[b]),
       .write_partial           (bank_partial[b]),
+      .write_next              (bank_next[b]),
       .idle                    (bank_idle[b]),
       .read                    (bank_read[b]),
       .read_word               (read_word[b]),
