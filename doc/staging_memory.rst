@@ -153,7 +153,9 @@ the write that is its head in the next cycle. The bank registers its own
 copy of the head's valid flag, partial flag, half and word from it, and
 compares ``write_next`` with that copy and with its stages 0 and 1 a cycle
 ahead (see "Write pipeline"). These are the port register's own nets, so no
-bus is added between the centre and the banks.
+bus is added between the centre and the banks. The head register of each
+bank is kept in the same way as the row copies, because a flattened
+synthesis would otherwise merge it with the bank's copy.
 
 The centre issues at most one merged write per bank a cycle and the bank
 takes its head in every cycle, so the head is one register and no write

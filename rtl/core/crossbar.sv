@@ -322,13 +322,23 @@ module crossbar
   logic [LANES-1:0][63:0] head_data0;
   logic [LANES-1:0][63:0] head_data1;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      head[b] <= '{port[b].valid, port[b].valid && port[b].mask != 8'hFF, port_half[b], port[b].word,
-                   port[b].mask, port[b].source};
-      if (rst) head[b].valid <= 1'b0;
-      if (rst) head[b].partial <= 1'b0;
+  // The bank registers a copy of the head's tag for its compares, so each head
+  // is kept apart from that copy in a block of its own. A keep on a process
+  // that writes an unpacked array element does not reach the flip-flops.
+  for (genvar b = 0; b < BANKS; b++) begin : head_register
+    head_t kept;
+
+    (* keep *) always_ff @(posedge clk) begin
+      kept <= '{port[b].valid, port[b].valid && port[b].mask != 8'hFF, port_half[b], port[b].word,
+                port[b].mask, port[b].source};
+      if (rst) kept.valid <= 1'b0;
+      if (rst) kept.partial <= 1'b0;
     end
+
+    assign head[b] = kept;
+  end
+
+  always_ff @(posedge clk) begin
     head_data0 <= row_data0;
     head_data1 <= row_data1;
   end
