@@ -161,19 +161,25 @@ module staging_bank
 
   // stage 1: old word corrected, new bytes placed over it
   logic [7:0]  syndrome1;
-  logic [63:0] flip1;
+  logic        error1;
   logic [63:0] placed1;
   logic [63:0] written2 [2];
   logic [7:0]  syndrome2;
   logic        uncorrectable2, error2;
   logic        poison_kept2, exposed2;
 
-  always_comb begin
-    syndrome1 = secded_pkg::syndrome_of(old1);
-    flip1 = secded_pkg::corrected_data(64'h0, syndrome1);
-    for (int l = 0; l < 8; l++)
-      placed1[8*l +: 8] = base1[8*l +: 8] ^ (covered1[l] ? 8'h00 : flip1[8*l +: 8]);
-  end
+  // Stage 1 and its syndrome trees are modules of their own, so that the
+  // out-of-context flow maps them to their own depth, three LUT levels for the
+  // trees and two for the correction. Mapped with the rest of the bank, stage 1
+  // took six.
+  staging_correction correction (
+    .old      (old1),
+    .base     (base1),
+    .covered  (covered1),
+    .syndrome (syndrome1),
+    .error    (error1),
+    .placed   (placed1)
+  );
 
   // each half gets its own copy of the merged data, zero when the half is not
   // written by this pipeline, so a clear or sweep on the other half needs no gate
@@ -181,7 +187,7 @@ module staging_bank
     merged <= placed1;
     for (int h = 0; h < 2; h++) written2[h] <= tag1.valid && tag1.half == h[0] ? placed1 : 64'h0;
     syndrome2 <= syndrome1;
-    error2 <= syndrome1 != 8'h00;
+    error2 <= error1;
     poison_kept2 <= poison1;
     exposed2 <= tag1.partial && covered1 != 8'hFF;
   end
