@@ -208,6 +208,11 @@ the three match flags of the head come from flip-flops.
      - check bits, uncorrectable test of the registered syndrome, write on
        the half's write port
 
+Stage 1 is the module ``staging_correction``, with its syndrome trees in
+``staging_syndrome``. The out-of-context flow maps each module on its own,
+which gives stage 1 five LUT levels (three for the trees and two for the
+correction). Mapped together with the rest of the bank it took six.
+
 A partial write that follows another write to the same word by one or two
 cycles reads the word before that write has reached the RAM. The older
 write's bytes and byte mask, including everything it had itself forwarded,
