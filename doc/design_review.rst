@@ -495,13 +495,13 @@ their target. Where no test exists yet, the cell says so.
        runs to all 16 banks over both rows, on the staging nets where most of
        the router's overuse lies.
      - medium
-     - None in the RTL yet. The attribute must reach the flip-flop cells.
-       With ``keep`` set on the copies' flip-flops after ``proc``, the
-       crossbar alone keeps 3,408 flip-flops, one copy per row in each stage,
-       and the check passes.
+     - Each copy is written by a process of its own that carries ``keep``,
+       which yosys applies to the flip-flops, and each head register sits in
+       a generate block of its own. The same fault had merged the port and
+       head half bits and the banks' registered egress reads across all 16
+       banks; they are kept apart the same way.
      - ``flow/ooc/row_copies.sh`` in ``make ooc``, which fails at
-       ``96d31f6``. Not in CI, and no placement with separate copies has been
-       made.
+       ``96d31f6`` and passes after the fix. Not in CI.
    * - 37
      - Each staging bank returns one read word with the half chosen inside
        it (``96d31f6``). Worked: a read of either half, a read of the

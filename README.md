@@ -67,7 +67,7 @@ records in `runs/` give the commands and report lines.
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 56,410 of 83,640 LUT cells (67%), 31,884 FF, 144 of 208 EBR, 10 MULT18; router2 stalls at 22,137 overused wires, not routed | no | `runs/pnr-11.md` run 12, `7876577` |
 | LUT estimate | 51,000 | 52,320 LUT4 by unit (CCU2C as two, DPR16X4 as four): 42,224 LUT4, 3,636 CCU2C, 706 DPR16X4, 31,883 FF, 144 EBR, 10 MULT18; packed 56,410 of 83,640 LUT cells (67%) at `7876577` | no | CI dry run at `daa39be`; `flow/pnr.sh pack` at `7876577` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
-| crossbar and staging banks out of context | 125 MHz | 114.96, 122.40 and 125.00 MHz on seeds 1 to 3, each reported failing by nextpnr; 134.41, 134.52 and 131.20 MHz before the head registers | no | `runs/size-staging.md`, `7876577`; `runs/ooc-crossbar.md` run 15, `ada877e` |
+| crossbar and staging banks out of context | 125 MHz | 135.91, 133.14 and 135.56 MHz on seeds 1 to 3, each a PASS by nextpnr's verdict (router1 580 to 670 s, against 1,839 s before) | yes | `runs/ooc-staging-matches.md`, `860b5a7` |
 | batch path front end out of context | 125 MHz | 73.25, 75.31 and 77.68 MHz on seeds 1 to 3 (72.47 to 79.83 on seeds 4 to 6) | no | `runs/size-front.md`, `079e90d` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3 with `-nowidelut`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz | yes | `runs/size-link.md` run 32, `284f6fb` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | not routed; estimate after placement core_clk 45.39, rx_sclk 115.75, tx_sclk 74.40 MHz (run 12, seed 1); no hold or crossing figure | no | `runs/pnr-11.md`, `7876577` |
@@ -115,17 +115,16 @@ Every missed target, failing test and unbuilt part, with its cause.
    resets the tx domain while a batch is followed, because the host cannot
    send the fault's word while the work gate holds the credit; the egress
    unit bench covers that flush.
-3. **Out-of-context margins.** The crossbar with the staging banks missed
-   125 MHz after its write queues became head registers: 114.96, 122.40 and
-   125.00 MHz on seeds 1 to 3 at `7876577`, the last just below its rounding
-   by nextpnr's verdict (`runs/size-staging.md`). The out-of-context checks
-   compared only the printed figure and passed that seed; they now follow
-   nextpnr's own verdict too.
-   The critical path runs from a crossbar head register through bank 14's
-   forwarding compare into the clear of `near2` and `near3`, 8.70 ns with
-   6.94 ns of routing, because the placer puts the plain head registers away
-   from their bank. Before the change the unit met 125 MHz on three seeds
-   (`runs/ooc-crossbar.md`, run 15). The batch path front end reaches 72.47
+3. **Out-of-context margins.** The crossbar with the staging banks meets
+   125 MHz on three seeds since each bank forms its forwarding matches a
+   cycle ahead from the crossbar's port register and the registers that
+   yosys had merged across the 16 banks are kept apart
+   (`runs/ooc-staging-matches.md`). Its five-level stage 1 holds with the
+   hierarchy kept, as out of context, while the flattened whole design maps
+   across the module boundary. The `keep` rules that hold the copies apart
+   (on the process, not the signal, and a block of its own for an array
+   element) are easy to break in a later edit; `make ooc` checks the row
+   copies. The batch path front end reaches 72.47
    to 79.83 MHz on six seeds (`runs/size-front.md`), limited by the chunker's
    row-stage loop through the lanes' queue heads; a lane-order row stage with
    copies of the lane heads beside the chunker reached 83.22, 80.32 and
@@ -173,9 +172,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    bank (`runs/size-staging.md`), and a set with two words in one bank is
    held a second cycle at the centre. The rate budget chapter and the rate
    model still assume per-bank queues that absorb bursts, so the model's
-   figures for bank conflicts are optimistic by an amount not measured. The per-row copies
-   of the lane words that the staging chapter describes are merged into one
-   register by Yosys.
+   figures for bank conflicts are optimistic by an amount not measured.
 8. **Block table queue.** The cursor engine writes four block entries a cycle
    and the egress table takes one, so a queue in the core delays the seal by
    up to 256 cycles with 256 occupied partitions, and the next batch's first
