@@ -44,8 +44,7 @@ module front_chunker
   // distributed RAM
   logic [127:0]      buffer_word [8];
   logic [12:0]       buffer_index [8];
-  logic [4:0]        buffer_end [8];
-  logic [2:0]        write_slot, read_slot, row_slot;
+  logic [2:0]        write_slot, read_slot;
   logic [3:0]        buffer_count, rows_pending;
   logic              finished, row_word_done;
   logic              out_valid;
@@ -58,20 +57,10 @@ module front_chunker
   assign word = buffer_word[read_slot];
   assign word_index = buffer_index[read_slot];
 
-  // bytes of the value buffer in the arriving word
-  logic [4:0] arriving_end;
-
-  always_comb begin
-    logic [16:0] remaining;
-    remaining = buffer_bytes - {word_index_in[12:0], 4'b0000};
-    arriving_end = remaining > 17'd16 ? 5'd16 : remaining[4:0];
-  end
-
   always_ff @(posedge clk) begin
     if (word_done) begin
       buffer_word[write_slot] <= word_in;
       buffer_index[write_slot] <= word_index_in[12:0];
-      buffer_end[write_slot] <= arriving_end;
     end
   end
 
@@ -81,13 +70,145 @@ module front_chunker
       rows_pending <= '0;
       write_slot <= '0;
       read_slot <= '0;
-      row_slot <= '0;
     end else begin
       if (word_done) write_slot <= write_slot + 3'd1;
       if (finished) read_slot <= read_slot + 3'd1;
-      if (row_word_done) row_slot <= row_slot + 3'd1;
       buffer_count <= buffer_count + 4'(word_done) - 4'(finished);
       rows_pending <= rows_pending + 4'(word_done && tail_section) - 4'(row_word_done);
+    end
+  end
+
+  // lane heads
+  // every lane's head record is copied into a queue of two beside the
+  // chunker, so the pops of the row stage stay local. a lane is asked for its
+  // head from a register while a word waits, and gives it up in the cycle it
+  // is copied, so a lane reads no more rows than without the copies until
+  // words come. while a
+  // lane has no copy held, its head is used in the cycle it arrives, from
+  // flags registered beside the chunker, so the copy adds no cycle.
+  typedef struct packed {
+    logic [7:0]  partition;
+    logic [16:0] relative;
+    logic [16:0] origin;
+  } held_t;
+
+  logic [3:0][1:0]  held_count;
+  logic [3:0]       held_read, held_write;
+  logic [3:0]       held_push, held_pop;
+  held_t [3:0]      held_row, first_row;
+  // per lane: a copy held, and the first row ends before or by the end of
+  // the word in work; then the same for the first row, held or not
+  logic [3:0]       row_held, ends_before, ends_by;
+  logic [3:0]       row_there, first_before, first_by;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : copies
+    (* ram_style = "distributed" *) held_t store [2];
+
+    always_ff @(posedge clk)
+      if (held_push[lane]) store[held_write[lane]] <= '{head[lane].partition, head[lane].relative, head[lane].origin};
+
+    assign held_row[lane] = store[held_read[lane]];
+    // the first row of the lane: the held copy, or the lane head itself
+    assign first_row[lane] = held_count[lane] != 2'd0 ? held_row[lane] :
+                             '{head[lane].partition, head[lane].relative, head[lane].origin};
+  end
+
+  always_comb
+    for (int lane = 0; lane < 4; lane++) begin
+      head_pop[lane] = held_count[lane] != 2'd2 && buffer_count != 4'd0;
+      held_push[lane] = head_pop[lane] && head_valid[lane];
+    end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) begin
+      held_count <= '0;
+      held_read <= '0;
+      held_write <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        held_count[lane] <= held_count[lane] + 2'(held_push[lane]) - 2'(held_pop[lane]);
+        if (held_push[lane]) held_write[lane] <= !held_write[lane];
+        if (held_pop[lane]) held_read[lane] <= !held_read[lane];
+      end
+    end
+  end
+
+  // row ends against the words in work
+  // a row end is kept as whether its word is the word in work w, w+1 or w+2,
+  // with its byte, so the row stage never compares word numbers. the
+  // relations shift when a word closes. a lane head is related a cycle ahead
+  // from the end of the record it takes next, so a copy takes its relation
+  // without a compare.
+  logic [4:0][12:0]     ahead;
+  logic [12:0]          last_word;
+  logic [4:0]           last_end, row_word_end;
+  logic                 last_full;
+  logic [2:0]           last_in;
+  logic [3:0][3:0]      lane_in;
+  logic [3:0]           lane_zero, lane_under, lane_fits;
+  logic [3:0][3:0]      lane_low;
+  logic [3:0][1:0][12:0] entry_word;
+  logic [3:0][1:0][2:0] entry_in;
+  logic [3:0][1:0][3:0] entry_low;
+  logic [3:0][1:0]      entry_zero, entry_under, entry_fits;
+
+  assign row_word_end = last_in[0] ? last_end : 5'd16;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) begin
+      for (int k = 0; k < 5; k++) ahead[k] <= 13'(k);
+    end else if (row_word_done) begin
+      for (int k = 0; k < 4; k++) ahead[k] <= ahead[k + 1];
+      ahead[4] <= ahead[4] + 13'd1;
+    end
+  end
+
+  // the last word of the value buffer and its bytes
+  always_ff @(posedge clk) begin
+    if (start) begin
+      logic [16:0] final_byte;
+      final_byte = buffer_bytes - 17'd1;
+      last_word <= final_byte[16:4];
+      last_end <= 5'(final_byte[3:0]) + 5'd1;
+      last_full <= final_byte[3:0] == 4'hF;
+      for (int k = 0; k < 3; k++) last_in[k] <= final_byte[16:4] == 13'(k);
+    end else if (row_word_done) begin
+      last_in <= {ahead[3] == last_word, last_in[2:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [3:0]  coming_low;
+      logic [12:0] coming_distance;
+      logic [4:0]  coming_in;
+      coming_low = head_coming_end[lane][3:0];
+      coming_distance = head_coming_end[lane][16:4] - ahead[0];
+      for (int k = 0; k < 5; k++) coming_in[k] = coming_distance == 13'(k);
+
+      // the lane replaces its head whenever it is empty or asked
+      if (!head_valid[lane] || head_pop[lane]) begin
+        lane_in[lane] <= row_word_done ? coming_in[4:1] : coming_in[3:0];
+        lane_zero[lane] <= coming_low == 4'd0;
+        lane_low[lane] <= coming_low;
+        lane_under[lane] <= 5'(coming_low) < last_end;
+        lane_fits[lane] <= 5'(coming_low) <= last_end;
+      end else if (row_word_done) begin
+        lane_in[lane] <= {head[lane].end_offset[16:4] == ahead[4], lane_in[lane][3:1]};
+      end
+
+      for (int e = 0; e < 2; e++) begin
+        if (held_push[lane] && held_write[lane] == 1'(e)) begin
+          entry_word[lane][e] <= head[lane].end_offset[16:4];
+          entry_low[lane][e] <= head[lane].end_offset[3:0];
+          entry_in[lane][e] <= row_word_done ? lane_in[lane][3:1] : lane_in[lane][2:0];
+          entry_zero[lane][e] <= lane_zero[lane];
+          entry_under[lane][e] <= lane_under[lane];
+          entry_fits[lane][e] <= lane_fits[lane];
+        end else if (row_word_done) begin
+          entry_in[lane][e] <= {entry_word[lane][e] == ahead[3], entry_in[lane][e][2:1]};
+        end
+      end
     end
   end
 
@@ -101,20 +222,6 @@ module front_chunker
   function automatic logic [2:0] near(input logic [11:0] count);
     return count > 12'd4 ? 3'd4 : count[2:0];
   endfunction
-
-  // rows near after taking up to four rows, found for every count from the
-  // rows left saturated at 8, so the pops only select one of them
-  function automatic logic [2:0] near_after(input logic [11:0] count, input logic [2:0] used);
-    logic [3:0] few, left;
-    few = count > 12'd8 ? 4'd8 : count[3:0];
-    left = few - 4'(used);
-    return left > 4'd4 ? 3'd4 : left[2:0];
-  endfunction
-
-  logic [4:0][2:0] near_of;
-
-  always_comb
-    for (int used = 0; used <= 4; used++) near_of[used] = near_after(rows_left, 3'(used));
 
   // wide fields, one chunk a 4-byte slot. in slots of the field (width / 4),
   // slot s of the word is slot f + s of the row, where f is the field slot at
@@ -212,7 +319,7 @@ module front_chunker
       wide_slot[s] = wide_cut.slot[s];
       wide_live[s] = wide_cut.step[s] < rows_near;
       if (wide_live[s]) begin
-        if (!head_valid[lane]) wide_ready = 1'b0;
+        if (!row_there[lane]) wide_ready = 1'b0;
         if (wide_cut.last[s]) wide_pop[lane] = 1'b1;
       end
     end
@@ -221,74 +328,115 @@ module front_chunker
 
   // row stage: rows r to r+3 form the window, row r+i at the head of lane
   // (r+i) mod 4. words of a section arrive in order from 0, so the word
-  // number is a counter.
-  logic [12:0]     row_word, row_word_next, row_word_after;
-  logic [4:0]      row_word_end;
-  logic [4:0]      row_position;
+  // number is a counter. the row stage works in lane order on three flags a
+  // lane, registered a cycle ahead for every choice of pop and closed word
+  // while the lane has a copy held, and otherwise taken from the lane head's
+  // relations, which are registers beside the chunker.
   logic [2:0]      groups;
-  logic            ends_ready;
+  logic            words_waiting, groups_free;
   logic            row_emit;
-  logic [3:0]      window_valid, window_reached, window_finishes;
-  logic [3:0][4:0] lane_end, window_end;
-  logic [3:0]      tail_pop;
+  logic [3:0]      passed, reached, closes, tail_pop;
   logic [2:0]      tail_used;
+  logic [3:0][4:0] lane_end;
 
-  assign row_word_end = buffer_end[row_slot];
+  // flags of a held entry against the word in work (now) and the next one
+  typedef struct packed {
+    logic before_now, by_now, before_next, by_next;
+  } entry_flags_t;
 
-  always_comb begin
-    logic ended;
-    ended = 1'b0;
-    row_word_done = 1'b0;
-    tail_used = '0;
-    for (int i = 0; i < 4; i++) begin
-      window_end[i] = lane_end[row[1:0] + 2'(i)];
-      window_valid[i] = head_valid[row[1:0] + 2'(i)] && 3'(i) < rows_near;
-      window_reached[i] = window_valid[i] && !ended;
-      window_finishes[i] = window_end[i] <= row_word_end;
-      // a row that reaches the end of the word closes it, and the rows after
-      // it start in the next word
-      if (window_reached[i] && window_end[i] >= row_word_end) row_word_done = 1'b1;
-      if (window_reached[i] && window_finishes[i]) tail_used = 3'(i + 1);
-      if (!window_reached[i] || !window_finishes[i] || window_end[i] >= row_word_end) ended = 1'b1;
-    end
-    row_emit = tail_section && ends_ready && rows_pending != 4'd0 && groups < 3'd6 && window_reached[0];
-    if (!row_emit) begin
-      row_word_done = 1'b0;
-      tail_used = '0;
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [1:0] i;
-      i = 2'(lane) - row[1:0];
-      tail_pop[lane] = row_emit && window_reached[i] && window_finishes[i];
-    end
-  end
-
-  // place of a row end in word w: its byte, 16 for the first byte of word w+1,
-  // and 17 for anything later. a window row never ends before the word in
-  // work, so equality is enough.
-  function automatic logic [4:0] end_place(input logic [16:0] end_offset, input logic [12:0] current,
-                                           input logic [12:0] next);
-    if (end_offset[16:4] == current) return {1'b0, end_offset[3:0]};
-    else if (end_offset[16:4] == next && end_offset[3:0] == 4'd0) return 5'd16;
-    else return 5'd17;
+  function automatic entry_flags_t flags_of(input logic [2:0] in_word, input logic zero, input logic under,
+                                            input logic fits);
+    entry_flags_t flags;
+    flags.before_now = in_word[0] && (!last_in[0] || under);
+    flags.by_now = (in_word[0] && (!last_in[0] || fits)) || (in_word[1] && zero && (!last_in[0] || last_full));
+    flags.before_next = in_word[1] && (!last_in[1] || under);
+    flags.by_next = (in_word[1] && (!last_in[1] || fits)) || (in_word[2] && zero && (!last_in[1] || last_full));
+    return flags;
   endfunction
 
-  // lane ends are placed one cycle ahead for the head that stays or the one
-  // that comes, against the word that stays or the next, so the loop starts
-  // at a register
+  entry_flags_t [3:0] head_flags;
+
+  always_comb
+    for (int lane = 0; lane < 4; lane++) begin
+      head_flags[lane] = flags_of(lane_in[lane][2:0], lane_zero[lane], lane_under[lane], lane_fits[lane]);
+      row_there[lane] = row_held[lane] || head_valid[lane];
+      first_before[lane] = row_held[lane] ? ends_before[lane] : head_valid[lane] && head_flags[lane].before_now;
+      first_by[lane] = row_held[lane] ? ends_by[lane] : head_valid[lane] && head_flags[lane].by_now;
+    end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      passed[lane] = 1'b1;
+      for (int other = 0; other < 4; other++)
+        if (2'(other - row[1:0]) < 2'(lane - row[1:0]) && !first_before[other]) passed[lane] = 1'b0;
+      reached[lane] = row_there[lane] && passed[lane];
+      // a row that reaches the end of the word closes it, and the rows after
+      // it start in the next word
+      closes[lane] = reached[lane] && !first_before[lane];
+    end
+    row_emit = tail_section && words_waiting && groups_free && row_there[row[1:0]];
+    row_word_done = row_emit && |closes;
+    tail_pop = row_emit ? first_by & passed : 4'd0;
+    tail_used = 3'(tail_pop[0]) + 3'(tail_pop[1]) + 3'(tail_pop[2]) + 3'(tail_pop[3]);
+  end
+
+
+  // the head after this cycle is the first held entry, or the second after
+  // a pop, or the lane head when it is copied behind them
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [4:0] stay_same, stay_next, coming_same, coming_next;
-      stay_same = end_place(head[lane].end_offset, row_word, row_word_next);
-      stay_next = end_place(head[lane].end_offset, row_word_next, row_word_after);
-      coming_same = end_place(head_coming_end[lane], row_word, row_word_next);
-      coming_next = end_place(head_coming_end[lane], row_word_next, row_word_after);
-      if (head_pop[lane] || !head_valid[lane]) lane_end[lane] <= row_word_done ? coming_next : coming_same;
-      else lane_end[lane] <= row_word_done ? stay_next : stay_same;
+      logic         first, second;
+      entry_flags_t lane_flags, stay_flags, after_flags, flags;
+      logic         stay_held, after_held, held_next;
+      first = held_read[lane];
+      second = !first;
+      lane_flags = head_flags[lane];
+      stay_flags = held_count[lane] != 2'd0 ?
+                   flags_of(entry_in[lane][first], entry_zero[lane][first], entry_under[lane][first],
+                            entry_fits[lane][first]) : lane_flags;
+      after_flags = held_count[lane] == 2'd2 ?
+                    flags_of(entry_in[lane][second], entry_zero[lane][second], entry_under[lane][second],
+                             entry_fits[lane][second]) : lane_flags;
+      stay_held = held_count[lane] != 2'd0 || held_push[lane];
+      after_held = held_count[lane] == 2'd2 || (held_count[lane] == 2'd1 && held_push[lane]);
+      flags = held_pop[lane] ? after_flags : stay_flags;
+      held_next = held_pop[lane] ? after_held : stay_held;
+      if (rst || restart || start) begin
+        row_held[lane] <= 1'b0;
+        ends_before[lane] <= 1'b0;
+        ends_by[lane] <= 1'b0;
+      end else begin
+        row_held[lane] <= held_next;
+        ends_before[lane] <= held_next && (row_word_done ? flags.before_next : flags.before_now);
+        ends_by[lane] <= held_next && (row_word_done ? flags.by_next : flags.by_now);
+      end
     end
   end
 
-  // group register
+  // place of the first row end in the word in work: its byte, 16 for the
+  // first byte of the next word, and 17 for anything later
+  always_comb
+    for (int lane = 0; lane < 4; lane++) begin
+      logic stay;
+      stay = held_read[lane];
+      if (!row_held[lane]) begin
+        if (lane_in[lane][0]) lane_end[lane] = {1'b0, lane_low[lane]};
+        else if (lane_in[lane][1] && lane_zero[lane]) lane_end[lane] = 5'd16;
+        else lane_end[lane] = 5'd17;
+      end else if (entry_in[lane][stay][0]) lane_end[lane] = {1'b0, entry_low[lane][stay]};
+      else if (entry_in[lane][stay][1] && entry_zero[lane][stay]) lane_end[lane] = 5'd16;
+      else lane_end[lane] = 5'd17;
+    end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) begin
+      words_waiting <= 1'b0;
+    end else begin
+      words_waiting <= rows_pending + 4'(word_done && tail_section) > 4'(row_word_done);
+    end
+  end
+
+  // group register, loaded every cycle and valid after a row emit
   logic              group_valid;
   logic [12:0]       group_word;
   logic              group_last;
@@ -300,38 +448,32 @@ module front_chunker
   logic [3:0][16:0]  group_origin;
 
   always_ff @(posedge clk) begin
-    if (rst || restart || start) begin
-      group_valid <= 1'b0;
-      ends_ready <= 1'b0;
-      row_word <= '0;
-      row_word_next <= 13'd1;
-      row_word_after <= 13'd2;
-      row_position <= '0;
-    end else begin
-      group_valid <= row_emit;
-      ends_ready <= 1'b1;
-      if (row_word_done) begin
-        row_word <= row_word_next;
-        row_word_next <= row_word_after;
-        row_word_after <= row_word_after + 13'd1;
-        row_position <= '0;
-      end else if (row_emit) begin
-        row_position <= window_end[tail_used[1:0] - 2'd1];
-      end
+    if (rst || restart || start) group_valid <= 1'b0;
+    else group_valid <= row_emit;
+    group_word <= ahead[0];
+    group_last <= row_word_done;
+    group_word_end <= row_word_end;
+    group_first_lane <= row[1:0];
+    for (int i = 0; i < 4; i++) begin
+      group_reached[i] <= reached[row[1:0] + 2'(i)];
+      group_finishes[i] <= first_by[row[1:0] + 2'(i)];
+      group_end[i] <= lane_end[row[1:0] + 2'(i)];
     end
-    if (row_emit) begin
-      group_word <= row_word;
-      group_last <= row_word_done;
-      group_position <= row_position;
-      group_word_end <= row_word_end;
-      group_first_lane <= row[1:0];
-      group_reached <= window_reached;
-      group_finishes <= window_finishes;
-      group_end <= window_end;
-      for (int lane = 0; lane < 4; lane++) begin
-        group_partition[lane] <= head[lane].partition;
-        group_origin[lane] <= head[lane].origin;
-      end
+    for (int lane = 0; lane < 4; lane++) begin
+      group_partition[lane] <= first_row[lane].partition;
+      group_origin[lane] <= first_row[lane].origin;
+    end
+  end
+
+  // a group starts where the last row taken before it ends, or at 0 in a new
+  // word
+  always_ff @(posedge clk) begin
+    if (rst || restart || start) group_position <= '0;
+    else if (group_valid) begin
+      if (group_last) group_position <= '0;
+      else
+        for (int i = 0; i < 4; i++)
+          if (group_reached[i] && group_finishes[i]) group_position <= group_end[i];
     end
   end
 
@@ -438,12 +580,14 @@ module front_chunker
       queue_read <= '0;
       queue_count <= '0;
       groups <= '0;
+      groups_free <= 1'b1;
       issue_half <= 1'b0;
     end else begin
       if (cut_valid) queue_write <= queue_write + 3'd1;
       if (taken) queue_read <= queue_read + 3'd1;
       queue_count <= queue_count + 4'(cut_valid) - 4'(taken);
       groups <= groups + 3'(row_emit) - 3'(taken);
+      groups_free <= groups + 3'(row_emit) - 3'(taken) < 3'd6;
       if (tail_issue) issue_half <= !tail_last;
     end
   end
@@ -478,13 +622,13 @@ module front_chunker
   end
 
   always_comb begin
-    head_pop = '0;
+    held_pop = '0;
     finished = 1'b0;
     if (tail_section) begin
-      head_pop = tail_pop;
+      held_pop = tail_pop;
       finished = tail_issue && tail_last && queue_head.last;
     end else if (wide_issue) begin
-      head_pop = wide_pop;
+      held_pop = wide_pop;
       finished = 1'b1;
     end
   end
@@ -522,8 +666,8 @@ module front_chunker
       end else begin
         plan_index <= word_index;
         for (int lane = 0; lane < 4; lane++) begin
-          plan_partition[lane] <= head[lane].partition;
-          plan_base[lane] <= head[lane].relative + 17'(field_offset);
+          plan_partition[lane] <= first_row[lane].partition;
+          plan_base[lane] <= first_row[lane].relative + 17'(field_offset);
         end
       end
       plan_wide_live <= wide_live;
@@ -596,12 +740,10 @@ module front_chunker
       rows_near <= near(rows);
     end else if (tail_section) begin
       row <= row + 12'(tail_used);
-      rows_left <= rows_left - 12'(tail_used);
-      rows_near <= near_of[tail_used];
     end else if (wide_issue) begin
       row <= row + 12'(wide_used);
       rows_left <= rows_left - 12'(wide_used);
-      rows_near <= near_of[wide_used];
+      rows_near <= near(rows_left - 12'(wide_used));
     end
   end
 
