@@ -446,14 +446,13 @@ module batch_parser
   logic       single_bytes;
   logic [3:0][3:0] narrow_used;
 
-  // rows of each lane in narrow word index, registered a word ahead. the rows
-  // left from the word's first row are compared with the small row offsets.
-  function automatic logic [3:0][3:0] narrow_rows(input logic [8:0] index, input logic single,
-                                                  input logic [11:0] count);
+  // rows of each lane in a narrow word, from the rows left from the word's
+  // first row, which are counted down two words ahead, compared with the
+  // small row offsets
+  function automatic logic [3:0][3:0] narrow_rows(input logic [12:0] left, input logic single,
+                                                  input logic odd);
     logic [3:0][3:0] used;
-    logic [12:0]     left;
     logic [4:0]      near;
-    left = {1'b0, count} - (single ? {1'b0, index[7:0], 4'b0000} : {1'b0, index, 3'b000});
     if (left[12]) near = '0;
     else if (left > 13'd16) near = 5'd16;
     else near = left[4:0];
@@ -464,7 +463,7 @@ module batch_parser
           if (5'(4 * p + i) < near) used[i][p] = 1'b1;
       end else begin
         for (int m = 0; m < 2; m++)
-          if (5'(4 * m + i) < near) used[i][{index[0], 1'(m)}] = 1'b1;
+          if (5'(4 * m + i) < near) used[i][{odd, 1'(m)}] = 1'b1;
       end
     end
     return used;
@@ -625,15 +624,14 @@ module batch_parser
     return behind;
   endfunction
 
+  // the rows of the word after the one in work, its highest lane row and the
+  // rows left from the word after that are registers, advanced on the take,
+  // so the stall starts at registers and the emit positions
   logic [3:0][3:0] narrow_used_after;
-  logic [8:0]      word_after;
+  logic [12:0]     narrow_left_far;
   logic [8:0]      high_row_now, high_row_after;
   logic            stall_stay, stall_after;
 
-  assign word_after = word_index[8:0] + 9'd1;
-  assign narrow_used_after = narrow_rows(word_after, single_bytes, rows);
-  assign high_row_now = single_bytes ? {word_index[6:0], 2'b11} : {word_index[7:0], 1'b1};
-  assign high_row_after = single_bytes ? {word_after[6:0], 2'b11} : {word_after[7:0], 1'b1};
   assign stall_stay = ring_behind(emit_slice, emit_row, narrow_used, ring_reuse, high_row_now);
   assign stall_after = ring_behind(emit_slice, emit_row, narrow_used_after, ring_reuse, high_row_after);
 
@@ -784,11 +782,21 @@ module batch_parser
   // drop they are set again before they are read.
   always_ff @(posedge clk) begin
     if (rst || state != WALK) begin
+      logic single;
+      single = next_width == 7'd1;
       word_index <= '0;
-      narrow_used <= narrow_rows('0, next_width == 7'd1, rows);
+      narrow_used <= narrow_rows({1'b0, rows}, single, 1'b0);
+      narrow_used_after <= narrow_rows({1'b0, rows} - (single ? 13'd16 : 13'd8), single, 1'b1);
+      narrow_left_far <= {1'b0, rows} - (single ? 13'd32 : 13'd16);
+      high_row_now <= single ? 9'd3 : 9'd1;
+      high_row_after <= single ? 9'd7 : 9'd3;
     end else if (walk_take) begin
       word_index <= word_index + 14'd1;
       narrow_used <= narrow_used_after;
+      narrow_used_after <= narrow_rows(narrow_left_far, single_bytes, word_index[0]);
+      narrow_left_far <= narrow_left_far - (single_bytes ? 13'd16 : 13'd8);
+      high_row_now <= high_row_after;
+      high_row_after <= high_row_after + (single_bytes ? 9'd4 : 9'd2);
     end
     if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
     else if (walk_take) last_seen <= in_pair.last;
