@@ -80,8 +80,7 @@ module batch_parser
 
   // header fields
   logic [2:0]   header_word;
-  logic [7:0]   format;
-  logic [7:0]   fixed_columns;
+  logic         format_ok;
   logic [7:0]   var_columns;
   logic [15:0]  sequence_number;
   logic [8:0]   partitions;
@@ -118,6 +117,10 @@ module batch_parser
   logic [7:0]   word_narrow_bytes;
   logic [12:0]  word_wide_bytes;
   logic [4:0]   word_nullable_count;
+  // fixed columns in use, one bit a column from the header's column count,
+  // shifted on by 16 columns with each descriptor word, so the check of a
+  // descriptor reads a register instead of comparing its column number
+  logic [63:0]  columns_used;
 
   function automatic logic [10:0] sum16(input logic [15:0][6:0] value);
     logic [7:0][7:0] first;
@@ -140,7 +143,7 @@ module batch_parser
     for (int i = 0; i < 16; i++) begin
       logic [7:0] descriptor;
       descriptor = byte_at(descriptor_word, i);
-      if (8'({descriptor_group, 4'(i)}) < fixed_columns) begin
+      if (columns_used[i]) begin
         if (!width_ok(descriptor[6:0])) words_error = 1'b1;
         word_narrow[i] = descriptor[6:0] <= 7'd2;
         word_wide[i] = descriptor[6:0] > 7'd2;
@@ -156,16 +159,18 @@ module batch_parser
     word_nullable_count = 5'(sum16(nullable_value));
   end
 
-  // the byte sums of a word are registered once more before they are added
-  // up, since they are read only in DECODE
+  // the byte sums and the nullable count of a word are registered once more
+  // before they are added up, since they are read only in DECODE
   logic        sum_valid;
   logic [7:0]  sum_narrow_bytes;
   logic [12:0] sum_wide_bytes;
+  logic [4:0]  sum_nullable;
 
   always_ff @(posedge clk) begin
     sum_valid <= !rst && descriptor_valid;
     sum_narrow_bytes <= word_narrow_bytes;
     sum_wide_bytes <= word_wide_bytes;
+    sum_nullable <= word_nullable_count;
   end
 
   // checks of word 0 and word 5
@@ -195,18 +200,24 @@ module batch_parser
   end
 
   // derived sizes, registered in two steps. the nullable flags of word 5 and
-  // the nullable count of word 4 are set two cycles before DECODE at the
-  // earliest, and the byte sums of word 4 one cycle before, so the sizes are
-  // ready in DECODE.
+  // the registered nullable count of word 4 are there two cycles before
+  // DECODE at the earliest, and the byte sums of word 4 one cycle before, so
+  // the sizes are ready in DECODE. the total takes a word's registered count
+  // in the cycle before it is added to the fixed count.
   logic [6:0]  nullable_count;
   logic [6:0]  nullable_total;
   logic [3:0]  null_count_bytes;
   logic [7:0]  prefix_total;
+  logic        sums_taken;
+
+  assign sums_taken = sum_valid && (state == HEADER || state == DECODE);
 
   always_comb begin
-    nullable_count = fixed_nullable;
+    logic [2:0] variable_count;
+    variable_count = '0;
     for (int c = 0; c < 4; c++)
-      if (8'(c) < var_columns && var_nullable[c]) nullable_count = nullable_count + 7'd1;
+      if (8'(c) < var_columns && var_nullable[c]) variable_count = variable_count + 3'd1;
+    nullable_count = fixed_nullable + (sums_taken ? 7'(sum_nullable) : 7'd0) + 7'(variable_count);
   end
 
   always_ff @(posedge clk) begin
@@ -362,8 +373,6 @@ module batch_parser
   logic [6:0]  next_width;
   logic [7:0]  next_fill;
 
-  logic        fixed_filled;
-
   // whether the size is nonzero is found from the row count and the width
   // alone, so the flag does not wait for the multiplier
   always_ff @(posedge clk) begin
@@ -393,12 +402,6 @@ module batch_parser
       default: words = '0;
     endcase
     fixed_words <= words;
-    case (pick_section)
-      SECTION_BITMAP: fixed_filled <= rows != 12'd0;
-      SECTION_OFFSETS: fixed_filled <= 1'b1;
-      SECTION_NARROW, SECTION_WIDE: fixed_filled <= rows != 12'd0 && pick_width != 7'd0;
-      default: fixed_filled <= 1'b0;
-    endcase
   end
 
   // value buffer sizes are known only after the last offset word, and may be
@@ -407,23 +410,41 @@ module batch_parser
   logic [3:0][13:0] buffer_words;
   logic [3:0]       buffer_filled;
   logic [16:0]      buffer_end;
+  logic [13:0]      buffer_end_words;
+  logic             buffer_write;
   logic             next_filled;
 
   assign buffer_end = word[32*rows[1:0] +: 17];
+  assign buffer_end_words = 14'((buffer_end + 17'd15) >> 4);
+  assign buffer_write = state == WALK && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
+                        !in_pair.first && {word_index[10:0], rows[1:0]} == 13'(rows);
 
   always_ff @(posedge clk) begin
-    logic [13:0] words;
-    words = 14'((buffer_end + 17'd15) >> 4);
-    if (state == WALK && section == SECTION_OFFSETS && in_valid && !in_pair.abort && !in_pair.first &&
-        {word_index[10:0], rows[1:0]} == 13'(rows)) begin
+    if (buffer_write) begin
       buffer_bytes[section_index[1:0]] <= buffer_end;
-      buffer_words[section_index[1:0]] <= words;
-      buffer_filled[section_index[1:0]] <= words != 14'd0;
+      buffer_words[section_index[1:0]] <= buffer_end_words;
+      buffer_filled[section_index[1:0]] <= buffer_end_words != 14'd0;
+    end
+  end
+
+  // whether the chosen section has words is registered with the choice, so
+  // the drop checks of NEXT start at registers. a value buffer size written
+  // in the same cycle is taken as it is written.
+  always_ff @(posedge clk) begin
+    if (pick_section == SECTION_VAR) begin
+      if (buffer_write && section_index[1:0] == pick_index[1:0]) next_filled <= buffer_end_words != 14'd0;
+      else next_filled <= buffer_filled[pick_index[1:0]];
+    end else begin
+      case (pick_section)
+        SECTION_BITMAP: next_filled <= rows != 12'd0;
+        SECTION_OFFSETS: next_filled <= 1'b1;
+        SECTION_NARROW, SECTION_WIDE: next_filled <= rows != 12'd0 && pick_width != 7'd0;
+        default: next_filled <= 1'b0;
+      endcase
     end
   end
 
   assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] : fixed_words;
-  assign next_filled = next_section == SECTION_VAR ? buffer_filled[next_index[1:0]] : fixed_filled;
 
   always_ff @(posedge clk) begin
     if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunk_idle)) choice_age <= '0;
@@ -632,6 +653,19 @@ module batch_parser
   logic [8:0]      high_row_now, high_row_after;
   logic            stall_stay, stall_after;
 
+  // the same for the first words of a narrow section, 2-byte (0) and 1-byte
+  // (1), found from the row count, which is set long before a section starts
+  logic [1:0][3:0][3:0] start_used, start_used_after;
+  logic [1:0][12:0]     start_left_far;
+
+  always_ff @(posedge clk) begin
+    for (int single = 0; single < 2; single++) begin
+      start_used[single] <= narrow_rows({1'b0, rows}, 1'(single), 1'b0);
+      start_used_after[single] <= narrow_rows({1'b0, rows} - (single == 1 ? 13'd16 : 13'd8), 1'(single), 1'b1);
+      start_left_far[single] <= {1'b0, rows} - (single == 1 ? 13'd32 : 13'd16);
+    end
+  end
+
   assign stall_stay = ring_behind(emit_slice, emit_row, narrow_used, ring_reuse, high_row_now);
   assign stall_after = ring_behind(emit_slice, emit_row, narrow_used_after, ring_reuse, high_row_after);
 
@@ -739,7 +773,7 @@ module batch_parser
           drop_discard = 1'b0;
         end else if (state == HEADER && in_valid && in_pair.last) begin
           drop_now = 1'b1;
-          drop_reason_now = (header_word == 3'd0 && first_format_error) || format != FORMAT_PARTITION_ID ?
+          drop_reason_now = (header_word == 3'd0 && first_format_error) || !format_ok ?
                             REASON_FORMAT : REASON_HEADER;
           if (header_word == 3'd0) drop_sequence_now = word[47:32];
           drop_discard = 1'b0;
@@ -748,9 +782,9 @@ module batch_parser
           drop_reason_now = REASON_OVERSIZE;
         end
       end
-      DECODE: if (format != FORMAT_PARTITION_ID || header_error) begin
+      DECODE: if (!format_ok || header_error) begin
         drop_now = 1'b1;
-        drop_reason_now = format != FORMAT_PARTITION_ID ? REASON_FORMAT : REASON_HEADER;
+        drop_reason_now = !format_ok ? REASON_FORMAT : REASON_HEADER;
       end
       NEXT: if (choice_age != 2'd3) begin
       end else if (next_section == SECTION_END && (!last_seen || !seen_equal)) begin
@@ -785,9 +819,9 @@ module batch_parser
       logic single;
       single = next_width == 7'd1;
       word_index <= '0;
-      narrow_used <= narrow_rows({1'b0, rows}, single, 1'b0);
-      narrow_used_after <= narrow_rows({1'b0, rows} - (single ? 13'd16 : 13'd8), single, 1'b1);
-      narrow_left_far <= {1'b0, rows} - (single ? 13'd32 : 13'd16);
+      narrow_used <= single ? start_used[1] : start_used[0];
+      narrow_used_after <= single ? start_used_after[1] : start_used_after[0];
+      narrow_left_far <= single ? start_left_far[1] : start_left_far[0];
       high_row_now <= single ? 9'd3 : 9'd1;
       high_row_after <= single ? 9'd7 : 9'd3;
     end else if (walk_take) begin
@@ -810,26 +844,36 @@ module batch_parser
   logic        discard_after;
 
   always_ff @(posedge clk) begin
+    if (state == IDLE && take_header) begin
+      for (int k = 0; k < 64; k++) columns_used[k] <= 8'(k) < byte_at(word, 1);
+    end else if (descriptor_valid) begin
+      columns_used <= columns_used >> 16;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) descriptor_valid <= 1'b0;
     else descriptor_valid <= state == HEADER && take_header && header_word >= 3'd1 && header_word <= 3'd4;
     descriptor_group <= 2'(header_word - 3'd1);
     descriptor_word <= word;
   end
 
+  // registers of the batch and of the section in work are written on their
+  // own conditions, not under the drop: after a drop each is written again
+  // before it is read, the lanes and the chunker take the section's values
+  // only on the pulses below, and the credit gate reads the section only
+  // during the walk. in DECODE, whose outputs other units read, the header
+  // checks stand in for the drop. so only the state, the pulses and the
+  // reports wait for the drop logic.
+  logic next_go, decode_go;
+
+  assign next_go = state == NEXT && chunk_idle && choice_age == 2'd3;
+  assign decode_go = state == DECODE && format_ok && !header_error && !fault_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
       section <= SECTION_IDS;
       header_word <= '0;
-      batch_begin <= 1'b0;
-      granted <= 1'b0;
-      batch_end <= 1'b0;
-      batch_drop <= 1'b0;
-      cursor_batch_start <= 1'b0;
-      restart <= 1'b1;
-      section_start <= 1'b0;
-      stream_start <= 1'b0;
-      chunk_start <= 1'b0;
       prefix_pending <= 1'b0;
       bases_seen <= 1'b0;
       oversize_seen <= 1'b0;
@@ -837,22 +881,9 @@ module batch_parser
       seen_equal <= 1'b0;
       seen_reached <= 1'b0;
       seen_near <= 1'b0;
-      discard_after <= 1'b0;
-      format <= '0;
+      format_ok <= 1'b0;
       header_error <= 1'b0;
-      size_reads <= 1'b0;
     end else begin
-      batch_end <= 1'b0;
-      cursor_batch_start <= 1'b0;
-      restart <= 1'b0;
-      section_start <= 1'b0;
-      stream_start <= 1'b0;
-      chunk_start <= 1'b0;
-
-      if (batch_begin && batch_grant) begin
-        batch_begin <= 1'b0;
-        granted <= 1'b1;
-      end
       if (cursor_rows_done) prefix_pending <= 1'b1;
       if (bases_valid && prefix_pending) begin
         prefix_pending <= 1'b0;
@@ -867,17 +898,115 @@ module batch_parser
         seen_near <= $signed(words_left) <= 33'sd2;
       end
 
-      if (sum_valid && (state == HEADER || state == DECODE)) begin
+      if (sums_taken) begin
         narrow_bytes <= narrow_bytes + sum_narrow_bytes;
         wide_bytes <= wide_bytes + sum_wide_bytes;
+        fixed_nullable <= fixed_nullable + 7'(sum_nullable);
       end
 
       if (descriptor_valid && (state == HEADER || state == DECODE)) begin
         for (int i = 0; i < 16; i++) two_bytes[{descriptor_group, 4'(i)}] <= descriptor_word[8*i +: 7] == 7'd2;
         narrow_mask[16 * descriptor_group +: 16] <= word_narrow;
         wide_mask[16 * descriptor_group +: 16] <= word_wide;
-        fixed_nullable <= fixed_nullable + 7'(word_nullable_count);
         if (words_error) header_error <= 1'b1;
+      end
+
+      // a header is taken in IDLE only without an abort, which is the one
+      // drop there
+      if (state == IDLE && take_header) begin
+        header_word <= 3'd1;
+        words_left <= {1'b0, word[127:96]} - 33'd1;
+        seen_equal <= word[127:96] == 32'd1;
+        seen_reached <= word[127:96] <= 32'd1;
+        seen_near <= word[127:96] <= 32'd2;
+        format_ok <= byte_at(word, 0) == FORMAT_PARTITION_ID;
+        var_columns <= byte_at(word, 2);
+        sequence_number <= word[47:32];
+        rows <= word[59:48];
+        partitions <= word[72:64];
+        header_error <= first_error;
+        narrow_mask <= '0;
+        wide_mask <= '0;
+        narrow_bytes <= '0;
+        wide_bytes <= '0;
+        fixed_nullable <= '0;
+        bases_seen <= 1'b0;
+        oversize_seen <= 1'b0;
+      end
+
+      if (state == HEADER && take_header) begin
+        header_word <= header_word + 3'd1;
+        if (header_word == 3'd5) begin
+          for (int c = 0; c < 4; c++) var_nullable[c] <= word[8*c + 7];
+          if (fifth_error) header_error <= 1'b1;
+        end
+        if (header_word >= 3'd6 && word != '0) header_error <= 1'b1;
+      end
+
+      if (decode_go) begin
+        section <= SECTION_IDS;
+        sizes_section <= var_columns == 8'd0;
+        section_index <= '0;
+        section_words <= 14'((14'(rows) + 14'd3) >> 2);
+        fill <= '0;
+        wide_done <= '0;
+        prefix_bytes <= prefix_total;
+        slices <= 6'((prefix_total + 8'd3) >> 2);
+        fixed_bytes <= 13'(prefix_total) + wide_bytes;
+        null_bytes <= null_count_bytes;
+        variables <= var_columns[2:0];
+        for (int i = 0; i < 4; i++) lane_rows[i] <= 10'((rows + 12'd3 - 12'(i)) >> 2);
+        complete_before <= '0;
+        complete_after <= '0;
+      end
+
+      if (next_go) begin
+        section <= next_section;
+        section_index <= next_index;
+        sizes_section <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
+        if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
+        if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
+        section_words <= next_words;
+        width <= next_width;
+        place <= fill[3:0];
+        ring_wraps <= ring_high(fill, next_width) >= 6'd4;
+        single_bytes <= next_width == 7'd1;
+        ring_reuse <= ring_high(fill, next_width) - 6'd4;
+        field_offset <= 13'(prefix_bytes) + wide_done;
+        if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
+        fill <= next_fill;
+        complete_before <= complete_of(fill, prefix_bytes);
+        complete_after <= complete_of(next_fill, prefix_bytes);
+        stream_column <= next_index[1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      batch_begin <= 1'b0;
+      granted <= 1'b0;
+      batch_end <= 1'b0;
+      batch_drop <= 1'b0;
+      cursor_batch_start <= 1'b0;
+      restart <= 1'b1;
+      section_start <= 1'b0;
+      stream_start <= 1'b0;
+      chunk_start <= 1'b0;
+      discard_after <= 1'b0;
+      size_reads <= 1'b0;
+    end else begin
+      batch_end <= 1'b0;
+      cursor_batch_start <= 1'b0;
+      restart <= 1'b0;
+      section_start <= 1'b0;
+      stream_start <= 1'b0;
+      chunk_start <= 1'b0;
+
+      if (batch_begin && batch_grant) begin
+        batch_begin <= 1'b0;
+        granted <= 1'b1;
       end
 
       if (drop_now && state != DROPPING) begin
@@ -892,61 +1021,18 @@ module batch_parser
         discard_after <= drop_discard && !(in_valid && in_ready && in_pair.last);
       end else begin
         case (state)
-          IDLE: if (take_header) begin
-            state <= HEADER;
-            header_word <= 3'd1;
-            words_left <= {1'b0, word[127:96]} - 33'd1;
-            seen_equal <= word[127:96] == 32'd1;
-            seen_reached <= word[127:96] <= 32'd1;
-            seen_near <= word[127:96] <= 32'd2;
-            format <= byte_at(word, 0);
-            fixed_columns <= byte_at(word, 1);
-            var_columns <= byte_at(word, 2);
-            sequence_number <= word[47:32];
-            rows <= word[59:48];
-            partitions <= word[72:64];
-            header_error <= first_error;
-            narrow_mask <= '0;
-            wide_mask <= '0;
-            narrow_bytes <= '0;
-            wide_bytes <= '0;
-            fixed_nullable <= '0;
-            bases_seen <= 1'b0;
-            oversize_seen <= 1'b0;
-          end
-          HEADER: if (take_header) begin
-            header_word <= header_word + 3'd1;
-            if (header_word == 3'd5) begin
-              for (int c = 0; c < 4; c++) var_nullable[c] <= word[8*c + 7];
-              if (fifth_error) header_error <= 1'b1;
-            end
-            if (header_word >= 3'd6 && word != '0) header_error <= 1'b1;
-            if (header_word == 3'd7) begin
-              state <= DECODE;
-              restart <= 1'b1;
-            end
+          IDLE: if (take_header) state <= HEADER;
+          HEADER: if (take_header && header_word == 3'd7) begin
+            state <= DECODE;
+            restart <= 1'b1;
           end
           DECODE: begin
-            section <= SECTION_IDS;
             size_reads <= 1'b0;
-            sizes_section <= var_columns == 8'd0;
-            section_index <= '0;
-            section_words <= 14'((14'(rows) + 14'd3) >> 2);
-            fill <= '0;
-            wide_done <= '0;
-            prefix_bytes <= prefix_total;
-            slices <= 6'((prefix_total + 8'd3) >> 2);
-            fixed_bytes <= 13'(prefix_total) + wide_bytes;
-            null_bytes <= null_count_bytes;
-            variables <= var_columns[2:0];
-            for (int i = 0; i < 4; i++) lane_rows[i] <= 10'((rows + 12'd3 - 12'(i)) >> 2);
             batch_begin <= 1'b1;
             batch_begin_sequence <= sequence_number;
             cursor_batch_start <= 1'b1;
             state <= WALK;
             section_start <= 1'b1;
-            complete_before <= '0;
-            complete_after <= '0;
           end
           WALK: begin
             if (walk_take) begin
@@ -957,26 +1043,9 @@ module batch_parser
             end
           end
           NEXT: if (chunk_idle && choice_age == 2'd3) begin
-            section <= next_section;
-            section_index <= next_index;
             size_reads <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
-            sizes_section <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
-            if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
-            if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
-            section_words <= next_words;
-            width <= next_width;
-            place <= fill[3:0];
-            ring_wraps <= ring_high(fill, next_width) >= 6'd4;
-            single_bytes <= next_width == 7'd1;
-            ring_reuse <= ring_high(fill, next_width) - 6'd4;
-            field_offset <= 13'(prefix_bytes) + wide_done;
-            if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
-            fill <= next_fill;
             section_start <= 1'b1;
-            complete_before <= complete_of(fill, prefix_bytes);
-            complete_after <= complete_of(next_fill, prefix_bytes);
             stream_start <= next_section == SECTION_WIDE || next_section == SECTION_VAR;
-            stream_column <= next_index[1:0];
             chunk_start <= 1'b1;
             if (next_section == SECTION_END) state <= FINISH;
             else if (!next_filled) state <= NEXT;
@@ -1004,7 +1073,6 @@ module batch_parser
       end
     end
   end
-
   // work estimate
   always_comb begin
     logic [14:0] most;

@@ -180,11 +180,10 @@ module front_chunker
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [3:0]  coming_low;
-      logic [12:0] coming_distance;
       logic [4:0]  coming_in;
       coming_low = head_coming_end[lane][3:0];
-      coming_distance = head_coming_end[lane][16:4] - ahead[0];
-      for (int k = 0; k < 5; k++) coming_in[k] = coming_distance == 13'(k);
+      // five equality compares side by side, no carry chain
+      for (int k = 0; k < 5; k++) coming_in[k] = head_coming_end[lane][16:4] == ahead[k];
 
       // the lane replaces its head whenever it is empty or asked
       if (!head_valid[lane] || head_pop[lane]) begin

@@ -279,11 +279,16 @@ module meta_lane
     else staged <= cmd;
   end
 
-  // row sizes for the cursor engine, store outputs registered first
+  // row sizes for the cursor engine, store outputs registered first. the
+  // fixed size and the row's own length are added as they are registered,
+  // and the lengths of the earlier columns in two pairs, so the sum takes
+  // two carry chains after the registers
   logic        sizing, sizing_fixed;
   logic [7:0]  sizing_partition;
-  logic [15:0] sizing_length;
-  logic [17:0] earlier_lengths;
+  logic [16:0] sizing_base;
+  logic [17:0] earlier_pair;
+  logic [16:0] earlier_lengths;
+  logic [2:0][15:0] earlier;
   logic [18:0] size_sum;
 
   always_ff @(posedge clk) begin
@@ -291,10 +296,10 @@ module meta_lane
     else sizing <= staged.valid && staged.size_out;
     sizing_fixed <= staged.op == LANE_PID;
     sizing_partition <= staged.op == LANE_VAR ? partition_read : staged.partition;
-    sizing_length <= staged.length;
+    sizing_base <= 17'(fixed_bytes) + 17'(staged.length);
   end
 
-  assign size_sum = (19'(fixed_bytes) + 19'(sizing_length)) + 19'(earlier_lengths);
+  assign size_sum = 19'(earlier_pair) + (19'(sizing_base) + 19'(earlier[2]));
 
   always_ff @(posedge clk) begin
     if (rst || restart) size_valid <= 1'b0;
@@ -449,8 +454,6 @@ module meta_lane
   logic [16:0] fetch_end, sum_end;
   logic [15:0] fetch_length;
   logic [16:0] sum_near, sum_lengths;
-  logic [1:0]  earlier_column;
-  logic [2:0][15:0] earlier;
   row_record_t record;
   logic [3:0]  stream_held;
   logic        head_take, head_fill;
@@ -484,18 +487,19 @@ module meta_lane
       sum_relative <= fetch_relative;
       sum_end <= fetch_end;
       sum_near <= fetch_relative + 17'(fixed_bytes) + 17'(fetch_length);
-      sum_lengths <= 17'(earlier_lengths);
+      sum_lengths <= earlier_lengths;
     end
   end
 
   // the lengths of the columns before the current one, for the row sizes and for the row stream,
-  // which never read the stores in the same cycle
-  always_ff @(posedge clk) earlier_column <= fetched ? column : staged.column;
+  // which never read the stores in the same cycle. they are registered from the store outputs with
+  // the columns after the current one cleared, so no select lies between the register and the sums
+  always_ff @(posedge clk)
+    for (int c = 0; c < 3; c++)
+      earlier[c] <= 2'(c) < (fetched ? column : staged.column) ? variable_read[c][15:0] : 16'd0;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) earlier[c] = 2'(c) < earlier_column ? loaded_lengths[c] : 16'd0;
-    earlier_lengths = 18'(earlier[0]) + 18'(earlier[1]) + 18'(earlier[2]);
-  end
+  assign earlier_pair = 18'(earlier[0]) + 18'(earlier[1]);
+  assign earlier_lengths = 17'(earlier_pair + 18'(earlier[2]));
 
   always_comb begin
     record.partition = sum_partition;
