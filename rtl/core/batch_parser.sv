@@ -86,7 +86,7 @@ module batch_parser
   logic [8:0]   partitions;
   logic [63:0]  two_bytes;
   logic [63:0]  narrow_mask, wide_mask;
-  logic [3:0]   var_nullable;
+  logic [2:0]   var_nullable_count;
   logic [6:0]   fixed_nullable;
   logic [7:0]   narrow_bytes;
   logic [12:0]  wide_bytes;
@@ -107,8 +107,9 @@ module batch_parser
     return width == 7'd1 || width == 7'd2 || (width >= 7'd4 && width <= 7'd64 && width[1:0] == 2'b00);
   endfunction
 
-  // descriptors are checked and summed one cycle after their header word is
-  // taken, as a tree, because a chain of sixteen adders does not fit a cycle.
+  // descriptors are classified as their header word is taken, and the
+  // classes are registered and summed in the next cycle, as a tree, because
+  // a chain of sixteen adders does not fit a cycle.
   logic         descriptor_valid;
   logic [1:0]   descriptor_group;
   logic [127:0] descriptor_word;
@@ -118,9 +119,13 @@ module batch_parser
   logic [12:0]  word_wide_bytes;
   logic [4:0]   word_nullable_count;
   // fixed columns in use, one bit a column from the header's column count,
-  // shifted on by 16 columns with each descriptor word, so the check of a
-  // descriptor reads a register instead of comparing its column number
+  // shifted on by 16 columns with each descriptor word taken, so the check of
+  // a descriptor reads a register instead of comparing its column number
   logic [63:0]  columns_used;
+  logic         descriptor_error;
+  logic [15:0]  descriptor_nullable;
+  logic [15:0][1:0] descriptor_narrow_value;
+  logic [15:0][4:0] descriptor_wide_value;
 
   function automatic logic [10:0] sum16(input logic [15:0][6:0] value);
     logic [7:0][7:0] first;
@@ -132,28 +137,38 @@ module batch_parser
     return 11'(third[0]) + 11'(third[1]);
   endfunction
 
-  always_comb begin
-    logic [15:0][6:0] narrow_value, wide_value, nullable_value;
-    words_error = 1'b0;
-    word_narrow = '0;
-    word_wide = '0;
-    narrow_value = '0;
-    wide_value = '0;
-    nullable_value = '0;
+  // the classes of the descriptors of the word being taken
+  always_ff @(posedge clk) begin
+    descriptor_error <= 1'b0;
     for (int i = 0; i < 16; i++) begin
       logic [7:0] descriptor;
-      descriptor = byte_at(descriptor_word, i);
+      descriptor = byte_at(word, i);
+      word_narrow[i] <= 1'b0;
+      word_wide[i] <= 1'b0;
+      descriptor_narrow_value[i] <= '0;
+      descriptor_wide_value[i] <= '0;
+      descriptor_nullable[i] <= 1'b0;
       if (columns_used[i]) begin
-        if (!width_ok(descriptor[6:0])) words_error = 1'b1;
-        word_narrow[i] = descriptor[6:0] <= 7'd2;
-        word_wide[i] = descriptor[6:0] > 7'd2;
-        if (descriptor[6:0] <= 7'd2) narrow_value[i] = 7'(descriptor[1:0]);
-        else wide_value[i] = 7'(descriptor[6:2]);
-        nullable_value[i] = 7'(descriptor[7]);
+        if (!width_ok(descriptor[6:0])) descriptor_error <= 1'b1;
+        word_narrow[i] <= descriptor[6:0] <= 7'd2;
+        word_wide[i] <= descriptor[6:0] > 7'd2;
+        if (descriptor[6:0] <= 7'd2) descriptor_narrow_value[i] <= descriptor[1:0];
+        else descriptor_wide_value[i] <= descriptor[6:2];
+        descriptor_nullable[i] <= descriptor[7];
       end else if (descriptor != 8'd0) begin
-        words_error = 1'b1;
+        descriptor_error <= 1'b1;
       end
     end
+  end
+
+  always_comb begin
+    logic [15:0][6:0] narrow_value, wide_value, nullable_value;
+    for (int i = 0; i < 16; i++) begin
+      narrow_value[i] = 7'(descriptor_narrow_value[i]);
+      wide_value[i] = 7'(descriptor_wide_value[i]);
+      nullable_value[i] = 7'(descriptor_nullable[i]);
+    end
+    words_error = descriptor_error;
     word_narrow_bytes = 8'(sum16(narrow_value));
     word_wide_bytes = {sum16(wide_value), 2'b00};
     word_nullable_count = 5'(sum16(nullable_value));
@@ -212,13 +227,7 @@ module batch_parser
 
   assign sums_taken = sum_valid && (state == HEADER || state == DECODE);
 
-  always_comb begin
-    logic [2:0] variable_count;
-    variable_count = '0;
-    for (int c = 0; c < 4; c++)
-      if (8'(c) < var_columns && var_nullable[c]) variable_count = variable_count + 3'd1;
-    nullable_count = fixed_nullable + (sums_taken ? 7'(sum_nullable) : 7'd0) + 7'(variable_count);
-  end
+  assign nullable_count = fixed_nullable + (sums_taken ? 7'(sum_nullable) : 7'd0) + 7'(var_nullable_count);
 
   always_ff @(posedge clk) begin
     nullable_total <= nullable_count;
@@ -494,36 +503,40 @@ module batch_parser
     return 6'((first + 8'(bytes) - 8'd1) >> 2);
   endfunction
 
-  logic [7:0]  bitmap_rows;
   logic [3:0]  byte_columns;
   logic        byte_last;
   logic        word_stall;
   logic [7:0]  word_error_reason;
   logic        word_error;
 
-  // rows of the bitmap word and nullable columns of its null byte
-  always_comb begin
-    logic [13:0] rows_left;
-    logic [6:0]  columns_left;
-    rows_left = 14'(rows) - {word_index[6:0], 7'd0};
-    bitmap_rows = rows_left >= 14'd128 ? 8'd128 : 8'(rows_left);
-    columns_left = nullable_total - {section_index[6:3], 3'b000};
-    byte_columns = columns_left >= 7'd8 ? 4'd8 : 4'(columns_left);
-    byte_last = section_index[2:0] == 3'd7 || section_index + 7'd1 == nullable_total;
-  end
+  // the rows of the word in work are found a word ahead, on the take, from
+  // rows left counted down: each lane's rows of a bitmap word, and whether a
+  // row of each lane lies in a partition-ID or offsets word. the nullable
+  // columns of a null byte are set with the section.
+  logic [3:0][5:0]  bitmap_lane_rows;
+  logic [13:0]      bitmap_left_after;
+  logic [3:0]       quad_more;
+  logic             quad_reached, word_nonzero;
+  logic [14:0]      quad_left_after;
+  logic [8:0]       word_before;
+
+  function automatic logic [3:0][5:0] bitmap_rows_of(input logic [13:0] left);
+    logic [7:0]      rows_in_word;
+    logic [3:0][5:0] lane;
+    rows_in_word = left >= 14'd128 ? 8'd128 : 8'(left);
+    for (int i = 0; i < 4; i++)
+      lane[i] = rows_in_word > 8'(i) ? 6'((rows_in_word + 8'd3 - 8'(i)) >> 2) : 6'd0;
+    return lane;
+  endfunction
 
   // fields that the lane reads only under another op are left as they fall, so they need no select
   always_comb begin
     logic [31:0] value [4];
-    logic [11:0] row;
     logic [31:0] finish, start;
     logic [3:0][32:0] length;
-    logic [12:0] index;
     logic [1:0]  second;
     logic [6:0]  ring_row;
     logic [31:0] low, high;
-    row = '0;
-    index = '0;
     word_stall = 1'b0;
     word_error = 1'b0;
     word_error_reason = REASON_HEADER;
@@ -539,7 +552,7 @@ module batch_parser
         SECTION_OFFSETS: lane_raw[i].op = LANE_VAR;
         default: lane_raw[i].op = LANE_RING;
       endcase
-      lane_raw[i].row = section == SECTION_OFFSETS && i == 3 ? 9'(word_index - 14'd1) : word_index[8:0];
+      lane_raw[i].row = section == SECTION_OFFSETS && i == 3 ? word_before : word_index[8:0];
       lane_raw[i].size_out = sizes_section;
 
       // partition IDs
@@ -580,8 +593,7 @@ module batch_parser
       SECTION_IDS: begin
         if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
-          row = {word_index[9:0], 2'(i)};
-          if (row < rows) begin
+          if (quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
             if (value[i][31:9] != '0 || value[i][8:0] >= partitions) begin
               word_error = 1'b1;
@@ -594,15 +606,14 @@ module batch_parser
         if (null_busy[section_index[3]]) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           lane_raw[i].valid = 1'b1;
-          lane_raw[i].rows = bitmap_rows > 8'(i) ? 6'((bitmap_rows + 8'd3 - 8'(i)) >> 2) : 6'd0;
+          lane_raw[i].rows = bitmap_lane_rows[i];
         end
       end
       SECTION_OFFSETS: begin
         if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
-          index = {word_index[10:0], 2'(i + 1)};
-          if (i == 3) index = {word_index[10:0], 2'b00};
-          if (index != 13'd0 && index <= 13'(rows)) begin
+          // lanes 0 to 2 hold rows 4w to 4w+2, lane 3 row 4w-1
+          if (i == 3 ? word_nonzero && quad_reached : quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
             lane_raw[i].rows = 6'd1;
             // a negative length borrows into bit 32
@@ -612,7 +623,7 @@ module batch_parser
             end
           end
         end
-        if (word_index == 14'd0 && value[0] != 32'd0) begin
+        if (!word_nonzero && value[0] != 32'd0) begin
           word_error = 1'b1;
           word_error_reason = REASON_OFFSETS;
         end
@@ -824,6 +835,13 @@ module batch_parser
       narrow_left_far <= single ? start_left_far[1] : start_left_far[0];
       high_row_now <= single ? 9'd3 : 9'd1;
       high_row_after <= single ? 9'd7 : 9'd3;
+      bitmap_lane_rows <= bitmap_rows_of(14'(rows));
+      bitmap_left_after <= 14'(rows) - 14'd128;
+      for (int i = 0; i < 4; i++) quad_more[i] <= rows > 12'(i);
+      quad_reached <= 1'b1;
+      word_nonzero <= 1'b0;
+      quad_left_after <= 15'(rows) - 15'd4;
+      word_before <= '1;
     end else if (walk_take) begin
       word_index <= word_index + 14'd1;
       narrow_used <= narrow_used_after;
@@ -831,6 +849,13 @@ module batch_parser
       narrow_left_far <= narrow_left_far - (single_bytes ? 13'd16 : 13'd8);
       high_row_now <= high_row_after;
       high_row_after <= high_row_after + (single_bytes ? 9'd4 : 9'd2);
+      bitmap_lane_rows <= bitmap_rows_of(bitmap_left_after);
+      bitmap_left_after <= bitmap_left_after - 14'd128;
+      for (int i = 0; i < 4; i++) quad_more[i] <= $signed(quad_left_after) > $signed(15'(i));
+      quad_reached <= !quad_left_after[14];
+      word_nonzero <= 1'b1;
+      quad_left_after <= quad_left_after - 15'd4;
+      word_before <= word_index[8:0];
     end
     if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
     else if (walk_take) last_seen <= in_pair.last;
@@ -846,7 +871,7 @@ module batch_parser
   always_ff @(posedge clk) begin
     if (state == IDLE && take_header) begin
       for (int k = 0; k < 64; k++) columns_used[k] <= 8'(k) < byte_at(word, 1);
-    end else if (descriptor_valid) begin
+    end else if (state == HEADER && take_header && header_word >= 3'd1 && header_word <= 3'd4) begin
       columns_used <= columns_used >> 16;
     end
   end
@@ -937,7 +962,9 @@ module batch_parser
       if (state == HEADER && take_header) begin
         header_word <= header_word + 3'd1;
         if (header_word == 3'd5) begin
-          for (int c = 0; c < 4; c++) var_nullable[c] <= word[8*c + 7];
+          // the nullable variable columns are counted as the word is taken
+          var_nullable_count <= 3'(8'd0 < var_columns && word[7]) + 3'(8'd1 < var_columns && word[15]) +
+                          3'(8'd2 < var_columns && word[23]) + 3'(8'd3 < var_columns && word[31]);
           if (fifth_error) header_error <= 1'b1;
         end
         if (header_word >= 3'd6 && word != '0) header_error <= 1'b1;
@@ -978,6 +1005,10 @@ module batch_parser
         complete_before <= complete_of(fill, prefix_bytes);
         complete_after <= complete_of(next_fill, prefix_bytes);
         stream_column <= next_index[1:0];
+        // nullable columns of the null byte, from the first column of the byte
+        byte_columns <= nullable_total - {next_index[6:3], 3'b000} >= 7'd8 ? 4'd8 :
+                        4'(nullable_total - {next_index[6:3], 3'b000});
+        byte_last <= next_index[2:0] == 3'd7 || next_index + 7'd1 == nullable_total;
       end
     end
   end

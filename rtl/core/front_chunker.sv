@@ -177,13 +177,49 @@ module front_chunker
     end
   end
 
+  // flags of a row end against the word in work (now) and the next one
+  typedef struct packed {
+    logic before_now, by_now, before_next, by_next;
+  } entry_flags_t;
+
+  function automatic entry_flags_t flags_at(input logic [2:0] in_word, input logic zero, input logic under,
+                                            input logic fits, input logic [1:0] last);
+    entry_flags_t flags;
+    flags.before_now = in_word[0] && (!last[0] || under);
+    flags.by_now = (in_word[0] && (!last[0] || fits)) || (in_word[1] && zero && (!last[0] || last_full));
+    flags.before_next = in_word[1] && (!last[1] || under);
+    flags.by_next = (in_word[1] && (!last[1] || fits)) || (in_word[2] && zero && (!last[1] || last_full));
+    return flags;
+  endfunction
+
+  function automatic entry_flags_t flags_of(input logic [2:0] in_word, input logic zero, input logic under,
+                                            input logic fits);
+    return flags_at(in_word, zero, under, fits, last_in[1:0]);
+  endfunction
+
+  // flags of the lane head, registered with its relations for either choice
+  // of a closed word, so the row stage reads them without logic
+  entry_flags_t [3:0] head_flags;
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [3:0]  coming_low;
       logic [4:0]  coming_in;
+      logic        take, zero, under, fits;
+      logic [2:0]  in_stay, in_done;
       coming_low = head_coming_end[lane][3:0];
       // five equality compares side by side, no carry chain
       for (int k = 0; k < 5; k++) coming_in[k] = head_coming_end[lane][16:4] == ahead[k];
+
+      take = !head_valid[lane] || head_pop[lane];
+      in_stay = take ? coming_in[2:0] : lane_in[lane][2:0];
+      in_done = take ? coming_in[3:1] : lane_in[lane][3:1];
+      zero = take ? coming_low == 4'd0 : lane_zero[lane];
+      under = take ? 5'(coming_low) < last_end : lane_under[lane];
+      fits = take ? 5'(coming_low) <= last_end : lane_fits[lane];
+      // a closed word moves the relations and the last word's place on by one
+      head_flags[lane] <= row_word_done ? flags_at(in_done, zero, under, fits, last_in[2:1]) :
+                                          flags_at(in_stay, zero, under, fits, last_in[1:0]);
 
       // the lane replaces its head whenever it is empty or asked
       if (!head_valid[lane] || head_pop[lane]) begin
@@ -338,26 +374,8 @@ module front_chunker
   logic [2:0]      tail_used;
   logic [3:0][4:0] lane_end;
 
-  // flags of a held entry against the word in work (now) and the next one
-  typedef struct packed {
-    logic before_now, by_now, before_next, by_next;
-  } entry_flags_t;
-
-  function automatic entry_flags_t flags_of(input logic [2:0] in_word, input logic zero, input logic under,
-                                            input logic fits);
-    entry_flags_t flags;
-    flags.before_now = in_word[0] && (!last_in[0] || under);
-    flags.by_now = (in_word[0] && (!last_in[0] || fits)) || (in_word[1] && zero && (!last_in[0] || last_full));
-    flags.before_next = in_word[1] && (!last_in[1] || under);
-    flags.by_next = (in_word[1] && (!last_in[1] || fits)) || (in_word[2] && zero && (!last_in[1] || last_full));
-    return flags;
-  endfunction
-
-  entry_flags_t [3:0] head_flags;
-
   always_comb
     for (int lane = 0; lane < 4; lane++) begin
-      head_flags[lane] = flags_of(lane_in[lane][2:0], lane_zero[lane], lane_under[lane], lane_fits[lane]);
       row_there[lane] = row_held[lane] || head_valid[lane];
       first_before[lane] = row_held[lane] ? ends_before[lane] : head_valid[lane] && head_flags[lane].before_now;
       first_by[lane] = row_held[lane] ? ends_by[lane] : head_valid[lane] && head_flags[lane].by_now;
@@ -490,10 +508,18 @@ module front_chunker
   logic [3:0][16:0] cut_origin;
   logic [4:0][3:0] steps_before;
 
+  function automatic logic [2:0] chunks_of(input logic [4:0] row_first, input logic [4:0] row_last);
+    return row_last > row_first ? 3'(((row_last - 5'd1) >> 2) - (row_first >> 2)) + 3'd1 : 3'd0;
+  endfunction
+
+  // a row starts at the group's place or where the row before it ends, and
+  // it stops at its end or at the end of the word. the slots are counted for
+  // all four choices side by side, and the two compares select one.
   always_ff @(posedge clk) begin
     logic [4:0] previous_end;
     logic [4:0] row_first, row_last;
     logic [2:0] chunks;
+    logic       after_previous, word_stops;
     if (rst || restart || start) cut_valid <= 1'b0;
     else cut_valid <= group_valid;
     cut_last <= group_last;
@@ -501,19 +527,20 @@ module front_chunker
     cut_first_lane <= group_first_lane;
     cut_partition <= group_partition;
     cut_origin <= group_origin;
-    previous_end = group_position;
     for (int i = 0; i < 4; i++) begin
-      row_first = previous_end;
-      row_last = group_end[i] < group_word_end ? group_end[i] : group_word_end;
-      if (row_last > row_first) chunks = 3'(((row_last - 5'd1) >> 2) - (row_first >> 2)) + 3'd1;
-      else chunks = '0;
+      previous_end = i == 0 ? group_position : group_end[(i + 3) % 4];
+      after_previous = i != 0 && group_end[(i + 3) % 4] > group_position;
+      word_stops = !(group_end[i] < group_word_end);
+      row_first = after_previous ? previous_end : group_position;
+      row_last = word_stops ? group_word_end : group_end[i];
+      if (after_previous) chunks = word_stops ? chunks_of(previous_end, group_word_end) : chunks_of(previous_end, group_end[i]);
+      else chunks = word_stops ? chunks_of(group_position, group_word_end) : chunks_of(group_position, group_end[i]);
       cut_start[i] <= row_first;
       cut_end[i] <= row_last;
       cut_empty[i] <= chunks == 3'd0;
       if (!group_reached[i]) cut_steps[i] <= '0;
       else if (group_finishes[i] && chunks == 3'd0) cut_steps[i] <= 3'd1;
       else cut_steps[i] <= chunks;
-      previous_end = group_end[i] > group_position ? group_end[i] : group_position;
     end
   end
 
@@ -607,7 +634,14 @@ module front_chunker
   logic [3:0][3:0]   plan_wide_slot;
   logic              issue;
 
-  assign plan_move = plan_valid && (!out_valid || (&request_ready));
+  // the output holds two sets of chunks, so the plan moves on a registered
+  // count and the scatter lanes' ready reaches only the output
+  logic [1:0] out_count;
+  logic       out_write, out_read, out_leave;
+
+  assign out_valid = out_count != 2'd0;
+  assign out_leave = out_valid && (&request_ready);
+  assign plan_move = plan_valid && out_count != 2'd2;
   assign plan_free = !plan_valid || plan_move;
   assign wide_issue = !tail_section && buffer_count != 4'd0 && plan_free && wide_ready;
   assign issue = tail_issue || wide_issue;
@@ -617,7 +651,7 @@ module front_chunker
   always_ff @(posedge clk) begin
     if (rst || restart || start) idle <= 1'b1;
     else idle <= buffer_count == 4'd0 && groups == 3'd0 && !group_valid && !cut_valid && !plan_valid &&
-                 (!out_valid || (&request_ready)) && !word_done;
+                 (out_count == 2'd0 || (out_count == 2'd1 && (&request_ready))) && !word_done;
   end
 
   always_comb begin
@@ -713,22 +747,25 @@ module front_chunker
     end
   end
 
-  // chunks leave from a register, and the four are taken together
-  scatter_req_t [3:0] held;
+  // chunks leave from registers, two sets in turn, and the four of a set
+  // are taken together
+  scatter_req_t [1:0][3:0] held;
 
   always_comb begin
-    request = held;
-    for (int s = 0; s < 4; s++) request[s].valid = held[s].valid && out_valid && (&request_ready);
+    request = held[out_read];
+    for (int s = 0; s < 4; s++) request[s].valid = held[out_read][s].valid && out_valid && (&request_ready);
   end
 
   always_ff @(posedge clk) begin
+    if (plan_move) held[out_write] <= built;
     if (rst || restart || start) begin
-      out_valid <= 1'b0;
-    end else if (plan_move) begin
-      out_valid <= 1'b1;
-      held <= built;
-    end else if (&request_ready) begin
-      out_valid <= 1'b0;
+      out_count <= '0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+    end else begin
+      out_count <= out_count + 2'(plan_move) - 2'(out_leave);
+      if (plan_move) out_write <= !out_write;
+      if (out_leave) out_read <= !out_read;
     end
   end
 
