@@ -260,6 +260,7 @@ module batch_parser
   logic         prefix_pending;
   logic         bases_seen;
   logic [31:0]  previous_offset;
+  logic [32:0]  previous_limit;
 
   logic         oversize_seen;
 
@@ -616,8 +617,11 @@ module batch_parser
           if (i == 3 ? word_nonzero && quad_reached : quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
             lane_raw[i].rows = 6'd1;
-            // a negative length borrows into bit 32
-            if (length[i][32:16] != '0) begin
+            // a negative length borrows into bit 32. lane 3 starts at the last
+            // offset of the previous word, which is held with its limit, so its
+            // check is two compares side by side
+            if (i == 3 ? {1'b0, value[0]} < {1'b0, previous_offset} || {1'b0, value[0]} > previous_limit :
+                         length[i][32:16] != '0) begin
               word_error = 1'b1;
               word_error_reason = REASON_OFFSETS;
             end
@@ -859,7 +863,10 @@ module batch_parser
     end
     if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
     else if (walk_take) last_seen <= in_pair.last;
-    if (walk_take && section == SECTION_OFFSETS) previous_offset <= word[127:96];
+    if (walk_take && section == SECTION_OFFSETS) begin
+      previous_offset <= word[127:96];
+      previous_limit <= {1'b0, word[127:96]} + 33'd65535;
+    end
   end
 
   // in the last state no drop but oversize remains, and that is settled with the bases

@@ -197,29 +197,31 @@ module front_chunker
     return flags_at(in_word, zero, under, fits, last_in[1:0]);
   endfunction
 
-  // flags of the lane head, registered with its relations for either choice
-  // of a closed word, so the row stage reads them without logic
-  entry_flags_t [3:0] head_flags;
+  // flags of the lane head against the words in work w, w+1 and w+2,
+  // registered without the closed word of the cycle, which is registered
+  // beside them and picks w or w+1 as the word in work where they are read
+  entry_flags_t [3:0] head_flags, head_flags_now;
+  logic [3:0]         head_before_after, head_by_after;
+  logic               head_shift;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [3:0]  coming_low;
       logic [4:0]  coming_in;
       logic        take, zero, under, fits;
-      logic [2:0]  in_stay, in_done;
+      logic [3:0]  in_word;
       coming_low = head_coming_end[lane][3:0];
       // five equality compares side by side, no carry chain
       for (int k = 0; k < 5; k++) coming_in[k] = head_coming_end[lane][16:4] == ahead[k];
 
       take = !head_valid[lane] || head_pop[lane];
-      in_stay = take ? coming_in[2:0] : lane_in[lane][2:0];
-      in_done = take ? coming_in[3:1] : lane_in[lane][3:1];
+      in_word = take ? coming_in[3:0] : lane_in[lane];
       zero = take ? coming_low == 4'd0 : lane_zero[lane];
       under = take ? 5'(coming_low) < last_end : lane_under[lane];
       fits = take ? 5'(coming_low) <= last_end : lane_fits[lane];
-      // a closed word moves the relations and the last word's place on by one
-      head_flags[lane] <= row_word_done ? flags_at(in_done, zero, under, fits, last_in[2:1]) :
-                                          flags_at(in_stay, zero, under, fits, last_in[1:0]);
+      head_flags[lane] <= flags_at(in_word[2:0], zero, under, fits, last_in[1:0]);
+      head_before_after[lane] <= in_word[2] && (!last_in[2] || under);
+      head_by_after[lane] <= (in_word[2] && (!last_in[2] || fits)) || (in_word[3] && zero && (!last_in[2] || last_full));
 
       // the lane replaces its head whenever it is empty or asked
       if (!head_valid[lane] || head_pop[lane]) begin
@@ -374,11 +376,22 @@ module front_chunker
   logic [2:0]      tail_used;
   logic [3:0][4:0] lane_end;
 
+  always_ff @(posedge clk) head_shift <= row_word_done;
+
+  // a closed word moves the relations and the last word's place on by one
+  always_comb
+    for (int lane = 0; lane < 4; lane++) begin
+      head_flags_now[lane].before_now = head_shift ? head_flags[lane].before_next : head_flags[lane].before_now;
+      head_flags_now[lane].by_now = head_shift ? head_flags[lane].by_next : head_flags[lane].by_now;
+      head_flags_now[lane].before_next = head_shift ? head_before_after[lane] : head_flags[lane].before_next;
+      head_flags_now[lane].by_next = head_shift ? head_by_after[lane] : head_flags[lane].by_next;
+    end
+
   always_comb
     for (int lane = 0; lane < 4; lane++) begin
       row_there[lane] = row_held[lane] || head_valid[lane];
-      first_before[lane] = row_held[lane] ? ends_before[lane] : head_valid[lane] && head_flags[lane].before_now;
-      first_by[lane] = row_held[lane] ? ends_by[lane] : head_valid[lane] && head_flags[lane].by_now;
+      first_before[lane] = row_held[lane] ? ends_before[lane] : head_valid[lane] && head_flags_now[lane].before_now;
+      first_by[lane] = row_held[lane] ? ends_by[lane] : head_valid[lane] && head_flags_now[lane].by_now;
     end
 
   always_comb begin
@@ -407,7 +420,7 @@ module front_chunker
       logic         stay_held, after_held, held_next;
       first = held_read[lane];
       second = !first;
-      lane_flags = head_flags[lane];
+      lane_flags = head_flags_now[lane];
       stay_flags = held_count[lane] != 2'd0 ?
                    flags_of(entry_in[lane][first], entry_zero[lane][first], entry_under[lane][first],
                             entry_fits[lane][first]) : lane_flags;
