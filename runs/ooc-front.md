@@ -1167,3 +1167,136 @@ The front path is 161 LUT4 smaller by the names of its cells, but the whole
 design is 14 larger, so the 220 LUT4 that the chunker loses alone do not
 show once every unit is synthesized together. The difference lies within
 the changes that ABC makes to the rest of the netlist.
+
+## Runs 36 to 39: lane heads copied again, then the parser and lane paths
+
+From run 36 the runs start from `96d31f6`, where the front end is the one of
+`runs/size-front.md` after fix 7 (14,258 LUT4 with CCU2C as two, 72.47 to
+79.83 MHz on seeds 1 to 6, every worst path in the row stage loop) and the
+batch control seal fault of run 34 is fixed (`daa39be`, design review row
+34). `check_front.py` limits the build to 18,000 LUT4 with CCU2C as two. Each
+run is `FRONT_SEEDS="1 2 3" FRONT_OUT=build/rNN/ooc flow/ooc/front.sh`, and
+each seed's nextpnr exits with status 1 because its clock fails, so the check
+fails every seed on that status as well as on the clock. Between runs the
+paths below the worst were ranked by a rough depth estimate of the
+synthesized netlist (every LUT hop 0.65 ns of routing, carry chains at their
+cell delays; a script kept in the build cache, not in the tree), which
+named the worst path of the next run in runs 39 and 40 before it was placed.
+Top-level latencies below are those of `tests/top/run_cases.sh` at
+`96d31f6`, which every kept run matched case by case.
+
+| Run | Change | LUT4 + 2 CCU2C | FF | EBR | TRELLIS_COMB | Fmax, seeds 1 to 3 (MHz) | Critical path |
+|---|---|---|---|---|---|---|---|
+| 36 | chunker of `0f1445d` on `96d31f6` | 14,263 | 5,682 | 44 | 18,093 | 81.06, 78.31, 85.29 | parser ring stall (all seeds) |
+| 37 | lane head used while no copy is held, lanes asked while a word waits; ring stall from registers | 14,559 | 5,727 | 44 | 18,431 | 84.99, 89.13, 86.92 | descriptor nullable sum (seed 1); lane row size sum (seeds 2, 3) |
+| 38 | header, drop, row size and relation trims below | 14,871 | 6,030 | 44 | 18,929 | 91.08, 95.76, 91.89 | bitmap lane command (1); cut stage (2); scatter ready to the row flags (3) |
+| 39 | head flags, descriptor classes, lane command rows, cut choices, output of two | 15,330 | 6,500 | 44 | 19,376 | 91.77, 97.59, 98.37 | lane 3 offset check (1, 2); closed word to the head flags (3) |
+
+### Run 36: the copies of `0f1445d`
+
+`front_chunker.sv` had not changed since `0f1445d^`, so the chunker of
+`0f1445d` (run 34's RTL) was checked out unchanged. All three seeds end in
+the parser's ring stall, from `word_index` through the word after it (an
+increment), the rows left of that word (a 13-bit subtract) and its compare
+with 16, the lane rows and the compares with the emit positions, to
+`ring_stall` (12.34, 12.77 and 11.73 ns, 7.5 to 8.6 ns of it routing). No
+chunker path is the worst.
+
+The front bench passed (36 of 36), but `tests/top/run_cases.sh` failed
+`malformed_each +seed=5`: batch 9 reached its first block 5,357 ns after its
+last word, against 1,903 ns before and the 2,000 ns limit. A monitor of
+`batch_control` in a copy of the tree showed why. The copy adds a cycle to
+each wide or variable section (run 34), which moves the later batches by a
+few tens of nanoseconds. The batch with the frame fault (sequence 8) is then
+granted the half that a sweep frees at 143.93 us before its frame drop at
+144.04 us, where before it was dropped at 142.91 us with no grant, so its
+half is swept too and sequence 9 waits 4.6 us for a half, as in the listed
+miss `bases_before_grant`. The header-only cases also lost 20 ns: the copies
+asked the lanes for their heads whenever they held fewer than two, so the
+row streams of an empty variable section read two more rows each and took
+two read-port cycles from the slice emitter. So the copies were not kept in
+this form.
+
+### Run 37: copies without the extra cycle
+
+The chunker now uses a lane's head directly while it holds no copy for that
+lane: the flags of the row stage come from the lane head's relations, which
+are registers beside the chunker, the row data from the lane head, and a head
+that is popped in the cycle it arrives is copied and released at once. It
+asks the lanes for their heads only while a word waits in it, so a row stream
+reads no row earlier than before. With this the front bench passes (36 of
+36), its steady mode gives the cycles of `96d31f6` on all 21 batches of
+`basic_mixed`, `width_sweep`, `narrow_bytes_32`, `narrow_shorts_8`,
+`string_misaligned`, `full:string_misaligned`, `full:int64_aligned`,
+`full:narrow_mixed_8`, `full:rows_136`, `width:32`, `width:128` and
+`width:512`, and the top-level cases give the results and latencies of
+`96d31f6` on every case.
+
+The ring stall of run 36 is cut in the parser: the lane rows of the word
+after the one in work and the highest lane row of both words are registers,
+advanced on the take, and the rows left are counted down two words ahead, so
+the stall starts at registers and the lanes' emit positions.
+
+Seed 1 ends in the header decode (the compare of a descriptor's column with
+the column count, the nullable sum and its add into `fixed_nullable`, 11.77
+ns), seeds 2 and 3 in a lane's row size (the earlier column, the selects of
+the three earlier lengths and three carry chains in a row to `size_value`,
+11.22 and 11.51 ns).
+
+### Run 38
+
+- the fixed columns in use are a 64-bit register set from the header's
+  column count and shifted on by 16 with each descriptor word, so the
+  descriptor check reads a bit instead of comparing the column number;
+- a word's nullable count is registered before it is added, like the byte
+  sums; the nullable total adds the registered count in the cycle before it
+  reaches `fixed_nullable`, so the total is ready in the same cycle as before;
+- whether the next section has words is registered with the choice, taking
+  a value buffer size that is written in the same cycle as it is written;
+- the batch and section registers are written on their own conditions
+  instead of under the drop branch (in DECODE, whose outputs other units
+  read, on the header checks that make its drop). After a drop each is
+  written again before it is read: the lanes and the chunker take a section's
+  values only on its pulses, and the credit gate reads the section only in
+  the walk. Only the state, the pulses and the reports follow the drop logic;
+- a lane registers the lengths of the earlier columns with the later ones
+  cleared, adds the fixed size and the row's own length as it registers them,
+  and sums the row size as a pair plus the third, two carry chains;
+- the chunker relates an arriving row end to the words in work by five
+  equality compares side by side instead of a 13-bit subtract.
+
+Seed 1 ends in the lane command of a bitmap word (the rows left of the word,
+its compare with 128 and the per-lane row count, three carry chains, into the
+lanes' `staged` register, 10.98 ns), seed 2 in the chunker's cut stage (the
+group's row end against the end of the word, the start against the group's
+place, the slot count, 10.44 ns), seed 3 from a scatter lane's queue count
+through the chunker's ready, the plan move, the tail issue and the pops to
+the row flags (10.88 ns, 2.25 ns of one route).
+
+### Run 39
+
+- the lane head's flags are registered for both choices of a closed word
+  (replaced in run 40);
+- descriptors are classified as their header word is taken, and the classes
+  are registered, so the next cycle only sums them; the used columns shift on
+  each descriptor word taken;
+- the nullable variable columns are counted as header word 5 is taken;
+- the lane rows of a bitmap word, whether each lane has a row in a
+  partition-ID or offsets word, and lane 3's row in an offsets word are
+  registers found a word ahead from rows left counted down, and the null
+  byte's column count and last flag are set with the section;
+- the cut stage counts a row's slots for all four choices of start (the
+  group's place or the row before) and stop (its end or the end of the word)
+  side by side, and the two compares select one;
+- the chunker's output holds two sets of four chunks, so the plan moves on a
+  registered count and the scatter lanes' ready reaches only the output. A set
+  still leaves only when all four scatter lanes are ready. The chunker can
+  then run one set further ahead while the scatter lanes hold it, and never
+  later than before; the steady bench and the top-level cases give the same
+  cycles and latencies as `96d31f6`.
+
+Seeds 1 and 2 end in the offset check of lane 3 (the previous offset, a
+33-bit subtract and a 17-bit test, the lane's row flag, the word error and
+`fault_pending`, 10.90 and 10.25 ns), seed 3 in the head flags: Yosys moved
+the choice by the closed word to the front of the flag logic, so four LUTs
+follow the row stage (10.17 ns).
