@@ -58,7 +58,7 @@ module batch_parser
   output logic [16:0]         chunk_buffer_bytes,
   output logic                chunk_word_valid,
   output logic [13:0]         chunk_word_index,
-  input  logic                chunk_word_done,
+  input  logic                chunk_word_room,
   input  logic                chunk_idle,
   input  logic                scatter_busy,
 
@@ -507,6 +507,10 @@ module batch_parser
   logic [3:0]  byte_columns;
   logic        byte_last;
   logic        word_stall;
+  // the section's kind and the stalls that apply to it, set with the section
+  logic        section_fixed, section_chunked;
+  logic        stall_groups, stall_ring;
+  logic [1:0]  stall_nulls;
   logic [7:0]  word_error_reason;
   logic        word_error;
 
@@ -538,7 +542,6 @@ module batch_parser
     logic [1:0]  second;
     logic [6:0]  ring_row;
     logic [31:0] low, high;
-    word_stall = 1'b0;
     word_error = 1'b0;
     word_error_reason = REASON_HEADER;
     for (int s = 0; s < 4; s++) value[s] = word[32*s +: 32];
@@ -592,7 +595,6 @@ module batch_parser
 
     case (section)
       SECTION_IDS: begin
-        if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           if (quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
@@ -604,14 +606,12 @@ module batch_parser
         end
       end
       SECTION_BITMAP: begin
-        if (null_busy[section_index[3]]) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           lane_raw[i].valid = 1'b1;
           lane_raw[i].rows = bitmap_lane_rows[i];
         end
       end
       SECTION_OFFSETS: begin
-        if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           // lanes 0 to 2 hold rows 4w to 4w+2, lane 3 row 4w-1
           if (i == 3 ? word_nonzero && quad_reached : quad_more[i]) begin
@@ -638,7 +638,6 @@ module batch_parser
           lane_raw[i].rows = 6'(narrow_used[i][0]) + 6'(narrow_used[i][1]) + 6'(narrow_used[i][2]) +
                              6'(narrow_used[i][3]);
         end
-        if (ring_stall) word_stall = 1'b1;
       end
       default: ;
     endcase
@@ -701,21 +700,18 @@ module batch_parser
     end
   end
 
-  // consumption of the head word
-  always_comb begin
-    walk_take = 1'b0;
-    if (state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending) begin
-      case (section)
-        SECTION_IDS, SECTION_BITMAP, SECTION_OFFSETS, SECTION_NARROW: walk_take = !word_stall;
-        SECTION_WIDE, SECTION_VAR: walk_take = chunk_word_done;
-        default: walk_take = 1'b0;
-      endcase
-    end
-  end
+  // consumption of the head word. the section's kind and its stall sources
+  // are flags set with the section, so the stall is one select of registers
+  // and the lanes' null flags, and a chunked word is taken on the chunker's
+  // registered room, as the chunker takes it.
+  logic walk_word;
 
-  assign issue = state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending && !word_stall &&
-                 (section == SECTION_IDS || section == SECTION_BITMAP || section == SECTION_OFFSETS ||
-                  section == SECTION_NARROW);
+  assign word_stall = (stall_groups && !groups_space) || (stall_nulls[0] && null_busy[0]) ||
+                      (stall_nulls[1] && null_busy[1]) || (stall_ring && ring_stall);
+  assign walk_word = state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending;
+  assign walk_take = walk_word && (section_fixed ? !word_stall :
+                                   section_chunked && !stream_start && bases_seen && !oversize_seen && chunk_word_room);
+  assign issue = walk_word && section_fixed && !word_stall;
 
 
   assign chunk_word_valid = state == WALK && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
@@ -980,6 +976,11 @@ module batch_parser
       if (decode_go) begin
         section <= SECTION_IDS;
         sizes_section <= var_columns == 8'd0;
+        section_fixed <= 1'b1;
+        section_chunked <= 1'b0;
+        stall_groups <= var_columns == 8'd0;
+        stall_nulls <= '0;
+        stall_ring <= 1'b0;
         section_index <= '0;
         section_words <= 14'((14'(rows) + 14'd3) >> 2);
         fill <= '0;
@@ -998,6 +999,12 @@ module batch_parser
         section <= next_section;
         section_index <= next_index;
         sizes_section <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
+        section_fixed <= next_section == SECTION_IDS || next_section == SECTION_BITMAP ||
+                         next_section == SECTION_OFFSETS || next_section == SECTION_NARROW;
+        section_chunked <= next_section == SECTION_WIDE || next_section == SECTION_VAR;
+        stall_groups <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
+        stall_nulls <= next_section == SECTION_BITMAP ? (next_index[3] ? 2'b10 : 2'b01) : 2'b00;
+        stall_ring <= next_section == SECTION_NARROW;
         if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
         if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
         section_words <= next_words;

@@ -15,7 +15,7 @@ module front_chunker
   input  logic                word_valid,
   input  logic [127:0]        word_in,
   input  logic [13:0]         word_index_in,
-  output logic                word_done,
+  output logic                word_room,
   output logic                idle,
 
   input  logic [3:0]          head_valid,
@@ -53,7 +53,11 @@ module front_chunker
   logic [127:0]      word;
   logic [12:0]       word_index;
 
-  assign word_done = word_valid && buffer_count != 4'd8;
+  // the parser takes a word on the registered room, as the chunker does
+  logic word_done;
+
+  assign word_room = buffer_count != 4'd8;
+  assign word_done = word_valid && word_room;
   assign word = buffer_word[read_slot];
   assign word_index = buffer_index[read_slot];
 
@@ -142,6 +146,11 @@ module front_chunker
   logic [4:0][12:0]     ahead;
   logic [12:0]          last_word;
   logic [4:0]           last_end, row_word_end;
+  // the 4-byte slot after a row end, (end + 3) / 4, kept beside every end so
+  // the cut stage counts slots by one small subtract
+  logic [2:0]           last_end_slot, row_word_end_slot;
+  logic [3:0][2:0]      lane_low_slot;
+  logic [3:0][1:0][2:0] entry_low_slot;
   logic                 last_full;
   logic [2:0]           last_in;
   logic [3:0][3:0]      lane_in;
@@ -153,6 +162,11 @@ module front_chunker
   logic [3:0][1:0]      entry_zero, entry_under, entry_fits;
 
   assign row_word_end = last_in[0] ? last_end : 5'd16;
+  assign row_word_end_slot = last_in[0] ? last_end_slot : 3'd4;
+
+  function automatic logic [2:0] slot_after(input logic [4:0] place);
+    return 3'((6'(place) + 6'd3) >> 2);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
@@ -170,6 +184,7 @@ module front_chunker
       final_byte = buffer_bytes - 17'd1;
       last_word <= final_byte[16:4];
       last_end <= 5'(final_byte[3:0]) + 5'd1;
+      last_end_slot <= slot_after(5'(final_byte[3:0]) + 5'd1);
       last_full <= final_byte[3:0] == 4'hF;
       for (int k = 0; k < 3; k++) last_in[k] <= final_byte[16:4] == 13'(k);
     end else if (row_word_done) begin
@@ -228,6 +243,7 @@ module front_chunker
         lane_in[lane] <= row_word_done ? coming_in[4:1] : coming_in[3:0];
         lane_zero[lane] <= coming_low == 4'd0;
         lane_low[lane] <= coming_low;
+        lane_low_slot[lane] <= slot_after(5'(coming_low));
         lane_under[lane] <= 5'(coming_low) < last_end;
         lane_fits[lane] <= 5'(coming_low) <= last_end;
       end else if (row_word_done) begin
@@ -238,6 +254,7 @@ module front_chunker
         if (held_push[lane] && held_write[lane] == 1'(e)) begin
           entry_word[lane][e] <= head[lane].end_offset[16:4];
           entry_low[lane][e] <= head[lane].end_offset[3:0];
+          entry_low_slot[lane][e] <= slot_after(5'(head[lane].end_offset[3:0]));
           entry_in[lane][e] <= row_word_done ? lane_in[lane][3:1] : lane_in[lane][2:0];
           entry_zero[lane][e] <= lane_zero[lane];
           entry_under[lane][e] <= lane_under[lane];
@@ -375,6 +392,7 @@ module front_chunker
   logic [3:0]      passed, reached, closes, tail_pop;
   logic [2:0]      tail_used;
   logic [3:0][4:0] lane_end;
+  logic [3:0][2:0] lane_end_slot;
 
   always_ff @(posedge clk) head_shift <= row_word_done;
 
@@ -450,12 +468,16 @@ module front_chunker
       logic stay;
       stay = held_read[lane];
       if (!row_held[lane]) begin
-        if (lane_in[lane][0]) lane_end[lane] = {1'b0, lane_low[lane]};
-        else if (lane_in[lane][1] && lane_zero[lane]) lane_end[lane] = 5'd16;
-        else lane_end[lane] = 5'd17;
-      end else if (entry_in[lane][stay][0]) lane_end[lane] = {1'b0, entry_low[lane][stay]};
-      else if (entry_in[lane][stay][1] && entry_zero[lane][stay]) lane_end[lane] = 5'd16;
-      else lane_end[lane] = 5'd17;
+        if (lane_in[lane][0]) {lane_end[lane], lane_end_slot[lane]} = {1'b0, lane_low[lane], lane_low_slot[lane]};
+        else if (lane_in[lane][1] && lane_zero[lane]) {lane_end[lane], lane_end_slot[lane]} = {5'd16, 3'd4};
+        else {lane_end[lane], lane_end_slot[lane]} = {5'd17, 3'd5};
+      end else if (entry_in[lane][stay][0]) begin
+        {lane_end[lane], lane_end_slot[lane]} = {1'b0, entry_low[lane][stay], entry_low_slot[lane][stay]};
+      end else if (entry_in[lane][stay][1] && entry_zero[lane][stay]) begin
+        {lane_end[lane], lane_end_slot[lane]} = {5'd16, 3'd4};
+      end else begin
+        {lane_end[lane], lane_end_slot[lane]} = {5'd17, 3'd5};
+      end
     end
 
   always_ff @(posedge clk) begin
@@ -474,6 +496,8 @@ module front_chunker
   logic [1:0]        group_first_lane;
   logic [3:0]        group_reached, group_finishes;
   logic [3:0][4:0]   group_end;
+  logic [3:0][2:0]   group_end_slot;
+  logic [2:0]        group_word_end_slot;
   logic [3:0][7:0]   group_partition;
   logic [3:0][16:0]  group_origin;
 
@@ -483,11 +507,13 @@ module front_chunker
     group_word <= ahead[0];
     group_last <= row_word_done;
     group_word_end <= row_word_end;
+    group_word_end_slot <= row_word_end_slot;
     group_first_lane <= row[1:0];
     for (int i = 0; i < 4; i++) begin
       group_reached[i] <= reached[row[1:0] + 2'(i)];
       group_finishes[i] <= first_by[row[1:0] + 2'(i)];
       group_end[i] <= lane_end[row[1:0] + 2'(i)];
+      group_end_slot[i] <= lane_end_slot[row[1:0] + 2'(i)];
     end
     for (int lane = 0; lane < 4; lane++) begin
       group_partition[lane] <= first_row[lane].partition;
@@ -521,8 +547,11 @@ module front_chunker
   logic [3:0][16:0] cut_origin;
   logic [4:0][3:0] steps_before;
 
-  function automatic logic [2:0] chunks_of(input logic [4:0] row_first, input logic [4:0] row_last);
-    return row_last > row_first ? 3'(((row_last - 5'd1) >> 2) - (row_first >> 2)) + 3'd1 : 3'd0;
+  // a row from first to last touches the slots from first / 4 up to the slot
+  // after last, (last + 3) / 4, which is kept beside every end
+  function automatic logic [2:0] chunks_of(input logic [4:0] row_first, input logic [4:0] row_last,
+                                           input logic [2:0] last_slot);
+    return row_last > row_first ? last_slot - row_first[4:2] : 3'd0;
   endfunction
 
   // a row starts at the group's place or where the row before it ends, and
@@ -546,8 +575,12 @@ module front_chunker
       word_stops = !(group_end[i] < group_word_end);
       row_first = after_previous ? previous_end : group_position;
       row_last = word_stops ? group_word_end : group_end[i];
-      if (after_previous) chunks = word_stops ? chunks_of(previous_end, group_word_end) : chunks_of(previous_end, group_end[i]);
-      else chunks = word_stops ? chunks_of(group_position, group_word_end) : chunks_of(group_position, group_end[i]);
+      if (after_previous)
+        chunks = word_stops ? chunks_of(previous_end, group_word_end, group_word_end_slot) :
+                              chunks_of(previous_end, group_end[i], group_end_slot[i]);
+      else
+        chunks = word_stops ? chunks_of(group_position, group_word_end, group_word_end_slot) :
+                              chunks_of(group_position, group_end[i], group_end_slot[i]);
       cut_start[i] <= row_first;
       cut_end[i] <= row_last;
       cut_empty[i] <= chunks == 3'd0;

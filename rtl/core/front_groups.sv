@@ -30,10 +30,8 @@ module front_groups (
 
   always_comb begin
     ready_all = !finished && needed[0];
-    space = 1'b1;
     for (int i = 0; i < 4; i++) begin
       if (needed[i] && fifo_count[i] == 4'd0) ready_all = 1'b0;
-      if (fifo_count[i] > 4'd4) space = 1'b0;
     end
     for (int i = 0; i < 4; i++) row_valid[i] = ready_all && needed[i];
   end
@@ -56,17 +54,24 @@ module front_groups (
       fifo_read <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
+      space <= 1'b1;
       group <= '0;
       finished <= 1'b0;
       rows_done <= 1'b0;
     end else begin
       rows_done <= 1'b0;
+      // space is registered from the counts of the next cycle: no queue holds
+      // more than four entries
+      space <= 1'b1;
       for (int i = 0; i < 4; i++) begin
         logic pop;
+        logic [3:0] count;
         pop = take && needed[i];
+        count = fifo_count[i] + 4'(size_valid[i]) - 4'(pop);
         if (size_valid[i]) fifo_write[i] <= fifo_write[i] + 3'd1;
         if (pop) fifo_read[i] <= fifo_read[i] + 3'd1;
-        fifo_count[i] <= fifo_count[i] + 4'(size_valid[i]) - 4'(pop);
+        fifo_count[i] <= count;
+        if (count > 4'd4) space <= 1'b0;
       end
       if (take) begin
         group <= group + 10'd1;

@@ -71,7 +71,7 @@ module front_path
   logic [16:0]        chunk_buffer_bytes;
   logic               chunk_word_valid;
   logic [13:0]        chunk_word_index;
-  logic               chunk_word_done;
+  logic               chunk_word_room;
   logic               chunk_idle;
   logic [3:0]         size_valid;
   logic [3:0][7:0]    size_partition;
@@ -101,7 +101,7 @@ module front_path
     .emit_enable, .emit_slice, .emit_row, .emit_done, .pending, .lanes_idle,
     .stream_start, .stream_column, .stream_enable,
     .chunk_start, .chunk_tails, .chunk_width, .chunk_field_offset, .chunk_buffer_bytes,
-    .chunk_word_valid, .chunk_word_index, .chunk_word_done, .chunk_idle, .scatter_busy(|scatter_busy),
+    .chunk_word_valid, .chunk_word_index, .chunk_word_room, .chunk_idle, .scatter_busy(|scatter_busy),
     .work_backlog, .work_cost, .work_section_words);
 
   for (genvar i = 0; i < 4; i++) begin : lanes
@@ -135,7 +135,7 @@ module front_path
     .tails(chunk_tails), .rows, .width(chunk_width), .field_offset(chunk_field_offset),
     .buffer_bytes(chunk_buffer_bytes),
     .word_valid(chunk_word_valid), .word_in(in_pair.data), .word_index_in(chunk_word_index),
-    .word_done(chunk_word_done), .idle(chunk_idle),
+    .word_room(chunk_word_room), .idle(chunk_idle),
     .head_valid, .head, .head_coming_end, .head_pop,
     .request(data_req), .request_ready(data_ready));
 
