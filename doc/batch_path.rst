@@ -38,11 +38,16 @@ Section walk
 
 The parser takes the word at the head of the ingress FIFO when ``in_valid``
 and ``in_ready`` are both high. The eight header words are checked as they
-arrive. The fixed column descriptors of a header word are checked and summed
-as a tree in the cycle after the word is read, and the byte sums are added to
-the narrow and wide widths in the cycle after that, so the widths, the
-nullable count and the column masks are ready before the last header word has
-been read. A narrow column keeps a flag for a width of 2 bytes, and a wide
+arrive. The fixed column descriptors of a header word are classified as the
+word is read, against a register of the columns in use that is set from the
+column count and shifted on by 16 columns with each descriptor word. The
+classes are registered and summed as a tree in the next cycle, and the byte
+sums and the nullable count are added to the narrow and wide widths and the
+nullable count in the cycle after that, so the widths, the nullable count and
+the column masks are ready before the last header word has been read. The
+nullable total takes a word's registered count in the cycle before it is
+added, and the nullable variable columns are counted as header word 5 is
+read. A narrow column keeps a flag for a width of 2 bytes, and a wide
 column keeps the 4-bit code width / 4 - 1 in distributed RAM, in one memory
 for each of the 16 descriptor places of a header word. A column leaves the
 narrow or wide mask when its section starts, so the next column is the first
@@ -61,9 +66,21 @@ header or of a mask one cycle late, which is still two cycles before the
 choice is taken. The widths of the first narrow and the first wide column are
 both read beside the search, and the registered choice selects one of them.
 The size of a variable value buffer is registered in words with the last word
-of its offset array, so the next section's size is a select of registers. A
+of its offset array, so the next section's size is a select of registers, and
+whether the next section has any words is registered with the choice. A
 wide or variable section is followed by the next only when the chunker is
 empty. Value buffers of zero words are skipped.
+
+The registers of the batch and of the section in work are written on their
+own conditions, not under the drop logic: after a drop each is written again
+before it is read, the lanes and the chunker take a section's values only on
+its start pulses, and the credit gate reads the section only during the
+walk. The registers that DECODE passes to other units are written only when
+the header checks pass, which is when DECODE drops nothing. Only the state,
+the pulses and the drop reports follow the drop logic. The kind of the section
+in work and the stalls that apply to it are flags set with the section, so a
+word is taken on one select of registers and the stall inputs, and a wide or
+variable word is taken on the chunker's registered room.
 
 .. list-table:: Section words and costs
    :header-rows: 1
@@ -116,9 +133,13 @@ Each lane passes its sizes through a queue of eight entries, held in
 distributed RAM, in ``front_groups``, which presents group g when every lane
 with a row in it has an entry. The skew of lane 3 in the offset arrays is absorbed there. The
 parser stops the row-size section while any queue holds more than four
-entries. A size reaches its queue four cycles after its word is taken, because
-the store outputs are registered before the sum, so at most four more sizes
-can be in flight and the queue never overflows. ``rows_done`` is a one-cycle pulse in the cycle after the last group
+entries, which ``front_groups`` registers from the counts of the next cycle. A
+size reaches its queue four cycles after its word is taken, because the store
+outputs are registered before the sum, so at most four more sizes can be in
+flight and the queue never overflows. The lengths of the earlier columns are
+registered with the later columns cleared, and the fixed size and the row's
+own length are added as they are registered, so the sum is a pair of lengths
+plus the third and the base. ``rows_done`` is a one-cycle pulse in the cycle after the last group
 is taken.
 
 Relative offsets return on ``offset_valid`` and are written to the lane's
@@ -250,9 +271,11 @@ the chunk is built, and each lane queues up to eight slice chunks.
 The ring keeps four slices of every row. A narrow word that writes slice k
 waits while slice k-4 of any of its rows has not been emitted. The last slice
 that the section writes, and the slice four below it, are registered when the
-section starts, and the rows that each lane holds in the next narrow word are
-registered whenever a word is taken. The wait itself is registered a cycle
-ahead, for the word in work and for the word after it, from the emit
+section starts. The rows that each lane holds in the word in work and in the
+word after it, and the highest lane row of both, are registers advanced
+whenever a word is taken, from rows left counted down two words ahead, so the
+wait starts at registers and the emit positions. The wait itself is registered
+a cycle ahead, for the word in work and for the word after it, from the emit
 positions of that cycle. Emission only moves forward, so a word can wait one
 cycle longer than needed, and the first word of a section that wraps the ring
 waits at least one cycle. Only the bitmaps and lengths can
@@ -288,16 +311,34 @@ offset. The store outputs are registered and the origin is summed in two
 further stages, so a record reaches the queue four cycles after its read. The
 head of the queue is a register of its own. A lane reads the next row while
 fewer than eight records are held between the read and the head, which it
-counts in a register. The chunker sees the
-heads of the four queues as a window of rows r to r+3 and pops the rows it
-finishes.
+counts in a register.
+
+The chunker copies every lane's head into a queue of two records of its own,
+so its pops never leave the chunker. While a word waits in the chunker, it
+asks a lane for the head from a register whenever it holds fewer than two of
+the lane's records, and the lane gives the head up in the cycle it is copied.
+The chunker asks for no head while it has no word, so a row stream reads no
+row earlier than it would if the chunker used the lane heads in place. While
+the chunker holds no record of a lane, it uses the lane head itself in the
+cycle it arrives: the relations of the head's end to the words in work are
+registers beside the chunker, found a cycle ahead from the end of the record
+that the lane takes next, and a head that is popped in the cycle it arrives
+is copied and released at once. So the first row of a section is used in the
+cycle it reaches the lane head, as without the copies. The first record of
+each lane, held or not, forms a window of rows r to r+3, and the chunker pops
+the rows it finishes.
 
 The chunker holds eight value words, so the parser passes a word on when the
 chunker has room and never waits on the chunk logic. A wide word is cut in one
 stage, which finds the row of each slot and pops the rows it finishes. The
-plan stage then registers the word, the cut and the four queue heads, and the
-build stage makes the four chunks from the plan into a register. The four
-chunks leave together when every scatter lane can take one.
+plan stage then registers the word, the cut and the four first records, and
+the build stage makes the four chunks from the plan into one of two output
+registers. The four chunks of a set leave together when every scatter lane can
+take one. The plan moves on while an output register is free, which is a
+registered count, so the scatter lanes' ready reaches only the output. With
+both output registers full the chunker stops; it can run one set further ahead
+than with one output register while the scatter lanes hold it, and never
+later.
 
 Wide fields
 ~~~~~~~~~~~
@@ -313,10 +354,11 @@ window row ``floor((f + s) / W)`` for a field of W slots. The chunker keeps W,
 2W, 3W and 4W in registers from the start of the section and finds each
 row by compares. The cut of the word in work is held in a register with the
 field slot of the next word, from which the next cut is found, so a word is
-taken on the queue heads and registered values only. The cut follows the
+taken on the first records and registered values only. The cut follows the
 width two cycles late, and the first word of a section waits for it. The cut
 then holds until its word is issued, because the width holds for the section.
-A word is cut only when every row it touches has its record at a queue head.
+A word is cut only when every row it touches has its first record held by the
+chunker or at its lane head.
 
 Tails
 ~~~~~
@@ -328,23 +370,38 @@ its own registers.
 The row stage takes the rows that end in the word in work, up to four a
 cycle, and pops them. A window row ends in word w when its end offset lies in
 word w, or at the first byte of word w+1. A row that reaches the end of the
-word closes the word, and the rows after it start in the next word. The rows
-taken in one cycle, the row that closes the word if it does not end there, the
-place where the first of them starts and the heads of the four queues form a
-group. The row stage runs while fewer than six groups are held. To keep its
-loop short, the place of each lane's row end is registered a cycle ahead, for
-the head that stays and for the record the lane takes next, against the word
-in work and the next word, and the pops and the closed word select one of the
-four.
+word closes the word, and the rows after it start in the next word. The last
+word of a value buffer of B bytes ends at byte ``(B - 1) mod 16 + 1``, and
+every other word at byte 16. The rows taken in one cycle, the row that closes
+the word if it does not end there, and the first records of the four lanes
+form a group. The row stage runs while fewer than six groups are held.
 
-The cut stage cuts every row of a group on its own. A row starts where the
-previous row ends, or at the group's place for the first row, and it ends at
-its own end or at the end of the word. It needs one step for each slot it
-touches, or one step when it is empty. The cuts are registered, then the steps
+To keep its loop short, the row stage reads registers for each lane: the
+chunker holds a row of the lane, the row ends before the end of the word in
+work, and the row ends by the end of the word. For a lane whose head is used
+in place, the same two flags are registered against the words in work w,
+w+1 and w+2, and the closed word of the cycle before, a register too, picks w
+or w+1. The stage works in lane order, starting at the lane of row r, so the
+pops need no rotation. Each held row end is kept as its byte and as whether
+its word is w, w+1 or w+2, and these relations shift when a word closes; a
+copy takes the relation of the lane head without a compare. The flags of the
+next cycle are formed for the first and the second held row against the word
+in work and the next word, and the pops and the closed word select among
+them. The counts of words and groups that the row stage reads are found for
+both choices of the closed word and of a row emit before the stage decides.
+
+The cut stage cuts every row of a group on its own. It keeps the place where
+the next group starts, the end of the last row taken, or 0 once a word has
+closed. A row starts where the previous row ends, or at that place for the
+first row of a group, and it ends at its own end or at the end of the word. It
+needs one step for each slot it touches, or one step when it is empty. Every
+row end carries the slot after it, ``(end + 3) / 4``, so the slots of a row are
+counted by one small subtract, for all four choices of start and end side by
+side, and two compares select one. The cuts are registered, then the steps
 are counted in row order in the next cycle, and the group is queued with its
-cut in a queue of eight. A group needs at most seven steps, one for
-each of its up to four rows and one more for each of the three inner slot
-boundaries that a row crosses.
+cut in a queue of eight. A group needs at most seven steps, one for each of
+its up to four rows and one more for each of the three inner slot boundaries
+that a row crosses.
 
 The issue stage sends the steps of the group at the head of the queue, four a
 cycle, step s of the cycle on scatter lane s, so a group of more than four
@@ -381,7 +438,7 @@ Stalls
      - block bases not yet valid
    * - row records
      - wide and variable value buffers
-     - a row of the word not yet at its queue head
+     - a row of the word not yet held by the chunker or at its lane head
    * - scatter lanes
      - wide and variable value buffers
      - a scatter lane cannot take a request
