@@ -81,6 +81,8 @@ module batch_parser
   // header fields
   logic [2:0]   header_word;
   logic         format_ok;
+  // the NEXT and DECODE steps that write the section's registers
+  logic         next_go, decode_go;
   logic [7:0]   var_columns;
   logic [15:0]  sequence_number;
   logic [8:0]   partitions;
@@ -740,7 +742,6 @@ module batch_parser
 
   // mismatch of the stated length, the last flag and the walk
   logic length_error;
-  assign section_last_word = word_index + 14'd1 == section_words;
   assign length_error = in_pair.last ? !section_last_word : (seen_near && !section_last_word);
 
   // a fault of a taken word is registered and the batch is dropped in the
@@ -842,6 +843,10 @@ module batch_parser
       word_nonzero <= 1'b0;
       quad_left_after <= 15'(rows) - 15'd4;
       word_before <= '1;
+      // whether the word in work is the section's last, set with the section's size
+      if (decode_go) section_last_word <= 14'((14'(rows) + 14'd3) >> 2) == 14'd1;
+      else if (next_go) section_last_word <= next_words == 14'd1;
+      else section_last_word <= section_words == 14'd1;
     end else if (walk_take) begin
       word_index <= word_index + 14'd1;
       narrow_used <= narrow_used_after;
@@ -856,6 +861,7 @@ module batch_parser
       word_nonzero <= 1'b1;
       quad_left_after <= quad_left_after - 15'd4;
       word_before <= word_index[8:0];
+      section_last_word <= word_index + 14'd2 == section_words;
     end
     if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
     else if (walk_take) last_seen <= in_pair.last;
@@ -893,7 +899,6 @@ module batch_parser
   // during the walk. in DECODE, whose outputs other units read, the header
   // checks stand in for the drop. so only the state, the pulses and the
   // reports wait for the drop logic.
-  logic next_go, decode_go;
 
   assign next_go = state == NEXT && chunk_idle && choice_age == 2'd3;
   assign decode_go = state == DECODE && format_ok && !header_error && !fault_pending;

@@ -45,7 +45,7 @@ module front_chunker
   logic [127:0]      buffer_word [8];
   logic [12:0]       buffer_index [8];
   logic [2:0]        write_slot, read_slot;
-  logic [3:0]        buffer_count, rows_pending;
+  logic [3:0]        buffer_count, rows_pending, pending_after;
   logic              finished, row_word_done;
   logic              out_valid;
   logic              plan_valid;
@@ -53,10 +53,10 @@ module front_chunker
   logic [127:0]      word;
   logic [12:0]       word_index;
 
-  // the parser takes a word on the registered room, as the chunker does
+  // the parser takes a word on the room, a register found from the count of
+  // the next cycle, as the chunker does
   logic word_done;
 
-  assign word_room = buffer_count != 4'd8;
   assign word_done = word_valid && word_room;
   assign word = buffer_word[read_slot];
   assign word_index = buffer_index[read_slot];
@@ -71,6 +71,7 @@ module front_chunker
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       buffer_count <= '0;
+      word_room <= 1'b1;
       rows_pending <= '0;
       write_slot <= '0;
       read_slot <= '0;
@@ -78,7 +79,9 @@ module front_chunker
       if (word_done) write_slot <= write_slot + 3'd1;
       if (finished) read_slot <= read_slot + 3'd1;
       buffer_count <= buffer_count + 4'(word_done) - 4'(finished);
-      rows_pending <= rows_pending + 4'(word_done && tail_section) - 4'(row_word_done);
+      word_room <= !(finished ? buffer_count == 4'd8 && word_done : buffer_count == 4'd8 || (buffer_count == 4'd7 && word_done));
+      // both counts are found before the row stage decides, which selects one
+      rows_pending <= row_word_done ? pending_after - 4'd1 : pending_after;
     end
   end
 
@@ -265,6 +268,8 @@ module front_chunker
       end
     end
   end
+
+  assign pending_after = rows_pending + 4'(word_done && tail_section);
 
   // a value buffer holds at most 4,096 words
   logic unused_index;
@@ -484,7 +489,7 @@ module front_chunker
     if (rst || restart || start) begin
       words_waiting <= 1'b0;
     end else begin
-      words_waiting <= rows_pending + 4'(word_done && tail_section) > 4'(row_word_done);
+      words_waiting <= row_word_done ? pending_after > 4'd1 : pending_after != 4'd0;
     end
   end
 
@@ -644,6 +649,10 @@ module front_chunker
     if (cut_valid) queue[queue_write] <= queue_entry;
   end
 
+  logic [2:0] groups_taken;
+
+  assign groups_taken = groups - 3'(tail_issue && tail_last);
+
   always_ff @(posedge clk) begin
     logic taken;
     taken = tail_issue && tail_last;
@@ -658,8 +667,8 @@ module front_chunker
       if (cut_valid) queue_write <= queue_write + 3'd1;
       if (taken) queue_read <= queue_read + 3'd1;
       queue_count <= queue_count + 4'(cut_valid) - 4'(taken);
-      groups <= groups + 3'(row_emit) - 3'(taken);
-      groups_free <= groups + 3'(row_emit) - 3'(taken) < 3'd6;
+      groups <= row_emit ? groups_taken + 3'd1 : groups_taken;
+      groups_free <= row_emit ? groups_taken < 3'd5 : groups_taken < 3'd6;
       if (tail_issue) issue_half <= !tail_last;
     end
   end

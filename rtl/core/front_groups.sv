@@ -18,15 +18,14 @@ module front_groups (
 
   logic [3:0][2:0] fifo_read, fifo_write;
   logic [3:0][3:0] fifo_count;
-  logic [9:0]  group;
   logic [3:0]  needed;
   logic        ready_all;
   logic        take;
   logic        finished;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) needed[i] = {group, 2'(i)} < rows;
-  end
+  // the rows of the group in work are registers, found on each take from the
+  // rows left after it; the row count holds from the restart of a batch on
+  logic [12:0] left_after;
 
   always_comb begin
     ready_all = !finished && needed[0];
@@ -55,7 +54,8 @@ module front_groups (
       fifo_write <= '0;
       fifo_count <= '0;
       space <= 1'b1;
-      group <= '0;
+      for (int i = 0; i < 4; i++) needed[i] <= rows > 12'(i);
+      left_after <= 13'(rows) - 13'd4;
       finished <= 1'b0;
       rows_done <= 1'b0;
     end else begin
@@ -74,8 +74,9 @@ module front_groups (
         if (count > 4'd4) space <= 1'b0;
       end
       if (take) begin
-        group <= group + 10'd1;
-        if ({group + 10'd1, 2'b00} >= rows) begin
+        for (int i = 0; i < 4; i++) needed[i] <= $signed(left_after) > $signed(13'(i));
+        left_after <= left_after - 13'd4;
+        if ($signed(left_after) <= 13'sd0) begin
           finished <= 1'b1;
           rows_done <= 1'b1;
         end
