@@ -1191,6 +1191,8 @@ Top-level latencies below are those of `tests/top/run_cases.sh` at
 | 37 | lane head used while no copy is held, lanes asked while a word waits; ring stall from registers | 14,559 | 5,727 | 44 | 18,431 | 84.99, 89.13, 86.92 | descriptor nullable sum (seed 1); lane row size sum (seeds 2, 3) |
 | 38 | header, drop, row size and relation trims below | 14,871 | 6,030 | 44 | 18,929 | 91.08, 95.76, 91.89 | bitmap lane command (1); cut stage (2); scatter ready to the row flags (3) |
 | 39 | head flags, descriptor classes, lane command rows, cut choices, output of two | 15,330 | 6,500 | 44 | 19,376 | 91.77, 97.59, 98.37 | lane 3 offset check (1, 2); closed word to the head flags (3) |
+| 40 | head flags picked by the registered closed word; lane 3 offset check by compares | 15,376 | 6,541 | 44 | 19,422 | 92.82, 94.91, 97.70 | chunker room through the parser's take to the state (1, 2); row stage loop (3) |
+| 41 | row end slots for the cut; word taken on the chunker's room; section flags; size queue space registered | 15,482 | 6,601 | 44 | 19,548 | 98.70, 100.02, 100.17 | chunker room through the parser to the row counts (1, 3); chunk build (2) |
 
 ### Run 36: the copies of `0f1445d`
 
@@ -1300,3 +1302,42 @@ Seeds 1 and 2 end in the offset check of lane 3 (the previous offset, a
 `fault_pending`, 10.90 and 10.25 ns), seed 3 in the head flags: Yosys moved
 the choice by the closed word to the front of the flag logic, so four LUTs
 follow the row stage (10.17 ns).
+
+### Run 40
+
+- the lane head's flags are registered against the words w, w+1 and w+2
+  without the closed word of the cycle, which is registered beside them
+  (`head_shift`) and picks w or w+1 where the flags are read, so the row
+  stage's decision reaches only a register;
+- the offset check of lane 3 compares the first offset of the word with the
+  previous offset and with that offset plus 65,535, both held from the
+  previous word, instead of subtracting and testing 17 bits.
+
+The offset check left the worst paths, as did the head flags. Seeds 1 and 2
+end in the take of a wide or variable word: the chunker's word count, its
+compare with eight, the parser's take conditions and the chunker's
+`word_done`, which the parser's take shares, then `in_ready` and the state's
+enable (10.77 and 10.54 ns, three routes of 1.7 to 1.9 ns between the
+chunker and the parser). Seed 3 ends in the row stage loop, from the
+registered closed word through the flags, the reached rows and the closed
+word to the row count (10.23 ns).
+
+### Run 41
+
+- every row end carries the slot after it, `(end + 3) / 4`, found when the
+  end is registered, so the cut stage counts a row's slots by one 3-bit
+  subtract;
+- the parser takes a wide or variable word on the chunker's room for a word,
+  an output of the chunker, instead of the chunker's `word_done`;
+- the kind of the section in work and the stalls that apply to it are flags
+  set with the section, so the take is one select of registers and the stall
+  inputs;
+- `front_groups` registers its space flag from the counts of the next cycle.
+
+Seeds 1 and 3 end in the take again, now from the chunker's word count
+through the parser's take conditions back to the chunker's row count, with
+routes of 1.7 to 2.4 ns each way (10.13 and 9.98 ns). Seed 2 ends in the chunk
+build, from the plan's row starts through the row and slot selects to the
+output registers (10.00 ns). 100.02 and 100.17 MHz are the first figures of
+this series above 100 MHz; the check still fails on every seed.
+
