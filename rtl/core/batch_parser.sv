@@ -723,7 +723,6 @@ module batch_parser
   assign chunk_tails = section == SECTION_VAR;
   assign chunk_width = width;
   assign chunk_field_offset = field_offset;
-  assign chunk_buffer_bytes = buffer_bytes[section_index[1:0]];
 
   logic take_header;
   assign take_header = (state == IDLE && in_valid && !in_pair.abort && in_pair.first && !prefix_pending) ||
@@ -1024,6 +1023,9 @@ module batch_parser
         complete_before <= complete_of(fill, prefix_bytes);
         complete_after <= complete_of(next_fill, prefix_bytes);
         stream_column <= next_index[1:0];
+        // the value buffer's size for the chunker, which reads it at the
+        // section's start
+        chunk_buffer_bytes <= buffer_bytes[next_index[1:0]];
         // nullable columns of the null byte, from the first column of the byte
         byte_columns <= nullable_total - {next_index[6:3], 3'b000} >= 7'd8 ? 4'd8 :
                         4'(nullable_total - {next_index[6:3], 3'b000});

@@ -45,7 +45,7 @@ module front_chunker
   logic [127:0]      buffer_word [8];
   logic [12:0]       buffer_index [8];
   logic [2:0]        write_slot, read_slot;
-  logic [3:0]        buffer_count, rows_pending, pending_after;
+  logic [3:0]        buffer_count, rows_pending;
   logic              finished, row_word_done;
   logic              out_valid;
   logic              plan_valid;
@@ -54,10 +54,12 @@ module front_chunker
   logic [12:0]       word_index;
 
   // the parser takes a word on the room, a register found from the count of
-  // the next cycle, as the chunker does
-  logic word_done;
+  // the next cycle, as the chunker does. the chunker keeps a copy of its own,
+  // formed another way, so the two takes share no logic and each stays beside
+  // its user
+  logic word_done, room;
 
-  assign word_done = word_valid && word_room;
+  assign word_done = word_valid && room;
   assign word = buffer_word[read_slot];
   assign word_index = buffer_index[read_slot];
 
@@ -72,6 +74,7 @@ module front_chunker
     if (rst || restart || start) begin
       buffer_count <= '0;
       word_room <= 1'b1;
+      room <= 1'b1;
       rows_pending <= '0;
       write_slot <= '0;
       read_slot <= '0;
@@ -79,9 +82,15 @@ module front_chunker
       if (word_done) write_slot <= write_slot + 3'd1;
       if (finished) read_slot <= read_slot + 3'd1;
       buffer_count <= buffer_count + 4'(word_done) - 4'(finished);
-      word_room <= !(finished ? buffer_count == 4'd8 && word_done : buffer_count == 4'd8 || (buffer_count == 4'd7 && word_done));
-      // both counts are found before the row stage decides, which selects one
-      rows_pending <= row_word_done ? pending_after - 4'd1 : pending_after;
+      word_room <= buffer_count + 4'(word_done) - 4'(finished) != 4'd8;
+      room <= !(finished ? buffer_count == 4'd8 && word_done : buffer_count == 4'd8 || (buffer_count == 4'd7 && word_done));
+      // the counts are found before the word is taken and the row stage
+      // decides, which select one
+      case ({word_done && tail_section, row_word_done})
+        2'b10: rows_pending <= rows_pending + 4'd1;
+        2'b01: rows_pending <= rows_pending - 4'd1;
+        default: rows_pending <= rows_pending;
+      endcase
     end
   end
 
@@ -268,8 +277,6 @@ module front_chunker
       end
     end
   end
-
-  assign pending_after = rows_pending + 4'(word_done && tail_section);
 
   // a value buffer holds at most 4,096 words
   logic unused_index;
@@ -489,7 +496,11 @@ module front_chunker
     if (rst || restart || start) begin
       words_waiting <= 1'b0;
     end else begin
-      words_waiting <= row_word_done ? pending_after > 4'd1 : pending_after != 4'd0;
+      case ({word_done && tail_section, row_word_done})
+        2'b10: words_waiting <= 1'b1;
+        2'b01: words_waiting <= rows_pending > 4'd1;
+        default: words_waiting <= rows_pending != 4'd0;
+      endcase
     end
   end
 
@@ -677,15 +688,14 @@ module front_chunker
   logic              plan_tails, plan_move;
   logic [127:0]      plan_word;
   logic [12:0]       plan_index;
-  logic [1:0]        plan_first_lane;
-  logic [3:0][4:0]   plan_start, plan_end;
+  // per step: the first and last byte of its row in the word, its lane and
+  // its step in the row, selected as the plan is loaded
+  logic [3:0][4:0]   plan_first, plan_stop;
   logic [3:0]        plan_live;
-  logic [3:0][1:0]   plan_chosen;
+  logic [3:0][1:0]   plan_lane;
   logic [3:0][2:0]   plan_step;
   logic [3:0][7:0]   plan_partition;
   logic [3:0][16:0]  plan_base;
-  logic [3:0]        plan_wide_live;
-  logic [3:0][1:0]   plan_wide_lane;
   logic [3:0][3:0]   plan_wide_slot;
   logic              issue;
 
@@ -730,21 +740,22 @@ module front_chunker
       plan_word <= word;
       if (tail_section) begin
         plan_index <= queue_head.word;
-        plan_first_lane <= queue_head.first_lane;
-        plan_start <= queue_head.start;
-        plan_end <= queue_head.stop;
         // step s of this cycle is step s or s + 4 of the group
         for (int s = 0; s < 4; s++) begin
           logic [3:0] place;
           place = {1'b0, issue_half, 2'(s)};
           plan_live[s] <= 1'b0;
-          plan_chosen[s] <= '0;
+          plan_lane[s] <= queue_head.first_lane;
+          plan_first[s] <= '0;
+          plan_stop[s] <= '0;
           plan_step[s] <= '0;
           for (int i = 0; i < 4; i++) begin
             // an empty row's step carries no chunk
             if (place >= queue_head.steps[i] && place < queue_head.steps[i + 1] && !queue_head.empty[i]) begin
               plan_live[s] <= 1'b1;
-              plan_chosen[s] <= 2'(i);
+              plan_lane[s] <= queue_head.first_lane + 2'(i);
+              plan_first[s] <= queue_head.start[i];
+              plan_stop[s] <= queue_head.stop[i];
               plan_step[s] <= 3'(place - queue_head.steps[i]);
             end
           end
@@ -757,9 +768,15 @@ module front_chunker
           plan_partition[lane] <= first_row[lane].partition;
           plan_base[lane] <= first_row[lane].relative + 17'(field_offset);
         end
+        // a wide step fills its 4-byte slot s
+        for (int s = 0; s < 4; s++) begin
+          plan_live[s] <= wide_live[s];
+          plan_lane[s] <= wide_lane[s];
+          plan_first[s] <= {3'(s), 2'b00};
+          plan_stop[s] <= {3'(s), 2'b00} + 5'd4;
+          plan_step[s] <= '0;
+        end
       end
-      plan_wide_live <= wide_live;
-      plan_wide_lane <= wide_lane;
       plan_wide_slot <= wide_slot;
     end
   end
@@ -772,27 +789,17 @@ module front_chunker
     logic [2:0] slot;
     logic [31:0] slot_word;
     logic [2:0] step;
-    logic [1:0] chosen, lane;
-    logic       live;
+    logic [1:0] lane;
     logic [16:0] addend;
     for (int s = 0; s < 4; s++) begin
-      chosen = plan_chosen[s];
-      live = plan_live[s];
+      lane = plan_lane[s];
       step = plan_step[s];
-      lane = plan_first_lane + chosen;
-      slot = plan_start[chosen][4:2] + step;
-      chunk_start = step == 3'd0 ? plan_start[chosen] : {slot, 2'b00};
+      slot = plan_first[s][4:2] + step;
+      chunk_start = step == 3'd0 ? plan_first[s] : {slot, 2'b00};
       chunk_stop = {slot, 2'b00} + 5'd4;
-      if (plan_end[chosen] < chunk_stop) chunk_stop = plan_end[chosen];
-      addend = {plan_index, chunk_start[3:0]};
-      if (!plan_tails) begin
-        live = plan_wide_live[s];
-        lane = plan_wide_lane[s];
-        chunk_start = {3'(s), 2'b00};
-        chunk_stop = chunk_start + 5'd4;
-        addend = {11'd0, plan_wide_slot[s], 2'b00};
-      end
-      built[s].valid = live;
+      if (plan_stop[s] < chunk_stop) chunk_stop = plan_stop[s];
+      addend = plan_tails ? {plan_index, chunk_start[3:0]} : {11'd0, plan_wide_slot[s], 2'b00};
+      built[s].valid = plan_live[s];
       built[s].partition = plan_partition[lane];
       built[s].offset = plan_base[lane] + addend;
       // a chunk never crosses a slot, so only its slot is shifted

@@ -61,17 +61,24 @@ module front_groups (
     end else begin
       rows_done <= 1'b0;
       // space is registered from the counts of the next cycle: no queue holds
-      // more than four entries
-      space <= 1'b1;
-      for (int i = 0; i < 4; i++) begin
-        logic pop;
-        logic [3:0] count;
-        pop = take && needed[i];
-        count = fifo_count[i] + 4'(size_valid[i]) - 4'(pop);
-        if (size_valid[i]) fifo_write[i] <= fifo_write[i] + 3'd1;
-        if (pop) fifo_read[i] <= fifo_read[i] + 3'd1;
-        fifo_count[i] <= count;
-        if (count > 4'd4) space <= 1'b0;
+      // more than four entries. it is found with and without a take, and the
+      // take selects one
+      begin
+        logic space_kept, space_taken;
+        space_kept = 1'b1;
+        space_taken = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          logic pop;
+          logic [3:0] count;
+          pop = take && needed[i];
+          count = fifo_count[i] + 4'(size_valid[i]) - 4'(pop);
+          if (size_valid[i]) fifo_write[i] <= fifo_write[i] + 3'd1;
+          if (pop) fifo_read[i] <= fifo_read[i] + 3'd1;
+          fifo_count[i] <= count;
+          if (fifo_count[i] + 4'(size_valid[i]) > 4'd4) space_kept = 1'b0;
+          if (fifo_count[i] + 4'(size_valid[i]) - 4'(needed[i]) > 4'd4) space_taken = 1'b0;
+        end
+        space <= take ? space_taken : space_kept;
       end
       if (take) begin
         for (int i = 0; i < 4; i++) needed[i] <= $signed(left_after) > $signed(13'(i));
