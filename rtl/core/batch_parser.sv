@@ -657,7 +657,9 @@ module batch_parser
     logic behind;
     behind = 1'b0;
     for (int i = 0; i < 4; i++)
-      if (used[i] != 4'd0 && (slice[i] < reuse || (slice[i] == reuse && row[i] <= high))) behind = 1'b1;
+      // slice below the reused one, or the reused one up to the word's rows:
+      // one compare of slice and row together
+      if (used[i] != 4'd0 && {slice[i], row[i]} <= {reuse, high}) behind = 1'b1;
     return behind;
   endfunction
 
@@ -923,7 +925,9 @@ module batch_parser
         oversize_seen <= oversize;
       end
 
-      if (in_valid && in_ready && state != IDLE && state != DISCARD) begin
+      // a pair is taken in HEADER, or in WALK as an abort or on the walk's take
+      if (state == HEADER ? in_valid && !in_pair.first :
+          state == WALK && in_valid && !fault_pending && (in_pair.abort || (!in_pair.first && walk_take))) begin
         words_left <= words_left - 33'd1;
         seen_equal <= words_left == 33'd1;
         seen_reached <= seen_near;
@@ -1118,7 +1122,7 @@ module batch_parser
           end
           DISCARD: begin
             if (in_valid && in_pair.first) state <= IDLE;
-            else if (in_valid && in_ready && in_pair.last) state <= IDLE;
+            else if (in_valid && in_pair.last) state <= IDLE;
           end
           default: state <= IDLE;
         endcase

@@ -57,7 +57,7 @@ module front_chunker
   // the next cycle, as the chunker does. the chunker keeps a copy of its own,
   // formed another way, so the two takes share no logic and each stays beside
   // its user
-  logic word_done, room;
+  logic word_done, room, has_word;
 
   assign word_done = word_valid && room;
   assign word = buffer_word[read_slot];
@@ -75,15 +75,32 @@ module front_chunker
       buffer_count <= '0;
       word_room <= 1'b1;
       room <= 1'b1;
+      has_word <= 1'b0;
       rows_pending <= '0;
       write_slot <= '0;
       read_slot <= '0;
     end else begin
       if (word_done) write_slot <= write_slot + 3'd1;
       if (finished) read_slot <= read_slot + 3'd1;
-      buffer_count <= buffer_count + 4'(word_done) - 4'(finished);
       word_room <= buffer_count + 4'(word_done) - 4'(finished) != 4'd8;
-      room <= !(finished ? buffer_count == 4'd8 && word_done : buffer_count == 4'd8 || (buffer_count == 4'd7 && word_done));
+      // the count, the room and whether a word is held are found for every
+      // choice of a word taken and a word finished, which select one
+      case ({word_done, finished})
+        2'b10: begin
+          buffer_count <= buffer_count + 4'd1;
+          room <= buffer_count != 4'd7;
+          has_word <= 1'b1;
+        end
+        2'b01: begin
+          buffer_count <= buffer_count - 4'd1;
+          room <= 1'b1;
+          has_word <= buffer_count != 4'd1;
+        end
+        default: begin
+          room <= buffer_count != 4'd8;
+          has_word <= buffer_count != 4'd0;
+        end
+      endcase
       // the counts are found before the word is taken and the row stage
       // decides, which select one
       case ({word_done && tail_section, row_word_done})
@@ -131,7 +148,7 @@ module front_chunker
 
   always_comb
     for (int lane = 0; lane < 4; lane++) begin
-      head_pop[lane] = held_count[lane] != 2'd2 && buffer_count != 4'd0;
+      head_pop[lane] = held_count[lane] != 2'd2 && has_word;
       held_push[lane] = head_pop[lane] && head_valid[lane];
     end
 
@@ -708,7 +725,7 @@ module front_chunker
   assign out_leave = out_valid && (&request_ready);
   assign plan_move = plan_valid && out_count != 2'd2;
   assign plan_free = !plan_valid || plan_move;
-  assign wide_issue = !tail_section && buffer_count != 4'd0 && plan_free && wide_ready;
+  assign wide_issue = !tail_section && has_word && plan_free && wide_ready;
   assign issue = tail_issue || wide_issue;
   // idle is registered, because it reaches every section register enable of
   // the parser. with every stage but the output empty and no word coming in,

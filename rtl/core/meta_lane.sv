@@ -147,15 +147,23 @@ module meta_lane
   logic [3:0]  merged_bytes;
   logic [9:0]  merged_rows;
 
-  assign merge_blocks = 6'((rows + 10'd31) >> 5);
-  assign merge_words = 8'((rows + 10'd3) >> 2);
+  // the merge's block and word counts are registered from the lane's row
+  // count, which is set at the header's decode, long before a null byte is
+  // merged
+  logic [7:0] merge_last_word;
+
+  always_ff @(posedge clk) begin
+    merge_blocks <= 6'((rows + 10'd31) >> 5);
+    merge_words <= 8'((rows + 10'd3) >> 2);
+    merge_last_word <= 8'((rows + 10'd3) >> 2) - 8'd1;
+  end
   assign load_issue = merge_active && 6'(load_block) < merge_blocks && !bank_full[load_bank];
   assign plane_read_address = {merge_byte[0], load_plane, load_block[3:0]};
 
   assign merge_write = merge_active && bank_full[write_bank];
   assign merge_blocked = staged.valid && staged.op == LANE_RING && staged.ring_write[merge_byte[1:0]];
   assign merge_step = merge_write && !merge_blocked;
-  assign merge_last = 8'(write_word) + 8'd1 >= merge_words;
+  assign merge_last = 8'(write_word) >= merge_last_word;
 
   // the two buffers are held skewed in eight 16 x 4 RAMs, nibble k of plane c in RAM (c + k) mod 8 at
   // {buffer, c}, so a plane is written in one cycle and a ring word read in one cycle. the plane is
@@ -433,7 +441,10 @@ module meta_lane
       pop = queue_count != 4'd0 && slice_ready;
       if (loaded) queue[queue_head + queue_count[2:0]] <= built;
       if (pop) queue_head <= queue_head + 3'd1;
-      queue_count <= queue_count + 4'(loaded) - 4'(pop);
+      // the counts with and without a pop are found before the scatter lane's
+      // ready arrives, which selects one
+      if (pop) queue_count <= loaded ? queue_count : queue_count - 4'd1;
+      else queue_count <= loaded ? queue_count + 4'd1 : queue_count;
     end
   end
 
