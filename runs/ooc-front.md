@@ -1193,6 +1193,8 @@ Top-level latencies below are those of `tests/top/run_cases.sh` at
 | 39 | head flags, descriptor classes, lane command rows, cut choices, output of two | 15,330 | 6,500 | 44 | 19,376 | 91.77, 97.59, 98.37 | lane 3 offset check (1, 2); closed word to the head flags (3) |
 | 40 | head flags picked by the registered closed word; lane 3 offset check by compares | 15,376 | 6,541 | 44 | 19,422 | 92.82, 94.91, 97.70 | chunker room through the parser's take to the state (1, 2); row stage loop (3) |
 | 41 | row end slots for the cut; word taken on the chunker's room; section flags; size queue space registered | 15,482 | 6,601 | 44 | 19,548 | 98.70, 100.02, 100.17 | chunker room through the parser to the row counts (1, 3); chunk build (2) |
+| 42 | room registered; row and group counts selected; size queue rows registered; last word of a section registered | 15,434 | 6,610 | 44 | 19,468 | 94.95, 99.48, 99.67 | chunker room through the parser to the row count (1); row stage loop (2); value buffer size to the chunker's last word (3) |
+| 43 | plan holds each step's row; a room copy for the chunker; value buffer size registered with the section | 15,503 | 6,614 | 44 | 19,549 | 102.57, 107.19, 97.95 | scatter ready through the chunker's output to a lane's slice queue (1); take to the room (2); wide issue to the word count (3) |
 
 ### Run 36: the copies of `0f1445d`
 
@@ -1340,4 +1342,43 @@ routes of 1.7 to 2.4 ns each way (10.13 and 9.98 ns). Seed 2 ends in the chunk
 build, from the plan's row starts through the row and slot selects to the
 output registers (10.00 ns). 100.02 and 100.17 MHz are the first figures of
 this series above 100 MHz; the check still fails on every seed.
+
+### Run 42
+
+- the chunker's room for a word is a register found from the count of the
+  next cycle;
+- the row count and the group count of the chunker are found for both
+  choices of the row stage's decision, which selects one;
+- `front_groups` keeps the rows of the group in work as registers found on
+  each take from the rows left, so the take no longer waits for a 12-bit
+  compare with the row count;
+- whether the word in work is the last of its section is a register.
+
+Seed 1 fell to 94.95 MHz on the take: the room register, routed 2.65 ns to
+the parser's take conditions, and their AND, routed 2.70 ns back to the
+chunker's `word_done`, then the row count (10.53 ns). Yosys shares the
+parser's take and the chunker's `word_done`, which are the same AND, so the
+chunker's counts still wait on logic placed beside the parser. Seed 2 ends in
+the row stage loop (10.05 ns), seed 3 in the value buffer size, selected by
+the section index in the parser and subtracted in the chunker at a section's
+start (10.03 ns).
+
+### Run 43
+
+- the plan holds each step's row start, row stop and lane, selected as the
+  plan is loaded, so the chunk build selects no row;
+- the chunker keeps a copy of the room of its own, written another way, for
+  its own take, so the two takes share no logic, and its row and word counts
+  are selected by the take and the row stage's decision;
+- the parser registers the value buffer size for the chunker with the
+  section;
+- `front_groups` finds its space with and without a take.
+
+Seed 1 ends from a scatter lane's queue count through the chunker's output
+(all four scatter lanes ready), the request valid, another scatter lane's
+slice ready and the pop of a lane's slice queue (9.75 ns). Seed 2 ends in the
+take, from the parser's state through the take conditions to the chunker's
+word count and room (9.33 ns), seed 3 from the chunker's word count through
+the wide issue and the finished word back to the count (10.21 ns). 107.19
+MHz (seed 2) is the best figure of this series.
 
