@@ -382,15 +382,18 @@ module batch_parser
 
   // size of the chosen section
   logic [13:0] next_words, fixed_words;
+  logic [18:0] wide_product;
   logic [6:0]  next_width;
   logic [7:0]  next_fill;
 
   // whether the size is nonzero is found from the row count and the width
   // alone, so the flag does not wait for the multiplier
   always_ff @(posedge clk) begin
-    logic [18:0] product;
     logic [13:0] words;
-    product = 19'(rows) * 19'(pick_width);
+    // the wide column's product is registered from the registered width, and
+    // its word count is found as the section starts; a narrow column's words
+    // are a shift of the row count
+    wide_product <= 19'(rows) * 19'(wide_width);
     next_section <= pick_section;
     next_index <= pick_index;
     next_width <= pick_width;
@@ -407,10 +410,9 @@ module batch_parser
         next_fill <= 8'(null_count_bytes) + {pick_index, 1'b0} + 8'd2;
       end
       SECTION_NARROW: begin
-        words = 14'((product + 19'd15) >> 4);
+        words = narrow_width == 7'd1 ? 14'((14'(rows) + 14'd15) >> 4) : 14'((14'(rows) + 14'd7) >> 3);
         next_fill <= fill + 8'(pick_width);
       end
-      SECTION_WIDE: words = 14'((product + 19'd15) >> 4);
       default: words = '0;
     endcase
     fixed_words <= words;
@@ -456,7 +458,8 @@ module batch_parser
     end
   end
 
-  assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] : fixed_words;
+  assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] :
+                      next_section == SECTION_WIDE ? 14'((wide_product + 19'd15) >> 4) : fixed_words;
 
   always_ff @(posedge clk) begin
     if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunk_idle)) choice_age <= '0;
