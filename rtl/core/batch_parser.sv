@@ -81,8 +81,10 @@ module batch_parser
   // header fields
   logic [2:0]   header_word;
   logic         format_ok;
-  // the NEXT and DECODE steps that write the section's registers
+  // the NEXT and DECODE steps that write the section's registers, and the
+  // walk state as a flag of its own, written with the state
   logic         next_go, decode_go;
+  logic         walking;
   logic [7:0]   var_columns;
   logic [15:0]  sequence_number;
   logic [8:0]   partitions;
@@ -430,7 +432,7 @@ module batch_parser
 
   assign buffer_end = word[32*rows[1:0] +: 17];
   assign buffer_end_words = 14'((buffer_end + 17'd15) >> 4);
-  assign buffer_write = state == WALK && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
+  assign buffer_write = walking && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
                         !in_pair.first && {word_index[10:0], rows[1:0]} == 13'(rows);
 
   always_ff @(posedge clk) begin
@@ -691,7 +693,7 @@ module batch_parser
   assign stall_after = ring_behind(emit_slice, emit_row, narrow_used_after, ring_reuse, high_row_after);
 
   always_ff @(posedge clk) begin
-    if (state == WALK) ring_stall <= ring_wraps && (walk_take ? stall_after : stall_stay);
+    if (walking) ring_stall <= ring_wraps && (walk_take ? stall_after : stall_stay);
     else ring_stall <= ring_high(fill, next_width) >= 6'd4;
   end
 
@@ -715,13 +717,13 @@ module batch_parser
 
   assign word_stall = (stall_groups && !groups_space) || (stall_nulls[0] && null_busy[0]) ||
                       (stall_nulls[1] && null_busy[1]) || (stall_ring && ring_stall);
-  assign walk_word = state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending;
+  assign walk_word = walking && in_valid && !in_pair.abort && !in_pair.first && !fault_pending;
   assign walk_take = walk_word && (section_fixed ? !word_stall :
                                    section_chunked && !stream_start && bases_seen && !oversize_seen && chunk_word_room);
   assign issue = walk_word && section_fixed && !word_stall;
 
 
-  assign chunk_word_valid = state == WALK && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
+  assign chunk_word_valid = walking && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
                             !fault_pending && bases_seen && !oversize_seen &&
                             (section == SECTION_WIDE || section == SECTION_VAR);
   assign chunk_word_index = word_index;
@@ -831,7 +833,7 @@ module batch_parser
   // registers of the word in work. they follow the take alone, since after a
   // drop they are set again before they are read.
   always_ff @(posedge clk) begin
-    if (rst || state != WALK) begin
+    if (rst || !walking) begin
       logic single;
       single = next_width == 7'd1;
       word_index <= '0;
@@ -930,7 +932,7 @@ module batch_parser
 
       // a pair is taken in HEADER, or in WALK as an abort or on the walk's take
       if (state == HEADER ? in_valid && !in_pair.first :
-          state == WALK && in_valid && !fault_pending && (in_pair.abort || (!in_pair.first && walk_take))) begin
+          walking && in_valid && !fault_pending && (in_pair.abort || (!in_pair.first && walk_take))) begin
         words_left <= words_left - 33'd1;
         seen_equal <= words_left == 33'd1;
         seen_reached <= seen_near;
@@ -1044,6 +1046,7 @@ module batch_parser
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      walking <= 1'b0;
       batch_begin <= 1'b0;
       granted <= 1'b0;
       batch_end <= 1'b0;
@@ -1070,6 +1073,7 @@ module batch_parser
 
       if (drop_now && state != DROPPING) begin
         state <= DROPPING;
+        walking <= 1'b0;
         batch_drop <= 1'b1;
         batch_drop_reason <= drop_reason_now;
         batch_drop_sequence <= drop_sequence_now;
@@ -1080,9 +1084,10 @@ module batch_parser
         discard_after <= drop_discard && !(in_valid && in_ready && in_pair.last);
       end else begin
         case (state)
-          IDLE: if (take_header) state <= HEADER;
+          IDLE: if (take_header) begin state <= HEADER; walking <= 1'b0; end
           HEADER: if (take_header && header_word == 3'd7) begin
             state <= DECODE;
+            walking <= 1'b0;
             restart <= 1'b1;
           end
           DECODE: begin
@@ -1091,12 +1096,14 @@ module batch_parser
             batch_begin_sequence <= sequence_number;
             cursor_batch_start <= 1'b1;
             state <= WALK;
+            walking <= 1'b1;
             section_start <= 1'b1;
           end
           WALK: begin
             if (walk_take) begin
               if (section_last_word) begin
                 state <= NEXT;
+                walking <= 1'b0;
                 size_reads <= 1'b0;
               end
             end
@@ -1106,28 +1113,30 @@ module batch_parser
             section_start <= 1'b1;
             stream_start <= next_section == SECTION_WIDE || next_section == SECTION_VAR;
             chunk_start <= 1'b1;
-            if (next_section == SECTION_END) state <= FINISH;
-            else if (!next_filled) state <= NEXT;
-            else state <= WALK;
+            if (next_section == SECTION_END) begin state <= FINISH; walking <= 1'b0; end
+            else if (!next_filled) begin state <= NEXT; walking <= 1'b0; end
+            else begin state <= WALK; walking <= 1'b1; end
           end
           FINISH: begin
             if (granted && bases_seen && !oversize_seen && (&emit_done) && lanes_idle && !scatter_busy) begin
               batch_end <= 1'b1;
               granted <= 1'b0;
               state <= IDLE;
+              walking <= 1'b0;
             end
           end
           DROPPING: begin
             if (batch_drop_ready) begin
               batch_drop <= 1'b0;
               state <= discard_after ? DISCARD : IDLE;
+              walking <= 1'b0;
             end
           end
           DISCARD: begin
-            if (in_valid && in_pair.first) state <= IDLE;
-            else if (in_valid && in_pair.last) state <= IDLE;
+            if (in_valid && in_pair.first) begin state <= IDLE; walking <= 1'b0; end
+            else if (in_valid && in_pair.last) begin state <= IDLE; walking <= 1'b0; end
           end
-          default: state <= IDLE;
+          default: begin state <= IDLE; walking <= 1'b0; end
         endcase
       end
     end
@@ -1158,5 +1167,12 @@ module batch_parser
       default: work_cost = 6'd4;
     endcase
   end
+
+`ifndef SYNTHESIS
+  // the walk flag follows the state
+  always_ff @(posedge clk) begin
+    if (!rst) assert (walking == (state == WALK)) else $error("batch_parser: walk flag apart from the state");
+  end
+`endif
 
 endmodule

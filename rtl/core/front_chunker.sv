@@ -848,11 +848,17 @@ module front_chunker
     end
   end
 
+  // the rows near the window at a section's start are registered from the
+  // batch's row count, which is set long before
+  logic [2:0] rows_near_start;
+
+  always_ff @(posedge clk) rows_near_start <= near(rows);
+
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       row <= '0;
       rows_left <= rows;
-      rows_near <= near(rows);
+      rows_near <= rows_near_start;
     end else if (tail_section) begin
       row <= row + 12'(tail_used);
     end else if (wide_issue) begin
