@@ -54,11 +54,10 @@ module front_chunker
   logic [12:0]       word_index;
 
   // the parser takes a word on the room, a register found from the count of
-  // the next cycle, as the chunker does. the chunker keeps a copy of its own,
-  // formed another way, so the two takes share no logic and each stays beside
-  // its user
+  // the next cycle, as the chunker does
   logic word_done, room, has_word;
 
+  assign word_room = room;
   assign word_done = word_valid && room;
   assign word = buffer_word[read_slot];
   assign word_index = buffer_index[read_slot];
@@ -73,7 +72,6 @@ module front_chunker
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       buffer_count <= '0;
-      word_room <= 1'b1;
       room <= 1'b1;
       has_word <= 1'b0;
       rows_pending <= '0;
@@ -82,7 +80,6 @@ module front_chunker
     end else begin
       if (word_done) write_slot <= write_slot + 3'd1;
       if (finished) read_slot <= read_slot + 3'd1;
-      word_room <= buffer_count + 4'(word_done) - 4'(finished) != 4'd8;
       // the count, the room and whether a word is held are found for every
       // choice of a word taken and a word finished, which select one
       case ({word_done, finished})
