@@ -1195,6 +1195,9 @@ Top-level latencies below are those of `tests/top/run_cases.sh` at
 | 41 | row end slots for the cut; word taken on the chunker's room; section flags; size queue space registered | 15,482 | 6,601 | 44 | 19,548 | 98.70, 100.02, 100.17 | chunker room through the parser to the row counts (1, 3); chunk build (2) |
 | 42 | room registered; row and group counts selected; size queue rows registered; last word of a section registered | 15,434 | 6,610 | 44 | 19,468 | 94.95, 99.48, 99.67 | chunker room through the parser to the row count (1); row stage loop (2); value buffer size to the chunker's last word (3) |
 | 43 | plan holds each step's row; a room copy for the chunker; value buffer size registered with the section | 15,503 | 6,614 | 44 | 19,549 | 102.57, 107.19, 97.95 | scatter ready through the chunker's output to a lane's slice queue (1); take to the room (2); wide issue to the word count (3) |
+| 44 | word count, room and held-word flag selected; slice queue count selected; merge counts registered; ring stall by one compare; pair count without the take mux | 15,658 | 6,704 | 44 | 19,712 | 101.37, 105.43, 106.33 | section size through the multiplier (1, 3); wide issue to the room (2) |
+| 45 | wide column's product registered, narrow words by shifts | 15,632 | 6,717 | 44 | 19,680 | 98.19, 106.18, 100.16 | wide issue to the room (1); row count to the rows near (2); take to the room (3) |
+| 46 | walk flag; rows near at a section's start registered | 15,731 | 6,721 | 44 | 19,779 | 92.49, 104.40, 97.26 | tail and wide issue to the word count and the room (all seeds) |
 
 ### Run 36: the copies of `0f1445d`
 
@@ -1382,3 +1385,47 @@ word count and room (9.33 ns), seed 3 from the chunker's word count through
 the wide issue and the finished word back to the count (10.21 ns). 107.19
 MHz (seed 2) is the best figure of this series.
 
+
+
+### Run 44
+
+- the chunker's word count, its room and a flag for a word held are found
+  for every choice of a word taken and a word finished, which select one, and
+  the wide issue and the lane head requests read the flag;
+- a lane's slice queue count is found with and without a pop, and the lane's
+  merge counts are registered from its row count;
+- the ring stall compares slice and row of each lane with the reused slice
+  and the highest row as one 15-bit number;
+- the pairs taken in HEADER and WALK are counted, and DISCARD ends, without
+  the `in_ready` select, which held the take of every state.
+
+Seeds 1 and 3 end in the section choice: the chosen width, a MULT18X18D for
+the row count times the width, and the rounding add of the word count
+(9.86 and 9.40 ns, 4.7 ns of it the multiplier). Seed 2 ends from the rows
+near through the wide issue and the finished word to the room (9.48 ns).
+
+### Run 45
+
+The wide column's product of rows and width is registered from the
+registered wide width, at the stage where the word count was registered, and
+the word count is rounded from it as the section starts; a narrow column's
+word count is a shift of the row count, so no multiplier follows the section
+choice. The multiplier left the worst paths. Seed 1 ends from the rows near
+through the wide issue, the finished word, the word count and the parser's
+room to the chunker's room (10.18 ns): Yosys found the two rooms of run 43
+equal and built the second from the first's logic. Seed 2 ends from the row
+count through the narrow row logic, which Yosys shares with the chunker's
+rows near at a section's start (a 2.79 ns route), and seed 3 in the take to
+the room (9.98 ns).
+
+### Run 46
+
+The parser keeps the walk state as a flag of its own, written with the state
+and checked against it in simulation (the front bench stops at the first
+cycle where they differ when the flag is broken on purpose), for the take,
+the registers of the word in work and the ring stall; the chunker registers
+the rows near at a section's start from the row count. All three seeds end in
+the issue of a tail or wide word through the finished word and the word count
+to the room, two of them from `tail_section` over a 2.95 ns route, at 92.49,
+104.40 and 97.26 MHz. The two room registers are one again after this run.
+\n
