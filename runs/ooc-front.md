@@ -1428,4 +1428,4 @@ the rows near at a section's start from the row count. All three seeds end in
 the issue of a tail or wide word through the finished word and the word count
 to the room, two of them from `tail_section` over a 2.95 ns route, at 92.49,
 104.40 and 97.26 MHz. The two room registers are one again after this run.
-\n
+
