@@ -77,10 +77,14 @@ before it is read, the lanes and the chunker take a section's values only on
 its start pulses, and the credit gate reads the section only during the
 walk. The registers that DECODE passes to other units are written only when
 the header checks pass, which is when DECODE drops nothing. Only the state,
-the pulses and the drop reports follow the drop logic. The kind of the section
-in work and the stalls that apply to it are flags set with the section, so a
-word is taken on one select of registers and the stall inputs, and a wide or
-variable word is taken on the chunker's registered room.
+the pulses and the drop reports follow the drop logic. The walk state is a flag
+of its own, written with the state, and the kind of the section in work and
+the stalls that apply to it are flags set with the section, so a word is taken
+on one select of registers and the stall inputs, and a wide or variable word
+is taken on the chunker's registered room. The size of a wide section is the
+product of the row count and the registered width, registered at the stage
+where the choice is registered, and rounded to words as the section starts; a
+narrow section's size is a shift of the row count.
 
 .. list-table:: Section words and costs
    :header-rows: 1
@@ -329,7 +333,9 @@ each lane, held or not, forms a window of rows r to r+3, and the chunker pops
 the rows it finishes.
 
 The chunker holds eight value words, so the parser passes a word on when the
-chunker has room and never waits on the chunk logic. A wide word is cut in one
+chunker has room and never waits on the chunk logic. The room is a register,
+found with the word count for every choice of a word taken and a word
+finished in the cycle before. A wide word is cut in one
 stage, which finds the row of each slot and pops the rows it finishes. The
 plan stage then registers the word, the cut and the four first records, and
 the build stage makes the four chunks from the plan into one of two output
