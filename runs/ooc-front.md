@@ -1198,6 +1198,7 @@ Top-level latencies below are those of `tests/top/run_cases.sh` at
 | 44 | word count, room and held-word flag selected; slice queue count selected; merge counts registered; ring stall by one compare; pair count without the take mux | 15,658 | 6,704 | 44 | 19,712 | 101.37, 105.43, 106.33 | section size through the multiplier (1, 3); wide issue to the room (2) |
 | 45 | wide column's product registered, narrow words by shifts | 15,632 | 6,717 | 44 | 19,680 | 98.19, 106.18, 100.16 | wide issue to the room (1); row count to the rows near (2); take to the room (3) |
 | 46 | walk flag; rows near at a section's start registered | 15,731 | 6,721 | 44 | 19,779 | 92.49, 104.40, 97.26 | tail and wide issue to the word count and the room (all seeds) |
+| 47 | one room register again (the branch's RTL, `e4c8718`) | 15,617 | 6,720 | 44 | 19,663 | 101.17, 101.38, 102.97; seeds 4 to 6: 108.39, 103.59, 106.02 | row stage loop (2, 3, 5); lane emit (1); lane head to the head flags (4); scatter ready to a slice queue (6) |
 
 ### Run 36: the copies of `0f1445d`
 
@@ -1428,4 +1429,55 @@ the rows near at a section's start from the row count. All three seeds end in
 the issue of a tail or wide word through the finished word and the word count
 to the room, two of them from `tail_section` over a 2.95 ns route, at 92.49,
 104.40 and 97.26 MHz. The two room registers are one again after this run.
+
+### Run 47: the branch's RTL, six seeds
+
+The chunker has one room register again, which both takes read. Synthesis:
+11,523 LUT4, 2,047 CCU2C (15,617 with CCU2C as two), 44 DP16KD, 371
+TRELLIS_DPR16X4, 6 MULT18X18D, 6,720 TRELLIS_FF; 19,663 of 83,640 LUT cells
+after packing. Seeds 4 to 6 were placed by `FRONT_SEEDS="4 5 6"` on a second
+synthesis of the same RTL.
+
+| Seed | 96d31f6 (`runs/size-front.md`, after fix 7) (MHz) | run 47 (MHz) | Worst path of run 47 |
+|---|---|---|---|
+| 1 | 73.25 | 101.17 | parser's null byte count through a lane's slice completion compares to `emit_slice` (9.88 ns) |
+| 2 | 75.31 | 101.38 | row stage loop, closed word to `words_waiting` (9.86 ns) |
+| 3 | 77.68 | 102.97 | row stage loop (9.71 ns) |
+| 4 | 72.47 | 108.39 | a lane's queue count through `head_coming_end` to the chunker's head flags (9.23 ns) |
+| 5 | 74.77 | 103.59 | row stage loop (9.65 ns) |
+| 6 | 79.83 | 106.02 | a scatter lane's queue count through the chunker's ready to a lane's slice queue count (9.43 ns) |
+| mean | 75.55 | 103.92 | |
+
+Every seed fails `check_front.py` on its clock (and on nextpnr's exit
+status, which is 1 when the clock fails); 125 MHz is not met. Routing is 7.2
+to 7.5 ns of each worst path, logic 2.0 to 2.5 ns. What remains at 9.2 to
+9.9 ns is spread over the row stage loop of the chunker (reached rows,
+closed word, row counts), the cross-unit paths between the scatter lanes,
+the chunker's output and the lanes' slice queues, the lane heads into the
+chunker, and the lanes' slice completion; no single path stands out as the
+row stage loop did at 13 ns.
+
+The front bench passes (36 of 36), the scatter bench (10 of 10), `flow/lint.sh`
+is clean, and `tests/top/run_cases.sh` gives on every case the result and the
+latency of `96d31f6` (30 passed, the four listed misses unchanged). The
+steady mode of the front bench gives the cycles of `96d31f6` on all 21
+batches listed under run 37. No change of runs 36 to 47 adds a cycle: the
+lane head copies are used in place while empty, and every other change
+registers a value a cycle ahead or selects among values found before a late
+signal.
+
+### Whole design
+
+`flow/synth.sh` at `e4c8718` and on a `git archive` copy of `96d31f6`:
+
+| Tree | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | `unit_sizes.py` total | front path |
+|---|---|---|---|---|---|---|---|
+| `96d31f6` | 43,080 | 3,634 | 706 | 30,731 | 144 | 53,172 | 15,320 |
+| `e4c8718` | 44,108 | 3,934 | 748 | 32,036 | 144 | 54,968 | 17,262 |
+
+The timing work costs the whole design 1,796 LUT4 by unit (CCU2C as two,
+DPR16X4 as four) and 1,305 flip-flops, almost all of it in the front path
+(1,942 LUT4 by unit, under its 18,000 estimate). The whole design was not
+placed or routed with these netlists; it did not route at 67% of the LUT
+cells before (README known issue 1), and this adds about 2% of the device.
 
