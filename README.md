@@ -68,7 +68,7 @@ records in `runs/` give the commands and report lines.
 | LUT estimate | 51,000 | 52,320 LUT4 by unit (CCU2C as two, DPR16X4 as four): 42,224 LUT4, 3,636 CCU2C, 706 DPR16X4, 31,883 FF, 144 EBR, 10 MULT18; packed 56,410 of 83,640 LUT cells (67%) at `7876577` | no | CI dry run at `daa39be`; `flow/pnr.sh pack` at `7876577` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
 | crossbar and staging banks out of context | 125 MHz | 114.96, 122.40 and 125.00 MHz on seeds 1 to 3, each reported failing by nextpnr; 134.41, 134.52 and 131.20 MHz before the head registers | no | `runs/size-staging.md`, `7876577`; `runs/ooc-crossbar.md` run 15, `ada877e` |
-| batch path front end out of context | 125 MHz | 73.25, 75.31 and 77.68 MHz on seeds 1 to 3 (72.47 to 79.83 on seeds 4 to 6) | no | `runs/size-front.md`, `079e90d` |
+| batch path front end out of context | 125 MHz | 101.17, 101.38 and 102.97 MHz on seeds 1 to 3 (108.39, 103.59 and 106.02 on seeds 4 to 6), 15,617 LUT4 with CCU2C as two | no | `runs/ooc-front.md` run 47, `e4c8718` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3 with `-nowidelut`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz | yes | `runs/size-link.md` run 32, `284f6fb` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | not routed; estimate after placement core_clk 45.39, rx_sclk 115.75, tx_sclk 74.40 MHz (run 12, seed 1); no hold or crossing figure | no | `runs/pnr-11.md`, `7876577` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
@@ -125,14 +125,16 @@ Every missed target, failing test and unbuilt part, with its cause.
    forwarding compare into the clear of `near2` and `near3`, 8.70 ns with
    6.94 ns of routing, because the placer puts the plain head registers away
    from their bank. Before the change the unit met 125 MHz on three seeds
-   (`runs/ooc-crossbar.md`, run 15). The batch path front end reaches 72.47
-   to 79.83 MHz on six seeds (`runs/size-front.md`), limited by the chunker's
-   row-stage loop through the lanes' queue heads; a lane-order row stage with
-   copies of the lane heads beside the chunker reached 83.22, 80.32 and
-   80.44 MHz and moved the limit into the parser, but it exposed a seal
-   fault in batch control, since fixed (design review row 34), and was taken
-   out again (`runs/ooc-front.md`); it has not been tried since the fix. The seeds of one front end netlist
-   differ by up to 19 MHz. The links meet every clock on three seeds with
+   (`runs/ooc-crossbar.md`, run 15). The batch path front end reaches 101.17
+   to 108.39 MHz on six seeds (`runs/ooc-front.md`, run 47), against 72.47
+   to 79.83 MHz before: the lane heads are copied beside the chunker again,
+   used in place while no copy is held so no section takes a cycle more, and
+   the parser, lane and chunker paths that followed are registered a cycle
+   ahead or reduced to selects. The worst paths, 9.2 to 9.9 ns with 7.2 to
+   7.5 ns of routing, lie in the chunker's row-stage loop and between the
+   scatter lanes, the chunker's output and the lanes' slice queues; 125 MHz
+   is not met. The changes cost the whole design 1,796 LUT4 by unit and
+   1,305 flip-flops (`runs/ooc-front.md`, Whole design). The links meet every clock on three seeds with
    `-nowidelut` (`runs/size-link.md`); tx_sclk depends on the seed through
    the egress FIFO's unregistered block RAM read and its Gray decode. The
    egress builder meets 125 MHz with 7 to 9% to spare
