@@ -58,7 +58,7 @@ module batch_parser
   output logic [16:0]         chunk_buffer_bytes,
   output logic                chunk_word_valid,
   output logic [13:0]         chunk_word_index,
-  input  logic                chunk_word_done,
+  input  logic                chunk_word_room,
   input  logic                chunk_idle,
   input  logic                scatter_busy,
 
@@ -80,14 +80,17 @@ module batch_parser
 
   // header fields
   logic [2:0]   header_word;
-  logic [7:0]   format;
-  logic [7:0]   fixed_columns;
+  logic         format_ok;
+  // the NEXT and DECODE steps that write the section's registers, and the
+  // walk state as a flag of its own, written with the state
+  logic         next_go, decode_go;
+  logic         walking;
   logic [7:0]   var_columns;
   logic [15:0]  sequence_number;
   logic [8:0]   partitions;
   logic [63:0]  two_bytes;
   logic [63:0]  narrow_mask, wide_mask;
-  logic [3:0]   var_nullable;
+  logic [2:0]   var_nullable_count;
   logic [6:0]   fixed_nullable;
   logic [7:0]   narrow_bytes;
   logic [12:0]  wide_bytes;
@@ -108,8 +111,9 @@ module batch_parser
     return width == 7'd1 || width == 7'd2 || (width >= 7'd4 && width <= 7'd64 && width[1:0] == 2'b00);
   endfunction
 
-  // descriptors are checked and summed one cycle after their header word is
-  // taken, as a tree, because a chain of sixteen adders does not fit a cycle.
+  // descriptors are classified as their header word is taken, and the
+  // classes are registered and summed in the next cycle, as a tree, because
+  // a chain of sixteen adders does not fit a cycle.
   logic         descriptor_valid;
   logic [1:0]   descriptor_group;
   logic [127:0] descriptor_word;
@@ -118,6 +122,14 @@ module batch_parser
   logic [7:0]   word_narrow_bytes;
   logic [12:0]  word_wide_bytes;
   logic [4:0]   word_nullable_count;
+  // fixed columns in use, one bit a column from the header's column count,
+  // shifted on by 16 columns with each descriptor word taken, so the check of
+  // a descriptor reads a register instead of comparing its column number
+  logic [63:0]  columns_used;
+  logic         descriptor_error;
+  logic [15:0]  descriptor_nullable;
+  logic [15:0][1:0] descriptor_narrow_value;
+  logic [15:0][4:0] descriptor_wide_value;
 
   function automatic logic [10:0] sum16(input logic [15:0][6:0] value);
     logic [7:0][7:0] first;
@@ -129,43 +141,55 @@ module batch_parser
     return 11'(third[0]) + 11'(third[1]);
   endfunction
 
-  always_comb begin
-    logic [15:0][6:0] narrow_value, wide_value, nullable_value;
-    words_error = 1'b0;
-    word_narrow = '0;
-    word_wide = '0;
-    narrow_value = '0;
-    wide_value = '0;
-    nullable_value = '0;
+  // the classes of the descriptors of the word being taken
+  always_ff @(posedge clk) begin
+    descriptor_error <= 1'b0;
     for (int i = 0; i < 16; i++) begin
       logic [7:0] descriptor;
-      descriptor = byte_at(descriptor_word, i);
-      if (8'({descriptor_group, 4'(i)}) < fixed_columns) begin
-        if (!width_ok(descriptor[6:0])) words_error = 1'b1;
-        word_narrow[i] = descriptor[6:0] <= 7'd2;
-        word_wide[i] = descriptor[6:0] > 7'd2;
-        if (descriptor[6:0] <= 7'd2) narrow_value[i] = 7'(descriptor[1:0]);
-        else wide_value[i] = 7'(descriptor[6:2]);
-        nullable_value[i] = 7'(descriptor[7]);
+      descriptor = byte_at(word, i);
+      word_narrow[i] <= 1'b0;
+      word_wide[i] <= 1'b0;
+      descriptor_narrow_value[i] <= '0;
+      descriptor_wide_value[i] <= '0;
+      descriptor_nullable[i] <= 1'b0;
+      if (columns_used[i]) begin
+        if (!width_ok(descriptor[6:0])) descriptor_error <= 1'b1;
+        word_narrow[i] <= descriptor[6:0] <= 7'd2;
+        word_wide[i] <= descriptor[6:0] > 7'd2;
+        if (descriptor[6:0] <= 7'd2) descriptor_narrow_value[i] <= descriptor[1:0];
+        else descriptor_wide_value[i] <= descriptor[6:2];
+        descriptor_nullable[i] <= descriptor[7];
       end else if (descriptor != 8'd0) begin
-        words_error = 1'b1;
+        descriptor_error <= 1'b1;
       end
     end
+  end
+
+  always_comb begin
+    logic [15:0][6:0] narrow_value, wide_value, nullable_value;
+    for (int i = 0; i < 16; i++) begin
+      narrow_value[i] = 7'(descriptor_narrow_value[i]);
+      wide_value[i] = 7'(descriptor_wide_value[i]);
+      nullable_value[i] = 7'(descriptor_nullable[i]);
+    end
+    words_error = descriptor_error;
     word_narrow_bytes = 8'(sum16(narrow_value));
     word_wide_bytes = {sum16(wide_value), 2'b00};
     word_nullable_count = 5'(sum16(nullable_value));
   end
 
-  // the byte sums of a word are registered once more before they are added
-  // up, since they are read only in DECODE
+  // the byte sums and the nullable count of a word are registered once more
+  // before they are added up, since they are read only in DECODE
   logic        sum_valid;
   logic [7:0]  sum_narrow_bytes;
   logic [12:0] sum_wide_bytes;
+  logic [4:0]  sum_nullable;
 
   always_ff @(posedge clk) begin
     sum_valid <= !rst && descriptor_valid;
     sum_narrow_bytes <= word_narrow_bytes;
     sum_wide_bytes <= word_wide_bytes;
+    sum_nullable <= word_nullable_count;
   end
 
   // checks of word 0 and word 5
@@ -195,19 +219,19 @@ module batch_parser
   end
 
   // derived sizes, registered in two steps. the nullable flags of word 5 and
-  // the nullable count of word 4 are set two cycles before DECODE at the
-  // earliest, and the byte sums of word 4 one cycle before, so the sizes are
-  // ready in DECODE.
+  // the registered nullable count of word 4 are there two cycles before
+  // DECODE at the earliest, and the byte sums of word 4 one cycle before, so
+  // the sizes are ready in DECODE. the total takes a word's registered count
+  // in the cycle before it is added to the fixed count.
   logic [6:0]  nullable_count;
   logic [6:0]  nullable_total;
   logic [3:0]  null_count_bytes;
   logic [7:0]  prefix_total;
+  logic        sums_taken;
 
-  always_comb begin
-    nullable_count = fixed_nullable;
-    for (int c = 0; c < 4; c++)
-      if (8'(c) < var_columns && var_nullable[c]) nullable_count = nullable_count + 7'd1;
-  end
+  assign sums_taken = sum_valid && (state == HEADER || state == DECODE);
+
+  assign nullable_count = fixed_nullable + (sums_taken ? 7'(sum_nullable) : 7'd0) + 7'(var_nullable_count);
 
   always_ff @(posedge clk) begin
     nullable_total <= nullable_count;
@@ -240,6 +264,7 @@ module batch_parser
   logic         prefix_pending;
   logic         bases_seen;
   logic [31:0]  previous_offset;
+  logic [32:0]  previous_limit;
 
   logic         oversize_seen;
 
@@ -359,17 +384,18 @@ module batch_parser
 
   // size of the chosen section
   logic [13:0] next_words, fixed_words;
+  logic [18:0] wide_product;
   logic [6:0]  next_width;
   logic [7:0]  next_fill;
-
-  logic        fixed_filled;
 
   // whether the size is nonzero is found from the row count and the width
   // alone, so the flag does not wait for the multiplier
   always_ff @(posedge clk) begin
-    logic [18:0] product;
     logic [13:0] words;
-    product = 19'(rows) * 19'(pick_width);
+    // the wide column's product is registered from the registered width, and
+    // its word count is found as the section starts; a narrow column's words
+    // are a shift of the row count
+    wide_product <= 19'(rows) * 19'(wide_width);
     next_section <= pick_section;
     next_index <= pick_index;
     next_width <= pick_width;
@@ -386,19 +412,12 @@ module batch_parser
         next_fill <= 8'(null_count_bytes) + {pick_index, 1'b0} + 8'd2;
       end
       SECTION_NARROW: begin
-        words = 14'((product + 19'd15) >> 4);
+        words = narrow_width == 7'd1 ? 14'((14'(rows) + 14'd15) >> 4) : 14'((14'(rows) + 14'd7) >> 3);
         next_fill <= fill + 8'(pick_width);
       end
-      SECTION_WIDE: words = 14'((product + 19'd15) >> 4);
       default: words = '0;
     endcase
     fixed_words <= words;
-    case (pick_section)
-      SECTION_BITMAP: fixed_filled <= rows != 12'd0;
-      SECTION_OFFSETS: fixed_filled <= 1'b1;
-      SECTION_NARROW, SECTION_WIDE: fixed_filled <= rows != 12'd0 && pick_width != 7'd0;
-      default: fixed_filled <= 1'b0;
-    endcase
   end
 
   // value buffer sizes are known only after the last offset word, and may be
@@ -407,23 +426,42 @@ module batch_parser
   logic [3:0][13:0] buffer_words;
   logic [3:0]       buffer_filled;
   logic [16:0]      buffer_end;
+  logic [13:0]      buffer_end_words;
+  logic             buffer_write;
   logic             next_filled;
 
   assign buffer_end = word[32*rows[1:0] +: 17];
+  assign buffer_end_words = 14'((buffer_end + 17'd15) >> 4);
+  assign buffer_write = walking && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
+                        !in_pair.first && {word_index[10:0], rows[1:0]} == 13'(rows);
 
   always_ff @(posedge clk) begin
-    logic [13:0] words;
-    words = 14'((buffer_end + 17'd15) >> 4);
-    if (state == WALK && section == SECTION_OFFSETS && in_valid && !in_pair.abort && !in_pair.first &&
-        {word_index[10:0], rows[1:0]} == 13'(rows)) begin
+    if (buffer_write) begin
       buffer_bytes[section_index[1:0]] <= buffer_end;
-      buffer_words[section_index[1:0]] <= words;
-      buffer_filled[section_index[1:0]] <= words != 14'd0;
+      buffer_words[section_index[1:0]] <= buffer_end_words;
+      buffer_filled[section_index[1:0]] <= buffer_end_words != 14'd0;
     end
   end
 
-  assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] : fixed_words;
-  assign next_filled = next_section == SECTION_VAR ? buffer_filled[next_index[1:0]] : fixed_filled;
+  // whether the chosen section has words is registered with the choice, so
+  // the drop checks of NEXT start at registers. a value buffer size written
+  // in the same cycle is taken as it is written.
+  always_ff @(posedge clk) begin
+    if (pick_section == SECTION_VAR) begin
+      if (buffer_write && section_index[1:0] == pick_index[1:0]) next_filled <= buffer_end_words != 14'd0;
+      else next_filled <= buffer_filled[pick_index[1:0]];
+    end else begin
+      case (pick_section)
+        SECTION_BITMAP: next_filled <= rows != 12'd0;
+        SECTION_OFFSETS: next_filled <= 1'b1;
+        SECTION_NARROW, SECTION_WIDE: next_filled <= rows != 12'd0 && pick_width != 7'd0;
+        default: next_filled <= 1'b0;
+      endcase
+    end
+  end
+
+  assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] :
+                      next_section == SECTION_WIDE ? 14'((wide_product + 19'd15) >> 4) : fixed_words;
 
   always_ff @(posedge clk) begin
     if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunk_idle)) choice_age <= '0;
@@ -446,14 +484,13 @@ module batch_parser
   logic       single_bytes;
   logic [3:0][3:0] narrow_used;
 
-  // rows of each lane in narrow word index, registered a word ahead. the rows
-  // left from the word's first row are compared with the small row offsets.
-  function automatic logic [3:0][3:0] narrow_rows(input logic [8:0] index, input logic single,
-                                                  input logic [11:0] count);
+  // rows of each lane in a narrow word, from the rows left from the word's
+  // first row, which are counted down two words ahead, compared with the
+  // small row offsets
+  function automatic logic [3:0][3:0] narrow_rows(input logic [12:0] left, input logic single,
+                                                  input logic odd);
     logic [3:0][3:0] used;
-    logic [12:0]     left;
     logic [4:0]      near;
-    left = {1'b0, count} - (single ? {1'b0, index[7:0], 4'b0000} : {1'b0, index, 3'b000});
     if (left[12]) near = '0;
     else if (left > 13'd16) near = 5'd16;
     else near = left[4:0];
@@ -464,7 +501,7 @@ module batch_parser
           if (5'(4 * p + i) < near) used[i][p] = 1'b1;
       end else begin
         for (int m = 0; m < 2; m++)
-          if (5'(4 * m + i) < near) used[i][{index[0], 1'(m)}] = 1'b1;
+          if (5'(4 * m + i) < near) used[i][{odd, 1'(m)}] = 1'b1;
       end
     end
     return used;
@@ -474,37 +511,44 @@ module batch_parser
     return 6'((first + 8'(bytes) - 8'd1) >> 2);
   endfunction
 
-  logic [7:0]  bitmap_rows;
   logic [3:0]  byte_columns;
   logic        byte_last;
   logic        word_stall;
+  // the section's kind and the stalls that apply to it, set with the section
+  logic        section_fixed, section_chunked;
+  logic        stall_groups, stall_ring;
+  logic [1:0]  stall_nulls;
   logic [7:0]  word_error_reason;
   logic        word_error;
 
-  // rows of the bitmap word and nullable columns of its null byte
-  always_comb begin
-    logic [13:0] rows_left;
-    logic [6:0]  columns_left;
-    rows_left = 14'(rows) - {word_index[6:0], 7'd0};
-    bitmap_rows = rows_left >= 14'd128 ? 8'd128 : 8'(rows_left);
-    columns_left = nullable_total - {section_index[6:3], 3'b000};
-    byte_columns = columns_left >= 7'd8 ? 4'd8 : 4'(columns_left);
-    byte_last = section_index[2:0] == 3'd7 || section_index + 7'd1 == nullable_total;
-  end
+  // the rows of the word in work are found a word ahead, on the take, from
+  // rows left counted down: each lane's rows of a bitmap word, and whether a
+  // row of each lane lies in a partition-ID or offsets word. the nullable
+  // columns of a null byte are set with the section.
+  logic [3:0][5:0]  bitmap_lane_rows;
+  logic [13:0]      bitmap_left_after;
+  logic [3:0]       quad_more;
+  logic             quad_reached, word_nonzero;
+  logic [14:0]      quad_left_after;
+  logic [8:0]       word_before;
+
+  function automatic logic [3:0][5:0] bitmap_rows_of(input logic [13:0] left);
+    logic [7:0]      rows_in_word;
+    logic [3:0][5:0] lane;
+    rows_in_word = left >= 14'd128 ? 8'd128 : 8'(left);
+    for (int i = 0; i < 4; i++)
+      lane[i] = rows_in_word > 8'(i) ? 6'((rows_in_word + 8'd3 - 8'(i)) >> 2) : 6'd0;
+    return lane;
+  endfunction
 
   // fields that the lane reads only under another op are left as they fall, so they need no select
   always_comb begin
     logic [31:0] value [4];
-    logic [11:0] row;
     logic [31:0] finish, start;
     logic [3:0][32:0] length;
-    logic [12:0] index;
     logic [1:0]  second;
     logic [6:0]  ring_row;
     logic [31:0] low, high;
-    row = '0;
-    index = '0;
-    word_stall = 1'b0;
     word_error = 1'b0;
     word_error_reason = REASON_HEADER;
     for (int s = 0; s < 4; s++) value[s] = word[32*s +: 32];
@@ -519,7 +563,7 @@ module batch_parser
         SECTION_OFFSETS: lane_raw[i].op = LANE_VAR;
         default: lane_raw[i].op = LANE_RING;
       endcase
-      lane_raw[i].row = section == SECTION_OFFSETS && i == 3 ? 9'(word_index - 14'd1) : word_index[8:0];
+      lane_raw[i].row = section == SECTION_OFFSETS && i == 3 ? word_before : word_index[8:0];
       lane_raw[i].size_out = sizes_section;
 
       // partition IDs
@@ -558,10 +602,8 @@ module batch_parser
 
     case (section)
       SECTION_IDS: begin
-        if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
-          row = {word_index[9:0], 2'(i)};
-          if (row < rows) begin
+          if (quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
             if (value[i][31:9] != '0 || value[i][8:0] >= partitions) begin
               word_error = 1'b1;
@@ -571,28 +613,28 @@ module batch_parser
         end
       end
       SECTION_BITMAP: begin
-        if (null_busy[section_index[3]]) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
           lane_raw[i].valid = 1'b1;
-          lane_raw[i].rows = bitmap_rows > 8'(i) ? 6'((bitmap_rows + 8'd3 - 8'(i)) >> 2) : 6'd0;
+          lane_raw[i].rows = bitmap_lane_rows[i];
         end
       end
       SECTION_OFFSETS: begin
-        if (sizes_section && !groups_space) word_stall = 1'b1;
         for (int i = 0; i < 4; i++) begin
-          index = {word_index[10:0], 2'(i + 1)};
-          if (i == 3) index = {word_index[10:0], 2'b00};
-          if (index != 13'd0 && index <= 13'(rows)) begin
+          // lanes 0 to 2 hold rows 4w to 4w+2, lane 3 row 4w-1
+          if (i == 3 ? word_nonzero && quad_reached : quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
             lane_raw[i].rows = 6'd1;
-            // a negative length borrows into bit 32
-            if (length[i][32:16] != '0) begin
+            // a negative length borrows into bit 32. lane 3 starts at the last
+            // offset of the previous word, which is held with its limit, so its
+            // check is two compares side by side
+            if (i == 3 ? {1'b0, value[0]} < {1'b0, previous_offset} || {1'b0, value[0]} > previous_limit :
+                         length[i][32:16] != '0) begin
               word_error = 1'b1;
               word_error_reason = REASON_OFFSETS;
             end
           end
         end
-        if (word_index == 14'd0 && value[0] != 32'd0) begin
+        if (!word_nonzero && value[0] != 32'd0) begin
           word_error = 1'b1;
           word_error_reason = REASON_OFFSETS;
         end
@@ -603,7 +645,6 @@ module batch_parser
           lane_raw[i].rows = 6'(narrow_used[i][0]) + 6'(narrow_used[i][1]) + 6'(narrow_used[i][2]) +
                              6'(narrow_used[i][3]);
         end
-        if (ring_stall) word_stall = 1'b1;
       end
       default: ;
     endcase
@@ -621,24 +662,38 @@ module batch_parser
     logic behind;
     behind = 1'b0;
     for (int i = 0; i < 4; i++)
-      if (used[i] != 4'd0 && (slice[i] < reuse || (slice[i] == reuse && row[i] <= high))) behind = 1'b1;
+      // slice below the reused one, or the reused one up to the word's rows:
+      // one compare of slice and row together
+      if (used[i] != 4'd0 && {slice[i], row[i]} <= {reuse, high}) behind = 1'b1;
     return behind;
   endfunction
 
+  // the rows of the word after the one in work, its highest lane row and the
+  // rows left from the word after that are registers, advanced on the take,
+  // so the stall starts at registers and the emit positions
   logic [3:0][3:0] narrow_used_after;
-  logic [8:0]      word_after;
+  logic [12:0]     narrow_left_far;
   logic [8:0]      high_row_now, high_row_after;
   logic            stall_stay, stall_after;
 
-  assign word_after = word_index[8:0] + 9'd1;
-  assign narrow_used_after = narrow_rows(word_after, single_bytes, rows);
-  assign high_row_now = single_bytes ? {word_index[6:0], 2'b11} : {word_index[7:0], 1'b1};
-  assign high_row_after = single_bytes ? {word_after[6:0], 2'b11} : {word_after[7:0], 1'b1};
+  // the same for the first words of a narrow section, 2-byte (0) and 1-byte
+  // (1), found from the row count, which is set long before a section starts
+  logic [1:0][3:0][3:0] start_used, start_used_after;
+  logic [1:0][12:0]     start_left_far;
+
+  always_ff @(posedge clk) begin
+    for (int single = 0; single < 2; single++) begin
+      start_used[single] <= narrow_rows({1'b0, rows}, 1'(single), 1'b0);
+      start_used_after[single] <= narrow_rows({1'b0, rows} - (single == 1 ? 13'd16 : 13'd8), 1'(single), 1'b1);
+      start_left_far[single] <= {1'b0, rows} - (single == 1 ? 13'd32 : 13'd16);
+    end
+  end
+
   assign stall_stay = ring_behind(emit_slice, emit_row, narrow_used, ring_reuse, high_row_now);
   assign stall_after = ring_behind(emit_slice, emit_row, narrow_used_after, ring_reuse, high_row_after);
 
   always_ff @(posedge clk) begin
-    if (state == WALK) ring_stall <= ring_wraps && (walk_take ? stall_after : stall_stay);
+    if (walking) ring_stall <= ring_wraps && (walk_take ? stall_after : stall_stay);
     else ring_stall <= ring_high(fill, next_width) >= 6'd4;
   end
 
@@ -654,31 +709,27 @@ module batch_parser
     end
   end
 
-  // consumption of the head word
-  always_comb begin
-    walk_take = 1'b0;
-    if (state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending) begin
-      case (section)
-        SECTION_IDS, SECTION_BITMAP, SECTION_OFFSETS, SECTION_NARROW: walk_take = !word_stall;
-        SECTION_WIDE, SECTION_VAR: walk_take = chunk_word_done;
-        default: walk_take = 1'b0;
-      endcase
-    end
-  end
+  // consumption of the head word. the section's kind and its stall sources
+  // are flags set with the section, so the stall is one select of registers
+  // and the lanes' null flags, and a chunked word is taken on the chunker's
+  // registered room, as the chunker takes it.
+  logic walk_word;
 
-  assign issue = state == WALK && in_valid && !in_pair.abort && !in_pair.first && !fault_pending && !word_stall &&
-                 (section == SECTION_IDS || section == SECTION_BITMAP || section == SECTION_OFFSETS ||
-                  section == SECTION_NARROW);
+  assign word_stall = (stall_groups && !groups_space) || (stall_nulls[0] && null_busy[0]) ||
+                      (stall_nulls[1] && null_busy[1]) || (stall_ring && ring_stall);
+  assign walk_word = walking && in_valid && !in_pair.abort && !in_pair.first && !fault_pending;
+  assign walk_take = walk_word && (section_fixed ? !word_stall :
+                                   section_chunked && !stream_start && bases_seen && !oversize_seen && chunk_word_room);
+  assign issue = walk_word && section_fixed && !word_stall;
 
 
-  assign chunk_word_valid = state == WALK && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
+  assign chunk_word_valid = walking && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
                             !fault_pending && bases_seen && !oversize_seen &&
                             (section == SECTION_WIDE || section == SECTION_VAR);
   assign chunk_word_index = word_index;
   assign chunk_tails = section == SECTION_VAR;
   assign chunk_width = width;
   assign chunk_field_offset = field_offset;
-  assign chunk_buffer_bytes = buffer_bytes[section_index[1:0]];
 
   logic take_header;
   assign take_header = (state == IDLE && in_valid && !in_pair.abort && in_pair.first && !prefix_pending) ||
@@ -697,7 +748,6 @@ module batch_parser
 
   // mismatch of the stated length, the last flag and the walk
   logic length_error;
-  assign section_last_word = word_index + 14'd1 == section_words;
   assign length_error = in_pair.last ? !section_last_word : (seen_near && !section_last_word);
 
   // a fault of a taken word is registered and the batch is dropped in the
@@ -741,7 +791,7 @@ module batch_parser
           drop_discard = 1'b0;
         end else if (state == HEADER && in_valid && in_pair.last) begin
           drop_now = 1'b1;
-          drop_reason_now = (header_word == 3'd0 && first_format_error) || format != FORMAT_PARTITION_ID ?
+          drop_reason_now = (header_word == 3'd0 && first_format_error) || !format_ok ?
                             REASON_FORMAT : REASON_HEADER;
           if (header_word == 3'd0) drop_sequence_now = word[47:32];
           drop_discard = 1'b0;
@@ -750,9 +800,9 @@ module batch_parser
           drop_reason_now = REASON_OVERSIZE;
         end
       end
-      DECODE: if (format != FORMAT_PARTITION_ID || header_error) begin
+      DECODE: if (!format_ok || header_error) begin
         drop_now = 1'b1;
-        drop_reason_now = format != FORMAT_PARTITION_ID ? REASON_FORMAT : REASON_HEADER;
+        drop_reason_now = !format_ok ? REASON_FORMAT : REASON_HEADER;
       end
       NEXT: if (choice_age != 2'd3) begin
       end else if (next_section == SECTION_END && (!last_seen || !seen_equal)) begin
@@ -783,16 +833,48 @@ module batch_parser
   // registers of the word in work. they follow the take alone, since after a
   // drop they are set again before they are read.
   always_ff @(posedge clk) begin
-    if (rst || state != WALK) begin
+    if (rst || !walking) begin
+      logic single;
+      single = next_width == 7'd1;
       word_index <= '0;
-      narrow_used <= narrow_rows('0, next_width == 7'd1, rows);
+      narrow_used <= single ? start_used[1] : start_used[0];
+      narrow_used_after <= single ? start_used_after[1] : start_used_after[0];
+      narrow_left_far <= single ? start_left_far[1] : start_left_far[0];
+      high_row_now <= single ? 9'd3 : 9'd1;
+      high_row_after <= single ? 9'd7 : 9'd3;
+      bitmap_lane_rows <= bitmap_rows_of(14'(rows));
+      bitmap_left_after <= 14'(rows) - 14'd128;
+      for (int i = 0; i < 4; i++) quad_more[i] <= rows > 12'(i);
+      quad_reached <= 1'b1;
+      word_nonzero <= 1'b0;
+      quad_left_after <= 15'(rows) - 15'd4;
+      word_before <= '1;
+      // whether the word in work is the section's last, set with the section's size
+      if (decode_go) section_last_word <= 14'((14'(rows) + 14'd3) >> 2) == 14'd1;
+      else if (next_go) section_last_word <= next_words == 14'd1;
+      else section_last_word <= section_words == 14'd1;
     end else if (walk_take) begin
       word_index <= word_index + 14'd1;
       narrow_used <= narrow_used_after;
+      narrow_used_after <= narrow_rows(narrow_left_far, single_bytes, word_index[0]);
+      narrow_left_far <= narrow_left_far - (single_bytes ? 13'd16 : 13'd8);
+      high_row_now <= high_row_after;
+      high_row_after <= high_row_after + (single_bytes ? 9'd4 : 9'd2);
+      bitmap_lane_rows <= bitmap_rows_of(bitmap_left_after);
+      bitmap_left_after <= bitmap_left_after - 14'd128;
+      for (int i = 0; i < 4; i++) quad_more[i] <= $signed(quad_left_after) > $signed(15'(i));
+      quad_reached <= !quad_left_after[14];
+      word_nonzero <= 1'b1;
+      quad_left_after <= quad_left_after - 15'd4;
+      word_before <= word_index[8:0];
+      section_last_word <= word_index + 14'd2 == section_words;
     end
     if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
     else if (walk_take) last_seen <= in_pair.last;
-    if (walk_take && section == SECTION_OFFSETS) previous_offset <= word[127:96];
+    if (walk_take && section == SECTION_OFFSETS) begin
+      previous_offset <= word[127:96];
+      previous_limit <= {1'b0, word[127:96]} + 33'd65535;
+    end
   end
 
   // in the last state no drop but oversize remains, and that is settled with the bases
@@ -802,17 +884,169 @@ module batch_parser
   logic        discard_after;
 
   always_ff @(posedge clk) begin
+    if (state == IDLE && take_header) begin
+      for (int k = 0; k < 64; k++) columns_used[k] <= 8'(k) < byte_at(word, 1);
+    end else if (state == HEADER && take_header && header_word >= 3'd1 && header_word <= 3'd4) begin
+      columns_used <= columns_used >> 16;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) descriptor_valid <= 1'b0;
     else descriptor_valid <= state == HEADER && take_header && header_word >= 3'd1 && header_word <= 3'd4;
     descriptor_group <= 2'(header_word - 3'd1);
     descriptor_word <= word;
   end
 
+  // registers of the batch and of the section in work are written on their
+  // own conditions, not under the drop: after a drop each is written again
+  // before it is read, the lanes and the chunker take the section's values
+  // only on the pulses below, and the credit gate reads the section only
+  // during the walk. in DECODE, whose outputs other units read, the header
+  // checks stand in for the drop. so only the state, the pulses and the
+  // reports wait for the drop logic.
+
+  assign next_go = state == NEXT && chunk_idle && choice_age == 2'd3;
+  assign decode_go = state == DECODE && format_ok && !header_error && !fault_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      section <= SECTION_IDS;
+      header_word <= '0;
+      prefix_pending <= 1'b0;
+      bases_seen <= 1'b0;
+      oversize_seen <= 1'b0;
+      words_left <= '0;
+      seen_equal <= 1'b0;
+      seen_reached <= 1'b0;
+      seen_near <= 1'b0;
+      format_ok <= 1'b0;
+      header_error <= 1'b0;
+    end else begin
+      if (cursor_rows_done) prefix_pending <= 1'b1;
+      if (bases_valid && prefix_pending) begin
+        prefix_pending <= 1'b0;
+        bases_seen <= 1'b1;
+        oversize_seen <= oversize;
+      end
+
+      // a pair is taken in HEADER, or in WALK as an abort or on the walk's take
+      if (state == HEADER ? in_valid && !in_pair.first :
+          walking && in_valid && !fault_pending && (in_pair.abort || (!in_pair.first && walk_take))) begin
+        words_left <= words_left - 33'd1;
+        seen_equal <= words_left == 33'd1;
+        seen_reached <= seen_near;
+        seen_near <= $signed(words_left) <= 33'sd2;
+      end
+
+      if (sums_taken) begin
+        narrow_bytes <= narrow_bytes + sum_narrow_bytes;
+        wide_bytes <= wide_bytes + sum_wide_bytes;
+        fixed_nullable <= fixed_nullable + 7'(sum_nullable);
+      end
+
+      if (descriptor_valid && (state == HEADER || state == DECODE)) begin
+        for (int i = 0; i < 16; i++) two_bytes[{descriptor_group, 4'(i)}] <= descriptor_word[8*i +: 7] == 7'd2;
+        narrow_mask[16 * descriptor_group +: 16] <= word_narrow;
+        wide_mask[16 * descriptor_group +: 16] <= word_wide;
+        if (words_error) header_error <= 1'b1;
+      end
+
+      // a header is taken in IDLE only without an abort, which is the one
+      // drop there
+      if (state == IDLE && take_header) begin
+        header_word <= 3'd1;
+        words_left <= {1'b0, word[127:96]} - 33'd1;
+        seen_equal <= word[127:96] == 32'd1;
+        seen_reached <= word[127:96] <= 32'd1;
+        seen_near <= word[127:96] <= 32'd2;
+        format_ok <= byte_at(word, 0) == FORMAT_PARTITION_ID;
+        var_columns <= byte_at(word, 2);
+        sequence_number <= word[47:32];
+        rows <= word[59:48];
+        partitions <= word[72:64];
+        header_error <= first_error;
+        narrow_mask <= '0;
+        wide_mask <= '0;
+        narrow_bytes <= '0;
+        wide_bytes <= '0;
+        fixed_nullable <= '0;
+        bases_seen <= 1'b0;
+        oversize_seen <= 1'b0;
+      end
+
+      if (state == HEADER && take_header) begin
+        header_word <= header_word + 3'd1;
+        if (header_word == 3'd5) begin
+          // the nullable variable columns are counted as the word is taken
+          var_nullable_count <= 3'(8'd0 < var_columns && word[7]) + 3'(8'd1 < var_columns && word[15]) +
+                          3'(8'd2 < var_columns && word[23]) + 3'(8'd3 < var_columns && word[31]);
+          if (fifth_error) header_error <= 1'b1;
+        end
+        if (header_word >= 3'd6 && word != '0) header_error <= 1'b1;
+      end
+
+      if (decode_go) begin
+        section <= SECTION_IDS;
+        sizes_section <= var_columns == 8'd0;
+        section_fixed <= 1'b1;
+        section_chunked <= 1'b0;
+        stall_groups <= var_columns == 8'd0;
+        stall_nulls <= '0;
+        stall_ring <= 1'b0;
+        section_index <= '0;
+        section_words <= 14'((14'(rows) + 14'd3) >> 2);
+        fill <= '0;
+        wide_done <= '0;
+        prefix_bytes <= prefix_total;
+        slices <= 6'((prefix_total + 8'd3) >> 2);
+        fixed_bytes <= 13'(prefix_total) + wide_bytes;
+        null_bytes <= null_count_bytes;
+        variables <= var_columns[2:0];
+        for (int i = 0; i < 4; i++) lane_rows[i] <= 10'((rows + 12'd3 - 12'(i)) >> 2);
+        complete_before <= '0;
+        complete_after <= '0;
+      end
+
+      if (next_go) begin
+        section <= next_section;
+        section_index <= next_index;
+        sizes_section <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
+        section_fixed <= next_section == SECTION_IDS || next_section == SECTION_BITMAP ||
+                         next_section == SECTION_OFFSETS || next_section == SECTION_NARROW;
+        section_chunked <= next_section == SECTION_WIDE || next_section == SECTION_VAR;
+        stall_groups <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
+        stall_nulls <= next_section == SECTION_BITMAP ? (next_index[3] ? 2'b10 : 2'b01) : 2'b00;
+        stall_ring <= next_section == SECTION_NARROW;
+        if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
+        if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
+        section_words <= next_words;
+        width <= next_width;
+        place <= fill[3:0];
+        ring_wraps <= ring_high(fill, next_width) >= 6'd4;
+        single_bytes <= next_width == 7'd1;
+        ring_reuse <= ring_high(fill, next_width) - 6'd4;
+        field_offset <= 13'(prefix_bytes) + wide_done;
+        if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
+        fill <= next_fill;
+        complete_before <= complete_of(fill, prefix_bytes);
+        complete_after <= complete_of(next_fill, prefix_bytes);
+        stream_column <= next_index[1:0];
+        // the value buffer's size for the chunker, which reads it at the
+        // section's start
+        chunk_buffer_bytes <= buffer_bytes[next_index[1:0]];
+        // nullable columns of the null byte, from the first column of the byte
+        byte_columns <= nullable_total - {next_index[6:3], 3'b000} >= 7'd8 ? 4'd8 :
+                        4'(nullable_total - {next_index[6:3], 3'b000});
+        byte_last <= next_index[2:0] == 3'd7 || next_index + 7'd1 == nullable_total;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      section <= SECTION_IDS;
-      header_word <= '0;
+      walking <= 1'b0;
       batch_begin <= 1'b0;
       granted <= 1'b0;
       batch_end <= 1'b0;
@@ -822,16 +1056,7 @@ module batch_parser
       section_start <= 1'b0;
       stream_start <= 1'b0;
       chunk_start <= 1'b0;
-      prefix_pending <= 1'b0;
-      bases_seen <= 1'b0;
-      oversize_seen <= 1'b0;
-      words_left <= '0;
-      seen_equal <= 1'b0;
-      seen_reached <= 1'b0;
-      seen_near <= 1'b0;
       discard_after <= 1'b0;
-      format <= '0;
-      header_error <= 1'b0;
       size_reads <= 1'b0;
     end else begin
       batch_end <= 1'b0;
@@ -845,35 +1070,10 @@ module batch_parser
         batch_begin <= 1'b0;
         granted <= 1'b1;
       end
-      if (cursor_rows_done) prefix_pending <= 1'b1;
-      if (bases_valid && prefix_pending) begin
-        prefix_pending <= 1'b0;
-        bases_seen <= 1'b1;
-        oversize_seen <= oversize;
-      end
-
-      if (in_valid && in_ready && state != IDLE && state != DISCARD) begin
-        words_left <= words_left - 33'd1;
-        seen_equal <= words_left == 33'd1;
-        seen_reached <= seen_near;
-        seen_near <= $signed(words_left) <= 33'sd2;
-      end
-
-      if (sum_valid && (state == HEADER || state == DECODE)) begin
-        narrow_bytes <= narrow_bytes + sum_narrow_bytes;
-        wide_bytes <= wide_bytes + sum_wide_bytes;
-      end
-
-      if (descriptor_valid && (state == HEADER || state == DECODE)) begin
-        for (int i = 0; i < 16; i++) two_bytes[{descriptor_group, 4'(i)}] <= descriptor_word[8*i +: 7] == 7'd2;
-        narrow_mask[16 * descriptor_group +: 16] <= word_narrow;
-        wide_mask[16 * descriptor_group +: 16] <= word_wide;
-        fixed_nullable <= fixed_nullable + 7'(word_nullable_count);
-        if (words_error) header_error <= 1'b1;
-      end
 
       if (drop_now && state != DROPPING) begin
         state <= DROPPING;
+        walking <= 1'b0;
         batch_drop <= 1'b1;
         batch_drop_reason <= drop_reason_now;
         batch_drop_sequence <= drop_sequence_now;
@@ -884,119 +1084,63 @@ module batch_parser
         discard_after <= drop_discard && !(in_valid && in_ready && in_pair.last);
       end else begin
         case (state)
-          IDLE: if (take_header) begin
-            state <= HEADER;
-            header_word <= 3'd1;
-            words_left <= {1'b0, word[127:96]} - 33'd1;
-            seen_equal <= word[127:96] == 32'd1;
-            seen_reached <= word[127:96] <= 32'd1;
-            seen_near <= word[127:96] <= 32'd2;
-            format <= byte_at(word, 0);
-            fixed_columns <= byte_at(word, 1);
-            var_columns <= byte_at(word, 2);
-            sequence_number <= word[47:32];
-            rows <= word[59:48];
-            partitions <= word[72:64];
-            header_error <= first_error;
-            narrow_mask <= '0;
-            wide_mask <= '0;
-            narrow_bytes <= '0;
-            wide_bytes <= '0;
-            fixed_nullable <= '0;
-            bases_seen <= 1'b0;
-            oversize_seen <= 1'b0;
-          end
-          HEADER: if (take_header) begin
-            header_word <= header_word + 3'd1;
-            if (header_word == 3'd5) begin
-              for (int c = 0; c < 4; c++) var_nullable[c] <= word[8*c + 7];
-              if (fifth_error) header_error <= 1'b1;
-            end
-            if (header_word >= 3'd6 && word != '0) header_error <= 1'b1;
-            if (header_word == 3'd7) begin
-              state <= DECODE;
-              restart <= 1'b1;
-            end
+          IDLE: if (take_header) begin state <= HEADER; walking <= 1'b0; end
+          HEADER: if (take_header && header_word == 3'd7) begin
+            state <= DECODE;
+            walking <= 1'b0;
+            restart <= 1'b1;
           end
           DECODE: begin
-            section <= SECTION_IDS;
             size_reads <= 1'b0;
-            sizes_section <= var_columns == 8'd0;
-            section_index <= '0;
-            section_words <= 14'((14'(rows) + 14'd3) >> 2);
-            fill <= '0;
-            wide_done <= '0;
-            prefix_bytes <= prefix_total;
-            slices <= 6'((prefix_total + 8'd3) >> 2);
-            fixed_bytes <= 13'(prefix_total) + wide_bytes;
-            null_bytes <= null_count_bytes;
-            variables <= var_columns[2:0];
-            for (int i = 0; i < 4; i++) lane_rows[i] <= 10'((rows + 12'd3 - 12'(i)) >> 2);
             batch_begin <= 1'b1;
             batch_begin_sequence <= sequence_number;
             cursor_batch_start <= 1'b1;
             state <= WALK;
+            walking <= 1'b1;
             section_start <= 1'b1;
-            complete_before <= '0;
-            complete_after <= '0;
           end
           WALK: begin
             if (walk_take) begin
               if (section_last_word) begin
                 state <= NEXT;
+                walking <= 1'b0;
                 size_reads <= 1'b0;
               end
             end
           end
           NEXT: if (chunk_idle && choice_age == 2'd3) begin
-            section <= next_section;
-            section_index <= next_index;
             size_reads <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
-            sizes_section <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
-            if (next_section == SECTION_NARROW) narrow_mask[next_index[5:0]] <= 1'b0;
-            if (next_section == SECTION_WIDE) wide_mask[next_index[5:0]] <= 1'b0;
-            section_words <= next_words;
-            width <= next_width;
-            place <= fill[3:0];
-            ring_wraps <= ring_high(fill, next_width) >= 6'd4;
-            single_bytes <= next_width == 7'd1;
-            ring_reuse <= ring_high(fill, next_width) - 6'd4;
-            field_offset <= 13'(prefix_bytes) + wide_done;
-            if (next_section == SECTION_WIDE) wide_done <= wide_done + 13'(next_width);
-            fill <= next_fill;
             section_start <= 1'b1;
-            complete_before <= complete_of(fill, prefix_bytes);
-            complete_after <= complete_of(next_fill, prefix_bytes);
             stream_start <= next_section == SECTION_WIDE || next_section == SECTION_VAR;
-            stream_column <= next_index[1:0];
             chunk_start <= 1'b1;
-            if (next_section == SECTION_END) state <= FINISH;
-            else if (!next_filled) state <= NEXT;
-            else state <= WALK;
+            if (next_section == SECTION_END) begin state <= FINISH; walking <= 1'b0; end
+            else if (!next_filled) begin state <= NEXT; walking <= 1'b0; end
+            else begin state <= WALK; walking <= 1'b1; end
           end
           FINISH: begin
             if (granted && bases_seen && !oversize_seen && (&emit_done) && lanes_idle && !scatter_busy) begin
               batch_end <= 1'b1;
               granted <= 1'b0;
               state <= IDLE;
+              walking <= 1'b0;
             end
           end
           DROPPING: begin
             if (batch_drop_ready) begin
               batch_drop <= 1'b0;
               state <= discard_after ? DISCARD : IDLE;
+              walking <= 1'b0;
             end
           end
           DISCARD: begin
-            if (in_valid && in_pair.first) state <= IDLE;
-            else if (in_valid && in_ready && in_pair.last) state <= IDLE;
+            if (in_valid && in_pair.first) begin state <= IDLE; walking <= 1'b0; end
+            else if (in_valid && in_pair.last) begin state <= IDLE; walking <= 1'b0; end
           end
-          default: state <= IDLE;
+          default: begin state <= IDLE; walking <= 1'b0; end
         endcase
       end
     end
   end
-
   // work estimate
   always_comb begin
     logic [14:0] most;
@@ -1023,5 +1167,12 @@ module batch_parser
       default: work_cost = 6'd4;
     endcase
   end
+
+`ifndef SYNTHESIS
+  // the walk flag follows the state
+  always_ff @(posedge clk) begin
+    if (!rst) assert (walking == (state == WALK)) else $error("batch_parser: walk flag apart from the state");
+  end
+`endif
 
 endmodule

@@ -18,22 +18,19 @@ module front_groups (
 
   logic [3:0][2:0] fifo_read, fifo_write;
   logic [3:0][3:0] fifo_count;
-  logic [9:0]  group;
   logic [3:0]  needed;
   logic        ready_all;
   logic        take;
   logic        finished;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) needed[i] = {group, 2'(i)} < rows;
-  end
+  // the rows of the group in work are registers, found on each take from the
+  // rows left after it; the row count holds from the restart of a batch on
+  logic [12:0] left_after;
 
   always_comb begin
     ready_all = !finished && needed[0];
-    space = 1'b1;
     for (int i = 0; i < 4; i++) begin
       if (needed[i] && fifo_count[i] == 4'd0) ready_all = 1'b0;
-      if (fifo_count[i] > 4'd4) space = 1'b0;
     end
     for (int i = 0; i < 4; i++) row_valid[i] = ready_all && needed[i];
   end
@@ -56,21 +53,37 @@ module front_groups (
       fifo_read <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
-      group <= '0;
+      space <= 1'b1;
+      for (int i = 0; i < 4; i++) needed[i] <= rows > 12'(i);
+      left_after <= 13'(rows) - 13'd4;
       finished <= 1'b0;
       rows_done <= 1'b0;
     end else begin
       rows_done <= 1'b0;
-      for (int i = 0; i < 4; i++) begin
-        logic pop;
-        pop = take && needed[i];
-        if (size_valid[i]) fifo_write[i] <= fifo_write[i] + 3'd1;
-        if (pop) fifo_read[i] <= fifo_read[i] + 3'd1;
-        fifo_count[i] <= fifo_count[i] + 4'(size_valid[i]) - 4'(pop);
+      // space is registered from the counts of the next cycle: no queue holds
+      // more than four entries. it is found with and without a take, and the
+      // take selects one
+      begin
+        logic space_kept, space_taken;
+        space_kept = 1'b1;
+        space_taken = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          logic pop;
+          logic [3:0] count;
+          pop = take && needed[i];
+          count = fifo_count[i] + 4'(size_valid[i]) - 4'(pop);
+          if (size_valid[i]) fifo_write[i] <= fifo_write[i] + 3'd1;
+          if (pop) fifo_read[i] <= fifo_read[i] + 3'd1;
+          fifo_count[i] <= count;
+          if (fifo_count[i] + 4'(size_valid[i]) > 4'd4) space_kept = 1'b0;
+          if (fifo_count[i] + 4'(size_valid[i]) - 4'(needed[i]) > 4'd4) space_taken = 1'b0;
+        end
+        space <= take ? space_taken : space_kept;
       end
       if (take) begin
-        group <= group + 10'd1;
-        if ({group + 10'd1, 2'b00} >= rows) begin
+        for (int i = 0; i < 4; i++) needed[i] <= $signed(left_after) > $signed(13'(i));
+        left_after <= left_after - 13'd4;
+        if ($signed(left_after) <= 13'sd0) begin
           finished <= 1'b1;
           rows_done <= 1'b1;
         end

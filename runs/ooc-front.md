@@ -1167,3 +1167,317 @@ The front path is 161 LUT4 smaller by the names of its cells, but the whole
 design is 14 larger, so the 220 LUT4 that the chunker loses alone do not
 show once every unit is synthesized together. The difference lies within
 the changes that ABC makes to the rest of the netlist.
+
+## Runs 36 to 39: lane heads copied again, then the parser and lane paths
+
+From run 36 the runs start from `96d31f6`, where the front end is the one of
+`runs/size-front.md` after fix 7 (14,258 LUT4 with CCU2C as two, 72.47 to
+79.83 MHz on seeds 1 to 6, every worst path in the row stage loop) and the
+batch control seal fault of run 34 is fixed (`daa39be`, design review row
+34). `check_front.py` limits the build to 18,000 LUT4 with CCU2C as two. Each
+run is `FRONT_SEEDS="1 2 3" FRONT_OUT=build/rNN/ooc flow/ooc/front.sh`, and
+each seed's nextpnr exits with status 1 because its clock fails, so the check
+fails every seed on that status as well as on the clock. Between runs the
+paths below the worst were ranked by a rough depth estimate of the
+synthesized netlist (every LUT hop 0.65 ns of routing, carry chains at their
+cell delays; a script kept in the build cache, not in the tree), which
+named the worst path of the next run in runs 39 and 40 before it was placed.
+Top-level latencies below are those of `tests/top/run_cases.sh` at
+`96d31f6`, which every kept run matched case by case.
+
+| Run | Change | LUT4 + 2 CCU2C | FF | EBR | TRELLIS_COMB | Fmax, seeds 1 to 3 (MHz) | Critical path |
+|---|---|---|---|---|---|---|---|
+| 36 | chunker of `0f1445d` on `96d31f6` | 14,263 | 5,682 | 44 | 18,093 | 81.06, 78.31, 85.29 | parser ring stall (all seeds) |
+| 37 | lane head used while no copy is held, lanes asked while a word waits; ring stall from registers | 14,559 | 5,727 | 44 | 18,431 | 84.99, 89.13, 86.92 | descriptor nullable sum (seed 1); lane row size sum (seeds 2, 3) |
+| 38 | header, drop, row size and relation trims below | 14,871 | 6,030 | 44 | 18,929 | 91.08, 95.76, 91.89 | bitmap lane command (1); cut stage (2); scatter ready to the row flags (3) |
+| 39 | head flags, descriptor classes, lane command rows, cut choices, output of two | 15,330 | 6,500 | 44 | 19,376 | 91.77, 97.59, 98.37 | lane 3 offset check (1, 2); closed word to the head flags (3) |
+| 40 | head flags picked by the registered closed word; lane 3 offset check by compares | 15,376 | 6,541 | 44 | 19,422 | 92.82, 94.91, 97.70 | chunker room through the parser's take to the state (1, 2); row stage loop (3) |
+| 41 | row end slots for the cut; word taken on the chunker's room; section flags; size queue space registered | 15,482 | 6,601 | 44 | 19,548 | 98.70, 100.02, 100.17 | chunker room through the parser to the row counts (1, 3); chunk build (2) |
+| 42 | room registered; row and group counts selected; size queue rows registered; last word of a section registered | 15,434 | 6,610 | 44 | 19,468 | 94.95, 99.48, 99.67 | chunker room through the parser to the row count (1); row stage loop (2); value buffer size to the chunker's last word (3) |
+| 43 | plan holds each step's row; a room copy for the chunker; value buffer size registered with the section | 15,503 | 6,614 | 44 | 19,549 | 102.57, 107.19, 97.95 | scatter ready through the chunker's output to a lane's slice queue (1); take to the room (2); wide issue to the word count (3) |
+| 44 | word count, room and held-word flag selected; slice queue count selected; merge counts registered; ring stall by one compare; pair count without the take mux | 15,658 | 6,704 | 44 | 19,712 | 101.37, 105.43, 106.33 | section size through the multiplier (1, 3); wide issue to the room (2) |
+| 45 | wide column's product registered, narrow words by shifts | 15,632 | 6,717 | 44 | 19,680 | 98.19, 106.18, 100.16 | wide issue to the room (1); row count to the rows near (2); take to the room (3) |
+| 46 | walk flag; rows near at a section's start registered | 15,731 | 6,721 | 44 | 19,779 | 92.49, 104.40, 97.26 | tail and wide issue to the word count and the room (all seeds) |
+| 47 | one room register again (the branch's RTL, `e4c8718`) | 15,617 | 6,720 | 44 | 19,663 | 101.17, 101.38, 102.97; seeds 4 to 6: 108.39, 103.59, 106.02 | row stage loop (2, 3, 5); lane emit (1); lane head to the head flags (4); scatter ready to a slice queue (6) |
+
+### Run 36: the copies of `0f1445d`
+
+`front_chunker.sv` had not changed since `0f1445d^`, so the chunker of
+`0f1445d` (run 34's RTL) was checked out unchanged. All three seeds end in
+the parser's ring stall, from `word_index` through the word after it (an
+increment), the rows left of that word (a 13-bit subtract) and its compare
+with 16, the lane rows and the compares with the emit positions, to
+`ring_stall` (12.34, 12.77 and 11.73 ns, 7.5 to 8.6 ns of it routing). No
+chunker path is the worst.
+
+The front bench passed (36 of 36), but `tests/top/run_cases.sh` failed
+`malformed_each +seed=5`: batch 9 reached its first block 5,357 ns after its
+last word, against 1,903 ns before and the 2,000 ns limit. A monitor of
+`batch_control` in a copy of the tree showed why. The copy adds a cycle to
+each wide or variable section (run 34), which moves the later batches by a
+few tens of nanoseconds. The batch with the frame fault (sequence 8) is then
+granted the half that a sweep frees at 143.93 us before its frame drop at
+144.04 us, where before it was dropped at 142.91 us with no grant, so its
+half is swept too and sequence 9 waits 4.6 us for a half, as in the listed
+miss `bases_before_grant`. The header-only cases also lost 20 ns: the copies
+asked the lanes for their heads whenever they held fewer than two, so the
+row streams of an empty variable section read two more rows each and took
+two read-port cycles from the slice emitter. So the copies were not kept in
+this form.
+
+### Run 37: copies without the extra cycle
+
+The chunker now uses a lane's head directly while it holds no copy for that
+lane: the flags of the row stage come from the lane head's relations, which
+are registers beside the chunker, the row data from the lane head, and a head
+that is popped in the cycle it arrives is copied and released at once. It
+asks the lanes for their heads only while a word waits in it, so a row stream
+reads no row earlier than before. With this the front bench passes (36 of
+36), its steady mode gives the cycles of `96d31f6` on all 21 batches of
+`basic_mixed`, `width_sweep`, `narrow_bytes_32`, `narrow_shorts_8`,
+`string_misaligned`, `full:string_misaligned`, `full:int64_aligned`,
+`full:narrow_mixed_8`, `full:rows_136`, `width:32`, `width:128` and
+`width:512`, and the top-level cases give the results and latencies of
+`96d31f6` on every case.
+
+The ring stall of run 36 is cut in the parser: the lane rows of the word
+after the one in work and the highest lane row of both words are registers,
+advanced on the take, and the rows left are counted down two words ahead, so
+the stall starts at registers and the lanes' emit positions.
+
+Seed 1 ends in the header decode (the compare of a descriptor's column with
+the column count, the nullable sum and its add into `fixed_nullable`, 11.77
+ns), seeds 2 and 3 in a lane's row size (the earlier column, the selects of
+the three earlier lengths and three carry chains in a row to `size_value`,
+11.22 and 11.51 ns).
+
+### Run 38
+
+- the fixed columns in use are a 64-bit register set from the header's
+  column count and shifted on by 16 with each descriptor word, so the
+  descriptor check reads a bit instead of comparing the column number;
+- a word's nullable count is registered before it is added, like the byte
+  sums; the nullable total adds the registered count in the cycle before it
+  reaches `fixed_nullable`, so the total is ready in the same cycle as before;
+- whether the next section has words is registered with the choice, taking
+  a value buffer size that is written in the same cycle as it is written;
+- the batch and section registers are written on their own conditions
+  instead of under the drop branch (in DECODE, whose outputs other units
+  read, on the header checks that make its drop). After a drop each is
+  written again before it is read: the lanes and the chunker take a section's
+  values only on its pulses, and the credit gate reads the section only in
+  the walk. Only the state, the pulses and the reports follow the drop logic;
+- a lane registers the lengths of the earlier columns with the later ones
+  cleared, adds the fixed size and the row's own length as it registers them,
+  and sums the row size as a pair plus the third, two carry chains;
+- the chunker relates an arriving row end to the words in work by five
+  equality compares side by side instead of a 13-bit subtract.
+
+Seed 1 ends in the lane command of a bitmap word (the rows left of the word,
+its compare with 128 and the per-lane row count, three carry chains, into the
+lanes' `staged` register, 10.98 ns), seed 2 in the chunker's cut stage (the
+group's row end against the end of the word, the start against the group's
+place, the slot count, 10.44 ns), seed 3 from a scatter lane's queue count
+through the chunker's ready, the plan move, the tail issue and the pops to
+the row flags (10.88 ns, 2.25 ns of one route).
+
+### Run 39
+
+- the lane head's flags are registered for both choices of a closed word
+  (replaced in run 40);
+- descriptors are classified as their header word is taken, and the classes
+  are registered, so the next cycle only sums them; the used columns shift on
+  each descriptor word taken;
+- the nullable variable columns are counted as header word 5 is taken;
+- the lane rows of a bitmap word, whether each lane has a row in a
+  partition-ID or offsets word, and lane 3's row in an offsets word are
+  registers found a word ahead from rows left counted down, and the null
+  byte's column count and last flag are set with the section;
+- the cut stage counts a row's slots for all four choices of start (the
+  group's place or the row before) and stop (its end or the end of the word)
+  side by side, and the two compares select one;
+- the chunker's output holds two sets of four chunks, so the plan moves on a
+  registered count and the scatter lanes' ready reaches only the output. A set
+  still leaves only when all four scatter lanes are ready. The chunker can
+  then run one set further ahead while the scatter lanes hold it, and never
+  later than before; the steady bench and the top-level cases give the same
+  cycles and latencies as `96d31f6`.
+
+Seeds 1 and 2 end in the offset check of lane 3 (the previous offset, a
+33-bit subtract and a 17-bit test, the lane's row flag, the word error and
+`fault_pending`, 10.90 and 10.25 ns), seed 3 in the head flags: Yosys moved
+the choice by the closed word to the front of the flag logic, so four LUTs
+follow the row stage (10.17 ns).
+
+### Run 40
+
+- the lane head's flags are registered against the words w, w+1 and w+2
+  without the closed word of the cycle, which is registered beside them
+  (`head_shift`) and picks w or w+1 where the flags are read, so the row
+  stage's decision reaches only a register;
+- the offset check of lane 3 compares the first offset of the word with the
+  previous offset and with that offset plus 65,535, both held from the
+  previous word, instead of subtracting and testing 17 bits.
+
+The offset check left the worst paths, as did the head flags. Seeds 1 and 2
+end in the take of a wide or variable word: the chunker's word count, its
+compare with eight, the parser's take conditions and the chunker's
+`word_done`, which the parser's take shares, then `in_ready` and the state's
+enable (10.77 and 10.54 ns, three routes of 1.7 to 1.9 ns between the
+chunker and the parser). Seed 3 ends in the row stage loop, from the
+registered closed word through the flags, the reached rows and the closed
+word to the row count (10.23 ns).
+
+### Run 41
+
+- every row end carries the slot after it, `(end + 3) / 4`, found when the
+  end is registered, so the cut stage counts a row's slots by one 3-bit
+  subtract;
+- the parser takes a wide or variable word on the chunker's room for a word,
+  an output of the chunker, instead of the chunker's `word_done`;
+- the kind of the section in work and the stalls that apply to it are flags
+  set with the section, so the take is one select of registers and the stall
+  inputs;
+- `front_groups` registers its space flag from the counts of the next cycle.
+
+Seeds 1 and 3 end in the take again, now from the chunker's word count
+through the parser's take conditions back to the chunker's row count, with
+routes of 1.7 to 2.4 ns each way (10.13 and 9.98 ns). Seed 2 ends in the chunk
+build, from the plan's row starts through the row and slot selects to the
+output registers (10.00 ns). 100.02 and 100.17 MHz are the first figures of
+this series above 100 MHz; the check still fails on every seed.
+
+### Run 42
+
+- the chunker's room for a word is a register found from the count of the
+  next cycle;
+- the row count and the group count of the chunker are found for both
+  choices of the row stage's decision, which selects one;
+- `front_groups` keeps the rows of the group in work as registers found on
+  each take from the rows left, so the take no longer waits for a 12-bit
+  compare with the row count;
+- whether the word in work is the last of its section is a register.
+
+Seed 1 fell to 94.95 MHz on the take: the room register, routed 2.65 ns to
+the parser's take conditions, and their AND, routed 2.70 ns back to the
+chunker's `word_done`, then the row count (10.53 ns). Yosys shares the
+parser's take and the chunker's `word_done`, which are the same AND, so the
+chunker's counts still wait on logic placed beside the parser. Seed 2 ends in
+the row stage loop (10.05 ns), seed 3 in the value buffer size, selected by
+the section index in the parser and subtracted in the chunker at a section's
+start (10.03 ns).
+
+### Run 43
+
+- the plan holds each step's row start, row stop and lane, selected as the
+  plan is loaded, so the chunk build selects no row;
+- the chunker keeps a copy of the room of its own, written another way, for
+  its own take, so the two takes share no logic, and its row and word counts
+  are selected by the take and the row stage's decision;
+- the parser registers the value buffer size for the chunker with the
+  section;
+- `front_groups` finds its space with and without a take.
+
+Seed 1 ends from a scatter lane's queue count through the chunker's output
+(all four scatter lanes ready), the request valid, another scatter lane's
+slice ready and the pop of a lane's slice queue (9.75 ns). Seed 2 ends in the
+take, from the parser's state through the take conditions to the chunker's
+word count and room (9.33 ns), seed 3 from the chunker's word count through
+the wide issue and the finished word back to the count (10.21 ns). 107.19
+MHz (seed 2) is the best figure of this series.
+
+
+
+### Run 44
+
+- the chunker's word count, its room and a flag for a word held are found
+  for every choice of a word taken and a word finished, which select one, and
+  the wide issue and the lane head requests read the flag;
+- a lane's slice queue count is found with and without a pop, and the lane's
+  merge counts are registered from its row count;
+- the ring stall compares slice and row of each lane with the reused slice
+  and the highest row as one 15-bit number;
+- the pairs taken in HEADER and WALK are counted, and DISCARD ends, without
+  the `in_ready` select, which held the take of every state.
+
+Seeds 1 and 3 end in the section choice: the chosen width, a MULT18X18D for
+the row count times the width, and the rounding add of the word count
+(9.86 and 9.40 ns, 4.7 ns of it the multiplier). Seed 2 ends from the rows
+near through the wide issue and the finished word to the room (9.48 ns).
+
+### Run 45
+
+The wide column's product of rows and width is registered from the
+registered wide width, at the stage where the word count was registered, and
+the word count is rounded from it as the section starts; a narrow column's
+word count is a shift of the row count, so no multiplier follows the section
+choice. The multiplier left the worst paths. Seed 1 ends from the rows near
+through the wide issue, the finished word, the word count and the parser's
+room to the chunker's room (10.18 ns): Yosys found the two rooms of run 43
+equal and built the second from the first's logic. Seed 2 ends from the row
+count through the narrow row logic, which Yosys shares with the chunker's
+rows near at a section's start (a 2.79 ns route), and seed 3 in the take to
+the room (9.98 ns).
+
+### Run 46
+
+The parser keeps the walk state as a flag of its own, written with the state
+and checked against it in simulation (the front bench stops at the first
+cycle where they differ when the flag is broken on purpose), for the take,
+the registers of the word in work and the ring stall; the chunker registers
+the rows near at a section's start from the row count. All three seeds end in
+the issue of a tail or wide word through the finished word and the word count
+to the room, two of them from `tail_section` over a 2.95 ns route, at 92.49,
+104.40 and 97.26 MHz. The two room registers are one again after this run.
+
+### Run 47: the branch's RTL, six seeds
+
+The chunker has one room register again, which both takes read. Synthesis:
+11,523 LUT4, 2,047 CCU2C (15,617 with CCU2C as two), 44 DP16KD, 371
+TRELLIS_DPR16X4, 6 MULT18X18D, 6,720 TRELLIS_FF; 19,663 of 83,640 LUT cells
+after packing. Seeds 4 to 6 were placed by `FRONT_SEEDS="4 5 6"` on a second
+synthesis of the same RTL.
+
+| Seed | 96d31f6 (`runs/size-front.md`, after fix 7) (MHz) | run 47 (MHz) | Worst path of run 47 |
+|---|---|---|---|
+| 1 | 73.25 | 101.17 | parser's null byte count through a lane's slice completion compares to `emit_slice` (9.88 ns) |
+| 2 | 75.31 | 101.38 | row stage loop, closed word to `words_waiting` (9.86 ns) |
+| 3 | 77.68 | 102.97 | row stage loop (9.71 ns) |
+| 4 | 72.47 | 108.39 | a lane's queue count through `head_coming_end` to the chunker's head flags (9.23 ns) |
+| 5 | 74.77 | 103.59 | row stage loop (9.65 ns) |
+| 6 | 79.83 | 106.02 | a scatter lane's queue count through the chunker's ready to a lane's slice queue count (9.43 ns) |
+| mean | 75.55 | 103.92 | |
+
+Every seed fails `check_front.py` on its clock (and on nextpnr's exit
+status, which is 1 when the clock fails); 125 MHz is not met. Routing is 7.2
+to 7.5 ns of each worst path, logic 2.0 to 2.5 ns. What remains at 9.2 to
+9.9 ns is spread over the row stage loop of the chunker (reached rows,
+closed word, row counts), the cross-unit paths between the scatter lanes,
+the chunker's output and the lanes' slice queues, the lane heads into the
+chunker, and the lanes' slice completion; no single path stands out as the
+row stage loop did at 13 ns.
+
+The front bench passes (36 of 36), the scatter bench (10 of 10), `flow/lint.sh`
+is clean, and `tests/top/run_cases.sh` gives on every case the result and the
+latency of `96d31f6` (30 passed, the four listed misses unchanged). The
+steady mode of the front bench gives the cycles of `96d31f6` on all 21
+batches listed under run 37. No change of runs 36 to 47 adds a cycle: the
+lane head copies are used in place while empty, and every other change
+registers a value a cycle ahead or selects among values found before a late
+signal.
+
+### Whole design
+
+`flow/synth.sh` at `e4c8718` and on a `git archive` copy of `96d31f6`:
+
+| Tree | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | `unit_sizes.py` total | front path |
+|---|---|---|---|---|---|---|---|
+| `96d31f6` | 43,080 | 3,634 | 706 | 30,731 | 144 | 53,172 | 15,320 |
+| `e4c8718` | 44,108 | 3,934 | 748 | 32,036 | 144 | 54,968 | 17,262 |
+
+The timing work costs the whole design 1,796 LUT4 by unit (CCU2C as two,
+DPR16X4 as four) and 1,305 flip-flops, almost all of it in the front path
+(1,942 LUT4 by unit, under its 18,000 estimate). The whole design was not
+placed or routed with these netlists; it did not route at 67% of the LUT
+cells before (README known issue 1), and this adds about 2% of the device.
+
