@@ -208,13 +208,15 @@ module staging_bank
 
   assign read_taken = read1;
 
-  always_ff @(posedge clk) begin
+  // Every bank sees the same read half, so the keep stops yosys from merging
+  // the 16 registers into one that drives all banks' read words.
+  (* keep *) always_ff @(posedge clk)
     if (rst) read1 <= '0;
     else read1 <= read;
-    // one word leaves the bank, the half chosen here, so the parity's OR
-    // takes one word of each bank instead of one of each half
-    read_word <= read1.valid ? (read1.half ? read_word1 : read_word0) : 72'h0;
-  end
+
+  // one word leaves the bank, the half chosen here, so the parity's OR
+  // takes one word of each bank instead of one of each half
+  always_ff @(posedge clk) read_word <= read1.valid ? (read1.half ? read_word1 : read_word0) : 72'h0;
 
   // sweep both halves after reset
   logic [8:0] sweep_address;
