@@ -38,6 +38,7 @@ def location(cell):
     return loc.x, loc.y
 
 
+dump = open(os.environ["C2R_NET_DUMP"], "w") if os.environ.get("C2R_NET_DUMP") else None
 length = defaultdict(int)
 nets = defaultdict(int)
 sinks = defaultdict(int)
@@ -59,6 +60,8 @@ for name, net in ctx.nets:
     ys = [p[1] for p in points]
     hpwl = max(xs) - min(xs) + max(ys) - min(ys)
     unit = unit_of(net.driver.cell.name)
+    if dump:
+        dump.write(f"{name},{net.driver.cell.name},{len(points) - 1},{hpwl},{min(xs)},{min(ys)},{max(xs)},{max(ys)}\n")
     length[unit] += hpwl
     nets[unit] += 1
     sinks[unit] += len(points) - 1

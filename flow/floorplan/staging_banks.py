@@ -1,4 +1,5 @@
 # nextpnr pre-pack script: staging banks 0-7 in EBR row 46, 8-15 in row 70
+import os
 import re
 
 ROWS = (46, 70)
@@ -11,15 +12,22 @@ for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
         sites.setdefault(location.y, []).append((location.x, bel))
 
-# the 32 sites nearest the middle of each row keep the crossbar fan-out short
+# Each bank's four blocks are adjacent and the banks are spread over the
+# whole row, because the banks' own nets beside their blocks carried most of
+# the router's overuse when the 32 blocks sat side by side in the middle.
+# C2R_BANKS=central keeps the 32 middle sites.
+spread = os.environ.get("C2R_BANKS", "spread") != "central"
 bank_sites = {}
 for row_index, y in enumerate(ROWS):
     row = sorted(sites[y])
     spare = len(row) - BANKS_PER_ROW * EBR_PER_BANK
     assert spare >= 0, f"EBR row {y} has only {len(row)} blocks"
-    row = row[spare // 2:spare // 2 + BANKS_PER_ROW * EBR_PER_BANK]
     for slot in range(BANKS_PER_ROW):
-        bank_sites[row_index * BANKS_PER_ROW + slot] = [bel for _, bel in row[slot * EBR_PER_BANK:(slot + 1) * EBR_PER_BANK]]
+        if spread:
+            first = round(slot * len(row) / BANKS_PER_ROW + spare / (2 * BANKS_PER_ROW))
+        else:
+            first = spare // 2 + slot * EBR_PER_BANK
+        bank_sites[row_index * BANKS_PER_ROW + slot] = [bel for _, bel in row[first:first + EBR_PER_BANK]]
 
 # block order in a bank: half 0 then half 1, low bits first
 pattern = re.compile(r"bank\[(\d+)\]\.staging_bank\.half([01])\.\d+\.(\d+)$")
