@@ -17,11 +17,15 @@ specification's staging memory section defines. The crossbar calls
 ``bank_of`` and nothing else depends on the map, so a new map changes only
 that function.
 
-Banks 0 to 7 are placed in EBR row 46 and banks 8 to 15 in EBR row 70, on
-the 32 block RAM sites nearest the middle of each row (columns 26 to 98), in
-bank order from left to right. Within a bank the four sites hold half 0 bits
-35:0, half 0 bits 71:36, half 1 bits 35:0 and half 1 bits 71:36, from left
-to right. The crossbar sits in the band between the two rows. The sites are
+Banks 0 to 7 are placed in EBR row 46 and banks 8 to 15 in EBR row 70, in
+bank order from left to right. The four blocks of a bank take adjacent
+sites, and the eight banks of a row are spread over its whole width with two
+or three free sites between them (sites 1, 8, 14, 21, 27, 34, 40 and 47 of
+the 52), because the banks' own nets beside their blocks carried most of
+the router's overuse when the 32 blocks stood side by side in the middle of
+the row. Within a bank the four sites hold half 0 bits 35:0, half 0 bits
+71:36, half 1 bits 35:0 and half 1 bits 71:36, from left to right. The
+crossbar sits in the band between the two rows. The sites are
 fixed by the pre-pack script ``flow/floorplan/staging_banks.py``.
 
 Bank word

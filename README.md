@@ -57,15 +57,15 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| reference model tests | pass | 78 passed | yes | CI dry run at `daa39be` |
+| reference model tests | pass | 90 passed | yes | CI dry run at `40ceb0b` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,145,727 states, 59 s (stale bits in place of the valid table) | yes | `make model` (cursor) at `3575182` |
-| unit testbenches | pass | 13 benches, 244 cases, all pass, none listed | yes | CI dry run at `daa39be` |
-| top-level short cases | pass | 36 of 40 runs pass; `header_only_p256`, `header_only_nulls_p3`, `bases_before_grant` and `malformed_each +seed=1` are listed misses of the latency limit | no | `runs/byte-column.md`, `818f042` |
-| planted bugs | every row caught | 4 of 4 caught | yes | CI dry run at `daa39be` |
+| unit testbenches | pass | 13 benches, 252 cases, all pass, none listed | yes | CI dry run at `40ceb0b` |
+| top-level short cases | pass | 37 of 41 runs pass; `header_only_p256`, `header_only_nulls_p3`, `bases_before_grant` and `malformed_each +seed=1` are listed misses of the latency limit | no | CI dry run at `40ceb0b` |
+| planted bugs | every row caught | 4 of 4 caught | yes | CI dry run at `40ceb0b` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 56,410 of 83,640 LUT cells (67%), 31,884 FF, 144 of 208 EBR, 10 MULT18; router2 stalls at 22,137 overused wires, not routed | no | `runs/pnr-11.md` run 12, `7876577` |
-| LUT estimate | 51,000 | 52,320 LUT4 by unit (CCU2C as two, DPR16X4 as four): 42,224 LUT4, 3,636 CCU2C, 706 DPR16X4, 31,883 FF, 144 EBR, 10 MULT18; packed 56,410 of 83,640 LUT cells (67%) at `7876577` | no | CI dry run at `daa39be`; `flow/pnr.sh pack` at `7876577` |
+| LUT estimate | 51,000 | 55,212 LUT4 by unit (CCU2C as two, DPR16X4 as four): 44,360 LUT4, 3,930 CCU2C, 748 DPR16X4, 33,046 FF, 144 EBR, 10 MULT18; packed 59,736 of 83,640 LUT cells (71%) | no | CI dry run at `40ceb0b` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
 | crossbar and staging banks out of context | 125 MHz | 135.91, 133.14 and 135.56 MHz on seeds 1 to 3, each a PASS by nextpnr's verdict (router1 580 to 670 s, against 1,839 s before) | yes | `runs/ooc-staging-matches.md`, `860b5a7` |
 | batch path front end out of context | 125 MHz | 101.17, 101.38 and 102.97 MHz on seeds 1 to 3 (108.39, 103.59 and 106.02 on seeds 4 to 6), 15,617 LUT4 with CCU2C as two | no | `runs/ooc-front.md` run 47, `e4c8718` |
@@ -80,25 +80,33 @@ records in `runs/` give the commands and report lines.
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **The whole design does not route.** With the committed flow (static
-   placer, timing driven, router2) at 67% of the LUT cells, router2 fell to
-   22,137 overused wires at its seventh iteration and then rose again
-   (`runs/pnr-11.md`, run 12 at `7876577`). At 83%, 80% and 71% it stalled
-   near 56,000, 48,000 and 33,000 (`runs/pnr-5.md`, `pnr-7.md`,
-   `pnr-9.md`). Placing and routing without timing weights (run 7), spreading
-   the staging EBR over the whole width of their rows (run 8) or over all
-   four EBR rows (runs 10, 12 and 13) did not get further. At the stall three
-   quarters of the overuse lies on the staging memory's nets (banks 45%,
-   crossbar 20%, read words, pair words and write ports 10%), beside EBR rows
-   46 and 70, and it shrank far less than the rest of the design, so the next
-   work is in that unit (`runs/pnr-11.md`). So no routed frequency, hold
-   figure, routed crossing delay, bitstream or four-seed result of the whole
-   design exists. After placement nextpnr estimates core_clk at 41.09 to
-   46.80 MHz against 93.75 MHz, with the front end the slowest unit out of
-   context (item 3). The floorplan's logic regions never legalized with the
-   static placer (`runs/pnr-3.md`), so `make pnr` keeps only the staging EBR
-   and the PLLs on fixed sites; the heap placer could not place a carry cell
-   inside them either (`runs/pnr-7.md`).
+1. **The whole design does not route.** Router2 stalls and router1 does not
+   finish on any netlist tried (`runs/pnr-14.md`). Yosys had merged
+   registers whose inputs are equal in every staging bank (the read half,
+   the head half and tag, the lane data row copies), so single flip-flops
+   drove up to 1,218 sinks in all 16 banks over both EBR rows; keeping them
+   apart lowered router2's floor from 22,137 overused wires (`7876577`,
+   `runs/pnr-11.md`) to 13,573, and spreading each row's banks over the
+   whole row (the committed floorplan) to 9,792 at `3a6ab21`; four banks in
+   each of the four EBR rows reached 9,340 at `619077f` (68% of the LUT
+   cells). Router1 left 30,164 of 241,810 arcs unrouted after 3 hours at
+   `dae099e`. Wide LUTs (synthesis without `-nowidelut`) and router2's
+   alternate weights were worse. The remaining overuse lies on the staging
+   banks' own 72-bit paths between their four block RAMs and their SECDED
+   logic (about 40%), the metadata lanes' block RAM paths in EBR row 22
+   (12 to 18%) and the bank read words to the parity decoders (5%), on 2-
+   and 6-tile wires and the wires inside the tiles, beside the EBR rows.
+   The front end's timing changes added 1,796 LUT4 and 1,305 flip-flops, so
+   the current netlist fills 71% of the LUT cells and starts higher
+   (RUNS_MAIN). So no routed frequency, hold figure, routed crossing delay,
+   bitstream or four-seed result of the whole design exists. After
+   placement nextpnr estimates core_clk at 39.73 to 47.30 MHz against
+   93.75 MHz. The next work is a bank with fewer wide paths at its block
+   RAMs (one write data register instead of one per half, the read half
+   chosen once) and the metadata lanes' block RAM paths. The floorplan's
+   logic regions never legalized with the static placer
+   (`runs/pnr-3.md`), so `make pnr` fixes only the staging EBR and the
+   PLLs.
 2. **Header-only batches.** The egress now follows a batch made of prefix
    slices only from its commit, behind a watermark of the rows whose last
    slice has landed (`runs/header-latency.md`). `header_only_p1`,
@@ -140,14 +148,15 @@ Every missed target, failing test and unbuilt part, with its cause.
    (`runs/ooc-egress.md`). Units are synthesized with their hierarchy kept
    out of context, while the whole design is flattened, so their depth gains
    may not all carry over.
-4. **Size above the estimate.** 52,224 LUT4 by unit against 51,000 at
-   `7876577`, down from 62,373 at `25def46`: the crossbar and banks (18,453
-   against 17,000) and batch control with the egress builder and the write
-   watermark (4,432 against 2,000) are still over their estimates, while the
-   front path (15,320), the cursor engine (4,889), the ingress link (3,326)
-   and the registers (2,131) are under theirs. `flow/unit_sizes.py` charges a
-   cell to the unit whose net it drives, so cells move between units when
-   only names change (up to a few hundred LUT4). Packed, the design fills 67%
+4. **Size above the estimate.** 55,212 LUT4 by unit against 51,000 at
+   `40ceb0b` (52,320 at `7876577`, 62,373 at `25def46`): the crossbar and
+   banks (19,536 against 17,000) and batch control with the egress builder
+   and the write watermark (4,312 against 2,000) are over their estimates,
+   while the front path (17,198, of which 1,796 came with its timing
+   changes), the cursor engine (4,879), the ingress link (3,393) and the
+   registers (2,505) are within theirs. `flow/unit_sizes.py` charges a cell
+   to the unit whose net it drives, so cells move between units when only
+   names change (up to a few hundred LUT4). Packed, the design fills 71%
    of the LUT cells. The cursor engine's bank codes keep a 2-bit code per
    store word in block RAM across batches, so an upset code bit stays until
    the partition's owning lane next writes it, and the four copies of a bank
@@ -292,3 +301,11 @@ Every missed target, failing test and unbuilt part, with its cause.
     all the same; skipping that sweep is not built. Short batches of one
     narrow column, which sent zero block words before the fix of design
     review row 41, pass.
+26. **Front end timing changes.** The chunker's output holds two sets, so
+    while the scatter lanes stall it can run one set further ahead than
+    before; no case or steady-bench batch showed a difference. With the
+    lane head copies, `malformed_each` at its CI seed passes only because
+    no section takes a cycle more than before: one cycle more per wide or
+    variable section lets the frame-fault batch take a half before its drop,
+    and the next batch then waits 4.6 us for the sweep (the mechanism of
+    item 25), so its pass depends on that timing (`runs/ooc-front.md`).

@@ -41,8 +41,8 @@ seventh iteration and then rose slowly. Neither four-row floorplan helped
 at this size. All runs were stopped, so no routed result, hold figure,
 crossing delay or bitstream came out of them. After placement nextpnr put
 core_clk at 41 to 47 MHz with timing weights, against 25 to 38 MHz at 80%.
-`runs/pnr-12-placement.png` maps the placed cells per tile of run 12 on the
-committed floorplan.
+The placement map of run 12 was replaced by that of a later run
+(`runs/pnr-14.md`).
 
 ## Where the overuse stays
 

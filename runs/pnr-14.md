@@ -1,35 +1,78 @@
-# Place and route of the whole design, runs 14 to 17
+# Place and route of the whole design, runs 14 to 21
 
-Runs 11 to 13 left router2 stalled near 22,000 overused wires with three
+Runs 11 to 13 left router2 stalled near 22,000 overused wires, three
 quarters of the overuse on the staging memory's nets. These runs try
 router1, which had routed the crossbar with the banks out of context where
-router2 diverged, and find and remove the staging nets that held the
-routers up.
+router2 diverged, then find and remove the staging nets that held both
+routers up, and move the staging banks.
 
-All runs: `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static
+Every run: `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static
 --seed 1 --pre-place flow/floorplan.py` with `C2R_REGIONS=0`, the staging
-EBR and the PLLs fixed, and `flow/wire_report.py` before routing.
+EBR and the PLLs fixed, and `flow/wire_report.py` before routing. Router2
+ran with `--threads 2`, several runs side by side.
 
 ## Netlists
 
 | Netlist | LUT4 by unit | FF | Staging change |
 |---|---|---|---|
-| `dae099e` (run 14) | 52,320 | 31,883 | none |
-| `96d31f6` (run 15) | 53,172 | 30,731 | one read word per bank, half chosen in the bank |
-| int4 (run 16) | 53,405 | 31,531 | forwarding matches from the port register, row copies and head tags kept apart |
-| int4b (runs 16b, 17) | 53,410 | 31,723 | crossbar head registers and the banks' read registers kept per bank |
+| `dae099e` | 52,320 | 31,883 | none |
+| `96d31f6` | 53,172 | 30,731 | one read word per bank, the half chosen in the bank |
+| `ee9101e` | 53,405 | 31,531 | forwarding matches from the port register, row copies kept apart |
+| `3a6ab21` | 53,410 | 31,723 | crossbar heads and the banks' registered reads kept per bank |
+| `619077f` | 53,426 | | one lane data copy for each of four EBR rows |
 
 ## Merged registers
 
 A fan-out count of the `96d31f6` netlist showed flip-flops that yosys had
-merged across the 16 banks because their inputs are equal in every bank:
+merged across the 16 banks, because their inputs are equal in every bank:
 
-| Flip-flop | Sinks | Where |
+| Flip-flop | Sinks | Drives |
 |---|---|---|
-| `bank[15].read1` half bit | 1,218 | the read word select of every bank (new in `96d31f6`) |
-| `bank[15].tag0` half bit | 1,154 | every bank's forwarding compares and RAM ports |
-| `crossbar.head[0]` half bit | 324 | every bank's RAM addresses |
-| `crossbar.row_data0`, `head_data0` | 16 banks | the row copies, merged into one |
+| `bank[15].read1`, half bit | 1,218 | every bank's read word select (new in `96d31f6`) |
+| `bank[15].tag0`, half bit | 1,154 | every bank's forwarding compares and RAM ports |
+| `crossbar.head[0]`, half bit | 324 | every bank's RAM addresses |
+| `crossbar.row_data0`, `head_data0` | 16 banks | both row copies, merged into one |
 
-Each such net runs to all 16 banks over both EBR rows. A `keep` on the
-process of each copy keeps them apart; on the wires it does not.
+Each of these nets runs to all 16 banks over both EBR rows. A `keep` on the
+process of each copy keeps them apart; a `keep` on the signal does not.
+
+## Results
+
+| Run | Netlist, floorplan, router | Result |
+|---|---|---|
+| 14 | `dae099e`, central, router1 | 30,164 of 241,810 arcs unrouted after 10,769 s, stopped |
+| 15 | `96d31f6`, central, router1 | 117,253 arcs left at 2,111 s and 86 s for each 1,000 arcs, stopped |
+| 16 | `ee9101e`, central, router2 | lowest 14,382 overused wires (iteration 10), then rising |
+| 16r | `ee9101e`, central, router1 | 79,341 arcs left at 2,750 s, 104 s for each 1,000 arcs, stopped |
+| 17 | `3a6ab21`, central, router2 | lowest 13,573 (iteration 9), then rising |
+| 18 | `3a6ab21`, banks spread along rows 46 and 70, router2 | 9,792 at iteration 12 |
+| 19 | `619077f`, four banks spread along each EBR row, router2 | 9,375 at iteration 11 |
+| 19a | as 19 with `--router2-alt-weights` | 26,773 at iteration 4 (22,906 without), stopped |
+
+Router1 slows to a crawl once the congested arcs come up: in run 15 the
+merged read half net (1,218 sinks beside both EBR rows) was ripped up and
+routed again in every batch. Removing the merged registers took router2's
+floor from about 22,000 (run 12 of `runs/pnr-11.md`) to 13,573, and
+spreading the banks to below 10,000.
+
+## Where the overuse is
+
+Router2's congestion by net after the fifth iteration of run 17 (38,984 in
+all) and run 19 (36,196):
+
+| Nets | Run 17 | Run 19 |
+|---|---|---|
+| staging banks' own nets | 41.3% | 39.7% |
+| metadata lanes | 12.2% | 13.4% |
+| bank read words to the parity decoders | 6.3% | 5.0% |
+| crossbar lane data copies | 3.6% | 1.4% |
+
+Inside the banks the largest are the block RAM read data (`read_word0`,
+`read_word1`), the write data (`write_word`), the old word (`old1`), the
+merged word (`merged`, `placed1`) and the new bytes (`data0`, `base1`): the
+72-bit paths between the four block RAMs of a bank and its SECDED logic. By
+wire type the overuse lies on the 2-tile wires (V02 24%, H02 10%), the
+6-tile horizontal wires (H06 22%) and the wires inside the tiles (23%),
+none on the block RAM pins. By position it follows the EBR rows that carry
+staging banks or metadata lanes, and in run 19 the row-22 band, which holds
+four banks and the metadata lanes' block RAM, carries a quarter of it.
