@@ -1,9 +1,9 @@
-# nextpnr pre-pack script: staging banks 0-7 in EBR row 46, 8-15 in row 70
+# nextpnr pre-pack script: four staging banks in each of the four EBR rows
 import os
 import re
 
-ROWS = (46, 70)
-BANKS_PER_ROW = 8
+ROWS = (22, 46, 70, 82)
+BANKS_PER_ROW = 4
 EBR_PER_BANK = 4
 
 sites = {}

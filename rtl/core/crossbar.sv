@@ -273,10 +273,12 @@ module crossbar
   end
 
   // port registers, lane data copied once for each RAM row
+  localparam int RAM_ROWS = 4;
+  localparam int ROW_BANKS = BANKS / RAM_ROWS;
+
   port_t                  port [BANKS];
   logic [BANKS-1:0]       port_half;
-  logic [LANES-1:0][63:0] row_data0;
-  logic [LANES-1:0][63:0] row_data1;
+  logic [LANES-1:0][63:0] head_data [RAM_ROWS];
 
   always_ff @(posedge clk)
     for (int b = 0; b < BANKS; b++) begin
@@ -292,8 +294,14 @@ module crossbar
     (* keep *) always_ff @(posedge clk) port_half[b] <= centre_half;
   end
 
-  (* keep *) always_ff @(posedge clk) row_data0 <= centre_data;
-  (* keep *) always_ff @(posedge clk) row_data1 <= centre_data;
+  for (genvar r = 0; r < RAM_ROWS; r++) begin : row_copy
+    logic [LANES-1:0][63:0] port_copy, head_copy;
+
+    (* keep *) always_ff @(posedge clk) port_copy <= centre_data;
+    always_ff @(posedge clk) head_copy <= port_copy;
+
+    assign head_data[r] = head_copy;
+  end
 
   // the bank forms its forwarding matches from the port a cycle ahead
   always_comb
@@ -319,8 +327,6 @@ module crossbar
   } head_t;
 
   head_t                  head [BANKS];
-  logic [LANES-1:0][63:0] head_data0;
-  logic [LANES-1:0][63:0] head_data1;
 
   // The bank registers a copy of the head's tag for its compares, so each head
   // is kept apart from that copy in a block of its own. A keep on a process
@@ -338,11 +344,6 @@ module crossbar
     assign head[b] = kept;
   end
 
-  always_ff @(posedge clk) begin
-    head_data0 <= row_data0;
-    head_data1 <= row_data1;
-  end
-
   // bytes outside the mask carry no meaning, the bank ignores them
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -351,8 +352,7 @@ module crossbar
       bank_write[b].word = head[b].word;
       bank_write[b].mask = head[b].mask;
       for (int l = 0; l < 8; l++)
-        bank_write[b].data[8*l +: 8] = b < 8 ? head_data0[head[b].source[l]][8*l +: 8]
-                                             : head_data1[head[b].source[l]][8*l +: 8];
+        bank_write[b].data[8*l +: 8] = head_data[b / ROW_BANKS][head[b].source[l]][8*l +: 8];
       bank_partial[b] = head[b].partial;
     end
   end
