@@ -17,15 +17,16 @@ specification's staging memory section defines. The crossbar calls
 ``bank_of`` and nothing else depends on the map, so a new map changes only
 that function.
 
-Banks 0 to 7 are placed in EBR row 46 and banks 8 to 15 in EBR row 70, in
-bank order from left to right. The four blocks of a bank take adjacent
-sites, and the eight banks of a row are spread over its whole width with two
-or three free sites between them (sites 1, 8, 14, 21, 27, 34, 40 and 47 of
-the 52), because the banks' own nets beside their blocks carried most of
-the router's overuse when the 32 blocks stood side by side in the middle of
-the row. Within a bank the four sites hold half 0 bits 35:0, half 0 bits
-71:36, half 1 bits 35:0 and half 1 bits 71:36, from left to right. The
-crossbar sits in the band between the two rows. The sites are
+Four banks are placed in each of the four EBR rows, banks 0 to 3 in row 22,
+4 to 7 in row 46, 8 to 11 in row 70 and 12 to 15 in row 82, in bank order
+from left to right. The four blocks of a bank take adjacent sites, and the
+four banks of a row are spread over its whole width (sites 4, 18, 30 and 44
+of the 52). The banks' own nets beside their blocks carry most of the
+router's congestion, and they were far denser when the 32 blocks of a row
+stood side by side in its middle. Within a bank the four sites hold half 0
+bits 35:0, half 0 bits 71:36, half 1 bits 35:0 and half 1 bits 71:36, from
+left to right. The crossbar sits between rows 46 and 70. The other block
+RAMs take the free sites of the four rows. The sites are
 fixed by the pre-pack script ``flow/floorplan/staging_banks.py``.
 
 Bank word
@@ -99,7 +100,7 @@ Crossbar
 
 The crossbar is pipelined in four register stages: the lane register, the
 centre, the port registers and the head register beside each bank. Routing
-between the two RAM rows sets its delay, so the long nets run from the port
+between the RAM rows sets its delay, so the long nets run from the port
 registers and the row copies of the lane data to the heads, with no logic
 in between.
 
@@ -139,16 +140,16 @@ remain after the cycle's issue.
 
 The centre registers, for each bank, the bank word, the byte mask, a
 2-bit lane number for each byte and the half, and copies the four rotated
-lane words once for each RAM row. The port register of a bank moves into its
-head register with a flag for a partial mask, and the lane words move into a
-second pair of row copies in the same cycle. Beside the bank each data byte
+lane words once for each of the four RAM rows. The port register of a bank
+moves into its head register with a flag for a partial mask, and the lane
+words move into a second set of row copies in the same cycle. Beside the bank each data byte
 of the head is selected from the second row copy by its lane number. Bytes
 outside the mask carry no meaning. The partial flag, half and word of the
 head drive the bank's RAM address and nothing else.
 
-The half is the same in every port and the two row copies hold the same
+The half is the same in every port and the four row copies hold the same
 data, so yosys would merge each into one register that runs to all 16 banks
-over both RAM rows. Each copy is therefore written by a process of its own
+over all four RAM rows. Each copy is therefore written by a process of its own
 with the ``keep`` attribute. A ``keep`` on the signal alone does not stop
 the merge.
 

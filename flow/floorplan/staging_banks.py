@@ -1,5 +1,4 @@
 # nextpnr pre-pack script: four staging banks in each of the four EBR rows
-import os
 import re
 
 ROWS = (22, 46, 70, 82)
@@ -14,19 +13,14 @@ for bel in ctx.getBels():
 
 # Each bank's four blocks are adjacent and the banks are spread over the
 # whole row, because the banks' own nets beside their blocks carried most of
-# the router's overuse when the 32 blocks sat side by side in the middle.
-# C2R_BANKS=central keeps the 32 middle sites.
-spread = os.environ.get("C2R_BANKS", "spread") != "central"
+# the router's overuse when the blocks sat side by side in the middle.
 bank_sites = {}
 for row_index, y in enumerate(ROWS):
     row = sorted(sites[y])
     spare = len(row) - BANKS_PER_ROW * EBR_PER_BANK
     assert spare >= 0, f"EBR row {y} has only {len(row)} blocks"
     for slot in range(BANKS_PER_ROW):
-        if spread:
-            first = round(slot * len(row) / BANKS_PER_ROW + spare / (2 * BANKS_PER_ROW))
-        else:
-            first = spare // 2 + slot * EBR_PER_BANK
+        first = round(slot * len(row) / BANKS_PER_ROW + spare / (2 * BANKS_PER_ROW))
         bank_sites[row_index * BANKS_PER_ROW + slot] = [bel for _, bel in row[first:first + EBR_PER_BANK]]
 
 # block order in a bank: half 0 then half 1, low bits first

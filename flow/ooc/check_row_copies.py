@@ -5,7 +5,8 @@ row's copy of the lane data, in the port stage and in the head stage."""
 import json
 import sys
 
-PAIRS = (("row_data0", "row_data1"), ("head_data0", "head_data1"))
+ROWS = 4
+STAGES = ("port_copy", "head_copy")
 WIDTH = 256
 
 
@@ -32,7 +33,7 @@ def main():
         fail(str(error))
 
     modules = [module for module in netlist.get("modules", {}).values()
-               if any(net.split(".")[-1] == "row_data0" for net in module.get("netnames", {}))]
+               if any(net.endswith("row_copy[0].port_copy") for net in module.get("netnames", {}))]
     if len(modules) != 1:
         fail(f"{len(modules)} modules hold the lane data copies")
     module = modules[0]
@@ -45,25 +46,25 @@ def main():
                     drivers[bit] = (name, cell["type"])
 
     report = []
-    for first, second in PAIRS:
-        first_bits = find_net(module["netnames"], first)
-        second_bits = find_net(module["netnames"], second)
-        if len(first_bits) != WIDTH or len(second_bits) != WIDTH:
-            fail(f"{first} and {second} are {len(first_bits)} and {len(second_bits)} bits, not {WIDTH}")
-
-        shared = 0
-        for a, b in zip(first_bits, second_bits):
-            for bit in (a, b):
+    for stage in STAGES:
+        copies = [find_net(module["netnames"], f"row_copy[{row}].{stage}") for row in range(ROWS)]
+        for row, bits in enumerate(copies):
+            if len(bits) != WIDTH:
+                fail(f"row_copy[{row}].{stage} is {len(bits)} bits, not {WIDTH}")
+            for bit in bits:
                 if bit not in drivers or drivers[bit][1] != "TRELLIS_FF":
-                    fail(f"a bit of {first} or {second} is not driven by a flip-flop")
-            if a == b or drivers[a][0] == drivers[b][0]:
-                shared += 1
-        if shared:
-            report.append(f"{shared} of {WIDTH} bits of {second} share the flip-flop of {first}")
+                    fail(f"a bit of row_copy[{row}].{stage} is not driven by a flip-flop")
+        for first in range(ROWS):
+            for second in range(first + 1, ROWS):
+                shared = sum(1 for a, b in zip(copies[first], copies[second])
+                             if a == b or drivers[a][0] == drivers[b][0])
+                if shared:
+                    report.append(f"{shared} of {WIDTH} bits of row_copy[{second}].{stage} "
+                                  f"share the flip-flop of row_copy[{first}]")
 
     if report:
         fail(", ".join(report))
-    print(f"check_row_copies: PASS: {len(PAIRS)} pairs of lane data copies, {WIDTH} bits each, on flip-flops of their own")
+    print(f"check_row_copies: PASS: {ROWS} lane data copies in each of {len(STAGES)} stages, {WIDTH} bits each, on flip-flops of their own")
 
 
 if __name__ == "__main__":
