@@ -289,7 +289,7 @@ module crossbar
   // Equal registers are kept apart by a keep on each process of their own,
   // since yosys merges equal flip-flops whatever their names. The half is the
   // same in every port, and a merged copy of it or of the lane data would run
-  // to all 16 banks over both rows.
+  // to all 16 banks over the four RAM rows.
   for (genvar b = 0; b < BANKS; b++) begin : half_copy
     (* keep *) always_ff @(posedge clk) port_half[b] <= centre_half;
   end

@@ -64,13 +64,13 @@ records in `runs/` give the commands and report lines.
 | top-level short cases | pass | 37 of 41 runs pass; `header_only_p256`, `header_only_nulls_p3`, `bases_before_grant` and `malformed_each +seed=1` are listed misses of the latency limit | no | CI dry run at `40ceb0b` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI dry run at `40ceb0b` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
-| device fit | whole design placed and routed on the LFE5U-85F | placed: 56,410 of 83,640 LUT cells (67%), 31,884 FF, 144 of 208 EBR, 10 MULT18; router2 stalls at 22,137 overused wires, not routed | no | `runs/pnr-11.md` run 12, `7876577` |
+| device fit | whole design placed and routed on the LFE5U-85F | placed: 59,734 of 83,640 LUT cells (71%), 34,070 FF, 144 of 208 EBR, 10 MULT18; router2 at INT6_NOW overused wires at its INT6_ITER iteration, not routed (lowest of any netlist: 9,340 at `619077f`, 68% of the LUT cells) | no | `runs/pnr-14.md` runs 19 and 22, `def3a8f` |
 | LUT estimate | 51,000 | 55,212 LUT4 by unit (CCU2C as two, DPR16X4 as four): 44,360 LUT4, 3,930 CCU2C, 748 DPR16X4, 33,046 FF, 144 EBR, 10 MULT18; packed 59,736 of 83,640 LUT cells (71%) | no | CI dry run at `40ceb0b` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
-| crossbar and staging banks out of context | 125 MHz | 135.91, 133.14 and 135.56 MHz on seeds 1 to 3, each a PASS by nextpnr's verdict (router1 580 to 670 s, against 1,839 s before) | yes | `runs/ooc-staging-matches.md`, `860b5a7` |
+| crossbar and staging banks out of context | 125 MHz | 134.54, 138.26 and 137.01 MHz on seeds 1 to 3 with the four-row floorplan, each a PASS by nextpnr's verdict (router1 296 to 312 s); 135.91, 133.14 and 135.56 MHz with the banks in two rows | yes | `runs/pnr-14.md`, `0a8d493`; `runs/ooc-staging-matches.md`, `860b5a7` |
 | batch path front end out of context | 125 MHz | 101.17, 101.38 and 102.97 MHz on seeds 1 to 3 (108.39, 103.59 and 106.02 on seeds 4 to 6), 15,617 LUT4 with CCU2C as two | no | `runs/ooc-front.md` run 47, `e4c8718` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3 with `-nowidelut`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz | yes | `runs/size-link.md` run 32, `284f6fb` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | not routed; estimate after placement core_clk 45.39, rx_sclk 115.75, tx_sclk 74.40 MHz (run 12, seed 1); no hold or crossing figure | no | `runs/pnr-11.md`, `7876577` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | not routed; estimate after placement core_clk 47.30, rx_sclk 119.18, tx_sclk 78.00 MHz (run 22); no hold or crossing figure | no | `runs/pnr-14.md`, `def3a8f` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
 | first block within 2 us | every batch | worst passing case 1,955 ns (`malformed_each`); `header_only_p1` 1,843 ns and `header_only_p2` 1,788 ns; `header_only_p256` 8,965 ns and `header_only_nulls_p3` 2,283 ns | no | CI run at `ada877e` |
