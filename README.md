@@ -26,7 +26,7 @@ for, not installed.
 |---|---|---|
 | `make test` | all of the above | yes |
 | `make model` | Murphi models of the link protocol and the cursor pipeline (needs Debian's `rumur`) | no |
-| `make ooc` | out-of-context timing at 125 MHz of the cursor engine, the crossbar with the staging banks, the front end, the egress builder and the write watermark, and of the links at their clocks | no |
+| `make ooc` | out-of-context timing at 125 MHz of the cursor engine, the crossbar with the staging banks, the front end, the egress builder and the write watermark, and of the links at their clocks, and a check that synthesis keeps one lane data copy per RAM row in the crossbar | no |
 | `make pnr` | full place and route on the committed seed, timing check, bitstream | no |
 | `make seeds` | place and route on four seeds side by side | no |
 | `make rate` | the rate and latency model's tables | no |
@@ -232,10 +232,11 @@ Every missed target, failing test and unbuilt part, with its cause.
     behavioural primitive models gives SYNCASYNCNET at `tx_gearing.sv` and
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
-17. **CI time.** `.ci/run` took 10 min 0 s in a clean clone at `d34c577`
-    with an empty HOME, and 11 min 36 s at `daa39be` on a machine shared with
-    three place and route runs, against the 20-minute aim. Synthesis takes most of it (about 10
-    minutes alone), so CI time grows with the design.
+17. **CI time.** `.ci/run` took 9 min 15 s in a clean clone with an empty
+    HOME at `40ceb0b`, and 10 min 38 s at `0a8d493` on a machine shared with
+    two place and route runs and three out-of-context runs, against the
+    20-minute aim. Synthesis takes most of it, so CI time grows with the
+    design.
 18. **Repeated code in the benches and flow scripts.** The unit benches of
     `link_tx` and `link_rx` each carry their own bit-serial reference CRCs,
     close to those of the `crc` bench, the register bench repeats the same

@@ -1,4 +1,4 @@
-# Place and route of the whole design, runs 14 to 21
+# Place and route of the whole design, runs 14 to 22
 
 Runs 11 to 13 left router2 stalled near 22,000 overused wires, three
 quarters of the overuse on the staging memory's nets. These runs try
@@ -19,7 +19,9 @@ ran with `--threads 2`, several runs side by side.
 | `96d31f6` | 53,172 | 30,731 | one read word per bank, the half chosen in the bank |
 | `ee9101e` | 53,405 | 31,531 | forwarding matches from the port register, row copies kept apart |
 | `3a6ab21` | 53,410 | 31,723 | crossbar heads and the banks' registered reads kept per bank |
-| `619077f` | 53,426 | | one lane data copy for each of four EBR rows |
+| `619077f` | 53,426 | 32,747 | one lane data copy for each of four EBR rows |
+| `e4d81d0` | 55,212 | 33,046 | as `3a6ab21`, with the front end timing changes and the fixes since |
+| `def3a8f` | 55,214 | 34,070 | as `e4d81d0`, with four EBR rows as `619077f` |
 
 ## Merged registers
 
@@ -48,6 +50,9 @@ process of each copy keeps them apart; a `keep` on the signal does not.
 | 18 | `3a6ab21`, banks spread along rows 46 and 70, router2 | 9,792 at iteration 12 |
 | 19 | `619077f`, four banks spread along each EBR row, router2 | 9,375 at iteration 11 |
 | 19a | as 19 with `--router2-alt-weights` | 26,773 at iteration 4 (22,906 without), stopped |
+| 20 | `619077f` synthesized without `-nowidelut` (4,461 PFUMX), as 19 | 17,756 at iteration 6 (14,449 without), stopped |
+| 21 | `e4d81d0`, banks spread along rows 46 and 70, router2 | MAIN_SPREAD |
+| 22 | `def3a8f`, four banks spread along each EBR row, router2 | INT6_RESULT |
 
 Router1 slows to a crawl once the congested arcs come up: in run 15 the
 merged read half net (1,218 sinks beside both EBR rows) was ripped up and
@@ -76,3 +81,36 @@ wire type the overuse lies on the 2-tile wires (V02 24%, H02 10%), the
 none on the block RAM pins. By position it follows the EBR rows that carry
 staging banks or metadata lanes, and in run 19 the row-22 band, which holds
 four banks and the metadata lanes' block RAM, carries a quarter of it.
+
+## Current netlist
+
+The front end's timing changes (`runs/ooc-front.md`) added 1,796 LUT4 and
+1,305 flip-flops, so runs 21 and 22 place 59,734 of 83,640 LUT cells (71%)
+against 57,614 (68%) in run 19, and both start higher. Four rows (run 22)
+stayed below two spread rows (run 21) at every iteration, as on the smaller
+netlist (runs 18 and 19), so the four-row floorplan is the committed one.
+After placement nextpnr estimates core_clk at 47.30 MHz, rx_sclk at
+119.18 MHz and tx_sclk at 78.00 MHz (run 22).
+
+    Info: 	        TRELLIS_COMB:   59734/  83640    71%
+    Info: 	          TRELLIS_FF:   34070/  83640    40%
+    Info: 	              DP16KD:     144/    208    69%
+    Info: 	          MULT18X18D:      10/    156     6%
+
+`runs/pnr-22-placement.png` maps the placed cells per tile of run 22.
+
+The crossbar with the banks out of context (`flow/ooc/staging.sh`, which
+uses the same floorplan script) with the four rows at `0a8d493`:
+
+    check_staging: PASS: clk 134.54 MHz, LUT4 19269, COMB 19343 FF 17716 RAMW 0 EBR 64
+    check_staging: PASS: clk 138.26 MHz, LUT4 19269, COMB 19343 FF 17716 RAMW 0 EBR 64
+    check_staging: PASS: clk 137.01 MHz, LUT4 19269, COMB 19343 FF 17716 RAMW 0 EBR 64
+
+Router1 took 296 to 312 s against 580 to 670 s with two central rows.
+
+## Not done
+
+No run routed, so no routed clock, hold figure, crossing delay or bitstream
+exists, and the four-seed run was not made. The stalls were not cut by any
+setting tried; what remains is the wire demand of the banks' 72-bit paths
+at their block RAMs and of the metadata lanes' block RAM paths.
