@@ -64,7 +64,7 @@ records in `runs/` give the commands and report lines.
 | top-level short cases | pass | 37 of 41 runs pass; `header_only_p256`, `header_only_nulls_p3`, `bases_before_grant` and `malformed_each +seed=1` are listed misses of the latency limit | no | CI dry run at `40ceb0b` |
 | planted bugs | every row caught | 4 of 4 caught | yes | CI dry run at `40ceb0b` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
-| device fit | whole design placed and routed on the LFE5U-85F | placed: 59,734 of 83,640 LUT cells (71%), 34,070 FF, 144 of 208 EBR, 10 MULT18; router2 at INT6_NOW overused wires at its INT6_ITER iteration, not routed (lowest of any netlist: 9,340 at `619077f`, 68% of the LUT cells) | no | `runs/pnr-14.md` runs 19 and 22, `def3a8f` |
+| device fit | whole design placed and routed on the LFE5U-85F | placed: 59,734 of 83,640 LUT cells (71%), 34,070 FF, 144 of 208 EBR, 10 MULT18; router2 at 17,108 overused wires at its eleventh iteration, not routed (lowest of any netlist: 9,340 at `619077f`, 68% of the LUT cells) | no | `runs/pnr-14.md` runs 19 and 22, `def3a8f` |
 | LUT estimate | 51,000 | 55,212 LUT4 by unit (CCU2C as two, DPR16X4 as four): 44,360 LUT4, 3,930 CCU2C, 748 DPR16X4, 33,046 FF, 144 EBR, 10 MULT18; packed 59,736 of 83,640 LUT cells (71%) | no | CI dry run at `40ceb0b` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
 | crossbar and staging banks out of context | 125 MHz | 134.54, 138.26 and 137.01 MHz on seeds 1 to 3 with the four-row floorplan, each a PASS by nextpnr's verdict (router1 296 to 312 s); 135.91, 133.14 and 135.56 MHz with the banks in two rows | yes | `runs/pnr-14.md`, `0a8d493`; `runs/ooc-staging-matches.md`, `860b5a7` |
@@ -87,9 +87,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    drove up to 1,218 sinks in all 16 banks over both EBR rows; keeping them
    apart lowered router2's floor from 22,137 overused wires (`7876577`,
    `runs/pnr-11.md`) to 13,573, and spreading each row's banks over the
-   whole row (the committed floorplan) to 9,792 at `3a6ab21`; four banks in
-   each of the four EBR rows reached 9,340 at `619077f` (68% of the LUT
-   cells). Router1 left 30,164 of 241,810 arcs unrouted after 3 hours at
+   whole row to 9,792 at `3a6ab21`; four banks spread along each of the
+   four EBR rows (the committed floorplan) reached 9,340 at `619077f` (68%
+   of the LUT cells). Router1 left 30,164 of 241,810 arcs unrouted after 3 hours at
    `dae099e`. Wide LUTs (synthesis without `-nowidelut`) and router2's
    alternate weights were worse. The remaining overuse lies on the staging
    banks' own 72-bit paths between their four block RAMs and their SECDED
@@ -97,13 +97,14 @@ Every missed target, failing test and unbuilt part, with its cause.
    (12 to 18%) and the bank read words to the parity decoders (5%), on 2-
    and 6-tile wires and the wires inside the tiles, beside the EBR rows.
    The front end's timing changes added 1,796 LUT4 and 1,305 flip-flops, so
-   the current netlist fills 71% of the LUT cells and starts higher
-   (RUNS_MAIN). So no routed frequency, hold figure, routed crossing delay,
-   bitstream or four-seed result of the whole design exists. After
+   the current netlist fills 71% of the LUT cells and stays higher (17,108
+   overused wires at the eleventh iteration of run 22, `def3a8f`). So no
+   routed frequency, hold figure, routed crossing delay, bitstream or
+   four-seed result of the whole design exists. After
    placement nextpnr estimates core_clk at 39.73 to 47.30 MHz against
-   93.75 MHz. The next work is a bank with fewer wide paths at its block
-   RAMs (one write data register instead of one per half, the read half
-   chosen once) and the metadata lanes' block RAM paths. The floorplan's
+   93.75 MHz. The next work is a staging bank with fewer wide paths
+   between its block RAMs and its SECDED logic, and the metadata lanes'
+   block RAM paths. The floorplan's
    logic regions never legalized with the static placer
    (`runs/pnr-3.md`), so `make pnr` fixes only the staging EBR and the
    PLLs.

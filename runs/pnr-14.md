@@ -51,8 +51,8 @@ process of each copy keeps them apart; a `keep` on the signal does not.
 | 19 | `619077f`, four banks spread along each EBR row, router2 | 9,375 at iteration 11 |
 | 19a | as 19 with `--router2-alt-weights` | 26,773 at iteration 4 (22,906 without), stopped |
 | 20 | `619077f` synthesized without `-nowidelut` (4,461 PFUMX), as 19 | 17,756 at iteration 6 (14,449 without), stopped |
-| 21 | `e4d81d0`, banks spread along rows 46 and 70, router2 | MAIN_SPREAD |
-| 22 | `def3a8f`, four banks spread along each EBR row, router2 | INT6_RESULT |
+| 21 | `e4d81d0`, banks spread along rows 46 and 70, router2 | 21,032 at iteration 7 (run 22: 19,056), stopped |
+| 22 | `def3a8f`, four banks spread along each EBR row, router2 | 17,108 at iteration 11, falling by about 100 an iteration, stopped |
 
 Router1 slows to a crawl once the congested arcs come up: in run 15 the
 merged read half net (1,218 sinks beside both EBR rows) was ripped up and
