@@ -57,15 +57,15 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| reference model tests | pass | 90 passed | yes | CI dry run at `40ceb0b` |
+| reference model tests | pass | 90 passed | yes | CI dry runs at `40ceb0b` and `f6fe9ef` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,145,727 states, 59 s (stale bits in place of the valid table) | yes | `make model` (cursor) at `3575182` |
-| unit testbenches | pass | 13 benches, 252 cases, all pass, none listed | yes | CI dry run at `40ceb0b` |
-| top-level short cases | pass | 37 of 41 runs pass; `header_only_p256`, `header_only_nulls_p3`, `bases_before_grant` and `malformed_each +seed=1` are listed misses of the latency limit | no | CI dry run at `40ceb0b` |
-| planted bugs | every row caught | 4 of 4 caught | yes | CI dry run at `40ceb0b` |
+| unit testbenches | pass | 13 benches, 252 cases, all pass, none listed | yes | CI dry runs at `40ceb0b` and `f6fe9ef` |
+| top-level short cases | pass | 37 of 41 runs pass; `header_only_p256`, `header_only_nulls_p3`, `bases_before_grant` and `malformed_each +seed=1` are listed misses of the latency limit | no | CI dry runs at `40ceb0b` and `f6fe9ef` |
+| planted bugs | every row caught | 4 of 4 caught | yes | CI dry runs at `40ceb0b` and `f6fe9ef` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | placed: 59,734 of 83,640 LUT cells (71%), 34,070 FF, 144 of 208 EBR, 10 MULT18; router2 at 17,108 overused wires at its eleventh iteration, not routed (lowest of any netlist: 9,340 at `619077f`, 68% of the LUT cells) | no | `runs/pnr-14.md` runs 19 and 22, `def3a8f` |
-| LUT estimate | 51,000 | 55,212 LUT4 by unit (CCU2C as two, DPR16X4 as four): 44,360 LUT4, 3,930 CCU2C, 748 DPR16X4, 33,046 FF, 144 EBR, 10 MULT18; packed 59,736 of 83,640 LUT cells (71%) | no | CI dry run at `40ceb0b` |
+| LUT estimate | 51,000 | 55,214 LUT4 by unit (CCU2C as two, DPR16X4 as four): 44,366 LUT4, 3,928 CCU2C, 748 DPR16X4, 34,070 FF, 144 EBR, 10 MULT18; packed 59,734 of 83,640 LUT cells (71%) | no | CI dry run at `f6fe9ef` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
 | crossbar and staging banks out of context | 125 MHz | 134.54, 138.26 and 137.01 MHz on seeds 1 to 3 with the four-row floorplan, each a PASS by nextpnr's verdict (router1 296 to 312 s); 135.91, 133.14 and 135.56 MHz with the banks in two rows | yes | `runs/pnr-14.md`, `0a8d493`; `runs/ooc-staging-matches.md`, `860b5a7` |
 | batch path front end out of context | 125 MHz | 101.17, 101.38 and 102.97 MHz on seeds 1 to 3 (108.39, 103.59 and 106.02 on seeds 4 to 6), 15,617 LUT4 with CCU2C as two | no | `runs/ooc-front.md` run 47, `e4c8718` |
@@ -149,13 +149,13 @@ Every missed target, failing test and unbuilt part, with its cause.
    (`runs/ooc-egress.md`). Units are synthesized with their hierarchy kept
    out of context, while the whole design is flattened, so their depth gains
    may not all carry over.
-4. **Size above the estimate.** 55,212 LUT4 by unit against 51,000 at
-   `40ceb0b` (52,320 at `7876577`, 62,373 at `25def46`): the crossbar and
-   banks (19,536 against 17,000) and batch control with the egress builder
-   and the write watermark (4,312 against 2,000) are over their estimates,
-   while the front path (17,198, of which 1,796 came with its timing
-   changes), the cursor engine (4,879), the ingress link (3,393) and the
-   registers (2,505) are within theirs. `flow/unit_sizes.py` charges a cell
+4. **Size above the estimate.** 55,214 LUT4 by unit against 51,000 at
+   `f6fe9ef` (52,320 at `7876577`, 62,373 at `25def46`): the crossbar and
+   banks (19,602 against 17,000) and batch control with the egress builder
+   and the write watermark (4,303 against 2,000) are over their estimates,
+   while the front path (17,158, of which 1,796 came with its timing
+   changes), the cursor engine (4,898), the ingress link (3,347) and the
+   registers (2,279) are within theirs. `flow/unit_sizes.py` charges a cell
    to the unit whose net it drives, so cells move between units when only
    names change (up to a few hundred LUT4). Packed, the design fills 71%
    of the LUT cells. The cursor engine's bank codes keep a 2-bit code per
@@ -234,9 +234,9 @@ Every missed target, failing test and unbuilt part, with its cause.
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
 17. **CI time.** `.ci/run` took 9 min 15 s in a clean clone with an empty
-    HOME at `40ceb0b`, and 10 min 38 s at `0a8d493` on a machine shared with
-    two place and route runs and three out-of-context runs, against the
-    20-minute aim. Synthesis takes most of it, so CI time grows with the
+    HOME at `40ceb0b` and 9 min 14 s at `f6fe9ef`, and 10 min 38 s at
+    `0a8d493` on a machine shared with two place and route runs and three
+    out-of-context runs, against the 20-minute aim. Synthesis takes most of it, so CI time grows with the
     design.
 18. **Repeated code in the benches and flow scripts.** The unit benches of
     `link_tx` and `link_rx` each carry their own bit-serial reference CRCs,
