@@ -1477,7 +1477,8 @@ signal.
 
 The timing work costs the whole design 1,796 LUT4 by unit (CCU2C as two,
 DPR16X4 as four) and 1,305 flip-flops, almost all of it in the front path
-(1,942 LUT4 by unit, under its 18,000 estimate). The whole design was not
-placed or routed with these netlists; it did not route at 67% of the LUT
-cells before (README known issue 1), and this adds about 2% of the device.
+(1,942 LUT4 by unit, under its 18,000 estimate). The whole design did not
+route at 67% of the LUT cells before (`runs/pnr-11.md`), and this adds
+about 2% of the device; with it the design fills 71% and router2 stalls
+higher (runs 21 and 22 of `runs/pnr-14.md`).
 
