@@ -109,13 +109,12 @@ module front_chunker
   end
 
   // lane heads
-  // every lane's head record is copied into a queue of two beside the
-  // chunker, so the pops of the row stage stay local. a lane is asked for its
-  // head from a register while a word waits, and gives it up in the cycle it
-  // is copied, so a lane reads no more rows than without the copies until
-  // words come. while a
-  // lane has no copy held, its head is used in the cycle it arrives, from
-  // flags registered beside the chunker, so the copy adds no cycle.
+  // Every lane's head record is copied into a queue of two beside the
+  // chunker, so the pops of the row stage stay local. A lane is asked for its
+  // head only while a word waits, so it reads no more rows than without the
+  // copies. While a lane has no copy held, its head is used in the cycle it
+  // arrives, from flags registered beside the chunker, so the copy adds no
+  // cycle.
   typedef struct packed {
     logic [7:0]  partition;
     logic [16:0] relative;
