@@ -321,11 +321,12 @@ this path.
 Reads of a filling half
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A half has one read port, used by partial writes, and one write port, used by
-writes and by the clear one cycle after each egress read. A bank read in
-cycle t meets no partial write if the crossbar's centre issued nothing in
-cycle t-2, and its clear meets no write in stage 2 if the centre issued
-nothing in cycle t-4. The builder therefore raises the registered
+A half's check bits have one read port, used by partial writes, and each
+half has write ports for its bytes and its check bits, used by writes and by
+the clear one cycle after each egress read. A bank read in cycle t meets no
+partial write's check read if the crossbar's centre issued nothing in cycle
+t-2, and its clear meets no byte write in stage 0 and no check write in
+stage 2 if the centre issued nothing in cycles t-2 and t-4. The builder therefore raises the registered
 ``crossbar_hold``, the crossbar ORs it into its registered stall, and the
 builder reads a filling half only when ``crossbar_hold`` was high 2 and 4
 cycles before the cycle in which it issues the read. The assertions of

@@ -894,5 +894,6 @@ Requests that meet
    * - two chunks for one staging word in one cycle
      - merged into one write, since their bytes never overlap
    * - two chunks for one staging word in different cycles
-     - the order is free, both take effect, because the read-modify-write
-       pipeline forwards its own data and no byte is written twice in a batch
+     - the order is free, both take effect, because the bytes are written
+       under byte enables, the check bit update forwards its own results and
+       no byte is written twice in a batch

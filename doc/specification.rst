@@ -35,7 +35,8 @@ Prefix slices, wide fields and variable-length tails are cut into chunks of
 at most four bytes, which the four scatter lanes place at their block base.
 The crossbar rotates each chunk to
 its byte place, merges writes that fall in one staging word and queues them
-for the 16 staging banks, which correct, merge and encode every partial write.
+for the 16 staging banks, which write the bytes and update each word's check
+bits.
 When the last chunk of a batch is in staging, its half is sealed. The egress
 builder reads the half block by block, clearing every word as it is read, and
 writes block headers, block words and notices into the egress FIFO, which
@@ -127,7 +128,7 @@ Units
      - Staging memory
    * - ``staging_bank`` (16)
      - core_clk
-     - two halves of 512 x 72, SECDED read-modify-write, clear on read, sweep
+     - two halves of 512 x 72, byte writes with SECDED check bit update, clear on read, sweep
      - Staging memory
    * - ``batch_control``
      - core_clk
@@ -751,17 +752,18 @@ Each scatter lane presents one ``chunk_t`` a cycle. The four chunks of a cycle
 are taken together when ``crossbar_ready`` is high. A chunk lies within one
 row's field, tail or prefix slice. No byte of a half is written twice in one
 batch. ``crossbar_idle`` is high when no write is pending in the crossbar or in
-any bank's read-modify-write pipeline.
+any bank's write pipeline.
 
 Staging bank ports
 ~~~~~~~~~~~~~~~~~~
 
 The crossbar issues at most one merged write to each bank a cycle, through a
 head register in front of the bank, and a bank takes that write in the cycle
-it is issued. A write that covers all eight bytes is encoded directly. A
-partial write reads the old word, corrects it, merges the new bytes and
-encodes the result, and a write to a word that is still in this pipeline takes
-the old data from the pipeline. A bank also takes one ``bank_read_t`` a cycle,
+it is issued. The new bytes are written under byte enables. A write that
+covers all eight bytes writes the check bits of its bytes. A partial write
+reads the word's old check bits, XORs them with those of its bytes and writes
+them back, and a write to a word that is still in this pipeline takes the old
+check bits from the pipeline. A bank also takes one ``bank_read_t`` a cycle,
 returns a ``bank_data_t`` 5 cycles later and writes the word back as zero
 with valid check bits 2 cycles after the read. The read is of the other half,
 or of the filling half when the crossbar has issued no write 2 and 4 cycles
@@ -1066,8 +1068,8 @@ event that meets a higher one in the same cycle is counted but not logged.
      - half and word address
    * - 6
      - uncorrectable staging error
-     - partition (egress read), 0 (partial write)
-     - half and word address (egress read), 0 (partial write)
+     - partition
+     - half and word address
    * - 7
      - ingress link failure
      - 1 lost clock, 2 failed lane (three bad frames, or no good frame for
@@ -1152,8 +1154,13 @@ Staging capacity
 ~~~~~~~~~~~~~~~~
 
 A half is 16 banks of 512 words of 64 bits, 65,536 bytes, which is exactly
-the largest batch. Each bank takes four PDPW16KD (512 x 36), two side by side
-for each half, for 72 bits with the check bits. The 16 banks use 64 EBR.
+the largest batch. Each half of a bank takes two PDPW16KD (512 x 36) for the
+data bytes, which are written under byte enables, and one block of 512 x 9
+for the check bits, which are read and written back. The 16 banks use 96 EBR,
+32 more than the requirements' estimate of 64, because a bank that read and
+corrected the whole word on every partial write needed about 1,000 LUT4 and
+800 flip-flops of 72-bit paths beside its block RAMs, where most of the
+router's overuse of the whole design lay.
 
 Metadata
 ~~~~~~~~
@@ -1188,8 +1195,8 @@ Block RAM
      - 16
      - cursor store, 16 copies of 256 entries
    * - staging banks
-     - 64
-     - two halves of 16 banks
+     - 96
+     - two halves of 16 banks, data and check bits in blocks of their own
    * - block table queues
      - 8
      - four queues of 64 entries in the core
@@ -1203,8 +1210,8 @@ Block RAM
      - 2
      - error log, 512 entries of 48 bits
    * - total
-     - 144
-     - 69.2% of 208
+     - 176
+     - 84.6% of 208
 
 Logic
 ~~~~~

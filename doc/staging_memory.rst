@@ -19,23 +19,27 @@ that function.
 
 Four banks are placed in each of the four EBR rows, banks 0 to 3 in row 22,
 4 to 7 in row 46, 8 to 11 in row 70 and 12 to 15 in row 82, in bank order
-from left to right. The four blocks of a bank take adjacent sites, and the
-four banks of a row are spread over its whole width (sites 4, 18, 30 and 44
+from left to right. The six blocks of a bank take adjacent sites, and the
+four banks of a row are spread over its whole width (sites 4, 16, 30 and 42
 of the 52). The banks' own nets beside their blocks carry most of the
-router's congestion, and they were far denser when the 32 blocks of a row
-stood side by side in its middle. Within a bank the four sites hold half 0
-bits 35:0, half 0 bits 71:36, half 1 bits 35:0 and half 1 bits 71:36, from
-left to right. The crossbar sits between rows 46 and 70. The other block
-RAMs take the free sites of the four rows. The sites are
-fixed by the pre-pack script ``flow/floorplan/staging_banks.py``.
+router's congestion, and they were far denser when the blocks of a row
+stood side by side in its middle. Within a bank the six sites hold half 0
+data bits 35:0 and 63:36, half 0 check bits, half 1 check bits, and half 1
+data bits 35:0 and 63:36, from left to right. The crossbar sits between
+rows 46 and 70. The other block RAMs take the free sites of the four rows.
+The sites are fixed by the pre-pack script ``flow/floorplan/staging_banks.py``.
 
 Bank word
 ---------
 
 A bank word is 72 bits. Bits 63:0 hold the data, byte b in bits
-``8*b+7:8*b``, and bits 71:64 hold the check bits. Each half of a bank is
-two PDPW16KD blocks of 512 x 36 side by side, the first holding bits 35:0
-and the second bits 71:36, so a bank uses four EBR and the memory 64.
+``8*b+7:8*b``, and bits 71:64 hold the check bits. Each half of a bank keeps
+its data and its check bits in block RAMs of their own, so that data bytes
+can be written under byte enables while the check bits are read and written
+back. The data of a half is two PDPW16KD blocks of 512 x 36 with four 9-bit
+byte lanes each, data bytes 0 to 3 in the first and 4 to 7 in the second,
+the ninth bit of each lane unused. The check bits of a half are one block of
+512 x 9. A bank uses six EBR and the memory 96.
 
 A word of 72 zero bits is a valid code word, so cleared and swept words
 read back as zero with no error.
@@ -185,13 +189,20 @@ same cycle.
 Write pipeline
 --------------
 
+Every byte of a half is zero when its batch starts and is written once in
+the batch, and the check bits are a linear function of the data. The check
+bits of a word are therefore the XOR of the check bits of the bytes of each
+of its writes, and a write needs no old data. The new bytes are written
+under their byte enables, and only the check bits of the word are read,
+XORed with those of the new bytes and written back. A write that covers all
+eight bytes reads nothing and writes the check bits of its bytes.
+
 Every write runs through the same three stages, so a bank sustains one write
 a cycle whatever its mask. The bank sees the crossbar's head register one
-cycle ahead, so a partial write reads its old word on the edge that moves it into
-stage 0. A write that covers all eight bytes reads nothing and is encoded
-directly. The bank sees the port register two cycles ahead, and compares it
-with the writes that will be in stages 0, 1 and 2 when it is the head, so
-the three match flags of the head come from flip-flops.
+cycle ahead, so a partial write reads its old check bits on the edge that
+moves it into stage 0. The bank sees the port register two cycles ahead,
+and compares it with the writes that will be in stages 0, 1 and 2 when it
+is the head, so the three match flags of the head come from flip-flops.
 
 .. list-table:: Write pipeline
    :header-rows: 1
@@ -202,55 +213,49 @@ the three match flags of the head come from flip-flops.
      - comparison with the head and the writes in stages 0 and 1, registered
        as the head's match flags
    * - head
-     - read of the old word (partial writes only), forwarding registers
-       loaded under the match flags
+     - read of the old check bits (partial writes only), new bytes
+       registered once for each half, zero outside the mask
    * - 0
-     - block RAM output, new bytes ORed with the forwarded bytes
+     - new bytes written under their byte enables, check bits of the new
+       bytes, old check bits registered from the block RAM
    * - 1
-     - old word registered, syndrome, correction, new bytes placed over the
-       old ones
+     - old check bits, or those of the nearest older write of the word,
+       XOR the check bits of the new bytes
    * - 2
-     - check bits, uncorrectable test of the registered syndrome, write on
-       the half's write port
+     - check bits written on the half's check port
 
-Stage 1 is the module ``staging_correction``, with its syndrome trees in
-``staging_syndrome``. The out-of-context flow maps each module on its own,
-which gives stage 1 five LUT levels (three for the trees and two for the
-correction). Mapped together with the rest of the bank it took six.
-
-A partial write that follows another write to the same word by one or two
-cycles reads the word before that write has reached the RAM. The older
-write's bytes and byte mask, including everything it had itself forwarded,
-are therefore loaded into a forwarding register that is cleared unless the
-words match, and stage 0 ORs the forwarding registers into the new bytes.
-The OR is exact only because the masks of two writes to one word never
-overlap, which a simulation assertion in ``staging_bank`` checks. A write
-that follows by three cycles reads on the edge on which the older write
-lands, where the block RAM gives no defined read data. It takes the older
-write's whole result instead, less the bytes of the writes between, and
-ignores the RAM. Back-to-back partial writes to one word are therefore
-merged correctly at one a cycle. Both halves carry the ``no_rw_check``
+A partial write that follows another write to the same word by one, two or
+three cycles reads the check bits before that write has written them (at
+three cycles on the very edge that writes them, where the block RAM gives no
+defined read data). It takes the new check bits of the nearest such write
+instead of the RAM's, from the stage 2 register or one of the two registers
+behind it. Those already include every write before it, so back-to-back
+partial writes to one word are merged correctly at one a cycle. The data
+bytes need no forwarding, because they go straight to the RAM under their
+own byte enables. All four blocks of a half carry the ``no_rw_check``
 attribute, since no read result is used on the edge that writes its word.
 
-When the old word of a partial write is uncorrectable and the new bytes do
-not cover it, the merged word is written with check bits XOR ``8'h03``. The
-syndrome of that word then has weight 2, so every later read reports it
-uncorrectable and the error reaches the egress, where the block is marked
-bad in the end notice. A write that takes an older write's whole result
-keeps its mark. A write that covers all eight bytes clears it.
+The XOR is exact only if no byte of a word is written twice between clears,
+which a simulation assertion in ``staging_bank`` checks against a record of
+the bytes written since each word's last clear or sweep.
 
-The merged data is registered once for each half, cleared when the write
+The new bytes are registered once for each half, cleared when the write
 goes to the other half, so a clear or sweep on the other half in the same
 cycle writes zero without a gate on the data bits.
+
+A write does not check the word it adds to. A bit flipped in a stored byte
+that a later write replaces is gone, and any other flipped bit, in the data
+or in the check bits, stays in the word and is found by the egress read.
 
 Egress reads and clear on read
 ------------------------------
 
 A bank takes one ``bank_read_t`` a cycle for the half that is draining. The
-read goes straight to the RAM address. One cycle later the bank registers the
-raw code word, zero unless it was read, and writes the word back as 72 zero
-bits on the same half's write port, so the half starts its next batch all
-zero with valid check bits. The read and the clear never meet on one clock
+read goes straight to the address of the half's data and check blocks. One
+cycle later the bank registers the raw code word, zero unless it was read,
+and writes the word back as 72 zero bits on the same half's write ports, so
+the half starts its next batch all zero with valid check bits. The read
+port of the data blocks serves the egress alone. The read and the clear never meet on one clock
 edge. A word must not be read again before the next batch writes it.
 
 The egress reads one bank pair (banks 2k and 2k+1) a cycle, so
@@ -289,7 +294,10 @@ Latencies
      - word cleared in the RAM
      - 2
    * - ``bank_write`` valid at the bank
-     - word written in the RAM
+     - new bytes written in the RAM
+     - 2
+   * - ``bank_write`` valid at the bank
+     - check bits written in the RAM
      - 4
    * - chunk taken, no queue wait
      - ``bank_write`` valid at the bank
@@ -326,9 +334,6 @@ Ports
    * - ``sweep_start``, ``sweep_half``, ``sweep_busy[16]``
      - in, in, out
      - sweep of one half
-   * - ``rmw_error*[16]``
-     - out
-     - errors found by partial writes, one bit per bank
    * - ``read_error*[16]``
      - out
      - errors found by the egress decoders, on the bank that was read
@@ -365,49 +370,45 @@ Ports
    * - ``sweep_start``, ``sweep_half``, ``sweep_busy``
      - in, in, out
      - sweep of one half
-   * - ``rmw_error*``
-     - out
-     - error event of a partial write
 
 Errors
 ------
 
-A bank reports an error of the old word of a partial write one cycle after
-stage 2, with the half and bank word. Only words read from the RAM are
-checked, so a write that forwarded from an older write reports nothing. The
-egress decoders report every error they return. A word therefore gives one
-event when a partial write corrects it and another when the egress reads
-it, if the error was not fixed by the write.
+The egress decoders report every error they return, with the half and bank
+word. Writes check nothing, so a flipped bit is reported once, when the
+egress reads its word.
 
 .. list-table:: Error event outputs
    :header-rows: 1
 
    * - Signal
      - Meaning
-   * - ``rmw_error``
-     - the old word of a partial write had a nonzero syndrome
    * - ``read_error``
      - an egress read had a nonzero syndrome
-   * - ``*_uncorrectable``
+   * - ``read_error_uncorrectable``
      - the syndrome was uncorrectable, otherwise the error was corrected
-   * - ``*_half``, ``*_word``
+   * - ``read_error_half``, ``read_error_word``
      - half and bank word of the event
 
 Bit flips for the unit tests are injected with the task
-``flip_bit(half, word, position)`` of ``staging_bank``, compiled only when
-``C2R_FAULT_INJECT`` is defined, or by writing the memory arrays ``half0``
-and ``half1`` of the bank directly. The synthesized design has no such port.
+``flip_bit(half, word, position)`` of ``staging_bank``, where positions 0
+to 63 are data bits and 64 to 71 check bits, and a stored word is read
+with the function ``stored_word(half, word)``. Both are compiled only when
+``C2R_FAULT_INJECT`` is defined. The memory arrays ``half0_data``,
+``half0_check``, ``half1_data`` and ``half1_check`` may also be written
+directly. The synthesized design has no such port.
 
 Usage rules
 -----------
 
 A half serves either the write pipeline or the egress reads and sweep in any
 cycle. A half that is still filling may be read by the egress only in a
-cycle t for which the crossbar's centre issued nothing in cycles t-2 and t-4,
-because those are the issues whose partial read and whose write would meet
-the egress read and its clear on the half's two ports. The write pipeline
-has priority on a half's write port if the rule is broken, and simulation
-assertions in ``staging_bank`` report it. The filling
+cycle t for which the crossbar's centre issued nothing in cycles t-2 and t-4.
+An issue of cycle t-2 reads its check bits in cycle t and writes its bytes
+in cycle t+1, and one of cycle t-4 writes its check bits in cycle t+1, which
+would meet the egress read and its clear on the half's ports. The write
+pipeline has priority on a half's write ports if the rule is broken, and
+simulation assertions in ``staging_bank`` report it. The filling
 half is given to the crossbar by ``fill_half`` and travels with every write,
 so writes of the previous batch still in the crossbar finish on their own
 half.

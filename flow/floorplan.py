@@ -47,7 +47,7 @@ class StagingView:
         return visible
 
 
-# staging banks in EBR rows 46 and 70
+# staging banks in the four EBR rows
 exec(open("flow/floorplan/staging_banks.py").read(), {"ctx": StagingView(ctx)})
 
 # clock primitives

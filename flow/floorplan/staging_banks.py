@@ -3,7 +3,7 @@ import re
 
 ROWS = (22, 46, 70, 82)
 BANKS_PER_ROW = 4
-EBR_PER_BANK = 4
+EBR_PER_BANK = 6
 
 sites = {}
 for bel in ctx.getBels():
@@ -11,7 +11,7 @@ for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
         sites.setdefault(location.y, []).append((location.x, bel))
 
-# Each bank's four blocks are adjacent and the banks are spread over the
+# Each bank's six blocks are adjacent and the banks are spread over the
 # whole row, because the banks' own nets beside their blocks carried most of
 # the router's overuse when the blocks sat side by side in the middle.
 bank_sites = {}
@@ -23,17 +23,20 @@ for row_index, y in enumerate(ROWS):
         first = round(slot * len(row) / BANKS_PER_ROW + spare / (2 * BANKS_PER_ROW))
         bank_sites[row_index * BANKS_PER_ROW + slot] = [bel for _, bel in row[first:first + EBR_PER_BANK]]
 
-# block order in a bank: half 0 then half 1, low bits first
-pattern = re.compile(r"bank\[(\d+)\]\.staging_bank\.half([01])\.\d+\.(\d+)$")
+# block order in a bank: half 0 data low and high, half 0 check, half 1
+# check, half 1 data low and high, so the check blocks sit by the check logic
+SLOTS = {(0, "data", 0): 0, (0, "data", 1): 1, (0, "check", 0): 2,
+         (1, "check", 0): 3, (1, "data", 0): 4, (1, "data", 1): 5}
+pattern = re.compile(r"bank\[(\d+)\]\.staging_bank\.half([01])_(data|check)\.\d+\.(\d+)$")
 placed = 0
 for name, cell in ctx.cells:
     if cell.type != "DP16KD":
         continue
     match = pattern.search(name)
     assert match, f"EBR cell {name} belongs to no staging bank"
-    bank, half, part = (int(group) for group in match.groups())
-    assert part < 2, f"EBR cell {name} is not one of two blocks of a half"
-    cell.setAttr("BEL", bank_sites[bank][2 * half + part])
+    slot = (int(match.group(2)), match.group(3), int(match.group(4)))
+    assert slot in SLOTS, f"EBR cell {name} is no block of a bank half"
+    cell.setAttr("BEL", bank_sites[int(match.group(1))][SLOTS[slot]])
     placed += 1
 
 assert placed == len(bank_sites) * EBR_PER_BANK, f"{placed} staging EBR found"

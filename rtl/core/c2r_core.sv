@@ -413,9 +413,7 @@ module c2r_core
   logic             sweep_start, sweep_half;
   logic [BANKS-1:0] sweep_busy;
   logic             crossbar_hold, set_done;
-  logic [BANKS-1:0] rmw_error, rmw_error_uncorrectable, rmw_error_half;
   logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
-  logic [8:0]       rmw_error_word [BANKS];
   logic [8:0]       read_error_word [BANKS];
 
   staging_memory staging (
@@ -432,10 +430,6 @@ module c2r_core
     .sweep_start,
     .sweep_half,
     .sweep_busy,
-    .rmw_error,
-    .rmw_error_uncorrectable,
-    .rmw_error_half,
-    .rmw_error_word,
     .read_error,
     .read_error_uncorrectable,
     .read_error_half,
@@ -444,12 +438,10 @@ module c2r_core
 
   always_comb
     for (int bank = 0; bank < BANKS; bank++) begin
-      corrected[bank]     = rmw_error[bank] && !rmw_error_uncorrectable[bank]
-                            || read_error[bank] && !read_error_uncorrectable[bank];
-      uncorrectable[bank] = rmw_error[bank] && rmw_error_uncorrectable[bank]
-                            || read_error[bank] && read_error_uncorrectable[bank];
-      error_half[bank]    = rmw_error[bank] ? rmw_error_half[bank] : read_error_half[bank];
-      error_word[bank]    = rmw_error[bank] ? rmw_error_word[bank] : read_error_word[bank];
+      corrected[bank]     = read_error[bank] && !read_error_uncorrectable[bank];
+      uncorrectable[bank] = read_error[bank] && read_error_uncorrectable[bank];
+      error_half[bank]    = read_error_half[bank];
+      error_word[bank]    = read_error_word[bank];
     end
 
   // Batch control lets the egress go after a flush once it has seen the host

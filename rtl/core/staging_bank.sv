@@ -15,40 +15,56 @@ module staging_bank
 
   input  logic             sweep_start,
   input  logic             sweep_half,
-  output logic             sweep_busy,
-
-  output logic             rmw_error,
-  output logic             rmw_error_uncorrectable,
-  output logic             rmw_error_half,
-  output logic [8:0]       rmw_error_word
+  output logic             sweep_busy
 );
 
-  localparam logic [7:0] POISON = 8'h03;
+  // Data bytes are written under byte enables and only the check bits are
+  // read, changed and written back. Every byte of a half is zero when its
+  // batch starts and is written once, and the code is linear, so a word's
+  // check bits are the XOR of those of its writes.
+  (* no_rw_check *) logic [63:0] half0_data [BANK_WORDS];
+  (* no_rw_check *) logic [63:0] half1_data [BANK_WORDS];
+  (* no_rw_check *) logic [7:0]  half0_check [BANK_WORDS];
+  (* no_rw_check *) logic [7:0]  half1_check [BANK_WORDS];
 
-  // no read ever uses a word on the edge that writes it, the write pipeline
-  // forwards that case, so yosys must not add read-first logic around the EBR
-  (* no_rw_check *) logic [71:0] half0 [BANK_WORDS];
-  (* no_rw_check *) logic [71:0] half1 [BANK_WORDS];
+  logic        data_write [2];
+  logic [7:0]  data_lanes [2];
+  logic [8:0]  data_address [2];
+  logic [63:0] data_word [2];
+  logic        data_read [2];
+  logic [63:0] data_read_word [2];
 
-  logic        read_enable [2];
-  logic [8:0]  read_address [2];
-  logic [71:0] read_word0, read_word1;
-  logic        write_enable [2];
-  logic [8:0]  write_address [2];
-  logic [71:0] write_word [2];
+  logic        check_write [2];
+  logic [8:0]  check_write_address [2];
+  logic [7:0]  check_word [2];
+  logic        check_read [2];
+  logic [8:0]  check_read_address [2];
+  logic [7:0]  check_read_word [2];
 
   always_ff @(posedge clk) begin
-    if (write_enable[0]) half0[write_address[0]] <= write_word[0];
-    if (read_enable[0]) read_word0 <= half0[read_address[0]];
+    for (int l = 0; l < 8; l++)
+      if (data_write[0] && data_lanes[0][l]) half0_data[data_address[0]][8*l +: 8] <= data_word[0][8*l +: 8];
+    if (data_read[0]) data_read_word[0] <= half0_data[read.word];
   end
 
   always_ff @(posedge clk) begin
-    if (write_enable[1]) half1[write_address[1]] <= write_word[1];
-    if (read_enable[1]) read_word1 <= half1[read_address[1]];
+    for (int l = 0; l < 8; l++)
+      if (data_write[1] && data_lanes[1][l]) half1_data[data_address[1]][8*l +: 8] <= data_word[1][8*l +: 8];
+    if (data_read[1]) data_read_word[1] <= half1_data[read.word];
   end
 
-  // write pipeline: the old word is read as the write enters stage 0 and the
-  // merged word is written at the end of stage 2
+  always_ff @(posedge clk) begin
+    if (check_write[0]) half0_check[check_write_address[0]] <= check_word[0];
+    if (check_read[0]) check_read_word[0] <= half0_check[check_read_address[0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_write[1]) half1_check[check_write_address[1]] <= check_word[1];
+    if (check_read[1]) check_read_word[1] <= half1_check[check_read_address[1]];
+  end
+
+  // write pipeline: bytes written at the end of stage 0, check bits read as
+  // the write enters stage 0 and written at the end of stage 2
   typedef struct packed {
     logic       valid;
     logic       half;
@@ -57,25 +73,26 @@ module staging_bank
     logic       forwarded;
   } tag_t;
 
-  tag_t        tag0, tag1, tag2;
-  logic [63:0] data0;
+  typedef struct packed {
+    logic       valid;
+    logic       half;
+    logic [8:0] word;
+  } place_t;
+
+  tag_t        tag0;
+  place_t      tag1, tag2;
+  logic        forwarded1;
+  logic [1:0]  ahead0, ahead1;
+  logic [63:0] bytes0 [2];
   logic [7:0]  mask0;
-  logic [63:0] near1, near2, near3;
-  logic [7:0]  near_mask1, near_mask2;
-  logic        collided, near_poison;
-  logic [7:0]  covered1;
-  logic [63:0] base1;
-  logic        poison1, poison2;
-  logic [71:0] old1;
+  logic [7:0]  delta1, old1;
+  logic [7:0]  check2, check3, check4;
 
   logic        partial;
   logic        next_partial;
   logic        head_valid, head_half, head_partial;
   logic [8:0]  head_word;
   logic        match0, match1, match2;
-  logic [63:0] bytes0;
-  logic [7:0]  covered0;
-  logic [63:0] merged;
 
   // the crossbar registers the partial flag with the write, so the RAM address does not wait for a mask test
   assign partial = write_partial;
@@ -97,9 +114,9 @@ module staging_bank
   end
 
   // A partial write that meets an older write of its word still in the
-  // pipeline takes that write's bytes, because the RAM does not hold them yet.
-  // The matches compare the next head with the head and stages 0 and 1, a
-  // cycle early, so each leaves a flip-flop.
+  // pipeline takes the older write's new check bits, because the RAM does
+  // not hold them yet. The matches compare the next head with the head and
+  // stages 0 and 1, a cycle early, so each leaves a flip-flop.
   always_ff @(posedge clk) begin
     if (rst) begin
       match0 <= 1'b0;
@@ -112,11 +129,8 @@ module staging_bank
     end
   end
 
-  always_comb begin
-    bytes0 = data0 | near1 | near2 | near3;
-    covered0 = mask0 | near_mask1 | near_mask2 | {8{collided}};
-  end
-
+  // head: new bytes, one copy for each half, zero when the half is not
+  // written, so a clear or sweep on the other half needs no gate
   always_ff @(posedge clk) begin
     if (rst) begin
       tag0 <= '0;
@@ -124,89 +138,35 @@ module staging_bank
       tag2 <= '0;
     end else begin
       tag0 <= '{head_valid, head_half, head_word, head_partial, match0 || match1 || match2};
-      tag1 <= tag0;
+      tag1 <= '{tag0.valid, tag0.half, tag0.word};
       tag2 <= tag1;
     end
 
-    mask0 <= write.valid ? write.mask : 8'h00;
-    for (int l = 0; l < 8; l++) data0[8*l +: 8] <= write.mask[l] ? write.data[8*l +: 8] : 8'h00;
-
-    near1 <= match0 ? bytes0 : 64'h0;
-    near_mask1 <= match0 ? covered0 : 8'h00;
-    for (int l = 0; l < 8; l++) near2[8*l +: 8] <= match1 && covered1[l] ? base1[8*l +: 8] : 8'h00;
-    near_mask2 <= match1 ? covered1 : 8'h00;
-
-    // the write two ahead lands on the edge that reads the old word, so its
-    // whole result is taken, less the bytes of the writes between
-    collided <= match2;
-    near_poison <= match2 && poison2;
-    for (int l = 0; l < 8; l++)
-      near3[8*l +: 8] <= match2 && !(write.mask[l] || match0 && covered0[l] || match1 && covered1[l])
-                         ? merged[8*l +: 8] : 8'h00;
+    forwarded1 <= tag0.forwarded;
+    ahead0 <= {match1, match0};
+    ahead1 <= ahead0;
+    mask0 <= write.mask;
+    for (int h = 0; h < 2; h++)
+      for (int l = 0; l < 8; l++)
+        bytes0[h][8*l +: 8] <= write.valid && write.half == h[0] && write.mask[l] ? write.data[8*l +: 8] : 8'h00;
   end
 
-  // stage 1: old word, nothing to read when the new bytes cover it
-  // The bytes that stand unless corrected are chosen as the old word is
-  // registered, so the correction is the last LUT of stage 1.
-  logic [71:0] old0;
-
-  assign old0 = tag0.partial && !collided ? (tag0.half ? read_word1 : read_word0) : 72'h0;
-
+  // stage 0: check bits of the new bytes, old check bits unless forwarded
   always_ff @(posedge clk) begin
-    covered1 <= covered0;
-    poison1 <= near_poison;
-    old1 <= old0;
-    for (int l = 0; l < 8; l++) base1[8*l +: 8] <= covered0[l] ? bytes0[8*l +: 8] : old0[8*l +: 8];
+    delta1 <= secded_pkg::check_bits(bytes0[0] | bytes0[1]);
+    old1 <= tag0.partial && !tag0.forwarded ? check_read_word[tag0.half] : 8'h00;
   end
 
-  // stage 1: old word corrected, new bytes placed over it
-  logic [7:0]  syndrome1;
-  logic        error1;
-  logic [63:0] placed1;
-  logic [63:0] written2 [2];
-  logic [7:0]  syndrome2;
-  logic        uncorrectable2, error2;
-  logic        poison_kept2, exposed2;
-
-  // Stage 1 and its syndrome trees are modules of their own, so that the
-  // out-of-context flow maps them to their own depth, three LUT levels for the
-  // trees and two for the correction. Mapped with the rest of the bank, stage 1
-  // took six.
-  staging_correction correction (
-    .old      (old1),
-    .base     (base1),
-    .covered  (covered1),
-    .syndrome (syndrome1),
-    .error    (error1),
-    .placed   (placed1)
-  );
-
-  // each half gets its own copy of the merged data, zero when the half is not
-  // written by this pipeline, so a clear or sweep on the other half needs no gate
+  // stage 1: the nearest older write of the word gives the old check bits
   always_ff @(posedge clk) begin
-    merged <= placed1;
-    for (int h = 0; h < 2; h++) written2[h] <= tag1.valid && tag1.half == h[0] ? placed1 : 64'h0;
-    syndrome2 <= syndrome1;
-    error2 <= error1;
-    poison_kept2 <= poison1;
-    exposed2 <= tag1.partial && covered1 != 8'hFF;
-  end
-
-  // the syndrome is registered before the uncorrectable test, which would
-  // otherwise follow the syndrome trees in stage 1 and set its depth
-  assign uncorrectable2 = secded_pkg::uncorrectable(syndrome2);
-  assign poison2 = poison_kept2 || exposed2 && uncorrectable2;
-
-  // stage 2: check bits
-  logic [7:0] check2;
-
-  always_comb check2 = secded_pkg::check_bits(merged) ^ (poison2 ? POISON : 8'h00);
-
-  always_ff @(posedge clk) begin
-    rmw_error <= !rst && tag2.valid && tag2.partial && !tag2.forwarded && error2;
-    rmw_error_uncorrectable <= uncorrectable2;
-    rmw_error_half <= tag2.half;
-    rmw_error_word <= tag2.word;
+    logic [7:0] base;
+    if (!forwarded1)    base = old1;
+    else if (ahead1[0])  base = check2;
+    else if (ahead1[1])  base = check3;
+    else                 base = check4;
+    check2 <= base ^ delta1;
+    check3 <= check2;
+    check4 <= check3;
   end
 
   // egress read, raw code word and clear one cycle later
@@ -222,7 +182,8 @@ module staging_bank
 
   // one word leaves the bank, the half chosen here, so the parity's OR
   // takes one word of each bank instead of one of each half
-  always_ff @(posedge clk) read_word <= read1.valid ? (read1.half ? read_word1 : read_word0) : 72'h0;
+  always_ff @(posedge clk)
+    read_word <= read1.valid ? {check_read_word[read1.half], data_read_word[read1.half]} : 72'h0;
 
   // sweep both halves after reset
   logic [8:0] sweep_address;
@@ -246,31 +207,47 @@ module staging_bank
 
   assign sweep_busy = sweep_halves != 2'b00;
 
-  // port selection per half
+  // port selection per half, cleared and swept words are zero
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      read_enable[h] = 1'b0;
-      read_address[h] = read.word;
+      data_read[h] = read.valid && read.half == h[0];
+
+      check_read[h] = 1'b0;
+      check_read_address[h] = read.word;
       if (partial && write.half == h[0]) begin
-        read_enable[h] = 1'b1;
-        read_address[h] = write.word;
+        check_read[h] = 1'b1;
+        check_read_address[h] = write.word;
       end else if (read.valid && read.half == h[0]) begin
-        read_enable[h] = 1'b1;
+        check_read[h] = 1'b1;
       end
 
-      // cleared and swept words are zero, which is a valid code word
-      write_enable[h] = 1'b0;
-      write_address[h] = read1.word;
-      write_word[h] = {8'h00, written2[h]};
-      if (tag2.valid && tag2.half == h[0]) begin
-        write_enable[h] = 1'b1;
-        write_address[h] = tag2.word;
-        write_word[h][71:64] = check2;
+      data_write[h] = 1'b0;
+      data_lanes[h] = 8'hFF;
+      data_address[h] = read1.word;
+      data_word[h] = bytes0[h];
+      if (tag0.valid && tag0.half == h[0]) begin
+        data_write[h] = 1'b1;
+        data_lanes[h] = mask0;
+        data_address[h] = tag0.word;
       end else if (read1.valid && read1.half == h[0]) begin
-        write_enable[h] = 1'b1;
+        data_write[h] = 1'b1;
       end else if (sweep_halves[h]) begin
-        write_enable[h] = 1'b1;
-        write_address[h] = sweep_address;
+        data_write[h] = 1'b1;
+        data_address[h] = sweep_address;
+      end
+
+      check_write[h] = 1'b0;
+      check_write_address[h] = read1.word;
+      check_word[h] = 8'h00;
+      if (tag2.valid && tag2.half == h[0]) begin
+        check_write[h] = 1'b1;
+        check_write_address[h] = tag2.word;
+        check_word[h] = check2;
+      end else if (read1.valid && read1.half == h[0]) begin
+        check_write[h] = 1'b1;
+      end else if (sweep_halves[h]) begin
+        check_write[h] = 1'b1;
+        check_write_address[h] = sweep_address;
       end
     end
   end
@@ -279,35 +256,44 @@ module staging_bank
 
 `ifdef C2R_FAULT_INJECT
   task automatic flip_bit(input logic half, input logic [8:0] word, input int position);
-    if (half) half1[word][position] = !half1[word][position];
-    else half0[word][position] = !half0[word][position];
+    if (position < 64) begin
+      if (half) half1_data[word][position] = !half1_data[word][position];
+      else half0_data[word][position] = !half0_data[word][position];
+    end else begin
+      if (half) half1_check[word][position - 64] = !half1_check[word][position - 64];
+      else half0_check[word][position - 64] = !half0_check[word][position - 64];
+    end
   endtask
+
+  function automatic logic [71:0] stored_word(input logic half, input logic [8:0] word);
+    return half ? {half1_check[word], half1_data[word]} : {half0_check[word], half0_data[word]};
+  endfunction
 `endif
 
 `ifndef SYNTHESIS
-  // bytes written by the writes forwarded to stage 0, old bytes of a collision left out
-  logic [7:0] owned0, owned1, owned2;
-  logic [7:0] near_owned1, near_owned2, near_owned3;
+  // bytes of each word written since its last clear or sweep
+  logic [7:0] written [2][BANK_WORDS];
 
-  assign owned0 = mask0 | near_owned1 | near_owned2 | near_owned3;
+  initial
+    for (int h = 0; h < 2; h++)
+      for (int w = 0; w < BANK_WORDS; w++) written[h][w] = 8'h00;
 
-  always_ff @(posedge clk) begin
-    near_owned1 <= match0 ? owned0 : 8'h00;
-    near_owned2 <= match1 ? owned1 : 8'h00;
-    near_owned3 <= match2 ? owned2 : 8'h00;
-    owned1 <= owned0;
-    owned2 <= owned1;
-  end
+  always_ff @(posedge clk)
+    for (int h = 0; h < 2; h++)
+      if (data_write[h]) written[h][data_address[h]] <= data_lanes[h] == 8'hFF && !(tag0.valid && tag0.half == h[0])
+                                                        ? 8'h00 : written[h][data_address[h]] | data_lanes[h];
 
-  // the OR of forwarded bytes is exact only because no byte of a word is written twice
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(tag0.valid && (mask0 & (near_owned1 | near_owned2 | near_owned3)) != 8'h00))
-        else $error("staging_bank: forwarded bytes overlap a write to word %0d", tag0.word);
+      for (int h = 0; h < 2; h++)
+        assert (!(tag0.valid && tag0.half == h[0] && (written[h][tag0.word] & mask0) != 8'h00))
+          else $error("staging_bank: a byte of word %0d of half %0d written twice", tag0.word, h);
       assert (!(partial && read.valid && write.half == read.half))
         else $error("staging_bank: write and egress read on one half");
+      assert (!(tag0.valid && read1.valid && tag0.half == read1.half))
+        else $error("staging_bank: byte write and clear on one half");
       assert (!(tag2.valid && read1.valid && tag2.half == read1.half))
-        else $error("staging_bank: write and clear on one half");
+        else $error("staging_bank: check bit write and clear on one half");
       assert (!(write.valid && sweep_halves[write.half]))
         else $error("staging_bank: write to a half being swept");
     end

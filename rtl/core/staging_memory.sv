@@ -18,10 +18,6 @@ module staging_memory
   input  logic             sweep_half,
   output logic [BANKS-1:0] sweep_busy,
 
-  output logic [BANKS-1:0] rmw_error,
-  output logic [BANKS-1:0] rmw_error_uncorrectable,
-  output logic [BANKS-1:0] rmw_error_half,
-  output logic [8:0]       rmw_error_word [BANKS],
   output logic [BANKS-1:0] read_error,
   output logic [BANKS-1:0] read_error_uncorrectable,
   output logic [BANKS-1:0] read_error_half,
@@ -65,11 +61,7 @@ module staging_memory
       .read_taken              (read_taken[b]),
       .sweep_start,
       .sweep_half,
-      .sweep_busy              (sweep_busy[b]),
-      .rmw_error               (rmw_error[b]),
-      .rmw_error_uncorrectable (rmw_error_uncorrectable[b]),
-      .rmw_error_half          (rmw_error_half[b]),
-      .rmw_error_word          (rmw_error_word[b])
+      .sweep_busy              (sweep_busy[b])
     );
   end
 

@@ -203,7 +203,6 @@ module core_status
     else if (failure_clock)           entry = {8'd7, 8'd1, 32'd0};
     else if (failure_lane)            entry = {8'd7, 8'd2, 32'd0};
     else if (egress_uncorrectable)    entry = {8'd6, egress_partition, 18'd0, egress_half, egress_word};
-    else if (uncorrectable != '0)     entry = {8'd6, 8'd0, 32'd0};
     else if (corrected_any)           entry = {8'd5, 8'd0, 18'd0, error_half[corrected_bank], corrected_address};
     else if (bad_delta != '0)         entry = {8'd3, 8'd1, 23'd0, far_sent};
     else if (header_delta != '0)      entry = {8'd4, 8'd0, 32'd0};
