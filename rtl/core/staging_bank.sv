@@ -24,22 +24,23 @@ module staging_bank
   // check bits are the XOR of those of its writes.
   (* no_rw_check *) logic [63:0] half0_data [BANK_WORDS];
   (* no_rw_check *) logic [63:0] half1_data [BANK_WORDS];
-  (* no_rw_check *) logic [7:0]  half0_check [BANK_WORDS];
-  (* no_rw_check *) logic [7:0]  half1_check [BANK_WORDS];
+  // yosys would map the check bits to LUT RAM, 64 cells for each half
+  (* no_rw_check, ram_style = "block" *) logic [7:0] half0_check [BANK_WORDS];
+  (* no_rw_check, ram_style = "block" *) logic [7:0] half1_check [BANK_WORDS];
 
   logic        data_write [2];
   logic [7:0]  data_lanes [2];
   logic [8:0]  data_address [2];
   logic [63:0] data_word [2];
   logic        data_read [2];
-  logic [63:0] data_read_word [2];
+  logic [1:0][63:0] data_read_word;
 
   logic        check_write [2];
   logic [8:0]  check_write_address [2];
   logic [7:0]  check_word [2];
   logic        check_read [2];
   logic [8:0]  check_read_address [2];
-  logic [7:0]  check_read_word [2];
+  logic [1:0][7:0]  check_read_word;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++)
@@ -83,7 +84,7 @@ module staging_bank
   place_t      tag1, tag2;
   logic        forwarded1;
   logic [1:0]  ahead0, ahead1;
-  logic [63:0] bytes0 [2];
+  logic [1:0][63:0] bytes0;
   logic [7:0]  mask0;
   logic [7:0]  delta1, old1;
   logic [7:0]  check2, check3, check4;
