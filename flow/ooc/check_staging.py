@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 """Fail unless the out-of-context staging run met its clock and mapped every
-staging half into EBR."""
+staging half's data and check bits into EBR."""
 
 import re
 import sys
 
 TARGET_MHZ = 125.0
 BANKS = 16
-EBR = 64
-LUT_LIMIT = 20000
+EBR = 96
+LUT_LIMIT = 17000
 
 
 def fail(message):
@@ -25,10 +25,13 @@ def main():
     except OSError as error:
         fail(str(error))
 
-    # every half of every bank in block RAM
-    halves = set(re.findall(r"mapping memory \S*bank\[(\d+)\]\.staging_bank\.(half[01]) via \$__PDPW16KD_", synth))
-    if len(halves) != 2 * BANKS:
-        fail(f"{len(halves)} of {2 * BANKS} staging halves mapped to PDPW16KD")
+    # data and check bits of every half of every bank in block RAM
+    data = set(re.findall(r"mapping memory \S*bank\[(\d+)\]\.staging_bank\.(half[01])_data via \$__PDPW16KD_", synth))
+    if len(data) != 2 * BANKS:
+        fail(f"{len(data)} of {2 * BANKS} staging data halves mapped to PDPW16KD")
+    check = set(re.findall(r"mapping memory \S*bank\[(\d+)\]\.staging_bank\.(half[01])_check via \$__DP16KD_", synth))
+    if len(check) != 2 * BANKS:
+        fail(f"{len(check)} of {2 * BANKS} staging check halves mapped to DP16KD")
 
     # size of both units after synthesis, last statistics block
     luts = re.findall(r"^\s+(\d+)\s+LUT4$", synth, re.M)
