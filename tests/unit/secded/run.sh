@@ -6,7 +6,7 @@ out=${UNIT_OUT:-$root/build/unit}/secded
 mkdir -p "$out"
 
 verilator --binary -j 0 -Wall -Wno-fatal -I"$root/tests/unit" "$root/tests/unit/lint.vlt" -Mdir "$out/obj" -o tb --top-module tb_secded \
-  +define+C2R_FAULT_INJECT "$rtl/c2r_pkg.sv" "$rtl/lib/secded_pkg.sv" "$rtl/core/staging_syndrome.sv" "$rtl/core/staging_correction.sv" "$rtl/core/staging_bank.sv" "$rtl/core/crossbar.sv" "$rtl/core/staging_memory.sv" "$root/tests/unit/secded/tb_secded.sv" \
+  +define+C2R_FAULT_INJECT "$rtl/c2r_pkg.sv" "$rtl/lib/secded_pkg.sv" "$rtl/core/staging_bank.sv" "$rtl/core/crossbar.sv" "$rtl/core/staging_memory.sv" "$root/tests/unit/secded/tb_secded.sv" \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
 timeout 120 "$out/obj/tb" +verilator+quiet > "$out/run.log" 2>&1 || status=$?

@@ -76,8 +76,6 @@ module tb_secded;
   bank_read_t       bank_read [BANKS];
   bank_data_t       bank_data [BANKS];
   logic [BANKS-1:0] sweep_busy;
-  logic [BANKS-1:0] rmw_error, rmw_error_uncorrectable, rmw_error_half;
-  logic [8:0]       rmw_error_word [BANKS];
   logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
   logic [8:0]       read_error_word [BANKS];
 
@@ -97,7 +95,6 @@ module tb_secded;
     .crossbar_hold (1'b0), .set_done,
     .bank_read, .bank_data,
     .sweep_start (1'b0), .sweep_half (1'b0), .sweep_busy,
-    .rmw_error, .rmw_error_uncorrectable, .rmw_error_half, .rmw_error_word,
     .read_error, .read_error_uncorrectable, .read_error_half, .read_error_word
   );
 
@@ -113,20 +110,12 @@ module tb_secded;
       if (map_bank(13'(w)) == 4'(BANK)) bank_words.push_back(13'(w));
 
   // event records, the testbench drives and samples on the falling edge
-  int          rmw_events, other_events;
-  logic        rmw_last_uncorrectable, rmw_last_half;
-  logic [8:0]  rmw_last_word;
+  int          other_events;
   int          read_events;
   logic        read_last_uncorrectable, read_last_half;
   logic [8:0]  read_last_word;
 
   always @(negedge clk) begin
-    if (rmw_error[BANK]) begin
-      rmw_events++;
-      rmw_last_uncorrectable = rmw_error_uncorrectable[BANK];
-      rmw_last_half = rmw_error_half[BANK];
-      rmw_last_word = rmw_error_word[BANK];
-    end
     if (read_error[BANK]) begin
       read_events++;
       read_last_uncorrectable = read_error_uncorrectable[BANK];
@@ -134,7 +123,7 @@ module tb_secded;
       read_last_word = read_error_word[BANK];
     end
     for (int b = 0; b < BANKS; b++)
-      if (b != BANK && (rmw_error[b] || read_error[b])) other_events++;
+      if (b != BANK && read_error[b]) other_events++;
   end
 
   // one masked write of staging word w, cut into chunks of at most four bytes
@@ -188,7 +177,7 @@ module tb_secded;
   // a staging word of bank BANK, whose low bits only select the bank
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [71:0] stored(input logic half, input logic [12:0] w);
-    return half ? dut.bank[BANK].staging_bank.half1[w[12:4]] : dut.bank[BANK].staging_bank.half0[w[12:4]];
+    return dut.bank[BANK].staging_bank.stored_word(half, w[12:4]);
   endfunction
 
   task automatic flip(input logic half, input logic [12:0] w, input int position);
@@ -201,7 +190,6 @@ module tb_secded;
     automatic logic [63:0] data, got;
     automatic logic is_error, is_uncorrectable;
     automatic bank_data_t result;
-    automatic logic [71:0] marked;
 
     words[0] = 64'h0;
     words[1] = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -291,7 +279,6 @@ module tb_secded;
     rst = 1'b0;
     while (sweep_busy != '0) @(negedge clk);
     repeat (2) @(negedge clk);
-    rmw_events = 0;
     read_events = 0;
 
     begin_case("bank: single-bit errors corrected on egress read with flag and event");
@@ -314,7 +301,6 @@ module tb_secded;
             $sformatf("bit %0d: %0d events, uncorrectable %b at %0d.%0d", position, read_events, read_last_uncorrectable, read_last_half, read_last_word));
       check(stored(half, word) == 72'h0, "word not cleared after the read");
     end
-    check(rmw_events == 0, "rmw event without a partial write");
     end_case();
 
     begin_case("bank: double-bit error flagged uncorrectable on egress read");
@@ -351,83 +337,111 @@ module tb_secded;
           $sformatf("data %h flags %b%b events %0d", result.data, result.corrected, result.uncorrectable, read_events));
     end_case();
 
-    begin_case("bank: partial write corrects a single-bit error of the old word");
-    for (int position = 0; position < 72; position += 5) begin
-      logic [63:0] update;
-      data = random_word();
-      update = random_word();
-      put(1'b1, bank_words[400], data, 8'hFF);
+    // Partial writes check nothing, so a flip stays until the egress read
+    // unless a later write replaces its byte.
+    begin_case("bank: flipped bit under partial writes, replaced or found by the egress read only");
+    for (int position = 0; position < 72; position++) begin
+      logic half;
+      logic [12:0] word;
+      logic [63:0] low, high;
+      logic [71:0] want;
+      logic replaced;
+      half = 1'(position);
+      word = bank_words[400];
+      low = random_word();
+      high = random_word();
+      data = {high[63:32], low[31:0]};
+      replaced = position >= 32 && position < 64;
+      put(half, word, low, 8'h0F);
       settle();
-      flip(1'b1, bank_words[400], position);
-      rmw_events = 0;
-      put(1'b1, bank_words[400], update, 8'h0F);
-      settle();
-      check(rmw_events == 1 && !rmw_last_uncorrectable && rmw_last_half && rmw_last_word == bank_words[400][12:4],
-            $sformatf("bit %0d: %0d rmw events", position, rmw_events));
-      data = {data[63:32], update[31:0]};
-      check(stored(1'b1, bank_words[400]) == {reference_check(data), data}, $sformatf("bit %0d: merged word %h", position, stored(1'b1, bank_words[400])));
+      flip(half, word, position);
       read_events = 0;
-      fetch(1'b1, bank_words[400], result);
+      put(half, word, high, 8'hF0);
+      settle();
+      repeat (4) @(negedge clk);
+      check(read_events == 0, $sformatf("bit %0d: %0d events while writing", position, read_events));
+      want = {reference_check(data), data} ^ (replaced ? 72'h0 : 72'h1 << position);
+      check(stored(half, word) == want, $sformatf("bit %0d: stored %h want %h", position, stored(half, word), want));
+      fetch(half, word, result);
       repeat (2) @(negedge clk);
-      check(result.data == data && !result.corrected && !result.uncorrectable && read_events == 0,
-            $sformatf("bit %0d: read back %h", position, result.data));
+      check(result.data == data && result.corrected == !replaced && !result.uncorrectable,
+            $sformatf("bit %0d: read %h flags %b%b, want %h", position, result.data, result.corrected, result.uncorrectable, data));
+      check(read_events == (replaced ? 0 : 1) && (replaced || !read_last_uncorrectable && read_last_half == half &&
+            read_last_word == word[12:4]), $sformatf("bit %0d: %0d events at the read", position, read_events));
     end
     end_case();
 
-    begin_case("bank: full write over a corrupted word is encoded directly");
-    data = random_word();
-    put(1'b0, bank_words[401], data, 8'hFF);
-    settle();
-    flip(1'b0, bank_words[401], 3);
-    flip(1'b0, bank_words[401], 40);
-    rmw_events = 0;
-    data = random_word();
-    put(1'b0, bank_words[401], data, 8'hFF);
-    settle();
-    check(rmw_events == 0, "full write raised an rmw event");
-    check(stored(1'b0, bank_words[401]) == {reference_check(data), data}, "full write stored word");
-    fetch(1'b0, bank_words[401], result);
-    check(result.data == data && !result.corrected && !result.uncorrectable, "full write read back");
+    begin_case("bank: two flipped bits under partial writes, the bits kept decide the flags");
+    for (int t = 0; t < 60; t++) begin
+      logic half;
+      logic [12:0] word;
+      logic [63:0] low, high, kept_data;
+      logic [71:0] kept;
+      int first, second;
+      half = 1'(t);
+      word = bank_words[410 + t % 8];
+      first = $urandom % 72;
+      second = (first + 1 + $urandom % 71) % 72;
+      low = random_word();
+      high = random_word();
+      data = {high[63:32], low[31:0]};
+      kept = '0;
+      if (first < 32 || first >= 64) kept[first] = 1'b1;
+      if (second < 32 || second >= 64) kept[second] = 1'b1;
+      kept_data = kept[63:0];
+      put(half, word, low, 8'h0F);
+      settle();
+      flip(half, word, first);
+      flip(half, word, second);
+      read_events = 0;
+      put(half, word, high, 8'hF0);
+      settle();
+      repeat (4) @(negedge clk);
+      check(read_events == 0, $sformatf("bits %0d %0d: %0d events while writing", first, second, read_events));
+      check(stored(half, word) == ({reference_check(data), data} ^ kept),
+            $sformatf("bits %0d %0d: stored %h", first, second, stored(half, word)));
+      fetch(half, word, result);
+      repeat (2) @(negedge clk);
+      case ($countones(kept))
+        0: check(result.data == data && !result.corrected && !result.uncorrectable && read_events == 0,
+                 $sformatf("bits %0d %0d replaced: read %h flags %b%b, %0d events", first, second, result.data,
+                           result.corrected, result.uncorrectable, read_events));
+        1: check(result.data == data && result.corrected && !result.uncorrectable && read_events == 1 &&
+                 !read_last_uncorrectable && read_last_half == half && read_last_word == word[12:4],
+                 $sformatf("bits %0d %0d, one kept: read %h flags %b%b, %0d events", first, second, result.data,
+                           result.corrected, result.uncorrectable, read_events));
+        default: check(result.data == (data ^ kept_data) && !result.corrected && result.uncorrectable &&
+                       read_events == 1 && read_last_uncorrectable && read_last_half == half &&
+                       read_last_word == word[12:4],
+                       $sformatf("bits %0d %0d kept: read %h flags %b%b, %0d events", first, second, result.data,
+                                 result.corrected, result.uncorrectable, read_events));
+      endcase
+    end
     end_case();
 
-    begin_case("bank: partial write over an uncorrectable word keeps the mark");
-    data = random_word();
-    put(1'b0, bank_words[402], data, 8'hFF);
-    settle();
-    flip(1'b0, bank_words[402], 10);
-    flip(1'b0, bank_words[402], 11);
-    rmw_events = 0;
-    put(1'b0, bank_words[402], 64'h0000_0000_0000_00AB, 8'h01);
-    put(1'b0, bank_words[402], 64'h0000_0000_0000_CD00, 8'h02);
-    settle();
-    check(rmw_events == 1 && rmw_last_uncorrectable && !rmw_last_half && rmw_last_word == bank_words[402][12:4],
-          $sformatf("%0d rmw events, uncorrectable %b", rmw_events, rmw_last_uncorrectable));
-    marked = stored(1'b0, bank_words[402]);
-    check(marked[71:64] == (reference_check(marked[63:0]) ^ 8'h03) && marked[15:0] == 16'hCDAB,
-          $sformatf("stored %h, check bits want %h", marked, reference_check(marked[63:0]) ^ 8'h03));
-    read_events = 0;
-    fetch(1'b0, bank_words[402], result);
-    repeat (2) @(negedge clk);
-    check(result.uncorrectable && read_events == 1 && read_last_uncorrectable, "marked word not read as uncorrectable");
-    put(1'b0, bank_words[403], random_word(), 8'hFF);
-    settle();
-    flip(1'b0, bank_words[403], 0);
-    flip(1'b0, bank_words[403], 71);
-    put(1'b0, bank_words[403], 64'h0, 8'hF0);
-    settle();
-    put(1'b0, bank_words[403], 64'h1, 8'h0F);
-    settle();
-    fetch(1'b0, bank_words[403], result);
-    check(result.uncorrectable, "mark lost by a second partial write");
-    put(1'b0, bank_words[404], random_word(), 8'hFF);
-    settle();
-    flip(1'b0, bank_words[404], 20);
-    flip(1'b0, bank_words[404], 30);
-    put(1'b0, bank_words[404], 64'h0, 8'h0F);
-    put(1'b0, bank_words[404], 64'h5555_5555_5555_5555, 8'hFF);
-    settle();
-    fetch(1'b0, bank_words[404], result);
-    check(!result.uncorrectable && result.data == 64'h5555_5555_5555_5555, "full write did not clear the mark");
+    begin_case("bank: full write over flipped bits of a cleared word writes its own check bits");
+    for (int t = 0; t < 24; t++) begin
+      logic half;
+      logic [12:0] word;
+      int first, second;
+      half = 1'(t);
+      word = bank_words[420 + t % 4];
+      first = t < 8 ? 64 + t : $urandom % 72;
+      second = (first + 1 + $urandom % 71) % 72;
+      flip(half, word, first);
+      if (t >= 8) flip(half, word, second);
+      read_events = 0;
+      data = random_word();
+      put(half, word, data, 8'hFF);
+      settle();
+      check(stored(half, word) == {reference_check(data), data},
+            $sformatf("flips %0d %0d: stored %h", first, second, stored(half, word)));
+      fetch(half, word, result);
+      repeat (2) @(negedge clk);
+      check(result.data == data && !result.corrected && !result.uncorrectable && read_events == 0,
+            $sformatf("flips %0d %0d: read %h flags %b%b, %0d events", first, second, result.data, result.corrected,
+                      result.uncorrectable, read_events));
+    end
     check(other_events == 0, $sformatf("%0d error events from banks that were not touched", other_events));
     end_case();
 

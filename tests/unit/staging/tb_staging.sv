@@ -16,16 +16,8 @@ module tb_staging;
   bank_data_t       bank_data [BANKS];
   logic             sweep_start, sweep_half;
   logic [BANKS-1:0] sweep_busy;
-  logic [BANKS-1:0] rmw_error, read_error;
-
-  logic [BANKS-1:0] rmw_error_uncorrectable, rmw_error_half;
-  logic [8:0]       rmw_error_word [BANKS];
-
-  // read events are only counted, so their details are not looked at
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [BANKS-1:0] read_error_uncorrectable, read_error_half;
+  logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
   logic [8:0]       read_error_word [BANKS];
-  /* verilator lint_on UNUSEDSIGNAL */
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic set_done;
@@ -40,7 +32,6 @@ module tb_staging;
     .crossbar_hold (1'b0), .set_done,
     .bank_read, .bank_data,
     .sweep_start, .sweep_half, .sweep_busy,
-    .rmw_error, .rmw_error_uncorrectable, .rmw_error_half, .rmw_error_word,
     .read_error, .read_error_uncorrectable, .read_error_half, .read_error_word
   );
 
@@ -59,6 +50,33 @@ module tb_staging;
     return (x << 4) | int'(low);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Hsiao columns by the rule of the staging memory chapter
+  logic [7:0] column [64];
+
+  initial begin : matrix
+    automatic int next = 0;
+    for (int value = 0; value < 256 && next < 56; value++)
+      if ($countones(value) == 3) begin
+        column[next] = 8'(value);
+        next = next + 1;
+      end
+    column[56] = 8'h1F;
+    column[57] = 8'h3E;
+    column[58] = 8'h7C;
+    column[59] = 8'hF8;
+    column[60] = 8'hF1;
+    column[61] = 8'hE3;
+    column[62] = 8'hC7;
+    column[63] = 8'h8F;
+  end
+
+  function automatic logic [7:0] reference_check(input logic [63:0] data);
+    logic [7:0] bits;
+    bits = '0;
+    for (int i = 0; i < 64; i++) if (data[i]) bits ^= column[i];
+    return bits;
+  endfunction
 
   // reference image of both halves
   byte unsigned image [2][65536];
@@ -109,24 +127,24 @@ module tb_staging;
         captured[b].push_back(bank_data[b]);
         captured_cycle[b].push_back(cycle);
       end
-      if (read_error[b] || rmw_error[b]) read_events++;
+      if (read_error[b]) read_events++;
     end
   end
 
-  // read-modify-write events
+  // error events with their details
   typedef struct {
     int   bank;
     logic half;
     int   word;
     logic uncorrectable;
-  } rmw_event_t;
+  } error_event_t;
 
-  rmw_event_t rmw_events [$];
+  error_event_t error_events [$];
 
   always @(negedge clk)
     for (int b = 0; b < BANKS; b++)
-      if (!rst && rmw_error[b])
-        rmw_events.push_back('{b, rmw_error_half[b], int'(rmw_error_word[b]), rmw_error_uncorrectable[b]});
+      if (!rst && read_error[b])
+        error_events.push_back('{b, read_error_half[b], int'(read_error_word[b]), read_error_uncorrectable[b]});
 
   // expected writes of the sets taken
   int expected_writes, expected_full_writes;
@@ -359,6 +377,50 @@ module tb_staging;
     end
   endtask
 
+  // staging words held in one bank, in address order
+  function automatic void words_of_bank(input logic [3:0] bank, ref int words [$]);
+    words.delete();
+    for (int w = 0; w < HALF_WORDS; w++) if (map_bank(w) == bank) words.push_back(w);
+  endfunction
+
+  function automatic logic [63:0] image_word(input logic half, input int w);
+    logic [63:0] data;
+    for (int l = 0; l < 8; l++) data[8*l +: 8] = image[half][8*w + l];
+    return data;
+  endfunction
+
+  // fault access, on the banks that the flip cases use
+  function automatic logic [71:0] stored(input int bank, input logic half, input int w);
+    logic [8:0] x;
+    x = 9'(w >> 4);
+    case (bank)
+      6:       return dut.bank[6].staging_bank.stored_word(half, x);
+      12:      return dut.bank[12].staging_bank.stored_word(half, x);
+      default: return 72'hX;
+    endcase
+  endfunction
+
+  task automatic flip(input int bank, input logic half, input int w, input int position);
+    logic [8:0] x;
+    x = 9'(w >> 4);
+    case (bank)
+      6:       dut.bank[6].staging_bank.flip_bit(half, x, position);
+      12:      dut.bank[12].staging_bank.flip_bit(half, x, position);
+      default: check(1'b0, $sformatf("no fault access to bank %0d", bank));
+    endcase
+  endtask
+
+  // egress read of one word, bank_data taken 5 cycles later
+  task automatic read_word(input logic [3:0] bank, input logic half, input int w, output bank_data_t result, output int count);
+    for (int b = 0; b < BANKS; b++) captured[b].delete();
+    bank_read[bank] = '{valid: 1'b1, half: half, word: 9'(w >> 4)};
+    @(negedge clk);
+    bank_read[bank] = '0;
+    repeat (8) @(negedge clk);
+    count = captured[bank].size();
+    result = count == 0 ? '0 : captured[bank][0];
+  endtask
+
   task automatic idle_inputs();
     for (int i = 0; i < LANES; i++) chunk[i] = '0;
     for (int b = 0; b < BANKS; b++) bank_read[b] = '0;
@@ -482,22 +544,62 @@ module tb_staging;
     readback(1'b0, "offsets read again");
     end_case();
 
-    begin_case("latencies: chunk to bank write 4 cycles, bank read to bank data 5");
+    begin_case("latencies: chunk to bank write 4, bytes 2 and check bits 4 after it, read to data 5, clear 2");
     reset_counts();
     plan.delete();
     begin
+      int same [$];
+      int w, bytes_cycle, check_cycle, clear_cycle, read_cycle;
+      logic [63:0] want;
       set_t set;
+      words_of_bank(6, same);
+      w = same[400];
       set = '0;
-      set[2] = make_chunk(8 * 77 + 3, 2);
+      set[2] = make_chunk(8 * w + 3, 2);
+      set[2].data[15:0] = 16'hA55A;
       plan.push_back(set);
+      repeat (4) @(negedge clk);
+      run_plan(plan);
+      want = image_word(fill_half, w);
+      check(reference_check(want) != 8'h00, "latency word has zero check bits");
+      bytes_cycle = -1;
+      check_cycle = -1;
+      repeat (10) begin
+        logic [71:0] word;
+        word = stored(6, fill_half, w);
+        if (bytes_cycle < 0 && word[63:0] == want) bytes_cycle = cycle;
+        if (check_cycle < 0 && word[71:64] == reference_check(want)) check_cycle = cycle;
+        @(negedge clk);
+      end
+      settle("latency");
+      check(first_write_cycle - take_cycle == 4,
+            $sformatf("bank write %0d cycles after the take", first_write_cycle - take_cycle));
+      check(bytes_cycle - first_write_cycle == 2,
+            $sformatf("new bytes in the RAM %0d cycles after the bank write", bytes_cycle - first_write_cycle));
+      check(check_cycle - first_write_cycle == 4,
+            $sformatf("check bits in the RAM %0d cycles after the bank write", check_cycle - first_write_cycle));
+
+      // clear on read, watched in the RAM
+      fill_half = !fill_half;
+      clear_cycle = -1;
+      bank_read[6] = '{valid: 1'b1, half: !fill_half, word: 9'(w >> 4)};
+      read_cycle = cycle;
+      @(negedge clk);
+      bank_read[6] = '0;
+      repeat (4) begin
+        if (clear_cycle < 0 && stored(6, !fill_half, w) == 72'h0) clear_cycle = cycle;
+        @(negedge clk);
+      end
+      check(clear_cycle - read_cycle == 2, $sformatf("word cleared %0d cycles after the read", clear_cycle - read_cycle));
+      repeat (8) @(negedge clk);
+      check(captured[6].size() != 0 && captured[6][$].data == want && !captured[6][$].corrected &&
+            !captured[6][$].uncorrectable, "latency word read back");
+      for (int l = 0; l < 8; l++) begin
+        image[!fill_half][8*w + l] = 8'h00;
+        written[!fill_half][8*w + l] = 1'b0;
+      end
     end
-    repeat (4) @(negedge clk);
-    run_plan(plan);
-    settle("latency");
-    check(first_write_cycle - take_cycle == 4,
-          $sformatf("bank write %0d cycles after the take", first_write_cycle - take_cycle));
-    fill_half = 1'b0;
-    readback(1'b1, "latency");
+    readback(!fill_half, "latency");
     end_case();
 
     begin_case("four chunks merged into one word, full-word writes");
@@ -563,92 +665,122 @@ module tb_staging;
     readback(1'b1, "conflicts");
     end_case();
 
-    begin_case("back-to-back read-modify-write on one word, every gap");
+    begin_case("back-to-back partial writes on one word, every gap, merged check bits in the RAM");
     reset_counts();
     plan.delete();
-    for (int gap = 0; gap < 8; gap++)
-      for (int byte_index = 0; byte_index < 8; byte_index++) begin
-        set_t set;
-        set = '0;
-        set[(gap + byte_index) % LANES] = make_chunk(8 * (2000 + 5 * gap) + byte_index, 1);
-        plan.push_back(set);
-        for (int g = 0; g < gap; g++) plan.push_back('0);
-      end
-    for (int n = 0; n < 8; n++) begin
-      set_t set;
-      set = '0;
-      set[0] = make_chunk(8 * 3000 + 2 * n, 2);
-      plan.push_back(set);
-    end
-    run_plan(plan);
-    settle("read-modify-write");
-    fill_half = 1'b1;
-    readback(1'b0, "read-modify-write");
-    end_case();
-
-    // A flipped bit is seen only by a write that reads the RAM. Writes that
-    // follow by one to three cycles take the older write's bytes and must
-    // stay silent, later ones read the word the first write left behind.
-    for (int kind = 0; kind < 3; kind++) begin
-      string what;
-      what = kind == 0 ? "one data bit" : kind == 1 ? "one check bit" : "two data bits";
-      begin_case($sformatf("partial writes over %s flipped, one event unless the RAM is read again", what));
-      for (int gap = 0; gap < 8; gap++) begin
-        int same [$];
-        int w, bytes, events_expected, position;
-        logic half;
-        for (int x = 0; x < HALF_WORDS; x++) if (map_bank(x) == 4'd6) same.push_back(x);
-        w = same[40 * kind + 5 * gap + 3];
-        half = fill_half;
-        position = kind == 1 ? 64 + (gap % 8) : (7 * gap + 13 * kind) % 64;
-        dut.bank[6].staging_bank.flip_bit(half, 9'(w >> 4), position);
-        if (kind == 2) dut.bank[6].staging_bank.flip_bit(half, 9'(w >> 4), (position + 29) % 64);
-
-        // a double error is left uncovered in byte 7, so the word keeps its mark
-        bytes = kind == 2 ? 7 : 8;
-        events_expected = kind == 2 && gap >= 3 ? bytes : 1;
-        reset_counts();
-        rmw_events.delete();
-        plan.delete();
-        for (int byte_index = 0; byte_index < bytes; byte_index++) begin
+    begin
+      int same [$];
+      words_of_bank(12, same);
+      for (int gap = 0; gap < 8; gap++)
+        for (int byte_index = 0; byte_index < 8; byte_index++) begin
           set_t set;
           set = '0;
-          set[byte_index % LANES] = make_chunk(8 * w + (5 * byte_index) % bytes, 1);
+          set[(gap + byte_index) % LANES] = make_chunk(8 * same[100 + 5 * gap] + (3 * byte_index) % 8, 1);
+          plan.push_back(set);
+          for (int g = 0; g < gap; g++) plan.push_back('0);
+        end
+      for (int n = 0; n < 8; n++) begin
+        set_t set;
+        set = '0;
+        set[0] = make_chunk(8 * 3000 + 2 * n, 2);
+        plan.push_back(set);
+      end
+      run_plan(plan);
+      settle("back-to-back");
+      for (int gap = 0; gap < 8; gap++) begin
+        logic [63:0] data;
+        logic [71:0] word;
+        data = image_word(fill_half, same[100 + 5 * gap]);
+        word = stored(12, fill_half, same[100 + 5 * gap]);
+        check(word == {reference_check(data), data},
+              $sformatf("gap %0d: stored %h, want check bits %h over %h", gap, word, reference_check(data), data));
+      end
+    end
+    fill_half = !fill_half;
+    readback(!fill_half, "back-to-back");
+    end_case();
+
+    // Bits are flipped in a cleared word, and bytes 0 to 6 are then written
+    // one at a time, so byte 7 keeps its flips. Flips in bytes 0 to 6 are
+    // replaced by the writes.
+    for (int kind = 0; kind < 6; kind++) begin
+      string what;
+      case (kind)
+        0:       what = "a data bit of a byte written later";
+        1:       what = "a data bit of the byte left unwritten";
+        2:       what = "a check bit";
+        3:       what = "two data bits of the byte left unwritten";
+        4:       what = "a check bit and a data bit of a byte written later";
+        default: what = "a data bit of a byte written later and one of the byte left unwritten";
+      endcase
+      begin_case($sformatf("%s flipped before single-byte partial writes, every gap, found by the egress read", what));
+      for (int gap = 0; gap < 8; gap++) begin
+        int same [$];
+        int positions [$];
+        int w, kept, count;
+        logic half;
+        logic [63:0] want, kept_data;
+        logic [7:0] kept_check;
+        logic [71:0] word;
+        bank_data_t result;
+        words_of_bank(6, same);
+        w = same[40 * kind + 5 * gap + 3];
+        half = fill_half;
+        case (kind)
+          0:       positions = '{8 * (gap % 7) + (3 * gap) % 8};
+          1:       positions = '{56 + gap};
+          2:       positions = '{64 + gap};
+          3:       positions = '{56 + gap, 56 + (gap + 3) % 8};
+          4:       positions = '{64 + (gap + 5) % 8, 8 * ((gap + 2) % 7) + gap};
+          default: positions = '{8 * ((gap + 4) % 7) + (gap + 1) % 8, 63 - gap};
+        endcase
+        kept_data = '0;
+        kept_check = '0;
+        foreach (positions[n]) begin
+          flip(6, half, w, positions[n]);
+          if (positions[n] >= 64) kept_check[positions[n] - 64] = 1'b1;
+          else if (positions[n] >= 56) kept_data[positions[n]] = 1'b1;
+        end
+        kept = $countones(kept_data) + $countones(kept_check);
+
+        reset_counts();
+        error_events.delete();
+        plan.delete();
+        for (int byte_index = 0; byte_index < 7; byte_index++) begin
+          set_t set;
+          set = '0;
+          set[byte_index % LANES] = make_chunk(8 * w + (5 * byte_index) % 7, 1);
           plan.push_back(set);
           for (int g = 0; g < gap; g++) plan.push_back('0);
         end
         run_plan(plan);
         settle($sformatf("gap %0d", gap));
         repeat (8) @(negedge clk);
+        check(error_events.size() == 0, $sformatf("gap %0d: %0d error events while writing", gap, error_events.size()));
+        want = image_word(half, w);
+        word = stored(6, half, w);
+        check(word == {reference_check(want) ^ kept_check, want ^ kept_data},
+              $sformatf("gap %0d: stored %h, want %h", gap, word, {reference_check(want) ^ kept_check, want ^ kept_data}));
 
-        check(rmw_events.size() == events_expected,
-              $sformatf("gap %0d: %0d rmw events, %0d expected", gap, rmw_events.size(), events_expected));
-        foreach (rmw_events[n])
-          check(rmw_events[n].bank == 6 && rmw_events[n].half == half && rmw_events[n].word == w >> 4 &&
-                rmw_events[n].uncorrectable == (kind == 2),
-                $sformatf("gap %0d: event %0d on bank %0d half %0d word %0d uncorrectable %b", gap, n,
-                          rmw_events[n].bank, rmw_events[n].half, rmw_events[n].word, rmw_events[n].uncorrectable));
-
-        // read the word back as the egress does
-        for (int b = 0; b < BANKS; b++) captured[b].delete();
-        read_events = 0;
-        bank_read[6] = '{valid: 1'b1, half: half, word: 9'(w >> 4)};
-        @(negedge clk);
-        bank_read[6] = '0;
-        repeat (8) @(negedge clk);
-        check(captured[6].size() == 1, $sformatf("gap %0d: %0d words returned", gap, captured[6].size()));
-        if (captured[6].size() == 1) begin
-          logic [63:0] want;
-          for (int l = 0; l < 8; l++) want[8*l +: 8] = image[half][8*w + l];
-          if (kind == 2)
-            check(captured[6][0].uncorrectable && read_events == 1,
-                  $sformatf("gap %0d: uncovered double error read back with flags %b%b, %0d events", gap,
-                            captured[6][0].corrected, captured[6][0].uncorrectable, read_events));
-          else
-            check(captured[6][0].data == want && !captured[6][0].corrected && !captured[6][0].uncorrectable &&
-                  read_events == 0,
-                  $sformatf("gap %0d: read %h flags %b%b, want %h with no error", gap, captured[6][0].data,
-                            captured[6][0].corrected, captured[6][0].uncorrectable, want));
+        // one event at the egress read, unless every flip was replaced
+        read_word(6, half, w, result, count);
+        check(count == 1 && result.valid, $sformatf("gap %0d: %0d words returned", gap, count));
+        if (kept == 0)
+          check(result.data == want && !result.corrected && !result.uncorrectable && error_events.size() == 0,
+                $sformatf("gap %0d: read %h flags %b%b with %0d events, want %h clean", gap, result.data,
+                          result.corrected, result.uncorrectable, error_events.size(), want));
+        else
+          check(result.data == (kept == 1 ? want : want ^ kept_data) && result.corrected == (kept == 1) &&
+                result.uncorrectable == (kept == 2),
+                $sformatf("gap %0d: read %h flags %b%b, want %h with %0d flipped bits kept", gap, result.data,
+                          result.corrected, result.uncorrectable, kept == 1 ? want : want ^ kept_data, kept));
+        if (kept != 0) begin
+          check(error_events.size() == 1, $sformatf("gap %0d: %0d error events at the read", gap, error_events.size()));
+          foreach (error_events[n])
+            check(error_events[n].bank == 6 && error_events[n].half == half && error_events[n].word == w >> 4 &&
+                  error_events[n].uncorrectable == (kept == 2),
+                  $sformatf("gap %0d: event on bank %0d half %0d word %0d uncorrectable %b", gap, error_events[n].bank,
+                            error_events[n].half, error_events[n].word, error_events[n].uncorrectable));
         end
         for (int l = 0; l < 8; l++) begin
           image[half][8*w + l] = 8'h00;
@@ -657,6 +789,53 @@ module tb_staging;
       end
       end_case();
     end
+
+    // The first write of each run reads the flipped check bit, and the rest
+    // follow it closely enough to take their old check bits from the pipeline.
+    begin_case("check bit flipped before a run of forwarded partial writes, corrected by the egress read");
+    for (int gap = 0; gap < 3; gap++)
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        int same [$];
+        int w, count;
+        logic half;
+        logic [63:0] want;
+        logic [71:0] word;
+        bank_data_t result;
+        words_of_bank(6, same);
+        w = same[300 + 8 * gap + bit_index];
+        half = fill_half;
+        flip(6, half, w, 64 + bit_index);
+        reset_counts();
+        error_events.delete();
+        plan.delete();
+        for (int byte_index = 0; byte_index < 8; byte_index++) begin
+          set_t set;
+          set = '0;
+          set[(byte_index + bit_index) % LANES] = make_chunk(8 * w + (3 * byte_index + bit_index) % 8, 1);
+          plan.push_back(set);
+          for (int g = 0; g < gap; g++) plan.push_back('0);
+        end
+        run_plan(plan);
+        settle($sformatf("gap %0d check bit %0d", gap, bit_index));
+        repeat (8) @(negedge clk);
+        want = image_word(half, w);
+        word = stored(6, half, w);
+        check(error_events.size() == 0 && word == {reference_check(want) ^ (8'h01 << bit_index), want},
+              $sformatf("gap %0d check bit %0d: stored %h with %0d events, want check bits %h", gap, bit_index, word,
+                        error_events.size(), reference_check(want) ^ (8'h01 << bit_index)));
+        read_word(6, half, w, result, count);
+        check(count == 1 && result.valid && result.data == want && result.corrected && !result.uncorrectable,
+              $sformatf("gap %0d check bit %0d: read %h flags %b%b, want %h corrected", gap, bit_index, result.data,
+                        result.corrected, result.uncorrectable, want));
+        check(error_events.size() == 1 && error_events[0].bank == 6 && error_events[0].half == half &&
+              error_events[0].word == w >> 4 && !error_events[0].uncorrectable,
+              $sformatf("gap %0d check bit %0d: %0d events at the read", gap, bit_index, error_events.size()));
+        for (int l = 0; l < 8; l++) begin
+          image[half][8*w + l] = 8'h00;
+          written[half][8*w + l] = 1'b0;
+        end
+      end
+    end_case();
 
     begin_case("random fill of a whole half, shuffled chunks");
     reset_counts();
