@@ -11,7 +11,7 @@ faults=(
   "crc|link/crc32_word.sv|s/32'hEDB8_8320 : 32'h0/32'hEDB8_8321 : 32'h0/"
   "crc|link/crc8_header.sv|s/8'h07 : 8'h00/8'h0B : 8'h00/"
   "secded|lib/secded_pkg.sv|s/8'hC7, 8'h8F/8'h8F, 8'hC7/"
-  "secded|core/staging_bank.sv|s/POISON = 8'h03/POISON = 8'h00/"
+  "secded|core/staging_bank.sv|s/old1 <= tag0.partial \\&\\& !tag0.forwarded ? check_read_word\\[tag0.half\\] : 8'h00;/old1 <= 8'h00;/"
   "staging|c2r_pkg.sv|s/{3'b000, word\\[12\\]}/{3'b000, 1'b0}/"
   "cursor|core/cursor_engine.sv|s/if (s5_match1\\[i\\]\\[j\\]) start |= s6_value\\[j\\];/if (s5_match1[i][j]) start |= '0;/"
   "cursor|core/cursor_engine.sv|s/15'(s6_value\\[i\\]\\[16:3\\]) + 15'(|s6_value\\[i\\]\\[2:0\\])/15'(s6_value[i][16:3])/"
