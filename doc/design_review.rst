@@ -153,10 +153,10 @@ their target. Where no test exists yet, the cell says so.
      - medium
      - Uncorrectable errors are reported in the end notice's bad-block
        bitmap, and the host accepts no block before the end notice.
-     - ``tests/unit/egress`` (bad-block bitmap), ``tests/unit/secded`` (poison
-       mark kept through the staging memory), ``tests/unit/staging`` (flipped
-       bits under partial writes). No top-level case injects a staging
-       error.
+     - ``tests/unit/egress`` (bad-block bitmap), ``tests/unit/secded`` (two
+       flipped bits kept through partial writes, read uncorrectable),
+       ``tests/unit/staging`` (flipped bits under partial writes). No
+       top-level case injects a staging error.
    * - 13
      - A 64-word data frame with a CRC error is discarded, and the 2 units it
        used are never granted back, since the receiver never held its words.

@@ -83,21 +83,24 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
      - matrix against the check bit table, every single-bit error of the
        72-bit word for 8 data words, every double-bit error for 4 data words,
        all 256 syndromes, and through the staging memory the read flags and
-       events, correction by a partial write, a full write over a bad word,
-       and the poison mark kept through forwarding and cleared by a full
-       write
+       events, one and two bits flipped between two partial writes of a word
+       with the word in the RAM and its egress read, and a full write over
+       bits flipped in a cleared word
    * - ``staging``
      - ``staging_memory`` (crossbar and 16 banks)
-     - bank map properties, lengths 1 to 4 at every byte offset, four-chunk
-       merges and full-word writes, conflicts on one bank with queue
-       back-pressure, read-modify-write on one word at every gap from 0 to
-       7 cycles, shuffled fills of a whole half, rows of 120 and 136 bytes at
-       0.8 sets a cycle or better, filling one half while the other drains,
-       a change of ``fill_half`` after a set, sweeps, reset in mid-traffic and
-       a set in the first cycle after the sweep, and a flipped data bit, check
-       bit or bit pair under single-byte partial writes to its word at every
-       gap from 0 to 7 cycles, with the number, half, word and kind of the
-       read-modify-write events and the word read back
+     - bank map properties, lengths 1 to 4 at every byte offset, the
+       latencies of a write's bytes and check bits and of the clear after a
+       read, four-chunk merges and full-word writes, conflicts on one bank
+       with queue back-pressure, back-to-back partial writes to one word at
+       every gap from 0 to 7 cycles with the check bits in the RAM, shuffled
+       fills of a whole half, rows of 120 and 136 bytes at 0.8 sets a cycle or
+       better, filling one half while the other drains, a change of
+       ``fill_half`` after a set, sweeps, reset in mid-traffic and a set in the
+       first cycle after the sweep, a flipped data bit, check bit or bit pair
+       under single-byte partial writes to its word at every gap from 0 to 7
+       cycles, with the word in the RAM, the word read back and the half, word
+       and kind of the egress read's event, and a flipped check bit carried
+       through runs of forwarded partial writes
    * - ``cursor``
      - ``cursor_engine``
      - 2,048 rows to one partition with exactly 65,536 and 65,537 bytes,
@@ -190,14 +193,27 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        reset, and reg resets with a transfer in progress, begun in the reset
        and begun in the first cycle after it
 
-The staging bench flips bits through ``flip_bit`` of ``staging_bank`` and so
-defines ``C2R_FAULT_INJECT``. Only the first write of a run of partial writes
-reads the flipped word. A write that follows the one before by one to three
-cycles takes its bytes and reports nothing, while a write four or more cycles
-later reads the RAM again. One event is therefore expected for a single flip
-at every gap, and for a double flip at gaps up to 2 cycles. At larger gaps
-every write reads the marked word and reports it uncorrectable. The double
-flip leaves byte 7 unwritten, so the word still reads back uncorrectable.
+The staging and secded benches flip bits with ``flip_bit`` and read the
+RAM with ``stored_word`` of ``staging_bank``, and so define
+``C2R_FAULT_INJECT``. The staging bench flips bits in a cleared word and then
+writes bytes 0 to 6 of it one at a time, leaving byte 7 unwritten. A write
+replaces its byte and XORs the check bits of its byte into those of the word,
+so a flip in bytes 0 to 6 is gone, while a flip in byte 7 or in the check
+bits stays. The bench builds the expected word from the flips that stay. No
+error event may come while the word is written, and its egress read must
+give exactly one event, corrected for one flip that stays and uncorrectable
+for two, with the half and bank word of the read. To carry a flipped check
+bit through forwarding, eight single-byte writes follow each other 1 to 3
+cycles apart, so that only the first reads the check bits from the RAM. The
+check bits in the RAM are compared with the bench's own Hsiao code, built by
+the rule of "Staging memory".
+
+The secded bench writes bytes 0 to 3 of a word, flips one or two bits and
+then writes bytes 4 to 7, so a flip in bytes 4 to 7 is replaced and any other
+stays. Its full write goes over bits flipped in a cleared word, since no byte
+may be written twice before a clear. The case of the poison mark was removed
+with the mark, because a partial write no longer reads or checks the old
+data.
 
 The ``link_rx`` bench drives ``raw_word``, the word after the gearing. Each
 lane is delayed by 0 to 2 words and starts at a bit offset of 0 to 3, and a
@@ -277,13 +293,14 @@ cases fail.
      - 4 of 10 cases fail
    * - ``secded``
      - check columns of data bits 62 and 63 swapped
-     - 7 of 12 cases fail
+     - 8 of 12 cases fail
    * - ``secded``
-     - poison mark ``8'h00``
-     - 1 of 12 cases fails
+     - old check bits of a partial write taken as zero
+     - 2 of 12 cases fail (the flips under partial writes)
    * - ``staging``
      - bit 12 left out of ``bank_of``
-     - 6 of 16 cases fail
+     - 3 cases fail, then the ``staging_bank`` assertion on a byte written
+       twice stops the bench
    * - ``cursor``
      - the ``match1`` forward gives zero
      - 49 of 52 cases fail
@@ -361,18 +378,25 @@ cases fail.
      - 1 of 22 cases fails
 
 The rows of ``front``, ``scatter``, ``egress_fifo``, ``link_tx`` and
-``registers`` are from the run of ``plant.sh`` at commit ``9c1cccf``, the
-others from earlier runs of their benches.
+``registers`` are from the run of ``plant.sh`` at commit ``9c1cccf``, those
+of ``secded`` and ``staging`` from its run at ``62e3210``, and the others from
+earlier runs of their benches.
 
-The planted fault of row 3 of ``tests/mutants/table.csv`` (the ``forwarded``
-tag of a partial write taken from ``match0 && match1 || match2``) is caught by
-the three flipped-bit cases of the ``staging`` bench, which see two events at
-gaps of 0 and 1 cycles.
+The planted fault of row 3 of ``tests/mutants/table.csv`` takes the
+``forwarded`` tag of a partial write from ``match0 && match1 || match2``.
+Planted by hand in a copy of the RTL, it fails 14 of the 23 ``staging``
+cases. A write one or two cycles behind another write of its word then reads
+stale check bits, so the back-to-back case finds wrong check bits in the RAM
+at gaps 0 and 1. At gap 2 the write still forwards through ``match2``. The
+flipped-bit cases, the forwarding case, the conflict case and the fills see
+the wrong check bits as errors at the egress read. ``scripts/mutants.py run
+3`` reports the row caught. Each new or changed check of the ``secded`` and
+``staging`` benches was also seen to fail on a copy of its bench with the
+expected value changed, as recorded in ``runs/bench-bytes.md``.
 
-Results of the last run, at commit ``6a6e2f0``. From an empty build folder
-the 13 benches took 5 min 6 s with their builds at ``c48f818``, 31 s more
-than the nine benches before them. Each of the four new benches builds in
-about 20 s and runs in under 2 s.
+Results of the last run, at commit ``62e3210``. On three cores the 13
+benches took 10 min 14 s with their builds, from a build folder that held
+only the ``secded`` and ``staging`` builds.
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +411,13 @@ about 20 s and runs in under 2 s.
      - 12
      - 0
    * - ``staging``
-     - 19
+     - 23
      - 0
    * - ``cursor``
-     - 52
+     - 55
      - 0
    * - ``egress``
-     - 14
+     - 16
      - 0
    * - ``link``
      - 10
@@ -402,7 +426,7 @@ about 20 s and runs in under 2 s.
      - 15
      - 0
    * - ``front``
-     - 34
+     - 42
      - 0
    * - ``credit``
      - 12
@@ -417,7 +441,7 @@ about 20 s and runs in under 2 s.
      - 13
      - 0
    * - ``registers``
-     - 22
+     - 25
      - 0
 
 Listed misses
