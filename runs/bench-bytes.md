@@ -61,8 +61,15 @@ unchanged RTL:
 | staging 2 | one event expected while writing; event word `w >> 3`; forwarded read expected uncorrected; event half inverted | 16 passed, 7 failed |
 | secded 1 | stored word after a full write with data bit 0 flipped; bytes 5 to 7 taken as the only ones replaced; one event expected while writing; the first of two flips kept only in bytes 0 to 2; full write's check bits XOR 1 and one event expected | 8 passed, 4 failed, 96 misses in the single-flip case (72 events while writing, 3 for each of bits 32 to 39) |
 
+## Later RTL
+
+`main` moved on to `3e7c67a` during this work (check bits forced into block
+RAM, per-half registers as packed arrays). Both benches, run unchanged with
+`UNIT_RTL` on that commit's `rtl/`, pass 23 of 23 and 12 of 12, and the
+anchor of row 3 and the secded fault of `plant.sh` still match their lines.
+
 ## Not run
 
-The top-level cases were not rerun, since no RTL changed. `flow/ooc/staging.sh`
-still reads `staging_syndrome.sv` and `staging_correction.sv`, which no longer
-exist, so `make ooc` fails at its staging step. It was not run or changed.
+The top-level cases were not rerun, since no RTL changed. `make ooc` was not
+run. At `57e74a7` its staging step still read the removed
+`staging_syndrome.sv` and `staging_correction.sv`, which `3e7c67a` fixes.
