@@ -72,4 +72,4 @@ anchor of row 3 and the secded fault of `plant.sh` still match their lines.
 
 The top-level cases were not rerun, since no RTL changed. `make ooc` was not
 run. At `57e74a7` its staging step still read the removed
-`staging_syndrome.sv` and `staging_correction.sv`, which `3e7c67a` fixes.
+`staging_syndrome.sv` and `staging_correction.sv`, which `74af044` on `main` fixes.
