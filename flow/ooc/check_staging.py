@@ -7,7 +7,7 @@ import sys
 
 TARGET_MHZ = 125.0
 BANKS = 16
-EBR = 64
+EBR = 96
 LUT_LIMIT = 20000
 
 
@@ -25,10 +25,10 @@ def main():
     except OSError as error:
         fail(str(error))
 
-    # every half of every bank in block RAM
-    halves = set(re.findall(r"mapping memory \S*bank\[(\d+)\]\.staging_bank\.(half[01]) via \$__PDPW16KD_", synth))
-    if len(halves) != 2 * BANKS:
-        fail(f"{len(halves)} of {2 * BANKS} staging halves mapped to PDPW16KD")
+    # data and check bits of every half of every bank in block RAM
+    memories = set(re.findall(r"mapping memory \S*bank\[(\d+)\]\.staging_bank\.(half[01]_(?:data|check)) via \$__(?:PDPW16KD|DP16KD)_", synth))
+    if len(memories) != 4 * BANKS:
+        fail(f"{len(memories)} of {4 * BANKS} staging data and check memories mapped to block RAM")
 
     # size of both units after synthesis, last statistics block
     luts = re.findall(r"^\s+(\d+)\s+LUT4$", synth, re.M)

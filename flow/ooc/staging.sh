@@ -8,7 +8,7 @@ export TMPDIR=/tmp
 
 # each unit is LUT-mapped on its own and flattened afterwards, because the mapper
 # lets every cone of a module grow to the depth of that module's deepest one
-yosys -q -l "$out/synth.log" -p "read_slang --keep-hierarchy -D SYNTHESIS rtl/c2r_pkg.sv rtl/lib/secded_pkg.sv rtl/core/crossbar.sv rtl/core/staging_syndrome.sv rtl/core/staging_correction.sv rtl/core/staging_bank.sv rtl/core/staging_memory.sv --top staging_memory; synth_ecp5 -nowidelut -noflatten -top staging_memory; tee -o $out/units.txt stat; flatten; opt_clean; write_json $out/staging_memory.json; tee -o $out/stat.txt stat"
+yosys -q -l "$out/synth.log" -p "read_slang --keep-hierarchy -D SYNTHESIS rtl/c2r_pkg.sv rtl/lib/secded_pkg.sv rtl/core/crossbar.sv rtl/core/staging_bank.sv rtl/core/staging_memory.sv --top staging_memory; synth_ecp5 -nowidelut -noflatten -top staging_memory; tee -o $out/units.txt stat; flatten; opt_clean; write_json $out/staging_memory.json; tee -o $out/stat.txt stat"
 
 # the committed seed is 1; further seeds run side by side, one core each
 seeds=${STAGING_SEEDS:-1}
