@@ -13,7 +13,10 @@ row 35 from a reading of the block table queue made for the fix of row 34.
 Rows 36 to 40 come from a reading of the size changes that row 33's reading
 left out. Row 36 is a fault. Rows 37 to 40 each name a change in which the
 cases worked found no fault, so their severity is none. Row 41 comes from
-top-level cases of short batches of one narrow column.
+top-level cases of short batches of one narrow column. Rows 42 to 47 come
+from a reading of the staging bank that writes bytes under byte enables and
+updates only the check bits (``57e74a7``). Rows 42 to 44 are faults, and rows
+45 to 47 name the cases worked with no fault found.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.
@@ -597,3 +600,123 @@ their target. Where no test exists yet, the cell says so.
        simulation assertion in ``front_path`` (a slice or chunk left in the
        front end after ``batch_end``), ``tests/unit/front`` on the same
        cases
+   * - 42
+     - The bank registers its block RAM outputs in the unpacked arrays
+       ``data_read_word[2]`` and ``check_read_word[2]``. Yosys takes each of
+       them for a memory of its own, so no output register is left to merge
+       into the read ports of ``half0_data`` to ``half1_check``, and an
+       asynchronous read fits no EBR. The whole design synthesized at
+       ``57e74a7`` keeps the data in 64 EBR and puts the 32 check memories in
+       2,048 TRELLIS_DPR16X4. That gives 144 EBR against the specification's
+       176, and 49,760 LUT4 and 2,796 DPR16X4 against 44,366 and 748 at
+       ``f6fe9ef``. The crossbar and banks grow from 19,602 to 33,134 LUT4 by
+       unit, and the packed design fills 77,394 of 83,640 LUT cells (92%
+       against 71%). A bank synthesized alone puts all four memories in LUT
+       RAM (5,018 LUT4 and 1,152 DPR16X4, no EBR). The floorplan script,
+       which asserts 96 staging EBR, stops the out-of-context run with none
+       found, and by reading would stop ``make pnr`` with 64 (not run).
+     - high
+     - One register for the data output and one for the check output of
+       each half, as the bank of ``686191e`` had. A trial copy with only that
+       change maps a bank alone to four PDPW16KD and two DP16KD with 422 LUT4
+       and 326 flip-flops, and the whole design to 176 EBR, 38,865 LUT4 and
+       748 DPR16X4, packed into 54,243 LUT cells (64%).
+     - ``flow/ooc/staging.sh`` in ``make ooc``, whose check now asks for the
+       data and check memories of all 32 halves in block RAM and 96 EBR.
+       Not in CI. CI's synthesis prints the counts without a check, and its
+       pack passes.
+   * - 43
+     - The change deletes ``staging_syndrome.sv``, ``staging_correction.sv``
+       and the ``rmw_error`` ports, but ``tests/unit/staging``,
+       ``tests/unit/secded`` and ``flow/ooc/staging.sh`` still name them.
+       Both benches fail to build, so ``make test`` fails at the unit
+       benches, and planted-bug row 3, whose check is the staging bench,
+       counts as caught whether or not its fault is seen, because
+       ``scripts/mutants.py`` never runs a check on the unplanted tree.
+       "Verification" still lists bench cases of read-modify-write events.
+     - high
+     - The two benches follow the new ports, and their read-modify-write
+       cases check the check bit update instead. Not done here. The
+       out-of-context script's file list is corrected.
+     - ``tests/unit/run_all.sh`` (staging and secded fail to build at
+       ``57e74a7``). Meanwhile ``tests/unit/staging_bytes`` drives a bank
+       alone, and a copy whose gap-2 forwarding takes ``check4`` fails 6 of
+       its 10 cases.
+   * - 44
+     - "Staging memory", section "Write pipeline", says that a flipped bit
+       that no later write replaces, in the data or in the check bits, stays
+       in the word until the egress reads it. A check bit flipped after a write's check bits have
+       landed is overwritten instead when the next write of the word is a
+       full write, or a partial write 1 to 3 cycles behind that takes the
+       older write's check bits from the pipeline. The word is a valid code
+       word again and no data is lost, but the upset is never reported or
+       counted.
+     - low
+     - The sentence is corrected. The RTL needs no change.
+     - ``tests/unit/staging_bytes``, case "check bit flips stay until the
+       egress read", a listed miss (syndromes 04 and 40 expected, 00 found).
+   * - 45
+     - The check value that each write takes, with the head of write A in
+       cycle T and write B of the same word at a gap g. At g = 0 the centre
+       merges A and B. At g = 1, 2 and 3, B's match flag (``match0``,
+       ``match1``, ``match2``) selects ``check2``, ``check3`` or ``check4``,
+       each of which holds A's new check bits in B's stage 1 (T+3, T+4 and
+       T+5). At g = 3 B's RAM read falls on the edge that writes A's check
+       bits and is not used. At g = 4 B reads the RAM one edge after A's check
+       bits land. A third write takes the nearest older one, which already
+       holds the first. A full write reads nothing and writes the check bits
+       of its bytes. A data flip in a byte that a later write replaces is
+       gone. Any other data flip, and a check flip that a later partial write
+       reads from the RAM, stays, and two flips give an even syndrome that
+       decodes as uncorrectable. The ninth bit of each byte lane is never
+       read, so its value does not matter.
+     - none
+     - None needed.
+     - ``tests/unit/staging_bytes`` (gaps 1 to 6 with two and three writes in
+       both halves, other words in between, full writes, ten flip cases
+       before, between and after partial writes, a read with its clear)
+   * - 46
+     - An egress read of a filling half in cycle t under the hold rule, port
+       by port. Each half has a read and a write port on each data block and
+       on its check block. The data read port serves the egress alone. An
+       issue of cycle t-2 reads its old check bits at t and writes its bytes
+       at t+1, and one of cycle t-4 writes its check bits at t+1, where the
+       clear writes both. An issue of t-1 reads at t+1 and writes at t+2 and
+       t+4, and one of t-3 reads at t-1 and writes at t and t+2, so neither
+       meets the read at t or the clear at t+1. An issue of t-5 writes its
+       check bits at t on the write port, beside the read. A clear of one
+       half in the cycle of a byte write or a check write of the other half
+       writes zero, because the head's bytes are registered for each half
+       apart.
+     - none
+     - None needed.
+     - ``tests/unit/staging_bytes``, case "clear and write of the other
+       half in one cycle", and the bank's assertions in the six top-level
+       cases of row 47
+   * - 47
+     - Sweeps and resets. A dropped half is swept only once ``settled``,
+       which follows ``crossbar_idle`` for four cycles, and ``crossbar_idle``
+       covers the head and stages 0 to 2. The sweep writes zero data and
+       check bits at every word in 512 cycles, and a batch may write the half
+       from the cycle after ``sweep_busy`` falls. A core reset drops the
+       writes in stages 0 to 2 after its first edge, and the sweep that
+       follows clears both halves. Note that the sweep writes the head's
+       registered bytes, which are zero only from the second reset edge on,
+       since the crossbar's head is still valid in the first reset cycle.
+       ``domain_reset`` holds the core in reset for 16 cycles, so a reset
+       of one cycle cannot occur. The budgets hold. The EBR table sums to 176
+       and a bank to six blocks. The check bits of both halves cannot share
+       one block, because each half needs a read and a write of its check
+       bits in every cycle, four port uses against two. The floorplan
+       script's rounding gives sites 4, 16, 30 and 42. The latencies of 2,
+       4, 2 and 5 cycles match the RTL. Only the egress decoders report
+       errors, so the error log and the staging counters record each error
+       once, when its word is read.
+     - none
+     - None needed.
+     - ``tests/unit/staging_bytes`` (a sweep of one half while the other is
+       written, a batch in the first cycles after a sweep, a reset of three
+       cycles in the write pipeline). At ``57e74a7`` bases_before_grant
+       (the listed miss at its listed 5,616 ns, blocks correct),
+       malformed_each, core_reset_mid_batch, tx_reset_mid_drain,
+       drop_while_sending and basic_mixed at their CI arguments.
