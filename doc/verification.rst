@@ -98,6 +98,16 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        bit or bit pair under single-byte partial writes to its word at every
        gap from 0 to 7 cycles, with the number, half, word and kind of the
        read-modify-write events and the word read back
+   * - ``staging_bytes``
+     - ``staging_bank``
+     - two and three partial writes to one word at gaps of 1 to 6 cycles in
+       both halves, other words between them, full writes, a clear of one
+       half beside a byte write and beside a check write of the other, a read
+       with its clear, single and double flips before, between and after
+       partial writes, a check bit flip under a forwarded and under a full
+       write, a sweep of one half while the other is written, a write in the
+       first cycles after a sweep, and a reset while writes are in stages 0
+       to 2
    * - ``cursor``
      - ``cursor_engine``
      - 2,048 rows to one partition with exactly 65,536 and 65,537 bytes,
@@ -430,7 +440,8 @@ its listed ones, and fails it when a listed case passes or another case fails.
 
 No case is listed at commit ``9c1cccf``. The eight cases listed before were
 each resolved in the RTL, and the chapters that left a point open now state
-it.
+it. One case of ``staging_bytes`` is listed since, a check bit flip that the
+next write of its word overwrites (design review row 44).
 
 .. list-table::
    :header-rows: 1
