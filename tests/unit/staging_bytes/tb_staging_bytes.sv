@@ -19,7 +19,7 @@ module tb_staging_bytes;
 
   staging_bank dut (.*);
 
-  // one entry a cycle, the head of that cycle; the next entry is write_next
+  // one head a cycle, and the entry after it goes out as write_next
   bank_write_t plan [$];
   bank_read_t  reads [$];
 
@@ -45,7 +45,7 @@ module tb_staging_bytes;
     return entry;
   endfunction
 
-  // drives the plan and the reads, one entry each a cycle, then lets the pipeline drain
+  // plan and reads one entry a cycle, then the pipeline drains
   task automatic run_plan();
     int cycles;
     bank_write_t head;
@@ -150,8 +150,8 @@ module tb_staging_bytes;
     for (int w = 400; w < 410; w++) check_word(w[0], w, "full write");
     end_case();
 
-    // egress read of half 1 in the cycle before a byte write of half 0, so the
-    // clear and the byte write share the cycle; then the same with a check write
+    // egress reads of half 1 whose clears meet a byte write and then a check
+    // write of half 0
     begin_case("clear and write of the other half in one cycle");
     plan.push_back(bytes(1'b1, 505, 8'hFF));
     plan.push_back(bytes(1'b1, 506, 8'h0F));

@@ -34,15 +34,15 @@ staging memory keeps an asynchronous read, which only LUT RAM has.
 Flattened with the rest of the design, the data memories still reach EBR
 and only the 32 check memories fall into LUT RAM. With the hierarchy kept,
 as out of context, all 64 do. The packed whole design fills 92% of the LUT
-cells against 71% at `f6fe9ef`, on a design that did not route at 71%.
-With one output register for each half, the same copy packs into 54,243
-cells (64%) with 176 EBR, and the crossbar and banks take 14,149 LUT4 by
+cells against 71% at `f6fe9ef`, on a design that did not route at 71%. The
+out-of-context run stops in `flow/floorplan/staging_banks.py` ("0 staging
+EBR found"), and by reading `make pnr` would stop there with 64 of 96 (not
+run).
+
+The fix, one register for each half's data and check outputs as the bank of
+`686191e` had, was tried on a copy only. That copy packs into 54,243 LUT
+cells (64%) with 176 EBR, and its crossbar and banks take 14,149 LUT4 by
 unit against 19,602 at `f6fe9ef` and 33,134 at `57e74a7`.
-The out-of-context run stops in `flow/floorplan/staging_banks.py` ("0
-staging EBR found"), and by reading `make pnr` would stop there with 64 of
-96 (not run). The fix, one register for each
-half's data and check outputs as the bank of `686191e` had, was tried on a
-copy only.
 
 `flow/ooc/staging.sh` still listed the two deleted modules, and its check
 still asked for two PDPW16KD halves a bank and 64 EBR. Both now follow the
@@ -75,14 +75,15 @@ it is a listed miss.
 | Run | Result |
 |---|---|
 | `tests/unit/staging_bytes` | 9 of 10 pass, the listed miss fails |
-| `tests/unit/staging`, `tests/unit/secded` | fail to build |
+| `tests/unit/run_all.sh` | 14 benches, 1 listed miss, 2 failed: secded and staging fail to build, the other 11 pass |
+| `scripts/mutants.py run 3` | "row 3 caught (exit 1)", from the failed build |
 | `flow/ooc/staging.sh`, seed 1 | synthesis without EBR, nextpnr stops in the floorplan script, check fails |
 | `flow/synth.sh`, `flow/pnr.sh pack` | 144 EBR, pack passes at 92% of the LUT cells |
 | six top-level cases at their CI arguments | 5 pass, bases_before_grant is its listed miss at 5,616 ns |
 | `flow/lint.sh` | clean |
 
-Not run: the whole unit bench list and the full top-level list, place and
-route, and the model checks. An aborted half is swept without waiting for
+Not run: the full top-level list, place and route of the whole design, and
+the model checks. An aborted half is swept without waiting for
 `settled` (`batch_control`), so a batch that is followed, aborted by a tx
 reset and then dropped with writes still in the crossbar could have them
 land during its sweep. That path was read, not run, and it is older than
