@@ -38,8 +38,8 @@ its data and its check bits in block RAMs of their own, so that data bytes
 can be written under byte enables while the check bits are read and written
 back. The data of a half is two PDPW16KD blocks of 512 x 36 with four 9-bit
 byte lanes each, data bytes 0 to 3 in the first and 4 to 7 in the second,
-the ninth bit of each lane unused. The check bits of a half are one block of
-512 x 9. A bank uses six EBR and the memory 96.
+the ninth bit of each lane unused. The check bits of a half are one DP16KD
+holding 512 words of 9 bits, 8 of them used. A bank uses six EBR and the memory 96.
 
 A word of 72 zero bits is a valid code word, so cleared and swept words
 read back as zero with no error.
@@ -232,7 +232,7 @@ instead of the RAM's, from the stage 2 register or one of the two registers
 behind it. Those already include every write before it, so back-to-back
 partial writes to one word are merged correctly at one a cycle. The data
 bytes need no forwarding, because they go straight to the RAM under their
-own byte enables. All four blocks of a half carry the ``no_rw_check``
+own byte enables. All three blocks of a half carry the ``no_rw_check``
 attribute, since no read result is used on the edge that writes its word.
 
 The XOR is exact only if no byte of a word is written twice between clears,
@@ -244,8 +244,11 @@ goes to the other half, so a clear or sweep on the other half in the same
 cycle writes zero without a gate on the data bits.
 
 A write does not check the word it adds to. A bit flipped in a stored byte
-that a later write replaces is gone, and any other flipped bit, in the data
-or in the check bits, stays in the word and is found by the egress read.
+that a later write replaces is gone. A flipped check bit is overwritten,
+and so never reported, when the next write of its word is a full write or
+takes its old check bits from the pipeline, and the word is a valid code
+word again. Any other flipped bit stays in the word and is found by the
+egress read.
 
 Egress reads and clear on read
 ------------------------------

@@ -101,6 +101,16 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        cycles, with the word in the RAM, the word read back and the half, word
        and kind of the egress read's event, and a flipped check bit carried
        through runs of forwarded partial writes
+   * - ``staging_bytes``
+     - ``staging_bank``
+     - two and three partial writes to one word at gaps of 1 to 6 cycles in
+       both halves, other words between them, full writes, a clear of one
+       half beside a byte write and beside a check write of the other, a read
+       with its clear, single and double flips before, between and after
+       partial writes, a check bit flip under a forwarded and under a full
+       write, a sweep of one half while the other is written, a write in the
+       first cycles after a sweep, and a reset while writes are in stages 0
+       to 2
    * - ``cursor``
      - ``cursor_engine``
      - 2,048 rows to one partition with exactly 65,536 and 65,537 bytes,

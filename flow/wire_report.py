@@ -73,6 +73,12 @@ for name, net in ctx.nets:
     for y in range(min(ys), max(ys) + 1):
         bands[y // BAND][unit] += hpwl / rows
 
+# block RAM sites by unit and EBR row
+ebr_rows = defaultdict(lambda: defaultdict(int))
+for name, cell in ctx.cells:
+    if cell.type == "DP16KD" and cell.bel is not None:
+        ebr_rows[unit_of(name)][location(cell)[1]] += 1
+
 out = os.environ.get("C2R_WIRE_REPORT", "build/pnr/wire.txt")
 os.makedirs(os.path.dirname(out), exist_ok=True)
 with open(out, "w") as report:
@@ -87,4 +93,8 @@ with open(out, "w") as report:
         top = sorted(bands[band].items(), key=lambda item: item[1], reverse=True)[:3]
         parts = ", ".join(f"{unit} {value:.0f}" for unit, value in top)
         report.write(f"rows {band * BAND:3d}-{band * BAND + BAND - 1:3d} {sum(bands[band].values()):9.0f}  {parts}\n")
+    report.write("\nblock RAM by unit and EBR row\n")
+    for unit in sorted(ebr_rows):
+        parts = ", ".join(f"row {y} {count}" for y, count in sorted(ebr_rows[unit].items()))
+        report.write(f"{unit:36} {parts}\n")
 print(f"wire_report: {out}")
