@@ -21,6 +21,7 @@ module batch_control
   input  logic        oversize,
   input  logic        batch_followable,
   input  logic        crossbar_idle,
+  input  logic        chunk_taken,
 
   output logic        sweep_start,
   output logic        sweep_half,
@@ -292,12 +293,20 @@ module batch_control
   // halves
   logic       sweep_active;
   logic [1:0] sweep_guard;
+  logic       release_ready [2];
   logic       sweep_ready [2];
+  logic [1:0] half_written;
 
+  // A chunk takes fill_half with it into the crossbar, so marking the half at
+  // the take also covers the writes still in the crossbar and bank pipelines.
+  // A half leaves dropped or aborted only once its writes are over, and then
+  // needs a sweep only if a write reached it since its last sweep or drain.
   always_comb begin
-    for (int h = 0; h < 2; h++)
-      sweep_ready[h] = half_state[h] == HALF_DROPPED && settled ||
-                       half_state[h] == HALF_ABORTED && egress_read_idle && !(filling && filling_half == h[0]);
+    for (int h = 0; h < 2; h++) begin
+      release_ready[h] = half_state[h] == HALF_DROPPED && settled ||
+                         half_state[h] == HALF_ABORTED && egress_read_idle && !(filling && filling_half == h[0]);
+      sweep_ready[h] = release_ready[h] && half_written[h];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -306,9 +315,12 @@ module batch_control
       // the banks sweep both halves after reset
       half_state[0] <= HALF_SWEEPING;
       half_state[1] <= HALF_SWEEPING;
+      half_written <= 2'b00;
       sweep_active <= 1'b1;
       sweep_guard <= 2'd3;
     end else begin
+      if (chunk_taken) half_written[filling_half] <= 1'b1;
+
       for (int h = 0; h < 2; h++) begin
         case (half_state[h])
           HALF_FREE:
@@ -322,13 +334,19 @@ module batch_control
             else if (seal) half_state[h] <= HALF_DRAINING;
           HALF_SEALED:
             if (job_take && job_drain && job_half == h[0]) half_state[h] <= HALF_DRAINING;
+          // the egress has read and cleared every word of the batch
           HALF_DRAINING:
             if (convert) half_state[h] <= HALF_ABORTED;
-            else if (job_done) half_state[h] <= HALF_HELD;
+            else if (job_done) begin
+              half_state[h] <= HALF_HELD;
+              half_written[h] <= 1'b0;
+            end
           HALF_HELD:
             if (convert) half_state[h] <= HALF_ABORTED;
             else if (confirm && record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0])
               half_state[h] <= HALF_FREE;
+          HALF_DROPPED, HALF_ABORTED:
+            if (release_ready[h] && !half_written[h]) half_state[h] <= HALF_FREE;
           default: ;
         endcase
       end
@@ -336,6 +354,7 @@ module batch_control
       if (!sweep_active) begin
         if (!sweep_busy && (sweep_ready[0] || sweep_ready[1])) begin
           half_state[!sweep_ready[0]] <= HALF_SWEEPING;
+          half_written[!sweep_ready[0]] <= 1'b0;
           sweep_start <= 1'b1;
           sweep_half <= !sweep_ready[0];
           sweep_active <= 1'b1;

@@ -436,6 +436,27 @@ module c2r_core
     .read_error_word
   );
 
+  // every chunk taken goes to fill_half
+  logic chunk_taken;
+
+  always_comb begin
+    chunk_taken = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) chunk_taken |= crossbar_ready && chunk[lane].valid;
+  end
+
+`ifndef SYNTHESIS
+  // A dropped or aborted half that no write reached is freed without a sweep,
+  // so every half must come to its grant with no byte written since the last
+  // sweep or clear of its word.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : grant_check
+    always_ff @(posedge clk)
+      if (!rst && batch_begin && batch_grant)
+        assert (staging.bank[bank].staging_bank.words_written(batch_half) == 0)
+          else $error("c2r_core: half %0d granted with %0d words of bank %0d written since their last sweep or clear",
+                      batch_half, staging.bank[bank].staging_bank.words_written(batch_half), bank);
+  end
+`endif
+
   always_comb
     for (int bank = 0; bank < BANKS; bank++) begin
       corrected[bank]     = read_error[bank] && !read_error_uncorrectable[bank];
@@ -481,6 +502,7 @@ module c2r_core
     .oversize             (control_oversize),
     .batch_followable,
     .crossbar_idle,
+    .chunk_taken,
     .sweep_start,
     .sweep_half,
     .sweep_busy           (|sweep_busy),

@@ -278,6 +278,13 @@ module staging_bank
     for (int h = 0; h < 2; h++)
       for (int w = 0; w < BANK_WORDS; w++) written[h][w] = 8'h00;
 
+  function automatic int words_written(input logic half);
+    int count;
+    count = 0;
+    for (int w = 0; w < BANK_WORDS; w++) if (written[half][w] != 8'h00) count++;
+    return count;
+  endfunction
+
   always_ff @(posedge clk)
     for (int h = 0; h < 2; h++)
       if (data_write[h]) written[h][data_address[h]] <= data_lanes[h] == 8'hFF && !(tag0.valid && tag0.half == h[0])
