@@ -25,6 +25,7 @@ module tb_egress;
   logic         batch_drop_ready;
   logic         bases_valid, oversize;
   logic         crossbar_idle;
+  logic         chunk_taken;
   logic         followable;
   logic [16:0]  watermark;
   logic         rows_landed;
@@ -77,7 +78,7 @@ module tb_egress;
     .clk, .rst,
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_half, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready,
-    .bases_valid, .oversize, .batch_followable (followable), .crossbar_idle,
+    .bases_valid, .oversize, .batch_followable (followable), .crossbar_idle, .chunk_taken,
     .sweep_start, .sweep_half, .sweep_busy,
     .filling, .filling_half,
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
@@ -177,6 +178,14 @@ module tb_egress;
     end
     sweep_busy = sweep_left > 0;
   end
+
+  // a half is granted only all zero, swept or skipped
+  function automatic int words_held(input logic h);
+    int count;
+    count = 0;
+    for (int w = 0; w < HALF_WORDS; w++) if (memory[h][w] != '0 || bad[h][w]) count++;
+    return count;
+  endfunction
 
   // records as the host sees them, in ring order until confirmed
   class record;
@@ -386,6 +395,7 @@ module tb_egress;
     end
     r = new(number);
     r.half = int'(batch_half);
+    check(words_held(batch_half) == 0, $sformatf("half %0d granted holding %0d words", batch_half, words_held(batch_half)));
     records.push_back(r);
     @(negedge clk);
     batch_begin = 1'b0;
@@ -412,7 +422,7 @@ module tb_egress;
           data = {$urandom, $urandom};
           if (k == words - 1 && blocks[p].bytes % 8 != 0)
             for (int l = blocks[p].bytes % 8; l < 8; l++) data[8*l +: 8] = 8'h00;
-          memory[r.half][start + k] = data;
+          if (!too_large) memory[r.half][start + k] = data;
           r.words.push_back(word_of(1'b0, 1'b0, 1'b0, r.sequence_number, data));
         end
         foreach (bad_partitions[i])
@@ -426,10 +436,12 @@ module tb_egress;
       table_write = 1'b1;
       table_partition = 8'(p);
       table_entry = '{start_word: 13'(start), bytes: 17'(blocks[p].bytes), rows: 12'(blocks[p].rows)};
+      chunk_taken = !too_large && words != 0;
       @(negedge clk);
       start += words;
     end
     table_write = 1'b0;
+    chunk_taken = 1'b0;
     r.words[r.words.size() - 1].last = 1'b1;
     r.words.push_back(word_of(1'b1, 1'b1, 1'b0, r.sequence_number,
                               {16'(r.sequence_number), 23'h0, 9'(count), 8'h00, 8'h01}));
@@ -508,6 +520,7 @@ module tb_egress;
     end
     r = new(number);
     r.half = int'(batch_half);
+    check(words_held(batch_half) == 0, $sformatf("half %0d granted holding %0d words", batch_half, words_held(batch_half)));
     records.push_back(r);
     @(negedge clk);
     batch_begin = 1'b0;
@@ -520,6 +533,23 @@ module tb_egress;
     random_blocks(parts, used, largest);
     begin_batch(number, r);
     fill_batch(r, 1'b0, 1'b1);
+  endtask
+
+  // tx flush up to its acknowledge, with the link untrained
+  task automatic flush_egress();
+    int waited;
+    tx_flush = 1'b1;
+    tx_trained = 1'b0;
+    waited = 0;
+    #1;
+    while (!tx_flush_ack && waited < 2000) begin
+      @(negedge clk);
+      #1;
+      waited++;
+    end
+    check(tx_flush_ack, "no tx_flush_ack");
+    @(negedge clk);
+    tx_flush = 1'b0;
   endtask
 
   // wait until every record is confirmed and every event seen
@@ -549,6 +579,7 @@ module tb_egress;
     bases_valid = 1'b0;
     oversize = 1'b0;
     crossbar_idle = 1'b1;
+    chunk_taken = 1'b0;
     followable = 1'b0;
     watermark = '0;
     rows_landed = 1'b0;
@@ -717,22 +748,8 @@ module tb_egress;
     random_blocks(3, 3, 50);
     good_batch(number++, 3, 3, 50);
     while (stream_record < 1 || stream_word < 20) @(negedge clk);
-    tx_flush = 1'b1;
-    tx_trained = 1'b0;
-    begin
-      int waited;
-      waited = 0;
-      #1;
-      while (!tx_flush_ack && waited < 2000) begin
-        @(negedge clk);
-        #1;
-        waited++;
-      end
-      check(tx_flush_ack, "no tx_flush_ack");
-    end
+    flush_egress();
     // the FIFO is flushed, so the stream starts again at the head
-    @(negedge clk);
-    tx_flush = 1'b0;
     check(r.taken, "batch not taken words_before the flush");
     r.kind = 3;
     r.reason = 9;
@@ -825,21 +842,7 @@ module tb_egress;
     watermark = 17'd400;
     while (stream_word < 20) @(negedge clk);
     planned = sweeps[r.half];
-    tx_flush = 1'b1;
-    tx_trained = 1'b0;
-    begin
-      int waited;
-      waited = 0;
-      #1;
-      while (!tx_flush_ack && waited < 2000) begin
-        @(negedge clk);
-        #1;
-        waited++;
-      end
-      check(tx_flush_ack, "no tx_flush_ack");
-    end
-    @(negedge clk);
-    tx_flush = 1'b0;
+    flush_egress();
     r.kind = 3;
     r.reason = 9;
     r.words.delete();
@@ -862,6 +865,61 @@ module tb_egress;
     drain("followed flush", 5000);
     repeat (SWEEP_CYCLES + 20) @(negedge clk);
     check(sweeps[r.half] == planned + 1, "aborted followed half not swept after its seal");
+    end_case();
+
+    begin_case("a dropped half that no write reached is freed at once, a written one is swept");
+    random_blocks(4, 5, 100);
+    begin_batch(number, r);
+    planned = sweeps[r.half];
+    repeat (5) @(negedge clk);
+    drop(number++, 5, r, 1'b0);
+    begin
+      int waited;
+      waited = 0;
+      while (!halves_free[r.half] && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(halves_free[r.half] && waited <= 8, $sformatf("unwritten dropped half free after %0d cycles", waited));
+    end
+    check(sweeps[r.half] == planned, "dropped half swept with no write");
+    random_blocks(4, 5, 100);
+    begin_batch(number, r);
+    planned = sweeps[r.half];
+    fill_batch(r, 1'b0, 1'b0);
+    drop(number++, 5, r, 1'b0);
+    repeat (20) @(negedge clk);
+    check(sweeps[r.half] == planned + 1, "written dropped half not swept");
+    check(!halves_free[r.half], "written dropped half free during its sweep");
+    good_batch(number++, 3, 4, 80);
+    good_batch(number++, 3, 4, 80);
+    drain("dropped halves", 5000);
+    end_case();
+
+    begin_case("a drained half aborted before its confirmation is freed without a sweep");
+    auto_confirm = 1'b0;
+    good_batch(number, 6, 8, 120);
+    r = records[0];
+    while (!r.notice_seen) @(negedge clk);
+    planned = sweeps[r.half];
+    flush_egress();
+    r.kind = 3;
+    r.reason = 9;
+    r.notice_seen = 1'b0;
+    r.words.delete();
+    r.words.push_back(word_of(1'b1, 1'b1, 1'b1, r.sequence_number, short_notice(3, 9, r.sequence_number)));
+    stream_record = 0;
+    stream_word = 0;
+    repeat (20) @(negedge clk);
+    check(halves_free[r.half], "drained half not free after the flush");
+    tx_trained = 1'b1;
+    auto_confirm = 1'b1;
+    drain("drained then aborted", 3000);
+    check(sweeps[r.half] == planned, "drained half swept after the flush");
+    good_batch(number + 1, 3, 4, 80);
+    good_batch(number + 2, 3, 4, 80);
+    number += 3;
+    drain("after the abort", 5000);
     end_case();
 
     begin_case("core reset clears every record, then a batch in the first cycle after it");
