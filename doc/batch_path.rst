@@ -535,7 +535,7 @@ the drop follows in the next cycle, in which no pair is taken. It raises
 every lane, queue and scatter lane, and then discards the remaining words of
 the batch up to its last pair. No chunk of the batch is issued after the drop.
 The crossbar may still hold earlier chunks, so the half must not be swept
-before ``crossbar_idle``.
+or freed before ``crossbar_idle``.
 
 .. list-table::
    :header-rows: 1

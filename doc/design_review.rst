@@ -443,8 +443,9 @@ their target. Where no test exists yet, the cell says so.
        the half fills, for the seal and for the oversize drop. The previous
        batch's level is always low by then, because the cursor engine
        clears it on the ``batch_start`` that comes with ``batch_begin``.
-     - bases_before_grant (blocks and notices match, a listed miss of the
-       latency limit at 5,616 ns because the batch waits for a sweep),
+     - bases_before_grant (blocks and notices match, first block 1,822 ns
+       after the last input word, since the two dropped halves had no write
+       and are freed without a sweep),
        ``tests/unit/egress`` (bases valid before the grant, with and without
        oversize)
    * - 35

@@ -24,7 +24,8 @@ which means it is all zero with valid check bits.
      - Entered when
      - Left when
    * - free
-     - a sweep ends, or the end notice of its batch is confirmed sent
+     - a sweep ends, the end notice of its batch is confirmed sent, or a
+       dropped or aborted half that no write reached is released
      - the parser's ``batch_begin`` is granted
    * - filling
      - granted
@@ -46,11 +47,12 @@ which means it is all zero with valid check bits.
      - the notice is confirmed sent (free), or a FIFO flush (aborted)
    * - dropped
      - the filling batch is dropped
-     - ``crossbar_idle`` has been high for 4 cycles and no sweep is running
+     - ``crossbar_idle`` has been high for 4 cycles, and no sweep is running
+       if the half must be swept
    * - aborted
      - a FIFO flush finds the half followed, draining or held
-     - the builder has no read in flight, no sweep is running and the half is
-       no longer filling
+     - the builder has no read in flight and the half is no longer filling,
+       and no sweep is running if the half must be swept
    * - sweeping
      - reset, or ``sweep_start`` for a dropped or aborted half
      - ``sweep_busy`` is low, at least 3 cycles after the start
@@ -58,6 +60,31 @@ which means it is all zero with valid check bits.
 After reset both halves wait for the banks' own sweep of both halves, so no
 ``sweep_start`` is sent for it. A drained half is all zero because every word
 the egress reads is cleared, so it needs no sweep. Sweeps run one at a time.
+
+A dropped or aborted half is swept only if a write has reached it since its
+last sweep or complete drain. Batch control keeps a written flag for each
+half. It is set by ``chunk_taken``, a chunk taken by the crossbar in a cycle
+in which ``filling_half`` names the half. The crossbar samples ``fill_half``
+with every chunk it takes, so the flag is set before any of its writes
+reaches a bank, and the writes still in the crossbar and bank pipelines are
+counted. The flag is cleared when the half's sweep starts, when the egress
+issues the end notice of a drained batch, and by reset, which sweeps both
+halves. The egress clears every word it reads to zero, including the reads
+of a followed half, so a clear never needs a sweep.
+
+A half is released, by a sweep or without one, only once its writes are
+over. A dropped half waits for ``crossbar_idle`` to settle, because the
+parser offers no chunk after its drop while earlier chunks may still be in
+the crossbar. An aborted half waits until it no longer fills, because a
+followed batch still writes until its seal. The flag is therefore final when
+it is read. The half of a batch dropped before any chunk was taken, the
+half of an oversize batch, which the parser never lets write, and a held
+half that the egress had read whole are freed in the cycle after their
+release condition, without the 512-cycle sweep.
+
+A simulation assertion in the core checks at every grant that no word of
+the granted half holds a byte written since the word's last sweep or clear,
+from the record kept by ``staging_bank``.
 
 The seal waits for four idle cycles after ``batch_end`` because a chunk taken
 in the same cycle as ``batch_end`` does not yet show in ``crossbar_idle``.
@@ -389,7 +416,7 @@ more. Batch control raises ``egress_hold`` and waits until no read is in
 flight, then in one cycle:
 
 #. turns every draining or ended record into an aborted one with reason 9,
-#. marks the halves of those records aborted, for a sweep that waits until
+#. marks the halves of those records aborted, for a release that waits until
    a followed half has stopped filling, because the parser still hands the
    rest of its chunks to the crossbar until its seal,
 #. moves the issue pointer back to the head, and
@@ -457,6 +484,10 @@ No handshake completes while ``rst`` is high.
      - in
      - 1
      - no staging write pending
+   * - ``chunk_taken``
+     - in
+     - 1
+     - the crossbar takes a chunk for ``filling_half`` in this cycle
    * - ``sweep_start``, ``sweep_half``
      - out
      - 1, 1

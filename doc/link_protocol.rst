@@ -201,7 +201,8 @@ Staging halves
      - the first pair of a batch arrives (the half must be clean)
    * - filling
      - first pair
-     - last pair (to sealed), or the batch is dropped (to swept)
+     - last pair (to sealed), or the batch is dropped (to swept, or to
+       free when no write has reached the half)
    * - sealed
      - last pair and bases valid
      - the egress builder starts on it, in notice order
@@ -510,7 +511,12 @@ The model leaves out the following:
   wide margin;
 * the reasons of parser drops, which the model takes as one nondeterministic
   drop of a filling batch;
-* runs with more than two faults.
+* runs with more than two faults;
+* the written flag of a half. The model marks a half as holding rows from
+  its grant and sweeps every dropped or aborted half. A sweep takes one step
+  in the model, so a half freed without a sweep orders the events as one
+  whose sweep ends at once. That such a half is all zero is checked by the
+  ``egress`` bench and by the core's assertion at each grant.
 
 Cases found by the model
 ------------------------
@@ -536,7 +542,8 @@ name.
 ``tx_reset_mid_drain``
   The tx resets while batch n is draining. If its half is freed without a
   sweep, the next batch is filled into a half that still holds rows of n.
-  Rule: an aborted half is swept before it is freed.
+  Rule: an aborted half is swept before it is freed unless the egress has
+  read it whole.
 
 ``rx_reset_mid_batch``
   The rx resets while batch n is in progress, and the rest of n arrives after

@@ -845,9 +845,10 @@ Malformed input
 
 The card checks every frame and every batch it receives and drops a batch that
 breaks a rule. A dropped batch's remaining words are discarded as they arrive,
-its credit is returned as usual, and its half, if it had started filling, is
-swept before it is used again. Its drop notice leaves after the notices of all
-earlier batches, possibly before its own last word has arrived.
+its credit is returned as usual, and its half, if a write of the batch had
+reached it, is swept before it is used again. Its drop notice leaves after
+the notices of all earlier batches, possibly before its own last word has
+arrived.
 
 When a batch breaks several rules, the lowest reason code is reported. A
 length that disagrees with the header's length field, or with the section
@@ -990,9 +991,9 @@ of one domain has these effects, as seen at the ports:
        until the link has trained again. A batch whose blocks or end notice
        had entered the FIFO and whose end notice was not confirmed sent is
        then reported with an abort notice of reason 9, and its half is swept
-       before it is freed. A drop notice not confirmed sent is sent again.
-       Sealed batches not yet started follow in order. Credit counts and the
-       epoch do not change.
+       before it is freed unless the egress had read it whole. A drop notice
+       not confirmed sent is sent again. Sealed batches not yet started
+       follow in order. Credit counts and the epoch do not change.
    * - core
      - While the core is in reset, the card grants no credit and sends only
        idle frames. After it, the card starts a new epoch, credit counts

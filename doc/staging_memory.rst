@@ -237,7 +237,9 @@ attribute, since no read result is used on the edge that writes its word.
 
 The XOR is exact only if no byte of a word is written twice between clears,
 which a simulation assertion in ``staging_bank`` checks against a record of
-the bytes written since each word's last clear or sweep.
+the bytes written since each word's last clear or sweep. The core checks the
+same record at every grant, where it must be empty for every word of the
+granted half.
 
 The new bytes are registered once for each half, cleared when the write
 goes to the other half, so a clear or sweep on the other half in the same
@@ -273,10 +275,12 @@ Sweep
 
 After reset every bank writes zero into both halves at one word a cycle,
 which takes 512 cycles. ``sweep_start`` with ``sweep_half`` clears one half
-the same way, for a half that was dropped or aborted. ``sweep_busy`` is high
-during a sweep. A ``sweep_start`` during a sweep is ignored. No write may
-reach a half while it is being swept, so no batch may fill a half before its
-sweep has ended.
+the same way, for a dropped or aborted half that a write has reached since
+its last sweep or complete drain. A half that no write reached is still all
+zero and is freed without a sweep (see "Egress", section "Staging halves").
+``sweep_busy`` is high during a sweep. A ``sweep_start`` during a sweep is
+ignored. No write may reach a half while it is being swept, so no batch may
+fill a half before its sweep has ended.
 
 Latencies
 ---------

@@ -114,7 +114,11 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        bitmap, drop of the filling batch and a lone drop in ring order,
        oversize, bases valid before the grant with and without oversize, a
        confirmation that does not match the head, a full ring of
-       eight records, a tx flush in the middle of a drain, and a core reset
+       eight records, a tx flush in the middle of a drain, a dropped half
+       that no write reached (freed at once) and one that was written
+       (swept), a drained half aborted by a flush before its confirmation
+       (freed without a sweep), and a core reset. Every grant requires the
+       granted half of the model to be all zero
    * - ``link``
      - ``ingress_fifo``
      - committed frames with their pair tags, rolled-back frames, abort
@@ -305,6 +309,10 @@ cases fail.
    * - ``egress``
      - end notice of a followed batch not held for the seal
      - the ``batch_control`` assertion stops the bench
+   * - ``egress``
+     - no half ever marked written, so every dropped or aborted half is
+       freed without a sweep
+     - 10 of 18 cases fail
    * - ``link``
      - marker written at the working pointer after a rollback
      - 6 of 10 cases fail
@@ -362,7 +370,9 @@ cases fail.
 
 The rows of ``front``, ``scatter``, ``egress_fifo``, ``link_tx`` and
 ``registers`` are from the run of ``plant.sh`` at commit ``9c1cccf``, the
-others from earlier runs of their benches.
+row of the written flag from the run of ``plant.sh egress`` at commit
+``6eb7784``, in which the other egress rows were caught too, and the others
+from earlier runs of their benches.
 
 The planted fault of row 3 of ``tests/mutants/table.csv`` (the ``forwarded``
 tag of a partial write taken from ``match0 && match1 || match2``) is caught by
@@ -772,6 +782,16 @@ last slice is taken instead of when it lands gave wrong block words in
 ``narrow_bytes_8`` and ``narrow_shorts_8`` (``batch 0 word 12``), while the
 header-only cases still passed.
 
+A third fault never set the written flag of a half, so every dropped or
+aborted half was freed without a sweep. The core's grant assertion stopped
+``malformed_each`` with both seeds (one or two words of each bank left by a
+dropped batch) and ``tx_reset_mid_drain`` (420 words of bank 0 left by the
+aborted batch). ``bases_before_grant``, ``rx_reset_mid_batch`` and
+``oversize_65537`` had no written half to free, ``drop_while_sending`` and
+``core_reset_mid_batch`` drop no granted half, and in
+``clock_stop_mid_batch`` the written half was not granted again before the
+case ended, so these passed.
+
 A case in ``tests/top/known_misses.txt`` counts as a listed miss only when
 it ends with its result line and without a design error, so an assertion or a
 hang fails the run even for a listed case. Before, any failure of a listed
@@ -813,16 +833,17 @@ batch is still in the front end after its ``batch_end``. It stopped the
 ``front`` bench at ``one_byte_column`` on the design before the fix.
 
 ``malformed_each`` runs in CI with ``+seed=5`` and with the default seed 1.
-With seed 1 it is a listed miss. In link numbers, one below the case's,
-batches 3 and 4 are dropped after their grants, so both halves must be swept,
-and a sweep takes 512 cycles (5,461 ns) and runs alone. Batch 8 is granted
-half 0 as its sweep ends and is dropped for its CRC fault 235 ns later. Batch
-9 then waits 3,370 ns in the core for half 1 to be swept, and its first block
-leaves 5,244 ns after its last input word. With seed 5 the CRC fault reaches
-the parser while half 0 is still swept, so batch 8 is dropped without a grant
-and no third sweep is needed.
+A sweep takes 512 cycles (5,461 ns) and runs alone. While every dropped half
+was swept, batches 3, 4 and 8 of seed 1 (in link numbers, one below the
+case's) were dropped after their grants, batch 9 waited 3,370 ns for a half
+and its first block left 5,244 ns after its last input word. Now only a half
+that a chunk reached is swept. Halves come free sooner, so six batches of
+seed 1 are granted a half before their fault, and two of the six had chunks
+taken and are swept. Batch 9 leaves at 1,903 ns. ``bases_before_grant``
+drops two batches after their grants, neither with a chunk taken, and went
+from 5,616 to 1,822 ns.
 
-Results of the last run, at commit ``0e96706``: 36 of 40 runs pass and four
+Results of the last run, at commit ``6eb7784``: 39 of 41 runs pass and two
 are listed misses of the latency limit. The first-block latency of every line
 before and after the fix of row 41 is given in ``runs/byte-column.md``.
 
@@ -832,23 +853,15 @@ before and after the fix of row 41 is given in ``runs/byte-column.md``.
    * - Case
      - Result
      - First difference
-   * - every line of ``tests/top/ci_cases.txt`` but the four below
+   * - every line of ``tests/top/ci_cases.txt`` but the two below
      - pass
-     - worst latency 1,955 ns (``malformed_each +seed=5``)
+     - worst latency 1,955 ns (``malformed_each``, both seeds)
    * - ``header_only_p256``
      - listed miss
      - first block 8,965 ns after the last input word
    * - ``header_only_nulls_p3``
      - listed miss
      - first block 2,283 ns after the last input word
-   * - ``bases_before_grant``
-     - listed miss
-     - first block 5,616 ns after the last input word, which waits for the
-       sweep of a dropped half
-   * - ``malformed_each +seed=1``
-     - listed miss
-     - first block of batch 9 5,244 ns after the last input word, which waits
-       for the second of three sweeps of dropped halves
 
 
 The oversize cases (``oversize_65537``, ``oversize_81920`` and
