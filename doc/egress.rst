@@ -649,7 +649,8 @@ Resources
 ``synth_ecp5 -nowidelut`` (Yosys 0.69) and placed and routed out of context
 with a 125 MHz clock by ``flow/ooc/egress.sh`` (nextpnr-ecp5 0.11.1), the
 builder on seeds 1 to 3 and the watermark on seed 1. ``batch_control`` was
-synthesized alone and not placed.
+synthesized alone and not placed, at commit ``6eb7784``. The written flags
+of the halves cost it 13 LUT4 and 2 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -676,9 +677,9 @@ synthesized alone and not placed.
      - 0
      - 131.82 MHz
    * - ``batch_control``
-     - 526
+     - 444
      - 15
-     - 202
+     - 146
      - 0
      - 0
      - not placed
