@@ -406,7 +406,9 @@ expected value changed, as recorded in ``runs/bench-bytes.md``.
 
 Results of the last run, at commit ``62e3210``. On three cores the 13
 benches took 10 min 14 s with their builds, from a build folder that held
-only the ``secded`` and ``staging`` builds.
+only the ``secded`` and ``staging`` builds. At commit ``c08a0e1`` the
+``egress`` bench passes 18 cases, and ``secded`` and ``staging`` pass as
+below.
 
 .. list-table::
    :header-rows: 1
@@ -867,8 +869,9 @@ taken and are swept. Batch 9 leaves at 1,903 ns. ``bases_before_grant``
 drops two batches after their grants, neither with a chunk taken, and went
 from 5,616 to 1,822 ns.
 
-Results of the last run, at commit ``6eb7784``: 39 of 41 runs pass and two
-are listed misses of the latency limit. The first-block latency of every line
+Results of the last run, at commits ``6eb7784`` and ``c08a0e1`` with the
+same figures: 39 of 41 runs pass and two are listed misses of the latency
+limit. The first-block latency of every line
 before and after the fix of row 41 is given in ``runs/byte-column.md``.
 
 .. list-table::

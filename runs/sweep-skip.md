@@ -65,6 +65,12 @@ First-block latency in ns (batch index in brackets). No other line of
 Both cases are off `tests/top/known_misses.txt`. The margins are thin
 (178 ns and 97 ns).
 
+After main was merged into the branch (`c08a0e1`, the staging and secded
+benches on the byte-write bank) the full top-level run gave the same result,
+39 passed, 0 failed, 2 listed misses, with every batch's latency equal to
+that at `6eb7784`. At `c08a0e1` the `egress` (18), `staging` (23) and
+`secded` (12) benches pass and `flow/lint.sh` is clean.
+
 A monitor bound to `batch_control` for one run only (not committed) printed
 each drop, abort, sweep and release. In `bases_before_grant` both dropped
 halves had no write and were freed 53 ns after the drop. In
