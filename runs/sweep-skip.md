@@ -30,7 +30,10 @@ limit.
   `sweep_ready` to `release_ready`.
 
 `batch_control` alone with `synth_ecp5 -nowidelut`: 431 LUT4 and 144 FF at
-`57e74a7`, 444 LUT4 and 146 FF with the flag.
+`57e74a7`, 444 LUT4 and 146 FF with the flag. The whole design
+(`flow/synth.sh`) gave 38,872 LUT4, 3,929 CCU2C and 26,566 FF on main at
+`1882b4a` and 38,873 LUT4, 3,925 CCU2C and 26,568 FF at `bf3d6b5`, 176 EBR
+in both, so the change is lost in the mapping noise.
 
 ## Runs
 
@@ -101,8 +104,9 @@ The skip was forced on for written halves by never setting the flag
 - The Murphi link model was not changed. It sweeps every dropped or aborted
   half, and "Link protocol" now says that it leaves the written flag out.
 - The change had no review by a second reader.
-- Whole-design synthesis, packing, `make coverage` and the other unit
-  benches were not run. The planted-bug harness ran row 2 only.
+- Packing, place and route, `make coverage`, `make model`, the reference
+  model tests and the ten unit benches that compile none of the changed
+  files were not run. The planted-bug harness ran row 2 only.
 - A half that is aborted while held after a complete drain is freed without
   a sweep. Only the egress bench covers it, because no top-level case resets
   the tx domain between an end notice and its confirmation.
