@@ -4,6 +4,7 @@ import re
 ROWS = (22, 46, 70, 82)
 BANKS_PER_ROW = 4
 EBR_PER_BANK = 6
+GAP = 2
 
 sites = {}
 for bel in ctx.getBels():
@@ -11,16 +12,17 @@ for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
         sites.setdefault(location.y, []).append((location.x, bel))
 
-# Each bank's six blocks are adjacent and the banks are spread over the
-# whole row, because the banks' own nets beside their blocks carried most of
-# the router's overuse when the blocks sat side by side in the middle.
+# The banks of a row sit in its middle, GAP sites apart. Spread over the
+# whole row they drew the crossbar's row copies and the read words along it
+# on long horizontal wires, and side by side their own nets crowded the
+# middle of the device.
 bank_sites = {}
 for row_index, y in enumerate(ROWS):
     row = sorted(sites[y])
-    spare = len(row) - BANKS_PER_ROW * EBR_PER_BANK
+    spare = len(row) - BANKS_PER_ROW * EBR_PER_BANK - (BANKS_PER_ROW - 1) * GAP
     assert spare >= 0, f"EBR row {y} has only {len(row)} blocks"
     for slot in range(BANKS_PER_ROW):
-        first = round(slot * len(row) / BANKS_PER_ROW + spare / (2 * BANKS_PER_ROW))
+        first = spare // 2 + slot * (EBR_PER_BANK + GAP)
         bank_sites[row_index * BANKS_PER_ROW + slot] = [bel for _, bel in row[first:first + EBR_PER_BANK]]
 
 # block order in a bank: half 0 data low and high, half 0 check, half 1
