@@ -4,7 +4,7 @@ import re
 ROWS = (22, 46, 70, 82)
 BANKS_PER_ROW = 4
 EBR_PER_BANK = 6
-GAP = 2
+GAP = 0
 
 sites = {}
 for bel in ctx.getBels():
@@ -12,10 +12,9 @@ for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
         sites.setdefault(location.y, []).append((location.x, bel))
 
-# The banks of a row sit in its middle, GAP sites apart. Spread over the
-# whole row they drew the crossbar's row copies and the read words along it
-# on long horizontal wires, and side by side their own nets crowded the
-# middle of the device.
+# The banks of a row sit side by side in its middle. Spread over the whole
+# row they drew the crossbar's row copies and the read words along it on
+# long horizontal wires. GAP leaves sites between neighbouring banks.
 bank_sites = {}
 for row_index, y in enumerate(ROWS):
     row = sorted(sites[y])
