@@ -99,6 +99,20 @@ def bases_before_grant():
     return [item_from_batch(batch(1, True)), item_from_batch(batch(2, True)), item_from_batch(batch(3, False))]
 
 
+def written_drops_in_a_row():
+    # Batches 1 and 2 are dropped for their length after their value words
+    # were chunked into both halves, so each half needs its sweep, and the
+    # short batch 3 waits for the first of them to end.
+    def batch(seq, length_delta):
+        rng = random.Random(500 + seq)
+        pids = [rng.randrange(4) for _ in range(64)]
+        return make_batch(seq, cols(I64), [], pids, 4, rng, length_delta=length_delta)
+
+    rng = random.Random(503)
+    short = make_batch(3, cols(I32, I8), [], [rng.randrange(4) for _ in range(12)], 4, rng)
+    return [item_from_batch(batch(1, 1)), item_from_batch(batch(2, 1)), item_from_batch(short)]
+
+
 def table_queue_p256():
     # The block table of 256 entries drains one a cycle, for longer than the
     # batch takes to end, so the next batch's entries reach the same queues.
@@ -203,6 +217,7 @@ def all_cases():
     cases["wrong_format"] = wrong_format
     cases["malformed_each"] = malformed_each
     cases["bases_before_grant"] = bases_before_grant
+    cases["written_drops_in_a_row"] = written_drops_in_a_row
     cases["table_queue_p256"] = table_queue_p256
     cases["table_queue_overlap"] = table_queue_overlap
     cases["basic_mixed"] = basic_mixed
