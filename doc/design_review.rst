@@ -16,7 +16,10 @@ cases worked found no fault, so their severity is none. Row 41 comes from
 top-level cases of short batches of one narrow column. Rows 42 to 47 come
 from a reading of the staging bank that writes bytes under byte enables and
 updates only the check bits (``57e74a7``). Rows 42 to 44 are faults, and rows
-45 to 47 name the cases worked with no fault found.
+45 to 47 name the cases worked with no fault found. Rows 48 to 54 come from a
+reading of the written flag that frees a dropped or aborted half without its
+sweep when no chunk reached it (``67b8fd2``). Row 48 is a fault, and rows 49
+to 54 name the cases worked with no fault found.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.
@@ -723,3 +726,122 @@ their target. Where no test exists yet, the cell says so.
        (the listed miss at its listed 5,616 ns, blocks correct),
        malformed_each, core_reset_mid_batch, tx_reset_mid_drain,
        drop_while_sending and basic_mixed at their CI arguments.
+   * - 48
+     - Two batches in a row dropped after chunks of their value words were
+       taken. In written_drops_in_a_row batches 1 and 2 (64 rows of one
+       int64 column each) are dropped for their length at the end of the
+       walk, after their value words went to the crossbar, so both halves
+       are written and both are swept, 512 cycles (5,461 ns) each and one at
+       a time. The short batch 3 arrives while half 0 is swept and is granted
+       it 514 cycles after the sweep starts. Its first block leaves 3,636 ns
+       after its last input word, against 2 us, and no document derives this
+       wait. The flag removes the sweep only where no chunk was taken, so a
+       batch dropped late still costs the full sweep. One written drop is
+       hidden behind the other half's drain, but two in a row are not.
+     - medium
+     - Not built. A sweep bounded by the dropped batch's own extent would
+       fit the limit: the bases are valid before any chunk is taken, so the
+       batch's total of block words is known, and a sweep of only those
+       words takes at most a tenth of the batch's input time at 128 bytes a
+       cycle. Until then the case is a listed miss. Its blocks and notices
+       are correct.
+     - written_drops_in_a_row (listed miss at 3,636 ns). A copy of the RTL
+       that prints the sweeps showed half 0 swept from 135,585 ns and half
+       1 waiting, written, until half 0 was granted to batch 3 at
+       141,067 ns.
+   * - 49
+     - A batch dropped after its grant with chunks still in the crossbar and
+       the bank pipelines, and a chunk taken in the cycle of the drop. The
+       parser registers its drop at the edge ending cycle t, so
+       ``batch_drop`` is high and ``granted`` is low from t+1 and a scatter
+       lane can hand a chunk over up to t. The crossbar samples
+       ``fill_half`` with that chunk at t and ``chunk_taken`` sets the flag
+       at the same edge. Batch control takes the drop at t+1 and clears
+       ``idle_run``, and ``crossbar_idle`` covers the skid, the lane stage,
+       the centre, the port and head registers and stages 0 to 2, so the
+       half is released only after four cycles in which every write of the
+       batch had left the banks' pipelines. Until the next grant
+       ``filling_half`` still names the dropped half, but no chunk comes
+       before a grant, because a scatter lane offers one only while the
+       parser's ``granted`` is high, a cycle after ``filling_half`` has
+       moved. A batch dropped before its grant never had ``granted``,
+       takes a record at the tail and changes no half.
+     - none
+     - None needed.
+     - written_drops_in_a_row, bases_before_grant, malformed_each at both
+       seeds, ``tests/unit/egress`` (a dropped half freed at once, a
+       written one swept), the core's assertion at every grant
+   * - 50
+     - A drop of a batch whose only writes were prefix slices, and the
+       egress's reads and clears of a followed half followed by a drop.
+       Slices pass through the scatter lanes as chunks, so they set the flag
+       like any other write. The egress reads a filling half only for a
+       record whose ``follow_seen`` is set, which needs
+       ``batch_committed``, and a committed batch cannot be dropped: in its
+       last state the parser drops only for oversize, which the commit
+       excludes, and batch control asserts that no drop meets a followed
+       record. A batch of prefix slices dropped before its commit has had
+       no read and is swept if a slice was taken.
+     - none
+     - None needed.
+     - malformed_each at seed 1 (batch 4, of narrow columns only, dropped
+       for its length after slices were taken, and swept), the
+       ``batch_control`` assertion in the header-only cases,
+       ``tests/unit/egress``
+   * - 51
+     - An abort by a tx reset during a drain, after a partial drain and
+       after a complete drain. A draining half keeps the flag set by its
+       fill, since only ``job_done`` clears it there and ``convert`` takes
+       priority over ``job_done``, so it is swept once the builder has no
+       read in flight. A held half had its flag cleared at ``job_done``,
+       after the builder issued the last read of every block, and is freed
+       once ``egress_read_idle`` shows that the last clears have landed. A
+       followed half waits for its seal, whose settle covers the last
+       slice. A sealed half not yet taken, and a half already freed and
+       granted again, are not touched by the flush.
+     - none
+     - None needed.
+     - tx_reset_mid_drain, ``tests/unit/egress`` (a tx flush in the middle
+       of a drain, a flush of a followed half, a drained half aborted
+       before its confirmation)
+   * - 52
+     - Core and rx resets in the cases of rows 48 to 51. A core reset clears
+       both flags while the banks sweep both halves, and the writes in
+       stages 0 to 2 are dropped (row 47). An rx reset reaches batch control
+       only as the drop of the batch being read, through the link marker,
+       which is the drop of row 49. A tx reset leaves dropped and aborted
+       halves as they are, because the flush converts only followed,
+       draining and held halves.
+     - none
+     - None needed.
+     - core_reset_mid_batch, rx_reset_mid_batch, drop_while_sending,
+       ``tests/unit/egress`` (a core reset and a batch in the first cycle
+       after it)
+   * - 53
+     - Two dropped halves in a row, one written. The written half is swept
+       and the other is freed in the cycle after its release, while the
+       sweep runs, since only a half that needs a sweep waits for
+       ``sweep_busy``. ``settled`` is shared by both halves and any later
+       ``batch_drop`` or write restarts it, which can only delay a release.
+       A half freed without a sweep has a clear flag at its next grant, as
+       has every half at every grant, since a half becomes free only after
+       a sweep, a complete drain or a release with a clear flag.
+     - none
+     - None needed.
+     - bases_before_grant (two unwritten halves, 1,822 ns),
+       written_drops_in_a_row (two written halves), malformed_each at seed
+       1
+   * - 54
+     - Whether a dropped or aborted half is released or swept before the
+       crossbar is idle, with writes of a followed batch still in flight. A
+       dropped half waits for ``settled``. An aborted half that was draining
+       or held was sealed, so its writes ended with the settle of the seal.
+       An aborted followed half waits until it no longer fills, which only
+       the seal ends, since a committed batch is never dropped. The
+       crossbar may then carry writes of the next batch to the other half,
+       which the bank allows beside a sweep.
+     - none
+     - None needed.
+     - ``tests/unit/staging_bytes`` (a sweep of one half while the other is
+       written), ``tests/unit/egress`` (an aborted followed half swept
+       after its seal), the core's assertion at every grant

@@ -877,7 +877,12 @@ that a chunk reached is swept. Halves come free sooner, so six batches of
 seed 1 are granted a half before their fault, and two of the six had chunks
 taken and are swept. Batch 9 leaves at 1,903 ns. ``bases_before_grant``
 drops two batches after their grants, neither with a chunk taken, and went
-from 5,616 to 1,822 ns.
+from 5,616 to 1,822 ns. ``written_drops_in_a_row`` drops two batches of one
+int64 column for their length after their value words were taken, so both
+halves are swept, and its short third batch waits for the first sweep. Its
+first block leaves 3,636 ns after its last input word, so it is a listed
+miss (design review row 48). It was run alone and is not in the figures
+below.
 
 Results of the last run, at commits ``6eb7784`` and ``c08a0e1`` with the
 same figures: 39 of 41 runs pass and two are listed misses of the latency
