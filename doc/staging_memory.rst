@@ -20,14 +20,16 @@ that function.
 Four banks are placed in each of the four EBR rows, banks 0 to 3 in row 22,
 4 to 7 in row 46, 8 to 11 in row 70 and 12 to 15 in row 82, in bank order
 from left to right. The six blocks of a bank take adjacent sites, and the
-four banks of a row are spread over its whole width (sites 4, 16, 30 and 42
-of the 52). The banks' own nets beside their blocks carry most of the
-router's congestion, and they were far denser when the blocks of a row
-stood side by side in its middle. Within a bank the six sites hold half 0
-data bits 35:0 and 63:36, half 0 check bits, half 1 check bits, and half 1
-data bits 35:0 and 63:36, from left to right. The crossbar sits between
-rows 46 and 70. The other block RAMs take the free sites of the four rows.
-The sites are fixed by the pre-pack script ``flow/floorplan/staging_banks.py``.
+four banks of a row stand side by side in its middle (24 sites from site 13
+of the 51 in rows 22 and 70, from site 14 of the 52 in rows 46 and 82).
+Spread over the whole width of the rows, the banks drew the crossbar's row
+copies and the read words along the rows on long horizontal wires, and
+the placed design had a third more wire. Within a bank the six sites hold
+half 0 data bits 35:0 and 63:36, half 0 check bits, half 1 check bits, and
+half 1 data bits 35:0 and 63:36, from left to right. The crossbar sits
+between rows 46 and 70. The other block RAMs take the free sites at both
+ends of the four rows. The sites are fixed by the pre-pack script
+``flow/floorplan/staging_banks.py``.
 
 Bank word
 ---------
