@@ -21,7 +21,7 @@ Four banks are placed in each of the four EBR rows, banks 0 to 3 in row 22,
 4 to 7 in row 46, 8 to 11 in row 70 and 12 to 15 in row 82, in bank order
 from left to right. The six blocks of a bank take adjacent sites, and the
 four banks of a row stand side by side in its middle (sites 14 to 37 of
-the 52, columns 32 to 78).
+the 52, columns 35 to 89).
 Spread over the whole width of the rows, the banks drew the crossbar's row
 copies and the read words along the rows on long horizontal wires, and
 the placed design had a third more wire. Within a bank the six sites hold
