@@ -118,9 +118,11 @@ the lane register and the skid hold the split form with the comparison bits.
 The chunk inputs therefore see a 13-bit increment and three LUT levels before
 the skid select, which the path from the scatter lanes must allow for.
 
-In the lane stage each chunk is rotated to its byte position in a 64-bit
-lane word. The same rotated word serves both parts, because their bytes
-never overlap. Every part follows the lowest valid part of the set with the
+In the lane stage each chunk is rotated within a 32-bit lane word by its
+byte offset modulo 4. A chunk's bytes take four consecutive positions of
+its word or words, so byte l of a bank word comes from byte ``l mod 4`` of
+the lane word that supplies it. The same lane word serves both parts, and
+the lane data needs only 32 bits a lane on its way to the banks. Every part follows the lowest valid part of the set with the
 same word, its owner, so writes of one set to one word are merged. Their
 masks never overlap because no byte of a half is written twice in a batch.
 The lane stage also marks, for each part, the owners of its bank that are
@@ -149,7 +151,8 @@ The centre registers, for each bank, the bank word, the byte mask, a
 lane words once for each of the four RAM rows. The port register of a bank
 moves into its head register with a flag for a partial mask, and the lane
 words move into a second set of row copies in the same cycle. Beside the bank each data byte
-of the head is selected from the second row copy by its lane number. Bytes
+of the head is selected from the second row copy by its lane number, byte l
+from byte ``l mod 4`` of that lane's word. Bytes
 outside the mask carry no meaning. The partial flag, half and word of the
 head drive the bank's RAM address and nothing else.
 

@@ -7,7 +7,7 @@ import sys
 
 ROWS = 4
 STAGES = ("port_copy", "head_copy")
-WIDTH = 256
+WIDTH = 128
 
 
 def fail(message):

@@ -110,12 +110,14 @@ module crossbar
   logic [12:0]            part_word [PARTS];
   logic [3:0]             part_bank [PARTS];
   logic [7:0]             part_mask [PARTS];
-  logic [LANES-1:0][63:0] rotated;
+  logic [LANES-1:0][31:0] rotated;
 
+  // A chunk's bytes take four positions of its word in a row, so bank word
+  // byte l comes from byte l mod 4 of the lane word rotated by the offset
+  // mod 4, and the lane words need only 32 bits on their way to the banks.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      rotated[i] = 64'({32'h0, lane[i].data} << (8 * lane[i].offset)) |
-                   64'({32'h0, lane[i].data} >> (64 - 8 * int'(lane[i].offset)));
+      rotated[i] = 32'(({lane[i].data, lane[i].data} << (8 * lane[i].offset[1:0])) >> 32);
       for (int h = 0; h < 2; h++) begin
         part_valid[2*i+h] = lane[i].valid[h];
         part_word[2*i+h] = lane[i].word[h];
@@ -166,7 +168,7 @@ module crossbar
   logic [BANKS-1:0]       target [PARTS];
   logic [8:0]             bank_word [PARTS];
   logic [7:0]             centre_mask [PARTS];
-  logic [LANES-1:0][63:0] centre_data;
+  logic [LANES-1:0][31:0] centre_data;
   logic                   centre_half;
   logic                   centre_empty;
   logic                   conflict;
@@ -278,7 +280,7 @@ module crossbar
 
   port_t                  port [BANKS];
   logic [BANKS-1:0]       port_half;
-  logic [LANES-1:0][63:0] head_data [RAM_ROWS];
+  logic [LANES-1:0][31:0] head_data [RAM_ROWS];
 
   always_ff @(posedge clk)
     for (int b = 0; b < BANKS; b++) begin
@@ -295,7 +297,7 @@ module crossbar
   end
 
   for (genvar r = 0; r < RAM_ROWS; r++) begin : row_copy
-    logic [LANES-1:0][63:0] port_copy, head_copy;
+    logic [LANES-1:0][31:0] port_copy, head_copy;
 
     (* keep *) always_ff @(posedge clk) port_copy <= centre_data;
     always_ff @(posedge clk) head_copy <= port_copy;
@@ -352,7 +354,7 @@ module crossbar
       bank_write[b].word = head[b].word;
       bank_write[b].mask = head[b].mask;
       for (int l = 0; l < 8; l++)
-        bank_write[b].data[8*l +: 8] = head_data[b / ROW_BANKS][head[b].source[l]][8*l +: 8];
+        bank_write[b].data[8*l +: 8] = head_data[b / ROW_BANKS][head[b].source[l]][8*(l%4) +: 8];
       bank_partial[b] = head[b].partial;
     end
   end

@@ -1,0 +1,71 @@
+# Place and route of the whole design, runs 23 to 31
+
+Runs 14 to 22 left router2 above 9,000 overused wires, most of it on the
+staging banks' 72-bit paths beside their block RAMs and on the metadata
+lanes' block RAM paths (`runs/pnr-14.md`). These runs test a placement
+without timing weight, then a staging bank with far less logic, then where
+its block RAMs stand.
+
+Every run: `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static
+--router router2 --threads 2 --pre-place flow/floorplan.py --pre-route
+flow/wire_report.py` with `C2R_REGIONS=0`, the staging EBR and the PLLs
+fixed, several runs side by side. The wire length is the placer's own
+figure after detailed placement.
+
+## Netlists
+
+| Netlist | LUT4 by unit | FF | EBR | LUT cells packed |
+|---|---|---|---|---|
+| `def3a8f` | 55,214 | 34,070 | 144 | 59,734 (71%) |
+| `74af044`, byte-write bank | 49,722 | 26,566 | 176 | 54,244 (64%) |
+
+The byte-write bank (`doc/staging_memory.rst`, "Write pipeline") writes the
+data bytes under byte enables and reads and writes back only the 8 check
+bits, so it needs no 72-bit old word, correction or data forwarding. A bank
+alone maps to 432 LUT4 and 326 flip-flops against about 967 and 796, and
+takes six EBR instead of four.
+
+## Results
+
+| Run | Netlist, floorplan, seed | Wire length | Overuse |
+|---|---|---|---|
+| 22 | `def3a8f`, four banks spread along each row, 1 | 635,064 | 19,056 at iteration 7, 17,108 at 11 |
+| 23 | as 22 with `--no-tmdriv` | 624,420 | 18,476 at iteration 7, stopped |
+| 24 | `74af044`, spread as 22, 1 and 2 | 636,010 and 620,610 | 21,191 at iteration 6 (seed 2), stopped |
+| 25 | `74af044`, banks side by side in the middle of each row, 1 | 462,429 | lowest 3,328 at iteration 13, 5,433 at 23, stopped |
+| 26 | as 25, two sites between banks | 549,266 (report) | 13,119 at iteration 7, stopped |
+| 27 | as 25, four sites between banks | 553,146 (report) | 19,415 at iteration 5, stopped |
+| 28 | as 25, seed 2 | 485,674 | 6,195 at iteration 9 |
+| 29 | as 25, seed 3 | same placement as seed 1 | same as run 25, stopped |
+| 30 | 5, 5, 3 and 3 banks in rows 22, 46, 70 and 82, side by side, seeds 1 and 2 | 482,609 and 517,929 (report) | 12,301 at iteration 6 and 9,622 at 9, stopped |
+
+Without timing weight (run 23) the placer saves 2% of the wire and router2
+does not get further. The smaller bank alone (run 24) changes nothing,
+because the static placer spreads the smaller netlist over the same area,
+and the wire length stays at 620,000 to 636,000. What changes the routing
+is where the banks stand. Spread over the whole rows, the crossbar's row
+copies (256 bits to four banks) and the read words run along the rows on
+6-tile wires (H06 was the most overused type in run 24). Side by side in the
+middle of each row (run 25) the wire length falls by a quarter and router2
+reaches 3,328 overused wires, its lowest on any netlist. Gaps between the
+banks and moving banks up into rows 22 and 46 both give longer wire, mostly
+in the metadata lanes and the cursor engine, whose block RAMs then take
+worse sites.
+
+## Where the overuse is
+
+After the 18th iteration of run 25 all of the overuse lies in the staging
+area, columns 48 to 90 and rows 40 to 85, and most of it in rows 60 to 77,
+between the crossbar's centre and the banks of rows 70 and 82. Row 22,
+whose banks are far from the centre, has none.
+
+| Nets | Share |
+|---|---|
+| bank byte registers to the data blocks (`bytes0`) | 14% |
+| crossbar centre data, row copies, heads, ports | 30% |
+| data block outputs to the read word (`data_read_word`) | 6% |
+| read words to the parity decoders | 6% |
+| metadata lanes | 1.5% |
+
+After placement nextpnr estimates core_clk at 47.90 MHz, rx_sclk at
+114.40 MHz and tx_sclk at 100.94 MHz (run 25).
