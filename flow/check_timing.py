@@ -43,14 +43,16 @@ def main():
     names = {}
     print(f"{'clock':10} {'net':28} {'target':>8} {'achieved':>9}")
     for clock, (target, pattern) in CLOCKS.items():
-        nets = [net for net in report["fmax"] if re.search(pattern, net)]
+        # nextpnr names a clock after its global buffer net
+        nets = [net for net in report["fmax"] if re.search(pattern, net.removeprefix("$glbnet$"))]
         if len(nets) != 1:
             failures.append(f"{clock}: {len(nets)} matching clocks in the report")
             print(f"{clock:10} {'(missing)':28} {target:8.2f} {'-':>9}  FAIL")
             continue
         names[nets[0]] = clock
         entry = report["fmax"][nets[0]]
-        if abs(entry["constraint"] - target) > 0.01:
+        # nextpnr keeps periods in whole picoseconds, so 150 MHz reads 150.015
+        if abs(entry["constraint"] - target) > 0.001 * target:
             failures.append(f"{clock}: constrained at {entry['constraint']:.2f} MHz, not {target}")
         verdict = "PASS" if entry["achieved"] >= target else "FAIL"
         if verdict == "FAIL":

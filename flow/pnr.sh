@@ -32,10 +32,10 @@ awk '$1 == "Info:" && $3 ~ /^[0-9]+\/$/ && $5 ~ /%$/ {
 [ "$mode" = pack ] && exit 0
 
 # placement and routing
-# router1 left 180,133 arcs unrouted after 49 minutes on this placement density, so router2,
-# which routes partitions of the device on several threads
+# router2 stalls near 3,300 overused wires around the staging banks on this
+# placement, where router1 finishes in about 20 minutes
 nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf \
-  --placer static --router router2 --threads 4 --seed "$mode" --pre-place flow/floorplan.py \
+  --placer static --router router1 --seed "$mode" --pre-place flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placed.svg" --textcfg "$out/c2r_top.config" \
   --log "$out/pnr.log" --quiet
