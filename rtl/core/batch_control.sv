@@ -22,9 +22,13 @@ module batch_control
   input  logic        batch_followable,
   input  logic        crossbar_idle,
   input  logic        chunk_taken,
+  input  logic        chunk_reach,
+  input  logic        chunk_reach_half,
+  input  logic [8:0]  chunk_reach_word,
 
   output logic        sweep_start,
   output logic        sweep_half,
+  output logic [8:0]  sweep_top,
   input  logic        sweep_busy,
 
   output logic        filling,
@@ -296,11 +300,14 @@ module batch_control
   logic       release_ready [2];
   logic       sweep_ready [2];
   logic [1:0] half_written;
+  logic [8:0] half_top [2];
 
   // A chunk takes fill_half with it into the crossbar, so marking the half at
   // the take also covers the writes still in the crossbar and bank pipelines.
   // A half leaves dropped or aborted only once its writes are over, and then
   // needs a sweep only if a write reached it since its last sweep or drain.
+  // The sweep stops at the highest bank word that those writes reached,
+  // which arrives a few cycles after the take, well inside the settle.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       release_ready[h] = half_state[h] == HALF_DROPPED && settled ||
@@ -316,10 +323,13 @@ module batch_control
       half_state[0] <= HALF_SWEEPING;
       half_state[1] <= HALF_SWEEPING;
       half_written <= 2'b00;
+      half_top[0] <= '0;
+      half_top[1] <= '0;
       sweep_active <= 1'b1;
       sweep_guard <= 2'd3;
     end else begin
       if (chunk_taken) half_written[filling_half] <= 1'b1;
+      if (chunk_reach && chunk_reach_word > half_top[chunk_reach_half]) half_top[chunk_reach_half] <= chunk_reach_word;
 
       for (int h = 0; h < 2; h++) begin
         case (half_state[h])
@@ -340,6 +350,7 @@ module batch_control
             else if (job_done) begin
               half_state[h] <= HALF_HELD;
               half_written[h] <= 1'b0;
+              half_top[h] <= '0;
             end
           HALF_HELD:
             if (convert) half_state[h] <= HALF_ABORTED;
@@ -355,8 +366,10 @@ module batch_control
         if (!sweep_busy && (sweep_ready[0] || sweep_ready[1])) begin
           half_state[!sweep_ready[0]] <= HALF_SWEEPING;
           half_written[!sweep_ready[0]] <= 1'b0;
+          half_top[!sweep_ready[0]] <= '0;
           sweep_start <= 1'b1;
           sweep_half <= !sweep_ready[0];
+          sweep_top <= half_top[!sweep_ready[0]];
           sweep_active <= 1'b1;
           sweep_guard <= 2'd3;
         end

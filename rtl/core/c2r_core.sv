@@ -411,6 +411,7 @@ module c2r_core
   bank_read_t       bank_read [BANKS];
   bank_data_t       bank_data [BANKS];
   logic             sweep_start, sweep_half;
+  logic [8:0]       sweep_top;
   logic [BANKS-1:0] sweep_busy;
   logic             crossbar_hold, set_done;
   logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
@@ -429,6 +430,7 @@ module c2r_core
     .bank_data,
     .sweep_start,
     .sweep_half,
+    .sweep_top,
     .sweep_busy,
     .read_error,
     .read_error_uncorrectable,
@@ -444,10 +446,68 @@ module c2r_core
     for (int lane = 0; lane < LANES; lane++) chunk_taken |= crossbar_ready && chunk[lane].valid;
   end
 
+  // highest bank word reached by each take
+  // A lane ranks by the 128-byte group of its first byte (a bank word) and
+  // then by whether its last byte crosses into the next group. The highest
+  // rank also reaches the highest word, so one increment after the reduction
+  // serves all four lanes.
+  typedef struct packed {
+    logic [8:0] group;
+    logic       crosses;
+  } reach_t;
+
+  reach_t [LANES-1:0] reach_lane;
+  reach_t [1:0]       reach_pair;
+  reach_t             reach_take;
+  logic [3:0]         reach_valid, reach_half;
+  logic [8:0]         chunk_reach_word;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      reach_lane[lane].group   <= chunk[lane].valid ? chunk[lane].address[15:7] : '0;
+      reach_lane[lane].crosses <= chunk[lane].valid && &chunk[lane].address[6:2] &&
+                                  3'(chunk[lane].address[1:0]) + chunk[lane].length > 3'd4;
+    end
+
+    for (int pair = 0; pair < 2; pair++)
+      reach_pair[pair] <= reach_lane[2*pair] > reach_lane[2*pair + 1] ? reach_lane[2*pair] : reach_lane[2*pair + 1];
+    reach_take <= reach_pair[0] > reach_pair[1] ? reach_pair[0] : reach_pair[1];
+    chunk_reach_word <= reach_take.group + 9'(reach_take.crosses);
+
+    if (rst) reach_valid <= '0;
+    else reach_valid <= {reach_valid[2:0], chunk_taken};
+    reach_half <= {reach_half[2:0], filling_half};
+  end
+
 `ifndef SYNTHESIS
+  // A sweep reads the top of its half once, so no take for that half may
+  // still be on its way to batch control, and the top must cover every word
+  // written in the half.
+  logic [1:0] reach_busy;
+
+  always_ff @(posedge clk)
+    for (int half = 0; half < 2; half++) begin
+      reach_busy[half] <= chunk_taken && filling_half == half[0];
+      for (int stage = 0; stage < 4; stage++)
+        if (reach_valid[stage] && reach_half[stage] == half[0]) reach_busy[half] <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst && sweep_start)
+      assert (!reach_busy[sweep_half])
+        else $error("c2r_core: sweep of half %0d started with a take for it still on its way", sweep_half);
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : sweep_check
+    always_ff @(posedge clk)
+      if (!rst && sweep_start)
+        assert (staging.bank[bank].staging_bank.highest_written(sweep_half) <= int'(sweep_top))
+          else $error("c2r_core: sweep of half %0d stops at word %0d, bank %0d holds a byte written in word %0d",
+                      sweep_half, sweep_top, bank, staging.bank[bank].staging_bank.highest_written(sweep_half));
+  end
+
   // A dropped or aborted half that no write reached is freed without a sweep,
-  // so every half must come to its grant with no byte written since the last
-  // sweep or clear of its word.
+  // and a swept one is cleared only up to its top, so every half must come to
+  // its grant with no byte written since the last sweep or clear of its word.
   for (genvar bank = 0; bank < BANKS; bank++) begin : grant_check
     always_ff @(posedge clk)
       if (!rst && batch_begin && batch_grant)
@@ -503,8 +563,12 @@ module c2r_core
     .batch_followable,
     .crossbar_idle,
     .chunk_taken,
+    .chunk_reach          (reach_valid[3]),
+    .chunk_reach_half     (reach_half[3]),
+    .chunk_reach_word,
     .sweep_start,
     .sweep_half,
+    .sweep_top,
     .sweep_busy           (|sweep_busy),
     .filling,
     .filling_half,

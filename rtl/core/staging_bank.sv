@@ -15,6 +15,7 @@ module staging_bank
 
   input  logic             sweep_start,
   input  logic             sweep_half,
+  input  logic [8:0]       sweep_top,
   output logic             sweep_busy
 );
 
@@ -186,23 +187,28 @@ module staging_bank
   always_ff @(posedge clk)
     read_word <= read1.valid ? {check_read_word[read1.half], data_read_word[read1.half]} : 72'h0;
 
-  // sweep both halves after reset
+  // sweep, both halves after reset, or one half from sweep_top down to word 0
   logic [8:0] sweep_address;
   logic [1:0] sweep_halves;
+  logic       sweep_last;
 
-  // The sweep address counts in LUTs, each bit toggling when the bits below
-  // are all ones. A carry chain here set the delay to which synthesis let
-  // every other cone of the bank grow.
+  // The sweep address counts down in LUTs, each bit toggling when the bits
+  // below are all zero. A carry chain here set the delay to which synthesis
+  // let every other cone of the bank grow. Counting down to word 0 keeps the
+  // end test a compare with a constant, registered a cycle ahead.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_halves <= 2'b11;
-      sweep_address <= '0;
+      sweep_address <= 9'd511;
+      sweep_last <= 1'b0;
     end else if (sweep_halves != 2'b00) begin
-      for (int i = 0; i < 9; i++) sweep_address[i] <= sweep_address[i] ^ (&(sweep_address | ~9'((1 << i) - 1)));
-      if (sweep_address == 9'd511) sweep_halves <= 2'b00;
+      for (int i = 0; i < 9; i++) sweep_address[i] <= sweep_address[i] ^ ~|(sweep_address & 9'((1 << i) - 1));
+      sweep_last <= sweep_address == 9'd1;
+      if (sweep_last) sweep_halves <= 2'b00;
     end else if (sweep_start) begin
       sweep_halves <= sweep_half ? 2'b10 : 2'b01;
-      sweep_address <= '0;
+      sweep_address <= sweep_top;
+      sweep_last <= sweep_top == 9'd0;
     end
   end
 
@@ -284,6 +290,13 @@ module staging_bank
     count = 0;
     for (int w = 0; w < BANK_WORDS; w++) if (written[half][w] != 8'h00) count++;
     return count;
+  endfunction
+
+  function automatic int highest_written(input logic half);
+    int highest;
+    highest = -1;
+    for (int w = 0; w < BANK_WORDS; w++) if (written[half][w] != 8'h00) highest = w;
+    return highest;
   endfunction
 
   always_ff @(posedge clk)

@@ -16,6 +16,7 @@ module staging_memory
 
   input  logic             sweep_start,
   input  logic             sweep_half,
+  input  logic [8:0]       sweep_top,
   output logic [BANKS-1:0] sweep_busy,
 
   output logic [BANKS-1:0] read_error,
@@ -61,6 +62,7 @@ module staging_memory
       .read_taken              (read_taken[b]),
       .sweep_start,
       .sweep_half,
+      .sweep_top,
       .sweep_busy              (sweep_busy[b])
     );
   end

@@ -18,6 +18,8 @@ faults=(
   "egress|core/batch_control.sv|s/(INDEX_BITS+1)'(RECORDS);/(INDEX_BITS+1)'(RECORDS + 1);/"
   "egress|core/batch_control.sv|s/record_sequence\\[head_index\\] == notice_sent_sequence;/1'b1;/"
   "egress|core/batch_control.sv|s/if (chunk_taken) half_written\\[filling_half\\] <= 1'b1;/if (chunk_taken) half_written[filling_half] <= 1'b0;/"
+  "egress|core/batch_control.sv|s/sweep_top <= half_top\\[!sweep_ready\\[0\\]\\];/sweep_top <= half_top[!sweep_ready[0]] - 9'd1;/"
+  "staging_bytes|core/staging_bank.sv|s/sweep_address <= sweep_top;/sweep_address <= sweep_top - 9'd1;/"
   "egress|core/egress_builder.sv|s/next_words = 14'((next_block.entry.bytes + 17'd7) >> 3);/next_words = 14'(next_block.entry.bytes >> 3);/"
   "link|link/ingress_fifo.sv|s/assign marker_base = rollback ? commit_pointer : work_pointer;/assign marker_base = work_pointer;/"
   "link|link/ingress_fifo.sv|s/<= {5'b10000, 64'd0};/<= {5'b00000, 64'd0};/"

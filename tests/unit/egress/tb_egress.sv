@@ -26,6 +26,8 @@ module tb_egress;
   logic         bases_valid, oversize;
   logic         crossbar_idle;
   logic         chunk_taken;
+  logic         chunk_reach, chunk_reach_half;
+  logic [8:0]   chunk_reach_word;
   logic         followable;
   logic [16:0]  watermark;
   logic         rows_landed;
@@ -35,6 +37,7 @@ module tb_egress;
 
   // staging side
   logic         sweep_start, sweep_half, sweep_busy;
+  logic [8:0]   sweep_top;
   bank_read_t   bank_read [BANKS];
   bank_data_t   bank_data [BANKS];
 
@@ -79,7 +82,8 @@ module tb_egress;
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_half, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready,
     .bases_valid, .oversize, .batch_followable (followable), .crossbar_idle, .chunk_taken,
-    .sweep_start, .sweep_half, .sweep_busy,
+    .chunk_reach, .chunk_reach_half, .chunk_reach_word,
+    .sweep_start, .sweep_half, .sweep_top, .sweep_busy,
     .filling, .filling_half,
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
     .job_take, .job_done, .job_rows,
@@ -120,6 +124,8 @@ module tb_egress;
   int          sweep_left;
   logic        swept_half;
   int          sweeps [2];
+  int          swept_top;
+  int          staged_words;
   int          reads_seen;
 
   typedef struct {
@@ -168,13 +174,15 @@ module tb_egress;
     if (rst) sweep_left = SWEEP_CYCLES;
     else if (sweep_left > 0) sweep_left--;
     else if (sweep_start) begin
-      sweep_left = SWEEP_CYCLES;
+      sweep_left = int'(sweep_top) + 1;
       swept_half = sweep_half;
+      swept_top = int'(sweep_top);
       sweeps[sweep_half]++;
-      for (int w = 0; w < HALF_WORDS; w++) begin
-        memory[sweep_half][w] = '0;
-        bad[sweep_half][w] = 1'b0;
-      end
+      for (int w = 0; w < HALF_WORDS; w++)
+        if (w / 16 <= int'(sweep_top)) begin
+          memory[sweep_half][w] = '0;
+          bad[sweep_half][w] = 1'b0;
+        end
     end
     sweep_busy = sweep_left > 0;
   end
@@ -437,11 +445,16 @@ module tb_egress;
       table_partition = 8'(p);
       table_entry = '{start_word: 13'(start), bytes: 17'(blocks[p].bytes), rows: 12'(blocks[p].rows)};
       chunk_taken = !too_large && words != 0;
+      chunk_reach = chunk_taken;
+      chunk_reach_half = 1'(r.half);
+      chunk_reach_word = 9'((start + words - 1) / 16);
       @(negedge clk);
       start += words;
     end
     table_write = 1'b0;
     chunk_taken = 1'b0;
+    chunk_reach = 1'b0;
+    staged_words = start;
     r.words[r.words.size() - 1].last = 1'b1;
     r.words.push_back(word_of(1'b1, 1'b1, 1'b0, r.sequence_number,
                               {16'(r.sequence_number), 23'h0, 9'(count), 8'h00, 8'h01}));
@@ -580,6 +593,9 @@ module tb_egress;
     oversize = 1'b0;
     crossbar_idle = 1'b1;
     chunk_taken = 1'b0;
+    chunk_reach = 1'b0;
+    chunk_reach_half = 1'b0;
+    chunk_reach_word = '0;
     followable = 1'b0;
     watermark = '0;
     rows_landed = 1'b0;
@@ -888,9 +904,26 @@ module tb_egress;
     planned = sweeps[r.half];
     fill_batch(r, 1'b0, 1'b0);
     drop(number++, 5, r, 1'b0);
-    repeat (20) @(negedge clk);
-    check(sweeps[r.half] == planned + 1, "written dropped half not swept");
-    check(!halves_free[r.half], "written dropped half free during its sweep");
+    begin
+      int waited;
+      waited = 0;
+      while (sweeps[r.half] == planned && waited < 50) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(sweeps[r.half] == planned + 1, "written dropped half not swept");
+      check(swept_top == (staged_words - 1) / 16,
+            $sformatf("dropped half of %0d words swept up to bank word %0d, %0d expected",
+                      staged_words, swept_top, (staged_words - 1) / 16));
+      check(!halves_free[r.half], "written dropped half free during its sweep");
+      waited = 0;
+      while (!halves_free[r.half] && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(halves_free[r.half] && waited <= swept_top + 8,
+            $sformatf("half swept up to bank word %0d free after %0d cycles", swept_top, waited));
+    end
     good_batch(number++, 3, 4, 80);
     good_batch(number++, 3, 4, 80);
     drain("dropped halves", 5000);

@@ -94,7 +94,7 @@ module tb_secded;
     .fill_half, .chunk, .crossbar_ready, .crossbar_idle,
     .crossbar_hold (1'b0), .set_done,
     .bank_read, .bank_data,
-    .sweep_start (1'b0), .sweep_half (1'b0), .sweep_busy,
+    .sweep_start (1'b0), .sweep_half (1'b0), .sweep_top (9'd511), .sweep_busy,
     .read_error, .read_error_uncorrectable, .read_error_half, .read_error_word
   );
 

@@ -15,6 +15,7 @@ module tb_staging;
   bank_read_t       bank_read [BANKS];
   bank_data_t       bank_data [BANKS];
   logic             sweep_start, sweep_half;
+  logic [8:0]       sweep_top;
   logic [BANKS-1:0] sweep_busy;
   logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
   logic [8:0]       read_error_word [BANKS];
@@ -31,7 +32,7 @@ module tb_staging;
     .fill_half, .chunk, .crossbar_ready, .crossbar_idle,
     .crossbar_hold (1'b0), .set_done,
     .bank_read, .bank_data,
-    .sweep_start, .sweep_half, .sweep_busy,
+    .sweep_start, .sweep_half, .sweep_top, .sweep_busy,
     .read_error, .read_error_uncorrectable, .read_error_half, .read_error_word
   );
 
@@ -426,6 +427,7 @@ module tb_staging;
     for (int b = 0; b < BANKS; b++) bank_read[b] = '0;
     sweep_start = 1'b0;
     sweep_half = 1'b0;
+    sweep_top = 9'd511;
   endtask
 
   // length of the last sweep, counted after reset ends or from sweep_start

@@ -16,6 +16,7 @@ module tb_staging_bytes;
   logic [71:0] read_word;
   bank_read_t  read_taken;
   logic        sweep_start, sweep_half, sweep_busy;
+  logic [8:0]  sweep_top;
 
   staging_bank dut (.*);
 
@@ -33,6 +34,7 @@ module tb_staging_bytes;
     read = '0;
     sweep_start = 1'b0;
     sweep_half = 1'b0;
+    sweep_top = 9'd511;
   endtask
 
   function automatic bank_write_t bytes(input logic half, input int word, input logic [7:0] mask);
@@ -337,6 +339,58 @@ module tb_staging_bytes;
     run_plan();
     check_word(1'b0, 20, "next batch, word 20");
     check_word(1'b0, 21, "next batch, word 21");
+    end_case();
+
+    // Words 0 to 37 of half 1 hold a batch and word 38 a marker. The sweep
+    // with top 37 must take 38 cycles, clear the batch and keep the marker.
+    begin_case("sweep up to its top word and no further");
+    begin
+      int top, length;
+      top = 37;
+      for (int w = 0; w <= top + 1; w++) plan.push_back(bytes(1'b1, w, w % 3 == 0 ? 8'hFF : 8'h3C));
+      plan.push_back(bytes(1'b1, 1, 8'hC3));
+      run_plan();
+      @(negedge clk);
+      sweep_start = 1'b1;
+      sweep_half = 1'b1;
+      sweep_top = 9'(top);
+      @(negedge clk);
+      idle_inputs();
+      length = 0;
+      while (sweep_busy && length < 600) begin
+        @(negedge clk);
+        length++;
+      end
+      check(length == top + 1, $sformatf("sweep to word %0d took %0d cycles, %0d expected", top, length, top + 1));
+      for (int w = 0; w <= top; w++) expected[1][w] = '0;
+      for (int w = 0; w < BANK_WORDS; w++) check_word(1'b1, w, "after the sweep to word 37");
+      check(stored(1'b1, top + 1) != 72'h0, "marker above the top cleared");
+      check_word(1'b0, 20, "other half, word 20");
+      check_word(1'b0, 21, "other half, word 21");
+
+      // the same half swept again up to word 0 only, then whole
+      @(negedge clk);
+      sweep_start = 1'b1;
+      sweep_half = 1'b1;
+      sweep_top = 9'd0;
+      @(negedge clk);
+      idle_inputs();
+      length = 0;
+      while (sweep_busy && length < 600) begin
+        @(negedge clk);
+        length++;
+      end
+      check(length == 1, $sformatf("sweep to word 0 took %0d cycles, 1 expected", length));
+      check_word(1'b1, top + 1, "marker after the sweep to word 0");
+      @(negedge clk);
+      sweep_start = 1'b1;
+      sweep_half = 1'b1;
+      @(negedge clk);
+      idle_inputs();
+      while (sweep_busy) @(negedge clk);
+      expected[1][top + 1] = '0;
+      check_word(1'b1, top + 1, "marker after the whole sweep");
+    end
     end_case();
 
     finish_report();
