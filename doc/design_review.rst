@@ -739,16 +739,18 @@ their target. Where no test exists yet, the cell says so.
        batch dropped late still costs the full sweep. One written drop is
        hidden behind the other half's drain, but two in a row are not.
      - medium
-     - Not built. A sweep bounded by the dropped batch's own extent would
-       fit the limit: the bases are valid before any chunk is taken, so the
-       batch's total of block words is known, and a sweep of only those
-       words takes at most a tenth of the batch's input time at 128 bytes a
-       cycle. Until then the case is a listed miss. Its blocks and notices
-       are correct.
-     - written_drops_in_a_row (listed miss at 3,636 ns). A copy of the RTL
-       that prints the sweeps showed half 0 swept from 135,585 ns and half
-       1 waiting, written, until half 0 was granted to batch 3 at
-       141,067 ns.
+     - Batch control keeps, beside each half's written flag, the highest
+       bank word that a chunk taken for the half reached (bits 15:7 of the
+       chunk's last byte address), cleared with the flag. A sweep clears
+       bank words 0 to that top in every bank, one a cycle, because a batch
+       writes nothing at or above its total size. Each batch of the case
+       reaches bank word 3 and is swept in 4 cycles. The sweep after reset
+       still clears all 512 words of both halves.
+     - written_drops_in_a_row (first block 1,622 ns after the last input
+       word, no longer a listed miss), ``tests/unit/staging_bytes`` (a
+       sweep up to word 37 clears words 0 to 37 in 38 cycles and leaves word
+       38), ``tests/unit/egress`` (the top of a dropped half), the core's
+       assertions at every sweep start and every grant
    * - 49
      - A batch dropped after its grant with chunks still in the crossbar and
        the bank pipelines, and a chunk taken in the cycle of the drop. The

@@ -80,7 +80,21 @@ followed batch still writes until its seal. The flag is therefore final when
 it is read. The half of a batch dropped before any chunk was taken, the
 half of an oversize batch, which the parser never lets write, and a held
 half that the egress had read whole are freed in the cycle after their
-release condition, without the 512-cycle sweep.
+release condition, without a sweep.
+
+A sweep clears only bank words 0 to the half's top, in every bank (see
+"Staging memory", section Sweep). The top is the highest bank word that a
+chunk taken for the half has reached since the flag was last cleared, and it
+is cleared with the flag. The core forms the bank word of each chunk's last
+byte (byte address bits 15:7) at every take and hands the largest of the
+take to batch control 4 cycles later as ``chunk_reach_word``, with the half
+it sampled at the take (``chunk_reach_half``). The top of a half is
+therefore complete 5 cycles after its last take. The settle of
+``crossbar_idle`` that a dropped half waits for, or that the seal of an
+aborted half waited for, starts the sweep at least 6 cycles after the last
+take. Simulation assertions in the core check at every ``sweep_start`` that
+no take for the swept half is still on its way and that no bank holds a
+byte written above ``sweep_top``.
 
 A simulation assertion in the core checks at every grant that no word of
 the granted half holds a byte written since the word's last sweep or clear,
@@ -488,10 +502,15 @@ No handshake completes while ``rst`` is high.
      - in
      - 1
      - the crossbar takes a chunk for ``filling_half`` in this cycle
-   * - ``sweep_start``, ``sweep_half``
+   * - ``chunk_reach``, ``chunk_reach_half``, ``chunk_reach_word``
+     - in
+     - 1, 1, 9
+     - 4 cycles after a take, its half and the highest bank word that its
+       chunks reached
+   * - ``sweep_start``, ``sweep_half``, ``sweep_top``
      - out
-     - 1, 1
-     - one-cycle sweep request to every bank
+     - 1, 1, 9
+     - one-cycle sweep request to every bank, up to bank word ``sweep_top``
    * - ``sweep_busy``
      - in
      - 1
@@ -649,8 +668,9 @@ Resources
 ``synth_ecp5 -nowidelut`` (Yosys 0.69) and placed and routed out of context
 with a 125 MHz clock by ``flow/ooc/egress.sh`` (nextpnr-ecp5 0.11.1), the
 builder on seeds 1 to 3 and the watermark on seed 1. ``batch_control`` was
-synthesized alone and not placed, at commit ``6eb7784``. The written flags
-of the halves cost it 13 LUT4 and 2 flip-flops.
+synthesized alone and not placed, at commit ``351c646``. The written flags
+of the halves cost it 13 LUT4 and 2 flip-flops, and their tops with
+``sweep_top`` 64 LUT4, 4 carry cells and 27 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -677,10 +697,10 @@ of the halves cost it 13 LUT4 and 2 flip-flops.
      - 0
      - 131.82 MHz
    * - ``batch_control``
-     - 444
+     - 508
      - 15
-     - 146
-     - 0
+     - 173
+     - 4
      - 0
      - not placed
 

@@ -211,7 +211,7 @@ Staging halves
      - last read (to free), or a tx reset (to swept)
    * - swept
      - drop, abort, core reset
-     - 512 cycles later (to free)
+     - the sweep's end (to free)
 
 A half is written only while filling. Every read clears the word, so a half
 read out whole is clean and is freed as soon as its end notice is written. Its

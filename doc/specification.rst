@@ -769,7 +769,10 @@ with valid check bits 2 cycles after the read. The read is of the other half,
 or of the filling half when the crossbar has issued no write 2 and 4 cycles
 before it, and only of a word whose writes have all landed. At most one
 even and one odd bank are read in a cycle, because the staging memory has one
-decoder for each. A sweep clears a whole half in 512 cycles. The pipeline
+decoder for each. After reset a sweep clears both halves in 512 cycles. The
+sweep of a dropped or aborted half clears bank words 0 to the highest bank
+word that the batch's writes reached, one bank word a cycle in all banks,
+because a batch writes nothing at or above its total size. The pipeline
 stages and latencies are given in "Staging memory".
 
 Egress FIFO

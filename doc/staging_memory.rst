@@ -277,10 +277,20 @@ Sweep
 -----
 
 After reset every bank writes zero into both halves at one word a cycle,
-which takes 512 cycles. ``sweep_start`` with ``sweep_half`` clears one half
-the same way, for a dropped or aborted half that a write has reached since
-its last sweep or complete drain. A half that no write reached is still all
-zero and is freed without a sweep (see "Egress", section "Staging halves").
+which takes 512 cycles. ``sweep_start`` clears the half ``sweep_half`` of a
+dropped or aborted batch whose writes reached it. Every bank writes zero
+into bank words ``sweep_top`` down to 0 of that half, one word a cycle, so
+the sweep takes ``sweep_top`` + 1 cycles. A batch writes its half only below
+its total size, because its blocks start at byte 0 and follow each other.
+Batch control therefore gives as ``sweep_top`` the highest bank word that
+the batch's chunks reached, byte address bits 15:7 of their last bytes, and
+every word above it is still zero (see "Egress", section "Staging halves").
+A batch of b bytes is swept in ceil(b / 128) cycles, and a batch of 64 KiB
+in 512 cycles (5,461 ns). A half that no write reached is freed without a
+sweep.
+
+The sweep address counts down in LUTs with no carry chain, so that the end
+of a sweep is the compare of the address with 1, registered a cycle ahead.
 ``sweep_busy`` is high during a sweep. A ``sweep_start`` during a sweep is
 ignored. No write may reach a half while it is being swept, so no batch may
 fill a half before its sweep has ended.
@@ -312,6 +322,9 @@ Latencies
    * - ``rst`` low
      - sweep done, ``sweep_busy`` low
      - 512
+   * - ``sweep_start``
+     - sweep done, ``sweep_busy`` low
+     - ``sweep_top`` + 2
 
 Ports
 -----
@@ -338,9 +351,9 @@ Ports
    * - ``bank_data[16]``
      - out
      - decoded word and flags, 5 cycles after the read
-   * - ``sweep_start``, ``sweep_half``, ``sweep_busy[16]``
-     - in, in, out
-     - sweep of one half
+   * - ``sweep_start``, ``sweep_half``, ``sweep_top``, ``sweep_busy[16]``
+     - in, in, in, out
+     - sweep of one half from bank word ``sweep_top`` down to 0
    * - ``read_error*[16]``
      - out
      - errors found by the egress decoders, on the bank that was read
@@ -374,9 +387,9 @@ Ports
      - out
      - raw code word of the half that was read, zero unless read, one
        cycle after ``read_taken``
-   * - ``sweep_start``, ``sweep_half``, ``sweep_busy``
-     - in, in, out
-     - sweep of one half
+   * - ``sweep_start``, ``sweep_half``, ``sweep_top``, ``sweep_busy``
+     - in, in, in, out
+     - sweep of one half from bank word ``sweep_top`` down to 0
 
 Errors
 ------

@@ -109,8 +109,9 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        with its clear, single and double flips before, between and after
        partial writes, a check bit flip under a forwarded and under a full
        write, a sweep of one half while the other is written, a write in the
-       first cycles after a sweep, and a reset while writes are in stages 0
-       to 2
+       first cycles after a sweep, a reset while writes are in stages 0
+       to 2, and sweeps up to bank words 37 and 0 that take 38 cycles and 1
+       and leave the word above their top
    * - ``cursor``
      - ``cursor_engine``
      - 2,048 rows to one partition with exactly 65,536 and 65,537 bytes,
@@ -129,7 +130,7 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        confirmation that does not match the head, a full ring of
        eight records, a tx flush in the middle of a drain, a dropped half
        that no write reached (freed at once) and one that was written
-       (swept), a drained half aborted by a flush before its confirmation
+       (swept up to the bank word of its last block word), a drained half aborted by a flush before its confirmation
        (freed without a sweep), and a core reset. Every grant requires the
        granted half of the model to be all zero
    * - ``link``
@@ -340,6 +341,12 @@ cases fail.
      - no half ever marked written, so every dropped or aborted half is
        freed without a sweep
      - 10 of 18 cases fail
+   * - ``egress``
+     - sweep top one bank word below the half's top
+     - 9 of 18 cases fail
+   * - ``staging_bytes``
+     - sweep started one bank word below ``sweep_top``
+     - 1 of 11 cases fails (the sweep up to its top)
    * - ``link``
      - marker written at the working pointer after a rollback
      - 6 of 10 cases fail
@@ -399,8 +406,9 @@ The rows of ``front``, ``scatter``, ``egress_fifo``, ``link_tx`` and
 ``registers`` are from the run of ``plant.sh`` at commit ``9c1cccf``, those
 of ``secded`` and ``staging`` from its run at ``62e3210``, the row of the
 written flag from the run of ``plant.sh egress`` at commit ``6eb7784``, in
-which the other egress rows were caught too, and the others from earlier runs
-of their benches.
+which the other egress rows were caught too, the rows of the sweep top from
+the run of ``plant.sh staging_bytes egress`` at commit ``351c646``, and the
+others from earlier runs of their benches.
 
 The planted fault of row 3 of ``tests/mutants/table.csv`` takes the
 ``forwarded`` tag of a partial write from ``match0 && match1 || match2``.
@@ -879,14 +887,14 @@ taken and are swept. Batch 9 leaves at 1,903 ns. ``bases_before_grant``
 drops two batches after their grants, neither with a chunk taken, and went
 from 5,616 to 1,822 ns. ``written_drops_in_a_row`` drops two batches of one
 int64 column for their length after their value words were taken, so both
-halves are swept, and its short third batch waits for the first sweep. Its
-first block leaves 3,636 ns after its last input word, so it is a listed
-miss (design review row 48). It was run alone and is not in the figures
-below.
+halves are swept. While each sweep cleared the whole half, its short third
+batch waited for the first sweep and its first block left 3,636 ns after its
+last input word (design review row 48). A sweep now stops at the highest
+bank word that the batch's chunks reached, word 3 for these batches, and
+the third batch's first block leaves at 1,622 ns.
 
-Results of the last run, at commits ``6eb7784`` and ``c08a0e1`` with the
-same figures: 39 of 41 runs pass and two are listed misses of the latency
-limit. The first-block latency of every line
+Results of the last run, at commit ``351c646``: 40 of 42 runs pass and two
+are listed misses of the latency limit. The first-block latency of every line
 before and after the fix of row 41 is given in ``runs/byte-column.md``.
 
 .. list-table::
