@@ -125,12 +125,10 @@ Every missed target, failing test and unbuilt part, with its cause.
    send the fault's word while the work gate holds the credit; the egress
    unit bench covers that flush.
 3. **Out-of-context margins.** The crossbar with the staging banks meets
-   125 MHz on three seeds since each bank forms its forwarding matches a
-   cycle ahead from the crossbar's port register and the registers that
-   yosys had merged across the 16 banks are kept apart
-   (`runs/ooc-staging-matches.md`). Its five-level stage 1 holds with the
-   hierarchy kept, as out of context, while the flattened whole design maps
-   across the module boundary. The `keep` rules that hold the copies apart
+   125 MHz on three seeds at 141.00 to 142.63 MHz (`fedeac2`,
+   `runs/pnr-23.md`), with the crossbar's issue logic as the worst path,
+   since the bank writes bytes under byte enables and updates only the check
+   bits. The `keep` rules that hold the crossbar's copies apart
    (on the process, not the signal, and a block of its own for an array
    element) are easy to break in a later edit; `make ooc` checks the row
    copies. The batch path front end reaches 101.17
@@ -149,16 +147,19 @@ Every missed target, failing test and unbuilt part, with its cause.
    (`runs/ooc-egress.md`). Units are synthesized with their hierarchy kept
    out of context, while the whole design is flattened, so their depth gains
    may not all carry over.
-4. **Size above the estimate.** 55,214 LUT4 by unit against 51,000 at
-   `f6fe9ef` (52,320 at `7876577`, 62,373 at `25def46`): the crossbar and
-   banks (19,602 against 17,000) and batch control with the egress builder
-   and the write watermark (4,303 against 2,000) are over their estimates,
-   while the front path (17,158, of which 1,796 came with its timing
-   changes), the cursor engine (4,898), the ingress link (3,347) and the
-   registers (2,279) are within theirs. `flow/unit_sizes.py` charges a cell
-   to the unit whose net it drives, so cells move between units when only
-   names change (up to a few hundred LUT4). Packed, the design fills 71%
-   of the LUT cells. The cursor engine's bank codes keep a 2-bit code per
+4. **Size against the estimate.** 49,464 LUT4 by unit against 51,000 at
+   `fedeac2` (55,214 at `f6fe9ef`, before the byte-write bank). Batch
+   control with the egress builder and the write watermark (4,270 against
+   2,000) is over its estimate, while the crossbar and banks (13,511 against
+   17,000), the front path (17,236), the cursor engine (4,898), the ingress
+   link (3,362) and the registers (2,211) are within theirs.
+   `flow/unit_sizes.py` charges a cell to the unit whose net it drives, so
+   cells move between units when only names change (up to a few hundred
+   LUT4). The design takes 176 of 208 EBR against the requirements'
+   estimate of 134, because each staging bank keeps its check bits in block
+   RAMs of their own (96 EBR for staging against 64), and the cursor engine
+   takes 16 against 4. Packed, the design fills 64% of the LUT cells.
+   The cursor engine's bank codes keep a 2-bit code per
    store word in block RAM across batches, so an upset code bit stays until
    the partition's owning lane next writes it, and the four copies of a bank
    must start with equal codes (design review row 32). Its stale bit and
@@ -247,12 +248,19 @@ Every missed target, failing test and unbuilt part, with its cause.
     port and head structures with the same fields but one, and the out-of-context scripts
     of the link and the staging memory repeat the same seed loop. A shared
     bench package and one seed runner would remove them; neither is written.
-19. **Latency after two drops.** When two batches are dropped after their
-    grants, their halves are swept one after the other, 512 cycles each, and
-    the next batch waits for the first sweep to end. In `bases_before_grant`
-    its first block leaves 5,616 ns after its last input word against 2 us
-    (design review row 34). Its blocks and notices are correct. A faster
-    sweep is not built.
+19. **Latency after drops.** A dropped or aborted half is swept only up to
+    the highest bank word that its batch's chunks reached, and a dropped
+    half that no chunk reached is freed without a sweep (design review rows
+    34 and 48). `bases_before_grant` passes at 1,822 ns, `malformed_each
+    +seed=1` at 1,903 ns and `written_drops_in_a_row` at 1,622 ns
+    (`runs/sweep-skip.md`, `runs/sweep-top.md`), with 178 ns and 97 ns of
+    margin in the first two. The sweep still takes a cycle for each bank
+    word up to that top, one half at a time, so a large batch dropped after
+    most of its chunks were written, closely followed by a second such drop,
+    can still make the next batch wait up to about 512 cycles for a half;
+    no case has that sequence. An aborted half is swept to the top of its
+    whole batch (word 511 and 5,472 ns in `tx_reset_mid_drain`).
+    `sweep_top` is a 9-bit net from batch control to all 16 banks.
 20. **Block table queue epochs.** The core's block table queues hold one
     batch's entries at a time and carry that batch's epoch, and batch
     control sees the filling batch's own bases (design review row 35;
@@ -295,19 +303,23 @@ Every missed target, failing test and unbuilt part, with its cause.
     each bench 900 s, and on a loaded machine the staging bench's build
     alone took 955 s, so a run can time out (which counts as a failure, not
     a catch).
-25. **Dropped halves swept one at a time.** `malformed_each` with seed 1
-    instead of its CI seed 5 misses the latency limit at 5,244 ns for batch 9
-    (a listed miss): three halves dropped after their grants are swept for
-    512 cycles each, one after the other, and batch 9 waits 3,370 ns for a
-    free half (`runs/byte-column.md`). A half that no write reached is swept
-    all the same; skipping that sweep is not built. Short batches of one
-    narrow column, which sent zero block words before the fix of design
-    review row 41, pass.
+25. **Staging bank check bits.** A write adds its bytes under byte enables
+    and XORs their check bits into the word's, which holds only because
+    every byte of a half is zero when its batch starts and is written once;
+    simulation assertions in `staging_bank` and `c2r_core` check both, no
+    proof does. Writes neither read nor correct the old data, so a flipped
+    bit is reported only when the egress reads its word, and a flipped check
+    bit is overwritten without a report when the next write of its word is
+    a full write or takes its check bits from the pipeline (design review
+    row 44). The byte-write bank needs 96 EBR for staging against 64, so the
+    design takes 176 of 208 EBR and leaves 32 for the field upgrade.
 26. **Front end timing changes.** The chunker's output holds two sets, so
     while the scatter lanes stall it can run one set further ahead than
     before; no case or steady-bench batch showed a difference. With the
     lane head copies, `malformed_each` at its CI seed passes only because
     no section takes a cycle more than before: one cycle more per wide or
     variable section lets the frame-fault batch take a half before its drop,
-    and the next batch then waits 4.6 us for the sweep (the mechanism of
-    item 25), so its pass depends on that timing (`runs/ooc-front.md`).
+    and the next batch then waited 4.6 us for the sweep (`runs/ooc-front.md`).
+    Since the sweep skips unwritten halves and stops at the written top
+    (item 19), that wait is shorter, but no run has measured the case with
+    the extra cycle since.

@@ -1,4 +1,4 @@
-# Place and route of the whole design, runs 23 to 31
+# Place and route of the whole design, runs 23 to 34
 
 Runs 14 to 22 left router2 above 9,000 overused wires, most of it on the
 staging banks' 72-bit paths beside their block RAMs and on the metadata
@@ -69,3 +69,58 @@ whose banks are far from the centre, has none.
 
 After placement nextpnr estimates core_clk at 47.90 MHz, rx_sclk at
 114.40 MHz and tx_sclk at 100.94 MHz (run 25).
+
+## Lane words of 32 bits
+
+A chunk's four bytes take consecutive positions of a word, so the crossbar
+now sends each lane's chunk to the banks as a 32-bit word rotated by the
+offset modulo 4, and each bank byte l takes byte ``l mod 4`` of its lane's
+word (`fedeac2`). The centre register and the eight row copies halve, the
+netlist loses 1,158 flip-flops (25,408), and the placer's wire length falls
+to 445,674 and 444,548 on seeds 1 and 2. Out of context the crossbar with
+the banks reaches 141.00, 142.63 and 141.92 MHz on seeds 1 to 3.
+
+## Routed
+
+Router1, which had crawled on every earlier netlist, routes the placements
+with the banks in the middle of the rows.
+
+| Run | Netlist, router, seed | Result |
+|---|---|---|
+| 31 | `74af044` with the floorplan of `00e720a`, router1, 1 | routed in 1,216 s |
+| 32 | `fedeac2`, router2, 1 and 2 | lowest 742 overused wires (iteration 26) and 13 (iteration 151), neither finished, stopped |
+| 33 | `fedeac2`, router1, 1 and 2 | routed in 945 s and 920 s |
+
+| Clock | Target | Run 31 | Run 33, seed 1 | Run 33, seed 2 |
+|---|---|---|---|---|
+| core_clk | 93.75 MHz | 50.55 | 49.22 | 50.01 |
+| rx_sclk | 150 MHz | 126.25 | 116.92 | 123.09 |
+| tx_sclk | 150 MHz | 138.29 | 145.60 | 139.80 |
+| reg_clk | 25 MHz | 115.61 | 123.14 | 120.34 |
+
+nextpnr reports no hold violation in any of the three, and does not time the
+300 MHz edge clocks. Every clock crossing of the specification's table stays
+within the shorter period (run 31: 0.91 to 5.87 ns). `ecppack` packs the
+configuration of run 31 into a 1,560,903-byte compressed bitstream.
+
+    Info: 	              DP16KD:     176/    208    84%
+    Info: 	          MULT18X18D:      10/    156     6%
+    Info: 	          TRELLIS_FF:   26566/  83640    31%
+    Info: 	        TRELLIS_COMB:   54244/  83640    64%
+    Info: Routing complete.
+    Info: Router1 time 1215.97s
+    ERROR: Max frequency for clock              '$glbnet$core_clk': 50.55 MHz (FAIL at 93.76 MHz)
+
+The worst core_clk path of run 31 (19.78 ns, 7.37 ns of logic and 12.02 ns
+of routing) runs from a lane's `completed` count through the carry chains
+of the work gate's backlog (`credits.work_backlog`) and of
+`core.bases_pending` into `credits.backlog_quarters`. 1,412 core_clk
+register and block RAM inputs arrive later than 10.67 ns, most in the parser
+(331, worst 16.79 ns), the lanes (165), the egress FIFO's write side (299),
+the status counters (114, 16.66 ns), batch control's records and half state
+(90, 16.12 ns), the cursor engine's base table output (52, 14.08 ns) and the
+credit arithmetic. The worst tx_sclk path (run 33, seed 2) is the transmit
+reset flip-flop driving every lane's output register (7.15 ns, 6.30 ns of
+it routing), and the worst rx_sclk path runs from a lane's input register to
+the trainer far from its pins (8.12 ns, 5.90 ns routing). Out of context
+both link clocks met 150 MHz with 9 to 15% to spare.
