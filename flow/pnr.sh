@@ -34,11 +34,18 @@ awk '$1 == "Info:" && $3 ~ /^[0-9]+\/$/ && $5 ~ /%$/ {
 # placement and routing
 # router2 stalls near 3,300 overused wires around the staging banks on this
 # placement, where router1 finishes in about 20 minutes
+# nextpnr ends with an error when a clock misses, after writing its outputs,
+# so the timing check below decides, and a missing output fails the run
+routed=0
 nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf \
   --placer static --router router1 --seed "$mode" --pre-place flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placed.svg" --textcfg "$out/c2r_top.config" \
-  --log "$out/pnr.log" --quiet
+  --log "$out/pnr.log" --quiet || routed=$?
+for file in report.json c2r_top.config; do
+  [ -s "$out/$file" ] || { echo "pnr: nextpnr ended with $routed and wrote no $file" >&2; exit 1; }
+done
+grep -q "Routing complete" "$out/pnr.log" || { echo "pnr: routing did not complete" >&2; exit 1; }
 
 # timing, then the bitstream, which is packed even when timing fails
 status=0

@@ -80,34 +80,30 @@ records in `runs/` give the commands and report lines.
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **The whole design does not route.** Router2 stalls and router1 does not
-   finish on any netlist tried (`runs/pnr-14.md`). Yosys had merged
-   registers whose inputs are equal in every staging bank (the read half,
-   the head half and tag, the lane data row copies), so single flip-flops
-   drove up to 1,218 sinks in all 16 banks over both EBR rows; keeping them
-   apart lowered router2's floor from 22,137 overused wires (`7876577`,
-   `runs/pnr-11.md`) to 13,573, and spreading each row's banks over the
-   whole row to 9,792 at `3a6ab21`; four banks spread along each of the
-   four EBR rows (the committed floorplan) reached 9,340 at `619077f` (68%
-   of the LUT cells). Router1 left 30,164 of 241,810 arcs unrouted after 3 hours at
-   `dae099e`. Wide LUTs (synthesis without `-nowidelut`) and router2's
-   alternate weights were worse. The remaining overuse lies on the staging
-   banks' own 72-bit paths between their four block RAMs and their SECDED
-   logic (about 40%), the metadata lanes' block RAM paths in EBR row 22
-   (12 to 18%) and the bank read words to the parity decoders (5%), on 2-
-   and 6-tile wires and the wires inside the tiles, beside the EBR rows.
-   The front end's timing changes added 1,796 LUT4 and 1,305 flip-flops, so
-   the current netlist fills 71% of the LUT cells and stays higher (17,108
-   overused wires at the eleventh iteration of run 22, `def3a8f`). So no
-   routed frequency, hold figure, routed crossing delay, bitstream or
-   four-seed result of the whole design exists. After
-   placement nextpnr estimates core_clk at 39.73 to 47.30 MHz against
-   93.75 MHz. The next work is a staging bank with fewer wide paths
-   between its block RAMs and its SECDED logic, and the metadata lanes'
-   block RAM paths. The floorplan's
-   logic regions never legalized with the static placer
-   (`runs/pnr-3.md`), so `make pnr` fixes only the staging EBR and the
-   PLLs.
+1. **Whole-design timing.** The whole design places and routes with the
+   static placer and router1 (`runs/pnr-23.md`) since the staging bank
+   writes bytes under byte enables and updates only the check bits, the
+   crossbar carries 32-bit lane words to the banks, and the banks of each
+   EBR row stand side by side in its middle. On `fedeac2` router1 took
+   945 s and 920 s on seeds 1 and 2, and core_clk reaches 49.22 and
+   50.01 MHz against 93.75 MHz, rx_sclk 116.92 and 123.09 MHz and tx_sclk
+   145.60 and 139.80 MHz against 150 MHz; nextpnr reports no hold violation
+   and every clock crossing stays within the shorter period. About 1,400
+   core_clk register inputs arrive later than 10.67 ns (run 31): the worst
+   path (19.78 ns) runs through the carry chains of the work gate's backlog
+   and `core.bases_pending`, and the parser (331 inputs, up to 16.79 ns),
+   the lanes, the egress FIFO's write side, the status counters, batch
+   control's half state and the cursor engine's base table follow. The
+   link clocks met 150 MHz out of context; in the whole design the transmit
+   reset flip-flop drives every output register across banks 2 and 3, and
+   the receive trainer sits far from its pins. nextpnr does not time the
+   300 MHz edge clocks (item 14), so `flow/check_timing.py` fails them as
+   unchecked. Router2 does not finish on these placements (lowest 13
+   overused wires at its 151st iteration, run 32), so `make pnr` uses
+   router1. The floorplan's logic regions never legalized with the static
+   placer (`runs/pnr-3.md`), so `make pnr` fixes only the staging EBR and
+   the PLLs. Not done: the release's four seeds meeting every clock, the
+   flash image with both images.
 2. **Header-only batches.** The egress now follows a batch made of prefix
    slices only from its commit, behind a watermark of the rows whose last
    slice has landed (`runs/header-latency.md`). `header_only_p1`,
