@@ -1141,31 +1141,49 @@ module batch_parser
       end
     end
   end
-  // work estimate
+  // work backlog, two register stages
+  logic [1:0][12:0] pair_most;
+  logic [1:0]       pair_over;
+  logic [12:0]      most;
+
+  always_ff @(posedge clk)
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_most[pair] <= 13'(pending[2 * pair] > pending[2 * pair + 1] ? pending[2 * pair] : pending[2 * pair + 1]);
+      pair_over[pair] <= pending[2 * pair] > 15'd8000 || pending[2 * pair + 1] > 15'd8000;
+    end
+
+  assign most = pair_most[0] > pair_most[1] ? pair_most[0] : pair_most[1];
+
+  always_ff @(posedge clk)
+    work_backlog <= (pair_over != '0 ? 13'd8000 : most) + (prefix_pending ? 13'd64 : 13'd0);
+
+  // section cost, registered with the section's words
+  logic [5:0]  cost_now;
+  logic [2:0]  slices_per_row;
+  logic [17:0] buffered;
+
   always_comb begin
-    logic [14:0] most;
-    logic [2:0]  slices_per_row;
-    logic [17:0] buffered;
-    most = '0;
     buffered = 18'(buffer_bytes[section_index[1:0]]);
-    for (int i = 0; i < 4; i++) if (pending[i] > most) most = pending[i];
-    work_backlog = 13'(most > 15'd8000 ? 15'd8000 : most) + (prefix_pending ? 13'd64 : 13'd0);
-    work_section_words = state == WALK ? section_words - word_index : 14'd0;
     slices_per_row = 3'(complete_after - complete_before);
     case (section)
       SECTION_NARROW: begin
-        if (slices_per_row == 3'd0) work_cost = 6'd4;
-        else if (width == 7'd1) work_cost = 6'd16 * 6'(slices_per_row);
-        else work_cost = 6'd8 * 6'(slices_per_row);
+        if (slices_per_row == 3'd0) cost_now = 6'd4;
+        else if (width == 7'd1) cost_now = 6'd16 * 6'(slices_per_row);
+        else cost_now = 6'd8 * 6'(slices_per_row);
       end
       SECTION_VAR: begin
-        if (buffered >= 18'({rows, 4'b0000})) work_cost = 6'd5;
-        else if (buffered >= 18'({rows, 2'b00})) work_cost = 6'd8;
-        else if (buffered >= 18'(rows)) work_cost = 6'd20;
-        else work_cost = 6'd36;
+        if (buffered >= 18'({rows, 4'b0000})) cost_now = 6'd5;
+        else if (buffered >= 18'({rows, 2'b00})) cost_now = 6'd8;
+        else if (buffered >= 18'(rows)) cost_now = 6'd20;
+        else cost_now = 6'd36;
       end
-      default: work_cost = 6'd4;
+      default: cost_now = 6'd4;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    work_section_words <= walking ? section_words - word_index : 14'd0;
+    work_cost <= cost_now;
   end
 
 `ifndef SYNTHESIS

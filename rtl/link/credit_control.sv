@@ -143,7 +143,7 @@ module credit_control
   logic [13:0]        section_pairs;
   logic [5:0]         cost;
   logic [14:0]        backlog_quarters;
-  logic [15:0]        batch_pairs;
+  logic [15:0]        batch_pairs, batch_pairs_before;
   logic signed [21:0] section_credit;
 
   always_ff @(posedge clk) begin
@@ -155,7 +155,10 @@ module credit_control
     cost              <= work_cost;
     backlog_quarters  <= {work_backlog, 2'b00};
     batch_pairs       <= batch_words_left;
-    section_credit    <= signed'(22'({work_section_words, 2'b00})) - signed'(22'(work_section_words) * 22'(work_cost));
+    // the parser registers its section's words and cost, so the batch's
+    // words left are compared a cycle late to match
+    batch_pairs_before <= batch_pairs;
+    section_credit    <= -signed'(22'(work_section_words) * 22'(work_cost - 6'd4));
   end
 
   // The gate asks for Q + c(n) <= 94 cycles, in quarters. Inside the section
@@ -181,7 +184,7 @@ module credit_control
     backlog_delayed  <= backlog_quarters;
     batch_known      <= batch_pairs != '0;
     batch_covered    <= 16'(outstanding_pairs) >= batch_pairs;
-    last_section     <= 16'(section_pairs) >= batch_pairs;
+    last_section     <= 16'(section_pairs) >= batch_pairs_before;
     starved          <= queued_units == '0 && grant - sent_count < 9'd2;
   end
 

@@ -121,11 +121,19 @@ module ingress_fifo
     );
   end
 
+  // The decoded write pointer is registered to keep the Gray decode out of
+  // the fetch path. Words committed a cycle earlier are seen a cycle later.
+  logic [9:0] write_pointer_seen;
+
+  always_ff @(posedge read_clk)
+    if (read_hold) write_pointer_seen <= '0;
+    else           write_pointer_seen <= from_gray(write_gray_sync);
+
   // the held pair is dropped in the first cycle of a flush, before the
   // registers below have seen the hold
   assign pair_valid = fetched && !read_hold;
 
-  assign fetch = !read_hold && read_pointer != from_gray(write_gray_sync)
+  assign fetch = !read_hold && read_pointer != write_pointer_seen
               && (!pair_valid || pair_ready);
 
   always_ff @(posedge read_clk)

@@ -180,13 +180,21 @@ module core_status
     amounts[25]  = 32'(event_lost);
   end
 
+  // The increments are registered because their sources lie across the core.
+  // The counters therefore trail the events by a cycle.
+  logic [25:0][31:0] amounts_held;
+
+  always_ff @(posedge clk)
+    if (rst || counter_clear) amounts_held <= '0;
+    else                      amounts_held <= amounts;
+
   always_ff @(posedge clk)
     if (rst || counter_clear) counters <= '0;
     else begin
       for (int pair = 0; pair < 5; pair++)
-        {counters[2 * pair + 1], counters[2 * pair]} <= {counters[2 * pair + 1], counters[2 * pair]} + 64'(amounts[2 * pair]);
+        {counters[2 * pair + 1], counters[2 * pair]} <= {counters[2 * pair + 1], counters[2 * pair]} + 64'(amounts_held[2 * pair]);
       for (int index = 10; index < 26; index++)
-        counters[index] <= counters[index] + amounts[index];
+        counters[index] <= counters[index] + amounts_held[index];
     end
 
   assign words = {{28'd0, status_bits}, credit_words, counters};
