@@ -1187,6 +1187,26 @@ module batch_parser
   end
 
 `ifndef SYNTHESIS
+  // The work gate sees the lanes' backlog two cycles late. Past the bitmaps a
+  // lane completes at most four slices a cycle, so the backlog seen must never
+  // be more than eight slices short there.
+  logic [14:0] backlog_now;
+  logic [1:0][14:0] backlog_history;
+  logic [1:0]  counted_history;
+
+  always_comb begin
+    backlog_now = '0;
+    for (int i = 0; i < 4; i++) if (pending[i] > backlog_now) backlog_now = pending[i];
+  end
+
+  always_ff @(posedge clk) begin
+    backlog_history <= {backlog_history[0], backlog_now};
+    counted_history <= {counted_history[0], !rst && !restart && walking && section != SECTION_BITMAP};
+    if (!rst && !restart && walking && section != SECTION_BITMAP && counted_history == 2'b11 && backlog_history[1] <= 15'd8000)
+      assert (backlog_now <= backlog_history[1] + 15'd8)
+        else $error("batch_parser: lane backlog rose by %0d slices in two cycles", backlog_now - backlog_history[1]);
+  end
+
   // the walk flag follows the state
   always_ff @(posedge clk) begin
     if (!rst) assert (walking == (state == WALK)) else $error("batch_parser: walk flag apart from the state");

@@ -123,9 +123,19 @@ module credit_control
   assign host_trained = receiver_trained;
 
   // units freed from the ingress fifo
+  // The read is registered first because pair_read comes from the parser's
+  // take. A unit then stays outstanding for one cycle more.
+  logic       read_seen;
+  logic [1:0] read_units;
+
+  always_ff @(posedge clk) begin
+    read_seen  <= !rst && pair_read;
+    read_units <= pair_units;
+  end
+
   always_ff @(posedge clk)
     if (rst || ingress_flushing) freed <= '0;
-    else if (pair_read)          freed <= freed + 9'(pair_units);
+    else if (read_seen)          freed <= freed + 9'(read_units);
 
   // ingress grant, target S + W - (R - F)
   logic [8:0] ahead;

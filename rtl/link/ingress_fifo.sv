@@ -129,30 +129,43 @@ module ingress_fifo
     if (read_hold) write_pointer_seen <= '0;
     else           write_pointer_seen <= from_gray(write_gray_sync);
 
+  // skid pair
+  // The fetched pair moves to the skid whenever the skid is empty, so the
+  // fetch and the read pointer never wait on pair_ready. pair_ready only
+  // decides whether the skid fills or empties.
+  logic                skid_valid;
+  ingress_pair_t       skid;
+  ingress_pair_t       fetched_pair;
+
+  assign fetched_pair = {odd_word[68:64], odd_word[63:0], even_word};
+
   // the held pair is dropped in the first cycle of a flush, before the
   // registers below have seen the hold
-  assign pair_valid = fetched && !read_hold;
+  assign pair_valid = (fetched || skid_valid) && !read_hold;
+  assign pair       = skid_valid ? skid : fetched_pair;
 
-  assign fetch = !read_hold && read_pointer != write_pointer_seen
-              && (!pair_valid || pair_ready);
+  assign fetch = !read_hold && read_pointer != write_pointer_seen && (!fetched || !skid_valid);
 
   always_ff @(posedge read_clk)
     if (read_hold) begin
       read_pointer <= '0;
       read_gray    <= '0;
       fetched      <= 1'b0;
+      skid_valid   <= 1'b0;
     end else begin
       if (fetch) read_pointer <= read_pointer + 10'd1;
-      read_gray <= to_gray(read_pointer + (fetch ? 10'd1 : 10'd0));
-      fetched   <= fetch || fetched && !pair_ready;
+      read_gray  <= to_gray(read_pointer + (fetch ? 10'd1 : 10'd0));
+      fetched    <= fetch || fetched && skid_valid;
+      skid_valid <= skid_valid ? !pair_ready : fetched && !pair_ready;
     end
+
+  always_ff @(posedge read_clk)
+    if (!skid_valid) skid <= fetched_pair;
 
   always_ff @(posedge read_clk)
     if (fetch) begin
       even_word <= even_bank[read_pointer[8:0]];
       odd_word  <= odd_bank[read_pointer[8:0]];
     end
-
-  assign pair = {odd_word[68:64], odd_word[63:0], even_word};
 
 endmodule
