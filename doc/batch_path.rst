@@ -464,8 +464,11 @@ Stalls
 Work estimate
 -------------
 
-Three outputs describe the core work behind the ingress FIFO for the credit
-work gate.
+Three registered outputs describe the core work behind the ingress FIFO for
+the credit work gate. ``work_backlog`` is two cycles behind the lanes' counts,
+since the largest of the four lanes is found in two register stages (pairs of
+lanes, then the pair maxima with the clamp at 8,000 and the prefix term).
+``work_cost`` and ``work_section_words`` are a cycle behind the walk.
 
 .. list-table::
    :header-rows: 1

@@ -233,6 +233,12 @@ the committed pointer crosses to the read side, as a Gray count of pairs. The
 read pointer crosses back as a Gray count, and ``space`` gives the free words
 seen from the working pointer.
 
+On the read side the committed pointer is decoded into a register, so a pair
+can be fetched a cycle after its Gray code has been synchronized. A fetched
+pair that the core does not take moves into a skid register, and the next
+pair is fetched behind it. The fetch therefore depends only on registers and
+never on ``pair_ready``, which comes from the parser's take.
+
 Transmitting frames
 -------------------
 

@@ -302,7 +302,8 @@ four cycles, so the work gate below always sees the previous step. A unit
 every four cycles is four times the rate at which the core frees units, so the
 steps never hold back the window. The distance to the target is registered
 and is a cycle old. A new (S, R) value may lower the target, so no step is
-taken in the cycle after one.
+taken in the cycle after one. F counts a pair a cycle after the parser takes
+it, so a unit stays outstanding for one cycle more.
 
 Work gate
 ~~~~~~~~~
@@ -332,6 +333,17 @@ its bases are valid, ``c2r_core`` therefore gives the gate as Q the smaller of
 ``work_backlog`` and the backlog at the batch's start less one slice for every
 cycle since, which is the most a lane writes. Such batches miss the latency
 target by the slices they hold (see the rate budget chapter).
+
+Q reaches the gate two cycles after the lanes count their slices, because
+the largest lane backlog is found in two register stages. ``work_cost`` and
+``work_section_words`` leave the parser a cycle late, and the batch's words
+left are compared with the section's words a cycle late to match. A late Q
+is too small only by the slices that the lanes completed in those two
+cycles. Past the bitmap sections a lane completes at most four slices a
+cycle (a word of a 1-byte or 2-byte column), so a unit can be granted with
+up to 8 cycles of work more than the bound, 85 ns, which the rate budget
+adds to the latency. The parser checks this bound in simulation on every
+cycle of a walk past the bitmaps.
 
 The parser may need the first words of that unit to reach the last section,
 and the host sends a frame only when it holds credit for all of it. Once the

@@ -571,6 +571,9 @@ Latency budget
    * - queued core work behind the last word
      - 1,003
      - work gate, 94 cycles
+   * - slices the gate has not yet seen
+     - 85
+     - work gate, 8 cycles (see "Link protocol", "Work gate")
    * - crossbar, bank queue and RMW pipeline
      - 150
      - assumed
@@ -578,7 +581,7 @@ Latency budget
      - 150
      - assumed
    * - total
-     - 1,403
+     - 1,488
      -
 
 The model measures from the batch's last word entering the ingress FIFO, or
