@@ -505,10 +505,11 @@ No handshake completes while ``rst`` is high.
      - out
      - 1, 1, 1, 16, 8, 8
      - the record at the issue pointer, as a drain or a notice
-   * - ``job_take``, ``job_done``, ``job_rows``
+   * - ``job_ready``, ``job_done``, ``job_rows``
      - in
      - 1, 1, 12
-     - from the builder
+     - from the builder, which takes the job in a cycle with both
+       ``job_valid`` and ``job_ready``
    * - ``egress_read_idle``
      - in
      - 1

@@ -35,7 +35,7 @@ module batch_control
   output logic [15:0] job_sequence,
   output logic [7:0]  job_kind,
   output logic [7:0]  job_reason,
-  input  logic        job_take,
+  input  logic        job_ready,
   input  logic        job_done,
   input  logic [11:0] job_rows,
   input  logic        egress_read_idle,
@@ -174,6 +174,12 @@ module batch_control
       endcase
     end
   end
+
+  // The take is formed here from the builder's registered readiness, so the
+  // job's own select does not travel to the builder and back.
+  logic job_take;
+
+  assign job_take = job_valid && job_ready;
 
   // sequences and reasons, one write a cycle
   // Grants and drops of a batch not filling write at the tail, drops of the

@@ -478,7 +478,7 @@ module c2r_core
   assign control_trained = tx_trained && !reset_flush;
 
   // half ownership and notices
-  logic        job_valid, job_drain, job_half, job_take, job_done;
+  logic        job_valid, job_drain, job_half, job_ready, job_done;
   logic [15:0] job_sequence;
   logic [7:0]  job_kind, job_reason;
   logic [11:0] job_rows;
@@ -514,7 +514,7 @@ module c2r_core
     .job_sequence,
     .job_kind,
     .job_reason,
-    .job_take,
+    .job_ready,
     .job_done,
     .job_rows,
     .egress_read_idle,
@@ -573,7 +573,7 @@ module c2r_core
     .job_sequence,
     .job_kind,
     .job_reason,
-    .job_take,
+    .job_ready,
     .job_done,
     .job_rows,
     .hold              (egress_hold),

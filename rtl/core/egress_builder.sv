@@ -21,7 +21,7 @@ module egress_builder
   input  logic [15:0]  job_sequence,
   input  logic [7:0]   job_kind,
   input  logic [7:0]   job_reason,
-  output logic         job_take,
+  output logic         job_ready,
   output logic         job_done,
   output logic [11:0]  job_rows,
 
@@ -143,7 +143,10 @@ module egress_builder
   logic        batch_first;
   logic [2:0]  notice_index;
 
-  assign job_take = !rst && !abort && job_valid && phase == PHASE_IDLE;
+  logic job_take;
+
+  assign job_ready = !rst && !abort && phase == PHASE_IDLE;
+  assign job_take  = job_ready && job_valid;
 
   // partition walk
   logic [15:0] group_pending;

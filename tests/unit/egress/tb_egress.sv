@@ -43,8 +43,10 @@ module tb_egress;
   logic         job_valid, job_drain, job_half;
   logic [15:0]  job_sequence;
   logic [7:0]   job_kind, job_reason;
-  logic         job_take, job_done;
+  logic         job_ready, job_take, job_done;
   logic [11:0]  job_rows;
+
+  assign job_take = job_valid && job_ready;
   logic         egress_read_idle, egress_hold;
 
   // transmitter side
@@ -82,7 +84,7 @@ module tb_egress;
     .sweep_start, .sweep_half, .sweep_busy,
     .filling, .filling_half,
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
-    .job_take, .job_done, .job_rows,
+    .job_ready, .job_done, .job_rows,
     .egress_read_idle, .egress_hold,
     .notice_sent, .notice_sent_sequence,
     .tx_flush, .tx_flush_ack, .tx_trained, .egress_enable,
@@ -96,7 +98,7 @@ module tb_egress;
     .table_enable (filling), .table_half (filling_half),
     .table_clear (batch_begin && batch_grant), .table_clear_half (batch_half),
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
-    .job_take, .job_done, .job_rows,
+    .job_ready, .job_done, .job_rows,
     .hold (egress_hold), .tx_flush, .read_idle (egress_read_idle),
     .watermark, .rows_landed, .block_end_bytes, .crossbar_hold,
     .bank_read, .bank_data,
