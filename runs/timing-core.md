@@ -76,7 +76,7 @@ Synthesis of `f0c1320` (before the job take change): 38,689 LUT4, 3,945
 CCU2C, 25,692 TRELLIS_FF, 176 DP16KD, 10 MULT18X18D, 748 TRELLIS_DPR16X4;
 49,571 LUT4 by unit.
 
-`flow/pnr.sh 1` on that netlist was stopped after about an hour, while the
+`flow/pnr.sh 1` on that netlist was stopped after 100 minutes, while the
 static placer was still legalising (HPWL 573,795 after a legalise), so no
 frequency, worst path or endpoint count was measured after the changes. The
 job take change was neither synthesized nor placed.
