@@ -421,7 +421,8 @@ The port decides the status when it has seen the 28th rising edge, and it
 takes the read data at the same moment. A counter, credit state, WORK_QUEUED
 or LANE word is taken in its own domain once the port has seen the 23rd rising
 edge, by which the address bits that select it have arrived, and it is held
-until spi_cs_n rises. The handshake takes about 250 ns against the five SCK
+until spi_cs_n rises. A LANE word shows the lane as it was one rx_sclk cycle
+before it is taken, since the lane is selected a cycle ahead. The handshake takes about 250 ns against the five SCK
 periods (800 ns at 6.25 MHz) before the decision. After a reset of the word's
 domain in between, the word is taken again. A read whose word has not arrived
 at the decision is answered not ready. This happens when the domain left reset

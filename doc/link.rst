@@ -34,6 +34,12 @@ both banks. CLKDIVF gives tx_sclk. Each lane has an ODDRX2F that sends D0
 first. The forwarded clock is an ODDRX2F fed with 1, 0, 1, 0, so its edges
 coincide with the data edges.
 
+Each IDDRX2F output feeds only a register in rx_sclk, which drives
+``word``. The received word therefore reaches ``link_rx`` one rx_sclk cycle
+after the IDDRX2F presents it, so the route from bank 6 and the trainer's
+logic fall in separate cycles. The transmitter's word goes to the ODDRX2F
+inputs from the output register of ``link_tx`` without a further stage.
+
 Each wrapper runs a start-up sequence in core_clk. The transmitter waits for
 the PLL to lock. Both then stop the edge clock, release CLKDIVF, restart the
 edge clock and release the gearing reset, so that sclk starts in a known
@@ -41,6 +47,14 @@ phase of eclk. Loss of PLL lock restarts the transmitter's sequence, and a
 lost forwarded clock restarts the receiver's (``restart``). ``domain_rst``
 holds the IDDRX2F or ODDRX2F in reset, and in the transmitter this holds
 tx_clk and tx_data low.
+
+Every IOLOGIC has a reset register of its own in sclk (16 in the receiver,
+17 in the transmitter with the forwarded clock), so that no single reset net
+runs to every IOLOGIC of a bank. A register is set at once while the
+start-up sequence is not complete, which the core_clk register ``starting``
+signals, and otherwise follows ``domain_rst`` one sclk cycle later. The
+registers are written by processes of their own with the ``keep``
+attribute, because yosys would otherwise merge them into one.
 
 .. list-table:: rx_gearing and tx_gearing ports
    :header-rows: 1
@@ -71,7 +85,7 @@ tx_clk and tx_data low.
      - rx_sclk or tx_sclk
    * - ``word[63:0]``
      - sclk
-     - link word, received or to send
+     - link word, received (registered) or to send
    * - ``delay_load_n``, ``delay_move``, ``align_word`` (16 each)
      - rx_sclk
      - DELAYF load and step, IDDRX2F ALIGNWD, one bit per lane

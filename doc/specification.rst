@@ -368,7 +368,8 @@ in "Link".
      - not timed
    * - core_clk
      - gearing
-     - edge clock stop, CLKDIVF and IOLOGIC resets of the start-up sequence
+     - edge clock stop, CLKDIVF reset, and ``starting``, which sets the
+       IOLOGIC reset registers
      - applied while the sclk concerned is stopped or held
      - not timed
    * - PLL lock outputs

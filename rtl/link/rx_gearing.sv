@@ -21,7 +21,7 @@ module rx_gearing (
 
   logic eclk;
   logic divider_rst;
-  logic gearing_rst;
+  logic starting;
   logic stop;
 
   // The forwarded clock drives the edge clock directly. nextpnr-ecp5 has no
@@ -42,7 +42,9 @@ module rx_gearing (
 
   // lanes
   for (genvar lane = 0; lane < 16; lane++) begin : lanes
-    logic delayed;
+    logic       delayed;
+    logic [3:0] nibble;
+    logic       lane_rst;
 
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) data_delay (
       .A         (rx_data[lane]),
@@ -57,13 +59,24 @@ module rx_gearing (
       .D       (delayed),
       .SCLK    (sclk),
       .ECLK    (eclk),
-      .RST     (gearing_rst),
+      .RST     (lane_rst),
       .ALIGNWD (align_word[lane]),
-      .Q0      (word[4*lane]),
-      .Q1      (word[4*lane + 1]),
-      .Q2      (word[4*lane + 2]),
-      .Q3      (word[4*lane + 3])
+      .Q0      (nibble[0]),
+      .Q1      (nibble[1]),
+      .Q2      (nibble[2]),
+      .Q3      (nibble[3])
     );
+
+    // The IOLOGIC outputs feed only a register, so the long route from
+    // the pin and the trainer's logic fall in different cycles.
+    always_ff @(posedge sclk) word[4*lane +: 4] <= nibble;
+
+    // Each lane takes the domain reset into a register of its own, so no
+    // single net runs to every IOLOGIC of the bank. The keep stops yosys
+    // from merging the 16 registers.
+    (* keep *) always_ff @(posedge sclk or posedge starting)
+      if (starting) lane_rst <= 1'b1;
+      else          lane_rst <= domain_rst;
   end
 
   // Start-up: release the divider while the edge clock is stopped, so that
@@ -100,7 +113,8 @@ module rx_gearing (
 
   assign stop        = state == STOPPING || state == DIVIDING;
   assign divider_rst = state == RESET || state == STOPPING;
-  assign gearing_rst = state != READY || domain_rst;
   assign ready       = state == READY;
+
+  always_ff @(posedge control_clk) starting <= state != READY;
 
 endmodule

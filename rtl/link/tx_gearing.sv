@@ -26,7 +26,7 @@ module tx_gearing (
   logic eclk;
   logic pll_rst;
   logic divider_rst;
-  logic gearing_rst;
+  logic starting;
   logic stop;
 
   // 25 MHz x 12, VCO 600 MHz
@@ -84,12 +84,23 @@ module tx_gearing (
     .CDIVX   (sclk)
   );
 
+  // Each serializer takes the domain reset into a register of its own, so
+  // no single net runs to every IOLOGIC of both banks. The keep stops yosys
+  // from merging the 17 registers.
+  logic [16:0] lane_rst;
+
+  for (genvar lane = 0; lane < 17; lane++) begin : lane_resets
+    (* keep *) always_ff @(posedge sclk or posedge starting)
+      if (starting) lane_rst[lane] <= 1'b1;
+      else          lane_rst[lane] <= domain_rst;
+  end
+
   // lanes and the forwarded clock, sent edge aligned with the data
   for (genvar lane = 0; lane < 16; lane++) begin : lanes
     ODDRX2F serializer (
       .SCLK (sclk),
       .ECLK (eclk),
-      .RST  (gearing_rst),
+      .RST  (lane_rst[lane]),
       .D0   (word[4*lane]),
       .D1   (word[4*lane + 1]),
       .D2   (word[4*lane + 2]),
@@ -101,7 +112,7 @@ module tx_gearing (
   ODDRX2F clock_serializer (
     .SCLK (sclk),
     .ECLK (eclk),
-    .RST  (gearing_rst),
+    .RST  (lane_rst[16]),
     .D0   (1'b1),
     .D1   (1'b0),
     .D2   (1'b1),
@@ -155,7 +166,8 @@ module tx_gearing (
   assign pll_rst     = state == RESET;
   assign stop        = state == STOPPING || state == DIVIDING;
   assign divider_rst = state == RESET || state == LOCKING || state == STOPPING;
-  assign gearing_rst = state != READY || domain_rst;
   assign ready       = state == READY;
+
+  always_ff @(posedge control_clk) starting <= state != READY;
 
 endmodule

@@ -275,7 +275,7 @@ module register_block
   logic [31:0] core_word, core_pair_high;
   logic        lane_request, lane_request_sync;
   logic        lane_acknowledge, lane_acknowledge_sync;
-  logic [16:0] lane_held, lane_word;
+  logic [16:0] lane_selected, lane_held, lane_word;
   logic        word_asked;
 
   assign word_asked = transfer_valid && !cs_n_sync && edges >= 7'd23;
@@ -332,8 +332,12 @@ module register_block
     if (rx_rst) lane_acknowledge <= 1'b0;
     else        lane_acknowledge <= lane_request_sync;
 
+  // The lane is selected a cycle ahead of the hold, so the 16-to-1 choice
+  // and the route to the held register fall in different rx_sclk cycles.
+  always_ff @(posedge rx_clk) lane_selected <= rx_lanes[lane_index];
+
   always_ff @(posedge rx_clk)
-    if (lane_request_sync && !lane_acknowledge) lane_held <= rx_lanes[lane_index];
+    if (lane_request_sync && !lane_acknowledge) lane_held <= lane_selected;
 
   sync_bit lane_acknowledge_synchronizer (.clk(clk), .rst(rst), .in(lane_acknowledge), .out(lane_acknowledge_sync));
 
