@@ -58,9 +58,43 @@ for name, cell in ctx.cells:
         fixed += 1
 assert fixed == len(FIXED), f"{fixed} of {len(FIXED)} clock primitives found"
 
-# C2R_REGIONS=0 keeps only the fixed block RAM and PLL sites: the static
-# placer has not legalized the whole design with the logic regions below
-if os.environ.get("C2R_REGIONS", "1") != "0":
+# Link regions, used when the unit regions are off. They keep the receiver's
+# trainers and deframer beside bank 6 and the transmitter beside banks 2
+# and 3, because the placer otherwise spreads them far from their IOLOGIC.
+# C2R_LINK_REGIONS=0 leaves them out as well.
+LINK_REGIONS = {
+    "receiver": (1, 42, 20, 88),
+    "transmitter": (108, 10, 125, 93),
+}
+
+LINK_GROUPS = [
+    ("receiver", r"^(rx_gear|receiver|lane_tracker)\."),
+    ("transmitter", r"^(tx_gear|transmitter)\."),
+]
+
+# C2R_REGIONS=0 keeps only the fixed block RAM and PLL sites and the link
+# regions: the static placer has not legalized the whole design with the
+# unit regions below
+if os.environ.get("C2R_REGIONS", "1") == "0":
+    if os.environ.get("C2R_LINK_REGIONS", "1") != "0":
+        for name, (x0, y0, x1, y1) in LINK_REGIONS.items():
+            ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+        counts = {region: 0 for region in LINK_REGIONS}
+        patterns = [(region, re.compile(pattern)) for region, pattern in LINK_GROUPS]
+        for name, cell in ctx.cells:
+            if cell.type not in LOGIC:
+                continue
+            for region, pattern in patterns:
+                if pattern.search(name):
+                    ctx.constrainCellToRegion(name, region)
+                    counts[region] += 1
+                    break
+
+        for region, count in counts.items():
+            assert count > 0, f"link region {region} matched no cell"
+        print("floorplan:", ", ".join(f"{region} {count}" for region, count in counts.items()))
+else:
     for name, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
