@@ -57,23 +57,23 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| reference model tests | pass | 90 passed | yes | CI dry runs at `40ceb0b` and `f6fe9ef` |
+| reference model tests | pass | 92 passed | yes | `make test` at `054831b` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,145,727 states, 59 s (stale bits in place of the valid table) | yes | `make model` (cursor) at `3575182` |
-| unit testbenches | pass | 13 benches, 252 cases, all pass, none listed | yes | CI dry runs at `40ceb0b` and `f6fe9ef` |
-| top-level short cases | pass | 37 of 41 runs pass; `header_only_p256`, `header_only_nulls_p3`, `bases_before_grant` and `malformed_each +seed=1` are listed misses of the latency limit | no | CI dry runs at `40ceb0b` and `f6fe9ef` |
-| planted bugs | every row caught | 4 of 4 caught | yes | CI dry runs at `40ceb0b` and `f6fe9ef` |
+| unit testbenches | pass | 14 benches, all pass, none listed | yes | `make test` at `054831b`, `make unit` at `18e6fcb` |
+| top-level short cases | pass | 40 of 42 runs pass; `header_only_p256` (8,978 ns) and `header_only_nulls_p3` (2,290 ns) are listed misses of the latency limit | no | `make top` at `18e6fcb` |
+| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `054831b` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
-| device fit | whole design placed and routed on the LFE5U-85F | placed: 59,734 of 83,640 LUT cells (71%), 34,070 FF, 144 of 208 EBR, 10 MULT18; router2 at 17,108 overused wires at its eleventh iteration, not routed (lowest of any netlist: 9,340 at `619077f`, 68% of the LUT cells) | no | `runs/pnr-14.md` runs 19 and 22, `def3a8f` |
-| LUT estimate | 51,000 | 55,214 LUT4 by unit (CCU2C as two, DPR16X4 as four): 44,366 LUT4, 3,928 CCU2C, 748 DPR16X4, 34,070 FF, 144 EBR, 10 MULT18; packed 59,734 of 83,640 LUT cells (71%) | no | CI dry run at `f6fe9ef` |
+| device fit | whole design placed and routed on the LFE5U-85F | routed with router1, 54,172 of 83,640 LUT cells (64%), 25,537 FF, 176 of 208 EBR, 10 MULT18, bitstream packed | yes | `runs/pnr-23.md` runs 31 and 33, `74af044` and `fedeac2`; packing at `3b80fd3` |
+| LUT estimate | 51,000 | 49,792 LUT4 by unit (CCU2C as two, DPR16X4 as four): 38,862 LUT4, 25,930 FF, 176 EBR | yes | `make synth` at `18e6fcb` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
-| crossbar and staging banks out of context | 125 MHz | 134.54, 138.26 and 137.01 MHz on seeds 1 to 3 with the four-row floorplan, each a PASS by nextpnr's verdict (router1 296 to 312 s); 135.91, 133.14 and 135.56 MHz with the banks in two rows | yes | `runs/pnr-14.md`, `0a8d493`; `runs/ooc-staging-matches.md`, `860b5a7` |
+| crossbar and staging banks out of context | 125 MHz | 141.00, 142.63 and 141.92 MHz on seeds 1 to 3 with the byte-write bank and 32-bit lane words | yes | `runs/pnr-23.md`, `fedeac2` |
 | batch path front end out of context | 125 MHz | 101.17, 101.38 and 102.97 MHz on seeds 1 to 3 (108.39, 103.59 and 106.02 on seeds 4 to 6), 15,617 LUT4 with CCU2C as two | no | `runs/ooc-front.md` run 47, `e4c8718` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3 with `-nowidelut`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz | yes | `runs/size-link.md` run 32, `284f6fb` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | not routed; estimate after placement core_clk 47.30, rx_sclk 119.18, tx_sclk 78.00 MHz (run 22); no hold or crossing figure | no | `runs/pnr-14.md`, `def3a8f` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routed: core_clk 49.22 to 50.96, rx_sclk 116.92 to 136.86, tx_sclk 138.29 to 147.78 MHz on five routes; no hold violation; edge clocks untimed by nextpnr; `runs/timing-link.md` seed 1 at `d817f6d`: core_clk 51.25, rx_sclk 132.47, tx_sclk 137.23 MHz | no | `runs/pnr-23.md` runs 31, 33 and 34 (`74af044`, `fedeac2`, `c3bb933`) |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
-| first block within 2 us | every batch | worst passing case 1,955 ns (`malformed_each`); `header_only_p1` 1,843 ns and `header_only_p2` 1,788 ns; `header_only_p256` 8,965 ns and `header_only_nulls_p3` 2,283 ns | no | CI run at `ada877e` |
+| first block within 2 us | every batch | `header_only_p256` 8,978 ns and `header_only_nulls_p3` 2,290 ns; every other case within the limit | no | `make top` at `18e6fcb` |
 | egress builder out of context | 125 MHz | 135.48, 136.56 and 137.02 MHz on seeds 1 to 3 | yes | `runs/ooc-egress.md`, `2451fbc` |
 
 ## Known issues
@@ -103,7 +103,14 @@ Every missed target, failing test and unbuilt part, with its cause.
    router1. The floorplan's logic regions never legalized with the static
    placer (`runs/pnr-3.md`), so `make pnr` fixes only the staging EBR and
    the PLLs. Not done: the release's four seeds meeting every clock, the
-   flash image with both images.
+   flash image with both images. `make pnr` on the committed seed 1 at
+   `c3bb933` (run 34) had not finished routing after 1,660 s when the
+   machine stopped, so the committed seed has no routed figure, while seeds
+   2 and 3 of the same run routed in 995 s and 1,121 s. The changes merged
+   at `054831b` (work gate backlog, credit, status counters, ingress FIFO
+   and egress take registered, `runs/timing-core.md`) and at `18e6fcb`
+   (gearing registers and per-IOLOGIC resets, `runs/timing-link.md`) have
+   not been placed and routed in the whole design since their merge.
 2. **Header-only batches.** The egress now follows a batch made of prefix
    slices only from its commit, behind a watermark of the rows whose last
    slice has landed (`runs/header-latency.md`). `header_only_p1`,
@@ -214,9 +221,9 @@ Every missed target, failing test and unbuilt part, with its cause.
     egress FIFO's almost_full margin.
 13. **Not built yet:** the release runs (full-length rate runs,
     gate-level smoke test, four-state Icarus run; the front end does not
-    elaborate in Icarus 13), the four-seed place and route, the bitstream of
-    the whole design, the flash image with both images, and the key-hashing
-    field upgrade.
+    elaborate in Icarus 13), a four-seed place and route that meets every
+    clock (bitstreams are packed from the routed runs, none meets timing),
+    the flash image with both images, and the key-hashing field upgrade.
 14. **Receiver clocking.** nextpnr-ecp5 0.11.1 has no DLLDELD cell and cannot
     route a DELAYF into ECLKSYNCB, so the forwarded clock drives ECLKSYNCB
     directly and each lane's eye search absorbs the half-bit offset. nextpnr
@@ -319,3 +326,10 @@ Every missed target, failing test and unbuilt part, with its cause.
     Since the sweep skips unwritten halves and stops at the written top
     (item 19), that wait is shorter, but no run has measured the case with
     the extra cycle since.
+27. **Work gate accounting after the registered stages.** Since the work
+    gate's backlog and section cost are registered (`runs/timing-core.md`),
+    the words held between the ingress FIFO's skid pair and the lanes are
+    counted neither as outstanding nor in the backlog for up to two cycles.
+    A simulation assertion bounds the backlog's rise over those two cycles
+    to eight slices; no proof covers it and no rate run measures the gate
+    since the change.

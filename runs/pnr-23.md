@@ -124,3 +124,24 @@ reset flip-flop driving every lane's output register (7.15 ns, 6.30 ns of
 it routing), and the worst rx_sclk path runs from a lane's input register to
 the trainer far from its pins (8.12 ns, 5.90 ns routing). Out of context
 both link clocks met 150 MHz with 9 to 15% to spare.
+
+## Run 34, `make seeds` at `c3bb933`
+
+`flow/pnr.sh` on seeds 1 to 4 side by side, static placer, router1, after the
+sweep changes. Seeds 2 and 3 routed in 995 s and 1,121 s with no hold
+violation, and `ecppack` packed 1,549,298 and 1,550,814 bytes. Seeds 1 and 4
+were still routing when the machine stopped (seed 1 had 51,936 arcs left
+after 1,660 s, with a post-placement estimate of 34.83 MHz for core_clk), and
+their logs went with the machine, so only the figures below were kept.
+
+| Clock | Target | Seed 2 | Seed 3 |
+|---|---|---|---|
+| core_clk | 93.75 MHz | 50.24 | 50.96 |
+| rx_sclk | 150 MHz | 136.86 | 130.98 |
+| tx_sclk | 150 MHz | 147.78 | 143.37 |
+| reg_clk | 25 MHz | 107.19 | 110.71 |
+
+`flow/check_timing.py` fails both runs on core_clk, rx_sclk and tx_sclk and
+on the untimed edge clocks. No run has been made since the merges of
+`054831b` and `18e6fcb`, and no placement picture of a routed run is
+committed; `runs/pnr-22-placement.png` shows run 22's placement.
