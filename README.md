@@ -150,12 +150,15 @@ Every missed target, failing test and unbuilt part, with its cause.
    (`runs/ooc-egress.md`). Units are synthesized with their hierarchy kept
    out of context, while the whole design is flattened, so their depth gains
    may not all carry over.
-4. **Size against the estimate.** 49,464 LUT4 by unit against 51,000 at
-   `fedeac2` (55,214 at `f6fe9ef`, before the byte-write bank). Batch
-   control with the egress builder and the write watermark (4,270 against
-   2,000) is over its estimate, while the crossbar and banks (13,511 against
-   17,000), the front path (17,236), the cursor engine (4,898), the ingress
-   link (3,362) and the registers (2,211) are within theirs.
+4. **Size against the estimate.** 49,792 LUT4 by unit against 51,000 at
+   `18e6fcb` (49,464 at `fedeac2`, 55,214 at `f6fe9ef`, before the
+   byte-write bank). Batch control with the egress builder and the write
+   watermark (3,895 against 2,000) and the registers with the counters and
+   the error log (2,741 against 2,500, 2,211 at `fedeac2`, before the
+   counter increments were registered) are over their estimates, while the
+   crossbar and banks (13,873 against 17,000), the front path (17,483
+   against 18,000), the cursor engine (4,906), the ingress link (3,386) and
+   the egress FIFO with its link (1,779) are within theirs.
    `flow/unit_sizes.py` charges a cell to the unit whose net it drives, so
    cells move between units when only names change (up to a few hundred
    LUT4). The design takes 176 of 208 EBR against the requirements'
@@ -237,7 +240,9 @@ Every missed target, failing test and unbuilt part, with its cause.
     behavioural primitive models gives SYNCASYNCNET at `tx_gearing.sv` and
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
-17. **CI time.** `.ci/run` took 9 min 15 s in a clean clone with an empty
+17. **CI time.** `.ci/run` took 9 min 18 s in a clean clone with an empty
+    HOME at `18e6fcb` (13 min 23 s at `3b80fd3` on a loaded machine).
+    Earlier it took 9 min 15 s in a clean clone with an empty
     HOME at `40ceb0b` and 9 min 14 s at `f6fe9ef`, and 10 min 38 s at
     `0a8d493` on a machine shared with two place and route runs and three
     out-of-context runs, against the 20-minute aim. Synthesis takes most of it, so CI time grows with the

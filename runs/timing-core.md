@@ -90,3 +90,11 @@ take change, and the backlog assertion never fired. `written_drops_in_a_row` mis
 the same testbench on the base commit passes it at 1,622 ns, so the base
 fails the run with a listed case that passes. The later latencies moved by at
 most 56 ns per case.
+
+## After the merge into main
+
+Merged onto the sweep changes at `054831b`, `make -k -j4 test` passes: 14
+unit benches, 40 top-level runs with the 2 listed misses
+(`header_only_p256` 8,978 ns and `header_only_nulls_p3` 2,290 ns, up 13 and
+7 ns), `written_drops_in_a_row` among the passes, and 4 of 4 planted faults
+caught. The backlog assertion did not fire. Synthesis gives 38,949 LUT4.
