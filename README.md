@@ -64,13 +64,13 @@ records in `runs/` give the commands and report lines.
 | top-level short cases | pass | 40 of 42 runs pass; `header_only_p256` (8,978 ns) and `header_only_nulls_p3` (2,290 ns) are listed misses of the latency limit | no | `make top` at `18e6fcb` |
 | planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `054831b` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
-| device fit | whole design placed and routed on the LFE5U-85F | routed with router1, 54,172 of 83,640 LUT cells (64%), 25,537 FF, 176 of 208 EBR, 10 MULT18, bitstream packed | yes | `runs/pnr-23.md` runs 31 and 33, `74af044` and `fedeac2`; packing at `3b80fd3` |
+| device fit | whole design placed and routed on the LFE5U-85F | routed with router1 on four seeds, 54,356 of 83,640 LUT cells (64%), 25,930 FF, 176 of 208 EBR, 10 MULT18, bitstream packed (1,557,202 bytes on seed 1) | yes | `runs/pnr-35.md` run 35, `4554bc2` |
 | LUT estimate | 51,000 | 49,792 LUT4 by unit (CCU2C as two, DPR16X4 as four): 38,862 LUT4, 25,930 FF, 176 EBR | yes | `make synth` at `18e6fcb` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
 | crossbar and staging banks out of context | 125 MHz | 141.00, 142.63 and 141.92 MHz on seeds 1 to 3 with the byte-write bank and 32-bit lane words | yes | `runs/pnr-23.md`, `fedeac2` |
 | batch path front end out of context | 125 MHz | 101.17, 101.38 and 102.97 MHz on seeds 1 to 3 (108.39, 103.59 and 106.02 on seeds 4 to 6), 15,617 LUT4 with CCU2C as two | no | `runs/ooc-front.md` run 47, `e4c8718` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3 with `-nowidelut`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz | yes | `runs/size-link.md` run 32, `284f6fb` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz | routed: core_clk 49.22 to 50.96, rx_sclk 116.92 to 136.86, tx_sclk 138.29 to 147.78 MHz on five routes; no hold violation; edge clocks untimed by nextpnr; `runs/timing-link.md` seed 1 at `d817f6d`: core_clk 51.25, rx_sclk 132.47, tx_sclk 137.23 MHz | no | `runs/pnr-23.md` runs 31, 33 and 34 (`74af044`, `fedeac2`, `c3bb933`) |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz, no hold violation | seed 1: core_clk 59.73, rx_sclk 132.35, tx_sclk 148.28 MHz; seeds 2 to 4: core_clk 58.99 to 66.47, rx_sclk 125.41 to 140.02, tx_sclk 155.11 to 156.67 MHz; no hold violation; edge clocks untimed by nextpnr | no | `runs/pnr-35.md` run 35, `4554bc2` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
 | first block within 2 us | every batch | `header_only_p256` 8,978 ns and `header_only_nulls_p3` 2,290 ns; every other case within the limit | no | `make top` at `18e6fcb` |
@@ -81,36 +81,28 @@ records in `runs/` give the commands and report lines.
 Every missed target, failing test and unbuilt part, with its cause.
 
 1. **Whole-design timing.** The whole design places and routes with the
-   static placer and router1 (`runs/pnr-23.md`) since the staging bank
-   writes bytes under byte enables and updates only the check bits, the
-   crossbar carries 32-bit lane words to the banks, and the banks of each
-   EBR row stand side by side in its middle. On `fedeac2` router1 took
-   945 s and 920 s on seeds 1 and 2, and core_clk reaches 49.22 and
-   50.01 MHz against 93.75 MHz, rx_sclk 116.92 and 123.09 MHz and tx_sclk
-   145.60 and 139.80 MHz against 150 MHz; nextpnr reports no hold violation
-   and every clock crossing stays within the shorter period. About 1,400
-   core_clk register inputs arrive later than 10.67 ns (run 31): the worst
-   path (19.78 ns) runs through the carry chains of the work gate's backlog
-   and `core.bases_pending`, and the parser (331 inputs, up to 16.79 ns),
-   the lanes, the egress FIFO's write side, the status counters, batch
-   control's half state and the cursor engine's base table follow. The
-   link clocks met 150 MHz out of context; in the whole design the transmit
-   reset flip-flop drives every output register across banks 2 and 3, and
-   the receive trainer sits far from its pins. nextpnr does not time the
-   300 MHz edge clocks (item 14), so `flow/check_timing.py` fails them as
-   unchecked. Router2 does not finish on these placements (lowest 13
-   overused wires at its 151st iteration, run 32), so `make pnr` uses
+   static placer and router1 on four seeds in 17 to 18 minutes each (run 35
+   at `4554bc2`, `runs/pnr-35.md`). On the committed seed 1 core_clk reaches
+   59.73 MHz against 93.75 MHz, rx_sclk 132.35 MHz and tx_sclk 148.28 MHz
+   against 150 MHz; seeds 2 to 4 reach core_clk 58.99 to 66.47 MHz and
+   rx_sclk 125.41 to 140.02 MHz, and meet tx_sclk (155.11 to 156.67 MHz).
+   nextpnr reports no hold violation and every clock crossing stays within
+   its bound. The worst core_clk path on every seed starts at the ingress
+   FIFO's block RAM, whose read data reaches the parser without a register
+   (16.74 ns on seed 1, 10.75 ns of it routing), and the parser, the egress
+   builder, the status registers, the batch word count in `c2r_core`, the
+   lanes and the credit logic hold the other late inputs (235 on seed 1 by
+   `flow/endpoints.py`). The worst rx_sclk paths run from the gearing to the
+   trainer's eye search and from the register block's lane select across
+   the die; the worst tx_sclk path of seed 1 starts at the domain reset
+   flip-flop. nextpnr does not time the 300 MHz edge clocks (item 14), so
+   `flow/check_timing.py` fails them as unchecked. Router2 does not finish
+   on these placements (run 32, `runs/pnr-23.md`), so `make pnr` uses
    router1. The floorplan's logic regions never legalized with the static
-   placer (`runs/pnr-3.md`), so `make pnr` fixes only the staging EBR and
-   the PLLs. Not done: the release's four seeds meeting every clock, the
-   flash image with both images. `make pnr` on the committed seed 1 at
-   `c3bb933` (run 34) had not finished routing after 1,660 s when the
-   machine stopped, so the committed seed has no routed figure, while seeds
-   2 and 3 of the same run routed in 995 s and 1,121 s. The changes merged
-   at `054831b` (work gate backlog, credit, status counters, ingress FIFO
-   and egress take registered, `runs/timing-core.md`) and at `18e6fcb`
-   (gearing registers and per-IOLOGIC resets, `runs/timing-link.md`) have
-   not been placed and routed in the whole design since their merge.
+   placer (`runs/pnr-3.md`), and link regions kept router1 from finishing
+   (`runs/timing-link.md`), so `make pnr` fixes only the staging EBR and the
+   PLLs. Not done: the release's four seeds meeting every clock, the flash
+   image with both images.
 2. **Header-only batches.** The egress now follows a batch made of prefix
    slices only from its commit, behind a watermark of the rows whose last
    slice has landed (`runs/header-latency.md`). `header_only_p1`,

@@ -144,4 +144,5 @@ their logs went with the machine, so only the figures below were kept.
 `flow/check_timing.py` fails both runs on core_clk, rx_sclk and tx_sclk and
 on the untimed edge clocks. No run has been made since the merges of
 `054831b` and `18e6fcb`, and no placement picture of a routed run is
-committed; `runs/pnr-22-placement.png` shows run 22's placement.
+committed. Run 35 (`runs/pnr-35.md`) places and routes both merges on four
+seeds.

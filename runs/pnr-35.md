@@ -1,0 +1,90 @@
+# Place and route of the whole design, run 35
+
+`make seeds` at `4554bc2`: synthesis (`flow/synth.sh`), then `flow/pnr.sh` on
+seeds 1 to 4 side by side, static placer, router1, with the staging EBR and
+the PLLs fixed by `flow/floorplan.py`. This is the first run with the
+registered work gate, credit, status counters, ingress FIFO decode and egress
+take of `054831b` and the gearing registers and per-IOLOGIC resets of
+`18e6fcb`.
+
+## Results
+
+Every seed routed, with no hold violation after routing. Times are from the
+log (`SA placement time`, `Router1 time`) and from the end of packing to the
+end of the log.
+
+| Seed | core_clk | rx_sclk | tx_sclk | reg_clk | Placement | Router1 | Wall | Bitstream |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 59.73 | 132.35 | 148.28 | 117.84 | 181 s | 613 s | 1,002 s | 1,557,202 B |
+| 2 | 61.38 | 140.02 | 155.93 | 115.31 | 231 s | 547 s | 992 s | 1,552,482 B |
+| 3 | 66.47 | 125.41 | 155.11 | 124.42 | 252 s | 611 s | 1,072 s | 1,556,844 B |
+| 4 | 58.99 | 129.52 | 156.67 | 115.14 | 226 s | 650 s | 1,091 s | 1,556,639 B |
+
+Targets are 93.75 MHz for core_clk, 150 MHz for rx_sclk and tx_sclk and
+25 MHz for reg_clk. `flow/check_timing.py` fails every seed on core_clk and
+rx_sclk, seed 1 also on tx_sclk, and all four on the 300 MHz edge clocks,
+which nextpnr does not time. Every clock crossing stays within its bound
+(seed 1: 0.77 to 5.72 ns).
+
+    Info: 	              DP16KD:     176/    208    84%
+    Info: 	          MULT18X18D:      10/    156     6%
+    Info: 	          TRELLIS_FF:   25930/  83640    31%
+    Info: 	        TRELLIS_COMB:   54356/  83640    64%
+    Info: Router1 time 613.18s
+    ERROR: Max frequency for clock               '$glbnet$rx_sclk': 132.35 MHz (FAIL at 150.01 MHz)
+    ERROR: Max frequency for clock              '$glbnet$core_clk': 59.73 MHz (FAIL at 93.76 MHz)
+    hold: 0 violations after routing
+
+Against run 34 (`c3bb933`, seeds 2 and 3) core_clk rose from 50.24 and
+50.96 MHz to 61.38 and 66.47 MHz, tx_sclk meets 150 MHz on three seeds of
+four, and rx_sclk is unchanged within the spread of the seeds. Router1 took
+547 to 650 s against 995 to 1,216 s before. `runs/pnr-35-placement.png` maps
+the placed cells per tile of seed 1.
+
+## Worst paths
+
+On every seed the worst core_clk path starts at the ingress FIFO's block
+RAM, whose read data reaches the parser without a register (4.26 ns from
+the clock to the output):
+
+    seed 1, 16.74 ns, 10.75 ns routing: ingress.odd_bank.0.1 (22,70) -> core.in_pair -> ingress.fetched
+      -> parser.prefix_pending -> parser.descriptor_valid -> core.front.parser.columns_used (46,59)
+    seed 3, 15.05 ns, 8.42 ns routing: ingress.even_bank.0.0 (31,70) -> parser.buffer_end_words (carry)
+      -> parser.buffer_filled -> core.front.parser.next_filled (35,56)
+
+`flow/endpoints.py` counts the late core_clk register and block RAM inputs
+by unit from the report. It rebuilds arrivals from the net delays with fixed
+cell delays, so it reads up to 1.5 ns below nextpnr (15.28 against 16.74 ns
+on seed 1) and its counts are not comparable with the 1,412 of run 31, which
+were taken another way. Seed 1:
+
+    core_clk: 235 inputs later than 10.67 ns
+         1  15.28 ingress               (skid_valid)
+         1  15.25 credits               (read_seen)
+        84  14.62 core.front.parser
+        23  14.30 core.egress           (active_sequence, bank_read)
+        44  13.70 registers             (event_held)
+        32  13.60 core                  (batch_words_left)
+        35  12.94 core.front.lanes[].lane
+         3  11.84 core.front.lanes[].scatter
+         3  11.20 core.control
+         8  10.97 egress
+         1  10.76 core.staging.crossbar
+
+Seeds 2 to 4 give 296, 250 and 275 late inputs in the same groups.
+
+The worst rx_sclk paths run from a gearing word register to the trainer's
+eye search (`at_centre` into `lanes[].run`, 7.56 ns on seed 1 with 5.43 ns
+routing, the trainer at (4,86) and the gearing at (10,79)) and, on seed 2,
+from the register block's `lane_index` at (85,83) across the die to
+`lane_selected` at (3,78). The worst tx_sclk path on seed 1 starts at the
+domain reset flip-flop at (93,79) and reaches `transmitter.notice_next` at
+(112,64) through `fifo_hold` (6.74 ns, 5.45 ns routing); on the other seeds
+tx_sclk is limited by the egress FIFO's word count synchronizer chain.
+
+## Next
+
+The ingress FIFO needs an output register between its block RAM and the
+parser, and the parser's and the other groups' late inputs follow. The
+receiver needs its reset and the register block's lane select kept near the
+link.
