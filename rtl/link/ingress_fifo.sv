@@ -129,20 +129,24 @@ module ingress_fifo
     if (read_hold) write_pointer_seen <= '0;
     else           write_pointer_seen <= from_gray(write_gray_sync);
 
-  // skid pair
-  // The fetched pair moves to the skid whenever the skid is empty, so the
-  // fetch and the read pointer never wait on pair_ready. pair_ready only
-  // decides whether the skid fills or empties.
+  // skid pair and output register
+  // The fetched pair moves on whenever the skid is empty, so the fetch and
+  // the read pointer never wait on pair_ready. The pair is handed over from a
+  // register, since the block RAM output is too late to feed the parser.
   logic                skid_valid;
+  logic                out_valid;
+  logic                out_load;
   ingress_pair_t       skid;
+  ingress_pair_t       out_pair;
   ingress_pair_t       fetched_pair;
 
   assign fetched_pair = {odd_word[68:64], odd_word[63:0], even_word};
 
   // the held pair is dropped in the first cycle of a flush, before the
   // registers below have seen the hold
-  assign pair_valid = (fetched || skid_valid) && !read_hold;
-  assign pair       = skid_valid ? skid : fetched_pair;
+  assign pair_valid = out_valid && !read_hold;
+  assign pair       = out_pair;
+  assign out_load   = !out_valid || pair_ready;
 
   assign fetch = !read_hold && read_pointer != write_pointer_seen && (!fetched || !skid_valid);
 
@@ -152,15 +156,19 @@ module ingress_fifo
       read_gray    <= '0;
       fetched      <= 1'b0;
       skid_valid   <= 1'b0;
+      out_valid    <= 1'b0;
     end else begin
       if (fetch) read_pointer <= read_pointer + 10'd1;
       read_gray  <= to_gray(read_pointer + (fetch ? 10'd1 : 10'd0));
-      fetched    <= fetch || fetched && skid_valid;
-      skid_valid <= skid_valid ? !pair_ready : fetched && !pair_ready;
+      fetched    <= fetch || fetched && skid_valid && !out_load;
+      skid_valid <= skid_valid ? !out_load || fetched : fetched && !out_load;
+      out_valid  <= out_load ? skid_valid || fetched : 1'b1;
     end
 
-  always_ff @(posedge read_clk)
-    if (!skid_valid) skid <= fetched_pair;
+  always_ff @(posedge read_clk) begin
+    if (out_load || !skid_valid) skid <= fetched_pair;
+    if (out_load)                out_pair <= skid_valid ? skid : fetched_pair;
+  end
 
   always_ff @(posedge read_clk)
     if (fetch) begin

@@ -274,6 +274,22 @@ module tb_link;
     wait_read_all("slow reader");
     end_case();
 
+    begin_case("a filled FIFO is read one pair a cycle");
+    ready_percent = 0;
+    for (int f = 0; f < 12; f++) send_frame(64, 1'b1, 1'b0, 1'b0, 2, 1'b0, '0);
+    repeat (20) @(negedge read_clk);
+    begin
+      int queued, start;
+      queued = expected.size();
+      start = cycle;
+      ready_percent = 100;
+      wait_read_all("filled FIFO");
+      // wait_read_all polls for 20 cycles after the last pair
+      check(cycle - start - 20 <= queued + 2,
+            $sformatf("%0d pairs took %0d cycles", queued, cycle - start - 20));
+    end
+    end_case();
+
     begin_case("random traffic, reader ready 70 percent");
     ready_percent = 70;
     traffic(400);
