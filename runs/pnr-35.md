@@ -1,4 +1,4 @@
-# Place and route of the whole design, run 35
+# Place and route of the whole design, runs 35 and 36
 
 `make seeds` at `4554bc2`: synthesis (`flow/synth.sh`), then `flow/pnr.sh` on
 seeds 1 to 4 side by side, static placer, router1, with the staging EBR and
@@ -88,3 +88,30 @@ The ingress FIFO needs an output register between its block RAM and the
 parser, and the parser's and the other groups' late inputs follow. The
 receiver needs its reset and the register block's lane select kept near the
 link.
+
+## Run 36, ingress FIFO output register
+
+At `2ee7103` the ingress FIFO hands the pair over from an output register
+with a skid register behind it, one core cycle later (the first-block
+latencies of the top-level cases rose by 7 to 14 ns). `flow/pnr.sh` on
+seeds 1 and 2 side by side; both routed with no hold violation.
+
+| Clock | Run 35, seed 1 | Run 36, seed 1 | Run 35, seed 2 | Run 36, seed 2 |
+|---|---|---|---|---|
+| core_clk | 59.73 | 68.93 | 61.38 | 67.90 |
+| rx_sclk | 132.35 | 131.53 | 140.02 | 140.27 |
+| tx_sclk | 148.28 | 109.57 | 155.93 | 158.88 |
+| reg_clk | 117.84 | 110.33 | 115.31 | 112.74 |
+
+Router1 took 953 s and 585 s. The parser's late inputs are gone (84 on seed
+1 before, none now). On seed 1 the worst core_clk path (14.51 ns, 11.35 ns
+routing) runs from `core.link_marker` at (102,72) through the marker select
+of the pair and a lane's command carry chain into
+`core.front.parser.fault_pending` at (91,59). `flow/endpoints.py` then finds
+289 and 148 late inputs, most in the lanes, the status registers and the
+egress, and 2 at the new output register, whose load enable from the
+parser's take drives 266 flip-flops across the front end (13.56 and
+13.76 ns, nearly all of it one wire). tx_sclk on seed 1 fell to 109.57 MHz
+because the transmitter landed at (114,28), far from the domain reset
+flip-flop at (96,84); the reset paths are the subject of the link reset
+tree.
