@@ -249,11 +249,11 @@ seen from the working pointer.
 
 On the read side the committed pointer is decoded into a register, so a pair
 can be fetched a cycle after its Gray code has been synchronized. A fetched
-pair goes to an output register, or into a skid register while the output
-register is held, and the next pair is fetched behind it. The fetch therefore
-depends only on registers and never on ``pair_ready``, which comes from the
-parser's take, and the parser sees the pair from a register rather than from
-the block RAM output. A pair committed by the write side reaches the output
+pair is placed in the first of two output registers that is free, which are
+read in turn, and the next pair is fetched behind it. The fetch and the
+placing therefore depend only on registers and never on ``pair_ready``, which
+comes from the parser's take and only moves the read slot, and the parser
+sees the pair from a register rather than from the block RAM output. A pair committed by the write side reaches the output
 register about 60 ns later (one rx_sclk cycle for the Gray code, two
 synchronizer cycles, the decode, the fetch and the output register), within
 the 100 ns assumed for the crossing in "Rate and latency budget". The FIFO

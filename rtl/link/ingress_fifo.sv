@@ -129,46 +129,49 @@ module ingress_fifo
     if (read_hold) write_pointer_seen <= '0;
     else           write_pointer_seen <= from_gray(write_gray_sync);
 
-  // skid pair and output register
-  // The fetched pair moves on whenever the skid is empty, so the fetch and
-  // the read pointer never wait on pair_ready. The pair is handed over from a
-  // register, since the block RAM output is too late to feed the parser.
-  logic                skid_valid;
-  logic                out_valid;
-  logic                out_load;
-  ingress_pair_t       skid;
-  ingress_pair_t       out_pair;
+  // two output slots, read in turn
+  // The pair is handed over from a register, since the block RAM output is
+  // too late for the parser. A fetched pair is placed whenever the write slot
+  // is free, so the fetch never waits on pair_ready, and a take only moves
+  // the read slot, so pair_ready drives a few registers and no data enable.
+  ingress_pair_t       slot [2];
+  logic [1:0]          slot_valid;
+  logic                read_slot, write_slot;
+  logic                place, take;
   ingress_pair_t       fetched_pair;
 
   assign fetched_pair = {odd_word[68:64], odd_word[63:0], even_word};
 
   // the held pair is dropped in the first cycle of a flush, before the
   // registers below have seen the hold
-  assign pair_valid = out_valid && !read_hold;
-  assign pair       = out_pair;
-  assign out_load   = !out_valid || pair_ready;
+  assign pair_valid = slot_valid[read_slot] && !read_hold;
+  assign pair       = slot[read_slot];
+  assign take       = slot_valid[read_slot] && pair_ready;
+  assign place      = fetched && !slot_valid[write_slot];
 
-  assign fetch = !read_hold && read_pointer != write_pointer_seen && (!fetched || !skid_valid);
+  assign fetch = !read_hold && read_pointer != write_pointer_seen && (!fetched || !slot_valid[write_slot]);
 
   always_ff @(posedge read_clk)
     if (read_hold) begin
       read_pointer <= '0;
       read_gray    <= '0;
       fetched      <= 1'b0;
-      skid_valid   <= 1'b0;
-      out_valid    <= 1'b0;
+      slot_valid   <= '0;
+      read_slot    <= 1'b0;
+      write_slot   <= 1'b0;
     end else begin
       if (fetch) read_pointer <= read_pointer + 10'd1;
-      read_gray  <= to_gray(read_pointer + (fetch ? 10'd1 : 10'd0));
-      fetched    <= fetch || fetched && skid_valid && !out_load;
-      skid_valid <= skid_valid ? !out_load || fetched : fetched && !out_load;
-      out_valid  <= out_load ? skid_valid || fetched : 1'b1;
+      read_gray <= to_gray(read_pointer + (fetch ? 10'd1 : 10'd0));
+      fetched   <= fetch || fetched && !place;
+      if (place) write_slot <= !write_slot;
+      if (take)  read_slot  <= !read_slot;
+      for (int s = 0; s < 2; s++)
+        slot_valid[s] <= place && write_slot == 1'(s) || slot_valid[s] && !(take && read_slot == 1'(s));
     end
 
-  always_ff @(posedge read_clk) begin
-    if (out_load || !skid_valid) skid <= fetched_pair;
-    if (out_load)                out_pair <= skid_valid ? skid : fetched_pair;
-  end
+  always_ff @(posedge read_clk)
+    for (int s = 0; s < 2; s++)
+      if (place && write_slot == 1'(s)) slot[s] <= fetched_pair;
 
   always_ff @(posedge read_clk)
     if (fetch) begin
