@@ -1,4 +1,4 @@
-# Place and route of the whole design, runs 35 and 36
+# Place and route of the whole design, runs 35 to 37
 
 `make seeds` at `4554bc2`: synthesis (`flow/synth.sh`), then `flow/pnr.sh` on
 seeds 1 to 4 side by side, static placer, router1, with the staging EBR and
@@ -115,3 +115,26 @@ parser's take drives 266 flip-flops across the front end (13.56 and
 because the transmitter landed at (114,28), far from the domain reset
 flip-flop at (96,84); the reset paths are the subject of the link reset
 tree.
+
+## Run 37, two output slots
+
+At `6a9f703` the output register and skid of run 36 became two slots read in
+turn, so the parser's take moves the read slot and enables no data register.
+The top-level cases give the latencies of run 36. `flow/pnr.sh` on seeds 1
+and 2 side by side, both routed with no hold violation, 54,221 LUT cells
+and 26,069 flip-flops.
+
+| Clock | Run 36, seed 1 | Run 37, seed 1 | Run 36, seed 2 | Run 37, seed 2 |
+|---|---|---|---|---|
+| core_clk | 68.93 | 63.27 | 67.90 | 65.92 |
+| rx_sclk | 131.53 | 125.38 | 140.27 | 135.08 |
+| tx_sclk | 109.57 | 141.48 | 158.88 | 156.13 |
+| reg_clk | 110.33 | 121.24 | 112.74 | 122.53 |
+
+Router1 took 1,225 s and 759 s. The ingress FIFO has left the late list, but
+on both seeds the worst core_clk path is now the core domain reset, a single
+flip-flop at (90,79) and (88,83), reaching the cursor engine's base registers
+through 13.61 and 12.98 ns of routing (15.81 and 15.17 ns in all). The
+status registers' event log (44 inputs, up to 14.88 ns), the egress builder
+(16) and the lanes follow. The core reset gets registered copies beside the
+units it resets next.
