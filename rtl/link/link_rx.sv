@@ -54,7 +54,11 @@ module link_rx
   logic        retrain;
   logic        trainer_rst;
 
-  assign trainer_rst = rst || retrain;
+  // The trainer and the deskew search take their reset from a register of
+  // their own, which keeps the domain reset out of their logic and lets it
+  // sit beside the lanes. They enter and leave a reset one cycle after the
+  // rest of the receiver, and a retrain lasts two cycles.
+  always_ff @(posedge clk) trainer_rst <= rst || retrain;
 
   lane_trainer #(
     .LANES  (16),

@@ -19,6 +19,7 @@ module c2r_top
 
   logic reg_clk, core_clk, rx_sclk, tx_sclk;
   logic reg_rst, core_rst, rx_rst, tx_rst, gearing_rst;
+  logic gearing_rx_rst, gearing_tx_rst;
 
   assign reg_clk = ref_clk;
 
@@ -46,7 +47,7 @@ module c2r_top
     .control_clk  (core_clk),
     .control_rst  (gearing_rst),
     .restart      (gearing_restart),
-    .domain_rst   (rx_rst),
+    .domain_rst   (gearing_rx_rst),
     .ready        (rx_ready),
     .sclk         (rx_sclk),
     .word         (rx_raw_word),
@@ -59,7 +60,7 @@ module c2r_top
     .ref_clk      (ref_clk),
     .control_clk  (core_clk),
     .control_rst  (gearing_rst),
-    .domain_rst   (tx_rst),
+    .domain_rst   (gearing_tx_rst),
     .ready        (tx_ready),
     .sclk         (tx_sclk),
     .word         (tx_word),
@@ -103,6 +104,24 @@ module c2r_top
     .rst     (rx_rst)
   );
 
+  // The link domains reach their logic through a register for each unit,
+  // because a single reset net from the middle of the device was the longest
+  // path of both clocks. Only these registers take rx_rst and tx_rst.
+  logic receiver_rst, ingress_rst, credit_rx_rst, status_rx_rst, lane_status_rst, registers_rx_rst;
+  logic transmitter_rst, egress_rst, crossing_tx_rst, notice_tx_rst, registers_tx_rst;
+
+  reset_tree #(.COPIES(7)) rx_reset_branches (
+    .clk    (rx_sclk),
+    .rst    (rx_rst),
+    .copies ({gearing_rx_rst, receiver_rst, ingress_rst, credit_rx_rst, status_rx_rst, lane_status_rst, registers_rx_rst})
+  );
+
+  reset_tree #(.COPIES(6)) tx_reset_branches (
+    .clk    (tx_sclk),
+    .rst    (tx_rst),
+    .copies ({gearing_tx_rst, transmitter_rst, egress_rst, crossing_tx_rst, notice_tx_rst, registers_tx_rst})
+  );
+
   // ingress link
   logic [10:0] fifo_space;
   logic        fifo_write, fifo_commit, fifo_rollback, fifo_marker;
@@ -134,7 +153,7 @@ module c2r_top
 
   link_rx receiver (
     .clk              (rx_sclk),
-    .rst              (rx_rst),
+    .rst              (receiver_rst),
     .card_epoch       (rx_card_epoch),
     .rx_next_start,
     .raw_word         (rx_raw_word),
@@ -172,7 +191,7 @@ module c2r_top
 
   ingress_fifo ingress (
     .write_clk   (rx_sclk),
-    .write_rst   (rx_rst),
+    .write_rst   (ingress_rst),
     .space       (fifo_space),
     .write       (fifo_write),
     .write_data  (fifo_data),
@@ -281,7 +300,7 @@ module c2r_top
     .clk                (core_clk),
     .rst                (core_rst),
     .rx_clk             (rx_sclk),
-    .rx_rst             (rx_rst),
+    .rx_rst             (credit_rx_rst),
     .far_update,
     .far_epoch,
     .far_grant,
@@ -325,7 +344,7 @@ module c2r_top
     .units_restart,
     .units_written,
     .read_clk       (tx_sclk),
-    .read_rst       (tx_rst),
+    .read_rst       (egress_rst),
     .read_hold,
     .start_sent,
     .frame_valid,
@@ -351,13 +370,13 @@ module c2r_top
     .source_rst         (core_rst),
     .source_value       ({card_epoch, ingress_grant}),
     .destination_clk    (tx_sclk),
-    .destination_rst    (tx_rst),
+    .destination_rst    (crossing_tx_rst),
     .destination_value  ({tx_epoch, tx_grant}),
     .destination_update (tx_values_update)
   );
 
-  sync_bit rx_trained_synchronizer   (.clk(tx_sclk), .rst(tx_rst), .in(rx_trained),  .out(rx_trained_tx));
-  sync_bit host_trained_tx_synchronizer (.clk(tx_sclk), .rst(tx_rst), .in(host_trained_core), .out(host_trained_tx));
+  sync_bit rx_trained_synchronizer   (.clk(tx_sclk), .rst(crossing_tx_rst), .in(rx_trained),  .out(rx_trained_tx));
+  sync_bit host_trained_tx_synchronizer (.clk(tx_sclk), .rst(crossing_tx_rst), .in(host_trained_core), .out(host_trained_tx));
 
   logic        notice_busy, notice_sent, sent_data_frame;
   logic [15:0] notice_sequence, notice_next;
@@ -376,14 +395,14 @@ module c2r_top
     .source_rst         (core_rst),
     .source_value       (notice_start_core),
     .destination_clk    (tx_sclk),
-    .destination_rst    (tx_rst),
+    .destination_rst    (crossing_tx_rst),
     .destination_value  (notice_start),
     .destination_update (notice_start_update)
   );
 
   link_tx transmitter (
     .clk             (tx_sclk),
-    .rst             (tx_rst),
+    .rst             (transmitter_rst),
     .epoch           (tx_epoch),
     .grant           (tx_grant),
     .rx_trained      (rx_trained_tx),
@@ -417,13 +436,13 @@ module c2r_top
 
   reset_sync notice_source_reset (
     .clk     (tx_sclk),
-    .rst_in  (tx_rst || core_rst),
+    .rst_in  (notice_tx_rst || core_rst),
     .rst_out (notice_source_rst)
   );
 
   reset_sync notice_destination_reset (
     .clk     (core_clk),
-    .rst_in  (tx_rst || core_rst),
+    .rst_in  (notice_tx_rst || core_rst),
     .rst_out (notice_destination_rst)
   );
 
@@ -486,7 +505,7 @@ module c2r_top
     .failure_clock,
     .failure_lane,
     .rx_clk               (rx_sclk),
-    .rx_rst               (rx_rst),
+    .rx_rst               (status_rx_rst),
     .rx_frame_good        (frame_good),
     .rx_frame_bad         (frame_bad),
     .rx_header_error      (header_error),
@@ -502,7 +521,7 @@ module c2r_top
 
   lane_status lane_tracker (
     .clk          (rx_sclk),
-    .rst          (rx_rst),
+    .rst          (lane_status_rst),
     .delay_load_n,
     .delay_move,
     .align_word,
@@ -521,8 +540,8 @@ module c2r_top
     .spi_mosi,
     .spi_miso,
     .irq_n,
-    .rx_in_reset     (rx_rst),
-    .tx_in_reset     (tx_rst),
+    .rx_in_reset     (registers_rx_rst),
+    .tx_in_reset     (registers_tx_rst),
     .core_in_reset   (core_rst),
     .core_pll_locked (core_locked),
     .tx_pll_locked   (tx_ready),
@@ -540,7 +559,7 @@ module c2r_top
     .event_entry,
     .event_ready,
     .rx_clk          (rx_sclk),
-    .rx_rst,
+    .rx_rst          (registers_rx_rst),
     .rx_lanes        (lanes),
     .rx_trained,
     .rx_far_trained  (far_trained)
