@@ -57,8 +57,8 @@ module egress_fifo
 
   function automatic logic [10:0] from_gray(input logic [10:0] value);
     logic [10:0] result;
-    result[10] = value[10];
-    for (int i = 9; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    // each bit as a reduction of its own, so the decode is a tree and not a chain
+    for (int i = 0; i <= 10; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 

@@ -123,7 +123,7 @@ module lane_trainer #(
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     lane_t                   state;
     logic [3:0]              nibble;
-    logic [3:0]              previous;
+    logic [3:0]              observed;
     logic [RUN_WIDTH-1:0]    run;
     logic                    counting;
     logic                    stable;
@@ -138,10 +138,17 @@ module lane_trainer #(
     logic                    one_hot;
     logic                    repeated;
 
-    assign nibble   = nibbles[4*lane +: 4];
-    assign one_hot  = nibble == 4'b0001 || nibble == 4'b0010 || nibble == 4'b0100 || nibble == 4'b1000;
-    assign repeated = one_hot && nibble == previous;
-    assign centre   = best_end - best_half;
+    assign nibble  = nibbles[4*lane +: 4];
+    assign one_hot = nibble == 4'b0001 || nibble == 4'b0010 || nibble == 4'b0100 || nibble == 4'b1000;
+    assign centre  = best_end - best_half;
+
+    // The lane judges each nibble a cycle after it arrives, from registers,
+    // so the route from the gearing and the lane's decisions fall in
+    // different cycles. observed is the nibble that repeated describes.
+    always_ff @(posedge clk) begin
+      observed <= nibble;
+      repeated <= one_hot && nibble == observed;
+    end
 
     // The run counter also times the settling and the slips of the word
     // alignment. In the scan it may wrap once stable is set.
@@ -166,7 +173,6 @@ module lane_trainer #(
     always_ff @(posedge clk)
       if (rst) begin
         state       <= SCAN;
-        previous    <= '0;
         stable      <= 1'b0;
         good_length <= '0;
         best_length <= '0;
@@ -175,7 +181,6 @@ module lane_trainer #(
         best_half   <= '0;
         slips       <= '0;
       end else begin
-        previous <= nibble;
         case (state)
 
           // A tap is good when it shows a long run of one training nibble.
@@ -211,7 +216,7 @@ module lane_trainer #(
 
           ALIGN:
             if (run == 8) begin
-              if (nibble == 4'b0001) state <= DONE;
+              if (observed == 4'b0001) state <= DONE;
               else if (slips == 3'd7) state <= FAIL;
               else begin
                 slips <= slips + 1'b1;
