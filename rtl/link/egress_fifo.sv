@@ -57,8 +57,8 @@ module egress_fifo
 
   function automatic logic [10:0] from_gray(input logic [10:0] value);
     logic [10:0] result;
-    // each bit as a reduction of its own, so the decode is a tree and not a chain
-    for (int i = 0; i <= 10; i++) result[i] = ^(value >> i);
+    result[10] = value[10];
+    for (int i = 9; i >= 0; i--) result[i] = result[i+1] ^ value[i];
     return result;
   endfunction
 
@@ -252,8 +252,9 @@ module egress_fifo
 
   // read side
   logic [10:0] fetch_pointer;
+  logic [10:0] fetch_gray;
   logic [10:0] write_word_sync;
-  logic [10:0] write_word_count;
+  logic [10:0] write_word_seen;
   logic [5:0]  read_descriptor_pointer;
   logic [5:0]  write_descriptor_sync;
   descriptor_t head;
@@ -332,13 +333,16 @@ module egress_fifo
   assign head_free    = queued == 3'd0 || word_read;
   assign pass_by      = landed && head_free && behind_empty;
 
-  assign fetch = fetch_pointer != write_word_count
+  // The pointers are compared in Gray code, because yosys maps the decode of
+  // the synchronized pointer to a chain of ten LUTs.
+  assign fetch = fetch_gray != write_word_seen
               && queued + 3'(fetched) + 3'(landed) - 3'(word_read) < 3'd4;
 
   always_ff @(posedge read_clk)
     if (read_hold) begin
       fetch_pointer    <= '0;
-      write_word_count <= '0;
+      fetch_gray       <= '0;
+      write_word_seen  <= '0;
       read_word_gray   <= '0;
       fetched          <= 1'b0;
       landed           <= 1'b0;
@@ -346,9 +350,12 @@ module egress_fifo
       behind_write     <= '0;
       behind_read      <= '0;
     end else begin
-      write_word_count <= from_gray(write_word_sync);
-      if (fetch) fetch_pointer <= fetch_pointer + 11'd1;
-      read_word_gray <= to_gray(fetch_pointer);
+      write_word_seen <= write_word_sync;
+      if (fetch) begin
+        fetch_pointer <= fetch_pointer + 11'd1;
+        fetch_gray    <= to_gray(fetch_pointer + 11'd1);
+      end
+      read_word_gray <= fetch_gray;
       fetched        <= fetch;
       landed         <= fetched;
       queued         <= queued + 3'(landed) - 3'(word_read);

@@ -31,8 +31,8 @@ module ingress_fifo
 
   function automatic logic [9:0] from_gray(input logic [9:0] value);
     logic [9:0] result;
-    // each bit as a reduction of its own, so the decode is a tree and not a chain
-    for (int i = 0; i <= 9; i++) result[i] = ^(value >> i);
+    result[9] = value[9];
+    for (int i = 8; i >= 0; i--) result[i] = result[i+1] ^ value[i];
     return result;
   endfunction
 

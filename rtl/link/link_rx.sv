@@ -90,10 +90,20 @@ module link_rx
   logic [63:0]  deskewed;
   logic [63:0]  lane_word;
   logic [15:0]  lane_marked;
+  logic [15:0]  mark_raw;
   logic [15:0]  mark_now;
+  logic         mark_any;
 
   always_comb
-    for (int lane = 0; lane < 16; lane++) mark_now[lane] = raw_word[4*lane +: 4] == 4'b0011;
+    for (int lane = 0; lane < 16; lane++) mark_raw[lane] = raw_word[4*lane +: 4] == 4'b0011;
+
+  // Markers are registered, so the search acts on every lane a cycle late.
+  // The read slots keep the same distance from the write slot, which leaves
+  // the deskew unchanged.
+  always_ff @(posedge clk) begin
+    mark_now <= mark_raw;
+    mark_any <= |mark_raw;
+  end
 
   // Each lane's last four nibbles sit in a 16 by 4 LUT RAM, written in turn
   // to its low four words. A lane delayed by d words reads the slot written
@@ -146,7 +156,7 @@ module link_rx
           latest        <= '0;
           arrived       <= mark_now;
           for (int lane = 0; lane < 16; lane++) offset[lane] <= '0;
-          if (|mark_now) align_state <= COLLECT;
+          if (mark_any) align_state <= COLLECT;
         end
 
         // markers of all lanes must arrive within three more words
@@ -172,18 +182,19 @@ module link_rx
           end
         end
 
-        // the next marker must come out whole within five words, one of them
-        // the register after the deskew
+        // the next marker must come out whole within five words of its raw
+        // word, one of them the register after the deskew, so within four
+        // after mark_any
         VERIFY: begin
           verify_count <= verify_count + 1'b1;
-          if (|mark_now && !mark_seen) begin
+          if (mark_any && !mark_seen) begin
             mark_seen    <= 1'b1;
             verify_count <= '0;
           end
           if (&lane_marked) begin
             attempts    <= '0;
             align_state <= ALIGNED;
-          end else if (mark_seen && verify_count == 9'd5 || verify_count == '1) begin
+          end else if (mark_seen && verify_count == 9'd4 || verify_count == '1) begin
             attempts    <= attempts + 1'b1;
             retrain     <= attempts == 4'd7;
             align_state <= WAIT_MARK;
