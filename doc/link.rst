@@ -113,7 +113,9 @@ the training nibble. The far end sends 63 training words in every burst of
 more than 65 cycles of frames lie between bursts. Each lane keeps the widest
 run of its good taps (the later one of two equally wide runs) and the centre
 of that run, which for a run of n taps lies (n - 1)/2 taps, rounded down,
-below its last tap. A scan takes about 19,000 cycles (126 us).
+below its last tap. A scan takes about 19,000 cycles (126 us). A lane
+registers each nibble together with whether it repeats the one before, and
+judges it from those registers a cycle after it arrives.
 
 The scan and the return to the centre take the same cycles on every lane, so
 one sequencer times them for all lanes. After the scan it loads every DELAYF
@@ -132,7 +134,9 @@ The first lane to show the marker nibble ``4'b0011`` starts a window of three
 more words, in which every other lane must show it too. Each lane is then
 delayed by up to three words, so that all lanes show the marker in the latest
 lane's word. The next marker must come out whole within five words of its
-first nibble, one of them the register after the deskew. Eight failed
+first nibble, one of them the register after the deskew. The marker
+nibbles are registered before the search looks at them, so the search acts
+on every lane one cycle late, which leaves the deskew unchanged. Eight failed
 attempts, or a failed lane, restart the training of all lanes. The receiver is aligned once the deskewed marker is seen, and
 trained once it has accepted a good frame of any kind.
 
@@ -278,7 +282,9 @@ transmitter's logic, and ``words_ready`` gives the number queued. The head of
 the queue is a register that drives ``word_data``. The words behind it wait
 in LUT RAM, and a word that arrives while the head is free and no word waits
 goes straight to the head, so a word reaches ``word_data`` in the same cycle
-as it would through a queue of registers.
+as it would through a queue of registers. The fetch compares a Gray copy of
+the fetch pointer with the synchronized write pointer, which is therefore
+never decoded.
 
 .. list-table:: egress_fifo ports
    :header-rows: 1
@@ -384,6 +390,34 @@ The rx domain reset combines ``rx_reset``, the core reset, any soft reset and
 ``ready`` of the receiver gearing. It asserts at once through ``reset_sync``,
 even while rx_sclk is stopped, and releases on the third rx_sclk edge after
 the request has gone, before the top level's count of 16 cycles.
+
+The rx and tx domain resets (``rx_rst``, ``tx_rst``) drive only a register
+for each unit of their domain (``reset_tree``), and those registers reset the
+units. Each register is set at once with the domain reset and released one
+cycle after it, so every unit of a link domain is held one cycle longer
+than the domain reset. The registers are kept apart in synthesis,
+so that the placer can put each one beside its unit and the long route from
+the reset generator ends at a flip-flop.
+
+.. list-table:: Reset registers of the link domains
+   :header-rows: 1
+
+   * - Domain
+     - Registers for
+   * - rx
+     - gearing, ``link_rx``, ingress FIFO write side, credit control, core
+       status counters, lane status, register block
+   * - tx
+     - gearing, ``link_tx``, egress FIFO read side, the crossings of grant,
+       trained bits and notice start, the notice crossing's reset, register
+       block
+
+The gearing's own reset registers follow their domain's register, so the
+IDDRX2F and ODDRX2F leave reset one cycle after the rest of the domain.
+Inside ``link_rx`` the trainer and the deskew search take their reset from a
+further register, set from the receiver's reset or a retrain request. They
+enter and leave a reset one cycle after the rest of the receiver, and a
+retrain holds them for two cycles.
 
 Clock crossings
 ---------------

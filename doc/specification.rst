@@ -1023,8 +1023,8 @@ register, is in reset.
 
 Every domain takes a transfer in the first cycle after its reset ends. The
 core can read the ingress FIFO, the transmitter starts a training burst, the
-receiver starts its lane search and an SPI transfer whose spi_cs_n falls in
-the first reg_clk cycle is served.
+receiver starts its lane search one cycle later and an SPI transfer whose
+spi_cs_n falls in the first reg_clk cycle is served.
 
 Notices after a reset
 ~~~~~~~~~~~~~~~~~~~~~
