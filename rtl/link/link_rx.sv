@@ -216,6 +216,7 @@ module link_rx
   logic [31:0]  crc;
   logic [31:0]  crc_next;
   logic [59:8]  header;
+  logic [1:0]   header_units;
   logic [6:0]   remaining;
   logic [6:0]   index;
   logic         keep;
@@ -422,6 +423,7 @@ module link_rx
       frame_state   <= HUNT;
       crc           <= '1;
       header        <= '0;
+      header_units  <= '0;
       remaining     <= '0;
       index         <= '0;
       keep          <= 1'b0;
@@ -446,6 +448,7 @@ module link_rx
         HUNT:
           if (starting) begin
             header      <= word[59:8];
+            header_units <= 2'(credit_units(h_length));
             crc         <= crc_next;
             remaining   <= h_length;
             index       <= '0;
@@ -483,7 +486,7 @@ module link_rx
         CHECK: begin
           frame_state <= HUNT;
           crc         <= '1;
-          if (keep && crc_good) received <= received + 9'(credit_units(header[53:47]));
+          if (keep && crc_good) received <= received + 9'(header_units);
           if (keep && (!crc_good || header[54]) || idle_close) batch_open <= 1'b0;
         end
 

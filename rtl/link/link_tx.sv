@@ -220,10 +220,21 @@ module link_tx
   // more, since the flushed fifo no longer holds its words, and runs to its
   // stated length with whatever the queue shows.
   logic words_waiting;
+  logic reading;
 
   assign words_waiting = words_ready >= plan_need;
   assign starting  = state == GAP && planned && words_waiting;
-  assign word_read = state == PAYLOAD && !spoiled;
+
+  // word_read is state == PAYLOAD && !spoiled, held in a register of its own
+  // and set from the same conditions a cycle ahead, because it reaches the
+  // fifo's fetch and its block RAM enables
+  assign word_read = reading;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (reading == (state == PAYLOAD && !spoiled)) else $error("link_tx: reading differs from its state");
+`endif
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -241,6 +252,7 @@ module link_tx
       since_header     <= '0;
       last_was_burst   <= 1'b0;
       spoiled          <= 1'b0;
+      reading          <= 1'b0;
       notice_sent      <= 1'b0;
       notice_sequence  <= '0;
       notice_next      <= notice_start;
@@ -251,6 +263,7 @@ module link_tx
       stage_kind      <= WORD_OTHER;
       stage_spoil     <= 1'b0;
       payload_tail    <= 1'b0;
+      reading         <= 1'b0;
       if (since_header != '1) since_header <= since_header + 1'b1;
       if (plan_made) since_header <= '0;
       if (fifo_hold) begin
@@ -277,6 +290,7 @@ module link_tx
               sending_notice   <= plan == PLAN_NOTICE;
               plan_length_sent <= plan_length;
               spoiled          <= 1'b0;
+              reading          <= plan_length != '0;
               if (!fifo_hold) sent_count <= plan_sent_after;
               state            <= plan_length == '0 ? CHECK : PAYLOAD;
             end
@@ -294,6 +308,7 @@ module link_tx
           stage_kind <= WORD_PAYLOAD;
           remaining  <= remaining - 1'b1;
           payload_tail <= remaining == 7'd2 || remaining == 7'd3;
+          reading    <= remaining != 7'd1 && !spoiled && !fifo_hold;
           if (sending == PLAN_NOTICE && remaining == plan_length_sent) notice_sequence <= word_data[63:48];
           if (remaining == 7'd1) state <= CHECK;
         end
