@@ -113,7 +113,19 @@ module lane_trainer #(
 
   assign settling   = scan == SETTLE_SCAN;
   assign observing  = scan == OBSERVE;
-  assign window_end = observing && count == COUNT_WIDTH'(WINDOW - 1);
+
+  // The end of a window is registered a cycle ahead, since it reaches the
+  // window decision of every lane.
+  always_ff @(posedge clk)
+    if (rst) window_end <= 1'b0;
+    else     window_end <= observing && count == COUNT_WIDTH'(WINDOW - 2);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (window_end == (observing && count == COUNT_WIDTH'(WINDOW - 1))) else $error("lane_trainer: window_end out of step");
+`endif
+
   assign choosing   = scan == CHOOSE;
   assign centre_end = (scan == LOAD_CENTRE || scan == STEP_CENTRE) && count == 3;
 
@@ -137,6 +149,7 @@ module lane_trainer #(
     logic [2:0]              slips;
     logic                    one_hot;
     logic                    repeated;
+    logic                    even;
 
     assign nibble  = nibbles[4*lane +: 4];
     assign one_hot = nibble == 4'b0001 || nibble == 4'b0010 || nibble == 4'b0100 || nibble == 4'b1000;
@@ -170,6 +183,18 @@ module lane_trainer #(
     always_ff @(posedge clk)
       at_centre <= tap == centre;
 
+    // The window lengths change only at the end of a window, so their
+    // comparison is registered in the cycles between.
+    always_ff @(posedge clk)
+      if (rst) even <= 1'b1;
+      else     even <= good_length == best_length;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst && window_end)
+        assert (even == (good_length == best_length)) else $error("lane_trainer: even out of step");
+`endif
+
     always_ff @(posedge clk)
       if (rst) begin
         state       <= SCAN;
@@ -192,7 +217,7 @@ module lane_trainer #(
             if (window_end) begin
               if (stable) begin
                 good_length <= good_length + 1'b1;
-                if (leading || good_length == best_length) begin
+                if (leading || even) begin
                   leading     <= 1'b1;
                   best_length <= good_length + 1'b1;
                   best_end    <= tap;

@@ -219,21 +219,25 @@ module link_tx
   // keeps pace with one word a cycle. A frame cut by a flush reads nothing
   // more, since the flushed fifo no longer holds its words, and runs to its
   // stated length with whatever the queue shows.
-  logic words_waiting;
-  logic reading;
+  logic        words_waiting;
+  logic        reading;
+  logic [15:0] notice_after;
 
   assign words_waiting = words_ready >= plan_need;
   assign starting  = state == GAP && planned && words_waiting;
 
   // word_read is state == PAYLOAD && !spoiled, held in a register of its own
   // and set from the same conditions a cycle ahead, because it reaches the
-  // fifo's fetch and its block RAM enables
+  // fifo's fetch and its block RAM enables. notice_after is notice_sequence
+  // + 1, formed with it, so no adder lies behind the fifo hold.
   assign word_read = reading;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst)
+    if (!rst) begin
       assert (reading == (state == PAYLOAD && !spoiled)) else $error("link_tx: reading differs from its state");
+      assert (notice_after == notice_sequence + 16'd1) else $error("link_tx: notice_after differs from its sequence");
+    end
 `endif
 
   always_ff @(posedge clk)
@@ -255,6 +259,7 @@ module link_tx
       reading          <= 1'b0;
       notice_sent      <= 1'b0;
       notice_sequence  <= '0;
+      notice_after     <= 16'd1;
       notice_next      <= notice_start;
       sent_data_frame  <= 1'b0;
     end else begin
@@ -309,7 +314,10 @@ module link_tx
           remaining  <= remaining - 1'b1;
           payload_tail <= remaining == 7'd2 || remaining == 7'd3;
           reading    <= remaining != 7'd1 && !spoiled && !fifo_hold;
-          if (sending == PLAN_NOTICE && remaining == plan_length_sent) notice_sequence <= word_data[63:48];
+          if (sending == PLAN_NOTICE && remaining == plan_length_sent) begin
+            notice_sequence <= word_data[63:48];
+            notice_after    <= word_data[63:48] + 16'd1;
+          end
           if (remaining == 7'd1) state <= CHECK;
         end
 
@@ -322,7 +330,7 @@ module link_tx
           state          <= GAP;
           if (sending == PLAN_NOTICE && !spoiled && !fifo_hold) begin
             notice_sent <= 1'b1;
-            notice_next <= notice_sequence + 16'd1;
+            notice_next <= notice_after;
           end
           if (sending == PLAN_DATA) sent_data_frame <= 1'b1;
         end

@@ -334,13 +334,16 @@ module register_block
 
   // The lane is selected a cycle ahead of the hold, so the 16-to-1 choice
   // and the route to the held register fall in different rx_sclk cycles.
-  // The index is registered once more beside the choice, because the lanes
-  // sit at the receiver and the first index register near this block.
-  logic [3:0] lane_choice;
+  // Each bit's choice takes a copy of the index of its own, kept apart in
+  // synthesis, because a single copy stayed beside this block while the
+  // lanes sit at the receiver.
+  for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : lane_choices
+    logic [3:0] lane_choice;
 
-  always_ff @(posedge rx_clk) lane_choice <= lane_index;
+    (* keep *) always_ff @(posedge rx_clk) lane_choice <= lane_index;
 
-  always_ff @(posedge rx_clk) lane_selected <= rx_lanes[lane_choice];
+    always_ff @(posedge rx_clk) lane_selected[bit_index] <= rx_lanes[lane_choice][bit_index];
+  end
 
   always_ff @(posedge rx_clk)
     if (lane_request_sync && !lane_acknowledge) lane_held <= lane_selected;
