@@ -56,7 +56,7 @@ plus two, the window end a cycle late, the length comparison inverted).
 ## Runs
 
     make synth
-    C2R_REGIONS=0 flow/pnr.sh 1 > build/pnr/s1.out 2>&1 &   (and seeds 2, 3, side by side)
+    C2R_REGIONS=0 flow/pnr.sh 1 > build/pnr/s1.out 2>&1 &   (and seeds 2, 3, side by side, then 4)
     flow/endpoints.py build/pnr/seed1/report.json rx_sclk 20
 
 | Commit | Change | Seed | rx_sclk | tx_sclk | core_clk |
@@ -74,6 +74,7 @@ plus two, the window end a cycle late, the length comparison inverted).
 | `12c62a6` | `word_read` and credit units ahead, index copies, window end | 1 | 160.33 | 159.01 | 62.56 |
 | | | 2 | 163.93 | 157.85 | 62.78 |
 | | | 3 | 160.62 | 150.72 | 64.24 |
+| | | 4 | 152.39 | 171.29 | 61.65 |
 
 Figures are MHz after routing. Every run routed, with no hold violation and
 every listed crossing within its bound in `flow/check_timing.py`, which
@@ -84,6 +85,7 @@ contains it.
 At `12c62a6` the worst register inputs are:
 
     rx_sclk seed 1: 6.24 receiver.received.CE, 5.97 receiver.header_check.DI, 5.93 receiver.lane_failed.CE
+    rx_sclk seed 4: 6.56 receiver.header_check.DI, 6.09 ingress.space.DI, 5.95 receiver.received.CE
     tx_sclk seed 3: egress.even_bank (116,46) 4.26 ns clock to output -> 2.07 ns -> 1 LUT -> egress.landing (120,68)
 
 The whole design is 38,859 LUT4 and 26,091 FF after synthesis (38,862 and
@@ -101,11 +103,13 @@ tests/top/run_cases.sh`: 40 passed, 0 failed, with the two listed misses
 
 ## Open
 
-tx_sclk on seed 3 has 0.5% to spare. Its worst path starts at the egress
+tx_sclk on seed 3 and rx_sclk on seed 4 have 0.5% and 1.6% to spare. Its worst path starts at the egress
 FIFO's block RAM output, which has no output register, and crosses about 20
 rows to the landing register, so it depends on where the placer puts those
 block RAMs. The rx_sclk paths that follow are the frame logic of `link_rx`
-(received count, header check, failure count) at 6.0 to 6.3 ns. No case of
+(the header check from the deskew LUT RAM through the CRC-8, the received
+count, the failure count) and the ingress FIFO's free space, whose Gray
+decode is still a chain, at 5.9 to 6.6 ns. No case of
 the top-level testbench measures the extra cycle of reset in the link
 domains, the cycle later lane judgement or the registered markers beyond the
 cases that train and retrain the link, and none of the new assertions is
