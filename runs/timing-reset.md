@@ -21,8 +21,12 @@ The rx and tx domain resets now reach every unit of their domain through a
 kept register of its own (`reset_tree`, 7 for rx and 6 for tx, the gearing
 included), set with the domain reset and released one cycle after it. The
 trainer and the deskew search take a further register, loaded from the
-receiver's reset or a retrain. After this change no reset net appeared among
-the worst paths of any run, and the link units leave a domain reset one
+receiver's reset or a retrain. After this change no path from a reset
+generator appeared among the worst paths of any run. On seed 1 at `5943536`
+the worst tx_sclk path still began at the egress FIFO's reset register and
+ran through the FIFO hold and the adder of `notice_sequence + 1` into
+`notice_next` (1.76 ns and 1.27 ns of route), which the change to
+`notice_after` below shortened. The link units leave a domain reset one
 cycle later, which "Link", section "Failure detection", and the
 specification's section "Resets" state.
 
