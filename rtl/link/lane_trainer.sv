@@ -113,7 +113,19 @@ module lane_trainer #(
 
   assign settling   = scan == SETTLE_SCAN;
   assign observing  = scan == OBSERVE;
-  assign window_end = observing && count == COUNT_WIDTH'(WINDOW - 1);
+
+  // The end of a window is registered a cycle ahead, since it reaches the
+  // window decision of every lane.
+  always_ff @(posedge clk)
+    if (rst) window_end <= 1'b0;
+    else     window_end <= observing && count == COUNT_WIDTH'(WINDOW - 2);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (window_end == (observing && count == COUNT_WIDTH'(WINDOW - 1))) else $error("lane_trainer: window_end out of step");
+`endif
+
   assign choosing   = scan == CHOOSE;
   assign centre_end = (scan == LOAD_CENTRE || scan == STEP_CENTRE) && count == 3;
 
@@ -123,7 +135,7 @@ module lane_trainer #(
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     lane_t                   state;
     logic [3:0]              nibble;
-    logic [3:0]              previous;
+    logic [3:0]              observed;
     logic [RUN_WIDTH-1:0]    run;
     logic                    counting;
     logic                    stable;
@@ -137,11 +149,19 @@ module lane_trainer #(
     logic [2:0]              slips;
     logic                    one_hot;
     logic                    repeated;
+    logic                    even;
 
-    assign nibble   = nibbles[4*lane +: 4];
-    assign one_hot  = nibble == 4'b0001 || nibble == 4'b0010 || nibble == 4'b0100 || nibble == 4'b1000;
-    assign repeated = one_hot && nibble == previous;
-    assign centre   = best_end - best_half;
+    assign nibble  = nibbles[4*lane +: 4];
+    assign one_hot = nibble == 4'b0001 || nibble == 4'b0010 || nibble == 4'b0100 || nibble == 4'b1000;
+    assign centre  = best_end - best_half;
+
+    // The lane judges each nibble a cycle after it arrives, from registers,
+    // so the route from the gearing and the lane's decisions fall in
+    // different cycles. observed is the nibble that repeated describes.
+    always_ff @(posedge clk) begin
+      observed <= nibble;
+      repeated <= one_hot && nibble == observed;
+    end
 
     // The run counter also times the settling and the slips of the word
     // alignment. In the scan it may wrap once stable is set.
@@ -163,10 +183,21 @@ module lane_trainer #(
     always_ff @(posedge clk)
       at_centre <= tap == centre;
 
+    // The window lengths change only at the end of a window, so their
+    // comparison is registered in the cycles between.
+    always_ff @(posedge clk)
+      if (rst) even <= 1'b1;
+      else     even <= good_length == best_length;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst && window_end)
+        assert (even == (good_length == best_length)) else $error("lane_trainer: even out of step");
+`endif
+
     always_ff @(posedge clk)
       if (rst) begin
         state       <= SCAN;
-        previous    <= '0;
         stable      <= 1'b0;
         good_length <= '0;
         best_length <= '0;
@@ -175,7 +206,6 @@ module lane_trainer #(
         best_half   <= '0;
         slips       <= '0;
       end else begin
-        previous <= nibble;
         case (state)
 
           // A tap is good when it shows a long run of one training nibble.
@@ -187,7 +217,7 @@ module lane_trainer #(
             if (window_end) begin
               if (stable) begin
                 good_length <= good_length + 1'b1;
-                if (leading || good_length == best_length) begin
+                if (leading || even) begin
                   leading     <= 1'b1;
                   best_length <= good_length + 1'b1;
                   best_end    <= tap;
@@ -211,7 +241,7 @@ module lane_trainer #(
 
           ALIGN:
             if (run == 8) begin
-              if (nibble == 4'b0001) state <= DONE;
+              if (observed == 4'b0001) state <= DONE;
               else if (slips == 3'd7) state <= FAIL;
               else begin
                 slips <= slips + 1'b1;
