@@ -3,71 +3,36 @@
 
 Counts the register and block RAM inputs of one clock that arrive after the
 period in a routed nextpnr --report with --detailed-timing-report, by unit.
-The arrival is rebuilt from the net delays with fixed cell delays, so it can
-read up to about 1.5 ns below nextpnr's own critical path."""
+The arrival is nextpnr's own latest arrival at each input, without the
+setup time."""
 import collections
-import functools
 import json
 import re
 import sys
 
-sys.setrecursionlimit(200000)
 report, clock, period = sys.argv[1], sys.argv[2], float(sys.argv[3])
 depth = int(sys.argv[4]) if len(sys.argv) > 4 else 3
 
-# cell delays in ns
-CLOCK_TO_Q = 0.40
-BLOCK_RAM_READ = 4.10
-CARRY = 0.35
-LUT = 0.18
-
-nets = json.load(open(report))["detailed_net_timings"]
+nets = json.load(open(report)).get("detailed_net_timings")
 if not nets:
     sys.exit("endpoints: no detailed net timings in " + report)
 
-inputs = collections.defaultdict(list)
-registers = set()
-for net in nets:
-    if net["port"] == "Q":
-        registers.add(net["driver"])
-    for end in net["endpoints"]:
-        inputs[end["cell"]].append((net, end["delay"][1]))
-
+# a sink's second delay is nextpnr's latest arrival at it
+register_input = re.compile(r"^(DI\d*|M|CE|LSR|WAD\d|WRE)$")
 block_ram = re.compile(r"\.\d+\.\d+$")
 
-
-def cell_delay(cell, port):
-    if port == "Q":
-        return CLOCK_TO_Q
-    if port.startswith("DO") and block_ram.search(cell):
-        return BLOCK_RAM_READ
-    if port.startswith("COUT") or port.startswith("S"):
-        return CARRY
-    return LUT
-
-
-@functools.lru_cache(None)
-def arrival(cell, port):
-    delay = cell_delay(cell, port)
-    if port == "Q" or delay == BLOCK_RAM_READ:
-        return delay
-    latest = 0.0
-    for net, wire in inputs[cell]:
-        latest = max(latest, arrival(net["driver"], net["port"]) + wire)
-    return latest + delay
-
-
-late = []
+late = {}
 for net in nets:
     for end in net["endpoints"]:
         if clock not in end.get("event", ""):
             continue
-        cell = end["cell"]
-        if cell in registers or block_ram.search(cell):
-            time = arrival(net["driver"], net["port"]) + end["delay"][1]
-            if time > period:
-                late.append((time, cell, end["port"]))
-late.sort(reverse=True)
+        cell, port = end["cell"], end["port"]
+        if not (register_input.match(port) or block_ram.search(cell)):
+            continue
+        time = end["delay"][1]
+        if time > period and time > late.get((cell, port), 0.0):
+            late[(cell, port)] = time
+late = sorted(((time, cell, port) for (cell, port), time in late.items()), reverse=True)
 
 
 def unit(cell):

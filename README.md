@@ -91,7 +91,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    FIFO's block RAM, whose read data reaches the parser without a register
    (16.74 ns on seed 1, 10.75 ns of it routing), and the parser, the egress
    builder, the status registers, the batch word count in `c2r_core`, the
-   lanes and the credit logic hold the other late inputs (235 on seed 1 by
+   lanes and the credit logic hold the other late inputs (1,546 on seed 1 by
    `flow/endpoints.py`). The worst rx_sclk paths run from the gearing to the
    trainer's eye search and from the register block's lane select across
    the die; the worst tx_sclk path of seed 1 starts at the domain reset

@@ -52,26 +52,27 @@ the clock to the output):
     seed 3, 15.05 ns, 8.42 ns routing: ingress.even_bank.0.0 (31,70) -> parser.buffer_end_words (carry)
       -> parser.buffer_filled -> core.front.parser.next_filled (35,56)
 
-`flow/endpoints.py` counts the late core_clk register and block RAM inputs
-by unit from the report. It rebuilds arrivals from the net delays with fixed
-cell delays, so it reads up to 1.5 ns below nextpnr (15.28 against 16.74 ns
-on seed 1) and its counts are not comparable with the 1,412 of run 31, which
-were taken another way. Seed 1:
+`flow/endpoints.py` counts the core_clk register and block RAM inputs whose
+latest arrival in the report (nextpnr's own, without setup) is past the
+period, by unit. Seed 1:
 
-    core_clk: 235 inputs later than 10.67 ns
-         1  15.28 ingress               (skid_valid)
-         1  15.25 credits               (read_seen)
-        84  14.62 core.front.parser
-        23  14.30 core.egress           (active_sequence, bank_read)
-        44  13.70 registers             (event_held)
-        32  13.60 core                  (batch_words_left)
-        35  12.94 core.front.lanes[].lane
-         3  11.84 core.front.lanes[].scatter
-         3  11.20 core.control
-         8  10.97 egress
-         1  10.76 core.staging.crossbar
+    core_clk: 1546 inputs later than 10.67 ns
+       945  16.64 core.front.parser
+         1  15.10 ingress               (skid_valid)
+        11  15.07 credits               (read_seen)
+        52  14.62 core.cursors          (base)
+         5  14.38 status                (amounts_held)
+       165  13.65 core.front.chunker
+        33  13.42 core                  (batch_words_left)
+        37  12.42 core.egress
+       131  12.35 core.control
+       110  11.93 core.front.lanes[].lane
 
-Seeds 2 to 4 give 296, 250 and 275 late inputs in the same groups.
+Seeds 2 to 4 give 1,414, 1,452 and 1,617 late inputs in the same groups.
+The first count of this record (235 on seed 1) came from a version of the
+script that added cell delays to arrivals that already included them and
+left out registers whose outputs feed only LUTs; it was corrected before
+the figures below.
 
 The worst rx_sclk paths run from a gearing word register to the trainer's
 eye search (`at_centre` into `lanes[].run`, 7.56 ns on seed 1 with 5.43 ns
@@ -103,15 +104,16 @@ seeds 1 and 2 side by side; both routed with no hold violation.
 | tx_sclk | 148.28 | 109.57 | 155.93 | 158.88 |
 | reg_clk | 117.84 | 110.33 | 115.31 | 112.74 |
 
-Router1 took 953 s and 585 s. The parser's late inputs are gone (84 on seed
-1 before, none now). On seed 1 the worst core_clk path (14.51 ns, 11.35 ns
+Router1 took 953 s and 585 s. The parser's late inputs fall from 945 and 865
+to 42 and 11. On seed 1 the worst core_clk path (14.51 ns, 11.35 ns
 routing) runs from `core.link_marker` at (102,72) through the marker select
 of the pair and a lane's command carry chain into
 `core.front.parser.fault_pending` at (91,59). `flow/endpoints.py` then finds
-289 and 148 late inputs, most in the lanes, the status registers and the
-egress, and 2 at the new output register, whose load enable from the
-parser's take drives 266 flip-flops across the front end (13.56 and
-13.76 ns, nearly all of it one wire). tx_sclk on seed 1 fell to 109.57 MHz
+779 and 610 late inputs, 269 of them at the new output and skid registers,
+whose load enable from the parser's take drives 266 flip-flops across the
+front end (up to 14.65 ns, nearly all of it one wire), and the rest in the
+cursor engine's base registers, the lanes, the egress FIFO and batch
+control. tx_sclk on seed 1 fell to 109.57 MHz
 because the transmitter landed at (114,28), far from the domain reset
 flip-flop at (96,84); the reset paths are the subject of the link reset
 tree.
@@ -131,10 +133,11 @@ and 26,069 flip-flops.
 | tx_sclk | 109.57 | 141.48 | 158.88 | 156.13 |
 | reg_clk | 110.33 | 121.24 | 112.74 | 122.53 |
 
-Router1 took 1,225 s and 759 s. The ingress FIFO has left the late list, but
-on both seeds the worst core_clk path is now the core domain reset, a single
+Router1 took 1,225 s and 759 s. The ingress FIFO has nearly left the late
+list, but on both seeds the worst core_clk path is now the core domain reset, a single
 flip-flop at (90,79) and (88,83), reaching the cursor engine's base registers
-through 13.61 and 12.98 ns of routing (15.81 and 15.17 ns in all). The
-status registers' event log (44 inputs, up to 14.88 ns), the egress builder
-(16) and the lanes follow. The core reset gets registered copies beside the
+through 13.61 and 12.98 ns of routing (15.81 and 15.17 ns in all).
+`flow/endpoints.py` finds 794 and 656 late inputs, with 4 left at the
+ingress FIFO on seed 2 and none on seed 1; the parser (99 and 200), the
+lanes (237 and 107), batch control and the egress FIFO follow. The core reset gets registered copies beside the
 units it resets next.
