@@ -137,6 +137,12 @@ module egress_fifo
   logic [1:0]   increment [2];
   logic [2:0]   added [2];
   logic         at_first [2], at_notice [2], at_full [2], over_unit [2];
+  logic [8:0]   units_plus [5];
+
+  // The sums are formed from the register alone and the cut only selects
+  // one, because the writes arrive late from the egress builder.
+  always_comb
+    for (int step = 0; step < 5; step++) units_plus[step] = units_written + 9'(step);
 
   always_comb begin
     // word 1 sees the length after word 0 when word 0 was written
@@ -180,7 +186,7 @@ module egress_fifo
           increment[k] = next_open[k] && over_unit[k] ? 2'd2 : 2'd1;
       end
       added[k]        = k == 0 ? 3'(increment[0]) : 3'(increment[0]) + 3'(increment[1]);
-      next_units[k+1] = units_written + 9'(added[k]);
+      next_units[k+1] = units_plus[added[k]];
     end
   end
 
