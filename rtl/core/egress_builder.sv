@@ -497,10 +497,19 @@ module egress_builder
   end
 
   // the reads of a cycle are words w and w+1 of one even pair, so they share bank word w[12:4]
+  // Every issue of the block phase reads block_word, and a pair also reads
+  // the odd word beside it in the other bank of the same two, so the bank
+  // enables follow from block_go and the pair without the slot contents.
+  logic [3:0] first_bank;
+  logic       second_read;
+
+  assign first_bank  = bank_of(block_word[12:0]);
+  assign second_read = !block_header && pair;
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_read[b].valid <= !rst && (issue_slot[0].valid && issue_slot[0].read && issue_slot[0].bank == 4'(b) ||
-                                     issue_slot[1].valid && issue_slot[1].read && issue_slot[1].bank == 4'(b));
+      bank_read[b].valid <= !rst && block_go && first_bank[3:1] == 3'(b >> 1) &&
+                            (first_bank[0] == b[0] || second_read);
       bank_read[b].half <= active_half;
       bank_read[b].word <= block_word[12:4];
     end
@@ -554,8 +563,10 @@ module egress_builder
 
   assign stage_half = stage_read_half[STAGES-1];
 
+  // a read is issued exactly when block_go is, which batch control sees
+  // sooner than the slots
   always_comb begin
-    read_idle = !(issue_slot[0].valid && issue_slot[0].read) && !(issue_slot[1].valid && issue_slot[1].read);
+    read_idle = !block_go;
     for (int k = 0; k < STAGES; k++) read_idle = read_idle && stage_reads[k] == '0;
   end
 
@@ -696,6 +707,13 @@ module egress_builder
         else $error("egress_builder: reads of a cycle are not one even pair");
       assert (!(phase == PHASE_BLOCKS && block_valid && (words_left == '0 || block_word + words_left != block_end)))
         else $error("egress_builder: words left disagree with the block end");
+      assert (block_go == (issue_slot[0].valid && issue_slot[0].read || issue_slot[1].valid && issue_slot[1].read))
+        else $error("egress_builder: block_go disagrees with the reads issued");
+      for (int b = 0; b < BANKS; b++)
+        assert ((block_go && first_bank[3:1] == 3'(b >> 1) && (first_bank[0] == b[0] || second_read)) ==
+                (issue_slot[0].valid && issue_slot[0].read && issue_slot[0].bank == 4'(b) ||
+                 issue_slot[1].valid && issue_slot[1].read && issue_slot[1].bank == 4'(b)))
+          else $error("egress_builder: bank %0d enable disagrees with the slots", b);
       assert (word_readable == (block_word < limit) && (block_word[0] || pair_readable == (block_word + 14'd2 <= limit)))
         else $error("egress_builder: registered limit compare disagrees with the limit");
     end
