@@ -97,10 +97,18 @@ module link_ooc
   logic [8:0]       ingress_grant;
   logic [2:0][31:0] credit_words;
 
+  logic       pair_taken;
+  logic [1:0] pair_taken_units;
+
+  always_ff @(posedge core_clk) begin
+    pair_taken       <= !core_rst && pair_valid && pair_ready;
+    pair_taken_units <= pair.units;
+  end
+
   credit_control credits (
     .clk (core_clk), .rst (core_rst), .rx_clk (rx_sclk), .rx_rst, .far_update, .far_epoch,
     .far_grant, .far_sent, .far_received, .far_trained (far_trained_rx), .ingress_flushing,
-    .pair_read (pair_valid && pair_ready), .pair_units (pair.units), .ingress_enable,
+    .pair_taken, .pair_taken_units, .ingress_enable,
     .work_backlog, .work_cost, .work_section_words, .batch_words_left, .egress_flushing,
     .units_restart, .units_written, .egress_credit, .host_trained, .epoch (card_epoch),
     .grant (ingress_grant), .words (credit_words)

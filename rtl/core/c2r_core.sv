@@ -9,6 +9,8 @@ module c2r_core
   input  ingress_pair_t in_pair,
   output logic          in_ready,
   input  logic          in_flushing,
+  output logic          pair_taken,
+  output logic [1:0]    pair_taken_units,
 
   // egress fifo, write side
   output logic [1:0]    egress_write,
@@ -197,16 +199,50 @@ module c2r_core
       else if (front_ready)                                        link_marker <= 1'b0;
     end
 
+  // take of the parser, registered once
+  // The parser's take arrives late in the cycle, so only this register and
+  // link_marker see it. The words left, the credit's freed units and the
+  // traffic counter follow from the registered take.
+  logic        reset_held, taken_held, marker_held, drop_held;
+  logic        taken_first, taken_abort, taken_long;
+  logic [15:0] taken_length;
+  logic [1:0]  taken_units;
+
+  always_ff @(posedge clk) begin
+    reset_held   <= rst;
+    taken_held   <= taken;
+    marker_held  <= link_marker;
+    drop_held    <= batch_drop && batch_drop_ready;
+    taken_first  <= front_pair.first;
+    taken_abort  <= front_pair.abort;
+    taken_long   <= front_pair.data[127:112] != '0;
+    taken_length <= front_pair.data[111:96];
+    taken_units  <= in_pair.units;
+  end
+
+  // a pair of the fifo taken in the previous cycle, as the credit counts it
+  assign pair_taken       = !reset_held && taken_held && !marker_held;
+  assign pair_taken_units = taken_units;
+
   // words of the batch being read, from the length in its first header word
-  always_ff @(posedge clk)
-    if (rst)
-      batch_words_left <= '0;
-    else if (taken && !front_pair.abort && front_pair.first)
-      batch_words_left <= front_pair.data[127:112] != '0 ? 16'hFFFF : front_pair.data[111:96] - 16'd1;
-    else if (taken && front_pair.abort || batch_drop && batch_drop_ready)
-      batch_words_left <= '0;
-    else if (taken && batch_words_left != '0)
-      batch_words_left <= batch_words_left - 16'd1;
+  // The register holds the count of the previous cycle and the output applies
+  // that cycle's registered take, which gives the same value in the same
+  // cycle as a count updated directly by the take.
+  logic [15:0] words_left_held;
+
+  always_comb
+    if (reset_held)
+      batch_words_left = '0;
+    else if (taken_held && !taken_abort && taken_first)
+      batch_words_left = taken_long ? 16'hFFFF : taken_length - 16'd1;
+    else if (taken_held && taken_abort || drop_held)
+      batch_words_left = '0;
+    else if (taken_held && words_left_held != '0)
+      batch_words_left = words_left_held - 16'd1;
+    else
+      batch_words_left = words_left_held;
+
+  always_ff @(posedge clk) words_left_held <= batch_words_left;
 
   always_ff @(posedge clk)
     if (taken && !front_pair.abort && front_pair.first) reading_sequence <= front_pair.data[47:32];

@@ -16,8 +16,8 @@ module credit_control
 
   // ingress fifo, read side
   input  logic             ingress_flushing,
-  input  logic             pair_read,
-  input  logic [1:0]       pair_units,
+  input  logic             pair_taken,
+  input  logic [1:0]       pair_taken_units,
   input  logic             ingress_enable,
 
   // work behind the fifo
@@ -123,19 +123,11 @@ module credit_control
   assign host_trained = receiver_trained;
 
   // units freed from the ingress fifo
-  // The read is registered first because pair_read comes from the parser's
-  // take. A unit then stays outstanding for one cycle more.
-  logic       read_seen;
-  logic [1:0] read_units;
-
-  always_ff @(posedge clk) begin
-    read_seen  <= !rst && pair_read;
-    read_units <= pair_units;
-  end
-
+  // pair_taken comes a cycle after the parser's take, from the core's
+  // register of it, so a unit stays outstanding for one cycle more.
   always_ff @(posedge clk)
     if (rst || ingress_flushing) freed <= '0;
-    else if (read_seen)          freed <= freed + 9'(read_units);
+    else if (pair_taken)         freed <= freed + 9'(pair_taken_units);
 
   // ingress grant, target S + W - (R - F)
   logic [8:0] ahead;
@@ -155,6 +147,10 @@ module credit_control
   logic [14:0]        backlog_quarters;
   logic [15:0]        batch_pairs, batch_pairs_before;
   logic signed [21:0] section_credit;
+  logic signed [7:0]  cost_step;
+
+  // the sign goes into the multiplier's operand, so no adder follows the product
+  assign cost_step = 8'sd4 - signed'({2'b00, work_cost});
 
   always_ff @(posedge clk) begin
     outstanding_pairs <= outstanding > WINDOW + 9'd1 ? 9'(UNIT_PAIRS * (INGRESS_WINDOW_UNITS + 1))
@@ -168,7 +164,7 @@ module credit_control
     // the parser registers its section's words and cost, so the batch's
     // words left are compared a cycle late to match
     batch_pairs_before <= batch_pairs;
-    section_credit    <= -signed'(22'(work_section_words) * 22'(work_cost - 6'd4));
+    section_credit    <= signed'({1'b0, work_section_words}) * cost_step;
   end
 
   // The gate asks for Q + c(n) <= 94 cycles, in quarters. Inside the section

@@ -15,7 +15,7 @@ module core_status
   input  logic [11:0] batch_rows,
 
   // traffic
-  input  logic        pair_read,
+  input  logic        pair_taken,
   input  logic [1:0]  egress_words,
 
   // staging errors
@@ -166,7 +166,6 @@ module core_status
     amounts      = '0;
     amounts[0]   = 32'(batch_ended);
     amounts[2]   = batch_ended ? 32'(batch_rows) : '0;
-    amounts[4]   = pair_read ? 32'd16 : '0;
     amounts[6]   = 32'(egress_words) << 3;
     amounts[8]   = 32'(good_delta);
     amounts[10]  = 32'(bad_delta);
@@ -183,18 +182,28 @@ module core_status
   // The increments are registered because their sources lie across the core.
   // The counters therefore trail the events by a cycle.
   logic [25:0][31:0] amounts_held;
+  logic [25:0][31:0] increments;
+  logic              clear_held;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    clear_held <= rst || counter_clear;
     if (rst || counter_clear) amounts_held <= '0;
     else                      amounts_held <= amounts;
+  end
+
+  // pair_taken is already registered in the core, so it bypasses the stage
+  always_comb begin
+    increments    = amounts_held;
+    increments[4] = pair_taken && !clear_held ? 32'd16 : '0;
+  end
 
   always_ff @(posedge clk)
     if (rst || counter_clear) counters <= '0;
     else begin
       for (int pair = 0; pair < 5; pair++)
-        {counters[2 * pair + 1], counters[2 * pair]} <= {counters[2 * pair + 1], counters[2 * pair]} + 64'(amounts_held[2 * pair]);
+        {counters[2 * pair + 1], counters[2 * pair]} <= {counters[2 * pair + 1], counters[2 * pair]} + 64'(increments[2 * pair]);
       for (int index = 10; index < 26; index++)
-        counters[index] <= counters[index] + amounts_held[index];
+        counters[index] <= counters[index] + increments[index];
     end
 
   assign words = {{28'd0, status_bits}, credit_words, counters};

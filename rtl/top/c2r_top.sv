@@ -167,7 +167,8 @@ module c2r_top
     .good_toggle
   );
 
-  logic          pair_valid, pair_ready, ingress_flushing;
+  logic          pair_valid, pair_ready, ingress_flushing, pair_taken;
+  logic [1:0]    pair_taken_units;
   ingress_pair_t pair;
 
   ingress_fifo ingress (
@@ -240,6 +241,8 @@ module c2r_top
     .in_pair              (pair),
     .in_ready             (pair_ready),
     .in_flushing          (ingress_flushing),
+    .pair_taken,
+    .pair_taken_units,
     .egress_write,
     .egress_word,
     .egress_almost_full,
@@ -289,8 +292,8 @@ module c2r_top
     .far_received,
     .far_trained,
     .ingress_flushing,
-    .pair_read          (pair_valid && pair_ready),
-    .pair_units         (pair.units),
+    .pair_taken,
+    .pair_taken_units,
     .ingress_enable,
     .work_backlog,
     .work_cost,
@@ -473,7 +476,7 @@ module c2r_top
     .batch_reason,
     .batch_sequence,
     .batch_rows,
-    .pair_read            (pair_valid && pair_ready),
+    .pair_taken,
     .egress_words,
     .corrected,
     .uncorrectable,

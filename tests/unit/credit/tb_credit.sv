@@ -36,10 +36,19 @@ module tb_credit;
 
   assign unused = ^words;
 
+  // the core registers the parser's take before the credit counts it
+  logic       pair_taken;
+  logic [1:0] pair_taken_units;
+
+  always_ff @(posedge clk) begin
+    pair_taken       <= !rst && pair_read;
+    pair_taken_units <= pair_units;
+  end
+
   credit_control dut (
     .clk, .rst, .rx_clk, .rx_rst,
     .far_update, .far_epoch, .far_grant, .far_sent, .far_received, .far_trained,
-    .ingress_flushing, .pair_read, .pair_units, .ingress_enable,
+    .ingress_flushing, .pair_taken, .pair_taken_units, .ingress_enable,
     .work_backlog, .work_cost, .work_section_words, .batch_words_left,
     .egress_flushing, .units_restart, .units_written, .egress_credit,
     .host_trained, .epoch, .grant, .words
