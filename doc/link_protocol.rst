@@ -303,7 +303,9 @@ every four cycles is four times the rate at which the core frees units, so the
 steps never hold back the window. The distance to the target is registered
 and is a cycle old. A new (S, R) value may lower the target, so no step is
 taken in the cycle after one. F counts a pair a cycle after the parser takes
-it, so a unit stays outstanding for one cycle more.
+it, from the register of the take in ``c2r_core`` that also updates the
+batch's words left and the traffic counter, so a unit stays outstanding for
+one cycle more.
 
 Work gate
 ~~~~~~~~~
