@@ -50,6 +50,19 @@ module c2r_core
   output logic [12:0]   egress_word_address
 );
 
+  // reset copies
+  // The core reset reaches every unit through a flip-flop of its own, placed
+  // beside it, so the route from the reset generator feeds no logic. Every
+  // copy releases one cycle after the core reset, as do the copies of the
+  // units outside the core.
+  logic front_rst, cursor_rst, staging_rst, control_rst, watermark_rst, egress_rst, local_rst;
+
+  reset_tree #(.COPIES(7)) reset_branches (
+    .clk,
+    .rst,
+    .copies ({front_rst, cursor_rst, staging_rst, control_rst, watermark_rst, egress_rst, local_rst})
+  );
+
   // batch path
   logic             front_valid, front_ready, link_marker;
   ingress_pair_t    front_pair;
@@ -82,7 +95,7 @@ module c2r_core
 
   front_path front (
     .clk,
-    .rst,
+    .rst (front_rst),
     .in_valid           (front_valid),
     .in_pair            (front_pair),
     .in_ready           (front_ready),
@@ -122,7 +135,7 @@ module c2r_core
   logic sizes_mixed, batch_followable;
 
   always_ff @(posedge clk)
-    if (rst || cursor_start) sizes_mixed <= 1'b0;
+    if (local_rst || cursor_start) sizes_mixed <= 1'b0;
     else
       for (int lane = 0; lane < LANES; lane++)
         if (row_valid[lane] && row_ready && row_size[lane] != 17'(prefix_bytes)) sizes_mixed <= 1'b1;
@@ -139,7 +152,7 @@ module c2r_core
   logic        bases_pending;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (local_rst) begin
       bases_pending   <= 1'b0;
       carried_backlog <= '0;
     end else if (cursor_start) begin
@@ -158,7 +171,7 @@ module c2r_core
   logic [15:0] begun_sequence, settled_next;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (local_rst) begin
       begun_sequence <= '0;
       settled_next   <= '0;
     end else begin
@@ -188,7 +201,7 @@ module c2r_core
   assign taken       = front_valid && front_ready;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (local_rst) begin
       link_marker   <= 1'b0;
       flushing_seen <= 1'b0;
     end else begin
@@ -199,7 +212,7 @@ module c2r_core
 
   // words of the batch being read, from the length in its first header word
   always_ff @(posedge clk)
-    if (rst)
+    if (local_rst)
       batch_words_left <= '0;
     else if (taken && !front_pair.abort && front_pair.first)
       batch_words_left <= front_pair.data[127:112] != '0 ? 16'hFFFF : front_pair.data[111:96] - 16'd1;
@@ -224,7 +237,7 @@ module c2r_core
 
   cursor_engine cursors (
     .core_clk        (clk),
-    .rst,
+    .rst (cursor_rst),
     .batch_start     (cursor_start),
     .row_valid,
     .row_partition,
@@ -300,7 +313,7 @@ module c2r_core
   // oversize bit, because the next batch's batch_start can come while the
   // filling batch's entries are still queued.
   always_ff @(posedge clk)
-    if (rst) begin
+    if (local_rst) begin
       start_epoch   <= '0;
       readout_epoch <= '0;
       filling_epoch <= '0;
@@ -357,7 +370,7 @@ module c2r_core
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (local_rst) begin
       queue_tail    <= '0;
       queue_visible <= '0;
       queue_head    <= '0;
@@ -387,7 +400,7 @@ module c2r_core
   logic rows_taken, rows_open;
 
   always_ff @(posedge clk)
-    if (rst || cursor_start)                                      rows_taken <= 1'b0;
+    if (local_rst || cursor_start)                                rows_taken <= 1'b0;
     else if (engine_row_ready && front_row_valid[0] && rows_open) rows_taken <= 1'b1;
 
   assign rows_open = rows_taken || queues_empty;
@@ -397,7 +410,7 @@ module c2r_core
 `ifndef SYNTHESIS
   // a readout starts on empty queues, and no queue overflows
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (!local_rst) begin
       assert (!(rows_done && !queues_empty))
         else $error("c2r_core: rows_done with block table entries queued");
       for (int lane = 0; lane < LANES; lane++)
@@ -419,7 +432,7 @@ module c2r_core
 
   staging_memory staging (
     .clk,
-    .rst,
+    .rst (staging_rst),
     .fill_half      (filling_half),
     .chunk,
     .crossbar_ready,
@@ -474,7 +487,7 @@ module c2r_core
     reach_take <= reach_pair[0] > reach_pair[1] ? reach_pair[0] : reach_pair[1];
     chunk_reach_word <= reach_take.group + 9'(reach_take.crosses);
 
-    if (rst) reach_valid <= '0;
+    if (local_rst) reach_valid <= '0;
     else reach_valid <= {reach_valid[2:0], chunk_taken};
     reach_half <= {reach_half[2:0], filling_half};
   end
@@ -493,13 +506,13 @@ module c2r_core
     end
 
   always_ff @(posedge clk)
-    if (!rst && sweep_start)
+    if (!local_rst && sweep_start)
       assert (!reach_busy[sweep_half])
         else $error("c2r_core: sweep of half %0d started with a take for it still on its way", sweep_half);
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : sweep_check
     always_ff @(posedge clk)
-      if (!rst && sweep_start)
+      if (!local_rst && sweep_start)
         assert (staging.bank[bank].staging_bank.highest_written(sweep_half) <= int'(sweep_top))
           else $error("c2r_core: sweep of half %0d stops at word %0d, bank %0d holds a byte written in word %0d",
                       sweep_half, sweep_top, bank, staging.bank[bank].staging_bank.highest_written(sweep_half));
@@ -510,7 +523,7 @@ module c2r_core
   // its grant with no byte written since the last sweep or clear of its word.
   for (genvar bank = 0; bank < BANKS; bank++) begin : grant_check
     always_ff @(posedge clk)
-      if (!rst && batch_begin && batch_grant)
+      if (!local_rst && batch_begin && batch_grant)
         assert (staging.bank[bank].staging_bank.words_written(batch_half) == 0)
           else $error("c2r_core: half %0d granted with %0d words of bank %0d written since their last sweep or clear",
                       batch_half, staging.bank[bank].staging_bank.words_written(batch_half), bank);
@@ -532,7 +545,7 @@ module c2r_core
   logic reset_flush, control_trained;
 
   always_ff @(posedge clk)
-    if (rst)                   reset_flush <= 1'b1;
+    if (local_rst)             reset_flush <= 1'b1;
     else if (!egress_flushing) reset_flush <= 1'b0;
 
   assign control_trained = tx_trained && !reset_flush;
@@ -548,7 +561,7 @@ module c2r_core
 
   batch_control control (
     .clk,
-    .rst,
+    .rst (control_rst),
     .batch_begin,
     .batch_begin_sequence,
     .batch_grant,
@@ -608,7 +621,7 @@ module c2r_core
 
   write_watermark landed (
     .clk,
-    .rst,
+    .rst (watermark_rst),
     .start           (batch_begin && batch_grant),
     .slices,
     .lane_rows,
@@ -623,7 +636,7 @@ module c2r_core
   // a half's block table is cleared when a batch is granted into it
   egress_builder egress (
     .clk,
-    .rst,
+    .rst (egress_rst),
     .table_write,
     .table_partition,
     .table_entry,

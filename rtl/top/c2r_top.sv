@@ -91,6 +91,19 @@ module c2r_top
     .rst     (core_rst)
   );
 
+  // The core reset reaches each unit through a flip-flop of its own, so the
+  // route from the generator feeds no logic. The core keeps its own copies,
+  // and every copy releases one cycle after core_rst.
+  logic ingress_core_rst, monitor_core_rst, credit_core_rst, egress_core_rst;
+  logic crossing_core_rst, status_core_rst, registers_core_rst;
+
+  reset_tree #(.COPIES(7)) core_reset_branches (
+    .clk    (core_clk),
+    .rst    (core_rst),
+    .copies ({ingress_core_rst, monitor_core_rst, credit_core_rst, egress_core_rst,
+              crossing_core_rst, status_core_rst, registers_core_rst})
+  );
+
   domain_reset tx_reset_generator (
     .clk     (tx_sclk),
     .request (!board_rst_n || !tx_ready || tx_soft_reset),
@@ -124,7 +137,7 @@ module c2r_top
 
   cdc_value #(.WIDTH(20)) receiver_crossing (
     .source_clk         (core_clk),
-    .source_rst         (core_rst),
+    .source_rst         (crossing_core_rst),
     .source_value       ({card_epoch, next_batch}),
     .destination_clk    (rx_sclk),
     .destination_rst    (1'b0),
@@ -182,7 +195,7 @@ module c2r_top
     .marker      (fifo_marker),
     .marker_data (fifo_marker_data),
     .read_clk    (core_clk),
-    .read_rst    (core_rst),
+    .read_rst    (ingress_core_rst),
     .flush       (monitor_rx_reset),
     .flushing    (ingress_flushing),
     .pair_valid,
@@ -195,7 +208,7 @@ module c2r_top
 
   link_monitor monitor (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (monitor_core_rst),
     .rx_sclk        (rx_sclk),
     .rx_lane_failed (lane_failed),
     .rx_good_toggle (good_toggle),
@@ -279,7 +292,7 @@ module c2r_top
 
   credit_control credits (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (credit_core_rst),
     .rx_clk             (rx_sclk),
     .rx_rst             (rx_rst),
     .far_update,
@@ -316,7 +329,7 @@ module c2r_top
 
   egress_fifo egress (
     .write_clk      (core_clk),
-    .write_rst      (core_rst),
+    .write_rst      (egress_core_rst),
     .flush          (egress_flush),
     .flushing       (egress_flushing),
     .write          (egress_write),
@@ -348,7 +361,7 @@ module c2r_top
 
   cdc_value #(.WIDTH(13)) grant_crossing (
     .source_clk         (core_clk),
-    .source_rst         (core_rst),
+    .source_rst         (crossing_core_rst),
     .source_value       ({card_epoch, ingress_grant}),
     .destination_clk    (tx_sclk),
     .destination_rst    (tx_rst),
@@ -368,12 +381,12 @@ module c2r_top
   logic        notice_start_update;
 
   always_ff @(posedge core_clk)
-    if (core_rst)              notice_start_core <= '0;
+    if (crossing_core_rst)     notice_start_core <= '0;
     else if (notice_sent_core) notice_start_core <= notice_sequence_core + 1'b1;
 
   cdc_value #(.WIDTH(16)) notice_start_crossing (
     .source_clk         (core_clk),
-    .source_rst         (core_rst),
+    .source_rst         (crossing_core_rst),
     .source_value       (notice_start_core),
     .destination_clk    (tx_sclk),
     .destination_rst    (tx_rst),
@@ -417,13 +430,13 @@ module c2r_top
 
   reset_sync notice_source_reset (
     .clk     (tx_sclk),
-    .rst_in  (tx_rst || core_rst),
+    .rst_in  (tx_rst || crossing_core_rst),
     .rst_out (notice_source_rst)
   );
 
   reset_sync notice_destination_reset (
     .clk     (core_clk),
-    .rst_in  (tx_rst || core_rst),
+    .rst_in  (tx_rst || crossing_core_rst),
     .rst_out (notice_destination_rst)
   );
 
@@ -444,7 +457,7 @@ module c2r_top
   logic [1:0] failure_cause;
 
   always_ff @(posedge core_clk)
-    if (core_rst) begin
+    if (crossing_core_rst) begin
       link_failed   <= 1'b0;
       trained_seen  <= 1'b0;
       failure_cause <= '0;
@@ -466,7 +479,7 @@ module c2r_top
 
   core_status status (
     .clk                  (core_clk),
-    .rst                  (core_rst),
+    .rst                  (status_core_rst),
     .counter_clear,
     .batch_event,
     .batch_kind,
@@ -523,7 +536,7 @@ module c2r_top
     .irq_n,
     .rx_in_reset     (rx_rst),
     .tx_in_reset     (tx_rst),
-    .core_in_reset   (core_rst),
+    .core_in_reset   (registers_core_rst),
     .core_pll_locked (core_locked),
     .tx_pll_locked   (tx_ready),
     .rx_reset        (rx_soft_reset),
@@ -531,7 +544,7 @@ module c2r_top
     .core_reset      (core_soft_reset),
     .reg_reset       (reg_soft_reset),
     .core_clk,
-    .core_rst,
+    .core_rst        (registers_core_rst),
     .core_words,
     .ingress_enable,
     .egress_enable,
