@@ -1021,10 +1021,20 @@ arrive meanwhile are discarded. The SPI port answers every transfer with the
 not-ready status while the reg domain, or the domain of the addressed
 register, is in reset.
 
+The core domain reset (``core_rst``) drives only a register for each unit
+of the domain, as the link domain resets do (see "Link"). The registers reset
+the ingress FIFO read side, the link monitor, credit control, the egress FIFO
+write side, the crossings from core_clk, the core status counters, the
+register block's core side and, inside the core, the front end, the cursor
+engine, the staging memory, batch control, the write watermark, the egress
+builder and the core's own registers. Each is set at once with ``core_rst``
+and released one cycle after it, and the core's reset ends when they are
+released.
+
 Every domain takes a transfer in the first cycle after its reset ends. The
 core can read the ingress FIFO, the transmitter starts a training burst, the
-receiver starts its lane search and an SPI transfer whose spi_cs_n falls in
-the first reg_clk cycle is served.
+receiver starts its lane search one cycle later and an SPI transfer whose
+spi_cs_n falls in the first reg_clk cycle is served.
 
 Notices after a reset
 ~~~~~~~~~~~~~~~~~~~~~

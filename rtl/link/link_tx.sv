@@ -219,11 +219,26 @@ module link_tx
   // keeps pace with one word a cycle. A frame cut by a flush reads nothing
   // more, since the flushed fifo no longer holds its words, and runs to its
   // stated length with whatever the queue shows.
-  logic words_waiting;
+  logic        words_waiting;
+  logic        reading;
+  logic [15:0] notice_after;
 
   assign words_waiting = words_ready >= plan_need;
   assign starting  = state == GAP && planned && words_waiting;
-  assign word_read = state == PAYLOAD && !spoiled;
+
+  // word_read is state == PAYLOAD && !spoiled, held in a register of its own
+  // and set from the same conditions a cycle ahead, because it reaches the
+  // fifo's fetch and its block RAM enables. notice_after is notice_sequence
+  // + 1, formed with it, so no adder lies behind the fifo hold.
+  assign word_read = reading;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (reading == (state == PAYLOAD && !spoiled)) else $error("link_tx: reading differs from its state");
+      assert (notice_after == notice_sequence + 16'd1) else $error("link_tx: notice_after differs from its sequence");
+    end
+`endif
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -241,8 +256,10 @@ module link_tx
       since_header     <= '0;
       last_was_burst   <= 1'b0;
       spoiled          <= 1'b0;
+      reading          <= 1'b0;
       notice_sent      <= 1'b0;
       notice_sequence  <= '0;
+      notice_after     <= 16'd1;
       notice_next      <= notice_start;
       sent_data_frame  <= 1'b0;
     end else begin
@@ -251,6 +268,7 @@ module link_tx
       stage_kind      <= WORD_OTHER;
       stage_spoil     <= 1'b0;
       payload_tail    <= 1'b0;
+      reading         <= 1'b0;
       if (since_header != '1) since_header <= since_header + 1'b1;
       if (plan_made) since_header <= '0;
       if (fifo_hold) begin
@@ -277,6 +295,7 @@ module link_tx
               sending_notice   <= plan == PLAN_NOTICE;
               plan_length_sent <= plan_length;
               spoiled          <= 1'b0;
+              reading          <= plan_length != '0;
               if (!fifo_hold) sent_count <= plan_sent_after;
               state            <= plan_length == '0 ? CHECK : PAYLOAD;
             end
@@ -294,7 +313,11 @@ module link_tx
           stage_kind <= WORD_PAYLOAD;
           remaining  <= remaining - 1'b1;
           payload_tail <= remaining == 7'd2 || remaining == 7'd3;
-          if (sending == PLAN_NOTICE && remaining == plan_length_sent) notice_sequence <= word_data[63:48];
+          reading    <= remaining != 7'd1 && !spoiled && !fifo_hold;
+          if (sending == PLAN_NOTICE && remaining == plan_length_sent) begin
+            notice_sequence <= word_data[63:48];
+            notice_after    <= word_data[63:48] + 16'd1;
+          end
           if (remaining == 7'd1) state <= CHECK;
         end
 
@@ -307,7 +330,7 @@ module link_tx
           state          <= GAP;
           if (sending == PLAN_NOTICE && !spoiled && !fifo_hold) begin
             notice_sent <= 1'b1;
-            notice_next <= notice_sequence + 16'd1;
+            notice_next <= notice_after;
           end
           if (sending == PLAN_DATA) sent_data_frame <= 1'b1;
         end
