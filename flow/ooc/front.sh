@@ -20,7 +20,7 @@ for seed in $seeds; do
   ( status=0
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
       --seed "$seed" --freq 125 --json "$out/front_path.json" \
-      --report "$out/seed$seed/report.json" --log "$out/seed$seed/pnr.log" --quiet || status=$?
+      --report "$out/seed$seed/report.json" --detailed-timing-report --sdf "$out/seed$seed/routed.sdf" --log "$out/seed$seed/pnr.log" --quiet || status=$?
     echo "$status" > "$out/seed$seed/status" ) &
 done
 wait

@@ -38,6 +38,7 @@ module batch_parser
   output logic                section_start,
   output logic [5:0]          complete_before,
   output logic [5:0]          complete_after,
+  output logic [5:0]          complete_slices,
   input  logic                groups_space,
   input  logic [1:0]          null_busy,
   output logic                emit_enable,
@@ -120,7 +121,7 @@ module batch_parser
   logic         words_error;
   logic [15:0]  word_narrow, word_wide;
   logic [7:0]   word_narrow_bytes;
-  logic [12:0]  word_wide_bytes;
+  logic [3:0][6:0] word_wide_quarter;
   logic [4:0]   word_nullable_count;
   // fixed columns in use, one bit a column from the header's column count,
   // shifted on by 16 columns with each descriptor word taken, so the check of
@@ -174,7 +175,9 @@ module batch_parser
     end
     words_error = descriptor_error;
     word_narrow_bytes = 8'(sum16(narrow_value));
-    word_wide_bytes = {sum16(wide_value), 2'b00};
+    for (int k = 0; k < 4; k++)
+      word_wide_quarter[k] = 7'(wide_value[4*k]) + 7'(wide_value[4*k + 1]) + 7'(wide_value[4*k + 2]) +
+                             7'(wide_value[4*k + 3]);
     word_nullable_count = 5'(sum16(nullable_value));
   end
 
@@ -185,10 +188,19 @@ module batch_parser
   logic [12:0] sum_wide_bytes;
   logic [4:0]  sum_nullable;
 
+  // the wide bytes, the widest sum, take one register stage more as
+  // quarters of four descriptors. they are still added two cycles before
+  // DECODE when the header words arrive back to back.
+  logic            wide_valid;
+  logic [3:0][6:0] wide_quarter;
+
   always_ff @(posedge clk) begin
     sum_valid <= !rst && descriptor_valid;
     sum_narrow_bytes <= word_narrow_bytes;
-    sum_wide_bytes <= word_wide_bytes;
+    wide_quarter <= word_wide_quarter;
+    sum_wide_bytes <= {11'(wide_quarter[0]) + 11'(wide_quarter[1]) + 11'(wide_quarter[2]) + 11'(wide_quarter[3]),
+                       2'b00};
+    wide_valid <= !rst && sum_valid;
     sum_nullable <= word_nullable_count;
   end
 
@@ -243,6 +255,10 @@ module batch_parser
   logic [13:0]  section_words;
   logic [13:0]  word_index;
   logic [6:0]   section_index;
+  // the index after the section's own and whether a section of the same
+  // kind follows at it, registered with the section for the next choice
+  logic [6:0]   index_after;
+  logic         index_more;
   logic [6:0]   width;
   logic [7:0]   fill;
   logic [3:0]   place;
@@ -323,13 +339,13 @@ module batch_parser
         else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
       end
       SECTION_BITMAP: begin
-        if (section_index + 7'd1 < nullable_total) begin found_section = SECTION_BITMAP; found_index = section_index + 7'd1; end
+        if (index_more) begin found_section = SECTION_BITMAP; found_index = index_after; end
         else if (var_columns != 8'd0) found_section = SECTION_OFFSETS;
         else if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
         else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
       end
       SECTION_OFFSETS: begin
-        if (8'(section_index) + 8'd1 < var_columns) begin found_section = SECTION_OFFSETS; found_index = section_index + 7'd1; end
+        if (index_more) begin found_section = SECTION_OFFSETS; found_index = index_after; end
         else if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
         else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
         else found_section = SECTION_VAR;
@@ -344,7 +360,7 @@ module batch_parser
         else if (var_columns != 8'd0) found_section = SECTION_VAR;
       end
       SECTION_VAR: begin
-        if (8'(section_index) + 8'd1 < var_columns) begin found_section = SECTION_VAR; found_index = section_index + 7'd1; end
+        if (index_more) begin found_section = SECTION_VAR; found_index = index_after; end
       end
       default: found_section = SECTION_END;
     endcase
@@ -939,9 +955,10 @@ module batch_parser
         seen_near <= $signed(words_left) <= 33'sd2;
       end
 
+      if (wide_valid && (state == HEADER || state == DECODE)) wide_bytes <= wide_bytes + sum_wide_bytes;
+
       if (sums_taken) begin
         narrow_bytes <= narrow_bytes + sum_narrow_bytes;
-        wide_bytes <= wide_bytes + sum_wide_bytes;
         fixed_nullable <= fixed_nullable + 7'(sum_nullable);
       end
 
@@ -995,6 +1012,8 @@ module batch_parser
         stall_nulls <= '0;
         stall_ring <= 1'b0;
         section_index <= '0;
+        index_after <= 7'd1;
+        index_more <= 1'b0;
         section_words <= 14'((14'(rows) + 14'd3) >> 2);
         fill <= '0;
         wide_done <= '0;
@@ -1006,11 +1025,15 @@ module batch_parser
         for (int i = 0; i < 4; i++) lane_rows[i] <= 10'((rows + 12'd3 - 12'(i)) >> 2);
         complete_before <= '0;
         complete_after <= '0;
+        complete_slices <= '0;
       end
 
       if (next_go) begin
         section <= next_section;
         section_index <= next_index;
+        index_after <= next_index + 7'd1;
+        index_more <= next_section == SECTION_BITMAP ? next_index + 7'd1 < nullable_total :
+                                                       8'(next_index) + 8'd1 < var_columns;
         sizes_section <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
         section_fixed <= next_section == SECTION_IDS || next_section == SECTION_BITMAP ||
                          next_section == SECTION_OFFSETS || next_section == SECTION_NARROW;
@@ -1031,6 +1054,7 @@ module batch_parser
         fill <= next_fill;
         complete_before <= complete_of(fill, prefix_bytes);
         complete_after <= complete_of(next_fill, prefix_bytes);
+        complete_slices <= complete_of(next_fill, prefix_bytes) - complete_of(fill, prefix_bytes);
         stream_column <= next_index[1:0];
         // the value buffer's size for the chunker, which reads it at the
         // section's start
@@ -1205,6 +1229,13 @@ module batch_parser
     if (!rst && !restart && walking && section != SECTION_BITMAP && counted_history == 2'b11 && backlog_history[1] <= 15'd8000)
       assert (backlog_now <= backlog_history[1] + 15'd8)
         else $error("batch_parser: lane backlog rose by %0d slices in two cycles", backlog_now - backlog_history[1]);
+  end
+
+  // the lanes count a section's completed slices by a shift: the fill grows
+  // by at most two bytes a section, so at most two slices a row complete
+  always_ff @(posedge clk) begin
+    if (!rst) assert (complete_slices <= 6'd2)
+      else $error("batch_parser: a section completes %0d slices a row", complete_slices);
   end
 
   // the walk flag follows the state

@@ -52,7 +52,7 @@ module front_path
   logic [2:0]         variables;
   lane_cmd_t [3:0]    lane_cmd;
   logic               section_start;
-  logic [5:0]         complete_before, complete_after;
+  logic [5:0]         complete_before, complete_after, complete_slices;
   logic               groups_space;
   logic [3:0][1:0]    lane_null_busy;
   logic [1:0]         null_busy;
@@ -98,7 +98,7 @@ module front_path
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready, .granted, .batch_committed,
     .cursor_batch_start(batch_start), .cursor_rows_done(rows_done), .bases_valid, .oversize,
     .restart, .rows, .prefix_bytes, .slices, .lane_rows, .fixed_bytes, .null_bytes, .variables,
-    .lane_cmd, .section_start, .complete_before, .complete_after, .groups_space, .null_busy,
+    .lane_cmd, .section_start, .complete_before, .complete_after, .complete_slices, .groups_space, .null_busy,
     .emit_enable, .emit_slice, .emit_row, .emit_done, .pending, .lanes_idle,
     .stream_start, .stream_column, .stream_enable,
     .chunk_start, .chunk_tails, .chunk_width, .chunk_field_offset, .chunk_buffer_bytes,
@@ -109,7 +109,8 @@ module front_path
     meta_lane lane (
       .clk, .rst, .restart,
       .prefix_bytes, .slices, .rows(lane_rows[i]), .fixed_bytes, .null_bytes, .variables,
-      .cmd(lane_cmd[i]), .section_start, .complete_before, .complete_after, .null_busy(lane_null_busy[i]),
+      .cmd(lane_cmd[i]), .section_start, .complete_before, .complete_after, .complete_slices,
+      .null_busy(lane_null_busy[i]),
       .size_valid(size_valid[i]), .size_partition(size_partition[i]), .size_value(size_value[i]),
       .relative_valid(offset_valid[i]), .relative_value(offset[i]),
       .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),

@@ -16,6 +16,7 @@ module meta_lane
   input  logic         section_start,
   input  logic [5:0]   complete_before,
   input  logic [5:0]   complete_after,
+  input  logic [5:0]   complete_slices,
   output logic [1:0]   null_busy,
 
   output logic         size_valid,
@@ -97,6 +98,8 @@ module meta_lane
   logic command_read, stream_read, emit_read;
   logic stream_want, emit_want;
   logic [8:0] stream_row, emit_address_row;
+  // whether the row stream has rows left, registered for the row of the next cycle
+  logic       stream_more;
 
   // the ports are taken for a sizing word even while it stalls, to keep the stall off the read address
   assign command_read = cmd.size_read;
@@ -143,10 +146,11 @@ module meta_lane
   logic [1:0]  bank_full;
   logic        write_bank;
   logic [6:0]  write_word;
+  logic [7:0][2:0] skew_row;
   logic        merge_write, merge_blocked, merge_step, merge_last;
   logic [31:0] merge_data;
-  logic [3:0]  merged_bytes;
-  logic [9:0]  merged_rows;
+  logic [3:0]  merged_bytes, merged_bytes_next;
+  logic [9:0]  merged_rows, merged_rows_next;
 
   // the merge's block and word counts are registered from the lane's row
   // count, which is set at the header's decode, long before a null byte is
@@ -168,7 +172,8 @@ module meta_lane
 
   // the two buffers are held skewed in eight 16 x 4 RAMs, nibble k of plane c in RAM (c + k) mod 8 at
   // {buffer, c}, so a plane is written in one cycle and a ring word read in one cycle. the plane is
-  // rotated by c nibbles on the way in, and the ring word by k on the way out
+  // rotated by c nibbles on the way in, and the ring word by k on the way out. the row of RAM j,
+  // j - k, is a register of its own, stepped with the word, so no subtract lies before the read
   logic [31:0]     landing_word;
   logic [7:0][3:0] skew_read;
 
@@ -188,7 +193,7 @@ module meta_lane
       if (landing) memory[{landing_bank, landing_plane}] <= landing_word[4*j +: 4];
     end
 
-    assign skew_read[j] = memory[{write_bank, 3'(j) - write_word[2:0]}];
+    assign skew_read[j] = memory[{write_bank, skew_row[j]}];
   end
 
   always_comb begin
@@ -208,8 +213,6 @@ module meta_lane
       merge_queued <= 1'b0;
       landing <= 1'b0;
       bank_full <= '0;
-      merged_bytes <= '0;
-      merged_rows <= '0;
       null_busy <= '0;
     end else begin
       landing <= load_issue;
@@ -228,15 +231,13 @@ module meta_lane
 
       if (merge_step) begin
         write_word <= write_word + 7'd1;
-        merged_rows <= merged_rows + 10'd4;
+        for (int j = 0; j < 8; j++) skew_row[j] <= skew_row[j] - 3'd1;
         if (write_word[2:0] == 3'd7 || merge_last) begin
           bank_full[write_bank] <= 1'b0;
           write_bank <= !write_bank;
         end
         if (merge_last) begin
           merge_active <= 1'b0;
-          merged_bytes <= merged_bytes + 4'd1;
-          merged_rows <= '0;
           null_busy[merge_byte[0]] <= 1'b0;
         end
       end
@@ -256,13 +257,38 @@ module meta_lane
         load_bank <= 1'b0;
         write_bank <= 1'b0;
         write_word <= '0;
+        for (int j = 0; j < 8; j++) skew_row[j] <= 3'(j);
         if (merge_words != 8'd0) begin
           merge_active <= 1'b1;
         end else begin
-          merged_bytes <= merged_bytes + 4'd1;
           null_busy[queued_byte[0]] <= 1'b0;
         end
       end
+    end
+  end
+
+  // the merge's progress of the next cycle, which the emitter's flags are
+  // registered from
+  always_comb begin
+    merged_bytes_next = merged_bytes;
+    merged_rows_next = merged_rows;
+    if (merge_step) begin
+      merged_rows_next = merged_rows + 10'd4;
+      if (merge_last) begin
+        merged_bytes_next = merged_bytes + 4'd1;
+        merged_rows_next = '0;
+      end
+    end
+    if (merge_queued && !merge_active && merge_words == 8'd0) merged_bytes_next = merged_bytes + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      merged_bytes <= '0;
+      merged_rows <= '0;
+    end else begin
+      merged_bytes <= merged_bytes_next;
+      merged_rows <= merged_rows_next;
     end
   end
 
@@ -323,6 +349,16 @@ module meta_lane
   logic [14:0] emitted;
   logic [5:0]  before_now, after_now;
 
+  // the slices a command completes are found as it is staged, from the
+  // parser's count for the section, which is already the new section's in
+  // the cycle of section_start. a section adds at most two bytes to a row's
+  // fill, so the count is 0, 1 or 2 (asserted in the parser) and a shift
+  // takes the place of a multiplier.
+  logic [6:0] completion;
+
+  always_ff @(posedge clk)
+    completion <= complete_slices[1] ? {cmd.rows, 1'b0} : complete_slices[0] ? 7'(cmd.rows) : 7'd0;
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       written <= '0;
@@ -331,7 +367,7 @@ module meta_lane
       after_now <= '0;
     end else begin
       if (staged.valid && staged.op != LANE_PID)
-        completed <= completed + 15'(staged.rows) * 15'(after_now - before_now);
+        completed <= completed + 15'(completion);
       if (section_start) begin
         written <= '0;
         before_now <= complete_before;
@@ -356,20 +392,70 @@ module meta_lane
   logic [2:0]  queue_head;
   scatter_req_t built;
 
-  assign emit_done = emit_slice >= slices || rows == 10'd0;
-  // null bytes of the slice must also have been merged for the row
-  logic       nulls_merged;
+  // the compares of the emit position with the batch's and the section's
+  // counts are registered for the position of the next cycle, found with a
+  // read and without one, and the read selects
+  typedef struct packed {
+    logic       done;
+    logic       clear;
+    logic [7:0] high;
+    logic       below_before;
+    logic       below_after;
+    logic       row_last;
+    logic       merged;
+    logic       row_written;
+  } emit_flags_t;
 
-  always_comb begin
-    logic [7:0] first, high;
-    first = {emit_slice, 2'b00};
-    high = first + 8'd3 < 8'(null_bytes) ? first + 8'd3 : 8'(null_bytes) - 8'd1;
-    nulls_merged = first >= 8'(null_bytes) || high < 8'(merged_bytes) ||
-                   (high == 8'(merged_bytes) && 10'(emit_row) < merged_rows);
+  emit_flags_t emit_flags;
+
+  function automatic emit_flags_t emit_flags_of(input logic [5:0] slice, input logic [8:0] row,
+                                                input logic [5:0] before_count, input logic [5:0] after_count);
+    emit_flags_t flags;
+    logic [7:0]  first;
+    first = {slice, 2'b00};
+    flags.done = slice >= slices || rows == 10'd0;
+    flags.clear = first >= 8'(null_bytes);
+    flags.high = first + 8'd3 < 8'(null_bytes) ? first + 8'd3 : 8'(null_bytes) - 8'd1;
+    flags.below_before = slice < before_count;
+    flags.below_after = slice < after_count;
+    flags.row_last = 10'(row) + 10'd1 >= rows;
+    flags.merged = 1'b0;
+    flags.row_written = 1'b0;
+    return flags;
+  endfunction
+
+  // the row's null bytes merged and the row written are found the same way,
+  // from the merge's progress and the rows written of the next cycle
+  function automatic emit_flags_t emit_flags_at(input logic [5:0] slice, input logic [8:0] row,
+                                                input logic [5:0] before_count, input logic [5:0] after_count,
+                                                input logic [8:0] written_count);
+    emit_flags_t flags;
+    flags = emit_flags_of(slice, row, before_count, after_count);
+    flags.merged = flags.clear || flags.high < 8'(merged_bytes_next) ||
+                   (flags.high == 8'(merged_bytes_next) && 10'(row) < merged_rows_next);
+    flags.row_written = row < written_count;
+    return flags;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [5:0] before_next, after_next;
+    logic [8:0] written_next;
+    before_next = section_start ? complete_before : before_now;
+    after_next = section_start ? complete_after : after_now;
+    if (section_start) written_next = '0;
+    else if (staged.valid && staged.op != LANE_PID) written_next = written + 9'(staged.rows);
+    else written_next = written;
+    if (rst || restart) emit_flags <= emit_flags_of('0, '0, '0, '0);
+    else if (!emit_read) emit_flags <= emit_flags_at(emit_slice, emit_row, before_next, after_next, written_next);
+    else if (emit_flags.row_last) emit_flags <= emit_flags_at(emit_slice + 6'd1, '0, before_next, after_next, written_next);
+    else emit_flags <= emit_flags_at(emit_slice, emit_row + 9'd1, before_next, after_next, written_next);
   end
 
-  assign slice_complete = nulls_merged &&
-                          (emit_slice < before_now || (emit_slice < after_now && emit_row < written));
+  assign emit_done = emit_flags.done;
+
+  // null bytes of the slice must also have been merged for the row
+  assign slice_complete = emit_flags.merged &&
+                          (emit_flags.below_before || (emit_flags.below_after && emit_flags.row_written));
   // a 2-byte column fills a ring word in two writes, and the store gives no data on a read of the word
   // being written, so the emitter waits a cycle rather than read the first half during the second write
   logic ring_clash;
@@ -398,7 +484,7 @@ module meta_lane
       issued_slice <= emit_slice;
       if (emit_read) begin
         emitted <= emitted + 15'd1;
-        if (10'(emit_row) + 10'd1 >= rows) begin
+        if (emit_flags.row_last) begin
           emit_row <= '0;
           emit_slice <= emit_slice + 6'd1;
         end else begin
@@ -476,7 +562,7 @@ module meta_lane
 
   // records in flight from the read to the head, counted as they go so the read port choice
   // sees a register rather than a sum
-  assign stream_want = stream_active && stream_enable && 10'(stream_row) < rows && !stream_held[3] &&
+  assign stream_want = stream_active && stream_enable && stream_more && !stream_held[3] &&
                        !command_read;
 
   // the queue head is a register of its own, filled from the queue or straight from the sums
@@ -528,6 +614,7 @@ module meta_lane
       stream_active <= stream_start && !restart && !rst;
       column <= stream_column;
       stream_row <= '0;
+      stream_more <= rows != 10'd0;
       fetched <= 1'b0;
       summed <= 1'b0;
       finished_sum <= 1'b0;
@@ -541,6 +628,7 @@ module meta_lane
       summed <= fetched;
       finished_sum <= summed;
       if (stream_read) stream_row <= stream_row + 9'd1;
+      stream_more <= stream_read ? 10'(stream_row) + 10'd1 < rows : 10'(stream_row) < rows;
       // every finished record is written, and one the head takes directly is
       // read out again at once, so the write does not wait for the pops
       if (finished_sum) begin
