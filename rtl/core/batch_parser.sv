@@ -38,7 +38,7 @@ module batch_parser
   output logic                section_start,
   output logic [5:0]          complete_before,
   output logic [5:0]          complete_after,
-  output logic [5:0]          complete_slices,
+  output logic [1:0]          complete_slices,
   input  logic                groups_space,
   input  logic [1:0]          null_busy,
   output logic                emit_enable,
@@ -284,8 +284,11 @@ module batch_parser
 
   logic         oversize_seen;
 
-  assign stream_enable = bases_seen && !oversize_seen;
-  assign emit_enable = bases_seen && !oversize_seen;
+  // bases seen without oversize, a register of its own for the lanes
+  logic         bases_usable;
+
+  assign stream_enable = bases_usable;
+  assign emit_enable = bases_usable;
 
   function automatic logic [5:0] complete_of(input logic [7:0] bytes_filled, input logic [7:0] prefix);
     return bytes_filled >= prefix ? 6'((prefix + 8'd3) >> 2) : 6'(bytes_filled >> 2);
@@ -448,6 +451,11 @@ module batch_parser
 
   assign buffer_end = word[32*rows[1:0] +: 17];
   assign buffer_end_words = 14'((buffer_end + 17'd15) >> 4);
+
+  // the rounded size is nonzero unless the end is 0 or the 17-bit add wraps,
+  // found without the adder so the flags do not wait for its carry
+  logic buffer_end_filled;
+  assign buffer_end_filled = buffer_end != 17'd0 && !(&buffer_end[16:4] && buffer_end[3:0] != 4'd0);
   assign buffer_write = walking && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
                         !in_pair.first && {word_index[10:0], rows[1:0]} == 13'(rows);
 
@@ -455,7 +463,7 @@ module batch_parser
     if (buffer_write) begin
       buffer_bytes[section_index[1:0]] <= buffer_end;
       buffer_words[section_index[1:0]] <= buffer_end_words;
-      buffer_filled[section_index[1:0]] <= buffer_end_words != 14'd0;
+      buffer_filled[section_index[1:0]] <= buffer_end_filled;
     end
   end
 
@@ -464,7 +472,7 @@ module batch_parser
   // in the same cycle is taken as it is written.
   always_ff @(posedge clk) begin
     if (pick_section == SECTION_VAR) begin
-      if (buffer_write && section_index[1:0] == pick_index[1:0]) next_filled <= buffer_end_words != 14'd0;
+      if (buffer_write && section_index[1:0] == pick_index[1:0]) next_filled <= buffer_end_filled;
       else next_filled <= buffer_filled[pick_index[1:0]];
     end else begin
       case (pick_section)
@@ -508,7 +516,7 @@ module batch_parser
     logic [3:0][3:0] used;
     logic [4:0]      near;
     if (left[12]) near = '0;
-    else if (left > 13'd16) near = 5'd16;
+    else if (left[11:5] != 7'd0 || (left[4] && left[3:0] != 4'd0)) near = 5'd16;
     else near = left[4:0];
     used = '0;
     for (int i = 0; i < 4; i++) begin
@@ -548,12 +556,12 @@ module batch_parser
   logic [14:0]      quad_left_after;
   logic [8:0]       word_before;
 
+  // a lane holds (r + 3 - i) / 4 of the word's r rows, which is 0 for r <= i
+  // and 32 for a full word, so neither case needs a compare
   function automatic logic [3:0][5:0] bitmap_rows_of(input logic [13:0] left);
-    logic [7:0]      rows_in_word;
     logic [3:0][5:0] lane;
-    rows_in_word = left >= 14'd128 ? 8'd128 : 8'(left);
     for (int i = 0; i < 4; i++)
-      lane[i] = rows_in_word > 8'(i) ? 6'((rows_in_word + 8'd3 - 8'(i)) >> 2) : 6'd0;
+      lane[i] = left[13:7] != 7'd0 ? 6'd32 : 6'((8'(left[6:0]) + 8'd3 - 8'(i)) >> 2);
     return lane;
   endfunction
 
@@ -932,6 +940,7 @@ module batch_parser
       prefix_pending <= 1'b0;
       bases_seen <= 1'b0;
       oversize_seen <= 1'b0;
+      bases_usable <= 1'b0;
       words_left <= '0;
       seen_equal <= 1'b0;
       seen_reached <= 1'b0;
@@ -944,6 +953,7 @@ module batch_parser
         prefix_pending <= 1'b0;
         bases_seen <= 1'b1;
         oversize_seen <= oversize;
+        bases_usable <= !oversize;
       end
 
       // a pair is taken in HEADER, or in WALK as an abort or on the walk's take
@@ -990,6 +1000,7 @@ module batch_parser
         fixed_nullable <= '0;
         bases_seen <= 1'b0;
         oversize_seen <= 1'b0;
+        bases_usable <= 1'b0;
       end
 
       if (state == HEADER && take_header) begin
@@ -1054,7 +1065,7 @@ module batch_parser
         fill <= next_fill;
         complete_before <= complete_of(fill, prefix_bytes);
         complete_after <= complete_of(next_fill, prefix_bytes);
-        complete_slices <= complete_of(next_fill, prefix_bytes) - complete_of(fill, prefix_bytes);
+        complete_slices <= 2'(complete_of(next_fill, prefix_bytes) - complete_of(fill, prefix_bytes));
         stream_column <= next_index[1:0];
         // the value buffer's size for the chunker, which reads it at the
         // section's start
@@ -1234,8 +1245,14 @@ module batch_parser
   // the lanes count a section's completed slices by a shift: the fill grows
   // by at most two bytes a section, so at most two slices a row complete
   always_ff @(posedge clk) begin
-    if (!rst) assert (complete_slices <= 6'd2)
-      else $error("batch_parser: a section completes %0d slices a row", complete_slices);
+    if (!rst) assert (complete_after - complete_before <= 6'd2)
+      else $error("batch_parser: a section completes %0d slices a row", complete_after - complete_before);
+  end
+
+  // the lanes' enable follows the bases and the oversize flag
+  always_ff @(posedge clk) begin
+    if (!rst) assert (bases_usable == (bases_seen && !oversize_seen))
+      else $error("batch_parser: lane enable apart from the bases and oversize flags");
   end
 
   // the walk flag follows the state

@@ -298,8 +298,10 @@ module front_chunker
   logic [11:0] row, rows_left;
   logic [2:0]  rows_near;
 
+  // count > 4 written out in bits: as a compare, synthesis shares it with
+  // the parser's compares of the row count and places it there
   function automatic logic [2:0] near(input logic [11:0] count);
-    return count > 12'd4 ? 3'd4 : count[2:0];
+    return count[11:3] != 9'd0 || (count[2] && count[1:0] != 2'd0) ? 3'd4 : count[2:0];
   endfunction
 
   // wide fields, one chunk a 4-byte slot. in slots of the field (width / 4),

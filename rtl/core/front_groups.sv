@@ -27,6 +27,16 @@ module front_groups (
   // rows left after it; the row count holds from the restart of a batch on
   logic [12:0] left_after;
 
+  // the row count is set at the header's first word, several cycles before a
+  // restart, so its compares are registered here beside the queues
+  logic [3:0]  rows_above;
+  logic [12:0] rows_less_group;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) rows_above[i] <= rows > 12'(i);
+    rows_less_group <= 13'(rows) - 13'd4;
+  end
+
   always_comb begin
     ready_all = !finished && needed[0];
     for (int i = 0; i < 4; i++) begin
@@ -54,8 +64,8 @@ module front_groups (
       fifo_write <= '0;
       fifo_count <= '0;
       space <= 1'b1;
-      for (int i = 0; i < 4; i++) needed[i] <= rows > 12'(i);
-      left_after <= 13'(rows) - 13'd4;
+      needed <= rows_above;
+      left_after <= rows_less_group;
       finished <= 1'b0;
       rows_done <= 1'b0;
     end else begin

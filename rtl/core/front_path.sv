@@ -52,9 +52,10 @@ module front_path
   logic [2:0]         variables;
   lane_cmd_t [3:0]    lane_cmd;
   logic               section_start;
-  logic [5:0]         complete_before, complete_after, complete_slices;
+  logic [5:0]         complete_before, complete_after;
+  logic [1:0]         complete_slices;
   logic               groups_space;
-  logic [3:0][1:0]    lane_null_busy;
+  logic [3:0][1:0]    lane_null_busy_next;
   logic [1:0]         null_busy;
   logic               emit_enable;
   logic [3:0][5:0]    emit_slice;
@@ -88,7 +89,10 @@ module front_path
   logic [3:0]         scatter_busy;
   logic               lanes_idle;
 
-  assign null_busy = lane_null_busy[0] | lane_null_busy[1] | lane_null_busy[2] | lane_null_busy[3];
+  // one register for the busy plane sets of all lanes, so the parser's word
+  // stall waits on no gate of the lanes
+  always_ff @(posedge clk)
+    null_busy <= lane_null_busy_next[0] | lane_null_busy_next[1] | lane_null_busy_next[2] | lane_null_busy_next[3];
   assign lanes_idle = slice_busy == 4'd0;
 
   batch_parser parser (
@@ -110,7 +114,7 @@ module front_path
       .clk, .rst, .restart,
       .prefix_bytes, .slices, .rows(lane_rows[i]), .fixed_bytes, .null_bytes, .variables,
       .cmd(lane_cmd[i]), .section_start, .complete_before, .complete_after, .complete_slices,
-      .null_busy(lane_null_busy[i]),
+      .null_busy_next(lane_null_busy_next[i]),
       .size_valid(size_valid[i]), .size_partition(size_partition[i]), .size_value(size_value[i]),
       .relative_valid(offset_valid[i]), .relative_value(offset[i]),
       .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),

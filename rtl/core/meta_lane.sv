@@ -16,8 +16,8 @@ module meta_lane
   input  logic         section_start,
   input  logic [5:0]   complete_before,
   input  logic [5:0]   complete_after,
-  input  logic [5:0]   complete_slices,
-  output logic [1:0]   null_busy,
+  input  logic [1:0]   complete_slices,
+  output logic [1:0]   null_busy_next,
 
   output logic         size_valid,
   output logic [7:0]   size_partition,
@@ -120,14 +120,24 @@ module meta_lane
     end
   end
 
-  // null bit planes, 32 rows of one nullable column a word, one null byte in each of two sets
+  // null bit planes, 32 rows of one nullable column a word, one null byte in each of two sets.
+  // plane c is stored rotated by c nibbles, as the skew below takes it, so the slow block RAM
+  // output goes straight to the skew RAMs
   logic [7:0]  plane_read_address;
   logic [31:0] plane_read;
+  logic [31:0] plane_write;
+
+  always_comb begin
+    plane_write = staged.null_bits;
+    if (staged.null_plane[0]) plane_write = {plane_write[27:0], plane_write[31:28]};
+    if (staged.null_plane[1]) plane_write = {plane_write[23:0], plane_write[31:24]};
+    if (staged.null_plane[2]) plane_write = {plane_write[15:0], plane_write[31:16]};
+  end
 
   front_ram #(.WIDTH(32), .DEPTH(256)) plane_store (
     .clk, .write(staged.valid && staged.op == LANE_NULL),
     .write_address({staged.null_byte[0], staged.null_plane, staged.row[3:0]}),
-    .write_data(staged.null_bits), .write_enable(1'b1),
+    .write_data(plane_write), .write_enable(1'b1),
     .read_address(plane_read_address), .read_data(plane_read));
 
   // merge of a finished null byte into the ring, eight planes of 32 rows loaded into one of
@@ -172,19 +182,12 @@ module meta_lane
 
   // the two buffers are held skewed in eight 16 x 4 RAMs, nibble k of plane c in RAM (c + k) mod 8 at
   // {buffer, c}, so a plane is written in one cycle and a ring word read in one cycle. the plane is
-  // rotated by c nibbles on the way in, and the ring word by k on the way out. the row of RAM j,
+  // stored rotated by c nibbles, and the ring word is rotated by k on the way out. the row of RAM j,
   // j - k, is a register of its own, stepped with the word, so no subtract lies before the read
   logic [31:0]     landing_word;
   logic [7:0][3:0] skew_read;
 
-  always_comb begin
-    logic [31:0] turned;
-    turned = plane_read;
-    if (landing_plane[0]) turned = {turned[27:0], turned[31:28]};
-    if (landing_plane[1]) turned = {turned[23:0], turned[31:24]};
-    if (landing_plane[2]) turned = {turned[15:0], turned[31:16]};
-    landing_word = turned;
-  end
+  assign landing_word = plane_read;
 
   for (genvar j = 0; j < 8; j++) begin : skew
     logic [3:0] memory [16];
@@ -213,7 +216,6 @@ module meta_lane
       merge_queued <= 1'b0;
       landing <= 1'b0;
       bank_full <= '0;
-      null_busy <= '0;
     end else begin
       landing <= load_issue;
       landing_bank <= load_bank;
@@ -238,12 +240,10 @@ module meta_lane
         end
         if (merge_last) begin
           merge_active <= 1'b0;
-          null_busy[merge_byte[0]] <= 1'b0;
         end
       end
 
       if (staged.valid && staged.op == LANE_NULL && staged.null_last) begin
-        null_busy[staged.null_byte[0]] <= 1'b1;
         queued_byte <= staged.null_byte;
         queued_columns <= staged.null_columns;
         merge_queued <= 1'b1;
@@ -258,14 +258,24 @@ module meta_lane
         write_bank <= 1'b0;
         write_word <= '0;
         for (int j = 0; j < 8; j++) skew_row[j] <= 3'(j);
-        if (merge_words != 8'd0) begin
-          merge_active <= 1'b1;
-        end else begin
-          null_busy[queued_byte[0]] <= 1'b0;
-        end
+        if (merge_words != 8'd0) merge_active <= 1'b1;
       end
     end
   end
+
+  // the busy plane sets of the next cycle, which the front path registers
+  // for all lanes together beside the parser
+  logic [1:0] null_busy;
+
+  always_comb begin
+    null_busy_next = null_busy;
+    if (merge_step && merge_last) null_busy_next[merge_byte[0]] = 1'b0;
+    if (staged.valid && staged.op == LANE_NULL && staged.null_last) null_busy_next[staged.null_byte[0]] = 1'b1;
+    if (merge_queued && !merge_active && merge_words == 8'd0) null_busy_next[queued_byte[0]] = 1'b0;
+    if (rst || restart) null_busy_next = '0;
+  end
+
+  always_ff @(posedge clk) null_busy <= null_busy_next;
 
   // the merge's progress of the next cycle, which the emitter's flags are
   // registered from
@@ -309,6 +319,9 @@ module meta_lane
 
   assign ring_read_address = {emit_row[8:2], emit_slice[1:0], emit_row[1:0]};
 
+  // kept on the process, or synthesis merges the fields that are equal in
+  // all four lanes into one register, which then drives the other lanes
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst || restart) staged <= '0;
     else staged <= cmd;
@@ -397,8 +410,6 @@ module meta_lane
   // read and without one, and the read selects
   typedef struct packed {
     logic       done;
-    logic       clear;
-    logic [7:0] high;
     logic       below_before;
     logic       below_after;
     logic       row_last;
@@ -407,48 +418,101 @@ module meta_lane
   } emit_flags_t;
 
   emit_flags_t emit_flags;
-
-  function automatic emit_flags_t emit_flags_of(input logic [5:0] slice, input logic [8:0] row,
-                                                input logic [5:0] before_count, input logic [5:0] after_count);
-    emit_flags_t flags;
-    logic [7:0]  first;
-    first = {slice, 2'b00};
-    flags.done = slice >= slices || rows == 10'd0;
-    flags.clear = first >= 8'(null_bytes);
-    flags.high = first + 8'd3 < 8'(null_bytes) ? first + 8'd3 : 8'(null_bytes) - 8'd1;
-    flags.below_before = slice < before_count;
-    flags.below_after = slice < after_count;
-    flags.row_last = 10'(row) + 10'd1 >= rows;
-    flags.merged = 1'b0;
-    flags.row_written = 1'b0;
-    return flags;
-  endfunction
+  // the emit position plus one, kept beside it so no adder lies before the flags
+  logic [5:0]  emit_slice_plus;
+  logic [8:0]  emit_row_plus;
 
   // the row's null bytes merged and the row written are found the same way,
   // from the merge's progress and the rows written of the next cycle
+  // whether a slice is past the null bytes, and its highest null byte, are
+  // registered for the emit slice and the one after it. the high byte matters
+  // only while the slice holds null bytes, so it is below 15.
+  typedef struct packed {
+    logic       clear;
+    logic [3:0] high;
+  } slice_nulls_t;
+
+  slice_nulls_t nulls_now, nulls_plus;
+
+  function automatic slice_nulls_t nulls_of(input logic [5:0] slice);
+    slice_nulls_t nulls;
+    logic [7:0]   first;
+    first = {slice, 2'b00};
+    nulls.clear = first >= 8'(null_bytes);
+    nulls.high = 4'(first + 8'd3 < 8'(null_bytes) ? first + 8'd3 : 8'(null_bytes) - 8'd1);
+    return nulls;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic advance;
+    advance = emit_read && emit_flags.row_last;
+    if (rst || restart) begin
+      nulls_now <= nulls_of('0);
+      nulls_plus <= nulls_of(6'd1);
+    end else begin
+      nulls_now <= (nulls_of(emit_slice_plus) & {$bits(slice_nulls_t){advance}}) |
+                   (nulls_of(emit_slice) & {$bits(slice_nulls_t){!advance}});
+      nulls_plus <= (nulls_of(emit_slice_plus + 6'd1) & {$bits(slice_nulls_t){advance}}) |
+                    (nulls_of(emit_slice_plus) & {$bits(slice_nulls_t){!advance}});
+    end
+  end
+
   function automatic emit_flags_t emit_flags_at(input logic [5:0] slice, input logic [8:0] row,
                                                 input logic [5:0] before_count, input logic [5:0] after_count,
-                                                input logic [8:0] written_count);
+                                                input logic [8:0] written_count, input slice_nulls_t nulls);
     emit_flags_t flags;
-    flags = emit_flags_of(slice, row, before_count, after_count);
-    flags.merged = flags.clear || flags.high < 8'(merged_bytes_next) ||
-                   (flags.high == 8'(merged_bytes_next) && 10'(row) < merged_rows_next);
+    logic        clear;
+    logic [3:0]  high, bytes_after;
+    logic        below, level, below_after, level_after, row_merged, row_merged_step;
+    flags.done = slice >= slices || rows == 10'd0;
+    flags.below_before = slice < before_count;
+    flags.below_after = slice < after_count;
+    flags.row_last = 10'(row) + 10'd1 >= rows;
     flags.row_written = row < written_count;
+    clear = nulls.clear;
+    high = nulls.high;
+    // the merge moves on late in the cycle, so the row is checked against
+    // every way it can move, and the move selects
+    bytes_after = merged_bytes + 4'd1;
+    below = high < merged_bytes;
+    level = high == merged_bytes;
+    below_after = high < bytes_after;
+    level_after = high == bytes_after;
+    row_merged = 10'(row) < merged_rows;
+    row_merged_step = 10'(row) < merged_rows + 10'd4;
+    if (merge_queued && !merge_active && merge_words == 8'd0)
+      flags.merged = below_after || (level_after && row_merged);
+    else if (merge_step && merge_last)
+      flags.merged = below_after;
+    else if (merge_step)
+      flags.merged = below || (level && row_merged_step);
+    else
+      flags.merged = below || (level && row_merged);
+    flags.merged = flags.merged || clear;
     return flags;
   endfunction
 
   always_ff @(posedge clk) begin
     logic [5:0] before_next, after_next;
     logic [8:0] written_next;
+    emit_flags_t read_flags, stay_flags;
     before_next = section_start ? complete_before : before_now;
     after_next = section_start ? complete_after : after_now;
     if (section_start) written_next = '0;
     else if (staged.valid && staged.op != LANE_PID) written_next = written + 9'(staged.rows);
     else written_next = written;
-    if (rst || restart) emit_flags <= emit_flags_of('0, '0, '0, '0);
-    else if (!emit_read) emit_flags <= emit_flags_at(emit_slice, emit_row, before_next, after_next, written_next);
-    else if (emit_flags.row_last) emit_flags <= emit_flags_at(emit_slice + 6'd1, '0, before_next, after_next, written_next);
-    else emit_flags <= emit_flags_at(emit_slice, emit_row + 9'd1, before_next, after_next, written_next);
+    // the flags of both positions are found before the read and combined by
+    // gates, not a multiplexer, so synthesis does not share one compare
+    // behind a select of the positions
+    read_flags = emit_flags.row_last ?
+                 emit_flags_at(emit_slice_plus, '0, before_next, after_next, written_next, nulls_plus) :
+                 emit_flags_at(emit_slice, emit_row_plus, before_next, after_next, written_next, nulls_now);
+    stay_flags = emit_flags_at(emit_slice, emit_row, before_next, after_next, written_next, nulls_now);
+    if (rst || restart) begin
+      emit_flags <= emit_flags_at('0, '0, '0, '0, '0, nulls_now);
+      emit_flags.merged <= 1'b0;
+    end
+    else emit_flags <= (read_flags & {$bits(emit_flags_t){emit_read}}) | (stay_flags & {$bits(emit_flags_t){!emit_read}});
   end
 
   assign emit_done = emit_flags.done;
@@ -460,11 +524,21 @@ module meta_lane
   // being written, so the emitter waits a cycle rather than read the first half during the second write
   logic ring_clash;
 
-  always_comb begin
-    ring_clash = 1'b0;
-    for (int e = 0; e < 4; e++)
-      if (staged.ring_write[e] && staged.ring_address[e] == ring_read_address[10:2]) ring_clash = 1'b1;
-    ring_clash = ring_clash && staged.valid && staged.op == LANE_RING;
+  // registered from the command to be staged, for the read position of the
+  // next cycle with a read and without one, combined by gates as the flags are
+  always_ff @(posedge clk) begin
+    logic [8:0] read_word, stay_word;
+    logic       clash_read, clash_stay;
+    stay_word = {emit_row[8:2], emit_slice[1:0]};
+    read_word = emit_flags.row_last ? {7'd0, emit_slice_plus[1:0]} : {emit_row_plus[8:2], emit_slice[1:0]};
+    clash_read = 1'b0;
+    clash_stay = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      if (cmd.ring_write[e] && cmd.ring_address[e] == read_word) clash_read = 1'b1;
+      if (cmd.ring_write[e] && cmd.ring_address[e] == stay_word) clash_stay = 1'b1;
+    end
+    if (rst || restart) ring_clash <= 1'b0;
+    else ring_clash <= cmd.valid && cmd.op == LANE_RING && ((clash_read && emit_read) || (clash_stay && !emit_read));
   end
 
   assign emit_want = emit_enable && !emit_done && slice_complete && !ring_clash &&
@@ -475,6 +549,8 @@ module meta_lane
     if (rst || restart) begin
       emit_slice <= '0;
       emit_row <= '0;
+      emit_slice_plus <= 6'd1;
+      emit_row_plus <= 9'd1;
       emitted <= '0;
       issued <= 1'b0;
       loaded <= 1'b0;
@@ -486,9 +562,12 @@ module meta_lane
         emitted <= emitted + 15'd1;
         if (emit_flags.row_last) begin
           emit_row <= '0;
-          emit_slice <= emit_slice + 6'd1;
+          emit_row_plus <= 9'd1;
+          emit_slice <= emit_slice_plus;
+          emit_slice_plus <= emit_slice_plus + 6'd1;
         end else begin
-          emit_row <= emit_row + 9'd1;
+          emit_row <= emit_row_plus;
+          emit_row_plus <= emit_row_plus + 9'd1;
         end
       end
     end

@@ -28,7 +28,11 @@ module scatter_lane
   logic [2:0]   fifo_count;
   logic         pop;
 
-  assign space = (fifo_count + 3'(looked.valid)) < 3'd4 && !rst;
+  // the room is a register found for the next cycle, with and without a
+  // take, which selects, so the chunker's ready starts at a register
+  logic room;
+
+  assign space = room && !rst;
   assign data_ready = space;
   assign slice_ready = space && !data_req.valid;
   assign take_data = data_req.valid && space;
@@ -61,6 +65,13 @@ module scatter_lane
       if (pop) fifo_read <= fifo_read + 2'd1;
       fifo_count <= fifo_count + 3'(looked.valid) - 3'(pop);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] count_next;
+    count_next = fifo_count + 3'(looked.valid) - 3'(pop);
+    if (rst || restart) room <= 1'b1;
+    else room <= take_data || take_slice ? count_next < 3'd3 : count_next < 3'd4;
   end
 
   always_comb begin
