@@ -232,17 +232,20 @@ into ring store ``b mod 4`` at slice ``b / 4``. The merge reads the eight
 planes of a block of 32 rows into one of two 256-bit buffers, one plane a
 cycle, while the other buffer is written to the ring, one ring word of four
 rows a cycle. The buffers are eight 16 x 4 distributed RAMs. Nibble k of plane
-c (rows 4k to 4k+3) is held in RAM ``(c + k) mod 8`` at ``{buffer, c}``, so a
-plane is rotated by c nibbles and written to all eight RAMs at one address,
+c (rows 4k to 4k+3) is held in RAM ``(c + k) mod 8`` at ``{buffer, c}``. A
+plane is rotated by c nibbles before it is written to the null plane store,
+so it goes from the store to all eight RAMs at one address without a gate,
 and ring word k is read from all eight at their own addresses and rotated
-back by k. Planes of columns above ``K - 8b`` are masked, so bits of
+back by k. The address ``j - k`` of RAM j is a register of its own, stepped
+with k. Planes of columns above ``K - 8b`` are masked, so bits of
 another batch or byte never survive. A merge write yields to a narrow column
 write on the same store. A merge of ``ceil(n / 4)`` ring words, for n lane
 rows, takes about as long as the eight bitmap sections of the next byte.
 
 A bitmap word of byte b waits while any lane is still merging byte b-2 or has
 it queued, because both use the same plane set. ``null_busy`` carries this
-state from the lanes to the parser.
+state from the lanes to the parser. Each lane gives the state of the next
+cycle, and the front path registers it for all four lanes in one register.
 
 Slice rule
 ----------
@@ -257,7 +260,10 @@ when the last of its bytes has been written for its row:
 
 The parser gives every lane, at the start of each section, the number of
 slices complete before and after it, counting a null byte as written by its
-last bitmap section. A lane counts the rows it has written in the current
+last bitmap section, and their difference. A section adds at most two bytes to
+a row's fill, so the difference is 0, 1 or 2 (the parser asserts it in
+simulation), and a lane counts the slices that a command completes by a
+shift of its rows, found as the command is staged. A lane counts the rows it has written in the current
 section, so slice k of lane row q is complete when k is below the count
 before the section, or below the count after it and q has been written. A
 slice with null bytes must in addition have the highest of them merged for
@@ -265,7 +271,10 @@ row q. The lane counts the merged bytes and the rows of the byte being
 merged.
 
 Each lane emits its slices in order, slice k for all of its rows and then
-slice k+1, one slice a cycle, once the bases are valid. An emitter that has
+slice k+1, one slice a cycle, once the bases are valid. The compares of the
+emit position with the slice counts, the rows written and the merge progress
+are registered for the position of the next cycle, found with a read and
+without one, and the read selects. An emitter that has
 caught up with a 2-byte column waits one cycle there (see Lane storage). Emission runs while
 later columns are still being absorbed. A slice chunk has the row's partition,
 the offset ``relative + 4k``, the bytes of the slice and the length
@@ -308,7 +317,8 @@ A scatter request carries a partition, an offset inside the partition's block,
 up to four data bytes and a length. Scatter lane i takes requests from the
 chunker on its own index first and slice requests from metadata lane i when
 the chunker has none. It presents the partition on its base-table port, adds
-``base[p]`` in the next cycle and queues the chunk in a queue of four. A chunk
+``base[p]`` in the next cycle and queues the chunk in a queue of four. Its
+room is a register, found for the next cycle with and without a take. A chunk
 is presented to the crossbar only after the half has been granted, and the
 four queue heads leave together when ``crossbar_ready`` is high.
 

@@ -847,10 +847,16 @@ module front_chunker
   end
 
   // the rows near the window at a section's start are registered from the
-  // batch's row count, which is set long before
-  logic [2:0] rows_near_start;
+  // batch's row count, which is set long before. the count is copied first,
+  // so the compare is built beside the chunker and not shared with the
+  // parser's compares of the same count.
+  logic [11:0] rows_copy;
+  logic [2:0]  rows_near_start;
 
-  always_ff @(posedge clk) rows_near_start <= near(rows);
+  always_ff @(posedge clk) begin
+    rows_copy <= rows;
+    rows_near_start <= near(rows_copy);
+  end
 
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin

@@ -400,6 +400,9 @@ module meta_lane
   logic [16:0] loaded_relative;
   logic [31:0] loaded_ring;
   logic [3:0]  queue_count;
+  // room for a slice read in the queue with the stages in flight, a register
+  // found for each choice of a read and a pop, which select
+  logic        queue_room;
   logic        slice_complete;
   scatter_req_t queue [8];
   logic [2:0]  queue_head;
@@ -542,7 +545,7 @@ module meta_lane
   end
 
   assign emit_want = emit_enable && !emit_done && slice_complete && !ring_clash &&
-                     (queue_count + 4'(issued) + 4'(loaded)) < 4'd8;
+                     queue_room;
   assign emit_address_row = emit_row;
 
   always_ff @(posedge clk) begin
@@ -601,6 +604,7 @@ module meta_lane
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       queue_count <= '0;
+      queue_room <= 1'b1;
       queue_head <= '0;
     end else begin
       logic pop;
@@ -611,6 +615,12 @@ module meta_lane
       // ready arrives, which selects one
       if (pop) queue_count <= loaded ? queue_count : queue_count - 4'd1;
       else queue_count <= loaded ? queue_count + 4'd1 : queue_count;
+      begin
+        logic [3:0] held;
+        held = queue_count + 4'(issued) + 4'(loaded);
+        queue_room <= (emit_read && pop && held < 4'd8) || (emit_read && !pop && held < 4'd7) ||
+                      (!emit_read && pop && held < 4'd9) || (!emit_read && !pop && held < 4'd8);
+      end
     end
   end
 
