@@ -153,7 +153,13 @@ every line. The steady mode of the front bench, run with the 21 batches
 above, ends with the bench's own reset case reported missing (0 resets
 applied in steady mode), as at `4554bc2`.
 
-Not done: a whole-design synthesis or place and route with these changes, so
-their effect on core_clk in the whole design and on its routability (about
-64% of LUT cells before) is not known. Seeds 4 to 6 of runs 1 to 6 were not
+`flow/synth.sh` of the whole design at `0a8ebee` gives 39,440 LUT4, 4,252
+CCU2C, 26,594 TRELLIS_FF, 176 DP16KD and 6 MULT18X18D. By unit
+(`flow/unit_sizes.py`) the front path is 18,673 LUT4, over its estimate of
+18,000 (17,483 at `18e6fcb`), and the total 50,936 against 51,000 (49,792 at
+`18e6fcb`). The out-of-context count that `check_front.py` compares with the
+estimate (16,737) leaves out the distributed RAM and counts differently, so
+the check passes while the whole design's count is over. Not done: a place
+and route of the whole design with these changes, so their effect on core_clk
+there and on routability (64% of LUT cells before) is not known. Seeds 4 to 6 of runs 1 to 6 were not
 placed.
