@@ -38,6 +38,7 @@ module batch_parser
   output logic                section_start,
   output logic [5:0]          complete_before,
   output logic [5:0]          complete_after,
+  output logic [1:0]          complete_slices,
   input  logic                groups_space,
   input  logic [1:0]          null_busy,
   output logic                emit_enable,
@@ -120,7 +121,7 @@ module batch_parser
   logic         words_error;
   logic [15:0]  word_narrow, word_wide;
   logic [7:0]   word_narrow_bytes;
-  logic [12:0]  word_wide_bytes;
+  logic [3:0][6:0] word_wide_quarter;
   logic [4:0]   word_nullable_count;
   // fixed columns in use, one bit a column from the header's column count,
   // shifted on by 16 columns with each descriptor word taken, so the check of
@@ -174,7 +175,9 @@ module batch_parser
     end
     words_error = descriptor_error;
     word_narrow_bytes = 8'(sum16(narrow_value));
-    word_wide_bytes = {sum16(wide_value), 2'b00};
+    for (int k = 0; k < 4; k++)
+      word_wide_quarter[k] = 7'(wide_value[4*k]) + 7'(wide_value[4*k + 1]) + 7'(wide_value[4*k + 2]) +
+                             7'(wide_value[4*k + 3]);
     word_nullable_count = 5'(sum16(nullable_value));
   end
 
@@ -185,10 +188,19 @@ module batch_parser
   logic [12:0] sum_wide_bytes;
   logic [4:0]  sum_nullable;
 
+  // the wide bytes, the widest sum, take one register stage more as
+  // quarters of four descriptors. they are still added two cycles before
+  // DECODE when the header words arrive back to back.
+  logic            wide_valid;
+  logic [3:0][6:0] wide_quarter;
+
   always_ff @(posedge clk) begin
     sum_valid <= !rst && descriptor_valid;
     sum_narrow_bytes <= word_narrow_bytes;
-    sum_wide_bytes <= word_wide_bytes;
+    wide_quarter <= word_wide_quarter;
+    sum_wide_bytes <= {11'(wide_quarter[0]) + 11'(wide_quarter[1]) + 11'(wide_quarter[2]) + 11'(wide_quarter[3]),
+                       2'b00};
+    wide_valid <= !rst && sum_valid;
     sum_nullable <= word_nullable_count;
   end
 
@@ -243,6 +255,10 @@ module batch_parser
   logic [13:0]  section_words;
   logic [13:0]  word_index;
   logic [6:0]   section_index;
+  // the index after the section's own and whether a section of the same
+  // kind follows at it, registered with the section for the next choice
+  logic [6:0]   index_after;
+  logic         index_more;
   logic [6:0]   width;
   logic [7:0]   fill;
   logic [3:0]   place;
@@ -268,8 +284,11 @@ module batch_parser
 
   logic         oversize_seen;
 
-  assign stream_enable = bases_seen && !oversize_seen;
-  assign emit_enable = bases_seen && !oversize_seen;
+  // bases seen without oversize, a register of its own for the lanes
+  logic         bases_usable;
+
+  assign stream_enable = bases_usable;
+  assign emit_enable = bases_usable;
 
   function automatic logic [5:0] complete_of(input logic [7:0] bytes_filled, input logic [7:0] prefix);
     return bytes_filled >= prefix ? 6'((prefix + 8'd3) >> 2) : 6'(bytes_filled >> 2);
@@ -323,13 +342,13 @@ module batch_parser
         else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
       end
       SECTION_BITMAP: begin
-        if (section_index + 7'd1 < nullable_total) begin found_section = SECTION_BITMAP; found_index = section_index + 7'd1; end
+        if (index_more) begin found_section = SECTION_BITMAP; found_index = index_after; end
         else if (var_columns != 8'd0) found_section = SECTION_OFFSETS;
         else if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
         else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
       end
       SECTION_OFFSETS: begin
-        if (8'(section_index) + 8'd1 < var_columns) begin found_section = SECTION_OFFSETS; found_index = section_index + 7'd1; end
+        if (index_more) begin found_section = SECTION_OFFSETS; found_index = index_after; end
         else if (narrow_next != 7'd64) begin found_section = SECTION_NARROW; found_index = narrow_next; end
         else if (wide_next != 7'd64) begin found_section = SECTION_WIDE; found_index = wide_next; end
         else found_section = SECTION_VAR;
@@ -344,7 +363,7 @@ module batch_parser
         else if (var_columns != 8'd0) found_section = SECTION_VAR;
       end
       SECTION_VAR: begin
-        if (8'(section_index) + 8'd1 < var_columns) begin found_section = SECTION_VAR; found_index = section_index + 7'd1; end
+        if (index_more) begin found_section = SECTION_VAR; found_index = index_after; end
       end
       default: found_section = SECTION_END;
     endcase
@@ -432,6 +451,11 @@ module batch_parser
 
   assign buffer_end = word[32*rows[1:0] +: 17];
   assign buffer_end_words = 14'((buffer_end + 17'd15) >> 4);
+
+  // the rounded size is nonzero unless the end is 0 or the 17-bit add wraps,
+  // found without the adder so the flags do not wait for its carry
+  logic buffer_end_filled;
+  assign buffer_end_filled = buffer_end != 17'd0 && !(&buffer_end[16:4] && buffer_end[3:0] != 4'd0);
   assign buffer_write = walking && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
                         !in_pair.first && {word_index[10:0], rows[1:0]} == 13'(rows);
 
@@ -439,7 +463,7 @@ module batch_parser
     if (buffer_write) begin
       buffer_bytes[section_index[1:0]] <= buffer_end;
       buffer_words[section_index[1:0]] <= buffer_end_words;
-      buffer_filled[section_index[1:0]] <= buffer_end_words != 14'd0;
+      buffer_filled[section_index[1:0]] <= buffer_end_filled;
     end
   end
 
@@ -448,7 +472,7 @@ module batch_parser
   // in the same cycle is taken as it is written.
   always_ff @(posedge clk) begin
     if (pick_section == SECTION_VAR) begin
-      if (buffer_write && section_index[1:0] == pick_index[1:0]) next_filled <= buffer_end_words != 14'd0;
+      if (buffer_write && section_index[1:0] == pick_index[1:0]) next_filled <= buffer_end_filled;
       else next_filled <= buffer_filled[pick_index[1:0]];
     end else begin
       case (pick_section)
@@ -492,7 +516,7 @@ module batch_parser
     logic [3:0][3:0] used;
     logic [4:0]      near;
     if (left[12]) near = '0;
-    else if (left > 13'd16) near = 5'd16;
+    else if (left[11:5] != 7'd0 || (left[4] && left[3:0] != 4'd0)) near = 5'd16;
     else near = left[4:0];
     used = '0;
     for (int i = 0; i < 4; i++) begin
@@ -532,12 +556,12 @@ module batch_parser
   logic [14:0]      quad_left_after;
   logic [8:0]       word_before;
 
+  // a lane holds (r + 3 - i) / 4 of the word's r rows, which is 0 for r <= i
+  // and 32 for a full word, so neither case needs a compare
   function automatic logic [3:0][5:0] bitmap_rows_of(input logic [13:0] left);
-    logic [7:0]      rows_in_word;
     logic [3:0][5:0] lane;
-    rows_in_word = left >= 14'd128 ? 8'd128 : 8'(left);
     for (int i = 0; i < 4; i++)
-      lane[i] = rows_in_word > 8'(i) ? 6'((rows_in_word + 8'd3 - 8'(i)) >> 2) : 6'd0;
+      lane[i] = left[13:7] != 7'd0 ? 6'd32 : 6'((8'(left[6:0]) + 8'd3 - 8'(i)) >> 2);
     return lane;
   endfunction
 
@@ -916,6 +940,7 @@ module batch_parser
       prefix_pending <= 1'b0;
       bases_seen <= 1'b0;
       oversize_seen <= 1'b0;
+      bases_usable <= 1'b0;
       words_left <= '0;
       seen_equal <= 1'b0;
       seen_reached <= 1'b0;
@@ -928,6 +953,7 @@ module batch_parser
         prefix_pending <= 1'b0;
         bases_seen <= 1'b1;
         oversize_seen <= oversize;
+        bases_usable <= !oversize;
       end
 
       // a pair is taken in HEADER, or in WALK as an abort or on the walk's take
@@ -939,9 +965,10 @@ module batch_parser
         seen_near <= $signed(words_left) <= 33'sd2;
       end
 
+      if (wide_valid && (state == HEADER || state == DECODE)) wide_bytes <= wide_bytes + sum_wide_bytes;
+
       if (sums_taken) begin
         narrow_bytes <= narrow_bytes + sum_narrow_bytes;
-        wide_bytes <= wide_bytes + sum_wide_bytes;
         fixed_nullable <= fixed_nullable + 7'(sum_nullable);
       end
 
@@ -973,6 +1000,7 @@ module batch_parser
         fixed_nullable <= '0;
         bases_seen <= 1'b0;
         oversize_seen <= 1'b0;
+        bases_usable <= 1'b0;
       end
 
       if (state == HEADER && take_header) begin
@@ -995,6 +1023,8 @@ module batch_parser
         stall_nulls <= '0;
         stall_ring <= 1'b0;
         section_index <= '0;
+        index_after <= 7'd1;
+        index_more <= 1'b0;
         section_words <= 14'((14'(rows) + 14'd3) >> 2);
         fill <= '0;
         wide_done <= '0;
@@ -1006,11 +1036,15 @@ module batch_parser
         for (int i = 0; i < 4; i++) lane_rows[i] <= 10'((rows + 12'd3 - 12'(i)) >> 2);
         complete_before <= '0;
         complete_after <= '0;
+        complete_slices <= '0;
       end
 
       if (next_go) begin
         section <= next_section;
         section_index <= next_index;
+        index_after <= next_index + 7'd1;
+        index_more <= next_section == SECTION_BITMAP ? next_index + 7'd1 < nullable_total :
+                                                       8'(next_index) + 8'd1 < var_columns;
         sizes_section <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
         section_fixed <= next_section == SECTION_IDS || next_section == SECTION_BITMAP ||
                          next_section == SECTION_OFFSETS || next_section == SECTION_NARROW;
@@ -1031,6 +1065,7 @@ module batch_parser
         fill <= next_fill;
         complete_before <= complete_of(fill, prefix_bytes);
         complete_after <= complete_of(next_fill, prefix_bytes);
+        complete_slices <= 2'(complete_of(next_fill, prefix_bytes) - complete_of(fill, prefix_bytes));
         stream_column <= next_index[1:0];
         // the value buffer's size for the chunker, which reads it at the
         // section's start
@@ -1205,6 +1240,19 @@ module batch_parser
     if (!rst && !restart && walking && section != SECTION_BITMAP && counted_history == 2'b11 && backlog_history[1] <= 15'd8000)
       assert (backlog_now <= backlog_history[1] + 15'd8)
         else $error("batch_parser: lane backlog rose by %0d slices in two cycles", backlog_now - backlog_history[1]);
+  end
+
+  // the lanes count a section's completed slices by a shift: the fill grows
+  // by at most two bytes a section, so at most two slices a row complete
+  always_ff @(posedge clk) begin
+    if (!rst) assert (complete_after - complete_before <= 6'd2)
+      else $error("batch_parser: a section completes %0d slices a row", complete_after - complete_before);
+  end
+
+  // the lanes' enable follows the bases and the oversize flag
+  always_ff @(posedge clk) begin
+    if (!rst) assert (bases_usable == (bases_seen && !oversize_seen))
+      else $error("batch_parser: lane enable apart from the bases and oversize flags");
   end
 
   // the walk flag follows the state
