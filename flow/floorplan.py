@@ -72,10 +72,10 @@ LINK_GROUPS = [
     ("transmitter", r"^(tx_gear|transmitter)\."),
 ]
 
-# C2R_REGIONS=0 keeps only the fixed block RAM and PLL sites (and the link
-# regions when asked): the static placer has not legalized the whole design with the
-# unit regions below
-if os.environ.get("C2R_REGIONS", "1") == "0":
+# Only C2R_REGIONS=1 applies the unit regions below, since the static placer
+# has not legalized the whole design with them. Otherwise only the block RAM
+# and PLL sites are fixed (and the link regions when asked).
+if os.environ.get("C2R_REGIONS", "0") != "1":
     if os.environ.get("C2R_LINK_REGIONS", "0") == "1":
         for name, (x0, y0, x1, y1) in LINK_REGIONS.items():
             ctx.createRectangularRegion(name, x0, y0, x1, y1)
