@@ -60,21 +60,21 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 92 passed | yes | `make test` at `054831b` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 88 s | yes | `runs/model.md`, `fc7c61a` |
 | cursor pipeline model | no error, under 5 min | 1,145,727 states, 59 s (stale bits in place of the valid table) | yes | `make model` (cursor) at `3575182` |
-| unit testbenches | pass | 14 benches, all pass, none listed | yes | `make test` at `054831b`, `make unit` at `18e6fcb` |
-| top-level short cases | pass | 40 of 42 runs pass; `header_only_p256` (8,978 ns) and `header_only_nulls_p3` (2,290 ns) are listed misses of the latency limit | no | `make top` at `18e6fcb` |
+| unit testbenches | pass | 14 benches, all pass, none listed | yes | `tests/unit/run_all.sh` at `29efba6` |
+| top-level short cases | pass | 40 of 42 runs pass; `header_only_p256` (8,971 ns) and `header_only_nulls_p3` (2,303 ns) are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `29efba6` |
 | planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `054831b` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
 | device fit | whole design placed and routed on the LFE5U-85F | routed with router1 on four seeds, 54,356 of 83,640 LUT cells (64%), 25,930 FF, 176 of 208 EBR, 10 MULT18, bitstream packed (1,557,202 bytes on seed 1) | yes | `runs/pnr-35.md` run 35, `4554bc2` |
-| LUT estimate | 51,000 | 49,792 LUT4 by unit (CCU2C as two, DPR16X4 as four): 38,862 LUT4, 25,930 FF, 176 EBR | yes | `make synth` at `18e6fcb` |
+| LUT estimate | 51,000 | 50,684 LUT4 by unit (CCU2C as two, DPR16X4 as four): 39,270 LUT4, 26,901 FF, 176 EBR | yes | `make synth` at `29efba6` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
 | crossbar and staging banks out of context | 125 MHz | 141.00, 142.63 and 141.92 MHz on seeds 1 to 3 with the byte-write bank and 32-bit lane words | yes | `runs/pnr-23.md`, `fedeac2` |
-| batch path front end out of context | 125 MHz | 101.17, 101.38 and 102.97 MHz on seeds 1 to 3 (108.39, 103.59 and 106.02 on seeds 4 to 6), 15,617 LUT4 with CCU2C as two | no | `runs/ooc-front.md` run 47, `e4c8718` |
-| links out of context | 150 MHz sclk, core side 125 MHz | seeds 1 to 3 with `-nowidelut`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz | yes | `runs/size-link.md` run 32, `284f6fb` |
+| batch path front end out of context | 125 MHz | 110.83, 113.74 and 108.40 MHz on seeds 1 to 3 (109.43, 104.58 and 105.93 on seeds 4 to 6), 16,737 LUT4 with CCU2C as two | no | `runs/timing-front.md`, `0a8ebee` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 164.77, tx_sclk 176.58, core side 139.30 MHz (seeds 1 to 3 at `284f6fb`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz) | yes | `runs/timing-reset.md`, `12c62a6`; `runs/size-link.md` run 32 |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz, no hold violation | seed 1: core_clk 59.73, rx_sclk 132.35, tx_sclk 148.28 MHz; seeds 2 to 4: core_clk 58.99 to 66.47, rx_sclk 125.41 to 140.02, tx_sclk 155.11 to 156.67 MHz; no hold violation; edge clocks untimed by nextpnr | no | `runs/pnr-35.md` run 35, `4554bc2` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
-| first block within 2 us | every batch | `header_only_p256` 8,978 ns and `header_only_nulls_p3` 2,290 ns; every other case within the limit | no | `make top` at `18e6fcb` |
-| egress builder out of context | 125 MHz | 135.48, 136.56 and 137.02 MHz on seeds 1 to 3 | yes | `runs/ooc-egress.md`, `2451fbc` |
+| first block within 2 us | every batch | `header_only_p256` 8,971 ns and `header_only_nulls_p3` 2,303 ns; every other case within the limit, `malformed_each` (1,982 ns) and `bases_before_grant` (1,975 ns) with the least margin | no | `tests/top/run_cases.sh` at `29efba6` |
+| egress builder out of context | 125 MHz | 133.62, 144.43 and 137.10 MHz on seeds 1 to 3 | yes | `runs/timing-paths.md` |
 
 ## Known issues
 
@@ -126,31 +126,31 @@ Every missed target, failing test and unbuilt part, with its cause.
    bits. The `keep` rules that hold the crossbar's copies apart
    (on the process, not the signal, and a block of its own for an array
    element) are easy to break in a later edit; `make ooc` checks the row
-   copies. The batch path front end reaches 101.17
-   to 108.39 MHz on six seeds (`runs/ooc-front.md`, run 47), against 72.47
-   to 79.83 MHz before: the lane heads are copied beside the chunker again,
-   used in place while no copy is held so no section takes a cycle more, and
-   the parser, lane and chunker paths that followed are registered a cycle
-   ahead or reduced to selects. The worst paths, 9.2 to 9.9 ns with 7.2 to
-   7.5 ns of routing, lie in the chunker's row-stage loop and between the
-   scatter lanes, the chunker's output and the lanes' slice queues; 125 MHz
-   is not met. The changes cost the whole design 1,796 LUT4 by unit and
-   1,305 flip-flops (`runs/ooc-front.md`, Whole design). The links meet every clock on three seeds with
-   `-nowidelut` (`runs/size-link.md`); tx_sclk depends on the seed through
-   the egress FIFO's unregistered block RAM read and its Gray decode. The
-   egress builder meets 125 MHz with 7 to 9% to spare
-   (`runs/ooc-egress.md`). Units are synthesized with their hierarchy kept
+   copies. The batch path front end reaches 110.83, 113.74 and 108.40 MHz
+   on seeds 1 to 3 and 104.58 to 109.43 MHz on seeds 4 to 6 at `0a8ebee`
+   (`runs/timing-front.md`), against 105.62 to 111.50 MHz for `4554bc2`
+   built the same way, so its worst path did not move beyond the spread of
+   the seeds, while the endpoints later than 8 ns fell from 420 to 135 on
+   average. The worst paths left (8.8 to 9.6 ns, mostly routing) are the
+   handshake between the chunker's output, the four scatter lanes and their
+   slice queues, a lane's choice among the three readers of its row stores,
+   the chunker's word-closed signal to about 115 registers and the chunk
+   build; each needs a change of the interfaces between those units, which
+   is not made. 125 MHz is not met. Earlier runs are in `runs/ooc-front.md`. The links meet every clock out of context (seed 1 at
+   `12c62a6`: rx_sclk 164.77, tx_sclk 176.58, core side 139.30 MHz,
+   `runs/timing-reset.md`). The egress builder meets 125 MHz at 133.62,
+   144.43 and 137.10 MHz on seeds 1 to 3 (`runs/timing-paths.md`). Units are synthesized with their hierarchy kept
    out of context, while the whole design is flattened, so their depth gains
    may not all carry over.
-4. **Size against the estimate.** 49,792 LUT4 by unit against 51,000 at
-   `18e6fcb` (49,464 at `fedeac2`, 55,214 at `f6fe9ef`, before the
-   byte-write bank). Batch control with the egress builder and the write
-   watermark (3,895 against 2,000) and the registers with the counters and
-   the error log (2,741 against 2,500, 2,211 at `fedeac2`, before the
-   counter increments were registered) are over their estimates, while the
-   crossbar and banks (13,873 against 17,000), the front path (17,483
-   against 18,000), the cursor engine (4,906), the ingress link (3,386) and
-   the egress FIFO with its link (1,779) are within theirs.
+4. **Size against the estimate.** 50,684 LUT4 by unit against 51,000 at
+   `29efba6` (39,270 LUT4, 4,211 CCU2C, 748 DPR16X4, 26,901 FF; 49,792 at
+   `18e6fcb`). The front path (18,555 against 18,000, after the front end
+   timing changes of `runs/timing-front.md`), batch control with the egress
+   builder and the write watermark (3,813 against 2,000) and the registers
+   with the counters and the error log (2,746 against 2,500) are over their
+   estimates, while the crossbar and banks (13,898 against 17,000), the
+   cursor engine (4,906), the ingress link (3,264) and the egress FIFO with
+   its link (1,827) are within theirs.
    `flow/unit_sizes.py` charges a cell to the unit whose net it drives, so
    cells move between units when only names change (up to a few hundred
    LUT4). The design takes 176 of 208 EBR against the requirements'
@@ -251,10 +251,13 @@ Every missed target, failing test and unbuilt part, with its cause.
 19. **Latency after drops.** A dropped or aborted half is swept only up to
     the highest bank word that its batch's chunks reached, and a dropped
     half that no chunk reached is freed without a sweep (design review rows
-    34 and 48). `bases_before_grant` passes at 1,822 ns, `malformed_each
-    +seed=1` at 1,903 ns and `written_drops_in_a_row` at 1,622 ns
-    (`runs/sweep-skip.md`, `runs/sweep-top.md`), with 178 ns and 97 ns of
-    margin in the first two. The sweep still takes a cycle for each bank
+    34 and 48). At `29efba6` `bases_before_grant` passes at 1,975 ns,
+    `malformed_each` at 1,982 ns on both CI seeds and
+    `written_drops_in_a_row` at 1,642 ns, so the first two keep only 25 and
+    18 ns of margin. `bases_before_grant` was at 1,828 ns before the link
+    reset registers (1,962 ns at `12c62a6`, `runs/timing-reset.md`), and the
+    ingress FIFO's output slots add a core cycle to every case (7 to 14 ns);
+    why the link change moves this case by 134 ns was not traced. The sweep still takes a cycle for each bank
     word up to that top, one half at a time, so a large batch dropped after
     most of its chunks were written, closely followed by a second such drop,
     can still make the next batch wait up to about 512 cycles for a half;
@@ -325,8 +328,32 @@ Every missed target, failing test and unbuilt part, with its cause.
     the extra cycle since.
 27. **Work gate accounting after the registered stages.** Since the work
     gate's backlog and section cost are registered (`runs/timing-core.md`),
-    the words held between the ingress FIFO's skid pair and the lanes are
+    the words held between the ingress FIFO's output slots and the lanes are
     counted neither as outstanding nor in the backlog for up to two cycles.
     A simulation assertion bounds the backlog's rise over those two cycles
     to eight slices; no proof covers it and no rate run measures the gate
     since the change.
+28. **Reset registers and their extra cycles.** Every unit of the rx, tx and
+    core domains takes its reset from a kept register of its own, released
+    one cycle after the domain reset (`rtl/top/reset_tree.sv`,
+    `runs/timing-reset.md`). The link gearing and the receiver's trainer and
+    deskew search leave reset one further cycle later, and the trainer's
+    lane decisions and the marker search act a cycle late. Apart from the
+    top-level cases that train, retrain and reset each domain, no case
+    measures these cycles. The assertions that check the registers set a
+    cycle ahead in the links, the trainer and the LANE register are
+    simulation only; none is proved.
+29. **Ingress FIFO output slots.** The pair reaches the parser from one of
+    two registers read in turn, one core cycle later than from the block
+    RAM (`runs/pnr-35.md`, runs 36 and 37). The link bench checks that a
+    filled FIFO gives a pair every cycle, and the first-block latencies rose
+    by 7 to 14 ns.
+30. **Egress bench gap.** A planted fault in which the egress builder's
+    second read ignores `second_ready` (a followed half whose pair is not yet
+    readable) passed the egress unit bench; that case rests on the new
+    simulation assertion and on the top-level cases (`runs/timing-paths.md`).
+31. **core_clk paths not yet taken.** Batch control's grant, drop-ready
+    logic and 16-bit sequence compare (up to 12.8 ns), the status event log
+    behind the frame-count crossing (12.6 ns) and the cursor engine's base
+    registers behind the lanes' `base_address` stay late in the whole design
+    (`runs/timing-paths.md`); no change has been made to them.
