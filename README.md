@@ -64,13 +64,13 @@ records in `runs/` give the commands and report lines.
 | top-level short cases | pass | 40 of 42 runs pass; `header_only_p256` (8,971 ns) and `header_only_nulls_p3` (2,303 ns) are listed misses of the latency limit | no | `tests/top/run_cases.sh` at `29efba6` |
 | planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `054831b` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls checked against the pin table and the Trellis database | yes | `make pins` |
-| device fit | whole design placed and routed on the LFE5U-85F | routed with router1 on four seeds, 54,356 of 83,640 LUT cells (64%), 25,930 FF, 176 of 208 EBR, 10 MULT18, bitstream packed (1,557,202 bytes on seed 1) | yes | `runs/pnr-35.md` run 35, `4554bc2` |
+| device fit | whole design placed and routed on the LFE5U-85F | routed with router1 on four seeds, 55,482 of 83,640 LUT cells (66%), 26,901 FF, 176 of 208 EBR, 6 MULT18, bitstream packed (1,605,351 bytes on seed 1) | yes | `runs/pnr-38.md` run 39, `29efba6` |
 | LUT estimate | 51,000 | 50,684 LUT4 by unit (CCU2C as two, DPR16X4 as four): 39,270 LUT4, 26,901 FF, 176 EBR | yes | `make synth` at `29efba6` |
 | cursor engine out of context | 125 MHz | 152.42 MHz seed 1, 147.56 seed 2 | yes | `runs/size-cursor.md`, `e111d6c` |
 | crossbar and staging banks out of context | 125 MHz | 141.00, 142.63 and 141.92 MHz on seeds 1 to 3 with the byte-write bank and 32-bit lane words | yes | `runs/pnr-23.md`, `fedeac2` |
 | batch path front end out of context | 125 MHz | 110.83, 113.74 and 108.40 MHz on seeds 1 to 3 (109.43, 104.58 and 105.93 on seeds 4 to 6), 16,737 LUT4 with CCU2C as two | no | `runs/timing-front.md`, `0a8ebee` |
 | links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 164.77, tx_sclk 176.58, core side 139.30 MHz (seeds 1 to 3 at `284f6fb`: rx_sclk 162.89 to 172.77, tx_sclk 172.62 to 177.43, core side 131.54 to 135.63 MHz) | yes | `runs/timing-reset.md`, `12c62a6`; `runs/size-link.md` run 32 |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz, no hold violation | seed 1: core_clk 59.73, rx_sclk 132.35, tx_sclk 148.28 MHz; seeds 2 to 4: core_clk 58.99 to 66.47, rx_sclk 125.41 to 140.02, tx_sclk 155.11 to 156.67 MHz; no hold violation; edge clocks untimed by nextpnr | no | `runs/pnr-35.md` run 35, `4554bc2` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz, no hold violation | seed 1: core_clk 67.61, rx_sclk 159.46, tx_sclk 150.40 MHz; seeds 2 to 4: core_clk 72.65 to 77.60, rx_sclk 156.54 to 167.28, tx_sclk 155.93 to 159.90 MHz; no hold violation on any seed; edge clocks untimed by nextpnr | no (core_clk) | `runs/pnr-38.md` run 39, `29efba6` |
 | 1.0 GB/s for every rate workload | every workload | rate model: misses listed in "Rate and latency budget"; no full-length Verilator rate run yet | no | `make rate` |
 | testbench line coverage | 90% | 96.9% of 3,417 Verilator line points over the CI cases | yes | `runs/coverage.md`, `c48f818` |
 | first block within 2 us | every batch | `header_only_p256` 8,971 ns and `header_only_nulls_p3` 2,303 ns; every other case within the limit, `malformed_each` (1,982 ns) and `bases_before_grant` (1,975 ns) with the least margin | no | `tests/top/run_cases.sh` at `29efba6` |
@@ -80,29 +80,27 @@ records in `runs/` give the commands and report lines.
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **Whole-design timing.** The whole design places and routes with the
-   static placer and router1 on four seeds in 17 to 18 minutes each (run 35
-   at `4554bc2`, `runs/pnr-35.md`). On the committed seed 1 core_clk reaches
-   59.73 MHz against 93.75 MHz, rx_sclk 132.35 MHz and tx_sclk 148.28 MHz
-   against 150 MHz; seeds 2 to 4 reach core_clk 58.99 to 66.47 MHz and
-   rx_sclk 125.41 to 140.02 MHz, and meet tx_sclk (155.11 to 156.67 MHz).
-   nextpnr reports no hold violation and every clock crossing stays within
-   its bound. The worst core_clk path on every seed starts at the ingress
-   FIFO's block RAM, whose read data reaches the parser without a register
-   (16.74 ns on seed 1, 10.75 ns of it routing), and the parser, the egress
-   builder, the status registers, the batch word count in `c2r_core`, the
-   lanes and the credit logic hold the other late inputs (1,546 on seed 1 by
-   `flow/endpoints.py`). The worst rx_sclk paths run from the gearing to the
-   trainer's eye search and from the register block's lane select across
-   the die; the worst tx_sclk path of seed 1 starts at the domain reset
-   flip-flop. nextpnr does not time the 300 MHz edge clocks (item 14), so
-   `flow/check_timing.py` fails them as unchecked. Router2 does not finish
-   on these placements (run 32, `runs/pnr-23.md`), so `make pnr` uses
-   router1. The floorplan's logic regions never legalized with the static
-   placer (`runs/pnr-3.md`), and link regions kept router1 from finishing
-   (`runs/timing-link.md`), so `make pnr` fixes only the staging EBR and the
-   PLLs. Not done: the release's four seeds meeting every clock, the flash
-   image with both images.
+1. **Whole-design timing.** `make seeds` at `29efba6` (run 39,
+   `runs/pnr-38.md`) routes all four seeds with the static placer and
+   router1, with no hold violation and every clock crossing within its
+   bound. rx_sclk (156.54 to 167.28 MHz) and tx_sclk (150.40 to
+   159.90 MHz) meet 150 MHz on every seed, tx_sclk on the committed seed 1
+   with 0.3% to spare. core_clk misses on every seed: 67.61 MHz on seed 1
+   and 72.65 to 77.60 MHz on seeds 2 to 4, against 93.75 MHz (58.99 to
+   66.47 MHz at `4554bc2`, run 35). The late core_clk inputs (292 to 715 by
+   `flow/endpoints.py`) are mostly routing across half the die: the cursor
+   engine's base registers behind the chunker's output handshake and the
+   scatter lanes' base table address, the write watermark's release, batch
+   control's half state behind the staging banks' sweep, the parser, the
+   chunker and the lanes. Router1 took 43 minutes on seed 1 and 10 to 14
+   minutes on the others. nextpnr does not time the 300 MHz edge clocks
+   (item 14), so `flow/check_timing.py` fails them as unchecked. Router2
+   does not finish on these placements (run 32, `runs/pnr-23.md`), so
+   `make pnr` uses router1. The floorplan's logic regions never legalized
+   with the static placer (`runs/pnr-3.md`), and link regions kept router1
+   from finishing (`runs/timing-link.md`), so `make pnr` fixes only the
+   staging EBR and the PLLs. Not done: the release's four seeds meeting
+   every clock, the flash image with both images.
 2. **Header-only batches.** The egress now follows a batch made of prefix
    slices only from its commit, behind a watermark of the rows whose last
    slice has landed (`runs/header-latency.md`). `header_only_p1`,
@@ -232,13 +230,11 @@ Every missed target, failing test and unbuilt part, with its cause.
     behavioural primitive models gives SYNCASYNCNET at `tx_gearing.sv` and
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
-17. **CI time.** `.ci/run` took 9 min 18 s in a clean clone with an empty
-    HOME at `18e6fcb` (13 min 23 s at `3b80fd3` on a loaded machine).
-    Earlier it took 9 min 15 s in a clean clone with an empty
-    HOME at `40ceb0b` and 9 min 14 s at `f6fe9ef`, and 10 min 38 s at
-    `0a8d493` on a machine shared with two place and route runs and three
-    out-of-context runs, against the 20-minute aim. Synthesis takes most of it, so CI time grows with the
-    design.
+17. **CI time.** `.ci/run` took 5 min 57 s in a clean clone with an empty
+    HOME at `1107e20`, on a machine also running one place and route
+    (9 min 18 s at `18e6fcb` and 13 min 23 s at `3b80fd3` on earlier
+    machines), against the 20-minute aim. Synthesis takes most of it, so CI
+    time grows with the design.
 18. **Repeated code in the benches and flow scripts.** The unit benches of
     `link_tx` and `link_rx` each carry their own bit-serial reference CRCs,
     close to those of the `crc` bench, the register bench repeats the same
