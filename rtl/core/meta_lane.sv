@@ -760,6 +760,44 @@ module meta_lane
           else $error("meta_lane: ring store %0d read and written at word %0d", e, ring_read_address[10:2]);
     end
   end
+
+  // the emitter's flags and the queue room are registered a cycle ahead, so
+  // each is held against the expression it replaces
+  logic nulls_merged_now, slice_complete_now, ring_clash_now;
+
+  always_comb begin
+    logic [7:0] first, high;
+    first = {emit_slice, 2'b00};
+    high = first + 8'd3 < 8'(null_bytes) ? first + 8'd3 : 8'(null_bytes) - 8'd1;
+    nulls_merged_now = first >= 8'(null_bytes) || high < 8'(merged_bytes) ||
+                       (high == 8'(merged_bytes) && 10'(emit_row) < merged_rows);
+    slice_complete_now = nulls_merged_now &&
+                         (emit_slice < before_now || (emit_slice < after_now && emit_row < written));
+    ring_clash_now = 1'b0;
+    for (int e = 0; e < 4; e++)
+      if (staged.ring_write[e] && staged.ring_address[e] == ring_read_address[10:2]) ring_clash_now = 1'b1;
+    ring_clash_now = ring_clash_now && staged.valid && staged.op == LANE_RING;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && !restart && emit_enable) begin
+      assert (emit_slice_plus == emit_slice + 6'd1 && emit_row_plus == emit_row + 9'd1)
+        else $error("meta_lane: emit position plus one is %0d/%0d at %0d/%0d",
+                    emit_slice_plus, emit_row_plus, emit_slice, emit_row);
+      assert (emit_done == (emit_slice >= slices || rows == 10'd0))
+        else $error("meta_lane: registered emit_done %0d disagrees at slice %0d", emit_done, emit_slice);
+      assert (emit_done || slice_complete == slice_complete_now)
+        else $error("meta_lane: registered slice completion %0d disagrees at slice %0d row %0d",
+                    slice_complete, emit_slice, emit_row);
+      assert (ring_clash == ring_clash_now)
+        else $error("meta_lane: registered ring clash %0d disagrees", ring_clash);
+      assert (queue_room == (queue_count + 4'(issued) + 4'(loaded) < 4'd8))
+        else $error("meta_lane: registered queue room %0d disagrees", queue_room);
+      // stream_more follows a change of rows a cycle late, which can only
+      // hold a read back, never let one past the last row
+      assert (!stream_active || !stream_more || 10'(stream_row) < rows)
+        else $error("meta_lane: registered stream_more past the last row %0d", stream_row);
+    end
 `endif
 
 endmodule

@@ -322,6 +322,15 @@ Every missed target, failing test and unbuilt part, with its cause.
     Since the sweep skips unwritten halves and stops at the written top
     (item 19), that wait is shorter, but no run has measured the case with
     the extra cycle since.
+    The metadata lane's emitter flags, ring clash, queue room and stream
+    flag are registered a cycle ahead (`runs/timing-front.md`), and
+    simulation assertions hold each against the expression it replaced (the
+    queue room assertion fired on a planted threshold). The first form of
+    the stream flag's assertion fired in the front bench: the registered
+    flag follows a change of the lane's row count a cycle late, so a stream
+    that starts before the count is known waits a cycle more. That can only
+    hold a read back, which the assertion now checks, and no bench measures
+    the cycle.
 27. **Work gate accounting after the registered stages.** Since the work
     gate's backlog and section cost are registered (`runs/timing-core.md`),
     the words held between the ingress FIFO's output slots and the lanes are

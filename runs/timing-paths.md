@@ -159,7 +159,8 @@ core's take register modelled in the bench) and registers (25). `JOBS=4 tests/to
   default), the registers region is 86% full (3,118 of 3,640 LUTs, 2,763 at
   `4554bc2`) and the floorplan script stops the run. The LUTs that moved
   are named after the register block's core word select; the design grew
-  by 105 LUT4 in all. `make pnr` and `make seeds` keep the regions off.
+  by 105 LUT4 in all. `make pnr` and `make seeds` keep the regions off. The floorplan script
+  now applies them only with `C2R_REGIONS=1`.
 - The egress bench did not fail when the second read ignored
   `second_ready` (a followed half whose pair is not readable), so the bank
   enable's pair term in that case rests on the assertion and the top-level

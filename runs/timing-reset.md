@@ -12,7 +12,8 @@ baseline below. Its worst paths were not only the domain resets of
     tx_sclk seeds 2, 3: egress.word_synchronizer[10] -> 10 LUTs (Gray decode) -> egress.write_word_count
 
 The worst 20 register inputs of each clock were read from `report.json`
-with `flow/worst_inputs.py`, which lists them from the detailed net timings.
+with a lister of the detailed net timings, since folded into
+`flow/endpoints.py`, whose list after the groups gives the same inputs.
 Each group below was taken off the list in turn.
 
 ## Cause and fix
@@ -61,7 +62,7 @@ plus two, the window end a cycle late, the length comparison inverted).
 
     make synth
     C2R_REGIONS=0 flow/pnr.sh 1 > build/pnr/s1.out 2>&1 &   (and seeds 2, 3, side by side, then 4)
-    flow/worst_inputs.py build/pnr/seed1/report.json rx_sclk 20
+    flow/endpoints.py build/pnr/seed1/report.json rx_sclk 6.67
 
 | Commit | Change | Seed | rx_sclk | tx_sclk | core_clk |
 |---|---|---|---|---|---|
