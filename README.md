@@ -230,10 +230,11 @@ Every missed target, failing test and unbuilt part, with its cause.
     behavioural primitive models gives SYNCASYNCNET at `tx_gearing.sv` and
     MULTIDRIVEN on `tx_clk_p`. The notice-crossing reset fix has no direct
     test.
-17. **CI time.** `.ci/run` took 5 min 57 s in a clean clone with an empty
-    HOME at `1107e20`, on a machine also running one place and route
-    (9 min 18 s at `18e6fcb` and 13 min 23 s at `3b80fd3` on earlier
-    machines), against the 20-minute aim. Synthesis takes most of it, so CI
+17. **CI time.** `.ci/run` took 5 min 23 s in a clean clone with an empty
+    HOME at `f29cf92` (5 min 57 s at `1107e20`, on a machine also running
+    one place and route)
+    and 9 min 18 s at `18e6fcb` and 13 min 23 s at `3b80fd3` on earlier
+    machines, against the 20-minute aim. Synthesis takes most of it, so CI
     time grows with the design.
 18. **Repeated code in the benches and flow scripts.** The unit benches of
     `link_tx` and `link_rx` each carry their own bit-serial reference CRCs,
