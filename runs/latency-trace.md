@@ -1,0 +1,42 @@
+# bases_before_grant: the 134 ns after the link reset registers
+
+`bases_before_grant` (two dropped batches, then a good one) passed at
+1,828 ns at `4554bc2` and at 1,962 ns after the link reset registers. Each
+commit of that change was run alone from a `git archive` of its tree:
+
+    JOBS=2 tests/top/run_cases.sh bases_before_grant
+
+| Commit | First block after the last input word (ns) |
+|---|---|
+| `4554bc2` | 1,828 |
+| `39bdf17` (link domain reset registers) | 1,962 |
+| `990b1de`, `5943536`, `fd9c7f7`, `12c62a6` | 1,962 |
+
+The step is wholly in `39bdf17`. A probe bound into `c2r_core` (not in the
+repository) printed the batch control events, and the testbench's `+trace`
+printed the frames on both links.
+
+| Event (ns) | `4554bc2` | `39bdf17` |
+|---|---|---|
+| card idle frame phase | 2,709.3 | 2,716.0 |
+| host frames of batch 2 | 24 words at 134,072, 26 words at 134,312 | 50 words at 134,319 |
+| batch 2 begin in the core | 134,625 | 134,924 |
+| bases valid | 135,628 | 135,926 |
+| first block frame | 136,443 | 136,743 |
+
+From its begin on, the core runs batch 2 cycle for cycle the same in both
+trees (every later event moves by 298.6 ns). The difference lies before it.
+The tx reset register moves the card's frames by one tx_sclk cycle (6.7 ns),
+so the host sees the grant of its fifth unit at a different point of its
+loop, and its random frame shortening (`+stall`, 12% by default) draws a
+different sequence. The host then sends batch 2 as one frame of 50 words
+instead of 24 and 26. The ingress FIFO releases a frame only after its CRC
+word, and the parser takes two words a core cycle, so all 50 words wait for
+the end of the batch's last frame instead of 26. The 24 more words cost
+12 core cycles (128 ns) after the last input word, which with the frame's
+placement accounts for the 134 ns.
+
+So the change is in the testbench host's framing, not in the card. The
+latency of a batch depends on the size of its last frame: a last frame of
+64 words holds up to 32 core cycles (341 ns) of parser work behind its CRC
+word, which the latency budget must carry for every batch.
