@@ -20,23 +20,29 @@ printed the frames on both links.
 |---|---|---|
 | card idle frame phase | 2,709.3 | 2,716.0 |
 | host frames of batch 2 | 24 words at 134,072, 26 words at 134,312 | 50 words at 134,319 |
+| batch 1 dropped | 134,358 | 134,358 |
+| ingress FIFO output (`in_valid`) | high from 134,230 without a gap | falls at 134,529, rises at 134,828 |
 | batch 2 begin in the core | 134,625 | 134,924 |
 | bases valid | 135,628 | 135,926 |
 | first block frame | 136,443 | 136,743 |
 
 From its begin on, the core runs batch 2 cycle for cycle the same in both
-trees (every later event moves by 298.6 ns). The difference lies before it.
-The tx reset register moves the card's frames by one tx_sclk cycle (6.7 ns),
-so the host sees the grant of its fifth unit at a different point of its
-loop, and its random frame shortening (`+stall`, 12% by default) draws a
-different sequence. The host then sends batch 2 as one frame of 50 words
-instead of 24 and 26. The ingress FIFO releases a frame only after its CRC
-word, and the parser takes two words a core cycle, so all 50 words wait for
-the end of the batch's last frame instead of 26. The 24 more words cost
-12 core cycles (128 ns) after the last input word, which with the frame's
-placement accounts for the 134 ns.
+trees (1,818 ns from begin to the first block frame, every later event moved
+by 298.6 ns). The difference lies before the begin. The tx reset register
+moves the card's frames by one tx_sclk cycle (6.7 ns), so the host sees the
+grant of its fifth unit at a different point of its loop, and its random
+frame shortening (`+stall`, 12% by default) draws a different sequence. At
+`4554bc2` the host sent batch 2 as frames of 24 and 26 words, and the first
+one was already queued behind the tail of dropped batch 1, so the parser
+began batch 2 at 134,625 ns, about 126 ns after the batch's last input word.
+At `39bdf17` the host sent batch 2 as one frame of 50 words. The ingress FIFO
+releases a frame only after its CRC word, so nothing of batch 2 reached the
+parser until 134,828 ns and the begin came about 258 ns after the last input
+word. The 132 ns between these two offsets is the change in the measured
+latency.
 
 So the change is in the testbench host's framing, not in the card. The
-latency of a batch depends on the size of its last frame: a last frame of
-64 words holds up to 32 core cycles (341 ns) of parser work behind its CRC
-word, which the latency budget must carry for every batch.
+latency of a batch depends on how much of it sits in its last frame, since
+up to 64 words wait for that frame's CRC word and then cross the ingress
+FIFO before the parser sees them. The latency budget must carry that for
+every batch.
