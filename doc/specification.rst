@@ -854,16 +854,44 @@ reached it, is swept before it is used again. Its drop notice leaves after
 the notices of all earlier batches, possibly before its own last word has
 arrived.
 
-When a batch breaks several rules, the lowest reason code is reported. A
-length that disagrees with the header's length field, or with the section
-layout that follows from ``offset[N]``, counts as a header error. The parser
-drops a batch at the first fault it finds, and the codes 2 to 6 follow the
-order in which the stream reveals them, with one exception. A length error
-can show only at the end of the walk, so a batch that also has a partition ID,
-an offset or blocks out of range is reported with reason 4, 5 or 6 where the
-rule gives 3. No test case combines the two. Each
-validity bitmap, offset array and value buffer is a section of its own and
-starts on a 16-byte boundary.
+When a batch breaks several rules, the fault that comes first in the stream
+is reported, because the parser drops a batch at the first fault it finds. A
+length that disagrees with the header's length field, with the batch's last
+word or with the section layout that follows from ``offset[N]`` counts as a
+header error. Each fault is found at one word of the batch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Found at
+   * - format code
+     - header word 0, ahead of every other fault
+   * - other header field
+     - the end of the header
+   * - partition ID or offset
+     - the word that holds it
+   * - stated length or last word ending inside a section
+     - the word where the shorter of the two ends, ahead of that word's
+       partition IDs and offsets
+   * - stated length or last word ending at a section's last word, with
+       sections left
+     - that word, after its partition IDs and offsets
+   * - stated length or last word running past the last section
+     - the last word of the last section
+   * - blocks that need more than 65,536 bytes
+     - the last word of the last section that fixes row sizes, after the
+       length check of that word
+
+The card knows that the blocks are oversize only once the cursor engine has
+formed the block bases, and the parser walks the narrow columns meanwhile. A
+batch whose blocks are oversize and whose length ends, or is found wrong, in
+the sections after the last one that fixes row sizes is therefore reported
+with reason 3 or 6, and the order of the two is free. The reference model
+reports 6, and no test case combines the two.
+
+Each validity bitmap, offset array and value buffer is a section of its own
+and starts on a 16-byte boundary.
 
 .. list-table::
    :header-rows: 1

@@ -70,7 +70,7 @@ def malformed_each():
     bad_offsets.offsets_override = {0: swapped_offsets(bad_offsets)}
     items.append(item_from_batch(bad_offsets))
 
-    # partition and offsets both broken: the lower reason code is reported
+    # partition and offsets both broken: the partition IDs come first in the stream
     both = good(7)
     both.partition_ids[0] = 200
     both.offsets_override = {0: swapped_offsets(both)}

@@ -55,29 +55,91 @@ class Layout:
 def check_batch(data):
     """Return (reason, layout) for a batch byte stream; reason 0 when the batch is good.
 
-    Every check is made and the lowest reason code wins, so the result does not
-    depend on where in the stream a fault was seen.
+    The fault that the stream shows first is reported, as the parser finds it.
     """
     if len(data) < 1 or data[0] != f.FORMAT_PARTITION_ID:
         return f.REASON_FORMAT, None
     header = f.parse_batch_header(data[:f.HEADER_BYTES])
-    if header is None or len(data) % f.WORD_BYTES:
+    received = len(data) // f.WORD_BYTES
+    header_words = f.HEADER_BYTES // f.WORD_BYTES
+    if header is None or len(data) % f.WORD_BYTES or received <= header_words or header["length"] <= header_words:
         return f.REASON_HEADER, None
     layout = Layout(header, data)
-    received = len(data) // f.WORD_BYTES
-    if not layout.complete or layout.words != header["length"] or received != header["length"]:
-        return f.REASON_HEADER, None
-    rows, partitions = header["rows"], header["partitions"]
+    fault = first_fault(data, layout, received)
+    return fault, layout
+
+
+def _values(data, offset, count):
+    return [int.from_bytes(data[offset + 4 * i:offset + 4 * i + 4], "little") for i in range(count)]
+
+
+def first_fault(data, layout, received):
+    """Walk the sections word by word and return the reason of the first fault, or 0.
+
+    A stated length or last word that ends inside a section is found ahead of
+    the partition IDs and offsets of its word, and one that ends at a
+    section's last word after them. Oversize follows the last section that
+    fixes row sizes, after its length check.
+    """
+    header = layout.header
+    rows = header["rows"]
+    stop = min(received, header["length"]) - 1
+    sections = [(kind, offset // f.WORD_BYTES, f.roundup(size, f.WORD_BYTES) // f.WORD_BYTES)
+                for kind, _, offset, size in layout.sections]
+    sections = [section for section in sections if section[2]]
+    sizes_last = max(i for i, section in enumerate(sections) if section[0] in ("partition", "offsets"))
+
+    for index, (kind, first, words) in enumerate(sections):
+        last = first + words - 1
+        bad_word = None
+        if kind == "partition":
+            pids = _values(data, first * f.WORD_BYTES, rows)
+            bad_row = next((r for r, pid in enumerate(pids) if pid >= header["partitions"]), None)
+            if bad_row is not None:
+                bad_word = first + bad_row // 4
+        elif kind == "offsets":
+            offsets = _values(data, first * f.WORD_BYTES, rows + 1)
+            bad = 0 if offsets[0] else next((i + 1 for i, (a, b) in enumerate(zip(offsets, offsets[1:]))
+                                              if not 0 <= b - a <= f.MAX_VALUE), None)
+            if bad is not None:
+                bad_word = first + bad // 4
+
+        if last > stop:
+            if bad_word is not None and bad_word < stop:
+                return REASON_OF[kind]
+            return f.REASON_HEADER
+        if bad_word is not None:
+            return REASON_OF[kind]
+
+        if index + 1 < len(sections):
+            if last == stop:
+                return f.REASON_HEADER
+        elif not last == received - 1 == header["length"] - 1:
+            return f.REASON_HEADER
+        if index == sizes_last and oversize(data, layout):
+            return f.REASON_OVERSIZE
+    return 0
+
+
+REASON_OF = {"partition": f.REASON_PARTITION, "offsets": f.REASON_OFFSETS}
+
+
+def oversize(data, layout):
+    """Whether the blocks need more than a staging half, from the partition IDs and offsets alone."""
+    header = layout.header
+    fixed, variable, rows = header["fixed"], header["variable"], header["rows"]
     offset, _ = layout.find("partition")
-    pids = [int.from_bytes(data[offset + 4 * r:offset + 4 * r + 4], "little") for r in range(rows)]
-    if any(pid >= partitions for pid in pids):
-        return f.REASON_PARTITION, layout
-    for j in range(len(header["variable"])):
-        offset, _ = layout.find("offsets", len(header["fixed"]) + j)
-        values = [int.from_bytes(data[offset + 4 * r:offset + 4 * r + 4], "little") for r in range(rows + 1)]
-        if values[0] != 0 or any(not 0 <= b - a <= f.MAX_VALUE for a, b in zip(values, values[1:])):
-            return f.REASON_OFFSETS, layout
-    return 0, layout
+    pids = _values(data, offset, rows)
+    size = f.prefix_bytes(fixed, variable) + sum(fixed[column][0] for column in f.wide_columns(fixed))
+    totals = [0] * header["partitions"]
+    for r, pid in enumerate(pids):
+        totals[pid] += size
+    for j in range(len(variable)):
+        offset, _ = layout.find("offsets", len(fixed) + j)
+        offsets = _values(data, offset, rows + 1)
+        for r, pid in enumerate(pids):
+            totals[pid] += offsets[r + 1] - offsets[r]
+    return sum(f.roundup(total, 8) for total in totals) > f.HALF_BYTES
 
 
 def build_rows(data, layout):
@@ -130,8 +192,6 @@ def expected_outcome(sequence, data):
     for pid, row in rows:
         blocks[pid] += row
         counts[pid] += 1
-    if sum(f.roundup(len(b), 8) for b in blocks) > f.HALF_BYTES:
-        return Outcome(sequence, "drop", f.REASON_OVERSIZE)
     words = []
     sent = 0
     for p, block in enumerate(blocks):
