@@ -110,6 +110,7 @@ module tb_egress_fifo;
 
   // write side, up to two words a cycle
   int  write_rate;
+  bit  write_single;
   bit  flush_pending;
   bit  flushing_before;
   int  units_history [3];
@@ -138,7 +139,7 @@ module tb_egress_fifo;
 
     if (!write_rst && !flushing && !almost_full && stream.size() != 0 && int'($urandom_range(99, 0)) < write_rate) begin
       int count;
-      count = int'($urandom_range(2, 1));
+      count = write_single ? 1 : int'($urandom_range(2, 1));
       for (int k = 0; k < count && stream.size() != 0; k++) begin
         write[k] = 1'b1;
         write_word[k] = stream.pop_front();
@@ -216,6 +217,28 @@ module tb_egress_fifo;
         frames_read++;
       end
     end
+  end
+
+  // almost_full against the words written two cycles before, less the four
+  // that the read side fetches ahead, while the reader is stopped
+  bit watch_fill;
+  int fill_base, fill_rises;
+  int fill_history [2];
+  bit almost_full_before;
+
+  always @(negedge write_clk) begin
+    #3;
+    if (watch_fill) begin
+      bit want;
+      want = fill_history[1] - fill_base - 4 > 1020;
+      check(almost_full == want, $sformatf("almost_full %0b with %0d words written two cycles before, want %0b",
+                                           almost_full, fill_history[1] - fill_base, want));
+      if (almost_full && !almost_full_before) fill_rises++;
+      check(words_accepted - fill_base <= 1028, $sformatf("%0d words written with the reader stopped", words_accepted - fill_base));
+    end
+    almost_full_before = almost_full;
+    fill_history[1] = fill_history[0];
+    fill_history[0] = words_accepted;
   end
 
   task automatic write_cycles(input int count);
@@ -300,6 +323,25 @@ module tb_egress_fifo;
     check(almost_full, "almost_full low with the FIFO full");
     take_rate = 100;
     drain("stopped reader", 10000);
+    end_case();
+
+    begin_case("almost_full rises two cycles after more than 1,020 words are held, past the four fetched ahead");
+    for (int run = 0; run < 3; run++) begin
+      take_rate = 0;
+      write_single = run == 0;
+      write_rate = run == 2 ? 70 : 100;
+      write_cycles(5);
+      fill_base = words_accepted;
+      fill_rises = 0;
+      watch_fill = 1'b1;
+      add_batch(1200, 5);
+      write_cycles(1500);
+      watch_fill = 1'b0;
+      check(fill_rises == 1, $sformatf("almost_full rose %0d times while filling", fill_rises));
+      write_single = 1'b0;
+      take_rate = 100;
+      drain("almost_full timing", 10000);
+    end
     end_case();
 
     begin_case("a stopped reader: at least 28 frames held");

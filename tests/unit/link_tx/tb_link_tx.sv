@@ -270,6 +270,8 @@ module tb_link_tx;
   int            hold_start;
   bit            hold_active;
   int            reset_end_cycle;
+  frame_header_t header_log [$];
+  int            header_log_cycle [$];
 
   function automatic void note(input string item);
     if (items.len() < 400) items = {items, item};
@@ -301,6 +303,8 @@ module tb_link_tx;
             note("B");
           end else if (tx_word[63:60] == FRAME_MAGIC) begin
             line_header = tx_word;
+            header_log.push_back(tx_word);
+            header_log_cycle.push_back(cycle);
             check(reference_crc8(tx_word) == tx_word[7:0], $sformatf("header %h: check %h, want %h", tx_word, tx_word[7:0], reference_crc8(tx_word)));
             check(line_header.kind != 2'd3 && line_header.image_format == 2'd1,
                   $sformatf("header %h: type %0d image format %0d", tx_word, line_header.kind, line_header.image_format));
@@ -534,6 +538,39 @@ module tb_link_tx;
     check(data_frames == 30, $sformatf("%0d data frames", data_frames));
     check(back_to_back_misses <= 1, $sformatf("%0d data headers not right after a check word", back_to_back_misses));
     end_case();
+
+    for (int k = 0; k < 2; k++) begin : change_in_frame
+      int waited, change_cycle, after;
+      begin_case(k == 0 ? "a new grant during a data frame goes out in the header of the next frame"
+                        : "a new epoch during a data frame goes out in the header of the next frame");
+      clear_counts();
+      header_log.delete();
+      header_log_cycle.delete();
+      for (int n = 0; n < 3; n++) add_frame(1'b0, n == 0, n == 2, 64, sequence_number);
+      sequence_number++;
+      waited = 0;
+      while (!(line_state == LINE_PAYLOAD && line_header.kind == FRAME_DATA && line_words.size() >= 10) && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      check(waited < 2000, "no data frame on the line");
+      change_cycle = cycle;
+      if (k == 0) grant = grant + 9'd17;
+      else epoch = epoch + 4'd1;
+      drain("change in a data frame", 3000);
+      after = -1;
+      foreach (header_log[i])
+        if (after < 0 && header_log_cycle[i] > change_cycle) after = i;
+      check(after >= 0, "no header after the change");
+      if (after >= 0) begin
+        check(header_log[after].kind == FRAME_DATA, $sformatf("first header after the change is of type %0d, not the next data frame", header_log[after].kind));
+        check(header_log[after].grant == grant && header_log[after].epoch == epoch,
+              $sformatf("first header after the change: grant %0d epoch %0d, want %0d %0d",
+                        header_log[after].grant, header_log[after].epoch, grant, epoch));
+        check(header_log_cycle[after] - change_cycle <= 64, $sformatf("header %0d cycles after the change", header_log_cycle[after] - change_cycle));
+      end
+      end_case();
+    end
 
     begin_case("a notice waits until the confirmation of the one before has crossed");
     clear_counts();

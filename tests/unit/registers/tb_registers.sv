@@ -828,6 +828,93 @@ module tb_registers;
     check(miso_early == 0, $sformatf("%0d MISO changes outside 80 to 130 ns after a rising edge", miso_early));
     end_case();
 
+    begin_case("an unused address inside a domain's range is answered as that domain: zero, not ready in its reset");
+    expect_write(IRQ_STATUS, 32'hFFFF_FFFF, "IRQ_STATUS");
+    clear_pulses = 0;
+    unused = '{16'h0168, 16'h017C, 16'h0184, 16'h01FC, 16'h030C, 16'h03FC};
+    foreach (unused[i]) begin
+      expect_write(unused[i], 32'hFFFF_FFFF, "unused core address");
+      expect_read(unused[i], 32'h0, "unused core address");
+    end
+    core_rst = 1'b1;
+    reg_cycles(10);
+    foreach (unused[i]) begin
+      read_register(unused[i], value, status);
+      check(status == STATUS_NOT_READY && value == 32'h0, $sformatf("read of %h in core reset: status %h data %h", unused[i], status, value));
+    end
+    write_register(16'h0168, 32'h1, status);
+    check(status == STATUS_NOT_READY, $sformatf("write of 0168 in core reset: status %h", status));
+    read_register(IRQ_STATUS, value, status);
+    check(value[10], $sformatf("IRQ_STATUS %h, bit 10 not set by the write to an unused core address in reset", value));
+    expect_read(16'h0440, 32'h0, "0440, outside the LANE range, in core reset");
+    core_rst = 1'b0;
+    rx_rst = 1'b1;
+    reg_cycles(10);
+    read_register(16'h043C, value, status);
+    check(status == STATUS_NOT_READY, $sformatf("LANE 15 read in rx reset: status %h", status));
+    expect_read(16'h0440, 32'h0, "0440 in rx reset");
+    rx_rst = 1'b0;
+    reg_cycles(100);
+    check(clear_pulses == 0, "a write to an unused core address cleared the counters");
+    end_case();
+
+    begin_case("a high counter word read alone: latched by the last low read of its counter, else as it is");
+    for (int k = 0; k < 10; k++) core_words[k] = $urandom;
+    reg_cycles(60);
+    expect_read(16'h0108, core_words[2], "counter 0108 low");
+    held_high = core_words[3];
+    core_words[3] = held_high ^ 32'h0F0F_0F0F;
+    reg_cycles(60);
+    expect_read(SCRATCH, 32'hC0FF_EE01, "SCRATCH between the two halves");
+    expect_read(16'h0104, core_words[1], "the high word of another counter");
+    expect_read(16'h010C, held_high, "counter 0108 high after other reads, latched");
+    expect_read(16'h0110, core_words[4], "counter 0110 low");
+    expect_read(16'h010C, core_words[3], "counter 0108 high after the low read of another counter");
+    expect_read(16'h0108, core_words[2], "counter 0108 low, again");
+    held_high = core_words[3];
+    core_words[3] = 32'h0000_0000;
+    core_rst = 1'b1;
+    reg_cycles(10);
+    core_rst = 1'b0;
+    reg_cycles(60);
+    expect_read(16'h010C, held_high, "counter 0108 high after a core reset, still latched");
+    reg_reset_now(16);
+    reg_cycles(20);
+    core_words[3] = 32'h1357_9BDF;
+    reg_cycles(60);
+    expect_read(16'h010C, 32'h1357_9BDF, "counter 0108 high after a reg reset, as it is");
+    end_case();
+
+    begin_case("a read of COUNTER_CLEAR returns zero and clears nothing");
+    clear_pulses = 0;
+    expect_read(COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
+    core_rst = 1'b1;
+    reg_cycles(10);
+    read_register(COUNTER_CLEAR, value, status);
+    check(status == STATUS_NOT_READY && value == 32'h0, $sformatf("COUNTER_CLEAR read in core reset: status %h data %h", status, value));
+    core_rst = 1'b0;
+    reg_cycles(60);
+    check(clear_pulses == 0, $sformatf("%0d counter_clear pulses after reads of COUNTER_CLEAR", clear_pulses));
+    end_case();
+
+    begin_case("core events offered during a reg reset are logged in order once it ends");
+    @(negedge clk);
+    rst = 1'b1;
+    reg_cycles(4);
+    log_model.delete();
+    events_waiting.push_back(entry_of(1, 5, 32'h0000_0A01));
+    events_waiting.push_back(entry_of(2, 9, 32'h0000_0A02));
+    reg_cycles(16);
+    check(events_waiting.size() != 0, "every event taken while the reg domain was in reset");
+    rst = 1'b0;
+    wait_events("events offered in the reset");
+    expect_read(LOG_LEVEL, 32'd2, "LOG_LEVEL after the reset");
+    read_log_entry("first event offered in the reset");
+    read_log_entry("second event offered in the reset");
+    read_register(IRQ_STATUS, value, status);
+    check(value[0] && value[1], $sformatf("IRQ_STATUS %h, bits 0 and 1 not set by the events", value));
+    end_case();
+
     finish_report();
   end
 
