@@ -14,11 +14,14 @@ CLOCKS = {
     "tx_sclk": (150.0, r"^tx_sclk$"),
 }
 
-# crossings of the specification's table, bounded by the shorter period
+# clock pairs of the crossing table, each bounded by the shorter period.
+# reg_clk reaches tx_sclk only through the soft reset's reset_sync, and
+# tx_sclk reaches reg_clk only through the tx domain's in-reset flag.
 CROSSINGS = [
     ("rx_sclk", "core_clk"), ("core_clk", "rx_sclk"), ("core_clk", "tx_sclk"),
     ("tx_sclk", "core_clk"), ("reg_clk", "core_clk"), ("core_clk", "reg_clk"),
     ("rx_sclk", "reg_clk"), ("rx_sclk", "tx_sclk"), ("reg_clk", "rx_sclk"),
+    ("reg_clk", "tx_sclk"), ("tx_sclk", "reg_clk"),
 ]
 
 
