@@ -149,256 +149,13 @@ PLLs and a reset synchronizer for each clock domain.
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Frequency
-     - Period
-     - Made by
-   * - reg_clk
-     - 25 MHz
-     - 40 ns
-     - ref_clk pin (PCLKT0_0) on the primary clock network
-   * - core_clk
-     - 93.75 MHz
-     - 10.667 ns
-     - EHXPLLL from ref_clk
-   * - tx_eclk
-     - 300 MHz
-     - 3.333 ns
-     - EHXPLLL from ref_clk, ECLKBRIDGECS, one ECLKSYNCB serving banks 2
-       and 3
-   * - tx_sclk
-     - 150 MHz
-     - 6.667 ns
-     - CLKDIVF divide by 2 of tx_eclk
-   * - rx_eclk
-     - 300 MHz
-     - 3.333 ns
-     - rx_clk pin (PCLKT6_0), ECLKSYNCB in bank 6
-   * - rx_sclk
-     - 150 MHz
-     - 6.667 ns
-     - CLKDIVF divide by 2 of rx_eclk
-
-.. list-table:: PLL settings
-   :header-rows: 1
-
-   * - PLL
-     - CLKI_DIV
-     - CLKFB_DIV
-     - CLKOP_DIV
-     - Feedback
-     - PFD
-     - VCO
-     - CLKOP
-   * - core
-     - 4
-     - 15
-     - 6
-     - CLKOP
-     - 6.25 MHz
-     - 562.5 MHz
-     - 93.75 MHz
-   * - tx
-     - 1
-     - 12
-     - 2
-     - CLKOP
-     - 25 MHz
-     - 600 MHz
-     - 300 MHz
-
-Both settings lie inside the EHXPLLL ranges (PFD at least 3.125 MHz, VCO 400
-to 800 MHz) and give the nominal frequencies exactly. The tx PLL is placed on
-the right side beside the egress banks. The egress clocks come from the local
-oscillator and never from the ingress clock, so completed batches keep
-draining while the ingress link is down.
-
-The forwarded clock drives the receiver's ECLKSYNCB directly, with no
-DLLDELD or DDRDLLA, because nextpnr-ecp5 0.11.1 has no DLLDELD cell and
-cannot route a DELAYF output into ECLKSYNCB. The edge clock therefore falls
-on the edges of the edge-aligned data, and the eye search of each lane moves
-its DELAYF by the half-bit offset (about 33 taps) together with the lane
-skew, as "Link" describes. The tx PLL output enters ECLKBRIDGECS ahead of the
-ECLKSYNCB, since nextpnr-ecp5 routes the bridge only from a PLL. Every logic
-port on a gearing boundary is clocked by the sclk of its own CLKDIVF.
-
-Oscillator and host clocks
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The 25 MHz reference is assumed to be within 50 ppm, and the host's link
-clocks within 100 ppm of the card's. Every crossing below is asynchronous and
-every rate has a margin of several percent, so these tolerances only move the
-timers of the failure detection by the same parts per million.
-
-Clock crossings
-~~~~~~~~~~~~~~~
-
-The primitives (``sync_bit``, ``cdc_value``, ``cdc_event``,
-``flush_handshake``, ``activity_monitor`` and ``reset_sync``) are described
-in "Link".
-
-.. list-table::
-   :header-rows: 1
-
-   * - From
-     - To
-     - Carries
-     - Synchronizer
-     - Bound
-   * - rx_sclk
-     - core_clk
-     - frame payload, pair tags and abort markers
-     - ingress FIFO in EBR, Gray pointers
-     - 6.667 ns
-   * - rx_sclk
-     - core_clk
-     - host's sent count, units received, host's grant, epoch and trained
-       flag
-     - ``cdc_value``, core side held in reset through an ingress flush
-     - 6.667 ns
-   * - rx_sclk
-     - core_clk
-     - frame counts and the host's sent count, for counters and log
-     - ``cdc_value``
-     - 6.667 ns
-   * - rx_sclk
-     - core_clk
-     - ``lane_failed``, good-frame toggle, receiver trained, rx domain in
-       reset
-     - ``sync_bit``
-     - 6.667 ns
-   * - rx_sclk
-     - core_clk
-     - clock activity
-     - ``activity_monitor``, toggle every eighth source cycle
-     - 6.667 ns
-   * - core_clk
-     - rx_sclk
-     - card epoch, ``rx_next_start``
-     - ``cdc_value``
-     - 6.667 ns
-   * - core_clk
-     - rx_sclk
-     - ingress FIFO flush
-     - ``flush_handshake``
-     - 6.667 ns
-   * - core_clk
-     - tx_sclk
-     - block words, notices and frame descriptors
-     - egress FIFO, words in EBR and descriptors in LUT RAM, Gray pointers
-     - 6.667 ns
-   * - core_clk
-     - tx_sclk
-     - ingress grant and card epoch, and separately ``notice_start``
-     - ``cdc_value``, one each
-     - 6.667 ns
-   * - core_clk
-     - tx_sclk
-     - host's trained flag
-     - ``sync_bit``
-     - 6.667 ns
-   * - core_clk
-     - tx_sclk
-     - egress FIFO flush, unit count at the flush (``start_sent``)
-     - ``flush_handshake``, count held while flushing
-     - 6.667 ns
-   * - tx_sclk
-     - core_clk
-     - notice sent, with its batch number
-     - ``cdc_event``, one event at a time
-     - 6.667 ns
-   * - rx_sclk
-     - tx_sclk
-     - receiver trained, for the trained flag of the card's headers
-     - ``sync_bit``
-     - 6.667 ns
-   * - reg_clk
-     - core_clk
-     - ``ingress_enable``, ``egress_enable``
-     - ``cdc_value``
-     - 10.667 ns
-   * - reg_clk
-     - core_clk
-     - counter clear
-     - level under a four-phase handshake, ``sync_bit`` each way
-     - 10.667 ns
-   * - reg_clk
-     - core_clk, rx_sclk
-     - word index of a register read
-     - held from before the request until spi_cs_n rises
-     - shorter of the two periods
-   * - core_clk
-     - reg_clk
-     - the counter, credit or work word addressed by a read, with the high
-       word of its 64-bit counter
-     - word held under a four-phase handshake, ``sync_bit`` each way
-     - 10.667 ns
-   * - core_clk
-     - reg_clk
-     - forwarded clock present, link failure and its cause, for STATUS
-     - ``cdc_value``
-     - 10.667 ns
-   * - core_clk
-     - reg_clk
-     - log events
-     - four-phase handshake, entry held
-     - 10.667 ns
-   * - rx_sclk
-     - reg_clk
-     - the LANE word addressed by a read
-     - word held under a four-phase handshake, ``sync_bit`` each way
-     - 6.667 ns
-   * - rx_sclk
-     - reg_clk
-     - trained flags of the receiver, the host and every lane
-     - ``cdc_value``
-     - 6.667 ns
-   * - rx_sclk, tx_sclk, core_clk
-     - reg_clk
-     - domain in reset
-     - ``sync_bit``
-     - shorter of the two periods
-   * - reg_clk, core_clk
-     - every domain
-     - soft resets, PLL lock, gearing ready
-     - ``reset_sync`` (asynchronous assertion)
-     - not timed
-   * - core_clk
-     - gearing
-     - edge clock stop, CLKDIVF reset, and ``starting``, which sets the
-       IOLOGIC reset registers
-     - applied while the sclk concerned is stopped or held
-     - not timed
-   * - PLL lock outputs
-     - reg_clk
-     - lock, for STATUS
-     - ``sync_bit``
-     - not timed
-   * - pins
-     - reg_clk
-     - board_rst_n, spi_sck, spi_cs_n, spi_mosi
-     - ``sync_bit``, board_rst_n through ``reset_sync``
-     - 10 ns between spi_sck and each other SPI input
-
-Between two clocks, the bound applies to the routed delay of every path from
-a flip-flop in the source clock to the first flip-flop in the destination
-clock. It is the shorter of the two periods. For a Gray pointer it keeps the bits of one
-pointer value arriving in the order they were launched, and for a held value it
-lets the data settle before the synchronized request selects it. nextpnr does
-not honour false paths, so ``make pnr`` reads every path between two clocks
-from the routed timing report and fails when one exceeds its bound or when one
-of the clock pairs in ``flow/check_timing.py`` has no path in the report. The SPI
-inputs are bounded by the difference of their routed delays from the balls,
-so that each is sampled in the same reg_clk cycle as spi_sck within the
-margins of the SPI timing. ``make pnr`` does not yet check that bound.
-
-The activity toggle changes every eighth rx_sclk cycle (9.375 MHz) to keep it
-well below half of core_clk, because a toggle at the full 75 MHz would be seen
-by core_clk only as its alias. tx_sclk has no activity monitor, since it comes
-from the card's own PLL, whose loss of lock resets the tx domain.
+The card runs reg_clk (25 MHz) from the reference pin, core_clk
+(93.75 MHz) and tx_eclk (300 MHz) from two PLLs on the reference, and
+rx_eclk (300 MHz) from the host's forwarded clock, with tx_sclk and rx_sclk
+(150 MHz) divided from the edge clocks. "Clock and reset plan" gives every
+clock with its source and loads, every clock crossing with its synchronizer
+and bound, and every reset with its sources and release order. The figures
+assumed for the reference and the host's clocks are in "I/O budgets".
 
 Link format
 -----------
@@ -977,23 +734,11 @@ Power-up
 ~~~~~~~~
 
 While board_rst_n is low, every domain is held in reset and both PLLs are
-reset. The reset of each domain is released through a two-flop synchronizer
-in that domain and lasts at least 16 cycles of its clock. After board_rst_n
-rises, the domains leave reset under these conditions:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Domain
-     - Leaves reset when
-   * - reg
-     - board_rst_n has been high for 16 reg_clk cycles
-   * - core
-     - the core PLL is locked
-   * - tx
-     - the tx PLL is locked and the edge clock is running
-   * - rx
-     - the forwarded clock has run for 1 us
+reset. After board_rst_n rises, the reg domain leaves reset first, the core
+domain once the core PLL has locked, the tx domain once the tx PLL has locked
+and the egress edge clock runs, and the rx domain once the forwarded clock has
+run for 1 us. Each domain reset lasts at least 16 cycles of its clock. The
+sources, synchronizers and release order are given in "Clock and reset plan".
 
 Loss of lock of a PLL resets the domain it feeds, as a soft reset would.
 
@@ -1040,8 +785,10 @@ of one domain has these effects, as seen at the ports:
      - Registers, the error log and the interrupt status return to their reset
        values, and irq_n goes high. An SPI transfer in progress is discarded,
        and so is one whose spi_cs_n was already low when the reset ended. The
-       data path is not affected. Events that reach the log during the reset
-       are lost.
+       data path is not affected. Entries held in the log are lost. An event
+       of the core that occurs during the reset waits in the core's event
+       queue and is logged once the reset has ended (see "Error log and
+       counters").
 
 No port accepts a transfer while the logic behind it is in reset. The ingress
 grant does not advance while the rx or core domain is in reset, and frames that
@@ -1079,8 +826,14 @@ The register block keeps a log of events and a set of counters, both readable
 through the SPI port. Events are taken into the log in the order they reach
 the reg domain. The log holds 512 entries and keeps the oldest when it is
 full, counting the events it could not keep. The core takes at most one event
-a cycle into the log, by priority (kinds 1, 2, 7, 6, 5, 3, 4, then 9), and an
-event that meets a higher one in the same cycle is counted but not logged.
+a cycle, by priority (kinds 1, 2, 7, 6, 5, 3, 4, then 9), into a queue of 16
+entries that the register block empties one entry at a time. An event that
+meets a higher one in the same cycle is counted but not logged. An event that
+finds the queue full is lost and counted with the events the log could not
+keep. The queue is part of the core domain, so it keeps its entries through a
+reg reset, and they reach the log in order once the reset has ended. This is
+the register block as built, which holds the handshake to the core while the
+reg domain is in reset.
 
 .. list-table:: Log events
    :header-rows: 1
@@ -1151,14 +904,9 @@ Assumed figures
    * - host round trip, from a frame leaving the card to the host's header
        that answers it arriving at the card
      - at most 1.3 us
-   * - lane-to-lane skew at the card's balls, host and board included
-     - within one word (6.667 ns) of the forwarded clock
-   * - tolerance of the 25 MHz reference
-     - 50 ppm
-   * - host link clocks against the card's
-     - within 100 ppm
-   * - SPI master's input setup time on spi_miso, board delay included
-     - at most 25 ns
+
+The figures assumed at the card's pins (lane skew, clock tolerances, the SPI
+master's timing, the board reset) are given in "I/O budgets".
 
 Egress rate
 ~~~~~~~~~~~
@@ -1308,5 +1056,5 @@ Pins
 Two links of 16 lanes and a forwarded clock take 34 LVDS pairs, as the
 requirements state. Bank 6 holds 24 pairs and takes the whole ingress link. The
 egress needs 17 pairs able to drive true LVDS, which exist only as A/B pairs,
-and banks 2 and 3 hold 20 of them together. The balls are given in the
-interface specification.
+and banks 2 and 3 hold 20 of them together. The balls and standards are
+given in "Pin and bank plan".
