@@ -4,7 +4,8 @@ Interface specification
 The card is seen from outside through two LVDS links, a 25 MHz reference
 clock, a board reset and an SPI port to the board controller, with an
 interrupt line. The links carry the frames given in the specification. This
-chapter gives the pins and the register port.
+chapter gives the pins, the register port and what the host must provide, and
+it states the outcome wherever two requests meet on one address or resource.
 
 Pins
 ----
@@ -59,8 +60,10 @@ none of the bank 8 pins as user I/O.
 Ports
 ~~~~~
 
-Every LVDS pair is given by its true ball (the A or C pio of a pair) and its
-complement. The constraint file locates only the true ball of each pair. The
+The table below is checked by ``make pins`` against the LPF, the ports of
+``c2r_top`` and the Trellis database. "Pin and bank plan" gives the same balls
+with the VCCIO and pair counts of every bank. Every LVDS pair is given by its
+true ball (the A or C pio of a pair) and its complement. The constraint file locates only the true ball of each pair. The
 LVDS inputs use the on-die 100 ohm differential termination. The egress pairs
 are A/B pairs, which are the only ones that drive true LVDS.
 
@@ -441,9 +444,8 @@ Timing
 The port samples spi_sck, spi_cs_n and spi_mosi with reg_clk through two-flop
 synchronizers. It updates spi_miso after it has seen the rising edge of SCK,
 not the falling edge, because the falling edge reaches it 80 to 120 ns late,
-which is after the master's next sampling edge at 6.25 MHz. spi_miso then
-changes 80 to 130 ns after each rising edge, output delay included, and holds
-its value until then.
+which is after the master's next sampling edge at 6.25 MHz. The times below
+are derived in "I/O budgets".
 
 .. list-table::
    :header-rows: 1
@@ -466,15 +468,18 @@ its value until then.
    * - spi_cs_n high between transfers
      - 400 ns
      -
-   * - spi_mosi stable around the SCK rising edge, each side
-     - 40 ns
+   * - spi_mosi stable before each SCK rising edge
+     - 10 ns
+     -
+   * - spi_mosi stable after each SCK rising edge
+     - 50 ns
      -
    * - spi_miso change after the SCK rising edge
      - 80 ns
      - 130 ns
 
-At 6.25 MHz spi_miso is valid 30 ns before the next rising edge, which covers
-the assumed master setup time of 25 ns given in the specification.
+At 6.25 MHz spi_miso is valid 30 ns before the next rising edge, against an
+assumed master setup time of 25 ns.
 
 irq_n is driven low while any enabled bit of the interrupt status is set, and
 high otherwise and while the reg domain is in reset.
@@ -482,10 +487,25 @@ high otherwise and while the reg domain is in reset.
 Registers
 ---------
 
-Registers are 32 bits wide. Every register belongs to one clock domain, and an
-access to it is answered as not ready while that domain is in reset. Writes to
-read-only registers and to unused addresses are ignored, and reads of unused
-addresses and of unused bits return zero.
+Registers are 32 bits wide. The address space is divided between the clock
+domains as below, and every access to an address of a domain, used or not, is
+answered as not ready while that domain is in reset. Writes to read-only
+registers and to unused addresses are ignored, and reads of unused addresses
+and of unused bits return zero with ``8'hA5`` while the domain is out of
+reset. An unused address inside a domain's range thus follows its domain,
+which is how the register block decodes it.
+
+.. list-table:: Address ranges
+   :header-rows: 1
+
+   * - Addresses
+     - Domain
+   * - ``16'h0100`` to ``16'h01FC``, ``16'h0300`` to ``16'h03FC``
+     - core
+   * - ``16'h0400`` to ``16'h043C``
+     - rx
+   * - every other address
+     - reg
 
 .. list-table:: Register map
    :header-rows: 1
@@ -537,7 +557,7 @@ addresses and of unused bits return zero.
      - core
    * - ``16'h0180``
      - COUNTER_CLEAR
-     - WO
+     - WO, reads zero
      -
      - core
    * - ``16'h0200``
@@ -728,9 +748,21 @@ Counters
 ~~~~~~~~
 
 A 64-bit counter is read as its low word at the given address and its high
-word at the next. Reading the low word latches the high word, so the two make
-one value. The other counters are 32 bits wide. Writing 1 to bit 0 of
-COUNTER_CLEAR clears every counter.
+word at the next. A read of the low word takes both words in the same core_clk
+cycle and latches the high word. A read of the high word returns the latched
+word as long as the last low word read was that of the same counter, whatever
+other registers were read in between, so the low read followed by the high
+read gives one value. Otherwise, after the low word of another counter or
+after a reg reset, which clears the latch, the high word is returned as it is
+when the read takes it. A core reset does not clear the latch, so after a
+core reset the low word must be read first. The other counters are 32 bits
+wide.
+
+Writing 1 to bit 0 of COUNTER_CLEAR clears every counter and the register
+block's own count of lost log events. A read of COUNTER_CLEAR returns zero and
+clears nothing. A read returns the counter as it stands in the core_clk cycle
+in which its request arrives, and the counters trail their events by one
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -777,7 +809,7 @@ COUNTER_CLEAR clears every counter.
      - batches dropped with reason r, for r from 1 to 9
    * - ``16'h0164``
      - 32
-     - log events lost because the log was full
+     - log events lost because the core's event queue or the log was full
 
 Error log
 ~~~~~~~~~
@@ -834,10 +866,10 @@ Credit state
      - host's last grant
    * - EGRESS_CREDIT
      - 24:16
-     - card's sent count
+     - units of frames the egress has cut into the egress FIFO (I)
    * - EGRESS_CREDIT
      - 31:28
-     - host's epoch
+     - host's epoch, zero until a host header of the card epoch has arrived
    * - WORK_QUEUED
      - 15:0
      - core work queued behind the ingress FIFO, in core_clk cycles
@@ -860,38 +892,146 @@ LANE
    * - 16
      - the receiver has aligned all lanes, the same in every LANE register
 
+Host requirements
+-----------------
+
+Egress credit window
+~~~~~~~~~~~~~~~~~~~~
+
+The egress builder writes a batch's words and notices into the egress FIFO
+only while the host's egress grant is at least 5 units
+(``EGRESS_MARGIN_UNITS``) ahead of I, the units of the frames it has cut.
+The host grants ``S + W - (R - F)`` and frees a batch's units only when the
+batch's end notice has arrived, because it accepts no block before it. While
+a batch is written, its units in the host's buffer (R - F) and those still in
+the FIFO or on the link (I - S) add up to the units written so far, so the
+builder stops when these reach W - 5. The end notice is written after the
+last block word, so a batch of U units ends only when
+
+``W >= U + 5``
+
+A full batch is 8,192 block words and 256 block headers, 133 frames and
+U = 265 units ("Specification", section "Egress credit"), so W must be at
+least 270 units. The words in the egress FIFO are part of U, so the FIFO adds
+nothing to this bound. To keep the egress link busy while the end notice of a
+full batch reaches the host and its new grant returns, the builder must also
+be able to write the assumed round trip of 1.3 us of the next batch ahead,
+6 units at the payload rate, so the host should grant at least 276 units.
+The card compares the grant with I modulo 512 and takes every grant of its
+epoch as it comes, so W may be up to 511 units.
+
+The top-level testbench's host uses W = 320 units (``egress_window`` in
+``tests/top/tb_top.sv``), which meets both bounds.
+
 Requests that meet
 ------------------
 
-.. list-table::
+Where two requests can meet on one address or resource of the card, the
+outcome is given below, or that their order is free.
+
+.. list-table:: Register port
    :header-rows: 1
 
-   * - Case
+   * - Requests
      - Outcome
    * - an event and a write of 1 to the same IRQ_STATUS bit in one reg_clk
        cycle
      - the bit stays set
+   * - a write of 1 to IRQ_STATUS bit 8 while the log holds an entry
+     - the bit is set again in the next cycle, since it follows the log level
    * - a counter increment and COUNTER_CLEAR
      - the counter is zero after the clear and counts every event after the
-       core_clk cycle in which the clear took effect
-   * - an event entering the error log and a read of LOG_WORD1
+       core_clk cycle in which the clear took effect, while events of that
+       cycle and the one before are not counted
+   * - two COUNTER_CLEAR writes
+     - they cannot meet, because the clear handshake ends within about 0.2 us
+       and a transfer lasts at least 10 us
+   * - a register read and an update of the word in its own domain (counter,
+       credit, WORK_QUEUED, LANE)
+     - the read returns the word as it stood when its domain took it, after
+       the 23rd rising edge, and a LANE word shows the lane one rx_sclk cycle
+       before that
+   * - an event entering the error log and a read of LOG_WORD1 that removes an
+       entry
      - both take place, the level is unchanged
    * - an event reaching a full log
-     - the event is dropped and counted, the log keeps its oldest entries
+     - the event is dropped and counted, the log keeps its oldest entries,
+       even when a read removes an entry in the same cycle
+   * - a read of LOG_WORD0 from an empty log, then an entry, then a read of
+       LOG_WORD1
+     - LOG_WORD1 returns and removes the new entry, whose kind was never read,
+       so software reads LOG_WORD1 only after a LOG_WORD0 with a nonzero kind
+   * - two core events in one core_clk cycle
+     - the one of higher priority is logged and the other is counted only
+       (specification, "Error log and counters")
+   * - a core event while the reg domain is in reset
+     - it waits in the core's event queue and is logged after the reset, while
+       the entries held before the reset are lost
    * - a reg reset during an SPI transfer
      - the transfer is discarded, a write does not take effect and a read of
        LOG_WORD1 removes nothing
-   * - a reset of the addressed register's domain during a transfer
-     - a read returns the data taken at the 28th rising edge, and a write
-       that finds the domain in reset when the transfer ends is ignored and
-       flagged in IRQ_STATUS bit 10
+   * - a reset of the addressed register's domain between the 23rd and the
+       28th rising edge
+     - the word is taken again after the reset, and the read is answered not
+       ready if it has not arrived by the 28th edge
+   * - a reset of the addressed register's domain after the 28th rising edge
+     - a read returns the data taken at the 28th edge, and a write that finds
+       the domain in reset when the transfer ends is ignored and flagged in
+       IRQ_STATUS bit 10
+   * - a write answered not ready whose domain leaves reset before the
+       transfer ends
+     - the write is ignored and flagged in IRQ_STATUS bit 10
+   * - a CONTROL write with bit 3 and other bits set
+     - the reg reset returns CONTROL to its reset value in the next reg_clk
+       cycle, and a domain whose reset bit was written 1 is still reset for at
+       least 16 of its cycles (not tested)
    * - a CONTROL write and the failure detection both resetting the rx domain
      - the rx domain stays in reset until both have released it
+   * - a CONTROL write that sets a reset bit while traffic flows
+     - the domain enters reset two to three reg_clk cycles after spi_cs_n
+       rises, with the effects of the specification's table of resets
+   * - a CONTROL write that clears ingress_enable while a grant step is due
+     - the order is free within the crossing into core_clk (under 0.2 us), and
+       a batch already granted completes
+   * - a CONTROL write that clears egress_enable while a batch drains
+     - the batch and its notice complete, and no new batch starts
+
+.. list-table:: Links
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a new (S, R) value from the host and a grant step in one core_clk cycle
+     - no step is taken in the cycle after a new value, and the next step uses
+       the new target
+   * - a change of the host's egress grant while the builder writes a frame
+     - the frame is completed, and the builder sees the grant a cycle late,
+       which the margin of 5 units covers
+   * - a change of the ingress grant, the epoch or the card's trained flag
+       while a frame is on the egress link
+     - the value goes out in the header of the next frame planned after it
+       ("Link", section "Transmitting frames")
+   * - two notices ready to leave
+     - they leave in batch number order, the second only after the first one's
+       confirmation has crossed
    * - a batch dropped while earlier batches drain
-     - the draining batches and their end notices leave first, the drop
-       notice follows
+     - the draining batches and their end notices leave first, the drop notice
+       follows
+   * - a frame arriving while the ingress FIFO is flushed
+     - the frame is discarded and its units come back with the host's next
+       header
+   * - a tx reset while a notice confirmation crosses
+     - both sides of the notice crossing are reset together, so the
+       confirmation is lost rather than repeated, and the notice is handled as
+       an unconfirmed one ("Link protocol", section "Epochs and resets")
    * - an uncorrectable staging error in a block whose header has left
      - the block is sent as read and marked in the end notice's bitmap
+
+.. list-table:: Staging memory
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
    * - two chunks for one staging word in one cycle
      - merged into one write, since their bytes never overlap
    * - two chunks for one staging word in different cycles
