@@ -303,7 +303,7 @@ never decoded.
      - up to two entries a cycle, ``write[1]`` only with ``write[0]``
    * - ``almost_full``
      - core_clk
-     - registered, nothing may be written while it is high
+     - registered, nothing may be written while it is high, see below
    * - ``flush``, ``flushing``
      - core_clk
      - flush request and its progress, see Flush
@@ -325,6 +325,15 @@ never decoded.
      - queued words, the oldest of them, and its removal, allowed only while
        ``words_ready`` is nonzero
 
+``almost_full`` is high in a core_clk cycle when, two cycles before, more
+than 1,020 words or more than 28 frame descriptors were held, counting each
+word from its write until the read side's fetch of it has crossed back, and
+each descriptor until it is loaded as the head. Up to two words a cycle can be
+written in the two cycles it takes to rise, so the 1,024 words are never
+exceeded. The read side fetches up to four words ahead into its queue, so
+with the reader stopped the FIFO accepts up to 1,028 words before it holds
+off the builder.
+
 The transmitter plans each frame while the previous one ends, in the last two
 payload words, in the CRC word or in a gap cycle, and keeps the planned header
 with its CRC-8 in a register. Frames therefore follow back to back. It
@@ -343,14 +352,22 @@ chooses, in order:
 #. an idle frame when 140 cycles have passed since the last header or when
    the epoch, grant or trained value to send has changed.
 
+A change of the epoch, the grant or the receiver state reaches the line in the
+header of the first frame planned after it. With nothing planned or on the
+line, the transmitter plans an idle frame for the change at once, and its
+header is on ``tx_word`` within 8 tx_sclk cycles of the change at the
+transmitter's input (5 cycles as built). A frame already planned or on the
+line goes out first, so during a data frame the change rides in the header of
+the next frame, which follows the check word.
+
 The sequence field of a notice frame carries its batch number, and that of an
 idle frame ``notice_next``, the number after the last notice frame sent. It
 is loaded from ``notice_start`` at reset and at a flush, and is held for the
 core side as a level.
 
 A zero word is sent in a cycle with nothing planned. Each header carries the
-epoch, grant and receiver state from core_clk, and the count of units sent
-before it, which is the descriptor's count for a data frame and the count
+epoch, grant and receiver state from core_clk as they stand when the frame is
+planned, and the count of units sent before it, which is the descriptor's count for a data frame and the count
 after the last data frame started for any other frame. After each notice
 frame ``notice_sent`` pulses with the sequence from its first word.
 

@@ -74,7 +74,19 @@ in S and not in R, so they come back with the next good header. The granted
 count only moves forward: a new value replaces the old one when it is ahead by
 1 to W units, modulo 512, and is ignored otherwise. A sender sends a data
 frame of u units only when the last grant it received is ahead of its own sent
-count by u to W units. W must be below 256 for the modulo comparison to hold.
+count by u to W units.
+
+The forward-only comparison is unambiguous modulo 512 only while no target
+falls more than 511 - W behind the grant. The target never falls behind at
+all, since lost units and freed units only raise it, with one exception on
+the card's side: a value of S and R captured before an ingress flush, which
+``credit_control`` discards. The ingress window is 8 units. The egress window
+must cover a whole batch, at least 270 units (interface specification,
+section "Egress credit window"), which the modulo comparison allows for this
+reason. The card takes the host's egress grant as it comes and compares it
+with its own count modulo 512, so the egress window may be up to 511 units.
+The Murphi model uses windows of 2 in counts modulo 8 and so does not cover
+windows of more than half the count range.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +101,7 @@ count by u to W units. W must be below 256 for the modulo comparison to hold.
      - ``credit_control``, core_clk, ``units`` of each pair read from the
        ingress FIFO
    * - egress (host receives)
-     - set by the host, 1 to 255
+     - set by the host, 270 to 511
      - host
      - host, freed as its receive buffer drains into host memory
 
@@ -353,12 +365,12 @@ ingress FIFO is empty (R = F) and the host holds less than two units of unused
 credit, the unit is therefore granted as soon as Q alone is at most 94
 cycles.
 
-The rate budget adds ``min(122, Wp)`` to the 94 cycles, the work the core
-finishes while the last unit travels, on the assumption that no host returns
-data faster than 122 cycles after a grant. The top-level testbench's host
-returns the first committed pair about 28 cycles after a grant, since its
+The plan allowed that unit ``94 + min(122, Wp)`` cycles, adding the work the
+core finishes while the last unit travels, on the assumption that no host
+returns data faster than 122 cycles after a grant. The top-level testbench's
+host returns the first committed pair about 28 cycles after a grant, since its
 reaction time is zero, and with the term its batches queued up to 1.74 us of
-work behind their last word (``late_single_row``). The term is therefore left
+work behind their last word (``late_single_row``). The gate leaves the term
 out, which keeps the bound for a host of any speed.
 
 The bound holds for every batch whose header is read before its last unit is
@@ -370,8 +382,9 @@ that the host cannot send the next batch while more than 94 cycles of work
 are queued, so the core runs dry for about a round trip less 94 cycles at
 each batch boundary when the host is slower than 94 cycles, and every unit
 while no header has been read is limited to 94 cycles of queued work, about
-78 words in flight at one cycle a word. The full-length rate runs have not
-yet measured it.
+78 words in flight at one cycle a word. The rate model of ``make rate``
+still applies the planned rule, and the rate of this gate is measured by the
+full-length rate runs of ``make fullrate``.
 
 Epoch
 ~~~~~
@@ -410,9 +423,10 @@ at least 5 units ahead of I (``units_written``). I counts only frames that
 are closed, and the margin covers the open frame of up to 2 units, a frame
 closed in the last cycle and the first words of the next frame. Notice words
 wait for the margin too, since the builder's write port takes both kinds.
-The host's window must therefore exceed a batch's whole output plus the
-egress FIFO (32 units) by the margin, because the host holds a batch's blocks
-until its end notice.
+The host's window must therefore exceed a batch's whole output by the margin,
+because the host holds a batch's blocks until its end notice. The words in the
+egress FIFO are part of that output. The bound is derived in the interface
+specification, section "Egress credit window".
 
 Flushes
 ~~~~~~~

@@ -67,16 +67,27 @@ Work gate
 The credit loop needs about 1.3 us of words outstanding to keep the link
 busy, but the latency bound allows only about 1 us of queued work behind a
 batch's last word. Gating every unit on the queued work therefore costs rate,
-while only the unit that holds the last word of a batch needs the bound. The
-core keeps the following count W, in cycles:
+while only a unit that can hold a batch's last word needs the bound.
 
-* for every word granted and not yet read (in the ingress FIFO or still on the
-  link), the cost ĉ below;
-* a quarter cycle for every released slice not yet taken by a lane, every
-  slice held for the bases, and every chunk of the word in the scatter stage;
-* the cycles left in a running prefix sum.
+The gate is built in ``credit_control`` and given in full in "Link protocol",
+section "Work gate". A unit whose words all lie ahead of the end of the batch
+being read is granted whenever the window has room. Any other unit, and every
+unit while no batch header has been read, is granted only when
 
-The cost ĉ of a word is the parser's estimate from its section table:
+``Q + c(O) <= 94``
+
+where Q is the lanes' queued work (``work_backlog``), O the words granted and
+neither read nor lost after the step, and ``c(n)`` prices the first n words at
+the current section's cost up to its end and every later word at one cycle.
+The 94 cycles are ``WORK_GATE_CYCLES``. Such a unit also waits until the
+batch's last section is the current one. When the ingress FIFO is empty and
+the host holds less than two units of unused credit, a unit is granted as soon
+as Q alone is at most 94 cycles, because the parser may need that unit's
+first words to reach the last section and the host sends a frame only with
+credit for all of it.
+
+The cost ĉ that the model below gives a word is the estimate the parser
+makes from its section table:
 
 .. list-table::
    :header-rows: 1
@@ -95,19 +106,24 @@ The cost ĉ of a word is the parser's estimate from its section table:
    * - tail word before the last offset array has been read
      - 4
 
-A unit that does not hold the last word of a batch is granted whenever the
-ingress window has room. The unit that holds a batch's last word is granted
-only when
+The plan allowed the unit that holds a batch's last word
+``94 + min(122, Wp)`` cycles, where Wp is the queued work without the words
+still on the link, taking the term as the work the core is certain to finish
+while that unit travels. The term assumed that no host answers a grant in
+fewer than 122 cycles. The top-level testbench's host answers in about 28, and
+with the term its batches queued up to 1.74 us of work behind their last word
+(``late_single_row``). The built gate drops the term, so the bound holds for a
+host of any speed.
 
-``W + ĉ(unit) <= 94 + min(122, Wp)``
-
-where Wp is W without the words still on the link (ingress FIFO words, lanes,
-prefix sum). The 94 cycles are ``WORK_GATE_CYCLES``. The term
-``min(122, Wp)`` is the work the core is certain to finish while the last unit
-is on its way, so the work queued behind the last word when it arrives stays
-under 94 cycles, 1.0 us. The 122 cycles must be the shortest round trip the
-host can make. A faster host than assumed leaves up to the difference in
-additional queued work.
+Without the term, the host cannot send the next batch while more than 94
+cycles of work are queued. At each batch boundary the core then runs dry for
+about a host round trip less 94 cycles, 28 cycles for the assumed 1.3 us, and
+while no header has been read each unit is limited to 94 cycles of queued
+work, about 78 words in flight at one cycle a word. The tables below come
+from ``model/c2r_model/ratemodel.py``, which still applies the planned rule
+with the term, so they do not show this cost. The rate of the built gate is
+measured by the full-length Verilator rate runs of ``make fullrate``, and
+until their figures are in it is not measured.
 
 Bank map and queue depth
 ------------------------
