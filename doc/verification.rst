@@ -178,7 +178,9 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        frame, notice frames at 8 words, every descriptor field with the
        units sent before it past 512, random traffic at two words a cycle
        against a slower reader, at least 1,020 words and 28 frames held
-       behind a stopped reader, flushes from the core side, from a read-side
+       behind a stopped reader, ``almost_full`` in every cycle of three fills
+       (one word a cycle and one or two) against the words written two
+       cycles before, flushes from the core side, from a read-side
        reset and from both resets with ``start_sent`` and ``units_restart``,
        a write in the first cycle that the FIFO is ready after a reset, and
        nothing accepted in reset, with core_clk and tx_sclk at unrelated
@@ -190,7 +192,9 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        10 us when the host never reports untrained, every
        header's check, fields, sent count and sequence, every check word,
        idle frames 140 to 150 cycles apart and within 8 cycles of a new
-       grant, epoch or trained value, data frames back to back, one notice
+       grant, epoch or trained value, a new grant and a new epoch during a
+       data frame in the header of the next frame, data frames back to back,
+       one notice
        confirmation in flight, bursts only between frames when the host
        retrains, and a flush in a data frame, long and short
    * - ``registers``
@@ -205,8 +209,12 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        transfer, a core or rx reset between the address and the decision
        with the word changed in the reset, a core reset that ends just
        before the decision, a LANE read with rx_sclk stopped before the rx
-       reset, and reg resets with a transfer in progress, begun in the reset
-       and begun in the first cycle after it
+       reset, reg resets with a transfer in progress, begun in the reset
+       and begun in the first cycle after it, unused addresses inside the
+       core and rx ranges in and out of their domain's reset, a high counter
+       word read alone after other reads, after another counter's low word,
+       after a core reset and after a reg reset, reads of COUNTER_CLEAR, and
+       core events offered during a reg reset
 
 The staging and secded benches flip bits with ``flip_bit`` and read the
 RAM with ``stored_word`` of ``staging_bank``, and so define
@@ -534,30 +542,83 @@ it.
        sampled after the reset opens a transfer. One whose spi_cs_n falls in
        the first cycle after the reset is still served.
 
-Open questions
+Settled points
 ~~~~~~~~~~~~~~
 
-The chapters leave these points open. The benches do not test them, and the
-expected answer is the one a user of the card would assume.
+Six points that the chapters once left open are now stated in the chapter
+that owns each, and a bench case checks each. Five take the behaviour of the
+RTL, which is reasonable for a user of the card, and one (the idle frame)
+fixes a bound that the RTL meets. No case is listed as a miss.
 
-* Is an unused address inside the range of a domain (``16'h0168`` in the
-  core range) answered not ready while that domain is in reset? A user would
-  expect the unused address to belong to no domain and always read zero with
-  ``8'hA5``.
-* What does a read of the high word of a 64-bit counter return when the low
-  word was not read just before it? A user would expect the latched value of
-  the last low read only in the read that follows it.
-* What does a read of the write-only COUNTER_CLEAR return? A user would
-  expect zero.
-* Is a core event that reaches the register block's handshake during a reg
-  reset lost, as the reset table says of events reaching the log, or logged
-  after the reset, as the RTL is written to do (not run)? A user would expect
-  the table's wording to cover only the cycles of the reset.
-* How soon after a change of the grant, the epoch or the trained flag must
-  the idle frame that carries it start? The bench allows 8 cycles.
-* The egress chapter defines ``fifo_almost_full`` as fewer than two entries
-  free, while the FIFO as written raises it with three words still free. The
-  bench requires only that 1,020 words and 28 frames can be held.
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Answer
+     - Chapter
+     - Bench case
+   * - unused address inside a domain's range (``16'h0168``)
+     - answered as its domain, not ready in its reset, zero otherwise
+     - interface specification, "Registers"
+     - ``registers``, an unused address inside a domain's range
+   * - high word of a 64-bit counter read alone
+     - the word latched by the last low read of that counter, else the word
+       as it is, and a reg reset clears the latch
+     - interface specification, "Counters"
+     - ``registers``, a high counter word read alone
+   * - read of COUNTER_CLEAR
+     - zero, nothing cleared
+     - interface specification, "Counters"
+     - ``registers``, a read of COUNTER_CLEAR
+   * - core event during a reg reset
+     - waits in the core's queue and is logged after the reset
+     - specification, "Resets" and "Error log and counters"
+     - ``registers``, core events offered during a reg reset
+   * - idle frame after a change of grant, epoch or trained flag
+     - within 8 cycles on a quiet line, else in the next frame's header
+     - "Link", section "Transmitting frames"
+     - ``link_tx``, a new grant or epoch during a data frame, and the
+       existing case of 8 cycles
+   * - ``almost_full`` of the egress FIFO
+     - high two cycles after more than 1,020 words or 28 descriptors are
+       held
+     - "Link", section "Transmitting frames"
+     - ``egress_fifo``, almost_full rises two cycles after more than 1,020
+       words are held
+
+Each of the new cases was seen to fail on a fault planted by hand in a copy
+of the RTL, as ``tests/unit/plant.sh`` plants them (``runs/open-points.md``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Planted fault
+     - Result
+   * - ``registers``
+     - core range ending at ``16'h0168``
+     - 5 of 29 cases fail, the new one among them
+   * - ``registers``
+     - high word latch reset to counter ``16'h0108``
+     - 1 of 29 cases fails (the high word read alone)
+   * - ``registers``
+     - COUNTER_CLEAR read as ID
+     - 1 of 29 cases fails
+   * - ``registers``
+     - event synchronizer not reset with the reg domain
+     - 1 of 29 cases fails (events during a reg reset)
+   * - ``link_tx``
+     - grant of a header taken from the last value planned
+     - 4 of 15 cases fail, the new grant case among them
+   * - ``egress_fifo``
+     - threshold of 1,021 words
+     - 2 of 14 cases fail, the new one and the 1,020-word case
+   * - ``egress_fifo``
+     - threshold of 1,019 words
+     - 1 of 14 cases fails (the new one)
+
+Scope of the benches
+~~~~~~~~~~~~~~~~~~~~
 
 The cases found by the cursor model are replayed with their own names, except
 the two on ``bases_valid``, which the base reads of every back-to-back batch
@@ -617,8 +678,9 @@ frames by their magic and header check. Every frame must pass its CRC word.
 Outside a frame only zero words and training words are allowed. The receiver
 loses lock when tx_clk stops for 20 ns and reports untrained until it sees a
 marker and a good frame again. It grants egress credit with the rule of "Link
-protocol" and a window of 320 units, which covers the 265 units of a full
-batch, so the grant for a batch's whole output is out before its last frame.
+protocol" and a window of 320 units, above the 276 units that the interface
+specification asks of a host (section "Egress credit window"), so the grant
+for a batch's whole output is out before its last frame.
 
 The scoreboard keeps the batches the host has started and not closed, in
 order, and closes them as the host does:
