@@ -20,7 +20,7 @@ At `2d3457b`, each bench by its own `run.sh`:
     pass a new epoch during a data frame goes out in the header of the next frame (231 checks)
     15 passed, 0 failed
     == egress_fifo
-    pass almost_full rises two cycles after more than 1,020 words are held, past the four fetched ahead (...)
+    pass almost_full rises two cycles after more than 1,020 words are held, past the four fetched ahead (23219 checks)
     14 passed, 0 failed
 
 | Bench | Cases before | Cases after |
