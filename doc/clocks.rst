@@ -77,7 +77,7 @@ Clocks
 
 Both settings give the nominal frequencies exactly, and ``scripts/check_plls.py``
 checks them against the EHXPLLL ranges. The tx PLL is placed on the right
-side beside the egress banks. Its output enters ECLKBRIDGECS ahead of the
+side beside the egress banks, as "Floorplan" gives it. Its output enters ECLKBRIDGECS ahead of the
 ECLKSYNCB, because nextpnr-ecp5 routes the bridge only from a PLL, and the
 one bridged edge clock serves the IOLOGIC of banks 2 and 3.
 

@@ -19,11 +19,11 @@ oldest, and ``word[4*L + k]`` is Qk of lane L. The data arrive edge aligned
 with the clock, so the centre of each eye lies about half a bit (833 ps, about
 33 taps) after the clock edge. The eye search on each lane finds it.
 
-The specification shifts the forwarded clock by a quarter period in a DLLDELD
-locked by a DDRDLLA. nextpnr-ecp5 0.11.1 has no DLLDELD cell and cannot route
-a DELAYF output into ECLKSYNCB, so that shift is not made. The DELAYF range of
-128 taps of about 25 ps covers close to two bits, which leaves room for the
-half-bit offset together with the lane skew.
+A DLLDELD locked by a DDRDLLA would shift the forwarded clock by a quarter
+period into the middle of the eye. nextpnr-ecp5 0.11.1 has no DLLDELD cell and
+cannot route a DELAYF output into ECLKSYNCB, so that shift is not made. The
+DELAYF range of 128 taps of about 25 ps covers close to two bits, which leaves
+room for the half-bit offset together with the lane skew ("I/O budgets").
 
 In the transmitter an EHXPLLL multiplies the 25 MHz reference by 12 (VCO
 600 MHz, CLKOP divided by 2) into tx_eclk. Lanes 0 to 6 sit in bank 2 and the

@@ -28,7 +28,8 @@ side in bank 6, the egress link leaves on the right side from banks 2 and 3,
 and the reference clock, the board reset and the SPI port sit on the top side
 in banks 0 and 1. The configuration flash is wired to the dedicated master
 SPI pins of bank 8 on the bottom side, and the image uses no bank 8 pin as
-user I/O. The plan is frozen for the key-hash upgrade.
+user I/O. The plan is frozen for the key-hash upgrade. The units that serve
+each bank are placed beside it, as "Floorplan" gives it.
 
 The tables below are written by ``scripts/pin_plan.py`` from the LOCATE and
 IOBUF lines of the LPF, the ports of ``c2r_top`` and the package and pin
