@@ -115,7 +115,7 @@ Every crossing goes through one of the primitives described in "Link"
      - Synchronizer
    * - rx_sclk
      - core_clk
-     - frame payload, pair tags and abort markers; committed pointer
+     - frame payload, pair tags and abort markers, and the committed pointer
      - ingress FIFO, words in EBR, Gray pointer
    * - rx_sclk
      - core_clk
@@ -152,7 +152,7 @@ Every crossing goes through one of the primitives described in "Link"
      - Gray pointer, ``sync_bit`` a bit
    * - core_clk
      - tx_sclk
-     - block words, notices and frame descriptors; write pointers
+     - block words, notices and frame descriptors, and the write pointers
      - egress FIFO, words in EBR and descriptors in LUT RAM, Gray pointers
    * - core_clk
      - tx_sclk
@@ -172,9 +172,12 @@ Every crossing goes through one of the primitives described in "Link"
      - ``cdc_event``, one event at a time
    * - tx_sclk
      - core_clk
-     - read pointers of the egress FIFO (words and descriptors), acknowledge
-       of the egress flush
-     - Gray pointers, ``sync_bit`` a bit; ``flush_handshake``
+     - read pointers of the egress FIFO (words and descriptors)
+     - Gray pointers, ``sync_bit`` a bit
+   * - tx_sclk
+     - core_clk
+     - acknowledge of the egress flush
+     - ``flush_handshake``
    * - rx_sclk
      - tx_sclk
      - receiver trained, for the trained flag of the card's headers
@@ -309,9 +312,9 @@ routed run without them would have passed, although run 39 bounded both.
 The following crossings are not bounded by the script:
 
 * the SPI inputs, which must reach their synchronizers within 10 ns of each
-  other so that each is sampled in the same reg_clk cycle as spi_sck; this
-  bound is assumed in "I/O budgets" and no run checks it;
-* board_rst_n and the PLL lock outputs, which come from no clock;
+  other so that each is sampled in the same reg_clk cycle as spi_sck (a bound
+  assumed in "I/O budgets" that no run checks),
+* board_rst_n and the PLL lock outputs, which come from no clock,
 * the gearing controls from core_clk, which change only while the sclk they
   reach is stopped or its logic is held in reset.
 
@@ -371,11 +374,11 @@ it.
 
 After board_rst_n rises, the resets are released in this order:
 
-#. reg, 19 reg_clk cycles after board_rst_n (0.76 us), since it needs no PLL;
-#. core and gearing, 19 core_clk cycles after the core PLL locks;
+#. reg, 19 reg_clk cycles after board_rst_n (0.76 us), since it needs no PLL,
+#. core and gearing, 19 core_clk cycles after the core PLL locks,
 #. tx, once the tx start-up sequence (32 cycles of PLL reset, the lock, then
    24 cycles to stop, divide and start the edge clock) has raised
-   ``ready``, 19 tx_sclk cycles later;
+   ``ready``, 19 tx_sclk cycles later,
 #. rx, once the forwarded clock has run for 94 core_clk cycles (1.0 us) and
    the rx start-up sequence has raised ``ready``, 19 rx_sclk cycles later.
 

@@ -43,8 +43,8 @@ skew.
    * - window the IDDRX2F needs (setup plus hold)
      - 640 ps
      - assumed, from the GDDRX2_RX.ECLK.Centered preference example at
-       400 MHz in the technical note, section "Receive Centered Interface";
-       the data sheet's figures (section "External Switching
+       400 MHz in the technical note, section "Receive Centered Interface",
+       while the data sheet's figures (section "External Switching
        Characteristics") were not read
    * - data edges of the host's outputs around its clock
      - within 160 ps
@@ -194,7 +194,7 @@ the second stage shows it.
      - interface specification
    * - skew between the routed delays of spi_sck and the other SPI inputs
      - within 10 ns
-     - assumed; ``make pnr`` does not check it
+     - assumed, and ``make pnr`` does not check it
    * - input and output buffer delays, with the board
      - within 10 ns
      - assumed
@@ -250,7 +250,7 @@ core PLL directly and asserts the reset of every domain at once through the
        ``reset_sync``
    * - edges
      - monotonic, no pulse shorter than 1 us
-     - assumed; a runt pulse could reset some domains and not others
+     - assumed, since a runt pulse could reset some domains and not others
    * - release
      - asynchronous to every clock, synchronized in each domain
      - ``domain_reset``, three edges then 16 cycles
@@ -283,7 +283,7 @@ reg_clk and to the CLKI of both PLLs.
      - assumed
    * - jitter, peak to peak
      - 100 ps
-     - assumed; the EHXPLLL input jitter limit of the data sheet, section
+     - assumed, since the EHXPLLL input jitter limit of the data sheet, section
        "sysCLOCK PLL Timing", was not read
    * - PFD and VCO ranges of the EHXPLLL
      - PFD 3.125 to 400 MHz, VCO 400 to 800 MHz
