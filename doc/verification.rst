@@ -430,11 +430,10 @@ the wrong check bits as errors at the egress read. ``scripts/mutants.py run
 ``staging`` benches was also seen to fail on a copy of its bench with the
 expected value changed, as recorded in ``runs/bench-bytes.md``.
 
-Results of the last run, at commit ``62e3210``. On three cores the 13
-benches took 10 min 14 s with their builds, from a build folder that held
-only the ``secded`` and ``staging`` builds. At commit ``c08a0e1`` the
-``egress`` bench passes 18 cases, and ``secded`` and ``staging`` pass as
-below.
+Results of the last run of ``tests/unit/run_all.sh``, at commit ``26632aa``:
+the 14 benches took 3 min 30 s on a shared machine, rebuilt from a build
+folder that held earlier builds of each, and
+none has a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -451,20 +450,23 @@ below.
    * - ``staging``
      - 23
      - 0
+   * - ``staging_bytes``
+     - 11
+     - 0
    * - ``cursor``
      - 55
      - 0
    * - ``egress``
-     - 16
+     - 18
      - 0
    * - ``link``
-     - 10
+     - 11
      - 0
    * - ``link_rx``
      - 15
      - 0
    * - ``front``
-     - 42
+     - 43
      - 0
    * - ``credit``
      - 12
@@ -473,13 +475,13 @@ below.
      - 10
      - 0
    * - ``egress_fifo``
-     - 13
+     - 14
      - 0
    * - ``link_tx``
-     - 13
+     - 15
      - 0
    * - ``registers``
-     - 25
+     - 29
      - 0
 
 Listed misses

@@ -57,3 +57,18 @@ The top-level cases were not run for these changes, which touch only unit
 benches and documents. The core's event queue of 16 entries, which holds
 events during a reg reset, lies in `core_status`, which only the top-level
 testbench runs, and no case fills it during a reg reset.
+
+## All unit benches
+
+`tests/unit/run_all.sh` at `26632aa`, 3 min 30 s on the shared machine with
+earlier builds of every bench in `build/unit`:
+
+    == front
+    43 passed, 0 failed
+    ...
+    == registers
+    29 passed, 0 failed
+    14 benches, 0 listed misses, 0 failed
+
+`python3 -m pytest -q model/tests` gave `104 passed`, and `make pins`'
+scripts and `scripts/pin_plan.py --check` passed at the same commit.
