@@ -432,8 +432,7 @@ expected value changed, as recorded in ``runs/bench-bytes.md``.
 
 Results of the last run of ``tests/unit/run_all.sh``, at commit ``26632aa``:
 the 14 benches took 3 min 30 s on a shared machine, rebuilt from a build
-folder that held earlier builds of each, and
-none has a listed miss.
+folder that held earlier builds of each, and none has a listed miss.
 
 .. list-table::
    :header-rows: 1
