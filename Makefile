@@ -17,6 +17,7 @@ pytest:
 pins:
 	$(PYTHON) scripts/check_pinout.py
 	$(PYTHON) scripts/check_pins.py
+	$(PYTHON) scripts/pin_plan.py --check
 
 unit:
 	tests/unit/run_all.sh
