@@ -4,7 +4,7 @@ PYTHON ?= python3
 SEED ?= 1
 REGIONS ?= 0
 
-.PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate coverage release clean
+.PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate fullrate coverage release clean
 
 test: lint pytest pins unit top synth pack mutants
 
@@ -53,6 +53,9 @@ seeds: synth
 
 rate:
 	$(PYTHON) model/rate.py
+
+fullrate:
+	tests/fullrate/run.sh
 
 coverage:
 	tests/top/coverage.sh

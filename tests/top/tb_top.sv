@@ -703,6 +703,27 @@ module tb_top;
     end
   end
 
+  // columnar input rate at the pins, first to last payload word of the run
+
+  longint rate_first_word = -1;
+  longint rate_last_word = -1;
+  longint rate_bytes = 0;
+
+  function automatic void rate_note(input longint first_word, input int words);
+    if (rate_first_word < 0) rate_first_word = first_word;
+    rate_last_word = first_word + longint'(words) - 1;
+    rate_bytes += 8 * longint'(words);
+  endfunction
+
+  function automatic void rate_report();
+    real first_ps, last_ps;
+    if (rate_first_word < 0) return;
+    first_ps = bit_time(4 * rate_first_word);
+    last_ps = bit_time(4 * (rate_last_word + 1));
+    $display("RATE %s bytes %0d first_ps %.0f last_ps %.0f gbps %.4f", case_name, rate_bytes, first_ps, last_ps,
+             real'(rate_bytes) * 1000.0 / (last_ps - first_ps));
+  endfunction
+
   // host framer
 
   task automatic send_frame(input int kind, input logic [63:0] payload [$], input logic [15:0] number,
@@ -733,7 +754,10 @@ module tb_top;
     foreach (payload[i]) emit(i == 0 && flip >= 0 ? payload[i] ^ (64'd1 << flip) : payload[i]);
     payload_end_word = next_word;
     emit(crc_word(crc));
-    if (kind == int'(FRAME_DATA)) host_sent = (host_sent + units_of(length)) % 512;
+    if (kind == int'(FRAME_DATA)) begin
+      rate_note(payload_end_word - longint'(length), length);
+      host_sent = (host_sent + units_of(length)) % 512;
+    end
   endtask
 
   logic [63:0] no_payload [$];
@@ -1054,6 +1078,7 @@ module tb_top;
     if (checks == 0) fatal_miss("nothing was checked");
     $display("latency: %0d batches measured, worst %.0f ns, %0d exempt around faults", latency_measured, latency_worst, latency_exempt);
     $display("checks %0d, misses %0d, bad egress frames %0d, stray words %0d, new epochs %0d", checks, misses, bad_frames, junk_words, epochs_seen);
+    rate_report();
     verdict = misses == 0 ? "PASS" : "FAIL";
     $display("RESULT %s %s at %0t ps", verdict, case_name, $time);
     $finish;
