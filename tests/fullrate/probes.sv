@@ -3,6 +3,8 @@ module fullrate_probe (
   input logic       rst,
   input logic       pair_valid,
   input logic       pair_ready,
+  input logic [3:0] parser_state,
+  input logic       prefix_pending,
   input logic       walking,
   input logic       section_fixed,
   input logic       section_chunked,
@@ -18,8 +20,13 @@ module fullrate_probe (
   input logic       egress_credit
 );
 
+  // parser states
+  localparam logic [3:0] IDLE   = 4'd0;
+  localparam logic [3:0] NEXT   = 4'd3;
+  localparam logic [3:0] FINISH = 4'd5;
+
   typedef enum int {
-    CYCLES, TAKE, EMPTY, LANE_STALL, WAIT_BASES, CHUNKER_FULL, HELD_OTHER,
+    CYCLES, TAKE, EMPTY, LANE_STALL, WAIT_BASES, CHUNKER_FULL, PREVIOUS_BASES, SECTION_CHANGE, FINISH_WAIT, HELD_OTHER,
     CROSSBAR_HELD, CROSSBAR_HOLD, GATE_CLOSED, EGRESS_BLOCKED, CHUNKED_WORDS, CHUNKED_CYCLES, COUNTERS
   } counter_e;
 
@@ -48,13 +55,16 @@ module fullrate_probe (
       if (held && walking && section_fixed && word_stall) running[LANE_STALL]++;
       else if (held && walking && section_chunked && !bases_seen) running[WAIT_BASES]++;
       else if (held && walking && section_chunked && !chunk_word_room) running[CHUNKER_FULL]++;
+      else if (held && parser_state == IDLE && prefix_pending) running[PREVIOUS_BASES]++;
+      else if (held && parser_state == NEXT) running[SECTION_CHANGE]++;
+      else if (held && parser_state == FINISH) running[FINISH_WAIT]++;
       else if (held) running[HELD_OTHER]++;
 
       if (|chunk_valid && !crossbar_ready) running[CROSSBAR_HELD]++;
       if (crossbar_hold) running[CROSSBAR_HOLD]++;
       if (counts_valid && room && !gate_open) running[GATE_CLOSED]++;
       if (!egress_credit) running[EGRESS_BLOCKED]++;
-      if (walking && section_chunked) running[CHUNKED_CYCLES]++;
+      if (pair_valid && walking && section_chunked) running[CHUNKED_CYCLES]++;
       if (take && walking && section_chunked) running[CHUNKED_WORDS]++;
       if (take) at_last_take = running;
     end
@@ -79,6 +89,8 @@ bind c2r_top fullrate_probe probe (
   .rst             (core_rst),
   .pair_valid      (core.front_valid),
   .pair_ready      (core.front_ready),
+  .parser_state    (core.front.parser.state),
+  .prefix_pending  (core.front.parser.prefix_pending),
   .walking         (core.front.parser.walking),
   .section_fixed   (core.front.parser.section_fixed),
   .section_chunked (core.front.parser.section_chunked),

@@ -39,9 +39,11 @@ built=$(date +%s)
 
 # runs, without host stalls and with the host's whole egress window granted
 run_one() {
+  local begin=$SECONDS
   timeout "${CASE_SECONDS:-1800}" "$out/obj/tb_top" +case="$out/cases/$1" +stall=0 +verilator+error+limit+100000 \
     > "$out/logs/$1.log" 2>&1
   echo "exit $?" >> "$out/logs/$1.log"
+  echo "wall $((SECONDS - begin)) s" >> "$out/logs/$1.log"
 }
 export -f run_one
 export out
