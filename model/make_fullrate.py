@@ -17,6 +17,7 @@ from c2r_model.workloads import WIDTH_SCHEMAS, cols, full_rows, sized_batch, swe
 GENERATOR = "model/make_fullrate.py"
 HERE = os.path.dirname(os.path.abspath(__file__))
 WORKLOADS = os.path.join(HERE, "..", "tests", "cases", "fullrate", "workloads.csv")
+SHORT = os.path.normpath(os.path.join(HERE, "..", "tests", "cases", "fullrate", "short.csv"))
 
 # the model's own default is the plan's window of 6 units
 RTL_WINDOW_UNITS = 8
@@ -68,15 +69,19 @@ def model_figures(works, queue_depth):
     return columnar / (span / rm.CORE_HZ) / 1e9, latency, core.queue_peak
 
 
-def build(args):
-    entry, out = args
+def write_train(entry, folder):
     batches = train(entry)
     items = [item_from_batch(batch) for batch in batches]
     for item in items:
         if item.outcome.kind != "end":
             raise ValueError(f"{entry['name']}: batch {item.sequence} is {item.outcome.kind}, reason {item.outcome.reason}")
-    write_case(os.path.join(out, "cases", entry["name"]), items, GENERATOR,
-               f"schema {entry['schema']}, skew {entry['skew']}")
+    write_case(os.path.join(folder, entry["name"]), items, GENERATOR, f"schema {entry['schema']}, skew {entry['skew']}")
+    return batches, items
+
+
+def build(args):
+    entry, out = args
+    batches, items = write_train(entry, os.path.join(out, "cases"))
     works = [rm.batch_work(item.data) for item in items]
     gbps, latency, queue = model_figures(works, 16)
     bare_gbps, bare_latency, _ = model_figures(works, 1)
@@ -105,20 +110,31 @@ def _row_cost(shape):
     return width, lead, sum(values) / len(values), max(values)
 
 
+def read_list(path):
+    with open(path) as handle:
+        return list(csv.DictReader(line for line in handle if not line.startswith("#")))
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the full-length rate cases and their rate model figures")
     parser.add_argument("--out", default=os.path.join(HERE, "..", "build", "fullrate"))
     parser.add_argument("--list", default=WORKLOADS)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--search", action="store_true", help="print the worst schemas of 4-byte columns and stop")
+    parser.add_argument("--short", action="store_true", help=f"write the cases of {SHORT} beside it and stop")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     if args.search:
         search(args.jobs)
         return
 
-    with open(args.list) as handle:
-        entries = [row for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
+    if args.short:
+        for entry in read_list(SHORT):
+            write_train(entry, os.path.dirname(SHORT))
+            print(f"{entry['name']} written to {os.path.dirname(SHORT)}")
+        return
+
+    entries = read_list(args.list)
     known = {entry["name"] for entry in entries}
     unknown = [name for name in args.names if name not in known]
     if unknown:
