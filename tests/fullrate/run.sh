@@ -8,6 +8,7 @@ out=$root/build/fullrate
 jobs=${JOBS:-8}
 export TMPDIR=/tmp
 started=$(date +%s)
+commit=$(git -C "$root" rev-parse --short HEAD)$(git -C "$root" diff --quiet HEAD -- rtl sim tests model || echo '+')
 
 # cases and model figures
 mkdir -p "$out/logs"
@@ -53,4 +54,4 @@ finished=$(date +%s)
 # table and verdicts
 echo "wall time $((finished - started)) s: cases and model $((generated - started)) s, build $((built - generated)) s, runs $((finished - built)) s"
 python3 "$root/tests/fullrate/summary.py" --out "$out" --misses "$root/tests/fullrate/known_misses.txt" \
-  --wall "$((finished - started))" --commit "$(git -C "$root" rev-parse --short HEAD)$(git -C "$root" diff --quiet HEAD -- rtl sim tests model || echo '+')"
+  --wall "$((finished - started))" --commit "$commit"
