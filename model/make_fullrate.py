@@ -19,7 +19,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 WORKLOADS = os.path.join(HERE, "..", "tests", "cases", "fullrate", "workloads.csv")
 SHORT = os.path.normpath(os.path.join(HERE, "..", "tests", "cases", "fullrate", "short.csv"))
 
-# the model's own default is the plan's window of 6 units
+# the rate model defaults to a window of 6 units
 RTL_WINDOW_UNITS = 8
 
 

@@ -20,7 +20,8 @@ module fullrate_probe (
   input logic       egress_credit
 );
 
-  // parser states
+  // These follow the order of state_e in batch_parser, which is local to it
+  // and cannot be imported, so they must be moved with that order.
   localparam logic [3:0] IDLE   = 4'd0;
   localparam logic [3:0] NEXT   = 4'd3;
   localparam logic [3:0] FINISH = 4'd5;
