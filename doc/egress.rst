@@ -450,6 +450,158 @@ batch control sees one more flush with no record to convert. A core reset
 retrains neither link, so the hold of that flush falls as soon as
 ``tx_trained`` is high, without waiting for it to go low first.
 
+Unit boundaries
+---------------
+
+Batch control, the write watermark, the block table queues, the egress
+builder and the status unit sit in different parts of the die, and in the
+first routed whole design most of a late core_clk path was routing between
+them. Every signal listed below therefore leaves its unit from a flip-flop,
+and the receiving unit has at most a few LUT levels before its own first
+flip-flop. Where a handshake used to run through several units, the ready
+side is a flip-flop set from the next state of its unit, so the handshake
+completes in the same cycle as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 22 20 22 8
+
+   * - Signal
+     - From
+     - To
+     - Register
+     - Flow control
+     - Margin
+     - Added cycles
+   * - ``sweep_start``, ``sweep_half``, ``sweep_top``
+     - batch control
+     - 16 staging banks
+     - one copy of the 11 bits for each of the four RAM rows, in
+       ``staging_memory``, each on a kept process of its own
+     - one-cycle command. Batch control starts a sweep only once its own
+       count of the previous one has ended (next row).
+     - The banks see the command one cycle later than before. The count
+       includes that cycle.
+     - 1 at the start, taken back in the next row
+   * - end of a sweep (was the OR of the 16 ``sweep_busy``)
+     - staging banks
+     - batch control
+     - none crosses. Batch control counts the sweep itself: the count is
+       loaded with ``sweep_top`` + 2 at ``sweep_start`` and with 511 by
+       reset, and the half is freed on the edge on which the count is 0.
+     - every bank sweeps one word a cycle and nothing else writes a half
+       that is swept, so the length is known
+     - None. A sweep started at the end of cycle c writes its last word in
+       cycle c + 3 + ``sweep_top``, and the half is free from c + 4 +
+       ``sweep_top``. A simulation assertion in the core checks that every
+       bank is busy in the count's last cycle and idle in the next.
+     - 0 for a top of 1 or more, one cycle less for a top of 0 and after
+       reset (free at cycle 512 of the reset sweep instead of 513)
+   * - ``batch_grant``
+     - batch control
+     - parser, core (epochs, table clear), write watermark
+     - a flip-flop that is high when a ``batch_begin`` in that cycle would be
+       granted. It is set from the next state of ``filling``, the ring's
+       record count and both half states, and cleared in the cycle after a
+       grant.
+     - the grant is taken in a cycle with both ``batch_begin`` and
+       ``batch_grant`` high, as a valid with a registered ready
+     - None, it equals the former combinational grant in every cycle. A
+       simulation assertion compares the two.
+     - 0
+   * - ``batch_drop_ready``
+     - batch control
+     - parser
+     - a flip-flop set from the next state, like the grant. The 16-bit
+       compare of ``batch_drop_sequence`` with the filling batch's sequence
+       is registered, and so is the reason compare.
+     - drop held by the parser until ready
+     - The parser holds a drop and its fields until it is taken, so the
+       registered compare belongs to the drop it is used for from the drop's
+       second cycle on. While an oversize drop of batch control is
+       outstanding, a new drop is not taken in its first cycle, because only
+       the compare tells a repeat of it from a lone drop.
+     - 1 for the parser's drop that follows an oversize batch, 0 otherwise
+   * - ``table_clear``, ``table_clear_half``
+     - core (grant)
+     - egress builder, group tables
+     - registered in the core
+     - none needed
+     - The clear lands on the edge ending cycle g + 1 of a grant in cycle g.
+       ``filling`` rises at the end of g, an entry is picked in g + 1 at the
+       earliest and written at the end of g + 2, so 1 cycle is left.
+     - 1, on no latency path
+   * - ``start`` (grant of a half)
+     - core
+     - write watermark
+     - registered inside ``write_watermark``
+     - none needed
+     - The scatter lanes can hand over a chunk in cycle g + 1, since their
+       ``granted`` rises at the end of g. The watermark counts a chunk taken
+       in the cycle of the registered start from the cleared state, with the
+       rows and slices of ``lane_rows`` and ``slices``, which stay fixed from
+       the header until ``batch_end``. The builder can follow the half at
+       g + 3 at the earliest, when ``watermark`` and ``rows_landed`` are
+       already cleared.
+     - 0 on the watermark, its clear 1 later
+   * - block table queue read address
+     - core, queue pointers
+     - the queues' block RAMs
+     - each queue keeps its head and head + 1 and a not-empty flag in
+       flip-flops, and the match of the readout epoch with the filling
+       batch's epoch is a flip-flop. Only ``filling`` (a flip-flop of batch
+       control) and the pick among four flags remain before the address.
+     - unchanged, one entry a cycle
+     - None. The flags are formed from the next state of the pointers and
+       epochs.
+     - 0
+   * - ``chunk_taken`` and the half it was taken for
+     - scatter lanes and crossbar
+     - batch control (written flag)
+     - registered in the core, with ``filling_half``
+     - none needed
+     - The written flag is read only after ``crossbar_idle`` has settled for
+       4 cycles after a drop, or after a seal, which waits as long. The flag
+       is set 1 cycle after the take, so 3 cycles are left.
+     - 1, on no latency path
+   * - ``egress_read_idle``
+     - egress builder
+     - batch control (flush, release of an aborted half)
+     - registered in the builder
+     - none needed
+     - It is read only while ``egress_hold`` is high or for a half that the
+       builder no longer reads. Under the hold the builder issues nothing, so
+       idle never falls back. Its own read issue is part of the idle term of
+       the cycle in which it is issued.
+     - 1 on the flush acknowledge and the abort release, tx reset only
+   * - event log sources (batch events, frame count differences, link
+       failures, staging and egress errors)
+     - batch control, frame count crossing, links, banks, egress builder
+     - ``core_status`` event queue
+     - one input stage of flip-flops, from which the priority select writes
+       the queue
+     - queue of 16 entries as before, one push a cycle
+     - The stage keeps the events of one cycle together, so the order and
+       the lost-event count do not change. The counters keep their own stage.
+     - 1 on the log, 0 on the counters
+   * - ``next_batch``
+     - core
+     - receiver crossing (rx_sclk)
+     - registered in ``c2r_top`` ahead of the crossing
+     - request and acknowledge, as before
+     - The crossing already samples the value several core cycles before
+       link_rx loads it, so a value one cycle older is of the same kind.
+     - 1, on no latency path
+
+The following interfaces keep their former form. The job ports of batch
+control (``job_valid`` and the fields of the record at the issue pointer) are
+selects of the records. Making them flip-flops adds a cycle to the first
+block of every batch unless they are formed from the next state of the
+records, which was not done. ``bases_valid`` and ``oversize`` from the core
+to batch control lie on the seal path of a batch whose bases come before its
+grant (``bases_before_grant``), which cannot take a cycle. ``link_marker``
+samples the parser's ready and belongs to the ingress side.
+
 Ports
 -----
 
