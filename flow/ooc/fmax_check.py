@@ -2,14 +2,15 @@ import re
 import sys
 
 log, clock, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
-pattern = re.compile(r"Max frequency for clock '([^']*)': ([0-9.]+) MHz \((PASS|FAIL) at")
+pattern = re.compile(r"Max frequency for clock +'([^']*)': ([0-9.]+) MHz \((PASS|FAIL) at")
 
 found = None
 try:
     with open(log) as handle:
         for line in handle:
             match = pattern.search(line)
-            if match and clock in match.group(1):
+            # compared whole, so that clk does not match rx_clk
+            if match and match.group(1).removeprefix("$glbnet$") == clock:
                 found = float(match.group(2))
                 verdict = match.group(3)
 except OSError as error:

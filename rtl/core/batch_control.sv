@@ -22,6 +22,7 @@ module batch_control
   input  logic        batch_followable,
   input  logic        crossbar_idle,
   input  logic        chunk_taken,
+  input  logic        chunk_taken_half,
   input  logic        chunk_reach,
   input  logic        chunk_reach_half,
   input  logic [8:0]  chunk_reach_word,
@@ -29,7 +30,6 @@ module batch_control
   output logic        sweep_start,
   output logic        sweep_half,
   output logic [8:0]  sweep_top,
-  input  logic        sweep_busy,
 
   output logic        filling,
   output logic        filling_half,
@@ -115,16 +115,19 @@ module batch_control
 
   assign settled = 32'(idle_run) >= SETTLE_CYCLES;
 
-  assign batch_half = half_state[0] == HALF_FREE ? 1'b0 : 1'b1;
-  assign batch_grant = !rst && batch_begin && !filling && !ring_full &&
-                       (half_state[0] == HALF_FREE || half_state[1] == HALF_FREE);
+  // grant and drop readiness
+  // Both are flip-flops set from the next state below, so the parser and the
+  // core see registers and a request is still taken in the cycle it would
+  // have been taken by the decode of the current state.
+  logic grant_open, drop_open;
+  logic grant_take;
 
-  // an oversize batch is dropped here, so the parser's drop for it is absorbed
-  assign drop_repeat = last_oversize && batch_drop_reason == REASON_OVERSIZE &&
-                       batch_drop_sequence == filling_sequence;
-  // Once the filling batch has ended the parser is on a later batch, so a
-  // drop from then on gets its own record even though the half is not sealed.
-  assign batch_drop_ready = !rst && (filling && !ended || drop_repeat || !ring_full && !batch_grant);
+  assign batch_grant = grant_open && !rst;
+  assign batch_drop_ready = drop_open && !rst;
+  assign grant_take = batch_begin && batch_grant;
+
+  // An oversize batch is dropped here, so the parser's drop for it is absorbed.
+  // drop_repeat is the registered compare of the held drop's fields.
   assign drop_filling = batch_drop && batch_drop_ready && filling && !ended;
   assign drop_alone = batch_drop && batch_drop_ready && !(filling && !ended) && !drop_repeat;
 
@@ -192,13 +195,13 @@ module batch_control
   logic                  record_write;
   logic [INDEX_BITS-1:0] record_write_index;
 
-  assign record_write       = batch_grant || drop_alone || drop_filling;
+  assign record_write       = grant_take || drop_alone || drop_filling;
   assign record_write_index = drop_filling ? filling_index : tail_index;
 
   always_ff @(posedge clk)
     if (record_write) begin
-      record_sequence[record_write_index] <= batch_grant ? batch_begin_sequence : batch_drop_sequence;
-      record_reason[record_write_index]   <= batch_grant ? 8'd0 : batch_drop_reason;
+      record_sequence[record_write_index] <= grant_take ? batch_begin_sequence : batch_drop_sequence;
+      record_reason[record_write_index]   <= grant_take ? 8'd0 : batch_drop_reason;
     end
 
   function automatic logic [7:0] reason_of(input logic [INDEX_BITS-1:0] index);
@@ -223,7 +226,7 @@ module batch_control
       job_busy <= 1'b0;
       last_oversize <= 1'b0;
     end else begin
-      if (batch_grant) begin
+      if (grant_take) begin
         record_state[tail_index] <= RECORD_FILLING;
         record_half[tail_index] <= batch_half;
         filling_index <= tail_index;
@@ -249,7 +252,7 @@ module batch_control
         if (record_state[filling_index] == RECORD_FILLING) record_state[filling_index] <= RECORD_SEALED;
         filling <= 1'b0;
       end
-      if (batch_grant || drop_alone) last_oversize <= 1'b0;
+      if (grant_take || drop_alone) last_oversize <= 1'b0;
 
       if (job_take) begin
         job_busy <= 1'b1;
@@ -284,7 +287,7 @@ module batch_control
       follow_seen <= 1'b0;
       idle_run <= '0;
     end else begin
-      if (batch_grant) begin
+      if (grant_take) begin
         ended <= 1'b0;
         bases_seen <= 1'b0;
         follow_seen <= 1'b0;
@@ -301,16 +304,20 @@ module batch_control
   end
 
   // halves
-  logic       sweep_active;
-  logic [1:0] sweep_guard;
-  logic       release_ready [2];
-  logic       sweep_ready [2];
-  logic [1:0] half_written;
-  logic [8:0] half_top [2];
+  logic        sweep_active;
+  logic        sweep_ending;
+  logic [9:0]  sweep_count;
+  logic        sweep_go;
+  logic        sweep_pick;
+  logic        release_ready [2];
+  logic        sweep_ready [2];
+  logic [1:0]  half_written;
+  logic [8:0]  half_top [2];
+  half_state_e half_next [2];
 
-  // A chunk takes fill_half with it into the crossbar, so marking the half at
-  // the take also covers the writes still in the crossbar and bank pipelines.
-  // A half leaves dropped or aborted only once its writes are over, and then
+  // chunk_taken arrives a cycle after the crossbar took the chunk, with the
+  // half sampled at the take. A half leaves dropped or aborted only once its
+  // writes are over, that is after the settle of crossbar_idle, and then
   // needs a sweep only if a write reached it since its last sweep or drain.
   // The sweep stops at the highest bank word that those writes reached,
   // which arrives a few cycles after the take, well inside the settle.
@@ -322,72 +329,119 @@ module batch_control
     end
   end
 
+  assign sweep_pick = !sweep_ready[0];
+  assign sweep_go = !sweep_active && (sweep_ready[0] || sweep_ready[1]);
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_next[h] = half_state[h];
+      case (half_state[h])
+        HALF_FREE:
+          if (grant_take && batch_half == h[0]) half_next[h] = HALF_FILLING;
+        HALF_FILLING:
+          if (drop_filling || overflow) half_next[h] = HALF_DROPPED;
+          else if (job_take && job_drain && job_half == h[0]) half_next[h] = seal ? HALF_DRAINING : HALF_FOLLOWED;
+          else if (seal) half_next[h] = HALF_SEALED;
+        HALF_FOLLOWED:
+          if (convert) half_next[h] = HALF_ABORTED;
+          else if (seal) half_next[h] = HALF_DRAINING;
+        HALF_SEALED:
+          if (job_take && job_drain && job_half == h[0]) half_next[h] = HALF_DRAINING;
+        // the egress has read and cleared every word of the batch
+        HALF_DRAINING:
+          if (convert) half_next[h] = HALF_ABORTED;
+          else if (job_done) half_next[h] = HALF_HELD;
+        HALF_HELD:
+          if (convert) half_next[h] = HALF_ABORTED;
+          else if (confirm && record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0])
+            half_next[h] = HALF_FREE;
+        HALF_DROPPED, HALF_ABORTED:
+          if (release_ready[h] && !half_written[h]) half_next[h] = HALF_FREE;
+        default: ;
+      endcase
+
+      if (sweep_go && sweep_pick == h[0]) half_next[h] = HALF_SWEEPING;
+      if (sweep_active && sweep_ending && half_state[h] == HALF_SWEEPING) half_next[h] = HALF_FREE;
+    end
+  end
+
+  // The banks take sweep_start through a copy register of their RAM row, so
+  // a sweep started here at the end of cycle c writes its last word in cycle
+  // c + 3 + sweep_top. The count ends on that edge, and the banks' own busy
+  // flags are not needed. After reset the banks sweep both halves for 512
+  // cycles by themselves.
   always_ff @(posedge clk) begin
     sweep_start <= 1'b0;
     if (rst) begin
-      // the banks sweep both halves after reset
       half_state[0] <= HALF_SWEEPING;
       half_state[1] <= HALF_SWEEPING;
       half_written <= 2'b00;
       half_top[0] <= '0;
       half_top[1] <= '0;
       sweep_active <= 1'b1;
-      sweep_guard <= 2'd3;
+      sweep_count <= 10'd511;
+      sweep_ending <= 1'b0;
     end else begin
-      if (chunk_taken) half_written[filling_half] <= 1'b1;
+      half_state[0] <= half_next[0];
+      half_state[1] <= half_next[1];
+
+      if (chunk_taken) half_written[chunk_taken_half] <= 1'b1;
       if (chunk_reach && chunk_reach_word > half_top[chunk_reach_half]) half_top[chunk_reach_half] <= chunk_reach_word;
-
-      for (int h = 0; h < 2; h++) begin
-        case (half_state[h])
-          HALF_FREE:
-            if (batch_grant && batch_half == h[0]) half_state[h] <= HALF_FILLING;
-          HALF_FILLING:
-            if (drop_filling || overflow) half_state[h] <= HALF_DROPPED;
-            else if (job_take && job_drain && job_half == h[0]) half_state[h] <= seal ? HALF_DRAINING : HALF_FOLLOWED;
-            else if (seal) half_state[h] <= HALF_SEALED;
-          HALF_FOLLOWED:
-            if (convert) half_state[h] <= HALF_ABORTED;
-            else if (seal) half_state[h] <= HALF_DRAINING;
-          HALF_SEALED:
-            if (job_take && job_drain && job_half == h[0]) half_state[h] <= HALF_DRAINING;
-          // the egress has read and cleared every word of the batch
-          HALF_DRAINING:
-            if (convert) half_state[h] <= HALF_ABORTED;
-            else if (job_done) begin
-              half_state[h] <= HALF_HELD;
-              half_written[h] <= 1'b0;
-              half_top[h] <= '0;
-            end
-          HALF_HELD:
-            if (convert) half_state[h] <= HALF_ABORTED;
-            else if (confirm && record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0])
-              half_state[h] <= HALF_FREE;
-          HALF_DROPPED, HALF_ABORTED:
-            if (release_ready[h] && !half_written[h]) half_state[h] <= HALF_FREE;
-          default: ;
-        endcase
-      end
-
-      if (!sweep_active) begin
-        if (!sweep_busy && (sweep_ready[0] || sweep_ready[1])) begin
-          half_state[!sweep_ready[0]] <= HALF_SWEEPING;
-          half_written[!sweep_ready[0]] <= 1'b0;
-          half_top[!sweep_ready[0]] <= '0;
-          sweep_start <= 1'b1;
-          sweep_half <= !sweep_ready[0];
-          sweep_top <= half_top[!sweep_ready[0]];
-          sweep_active <= 1'b1;
-          sweep_guard <= 2'd3;
+      for (int h = 0; h < 2; h++)
+        if (half_state[h] == HALF_DRAINING && !convert && job_done) begin
+          half_written[h] <= 1'b0;
+          half_top[h] <= '0;
         end
-      end else if (sweep_guard != '0) begin
-        sweep_guard <= sweep_guard - 2'd1;
-      end else if (!sweep_busy) begin
-        sweep_active <= 1'b0;
-        for (int h = 0; h < 2; h++)
-          if (half_state[h] == HALF_SWEEPING) half_state[h] <= HALF_FREE;
+
+      if (sweep_go) begin
+        half_written[sweep_pick] <= 1'b0;
+        half_top[sweep_pick] <= '0;
+        sweep_start <= 1'b1;
+        sweep_half <= sweep_pick;
+        sweep_top <= half_top[sweep_pick];
+        sweep_active <= 1'b1;
+        sweep_count <= 10'(half_top[sweep_pick]) + 10'd2;
+        sweep_ending <= 1'b0;
+      end else if (sweep_active) begin
+        sweep_count <= sweep_count - 10'd1;
+        sweep_ending <= sweep_count == 10'd1;
+        if (sweep_ending) sweep_active <= 1'b0;
       end
     end
   end
+
+  // next state of the grant and drop conditions
+  logic                filling_next, ended_next, last_oversize_next;
+  logic [INDEX_BITS:0] used_next;
+  logic                ring_full_next, repeat_next;
+
+  always_comb begin
+    filling_next       = grant_take || filling && !(drop_filling || overflow || seal);
+    ended_next         = !grant_take && (ended || filling && batch_end);
+    last_oversize_next = !(grant_take || drop_alone) && (last_oversize || overflow);
+    used_next          = tail - head + (INDEX_BITS+1)'(grant_take || drop_alone) - (INDEX_BITS+1)'(confirm);
+    ring_full_next     = used_next == (INDEX_BITS+1)'(RECORDS);
+    repeat_next        = last_oversize_next && batch_drop_reason == REASON_OVERSIZE &&
+                         batch_drop_sequence == filling_sequence;
+  end
+
+  // Once the filling batch has ended the parser is on a later batch, so a
+  // drop from then on gets its own record even though the half is not sealed.
+  // While an oversize drop of ours is outstanding, a drop is taken only from
+  // its second cycle, when the registered compare belongs to it.
+  always_ff @(posedge clk)
+    if (rst) begin
+      grant_open  <= 1'b0;
+      drop_open   <= 1'b1;
+      drop_repeat <= 1'b0;
+      batch_half  <= 1'b1;
+    end else begin
+      grant_open  <= !filling_next && !ring_full_next && (half_next[0] == HALF_FREE || half_next[1] == HALF_FREE);
+      batch_half  <= half_next[0] != HALF_FREE;
+      drop_open   <= filling_next && !ended_next ||
+                     (!last_oversize_next || batch_drop && !batch_drop_ready) && (repeat_next || !ring_full_next);
+      drop_repeat <= repeat_next;
+    end
 
   // flush handshake with the transmit side
   always_ff @(posedge clk) begin
@@ -450,6 +504,22 @@ module batch_control
   assign halves_free = {half_state[1] == HALF_FREE, half_state[0] == HALF_FREE};
 
 `ifndef SYNTHESIS
+  // the registered readiness against the decode of the current state
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (grant_open == (!filling && !ring_full && (half_state[0] == HALF_FREE || half_state[1] == HALF_FREE)))
+        else $error("batch_control: registered grant differs from the state");
+      assert (batch_half == (half_state[0] != HALF_FREE))
+        else $error("batch_control: registered half differs from the state");
+      assert (last_oversize || drop_open == (filling && !ended || !ring_full))
+        else $error("batch_control: registered drop ready differs from the state");
+      assert (!(batch_drop && batch_drop_ready && last_oversize) ||
+              drop_repeat == (batch_drop_reason == REASON_OVERSIZE && batch_drop_sequence == filling_sequence))
+        else $error("batch_control: drop taken with a compare of other fields");
+      assert (!(batch_begin && batch_drop))
+        else $error("batch_control: request and drop in one cycle");
+    end
+
   // a followed batch is committed, so nothing may drop it, and its notice waits for the seal
   always_ff @(posedge clk)
     if (!rst) begin

@@ -323,12 +323,16 @@ module c2r_core
   } table_item_t;
 
   epoch_t                start_epoch, readout_epoch, filling_epoch;
+  epoch_t                readout_epoch_next, filling_epoch_next;
+  logic                  epoch_match;
   logic                  bases_last, bases_known, bases_oversize;
   logic                  filling_bases, filling_oversize;
   logic                  queue_own, queue_stale;
 
   logic [3:0][6:0]       queue_tail, queue_head, queue_next, queue_visible;
-  logic [3:0]            queue_ready;
+  logic [3:0][6:0]       queue_after, queue_head_next;
+  logic [3:0][5:0]       queue_address;
+  logic [3:0]            queue_filled, queue_ready;
   table_item_t [3:0]     queue_out;
   logic                  table_write;
   logic [7:0]            table_partition;
@@ -348,19 +352,27 @@ module c2r_core
   // rows_done or batch_start. The filling batch keeps its own flag and
   // oversize bit, because the next batch's batch_start can come while the
   // filling batch's entries are still queued.
+  always_comb begin
+    readout_epoch_next = rows_done ? start_epoch : readout_epoch;
+    filling_epoch_next = filling_epoch;
+    if (batch_begin && batch_grant) filling_epoch_next = cursor_start ? start_epoch + 1'b1 : start_epoch;
+  end
+
   always_ff @(posedge clk)
     if (local_rst) begin
       start_epoch   <= '0;
       readout_epoch <= '0;
       filling_epoch <= '0;
+      epoch_match   <= 1'b1;
       bases_last    <= 1'b0;
       bases_known   <= 1'b0;
       filling_bases <= 1'b0;
     end else begin
       bases_last <= bases_valid;
       if (cursor_start) start_epoch <= start_epoch + 1'b1;
-      if (batch_begin && batch_grant) filling_epoch <= cursor_start ? start_epoch + 1'b1 : start_epoch;
-      if (rows_done) readout_epoch <= start_epoch;
+      filling_epoch <= filling_epoch_next;
+      readout_epoch <= readout_epoch_next;
+      epoch_match   <= readout_epoch_next == filling_epoch_next;
 
       if (rows_done || cursor_start)       bases_known <= 1'b0;
       else if (bases_valid && !bases_last) bases_known <= 1'b1;
@@ -374,19 +386,21 @@ module c2r_core
     if (!filling_bases) filling_oversize <= bases_oversize;
   end
 
-  assign queue_own   = filling && readout_epoch == filling_epoch;
+  assign queue_own   = filling && epoch_match;
   assign queue_stale = !queue_own && readout_epoch != start_epoch;
 
   // An entry is offered a cycle after its write. The block RAM then never
   // reads an address in the cycle it is written and needs no bypass. Each
-  // queue reads its next head every cycle.
+  // queue reads its next head every cycle, selected between the head and
+  // the entry after it, both held in flip-flops with the not-empty flag, so
+  // only filling and the pick lie before the address.
   for (genvar lane = 0; lane < LANES; lane++) begin : table_queues
     (* no_rw_check *) table_item_t queue [64];
 
     always_ff @(posedge clk) begin
       if (block_valid[lane] && block_entry[lane].rows != '0)
         queue[queue_tail[lane][5:0]] <= {block_partition[lane], block_entry[lane]};
-      queue_out[lane] <= queue[queue_next[lane][5:0]];
+      queue_out[lane] <= queue[queue_address[lane]];
     end
   end
 
@@ -395,14 +409,17 @@ module c2r_core
     queue_found = 1'b0;
     queue_pick  = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      queue_ready[lane] = queue_own && queue_head[lane] != queue_visible[lane];
+      queue_ready[lane] = queue_own && queue_filled[lane];
       if (queue_ready[lane] && !queue_found) begin
         queue_found = 1'b1;
         queue_pick  = 2'(lane);
       end
     end
-    for (int lane = 0; lane < LANES; lane++)
-      queue_next[lane] = queue_head[lane] + 7'(queue_found && queue_pick == 2'(lane));
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_next[lane]      = queue_found && queue_pick == 2'(lane) ? queue_after[lane] : queue_head[lane];
+      queue_address[lane]   = queue_next[lane][5:0];
+      queue_head_next[lane] = queue_stale ? queue_tail[lane] : queue_next[lane];
+    end
   end
 
   always_ff @(posedge clk)
@@ -410,12 +427,17 @@ module c2r_core
       queue_tail    <= '0;
       queue_visible <= '0;
       queue_head    <= '0;
+      queue_after   <= {LANES{7'd1}};
+      queue_filled  <= '0;
       table_write   <= 1'b0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < LANES; lane++) begin
         if (block_valid[lane] && block_entry[lane].rows != '0) queue_tail[lane] <= queue_tail[lane] + 1'b1;
+        queue_after[lane]  <= queue_head_next[lane] + 7'd1;
+        queue_filled[lane] <= queue_head_next[lane] != queue_tail[lane];
+      end
       queue_visible <= queue_tail;
-      queue_head    <= queue_stale ? queue_tail : queue_next;
+      queue_head    <= queue_head_next;
       table_write   <= queue_found;
     end
 
@@ -444,9 +466,17 @@ module c2r_core
   assign row_ready = engine_row_ready && rows_open;
 
 `ifndef SYNTHESIS
-  // a readout starts on empty queues, and no queue overflows
+  // a readout starts on empty queues, no queue overflows, and the held flags follow the pointers
   always_ff @(posedge clk)
     if (!local_rst) begin
+      assert (epoch_match == (readout_epoch == filling_epoch))
+        else $error("c2r_core: held epoch match differs from the epochs");
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (queue_filled[lane] == (queue_head[lane] != queue_visible[lane]))
+          else $error("c2r_core: held not-empty flag of queue %0d differs from its pointers", lane);
+        assert (queue_after[lane] == queue_head[lane] + 7'd1)
+          else $error("c2r_core: held next head of queue %0d differs from its head", lane);
+      end
       assert (!(rows_done && !queues_empty))
         else $error("c2r_core: rows_done with block table entries queued");
       for (int lane = 0; lane < LANES; lane++)
@@ -488,11 +518,18 @@ module c2r_core
   );
 
   // every chunk taken goes to fill_half
-  logic chunk_taken;
+  // Batch control sees the take a cycle later, with the half of the take,
+  // because the crossbar's ready and the lanes' valid both arrive late.
+  logic chunk_taken, chunk_taken_held, chunk_taken_half;
 
   always_comb begin
     chunk_taken = 1'b0;
     for (int lane = 0; lane < LANES; lane++) chunk_taken |= crossbar_ready && chunk[lane].valid;
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_taken_held <= !local_rst && chunk_taken;
+    chunk_taken_half <= filling_half;
   end
 
   // highest bank word reached by each take
@@ -545,6 +582,20 @@ module c2r_core
     if (!local_rst && sweep_start)
       assert (!reach_busy[sweep_half])
         else $error("c2r_core: sweep of half %0d started with a take for it still on its way", sweep_half);
+
+  // Batch control counts each sweep instead of reading the banks' busy
+  // flags, so every bank must be in its last sweep cycle when the count ends.
+  logic sweep_ended;
+
+  always_ff @(posedge clk) begin
+    sweep_ended <= !local_rst && control.sweep_active && control.sweep_ending;
+    if (!local_rst && control.sweep_active && control.sweep_ending)
+      assert (sweep_busy == '1)
+        else $error("c2r_core: sweep count ends with banks %b not sweeping", ~sweep_busy);
+    if (!local_rst && sweep_ended)
+      assert (sweep_busy == '0)
+        else $error("c2r_core: banks %b still sweeping after the sweep count ended", sweep_busy);
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : sweep_check
     always_ff @(posedge clk)
@@ -611,14 +662,14 @@ module c2r_core
     .oversize             (control_oversize),
     .batch_followable,
     .crossbar_idle,
-    .chunk_taken,
+    .chunk_taken          (chunk_taken_held),
+    .chunk_taken_half,
     .chunk_reach          (reach_valid[3]),
     .chunk_reach_half     (reach_half[3]),
     .chunk_reach_word,
     .sweep_start,
     .sweep_half,
     .sweep_top,
-    .sweep_busy           (|sweep_busy),
     .filling,
     .filling_half,
     .job_valid,
@@ -669,7 +720,15 @@ module c2r_core
     .rows_landed
   );
 
-  // a half's block table is cleared when a batch is granted into it
+  // A half's block table is cleared a cycle after a batch is granted into it.
+  // Its first entry is written a cycle after that at the earliest.
+  logic table_clear, table_clear_half;
+
+  always_ff @(posedge clk) begin
+    table_clear      <= !local_rst && batch_begin && batch_grant;
+    table_clear_half <= batch_half;
+  end
+
   egress_builder egress (
     .clk,
     .rst (egress_rst),
@@ -678,8 +737,8 @@ module c2r_core
     .table_entry,
     .table_enable      (filling),
     .table_half        (filling_half),
-    .table_clear       (batch_begin && batch_grant),
-    .table_clear_half  (batch_half),
+    .table_clear,
+    .table_clear_half,
     .job_valid,
     .job_drain,
     .job_half,

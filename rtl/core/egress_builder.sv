@@ -563,12 +563,18 @@ module egress_builder
 
   assign stage_half = stage_read_half[STAGES-1];
 
-  // a read is issued exactly when block_go is, which batch control sees
-  // sooner than the slots
+  // A read is issued exactly when block_go is, which gives the idle term
+  // sooner than the slots. Batch control takes it registered and reads it
+  // only under the hold, in which block_go stays low, so a cycle's lag
+  // never shows a read in flight as idle.
+  logic reads_quiet;
+
   always_comb begin
-    read_idle = !block_go;
-    for (int k = 0; k < STAGES; k++) read_idle = read_idle && stage_reads[k] == '0;
+    reads_quiet = !block_go;
+    for (int k = 0; k < STAGES; k++) reads_quiet = reads_quiet && stage_reads[k] == '0;
   end
+
+  always_ff @(posedge clk) read_idle <= reads_quiet;
 
   // bad-block bitmap and output words
   logic [255:0] bad;

@@ -49,6 +49,31 @@ module staging_memory
     .bank_idle
   );
 
+  // sweep command, one copy for each RAM row
+  // The copies are kept apart on processes of their own, since yosys merges
+  // equal flip-flops and one copy would run to all 16 banks.
+  localparam int RAM_ROWS = 4;
+  localparam int ROW_BANKS = BANKS / RAM_ROWS;
+
+  logic       row_sweep_start [RAM_ROWS];
+  logic       row_sweep_half [RAM_ROWS];
+  logic [8:0] row_sweep_top [RAM_ROWS];
+
+  for (genvar r = 0; r < RAM_ROWS; r++) begin : sweep_copy
+    logic       start_copy, half_copy;
+    logic [8:0] top_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      start_copy <= !rst && sweep_start;
+      half_copy  <= sweep_half;
+      top_copy   <= sweep_top;
+    end
+
+    assign row_sweep_start[r] = start_copy;
+    assign row_sweep_half[r]  = half_copy;
+    assign row_sweep_top[r]   = top_copy;
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : bank
     staging_bank staging_bank (
       .clk,
@@ -60,9 +85,9 @@ module staging_memory
       .read                    (bank_read[b]),
       .read_word               (read_word[b]),
       .read_taken              (read_taken[b]),
-      .sweep_start,
-      .sweep_half,
-      .sweep_top,
+      .sweep_start             (row_sweep_start[b / ROW_BANKS]),
+      .sweep_half              (row_sweep_half[b / ROW_BANKS]),
+      .sweep_top               (row_sweep_top[b / ROW_BANKS]),
       .sweep_busy              (sweep_busy[b])
     );
   end

@@ -24,17 +24,24 @@ module write_watermark
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int SET_BITS   = $clog2(SET_DEPTH);
 
-  // batch taken at the grant
+  // batch taken a cycle after the grant
+  // The grant comes from two units away, so it is registered here first.
+  // A chunk can already be taken in the cycle of the registered start, and
+  // it is counted from the cleared state with the new batch's rows, which
+  // hold from the header until batch_end.
+  logic             restart;
   logic [5:0]       last_pass;
   logic [3:0][9:0]  rows_of;
   logic             generation;
+
+  always_ff @(posedge clk) restart <= !rst && start;
 
   always_ff @(posedge clk)
     if (rst) begin
       rows_of    <= '0;
       last_pass  <= '0;
       generation <= 1'b0;
-    end else if (start) begin
+    end else if (restart) begin
       rows_of    <= lane_rows;
       last_pass  <= slices - 6'd1;
       generation <= !generation;
@@ -42,32 +49,41 @@ module write_watermark
 
   // take: a lane's chunks are its slices, pass by pass over its rows
   logic [LANES-1:0]       counted, marked;
-  logic [LANES-1:0][5:0]  pass;
-  logic [LANES-1:0][9:0]  row;
+  logic [LANES-1:0][5:0]  pass, pass_now;
+  logic [LANES-1:0][9:0]  row, row_now, rows_now;
+  logic [5:0]             last_now;
   logic                   take;
 
   always_comb begin
     take = 1'b0;
+    last_now = restart ? slices - 6'd1 : last_pass;
     for (int l = 0; l < LANES; l++) begin
-      counted[l] = crossbar_ready && chunk[l].valid;
-      marked[l]  = counted[l] && pass[l] == last_pass;
+      pass_now[l] = restart ? '0 : pass[l];
+      row_now[l]  = restart ? '0 : row[l];
+      rows_now[l] = restart ? lane_rows[l] : rows_of[l];
+      counted[l]  = crossbar_ready && chunk[l].valid;
+      marked[l]   = counted[l] && pass_now[l] == last_now;
       take |= counted[l];
     end
   end
 
   always_ff @(posedge clk)
-    if (rst || start) begin
+    if (rst) begin
       pass <= '0;
       row  <= '0;
     end else begin
       for (int l = 0; l < LANES; l++)
         if (counted[l]) begin
-          if (row[l] + 10'd1 == rows_of[l]) begin
+          if (row_now[l] + 10'd1 == rows_now[l]) begin
             row[l]  <= '0;
-            pass[l] <= pass[l] + 6'd1;
+            pass[l] <= pass_now[l] + 6'd1;
           end else begin
-            row[l] <= row[l] + 10'd1;
+            row[l]  <= row_now[l] + 10'd1;
+            pass[l] <= pass_now[l];
           end
+        end else begin
+          row[l]  <= row_now[l];
+          pass[l] <= pass_now[l];
         end
     end
 
@@ -78,7 +94,7 @@ module write_watermark
 
   always_ff @(posedge clk) begin
     staged_take   <= !rst && take;
-    staged_marked <= rst || start ? '0 : marked;
+    staged_marked <= rst ? '0 : marked;
     for (int l = 0; l < LANES; l++)
       staged_end[l] <= 17'(chunk[l].address) + 17'(chunk[l].length);
   end
@@ -108,7 +124,7 @@ module write_watermark
 
   always_ff @(posedge clk)
     for (int k = 0; k < LANDING; k++)
-      if (rst || start) landing[k] <= '0;
+      if (rst || restart) landing[k] <= '0;
       else if (k == 0) landing[0] <= set_done && set_out[LANES] == generation ? set_out[LANES-1:0] : '0;
       else landing[k] <= landing[k-1];
 
@@ -146,7 +162,7 @@ module write_watermark
   logic [LANES-1:0][16:0] released_end;
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst || restart) begin
       write_pointer  <= '0;
       landed_pointer <= '0;
       read_pointer   <= '0;
@@ -172,7 +188,7 @@ module write_watermark
   logic [16:0]      most;
 
   always_ff @(posedge clk)
-    if (rst || start) begin
+    if (rst || restart) begin
       pair_most <= '0;
       most      <= '0;
     end else begin
@@ -186,10 +202,10 @@ module write_watermark
     end
 
   always_ff @(posedge clk)
-    if (rst || start) watermark <= '0;
+    if (rst || restart) watermark <= '0;
     else if (most > watermark) watermark <= most;
 
-  always_ff @(posedge clk) rows_landed <= !rst && !start && !lost && group == rows_of[0];
+  always_ff @(posedge clk) rows_landed <= !rst && !restart && !lost && group == rows_of[0];
 
 `ifndef SYNTHESIS
   logic [SET_BITS:0] sets_held;

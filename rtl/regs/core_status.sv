@@ -208,6 +208,51 @@ module core_status
 
   assign words = {{28'd0, status_bits}, credit_words, counters};
 
+  // log sources, registered together
+  // The sources lie across the core and the frame counts come through the
+  // crossing and a subtraction, so the log runs a cycle behind the counters.
+  // Events of one cycle stay together, which keeps the order and the count
+  // of lost events.
+  logic        log_dropped, log_aborted, log_clock, log_lane, log_egress, log_corrected;
+  logic        log_bad, log_header, log_overflow;
+  logic [7:0]  log_reason, log_partition;
+  logic [15:0] log_sequence;
+  logic        log_egress_half, log_corrected_half;
+  logic [12:0] log_egress_word, log_corrected_address;
+  logic [8:0]  log_far;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_dropped   <= 1'b0;
+      log_aborted   <= 1'b0;
+      log_clock     <= 1'b0;
+      log_lane      <= 1'b0;
+      log_egress    <= 1'b0;
+      log_corrected <= 1'b0;
+      log_bad       <= 1'b0;
+      log_header    <= 1'b0;
+      log_overflow  <= 1'b0;
+    end else begin
+      log_dropped   <= batch_dropped;
+      log_aborted   <= batch_aborted;
+      log_clock     <= failure_clock;
+      log_lane      <= failure_lane;
+      log_egress    <= egress_uncorrectable;
+      log_corrected <= corrected_any;
+      log_bad       <= bad_delta != '0;
+      log_header    <= header_delta != '0;
+      log_overflow  <= overflow_delta != '0;
+    end
+    log_reason            <= batch_reason;
+    log_sequence          <= batch_sequence;
+    log_partition         <= egress_partition;
+    log_egress_half       <= egress_half;
+    log_egress_word       <= egress_word;
+    log_corrected_half    <= error_half[corrected_bank];
+    log_corrected_address <= corrected_address;
+    log_far               <= far_sent;
+  end
+
   // log events, one a cycle into a small queue
   logic        push;
   logic [47:0] entry;
@@ -215,16 +260,16 @@ module core_status
   always_comb begin
     push  = 1'b1;
     entry = '0;
-    if (batch_dropped)                entry = {8'd1, batch_reason, 16'd0, batch_sequence};
-    else if (batch_aborted)           entry = {8'd2, batch_reason, 16'd0, batch_sequence};
-    else if (failure_clock)           entry = {8'd7, 8'd1, 32'd0};
-    else if (failure_lane)            entry = {8'd7, 8'd2, 32'd0};
-    else if (egress_uncorrectable)    entry = {8'd6, egress_partition, 18'd0, egress_half, egress_word};
-    else if (corrected_any)           entry = {8'd5, 8'd0, 18'd0, error_half[corrected_bank], corrected_address};
-    else if (bad_delta != '0)         entry = {8'd3, 8'd1, 23'd0, far_sent};
-    else if (header_delta != '0)      entry = {8'd4, 8'd0, 32'd0};
-    else if (overflow_delta != '0)    entry = {8'd9, 8'd0, 23'd0, far_sent};
-    else                              push  = 1'b0;
+    if (log_dropped)        entry = {8'd1, log_reason, 16'd0, log_sequence};
+    else if (log_aborted)   entry = {8'd2, log_reason, 16'd0, log_sequence};
+    else if (log_clock)     entry = {8'd7, 8'd1, 32'd0};
+    else if (log_lane)      entry = {8'd7, 8'd2, 32'd0};
+    else if (log_egress)    entry = {8'd6, log_partition, 18'd0, log_egress_half, log_egress_word};
+    else if (log_corrected) entry = {8'd5, 8'd0, 18'd0, log_corrected_half, log_corrected_address};
+    else if (log_bad)       entry = {8'd3, 8'd1, 23'd0, log_far};
+    else if (log_header)    entry = {8'd4, 8'd0, 32'd0};
+    else if (log_overflow)  entry = {8'd9, 8'd0, 23'd0, log_far};
+    else                    push  = 1'b0;
   end
 
   localparam int EVENT_BITS = $clog2(EVENT_DEPTH);

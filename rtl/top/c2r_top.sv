@@ -154,10 +154,18 @@ module c2r_top
   logic [15:0] rx_next_start;
   logic        rx_values_update;
 
+  // The core forms next_batch from its take of the parser, so the crossing
+  // samples a registered copy, a cycle older.
+  logic [15:0] next_batch_held;
+
+  always_ff @(posedge core_clk)
+    if (crossing_core_rst) next_batch_held <= '0;
+    else                   next_batch_held <= next_batch;
+
   cdc_value #(.WIDTH(20)) receiver_crossing (
     .source_clk         (core_clk),
     .source_rst         (crossing_core_rst),
-    .source_value       ({card_epoch, next_batch}),
+    .source_value       ({card_epoch, next_batch_held}),
     .destination_clk    (rx_sclk),
     .destination_rst    (1'b0),
     .destination_value  ({rx_card_epoch, rx_next_start}),

@@ -84,8 +84,8 @@ module tb_egress;
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_half, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready,
     .bases_valid, .oversize, .batch_followable (followable), .crossbar_idle, .chunk_taken,
-    .chunk_reach, .chunk_reach_half, .chunk_reach_word,
-    .sweep_start, .sweep_half, .sweep_top, .sweep_busy,
+    .chunk_taken_half (filling_half), .chunk_reach, .chunk_reach_half, .chunk_reach_word,
+    .sweep_start, .sweep_half, .sweep_top,
     .filling, .filling_half,
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
     .job_ready, .job_done, .job_rows,
@@ -172,11 +172,11 @@ module tb_egress;
                                      bank_read[valid_banks[0]].word == bank_read[valid_banks[1]].word))
       check(1'b0, $sformatf("reads on banks %p, not one pair at one bank word", valid_banks));
 
-    // sweeps
+    // sweeps, a cycle through the row copies and then one word a cycle
     if (rst) sweep_left = SWEEP_CYCLES;
     else if (sweep_left > 0) sweep_left--;
     else if (sweep_start) begin
-      sweep_left = int'(sweep_top) + 1;
+      sweep_left = int'(sweep_top) + 3;
       swept_half = sweep_half;
       swept_top = int'(sweep_top);
       sweeps[sweep_half]++;
@@ -187,6 +187,8 @@ module tb_egress;
         end
     end
     sweep_busy = sweep_left > 0;
+    if (!rst && sweep_busy)
+      check(!halves_free[swept_half], $sformatf("half %0d free while its sweep runs", swept_half));
   end
 
   // a half is granted only all zero, swept or skipped
@@ -733,18 +735,24 @@ module tb_egress;
     for (int k = 0; k < 8; k++) drop(number + k, 1, null, 1'b1);
     repeat (40) @(negedge clk);
     check(records.size() == 8 && stream_record == 8, $sformatf("%0d notices of 8 written", stream_record));
+    // the parser never raises a request and a drop together
     batch_drop = 1'b1;
     batch_drop_sequence = 16'(number + 8);
     batch_drop_reason = 8'd1;
+    for (int k = 0; k < 15; k++) begin
+      #1;
+      check(!batch_drop_ready, "ninth record dropped while the ring is full");
+      @(negedge clk);
+    end
+    batch_drop = 1'b0;
     batch_begin = 1'b1;
     batch_begin_sequence = 16'(number + 9);
-    for (int k = 0; k < 30; k++) begin
+    for (int k = 0; k < 15; k++) begin
       #1;
-      check(!batch_drop_ready && !batch_grant, "ninth record taken while the ring is full");
+      check(!batch_grant, "ninth record granted while the ring is full");
       @(negedge clk);
     end
     batch_begin = 1'b0;
-    batch_drop = 1'b0;
     confirm_now(number);
     repeat (10) @(negedge clk);
     drop(number + 8, 1, null, 1'b1);
