@@ -55,7 +55,7 @@ which means it is all zero with valid check bits.
        and no sweep is running if the half must be swept
    * - sweeping
      - reset, or ``sweep_start`` for a dropped or aborted half
-     - ``sweep_busy`` is low, at least 3 cycles after the start
+     - batch control's count of the sweep ends (see Unit boundaries)
 
 After reset both halves wait for the banks' own sweep of both halves, so no
 ``sweep_start`` is sent for it. A drained half is all zero because every word
@@ -63,10 +63,10 @@ the egress reads is cleared, so it needs no sweep. Sweeps run one at a time.
 
 A dropped or aborted half is swept only if a write has reached it since its
 last sweep or complete drain. Batch control keeps a written flag for each
-half. It is set by ``chunk_taken``, a chunk taken by the crossbar in a cycle
-in which ``filling_half`` names the half. The crossbar samples ``fill_half``
-with every chunk it takes, so the flag is set before any of its writes
-reaches a bank, and the writes still in the crossbar and bank pipelines are
+half. It is set by ``chunk_taken``, which the core registers a cycle after
+the crossbar takes a chunk, together with the ``filling_half`` of the take
+(``chunk_taken_half``). The crossbar samples ``fill_half`` with every chunk
+it takes, so the writes still in the crossbar and bank pipelines are
 counted. The flag is cleared when the half's sweep starts, when the egress
 issues the end notice of a drained batch, and by reset, which sweeps both
 halves. The egress clears every word it reads to zero, including the reads
@@ -514,14 +514,15 @@ completes in the same cycle as before.
      - parser
      - a flip-flop set from the next state, like the grant. The 16-bit
        compare of ``batch_drop_sequence`` with the filling batch's sequence
-       is registered, and so is the reason compare.
+       and the reason compare are registered together.
      - drop held by the parser until ready
      - The parser holds a drop and its fields until it is taken, so the
-       registered compare belongs to the drop it is used for from the drop's
-       second cycle on. While an oversize drop of batch control is
-       outstanding, a new drop is not taken in its first cycle, because only
-       the compare tells a repeat of it from a lone drop.
-     - 1 for the parser's drop that follows an oversize batch, 0 otherwise
+       registered compare made in the drop's first cycle belongs to it in
+       the second, and the readiness formed then holds in the third. While
+       an oversize drop of batch control is outstanding, a new drop is
+       taken no sooner than its third cycle, because only the compare tells
+       a repeat of it from a lone drop.
+     - 2 for the parser's drop that follows an oversize batch, 0 otherwise
    * - ``table_clear``, ``table_clear_half``
      - core (grant)
      - egress builder, group tables
@@ -554,6 +555,15 @@ completes in the same cycle as before.
      - unchanged, one entry a cycle
      - None. The flags are formed from the next state of the pointers and
        epochs.
+     - 0
+   * - ``notice_sent``, ``notice_sent_sequence``
+     - transmit side crossing
+     - batch control (confirmation)
+     - The sequence of the head record is held in a flip-flop, updated when
+       the head moves or its record is written, so the notice is compared
+       with a register and not with a LUT RAM read.
+     - unchanged
+     - None. A simulation assertion holds the register equal to the record.
      - 0
    * - ``chunk_taken`` and the half it was taken for
      - scatter lanes and crossbar
@@ -622,7 +632,8 @@ No handshake completes while ``rst`` is high.
    * - ``batch_grant``, ``batch_half``
      - out
      - 1, 1
-     - grant in the cycle the request is taken, and the half granted
+     - flip-flops. A request is granted in a cycle in which ``batch_begin``
+       and ``batch_grant`` are both high, into ``batch_half``.
    * - ``batch_end``
      - in
      - 1
@@ -631,11 +642,11 @@ No handshake completes while ``rst`` is high.
      - in
      - 1, 16, 8
      - drop the filling batch before its ``batch_end``, or record a batch
-       that has no half
+       that has no half. Never high together with ``batch_begin``.
    * - ``batch_drop_ready``
      - out
      - 1
-     - a drop is taken in a cycle where both are high
+     - flip-flop, a drop is taken in a cycle where both are high
    * - ``bases_valid``, ``oversize``
      - in
      - 1, 1
@@ -650,10 +661,10 @@ No handshake completes while ``rst`` is high.
      - in
      - 1
      - no staging write pending
-   * - ``chunk_taken``
+   * - ``chunk_taken``, ``chunk_taken_half``
      - in
-     - 1
-     - the crossbar takes a chunk for ``filling_half`` in this cycle
+     - 1, 1
+     - the crossbar took a chunk in the previous cycle, for this half
    * - ``chunk_reach``, ``chunk_reach_half``, ``chunk_reach_word``
      - in
      - 1, 1, 9
@@ -663,10 +674,6 @@ No handshake completes while ``rst`` is high.
      - out
      - 1, 1, 9
      - one-cycle sweep request to every bank, up to bank word ``sweep_top``
-   * - ``sweep_busy``
-     - in
-     - 1
-     - OR of the banks' ``sweep_busy``
    * - ``filling``, ``filling_half``
      - out
      - 1, 1
@@ -684,7 +691,8 @@ No handshake completes while ``rst`` is high.
    * - ``egress_read_idle``
      - in
      - 1
-     - no staging read in flight
+     - registered, no staging read was in flight or issued in the previous
+       cycle
    * - ``egress_hold``
      - out
      - 1
@@ -733,7 +741,7 @@ No handshake completes while ``rst`` is high.
    * - ``table_clear``, ``table_clear_half``
      - in
      - 1, 1
-     - ``batch_grant`` and ``batch_half``
+     - the grant and its half, registered in the core
    * - job ports, ``hold``, ``tx_flush``, ``read_idle``
      - 
      - 
@@ -791,11 +799,12 @@ No handshake completes while ``rst`` is high.
    * - ``start``
      - in
      - 1
-     - the grant of a half, which starts a batch
+     - the grant of a half, which starts a batch a cycle later
    * - ``slices``, ``lane_rows``
      - in
      - 6, 4 x 10
-     - slices of a prefix and rows of each lane, taken at ``start``
+     - slices of a prefix and rows of each lane, taken a cycle after
+       ``start`` and held by the parser until ``batch_end``
    * - ``chunk``, ``crossbar_ready``
      - in
      - 4 x ``chunk_t``, 1

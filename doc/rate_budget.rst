@@ -590,6 +590,42 @@ retirement of the batch's last staging write, and adds the three assumed
 parts. The worst latency in the tables, apart from the misses below, is
 1,317 ns at 6 units and 1,328 ns at 8 units.
 
+The registers at the unit boundaries of the egress side (see "Egress",
+section Unit boundaries) add the cycles below. None of them lies on the path
+from a batch's last word to its first block, so the parts above do not change.
+The grant and the drop readiness are formed from the next state of batch
+control and keep their cycle, and a sweep still frees its half
+``sweep_top`` + 4 cycles after batch control starts it.
+
+.. list-table:: Cycles added at the egress side's unit boundaries
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Where it shows
+   * - parser's drop of a batch that batch control dropped for oversize
+     - 2
+     - oversize batches, which send no block
+   * - grant to the clear of the half's block table
+     - 1
+     - none, the first table write comes a cycle later
+   * - chunk take to the half's written flag
+     - 1
+     - none, the flag is read after a settle of 4 cycles
+   * - staging reads idle to the FIFO flush acknowledge and the release of
+       an aborted half
+     - 1
+     - tx reset only
+   * - log sources to the event log
+     - 1
+     - register reads of the log
+   * - ``next_batch`` to the receiver crossing
+     - 1
+     - none, the value is held under a handshake of several cycles
+   * - end of a sweep after reset, and of a sweep with a top of 0
+     - -1
+     - the first grant after a core reset
+
 A batch whose rows are prefixes only has no work before its last word that
 the gate could hold back, and all of its slices follow the prefix sum. The
 egress follows such a batch as its rows land (see "Egress"). Its latency

@@ -294,11 +294,21 @@ A batch of b bytes is swept in ceil(b / 128) cycles, and a batch of 64 KiB
 in 512 cycles (5,461 ns). A half that no write reached is freed without a
 sweep.
 
+The sweep command reaches the banks through a register copy for each of the
+four RAM rows, placed with its row, so batch control's single register
+drives four loads instead of sixteen banks across the die. The copies are
+kept apart by a keep on a process of their own, and ``flow/ooc/row_copies.sh``
+checks that synthesis keeps four of them. A bank therefore starts a sweep one
+cycle after ``sweep_start``.
+
 The sweep address counts down in LUTs with no carry chain, so that the end
 of a sweep is the compare of the address with 1, registered a cycle ahead.
 ``sweep_busy`` is high during a sweep. A ``sweep_start`` during a sweep is
 ignored. No write may reach a half while it is being swept, so no batch may
-fill a half before its sweep has ended.
+fill a half before its sweep has ended. Every bank sweeps one word a cycle
+and nothing else writes the swept half, so batch control counts the sweep
+itself and ``sweep_busy`` is read only by a simulation assertion in the core,
+which checks that every bank is in its last sweep cycle when the count ends.
 
 Latencies
 ---------
@@ -329,7 +339,7 @@ Latencies
      - 512
    * - ``sweep_start``
      - sweep done, ``sweep_busy`` low
-     - ``sweep_top`` + 2
+     - ``sweep_top`` + 3
 
 Ports
 -----
@@ -358,7 +368,9 @@ Ports
      - decoded word and flags, 5 cycles after the read
    * - ``sweep_start``, ``sweep_half``, ``sweep_top``, ``sweep_busy[16]``
      - in, in, in, out
-     - sweep of one half from bank word ``sweep_top`` down to 0
+     - sweep of one half from bank word ``sweep_top`` down to 0, through a
+       register copy for each RAM row. ``sweep_busy`` is for simulation
+       checks only.
    * - ``read_error*[16]``
      - out
      - errors found by the egress decoders, on the bank that was read

@@ -72,7 +72,7 @@ def main():
 
     if report:
         fail(", ".join(report))
-    sizes = ", ".join(f"{stage} {width} bits" for stage, width in stages)
+    sizes = ", ".join(f"{stage} {width} bit{'s' if width > 1 else ''}" for stage, width in stages)
     print(f"check_row_copies: PASS: {ROWS} copies of {group} ({sizes}) on flip-flops of their own")
 
 

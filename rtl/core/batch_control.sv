@@ -126,8 +126,10 @@ module batch_control
   assign batch_drop_ready = drop_open && !rst;
   assign grant_take = batch_begin && batch_grant;
 
-  // An oversize batch is dropped here, so the parser's drop for it is absorbed.
-  // drop_repeat is the registered compare of the held drop's fields.
+  // An oversize batch is dropped here, so the parser's drop for it is
+  // absorbed. Once the filling batch has ended the parser is on a later
+  // batch, so a drop from then on gets its own record even though the half
+  // is not sealed.
   assign drop_filling = batch_drop && batch_drop_ready && filling && !ended;
   assign drop_alone = batch_drop && batch_drop_ready && !(filling && !ended) && !drop_repeat;
 
@@ -146,10 +148,13 @@ module batch_control
   assign convert = flush_state == FLUSH_WAIT && egress_read_idle;
 
   // confirmation
-  logic confirm;
+  // The sequence of the head record is held in a register, so the notice is
+  // compared with a register and not with a LUT RAM read.
+  logic                  confirm;
+  logic [15:0]           head_sequence;
+  logic [INDEX_BITS-1:0] head_index_next;
 
-  assign confirm = notice_sent && !convert && head != issue &&
-                   record_sequence[head_index] == notice_sent_sequence;
+  assign confirm = notice_sent && !convert && head != issue && head_sequence == notice_sent_sequence;
 
   // job for the egress
   logic job_busy;
@@ -211,6 +216,14 @@ module batch_control
       default:         return record_reason[index];
     endcase
   endfunction
+
+  assign head_index_next = rst ? '0 : head_index + INDEX_BITS'(confirm);
+
+  always_ff @(posedge clk)
+    if (record_write && record_write_index == head_index_next)
+      head_sequence <= grant_take ? batch_begin_sequence : batch_drop_sequence;
+    else
+      head_sequence <= record_sequence[head_index_next];
 
   assign job_half = record_half[issue_index];
   assign job_sequence = record_sequence[issue_index];
@@ -411,37 +424,60 @@ module batch_control
   end
 
   // next state of the grant and drop conditions
-  logic                filling_next, ended_next, last_oversize_next;
-  logic [INDEX_BITS:0] used_next;
-  logic                ring_full_next, repeat_next;
+  // The parser's request and drop arrive from across the die, so each is
+  // applied last: a grant always closes the next grant, and the drop only
+  // selects between terms formed without it. The compare of a drop's fields
+  // is registered, so while an oversize drop of ours is outstanding a drop is
+  // taken in its third cycle, once the compare belongs to it.
+  logic                drop_old, drop_match;
+  logic [INDEX_BITS:0] used;
+  logic                full_plus, full_same, ring_full_next;
+  logic                ending_stays, filling_stays, filling_next, ended_next, last_oversize_next;
+  logic [1:0]          free_next;
+
+  assign used = tail - head;
 
   always_comb begin
-    filling_next       = grant_take || filling && !(drop_filling || overflow || seal);
-    ended_next         = !grant_take && (ended || filling && batch_end);
+    full_plus      = used + (INDEX_BITS+1)'(1) - (INDEX_BITS+1)'(confirm) == (INDEX_BITS+1)'(RECORDS);
+    full_same      = used - (INDEX_BITS+1)'(confirm) == (INDEX_BITS+1)'(RECORDS);
+    ring_full_next = grant_take || drop_alone ? full_plus : full_same;
+
+    // filling and not ended, before a drop of the filling batch
+    ending_stays  = filling && !(bases_valid && oversize) && !(ended && bases_seen && settled);
+    filling_stays = ending_stays && !drop_filling;
+    filling_next  = grant_take || filling_stays;
+    ended_next    = !grant_take && (ended || filling && batch_end);
     last_oversize_next = !(grant_take || drop_alone) && (last_oversize || overflow);
-    used_next          = tail - head + (INDEX_BITS+1)'(grant_take || drop_alone) - (INDEX_BITS+1)'(confirm);
-    ring_full_next     = used_next == (INDEX_BITS+1)'(RECORDS);
-    repeat_next        = last_oversize_next && batch_drop_reason == REASON_OVERSIZE &&
-                         batch_drop_sequence == filling_sequence;
+
+    // a half free in the next cycle, unless a grant takes it
+    for (int h = 0; h < 2; h++)
+      free_next[h] = half_state[h] == HALF_FREE ||
+                     half_state[h] == HALF_HELD && !convert && confirm &&
+                     record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0] ||
+                     (half_state[h] == HALF_DROPPED || half_state[h] == HALF_ABORTED) &&
+                     release_ready[h] && !half_written[h] ||
+                     half_state[h] == HALF_SWEEPING && sweep_active && sweep_ending;
   end
 
-  // Once the filling batch has ended the parser is on a later batch, so a
-  // drop from then on gets its own record even though the half is not sealed.
-  // While an oversize drop of ours is outstanding, a drop is taken only from
-  // its second cycle, when the registered compare belongs to it.
   always_ff @(posedge clk)
     if (rst) begin
       grant_open  <= 1'b0;
       drop_open   <= 1'b1;
+      drop_old    <= 1'b0;
       drop_repeat <= 1'b0;
       batch_half  <= 1'b1;
     end else begin
-      grant_open  <= !filling_next && !ring_full_next && (half_next[0] == HALF_FREE || half_next[1] == HALF_FREE);
+      grant_open  <= !grant_take && !filling_stays && !(drop_alone ? full_plus : full_same) && free_next != '0;
       batch_half  <= half_next[0] != HALF_FREE;
+      drop_old    <= batch_drop && !batch_drop_ready;
       drop_open   <= filling_next && !ended_next ||
-                     (!last_oversize_next || batch_drop && !batch_drop_ready) && (repeat_next || !ring_full_next);
-      drop_repeat <= repeat_next;
+                     (!last_oversize_next || drop_old && batch_drop && !batch_drop_ready) &&
+                     (last_oversize_next && drop_match || !ring_full_next);
+      drop_repeat <= last_oversize_next && drop_match;
     end
+
+  always_ff @(posedge clk)
+    drop_match <= batch_drop_reason == REASON_OVERSIZE && batch_drop_sequence == filling_sequence;
 
   // flush handshake with the transmit side
   always_ff @(posedge clk) begin
@@ -491,7 +527,7 @@ module batch_control
   always_ff @(posedge clk) begin
     confirm_mismatch <= !rst && notice_sent && !confirm;
     event_valid <= !rst && confirm;
-    event_sequence <= record_sequence[head_index];
+    event_sequence <= head_sequence;
     event_reason <= reason_of(head_index);
     event_rows <= record_state[head_index] == RECORD_ENDED ? record_rows[head_index] : 12'd0;
     case (record_state[head_index])
@@ -507,6 +543,8 @@ module batch_control
   // the registered readiness against the decode of the current state
   always_ff @(posedge clk)
     if (!rst) begin
+      assert (head_sequence == record_sequence[head_index])
+        else $error("batch_control: held head sequence differs from the head record");
       assert (grant_open == (!filling && !ring_full && (half_state[0] == HALF_FREE || half_state[1] == HALF_FREE)))
         else $error("batch_control: registered grant differs from the state");
       assert (batch_half == (half_state[0] != HALF_FREE))

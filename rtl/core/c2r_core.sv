@@ -583,6 +583,13 @@ module c2r_core
       assert (!reach_busy[sweep_half])
         else $error("c2r_core: sweep of half %0d started with a take for it still on its way", sweep_half);
 
+  // The watermark clears a cycle after the grant, so the builder must not
+  // take the new batch as a followed half in that cycle.
+  always_ff @(posedge clk)
+    if (!local_rst && landed.restart)
+      assert (!(job_valid && job_ready && job_drain && filling && job_half == filling_half))
+        else $error("c2r_core: followed half taken before the watermark cleared");
+
   // Batch control counts each sweep instead of reading the banks' busy
   // flags, so every bank must be in its last sweep cycle when the count ends.
   logic sweep_ended;

@@ -48,42 +48,60 @@ module write_watermark
     end
 
   // take: a lane's chunks are its slices, pass by pass over its rows
+  // Each lane counts the rows left in its pass and keeps as flags whether
+  // the next chunk ends the pass and whether the pass is the last, so the
+  // crossbar's late ready only selects among values formed from registers.
   logic [LANES-1:0]       counted, marked;
   logic [LANES-1:0][5:0]  pass, pass_now;
-  logic [LANES-1:0][9:0]  row, row_now, rows_now;
-  logic [5:0]             last_now;
+  logic [LANES-1:0][9:0]  left, left_now;
+  logic [LANES-1:0]       wrap, wrap_now, on_last, on_last_now;
+  logic [LANES-1:0]       single_row, rows_single;
+  logic                   one_slice;
   logic                   take;
+
+  always_ff @(posedge clk) begin
+    one_slice <= slices == 6'd1;
+    for (int l = 0; l < LANES; l++) single_row[l] <= lane_rows[l] == 10'd1;
+  end
 
   always_comb begin
     take = 1'b0;
-    last_now = restart ? slices - 6'd1 : last_pass;
     for (int l = 0; l < LANES; l++) begin
-      pass_now[l] = restart ? '0 : pass[l];
-      row_now[l]  = restart ? '0 : row[l];
-      rows_now[l] = restart ? lane_rows[l] : rows_of[l];
-      counted[l]  = crossbar_ready && chunk[l].valid;
-      marked[l]   = counted[l] && pass_now[l] == last_now;
+      left_now[l]    = restart ? lane_rows[l] : left[l];
+      pass_now[l]    = restart ? '0 : pass[l];
+      wrap_now[l]    = restart ? single_row[l] : wrap[l];
+      on_last_now[l] = restart ? one_slice : on_last[l];
+      counted[l]     = crossbar_ready && chunk[l].valid;
+      marked[l]      = counted[l] && on_last_now[l];
       take |= counted[l];
     end
   end
 
   always_ff @(posedge clk)
     if (rst) begin
-      pass <= '0;
-      row  <= '0;
+      left        <= '0;
+      pass        <= '0;
+      wrap        <= '0;
+      on_last     <= '0;
+      rows_single <= '0;
     end else begin
+      if (restart) rows_single <= single_row;
       for (int l = 0; l < LANES; l++)
-        if (counted[l]) begin
-          if (row_now[l] + 10'd1 == rows_now[l]) begin
-            row[l]  <= '0;
-            pass[l] <= pass_now[l] + 6'd1;
-          end else begin
-            row[l]  <= row_now[l] + 10'd1;
-            pass[l] <= pass_now[l];
-          end
+        if (counted[l] && wrap_now[l]) begin
+          left[l]    <= restart ? lane_rows[l] : rows_of[l];
+          pass[l]    <= pass_now[l] + 6'd1;
+          wrap[l]    <= restart ? single_row[l] : rows_single[l];
+          on_last[l] <= pass_now[l] + 6'd1 == (restart ? slices - 6'd1 : last_pass);
+        end else if (counted[l]) begin
+          left[l]    <= left_now[l] - 10'd1;
+          pass[l]    <= pass_now[l];
+          wrap[l]    <= left_now[l] == 10'd2;
+          on_last[l] <= on_last_now[l];
         end else begin
-          row[l]  <= row_now[l];
-          pass[l] <= pass_now[l];
+          left[l]    <= left_now[l];
+          pass[l]    <= pass_now[l];
+          wrap[l]    <= wrap_now[l];
+          on_last[l] <= on_last_now[l];
         end
     end
 
@@ -146,19 +164,18 @@ module write_watermark
   end
 
   // release four rows at a time, in row order
-  logic [9:0]       group;
-  logic [LANES-1:0] present, ready;
-  logic             release_group;
+  // Each lane counts its rows left and keeps whether it has a row in the
+  // next group as a flag, so no compare lies before the release.
+  logic [LANES-1:0][9:0] rows_left;
+  logic [LANES-1:0]      present, ready;
+  logic                  release_group;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      present[l] = group < rows_of[l];
-      ready[l]   = !present[l] || landed_pointer[l] != read_pointer[l];
-    end
-    release_group = !lost && group < rows_of[0] && ready == '1;
+    for (int l = 0; l < LANES; l++) ready[l] = !present[l] || landed_pointer[l] != read_pointer[l];
+    release_group = !lost && present[0] && ready == '1;
   end
 
-  logic [LANES-1:0]       released;
+  logic [LANES-1:0]       released, released_inside;
   logic [LANES-1:0][16:0] released_end;
 
   always_ff @(posedge clk) begin
@@ -166,24 +183,34 @@ module write_watermark
       write_pointer  <= '0;
       landed_pointer <= '0;
       read_pointer   <= '0;
-      group          <= '0;
       lost           <= 1'b0;
       released       <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        rows_left[l] <= rst ? '0 : lane_rows[l];
+        present[l]   <= !rst && lane_rows[l] != '0;
+      end
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (staged_marked[l]) write_pointer[l] <= write_pointer[l] + 1'b1;
         if (landing[LANDING-1][l]) landed_pointer[l] <= landed_pointer[l] + 1'b1;
-        if (release_group && present[l]) read_pointer[l] <= read_pointer[l] + 1'b1;
+        if (release_group && present[l]) begin
+          read_pointer[l] <= read_pointer[l] + 1'b1;
+          rows_left[l]    <= rows_left[l] - 10'd1;
+          present[l]      <= rows_left[l] != 10'd1;
+        end
       end
       // a lane far ahead of the others stops the watermark, the seal then covers the batch
       if ((staged_marked & full) != '0) lost <= 1'b1;
-      if (release_group) group <= group + 10'd1;
       released <= release_group ? present : '0;
     end
     released_end <= head_end;
+    for (int l = 0; l < LANES; l++) released_inside[l] <= head_end[l] <= block_end_bytes;
   end
 
   // largest released end inside the builder's block
+  // The end is compared with the block's end a cycle early. The builder's
+  // block end only grows within a batch, so the older bound can only leave a
+  // release out, which keeps the watermark lower, never higher.
   logic [1:0][16:0] pair_most;
   logic [16:0]      most;
 
@@ -194,8 +221,8 @@ module write_watermark
     end else begin
       for (int p = 0; p < 2; p++) begin
         logic [16:0] low, high;
-        low  = released[2*p] && released_end[2*p] <= block_end_bytes ? released_end[2*p] : '0;
-        high = released[2*p+1] && released_end[2*p+1] <= block_end_bytes ? released_end[2*p+1] : '0;
+        low  = released[2*p] && released_inside[2*p] ? released_end[2*p] : '0;
+        high = released[2*p+1] && released_inside[2*p+1] ? released_end[2*p+1] : '0;
         pair_most[p] <= low > high ? low : high;
       end
       most <= pair_most[0] > pair_most[1] ? pair_most[0] : pair_most[1];
@@ -205,12 +232,59 @@ module write_watermark
     if (rst || restart) watermark <= '0;
     else if (most > watermark) watermark <= most;
 
-  always_ff @(posedge clk) rows_landed <= !rst && !restart && !lost && group == rows_of[0];
+  always_ff @(posedge clk) rows_landed <= !rst && !restart && !lost && !present[0];
 
 `ifndef SYNTHESIS
   logic [SET_BITS:0] sets_held;
+  logic [5:0]        slices_at_start;
+  logic [3:0][9:0]   rows_at_start;
 
   assign sets_held = set_tail - set_head;
+
+  // the pass count of each lane against a plain row counter
+  logic [LANES-1:0][9:0] shadow_row;
+  logic [LANES-1:0][5:0] shadow_pass;
+  logic [LANES-1:0]      shadow_marked;
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      shadow_marked[l] = counted[l] && (restart ? '0 : shadow_pass[l]) == (restart ? slices - 6'd1 : last_pass);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_row  <= '0;
+      shadow_pass <= '0;
+    end else
+      for (int l = 0; l < LANES; l++) begin
+        logic [9:0] row_now, rows_now;
+        logic [5:0] pass_start;
+        row_now    = restart ? '0 : shadow_row[l];
+        rows_now   = restart ? lane_rows[l] : rows_of[l];
+        pass_start = restart ? '0 : shadow_pass[l];
+        shadow_row[l]  <= row_now;
+        shadow_pass[l] <= pass_start;
+        if (counted[l]) begin
+          if (row_now + 10'd1 == rows_now) begin
+            shadow_row[l]  <= '0;
+            shadow_pass[l] <= pass_start + 6'd1;
+          end else begin
+            shadow_row[l] <= row_now + 10'd1;
+          end
+        end
+      end
+    if (!rst)
+      assert (marked == shadow_marked)
+        else $error("write_watermark: last slices %b, a row counter gives %b", marked, shadow_marked);
+  end
+
+  // the batch's sizes are taken a cycle after the grant, so they must hold over it
+  always_ff @(posedge clk) begin
+    slices_at_start <= slices;
+    rows_at_start   <= lane_rows;
+    if (!rst && restart)
+      assert (slices == slices_at_start && lane_rows == rows_at_start)
+        else $error("write_watermark: slices or lane rows changed in the cycle after the grant");
+  end
 
   always_ff @(posedge clk)
     if (!rst) begin
