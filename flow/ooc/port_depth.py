@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """LUT levels between each port of a synthesized unit and its registers.
 
-usage: port_depth.py NETLIST_JSON TOP [--limit N] [--except PORT ...]
+usage: port_depth.py NETLIST_JSON TOP [--limit N] [--except PORT ...] [--path PORT]
 
 For an input port, the most cells on any path from the port to a flip-flop,
 block RAM or LUT RAM write input. For an output port, the most cells on any
 path from a flip-flop or RAM output to the port. A carry chain counts as one
 level, and so does a LUT RAM read. With --limit the run fails when a port
-other than those excepted has more levels than the limit.
+other than those excepted has more levels than the limit. --path prints the
+cells of the deepest path of one port.
 """
 
 import argparse
@@ -34,6 +35,7 @@ def main():
     parser.add_argument("top")
     parser.add_argument("--limit", type=int)
     parser.add_argument("--except", dest="excepted", nargs="*", default=[])
+    parser.add_argument("--path")
     args = parser.parse_args()
 
     try:
@@ -71,30 +73,34 @@ def main():
 
     @lru_cache(maxsize=None)
     def forward(bit):
-        # most levels from this net bit to a register input
-        best = 0
+        # most levels from this net bit to a register input, and the cells on the way
+        best = (0, ())
         for name, pin in readers.get(bit, []):
             for out, next_bit in outputs_of(name, pin):
                 step = 0 if pin == "CIN" and out == "COUT" else 1
-                best = max(best, step + forward(next_bit))
+                levels, cells_after = forward(next_bit)
+                if step + levels > best[0]:
+                    best = (step + levels, (name,) + cells_after)
         return best
 
     @lru_cache(maxsize=None)
     def backward(bit):
-        # most levels from a register output to this net bit
+        # most levels from a register output to this net bit, and the cells on the way
         if bit not in driver:
-            return 0
+            return (0, ())
         name, out = driver[bit]
         kind = cells[name]["type"]
         if kind not in THROUGH:
-            return 0
-        best = 0
+            return (0, ())
+        best = (0, ())
         for pin in THROUGH[kind][0]:
             for source in cells[name]["connections"].get(pin, []):
                 if isinstance(source, str):
                     continue
                 step = 0 if pin == "CIN" and out == "COUT" else 1
-                best = max(best, step + backward(source))
+                levels, cells_before = backward(source)
+                if step + levels > best[0]:
+                    best = (step + levels, cells_before + (name,))
         return best
 
     sys.setrecursionlimit(100000)
@@ -103,11 +109,12 @@ def main():
         bits = [bit for bit in info["bits"] if not isinstance(bit, str)]
         if not bits:
             continue
-        if info["direction"] == "input":
-            levels = max(forward(bit) for bit in bits)
-        else:
-            levels = max(backward(bit) for bit in bits)
+        walk = forward if info["direction"] == "input" else backward
+        levels, path = max(walk(bit) for bit in bits)
         print(f"{info['direction']:6} {port:32} {levels}")
+        if port == args.path:
+            for name in path:
+                print(f"       {name}")
         if args.limit is not None and levels > args.limit and port not in args.excepted:
             over.append(f"{port} ({levels})")
 

@@ -105,8 +105,8 @@ module batch_control
   logic                  follow_seen;
   logic [3:0]            idle_run;
   logic                  settled;
-  logic                  seal;
-  logic                  overflow;
+  logic                  seal, seal_open;
+  logic                  overflow, overflow_open;
   logic                  drop_filling;
   logic                  drop_alone;
   logic                  drop_repeat;
@@ -136,8 +136,10 @@ module batch_control
   // Bases can be valid before the grant when the batch waits for a half, so
   // their level is read. The previous batch's level is cleared by the cursor
   // engine on the batch_start that comes with batch_begin, before filling rises.
-  assign overflow = filling && !drop_filling && bases_valid && oversize;
-  assign seal = filling && !drop_filling && ended && bases_seen && settled;
+  assign overflow_open = filling && bases_valid && oversize;
+  assign seal_open = filling && ended && bases_seen && settled;
+  assign overflow = overflow_open && !drop_filling;
+  assign seal = seal_open && !drop_filling;
 
   // flush
   flush_state_e flush_state;
@@ -229,6 +231,35 @@ module batch_control
   assign job_sequence = record_sequence[issue_index];
   assign job_reason = job_drain ? 8'd0 : reason_of(issue_index);
 
+  // record states
+  // Each record's next state is formed twice, as dropped and as not, and
+  // the parser's late drop selects between them last.
+  record_state_e      record_kept [RECORDS];
+  record_state_e      record_dropped [RECORDS];
+  logic [RECORDS-1:0] record_drop_hit;
+
+  function automatic record_state_e record_later(input record_state_e value, input logic [INDEX_BITS-1:0] index);
+    if (job_take && job_drain && issue_index == index) value = RECORD_DRAINING;
+    if (job_done && issue_index == index && record_state[index] == RECORD_DRAINING) value = RECORD_ENDED;
+    // every batch whose data reached the FIFO is aborted, and unconfirmed notices go again
+    if (convert && (record_state[index] == RECORD_DRAINING || record_state[index] == RECORD_ENDED)) value = RECORD_ABORTED;
+    return value;
+  endfunction
+
+  always_comb
+    for (int i = 0; i < RECORDS; i++) begin
+      record_state_e base;
+      base = record_state[i];
+      if (grant_take && tail_index == INDEX_BITS'(i)) base = RECORD_FILLING;
+      if (filling_index == INDEX_BITS'(i)) begin
+        if (overflow_open) base = RECORD_OVERSIZE;
+        else if (seal_open && record_state[i] == RECORD_FILLING) base = RECORD_SEALED;
+      end
+      record_kept[i]     = record_later(base, INDEX_BITS'(i));
+      record_dropped[i]  = record_later(RECORD_DROPPED, INDEX_BITS'(i));
+      record_drop_hit[i] = drop_alone && tail_index == INDEX_BITS'(i) || drop_filling && filling_index == INDEX_BITS'(i);
+    end
+
   // records and pointers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,8 +270,10 @@ module batch_control
       job_busy <= 1'b0;
       last_oversize <= 1'b0;
     end else begin
+      for (int i = 0; i < RECORDS; i++)
+        record_state[i] <= record_drop_hit[i] ? record_dropped[i] : record_kept[i];
+
       if (grant_take) begin
-        record_state[tail_index] <= RECORD_FILLING;
         record_half[tail_index] <= batch_half;
         filling_index <= tail_index;
         filling_sequence <= batch_begin_sequence;
@@ -249,43 +282,29 @@ module batch_control
         tail <= tail + 1'b1;
       end
 
-      if (drop_alone) begin
-        record_state[tail_index] <= RECORD_DROPPED;
-        tail <= tail + 1'b1;
-      end
+      if (drop_alone) tail <= tail + 1'b1;
 
       if (drop_filling) begin
-        record_state[filling_index] <= RECORD_DROPPED;
         filling <= 1'b0;
       end else if (overflow) begin
-        record_state[filling_index] <= RECORD_OVERSIZE;
         filling <= 1'b0;
         last_oversize <= 1'b1;
       end else if (seal) begin
-        if (record_state[filling_index] == RECORD_FILLING) record_state[filling_index] <= RECORD_SEALED;
         filling <= 1'b0;
       end
       if (grant_take || drop_alone) last_oversize <= 1'b0;
 
-      if (job_take) begin
-        job_busy <= 1'b1;
-        if (job_drain) record_state[issue_index] <= RECORD_DRAINING;
-      end
+      if (job_take) job_busy <= 1'b1;
 
       if (job_done) begin
         job_busy <= 1'b0;
         issue <= issue + 1'b1;
         record_rows[issue_index] <= job_rows;
-        if (record_state[issue_index] == RECORD_DRAINING) record_state[issue_index] <= RECORD_ENDED;
       end
 
       if (confirm) head <= head + 1'b1;
 
-      // every batch whose data reached the FIFO is aborted, and unconfirmed notices go again
       if (convert) begin
-        for (int i = 0; i < RECORDS; i++)
-          if (record_state[i] == RECORD_DRAINING || record_state[i] == RECORD_ENDED)
-            record_state[i] <= RECORD_ABORTED;
         issue <= head;
         job_busy <= 1'b0;
       end
@@ -352,12 +371,12 @@ module batch_control
         HALF_FREE:
           if (grant_take && batch_half == h[0]) half_next[h] = HALF_FILLING;
         HALF_FILLING:
-          if (drop_filling || overflow) half_next[h] = HALF_DROPPED;
-          else if (job_take && job_drain && job_half == h[0]) half_next[h] = seal ? HALF_DRAINING : HALF_FOLLOWED;
-          else if (seal) half_next[h] = HALF_SEALED;
+          if (overflow_open) half_next[h] = HALF_DROPPED;
+          else if (job_take && job_drain && job_half == h[0]) half_next[h] = seal_open ? HALF_DRAINING : HALF_FOLLOWED;
+          else if (seal_open) half_next[h] = HALF_SEALED;
         HALF_FOLLOWED:
           if (convert) half_next[h] = HALF_ABORTED;
-          else if (seal) half_next[h] = HALF_DRAINING;
+          else if (seal_open) half_next[h] = HALF_DRAINING;
         HALF_SEALED:
           if (job_take && job_drain && job_half == h[0]) half_next[h] = HALF_DRAINING;
         // the egress has read and cleared every word of the batch
@@ -395,8 +414,9 @@ module batch_control
       sweep_count <= 10'd511;
       sweep_ending <= 1'b0;
     end else begin
-      half_state[0] <= half_next[0];
-      half_state[1] <= half_next[1];
+      // the parser's drop arrives late and is applied last
+      for (int h = 0; h < 2; h++)
+        half_state[h] <= drop_filling && half_state[h] == HALF_FILLING ? HALF_DROPPED : half_next[h];
 
       if (chunk_taken) half_written[chunk_taken_half] <= 1'b1;
       if (chunk_reach && chunk_reach_word > half_top[chunk_reach_half]) half_top[chunk_reach_half] <= chunk_reach_word;
@@ -425,29 +445,34 @@ module batch_control
 
   // next state of the grant and drop conditions
   // The parser's request and drop arrive from across the die, so each is
-  // applied last: a grant always closes the next grant, and the drop only
-  // selects between terms formed without it. The compare of a drop's fields
-  // is registered, so while an oversize drop of ours is outstanding a drop is
-  // taken in its third cycle, once the compare belongs to it.
-  logic                drop_old, drop_match;
+  // applied last. A grant always closes the next grant, a drop only selects
+  // between terms formed without it, and a taken drop closes the next drop,
+  // since the parser lowers batch_drop for at least a cycle after it. The
+  // compare of a drop's fields is registered, so while an oversize drop of
+  // ours is outstanding a drop is taken in its third cycle, once the compare
+  // belongs to it.
+  logic                drop_taken, drop_old, drop_match;
   logic [INDEX_BITS:0] used;
-  logic                full_plus, full_same, ring_full_next;
-  logic                ending_stays, filling_stays, filling_next, ended_next, last_oversize_next;
+  logic                full_plus, full_same, full_kept;
+  logic                filling_undropped, filling_stays, filling_kept, ended_next, oversize_kept;
   logic [1:0]          free_next;
 
   assign used = tail - head;
+  assign drop_taken = batch_drop && batch_drop_ready;
 
   always_comb begin
-    full_plus      = used + (INDEX_BITS+1)'(1) - (INDEX_BITS+1)'(confirm) == (INDEX_BITS+1)'(RECORDS);
-    full_same      = used - (INDEX_BITS+1)'(confirm) == (INDEX_BITS+1)'(RECORDS);
-    ring_full_next = grant_take || drop_alone ? full_plus : full_same;
+    full_plus = used + (INDEX_BITS+1)'(1) - (INDEX_BITS+1)'(confirm) == (INDEX_BITS+1)'(RECORDS);
+    full_same = used - (INDEX_BITS+1)'(confirm) == (INDEX_BITS+1)'(RECORDS);
 
-    // filling and not ended, before a drop of the filling batch
-    ending_stays  = filling && !(bases_valid && oversize) && !(ended && bases_seen && settled);
-    filling_stays = ending_stays && !drop_filling;
-    filling_next  = grant_take || filling_stays;
+    // still filling in the next cycle, unless the filling batch is dropped
+    filling_undropped = filling && !overflow_open && !seal_open;
+    filling_stays     = filling_undropped && !drop_filling;
+
+    // the next state when no drop is taken in this cycle
+    full_kept     = grant_take ? full_plus : full_same;
+    filling_kept  = grant_take || filling_undropped;
     ended_next    = !grant_take && (ended || filling && batch_end);
-    last_oversize_next = !(grant_take || drop_alone) && (last_oversize || overflow);
+    oversize_kept = !grant_take && (last_oversize || overflow_open);
 
     // a half free in the next cycle, unless a grant takes it
     for (int h = 0; h < 2; h++)
@@ -468,12 +493,11 @@ module batch_control
       batch_half  <= 1'b1;
     end else begin
       grant_open  <= !grant_take && !filling_stays && !(drop_alone ? full_plus : full_same) && free_next != '0;
-      batch_half  <= half_next[0] != HALF_FREE;
+      batch_half  <= !free_next[0] || grant_take && !batch_half;
       drop_old    <= batch_drop && !batch_drop_ready;
-      drop_open   <= filling_next && !ended_next ||
-                     (!last_oversize_next || drop_old && batch_drop && !batch_drop_ready) &&
-                     (last_oversize_next && drop_match || !ring_full_next);
-      drop_repeat <= last_oversize_next && drop_match;
+      drop_open   <= !drop_taken && (filling_kept && !ended_next ||
+                                     (!oversize_kept || drop_old && batch_drop) && (oversize_kept && drop_match || !full_kept));
+      drop_repeat <= oversize_kept && drop_match;
     end
 
   always_ff @(posedge clk)
@@ -541,15 +565,21 @@ module batch_control
 
 `ifndef SYNTHESIS
   // the registered readiness against the decode of the current state
+  logic drop_taken_last;
+
+  always_ff @(posedge clk) drop_taken_last <= !rst && drop_taken;
+
   always_ff @(posedge clk)
     if (!rst) begin
+      assert (!(drop_taken_last && batch_drop))
+        else $error("batch_control: drop offered in the cycle after a taken drop");
       assert (head_sequence == record_sequence[head_index])
         else $error("batch_control: held head sequence differs from the head record");
       assert (grant_open == (!filling && !ring_full && (half_state[0] == HALF_FREE || half_state[1] == HALF_FREE)))
         else $error("batch_control: registered grant differs from the state");
       assert (batch_half == (half_state[0] != HALF_FREE))
         else $error("batch_control: registered half differs from the state");
-      assert (last_oversize || drop_open == (filling && !ended || !ring_full))
+      assert (last_oversize || !batch_drop || drop_open == (filling && !ended || !ring_full))
         else $error("batch_control: registered drop ready differs from the state");
       assert (!(batch_drop && batch_drop_ready && last_oversize) ||
               drop_repeat == (batch_drop_reason == REASON_OVERSIZE && batch_drop_sequence == filling_sequence))

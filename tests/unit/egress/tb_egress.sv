@@ -509,6 +509,8 @@ module tb_egress;
     end else if (r != null) drop_record(r, reason);
     @(negedge clk);
     batch_drop = 1'b0;
+    // the parser holds batch_drop low for a cycle after a taken drop
+    @(negedge clk);
   endtask
 
   // Both halves are left holding unconfirmed batches, so the next batch
