@@ -27,25 +27,31 @@ module write_watermark
   // batch taken a cycle after the grant
   // The grant comes from two units away, so it is registered here first.
   // A chunk can already be taken in the cycle of the registered start, and
-  // it is counted from the cleared state with the new batch's rows, which
-  // hold from the header until batch_end.
-  logic             restart;
-  logic [5:0]       last_pass;
-  logic [3:0][9:0]  rows_of;
-  logic             generation;
+  // it is counted from the cleared state.
+  logic restart;
+  logic generation;
 
   always_ff @(posedge clk) restart <= !rst && start;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      rows_of    <= '0;
-      last_pass  <= '0;
-      generation <= 1'b0;
-    end else if (restart) begin
-      rows_of    <= lane_rows;
-      last_pass  <= slices - 6'd1;
-      generation <= !generation;
-    end
+    if (rst)          generation <= 1'b0;
+    else if (restart) generation <= !generation;
+
+  // sizes of the batch, copied every cycle
+  // The parser holds lane_rows and slices from the header until batch_end,
+  // and every chunk of a batch is taken between its grant and its
+  // batch_end, so the copies hold the batch's sizes whenever one is counted.
+  logic [3:0][9:0]  rows_copy;
+  logic [5:0]       last_copy;
+  logic [LANES-1:0] single_row;
+  logic             one_slice;
+
+  always_ff @(posedge clk) begin
+    rows_copy <= lane_rows;
+    last_copy <= slices - 6'd1;
+    one_slice <= slices == 6'd1;
+    for (int l = 0; l < LANES; l++) single_row[l] <= lane_rows[l] == 10'd1;
+  end
 
   // take: a lane's chunks are its slices, pass by pass over its rows
   // Each lane counts the rows left in its pass and keeps as flags whether
@@ -55,19 +61,12 @@ module write_watermark
   logic [LANES-1:0][5:0]  pass, pass_now;
   logic [LANES-1:0][9:0]  left, left_now;
   logic [LANES-1:0]       wrap, wrap_now, on_last, on_last_now;
-  logic [LANES-1:0]       single_row, rows_single;
-  logic                   one_slice;
   logic                   take;
-
-  always_ff @(posedge clk) begin
-    one_slice <= slices == 6'd1;
-    for (int l = 0; l < LANES; l++) single_row[l] <= lane_rows[l] == 10'd1;
-  end
 
   always_comb begin
     take = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      left_now[l]    = restart ? lane_rows[l] : left[l];
+      left_now[l]    = restart ? rows_copy[l] : left[l];
       pass_now[l]    = restart ? '0 : pass[l];
       wrap_now[l]    = restart ? single_row[l] : wrap[l];
       on_last_now[l] = restart ? one_slice : on_last[l];
@@ -79,19 +78,17 @@ module write_watermark
 
   always_ff @(posedge clk)
     if (rst) begin
-      left        <= '0;
-      pass        <= '0;
-      wrap        <= '0;
-      on_last     <= '0;
-      rows_single <= '0;
+      left    <= '0;
+      pass    <= '0;
+      wrap    <= '0;
+      on_last <= '0;
     end else begin
-      if (restart) rows_single <= single_row;
       for (int l = 0; l < LANES; l++)
         if (counted[l] && wrap_now[l]) begin
-          left[l]    <= restart ? lane_rows[l] : rows_of[l];
+          left[l]    <= rows_copy[l];
           pass[l]    <= pass_now[l] + 6'd1;
-          wrap[l]    <= restart ? single_row[l] : rows_single[l];
-          on_last[l] <= pass_now[l] + 6'd1 == (restart ? slices - 6'd1 : last_pass);
+          wrap[l]    <= single_row[l];
+          on_last[l] <= pass_now[l] + 6'd1 == last_copy;
         end else if (counted[l]) begin
           left[l]    <= left_now[l] - 10'd1;
           pass[l]    <= pass_now[l];
@@ -241,10 +238,19 @@ module write_watermark
 
   assign sets_held = set_tail - set_head;
 
-  // the pass count of each lane against a plain row counter
+  // the pass count of each lane against a plain row counter with the sizes
+  // taken at the start
+  logic [3:0][9:0]       rows_of;
+  logic [5:0]            last_pass;
   logic [LANES-1:0][9:0] shadow_row;
   logic [LANES-1:0][5:0] shadow_pass;
   logic [LANES-1:0]      shadow_marked;
+
+  always_ff @(posedge clk)
+    if (restart) begin
+      rows_of   <= lane_rows;
+      last_pass <= slices - 6'd1;
+    end
 
   always_comb
     for (int l = 0; l < LANES; l++)
@@ -272,9 +278,12 @@ module write_watermark
           end
         end
       end
-    if (!rst)
+    if (!rst) begin
       assert (marked == shadow_marked)
         else $error("write_watermark: last slices %b, a row counter gives %b", marked, shadow_marked);
+      assert (!(take && !restart && (lane_rows != rows_of || slices - 6'd1 != last_pass)))
+        else $error("write_watermark: chunk counted after the batch's sizes changed");
+    end
   end
 
   // the batch's sizes are taken a cycle after the grant, so they must hold over it
