@@ -316,7 +316,7 @@ batch is offered at its seal, as before.
 Watermark
 ~~~~~~~~~
 
-``write_watermark`` tracks the filling batch from its grant.
+``write_watermark`` tracks the filling batch from the cycle after its grant.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +324,9 @@ Watermark
    * - Step
      - Rule
    * - take
-     - For each chunk that the crossbar takes, a pass and row counter of its
-       lane tells whether it is the row's last slice. The end address
+     - For each chunk that the crossbar takes, its lane's count of the rows
+       left in the pass and a flag of the last pass tell whether it is the
+       row's last slice. The end address
        (address plus length) of a last slice goes into a queue of 16 for its
        lane, and each taken set records its marked lanes in a set queue.
    * - landing
@@ -351,8 +352,9 @@ A row of a later block released while the builder is on an earlier block does
 not count when the builder reaches it, so the watermark is a safe lower bound
 there, and that block waits for its next row or for the last release. Once
 every group is released (``rows_landed``) every word of the batch can be
-read, padding included. The stale block end of the cycle in which the builder
-moves to a new block only leaves rows out, so it is also safe.
+read, padding included. A released end is compared with the block end a
+cycle before it counts, so the bound can be up to two cycles old when the
+builder moves to a new block. That only leaves rows out, so it is also safe.
 
 The queues hold 16 rows for each lane. If a lane's last slices run more than
 16 rows ahead of the slowest lane, the watermark stops rising for the batch
@@ -501,9 +503,9 @@ completes in the same cycle as before.
      - batch control
      - parser, core (epochs, table clear), write watermark
      - a flip-flop that is high when a ``batch_begin`` in that cycle would be
-       granted. It is set from the next state of ``filling``, the ring's
-       record count and both half states, and cleared in the cycle after a
-       grant.
+       granted, and ``batch_half`` beside it. Both are set from the next
+       state of ``filling``, the ring's record count and both half states,
+       and the grant is cleared in the cycle after a grant.
      - the grant is taken in a cycle with both ``batch_begin`` and
        ``batch_grant`` high, as a valid with a registered ready
      - None, it equals the former combinational grant in every cycle. A
@@ -515,7 +517,8 @@ completes in the same cycle as before.
      - a flip-flop set from the next state, like the grant. The 16-bit
        compare of ``batch_drop_sequence`` with the filling batch's sequence
        and the reason compare are registered together.
-     - drop held by the parser until ready
+     - drop held by the parser until ready, and low for at least a cycle
+       after it is taken, so the readiness is cleared in that cycle
      - The parser holds a drop and its fields until it is taken, so the
        registered compare made in the drop's first cycle belongs to it in
        the second, and the readiness formed then holds in the third. While
@@ -541,9 +544,12 @@ completes in the same cycle as before.
        ``granted`` rises at the end of g. The watermark counts a chunk taken
        in the cycle of the registered start from the cleared state, with the
        rows and slices of ``lane_rows`` and ``slices``, which stay fixed from
-       the header until ``batch_end``. The builder can follow the half at
+       the header until ``batch_end``. The take counters reload from copies
+       of these sizes made every cycle. The builder can follow the half at
        g + 3 at the earliest, when ``watermark`` and ``rows_landed`` are
-       already cleared.
+       already cleared. Simulation assertions check the last-slice marks
+       against a plain row counter and that no followed half is taken in
+       the cycle of the registered start.
      - 0 on the watermark, its clear 1 later
    * - block table queue read address
      - core, queue pointers
@@ -826,13 +832,12 @@ No handshake completes while ``rst`` is high.
 Resources
 ---------
 
-``egress_builder`` and ``write_watermark`` are synthesized alone with
-``synth_ecp5 -nowidelut`` (Yosys 0.69) and placed and routed out of context
-with a 125 MHz clock by ``flow/ooc/egress.sh`` (nextpnr-ecp5 0.11.1), the
-builder on seeds 1 to 3 and the watermark on seed 1. ``batch_control`` was
-synthesized alone and not placed, at commit ``351c646``. The written flags
-of the halves cost it 13 LUT4 and 2 flip-flops, and their tops with
-``sweep_top`` 64 LUT4, 4 carry cells and 27 flip-flops.
+``egress_builder``, ``write_watermark``, ``batch_control`` and
+``core_status`` are synthesized alone with ``synth_ecp5 -nowidelut``
+(Yosys 0.69) and placed and routed out of context with a 125 MHz clock by
+``flow/ooc/egress.sh`` (nextpnr-ecp5 0.11.1, seeds 1 to 3), ``core_status``
+with its rx side at 150 MHz. The figures are those of the run record of the
+back half's unit boundaries at ``14c3a95``.
 
 .. list-table::
    :header-rows: 1
@@ -843,32 +848,42 @@ of the halves cost it 13 LUT4 and 2 flip-flops, and their tops with
      - Flip-flops
      - Carry cells
      - EBR
-     - Out of context
+     - Out of context, seeds 1 to 3 (MHz)
    * - ``egress_builder``
-     - 2,785
+     - 2,752
      - 71
-     - 1,866
+     - 1,867
      - 122
      - 2
-     - 135.48, 136.56 and 137.02 MHz
+     - 139.43, 138.52, 140.53
    * - ``write_watermark``
-     - 391
+     - 581
      - 22
-     - 421
-     - 208
+     - 489
+     - 203
      - 0
-     - 131.82 MHz
+     - 160.23, 167.64, 157.98
    * - ``batch_control``
-     - 508
+     - 580
      - 15
-     - 173
-     - 4
+     - 188
+     - 14
      - 0
-     - not placed
+     - 144.26, 146.13, 148.74
+   * - ``core_status``
+     - 361
+     - 11
+     - 1,138
+     - 454
+     - 0
+     - 170.94, 171.12, 172.38
 
-The builder's critical path runs from ``reserved`` through the room check
-of the output queue and the issue decision into the clock enable of the
-block registers (7.38 ns on seed 1, 5.17 ns of it routing). The words left
-in a block, the slot contents that depend on registers only and the
-registered compares with the read limit keep every adder and compare off
-that path.
+The builder's critical path runs from its block queue through the issue
+decision into the clock enable of the block registers, mostly routing. The
+words left in a block, the slot contents that depend on registers only and
+the registered compares with the read limit keep every adder and compare off
+that path. ``flow/ooc/port_depth.py`` gives the LUT levels between each port
+of a synthesized unit and its registers. The inputs of batch control other
+than its reset reach at most 7 levels through its next-state logic. Every signal of the table in
+Unit boundaries leaves a flip-flop, the grant and the drop readiness through
+one gate with the reset.
