@@ -457,12 +457,13 @@ Unit boundaries
 
 Batch control, the write watermark, the block table queues, the egress
 builder and the status unit sit in different parts of the die, and in the
-first routed whole design most of a late core_clk path was routing between
-them. Every signal listed below therefore leaves its unit from a flip-flop,
-and the receiving unit has at most a few LUT levels before its own first
-flip-flop. Where a handshake used to run through several units, the ready
-side is a flip-flop set from the next state of its unit, so the handshake
-completes in the same cycle as before.
+routed whole design most of a late core_clk path was routing between them.
+Every signal listed below therefore leaves its unit from a flip-flop, and
+the receiving unit takes it through as few LUT levels as it can before a
+flip-flop of its own (see Resources for the levels). Where a handshake used
+to run through several units, the ready side is a flip-flop set from the
+next state of its unit, so the handshake completes in the same cycle as
+before.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +614,7 @@ The following interfaces keep their former form. The job ports of batch
 control (``job_valid`` and the fields of the record at the issue pointer) are
 selects of the records. Making them flip-flops adds a cycle to the first
 block of every batch unless they are formed from the next state of the
-records, which was not done. ``bases_valid`` and ``oversize`` from the core
+records, which is not done. ``bases_valid`` and ``oversize`` from the core
 to batch control lie on the seal path of a batch whose bases come before its
 grant (``bases_before_grant``), which cannot take a cycle. ``link_marker``
 samples the parser's ready and belongs to the ingress side.
