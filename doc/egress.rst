@@ -55,7 +55,7 @@ which means it is all zero with valid check bits.
        and no sweep is running if the half must be swept
    * - sweeping
      - reset, or ``sweep_start`` for a dropped or aborted half
-     - ``sweep_busy`` is low, at least 3 cycles after the start
+     - batch control's count of the sweep ends (see Unit boundaries)
 
 After reset both halves wait for the banks' own sweep of both halves, so no
 ``sweep_start`` is sent for it. A drained half is all zero because every word
@@ -63,10 +63,10 @@ the egress reads is cleared, so it needs no sweep. Sweeps run one at a time.
 
 A dropped or aborted half is swept only if a write has reached it since its
 last sweep or complete drain. Batch control keeps a written flag for each
-half. It is set by ``chunk_taken``, a chunk taken by the crossbar in a cycle
-in which ``filling_half`` names the half. The crossbar samples ``fill_half``
-with every chunk it takes, so the flag is set before any of its writes
-reaches a bank, and the writes still in the crossbar and bank pipelines are
+half. It is set by ``chunk_taken``, which the core registers a cycle after
+the crossbar takes a chunk, together with the ``filling_half`` of the take
+(``chunk_taken_half``). The crossbar samples ``fill_half`` with every chunk
+it takes, so the writes still in the crossbar and bank pipelines are
 counted. The flag is cleared when the half's sweep starts, when the egress
 issues the end notice of a drained batch, and by reset, which sweeps both
 halves. The egress clears every word it reads to zero, including the reads
@@ -316,7 +316,7 @@ batch is offered at its seal, as before.
 Watermark
 ~~~~~~~~~
 
-``write_watermark`` tracks the filling batch from its grant.
+``write_watermark`` tracks the filling batch from the cycle after its grant.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +324,9 @@ Watermark
    * - Step
      - Rule
    * - take
-     - For each chunk that the crossbar takes, a pass and row counter of its
-       lane tells whether it is the row's last slice. The end address
+     - For each chunk that the crossbar takes, its lane's count of the rows
+       left in the pass and a flag of the last pass tell whether it is the
+       row's last slice. The end address
        (address plus length) of a last slice goes into a queue of 16 for its
        lane, and each taken set records its marked lanes in a set queue.
    * - landing
@@ -351,8 +352,9 @@ A row of a later block released while the builder is on an earlier block does
 not count when the builder reaches it, so the watermark is a safe lower bound
 there, and that block waits for its next row or for the last release. Once
 every group is released (``rows_landed``) every word of the batch can be
-read, padding included. The stale block end of the cycle in which the builder
-moves to a new block only leaves rows out, so it is also safe.
+read, padding included. A released end is compared with the block end a
+cycle before it counts, so the bound can be up to two cycles old when the
+builder moves to a new block. That only leaves rows out, so it is also safe.
 
 The queues hold 16 rows for each lane. If a lane's last slices run more than
 16 rows ahead of the slowest lane, the watermark stops rising for the batch
@@ -450,6 +452,173 @@ batch control sees one more flush with no record to convert. A core reset
 retrains neither link, so the hold of that flush falls as soon as
 ``tx_trained`` is high, without waiting for it to go low first.
 
+Unit boundaries
+---------------
+
+Batch control, the write watermark, the block table queues, the egress
+builder and the status unit sit in different parts of the die, and in the
+routed whole design most of a late core_clk path was routing between them.
+Every signal listed below therefore leaves its unit from a flip-flop, and
+the receiving unit takes it through as few LUT levels as it can before a
+flip-flop of its own (see Resources for the levels). Where a handshake used
+to run through several units, the ready side is a flip-flop set from the
+next state of its unit, so the handshake completes in the same cycle as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 22 20 22 8
+
+   * - Signal
+     - From
+     - To
+     - Register
+     - Flow control
+     - Margin
+     - Added cycles
+   * - ``sweep_start``, ``sweep_half``, ``sweep_top``
+     - batch control
+     - 16 staging banks
+     - one copy of the 11 bits for each of the four RAM rows, in
+       ``staging_memory``, each on a kept process of its own
+     - one-cycle command. Batch control starts a sweep only once its own
+       count of the previous one has ended (next row).
+     - The banks see the command one cycle later than before. The count
+       includes that cycle.
+     - 1 at the start, taken back in the next row
+   * - end of a sweep (was the OR of the 16 ``sweep_busy``)
+     - staging banks
+     - batch control
+     - none crosses. Batch control counts the sweep itself: the count is
+       loaded with ``sweep_top`` + 2 at ``sweep_start`` and with 511 by
+       reset, and the half is freed on the edge on which the count is 0.
+     - every bank sweeps one word a cycle and nothing else writes a half
+       that is swept, so the length is known
+     - None. A sweep started at the end of cycle c writes its last word in
+       cycle c + 3 + ``sweep_top``, and the half is free from c + 4 +
+       ``sweep_top``. A simulation assertion in the core checks that every
+       bank is busy in the count's last cycle and idle in the next.
+     - 0 for a top of 1 or more, one cycle less for a top of 0 and after
+       reset (free at cycle 512 of the reset sweep instead of 513)
+   * - ``batch_grant``
+     - batch control
+     - parser, core (epochs, table clear), write watermark
+     - a flip-flop that is high when a ``batch_begin`` in that cycle would be
+       granted, and ``batch_half`` beside it. Both are set from the next
+       state of ``filling``, the ring's record count and both half states,
+       and the grant is cleared in the cycle after a grant.
+     - the grant is taken in a cycle with both ``batch_begin`` and
+       ``batch_grant`` high, as a valid with a registered ready
+     - None, it equals the former combinational grant in every cycle. A
+       simulation assertion compares the two.
+     - 0
+   * - ``batch_drop_ready``
+     - batch control
+     - parser
+     - a flip-flop set from the next state, like the grant. The 16-bit
+       compare of ``batch_drop_sequence`` with the filling batch's sequence
+       and the reason compare are registered together.
+     - drop held by the parser until ready, and low for at least a cycle
+       after it is taken, so the readiness is cleared in that cycle
+     - The parser holds a drop and its fields until it is taken, so the
+       registered compare made in the drop's first cycle belongs to it in
+       the second, and the readiness formed then holds in the third. While
+       an oversize drop of batch control is outstanding, a new drop is
+       taken no sooner than its third cycle, because only the compare tells
+       a repeat of it from a lone drop.
+     - 2 for the parser's drop that follows an oversize batch, 0 otherwise
+   * - ``table_clear``, ``table_clear_half``
+     - core (grant)
+     - egress builder, group tables
+     - registered in the core
+     - none needed
+     - The clear lands on the edge ending cycle g + 1 of a grant in cycle g.
+       ``filling`` rises at the end of g, an entry is picked in g + 1 at the
+       earliest and written at the end of g + 2, so 1 cycle is left.
+     - 1, on no latency path
+   * - ``start`` (grant of a half)
+     - core
+     - write watermark
+     - registered inside ``write_watermark``
+     - none needed
+     - The scatter lanes can hand over a chunk in cycle g + 1, since their
+       ``granted`` rises at the end of g. The watermark counts a chunk taken
+       in the cycle of the registered start from the cleared state, with the
+       rows and slices of ``lane_rows`` and ``slices``, which stay fixed from
+       the header until ``batch_end``. The take counters reload from copies
+       of these sizes made every cycle. The builder can follow the half at
+       g + 3 at the earliest, when ``watermark`` and ``rows_landed`` are
+       already cleared. Simulation assertions check the last-slice marks
+       against a plain row counter and that no followed half is taken in
+       the cycle of the registered start.
+     - 0 on the watermark, its clear 1 later
+   * - block table queue read address
+     - core, queue pointers
+     - the queues' block RAMs
+     - each queue keeps its head and head + 1 and a not-empty flag in
+       flip-flops, and the match of the readout epoch with the filling
+       batch's epoch is a flip-flop. Only ``filling`` (a flip-flop of batch
+       control) and the pick among four flags remain before the address.
+     - unchanged, one entry a cycle
+     - None. The flags are formed from the next state of the pointers and
+       epochs.
+     - 0
+   * - ``notice_sent``, ``notice_sent_sequence``
+     - transmit side crossing
+     - batch control (confirmation)
+     - The sequence of the head record is held in a flip-flop, updated when
+       the head moves or its record is written, so the notice is compared
+       with a register and not with a LUT RAM read.
+     - unchanged
+     - None. A simulation assertion holds the register equal to the record.
+     - 0
+   * - ``chunk_taken`` and the half it was taken for
+     - scatter lanes and crossbar
+     - batch control (written flag)
+     - registered in the core, with ``filling_half``
+     - none needed
+     - The written flag is read only after ``crossbar_idle`` has settled for
+       4 cycles after a drop, or after a seal, which waits as long. The flag
+       is set 1 cycle after the take, so 3 cycles are left.
+     - 1, on no latency path
+   * - ``egress_read_idle``
+     - egress builder
+     - batch control (flush, release of an aborted half)
+     - registered in the builder
+     - none needed
+     - It is read only while ``egress_hold`` is high or for a half that the
+       builder no longer reads. Under the hold the builder issues nothing, so
+       idle never falls back. Its own read issue is part of the idle term of
+       the cycle in which it is issued.
+     - 1 on the flush acknowledge and the abort release, tx reset only
+   * - event log sources (batch events, frame count differences, link
+       failures, staging and egress errors)
+     - batch control, frame count crossing, links, banks, egress builder
+     - ``core_status`` event queue
+     - one input stage of flip-flops, from which the priority select writes
+       the queue
+     - queue of 16 entries as before, one push a cycle
+     - The stage keeps the events of one cycle together, so the order and
+       the lost-event count do not change. The counters keep their own stage.
+     - 1 on the log, 0 on the counters
+   * - ``next_batch``
+     - core
+     - receiver crossing (rx_sclk)
+     - registered in ``c2r_top`` ahead of the crossing
+     - request and acknowledge, as before
+     - The crossing already samples the value several core cycles before
+       link_rx loads it, so a value one cycle older is of the same kind.
+     - 1, on no latency path
+
+The following interfaces keep their former form. The job ports of batch
+control (``job_valid`` and the fields of the record at the issue pointer) are
+selects of the records. Making them flip-flops adds a cycle to the first
+block of every batch unless they are formed from the next state of the
+records, which is not done. ``bases_valid`` and ``oversize`` from the core
+to batch control lie on the seal path of a batch whose bases come before its
+grant (``bases_before_grant``), which cannot take a cycle. ``link_marker``
+samples the parser's ready and belongs to the ingress side.
+
 Ports
 -----
 
@@ -470,7 +639,8 @@ No handshake completes while ``rst`` is high.
    * - ``batch_grant``, ``batch_half``
      - out
      - 1, 1
-     - grant in the cycle the request is taken, and the half granted
+     - flip-flops. A request is granted in a cycle in which ``batch_begin``
+       and ``batch_grant`` are both high, into ``batch_half``.
    * - ``batch_end``
      - in
      - 1
@@ -479,11 +649,11 @@ No handshake completes while ``rst`` is high.
      - in
      - 1, 16, 8
      - drop the filling batch before its ``batch_end``, or record a batch
-       that has no half
+       that has no half. Never high together with ``batch_begin``.
    * - ``batch_drop_ready``
      - out
      - 1
-     - a drop is taken in a cycle where both are high
+     - flip-flop, a drop is taken in a cycle where both are high
    * - ``bases_valid``, ``oversize``
      - in
      - 1, 1
@@ -498,10 +668,10 @@ No handshake completes while ``rst`` is high.
      - in
      - 1
      - no staging write pending
-   * - ``chunk_taken``
+   * - ``chunk_taken``, ``chunk_taken_half``
      - in
-     - 1
-     - the crossbar takes a chunk for ``filling_half`` in this cycle
+     - 1, 1
+     - the crossbar took a chunk in the previous cycle, for this half
    * - ``chunk_reach``, ``chunk_reach_half``, ``chunk_reach_word``
      - in
      - 1, 1, 9
@@ -511,10 +681,6 @@ No handshake completes while ``rst`` is high.
      - out
      - 1, 1, 9
      - one-cycle sweep request to every bank, up to bank word ``sweep_top``
-   * - ``sweep_busy``
-     - in
-     - 1
-     - OR of the banks' ``sweep_busy``
    * - ``filling``, ``filling_half``
      - out
      - 1, 1
@@ -532,7 +698,8 @@ No handshake completes while ``rst`` is high.
    * - ``egress_read_idle``
      - in
      - 1
-     - no staging read in flight
+     - registered, no staging read was in flight or issued in the previous
+       cycle
    * - ``egress_hold``
      - out
      - 1
@@ -581,7 +748,7 @@ No handshake completes while ``rst`` is high.
    * - ``table_clear``, ``table_clear_half``
      - in
      - 1, 1
-     - ``batch_grant`` and ``batch_half``
+     - the grant and its half, registered in the core
    * - job ports, ``hold``, ``tx_flush``, ``read_idle``
      - 
      - 
@@ -639,11 +806,12 @@ No handshake completes while ``rst`` is high.
    * - ``start``
      - in
      - 1
-     - the grant of a half, which starts a batch
+     - the grant of a half, which starts a batch a cycle later
    * - ``slices``, ``lane_rows``
      - in
      - 6, 4 x 10
-     - slices of a prefix and rows of each lane, taken at ``start``
+     - slices of a prefix and rows of each lane, taken a cycle after
+       ``start`` and held by the parser until ``batch_end``
    * - ``chunk``, ``crossbar_ready``
      - in
      - 4 x ``chunk_t``, 1
@@ -665,13 +833,12 @@ No handshake completes while ``rst`` is high.
 Resources
 ---------
 
-``egress_builder`` and ``write_watermark`` are synthesized alone with
-``synth_ecp5 -nowidelut`` (Yosys 0.69) and placed and routed out of context
-with a 125 MHz clock by ``flow/ooc/egress.sh`` (nextpnr-ecp5 0.11.1), the
-builder on seeds 1 to 3 and the watermark on seed 1. ``batch_control`` was
-synthesized alone and not placed, at commit ``351c646``. The written flags
-of the halves cost it 13 LUT4 and 2 flip-flops, and their tops with
-``sweep_top`` 64 LUT4, 4 carry cells and 27 flip-flops.
+``egress_builder``, ``write_watermark``, ``batch_control`` and
+``core_status`` are synthesized alone with ``synth_ecp5 -nowidelut``
+(Yosys 0.69) and placed and routed out of context with a 125 MHz clock by
+``flow/ooc/egress.sh`` (nextpnr-ecp5 0.11.1, seeds 1 to 3), ``core_status``
+with its rx side at 150 MHz. The figures are those of the run record of the
+back half's unit boundaries at ``14c3a95``.
 
 .. list-table::
    :header-rows: 1
@@ -682,32 +849,42 @@ of the halves cost it 13 LUT4 and 2 flip-flops, and their tops with
      - Flip-flops
      - Carry cells
      - EBR
-     - Out of context
+     - Out of context, seeds 1 to 3 (MHz)
    * - ``egress_builder``
-     - 2,785
+     - 2,752
      - 71
-     - 1,866
+     - 1,867
      - 122
      - 2
-     - 135.48, 136.56 and 137.02 MHz
+     - 139.43, 138.52, 140.53
    * - ``write_watermark``
-     - 391
+     - 581
      - 22
-     - 421
-     - 208
+     - 489
+     - 203
      - 0
-     - 131.82 MHz
+     - 160.23, 167.64, 157.98
    * - ``batch_control``
-     - 508
+     - 580
      - 15
-     - 173
-     - 4
+     - 188
+     - 14
      - 0
-     - not placed
+     - 144.26, 146.13, 148.74
+   * - ``core_status``
+     - 361
+     - 11
+     - 1,138
+     - 454
+     - 0
+     - 170.94, 171.12, 172.38
 
-The builder's critical path runs from ``reserved`` through the room check
-of the output queue and the issue decision into the clock enable of the
-block registers (7.38 ns on seed 1, 5.17 ns of it routing). The words left
-in a block, the slot contents that depend on registers only and the
-registered compares with the read limit keep every adder and compare off
-that path.
+The builder's critical path runs from its block queue through the issue
+decision into the clock enable of the block registers, mostly routing. The
+words left in a block, the slot contents that depend on registers only and
+the registered compares with the read limit keep every adder and compare off
+that path. ``flow/ooc/port_depth.py`` gives the LUT levels between each port
+of a synthesized unit and its registers. The inputs of batch control other
+than its reset reach at most 7 levels through its next-state logic. Every signal of the table in
+Unit boundaries leaves a flip-flop, the grant and the drop readiness through
+one gate with the reset.

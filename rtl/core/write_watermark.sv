@@ -24,50 +24,81 @@ module write_watermark
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int SET_BITS   = $clog2(SET_DEPTH);
 
-  // batch taken at the grant
-  logic [5:0]       last_pass;
-  logic [3:0][9:0]  rows_of;
-  logic             generation;
+  // batch taken a cycle after the grant
+  // The grant comes from two units away, so it is registered here first.
+  // A chunk can already be taken in the cycle of the registered start, and
+  // it is counted from the cleared state.
+  logic restart;
+  logic generation;
+
+  always_ff @(posedge clk) restart <= !rst && start;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      rows_of    <= '0;
-      last_pass  <= '0;
-      generation <= 1'b0;
-    end else if (start) begin
-      rows_of    <= lane_rows;
-      last_pass  <= slices - 6'd1;
-      generation <= !generation;
-    end
+    if (rst)          generation <= 1'b0;
+    else if (restart) generation <= !generation;
+
+  // sizes of the batch, copied every cycle
+  // The parser holds lane_rows and slices from the header until batch_end,
+  // and every chunk of a batch is taken between its grant and its
+  // batch_end, so the copies hold the batch's sizes whenever one is counted.
+  logic [3:0][9:0]  rows_copy;
+  logic [5:0]       last_copy;
+  logic [LANES-1:0] single_row;
+  logic             one_slice;
+
+  always_ff @(posedge clk) begin
+    rows_copy <= lane_rows;
+    last_copy <= slices - 6'd1;
+    one_slice <= slices == 6'd1;
+    for (int l = 0; l < LANES; l++) single_row[l] <= lane_rows[l] == 10'd1;
+  end
 
   // take: a lane's chunks are its slices, pass by pass over its rows
+  // Each lane counts the rows left in its pass and keeps as flags whether
+  // the next chunk ends the pass and whether the pass is the last, so the
+  // crossbar's late ready only selects among values formed from registers.
   logic [LANES-1:0]       counted, marked;
-  logic [LANES-1:0][5:0]  pass;
-  logic [LANES-1:0][9:0]  row;
+  logic [LANES-1:0][5:0]  pass, pass_now;
+  logic [LANES-1:0][9:0]  left, left_now;
+  logic [LANES-1:0]       wrap, wrap_now, on_last, on_last_now;
   logic                   take;
 
   always_comb begin
     take = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      counted[l] = crossbar_ready && chunk[l].valid;
-      marked[l]  = counted[l] && pass[l] == last_pass;
+      left_now[l]    = restart ? rows_copy[l] : left[l];
+      pass_now[l]    = restart ? '0 : pass[l];
+      wrap_now[l]    = restart ? single_row[l] : wrap[l];
+      on_last_now[l] = restart ? one_slice : on_last[l];
+      counted[l]     = crossbar_ready && chunk[l].valid;
+      marked[l]      = counted[l] && on_last_now[l];
       take |= counted[l];
     end
   end
 
   always_ff @(posedge clk)
-    if (rst || start) begin
-      pass <= '0;
-      row  <= '0;
+    if (rst) begin
+      left    <= '0;
+      pass    <= '0;
+      wrap    <= '0;
+      on_last <= '0;
     end else begin
       for (int l = 0; l < LANES; l++)
-        if (counted[l]) begin
-          if (row[l] + 10'd1 == rows_of[l]) begin
-            row[l]  <= '0;
-            pass[l] <= pass[l] + 6'd1;
-          end else begin
-            row[l] <= row[l] + 10'd1;
-          end
+        if (counted[l] && wrap_now[l]) begin
+          left[l]    <= rows_copy[l];
+          pass[l]    <= pass_now[l] + 6'd1;
+          wrap[l]    <= single_row[l];
+          on_last[l] <= pass_now[l] + 6'd1 == last_copy;
+        end else if (counted[l]) begin
+          left[l]    <= left_now[l] - 10'd1;
+          pass[l]    <= pass_now[l];
+          wrap[l]    <= left_now[l] == 10'd2;
+          on_last[l] <= on_last_now[l];
+        end else begin
+          left[l]    <= left_now[l];
+          pass[l]    <= pass_now[l];
+          wrap[l]    <= wrap_now[l];
+          on_last[l] <= on_last_now[l];
         end
     end
 
@@ -78,7 +109,7 @@ module write_watermark
 
   always_ff @(posedge clk) begin
     staged_take   <= !rst && take;
-    staged_marked <= rst || start ? '0 : marked;
+    staged_marked <= rst ? '0 : marked;
     for (int l = 0; l < LANES; l++)
       staged_end[l] <= 17'(chunk[l].address) + 17'(chunk[l].length);
   end
@@ -108,7 +139,7 @@ module write_watermark
 
   always_ff @(posedge clk)
     for (int k = 0; k < LANDING; k++)
-      if (rst || start) landing[k] <= '0;
+      if (rst || restart) landing[k] <= '0;
       else if (k == 0) landing[0] <= set_done && set_out[LANES] == generation ? set_out[LANES-1:0] : '0;
       else landing[k] <= landing[k-1];
 
@@ -130,71 +161,139 @@ module write_watermark
   end
 
   // release four rows at a time, in row order
-  logic [9:0]       group;
-  logic [LANES-1:0] present, ready;
-  logic             release_group;
+  // Each lane counts its rows left and keeps whether it has a row in the
+  // next group as a flag, so no compare lies before the release.
+  logic [LANES-1:0][9:0] rows_left;
+  logic [LANES-1:0]      present, ready;
+  logic                  release_group;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      present[l] = group < rows_of[l];
-      ready[l]   = !present[l] || landed_pointer[l] != read_pointer[l];
-    end
-    release_group = !lost && group < rows_of[0] && ready == '1;
+    for (int l = 0; l < LANES; l++) ready[l] = !present[l] || landed_pointer[l] != read_pointer[l];
+    release_group = !lost && present[0] && ready == '1;
   end
 
-  logic [LANES-1:0]       released;
+  logic [LANES-1:0]       released, released_inside;
   logic [LANES-1:0][16:0] released_end;
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst || restart) begin
       write_pointer  <= '0;
       landed_pointer <= '0;
       read_pointer   <= '0;
-      group          <= '0;
       lost           <= 1'b0;
       released       <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        rows_left[l] <= rst ? '0 : lane_rows[l];
+        present[l]   <= !rst && lane_rows[l] != '0;
+      end
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (staged_marked[l]) write_pointer[l] <= write_pointer[l] + 1'b1;
         if (landing[LANDING-1][l]) landed_pointer[l] <= landed_pointer[l] + 1'b1;
-        if (release_group && present[l]) read_pointer[l] <= read_pointer[l] + 1'b1;
+        if (release_group && present[l]) begin
+          read_pointer[l] <= read_pointer[l] + 1'b1;
+          rows_left[l]    <= rows_left[l] - 10'd1;
+          present[l]      <= rows_left[l] != 10'd1;
+        end
       end
       // a lane far ahead of the others stops the watermark, the seal then covers the batch
       if ((staged_marked & full) != '0) lost <= 1'b1;
-      if (release_group) group <= group + 10'd1;
       released <= release_group ? present : '0;
     end
     released_end <= head_end;
+    for (int l = 0; l < LANES; l++) released_inside[l] <= head_end[l] <= block_end_bytes;
   end
 
   // largest released end inside the builder's block
+  // The end is compared with the block's end a cycle early. The builder's
+  // block end only grows within a batch, so the older bound can only leave a
+  // release out, which keeps the watermark lower, never higher.
   logic [1:0][16:0] pair_most;
   logic [16:0]      most;
 
   always_ff @(posedge clk)
-    if (rst || start) begin
+    if (rst || restart) begin
       pair_most <= '0;
       most      <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         logic [16:0] low, high;
-        low  = released[2*p] && released_end[2*p] <= block_end_bytes ? released_end[2*p] : '0;
-        high = released[2*p+1] && released_end[2*p+1] <= block_end_bytes ? released_end[2*p+1] : '0;
+        low  = released[2*p] && released_inside[2*p] ? released_end[2*p] : '0;
+        high = released[2*p+1] && released_inside[2*p+1] ? released_end[2*p+1] : '0;
         pair_most[p] <= low > high ? low : high;
       end
       most <= pair_most[0] > pair_most[1] ? pair_most[0] : pair_most[1];
     end
 
   always_ff @(posedge clk)
-    if (rst || start) watermark <= '0;
+    if (rst || restart) watermark <= '0;
     else if (most > watermark) watermark <= most;
 
-  always_ff @(posedge clk) rows_landed <= !rst && !start && !lost && group == rows_of[0];
+  always_ff @(posedge clk) rows_landed <= !rst && !restart && !lost && !present[0];
 
 `ifndef SYNTHESIS
   logic [SET_BITS:0] sets_held;
+  logic [5:0]        slices_at_start;
+  logic [3:0][9:0]   rows_at_start;
 
   assign sets_held = set_tail - set_head;
+
+  // the pass count of each lane against a plain row counter with the sizes
+  // taken at the start
+  logic [3:0][9:0]       rows_of;
+  logic [5:0]            last_pass;
+  logic [LANES-1:0][9:0] shadow_row;
+  logic [LANES-1:0][5:0] shadow_pass;
+  logic [LANES-1:0]      shadow_marked;
+
+  always_ff @(posedge clk)
+    if (restart) begin
+      rows_of   <= lane_rows;
+      last_pass <= slices - 6'd1;
+    end
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      shadow_marked[l] = counted[l] && (restart ? '0 : shadow_pass[l]) == (restart ? slices - 6'd1 : last_pass);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_row  <= '0;
+      shadow_pass <= '0;
+    end else
+      for (int l = 0; l < LANES; l++) begin
+        logic [9:0] row_now, rows_now;
+        logic [5:0] pass_start;
+        row_now    = restart ? '0 : shadow_row[l];
+        rows_now   = restart ? lane_rows[l] : rows_of[l];
+        pass_start = restart ? '0 : shadow_pass[l];
+        shadow_row[l]  <= row_now;
+        shadow_pass[l] <= pass_start;
+        if (counted[l]) begin
+          if (row_now + 10'd1 == rows_now) begin
+            shadow_row[l]  <= '0;
+            shadow_pass[l] <= pass_start + 6'd1;
+          end else begin
+            shadow_row[l] <= row_now + 10'd1;
+          end
+        end
+      end
+    if (!rst) begin
+      assert (marked == shadow_marked)
+        else $error("write_watermark: last slices %b, a row counter gives %b", marked, shadow_marked);
+      assert (!(take && !restart && (lane_rows != rows_of || slices - 6'd1 != last_pass)))
+        else $error("write_watermark: chunk counted after the batch's sizes changed");
+    end
+  end
+
+  // the batch's sizes are taken a cycle after the grant, so they must hold over it
+  always_ff @(posedge clk) begin
+    slices_at_start <= slices;
+    rows_at_start   <= lane_rows;
+    if (!rst && restart)
+      assert (slices == slices_at_start && lane_rows == rows_at_start)
+        else $error("write_watermark: slices or lane rows changed in the cycle after the grant");
+  end
 
   always_ff @(posedge clk)
     if (!rst) begin
