@@ -781,7 +781,7 @@ No handshake completes while ``rst`` is high.
    * - ``fifo_almost_full``
      - in
      - 1
-     - fewer than two entries free
+     - more than 1,020 words or 28 descriptors held, two cycles late
    * - ``data_words_written``
      - out
      - 2
