@@ -847,3 +847,134 @@ their target. Where no test exists yet, the cell says so.
      - ``tests/unit/staging_bytes`` (a sweep of one half while the other is
        written), ``tests/unit/egress`` (an aborted followed half swept
        after its seal), the core's assertion at every grant
+   * - 55
+     - Short batches with one variable column, each behind a batch dropped
+       for its format byte (tail_after_drop). The work gate prices the words
+       of a batch whose header is unread at one cycle each, so the host
+       already holds credit for the whole batch and it arrives before the
+       card reads its header. The header walk, the readout of all 64 groups,
+       the tails that wait for the bases, the seal and the egress then all
+       follow its last input word. For 48 rows and P = 5 the parts are
+       405 ns to ``rows_done``, 789 ns to ``bases_valid``, 512 ns of tails,
+       341 ns to ``batch_end``, 117 ns to the seal and 160 ns to the first
+       egress write. The four batches leave their first blocks 2,002,
+       2,075, 2,236 and 2,163 ns after their last input words at
+       ``afe55e5``. malformed_each and bases_before_grant run the same path
+       with 12 rows.
+     - high
+     - None built. A readout of groups 0 to ceil(P/4) - 1 only would save
+       62 cycles (660 ns) for P up to 8. Partitions at or above P have no
+       rows, so nothing reads their bases or block entries, but their store
+       words would be left stale by the restart's generation alone, which
+       the cursor model must confirm. The other way is a work gate that
+       prices a batch with an unread header for its prefix sum.
+     - tail_after_drop (listed miss), malformed_each, bases_before_grant
+   * - 56
+     - The registered boundaries of the front end add a cycle at the two
+       input slots ahead of the parser, a cycle at the row group output
+       stage ahead of the cursor engine and a cycle at the chunked word
+       register, 32 ns in all. On the path of row 55 the first two delay
+       ``rows_done``, ``bases_valid``, ``batch_end`` and the first egress
+       write by 21.3 ns, against 18 ns of margin in malformed_each and 25 ns
+       in bases_before_grant. The cycle of the chunked word is hidden behind
+       the wait for the bases. Before the fix malformed_each leaves its
+       first block 2,008 ns after the last input word at both CI seeds, and
+       bases_before_grant 1,995 ns (``f04e41d``).
+     - high
+     - The cursor engine starts its readout in the cycle after it takes the
+       group flagged ``row_last`` rather than after ``rows_done``. The
+       ingress FIFO fetches on a compare of the two Gray pointers rather
+       than on a registered decode. Each saves a cycle on this path, which
+       brings the cases back to 1,982 and 1,975 ns (``2f40570``). The
+       margins stay at 18 and 25 ns, so a further cycle on this path fails
+       them again.
+     - malformed_each at both CI seeds, bases_before_grant, tail_after_drop
+   * - 57
+     - The input slots and the row group output stage of the front end, with
+       a full queue, a drop and each reset. ``in_ready`` is a register, so
+       the FIFO hands over one more pair after the parser stops, and the
+       second slot takes it. One pair passes each cycle while the parser
+       takes every cycle. A core reset clears the slots and the FIFO's read
+       side together. An ingress flush can find up to two pairs of the batch
+       being read in the slots. The core has counted them as taken, so the
+       link marker goes in behind them and the batch is dropped with reason
+       link. The output stage holds two groups, and ``groups_space`` counts
+       only the entries that wait in the queues, so a queue still holds at
+       most four entries and four in flight while the core holds
+       ``row_ready`` for queued block entries. A restart clears the group
+       stage and the chunked word, while the slots keep the stream's pairs.
+       The work gate's last-section test counts held pairs as taken by the
+       core but not yet read by the parser. Up to two of them can therefore
+       pass it while a later section is unread. This was seen in one cycle
+       of malformed_each with no unit granted, and no latency cost is shown.
+     - none
+     - None needed.
+     - table_queue_p256, table_queue_overlap, malformed_each,
+       rx_reset_in_tails and core_reset_in_tails (the reset arrives about
+       10 us after the cut and finds the slots empty, so a flush with pairs
+       held was worked on paper only), ``tests/unit/link``
+   * - 58
+     - The scatter lanes, the chunked word register and the base tables in
+       the scatter lanes. A stalled scatter lane clears its room, which
+       stops every set. The other lanes take slices only while the chunker
+       offers them nothing. The chunker's room keeps one of its eight places
+       for the word in flight from the parser's register. Each scatter lane
+       reads its own base table at the partition on offer and registers the
+       base with the take, so a request and its base reach the chunk queue
+       together. The tables are written before ``bases_valid`` and again
+       only after ``batch_end``, which waits for empty scatter lanes. The
+       copies of the chunker's word-closed signal are not built. Its one
+       register copy has no reset, but it cannot be set at a section start,
+       because the chunker is empty then.
+     - none
+     - None needed.
+     - width_sweep, wide_codes_64, string_misaligned, malformed_each,
+       header_only_p1, header_only_p2
+   * - 59
+     - The ingress FIFO's read side compares the synchronized committed Gray
+       pointer with the Gray code of its read pointer. A commit moves the
+       pointer by up to 32 pairs, so a sample can catch a step with its bits
+       half changed (679 of 956 steps in the link bench). The compare is for
+       equality, and commits only move forward, so a torn sample can only
+       start the fetch of a pair that is already committed. The read pointer
+       that crosses back to the write side's space moves one pair at a time.
+     - none
+     - None needed.
+     - ``tests/unit/link`` (every step of the read pointer keeps a torn
+       sample between its old and new value)
+   * - 60
+     - Batch control counts each sweep instead of reading the banks' busy
+       flags, and the banks take the sweep command through a copy register
+       for each RAM row. Every copy loads the same command under the same
+       reset, so the copies never differ. A start registered at the end of
+       cycle c reaches the banks in cycle c + 2. The count is loaded with
+       ``sweep_top`` + 2 and ends on the edge of the banks' last write, in
+       cycle c + 3 + ``sweep_top``. The next command reaches the banks at
+       c + 6 + ``sweep_top`` at the earliest. After reset the count of 511
+       ends with the banks' 512-word sweep.
+     - none
+     - None needed.
+     - written_drops_in_a_row, bases_before_grant, tx_reset_mid_drain,
+       core_reset_mid_batch, the core's assertions at both ends of every
+       count
+   * - 61
+     - The other registered boundaries of the back half. Batch control's
+       grant, half and drop readiness are flip-flops set from its next
+       state, and assertions compare them with the decoded state in every
+       cycle. The parser clears ``batch_begin`` on the edge that raises
+       ``batch_drop``, so a grant and a drop never write the record ring in
+       one cycle. After an oversize batch the parser's repeat drop is taken
+       a cycle later, once the registered compare belongs to it.
+       ``chunk_taken`` reaches the written flag a cycle late, inside the 4
+       settle cycles. The table clear lands a cycle before the granted
+       batch's first table write. A chunk taken in the cycle of the
+       registered watermark start is counted from the cleared state. The
+       registered ``egress_read_idle`` is read only under the hold or for a
+       half that the builder no longer reads. A core reset clears the
+       status log stage with its queue, and the receiver loads
+       ``next_batch`` only at the end of an rx reset.
+     - none
+     - None needed.
+     - every CI case at latencies equal to those before the change
+       (``6097f8a``), oversize_65537, oversize_81920, tx_reset_mid_drain,
+       table_queue_overlap, the ``batch_control`` assertions

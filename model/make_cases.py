@@ -113,6 +113,26 @@ def written_drops_in_a_row():
     return [item_from_batch(batch(1, 1)), item_from_batch(batch(2, 1)), item_from_batch(short)]
 
 
+def tail_after_drop():
+    # Short batches with one variable column, each behind a batch dropped for
+    # its format byte. The host has credit for the whole of such a batch
+    # before the card reads its header, so the batch arrives whole and all of
+    # its work, the 64-cycle prefix sum and the tails that wait for the bases,
+    # falls after its last input word.
+    def batch(sequence, rows, partitions, seed, **extra):
+        rng = random.Random(seed)
+        pids = [rng.randrange(partitions) for _ in range(rows)]
+        return make_batch(sequence, cols(I32, I8, nullable=(1,)), [True], pids, partitions, rng,
+                          [[rng.randrange(0, 9) for _ in range(rows)]], **extra)
+
+    items = []
+    for index, (rows, partitions) in enumerate([(12, 5), (24, 5), (48, 5), (48, 1)]):
+        sequence = 2 * index + 1
+        items.append(item_from_batch(batch(sequence, rows, partitions, 600 + sequence, header_patch={0: 0})))
+        items.append(item_from_batch(batch(sequence + 1, rows, partitions, 601 + sequence)))
+    return items
+
+
 def table_queue_p256():
     # The block table of 256 entries drains one a cycle, for longer than the
     # batch takes to end, so the next batch's entries reach the same queues.
@@ -218,6 +238,7 @@ def all_cases():
     cases["malformed_each"] = malformed_each
     cases["bases_before_grant"] = bases_before_grant
     cases["written_drops_in_a_row"] = written_drops_in_a_row
+    cases["tail_after_drop"] = tail_after_drop
     cases["table_queue_p256"] = table_queue_p256
     cases["table_queue_overlap"] = table_queue_overlap
     cases["basic_mixed"] = basic_mixed

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import random
 import sys
 
 root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -9,7 +10,7 @@ sys.path.insert(0, os.path.join(root, "model"))
 from c2r_model import formats as f
 from c2r_model.card import Outcome
 from c2r_model.cases import item_from_batch, write_case
-from c2r_model.workloads import width_batch
+from c2r_model.workloads import I8, I32, cols, make_batch, width_batch
 
 GENERATOR = "tests/top/make_fault_cases.py"
 
@@ -74,6 +75,29 @@ def drop_while_sending():
     return [small(0), batch, small(2)]
 
 
+def tail_batch(sequence, faults, outcome):
+    # 48 rows and one variable column, whose tail words start at word 49
+    rng = random.Random(650 + sequence)
+    pids = [rng.randrange(5) for _ in range(48)]
+    made = make_batch(sequence, cols(I32, I8, nullable=(1,)), [True], pids, 5, rng,
+                      [[rng.randrange(0, 9) for _ in range(48)]])
+    item = item_from_batch(made, faults=faults)
+    item.outcome = outcome(sequence) if outcome else item.outcome
+    return item
+
+
+# The reset reaches the card through an SPI write some 10 us after the host
+# cut the batch at word 53, so it finds the tail section in work and waiting
+# for the words that were never sent.
+
+def rx_reset_in_tails():
+    return [small(0), tail_batch(1, [("rx_reset", 53)], dropped(f.REASON_LINK)), small(2)]
+
+
+def core_reset_in_tails():
+    return [small(0), tail_batch(1, [("core_reset", 53)], dropped(f.REASON_RESET)), small(2), small(3, 64)]
+
+
 CASES = {
     "rx_reset_mid_batch": rx_reset_mid_batch,
     "core_reset_mid_batch": core_reset_mid_batch,
@@ -81,6 +105,8 @@ CASES = {
     "reg_reset_mid_batch": reg_reset_mid_batch,
     "clock_stop_mid_batch": clock_stop_mid_batch,
     "drop_while_sending": drop_while_sending,
+    "rx_reset_in_tails": rx_reset_in_tails,
+    "core_reset_in_tails": core_reset_in_tails,
 }
 
 

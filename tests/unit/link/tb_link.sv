@@ -70,6 +70,52 @@ module tb_link;
   int least_space;
   always @(negedge write_clk) if (!write_rst && int'(space) < least_space) least_space = int'(space);
 
+  // read pointer steps
+  // the write side decodes the synchronized read pointer into its space, and
+  // a synchronizer can catch the bits of one step half changed, so every
+  // value that such a sample decodes to must lie between the old and the new
+  // pointer. steps into and out of a reset or flush are left out.
+  function automatic logic [9:0] binary_of(input logic [9:0] gray);
+    logic [9:0] value;
+    value[9] = gray[9];
+    for (int i = 8; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  function automatic int torn_worst(input logic [9:0] old_gray, input logic [9:0] new_gray);
+    int low, span, value, worst;
+    low = int'(binary_of(old_gray));
+    span = (int'(binary_of(new_gray)) - low + 1024) % 1024;
+    worst = -1;
+    for (int subset = 0; subset < 1024; subset++)
+      if ((10'(subset) & ~(old_gray ^ new_gray)) == '0) begin
+        value = int'(binary_of(old_gray ^ 10'(subset)));
+        if ((value - low + 1024) % 1024 > span && worst < 0) worst = value;
+      end
+    return worst;
+  endfunction
+
+  int         read_steps, read_unsafe;
+  string      read_example;
+  logic [9:0] read_last;
+  bit         read_held;
+
+  always @(negedge read_clk) begin
+    int worst;
+    if (!read_rst && !dut.read_hold && !read_held && dut.read_gray != read_last) begin
+      read_steps++;
+      worst = torn_worst(read_last, dut.read_gray);
+      if (worst >= 0) begin
+        if (read_unsafe == 0)
+          read_example = $sformatf("pair %0d to %0d changes Gray bits %b, a sample between them decodes to %0d",
+                                   binary_of(read_last), binary_of(dut.read_gray), read_last ^ dut.read_gray, worst);
+        read_unsafe++;
+      end
+    end
+    read_last = dut.read_gray;
+    read_held = read_rst || dut.read_hold;
+  end
+
   // writer on rx_sclk
   task automatic idle_write();
     write = 1'b0;
@@ -306,6 +352,11 @@ module tb_link;
 
     begin_case("rx reset alone in mid-traffic");
     flush_in_traffic("rx reset");
+    end_case();
+
+    begin_case("the read pointer crosses to the write side in safe Gray steps");
+    check(read_steps > 5000, $sformatf("only %0d steps of the read pointer seen", read_steps));
+    check(read_unsafe == 0, $sformatf("%0d of %0d steps unsafe, first %s", read_unsafe, read_steps, read_example));
     end_case();
 
     begin_case("pairs read");
