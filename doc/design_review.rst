@@ -851,10 +851,11 @@ their target. Where no test exists yet, the cell says so.
      - Short batches with one variable column, each behind a batch dropped
        for its format byte (tail_after_drop). The work gate prices the words
        of a batch whose header is unread at one cycle each, so the host
-       already holds credit for the whole batch and it arrives before the
-       card reads its header. The header walk, the readout of all 64 groups,
-       the tails that wait for the bases, the seal and the egress then all
-       follow its last input word. For 48 rows and P = 5 the parts are
+       already holds credit for the whole batch and sends it in two frames
+       back to back. Its last input word reaches the pins about 0.3 us
+       after the card starts on it, and the readout of all 64 groups, the
+       tails that wait for the bases, the seal and the egress all follow
+       that word. For 48 rows and P = 5 the parts are
        405 ns to ``rows_done``, 789 ns to ``bases_valid``, 512 ns of tails,
        341 ns to ``batch_end``, 117 ns to the seal and 160 ns to the first
        egress write. The four batches leave their first blocks 2,002,
@@ -864,9 +865,11 @@ their target. Where no test exists yet, the cell says so.
      - high
      - None built. A readout of groups 0 to ceil(P/4) - 1 only would save
        62 cycles (660 ns) for P up to 8. Partitions at or above P have no
-       rows, so nothing reads their bases or block entries, but their store
-       words would be left stale by the restart's generation alone, which
-       the cursor model must confirm. The other way is a work gate that
+       rows, so nothing reads their bases or block entries. A dropped batch
+       can leave live words in higher groups, which only a full readout
+       turns stale, and the 2-bit generation comes round after four
+       restarts, so the readout would also have to cover the highest group
+       written since the last full one. The other way is a work gate that
        prices a batch with an unread header for its prefix sum.
      - tail_after_drop (listed miss), malformed_each, bases_before_grant
    * - 56

@@ -6,7 +6,7 @@ Every branch was run from an archive of its head (`git archive` into `/tmp`, `TO
 
 ## Short batches after a drop
 
-A short batch with a variable column spends most of its first-block time after its last input word. The work gate prices the words of a batch whose header is still unread at one cycle each. After a batch dropped in its header, the host therefore holds credit for the whole of the next one, and that batch arrives before the card reads its header. The header walk, the readout of all 64 groups, the tails (which wait for the bases), the settle before the seal and the egress then all follow the last word. `tail_after_drop` puts four such batches (12, 24 and 48 rows with P = 5, and 48 rows with P = 1) each behind a batch with a bad format byte:
+A short batch with a variable column spends most of its first-block time after its last input word. The work gate prices the words of a batch whose header is still unread at one cycle each. After a batch dropped in its header, the host therefore holds credit for the whole of the next one and sends it in two frames back to back. The last word arrives soon after the card has started on the batch, so the readout of all 64 groups, the tails (which wait for the bases), the settle before the seal and the egress all follow it. `tail_after_drop` puts four such batches (12, 24 and 48 rows with P = 5, and 48 rows with P = 1) each behind a batch with a bad format byte:
 
     JOBS=4 tests/top/run_cases.sh tail_after_drop
     MISS tail_after_drop: batch 1: first block 2002 ns after its last input word
@@ -26,7 +26,7 @@ For the 48-row batch of P = 5 at `afe55e5`, the parts are:
 | settle, to the seal | 117 |
 | job and reads, to the first egress write | 160 |
 
-The batch's last input word reaches the pins shortly after `batch_start`, so nearly all of this falls inside the 2 us. A readout of the occupied groups only (ceil(P/4) of them) would take about 62 cycles (660 ns) off the 48-row case, but it is not built. The case is listed in `tests/top/known_misses.txt`. malformed_each (1,982 ns) and bases_before_grant (1,975 ns) are the 12-row form of the same path.
+With `+trace`, the host sends the batch's two frames at 139.36 and 139.80 us and the card starts on it at 140.06 us. Its last input word reaches the pins about 0.3 us after `batch_start`, so everything from the readout on falls inside the 2 us. A readout of the occupied groups only (ceil(P/4) of them) would take about 62 cycles (660 ns) off the 48-row case, but it is not built. The case is listed in `tests/top/known_misses.txt`. malformed_each (1,982 ns) and bases_before_grant (1,975 ns) are the 12-row form of the same path.
 
 ## Front end boundary cycles
 
