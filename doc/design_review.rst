@@ -906,6 +906,9 @@ their target. Where no test exists yet, the cell says so.
        most four entries and four in flight while the core holds
        ``row_ready`` for queued block entries. A restart clears the group
        stage and the chunked word, while the slots keep the stream's pairs.
+       The read slot is copied for every 16 bits of the pair. Each copy
+       toggles on the parser's take under the same reset, so no copy can
+       differ from the others.
        The work gate's last-section test counts held pairs as taken by the
        core but not yet read by the parser. Up to two of them can therefore
        pass it while a later section is unread. This was seen in one cycle
@@ -975,7 +978,10 @@ their target. Where no test exists yet, the cell says so.
        registered ``egress_read_idle`` is read only under the hold or for a
        half that the builder no longer reads. A core reset clears the
        status log stage with its queue, and the receiver loads
-       ``next_batch`` only at the end of an rx reset.
+       ``next_batch`` only at the end of an rx reset. The watermark copies
+       ``lane_rows`` and ``slices`` every cycle, which is enough, because
+       the parser holds them from the header to ``batch_end`` and every
+       chunk of the batch is taken between its grant and its ``batch_end``.
      - none
      - None needed.
      - every CI case at latencies equal to those before the change

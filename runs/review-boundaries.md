@@ -46,18 +46,26 @@ The 42 CI lines of `afe55e5` were run on each branch head. At `2f40570` and at `
 
 Rows 57 to 61 list the cases worked with no fault found. Three new cases go with them:
 
-| Test | Result at `afe55e5` | `2f40570` | `8c5acb0` |
+| Test | RTL of `afe55e5` | front `8ddb2e0` | back `14c3a95` |
 |---|---|---|---|
-| rx_reset_in_tails | pass, 1,868 ns | pass, 1,892 ns at `f04e41d` | pass, 1,868 ns at `6097f8a` |
-| core_reset_in_tails | pass, 1,868 ns | pass, 1,892 ns at `f04e41d` | pass, 1,868 ns at `6097f8a` |
-| `tests/unit/link`, read pointer Gray steps | pass, 12 of 12 | pass, 12 of 12 | not run |
+| rx_reset_in_tails | pass, 1,868 ns | pass, 1,868 ns | pass, 1,868 ns |
+| core_reset_in_tails | pass, 1,868 ns | pass, 1,868 ns | pass, 1,868 ns |
+| `tests/unit/link`, read pointer Gray steps | pass, 12 of 12 | pass, 12 of 12 at `2f40570` | not run |
 
 Both reset cases cut a 48-row batch at word 53 of its tail section. The testbench applies a reset through an SPI write about 10 us after the cut, and by then the parser has taken every pair. A monitor at the flush showed both input slots empty, so the flush that finds pairs in the slots was worked on paper only.
 
 The link bench case records every step of the read pointer's Gray code. It checks that every mix of the step's old and new bits decodes to a value between the two. Pointed at the committed pointer instead, the same check fails on 679 of 956 steps (first, pair 1 to 3 changes bits 0 and 1 and a mix decodes to 0). A commit moves that pointer by a whole frame, but the read side only compares it for equality, and commits only move forward, so no fault follows (row 59).
 
+With the three new lines, `ci_cases.txt` has 45 lines. On the RTL of `afe55e5`, on front `8ddb2e0` and on back `14c3a95`, each run gives 42 passes and 3 listed misses. Back's latencies equal those of `afe55e5` in every line. Front differs in `header_only_p1` (1,703 ns) and in the listed `header_only_p256` (8,825 ns). The new cases take 15.0, 23.6 and 17.1 s of simulation, about 14 s of wall time at `JOBS=4`.
+
+    JOBS=4 tests/top/run_cases.sh
+    3 listed misses, each with its reason in tests/top/known_misses.txt
+    42 passed, 0 failed
+
 In `malformed_each +seed=1` at `f04e41d`, a monitor of the work gate found one cycle in which words held in the input slots passed the last-section test while a later section was still unread. No unit was granted in that cycle.
+
+`make -j4 test` at `d722679` on a machine shared with other runs exits 0 after 401 s. The top level gives 42 passes and 3 listed misses, the 14 unit benches pass and all 4 planted bugs are caught.
 
 ## Not checked
 
-No unit bench, lint, synthesis or out-of-context run of the branches was made here. The proposed readout of the occupied groups was neither built nor modelled. At the last reading the copies of the chunker's word-closed signal were not built. The newer heads were not run with the three new cases, and neither was the back half after `8c5acb0`.
+No unit bench except the link bench, and no lint, synthesis or out-of-context run of the branches, was made here. The proposed readout of the occupied groups was neither built nor modelled. At the last reading the copies of the chunker's word-closed signal were not built. A flush with pairs held in the input slots has no case, because the testbench's resets come through SPI too late to find them.
