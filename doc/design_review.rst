@@ -848,6 +848,26 @@ their target. Where no test exists yet, the cell says so.
        written), ``tests/unit/egress`` (an aborted followed half swept
        after its seal), the core's assertion at every grant
    * - 55
+     - The registered boundaries of the front end add a cycle at the two
+       input slots ahead of the parser, a cycle at the row group output
+       stage ahead of the cursor engine and a cycle at the chunked word
+       register, 32 ns in all. On the path of row 56 the first two delay
+       ``rows_done``, ``bases_valid``, ``batch_end`` and the first egress
+       write by 21.3 ns, against 18 ns of margin in malformed_each and 25 ns
+       in bases_before_grant. The cycle of the chunked word is hidden behind
+       the wait for the bases. Before the fix malformed_each leaves its
+       first block 2,008 ns after the last input word at both CI seeds, and
+       bases_before_grant 1,995 ns (``f04e41d``).
+     - high
+     - The cursor engine starts its readout in the cycle after it takes the
+       group flagged ``row_last`` rather than after ``rows_done``. The
+       ingress FIFO fetches on a compare of the two Gray pointers rather
+       than on a registered decode. Each saves a cycle on this path, which
+       brings the cases back to 1,982 and 1,975 ns (``2f40570``). The
+       margins stay at 18 and 25 ns, so a further cycle on this path fails
+       them again.
+     - malformed_each at both CI seeds, bases_before_grant, tail_after_drop
+   * - 56
      - Short batches with one variable column, each behind a batch dropped
        for its format byte (tail_after_drop). The work gate prices the words
        of a batch whose header is unread at one cycle each, so the host
@@ -872,26 +892,6 @@ their target. Where no test exists yet, the cell says so.
        written since the last full one. The other way is a work gate that
        prices a batch with an unread header for its prefix sum.
      - tail_after_drop (listed miss), malformed_each, bases_before_grant
-   * - 56
-     - The registered boundaries of the front end add a cycle at the two
-       input slots ahead of the parser, a cycle at the row group output
-       stage ahead of the cursor engine and a cycle at the chunked word
-       register, 32 ns in all. On the path of row 55 the first two delay
-       ``rows_done``, ``bases_valid``, ``batch_end`` and the first egress
-       write by 21.3 ns, against 18 ns of margin in malformed_each and 25 ns
-       in bases_before_grant. The cycle of the chunked word is hidden behind
-       the wait for the bases. Before the fix malformed_each leaves its
-       first block 2,008 ns after the last input word at both CI seeds, and
-       bases_before_grant 1,995 ns (``f04e41d``).
-     - high
-     - The cursor engine starts its readout in the cycle after it takes the
-       group flagged ``row_last`` rather than after ``rows_done``. The
-       ingress FIFO fetches on a compare of the two Gray pointers rather
-       than on a registered decode. Each saves a cycle on this path, which
-       brings the cases back to 1,982 and 1,975 ns (``2f40570``). The
-       margins stay at 18 and 25 ns, so a further cycle on this path fails
-       them again.
-     - malformed_each at both CI seeds, bases_before_grant, tail_after_drop
    * - 57
      - The input slots and the row group output stage of the front end, with
        a full queue, a drop and each reset. ``in_ready`` is a register, so

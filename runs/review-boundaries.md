@@ -62,6 +62,8 @@ With the three new lines, `ci_cases.txt` has 45 lines. On the RTL of `afe55e5`, 
     3 listed misses, each with its reason in tests/top/known_misses.txt
     42 passed, 0 failed
 
+At `8ddb2e0`, `wide_codes_64` leaves its first block at 1,151 ns (831 ns on the RTL of `afe55e5`), well inside the limit. A monitor of the work gate traced the difference to the gate's fallback for an empty FIFO (`starved`). That fallback granted the unit with the batch's last word while 28 of its words were still untaken, against 10 on `afe55e5`. The host then sent a last frame of 56 words where it had sent one of 2, and the card took the last word 1.0 us after that frame started, against 0.34 us. The host's frame cuts are random and differ between the two runs, so the fallback met the batch at another point. No boundary fault follows from it.
+
 In `malformed_each +seed=1` at `f04e41d`, a monitor of the work gate found one cycle in which words held in the input slots passed the last-section test while a later section was still unread. No unit was granted in that cycle.
 
 `make -j4 test` at `d722679` on a machine shared with other runs exits 0 after 401 s. The top level gives 42 passes and 3 listed misses, the 14 unit benches pass and all 4 planted bugs are caught.
