@@ -970,7 +970,9 @@ their target. Where no test exists yet, the cell says so.
        cycle. The parser clears ``batch_begin`` on the edge that raises
        ``batch_drop``, so a grant and a drop never write the record ring in
        one cycle. After an oversize batch the parser's repeat drop is taken
-       a cycle later, once the registered compare belongs to it.
+       in its third cycle, once the registered compare belongs to it. A
+       taken drop closes the readiness for the next cycle, in which the
+       parser always holds ``batch_drop`` low.
        ``chunk_taken`` reaches the written flag a cycle late, inside the 4
        settle cycles. The table clear lands a cycle before the granted
        batch's first table write. A chunk taken in the cycle of the
@@ -985,5 +987,6 @@ their target. Where no test exists yet, the cell says so.
      - none
      - None needed.
      - every CI case at latencies equal to those before the change
-       (``6097f8a``), oversize_65537, oversize_81920, tx_reset_mid_drain,
+       (``6097f8a``, ``14c3a95``), oversize_65537, oversize_81920,
+       tx_reset_mid_drain,
        table_queue_overlap, the ``batch_control`` assertions
