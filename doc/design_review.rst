@@ -988,5 +988,5 @@ their target. Where no test exists yet, the cell says so.
      - None needed.
      - every CI case at latencies equal to those before the change
        (``6097f8a``, ``14c3a95``), oversize_65537, oversize_81920,
-       tx_reset_mid_drain,
-       table_queue_overlap, the ``batch_control`` assertions
+       tx_reset_mid_drain, table_queue_overlap, the ``batch_control``
+       assertions
