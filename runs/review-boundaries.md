@@ -1,6 +1,6 @@
 # Design review of the registered unit boundaries
 
-The registered boundaries between the core's units were read against their plans and RTL while they were being built. The front end was read at `2498cd8`, `c09f465`, `f04e41d` and `2f40570`, and the back half at `c9dd7bd`, `6097f8a` and `8c5acb0`. Each boundary was worked through a full queue, a stall on one lane, drops, each domain reset, back-to-back batches and header-only batches, and the first-block latency was measured at the top level. The results are rows 55 to 61 of the design review. Two faults were found, both on the latency path of a short batch that reaches an idle card.
+The registered boundaries between the core's units were read against their plans and RTL while they were being built. The front end was read at `2498cd8`, `c09f465`, `f04e41d`, `2f40570` and `8ddb2e0`, and the back half at `c9dd7bd`, `6097f8a`, `8c5acb0`, `f3606c7` and `14c3a95`. Each boundary was worked through a full queue, a stall on one lane, drops, each domain reset, back-to-back batches and header-only batches, and the first-block latency was measured at the top level. The results are rows 55 to 61 of the design review. Two faults were found, both on the latency path of a short batch that reaches an idle card.
 
 Every branch was run from an archive of its head (`git archive` into `/tmp`, `TOPTB_TREE=...`), with the testbench and cases of this tree. A bind module added with `TOPTB_EXTRA` (not committed) printed the core's events (`batch_start`, `rows_done`, the rise of `bases_valid`, grant, `batch_end`, seal, job take and the first egress write) so that runs could be compared cycle by cycle.
 
