@@ -45,14 +45,17 @@ def bank_maps():
 def run_job(args):
     job, label = args
     bank_map = bank_maps()[label]
+    proposed = rm.masked_map(rm.PROPOSED_MASKS)
     name, batch = build(job)
     work = rm.batch_work(batch)
     core = rm.evaluate(work, linked=False, bank_map=bank_map)
-    spec = rm.evaluate(work, bank_map=bank_map)
-    wide = rm.evaluate(work, window=8, bank_map=bank_map)
+    host = rm.evaluate(work, bank_map=bank_map)
+    bench = rm.evaluate(work, bank_map=bank_map, round_trip=rm.TESTBENCH_ROUND_TRIP_CYCLES)
+    queued = rm.evaluate(work, bank_map=proposed, queue_depth=8)
+    queued_bench = rm.evaluate(work, bank_map=proposed, queue_depth=8, round_trip=rm.TESTBENCH_ROUND_TRIP_CYCLES)
     return (name, work.rows, work.columnar_bytes, rm.allowed_cycles(work), core.cycles_per_batch,
-            spec.cycles_per_batch, spec.latency_ns, wide.cycles_per_batch, wide.latency_ns,
-            max(spec.queue_peak, wide.queue_peak))
+            host.cycles_per_batch, host.latency_ns, bench.cycles_per_batch, bench.latency_ns,
+            queued.cycles_per_batch, queued_bench.cycles_per_batch, max(host.queue_peak, bench.queue_peak))
 
 
 def mark(cycles, allowed):
@@ -64,16 +67,21 @@ def rates(args):
     with Pool(args.jobs) as pool:
         results = pool.map(run_job, jobs, chunksize=1)
     print(f"bank map: {args.map}")
+    print(f"{'':38s} {'host 1.3 us':>25s} {'testbench host':>25s} {'queues of 8':>25s}")
     print(f"{'workload':24s} {'rows':>5s} {'bytes':>6s} {'allowed':>7s} {'core':>6s} "
-          f"{'6 units':>12s} {'lat ns':>11s} {'8 units':>12s} {'lat ns':>11s} {'queue':>5s}")
-    misses = 0
-    for name, rows, size, allowed, core, spec, latency, wide, wide_latency, queue in results:
-        flags = [mark(spec, allowed), " miss" if latency > 2000 else "", mark(wide, allowed),
-                 " miss" if wide_latency > 2000 else ""]
-        misses += any(flags)
-        print(f"{name:24s} {rows:5d} {size:6d} {allowed:7.0f} {core:6.0f} {spec:7.0f}{flags[0]:5s} "
-              f"{latency:6.0f}{flags[1]:5s} {wide:7.0f}{flags[2]:5s} {wide_latency:6.0f}{flags[3]:5s} {queue:5d}")
-    print(f"{len(results)} workloads, {misses} with a miss")
+          f"{'period':>12s} {'lat ns':>11s} {'period':>12s} {'lat ns':>11s} {'host':>12s} {'testbench':>12s} {'centre':>6s}")
+    misses = {"host": 0, "testbench": 0}
+    for (name, rows, size, allowed, core, host, latency, bench, bench_latency, queued, queued_bench,
+         centre) in results:
+        flags = [mark(host, allowed), " miss" if latency > 2000 else "", mark(bench, allowed),
+                 " miss" if bench_latency > 2000 else "", mark(queued, allowed), mark(queued_bench, allowed)]
+        misses["host"] += any(flags[:2])
+        misses["testbench"] += any(flags[2:4])
+        print(f"{name:24s} {rows:5d} {size:6d} {allowed:7.0f} {core:6.0f} {host:7.0f}{flags[0]:5s} "
+              f"{latency:6.0f}{flags[1]:5s} {bench:7.0f}{flags[2]:5s} {bench_latency:6.0f}{flags[3]:5s} "
+              f"{queued:7.0f}{flags[4]:5s} {queued_bench:7.0f}{flags[5]:5s} {centre:6d}")
+    print(f"{len(results)} workloads, {misses['host']} with a miss behind the 1.3 us host, "
+          f"{misses['testbench']} behind the testbench host")
 
 
 def banks(args):

@@ -1,5 +1,6 @@
 import math
-from dataclasses import dataclass
+from collections import deque
+from dataclasses import dataclass, field
 
 from . import formats as f
 from .card import build_rows, check_batch
@@ -9,25 +10,49 @@ CORE_HZ = 93.75e6
 TARGET_BYTES_PER_S = 1.0e9
 LINK_WORDS_PER_CYCLE = 150e6 / 2 / CORE_HZ        # 16-byte words a core cycle on the link
 PAYLOAD_WORDS_PER_CYCLE = LINK_WORDS_PER_CYCLE * 64 / 66
-PREFIX_SUM_PIPELINE = 4
 
-
-def prefix_sum_cycles(partitions):
-    # four partitions a cycle and a short pipeline, at most 68 cycles
-    return -(-partitions // 4) + PREFIX_SUM_PIPELINE
+# cursor engine: rows_done 5 cycles after the last sizing word, bases_valid 74 after rows_done
+PREFIX_SUM_CYCLES = 79
+PREFIX_PENDING_BACKLOG = 64
+TABLE_START_CYCLES = 15
 
 WORK_GATE_CYCLES = 94
 UNIT_WORDS = 16
-WINDOW_UNITS = 6
+FRAME_WORDS = 32
+WINDOW_UNITS = 8
+GRANT_PACE = 4
 ROUND_TRIP_CYCLES = round(1.3e-6 * CORE_HZ)
-UNKNOWN_TAIL_COST = 4
+TESTBENCH_ROUND_TRIP_CYCLES = 28
 
-# fixed latency parts in ns, assumed until the RTL gives them
+# A frame reaches the parser only after its CRC word: deframing, the CRC check, the
+# commit, the pointer crossing and the output slot take about 15 cycles (134,666 to
+# 134,828 ns in the bases_before_grant trace).
+INGRESS_COMMIT_CYCLES = 15
+
+HEADER_WORDS = f.HEADER_BYTES // f.WORD_BYTES
+DECODE_CYCLES = 1
+CHUNKER_WORDS = 8
+CHUNKER_PIPELINE = 2
+CHUNKER_OUTPUT_SETS = 2
+SCATTER_QUEUE_SETS = 4
+LANDING_CYCLES = 5
+
+FOLLOW_FIRST_WORDS = 4
+FOLLOW_WORDS = 32
+FOLLOW_HOLD_CYCLES = 4
+FOLLOW_READ_WORDS = 2
+EGRESS_FIFO_WORDS = 1020
+
+# latency parts outside the model, in ns, from the top-level traces
 FIXED_NS = {
-    "ingress pipeline and FIFO crossing": 100,
-    "crossbar and RMW pipeline": 150,
-    "seal, first read, egress FIFO, framing, gearing": 150,
+    "emitter, scatter lanes, crossbar entry and watermark": 100,
+    "seal or first read to the first block header at the pins": 290,
 }
+
+
+def prefix_sum_cycles(partitions):
+    # the engine reads out all 64 groups whatever the partition count
+    return PREFIX_SUM_CYCLES
 
 
 def bank_of(word):
@@ -66,29 +91,93 @@ def chunk(address, length):
     return (first, last if last != first else -1)
 
 
+def set_words(chunks):
+    words = set()
+    for item in chunks:
+        if item is None:
+            continue
+        first, second = item
+        words.add(first)
+        if second >= 0:
+            words.add(second)
+    return words
+
+
+def centre_cycles(chunks, bank_map):
+    """Cycles a set holds the crossbar's centre: the most distinct words that one bank receives."""
+    count = [0] * 16
+    for word in set_words(chunks):
+        count[bank_map(word)] += 1
+    return max(1, max(count))
+
+
 @dataclass
 class Word:
     kind: str            # meta, narrow, chunks
     chunks: tuple = ()
-    slices: tuple = ()   # prefix slices this narrow word completes
-    cost: float = 1.0    # the parser's estimate, in cycles
+    slices: tuple = ()   # ids of the prefix slices this narrow word completes
+    cost: float = 1.0    # the parser's estimate for the section, in cycles
     tail: bool = False
     sizing_end: bool = False
+    section: int = 0
+    sets: tuple = ()     # chunker sets, four entries each, None where a lane has no chunk
+    ring_wait: tuple = ()
+
+
+@dataclass
+class Section:
+    kind: str
+    first: int
+    words: int
+    cost_quarters: int
+    chunked: bool = False
 
 
 @dataclass
 class BatchWork:
     words: list
-    deferred: list       # prefix slices that wait only for the bases
+    deferred: list       # ids of the slices complete once the metadata sections are read
     columnar_bytes: int
     row_bytes: int
     egress_words: int
     rows: int
     partitions: int
+    sections: list = field(default_factory=list)
+    slice_chunks: list = field(default_factory=list)
+    lane_slices: list = field(default_factory=list)
+    early_word: int = 0
+    followed: bool = False
+    row_slice: list = field(default_factory=list)
+    row_partition: list = field(default_factory=list)
+    row_end: list = field(default_factory=list)
+    block_words: dict = field(default_factory=dict)
+    occupied: int = 0
+    sizing_first: int = 0
+
+
+def _tail_quarters(rows, size):
+    if size >= 16 * rows:
+        return 5
+    if size >= 4 * rows:
+        return 8
+    if size >= rows:
+        return 20
+    return 36
+
+
+def _tail_sets(pieces):
+    """Sets of one tail word from its rows' pieces: four rows a group, each group's steps four a cycle."""
+    sets = []
+    for start in range(0, len(pieces), 4):
+        steps = [step for row in pieces[start:start + 4] for step in row]
+        for first in range(0, len(steps), 4):
+            group = steps[first:first + 4]
+            sets.append(tuple(group + [None] * (4 - len(group))))
+    return sets
 
 
 def batch_work(batch_or_data):
-    """Words of one batch with the chunks and prefix slices each one releases."""
+    """Words of one batch with the chunk sets and prefix slices each one releases."""
     data = batch_or_data if isinstance(batch_or_data, bytes) else encode_batch(batch_or_data)
     reason, layout = check_batch(data)
     if reason:
@@ -124,74 +213,109 @@ def batch_work(batch_or_data):
         start, _ = layout.find("offsets", len(fixed) + j)
         offsets.append([int.from_bytes(data[start + 4 * r:start + 4 * r + 4], "little") for r in range(n + 1)])
 
-    # prefix slices and the narrow column that completes each
+    # slices, emitted by each lane in order of slice then row
+    count = -(-prefix // 4)
     completes = {column: [] for column in narrow}
     early = []
-    for s in range(0, prefix, 4):
+    for k in range(count):
+        s = 4 * k
         last = None
         for column in narrow:
             if place[column] < s + 4 and place[column] + fixed[column][0] > s:
                 last = column
-        (completes[last] if last is not None else early).append((s, min(4, prefix - s)))
+        (completes[last] if last is not None else early).append(k)
+    slice_chunks = []
+    slice_id = {}
+    lane_slices = [[] for _ in range(4)]
+    for k in range(count):
+        for r in range(n):
+            slice_id[r, k] = len(slice_chunks)
+            lane_slices[r % 4].append(len(slice_chunks))
+            slice_chunks.append(chunk(row_start[r] + 4 * k, min(4, prefix - 4 * k)))
+    deferred = [slice_id[r, k] for k in early for r in range(n)]
 
-    def slices(r, pieces):
-        return tuple(chunk(row_start[r] + s, length) for s, length in pieces)
-
-    deferred = [c for r in range(n) for c in slices(r, early)]
-
-    words = [Word("meta") for _ in range(f.HEADER_BYTES // f.WORD_BYTES)]
+    words = [Word("meta", section=0) for _ in range(HEADER_WORDS)]
+    sections = [Section("header", 0, HEADER_WORDS, 4)]
     sizing = "offsets" if variable else "partition"
     sizing_end = None
+    early_word = HEADER_WORDS - 1
     for kind, column, offset, size in layout.sections:
-        count = f.roundup(size, f.WORD_BYTES) // f.WORD_BYTES
+        words_in = f.roundup(size, f.WORD_BYTES) // f.WORD_BYTES
+        index = len(sections)
+        first = len(words)
         if kind in ("partition", "bitmap", "offsets"):
-            words += [Word("meta") for _ in range(count)]
+            sections.append(Section(kind, first, words_in, 4))
+            words += [Word("meta", section=index) for _ in range(words_in)]
+            if words_in:
+                early_word = len(words) - 1
             if kind == sizing:
+                sizing_first = first
                 sizing_end = len(words) - 1
         elif kind == "narrow":
             width = fixed[column][0]
             per_word = f.WORD_BYTES // width
-            for i in range(count):
-                done = tuple(c for r in range(i * per_word, min(n, (i + 1) * per_word))
-                             for c in slices(r, completes[column]))
-                words.append(Word("narrow", slices=done, cost=max(1.0, len(done) / 4)))
+            done_per_row = len(completes[column])
+            quarters = 4 if not done_per_row else (16 if width == 1 else 8) * done_per_row
+            sections.append(Section(kind, first, words_in, quarters))
+            written = place[column] // 4
+            for i in range(words_in):
+                rows_in = range(i * per_word, min(n, (i + 1) * per_word))
+                done = tuple(slice_id[r, k] for r in rows_in for k in completes[column])
+                wait = tuple(slice_id[r, written - 4] for r in rows_in) if written >= 4 else ()
+                words.append(Word("narrow", slices=done, cost=quarters / 4, section=index, ring_wait=wait))
         elif kind == "wide":
             width = fixed[column][0]
-            for i in range(count):
+            sections.append(Section(kind, first, words_in, 4, chunked=True))
+            for i in range(words_in):
                 pieces = []
                 for slot in range(i * 16, min(size, i * 16 + 16), 4):
                     r, within = divmod(slot, width)
                     pieces.append(chunk(row_start[r] + place[column] + within, 4))
-                words.append(Word("chunks", tuple(pieces), cost=1.0))
+                lanes = tuple(pieces + [None] * (4 - len(pieces)))
+                words.append(Word("chunks", tuple(pieces), cost=1.0, section=index, sets=(lanes,)))
         else:
             j = column - len(fixed)
+            quarters = _tail_quarters(n, size)
+            sections.append(Section(kind, first, words_in, quarters, chunked=True))
             tail_at = [prefix + sum(fixed[c][0] for c in wide) + sum(offsets[k][r + 1] - offsets[k][r] for k in range(j))
                        for r in range(n)]
             bounds = offsets[j]
-            estimate = _tail_estimate(n, size)
             r = 0
-            for i in range(count):
+            for i in range(words_in):
+                low, high = 16 * i, min(size, 16 * i + 16)
                 pieces = []
-                for slot in range(i * 16, min(size, i * 16 + 16), 4):
-                    end = min(slot + 4, size)
-                    position = slot
+                while r < n and bounds[r + 1] <= low and not (bounds[r] == bounds[r + 1] == low):
+                    r += 1
+                q = r
+                while q < n and bounds[q] < high:
+                    start, end = max(bounds[q], low), min(bounds[q + 1], high)
+                    steps = []
+                    if start == end:
+                        steps.append(None)
+                    position = start
                     while position < end:
-                        while bounds[r + 1] <= position:
-                            r += 1
-                        stop = min(end, bounds[r + 1])
-                        pieces.append(chunk(row_start[r] + tail_at[r] + position - bounds[r], stop - position))
+                        stop = min(end, (position // 4 + 1) * 4)
+                        steps.append(chunk(row_start[q] + tail_at[q] + position - bounds[q], stop - position))
                         position = stop
-                words.append(Word("chunks", tuple(pieces), cost=estimate, tail=True))
+                    pieces.append(steps)
+                    if bounds[q + 1] > high:
+                        break
+                    q += 1
+                flat = tuple(step for row in pieces for step in row if step is not None)
+                words.append(Word("chunks", flat, cost=quarters / 4, tail=True, section=index,
+                                  sets=tuple(_tail_sets(pieces))))
     words[sizing_end].sizing_end = True
-    egress = sum(1 + f.roundup(t, 8) // 8 for t, c in zip(totals, counts) if c) + 2 + 7
-    return BatchWork(words, deferred, len(data), sum(totals), egress, n, header["partitions"])
 
-
-def _tail_estimate(rows, size):
-    """Parser's cost estimate of a tail word from the section's row boundaries a word."""
-    words = max(1, f.roundup(size, 16) // 16)
-    boundaries = rows / words
-    return max(1.0 + min(boundaries, 1.0), (4.0 + boundaries) / 4.0)
+    prefix_only = not wide and all(offsets[j][n] == 0 for j in range(len(variable))) and count > 0
+    row_end = [relative + len(row) for (pid, relative), (_, row) in zip(starts, rows)]
+    block_words = {p: 1 + f.roundup(totals[p], 8) // 8 for p in range(len(totals)) if counts[p]}
+    egress = sum(block_words.values()) + 2 + 7
+    return BatchWork(words, deferred, len(data), sum(totals), egress, n, header["partitions"],
+                     sections=sections, slice_chunks=slice_chunks, lane_slices=lane_slices,
+                     early_word=early_word, followed=prefix_only,
+                     row_slice=[slice_id[r, count - 1] for r in range(n)] if count else [],
+                     row_partition=[pid for pid, _ in starts], row_end=row_end,
+                     block_words=block_words, occupied=len(block_words), sizing_first=sizing_first)
 
 
 @dataclass
@@ -205,250 +329,457 @@ class Result:
     gate_closed: int
 
 
-class Core:
-    """Cycle-approximate model of the core fed by a credited ingress link."""
+class _Follow:
+    """Egress builder on a followed batch, reading behind the row watermark."""
 
-    def __init__(self, works, queue_depth=16, bank_map=bank_of, gate=WORK_GATE_CYCLES,
-                 linked=True, round_trip=ROUND_TRIP_CYCLES, slices_first=False, gate_mode="final",
-                 window=WINDOW_UNITS, prefix_sum=None):
+    def __init__(self, work, landed):
+        self.work = work
+        self.landed = landed
+        self.blocks = sorted(work.block_words)
+        self.block = 0
+        self.read = 0
+        self.released = 0
+        self.end = {}
+        self.holds = 0
+        self.limit = None
+        self.wait = 0
+        self.first_read = None
+        self.level = 0.0
+
+    def done(self):
+        return self.block == len(self.blocks)
+
+    def release(self, cycle):
+        work = self.work
+        while self.released < work.rows:
+            group = range(self.released, min(work.rows, self.released + 4))
+            if any(self.landed.get(work.row_slice[r], math.inf) > cycle for r in group):
+                break
+            for r in group:
+                p = work.row_partition[r]
+                self.end[p] = max(self.end.get(p, 0), work.row_end[r])
+            self.released = group.stop
+
+    def readable(self):
+        p = self.blocks[self.block]
+        if self.released == self.work.rows:
+            return self.work.block_words[p]
+        end = self.end.get(p, 0)
+        return 1 + end // 8 if end else 0
+
+    def step(self, cycle):
+        """One cycle of the builder, True while it holds the crossbar."""
+        self.release(cycle)
+        self.level = max(0.0, self.level - EGRESS_BYTES_PER_CYCLE / 8)
+        full = self.level + FOLLOW_READ_WORDS > EGRESS_FIFO_WORDS
+        if self.limit is not None and full:
+            self.limit = None
+        if self.limit is None:
+            if full:
+                return False
+            available = self.readable() - self.read
+            left = self.work.block_words[self.blocks[self.block]] - self.read
+            wanted = FOLLOW_WORDS if self.holds else FOLLOW_FIRST_WORDS
+            if available <= 0 or (available < wanted and available < left):
+                return False
+            self.limit = self.read + available
+            self.wait = FOLLOW_HOLD_CYCLES
+            self.holds += 1
+            return True
+        if self.wait:
+            self.wait -= 1
+            return True
+        if self.first_read is None:
+            self.first_read = cycle
+        words = min(self.limit, self.read + FOLLOW_READ_WORDS) - self.read
+        self.read += words
+        self.level += words
+        if self.read == self.limit:
+            self.limit = None
+            if self.read == self.work.block_words[self.blocks[self.block]]:
+                self.block += 1
+                self.read = 0
+        return True
+
+
+class Core:
+    """Cycle-approximate model of the core fed by a credited ingress link.
+
+    queue_depth 1 is the crossbar as built, with one head register a bank, so
+    a set that gives one bank m words holds the centre m cycles. A larger
+    depth gives every bank a write queue of that depth instead.
+    """
+
+    def __init__(self, works, queue_depth=1, bank_map=bank_of, gate=WORK_GATE_CYCLES,
+                 linked=True, round_trip=ROUND_TRIP_CYCLES, gate_mode="built",
+                 window=WINDOW_UNITS, prefix_sum=None, follow=True):
+        if gate_mode not in ("built", "none"):
+            raise ValueError(f"unknown gate mode {gate_mode}")
+        if queue_depth < 1:
+            raise ValueError("queue depth must be at least 1")
         self.works = works
         self.depth = queue_depth
         self.bank_map = bank_map
         self.gate = gate
         self.linked = linked
         self.round_trip = round_trip
-        self.slices_first = slices_first
         self.gate_mode = gate_mode
         self.window = window
         self.prefix_sum = prefix_sum
+        self.follow = follow
 
     def run(self, limit=2_000_000):
         works = self.works
-        stream = [(b, i) for b, work in enumerate(works) for i in range(len(work.words))]
-        total = len(stream)
-        final_word = [False] * total
+        count = len(works)
         batch_start = []
         at = 0
         for work in works:
             batch_start.append(at)
             at += len(work.words)
-            final_word[at - 1] = True
+        total = at
 
+        # host frames, never across a batch, and the last word of every credit unit
+        frames = []
+        unit_last = set()
+        units_total = 0
+        for b, work in enumerate(works):
+            for first in range(0, len(work.words), FRAME_WORDS):
+                length = min(FRAME_WORDS, len(work.words) - first)
+                units = -(-length // UNIT_WORDS)
+                frames.append((batch_start[b] + first, length, units))
+                for u in range(units):
+                    unit_last.add(batch_start[b] + first + min((u + 1) * UNIT_WORDS, length) - 1)
+                units_total += units
+
+        arrival = [0.0] * total
+        visible = [0] * total
+        host_credit = 0
+        credit_arrivals = deque()
+        next_frame = 0
+        link_free = 0.0
+        headers_seen = deque()
+        host_sent_seen = 0
+        units_before = 0
+        commits = deque()
+        received_units = 0
+        if self.linked:
+            arrival = [math.inf] * total
+            visible = [math.inf] * total
+        else:
+            next_frame = len(frames)
+            received_units = units_total
+
+        # parser
+        read = 0
+        state = "idle"
+        wait = 0
+        section = 0
+        section_left = 0
+        front = 0
+        batch_begin = [math.inf] * count
+        batch_end = [math.inf] * count
+        bases_ready = [math.inf] * count
+        rows_done = [math.inf] * count
+        table_done = [0] * count
+        freed = 0
+        freed_next = 0
+
+        # metadata lanes, chunker and scatter lanes
+        complete = [None] * count
+        lane_complete = [0] * 4
+        lane_emitted = [0] * 4
+        chunker = deque()
+        output = deque()
+        scatter = deque()
+
+        # crossbar and egress
+        centre_free = 0
         occupancy = [0] * 16
-        bank_map = self.bank_map
-        depth = self.depth
         queue_peak = 0
         stalls = 0
+        retire = [0] * count
+        landed = [dict() for _ in range(count)]
+        follows = [None] * count
+        first_read = [None] * count
 
-        # ingress side
-        granted = 0 if self.linked else total
-        credit_arrivals = []          # (cycle, words) of grants reaching the host
-        units = []                    # end word of every unit granted and not yet read
-        host_credit = 0
-        sent = 0                      # words on the link so far
-        link_phase = 0.0
-        arrived = 0 if self.linked else total
-        arrival_cycle = [0] * total
-        charge = [0.0] * total
-        knowledge = [0] * len(works)  # 0 nothing, 1 header read, 2 sizes known
-        charged = 0.0
+        # work gate
+        granted = 0
+        pace = 0
+        gate_open = False
+        backlog_seen = deque([0, 0], maxlen=2)
+        carried = 0
+        carried_since = 0
         gate_closed = 0
+        worst_backlog = 0
+        backlog_trace = []
+        taken_last = [math.inf] * count
 
-        def cost_now(index):
-            b, i = stream[index]
-            word = works[b].words[i]
-            if knowledge[b] == 0:
-                return 1.0
-            if word.tail and knowledge[b] == 1:
-                return UNKNOWN_TAIL_COST
-            return word.cost
+        def half_free(b):
+            if b < 2:
+                return 0
+            if batch_end[b - 2] == math.inf:
+                return math.inf
+            return self.egress_end(b - 2, retire, first_read)
 
-        def recharge(batch):
-            nonlocal charged
-            for index in range(max(read, batch_start[batch]), min(granted, batch_start[batch] + len(works[batch].words))):
-                new = cost_now(index)
-                charged += new - charge[index]
-                charge[index] = new
-
-        # core side
-        read = 0
-        stage = []                    # chunks of the word being scattered
-        stage_batch = -1
-        pending = []                  # released prefix slices, (batch, chunk)
-        pending_head = 0
-        pending_count = [0] * len(works)
-        waiting = {}                  # batch -> slices held until its bases are ready
-        bases_ready = [math.inf] * len(works)
-        lanes_free_at = [0] * len(works)   # meta lanes: batch b may start once b-2 has issued every slice
-        issued_all = [math.inf] * len(works)
-        retire = [0] * len(works)
-        remaining = [len(work.words) for work in works]
-        worst_backlog = 0.0
+        def slice_ready(b, lane, cycle):
+            order = works[b].lane_slices[lane]
+            position = lane_emitted[lane]
+            return (bases_ready[b] <= cycle and position < len(order)
+                    and complete[b].get(order[position], math.inf) < cycle)
 
         cycle = 0
         while cycle < limit:
             cycle += 1
 
-            # bank queues retire one write each
-            for b in range(16):
-                if occupancy[b]:
-                    occupancy[b] -= 1
-
-            # link delivers granted words
+            # host sends a whole frame when it holds credit for it, the fifo commits it with its crc word
             if self.linked:
-                while credit_arrivals and credit_arrivals[0][0] <= cycle:
-                    host_credit += credit_arrivals.pop(0)[1]
-                link_phase = min(link_phase + PAYLOAD_WORDS_PER_CYCLE, 2.0)
-                while link_phase >= 1.0 and sent < total and host_credit > 0:
-                    link_phase -= 1.0
-                    host_credit -= 1
-                    arrival_cycle[sent] = cycle
-                    sent += 1
-                if host_credit == 0 or sent == total:
-                    link_phase = min(link_phase, 1.0)
-                arrived = sent
-
-            # prefix slices become ready
-            for b in list(waiting):
-                if bases_ready[b] <= cycle and cycle >= self._half_free(b, issued_all, retire):
-                    released = waiting.pop(b)
-                    pending += [(b, c) for c in released]
-                    pending_count[b] += len(released)
-
-            # scatter lanes and crossbar
-            lanes = []
-            take_pending = 0
-            if self.slices_first:
-                while len(lanes) < 4 and pending_head + take_pending < len(pending):
-                    lanes.append(pending[pending_head + take_pending])
-                    take_pending += 1
-                take_stage = min(4 - len(lanes), len(stage))
-                lanes += [(stage_batch, c) for c in stage[:take_stage]]
-            else:
-                take_stage = min(4, len(stage))
-                lanes = [(stage_batch, c) for c in stage[:take_stage]]
-                while len(lanes) < 4 and pending_head + take_pending < len(pending):
-                    lanes.append(pending[pending_head + take_pending])
-                    take_pending += 1
-            if lanes:
-                words = set()
-                for _, (first, second) in lanes:
-                    words.add(first)
-                    if second >= 0:
-                        words.add(second)
-                add = [0] * 16
-                for word in words:
-                    add[bank_map(word)] += 1
-                if all(occupancy[b] + add[b] <= max(depth, add[b]) for b in range(16)):
-                    for b in range(16):
-                        if add[b]:
-                            occupancy[b] += add[b]
-                            queue_peak = max(queue_peak, occupancy[b])
-                    finish = cycle + max(occupancy[b] for b in range(16) if add[b])
-                    for batch, _ in lanes:
-                        retire[batch] = max(retire[batch], finish)
-                    for batch, _ in lanes[:take_pending] if self.slices_first else lanes[take_stage:]:
-                        pending_count[batch] -= 1
-                    pending_head += take_pending
-                    del stage[:take_stage]
-                    if pending_head > 4096:
-                        del pending[:pending_head]
-                        pending_head = 0
-                else:
-                    stalls += 1
-
-            # reader takes one word
-            if read < arrived:
-                b, i = stream[read]
-                word = works[b].words[i]
-                ready = cycle >= lanes_free_at[b] and arrival_cycle[read] < cycle
-                if word.kind == "chunks":
-                    ready = ready and not stage and bases_ready[b] <= cycle and cycle >= self._half_free(b, issued_all, retire)
-                if ready:
-                    if i == 0:
-                        knowledge[b] = 1
-                        recharge(b)
-                    if word.kind == "chunks":
-                        stage = list(word.chunks)
-                        stage_batch = b
-                    elif word.kind == "narrow" and word.slices:
-                        if bases_ready[b] <= cycle and b not in waiting:
-                            pending += [(b, c) for c in word.slices]
-                            pending_count[b] += len(word.slices)
-                        else:
-                            waiting.setdefault(b, []).extend(word.slices)
-                    if word.sizing_end:
-                        bases_ready[b] = cycle + (self.prefix_sum if self.prefix_sum is not None
-                                                  else prefix_sum_cycles(works[b].partitions))
-                        waiting.setdefault(b, [])[:0] = works[b].deferred
-                        knowledge[b] = 2
-                        recharge(b)
-                    charged -= charge[read]
-                    read += 1
-                    remaining[b] -= 1
-
-            # completion of every slice and chunk of a batch
-            for b in range(len(works)):
-                if issued_all[b] == math.inf and remaining[b] == 0 and bases_ready[b] <= cycle \
-                        and b not in waiting and not pending_count[b] \
-                        and not (stage and stage_batch == b):
-                    issued_all[b] = cycle
-                    if b + 2 < len(works):
-                        lanes_free_at[b + 2] = cycle + 1
-
-            # work gate on ingress credit
-            lane_work = (len(pending) - pending_head + len(stage)) / 4
-            lane_work += sum(len(v) for v in waiting.values()) / 4
-            lane_work += sum(max(0, bases_ready[b] - cycle) for b in waiting if bases_ready[b] != math.inf)
-            backlog = charged + lane_work
-            worst_backlog = max(worst_backlog, backlog)
-            if self.linked:
-                while units and units[0] <= read:
-                    units.pop(0)
-                while granted < total and len(units) < self.window:
-                    batch_end = batch_start[stream[granted][0]] + len(works[stream[granted][0]].words)
-                    unit = range(granted, min(batch_end, granted + UNIT_WORDS))
-                    cost = sum(cost_now(index) for index in unit)
-                    final = unit.stop == batch_end
-                    held = self.gate_mode == "every" or (self.gate_mode == "final" and final)
-                    present = lane_work + sum(charge[index] for index in range(read, min(arrived, granted)))
-                    if held and charged + lane_work + cost > self.gate + min(self.round_trip, present):
-                        gate_closed += 1
+                while credit_arrivals and credit_arrivals[0] <= cycle:
+                    credit_arrivals.popleft()
+                    host_credit += 1
+                while next_frame < len(frames) and link_free <= cycle:
+                    first, length, units = frames[next_frame]
+                    if host_credit < units:
                         break
-                    for index in unit:
-                        charge[index] = cost_now(index)
-                    charged += cost
-                    granted = unit.stop
-                    units.append(unit.stop)
-                    credit_arrivals.append((cycle + self.round_trip, len(unit)))
+                    host_credit -= units
+                    start = max(link_free, cycle - 1.0)
+                    end = start + (length + 1) / LINK_WORDS_PER_CYCLE
+                    for j in range(length):
+                        arrival[first + j] = start + (j + 1.5) / LINK_WORDS_PER_CYCLE
+                        visible[first + j] = math.ceil(end) + INGRESS_COMMIT_CYCLES
+                    headers_seen.append((start + 1, units_before))
+                    units_before += units
+                    commits.append((math.ceil(end), units))
+                    link_free = end
+                    next_frame += 1
+                while headers_seen and headers_seen[0][0] <= cycle:
+                    host_sent_seen = headers_seen.popleft()[1]
+                while commits and commits[0][0] <= cycle:
+                    received_units += commits.popleft()[1]
 
-            if all(issued_all[b] != math.inf for b in range(len(works))) and cycle > max(retire):
+            # egress builder on a committed followed batch holds the crossbar while it reads
+            holding = False
+            for b in range(count):
+                tracker = follows[b]
+                if tracker is None or tracker.done() or batch_end[b] < cycle and retire[b] < cycle:
+                    continue
+                committed = (read >= batch_start[b] + len(works[b].words) and bases_ready[b] <= cycle
+                             and table_done[b] <= cycle)
+                if committed and (b == 0 or self.egress_end(b - 1, retire, first_read) <= cycle):
+                    holding = tracker.step(cycle)
+                    if tracker.first_read is not None and first_read[b] is None:
+                        first_read[b] = tracker.first_read
+                break
+
+            # crossbar centre takes the scatter lanes' heads, chunks first and slices in the free lanes
+            if self.depth > 1:
+                for bank in range(16):
+                    if occupancy[bank]:
+                        occupancy[bank] -= 1
+            if holding:
+                stalls += 1
+                if centre_free > cycle:
+                    centre_free += 1
+            elif front < count and cycle >= centre_free and batch_begin[front] < cycle and cycle >= half_free(front):
+                b = front
+                lanes = list(scatter[0]) if scatter else [None] * 4
+                slices = []
+                for lane in range(4):
+                    if lanes[lane] is None and slice_ready(b, lane, cycle):
+                        slice_id = works[b].lane_slices[lane][lane_emitted[lane]]
+                        lanes[lane] = works[b].slice_chunks[slice_id]
+                        slices.append((lane, slice_id))
+                if scatter or slices:
+                    taken, held, finish = self._issue(lanes, cycle, occupancy)
+                    if taken:
+                        if scatter:
+                            scatter.popleft()
+                        for lane, slice_id in slices:
+                            lane_emitted[lane] += 1
+                            landed[b][slice_id] = finish
+                        centre_free = cycle + held
+                        queue_peak = max(queue_peak, held if self.depth == 1 else max(occupancy))
+                        retire[b] = max(retire[b], finish)
+                    else:
+                        stalls += 1
+
+            # chunker: one set a cycle from the word in work, two output sets, scatter queues of four
+            if output and len(scatter) < SCATTER_QUEUE_SETS:
+                scatter.append(output.popleft())
+            if chunker and chunker[0][0] <= cycle and len(output) < CHUNKER_OUTPUT_SETS:
+                output.append(chunker[0][1].popleft())
+                if not chunker[0][1]:
+                    chunker.popleft()
+            chunk_idle = not chunker and not output
+
+            # parser
+            if front < count:
+                work = works[front]
+                base = batch_start[front]
+                if state == "idle":
+                    if (front == 0 or batch_end[front - 1] < cycle) and visible[read] <= cycle:
+                        state = "walk"
+                        section = 0
+                        section_left = HEADER_WORDS
+                        complete[front] = {}
+                        carried = backlog_seen[-1]
+                        carried_since = cycle
+                elif state == "decode" or state == "next":
+                    wait -= 1
+                    if wait <= 0 and (chunk_idle or not work.sections[section].chunked):
+                        if state == "decode":
+                            batch_begin[front] = cycle
+                        section += 1
+                        while section < len(work.sections) and not work.sections[section].words:
+                            section += 1
+                        if section == len(work.sections):
+                            state = "finish"
+                        else:
+                            state = "walk"
+                            section_left = work.sections[section].words
+                elif state == "finish":
+                    if (bases_ready[front] <= cycle and chunk_idle and not scatter
+                            and all(lane_emitted[lane] == len(work.lane_slices[lane]) for lane in range(4))):
+                        batch_end[front] = cycle
+                        retire[front] = max(retire[front], table_done[front])
+                        front += 1
+                        state = "idle"
+                        lane_complete = [0] * 4
+                        lane_emitted = [0] * 4
+
+                if state == "walk" and visible[read] <= cycle:
+                    i = read - base
+                    word = work.words[i]
+                    if word.kind == "chunks":
+                        ready = bases_ready[front] <= cycle and len(chunker) < CHUNKER_WORDS
+                    elif word.kind == "narrow":
+                        ready = all(s in landed[front] for s in word.ring_wait)
+                    elif i == work.sizing_first and front:
+                        # the cursor engine holds a batch's first group while the last block table drains
+                        ready = table_done[front - 1] <= cycle
+                    else:
+                        ready = True
+                    if ready:
+                        if word.kind == "chunks":
+                            chunker.append((cycle + CHUNKER_PIPELINE, deque(word.sets)))
+                        for slice_id in word.slices + (tuple(work.deferred) if i == work.early_word else ()):
+                            complete[front][slice_id] = cycle
+                            lane_complete[slice_id % work.rows % 4] += 1
+                        if word.sizing_end:
+                            rows_done[front] = cycle + 5
+                            bases_ready[front] = cycle + (self.prefix_sum if self.prefix_sum is not None
+                                                          else prefix_sum_cycles(work.partitions))
+                            table_done[front] = rows_done[front] + TABLE_START_CYCLES + work.occupied
+                            if work.followed and self.follow:
+                                follows[front] = _Follow(work, landed[front])
+                        if read in unit_last:
+                            freed_next += 1
+                        if i == len(work.words) - 1:
+                            taken_last[front] = cycle
+                        read += 1
+                        section_left -= 1
+                        if section_left == 0:
+                            if section == 0:
+                                state = "decode"
+                                wait = DECODE_CYCLES + 1
+                            else:
+                                state = "next"
+                                wait = max(1, 4 - work.sections[section].words) + 1
+
+            # lanes' backlog as the gate sees it, two cycles late
+            backlog = 0
+            if front < count:
+                backlog = max(lane_complete[lane] - lane_emitted[lane] for lane in range(4))
+                if rows_done[front] <= cycle < bases_ready[front]:
+                    backlog += PREFIX_PENDING_BACKLOG
+                if state != "idle" and cycle < bases_ready[front]:
+                    backlog = min(backlog, max(0, carried - (cycle - carried_since)))
+            worst_backlog = max(worst_backlog, backlog)
+            queued = backlog_seen[0]
+            backlog_seen.append(backlog)
+            backlog_trace.append((backlog, queued))
+
+            # grant a unit every four cycles at most, on the gate of the cycle before
+            if self.linked:
+                room = granted - freed < self.window and granted < units_total
+                if pace:
+                    pace -= 1
+                elif room and gate_open:
+                    granted += 1
+                    pace = GRANT_PACE - 1
+                    credit_arrivals.append(cycle + self.round_trip)
+                elif room:
+                    gate_closed += 1
+                freed += freed_next
+                freed_next = 0
+                gate_open = self._gate(front, state, section, section_left, read, batch_start, granted,
+                                       freed, queued, received_units, host_sent_seen)
+
+            if front == count and cycle > max(retire):
                 break
         else:
             raise RuntimeError("rate model did not finish")
 
-        self.first_arrival = [arrival_cycle[s] for s in batch_start]
-        self.last_arrival = [arrival_cycle[s + len(w.words) - 1] for s, w in zip(batch_start, works)]
+        self.first_arrival = [arrival[s] for s in batch_start]
+        self.last_arrival = [arrival[s + len(w.words) - 1] for s, w in zip(batch_start, works)]
         self.done = retire
+        self.first_read = first_read
+        self.batch_end = batch_end
+        self.taken_last = taken_last
+        self.visible = visible
+        self.backlog_trace = backlog_trace
         self.queue_peak = queue_peak
         self.stalls = stalls
         self.gate_closed = gate_closed
         self.worst_backlog = worst_backlog
         return self
 
-    def _half_free(self, b, issued_all, retire):
-        # the half of batch b - 2 is free once its egress has drained it
-        if b < 2:
-            return 0
-        if issued_all[b - 2] == math.inf:
-            return math.inf
-        return self.egress_end(b - 2, retire)
+    def _issue(self, lanes, cycle, occupancy):
+        """A set into the banks: (taken, cycles at the centre, cycle its last write lands)."""
+        if self.depth == 1:
+            held = centre_cycles(lanes, self.bank_map)
+            return True, held, cycle + held - 1 + LANDING_CYCLES
+        add = [0] * 16
+        for word in set_words(lanes):
+            add[self.bank_map(word)] += 1
+        if not all(occupancy[b] + add[b] <= max(self.depth, add[b]) for b in range(16)):
+            return False, 1, 0
+        for b in range(16):
+            occupancy[b] += add[b]
+        return True, 1, cycle + max(occupancy) - 1 + LANDING_CYCLES
 
-    def egress_end(self, b, retire):
+    def _gate(self, front, state, section, section_left, read, batch_start, granted, freed, queued,
+              received_units, host_sent_seen):
+        if self.gate_mode == "none":
+            return True
+        works = self.works
+        outstanding = min(granted + 1 - freed, self.window + 1) * UNIT_WORDS
+        words_left = 0
+        cost = 4
+        section_words = 0
+        if front < len(works):
+            end = batch_start[front] + len(works[front].words)
+            if batch_start[front] < read < end:
+                words_left = end - read
+            if state == "walk" and section:
+                cost = works[front].sections[section].cost_quarters
+                section_words = section_left
+        room = 4 * self.gate - 4 * queued
+        if outstanding > section_words:
+            priced_in = 4 * outstanding <= room + section_words * (4 - cost)
+        else:
+            priced_in = outstanding * cost <= room
+        known = words_left > 0
+        starved = received_units <= freed and granted - host_sent_seen < 2
+        return (known and outstanding < words_left) or (starved and queued <= self.gate) \
+            or ((not known or section_words >= words_left) and priced_in)
+
+    def egress_end(self, b, retire, first_read=None):
         end = 0
         for k in range(b + 1):
             start = max(end, retire[k])
-            end = start + self.works[k].egress_words * 8 / EGRESS_BYTES_PER_CYCLE
+            if first_read is not None and first_read[k] is not None:
+                start = max(end, first_read[k])
+            end = max(start + self.works[k].egress_words * 8 / EGRESS_BYTES_PER_CYCLE, retire[k])
         return end
 
 
@@ -459,21 +790,24 @@ def allowed_cycles(work):
     return work.columnar_bytes / TARGET_BYTES_PER_S * CORE_HZ
 
 
-def evaluate(work, copies=4, queue_depth=16, bank_map=bank_of, gate=WORK_GATE_CYCLES, linked=True,
-             round_trip=ROUND_TRIP_CYCLES, gate_mode="final", window=WINDOW_UNITS, prefix_sum=None):
+def latency_ns(core, b):
+    """First block after the batch's last input word, or after the previous batch's egress."""
+    previous = core.egress_end(b - 1, core.done, core.first_read) if b else 0
+    start = max(core.last_arrival[b], previous)
+    leave = core.first_read[b] if core.first_read[b] is not None else core.done[b]
+    return sum(FIXED_NS.values()) + (max(leave, previous) - start) / CORE_HZ * 1e9
+
+
+def evaluate(work, copies=4, queue_depth=1, bank_map=bank_of, gate=WORK_GATE_CYCLES, linked=True,
+             round_trip=ROUND_TRIP_CYCLES, gate_mode="built", window=WINDOW_UNITS, prefix_sum=None):
     """Rate and latency of a train of identical batches."""
     core = Core([work] * copies, queue_depth, bank_map, gate, linked, round_trip, gate_mode=gate_mode,
                 window=window, prefix_sum=prefix_sum).run()
     if copies > 2:
-        period = (core.done[-1] - core.done[1]) / (copies - 2)
+        period = (core.batch_end[-1] - core.batch_end[1]) / (copies - 2)
     else:
         period = core.done[0]
-    fixed = sum(FIXED_NS.values())
-    latency = 0.0
-    for b in range(copies):
-        previous = core.egress_end(b - 1, core.done) if b else 0
-        start = max(core.last_arrival[b], previous)
-        latency = max(latency, fixed + (max(core.done[b], previous) - start) / CORE_HZ * 1e9)
+    latency = max(latency_ns(core, b) for b in range(copies))
     return Result(period, allowed_cycles(work), latency, core.worst_backlog, core.queue_peak,
                   core.stalls, core.gate_closed)
 
@@ -496,6 +830,9 @@ def column_cycles(width, offset, field, bank_map, depth, rows=None):
         for word in sets:
             add[bank_map(word)] += 1
         words += 1
+        if depth == 1:
+            cycles += max(1, max(add))
+            continue
         while True:
             cycles += 1
             for b in range(16):
