@@ -84,6 +84,40 @@ def rates(args):
           f"{misses['testbench']} behind the testbench host")
 
 
+CHANGES = {
+    "queues of 8": dict(queue_depth=8, bank_map=rm.masked_map(rm.PROPOSED_MASKS)),
+    "egress at the seal": dict(follow=False),
+    "no work gate": dict(gate_mode="none"),
+    "window of 16": dict(window=16),
+    "core alone": dict(linked=False),
+}
+
+
+def cause_job(args):
+    job, round_trip = args
+    name, batch = build(job)
+    work = rm.batch_work(batch)
+    built = rm.evaluate(work, round_trip=round_trip)
+    if built.cycles_per_batch <= built.allowed_cycles:
+        return None
+    periods = {label: rm.evaluate(work, round_trip=round_trip, **change).cycles_per_batch
+               for label, change in CHANGES.items()}
+    return name, built.allowed_cycles, built.cycles_per_batch, periods
+
+
+def causes(args):
+    round_trip = rm.TESTBENCH_ROUND_TRIP_CYCLES if args.testbench else rm.ROUND_TRIP_CYCLES
+    jobs = [(job, round_trip) for job in rate_workloads(args.quick)]
+    with Pool(args.jobs) as pool:
+        results = [r for r in pool.map(cause_job, jobs, chunksize=1) if r]
+    print(f"round trip {round_trip} cycles, period of each miss with one change made")
+    print(f"{'workload':24s} {'allowed':>7s} {'built':>6s} " + " ".join(f"{label:>18s}" for label in CHANGES))
+    for name, allowed, built, periods in results:
+        print(f"{name:24s} {allowed:7.0f} {built:6.0f} " +
+              " ".join(f"{periods[label]:13.0f}{mark(periods[label], allowed):5s}" for label in CHANGES))
+    print(f"{len(results)} misses")
+
+
 def banks(args):
     depths = (1, 2, 4, 8)
     maps = bank_maps()
@@ -142,13 +176,14 @@ def search(args):
 
 def main():
     parser = argparse.ArgumentParser(description="rate and latency model of the core")
-    parser.add_argument("what", choices=["rates", "banks", "search"])
+    parser.add_argument("what", choices=["rates", "causes", "banks", "search"])
     parser.add_argument("--quick", action="store_true", help="a few widths only")
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
     parser.add_argument("--map", default="specification", help="bank map of the rate runs")
     parser.add_argument("--maps", nargs="*", help="bank maps of the sweep")
+    parser.add_argument("--testbench", action="store_true", help="causes behind the testbench host")
     args = parser.parse_args()
-    {"rates": rates, "banks": banks, "search": search}[args.what](args)
+    {"rates": rates, "causes": causes, "banks": banks, "search": search}[args.what](args)
 
 
 if __name__ == "__main__":

@@ -11,11 +11,14 @@ TARGET_BYTES_PER_S = 1.0e9
 LINK_WORDS_PER_CYCLE = 150e6 / 2 / CORE_HZ        # 16-byte words a core cycle on the link
 PAYLOAD_WORDS_PER_CYCLE = LINK_WORDS_PER_CYCLE * 64 / 66
 
-# cursor engine: rows_done 5 cycles after the last sizing word, bases_valid 74 after rows_done
+# The cursor engine raises rows_done 5 cycles after the last row-size word and
+# bases_valid 74 cycles after that, whatever the partition count. Its block table
+# entries then leave one a cycle from rows_done + 10.
 PREFIX_SUM_CYCLES = 79
 PREFIX_PENDING_BACKLOG = 64
-TABLE_START_CYCLES = 15
+TABLE_START_CYCLES = 10
 
+# credit loop
 WORK_GATE_CYCLES = 94
 UNIT_WORDS = 16
 FRAME_WORDS = 32
@@ -24,11 +27,12 @@ GRANT_PACE = 4
 ROUND_TRIP_CYCLES = round(1.3e-6 * CORE_HZ)
 TESTBENCH_ROUND_TRIP_CYCLES = 28
 
-# A frame reaches the parser only after its CRC word: deframing, the CRC check, the
-# commit, the pointer crossing and the output slot take about 15 cycles (134,666 to
-# 134,828 ns in the bases_before_grant trace).
+# A frame reaches the parser about 15 cycles after its CRC word, for the CRC
+# check, the commit, the pointer crossing and the output slot (134,666 to
+# 134,828 ns in the bases_before_grant trace of runs/latency-trace.md).
 INGRESS_COMMIT_CYCLES = 15
 
+# front end and crossbar
 HEADER_WORDS = f.HEADER_BYTES // f.WORD_BYTES
 DECODE_CYCLES = 1
 CHUNKER_WORDS = 8
@@ -37,22 +41,18 @@ CHUNKER_OUTPUT_SETS = 2
 SCATTER_QUEUE_SETS = 4
 LANDING_CYCLES = 5
 
+# egress builder on a followed batch
 FOLLOW_FIRST_WORDS = 4
 FOLLOW_WORDS = 32
 FOLLOW_HOLD_CYCLES = 4
 FOLLOW_READ_WORDS = 2
 EGRESS_FIFO_WORDS = 1020
 
-# latency parts outside the model, in ns, from the top-level traces
+# latency outside the model in ns, from the top-level traces
 FIXED_NS = {
     "emitter, scatter lanes, crossbar entry and watermark": 100,
     "seal or first read to the first block header at the pins": 290,
 }
-
-
-def prefix_sum_cycles(partitions):
-    # the engine reads out all 64 groups whatever the partition count
-    return PREFIX_SUM_CYCLES
 
 
 def bank_of(word):
@@ -667,7 +667,7 @@ class Core:
                         if word.sizing_end:
                             rows_done[front] = cycle + 5
                             bases_ready[front] = cycle + (self.prefix_sum if self.prefix_sum is not None
-                                                          else prefix_sum_cycles(work.partitions))
+                                                          else PREFIX_SUM_CYCLES)
                             table_done[front] = rows_done[front] + TABLE_START_CYCLES + work.occupied
                             if work.followed and self.follow:
                                 follows[front] = _Follow(work, landed[front])
@@ -799,10 +799,10 @@ def latency_ns(core, b):
 
 
 def evaluate(work, copies=4, queue_depth=1, bank_map=bank_of, gate=WORK_GATE_CYCLES, linked=True,
-             round_trip=ROUND_TRIP_CYCLES, gate_mode="built", window=WINDOW_UNITS, prefix_sum=None):
+             round_trip=ROUND_TRIP_CYCLES, gate_mode="built", window=WINDOW_UNITS, prefix_sum=None, follow=True):
     """Rate and latency of a train of identical batches."""
     core = Core([work] * copies, queue_depth, bank_map, gate, linked, round_trip, gate_mode=gate_mode,
-                window=window, prefix_sum=prefix_sum).run()
+                window=window, prefix_sum=prefix_sum, follow=follow).run()
     if copies > 2:
         period = (core.batch_end[-1] - core.batch_end[1]) / (copies - 2)
     else:
