@@ -16,50 +16,96 @@ real staging address.
 Cost of a word
 --------------
 
+The model follows the front end, the crossbar and the credit loop as built.
+The front end works on one batch at a time. It reads the next batch's header
+only after ``batch_end``, which needs every slice emitted and the chunker and
+scatter lanes empty, so work left after a batch's last word is never
+overlapped with the next batch.
+
 .. list-table::
    :header-rows: 1
 
    * - Section
-     - Reader
+     - Parser
      - Scatter lanes
-   * - header, partition IDs, bitmaps, offsets
-     - 1 cycle
+   * - header
+     - 8 words at 1 cycle, then 1 decode cycle
+     - none
+   * - partition IDs, bitmaps, offsets
+     - 1 cycle a word
      - none
    * - narrow column
-     - 1 cycle
-     - the prefix slices it completes, four a cycle
+     - 1 cycle a word
+     - the prefix slices it completes, one a cycle from each metadata lane
    * - wide column
-     - 1 cycle
-     - 4 chunks, 1 cycle
+     - 1 cycle a word into the chunker
+     - one set of four chunks
    * - variable-length tails
-     - ``ceil(k / 4)`` cycles
-     - k chunks
-   * - after the last section that fixes row size
-     - prefix sum, ``ceil(P / 4) + 4`` cycles
-     - slices of bitmap and length bytes, four a cycle
+     - 1 cycle a word into the chunker
+     - one set for every four steps of each group
+   * - end of a section
+     - 1 idle cycle, 3 after a section of one word and 2 after one of two
+     - a wide or variable section waits for the chunker to empty
+   * - last row-size word
+     - ``bases_valid`` 79 cycles later, whatever the partition count
+     - slices wait for ``bases_valid``
 
-A wide or tail word is cut into 4-byte slots and each slot again at every row
-boundary, so k is 4 plus the number of row boundaries that fall inside a slot.
-A row's prefix is cut into 4-byte slices from its first byte. A slice is
-released when the last narrow column that overlaps it has arrived and the
-bases are known. A slice holding only bitmap and length bytes is released with
-the bases. The four lanes take one chunk each a cycle, chunks of the current
-wide or tail word first and released slices in the free lanes. The crossbar
-splits a chunk into at most two staging word writes, merges writes of one
-cycle to the same word, and accepts the four chunks of a cycle only when every
-bank queue has room for its share. A bank retires one write a cycle.
+The chunker holds eight value words, so the parser passes a wide or tail word
+on whenever the bases are valid and the chunker has room. A wide word becomes
+one set, one 4-byte slot on each scatter lane. A tail word is cut into groups
+of up to four consecutive rows that touch it. A row needs one step for each
+4-byte slot of the word that it touches, or one step when it is empty, and
+the steps of a group leave four a cycle, step s on scatter lane s. A group of
+five to seven steps therefore takes two cycles, and two groups never share a
+cycle. A word of 3-byte tails holds parts of six rows in eight steps and
+takes three cycles, against two for eight chunks spread over the lanes.
+An empty row's step carries no chunk.
 
-The model also holds these rules:
+Each metadata lane emits its own rows' slices, slice k of all its rows before
+slice k+1, one a cycle, once a slice is complete and the bases are valid. A
+slice holding only null bits and lengths is complete after the batch's last
+bitmap or offset word, any other with the narrow column that writes its last
+byte. Scatter lane i takes a slice of metadata lane i in a cycle in which the
+chunker has no chunk for it. A narrow word that writes slice k waits until
+slice k-4 of its rows has been emitted, because the ring keeps four slices a
+row.
 
-* a wide or tail word waits for its batch's bases and for its staging half,
-  which is free once the egress has sent the batch two places before;
-* a batch's first word waits until the batch two places before has released
-  every slice, because the metadata lanes are ping-pong;
-* the egress sends a batch's words at 1.164 GB/s once its last write has
-  retired;
-* the host sends at the link's payload rate whenever it holds credit, and a
-  grant reaches the host's data at the card 1.3 us (122 cycles) after the
-  core grants it. The round trip is an assumed figure.
+The four scatter lanes' heads enter the crossbar as one set. Writes of a set
+to one staging word merge. Each bank has one head register and no queue, so
+a set that sends m different words to one bank holds the centre for m cycles
+and the next set waits behind it in ``crossbar``. Writes land 5 cycles after
+the centre's last issue for their set. The model keeps per-bank write queues
+as an option (``queue_depth`` above 1), in which a set enters when every
+queue has room for its words and each bank retires one write a cycle.
+
+A batch of prefix slices only (header-only and narrow-only batches) is
+followed by the egress from its commit, the cycle in which its last word has
+been read, its bases are valid and its block table entries have left the
+queues. The egress then reads behind the row watermark and holds the crossbar
+while it reads. A hold stops the centre for 4 cycles before its first read
+and for every cycle of two words read. The batch's first hold starts when
+4 words of the first block can be read, each later one when 32 can, or the
+rest of the block. A hold ends at the limit it started with or when the egress
+FIFO (1,020 words, drained at 1.164 GB/s) is full. A sealed half is read
+without holds.
+
+The host sends frames of up to 32 words (2 credit units), never across a
+batch, and only when it holds credit for the whole frame. A frame reaches the
+parser 15 cycles after its CRC word. A grant reaches the host after the round
+trip, 122 cycles for the assumed 1.3 us and 28 cycles for the testbench host.
+``credit_control`` grants at most one unit every 4 cycles while fewer than
+8 units are outstanding, under the work gate below. The gate sees
+``work_backlog`` two cycles late, and a unit is freed a cycle after its last
+word is read. ``work_backlog`` counts the most complete slices not yet
+emitted in one lane, plus 64 while the prefix sum runs. It does not count the
+words held in the chunker.
+
+A batch's chunks and slices wait for its staging half, which is free once
+the egress has sent the batch two places before. The cursor engine's block
+table entries leave one a cycle from 10 cycles after ``rows_done``, and both
+the seal and the next batch's first row group wait for them. The egress
+sends a batch at 1.164 GB/s from its seal, or from its first read when the
+batch is followed.
 
 Work gate
 ---------
@@ -119,81 +165,91 @@ Without the term, the host cannot send the next batch while more than 94
 cycles of work are queued. At each batch boundary the core then runs dry for
 about a host round trip less 94 cycles, 28 cycles for the assumed 1.3 us, and
 while no header has been read each unit is limited to 94 cycles of queued
-work, about 78 words in flight at one cycle a word. The tables below come
-from ``model/c2r_model/ratemodel.py``, which still applies the planned rule
-with the term, so they do not show this cost. The rate of the built gate is
-measured by the full-length Verilator rate runs of ``make fullrate``, and
-until their figures are in it is not measured.
+work, about 78 words in flight at one cycle a word. In the rate model as
+built, a period of the 38 workloads that miss behind the testbench host is
+at most 4.8% shorter without the gate (``late_single_row``, 1,633 against
+1,715 cycles, ``python3 model/rate.py causes --testbench`` at ``89d52a2``).
+The full-length Verilator rate runs of ``make fullrate`` measure the gate's
+cost in the RTL.
 
 Bank map and queue depth
 ------------------------
 
-The bank map of the specification was evaluated for one fixed column of
-4-byte fields at every byte offset in rows of every width from 8 to 512 bytes,
-and of 8-byte fields in rows of every multiple of 8 bytes, with all rows in
-one partition. Each word of the column is one set of four chunks, and the
-figure is the cycles a word including queue stalls. The plain fold
+The bank map was evaluated for one fixed column of 4-byte fields at every
+byte offset in rows of every width from 8 to 512 bytes, and of 8-byte fields
+in rows of every multiple of 8 bytes, with all rows in one partition. Each
+word of the column is one set of four chunks, and the figure is the cycles a
+word. Depth 1 is the crossbar as built, in which a set holds the centre for
+as many cycles as its fullest bank has words. Depths 2 to 8 give each bank a
+write queue of that depth. The plain fold
 (``w[3:0] ^ w[7:4] ^ w[11:8] ^ w[12]``) is shown for comparison, and so is
-the proposed map below. The table was printed by
-``python3 model/rate.py banks``. The ``over 1.1`` column counts the widths at
-which some offset needs more than 1.1 cycles a word.
+the proposed map below. The ``over 1.1`` column counts the widths at which
+some offset needs more than 1.1 cycles a word. The table was printed by
+``python3 model/rate.py banks`` at ``89d52a2``.
 
 ::
 
    bank map: specification
    field  widths depth  worst at width offset   mean over 1.1
-       4  step 1     1  2.649      144    127  1.205      433
+       4  step 1     1  2.930      288    159  1.491      480
        4  step 1     2  2.325      144    111  1.083      246
        4  step 1     4  1.965      144     15  1.033       87
        4  step 1     8  1.781      144     15  1.025       55
-       4  step 8     1  2.649      144    127  1.220       56
+       4  step 8     1  2.930      288    159  1.454       58
        4  step 8     2  2.325      144    111  1.111       42
        4  step 8     4  1.965      144     15  1.052       20
        4  step 8     8  1.781      144     15  1.036       14
-       8  step 8     1  1.482      288    223  1.054       20
+       8  step 8     1  1.753      448    375  1.168       48
        8  step 8     2  1.285      144     15  1.023        7
        8  step 8     4  1.145      144    111  1.012        2
        8  step 8     8  1.079      144    111  1.010        0
-   rows of 120 bytes, 4-byte fields: depth 1 worst 1.409, depth 2 worst 1.117, depth 4 worst 1.015, depth 8 worst 1.015
-   rows of 136 bytes, 4-byte fields: depth 1 worst 1.372, depth 2 worst 1.107, depth 4 worst 1.008, depth 8 worst 1.008
+   rows of 120 bytes, 4-byte fields: depth 1 worst 2.080, depth 2 worst 1.117, depth 4 worst 1.015, depth 8 worst 1.015
+   rows of 136 bytes, 4-byte fields: depth 1 worst 2.050, depth 2 worst 1.107, depth 4 worst 1.008, depth 8 worst 1.008
    bank map: plain fold
    field  widths depth  worst at width offset   mean over 1.1
-       4  step 1     1  3.617      273      5  1.206      423
+       4  step 1     1  3.667      273      8  1.481      479
        4  step 1     2  3.483      273      5  1.093      193
        4  step 1     4  2.883      273      5  1.044       73
        4  step 1     8  2.176      480    183  1.032       53
-       4  step 8     1  2.941      480    255  1.223       56
+       4  step 8     1  3.059      480    383  1.428       59
        4  step 8     2  2.559      480    127  1.127       38
        4  step 8     4  2.265      480    127  1.081       10
        4  step 8     8  2.176      480    183  1.068        9
-       8  step 8     1  1.500      480     63  1.057       17
+       8  step 8     1  2.000      128    119  1.173       46
        8  step 8     2  1.353      480    247  1.032        7
        8  step 8     4  1.235      480    191  1.018        5
        8  step 8     8  1.206      480    183  1.012        1
-   rows of 120 bytes, 4-byte fields: depth 1 worst 2.730, depth 2 worst 2.380, depth 4 worst 1.993, depth 8 worst 1.781
-   rows of 136 bytes, 4-byte fields: depth 1 worst 2.719, depth 2 worst 2.388, depth 4 worst 2.008, depth 8 worst 1.868
+   rows of 120 bytes, 4-byte fields: depth 1 worst 2.869, depth 2 worst 2.380, depth 4 worst 1.993, depth 8 worst 1.781
+   rows of 136 bytes, 4-byte fields: depth 1 worst 2.934, depth 2 worst 2.388, depth 4 worst 2.008, depth 8 worst 1.868
    bank map: proposed
    field  widths depth  worst at width offset   mean over 1.1
-       4  step 1     1  2.467      273    213  1.190      443
+       4  step 1     1  2.900      273    213  1.497      494
        4  step 1     2  1.900      273    209  1.062      253
        4  step 1     4  1.283      272    255  1.024       40
        4  step 1     8  1.182      504    327  1.023       23
-       4  step 8     1  2.449      240    191  1.220       56
+       4  step 8     1  2.884      240    191  1.478       58
        4  step 8     2  1.883      272    255  1.085       43
        4  step 8     4  1.283      272    255  1.026       13
        4  step 8     8  1.182      504    327  1.023        5
-       8  step 8     1  1.433      272    223  1.040       12
+       8  step 8     1  1.723      240    207  1.157       40
        8  step 8     2  1.212      240     15  1.014        2
        8  step 8     4  1.045      488    479  1.009        0
        8  step 8     8  1.045      488    479  1.009        0
-   rows of 120 bytes, 4-byte fields: depth 1 worst 1.657, depth 2 worst 1.387, depth 4 worst 1.051, depth 8 worst 1.029
-   rows of 136 bytes, 4-byte fields: depth 1 worst 1.711, depth 2 worst 1.355, depth 4 worst 1.041, depth 8 worst 1.017
+   rows of 120 bytes, 4-byte fields: depth 1 worst 1.949, depth 2 worst 1.387, depth 4 worst 1.051, depth 8 worst 1.029
+   rows of 136 bytes, 4-byte fields: depth 1 worst 1.917, depth 2 worst 1.355, depth 4 worst 1.041, depth 8 worst 1.017
 
-The specification's map keeps rows of 120 and 136 bytes apart, but it misses
-at other widths. A 4-byte field at byte 15 of 144-byte rows needs 1.97 cycles
-a word with queues of 4 and 1.78 with queues of 8, against the average of 1.5
-that the rate allows, and 87 of the 505 widths have an offset above 1.1 cycles
-with queues of 4. A batch made mostly of such columns would miss the rate.
+With one head register a bank, every map costs about half a cycle more a
+word on a lone 4-byte column. The mean over all widths and offsets is 1.49
+cycles a word with the specification's map, 1.48 with the plain fold and
+1.50 with the proposed map, and 480 of the 505 widths have an offset above
+1.1 cycles with the specification's map. The four rows of a column word lie
+W bytes apart, and a chunk at 5 to 7 bytes into a staging word spans two
+words, so a set sends five to eight words to 16 banks and two of them often
+meet in one bank. No map keeps them apart at every width. The cost falls
+only when a bank's second word can wait in a queue while the next set
+enters. With queues of 4 the specification's map needs 1.97 cycles a word
+for a 4-byte field at byte 15 of 144-byte rows and 1.78 with queues of 8,
+and 87 of the 505 widths have an offset above 1.1 cycles with queues of 4.
 
 The proposed map keeps the form ``bank = w[3:0] ^ g(w[12:4])``, so it is
 one-to-one with bank word ``w[12:4]`` and words w and w+1 for even w stay in
@@ -217,28 +273,36 @@ LUT4 like the specification's map:
 Every bit of ``w[12:4]`` is used, and neighbouring bits feed different bank
 bits, so blocks 2, 3 or 4 times a power of two apart in words never share a
 bank. It was chosen by the lowest worst case among 240 random maps of this
-form, each scored on the first 16 offsets of 128 rows
+form, each scored on the first 16 offsets of 128 rows with queues of 4
 (``python3 model/rate.py search``, which prints the masks over ``w[12:4]``
-with bank bit 0 first). With queues of 8 its
-worst pattern is 1.18 cycles a word and with queues of 4 it is 1.28.
+with bank bit 0 first). With queues of 8 its worst pattern is 1.18 cycles a
+word, and 23 of the 505 widths have an offset above 1.1.
 
-A queue depth of 8 is therefore proposed with this map, plus whatever skid the
-crossbar pipeline needs between its ready signal and the queues. In the rate
-runs below, made with the specification's map and queues of 16, no queue held
-more than 8 writes. The same runs with the proposed map
-(``python3 model/rate.py rates --map proposed``) changed no period by more
-than 0.5% and held at most 7 writes in a queue.
+The proposed map was chosen for queues and is no better than the
+specification's with the head registers alone. With the core alone,
+``rows_136`` takes 6,343 cycles a batch with the proposed map and head
+registers, against 4,935 with the specification's map and 4,934 with the
+proposed map and queues of 8 (allowed 6,050). Queues of depth 8 with the
+proposed map are therefore proposed together, plus whatever skid the
+crossbar pipeline needs between its ready signal and the queues. The Rates
+section gives both the design as built and this change.
 
 Rates
 -----
 
-Each workload is a train of four identical batches. The ``core`` column is
-the period with unlimited input. The ``6 units`` and ``8 units`` columns are
-the period with the link, the credit loop at that ingress window and the work
-gate, each followed by the worst latency from a batch's last input word to its
-first block leaving. A period above ``allowed`` or a latency above 2,000 ns is
-marked as a miss. The ``queue`` column is the most writes held in one bank
-queue. The table was printed by ``python3 model/rate.py rates``.
+Each workload is a train of four identical batches, and its period is the
+number of cycles between the ends of consecutive batches in the front end.
+The ``core`` column is the period with the words already in the ingress FIFO.
+The two host columns give the period with the link, the 8-unit credit window
+and the work gate, and the worst latency from a batch's last input word to
+its first block header at the pins, behind a host that answers a grant in
+122 cycles (the assumed 1.3 us) and behind the testbench host (28 cycles).
+The ``queues of 8`` columns give the period behind each host with the
+proposed bank map and per-bank write queues of 8 in place of the head
+registers. A period above ``allowed`` or a latency above 2,000 ns is marked
+as a miss. The ``centre`` column is the most cycles that one set held the
+crossbar's centre. The table was printed by ``python3 model/rate.py rates``
+(``make rate``) at ``89d52a2``.
 
 The schemas are as follows. ``int32_W`` has W/4 four-byte columns (W/8
 eight-byte columns above 256 bytes). ``int64_W`` has W/8 eight-byte columns.
@@ -255,322 +319,530 @@ in 64 KiB.
 
 ::
 
-   workload                  rows  bytes allowed   core      6 units      lat ns      8 units      lat ns queue
-   int64_aligned             2048  24704    2316   1548    2294         432         2000         432          2
-   string_misaligned          490  65680    6157   4922    6087         432         5316         432          6
-   narrow_bytes_8            2048  24704    2316   1544    2510 miss   1317         2254        1317          3
-   narrow_shorts_8           2048  24704    2316   1544    2334 miss   1243         2089        1317          3
-   narrow_mixed_8            2048  23424    2196   1464    2180        1317         2003        1317          5
-   narrow_bytes_32           2048  73856    6924   5026    7054 miss   1317         6214        1317          1
-   round_robin_p2            2048  73856    6924   5026    6838         432         5960         432          1
-   round_robin_p4            2048  73856    6924   5027    6838         432         5960         432          1
-   round_robin_p8            2048  73856    6924   5029    6840         432         5960         432          1
-   rows_136                   459  64528    6050   4973    5987         432         5199         432          2
-   rows_120                   523  65104    6104   4992    6035         432         5251         432          2
-   late_single_row           2048  16512    1548   1032    1759 miss   1317         1594 miss   1317          2
-   header_only_p1            2048  16528    1550   1033    1541        5925 miss    1342        5925 miss     1
-   header_only_p2            2048  16528    1550   1033    1541        5925 miss    1342        5925 miss     1
-   header_only_p256          2048  16528    1550   1033    1541        6608 miss    1342        6608 miss     3
-   exact_64k_single          2048  73856    6924   5025    6838         432         5960         432          1
-   int32_8_one               2048  24704    2316   1548    2294         432         2000         432          1
-   int32_16_one              2048  41088    3852   2572    3814         432         3320         432          1
-   int32_24_one              2048  57472    5388   3705    5325         432         4640         432          2
-   int32_32_one              2047  73856    6924   5022    6838         432         5960         432          1
-   int32_40_one              1638  72288    6777   5075    6695         432         5831         432          2
-   int32_48_one              1365  71264    6681   5109    6604         432         5748         432          3
-   int32_56_one              1170  70448    6604   5134    6535         432         5679         432          5
-   int32_64_one              1023  69760    6540   5148    6462         432         5630         432          1
-   int32_72_one               910  69440    6510   5166    6440         432         5599         432          5
-   int32_80_one               819  69008    6470   5178    6391         432         5570         432          2
-   int32_88_one               744  68576    6429   5183    6340         432         5542         432          3
-   int32_96_one               682  68528    6425   5190    6340         432         5534         432          2
-   int32_104_one              630  68384    6411   5201    6340         432         5511         432          2
-   int32_112_one              585  68336    6406   5208    6320         432         5524         432          7
-   int32_120_one              546  68080    6382   5212    6298         432         5503         432          2
-   int32_128_one              511  67712    6348   5207    6270         432         5465         432          1
-   int32_136_one              481  67888    6364   5211    6298         432         5472         432          2
-   int32_144_one              455  67616    6339   5226    6271         453         5449         453          8
-   int32_152_one              431  67520    6330   5226    6248         432         5454         432          3
-   int32_160_one              409  67696    6346   5222    6272         432         5462         432          2
-   int32_168_one              390  67552    6333   5231    6250         432         5460         432          3
-   int32_176_one              372  67088    6290   5230    6227         443         5405         443          3
-   int32_184_one              356  67056    6286   5234    6198         443         5421         443          3
-   int32_192_one              341  67552    6333   5233    6248         432         5460         432          2
-   int32_200_one              327  67040    6285   5229    6199         432         5418         432          3
-   int32_208_one              315  67120    6292   5240    6228         432         5411         432          2
-   int32_216_one              303  67008    6282   5236    6198         432         5413         432          3
-   int32_224_one              292  66704    6254   5236    6177         443         5385         443          4
-   int32_232_one              282  67152    6296   5236    6227         432         5416         432          3
-   int32_240_one              273  67472    6325   5246    6251         432         5447         432          3
-   int32_248_one              264  66656    6249   5243    6178         432         5377         432          2
-   int32_256_one              255  66688    6252   5228    6178         432         5382         432          1
-   int32_264_one              248  66592    6243   5245    6178         432         5367         432          2
-   int32_272_one              240  66368    6222   5230    6156         432         5351         432          2
-   int32_280_one              234  66592    6243   5250    6177         432         5367         432          2
-   int32_288_one              227  66704    6254   5240    6177         432         5385         432          3
-   int32_296_one              221  66736    6257   5244    6177         432         5390         432          2
-   int32_304_one              215  66656    6249   5240    6178         432         5377         432          2
-   int32_312_one              210  66496    6234   5254    6156         432         5372         432          2
-   int32_320_one              204  66224    6208   5235    6128         432         5349         432          1
-   int32_328_one              199  66528    6237   5235    6156         432         5377         432          2
-   int32_336_one              195  66768    6259   5256    6178         432         5395         432          2
-   int32_344_one              190  66256    6212   5243    6128         432         5354         432          2
-   int32_352_one              186  66352    6220   5252    6156         432         5349         432          2
-   int32_360_one              182  66384    6223   5257    6156         432         5354         432          2
-   int32_368_one              178  66352    6220   5256    6156         443         5349         443          2
-   int32_376_one              174  66256    6212   5250    6127         432         5354         432          2
-   int32_384_one              170  66096    6196   5239    6127         432         5328         432          2
-   int32_392_one              167  66656    6249   5254    6177         432         5377         432          2
-   int32_400_one              163  66384    6223   5234    6156         432         5354         432          2
-   int32_408_one              160  66048    6192   5240    6107         432         5341         432          2
-   int32_416_one              157  66496    6234   5243    6156         432         5372         432          2
-   int32_424_one              154  66048    6192   5242    6107         432         5341         432          2
-   int32_432_one              151  66400    6225   5238    6156         432         5356         432          2
-   int32_440_one              148  65840    6173   5229    6109         432         5307         432          2
-   int32_448_one              146  66128    6200   5252    6130         432         5333         432          2
-   int32_456_one              143  66368    6222   5237    6156         432         5351         432          2
-   int32_464_one              141  66592    6243   5254    6177         432         5367         432          2
-   int32_472_one              138  65824    6171   5232    6108         432         5305         432          2
-   int32_480_one              136  65952    6183   5244    6108         432         5325         432          2
-   int32_488_one              134  66064    6194   5252    6129         432         5323         432          2
-   int32_496_one              132  66128    6200   5260    6128         432         5333         432          2
-   int32_504_one              130  66176    6204   5264    6128         432         5341         432          2
-   int32_512_one              127  66176    6204   5224    6128         432         5341         432          1
-   int64_8_uniform           2048  24704    2316   1611    2357 miss    432         2041         432          2
-   int64_16_uniform          2048  41088    3852   2635    3860 miss    432         3361         432          2
-   int64_24_uniform          2048  57472    5388   3838    5381         432         4681         432          3
-   int64_32_uniform          1984  71552    6708   5000    6679         432         5815         432          3
-   int64_40_uniform          1587  70000    6562   5050    6536         432         5688         432          3
-   int64_48_uniform          1322  68880    6458   5080    6453         432         5589         432          3
-   int64_56_uniform          1133  68176    6392   5100    6373         432         5538         432          3
-   int64_64_uniform           992  67584    6336   5122    6293         432         5504         432          2
-   int64_72_uniform           881  67168    6297   5128    6273         432         5459         432          3
-   int64_80_uniform           793  66832    6266   5138    6255         432         5428         432          3
-   int64_88_uniform           721  66560    6240   5150    6215         432         5425         432          2
-   int64_96_uniform           661  66336    6219   5150    6214         432         5389         432          2
-   int64_104_uniform          610  66016    6189   5152    6169         432         5375         432          3
-   int64_112_uniform          566  65792    6168   5148    6133         432         5361         432          3
-   int64_120_uniform          529  65856    6174   5163    6172         432         5353         432          3
-   int64_128_uniform          496  65600    6150   5162    6131         432         5330         432          2
-   int64_136_uniform          466  65376    6129   5151    6113         443         5317         443          2
-   int64_144_uniform          440  65248    6117   5155    6090         443         5314         443          3
-   int64_152_uniform          417  65344    6126   5154    6109         432         5308         432          2
-   int64_160_uniform          396  65072    6100   5148    6091         432         5288         432          2
-   int64_168_uniform          377  65152    6108   5152    6090         432         5299         432          3
-   int64_176_uniform          360  64928    6087   5154    6068         432         5282         432          2
-   int64_184_uniform          345  65184    6111   5161    6092         432         5308         432          3
-   int64_192_uniform          330  64816    6076   5154    6071         443         5267         443          3
-   int64_200_uniform          317  65008    6094   5154    6070         432         5297         432          3
-   int64_208_uniform          305  65008    6094   5152    6069         432         5296         432          2
-   int64_216_uniform          293  64816    6076   5142    6068         432         5265         432          3
-   int64_224_uniform          283  64880    6082   5149    6072         432         5279         432          2
-   int64_232_uniform          273  64800    6075   5150    6071         432         5265         432          2
-   int64_240_uniform          264  64544    6051   5147    6050         432         5244         432          2
-   int64_248_uniform          256  64640    6060   5155    6049         432         5258         432          3
-   int64_256_uniform          248  64608    6057   5156    6049         432         5253         432          2
-   int64_264_uniform          240  64448    6042   5148    6027         432         5247         432          3
-   int64_272_uniform          233  64720    6068   5148    6048         432         5270         432          3
-   int64_280_uniform          226  64320    6030   5142    6027         432         5226         432          2
-   int64_288_uniform          220  64368    6034   5139    6031         432         5237         432          3
-   int64_296_uniform          214  64336    6032   5140    6030         432         5232         432          2
-   int64_304_uniform          208  64192    6018   5136    5991         432         5229         432          2
-   int64_312_uniform          203  64592    6055   5140    6050         432         5252         432          2
-   int64_320_uniform          198  64288    6027   5137    6029 miss    432         5224         432          2
-   int64_328_uniform          193  64544    6051   5130    6049         432         5243         432          2
-   int64_336_uniform          188  64048    6004   5125    5989         432         5204         432          3
-   int64_344_uniform          184  64160    6015   5130    5989         432         5222         432          3
-   int64_352_uniform          180  64208    6020   5132    5989         432         5229         432          2
-   int64_360_uniform          176  64192    6018   5137    5989         432         5227         432          3
-   int64_368_uniform          172  64112    6010   5134    5988         432         5213         432          2
-   int64_376_uniform          168  63968    5997   5116    5967         432         5211         432          3
-   int64_384_uniform          165  64544    6051   5136    6047         432         5241         432          2
-   int64_392_uniform          161  64288    6027   5108    6027         432         5221         432          3
-   int64_400_uniform          158  63968    5997   5122    5967         443         5210         443          3
-   int64_408_uniform          155  64400    6037   5122    6031         432         5242         432          3
-   int64_416_uniform          152  63968    5997   5116    5971         432         5214         432          2
-   int64_424_uniform          149  64336    6032   5119    6030         432         5232         432          3
-   int64_432_uniform          146  63792    5980   5104    5971         432         5185         432          2
-   int64_440_uniform          144  64064    6006   5120    5991         443         5208         443          3
-   int64_448_uniform          141  64320    6030   5112    6030 miss    432         5229         432          2
-   int64_456_uniform          139  64528    6050   5131    6050 miss    432         5242         432          3
-   int64_464_uniform          136  63776    5979   5104    5970         432         5182         432          2
-   int64_472_uniform          134  63920    5992   5114    5970         443         5206         443          3
-   int64_480_uniform          132  64016    6002   5122    5990         432         5199         432          3
-   int64_488_uniform          130  64096    6009   5130    5990         432         5213         432          3
-   int64_496_uniform          128  64128    6012   5134    5990         432         5217         432          2
-   int64_504_uniform          125  64144    6014   5094    5990         432         5220         432          3
-   int64_512_uniform          124  64112    6010   5128    5989         432         5215         432          2
-   mixed_8_uniform           2048  23424    2196   1464    2180        1317         2003        1317          4
-   mixed_16_uniform          2048  43904    4116   3510    4465 miss    517         4098         997          5
-   mixed_24_uniform          2048  60272    5650   5129    6102 miss    464         5687 miss    784          5
-   mixed_32_uniform          1984  74432    6978   6165    7163 miss    485         6717         485          4
-   mixed_40_uniform          1587  72416    6789   5735    6925 miss    464         6421         464          5
-   mixed_48_uniform          1322  70752    6633   5411    6717 miss    453         6152         592          4
-   mixed_56_uniform          1133  69712    6536   5201    6590 miss    443         6002         528          4
-   mixed_64_uniform           992  69008    6470   5072    6534 miss    464         5915         539          4
-   mixed_72_uniform           881  68464    6418   5026    6457 miss    453         5819         485          5
-   mixed_80_uniform           793  67984    6374   5054    6419 miss    475         5756         485          5
-   mixed_88_uniform           721  67744    6351   5100    6377 miss    464         5694         464          4
-   mixed_96_uniform           661  67232    6303   5092    6334 miss    453         5649         517          4
-   mixed_104_uniform          610  66912    6273   5104    6294 miss    443         5593         507          5
-   mixed_112_uniform          566  66736    6257   5122    6277 miss    475         5577         475          4
-   mixed_120_uniform          529  66688    6252   5141    6271 miss    443         5560         443          4
-   mixed_128_uniform          496  66304    6216   5146    6231 miss    453         5519         453          4
-   mixed_136_uniform          466  66096    6196   5137    6198 miss    443         5491         645          5
-   mixed_144_uniform          440  65840    6173   5142    6169         443         5454         635          4
-   mixed_152_uniform          417  65968    6184   5149    6191 miss    475         5461         475          4
-   mixed_160_uniform          396  65744    6164   5144    6160         453         5425         453          4
-   mixed_168_uniform          377  65744    6164   5164    6168 miss    464         5433         464          5
-   mixed_176_uniform          360  65360    6128   5158    6093         443         5354         443          5
-   mixed_184_uniform          345  65648    6155   5160    6109         432         5333         432          4
-   mixed_192_uniform          330  65168    6110   5153    6050         432         5293         432          4
-   mixed_200_uniform          317  65520    6142   5166    6095         432         5325         432          4
-   mixed_208_uniform          305  65888    6177   5190    6108         432         5340         432          6
-   mixed_216_uniform          293  64992    6093   5133    6030         432         5276         432          5
-   mixed_224_uniform          283  64864    6081   5126    6016         432         5255         432          4
-   mixed_232_uniform          273  65184    6111   5162    6040         432         5283         432          6
-   mixed_240_uniform          264  64880    6082   5146    6016         432         5253         432          4
-   mixed_248_uniform          256  65216    6114   5180    6041         432         5285         432          5
-   mixed_256_uniform          248  64464    6044   5126    5978         432         5226         432          4
-   mixed_264_uniform          240  64736    6069   5158    6001         432         5248         432          4
-   mixed_272_uniform          233  65280    6120   5188    6046         432         5293         432          4
-   mixed_280_uniform          226  64656    6062   5149    5990         432         5234         432          4
-   mixed_288_uniform          220  65072    6100   5178    6038         432         5258         432          6
-   mixed_296_uniform          214  64512    6048   5140    5982         432         5230         432          4
-   mixed_304_uniform          208  64592    6055   5156    5992         432         5221         432          4
-   mixed_312_uniform          203  64912    6086   5168    6020         432         5252         432          5
-   mixed_320_uniform          198  64432    6040   5134    5965         432         5215         432          4
-   mixed_328_uniform          193  64464    6044   5123    5971         432         5220         432          5
-   mixed_336_uniform          188  64512    6048   5150    5977         432         5227         432          4
-   mixed_344_uniform          184  64144    6014   5112    5949         432         5189         432          3
-   mixed_352_uniform          180  64832    6078   5166    6028         432         5236         432          4
-   mixed_360_uniform          176  64816    6076   5172    6027         432         5234         432          3
-   mixed_368_uniform          172  64784    6073   5176    6027         432         5229         432          5
-   mixed_376_uniform          168  64704    6066   5160    5998         432         5236         432          4
-   mixed_384_uniform          165  64512    6048   5139    5980         432         5225         432          6
-   mixed_392_uniform          161  64480    6045   5128    5975         432         5220         432          4
-   mixed_400_uniform          158  63952    5996   5108    5936         432         5180         432          4
-   mixed_408_uniform          155  64784    6073   5166    6020         432         5231         432          3
-   mixed_416_uniform          152  63792    5980   5087    5935         432         5154         432          3
-   mixed_424_uniform          149  64176    6016   5116    5954         432         5195         432          4
-   mixed_432_uniform          146  63664    5969   5082    5910         432         5154         432          4
-   mixed_440_uniform          144  63424    5946   5056    5891         432         5136         432          5
-   mixed_448_uniform          141  63776    5979   5078    5934         432         5151         432          4
-   mixed_456_uniform          139  64768    6072   5164    6026         432         5253         432          3
-   mixed_464_uniform          136  65104    6104   5198    6060         432         5267         432          4
-   mixed_472_uniform          134  63872    5988   5100    5938         432         5171         432          4
-   mixed_480_uniform          132  65216    6114   5204    6059         432         5284         432          3
-   mixed_488_uniform          130  64304    6028   5137    5979         432         5198         432          4
-   mixed_496_uniform          128  64368    6034   5152    5982         432         5210         432          4
-   mixed_504_uniform          125  63280    5932   5050    5897         432         5117         432          4
-   mixed_512_uniform          124  64080    6008   5117    5961         432         5182         432          3
-   string_8_one              2048  28816    2702   2302    3122 miss   1179         2922 miss   1232          3
-   string_16_one             2048  46896    4396   4163    4914 miss    453         4597 miss   1019          3
-   string_24_one             2048  62432    5853   5413    6197 miss    496         5846         539          3
-   string_32_one             1919  74160    6952   6051    7005 miss    464         6478         464          3
-   string_40_one             1535  72032    6753   5672    6745         432         6018         432          3
-   string_48_one             1279  70128    6574   5351    6544         432         5702         432          3
-   string_56_one             1096  68688    6440   5128    6382         432         5569         432          4
-   string_64_one              959  67584    6336   4958    6288         432         5492         432          3
-   string_72_one              853  66960    6278   4817    6212         432         5430         432          5
-   string_80_one              767  67120    6292   4834    6231         432         5432         432          3
-   string_88_one              697  65968    6184   4790    6121         432         5349         432          4
-   string_96_one              682  69776    6542   5110    6469         432         5652         432          6
-   string_104_one             590  65184    6111   4808    6042         432         5282         432          5
-   string_112_one             548  65152    6108   4836    6042         432         5275         432          5
-   string_120_one             546  68688    6440   5122    6374         432         5555         432          4
-   string_128_one             479  65152    6108   4886    6038         432         5273         432          6
-   string_136_one             450  64672    6063   4868    5996         432         5236         432          4
-   string_144_one             426  64448    6042   4868    5973         432         5220         432          5
-   string_152_one             404  64448    6042   4884    5972         432         5220         432          4
-   string_160_one             383  63968    5997   4862    5922         432         5182         432          5
-   string_168_one             365  63888    5990   4866    5919         432         5169         432          4
-   string_176_one             348  63520    5955   4851    5897         432         5131         432          3
-   string_184_one             356  67456    6324   5162    6250         432         5454         432          4
-   string_192_one             319  64848    6080   4980    6017         432         5240         432          4
-   string_200_one             306  63152    5920   4852    5848         432         5111         432          4
-   string_208_one             315  67120    6292   5166    6229         432         5420         432          3
-   string_216_one             284  63344    5938   4884    5872         432         5120         432          3
-   string_224_one             273  64016    6002   4944    5944         432         5167         432          3
-   string_232_one             264  63344    5938   4898    5874         432         5120         432          3
-   string_240_one             255  63312    5936   4902    5876         432         5114         432          3
-   string_248_one             264  66912    6273   5186    6204         432         5405         432          4
-   string_256_one             255  67200    6300   5216    6228         432         5431         432          3
-   string_264_one             232  63568    5960   4940    5897         432         5135         432          4
-   string_272_one             240  66336    6219   5158    6160         432         5354         432          4
-   string_280_one             219  63104    5916   4913    5845         432         5101         432          4
-   string_288_one             227  66816    6264   5206    6184         432         5411         432          4
-   string_296_one             207  63216    5926   4931    5850         432         5118         432          4
-   string_304_one             201  63728    5974   4974    5899         432         5159         432          4
-   string_312_one             196  63248    5930   4941    5874         432         5102         432          3
-   string_320_one             204  66208    6207   5174    6132         432         5353         432          3
-   string_328_one             186  63008    5907   4928    5846         432         5084         432          3
-   string_336_one             182  62960    5902   4926    5831         432         5097         432          3
-   string_344_one             190  66128    6200   5176    6131         432         5340         432          3
-   string_352_one             186  66672    6250   5224    6180         432         5386         432          4
-   string_360_one             170  62720    5880   4916    5814         432         5079         432          4
-   string_368_one             166  63056    5912   4946    5844         432         5091         432          6
-   string_376_one             163  63088    5914   4953    5845         443         5096         443          4
-   string_384_one             170  66704    6254   5237    6180         432         5390         432          4
-   string_392_one             156  61968    5810   4867    5753         432         4998         432          3
-   string_400_one             152  62736    5882   4932    5824         432         5060         432          3
-   string_408_one             160  66640    6248   5240    6179         432         5380         432          4
-   string_416_one             157  65552    6146   5154    6086         432         5287         432          3
-   string_424_one             154  66480    6232   5231    6157         432         5374         432          4
-   string_432_one             151  64816    6076   5100    6014         432         5230         432          3
-   string_440_one             148  66448    6230   5234    6156         432         5369         432          4
-   string_448_one             136  62112    5823   4893    5754         432         5021         432          4
-   string_456_one             143  64144    6014   5052    5945         432         5184         432          3
-   string_464_one             141  66224    6208   5218    6130         432         5354         432          4
-   string_472_one             129  62976    5904   4966    5831         432         5099         432          3
-   string_480_one             127  62736    5882   4951    5825         432         5060         432          4
-   string_488_one             134  66064    6194   5212    6129         432         5328         432          3
-   string_496_one             132  65888    6177   5200    6109         432         5319         432          3
-   string_504_one             121  63024    5908   4976    5845         432         5084         432          5
-   string_512_one             127  64832    6078   5120    6016         432         5231         432          3
-   width_8_one               2048  24704    2316   1544    2292        1200         2106        1317          1
-   width_8_uniform           2048  24704    2316   1544    2292        1200         2106        1317          6
-   width_8_rr2               2048  24704    2316   1544    2292        1211         2106        1328          4
-   width_8_rr4               2048  24704    2316   1544    2292        1200         2106        1317          1
-   width_8_rr8               2048  24704    2316   1544    2292        1200         2106        1317          1
-   width_8_hot               2048  24704    2316   1544    2292        1200         2106        1317          3
-   width_16_one              2048  41088    3852   2568    3813         432         3320         432          1
-   width_16_uniform          2048  41088    3852   2568    3813         432         3320         432          4
-   width_16_rr2              2048  41088    3852   2568    3813         443         3320         443          4
-   width_16_rr4              2048  41088    3852   2568    3813         432         3320         432          3
-   width_16_rr8              2048  41088    3852   2568    3813         432         3320         432          1
-   width_16_hot              2048  41088    3852   2568    3813         432         3320         432          3
-   width_32_one              1984  70080    6570   4916    6482         432         5661         432          1
-   width_32_uniform          1984  70080    6570   5080    6482         432         5661         432          4
-   width_32_rr2              1984  70080    6570   4917    6482         432         5661         432          3
-   width_32_rr4              1984  70080    6570   4918    6482         432         5661         432          4
-   width_32_rr8              1984  70080    6570   4920    6482         432         5661         432          2
-   width_32_hot              1984  70080    6570   4956    6482         432         5661         432          3
-   width_64_one               992  68960    6465   4924    6650 miss    464         5940         869          2
-   width_64_uniform           992  68864    6456   5064    6651 miss    507         5914         656          5
-   width_64_rr2               992  68960    6465   4924    6650 miss    464         5940         869          3
-   width_64_rr4               992  68960    6465   4924    6650 miss    464         5940         869          4
-   width_64_rr8               992  68960    6465   4924    6650 miss    464         5940         869          4
-   width_64_hot               992  68976    6466   4933    6657 miss    485         5947         912          4
-   width_128_one              496  67216    6302   4954    6435 miss    453         5809         560          3
-   width_128_uniform          496  67232    6303   5052    6416 miss    464         5796         635          4
-   width_128_rr2              496  67216    6302   4954    6435 miss    453         5809         560          3
-   width_128_rr4              496  67216    6302   4954    6435 miss    453         5809         560          4
-   width_128_rr8              496  67216    6302   4954    6435 miss    453         5809         560          4
-   width_128_hot              496  67248    6304   4969    6440 miss    453         5818         656          4
-   width_256_one              248  65408    6132   5012    6082         432         5311         432          2
-   width_256_uniform          248  65712    6160   5152    6179 miss    443         5382         443          4
-   width_256_rr2              248  65408    6132   5014    6082         432         5311         432          3
-   width_256_rr4              248  65408    6132   5016    6082         432         5311         432          3
-   width_256_rr8              248  65408    6132   5018    6082         432         5311         432          3
-   width_256_hot              248  65296    6122   5033    6077         432         5293         432          3
-   width_512_one              124  65232    6116   5042    6066         432         5304         432          3
-   width_512_uniform          124  65408    6132   5120    6135 miss    432         5354         432          3
-   width_512_rr2              124  65232    6116   5043    6066         432         5304         432          3
-   width_512_rr4              124  65232    6116   5044    6066         432         5304         432          3
-   width_512_rr8              124  65232    6116   5047    6066         432         5304         432          3
-   width_512_hot              124  65200    6112   5056    6077         453         5298         453          3
-   314 workloads, 48 with a miss
+   bank map: specification
+                                                        host 1.3 us            testbench host               queues of 8
+   workload                  rows  bytes allowed   core       period      lat ns       period      lat ns         host    testbench centre
+   int64_aligned             2048  24704    2316   1665    2731 miss    735         2044         949         2731 miss    2044           2
+   string_misaligned          490  65680    6157   4931    6950 miss    754         5388         829         6933 miss    5344           4
+   narrow_bytes_8            2048  24704    2316   2481    3325 miss    703         2687 miss    703         3205 miss    2560 miss      3
+   narrow_shorts_8           2048  24704    2316   2324    3100 miss    703         2522 miss    703         3006 miss    2411 miss      3
+   narrow_mixed_8            2048  23424    2196   2141    2855 miss    938         2395 miss    938         2590 miss    2130           3
+   narrow_bytes_32           2048  73856    6924   9773   10945 miss    703         9196 miss    703        10945 miss    9196 miss      1
+   round_robin_p2            2048  73856    6924   4986    7785 miss    735         6004         949         7785 miss    6004           1
+   round_robin_p4            2048  73856    6924   4988    7785 miss    735         6004         949         7785 miss    6004           1
+   round_robin_p8            2048  73856    6924   4990    7785 miss    735         6004         949         7785 miss    6004           1
+   rows_136                   459  64528    6050   4935    6869 miss    658         5262         981         6869 miss    5262           2
+   rows_120                   523  65104    6104   4954    6922 miss    701         5303         991         6922 miss    5303           2
+   late_single_row           2048  16512    1548   1426    2176 miss    959         1715 miss    959         2172 miss    1711 miss      2
+   header_only_p1            2048  16528    1550   1947    2665 miss   1618         2234 miss   1826         2665 miss    2234 miss      1
+   header_only_p2            2048  16528    1550   1779    2497 miss   1650         2066 miss   1858         2497 miss    2066 miss      1
+   header_only_p256          2048  16528    1550   1809    2527 miss   8402 miss    2096 miss   8610 miss    2364 miss    1933 miss      3
+   exact_64k_single          2048  73856    6924   4986    7785 miss    735         6004         949         7785 miss    6004           1
+   int32_8_one               2048  24704    2316   1629    2733 miss    735         2044         949         2733 miss    2044           1
+   int32_16_one              2048  41088    3852   2657    4417 miss    735         3364         949         4417 miss    3364           1
+   int32_24_one              2048  57472    5388   3851    6101 miss    746         4684         981         6101 miss    4684           2
+   int32_32_one              2047  73856    6924   4983    7785 miss    735         6004         949         7785 miss    6004           1
+   int32_40_one              1638  72288    6777   5219    7617 miss    709         5880         965         7612 miss    5880           2
+   int32_48_one              1365  71264    6681   6441    7581 miss    741         6551        1466         7528 miss    5798           2
+   int32_56_one              1170  70448    6604   6762    7631 miss    973         6858 miss   1303         7471 miss    5740           3
+   int32_64_one              1023  69760    6540   5108    7381 miss    735         5674         949         7381 miss    5674           1
+   int32_72_one               910  69440    6510   6837    7577 miss   1013         6912 miss   1407         7343 miss    5658           3
+   int32_80_one               819  69008    6470   5636    7346 miss    925         6000         925         7310 miss    5623           2
+   int32_88_one               744  68576    6429   5253    7284 miss   1029         5588        1029         7277 miss    5588           2
+   int32_96_one               682  68528    6425   6070    7315 miss   1069         6124        1197         7277 miss    5584           2
+   int32_104_one              630  68384    6411   5163    7266 miss    837         5575         837         7264 miss    5575           2
+   int32_112_one              585  68336    6406   9074    9253 miss   1058         9112 miss   2061 miss    7202 miss    5550           4
+   int32_120_one              546  68080    6382   5174    7203 miss    994         5547         994         7203 miss    5547           2
+   int32_128_one              511  67712    6348   5168    7201 miss    735         5509         949         7201 miss    5509           1
+   int32_136_one              481  67888    6364   5173    7186 miss    845         5534         845         7186 miss    5534           2
+   int32_144_one              455  67616    6339   9376    9557 miss   1253         9405 miss   2255 miss    7161 miss    5509           4
+   int32_152_one              431  67520    6330   5447    7176 miss   1034         5503        1034         7155 miss    5503           2
+   int32_160_one              409  67696    6346   5182    7179 miss    717         5509         959         7165 miss    5509           2
+   int32_168_one              390  67552    6333   5729    7190 miss   1071         5776        1071         7157 miss    5505           2
+   int32_176_one              372  67088    6290   5899    7177 miss    669         6003        1330         7124 miss    5468           2
+   int32_184_one              356  67056    6286   5443    7139 miss   1058         5509        1058         7121 miss    5467           3
+   int32_192_one              341  67552    6333   5727    7240 miss   1125         6080        1125         7189 miss    5507           2
+   int32_200_one              327  67040    6285   5405    7156 miss   1007         5482        1007         7124 miss    5466           3
+   int32_208_one              315  67120    6292   5202    7128 miss    674         5468         991         7128 miss    5468           2
+   int32_216_one              303  67008    6282   5799    7157 miss   1045         5848        1045         7121 miss    5465           3
+   int32_224_one              292  66704    6254   8371    8558 miss    839         8391 miss   1671         7091 miss    5427           4
+   int32_232_one              282  67152    6296   5480    7169 miss    722         5515        1159         7136 miss    5468           3
+   int32_240_one              273  67472    6325   5208    7203 miss    978         5507         978         7197 miss    5506           3
+   int32_248_one              264  66656    6249   5205    7128 miss    730         5429         975         7103 miss    5429           2
+   int32_256_one              255  66688    6252   5189    7121 miss    735         5429         821         7121 miss    5429           1
+   int32_264_one              248  66592    6243   5207    7077 miss    666         5427         975         7077 miss    5427           2
+   int32_272_one              240  66368    6222   5192    7059 miss    863         5411         863         7059 miss    5411           2
+   int32_280_one              234  66592    6243   5212    7077 miss    666         5427         965         7077 miss    5427           2
+   int32_288_one              227  66704    6254   5612    7105 miss    786         5745        1415         7083 miss    5427           2
+   int32_296_one              221  66736    6257   5206    7001 miss    759         5415         951         7001 miss    5415           2
+   int32_304_one              215  66656    6249   5202    7027 miss    709         5425         973         7026 miss    5425           2
+   int32_312_one              210  66496    6234   5216    7075 miss    959         5421         959         7075 miss    5421           2
+   int32_320_one              204  66224    6208   5196    6962 miss    759         5383         941         6962 miss    5383           1
+   int32_328_one              199  66528    6237   5197    7079 miss    975         5423         975         7079 miss    5423           2
+   int32_336_one              195  66768    6259   5218    7024 miss    786         5425         986         7026 miss    5425           2
+   int32_344_one              190  66256    6212   5205    6962 miss    786         5383         967         6962 miss    5383           2
+   int32_352_one              186  66352    6220   5214    7065 miss    866         5409         866         7065 miss    5409           2
+   int32_360_one              182  66384    6223   5219    7066 miss    871         5412         871         7066 miss    5412           2
+   int32_368_one              178  66352    6220   5218    7067 miss    877         5409         877         7063 miss    5409           2
+   int32_376_one              174  66256    6212   5212    6966 miss    786         5383         946         6966 miss    5383           2
+   int32_384_one              170  66096    6196   5200    6972 miss    674         5383         962         6972 miss    5383           2
+   int32_392_one              167  66656    6249   5215    7032 miss    709         5425         962         7032 miss    5425           2
+   int32_400_one              163  66384    6223   5196    7075 miss    882         5414         882         7072 miss    5414           2
+   int32_408_one              160  66048    6192   5202    7032 miss    991         5388         991         7032 miss    5388           2
+   int32_416_one              157  66496    6234   5204    7081 miss    949         5423         949         7081 miss    5423           2
+   int32_424_one              154  66048    6192   5204    7043 miss    991         5391         991         7043 miss    5391           2
+   int32_432_one              151  66400    6225   5200    7078 miss    911         5415         911         7075 miss    5415           2
+   int32_440_one              148  65840    6173   5191    7031 miss    845         5370         845         7028 miss    5370           2
+   int32_448_one              146  66128    6200   5213    7021 miss    701         5619         959         6964 miss    5383           2
+   int32_456_one              143  66368    6222   5199    7075 miss    874         5413         874         7075 miss    5413           2
+   int32_464_one              141  66592    6243   5216    7034 miss    666         5425        1015         7034 miss    5425           2
+   int32_472_one              138  65824    6171   5194    7033 miss    837         5369         837         7033 miss    5369           2
+   int32_480_one              136  65952    6183   5204    7050 miss    922         5386         922         7050 miss    5386           2
+   int32_488_one              134  66064    6194   5214    6972 miss    658         5383         989         6972 miss    5383           2
+   int32_496_one              132  66128    6200   5221    6979 miss    701         5385         893         6979 miss    5385           2
+   int32_504_one              130  66176    6204   5224    6988 miss    735         5385         842         6988 miss    5385           2
+   int32_512_one              127  66176    6204   5184    7004 miss    735         5385         821         7004 miss    5385           1
+   int64_8_uniform           2048  24704    2316   1689    2731 miss    735         2044         959         2731 miss    2044           2
+   int64_16_uniform          2048  41088    3852   2767    4413 miss    735         3364         959         4413 miss    3364           2
+   int64_24_uniform          2048  57472    5388   3872    6095 miss    735         4684         970         6095 miss    4684           2
+   int64_32_uniform          1984  71552    6708   4994    7552 miss    949         5828         949         7552 miss    5828           2
+   int64_40_uniform          1587  70000    6562   5044    7384 miss    898         5702         898         7384 miss    5702           2
+   int64_48_uniform          1322  68880    6458   5074    7304 miss    839         5617         839         7304 miss    5617           2
+   int64_56_uniform          1133  68176    6392   5094    7188 miss    701         5550         978         7188 miss    5550           2
+   int64_64_uniform           992  67584    6336   5116    7133 miss   1002         5499        1002         7133 miss    5499           2
+   int64_72_uniform           881  67168    6297   5122    7110 miss    709         5468         986         7110 miss    5468           2
+   int64_80_uniform           793  66832    6266   5131    7100 miss    829         5452         829         7100 miss    5452           2
+   int64_88_uniform           721  66560    6240   5144    7066 miss   1034         5426        1034         7066 miss    5426           2
+   int64_96_uniform           661  66336    6219   5144    7048 miss    869         5410         869         7048 miss    5410           2
+   int64_104_uniform          610  66016    6189   5145    7020 miss    986         5382         986         7020 miss    5382           2
+   int64_112_uniform          566  65792    6168   5142    6943 miss    821         5344         959         6943 miss    5344           2
+   int64_120_uniform          529  65856    6174   5156    6981 miss    885         5369         885         6980 miss    5369           2
+   int64_128_uniform          496  65600    6150   5156    6940 miss    693         5344        1002         6939 miss    5344           2
+   int64_136_uniform          466  65376    6129   5144    6929 miss    901         5330         901         6929 miss    5330           2
+   int64_144_uniform          440  65248    6117   5148    6900 miss    815         5303         975         6900 miss    5303           2
+   int64_152_uniform          417  65344    6126   5148    6927 miss    874         5328         874         6927 miss    5328           2
+   int64_160_uniform          396  65072    6100   5141    6904 miss    674         5303         983         6904 miss    5303           2
+   int64_168_uniform          377  65152    6108   5146    6910 miss    735         5303         949         6910 miss    5303           2
+   int64_176_uniform          360  64928    6087   5148    6895 miss    933         5294         933         6895 miss    5294           2
+   int64_184_uniform          345  65184    6111   5154    6906 miss    751         5303         973         6906 miss    5303           2
+   int64_192_uniform          330  64816    6076   5148    6892 miss    866         5287         866         6892 miss    5287           2
+   int64_200_uniform          317  65008    6094   5147    6901 miss    994         5300         994         6901 miss    5300           2
+   int64_208_uniform          305  65008    6094   5145    6903 miss    973         5300         973         6903 miss    5300           2
+   int64_216_uniform          293  64816    6076   5136    6894 miss    855         5287         855         6894 miss    5287           2
+   int64_224_uniform          283  64880    6082   5142    6900 miss    887         5290         887         6900 miss    5290           2
+   int64_232_uniform          273  64800    6075   5144    6906 miss    858         5287         858         6906 miss    5287           2
+   int64_240_uniform          264  64544    6051   5140    6891 miss    666         5262         986         6891 miss    5262           2
+   int64_248_uniform          256  64640    6060   5148    6907 miss    746         5262         981         6907 miss    5262           2
+   int64_256_uniform          248  64608    6057   5150    6867 miss    719         5262         986         6867 miss    5262           2
+   int64_264_uniform          240  64448    6042   5142    6859 miss    970         5256         970         6859 miss    5256           2
+   int64_272_uniform          233  64720    6068   5142    6867 miss    786         5262         957         6867 miss    5262           2
+   int64_280_uniform          226  64320    6030   5135    6852 miss    863         5246         863         6851 miss    5246           2
+   int64_288_uniform          220  64368    6034   5132    6858 miss    898         5249         898         6858 miss    5249           2
+   int64_296_uniform          214  64336    6032   5134    6856 miss    871         5247         871         6856 miss    5247           2
+   int64_304_uniform          208  64192    6018   5130    6752 miss    778         5218         959         6750 miss    5218           2
+   int64_312_uniform          203  64592    6055   5134    6814 miss    701         5260         986         6814 miss    5260           2
+   int64_320_uniform          198  64288    6027   5130    6850 miss    847         5243         847         6850 miss    5243           2
+   int64_328_uniform          193  64544    6051   5124    6816 miss    666         5260         983         6816 miss    5260           2
+   int64_336_uniform          188  64048    6004   5118    6752 miss    695         5218        1005         6752 miss    5218           2
+   int64_344_uniform          184  64160    6015   5123    6752 miss    773         5218         986         6752 miss    5218           2
+   int64_352_uniform          180  64208    6020   5126    6754 miss    786         5218         957         6754 miss    5218           2
+   int64_360_uniform          176  64192    6018   5130    6754 miss    778         5218         949         6754 miss    5218           2
+   int64_368_uniform          172  64112    6010   5128    6760 miss    717         5218         973         6760 miss    5218           2
+   int64_376_uniform          168  63968    5997   5109    6833 miss    986         5219         986         6830 miss    5219           2
+   int64_384_uniform          165  64544    6051   5130    6820 miss    666         5260         994         6820 miss    5260           2
+   int64_392_uniform          161  64288    6027   5101    6858 miss    837         5245         837         6858 miss    5245           2
+   int64_400_uniform          158  63968    5997   5116    6830 miss    975         5219         975         6830 miss    5219           2
+   int64_408_uniform          155  64400    6037   5116    6867 miss    925         5254         925         6867 miss    5254           2
+   int64_416_uniform          152  63968    5997   5110    6835 miss    975         5222         975         6835 miss    5222           2
+   int64_424_uniform          149  64336    6032   5112    6862 miss    871         5249         871         6862 miss    5249           2
+   int64_432_uniform          146  63792    5980   5098    6822 miss    845         5205         845         6822 miss    5205           2
+   int64_440_uniform          144  64064    6006   5114    6758 miss    703         5218         981         6758 miss    5218           2
+   int64_448_uniform          141  64320    6030   5106    6867 miss    863         5248         863         6867 miss    5248           2
+   int64_456_uniform          139  64528    6050   5124    6828 miss    658         5260         997         6828 miss    5260           2
+   int64_464_uniform          136  63776    5979   5098    6821 miss    837         5204         837         6821 miss    5204           2
+   int64_472_uniform          134  63920    5992   5108    6845 miss    973         5224         973         6845 miss    5224           2
+   int64_480_uniform          132  64016    6002   5116    6769 miss    658         5218         989         6769 miss    5218           2
+   int64_488_uniform          130  64096    6009   5124    6778 miss    709         5220         911         6776 miss    5220           2
+   int64_496_uniform          128  64128    6012   5128    6792 miss    735         5220         863         6792 miss    5220           2
+   int64_504_uniform          125  64144    6014   5088    6784 miss    743         5220         807         6784 miss    5220           2
+   int64_512_uniform          124  64112    6010   5122    6774 miss    717         5220         823         6774 miss    5220           2
+   mixed_8_uniform           2048  23424    2196   2235    2939 miss   1013         2479 miss   1045         2590 miss    2130           3
+   mixed_16_uniform          2048  43904    4116   5199    6119 miss   1226         5576 miss   1226         5135 miss    4585 miss      3
+   mixed_24_uniform          2048  60272    5650   6950    7795 miss   1111         7274 miss   1111         6758 miss    6208 miss      4
+   mixed_32_uniform          1984  74432    6978   7908    8731 miss    874         8219 miss    981         7946 miss    7184 miss      4
+   mixed_40_uniform          1587  72416    6789   7332    8076 miss    869         7593 miss    943         7712 miss    6576           3
+   mixed_48_uniform          1322  70752    6633   6811    7545 miss    751         7032 miss    954         7528 miss    6185           3
+   mixed_56_uniform          1133  69712    6536   6519    7418 miss    722         6710 miss    935         7412 miss    6036           4
+   mixed_64_uniform           992  69008    6470   6312    7360 miss   1106         6502 miss   1106         7352 miss    5960           4
+   mixed_72_uniform           881  68464    6418   6179    7295 miss   1037         6346        1037         7283 miss    5859           3
+   mixed_80_uniform           793  67984    6374   6030    7240 miss   1074         6190        1074         7235 miss    5793           4
+   mixed_88_uniform           721  67744    6351   5908    7169 miss    815         6026         954         7165 miss    5714           4
+   mixed_96_uniform           661  67232    6303   5911    7126 miss    794         6023         933         7101 miss    5674           3
+   mixed_104_uniform          610  66912    6273   5759    7115 miss    986         5883         986         7104 miss    5632           3
+   mixed_112_uniform          566  66736    6257   5687    7058 miss    834         5807         962         7051 miss    5592           3
+   mixed_120_uniform          529  66688    6252   5675    7056 miss    767         5757        1013         7046 miss    5579           3
+   mixed_128_uniform          496  66304    6216   5648    7006 miss    895         5745         938         6996 miss    5520           4
+   mixed_136_uniform          466  66096    6196   5625    7001 miss    685         5727        1165         6995 miss    5527           4
+   mixed_144_uniform          440  65840    6173   5596    6986 miss    962         5697         962         6979 miss    5489           3
+   mixed_152_uniform          417  65968    6184   5455    7004 miss   1069         5536        1069         6992 miss    5491           3
+   mixed_160_uniform          396  65744    6164   5432    6935 miss    882         5480        1319         6933 miss    5430           3
+   mixed_168_uniform          377  65744    6164   5405    6946 miss    871         5488        1223         6940 miss    5445           4
+   mixed_176_uniform          360  65360    6128   5365    6924 miss    967         5445         967         6921 miss    5383           4
+   mixed_184_uniform          345  65648    6155   5309    6939 miss    738         5370        1079         6920 miss    5326           3
+   mixed_192_uniform          330  65168    6110   5180    6850 miss    754         5299        1010         6835 miss    5275           4
+   mixed_200_uniform          317  65520    6142   5195    6947 miss   1058         5329        1058         6926 miss    5329           4
+   mixed_208_uniform          305  65888    6177   5184    6963 miss    922         5357         922         6957 miss    5357           4
+   mixed_216_uniform          293  64992    6093   5128    6869 miss   1029         5286        1029         6849 miss    5286           4
+   mixed_224_uniform          283  64864    6081   5123    6855 miss    922         5274         922         6842 miss    5274           3
+   mixed_232_uniform          273  65184    6111   5157    6871 miss    762         5274         847         6843 miss    5274           3
+   mixed_240_uniform          264  64880    6082   5140    6864 miss    919         5276         919         6844 miss    5276           3
+   mixed_248_uniform          256  65216    6114   5178    6975 miss    799         5278         842         6855 miss    5274           3
+   mixed_256_uniform          248  64464    6044   5114    6827 miss    978         5244         978         6803 miss    5244           3
+   mixed_264_uniform          240  64736    6069   5148    6817 miss    815         5235         815         6792 miss    5235           3
+   mixed_272_uniform          233  65280    6120   5179    6862 miss    842         5279         842         6849 miss    5279           3
+   mixed_280_uniform          226  64656    6062   5136    6804 miss    765         5233         818         6790 miss    5233           3
+   mixed_288_uniform          220  65072    6100   5166    6864 miss    674         5275         887         6842 miss    5274           3
+   mixed_296_uniform          214  64512    6048   5134    6832 miss   1013         5248        1013         6804 miss    5248           3
+   mixed_304_uniform          208  64592    6055   5148    6812 miss    701         5233         861         6809 miss    5233           3
+   mixed_312_uniform          203  64912    6086   5158    6867 miss    925         5282         925         6856 miss    5280           3
+   mixed_320_uniform          198  64432    6040   5124    6824 miss    962         5241         962         6796 miss    5241           3
+   mixed_328_uniform          193  64464    6044   5113    6816 miss    967         5244         967         6799 miss    5244           3
+   mixed_336_uniform          188  64512    6048   5140    6825 miss    991         5257         991         6803 miss    5248           3
+   mixed_344_uniform          184  64144    6014   5100    6755 miss    754         5198         797         6741 miss    5192           3
+   mixed_352_uniform          180  64832    6078   5158    6860 miss    885         5273         885         6854 miss    5270           3
+   mixed_360_uniform          176  64816    6076   5166    6864 miss    855         5275         855         6855 miss    5267           3
+   mixed_368_uniform          172  64784    6073   5166    6869 miss    850         5285         850         6855 miss    5263           3
+   mixed_376_uniform          168  64704    6066   5154    6822 miss    778         5238         821         6814 miss    5233           3
+   mixed_384_uniform          165  64512    6048   5132    6816 miss   1023         5266        1023         6805 miss    5248           3
+   mixed_392_uniform          161  64480    6045   5119    6804 miss    975         5245         975         6802 miss    5245           3
+   mixed_400_uniform          158  63952    5996   5100    6764 miss    957         5203         957         6763 miss    5203           3
+   mixed_408_uniform          155  64784    6073   5164    6856 miss    829         5263         829         6854 miss    5263           3
+   mixed_416_uniform          152  63792    5980   5086    6768 miss    855         5194         855         6764 miss    5185           3
+   mixed_424_uniform          149  64176    6016   5110    6781 miss    759         5212         791         6778 miss    5192           3
+   mixed_432_uniform          146  63664    5969   5080    6716 miss    759         5156         802         6697 miss    5151           4
+   mixed_440_uniform          144  63424    5946   5050    6725 miss    970         5171         970         6714 miss    5161           4
+   mixed_448_uniform          141  63776    5979   5072    6766 miss    858         5188         858         6764 miss    5183           3
+   mixed_456_uniform          139  64768    6072   5154    6841 miss    821         5246         821         6828 miss    5238           3
+   mixed_464_uniform          136  65104    6104   5192    6888 miss    701         5283         829         6869 miss    5274           4
+   mixed_472_uniform          134  63872    5988   5090    6769 miss    927         5206         927         6767 miss    5197           3
+   mixed_480_uniform          132  65216    6114   5198    6891 miss    789         5286         789         6869 miss    5274           3
+   mixed_488_uniform          130  64304    6028   5128    6821 miss    845         5226         845         6814 miss    5226           3
+   mixed_496_uniform          128  64368    6034   5145    6828 miss    909         5255         909         6819 miss    5235           3
+   mixed_504_uniform          125  63280    5932   5040    6720 miss    855         5156         855         6706 miss    5144           3
+   mixed_512_uniform          124  64080    6008   5107    6802 miss    701         5200         829         6791 miss    5192           3
+   string_8_one              2048  28816    2702   3313    4036 miss    957         3613 miss    957         3911 miss    3407 miss      3
+   string_16_one             2048  46896    4396   5002    5773 miss    994         5324 miss    994         5600 miss    5096 miss      3
+   string_24_one             2048  62432    5853   6297    7075 miss   1189         6626 miss   1189         6820 miss    6333 miss      3
+   string_32_one             1919  74160    6952   6874    7984 miss   1090         7192 miss   1090         7977 miss    6924           3
+   string_40_one             1535  72032    6753   6442    7683 miss    965         6707         965         7671 miss    6398           3
+   string_48_one             1279  70128    6574   6064    7439 miss   1069         6295        1069         7437 miss    5978           3
+   string_56_one             1096  68688    6440   5766    7247 miss    711         5959         925         7238 miss    5671           3
+   string_64_one              959  67584    6336   5523    7164 miss   1055         5712        1055         7160 miss    5524           3
+   string_72_one              853  66960    6278   5345    7114 miss    957         5508         957         7108 miss    5474           3
+   string_80_one              767  67120    6292   5249    7104 miss    674         5494         930         7101 miss    5468           3
+   string_88_one              697  65968    6184   5103    7002 miss    973         5416         973         7002 miss    5393           3
+   string_96_one              682  69776    6542   5357    7397 miss    754         5701         807         7397 miss    5675           3
+   string_104_one             590  65184    6111   4986    6891 miss    751         5336         837         6891 miss    5303           3
+   string_112_one             548  65152    6108   4905    6902 miss    746         5328         810         6893 miss    5303           4
+   string_120_one             546  68688    6440   5117    7272 miss    701         5618         861         7270 miss    5592           3
+   string_128_one             479  65152    6108   4852    6901 miss    735         5340         799         6892 miss    5303           5
+   string_136_one             450  64672    6063   4831    6861 miss    751         5300         794         6850 miss    5262           3
+   string_144_one             426  64448    6042   4836    6861 miss    970         5300         970         6861 miss    5272           4
+   string_152_one             404  64448    6042   4850    6862 miss    970         5307         970         6859 miss    5272           3
+   string_160_one             383  63968    5997   4826    6820 miss    997         5256         997         6820 miss    5233           4
+   string_168_one             365  63888    5990   4831    6805 miss    925         5249         925         6805 miss    5218           4
+   string_176_one             348  63520    5955   4818    6721 miss    666         5205         879         6721 miss    5179           3
+   string_184_one             356  67456    6324   5122    7192 miss    917         5529         917         7192 miss    5515           3
+   string_192_one             319  64848    6080   4940    6913 miss    882         5326         882         6888 miss    5301           3
+   string_200_one             306  63152    5920   4813    6680 miss    759         5156         791         6680 miss    5138           3
+   string_208_one             315  67120    6292   5136    7100 miss    674         5485         877         7100 miss    5468           3
+   string_216_one             284  63344    5938   4844    6723 miss    887         5195         887         6723 miss    5181           4
+   string_224_one             273  64016    6002   4907    6783 miss    658         5241         882         6762 miss    5220           3
+   string_232_one             264  63344    5938   4859    6724 miss    898         5195         898         6723 miss    5181           3
+   string_240_one             255  63312    5936   4866    6719 miss    871         5186         871         6719 miss    5177           3
+   string_248_one             264  66912    6273   5151    7100 miss    879         5477         879         7100 miss    5468           3
+   string_256_one             255  67200    6300   5180    7100 miss    735         5476         810         7100 miss    5468           3
+   string_264_one             232  63568    5960   4904    6728 miss    701         5186         818         6721 miss    5179           3
+   string_272_one             240  66336    6219   5122    7043 miss    837         5437         837         7043 miss    5417           3
+   string_280_one             219  63104    5916   4878    6696 miss    735         5154         789         6680 miss    5138           3
+   string_288_one             227  66816    6264   5171    7064 miss    831         5440         831         7064 miss    5432           3
+   string_296_one             207  63216    5926   4892    6693 miss    802         5151         802         6684 miss    5142           3
+   string_304_one             201  63728    5974   4936    6735 miss    802         5193         802         6725 miss    5183           3
+   string_312_one             196  63248    5930   4902    6724 miss    829         5182         829         6710 miss    5168           2
+   string_320_one             204  66208    6207   5136    7018 miss    751         5393         783         7018 miss    5386           3
+   string_328_one             186  63008    5907   4892    6692 miss    666         5150         858         6680 miss    5138           3
+   string_336_one             182  62960    5902   4892    6705 miss    983         5163         983         6693 miss    5151           3
+   string_344_one             190  66128    6200   5139    7018 miss    701         5403         839         7018 miss    5386           3
+   string_352_one             186  66672    6250   5186    7071 miss    717         5439         802         7059 miss    5427           3
+   string_360_one             170  62720    5880   4880    6653 miss    821         5111         821         6644 miss    5102           3
+   string_368_one             166  63056    5912   4910    6692 miss    701         5150         818         6680 miss    5138           3
+   string_376_one             163  63088    5914   4914    6684 miss    727         5142         791         6680 miss    5138           3
+   string_384_one             170  66704    6254   5204    7067 miss    743         5435         786         7059 miss    5427           3
+   string_392_one             156  61968    5810   4830    6610 miss    658         5068         882         6598 miss    5056           4
+   string_400_one             152  62736    5882   4896    6677 miss    829         5135         829         6669 miss    5127           3
+   string_408_one             160  66640    6248   5203    7059 miss    701         5427         829         7059 miss    5427           3
+   string_416_one             157  65552    6146   5118    6977 miss    658         5345         882         6977 miss    5345           3
+   string_424_one             154  66480    6232   5196    7076 miss    951         5444         951         7067 miss    5435           3
+   string_432_one             151  64816    6076   5065    6889 miss    845         5302         845         6883 miss    5296           2
+   string_440_one             148  66448    6230   5194    7068 miss    914         5436         914         7065 miss    5433           3
+   string_448_one             136  62112    5823   4857    6608 miss    751         5066         773         6598 miss    5056           3
+   string_456_one             143  64144    6014   5017    6812 miss    743         5225         786         6808 miss    5221           3
+   string_464_one             141  66224    6208   5181    7021 miss    759         5389         781         7018 miss    5386           3
+   string_472_one             129  62976    5904   4932    6698 miss   1013         5156        1013         6695 miss    5153           3
+   string_480_one             127  62736    5882   4914    6671 miss    829         5129         829         6669 miss    5127           3
+   string_488_one             134  66064    6194   5177    7022 miss    658         5390         882         7018 miss    5386           3
+   string_496_one             132  65888    6177   5165    7018 miss    879         5389         879         7018 miss    5386           3
+   string_504_one             121  63024    5908   4938    6689 miss    674         5147         855         6680 miss    5138           3
+   string_512_one             127  64832    6078   5082    6895 miss    863         5308         863         6886 miss    5299           3
+   width_8_one               2048  24704    2316   1933    2699 miss    735         2223         927         2699 miss    2223           1
+   width_8_uniform           2048  24704    2316   2271    3003 miss    757         2543 miss   1237         2699 miss    2223           3
+   width_8_rr2               2048  24704    2316   2956    3652 miss    853         3214 miss   1855         2699 miss    2223           2
+   width_8_rr4               2048  24704    2316   1933    2699 miss    735         2223         927         2699 miss    2223           1
+   width_8_rr8               2048  24704    2316   1933    2699 miss    735         2223         927         2699 miss    2223           1
+   width_8_hot               2048  24704    2316   2215    2954 miss    735         2494 miss   1141         2699 miss    2223           3
+   width_16_one              2048  41088    3852   2957    4379 miss    735         3336         954         4379 miss    3336           1
+   width_16_uniform          2048  41088    3852   3460    4379 miss    757         3735        1215         4379 miss    3336           4
+   width_16_rr2              2048  41088    3852   3980    4676 miss   1109         4238 miss   1855         4379 miss    3336           2
+   width_16_rr4              2048  41088    3852   3981    4731 miss    735         4271 miss    927         4379 miss    3336           2
+   width_16_rr8              2048  41088    3852   2957    4379 miss    735         3336         954         4379 miss    3336           1
+   width_16_hot              2048  41088    3852   3306    4379 miss    767         3583        1183         4379 miss    3336           2
+   width_32_one              1984  70080    6570   4759    7356 miss    949         5681         949         7356 miss    5681           1
+   width_32_uniform          1984  70080    6570   5496    7368 miss    959         5738         970         7356 miss    5681           3
+   width_32_rr2              1984  70080    6570   7190    7826 miss    949         7410 miss   1205         7356 miss    5681           2
+   width_32_rr4              1984  70080    6570   6230    7481 miss    949         6462        1205         7356 miss    5681           2
+   width_32_rr8              1984  70080    6570   4951    7356 miss    949         5681         949         7356 miss    5681           2
+   width_32_hot              1984  70080    6570   5489    7360 miss    949         5738         949         7356 miss    5681           3
+   width_64_one               992  68960    6465   5439    7437 miss   1050         6015        1050         7425 miss    6002           2
+   width_64_uniform           992  68864    6456   6316    7498 miss    949         6506 miss    949         7382 miss    5955           4
+   width_64_rr2               992  68960    6465   6255    7557 miss   1050         6441        1050         7425 miss    6002           3
+   width_64_rr4               992  68960    6465   5988    7504 miss   1061         6200        1061         7425 miss    6002           3
+   width_64_rr8               992  68960    6465   6342    7543 miss   1071         6496 miss   1071         7425 miss    6002           3
+   width_64_hot               992  68976    6466   6128    7549 miss   1101         6280        1101         7436 miss    6010           4
+   width_128_one              496  67216    6302   5976    7323 miss    807         6107        1362         7160 miss    5838           3
+   width_128_uniform          496  67232    6303   6187    7208 miss    815         6325 miss    954         7161 miss    5827           3
+   width_128_rr2              496  67216    6302   6319    7233 miss    786         6425 miss    935         7160 miss    5838           3
+   width_128_rr4              496  67216    6302   6369    7255 miss    797         6496 miss    946         7160 miss    5838           3
+   width_128_rr8              496  67216    6302   6316    7254 miss    797         6446 miss    946         7160 miss    5838           3
+   width_128_hot              496  67248    6304   6288    7239 miss    823         6418 miss    951         7164 miss    5850           4
+   width_256_one              248  65408    6132   4976    6978 miss    970         5385         970         6978 miss    5349           2
+   width_256_uniform          248  65712    6160   5289    7003 miss    791         5368        1015         7003 miss    5345           3
+   width_256_rr2              248  65408    6132   5141    6978 miss    991         5376         991         6978 miss    5349           3
+   width_256_rr4              248  65408    6132   5218    6978 miss    991         5401         991         6978 miss    5349           3
+   width_256_rr8              248  65408    6132   5181    6981 miss    981         5358         981         6978 miss    5349           3
+   width_256_hot              248  65296    6122   5093    6977 miss    882         5366         882         6977 miss    5333           3
+   width_512_one              124  65232    6116   5002    6912 miss    807         5350         978         6912 miss    5305           2
+   width_512_uniform          124  65408    6132   5108    7012 miss    970         5389         970         7011 miss    5350           3
+   width_512_rr2              124  65232    6116   5005    6916 miss    829         5361        1010         6912 miss    5305           2
+   width_512_rr4              124  65232    6116   5104    6918 miss    818         5347        1010         6912 miss    5305           3
+   width_512_rr8              124  65232    6116   5165    6915 miss    818         5325        1053         6912 miss    5305           3
+   width_512_hot              124  65200    6112   5018    6907 miss    802         5364        1037         6907 miss    5306           3
+   314 workloads, 314 with a miss behind the 1.3 us host, 38 behind the testbench host
+
+Behind the 1.3 us host every workload misses, because the credit loop is
+longer than the window covers. A unit granted by the card reaches the host
+after 122 cycles. The frame that carries it takes 41 cycles on the link (33
+words at 0.8 a cycle), reaches the parser 15 cycles after its CRC word, and
+frees the unit only once its last word has been read, 16 to 32 cycles later.
+A unit is thus outstanding for about 200 cycles, and 8 units (128 words)
+carry at most 0.64 words a cycle, against the 0.667 that 1.0 GB/s needs. With
+a window of 16 units and nothing else changed, 265 of the 314 workloads meet
+the rate (``python3 model/rate.py causes`` at ``89d52a2``). The other 49 are
+the 38 misses below and 11 others that miss by up to 4.1% (``width_8_one``).
+
+Behind the testbench host, 38 workloads miss. Each is listed below with its
+rate in GB/s as built and with queues of 8 and the proposed map
+(``python3 model/rate.py causes --testbench`` at ``89d52a2`` repeats each
+miss with one change made).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - GB/s as built
+     - Cycles lost to
+     - GB/s with queues of 8
+   * - ``narrow_mixed_8``
+     - 0.917
+     - centre holds
+     - 1.031
+   * - ``int32_56_one``
+     - 0.963
+     - centre holds
+     - 1.151
+   * - ``int32_72_one``
+     - 0.942
+     - centre holds
+     - 1.151
+   * - ``int32_112_one``
+     - 0.703
+     - centre holds
+     - 1.154
+   * - ``int32_144_one``
+     - 0.674
+     - centre holds
+     - 1.151
+   * - ``int32_224_one``
+     - 0.745
+     - centre holds
+     - 1.152
+   * - ``mixed_8_uniform``
+     - 0.886
+     - centre holds
+     - 1.031
+   * - ``mixed_40_uniform``
+     - 0.894
+     - centre holds
+     - 1.032
+   * - ``mixed_48_uniform``
+     - 0.943
+     - centre holds
+     - 1.072
+   * - ``mixed_56_uniform``
+     - 0.974
+     - centre holds
+     - 1.083
+   * - ``mixed_64_uniform``
+     - 0.995
+     - centre holds
+     - 1.086
+   * - ``string_32_one``
+     - 0.967
+     - centre holds
+     - 1.004
+   * - ``width_8_uniform``
+     - 0.911
+     - centre holds
+     - 1.042
+   * - ``width_8_rr2``
+     - 0.721
+     - centre holds
+     - 1.042
+   * - ``width_8_hot``
+     - 0.929
+     - centre holds
+     - 1.042
+   * - ``width_16_rr2``
+     - 0.909
+     - centre holds
+     - 1.155
+   * - ``width_16_rr4``
+     - 0.902
+     - centre holds
+     - 1.155
+   * - ``width_32_rr2``
+     - 0.887
+     - centre holds
+     - 1.156
+   * - ``width_64_uniform``
+     - 0.992
+     - centre holds
+     - 1.084
+   * - ``width_64_rr8``
+     - 0.995
+     - centre holds
+     - 1.077
+   * - ``width_128_uniform``
+     - 0.997
+     - centre holds
+     - 1.082
+   * - ``width_128_rr2``
+     - 0.981
+     - centre holds
+     - 1.079
+   * - ``width_128_rr4``
+     - 0.970
+     - centre holds
+     - 1.079
+   * - ``width_128_rr8``
+     - 0.978
+     - centre holds
+     - 1.079
+   * - ``width_128_hot``
+     - 0.982
+     - centre holds
+     - 1.078
+   * - ``mixed_16_uniform``
+     - 0.738
+     - tail groups, centre holds
+     - 0.898
+   * - ``mixed_24_uniform``
+     - 0.777
+     - tail groups, centre holds
+     - 0.910
+   * - ``mixed_32_uniform``
+     - 0.849
+     - tail groups, centre holds
+     - 0.971
+   * - ``string_8_one``
+     - 0.748
+     - tail groups, centre holds
+     - 0.793
+   * - ``string_16_one``
+     - 0.826
+     - tail groups, centre holds
+     - 0.863
+   * - ``string_24_one``
+     - 0.883
+     - tail groups, centre holds
+     - 0.924
+   * - ``narrow_bytes_8``
+     - 0.862
+     - followed egress holds
+     - 0.905
+   * - ``narrow_shorts_8``
+     - 0.918
+     - followed egress holds
+     - 0.961
+   * - ``narrow_bytes_32``
+     - 0.753
+     - followed egress holds
+     - 0.753
+   * - ``late_single_row``
+     - 0.903
+     - slices after the last word
+     - 0.905
+   * - ``header_only_p1``
+     - 0.694
+     - slices after the last word
+     - 0.694
+   * - ``header_only_p2``
+     - 0.750
+     - slices after the last word
+     - 0.750
+   * - ``header_only_p256``
+     - 0.740
+     - slices after the last word
+     - 0.802
+
+The causes are these.
+
+* Centre holds. Four rows of a column word, or the slices and tails of rows
+  spread over 256 partitions, send two to four different words of a set to
+  one bank, and the set holds the centre a cycle for each. The chunker then
+  fills and the parser waits. Each of these workloads meets the rate with
+  queues of 8 and the proposed map. ``int32_112_one`` and ``int32_144_one``
+  also exceed 2 us (2,061 and 2,255 ns), because ``work_backlog`` does not
+  count the eight words held in the chunker, each of which costs up to four
+  centre cycles.
+* Tail groups. Tails of 2 to 22 bytes on average put several rows into each tail word.
+  The chunker takes a cycle for each group of up to four rows and two for a
+  group of more than four steps, so these words cost 2 to 4 cycles. Centre
+  holds add to the cost of the uniform workloads. With queues of 8 they still
+  miss, by up to 26% (``string_8_one``).
+* Followed egress holds. A batch of narrow columns is followed from its
+  commit, and the slices of its last narrow columns are still being written
+  then. The egress reads behind them and holds the centre for every two words
+  it reads. With the egress at the seal instead, ``narrow_shorts_8`` and
+  ``narrow_bytes_32`` meet the rate. ``narrow_bytes_8`` still misses (2,488
+  cycles against 2,316), because its last column completes one slice a row,
+  512 lane cycles that follow its last 128 words. Queues do not help.
+* Slices after the last word. The last section of ``late_single_row``
+  completes one slice a row, and every slice of a header-only batch waits for
+  the prefix sum after its last offset. The front end reads the next header
+  only after these slices are written, so they add to every period. The
+  header-only batches are also followed and lose centre cycles to the egress
+  holds. Queues do not help, except for the centre holds of
+  ``header_only_p256``.
 
 Latency budget
 --------------

@@ -1,0 +1,437 @@
+# Rate model as built
+
+The cycle-approximate rate model (`model/c2r_model/ratemodel.py`) had been
+written from the plan, and `make rate` at `abfe708` gave 7 of its 314
+workloads a rate or latency miss at the 8-unit window. The RTL differs from
+the plan in the crossbar, the work gate, the ingress FIFO, the front end and
+the egress, so the model was brought to the RTL as built. Its figures can now
+be set beside the full-length Verilator runs of `make fullrate`.
+
+## Changes
+
+| Rule | Plan (model at `abfe708`) | As built | RTL |
+|---|---|---|---|
+| bank writes | a queue of 16 per bank, a set enters when every queue has room | one head register per bank, a set with m words in one bank holds the centre m cycles | `rtl/core/crossbar.sv` |
+| tail word | `ceil(k / 4)` cycles for k chunks, free lanes filled with slices | groups of up to four rows, one step per slot touched or per empty row, `ceil(steps / 4)` cycles a group, no two groups in a cycle | `rtl/core/front_chunker.sv` |
+| value words | one word staged at a time | the chunker holds 8 words, sets leave through 2 output registers and scatter queues of 4 | `rtl/core/front_chunker.sv`, `rtl/core/scatter_lane.sv` |
+| batches in the front end | a batch starts once the batch two before has released every slice | the next header is read only after `batch_end` | `rtl/core/batch_parser.sv` |
+| section change | none | 1 idle cycle, 2 or 3 after a section of one or two words, wide and variable sections wait for the chunker to empty | `rtl/core/batch_parser.sv` |
+| prefix sum | `ceil(P / 4) + 4` cycles | `bases_valid` 79 cycles after the last row-size word, block table entries one a cycle from `rows_done` + 10 | `rtl/core/cursor_engine.sv` |
+| slices | pooled over the four lanes | each metadata lane emits its own, in slice order, and waits on the ring's four slices a row | `rtl/core/meta_lane.sv` |
+| ingress | words released as they arrive, 6-unit window | frames of up to 32 words released 15 cycles after their CRC word through the output slots, 8-unit window | `rtl/link/ingress_fifo.sv`, `rtl/c2r_pkg.sv` |
+| work gate | last unit held at `94 + min(122, Wp)` cycles of priced work | `Q + c(O) <= 94` with the last-section wait, free units inside the batch, the fallback grant, Q two cycles old and counting slices only, one grant every 4 cycles | `rtl/link/credit_control.sv`, `rtl/core/c2r_core.sv` |
+| followed batch | egress at the seal | egress from the commit, holding the crossbar 4 cycles a hold and a cycle for every two words read | `rtl/core/egress_builder.sv`, `rtl/core/write_watermark.sv` |
+| latency | fixed parts 400 ns | 15 commit cycles in the model, fixed parts 100 and 290 ns from the top-level traces | |
+
+`Core(queue_depth=1)` is the crossbar as built, and `queue_depth` above 1
+keeps the plan's per-bank queues as a what-if, so `make fullrate`'s calls
+with depths 16 and 1 keep their meaning. The planned work gate and the
+`slices_first` option were dropped, because no test needs them. The default
+window is 8 units.
+
+## Runs
+
+All at `89d52a2`, on 4 processes.
+
+    python3 model/rate.py rates             (make rate)
+    python3 model/rate.py causes
+    python3 model/rate.py causes --testbench
+    python3 model/rate.py banks
+
+    314 workloads, 314 with a miss behind the 1.3 us host, 38 behind the testbench host
+
+    round trip 28 cycles, period of each miss with one change made
+    workload                 allowed  built        queues of 8 egress at the seal       no work gate       window of 16         core alone
+    int32_144_one               6339   9405          5509               9405 miss          9376 miss          9405 miss          9376 miss
+    narrow_bytes_32             6924   9196          9196 miss          6331              10906 miss          9196 miss          9773 miss
+    string_8_one                2702   3613          3407 miss          3613 miss          3513 miss          3612 miss          3313 miss
+
+Behind the host of the assumed 1.3 us round trip every workload misses. A
+unit is outstanding for about 200 cycles (122 to the host, 41 for its frame,
+15 to the parser, 16 to 32 until it is read), and 8 units carry at most 0.64
+words a cycle against 0.667 for 1.0 GB/s. With a window of 16 units and
+nothing else changed 265 workloads pass. This is a new miss of the design as
+built, which the plan's word-by-word release did not have.
+
+Behind the testbench host 38 workloads miss, by up to 48%
+(`int32_144_one`). Queues of 8 with the proposed map fix 25 of them, the
+centre holds. The other 13 miss for tail groups (`string_8_one` and
+neighbours, `mixed_16` to `mixed_32_uniform`), followed egress holds
+(`narrow_bytes_8`, `narrow_shorts_8`, `narrow_bytes_32`) and slices after
+the last word (`late_single_row`, the header-only batches). Their causes and
+figures are in "Rate and latency budget", section "Rates".
+
+With one head register a bank, the bank sweep gives a lone 4-byte column a
+mean of 1.49 cycles a word with the specification's map and 1.50 with the
+proposed map, against 1.03 and 1.02 with queues of 8. The proposed map is
+worse than the specification's with head registers alone (`rows_136`, core
+alone: 6,343 against 4,935 cycles a batch), so it must come with the queues.
+
+The model's latencies of the followed header-only batches behind the
+testbench host are 1,826 ns (`header_only_p1`) and 8,610 ns
+(`header_only_p256`), against 1,843 and 8,965 ns measured by the top-level
+testbench on the same batches (README, known issue 2).
+
+## Before and after
+
+Rate in GB/s (allowed cycles over the period). The period before is between
+batch seals at the 8-unit window, the period after is between batch ends in
+the front end.
+
+| Workload | Before, 8 units | 1.3 us host | Testbench host | Queues of 8, testbench host |
+|---|---|---|---|---|
+| int64_aligned | 1.158 | 0.848 | 1.133 | 1.133 |
+| string_misaligned | 1.158 | 0.886 | 1.143 | 1.152 |
+| narrow_bytes_8 | 1.028 | 0.697 | 0.862 | 0.905 |
+| narrow_shorts_8 | 1.109 | 0.747 | 0.918 | 0.961 |
+| narrow_mixed_8 | 1.096 | 0.769 | 0.917 | 1.031 |
+| narrow_bytes_32 | 1.114 | 0.633 | 0.753 | 0.753 |
+| round_robin_p2 | 1.162 | 0.889 | 1.153 | 1.153 |
+| round_robin_p4 | 1.162 | 0.889 | 1.153 | 1.153 |
+| round_robin_p8 | 1.162 | 0.889 | 1.153 | 1.153 |
+| rows_136 | 1.164 | 0.881 | 1.150 | 1.150 |
+| rows_120 | 1.162 | 0.882 | 1.151 | 1.151 |
+| late_single_row | 0.971 | 0.711 | 0.903 | 0.905 |
+| header_only_p1 | 1.155 | 0.582 | 0.694 | 0.694 |
+| header_only_p2 | 1.155 | 0.621 | 0.750 | 0.750 |
+| header_only_p256 | 1.155 | 0.613 | 0.740 | 0.802 |
+| exact_64k_single | 1.162 | 0.889 | 1.153 | 1.153 |
+| int32_8_one | 1.158 | 0.847 | 1.133 | 1.133 |
+| int32_16_one | 1.160 | 0.872 | 1.145 | 1.145 |
+| int32_24_one | 1.161 | 0.883 | 1.150 | 1.150 |
+| int32_32_one | 1.162 | 0.889 | 1.153 | 1.153 |
+| int32_40_one | 1.162 | 0.890 | 1.153 | 1.153 |
+| int32_48_one | 1.162 | 0.881 | 1.020 | 1.152 |
+| int32_56_one | 1.163 | 0.865 | 0.963 | 1.151 |
+| int32_64_one | 1.162 | 0.886 | 1.153 | 1.153 |
+| int32_72_one | 1.163 | 0.859 | 0.942 | 1.151 |
+| int32_80_one | 1.162 | 0.881 | 1.078 | 1.151 |
+| int32_88_one | 1.160 | 0.883 | 1.151 | 1.151 |
+| int32_96_one | 1.161 | 0.878 | 1.049 | 1.151 |
+| int32_104_one | 1.163 | 0.882 | 1.150 | 1.150 |
+| int32_112_one | 1.160 | 0.692 | 0.703 | 1.154 |
+| int32_120_one | 1.160 | 0.886 | 1.151 | 1.151 |
+| int32_128_one | 1.162 | 0.882 | 1.152 | 1.152 |
+| int32_136_one | 1.163 | 0.886 | 1.150 | 1.150 |
+| int32_144_one | 1.163 | 0.663 | 0.674 | 1.151 |
+| int32_152_one | 1.161 | 0.882 | 1.150 | 1.150 |
+| int32_160_one | 1.162 | 0.884 | 1.152 | 1.152 |
+| int32_168_one | 1.160 | 0.881 | 1.096 | 1.150 |
+| int32_176_one | 1.164 | 0.876 | 1.048 | 1.150 |
+| int32_184_one | 1.160 | 0.881 | 1.141 | 1.150 |
+| int32_192_one | 1.160 | 0.875 | 1.042 | 1.150 |
+| int32_200_one | 1.160 | 0.878 | 1.146 | 1.150 |
+| int32_208_one | 1.163 | 0.883 | 1.151 | 1.151 |
+| int32_216_one | 1.161 | 0.878 | 1.074 | 1.149 |
+| int32_224_one | 1.161 | 0.731 | 0.745 | 1.152 |
+| int32_232_one | 1.162 | 0.878 | 1.142 | 1.151 |
+| int32_240_one | 1.161 | 0.878 | 1.149 | 1.149 |
+| int32_248_one | 1.162 | 0.877 | 1.151 | 1.151 |
+| int32_256_one | 1.162 | 0.878 | 1.152 | 1.152 |
+| int32_264_one | 1.163 | 0.882 | 1.150 | 1.150 |
+| int32_272_one | 1.163 | 0.881 | 1.150 | 1.150 |
+| int32_280_one | 1.163 | 0.882 | 1.150 | 1.150 |
+| int32_288_one | 1.161 | 0.880 | 1.089 | 1.152 |
+| int32_296_one | 1.161 | 0.894 | 1.155 | 1.155 |
+| int32_304_one | 1.162 | 0.889 | 1.152 | 1.152 |
+| int32_312_one | 1.160 | 0.881 | 1.150 | 1.150 |
+| int32_320_one | 1.161 | 0.892 | 1.153 | 1.153 |
+| int32_328_one | 1.160 | 0.881 | 1.150 | 1.150 |
+| int32_336_one | 1.160 | 0.891 | 1.154 | 1.154 |
+| int32_344_one | 1.160 | 0.892 | 1.154 | 1.154 |
+| int32_352_one | 1.163 | 0.880 | 1.150 | 1.150 |
+| int32_360_one | 1.162 | 0.881 | 1.150 | 1.150 |
+| int32_368_one | 1.163 | 0.880 | 1.150 | 1.150 |
+| int32_376_one | 1.160 | 0.892 | 1.154 | 1.154 |
+| int32_384_one | 1.163 | 0.889 | 1.151 | 1.151 |
+| int32_392_one | 1.162 | 0.889 | 1.152 | 1.152 |
+| int32_400_one | 1.162 | 0.880 | 1.149 | 1.149 |
+| int32_408_one | 1.159 | 0.881 | 1.149 | 1.149 |
+| int32_416_one | 1.160 | 0.880 | 1.150 | 1.150 |
+| int32_424_one | 1.159 | 0.879 | 1.149 | 1.149 |
+| int32_432_one | 1.162 | 0.879 | 1.150 | 1.150 |
+| int32_440_one | 1.163 | 0.878 | 1.150 | 1.150 |
+| int32_448_one | 1.163 | 0.883 | 1.103 | 1.152 |
+| int32_456_one | 1.163 | 0.879 | 1.149 | 1.149 |
+| int32_464_one | 1.163 | 0.888 | 1.151 | 1.151 |
+| int32_472_one | 1.163 | 0.877 | 1.149 | 1.149 |
+| int32_480_one | 1.161 | 0.877 | 1.148 | 1.148 |
+| int32_488_one | 1.164 | 0.888 | 1.151 | 1.151 |
+| int32_496_one | 1.163 | 0.888 | 1.151 | 1.151 |
+| int32_504_one | 1.162 | 0.888 | 1.152 | 1.152 |
+| int32_512_one | 1.162 | 0.886 | 1.152 | 1.152 |
+| int64_8_uniform | 1.135 | 0.848 | 1.133 | 1.133 |
+| int64_16_uniform | 1.146 | 0.873 | 1.145 | 1.145 |
+| int64_24_uniform | 1.151 | 0.884 | 1.150 | 1.150 |
+| int64_32_uniform | 1.154 | 0.888 | 1.151 | 1.151 |
+| int64_40_uniform | 1.154 | 0.889 | 1.151 | 1.151 |
+| int64_48_uniform | 1.155 | 0.884 | 1.150 | 1.150 |
+| int64_56_uniform | 1.154 | 0.889 | 1.152 | 1.152 |
+| int64_64_uniform | 1.151 | 0.888 | 1.152 | 1.152 |
+| int64_72_uniform | 1.154 | 0.886 | 1.152 | 1.152 |
+| int64_80_uniform | 1.154 | 0.883 | 1.149 | 1.149 |
+| int64_88_uniform | 1.150 | 0.883 | 1.150 | 1.150 |
+| int64_96_uniform | 1.154 | 0.882 | 1.150 | 1.150 |
+| int64_104_uniform | 1.151 | 0.882 | 1.150 | 1.150 |
+| int64_112_uniform | 1.151 | 0.888 | 1.154 | 1.154 |
+| int64_120_uniform | 1.153 | 0.884 | 1.150 | 1.150 |
+| int64_128_uniform | 1.154 | 0.886 | 1.151 | 1.151 |
+| int64_136_uniform | 1.153 | 0.885 | 1.150 | 1.150 |
+| int64_144_uniform | 1.151 | 0.887 | 1.153 | 1.153 |
+| int64_152_uniform | 1.154 | 0.884 | 1.150 | 1.150 |
+| int64_160_uniform | 1.154 | 0.884 | 1.150 | 1.150 |
+| int64_168_uniform | 1.153 | 0.884 | 1.152 | 1.152 |
+| int64_176_uniform | 1.152 | 0.883 | 1.150 | 1.150 |
+| int64_184_uniform | 1.151 | 0.885 | 1.152 | 1.152 |
+| int64_192_uniform | 1.154 | 0.882 | 1.149 | 1.149 |
+| int64_200_uniform | 1.150 | 0.883 | 1.150 | 1.150 |
+| int64_208_uniform | 1.151 | 0.883 | 1.150 | 1.150 |
+| int64_216_uniform | 1.154 | 0.881 | 1.149 | 1.149 |
+| int64_224_uniform | 1.152 | 0.881 | 1.150 | 1.150 |
+| int64_232_uniform | 1.154 | 0.880 | 1.149 | 1.149 |
+| int64_240_uniform | 1.154 | 0.878 | 1.150 | 1.150 |
+| int64_248_uniform | 1.153 | 0.877 | 1.152 | 1.152 |
+| int64_256_uniform | 1.153 | 0.882 | 1.151 | 1.151 |
+| int64_264_uniform | 1.152 | 0.881 | 1.150 | 1.150 |
+| int64_272_uniform | 1.151 | 0.884 | 1.153 | 1.153 |
+| int64_280_uniform | 1.154 | 0.880 | 1.149 | 1.149 |
+| int64_288_uniform | 1.152 | 0.880 | 1.150 | 1.150 |
+| int64_296_uniform | 1.153 | 0.880 | 1.150 | 1.150 |
+| int64_304_uniform | 1.151 | 0.891 | 1.153 | 1.153 |
+| int64_312_uniform | 1.153 | 0.889 | 1.151 | 1.151 |
+| int64_320_uniform | 1.154 | 0.880 | 1.150 | 1.150 |
+| int64_328_uniform | 1.154 | 0.888 | 1.150 | 1.150 |
+| int64_336_uniform | 1.154 | 0.889 | 1.151 | 1.151 |
+| int64_344_uniform | 1.152 | 0.891 | 1.153 | 1.153 |
+| int64_352_uniform | 1.151 | 0.891 | 1.154 | 1.154 |
+| int64_360_uniform | 1.151 | 0.891 | 1.153 | 1.153 |
+| int64_368_uniform | 1.153 | 0.889 | 1.152 | 1.152 |
+| int64_376_uniform | 1.151 | 0.878 | 1.149 | 1.149 |
+| int64_384_uniform | 1.155 | 0.887 | 1.150 | 1.150 |
+| int64_392_uniform | 1.154 | 0.879 | 1.149 | 1.149 |
+| int64_400_uniform | 1.151 | 0.878 | 1.149 | 1.149 |
+| int64_408_uniform | 1.152 | 0.879 | 1.149 | 1.149 |
+| int64_416_uniform | 1.150 | 0.877 | 1.148 | 1.148 |
+| int64_424_uniform | 1.153 | 0.879 | 1.149 | 1.149 |
+| int64_432_uniform | 1.153 | 0.877 | 1.149 | 1.149 |
+| int64_440_uniform | 1.153 | 0.889 | 1.151 | 1.151 |
+| int64_448_uniform | 1.153 | 0.878 | 1.149 | 1.149 |
+| int64_456_uniform | 1.154 | 0.886 | 1.150 | 1.150 |
+| int64_464_uniform | 1.154 | 0.877 | 1.149 | 1.149 |
+| int64_472_uniform | 1.151 | 0.875 | 1.147 | 1.147 |
+| int64_480_uniform | 1.154 | 0.887 | 1.150 | 1.150 |
+| int64_488_uniform | 1.153 | 0.887 | 1.151 | 1.151 |
+| int64_496_uniform | 1.152 | 0.885 | 1.152 | 1.152 |
+| int64_504_uniform | 1.152 | 0.886 | 1.152 | 1.152 |
+| int64_512_uniform | 1.152 | 0.887 | 1.151 | 1.151 |
+| mixed_8_uniform | 1.096 | 0.747 | 0.886 | 1.031 |
+| mixed_16_uniform | 1.004 | 0.673 | 0.738 | 0.898 |
+| mixed_24_uniform | 0.993 | 0.725 | 0.777 | 0.910 |
+| mixed_32_uniform | 1.039 | 0.799 | 0.849 | 0.971 |
+| mixed_40_uniform | 1.057 | 0.841 | 0.894 | 1.032 |
+| mixed_48_uniform | 1.078 | 0.879 | 0.943 | 1.072 |
+| mixed_56_uniform | 1.089 | 0.881 | 0.974 | 1.083 |
+| mixed_64_uniform | 1.094 | 0.879 | 0.995 | 1.086 |
+| mixed_72_uniform | 1.103 | 0.880 | 1.011 | 1.095 |
+| mixed_80_uniform | 1.107 | 0.880 | 1.030 | 1.100 |
+| mixed_88_uniform | 1.115 | 0.886 | 1.054 | 1.111 |
+| mixed_96_uniform | 1.116 | 0.885 | 1.046 | 1.111 |
+| mixed_104_uniform | 1.122 | 0.882 | 1.066 | 1.114 |
+| mixed_112_uniform | 1.122 | 0.887 | 1.077 | 1.119 |
+| mixed_120_uniform | 1.124 | 0.886 | 1.086 | 1.121 |
+| mixed_128_uniform | 1.126 | 0.887 | 1.082 | 1.126 |
+| mixed_136_uniform | 1.128 | 0.885 | 1.082 | 1.121 |
+| mixed_144_uniform | 1.132 | 0.884 | 1.084 | 1.125 |
+| mixed_152_uniform | 1.132 | 0.883 | 1.117 | 1.126 |
+| mixed_160_uniform | 1.136 | 0.889 | 1.125 | 1.135 |
+| mixed_168_uniform | 1.135 | 0.887 | 1.123 | 1.132 |
+| mixed_176_uniform | 1.145 | 0.885 | 1.125 | 1.138 |
+| mixed_184_uniform | 1.154 | 0.887 | 1.146 | 1.156 |
+| mixed_192_uniform | 1.154 | 0.892 | 1.153 | 1.158 |
+| mixed_200_uniform | 1.153 | 0.884 | 1.153 | 1.153 |
+| mixed_208_uniform | 1.157 | 0.887 | 1.153 | 1.153 |
+| mixed_216_uniform | 1.155 | 0.887 | 1.153 | 1.153 |
+| mixed_224_uniform | 1.157 | 0.887 | 1.153 | 1.153 |
+| mixed_232_uniform | 1.157 | 0.889 | 1.159 | 1.159 |
+| mixed_240_uniform | 1.158 | 0.886 | 1.153 | 1.153 |
+| mixed_248_uniform | 1.157 | 0.877 | 1.158 | 1.159 |
+| mixed_256_uniform | 1.157 | 0.885 | 1.153 | 1.153 |
+| mixed_264_uniform | 1.156 | 0.890 | 1.159 | 1.159 |
+| mixed_272_uniform | 1.156 | 0.892 | 1.159 | 1.159 |
+| mixed_280_uniform | 1.158 | 0.891 | 1.158 | 1.158 |
+| mixed_288_uniform | 1.160 | 0.889 | 1.156 | 1.157 |
+| mixed_296_uniform | 1.156 | 0.885 | 1.152 | 1.152 |
+| mixed_304_uniform | 1.160 | 0.889 | 1.157 | 1.157 |
+| mixed_312_uniform | 1.159 | 0.886 | 1.152 | 1.153 |
+| mixed_320_uniform | 1.158 | 0.885 | 1.152 | 1.152 |
+| mixed_328_uniform | 1.158 | 0.887 | 1.153 | 1.153 |
+| mixed_336_uniform | 1.157 | 0.886 | 1.150 | 1.152 |
+| mixed_344_uniform | 1.159 | 0.890 | 1.157 | 1.158 |
+| mixed_352_uniform | 1.161 | 0.886 | 1.153 | 1.153 |
+| mixed_360_uniform | 1.161 | 0.885 | 1.152 | 1.154 |
+| mixed_368_uniform | 1.161 | 0.884 | 1.149 | 1.154 |
+| mixed_376_uniform | 1.159 | 0.889 | 1.158 | 1.159 |
+| mixed_384_uniform | 1.158 | 0.887 | 1.148 | 1.152 |
+| mixed_392_uniform | 1.158 | 0.888 | 1.153 | 1.153 |
+| mixed_400_uniform | 1.158 | 0.886 | 1.152 | 1.152 |
+| mixed_408_uniform | 1.161 | 0.886 | 1.154 | 1.154 |
+| mixed_416_uniform | 1.160 | 0.884 | 1.151 | 1.153 |
+| mixed_424_uniform | 1.158 | 0.887 | 1.154 | 1.159 |
+| mixed_432_uniform | 1.158 | 0.889 | 1.158 | 1.159 |
+| mixed_440_uniform | 1.158 | 0.884 | 1.150 | 1.152 |
+| mixed_448_uniform | 1.161 | 0.884 | 1.152 | 1.154 |
+| mixed_456_uniform | 1.156 | 0.888 | 1.157 | 1.159 |
+| mixed_464_uniform | 1.159 | 0.886 | 1.155 | 1.157 |
+| mixed_472_uniform | 1.158 | 0.885 | 1.150 | 1.152 |
+| mixed_480_uniform | 1.157 | 0.887 | 1.157 | 1.159 |
+| mixed_488_uniform | 1.160 | 0.884 | 1.153 | 1.153 |
+| mixed_496_uniform | 1.158 | 0.884 | 1.148 | 1.153 |
+| mixed_504_uniform | 1.159 | 0.883 | 1.151 | 1.153 |
+| mixed_512_uniform | 1.159 | 0.883 | 1.155 | 1.157 |
+| string_8_one | 0.925 | 0.669 | 0.748 | 0.793 |
+| string_16_one | 0.956 | 0.761 | 0.826 | 0.863 |
+| string_24_one | 1.001 | 0.827 | 0.883 | 0.924 |
+| string_32_one | 1.073 | 0.871 | 0.967 | 1.004 |
+| string_40_one | 1.122 | 0.879 | 1.007 | 1.055 |
+| string_48_one | 1.153 | 0.884 | 1.044 | 1.100 |
+| string_56_one | 1.156 | 0.889 | 1.081 | 1.136 |
+| string_64_one | 1.154 | 0.884 | 1.109 | 1.147 |
+| string_72_one | 1.156 | 0.882 | 1.140 | 1.147 |
+| string_80_one | 1.158 | 0.886 | 1.145 | 1.151 |
+| string_88_one | 1.156 | 0.883 | 1.142 | 1.147 |
+| string_96_one | 1.157 | 0.884 | 1.148 | 1.153 |
+| string_104_one | 1.157 | 0.887 | 1.145 | 1.152 |
+| string_112_one | 1.158 | 0.885 | 1.146 | 1.152 |
+| string_120_one | 1.159 | 0.886 | 1.146 | 1.152 |
+| string_128_one | 1.158 | 0.885 | 1.144 | 1.152 |
+| string_136_one | 1.158 | 0.884 | 1.144 | 1.152 |
+| string_144_one | 1.157 | 0.881 | 1.140 | 1.146 |
+| string_152_one | 1.157 | 0.881 | 1.138 | 1.146 |
+| string_160_one | 1.157 | 0.879 | 1.141 | 1.146 |
+| string_168_one | 1.159 | 0.880 | 1.141 | 1.148 |
+| string_176_one | 1.161 | 0.886 | 1.144 | 1.150 |
+| string_184_one | 1.160 | 0.879 | 1.144 | 1.147 |
+| string_192_one | 1.160 | 0.880 | 1.142 | 1.147 |
+| string_200_one | 1.158 | 0.886 | 1.148 | 1.152 |
+| string_208_one | 1.161 | 0.886 | 1.147 | 1.151 |
+| string_216_one | 1.160 | 0.883 | 1.143 | 1.146 |
+| string_224_one | 1.162 | 0.885 | 1.145 | 1.150 |
+| string_232_one | 1.160 | 0.883 | 1.143 | 1.146 |
+| string_240_one | 1.161 | 0.883 | 1.145 | 1.147 |
+| string_248_one | 1.161 | 0.884 | 1.145 | 1.147 |
+| string_256_one | 1.160 | 0.887 | 1.150 | 1.152 |
+| string_264_one | 1.161 | 0.886 | 1.149 | 1.151 |
+| string_272_one | 1.162 | 0.883 | 1.144 | 1.148 |
+| string_280_one | 1.160 | 0.884 | 1.148 | 1.151 |
+| string_288_one | 1.158 | 0.887 | 1.151 | 1.153 |
+| string_296_one | 1.158 | 0.885 | 1.150 | 1.152 |
+| string_304_one | 1.158 | 0.887 | 1.150 | 1.153 |
+| string_312_one | 1.162 | 0.882 | 1.144 | 1.147 |
+| string_320_one | 1.160 | 0.884 | 1.151 | 1.152 |
+| string_328_one | 1.162 | 0.883 | 1.147 | 1.150 |
+| string_336_one | 1.158 | 0.880 | 1.143 | 1.146 |
+| string_344_one | 1.161 | 0.883 | 1.148 | 1.151 |
+| string_352_one | 1.160 | 0.884 | 1.149 | 1.152 |
+| string_360_one | 1.158 | 0.884 | 1.150 | 1.152 |
+| string_368_one | 1.161 | 0.883 | 1.148 | 1.151 |
+| string_376_one | 1.161 | 0.885 | 1.150 | 1.151 |
+| string_384_one | 1.160 | 0.885 | 1.151 | 1.152 |
+| string_392_one | 1.162 | 0.879 | 1.146 | 1.149 |
+| string_400_one | 1.162 | 0.881 | 1.145 | 1.147 |
+| string_408_one | 1.161 | 0.885 | 1.151 | 1.151 |
+| string_416_one | 1.162 | 0.881 | 1.150 | 1.150 |
+| string_424_one | 1.160 | 0.881 | 1.145 | 1.147 |
+| string_432_one | 1.162 | 0.882 | 1.146 | 1.147 |
+| string_440_one | 1.160 | 0.881 | 1.146 | 1.147 |
+| string_448_one | 1.160 | 0.881 | 1.149 | 1.152 |
+| string_456_one | 1.160 | 0.883 | 1.151 | 1.152 |
+| string_464_one | 1.160 | 0.884 | 1.152 | 1.153 |
+| string_472_one | 1.158 | 0.881 | 1.145 | 1.146 |
+| string_480_one | 1.162 | 0.882 | 1.147 | 1.147 |
+| string_488_one | 1.163 | 0.882 | 1.149 | 1.150 |
+| string_496_one | 1.161 | 0.880 | 1.146 | 1.147 |
+| string_504_one | 1.162 | 0.883 | 1.148 | 1.150 |
+| string_512_one | 1.162 | 0.882 | 1.145 | 1.147 |
+| width_8_one | 1.100 | 0.858 | 1.042 | 1.042 |
+| width_8_uniform | 1.100 | 0.771 | 0.911 | 1.042 |
+| width_8_rr2 | 1.100 | 0.634 | 0.721 | 1.042 |
+| width_8_rr4 | 1.100 | 0.858 | 1.042 | 1.042 |
+| width_8_rr8 | 1.100 | 0.858 | 1.042 | 1.042 |
+| width_8_hot | 1.100 | 0.784 | 0.929 | 1.042 |
+| width_16_one | 1.160 | 0.880 | 1.155 | 1.155 |
+| width_16_uniform | 1.160 | 0.880 | 1.031 | 1.155 |
+| width_16_rr2 | 1.160 | 0.824 | 0.909 | 1.155 |
+| width_16_rr4 | 1.160 | 0.814 | 0.902 | 1.155 |
+| width_16_rr8 | 1.160 | 0.880 | 1.155 | 1.155 |
+| width_16_hot | 1.160 | 0.880 | 1.075 | 1.155 |
+| width_32_one | 1.161 | 0.893 | 1.156 | 1.156 |
+| width_32_uniform | 1.161 | 0.892 | 1.145 | 1.156 |
+| width_32_rr2 | 1.161 | 0.840 | 0.887 | 1.156 |
+| width_32_rr4 | 1.161 | 0.878 | 1.017 | 1.156 |
+| width_32_rr8 | 1.161 | 0.893 | 1.156 | 1.156 |
+| width_32_hot | 1.161 | 0.893 | 1.145 | 1.156 |
+| width_64_one | 1.088 | 0.869 | 1.075 | 1.077 |
+| width_64_uniform | 1.092 | 0.861 | 0.992 | 1.084 |
+| width_64_rr2 | 1.088 | 0.855 | 1.004 | 1.077 |
+| width_64_rr4 | 1.088 | 0.862 | 1.043 | 1.077 |
+| width_64_rr8 | 1.088 | 0.857 | 0.995 | 1.077 |
+| width_64_hot | 1.087 | 0.857 | 1.030 | 1.076 |
+| width_128_one | 1.085 | 0.861 | 1.032 | 1.079 |
+| width_128_uniform | 1.087 | 0.874 | 0.997 | 1.082 |
+| width_128_rr2 | 1.085 | 0.871 | 0.981 | 1.079 |
+| width_128_rr4 | 1.085 | 0.869 | 0.970 | 1.079 |
+| width_128_rr8 | 1.085 | 0.869 | 0.978 | 1.079 |
+| width_128_hot | 1.084 | 0.871 | 0.982 | 1.078 |
+| width_256_one | 1.155 | 0.879 | 1.139 | 1.146 |
+| width_256_uniform | 1.145 | 0.880 | 1.148 | 1.152 |
+| width_256_rr2 | 1.155 | 0.879 | 1.141 | 1.146 |
+| width_256_rr4 | 1.155 | 0.879 | 1.135 | 1.146 |
+| width_256_rr8 | 1.155 | 0.878 | 1.144 | 1.146 |
+| width_256_hot | 1.157 | 0.877 | 1.141 | 1.148 |
+| width_512_one | 1.153 | 0.885 | 1.143 | 1.153 |
+| width_512_uniform | 1.145 | 0.875 | 1.138 | 1.146 |
+| width_512_rr2 | 1.153 | 0.884 | 1.141 | 1.153 |
+| width_512_rr4 | 1.153 | 0.884 | 1.144 | 1.153 |
+| width_512_rr8 | 1.153 | 0.884 | 1.149 | 1.153 |
+| width_512_hot | 1.154 | 0.885 | 1.139 | 1.152 |
+
+## Tests
+
+`python3 -m pytest -q model/tests` passes (113). Each new test of the model
+failed on a planted fault in a copy of `model/`, one fault at a time, and
+passed again without it.
+
+| Test | Planted fault |
+|---|---|
+| `test_centre_holds_a_set_once_for_every_word_of_its_fullest_bank` | `centre_cycles` returns 1 |
+| `test_head_registers_cost_more_than_bank_queues_on_conflicts` | the column sweep queues at depth 1 |
+| `test_tail_groups_take_four_rows_and_four_steps_a_cycle` | one group a word, and separately an empty row with no step |
+| `test_frame_reaches_the_parser_after_its_crc_word` | each word visible as it arrives |
+| `test_gate_prices_the_unit_that_holds_the_last_word` | no wait for the last section |
+| `test_fallback_grant_when_the_fifo_runs_empty` | no fallback grant |
+| `test_gate_sees_the_backlog_two_cycles_late` | the backlog seen in its own cycle |
+| `test_followed_batch_holds_the_crossbar_while_the_egress_reads` | holds do not stop the centre |
+| `test_gate_bounds_queued_work_behind_the_last_word` | the gate always open |
+| `test_bank_queues_absorb_a_conflicting_column` | `queue_depth` ignored |
+
+## Not modelled
+
+- The row streams' start at each wide or variable section and the chunker's
+  wait for records, so a wide word always costs one chunker cycle.
+- The bitmap plane merges and their wait two null bytes back, the row-size
+  queues' stall and the parser's cycles after a fault.
+- The egress builder's block order beyond a simple watermark per partition,
+  the egress credit (always granted) and the egress frames.
+- Host idle frames, frame shortening and lost frames, resets and drops.
+- A skid between the crossbar's ready and the what-if queues.
+- The pipeline latency of the emitter, scatter lanes and crossbar entry,
+  which is a fixed 100 ns in the latency figures only.
+
+## Not checked
+
+No full-length Verilator figure was set beside the model in this work, so
+the differences between the model and the RTL are not yet measured. The
+testbench host's round trip of 28 cycles is taken from the work gate's
+description and not measured on the full-length runs, where the card's
+egress frames delay the grants by up to a frame. The 15 commit cycles come
+from one trace of a 50-word frame.
