@@ -69,7 +69,8 @@ def rates(args):
     print(f"bank map: {args.map}")
     print(f"{'':38s} {'host 1.3 us':>25s} {'testbench host':>25s} {'queues of 8':>25s}")
     print(f"{'workload':24s} {'rows':>5s} {'bytes':>6s} {'allowed':>7s} {'core':>6s} "
-          f"{'period':>12s} {'lat ns':>11s} {'period':>12s} {'lat ns':>11s} {'host':>12s} {'testbench':>12s} {'centre':>6s}")
+          f"{'period':>12s} {'lat ns':>11s} {'period':>12s} {'lat ns':>11s} "
+          f"{'host':>12s} {'testbench':>12s} {'centre':>6s}")
     misses = {"host": 0, "testbench": 0}
     for (name, rows, size, allowed, core, host, latency, bench, bench_latency, queued, queued_bench,
          centre) in results:

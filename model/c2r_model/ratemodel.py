@@ -83,7 +83,7 @@ def masked_map(masks):
 PROPOSED_MASKS = (0b000110000, 0b000011010, 0b010001100, 0b101000001)
 
 
-# chunk: (first staging word, second staging word or -1)
+# a chunk is (first staging word, second staging word or -1)
 
 def chunk(address, length):
     first = address >> 3
@@ -104,7 +104,7 @@ def set_words(chunks):
 
 
 def centre_cycles(chunks, bank_map):
-    """Cycles a set holds the crossbar's centre: the most distinct words that one bank receives."""
+    """Cycles a set holds the crossbar's centre, the most words it sends to one bank."""
     count = [0] * 16
     for word in set_words(chunks):
         count[bank_map(word)] += 1
@@ -166,7 +166,7 @@ def _tail_quarters(rows, size):
 
 
 def _tail_sets(pieces):
-    """Sets of one tail word from its rows' pieces: four rows a group, each group's steps four a cycle."""
+    """Sets of one tail word, four rows to a group and four steps of a group to a set."""
     sets = []
     for start in range(0, len(pieces), 4):
         steps = [step for row in pieces[start:start + 4] for step in row]
@@ -213,7 +213,7 @@ def batch_work(batch_or_data):
         start, _ = layout.find("offsets", len(fixed) + j)
         offsets.append([int.from_bytes(data[start + 4 * r:start + 4 * r + 4], "little") for r in range(n + 1)])
 
-    # slices, emitted by each lane in order of slice then row
+    # prefix slices
     count = -(-prefix // 4)
     completes = {column: [] for column in narrow}
     early = []
@@ -438,7 +438,7 @@ class Core:
             at += len(work.words)
         total = at
 
-        # host frames, never across a batch, and the last word of every credit unit
+        # host frames and credit units
         frames = []
         unit_last = set()
         units_total = 0
@@ -531,7 +531,7 @@ class Core:
         while cycle < limit:
             cycle += 1
 
-            # host sends a whole frame when it holds credit for it, the fifo commits it with its crc word
+            # host frames and fifo commits
             if self.linked:
                 while credit_arrivals and credit_arrivals[0] <= cycle:
                     credit_arrivals.popleft()
@@ -556,7 +556,7 @@ class Core:
                 while commits and commits[0][0] <= cycle:
                     received_units += commits.popleft()[1]
 
-            # egress builder on a committed followed batch holds the crossbar while it reads
+            # followed egress holds
             holding = False
             for b in range(count):
                 tracker = follows[b]
@@ -570,7 +570,7 @@ class Core:
                         first_read[b] = tracker.first_read
                 break
 
-            # crossbar centre takes the scatter lanes' heads, chunks first and slices in the free lanes
+            # crossbar centre
             if self.depth > 1:
                 for bank in range(16):
                     if occupancy[bank]:
@@ -602,7 +602,7 @@ class Core:
                     else:
                         stalls += 1
 
-            # chunker: one set a cycle from the word in work, two output sets, scatter queues of four
+            # chunker and scatter queues
             if output and len(scatter) < SCATTER_QUEUE_SETS:
                 scatter.append(output.popleft())
             if chunker and chunker[0][0] <= cycle and len(output) < CHUNKER_OUTPUT_SETS:
@@ -654,7 +654,8 @@ class Core:
                     elif word.kind == "narrow":
                         ready = all(s in landed[front] for s in word.ring_wait)
                     elif i == work.sizing_first and front:
-                        # the cursor engine holds a batch's first group while the last block table drains
+                        # The cursor engine holds a batch's first group while the block table
+                        # entries of the batch before drain.
                         ready = table_done[front - 1] <= cycle
                     else:
                         ready = True
@@ -685,7 +686,7 @@ class Core:
                                 state = "next"
                                 wait = max(1, 4 - work.sections[section].words) + 1
 
-            # lanes' backlog as the gate sees it, two cycles late
+            # backlog seen by the gate
             backlog = 0
             if front < count:
                 backlog = max(lane_complete[lane] - lane_emitted[lane] for lane in range(4))
@@ -698,7 +699,7 @@ class Core:
             backlog_seen.append(backlog)
             backlog_trace.append((backlog, queued))
 
-            # grant a unit every four cycles at most, on the gate of the cycle before
+            # grant
             if self.linked:
                 room = granted - freed < self.window and granted < units_total
                 if pace:
@@ -734,7 +735,7 @@ class Core:
         return self
 
     def _issue(self, lanes, cycle, occupancy):
-        """A set into the banks: (taken, cycles at the centre, cycle its last write lands)."""
+        """A set into the banks, returning (taken, cycles at the centre, cycle its last write lands)."""
         if self.depth == 1:
             held = centre_cycles(lanes, self.bank_map)
             return True, held, cycle + held - 1 + LANDING_CYCLES
