@@ -427,11 +427,48 @@ passed again without it.
 - The pipeline latency of the emitter, scatter lanes and crossbar entry,
   which is a fixed 100 ns in the latency figures only.
 
+## Model against the RTL
+
+Six workloads of `make fullrate` were run in Verilator from a `git archive`
+of commit `0ce5968`, whose RTL equals `abfe708`, in the build folder:
+
+    JOBS=2 CASE_SECONDS=3000 tests/fullrate/run.sh width_8_rr2 int32_144_one string_8_one bytes_8_one width_16_one mixed_24_uniform
+
+    wall time 167 s: cases and model 3 s, build 124 s, runs 40 s
+    RATE width_8_rr2 bytes 98816 first_ps 133458808 last_ps 268797541 gbps 0.7301
+    PROBE cycles 12657 take 6176 empty 4278 lane_stall 0 wait_bases 0 chunker_full 1956 ... crossbar_held 3997 crossbar_hold 0 gate_closed 4105
+    RATE bytes_8_one bytes 98816 first_ps 133458808 last_ps 273791415 gbps 0.7042
+    PROBE cycles 13125 take 6176 empty 3150 ... finish_wait 3763 held_other 4 crossbar_held 3781 crossbar_hold 3797 gate_closed 5619
+
+The model's figures were taken on the same four-batch trains with the same
+rate definition (first to last payload word at the pins), behind the
+testbench host (`round_trip=rm.TESTBENCH_ROUND_TRIP_CYCLES`), at `7ecd813`.
+The model at `abfe708`, as the runner of `0ce5968` still calls it with
+queues of 16, is given for comparison.
+
+| Workload | RTL GB/s | Model GB/s | Model at `abfe708` | RTL first block ns | Model first block ns |
+|---|---|---|---|---|---|
+| width_8_rr2 | 0.730 | 0.725 | 1.100 | 2,529 | 1,855 |
+| width_16_one | 1.159 | 1.157 | 1.160 | 906 | 954 |
+| mixed_24_uniform | 0.773 | 0.775 | 0.991 | 1,501 | 1,250 |
+| int32_144_one | 0.675 | 0.676 | 1.163 | 2,359 | 2,255 |
+| bytes_8_one | 0.704 | 0.742 | 1.027 | 604 | 703 |
+| string_8_one | 0.759 | 0.752 | 0.924 | 1,625 | 1,090 |
+
+The rates agree within 1% on five workloads. The model is 5.4% fast on
+`bytes_8_one`, a followed batch whose egress runs while the next batch
+arrives, with the work gate closed in 43% of the RTL's cycles. The card's
+egress data frames carry a new grant only in their headers, up to 41 cycles
+apart, which the model's fixed round trip leaves out. That is the likely
+cause and was not traced. The model's first-block latencies are up to
+670 ns short where the last section is a wide or tail section with centre
+holds or tail groups (`width_8_rr2`, `string_8_one`). `width_8_rr2` misses
+2 us in the RTL at 2,529 ns and not in the model, so the gate's bound is
+weaker than the model shows. That difference was not traced either.
+
 ## Not checked
 
-No full-length Verilator figure was set beside the model in this work, so
-the differences between the model and the RTL are not yet measured. The
-testbench host's round trip of 28 cycles is taken from the work gate's
-description and not measured on the full-length runs, where the card's
-egress frames delay the grants by up to a frame. The 15 commit cycles come
-from one trace of a 50-word frame.
+The other 308 workloads of the rate table have no RTL figure beside them.
+The testbench host's round trip of 28 cycles is taken from the work gate's
+description, and the 15 commit cycles from one trace of a 50-word frame. No
+run checks the 1.3 us host, since the testbench host answers faster.
