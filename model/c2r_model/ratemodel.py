@@ -26,6 +26,7 @@ WINDOW_UNITS = 8
 GRANT_PACE = 4
 ROUND_TRIP_CYCLES = round(1.3e-6 * CORE_HZ)
 TESTBENCH_ROUND_TRIP_CYCLES = 28
+IDLE_FRAME_CYCLES = round(1.0e-6 * CORE_HZ)
 
 # A frame reaches the parser about 15 cycles after its CRC word, for the CRC
 # check, the commit, the pointer crossing and the output slot (134,666 to
@@ -460,6 +461,7 @@ class Core:
         headers_seen = deque()
         host_sent_seen = 0
         units_before = 0
+        last_header = 0.0
         commits = deque()
         received_units = 0
         if self.linked:
@@ -550,7 +552,15 @@ class Core:
                     units_before += units
                     commits.append((math.ceil(end), units))
                     link_free = end
+                    last_header = start
                     next_frame += 1
+
+                # An idle frame carries the host's sent count. Without it the card cannot see
+                # that the host holds too little credit for its next frame.
+                if link_free <= cycle and cycle - last_header >= IDLE_FRAME_CYCLES:
+                    headers_seen.append((cycle + 1, units_before))
+                    link_free = cycle + 1 / LINK_WORDS_PER_CYCLE
+                    last_header = cycle
                 while headers_seen and headers_seen[0][0] <= cycle:
                     host_sent_seen = headers_seen.popleft()[1]
                 while commits and commits[0][0] <= cycle:

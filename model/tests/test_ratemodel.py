@@ -1,7 +1,7 @@
 import random
 
 from c2r_model import ratemodel as rm
-from c2r_model.workloads import I32, WORKLOADS, cols, make_batch, width_batch
+from c2r_model.workloads import I8, I32, WORKLOADS, cols, full_rows, make_batch, sized_batch, width_batch
 
 
 def spec_bank(w):
@@ -132,6 +132,14 @@ def test_fallback_grant_when_the_fifo_runs_empty():
     assert core._gate(0, "walk", last - 1, 5, end - 10, [0], 4, 4, 20, 4, 3)
     assert not core._gate(0, "walk", last - 1, 5, end - 10, [0], 4, 4, 95, 4, 3)
     assert not core._gate(0, "walk", last - 1, 5, end - 10, [0], 4, 4, 20, 4, 2)
+
+
+def test_idle_frames_open_the_fallback_grant():
+    # a last frame of 24 words needs two units, and the gate prices them above 94 cycles
+    work = rm.batch_work(sized_batch(1, cols(*[I8] * 32), [], [], "uniform", full_rows(32, 256), 7))
+    assert len(work.words) % rm.FRAME_WORDS == 24
+    core = rm.Core([work] * 2, round_trip=rm.TESTBENCH_ROUND_TRIP_CYCLES).run(limit=100_000)
+    assert core.batch_end[1] < 100_000
 
 
 def test_gate_sees_the_backlog_two_cycles_late():
