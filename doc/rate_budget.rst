@@ -90,8 +90,10 @@ FIFO (1,020 words, drained at 1.164 GB/s) is full. A sealed half is read
 without holds.
 
 The host sends frames of up to 32 words (2 credit units), never across a
-batch, and only when it holds credit for the whole frame. A frame reaches the
-parser 15 cycles after its CRC word. A grant reaches the host after the round
+batch, and only when it holds credit for the whole frame. Without such
+credit it sends an idle frame 1 us after its last header, whose sent count
+lets the card's fallback grant open. A frame reaches the parser 15 cycles
+after its CRC word. A grant reaches the host after the round
 trip, 122 cycles for the assumed 1.3 us and 28 cycles for the testbench host.
 ``credit_control`` grants at most one unit every 4 cycles while fewer than
 8 units are outstanding, under the work gate below. The gate sees
@@ -167,8 +169,8 @@ about a host round trip less 94 cycles, 28 cycles for the assumed 1.3 us, and
 while no header has been read each unit is limited to 94 cycles of queued
 work, about 78 words in flight at one cycle a word. In the rate model as
 built, a period of the 38 workloads that miss behind the testbench host is
-at most 4.8% shorter without the gate (``late_single_row``, 1,633 against
-1,715 cycles, ``python3 model/rate.py causes --testbench`` at ``89d52a2``).
+at most 4.2% shorter without the gate (``late_single_row``, 1,633 against
+1,704 cycles, ``python3 model/rate.py causes --testbench`` at ``9ef4210``).
 The full-length Verilator rate runs of ``make fullrate`` measure the gate's
 cost in the RTL.
 
@@ -185,7 +187,7 @@ write queue of that depth. The plain fold
 (``w[3:0] ^ w[7:4] ^ w[11:8] ^ w[12]``) is shown for comparison, and so is
 the proposed map below. The ``over 1.1`` column counts the widths at which
 some offset needs more than 1.1 cycles a word. The table was printed by
-``python3 model/rate.py banks`` at ``89d52a2``.
+``python3 model/rate.py banks`` at ``89d52a2`` (the sweep is unchanged at ``9ef4210``).
 
 ::
 
@@ -302,7 +304,7 @@ proposed bank map and per-bank write queues of 8 in place of the head
 registers. A period above ``allowed`` or a latency above 2,000 ns is marked
 as a miss. The ``centre`` column is the most cycles that one set held the
 crossbar's centre. The table was printed by ``python3 model/rate.py rates``
-(``make rate``) at ``89d52a2``.
+(``make rate``) at ``9ef4210``.
 
 The schemas are as follows. ``int32_W`` has W/4 four-byte columns (W/8
 eight-byte columns above 256 bytes). ``int64_W`` has W/8 eight-byte columns.
@@ -324,16 +326,16 @@ in 64 KiB.
    workload                  rows  bytes allowed   core       period      lat ns       period      lat ns         host    testbench centre
    int64_aligned             2048  24704    2316   1665    2731 miss    735         2044         949         2731 miss    2044           2
    string_misaligned          490  65680    6157   4931    6950 miss    754         5388         829         6933 miss    5344           4
-   narrow_bytes_8            2048  24704    2316   2481    3325 miss    703         2687 miss    703         3205 miss    2560 miss      3
-   narrow_shorts_8           2048  24704    2316   2324    3100 miss    703         2522 miss    703         3006 miss    2411 miss      3
-   narrow_mixed_8            2048  23424    2196   2141    2855 miss    938         2395 miss    938         2590 miss    2130           3
-   narrow_bytes_32           2048  73856    6924   9773   10945 miss    703         9196 miss    703        10945 miss    9196 miss      1
+   narrow_bytes_8            2048  24704    2316   2481    3273 miss    703         2710 miss    703         3165 miss    2563 miss      3
+   narrow_shorts_8           2048  24704    2316   2324    3071 miss    703         2533 miss    703         2982 miss    2426 miss      3
+   narrow_mixed_8            2048  23424    2196   2141    2821 miss    938         2397 miss   1375         2590 miss    2115           3
+   narrow_bytes_32           2048  73856    6924   9773   10905 miss    703        10146 miss    703        10905 miss   10146 miss      1
    round_robin_p2            2048  73856    6924   4986    7785 miss    735         6004         949         7785 miss    6004           1
    round_robin_p4            2048  73856    6924   4988    7785 miss    735         6004         949         7785 miss    6004           1
    round_robin_p8            2048  73856    6924   4990    7785 miss    735         6004         949         7785 miss    6004           1
    rows_136                   459  64528    6050   4935    6869 miss    658         5262         981         6869 miss    5262           2
    rows_120                   523  65104    6104   4954    6922 miss    701         5303         991         6922 miss    5303           2
-   late_single_row           2048  16512    1548   1426    2176 miss    959         1715 miss    959         2172 miss    1711 miss      2
+   late_single_row           2048  16512    1548   1426    2176 miss    959         1704 miss   1365         2172 miss    1701 miss      2
    header_only_p1            2048  16528    1550   1947    2665 miss   1618         2234 miss   1826         2665 miss    2234 miss      1
    header_only_p2            2048  16528    1550   1779    2497 miss   1650         2066 miss   1858         2497 miss    2066 miss      1
    header_only_p256          2048  16528    1550   1809    2527 miss   8402 miss    2096 miss   8610 miss    2364 miss    1933 miss      3
@@ -466,24 +468,24 @@ in 64 KiB.
    int64_496_uniform          128  64128    6012   5128    6792 miss    735         5220         863         6792 miss    5220           2
    int64_504_uniform          125  64144    6014   5088    6784 miss    743         5220         807         6784 miss    5220           2
    int64_512_uniform          124  64112    6010   5122    6774 miss    717         5220         823         6774 miss    5220           2
-   mixed_8_uniform           2048  23424    2196   2235    2939 miss   1013         2479 miss   1045         2590 miss    2130           3
-   mixed_16_uniform          2048  43904    4116   5199    6119 miss   1226         5576 miss   1226         5135 miss    4585 miss      3
-   mixed_24_uniform          2048  60272    5650   6950    7795 miss   1111         7274 miss   1111         6758 miss    6208 miss      4
-   mixed_32_uniform          1984  74432    6978   7908    8731 miss    874         8219 miss    981         7946 miss    7184 miss      4
-   mixed_40_uniform          1587  72416    6789   7332    8076 miss    869         7593 miss    943         7712 miss    6576           3
-   mixed_48_uniform          1322  70752    6633   6811    7545 miss    751         7032 miss    954         7528 miss    6185           3
-   mixed_56_uniform          1133  69712    6536   6519    7418 miss    722         6710 miss    935         7412 miss    6036           4
-   mixed_64_uniform           992  69008    6470   6312    7360 miss   1106         6502 miss   1106         7352 miss    5960           4
-   mixed_72_uniform           881  68464    6418   6179    7295 miss   1037         6346        1037         7283 miss    5859           3
-   mixed_80_uniform           793  67984    6374   6030    7240 miss   1074         6190        1074         7235 miss    5793           4
-   mixed_88_uniform           721  67744    6351   5908    7169 miss    815         6026         954         7165 miss    5714           4
-   mixed_96_uniform           661  67232    6303   5911    7126 miss    794         6023         933         7101 miss    5674           3
-   mixed_104_uniform          610  66912    6273   5759    7115 miss    986         5883         986         7104 miss    5632           3
-   mixed_112_uniform          566  66736    6257   5687    7058 miss    834         5807         962         7051 miss    5592           3
+   mixed_8_uniform           2048  23424    2196   2235    2904 miss   1013         2478 miss   1514         2590 miss    2115           3
+   mixed_16_uniform          2048  43904    4116   5199    6063 miss   1226         5534 miss   1375         5073 miss    4562 miss      3
+   mixed_24_uniform          2048  60272    5650   6950    7752 miss   1111         7238 miss   1282         6700 miss    6189 miss      4
+   mixed_32_uniform          1984  74432    6978   7908    8731 miss    874         8219 miss   1183         7946 miss    7184 miss      4
+   mixed_40_uniform          1587  72416    6789   7332    8076 miss    869         7593 miss   1157         7712 miss    6576           3
+   mixed_48_uniform          1322  70752    6633   6811    7545 miss    751         7032 miss   1146         7528 miss    6185           3
+   mixed_56_uniform          1133  69712    6536   6519    7418 miss    722         6710 miss   1127         7412 miss    6036           4
+   mixed_64_uniform           992  69008    6470   6312    7360 miss   1106         6487 miss   1245         7352 miss    5960           4
+   mixed_72_uniform           881  68464    6418   6179    7295 miss   1037         6334        1207         7283 miss    5859           3
+   mixed_80_uniform           793  67984    6374   6030    7240 miss   1074         6155        1213         7235 miss    5793           3
+   mixed_88_uniform           721  67744    6351   5908    7169 miss    815         6026        1157         7165 miss    5714           4
+   mixed_96_uniform           661  67232    6303   5911    7126 miss    794         6023        1135         7101 miss    5674           3
+   mixed_104_uniform          610  66912    6273   5759    7115 miss    986         5872        1167         7104 miss    5632           3
+   mixed_112_uniform          566  66736    6257   5687    7058 miss    834         5807        1165         7051 miss    5592           3
    mixed_120_uniform          529  66688    6252   5675    7056 miss    767         5757        1013         7046 miss    5579           3
-   mixed_128_uniform          496  66304    6216   5648    7006 miss    895         5745         938         6996 miss    5520           4
+   mixed_128_uniform          496  66304    6216   5648    7006 miss    895         5745        1151         6996 miss    5520           4
    mixed_136_uniform          466  66096    6196   5625    7001 miss    685         5727        1165         6995 miss    5527           4
-   mixed_144_uniform          440  65840    6173   5596    6986 miss    962         5697         962         6979 miss    5489           3
+   mixed_144_uniform          440  65840    6173   5596    6986 miss    962         5680        1399         6979 miss    5489           3
    mixed_152_uniform          417  65968    6184   5455    7004 miss   1069         5536        1069         6992 miss    5491           3
    mixed_160_uniform          396  65744    6164   5432    6935 miss    882         5480        1319         6933 miss    5430           3
    mixed_168_uniform          377  65744    6164   5405    6946 miss    871         5488        1223         6940 miss    5445           4
@@ -519,7 +521,7 @@ in 64 KiB.
    mixed_408_uniform          155  64784    6073   5164    6856 miss    829         5263         829         6854 miss    5263           3
    mixed_416_uniform          152  63792    5980   5086    6768 miss    855         5194         855         6764 miss    5185           3
    mixed_424_uniform          149  64176    6016   5110    6781 miss    759         5212         791         6778 miss    5192           3
-   mixed_432_uniform          146  63664    5969   5080    6716 miss    759         5156         802         6697 miss    5151           4
+   mixed_432_uniform          146  63664    5969   5080    6716 miss    759         5156         802         6698 miss    5151           4
    mixed_440_uniform          144  63424    5946   5050    6725 miss    970         5171         970         6714 miss    5161           4
    mixed_448_uniform          141  63776    5979   5072    6766 miss    858         5188         858         6764 miss    5183           3
    mixed_456_uniform          139  64768    6072   5154    6841 miss    821         5246         821         6828 miss    5238           3
@@ -530,14 +532,14 @@ in 64 KiB.
    mixed_496_uniform          128  64368    6034   5145    6828 miss    909         5255         909         6819 miss    5235           3
    mixed_504_uniform          125  63280    5932   5040    6720 miss    855         5156         855         6706 miss    5144           3
    mixed_512_uniform          124  64080    6008   5107    6802 miss    701         5200         829         6791 miss    5192           3
-   string_8_one              2048  28816    2702   3313    4036 miss    957         3613 miss    957         3911 miss    3407 miss      3
-   string_16_one             2048  46896    4396   5002    5773 miss    994         5324 miss    994         5600 miss    5096 miss      3
-   string_24_one             2048  62432    5853   6297    7075 miss   1189         6626 miss   1189         6820 miss    6333 miss      3
-   string_32_one             1919  74160    6952   6874    7984 miss   1090         7192 miss   1090         7977 miss    6924           3
-   string_40_one             1535  72032    6753   6442    7683 miss    965         6707         965         7671 miss    6398           3
-   string_48_one             1279  70128    6574   6064    7439 miss   1069         6295        1069         7437 miss    5978           3
-   string_56_one             1096  68688    6440   5766    7247 miss    711         5959         925         7238 miss    5671           3
-   string_64_one              959  67584    6336   5523    7164 miss   1055         5712        1055         7160 miss    5524           3
+   string_8_one              2048  28816    2702   3313    4036 miss    957         3590 miss   1306         3911 miss    3384 miss      3
+   string_16_one             2048  46896    4396   5002    5766 miss    994         5311 miss   1218         5593 miss    5083 miss      3
+   string_24_one             2048  62432    5853   6297    7053 miss   1189         6604 miss   1263         6820 miss    6311 miss      3
+   string_32_one             1919  74160    6952   6874    7984 miss   1090         7175 miss   1207         7977 miss    6907           3
+   string_40_one             1535  72032    6753   6442    7683 miss    965         6696        1146         7671 miss    6387           3
+   string_48_one             1279  70128    6574   6064    7439 miss   1069         6273        1133         7437 miss    5956           3
+   string_56_one             1096  68688    6440   5766    7247 miss    711         5959        1117         7238 miss    5671           3
+   string_64_one              959  67584    6336   5523    7164 miss   1055         5688        1095         7160 miss    5524           3
    string_72_one              853  66960    6278   5345    7114 miss    957         5508         957         7108 miss    5474           3
    string_80_one              767  67120    6292   5249    7104 miss    674         5494         930         7101 miss    5468           3
    string_88_one              697  65968    6184   5103    7002 miss    973         5416         973         7002 miss    5393           3
@@ -594,36 +596,36 @@ in 64 KiB.
    string_496_one             132  65888    6177   5165    7018 miss    879         5389         879         7018 miss    5386           3
    string_504_one             121  63024    5908   4938    6689 miss    674         5147         855         6680 miss    5138           3
    string_512_one             127  64832    6078   5082    6895 miss    863         5308         863         6886 miss    5299           3
-   width_8_one               2048  24704    2316   1933    2699 miss    735         2223         927         2699 miss    2223           1
-   width_8_uniform           2048  24704    2316   2271    3003 miss    757         2543 miss   1237         2699 miss    2223           3
-   width_8_rr2               2048  24704    2316   2956    3652 miss    853         3214 miss   1855         2699 miss    2223           2
-   width_8_rr4               2048  24704    2316   1933    2699 miss    735         2223         927         2699 miss    2223           1
-   width_8_rr8               2048  24704    2316   1933    2699 miss    735         2223         927         2699 miss    2223           1
-   width_8_hot               2048  24704    2316   2215    2954 miss    735         2494 miss   1141         2699 miss    2223           3
+   width_8_one               2048  24704    2316   1933    2699 miss    735         2223        1098         2699 miss    2223           1
+   width_8_uniform           2048  24704    2316   2271    3003 miss    757         2543 miss   1439         2699 miss    2223           3
+   width_8_rr2               2048  24704    2316   2956    3652 miss   1194         3214 miss   2197 miss    2699 miss    2223           2
+   width_8_rr4               2048  24704    2316   1933    2699 miss    735         2223        1098         2699 miss    2223           1
+   width_8_rr8               2048  24704    2316   1933    2699 miss    735         2223        1098         2699 miss    2223           1
+   width_8_hot               2048  24704    2316   2215    2954 miss    735         2494 miss   1343         2699 miss    2223           3
    width_16_one              2048  41088    3852   2957    4379 miss    735         3336         954         4379 miss    3336           1
-   width_16_uniform          2048  41088    3852   3460    4379 miss    757         3735        1215         4379 miss    3336           4
-   width_16_rr2              2048  41088    3852   3980    4676 miss   1109         4238 miss   1855         4379 miss    3336           2
-   width_16_rr4              2048  41088    3852   3981    4731 miss    735         4271 miss    927         4379 miss    3336           2
+   width_16_uniform          2048  41088    3852   3460    4379 miss    757         3732        1439         4379 miss    3336           4
+   width_16_rr2              2048  41088    3852   3980    4676 miss   1109         4238 miss   2197 miss    4379 miss    3336           2
+   width_16_rr4              2048  41088    3852   3981    4731 miss    735         4271 miss   1098         4379 miss    3336           2
    width_16_rr8              2048  41088    3852   2957    4379 miss    735         3336         954         4379 miss    3336           1
-   width_16_hot              2048  41088    3852   3306    4379 miss    767         3583        1183         4379 miss    3336           2
+   width_16_hot              2048  41088    3852   3306    4379 miss    767         3583        1386         4379 miss    3336           2
    width_32_one              1984  70080    6570   4759    7356 miss    949         5681         949         7356 miss    5681           1
    width_32_uniform          1984  70080    6570   5496    7368 miss    959         5738         970         7356 miss    5681           3
-   width_32_rr2              1984  70080    6570   7190    7826 miss    949         7410 miss   1205         7356 miss    5681           2
-   width_32_rr4              1984  70080    6570   6230    7481 miss    949         6462        1205         7356 miss    5681           2
+   width_32_rr2              1984  70080    6570   7190    7823 miss    949         7409 miss   1887         7356 miss    5681           2
+   width_32_rr4              1984  70080    6570   6230    7481 miss    949         6449        1727         7356 miss    5681           2
    width_32_rr8              1984  70080    6570   4951    7356 miss    949         5681         949         7356 miss    5681           2
    width_32_hot              1984  70080    6570   5489    7360 miss    949         5738         949         7356 miss    5681           3
    width_64_one               992  68960    6465   5439    7437 miss   1050         6015        1050         7425 miss    6002           2
-   width_64_uniform           992  68864    6456   6316    7498 miss    949         6506 miss    949         7382 miss    5955           4
-   width_64_rr2               992  68960    6465   6255    7557 miss   1050         6441        1050         7425 miss    6002           3
+   width_64_uniform           992  68864    6456   6316    7498 miss    946         6506 miss   1205         7382 miss    5955           4
+   width_64_rr2               992  68960    6465   6255    7557 miss   1050         6424        1231         7425 miss    6002           3
    width_64_rr4               992  68960    6465   5988    7504 miss   1061         6200        1061         7425 miss    6002           3
-   width_64_rr8               992  68960    6465   6342    7543 miss   1071         6496 miss   1071         7425 miss    6002           3
+   width_64_rr8               992  68960    6465   6342    7543 miss   1071         6479 miss   1253         7425 miss    6002           3
    width_64_hot               992  68976    6466   6128    7549 miss   1101         6280        1101         7436 miss    6010           4
    width_128_one              496  67216    6302   5976    7323 miss    807         6107        1362         7160 miss    5838           3
-   width_128_uniform          496  67232    6303   6187    7208 miss    815         6325 miss    954         7161 miss    5827           3
-   width_128_rr2              496  67216    6302   6319    7233 miss    786         6425 miss    935         7160 miss    5838           3
-   width_128_rr4              496  67216    6302   6369    7255 miss    797         6496 miss    946         7160 miss    5838           3
-   width_128_rr8              496  67216    6302   6316    7254 miss    797         6446 miss    946         7160 miss    5838           3
-   width_128_hot              496  67248    6304   6288    7239 miss    823         6418 miss    951         7164 miss    5850           4
+   width_128_uniform          496  67232    6303   6187    7208 miss    815         6325 miss   1157         7161 miss    5827           3
+   width_128_rr2              496  67216    6302   6319    7233 miss    786         6425 miss   1138         7160 miss    5838           3
+   width_128_rr4              496  67216    6302   6369    7255 miss    797         6496 miss   1149         7160 miss    5838           3
+   width_128_rr8              496  67216    6302   6316    7254 miss    797         6446 miss   1149         7160 miss    5838           3
+   width_128_hot              496  67248    6304   6288    7239 miss    823         6418 miss   1154         7164 miss    5850           4
    width_256_one              248  65408    6132   4976    6978 miss    970         5385         970         6978 miss    5349           2
    width_256_uniform          248  65712    6160   5289    7003 miss    791         5368        1015         7003 miss    5345           3
    width_256_rr2              248  65408    6132   5141    6978 miss    991         5376         991         6978 miss    5349           3
@@ -645,13 +647,14 @@ words at 0.8 a cycle), reaches the parser 15 cycles after its CRC word, and
 frees the unit only once its last word has been read, 16 to 32 cycles later.
 A unit is thus outstanding for about 200 cycles, and 8 units (128 words)
 carry at most 0.64 words a cycle, against the 0.667 that 1.0 GB/s needs. With
-a window of 16 units and nothing else changed, 265 of the 314 workloads meet
-the rate (``python3 model/rate.py causes`` at ``89d52a2``). The other 49 are
-the 38 misses below and 11 others that miss by up to 4.1% (``width_8_one``).
+a window of 16 units and nothing else changed, 266 of the 314 workloads
+meet the rate (``python3 model/rate.py causes`` at ``9ef4210``). The other
+48 are the 38 misses below and 10 others that miss by up to
+4.1% (``width_8_one``).
 
-Behind the testbench host, 38 workloads miss. Each is listed below with its
-rate in GB/s as built and with queues of 8 and the proposed map
-(``python3 model/rate.py causes --testbench`` at ``89d52a2`` repeats each
+Behind the testbench host, 38 workloads miss. Each is listed below with
+its rate in GB/s as built and with queues of 8 and the proposed map
+(``python3 model/rate.py causes --testbench`` at ``9ef4210`` repeats each
 miss with one change made).
 
 .. list-table::
@@ -662,9 +665,9 @@ miss with one change made).
      - Cycles lost to
      - GB/s with queues of 8
    * - ``narrow_mixed_8``
-     - 0.917
+     - 0.916
      - centre holds
-     - 1.031
+     - 1.038
    * - ``int32_56_one``
      - 0.963
      - centre holds
@@ -688,7 +691,7 @@ miss with one change made).
    * - ``mixed_8_uniform``
      - 0.886
      - centre holds
-     - 1.031
+     - 1.038
    * - ``mixed_40_uniform``
      - 0.894
      - centre holds
@@ -702,13 +705,13 @@ miss with one change made).
      - centre holds
      - 1.083
    * - ``mixed_64_uniform``
-     - 0.995
+     - 0.997
      - centre holds
      - 1.086
    * - ``string_32_one``
-     - 0.967
+     - 0.969
      - centre holds
-     - 1.004
+     - 1.007
    * - ``width_8_uniform``
      - 0.911
      - centre holds
@@ -738,7 +741,7 @@ miss with one change made).
      - centre holds
      - 1.084
    * - ``width_64_rr8``
-     - 0.995
+     - 0.998
      - centre holds
      - 1.077
    * - ``width_128_uniform``
@@ -762,45 +765,45 @@ miss with one change made).
      - centre holds
      - 1.078
    * - ``mixed_16_uniform``
-     - 0.738
+     - 0.744
      - tail groups, centre holds
-     - 0.898
+     - 0.902
    * - ``mixed_24_uniform``
-     - 0.777
+     - 0.781
      - tail groups, centre holds
-     - 0.910
+     - 0.913
    * - ``mixed_32_uniform``
      - 0.849
      - tail groups, centre holds
      - 0.971
    * - ``string_8_one``
-     - 0.748
+     - 0.753
      - tail groups, centre holds
-     - 0.793
+     - 0.798
    * - ``string_16_one``
-     - 0.826
+     - 0.828
      - tail groups, centre holds
-     - 0.863
+     - 0.865
    * - ``string_24_one``
-     - 0.883
+     - 0.886
      - tail groups, centre holds
-     - 0.924
+     - 0.927
    * - ``narrow_bytes_8``
-     - 0.862
+     - 0.855
      - followed egress holds
-     - 0.905
+     - 0.904
    * - ``narrow_shorts_8``
-     - 0.918
+     - 0.914
      - followed egress holds
-     - 0.961
+     - 0.955
    * - ``narrow_bytes_32``
-     - 0.753
+     - 0.682
      - followed egress holds
-     - 0.753
+     - 0.682
    * - ``late_single_row``
-     - 0.903
+     - 0.908
      - slices after the last word
-     - 0.905
+     - 0.910
    * - ``header_only_p1``
      - 0.694
      - slices after the last word
@@ -820,20 +823,21 @@ The causes are these.
   spread over 256 partitions, send two to four different words of a set to
   one bank, and the set holds the centre a cycle for each. The chunker then
   fills and the parser waits. Each of these workloads meets the rate with
-  queues of 8 and the proposed map. ``int32_112_one`` and ``int32_144_one``
-  also exceed 2 us (2,061 and 2,255 ns), because ``work_backlog`` does not
-  count the eight words held in the chunker, each of which costs up to four
-  centre cycles.
-* Tail groups. Tails of 2 to 22 bytes on average put several rows into each tail word.
-  The chunker takes a cycle for each group of up to four rows and two for a
-  group of more than four steps, so these words cost 2 to 4 cycles. Centre
-  holds add to the cost of the uniform workloads. With queues of 8 they still
-  miss, by up to 26% (``string_8_one``).
+  queues of 8 and the proposed map. ``int32_112_one``, ``int32_144_one``,
+  ``width_8_rr2`` and ``width_16_rr2`` also exceed 2 us (2,061, 2,255, 2,197
+  and 2,197 ns), because the gate prices a wide word at one cycle and
+  ``work_backlog`` does not count the eight words held in the chunker, while
+  each of them costs up to four centre cycles.
+* Tail groups. Tails of 2 to 22 bytes on average put several rows into each
+  tail word. The chunker takes a cycle for each group of up to four rows and
+  two for a group of more than four steps, so these words cost 2 to 4 cycles.
+  Centre holds add to the cost of the uniform workloads. With queues of 8
+  they still miss, down to 0.80 GB/s (``string_8_one``).
 * Followed egress holds. A batch of narrow columns is followed from its
   commit, and the slices of its last narrow columns are still being written
   then. The egress reads behind them and holds the centre for every two words
   it reads. With the egress at the seal instead, ``narrow_shorts_8`` and
-  ``narrow_bytes_32`` meet the rate. ``narrow_bytes_8`` still misses (2,488
+  ``narrow_bytes_32`` meet the rate. ``narrow_bytes_8`` still misses (2,479
   cycles against 2,316), because its last column completes one slice a row,
   512 lane cycles that follow its last 128 words. Queues do not help.
 * Slices after the last word. The last section of ``late_single_row``
@@ -843,6 +847,16 @@ The causes are these.
   header-only batches are also followed and lose centre cycles to the egress
   holds. Queues do not help, except for the centre holds of
   ``header_only_p256``.
+
+The full-length Verilator runs of ``make fullrate`` were set beside the
+model on the same batches (``runs/ratemodel.md``). Of the 108 workloads whose
+runs ended without a checker error, the model's rate is within 3% of the
+RTL's for 97, and both put the same 46 workloads below 1.0 GB/s and 61 above
+it, with one that differs (``mixed_136_rr2``, 0.996 GB/s in the RTL and 1.029
+in the model). The model is fastest against the RTL on followed batches of
+narrow columns, by up to 9.8% (``bytes_32_one``). Both put the first block of
+``width_8_rr2``, ``width_16_rr2`` and ``int32_144_one`` beyond 2 us, and the
+model also that of ``offset_145_one`` and ``offset_145_rr2``.
 
 Latency budget
 --------------

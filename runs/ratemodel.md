@@ -23,6 +23,11 @@ be set beside the full-length Verilator runs of `make fullrate`.
 | followed batch | egress at the seal | egress from the commit, holding the crossbar 4 cycles a hold and a cycle for every two words read | `rtl/core/egress_builder.sv`, `rtl/core/write_watermark.sv` |
 | latency | fixed parts 400 ns | 15 commit cycles in the model, fixed parts 100 and 290 ns from the top-level traces | |
 
+The host sends an idle frame with its sent count 1 us after its last header
+while it lacks credit for its next frame. Without it a batch whose last frame
+needs two units hung the model, because the gate prices those units above 94
+cycles and its fallback never saw the host short of credit.
+
 `Core(queue_depth=1)` is the crossbar as built, and `queue_depth` above 1
 keeps the plan's per-bank queues as a what-if, so `make fullrate`'s calls
 with depths 16 and 1 keep their meaning. The planned work gate and the
@@ -31,7 +36,8 @@ window is 8 units.
 
 ## Runs
 
-All at `89d52a2`, on 4 processes.
+All at `9ef4210`, on 3 processes, except the bank sweep at `89d52a2`, whose
+code is unchanged since.
 
     python3 model/rate.py rates             (make rate)
     python3 model/rate.py causes
@@ -43,23 +49,23 @@ All at `89d52a2`, on 4 processes.
     round trip 28 cycles, period of each miss with one change made
     workload                 allowed  built        queues of 8 egress at the seal       no work gate       window of 16         core alone
     int32_144_one               6339   9405          5509               9405 miss          9376 miss          9405 miss          9376 miss
-    narrow_bytes_32             6924   9196          9196 miss          6331              10906 miss          9196 miss          9773 miss
-    string_8_one                2702   3613          3407 miss          3613 miss          3513 miss          3612 miss          3313 miss
+    narrow_bytes_32             6924  10146         10146 miss          6321              10906 miss         10146 miss          9773 miss
+    string_8_one                2702   3590          3384 miss          3590 miss          3513 miss          3589 miss          3313 miss
 
 Behind the host of the assumed 1.3 us round trip every workload misses. A
 unit is outstanding for about 200 cycles (122 to the host, 41 for its frame,
 15 to the parser, 16 to 32 until it is read), and 8 units carry at most 0.64
 words a cycle against 0.667 for 1.0 GB/s. With a window of 16 units and
-nothing else changed 265 workloads pass. This is a new miss of the design as
-built, which the plan's word-by-word release did not have.
+nothing else changed 266 workloads pass. This is a miss of the design as
+built that the plan's word-by-word release did not have.
 
-Behind the testbench host 38 workloads miss, by up to 48%
-(`int32_144_one`). Queues of 8 with the proposed map fix 25 of them, the
-centre holds. The other 13 miss for tail groups (`string_8_one` and
-neighbours, `mixed_16` to `mixed_32_uniform`), followed egress holds
-(`narrow_bytes_8`, `narrow_shorts_8`, `narrow_bytes_32`) and slices after
-the last word (`late_single_row`, the header-only batches). Their causes and
-figures are in "Rate and latency budget", section "Rates".
+Behind the testbench host 38 workloads miss, by up to 33% (`int32_144_one`
+at 0.674 GB/s). Queues of 8 with the proposed map fix 25 of them, the centre
+holds. The other 13 miss for tail groups (`string_8_one` and neighbours,
+`mixed_16` to `mixed_32_uniform`), followed egress holds (`narrow_bytes_8`,
+`narrow_shorts_8`, `narrow_bytes_32`) and slices after the last word
+(`late_single_row`, the header-only batches). Their causes and figures are in
+"Rate and latency budget", section "Rates".
 
 With one head register a bank, the bank sweep gives a lone 4-byte column a
 mean of 1.49 cycles a word with the specification's map and 1.50 with the
@@ -82,16 +88,16 @@ the front end.
 |---|---|---|---|---|
 | int64_aligned | 1.158 | 0.848 | 1.133 | 1.133 |
 | string_misaligned | 1.158 | 0.886 | 1.143 | 1.152 |
-| narrow_bytes_8 | 1.028 | 0.697 | 0.862 | 0.905 |
-| narrow_shorts_8 | 1.109 | 0.747 | 0.918 | 0.961 |
-| narrow_mixed_8 | 1.096 | 0.769 | 0.917 | 1.031 |
-| narrow_bytes_32 | 1.114 | 0.633 | 0.753 | 0.753 |
+| narrow_bytes_8 | 1.028 | 0.708 | 0.855 | 0.904 |
+| narrow_shorts_8 | 1.109 | 0.754 | 0.914 | 0.955 |
+| narrow_mixed_8 | 1.096 | 0.778 | 0.916 | 1.038 |
+| narrow_bytes_32 | 1.114 | 0.635 | 0.682 | 0.682 |
 | round_robin_p2 | 1.162 | 0.889 | 1.153 | 1.153 |
 | round_robin_p4 | 1.162 | 0.889 | 1.153 | 1.153 |
 | round_robin_p8 | 1.162 | 0.889 | 1.153 | 1.153 |
 | rows_136 | 1.164 | 0.881 | 1.150 | 1.150 |
 | rows_120 | 1.162 | 0.882 | 1.151 | 1.151 |
-| late_single_row | 0.971 | 0.711 | 0.903 | 0.905 |
+| late_single_row | 0.971 | 0.711 | 0.908 | 0.910 |
 | header_only_p1 | 1.155 | 0.582 | 0.694 | 0.694 |
 | header_only_p2 | 1.155 | 0.621 | 0.750 | 0.750 |
 | header_only_p256 | 1.155 | 0.613 | 0.740 | 0.802 |
@@ -224,24 +230,24 @@ the front end.
 | int64_496_uniform | 1.152 | 0.885 | 1.152 | 1.152 |
 | int64_504_uniform | 1.152 | 0.886 | 1.152 | 1.152 |
 | int64_512_uniform | 1.152 | 0.887 | 1.151 | 1.151 |
-| mixed_8_uniform | 1.096 | 0.747 | 0.886 | 1.031 |
-| mixed_16_uniform | 1.004 | 0.673 | 0.738 | 0.898 |
-| mixed_24_uniform | 0.993 | 0.725 | 0.777 | 0.910 |
+| mixed_8_uniform | 1.096 | 0.756 | 0.886 | 1.038 |
+| mixed_16_uniform | 1.004 | 0.679 | 0.744 | 0.902 |
+| mixed_24_uniform | 0.993 | 0.729 | 0.781 | 0.913 |
 | mixed_32_uniform | 1.039 | 0.799 | 0.849 | 0.971 |
 | mixed_40_uniform | 1.057 | 0.841 | 0.894 | 1.032 |
 | mixed_48_uniform | 1.078 | 0.879 | 0.943 | 1.072 |
 | mixed_56_uniform | 1.089 | 0.881 | 0.974 | 1.083 |
-| mixed_64_uniform | 1.094 | 0.879 | 0.995 | 1.086 |
-| mixed_72_uniform | 1.103 | 0.880 | 1.011 | 1.095 |
-| mixed_80_uniform | 1.107 | 0.880 | 1.030 | 1.100 |
+| mixed_64_uniform | 1.094 | 0.879 | 0.997 | 1.086 |
+| mixed_72_uniform | 1.103 | 0.880 | 1.013 | 1.095 |
+| mixed_80_uniform | 1.107 | 0.880 | 1.036 | 1.100 |
 | mixed_88_uniform | 1.115 | 0.886 | 1.054 | 1.111 |
 | mixed_96_uniform | 1.116 | 0.885 | 1.046 | 1.111 |
-| mixed_104_uniform | 1.122 | 0.882 | 1.066 | 1.114 |
+| mixed_104_uniform | 1.122 | 0.882 | 1.068 | 1.114 |
 | mixed_112_uniform | 1.122 | 0.887 | 1.077 | 1.119 |
 | mixed_120_uniform | 1.124 | 0.886 | 1.086 | 1.121 |
 | mixed_128_uniform | 1.126 | 0.887 | 1.082 | 1.126 |
 | mixed_136_uniform | 1.128 | 0.885 | 1.082 | 1.121 |
-| mixed_144_uniform | 1.132 | 0.884 | 1.084 | 1.125 |
+| mixed_144_uniform | 1.132 | 0.884 | 1.087 | 1.125 |
 | mixed_152_uniform | 1.132 | 0.883 | 1.117 | 1.126 |
 | mixed_160_uniform | 1.136 | 0.889 | 1.125 | 1.135 |
 | mixed_168_uniform | 1.135 | 0.887 | 1.123 | 1.132 |
@@ -288,14 +294,14 @@ the front end.
 | mixed_496_uniform | 1.158 | 0.884 | 1.148 | 1.153 |
 | mixed_504_uniform | 1.159 | 0.883 | 1.151 | 1.153 |
 | mixed_512_uniform | 1.159 | 0.883 | 1.155 | 1.157 |
-| string_8_one | 0.925 | 0.669 | 0.748 | 0.793 |
-| string_16_one | 0.956 | 0.761 | 0.826 | 0.863 |
-| string_24_one | 1.001 | 0.827 | 0.883 | 0.924 |
-| string_32_one | 1.073 | 0.871 | 0.967 | 1.004 |
-| string_40_one | 1.122 | 0.879 | 1.007 | 1.055 |
-| string_48_one | 1.153 | 0.884 | 1.044 | 1.100 |
+| string_8_one | 0.925 | 0.669 | 0.753 | 0.798 |
+| string_16_one | 0.956 | 0.762 | 0.828 | 0.865 |
+| string_24_one | 1.001 | 0.830 | 0.886 | 0.927 |
+| string_32_one | 1.073 | 0.871 | 0.969 | 1.007 |
+| string_40_one | 1.122 | 0.879 | 1.009 | 1.057 |
+| string_48_one | 1.153 | 0.884 | 1.048 | 1.104 |
 | string_56_one | 1.156 | 0.889 | 1.081 | 1.136 |
-| string_64_one | 1.154 | 0.884 | 1.109 | 1.147 |
+| string_64_one | 1.154 | 0.884 | 1.114 | 1.147 |
 | string_72_one | 1.156 | 0.882 | 1.140 | 1.147 |
 | string_80_one | 1.158 | 0.886 | 1.145 | 1.151 |
 | string_88_one | 1.156 | 0.883 | 1.142 | 1.147 |
@@ -359,7 +365,7 @@ the front end.
 | width_8_rr8 | 1.100 | 0.858 | 1.042 | 1.042 |
 | width_8_hot | 1.100 | 0.784 | 0.929 | 1.042 |
 | width_16_one | 1.160 | 0.880 | 1.155 | 1.155 |
-| width_16_uniform | 1.160 | 0.880 | 1.031 | 1.155 |
+| width_16_uniform | 1.160 | 0.880 | 1.032 | 1.155 |
 | width_16_rr2 | 1.160 | 0.824 | 0.909 | 1.155 |
 | width_16_rr4 | 1.160 | 0.814 | 0.902 | 1.155 |
 | width_16_rr8 | 1.160 | 0.880 | 1.155 | 1.155 |
@@ -367,14 +373,14 @@ the front end.
 | width_32_one | 1.161 | 0.893 | 1.156 | 1.156 |
 | width_32_uniform | 1.161 | 0.892 | 1.145 | 1.156 |
 | width_32_rr2 | 1.161 | 0.840 | 0.887 | 1.156 |
-| width_32_rr4 | 1.161 | 0.878 | 1.017 | 1.156 |
+| width_32_rr4 | 1.161 | 0.878 | 1.019 | 1.156 |
 | width_32_rr8 | 1.161 | 0.893 | 1.156 | 1.156 |
 | width_32_hot | 1.161 | 0.893 | 1.145 | 1.156 |
 | width_64_one | 1.088 | 0.869 | 1.075 | 1.077 |
 | width_64_uniform | 1.092 | 0.861 | 0.992 | 1.084 |
-| width_64_rr2 | 1.088 | 0.855 | 1.004 | 1.077 |
+| width_64_rr2 | 1.088 | 0.855 | 1.006 | 1.077 |
 | width_64_rr4 | 1.088 | 0.862 | 1.043 | 1.077 |
-| width_64_rr8 | 1.088 | 0.857 | 0.995 | 1.077 |
+| width_64_rr8 | 1.088 | 0.857 | 0.998 | 1.077 |
 | width_64_hot | 1.087 | 0.857 | 1.030 | 1.076 |
 | width_128_one | 1.085 | 0.861 | 1.032 | 1.079 |
 | width_128_uniform | 1.087 | 0.874 | 0.997 | 1.082 |
@@ -397,7 +403,7 @@ the front end.
 
 ## Tests
 
-`python3 -m pytest -q model/tests` passes (113). Each new test of the model
+`python3 -m pytest -q model/tests` passes (114). Each new test of the model
 failed on a planted fault in a copy of `model/`, one fault at a time, and
 passed again without it.
 
@@ -413,6 +419,7 @@ passed again without it.
 | `test_followed_batch_holds_the_crossbar_while_the_egress_reads` | holds do not stop the centre |
 | `test_gate_bounds_queued_work_behind_the_last_word` | the gate always open |
 | `test_bank_queues_absorb_a_conflicting_column` | `queue_depth` ignored |
+| `test_idle_frames_open_the_fallback_grant` | no idle frames (the run does not finish) |
 
 ## Not modelled
 
@@ -421,54 +428,191 @@ passed again without it.
 - The bitmap plane merges and their wait two null bytes back, the row-size
   queues' stall and the parser's cycles after a fault.
 - The egress builder's block order beyond a simple watermark per partition,
-  the egress credit (always granted) and the egress frames.
-- Host idle frames, frame shortening and lost frames, resets and drops.
+  the egress credit (always granted) and the egress frames, which carry a
+  new grant to the host only in their headers.
+- Host frame shortening and lost frames, resets and drops.
 - A skid between the crossbar's ready and the what-if queues.
 - The pipeline latency of the emitter, scatter lanes and crossbar entry,
   which is a fixed 100 ns in the latency figures only.
 
 ## Model against the RTL
 
-Six workloads of `make fullrate` were run in Verilator from a `git archive`
-of commit `0ce5968`, whose RTL equals `abfe708`, in the build folder:
+All 120 workloads of `make fullrate` were run in Verilator from a
+`git archive` of commit `0ce5968`, whose RTL equals `abfe708`, in the build
+folder:
 
-    JOBS=2 CASE_SECONDS=3000 tests/fullrate/run.sh width_8_rr2 int32_144_one string_8_one bytes_8_one width_16_one mixed_24_uniform
+    JOBS=3 CASE_SECONDS=3000 tests/fullrate/run.sh
 
-    wall time 167 s: cases and model 3 s, build 124 s, runs 40 s
+    wall time 1009 s: cases and model 48 s, build 56 s, runs 905 s
+    61 passed, 12 failed
     RATE width_8_rr2 bytes 98816 first_ps 133458808 last_ps 268797541 gbps 0.7301
-    PROBE cycles 12657 take 6176 empty 4278 lane_stall 0 wait_bases 0 chunker_full 1956 ... crossbar_held 3997 crossbar_hold 0 gate_closed 4105
-    RATE bytes_8_one bytes 98816 first_ps 133458808 last_ps 273791415 gbps 0.7042
-    PROBE cycles 13125 take 6176 empty 3150 ... finish_wait 3763 held_other 4 crossbar_held 3781 crossbar_hold 3797 gate_closed 5619
+    RATE bytes_32_one bytes 295424 first_ps 133458808 last_ps 563264010 gbps 0.6873
+    FAIL bytes_8_uniform: [248687194] %Error: c2r_core.sv:564: Assertion failed in tb_top.dut.core.grant_check[0]: c2r_core: half 1 granted with 21 words of bank 0 written since their last sweep or clear
+
+The 12 failures are followed batches of one-byte columns over more than one
+partition (`bytes_8`, `bytes_32` and `nullbyte_1` with the skews other than
+`one`), which trip the core's check of a granted half. They are a fault of
+the RTL, not of the rate, and have no RTL figure below. The other 47 misses
+are listed in that commit's `tests/fullrate/known_misses.txt`.
 
 The model's figures were taken on the same four-batch trains with the same
 rate definition (first to last payload word at the pins), behind the
-testbench host (`round_trip=rm.TESTBENCH_ROUND_TRIP_CYCLES`), at `7ecd813`.
-The model at `abfe708`, as the runner of `0ce5968` still calls it with
-queues of 16, is given for comparison.
+testbench host (`round_trip=rm.TESTBENCH_ROUND_TRIP_CYCLES`), at `9ef4210`.
+The runner of `0ce5968` still gives the model of `abfe708` with queues of 16,
+shown for comparison.
 
-| Workload | RTL GB/s | Model GB/s | Model at `abfe708` | RTL first block ns | Model first block ns |
-|---|---|---|---|---|---|
-| width_8_rr2 | 0.730 | 0.725 | 1.100 | 2,529 | 1,855 |
-| width_16_one | 1.159 | 1.157 | 1.160 | 906 | 954 |
-| mixed_24_uniform | 0.773 | 0.775 | 0.991 | 1,501 | 1,250 |
-| int32_144_one | 0.675 | 0.676 | 1.163 | 2,359 | 2,255 |
-| bytes_8_one | 0.704 | 0.742 | 1.027 | 604 | 703 |
-| string_8_one | 0.759 | 0.752 | 0.924 | 1,625 | 1,090 |
+Of the 108 workloads with an RTL figure, the model's rate is within 1% of the
+RTL's for 57 and within 3% for 97. Both put 46 workloads below 1.0 GB/s and
+61 above it. `mixed_136_rr2` differs, at 0.996 GB/s in the RTL and 1.029 in
+the model. The model of `abfe708` put 16 of the RTL's 47 below 1.0 GB/s.
 
-The rates agree within 1% on five workloads. The model is 5.4% fast on
-`bytes_8_one`, a followed batch whose egress runs while the next batch
-arrives, with the work gate closed in 43% of the RTL's cycles. The card's
-egress data frames carry a new grant only in their headers, up to 41 cycles
-apart, which the model's fixed round trip leaves out. That is the likely
-cause and was not traced. The model's first-block latencies are up to
-670 ns short where the last section is a wide or tail section with centre
-holds or tail groups (`width_8_rr2`, `string_8_one`). `width_8_rr2` misses
-2 us in the RTL at 2,529 ns and not in the model, so the gate's bound is
-weaker than the model shows. That difference was not traced either.
+The model is fast by 3% to 10% on three kinds of workload:
+
+- Followed batches of narrow columns (`bytes_32_one` +9.8%, `bytes_8_one`
+  +5.6%, `nullbyte_1_one` +3.1%). Their egress runs while the next batch
+  arrives, and the card's egress data frames carry a new grant to the host
+  only in their headers, up to 41 cycles apart, which the model's fixed round
+  trip leaves out. The work gate is closed in 43% of the RTL's cycles of
+  `bytes_8_one`. This is the likely cause and was not traced.
+- Rows of 256 and 512 bytes over several partitions (`width_512_rr8` +5.2%,
+  `width_256_uniform` +3.2%). Not traced.
+- `int32_144_uniform` (+3.1%) and `mixed_136_rr2` (+3.3%). Not traced.
+
+The model's first-block latencies are 94 ns shorter than the RTL's at the
+median. Both put `width_8_rr2`, `width_16_rr2` and `int32_144_one` beyond
+2 us, and the model also `offset_145_one` and `offset_145_rr2` (2,213 and
+2,277 ns, against 1,638 and 1,650 ns in the RTL). The model's latency of
+`width_8_rr2` is 2,197 ns against 2,529 ns.
+
+| Workload | RTL GB/s | Model GB/s | Difference | Model at `abfe708` | RTL first block ns | Model first block ns |
+|---|---|---|---|---|---|---|
+| width_8_one | 1.049 | 1.046 | -0.3% | 1.100 | 1257 | 1098 |
+| width_8_uniform | 0.915 | 0.910 | -0.5% | 1.100 | 1771 | 1557 |
+| width_8_rr2 | 0.730 | 0.727 | -0.5% | 1.100 | 2529 | 2197 |
+| width_8_rr8 | 1.049 | 1.046 | -0.3% | 1.100 | 1257 | 1098 |
+| width_8_hot | 0.941 | 0.935 | -0.7% | 1.100 | 1733 | 1514 |
+| width_16_one | 1.159 | 1.157 | -0.2% | 1.160 | 906 | 954 |
+| width_16_uniform | 1.048 | 1.044 | -0.3% | 1.160 | 1815 | 1557 |
+| width_16_rr2 | 0.916 | 0.915 | -0.2% | 1.160 | 2537 | 2197 |
+| width_16_rr8 | 1.159 | 1.157 | -0.2% | 1.160 | 906 | 954 |
+| width_16_hot | 1.075 | 1.071 | -0.3% | 1.160 | 1670 | 1429 |
+| mixed_24_one | 0.861 | 0.864 | +0.4% | 0.993 | 1484 | 1303 |
+| mixed_24_uniform | 0.773 | 0.779 | +0.8% | 0.991 | 1501 | 1314 |
+| mixed_24_rr2 | 0.771 | 0.773 | +0.2% | 0.989 | 1497 | 1386 |
+| mixed_24_rr8 | 0.783 | 0.787 | +0.6% | 0.991 | 1596 | 1378 |
+| mixed_24_hot | 0.789 | 0.795 | +0.8% | 0.991 | 1552 | 1349 |
+| width_32_one | 1.161 | 1.160 | -0.1% | 1.162 | 896 | 951 |
+| width_32_uniform | 1.132 | 1.131 | -0.1% | 1.161 | 1409 | 1439 |
+| width_32_rr2 | 1.161 | 1.160 | -0.1% | 1.162 | 896 | 951 |
+| width_32_rr8 | 1.161 | 1.160 | -0.1% | 1.162 | 896 | 951 |
+| width_32_hot | 1.157 | 1.157 | -0.1% | 1.162 | 928 | 1055 |
+| mixed_40_one | 0.962 | 0.963 | +0.1% | 1.062 | 1406 | 1210 |
+| mixed_40_uniform | 0.894 | 0.901 | +0.7% | 1.064 | 1406 | 1199 |
+| mixed_40_rr2 | 0.904 | 0.911 | +0.8% | 1.063 | 1376 | 1189 |
+| mixed_40_rr8 | 0.882 | 0.894 | +1.4% | 1.062 | 1425 | 1199 |
+| mixed_40_hot | 0.906 | 0.912 | +0.7% | 1.061 | 1363 | 1170 |
+| mixed_48_one | 1.001 | 1.005 | +0.4% | 1.076 | 1396 | 1218 |
+| mixed_48_uniform | 0.929 | 0.939 | +1.1% | 1.076 | 1475 | 1247 |
+| mixed_48_rr2 | 0.947 | 0.953 | +0.6% | 1.077 | 1390 | 1237 |
+| mixed_48_rr8 | 0.934 | 0.943 | +1.0% | 1.077 | 1465 | 1285 |
+| mixed_48_hot | 0.945 | 0.952 | +0.7% | 1.075 | 1404 | 1181 |
+| width_64_one | 1.066 | 1.077 | +1.0% | 1.091 | 1196 | 1165 |
+| width_64_uniform | 0.984 | 0.991 | +0.7% | 1.089 | 1604 | 1354 |
+| width_64_rr2 | 0.978 | 0.991 | +1.3% | 1.090 | 1505 | 1591 |
+| width_64_rr8 | 0.888 | 0.899 | +1.2% | 1.091 | 1577 | 1349 |
+| width_64_hot | 1.010 | 1.017 | +0.7% | 1.088 | 1377 | 1285 |
+| mixed_96_one | 1.096 | 1.103 | +0.6% | 1.117 | 1301 | 1266 |
+| mixed_96_uniform | 1.046 | 1.054 | +0.8% | 1.116 | 1503 | 1202 |
+| mixed_96_rr2 | 1.005 | 1.025 | +2.0% | 1.116 | 1459 | 1223 |
+| mixed_96_rr8 | 1.079 | 1.093 | +1.2% | 1.118 | 1416 | 1269 |
+| mixed_96_hot | 1.065 | 1.072 | +0.7% | 1.116 | 1462 | 1365 |
+| mixed_120_one | 1.027 | 1.034 | +0.6% | 1.127 | 1424 | 1258 |
+| mixed_120_uniform | 1.074 | 1.078 | +0.4% | 1.126 | 1489 | 1138 |
+| mixed_120_rr2 | 1.079 | 1.091 | +1.2% | 1.125 | 1508 | 1437 |
+| mixed_120_rr8 | 1.090 | 1.104 | +1.3% | 1.125 | 1329 | 1197 |
+| mixed_120_hot | 1.071 | 1.079 | +0.8% | 1.126 | 1415 | 1378 |
+| width_128_one | 1.030 | 1.032 | +0.2% | 1.087 | 1437 | 1501 |
+| width_128_uniform | 0.984 | 0.991 | +0.7% | 1.086 | 1552 | 1207 |
+| width_128_rr2 | 0.941 | 0.956 | +1.6% | 1.088 | 1505 | 1250 |
+| width_128_rr8 | 0.934 | 0.947 | +1.4% | 1.087 | 1414 | 1229 |
+| width_128_hot | 0.990 | 0.996 | +0.6% | 1.087 | 1492 | 1271 |
+| mixed_136_one | 1.037 | 1.044 | +0.7% | 1.129 | 1504 | 1215 |
+| mixed_136_uniform | 1.083 | 1.092 | +0.8% | 1.129 | 1475 | 1255 |
+| mixed_136_rr2 | 0.996 | 1.029 | +3.3% | 1.129 | 1390 | 1303 |
+| mixed_136_rr8 | 1.068 | 1.079 | +1.1% | 1.128 | 1655 | 1255 |
+| mixed_136_hot | 1.083 | 1.089 | +0.6% | 1.131 | 1261 | 1346 |
+| mixed_144_one | 0.946 | 0.962 | +1.6% | 1.133 | 1405 | 1178 |
+| mixed_144_uniform | 1.099 | 1.110 | +1.0% | 1.130 | 1228 | 1207 |
+| mixed_144_rr2 | 1.075 | 1.101 | +2.4% | 1.131 | 1263 | 1290 |
+| mixed_144_rr8 | 1.045 | 1.057 | +1.2% | 1.132 | 1396 | 1362 |
+| mixed_144_hot | 1.055 | 1.066 | +1.1% | 1.131 | 1448 | 1239 |
+| mixed_192_one | 1.129 | 1.148 | +1.6% | 1.155 | 1155 | 1098 |
+| mixed_192_uniform | 1.132 | 1.150 | +1.6% | 1.154 | 1028 | 1034 |
+| mixed_192_rr2 | 1.125 | 1.141 | +1.5% | 1.155 | 1128 | 1146 |
+| mixed_192_rr8 | 1.121 | 1.143 | +1.9% | 1.153 | 1061 | 1279 |
+| mixed_192_hot | 1.125 | 1.148 | +2.0% | 1.154 | 1001 | 1015 |
+| width_256_one | 1.107 | 1.133 | +2.4% | 1.154 | 1108 | 1023 |
+| width_256_uniform | 1.104 | 1.140 | +3.2% | 1.146 | 1128 | 1037 |
+| width_256_rr2 | 1.109 | 1.139 | +2.7% | 1.155 | 1074 | 1114 |
+| width_256_rr8 | 1.100 | 1.135 | +3.2% | 1.155 | 1042 | 1026 |
+| width_256_hot | 1.109 | 1.137 | +2.6% | 1.154 | 1028 | 1002 |
+| mixed_384_one | 1.132 | 1.153 | +1.9% | 1.159 | 953 | 975 |
+| mixed_384_uniform | 1.134 | 1.153 | +1.7% | 1.160 | 947 | 933 |
+| mixed_384_rr2 | 1.135 | 1.156 | +1.8% | 1.160 | 968 | 943 |
+| mixed_384_rr8 | 1.137 | 1.156 | +1.7% | 1.160 | 947 | 978 |
+| mixed_384_hot | 1.130 | 1.156 | +2.4% | 1.158 | 927 | 831 |
+| width_512_one | 1.115 | 1.142 | +2.4% | 1.155 | 948 | 970 |
+| width_512_uniform | 1.091 | 1.139 | +4.4% | 1.145 | 1168 | 1090 |
+| width_512_rr2 | 1.094 | 1.145 | +4.6% | 1.154 | 1088 | 1021 |
+| width_512_rr8 | 1.079 | 1.136 | +5.2% | 1.155 | 1115 | 1023 |
+| width_512_hot | 1.092 | 1.135 | +3.9% | 1.155 | 1021 | 1061 |
+| int32_144_one | 0.675 | 0.676 | +0.1% | 1.163 | 2359 | 2255 |
+| int32_144_uniform | 1.024 | 1.056 | +3.1% | 1.151 | 1403 | 1359 |
+| int32_144_rr2 | 0.943 | 0.965 | +2.3% | 1.163 | 1664 | 1615 |
+| int32_144_rr8 | 1.148 | 1.152 | +0.4% | 1.163 | 934 | 994 |
+| int32_144_hot | 0.913 | 0.925 | +1.3% | 1.163 | 1627 | 1551 |
+| offset_145_one | 0.653 | 0.645 | -1.2% | 1.161 | 1638 | 2213 |
+| offset_145_uniform | 0.896 | 0.903 | +0.8% | 1.160 | 1858 | 1445 |
+| offset_145_rr2 | 0.630 | 0.626 | -0.6% | 1.161 | 1650 | 2277 |
+| offset_145_rr8 | 1.014 | 1.037 | +2.4% | 1.161 | 1024 | 1423 |
+| offset_145_hot | 0.808 | 0.809 | +0.2% | 1.162 | 1323 | 1607 |
+| bytes_8_one | 0.704 | 0.743 | +5.6% | 1.027 | 604 | 703 |
+| bytes_8_uniform | checker error | 0.841 | - | 1.027 | - | 703 |
+| bytes_8_rr2 | checker error | 0.649 | - | 1.027 | - | 703 |
+| bytes_8_rr8 | checker error | 0.954 | - | 1.027 | - | 703 |
+| bytes_8_hot | checker error | 0.885 | - | 1.027 | - | 703 |
+| bytes_32_one | 0.687 | 0.755 | +9.8% | 1.114 | 595 | 703 |
+| bytes_32_uniform | checker error | 1.004 | - | 1.115 | - | 874 |
+| bytes_32_rr2 | checker error | 0.880 | - | 1.114 | - | 703 |
+| bytes_32_rr8 | checker error | 1.037 | - | 1.114 | - | 703 |
+| bytes_32_hot | checker error | 0.946 | - | 1.114 | - | 703 |
+| int64_8_one | 1.124 | 1.136 | +1.1% | 1.158 | 898 | 949 |
+| int64_8_uniform | 1.134 | 1.136 | +0.2% | 1.135 | 922 | 970 |
+| int64_8_rr2 | 1.124 | 1.136 | +1.1% | 1.158 | 898 | 949 |
+| int64_8_rr8 | 1.124 | 1.136 | +1.1% | 1.158 | 898 | 949 |
+| int64_8_hot | 1.123 | 1.136 | +1.2% | 1.158 | 926 | 981 |
+| string_8_one | 0.759 | 0.759 | +0.0% | 0.924 | 1625 | 1421 |
+| string_8_uniform | 0.683 | 0.680 | -0.4% | 0.904 | 1749 | 1543 |
+| string_8_rr2 | 0.682 | 0.682 | +0.0% | 0.926 | 1786 | 1581 |
+| string_8_rr8 | 0.721 | 0.721 | -0.1% | 0.924 | 1690 | 1517 |
+| string_8_hot | 0.696 | 0.695 | -0.1% | 0.921 | 1675 | 1487 |
+| string_16_one | 0.833 | 0.830 | -0.3% | 0.964 | 1408 | 1234 |
+| string_16_uniform | 0.752 | 0.760 | +1.1% | 0.956 | 1502 | 1258 |
+| string_16_rr2 | 0.771 | 0.769 | -0.2% | 0.965 | 1482 | 1261 |
+| string_16_rr8 | 0.748 | 0.754 | +0.7% | 0.962 | 1549 | 1322 |
+| string_16_hot | 0.763 | 0.771 | +0.9% | 0.966 | 1515 | 1290 |
+| nullbyte_1_one | 0.591 | 0.610 | +3.1% | 0.858 | 668 | 770 |
+| nullbyte_1_uniform | checker error | 0.654 | - | 0.858 | - | 2903 |
+| nullbyte_1_rr2 | checker error | 0.643 | - | 0.858 | - | 770 |
+| nullbyte_1_rr8 | checker error | 0.662 | - | 0.858 | - | 770 |
+| nullbyte_1_hot | checker error | 0.678 | - | 0.858 | - | 2871 |
 
 ## Not checked
 
-The other 308 workloads of the rate table have no RTL figure beside them.
-The testbench host's round trip of 28 cycles is taken from the work gate's
+Of the 314 workloads of the rate table, 266 are not among those of
+`make fullrate` and have no RTL figure beside them, nor do the 12 runs that
+trip the grant check. The
+testbench host's round trip of 28 cycles is taken from the work gate's
 description, and the 15 commit cycles from one trace of a 50-word frame. No
-run checks the 1.3 us host, since the testbench host answers faster.
+run checks the 1.3 us host, since the testbench host answers faster. The
+differences listed above were not traced to their cycles.
