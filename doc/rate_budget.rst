@@ -56,7 +56,7 @@ one set, one 4-byte slot on each scatter lane. A tail word is cut into groups
 of up to four consecutive rows that touch it. A row needs one step for each
 4-byte slot of the word that it touches, or one step when it is empty, and
 the steps of a group leave four a cycle, step s on scatter lane s. A group of
-five to seven steps therefore takes two cycles, and two groups never share a
+five to seven steps therefore takes two cycles, and two groups do not share a
 cycle. A word of 3-byte tails holds parts of six rows in eight steps and
 takes three cycles, against two for eight chunks spread over the lanes.
 An empty row's step carries no chunk.
