@@ -471,9 +471,12 @@ The model is fast by 3% to 10% on three kinds of workload:
 - Followed batches of narrow columns (`bytes_32_one` +9.8%, `bytes_8_one`
   +5.6%, `nullbyte_1_one` +3.1%). Their egress runs while the next batch
   arrives, and the card's egress data frames carry a new grant to the host
-  only in their headers, up to 41 cycles apart, which the model's fixed round
-  trip leaves out. The work gate is closed in 43% of the RTL's cycles of
-  `bytes_8_one`. This is the likely cause and was not traced.
+  only in their headers, up to 41 cycles apart. A trial that held each grant
+  until the next egress header moved `bytes_8_one` by 0.3% only (0.742 to
+  0.740 GB/s), so that is not the cause, and the trial was not kept. The RTL
+  spends 29% of the cycles of `bytes_8_one` with the parser waiting for the
+  batch end, 29% with the crossbar held by the egress and 43% with the work
+  gate closed. The cause was not traced.
 - Rows of 256 and 512 bytes over several partitions (`width_512_rr8` +5.2%,
   `width_256_uniform` +3.2%). Not traced.
 - `int32_144_uniform` (+3.1%) and `mixed_136_rr2` (+3.3%). Not traced.
