@@ -472,7 +472,7 @@ The model is fast by 3% to 10% on three kinds of workload:
   +5.6%, `nullbyte_1_one` +3.1%). Their egress runs while the next batch
   arrives, and the card's egress data frames carry a new grant to the host
   only in their headers, up to 41 cycles apart. A trial that held each grant
-  until the next egress header moved `bytes_8_one` by 0.3% only (0.742 to
+  until the next egress header moved `bytes_8_one` by 0.4% only (0.743 to
   0.740 GB/s), so that is not the cause, and the trial was not kept. The RTL
   spends 29% of the cycles of `bytes_8_one` with the parser waiting for the
   batch end, 29% with the crossbar held by the egress and 43% with the work
