@@ -451,9 +451,10 @@ folder:
 
 The 12 failures are followed batches of one-byte columns over more than one
 partition (`bytes_8`, `bytes_32` and `nullbyte_1` with the skews other than
-`one`), which trip the core's check of a granted half. They are a fault of
-the RTL, not of the rate, and have no RTL figure below. The other 47 misses
-are listed in that commit's `tests/fullrate/known_misses.txt`.
+`one`), which trip the core's check of a granted half. They point to a fault
+of the RTL in following a batch of several partitions, which was not traced
+here, and have no RTL figure below. The other 47 misses are listed in that
+commit's `tests/fullrate/known_misses.txt`.
 
 The model's figures were taken on the same four-batch trains with the same
 rate definition (first to last payload word at the pins), behind the
@@ -614,8 +615,8 @@ median. Both put `width_8_rr2`, `width_16_rr2` and `int32_144_one` beyond
 
 Of the 314 workloads of the rate table, 266 are not among those of
 `make fullrate` and have no RTL figure beside them, nor do the 12 runs that
-trip the grant check. The
-testbench host's round trip of 28 cycles is taken from the work gate's
-description, and the 15 commit cycles from one trace of a 50-word frame. No
-run checks the 1.3 us host, since the testbench host answers faster. The
-differences listed above were not traced to their cycles.
+trip the grant check. The testbench host's round trip of 28 cycles is taken
+from the work gate's description, and the 15 commit cycles from one trace of
+a 50-word frame. No run checks the 1.3 us host, since the testbench host
+answers faster. The differences listed above were not traced to their
+cycles.
