@@ -177,7 +177,7 @@ def search(args):
 
 def main():
     parser = argparse.ArgumentParser(description="rate and latency model of the core")
-    parser.add_argument("what", choices=["rates", "causes", "banks", "search"])
+    parser.add_argument("what", nargs="?", default="rates", choices=["rates", "causes", "banks", "search"])
     parser.add_argument("--quick", action="store_true", help="a few widths only")
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
     parser.add_argument("--map", default="specification", help="bank map of the rate runs")
