@@ -80,9 +80,12 @@ testbench on the same batches (README, known issue 2).
 
 ## Before and after
 
-Rate in GB/s (allowed cycles over the period). The period before is between
-batch seals at the 8-unit window, the period after is between batch ends in
-the front end.
+Rate in GB/s (allowed cycles over the period). The figures before were
+printed by `python3 model/rate.py rates` at `abfe708`, whose period is
+between batch seals, at the 8-unit window. The period after is between batch
+ends in the front end. `make rate` itself stopped at `abfe708`, because
+`rate.py` required the name of a table, and it now prints the rates table
+when none is named.
 
 | Workload | Before, 8 units | 1.3 us host | Testbench host | Queues of 8, testbench host |
 |---|---|---|---|---|
