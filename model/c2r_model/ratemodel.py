@@ -38,6 +38,9 @@ HEADER_WORDS = f.HEADER_BYTES // f.WORD_BYTES
 DECODE_CYCLES = 1
 CHUNKER_WORDS = 8
 CHUNKER_PIPELINE = 2
+# The row streams restart with each wide or variable section, and a record
+# reaches the chunker about 6 cycles after the section starts.
+ROW_STREAM_CYCLES = 6
 CHUNKER_OUTPUT_SETS = 2
 SCATTER_QUEUE_SETS = 4
 LANDING_CYCLES = 5
@@ -477,6 +480,7 @@ class Core:
         wait = 0
         section = 0
         section_left = 0
+        records_at = 0
         front = 0
         batch_begin = [math.inf] * count
         batch_end = [math.inf] * count
@@ -646,6 +650,7 @@ class Core:
                         else:
                             state = "walk"
                             section_left = work.sections[section].words
+                            records_at = cycle + ROW_STREAM_CYCLES
                 elif state == "finish":
                     if (bases_ready[front] <= cycle and chunk_idle and not scatter
                             and all(lane_emitted[lane] == len(work.lane_slices[lane]) for lane in range(4))):
@@ -671,7 +676,7 @@ class Core:
                         ready = True
                     if ready:
                         if word.kind == "chunks":
-                            chunker.append((cycle + CHUNKER_PIPELINE, deque(word.sets)))
+                            chunker.append((max(cycle, records_at) + CHUNKER_PIPELINE, deque(word.sets)))
                         for slice_id in word.slices + (tuple(work.deferred) if i == work.early_word else ()):
                             complete[front][slice_id] = cycle
                             lane_complete[slice_id % work.rows % 4] += 1

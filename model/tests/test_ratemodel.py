@@ -90,6 +90,16 @@ def test_tail_groups_take_four_rows_and_four_steps_a_cycle():
     assert [sum(step is None for step in lanes) for lanes in word.sets] == [3, 2, 3]
 
 
+def test_each_wide_section_waits_for_its_row_streams(monkeypatch):
+    # sixteen 4-byte columns of 64 rows, sixteen wide sections of 16 words
+    rng = random.Random(2)
+    work = rm.batch_work(make_batch(1, cols(*[I32] * 16), [], [0] * 64, 1, rng))
+    restarted = rm.Core([work], linked=False).run().batch_end[0]
+    monkeypatch.setattr(rm, "ROW_STREAM_CYCLES", 0)
+    at_once = rm.Core([work], linked=False).run().batch_end[0]
+    assert restarted - at_once >= 16 * 3
+
+
 def test_frame_reaches_the_parser_after_its_crc_word():
     work = rm.batch_work(width_batch(16, "p4", 256, 1))
     core = rm.Core([work], round_trip=rm.TESTBENCH_ROUND_TRIP_CYCLES).run()
