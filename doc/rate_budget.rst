@@ -51,7 +51,9 @@ overlapped with the next batch.
      - slices wait for ``bases_valid``
 
 The chunker holds eight value words, so the parser passes a wide or tail word
-on whenever the bases are valid and the chunker has room. A wide word becomes
+on whenever the bases are valid and the chunker has room. The row streams
+restart with each wide or variable section, so its first chunks leave about
+6 cycles after the section starts. A wide word becomes
 one set, one 4-byte slot on each scatter lane. A tail word is cut into groups
 of up to four consecutive rows that touch it. A row needs one step for each
 4-byte slot of the word that it touches, or one step when it is empty, and
@@ -170,7 +172,7 @@ while no header has been read each unit is limited to 94 cycles of queued
 work, about 78 words in flight at one cycle a word. In the rate model as
 built, a period of the 38 workloads that miss behind the testbench host is
 at most 4.2% shorter without the gate (``late_single_row``, 1,633 against
-1,704 cycles, ``python3 model/rate.py causes --testbench`` at ``9ef4210``).
+1,704 cycles, ``python3 model/rate.py causes --testbench`` at ``d5e430a``).
 The full-length Verilator rate runs of ``make fullrate`` measure the gate's
 cost in the RTL.
 
@@ -187,7 +189,7 @@ write queue of that depth. The plain fold
 (``w[3:0] ^ w[7:4] ^ w[11:8] ^ w[12]``) is shown for comparison, and so is
 the proposed map below. The ``over 1.1`` column counts the widths at which
 some offset needs more than 1.1 cycles a word. The table was printed by
-``python3 model/rate.py banks`` at ``89d52a2`` (the sweep is unchanged at ``9ef4210``).
+``python3 model/rate.py banks`` at ``89d52a2`` (the sweep is unchanged at ``d5e430a``).
 
 ::
 
@@ -304,7 +306,7 @@ proposed bank map and per-bank write queues of 8 in place of the head
 registers. A period above ``allowed`` or a latency above 2,000 ns is marked
 as a miss. The ``centre`` column is the most cycles that one set held the
 crossbar's centre. The table was printed by ``python3 model/rate.py rates``
-(``make rate``) at ``9ef4210``.
+(``make rate``) at ``d5e430a``.
 
 The schemas are as follows. ``int32_W`` has W/4 four-byte columns (W/8
 eight-byte columns above 256 bytes). ``int64_W`` has W/8 eight-byte columns.
@@ -325,7 +327,7 @@ in 64 KiB.
                                                         host 1.3 us            testbench host               queues of 8
    workload                  rows  bytes allowed   core       period      lat ns       period      lat ns         host    testbench centre
    int64_aligned             2048  24704    2316   1665    2731 miss    735         2044         949         2731 miss    2044           2
-   string_misaligned          490  65680    6157   4931    6950 miss    754         5388         829         6933 miss    5344           4
+   string_misaligned          490  65680    6157   4929    6950 miss    754         5388         829         6933 miss    5344           4
    narrow_bytes_8            2048  24704    2316   2481    3273 miss    703         2710 miss    703         3165 miss    2563 miss      3
    narrow_shorts_8           2048  24704    2316   2324    3071 miss    703         2533 miss    703         2982 miss    2426 miss      3
    narrow_mixed_8            2048  23424    2196   2141    2821 miss    938         2397 miss   1375         2590 miss    2115           3
@@ -340,42 +342,42 @@ in 64 KiB.
    header_only_p2            2048  16528    1550   1779    2497 miss   1650         2066 miss   1858         2497 miss    2066 miss      1
    header_only_p256          2048  16528    1550   1809    2527 miss   8402 miss    2096 miss   8610 miss    2364 miss    1933 miss      3
    exact_64k_single          2048  73856    6924   4986    7785 miss    735         6004         949         7785 miss    6004           1
-   int32_8_one               2048  24704    2316   1629    2733 miss    735         2044         949         2733 miss    2044           1
-   int32_16_one              2048  41088    3852   2657    4417 miss    735         3364         949         4417 miss    3364           1
-   int32_24_one              2048  57472    5388   3851    6101 miss    746         4684         981         6101 miss    4684           2
+   int32_8_one               2048  24704    2316   1635    2733 miss    735         2044         949         2733 miss    2044           1
+   int32_16_one              2048  41088    3852   2675    4417 miss    735         3364         949         4417 miss    3364           1
+   int32_24_one              2048  57472    5388   3876    6101 miss    746         4684         981         6101 miss    4684           2
    int32_32_one              2047  73856    6924   4983    7785 miss    735         6004         949         7785 miss    6004           1
-   int32_40_one              1638  72288    6777   5219    7617 miss    709         5880         965         7612 miss    5880           2
-   int32_48_one              1365  71264    6681   6441    7581 miss    741         6551        1466         7528 miss    5798           2
-   int32_56_one              1170  70448    6604   6762    7631 miss    973         6858 miss   1303         7471 miss    5740           3
+   int32_40_one              1638  72288    6777   5260    7617 miss    709         5889         965         7612 miss    5880           2
+   int32_48_one              1365  71264    6681   6474    7581 miss    741         6577        1466         7528 miss    5798           2
+   int32_56_one              1170  70448    6604   6795    7643 miss    973         6891 miss   1303         7471 miss    5740           3
    int32_64_one              1023  69760    6540   5108    7381 miss    735         5674         949         7381 miss    5674           1
-   int32_72_one               910  69440    6510   6837    7577 miss   1013         6912 miss   1407         7343 miss    5658           3
-   int32_80_one               819  69008    6470   5636    7346 miss    925         6000         925         7310 miss    5623           2
-   int32_88_one               744  68576    6429   5253    7284 miss   1029         5588        1029         7277 miss    5588           2
-   int32_96_one               682  68528    6425   6070    7315 miss   1069         6124        1197         7277 miss    5584           2
+   int32_72_one               910  69440    6510   6881    7585 miss   1013         6956 miss   1407         7343 miss    5658           3
+   int32_80_one               819  69008    6470   5707    7348 miss    925         6039         925         7310 miss    5623           2
+   int32_88_one               744  68576    6429   5337    7284 miss   1029         5595        1029         7277 miss    5588           2
+   int32_96_one               682  68528    6425   6139    7318 miss   1069         6190        1197         7277 miss    5584           2
    int32_104_one              630  68384    6411   5163    7266 miss    837         5575         837         7264 miss    5575           2
-   int32_112_one              585  68336    6406   9074    9253 miss   1058         9112 miss   2061 miss    7202 miss    5550           4
+   int32_112_one              585  68336    6406   9082    9261 miss   1058         9120 miss   2061 miss    7202 miss    5550           4
    int32_120_one              546  68080    6382   5174    7203 miss    994         5547         994         7203 miss    5547           2
    int32_128_one              511  67712    6348   5168    7201 miss    735         5509         949         7201 miss    5509           1
    int32_136_one              481  67888    6364   5173    7186 miss    845         5534         845         7186 miss    5534           2
-   int32_144_one              455  67616    6339   9376    9557 miss   1253         9405 miss   2255 miss    7161 miss    5509           4
-   int32_152_one              431  67520    6330   5447    7176 miss   1034         5503        1034         7155 miss    5503           2
-   int32_160_one              409  67696    6346   5182    7179 miss    717         5509         959         7165 miss    5509           2
-   int32_168_one              390  67552    6333   5729    7190 miss   1071         5776        1071         7157 miss    5505           2
-   int32_176_one              372  67088    6290   5899    7177 miss    669         6003        1330         7124 miss    5468           2
-   int32_184_one              356  67056    6286   5443    7139 miss   1058         5509        1058         7121 miss    5467           3
-   int32_192_one              341  67552    6333   5727    7240 miss   1125         6080        1125         7189 miss    5507           2
-   int32_200_one              327  67040    6285   5405    7156 miss   1007         5482        1007         7124 miss    5466           3
+   int32_144_one              455  67616    6339   9388    9569 miss   1253         9417 miss   2255 miss    7161 miss    5509           4
+   int32_152_one              431  67520    6330   5593    7179 miss   1034         5643        1034         7155 miss    5503           2
+   int32_160_one              409  67696    6346   5186    7180 miss    717         5509         959         7165 miss    5509           2
+   int32_168_one              390  67552    6333   5885    7193 miss   1071         5928        1071         7157 miss    5505           2
+   int32_176_one              372  67088    6290   6032    7182 miss    669         6102        1338         7124 miss    5468           2
+   int32_184_one              356  67056    6286   5596    7140 miss   1058         5652        1058         7121 miss    5467           3
+   int32_192_one              341  67552    6333   5918    7241 miss   1125         6167        1135         7189 miss    5507           2
+   int32_200_one              327  67040    6285   5580    7164 miss   1007         5637        1007         7124 miss    5466           3
    int32_208_one              315  67120    6292   5202    7128 miss    674         5468         991         7128 miss    5468           2
-   int32_216_one              303  67008    6282   5799    7157 miss   1045         5848        1045         7121 miss    5465           3
-   int32_224_one              292  66704    6254   8371    8558 miss    839         8391 miss   1671         7091 miss    5427           4
-   int32_232_one              282  67152    6296   5480    7169 miss    722         5515        1159         7136 miss    5468           3
-   int32_240_one              273  67472    6325   5208    7203 miss    978         5507         978         7197 miss    5506           3
-   int32_248_one              264  66656    6249   5205    7128 miss    730         5429         975         7103 miss    5429           2
+   int32_216_one              303  67008    6282   5983    7163 miss   1045         6028        1045         7121 miss    5465           3
+   int32_224_one              292  66704    6254   8395    8578 miss    839         8415 miss   1671         7091 miss    5427           4
+   int32_232_one              282  67152    6296   5687    7173 miss    722         5722        1191         7136 miss    5468           3
+   int32_240_one              273  67472    6325   5260    7203 miss    978         5521         978         7197 miss    5506           3
+   int32_248_one              264  66656    6249   5275    7128 miss    730         5431        1029         7103 miss    5429           2
    int32_256_one              255  66688    6252   5189    7121 miss    735         5429         821         7121 miss    5429           1
    int32_264_one              248  66592    6243   5207    7077 miss    666         5427         975         7077 miss    5427           2
    int32_272_one              240  66368    6222   5192    7059 miss    863         5411         863         7059 miss    5411           2
    int32_280_one              234  66592    6243   5212    7077 miss    666         5427         965         7077 miss    5427           2
-   int32_288_one              227  66704    6254   5612    7105 miss    786         5745        1415         7083 miss    5427           2
+   int32_288_one              227  66704    6254   5734    7114 miss    786         5805        1415         7083 miss    5427           2
    int32_296_one              221  66736    6257   5206    7001 miss    759         5415         951         7001 miss    5415           2
    int32_304_one              215  66656    6249   5202    7027 miss    709         5425         973         7026 miss    5425           2
    int32_312_one              210  66496    6234   5216    7075 miss    959         5421         959         7075 miss    5421           2
@@ -389,24 +391,24 @@ in 64 KiB.
    int32_376_one              174  66256    6212   5212    6966 miss    786         5383         946         6966 miss    5383           2
    int32_384_one              170  66096    6196   5200    6972 miss    674         5383         962         6972 miss    5383           2
    int32_392_one              167  66656    6249   5215    7032 miss    709         5425         962         7032 miss    5425           2
-   int32_400_one              163  66384    6223   5196    7075 miss    882         5414         882         7072 miss    5414           2
+   int32_400_one              163  66384    6223   5195    7075 miss    882         5414         882         7072 miss    5414           2
    int32_408_one              160  66048    6192   5202    7032 miss    991         5388         991         7032 miss    5388           2
    int32_416_one              157  66496    6234   5204    7081 miss    949         5423         949         7081 miss    5423           2
    int32_424_one              154  66048    6192   5204    7043 miss    991         5391         991         7043 miss    5391           2
    int32_432_one              151  66400    6225   5200    7078 miss    911         5415         911         7075 miss    5415           2
    int32_440_one              148  65840    6173   5191    7031 miss    845         5370         845         7028 miss    5370           2
-   int32_448_one              146  66128    6200   5213    7021 miss    701         5619         959         6964 miss    5383           2
+   int32_448_one              146  66128    6200   5400    7023 miss    701         5677         959         6964 miss    5383           2
    int32_456_one              143  66368    6222   5199    7075 miss    874         5413         874         7075 miss    5413           2
    int32_464_one              141  66592    6243   5216    7034 miss    666         5425        1015         7034 miss    5425           2
    int32_472_one              138  65824    6171   5194    7033 miss    837         5369         837         7033 miss    5369           2
    int32_480_one              136  65952    6183   5204    7050 miss    922         5386         922         7050 miss    5386           2
    int32_488_one              134  66064    6194   5214    6972 miss    658         5383         989         6972 miss    5383           2
-   int32_496_one              132  66128    6200   5221    6979 miss    701         5385         893         6979 miss    5385           2
+   int32_496_one              132  66128    6200   5221    6979 miss    701         5385         903         6979 miss    5385           2
    int32_504_one              130  66176    6204   5224    6988 miss    735         5385         842         6988 miss    5385           2
    int32_512_one              127  66176    6204   5184    7004 miss    735         5385         821         7004 miss    5385           1
    int64_8_uniform           2048  24704    2316   1689    2731 miss    735         2044         959         2731 miss    2044           2
-   int64_16_uniform          2048  41088    3852   2767    4413 miss    735         3364         959         4413 miss    3364           2
-   int64_24_uniform          2048  57472    5388   3872    6095 miss    735         4684         970         6095 miss    4684           2
+   int64_16_uniform          2048  41088    3852   2772    4413 miss    735         3364         959         4413 miss    3364           2
+   int64_24_uniform          2048  57472    5388   3882    6095 miss    735         4684         970         6095 miss    4684           2
    int64_32_uniform          1984  71552    6708   4994    7552 miss    949         5828         949         7552 miss    5828           2
    int64_40_uniform          1587  70000    6562   5044    7384 miss    898         5702         898         7384 miss    5702           2
    int64_48_uniform          1322  68880    6458   5074    7304 miss    839         5617         839         7304 miss    5617           2
@@ -455,147 +457,147 @@ in 64 KiB.
    int64_392_uniform          161  64288    6027   5101    6858 miss    837         5245         837         6858 miss    5245           2
    int64_400_uniform          158  63968    5997   5116    6830 miss    975         5219         975         6830 miss    5219           2
    int64_408_uniform          155  64400    6037   5116    6867 miss    925         5254         925         6867 miss    5254           2
-   int64_416_uniform          152  63968    5997   5110    6835 miss    975         5222         975         6835 miss    5222           2
+   int64_416_uniform          152  63968    5997   5108    6835 miss    975         5222         975         6835 miss    5222           2
    int64_424_uniform          149  64336    6032   5112    6862 miss    871         5249         871         6862 miss    5249           2
    int64_432_uniform          146  63792    5980   5098    6822 miss    845         5205         845         6822 miss    5205           2
    int64_440_uniform          144  64064    6006   5114    6758 miss    703         5218         981         6758 miss    5218           2
-   int64_448_uniform          141  64320    6030   5106    6867 miss    863         5248         863         6867 miss    5248           2
+   int64_448_uniform          141  64320    6030   5105    6867 miss    863         5248         863         6867 miss    5248           2
    int64_456_uniform          139  64528    6050   5124    6828 miss    658         5260         997         6828 miss    5260           2
    int64_464_uniform          136  63776    5979   5098    6821 miss    837         5204         837         6821 miss    5204           2
    int64_472_uniform          134  63920    5992   5108    6845 miss    973         5224         973         6845 miss    5224           2
    int64_480_uniform          132  64016    6002   5116    6769 miss    658         5218         989         6769 miss    5218           2
-   int64_488_uniform          130  64096    6009   5124    6778 miss    709         5220         911         6776 miss    5220           2
-   int64_496_uniform          128  64128    6012   5128    6792 miss    735         5220         863         6792 miss    5220           2
+   int64_488_uniform          130  64096    6009   5124    6778 miss    709         5220         922         6776 miss    5220           2
+   int64_496_uniform          128  64128    6012   5128    6792 miss    735         5220         874         6792 miss    5220           2
    int64_504_uniform          125  64144    6014   5088    6784 miss    743         5220         807         6784 miss    5220           2
-   int64_512_uniform          124  64112    6010   5122    6774 miss    717         5220         823         6774 miss    5220           2
+   int64_512_uniform          124  64112    6010   5121    6774 miss    717         5220         823         6774 miss    5220           2
    mixed_8_uniform           2048  23424    2196   2235    2904 miss   1013         2478 miss   1514         2590 miss    2115           3
-   mixed_16_uniform          2048  43904    4116   5199    6063 miss   1226         5534 miss   1375         5073 miss    4562 miss      3
-   mixed_24_uniform          2048  60272    5650   6950    7752 miss   1111         7238 miss   1282         6700 miss    6189 miss      4
-   mixed_32_uniform          1984  74432    6978   7908    8731 miss    874         8219 miss   1183         7946 miss    7184 miss      4
-   mixed_40_uniform          1587  72416    6789   7332    8076 miss    869         7593 miss   1157         7712 miss    6576           3
-   mixed_48_uniform          1322  70752    6633   6811    7545 miss    751         7032 miss   1146         7528 miss    6185           3
-   mixed_56_uniform          1133  69712    6536   6519    7418 miss    722         6710 miss   1127         7412 miss    6036           4
-   mixed_64_uniform           992  69008    6470   6312    7360 miss   1106         6487 miss   1245         7352 miss    5960           4
-   mixed_72_uniform           881  68464    6418   6179    7295 miss   1037         6334        1207         7283 miss    5859           3
-   mixed_80_uniform           793  67984    6374   6030    7240 miss   1074         6155        1213         7235 miss    5793           3
-   mixed_88_uniform           721  67744    6351   5908    7169 miss    815         6026        1157         7165 miss    5714           4
-   mixed_96_uniform           661  67232    6303   5911    7126 miss    794         6023        1135         7101 miss    5674           3
-   mixed_104_uniform          610  66912    6273   5759    7115 miss    986         5872        1167         7104 miss    5632           3
-   mixed_112_uniform          566  66736    6257   5687    7058 miss    834         5807        1165         7051 miss    5592           3
-   mixed_120_uniform          529  66688    6252   5675    7056 miss    767         5757        1013         7046 miss    5579           3
-   mixed_128_uniform          496  66304    6216   5648    7006 miss    895         5745        1151         6996 miss    5520           4
-   mixed_136_uniform          466  66096    6196   5625    7001 miss    685         5727        1165         6995 miss    5527           4
-   mixed_144_uniform          440  65840    6173   5596    6986 miss    962         5680        1399         6979 miss    5489           3
-   mixed_152_uniform          417  65968    6184   5455    7004 miss   1069         5536        1069         6992 miss    5491           3
-   mixed_160_uniform          396  65744    6164   5432    6935 miss    882         5480        1319         6933 miss    5430           3
-   mixed_168_uniform          377  65744    6164   5405    6946 miss    871         5488        1223         6940 miss    5445           4
-   mixed_176_uniform          360  65360    6128   5365    6924 miss    967         5445         967         6921 miss    5383           4
-   mixed_184_uniform          345  65648    6155   5309    6939 miss    738         5370        1079         6920 miss    5326           3
-   mixed_192_uniform          330  65168    6110   5180    6850 miss    754         5299        1010         6835 miss    5275           4
-   mixed_200_uniform          317  65520    6142   5195    6947 miss   1058         5329        1058         6926 miss    5329           4
-   mixed_208_uniform          305  65888    6177   5184    6963 miss    922         5357         922         6957 miss    5357           4
-   mixed_216_uniform          293  64992    6093   5128    6869 miss   1029         5286        1029         6849 miss    5286           4
-   mixed_224_uniform          283  64864    6081   5123    6855 miss    922         5274         922         6842 miss    5274           3
-   mixed_232_uniform          273  65184    6111   5157    6871 miss    762         5274         847         6843 miss    5274           3
-   mixed_240_uniform          264  64880    6082   5140    6864 miss    919         5276         919         6844 miss    5276           3
-   mixed_248_uniform          256  65216    6114   5178    6975 miss    799         5278         842         6855 miss    5274           3
-   mixed_256_uniform          248  64464    6044   5114    6827 miss    978         5244         978         6803 miss    5244           3
-   mixed_264_uniform          240  64736    6069   5148    6817 miss    815         5235         815         6792 miss    5235           3
-   mixed_272_uniform          233  65280    6120   5179    6862 miss    842         5279         842         6849 miss    5279           3
-   mixed_280_uniform          226  64656    6062   5136    6804 miss    765         5233         818         6790 miss    5233           3
-   mixed_288_uniform          220  65072    6100   5166    6864 miss    674         5275         887         6842 miss    5274           3
-   mixed_296_uniform          214  64512    6048   5134    6832 miss   1013         5248        1013         6804 miss    5248           3
+   mixed_16_uniform          2048  43904    4116   5222    6080 miss   1226         5561 miss   1375         5073 miss    4562 miss      3
+   mixed_24_uniform          2048  60272    5650   6894    7744 miss   1111         7205 miss   1282         6700 miss    6189 miss      4
+   mixed_32_uniform          1984  74432    6978   7884    8712 miss    874         8220 miss   1183         7946 miss    7184 miss      4
+   mixed_40_uniform          1587  72416    6789   7338    8076 miss    869         7594 miss   1157         7712 miss    6576           4
+   mixed_48_uniform          1322  70752    6633   6798    7545 miss    751         7057 miss   1146         7528 miss    6191           4
+   mixed_56_uniform          1133  69712    6536   6506    7418 miss    722         6732 miss   1127         7412 miss    6042           4
+   mixed_64_uniform           992  69008    6470   6331    7365 miss   1106         6481 miss   1245         7352 miss    5966           4
+   mixed_72_uniform           881  68464    6418   6196    7295 miss   1037         6349        1207         7283 miss    5861           3
+   mixed_80_uniform           793  67984    6374   6048    7247 miss   1074         6154        1213         7235 miss    5797           3
+   mixed_88_uniform           721  67744    6351   5891    7175 miss    815         6019        1157         7165 miss    5720           3
+   mixed_96_uniform           661  67232    6303   5899    7132 miss    794         6015        1135         7103 miss    5680           3
+   mixed_104_uniform          610  66912    6273   5762    7119 miss    986         5879        1167         7104 miss    5638           3
+   mixed_112_uniform          566  66736    6257   5700    7058 miss    834         5809        1346         7051 miss    5594           3
+   mixed_120_uniform          529  66688    6252   5659    7056 miss    767         5755        1045         7046 miss    5585           3
+   mixed_128_uniform          496  66304    6216   5653    7006 miss    895         5747        1365         6996 miss    5526           4
+   mixed_136_uniform          466  66096    6196   5632    7012 miss    685         5731        1133         6995 miss    5533           4
+   mixed_144_uniform          440  65840    6173   5586    6986 miss    962         5682        1346         6979 miss    5492           3
+   mixed_152_uniform          417  65968    6184   5453    7010 miss   1069         5540        1069         6992 miss    5491           4
+   mixed_160_uniform          396  65744    6164   5423    6935 miss    882         5479        1298         6933 miss    5436           3
+   mixed_168_uniform          377  65744    6164   5409    6952 miss    871         5494        1223         6940 miss    5451           4
+   mixed_176_uniform          360  65360    6128   5371    6924 miss    967         5444        1031         6921 miss    5385           4
+   mixed_184_uniform          345  65648    6155   5301    6940 miss    738         5374        1079         6921 miss    5329           3
+   mixed_192_uniform          330  65168    6110   5180    6856 miss    754         5299        1010         6835 miss    5275           4
+   mixed_200_uniform          317  65520    6142   5186    6947 miss   1058         5332        1058         6926 miss    5329           4
+   mixed_208_uniform          305  65888    6177   5188    6963 miss    922         5357         922         6957 miss    5357           4
+   mixed_216_uniform          293  64992    6093   5134    6870 miss   1029         5286        1029         6850 miss    5286           4
+   mixed_224_uniform          283  64864    6081   5114    6864 miss    922         5274         922         6843 miss    5274           3
+   mixed_232_uniform          273  65184    6111   5156    6879 miss    762         5274         847         6845 miss    5274           3
+   mixed_240_uniform          264  64880    6082   5139    6869 miss    919         5276         919         6844 miss    5276           3
+   mixed_248_uniform          256  65216    6114   5174    6975 miss    799         5283         842         6855 miss    5274           3
+   mixed_256_uniform          248  64464    6044   5119    6828 miss    978         5244         978         6803 miss    5244           3
+   mixed_264_uniform          240  64736    6069   5150    6817 miss    815         5235         815         6792 miss    5235           3
+   mixed_272_uniform          233  65280    6120   5182    6862 miss    842         5279         842         6849 miss    5279           3
+   mixed_280_uniform          226  64656    6062   5146    6806 miss    765         5233         818         6792 miss    5233           3
+   mixed_288_uniform          220  65072    6100   5169    6866 miss    674         5278         877         6843 miss    5274           3
+   mixed_296_uniform          214  64512    6048   5132    6837 miss   1013         5248        1013         6804 miss    5248           3
    mixed_304_uniform          208  64592    6055   5148    6812 miss    701         5233         861         6809 miss    5233           3
-   mixed_312_uniform          203  64912    6086   5158    6867 miss    925         5282         925         6856 miss    5280           3
-   mixed_320_uniform          198  64432    6040   5124    6824 miss    962         5241         962         6796 miss    5241           3
-   mixed_328_uniform          193  64464    6044   5113    6816 miss    967         5244         967         6799 miss    5244           3
-   mixed_336_uniform          188  64512    6048   5140    6825 miss    991         5257         991         6803 miss    5248           3
-   mixed_344_uniform          184  64144    6014   5100    6755 miss    754         5198         797         6741 miss    5192           3
-   mixed_352_uniform          180  64832    6078   5158    6860 miss    885         5273         885         6854 miss    5270           3
-   mixed_360_uniform          176  64816    6076   5166    6864 miss    855         5275         855         6855 miss    5267           3
-   mixed_368_uniform          172  64784    6073   5166    6869 miss    850         5285         850         6855 miss    5263           3
-   mixed_376_uniform          168  64704    6066   5154    6822 miss    778         5238         821         6814 miss    5233           3
-   mixed_384_uniform          165  64512    6048   5132    6816 miss   1023         5266        1023         6805 miss    5248           3
-   mixed_392_uniform          161  64480    6045   5119    6804 miss    975         5245         975         6802 miss    5245           3
-   mixed_400_uniform          158  63952    5996   5100    6764 miss    957         5203         957         6763 miss    5203           3
-   mixed_408_uniform          155  64784    6073   5164    6856 miss    829         5263         829         6854 miss    5263           3
-   mixed_416_uniform          152  63792    5980   5086    6768 miss    855         5194         855         6764 miss    5185           3
-   mixed_424_uniform          149  64176    6016   5110    6781 miss    759         5212         791         6778 miss    5192           3
-   mixed_432_uniform          146  63664    5969   5080    6716 miss    759         5156         802         6698 miss    5151           4
-   mixed_440_uniform          144  63424    5946   5050    6725 miss    970         5171         970         6714 miss    5161           4
-   mixed_448_uniform          141  63776    5979   5072    6766 miss    858         5188         858         6764 miss    5183           3
-   mixed_456_uniform          139  64768    6072   5154    6841 miss    821         5246         821         6828 miss    5238           3
-   mixed_464_uniform          136  65104    6104   5192    6888 miss    701         5283         829         6869 miss    5274           4
-   mixed_472_uniform          134  63872    5988   5090    6769 miss    927         5206         927         6767 miss    5197           3
-   mixed_480_uniform          132  65216    6114   5198    6891 miss    789         5286         789         6869 miss    5274           3
-   mixed_488_uniform          130  64304    6028   5128    6821 miss    845         5226         845         6814 miss    5226           3
-   mixed_496_uniform          128  64368    6034   5145    6828 miss    909         5255         909         6819 miss    5235           3
-   mixed_504_uniform          125  63280    5932   5040    6720 miss    855         5156         855         6706 miss    5144           3
-   mixed_512_uniform          124  64080    6008   5107    6802 miss    701         5200         829         6791 miss    5192           3
-   string_8_one              2048  28816    2702   3313    4036 miss    957         3590 miss   1306         3911 miss    3384 miss      3
-   string_16_one             2048  46896    4396   5002    5766 miss    994         5311 miss   1218         5593 miss    5083 miss      3
-   string_24_one             2048  62432    5853   6297    7053 miss   1189         6604 miss   1263         6820 miss    6311 miss      3
-   string_32_one             1919  74160    6952   6874    7984 miss   1090         7175 miss   1207         7977 miss    6907           3
-   string_40_one             1535  72032    6753   6442    7683 miss    965         6696        1146         7671 miss    6387           3
-   string_48_one             1279  70128    6574   6064    7439 miss   1069         6273        1133         7437 miss    5956           3
-   string_56_one             1096  68688    6440   5766    7247 miss    711         5959        1117         7238 miss    5671           3
-   string_64_one              959  67584    6336   5523    7164 miss   1055         5688        1095         7160 miss    5524           3
-   string_72_one              853  66960    6278   5345    7114 miss    957         5508         957         7108 miss    5474           3
-   string_80_one              767  67120    6292   5249    7104 miss    674         5494         930         7101 miss    5468           3
-   string_88_one              697  65968    6184   5103    7002 miss    973         5416         973         7002 miss    5393           3
-   string_96_one              682  69776    6542   5357    7397 miss    754         5701         807         7397 miss    5675           3
-   string_104_one             590  65184    6111   4986    6891 miss    751         5336         837         6891 miss    5303           3
-   string_112_one             548  65152    6108   4905    6902 miss    746         5328         810         6893 miss    5303           4
-   string_120_one             546  68688    6440   5117    7272 miss    701         5618         861         7270 miss    5592           3
-   string_128_one             479  65152    6108   4852    6901 miss    735         5340         799         6892 miss    5303           5
+   mixed_312_uniform          203  64912    6086   5159    6867 miss    925         5286         925         6856 miss    5280           3
+   mixed_320_uniform          198  64432    6040   5126    6824 miss    962         5241         962         6796 miss    5241           3
+   mixed_328_uniform          193  64464    6044   5116    6816 miss    967         5244         967         6799 miss    5244           3
+   mixed_336_uniform          188  64512    6048   5140    6825 miss    991         5260         991         6803 miss    5248           3
+   mixed_344_uniform          184  64144    6014   5104    6755 miss    754         5198         797         6741 miss    5192           3
+   mixed_352_uniform          180  64832    6078   5159    6860 miss    885         5273         885         6854 miss    5270           3
+   mixed_360_uniform          176  64816    6076   5166    6865 miss    855         5275         855         6855 miss    5267           3
+   mixed_368_uniform          172  64784    6073   5168    6869 miss    850         5292         850         6855 miss    5263           3
+   mixed_376_uniform          168  64704    6066   5152    6822 miss    778         5240         810         6814 miss    5233           3
+   mixed_384_uniform          165  64512    6048   5130    6820 miss   1023         5269        1023         6805 miss    5248           3
+   mixed_392_uniform          161  64480    6045   5119    6807 miss    975         5245         975         6802 miss    5245           3
+   mixed_400_uniform          158  63952    5996   5100    6765 miss    957         5203         957         6764 miss    5203           3
+   mixed_408_uniform          155  64784    6073   5158    6856 miss    829         5263         829         6854 miss    5263           3
+   mixed_416_uniform          152  63792    5980   5078    6768 miss    855         5194         855         6764 miss    5185           3
+   mixed_424_uniform          149  64176    6016   5108    6781 miss    759         5242         791         6778 miss    5192           3
+   mixed_432_uniform          146  63664    5969   5074    6716 miss    759         5156         802         6698 miss    5151           4
+   mixed_440_uniform          144  63424    5946   5048    6725 miss    970         5183         970         6714 miss    5161           4
+   mixed_448_uniform          141  63776    5979   5068    6766 miss    858         5198         858         6764 miss    5183           3
+   mixed_456_uniform          139  64768    6072   5158    6841 miss    821         5250         821         6828 miss    5238           3
+   mixed_464_uniform          136  65104    6104   5191    6888 miss    701         5290         829         6869 miss    5274           4
+   mixed_472_uniform          134  63872    5988   5088    6769 miss    927         5206         927         6767 miss    5197           3
+   mixed_480_uniform          132  65216    6114   5198    6891 miss    789         5306         789         6869 miss    5274           3
+   mixed_488_uniform          130  64304    6028   5130    6821 miss    845         5226         845         6814 miss    5226           3
+   mixed_496_uniform          128  64368    6034   5140    6831 miss    909         5278         909         6819 miss    5235           3
+   mixed_504_uniform          125  63280    5932   5038    6720 miss    855         5188         855         6706 miss    5144           3
+   mixed_512_uniform          124  64080    6008   5107    6802 miss    701         5203         829         6791 miss    5192           3
+   string_8_one              2048  28816    2702   3305    4035 miss    957         3588 miss   1309         3911 miss    3384 miss      3
+   string_16_one             2048  46896    4396   5003    5763 miss    994         5322 miss   1218         5593 miss    5083 miss      4
+   string_24_one             2048  62432    5853   6308    7047 miss   1189         6586 miss   1263         6826 miss    6311 miss      3
+   string_32_one             1919  74160    6952   6886    7984 miss   1090         7171 miss   1207         7977 miss    6907           3
+   string_40_one             1535  72032    6753   6447    7689 miss    965         6701        1146         7676 miss    6387           3
+   string_48_one             1279  70128    6574   6063    7439 miss   1069         6272        1133         7437 miss    5956           3
+   string_56_one             1096  68688    6440   5763    7247 miss    711         5956        1117         7238 miss    5671           3
+   string_64_one              959  67584    6336   5512    7164 miss   1055         5677        1098         7160 miss    5524           3
+   string_72_one              853  66960    6278   5327    7116 miss    957         5495         957         7110 miss    5474           3
+   string_80_one              767  67120    6292   5258    7104 miss    674         5497         930         7101 miss    5468           3
+   string_88_one              697  65968    6184   5102    7002 miss    973         5416         973         7002 miss    5393           3
+   string_96_one              682  69776    6542   5356    7397 miss    754         5702         807         7397 miss    5675           3
+   string_104_one             590  65184    6111   4971    6891 miss    751         5339         837         6891 miss    5303           3
+   string_112_one             548  65152    6108   4901    6904 miss    746         5330         810         6895 miss    5303           4
+   string_120_one             546  68688    6440   5124    7272 miss    701         5619         861         7270 miss    5592           3
+   string_128_one             479  65152    6108   4847    6901 miss    735         5341         799         6893 miss    5303           5
    string_136_one             450  64672    6063   4831    6861 miss    751         5300         794         6850 miss    5262           3
-   string_144_one             426  64448    6042   4836    6861 miss    970         5300         970         6861 miss    5272           4
-   string_152_one             404  64448    6042   4850    6862 miss    970         5307         970         6859 miss    5272           3
-   string_160_one             383  63968    5997   4826    6820 miss    997         5256         997         6820 miss    5233           4
-   string_168_one             365  63888    5990   4831    6805 miss    925         5249         925         6805 miss    5218           4
-   string_176_one             348  63520    5955   4818    6721 miss    666         5205         879         6721 miss    5179           3
-   string_184_one             356  67456    6324   5122    7192 miss    917         5529         917         7192 miss    5515           3
-   string_192_one             319  64848    6080   4940    6913 miss    882         5326         882         6888 miss    5301           3
-   string_200_one             306  63152    5920   4813    6680 miss    759         5156         791         6680 miss    5138           3
-   string_208_one             315  67120    6292   5136    7100 miss    674         5485         877         7100 miss    5468           3
-   string_216_one             284  63344    5938   4844    6723 miss    887         5195         887         6723 miss    5181           4
-   string_224_one             273  64016    6002   4907    6783 miss    658         5241         882         6762 miss    5220           3
-   string_232_one             264  63344    5938   4859    6724 miss    898         5195         898         6723 miss    5181           3
-   string_240_one             255  63312    5936   4866    6719 miss    871         5186         871         6719 miss    5177           3
-   string_248_one             264  66912    6273   5151    7100 miss    879         5477         879         7100 miss    5468           3
-   string_256_one             255  67200    6300   5180    7100 miss    735         5476         810         7100 miss    5468           3
+   string_144_one             426  64448    6042   4831    6862 miss    970         5301         970         6862 miss    5272           4
+   string_152_one             404  64448    6042   4844    6862 miss    970         5307         970         6859 miss    5272           3
+   string_160_one             383  63968    5997   4823    6820 miss    997         5257         997         6820 miss    5233           4
+   string_168_one             365  63888    5990   4832    6805 miss    925         5249         925         6805 miss    5218           4
+   string_176_one             348  63520    5955   4813    6721 miss    666         5205         879         6721 miss    5179           3
+   string_184_one             356  67456    6324   5128    7192 miss    917         5529         917         7192 miss    5515           3
+   string_192_one             319  64848    6080   4946    6913 miss    882         5326         882         6888 miss    5301           4
+   string_200_one             306  63152    5920   4812    6680 miss    759         5156         791         6680 miss    5138           3
+   string_208_one             315  67120    6292   5130    7100 miss    674         5485         877         7100 miss    5468           3
+   string_216_one             284  63344    5938   4848    6723 miss    887         5195         887         6723 miss    5181           4
+   string_224_one             273  64016    6002   4906    6783 miss    658         5241         882         6762 miss    5220           3
+   string_232_one             264  63344    5938   4860    6724 miss    898         5195         898         6723 miss    5181           3
+   string_240_one             255  63312    5936   4863    6719 miss    871         5186         871         6719 miss    5177           3
+   string_248_one             264  66912    6273   5146    7100 miss    879         5477         879         7100 miss    5468           3
+   string_256_one             255  67200    6300   5178    7100 miss    735         5476         810         7100 miss    5468           3
    string_264_one             232  63568    5960   4904    6728 miss    701         5186         818         6721 miss    5179           3
-   string_272_one             240  66336    6219   5122    7043 miss    837         5437         837         7043 miss    5417           3
+   string_272_one             240  66336    6219   5123    7043 miss    837         5437         837         7043 miss    5417           3
    string_280_one             219  63104    5916   4878    6696 miss    735         5154         789         6680 miss    5138           3
-   string_288_one             227  66816    6264   5171    7064 miss    831         5440         831         7064 miss    5432           3
+   string_288_one             227  66816    6264   5170    7064 miss    831         5440         831         7064 miss    5432           3
    string_296_one             207  63216    5926   4892    6693 miss    802         5151         802         6684 miss    5142           3
-   string_304_one             201  63728    5974   4936    6735 miss    802         5193         802         6725 miss    5183           3
+   string_304_one             201  63728    5974   4938    6736 miss    802         5194         802         6725 miss    5183           3
    string_312_one             196  63248    5930   4902    6724 miss    829         5182         829         6710 miss    5168           2
-   string_320_one             204  66208    6207   5136    7018 miss    751         5393         783         7018 miss    5386           3
-   string_328_one             186  63008    5907   4892    6692 miss    666         5150         858         6680 miss    5138           3
-   string_336_one             182  62960    5902   4892    6705 miss    983         5163         983         6693 miss    5151           3
-   string_344_one             190  66128    6200   5139    7018 miss    701         5403         839         7018 miss    5386           3
-   string_352_one             186  66672    6250   5186    7071 miss    717         5439         802         7059 miss    5427           3
+   string_320_one             204  66208    6207   5132    7018 miss    751         5394         783         7018 miss    5386           3
+   string_328_one             186  63008    5907   4888    6692 miss    666         5150         858         6680 miss    5138           3
+   string_336_one             182  62960    5902   4888    6705 miss    983         5163         983         6693 miss    5151           3
+   string_344_one             190  66128    6200   5141    7018 miss    701         5403         839         7018 miss    5386           3
+   string_352_one             186  66672    6250   5187    7071 miss    717         5439         802         7059 miss    5427           3
    string_360_one             170  62720    5880   4880    6653 miss    821         5111         821         6644 miss    5102           3
-   string_368_one             166  63056    5912   4910    6692 miss    701         5150         818         6680 miss    5138           3
-   string_376_one             163  63088    5914   4914    6684 miss    727         5142         791         6680 miss    5138           3
-   string_384_one             170  66704    6254   5204    7067 miss    743         5435         786         7059 miss    5427           3
+   string_368_one             166  63056    5912   4913    6692 miss    701         5150         818         6680 miss    5138           3
+   string_376_one             163  63088    5914   4917    6684 miss    727         5142         791         6680 miss    5138           3
+   string_384_one             170  66704    6254   5198    7067 miss    743         5435         786         7059 miss    5427           3
    string_392_one             156  61968    5810   4830    6610 miss    658         5068         882         6598 miss    5056           4
    string_400_one             152  62736    5882   4896    6677 miss    829         5135         829         6669 miss    5127           3
-   string_408_one             160  66640    6248   5203    7059 miss    701         5427         829         7059 miss    5427           3
-   string_416_one             157  65552    6146   5118    6977 miss    658         5345         882         6977 miss    5345           3
-   string_424_one             154  66480    6232   5196    7076 miss    951         5444         951         7067 miss    5435           3
-   string_432_one             151  64816    6076   5065    6889 miss    845         5302         845         6883 miss    5296           2
-   string_440_one             148  66448    6230   5194    7068 miss    914         5436         914         7065 miss    5433           3
-   string_448_one             136  62112    5823   4857    6608 miss    751         5066         773         6598 miss    5056           3
-   string_456_one             143  64144    6014   5017    6812 miss    743         5225         786         6808 miss    5221           3
-   string_464_one             141  66224    6208   5181    7021 miss    759         5389         781         7018 miss    5386           3
-   string_472_one             129  62976    5904   4932    6698 miss   1013         5156        1013         6695 miss    5153           3
-   string_480_one             127  62736    5882   4914    6671 miss    829         5129         829         6669 miss    5127           3
-   string_488_one             134  66064    6194   5177    7022 miss    658         5390         882         7018 miss    5386           3
-   string_496_one             132  65888    6177   5165    7018 miss    879         5389         879         7018 miss    5386           3
-   string_504_one             121  63024    5908   4938    6689 miss    674         5147         855         6680 miss    5138           3
-   string_512_one             127  64832    6078   5082    6895 miss    863         5308         863         6886 miss    5299           3
+   string_408_one             160  66640    6248   5204    7059 miss    701         5427         829         7059 miss    5427           3
+   string_416_one             157  65552    6146   5116    6977 miss    658         5345         882         6977 miss    5345           3
+   string_424_one             154  66480    6232   5192    7076 miss    951         5444         951         7067 miss    5435           3
+   string_432_one             151  64816    6076   5062    6889 miss    845         5302         845         6883 miss    5296           2
+   string_440_one             148  66448    6230   5197    7068 miss    914         5436         914         7065 miss    5433           3
+   string_448_one             136  62112    5823   4856    6608 miss    751         5066         773         6598 miss    5056           3
+   string_456_one             143  64144    6014   5018    6812 miss    743         5225         786         6808 miss    5221           3
+   string_464_one             141  66224    6208   5180    7021 miss    759         5389         781         7018 miss    5386           3
+   string_472_one             129  62976    5904   4928    6698 miss   1013         5156        1013         6695 miss    5153           3
+   string_480_one             127  62736    5882   4913    6671 miss    829         5129         829         6669 miss    5127           3
+   string_488_one             134  66064    6194   5178    7022 miss    658         5390         882         7018 miss    5386           3
+   string_496_one             132  65888    6177   5164    7018 miss    879         5389         879         7018 miss    5386           3
+   string_504_one             121  63024    5908   4940    6689 miss    674         5147         855         6680 miss    5138           3
+   string_512_one             127  64832    6078   5084    6895 miss    863         5308         863         6886 miss    5299           3
    width_8_one               2048  24704    2316   1933    2699 miss    735         2223        1098         2699 miss    2223           1
    width_8_uniform           2048  24704    2316   2271    3003 miss    757         2543 miss   1439         2699 miss    2223           3
    width_8_rr2               2048  24704    2316   2956    3652 miss   1194         3214 miss   2197 miss    2699 miss    2223           2
@@ -604,40 +606,40 @@ in 64 KiB.
    width_8_hot               2048  24704    2316   2215    2954 miss    735         2494 miss   1343         2699 miss    2223           3
    width_16_one              2048  41088    3852   2957    4379 miss    735         3336         954         4379 miss    3336           1
    width_16_uniform          2048  41088    3852   3460    4379 miss    757         3732        1439         4379 miss    3336           4
-   width_16_rr2              2048  41088    3852   3980    4676 miss   1109         4238 miss   2197 miss    4379 miss    3336           2
-   width_16_rr4              2048  41088    3852   3981    4731 miss    735         4271 miss   1098         4379 miss    3336           2
+   width_16_rr2              2048  41088    3852   3980    4676 miss   1066         4238 miss   2197 miss    4379 miss    3336           2
+   width_16_rr4              2048  41088    3852   3981    4731 miss    735         4271 miss   1085         4379 miss    3336           2
    width_16_rr8              2048  41088    3852   2957    4379 miss    735         3336         954         4379 miss    3336           1
    width_16_hot              2048  41088    3852   3306    4379 miss    767         3583        1386         4379 miss    3336           2
    width_32_one              1984  70080    6570   4759    7356 miss    949         5681         949         7356 miss    5681           1
    width_32_uniform          1984  70080    6570   5496    7368 miss    959         5738         970         7356 miss    5681           3
    width_32_rr2              1984  70080    6570   7190    7823 miss    949         7409 miss   1887         7356 miss    5681           2
-   width_32_rr4              1984  70080    6570   6230    7481 miss    949         6449        1727         7356 miss    5681           2
+   width_32_rr4              1984  70080    6570   6230    7481 miss    949         6449        1714         7356 miss    5681           2
    width_32_rr8              1984  70080    6570   4951    7356 miss    949         5681         949         7356 miss    5681           2
    width_32_hot              1984  70080    6570   5489    7360 miss    949         5738         949         7356 miss    5681           3
-   width_64_one               992  68960    6465   5439    7437 miss   1050         6015        1050         7425 miss    6002           2
-   width_64_uniform           992  68864    6456   6316    7498 miss    946         6506 miss   1205         7382 miss    5955           4
-   width_64_rr2               992  68960    6465   6255    7557 miss   1050         6424        1231         7425 miss    6002           3
-   width_64_rr4               992  68960    6465   5988    7504 miss   1061         6200        1061         7425 miss    6002           3
-   width_64_rr8               992  68960    6465   6342    7543 miss   1071         6479 miss   1253         7425 miss    6002           3
-   width_64_hot               992  68976    6466   6128    7549 miss   1101         6280        1101         7436 miss    6010           4
-   width_128_one              496  67216    6302   5976    7323 miss    807         6107        1362         7160 miss    5838           3
-   width_128_uniform          496  67232    6303   6187    7208 miss    815         6325 miss   1157         7161 miss    5827           3
-   width_128_rr2              496  67216    6302   6319    7233 miss    786         6425 miss   1138         7160 miss    5838           3
-   width_128_rr4              496  67216    6302   6369    7255 miss    797         6496 miss   1149         7160 miss    5838           3
-   width_128_rr8              496  67216    6302   6316    7254 miss    797         6446 miss   1149         7160 miss    5838           3
-   width_128_hot              496  67248    6304   6288    7239 miss    823         6418 miss   1154         7164 miss    5850           4
-   width_256_one              248  65408    6132   4976    6978 miss    970         5385         970         6978 miss    5349           2
-   width_256_uniform          248  65712    6160   5289    7003 miss    791         5368        1015         7003 miss    5345           3
-   width_256_rr2              248  65408    6132   5141    6978 miss    991         5376         991         6978 miss    5349           3
-   width_256_rr4              248  65408    6132   5218    6978 miss    991         5401         991         6978 miss    5349           3
-   width_256_rr8              248  65408    6132   5181    6981 miss    981         5358         981         6978 miss    5349           3
-   width_256_hot              248  65296    6122   5093    6977 miss    882         5366         882         6977 miss    5333           3
-   width_512_one              124  65232    6116   5002    6912 miss    807         5350         978         6912 miss    5305           2
-   width_512_uniform          124  65408    6132   5108    7012 miss    970         5389         970         7011 miss    5350           3
-   width_512_rr2              124  65232    6116   5005    6916 miss    829         5361        1010         6912 miss    5305           2
-   width_512_rr4              124  65232    6116   5104    6918 miss    818         5347        1010         6912 miss    5305           3
-   width_512_rr8              124  65232    6116   5165    6915 miss    818         5325        1053         6912 miss    5305           3
-   width_512_hot              124  65200    6112   5018    6907 miss    802         5364        1037         6907 miss    5306           3
+   width_64_one               992  68960    6465   5415    7437 miss   1050         6021        1050         7425 miss    6008           2
+   width_64_uniform           992  68864    6456   6302    7501 miss    946         6509 miss   1205         7382 miss    5961           4
+   width_64_rr2               992  68960    6465   6279    7562 miss   1050         6415        1231         7425 miss    6008           3
+   width_64_rr4               992  68960    6465   6007    7510 miss   1061         6217        1061         7425 miss    6008           3
+   width_64_rr8               992  68960    6465   6351    7550 miss   1071         6490 miss   1253         7425 miss    6008           3
+   width_64_hot               992  68976    6466   6109    7552 miss   1101         6289        1101         7436 miss    6016           4
+   width_128_one              496  67216    6302   5978    7328 miss    807         6118        1362         7160 miss    5849           3
+   width_128_uniform          496  67232    6303   6201    7211 miss    815         6325 miss   1157         7161 miss    5839           3
+   width_128_rr2              496  67216    6302   6285    7238 miss    786         6426 miss   1138         7160 miss    5849           3
+   width_128_rr4              496  67216    6302   6354    7260 miss    797         6482 miss   1149         7160 miss    5849           4
+   width_128_rr8              496  67216    6302   6310    7260 miss    797         6440 miss   1149         7160 miss    5849           3
+   width_128_hot              496  67248    6304   6275    7243 miss    823         6415 miss   1154         7164 miss    5862           4
+   width_256_one              248  65408    6132   4974    6978 miss    970         5390         970         6978 miss    5349           2
+   width_256_uniform          248  65712    6160   5297    7004 miss    791         5375        1015         7004 miss    5345           3
+   width_256_rr2              248  65408    6132   5144    6978 miss    991         5381         991         6978 miss    5349           3
+   width_256_rr4              248  65408    6132   5219    6978 miss    991         5407         991         6978 miss    5349           3
+   width_256_rr8              248  65408    6132   5176    6981 miss    981         5362         981         6978 miss    5349           3
+   width_256_hot              248  65296    6122   5090    6977 miss    882         5372         882         6977 miss    5333           3
+   width_512_one              124  65232    6116   4996    6915 miss    807         5365         978         6915 miss    5305           2
+   width_512_uniform          124  65408    6132   5108    7014 miss    970         5403         970         7013 miss    5353           3
+   width_512_rr2              124  65232    6116   5043    6919 miss    829         5374        1010         6915 miss    5305           2
+   width_512_rr4              124  65232    6116   5118    6921 miss    818         5384        1010         6915 miss    5305           3
+   width_512_rr8              124  65232    6116   5177    6920 miss    818         5411        1053         6915 miss    5305           3
+   width_512_hot              124  65200    6112   5027    6913 miss    802         5377        1037         6913 miss    5306           3
    314 workloads, 314 with a miss behind the 1.3 us host, 38 behind the testbench host
 
 Behind the 1.3 us host every workload misses, because the credit loop is
@@ -648,13 +650,13 @@ frees the unit only once its last word has been read, 16 to 32 cycles later.
 A unit is thus outstanding for about 200 cycles, and 8 units (128 words)
 carry at most 0.64 words a cycle, against the 0.667 that 1.0 GB/s needs. With
 a window of 16 units and nothing else changed, 266 of the 314 workloads
-meet the rate (``python3 model/rate.py causes`` at ``9ef4210``). The other
+meet the rate (``python3 model/rate.py causes`` at ``d5e430a``). The other
 48 are the 38 misses below and 10 others that miss by up to
 4.1% (``width_8_one``).
 
 Behind the testbench host, 38 workloads miss. Each is listed below with
 its rate in GB/s as built and with queues of 8 and the proposed map
-(``python3 model/rate.py causes --testbench`` at ``9ef4210`` repeats each
+(``python3 model/rate.py causes --testbench`` at ``d5e430a`` repeats each
 miss with one change made).
 
 .. list-table::
@@ -669,23 +671,23 @@ miss with one change made).
      - centre holds
      - 1.038
    * - ``int32_56_one``
-     - 0.963
+     - 0.958
      - centre holds
      - 1.151
    * - ``int32_72_one``
-     - 0.942
+     - 0.936
      - centre holds
      - 1.151
    * - ``int32_112_one``
-     - 0.703
+     - 0.702
      - centre holds
      - 1.154
    * - ``int32_144_one``
-     - 0.674
+     - 0.673
      - centre holds
      - 1.151
    * - ``int32_224_one``
-     - 0.745
+     - 0.743
      - centre holds
      - 1.152
    * - ``mixed_8_uniform``
@@ -697,17 +699,17 @@ miss with one change made).
      - centre holds
      - 1.032
    * - ``mixed_48_uniform``
-     - 0.943
+     - 0.940
      - centre holds
-     - 1.072
+     - 1.071
    * - ``mixed_56_uniform``
-     - 0.974
+     - 0.971
      - centre holds
-     - 1.083
+     - 1.082
    * - ``mixed_64_uniform``
-     - 0.997
+     - 0.998
      - centre holds
-     - 1.086
+     - 1.084
    * - ``string_32_one``
      - 0.969
      - centre holds
@@ -739,37 +741,37 @@ miss with one change made).
    * - ``width_64_uniform``
      - 0.992
      - centre holds
-     - 1.084
+     - 1.083
    * - ``width_64_rr8``
-     - 0.998
+     - 0.996
      - centre holds
-     - 1.077
+     - 1.076
    * - ``width_128_uniform``
      - 0.997
      - centre holds
-     - 1.082
+     - 1.079
    * - ``width_128_rr2``
      - 0.981
      - centre holds
-     - 1.079
+     - 1.077
    * - ``width_128_rr4``
-     - 0.970
+     - 0.972
      - centre holds
-     - 1.079
+     - 1.077
    * - ``width_128_rr8``
-     - 0.978
+     - 0.979
      - centre holds
-     - 1.079
+     - 1.077
    * - ``width_128_hot``
-     - 0.982
+     - 0.983
      - centre holds
-     - 1.078
+     - 1.075
    * - ``mixed_16_uniform``
-     - 0.744
+     - 0.740
      - tail groups, centre holds
      - 0.902
    * - ``mixed_24_uniform``
-     - 0.781
+     - 0.784
      - tail groups, centre holds
      - 0.913
    * - ``mixed_32_uniform``
@@ -781,11 +783,11 @@ miss with one change made).
      - tail groups, centre holds
      - 0.798
    * - ``string_16_one``
-     - 0.828
+     - 0.826
      - tail groups, centre holds
      - 0.865
    * - ``string_24_one``
-     - 0.886
+     - 0.889
      - tail groups, centre holds
      - 0.927
    * - ``narrow_bytes_8``
@@ -851,7 +853,7 @@ The causes are these.
 The full-length Verilator runs of ``make fullrate`` were set beside the
 model on the same batches (``runs/ratemodel.md``). Of the 108 workloads whose
 runs ended without a checker error, the model's rate is within 3% of the
-RTL's for 97, and both put the same 46 workloads below 1.0 GB/s and 61 above
+RTL's for 99, and both put the same 46 workloads below 1.0 GB/s and 61 above
 it, with one that differs (``mixed_136_rr2``, 0.996 GB/s in the RTL and 1.029
 in the model). The model is fastest against the RTL on followed batches of
 narrow columns, by up to 9.8% (``bytes_32_one``). Both put the first block of

@@ -16,6 +16,7 @@ be set beside the full-length Verilator runs of `make fullrate`.
 | value words | one word staged at a time | the chunker holds 8 words, sets leave through 2 output registers and scatter queues of 4 | `rtl/core/front_chunker.sv`, `rtl/core/scatter_lane.sv` |
 | batches in the front end | a batch starts once the batch two before has released every slice | the next header is read only after `batch_end` | `rtl/core/batch_parser.sv` |
 | section change | none | 1 idle cycle, 2 or 3 after a section of one or two words, wide and variable sections wait for the chunker to empty | `rtl/core/batch_parser.sv` |
+| row streams | none | the first chunks of a wide or variable section leave 6 cycles after it starts | `rtl/core/meta_lane.sv`, `rtl/core/front_chunker.sv` |
 | prefix sum | `ceil(P / 4) + 4` cycles | `bases_valid` 79 cycles after the last row-size word, block table entries one a cycle from `rows_done` + 10 | `rtl/core/cursor_engine.sv` |
 | slices | pooled over the four lanes | each metadata lane emits its own, in slice order, and waits on the ring's four slices a row | `rtl/core/meta_lane.sv` |
 | ingress | words released as they arrive, 6-unit window | frames of up to 32 words released 15 cycles after their CRC word through the output slots, 8-unit window | `rtl/link/ingress_fifo.sv`, `rtl/c2r_pkg.sv` |
@@ -36,8 +37,8 @@ window is 8 units.
 
 ## Runs
 
-All at `9ef4210`, on 3 processes, except the bank sweep at `89d52a2`, whose
-code is unchanged since.
+All at `d5e430a`, on 2 or 3 processes, except the bank sweep at `89d52a2`,
+whose code is unchanged since.
 
     python3 model/rate.py rates             (make rate)
     python3 model/rate.py causes
@@ -48,9 +49,9 @@ code is unchanged since.
 
     round trip 28 cycles, period of each miss with one change made
     workload                 allowed  built        queues of 8 egress at the seal       no work gate       window of 16         core alone
-    int32_144_one               6339   9405          5509               9405 miss          9376 miss          9405 miss          9376 miss
+    int32_144_one               6339   9417          5509               9417 miss          9388 miss          9417 miss          9388 miss
     narrow_bytes_32             6924  10146         10146 miss          6321              10906 miss         10146 miss          9773 miss
-    string_8_one                2702   3590          3384 miss          3590 miss          3513 miss          3589 miss          3313 miss
+    string_8_one                2702   3588          3384 miss          3588 miss          3513 miss          3591 miss          3305 miss
 
 Behind the host of the assumed 1.3 us round trip every workload misses. A
 unit is outstanding for about 200 cycles (122 to the host, 41 for its frame,
@@ -60,7 +61,7 @@ nothing else changed 266 workloads pass. This is a miss of the design as
 built that the plan's word-by-word release did not have.
 
 Behind the testbench host 38 workloads miss, by up to 33% (`int32_144_one`
-at 0.674 GB/s). Queues of 8 with the proposed map fix 25 of them, the centre
+at 0.673 GB/s). Queues of 8 with the proposed map fix 25 of them, the centre
 holds. The other 13 miss for tail groups (`string_8_one` and neighbours,
 `mixed_16` to `mixed_32_uniform`), followed egress holds (`narrow_bytes_8`,
 `narrow_shorts_8`, `narrow_bytes_32`) and slices after the last word
@@ -109,38 +110,38 @@ when none is named.
 | int32_16_one | 1.160 | 0.872 | 1.145 | 1.145 |
 | int32_24_one | 1.161 | 0.883 | 1.150 | 1.150 |
 | int32_32_one | 1.162 | 0.889 | 1.153 | 1.153 |
-| int32_40_one | 1.162 | 0.890 | 1.153 | 1.153 |
-| int32_48_one | 1.162 | 0.881 | 1.020 | 1.152 |
-| int32_56_one | 1.163 | 0.865 | 0.963 | 1.151 |
+| int32_40_one | 1.162 | 0.890 | 1.151 | 1.153 |
+| int32_48_one | 1.162 | 0.881 | 1.016 | 1.152 |
+| int32_56_one | 1.163 | 0.864 | 0.958 | 1.151 |
 | int32_64_one | 1.162 | 0.886 | 1.153 | 1.153 |
-| int32_72_one | 1.163 | 0.859 | 0.942 | 1.151 |
-| int32_80_one | 1.162 | 0.881 | 1.078 | 1.151 |
-| int32_88_one | 1.160 | 0.883 | 1.151 | 1.151 |
-| int32_96_one | 1.161 | 0.878 | 1.049 | 1.151 |
+| int32_72_one | 1.163 | 0.858 | 0.936 | 1.151 |
+| int32_80_one | 1.162 | 0.881 | 1.071 | 1.151 |
+| int32_88_one | 1.160 | 0.883 | 1.149 | 1.151 |
+| int32_96_one | 1.161 | 0.878 | 1.038 | 1.151 |
 | int32_104_one | 1.163 | 0.882 | 1.150 | 1.150 |
-| int32_112_one | 1.160 | 0.692 | 0.703 | 1.154 |
+| int32_112_one | 1.160 | 0.692 | 0.702 | 1.154 |
 | int32_120_one | 1.160 | 0.886 | 1.151 | 1.151 |
 | int32_128_one | 1.162 | 0.882 | 1.152 | 1.152 |
 | int32_136_one | 1.163 | 0.886 | 1.150 | 1.150 |
-| int32_144_one | 1.163 | 0.663 | 0.674 | 1.151 |
-| int32_152_one | 1.161 | 0.882 | 1.150 | 1.150 |
+| int32_144_one | 1.163 | 0.662 | 0.673 | 1.151 |
+| int32_152_one | 1.161 | 0.882 | 1.122 | 1.150 |
 | int32_160_one | 1.162 | 0.884 | 1.152 | 1.152 |
-| int32_168_one | 1.160 | 0.881 | 1.096 | 1.150 |
-| int32_176_one | 1.164 | 0.876 | 1.048 | 1.150 |
-| int32_184_one | 1.160 | 0.881 | 1.141 | 1.150 |
-| int32_192_one | 1.160 | 0.875 | 1.042 | 1.150 |
-| int32_200_one | 1.160 | 0.878 | 1.146 | 1.150 |
+| int32_168_one | 1.160 | 0.880 | 1.068 | 1.150 |
+| int32_176_one | 1.164 | 0.876 | 1.031 | 1.150 |
+| int32_184_one | 1.160 | 0.880 | 1.112 | 1.150 |
+| int32_192_one | 1.160 | 0.875 | 1.027 | 1.150 |
+| int32_200_one | 1.160 | 0.877 | 1.115 | 1.150 |
 | int32_208_one | 1.163 | 0.883 | 1.151 | 1.151 |
-| int32_216_one | 1.161 | 0.878 | 1.074 | 1.149 |
-| int32_224_one | 1.161 | 0.731 | 0.745 | 1.152 |
-| int32_232_one | 1.162 | 0.878 | 1.142 | 1.151 |
-| int32_240_one | 1.161 | 0.878 | 1.149 | 1.149 |
+| int32_216_one | 1.161 | 0.877 | 1.042 | 1.149 |
+| int32_224_one | 1.161 | 0.729 | 0.743 | 1.152 |
+| int32_232_one | 1.162 | 0.878 | 1.100 | 1.151 |
+| int32_240_one | 1.161 | 0.878 | 1.146 | 1.149 |
 | int32_248_one | 1.162 | 0.877 | 1.151 | 1.151 |
 | int32_256_one | 1.162 | 0.878 | 1.152 | 1.152 |
 | int32_264_one | 1.163 | 0.882 | 1.150 | 1.150 |
 | int32_272_one | 1.163 | 0.881 | 1.150 | 1.150 |
 | int32_280_one | 1.163 | 0.882 | 1.150 | 1.150 |
-| int32_288_one | 1.161 | 0.880 | 1.089 | 1.152 |
+| int32_288_one | 1.161 | 0.879 | 1.077 | 1.152 |
 | int32_296_one | 1.161 | 0.894 | 1.155 | 1.155 |
 | int32_304_one | 1.162 | 0.889 | 1.152 | 1.152 |
 | int32_312_one | 1.160 | 0.881 | 1.150 | 1.150 |
@@ -160,7 +161,7 @@ when none is named.
 | int32_424_one | 1.159 | 0.879 | 1.149 | 1.149 |
 | int32_432_one | 1.162 | 0.879 | 1.150 | 1.150 |
 | int32_440_one | 1.163 | 0.878 | 1.150 | 1.150 |
-| int32_448_one | 1.163 | 0.883 | 1.103 | 1.152 |
+| int32_448_one | 1.163 | 0.883 | 1.092 | 1.152 |
 | int32_456_one | 1.163 | 0.879 | 1.149 | 1.149 |
 | int32_464_one | 1.163 | 0.888 | 1.151 | 1.151 |
 | int32_472_one | 1.163 | 0.877 | 1.149 | 1.149 |
@@ -234,81 +235,81 @@ when none is named.
 | int64_504_uniform | 1.152 | 0.886 | 1.152 | 1.152 |
 | int64_512_uniform | 1.152 | 0.887 | 1.151 | 1.151 |
 | mixed_8_uniform | 1.096 | 0.756 | 0.886 | 1.038 |
-| mixed_16_uniform | 1.004 | 0.679 | 0.744 | 0.902 |
-| mixed_24_uniform | 0.993 | 0.729 | 0.781 | 0.913 |
-| mixed_32_uniform | 1.039 | 0.799 | 0.849 | 0.971 |
+| mixed_16_uniform | 1.004 | 0.677 | 0.740 | 0.902 |
+| mixed_24_uniform | 0.993 | 0.730 | 0.784 | 0.913 |
+| mixed_32_uniform | 1.039 | 0.801 | 0.849 | 0.971 |
 | mixed_40_uniform | 1.057 | 0.841 | 0.894 | 1.032 |
-| mixed_48_uniform | 1.078 | 0.879 | 0.943 | 1.072 |
-| mixed_56_uniform | 1.089 | 0.881 | 0.974 | 1.083 |
-| mixed_64_uniform | 1.094 | 0.879 | 0.997 | 1.086 |
-| mixed_72_uniform | 1.103 | 0.880 | 1.013 | 1.095 |
+| mixed_48_uniform | 1.078 | 0.879 | 0.940 | 1.071 |
+| mixed_56_uniform | 1.089 | 0.881 | 0.971 | 1.082 |
+| mixed_64_uniform | 1.094 | 0.878 | 0.998 | 1.084 |
+| mixed_72_uniform | 1.103 | 0.880 | 1.011 | 1.095 |
 | mixed_80_uniform | 1.107 | 0.880 | 1.036 | 1.100 |
-| mixed_88_uniform | 1.115 | 0.886 | 1.054 | 1.111 |
-| mixed_96_uniform | 1.116 | 0.885 | 1.046 | 1.111 |
-| mixed_104_uniform | 1.122 | 0.882 | 1.068 | 1.114 |
+| mixed_88_uniform | 1.115 | 0.885 | 1.055 | 1.110 |
+| mixed_96_uniform | 1.116 | 0.884 | 1.048 | 1.110 |
+| mixed_104_uniform | 1.122 | 0.881 | 1.067 | 1.113 |
 | mixed_112_uniform | 1.122 | 0.887 | 1.077 | 1.119 |
-| mixed_120_uniform | 1.124 | 0.886 | 1.086 | 1.121 |
-| mixed_128_uniform | 1.126 | 0.887 | 1.082 | 1.126 |
-| mixed_136_uniform | 1.128 | 0.885 | 1.082 | 1.121 |
-| mixed_144_uniform | 1.132 | 0.884 | 1.087 | 1.125 |
-| mixed_152_uniform | 1.132 | 0.883 | 1.117 | 1.126 |
-| mixed_160_uniform | 1.136 | 0.889 | 1.125 | 1.135 |
-| mixed_168_uniform | 1.135 | 0.887 | 1.123 | 1.132 |
-| mixed_176_uniform | 1.145 | 0.885 | 1.125 | 1.138 |
-| mixed_184_uniform | 1.154 | 0.887 | 1.146 | 1.156 |
-| mixed_192_uniform | 1.154 | 0.892 | 1.153 | 1.158 |
-| mixed_200_uniform | 1.153 | 0.884 | 1.153 | 1.153 |
+| mixed_120_uniform | 1.124 | 0.886 | 1.086 | 1.119 |
+| mixed_128_uniform | 1.126 | 0.887 | 1.082 | 1.125 |
+| mixed_136_uniform | 1.128 | 0.884 | 1.081 | 1.120 |
+| mixed_144_uniform | 1.132 | 0.884 | 1.086 | 1.124 |
+| mixed_152_uniform | 1.132 | 0.882 | 1.116 | 1.126 |
+| mixed_160_uniform | 1.136 | 0.889 | 1.125 | 1.134 |
+| mixed_168_uniform | 1.135 | 0.887 | 1.122 | 1.131 |
+| mixed_176_uniform | 1.145 | 0.885 | 1.126 | 1.138 |
+| mixed_184_uniform | 1.154 | 0.887 | 1.145 | 1.155 |
+| mixed_192_uniform | 1.154 | 0.891 | 1.153 | 1.158 |
+| mixed_200_uniform | 1.153 | 0.884 | 1.152 | 1.153 |
 | mixed_208_uniform | 1.157 | 0.887 | 1.153 | 1.153 |
 | mixed_216_uniform | 1.155 | 0.887 | 1.153 | 1.153 |
-| mixed_224_uniform | 1.157 | 0.887 | 1.153 | 1.153 |
-| mixed_232_uniform | 1.157 | 0.889 | 1.159 | 1.159 |
-| mixed_240_uniform | 1.158 | 0.886 | 1.153 | 1.153 |
-| mixed_248_uniform | 1.157 | 0.877 | 1.158 | 1.159 |
+| mixed_224_uniform | 1.157 | 0.886 | 1.153 | 1.153 |
+| mixed_232_uniform | 1.157 | 0.888 | 1.159 | 1.159 |
+| mixed_240_uniform | 1.158 | 0.885 | 1.153 | 1.153 |
+| mixed_248_uniform | 1.157 | 0.877 | 1.157 | 1.159 |
 | mixed_256_uniform | 1.157 | 0.885 | 1.153 | 1.153 |
 | mixed_264_uniform | 1.156 | 0.890 | 1.159 | 1.159 |
 | mixed_272_uniform | 1.156 | 0.892 | 1.159 | 1.159 |
 | mixed_280_uniform | 1.158 | 0.891 | 1.158 | 1.158 |
-| mixed_288_uniform | 1.160 | 0.889 | 1.156 | 1.157 |
+| mixed_288_uniform | 1.160 | 0.888 | 1.156 | 1.157 |
 | mixed_296_uniform | 1.156 | 0.885 | 1.152 | 1.152 |
 | mixed_304_uniform | 1.160 | 0.889 | 1.157 | 1.157 |
-| mixed_312_uniform | 1.159 | 0.886 | 1.152 | 1.153 |
+| mixed_312_uniform | 1.159 | 0.886 | 1.151 | 1.153 |
 | mixed_320_uniform | 1.158 | 0.885 | 1.152 | 1.152 |
 | mixed_328_uniform | 1.158 | 0.887 | 1.153 | 1.153 |
 | mixed_336_uniform | 1.157 | 0.886 | 1.150 | 1.152 |
 | mixed_344_uniform | 1.159 | 0.890 | 1.157 | 1.158 |
 | mixed_352_uniform | 1.161 | 0.886 | 1.153 | 1.153 |
 | mixed_360_uniform | 1.161 | 0.885 | 1.152 | 1.154 |
-| mixed_368_uniform | 1.161 | 0.884 | 1.149 | 1.154 |
+| mixed_368_uniform | 1.161 | 0.884 | 1.148 | 1.154 |
 | mixed_376_uniform | 1.159 | 0.889 | 1.158 | 1.159 |
 | mixed_384_uniform | 1.158 | 0.887 | 1.148 | 1.152 |
 | mixed_392_uniform | 1.158 | 0.888 | 1.153 | 1.153 |
 | mixed_400_uniform | 1.158 | 0.886 | 1.152 | 1.152 |
 | mixed_408_uniform | 1.161 | 0.886 | 1.154 | 1.154 |
 | mixed_416_uniform | 1.160 | 0.884 | 1.151 | 1.153 |
-| mixed_424_uniform | 1.158 | 0.887 | 1.154 | 1.159 |
+| mixed_424_uniform | 1.158 | 0.887 | 1.148 | 1.159 |
 | mixed_432_uniform | 1.158 | 0.889 | 1.158 | 1.159 |
-| mixed_440_uniform | 1.158 | 0.884 | 1.150 | 1.152 |
-| mixed_448_uniform | 1.161 | 0.884 | 1.152 | 1.154 |
+| mixed_440_uniform | 1.158 | 0.884 | 1.147 | 1.152 |
+| mixed_448_uniform | 1.161 | 0.884 | 1.150 | 1.154 |
 | mixed_456_uniform | 1.156 | 0.888 | 1.157 | 1.159 |
-| mixed_464_uniform | 1.159 | 0.886 | 1.155 | 1.157 |
+| mixed_464_uniform | 1.159 | 0.886 | 1.154 | 1.157 |
 | mixed_472_uniform | 1.158 | 0.885 | 1.150 | 1.152 |
-| mixed_480_uniform | 1.157 | 0.887 | 1.157 | 1.159 |
+| mixed_480_uniform | 1.157 | 0.887 | 1.152 | 1.159 |
 | mixed_488_uniform | 1.160 | 0.884 | 1.153 | 1.153 |
-| mixed_496_uniform | 1.158 | 0.884 | 1.148 | 1.153 |
-| mixed_504_uniform | 1.159 | 0.883 | 1.151 | 1.153 |
+| mixed_496_uniform | 1.158 | 0.883 | 1.143 | 1.153 |
+| mixed_504_uniform | 1.159 | 0.883 | 1.143 | 1.153 |
 | mixed_512_uniform | 1.159 | 0.883 | 1.155 | 1.157 |
-| string_8_one | 0.925 | 0.669 | 0.753 | 0.798 |
-| string_16_one | 0.956 | 0.762 | 0.828 | 0.865 |
-| string_24_one | 1.001 | 0.830 | 0.886 | 0.927 |
+| string_8_one | 0.925 | 0.670 | 0.753 | 0.798 |
+| string_16_one | 0.956 | 0.763 | 0.826 | 0.865 |
+| string_24_one | 1.001 | 0.831 | 0.889 | 0.927 |
 | string_32_one | 1.073 | 0.871 | 0.969 | 1.007 |
-| string_40_one | 1.122 | 0.879 | 1.009 | 1.057 |
+| string_40_one | 1.122 | 0.878 | 1.008 | 1.057 |
 | string_48_one | 1.153 | 0.884 | 1.048 | 1.104 |
 | string_56_one | 1.156 | 0.889 | 1.081 | 1.136 |
-| string_64_one | 1.154 | 0.884 | 1.114 | 1.147 |
-| string_72_one | 1.156 | 0.882 | 1.140 | 1.147 |
+| string_64_one | 1.154 | 0.884 | 1.116 | 1.147 |
+| string_72_one | 1.156 | 0.882 | 1.142 | 1.147 |
 | string_80_one | 1.158 | 0.886 | 1.145 | 1.151 |
 | string_88_one | 1.156 | 0.883 | 1.142 | 1.147 |
-| string_96_one | 1.157 | 0.884 | 1.148 | 1.153 |
+| string_96_one | 1.157 | 0.884 | 1.147 | 1.153 |
 | string_104_one | 1.157 | 0.887 | 1.145 | 1.152 |
 | string_112_one | 1.158 | 0.885 | 1.146 | 1.152 |
 | string_120_one | 1.159 | 0.886 | 1.146 | 1.152 |
@@ -379,34 +380,34 @@ when none is named.
 | width_32_rr4 | 1.161 | 0.878 | 1.019 | 1.156 |
 | width_32_rr8 | 1.161 | 0.893 | 1.156 | 1.156 |
 | width_32_hot | 1.161 | 0.893 | 1.145 | 1.156 |
-| width_64_one | 1.088 | 0.869 | 1.075 | 1.077 |
-| width_64_uniform | 1.092 | 0.861 | 0.992 | 1.084 |
-| width_64_rr2 | 1.088 | 0.855 | 1.006 | 1.077 |
-| width_64_rr4 | 1.088 | 0.862 | 1.043 | 1.077 |
-| width_64_rr8 | 1.088 | 0.857 | 0.998 | 1.077 |
-| width_64_hot | 1.087 | 0.857 | 1.030 | 1.076 |
-| width_128_one | 1.085 | 0.861 | 1.032 | 1.079 |
-| width_128_uniform | 1.087 | 0.874 | 0.997 | 1.082 |
-| width_128_rr2 | 1.085 | 0.871 | 0.981 | 1.079 |
-| width_128_rr4 | 1.085 | 0.869 | 0.970 | 1.079 |
-| width_128_rr8 | 1.085 | 0.869 | 0.978 | 1.079 |
-| width_128_hot | 1.084 | 0.871 | 0.982 | 1.078 |
-| width_256_one | 1.155 | 0.879 | 1.139 | 1.146 |
-| width_256_uniform | 1.145 | 0.880 | 1.148 | 1.152 |
-| width_256_rr2 | 1.155 | 0.879 | 1.141 | 1.146 |
-| width_256_rr4 | 1.155 | 0.879 | 1.135 | 1.146 |
+| width_64_one | 1.088 | 0.869 | 1.074 | 1.076 |
+| width_64_uniform | 1.092 | 0.861 | 0.992 | 1.083 |
+| width_64_rr2 | 1.088 | 0.855 | 1.008 | 1.076 |
+| width_64_rr4 | 1.088 | 0.861 | 1.040 | 1.076 |
+| width_64_rr8 | 1.088 | 0.856 | 0.996 | 1.076 |
+| width_64_hot | 1.087 | 0.856 | 1.028 | 1.075 |
+| width_128_one | 1.085 | 0.860 | 1.030 | 1.077 |
+| width_128_uniform | 1.087 | 0.874 | 0.997 | 1.079 |
+| width_128_rr2 | 1.085 | 0.871 | 0.981 | 1.077 |
+| width_128_rr4 | 1.085 | 0.868 | 0.972 | 1.077 |
+| width_128_rr8 | 1.085 | 0.868 | 0.979 | 1.077 |
+| width_128_hot | 1.084 | 0.870 | 0.983 | 1.075 |
+| width_256_one | 1.155 | 0.879 | 1.138 | 1.146 |
+| width_256_uniform | 1.145 | 0.879 | 1.146 | 1.152 |
+| width_256_rr2 | 1.155 | 0.879 | 1.140 | 1.146 |
+| width_256_rr4 | 1.155 | 0.879 | 1.134 | 1.146 |
 | width_256_rr8 | 1.155 | 0.878 | 1.144 | 1.146 |
-| width_256_hot | 1.157 | 0.877 | 1.141 | 1.148 |
-| width_512_one | 1.153 | 0.885 | 1.143 | 1.153 |
-| width_512_uniform | 1.145 | 0.875 | 1.138 | 1.146 |
-| width_512_rr2 | 1.153 | 0.884 | 1.141 | 1.153 |
-| width_512_rr4 | 1.153 | 0.884 | 1.144 | 1.153 |
-| width_512_rr8 | 1.153 | 0.884 | 1.149 | 1.153 |
-| width_512_hot | 1.154 | 0.885 | 1.139 | 1.152 |
+| width_256_hot | 1.157 | 0.877 | 1.140 | 1.148 |
+| width_512_one | 1.153 | 0.884 | 1.140 | 1.153 |
+| width_512_uniform | 1.145 | 0.874 | 1.135 | 1.146 |
+| width_512_rr2 | 1.153 | 0.884 | 1.138 | 1.153 |
+| width_512_rr4 | 1.153 | 0.884 | 1.136 | 1.153 |
+| width_512_rr8 | 1.153 | 0.884 | 1.130 | 1.153 |
+| width_512_hot | 1.154 | 0.884 | 1.137 | 1.152 |
 
 ## Tests
 
-`python3 -m pytest -q model/tests` passes (114). Each new test of the model
+`python3 -m pytest -q model/tests` passes (115). Each new test of the model
 failed on a planted fault in a copy of `model/`, one fault at a time, and
 passed again without it.
 
@@ -423,11 +424,12 @@ passed again without it.
 | `test_gate_bounds_queued_work_behind_the_last_word` | the gate always open |
 | `test_bank_queues_absorb_a_conflicting_column` | `queue_depth` ignored |
 | `test_idle_frames_open_the_fallback_grant` | no idle frames (the run does not finish) |
+| `test_each_wide_section_waits_for_its_row_streams` | no row stream restart |
 
 ## Not modelled
 
-- The row streams' start at each wide or variable section and the chunker's
-  wait for records, so a wide word always costs one chunker cycle.
+- The chunker's wait for row records inside a section, so a wide word costs
+  one chunker cycle once its section has started.
 - The bitmap plane merges and their wait two null bytes back, the row-size
   queues' stall and the parser's cycles after a fault.
 - The egress builder's block order beyond a simple watermark per partition,
@@ -461,12 +463,12 @@ commit's `tests/fullrate/known_misses.txt`.
 
 The model's figures were taken on the same four-batch trains with the same
 rate definition (first to last payload word at the pins), behind the
-testbench host (`round_trip=rm.TESTBENCH_ROUND_TRIP_CYCLES`), at `9ef4210`.
+testbench host (`round_trip=rm.TESTBENCH_ROUND_TRIP_CYCLES`), at `d5e430a`.
 The runner of `0ce5968` still gives the model of `abfe708` with queues of 16,
 shown for comparison.
 
 Of the 108 workloads with an RTL figure, the model's rate is within 1% of the
-RTL's for 57 and within 3% for 97. Both put 46 workloads below 1.0 GB/s and
+RTL's for 58 and within 3% for 99. Both put 46 workloads below 1.0 GB/s and
 61 above it. `mixed_136_rr2` differs, at 0.996 GB/s in the RTL and 1.029 in
 the model. The model of `abfe708` put 16 of the RTL's 47 below 1.0 GB/s.
 
@@ -481,15 +483,18 @@ The model is fast by 3% to 10% on three kinds of workload:
   spends 29% of the cycles of `bytes_8_one` with the parser waiting for the
   batch end, 29% with the crossbar held by the egress and 43% with the work
   gate closed. The cause was not traced.
-- Rows of 256 and 512 bytes over several partitions (`width_512_rr8` +5.2%,
-  `width_256_uniform` +3.2%). Not traced.
-- `int32_144_uniform` (+3.1%) and `mixed_136_rr2` (+3.3%). Not traced.
+- Rows of 256 and 512 bytes over several partitions (`width_512_rr8` +4.2%,
+  `width_256_uniform` +3.1%). The RTL spends 5.5% of the cycles of
+  `width_512_rr8` in section changes. Starting each wide or variable
+  section's chunks 6 cycles late for the row streams' restart took this
+  workload from +5.2% to +4.2% and is kept. The rest was not traced.
+- `mixed_136_rr2` (+3.3%). Not traced.
 
-The model's first-block latencies are 94 ns shorter than the RTL's at the
+The model's first-block latencies are 100 ns shorter than the RTL's at the
 median. Both put `width_8_rr2`, `width_16_rr2` and `int32_144_one` beyond
 2 us, and the model also `offset_145_one` and `offset_145_rr2` (2,213 and
-2,277 ns, against 1,638 and 1,650 ns in the RTL). The model's latency of
-`width_8_rr2` is 2,197 ns against 2,529 ns.
+2,277 ns, against 1,638 and 1,650 ns in the RTL). The model's latencies of
+`width_8_rr2` and `width_16_rr2` are 2,197 ns against 2,529 and 2,537 ns.
 
 | Workload | RTL GB/s | Model GB/s | Difference | Model at `abfe708` | RTL first block ns | Model first block ns |
 |---|---|---|---|---|---|---|
@@ -505,84 +510,84 @@ median. Both put `width_8_rr2`, `width_16_rr2` and `int32_144_one` beyond
 | width_16_hot | 1.075 | 1.071 | -0.3% | 1.160 | 1670 | 1429 |
 | mixed_24_one | 0.861 | 0.864 | +0.4% | 0.993 | 1484 | 1303 |
 | mixed_24_uniform | 0.773 | 0.779 | +0.8% | 0.991 | 1501 | 1314 |
-| mixed_24_rr2 | 0.771 | 0.773 | +0.2% | 0.989 | 1497 | 1386 |
-| mixed_24_rr8 | 0.783 | 0.787 | +0.6% | 0.991 | 1596 | 1378 |
-| mixed_24_hot | 0.789 | 0.795 | +0.8% | 0.991 | 1552 | 1349 |
+| mixed_24_rr2 | 0.771 | 0.772 | +0.1% | 0.989 | 1497 | 1386 |
+| mixed_24_rr8 | 0.783 | 0.789 | +0.8% | 0.991 | 1596 | 1378 |
+| mixed_24_hot | 0.789 | 0.794 | +0.7% | 0.991 | 1552 | 1349 |
 | width_32_one | 1.161 | 1.160 | -0.1% | 1.162 | 896 | 951 |
 | width_32_uniform | 1.132 | 1.131 | -0.1% | 1.161 | 1409 | 1439 |
 | width_32_rr2 | 1.161 | 1.160 | -0.1% | 1.162 | 896 | 951 |
 | width_32_rr8 | 1.161 | 1.160 | -0.1% | 1.162 | 896 | 951 |
 | width_32_hot | 1.157 | 1.157 | -0.1% | 1.162 | 928 | 1055 |
-| mixed_40_one | 0.962 | 0.963 | +0.1% | 1.062 | 1406 | 1210 |
+| mixed_40_one | 0.962 | 0.964 | +0.2% | 1.062 | 1406 | 1210 |
 | mixed_40_uniform | 0.894 | 0.901 | +0.7% | 1.064 | 1406 | 1199 |
-| mixed_40_rr2 | 0.904 | 0.911 | +0.8% | 1.063 | 1376 | 1189 |
-| mixed_40_rr8 | 0.882 | 0.894 | +1.4% | 1.062 | 1425 | 1199 |
-| mixed_40_hot | 0.906 | 0.912 | +0.7% | 1.061 | 1363 | 1170 |
+| mixed_40_rr2 | 0.904 | 0.911 | +0.7% | 1.063 | 1376 | 1189 |
+| mixed_40_rr8 | 0.882 | 0.894 | +1.3% | 1.062 | 1425 | 1199 |
+| mixed_40_hot | 0.906 | 0.913 | +0.8% | 1.061 | 1363 | 1170 |
 | mixed_48_one | 1.001 | 1.005 | +0.4% | 1.076 | 1396 | 1218 |
-| mixed_48_uniform | 0.929 | 0.939 | +1.1% | 1.076 | 1475 | 1247 |
-| mixed_48_rr2 | 0.947 | 0.953 | +0.6% | 1.077 | 1390 | 1237 |
-| mixed_48_rr8 | 0.934 | 0.943 | +1.0% | 1.077 | 1465 | 1285 |
-| mixed_48_hot | 0.945 | 0.952 | +0.7% | 1.075 | 1404 | 1181 |
-| width_64_one | 1.066 | 1.077 | +1.0% | 1.091 | 1196 | 1165 |
-| width_64_uniform | 0.984 | 0.991 | +0.7% | 1.089 | 1604 | 1354 |
-| width_64_rr2 | 0.978 | 0.991 | +1.3% | 1.090 | 1505 | 1591 |
-| width_64_rr8 | 0.888 | 0.899 | +1.2% | 1.091 | 1577 | 1349 |
-| width_64_hot | 1.010 | 1.017 | +0.7% | 1.088 | 1377 | 1285 |
-| mixed_96_one | 1.096 | 1.103 | +0.6% | 1.117 | 1301 | 1266 |
-| mixed_96_uniform | 1.046 | 1.054 | +0.8% | 1.116 | 1503 | 1202 |
-| mixed_96_rr2 | 1.005 | 1.025 | +2.0% | 1.116 | 1459 | 1223 |
-| mixed_96_rr8 | 1.079 | 1.093 | +1.2% | 1.118 | 1416 | 1269 |
-| mixed_96_hot | 1.065 | 1.072 | +0.7% | 1.116 | 1462 | 1365 |
-| mixed_120_one | 1.027 | 1.034 | +0.6% | 1.127 | 1424 | 1258 |
-| mixed_120_uniform | 1.074 | 1.078 | +0.4% | 1.126 | 1489 | 1138 |
-| mixed_120_rr2 | 1.079 | 1.091 | +1.2% | 1.125 | 1508 | 1437 |
-| mixed_120_rr8 | 1.090 | 1.104 | +1.3% | 1.125 | 1329 | 1197 |
-| mixed_120_hot | 1.071 | 1.079 | +0.8% | 1.126 | 1415 | 1378 |
-| width_128_one | 1.030 | 1.032 | +0.2% | 1.087 | 1437 | 1501 |
-| width_128_uniform | 0.984 | 0.991 | +0.7% | 1.086 | 1552 | 1207 |
+| mixed_48_uniform | 0.929 | 0.939 | +1.0% | 1.076 | 1475 | 1247 |
+| mixed_48_rr2 | 0.947 | 0.954 | +0.8% | 1.077 | 1390 | 1237 |
+| mixed_48_rr8 | 0.934 | 0.945 | +1.2% | 1.077 | 1465 | 1285 |
+| mixed_48_hot | 0.945 | 0.951 | +0.6% | 1.075 | 1404 | 1181 |
+| width_64_one | 1.066 | 1.076 | +1.0% | 1.091 | 1196 | 1165 |
+| width_64_uniform | 0.984 | 0.990 | +0.6% | 1.089 | 1604 | 1354 |
+| width_64_rr2 | 0.978 | 0.989 | +1.1% | 1.090 | 1505 | 1506 |
+| width_64_rr8 | 0.888 | 0.898 | +1.1% | 1.091 | 1577 | 1349 |
+| width_64_hot | 1.010 | 1.017 | +0.6% | 1.088 | 1377 | 1239 |
+| mixed_96_one | 1.096 | 1.102 | +0.5% | 1.117 | 1301 | 1266 |
+| mixed_96_uniform | 1.046 | 1.053 | +0.7% | 1.116 | 1503 | 1202 |
+| mixed_96_rr2 | 1.005 | 1.025 | +2.0% | 1.116 | 1459 | 1245 |
+| mixed_96_rr8 | 1.079 | 1.092 | +1.2% | 1.118 | 1416 | 1269 |
+| mixed_96_hot | 1.065 | 1.072 | +0.6% | 1.116 | 1462 | 1343 |
+| mixed_120_one | 1.027 | 1.035 | +0.7% | 1.127 | 1424 | 1258 |
+| mixed_120_uniform | 1.074 | 1.081 | +0.7% | 1.126 | 1489 | 1309 |
+| mixed_120_rr2 | 1.079 | 1.091 | +1.1% | 1.125 | 1508 | 1383 |
+| mixed_120_rr8 | 1.090 | 1.103 | +1.2% | 1.125 | 1329 | 1221 |
+| mixed_120_hot | 1.071 | 1.080 | +0.8% | 1.126 | 1415 | 1463 |
+| width_128_one | 1.030 | 1.032 | +0.1% | 1.087 | 1437 | 1498 |
+| width_128_uniform | 0.984 | 0.991 | +0.8% | 1.086 | 1552 | 1207 |
 | width_128_rr2 | 0.941 | 0.956 | +1.6% | 1.088 | 1505 | 1250 |
-| width_128_rr8 | 0.934 | 0.947 | +1.4% | 1.087 | 1414 | 1229 |
-| width_128_hot | 0.990 | 0.996 | +0.6% | 1.087 | 1492 | 1271 |
-| mixed_136_one | 1.037 | 1.044 | +0.7% | 1.129 | 1504 | 1215 |
-| mixed_136_uniform | 1.083 | 1.092 | +0.8% | 1.129 | 1475 | 1255 |
+| width_128_rr8 | 0.934 | 0.945 | +1.2% | 1.087 | 1414 | 1229 |
+| width_128_hot | 0.990 | 0.997 | +0.7% | 1.087 | 1492 | 1271 |
+| mixed_136_one | 1.037 | 1.044 | +0.6% | 1.129 | 1504 | 1215 |
+| mixed_136_uniform | 1.083 | 1.095 | +1.1% | 1.129 | 1475 | 1426 |
 | mixed_136_rr2 | 0.996 | 1.029 | +3.3% | 1.129 | 1390 | 1303 |
-| mixed_136_rr8 | 1.068 | 1.079 | +1.1% | 1.128 | 1655 | 1255 |
-| mixed_136_hot | 1.083 | 1.089 | +0.6% | 1.131 | 1261 | 1346 |
-| mixed_144_one | 0.946 | 0.962 | +1.6% | 1.133 | 1405 | 1178 |
+| mixed_136_rr8 | 1.068 | 1.079 | +1.0% | 1.128 | 1655 | 1255 |
+| mixed_136_hot | 1.083 | 1.088 | +0.5% | 1.131 | 1261 | 1303 |
+| mixed_144_one | 0.946 | 0.960 | +1.5% | 1.133 | 1405 | 1178 |
 | mixed_144_uniform | 1.099 | 1.110 | +1.0% | 1.130 | 1228 | 1207 |
-| mixed_144_rr2 | 1.075 | 1.101 | +2.4% | 1.131 | 1263 | 1290 |
-| mixed_144_rr8 | 1.045 | 1.057 | +1.2% | 1.132 | 1396 | 1362 |
-| mixed_144_hot | 1.055 | 1.066 | +1.1% | 1.131 | 1448 | 1239 |
+| mixed_144_rr2 | 1.075 | 1.099 | +2.3% | 1.131 | 1263 | 1226 |
+| mixed_144_rr8 | 1.045 | 1.057 | +1.2% | 1.132 | 1396 | 1319 |
+| mixed_144_hot | 1.055 | 1.065 | +1.0% | 1.131 | 1448 | 1239 |
 | mixed_192_one | 1.129 | 1.148 | +1.6% | 1.155 | 1155 | 1098 |
 | mixed_192_uniform | 1.132 | 1.150 | +1.6% | 1.154 | 1028 | 1034 |
-| mixed_192_rr2 | 1.125 | 1.141 | +1.5% | 1.155 | 1128 | 1146 |
-| mixed_192_rr8 | 1.121 | 1.143 | +1.9% | 1.153 | 1061 | 1279 |
-| mixed_192_hot | 1.125 | 1.148 | +2.0% | 1.154 | 1001 | 1015 |
-| width_256_one | 1.107 | 1.133 | +2.4% | 1.154 | 1108 | 1023 |
-| width_256_uniform | 1.104 | 1.140 | +3.2% | 1.146 | 1128 | 1037 |
-| width_256_rr2 | 1.109 | 1.139 | +2.7% | 1.155 | 1074 | 1114 |
-| width_256_rr8 | 1.100 | 1.135 | +3.2% | 1.155 | 1042 | 1026 |
-| width_256_hot | 1.109 | 1.137 | +2.6% | 1.154 | 1028 | 1002 |
+| mixed_192_rr2 | 1.125 | 1.140 | +1.4% | 1.155 | 1128 | 1146 |
+| mixed_192_rr8 | 1.121 | 1.143 | +1.9% | 1.153 | 1061 | 1247 |
+| mixed_192_hot | 1.125 | 1.147 | +1.9% | 1.154 | 1001 | 1015 |
+| width_256_one | 1.107 | 1.132 | +2.2% | 1.154 | 1108 | 1023 |
+| width_256_uniform | 1.104 | 1.138 | +3.1% | 1.146 | 1128 | 1037 |
+| width_256_rr2 | 1.109 | 1.138 | +2.6% | 1.155 | 1074 | 1114 |
+| width_256_rr8 | 1.100 | 1.133 | +3.0% | 1.155 | 1042 | 1026 |
+| width_256_hot | 1.109 | 1.136 | +2.4% | 1.154 | 1028 | 1002 |
 | mixed_384_one | 1.132 | 1.153 | +1.9% | 1.159 | 953 | 975 |
 | mixed_384_uniform | 1.134 | 1.153 | +1.7% | 1.160 | 947 | 933 |
 | mixed_384_rr2 | 1.135 | 1.156 | +1.8% | 1.160 | 968 | 943 |
 | mixed_384_rr8 | 1.137 | 1.156 | +1.7% | 1.160 | 947 | 978 |
-| mixed_384_hot | 1.130 | 1.156 | +2.4% | 1.158 | 927 | 831 |
-| width_512_one | 1.115 | 1.142 | +2.4% | 1.155 | 948 | 970 |
-| width_512_uniform | 1.091 | 1.139 | +4.4% | 1.145 | 1168 | 1090 |
-| width_512_rr2 | 1.094 | 1.145 | +4.6% | 1.154 | 1088 | 1021 |
-| width_512_rr8 | 1.079 | 1.136 | +5.2% | 1.155 | 1115 | 1023 |
-| width_512_hot | 1.092 | 1.135 | +3.9% | 1.155 | 1021 | 1061 |
-| int32_144_one | 0.675 | 0.676 | +0.1% | 1.163 | 2359 | 2255 |
-| int32_144_uniform | 1.024 | 1.056 | +3.1% | 1.151 | 1403 | 1359 |
-| int32_144_rr2 | 0.943 | 0.965 | +2.3% | 1.163 | 1664 | 1615 |
+| mixed_384_hot | 1.130 | 1.156 | +2.3% | 1.158 | 927 | 831 |
+| width_512_one | 1.115 | 1.138 | +2.0% | 1.155 | 948 | 970 |
+| width_512_uniform | 1.091 | 1.135 | +4.0% | 1.145 | 1168 | 1090 |
+| width_512_rr2 | 1.094 | 1.138 | +4.0% | 1.154 | 1088 | 1021 |
+| width_512_rr8 | 1.079 | 1.124 | +4.2% | 1.155 | 1115 | 1023 |
+| width_512_hot | 1.092 | 1.130 | +3.5% | 1.155 | 1021 | 1061 |
+| int32_144_one | 0.675 | 0.675 | -0.0% | 1.163 | 2359 | 2255 |
+| int32_144_uniform | 1.024 | 1.038 | +1.3% | 1.151 | 1403 | 1359 |
+| int32_144_rr2 | 0.943 | 0.952 | +1.0% | 1.163 | 1664 | 1615 |
 | int32_144_rr8 | 1.148 | 1.152 | +0.4% | 1.163 | 934 | 994 |
-| int32_144_hot | 0.913 | 0.925 | +1.3% | 1.163 | 1627 | 1551 |
+| int32_144_hot | 0.913 | 0.914 | +0.1% | 1.163 | 1627 | 1551 |
 | offset_145_one | 0.653 | 0.645 | -1.2% | 1.161 | 1638 | 2213 |
-| offset_145_uniform | 0.896 | 0.903 | +0.8% | 1.160 | 1858 | 1445 |
+| offset_145_uniform | 0.896 | 0.904 | +0.9% | 1.160 | 1858 | 1562 |
 | offset_145_rr2 | 0.630 | 0.626 | -0.6% | 1.161 | 1650 | 2277 |
-| offset_145_rr8 | 1.014 | 1.037 | +2.4% | 1.161 | 1024 | 1423 |
-| offset_145_hot | 0.808 | 0.809 | +0.2% | 1.162 | 1323 | 1607 |
+| offset_145_rr8 | 1.014 | 1.035 | +2.2% | 1.161 | 1024 | 1135 |
+| offset_145_hot | 0.808 | 0.809 | +0.1% | 1.162 | 1323 | 1735 |
 | bytes_8_one | 0.704 | 0.743 | +5.6% | 1.027 | 604 | 703 |
 | bytes_8_uniform | checker error | 0.841 | - | 1.027 | - | 703 |
 | bytes_8_rr2 | checker error | 0.649 | - | 1.027 | - | 703 |
@@ -598,16 +603,16 @@ median. Both put `width_8_rr2`, `width_16_rr2` and `int32_144_one` beyond
 | int64_8_rr2 | 1.124 | 1.136 | +1.1% | 1.158 | 898 | 949 |
 | int64_8_rr8 | 1.124 | 1.136 | +1.1% | 1.158 | 898 | 949 |
 | int64_8_hot | 1.123 | 1.136 | +1.2% | 1.158 | 926 | 981 |
-| string_8_one | 0.759 | 0.759 | +0.0% | 0.924 | 1625 | 1421 |
-| string_8_uniform | 0.683 | 0.680 | -0.4% | 0.904 | 1749 | 1543 |
-| string_8_rr2 | 0.682 | 0.682 | +0.0% | 0.926 | 1786 | 1581 |
+| string_8_one | 0.759 | 0.760 | +0.1% | 0.924 | 1625 | 1421 |
+| string_8_uniform | 0.683 | 0.681 | -0.3% | 0.904 | 1749 | 1543 |
+| string_8_rr2 | 0.682 | 0.682 | -0.1% | 0.926 | 1786 | 1581 |
 | string_8_rr8 | 0.721 | 0.721 | -0.1% | 0.924 | 1690 | 1517 |
-| string_8_hot | 0.696 | 0.695 | -0.1% | 0.921 | 1675 | 1487 |
-| string_16_one | 0.833 | 0.830 | -0.3% | 0.964 | 1408 | 1234 |
-| string_16_uniform | 0.752 | 0.760 | +1.1% | 0.956 | 1502 | 1258 |
-| string_16_rr2 | 0.771 | 0.769 | -0.2% | 0.965 | 1482 | 1261 |
-| string_16_rr8 | 0.748 | 0.754 | +0.7% | 0.962 | 1549 | 1322 |
-| string_16_hot | 0.763 | 0.771 | +0.9% | 0.966 | 1515 | 1290 |
+| string_8_hot | 0.696 | 0.694 | -0.2% | 0.921 | 1675 | 1487 |
+| string_16_one | 0.833 | 0.832 | -0.1% | 0.964 | 1408 | 1234 |
+| string_16_uniform | 0.752 | 0.762 | +1.3% | 0.956 | 1502 | 1258 |
+| string_16_rr2 | 0.771 | 0.770 | -0.2% | 0.965 | 1482 | 1261 |
+| string_16_rr8 | 0.748 | 0.754 | +0.8% | 0.962 | 1549 | 1322 |
+| string_16_hot | 0.763 | 0.771 | +1.0% | 0.966 | 1515 | 1290 |
 | nullbyte_1_one | 0.591 | 0.610 | +3.1% | 0.858 | 668 | 770 |
 | nullbyte_1_uniform | checker error | 0.654 | - | 0.858 | - | 2903 |
 | nullbyte_1_rr2 | checker error | 0.643 | - | 0.858 | - | 770 |
