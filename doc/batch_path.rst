@@ -471,6 +471,123 @@ Stalls
      - every chunk
      - the half has not been granted, so the scatter queues fill
 
+Unit boundaries
+---------------
+
+Every signal that passes between the front end's units, and between the front
+end and the ingress FIFO or the cursor engine, leaves a register. A receiving
+unit has at most a few LUT levels between such a signal and its own first
+register. A ready that used to run through several units is replaced by a
+registered ready with a spare register behind it (a skid buffer), or by a
+registered room that counts the entries in flight. The boundaries below are
+those added or changed for this rule. The boundaries that already met it are
+``null_busy``, ``groups_space``, the chunker's ``idle`` and room, the row
+stream heads, ``bases_valid`` and the relative offsets.
+
+.. list-table:: Registered boundaries
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Register
+     - Flow control
+     - Depth and margin
+     - Added cycles
+   * - ``in_pair``, ``in_valid``, ``in_ready``
+     - ingress FIFO output slots, through the core's link marker
+     - parser and chunker
+     - ``input_head`` and ``input_spare`` in ``front_path``
+     - skid buffer, ``in_ready`` is the register ``input_open``
+     - 2 pairs. The FIFO sees ``in_ready`` one cycle late, so at most one
+       pair arrives after the head stops, and the spare holds it. While the
+       head is taken every cycle the spare stays empty, so the rate is one
+       pair a cycle.
+     - 1 on every pair
+   * - ``row_valid``, ``row_partition``, ``row_size``, ``rows_done``
+     - ``front_groups`` size queues
+     - cursor engine
+     - ``group_out`` and ``group_spare`` in ``front_groups``
+     - skid buffer, the queues are popped while the spare is empty
+     - 2 groups, by the same count as the input. A size queue of 8 still
+       holds at most 4 entries plus 4 in flight, since ``groups_space``
+       counts the entries that wait in the queues only.
+     - 1 on every group and on ``rows_done``
+   * - ``request``, ``request_ready``
+     - chunker output sets
+     - scatter lanes
+     - ``held`` (two sets) in the chunker, ``room`` in each scatter lane
+     - ``request[s].valid`` is the held valid alone. ``set_ready``, the AND
+       of the four rooms, is formed once in ``front_path`` and used by the
+       chunker's leave and by every lane's take, so the four chunks of a
+       set still leave together.
+     - unchanged, two sets
+     - 0
+   * - ``slice_req``, ``slice_ready``
+     - metadata lane slice queue
+     - scatter lane
+     - queue head in the lane, ``room`` in the scatter lane
+     - a slice is taken when the lane has room and no set leaves in that
+       cycle
+     - unchanged, 8 slices
+     - 0
+   * - scatter input
+     - chunker or metadata lane
+     - scatter lane
+     - ``accepted`` in each scatter lane
+     - ``room`` is set when ``accepted``, ``looked`` and the chunk queue
+       hold at most 3 entries after the cycle's take and pop
+     - queue of 4. A take in the next cycle always finds a place. With one
+       take and one pop a cycle, 3 entries are held (``accepted``,
+       ``looked``, queue head), so the room stays high.
+     - 1 on every chunk and slice
+   * - ``base_address``
+     - ``accepted.partition`` in the scatter lane
+     - base table copy of the cursor engine
+     - ``base`` in the cursor engine
+     - none, the table answers every cycle
+     - the table read is a 64-entry distributed RAM and a 4-to-1 select
+     - 0 (counted in the scatter input)
+   * - ``base_data``
+     - ``base`` in the cursor engine
+     - scatter lane adder
+     - chunk queue entry
+     - none
+     - one 16-bit carry chain before the queue
+     - 0
+   * - chunker closed word
+     - chunker row stage
+     - about 115 relation registers of the chunker
+     - copies of the row stage decision, one for each lane's relations and
+       one for the word counters, each kept by its own process
+     - none
+     - none
+     - 0
+
+The input skid buffer is cleared by the front end's reset only. A drop or
+restart never clears it, because its pairs belong to the ingress stream and
+not to the batch in work. ``in_ready`` is low during the reset and in the
+first cycle after it. The group output stage and the scatter input register
+are cleared by reset and by restart, together with the queues behind them, so
+a dropped batch leaves no group or chunk behind.
+
+A flush of the ingress FIFO can find up to two pairs of the batch being read
+in the skid buffer. They were counted as taken by the core, which therefore
+places its link marker behind them, and the batch is dropped with reason link
+as before the skid buffer existed.
+
+A stalled scatter lane clears its room, which stops every set, while the other
+lanes go on taking slices. A full size queue stops the row-size section as
+before. The cursor engine's ``row_ready`` acts on the group output stage only.
+
+At 93.75 MHz each added cycle costs 10.7 ns. The last input word of a batch
+passes the input skid buffer, a batch whose row sizes are fixed by its last
+section passes the group output stage, and every chunk passes the scatter
+input register, so a batch can lose at most 3 cycles (32 ns) of its
+first-block margin. "Rate and latency budget" gives the measured figures.
+The steady rate of every section is unchanged, since every boundary passes one
+item a cycle.
+
 Work estimate
 -------------
 
