@@ -824,13 +824,14 @@ module front_chunker
     end
   end
 
-  // chunks leave from registers, two sets in turn, and the four of a set
-  // are taken together
+  // chunks leave from registers, two sets in turn. every scatter lane sees
+  // the same four rooms, so the four of a set are taken together without a
+  // ready that runs back through the chunker
   scatter_req_t [1:0][3:0] held;
 
   always_comb begin
     request = held[out_read];
-    for (int s = 0; s < 4; s++) request[s].valid = held[out_read][s].valid && out_valid && (&request_ready);
+    for (int s = 0; s < 4; s++) request[s].valid = held[out_read][s].valid && out_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -42,10 +42,11 @@ module front_groups (
     for (int i = 0; i < 4; i++) begin
       if (needed[i] && fifo_count[i] == 4'd0) ready_all = 1'b0;
     end
-    for (int i = 0; i < 4; i++) row_valid[i] = ready_all && needed[i];
   end
 
   // one memory a lane, so each has a single write port and fits distributed RAM
+  logic [3:0][24:0] queue_head;
+
   for (genvar i = 0; i < 4; i++) begin : queues
     logic [24:0] fifo [8];
 
@@ -53,10 +54,57 @@ module front_groups (
       if (size_valid[i]) fifo[fifo_write[i]] <= {size_partition[i], size_value[i]};
     end
 
-    assign {row_partition[i], row_size[i]} = fifo[fifo_read[i]];
+    assign queue_head[i] = fifo[fifo_read[i]];
   end
 
-  assign take = ready_all && row_ready;
+  // output skid buffer
+  // The queues are popped into the output while the spare is empty, so the
+  // cursor engine's row_ready reaches only these registers and never the
+  // queue pointers or the parser's stall.
+  typedef struct packed {
+    logic [3:0]       rows;
+    logic             last;
+    logic [3:0][24:0] entry;
+  } group_t;
+
+  group_t group_out, group_spare, group_next;
+  logic   out_valid, spare_valid, out_open, out_take;
+
+  assign take = ready_all && out_open;
+  assign out_take = out_valid && row_ready;
+
+  always_comb begin
+    group_next.rows = needed;
+    group_next.last = $signed(left_after) <= 13'sd0;
+    group_next.entry = queue_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      out_open <= 1'b1;
+      rows_done <= 1'b0;
+    end else begin
+      rows_done <= out_take && group_out.last;
+      if (!out_valid || out_take) begin
+        out_valid <= spare_valid || take;
+        spare_valid <= 1'b0;
+        out_open <= 1'b1;
+      end else if (take) begin
+        spare_valid <= 1'b1;
+        out_open <= 1'b0;
+      end
+    end
+    if (!out_valid || out_take) group_out <= spare_valid ? group_spare : group_next;
+    if (out_open && out_valid && !out_take) group_spare <= group_next;
+  end
+
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      row_valid[i] = out_valid && group_out.rows[i];
+      {row_partition[i], row_size[i]} = group_out.entry[i];
+    end
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -67,9 +115,7 @@ module front_groups (
       needed <= rows_above;
       left_after <= rows_less_group;
       finished <= 1'b0;
-      rows_done <= 1'b0;
     end else begin
-      rows_done <= 1'b0;
       // space is registered from the counts of the next cycle: no queue holds
       // more than four entries. it is found with and without a take, and the
       // take selects one
@@ -93,10 +139,7 @@ module front_groups (
       if (take) begin
         for (int i = 0; i < 4; i++) needed[i] <= $signed(left_after) > $signed(13'(i));
         left_after <= left_after - 13'd4;
-        if ($signed(left_after) <= 13'sd0) begin
-          finished <= 1'b1;
-          rows_done <= 1'b1;
-        end
+        if ($signed(left_after) <= 13'sd0) finished <= 1'b1;
       end
     end
   end

@@ -87,7 +87,10 @@ module front_path
   scatter_req_t [3:0] data_req;
   logic [3:0]         data_ready;
   logic [3:0]         scatter_busy;
+  logic               set_ready;
   logic               lanes_idle;
+  logic               pair_valid, pair_take;
+  ingress_pair_t      pair;
 
   // one register for the busy plane sets of all lanes, so the parser's word
   // stall waits on no gate of the lanes
@@ -95,9 +98,40 @@ module front_path
     null_busy <= lane_null_busy_next[0] | lane_null_busy_next[1] | lane_null_busy_next[2] | lane_null_busy_next[3];
   assign lanes_idle = slice_busy == 4'd0;
 
+  // input skid buffer
+  // in_ready is a register, so the parser's stalls stop at the head and do
+  // not reach the ingress fifo's read slot. the spare takes the one pair that
+  // arrives after the head stops. a drop never clears it, because its pairs
+  // belong to the stream.
+  ingress_pair_t input_spare;
+  logic          spare_valid, input_open;
+
+  assign in_ready = input_open && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      input_open <= 1'b1;
+    end else begin
+      if (!pair_valid || pair_take) begin
+        pair_valid <= spare_valid || (in_valid && input_open);
+        spare_valid <= 1'b0;
+        input_open <= 1'b1;
+      end else if (in_valid && input_open) begin
+        spare_valid <= 1'b1;
+        input_open <= 1'b0;
+      end
+    end
+    if (!pair_valid || pair_take) pair <= spare_valid ? input_spare : in_pair;
+    if (input_open && pair_valid && !pair_take) input_spare <= in_pair;
+  end
+
+  assign set_ready = &data_ready;
+
   batch_parser parser (
     .clk, .rst,
-    .in_valid, .in_pair, .in_ready,
+    .in_valid(pair_valid), .in_pair(pair), .in_ready(pair_take),
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready, .granted, .batch_committed,
     .cursor_batch_start(batch_start), .cursor_rows_done(rows_done), .bases_valid, .oversize,
@@ -126,7 +160,7 @@ module front_path
 
     scatter_lane scatter (
       .clk, .rst, .restart, .granted,
-      .data_req(data_req[i]), .data_ready(data_ready[i]),
+      .data_req(data_req[i]), .set_ready, .data_ready(data_ready[i]),
       .slice_req(slice_req[i]), .slice_ready(slice_ready[i]),
       .base_address(base_address[i]), .base_data(base_data[i]),
       .chunk(chunk[i]), .crossbar_ready, .busy(scatter_busy[i]));
@@ -141,7 +175,7 @@ module front_path
     .clk, .rst, .restart, .start(chunk_start),
     .tails(chunk_tails), .rows, .width(chunk_width), .field_offset(chunk_field_offset),
     .buffer_bytes(chunk_buffer_bytes),
-    .word_valid(chunk_word_valid), .word_in(in_pair.data), .word_index_in(chunk_word_index),
+    .word_valid(chunk_word_valid), .word_in(pair.data), .word_index_in(chunk_word_index),
     .word_room(chunk_word_room), .idle(chunk_idle),
     .head_valid, .head, .head_coming_end, .head_pop,
     .request(data_req), .request_ready(data_ready));

@@ -8,6 +8,7 @@ module scatter_lane
   input  logic         granted,
 
   input  scatter_req_t data_req,
+  input  logic         set_ready,
   output logic         data_ready,
   input  scatter_req_t slice_req,
   output logic         slice_ready,
@@ -20,31 +21,38 @@ module scatter_lane
   output logic         busy
 );
 
-  logic         space;
   logic         take_data, take_slice;
-  scatter_req_t looked;
+  scatter_req_t accepted, looked;
   chunk_t       fifo [4];
   logic [1:0]   fifo_read, fifo_write;
   logic [2:0]   fifo_count;
   logic         pop;
 
-  // the room is a register found for the next cycle, with and without a
-  // take, which selects, so the chunker's ready starts at a register
-  logic room;
+  // room counts accepted, looked and the queue, so it is a register and the
+  // chunker's set needs no gate of this lane
+  logic room, space;
 
   assign space = room && !rst;
   assign data_ready = space;
-  assign slice_ready = space && !data_req.valid;
-  assign take_data = data_req.valid && space;
+  assign slice_ready = space && !(data_req.valid && set_ready);
+  assign take_data = data_req.valid && set_ready;
   assign take_slice = slice_req.valid && slice_ready;
-  assign base_address = take_data ? data_req.partition : slice_req.partition;
+
+  // take register
+  always_ff @(posedge clk) begin
+    if (rst || restart) accepted.valid <= 1'b0;
+    else accepted.valid <= take_data || take_slice;
+    if (take_data) accepted[$bits(scatter_req_t)-2:0] <= data_req[$bits(scatter_req_t)-2:0];
+    else accepted[$bits(scatter_req_t)-2:0] <= slice_req[$bits(scatter_req_t)-2:0];
+  end
 
   // base table answers one cycle after the address
+  assign base_address = accepted.partition;
+
   always_ff @(posedge clk) begin
     if (rst || restart) looked.valid <= 1'b0;
-    else looked.valid <= take_data || take_slice;
-    if (take_data) looked[$bits(scatter_req_t)-2:0] <= data_req[$bits(scatter_req_t)-2:0];
-    else looked[$bits(scatter_req_t)-2:0] <= slice_req[$bits(scatter_req_t)-2:0];
+    else looked.valid <= accepted.valid;
+    looked[$bits(scatter_req_t)-2:0] <= accepted[$bits(scatter_req_t)-2:0];
   end
 
   assign pop = granted && fifo_count != 3'd0 && crossbar_ready;
@@ -68,10 +76,10 @@ module scatter_lane
   end
 
   always_ff @(posedge clk) begin
-    logic [2:0] count_next;
-    count_next = fifo_count + 3'(looked.valid) - 3'(pop);
+    logic [2:0] held_next;
+    held_next = fifo_count + 3'(looked.valid) + 3'(accepted.valid) - 3'(pop);
     if (rst || restart) room <= 1'b1;
-    else room <= take_data || take_slice ? count_next < 3'd3 : count_next < 3'd4;
+    else room <= take_data || take_slice ? held_next < 3'd3 : held_next < 3'd4;
   end
 
   always_comb begin
@@ -79,7 +87,7 @@ module scatter_lane
     chunk.valid = granted && fifo_count != 3'd0;
   end
 
-  assign busy = looked.valid || fifo_count != 3'd0;
+  assign busy = accepted.valid || looked.valid || fifo_count != 3'd0;
 
   // the top bits are dropped on purpose: a batch that reaches them has been dropped as oversize
   logic unused;

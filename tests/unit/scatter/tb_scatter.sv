@@ -25,10 +25,11 @@ module tb_scatter;
     forever #5333 clk = !clk;
   end
 
+  // each lane alone, its own room standing for the set
   for (genvar i = 0; i < LANES; i++) begin : lanes
     scatter_lane lane (
       .clk, .rst, .restart, .granted,
-      .data_req (data_req[i]), .data_ready (data_ready[i]),
+      .data_req (data_req[i]), .set_ready (data_ready[i]), .data_ready (data_ready[i]),
       .slice_req (slice_req[i]), .slice_ready (slice_ready[i]),
       .base_address (base_address[i]), .base_data (base_data[i]),
       .chunk (chunk[i]), .crossbar_ready, .busy (busy[i])
@@ -138,7 +139,7 @@ module tb_scatter;
           end
           chunks_out[i]++;
         end
-      end else if (granted && expected[i].size() != 0 && expected[i][0].taken <= cycle - 2)
+      end else if (granted && expected[i].size() != 0 && expected[i][0].taken <= cycle - 3)
         check(1'b0, $sformatf("lane %0d: head chunk taken at cycle %0d not presented at cycle %0d",
                               i, expected[i][0].taken, cycle));
       check(busy[i] || expected[i].size() == 0 || expected[i][expected[i].size() - 1].taken == cycle,
