@@ -58,6 +58,7 @@ module batch_parser
   output logic [12:0]         chunk_field_offset,
   output logic [16:0]         chunk_buffer_bytes,
   output logic                chunk_word_valid,
+  output logic [127:0]        chunk_word,
   output logic [13:0]         chunk_word_index,
   input  logic                chunk_word_room,
   input  logic                chunk_idle,
@@ -488,7 +489,7 @@ module batch_parser
                       next_section == SECTION_WIDE ? 14'((wide_product + 19'd15) >> 4) : fixed_words;
 
   always_ff @(posedge clk) begin
-    if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunk_idle)) choice_age <= '0;
+    if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunker_empty)) choice_age <= '0;
     else if (choice_age != 2'd3) choice_age <= choice_age + 2'd1;
   end
 
@@ -747,10 +748,24 @@ module batch_parser
   assign issue = walk_word && section_fixed && !word_stall;
 
 
-  assign chunk_word_valid = walking && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
-                            !fault_pending && bases_seen && !oversize_seen &&
-                            (section == SECTION_WIDE || section == SECTION_VAR);
-  assign chunk_word_index = word_index;
+  // a chunked word goes to the chunker from registers a cycle after its take,
+  // so the chunker's writes and counts start at registers. the chunker's
+  // room allows for the word in flight, and its idle flag does not, so the
+  // parser adds it here
+  logic chunk_offer, chunker_empty;
+
+  assign chunk_offer = walking && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
+                       !fault_pending && bases_seen && !oversize_seen &&
+                       (section == SECTION_WIDE || section == SECTION_VAR);
+  assign chunker_empty = chunk_idle && !chunk_word_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) chunk_word_valid <= 1'b0;
+    else chunk_word_valid <= chunk_offer && chunk_word_room;
+    chunk_word <= in_pair.data;
+    chunk_word_index <= word_index;
+  end
+
   assign chunk_tails = section == SECTION_VAR;
   assign chunk_width = width;
   assign chunk_field_offset = field_offset;
@@ -930,7 +945,7 @@ module batch_parser
   // checks stand in for the drop. so only the state, the pulses and the
   // reports wait for the drop logic.
 
-  assign next_go = state == NEXT && chunk_idle && choice_age == 2'd3;
+  assign next_go = state == NEXT && chunker_empty && choice_age == 2'd3;
   assign decode_go = state == DECODE && format_ok && !header_error && !fault_pending;
 
   always_ff @(posedge clk) begin
@@ -1143,7 +1158,7 @@ module batch_parser
               end
             end
           end
-          NEXT: if (chunk_idle && choice_age == 2'd3) begin
+          NEXT: if (chunker_empty && choice_age == 2'd3) begin
             size_reads <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
             section_start <= 1'b1;
             stream_start <= next_section == SECTION_WIDE || next_section == SECTION_VAR;

@@ -53,12 +53,12 @@ module front_chunker
   logic [127:0]      word;
   logic [12:0]       word_index;
 
-  // the parser takes a word on the room, a register found from the count of
-  // the next cycle, as the chunker does
+  // a word arrives a cycle after the parser took it on the room, so the room
+  // leaves a place for one word in flight
   logic word_done, room, has_word;
 
   assign word_room = room;
-  assign word_done = word_valid && room;
+  assign word_done = word_valid;
   assign word = buffer_word[read_slot];
   assign word_index = buffer_index[read_slot];
 
@@ -85,7 +85,7 @@ module front_chunker
       case ({word_done, finished})
         2'b10: begin
           buffer_count <= buffer_count + 4'd1;
-          room <= buffer_count != 4'd7;
+          room <= buffer_count < 4'd6;
           has_word <= 1'b1;
         end
         2'b01: begin
@@ -94,7 +94,7 @@ module front_chunker
           has_word <= buffer_count != 4'd1;
         end
         default: begin
-          room <= buffer_count != 4'd8;
+          room <= buffer_count < 4'd7;
           has_word <= buffer_count != 4'd0;
         end
       endcase
@@ -107,6 +107,13 @@ module front_chunker
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && !restart && !start)
+      assert (!(word_valid && !finished && buffer_count == 4'd8))
+        else $error("front_chunker: a word arrived with all eight places held");
+`endif
 
   // lane heads
   // Every lane's head record is copied into a queue of two beside the

@@ -55,7 +55,7 @@ module front_path
   logic [5:0]         complete_before, complete_after;
   logic [1:0]         complete_slices;
   logic               groups_space;
-  logic [3:0][1:0]    lane_null_busy_next;
+  logic [3:0][1:0]    lane_null_busy;
   logic [1:0]         null_busy;
   logic               emit_enable;
   logic [3:0][5:0]    emit_slice;
@@ -72,6 +72,7 @@ module front_path
   logic [12:0]        chunk_field_offset;
   logic [16:0]        chunk_buffer_bytes;
   logic               chunk_word_valid;
+  logic [127:0]       chunk_word;
   logic [13:0]        chunk_word_index;
   logic               chunk_word_room;
   logic               chunk_idle;
@@ -92,10 +93,7 @@ module front_path
   logic               pair_valid, pair_take;
   ingress_pair_t      pair;
 
-  // one register for the busy plane sets of all lanes, so the parser's word
-  // stall waits on no gate of the lanes
-  always_ff @(posedge clk)
-    null_busy <= lane_null_busy_next[0] | lane_null_busy_next[1] | lane_null_busy_next[2] | lane_null_busy_next[3];
+  assign null_busy = lane_null_busy[0] | lane_null_busy[1] | lane_null_busy[2] | lane_null_busy[3];
   assign lanes_idle = slice_busy == 4'd0;
 
   // input skid buffer
@@ -140,7 +138,7 @@ module front_path
     .emit_enable, .emit_slice, .emit_row, .emit_done, .pending, .lanes_idle,
     .stream_start, .stream_column, .stream_enable,
     .chunk_start, .chunk_tails, .chunk_width, .chunk_field_offset, .chunk_buffer_bytes,
-    .chunk_word_valid, .chunk_word_index, .chunk_word_room, .chunk_idle, .scatter_busy(|scatter_busy),
+    .chunk_word_valid, .chunk_word, .chunk_word_index, .chunk_word_room, .chunk_idle, .scatter_busy(|scatter_busy),
     .work_backlog, .work_cost, .work_section_words);
 
   for (genvar i = 0; i < 4; i++) begin : lanes
@@ -148,7 +146,7 @@ module front_path
       .clk, .rst, .restart,
       .prefix_bytes, .slices, .rows(lane_rows[i]), .fixed_bytes, .null_bytes, .variables,
       .cmd(lane_cmd[i]), .section_start, .complete_before, .complete_after, .complete_slices,
-      .null_busy_next(lane_null_busy_next[i]),
+      .null_busy(lane_null_busy[i]),
       .size_valid(size_valid[i]), .size_partition(size_partition[i]), .size_value(size_value[i]),
       .relative_valid(offset_valid[i]), .relative_value(offset[i]),
       .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),
@@ -175,7 +173,7 @@ module front_path
     .clk, .rst, .restart, .start(chunk_start),
     .tails(chunk_tails), .rows, .width(chunk_width), .field_offset(chunk_field_offset),
     .buffer_bytes(chunk_buffer_bytes),
-    .word_valid(chunk_word_valid), .word_in(pair.data), .word_index_in(chunk_word_index),
+    .word_valid(chunk_word_valid), .word_in(chunk_word), .word_index_in(chunk_word_index),
     .word_room(chunk_word_room), .idle(chunk_idle),
     .head_valid, .head, .head_coming_end, .head_pop,
     .request(data_req), .request_ready(data_ready));

@@ -17,7 +17,7 @@ module meta_lane
   input  logic [5:0]   complete_before,
   input  logic [5:0]   complete_after,
   input  logic [1:0]   complete_slices,
-  output logic [1:0]   null_busy_next,
+  output logic [1:0]   null_busy,
 
   output logic         size_valid,
   output logic [7:0]   size_partition,
@@ -263,9 +263,8 @@ module meta_lane
     end
   end
 
-  // the busy plane sets of the next cycle, which the front path registers
-  // for all lanes together beside the parser
-  logic [1:0] null_busy;
+  // busy plane sets, a register the parser reads through one OR of the lanes
+  logic [1:0] null_busy_next;
 
   always_comb begin
     null_busy_next = null_busy;

@@ -29,12 +29,14 @@ module scatter_lane
   logic         pop;
 
   // room counts accepted, looked and the queue, so it is a register and the
-  // chunker's set needs no gate of this lane
+  // chunker's set needs no gate of this lane. a slice waits while the chunker
+  // offers a request, even one that cannot leave yet, so the other lanes'
+  // rooms never reach the metadata lane
   logic room, space;
 
   assign space = room && !rst;
   assign data_ready = space;
-  assign slice_ready = space && !(data_req.valid && set_ready);
+  assign slice_ready = space && !data_req.valid;
   assign take_data = data_req.valid && set_ready;
   assign take_slice = slice_req.valid && slice_ready;
 
