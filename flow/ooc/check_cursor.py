@@ -24,11 +24,10 @@ for name, cell in sorted(store.items()):
     if not name.startswith("g_bank["):
         errors.append(f"{name}: block RAM outside the cursor store")
 
-# LUT RAM is left only for the base tables, four copies of 64 x 52 bits
+# no LUT RAM: the base tables are in the scatter lanes
 lut_ram = [name for name, cell in cells.items() if cell["type"] == "TRELLIS_DPR16X4"]
-if len(lut_ram) != 208:
-    errors.append(f"{len(lut_ram)} TRELLIS_DPR16X4 instead of 208")
-errors += [f"{name}: LUT RAM outside the base tables" for name in lut_ram if not name.startswith("g_base_copy[")]
+if lut_ram:
+    errors.append(f"{len(lut_ram)} TRELLIS_DPR16X4, the engine should have none")
 
 # no copy of a cursor word kept in flip-flops or LUT RAM of its own
 errors += [f"{name}: {cell['type']} left in the cursor store" for name, cell in cells.items()
@@ -38,4 +37,4 @@ if errors:
     for line in errors[:20]:
         print(f"FAIL: {line}")
     sys.exit(1)
-print("PASS: 16 DP16KD with output registers, 208 TRELLIS_DPR16X4 in the base tables")
+print("PASS: 16 DP16KD with output registers, no LUT RAM")

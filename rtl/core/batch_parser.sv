@@ -273,7 +273,6 @@ module batch_parser
   // the section that gives the cursor engine its rows, set with the section
   // so the group queue stall starts at a register
   logic         sizes_section;
-  logic         word_fault;
   logic         fault_pending;
   logic [7:0]   fault_reason;
   logic         fault_discard;
@@ -790,15 +789,19 @@ module batch_parser
   assign length_error = in_pair.last ? !section_last_word : (seen_near && !section_last_word);
 
   // a fault of a taken word is registered and the batch is dropped in the
-  // next cycle, in which no pair is taken. the drop then starts at registers
-  // instead of following the take.
-  assign word_fault = walk_take && !oversize_seen && (length_error || (issue && word_error));
+  // next cycle, in which no pair is taken. the checks of the head word and
+  // its take are registered apart, so the word's compares and the stalls
+  // meet only in the AND below.
+  logic word_taken, word_failed;
 
   always_ff @(posedge clk) begin
-    fault_pending <= !rst && word_fault;
+    word_taken <= !rst && walk_take && !oversize_seen;
+    word_failed <= length_error || (section_fixed && word_error);
     fault_reason <= length_error ? REASON_HEADER : word_error_reason;
     fault_discard <= !in_pair.last;
   end
+
+  assign fault_pending = word_taken && word_failed;
 
   // drop request
   logic        drop_now;

@@ -87,8 +87,9 @@ module c2r_core
   logic [3:0]       offset_valid;
   logic [3:0][16:0] offset;
   logic             bases_valid, oversize;
-  logic [3:0][7:0]  base_address;
-  logic [3:0][16:0] base_data;
+  logic             base_write;
+  logic [5:0]       base_group;
+  logic [3:0][12:0] base_words;
 
   chunk_t [3:0]     lane_chunk;
   chunk_t           chunk [LANES];
@@ -120,8 +121,9 @@ module c2r_core
     .offset,
     .bases_valid,
     .oversize,
-    .base_address,
-    .base_data,
+    .base_write,
+    .base_group,
+    .base_words,
     .chunk              (lane_chunk),
     .crossbar_ready,
     .work_backlog       (front_backlog),
@@ -269,7 +271,6 @@ module c2r_core
   logic [3:0]              block_valid;
   logic [3:0][7:0]         block_partition;
   block_entry_t [3:0]      block_entry;
-  logic [3:0][15:0]        base;
 
   cursor_engine cursors (
     .core_clk        (clk),
@@ -287,12 +288,10 @@ module c2r_core
     .block_entry,
     .bases_valid,
     .oversize,
-    .base_partition  (base_address),
-    .base
+    .base_write,
+    .base_group,
+    .base_words
   );
-
-  always_comb
-    for (int lane = 0; lane < LANES; lane++) base_data[lane] = {1'b0, base[lane]};
 
   // Block table queues
   //

@@ -21,8 +21,9 @@ module cursor_engine
   output logic                        bases_valid,
   output logic                        oversize,
 
-  input  logic [LANES-1:0][7:0]       base_partition,
-  output logic [LANES-1:0][15:0]      base
+  output logic                        base_write,
+  output logic [5:0]                  base_group,
+  output logic [LANES-1:0][12:0]      base_words
 );
 
   localparam int WORD = 30;
@@ -526,20 +527,11 @@ module cursor_engine
     end
   end
 
-  // Base tables, one copy per scatter lane. A readout group carries
-  // partitions 4k to 4k+3, so its four words are written as one row of 52
-  // bits, which leaves no DPR16X4 bit unused.
-  for (genvar r = 0; r < LANES; r++) begin : g_base_copy
-    (* ram_style = "distributed" *) logic [LANES-1:0][12:0] table_row [GROUPS];
-    logic [LANES-1:0][12:0] row;
-
-    always_ff @(posedge core_clk)
-      if (p10_valid) table_row[p10_group] <= p10_word;
-    assign row = table_row[base_partition[r][7:2]];
-
-    always_ff @(posedge core_clk)
-      base[r] <= {row[base_partition[r][1:0]], 3'b000};
-  end
+  // base table writes, one row of four start words for each readout group;
+  // the tables themselves sit in the scatter lanes
+  assign base_write = p10_valid;
+  assign base_group = p10_group;
+  assign base_words = p10_word;
 
 endmodule
 

@@ -29,8 +29,9 @@ module front_path
   input  logic [3:0][16:0]    offset,
   input  logic                bases_valid,
   input  logic                oversize,
-  output logic [3:0][7:0]     base_address,
-  input  logic [3:0][16:0]    base_data,
+  input  logic                base_write,
+  input  logic [5:0]          base_group,
+  input  logic [3:0][12:0]    base_words,
 
   output chunk_t [3:0]        chunk,
   input  logic                crossbar_ready,
@@ -122,7 +123,7 @@ module front_path
       end
     end
     if (!pair_valid || pair_take) pair <= spare_valid ? input_spare : in_pair;
-    if (input_open && pair_valid && !pair_take) input_spare <= in_pair;
+    if (input_open) input_spare <= in_pair;
   end
 
   assign set_ready = &data_ready;
@@ -160,7 +161,7 @@ module front_path
       .clk, .rst, .restart, .granted,
       .data_req(data_req[i]), .set_ready, .data_ready(data_ready[i]),
       .slice_req(slice_req[i]), .slice_ready(slice_ready[i]),
-      .base_address(base_address[i]), .base_data(base_data[i]),
+      .base_write, .base_group, .base_words,
       .chunk(chunk[i]), .crossbar_ready, .busy(scatter_busy[i]));
   end
 

@@ -13,8 +13,9 @@ module scatter_lane
   input  scatter_req_t slice_req,
   output logic         slice_ready,
 
-  output logic [7:0]   base_address,
-  input  logic [16:0]  base_data,
+  input  logic                  base_write,
+  input  logic [5:0]            base_group,
+  input  logic [3:0][12:0]      base_words,
 
   output chunk_t       chunk,
   input  logic         crossbar_ready,
@@ -22,13 +23,13 @@ module scatter_lane
 );
 
   logic         take_data, take_slice;
-  scatter_req_t accepted, looked;
+  scatter_req_t looked;
   chunk_t       fifo [4];
   logic [1:0]   fifo_read, fifo_write;
   logic [2:0]   fifo_count;
   logic         pop;
 
-  // room counts accepted, looked and the queue, so it is a register and the
+  // room counts looked and the queue, so it is a register and the
   // chunker's set needs no gate of this lane. a slice waits while the chunker
   // offers a request, even one that cannot leave yet, so the other lanes'
   // rooms never reach the metadata lane
@@ -40,21 +41,30 @@ module scatter_lane
   assign take_data = data_req.valid && set_ready;
   assign take_slice = slice_req.valid && slice_ready;
 
+  // base table
+  // A copy of the cursor engine's base table sits in every lane, written from
+  // its stage 10 registers. The read address is the partition of the request
+  // on offer, a select of registers that needs no take, so the base is ready
+  // with the request a cycle later and no base crosses the die.
+  (* ram_style = "distributed" *) logic [3:0][12:0] table_row [64];
+  logic [3:0][12:0] row;
+  logic [7:0]       lookup;
+  logic [15:0]      base;
+
+  always_ff @(posedge clk)
+    if (base_write) table_row[base_group] <= base_words;
+
+  assign lookup = data_req.valid ? data_req.partition : slice_req.partition;
+  assign row = table_row[lookup[7:2]];
+
+  always_ff @(posedge clk) base <= {row[lookup[1:0]], 3'b000};
+
   // take register
   always_ff @(posedge clk) begin
-    if (rst || restart) accepted.valid <= 1'b0;
-    else accepted.valid <= take_data || take_slice;
-    if (take_data) accepted[$bits(scatter_req_t)-2:0] <= data_req[$bits(scatter_req_t)-2:0];
-    else accepted[$bits(scatter_req_t)-2:0] <= slice_req[$bits(scatter_req_t)-2:0];
-  end
-
-  // base table answers one cycle after the address
-  assign base_address = accepted.partition;
-
-  always_ff @(posedge clk) begin
     if (rst || restart) looked.valid <= 1'b0;
-    else looked.valid <= accepted.valid;
-    looked[$bits(scatter_req_t)-2:0] <= accepted[$bits(scatter_req_t)-2:0];
+    else looked.valid <= take_data || take_slice;
+    if (take_data) looked[$bits(scatter_req_t)-2:0] <= data_req[$bits(scatter_req_t)-2:0];
+    else looked[$bits(scatter_req_t)-2:0] <= slice_req[$bits(scatter_req_t)-2:0];
   end
 
   assign pop = granted && fifo_count != 3'd0 && crossbar_ready;
@@ -67,7 +77,7 @@ module scatter_lane
     end else begin
       if (looked.valid) begin
         fifo[fifo_write].valid <= 1'b1;
-        fifo[fifo_write].address <= base_data[15:0] + looked.offset[15:0];
+        fifo[fifo_write].address <= base + looked.offset[15:0];
         fifo[fifo_write].length <= looked.length;
         fifo[fifo_write].data <= looked.data;
         fifo_write <= fifo_write + 2'd1;
@@ -79,7 +89,7 @@ module scatter_lane
 
   always_ff @(posedge clk) begin
     logic [2:0] held_next;
-    held_next = fifo_count + 3'(looked.valid) + 3'(accepted.valid) - 3'(pop);
+    held_next = fifo_count + 3'(looked.valid) - 3'(pop);
     if (rst || restart) room <= 1'b1;
     else room <= take_data || take_slice ? held_next < 3'd3 : held_next < 3'd4;
   end
@@ -89,10 +99,10 @@ module scatter_lane
     chunk.valid = granted && fifo_count != 3'd0;
   end
 
-  assign busy = accepted.valid || looked.valid || fifo_count != 3'd0;
+  assign busy = looked.valid || fifo_count != 3'd0;
 
-  // the top bits are dropped on purpose: a batch that reaches them has been dropped as oversize
+  // the top bit is dropped on purpose: a batch that reaches it has been dropped as oversize
   logic unused;
-  assign unused = ^{base_data[16], looked.offset[16], looked.partition};
+  assign unused = ^{looked.offset[16], looked.partition};
 
 endmodule

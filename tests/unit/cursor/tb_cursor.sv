@@ -23,6 +23,9 @@ module tb_cursor;
   block_entry_t [LANES-1:0]    block_entry;
   logic                        bases_valid;
   logic                        oversize;
+  logic                        base_write;
+  logic [5:0]                  base_group;
+  logic [LANES-1:0][12:0]      base_words;
   logic [LANES-1:0][7:0]       base_partition;
   logic [LANES-1:0][15:0]      base;
 
@@ -36,8 +39,16 @@ module tb_cursor;
     .offset_valid, .offset,
     .block_valid, .block_partition, .block_entry,
     .bases_valid, .oversize,
-    .base_partition, .base
+    .base_write, .base_group, .base_words
   );
+
+  // a scatter lane's base table, written as the lanes' copies are, one read a port
+  logic [LANES-1:0][12:0] base_table [MAX_PARTS / LANES];
+
+  always @(posedge clk) begin
+    if (base_write) base_table[base_group] <= base_words;
+    for (int r = 0; r < LANES; r++) base[r] <= {base_table[base_partition[r][7:2]][base_partition[r][1:0]], 3'b000};
+  end
 
   int cycle;
   always @(posedge clk) cycle = cycle + 1;

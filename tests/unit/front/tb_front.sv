@@ -28,8 +28,9 @@ module tb_front;
   logic [3:0][16:0]    offset;
   logic                bases_valid;
   logic                oversize;
-  logic [3:0][7:0]     base_address;
-  logic [3:0][16:0]    base_data;
+  logic                base_write;
+  logic [5:0]          base_group;
+  logic [3:0][12:0]    base_words;
   chunk_t [3:0]        chunk;
   logic                crossbar_ready;
 
@@ -53,7 +54,7 @@ module tb_front;
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready,
     .batch_start, .row_valid, .row_partition, .row_size, .row_ready, .rows_done,
-    .offset_valid, .offset, .bases_valid, .oversize, .base_address, .base_data,
+    .offset_valid, .offset, .bases_valid, .oversize, .base_write, .base_group, .base_words,
     .chunk, .crossbar_ready,
     .work_backlog, .work_cost, .work_section_words,
     .batch_committed, .prefix_bytes, .slices, .lane_rows
@@ -248,15 +249,18 @@ module tb_front;
   int          base [256];
   int          bases_due;
   bit          bases_pending;
+  int          bases_loaded = -1;
   logic [3:0]  offset_due_valid [$];
   logic [3:0][16:0] offset_due [$];
   int          offset_due_cycle [$];
 
   always @(negedge clk) begin
+    base_write = 1'b0;
     if (rst || batch_start) begin
       for (int p = 0; p < 256; p++) cursor[p] = 0;
       bases_valid = 1'b0;
       bases_pending = 1'b0;
+      bases_loaded = -1;
       offset_due_valid.delete();
       offset_due.delete();
       offset_due_cycle.delete();
@@ -300,13 +304,21 @@ module tb_front;
         total += (cursor[p] + 7) / 8 * 8;
       end
       bases_pending = 1'b0;
-      bases_valid = 1'b1;
+      bases_loaded = 0;
       oversize = total > 65536;
     end
-  end
 
-  always @(posedge clk)
-    for (int i = 0; i < 4; i++) base_data[i] <= {1'b0, 16'(base[base_address[i]])};
+    // the scatter lanes' base tables take a row of four a cycle, then the bases are valid
+    if (bases_loaded == 64) begin
+      bases_valid = 1'b1;
+      bases_loaded = -1;
+    end else if (bases_loaded >= 0) begin
+      base_write = 1'b1;
+      base_group = 6'(bases_loaded);
+      for (int i = 0; i < 4; i++) base_words[i] = 13'(base[4 * bases_loaded + i] / 8);
+      bases_loaded++;
+    end
+  end
 
   // crossbar: takes the four chunks when ready, every byte into the image
   byte unsigned image [65536];

@@ -15,8 +15,9 @@ module tb_scatter;
   scatter_req_t slice_req [LANES];
   logic         data_ready [LANES];
   logic         slice_ready [LANES];
-  logic [7:0]   base_address [LANES];
-  logic [16:0]  base_data [LANES];
+  logic             base_write;
+  logic [5:0]       base_group;
+  logic [3:0][12:0] base_words;
   chunk_t       chunk [LANES];
   logic         busy [LANES];
 
@@ -31,7 +32,7 @@ module tb_scatter;
       .clk, .rst, .restart, .granted,
       .data_req (data_req[i]), .set_ready (data_ready[i]), .data_ready (data_ready[i]),
       .slice_req (slice_req[i]), .slice_ready (slice_ready[i]),
-      .base_address (base_address[i]), .base_data (base_data[i]),
+      .base_write, .base_group, .base_words,
       .chunk (chunk[i]), .crossbar_ready, .busy (busy[i])
     );
   end
@@ -39,11 +40,19 @@ module tb_scatter;
   int cycle;
   always @(posedge clk) cycle = cycle + 1;
 
-  // base table, one read port a lane
+  // base tables of the lanes, loaded a row a cycle as the cursor engine does
   logic [16:0] bases [MAX_PARTS];
 
-  always @(posedge clk)
-    for (int i = 0; i < LANES; i++) base_data[i] <= bases[base_address[i]];
+  task automatic load_bases();
+    for (int group = 0; group < MAX_PARTS / LANES; group++) begin
+      @(negedge clk);
+      base_write = 1'b1;
+      base_group = 6'(group);
+      for (int i = 0; i < LANES; i++) base_words[i] = bases[LANES * group + i][15:3];
+    end
+    @(negedge clk);
+    base_write = 1'b0;
+  endtask
 
   // requests waiting at the chunker and the metadata lanes
   scatter_req_t data_waiting [LANES][$];
@@ -139,7 +148,7 @@ module tb_scatter;
           end
           chunks_out[i]++;
         end
-      end else if (granted && expected[i].size() != 0 && expected[i][0].taken <= cycle - 3)
+      end else if (granted && expected[i].size() != 0 && expected[i][0].taken <= cycle - 2)
         check(1'b0, $sformatf("lane %0d: head chunk taken at cycle %0d not presented at cycle %0d",
                               i, expected[i][0].taken, cycle));
       check(busy[i] || expected[i].size() == 0 || expected[i][expected[i].size() - 1].taken == cycle,
@@ -152,7 +161,8 @@ module tb_scatter;
   endtask
 
   task automatic new_bases(input int largest);
-    for (int p = 0; p < MAX_PARTS; p++) bases[p] = 17'($urandom_range(32'(largest), 0));
+    for (int p = 0; p < MAX_PARTS; p++) bases[p] = 17'($urandom_range(32'(largest), 0)) & ~17'd7;
+    load_bases();
   endtask
 
   task automatic queue_requests(input logic [1:0] lane, input int data_count, input int slice_count, input int largest_offset);
@@ -203,6 +213,7 @@ module tb_scatter;
     rst = 1'b1;
     restart = 1'b0;
     granted = 1'b1;
+    base_write = 1'b0;
     data_rate = 100;
     slice_rate = 100;
     ready_rate = 100;
@@ -220,6 +231,7 @@ module tb_scatter;
 
     begin_case("bases at the top of the half and offsets up to 65,535");
     for (int p = 0; p < MAX_PARTS; p++) bases[p] = 17'(65536 - 8 * (p + 1));
+    load_bases();
     for (int i = 0; i < LANES; i++)
       for (int n = 0; n < 300; n++) begin
         scatter_req_t request;
@@ -231,8 +243,9 @@ module tb_scatter;
         data_waiting[i].push_back(request);
       end
     drain("high addresses", 5000);
+    for (int i = 0; i < LANES; i++) bases[i] = 17'd0;
+    load_bases();
     for (int i = 0; i < LANES; i++) begin
-      bases[i] = 17'd0;
       data_waiting[i].push_back('{valid: 1'b1, partition: 8'(i), offset: 17'd65535, data: 32'hA5A5_0000 + 32'(i), length: 3'd1});
     end
     drain("last byte", 100);
