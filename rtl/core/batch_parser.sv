@@ -274,6 +274,7 @@ module batch_parser
   // so the group queue stall starts at a register
   logic         sizes_section;
   logic         fault_pending;
+  logic         chunk_offer, chunker_empty;
   logic [7:0]   fault_reason;
   logic         fault_discard;
   logic         last_seen;
@@ -751,8 +752,6 @@ module batch_parser
   // so the chunker's writes and counts start at registers. the chunker's
   // room allows for the word in flight, and its idle flag does not, so the
   // parser adds it here
-  logic chunk_offer, chunker_empty;
-
   assign chunk_offer = walking && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
                        !fault_pending && bases_seen && !oversize_seen &&
                        (section == SECTION_WIDE || section == SECTION_VAR);
