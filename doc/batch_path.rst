@@ -479,10 +479,10 @@ end and the ingress FIFO or the cursor engine, leaves a register. A receiving
 unit has at most a few LUT levels between such a signal and its own first
 register. A ready that used to run through several units is replaced by a
 registered ready with a spare register behind it (a skid buffer), or by a
-registered room that counts the entries in flight. The boundaries below are
-those added or changed for this rule. The boundaries that already met it are
-``null_busy``, ``groups_space``, the chunker's ``idle`` and room, the row
-stream heads, ``bases_valid`` and the relative offsets.
+registered room that counts the entries in flight. The table lists the
+boundaries that were added or changed for this rule. ``groups_space``, the
+chunker's ``idle`` and room, the row stream heads, ``bases_valid`` and the
+relative offsets already met it.
 
 .. list-table:: Registered boundaries
    :header-rows: 1
@@ -496,13 +496,13 @@ stream heads, ``bases_valid`` and the relative offsets.
      - Added cycles
    * - ``in_pair``, ``in_valid``, ``in_ready``
      - ingress FIFO output slots, through the core's link marker
-     - parser and chunker
-     - ``input_head`` and ``input_spare`` in ``front_path``
-     - skid buffer, ``in_ready`` is the register ``input_open``
+     - parser
+     - ``pair`` and ``input_spare`` in ``front_path``
+     - skid buffer, ``in_ready`` is the register ``input_open``, low in reset
      - 2 pairs. The FIFO sees ``in_ready`` one cycle late, so at most one
        pair arrives after the head stops, and the spare holds it. While the
-       head is taken every cycle the spare stays empty, so the rate is one
-       pair a cycle.
+       head is taken every cycle the spare stays empty, so one pair passes
+       each cycle.
      - 1 on every pair
    * - ``row_valid``, ``row_partition``, ``row_size``, ``rows_done``
      - ``front_groups`` size queues
@@ -510,9 +510,18 @@ stream heads, ``bases_valid`` and the relative offsets.
      - ``group_out`` and ``group_spare`` in ``front_groups``
      - skid buffer, the queues are popped while the spare is empty
      - 2 groups, by the same count as the input. A size queue of 8 still
-       holds at most 4 entries plus 4 in flight, since ``groups_space``
-       counts the entries that wait in the queues only.
+       holds at most 4 entries plus 4 in flight, because ``groups_space``
+       counts only the entries that wait in the queues.
      - 1 on every group and on ``rows_done``
+   * - ``chunk_word_valid``, ``chunk_word``, ``chunk_word_index``
+     - parser
+     - chunker word store
+     - the three outputs, registered a cycle after the take
+     - the parser takes a chunked word on the chunker's registered room
+     - 8 words. The room is set when at most 6 words are held after the
+       cycle, so the word in flight and a take in the next cycle both fit.
+       The parser treats the chunker as busy while a word is in flight.
+     - 1 on every wide and variable word
    * - ``request``, ``request_ready``
      - chunker output sets
      - scatter lanes
@@ -527,66 +536,54 @@ stream heads, ``bases_valid`` and the relative offsets.
      - metadata lane slice queue
      - scatter lane
      - queue head in the lane, ``room`` in the scatter lane
-     - a slice is taken when the lane has room and no set leaves in that
-       cycle
+     - a slice is taken when the lane has room and the chunker offers the
+       lane no request, whether or not that set can leave
      - unchanged, 8 slices
      - 0
-   * - scatter input
-     - chunker or metadata lane
-     - scatter lane
-     - ``accepted`` in each scatter lane
-     - ``room`` is set when ``accepted``, ``looked`` and the chunk queue
-       hold at most 3 entries after the cycle's take and pop
-     - queue of 4. A take in the next cycle always finds a place. With one
-       take and one pop a cycle, 3 entries are held (``accepted``,
-       ``looked``, queue head), so the room stays high.
-     - 1 on every chunk and slice
-   * - ``base_address``
-     - ``accepted.partition`` in the scatter lane
-     - base table copy of the cursor engine
-     - ``base`` in the cursor engine
-     - none, the table answers every cycle
-     - the table read is a 64-entry distributed RAM and a 4-to-1 select
-     - 0 (counted in the scatter input)
-   * - ``base_data``
-     - ``base`` in the cursor engine
-     - scatter lane adder
-     - chunk queue entry
-     - none
-     - one 16-bit carry chain before the queue
+   * - ``base_write``, ``base_group``, ``base_words``
+     - cursor engine stage 10
+     - base table in every scatter lane
+     - stage 10 registers, the table's write port
+     - none. ``bases_valid`` rises after the write of partitions 252 to 255
+       and falls before the next batch's first write.
+     - 64 x 52 bits of LUT RAM a lane. The table is read at the partition on
+       offer, a select of chunker and metadata lane registers, and the base
+       is registered beside the adder, so a request and its base reach the
+       chunk queue together.
      - 0
-   * - chunker closed word
-     - chunker row stage
-     - about 115 relation registers of the chunker
-     - copies of the row stage decision, one for each lane's relations and
-       one for the word counters, each kept by its own process
-     - none
+   * - ``null_busy``
+     - metadata lanes
+     - parser
+     - each lane's own busy register
+     - none, an OR of the four lanes in ``front_path``
      - none
      - 0
 
-The input skid buffer is cleared by the front end's reset only. A drop or
+The input skid buffer is cleared by the front end's reset only. A drop or a
 restart never clears it, because its pairs belong to the ingress stream and
-not to the batch in work. ``in_ready`` is low during the reset and in the
-first cycle after it. The group output stage and the scatter input register
+not to the batch in work. ``in_ready`` is low during the reset. The group
+output stage, the scatter lanes' take registers and the chunked word in flight
 are cleared by reset and by restart, together with the queues behind them, so
-a dropped batch leaves no group or chunk behind.
+a dropped batch leaves no group, word or chunk behind. The base tables are not
+cleared; ``bases_valid`` is low until the next batch has written all of them.
 
 A flush of the ingress FIFO can find up to two pairs of the batch being read
-in the skid buffer. They were counted as taken by the core, which therefore
-places its link marker behind them, and the batch is dropped with reason link
-as before the skid buffer existed.
+in the skid buffer. The core counted them as taken and therefore places its
+link marker behind them, so the batch is dropped with reason link, as before
+the skid buffer existed.
 
 A stalled scatter lane clears its room, which stops every set, while the other
-lanes go on taking slices. A full size queue stops the row-size section as
-before. The cursor engine's ``row_ready`` acts on the group output stage only.
+lanes go on taking slices for which the chunker offers nothing. A full size
+queue stops the row-size section as before. The cursor engine's ``row_ready``
+acts on the group output stage only.
 
 At 93.75 MHz each added cycle costs 10.7 ns. The last input word of a batch
 passes the input skid buffer, a batch whose row sizes are fixed by its last
-section passes the group output stage, and every chunk passes the scatter
-input register, so a batch can lose at most 3 cycles (32 ns) of its
-first-block margin. "Rate and latency budget" gives the measured figures.
-The steady rate of every section is unchanged, since every boundary passes one
-item a cycle.
+row-size section passes the group output stage, and a wide or variable word
+passes the chunked word register. A batch can therefore lose at most 3 cycles
+(32 ns) of its first-block margin. "Rate and latency budget" gives the measured
+figures. The steady rate of every section is unchanged, since every boundary
+passes one item a cycle.
 
 Work estimate
 -------------
