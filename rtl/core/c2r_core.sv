@@ -82,7 +82,7 @@ module c2r_core
   logic [3:0]       front_row_valid, row_valid;
   logic [3:0][7:0]  row_partition;
   logic [3:0][16:0] row_size;
-  logic             engine_row_ready, row_ready;
+  logic             engine_row_ready, row_ready, row_last;
   logic             rows_done;
   logic [3:0]       offset_valid;
   logic [3:0][16:0] offset;
@@ -115,6 +115,7 @@ module c2r_core
     .row_valid          (front_row_valid),
     .row_partition,
     .row_size,
+    .row_last,
     .row_ready,
     .rows_done,
     .offset_valid,
@@ -279,6 +280,7 @@ module c2r_core
     .row_valid,
     .row_partition,
     .row_size,
+    .row_last,
     .row_ready       (engine_row_ready),
     .rows_done,
     .offset_valid,

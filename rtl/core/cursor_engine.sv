@@ -9,6 +9,7 @@ module cursor_engine
   input  logic [LANES-1:0][7:0]       row_partition,
   input  logic [LANES-1:0][16:0]      row_size,
   output logic                        row_ready,
+  input  logic                        row_last,
   input  logic                        rows_done,
 
   output logic [LANES-1:0]            offset_valid,
@@ -51,6 +52,12 @@ module cursor_engine
   assign row_ready = phase == ROWS;
   assign take = row_ready && row_valid[0];
 
+  // the group flagged last ends the rows in the cycle it is taken, so the
+  // readout follows it without the bubble that rows_done would leave
+  logic rows_ended;
+
+  assign rows_ended = rows_done || (take && row_last);
+
   // restart one cycle after the drain
   always_ff @(posedge core_clk) begin
     if (rst) restart <= 1'b0;
@@ -83,9 +90,9 @@ module cursor_engine
         // a batch dropped before its last row never sends rows_done, so the
         // next batch_start abandons it
         ROWS:
-          if (rows_done || (batch_start && dropped == 2'd3)) begin
+          if (rows_ended || (batch_start && dropped == 2'd3)) begin
             phase <= READOUT;
-            scrub <= !rows_done;
+            scrub <= !rows_ended;
             dropped <= '0;
             readout_group <= '0;
           end else if (batch_start) begin

@@ -12,6 +12,7 @@ module front_groups (
   output logic [3:0]       row_valid,
   output logic [3:0][7:0]  row_partition,
   output logic [3:0][16:0] row_size,
+  output logic             row_last,
   input  logic             row_ready,
   output logic             rows_done
 );
@@ -99,6 +100,8 @@ module front_groups (
     if (!out_valid || out_take) group_out <= spare_valid ? group_spare : group_next;
     if (out_open && out_valid && !out_take) group_spare <= group_next;
   end
+
+  assign row_last = group_out.last;
 
   always_comb
     for (int i = 0; i < 4; i++) begin

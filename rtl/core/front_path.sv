@@ -23,6 +23,7 @@ module front_path
   output logic [3:0]          row_valid,
   output logic [3:0][7:0]     row_partition,
   output logic [3:0][16:0]    row_size,
+  output logic                row_last,
   input  logic                row_ready,
   output logic                rows_done,
   input  logic [3:0]          offset_valid,
@@ -168,7 +169,7 @@ module front_path
   front_groups groups (
     .clk, .rst, .restart, .rows,
     .size_valid, .size_partition, .size_value, .space(groups_space),
-    .row_valid, .row_partition, .row_size, .row_ready, .rows_done);
+    .row_valid, .row_partition, .row_size, .row_last, .row_ready, .rows_done);
 
   front_chunker chunker (
     .clk, .rst, .restart, .start(chunk_start),

@@ -121,14 +121,9 @@ module ingress_fifo
     );
   end
 
-  // The decoded write pointer is registered to keep the Gray decode out of
-  // the fetch path. Words committed a cycle earlier are seen a cycle later.
-  logic [9:0] write_pointer_seen;
-
-  always_ff @(posedge read_clk)
-    if (read_hold) write_pointer_seen <= '0;
-    else           write_pointer_seen <= from_gray(write_gray_sync);
-
+  // read_gray always holds the Gray code of read_pointer, so the fetch
+  // compares the two Gray codes and the write pointer is never decoded on
+  // this side
   // two output slots, read in turn
   // The pair is handed over from a register, since the block RAM output is
   // too late for the parser. A fetched pair is placed whenever the write slot
@@ -149,7 +144,7 @@ module ingress_fifo
   assign take       = slot_valid[read_slot] && pair_ready;
   assign place      = fetched && !slot_valid[write_slot];
 
-  assign fetch = !read_hold && read_pointer != write_pointer_seen && (!fetched || !slot_valid[write_slot]);
+  assign fetch = !read_hold && read_gray != write_gray_sync && (!fetched || !slot_valid[write_slot]);
 
   always_ff @(posedge read_clk)
     if (read_hold) begin

@@ -16,6 +16,7 @@ module tb_cursor;
   logic [LANES-1:0][16:0]      row_size;
   logic                        row_ready;
   logic                        rows_done;
+  logic                        row_last;
   logic [LANES-1:0]            offset_valid;
   logic [LANES-1:0][16:0]      offset;
   logic [LANES-1:0]            block_valid;
@@ -35,7 +36,7 @@ module tb_cursor;
   cursor_engine dut (
     .core_clk (clk),
     .rst, .batch_start,
-    .row_valid, .row_partition, .row_size, .row_ready, .rows_done,
+    .row_valid, .row_partition, .row_size, .row_last, .row_ready, .rows_done,
     .offset_valid, .offset,
     .block_valid, .block_partition, .block_entry,
     .bases_valid, .oversize,
@@ -216,6 +217,7 @@ module tb_cursor;
     row_valid = '0;
     row_partition = '0;
     row_size = '0;
+    row_last = 1'b0;
   endtask
 
   task automatic start_batch(input string name);
@@ -229,8 +231,10 @@ module tb_cursor;
   task automatic feed(input bit wait_ready);
     int n;
     int waited;
+    bit flag_last;
     n = 0;
     waited = 0;
+    flag_last = below(2) == 1;
     while (!row_ready && waited < 200) begin
       @(negedge clk);
       waited++;
@@ -250,7 +254,9 @@ module tb_cursor;
         row_partition[i] = 8'(rows[n + i].partition);
         row_size[i] = 17'(rows[n + i].size);
       end
-      rows_done = n + count == rows.size() && done_delay == 0;
+      // a last group with no delay is flagged either way, by row_last or by rows_done
+      rows_done = n + count == rows.size() && done_delay == 0 && !flag_last;
+      row_last = n + count == rows.size() && done_delay == 0 && flag_last;
       if (row_ready) begin
         for (int i = 0; i < count; i++) begin
           offset_expect_t want;
@@ -264,7 +270,7 @@ module tb_cursor;
           current.rows[p]++;
         end
         n += count;
-        if (rows_done) current.done_cycle = cycle;
+        if (rows_done || row_last) current.done_cycle = cycle;
       end
       @(negedge clk);
     end

@@ -22,6 +22,7 @@ module tb_front;
   logic [3:0]          row_valid;
   logic [3:0][7:0]     row_partition;
   logic [3:0][16:0]    row_size;
+  logic                row_last;
   logic                row_ready;
   logic                rows_done;
   logic [3:0]          offset_valid;
@@ -53,7 +54,7 @@ module tb_front;
     .in_valid, .in_pair, .in_ready,
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready,
-    .batch_start, .row_valid, .row_partition, .row_size, .row_ready, .rows_done,
+    .batch_start, .row_valid, .row_partition, .row_size, .row_last, .row_ready, .rows_done,
     .offset_valid, .offset, .bases_valid, .oversize, .base_write, .base_group, .base_words,
     .chunk, .crossbar_ready,
     .work_backlog, .work_cost, .work_section_words,
@@ -250,6 +251,7 @@ module tb_front;
   int          bases_due;
   bit          bases_pending;
   int          bases_loaded = -1;
+  bit          last_group_taken;
   logic [3:0]  offset_due_valid [$];
   logic [3:0][16:0] offset_due [$];
   int          offset_due_cycle [$];
@@ -275,7 +277,11 @@ module tb_front;
       void'(offset_due_cycle.pop_front());
     end
 
+    // rows_done follows exactly the group flagged last
+    if (!rst && !batch_start)
+      check(rows_done == last_group_taken, $sformatf("rows_done %b after a group taken with row_last %b", rows_done, last_group_taken));
     row_ready = !rst && (steady || $urandom_range(99, 0) < 75);
+    last_group_taken = row_ready && row_valid != 4'b0 && row_last;
     if (row_ready && row_valid != 4'b0) begin
       logic [3:0][16:0] offsets;
       for (int i = 0; i < 4; i++) begin
