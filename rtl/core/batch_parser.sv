@@ -543,7 +543,6 @@ module batch_parser
   logic        section_fixed, section_chunked;
   logic        stall_groups, stall_ring;
   logic [1:0]  stall_nulls;
-  logic [7:0]  word_error_reason;
   logic        word_error;
 
   // the rows of the word in work are found a word ahead, on the take, from
@@ -575,7 +574,6 @@ module batch_parser
     logic [6:0]  ring_row;
     logic [31:0] low, high;
     word_error = 1'b0;
-    word_error_reason = REASON_HEADER;
     for (int s = 0; s < 4; s++) value[s] = word[32*s +: 32];
     second = place[1:0] + 2'd1;
     ring_row = single_bytes ? word_index[6:0] : word_index[7:1];
@@ -632,7 +630,6 @@ module batch_parser
             lane_raw[i].valid = 1'b1;
             if (value[i][31:9] != '0 || value[i][8:0] >= partitions) begin
               word_error = 1'b1;
-              word_error_reason = REASON_PARTITION;
             end
           end
         end
@@ -655,13 +652,11 @@ module batch_parser
             if (i == 3 ? {1'b0, value[0]} < {1'b0, previous_offset} || {1'b0, value[0]} > previous_limit :
                          length[i][32:16] != '0) begin
               word_error = 1'b1;
-              word_error_reason = REASON_OFFSETS;
             end
           end
         end
         if (!word_nonzero && value[0] != 32'd0) begin
           word_error = 1'b1;
-          word_error_reason = REASON_OFFSETS;
         end
       end
       SECTION_NARROW: begin
@@ -796,7 +791,9 @@ module batch_parser
   always_ff @(posedge clk) begin
     word_taken <= !rst && walk_take && !oversize_seen;
     word_failed <= length_error || (section_fixed && word_error);
-    fault_reason <= length_error ? REASON_HEADER : word_error_reason;
+    // only the partition and offset sections check their words, so the reason
+    // follows from the section and not from the compares
+    fault_reason <= length_error ? REASON_HEADER : section == SECTION_IDS ? REASON_PARTITION : REASON_OFFSETS;
     fault_discard <= !in_pair.last;
   end
 

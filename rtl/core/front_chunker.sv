@@ -833,26 +833,51 @@ module front_chunker
 
   // chunks leave from registers, two sets in turn. every scatter lane sees
   // the same four rooms, so the four of a set are taken together without a
-  // ready that runs back through the chunker
+  // ready that runs back through the chunker. the valid and partition on
+  // offer are registered apart for the next cycle, because the scatter lanes
+  // read their base tables at them
   scatter_req_t [1:0][3:0] held;
+  logic [3:0]              offer_valid;
+  logic [3:0][7:0]         offer_partition;
 
   always_comb begin
     request = held[out_read];
-    for (int s = 0; s < 4; s++) request[s].valid = held[out_read][s].valid && out_valid;
+    for (int s = 0; s < 4; s++) begin
+      request[s].valid = offer_valid[s];
+      request[s].partition = offer_partition[s];
+    end
   end
 
   always_ff @(posedge clk) begin
+    logic [1:0]         count_next;
+    logic               read_next;
+    scatter_req_t [3:0] head_next;
+    count_next = out_count + 2'(plan_move) - 2'(out_leave);
+    read_next = out_read ^ out_leave;
+    head_next = plan_move && out_write == read_next ? built : held[read_next];
+    for (int s = 0; s < 4; s++) offer_partition[s] <= head_next[s].partition;
     if (plan_move) held[out_write] <= built;
     if (rst || restart || start) begin
       out_count <= '0;
       out_write <= 1'b0;
       out_read <= 1'b0;
+      offer_valid <= '0;
     end else begin
-      out_count <= out_count + 2'(plan_move) - 2'(out_leave);
+      out_count <= count_next;
       if (plan_move) out_write <= !out_write;
-      if (out_leave) out_read <= !out_read;
+      out_read <= read_next;
+      for (int s = 0; s < 4; s++) offer_valid[s] <= count_next != 2'd0 && head_next[s].valid;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int s = 0; s < 4; s++)
+        assert (offer_valid[s] == (held[out_read][s].valid && out_valid) &&
+                (!offer_valid[s] || offer_partition[s] == held[out_read][s].partition))
+          else $error("front_chunker: the offer registers differ from the set on offer");
+`endif
 
   // the rows near the window at a section's start are registered from the
   // batch's row count, which is set long before. the count is copied first,

@@ -98,34 +98,40 @@ module front_path
   assign null_busy = lane_null_busy[0] | lane_null_busy[1] | lane_null_busy[2] | lane_null_busy[3];
   assign lanes_idle = slice_busy == 4'd0;
 
-  // input skid buffer
-  // in_ready is a register, so the parser's stalls stop at the head and do
-  // not reach the ingress fifo's read slot. the spare takes the one pair that
-  // arrives after the head stops. a drop never clears it, because its pairs
-  // belong to the stream.
-  ingress_pair_t input_spare;
-  logic          spare_valid, input_open;
+  // input slots
+  // Two slots are written in turn and read in turn, like the ingress fifo's
+  // output. in_ready is a register, so the parser's stalls stop here and do
+  // not reach the fifo's read slot, and the parser's take only moves the read
+  // slot, so it drives no data enable. A slot is written whenever it is next
+  // and free, valid or not, which keeps in_valid off the enables as well. A
+  // drop never clears the slots, because their pairs belong to the stream.
+  ingress_pair_t input_slot [2];
+  logic [1:0]    slot_full;
+  logic          read_slot, write_slot, input_open, push;
 
   assign in_ready = input_open && !rst;
+  assign push = in_valid && in_ready;
+  assign pair_valid = slot_full[read_slot];
+  assign pair = input_slot[read_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      slot_full <= '0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
       input_open <= 1'b1;
     end else begin
-      if (!pair_valid || pair_take) begin
-        pair_valid <= spare_valid || (in_valid && input_open);
-        spare_valid <= 1'b0;
-        input_open <= 1'b1;
-      end else if (in_valid && input_open) begin
-        spare_valid <= 1'b1;
-        input_open <= 1'b0;
-      end
+      if (push) write_slot <= !write_slot;
+      if (pair_take) read_slot <= !read_slot;
+      for (int s = 0; s < 2; s++)
+        slot_full[s] <= push && write_slot == 1'(s) || slot_full[s] && !(pair_take && read_slot == 1'(s));
+      input_open <= 2'(slot_full[0]) + 2'(slot_full[1]) + 2'(push) - 2'(pair_take) < 2'd2;
     end
-    if (!pair_valid || pair_take) pair <= spare_valid ? input_spare : in_pair;
-    if (input_open) input_spare <= in_pair;
   end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 2; s++)
+      if (input_open && write_slot == 1'(s)) input_slot[s] <= in_pair;
 
   assign set_ready = &data_ready;
 

@@ -43,21 +43,33 @@ module scatter_lane
 
   // base table
   // A copy of the cursor engine's base table sits in every lane, written from
-  // its stage 10 registers. The read address is the partition of the request
-  // on offer, a select of registers that needs no take, so the base is ready
-  // with the request a cycle later and no base crosses the die.
-  (* ram_style = "distributed" *) logic [3:0][12:0] table_row [64];
-  logic [3:0][12:0] row;
+  // its stage 10 registers. The read address is the partition on offer, a
+  // select of chunker and metadata lane registers that needs no take, so the
+  // base is ready with the request a cycle later and no base crosses the die.
+  // Each bank of 16 rows selects its word before the register and the bank is
+  // chosen after it, beside the adder.
   logic [7:0]       lookup;
+  logic [3:0][12:0] bank_word;
+  logic [1:0]       bank_pick;
   logic [15:0]      base;
 
-  always_ff @(posedge clk)
-    if (base_write) table_row[base_group] <= base_words;
-
   assign lookup = data_req.valid ? data_req.partition : slice_req.partition;
-  assign row = table_row[lookup[7:2]];
 
-  always_ff @(posedge clk) base <= {row[lookup[1:0]], 3'b000};
+  for (genvar b = 0; b < 4; b++) begin : banks
+    (* ram_style = "distributed" *) logic [3:0][12:0] table_row [16];
+    logic [3:0][12:0] row;
+
+    always_ff @(posedge clk)
+      if (base_write && base_group[5:4] == 2'(b)) table_row[base_group[3:0]] <= base_words;
+
+    assign row = table_row[lookup[5:2]];
+
+    always_ff @(posedge clk) bank_word[b] <= row[lookup[1:0]];
+  end
+
+  always_ff @(posedge clk) bank_pick <= lookup[7:6];
+
+  assign base = {bank_word[bank_pick], 3'b000};
 
   // take register
   always_ff @(posedge clk) begin
