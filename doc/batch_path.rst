@@ -22,7 +22,7 @@ built from these modules:
    * - ``front_chunker``
      - chunks of wide fields and tails
    * - ``scatter_lane`` (4)
-     - base lookup, chunk queue
+     - base table copy and lookup, chunk queue
    * - ``front_ram``
      - one-write, one-read RAM with write enables, mapped to EBR without
        read-during-write logic
@@ -143,8 +143,10 @@ outputs are registered before the sum, so at most four more sizes can be in
 flight and the queue never overflows. The lengths of the earlier columns are
 registered with the later columns cleared, and the fixed size and the row's
 own length are added as they are registered, so the sum is a pair of lengths
-plus the third and the base. ``rows_done`` is a one-cycle pulse in the cycle after the last group
-is taken.
+plus the third and the base. A group leaves the queues into an output register
+with a spare behind it, and the cursor engine takes it from there. The last
+group carries ``row_last``, and ``rows_done`` is a one-cycle pulse in the
+cycle after it is taken.
 
 Relative offsets return on ``offset_valid`` and are written to the lane's
 relative store in arrival order.
@@ -244,8 +246,8 @@ rows, takes about as long as the eight bitmap sections of the next byte.
 
 A bitmap word of byte b waits while any lane is still merging byte b-2 or has
 it queued, because both use the same plane set. ``null_busy`` carries this
-state from the lanes to the parser. Each lane gives the state of the next
-cycle, and the front path registers it for all four lanes in one register.
+state from the lanes to the parser. Each lane keeps it in a register, and the
+front path ORs the four lanes for the parser.
 
 Slice rule
 ----------
@@ -316,9 +318,10 @@ Scatter requests
 A scatter request carries a partition, an offset inside the partition's block,
 up to four data bytes and a length. Scatter lane i takes requests from the
 chunker on its own index first and slice requests from metadata lane i when
-the chunker has none. It presents the partition on its base-table port, adds
-``base[p]`` in the next cycle and queues the chunk in a queue of four. Its
-room is a register, found for the next cycle with and without a take. A chunk
+the chunker offers it none. The lane reads its own copy of the base table at
+the partition on offer, registers the base, adds it to the request's offset in
+the next cycle and queues the chunk in a queue of four. Its room is a
+register, found for the next cycle with and without a take. A chunk
 is presented to the crossbar only after the half has been granted, and the
 four queue heads leave together when ``crossbar_ready`` is high.
 
@@ -352,14 +355,15 @@ each lane, held or not, forms a window of rows r to r+3, and the chunker pops
 the rows it finishes.
 
 The chunker holds eight value words, so the parser passes a word on when the
-chunker has room and never waits on the chunk logic. The room is a register,
-found with the word count for every choice of a word taken and a word
-finished in the cycle before. A wide word is cut in one
+chunker has room and never waits on the chunk logic. The word reaches the
+chunker from parser registers a cycle after its take. The room is a register,
+found with the word count for every choice of a word arriving and a word
+finished, and it keeps a place for the word in flight. A wide word is cut in one
 stage, which finds the row of each slot and pops the rows it finishes. The
 plan stage then registers the word, the cut and the four first records, and
 the build stage makes the four chunks from the plan into one of two output
-registers. The four chunks of a set leave together when every scatter lane can
-take one. The plan moves on while an output register is free, which is a
+registers. The four chunks of a set leave together when every scatter lane has
+room, which every lane and the chunker find from the same four registers. The plan moves on while an output register is free, which is a
 registered count, so the scatter lanes' ready reaches only the output. With
 both output registers full the chunker stops; it can run one set further ahead
 than with one output register while the scatter lanes hold it, and never
@@ -478,8 +482,9 @@ Every signal that passes between the front end's units, and between the front
 end and the ingress FIFO or the cursor engine, leaves a register. A receiving
 unit has at most a few LUT levels between such a signal and its own first
 register. A ready that used to run through several units is replaced by a
-registered ready with a spare register behind it (a skid buffer), or by a
-registered room that counts the entries in flight. The table lists the
+registered ready with a second register behind the first (two slots read in
+turn, or a skid buffer), or by a registered room that counts the entries in
+flight. The table lists the
 boundaries that were added or changed for this rule. ``groups_space``, the
 chunker's ``idle`` and room, the row stream heads, ``bases_valid`` and the
 relative offsets already met it.
@@ -497,12 +502,13 @@ relative offsets already met it.
    * - ``in_pair``, ``in_valid``, ``in_ready``
      - ingress FIFO output slots, through the core's link marker
      - parser
-     - ``pair`` and ``input_spare`` in ``front_path``
-     - skid buffer, ``in_ready`` is the register ``input_open``, low in reset
-     - 2 pairs. The FIFO sees ``in_ready`` one cycle late, so at most one
-       pair arrives after the head stops, and the spare holds it. While the
-       head is taken every cycle the spare stays empty, so one pair passes
-       each cycle.
+     - ``input_slot`` (two) in ``front_path``
+     - slots written and read in turn, ``in_ready`` is the register
+       ``input_open``, low in reset
+     - 2 pairs. ``input_open`` is set when at most one slot is full after the
+       cycle, so the pair that arrives while the parser stops finds the
+       second slot. While the parser takes every cycle one slot is full, so
+       one pair passes each cycle. The take moves only the read slot.
      - 1 on every pair
    * - ``row_valid``, ``row_partition``, ``row_size``, ``rows_done``
      - ``front_groups`` size queues
@@ -525,7 +531,8 @@ relative offsets already met it.
    * - ``request``, ``request_ready``
      - chunker output sets
      - scatter lanes
-     - ``held`` (two sets) in the chunker, ``room`` in each scatter lane
+     - ``held`` (two sets), ``offer_valid`` and ``offer_partition`` in the
+       chunker, ``room`` in each scatter lane
      - ``request[s].valid`` is the held valid alone. ``set_ready``, the AND
        of the four rooms, is formed once in ``front_path`` and used by the
        chunker's leave and by every lane's take, so the four chunks of a
@@ -535,7 +542,8 @@ relative offsets already met it.
    * - ``slice_req``, ``slice_ready``
      - metadata lane slice queue
      - scatter lane
-     - queue head in the lane, ``room`` in the scatter lane
+     - queue head in the lane, read from LUT RAM at a registered address,
+       ``room`` in the scatter lane
      - a slice is taken when the lane has room and the chunker offers the
        lane no request, whether or not that set can leave
      - unchanged, 8 slices
@@ -549,7 +557,8 @@ relative offsets already met it.
      - 64 x 52 bits of LUT RAM a lane. The table is read at the partition on
        offer, a select of chunker and metadata lane registers, and the base
        is registered beside the adder, so a request and its base reach the
-       chunk queue together.
+       chunk queue together. Each bank of 16 rows selects its word before the
+       register, and the bank is chosen after it.
      - 0
    * - ``null_busy``
      - metadata lanes
@@ -559,7 +568,7 @@ relative offsets already met it.
      - none
      - 0
 
-The input skid buffer is cleared by the front end's reset only. A drop or a
+The input slots are cleared by the front end's reset only. A drop or a
 restart never clears it, because its pairs belong to the ingress stream and
 not to the batch in work. ``in_ready`` is low during the reset. The group
 output stage, the scatter lanes' take registers and the chunked word in flight
@@ -568,9 +577,9 @@ a dropped batch leaves no group, word or chunk behind. The base tables are not
 cleared; ``bases_valid`` is low until the next batch has written all of them.
 
 A flush of the ingress FIFO can find up to two pairs of the batch being read
-in the skid buffer. The core counted them as taken and therefore places its
+in the input slots. The core counted them as taken and therefore places its
 link marker behind them, so the batch is dropped with reason link, as before
-the skid buffer existed.
+the slots existed.
 
 A stalled scatter lane clears its room, which stops every set, while the other
 lanes go on taking slices for which the chunker offers nothing. A full size
@@ -578,10 +587,14 @@ queue stops the row-size section as before. The cursor engine's ``row_ready``
 acts on the group output stage only.
 
 At 93.75 MHz each added cycle costs 10.7 ns. The last input word of a batch
-passes the input skid buffer, a batch whose row sizes are fixed by its last
+passes the input slots, a batch whose row sizes are fixed by its last
 row-size section passes the group output stage, and a wide or variable word
 passes the chunked word register. A batch can therefore lose at most 3 cycles
-(32 ns) of its first-block margin. "Rate and latency budget" gives the measured
+(32 ns) of its first-block margin. Two cycles are saved elsewhere on the same
+paths. The cursor engine starts its readout in the cycle after it takes the
+group flagged ``row_last`` rather than after ``rows_done``, and the ingress
+FIFO fetches on a compare of the two Gray pointers rather than on a registered
+decode of the write pointer. "Rate and latency budget" gives the measured
 figures. The steady rate of every section is unchanged, since every boundary
 passes one item a cycle.
 
@@ -719,8 +732,8 @@ All ports of ``front_path`` are in core_clk. Structures are those of
    * - ``in_ready``
      - out
      - 1
-     - the head pair is taken in this cycle; it may depend on the head's
-       first and abort flags
+     - the head pair is taken in this cycle when ``in_valid`` is high; a
+       register of the input slots, low in reset
 
 .. list-table:: Batch control
    :header-rows: 1
@@ -797,6 +810,10 @@ followed by ``batch_drop`` for the same batch.
      - out
      - 4 x 17
      - size of each row
+   * - ``row_last``
+     - out
+     - 1
+     - the group is the batch's last
    * - ``row_ready``
      - in
      - 1
@@ -823,14 +840,18 @@ followed by ``batch_drop`` for the same batch.
      - in
      - 1
      - sampled in the first cycle of ``bases_valid``
-   * - ``base_address``
-     - out
-     - 4 x 8
-     - partition on each scatter lane's base-table port
-   * - ``base_data``
+   * - ``base_write``
      - in
-     - 4 x 17
-     - ``base[p]`` one cycle after the address
+     - 1
+     - a row of the scatter lanes' base tables is written
+   * - ``base_group``
+     - in
+     - 6
+     - row k, partitions 4k to 4k+3
+   * - ``base_words``
+     - in
+     - 4 x 13
+     - start words of the four partitions
 
 .. list-table:: Crossbar and work gate
    :header-rows: 1

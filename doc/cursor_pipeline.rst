@@ -10,7 +10,8 @@ and this sequential definition is what the pipeline must match for every order
 of partitions, including a batch whose rows all go to one partition. The engine
 takes a group of four rows in every cycle (row 4g+i on lane i) at 93.75 MHz.
 After the last group it turns the 256 partition totals into block bases, writes
-the block table entries and fills the base tables that the scatter lanes read.
+the block table entries and sends the bases to the base tables that the scatter
+lanes hold.
 
 Ports
 -----
@@ -51,6 +52,11 @@ Ports
      - out
      - 1
      - the group on the lanes is taken when ``row_valid[0]`` is also high
+   * - ``row_last``
+     - in
+     - 1
+     - the group on the lanes is the batch's last; taken with it, it ends the
+       rows as ``rows_done`` does
    * - ``rows_done``
      - in
      - 1
@@ -84,14 +90,18 @@ Ports
      - out
      - 1
      - the blocks need more than 65,536 bytes, valid while ``bases_valid``
-   * - ``base_partition``
-     - in
-     - 4 x 8
-     - base table read address, one port per scatter lane
-   * - ``base``
+   * - ``base_write``
      - out
-     - 4 x 16
-     - byte address of the partition's block, one cycle after the address
+     - 1
+     - a row of the base tables is on ``base_group`` and ``base_words``
+   * - ``base_group``
+     - out
+     - 6
+     - readout group k, the row of partitions 4k to 4k+3
+   * - ``base_words``
+     - out
+     - 4 x 13
+     - start words of the four partitions, from stage 10
 
 Offsets leave in row order with no handshake, because the engine never waits
 on its consumer. The block table is written with four entries a cycle, so all
@@ -138,11 +148,11 @@ Tables
      - copy (j, i) by writer lane j from stage 6
      - copy (j, i) by lane i, address from stage 2, word in stage 4
    * - base tables
-     - 4 copies of 64 x 52 bits in LUT RAM, row k holding the start words of
-       partitions 4k to 4k+3
-     - row k of every copy from stage 10 by readout group k
-     - copy r by scatter lane r, row chosen by ``base_partition[7:2]`` and
-       word by ``base_partition[1:0]``
+     - 4 copies of 64 x 52 bits in LUT RAM, one in each scatter lane, row k
+       holding the start words of partitions 4k to 4k+3
+     - row k of every copy from stage 10 by readout group k, through
+       ``base_write``
+     - copy r by scatter lane r (see "Batch path", section Unit boundaries)
 
 Each of the four writer lanes has its own bank of the store, and each bank is
 copied once for each of the four read lanes, so every copy has one write and
@@ -194,12 +204,15 @@ instantiates the 16 DP16KD when ``SYNTHESIS`` is defined. Simulation uses a
 behavioural store with the same two registers, which returns all ones when a
 read meets a write of its entry, so a testbench sees any use of such a word.
 
-The base tables stay in LUT RAM. In EBR the four copies would need eight
-DP16KD, and ``base`` would come either straight from the EBR output, 4.3 ns
-into the scatter lane's cycle, or from the output register a cycle later than
-the port allows. A row of four 13-bit words fills 13 DPR16X4 columns exactly,
-so a copy takes 52 cells. Four banks of 13-bit words took 64 cells a copy,
-because each bank left three bits of its fourth column unused.
+The base tables stay in LUT RAM, one copy in each scatter lane, so that a
+lane reads its base beside its adder and no base crosses the die between the
+cursor engine and the scatter lanes. Only the stage 10 registers travel, to
+the tables' write ports. In EBR the four copies would need eight DP16KD, and
+the base would come either straight from the EBR output, 4.3 ns into the
+scatter lane's cycle, or from the output register a cycle too late. A row of
+four 13-bit words fills 13 DPR16X4 columns exactly, so a copy takes 52 cells.
+Four banks of 13-bit words took 64 cells a copy, because each bank left three
+bits of its fourth column unused.
 
 Pipeline
 --------
@@ -293,8 +306,10 @@ word and its codes, which are undefined as well.
 Batch boundary
 --------------
 
-``row_ready`` is high only while the engine is taking a batch's rows. After
-``rows_done`` the engine injects 64 readout groups into stage 1, with
+``row_ready`` is high only while the engine is taking a batch's rows. The
+rows end with ``rows_done`` or with the group taken with ``row_last``, and the
+front end flags its last group, so the readout follows it with no bubble.
+After that the engine injects 64 readout groups into stage 1, with
 partitions 4k to 4k+3 on lanes 0 to 3 and size zero, and every lane is the
 writer of its partition. They pass the same reads and bypasses as rows, so
 each comes out of stage 6 with the partition's final total and row count,
@@ -375,7 +390,8 @@ Stages 8 to 10 follow stage 6 for readout groups only.
        of the engine
 
 In the cycle a group sits in stage 10 its four entries are on the block lanes
-and its four start words are written as one row of every base table copy.
+and its four start words leave on ``base_write`` as one row of every base
+table copy.
 ``run`` is 14 bits with a sticky flag for a carry out of bit 13. ``oversize``
 is set when any total has its overflow bit, when the flag is set, or when the
 final ``run`` exceeds 8,192 words. It is registered with ``bases_valid``, which

@@ -251,16 +251,19 @@ the committed pointer crosses to the read side, as a Gray count of pairs. The
 read pointer crosses back as a Gray count, and ``space`` gives the free words
 seen from the working pointer.
 
-On the read side the committed pointer is decoded into a register, so a pair
-can be fetched a cycle after its Gray code has been synchronized. A fetched
-pair is placed in the first of two output registers that is free, which are
-read in turn, and the next pair is fetched behind it. The fetch and the
-placing therefore depend only on registers and never on ``pair_ready``, which
-comes from the parser's take and only moves the read slot, and the parser
-sees the pair from a register rather than from the block RAM output. A pair committed by the write side reaches the output
-register about 60 ns later (one rx_sclk cycle for the Gray code, two
-synchronizer cycles, the decode, the fetch and the output register), within
-the 100 ns assumed for the crossing in "Rate and latency budget". The FIFO
+On the read side the fetch compares the Gray code of the read pointer, which
+is kept beside the binary pointer, with the synchronized write pointer, so a
+pair can be fetched in the cycle after its Gray code has been synchronized
+and the write pointer is never decoded there. A fetched pair is placed in the
+first of two output registers that is free, which are read in turn, and the
+next pair is fetched behind it. The fetch and the placing therefore depend
+only on registers and never on ``pair_ready``, which comes from a register of
+the front end's input slots (see "Batch path", section Unit boundaries) and only
+moves the read slot. A pair committed by the write side reaches the output
+register about 50 ns later (one rx_sclk cycle for the Gray code, two
+synchronizer cycles, the fetch and the output register), and the front end's
+input slot a cycle after that, within the 100 ns assumed for the crossing in
+"Rate and latency budget". The FIFO
 gives one pair a cycle while the core takes every cycle.
 
 Transmitting frames

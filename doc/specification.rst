@@ -111,8 +111,8 @@ Units
      - Batch path
    * - ``cursor_engine``
      - core_clk
-     - per-partition cursors, relative offsets, prefix sum, base tables,
-       block table writes
+     - per-partition cursors, relative offsets, prefix sum, block table
+       and base table writes
      - Cursor pipeline
    * - ``front_chunker``
      - core_clk
@@ -120,7 +120,8 @@ Units
      - Batch path
    * - ``scatter_lane`` (4)
      - core_clk
-     - base lookup and chunk queue for prefix slices, wide fields and tails
+     - base table copy, base lookup and chunk queue for prefix slices, wide
+       fields and tails
      - Batch path
    * - ``crossbar``
      - core_clk
