@@ -112,7 +112,29 @@ module front_path
   assign in_ready = input_open && !rst;
   assign push = in_valid && in_ready;
   assign pair_valid = slot_full[read_slot];
-  assign pair = input_slot[read_slot];
+
+  // The read slot picks all 133 bits of the pair, so it is copied once for
+  // every 16 bits, each copy kept on a process of its own so that Yosys does
+  // not merge them. The parser's checks then start at a short route.
+  localparam int PAIR_BITS = $bits(ingress_pair_t);
+  localparam int READ_COPIES = (PAIR_BITS + 15) / 16;
+
+  for (genvar c = 0; c < READ_COPIES; c++) begin : read_copies
+    localparam int LOW = 16 * c;
+    localparam int WIDTH = PAIR_BITS - LOW < 16 ? PAIR_BITS - LOW : 16;
+    logic copy;
+
+    (* keep *) always_ff @(posedge clk)
+      if (rst) copy <= 1'b0;
+      else if (pair_take) copy <= !copy;
+
+    assign pair[LOW +: WIDTH] = copy ? input_slot[1][LOW +: WIDTH] : input_slot[0][LOW +: WIDTH];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst) assert (copy == read_slot) else $error("front_path: read slot copy %0d differs", c);
+`endif
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
