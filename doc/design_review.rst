@@ -19,7 +19,10 @@ updates only the check bits (``57e74a7``). Rows 42 to 44 are faults, and rows
 45 to 47 name the cases worked with no fault found. Rows 48 to 54 come from a
 reading of the written flag that frees a dropped or aborted half without its
 sweep when no chunk reached it (``67b8fd2``). Row 48 is a fault, and rows 49
-to 54 name the cases worked with no fault found.
+to 54 name the cases worked with no fault found. Rows 55 to 57 come from a
+reading of the registered boundaries between the front end's units. Row 55 is
+a fault of the boundaries, row 56 a fault of the path they lengthen, and row
+57 names the cases worked with no fault found.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.
@@ -847,3 +850,51 @@ their target. Where no test exists yet, the cell says so.
      - ``tests/unit/staging_bytes`` (a sweep of one half while the other is
        written), ``tests/unit/egress`` (an aborted followed half swept
        after its seal), the core's assertion at every grant
+   * - 55
+     - The boundaries add a cycle to every pair (input slots), to every row
+       group and ``rows_done`` (group output stage) and to every chunked word.
+       ``malformed_each`` and ``bases_before_grant`` run their last batch
+       from an idle card, so ``rows_done``, ``bases_valid``, ``batch_end``
+       and the first egress write each came 2 cycles later. Both seeds of
+       ``malformed_each`` failed at 2,008 ns and ``bases_before_grant``
+       passed at 1,995 ns, against 18 and 25 ns of margin before.
+     - high
+     - The cursor engine starts its readout in the cycle after the group
+       flagged ``row_last``, and the ingress FIFO fetches on a compare of the
+       two Gray pointers. Each saves a cycle on the same path, which gives
+       back 1,982, 1,982 and 1,975 ns. Every boundary cycle has a row in
+       "Rate and latency budget". One more cycle on this path fails again.
+     - malformed_each (seeds 5 and 1), bases_before_grant
+   * - 56
+     - A short batch with one variable column reaches an idle card. The work
+       gate prices the words of an unread header at one cycle each, so the
+       host sends the whole batch at once and nearly all of its work follows
+       its last input word: the walk to ``rows_done`` (405 ns), the readout
+       of all 64 groups to ``bases_valid`` (789 ns), the tails (512 ns) and
+       the seal and egress. Batches of 12 to 48 rows give 2,002 to 2,243 ns.
+       ``malformed_each`` and ``bases_before_grant`` are the 12-row case of
+       this path.
+     - high
+     - Not fixed. A readout of the groups that hold partitions, 0 to
+       ceil(P / 4) - 1, would save 62 cycles for P up to 8. It must also
+       cover the highest group written since the last full readout, because
+       a dropped batch can leave live words above P, and the cursor model
+       must check that. The other way is to price a batch with an unread
+       header for its prefix sum in the work gate.
+     - no case in this tree
+   * - 57
+     - A full input slot pair while the parser stops, an rx flush with pairs
+       in the slots (worked on paper, the cases find the slots empty at the
+       flush), the row group stage while the core holds ``row_ready`` for
+       queued block entries, one scatter lane without room, a chunked word
+       in flight with the store nearly full, the base tables read at the
+       partition on offer, and a drop at each boundary. The work gate's
+       last-section test counts words in the input slots as unread section
+       words but not as words left to take, so up to two held words can pass
+       it while a later section is unread; it was seen in one cycle of
+       ``malformed_each`` at seed 1, with no unit granted.
+     - none
+     - None needed.
+     - malformed_each, table_queue_p256, table_queue_overlap, width_sweep,
+       ``tests/unit/front`` (assertions on the chunker's store and offer
+       registers and the read slot copies), ``tests/unit/scatter``

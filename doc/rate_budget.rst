@@ -639,6 +639,47 @@ followed batch of narrow columns
 holds the crossbar only for the few slices after its commit, and the short
 narrow cases ended as before. No full-length rate run covers the cost.
 
+Front end boundaries
+~~~~~~~~~~~~~~~~~~~~
+
+The registers between the front end's units (see "Batch path", section Unit
+boundaries) add cycles that the model's fixed parts do not hold. Each costs
+10.7 ns at 93.75 MHz. Two cycles are saved on the same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Cycles
+     - Path it lies on
+   * - input slots of the front end
+     - +1
+     - every pair, so the header and the last input word
+   * - row group output stage
+     - +1
+     - every row group and ``rows_done``
+   * - chunked word register
+     - +1
+     - every wide and variable word; hidden when the tails wait for the bases
+   * - cursor readout after the group flagged ``row_last``
+     - -1
+     - ``rows_done`` to ``bases_valid``
+   * - ingress FIFO fetch on a Gray compare
+     - -1
+     - every pair that meets an empty FIFO
+
+A batch that starts on an idle card and whose tails wait for the bases, such
+as the last batches of ``malformed_each`` and ``bases_before_grant``, takes
+the first two additions and both savings, so its latency is unchanged (1,982
+and 1,975 ns, 18 and 25 ns of margin). Among the top-level cases, 27 of 42
+runs give the same worst latency as before the boundaries. ``header_only_p1``
+improves from 1,850 to 1,703 ns and ``written_drops_in_a_row`` from 1,642 to
+1,569 ns, while ``wide_codes_64`` grows from 831 to 1,151 ns. The change in
+``wide_codes_64`` follows the Gray compare alone (851 ns without it), and its
+cause was not traced; the work gate was open for about as many cycles in both
+runs. The
+figures are from the run record of the unit boundaries at ``5dd8c58``.
+
 Misses
 ------
 
