@@ -296,6 +296,22 @@ module tb_scatter;
     drain("after the hold", 1000);
     end_case();
 
+    begin_case("a queue of four filled with gaps while the crossbar holds");
+    clear_counts();
+    ready_rate = 0;
+    data_rate = 30;
+    slice_rate = 0;
+    for (int i = 0; i < LANES; i++) queue_requests(2'(i), 20, 0, 3000);
+    cycles(120);
+    for (int i = 0; i < LANES; i++)
+      check(taken_data[i] == 4, $sformatf("lane %0d: %0d requests taken with gaps and the crossbar held, want 4",
+                                          i, taken_data[i]));
+    ready_rate = 100;
+    data_rate = 100;
+    slice_rate = 100;
+    drain("after the hold with gaps", 1000);
+    end_case();
+
     begin_case("no chunk before the grant, queued chunks leave after it");
     clear_counts();
     granted = 1'b0;
