@@ -743,10 +743,8 @@ module batch_parser
   assign issue = walk_word && section_fixed && !word_stall;
 
 
-  // a chunked word goes to the chunker from registers a cycle after its take,
-  // so the chunker's writes and counts start at registers. the chunker's
-  // room allows for the word in flight, and its idle flag does not, so the
-  // parser adds it here
+  // a chunked word reaches the chunker a cycle after its take. the chunker's
+  // idle flag does not know of the word in flight, so it is added here
   assign chunk_offer = walking && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
                        !fault_pending && bases_seen && !oversize_seen &&
                        (section == SECTION_WIDE || section == SECTION_VAR);

@@ -831,11 +831,9 @@ module front_chunker
     end
   end
 
-  // chunks leave from registers, two sets in turn. every scatter lane sees
-  // the same four rooms, so the four of a set are taken together without a
-  // ready that runs back through the chunker. the valid and partition on
-  // offer are registered apart for the next cycle, because the scatter lanes
-  // read their base tables at them
+  // chunks leave from registers, two sets in turn. the scatter lanes read
+  // their base tables at the offer, so its valid and partition are
+  // registered for the next cycle apart from the sets
   scatter_req_t [1:0][3:0] held;
   logic [3:0]              offer_valid;
   logic [3:0][7:0]         offer_partition;

@@ -99,12 +99,10 @@ module front_path
   assign lanes_idle = slice_busy == 4'd0;
 
   // input slots
-  // Two slots are written in turn and read in turn, like the ingress fifo's
-  // output. in_ready is a register, so the parser's stalls stop here and do
-  // not reach the fifo's read slot, and the parser's take only moves the read
-  // slot, so it drives no data enable. A slot is written whenever it is next
-  // and free, valid or not, which keeps in_valid off the enables as well. A
-  // drop never clears the slots, because their pairs belong to the stream.
+  // The parser's take moves only the read slot and in_ready is a register, so
+  // the parser's stalls never reach the ingress fifo. A free slot is written
+  // whether or not in_valid is high, to keep in_valid off the data enables.
+  // Only reset clears the slots, because their pairs belong to the stream.
   ingress_pair_t input_slot [2];
   logic [1:0]    slot_full;
   logic          read_slot, write_slot, input_open, push;
@@ -113,9 +111,10 @@ module front_path
   assign push = in_valid && in_ready;
   assign pair_valid = slot_full[read_slot];
 
-  // The read slot picks all 133 bits of the pair, so it is copied once for
-  // every 16 bits, each copy kept on a process of its own so that Yosys does
-  // not merge them. The parser's checks then start at a short route.
+  // read slot copies
+  // One copy of the read slot for every 16 bits of the pair, each kept on its
+  // own process so that Yosys does not merge them, to shorten the route into
+  // the parser's checks.
   localparam int PAIR_BITS = $bits(ingress_pair_t);
   localparam int READ_COPIES = (PAIR_BITS + 15) / 16;
 

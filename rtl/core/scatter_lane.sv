@@ -29,10 +29,8 @@ module scatter_lane
   logic [2:0]   fifo_count;
   logic         pop;
 
-  // room counts looked and the queue, so it is a register and the
-  // chunker's set needs no gate of this lane. a slice waits while the chunker
-  // offers a request, even one that cannot leave yet, so the other lanes'
-  // rooms never reach the metadata lane
+  // a slice waits while the chunker offers a request, even one whose set
+  // cannot leave yet, so the other lanes' rooms never reach the metadata lane
   logic room, space;
 
   assign space = room && !rst;
@@ -42,12 +40,10 @@ module scatter_lane
   assign take_slice = slice_req.valid && slice_ready;
 
   // base table
-  // A copy of the cursor engine's base table sits in every lane, written from
-  // its stage 10 registers. The read address is the partition on offer, a
-  // select of chunker and metadata lane registers that needs no take, so the
-  // base is ready with the request a cycle later and no base crosses the die.
-  // Each bank of 16 rows selects its word before the register and the bank is
-  // chosen after it, beside the adder.
+  // The table is read at the partition on offer, before the take is known,
+  // so the base is registered with the request and no base crosses the die.
+  // Each bank of 16 rows selects its word before the register, and the bank
+  // is chosen after it.
   logic [7:0]       lookup;
   logic [3:0][12:0] bank_word;
   logic [1:0]       bank_pick;
