@@ -84,8 +84,9 @@ not a register, and was not copied.
 
 ## Latency, `JOBS=4 tests/top/run_cases.sh`
 
-At `5dd8c58` (archive, `TOPTB_TREE`) 40 of 42 runs pass with the two listed
-misses, `header_only_p256` (8,825 ns) and `header_only_nulls_p3` (2,303 ns).
+At `5dd8c58` and again at `8ddb2e0` (archives, `TOPTB_TREE`) 40 of 42 runs pass
+with the two listed misses, `header_only_p256` (8,825 ns) and
+`header_only_nulls_p3` (2,303 ns), with the same latency on every line.
 27 runs give the same worst latency as at `afe55e5`. The others:
 
 | Case | `afe55e5` (ns) | `5dd8c58` (ns) |
@@ -138,7 +139,12 @@ and is now 82 LUT4 over the 51,000 estimate.
 
 ## Checks
 
-- `tests/unit/run_all.sh`: 14 benches pass, none listed. The front bench
+- `tests/unit/run_all.sh` at `8ddb2e0`: 14 benches pass, none listed. The
+  scatter bench has since gained a case that fills the queue with gaps under a
+  held crossbar (11 of 11 pass), because the planted room fault of
+  `tests/unit/plant.sh` survived the other cases. `tests/unit/plant.sh front
+  scatter cursor link` catches all nine of its faults after the scatter
+  lane's faults were moved to its rewritten lines. The front bench
   checks `rows_done` against `row_last` (fired with `row_last` planted low,
   42 of 43 cases failed); the chunker asserts that no word arrives with eight
   places held (fired with the old room thresholds) and that the offer
