@@ -169,7 +169,7 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
      - chunk address ``base[p]`` plus the offset with length and data kept,
        bases up to the top of the half, chunker requests ahead of slice
        requests, one chunk a cycle, the queue of four under a held
-       crossbar, no chunk before the grant, random gaps and back-pressure,
+       crossbar, filled with and without gaps, no chunk before the grant, random gaps and back-pressure,
        restart, reset in mid-traffic and a request in the first cycle after
        restart and reset, and no request taken in reset
    * - ``egress_fifo``
@@ -254,8 +254,8 @@ partitions and sizes in order. The cases ``cut`` and ``reset`` are built
 from ``basic_mixed``.
 
 The ``scatter`` bench drives four lanes from request queues that hold a
-request until it is taken, answers the base ports one cycle after the address
-from a table that changes only between batches, and takes the chunks when a
+request until it is taken, loads the lanes' base tables through their write
+port a row a cycle before the requests of a batch, and takes the chunks when a
 random ``crossbar_ready`` is high. A chunk must be presented two cycles after
 its request is taken once the half is granted.
 
@@ -361,19 +361,19 @@ cases fail.
      - 1 of 15 cases fails
    * - ``front``
      - chunk address without the block base
-     - 23 of 32 cases fail
+     - 34 of 43 cases fail
    * - ``front``
      - slice chunks one byte too long
-     - 21 of 32 cases fail
+     - 31 of 43 cases fail
    * - ``scatter``
      - chunk address without the block base
-     - 10 of 10 cases fail
+     - 11 of 11 cases fail
    * - ``scatter``
      - slice requests taken with a chunker request waiting
-     - 8 of 10 cases fail
+     - 8 of 11 cases fail
    * - ``scatter``
-     - a queue of three
-     - 2 of 10 cases fail
+     - a queue of three after a cycle without a take
+     - 1 of 11 cases fails
    * - ``egress_fifo``
      - first data frame of a batch closed at 9 words
      - 12 of 13 cases fail
@@ -402,8 +402,9 @@ cases fail.
      - the log never full
      - 1 of 22 cases fails
 
-The rows of ``front``, ``scatter``, ``egress_fifo``, ``link_tx`` and
-``registers`` are from the run of ``plant.sh`` at commit ``9c1cccf``, those
+The rows of ``front`` and ``scatter`` are from the run of ``plant.sh front
+scatter`` at commit ``5646e67``, those of ``egress_fifo``, ``link_tx`` and
+``registers`` from the run of ``plant.sh`` at commit ``9c1cccf``, those
 of ``secded`` and ``staging`` from its run at ``62e3210``, the row of the
 written flag from the run of ``plant.sh egress`` at commit ``6eb7784``, in
 which the other egress rows were caught too, the rows of the sweep top from
