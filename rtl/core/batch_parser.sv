@@ -646,13 +646,11 @@ module batch_parser
           if (i == 3 ? word_nonzero && quad_reached : quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
             lane_raw[i].rows = 6'd1;
-            // a length is bad when the row's end lies below its start or 65,536
-            // or more above it, checked by compares of their own so that they
-            // are not shared with the lane's length subtract. lane 3 starts at
-            // the last offset of the previous word, which is held with its limit
+            // a negative length borrows into bit 32. lane 3 starts at the last
+            // offset of the previous word, which is held with its limit, so its
+            // check is two compares side by side
             if (i == 3 ? {1'b0, value[0]} < {1'b0, previous_offset} || {1'b0, value[0]} > previous_limit :
-                         value[(i + 1) % 4] < value[i] ||
-                         {1'b0, value[(i + 1) % 4]} >= {1'b0, value[i]} + 33'h1_0000) begin
+                         length[i][32:16] != '0) begin
               word_error = 1'b1;
             end
           end
