@@ -49,8 +49,17 @@ does.
 | 2 | `524bfc0` chunked word register, base tables in the lanes | 17,656 | 579 | 8,002 | 96.18 | 109.66 | 106.26 | 316, 128, 191 | 224.7, 51.1, 70.5 |
 | 3 | `5dd8c58` input slots, offer registers, banked tables | 17,859 | 579 | 8,205 | 105.21 | 99.57 | 104.50 | 180, 611, 371 | 61.9, 258.0, 108.7 |
 | 4 | `8ddb2e0` read slot copies | 17,846 | 579 | 8,213 | 104.46 | 107.90 | 105.33 | 217, 283, 237 | 90.6, 62.1, 75.7 |
+| 5 | `5646e67` in-word offset check by compares of its own | 17,931 | 579 | 8,213 | 102.33 | 111.47 | 105.15 | 545, 118, 196 | 220.1, 27.4, 40.8 |
 
-`check_front.py` fails every seed on its clock, so 125 MHz is not met. The
+`check_front.py` fails every seed on its clock, so 125 MHz is not met. Run 5
+kept `parser.word_failed` on seeds 1 and 3 and moved the worst path to the
+parser's column count of the header (9.77 ns on seed 1), so it stayed within
+the spread of the seeds and was reverted; the branch ends with the RTL of
+run 4. The rewritten check was proved equal to the borrow test for all 32-bit
+offsets (`yosys sat -prove`, and an off-by-one variant failed the proof),
+because no case holds a row length above 65,535 inside one offset word: with
+that check removed the front bench and both `malformed_each` lines still
+pass. The
 base run did not time the parser's word logic from the ingress pair, because
 `in_pair` was an input port of `front_path`. With the input slots inside the
 front end those paths are timed, and they are now the worst on every seed:
