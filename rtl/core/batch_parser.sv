@@ -58,6 +58,7 @@ module batch_parser
   output logic [12:0]         chunk_field_offset,
   output logic [16:0]         chunk_buffer_bytes,
   output logic                chunk_word_valid,
+  output logic [127:0]        chunk_word,
   output logic [13:0]         chunk_word_index,
   input  logic                chunk_word_room,
   input  logic                chunk_idle,
@@ -272,8 +273,8 @@ module batch_parser
   // the section that gives the cursor engine its rows, set with the section
   // so the group queue stall starts at a register
   logic         sizes_section;
-  logic         word_fault;
   logic         fault_pending;
+  logic         chunk_offer, chunker_empty;
   logic [7:0]   fault_reason;
   logic         fault_discard;
   logic         last_seen;
@@ -488,7 +489,7 @@ module batch_parser
                       next_section == SECTION_WIDE ? 14'((wide_product + 19'd15) >> 4) : fixed_words;
 
   always_ff @(posedge clk) begin
-    if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunk_idle)) choice_age <= '0;
+    if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunker_empty)) choice_age <= '0;
     else if (choice_age != 2'd3) choice_age <= choice_age + 2'd1;
   end
 
@@ -542,7 +543,6 @@ module batch_parser
   logic        section_fixed, section_chunked;
   logic        stall_groups, stall_ring;
   logic [1:0]  stall_nulls;
-  logic [7:0]  word_error_reason;
   logic        word_error;
 
   // the rows of the word in work are found a word ahead, on the take, from
@@ -574,7 +574,6 @@ module batch_parser
     logic [6:0]  ring_row;
     logic [31:0] low, high;
     word_error = 1'b0;
-    word_error_reason = REASON_HEADER;
     for (int s = 0; s < 4; s++) value[s] = word[32*s +: 32];
     second = place[1:0] + 2'd1;
     ring_row = single_bytes ? word_index[6:0] : word_index[7:1];
@@ -631,7 +630,6 @@ module batch_parser
             lane_raw[i].valid = 1'b1;
             if (value[i][31:9] != '0 || value[i][8:0] >= partitions) begin
               word_error = 1'b1;
-              word_error_reason = REASON_PARTITION;
             end
           end
         end
@@ -654,13 +652,11 @@ module batch_parser
             if (i == 3 ? {1'b0, value[0]} < {1'b0, previous_offset} || {1'b0, value[0]} > previous_limit :
                          length[i][32:16] != '0) begin
               word_error = 1'b1;
-              word_error_reason = REASON_OFFSETS;
             end
           end
         end
         if (!word_nonzero && value[0] != 32'd0) begin
           word_error = 1'b1;
-          word_error_reason = REASON_OFFSETS;
         end
       end
       SECTION_NARROW: begin
@@ -747,10 +743,20 @@ module batch_parser
   assign issue = walk_word && section_fixed && !word_stall;
 
 
-  assign chunk_word_valid = walking && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
-                            !fault_pending && bases_seen && !oversize_seen &&
-                            (section == SECTION_WIDE || section == SECTION_VAR);
-  assign chunk_word_index = word_index;
+  // a chunked word reaches the chunker a cycle after its take. the chunker's
+  // idle flag does not know of the word in flight, so it is added here
+  assign chunk_offer = walking && !stream_start && in_valid && !in_pair.abort && !in_pair.first &&
+                       !fault_pending && bases_seen && !oversize_seen &&
+                       (section == SECTION_WIDE || section == SECTION_VAR);
+  assign chunker_empty = chunk_idle && !chunk_word_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) chunk_word_valid <= 1'b0;
+    else chunk_word_valid <= chunk_offer && chunk_word_room;
+    chunk_word <= in_pair.data;
+    chunk_word_index <= word_index;
+  end
+
   assign chunk_tails = section == SECTION_VAR;
   assign chunk_width = width;
   assign chunk_field_offset = field_offset;
@@ -775,15 +781,21 @@ module batch_parser
   assign length_error = in_pair.last ? !section_last_word : (seen_near && !section_last_word);
 
   // a fault of a taken word is registered and the batch is dropped in the
-  // next cycle, in which no pair is taken. the drop then starts at registers
-  // instead of following the take.
-  assign word_fault = walk_take && !oversize_seen && (length_error || (issue && word_error));
+  // next cycle, in which no pair is taken. the checks of the head word and
+  // its take are registered apart, so the word's compares and the stalls
+  // meet only in the AND below.
+  logic word_taken, word_failed;
 
   always_ff @(posedge clk) begin
-    fault_pending <= !rst && word_fault;
-    fault_reason <= length_error ? REASON_HEADER : word_error_reason;
+    word_taken <= !rst && walk_take && !oversize_seen;
+    word_failed <= length_error || (section_fixed && word_error);
+    // only the partition and offset sections check their words, so the reason
+    // follows from the section and not from the compares
+    fault_reason <= length_error ? REASON_HEADER : section == SECTION_IDS ? REASON_PARTITION : REASON_OFFSETS;
     fault_discard <= !in_pair.last;
   end
+
+  assign fault_pending = word_taken && word_failed;
 
   // drop request
   logic        drop_now;
@@ -930,7 +942,7 @@ module batch_parser
   // checks stand in for the drop. so only the state, the pulses and the
   // reports wait for the drop logic.
 
-  assign next_go = state == NEXT && chunk_idle && choice_age == 2'd3;
+  assign next_go = state == NEXT && chunker_empty && choice_age == 2'd3;
   assign decode_go = state == DECODE && format_ok && !header_error && !fault_pending;
 
   always_ff @(posedge clk) begin
@@ -1143,7 +1155,7 @@ module batch_parser
               end
             end
           end
-          NEXT: if (chunk_idle && choice_age == 2'd3) begin
+          NEXT: if (chunker_empty && choice_age == 2'd3) begin
             size_reads <= next_section == SECTION_OFFSETS && 8'(next_index) + 8'd1 == var_columns;
             section_start <= 1'b1;
             stream_start <= next_section == SECTION_WIDE || next_section == SECTION_VAR;

@@ -9,6 +9,7 @@ module cursor_engine
   input  logic [LANES-1:0][7:0]       row_partition,
   input  logic [LANES-1:0][16:0]      row_size,
   output logic                        row_ready,
+  input  logic                        row_last,
   input  logic                        rows_done,
 
   output logic [LANES-1:0]            offset_valid,
@@ -21,8 +22,9 @@ module cursor_engine
   output logic                        bases_valid,
   output logic                        oversize,
 
-  input  logic [LANES-1:0][7:0]       base_partition,
-  output logic [LANES-1:0][15:0]      base
+  output logic                        base_write,
+  output logic [5:0]                  base_group,
+  output logic [LANES-1:0][12:0]      base_words
 );
 
   localparam int WORD = 30;
@@ -49,6 +51,12 @@ module cursor_engine
 
   assign row_ready = phase == ROWS;
   assign take = row_ready && row_valid[0];
+
+  // the group flagged last ends the rows in the cycle it is taken, so the
+  // readout follows it without the bubble that rows_done would leave
+  logic rows_ended;
+
+  assign rows_ended = rows_done || (take && row_last);
 
   // restart one cycle after the drain
   always_ff @(posedge core_clk) begin
@@ -82,9 +90,9 @@ module cursor_engine
         // a batch dropped before its last row never sends rows_done, so the
         // next batch_start abandons it
         ROWS:
-          if (rows_done || (batch_start && dropped == 2'd3)) begin
+          if (rows_ended || (batch_start && dropped == 2'd3)) begin
             phase <= READOUT;
-            scrub <= !rows_done;
+            scrub <= !rows_ended;
             dropped <= '0;
             readout_group <= '0;
           end else if (batch_start) begin
@@ -526,20 +534,11 @@ module cursor_engine
     end
   end
 
-  // Base tables, one copy per scatter lane. A readout group carries
-  // partitions 4k to 4k+3, so its four words are written as one row of 52
-  // bits, which leaves no DPR16X4 bit unused.
-  for (genvar r = 0; r < LANES; r++) begin : g_base_copy
-    (* ram_style = "distributed" *) logic [LANES-1:0][12:0] table_row [GROUPS];
-    logic [LANES-1:0][12:0] row;
-
-    always_ff @(posedge core_clk)
-      if (p10_valid) table_row[p10_group] <= p10_word;
-    assign row = table_row[base_partition[r][7:2]];
-
-    always_ff @(posedge core_clk)
-      base[r] <= {row[base_partition[r][1:0]], 3'b000};
-  end
+  // base table writes, one row of four start words for each readout group;
+  // the tables themselves sit in the scatter lanes
+  assign base_write = p10_valid;
+  assign base_group = p10_group;
+  assign base_words = p10_word;
 
 endmodule
 

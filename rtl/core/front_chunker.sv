@@ -53,12 +53,12 @@ module front_chunker
   logic [127:0]      word;
   logic [12:0]       word_index;
 
-  // the parser takes a word on the room, a register found from the count of
-  // the next cycle, as the chunker does
+  // a word arrives a cycle after the parser took it on the room, so the room
+  // leaves a place for one word in flight
   logic word_done, room, has_word;
 
   assign word_room = room;
-  assign word_done = word_valid && room;
+  assign word_done = word_valid;
   assign word = buffer_word[read_slot];
   assign word_index = buffer_index[read_slot];
 
@@ -85,7 +85,7 @@ module front_chunker
       case ({word_done, finished})
         2'b10: begin
           buffer_count <= buffer_count + 4'd1;
-          room <= buffer_count != 4'd7;
+          room <= buffer_count < 4'd6;
           has_word <= 1'b1;
         end
         2'b01: begin
@@ -94,7 +94,7 @@ module front_chunker
           has_word <= buffer_count != 4'd1;
         end
         default: begin
-          room <= buffer_count != 4'd8;
+          room <= buffer_count < 4'd7;
           has_word <= buffer_count != 4'd0;
         end
       endcase
@@ -107,6 +107,13 @@ module front_chunker
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && !restart && !start)
+      assert (!(word_valid && !finished && buffer_count == 4'd8))
+        else $error("front_chunker: a word arrived with all eight places held");
+`endif
 
   // lane heads
   // Every lane's head record is copied into a queue of two beside the
@@ -824,27 +831,51 @@ module front_chunker
     end
   end
 
-  // chunks leave from registers, two sets in turn, and the four of a set
-  // are taken together
+  // chunks leave from registers, two sets in turn. the scatter lanes read
+  // their base tables at the offer, so its valid and partition are
+  // registered for the next cycle apart from the sets
   scatter_req_t [1:0][3:0] held;
+  logic [3:0]              offer_valid;
+  logic [3:0][7:0]         offer_partition;
 
   always_comb begin
     request = held[out_read];
-    for (int s = 0; s < 4; s++) request[s].valid = held[out_read][s].valid && out_valid && (&request_ready);
+    for (int s = 0; s < 4; s++) begin
+      request[s].valid = offer_valid[s];
+      request[s].partition = offer_partition[s];
+    end
   end
 
   always_ff @(posedge clk) begin
+    logic [1:0]         count_next;
+    logic               read_next;
+    scatter_req_t [3:0] head_next;
+    count_next = out_count + 2'(plan_move) - 2'(out_leave);
+    read_next = out_read ^ out_leave;
+    head_next = plan_move && out_write == read_next ? built : held[read_next];
+    for (int s = 0; s < 4; s++) offer_partition[s] <= head_next[s].partition;
     if (plan_move) held[out_write] <= built;
     if (rst || restart || start) begin
       out_count <= '0;
       out_write <= 1'b0;
       out_read <= 1'b0;
+      offer_valid <= '0;
     end else begin
-      out_count <= out_count + 2'(plan_move) - 2'(out_leave);
+      out_count <= count_next;
       if (plan_move) out_write <= !out_write;
-      if (out_leave) out_read <= !out_read;
+      out_read <= read_next;
+      for (int s = 0; s < 4; s++) offer_valid[s] <= count_next != 2'd0 && head_next[s].valid;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int s = 0; s < 4; s++)
+        assert (offer_valid[s] == (held[out_read][s].valid && out_valid) &&
+                (!offer_valid[s] || offer_partition[s] == held[out_read][s].partition))
+          else $error("front_chunker: the offer registers differ from the set on offer");
+`endif
 
   // the rows near the window at a section's start are registered from the
   // batch's row count, which is set long before. the count is copied first,

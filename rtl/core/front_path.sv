@@ -23,14 +23,16 @@ module front_path
   output logic [3:0]          row_valid,
   output logic [3:0][7:0]     row_partition,
   output logic [3:0][16:0]    row_size,
+  output logic                row_last,
   input  logic                row_ready,
   output logic                rows_done,
   input  logic [3:0]          offset_valid,
   input  logic [3:0][16:0]    offset,
   input  logic                bases_valid,
   input  logic                oversize,
-  output logic [3:0][7:0]     base_address,
-  input  logic [3:0][16:0]    base_data,
+  input  logic                base_write,
+  input  logic [5:0]          base_group,
+  input  logic [3:0][12:0]    base_words,
 
   output chunk_t [3:0]        chunk,
   input  logic                crossbar_ready,
@@ -55,7 +57,7 @@ module front_path
   logic [5:0]         complete_before, complete_after;
   logic [1:0]         complete_slices;
   logic               groups_space;
-  logic [3:0][1:0]    lane_null_busy_next;
+  logic [3:0][1:0]    lane_null_busy;
   logic [1:0]         null_busy;
   logic               emit_enable;
   logic [3:0][5:0]    emit_slice;
@@ -72,6 +74,7 @@ module front_path
   logic [12:0]        chunk_field_offset;
   logic [16:0]        chunk_buffer_bytes;
   logic               chunk_word_valid;
+  logic [127:0]       chunk_word;
   logic [13:0]        chunk_word_index;
   logic               chunk_word_room;
   logic               chunk_idle;
@@ -87,17 +90,75 @@ module front_path
   scatter_req_t [3:0] data_req;
   logic [3:0]         data_ready;
   logic [3:0]         scatter_busy;
+  logic               set_ready;
   logic               lanes_idle;
+  logic               pair_valid, pair_take;
+  ingress_pair_t      pair;
 
-  // one register for the busy plane sets of all lanes, so the parser's word
-  // stall waits on no gate of the lanes
-  always_ff @(posedge clk)
-    null_busy <= lane_null_busy_next[0] | lane_null_busy_next[1] | lane_null_busy_next[2] | lane_null_busy_next[3];
+  assign null_busy = lane_null_busy[0] | lane_null_busy[1] | lane_null_busy[2] | lane_null_busy[3];
   assign lanes_idle = slice_busy == 4'd0;
+
+  // input slots
+  // The parser's take moves only the read slot and in_ready is a register, so
+  // the parser's stalls never reach the ingress fifo. A free slot is written
+  // whether or not in_valid is high, to keep in_valid off the data enables.
+  // Only reset clears the slots, because their pairs belong to the stream.
+  ingress_pair_t input_slot [2];
+  logic [1:0]    slot_full;
+  logic          read_slot, write_slot, input_open, push;
+
+  assign in_ready = input_open && !rst;
+  assign push = in_valid && in_ready;
+  assign pair_valid = slot_full[read_slot];
+
+  // read slot copies
+  // One copy of the read slot for every 16 bits of the pair, each kept on its
+  // own process so that Yosys does not merge them, to shorten the route into
+  // the parser's checks.
+  localparam int PAIR_BITS = $bits(ingress_pair_t);
+  localparam int READ_COPIES = (PAIR_BITS + 15) / 16;
+
+  for (genvar c = 0; c < READ_COPIES; c++) begin : read_copies
+    localparam int LOW = 16 * c;
+    localparam int WIDTH = PAIR_BITS - LOW < 16 ? PAIR_BITS - LOW : 16;
+    logic copy;
+
+    (* keep *) always_ff @(posedge clk)
+      if (rst) copy <= 1'b0;
+      else if (pair_take) copy <= !copy;
+
+    assign pair[LOW +: WIDTH] = copy ? input_slot[1][LOW +: WIDTH] : input_slot[0][LOW +: WIDTH];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst) assert (copy == read_slot) else $error("front_path: read slot copy %0d differs", c);
+`endif
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_full <= '0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
+      input_open <= 1'b1;
+    end else begin
+      if (push) write_slot <= !write_slot;
+      if (pair_take) read_slot <= !read_slot;
+      for (int s = 0; s < 2; s++)
+        slot_full[s] <= push && write_slot == 1'(s) || slot_full[s] && !(pair_take && read_slot == 1'(s));
+      input_open <= 2'(slot_full[0]) + 2'(slot_full[1]) + 2'(push) - 2'(pair_take) < 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 2; s++)
+      if (input_open && write_slot == 1'(s)) input_slot[s] <= in_pair;
+
+  assign set_ready = &data_ready;
 
   batch_parser parser (
     .clk, .rst,
-    .in_valid, .in_pair, .in_ready,
+    .in_valid(pair_valid), .in_pair(pair), .in_ready(pair_take),
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready, .granted, .batch_committed,
     .cursor_batch_start(batch_start), .cursor_rows_done(rows_done), .bases_valid, .oversize,
@@ -106,7 +167,7 @@ module front_path
     .emit_enable, .emit_slice, .emit_row, .emit_done, .pending, .lanes_idle,
     .stream_start, .stream_column, .stream_enable,
     .chunk_start, .chunk_tails, .chunk_width, .chunk_field_offset, .chunk_buffer_bytes,
-    .chunk_word_valid, .chunk_word_index, .chunk_word_room, .chunk_idle, .scatter_busy(|scatter_busy),
+    .chunk_word_valid, .chunk_word, .chunk_word_index, .chunk_word_room, .chunk_idle, .scatter_busy(|scatter_busy),
     .work_backlog, .work_cost, .work_section_words);
 
   for (genvar i = 0; i < 4; i++) begin : lanes
@@ -114,7 +175,7 @@ module front_path
       .clk, .rst, .restart,
       .prefix_bytes, .slices, .rows(lane_rows[i]), .fixed_bytes, .null_bytes, .variables,
       .cmd(lane_cmd[i]), .section_start, .complete_before, .complete_after, .complete_slices,
-      .null_busy_next(lane_null_busy_next[i]),
+      .null_busy(lane_null_busy[i]),
       .size_valid(size_valid[i]), .size_partition(size_partition[i]), .size_value(size_value[i]),
       .relative_valid(offset_valid[i]), .relative_value(offset[i]),
       .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),
@@ -126,22 +187,22 @@ module front_path
 
     scatter_lane scatter (
       .clk, .rst, .restart, .granted,
-      .data_req(data_req[i]), .data_ready(data_ready[i]),
+      .data_req(data_req[i]), .set_ready, .data_ready(data_ready[i]),
       .slice_req(slice_req[i]), .slice_ready(slice_ready[i]),
-      .base_address(base_address[i]), .base_data(base_data[i]),
+      .base_write, .base_group, .base_words,
       .chunk(chunk[i]), .crossbar_ready, .busy(scatter_busy[i]));
   end
 
   front_groups groups (
     .clk, .rst, .restart, .rows,
     .size_valid, .size_partition, .size_value, .space(groups_space),
-    .row_valid, .row_partition, .row_size, .row_ready, .rows_done);
+    .row_valid, .row_partition, .row_size, .row_last, .row_ready, .rows_done);
 
   front_chunker chunker (
     .clk, .rst, .restart, .start(chunk_start),
     .tails(chunk_tails), .rows, .width(chunk_width), .field_offset(chunk_field_offset),
     .buffer_bytes(chunk_buffer_bytes),
-    .word_valid(chunk_word_valid), .word_in(in_pair.data), .word_index_in(chunk_word_index),
+    .word_valid(chunk_word_valid), .word_in(chunk_word), .word_index_in(chunk_word_index),
     .word_room(chunk_word_room), .idle(chunk_idle),
     .head_valid, .head, .head_coming_end, .head_pop,
     .request(data_req), .request_ready(data_ready));

@@ -8,19 +8,20 @@ module scatter_lane
   input  logic         granted,
 
   input  scatter_req_t data_req,
+  input  logic         set_ready,
   output logic         data_ready,
   input  scatter_req_t slice_req,
   output logic         slice_ready,
 
-  output logic [7:0]   base_address,
-  input  logic [16:0]  base_data,
+  input  logic                  base_write,
+  input  logic [5:0]            base_group,
+  input  logic [3:0][12:0]      base_words,
 
   output chunk_t       chunk,
   input  logic         crossbar_ready,
   output logic         busy
 );
 
-  logic         space;
   logic         take_data, take_slice;
   scatter_req_t looked;
   chunk_t       fifo [4];
@@ -28,18 +29,45 @@ module scatter_lane
   logic [2:0]   fifo_count;
   logic         pop;
 
-  // the room is a register found for the next cycle, with and without a
-  // take, which selects, so the chunker's ready starts at a register
-  logic room;
+  // a slice waits while the chunker offers a request, even one whose set
+  // cannot leave yet, so the other lanes' rooms never reach the metadata lane
+  logic room, space;
 
   assign space = room && !rst;
   assign data_ready = space;
   assign slice_ready = space && !data_req.valid;
-  assign take_data = data_req.valid && space;
+  assign take_data = data_req.valid && set_ready;
   assign take_slice = slice_req.valid && slice_ready;
-  assign base_address = take_data ? data_req.partition : slice_req.partition;
 
-  // base table answers one cycle after the address
+  // base table
+  // The table is read at the partition on offer, before the take is known,
+  // so the base is registered with the request and no base crosses the die.
+  // Each bank of 16 rows selects its word before the register, and the bank
+  // is chosen after it.
+  logic [7:0]       lookup;
+  logic [3:0][12:0] bank_word;
+  logic [1:0]       bank_pick;
+  logic [15:0]      base;
+
+  assign lookup = data_req.valid ? data_req.partition : slice_req.partition;
+
+  for (genvar b = 0; b < 4; b++) begin : banks
+    (* ram_style = "distributed" *) logic [3:0][12:0] table_row [16];
+    logic [3:0][12:0] row;
+
+    always_ff @(posedge clk)
+      if (base_write && base_group[5:4] == 2'(b)) table_row[base_group[3:0]] <= base_words;
+
+    assign row = table_row[lookup[5:2]];
+
+    always_ff @(posedge clk) bank_word[b] <= row[lookup[1:0]];
+  end
+
+  always_ff @(posedge clk) bank_pick <= lookup[7:6];
+
+  assign base = {bank_word[bank_pick], 3'b000};
+
+  // take register
   always_ff @(posedge clk) begin
     if (rst || restart) looked.valid <= 1'b0;
     else looked.valid <= take_data || take_slice;
@@ -57,7 +85,7 @@ module scatter_lane
     end else begin
       if (looked.valid) begin
         fifo[fifo_write].valid <= 1'b1;
-        fifo[fifo_write].address <= base_data[15:0] + looked.offset[15:0];
+        fifo[fifo_write].address <= base + looked.offset[15:0];
         fifo[fifo_write].length <= looked.length;
         fifo[fifo_write].data <= looked.data;
         fifo_write <= fifo_write + 2'd1;
@@ -68,10 +96,10 @@ module scatter_lane
   end
 
   always_ff @(posedge clk) begin
-    logic [2:0] count_next;
-    count_next = fifo_count + 3'(looked.valid) - 3'(pop);
+    logic [2:0] held_next;
+    held_next = fifo_count + 3'(looked.valid) - 3'(pop);
     if (rst || restart) room <= 1'b1;
-    else room <= take_data || take_slice ? count_next < 3'd3 : count_next < 3'd4;
+    else room <= take_data || take_slice ? held_next < 3'd3 : held_next < 3'd4;
   end
 
   always_comb begin
@@ -81,8 +109,8 @@ module scatter_lane
 
   assign busy = looked.valid || fifo_count != 3'd0;
 
-  // the top bits are dropped on purpose: a batch that reaches them has been dropped as oversize
+  // the top bit is dropped on purpose: a batch that reaches it has been dropped as oversize
   logic unused;
-  assign unused = ^{base_data[16], looked.offset[16], looked.partition};
+  assign unused = ^{looked.offset[16], looked.partition};
 
 endmodule

@@ -16,6 +16,7 @@ module tb_cursor;
   logic [LANES-1:0][16:0]      row_size;
   logic                        row_ready;
   logic                        rows_done;
+  logic                        row_last;
   logic [LANES-1:0]            offset_valid;
   logic [LANES-1:0][16:0]      offset;
   logic [LANES-1:0]            block_valid;
@@ -23,6 +24,9 @@ module tb_cursor;
   block_entry_t [LANES-1:0]    block_entry;
   logic                        bases_valid;
   logic                        oversize;
+  logic                        base_write;
+  logic [5:0]                  base_group;
+  logic [LANES-1:0][12:0]      base_words;
   logic [LANES-1:0][7:0]       base_partition;
   logic [LANES-1:0][15:0]      base;
 
@@ -32,12 +36,20 @@ module tb_cursor;
   cursor_engine dut (
     .core_clk (clk),
     .rst, .batch_start,
-    .row_valid, .row_partition, .row_size, .row_ready, .rows_done,
+    .row_valid, .row_partition, .row_size, .row_last, .row_ready, .rows_done,
     .offset_valid, .offset,
     .block_valid, .block_partition, .block_entry,
     .bases_valid, .oversize,
-    .base_partition, .base
+    .base_write, .base_group, .base_words
   );
+
+  // a scatter lane's base table, written as the lanes' copies are, one read a port
+  logic [LANES-1:0][12:0] base_table [MAX_PARTS / LANES];
+
+  always @(posedge clk) begin
+    if (base_write) base_table[base_group] <= base_words;
+    for (int r = 0; r < LANES; r++) base[r] <= {base_table[base_partition[r][7:2]][base_partition[r][1:0]], 3'b000};
+  end
 
   int cycle;
   always @(posedge clk) cycle = cycle + 1;
@@ -205,6 +217,7 @@ module tb_cursor;
     row_valid = '0;
     row_partition = '0;
     row_size = '0;
+    row_last = 1'b0;
   endtask
 
   task automatic start_batch(input string name);
@@ -218,8 +231,10 @@ module tb_cursor;
   task automatic feed(input bit wait_ready);
     int n;
     int waited;
+    bit flag_last;
     n = 0;
     waited = 0;
+    flag_last = below(2) == 1;
     while (!row_ready && waited < 200) begin
       @(negedge clk);
       waited++;
@@ -239,7 +254,9 @@ module tb_cursor;
         row_partition[i] = 8'(rows[n + i].partition);
         row_size[i] = 17'(rows[n + i].size);
       end
-      rows_done = n + count == rows.size() && done_delay == 0;
+      // a last group with no delay is flagged either way, by row_last or by rows_done
+      rows_done = n + count == rows.size() && done_delay == 0 && !flag_last;
+      row_last = n + count == rows.size() && done_delay == 0 && flag_last;
       if (row_ready) begin
         for (int i = 0; i < count; i++) begin
           offset_expect_t want;
@@ -253,7 +270,7 @@ module tb_cursor;
           current.rows[p]++;
         end
         n += count;
-        if (rows_done) current.done_cycle = cycle;
+        if (rows_done || row_last) current.done_cycle = cycle;
       end
       @(negedge clk);
     end
