@@ -19,10 +19,10 @@ updates only the check bits (``57e74a7``). Rows 42 to 44 are faults, and rows
 45 to 47 name the cases worked with no fault found. Rows 48 to 54 come from a
 reading of the written flag that frees a dropped or aborted half without its
 sweep when no chunk reached it (``67b8fd2``). Row 48 is a fault, and rows 49
-to 54 name the cases worked with no fault found. Rows 55 to 57 come from a
-reading of the registered boundaries between the front end's units. Row 55 is
-a fault of the boundaries, row 56 a fault of the path they lengthen, and row
-57 names the cases worked with no fault found.
+to 54 name the cases worked with no fault found. Rows 55 to 61 come from a
+reading of the registered boundaries between the units of the core. Row 55 is
+a fault of the boundaries, row 56 a fault of the path they lengthen, and rows
+57 to 61 name the cases worked with no fault found.
 Top-level cases are named by their folder under ``tests/cases``, unit
 testbenches by theirs under ``tests/unit``, and the checks of the Makefile by
 their target. Where no test exists yet, the cell says so.

@@ -6,7 +6,8 @@ out=${UNIT_OUT:-$root/build/unit}/front
 mkdir -p "$out"
 
 cases=()
-for folder in "$root"/tests/cases/*/; do cases+=("$(basename "$folder")"); done
+# a case folder holds an ingress file; tests/cases/fullrate holds workload lists
+for folder in "$root"/tests/cases/*/; do [ -f "$folder/ingress.txt" ] && cases+=("$(basename "$folder")"); done
 [ ${#cases[@]} -gt 0 ] || { echo "no case folders"; exit 1; }
 python3 "$root/tests/unit/front/expect.py" "$out/cases.txt" "${cases[@]}" cut reset > "$out/expect.log" 2>&1 || { cat "$out/expect.log"; exit 1; }
 
