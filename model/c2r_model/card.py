@@ -6,7 +6,7 @@ from . import formats as f
 @dataclass
 class Outcome:
     sequence: int
-    kind: str                     # end, drop or abort
+    kind: str                     # end, drop, abort, or lost at the host
     reason: int = 0
     words: list = field(default_factory=list)
     blocks: int = 0

@@ -89,7 +89,7 @@ def read_expect(path):
         parts = line.split()
         if parts[0] == "batch" and len(parts) == 4 and parts[2] == "end":
             outcomes.append(Outcome(int(parts[1]), "end", 0, [], int(parts[3])))
-        elif parts[0] == "batch" and len(parts) == 4 and parts[2] in ("drop", "abort"):
+        elif parts[0] == "batch" and len(parts) == 4 and parts[2] in ("drop", "abort", "lost"):
             outcomes.append(Outcome(int(parts[1]), parts[2], int(parts[3])))
         elif parts[0] == "w" and len(parts) == 2 and len(parts[1]) == 16 and outcomes and outcomes[-1].kind == "end":
             outcomes[-1].words.append(int(parts[1], 16))

@@ -6,9 +6,8 @@ import sys
 root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(root, "model"))
 
-from c2r_model import formats as f
-from c2r_model.card import Outcome
 from c2r_model.cases import item_from_batch, write_case
+from c2r_model.faults import case_outcomes
 from c2r_model.workloads import width_batch
 
 GENERATOR = "tests/top/make_fault_cases.py"
@@ -18,60 +17,92 @@ def small(sequence, width=32, rows=24, skew="p4"):
     return item_from_batch(width_batch(width, skew, rows, sequence))
 
 
-def faulted(sequence, faults, outcome, width=64, rows=40, skew="p8"):
-    item = item_from_batch(width_batch(width, skew, rows, sequence), faults=faults)
-    item.outcome = outcome(sequence) if outcome else item.outcome
-    return item
+def faulted(sequence, faults, width=64, rows=40, skew="p8"):
+    return item_from_batch(width_batch(width, skew, rows, sequence), faults=faults)
 
 
-def dropped(reason):
-    return lambda sequence: Outcome(sequence, "drop", reason)
+def large(sequence, faults=(), skew="p4", rows=2048):
+    # about 60 KiB of rows, which drain for about 50 us
+    return item_from_batch(width_batch(32, skew, rows, sequence), faults=faults)
 
 
-def aborted(reason):
-    return lambda sequence: Outcome(sequence, "abort", reason)
+def predicted(items):
+    outcomes = case_outcomes([(item.sequence, item.faults, item.data) for item in items])
+    for item, outcome in zip(items, outcomes):
+        item.outcome = outcome
+    return items
 
 
-# The outcomes follow the reset rules of the specification and the link
-# protocol chapter. The host cuts the batch after the fault's word and waits
-# there, so every earlier batch is read whole and, except in the tx case,
-# drained before the reset.
+# The host cuts a batch after the fault's word and waits there, so every
+# earlier batch is read whole. Faults of the egress and of staging leave the
+# ingress stream whole.
 
 def rx_reset_mid_batch():
-    # the cut batch was not read whole by the core: dropped with reason link
-    return [small(0), faulted(1, [("rx_reset", 9)], dropped(f.REASON_LINK)), small(2)]
+    return [small(0), faulted(1, [("rx_reset", 9)]), small(2)]
 
 
 def core_reset_mid_batch():
-    # no notice: the new epoch closes the cut batch, taken as reason 8 by the host
-    return [small(0), faulted(1, [("core_reset", 9)], dropped(f.REASON_RESET)), small(2), small(3, 64)]
+    return [small(0), faulted(1, [("core_reset", 9)]), small(2), small(3, 64)]
 
 
 def tx_reset_mid_drain():
-    # batch 0 is about 60 KiB of rows and drains for about 50 us; the reset
-    # comes about 11 us after its last input word, so it is aborted and its
-    # half swept, and batch 1 follows after the egress has trained again
-    large = item_from_batch(width_batch(32, "p4", 2048, 0))
-    late = item_from_batch(width_batch(64, "p8", 40, 1), faults=[("tx_reset", 2)])
-    large.outcome = Outcome(0, "abort", f.REASON_EGRESS)
-    return [large, late, small(2)]
+    # the reset comes about 11 us after batch 0's last input word
+    return [large(0), faulted(1, [("tx_reset", 2)]), small(2)]
 
 
 def reg_reset_mid_batch():
-    # the data path does not see a reset of the register block
-    return [small(0), faulted(1, [("reg_reset", 9)], None), small(2)]
+    return [small(0), faulted(1, [("reg_reset", 9)]), small(2)]
 
 
 def clock_stop_mid_batch():
-    # 3 us without the forwarded clock is a lost clock: rx reset, reason link
-    return [small(0), faulted(1, [("clock_stop", 3000)], dropped(f.REASON_LINK)), small(2)]
+    # 3 us without the forwarded clock
+    return [small(0), faulted(1, [("clock_stop", 3000)]), small(2)]
 
 
 def drop_while_sending():
     # the first frame of a six-frame batch fails its CRC; the drop notice
     # reaches the host while the batch is still being sent
-    batch = item_from_batch(width_batch(128, "p8", 64, 1), faults=[("crc", 0)])
-    return [small(0), batch, small(2)]
+    return [small(0), faulted(1, [("crc", 0)], width=128, rows=64), small(2)]
+
+
+def lane_fault_while_draining(kind):
+    # batch 1 is cut about 4 us into its stream, while batch 0 drains
+    return lambda: [large(0), faulted(1, [(kind, 300)], rows=200), small(2)]
+
+
+def clock_stop_while_draining():
+    return [large(0), faulted(1, [("clock_stop", 3000)], rows=200), small(2)]
+
+
+def lost_end_notice():
+    return [small(0), faulted(1, [("lose_notice", 0)]), small(2)]
+
+
+def lost_frame_credit():
+    # the header of the batch's second frame is spoiled, so the card never
+    # sees the frame and learns of it from the next header's sent count
+    return [small(0), faulted(1, [("lose_frame", 1)]), small(2, 64, 200)]
+
+
+def tx_reset_two_notices():
+    # the reset lands when the host still misses 300 block words of batch 0,
+    # so its end notice and batch 1's are both in the egress FIFO
+    first = large(0)
+    words = len(first.outcome.words)
+    first = large(0, [("tx_reset_notices", words - 300)])
+    return [first, small(1, 64, 40, "p8"), small(2)]
+
+
+def tx_reset_two_waiting():
+    # the egress is held while batches 0 and 1 are sealed, the tx domain is
+    # reset, and both follow in order once the egress is enabled again
+    return [faulted(0, [("egress_hold", 0)]), small(1), faulted(2, [("tx_reset_waiting", 0)], 32, 24, "p4")]
+
+
+def staging_double_late():
+    # one block of 7,600 words; word 7,400 is upset after the egress has
+    # begun on the batch
+    return [large(0, [("staging_double", 7400)], "one", 1900), small(1)]
 
 
 CASES = {
@@ -81,6 +112,16 @@ CASES = {
     "reg_reset_mid_batch": reg_reset_mid_batch,
     "clock_stop_mid_batch": clock_stop_mid_batch,
     "drop_while_sending": drop_while_sending,
+    "lane_stuck0_draining": lane_fault_while_draining("lane_stuck0"),
+    "lane_stuck1_draining": lane_fault_while_draining("lane_stuck1"),
+    "lane_invert_draining": lane_fault_while_draining("lane_invert"),
+    "lane_spoil_draining": lane_fault_while_draining("lane_spoil"),
+    "clock_stop_draining": clock_stop_while_draining,
+    "lost_end_notice": lost_end_notice,
+    "lost_frame_credit": lost_frame_credit,
+    "tx_reset_two_notices": tx_reset_two_notices,
+    "tx_reset_two_waiting": tx_reset_two_waiting,
+    "staging_double_late": staging_double_late,
 }
 
 
@@ -90,7 +131,7 @@ def main():
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     for name in args.names or sorted(CASES):
-        items = CASES[name]()
+        items = predicted(CASES[name]())
         write_case(os.path.join(args.out, name), items, GENERATOR)
         print(f"{name}: " + ", ".join(f"{i.sequence} {i.outcome.kind} {i.outcome.reason}" for i in items))
 

@@ -160,7 +160,9 @@ module tb_top;
       second = fields > 1 ? parts[1] : "";
       third = fields > 2 ? parts[2] : "";
       if (first == "fault" && fields == 3 && current == null
-          && second inside {"crc", "rx_reset", "tx_reset", "core_reset", "reg_reset", "clock_stop"}
+          && second inside {"crc", "rx_reset", "tx_reset", "core_reset", "reg_reset", "clock_stop",
+                             "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil", "lose_frame", "lose_notice",
+                             "staging_double", "tx_reset_notices", "egress_hold", "tx_reset_waiting"}
           && $sscanf(third, "%d", argument) == 1) begin
         pending_kind.push_back(second);
         pending_arg.push_back(argument);
@@ -210,7 +212,7 @@ module tb_top;
       second = fields > 1 ? parts[1] : "";
       third = fields > 2 ? parts[2] : "";
       fourth = fields > 3 ? parts[3] : "";
-      if (first == "batch" && fields == 4 && third inside {"end", "drop", "abort"}
+      if (first == "batch" && fields == 4 && third inside {"end", "drop", "abort", "lost"}
           && $sscanf(second, "%d", argument) == 1 && $sscanf(fourth, "%d", code) == 1) begin
         item = new;
         item.number = argument;
@@ -307,6 +309,20 @@ module tb_top;
     ring_index[i] = -1;
   end
 
+  // ingress lane faults
+  int  fault_lane = 5;
+  int  lane_fault_mode = 0;
+  real lane_fault_onset_ps = -1.0;
+
+  function automatic logic lane_fault_value(input logic value, input longint k, input real t);
+    if (lane_fault_onset_ps < 0.0) lane_fault_onset_ps = t;
+    case (lane_fault_mode)
+      1: return 1'b0;
+      2: return 1'b1;
+      default: return k[1:0] == 2'd0 ? !value : value;
+    endcase
+  endfunction
+
   logic forwarded;
   assign rx_clk_p = forwarded;
 
@@ -339,10 +355,45 @@ module tb_top;
         if (t > $realtime) #(t - $realtime);
         // a word the framer has not written in time goes out as zero
         value = ring_index[slot_of(k >> 2)] == (k >> 2) ? ring[slot_of(k >> 2)][4 * lane + int'(k[1:0])] : 1'b0;
+        if (lane == fault_lane && lane_fault_mode != 0) value = lane_fault_value(value, k, t);
         k++;
       end
     end
   end
+
+  // egress lane delays seen by the host receiver
+  int          egress_skew_ps = 0;
+  real         egress_wander_ps = 0.0;
+  real         egress_delay_ps [16];
+  real         egress_delay_max_ps = 0.0;
+  real         tx_change_ps [$];
+  logic [15:0] tx_change_lanes [$];
+
+  // recovery state
+  string       detect_fault = "";
+  real         detect_from_ps = -1.0;
+  bit          detected = 0;
+  int          detections = 0;
+  int          failure_cause = 0;
+  real         detect_worst_ns = 0.0;
+  int          egress_data_words = 0;
+  int          drain_words_at_fault = 0;
+  int          draining [$];
+  bit          corrupt_header = 0;
+  int          lost_frame_batch = -1;
+  int          lost_frame_index = -1;
+  bit          notice_to_lose [int];
+  int          notices_lost = 0;
+  int          hold_fault = -1;
+  bit          spi_hold = 0;
+  event        upset_go;
+  int          upset_bank = 0;
+  int          upset_bank_word = 0;
+  logic [63:0] upset_original = '0;
+  int          upset_half = -1;
+  int          upset_partition = 0;
+  int          upset_word = 0;
+  int          upsets = 0;
 
   // host link state
 
@@ -517,6 +568,7 @@ module tb_top;
       egress_expect_valid = 0;
     end
 
+    reset_port_watch(grant, kind);
     grant_seen = grant;
     if (!header[8]) card_untrained_seen = 1;
     card_trained = header[8];
@@ -540,7 +592,12 @@ module tb_top;
       while (in_flight.size() > 0 && (number - in_flight[0] + 65536) % 65536 inside {[1:2]})
         close_batch(in_flight[0], "lost", 0, 0, '0);
 
+    if (kind != int'(FRAME_IDLE))
+      while (in_flight.size() > 0 && (number - in_flight[0] + 65536) % 65536 inside {[1:2]})
+        close_batch(in_flight[0], "lost", 0, 0, '0);
+
     if (kind == int'(FRAME_DATA)) begin
+      egress_data_words += length;
       if (closed.exists(number) || !(number inside {in_flight})) begin
         check(0, $sformatf("data frame of batch %0d, which is not in flight", number));
         return;
@@ -595,8 +652,9 @@ module tb_top;
   // host receiver: samples the card's lanes a quarter clock after each forwarded edge
 
   real         last_edge_ps;
-  logic [3:0]  history [16];
-  logic [63:0] candidates [4];
+  logic [31:0] history [16];
+  int          lane_shift [16];
+  longint      mark_bit [16];
   longint      bit_count = 0;
   int          phase = 0;
   real         bit_start [4];
@@ -651,7 +709,7 @@ module tb_top;
           receive_state = HUNT;
           if (word == crc_word(frame_crc)) begin
             if (host_locked) host_trained = 1;
-            handle_frame(frame_header, frame_payload);
+            if (!host_drops_frame(frame_header, frame_payload)) handle_frame(frame_header, frame_payload);
           end else begin
             bad_frames++;
             if (!bad_frames_allowed)
@@ -662,35 +720,49 @@ module tb_top;
     endcase
   endfunction
 
+  // Each lane is deskewed on its own marker nibble, which follows a training
+  // nibble, and delayed to the latest lane of the burst.
   function automatic void receive_bit(input logic [15:0] lanes, input real sample_ps);
     logic [63:0] candidate;
     int          slot;
-    for (int lane = 0; lane < 16; lane++) history[lane] = {lanes[lane], history[lane][3:1]};
+    longint      newest, oldest;
+    for (int lane = 0; lane < 16; lane++) history[lane] = {lanes[lane], history[lane][31:1]};
     for (int lane = 0; lane < 16; lane++)
-      for (int k = 0; k < 4; k++) candidate[4 * lane + k] = history[lane][k];
+      for (int k = 0; k < 4; k++) candidate[4 * lane + k] = history[lane][28 - lane_shift[lane] + k];
     slot = int'(bit_count % 4);
-    bit_start[slot] = sample_ps - BIT_PS / 2.0;
+    bit_start[slot] = sample_ps - BIT_PS / 2.0 - egress_delay_max_ps;
     if (!host_locked) begin
-      if (candidate == TRAIN_MARK && candidates[slot] == TRAIN_WORD) begin
+      newest = -1000;
+      oldest = bit_count;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (history[lane][31:24] == 8'h31) mark_bit[lane] = bit_count;
+        if (mark_bit[lane] > newest) newest = mark_bit[lane];
+        if (mark_bit[lane] < oldest) oldest = mark_bit[lane];
+      end
+      if (newest == bit_count && newest - oldest <= 12) begin
+        foreach (lane_shift[lane]) lane_shift[lane] = int'(newest - mark_bit[lane]);
         host_locked = 1;
         phase = slot;
         receive_state = HUNT;
       end
     end else if (slot == phase) begin
       word_start_ps = bit_start[(slot + 1) % 4];
-      word_end_ps = sample_ps + BIT_PS / 2.0;
+      word_end_ps = sample_ps + BIT_PS / 2.0 - egress_delay_max_ps;
       receive_word(candidate);
     end
-    candidates[slot] = candidate;
     bit_count++;
   endfunction
 
-  initial last_edge_ps = 0.0;
+  initial begin
+    last_edge_ps = 0.0;
+    foreach (mark_bit[lane]) mark_bit[lane] = -1000;
+    foreach (lane_shift[lane]) lane_shift[lane] = 0;
+  end
 
   always @(tx_clk_p) begin
     last_edge_ps = $realtime;
     #(BIT_PS / 2.0);
-    receive_bit(tx_data_p, $realtime);
+    receive_bit(egress_lanes($realtime), $realtime);
   end
 
   // no forwarded clock for 20 ns: the host receiver unlocks and reports untrained
@@ -729,7 +801,7 @@ module tb_top;
     if (trace_frames && kind != 0)
       $display("%0t: host %s frame, batch %0d%s%s, %0d words, sent %0d, grant seen %0d%s", $time, kind == 1 ? "data" : "other",
                number, first ? " first" : "", last ? " last" : "", length, host_sent, grant_seen, flip >= 0 ? ", corrupted" : "");
-    emit(header);
+    emit(corrupt_header ? header ^ 64'h1 : header);
     foreach (payload[i]) emit(i == 0 && flip >= 0 ? payload[i] ^ (64'd1 << flip) : payload[i]);
     payload_end_word = next_word;
     emit(crc_word(crc));
@@ -786,6 +858,7 @@ module tb_top;
       spi_sck = 1'b0;
     end
     #80000;
+    wait (!spi_hold);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #400000;
@@ -865,8 +938,20 @@ module tb_top;
       first_cycle_access(domain);
       spi_read(REG_CONTROL, value, "CONTROL after the reg reset");
       check(value == CONTROL_RESET, $sformatf("CONTROL reads %08h after the reg reset", value));
+      reg_reset_not_ready();
+    end else if (domain == "egress_hold") begin
+      spi_write(REG_CONTROL, CONTROL_RESET & ~32'h200, "CONTROL egress_enable off");
+    end else if (domain == "tx_waiting") begin
+      spi_write(REG_CONTROL, CONTROL_RESET & ~32'h200 | 32'h2, "CONTROL tx_reset, egress held");
+      watch_release("tx");
+      spi_write(REG_CONTROL, CONTROL_RESET & ~32'h200, "CONTROL release, egress held");
+      first_cycle_access("tx");
+      while (!host_trained) #100000;
+      spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL egress_enable on");
+      fault_end[hold_fault] = $realtime;
     end else begin
       spi_write(REG_CONTROL, CONTROL_RESET | bit_of, {"CONTROL ", domain, "_reset"});
+      in_reset_access(domain);
       watch_release(domain);
       spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
       first_cycle_access(domain);
@@ -887,15 +972,24 @@ module tb_top;
   // the board controller is done and the link is back
   task automatic apply_fault(input string kind, input int argument, input int number);
     real    started;
+    if (kind == "egress_hold") begin
+      hold_egress();
+      return;
+    end
     started = $realtime;
     fault_start.push_back(started);
     fault_end.push_back(1.0e30);
     bad_frames_allowed = 1;
     card_untrained_seen = 0;
     if (kind == "clock_stop") begin
+      arm_detection(kind, bit_time(4 * next_word - 1));
       pause_word.push_back(next_word);
       pause_ps.push_back(real'(argument) * 1000.0);
       emit('0);
+    end else if (kind inside {"lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil"}) begin
+      lane_fault(kind);
+    end else if (kind == "tx_reset_waiting") begin
+      reset_waiting_batches();
     end else begin
       fault_done = 0;
       fault_request = kind.substr(0, kind.len() - 7);
@@ -903,11 +997,12 @@ module tb_top;
     end
 
     // the link is back once the card has reported untrained and trained again
-    if (kind inside {"rx_reset", "core_reset", "clock_stop"}) begin
+    if (kind inside {"rx_reset", "core_reset", "clock_stop", "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil"}) begin
       while (!card_untrained_seen || !card_trained) idle_step();
       $display("%0t: link retrained after %s of batch %0d", $time, kind, number);
+      drain_report(kind);
     end
-    if (kind == "tx_reset") begin
+    if (kind inside {"tx_reset", "tx_reset_waiting"}) begin
       while (!host_trained) idle_step();
       $display("%0t: egress retrained after tx_reset of batch %0d", $time, number);
     end
@@ -940,6 +1035,8 @@ module tb_top;
     cut_kind = "";
     foreach (batch.fault_kind[i]) begin
       if (batch.fault_kind[i] == "crc") crc_frame = batch.fault_arg[i];
+      else if (batch.fault_kind[i] inside {"lose_frame", "lose_notice", "staging_double", "tx_reset_notices"})
+        background_fault(batch.fault_kind[i], batch.fault_arg[i], number);
       else if (batch.fault_kind[i] == "clock_stop") begin
         cut = (link.size() / 4) * 2;
         cut_kind = "clock_stop";
@@ -959,7 +1056,8 @@ module tb_top;
       end
       // the card closes a batch cut by an rx or core reset or a lost clock,
       // and the host then sends none of its remaining frames
-      if (cut_kind inside {"rx_reset", "core_reset", "clock_stop"} && position > 0 && cut < 0) begin
+      if (cut_kind inside {"rx_reset", "core_reset", "clock_stop", "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil"}
+          && position > 0 && cut < 0) begin
         while (!closed.exists(number) && epochs_seen == epoch_at_start) idle_step();
         oldest_unsent = 16'(next_link);
         return;
@@ -973,6 +1071,8 @@ module tb_top;
       payload.delete();
       for (int i = 0; i < length; i++) payload.push_back(link[position + i]);
       flip = frame == crc_frame ? 5 : -1;
+      corrupt_header = number == lost_frame_batch && frame == lost_frame_index;
+      if (corrupt_header) $display("%0t: host spoils the header of frame %0d of batch %0d", $time, frame, number);
       if (position == 0) in_flight.push_back(number);
       // a batch the card has already closed is not sent further
       if (closed.exists(number) || epochs_seen != epoch_at_start) break;
@@ -1033,7 +1133,7 @@ module tb_top;
     since = 0;
     foreach (received[i]) if (received[i].kind == "drop" && received[i].reason == int'(REASON_RESET)) since = i + 1;
     for (int i = since; i < received.size(); i++) begin
-      if (received[i].kind == "end") ended++;
+      if (received[i].kind inside {"end", "lost"}) ended++;
       else if (received[i].kind == "abort") aborted++;
       else if (received[i].reason < 10) dropped[received[i].reason]++;
     end
@@ -1045,6 +1145,8 @@ module tb_top;
       spi_read(16'(16'h0140 + 4 * (r - 1)), value, $sformatf("drops of reason %0d", r));
       check(value == 32'(dropped[r]), $sformatf("reason %0d drop counter %0d, expected %0d", r, value, dropped[r]));
     end
+    recovery_reads();
+    credit_at_rest();
   endtask
 
   task automatic finish_case();
@@ -1058,6 +1160,445 @@ module tb_top;
     $display("RESULT %s %s at %0t ps", verdict, case_name, $time);
     $finish;
   endtask
+
+  // failure detection: time from the fault to the rx reset
+
+  localparam real CLOCK_DETECT_NS    = 1040.0;
+  localparam real BAD_FRAMES_NS      = 3350.0;
+  localparam real QUIET_DETECT_NS    = 4040.0;
+  localparam real DETECT_LIMIT_NS    = 10000.0;
+
+  task automatic arm_detection(input string kind, input real onset_ps);
+    detect_fault = kind;
+    detect_from_ps = onset_ps;
+    detected = 0;
+    drain_words_at_fault = egress_data_words;
+    draining.delete();
+    foreach (in_flight[i])
+      if (input_end.exists(in_flight[i])) draining.push_back(in_flight[i]);
+  endtask
+
+  // the receiver checks a frame some words after its last bit has crossed the balls
+  real last_good_ps = -1.0;
+
+  always @(dut.good_toggle) last_good_ps = $realtime;
+
+  always @(posedge dut.rx_rst) begin
+    real onset, taken, bound;
+    string path;
+    if (detect_fault != "" && !detected) begin
+      onset = detect_fault == "clock_stop" ? detect_from_ps : lane_fault_onset_ps;
+      taken = ($realtime - onset) / 1000.0;
+      if (detect_fault == "clock_stop") begin
+        bound = CLOCK_DETECT_NS;
+        path = "lost clock";
+        failure_cause = 1;
+      end else if (dut.monitor.lane_failed_sync) begin
+        bound = BAD_FRAMES_NS;
+        path = "three bad frames";
+        failure_cause = 2;
+      end else begin
+        bound = QUIET_DETECT_NS;
+        path = "no good frame";
+        failure_cause = 2;
+      end
+      detected = 1;
+      detections++;
+      if (taken > detect_worst_ns) detect_worst_ns = taken;
+      $display("detection: %s%s, rx reset %.0f ns after the fault by %s, bound %.0f ns, limit %.0f ns; last good frame checked %.0f ns after the fault",
+               detect_fault, detect_fault == "clock_stop" ? "" : $sformatf(" on lane %0d", fault_lane), taken, path, bound,
+               DETECT_LIMIT_NS, (last_good_ps - onset) / 1000.0);
+      check(onset >= 0.0 && taken <= bound, $sformatf("%s detected %.0f ns after the fault by %s, bound %.0f ns", detect_fault, taken, path, bound));
+      check(taken <= DETECT_LIMIT_NS, $sformatf("%s detected %.0f ns after the fault", detect_fault, taken));
+    end
+  end
+
+  // A fault other than lane_spoil starts once the batch's last frame has
+  // left the host, so that it spoils idle frames and gaps only.
+  task automatic lane_fault(input string kind);
+    real started;
+    if (kind != "lane_spoil") repeat (LEAD + 2) emit('0);
+    lane_fault_onset_ps = -1.0;
+    arm_detection(kind, -1.0);
+    lane_fault_mode = kind == "lane_stuck0" ? 1 : kind == "lane_stuck1" ? 2 : 3;
+    started = $realtime;
+    while (!detected && $realtime - started < 1.2 * DETECT_LIMIT_NS * 1000.0) idle_step();
+    check(detected, $sformatf("no rx reset within %.0f ns of %s on lane %0d", 1.2 * DETECT_LIMIT_NS, kind, fault_lane));
+
+    // the lane stays faulty for 1 us of the retraining
+    started = $realtime;
+    while ($realtime - started < 1.0e6) idle_step();
+    lane_fault_mode = 0;
+  endtask
+
+  // Sealed batches keep draining while the ingress link is down. Retraining
+  // takes an eye scan (126 us), longer than the 50 us drain of a full half,
+  // so each batch sealed at the fault has ended by then.
+  task automatic drain_report(input string kind);
+    int words;
+    words = egress_data_words - drain_words_at_fault;
+    $display("%0t: %0d egress data words between %s and retraining, batches sealed at the fault: %p", $time, words, kind, draining);
+    if (draining.size() > 0)
+      check(words > 0, $sformatf("no egress data between %s and retraining, %0d sealed batches waiting", kind, draining.size()));
+    foreach (draining[i])
+      check(closed.exists(draining[i]), $sformatf("batch %0d, sealed at %s, not closed when the ingress retrained", draining[i], kind));
+  endtask
+
+  // faults that leave the ingress stream whole
+
+  task automatic background_fault(input string kind, input int argument, input int number);
+    case (kind)
+      "lose_frame": begin
+        lost_frame_batch = number;
+        lost_frame_index = argument;
+      end
+      "lose_notice": notice_to_lose[number] = 1;
+      "staging_double": fork
+        begin
+          int at_number = number;
+          int at_word = argument;
+          staging_upset(at_number, at_word);
+        end
+      join_none
+      default: fork
+        begin
+          int at_number = number;
+          int at_words = argument;
+          reset_at_notices(at_number, at_words);
+        end
+      join_none
+    endcase
+  endtask
+
+  function automatic bit host_drops_frame(input logic [63:0] header, input logic [63:0] payload [$]);
+    int number;
+    number = int'(header[24:9]);
+    if (int'(header[59:58]) != int'(FRAME_NOTICE) || payload[0][7:0] != 8'(NOTICE_END) || !notice_to_lose.exists(number))
+      return 0;
+    notice_to_lose.delete(number);
+    notices_lost++;
+    $display("%0t: host receiver loses the end notice of batch %0d", $time, number);
+    return 1;
+  endfunction
+
+  // egress held off while two batches are sealed, then a tx reset
+  task automatic hold_egress();
+    fault_start.push_back($realtime);
+    fault_end.push_back(1.0e30);
+    hold_fault = fault_start.size() - 1;
+    fault_done = 0;
+    fault_request = "egress_hold";
+    while (!fault_done) idle_step();
+  endtask
+
+  task automatic reset_waiting_batches();
+    real started;
+    started = $realtime;
+    while ($realtime - started < 20.0e6) idle_step();
+    check(in_flight.size() == 2, $sformatf("%0d batches in flight at the tx reset, expected 2 waiting", in_flight.size()));
+    foreach (in_flight[i])
+      check(!held_words.exists(in_flight[i]) || held_words[in_flight[i]].size() == 0,
+            $sformatf("batch %0d left while the egress was held", in_flight[i]));
+    fault_done = 0;
+    fault_request = "tx_waiting";
+    while (!fault_done) idle_step();
+  endtask
+
+  // tx reset while the end notices of a drained batch and the next one wait
+  // in the egress FIFO. The CONTROL write starts early and spi_cs_n rises
+  // when the host has received the batch's first `words` block words.
+  task automatic reset_at_notices(input int number, input int words);
+    logic [7:0]  status;
+    logic [31:0] ignored;
+    bit          written;
+    while (!(held_words.exists(number) && held_words[number].size() > 0)) #100000;
+    spi_hold = 1;
+    written = 0;
+    fork
+      begin
+        spi_transfer(8'h00, REG_CONTROL, CONTROL_RESET | 32'h2, status, ignored);
+        check(status == 8'hA5, $sformatf("SPI write of CONTROL tx_reset: status %02h", status));
+        written = 1;
+      end
+    join_none
+    while (!closed.exists(number) && held_words[number].size() < words) #20000;
+    check(!closed.exists(number), $sformatf("batch %0d closed before the tx reset", number));
+    $display("%0t: tx reset with %0d block words of batch %0d received", $time,
+             closed.exists(number) ? -1 : held_words[number].size(), number);
+    fault_start.push_back($realtime);
+    fault_end.push_back(1.0e30);
+    bad_frames_allowed = 1;
+    spi_hold = 0;
+    wait (written);
+    spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
+    while (!host_trained) #100000;
+    #2000000;
+    bad_frames_allowed = 0;
+    fault_end[$] = $realtime;
+  endtask
+
+  // staging upset: two bits of one word of the draining half, after the
+  // egress has begun on the batch and before it reads the word
+
+  localparam logic [63:0] UPSET_MASK = 64'h0000_1000_0000_0080;
+
+  for (genvar b = 0; b < 16; b++) begin : staging_upsets
+    always @(upset_go)
+      if (upset_bank == b) begin
+        if (dut.core.staging.bank[b].staging_bank.half0_data[upset_bank_word] == upset_original) begin
+          dut.core.staging.bank[b].staging_bank.half0_data[upset_bank_word] = upset_original ^ UPSET_MASK;
+          upset_half = 0;
+        end else if (dut.core.staging.bank[b].staging_bank.half1_data[upset_bank_word] == upset_original) begin
+          dut.core.staging.bank[b].staging_bank.half1_data[upset_bank_word] = upset_original ^ UPSET_MASK;
+          upset_half = 1;
+        end
+      end
+  end
+
+  task automatic staging_upset(input int number, input int word);
+    outcome      want;
+    int          index, base, size;
+    logic [12:0] w;
+    while (!first_block.exists(number) && !closed.exists(number)) #50000;
+    want = null;
+    foreach (expected[i])
+      if (link_of.exists(expected[i].number) && link_of[expected[i].number] == number) want = expected[i];
+    if (want == null || want.kind != "end") begin
+      fatal_miss($sformatf("staging upset in batch %0d, which has no expected end", number));
+      return;
+    end
+
+    // the block that holds staging word `word`, and the word's place in the record
+    index = 0;
+    base = 0;
+    upset_original = '0;
+    while (index < want.words.size()) begin
+      size = (int'(want.words[index][36:20]) + 7) / 8;
+      if (word >= base && word < base + size) begin
+        upset_partition = int'(want.words[index][7:0]);
+        upset_original = want.words[index + 1 + word - base] ^ UPSET_MASK;
+      end
+      index += 1 + size;
+      base += size;
+    end
+    w = 13'(word);
+    upset_word = word;
+    upset_bank = int'(w[3:0] ^ {w[6:4], w[7]} ^ {w[9:8], w[11:10]} ^ {3'b000, w[12]});
+    upset_bank_word = int'(w[12:4]);
+    upset_half = -1;
+    ->upset_go;
+    #1000;
+    check(upset_half >= 0, $sformatf("staging word %0d (bank %0d word %0d) of batch %0d not found unread in either half",
+                                     word, upset_bank, upset_bank_word, number));
+    if (upset_half >= 0) upsets++;
+    $display("%0t: staging word %0d of half %0d (bank %0d word %0d, partition %0d) upset by %016h",
+             $time, word, upset_half, upset_bank, upset_bank_word, upset_partition, UPSET_MASK);
+  endtask
+
+  // ports while a domain is in reset and in the first cycle after it
+
+  real rx_rise_ps = -1.0;
+  real core_rise_ps = -1.0;
+  real tx_rise_ps = -1.0;
+  real tx_fall_ps = -1.0;
+  real rx_fall_ps = -1.0;
+  int  tx_port_moves = 0;
+  bit  tx_lock_pending = 0;
+  bit  rx_train_pending = 0;
+  bit  frozen_valid = 0;
+  int  frozen_grant = 0;
+
+  // a 64-word burst and 7 words through the transmitter, gearing and host sampler
+  localparam real TX_FIRST_BURST_NS = 72.0 * 4.0 * BIT_PS / 1000.0;
+  localparam real RX_TRAIN_US       = 150.0;
+
+  always @(posedge dut.rx_rst) rx_rise_ps = $realtime;
+  always @(posedge dut.core_rst) core_rise_ps = $realtime;
+
+  always @(posedge dut.tx_rst) begin
+    tx_rise_ps = $realtime;
+    tx_port_moves = 0;
+  end
+
+  always @(tx_clk_p, tx_data_p)
+    if (dut.tx_rst && tx_rise_ps >= 0.0 && $realtime - tx_rise_ps > 200000.0 && (tx_clk_p !== 1'b0 || tx_data_p !== '0))
+      tx_port_moves++;
+
+  always @(negedge dut.tx_rst)
+    if (card_seen) begin
+      tx_fall_ps = $realtime;
+      check(tx_port_moves == 0, $sformatf("egress pins moved %0d times while the tx domain was in reset", tx_port_moves));
+      tx_lock_pending = 1;
+    end
+
+  // the first training burst after the reset locks the host receiver
+  always @(posedge host_locked)
+    if (tx_lock_pending) begin
+      real taken;
+      tx_lock_pending = 0;
+      taken = ($realtime - tx_fall_ps) / 1000.0;
+      $display("%0t: tx reset ended, host receiver locked %.0f ns later", $time, taken);
+      check(taken <= TX_FIRST_BURST_NS, $sformatf("host receiver locked %.0f ns after the tx reset, bound %.0f ns", taken, TX_FIRST_BURST_NS));
+    end
+
+  // the receiver's lane search starts in the cycle after the reset, while
+  // the host's training bursts run on, so the link trains in one eye scan
+  always @(negedge dut.rx_rst)
+    if (card_seen) begin
+      rx_fall_ps = $realtime;
+      rx_train_pending = 1;
+    end
+
+  always @(posedge card_trained)
+    if (rx_train_pending) begin
+      real taken;
+      rx_train_pending = 0;
+      taken = ($realtime - rx_fall_ps) / 1.0e6;
+      $display("%0t: rx reset ended, card trained %.1f us later", $time, taken);
+      check(taken <= RX_TRAIN_US, $sformatf("card trained %.1f us after the rx reset, bound %.0f us", taken, RX_TRAIN_US));
+    end
+
+  // no credit while the rx or core domain is in reset, and only idle frames
+  // from a core in reset; headers within 1 us of the reset may predate it
+  function automatic void reset_port_watch(input int grant, input int kind);
+    bit rx_held, core_held;
+    rx_held = dut.rx_rst && rx_rise_ps >= 0.0 && $realtime - rx_rise_ps > 1.0e6;
+    core_held = dut.core_rst && core_rise_ps >= 0.0 && $realtime - core_rise_ps > 1.0e6;
+    if (!rx_held && !core_held) begin
+      frozen_valid = 0;
+      return;
+    end
+    if (!frozen_valid) begin
+      frozen_valid = 1;
+      frozen_grant = grant;
+    end
+    check(grant == frozen_grant, $sformatf("ingress grant moved from %0d to %0d while the %s domain was in reset",
+                                           frozen_grant, grant, core_held ? "core" : "rx"));
+    if (core_held) check(kind == int'(FRAME_IDLE), $sformatf("frame of type %0d while the core was in reset", kind));
+  endfunction
+
+  // a read of a register of the domain is answered not ready
+  task automatic in_reset_access(input string domain);
+    logic [7:0]  status;
+    logic [31:0] value;
+    logic [15:0] address;
+    if (domain == "tx") return;
+    address = domain == "rx" ? 16'h0400 : 16'h0100;
+    spi_transfer(8'h80, address, '0, status, value);
+    check(status == 8'hA0 && value == '0, $sformatf("read of %04h during the %s reset: status %02h, data %08h", address, domain, status, value));
+  endtask
+
+  // a transfer that starts while the reg domain is in reset is not served
+  task automatic reg_reset_not_ready();
+    logic [7:0]  status;
+    logic [31:0] value;
+    spi_write(REG_SCRATCH, 32'h0000_5A5A, "SCRATCH before the second reg reset");
+    spi_write(REG_CONTROL, CONTROL_RESET | 32'h8, "CONTROL reg_reset");
+    check(dut.reg_rst, "reg domain out of reset when the next transfer starts");
+    spi_transfer(8'h00, REG_SCRATCH, 32'h1234_5678, status, value);
+    check(status == 8'h00, $sformatf("write in the reg reset answered with status %02h", status));
+    spi_read(REG_SCRATCH, value, "SCRATCH after the write in reset");
+    check(value == '0, $sformatf("SCRATCH reads %08h after a write during the reg reset", value));
+  endtask
+
+  // egress lane skew and wander
+
+  task automatic egress_skew_setup();
+    void'($value$plusargs("egress_skew_ps=%d", egress_skew_ps));
+    void'($value$plusargs("egress_wander_ps=%f", egress_wander_ps));
+    // the host receiver has no tap per lane, so the part of a delay below one
+    // bit and the wander stay within a fifth of a bit of the eye centre
+    if (egress_wander_ps > 0.2 * BIT_PS) fatal_miss($sformatf("egress wander %.0f ps above a fifth of a bit", egress_wander_ps));
+    if (egress_skew_ps == 0 && egress_wander_ps == 0.0) return;
+    foreach (egress_delay_ps[lane]) begin
+      egress_delay_ps[lane] = BIT_PS * real'(1 + $urandom_range(egress_skew_ps / int'(BIT_PS)))
+                              + real'($urandom_range(int'(0.4 * BIT_PS))) - 0.2 * BIT_PS;
+      if (egress_delay_ps[lane] > egress_delay_max_ps) egress_delay_max_ps = egress_delay_ps[lane];
+    end
+  endtask
+
+  always @(tx_data_p)
+    if (egress_delay_max_ps > 0.0) begin
+      tx_change_ps.push_back($realtime);
+      tx_change_lanes.push_back(tx_data_p);
+      while (tx_change_ps.size() > 2 && tx_change_ps[1] < $realtime - egress_delay_max_ps - egress_wander_ps - 2.0 * BIT_PS) begin
+        void'(tx_change_ps.pop_front());
+        void'(tx_change_lanes.pop_front());
+      end
+    end
+
+  function automatic logic [15:0] egress_lanes(input real now);
+    logic [15:0] lanes;
+    real         at;
+    int          i;
+    if (egress_delay_max_ps == 0.0) return tx_data_p;
+    lanes = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      at = now - egress_delay_ps[lane] - egress_wander_ps * $sin(2.0 * 3.14159265358979 * now / (wander_us * 1.0e6) + real'(lane));
+      i = tx_change_ps.size() - 1;
+      while (i > 0 && tx_change_ps[i] > at) i--;
+      if (i >= 0 && tx_change_ps[i] <= at) lanes[lane] = tx_change_lanes[i][lane];
+    end
+    return lanes;
+  endfunction
+
+  // closing reads of the failure and staging reports
+
+  task automatic recovery_reads();
+    logic [31:0] value, level, word0, word1;
+    bit          failure_logged, upset_logged;
+    if (detections == 0 && upsets == 0) return;
+    spi_read(16'h013C, value, "link failures");
+    check(value == 32'(detections), $sformatf("link failure counter %0d, expected %0d", value, detections));
+    if (upsets > 0) begin
+      spi_read(16'h0134, value, "uncorrectable staging errors");
+      check(value == 32'(upsets), $sformatf("uncorrectable error counter %0d, expected %0d", value, upsets));
+      spi_read(16'h0130, value, "corrected staging errors");
+      check(value == '0, $sformatf("corrected error counter %0d, expected 0", value));
+    end
+    spi_read(16'h0014, value, "IRQ_STATUS");
+    check(value[5] == (detections > 0) && value[4] == (upsets > 0),
+          $sformatf("IRQ_STATUS %08h, link failure bit expected %0b, uncorrectable bit %0b", value, detections > 0, upsets > 0));
+    if (detections > 0) begin
+      spi_read(REG_STATUS, value, "STATUS");
+      check(value[8] == 1'b0 && int'(value[10:9]) == failure_cause,
+            $sformatf("STATUS %08h after retraining, failure cause expected %0d", value, failure_cause));
+    end
+
+    // the log keeps its oldest entries, so the events of the fault are near its head
+    spi_read(16'h0200, level, "LOG_LEVEL");
+    failure_logged = detections == 0;
+    upset_logged = upsets == 0;
+    for (int i = 0; i < int'(level[9:0]) && i < 12 && !(failure_logged && upset_logged); i++) begin
+      spi_read(16'h0204, word0, "LOG_WORD0");
+      spi_read(16'h0208, word1, "LOG_WORD1");
+      $display("log entry %0d: kind %0d, detail %0d, argument %08h", i, word0[7:0], word0[15:8], word1);
+      if (word0[7:0] == 8'd7 && int'(word0[15:8]) == failure_cause) failure_logged = 1;
+      if (word0[7:0] == 8'd6 && int'(word0[15:8]) == upset_partition && word1 == 32'(upset_half * 8192 + upset_word)) upset_logged = 1;
+    end
+    check(failure_logged, $sformatf("no link failure of cause %0d among the first log entries", failure_cause));
+    check(upset_logged, $sformatf("no uncorrectable error of partition %0d, half %0d, word %0d among the first log entries",
+                                                   upset_partition, upset_half, upset_word));
+  endtask
+
+  // The work gate keeps part of the window back while no batch header has
+  // been read, so the credit at rest is taken before the first batch and
+  // must be the same at the end, lost frames included.
+  int rest_credit = -1;
+
+  task automatic settle_credit();
+    real started;
+    while (!card_trained) idle_step();
+    started = $realtime;
+    while ($realtime - started < 3.0e6) idle_step();
+    rest_credit = count_diff(grant_seen, host_sent);
+  endtask
+
+  function automatic void credit_at_rest();
+    if (rest_credit < 0) return;
+    check(count_diff(grant_seen, host_sent) == rest_credit,
+          $sformatf("host holds %0d units of ingress credit at rest, %0d before the first batch", count_diff(grant_seen, host_sent), rest_credit));
+  endfunction
 
   // run
 
@@ -1077,6 +1618,7 @@ module tb_top;
     void'($value$plusargs("skew_ps=%d", skew_spread_ps));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("lane=%d", fault_lane));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     // the latency limit can be tightened for a run, never raised
     void'($value$plusargs("latency_ns=%f", latency_limit_ns));
@@ -1097,6 +1639,7 @@ module tb_top;
       skew_ps[lane] = $urandom_range(skew_spread_ps);
       if (skew_ps[lane] > skew_max_ps) skew_max_ps = skew_ps[lane];
     end
+    egress_skew_setup();
 
     read_ingress({case_dir, "/ingress.txt"});
     read_expect({case_dir, "/expect.txt"});
@@ -1131,6 +1674,8 @@ module tb_top;
     // the host keeps framing while the board controller reads the registers
     fork
       begin
+        foreach (batches[i]) foreach (batches[i].fault_kind[j])
+          if (batches[i].fault_kind[j] != "crc" && rest_credit < 0) settle_credit();
         foreach (batches[i]) send_batch(batches[i]);
         batches_sent = 1;
         forever idle_step();
