@@ -23,10 +23,8 @@ Case files
    * - ``end``
      - the batch ends
    * - ``fault KIND ARG``
-     - a fault that the testbench applies to the next batch: ``crc N``
-       corrupts one bit of the batch's frame N, ``rx_reset N``, ``tx_reset N``
-       and ``core_reset N`` reset a domain after the batch's Nth word,
-       ``clock_stop N`` stops the forwarded clock for N ns
+     - a fault that the testbench applies to the next batch (see Faults
+       below)
 
 ``expect.txt`` holds what the egress must send, batch by batch, in the order
 it must be sent.
@@ -46,6 +44,9 @@ it must be sent.
      - the batch is dropped with a drop notice of that reason, no data words
    * - ``batch SEQ abort REASON``
      - an abort notice for a batch whose data may have been partly sent
+   * - ``batch SEQ lost 0``
+     - the host closes the batch without its notice, because a later card
+       header has passed it
 
 Unit testbenches
 ----------------
@@ -613,7 +614,14 @@ Host receiver and scoreboard
 
 The receiver samples every egress lane half a bit after each edge of
 tx_clk, finds the word boundary from the training marker, and then hunts
-frames by their magic and header check. Every frame must pass its CRC word.
+frames by their magic and header check. Each lane is delayed by its own
+board skew (``+egress_skew_ps``) and a sinusoidal wander of the same period
+as the host clock's (``+egress_wander_ps``). The receiver aligns each lane on
+its own marker nibble and delays it to the latest lane of the burst, so
+lanes may lie several bits apart. It has no sampling tap per lane, so the
+part of a delay below one bit is kept within 0.2 bit of the eye centre and
+the wander may reach at most 0.2 bit (333 ps). Latencies are taken at the
+card's balls, less the largest lane delay. Every frame must pass its CRC word.
 Outside a frame only zero words and training words are allowed. The receiver
 loses lock when tx_clk stops for 20 ns and reports untrained until it sees a
 marker and a good frame again. It grants egress credit with the rule of "Link
@@ -634,7 +642,7 @@ order, and closes them as the host does:
      - drop or abort with its reason, and its blocks are discarded
    * - drop or abort notice of a closed batch
      - none (a repeat)
-   * - idle frame that names a batch 1 or 2 ahead of an open one
+   * - good card header that names a batch 1 or 2 ahead of an open one
      - lost, for each open batch below the named one
    * - first header of a new card epoch
      - drop with reason 8, for every open batch
@@ -668,17 +676,33 @@ data. After the last record of a case it checks irq_n high, reads ID
 (``32'hC2E0_0101``) and STATUS (both links trained, both PLLs locked, no
 domain in reset, all 16 lanes trained), and compares the counters of batches
 ended, batches aborted and batches dropped with reasons 1 to 7 with the
-records received since the last new epoch.
+records received since the last new epoch. A batch whose end notice the host
+lost counts as ended.
+
+After a link failure or a staging upset it also reads the link failure
+counter, the uncorrectable and corrected error counters, IRQ_STATUS (bit 5
+set after a link failure, bit 4 after an upset), STATUS (link_failed clear,
+failure_cause 1 for a lost clock and 2 for a failed lane) and up to 12 log
+entries from the head of the log, which must hold the failure (kind 7 with
+its cause) and the upset (kind 6, the partition, and the half and word as
+argument). In a case with a fault other than ``crc`` the host's unused
+ingress credit is taken after training, before the first batch, and must be
+the same at the end. The work gate holds part of the window back while no
+batch header has been read, so this is not the whole window (5 of 8 units).
 
 Faults
 ~~~~~~
 
-The fault lines of ``ingress.txt`` are applied to the next batch. The host
-cuts the batch after the named word, keeps the link busy with idle frames or
-training, and waits for the board controller. A soft reset is two CONTROL
-writes, one that sets the reset bit and one that clears it. In the first
-reg_clk cycle after the domain's reset ends (taken from the domain's reset
-in ``c2r_top``), the controller starts a transfer to that domain.
+The fault lines of ``ingress.txt`` are applied to the next batch. A fault
+that cuts the batch stops the host after the named word. The host then keeps
+the link busy with idle frames or training and waits for the board
+controller or for the link to come back. A soft reset is two CONTROL writes,
+one that sets the reset bit and one that clears it. Between them the
+controller reads a register of the domain in reset (LANE 0 for rx, the
+ended-batch counter for core), which must be answered ``8'hA0`` with zero
+data. In the first reg_clk cycle after the domain's reset ends (taken from
+the domain's reset in ``c2r_top``), the controller starts a transfer to that
+domain.
 
 .. list-table::
    :header-rows: 1
@@ -692,6 +716,11 @@ in ``c2r_top``), the controller starts a transfer to that domain.
        the first) is inverted after the CRC word was computed
      - none
      - goes on with the batch until its notice closes it
+   * - ``lose_frame N``
+     - bit 0 of the header of the batch's data frame N is inverted, so the
+       card never finds the frame
+     - none
+     - as for ``crc``
    * - ``rx_reset N``
      - CONTROL rx_reset after word N
      - write to LANE 0 (read-only, status must be ready), read of LANE 0
@@ -706,7 +735,8 @@ in ``c2r_top``), the controller starts a transfer to that domain.
      - write to COUNTER_CLEAR
      - waits for the new epoch and the card trained, then numbers from zero
    * - ``reg_reset N``
-     - CONTROL reg_reset after word N (SCRATCH written first)
+     - CONTROL reg_reset after word N (SCRATCH written first), then a
+       second reg reset with a SCRATCH write started inside it
      - write and read of SCRATCH, then CONTROL must read its reset value
      - sends the rest of the batch
    * - ``clock_stop N``
@@ -714,13 +744,96 @@ in ``c2r_top``), the controller starts a transfer to that domain.
        words, at a word boundary with the clock low
      - none
      - as for ``rx_reset``
+   * - ``lane_stuck0 N``, ``lane_stuck1 N``, ``lane_invert N``
+     - after word N and ten further zero words, so that the batch's frames
+       have left the host, lane ``+lane`` is held at 0, held at 1, or has
+       the first bit of every word inverted, until 1 us after the rx reset
+     - none
+     - as for ``rx_reset``
+   * - ``lane_spoil N``
+     - as ``lane_invert``, but at once, so that the fault spoils the
+       batch's last frame
+     - none
+     - as for ``rx_reset``
+   * - ``lose_notice 0``
+     - the host receiver discards the batch's end notice frame
+     - none
+     - goes on
+   * - ``staging_double W``
+     - once the batch's first block has reached the host, data bits 7 and
+       44 of staging word W of the half that holds it are inverted in the
+       bank's RAM model by hierarchical reference
+     - none
+     - goes on
+   * - ``tx_reset_notices N``
+     - a CONTROL tx_reset write starts when the batch's first block has
+       reached the host, and spi_cs_n rises when N block words have
+     - none (the release follows)
+     - goes on
+   * - ``egress_hold 0``
+     - CONTROL egress_enable cleared before the batch
+     - none
+     - sends the batch
+   * - ``tx_reset_waiting 0``
+     - 20 us after the batches before it were sent, CONTROL tx_reset with
+       egress_enable clear, the release, and egress_enable set once the
+       host receiver has trained
+     - write and read of SCRATCH
+     - waits until its receiver has trained again, then sends the batch
 
-``reg_reset`` is a fault kind of this testbench in addition to those of the
-case format. The fault cases are written by ``tests/top/make_fault_cases.py``
-with the reference model's batches, and their outcomes follow the reset rules
-of the specification and "Link protocol". Every batch before the faulted one
-is small and is drained while the host waits, except in
-``tx_reset_mid_drain``.
+The testbench measures the time from a link fault to the rise of the rx
+domain's reset. The fault starts at the last forwarded clock edge, or at
+the first faulty bit on the lane. The time must stay within the
+specification's worst figure for the detector that acted (1.04 us for a lost
+clock, 3.35 us for three bad frames, 4.04 us for no good frame for 4 us) and
+within the 10 us of the requirements. Every batch that was sealed when the
+fault came must have ended before the card reports trained again, since the
+retraining takes an eye scan (126 us) and a half drains in about 50 us.
+
+The ports are checked around every domain reset as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - In reset
+     - After the reset
+   * - rx
+     - the ingress grant in the card's headers does not move from 1 us
+       after the reset starts until it ends
+     - the host's training bursts run on through the reset, and the card
+       must report trained within 150 us of the reset's end, one eye scan
+       with its alignment (a second scan would end after 250 us)
+   * - core
+     - the grant does not move and the card sends only idle frames, from
+       1 us after the reset starts
+     - the host sends its first data frame as soon as the card's grant
+       allows, and the batch must end as expected
+   * - tx
+     - tx_clk and tx_data stay low from 200 ns after the reset starts
+     - the host receiver locks within 72 words (480 ns) of the reset's end,
+       which is the first burst of 64 words and 7 words through the
+       transmitter, the gearing and the host's sampler
+   * - reg
+     - a transfer whose spi_cs_n falls in the reset is answered ``8'h00``
+       and its write is ignored
+     - a transfer whose spi_cs_n falls in the first reg_clk cycle is served
+
+The rx check holds after power-up as well. Only the tx check measures the
+first cycle directly at the pins. For rx and core, the first word after the
+reset is on the lanes in that cycle by construction (training runs on, and
+the host reacts to the first grant), and what is checked is that it is
+taken, by the link training in one scan and by the batch ending.
+
+``reg_reset``, ``lose_frame``, ``lose_notice``, ``staging_double`` and the
+lane, egress and ``tx_reset_`` kinds are fault kinds of this testbench in
+addition to those of the case format. The fault cases are written by
+``tests/top/make_fault_cases.py`` with the reference model's batches, and
+their outcomes by ``case_outcomes`` in ``model/c2r_model/faults.py``, which
+follows the reset rules of the specification and "Link protocol". A
+``tx_reset`` aborts the batch that drains before its own, and a
+``tx_reset_notices`` aborts its batch and the next, whose end notices are
+both unconfirmed in the egress FIFO at the reset.
 
 .. list-table::
    :header-rows: 1
@@ -747,6 +860,43 @@ is small and is drained while the host waits, except in
    * - ``drop_while_sending``
      - CRC error in the first of six frames of batch 1
      - 0 end, 1 drop 1, 2 end
+   * - ``lane_stuck0_draining``, ``lane_stuck1_draining``,
+       ``lane_invert_draining``
+     - the lane fault after word 300 of batch 1 (200 rows), while batch 0
+       (2,048 rows) drains
+     - 0 end, 1 drop 7, 2 end
+   * - ``lane_spoil_draining``
+     - as above, with the last frame of batch 1 spoiled
+     - 0 end, 1 drop 1, 2 end
+   * - ``clock_stop_draining``
+     - forwarded clock stopped for 3 us in batch 1, while batch 0 drains
+     - 0 end, 1 drop 7, 2 end
+   * - ``lost_end_notice``
+     - the end notice of batch 1 lost at the host
+     - 0 end, 1 lost, 2 end
+   * - ``lost_frame_credit``
+     - header of the second frame of batch 1 spoiled, then a batch of 200
+       rows
+     - 0 end, 1 drop 1, 2 end, and the credit at rest unchanged
+   * - ``tx_reset_two_notices``
+     - tx reset when 300 block words of batch 0 (2,048 rows) are still to
+       come, so its end notice and that of batch 1 (40 rows) wait in the
+       egress FIFO
+     - 0 abort 9, 1 abort 9, 2 end
+   * - ``tx_reset_two_waiting``
+     - egress held while batches 0 and 1 are sealed, tx reset, egress
+       enabled
+     - all end, in order
+   * - ``staging_double_late``
+     - word 7,400 of a single block of 7,600 words upset after the egress
+       has begun on the batch
+     - 0 end with that word as read and bit 0 of the bitmap set, 1 end
+
+Note that a lane fault that spoils a frame of the batch in progress drops
+the batch with reason 1 at that frame's check, before the failure is
+detected, so its reason is 7 only when the fault starts between the batch's
+frames. This is how ``link_rx`` writes its markers ("Link protocol",
+section "Abort markers").
 
 Running
 ~~~~~~~
@@ -790,6 +940,15 @@ failure.
    * - ``+latency_ns=X``
      - 2,000
      - latency limit, which may only be lowered
+   * - ``+lane=N``
+     - 5
+     - ingress lane of a lane fault
+   * - ``+egress_skew_ps=N``
+     - 0
+     - largest egress lane skew, in ps, rounded down to whole bits
+   * - ``+egress_wander_ps=X``
+     - 0
+     - amplitude of the egress lane wander, in ps, at most 333
    * - ``+trace``, ``+progress``
      -
      - print every frame, or a line every 10 us
@@ -810,10 +969,10 @@ the batch before the last word of block 0. In ``header_only_nulls_p3``
 (64 rows, two nullable and two plain empty variable columns, P = 3) a prefix
 is 9 bytes in three slices, so a row is complete only in the last pass of
 its lane. It checks that watermark byte for byte and misses the latency
-limit (2,283 ns), so it is a listed miss. No top-level case injects a
-staging error, so an uncorrectable error in a followed block is covered by
-the bad-block bitmap test of ``tests/unit/egress`` only, on a sealed half.
-No top-level case resets the tx domain while a batch is followed. With the
+limit (2,283 ns), so it is a listed miss. ``staging_double_late`` upsets a
+word of a sealed half, so an uncorrectable error in a followed block is
+covered by the bad-block bitmap test of ``tests/unit/egress`` only. No
+top-level case resets the tx domain while a batch is followed. With the
 fault on word k of the next batch, k of 40 or less left the host before the
 batch's commit and k of 56 or more only after its seal, because the work
 gate holds the credit while the slices drain.
@@ -835,6 +994,20 @@ aborted batch). ``bases_before_grant``, ``rx_reset_mid_batch`` and
 ``core_reset_mid_batch`` drop no granted half, and in
 ``clock_stop_mid_batch`` the written half was not granted again before the
 case ended, so these passed.
+
+The checks of the fault section were seen to fail on faults planted in
+scratch copies of the RTL and on altered cases (``runs/recovery.md``): longer
+timeouts in ``link_monitor`` for the detection bounds and the 10 us limit, a
+ready status in reset, no uncorrectable event, tx lanes left out of reset, a
+grant that steps during an rx reset, a trainer window of 256 cycles, an idle
+frame ahead of the first burst after a tx reset, a transfer served in a reg
+reset, an egress that stops writing while the ingress is down, a grant target
+taken from the first header only, no lane detection at all, an upset word
+already read, a case without its egress hold and a tx reset placed after the
+batch's end. The check that the core sends only idle frames in reset, the
+check that some block words arrive during the outage, the check that no
+block leaves while the egress is held, and the uncorrectable and corrected
+counters were not seen to fail.
 
 A case in ``tests/top/known_misses.txt`` counts as a listed miss only when
 it ends with its result line and without a design error, so an assertion or a
@@ -893,9 +1066,10 @@ last input word (design review row 48). A sweep now stops at the highest
 bank word that the batch's chunks reached, word 3 for these batches, and
 the third batch's first block leaves at 1,622 ns.
 
-Results of the last run, at commit ``351c646``: 40 of 42 runs pass and two
-are listed misses of the latency limit. The first-block latency of every line
-before and after the fix of row 41 is given in ``runs/byte-column.md``.
+Results of the last run (``runs/recovery.md``): 49 of 53 runs pass, two are
+listed misses of the latency limit and two of the detection time. The
+first-block latency of every line before and after the fix of row 41 is
+given in ``runs/byte-column.md``.
 
 .. list-table::
    :header-rows: 1
@@ -903,24 +1077,34 @@ before and after the fix of row 41 is given in ``runs/byte-column.md``.
    * - Case
      - Result
      - First difference
-   * - every line of ``tests/top/ci_cases.txt`` but the two below
+   * - every line of ``tests/top/ci_cases.txt`` but the four below
      - pass
-     - worst latency 1,955 ns (``malformed_each``, both seeds)
+     - worst latency 1,982 ns (``malformed_each``, both seeds)
    * - ``header_only_p256``
      - listed miss
      - first block 8,965 ns after the last input word
    * - ``header_only_nulls_p3``
      - listed miss
      - first block 2,283 ns after the last input word
+   * - ``lane_stuck1_draining``
+     - listed miss
+     - rx reset 4,081 ns after the fault against 4.04 us, and the card
+       trained only after a second eye scan (262.7 us)
+   * - ``lane_invert_draining``
+     - listed miss
+     - rx reset 4,071 ns after the fault against 4.04 us
 
 
 The oversize cases (``oversize_65537``, ``oversize_81920`` and
 ``two_partitions_40k``) measure no latency, since their batches are dropped.
 The first-block latency of every line is given in the run record of the
-followed egress. The case
-``tx_reset_two_batches`` and the other counterexamples of "Link protocol" that
-need a lost or corrupted egress frame are not covered, since the host cannot
-yet lose frames on purpose.
+followed egress. Of the counterexamples of "Link protocol" that need a lost
+egress frame or a tx reset at a chosen notice, ``lost_end_notice``,
+``tx_reset_two_batches`` (as ``tx_reset_two_notices``) and
+``lost_frame_credit`` are top-level cases. ``tx_reset_unconfirmed_notice``,
+whose notice reaches the host before its confirmation reaches the core, and
+``notice_confirm_stall`` are not, because the window between the two is a
+few core cycles and a CONTROL write cannot be placed in it.
 
 Line coverage
 ~~~~~~~~~~~~~

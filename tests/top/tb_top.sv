@@ -375,7 +375,6 @@ module tb_top;
   bit          detected = 0;
   int          detections = 0;
   int          failure_cause = 0;
-  real         detect_worst_ns = 0.0;
   int          egress_data_words = 0;
   int          drain_words_at_fault = 0;
   int          draining [$];
@@ -383,7 +382,6 @@ module tb_top;
   int          lost_frame_batch = -1;
   int          lost_frame_index = -1;
   bit          notice_to_lose [int];
-  int          notices_lost = 0;
   int          hold_fault = -1;
   bit          spi_hold = 0;
   event        upset_go;
@@ -720,8 +718,7 @@ module tb_top;
     endcase
   endfunction
 
-  // Each lane is deskewed on its own marker nibble, which follows a training
-  // nibble, and delayed to the latest lane of the burst.
+  // each lane aligns on its own marker nibble and waits for the latest lane
   function automatic void receive_bit(input logic [15:0] lanes, input real sample_ps);
     logic [63:0] candidate;
     int          slot;
@@ -1000,7 +997,7 @@ module tb_top;
     if (kind inside {"rx_reset", "core_reset", "clock_stop", "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil"}) begin
       while (!card_untrained_seen || !card_trained) idle_step();
       $display("%0t: link retrained after %s of batch %0d", $time, kind, number);
-      drain_report(kind);
+      if (kind != "rx_reset" && kind != "core_reset") drain_report(kind);
     end
     if (kind inside {"tx_reset", "tx_reset_waiting"}) begin
       while (!host_trained) idle_step();
@@ -1161,7 +1158,7 @@ module tb_top;
     $finish;
   endtask
 
-  // failure detection: time from the fault to the rx reset
+  // detection time, fault to rx reset
 
   localparam real CLOCK_DETECT_NS    = 1040.0;
   localparam real BAD_FRAMES_NS      = 3350.0;
@@ -1179,9 +1176,14 @@ module tb_top;
   endtask
 
   // the receiver checks a frame some words after its last bit has crossed the balls
-  real last_good_ps = -1.0;
+  real  last_good_ps = -1.0;
+  logic good_seen = 1'b0;
 
-  always @(dut.good_toggle) last_good_ps = $realtime;
+  always @(posedge dut.rx_sclk)
+    if (dut.good_toggle !== good_seen) begin
+      good_seen = dut.good_toggle;
+      last_good_ps = $realtime;
+    end
 
   always @(posedge dut.rx_rst) begin
     real onset, taken, bound;
@@ -1204,7 +1206,6 @@ module tb_top;
       end
       detected = 1;
       detections++;
-      if (taken > detect_worst_ns) detect_worst_ns = taken;
       $display("detection: %s%s, rx reset %.0f ns after the fault by %s, bound %.0f ns, limit %.0f ns; last good frame checked %.0f ns after the fault",
                detect_fault, detect_fault == "clock_stop" ? "" : $sformatf(" on lane %0d", fault_lane), taken, path, bound,
                DETECT_LIMIT_NS, (last_good_ps - onset) / 1000.0);
@@ -1213,8 +1214,8 @@ module tb_top;
     end
   end
 
-  // A fault other than lane_spoil starts once the batch's last frame has
-  // left the host, so that it spoils idle frames and gaps only.
+  // a fault other than lane_spoil waits until the batch's last frame has
+  // left the host, so that it spoils only idle frames and gaps
   task automatic lane_fault(input string kind);
     real started;
     if (kind != "lane_spoil") repeat (LEAD + 2) emit('0);
@@ -1231,11 +1232,11 @@ module tb_top;
     lane_fault_mode = 0;
   endtask
 
-  // Sealed batches keep draining while the ingress link is down. Retraining
-  // takes an eye scan (126 us), longer than the 50 us drain of a full half,
-  // so each batch sealed at the fault has ended by then.
+  // an eye scan (126 us) outlasts the 50 us drain of a full half, so every
+  // batch sealed at the fault has ended by the time the link retrains
   task automatic drain_report(input string kind);
     int words;
+    check(detected, $sformatf("no rx reset for %s", kind));
     words = egress_data_words - drain_words_at_fault;
     $display("%0t: %0d egress data words between %s and retraining, batches sealed at the fault: %p", $time, words, kind, draining);
     if (draining.size() > 0)
@@ -1276,7 +1277,6 @@ module tb_top;
     if (int'(header[59:58]) != int'(FRAME_NOTICE) || payload[0][7:0] != 8'(NOTICE_END) || !notice_to_lose.exists(number))
       return 0;
     notice_to_lose.delete(number);
-    notices_lost++;
     $display("%0t: host receiver loses the end notice of batch %0d", $time, number);
     return 1;
   endfunction
@@ -1305,8 +1305,8 @@ module tb_top;
   endtask
 
   // tx reset while the end notices of a drained batch and the next one wait
-  // in the egress FIFO. The CONTROL write starts early and spi_cs_n rises
-  // when the host has received the batch's first `words` block words.
+  // in the egress FIFO, so the CONTROL write starts early and spi_cs_n
+  // rises once the host holds `words` block words of the batch
   task automatic reset_at_notices(input int number, input int words);
     logic [7:0]  status;
     logic [31:0] ignored;
@@ -1337,8 +1337,8 @@ module tb_top;
     fault_end[$] = $realtime;
   endtask
 
-  // staging upset: two bits of one word of the draining half, after the
-  // egress has begun on the batch and before it reads the word
+  // two bits of one staging word, after the egress has begun on the batch
+  // and before it reads the word
 
   localparam logic [63:0] UPSET_MASK = 64'h0000_1000_0000_0080;
 
@@ -1441,8 +1441,7 @@ module tb_top;
       check(taken <= TX_FIRST_BURST_NS, $sformatf("host receiver locked %.0f ns after the tx reset, bound %.0f ns", taken, TX_FIRST_BURST_NS));
     end
 
-  // the receiver's lane search starts in the cycle after the reset, while
-  // the host's training bursts run on, so the link trains in one eye scan
+  // training runs on through the rx reset, so the link trains in one eye scan
   always @(negedge dut.rx_rst)
     if (card_seen) begin
       rx_fall_ps = $realtime;
@@ -1459,9 +1458,11 @@ module tb_top;
     end
 
   // no credit while the rx or core domain is in reset, and only idle frames
-  // from a core in reset; headers within 1 us of the reset may predate it
+  // from a core in reset, except in headers sent before the reset reached
+  // the transmitter, which the first 1 us covers
   function automatic void reset_port_watch(input int grant, input int kind);
-    bit rx_held, core_held;
+    bit    rx_held, core_held;
+    string domain;
     rx_held = dut.rx_rst && rx_rise_ps >= 0.0 && $realtime - rx_rise_ps > 1.0e6;
     core_held = dut.core_rst && core_rise_ps >= 0.0 && $realtime - core_rise_ps > 1.0e6;
     if (!rx_held && !core_held) begin
@@ -1472,8 +1473,9 @@ module tb_top;
       frozen_valid = 1;
       frozen_grant = grant;
     end
+    domain = core_held ? "core" : "rx";
     check(grant == frozen_grant, $sformatf("ingress grant moved from %0d to %0d while the %s domain was in reset",
-                                           frozen_grant, grant, core_held ? "core" : "rx"));
+                                           frozen_grant, grant, domain));
     if (core_held) check(kind == int'(FRAME_IDLE), $sformatf("frame of type %0d while the core was in reset", kind));
   endfunction
 
@@ -1581,9 +1583,9 @@ module tb_top;
                                                    upset_partition, upset_half, upset_word));
   endtask
 
-  // The work gate keeps part of the window back while no batch header has
-  // been read, so the credit at rest is taken before the first batch and
-  // must be the same at the end, lost frames included.
+  // the work gate keeps part of the window back while no batch header has
+  // been read, so the credit at rest is compared with its value before the
+  // first batch
   int rest_credit = -1;
 
   task automatic settle_credit();
@@ -1592,6 +1594,7 @@ module tb_top;
     started = $realtime;
     while ($realtime - started < 3.0e6) idle_step();
     rest_credit = count_diff(grant_seen, host_sent);
+    $display("%0t: %0d units of ingress credit at rest", $time, rest_credit);
   endtask
 
   function automatic void credit_at_rest();
