@@ -765,9 +765,9 @@ domain.
        bank's RAM model by hierarchical reference
      - none
      - goes on
-   * - ``tx_reset_notices N``
-     - a CONTROL tx_reset write starts when the batch's first block has
-       reached the host, and spi_cs_n rises when N block words have
+   * - ``tx_reset_notices N``, ``tx_reset_blocks N``
+     - a CONTROL tx_reset write starts with the batch, and spi_cs_n rises
+       when N block words of the batch have reached the host
      - none (the release follows)
      - goes on
    * - ``egress_hold 0``
@@ -833,7 +833,8 @@ their outcomes by ``case_outcomes`` in ``model/c2r_model/faults.py``, which
 follows the reset rules of the specification and "Link protocol". A
 ``tx_reset`` aborts the batch that drains before its own, and a
 ``tx_reset_notices`` aborts its batch and the next, whose end notices are
-both unconfirmed in the egress FIFO at the reset.
+both unconfirmed in the egress FIFO at the reset, and a ``tx_reset_blocks``
+aborts its own batch alone.
 
 .. list-table::
    :header-rows: 1
@@ -887,6 +888,11 @@ both unconfirmed in the egress FIFO at the reset.
      - egress held while batches 0 and 1 are sealed, tx reset, egress
        enabled
      - all end, in order
+   * - ``tx_reset_followed``
+     - tx reset when 64 of the 513 block words of a batch of 2,048
+       header-only rows have reached the host, while the egress still
+       follows its prefix pass
+     - 0 abort 9, 1 end
    * - ``staging_double_late``
      - word 7,400 of a single block of 7,600 words upset after the egress
        has begun on the batch
@@ -971,11 +977,12 @@ is 9 bytes in three slices, so a row is complete only in the last pass of
 its lane. It checks that watermark byte for byte and misses the latency
 limit (2,283 ns), so it is a listed miss. ``staging_double_late`` upsets a
 word of a sealed half, so an uncorrectable error in a followed block is
-covered by the bad-block bitmap test of ``tests/unit/egress`` only. No
-top-level case resets the tx domain while a batch is followed. With the
-fault on word k of the next batch, k of 40 or less left the host before the
+covered by the bad-block bitmap test of ``tests/unit/egress`` only. A tx
+reset placed on a word of the next batch cannot fall while a batch is
+followed: with the fault on word k, k of 40 or less left the host before the
 batch's commit and k of 56 or more only after its seal, because the work
-gate holds the credit while the slices drain.
+gate holds the credit while the slices drain. ``tx_reset_followed`` places
+the reset by the block words received instead.
 
 Two top-level faults were planted in copies of the design. Reading a filling
 half with only the hold of 2 cycles before (not the one of 4) raised the
@@ -1066,7 +1073,7 @@ last input word (design review row 48). A sweep now stops at the highest
 bank word that the batch's chunks reached, word 3 for these batches, and
 the third batch's first block leaves at 1,622 ns.
 
-Results of the last run (``runs/recovery.md``): 49 of 53 runs pass, two are
+Results of the last run (``runs/recovery.md``): 50 of 54 runs pass, two are
 listed misses of the latency limit and two of the detection time. The
 first-block latency of every line before and after the fix of row 41 is
 given in ``runs/byte-column.md``.

@@ -76,7 +76,7 @@ def batch_outcome(sequence, data, faults):
             # the host closes the batch when a later card header passes it
             if outcome.kind == "end":
                 outcome = Outcome(sequence, "lost")
-        elif kind not in QUIET_FAULTS + ("tx_reset", "tx_reset_notices"):
+        elif kind not in QUIET_FAULTS + ("tx_reset", "tx_reset_notices", "tx_reset_blocks"):
             raise ValueError(f"unknown fault {kind}")
     return outcome
 
@@ -86,13 +86,17 @@ def case_outcomes(batches):
 
     A tx_reset cuts its batch while the batch before it drains, which is
     aborted. A tx_reset_notices fault is placed where the end notices of its
-    batch and of the next are both in the egress FIFO, so both are aborted.
+    batch and of the next are both in the egress FIFO, so both are aborted,
+    and a tx_reset_blocks fault while its own batch drains, which alone is
+    aborted.
     """
     outcomes = [batch_outcome(sequence, data, faults) for sequence, faults, data in batches]
     for i, (_, faults, _) in enumerate(batches):
         kinds = [kind for kind, _ in faults]
         if "tx_reset" in kinds and i > 0:
             outcomes[i - 1] = aborted(outcomes[i - 1])
+        if "tx_reset_blocks" in kinds:
+            outcomes[i] = aborted(outcomes[i])
         if "tx_reset_notices" in kinds:
             for j in (i, i + 1):
                 if j < len(outcomes):

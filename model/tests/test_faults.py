@@ -80,6 +80,11 @@ def test_tx_reset_with_two_notices_aborts_both_and_keeps_a_drop():
     assert [(o.kind, o.reason) for o in outcomes][:2] == [("abort", f.REASON_EGRESS), ("drop", f.REASON_FORMAT)]
 
 
+def test_tx_reset_at_blocks_aborts_its_own_batch_only():
+    batches = [(s, faults, d) for (s, d), faults in zip([batch(0), batch(1)], [[("tx_reset_blocks", 64)], []])]
+    assert [(o.kind, o.reason) for o in case_outcomes(batches)] == [("abort", f.REASON_EGRESS), ("end", 0)]
+
+
 def test_staging_upset_marks_its_partition_and_flips_the_word():
     sequence, data = batch(9, 64, "p8", 40)
     clean = expected_outcome(sequence, data)

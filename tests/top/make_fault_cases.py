@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(root, "model"))
 
 from c2r_model.cases import item_from_batch, write_case
 from c2r_model.faults import case_outcomes
-from c2r_model.workloads import width_batch
+from c2r_model.workloads import WORKLOADS, width_batch
 
 GENERATOR = "tests/top/make_fault_cases.py"
 
@@ -99,6 +99,13 @@ def tx_reset_two_waiting():
     return [faulted(0, [("egress_hold", 0)]), small(1), faulted(2, [("tx_reset_waiting", 0)], 32, 24, "p4")]
 
 
+def tx_reset_followed():
+    # 2,048 header-only rows leave behind the prefix pass, and the reset lands
+    # when the host holds 64 of the 513 block words, while the pass still runs
+    followed = item_from_batch(WORKLOADS["header_only_p1"](2048, 0), faults=[("tx_reset_blocks", 64)])
+    return [followed, small(1)]
+
+
 def staging_double_late():
     # one block of 7,600 words; word 7,400 is upset after the egress has
     # begun on the batch
@@ -121,6 +128,7 @@ CASES = {
     "lost_frame_credit": lost_frame_credit,
     "tx_reset_two_notices": tx_reset_two_notices,
     "tx_reset_two_waiting": tx_reset_two_waiting,
+    "tx_reset_followed": tx_reset_followed,
     "staging_double_late": staging_double_late,
 }
 

@@ -162,7 +162,7 @@ module tb_top;
       if (first == "fault" && fields == 3 && current == null
           && second inside {"crc", "rx_reset", "tx_reset", "core_reset", "reg_reset", "clock_stop",
                              "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil", "lose_frame", "lose_notice",
-                             "staging_double", "tx_reset_notices", "egress_hold", "tx_reset_waiting"}
+                             "staging_double", "tx_reset_notices", "tx_reset_blocks", "egress_hold", "tx_reset_waiting"}
           && $sscanf(third, "%d", argument) == 1) begin
         pending_kind.push_back(second);
         pending_arg.push_back(argument);
@@ -585,14 +585,10 @@ module tb_top;
     egress_expect = kind == int'(FRAME_DATA) ? (sent + units_of(length)) % 512 : sent;
 
     // an idle frame names the oldest batch whose notice the card has not sent,
-    // so an open batch below it has lost its notice
-    if (kind == int'(FRAME_IDLE))
-      while (in_flight.size() > 0 && (number - in_flight[0] + 65536) % 65536 inside {[1:2]})
-        close_batch(in_flight[0], "lost", 0, 0, '0);
-
-    if (kind != int'(FRAME_IDLE))
-      while (in_flight.size() > 0 && (number - in_flight[0] + 65536) % 65536 inside {[1:2]})
-        close_batch(in_flight[0], "lost", 0, 0, '0);
+    // and notices and blocks leave in batch order, so an open batch below the
+    // number of any good header has lost its notice
+    while (in_flight.size() > 0 && (number - in_flight[0] + 65536) % 65536 inside {[1:2]})
+      close_batch(in_flight[0], "lost", 0, 0, '0);
 
     if (kind == int'(FRAME_DATA)) begin
       egress_data_words += length;
@@ -1032,7 +1028,7 @@ module tb_top;
     cut_kind = "";
     foreach (batch.fault_kind[i]) begin
       if (batch.fault_kind[i] == "crc") crc_frame = batch.fault_arg[i];
-      else if (batch.fault_kind[i] inside {"lose_frame", "lose_notice", "staging_double", "tx_reset_notices"})
+      else if (batch.fault_kind[i] inside {"lose_frame", "lose_notice", "staging_double", "tx_reset_notices", "tx_reset_blocks"})
         background_fault(batch.fault_kind[i], batch.fault_arg[i], number);
       else if (batch.fault_kind[i] == "clock_stop") begin
         cut = (link.size() / 4) * 2;
@@ -1304,14 +1300,13 @@ module tb_top;
     while (!fault_done) idle_step();
   endtask
 
-  // tx reset while the end notices of a drained batch and the next one wait
-  // in the egress FIFO, so the CONTROL write starts early and spi_cs_n
-  // rises once the host holds `words` block words of the batch
+  // tx reset at a chosen block word of the batch, for end notices waiting in
+  // the egress FIFO or a batch still followed, so the CONTROL write starts
+  // early and spi_cs_n rises once the host holds `words` block words
   task automatic reset_at_notices(input int number, input int words);
     logic [7:0]  status;
     logic [31:0] ignored;
     bit          written;
-    while (!(held_words.exists(number) && held_words[number].size() > 0)) #100000;
     spi_hold = 1;
     written = 0;
     fork
@@ -1321,7 +1316,7 @@ module tb_top;
         written = 1;
       end
     join_none
-    while (!closed.exists(number) && held_words[number].size() < words) #20000;
+    while (!closed.exists(number) && !(held_words.exists(number) && held_words[number].size() >= words)) #20000;
     check(!closed.exists(number), $sformatf("batch %0d closed before the tx reset", number));
     $display("%0t: tx reset with %0d block words of batch %0d received", $time,
              closed.exists(number) ? -1 : held_words[number].size(), number);

@@ -11,9 +11,10 @@ in "Verification", section "Faults", and were run with
     JOBS=4 tests/top/run_cases.sh
 
 on a machine shared with other place and route and simulation runs (load
-25 to 41). The last run, whose figures are given here, was made on the tree
-of the commit that adds this record, with two unused testbench variables
-still in place.
+25 to 41). The last run (54 lines, 50 pass, 4 listed misses) was made on the
+tree of the commit that adds this record, before the host's two lost-notice
+loops were merged into one, which a Verilator lint of the testbench
+checked.
 
 ## Detection times
 
@@ -76,7 +77,9 @@ which is half 0 and word 7,400. `tx_reset_two_notices` released the tx reset
 when 7,944 of 8,196 block words of batch 0 had reached the host, and both
 batch 0 and batch 1 were aborted with reason 9 as the model predicts. In
 `tx_reset_two_waiting` both sealed batches ended in order after the tx
-reset. `lost_end_notice` closed batch 1 as lost on the card's next header,
+reset. `tx_reset_followed` released the tx reset when 72 of the 513 block
+words of a header-only batch had reached the host, while the egress still
+followed its prefix pass. The batch was aborted and the next one ended. `lost_end_notice` closed batch 1 as lost on the card's next header,
 and `lost_frame_credit` left the host with the 5 units of credit at rest
 that it had before the first batch.
 
@@ -122,20 +125,21 @@ fail.
 
 Both lists were run with `JOBS=4 tests/top/run_cases.sh` on the loaded
 machine, the old one from an export of `afe55e5`. The run phase excludes the
-build (4 1/2 min unloaded, 10 min at load 35).
+build (4 1/2 min unloaded, up to 10 min at load 35).
 
 | Tree | Runs | Run phase | Load | Sum of run CPU time |
 |---|---|---|---|---|
 | `afe55e5` | 42 | 146 s | 5 | |
 | `afe55e5` | 42 | 166 s | 40 | 340 s |
-| this branch | 53 | 210 s | 31 | 513 s (351 s for the old lines, 162 s for the new) |
+| this branch, 11 new lines | 53 | 210 s | 31 | 513 s (351 s for the old lines) |
+| this branch, 12 new lines | 54 | 254 s | 25 | 512 s (362 s for the old lines, 150 s for the new) |
 
-The eleven new lines add about 45 s to CI at four jobs. The four longest,
-`lane_spoil_draining`, `clock_stop_draining` and the two listed lane cases,
-took 34 to 39 s of wall time each at that load (18 to 20 s of CPU), above
-the 30 s aimed at, because each trains the ingress twice (130 us a scan)
-and drains a 60 KiB batch. The old fault cases grew by 11 s of CPU with the
-credit settling and the checks in reset.
+The new lines add about 150 s of CPU, so about 40 to 90 s of CI at four
+jobs on this machine. The five lane and clock cases took 32 to 36 s of wall
+time each at load 25 (16 to 20 s of CPU), above the 30 s aimed at, because
+each trains the ingress twice (130 us a scan) and drains a 60 KiB batch. The
+other new lines took 11 to 27 s. The old fault cases grew by about 15 s of
+CPU with the credit settling and the checks in reset.
 
 ## Not checked
 
@@ -146,5 +150,4 @@ accesses are in the first cycle by construction and are checked only by the
 link training in one scan and the batch ending. `tx_reset_unconfirmed_notice`
 (a notice at the host whose confirmation has not reached the core) and
 `notice_confirm_stall` have no top-level case, because their window is a few
-core cycles. No case resets the tx domain while a batch is followed, and the
-staging upset is in a sealed half only.
+core cycles. The staging upset is in a sealed half only.
