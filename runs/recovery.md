@@ -86,9 +86,15 @@ that it had before the first batch.
 After every tx reset the host receiver locked 473 ns after the reset ended
 (bound 480 ns), and the card trained 130.1 to 130.6 us after every rx reset
 (bound 150 us) except in `lane_stuck1_draining`, where it took 262.7 us, a
-second eye scan, with lane 15 still stuck for the first microsecond of the
-first scan. Lane 5 at 0 and lane 0 inverted, held as long, trained in one
-scan. The cause was not traced, and the case is listed for both.
+second eye scan. A probe of `link_rx` in a scratch copy of the testbench
+showed all 16 lanes done at 340.2 us, then eight deskew attempts up to
+343.5 us, each ending in `COLLECT` with `arrived = 16'hffef`, so lane 4's
+marker never came within three words of the others, and then `retrain`.
+Lane 4 had taken one ALIGNWD slip where it took two at power-up, with the
+same DELAYF centre (tap 94). Lane 15 was still stuck at 1 for the first
+microsecond of that scan, while lane 5 at 0 and lane 0 inverted, held as
+long, trained in one scan. The cause was not traced further, and the case is
+listed for both misses.
 
 ## Checks seen to fail
 
