@@ -11,10 +11,8 @@ in "Verification", section "Faults", and were run with
     JOBS=4 tests/top/run_cases.sh
 
 on a machine shared with other place and route and simulation runs (load
-25 to 41). The last run (54 lines, 50 pass, 4 listed misses) was made on the
-tree of the commit that adds this record, before the host's two lost-notice
-loops were merged into one, which a Verilator lint of the testbench
-checked.
+25 to 41). The last run, at `c27e6a6`, ran 54 lines, of which 50 pass and 4
+are listed misses.
 
 ## Detection times
 
@@ -139,6 +137,7 @@ build (4 1/2 min unloaded, up to 10 min at load 35).
 | `afe55e5` | 42 | 166 s | 40 | 340 s |
 | this branch, 11 new lines | 53 | 210 s | 31 | 513 s (351 s for the old lines) |
 | this branch, 12 new lines | 54 | 254 s | 25 | 512 s (362 s for the old lines, 150 s for the new) |
+| `c27e6a6` | 54 | 193 s | 36 | 493 s (335 s for the old lines, 158 s for the new) |
 
 The new lines add about 150 s of CPU, so about 40 to 90 s of CI at four
 jobs on this machine. The five lane and clock cases took 32 to 36 s of wall
