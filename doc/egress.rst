@@ -338,21 +338,32 @@ Watermark
        once every lane with a row in group g has that row landed, so every
        row of a released group, and every row before it, is in staging.
    * - watermark
-     - The largest end of a released row that does not exceed the padded end
-       of the builder's current block (``block_end_bytes``). It only rises
-       during a batch.
+     - The largest end of a released row that does not exceed the builder's
+       bound (``block_end_bytes``). It only rises during a batch.
 
-A partition's rows lie in its block in batch order, so every byte of the
-current block below the watermark has been written, and word w can be read
-once ``8 (w + 1) <= watermark``. A word shared by two rows is read only after
-the later row is released, and no word is read before its last write has
-landed, so the clear on read never removes a byte that is still to be merged.
-A row of a later block released while the builder is on an earlier block does
-not count when the builder reaches it, so the watermark is a safe lower bound
-there, and that block waits for its next row or for the last release. Once
-every group is released (``rows_landed``) every word of the batch can be
-read, padding included. The stale block end of the cycle in which the builder
-moves to a new block only leaves rows out, so it is also safe.
+The bound is the padded end of the builder's current block while the
+builder holds a block of a followed half, and zero whenever it holds none,
+for example while it drains the batch before, from its take of the followed
+batch to its first block, and after the seal. A release therefore counts only
+against a block of the batch that the watermark tracks. This matters at a
+change of batch, because the last block of the batch before can end above
+the first block of the next one, and rows of the next batch's later blocks
+would then lift the watermark past its first block. The builder registers
+the bound, so a release is compared with the bound of the cycle before.
+
+A partition's rows lie in its block in batch order, and rows are released in
+row order, so every byte of the current block below the watermark has been
+written, and word w can be read once ``8 (w + 1) <= watermark``. A word
+shared by two rows is read only after the later row is released, and no word
+is read before its last write has landed, so the clear on read never removes
+a byte that is still to be merged. A row released while the bound is zero,
+or while the builder is on an earlier block, does not count when the builder
+reaches its block, so that block waits for its next released row or for the
+last release. Once every group is released (``rows_landed``) every word of
+the batch can be read, padding included. Within a followed batch the bound
+only grows, apart from the zero between blocks, so a bound a cycle old only
+leaves rows out. A simulation assertion in the core checks every read of a
+followed half against the ends of the released rows of the builder's block.
 
 The queues hold 16 rows for each lane. If a lane's last slices run more than
 16 rows ahead of the slowest lane, the watermark stops rising for the batch

@@ -590,6 +590,47 @@ module c2r_core
       assert (!(job_valid && job_ready && job_drain && filling && job_half == filling_half))
         else $error("c2r_core: followed half taken before the watermark cleared");
 
+  // followed reads against the released rows
+  // A word read from a filling half is cleared, so the slices that land in it
+  // later are lost. Each followed read must lie below the end of a released
+  // row of the builder's own block, or come once every row is released. The
+  // ends are kept here from the watermark's releases, apart from its bound.
+  logic [16:0] released_ends [2048];
+  int          released_count;
+  logic        released_half;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst && egress.block_go) begin
+      int          top_word;
+      logic [16:0] reach;
+      top_word = int'(egress.block_word) + int'(egress.second_read);
+      reach    = '0;
+      for (int k = 0; k < released_count; k++)
+        if (released_ends[k] <= {egress.block_end, 3'b000} && released_ends[k] > reach) reach = released_ends[k];
+      assert (egress.following || !(filling && egress.active_half == filling_half))
+        else $error("c2r_core: word %0d of filling half %0d read without following it", top_word, filling_half);
+      assert (!egress.following || egress.active_half == released_half)
+        else $error("c2r_core: followed read of half %0d while the releases are of half %0d",
+                    egress.active_half, released_half);
+      assert (!egress.following || landed.rows_landed || 8 * (top_word + 1) <= int'(reach))
+        else $error("c2r_core: followed word %0d read with the released rows of its block ending at byte %0d",
+                    top_word, reach);
+    end
+
+    if (local_rst || landed.restart) released_count <= 0;
+    else begin
+      int slot;
+      slot = released_count;
+      for (int lane = 0; lane < LANES; lane++)
+        if (landed.released[lane] && slot < 2048) begin
+          released_ends[slot] <= landed.released_end[lane];
+          slot++;
+        end
+      released_count <= slot;
+    end
+    if (!local_rst && batch_begin && batch_grant) released_half <= batch_half;
+  end
+
   // Batch control counts each sweep instead of reading the banks' busy
   // flags, so every bank must be in its last sweep cycle when the count ends.
   logic sweep_ended;

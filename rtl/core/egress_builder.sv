@@ -304,7 +304,12 @@ module egress_builder
     else if (job_take) following <= job_drain && table_enable && table_half == job_half;
     else if (!table_enable) following <= 1'b0;
 
-  assign block_end_bytes = {block_end, 3'b000};
+  // The watermark takes a release only against a block of the half it
+  // tracks, so the bound is zero unless the builder holds a block of a
+  // followed half. Otherwise a later batch's rows are counted against an
+  // earlier block's end. The bound is registered, and a bound a cycle old
+  // only leaves a release out.
+  always_ff @(posedge clk) block_end_bytes <= following && block_valid ? {block_end, 3'b000} : '0;
 
   // a partly written last word waits for the last release or the seal
   assign limit_next = rows_landed ? 14'h3FFF : watermark[16:3];

@@ -205,9 +205,11 @@ module write_watermark
   end
 
   // largest released end inside the builder's block
-  // The end is compared with the block's end a cycle early. The builder's
-  // block end only grows within a batch, so the older bound can only leave a
-  // release out, which keeps the watermark lower, never higher.
+  // The end is compared in the cycle of its release with a bound that the
+  // builder formed a cycle before. The bound is zero unless the builder holds
+  // a block of the followed half, and within that batch it only grows, so an
+  // older bound can only leave a release out, which keeps the watermark
+  // lower, never higher.
   logic [1:0][16:0] pair_most;
   logic [16:0]      most;
 
