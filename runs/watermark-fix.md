@@ -53,7 +53,7 @@ and 66 times on seed 7 of `followed_pair_rr2`:
 ## Runs
 
     tests/top/run_cases.sh <followed_pair_rr2, seed 7, three header-only lines>   # f5d222c with the assertion, then e868695
-    JOBS=6 make fullrate                                                        # e868695
+    JOBS=6 make fullrate                                                        # e868695, then d7962e9
     JOBS=6 tests/fullrate/run.sh <the twelve workloads>                         # in an export of f5d222c under build/
     JOBS=4 tests/top/run_cases.sh                                               # e868695
     tests/unit/run_all.sh                                                       # e868695
@@ -65,6 +65,8 @@ and 66 times on seed 7 of `followed_pair_rr2`:
 make fullrate at e868695:  wall time 979 s: cases and model 23 s, build 169 s, runs 787 s
                            64 passed, 9 failed (rate and latency only, no check failed)
 same logs, new list:       56 listed misses ... 64 passed, 0 failed
+make fullrate at d7962e9:  wall time 629 s: cases and model 25 s, build 9 s, runs 595 s
+                           56 listed misses ... 64 passed, 0 failed
 run_cases at e868695:      2 listed misses ... 41 passed, 0 failed (wall time 212 s)
 run_all at e868695:        14 benches, 0 listed misses, 1 failed: front
 lint:                      lint: clean
@@ -85,7 +87,7 @@ The twelve workloads of the fault, input GB/s and worst first block in ns.
 Before, every one failed its block comparison from batch 1 on and fired the
 grant assertion of `c2r_core`, so its figures come from partly wrong runs.
 
-| Workload | Before (f5d222c) | After (e868695) | Verdict after |
+| Workload | Before (f5d222c) | After (e868695, d7962e9) | Verdict after |
 |---|---|---|---|
 | bytes_8_uniform | 0.703, 1,771 | 0.915, 1,854 | listed miss, rate |
 | bytes_8_rr2 | 0.585, 605 | 0.637, 636 | listed miss, rate |
@@ -104,12 +106,14 @@ The rate rose because the builder no longer holds the crossbar for early
 reads. In `bytes_8_uniform` the probe's egress hold fell from 24% to 0% of
 the core cycles and the batch end wait from 24% to 1%, and in
 `nullbyte_1_uniform` from 36% to 1% and from 56% to 21%. Batch 0, which
-the fault never reached, keeps its first block in every workload (1,771 ns
-in `bytes_8_uniform`, 2,642 ns in `nullbyte_1_hot`). Before, the later
-batches were read early and showed 550 to 640 ns. They now wait for the
-later rows of each block, up to 1,854 ns in `bytes_8_uniform` and 2,913 ns
-in `nullbyte_1_hot`. The nine misses are in
-`tests/fullrate/known_misses.txt` with their causes.
+the fault never reached, keeps its first block at uniform and hot skew and
+takes 6 to 20 ns more at rr2 and rr8 (605 to 625 ns in `bytes_8_rr2`),
+because the bound is registered and releases before the take no longer
+count. Before, the later batches were read early and showed 549 to 731 ns
+(1,087 to 2,287 ns in `nullbyte_1_uniform`). They now wait for the later
+rows of each block, up to 1,854 ns in `bytes_8_uniform` and 2,913 ns in
+`nullbyte_1_hot`. The nine misses are in `tests/fullrate/known_misses.txt`
+with their causes.
 
 Header-only latencies and out-of-context timing:
 
