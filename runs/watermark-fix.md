@@ -52,7 +52,9 @@ and 66 times on seed 7 of `followed_pair_rr2`:
 
 ## Runs
 
-    tests/top/run_cases.sh <followed_pair_rr2, seed 7, three header-only lines>   # f5d222c with the assertion, then e868695
+    tests/top/run_cases.sh <three header-only lines>                            # f5d222c with the assertion
+    <that build's tb_top> +case=tests/cases/fullrate/followed_pair_rr2 [+seed=7]
+    tests/top/run_cases.sh <followed_pair_rr2, seed 7, three header-only lines>   # e868695
     JOBS=6 make fullrate                                                        # e868695, then d7962e9
     JOBS=6 tests/fullrate/run.sh <the twelve workloads>                         # in an export of f5d222c under build/
     JOBS=4 tests/top/run_cases.sh                                               # e868695
