@@ -45,7 +45,7 @@ run_one() {
   local name=$1; shift
   local log=$out/logs/$(printf '%02d' "$index")_$(basename "$name").log
   local folder=$root/tests/cases/$name
-  case "$name" in */*) folder=$name ;; esac
+  [ -d "$folder" ] || folder=$name
   timeout "${CASE_SECONDS:-600}" "$out/obj/tb_top" +case="$folder" +verilator+error+limit+100000 "$@" > "$log" 2>&1
   echo "exit $?" >> "$log"
 }
