@@ -13,7 +13,7 @@ mode=${1:-1}
 if [ "$mode" = pack ]; then
   out=build/pnr/pack
 else
-  out=build/pnr/seed$mode
+  out=${C2R_PNR_OUT:-build/pnr/seed$mode}
 fi
 mkdir -p "$out"
 
@@ -37,15 +37,20 @@ awk '$1 == "Info:" && $3 ~ /^[0-9]+\/$/ && $5 ~ /%$/ {
 # nextpnr ends with an error when a clock misses, after writing its outputs,
 # so the timing check below decides, and a missing output fails the run
 routed=0
-nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf \
+start=$(date +%s)
+C2R_PLACED_CELLS="$out/cells.csv" nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf \
   --placer static --router router1 --seed "$mode" --pre-place flow/floorplan.py \
+  --pre-route flow/floorplan/placed_cells.py \
   --report "$out/report.json" --detailed-timing-report \
-  --placed-svg "$out/placed.svg" --textcfg "$out/c2r_top.config" \
+  --textcfg "$out/c2r_top.config" \
   --log "$out/pnr.log" --quiet || routed=$?
-for file in report.json c2r_top.config; do
+echo "pnr: nextpnr took $(( $(date +%s) - start )) s"
+for file in report.json c2r_top.config cells.csv; do
   [ -s "$out/$file" ] || { echo "pnr: nextpnr ended with $routed and wrote no $file" >&2; exit 1; }
 done
 grep -q "Routing complete" "$out/pnr.log" || { echo "pnr: routing did not complete" >&2; exit 1; }
+
+python3 flow/placement_map.py "$out/cells.csv" "$out/placement.svg" "seed $mode"
 
 # timing, then the bitstream, which is packed even when timing fails
 status=0
