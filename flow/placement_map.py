@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan"))
-from regions import REGIONS, UNITS, tiles
+from regions import LOGIC_REGIONS, REGIONS, UNITS, tiles
 
 COLOURS = [
     "#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e377c2",
@@ -56,13 +56,15 @@ for (x, y), units in sorted(counts.items()):
     out.append(f'<rect x="{x * SCALE}" y="{y * SCALE}" width="{SCALE}" height="{SCALE}" '
                f'fill="{colour.get(unit, OTHER)}" fill-opacity="{opacity:.2f}"/>')
 
-# region outlines, drawn on every tile edge that leaves the region
+# region outlines on every tile edge that leaves the region, dashed where
+# the region holds only block RAM and multiplier sites
 owner = {}
 for region in REGIONS:
     for tile in tiles(region):
         owner[tile] = region
-path = []
+paths = {True: [], False: []}
 for (x, y), region in owner.items():
+    path = paths[region in LOGIC_REGIONS]
     if owner.get((x - 1, y)) != region:
         path.append(f"M{x * SCALE},{y * SCALE}v{SCALE}")
     if owner.get((x + 1, y)) != region:
@@ -71,7 +73,8 @@ for (x, y), region in owner.items():
         path.append(f"M{x * SCALE},{y * SCALE}h{SCALE}")
     if owner.get((x, y + 1)) != region:
         path.append(f"M{x * SCALE},{(y + 1) * SCALE}h{SCALE}")
-out.append(f'<path d="{"".join(path)}" stroke="#000000" stroke-width="2" fill="none"/>')
+out.append(f'<path d="{"".join(paths[True])}" stroke="#000000" stroke-width="2" fill="none"/>')
+out.append(f'<path d="{"".join(paths[False])}" stroke="#000000" stroke-width="2" stroke-dasharray="4,3" fill="none"/>')
 for region, rectangles in REGIONS.items():
     x0, y0, _, _ = rectangles[0]
     out.append(f'<text x="{x0 * SCALE + 4}" y="{y0 * SCALE + 14}" font-weight="bold">{region}</text>')

@@ -2,8 +2,8 @@
 # nextpnr's grid. Logic tiles are x 2 to 124 and y 2 to 93, EBR rows are 22,
 # 46, 70 and 82, and MULT18 rows are 10, 34 and 58.
 REGIONS = {
-    "ingress": [(2, 71, 34, 81), (2, 83, 34, 93), (2, 82, 11, 82)],
-    "front": [(2, 2, 34, 70), (35, 2, 89, 19), (12, 82, 34, 82),
+    "ingress": [(2, 71, 30, 93)],
+    "front": [(2, 2, 34, 70), (35, 2, 89, 19), (31, 71, 34, 93),
               (35, 20, 44, 21), (35, 23, 44, 45), (35, 47, 44, 69), (35, 71, 44, 81), (35, 83, 44, 93)],
     "scatter": [(45, 20, 89, 93), (35, 22, 44, 22), (35, 46, 44, 46), (35, 70, 44, 70), (35, 82, 44, 82)],
     "registers": [(90, 2, 124, 15), (116, 16, 124, 22)],
@@ -11,6 +11,12 @@ REGIONS = {
     "control": [(90, 58, 115, 93)],
     "egress": [(116, 23, 124, 93)],
 }
+
+# Regions whose logic is constrained. The others only hold their units'
+# block RAM and multiplier sites, because with any of them made of several
+# rectangles the static placer's refinement stopped after its first
+# iteration, and with all of them strict legalisation did not finish.
+LOGIC_REGIONS = ("ingress", "cursors", "control", "egress")
 
 # Units by instance path, first match wins. Patterns name module instances
 # only, so registers added inside a unit follow it whatever their names.

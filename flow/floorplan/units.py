@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, "flow/floorplan")
-from regions import REGIONS, UNITS, tiles
+from regions import LOGIC_REGIONS, REGIONS, UNITS, tiles
 
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
@@ -145,7 +145,7 @@ for name, cell in ctx.cells:
     if region is None:
         free += 1
         continue
-    if os.environ["C2R_REGIONS"] == "1" and region in os.environ.get("C2R_ONLY", region).split(","):
+    if os.environ["C2R_REGIONS"] == "1" and region in LOGIC_REGIONS:
         ctx.constrainCellToRegion(name, region)
     if cell.type == "TRELLIS_COMB":
         demand[region] += 1
@@ -161,8 +161,21 @@ for unit, region, _ in UNITS:
 # block RAMs and multipliers fixed inside their regions, serpentine along the
 # EBR rows unless the unit has an anchor
 by_unit = collections.defaultdict(list)
+# A multiplier is named after one of its inputs, which can come from another
+# unit, so it goes to the unit that takes most of its product bits.
+neighbours = collections.defaultdict(collections.Counter)
+for name, net in ctx.nets:
+    driver = net.driver.cell
+    if driver is None or driver.type != "MULT18X18D":
+        continue
+    for user in net.users:
+        if user.cell.name in units:
+            neighbours[driver.name][units[user.cell.name]] += 1
+
 used = collections.Counter()
 for name, cell in ctx.cells:
+    if cell.type == "MULT18X18D" and neighbours[name]:
+        units[name] = neighbours[name].most_common(1)[0][0]
     if cell.type not in ("DP16KD", "MULT18X18D") or name not in units:
         continue
     if ".staging.bank[" in name:

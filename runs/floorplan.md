@@ -86,3 +86,36 @@ and had not finished after 6 minutes either. Both were stopped.
 | none (sites only) | 1 s |
 | egress | 1 s |
 | ingress, control, registers | 1 s |
+| front | 3 s |
+| scatter | 1 s |
+| cursors | 1 s |
+| all but cursors | 2 s |
+| all but registers | not finished after 3 min, stopped |
+| all, base table copies free | not finished after 2 min, stopped |
+
+Every region legalises alone, and so does every region but the cursor
+engine's together, but no set that holds the cursors region with the front,
+scatter and ingress regions finished. The log gives no cell, region or
+count during strict legalisation, and the cause inside the legaliser was not
+found. HPWL rose by 45,000 to 107,000 in legalisation where it finished,
+against 39,000 without regions.
+
+## Attempt 6, all regions but the cursor engine's, routed
+
+`flow/pnr.sh` on seeds 1 and 2 with every region but the cursors region.
+Both legalised in 2 s, and the refinement then printed
+
+    Info:   at iteration #1: temp = 0.000000, timing cost = 1804, wirelen = 562429
+
+and nothing more in 25 minutes (seed 1) and 20 minutes (seed 2), against 10 s
+an iteration without regions. Both were stopped. Of the place-only runs,
+those with only single-rectangle regions (egress, cursors) reached the
+refinement's fifth iteration within a minute, and none with a region made
+of several rectangles printed it before being stopped. The front, scatter,
+ingress and registers regions need several rectangles, because EBR rows
+must go to the unit whose block RAMs are on them.
+
+## Attempt 7, sites only, routed
+
+`C2R_REGIONS=sites flow/pnr.sh` on seeds 1 and 2: every unit's block RAMs
+and multipliers fixed inside its region, logic free.
