@@ -16,11 +16,14 @@ register block at the top right near bank 1.
 The floorplan is applied by the nextpnr pre-place script
 ``flow/floorplan.py``. It fixes the staging EBR
 (``flow/floorplan/staging_banks.py``) and the tx PLL, and with
-``C2R_REGIONS=1`` it runs ``flow/floorplan/units.py``, which creates the
-regions of ``flow/floorplan/regions.py``, constrains each unit's logic to
-its region, fixes each unit's block RAMs and multipliers at sites inside
-its region and checks the fill. ``C2R_REGIONS=sites`` fixes the block RAM
-and multiplier sites only and leaves the logic to the placer.
+``C2R_REGIONS=1`` it runs ``flow/floorplan/units.py``. That script creates
+the regions of ``flow/floorplan/regions.py``, fixes every unit's block RAMs
+and multipliers at sites inside its region, checks the fill and constrains
+the logic of the ingress, cursors, control and egress regions
+(``LOGIC_REGIONS``). The logic of the front, scatter and registers regions
+is left to the placer and is drawn to its region by the block RAMs and
+multipliers fixed there (see Placement). ``C2R_REGIONS=sites`` fixes the
+sites of every region and constrains no logic.
 
 Device grid
 -----------
@@ -58,9 +61,8 @@ Regions
 
 Each region is a union of rectangles (x0, y0, x1, y1, inclusive). No two
 regions share a site. Rows that hold only EBR are given to the region whose
-unit uses the block RAMs on them, which is how the front region reaches
-its block RAMs on row 82 and the staging region the first columns of the
-staging banks.
+unit uses the block RAMs on them, which is how the staging region reaches the first
+columns of the staging banks.
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +71,10 @@ staging banks.
      - Rectangles
      - Units
    * - ingress
-     - (2, 71, 34, 81), (2, 83, 34, 93), (2, 82, 11, 82)
+     - (2, 71, 30, 93)
      - rx gearing, receiver, ingress FIFO, link monitor, lane status
    * - front
-     - (2, 2, 34, 70), (35, 2, 89, 19), (12, 82, 34, 82) and the columns
+     - (2, 2, 34, 70), (35, 2, 89, 19), (31, 71, 34, 93) and the columns
        35 to 44 between the EBR rows from y 20 to 93
      - parser, row groups, metadata lanes, chunker
    * - scatter
@@ -108,18 +110,18 @@ each LUT RAM write port, which takes the LUTs of its slice.
      - MULT18 used of sites
    * - ingress
      - 4,014
-     - 5,808
-     - 69%
+     - 5,104
+     - 79%
      - 2,342
-     - 4 of 4
+     - 4 of 12
      - 0 of 0
    * - front
      - 21,161
-     - 29,552
-     - 72%
+     - 30,256
+     - 70%
      - 7,202
-     - 44 of 52
-     - 3 of 76
+     - 44 of 44
+     - 2 of 76
    * - scatter
      - 14,718
      - 24,480
@@ -140,7 +142,7 @@ each LUT RAM write port, which takes the LUTs of its slice.
      - 76%
      - 2,851
      - 10 of 22
-     - 3 of 12
+     - 4 of 12
    * - egress
      - 2,059
      - 4,752
@@ -169,10 +171,10 @@ flip-flops, of which every region has more than half free).
 The field upgrade grows the image by at most a tenth, about 5,600 LUTs of
 the packed 55,650, in the metadata lanes and the cursor engine. The front
 and cursors regions together must hold their present cells and the whole
-tenth at 90% or less. They hold 27,160 LUTs in 37,664 sites, 87% with the
+tenth at 90% or less. They hold 27,160 LUTs in 38,368 sites, 85% with the
 upgrade. The upgrade's Murmur3 mixers need 48 MULT18X18D inside the lanes'
 region. The front region holds 76 sites in MULT18 rows 10, 34 and 58, of
-which the parser and chunker use 3.
+which the parser and the chunker use 2.
 
 Block RAM budget
 ----------------
@@ -180,7 +182,8 @@ Block RAM budget
 The staging banks take sites 14 to 37 of every EBR row (x 35 to 89), which
 leaves 14 sites at each end of each row, 56 on the left and 56 on the
 right. The ingress FIFO (4) and the metadata lanes (44) need 48 of the left
-sites, so the cursor engine's store (16) cannot also sit on the left. It
+sites, and the ingress region's rectangle holds 8 more that it does not
+use, so the cursor engine's store (16) cannot also sit on the left. It
 takes rows 22 and 46 at x 91 to 114, and its region touches the top of the
 front region at x 89 and 90, where the lanes hand it partition IDs and row
 sizes. The right sites also hold the block table queues and the egress
@@ -200,7 +203,7 @@ Fixed sites
      - banks 0 to 3 on row 22, 4 to 7 on row 46, 8 to 11 on row 70, 12 to
        15 on row 82, set by ``staging_banks.py``
    * - metadata lane stores
-     - rows 22, 46 and 70 at x 4 to 33, then row 82 at x 13 to 33
+     - rows 22, 46 and 70 at x 4 to 33, then row 82 at x 31 and 33
      - lanes in order, along the rows in a serpentine
    * - cursor store
      - rows 22 and 46, x 91 to 114
@@ -217,15 +220,15 @@ Fixed sites
    * - error log
      - row 22, x 116 and 118
      - serpentine
-   * - parser, chunker and credit MULT18
-     - nearest (16, 58), (35, 34) and (90, 58)
-     - nearest first
+   * - MULT18
+     - row 58 at x 17 (parser), row 34 at x 35 (chunker), row 58 at x 91
+       to 97 (credit control, four)
+     - nearest (16, 58), (35, 34) and (90, 58) first
    * - tx PLL
      - X124/Y94
      - beside bank 3 and its edge clock
 
-The core PLL is placed by nextpnr at X1/Y4 next to the reference clock's
-path.
+The core PLL is left to nextpnr, which placed it at X1/Y4 in every run.
 
 Unit patterns
 -------------
@@ -242,6 +245,9 @@ a LUT with the flip-flop on its output and a LUT RAM with its write port as
 one piece, and such a piece split between two regions has no legal site.
 The script therefore joins the cells of each piece and gives the piece to
 the region of most of its flip-flops, whose names follow their registers.
+A multiplier is also named after an input. The parser's ``work_cost``
+multiplier feeds the credit control, so each multiplier goes to the unit
+that takes most of its product bits.
 
 Checks
 ------
@@ -277,6 +283,74 @@ upgrade at 91%), and a renamed pattern stops it with the unit named.
 Placement
 ---------
 
-The static placer ignores regions while it spreads the cells and applies
+The static placer spreads the cells without regard to regions and applies
 them only in strict legalisation, where each cell searches outwards from
-its spread position for a legal site inside its region.
+its spread position for a legal site in its region. The regions of the
+ingress, cursor engine, control and egress legalise together in seconds.
+With the front, scatter and registers regions added, strict legalisation
+did not finish in 25 minutes, and with any region made of several
+rectangles the refinement that follows stopped after its first iteration.
+Those three regions therefore fix only their block RAMs and multipliers
+(``runs/floorplan.md``, attempts 3 to 6). The heap placer stopped at once
+on carry chain and LUT RAM clusters that it could not bring into their
+regions.
+
+Results
+-------
+
+The table compares the routed runs with regions (``C2R_REGIONS=1``, run 9
+of ``runs/floorplan.md`` at ``b7a6d6b``) with run 39 (``make seeds`` at
+``29efba6``, ``runs/pnr-38.md``), both on the same RTL. Frequencies are in
+MHz after routing. Late inputs are core_clk inputs later than 10.67 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - core_clk
+     - rx_sclk
+     - tx_sclk
+     - reg_clk
+     - Late inputs
+     - Router1
+   * - run 39, seed 1
+     - 67.61
+     - 159.46
+     - 150.40
+     - 122.97
+     - 715
+     - 2,581 s
+   * - run 9, seed 1
+     - 69.22
+     - 160.64
+     - 160.59
+     - 111.06
+     - 400
+     - 440 s
+   * - run 39, seed 2
+     - 77.60
+     - 158.55
+     - 159.90
+     - 118.23
+     - 292
+     - 625 s
+   * - run 9, seed 2
+     - 72.79
+     - 149.32
+     - 163.80
+     - 115.74
+     - 365
+     - 443 s
+
+On seed 2 core_clk is slower and rx_sclk misses, so ``make pnr`` and
+``make seeds`` keep the regions off (``REGIONS ?= 0``). The worst core_clk
+path on both seeds is the combinational batch drop handshake between the
+parser in the front region and batch control in the control region, about
+50 columns apart, and the worst rx_sclk paths run from the receiver to the
+register block's lane selection and the status counters at the right.
+
+.. figure:: ../runs/floorplan-seed1.png
+
+   Placement of run 9, seed 1 (``runs/floorplan.md``, ``b7a6d6b``). Each
+   tile has the colour of the unit with most cells in it. Solid outlines
+   constrain logic, dashed ones hold only block RAM and multiplier sites.

@@ -76,6 +76,14 @@ most of its flip-flops. After that no pair crosses a region boundary.
 ## Attempt 4, groups kept whole
 
 Strict legalisation started at 417 s and had not finished after 25 minutes.
+The heap placer on the same regions stopped after 85 s:
+
+    ERROR: Unable to find legal placement for cell 'core.front.groups.queues[0].fifo.0.0$DPRAM_COMB0' of type 'TRELLIS_COMB' after 10001 attempts
+
+a LUT RAM of the row groups in the front region, 72% full. The heap
+legaliser searches around the cell's spread position with a window no
+wider than half the region, so a cell spread outside its region is not
+brought back, and the heap placer was not tried again.
 With the flip-flops left out of the regions (LUTs only) it started at 298 s
 and had not finished after 6 minutes either. Both were stopped.
 
@@ -118,4 +126,108 @@ must go to the unit whose block RAMs are on them.
 ## Attempt 7, sites only, routed
 
 `C2R_REGIONS=sites flow/pnr.sh` on seeds 1 and 2: every unit's block RAMs
-and multipliers fixed inside its region, logic free.
+and multipliers fixed inside its region, logic free. core_clk rose on
+seed 1 and fell on seed 2, and rx_sclk failed on both, because the
+receiver's lane checks were drawn towards the centre:
+
+    rx_sclk seed 1: receiver.checked_LUT4_C_1_Z_LUT4_D (16,79) -> receiver.checked_LUT4_B (91,74), 3.46 ns routing
+
+## Attempt 8, single-rectangle regions, routed
+
+Logic regions for the cursors, control and egress regions only, the others
+holding their sites. Both seeds routed, rx_sclk still failed, and the worst
+core_clk path of seed 1 ran from the parser to the credit control and back
+through the parser's `work_cost` multiplier, which the pre-place script had
+fixed at (14,58) by its name:
+
+    core.front.parser.work_cost_TRELLIS_FF_Q_3 (51,57) -> credits.cost_step (91,59), 2.41 ns
+    credits.cost_step (92,59) -> core.front.parser.work_cost_MULT18X18D_B1 (14,58), 3.60 ns
+    core.front.parser.work_cost_MULT18X18D_B1 (14,58) -> credits.section_credit (91,59), 3.92 ns
+
+Multipliers now go to the unit that takes most of their product bits, so
+this one sits at row 58, x 91 to 97 with the credit control's three. The
+ingress region became the single rectangle (2, 71, 30, 93), which leaves
+row 82 at x 31 and 33 to the lanes, and its logic was constrained too.
+
+## Attempt 9, ingress, cursors, control and egress regions, routed
+
+`C2R_REGIONS=1 flow/pnr.sh 1` and `2` side by side at `b7a6d6b`. Both
+legalised at once, refined normally and routed.
+
+    floorplan: ingress      4014   5104   79%   2342    4/12     0/0     3    29
+    floorplan: upgrade of 5584 LUTs fills front and cursors to 85%
+    Info: Router1 time 439.70s
+    hold: 0 violations after routing
+
+## Results
+
+Figures in MHz after routing. Run 39 is `make seeds` at `29efba6`
+(`runs/pnr-38.md`), the same RTL. Late inputs are core_clk register and
+block RAM inputs later than 10.67 ns by `flow/endpoints.py`. The refinement
+time is nextpnr's `SA placement time`.
+
+| Run | core_clk | rx_sclk | tx_sclk | reg_clk | late core_clk inputs | refinement | Router1 | hold violations |
+|---|---|---|---|---|---|---|---|---|
+| 39, seed 1 | 67.61 | 159.46 | 150.40 | 122.97 | 715 | 175 s | 2,581 s | 0 |
+| 39, seed 2 | 77.60 | 158.55 | 159.90 | 118.23 | 292 | 242 s | 625 s | 0 |
+| 7, sites only, seed 1 | 70.63 | 143.95 | 168.86 | 113.37 | 256 | 248 s | 615 s | 0 |
+| 7, sites only, seed 2 | 70.74 | 131.68 | 158.86 | 115.83 | 338 | 333 s | 717 s | 0 |
+| 8, three regions, seed 1 | 70.48 | 134.35 | 162.81 | 118.55 | 343 | 263 s | 539 s | 0 |
+| 8, three regions, seed 2 | 69.00 | 136.05 | 164.88 | 109.27 | 353 | 201 s | 821 s | 0 |
+| 9, four regions, seed 1 | 69.22 | 160.64 | 160.59 | 111.06 | 400 | 286 s | 440 s | 0 |
+| 9, four regions, seed 2 | 72.79 | 149.32 | 163.80 | 115.74 | 365 | 268 s | 443 s | 0 |
+
+Late input groups (count and latest arrival in ns):
+
+| Group | 39, seed 1 | 9, seed 1 | 39, seed 2 | 9, seed 2 |
+|---|---|---|---|---|
+| core.front | 366, 14.67 | 130, 12.99 | 101, 12.48 | 113, 13.22 |
+| core.control | 97, 13.42 | 113, 14.45 | 103, 12.46 | 101, 13.47 |
+| core.cursors | 93, 13.76 | 52, 12.73 | 52, 12.89 | 52, 12.92 |
+| core.landed | 46, 14.68 | none | 9, 10.98 | none |
+| status (all) | 1, 10.70 | 45, 12.32 | none | 53, 12.97 |
+
+Router1 took 440 s on both seeds against 625 to 2,581 s. On seed 1 every
+clock is faster than in run 39 and every clock crossing is within its
+bound. On seed 2 core_clk is 4.81 MHz slower, rx_sclk misses 150 MHz by
+0.68 MHz and the rx_sclk to reg_clk crossing takes 7.14 ns against its
+6.67 ns bound, so the regions are not made the default of `make pnr` and
+`make seeds` (`REGIONS ?= 0` stays).
+
+The worst paths of run 9 cross the die between units that the data flow
+puts at opposite ends:
+
+    core_clk seed 1, 14.45 ns, 12.07 routing: core.front.parser.batch_drop_sequence (40,79)
+      -> core.control.ended (93,79) -> core.control.oversize (92,65) -> core.front.parser.batch_drop (47,65)
+      -> core.control.ended (108,65) -> core.control.record_state[2] (111,64)
+    rx_sclk seed 2, 6.70 ns, 6.30 routing: registers.lane_selected (15,68) -> registers.lane_held (116,21)
+    rx_sclk seed 1, 6.22 ns, 5.01 routing: receiver.header_error (29,71) -> status.header_count (116,49)
+
+The parser's batch drop and batch control's record form a combinational
+path from the left third to the control region and back. The register
+block's lane selection and the status counters run in rx_sclk from the
+receiver to the register block at the top right. Both need either a
+register on the crossing (RTL) or these units moved next to the parser and
+the receiver, and neither was tried.
+
+`runs/floorplan-seed1.png` maps run 9, seed 1.
+
+## Checks
+
+The fill check stopped attempt 1 as shown. The unit check was seen to stop a
+run with the chunker pattern changed to `core\.front\.chunker_renamed\.`:
+
+    AssertionError: floorplan unit chunker matched no cell, so its instance was renamed
+
+`flow/pnr.sh pack` passes with the regions off.
+
+## Not done
+
+The static placer did not legalise the front, scatter and registers regions
+together with the cursors region, and its refinement stalled with regions
+made of several rectangles. The cause inside nextpnr was not found, since
+the log says nothing during either step and the binary has no symbols. The
+heap placer stopped at once on both layouts it was given. Those three
+regions therefore fix only their block RAMs and multipliers. Only seeds 1
+and 2 were routed, on a loaded machine, and the upgrade's fill is computed,
+not placed. `make test` was not rerun beyond the pack step.
