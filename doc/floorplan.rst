@@ -206,17 +206,17 @@ Fixed sites
      - rows 22, 46 and 70 at x 4 to 33, then row 82 at x 31 and 33
      - lanes in order, along the rows in a serpentine
    * - cursor store
-     - rows 22 and 46, x 91 to 114
+     - row 22 at x 91 to 114, then row 46 at x 105 to 114
      - serpentine
    * - block table queues, egress table
-     - rows 70 and 82, x 91 to 114
+     - row 70, x 91 to 114
      - serpentine
    * - ingress FIFO
      - row 82, x 4 to 10
-     - nearest the ingress pins
+     - nearest (2, 76)
    * - egress FIFO
-     - rows 70 and 82, x 116 to 120
-     - nearest the egress pins
+     - rows 70 and 82, x 118 and 120
+     - nearest (124, 76)
    * - error log
      - row 22, x 116 and 118
      - serpentine
