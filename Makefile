@@ -4,7 +4,7 @@ PYTHON ?= python3
 SEED ?= 1
 REGIONS ?= 0
 
-.PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate coverage release clean
+.PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate fullrate coverage release clean
 
 test: lint pytest pins unit top synth pack mutants
 
@@ -17,6 +17,7 @@ pytest:
 pins:
 	$(PYTHON) scripts/check_pinout.py
 	$(PYTHON) scripts/check_pins.py
+	$(PYTHON) scripts/pin_plan.py --check
 
 unit:
 	tests/unit/run_all.sh
@@ -53,6 +54,9 @@ seeds: synth
 
 rate:
 	$(PYTHON) model/rate.py
+
+fullrate:
+	tests/fullrate/run.sh
 
 coverage:
 	tests/top/coverage.sh

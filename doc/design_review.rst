@@ -851,50 +851,145 @@ their target. Where no test exists yet, the cell says so.
        written), ``tests/unit/egress`` (an aborted followed half swept
        after its seal), the core's assertion at every grant
    * - 55
-     - The boundaries add a cycle to every pair (input slots), to every row
-       group and ``rows_done`` (group output stage) and to every chunked word.
-       ``malformed_each`` and ``bases_before_grant`` run their last batch
-       from an idle card, so ``rows_done``, ``bases_valid``, ``batch_end``
-       and the first egress write each came 2 cycles later. Both seeds of
-       ``malformed_each`` failed at 2,008 ns and ``bases_before_grant``
-       passed at 1,995 ns, against 18 and 25 ns of margin before.
+     - The registered boundaries of the front end add a cycle at the two
+       input slots ahead of the parser, a cycle at the row group output
+       stage ahead of the cursor engine and a cycle at the chunked word
+       register, 32 ns in all. On the path of row 56 the first two delay
+       ``rows_done``, ``bases_valid``, ``batch_end`` and the first egress
+       write by 21.3 ns, against 18 ns of margin in malformed_each and 25 ns
+       in bases_before_grant. The cycle of the chunked word is hidden behind
+       the wait for the bases. Before the fix malformed_each leaves its
+       first block 2,008 ns after the last input word at both CI seeds, and
+       bases_before_grant 1,995 ns (``f04e41d``).
      - high
-     - The cursor engine starts its readout in the cycle after the group
-       flagged ``row_last``, and the ingress FIFO fetches on a compare of the
-       two Gray pointers. Each saves a cycle on the same path, which gives
-       back 1,982, 1,982 and 1,975 ns. Every boundary cycle has a row in
-       "Rate and latency budget". One more cycle on this path fails again.
-     - malformed_each (seeds 5 and 1), bases_before_grant
+     - The cursor engine starts its readout in the cycle after it takes the
+       group flagged ``row_last`` rather than after ``rows_done``. The
+       ingress FIFO fetches on a compare of the two Gray pointers rather
+       than on a registered decode. Each saves a cycle on this path, which
+       brings the cases back to 1,982 and 1,975 ns (``2f40570``). The
+       margins stay at 18 and 25 ns, so a further cycle on this path fails
+       them again.
+     - malformed_each at both CI seeds, bases_before_grant, tail_after_drop
    * - 56
-     - A short batch with one variable column reaches an idle card. The work
-       gate prices the words of an unread header at one cycle each, so the
-       host sends the whole batch at once and nearly all of its work follows
-       its last input word: the walk to ``rows_done`` (405 ns), the readout
-       of all 64 groups to ``bases_valid`` (789 ns), the tails (512 ns) and
-       the seal and egress. Batches of 12 to 48 rows give 2,002 to 2,243 ns.
-       ``malformed_each`` and ``bases_before_grant`` are the 12-row case of
-       this path.
+     - Short batches with one variable column, each behind a batch dropped
+       for its format byte (tail_after_drop). The work gate prices the words
+       of a batch whose header is unread at one cycle each, so the host
+       already holds credit for the whole batch and sends it in two frames
+       back to back. Its last input word reaches the pins about 0.3 us
+       after the card starts on it, and the readout of all 64 groups, the
+       tails that wait for the bases, the seal and the egress all follow
+       that word. For 48 rows and P = 5 the parts are
+       405 ns to ``rows_done``, 789 ns to ``bases_valid``, 512 ns of tails,
+       341 ns to ``batch_end``, 117 ns to the seal and 160 ns to the first
+       egress write. The four batches leave their first blocks 2,002,
+       2,075, 2,236 and 2,163 ns after their last input words at
+       ``afe55e5``. malformed_each and bases_before_grant run the same path
+       with 12 rows.
      - high
-     - Not fixed. A readout of the groups that hold partitions, 0 to
-       ceil(P / 4) - 1, would save 62 cycles for P up to 8. It must also
-       cover the highest group written since the last full readout, because
-       a dropped batch can leave live words above P, and the cursor model
-       must check that. The other way is to price a batch with an unread
-       header for its prefix sum in the work gate.
-     - no case in this tree
+     - None built. A readout of groups 0 to ceil(P/4) - 1 only would save
+       62 cycles (660 ns) for P up to 8. Partitions at or above P have no
+       rows, so nothing reads their bases or block entries. A dropped batch
+       can leave live words in higher groups, which only a full readout
+       turns stale, and the 2-bit generation comes round after four
+       restarts, so the readout would also have to cover the highest group
+       written since the last full one. The other way is a work gate that
+       prices a batch with an unread header for its prefix sum.
+     - tail_after_drop (listed miss), malformed_each, bases_before_grant
    * - 57
-     - A full input slot pair while the parser stops, an rx flush with pairs
-       in the slots (worked on paper, the cases find the slots empty at the
-       flush), the row group stage while the core holds ``row_ready`` for
-       queued block entries, one scatter lane without room, a chunked word
-       in flight with the store nearly full, the base tables read at the
-       partition on offer, and a drop at each boundary. The work gate's
-       last-section test counts words in the input slots as unread section
-       words but not as words left to take, so up to two held words can pass
-       it while a later section is unread; it was seen in one cycle of
-       ``malformed_each`` at seed 1, with no unit granted.
+     - The input slots and the row group output stage of the front end, with
+       a full queue, a drop and each reset. ``in_ready`` is a register, so
+       the FIFO hands over one more pair after the parser stops, and the
+       second slot takes it. One pair passes each cycle while the parser
+       takes every cycle. A core reset clears the slots and the FIFO's read
+       side together. An ingress flush can find up to two pairs of the batch
+       being read in the slots. The core has counted them as taken, so the
+       link marker goes in behind them and the batch is dropped with reason
+       link. The output stage holds two groups, and ``groups_space`` counts
+       only the entries that wait in the queues, so a queue still holds at
+       most four entries and four in flight while the core holds
+       ``row_ready`` for queued block entries. A restart clears the group
+       stage and the chunked word, while the slots keep the stream's pairs.
+       The read slot is copied for every 16 bits of the pair. Each copy
+       toggles on the parser's take under the same reset, so no copy can
+       differ from the others.
+       The work gate's last-section test counts held pairs as taken by the
+       core but not yet read by the parser. Up to two of them can therefore
+       pass it while a later section is unread. This was seen in one cycle
+       of malformed_each with no unit granted, and no latency cost is shown.
      - none
      - None needed.
-     - malformed_each, table_queue_p256, table_queue_overlap, width_sweep,
-       ``tests/unit/front`` (assertions on the chunker's store and offer
-       registers and the read slot copies), ``tests/unit/scatter``
+     - table_queue_p256, table_queue_overlap, malformed_each,
+       rx_reset_in_tails and core_reset_in_tails (the reset arrives about
+       10 us after the cut and finds the slots empty, so a flush with pairs
+       held was worked on paper only), ``tests/unit/link``
+   * - 58
+     - The scatter lanes, the chunked word register and the base tables in
+       the scatter lanes. A stalled scatter lane clears its room, which
+       stops every set. The other lanes take slices only while the chunker
+       offers them nothing. The chunker's room keeps one of its eight places
+       for the word in flight from the parser's register. Each scatter lane
+       reads its own base table at the partition on offer and registers the
+       base with the take, so a request and its base reach the chunk queue
+       together. The tables are written before ``bases_valid`` and again
+       only after ``batch_end``, which waits for empty scatter lanes. The
+       copies of the chunker's word-closed signal are not built. Its one
+       register copy has no reset, but it cannot be set at a section start,
+       because the chunker is empty then.
+     - none
+     - None needed.
+     - width_sweep, wide_codes_64, string_misaligned, malformed_each,
+       header_only_p1, header_only_p2
+   * - 59
+     - The ingress FIFO's read side compares the synchronized committed Gray
+       pointer with the Gray code of its read pointer. A commit moves the
+       pointer by up to 32 pairs, so a sample can catch a step with its bits
+       half changed (679 of 956 steps in the link bench). The compare is for
+       equality, and commits only move forward, so a torn sample can only
+       start the fetch of a pair that is already committed. The read pointer
+       that crosses back to the write side's space moves one pair at a time.
+     - none
+     - None needed.
+     - ``tests/unit/link`` (every step of the read pointer keeps a torn
+       sample between its old and new value)
+   * - 60
+     - Batch control counts each sweep instead of reading the banks' busy
+       flags, and the banks take the sweep command through a copy register
+       for each RAM row. Every copy loads the same command under the same
+       reset, so the copies never differ. A start registered at the end of
+       cycle c reaches the banks in cycle c + 2. The count is loaded with
+       ``sweep_top`` + 2 and ends on the edge of the banks' last write, in
+       cycle c + 3 + ``sweep_top``. The next command reaches the banks at
+       c + 6 + ``sweep_top`` at the earliest. After reset the count of 511
+       ends with the banks' 512-word sweep.
+     - none
+     - None needed.
+     - written_drops_in_a_row, bases_before_grant, tx_reset_mid_drain,
+       core_reset_mid_batch, the core's assertions at both ends of every
+       count
+   * - 61
+     - The other registered boundaries of the back half. Batch control's
+       grant, half and drop readiness are flip-flops set from its next
+       state, and assertions compare them with the decoded state in every
+       cycle. The parser clears ``batch_begin`` on the edge that raises
+       ``batch_drop``, so a grant and a drop never write the record ring in
+       one cycle. After an oversize batch the parser's repeat drop is taken
+       in its third cycle, once the registered compare belongs to it. A
+       taken drop closes the readiness for the next cycle, in which the
+       parser always holds ``batch_drop`` low.
+       ``chunk_taken`` reaches the written flag a cycle late, inside the 4
+       settle cycles. The table clear lands a cycle before the granted
+       batch's first table write. A chunk taken in the cycle of the
+       registered watermark start is counted from the cleared state. The
+       registered ``egress_read_idle`` is read only under the hold or for a
+       half that the builder no longer reads. A core reset clears the
+       status log stage with its queue, and the receiver loads
+       ``next_batch`` only at the end of an rx reset. The watermark copies
+       ``lane_rows`` and ``slices`` every cycle, which is enough, because
+       the parser holds them from the header to ``batch_end`` and every
+       chunk of the batch is taken between its grant and its ``batch_end``.
+     - none
+     - None needed.
+     - every CI case at latencies equal to those before the change
+       (``6097f8a``, ``14c3a95``), oversize_65537, oversize_81920,
+       tx_reset_mid_drain, table_queue_overlap, the ``batch_control``
+       assertions

@@ -70,7 +70,7 @@ def malformed_each():
     bad_offsets.offsets_override = {0: swapped_offsets(bad_offsets)}
     items.append(item_from_batch(bad_offsets))
 
-    # partition and offsets both broken: the lower reason code is reported
+    # partition and offsets both broken: the partition IDs come first in the stream
     both = good(7)
     both.partition_ids[0] = 200
     both.offsets_override = {0: swapped_offsets(both)}
@@ -111,6 +111,26 @@ def written_drops_in_a_row():
     rng = random.Random(503)
     short = make_batch(3, cols(I32, I8), [], [rng.randrange(4) for _ in range(12)], 4, rng)
     return [item_from_batch(batch(1, 1)), item_from_batch(batch(2, 1)), item_from_batch(short)]
+
+
+def tail_after_drop():
+    # Short batches with one variable column, each behind a batch dropped for
+    # its format byte. The host has credit for the whole of such a batch
+    # before the card reads its header and sends it without a pause, so the
+    # readout of 64 groups and the tails that wait for the bases fall after
+    # its last input word.
+    def batch(sequence, rows, partitions, seed, **extra):
+        rng = random.Random(seed)
+        pids = [rng.randrange(partitions) for _ in range(rows)]
+        return make_batch(sequence, cols(I32, I8, nullable=(1,)), [True], pids, partitions, rng,
+                          [[rng.randrange(0, 9) for _ in range(rows)]], **extra)
+
+    items = []
+    for index, (rows, partitions) in enumerate([(12, 5), (24, 5), (48, 5), (48, 1)]):
+        sequence = 2 * index + 1
+        items.append(item_from_batch(batch(sequence, rows, partitions, 600 + sequence, header_patch={0: 0})))
+        items.append(item_from_batch(batch(sequence + 1, rows, partitions, 601 + sequence)))
+    return items
 
 
 def table_queue_p256():
@@ -218,6 +238,7 @@ def all_cases():
     cases["malformed_each"] = malformed_each
     cases["bases_before_grant"] = bases_before_grant
     cases["written_drops_in_a_row"] = written_drops_in_a_row
+    cases["tail_after_drop"] = tail_after_drop
     cases["table_queue_p256"] = table_queue_p256
     cases["table_queue_overlap"] = table_queue_overlap
     cases["basic_mixed"] = basic_mixed

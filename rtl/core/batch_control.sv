@@ -22,6 +22,7 @@ module batch_control
   input  logic        batch_followable,
   input  logic        crossbar_idle,
   input  logic        chunk_taken,
+  input  logic        chunk_taken_half,
   input  logic        chunk_reach,
   input  logic        chunk_reach_half,
   input  logic [8:0]  chunk_reach_word,
@@ -29,7 +30,6 @@ module batch_control
   output logic        sweep_start,
   output logic        sweep_half,
   output logic [8:0]  sweep_top,
-  input  logic        sweep_busy,
 
   output logic        filling,
   output logic        filling_half,
@@ -105,8 +105,8 @@ module batch_control
   logic                  follow_seen;
   logic [3:0]            idle_run;
   logic                  settled;
-  logic                  seal;
-  logic                  overflow;
+  logic                  seal, seal_open;
+  logic                  overflow, overflow_open;
   logic                  drop_filling;
   logic                  drop_alone;
   logic                  drop_repeat;
@@ -115,24 +115,31 @@ module batch_control
 
   assign settled = 32'(idle_run) >= SETTLE_CYCLES;
 
-  assign batch_half = half_state[0] == HALF_FREE ? 1'b0 : 1'b1;
-  assign batch_grant = !rst && batch_begin && !filling && !ring_full &&
-                       (half_state[0] == HALF_FREE || half_state[1] == HALF_FREE);
+  // grant and drop readiness
+  // Both are flip-flops set from the next state below, so the parser and the
+  // core see registers and a request is still taken in the cycle it would
+  // have been taken by the decode of the current state.
+  logic grant_open, drop_open;
+  logic grant_take;
 
-  // an oversize batch is dropped here, so the parser's drop for it is absorbed
-  assign drop_repeat = last_oversize && batch_drop_reason == REASON_OVERSIZE &&
-                       batch_drop_sequence == filling_sequence;
-  // Once the filling batch has ended the parser is on a later batch, so a
-  // drop from then on gets its own record even though the half is not sealed.
-  assign batch_drop_ready = !rst && (filling && !ended || drop_repeat || !ring_full && !batch_grant);
+  assign batch_grant = grant_open && !rst;
+  assign batch_drop_ready = drop_open && !rst;
+  assign grant_take = batch_begin && batch_grant;
+
+  // An oversize batch is dropped here, so the parser's drop for it is
+  // absorbed. Once the filling batch has ended the parser is on a later
+  // batch, so a drop from then on gets its own record even though the half
+  // is not sealed.
   assign drop_filling = batch_drop && batch_drop_ready && filling && !ended;
   assign drop_alone = batch_drop && batch_drop_ready && !(filling && !ended) && !drop_repeat;
 
   // Bases can be valid before the grant when the batch waits for a half, so
   // their level is read. The previous batch's level is cleared by the cursor
   // engine on the batch_start that comes with batch_begin, before filling rises.
-  assign overflow = filling && !drop_filling && bases_valid && oversize;
-  assign seal = filling && !drop_filling && ended && bases_seen && settled;
+  assign overflow_open = filling && bases_valid && oversize;
+  assign seal_open = filling && ended && bases_seen && settled;
+  assign overflow = overflow_open && !drop_filling;
+  assign seal = seal_open && !drop_filling;
 
   // flush
   flush_state_e flush_state;
@@ -143,10 +150,13 @@ module batch_control
   assign convert = flush_state == FLUSH_WAIT && egress_read_idle;
 
   // confirmation
-  logic confirm;
+  // The sequence of the head record is held in a register, so the notice is
+  // compared with a register and not with a LUT RAM read.
+  logic                  confirm;
+  logic [15:0]           head_sequence;
+  logic [INDEX_BITS-1:0] head_index_next;
 
-  assign confirm = notice_sent && !convert && head != issue &&
-                   record_sequence[head_index] == notice_sent_sequence;
+  assign confirm = notice_sent && !convert && head != issue && head_sequence == notice_sent_sequence;
 
   // job for the egress
   logic job_busy;
@@ -192,13 +202,13 @@ module batch_control
   logic                  record_write;
   logic [INDEX_BITS-1:0] record_write_index;
 
-  assign record_write       = batch_grant || drop_alone || drop_filling;
+  assign record_write       = grant_take || drop_alone || drop_filling;
   assign record_write_index = drop_filling ? filling_index : tail_index;
 
   always_ff @(posedge clk)
     if (record_write) begin
-      record_sequence[record_write_index] <= batch_grant ? batch_begin_sequence : batch_drop_sequence;
-      record_reason[record_write_index]   <= batch_grant ? 8'd0 : batch_drop_reason;
+      record_sequence[record_write_index] <= grant_take ? batch_begin_sequence : batch_drop_sequence;
+      record_reason[record_write_index]   <= grant_take ? 8'd0 : batch_drop_reason;
     end
 
   function automatic logic [7:0] reason_of(input logic [INDEX_BITS-1:0] index);
@@ -209,9 +219,46 @@ module batch_control
     endcase
   endfunction
 
+  assign head_index_next = rst ? '0 : head_index + INDEX_BITS'(confirm);
+
+  always_ff @(posedge clk)
+    if (record_write && record_write_index == head_index_next)
+      head_sequence <= grant_take ? batch_begin_sequence : batch_drop_sequence;
+    else
+      head_sequence <= record_sequence[head_index_next];
+
   assign job_half = record_half[issue_index];
   assign job_sequence = record_sequence[issue_index];
   assign job_reason = job_drain ? 8'd0 : reason_of(issue_index);
+
+  // record states
+  // Each record's next state is formed twice, as dropped and as not, and
+  // the parser's late drop selects between them last.
+  record_state_e      record_kept [RECORDS];
+  record_state_e      record_dropped [RECORDS];
+  logic [RECORDS-1:0] record_drop_hit;
+
+  function automatic record_state_e record_later(input record_state_e value, input logic [INDEX_BITS-1:0] index);
+    if (job_take && job_drain && issue_index == index) value = RECORD_DRAINING;
+    if (job_done && issue_index == index && record_state[index] == RECORD_DRAINING) value = RECORD_ENDED;
+    // every batch whose data reached the FIFO is aborted, and unconfirmed notices go again
+    if (convert && (record_state[index] == RECORD_DRAINING || record_state[index] == RECORD_ENDED)) value = RECORD_ABORTED;
+    return value;
+  endfunction
+
+  always_comb
+    for (int i = 0; i < RECORDS; i++) begin
+      record_state_e base;
+      base = record_state[i];
+      if (grant_take && tail_index == INDEX_BITS'(i)) base = RECORD_FILLING;
+      if (filling_index == INDEX_BITS'(i)) begin
+        if (overflow_open) base = RECORD_OVERSIZE;
+        else if (seal_open && record_state[i] == RECORD_FILLING) base = RECORD_SEALED;
+      end
+      record_kept[i]     = record_later(base, INDEX_BITS'(i));
+      record_dropped[i]  = record_later(RECORD_DROPPED, INDEX_BITS'(i));
+      record_drop_hit[i] = drop_alone && tail_index == INDEX_BITS'(i) || drop_filling && filling_index == INDEX_BITS'(i);
+    end
 
   // records and pointers
   always_ff @(posedge clk) begin
@@ -223,8 +270,10 @@ module batch_control
       job_busy <= 1'b0;
       last_oversize <= 1'b0;
     end else begin
-      if (batch_grant) begin
-        record_state[tail_index] <= RECORD_FILLING;
+      for (int i = 0; i < RECORDS; i++)
+        record_state[i] <= record_drop_hit[i] ? record_dropped[i] : record_kept[i];
+
+      if (grant_take) begin
         record_half[tail_index] <= batch_half;
         filling_index <= tail_index;
         filling_sequence <= batch_begin_sequence;
@@ -233,43 +282,29 @@ module batch_control
         tail <= tail + 1'b1;
       end
 
-      if (drop_alone) begin
-        record_state[tail_index] <= RECORD_DROPPED;
-        tail <= tail + 1'b1;
-      end
+      if (drop_alone) tail <= tail + 1'b1;
 
       if (drop_filling) begin
-        record_state[filling_index] <= RECORD_DROPPED;
         filling <= 1'b0;
       end else if (overflow) begin
-        record_state[filling_index] <= RECORD_OVERSIZE;
         filling <= 1'b0;
         last_oversize <= 1'b1;
       end else if (seal) begin
-        if (record_state[filling_index] == RECORD_FILLING) record_state[filling_index] <= RECORD_SEALED;
         filling <= 1'b0;
       end
-      if (batch_grant || drop_alone) last_oversize <= 1'b0;
+      if (grant_take || drop_alone) last_oversize <= 1'b0;
 
-      if (job_take) begin
-        job_busy <= 1'b1;
-        if (job_drain) record_state[issue_index] <= RECORD_DRAINING;
-      end
+      if (job_take) job_busy <= 1'b1;
 
       if (job_done) begin
         job_busy <= 1'b0;
         issue <= issue + 1'b1;
         record_rows[issue_index] <= job_rows;
-        if (record_state[issue_index] == RECORD_DRAINING) record_state[issue_index] <= RECORD_ENDED;
       end
 
       if (confirm) head <= head + 1'b1;
 
-      // every batch whose data reached the FIFO is aborted, and unconfirmed notices go again
       if (convert) begin
-        for (int i = 0; i < RECORDS; i++)
-          if (record_state[i] == RECORD_DRAINING || record_state[i] == RECORD_ENDED)
-            record_state[i] <= RECORD_ABORTED;
         issue <= head;
         job_busy <= 1'b0;
       end
@@ -284,7 +319,7 @@ module batch_control
       follow_seen <= 1'b0;
       idle_run <= '0;
     end else begin
-      if (batch_grant) begin
+      if (grant_take) begin
         ended <= 1'b0;
         bases_seen <= 1'b0;
         follow_seen <= 1'b0;
@@ -301,16 +336,20 @@ module batch_control
   end
 
   // halves
-  logic       sweep_active;
-  logic [1:0] sweep_guard;
-  logic       release_ready [2];
-  logic       sweep_ready [2];
-  logic [1:0] half_written;
-  logic [8:0] half_top [2];
+  logic        sweep_active;
+  logic        sweep_ending;
+  logic [9:0]  sweep_count;
+  logic        sweep_go;
+  logic        sweep_pick;
+  logic        release_ready [2];
+  logic        sweep_ready [2];
+  logic [1:0]  half_written;
+  logic [8:0]  half_top [2];
+  half_state_e half_next [2];
 
-  // A chunk takes fill_half with it into the crossbar, so marking the half at
-  // the take also covers the writes still in the crossbar and bank pipelines.
-  // A half leaves dropped or aborted only once its writes are over, and then
+  // chunk_taken arrives a cycle after the crossbar took the chunk, with the
+  // half sampled at the take. A half leaves dropped or aborted only once its
+  // writes are over, that is after the settle of crossbar_idle, and then
   // needs a sweep only if a write reached it since its last sweep or drain.
   // The sweep stops at the highest bank word that those writes reached,
   // which arrives a few cycles after the take, well inside the settle.
@@ -322,72 +361,147 @@ module batch_control
     end
   end
 
+  assign sweep_pick = !sweep_ready[0];
+  assign sweep_go = !sweep_active && (sweep_ready[0] || sweep_ready[1]);
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_next[h] = half_state[h];
+      case (half_state[h])
+        HALF_FREE:
+          if (grant_take && batch_half == h[0]) half_next[h] = HALF_FILLING;
+        HALF_FILLING:
+          if (overflow_open) half_next[h] = HALF_DROPPED;
+          else if (job_take && job_drain && job_half == h[0]) half_next[h] = seal_open ? HALF_DRAINING : HALF_FOLLOWED;
+          else if (seal_open) half_next[h] = HALF_SEALED;
+        HALF_FOLLOWED:
+          if (convert) half_next[h] = HALF_ABORTED;
+          else if (seal_open) half_next[h] = HALF_DRAINING;
+        HALF_SEALED:
+          if (job_take && job_drain && job_half == h[0]) half_next[h] = HALF_DRAINING;
+        // the egress has read and cleared every word of the batch
+        HALF_DRAINING:
+          if (convert) half_next[h] = HALF_ABORTED;
+          else if (job_done) half_next[h] = HALF_HELD;
+        HALF_HELD:
+          if (convert) half_next[h] = HALF_ABORTED;
+          else if (confirm && record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0])
+            half_next[h] = HALF_FREE;
+        HALF_DROPPED, HALF_ABORTED:
+          if (release_ready[h] && !half_written[h]) half_next[h] = HALF_FREE;
+        default: ;
+      endcase
+
+      if (sweep_go && sweep_pick == h[0]) half_next[h] = HALF_SWEEPING;
+      if (sweep_active && sweep_ending && half_state[h] == HALF_SWEEPING) half_next[h] = HALF_FREE;
+    end
+  end
+
+  // The banks take sweep_start through a copy register of their RAM row, so
+  // a sweep started here at the end of cycle c writes its last word in cycle
+  // c + 3 + sweep_top. The count ends on that edge, and the banks' own busy
+  // flags are not needed. After reset the banks sweep both halves for 512
+  // cycles by themselves.
   always_ff @(posedge clk) begin
     sweep_start <= 1'b0;
     if (rst) begin
-      // the banks sweep both halves after reset
       half_state[0] <= HALF_SWEEPING;
       half_state[1] <= HALF_SWEEPING;
       half_written <= 2'b00;
       half_top[0] <= '0;
       half_top[1] <= '0;
       sweep_active <= 1'b1;
-      sweep_guard <= 2'd3;
+      sweep_count <= 10'd511;
+      sweep_ending <= 1'b0;
     end else begin
-      if (chunk_taken) half_written[filling_half] <= 1'b1;
+      // the parser's drop arrives late and is applied last
+      for (int h = 0; h < 2; h++)
+        half_state[h] <= drop_filling && half_state[h] == HALF_FILLING ? HALF_DROPPED : half_next[h];
+
+      if (chunk_taken) half_written[chunk_taken_half] <= 1'b1;
       if (chunk_reach && chunk_reach_word > half_top[chunk_reach_half]) half_top[chunk_reach_half] <= chunk_reach_word;
-
-      for (int h = 0; h < 2; h++) begin
-        case (half_state[h])
-          HALF_FREE:
-            if (batch_grant && batch_half == h[0]) half_state[h] <= HALF_FILLING;
-          HALF_FILLING:
-            if (drop_filling || overflow) half_state[h] <= HALF_DROPPED;
-            else if (job_take && job_drain && job_half == h[0]) half_state[h] <= seal ? HALF_DRAINING : HALF_FOLLOWED;
-            else if (seal) half_state[h] <= HALF_SEALED;
-          HALF_FOLLOWED:
-            if (convert) half_state[h] <= HALF_ABORTED;
-            else if (seal) half_state[h] <= HALF_DRAINING;
-          HALF_SEALED:
-            if (job_take && job_drain && job_half == h[0]) half_state[h] <= HALF_DRAINING;
-          // the egress has read and cleared every word of the batch
-          HALF_DRAINING:
-            if (convert) half_state[h] <= HALF_ABORTED;
-            else if (job_done) begin
-              half_state[h] <= HALF_HELD;
-              half_written[h] <= 1'b0;
-              half_top[h] <= '0;
-            end
-          HALF_HELD:
-            if (convert) half_state[h] <= HALF_ABORTED;
-            else if (confirm && record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0])
-              half_state[h] <= HALF_FREE;
-          HALF_DROPPED, HALF_ABORTED:
-            if (release_ready[h] && !half_written[h]) half_state[h] <= HALF_FREE;
-          default: ;
-        endcase
-      end
-
-      if (!sweep_active) begin
-        if (!sweep_busy && (sweep_ready[0] || sweep_ready[1])) begin
-          half_state[!sweep_ready[0]] <= HALF_SWEEPING;
-          half_written[!sweep_ready[0]] <= 1'b0;
-          half_top[!sweep_ready[0]] <= '0;
-          sweep_start <= 1'b1;
-          sweep_half <= !sweep_ready[0];
-          sweep_top <= half_top[!sweep_ready[0]];
-          sweep_active <= 1'b1;
-          sweep_guard <= 2'd3;
+      for (int h = 0; h < 2; h++)
+        if (half_state[h] == HALF_DRAINING && !convert && job_done) begin
+          half_written[h] <= 1'b0;
+          half_top[h] <= '0;
         end
-      end else if (sweep_guard != '0) begin
-        sweep_guard <= sweep_guard - 2'd1;
-      end else if (!sweep_busy) begin
-        sweep_active <= 1'b0;
-        for (int h = 0; h < 2; h++)
-          if (half_state[h] == HALF_SWEEPING) half_state[h] <= HALF_FREE;
+
+      if (sweep_go) begin
+        half_written[sweep_pick] <= 1'b0;
+        half_top[sweep_pick] <= '0;
+        sweep_start <= 1'b1;
+        sweep_half <= sweep_pick;
+        sweep_top <= half_top[sweep_pick];
+        sweep_active <= 1'b1;
+        sweep_count <= 10'(half_top[sweep_pick]) + 10'd2;
+        sweep_ending <= 1'b0;
+      end else if (sweep_active) begin
+        sweep_count <= sweep_count - 10'd1;
+        sweep_ending <= sweep_count == 10'd1;
+        if (sweep_ending) sweep_active <= 1'b0;
       end
     end
   end
+
+  // next state of the grant and drop conditions
+  // The parser's request and drop arrive from across the die, so each is
+  // applied last. A grant always closes the next grant, a drop only selects
+  // between terms formed without it, and a taken drop closes the next drop,
+  // since the parser lowers batch_drop for at least a cycle after it. The
+  // compare of a drop's fields is registered, so while an oversize drop of
+  // ours is outstanding a drop is taken in its third cycle, once the compare
+  // belongs to it.
+  logic                drop_taken, drop_old, drop_match;
+  logic [INDEX_BITS:0] used;
+  logic                full_plus, full_same, full_kept;
+  logic                filling_undropped, filling_stays, filling_kept, ended_next, oversize_kept;
+  logic [1:0]          free_next;
+
+  assign used = tail - head;
+  assign drop_taken = batch_drop && batch_drop_ready;
+
+  always_comb begin
+    full_plus = used + (INDEX_BITS+1)'(1) - (INDEX_BITS+1)'(confirm) == (INDEX_BITS+1)'(RECORDS);
+    full_same = used - (INDEX_BITS+1)'(confirm) == (INDEX_BITS+1)'(RECORDS);
+
+    // still filling in the next cycle, unless the filling batch is dropped
+    filling_undropped = filling && !overflow_open && !seal_open;
+    filling_stays     = filling_undropped && !drop_filling;
+
+    // the next state when no drop is taken in this cycle
+    full_kept     = grant_take ? full_plus : full_same;
+    filling_kept  = grant_take || filling_undropped;
+    ended_next    = !grant_take && (ended || filling && batch_end);
+    oversize_kept = !grant_take && (last_oversize || overflow_open);
+
+    // a half free in the next cycle, unless a grant takes it
+    for (int h = 0; h < 2; h++)
+      free_next[h] = half_state[h] == HALF_FREE ||
+                     half_state[h] == HALF_HELD && !convert && confirm &&
+                     record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0] ||
+                     (half_state[h] == HALF_DROPPED || half_state[h] == HALF_ABORTED) &&
+                     release_ready[h] && !half_written[h] ||
+                     half_state[h] == HALF_SWEEPING && sweep_active && sweep_ending;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      grant_open  <= 1'b0;
+      drop_open   <= 1'b1;
+      drop_old    <= 1'b0;
+      drop_repeat <= 1'b0;
+      batch_half  <= 1'b1;
+    end else begin
+      grant_open  <= !grant_take && !filling_stays && !(drop_alone ? full_plus : full_same) && free_next != '0;
+      batch_half  <= !free_next[0] || grant_take && !batch_half;
+      drop_old    <= batch_drop && !batch_drop_ready;
+      drop_open   <= !drop_taken && (filling_kept && !ended_next ||
+                                     (!oversize_kept || drop_old && batch_drop) && (oversize_kept && drop_match || !full_kept));
+      drop_repeat <= oversize_kept && drop_match;
+    end
+
+  always_ff @(posedge clk)
+    drop_match <= batch_drop_reason == REASON_OVERSIZE && batch_drop_sequence == filling_sequence;
 
   // flush handshake with the transmit side
   always_ff @(posedge clk) begin
@@ -437,7 +551,7 @@ module batch_control
   always_ff @(posedge clk) begin
     confirm_mismatch <= !rst && notice_sent && !confirm;
     event_valid <= !rst && confirm;
-    event_sequence <= record_sequence[head_index];
+    event_sequence <= head_sequence;
     event_reason <= reason_of(head_index);
     event_rows <= record_state[head_index] == RECORD_ENDED ? record_rows[head_index] : 12'd0;
     case (record_state[head_index])
@@ -450,6 +564,30 @@ module batch_control
   assign halves_free = {half_state[1] == HALF_FREE, half_state[0] == HALF_FREE};
 
 `ifndef SYNTHESIS
+  // the registered readiness against the decode of the current state
+  logic drop_taken_last;
+
+  always_ff @(posedge clk) drop_taken_last <= !rst && drop_taken;
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!(drop_taken_last && batch_drop))
+        else $error("batch_control: drop offered in the cycle after a taken drop");
+      assert (head_sequence == record_sequence[head_index])
+        else $error("batch_control: held head sequence differs from the head record");
+      assert (grant_open == (!filling && !ring_full && (half_state[0] == HALF_FREE || half_state[1] == HALF_FREE)))
+        else $error("batch_control: registered grant differs from the state");
+      assert (batch_half == (half_state[0] != HALF_FREE))
+        else $error("batch_control: registered half differs from the state");
+      assert (last_oversize || !batch_drop || drop_open == (filling && !ended || !ring_full))
+        else $error("batch_control: registered drop ready differs from the state");
+      assert (!(batch_drop && batch_drop_ready && last_oversize) ||
+              drop_repeat == (batch_drop_reason == REASON_OVERSIZE && batch_drop_sequence == filling_sequence))
+        else $error("batch_control: drop taken with a compare of other fields");
+      assert (!(batch_begin && batch_drop))
+        else $error("batch_control: request and drop in one cycle");
+    end
+
   // a followed batch is committed, so nothing may drop it, and its notice waits for the seal
   always_ff @(posedge clk)
     if (!rst) begin
