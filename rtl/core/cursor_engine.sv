@@ -48,6 +48,13 @@ module cursor_engine
   logic       pipeline_empty;
   logic       restart;
   logic       take;
+  logic       readout_end;
+  logic [LANES-1:0][5:0] live_top;
+
+  logic                       s1_valid, s1_readout, s1_last;
+  logic [LANES-1:0]           s1_row;
+  logic [LANES-1:0][7:0]      s1_part;
+  logic [LANES-1:0][16:0]     s1_size;
 
   assign row_ready = phase == ROWS;
   assign take = row_ready && row_valid[0];
@@ -101,17 +108,37 @@ module cursor_engine
           end
         default: begin
           readout_group <= readout_group + 6'd1;
-          if (readout_group == 6'(GROUPS - 1)) phase <= IDLE;
+          if (readout_end) phase <= IDLE;
         end
       endcase
     end
   end
 
+  // highest live group
+  // A readout stops at the highest group that any row has written since the
+  // last readout, dropped batches included, so it leaves no live word behind
+  // and the generation check only ever has to tell apart the batches dropped
+  // since then. Each lane keeps its own top, and the end test compares the
+  // group counter with every top and with the rows still in stage 1, to keep
+  // a max of five groups out of the cycle. A reset sets every top to the last
+  // group, because the store may hold live words anywhere.
+  always_comb begin
+    readout_end = 1'b1;
+    for (int i = 0; i < LANES; i++) begin
+      if (readout_group < live_top[i]) readout_end = 1'b0;
+      if (s1_valid && !s1_readout && s1_row[i] && readout_group < s1_part[i][7:2]) readout_end = 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) live_top <= {LANES{6'(GROUPS - 1)}};
+    else if (phase == READOUT && readout_end) live_top <= '0;
+    else
+      for (int i = 0; i < LANES; i++)
+        if (s1_valid && !s1_readout && s1_row[i] && s1_part[i][7:2] > live_top[i]) live_top[i] <= s1_part[i][7:2];
+  end
+
   // stage 1: input
-  logic                       s1_valid, s1_readout;
-  logic [LANES-1:0]           s1_row;
-  logic [LANES-1:0][7:0]      s1_part;
-  logic [LANES-1:0][16:0]     s1_size;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -120,6 +147,7 @@ module cursor_engine
       s1_valid <= take || phase == READOUT;
     end
     s1_readout <= phase == READOUT;
+    s1_last <= phase == READOUT && readout_end;
     for (int i = 0; i < LANES; i++) begin
       if (phase == READOUT) begin
         s1_row[i] <= 1'b1;
@@ -134,7 +162,7 @@ module cursor_engine
   end
 
   // stage 2: pairwise matches
-  logic                       s2_valid, s2_readout;
+  logic                       s2_valid, s2_readout, s2_last;
   logic [LANES-1:0]           s2_row;
   logic [LANES-1:0][7:0]      s2_part;
   logic [LANES-1:0][16:0]     s2_size;
@@ -145,6 +173,7 @@ module cursor_engine
     if (rst) s2_valid <= 1'b0;
     else s2_valid <= s1_valid;
     s2_readout <= s1_readout;
+    s2_last <= s1_last;
     s2_row <= s1_row;
     s2_part <= s1_part;
     s2_size <= s1_size;
@@ -162,7 +191,7 @@ module cursor_engine
   end
 
   // stage 3: in-group sums and writer lanes
-  logic                       s3_valid, s3_readout;
+  logic                       s3_valid, s3_readout, s3_last;
   logic [LANES-1:0]           s3_row, s3_writer, s3_over;
   logic [LANES-1:0][7:0]      s3_part;
   logic [LANES-1:0][16:0]     s3_local, s3_incl;
@@ -175,6 +204,7 @@ module cursor_engine
     if (rst) s3_valid <= 1'b0;
     else s3_valid <= s2_valid;
     s3_readout <= s2_readout;
+    s3_last <= s2_last;
     s3_row <= s2_row;
     s3_part <= s2_part;
     for (int i = 0; i < LANES; i++) begin
@@ -196,7 +226,7 @@ module cursor_engine
   // readout lane writes its entry back with the stale bit set, so the next
   // batch reads each partition as zero until its first write. A word of
   // another generation reads as zero as well.
-  logic                       s6_valid, s6_readout;
+  logic                       s6_valid, s6_readout, s6_last;
   logic [LANES-1:0]           s6_row, s6_writer;
   logic [LANES-1:0][7:0]      s6_part;
   cursor_t [LANES-1:0]        s6_value;
@@ -300,7 +330,7 @@ module cursor_engine
   end
 
   // stage 4: reads and matches against the four updates in flight
-  logic                       s4_valid, s4_readout;
+  logic                       s4_valid, s4_readout, s4_last;
   logic [LANES-1:0]           s4_row, s4_writer, s4_over;
   logic [LANES-1:0][7:0]      s4_part;
   logic [LANES-1:0][16:0]     s4_local, s4_incl;
@@ -308,7 +338,7 @@ module cursor_engine
   logic [LANES-1:0][LANES-1:0] s4_match1, s4_match2, s4_match3, s4_match4;
   logic [LANES-1:0]           s4_none;
 
-  logic                       s5_valid, s5_readout;
+  logic                       s5_valid, s5_readout, s5_last;
   logic [LANES-1:0]           s5_row, s5_writer, s5_over, s5_keep;
   logic [LANES-1:0][7:0]      s5_part;
   logic [LANES-1:0][16:0]     s5_local, s5_incl;
@@ -323,6 +353,7 @@ module cursor_engine
     if (rst) s4_valid <= 1'b0;
     else s4_valid <= s3_valid;
     s4_readout <= s3_readout;
+    s4_last <= s3_last;
     s4_row <= s3_row;
     s4_writer <= s3_writer;
     s4_over <= s3_over;
@@ -355,6 +386,7 @@ module cursor_engine
     if (rst) s5_valid <= 1'b0;
     else s5_valid <= s4_valid;
     s5_readout <= s4_readout;
+    s5_last <= s4_last;
     s5_row <= s4_row;
     s5_writer <= s4_writer;
     s5_over <= s4_over;
@@ -400,6 +432,7 @@ module cursor_engine
     if (rst) s6_valid <= 1'b0;
     else s6_valid <= s5_valid;
     s6_readout <= s5_readout;
+    s6_last <= s5_last;
     s6_row <= s5_row;
     s6_part <= s5_part;
     for (int i = 0; i < LANES; i++) begin
@@ -449,7 +482,7 @@ module cursor_engine
     if (rst) p8_valid <= 1'b0;
     else p8_valid <= s6_valid && s6_readout && !scrub;
     p8_first <= s6_part[0][7:2] == 6'd0;
-    p8_last <= s6_part[0][7:2] == 6'(GROUPS - 1);
+    p8_last <= s6_last;
     p8_group <= s6_part[0][7:2];
     p8_over <= s6_value[0][17] | s6_value[1][17] | s6_value[2][17] | s6_value[3][17];
     for (int i = 0; i < LANES; i++) begin
@@ -539,6 +572,51 @@ module cursor_engine
   assign base_write = p10_valid;
   assign base_group = p10_group;
   assign base_words = p10_word;
+
+`ifndef SYNTHESIS
+  // batch serial of every bank word and the entries left live
+  int unsigned          serial;
+  int unsigned          written_serial [LANES][MAX_PARTS];
+  logic [MAX_PARTS-1:0] live;
+
+  initial begin
+    serial = 0;
+    live = '1;
+    for (int j = 0; j < LANES; j++)
+      for (int entry = 0; entry < MAX_PARTS; entry++) written_serial[j][entry] = '1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    logic [MAX_PARTS-1:0] live_next;
+    logic [1:0]           newest;
+
+    if (rst || phase == IDLE && restart) serial <= serial + 1;
+
+    live_next = rst ? '1 : live;
+    for (int j = 0; j < LANES; j++)
+      if (s6_writer[j]) begin
+        written_serial[j][s6_part[j]] <= serial;
+        live_next[s6_part[j]] = !s6_readout;
+      end
+    live <= live_next;
+
+    // a readout must leave no live word, or a generation could come round on it
+    if (!rst && s6_valid && s6_readout && s6_last)
+      assert (live_next == '0)
+        else $error("cursor_engine: readout ended at group %0d with live words in partitions %h",
+                    s6_part[0][7:2], live_next);
+
+    // a live word of the current generation must come from the current batch
+    if (!rst && s4_valid && !(s4_readout && scrub))
+      for (int i = 0; i < LANES; i++) begin
+        newest = s4_code[i][0] ^ s4_code[i][1] ^ s4_code[i][2] ^ s4_code[i][3];
+        if (s4_row[i] && s4_none[i] && !s4_stale[i][newest] && s4_generation[i][newest] == generation)
+          assert (written_serial[newest][s4_part[i]] == serial)
+            else $error("cursor_engine: partition %0d read a live word of batch %0d as batch %0d's",
+                        s4_part[i], written_serial[newest][s4_part[i]], serial);
+      end
+  end
+`endif
 
 endmodule
 

@@ -54,6 +54,39 @@ module tb_cursor;
   int cycle;
   always @(posedge clk) cycle = cycle + 1;
 
+  // readout length, from the rows taken since the last readout or scrub
+  int highest_group;
+  int drops_in_row;
+  int last_groups;
+  int block_groups [$];
+  int base_groups [$];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      highest_group = 0;
+      drops_in_row = 0;
+      last_groups = MAX_PARTS / LANES;
+      block_groups.delete();
+      base_groups.delete();
+    end else begin
+      bit ended;
+      if (row_ready && row_valid[0])
+        for (int i = 0; i < LANES; i++)
+          if (row_valid[i] && int'(row_partition[i]) / LANES > highest_group)
+            highest_group = int'(row_partition[i]) / LANES;
+      ended = row_ready && (rows_done || row_valid[0] && row_last);
+      if (ended || row_ready && batch_start && drops_in_row == 3) begin
+        last_groups = highest_group + 1;
+        if (ended) begin
+          block_groups.push_back(last_groups);
+          base_groups.push_back(last_groups);
+        end
+        highest_group = 0;
+        drops_in_row = 0;
+      end else if (row_ready && batch_start) drops_in_row++;
+    end
+  end
+
   // expected results of one batch, from the sequential definition
   class batch_record;
     string name;
@@ -62,6 +95,7 @@ module tb_cursor;
     longint start_word [MAX_PARTS];
     bit     too_large;
     int     done_cycle;
+    int     groups;
     bit     full_read;
     int     entries_seen;
     bit     entry_seen [MAX_PARTS];
@@ -74,6 +108,7 @@ module tb_cursor;
         entry_seen[p] = 1'b0;
       end
       entries_seen = 0;
+      groups = 0;
       full_read = 1'b1;
     endfunction
 
@@ -136,8 +171,10 @@ module tb_cursor;
       else begin
         batch_record batch;
         batch = block_batches[0];
-        check(cycle >= batch.done_cycle + 10 && cycle <= batch.done_cycle + 73,
-              $sformatf("%s: block entries at t+%0d", batch.name, cycle - batch.done_cycle));
+        if (batch.groups == 0) batch.groups = block_groups.size() != 0 ? block_groups.pop_front() : MAX_PARTS / LANES;
+        check(cycle >= batch.done_cycle + 10 && cycle <= batch.done_cycle + 9 + batch.groups,
+              $sformatf("%s: block entries at t+%0d, readout of %0d groups", batch.name,
+                        cycle - batch.done_cycle, batch.groups));
         for (int i = 0; i < LANES; i++) begin
           int p;
           check(block_valid[i], $sformatf("block_valid %b, not all four lanes", block_valid));
@@ -155,7 +192,12 @@ module tb_cursor;
                             block_entry[i].start_word, batch.start_word[p]));
           end
         end
-        if (batch.entries_seen == MAX_PARTS) void'(block_batches.pop_front());
+        if (batch.entries_seen == LANES * batch.groups) begin
+          for (int p = 0; p < MAX_PARTS; p++)
+            check(batch.rows[p] == 0 || batch.entry_seen[p],
+                  $sformatf("%s: partition %0d has rows and no block entry", batch.name, p));
+          void'(block_batches.pop_front());
+        end
       end
     end
   end
@@ -174,17 +216,19 @@ module tb_cursor;
         else begin
           batch_record batch;
           int reads;
+          int groups;
           batch = base_batches.pop_front();
-          check(cycle == batch.done_cycle + 74,
-                $sformatf("%s: bases_valid at t+%0d, want t+74", batch.name, cycle - batch.done_cycle));
+          groups = base_groups.size() != 0 ? base_groups.pop_front() : MAX_PARTS / LANES;
+          check(cycle == batch.done_cycle + 10 + groups,
+                $sformatf("%s: bases_valid at t+%0d, want t+%0d", batch.name, cycle - batch.done_cycle, 10 + groups));
           check(oversize == batch.too_large, $sformatf("%s: oversize %b, want %b", batch.name, oversize, batch.too_large));
-          reads = batch.full_read ? MAX_PARTS : MAX_PARTS / LANES;
+          reads = batch.full_read ? LANES * groups : groups;
           for (int k = 0; k <= reads && bases_valid; k++) begin
             logic [LANES-1:0][7:0] asked;
             asked = base_partition;
             if (k < reads)
               for (int r = 0; r < LANES; r++)
-                base_partition[r] = batch.full_read ? 8'((k * 37 + r * 64 + 5) % MAX_PARTS)
+                base_partition[r] = batch.full_read ? 8'((k * 37 + r * 64 + 5) % (LANES * groups))
                                                     : 8'(4 * k + (k + r) % LANES);
             check(oversize == batch.too_large, $sformatf("%s: oversize changed while bases_valid was high", batch.name));
             if (k > 0 && !batch.too_large)
@@ -386,6 +430,33 @@ module tb_cursor;
     base_batches.push_back(current);
   endtask
 
+  // groups that the readout of the rows in the list must cover
+  function automatic int groups_of_rows();
+    int top;
+    top = 0;
+    foreach (rows[r]) if (rows[r].partition / LANES > top) top = rows[r].partition / LANES;
+    return top + 1;
+  endfunction
+
+  // rows of the listed partitions, then the next batch_start, which drops them
+  task automatic drop_rows(input int parts [], input string next, output int ready_after);
+    int dropped;
+    while (!row_ready) @(negedge clk);
+    rows.delete();
+    for (int r = 0; r < LANES * ((parts.size() + LANES - 1) / LANES); r++)
+      rows.push_back('{partition: parts[r % parts.size()], size: 1 + below(100)});
+    offer_groups(rows.size() / LANES);
+    idle_lanes();
+    dropped = cycle;
+    start_batch(next);
+    while (!row_ready && cycle < dropped + 200) @(negedge clk);
+    ready_after = cycle - dropped;
+  endtask
+
+  task automatic check_groups(input int want);
+    check(last_groups == want, $sformatf("%s: readout of %0d groups, want %0d", current.name, last_groups, want));
+  endtask
+
   initial begin : main
     rst = 1'b1;
     batch_start = 1'b0;
@@ -573,7 +644,8 @@ module tb_cursor;
       done = current.done_cycle;
       start_batch("next");
       while (!row_ready && cycle < done + 200) @(negedge clk);
-      check(cycle == done + 73, $sformatf("row_ready for the next batch at t+%0d, want t+73", cycle - done));
+      check(cycle == done + 9 + last_groups,
+            $sformatf("row_ready for the next batch at t+%0d, want t+%0d", cycle - done, 9 + last_groups));
     end
     rows.delete();
     rows.push_back('{partition: 1, size: 1});
@@ -606,8 +678,9 @@ module tb_cursor;
       dropped = cycle;
       start_batch(drop == 5 ? "after the dropped batches" : "dropped");
       while (!row_ready && cycle < dropped + 200) @(negedge clk);
-      check(cycle == dropped + (drop == 4 ? 73 : 8),
-            $sformatf("row_ready after drop %0d at t+%0d, want t+%0d", drop, cycle - dropped, drop == 4 ? 73 : 8));
+      check(cycle == dropped + (drop == 4 ? 9 + last_groups : 8),
+            $sformatf("row_ready after drop %0d at t+%0d, want t+%0d", drop, cycle - dropped,
+                      drop == 4 ? 9 + last_groups : 8));
     end
     make_rows(600, 256, 300);
     feed(1'b1);
@@ -715,7 +788,8 @@ module tb_cursor;
       idle_lanes();
       current = new("dropped after a readout");
       while (!row_ready && cycle < done + 200) @(negedge clk);
-      check(cycle == done + 73, $sformatf("row_ready after the readout at t+%0d, want t+73", cycle - done));
+      check(cycle == done + 9 + last_groups,
+            $sformatf("row_ready after the readout at t+%0d, want t+%0d", cycle - done, 9 + last_groups));
     end
     for (int drop = 1; drop <= 2; drop++) begin
       int dropped;
@@ -731,6 +805,90 @@ module tb_cursor;
     make_rows(600, 256, 300);
     feed(1'b1);
     drain("after the readout and two drops");
+    end_case();
+
+    // readout length
+    begin_case("few partitions after a batch with many");
+    rows.delete();
+    for (int r = 0; r < 512; r++) rows.push_back('{partition: 255 - r % 256, size: 1 + below(100)});
+    run_batch("P = 256", 1'b1);
+    check_groups(64);
+    for (int parts = 1; parts <= 13; parts += 4) begin
+      make_rows(48, parts, 200);
+      run_batch($sformatf("P = %0d after P = 256", parts), 1'b1);
+      check_groups(groups_of_rows());
+    end
+    drain("few partitions");
+    end_case();
+
+    begin_case("last group of a batch in a higher group than every earlier one");
+    for (int delay = 0; delay < 2; delay++) begin
+      scripted("last group high", '{'{0, 1, -1, -1}, '{2, 77, 3, 77}}, '{0, 0}, delay);
+      check_groups(20);
+      drain("last group high");
+    end
+    end_case();
+
+    begin_case("a dropped batch in high groups, then short batches through four generations");
+    start_batch("dropped high");
+    begin
+      int ready_after;
+      drop_rows('{200, 201, 202, 203, 9}, "short after the drop", ready_after);
+      check(ready_after == 8, $sformatf("row_ready after the drop at t+%0d, want t+8", ready_after));
+    end
+    make_rows(24, 2, 100);
+    feed(1'b1);
+    check_groups(51);
+    for (int t = 0; t < 5; t++) begin
+      start_batch($sformatf("short %0d", t));
+      make_rows(12, 1, 100);
+      feed(1'b1);
+      check_groups(1);
+    end
+    start_batch("high partitions again");
+    rows.delete();
+    for (int r = 0; r < 40; r++) rows.push_back('{partition: r % 3 == 0 ? 0 : 200 + r % 4, size: 1 + below(100)});
+    feed(1'b1);
+    check_groups(51);
+    drain("high partitions again");
+    end_case();
+
+    begin_case("six drops in high groups through the scrub, then short batches");
+    start_batch("dropped");
+    for (int drop = 1; drop <= 6; drop++) begin
+      int ready_after;
+      drop_rows('{40 * drop, 40 * drop + 1, 40 * drop + 7}, "dropped", ready_after);
+      if (drop == 4) check_groups(42);
+      check(ready_after == (drop == 4 ? 9 + 42 : 8),
+            $sformatf("row_ready after drop %0d at t+%0d, want t+%0d", drop, ready_after, drop == 4 ? 9 + 42 : 8));
+    end
+    current.name = "short after the drops";
+    make_rows(12, 1, 100);
+    feed(1'b1);
+    check_groups(62);
+    for (int t = 0; t < 4; t++) begin
+      start_batch($sformatf("short %0d after the drops", t));
+      make_rows(12, 3, 100);
+      feed(1'b1);
+      check_groups(1);
+    end
+    start_batch("dropped partitions again");
+    rows.delete();
+    for (int r = 0; r < 64; r++) rows.push_back('{partition: 40 * (1 + r % 6) + (r % 2) * 7, size: 1 + below(100)});
+    feed(1'b1);
+    check_groups(62);
+    drain("dropped partitions again");
+    end_case();
+
+    begin_case("P = 256 with rows in partition 255 only, then P = 4");
+    rows.delete();
+    for (int r = 0; r < 9; r++) rows.push_back('{partition: 255, size: 1 + below(100)});
+    run_batch("partition 255", 1'b1);
+    check_groups(64);
+    make_rows(30, 4, 100);
+    run_batch("P = 4 after partition 255", 1'b1);
+    check_groups(1);
+    drain("P = 256 then P = 4");
     end_case();
 
     begin_case("base reads checked");
