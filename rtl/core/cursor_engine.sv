@@ -114,14 +114,11 @@ module cursor_engine
     end
   end
 
-  // highest live group
-  // A readout stops at the highest group that any row has written since the
-  // last readout, dropped batches included, so it leaves no live word behind
-  // and the generation check only ever has to tell apart the batches dropped
-  // since then. Each lane keeps its own top, and the end test compares the
-  // group counter with every top and with the rows still in stage 1, to keep
-  // a max of five groups out of the cycle. A reset sets every top to the last
-  // group, because the store may hold live words anywhere.
+  // The readout ends at the highest group that a row has written since the
+  // last readout, dropped batches included, so it leaves no live word. The
+  // counter is compared with each lane's top and each row in stage 1 rather
+  // than with their maximum, which would not fit the cycle. A reset sets the
+  // tops to the last group, because the store may hold live words anywhere.
   always_comb begin
     readout_end = 1'b1;
     for (int i = 0; i < LANES; i++) begin
@@ -139,7 +136,6 @@ module cursor_engine
   end
 
   // stage 1: input
-
   always_ff @(posedge core_clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
