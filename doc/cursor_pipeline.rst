@@ -9,9 +9,11 @@ the row inside its partition's block. Row r of a batch receives
 and this sequential definition is what the pipeline must match for every order
 of partitions, including a batch whose rows all go to one partition. The engine
 takes a group of four rows in every cycle (row 4g+i on lane i) at 93.75 MHz.
-After the last group it turns the 256 partition totals into block bases, writes
+After the last group it turns the partition totals into block bases, writes
 the block table entries and sends the bases to the base tables that the scatter
-lanes hold.
+lanes hold. It reads out only the groups of four partitions up to the highest
+one that holds a live cursor, so a batch with few partitions gets its bases
+after a few cycles instead of 64.
 
 Ports
 -----
@@ -105,18 +107,19 @@ Ports
 
 Offsets leave in row order with no handshake, because the engine never waits
 on its consumer. The block table is written with four entries a cycle, so all
-256 entries are written in the 64 cycles of the prefix sum. A single entry a
-cycle would take 256 cycles (2.7 us), which alone is longer than the latency
-limit of 2 us for a batch with few rows and many partitions.
+256 entries of a batch with 256 partitions are written in the 64 cycles of its
+prefix sum. A single entry a cycle would take 256 cycles (2.7 us), which alone
+is longer than the latency limit of 2 us for a batch with few rows and many
+partitions.
 
 The core queues the entries of occupied partitions, one queue of 64 for each
 lane, and writes one a cycle into the egress block table (see the
 specification's "Cursor engine" section). It holds ``row_valid`` and the
 front's ``row_ready`` low for the first group of a batch until every queue is
-empty and no entry is on the block lanes. The readout's entries are on the
-lanes from t+10 to t+73, so the hold covers the last group of a readout that
-is still in stage 10 when the next batch's first group is offered at t+73,
-and the queues never hold the entries of two batches. With 256 occupied
+empty and no entry is on the block lanes. The entries of a readout of n groups
+are on the lanes from t+10 to t+9+n, so the hold covers the last group of a
+readout that is still in stage 10 when the next batch's first group is offered
+at t+9+n, and the queues never hold the entries of two batches. With 256 occupied
 partitions this holds the next batch's rows for up to 256 cycles after the
 readout, while the filling batch's table is written. The engine itself does
 not see the hold.
@@ -161,8 +164,9 @@ its four partitions' totals back with the bit set, and a stale word reads as
 zero, so the next batch starts from zero cursors without a clear. A dropped
 batch has no readout and leaves live words behind. Every word therefore also
 carries the 2-bit generation of its batch, which advances at every restart,
-and a word of another generation reads as zero as well (section "Batch
-boundary").
+and a word of another generation reads as zero as well. A readout covers every
+group that may hold a live word, so after it no word is live (section "Readout
+length").
 
 Every store word carries a 2-bit bank code, and the exclusive or of the four
 codes of an entry names the bank that was written last. A read lane gets all
@@ -309,12 +313,13 @@ Batch boundary
 ``row_ready`` is high only while the engine is taking a batch's rows. The
 rows end with ``rows_done`` or with the group taken with ``row_last``, and the
 front end flags its last group, so the readout follows it with no bubble.
-After that the engine injects 64 readout groups into stage 1, with
-partitions 4k to 4k+3 on lanes 0 to 3 and size zero, and every lane is the
-writer of its partition. They pass the same reads and bypasses as rows, so
+After that the engine injects n readout groups into stage 1, groups 0 to n-1,
+with partitions 4k to 4k+3 on lanes 0 to 3 and size zero, and every lane is
+the writer of its partition. They pass the same reads and bypasses as rows, so
 each comes out of stage 6 with the partition's final total and row count,
 whatever the last rows still had in flight. Each lane then writes the total
-back to its bank with the stale bit set.
+back to its bank with the stale bit set. The group count n is set as in the
+next section, and is 64 for a batch with rows in partition 252 or above.
 
 A ``batch_start`` pulse is held until the engine is idle and stages 1 to 6
 are empty. The engine then sets a restart register and raises ``row_ready``
@@ -330,12 +335,13 @@ above before it takes the next batch's rows. The dropped batch's words stay
 live in the store, but the restart advances the generation, so the next batch
 reads them as zero. The generation is 2 bits wide and comes round again after
 four restarts, so the fourth batch dropped in a row starts a scrub instead.
-The scrub is a readout with the same cycles as the one after ``rows_done``,
-whose groups stage 8 does not take. It writes every entry back stale and
-writes no block table entry and no base, so ``bases_valid``, which the
-``batch_start`` has lowered, stays low. A reset starts the same scrub, with
-the first group in stage 1 in the first cycle after the reset, because the
-store may hold live words of any generation.
+The scrub is a readout with the same length rule and cycles as the one after
+``rows_done``, whose groups stage 8 does not take. It writes every entry it
+reads back stale and writes no block table entry and no base, so
+``bases_valid``, which the ``batch_start`` has lowered, stays low. A reset
+starts a scrub of all 64 groups, with the first group in stage 1 in the first
+cycle after the reset, because the store may hold live words of any
+generation anywhere.
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +350,8 @@ store may hold live words of any generation.
      - ``row_ready`` for the next batch
    * - ``batch_start`` at t drops a batch whose rows were taken up to t
      - t+8
-   * - the same for the fourth dropped batch in a row
-     - t+73
+   * - the same for the fourth dropped batch in a row, scrub of n groups
+     - t+9+n
    * - reset low from cycle r, ``batch_start`` pending
      - r+72
 
@@ -360,16 +366,70 @@ store may hold live words of any generation.
      - c+6
    * - ``rows_done`` (or last group) taken
      - t
-   * - readout groups enter stage 1
-     - t+2 to t+65
+   * - readout groups 0 to n-1 enter stage 1
+     - t+2 to t+1+n
    * - block table entries written
-     - t+10 to t+73
+     - t+10 to t+9+n
    * - ``bases_valid`` high
-     - t+74
+     - t+10+n
    * - earliest restart for the next batch, ``row_ready`` high
-     - t+72, t+73
+     - t+8+n, t+9+n
    * - next batch's first group taken, with the core's hold
-     - t+74 at the earliest, later while block table entries are queued
+     - t+10+n at the earliest, later while block table entries are queued
+
+Readout length
+--------------
+
+Each lane keeps a 6-bit register ``live_top``, the highest group of the
+partitions that it has carried in a row since the last readout ended. It is
+raised from the rows in stage 1, whether their batch is later ended or
+dropped. The readout counts its groups from 0 and ends with group k when k is
+at least every lane's top and at least the group of every row still in stage
+1, which holds the batch's last rows in the readout's first cycle. A readout
+therefore has n groups, where n - 1 is the highest group that any row has
+written since the last readout or scrub. Every top is cleared as the readout
+ends, and a reset sets every top to 63. The end test compares the counter with
+the eight values separately rather than with their maximum, because a
+maximum of five values would not fit the cycle beside the compare.
+
+The rule is sound for three reasons.
+
+- Every partition with rows in the batch lies in groups 0 to n-1, so every
+  total, block entry and base that is used is produced. A partition in a
+  higher group has no rows in the batch. The core queues no block entry
+  without rows, the scatter lanes read no base of it, and its total is zero,
+  so the run over the groups read equals the run over all 256 partitions and
+  ``oversize`` is the same as with a full readout.
+- A readout writes back every entry that may hold a live word, so no word is
+  live after it. At a restart the live words are those of the batches
+  dropped since the last readout or scrub. There are at most three such
+  batches, because the fourth drop in a row scrubs, and their generations
+  differ from each other and from the one that the restart starts. A live
+  word of an earlier batch is therefore never read as the current batch's.
+- Rows of the base tables above group n-1 keep an earlier batch's bases. No
+  scatter lane reads them, because they belong to partitions without rows.
+
+The length follows the highest partition that holds rows (or held them in a
+dropped batch), not the header's partition count, which the engine does not
+see. A batch with P partitions reads out at most ceil(P/4) groups when no
+dropped batch precedes it. For P up to 4 the bases are valid at t+11 instead
+of t+74, 63 cycles (672 ns) sooner, and for P up to 8 at t+12.
+
+Two simulation assertions check the rule in every testbench that contains
+the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Fails when
+   * - readout leaves no live word
+     - the last readout group's write leaves an entry live, by a record of
+       the entries written by rows and not yet by a readout
+   * - no live word of an older batch read as current
+     - a live store word of the current generation, named by the codes and
+       used by stage 5, was written before the last restart, by a record of
+       the batch number of every bank's write
 
 Prefix sum
 ----------
@@ -395,21 +455,28 @@ table copy.
 ``run`` is 14 bits with a sticky flag for a carry out of bit 13. ``oversize``
 is set when any total has its overflow bit, when the flag is set, or when the
 final ``run`` exceeds 8,192 words. It is registered with ``bases_valid``, which
-rises after the last write of partition 255 and falls in the cycle before the
-next batch writes its first base. A scatter lane must have read its last base
+rises after the write of the last group read and falls in the cycle before the
+next batch writes its first base. Stages 8 to 10 take the last group from a
+flag that the readout sets in stage 1 and that travels with the group. A scatter lane must have read its last base
 of a batch by then.
 
 Formal model
 ------------
 
 ``formal/cursor.m`` is a Murphi model of stages 1 to 10 cycle by cycle, with
-the store banks with their codes and stale bits, the base table, the readout
-and the restart rule. Every cycle the environment may offer a full group, a last
-partial group, a bubble, ``rows_done`` and ``batch_start`` within the
-protocol above, and batches follow each other without end. The model checks
-every offset against the sequential definition, every readout total and row
-count, every base, that a pending ``batch_start`` is applied within 8 cycles
-and that the base table holds the batch's bases while ``bases_valid`` is high.
+the store banks with their codes, stale bits and generations, the base table,
+the readout with its length rule, the drops with the scrub and the restart
+rule. Every cycle the environment may offer a full group, a last partial
+group, a bubble, ``rows_done`` and ``batch_start`` within the protocol above,
+including a ``batch_start`` that drops the batch whose rows the engine takes,
+and batches follow each other without end. The model checks every offset
+against the sequential definition, every readout total and row count and
+every base of the groups read. It also checks that no partition with rows lies
+above the last group read, that the run over the groups read equals the run
+over every partition, that a readout or scrub leaves no live entry, that the
+generation of a live entry never comes round, that no live word of an earlier
+batch is used, that a pending ``batch_start`` is applied within 8 cycles and
+that the base table holds the batch's bases while ``bases_valid`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -424,40 +491,57 @@ and that the base table holds the batch's bases while ``bases_valid`` is high.
      - 2
      - 256
    * - row groups per batch
-     - 1 to 2
+     - 1 to 2, and 1 after a drop
      - 1 to 512
    * - row sizes
      - 1, 2, 4 and 8 bytes on lanes 0 to 3
      - 1 to ``17'h1FFFF``
    * - readout groups
-     - 1
-     - 64
+     - 1 to 2, partition k on lane k
+     - 1 to 64, partitions 4k to 4k+3
+   * - drops in a row
+     - any number
+     - any number
 
 Four lanes and two partitions are the smallest size at which rows collide
-inside a group and across groups. The readout group reads every partition, so
-two row groups and the readout, with bubbles between them, reach every pair of
-sources in the bypass table, for example ``match1`` over ``match2`` (two
-adjacent groups, then the readout) or ``match4`` over the store (a group, then
-``rows_done`` three cycles later). Lane i carries 2^i bytes, so every subset of
-a group's rows has its own sum and a row that is counted twice, left out or
-taken from another lane or group always changes an offset. The model reads all
-four banks and their codes at the edge into stage 3 and selects one by the
-codes a cycle later, as the engine does. It holds poison in every copy that is
-not the newest, in a word and code read at the edge that writes its entry, and
-in every word that a readout writes back, so any use of such data fails a
-check. Overflow, the 17-bit widths and runs of more than two row groups are not
-modelled, and neither are a reset and a dropped batch, so the generations and
-the scrub are checked by the unit testbench alone. At every restart the model
-checks that the newest copy of every entry is stale, and then sets every code
-to zero and every copy stale, which the engine does not do. This keeps the
-codes of earlier batches out of the state count and changes no result, because
-only the newest copy of an entry is ever read, a copy becomes the newest only
-by a write, and the first write of an entry in a batch sets the exclusive or to
+inside a group and across groups. Each partition has a readout group of its
+own, so a batch can end with a readout shorter than the store. Two row groups
+and the readout, with bubbles between them, reach every pair of sources in the
+bypass table, for example ``match1`` over ``match2`` (two adjacent groups, then
+the readout) or ``match4`` over the store (a group, then ``rows_done`` three
+cycles later). Lane i carries 2^i bytes, so every subset of a group's rows has
+its own sum and a row that is counted twice, left out or taken from another
+lane or group always changes an offset. The model reads all four banks and
+their codes at the edge into stage 3 and selects one by the codes a cycle
+later, as the engine does. It holds poison in every copy that is not the
+newest, in a word and code read at the edge that writes its entry, in every
+word that a readout writes back and in every word of a dropped batch, so any
+use of such data fails a check.
+
+Overflow, the 17-bit widths, runs of more than two row groups and a reset are
+not modelled, so the scrub of 64 groups after a reset is checked by the unit
+testbench alone. The model keeps the lanes' tops as one value, their maximum,
+which is what the end test compares with. To bound the state count, a
+``batch_start`` drops a batch only once its rows have left the pipeline, and a
+batch that follows a drop takes one row group. Drops with rows in flight and
+longer batches after a drop are checked by the unit testbench alone.
+
+At every restart the model marks each live entry old and poisons its word,
+sets every code to zero and every other copy stale, and moves the live copy
+to bank 0, which the engine does not do. An old word reads as zero, as a word
+of another generation does in the engine. In place of the 2-bit generation
+the model counts the restarts since the last readout or scrub and requires
+fewer than four at a restart that finds a live entry, because every live
+entry was written after that readout. This keeps the codes and generations of
+earlier batches out of the state count and changes no result, because only
+the newest copy of an entry is ever read, a copy becomes the newest only by a
+write, and the first write of an entry in a batch sets the exclusive or to
 the writer's lane whatever the codes were before.
 
 The model is compiled with ``rumur formal/cursor.m --output cursor.c`` and
-``cc -O2 -mcx16 cursor.c -lpthread``. It explores 1,143,671 states in 70
-seconds on 15 threads and finds no error (run record of the LUT reduction).
+``cc -O2 -mcx16 cursor.c -lpthread``. It explores 2,997,277 states in
+128 seconds on 15 threads and finds no error (run record of the short
+readout).
 
 Cases found by the model
 ------------------------
@@ -507,3 +591,20 @@ offset, entry and base.
        while ``bases_valid`` was high.
      - ``bases_valid`` falls one cycle before the first base write of the next
        batch.
+   * - A single group with a row of partition 1 on lane 0, taken with
+       ``rows_done``. In the readout's first cycle the row is still in stage
+       1 and no top holds it, so the readout ends with group 0 and leaves
+       partition 1 live.
+     - The end test also compares with the rows in stage 1.
+   * - A batch with a row of partition 1 is dropped, and the next batch ends
+       with a row of partition 0 only. A readout of group 0 leaves the
+       dropped word live.
+     - The tops are kept across drops and cleared only as a readout ends.
+   * - A batch with rows of partitions 0 and 1 is dropped, then four more
+       batches are dropped with no rows. The fifth restart would bring the
+       dropped words' generation round.
+     - The fourth drop in a row scrubs.
+   * - A batch with a row of partition 0 is dropped, and the next batch takes
+       a row of partition 0. Without the generation compare the row starts
+       from the dropped batch's cursor.
+     - A word of another generation reads as zero.

@@ -886,15 +886,22 @@ their target. Where no test exists yet, the cell says so.
        ``afe55e5``. malformed_each and bases_before_grant run the same path
        with 12 rows.
      - high
-     - None built. A readout of groups 0 to ceil(P/4) - 1 only would save
-       62 cycles (660 ns) for P up to 8. Partitions at or above P have no
-       rows, so nothing reads their bases or block entries. A dropped batch
-       can leave live words in higher groups, which only a full readout
-       turns stale, and the 2-bit generation comes round after four
-       restarts, so the readout would also have to cover the highest group
-       written since the last full one. The other way is a work gate that
-       prices a batch with an unread header for its prefix sum.
-     - tail_after_drop (listed miss), malformed_each, bases_before_grant
+     - The cursor engine reads out only groups 0 to n-1, where n-1 is the
+       highest group that a row has written since the last readout or
+       scrub, dropped batches included, so every readout leaves no live
+       word and the generation never comes round on one. A reset still
+       scrubs all 64 groups. Partitions in higher groups have no rows, so
+       nothing reads their bases or block entries and the run for
+       ``oversize`` is unchanged ("Cursor engine pipeline", section
+       Readout length). For P up to 8 the bases come 62 or 63 cycles
+       sooner. The four batches leave their first blocks 1,342, 1,302,
+       1,582 and 1,482 ns after their last input words, malformed_each
+       1,328 and 1,322 ns at its two seeds and bases_before_grant 1,315 ns.
+     - tail_after_drop, malformed_each, bases_before_grant,
+       header_only_nulls_p3 (1,630 ns, no longer a miss),
+       ``tests/unit/cursor`` (readout length after many partitions, drops
+       in high groups, the scrub, four and more restarts, P = 256), the
+       engine's two assertions, ``make model`` (cursor)
    * - 57
      - The input slots and the row group output stage of the front end, with
        a full queue, a drop and each reset. ``in_ready`` is a register, so

@@ -960,15 +960,20 @@ measured total, split as in "Egress".
    * - total
      - 1,843
 
-The margin is 157 ns, and 212 ns for ``header_only_p2``. A batch whose first
+The margin was 157 ns, and 212 ns for ``header_only_p2``. With the short
+readout below, the prefix sum of a batch with one partition takes 11 cycles
+(117 ns) instead of 74, and ``header_only_p1`` leaves its first block at
+1,030 ns. A batch whose first
 block starts late gains nothing from following it. With 256 partitions the
 first frame of 8 words spans the first three blocks, each complete only with
 its last row, which may lie anywhere in the batch, and the 256 block table
 entries drain for 2.1 us before the take (``header_only_p256``, 8,965 ns).
 A prefix of S slices completes every row in its last pass only, so the first
 word lands after (S - 1) / S of the slice phase. ``header_only_nulls_p3``
-(64 rows of 3 slices) misses at 2,283 ns for that reason, and so would any
-larger batch of two or more slices a row.
+(64 rows of 3 slices) missed at 2,283 ns for that reason while the readout
+covered all 64 groups. With the short readout below it passes at 1,630 ns,
+and a larger batch of two or more slices a row can still miss. No case
+measures one.
 
 The holds cost the slices a crossbar cycle for every two words read and four
 cycles for each hold. In ``header_only_p1`` the slice phase, from the take
@@ -1019,6 +1024,46 @@ improves from 1,850 to 1,703 ns and ``written_drops_in_a_row`` from 1,642 to
 cause was not traced; the work gate was open for about as many cycles in both
 runs. The
 figures are from the run record of the unit boundaries at ``5dd8c58``.
+
+Cursor readout
+~~~~~~~~~~~~~~
+
+The cursor engine reads out only the groups up to the highest one that holds
+a live cursor (see "Cursor engine pipeline", section Readout length). A
+readout of n groups raises ``bases_valid`` 10 + n cycles after the last row
+group instead of 74, so a batch with up to 4 partitions saves 63 cycles
+(672 ns) and one with up to 8 saves 62 (661 ns) on every path that waits for
+the bases after its last input word. The readout after a drop also covers
+the groups that the dropped batches wrote, and a reset is followed by a scrub
+of all 64 groups. The rate model still charges 79 cycles for every batch,
+which overstates the cost of a batch with few partitions.
+
+.. list-table:: First block after the last input word, ns
+   :header-rows: 1
+
+   * - Case
+     - All 64 groups (``4f181cc``)
+     - Short readout (``d41246b``)
+   * - tail_after_drop, batches 1, 3, 5 and 7
+     - 2,002, 2,062, 2,243, 2,156
+     - 1,342, 1,302, 1,582, 1,482
+   * - malformed_each, seeds 5 and 1
+     - 1,982, 1,982
+     - 1,328, 1,322
+   * - bases_before_grant
+     - 1,975
+     - 1,315
+   * - header_only_p1
+     - 1,703
+     - 1,030
+   * - header_only_nulls_p3
+     - 2,303
+     - 1,630
+
+The paths of ``malformed_each`` and ``bases_before_grant`` now have 672 and
+685 ns of margin. Every CI case is listed in the run record of the short
+readout. Only ``rows_120`` grows, from 1,162 to 1,189 ns, and the cause was
+not traced.
 
 Misses
 ------

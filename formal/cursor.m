@@ -11,6 +11,8 @@ const
   POISON_ROWS: MAX_ROWS + 1;
   MAX_BASE: 511;
   MAX_WAIT: 8;
+  GROUPS: PARTS;
+  GENERATIONS: 4;
 
 type
   lane_t: 0..LANES-1;
@@ -22,6 +24,9 @@ type
   rows_t: 0..POISON_ROWS;
   base_t: 0..MAX_BASE;
   count_t: 0..MAX_GROUPS;
+  group_t: 0..GROUPS-1;
+  since_t: 0..GENERATIONS;
+  drops_t: 0..3;
   phase_t: enum { IDLE, ROWS, READOUT };
 
   row_t: record
@@ -33,6 +38,7 @@ type
   stage_t: record
     valid: boolean;
     readout: boolean;
+    last: boolean;
     row: array [lane_t] of row_t;
     same: array [lane_t] of array [lane_t] of boolean;
     local: array [lane_t] of value_t;
@@ -43,6 +49,7 @@ type
     copy_rows: array [lane_t] of array [lane_t] of rows_t;
     copy_code: array [lane_t] of array [lane_t] of code_t;
     copy_stale: array [lane_t] of array [lane_t] of boolean;
+    copy_old: array [lane_t] of array [lane_t] of boolean;
     match1: array [lane_t] of slot_t;
     match2: array [lane_t] of slot_t;
     match3: array [lane_t] of slot_t;
@@ -67,6 +74,9 @@ type
     group_sum: base_t;
     base: array [lane_t] of base_t;
     expect_base: array [lane_t] of base_t;
+    group: group_t;
+    expect_run: base_t;
+    occupied: array [part_t] of boolean;
   end;
 
 var
@@ -74,6 +84,11 @@ var
   phase: phase_t;
   pending: boolean;
   restarting: boolean;
+  scrub: boolean;
+  dropped: drops_t;
+  readout_group: group_t;
+  top: group_t;
+  since: since_t;
   s1: stage_t; s2: stage_t; s3: stage_t; s4: stage_t;
   s5: stage_t; s6: stage_t; s7: stage_t; s7_older: stage_t;
   p8: prefix_t; p9: prefix_t;
@@ -82,11 +97,11 @@ var
   bank_rows: array [lane_t] of array [part_t] of rows_t;
   bank_code: array [lane_t] of array [part_t] of code_t;
   bank_stale: array [lane_t] of array [part_t] of boolean;
+  bank_old: array [lane_t] of array [part_t] of boolean;
   base_table: array [part_t] of base_t;
   bases_valid: boolean;
 
   -- environment and reference
-  open: boolean;
   closed: boolean;
   taken: count_t;
   ref_total: array [part_t] of value_t;
@@ -141,6 +156,7 @@ begin
   undefine n;
   n.valid := true;
   n.readout := s.readout;
+  n.last := s.last;
   n.row := s.row;
   for i: lane_t do
     for j: lane_t do
@@ -164,6 +180,7 @@ begin
   undefine n;
   n.valid := true;
   n.readout := s.readout;
+  n.last := s.last;
   n.row := s.row;
   for i: lane_t do
     if s.row[i].valid then
@@ -191,11 +208,13 @@ begin
           n.copy_rows[i][j] := POISON_ROWS;
           n.copy_code[i][j] := LANES;
           n.copy_stale[i][j] := false;
+          n.copy_old[i][j] := false;
         else
           n.copy_value[i][j] := bank_value[j][p];
           n.copy_rows[i][j] := bank_rows[j][p];
           n.copy_code[i][j] := bank_code[j][p];
           n.copy_stale[i][j] := bank_stale[j][p];
+          n.copy_old[i][j] := bank_old[j][p];
         endif;
       endfor;
     else
@@ -244,6 +263,7 @@ begin
   undefine n.copy_rows;
   undefine n.copy_code;
   undefine n.copy_stale;
+  undefine n.copy_old;
   undefine n.match2;
   undefine n.match3;
   undefine n.match4;
@@ -264,7 +284,8 @@ begin
       else
         n.merged_codes[i] := s.copy_code[i];
         bank := newest(s.copy_code[i]);
-        if !s.copy_stale[i][bank] then
+        if !s.copy_stale[i][bank] & !s.copy_old[i][bank] then
+          assert s.copy_value[i][bank] != POISON "live word of an older batch read as current";
           n.merged[i] := s.copy_value[i][bank];
           n.merged_rows[i] := s.copy_rows[i][bank];
         else
@@ -314,11 +335,10 @@ end;
 function round_stage(s: stage_t): prefix_t;
 var n: prefix_t; sum: base_t;
 begin
-  if !s.valid | !s.readout then empty_prefix(n); return n; endif;
+  if !s.valid | !s.readout | scrub then empty_prefix(n); return n; endif;
   undefine n;
   n.valid := true;
-  n.first := s.row[0].part = 0;
-  n.last := true;
+  n.last := s.last;
   sum := 0;
   for i: lane_t do
     n.lane_valid[i] := s.row[i].valid;
@@ -327,10 +347,20 @@ begin
       n.rounded[i] := round8(s.value[i]);
       n.before[i] := sum;
       n.expect_base[i] := ref_base[s.row[i].part];
+      n.group := s.row[i].part;
       sum := sum + n.rounded[i];
     endif;
   endfor;
+  n.first := n.group = 0;
   n.group_sum := sum;
+  -- the run over the groups read must equal the run over every partition
+  if s.last then
+    n.expect_run := 0;
+    for q: part_t do
+      n.expect_run := n.expect_run + round8(ref_total[q]);
+      n.occupied[q] := ref_rows[q] > 0;
+    endfor;
+  endif;
   return n;
 end;
 
@@ -341,6 +371,7 @@ begin
   if !p.valid then empty_prefix(n); return n; endif;
   n := p;
   undefine n.rounded;
+  undefine n.expect_run;
   if p.first then start := 0; else start := run; endif;
   for i: lane_t do
     if p.lane_valid[i] then n.base[i] := start + p.before[i]; endif;
@@ -354,7 +385,7 @@ procedure cycle(count: 0..LANES; part: array [lane_t] of part_t; size: array [la
 var
   n1: stage_t; n2: stage_t; n3: stage_t; n4: stage_t; n5: stage_t; n6: stage_t;
   n8: prefix_t; n9: prefix_t;
-  restart: boolean;
+  restart: boolean; ending: boolean; live: boolean; bank: lane_t;
 begin
   -- outputs of stage 6, against the sequential definition in row order
   if s6.valid & s6.readout then
@@ -398,12 +429,19 @@ begin
   n8 := round_stage(s6);
   n9 := base_stage(p8);
 
+  -- the readout ends at the highest group in any lane's top or in stage 1
+  ending := readout_group >= top;
+  for i: lane_t do
+    if s1.valid & !s1.readout & s1.row[i].valid & readout_group < s1.row[i].part then ending := false; endif;
+  endfor;
+
   -- stage 1 input
   undefine n1;
   n1.valid := false;
   if phase = ROWS & count > 0 then
     n1.valid := true;
     n1.readout := false;
+    n1.last := false;
     for i: lane_t do
       n1.row[i].valid := i < count;
       if i < count then
@@ -412,14 +450,25 @@ begin
       endif;
     endfor;
   elsif phase = READOUT then
+    -- readout group k carries partition k on lane k
     n1.valid := true;
     n1.readout := true;
+    n1.last := ending;
     for i: lane_t do
-      n1.row[i].valid := i < PARTS;
-      if i < PARTS then
-        n1.row[i].part := i;
+      n1.row[i].valid := i = readout_group;
+      if i = readout_group then
+        n1.row[i].part := readout_group;
         n1.row[i].size := 0;
       endif;
+    endfor;
+  endif;
+
+  -- highest live group, from the rows in stage 1
+  if phase = READOUT & ending then
+    top := 0;
+  elsif s1.valid & !s1.readout then
+    for i: lane_t do
+      if s1.row[i].valid & s1.row[i].part > top then top := s1.row[i].part; endif;
     endfor;
   endif;
 
@@ -442,8 +491,16 @@ begin
         endif;
         bank_code[j][s6.row[j].part] := s6.codes[j][j];
         bank_stale[j][s6.row[j].part] := s6.readout;
+        bank_old[j][s6.row[j].part] := false;
       endif;
     endfor;
+    -- a readout leaves no live entry
+    if s6.readout & s6.last then
+      for p: part_t do
+        assert bank_stale[newest_code(p)][p] "live entry left by a readout";
+      endfor;
+      since := 0;
+    endif;
   endif;
 
   -- base table writes from stage 9
@@ -455,7 +512,11 @@ begin
     if p9.last then
       bases_valid := true;
       for p: part_t do
-        assert base_table[p] = ref_base[p] "base table differs from the batch's bases";
+        if p <= p9.group then
+          assert base_table[p] = ref_base[p] "base table differs from the batch's bases";
+        else
+          assert !p9.occupied[p] "partition with rows above the last group read";
+        endif;
       endfor;
       undefine base_table;
     endif;
@@ -463,41 +524,69 @@ begin
   if n9.valid & n9.first then bases_valid := false; endif;
   if p8.valid then
     if p8.first then run := p8.group_sum; else run := run + p8.group_sum; endif;
-    if p8.last then undefine run; endif;
+    if p8.last then
+      assert run = p8.expect_run "run of the groups read differs from the run of every partition";
+      undefine run;
+    endif;
   endif;
 
   -- control, the restart is registered one cycle after the drain
   restart := restarting;
   restarting := !restarting & phase = IDLE & pending & pipeline_empty();
   if restart then
-    -- The readout must have left the newest copy of every entry stale. The
-    -- engine keeps the codes and the older copies. The model sets the codes
-    -- to zero and every copy stale, which changes no result, because only the
-    -- newest copy is read and a copy becomes the newest only by a write.
+    -- A live entry at a restart was written after the last readout, so its
+    -- generation is at most since restarts older than the one that the
+    -- restart starts, and four would bring it round. The engine keeps the codes and the older copies. The
+    -- model sets the codes to zero and every copy stale but a live entry's
+    -- newest, which it moves to bank 0, marks old and poisons. This changes
+    -- no result, because only the newest copy is read, a copy becomes the
+    -- newest only by a write, and an old word reads as zero until it is
+    -- written.
     for p: part_t do
-      assert bank_stale[newest_code(p)][p] "entry not stale at the restart";
+      bank := newest_code(p);
+      live := !bank_stale[bank][p];
+      if live then
+        assert since < GENERATIONS "generation comes round on a live entry";
+      endif;
       for j: lane_t do
         bank_value[j][p] := POISON;
         bank_rows[j][p] := POISON_ROWS;
         bank_code[j][p] := 0;
         bank_stale[j][p] := true;
+        bank_old[j][p] := false;
       endfor;
+      if live then
+        bank_stale[0][p] := false;
+        bank_old[0][p] := true;
+      endif;
       ref_total[p] := 0;
       ref_rows[p] := 0;
     endfor;
     taken := 0;
     closed := false;
     pending := false;
+    scrub := false;
+    if since < GENERATIONS then since := since + 1; endif;
     wait := 0;
     phase := ROWS;
-  elsif phase = ROWS & done then
+  elsif phase = ROWS & (done | start & dropped = 3) then
     phase := READOUT;
-  elsif phase = READOUT then
+    scrub := !done;
+    dropped := 0;
+    readout_group := 0;
+  elsif phase = ROWS & start then
     phase := IDLE;
+    dropped := dropped + 1;
+  elsif phase = READOUT then
+    if ending then
+      phase := IDLE;
+      readout_group := 0;
+    else
+      readout_group := readout_group + 1;
+    endif;
   endif;
   if phase = IDLE & pending then wait := wait + 1; endif;
-  if start then pending := true; open := true; endif;
-  if done then open := false; endif;
+  if start then pending := true; endif;
   if count > 0 then
     taken := taken + 1;
     if count < LANES then closed := true; endif;
@@ -529,6 +618,11 @@ begin
   phase := IDLE;
   pending := false;
   restarting := false;
+  scrub := false;
+  dropped := 0;
+  readout_group := 0;
+  top := 0;
+  since := 0;
   empty_stage(s1); empty_stage(s2); empty_stage(s3); empty_stage(s4);
   empty_stage(s5); empty_stage(s6); empty_stage(s7); empty_stage(s7_older);
   empty_prefix(p8); empty_prefix(p9);
@@ -539,6 +633,7 @@ begin
       bank_rows[j][p] := POISON_ROWS;
       bank_code[j][p] := 0;
       bank_stale[j][p] := true;
+      bank_old[j][p] := false;
     endfor;
     ref_total[p] := 0;
     ref_rows[p] := 0;
@@ -546,7 +641,6 @@ begin
     undefine ref_base[p];
   endfor;
   bases_valid := false;
-  open := false;
   closed := false;
   taken := 0;
   wait := 0;
@@ -559,11 +653,14 @@ ruleset count: 0..LANES; p0: part_t; p1: part_t; p2: part_t; p3: part_t;
         done: boolean; start: boolean do
   rule "cycle"
     -- rows only while row_ready, row_valid contiguous from lane 0, unused lanes fixed
-    (count = 0 | (phase = ROWS & !closed & taken < MAX_GROUPS)) &
+    (count = 0 | (phase = ROWS & !closed & taken < (since > 1 ? 1 : MAX_GROUPS))) &
     (count > 0 | p0 = 0) & (count > 1 | p1 = 0) &
     (count > 2 | p2 = 0) & (count > 3 | p3 = 0) &
     (!done | (phase = ROWS & (taken > 0 | count > 0))) &
-    (!start | (!open & !pending & !done))
+    (!start | !pending) &
+    -- a drop only once the batch's rows have left the pipeline, and a single
+    -- row group in a batch that follows a drop, to bound the state count
+    (!start | done | phase != ROWS | count = 0 & pipeline_empty())
   ==>
   var part: array [lane_t] of part_t; size: array [lane_t] of size_t;
   begin
