@@ -389,8 +389,8 @@ at least every lane's top and at least the group of every row still in stage
 therefore has n groups, where n - 1 is the highest group that any row has
 written since the last readout or scrub. Every top is cleared as the readout
 ends, and a reset sets every top to 63. The end test compares the counter with
-the eight values separately rather than with their maximum, because a
-maximum of five values would not fit the cycle beside the compare.
+the four tops and the four rows separately rather than with their maximum, to
+keep the maximum out of the cycle.
 
 The rule is sound for three reasons.
 
@@ -411,8 +411,8 @@ The rule is sound for three reasons.
 
 The length follows the highest partition that holds rows (or held them in a
 dropped batch), not the header's partition count, which the engine does not
-see. A batch with P partitions reads out at most ceil(P/4) groups when no
-dropped batch precedes it. For P up to 4 the bases are valid at t+11 instead
+see. A batch with P partitions reads out at most ceil(P/4) groups unless a
+batch dropped since the last readout wrote a higher group. For P up to 4 the bases are valid at t+11 instead
 of t+74, 63 cycles (672 ns) sooner, and for P up to 8 at t+12.
 
 Two simulation assertions check the rule in every testbench that contains
@@ -457,8 +457,8 @@ is set when any total has its overflow bit, when the flag is set, or when the
 final ``run`` exceeds 8,192 words. It is registered with ``bases_valid``, which
 rises after the write of the last group read and falls in the cycle before the
 next batch writes its first base. Stages 8 to 10 take the last group from a
-flag that the readout sets in stage 1 and that travels with the group. A scatter lane must have read its last base
-of a batch by then.
+flag that the readout sets in stage 1 and that travels with the group. A
+scatter lane must have read its last base of a batch by then.
 
 Formal model
 ------------

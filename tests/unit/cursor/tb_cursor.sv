@@ -880,6 +880,25 @@ module tb_cursor;
     drain("dropped partitions again");
     end_case();
 
+    begin_case("model case: a drop with rows in partitions 0 and 1, four drops with no rows, then the same partitions");
+    start_batch("dropped with rows");
+    for (int drop = 1; drop <= 5; drop++) begin
+      int ready_after;
+      if (drop == 1) drop_rows('{0, 1, 1, 0}, "dropped empty", ready_after);
+      else drop_rows('{}, drop == 5 ? "after the empty drops" : "dropped empty", ready_after);
+      if (drop == 4) check_groups(1);
+      // a drop with no rows in flight restarts at once
+      check(ready_after == (drop == 4 ? 10 : drop == 1 ? 8 : 3),
+            $sformatf("row_ready after drop %0d at t+%0d, want t+%0d", drop, ready_after,
+                      drop == 4 ? 10 : drop == 1 ? 8 : 3));
+    end
+    rows.delete();
+    for (int r = 0; r < 16; r++) rows.push_back('{partition: r % 2, size: 1 + r});
+    feed(1'b1);
+    check_groups(1);
+    drain("after the empty drops");
+    end_case();
+
     begin_case("P = 256 with rows in partition 255 only, then P = 4");
     rows.delete();
     for (int r = 0; r < 9; r++) rows.push_back('{partition: 255, size: 1 + below(100)});

@@ -32,8 +32,9 @@ word of the current generation that was written before the last restart.
 
 | Run | Command | Result |
 |---|---|---|
-| cursor bench | `tests/unit/cursor/run.sh` | 60 passed, 0 failed (55 cases before, 5 added) |
-| unit benches | `tests/unit/run_all.sh` | see below |
+| cursor bench | `tests/unit/cursor/run.sh` | 61 passed, 0 failed (55 cases before, 6 added) |
+| unit benches | `tests/unit/run_all.sh` | 13 of 14 benches pass, `front` fails before its build (see below) |
+| planted bugs of the cursor bench | `tests/unit/plant.sh cursor` | faults 5 and 6 caught, 0 survived |
 | lint | `flow/lint.sh` | clean |
 | top level, before | `TOPTB_TREE=<archive of 4f181cc> JOBS=4 tests/top/run_cases.sh` | 42 passed, 3 listed misses, 237 s |
 | top level, after | the same on `d41246b` | 44 passed, `header_only_p256` listed (first summary before the list was updated: `header_only_nulls_p3` passed while listed) |
@@ -47,7 +48,9 @@ batches of 1, 5, 9 and 13, a last group in a higher group than every earlier
 one (ended by `rows_done` and one cycle later), a dropped batch in partitions
 200 to 203 followed by six short batches and a batch on the same
 partitions, six drops in groups 10 to 61 through the scrub and four short
-batches after them, and a batch with rows in partition 255 only. A monitor
+batches after them, the model's case of a drop with rows in partitions 0 and
+1 followed by four drops with no rows, and a batch with rows in partition 255
+only. A monitor
 in the bench derives each readout's length from the rows taken and drops
 seen, and the timing checks of the block entries, `bases_valid` and
 `row_ready` use it.
@@ -141,6 +144,12 @@ and 2,156 ns to 1,342, 1,302, 1,582 and 1,482 ns. `tail_after_drop` and
 `header_only_nulls_p3` left `tests/top/known_misses.txt`.
 
 ## Not checked
+
+- `tests/unit/run_all.sh` fails on the `front` bench, whose expectation
+  script takes every folder of `tests/cases` as a top-level case and stops
+  on `tests/cases/fullrate`, which holds no `ingress.txt`. The script fails
+  before any RTL is read, so it fails the same way at `4f181cc`. The bench
+  is not in this change and was not fixed.
 
 - `rows_120 +seed=17` grew by 27 ns and was not traced. It stays 811 ns
   inside the limit.
