@@ -37,10 +37,11 @@ word of the current generation that was written before the last restart.
 | planted bugs of the cursor bench | `tests/unit/plant.sh cursor` | faults 5 and 6 caught, 0 survived |
 | lint | `flow/lint.sh` | clean |
 | top level, before | `TOPTB_TREE=<archive of 4f181cc> JOBS=4 tests/top/run_cases.sh` | 42 passed, 3 listed misses, 237 s |
-| top level, after | the same on `d41246b` | 44 passed, `header_only_p256` listed (first summary before the list was updated: `header_only_nulls_p3` passed while listed) |
+| top level, after | the same on `d41246b` | 43 passed, 1 failed: `header_only_nulls_p3` passed while still listed |
+| top level, final | `JOBS=4 tests/top/run_cases.sh` at `f28abdd` (RTL of `7f21958`) | 44 passed, `header_only_p256` listed, 138 s, every latency as on `d41246b` |
 | out of context, after | `SEED=1 flow/ooc/cursor.sh`, `SEED=2` | 146.50 and 144.03 MHz, 3,010 LUT4, 267 CCU2C, 2,037 FF, 16 DP16KD |
 | out of context, before | `SEED=1 flow/ooc/cursor.sh` at `4f181cc` | 152.46 MHz, 2,989 LUT4, 231 CCU2C, 2,007 FF |
-| netlist bench | `flow/ooc/cursor_netlist.sh` | see below |
+| netlist bench | `flow/ooc/cursor_netlist.sh` | 61 passed, 0 failed, 16 DP16KD in the netlist |
 | Murphi | `make model` | cursor: 2,997,277 states, 128 s wall, no error; link: see below |
 
 The cursor bench gained these cases: a batch with 256 partitions followed by
