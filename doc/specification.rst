@@ -480,8 +480,10 @@ high. Each row carries its partition (8 bits) and its size (17 bits, a size of
 ``offset_valid`` per lane, and the engine never waits on its consumer.
 ``rows_done`` follows the last group. The engine then rounds each partition's
 total up to 8 bytes, forms the block bases and presents four
-``block_entry_t`` a cycle with their partitions, all 256 within the 64 cycles
-of the prefix sum. It raises ``bases_valid`` with ``oversize`` when the blocks
+``block_entry_t`` a cycle with their partitions, over the groups of its
+readout. The readout ends at the highest group that a row has written since
+the last readout or scrub, so it takes one cycle a group up to that group
+(64 cycles for 256 partitions, "Cursor pipeline", section "Readout length"). It raises ``bases_valid`` with ``oversize`` when the blocks
 need more than 65,536 bytes. The core queues the entries of partitions with
 rows, one queue of 64 for each lane, and writes one a cycle into the egress
 block table of the filling half. The first row group of a batch is taken only

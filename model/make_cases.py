@@ -117,8 +117,8 @@ def tail_after_drop():
     # Short batches with one variable column, each behind a batch dropped for
     # its format byte. The host has credit for the whole of such a batch
     # before the card reads its header and sends it without a pause, so the
-    # readout of 64 groups and the tails that wait for the bases fall after
-    # its last input word.
+    # readout and the tails that wait for the bases fall after its last input
+    # word.
     def batch(sequence, rows, partitions, seed, **extra):
         rng = random.Random(seed)
         pids = [rng.randrange(partitions) for _ in range(rows)]
