@@ -4,9 +4,9 @@ PYTHON ?= python3
 SEED ?= 1
 REGIONS ?= 0
 
-.PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate coverage release clean
+.PHONY: test lint pytest pins unit top synth edges pack mutants model ooc pnr seeds rate coverage release clean
 
-test: lint pytest pins unit top synth pack mutants
+test: lint pytest pins unit top synth edges pack mutants
 
 lint:
 	flow/lint.sh
@@ -26,6 +26,10 @@ top:
 
 synth:
 	scripts/cached build/synth/stamp build/synth/c2r_top.json rtl flow/synth.sh flow/primitives.sv -- flow/synth.sh
+
+# nextpnr does not time the 300 MHz edge clocks, so the netlist must show that they reach no fabric cell
+edges: synth
+	$(PYTHON) flow/check_edge_clocks.py build/synth/c2r_top.json
 
 pack: synth
 	flow/pnr.sh pack

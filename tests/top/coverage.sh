@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # usage: tests/top/coverage.sh [case ...]
 # line coverage of the RTL by the top-level testbench over tests/top/ci_cases.txt,
-# or the cases named; everything is written under build/coverage
+# or the cases named; everything is written under build/coverage, and the run
+# fails below COVERAGE_MINIMUM percent (90)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/coverage
-jobs=${JOBS:-$(( $(nproc) > 12 ? 12 : $(nproc) ))}
+jobs=${JOBS:-4}
 export TMPDIR=/tmp
 
 if [ $# -gt 0 ]; then
@@ -67,6 +68,8 @@ done
 verilator_coverage --write "$out/merged.dat" "$out"/data/*.dat || exit 1
 verilator_coverage --write-info "$out/coverage.info" "$out/merged.dat" || exit 1
 verilator_coverage --annotate "$out/annotated" --annotate-min 1 "$out/merged.dat" > "$out/annotate.log" 2>&1 || exit 1
-python3 "$root/tests/top/coverage_report.py" "$out/coverage.info" "$root/rtl" > "$out/report.txt" || exit 1
+python3 "$root/tests/top/coverage_report.py" --minimum "${COVERAGE_MINIMUM:-90}" \
+  "$out/coverage.info" "$root/rtl" > "$out/report.txt" 2>&1
+status=$?
 cat "$out/report.txt"
-[ "$missing" -eq 0 ]
+[ "$status" -eq 0 ] && [ "$missing" -eq 0 ]
