@@ -4,7 +4,7 @@ PYTHON ?= python3
 SEED ?= 1
 REGIONS ?= 0
 
-.PHONY: test lint pytest pins unit top synth edges pack mutants model ooc pnr seeds rate coverage release clean
+.PHONY: test lint pytest pins unit top synth edges pack mutants model ooc pnr seeds rate coverage gate release clean
 
 test: lint pytest pins unit top synth edges pack mutants
 
@@ -60,6 +60,9 @@ rate:
 
 coverage:
 	tests/top/coverage.sh
+
+gate: synth
+	tests/gate/run.sh
 
 release: test model ooc seeds rate
 	tests/release/run.sh
