@@ -64,7 +64,8 @@ coverage:
 gate: synth
 	tests/gate/run.sh
 
-release: test model ooc seeds rate
+# every full-size check in turn, each one run even when an earlier one fails
+release:
 	tests/release/run.sh
 
 clean:

@@ -1,0 +1,192 @@
+#!/usr/bin/env bash
+# usage: tests/release/run.sh
+# RELEASE_STEPS names the steps to run (default: all), the others are reported
+# not run; RELEASE_SEEDS=reuse reads the reports of an earlier make seeds
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=build/release
+mkdir -p "$out"
+rm -f "$out"/*.log "$out/summary.md"
+export TMPDIR=/tmp
+
+steps=${RELEASE_STEPS:-test synth seeds fullrate gate fourstate coverage model ooc}
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+changed=$(git status --porcelain --untracked-files=no 2>/dev/null | wc -l)
+started_all=$(date +%s)
+
+rows=()
+failures=0
+
+# item, verdict (met or not met), figures, seconds
+row() {
+  rows+=("| $1 | $2 | $3 | $4 |")
+  [ "$2" = met ] || failures=$((failures + 1))
+}
+
+# runs a command into its log and sets status and seconds
+run() {
+  local log=$out/$1.log
+  shift
+  echo "release: $*"
+  local started
+  started=$(date +%s)
+  "$@" > "$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - started ))
+  echo "release: exit $status after $seconds s, log $log"
+}
+
+declare -A labels=(
+  [test]="make test (lint, model tests, pins, unit and top-level benches, synthesis, edge clocks, pack, planted bugs)"
+  [synth]="whole-design synthesis"
+  [seeds]="place and route on four seeds"
+  [fullrate]="full-length rate runs (1.0 GB/s)"
+  [gate]="gate-level smoke test on the synthesized netlist"
+  [fourstate]="four-state run (Icarus), no x on a control output after reset"
+  [coverage]="testbench line coverage of the RTL, at least 90%"
+  [model]="Murphi models"
+  [ooc]="out-of-context runs"
+)
+
+wanted() {
+  case " $steps " in *" $1 "*) return 0 ;; esac
+  row "${labels[$1]}" "not met" "not run (RELEASE_STEPS)" "-"
+  return 1
+}
+
+verdict() { [ "$1" -eq 0 ] && echo met || echo "not met"; }
+
+# lines of a log joined for a table cell
+cell() { grep -E "$1" "$2" 2>/dev/null | sed 's/|/\//g; s/^ *//' | tr -s ' ' | head -"${3:-6}" | paste -sd ';' | sed 's/;/; /g'; }
+
+# CI checks, every part run even after a failure
+if wanted test; then
+  run test make -k -j4 test
+  figures=$(awk '/^[0-9]+ passed in / { print "model tests " $1 " passed" }
+                 /^[0-9]+ benches, / { print "unit " $0 }
+                 top { print "top-level runs " $0; top = 0 }
+                 /listed misses, each with its reason in tests\/top/ { print "top-level " $1 " listed misses"; top = 1 }
+                 /^mutants: [0-9]+ caught/ || /^FAIL/ || /^make: \*\*\*/' "$out/test.log" \
+            | head -10 | paste -sd ';' | sed 's/;/; /g')
+  row "${labels[test]}" \
+    "$(verdict $status)" "${figures:-no summary line}" "$seconds"
+  edges=$(grep -m1 -E '^edge clocks:' "$out/test.log" | sed 's/^edge clocks: //')
+  row "300 MHz edge clocks reach only IOLOGIC and edge clock cells (in place of their timing)" \
+    "$( [ -n "$edges" ] && ! grep -q '^FAIL: edge clock' "$out/test.log" && echo met || echo 'not met')" "${edges:-no result line}" "-"
+fi
+
+if wanted synth; then
+  run synth make synth
+  figures="$(cell ' (LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$' build/synth/utilization.txt 4)"
+  figures="$figures; $(awk '$1 == "total" { print "LUT4 by unit " $2 " against " $3 " estimated, EBR " $4 }' build/synth/units.txt 2>/dev/null)"
+  row "${labels[synth]}" "$(verdict $status)" "$figures" "$seconds"
+fi
+
+# four seeds, each judged by flow/check_timing.py, with a bitstream each
+if wanted seeds; then
+  if [ "${RELEASE_SEEDS:-run}" = reuse ]; then
+    echo "release: make seeds not run, reports of an earlier run read from build/pnr"
+    status=0
+    for seed in 1 2 3 4; do
+      [ "$(cat "build/pnr/seed$seed.status" 2>/dev/null)" = 0 ] || status=1
+    done
+    seconds="(earlier run)"
+  else
+    run seeds make seeds
+  fi
+  packed=0
+  for seed in 1 2 3 4; do
+    timing=build/pnr/seed$seed/timing.txt
+    bitstream=build/pnr/seed$seed/c2r_top.bit
+    if [ ! -s "$timing" ]; then
+      row "place and route, seed $seed" "not met" "no timing report" "-"
+      continue
+    fi
+    clocks=$(awk '$1 ~ /^(core_clk|rx_sclk|tx_sclk|reg_clk|rx_eclk|tx_eclk)$/ && $2 != "->" && NF == 5 {
+                    printf "%s%s %s", sep, $1, ($2 == "(missing)" ? "untimed" : $4 " MHz " $5); sep = ", " }' "$timing")
+    hold=$(grep -m1 -E '^hold: ' "$timing" | sed 's/ after routing//')
+    seed_status=$(cat "build/pnr/seed$seed.status" 2>/dev/null || echo missing)
+    size="no bitstream"
+    if [ -s "$bitstream" ]; then
+      size="bitstream $(stat -c %s "$bitstream") B"
+      packed=$((packed + 1))
+    fi
+    row "place and route, seed $seed$([ "$seed" = 1 ] && echo ' (committed)')" "$( [ "$seed_status" = 0 ] && echo met || echo 'not met')" \
+      "${clocks:-no clock lines}; ${hold:-no hold line}; $size" "-"
+  done
+  row "make seeds: seed 1 and one other meet every clock" "$(verdict $status)" \
+    "core_clk target 93.75 MHz, rx_sclk and tx_sclk 150 MHz; the 300 MHz edge clocks are untimed by nextpnr and stand on the edge clock netlist check" "$seconds"
+  row "bitstreams pack" "$( [ "$packed" -eq 4 ] && echo met || echo 'not met')" "$packed of 4 seeds packed by ecppack" "-"
+fi
+
+# full-length rate runs in Verilator
+if wanted fullrate; then
+  run fullrate make fullrate
+  if grep -q "No rule to make target 'fullrate'" "$out/fullrate.log"; then
+    figures="make has no fullrate target"
+  else
+    figures="$(cell 'GB/s|passed|failed|^FAIL' "$out/fullrate.log" 8)"
+  fi
+  row "${labels[fullrate]}" "$(verdict $status)" "${figures:-no summary line}" "$seconds"
+fi
+
+if wanted gate; then
+  run gate make gate
+  row "${labels[gate]}" "$(verdict $status)" \
+    "$(cell '^build |^pass |^FAIL' "$out/gate.log" 6)" "$seconds"
+fi
+
+if wanted fourstate; then
+  run fourstate make fourstate
+  row "${labels[fourstate]}" "$(verdict $status)" \
+    "$(cell '^build |^pass:|^FAIL|^receiver ' "$out/fourstate.log" 4)" "$seconds"
+fi
+
+if wanted coverage; then
+  run coverage make coverage
+  row "${labels[coverage]}" "$(verdict $status)" \
+    "$(cell '^RTL total|^coverage:|^FAIL|^no coverage data' "$out/coverage.log" 4)" "$seconds"
+fi
+
+if wanted model; then
+  run model make model
+  row "${labels[model]}" "$(verdict $status)" "$(cell '^PASS:|^FAIL' "$out/model.log" 4)" "$seconds"
+fi
+
+# each out-of-context run on its own, so that one miss hides none of the others
+if wanted ooc; then
+  mapfile -t commands < <(make -n ooc 2>/dev/null | grep -v '^make')
+  if [ ${#commands[@]} -eq 0 ]; then
+    row "out-of-context runs" "not met" "make -n ooc lists no command" "-"
+  fi
+  for command in "${commands[@]}"; do
+    name=$(basename "${command%% *}" .sh)
+    run "ooc-$name" bash -c "$command"
+    row "out-of-context: $name" "$(verdict $status)" \
+      "$(cell 'reaches .* MHz|^PASS|^FAIL' "$out/ooc-$name.log" 4)" "$seconds"
+  done
+fi
+
+# the flash image needs both images
+row "flash image with the golden fallback" "not met" \
+  "not built: the key-hash upgrade image does not exist yet, and the flash image packs it with the shipping image" "-"
+
+# summary
+{
+  echo "# Release checks"
+  echo
+  echo "Commit \`$commit\`$([ "$changed" -gt 0 ] && echo ", with changes to $changed tracked files") , run by \`tests/release/run.sh\`" \
+    "in $(( $(date +%s) - started_all )) s. Logs are in \`build/release/\`."
+  echo
+  echo "| Check | Result | Figures | Time (s) |"
+  echo "|---|---|---|---|"
+  printf '%s\n' "${rows[@]}"
+  echo
+  echo "$failures of ${#rows[@]} checks not met."
+} > "$out/summary.md"
+sed -i 's/ , run by/, run by/' "$out/summary.md"
+
+cat "$out/summary.md"
+[ "$failures" -eq 0 ]
