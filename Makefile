@@ -4,7 +4,7 @@ PYTHON ?= python3
 SEED ?= 1
 REGIONS ?= 0
 
-.PHONY: test lint pytest pins unit top synth edges pack mutants model ooc pnr seeds rate coverage gate release clean
+.PHONY: test lint pytest pins unit top synth edges pack mutants model ooc pnr seeds rate coverage gate fourstate release clean
 
 test: lint pytest pins unit top synth edges pack mutants
 
@@ -63,6 +63,9 @@ coverage:
 
 gate: synth
 	tests/gate/run.sh
+
+fourstate: synth
+	tests/gate/fourstate.sh
 
 # every full-size check in turn, each one run even when an earlier one fails
 release:
