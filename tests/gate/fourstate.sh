@@ -38,7 +38,7 @@ echo "build $(( $(date +%s) - started )) s"
 
 # run
 started=$(date +%s)
-timeout "${RUN_SECONDS:-5400}" vvp -n "$out/tb.vvp" +run_us="${RUN_US:-40}" ${FOURSTATE_ARGS:-} > "$out/run.log" 2>&1
+timeout "${RUN_SECONDS:-5400}" vvp -n "$out/tb.vvp" +run_us="${RUN_US:-200}" ${FOURSTATE_ARGS:-} > "$out/run.log" 2>&1
 code=$?
 seconds=$(( $(date +%s) - started ))
 grep -E '^[0-9]+: |^samples |^receiver |^RESULT ' "$out/run.log" | head -40

@@ -27,7 +27,7 @@ module tb_fourstate;
 
   always #20000 ref_clk = !ref_clk;
 
-  int run_us = 40;
+  int run_us = 200;
   int samples = 0;
   int unknowns = 0;
   bit seen [64];
@@ -250,7 +250,7 @@ module tb_fourstate;
       end
 
   initial begin
-    if (!$value$plusargs("run_us=%d", run_us)) run_us = 40;
+    if (!$value$plusargs("run_us=%d", run_us)) run_us = 200;
     #1000000;
     board_rst_n = 1'b1;
     #(longint'(run_us) * 1_000_000);

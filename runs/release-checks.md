@@ -12,7 +12,8 @@ times below are long.
 | edge clock netlist check | `make edges` (in `make test`) | 5 nets, only edge clock and IOLOGIC loads | 2.4 s |
 | gate-level smoke test | `make gate` | 12 of 12 lines of `tests/gate/cases.txt` pass | build 291 s, cases 245 s |
 | gate level, every CI line | `tests/gate/run.sh` with the 42 lines of `ci_cases.txt` | 40 pass, the 2 listed misses fail as in RTL | 343 s |
-| four-state run | `make fourstate` | no x on 44 signals for 40 us, 229,298 samples | build 1,233 s, run 235 s |
+| four-state run, 40 us | `RUN_US=40 make fourstate` | no x on 44 signals, 229,298 samples | build 1,233 s, run 235 s |
+| four-state run, 200 us | `make fourstate` | fails: x on fifo_marker and far_update once the receiver has trained | run 868 s |
 | line coverage | `make coverage` | 97.5% (4,069 of 4,175 line points) | 343 s |
 | CI | `JOBS=4 make -j4 test` | pass | 578 s |
 | seed 1 | `flow/pnr.sh 1` | as run 39, core_clk 67.61 MHz | 61 min |
@@ -120,6 +121,29 @@ codes rely on, and LUT RAM contents start at x, as their INITVAL is
 undefined in the netlist. A read of a block RAM word that the other port
 writes on the same edge returns x.
 
+A run of 40 us ends before the receiver has finished its eye scan (about
+126 us), so the default length is 200 us. In that run the receiver trained at
+131.7 us, and one rx_sclk cycle later fifo_marker and far_update were x:
+
+    131711138: card receiver trained
+    131717806: x on fifo_marker (000000000000000x)
+    131717806: x on far_update (000000000000000x)
+    receiver trained 1, transmitter sees host trained 0
+    samples 1174020, unknowns 336
+    RESULT FAIL fourstate at 201000000 ps
+
+By reading, not confirmed by a run: `receiver_crossing` in `c2r_top.sv` is
+the only `cdc_value` with `destination_rst` tied to 0, so its destination
+registers (`acknowledge`, the request synchronizer, `destination_value`)
+have no reset and no declared initial value. They start at x, the handshake
+never completes, and `rx_next_start` and `rx_card_epoch` stay x, which
+reaches the receiver's `ahead` and `accepted` decisions once frames arrive.
+On the device they start at their configuration value (0), which matches the
+reset value of the core side. The design either gives these registers a
+declared initial value, as `activity_monitor` does, or a reset that
+`link_rx` does not depend on. Until then `make fourstate` fails, and the
+release reports it not met.
+
 The run was seen to fail on a copy of the RTL in which the reset of the
 `link_tx` state register was removed, synthesized with `flow/synth.sh`:
 
@@ -176,7 +200,8 @@ seed 1 run above, which gave the figures of run 39 (`runs/pnr-38.md`):
 - The block RAM model follows Yosys's data layout. Whether the device puts the
   lower half of a 36-bit read on DOA or DOB is still open, so the gate-level
   run cannot settle it.
-- The four-state run lasts 40 us, which is less than one eye scan of the
-  receiver (about 126 us), so the receiver never trains and no batch or
-  egress frame is checked. The egress sends training bursts and idle frames.
+- The four-state run sends no batch, and the bench does not decode the
+  card's lanes, so the egress never leaves training and no data frame is
+  checked. Its 200 us default was run only from the build made for 40 us
+  (the length is a plusarg).
 - `make rate` fails at once: `model/rate.py` requires a subcommand.
