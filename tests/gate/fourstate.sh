@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: tests/gate/fourstate.sh [netlist.json]
-# short Icarus run of the synthesized netlist with every flip-flop starting at x,
+# short Icarus run of the synthesized netlist with its flip-flops starting at x,
 # which fails on any x on a control output once the board reset has ended;
 # RUN_US sets its length in microseconds, FOURSTATE_ARGS adds plusargs (+trace)
 set -uo pipefail

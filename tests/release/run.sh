@@ -135,7 +135,7 @@ fi
 if wanted gate; then
   run gate make gate
   row "${labels[gate]}" "$(verdict $status)" \
-    "$(cell '^build |^pass |^FAIL' "$out/gate.log" 6)" "$seconds"
+    "$(cell '^build |^FAIL|^wall time|passed, [0-9]+ failed' "$out/gate.log" 6)" "$seconds"
 fi
 
 if wanted fourstate; then

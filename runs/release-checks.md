@@ -178,17 +178,30 @@ line with a non-numeric count.
 `make release` runs `tests/release/run.sh`, which runs `make -k -j4 test`,
 `make synth`, `make seeds`, `make fullrate`, `make gate`, `make fourstate`,
 `make coverage`, `make model` and each command of `make -n ooc` in turn and
-writes `build/release/summary.md`. It was run only in part:
+writes `build/release/summary.md`. A step left out by `RELEASE_STEPS` is
+reported not met. It was run only in part, twice.
+
 `RELEASE_STEPS="synth seeds" RELEASE_SEEDS=reuse` read the reports of the
 seed 1 run above, which gave the figures of run 39 (`runs/pnr-38.md`):
 
     | place and route, seed 1 (committed) | not met | reg_clk 122.97 MHz PASS, core_clk 67.61 MHz FAIL, rx_eclk untimed, rx_sclk 159.46 MHz PASS, tx_eclk untimed, tx_sclk 150.40 MHz PASS; hold: 0 violations; bitstream 1605351 B | - |
 
+`RELEASE_STEPS="fullrate gate fourstate coverage model"` at `68f10b1` took
+1,708 s. The four-state run still had its 40 us default there.
+
+| Check | Result | Time (s) |
+|---|---|---|
+| full-length rate runs | not met, make has no fullrate target | 0 |
+| gate-level smoke test | met, 12 passed (cached build) | 159 |
+| four-state run, 40 us | met, 229,298 samples | 1,136 |
+| line coverage | met, 97.5% | 213 |
+| Murphi models | met, cursor 1,145,727 states in 58 s, link 3,440,393 states in 122 s | 200 |
+| flash image | not met, not built | - |
+
 ## Not done or not checked
 
 - `make seeds` with four seeds, `make fullrate` (its target does not exist in
-  this tree), `make model`, `make ooc` and a whole `make release` were not
-  run.
+  this tree), `make ooc` and a whole `make release` were not run.
 - `flow/check_timing.py` still fails every seed on `rx_eclk` and `tx_eclk`,
   which have no clock in the report, so `make seeds` cannot pass as it
   stands, even with core_clk met. Its tx edge clock pattern
