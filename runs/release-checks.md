@@ -14,6 +14,7 @@ times below are long.
 | gate level, every CI line | `tests/gate/run.sh` with the 42 lines of `ci_cases.txt` | 40 pass, the 2 listed misses fail as in RTL | 343 s |
 | four-state run, 40 us | `RUN_US=40 make fourstate` | no x on 44 signals, 229,298 samples | build 1,233 s, run 235 s |
 | four-state run, 200 us | `make fourstate` | fails: x on fifo_marker and far_update once the receiver has trained | run 868 s |
+| four-state run, 200 us, receiver_crossing kept | by hand | no x, 1,174,020 samples | about 20 min |
 | line coverage | `make coverage` | 97.5% (4,069 of 4,175 line points) | 343 s |
 | CI | `JOBS=4 make -j4 test` | pass | 578 s |
 | seed 1 | `flow/pnr.sh 1` | as run 39, core_clk 67.61 MHz | 61 min |
@@ -132,17 +133,17 @@ A run of 40 us ends before the receiver has finished its eye scan (about
     samples 1174020, unknowns 336
     RESULT FAIL fourstate at 201000000 ps
 
-By reading, not confirmed by a run: `receiver_crossing` in `c2r_top.sv` is
-the only `cdc_value` with `destination_rst` tied to 0, so its destination
-registers (`acknowledge`, the request synchronizer, `destination_value`)
-have no reset and no declared initial value. They start at x, the handshake
-never completes, and `rx_next_start` and `rx_card_epoch` stay x, which
-reaches the receiver's `ahead` and `accepted` decisions once frames arrive.
-On the device they start at their configuration value (0), which matches the
-reset value of the core side. The design either gives these registers a
-declared initial value, as `activity_monitor` does, or a reset that
-`link_rx` does not depend on. Until then `make fourstate` fails, and the
-release reports it not met.
+The cause is `receiver_crossing` in `c2r_top.sv`, the only `cdc_value` with
+`destination_rst` tied to 0. Its destination registers (`acknowledge`, the
+request synchronizer and `destination_value`, 23 flip-flops) have neither a
+reset nor a declared initial value, so they start at x, the handshake never
+completes, and `rx_next_start` and `rx_card_epoch` stay x until frames reach
+the receiver's decisions. A run of the same build in which only these 23
+flip-flops kept their configuration value passed for 200 us (1,174,020
+samples, no x). On the device they start at 0, the reset value of the core
+side. The fix belongs in the RTL, with a declared initial value as in
+`activity_monitor` or a reset that `link_rx` does not depend on. Until then
+`make fourstate` fails, and the release reports it not met.
 
 The run was seen to fail on a copy of the RTL in which the reset of the
 `link_tx` state register was removed, synthesized with `flow/synth.sh`:
