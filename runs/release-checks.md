@@ -1,6 +1,6 @@
 # Release checks: edge clocks, gate level, four-state, coverage
 
-The release checks were built and run at commits `0996a9b` to `68f10b1`,
+The release checks were built and run at commits `0996a9b` to `faeae2a`,
 where the RTL is that of `afe55e5`. Every run used `build/synth/c2r_top.json`
 from `make synth` (39,270 LUT4, 26,901 TRELLIS_FF, 176 DP16KD, 6 MULT18X18D,
 4,211 CCU2C, 748 TRELLIS_DPR16X4). The machine was shared with other place
