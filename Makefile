@@ -4,9 +4,9 @@ PYTHON ?= python3
 SEED ?= 1
 REGIONS ?= 0
 
-.PHONY: test lint pytest pins unit top synth pack mutants model ooc pnr seeds rate fullrate coverage release clean
+.PHONY: test lint pytest pins unit top synth edges pack mutants model ooc pnr seeds rate fullrate coverage gate fourstate release clean
 
-test: lint pytest pins unit top synth pack mutants
+test: lint pytest pins unit top synth edges pack mutants
 
 lint:
 	flow/lint.sh
@@ -27,6 +27,10 @@ top:
 
 synth:
 	scripts/cached build/synth/stamp build/synth/c2r_top.json rtl flow/synth.sh flow/primitives.sv -- flow/synth.sh
+
+# nextpnr does not time the 300 MHz edge clocks, so the netlist must show that they reach no fabric cell
+edges: synth
+	$(PYTHON) flow/check_edge_clocks.py build/synth/c2r_top.json
 
 pack: synth
 	flow/pnr.sh pack
@@ -61,7 +65,14 @@ fullrate:
 coverage:
 	tests/top/coverage.sh
 
-release: test model ooc seeds rate
+gate: synth
+	tests/gate/run.sh
+
+fourstate: synth
+	tests/gate/fourstate.sh
+
+# every full-size check in turn, each one run even when an earlier one fails
+release:
 	tests/release/run.sh
 
 clean:
