@@ -15,9 +15,18 @@ module cdc_value #(
 
   logic [WIDTH-1:0] held;
   logic             request;
-  logic             acknowledge;
   logic             acknowledge_sync;
   logic             request_sync;
+
+  // A destination whose reset is tied off (the receiver's, which must keep
+  // its value across rx resets) starts from these power-up values.
+  logic             acknowledge;
+
+  initial begin
+    destination_value  = '0;
+    destination_update = 1'b0;
+    acknowledge        = 1'b0;
+  end
 
   // source side
   always_ff @(posedge source_clk)
