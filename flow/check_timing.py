@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
+import subprocess
 import sys
 
 # clock targets in MHz, each found by a pattern on nextpnr's clock net name
@@ -13,6 +15,9 @@ CLOCKS = {
     "tx_eclk": (300.0, r"^tx_gear\.bank3_eclk$"),
     "tx_sclk": (150.0, r"^tx_sclk$"),
 }
+
+# clocks that nextpnr does not time, passed by the netlist check instead
+EDGE_CLOCKS = ("rx_eclk", "tx_eclk")
 
 # clock pairs of the crossing table, each bounded by the shorter period.
 # reg_clk reaches tx_sclk only through the soft reset's reset_sync, and
@@ -29,6 +34,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("log")
+    parser.add_argument("--edges", metavar="NETLIST",
+                        help="synthesized netlist for the edge clock check, which stands in for their timing")
     args = parser.parse_args()
 
     failures = []
@@ -46,6 +53,20 @@ def main():
     names = {}
     print(f"{'clock':10} {'net':28} {'target':>8} {'achieved':>9}")
     for clock, (target, pattern) in CLOCKS.items():
+        # nextpnr does not time the edge clocks, so they pass only on a netlist
+        # that shows them reaching edge clock and IOLOGIC cells alone
+        if clock in EDGE_CLOCKS:
+            if args.edges is None:
+                failures.append(f"{clock}: not timed by nextpnr and no netlist given for the edge clock check")
+                print(f"{clock:10} {'(untimed)':28} {target:8.2f} {'-':>9}  FAIL")
+                continue
+            checked = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "check_edge_clocks.py"), args.edges],
+                                     capture_output=True, text=True)
+            verdict = "PASS" if checked.returncode == 0 else "FAIL"
+            if verdict == "FAIL":
+                failures.append(f"{clock}: edge clock netlist check failed: {checked.stdout.strip().splitlines()[-1:] or checked.stderr.strip()}")
+            print(f"{clock:10} {'(netlist check)':28} {target:8.2f} {'-':>9}  {verdict}")
+            continue
         # nextpnr names a clock after its global buffer net
         nets = [net for net in report["fmax"] if re.search(pattern, net.removeprefix("$glbnet$"))]
         if len(nets) != 1:

@@ -54,7 +54,7 @@ python3 flow/placement_map.py "$out/cells.csv" "$out/placement.svg" "seed $mode"
 
 # timing, then the bitstream, which is packed even when timing fails
 status=0
-python3 flow/check_timing.py "$out/report.json" "$out/pnr.log" > "$out/timing.txt" || status=$?
+python3 flow/check_timing.py --edges "$netlist" "$out/report.json" "$out/pnr.log" > "$out/timing.txt" || status=$?
 cat "$out/timing.txt"
 ecppack --compress "$out/c2r_top.config" "$out/c2r_top.bit"
 exit $status
