@@ -20,9 +20,8 @@ module tb_staging;
   logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
   logic [8:0]       read_error_word [BANKS];
 
-  /* verilator lint_off UNUSEDSIGNAL */
   logic set_done;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic crossbar_hold;
 
   initial clk = 1'b0;
   always #5 clk = !clk;
@@ -30,7 +29,7 @@ module tb_staging;
   staging_memory dut (
     .clk, .rst,
     .fill_half, .chunk, .crossbar_ready, .crossbar_idle,
-    .crossbar_hold (1'b0), .set_done,
+    .crossbar_hold, .set_done,
     .bank_read, .bank_data,
     .sweep_start, .sweep_half, .sweep_top, .sweep_busy,
     .read_error, .read_error_uncorrectable, .read_error_half, .read_error_word
@@ -86,6 +85,19 @@ module tb_staging;
   int cycle;
   always @(posedge clk) cycle = cycle + 1;
 
+  // writes owed by each set taken, by bank in take order
+  typedef struct {
+    int   word;
+    logic half;
+    int   set;
+  } owed_t;
+
+  owed_t owed [BANKS][$];
+  int    set_writes_left [$];
+  int    set_last_write [$];
+  int    set_done_cycle [$];
+  int    sets_done, early_set_done;
+
   // bank write monitor
   int writes_seen, full_writes_seen, stray_writes;
   int writes_to_bank [BANKS];
@@ -109,6 +121,13 @@ module tb_staging;
             $display("note: bank %0d write half %0d word %0d (staging word %0d) mask %h data %h not in the reference",
                      b, write.half, write.word, w, write.mask, write.data);
         end
+        for (int n = 0; n < owed[b].size(); n++)
+          if (owed[b][n].word == w && owed[b][n].half == write.half) begin
+            set_writes_left[owed[b][n].set]--;
+            set_last_write[owed[b][n].set] = cycle;
+            owed[b].delete(n);
+            break;
+          end
         writes_seen++;
         writes_to_bank[b]++;
         if (write.mask == 8'hFF) full_writes_seen++;
@@ -152,6 +171,14 @@ module tb_staging;
   int expected_to_bank [BANKS];
   int sets_taken, ready_low_cycles, take_cycle;
 
+  // set_done belongs to the oldest set not yet done
+  always @(negedge clk)
+    if (!rst && set_done) begin
+      if (sets_done >= sets_taken) early_set_done++;
+      else set_done_cycle[sets_done] = cycle;
+      sets_done++;
+    end
+
   task automatic reset_counts();
     writes_seen = 0;
     full_writes_seen = 0;
@@ -164,7 +191,13 @@ module tb_staging;
     for (int b = 0; b < BANKS; b++) begin
       writes_to_bank[b] = 0;
       expected_to_bank[b] = 0;
+      owed[b].delete();
     end
+    set_writes_left.delete();
+    set_last_write.delete();
+    set_done_cycle.delete();
+    sets_done = 0;
+    early_set_done = 0;
   endtask
 
   function automatic bit any_valid(input set_t set);
@@ -197,7 +230,11 @@ module tb_staging;
       end
     end
     expected_writes += words.size();
+    set_writes_left.push_back(words.size());
+    set_last_write.push_back(-1);
+    set_done_cycle.push_back(-1);
     foreach (words[j]) begin
+      owed[map_bank(words[j])].push_back('{words[j], half, sets_taken});
       expected_to_bank[map_bank(words[j])]++;
       if (masks[j] == 8'hFF) expected_full_writes++;
     end
@@ -246,6 +283,25 @@ module tb_staging;
     for (int b = 0; b < BANKS; b++)
       check(writes_to_bank[b] == expected_to_bank[b],
             $sformatf("%s: bank %0d took %0d writes, the map gives %0d", what, b, writes_to_bank[b], expected_to_bank[b]));
+    check_set_done(what);
+  endtask
+
+  // The write watermark moves a set's rows to landed 4 cycles after its
+  // set_done, so every write of the set must be at its bank's head by the
+  // cycle after set_done: bytes land a cycle later and check bits three.
+  task automatic check_set_done(input string what);
+    int late;
+    late = 0;
+    check(early_set_done == 0, $sformatf("%s: %0d set_done pulses with no set outstanding", what, early_set_done));
+    check(sets_done == sets_taken, $sformatf("%s: %0d set_done pulses for %0d sets", what, sets_done, sets_taken));
+    foreach (set_done_cycle[k])
+      if (set_done_cycle[k] < 0 || set_writes_left[k] != 0 || set_last_write[k] > set_done_cycle[k] + 1) begin
+        late++;
+        if (late <= 4)
+          check(1'b0, $sformatf("%s: set %0d done in cycle %0d, its last bank write in cycle %0d, %0d writes left",
+                                what, k, set_done_cycle[k], set_last_write[k], set_writes_left[k]));
+      end
+    check(late == 0, $sformatf("%s: %0d sets done before their writes reached the banks", what, late));
   endtask
 
   // read a whole half as the egress does, words w and w+1 (w even) in one cycle
@@ -423,6 +479,7 @@ module tb_staging;
   endtask
 
   task automatic idle_inputs();
+    crossbar_hold = 1'b0;
     for (int i = 0; i < LANES; i++) chunk[i] = '0;
     for (int b = 0; b < BANKS; b++) bank_read[b] = '0;
     sweep_start = 1'b0;
@@ -839,6 +896,188 @@ module tb_staging;
       end
     end_case();
 
+    begin_case("one word written by consecutive sets with 1 to 4 words of its bank each, under holds");
+    reset_counts();
+    plan.delete();
+    begin
+      int same [$];
+      words_of_bank(6, same);
+      // set n of group k writes byte n of the first k words of the group, so
+      // the writes of one word reach the bank k cycles apart
+      for (int k = 1; k <= 4; k++)
+        for (int n = 0; n < 8; n++) begin
+          set_t set;
+          set = '0;
+          for (int i = 0; i < k; i++) set[i] = make_chunk(8 * same[60 + 4 * k + i] + n, 1);
+          plan.push_back(set);
+        end
+    end
+    fork
+      run_plan(plan);
+      repeat (12) begin
+        repeat (5) @(negedge clk);
+        crossbar_hold = 1'b1;
+        repeat (3) @(negedge clk);
+        crossbar_hold = 1'b0;
+      end
+    join
+    crossbar_hold = 1'b0;
+    settle("one word over sets");
+    for (int k = 1; k <= 4; k++) begin
+      int same [$];
+      logic [63:0] data;
+      logic [71:0] word;
+      words_of_bank(6, same);
+      data = image_word(fill_half, same[60 + 4 * k]);
+      word = stored(6, fill_half, same[60 + 4 * k]);
+      check(word == {reference_check(data), data},
+            $sformatf("%0d words a set: stored %h, want %h", k, word, {reference_check(data), data}));
+    end
+    readback(fill_half, "one word over sets");
+    end_case();
+
+    begin_case("egress reads of the filling half under the hold while writes of two conflicting banks wait");
+    reset_counts();
+    error_events.delete();
+    plan.delete();
+    begin
+      int in_six [$], in_twelve [$];
+      int set_words [$][$];
+      int sets_read, reads, bad_reads;
+      words_of_bank(6, in_six);
+      words_of_bank(12, in_twelve);
+      // every set puts two partial words into each of banks 6 and 12
+      for (int n = 0; n < 96; n++) begin
+        set_t set;
+        int words [$];
+        set[0] = make_chunk(8 * in_six[2 * n] + 2, 4);
+        set[1] = make_chunk(8 * in_six[2 * n + 1] + 2, 4);
+        set[2] = make_chunk(8 * in_twelve[2 * n] + 1, 3);
+        set[3] = make_chunk(8 * in_twelve[2 * n + 1] + 1, 3);
+        words = '{in_six[2 * n], in_six[2 * n + 1], in_twelve[2 * n], in_twelve[2 * n + 1]};
+        set_words.push_back(words);
+        plan.push_back(set);
+      end
+      sets_read = 0;
+      reads = 0;
+      bad_reads = 0;
+      fork
+        run_plan(plan);
+        // The egress follows the sets: a set's words are read once the
+        // watermark would count them, 4 cycles after its set_done, and only
+        // in cycles that the hold 3 and 5 cycles before allows.
+        while (sets_read < 96) begin
+          int ready;
+          ready = 0;
+          while (sets_read + ready < sets_done && sets_read + ready < set_done_cycle.size() &&
+                 set_done_cycle[sets_read + ready] >= 0 && set_done_cycle[sets_read + ready] + 4 < cycle)
+            ready++;
+          if (ready < 4 && !(sets_read + ready == 96 && ready != 0)) begin
+            @(negedge clk);
+            continue;
+          end
+          crossbar_hold = 1'b1;
+          repeat (5) @(negedge clk);
+          for (int n = sets_read; n < sets_read + ready && n < sets_read + 6; n++)
+            for (int j = 0; j < 4; j++) begin
+              logic [3:0] b;
+              logic [63:0] want;
+              int w;
+              w = set_words[n][j];
+              b = map_bank(w);
+              want = image_word(fill_half, w);
+              for (int x = 0; x < BANKS; x++) captured[x].delete();
+              bank_read[b] = '{valid: 1'b1, half: fill_half, word: 9'(w >> 4)};
+              @(negedge clk);
+              bank_read[b] = '0;
+              repeat (6) @(negedge clk);
+              reads++;
+              if (captured[b].size() != 1 || captured[b][0].data != want || captured[b][0].corrected ||
+                  captured[b][0].uncorrectable) begin
+                bad_reads++;
+                if (bad_reads <= 4)
+                  check(1'b0, $sformatf("followed read of word %0d of set %0d gave %h, want %h", w, n,
+                                        captured[b].size() == 0 ? 64'h0 : captured[b][0].data, want));
+              end
+              for (int l = 0; l < 8; l++) begin
+                image[fill_half][8*w + l] = 8'h00;
+                written[fill_half][8*w + l] = 1'b0;
+              end
+            end
+          sets_read += ready < 6 ? ready : 6;
+          crossbar_hold = 1'b0;
+          repeat (3) @(negedge clk);
+        end
+      join
+      crossbar_hold = 1'b0;
+      check(reads == 4 * 96 && bad_reads == 0, $sformatf("%0d of %0d followed reads differ", bad_reads, reads));
+      check(error_events.size() == 0, $sformatf("%0d error events on followed reads", error_events.size()));
+    end
+    settle("followed reads");
+    readback(fill_half, "followed half after its reads");
+    end_case();
+
+    begin_case("sweep of a dropped half once crossbar_idle has settled, conflicting writes waiting at the drop");
+    reset_counts();
+    plan.delete();
+    begin
+      int same [$];
+      int idle_run, writes_at_idle;
+      words_of_bank(9, same);
+      for (int n = 0; n < 40; n++) begin
+        set_t set;
+        for (int i = 0; i < LANES; i++) set[i] = make_chunk(8 * same[4 * n + i] + 3, 4);
+        plan.push_back(set);
+      end
+      fork
+        run_plan(plan);
+        repeat (6) begin
+          repeat (7) @(negedge clk);
+          crossbar_hold = 1'b1;
+          repeat (4) @(negedge clk);
+          crossbar_hold = 1'b0;
+        end
+      join
+      // Batch control releases a dropped half after 4 idle cycles. The hold
+      // of an egress that follows the other half keeps the last writes
+      // waiting once every set has left the centre, and crossbar_idle must
+      // stay low meanwhile.
+      repeat (8) @(negedge clk);
+      check(!crossbar_idle, "bank 9 writes drained before the hold");
+      crossbar_hold = 1'b1;
+      idle_run = 0;
+      for (int c = 0; c < 24 && idle_run < 4; c++) begin
+        @(negedge clk);
+        idle_run = crossbar_idle ? idle_run + 1 : 0;
+      end
+      check(idle_run < 4, "crossbar_idle settled under the hold with the dropped batch's writes waiting");
+      crossbar_hold = 1'b0;
+      while (idle_run < 4) begin
+        @(negedge clk);
+        idle_run = crossbar_idle ? idle_run + 1 : 0;
+      end
+      writes_at_idle = writes_seen;
+      sweep_half = fill_half;
+      sweep_top = 9'd511;
+      sweep_start = 1'b1;
+      @(negedge clk);
+      sweep_start = 1'b0;
+      @(negedge clk);
+      check(sweep_busy == '1, "sweep_busy low after sweep_start");
+      wait_sweep("dropped half");
+      check(writes_seen == writes_at_idle, $sformatf("%0d bank writes after crossbar_idle settled",
+                                                     writes_seen - writes_at_idle));
+      check(writes_at_idle == expected_writes, $sformatf("%0d of %0d writes before crossbar_idle settled",
+                                                         writes_at_idle, expected_writes));
+      for (int a = 0; a < 65536; a++) begin
+        image[fill_half][a] = 8'h00;
+        written[fill_half][a] = 1'b0;
+      end
+    end
+    check_set_done("dropped half");
+    readback(fill_half, "swept dropped half");
+    end_case();
+
     begin_case("random fill of a whole half, shuffled chunks");
     reset_counts();
     plan.delete();
@@ -993,6 +1232,50 @@ module tb_staging;
     check(writes_seen == 0, $sformatf("%0d bank writes after the reset", writes_seen));
     readback(1'b0, "half 0 after reset");
     readback(1'b1, "half 1 after reset");
+    end_case();
+
+    begin_case("reset while the hold keeps conflicting writes waiting");
+    reset_counts();
+    plan.delete();
+    begin
+      int same [$];
+      int presented;
+      words_of_bank(3, same);
+      for (int n = 0; n < 60; n++) begin
+        set_t set;
+        for (int i = 0; i < LANES; i++) set[i] = make_chunk(8 * same[4 * n + i] + 5, 3);
+        plan.push_back(set);
+      end
+      // sets are offered for 40 cycles, the last 16 of them under the hold
+      presented = 0;
+      for (int c = 0; c < 40; c++) begin
+        for (int i = 0; i < LANES; i++) chunk[i] = plan[presented][i];
+        if (c == 24) crossbar_hold = 1'b1;
+        if (crossbar_ready) begin
+          @(negedge clk);
+          account(plan[presented], fill_half);
+          sets_taken++;
+          presented++;
+        end else begin
+          @(negedge clk);
+        end
+      end
+      check(presented > 4, $sformatf("only %0d sets taken before the reset", presented));
+    end
+    rst = 1'b1;
+    idle_inputs();
+    @(negedge clk);
+    crossbar_hold = 1'b0;
+    repeat (3) @(negedge clk);
+    clear_reference();
+    reset_counts();
+    rst = 1'b0;
+    @(negedge clk);
+    wait_sweep("reset under hold");
+    check(writes_seen == 0, $sformatf("%0d bank writes after the reset", writes_seen));
+    check(sets_done == 0 && early_set_done == 0, $sformatf("%0d set_done pulses after the reset", sets_done));
+    readback(1'b0, "half 0 after reset under hold");
+    readback(1'b1, "half 1 after reset under hold");
     end_case();
 
     begin_case("a set in the first cycle after the sweep that follows reset");
