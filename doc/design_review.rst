@@ -993,3 +993,168 @@ their target. Where no test exists yet, the cell says so.
        (``6097f8a``, ``14c3a95``), oversize_65537, oversize_81920,
        tx_reset_mid_drain, table_queue_overlap, the ``batch_control``
        assertions
+   * - 62
+     - Per-bank write queues (``d571aa2``, RTL ``0d3cd2d``). Figures that
+       verification reads are left as they were before the queues. The
+       staging memory's latency table gives 4 cycles from a chunk taken with
+       no queue wait to its bank write, where the queues give 6, and the
+       staging bench on the queue branch now checks 6. The usage rule for
+       reads of a filling half counts centre issues in cycles t-2 and t-4
+       where pops now count. The crossbar section still says that the centre
+       issues one write per bank a cycle into a head register and that a
+       set's writes are in the block RAM from the sixth cycle after its last
+       issue. The egress chapter still says that ``set_done`` follows the
+       centre's last issue by a cycle and that the writes land at the end of
+       the fifth cycle after that issue. The latency case of
+       ``tests/unit/staging`` as written from the table fails on ``0d3cd2d``
+       with a bank write 6 cycles after the take.
+     - low
+     - The latency table gives 6 cycles with empty queues and one more for
+       every entry ahead, the usage rule counts pops, and the crossbar
+       section and the egress chapter give ``set_done`` two cycles after the
+       last pop p, the writes in the RAM at the end of p+5 and the
+       watermark's landed pointers at the end of p+6.
+     - ``tests/unit/staging`` (latencies)
+   * - 63
+     - Per-bank write queues. The plan finds the oldest set complete when no
+       owner, push register or queue head carries its number, with no term
+       for a set being outstanding. Read as written, a set S that enters an
+       empty centre in cycle e is found complete in e, ``set_done`` rises in
+       e+1 and the watermark counts S as landed at the end of e+5, while its
+       bytes are written at the end of e+6 and its check bits at the end of
+       e+8. A followed batch could then be read and cleared before its
+       write. With no set outstanding the rule also finds a set complete in
+       every cycle. ``0d3cd2d`` tests the oldest set only while
+       ``newest != oldest``, with ``newest`` moved on the edge after the set
+       enters, so the RTL has no fault.
+     - low
+     - The staging memory chapter states that the oldest set is tested only
+       while a set is outstanding, counted from the cycle after it enters
+       the centre.
+     - ``tests/unit/staging`` (every case checks that each set's writes are
+       at their banks by the cycle after its ``set_done`` and that no
+       ``set_done`` comes with no set outstanding)
+   * - 64
+     - Per-bank write queues. The plan adds about 6,700 LUT4 and expects the
+       crossbar with the banks at about 20,600 by unit. The second write of
+       each bank is a second select of word, mask and byte sources from 8
+       parts for every bank, about 2,000 LUT4 against the 1,100 planned.
+       ``0591b00`` synthesizes the crossbar with the banks to 18,457 LUT4 and
+       832 DPR16X4 (21,785 with DPR16X4 as four, 7,887 added). The design
+       then counts about 58,600 LUT4 by unit against the estimate of 51,000,
+       which it met before.
+     - low
+     - The chapter and the size item of the README carry the synthesized
+       figure, and the estimate is listed as exceeded. The design keeps its
+       queues.
+     - ``make synth`` with ``flow/unit_sizes.py`` at the merge
+   * - 65
+     - Per-bank write queues, a full queue. A set taken in cycle t is judged
+       on the counts of t-1, which miss the writes issued in t-2, t-1 and t,
+       at most 6 a bank, and the set adds its own. The plan's bound of
+       18 + 6 + 8 = 32 holds. The bank map has exactly two pairs of
+       neighbouring words in one bank per half (w mod 256 = 127), so a set
+       puts at most 6 words into one bank and 30 entries are reachable.
+     - none
+     - None needed.
+     - the crossbar's overflow assertion, ``tests/unit/staging`` (conflicts
+       on one bank, two words a bank in every set)
+   * - 66
+     - Per-bank write queues, the set numbers and the lane data ring. A set
+       enters only if at most 13 were outstanding the cycle before, so at
+       most 15 are outstanding and a 4-bit number names one set. A ring
+       entry is rewritten only by the set 16 numbers later, which enters at
+       the earliest two cycles after the old set's ``set_done``, after the
+       old set's last pop has read the ring.
+     - none
+     - None needed.
+     - the crossbar's set number assertion, ``tests/unit/staging``
+   * - 67
+     - Per-bank write queues, one bank hot for a whole batch. With fixed row
+       widths the map never sends every wide field to one bank. With
+       variable tails the host can place each row's int64 field in bank b,
+       one word in every 16, so each set puts at most two words into bank b.
+       The queue then fills to 18, the global room stops every set, and the
+       batch runs at one write a cycle in bank b, as when the centre held
+       the set. A queue with one write a set never holds more than the 15
+       outstanding sets.
+     - none
+     - None needed. The rate cost of such a batch is the bank's and is not
+       added by the queues.
+     - ``tests/unit/staging`` (conflicts on one bank)
+   * - 68
+     - Per-bank write queues, a set with two words in one bank, two of its
+       parts in one word. The parts merge into their owner and take its
+       slot, the two owners are pushed in one cycle into neighbouring slots
+       of the even and odd RAMs, and the set leaves the centre in one cycle.
+     - none
+     - None needed.
+     - the crossbar's slot assertions, ``tests/unit/staging`` (four chunks
+       merged into one word, two words a bank in every set)
+   * - 69
+     - Per-bank write queues, writes to one word from successive sets. The
+       writes of one word go to one queue, sets push in the order they were
+       taken and each queue pops in push order, so they reach the bank in
+       set order. A queued write has touched neither the RAM nor the bank's
+       pipeline, so no forwarding match can miss it, and when it arrives it
+       takes the check bits of the RAM or of the newest matching stage.
+     - none
+     - None needed.
+     - the crossbar's order assertion, ``tests/unit/staging`` (one word
+       written by successive sets with 1 to 4 words of its bank each, under
+       holds)
+   * - 70
+     - Per-bank write queues, ``set_done`` and the write watermark.
+       ``set_done`` rises two cycles after a set's last pop p, its bytes are
+       written at the end of p+3 and its check bits at the end of p+5, and
+       the watermark's landed pointers move at the end of p+6. Up to 17 sets
+       lie between a take and its ``set_done``, within the watermark's set
+       queue of 32 and its end queues of 32 rows a lane.
+     - none
+     - None needed.
+     - ``tests/unit/staging`` (every case), header_only_p1, header_only_p2,
+       header_only_late_p2
+   * - 71
+     - Per-bank write queues, a followed batch read under the egress hold.
+       The stall stops the pops, and a pop loads the port register as an
+       issue did, so a read in cycle t meets no write when no queue popped
+       in t-2 and t-4, which the builder's hold already gives. The builder
+       reads only below the watermark, whose sets have popped.
+     - none
+     - None needed.
+     - ``tests/unit/staging`` (egress reads of the filling half under the
+       hold while writes of two banks wait), header_only_p1
+   * - 72
+     - Per-bank write queues, ``crossbar_idle``, the seal and a dropped
+       batch. ``crossbar_idle`` is low while a set is outstanding, and the
+       port, head and bank pipeline cover the cycles after the last pop.
+       A seal, an end notice and the release of a dropped half wait for 4
+       idle cycles, so no queued write lands after ``sweep_start``, also
+       when the hold of a batch followed in the other half keeps the dropped
+       batch's writes queued.
+     - none
+     - None needed.
+     - ``tests/unit/staging`` (sweep of a dropped half once
+       ``crossbar_idle`` has settled), written_drops_in_a_row,
+       malformed_each
+   * - 73
+     - Per-bank write queues, a core reset with full queues. Counts, slots,
+       set numbers, push and port registers are reset, and the entry RAMs
+       and rings are read only behind a nonzero count, so no write reaches
+       a bank after the reset.
+     - none
+     - None needed.
+     - ``tests/unit/staging`` (reset while the hold keeps writes waiting,
+       reset in mid-traffic), core_reset_mid_batch
+   * - 74
+     - Per-bank write queues, first-block latency. A write reaches its bank
+       two cycles later, so ``crossbar_idle`` and a seal decided by the last
+       write come two cycles later, and ``set_done`` three. At ``0d3cd2d``
+       bases_before_grant leaves its first block at 1,982 ns (1,975 ns on
+       ``fc654a4``), and at 1,985 ns at worst over 26 drift and seed
+       variants (1,978 ns). malformed_each stays at 1,982 ns at both CI
+       seeds, and header_only_p1 leaves at 1,883 ns (1,850 ns). Every CI
+       case passes.
+     - none
+     - None needed. The least margin seen is 15 ns.
+     - bases_before_grant, malformed_each, header_only_p1
