@@ -1035,19 +1035,19 @@ their target. Where no test exists yet, the cell says so.
        at their banks by the cycle after its ``set_done`` and that no
        ``set_done`` comes with no set outstanding)
    * - 64
-     - Per-bank write queues. The plan adds about 6,700 LUT4 and expects the
-       crossbar with the banks at about 20,600 by unit. The second write of
-       each bank is a second select of word, mask and byte sources from 8
-       parts for every bank, about 2,000 LUT4 against the 1,100 planned.
-       ``0591b00`` synthesizes the crossbar with the banks to 18,457 LUT4 and
-       832 DPR16X4 (21,785 with DPR16X4 as four, 7,887 added). The design
-       then counts about 58,600 LUT4 by unit against the estimate of 51,000,
-       which it met before.
-     - low
-     - The chapter and the size item of the README carry the synthesized
-       figure, and the estimate is listed as exceeded. The design keeps its
-       queues.
-     - ``make synth`` with ``flow/unit_sizes.py`` at the merge
+     - Per-bank write queues, depth and LUT budget. The queues hold 32
+       entries with room at 18, against the 8 that the rate model asks for
+       and the 30 that row 65 finds reachable. The plan adds about 6,700
+       LUT4 and 832 DPR16X4. Synthesized out of context as in
+       ``flow/ooc/staging.sh``, the staging memory at ``dda0fa9`` counts
+       20,776 LUT4 by unit (16,944 LUT4, 252 CCU2C, 832 DPR16X4) against
+       14,332 for the staging memory without queues, so 6,444 are added.
+       The design's LUT4 by unit (50,684 at ``29efba6``) then exceed the
+       estimate of 51,000 by about 6,000.
+     - none
+     - None needed for the queues. The status table and the size item of
+       the README list the estimate as exceeded.
+     - ``runs/review-queues.md`` (synthesis of both trees)
    * - 65
      - Per-bank write queues, a full queue. A set taken in cycle t is judged
        on the counts of t-1, which miss the writes issued in t-2, t-1 and t,
@@ -1150,11 +1150,11 @@ their target. Where no test exists yet, the cell says so.
      - Per-bank write queues, first-block latency. A write reaches its bank
        two cycles later, so ``crossbar_idle`` and a seal decided by the last
        write come two cycles later, and ``set_done`` three. At ``0d3cd2d``
-       bases_before_grant leaves its first block at 1,982 ns (1,975 ns on
-       ``fc654a4``), and at 1,985 ns at worst over 26 drift and seed
-       variants (1,978 ns). malformed_each stays at 1,982 ns at both CI
-       seeds, and header_only_p1 leaves at 1,883 ns (1,850 ns). Every CI
-       case passes.
+       and ``dda0fa9`` bases_before_grant leaves its first block at
+       1,982 ns (1,975 ns on ``fc654a4``), and at 1,985 ns at worst over 26
+       drift and seed variants (1,978 ns). malformed_each stays at 1,982 ns
+       at both CI seeds, and header_only_p1 leaves at 1,883 ns (1,850 ns).
+       Every CI case passes.
      - none
      - None needed. The least margin seen is 15 ns.
      - bases_before_grant, malformed_each, header_only_p1

@@ -2,14 +2,15 @@
 
 The plan of the per-bank write queues (section "Write queues" of the staging
 memory chapter at `d571aa2`) was worked through case by case, and the
-crossbar that implements it (`0d3cd2d`, with one lane data ring a bank at
-`0591b00`) was read against the same cases. The results are rows 62 to 74
-of the design review table. Three faults were found, all of low severity,
-and none of them in the RTL's behaviour.
+crossbar that implements it (`0d3cd2d`, one lane data ring a bank at
+`0591b00`, parts merged as each bank writes its queue at `dda0fa9`) was read
+against the same cases. The results are rows 62 to 74 of the design review
+table. Two faults were found, both of low severity and both in the
+documents, none in the RTL's behaviour.
 
 ## Cases and faults
 
-Ten cases found no fault: a full queue against the room count, the set
+Eleven cases found no fault: the depth and LUT budget, a full queue against the room count, the set
 numbers and the ring, one bank hot for a whole batch, two words of a set in
 one bank with a merge, writes to one word from successive sets, `set_done`
 against the write watermark, a followed batch read under the egress hold,
@@ -19,13 +20,10 @@ full queues, and the first-block latency. The room bound of the plan
 neighbouring words in one bank per half (w mod 256 = 127), a set puts at most
 6 words into one bank, so 30 entries are reachable.
 
-The faults are in the documents and the budget. The latency table, the usage
-rule for reads of a filling half, the crossbar section and the egress
-chapter keep the figures of the crossbar without queues (row 62). The plan's
-completion rule for `set_done` has no term for a set being outstanding,
-which the RTL has (row 63). The LUT budget leaves out about 900 LUT4 of the
-second write select, and the design then exceeds the estimate of 51,000
-LUT4 (row 64).
+The latency table, the usage rule for reads of a filling half, the crossbar
+section and the egress chapter keep the figures of the crossbar without
+queues (row 62). The plan's completion rule for `set_done` has no term for a
+set being outstanding, which the RTL has (row 63).
 
 ## Runs
 
@@ -67,8 +65,32 @@ worst first block of 1,978 ns on `fc654a4` and 1,985 ns on `0d3cd2d`, each
 variant 7 to 13 ns later, with malformed_each unchanged at 1,980 and
 1,981 ns. The least margin against 2 us is therefore 15 ns.
 
+`dda0fa9` gives the same first blocks as `0d3cd2d` on the CI cases and on
+the variants at 1,981 to 1,985 ns, and conflict_pair_rr2 again passes at
+1,278 ns.
+
 The followed_pair_rr2 loss is the watermark fault of the full-length rate
 runs and is neither caused nor fixed by the queues.
+
+## Size
+
+The staging memory was synthesized out of context on both trees with the
+commands of `flow/ooc/staging.sh` (`synth_ecp5 -nowidelut -noflatten`, then
+`flatten` and `stat`), in 0:48 on main and 5:23 on `dda0fa9`:
+
+| Cells | main `0609bcf` | queues `dda0fa9` |
+|---|---|---|
+| LUT4 | 14,276 | 16,944 |
+| CCU2C | 28 | 252 |
+| TRELLIS_DPR16X4 | 0 | 832 |
+| TRELLIS_FF | 9,112 | 10,251 |
+| DP16KD | 96 | 96 |
+| LUT4 by unit (CCU2C as two, DPR16X4 as four) | 14,332 | 20,776 |
+| of which the crossbar | 6,224 | 12,668 |
+
+The queues add 6,444 LUT4 by unit against the 6,700 of the plan. The
+design's LUT4 by unit, 50,684 at `29efba6`, then exceed the estimate of
+51,000 by about 6,000.
 
 ## Tests
 
