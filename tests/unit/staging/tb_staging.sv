@@ -288,7 +288,7 @@ module tb_staging;
 
   // The write watermark moves a set's rows to landed 4 cycles after its
   // set_done, so every write of the set must be at its bank's head by the
-  // cycle after set_done: bytes land a cycle later and check bits three.
+  // cycle after set_done. Its bytes land a cycle later, its check bits three.
   task automatic check_set_done(input string what);
     int late;
     late = 0;
@@ -963,7 +963,7 @@ module tb_staging;
       bad_reads = 0;
       fork
         run_plan(plan);
-        // The egress follows the sets: a set's words are read once the
+        // The egress follows the sets. A set's words are read once the
         // watermark would count them, 4 cycles after its set_done, and only
         // in cycles that the hold 3 and 5 cycles before allows.
         while (sets_read < 96) begin

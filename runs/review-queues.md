@@ -107,10 +107,10 @@ last writes held, and a reset while the hold keeps writes waiting.
     MISS latencies: chunk to bank write 4, bytes 2 and check bits 4 after it, read to data 5, clear 2: bank write 6 cycles after the take
     26 passed, 1 failed
 
-The bench passes on main (27 cases) and on `0d3cd2d` apart from the latency
-case, whose 4 cycles the queue branch changes to 6 in its own copy of the
-bench (row 62). Each new check was seen to fail on a planted fault in the
-behavioural copy:
+The bench passes on main (27 cases), and on `0d3cd2d` and `dda0fa9` apart
+from the latency case, whose 4 cycles the queue branch changes to 6 in its
+own copy of the bench (row 62). Each new check was seen to fail on a planted
+fault in the behavioural copy:
 
 | Planted fault | Caught by |
 |---|---|
@@ -119,6 +119,11 @@ behavioural copy:
 | `crossbar_idle` blind to queued entries | dropped half, "crossbar_idle settled under the hold", then "write to a half being swept" |
 | queue counts kept through a reset | bank assertion "write to a half being swept" in the existing mid-traffic reset case, which runs first |
 | queues popped newest first | one word over sets, sets done before their writes |
+
+With the new cases `tests/unit/run_all.sh` passes all 14 benches (staging
+27 cases, about 0.4 s more run time than the 23 before), and
+`scripts/mutants.py run` catches 4 of 4 planted faults, row 3 in
+`staging_bank.sv` through the staging bench as before.
 
 ## Not checked
 
