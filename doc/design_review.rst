@@ -1041,9 +1041,9 @@ their target. Where no test exists yet, the cell says so.
        LUT4 and 832 DPR16X4. Synthesized out of context as in
        ``flow/ooc/staging.sh``, the staging memory at ``dda0fa9`` counts
        20,776 LUT4 by unit (16,944 LUT4, 252 CCU2C, 832 DPR16X4) against
-       14,332 for the staging memory without queues, so 6,444 are added.
-       The design's LUT4 by unit (50,684 at ``29efba6``) then exceed the
-       estimate of 51,000 by about 6,000.
+       14,332 for the staging memory without queues, so 6,444 are added,
+       and 20,803 at ``9c73694``. The design's LUT4 by unit (50,684 at
+       ``29efba6``) then exceed the estimate of 51,000 by about 6,000.
      - none
      - None needed for the queues. The status table and the size item of
        the README list the estimate as exceeded.
@@ -1109,7 +1109,13 @@ their target. Where no test exists yet, the cell says so.
        written at the end of p+3 and its check bits at the end of p+5, and
        the watermark's landed pointers move at the end of p+6. Up to 17 sets
        lie between a take and its ``set_done``, within the watermark's set
-       queue of 32 and its end queues of 32 rows a lane.
+       queue of 32 and its end queues of 32 rows a lane. At ``9c73694`` the
+       search for the oldest set is registered for it and for the next set,
+       so ``set_done`` rises three cycles after the last pop and the set
+       lands at the end of p+7. The search stays exact, because the next
+       set is decided only after the set before it was found absent a cycle
+       earlier, so every queue head then carries the searched set or a
+       later one.
      - none
      - None needed.
      - ``tests/unit/staging`` (every case), header_only_p1, header_only_p2,
@@ -1153,8 +1159,8 @@ their target. Where no test exists yet, the cell says so.
        and ``dda0fa9`` bases_before_grant leaves its first block at
        1,982 ns (1,975 ns on ``fc654a4``), and at 1,985 ns at worst over 26
        drift and seed variants (1,978 ns). malformed_each stays at 1,982 ns
-       at both CI seeds, and header_only_p1 leaves at 1,883 ns (1,850 ns).
-       Every CI case passes.
+       at both CI seeds, and header_only_p1 leaves at 1,883 ns (1,850 ns),
+       and at 1,890 ns at ``9c73694``. Every CI case passes.
      - none
      - None needed. The least margin seen is 15 ns.
      - bases_before_grant, malformed_each, header_only_p1

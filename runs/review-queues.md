@@ -3,8 +3,9 @@
 The plan of the per-bank write queues (section "Write queues" of the staging
 memory chapter at `d571aa2`) was worked through case by case, and the
 crossbar that implements it (`0d3cd2d`, one lane data ring a bank at
-`0591b00`, parts merged as each bank writes its queue at `dda0fa9`) was read
-against the same cases. The results are rows 62 to 74 of the design review
+`0591b00`, parts merged as each bank writes its queue at `dda0fa9`, the
+search for the oldest set registered at `9c73694`) was read against the
+same cases. The results are rows 62 to 74 of the design review
 table. Two faults were found, both of low severity and both in the
 documents, none in the RTL's behaviour.
 
@@ -65,9 +66,10 @@ worst first block of 1,978 ns on `fc654a4` and 1,985 ns on `0d3cd2d`, each
 variant 7 to 13 ns later, with malformed_each unchanged at 1,980 and
 1,981 ns. The least margin against 2 us is therefore 15 ns.
 
-`dda0fa9` gives the same first blocks as `0d3cd2d` on the CI cases and on
-the variants at 1,981 to 1,985 ns, and conflict_pair_rr2 again passes at
-1,278 ns.
+`dda0fa9` and `9c73694` give the same first blocks as `0d3cd2d` on the CI
+cases and on the variants at 1,981 to 1,985 ns, and conflict_pair_rr2 again
+passes at 1,278 ns. At `9c73694` the registered search for the oldest set
+delays `set_done` by one more cycle, and header_only_p1 leaves at 1,890 ns.
 
 The followed_pair_rr2 loss is the watermark fault of the full-length rate
 runs and is neither caused nor fixed by the queues.
@@ -78,19 +80,20 @@ The staging memory was synthesized out of context on both trees with the
 commands of `flow/ooc/staging.sh` (`synth_ecp5 -nowidelut -noflatten`, then
 `flatten` and `stat`), in 0:48 on main and 5:23 on `dda0fa9`:
 
-| Cells | main `0609bcf` | queues `dda0fa9` |
-|---|---|---|
-| LUT4 | 14,276 | 16,944 |
-| CCU2C | 28 | 252 |
-| TRELLIS_DPR16X4 | 0 | 832 |
-| TRELLIS_FF | 9,112 | 10,251 |
-| DP16KD | 96 | 96 |
-| LUT4 by unit (CCU2C as two, DPR16X4 as four) | 14,332 | 20,776 |
-| of which the crossbar | 6,224 | 12,668 |
+| Cells | main `0609bcf` | queues `dda0fa9` | queues `9c73694` |
+|---|---|---|---|
+| LUT4 | 14,276 | 16,944 | 16,971 |
+| CCU2C | 28 | 252 | 252 |
+| TRELLIS_DPR16X4 | 0 | 832 | 832 |
+| TRELLIS_FF | 9,112 | 10,251 | 10,506 |
+| DP16KD | 96 | 96 | 96 |
+| LUT4 by unit (CCU2C as two, DPR16X4 as four) | 14,332 | 20,776 | 20,803 |
+| of which the crossbar at `dda0fa9` | 6,224 | 12,668 | |
 
-The queues add 6,444 LUT4 by unit against the 6,700 of the plan. The
-design's LUT4 by unit, 50,684 at `29efba6`, then exceed the estimate of
-51,000 by about 6,000.
+The queues add 6,444 to 6,471 LUT4 by unit against the 6,700 of the plan.
+The unit's 16,971 LUT4 cells are below its estimate of 17,000, but by unit
+it counts 20,803. The design's LUT4 by unit, 50,684 at `29efba6`, then
+exceed the estimate of 51,000 by about 6,000.
 
 ## Tests
 
@@ -107,8 +110,8 @@ last writes held, and a reset while the hold keeps writes waiting.
     MISS latencies: chunk to bank write 4, bytes 2 and check bits 4 after it, read to data 5, clear 2: bank write 6 cycles after the take
     26 passed, 1 failed
 
-The bench passes on main (27 cases), and on `0d3cd2d` and `dda0fa9` apart
-from the latency case, whose 4 cycles the queue branch changes to 6 in its
+The bench passes on main (27 cases), and on `0d3cd2d`, `dda0fa9` and
+`9c73694` apart from the latency case, whose 4 cycles the queue branch changes to 6 in its
 own copy of the bench (row 62). Each new check was seen to fail on a planted
 fault in the behavioural copy:
 
