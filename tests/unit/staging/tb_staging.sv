@@ -230,14 +230,15 @@ module tb_staging;
       end
     end
     expected_writes += words.size();
-    set_writes_left.push_back(words.size());
-    set_last_write.push_back(-1);
-    set_done_cycle.push_back(-1);
     foreach (words[j]) begin
       owed[map_bank(words[j])].push_back('{words[j], half, sets_taken});
       expected_to_bank[map_bank(words[j])]++;
       if (masks[j] == 8'hFF) expected_full_writes++;
     end
+
+    set_writes_left.push_back(words.size());
+    set_last_write.push_back(-1);
+    set_done_cycle.push_back(-1);
   endtask
 
   // present a set until it is taken; the crossbar samples it at the next rising edge
