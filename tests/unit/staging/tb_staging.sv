@@ -96,7 +96,7 @@ module tb_staging;
   int    set_writes_left [$];
   int    set_last_write [$];
   int    set_done_cycle [$];
-  int    sets_done, early_set_done;
+  int    set_done_count, early_set_done;
 
   // bank write monitor
   int writes_seen, full_writes_seen, stray_writes;
@@ -174,9 +174,9 @@ module tb_staging;
   // set_done belongs to the oldest set not yet done
   always @(negedge clk)
     if (!rst && set_done) begin
-      if (sets_done >= sets_taken) early_set_done++;
-      else set_done_cycle[sets_done] = cycle;
-      sets_done++;
+      if (set_done_count >= sets_taken) early_set_done++;
+      else set_done_cycle[set_done_count] = cycle;
+      set_done_count++;
     end
 
   task automatic reset_counts();
@@ -196,7 +196,7 @@ module tb_staging;
     set_writes_left.delete();
     set_last_write.delete();
     set_done_cycle.delete();
-    sets_done = 0;
+    set_done_count = 0;
     early_set_done = 0;
   endtask
 
@@ -294,7 +294,7 @@ module tb_staging;
     int late;
     late = 0;
     check(early_set_done == 0, $sformatf("%s: %0d set_done pulses with no set outstanding", what, early_set_done));
-    check(sets_done == sets_taken, $sformatf("%s: %0d set_done pulses for %0d sets", what, sets_done, sets_taken));
+    check(set_done_count == sets_taken, $sformatf("%s: %0d set_done pulses for %0d sets", what, set_done_count, sets_taken));
     foreach (set_done_cycle[k])
       if (set_done_cycle[k] < 0 || set_writes_left[k] != 0 || set_last_write[k] > set_done_cycle[k] + 1) begin
         late++;
@@ -970,7 +970,7 @@ module tb_staging;
         while (sets_read < 96) begin
           int ready;
           ready = 0;
-          while (sets_read + ready < sets_done && sets_read + ready < set_done_cycle.size() &&
+          while (sets_read + ready < set_done_count && sets_read + ready < set_done_cycle.size() &&
                  set_done_cycle[sets_read + ready] >= 0 && set_done_cycle[sets_read + ready] + 4 < cycle)
             ready++;
           if (ready < 4 && !(sets_read + ready == 96 && ready != 0)) begin
@@ -1274,7 +1274,7 @@ module tb_staging;
     @(negedge clk);
     wait_sweep("reset under hold");
     check(writes_seen == 0, $sformatf("%0d bank writes after the reset", writes_seen));
-    check(sets_done == 0 && early_set_done == 0, $sformatf("%0d set_done pulses after the reset", sets_done));
+    check(set_done_count == 0 && early_set_done == 0, $sformatf("%0d set_done pulses after the reset", set_done_count));
     readback(1'b0, "half 0 after reset under hold");
     readback(1'b1, "half 1 after reset under hold");
     end_case();
