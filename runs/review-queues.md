@@ -123,6 +123,11 @@ fault in the behavioural copy:
 | queue counts kept through a reset | bank assertion "write to a half being swept" in the existing mid-traffic reset case, which runs first |
 | queues popped newest first | one word over sets, sets done before their writes |
 
+The branch and the queue branch at `9c73694` merge without a conflict
+(`git merge-tree`), and the staging bench of the merged tree passes 29 of
+29 cases on the queue branch's RTL, with both branches' `set_done` checks
+and the queue branch's latency of 6 cycles.
+
 With the new cases `tests/unit/run_all.sh` passes all 14 benches (staging
 27 cases, about 0.4 s more run time than the 23 before), and
 `scripts/mutants.py run` catches 4 of 4 planted faults, row 3 in
