@@ -7,8 +7,8 @@ REGIONS = {
               (35, 20, 44, 21), (35, 23, 44, 45), (35, 47, 44, 69), (35, 71, 44, 81), (35, 83, 44, 93)],
     "scatter": [(45, 20, 89, 93), (35, 22, 44, 22), (35, 46, 44, 46), (35, 70, 44, 70), (35, 82, 44, 82)],
     "registers": [(90, 2, 124, 15), (116, 16, 124, 22)],
-    "cursors": [(90, 16, 115, 57)],
-    "control": [(90, 58, 115, 93)],
+    "cursors": [(90, 16, 115, 52)],
+    "control": [(90, 53, 115, 93)],
     "egress": [(116, 23, 124, 93)],
 }
 
@@ -29,7 +29,6 @@ UNITS = [
     ("metadata lanes", "front", r"^core\.front\.lanes\[\d+\]\.lane\."),
     ("chunker", "front", r"^core\.front\.chunker\."),
     ("scatter lanes", "scatter", r"^core\.front\.lanes\[\d+\]\.scatter"),
-    ("base table copies", "cursors", r"^core\.cursors\.g_base_copy\["),
     ("cursor engine", "cursors", r"^core\.cursors\."),
     ("crossbar", "scatter", r"^core\.staging\.crossbar\."),
     ("staging banks", "scatter", r"^core\.staging\."),
