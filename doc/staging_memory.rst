@@ -191,6 +191,502 @@ reported its write pipeline empty. The banks register their ``idle`` from
 the writes that enter their pipeline, so it matches the pipeline in the
 same cycle.
 
+Write queues
+------------
+
+Every bank has a write queue of 32 entries at the centre, between the
+centre's issue and the bank's port register. The centre pushes the merged
+writes of a set into the queues of their banks, and every queue that is not
+empty pops its oldest entry into the port register in every cycle without a
+stall. From the port register on, a bank sees one write a cycle in the order
+its queue took them, exactly as it saw the centre's issues before, so the
+port register, the head register and the write pipeline are unchanged.
+
+Depth
+~~~~~
+
+The rate model as built (commit ``9ef4210``) was run on every workload of
+the full-length rate runs that misses through bank conflicts, with the
+testbench host and the RTL's ingress window of 8 units, at queue depths of
+1, 2, 4 and 8 writes a bank. Depth 1 is the crossbar without queues. The
+figures are the columnar input rate in GB/s, and the RTL column is the
+full-length run at ``613e675``. The commands are in the run record of the
+write queues.
+
+.. list-table:: Input rate against queue depth, specification's bank map
+   :header-rows: 1
+
+   * - Workload
+     - RTL
+     - 1
+     - 2
+     - 4
+     - 8
+     - First block at 8, ns
+     - Proposed map at 8
+   * - ``width_8_rr2``
+     - 0
+     - 0.727
+     - 1.034
+     - 1.046
+     - 1.046
+     - 1,109
+     - 1.046
+   * - ``width_8_uniform``
+     - 0.915
+     - 0.910
+     - 1.040
+     - 1.046
+     - 1.046
+     - 1,109
+     - 1.046
+   * - ``width_8_hot``
+     - 0.941
+     - 0.935
+     - 1.046
+     - 1.046
+     - 1.046
+     - 1,119
+     - 1.046
+   * - ``width_16_rr2``
+     - 0
+     - 0.915
+     - 1.157
+     - 1.157
+     - 1.157
+     - 965
+     - 1.157
+   * - ``int32_144_one``
+     - 9
+     - 0.676
+     - 0.980
+     - 1.152
+     - 1.152
+     - 1,026
+     - 1.152
+   * - ``int32_144_rr2``
+     - 0.943
+     - 0.965
+     - 1.152
+     - 1.152
+     - 1.152
+     - 973
+     - 1.152
+   * - ``int32_144_hot``
+     - 0.913
+     - 0.925
+     - 1.152
+     - 1.152
+     - 1.152
+     - 994
+     - 1.152
+   * - ``offset_145_one``
+     - 0.653
+     - 0.645
+     - 0.875
+     - 1.122
+     - 1.157
+     - 975
+     - 1.157
+   * - ``offset_145_uniform``
+     - 0.896
+     - 0.903
+     - 1.160
+     - 1.160
+     - 1.160
+     - 949
+     - 1.160
+   * - ``offset_145_rr2``
+     - 9
+     - 0.626
+     - 0.790
+     - 1.023
+     - 1.157
+     - 975
+     - 1.157
+   * - ``offset_145_rr8``
+     - 1.014
+     - 1.037
+     - 1.157
+     - 1.157
+     - 1.157
+     - 922
+     - 1.157
+   * - ``offset_145_hot``
+     - 0.808
+     - 0.809
+     - 1.143
+     - 1.157
+     - 1.157
+     - 893
+     - 1.157
+   * - ``width_64_uniform``
+     - 0.984
+     - 0.991
+     - 1.078
+     - 1.078
+     - 1.078
+     - 1,055
+     - 1.078
+   * - ``width_64_rr2``
+     - 0.978
+     - 0.991
+     - 1.079
+     - 1.079
+     - 1.079
+     - 1,119
+     - 1.079
+   * - ``width_64_rr8``
+     - 2
+     - 0.899
+     - 1.075
+     - 1.080
+     - 1.080
+     - 1,146
+     - 1.080
+   * - ``width_128_uniform``
+     - 0.984
+     - 0.991
+     - 1.081
+     - 1.081
+     - 1.081
+     - 1,245
+     - 1.081
+   * - ``width_128_rr2``
+     - 0.941
+     - 0.956
+     - 1.083
+     - 1.084
+     - 1.084
+     - 1,178
+     - 1.084
+   * - ``width_128_rr8``
+     - 0.934
+     - 0.947
+     - 1.080
+     - 1.081
+     - 1.081
+     - 1,031
+     - 1.081
+   * - ``width_128_hot``
+     - 0.990
+     - 0.996
+     - 1.082
+     - 1.082
+     - 1.082
+     - 1,205
+     - 1.082
+   * - ``mixed_136_rr2``
+     - 0.996
+     - 1.029
+     - 1.127
+     - 1.127
+     - 1.127
+     - 1,165
+     - 1.127
+   * - ``mixed_144_one``
+     - 0.946
+     - 0.962
+     - 1.126
+     - 1.126
+     - 1.126
+     - 1,202
+     - 1.126
+
+At depth 8 every workload runs at the rate that the link or the chunker
+allows, and the first block leaves within 1,250 ns. Depths 2 and 4 leave
+``offset_145_one`` (0.875 and 1.122 GB/s) and ``offset_145_rr2`` (0.790 and
+1.023 GB/s) short or close to the limit. The proposed bank map gives the
+same figures as the specification's map at depth 8, so the specification's
+map is kept. With queues of 16 the model fills one queue to 13 to 16 entries
+in ``offset_145_one``, ``offset_145_rr2``, ``offset_145_hot`` and
+``mixed_144_one`` at the same rates, so a queue of 8 is full at times in
+those workloads without a cost.
+
+Each queue is built from two LUT RAMs of 16 words (below), so it holds 32
+entries at no extra cost. The centre stops taking sets while any queue holds
+more than 18, which leaves 14 entries of margin for the writes already on
+their way (see "Room"). A queue therefore absorbs at least 18 writes, more
+than the depth of 8 that the figures call for.
+
+Write ports
+~~~~~~~~~~~
+
+The centre pushes at most two writes into a queue a cycle, the two lowest
+pending owners of the bank. A set with m words in one bank stays
+``ceil(m / 2)`` cycles at the centre, and one with at most two words in
+every bank leaves in one cycle. The rate model lets a set push any number of
+writes into a queue in one cycle, so it does not show this cost. The table
+lists the workloads in which at least 1% of the chunked sets of the first
+batch put three or more words into one bank, counted with the model's own
+split of the batch into sets, and the extra centre cycles a set that two
+write ports cost.
+
+.. list-table:: Sets with three or more words in one bank
+   :header-rows: 1
+
+   * - Workload
+     - Sets
+     - Three or more, %
+     - Extra cycles a set
+   * - ``width_8_uniform``
+     - 512
+     - 1.4
+     - 0.01
+   * - ``int32_144_one``
+     - 4,104
+     - 21.4
+     - 0.21
+   * - ``int32_144_hot``
+     - 4,104
+     - 8.9
+     - 0.09
+   * - ``offset_145_one``
+     - 4,068
+     - 26.5
+     - 0.27
+   * - ``offset_145_uniform``
+     - 3,960
+     - 7.4
+     - 0.07
+   * - ``offset_145_rr2``
+     - 4,068
+     - 24.5
+     - 0.25
+   * - ``offset_145_hot``
+     - 3,816
+     - 12.4
+     - 0.12
+   * - ``width_64_rr8``
+     - 4,468
+     - 4.2
+     - 0.04
+
+A wide word of ``offset_145_one`` then costs about 1.27 centre cycles
+against the 1.29 that the link's payload rate allows, so the write ports can
+cost rate there and in ``offset_145_rr2`` and ``int32_144_one``. Each
+further write port would add a LUT RAM and a byte select to every bank, so
+two are built and the full-length runs measure the cost. The proposed bank
+map puts three words into one bank in fewer than 2% of the sets of every
+workload above except ``offset_145_uniform`` (6.8%), and it is the change to
+make if these three workloads miss.
+
+Entries and storage
+~~~~~~~~~~~~~~~~~~~
+
+A queue entry holds the write's tag and the place of its bytes, not the
+bytes themselves.
+
+.. list-table:: Queue entry
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``half``
+     - 1
+     - half written, sampled with the set
+   * - ``word``
+     - 9
+     - bank word
+   * - ``mask``
+     - 8
+     - byte enables of the merged write
+   * - ``source``
+     - 16
+     - lane that supplies each byte, 2 bits a byte
+   * - ``set``
+     - 4
+     - number of the set that the write belongs to
+
+The lane data of a set, its four rotated 32-bit lane words, is written once
+into a ring of 16 entries of 128 bits, at the set's number, in the cycle the
+set enters the centre. When a queue pops, its bank reads the ring at the
+entry's set number, selects byte l from byte ``l mod 4`` of the lane that
+``source`` names, and registers the word into the port register with the
+tag. The port register therefore carries the data, and the head register
+beside the bank takes it without a select. The row copies of the lane data
+are replaced by the ring.
+
+The two writes that one cycle pushes into a queue take slots t and t+1, one
+even and one odd. Each queue therefore keeps its even and its odd slots in
+two LUT RAMs of 16 words by 38 bits, each with one write port, and a push
+writes the first owner into the RAM of the tail's parity and the second into
+the other one. The head is read from the RAM of the head pointer's parity.
+Flip-flops would need a 32-to-1 select of 38 bits in every bank.
+
+The ring has one write port and one read port for each bank, so it is built
+as one LUT RAM copy for each bank.
+
+.. list-table:: Estimated cost in LUT4 (DPR16X4 as four)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - LUT4
+   * - entry RAMs, 2 a bank of 10 DPR16X4
+     - 320 DPR16X4
+     - 1,280
+   * - lane data ring, 32 DPR16X4 for each bank
+     - 512 DPR16X4
+     - 2,048
+   * - second write of each bank at the centre
+     -
+     - about 1,100
+   * - slot and head selects of both RAMs
+     -
+     - about 1,800
+   * - counts, pointers, room, set numbers, ``set_done``
+     -
+     - about 500
+   * - total added
+     -
+     - about 6,700
+
+The byte select moves from the head register to the port register and costs
+the same. The two row copies of 128 flip-flops each and the 16-bit sources
+of the port and head registers are removed. The crossbar with the banks is
+expected at about 20,600 LUT4 by unit against 13,898 at ``29efba6``.
+
+Room
+~~~~
+
+The centre takes a set from the lane register when it is empty or issues the
+last owners of its set in the same cycle, the queues have room and at most
+13 sets were outstanding in the previous cycle. The decision stays one LUT from registers,
+because the three conditions are held in one register (``blocked``) formed
+in the cycle before.
+
+A queue's count covers the entries written into its RAMs. A write issued by
+the centre in cycle t is held in the push register at the end of t, written
+into the RAM at the end of t+1 and counted from t+2. ``room`` is registered
+high when every count is at most 18, so a set taken in cycle t was judged on
+the counts of cycle t-1. Those counts miss the writes issued in cycles t-2,
+t-1 and t, at most two a bank in each, and the set taken adds at most eight
+writes to one bank, one for each of its eight parts. A queue therefore never
+holds more than 18 + 6 + 8 = 32 entries. Pops are not counted, so the bound
+holds under a stall. A simulation assertion checks every count against 32.
+
+``room`` is global. A set that writes no full bank also waits while any
+queue holds more than 18 entries, which the model does not show.
+
+A set is outstanding from the cycle it enters the centre until its
+``set_done``. At most 15 sets are outstanding, because a set is taken only
+when at most 13 were outstanding in the previous cycle, and a 4-bit set
+number then names one set in the queues and in the ring. The write
+watermark holds every set from its take to its ``set_done``, so its set
+queue grows from 8 to 32 entries and its queues of slice ends from 16 to 32
+rows a lane. Both are parameters of the unit, set where the core places it.
+
+Ordering
+~~~~~~~~
+
+Parts of one set that fall in one word are merged into their owner before
+the queue, so a set pushes one entry a word. Sets enter the centre in the
+order they were taken, and a set pushes all of its writes before the next
+set pushes any. Two writes that one cycle pushes into one queue belong to
+one set and to different words. Every write of a word goes to the word's
+bank and leaves that bank's queue in the order it was pushed, so the writes
+of one word reach the bank in the order of their sets. The staging bank's
+forwarding compares the port register with its head and stages 0 and 1 a
+cycle ahead, and the port register is loaded only from the queue, so every
+write reaches those compares in order, one a cycle, as before.
+
+Simulation assertions check that every pop takes the entry that its queue
+took first (against a model queue of each bank), that a bank never takes
+writes of a set older than the last it took, and that no part leaves the
+centre apart from its owner.
+
+``set_done``
+~~~~~~~~~~~~
+
+``set_done`` still marks the end of one set at a time, in the order the sets
+were taken. The crossbar keeps the number of the oldest outstanding set. It
+is complete when the centre holds no owner of it, neither push register
+holds a write of it, and no queue's head carries its number. A queue that
+holds a write of the oldest set holds it at its head, because sets are
+pushed in order and older sets are complete. ``set_done`` is registered
+high in the cycle after the oldest set is found complete, and the oldest
+number then moves on, so it rises at least one cycle after the pop of the
+set's last write. That is one cycle later than after the centre's last issue
+before, so the watermark releases rows a cycle later than they land, which
+is safe.
+
+``crossbar_idle`` and batch end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``crossbar_idle`` is also low while any queue or push register holds a
+write. Batch control seals a half and releases a dropped one only after
+``crossbar_idle`` has settled, so the queues drain before the seal, before
+the end notice and before a sweep.
+
+Egress hold
+~~~~~~~~~~~
+
+The registered stall from ``crossbar_hold`` now stops the pops and no longer
+the centre. A pop in cycle t reaches the port register at the end of t,
+where an issue reached it before, so the rule for a read of a filling half
+is unchanged with pop in place of issue: a read in cycle t meets no write
+when no queue popped in cycles t-2 and t-4. The centre keeps pushing under
+the hold until ``room`` falls, and ``crossbar_ready`` then falls as before.
+Rows of a followed batch count as landed only through ``set_done``, which
+waits for the pops, so the builder never reads a word whose write is still
+queued.
+
+Resets and drops
+~~~~~~~~~~~~~~~~
+
+A core reset clears every count, pointer, set number, push register and port
+register, so queued writes are dropped with the rest of the crossbar's
+state. The contents of the LUT RAMs are not cleared and are never read
+before a new push. A dropped batch's writes are not flushed. They drain to
+their half like any other writes, and the half is swept only after
+``crossbar_idle`` has settled, as before.
+
+Latency
+~~~~~~~
+
+A write issued by the centre in cycle t can pop in cycle t+2 at the
+earliest, so a write reaches its bank two cycles later than before, and a
+chunk taken with empty queues is a bank write 6 cycles after its take
+instead of 4. ``set_done`` follows the last pop by at least two cycles. Each
+cycle is 10.7 ns on the first block of a batch whose last write decides its
+seal, and every entry ahead of a write in its queue adds a cycle more.
+
+Cases worked
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Four words of bank 5 in every set for 64 sets
+     - Each set takes two cycles to push and its queue grows by two
+       entries in those two cycles. Sets stop entering once the count
+       exceeds 18 and enter again when it is back at 18, so the queue never
+       passes 32 and a set enters about every four cycles, the rate of the
+       bank.
+   * - One bank hot for a whole batch
+     - That bank takes one write a cycle and every other bank waits on the
+       global ``room``. Pops never wait for pushes, so the queue drains
+       and the batch ends at the rate of the hot bank.
+   * - Egress hold on a followed batch
+     - No queue pops from the cycle after ``crossbar_hold``, and the centre
+       fills the queues to 18 entries and then holds. The builder's reads
+       start four cycles after the hold, as before, and its watermark
+       counts only sets whose writes have popped.
+   * - Batch dropped with writes queued
+     - The queued writes land in the dropped half. The sweep starts after
+       ``crossbar_idle`` has settled, so no write lands in a swept word.
+   * - Core reset with full queues
+     - Counts and pointers return to zero, no write reaches a bank after
+       the reset, and both halves are swept.
+   * - A set with two words in one bank, two of its parts in one word
+     - The two parts merge into one owner. The bank's two owners are
+       pushed in one cycle into slots t and t+1, and the set leaves the
+       centre in one cycle.
+
 Write pipeline
 --------------
 
