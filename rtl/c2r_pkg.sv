@@ -8,6 +8,12 @@ package c2r_pkg;
   localparam int HALF_WORDS = 8192;
   localparam int BANK_WORDS = 512;
 
+  // A set enters the crossbar's centre only while every write queue holds at
+  // most WRITE_QUEUE_ROOM entries and at most SETS_TAKEN sets are outstanding.
+  localparam int WRITE_QUEUE_DEPTH = 32;
+  localparam int WRITE_QUEUE_ROOM  = 18;
+  localparam int SETS_TAKEN        = 13;
+
   // link
   localparam logic [3:0] FRAME_MAGIC   = 4'hA;
   localparam logic [1:0] FRAME_IDLE    = 2'd0;

@@ -713,7 +713,8 @@ module c2r_core
   logic [16:0] watermark, block_end_bytes;
   logic        rows_landed;
 
-  write_watermark landed (
+  // sets wait in the crossbar's write queues, up to 17 from take to set_done
+  write_watermark #(.QUEUE_DEPTH(32), .SET_DEPTH(32)) landed (
     .clk,
     .rst (watermark_rst),
     .start           (batch_begin && batch_grant),

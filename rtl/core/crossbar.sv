@@ -17,7 +17,10 @@ module crossbar
   input  logic [BANKS-1:0] bank_idle
 );
 
-  localparam int PARTS = 2 * LANES;
+  localparam int PARTS    = 2 * LANES;
+  localparam int PUSHES   = 2;
+  localparam int SETS     = 16;
+  localparam int SET_BITS = $clog2(SETS);
 
   // words, banks and masks of both parts, formed from the chunk before the lane register
   typedef struct packed {
@@ -126,7 +129,6 @@ module crossbar
       end
     end
   end
-
   // same-word merge: every part follows the lowest valid part of its word, its owner
   logic [PARTS-1:0]     member [PARTS];
   logic [PARTS-1:0]     owner_next;
@@ -136,7 +138,6 @@ module crossbar
   logic                 conflict_next;
 
   always_comb begin
-    conflict_next = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
       logic below_owner;
       for (int j = 0; j < PARTS; j++)
@@ -153,14 +154,19 @@ module crossbar
       end
 
       target_next[k] = BANKS'(1) << part_bank[k];
+    end
 
-      // two words of one set in one bank need a second cycle at the centre
-      for (int j = 0; j < k; j++)
-        conflict_next |= part_valid[j] && part_valid[k] && lane_relation.bank[k][j] && !lane_relation.word[k][j];
+    // three words of one set in one bank need a second cycle at the centre
+    conflict_next = 1'b0;
+    for (int k = 0; k < PARTS; k++) begin
+      logic [2:0] lower;
+      lower = '0;
+      for (int j = 0; j < k; j++) lower += 3'(owner_next[j] && lane_relation.bank[k][j]);
+      conflict_next |= owner_next[k] && lower >= 3'(PUSHES);
     end
   end
 
-  // centre: one set, the lowest pending owner of each bank with its followers a cycle
+  // centre: one set, the two lowest pending owners of each bank with their followers a cycle
   logic [PARTS-1:0]       pending;
   logic [PARTS-1:0]       part_pending;
   logic [PARTS-1:0]       same_bank [PARTS];
@@ -168,38 +174,47 @@ module crossbar
   logic [BANKS-1:0]       target [PARTS];
   logic [8:0]             bank_word [PARTS];
   logic [7:0]             centre_mask [PARTS];
-  logic [LANES-1:0][31:0] centre_data;
   logic                   centre_half;
+  logic [SET_BITS-1:0]    centre_set;
   logic                   centre_empty;
   logic                   conflict;
+  logic                   blocked;
   logic                   stall;
 
   logic [PARTS-1:0]       issued;
   logic [PARTS-1:0]       part_issued;
+  logic [PARTS-1:0]       part_second;
   logic                   conflict_left;
 
   // owners and parts are issued by the same rule, so a part leaves with its owner
   always_comb begin
     conflict_left = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
-      logic blocked, part_blocked, followed;
-      blocked = 1'b0;
-      part_blocked = 1'b0;
-      followed = 1'b0;
-      for (int j = 0; j < k; j++) blocked |= pending[j] && same_bank[k][j];
-      for (int j = k + 1; j < PARTS; j++) followed |= pending[j] && same_bank[j][k];
-      for (int j = 0; j < PARTS; j++) part_blocked |= pending[j] && ahead[k][j];
-      issued[k] = pending[k] && !blocked && !stall;
-      part_issued[k] = part_pending[k] && !part_blocked && !stall;
+      logic [2:0] lower, part_lower;
+      lower = '0;
+      part_lower = '0;
+      for (int j = 0; j < k; j++) lower += 3'(pending[j] && same_bank[k][j]);
+      for (int j = 0; j < PARTS; j++) part_lower += 3'(pending[j] && ahead[k][j]);
+      issued[k] = pending[k] && lower < 3'(PUSHES);
+      part_issued[k] = part_pending[k] && part_lower < 3'(PUSHES);
+      part_second[k] = part_lower == 3'd1;
 
-      // two owners of one bank are left after an issue when the bank had three
-      conflict_left |= pending[k] && blocked && followed;
+      // three owners of one bank are left after an issue when the bank had five
+      conflict_left |= pending[k] && lower >= 3'(2 * PUSHES);
     end
   end
 
-  // conflict and empty are kept one cycle ahead, so the hold decision is one
-  // LUT from registers; it enables about 900 flip-flops
-  assign advance = lane_valid && !conflict && (centre_empty || !stall);
+  // sets between the centre and their set_done, by number
+  logic [SET_BITS-1:0]    newest, oldest;
+  logic [SET_BITS-1:0]    outstanding;
+  logic                   room;
+
+  assign outstanding = newest - oldest;
+
+  // Conflict, room and the outstanding sets are folded into one register a
+  // cycle ahead, so the hold decision is one LUT from registers. It enables
+  // about 900 flip-flops.
+  assign advance = lane_valid && !blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,16 +222,20 @@ module crossbar
       part_pending <= '0;
       centre_empty <= 1'b1;
       conflict <= 1'b0;
-    end else if (advance) begin
-      pending <= owner_next;
-      part_pending <= part_valid;
-      centre_empty <= 1'b0;
-      conflict <= conflict_next;
-    end else if (!stall) begin
-      pending <= pending & ~issued;
-      part_pending <= part_pending & ~part_issued;
-      centre_empty <= !conflict;
-      conflict <= conflict_left;
+      blocked <= 1'b0;
+    end else begin
+      if (advance) begin
+        pending <= owner_next;
+        part_pending <= part_valid;
+        centre_empty <= 1'b0;
+        conflict <= conflict_next;
+      end else begin
+        pending <= pending & ~issued;
+        part_pending <= part_pending & ~part_issued;
+        centre_empty <= !conflict;
+        conflict <= conflict_left;
+      end
+      blocked <= (advance ? conflict_next : conflict_left) || !room || 32'(outstanding) > SETS_TAKEN;
     end
     if (advance) begin
       same_bank <= same_bank_next;
@@ -226,13 +245,210 @@ module crossbar
         bank_word[k] <= part_word[k][12:4];
         centre_mask[k] <= part_mask[k];
       end
-      centre_data <= rotated;
       centre_half <= lane_half;
+      centre_set <= newest;
     end
   end
 
+  // lane data of every outstanding set, written as the set enters the centre
+  logic [LANES-1:0][31:0] ring [SETS];
+
+  always_ff @(posedge clk) if (advance) ring[newest] <= rotated;
+
+  // push registers: each bank's first and second write of the cycle
+  typedef struct packed {
+    logic                half;
+    logic [8:0]          word;
+    logic [7:0]          mask;
+    logic [7:0][1:0]     source;
+    logic [SET_BITS-1:0] set;
+  } entry_t;
+
+  logic [PUSHES-1:0] push_next_valid [BANKS];
+  entry_t            push_next [BANKS][PUSHES];
+  logic [PUSHES-1:0] push_valid [BANKS];
+  entry_t            push [BANKS][PUSHES];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < PUSHES; s++) begin
+        push_next_valid[b][s] = 1'b0;
+        push_next[b][s] = '0;
+        push_next[b][s].half = centre_half;
+        push_next[b][s].set = centre_set;
+        for (int k = 0; k < PARTS; k++)
+          if (part_issued[k] && target[k][b] && 32'(part_second[k]) == s) begin
+            push_next_valid[b][s] = 1'b1;
+            push_next[b][s].word |= bank_word[k];
+            push_next[b][s].mask |= centre_mask[k];
+            for (int l = 0; l < 8; l++)
+              if (centre_mask[k][l]) push_next[b][s].source[l] |= 2'(k / 2);
+          end
+      end
+  end
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < BANKS; b++) begin
+      push_valid[b] <= rst ? '0 : push_next_valid[b];
+      push[b] <= push_next[b];
+    end
+
+  // Each queue keeps its even and odd slots in a LUT RAM of their own, so
+  // the two pushes of a cycle, which take neighbouring slots, never share a
+  // write port.
+  typedef struct packed {
+    logic                valid;
+    logic                half;
+    logic [8:0]          word;
+    logic [7:0]          mask;
+    logic [63:0]         data;
+  } port_t;
+
+  localparam int QUEUE_BITS = $clog2(WRITE_QUEUE_DEPTH);
+
+  port_t               port [BANKS];
+  entry_t              queue_head [BANKS];
+  logic [BANKS-1:0]    occupied;
+  logic [BANKS-1:0]    popped;
+  logic [QUEUE_BITS:0] queue_count [BANKS];
+  logic [QUEUE_BITS:0] queue_count_next [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : queue
+    entry_t                even [WRITE_QUEUE_DEPTH/2];
+    entry_t                odd [WRITE_QUEUE_DEPTH/2];
+    logic [QUEUE_BITS-1:0] tail_slot, head_slot;
+    logic [QUEUE_BITS-2:0] even_address;
+    logic [QUEUE_BITS:0]   count, count_next;
+    logic                  filled;
+    logic                  pop;
+    logic [1:0]            pushes;
+    port_t                 popped_write;
+
+    // the first push goes to the slot at the tail, the second to the next one
+    assign even_address = (QUEUE_BITS-1)'((tail_slot + QUEUE_BITS'(tail_slot[0])) >> 1);
+
+    always_ff @(posedge clk) begin
+      if (push_valid[b][tail_slot[0]]) even[even_address] <= push[b][tail_slot[0]];
+      if (push_valid[b][!tail_slot[0]]) odd[tail_slot[QUEUE_BITS-1:1]] <= push[b][!tail_slot[0]];
+    end
+
+    assign queue_head[b] = head_slot[0] ? odd[head_slot[QUEUE_BITS-1:1]] : even[head_slot[QUEUE_BITS-1:1]];
+    assign pop = filled && !stall;
+    assign pushes = 2'(push_valid[b][0]) + 2'(push_valid[b][1]);
+    assign count_next = count + (QUEUE_BITS+1)'(pushes) - (QUEUE_BITS+1)'(pop);
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        tail_slot <= '0;
+        head_slot <= '0;
+        count <= '0;
+        filled <= 1'b0;
+      end else begin
+        tail_slot <= tail_slot + QUEUE_BITS'(pushes);
+        head_slot <= head_slot + QUEUE_BITS'(pop);
+        count <= count_next;
+        filled <= count_next != '0;
+      end
+
+    // the popped write takes its bytes from its set's lane data
+    always_ff @(posedge clk) begin
+      logic [LANES-1:0][31:0] lane_words;
+      lane_words = ring[queue_head[b].set];
+      popped_write.valid <= !rst && pop;
+      popped_write.half <= queue_head[b].half;
+      popped_write.word <= queue_head[b].word;
+      popped_write.mask <= queue_head[b].mask;
+      for (int l = 0; l < 8; l++)
+        popped_write.data[8*l +: 8] <= lane_words[queue_head[b].source[l]][8*(l%4) +: 8];
+    end
+
+    assign port[b] = popped_write;
+    assign occupied[b] = filled;
+    assign popped[b] = pop;
+    assign queue_count[b] = count;
+    assign queue_count_next[b] = count_next;
+  end
+
+  always_comb begin
+    room = 1'b1;
+    for (int b = 0; b < BANKS; b++) room &= 32'(queue_count[b]) <= WRITE_QUEUE_ROOM;
+  end
+
+  // the egress holds the queues for a cycle to read a half that is still filling
+  always_ff @(posedge clk) stall <= !rst && hold;
+
+  // The oldest set is done once no owner, push or queue head carries its
+  // number. Sets enter the queues in order, so a queue that still holds a
+  // write of the oldest set has it at its head.
+  logic oldest_busy;
+
+  always_comb begin
+    oldest_busy = !centre_empty && centre_set == oldest;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < PUSHES; s++) oldest_busy |= push_valid[b][s] && push[b][s].set == oldest;
+      oldest_busy |= occupied[b] && queue_head[b].set == oldest;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      newest <= '0;
+      oldest <= '0;
+      set_done <= 1'b0;
+    end else begin
+      if (advance) newest <= newest + 1'b1;
+      set_done <= newest != oldest && !oldest_busy;
+      if (newest != oldest && !oldest_busy) oldest <= oldest + 1'b1;
+    end
+
+  // the bank forms its forwarding matches from the port a cycle ahead
+  always_comb
+    for (int b = 0; b < BANKS; b++) bank_next[b] = '{port[b].valid, port[b].half, port[b].word, port[b].mask};
+
+  typedef struct packed {
+    logic            valid;
+    logic            partial;
+    logic            half;
+    logic [8:0]      word;
+    logic [7:0]      mask;
+    logic [63:0]     data;
+  } head_t;
+
+  head_t head [BANKS];
+
+  // The bank registers a copy of the head's tag for its compares, so each head
+  // is kept apart from that copy in a block of its own. A keep on a process
+  // that writes an unpacked array element does not reach the flip-flops.
+  for (genvar b = 0; b < BANKS; b++) begin : head_register
+    head_t kept;
+
+    (* keep *) always_ff @(posedge clk) begin
+      kept <= '{port[b].valid, port[b].valid && port[b].mask != 8'hFF, port[b].half, port[b].word,
+                port[b].mask, port[b].data};
+      if (rst) kept.valid <= 1'b0;
+      if (rst) kept.partial <= 1'b0;
+    end
+
+    assign head[b] = kept;
+  end
+
+  // bytes outside the mask carry no meaning, the bank ignores them
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      bank_write[b] = '{head[b].valid, head[b].half, head[b].word, head[b].data, head[b].mask};
+      bank_partial[b] = head[b].partial;
+    end
+
+  // idle
+  always_ff @(posedge clk) begin
+    logic busy;
+    busy = take || skid_valid || lane_valid || !centre_empty || newest != oldest || bank_idle != '1;
+    for (int b = 0; b < BANKS; b++) busy |= port[b].valid || head[b].valid;
+    crossbar_idle <= !rst && !busy;
+  end
+
 `ifndef SYNTHESIS
-  // a part leaves exactly when its owner does, and a bank takes one word a cycle
+  // a part leaves exactly when its owner does and in its slot, and a bank takes one word a slot
   logic [PARTS-1:0] centre_member [PARTS];
 
   always_ff @(posedge clk) if (advance) centre_member <= member;
@@ -242,129 +458,41 @@ module crossbar
       for (int k = 0; k < PARTS; k++)
         for (int j = 0; j < PARTS; j++) begin
           if (pending[k] && centre_member[k][j])
-            assert (part_pending[j] && part_issued[j] == issued[k])
+            assert (part_pending[j] && part_issued[j] == issued[k] && part_second[j] == part_second[k])
               else $error("crossbar: part %0d and its owner %0d issued apart", j, k);
-          if (part_issued[k] && part_issued[j] && target[k] == target[j])
+          if (part_issued[k] && part_issued[j] && target[k] == target[j] && part_second[k] == part_second[j])
             assert (bank_word[k] == bank_word[j])
-              else $error("crossbar: parts %0d and %0d give bank %0d two words", k, j, $clog2(target[k]));
+              else $error("crossbar: parts %0d and %0d give bank %0d two words in one slot", k, j, $clog2(target[k]));
         end
-`endif
 
-  // port of each bank: word, byte mask and the lane that supplies each byte
-  typedef struct packed {
-    logic                  valid;
-    logic [8:0]            word;
-    logic [7:0]            mask;
-    logic [7:0][1:0]       source;
-  } port_t;
-
-  port_t port_next [BANKS];
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      port_next[b] = '0;
-      for (int k = 0; k < PARTS; k++)
-        if (part_issued[k] && target[k][b]) begin
-          port_next[b].valid = 1'b1;
-          port_next[b].word |= bank_word[k];
-          port_next[b].mask |= centre_mask[k];
-          for (int l = 0; l < 8; l++)
-            if (centre_mask[k][l]) port_next[b].source[l] |= 2'(k / 2);
-        end
-    end
-  end
-
-  // port registers, lane data copied once for each RAM row
-  localparam int RAM_ROWS = 4;
-  localparam int ROW_BANKS = BANKS / RAM_ROWS;
-
-  port_t                  port [BANKS];
-  logic [BANKS-1:0]       port_half;
-  logic [LANES-1:0][31:0] head_data [RAM_ROWS];
+  // room and order of the queues against a model queue of each bank
+  entry_t model_queue [BANKS][$];
 
   always_ff @(posedge clk)
-    for (int b = 0; b < BANKS; b++) begin
-      port[b] <= port_next[b];
-      if (rst) port[b].valid <= 1'b0;
+    if (rst) begin
+      for (int b = 0; b < BANKS; b++) model_queue[b].delete();
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert (32'(queue_count_next[b]) <= WRITE_QUEUE_DEPTH)
+          else $error("crossbar: queue %0d overflows, %0d entries", b, queue_count_next[b]);
+        assert (push_valid[b][0] || !push_valid[b][1])
+          else $error("crossbar: second push of bank %0d without a first", b);
+        if (popped[b]) begin
+          assert (model_queue[b].size() != 0 && queue_head[b] == model_queue[b][0])
+            else $error("crossbar: queue %0d pops a write out of order", b);
+          if (model_queue[b].size() != 0) void'(model_queue[b].pop_front());
+        end
+        for (int s = 0; s < PUSHES; s++) if (push_valid[b][s]) model_queue[b].push_back(push[b][s]);
+      end
+      if (advance)
+        assert (32'(outstanding) < SETS - 1)
+          else $error("crossbar: set number %0d taken while %0d sets are outstanding", newest, outstanding);
+      if (newest != oldest && !oldest_busy)
+        for (int b = 0; b < BANKS; b++)
+          foreach (model_queue[b][i])
+            assert (model_queue[b][i].set != oldest)
+              else $error("crossbar: set %0d done with a write queued for bank %0d", oldest, b);
     end
-
-  // Equal registers are kept apart by a keep on each process of their own,
-  // since yosys merges equal flip-flops whatever their names. The half is the
-  // same in every port, and a merged copy of it or of the lane data would run
-  // to all 16 banks over the four RAM rows.
-  for (genvar b = 0; b < BANKS; b++) begin : half_copy
-    (* keep *) always_ff @(posedge clk) port_half[b] <= centre_half;
-  end
-
-  for (genvar r = 0; r < RAM_ROWS; r++) begin : row_copy
-    logic [LANES-1:0][31:0] port_copy, head_copy;
-
-    (* keep *) always_ff @(posedge clk) port_copy <= centre_data;
-    always_ff @(posedge clk) head_copy <= port_copy;
-
-    assign head_data[r] = head_copy;
-  end
-
-  // the bank forms its forwarding matches from the port a cycle ahead
-  always_comb
-    for (int b = 0; b < BANKS; b++) bank_next[b] = '{port[b].valid, port_half[b], port[b].word, port[b].mask};
-
-  // the egress holds the centre for a cycle to read a half that is still filling
-  always_ff @(posedge clk) stall <= !rst && hold;
-
-  // a set is done in the cycle that issues its last pending owners
-  always_ff @(posedge clk) set_done <= !rst && !centre_empty && !stall && !conflict;
-
-  // Each bank takes its head every cycle and the centre issues at most one
-  // write per bank a cycle, so the head is a register, not a queue. The head
-  // keeps the byte sources, and its bytes are selected from a second copy of
-  // the lane data, one cycle behind the first.
-  typedef struct packed {
-    logic            valid;
-    logic            partial;
-    logic            half;
-    logic [8:0]      word;
-    logic [7:0]      mask;
-    logic [7:0][1:0] source;
-  } head_t;
-
-  head_t                  head [BANKS];
-
-  // The bank registers a copy of the head's tag for its compares, so each head
-  // is kept apart from that copy in a block of its own. A keep on a process
-  // that writes an unpacked array element does not reach the flip-flops.
-  for (genvar b = 0; b < BANKS; b++) begin : head_register
-    head_t kept;
-
-    (* keep *) always_ff @(posedge clk) begin
-      kept <= '{port[b].valid, port[b].valid && port[b].mask != 8'hFF, port_half[b], port[b].word,
-                port[b].mask, port[b].source};
-      if (rst) kept.valid <= 1'b0;
-      if (rst) kept.partial <= 1'b0;
-    end
-
-    assign head[b] = kept;
-  end
-
-  // bytes outside the mask carry no meaning, the bank ignores them
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_write[b].valid = head[b].valid;
-      bank_write[b].half = head[b].half;
-      bank_write[b].word = head[b].word;
-      bank_write[b].mask = head[b].mask;
-      for (int l = 0; l < 8; l++)
-        bank_write[b].data[8*l +: 8] = head_data[b / ROW_BANKS][head[b].source[l]][8*(l%4) +: 8];
-      bank_partial[b] = head[b].partial;
-    end
-  end
-
-  // idle
-  always_ff @(posedge clk) begin
-    logic busy;
-    busy = take || skid_valid || lane_valid || !centre_empty || bank_idle != '1;
-    for (int b = 0; b < BANKS; b++) busy |= port[b].valid || head[b].valid;
-    crossbar_idle <= !rst && !busy;
-  end
+`endif
 
 endmodule

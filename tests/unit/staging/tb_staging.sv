@@ -20,9 +20,8 @@ module tb_staging;
   logic [BANKS-1:0] read_error, read_error_uncorrectable, read_error_half;
   logic [8:0]       read_error_word [BANKS];
 
-  /* verilator lint_off UNUSEDSIGNAL */
   logic set_done;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic crossbar_hold;
 
   initial clk = 1'b0;
   always #5 clk = !clk;
@@ -30,7 +29,7 @@ module tb_staging;
   staging_memory dut (
     .clk, .rst,
     .fill_half, .chunk, .crossbar_ready, .crossbar_idle,
-    .crossbar_hold (1'b0), .set_done,
+    .crossbar_hold, .set_done,
     .bank_read, .bank_data,
     .sweep_start, .sweep_half, .sweep_top, .sweep_busy,
     .read_error, .read_error_uncorrectable, .read_error_half, .read_error_word
@@ -88,6 +87,9 @@ module tb_staging;
 
   // bank write monitor
   int writes_seen, full_writes_seen, stray_writes;
+  int set_writes [$];
+  int done_writes, sets_done, held_writes;
+  logic [3:0] hold_window;
   int writes_to_bank [BANKS];
   int first_write_cycle;
 
@@ -113,8 +115,23 @@ module tb_staging;
         writes_to_bank[b]++;
         if (write.mask == 8'hFF) full_writes_seen++;
         if (first_write_cycle < 0) first_write_cycle = cycle;
+        if (hold_window[1]) held_writes++;
       end
     end
+
+    // a set is done at the earliest in the cycle its last write reaches the bank
+    if (rst) set_writes.delete();
+    else if (set_done) begin
+      check(set_writes.size() != 0, "set_done with no set outstanding");
+      if (set_writes.size() != 0) done_writes += set_writes.pop_front();
+      check(writes_seen >= done_writes,
+            $sformatf("set_done after %0d bank writes, the sets done have %0d", writes_seen, done_writes));
+      sets_done++;
+    end
+
+    // a write popped in cycle t reaches the bank in t+2, and the hold set in
+    // cycle t-1 stops that pop
+    hold_window = {crossbar_hold, hold_window[3:1]};
   end
 
   // egress read capture
@@ -161,6 +178,10 @@ module tb_staging;
     sets_taken = 0;
     ready_low_cycles = 0;
     first_write_cycle = -1;
+    done_writes = 0;
+    sets_done = 0;
+    held_writes = 0;
+    set_writes.delete();
     for (int b = 0; b < BANKS; b++) begin
       writes_to_bank[b] = 0;
       expected_to_bank[b] = 0;
@@ -197,6 +218,7 @@ module tb_staging;
       end
     end
     expected_writes += words.size();
+    set_writes.push_back(words.size());
     foreach (words[j]) begin
       expected_to_bank[map_bank(words[j])]++;
       if (masks[j] == 8'hFF) expected_full_writes++;
@@ -243,6 +265,7 @@ module tb_staging;
     check(full_writes_seen == expected_full_writes,
           $sformatf("%s: %0d full-word writes, %0d expected", what, full_writes_seen, expected_full_writes));
     check(stray_writes == 0, $sformatf("%s: %0d bank writes not matching the reference", what, stray_writes));
+    check(sets_done == sets_taken, $sformatf("%s: %0d sets taken, set_done %0d times", what, sets_taken, sets_done));
     for (int b = 0; b < BANKS; b++)
       check(writes_to_bank[b] == expected_to_bank[b],
             $sformatf("%s: bank %0d took %0d writes, the map gives %0d", what, b, writes_to_bank[b], expected_to_bank[b]));
@@ -423,6 +446,7 @@ module tb_staging;
   endtask
 
   task automatic idle_inputs();
+    crossbar_hold = 1'b0;
     for (int i = 0; i < LANES; i++) chunk[i] = '0;
     for (int b = 0; b < BANKS; b++) bank_read[b] = '0;
     sweep_start = 1'b0;
@@ -546,7 +570,7 @@ module tb_staging;
     readback(1'b0, "offsets read again");
     end_case();
 
-    begin_case("latencies: chunk to bank write 4, bytes 2 and check bits 4 after it, read to data 5, clear 2");
+    begin_case("latencies: chunk to bank write 6, bytes 2 and check bits 4 after it, read to data 5, clear 2");
     reset_counts();
     plan.delete();
     begin
@@ -574,7 +598,7 @@ module tb_staging;
         @(negedge clk);
       end
       settle("latency");
-      check(first_write_cycle - take_cycle == 4,
+      check(first_write_cycle - take_cycle == 6,
             $sformatf("bank write %0d cycles after the take", first_write_cycle - take_cycle));
       check(bytes_cycle - first_write_cycle == 2,
             $sformatf("new bytes in the RAM %0d cycles after the bank write", bytes_cycle - first_write_cycle));
@@ -640,6 +664,57 @@ module tb_staging;
     check(full_writes_seen >= 32, $sformatf("only %0d full-word writes", full_writes_seen));
     fill_half = 1'b1;
     readback(1'b0, "merge");
+    end_case();
+
+    begin_case("two words in one bank in every set, one set a cycle through the write queues");
+    reset_counts();
+    plan.delete();
+    begin
+      int same [BANKS][$];
+      int start;
+      for (int w = 0; w < HALF_WORDS; w++) same[map_bank(w)].push_back(w);
+      // lanes 0 and 1 write the low bytes of two words of bank n mod 16, lanes 2
+      // and 3 the high bytes of two words of bank n + 8
+      for (int n = 0; n < 512; n++) begin
+        set_t set;
+        for (int i = 0; i < LANES; i++) begin
+          int bank;
+          bank = (n + (i < 2 ? 0 : 8)) % BANKS;
+          set[i] = make_chunk(8 * same[bank][2 * (n / BANKS) + i % 2] + 4 * (i / 2), 4);
+        end
+        plan.push_back(set);
+      end
+      start = cycle;
+      run_plan(plan);
+      check(100 * plan.size() >= 95 * (cycle - start),
+            $sformatf("%0d sets took %0d cycles, below 0.95 a cycle", plan.size(), cycle - start));
+    end
+    settle("two words a bank");
+    fill_half = !fill_half;
+    readback(!fill_half, "two words a bank");
+    end_case();
+
+    begin_case("egress hold with writes queued: no bank write under the hold, all land after it");
+    reset_counts();
+    plan.delete();
+    pieces.delete();
+    split_region(pieces, 0, 16384);
+    shuffle(pieces);
+    deal(plan, pieces, 0);
+    fork
+      run_plan(plan);
+      begin
+        repeat (20) @(negedge clk);
+        crossbar_hold = 1'b1;
+        repeat (60) @(negedge clk);
+        check(!crossbar_ready, "crossbar_ready still high after 60 cycles of hold");
+        crossbar_hold = 1'b0;
+      end
+    join
+    settle("hold");
+    check(held_writes == 0, $sformatf("%0d bank writes under the hold", held_writes));
+    fill_half = !fill_half;
+    readback(!fill_half, "hold");
     end_case();
 
     begin_case("conflicts on one bank and queue back-pressure");
