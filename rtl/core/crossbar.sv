@@ -250,11 +250,6 @@ module crossbar
     end
   end
 
-  // lane data of every outstanding set, written as the set enters the centre
-  logic [LANES-1:0][31:0] ring [SETS];
-
-  always_ff @(posedge clk) if (advance) ring[newest] <= rotated;
-
   // push registers: each bank's first and second write of the cycle
   typedef struct packed {
     logic                half;
@@ -323,6 +318,13 @@ module crossbar
     logic                  pop;
     logic [1:0]            pushes;
     port_t                 popped_write;
+
+    // Lane data of every outstanding set, written as the set enters the
+    // centre. Each bank keeps a copy of its own, so that every copy is a LUT
+    // RAM with one read port.
+    logic [LANES-1:0][31:0] ring [SETS];
+
+    always_ff @(posedge clk) if (advance) ring[newest] <= rotated;
 
     // the first push goes to the slot at the tail, the second to the next one
     assign even_address = (QUEUE_BITS-1)'((tail_slot + QUEUE_BITS'(tail_slot[0])) >> 1);
