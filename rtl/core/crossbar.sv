@@ -250,7 +250,6 @@ module crossbar
     end
   end
 
-  // push registers: each bank's first and second write of the cycle
   typedef struct packed {
     logic                half;
     logic [8:0]          word;
@@ -259,34 +258,30 @@ module crossbar
     logic [SET_BITS-1:0] set;
   } entry_t;
 
-  logic [PUSHES-1:0] push_next_valid [BANKS];
-  entry_t            push_next [BANKS][PUSHES];
-  logic [PUSHES-1:0] push_valid [BANKS];
-  entry_t            push [BANKS][PUSHES];
+  logic [LANES-1:0][31:0] ring_data;
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      for (int s = 0; s < PUSHES; s++) begin
-        push_next_valid[b][s] = 1'b0;
-        push_next[b][s] = '0;
-        push_next[b][s].half = centre_half;
-        push_next[b][s].set = centre_set;
-        for (int k = 0; k < PARTS; k++)
-          if (part_issued[k] && target[k][b] && 32'(part_second[k]) == s) begin
-            push_next_valid[b][s] = 1'b1;
-            push_next[b][s].word |= bank_word[k];
-            push_next[b][s].mask |= centre_mask[k];
-            for (int l = 0; l < 8; l++)
-              if (centre_mask[k][l]) push_next[b][s].source[l] |= 2'(k / 2);
-          end
-      end
+  always_ff @(posedge clk) ring_data <= rotated;
+
+  // The push registers keep the issued parts, and each bank merges its
+  // writes from them as it writes its queue. Merging before the register
+  // put the issue and the 16-bank merge in one cycle.
+  logic [PARTS-1:0]    push_part;
+  logic [PARTS-1:0]    push_second;
+  logic [BANKS-1:0]    push_target [PARTS];
+  logic [8:0]          push_word [PARTS];
+  logic [7:0]          push_mask [PARTS];
+  logic                push_half;
+  logic [SET_BITS-1:0] push_set;
+
+  always_ff @(posedge clk) begin
+    push_part <= rst ? '0 : part_issued;
+    push_second <= part_second;
+    push_target <= target;
+    push_word <= bank_word;
+    push_mask <= centre_mask;
+    push_half <= centre_half;
+    push_set <= centre_set;
   end
-
-  always_ff @(posedge clk)
-    for (int b = 0; b < BANKS; b++) begin
-      push_valid[b] <= rst ? '0 : push_next_valid[b];
-      push[b] <= push_next[b];
-    end
 
   // Each queue keeps its even and odd slots in a LUT RAM of their own, so
   // the two pushes of a cycle, which take neighbouring slots, never share a
@@ -307,6 +302,8 @@ module crossbar
   logic [BANKS-1:0]    popped;
   logic [QUEUE_BITS:0] queue_count [BANKS];
   logic [QUEUE_BITS:0] queue_count_next [BANKS];
+  logic [1:0]          slot_valid [BANKS];
+  entry_t              slot_entry [BANKS][2];
 
   for (genvar b = 0; b < BANKS; b++) begin : queue
     entry_t                even [WRITE_QUEUE_DEPTH/2];
@@ -319,24 +316,53 @@ module crossbar
     logic [1:0]            pushes;
     port_t                 popped_write;
 
-    // Lane data of every outstanding set, written as the set enters the
-    // centre. Each bank keeps a copy of its own, so that every copy is a LUT
-    // RAM with one read port.
+    // Lane data of every outstanding set, written in the cycle after the set
+    // enters the centre, two cycles before its first write can pop. Each
+    // bank keeps a copy of its own, so that every copy is a LUT RAM with one
+    // read port, and its own write enable, so that no register drives all
+    // 512 of them.
     logic [LANES-1:0][31:0] ring [SETS];
+    logic                   ring_write;
+    logic [SET_BITS-1:0]    ring_set;
 
-    always_ff @(posedge clk) if (advance) ring[newest] <= rotated;
+    (* keep *) always_ff @(posedge clk) begin
+      ring_write <= !rst && advance;
+      ring_set <= newest;
+    end
 
-    // the first push goes to the slot at the tail, the second to the next one
+    always_ff @(posedge clk) if (ring_write) ring[ring_set] <= ring_data;
+
+    // The first push of a cycle takes the slot at the tail and the second
+    // the next one, so each RAM takes the push of its own parity.
+    logic [1:0] write_enable;
+    entry_t     write_entry [2];
+
+    always_comb
+      for (int p = 0; p < 2; p++) begin
+        write_enable[p] = 1'b0;
+        write_entry[p] = '0;
+        write_entry[p].half = push_half;
+        write_entry[p].set = push_set;
+        for (int k = 0; k < PARTS; k++)
+          if (push_part[k] && push_target[k][b] && (push_second[k] ^ tail_slot[0]) == p[0]) begin
+            write_enable[p] = 1'b1;
+            write_entry[p].word |= push_word[k];
+            write_entry[p].mask |= push_mask[k];
+            for (int l = 0; l < 8; l++)
+              if (push_mask[k][l]) write_entry[p].source[l] |= 2'(k / 2);
+          end
+      end
+
     assign even_address = (QUEUE_BITS-1)'((tail_slot + QUEUE_BITS'(tail_slot[0])) >> 1);
 
     always_ff @(posedge clk) begin
-      if (push_valid[b][tail_slot[0]]) even[even_address] <= push[b][tail_slot[0]];
-      if (push_valid[b][!tail_slot[0]]) odd[tail_slot[QUEUE_BITS-1:1]] <= push[b][!tail_slot[0]];
+      if (write_enable[0]) even[even_address] <= write_entry[0];
+      if (write_enable[1]) odd[tail_slot[QUEUE_BITS-1:1]] <= write_entry[1];
     end
 
     assign queue_head[b] = head_slot[0] ? odd[head_slot[QUEUE_BITS-1:1]] : even[head_slot[QUEUE_BITS-1:1]];
     assign pop = filled && !stall;
-    assign pushes = 2'(push_valid[b][0]) + 2'(push_valid[b][1]);
+    assign pushes = 2'(write_enable[0]) + 2'(write_enable[1]);
     assign count_next = count + (QUEUE_BITS+1)'(pushes) - (QUEUE_BITS+1)'(pop);
 
     always_ff @(posedge clk)
@@ -369,6 +395,9 @@ module crossbar
     assign popped[b] = pop;
     assign queue_count[b] = count;
     assign queue_count_next[b] = count_next;
+    assign slot_valid[b] = {write_enable[!tail_slot[0]], write_enable[tail_slot[0]]};
+    assign slot_entry[b][0] = write_entry[tail_slot[0]];
+    assign slot_entry[b][1] = write_entry[!tail_slot[0]];
   end
 
   always_comb begin
@@ -385,11 +414,8 @@ module crossbar
   logic oldest_busy;
 
   always_comb begin
-    oldest_busy = !centre_empty && centre_set == oldest;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < PUSHES; s++) oldest_busy |= push_valid[b][s] && push[b][s].set == oldest;
-      oldest_busy |= occupied[b] && queue_head[b].set == oldest;
-    end
+    oldest_busy = !centre_empty && centre_set == oldest || push_part != '0 && push_set == oldest;
+    for (int b = 0; b < BANKS; b++) oldest_busy |= occupied[b] && queue_head[b].set == oldest;
   end
 
   always_ff @(posedge clk)
@@ -477,14 +503,14 @@ module crossbar
       for (int b = 0; b < BANKS; b++) begin
         assert (32'(queue_count_next[b]) <= WRITE_QUEUE_DEPTH)
           else $error("crossbar: queue %0d overflows, %0d entries", b, queue_count_next[b]);
-        assert (push_valid[b][0] || !push_valid[b][1])
+        assert (slot_valid[b][0] || !slot_valid[b][1])
           else $error("crossbar: second push of bank %0d without a first", b);
         if (popped[b]) begin
           assert (model_queue[b].size() != 0 && queue_head[b] == model_queue[b][0])
             else $error("crossbar: queue %0d pops a write out of order", b);
           if (model_queue[b].size() != 0) void'(model_queue[b].pop_front());
         end
-        for (int s = 0; s < PUSHES; s++) if (push_valid[b][s]) model_queue[b].push_back(push[b][s]);
+        for (int s = 0; s < PUSHES; s++) if (slot_valid[b][s]) model_queue[b].push_back(slot_entry[b][s]);
       end
       if (advance)
         assert (32'(outstanding) < SETS - 1)
