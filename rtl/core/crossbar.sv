@@ -266,8 +266,6 @@ module crossbar
   // writes from them as it writes its queue. Merging before the register
   // put the issue and the 16-bank merge in one cycle.
   logic [PARTS-1:0]    push_part;
-  logic [PARTS-1:0]    push_second;
-  logic [BANKS-1:0]    push_target [PARTS];
   logic [8:0]          push_word [PARTS];
   logic [7:0]          push_mask [PARTS];
   logic                push_half;
@@ -275,8 +273,6 @@ module crossbar
 
   always_ff @(posedge clk) begin
     push_part <= rst ? '0 : part_issued;
-    push_second <= part_second;
-    push_target <= target;
     push_word <= bank_word;
     push_mask <= centre_mask;
     push_half <= centre_half;
@@ -332,6 +328,16 @@ module crossbar
 
     always_ff @(posedge clk) if (ring_write) ring[ring_set] <= ring_data;
 
+    // Each bank keeps its own copy of the issued parts that write it, which
+    // its merge reads about 70 times, kept apart from the other banks' copies.
+    logic [PARTS-1:0] issued_here, second_here;
+
+    (* keep *) always_ff @(posedge clk)
+      for (int k = 0; k < PARTS; k++) begin
+        issued_here[k] <= !rst && part_issued[k] && target[k][b];
+        second_here[k] <= part_second[k];
+      end
+
     // The first push of a cycle takes the slot at the tail and the second
     // the next one, so each RAM takes the push of its own parity.
     logic [1:0] write_enable;
@@ -344,7 +350,7 @@ module crossbar
         write_entry[p].half = push_half;
         write_entry[p].set = push_set;
         for (int k = 0; k < PARTS; k++)
-          if (push_part[k] && push_target[k][b] && (push_second[k] ^ tail_slot[0]) == p[0]) begin
+          if (issued_here[k] && (second_here[k] ^ tail_slot[0]) == p[0]) begin
             write_enable[p] = 1'b1;
             write_entry[p].word |= push_word[k];
             write_entry[p].mask |= push_mask[k];
@@ -365,17 +371,17 @@ module crossbar
     assign pushes = 2'(write_enable[0]) + 2'(write_enable[1]);
     assign count_next = count + (QUEUE_BITS+1)'(pushes) - (QUEUE_BITS+1)'(pop);
 
+    assign filled = count != '0;
+
     always_ff @(posedge clk)
       if (rst) begin
         tail_slot <= '0;
         head_slot <= '0;
         count <= '0;
-        filled <= 1'b0;
       end else begin
         tail_slot <= tail_slot + QUEUE_BITS'(pushes);
         head_slot <= head_slot + QUEUE_BITS'(pop);
         count <= count_next;
-        filled <= count_next != '0;
       end
 
     // the popped write takes its bytes from its set's lane data
@@ -410,23 +416,40 @@ module crossbar
 
   // The oldest set is done once no owner, push or queue head carries its
   // number. Sets enter the queues in order, so a queue that still holds a
-  // write of the oldest set has it at its head.
-  logic oldest_busy;
+  // write of the oldest set has it at its head. The search is registered for
+  // the oldest set and the one after it, and the next cycle decides with the
+  // pair that matches the oldest set by then, so a set can be done in every
+  // cycle and set_done comes one cycle later.
+  logic [1:0]       behind;
+  logic [1:0]       centre_holds, push_holds;
+  logic [BANKS-1:0] queue_holds [2];
+  logic             advanced;
+  logic             done;
 
-  always_comb begin
-    oldest_busy = !centre_empty && centre_set == oldest || push_part != '0 && push_set == oldest;
-    for (int b = 0; b < BANKS; b++) oldest_busy |= occupied[b] && queue_head[b].set == oldest;
-  end
+  always_ff @(posedge clk)
+    for (int n = 0; n < 2; n++) begin
+      logic [SET_BITS-1:0] number;
+      number = oldest + SET_BITS'(n);
+      behind[n] <= !rst && 32'(outstanding) > n;
+      centre_holds[n] <= !centre_empty && centre_set == number;
+      push_holds[n] <= push_part != '0 && push_set == number;
+      for (int b = 0; b < BANKS; b++) queue_holds[n][b] <= occupied[b] && queue_head[b].set == number;
+    end
+
+  assign done = advanced ? behind[1] && !centre_holds[1] && !push_holds[1] && queue_holds[1] == '0
+                         : behind[0] && !centre_holds[0] && !push_holds[0] && queue_holds[0] == '0;
 
   always_ff @(posedge clk)
     if (rst) begin
       newest <= '0;
       oldest <= '0;
       set_done <= 1'b0;
+      advanced <= 1'b0;
     end else begin
       if (advance) newest <= newest + 1'b1;
-      set_done <= newest != oldest && !oldest_busy;
-      if (newest != oldest && !oldest_busy) oldest <= oldest + 1'b1;
+      set_done <= done;
+      advanced <= done;
+      if (done) oldest <= oldest + 1'b1;
     end
 
   // the bank forms its forwarding matches from the port a cycle ahead
@@ -515,7 +538,7 @@ module crossbar
       if (advance)
         assert (32'(outstanding) < SETS - 1)
           else $error("crossbar: set number %0d taken while %0d sets are outstanding", newest, outstanding);
-      if (newest != oldest && !oldest_busy)
+      if (done)
         for (int b = 0; b < BANKS; b++)
           foreach (model_queue[b][i])
             assert (model_queue[b][i].set != oldest)
