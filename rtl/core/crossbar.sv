@@ -330,12 +330,13 @@ module crossbar
 
     // Each bank keeps its own copy of the issued parts that write it, which
     // its merge reads about 70 times, kept apart from the other banks' copies.
-    logic [PARTS-1:0] issued_here, second_here;
+    logic [PARTS-1:0] issued_here, second_here, target_here;
 
     (* keep *) always_ff @(posedge clk)
       for (int k = 0; k < PARTS; k++) begin
-        issued_here[k] <= !rst && part_issued[k] && target[k][b];
+        issued_here[k] <= !rst && part_issued[k];
         second_here[k] <= part_second[k];
+        target_here[k] <= target[k][b];
       end
 
     // The first push of a cycle takes the slot at the tail and the second
@@ -350,7 +351,7 @@ module crossbar
         write_entry[p].half = push_half;
         write_entry[p].set = push_set;
         for (int k = 0; k < PARTS; k++)
-          if (issued_here[k] && (second_here[k] ^ tail_slot[0]) == p[0]) begin
+          if (issued_here[k] && target_here[k] && (second_here[k] ^ tail_slot[0]) == p[0]) begin
             write_enable[p] = 1'b1;
             write_entry[p].word |= push_word[k];
             write_entry[p].mask |= push_mask[k];
