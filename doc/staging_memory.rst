@@ -104,11 +104,11 @@ three LUT levels and no carry chain.
 Crossbar
 --------
 
-The crossbar is pipelined in four register stages: the lane register, the
-centre, the port registers and the head register beside each bank. Routing
-between the RAM rows sets its delay, so the long nets run from the port
-registers and the row copies of the lane data to the heads, with no logic
-in between.
+The crossbar is pipelined in five register stages: the lane register, the
+centre, the push registers, the write queues with the port register of each
+bank, and the head register beside each bank. Routing between the RAM rows
+sets its delay, so the long nets run from the port registers to the heads,
+with no logic in between.
 
 Each chunk is split into a low part (word ``address / 8``) and a high part
 (the next word) before it is registered, each with its bank and byte mask.
@@ -122,45 +122,50 @@ In the lane stage each chunk is rotated within a 32-bit lane word by its
 byte offset modulo 4. A chunk's bytes take four consecutive positions of
 its word or words, so byte l of a bank word comes from byte ``l mod 4`` of
 the lane word that supplies it. The same lane word serves both parts, and
-the lane data needs only 32 bits a lane on its way to the banks. Every part follows the lowest valid part of the set with the
-same word, its owner, so writes of one set to one word are merged. Their
-masks never overlap because no byte of a half is written twice in a batch.
-The lane stage also marks, for each part, the owners of its bank that are
-lower than its own owner, and whether the set has two owners in one bank.
+the lane data needs only 32 bits a lane on its way to the banks. Every part
+follows the lowest valid part of the set with the same word, its owner, so
+writes of one set to one word are merged. Their masks never overlap because
+no byte of a half is written twice in a batch. The lane stage also marks,
+for each part, the owners of its bank that are lower than its own owner, and
+whether the set has three owners in one bank.
 
-The centre holds one set and issues, in every cycle, the lowest pending
-owner of each bank together with its followers. A part is issued when no
-pending owner of its bank is marked ahead of it, which is the rule for its
-owner too, so a bank takes at most one merged write a cycle and a part
-always leaves with its owner. Simulation assertions check both. The set
-leaves the centre in the cycle that issues its last pending owners, and
-the next set enters in the same cycle. Otherwise the issued owners are
-cleared and the next set waits in the lane register. ``crossbar_ready`` is
-registered and drops while a set waits behind a held one, and a one-set
-skid buffer takes the set that arrives in the cycle the hold begins.
-``fill_half`` is sampled with the set, also in the skid.
+The centre holds one set and issues, in every cycle, the two lowest pending
+owners of each bank together with their followers. A part is issued when
+fewer than two pending owners of its bank are marked ahead of it, which is
+the rule for its owner too, and it takes the first push of its bank when
+none is marked ahead and the second when one is. A bank therefore takes at
+most two merged writes a cycle and a part always leaves with its owner in
+the owner's push. Simulation assertions check both. The set leaves the
+centre in the cycle that issues its last pending owners, and the next set
+enters in the same cycle. Otherwise the issued owners are cleared and the
+next set waits in the lane register. ``crossbar_ready`` is registered and
+drops while a set waits behind a held one, and a one-set skid buffer takes
+the set that arrives in the cycle the hold begins. ``fill_half`` is sampled
+with the set, also in the skid.
 
 The hold decision enables about 900 flip-flops, so it is made one LUT from
-registers. The centre keeps two flags one cycle ahead: empty, and conflict
-(two pending owners in one bank). When a set enters, conflict is taken
-from the lane stage. When a set is held, it is formed from the owners that
-remain after the cycle's issue.
+registers, the lane register's valid flag and ``blocked``. The centre keeps
+two flags one cycle ahead: empty, and conflict (three pending owners in one
+bank). When a set enters, conflict is taken from the lane stage. When a set
+is held, it is formed from the owners that remain after the cycle's issue.
+``blocked`` is registered from the next conflict flag, the queues' room and
+the outstanding sets (see "Write queues").
 
-The centre registers, for each bank, the bank word, the byte mask, a
-2-bit lane number for each byte and the half, and copies the four rotated
-lane words once for each of the four RAM rows. The port register of a bank
-moves into its head register with a flag for a partial mask, and the lane
-words move into a second set of row copies in the same cycle. Beside the bank each data byte
-of the head is selected from the second row copy by its lane number, byte l
-from byte ``l mod 4`` of that lane's word. Bytes
-outside the mask carry no meaning. The partial flag, half and word of the
-head drive the bank's RAM address and nothing else.
-
-The half is the same in every port and the four row copies hold the same
-data, so yosys would merge each into one register that runs to all 16 banks
-over all four RAM rows. Each copy is therefore written by a process of its own
-with the ``keep`` attribute. A ``keep`` on the signal alone does not stop
-the merge.
+The centre registers, for each part, the bank word, the byte mask and the
+bank, and for the set its half and its set number. The four rotated lane
+words are registered once more and written into every bank's lane data ring
+at the set's number in the following cycle. The push registers keep the
+parts issued in a cycle with their words and masks, and every bank keeps
+its own copy of which of them it takes and in which push. In the next cycle
+each bank merges its first and its second write from them, with a 2-bit
+lane number for each byte, and writes them into its queue. Merging before
+the push registers would put the issue and a merge that fans out to all 16
+banks into one cycle. When a queue pops, the port register takes the entry and selects each data
+byte from the ring entry of its set by its lane number, byte l from byte
+``l mod 4`` of that lane's word. The port register moves into the head
+register with a flag for a partial mask. Bytes outside the mask carry no
+meaning. The partial flag, half and word of the head drive the bank's RAM
+address and nothing else.
 
 The port register of each bank also goes to the bank as ``write_next``,
 the write that is its head in the next cycle. The bank registers its own
@@ -168,28 +173,24 @@ copy of the head's valid flag, partial flag, half and word from it, and
 compares ``write_next`` with that copy and with its stages 0 and 1 a cycle
 ahead (see "Write pipeline"). These are the port register's own nets, so no
 bus is added between the centre and the banks. The head register of each
-bank is kept in the same way as the row copies, because a flattened
-synthesis would otherwise merge it with the bank's copy.
+bank is written by a process of its own with the ``keep`` attribute, because
+a flattened synthesis would otherwise merge it with the bank's copy. A
+``keep`` on the signal alone does not stop the merge.
 
-The centre issues at most one merged write per bank a cycle and the bank
-takes its head in every cycle, so the head is one register and no write
-waits beside a bank. A set whose merged writes put two words in one bank
-takes two cycles at the centre, and the hold reaches the chunk inputs
-through ``crossbar_ready``. The rate model covers this cost.
-
-The egress builder's ``crossbar_hold`` is registered into a stall, so the
-centre issues nothing in the cycle after it. The builder uses
-this to read a half that is still filling (see "Egress"). ``set_done`` is
-registered high in the cycle after one in which the centre held a set and
-issued all of its pending owners. Sets leave the centre in the order they
-were taken, and the writes of a set are in the block RAM from the sixth cycle
-after its last issue (port register, head register, stages 0 to 2).
+The egress builder's ``crossbar_hold`` is registered into a stall, so no
+queue pops in the cycle after it. The builder uses this to read a half that
+is still filling (see "Egress"). ``set_done`` is registered high two
+cycles after one in which no owner, push or queue head carries the number of
+the oldest outstanding set. Sets are done in the order they were taken, and
+the writes of a set are in the block RAM from the sixth cycle after its last
+pop (port register, head register, stages 0 to 2), which is at the earliest
+the third cycle after its ``set_done``.
 
 ``crossbar_idle`` is registered. It is high in the cycle after one in which
-no chunk was taken, no write was held in any stage and every bank
-reported its write pipeline empty. The banks register their ``idle`` from
-the writes that enter their pipeline, so it matches the pipeline in the
-same cycle.
+no chunk was taken, no set was outstanding, no write was held in any stage
+and every bank reported its write pipeline empty. The banks register their
+``idle`` from the writes that enter their pipeline, so it matches the
+pipeline in the same cycle.
 
 Write queues
 ------------
@@ -499,9 +500,10 @@ bytes themselves.
      - 4
      - number of the set that the write belongs to
 
-The lane data of a set, its four rotated 32-bit lane words, is written once
-into a ring of 16 entries of 128 bits, at the set's number, in the cycle the
-set enters the centre. When a queue pops, its bank reads the ring at the
+The lane data of a set, its four rotated 32-bit lane words, is written
+into a ring of 16 entries of 128 bits, at the set's number, in the cycle
+after the set enters the centre. Its first write pops two cycles later at
+the earliest. When a queue pops, its bank reads the ring at the
 entry's set number, selects byte l from byte ``l mod 4`` of the lane that
 ``source`` names, and registers the word into the port register with the
 tag. The port register therefore carries the data, and the head register
@@ -515,8 +517,10 @@ writes the first owner into the RAM of the tail's parity and the second into
 the other one. The head is read from the RAM of the head pointer's parity.
 Flip-flops would need a 32-to-1 select of 38 bits in every bank.
 
-The ring has one write port and one read port for each bank, so it is built
-as one LUT RAM copy for each bank.
+The ring has one write port and one read port for each bank, so each bank
+keeps a LUT RAM copy of its own, with a write enable register of its own.
+One ring with 16 read ports was synthesized as flip-flops and multiplexers,
+46,313 LUT4 for the crossbar with the banks.
 
 .. list-table:: Estimated cost in LUT4 (DPR16X4 as four)
    :header-rows: 1
@@ -602,15 +606,21 @@ centre apart from its owner.
 
 ``set_done`` still marks the end of one set at a time, in the order the sets
 were taken. The crossbar keeps the number of the oldest outstanding set. It
-is complete when the centre holds no owner of it, neither push register
-holds a write of it, and no queue's head carries its number. A queue that
-holds a write of the oldest set holds it at its head, because sets are
-pushed in order and older sets are complete. ``set_done`` is registered
-high in the cycle after the oldest set is found complete, and the oldest
-number then moves on, so it rises at least one cycle after the pop of the
-set's last write. That is one cycle later than after the centre's last issue
-before, so the watermark releases rows a cycle later than they land, which
-is safe.
+is complete when the centre holds no owner of it, the push registers hold
+no part of it, and no queue's head carries its number. A queue that holds a
+write of the oldest set holds it at its head, because sets are pushed in
+order and older sets are complete. The three searches and the 16-bank
+reduction do not fit one cycle behind the queue's LUT RAM, so each is
+registered for the oldest set and for the one after it. In the next cycle
+the crossbar decides with the pair that names the oldest set by then, which
+is the second one when the oldest set moved on in the cycle before. No write
+of a set appears after the set has left the centre and the push registers,
+so a search that is a cycle old is still true. ``set_done`` is registered
+high when the oldest set is found complete, and the oldest number then moves
+on, so it rises at the earliest three cycles after the pop of the set's
+last write, and one set a cycle at most. That is two cycles later than after
+the centre's last issue before, so the watermark counts rows as landed two
+cycles after they land, which is safe.
 
 ``crossbar_idle`` and batch end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,7 +659,8 @@ Latency
 A write issued by the centre in cycle t can pop in cycle t+2 at the
 earliest, so a write reaches its bank two cycles later than before, and a
 chunk taken with empty queues is a bank write 6 cycles after its take
-instead of 4. ``set_done`` follows the last pop by at least two cycles. Each
+instead of 4. ``set_done`` follows the last pop by at least three cycles,
+two more than it followed the last issue. Each
 cycle is 10.7 ns on the first block of a batch whose last write decides its
 seal, and every entry ahead of a write in its queue adds a cycle more.
 
@@ -829,7 +840,7 @@ Latencies
      - 4
    * - chunk taken, no queue wait
      - ``bank_write`` valid at the bank
-     - 4
+     - 6
    * - ``rst`` low
      - sweep done, ``sweep_busy`` low
      - 512
@@ -851,8 +862,8 @@ Ports
      - half written by the chunks taken in this cycle
    * - ``crossbar_hold``, ``set_done``
      - in, out
-     - stall of the crossbar's centre for the egress, and the end of a set's
-       issue
+     - stall of the crossbar's write queues for the egress, and the end of a
+       set, once its last write has left its queue
    * - ``chunk[4]``, ``crossbar_ready``, ``crossbar_idle``
      - in, out, out
      - chunks of the scatter lanes, as the specification defines
@@ -936,10 +947,10 @@ Usage rules
 
 A half serves either the write pipeline or the egress reads and sweep in any
 cycle. A half that is still filling may be read by the egress only in a
-cycle t for which the crossbar's centre issued nothing in cycles t-2 and t-4.
-An issue of cycle t-2 reads its check bits in cycle t and writes its bytes
-in cycle t+1, and one of cycle t-4 writes its check bits in cycle t+1, which
-would meet the egress read and its clear on the half's ports. The write
+cycle t for which no write queue popped in cycles t-2 and t-4. A pop of
+cycle t-2 reads its check bits in cycle t and writes its bytes in cycle
+t+1, and one of cycle t-4 writes its check bits in cycle t+1, which would
+meet the egress read and its clear on the half's ports. The write
 pipeline has priority on a half's write ports if the rule is broken, and
 simulation assertions in ``staging_bank`` report it. The filling
 half is given to the crossbar by ``fill_half`` and travels with every write,
