@@ -549,8 +549,9 @@ One ring with 16 read ports was synthesized as flip-flops and multiplexers,
 
 The byte select moves from the head register to the port register and costs
 the same. The two row copies of 128 flip-flops each and the 16-bit sources
-of the port and head registers are removed. The crossbar with the banks is
-expected at about 20,600 LUT4 by unit against 13,898 at ``29efba6``.
+of the port and head registers are removed. Synthesis of the whole design
+gives 20,607 LUT4 by unit for the crossbar with the banks at ``9c73694``,
+against 13,917 at ``fc654a4`` (run record of the write queues).
 
 Room
 ~~~~
