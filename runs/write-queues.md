@@ -276,7 +276,7 @@ is still caught by the staging bench (`python3 scripts/mutants.py run 3`).
   in the write watermark's deeper queues) in the crossbar's band, where
   routing already sets the core_clk result.
 - Only 48 of the 120 workloads of `make fullrate` were run at `9c73694`.
-  The 72 that passed at `613e675` and the 12 prefix-only workloads that fail
+  The other 60 that passed at `613e675` and the 12 prefix-only workloads that fail
   their block comparison were not rerun.
 - `make test` was not run as a whole. Its lint, unit, top-level, synthesis
   and planted-bug row 3 parts were run as above, the front bench failing as
