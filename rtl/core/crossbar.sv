@@ -17,7 +17,10 @@ module crossbar
   input  logic [BANKS-1:0] bank_idle
 );
 
-  localparam int PARTS = 2 * LANES;
+  localparam int PARTS    = 2 * LANES;
+  localparam int PUSHES   = 2;
+  localparam int SETS     = 16;
+  localparam int SET_BITS = $clog2(SETS);
 
   // words, banks and masks of both parts, formed from the chunk before the lane register
   typedef struct packed {
@@ -126,7 +129,6 @@ module crossbar
       end
     end
   end
-
   // same-word merge: every part follows the lowest valid part of its word, its owner
   logic [PARTS-1:0]     member [PARTS];
   logic [PARTS-1:0]     owner_next;
@@ -136,7 +138,6 @@ module crossbar
   logic                 conflict_next;
 
   always_comb begin
-    conflict_next = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
       logic below_owner;
       for (int j = 0; j < PARTS; j++)
@@ -153,14 +154,19 @@ module crossbar
       end
 
       target_next[k] = BANKS'(1) << part_bank[k];
+    end
 
-      // two words of one set in one bank need a second cycle at the centre
-      for (int j = 0; j < k; j++)
-        conflict_next |= part_valid[j] && part_valid[k] && lane_relation.bank[k][j] && !lane_relation.word[k][j];
+    // three words of one set in one bank need a second cycle at the centre
+    conflict_next = 1'b0;
+    for (int k = 0; k < PARTS; k++) begin
+      logic [2:0] lower;
+      lower = '0;
+      for (int j = 0; j < k; j++) lower += 3'(owner_next[j] && lane_relation.bank[k][j]);
+      conflict_next |= owner_next[k] && lower >= 3'(PUSHES);
     end
   end
 
-  // centre: one set, the lowest pending owner of each bank with its followers a cycle
+  // centre: one set, the two lowest pending owners of each bank with their followers a cycle
   logic [PARTS-1:0]       pending;
   logic [PARTS-1:0]       part_pending;
   logic [PARTS-1:0]       same_bank [PARTS];
@@ -168,38 +174,47 @@ module crossbar
   logic [BANKS-1:0]       target [PARTS];
   logic [8:0]             bank_word [PARTS];
   logic [7:0]             centre_mask [PARTS];
-  logic [LANES-1:0][31:0] centre_data;
   logic                   centre_half;
+  logic [SET_BITS-1:0]    centre_set;
   logic                   centre_empty;
   logic                   conflict;
+  logic                   blocked;
   logic                   stall;
 
   logic [PARTS-1:0]       issued;
   logic [PARTS-1:0]       part_issued;
+  logic [PARTS-1:0]       part_second;
   logic                   conflict_left;
 
   // owners and parts are issued by the same rule, so a part leaves with its owner
   always_comb begin
     conflict_left = 1'b0;
     for (int k = 0; k < PARTS; k++) begin
-      logic blocked, part_blocked, followed;
-      blocked = 1'b0;
-      part_blocked = 1'b0;
-      followed = 1'b0;
-      for (int j = 0; j < k; j++) blocked |= pending[j] && same_bank[k][j];
-      for (int j = k + 1; j < PARTS; j++) followed |= pending[j] && same_bank[j][k];
-      for (int j = 0; j < PARTS; j++) part_blocked |= pending[j] && ahead[k][j];
-      issued[k] = pending[k] && !blocked && !stall;
-      part_issued[k] = part_pending[k] && !part_blocked && !stall;
+      logic [2:0] lower, part_lower;
+      lower = '0;
+      part_lower = '0;
+      for (int j = 0; j < k; j++) lower += 3'(pending[j] && same_bank[k][j]);
+      for (int j = 0; j < PARTS; j++) part_lower += 3'(pending[j] && ahead[k][j]);
+      issued[k] = pending[k] && lower < 3'(PUSHES);
+      part_issued[k] = part_pending[k] && part_lower < 3'(PUSHES);
+      part_second[k] = part_lower == 3'd1;
 
-      // two owners of one bank are left after an issue when the bank had three
-      conflict_left |= pending[k] && blocked && followed;
+      // three owners of one bank are left after an issue when the bank had five
+      conflict_left |= pending[k] && lower >= 3'(2 * PUSHES);
     end
   end
 
-  // conflict and empty are kept one cycle ahead, so the hold decision is one
-  // LUT from registers; it enables about 900 flip-flops
-  assign advance = lane_valid && !conflict && (centre_empty || !stall);
+  // sets between the centre and their set_done, by number
+  logic [SET_BITS-1:0]    newest, oldest;
+  logic [SET_BITS-1:0]    outstanding;
+  logic                   room;
+
+  assign outstanding = newest - oldest;
+
+  // Conflict, room and the outstanding sets are folded into one register a
+  // cycle ahead, so the hold decision is one LUT from registers. It enables
+  // about 900 flip-flops.
+  assign advance = lane_valid && !blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,16 +222,20 @@ module crossbar
       part_pending <= '0;
       centre_empty <= 1'b1;
       conflict <= 1'b0;
-    end else if (advance) begin
-      pending <= owner_next;
-      part_pending <= part_valid;
-      centre_empty <= 1'b0;
-      conflict <= conflict_next;
-    end else if (!stall) begin
-      pending <= pending & ~issued;
-      part_pending <= part_pending & ~part_issued;
-      centre_empty <= !conflict;
-      conflict <= conflict_left;
+      blocked <= 1'b0;
+    end else begin
+      if (advance) begin
+        pending <= owner_next;
+        part_pending <= part_valid;
+        centre_empty <= 1'b0;
+        conflict <= conflict_next;
+      end else begin
+        pending <= pending & ~issued;
+        part_pending <= part_pending & ~part_issued;
+        centre_empty <= !conflict;
+        conflict <= conflict_left;
+      end
+      blocked <= (advance ? conflict_next : conflict_left) || !room || 32'(outstanding) > SETS_TAKEN;
     end
     if (advance) begin
       same_bank <= same_bank_next;
@@ -226,13 +245,262 @@ module crossbar
         bank_word[k] <= part_word[k][12:4];
         centre_mask[k] <= part_mask[k];
       end
-      centre_data <= rotated;
       centre_half <= lane_half;
+      centre_set <= newest;
     end
   end
 
+  typedef struct packed {
+    logic                half;
+    logic [8:0]          word;
+    logic [7:0]          mask;
+    logic [7:0][1:0]     source;
+    logic [SET_BITS-1:0] set;
+  } entry_t;
+
+  logic [LANES-1:0][31:0] ring_data;
+
+  always_ff @(posedge clk) ring_data <= rotated;
+
+  // The push registers keep the issued parts, and each bank merges its
+  // writes from them as it writes its queue. Merging before the register
+  // put the issue and the 16-bank merge in one cycle.
+  logic [PARTS-1:0]    push_part;
+  logic [8:0]          push_word [PARTS];
+  logic [7:0]          push_mask [PARTS];
+  logic                push_half;
+  logic [SET_BITS-1:0] push_set;
+
+  always_ff @(posedge clk) begin
+    push_part <= rst ? '0 : part_issued;
+    push_word <= bank_word;
+    push_mask <= centre_mask;
+    push_half <= centre_half;
+    push_set <= centre_set;
+  end
+
+  // Each queue keeps its even and odd slots in a LUT RAM of their own, so
+  // the two pushes of a cycle, which take neighbouring slots, never share a
+  // write port.
+  typedef struct packed {
+    logic                valid;
+    logic                half;
+    logic [8:0]          word;
+    logic [7:0]          mask;
+    logic [63:0]         data;
+  } port_t;
+
+  localparam int QUEUE_BITS = $clog2(WRITE_QUEUE_DEPTH);
+
+  port_t               port [BANKS];
+  entry_t              queue_head [BANKS];
+  logic [BANKS-1:0]    occupied;
+  logic [BANKS-1:0]    popped;
+  logic [QUEUE_BITS:0] queue_count [BANKS];
+  logic [QUEUE_BITS:0] queue_count_next [BANKS];
+  logic [1:0]          slot_valid [BANKS];
+  entry_t              slot_entry [BANKS][2];
+
+  for (genvar b = 0; b < BANKS; b++) begin : queue
+    entry_t                even [WRITE_QUEUE_DEPTH/2];
+    entry_t                odd [WRITE_QUEUE_DEPTH/2];
+    logic [QUEUE_BITS-1:0] tail_slot, head_slot;
+    logic [QUEUE_BITS-2:0] even_address;
+    logic [QUEUE_BITS:0]   count, count_next;
+    logic                  filled;
+    logic                  pop;
+    logic [1:0]            pushes;
+    port_t                 popped_write;
+
+    // Lane data of every outstanding set, written in the cycle after the set
+    // enters the centre, two cycles before its first write can pop. Each
+    // bank keeps a copy of its own, so that every copy is a LUT RAM with one
+    // read port, and its own write enable, so that no register drives all
+    // 512 of them.
+    logic [LANES-1:0][31:0] ring [SETS];
+    logic                   ring_write;
+    logic [SET_BITS-1:0]    ring_set;
+
+    (* keep *) always_ff @(posedge clk) begin
+      ring_write <= !rst && advance;
+      ring_set <= newest;
+    end
+
+    always_ff @(posedge clk) if (ring_write) ring[ring_set] <= ring_data;
+
+    // Each bank keeps its own copy of the issued parts that write it, which
+    // its merge reads about 70 times, kept apart from the other banks' copies.
+    logic [PARTS-1:0] issued_here, second_here, target_here;
+
+    (* keep *) always_ff @(posedge clk)
+      for (int k = 0; k < PARTS; k++) begin
+        issued_here[k] <= !rst && part_issued[k];
+        second_here[k] <= part_second[k];
+        target_here[k] <= target[k][b];
+      end
+
+    // The first push of a cycle takes the slot at the tail and the second
+    // the next one, so each RAM takes the push of its own parity.
+    logic [1:0] write_enable;
+    entry_t     write_entry [2];
+
+    always_comb
+      for (int p = 0; p < 2; p++) begin
+        write_enable[p] = 1'b0;
+        write_entry[p] = '0;
+        write_entry[p].half = push_half;
+        write_entry[p].set = push_set;
+        for (int k = 0; k < PARTS; k++)
+          if (issued_here[k] && target_here[k] && (second_here[k] ^ tail_slot[0]) == p[0]) begin
+            write_enable[p] = 1'b1;
+            write_entry[p].word |= push_word[k];
+            write_entry[p].mask |= push_mask[k];
+            for (int l = 0; l < 8; l++)
+              if (push_mask[k][l]) write_entry[p].source[l] |= 2'(k / 2);
+          end
+      end
+
+    assign even_address = (QUEUE_BITS-1)'((tail_slot + QUEUE_BITS'(tail_slot[0])) >> 1);
+
+    always_ff @(posedge clk) begin
+      if (write_enable[0]) even[even_address] <= write_entry[0];
+      if (write_enable[1]) odd[tail_slot[QUEUE_BITS-1:1]] <= write_entry[1];
+    end
+
+    assign queue_head[b] = head_slot[0] ? odd[head_slot[QUEUE_BITS-1:1]] : even[head_slot[QUEUE_BITS-1:1]];
+    assign pop = filled && !stall;
+    assign pushes = 2'(write_enable[0]) + 2'(write_enable[1]);
+    assign count_next = count + (QUEUE_BITS+1)'(pushes) - (QUEUE_BITS+1)'(pop);
+
+    assign filled = count != '0;
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        tail_slot <= '0;
+        head_slot <= '0;
+        count <= '0;
+      end else begin
+        tail_slot <= tail_slot + QUEUE_BITS'(pushes);
+        head_slot <= head_slot + QUEUE_BITS'(pop);
+        count <= count_next;
+      end
+
+    // the popped write takes its bytes from its set's lane data
+    always_ff @(posedge clk) begin
+      logic [LANES-1:0][31:0] lane_words;
+      lane_words = ring[queue_head[b].set];
+      popped_write.valid <= !rst && pop;
+      popped_write.half <= queue_head[b].half;
+      popped_write.word <= queue_head[b].word;
+      popped_write.mask <= queue_head[b].mask;
+      for (int l = 0; l < 8; l++)
+        popped_write.data[8*l +: 8] <= lane_words[queue_head[b].source[l]][8*(l%4) +: 8];
+    end
+
+    assign port[b] = popped_write;
+    assign occupied[b] = filled;
+    assign popped[b] = pop;
+    assign queue_count[b] = count;
+    assign queue_count_next[b] = count_next;
+    assign slot_valid[b] = {write_enable[!tail_slot[0]], write_enable[tail_slot[0]]};
+    assign slot_entry[b][0] = write_entry[tail_slot[0]];
+    assign slot_entry[b][1] = write_entry[!tail_slot[0]];
+  end
+
+  always_comb begin
+    room = 1'b1;
+    for (int b = 0; b < BANKS; b++) room &= 32'(queue_count[b]) <= WRITE_QUEUE_ROOM;
+  end
+
+  // the egress holds the queues for a cycle to read a half that is still filling
+  always_ff @(posedge clk) stall <= !rst && hold;
+
+  // The oldest set is done once no owner, push or queue head carries its
+  // number. Sets enter the queues in order, so a queue that still holds a
+  // write of the oldest set has it at its head. The search is registered for
+  // the oldest set and the one after it, and the next cycle decides with the
+  // pair that matches the oldest set by then, so a set can be done in every
+  // cycle and set_done comes one cycle later.
+  logic [1:0]       behind;
+  logic [1:0]       centre_holds, push_holds;
+  logic [BANKS-1:0] queue_holds [2];
+  logic             advanced;
+  logic             done;
+
+  always_ff @(posedge clk)
+    for (int n = 0; n < 2; n++) begin
+      logic [SET_BITS-1:0] number;
+      number = oldest + SET_BITS'(n);
+      behind[n] <= !rst && 32'(outstanding) > n;
+      centre_holds[n] <= !centre_empty && centre_set == number;
+      push_holds[n] <= push_part != '0 && push_set == number;
+      for (int b = 0; b < BANKS; b++) queue_holds[n][b] <= occupied[b] && queue_head[b].set == number;
+    end
+
+  assign done = advanced ? behind[1] && !centre_holds[1] && !push_holds[1] && queue_holds[1] == '0
+                         : behind[0] && !centre_holds[0] && !push_holds[0] && queue_holds[0] == '0;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      newest <= '0;
+      oldest <= '0;
+      set_done <= 1'b0;
+      advanced <= 1'b0;
+    end else begin
+      if (advance) newest <= newest + 1'b1;
+      set_done <= done;
+      advanced <= done;
+      if (done) oldest <= oldest + 1'b1;
+    end
+
+  // the bank forms its forwarding matches from the port a cycle ahead
+  always_comb
+    for (int b = 0; b < BANKS; b++) bank_next[b] = '{port[b].valid, port[b].half, port[b].word, port[b].mask};
+
+  typedef struct packed {
+    logic            valid;
+    logic            partial;
+    logic            half;
+    logic [8:0]      word;
+    logic [7:0]      mask;
+    logic [63:0]     data;
+  } head_t;
+
+  head_t head [BANKS];
+
+  // The bank registers a copy of the head's tag for its compares, so each head
+  // is kept apart from that copy in a block of its own. A keep on a process
+  // that writes an unpacked array element does not reach the flip-flops.
+  for (genvar b = 0; b < BANKS; b++) begin : head_register
+    head_t kept;
+
+    (* keep *) always_ff @(posedge clk) begin
+      kept <= '{port[b].valid, port[b].valid && port[b].mask != 8'hFF, port[b].half, port[b].word,
+                port[b].mask, port[b].data};
+      if (rst) kept.valid <= 1'b0;
+      if (rst) kept.partial <= 1'b0;
+    end
+
+    assign head[b] = kept;
+  end
+
+  // bytes outside the mask carry no meaning, the bank ignores them
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      bank_write[b] = '{head[b].valid, head[b].half, head[b].word, head[b].data, head[b].mask};
+      bank_partial[b] = head[b].partial;
+    end
+
+  // idle
+  always_ff @(posedge clk) begin
+    logic busy;
+    busy = take || skid_valid || lane_valid || !centre_empty || newest != oldest || bank_idle != '1;
+    for (int b = 0; b < BANKS; b++) busy |= port[b].valid || head[b].valid;
+    crossbar_idle <= !rst && !busy;
+  end
+
 `ifndef SYNTHESIS
-  // a part leaves exactly when its owner does, and a bank takes one word a cycle
+  // a part leaves exactly when its owner does and in its slot, and a bank takes one word a slot
   logic [PARTS-1:0] centre_member [PARTS];
 
   always_ff @(posedge clk) if (advance) centre_member <= member;
@@ -242,129 +510,41 @@ module crossbar
       for (int k = 0; k < PARTS; k++)
         for (int j = 0; j < PARTS; j++) begin
           if (pending[k] && centre_member[k][j])
-            assert (part_pending[j] && part_issued[j] == issued[k])
+            assert (part_pending[j] && part_issued[j] == issued[k] && part_second[j] == part_second[k])
               else $error("crossbar: part %0d and its owner %0d issued apart", j, k);
-          if (part_issued[k] && part_issued[j] && target[k] == target[j])
+          if (part_issued[k] && part_issued[j] && target[k] == target[j] && part_second[k] == part_second[j])
             assert (bank_word[k] == bank_word[j])
-              else $error("crossbar: parts %0d and %0d give bank %0d two words", k, j, $clog2(target[k]));
+              else $error("crossbar: parts %0d and %0d give bank %0d two words in one slot", k, j, $clog2(target[k]));
         end
-`endif
 
-  // port of each bank: word, byte mask and the lane that supplies each byte
-  typedef struct packed {
-    logic                  valid;
-    logic [8:0]            word;
-    logic [7:0]            mask;
-    logic [7:0][1:0]       source;
-  } port_t;
-
-  port_t port_next [BANKS];
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      port_next[b] = '0;
-      for (int k = 0; k < PARTS; k++)
-        if (part_issued[k] && target[k][b]) begin
-          port_next[b].valid = 1'b1;
-          port_next[b].word |= bank_word[k];
-          port_next[b].mask |= centre_mask[k];
-          for (int l = 0; l < 8; l++)
-            if (centre_mask[k][l]) port_next[b].source[l] |= 2'(k / 2);
-        end
-    end
-  end
-
-  // port registers, lane data copied once for each RAM row
-  localparam int RAM_ROWS = 4;
-  localparam int ROW_BANKS = BANKS / RAM_ROWS;
-
-  port_t                  port [BANKS];
-  logic [BANKS-1:0]       port_half;
-  logic [LANES-1:0][31:0] head_data [RAM_ROWS];
+  // room and order of the queues against a model queue of each bank
+  entry_t model_queue [BANKS][$];
 
   always_ff @(posedge clk)
-    for (int b = 0; b < BANKS; b++) begin
-      port[b] <= port_next[b];
-      if (rst) port[b].valid <= 1'b0;
+    if (rst) begin
+      for (int b = 0; b < BANKS; b++) model_queue[b].delete();
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert (32'(queue_count_next[b]) <= WRITE_QUEUE_DEPTH)
+          else $error("crossbar: queue %0d overflows, %0d entries", b, queue_count_next[b]);
+        assert (slot_valid[b][0] || !slot_valid[b][1])
+          else $error("crossbar: second push of bank %0d without a first", b);
+        if (popped[b]) begin
+          assert (model_queue[b].size() != 0 && queue_head[b] == model_queue[b][0])
+            else $error("crossbar: queue %0d pops a write out of order", b);
+          if (model_queue[b].size() != 0) void'(model_queue[b].pop_front());
+        end
+        for (int s = 0; s < PUSHES; s++) if (slot_valid[b][s]) model_queue[b].push_back(slot_entry[b][s]);
+      end
+      if (advance)
+        assert (32'(outstanding) < SETS - 1)
+          else $error("crossbar: set number %0d taken while %0d sets are outstanding", newest, outstanding);
+      if (done)
+        for (int b = 0; b < BANKS; b++)
+          foreach (model_queue[b][i])
+            assert (model_queue[b][i].set != oldest)
+              else $error("crossbar: set %0d done with a write queued for bank %0d", oldest, b);
     end
-
-  // Equal registers are kept apart by a keep on each process of their own,
-  // since yosys merges equal flip-flops whatever their names. The half is the
-  // same in every port, and a merged copy of it or of the lane data would run
-  // to all 16 banks over the four RAM rows.
-  for (genvar b = 0; b < BANKS; b++) begin : half_copy
-    (* keep *) always_ff @(posedge clk) port_half[b] <= centre_half;
-  end
-
-  for (genvar r = 0; r < RAM_ROWS; r++) begin : row_copy
-    logic [LANES-1:0][31:0] port_copy, head_copy;
-
-    (* keep *) always_ff @(posedge clk) port_copy <= centre_data;
-    always_ff @(posedge clk) head_copy <= port_copy;
-
-    assign head_data[r] = head_copy;
-  end
-
-  // the bank forms its forwarding matches from the port a cycle ahead
-  always_comb
-    for (int b = 0; b < BANKS; b++) bank_next[b] = '{port[b].valid, port_half[b], port[b].word, port[b].mask};
-
-  // the egress holds the centre for a cycle to read a half that is still filling
-  always_ff @(posedge clk) stall <= !rst && hold;
-
-  // a set is done in the cycle that issues its last pending owners
-  always_ff @(posedge clk) set_done <= !rst && !centre_empty && !stall && !conflict;
-
-  // Each bank takes its head every cycle and the centre issues at most one
-  // write per bank a cycle, so the head is a register, not a queue. The head
-  // keeps the byte sources, and its bytes are selected from a second copy of
-  // the lane data, one cycle behind the first.
-  typedef struct packed {
-    logic            valid;
-    logic            partial;
-    logic            half;
-    logic [8:0]      word;
-    logic [7:0]      mask;
-    logic [7:0][1:0] source;
-  } head_t;
-
-  head_t                  head [BANKS];
-
-  // The bank registers a copy of the head's tag for its compares, so each head
-  // is kept apart from that copy in a block of its own. A keep on a process
-  // that writes an unpacked array element does not reach the flip-flops.
-  for (genvar b = 0; b < BANKS; b++) begin : head_register
-    head_t kept;
-
-    (* keep *) always_ff @(posedge clk) begin
-      kept <= '{port[b].valid, port[b].valid && port[b].mask != 8'hFF, port_half[b], port[b].word,
-                port[b].mask, port[b].source};
-      if (rst) kept.valid <= 1'b0;
-      if (rst) kept.partial <= 1'b0;
-    end
-
-    assign head[b] = kept;
-  end
-
-  // bytes outside the mask carry no meaning, the bank ignores them
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_write[b].valid = head[b].valid;
-      bank_write[b].half = head[b].half;
-      bank_write[b].word = head[b].word;
-      bank_write[b].mask = head[b].mask;
-      for (int l = 0; l < 8; l++)
-        bank_write[b].data[8*l +: 8] = head_data[b / ROW_BANKS][head[b].source[l]][8*(l%4) +: 8];
-      bank_partial[b] = head[b].partial;
-    end
-  end
-
-  // idle
-  always_ff @(posedge clk) begin
-    logic busy;
-    busy = take || skid_valid || lane_valid || !centre_empty || bank_idle != '1;
-    for (int b = 0; b < BANKS; b++) busy |= port[b].valid || head[b].valid;
-    crossbar_idle <= !rst && !busy;
-  end
+`endif
 
 endmodule
