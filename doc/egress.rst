@@ -330,10 +330,11 @@ Watermark
        (address plus length) of a last slice goes into a queue of 16 for its
        lane, and each taken set records its marked lanes in a set queue.
    * - landing
-     - The crossbar reports every set that leaves its centre (``set_done``).
-       The writes of a set reach the block RAM on the edge that ends the
-       fifth cycle after the centre's last issue for it, and the marked
-       lanes advance their landed pointers on the same edge.
+     - The crossbar reports every set whose writes have all left its bank
+       queues (``set_done``), at the earliest three cycles after the pop of
+       the set's last write ("Staging memory", section "Write queues"). The
+       marked lanes advance their landed pointers four cycles after
+       ``set_done``, when every write of the set is in the block RAM.
    * - release
      - Rows are released in row order, four at a time. Group g is released
        once every lane with a row in group g has that row landed, so every
@@ -378,9 +379,9 @@ Reads of a filling half
 A half's check bits have one read port, used by partial writes, and each
 half has write ports for its bytes and its check bits, used by writes and by
 the clear one cycle after each egress read. A bank read in cycle t meets no
-partial write's check read if the crossbar's centre issued nothing in cycle
-t-2, and its clear meets no byte write in stage 0 and no check write in
-stage 2 if the centre issued nothing in cycles t-2 and t-4. The builder therefore raises the registered
+partial write's check read if no write queue popped in cycle t-2, and its
+clear meets no byte write in stage 0 and no check write in stage 2 if no
+write queue popped in cycles t-2 and t-4. The builder therefore raises the registered
 ``crossbar_hold``, the crossbar ORs it into its registered stall, and the
 builder reads a filling half only when ``crossbar_hold`` was high 2 and 4
 cycles before the cycle in which it issues the read. The assertions of
@@ -831,7 +832,7 @@ No handshake completes while ``rst`` is high.
    * - ``set_done``
      - in
      - 1
-     - from the crossbar, one cycle after the centre's last issue of a set
+     - from the crossbar, at the earliest three cycles after the pop of a set's last write
    * - ``block_end_bytes``
      - in
      - 17

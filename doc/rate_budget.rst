@@ -73,12 +73,16 @@ slice k-4 of its rows has been emitted, because the ring keeps four slices a
 row.
 
 The four scatter lanes' heads enter the crossbar as one set. Writes of a set
-to one staging word merge. Each bank has one head register and no queue, so
-a set that sends m different words to one bank holds the centre for m cycles
-and the next set waits behind it in ``crossbar``. Writes land 5 cycles after
-the centre's last issue for their set. The model keeps per-bank write queues
-as an option (``queue_depth`` above 1), in which a set enters when every
-queue has room for its words and each bank retires one write a cycle.
+to one staging word merge. The model's default (``queue_depth`` of 1) is the
+crossbar before its write queues, with one head register a bank, so a set
+that sends m different words to one bank holds the centre for m cycles and
+the next set waits behind it. Writes land 5 cycles after the centre's last
+issue for their set. The crossbar now has a queue of 32 writes a bank
+("Staging memory", section "Write queues", ``runs/write-queues.md``), which
+the model follows with ``queue_depth`` above 1: a set enters when every
+queue has room for its words, and each bank retires one write a cycle. The
+model does not hold the RTL's limit of two pushes a bank a cycle or its
+global room rule, and the tables below were made with the default.
 
 A batch of prefix slices only (header-only and narrow-only batches) is
 followed by the egress from its commit, the cycle in which its last word has

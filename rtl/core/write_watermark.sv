@@ -132,9 +132,9 @@ module write_watermark
 
   assign set_out = sets[set_head[SET_BITS-1:0]];
 
-  // set_done follows the centre's last issue of a set by a cycle, and the
-  // writes reach the block RAM on the edge that ends the fifth cycle after
-  // that issue, so the landed pointers move on that edge
+  // set_done comes at the earliest three cycles after the pop of a set's
+  // last write from the bank queues, so its writes are in the block RAM by
+  // the edge on which the landed pointers move, four cycles later
   logic [LANES-1:0] landing [LANDING];
 
   always_ff @(posedge clk)
