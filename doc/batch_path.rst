@@ -38,9 +38,14 @@ Section walk
 
 The parser takes the word at the head of the ingress FIFO when ``in_valid``
 and ``in_ready`` are both high. The eight header words are checked as they
-arrive. The fixed column descriptors of a header word are classified as the
-word is read, against a register of the columns in use that is set from the
-column count and shifted on by 16 columns with each descriptor word. The
+arrive. Each word's checks are registered from the head word in every cycle
+and set ``header_error`` in the cycle after the take, because the error is
+read only in DECODE. Word 7 is taken in the cycle before DECODE, so DECODE
+reads the registered check of word 7 beside ``header_error``. The fixed
+column descriptors of a header word are classified as the word is read,
+against a register of the columns in use. That register is set from the
+column count of the head word in every IDLE cycle, so the take's enable does
+not reach it, and is shifted on by 16 columns with each descriptor word. The
 classes are registered and summed as a tree in the next cycle, and the byte
 sums and the nullable count are added to the narrow and wide widths and the
 nullable count in the cycle after that, so the widths, the nullable count and
@@ -142,8 +147,11 @@ size reaches its queue four cycles after its word is taken, because the store
 outputs are registered before the sum, so at most four more sizes can be in
 flight and the queue never overflows. The lengths of the earlier columns are
 registered with the later columns cleared, and the fixed size and the row's
-own length are added as they are registered, so the sum is a pair of lengths
-plus the third and the base. A group leaves the queues into an output register
+own length are added as they are registered. The size is then the sum of two
+pairs, the first two lengths and the base with the third length, so two carry
+chains lie between the registers and the size. The pairs are kept apart in
+synthesis, which otherwise adds the base to the row stream's sum of the three
+lengths and puts three chains in a row. A group leaves the queues into an output register
 with a spare behind it, and the cursor engine takes it from there. The last
 group carries ``row_last``, and ``rows_done`` is a one-cycle pulse in the
 cycle after it is taken.
@@ -702,6 +710,16 @@ or freed before ``crossbar_idle``.
      - 5
    * - ``oversize`` with the bases
      - 6
+
+The offset checks need no subtract of two 32-bit offsets. A length lies
+between 0 and 65,535 exactly when the high halves of its end and start
+offsets are equal and the low half of the end is not below that of the start,
+or when the high half of the end is one above that of the start and its low
+half is below. The test for one above needs no carry chain, so a 16-bit
+compare is the only chain between the input slots and the fault registers.
+Lane 3 checks against the last offset of the previous word, which is held in
+a register. The front bench proves the test equal to the 33-bit borrow test
+with a SAT solver. Length, partition and offset faults have a register each.
 
 An abort marker that arrives with no batch open is reported as a drop with the
 marker's sequence and reason. Pairs without the first flag are discarded while

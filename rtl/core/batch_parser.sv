@@ -97,6 +97,9 @@ module batch_parser
   logic [7:0]   narrow_bytes;
   logic [12:0]  wide_bytes;
   logic         header_error;
+  logic         first_failed, fifth_failed, head_nonzero;
+  logic         header_taken;
+  logic [2:0]   taken_word;
 
   logic [127:0] word;
   assign word = in_pair.data;
@@ -269,6 +272,7 @@ module batch_parser
   logic [32:0]  words_left;
   logic         seen_equal, seen_reached, seen_near;
   logic         walk_take;
+  logic         section_last_word;
 
   // the section that gives the cursor engine its rows, set with the section
   // so the group queue stall starts at a register
@@ -281,7 +285,6 @@ module batch_parser
   logic         prefix_pending;
   logic         bases_seen;
   logic [31:0]  previous_offset;
-  logic [32:0]  previous_limit;
 
   logic         oversize_seen;
 
@@ -454,11 +457,12 @@ module batch_parser
   assign buffer_end_words = 14'((buffer_end + 17'd15) >> 4);
 
   // the rounded size is nonzero unless the end is 0 or the 17-bit add wraps,
-  // found without the adder so the flags do not wait for its carry
+  // found without the adder so the flags do not wait for its carry. the word
+  // that holds offset[N] is the section's last.
   logic buffer_end_filled;
   assign buffer_end_filled = buffer_end != 17'd0 && !(&buffer_end[16:4] && buffer_end[3:0] != 4'd0);
   assign buffer_write = walking && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
-                        !in_pair.first && {word_index[10:0], rows[1:0]} == 13'(rows);
+                        !in_pair.first && section_last_word;
 
   always_ff @(posedge clk) begin
     if (buffer_write) begin
@@ -471,19 +475,21 @@ module batch_parser
   // whether the chosen section has words is registered with the choice, so
   // the drop checks of NEXT start at registers. a value buffer size written
   // in the same cycle is taken as it is written.
-  always_ff @(posedge clk) begin
-    if (pick_section == SECTION_VAR) begin
-      if (buffer_write && section_index[1:0] == pick_index[1:0]) next_filled <= buffer_end_filled;
-      else next_filled <= buffer_filled[pick_index[1:0]];
-    end else begin
-      case (pick_section)
-        SECTION_BITMAP: next_filled <= rows != 12'd0;
-        SECTION_OFFSETS: next_filled <= 1'b1;
-        SECTION_NARROW, SECTION_WIDE: next_filled <= rows != 12'd0 && pick_width != 7'd0;
-        default: next_filled <= 1'b0;
-      endcase
-    end
+  logic filled_stored, filled_bypass;
+
+  always_comb begin
+    case (pick_section)
+      SECTION_VAR: filled_stored = buffer_filled[pick_index[1:0]];
+      SECTION_BITMAP: filled_stored = rows != 12'd0;
+      SECTION_OFFSETS: filled_stored = 1'b1;
+      SECTION_NARROW, SECTION_WIDE: filled_stored = rows != 12'd0 && pick_width != 7'd0;
+      default: filled_stored = 1'b0;
+    endcase
   end
+
+  assign filled_bypass = pick_section == SECTION_VAR && section_index[1:0] == pick_index[1:0] && buffer_write;
+
+  always_ff @(posedge clk) next_filled <= filled_bypass ? buffer_end_filled : filled_stored;
 
   assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] :
                       next_section == SECTION_WIDE ? 14'((wide_product + 19'd15) >> 4) : fixed_words;
@@ -497,7 +503,6 @@ module batch_parser
   logic [1:0]  place_next;
   lane_cmd_t [3:0] lane_raw;
   logic        issue;
-  logic        section_last_word;
 
   assign place_next = place[3:2] + 2'(place[1:0] == 2'b11);
 
@@ -543,7 +548,8 @@ module batch_parser
   logic        section_fixed, section_chunked;
   logic        stall_groups, stall_ring;
   logic [1:0]  stall_nulls;
-  logic        word_error;
+  logic [3:0]  partition_bad, offset_bad;
+  logic        offset_start_bad;
 
   // the rows of the word in work are found a word ahead, on the take, from
   // rows left counted down: each lane's rows of a bitmap word, and whether a
@@ -568,12 +574,15 @@ module batch_parser
   // fields that the lane reads only under another op are left as they fall, so they need no select
   always_comb begin
     logic [31:0] value [4];
-    logic [31:0] finish, start;
-    logic [3:0][32:0] length;
+    logic [16:0] finish;
+    logic [15:0] start;
+    logic [3:0][15:0] length;
     logic [1:0]  second;
     logic [6:0]  ring_row;
     logic [31:0] low, high;
-    word_error = 1'b0;
+    partition_bad = '0;
+    offset_bad = '0;
+    offset_start_bad = 1'b0;
     for (int s = 0; s < 4; s++) value[s] = word[32*s +: 32];
     second = place[1:0] + 2'd1;
     ring_row = single_bytes ? word_index[6:0] : word_index[7:1];
@@ -593,12 +602,12 @@ module batch_parser
       lane_raw[i].partition = value[i][7:0];
 
       // offsets, lane 3 ends the last row of the previous group
-      finish = value[(i + 1) % 4];
-      start = i == 3 ? previous_offset : value[i];
+      finish = value[(i + 1) % 4][16:0];
+      start = i == 3 ? previous_offset[15:0] : value[i][15:0];
       lane_raw[i].column = section_index[1:0];
-      length[i] = {1'b0, finish} - {1'b0, start};
-      lane_raw[i].end_offset = finish[16:0];
-      lane_raw[i].length = length[i][15:0];
+      length[i] = finish[15:0] - start;
+      lane_raw[i].end_offset = finish;
+      lane_raw[i].length = length[i];
 
       // null bits
       lane_raw[i].null_plane = section_index[2:0];
@@ -628,9 +637,7 @@ module batch_parser
         for (int i = 0; i < 4; i++) begin
           if (quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
-            if (value[i][31:9] != '0 || value[i][8:0] >= partitions) begin
-              word_error = 1'b1;
-            end
+            partition_bad[i] = value[i][31:9] != '0 || value[i][8:0] >= partitions;
           end
         end
       end
@@ -646,18 +653,10 @@ module batch_parser
           if (i == 3 ? word_nonzero && quad_reached : quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
             lane_raw[i].rows = 6'd1;
-            // a negative length borrows into bit 32. lane 3 starts at the last
-            // offset of the previous word, which is held with its limit, so its
-            // check is two compares side by side
-            if (i == 3 ? {1'b0, value[0]} < {1'b0, previous_offset} || {1'b0, value[0]} > previous_limit :
-                         length[i][32:16] != '0) begin
-              word_error = 1'b1;
-            end
+            offset_bad[i] = length_bad(value[(i + 1) % 4], i == 3 ? previous_offset : value[i]);
           end
         end
-        if (!word_nonzero && value[0] != 32'd0) begin
-          word_error = 1'b1;
-        end
+        offset_start_bad = !word_nonzero && value[0] != 32'd0;
       end
       SECTION_NARROW: begin
         for (int i = 0; i < 4; i++) begin
@@ -783,19 +782,21 @@ module batch_parser
   // a fault of a taken word is registered and the batch is dropped in the
   // next cycle, in which no pair is taken. the checks of the head word and
   // its take are registered apart, so the word's compares and the stalls
-  // meet only in the AND below.
-  logic word_taken, word_failed;
+  // meet only in the AND below, and each kind of check has its own register.
+  logic word_taken, length_failed, partition_failed, offsets_failed;
 
   always_ff @(posedge clk) begin
     word_taken <= !rst && walk_take && !oversize_seen;
-    word_failed <= length_error || (section_fixed && word_error);
+    length_failed <= length_error;
+    partition_failed <= section == SECTION_IDS && partition_bad != 4'd0;
+    offsets_failed <= section == SECTION_OFFSETS && (offset_bad != 4'd0 || offset_start_bad);
     // only the partition and offset sections check their words, so the reason
     // follows from the section and not from the compares
     fault_reason <= length_error ? REASON_HEADER : section == SECTION_IDS ? REASON_PARTITION : REASON_OFFSETS;
     fault_discard <= !in_pair.last;
   end
 
-  assign fault_pending = word_taken && word_failed;
+  assign fault_pending = word_taken && (length_failed || partition_failed || offsets_failed);
 
   // drop request
   logic        drop_now;
@@ -836,7 +837,7 @@ module batch_parser
           drop_reason_now = REASON_OVERSIZE;
         end
       end
-      DECODE: if (!format_ok || header_error) begin
+      DECODE: if (!format_ok || header_error || head_nonzero) begin
         drop_now = 1'b1;
         drop_reason_now = !format_ok ? REASON_FORMAT : REASON_HEADER;
       end
@@ -909,7 +910,6 @@ module batch_parser
     else if (walk_take) last_seen <= in_pair.last;
     if (walk_take && section == SECTION_OFFSETS) begin
       previous_offset <= word[127:96];
-      previous_limit <= {1'b0, word[127:96]} + 33'd65535;
     end
   end
 
@@ -919,8 +919,11 @@ module batch_parser
   // main sequence
   logic        discard_after;
 
+  // the column count is decoded from the head word in every IDLE cycle, not
+  // only on the take, because the take's enable from the input slots did not
+  // fit the cycle. the descriptor checks read the register only in HEADER.
   always_ff @(posedge clk) begin
-    if (state == IDLE && take_header) begin
+    if (state == IDLE) begin
       for (int k = 0; k < 64; k++) columns_used[k] <= 8'(k) < byte_at(word, 1);
     end else if (state == HEADER && take_header && header_word >= 3'd1 && header_word <= 3'd4) begin
       columns_used <= columns_used >> 16;
@@ -943,7 +946,18 @@ module batch_parser
   // reports wait for the drop logic.
 
   assign next_go = state == NEXT && chunker_empty && choice_age == 2'd3;
-  assign decode_go = state == DECODE && format_ok && !header_error && !fault_pending;
+  assign decode_go = state == DECODE && format_ok && !header_error && !head_nonzero && !fault_pending;
+
+  // each header check is registered from the head word in every cycle and
+  // applied a cycle after the take, since header_error is read only in
+  // DECODE. word 7 is taken in the cycle before DECODE, which reads its check.
+  always_ff @(posedge clk) begin
+    first_failed <= first_error;
+    fifth_failed <= fifth_error;
+    head_nonzero <= word != '0;
+    header_taken <= !rst && take_header;
+    taken_word <= state == IDLE ? 3'd0 : header_word;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1004,7 +1018,7 @@ module batch_parser
         sequence_number <= word[47:32];
         rows <= word[59:48];
         partitions <= word[72:64];
-        header_error <= first_error;
+        header_error <= 1'b0;
         narrow_mask <= '0;
         wide_mask <= '0;
         narrow_bytes <= '0;
@@ -1015,15 +1029,16 @@ module batch_parser
         bases_usable <= 1'b0;
       end
 
+      if (header_taken && (taken_word == 3'd0 && first_failed || taken_word == 3'd5 && fifth_failed ||
+                           taken_word == 3'd6 && head_nonzero))
+        header_error <= 1'b1;
+
       if (state == HEADER && take_header) begin
         header_word <= header_word + 3'd1;
-        if (header_word == 3'd5) begin
-          // the nullable variable columns are counted as the word is taken
+        // the nullable variable columns are counted as the word is taken
+        if (header_word == 3'd5)
           var_nullable_count <= 3'(8'd0 < var_columns && word[7]) + 3'(8'd1 < var_columns && word[15]) +
                           3'(8'd2 < var_columns && word[23]) + 3'(8'd3 < var_columns && word[31]);
-          if (fifth_error) header_error <= 1'b1;
-        end
-        if (header_word >= 3'd6 && word != '0) header_error <= 1'b1;
       end
 
       if (decode_go) begin
@@ -1265,6 +1280,41 @@ module batch_parser
   always_ff @(posedge clk) begin
     if (!rst) assert (bases_usable == (bases_seen && !oversize_seen))
       else $error("batch_parser: lane enable apart from the bases and oversize flags");
+  end
+
+  // the header checks applied a cycle late and the column count decoded in
+  // IDLE agree with the checks and the count taken with the word
+  logic        header_error_taken;
+  logic [63:0] columns_used_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_error_taken <= 1'b0;
+    end else begin
+      if (descriptor_valid && (state == HEADER || state == DECODE) && words_error) header_error_taken <= 1'b1;
+      if (state == IDLE && take_header) header_error_taken <= first_error;
+      if (state == HEADER && take_header && (header_word == 3'd5 && fifth_error || header_word >= 3'd6 && word != '0))
+        header_error_taken <= 1'b1;
+    end
+    if (state == IDLE && take_header) begin
+      for (int k = 0; k < 64; k++) columns_used_taken[k] <= 8'(k) < byte_at(word, 1);
+    end else if (state == HEADER && take_header && header_word >= 3'd1 && header_word <= 3'd4) begin
+      columns_used_taken <= columns_used_taken >> 16;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && state == DECODE) assert (header_error_taken == (header_error || head_nonzero))
+      else $error("batch_parser: header check applied late differs from the check of the taken word");
+    if (!rst && state == HEADER) assert (columns_used == columns_used_taken)
+      else $error("batch_parser: column count decoded in IDLE differs from the taken header");
+  end
+
+  // the offsets word that holds offset[N] is the section's last
+  always_ff @(posedge clk) begin
+    if (!rst && walking && section == SECTION_OFFSETS)
+      assert (section_last_word == ({word_index[10:0], rows[1:0]} == 13'(rows)))
+        else $error("batch_parser: the last offsets word is not the word of offset[N]");
   end
 
   // the walk flag follows the state

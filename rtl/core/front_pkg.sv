@@ -49,4 +49,20 @@ package front_pkg;
     logic [2:0]  length;
   } scatter_req_t;
 
+  // an offset length above 65,535 or below zero, found without a 33-bit
+  // subtract. the high halves must be equal with the low half not below, or
+  // one apart with the low half below. one apart is high + inverse == 2**16,
+  // tested without a carry chain: bit k of high ^ inverse must equal the OR
+  // of the two bits k-1, and the OR of bits 15 is the carry out.
+  function automatic logic length_bad(input logic [31:0] finish, input logic [31:0] start);
+    logic [15:0] high, inverse;
+    logic        low_below, same, next;
+    high = finish[31:16];
+    inverse = ~start[31:16];
+    low_below = finish[15:0] < start[15:0];
+    same = finish[31:16] == start[31:16];
+    next = (high ^ inverse) == {high[14:0] | inverse[14:0], 1'b0} && (high[15] || inverse[15]);
+    return !(same && !low_below || next && low_below);
+  endfunction
+
 endpackage

@@ -327,9 +327,7 @@ module meta_lane
   end
 
   // row sizes for the cursor engine, store outputs registered first. the
-  // fixed size and the row's own length are added as they are registered,
-  // and the lengths of the earlier columns in two pairs, so the sum takes
-  // two carry chains after the registers
+  // fixed size and the row's own length are added as they are registered
   logic        sizing, sizing_fixed;
   logic [7:0]  sizing_partition;
   logic [16:0] sizing_base;
@@ -338,6 +336,16 @@ module meta_lane
   logic [2:0][15:0] earlier;
   logic [18:0] size_sum;
 
+  // the two pairs of the size are kept apart, or synthesis adds the base to
+  // the row stream's sum of the three lengths and puts three carry chains in
+  // a row
+  (* keep *) logic [17:0] size_lengths;
+  (* keep *) logic [17:0] size_base;
+
+  assign size_lengths = 18'(earlier[0]) + 18'(earlier[1]);
+  assign size_base = 18'(sizing_base) + 18'(earlier[2]);
+  assign size_sum = 19'(size_lengths) + 19'(size_base);
+
   always_ff @(posedge clk) begin
     if (rst || restart) sizing <= 1'b0;
     else sizing <= staged.valid && staged.size_out;
@@ -345,8 +353,6 @@ module meta_lane
     sizing_partition <= staged.op == LANE_VAR ? partition_read : staged.partition;
     sizing_base <= 17'(fixed_bytes) + 17'(staged.length);
   end
-
-  assign size_sum = 19'(earlier_pair) + (19'(sizing_base) + 19'(earlier[2]));
 
   always_ff @(posedge clk) begin
     if (rst || restart) size_valid <= 1'b0;

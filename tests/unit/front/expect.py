@@ -4,10 +4,12 @@
 Every batch of the named case folders is sent whole. Two further names build
 cases from basic_mixed: cut, with batches that end early with an abort marker
 or with the first pair of the next batch, and reset, with a reset inside a
-batch. A name full:WORKLOAD sends the named workload at full size, and
-width:W the width schema of W bytes a row over 256 partitions.
+batch. long_rows sends rows with offset lengths at and above 65,535. A name
+full:WORKLOAD sends the named workload at full size, and width:W the width
+schema of W bytes a row over 256 partitions.
 """
 import argparse
+import random
 import sys
 from pathlib import Path
 
@@ -18,7 +20,7 @@ from c2r_model import formats as f  # noqa: E402
 from c2r_model.card import build_rows, check_batch  # noqa: E402
 from c2r_model.cases import read_ingress  # noqa: E402
 from c2r_model.host import encode_batch  # noqa: E402
-from c2r_model.workloads import WORKLOADS, full_rows, width_batch  # noqa: E402
+from c2r_model.workloads import I32, WORKLOADS, cols, full_rows, make_batch, width_batch  # noqa: E402
 
 
 def pairs(data, count=None):
@@ -56,6 +58,28 @@ def outcome(sequence, data):
     return lines
 
 
+def long_rows():
+    """A length above 65,535 drops the batch with the offsets reason, whichever
+    lane's row it is: rows 4 to 6 end inside offset word 1, row 3 ends across
+    words 0 and 1. A length of exactly 65,535 is legal, and that row makes its
+    block larger than 64 KiB, so the batch is dropped for oversize instead."""
+    out = ["case long_rows"]
+    for sequence, (row, length, reason) in enumerate(((4, 65536, f.REASON_OFFSETS), (5, 65536, f.REASON_OFFSETS),
+                                                      (6, 65536, f.REASON_OFFSETS), (3, 65536, f.REASON_OFFSETS),
+                                                      (5, 65535, f.REASON_OVERSIZE)), start=1):
+        rng = random.Random(700 + sequence)
+        lengths = [rng.randrange(0, 9) for _ in range(12)]
+        lengths[row] = length
+        pids = [rng.randrange(5) for _ in range(12)]
+        data = encode_batch(make_batch(sequence, cols(I32), [False], pids, 5, rng, [lengths]))
+        expected = [f"expect {sequence} drop {reason}"]
+        if outcome(sequence, data) != expected:
+            sys.exit(f"long_rows: the model gives {outcome(sequence, data)[0]} for batch {sequence}, not {expected[0]}")
+        out += pairs(data)
+        out += expected
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
@@ -91,6 +115,9 @@ def main():
                 out.append("r")
                 out += pairs(batches[3][2])
                 out += outcome(batches[3][0], batches[3][2])
+            continue
+        if name == "long_rows":
+            out += long_rows()
             continue
         if name.startswith("full:") or name.startswith("width:"):
             kind, _, value = name.partition(":")

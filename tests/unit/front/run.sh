@@ -5,11 +5,13 @@ rtl=${UNIT_RTL:-$root/rtl}
 out=${UNIT_OUT:-$root/build/unit}/front
 mkdir -p "$out"
 
+"$root/tests/unit/front/prove.sh"
+
 cases=()
 # a case folder holds an ingress file; tests/cases/fullrate holds workload lists
 for folder in "$root"/tests/cases/*/; do [ -f "$folder/ingress.txt" ] && cases+=("$(basename "$folder")"); done
 [ ${#cases[@]} -gt 0 ] || { echo "no case folders"; exit 1; }
-python3 "$root/tests/unit/front/expect.py" "$out/cases.txt" "${cases[@]}" cut reset > "$out/expect.log" 2>&1 || { cat "$out/expect.log"; exit 1; }
+python3 "$root/tests/unit/front/expect.py" "$out/cases.txt" "${cases[@]}" long_rows cut reset > "$out/expect.log" 2>&1 || { cat "$out/expect.log"; exit 1; }
 
 verilator --binary -j 0 -MAKEFLAGS "OPT_FAST=-O1" -Wall -Wno-fatal -I"$root/tests/unit" "$root/tests/unit/lint.vlt" -Mdir "$out/obj" -o tb --top-module tb_front \
   "$rtl/c2r_pkg.sv" "$rtl/core/front_pkg.sv" "$rtl/core/front_ram.sv" "$rtl/core/batch_parser.sv" "$rtl/core/meta_lane.sv" \
