@@ -151,10 +151,10 @@ own length are added as they are registered. The size is then the sum of two
 pairs, the first two lengths and the base with the third length, so two carry
 chains lie between the registers and the size. The pairs are kept apart in
 synthesis, which otherwise adds the base to the row stream's sum of the three
-lengths and puts three chains in a row. A group leaves the queues into an output register
-with a spare behind it, and the cursor engine takes it from there. The last
-group carries ``row_last``, and ``rows_done`` is a one-cycle pulse in the
-cycle after it is taken.
+lengths and puts three chains in a row. A group leaves the queues into an
+output register with a spare behind it, and the cursor engine takes it from
+there. The last group carries ``row_last``, and ``rows_done`` is a one-cycle
+pulse in the cycle after it is taken.
 
 Relative offsets return on ``offset_valid`` and are written to the lane's
 relative store in arrival order.

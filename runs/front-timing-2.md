@@ -73,6 +73,7 @@ logic.
 | base | `2cb1d9c` | 17,846 | 8,213 | 104.46 | 107.90 | 105.33 | 217, 283, 237 | 90.6, 62.1, 75.7 |
 | 1 | carry-save size sum | 18,054 | 8,188 | 100.98 | 108.52 | 103.83 | 477, 102, 239 | 191.2, 20.9, 51.5 |
 | 2 | size pairs kept apart, a register per check (`e9c865b`) | 17,925 | 8,189 | 103.59 | 91.95 | 104.04 | 186, 236, 232 | 50.3, 121.7, 56.6 |
+| 3 | run 2 with a second read slot select and mux for the checks | 18,090 | 8,197 | 100.00 | 107.72 | 106.08 | 289, 106, 200 | 100.6, 23.5, 57.5 |
 
 Seeds 4 to 6, placed on a second pass of the same script:
 
@@ -121,11 +122,17 @@ the header checks with the partition check (`fifth_error` cells on the
 | `chunker.ends_before`, `ends_by`, `head_flags`, `rows_pending` | 8.8 to 9.2 | the chunker's row stage |
 | `lanes[*].lane.emit_flags`, `nulls_plus` | 8.5 to 9.5 | the emitter's read stage |
 
-A separate copy of the read slot select and data mux for the checks would
-take the lanes' loads off the check path, but it costs about 128 LUT4 and
-the front end has 75 left under 18,000, so it was not tried. Registering the
-pair before the checks costs a cycle on every pair and therefore on the
-first block of every batch.
+Run 3 gave the checks of the parser a copy of their own of the read slot
+select and data mux (eight kept select registers), so the lanes' loads left
+the check path. The offset and partition checks left the worst paths on
+seeds 2 and 3 (`offsets_failed` 8.72 ns on seed 2), but seed 1 then ended in
+the column count decoded from the copy (78 endpoints, 10.00 ns), the other
+seeds in the lanes' emitter flags, and the copy costs 165 LUT4, which puts
+the front end over the 18,000 of `check_front.py`. It was not kept.
+Registering the pair before the checks costs a cycle on every pair and
+therefore on the first block of every batch, which the latency margins of
+`malformed_each` (18 ns) and `bases_before_grant` (25 ns) do not leave
+without a saving elsewhere, and it was not tried.
 
 ## Latency, `JOBS=4 tests/top/run_cases.sh`
 
@@ -148,8 +155,10 @@ no change added a cycle on any measured path:
 ## Sizes
 
 `make synth` at `e9c865b` gives the front path 20,420 LUT4 by unit
-(`flow/unit_sizes.py`, CCU2C as two, DPR16X4 as four), against 20,441
-before, and the whole design 51,515 against the 51,000 estimate. Out of
+(`flow/unit_sizes.py`, CCU2C as two, DPR16X4 as four), against 20,426 for
+the base built the same way, and the whole design 51,515 against 51,476
+(40,209 LUT4, 4,157 CCU2C and 27,828 flip-flops against 40,020, 4,232 and
+27,852), over the 51,000 estimate in both. Out of
 context the front end is 17,925 LUT4 with CCU2C as two (13,373 LUT4, 2,276
 CCU2C), 79 more than the base, and 8,189 flip-flops, 24 fewer, since the
 offset limit register is gone.
@@ -177,4 +186,4 @@ offset limit register is gone.
 - `JOBS=4 tests/top/run_cases.sh` as above, 52 passed with the 5 listed
   misses, run phase 294 s at a load of about 45.
 - Not run: a place and route of the whole design, so the effect on core_clk
-  there is not known, and seeds 4 to 6 of run 1.
+  there is not known, and seeds 4 to 6 of runs 1 and 3.
