@@ -166,7 +166,8 @@ offset limit register is gone.
 ## Checks
 
 - `tests/unit/run_all.sh`: 14 benches pass, none listed. The front bench
-  passes 58 of 58 cases, with the SAT proof first.
+  passes 58 of 58 cases, with the SAT proof first, and takes 14.2 s with its
+  build against 13.1 s without the new case and the proof.
 - The new front bench case `long_rows`, written from "Malformed input",
   sends five batches of one variable column. Rows 4, 5 and 6 (inside offset
   word 1) and row 3 (across words 0 and 1) each have a length of 65,536 and
@@ -182,6 +183,8 @@ offset limit register is gone.
   the bench's check that `rows_done` follows the group flagged last. The
   earlier drop shifts the bench's random input gaps, and the cause of that
   second miss was not traced.
+- `tests/unit/plant.sh front scatter` catches its five faults, whose lines
+  are unchanged.
 - `flow/lint.sh` clean.
 - `JOBS=4 tests/top/run_cases.sh` as above, 52 passed with the 5 listed
   misses, run phase 294 s at a load of about 45.
