@@ -27,9 +27,9 @@ equal to the borrow test and to lane 3's compares for all 32-bit offsets.
 The proof failed on the first version of the function, which missed the
 carry out of the high halves (finish `32'h0000_43ff`, start `32'hffff_c400`),
 and on a planted variant with `<=` for the low compare (finish
-`32'h3000_6010`, start `32'h2fff_6010`). The
-length, partition and offset faults are registered apart and ORed after the
-registers, inside the LUT that already forms `fault_pending`.
+`32'h3000_6010`, start `32'h2fff_6010`). The length, partition and offset
+faults are registered apart and ORed after the registers, inside the LUT
+that already forms `fault_pending`.
 
 **Row sizes.** The lane added the base (fixed size plus own length) to the
 row stream's sum of the three earlier lengths, which synthesis had formed
@@ -90,8 +90,8 @@ to 157 on average and their summed excess from 93.4 to 53.8 ns.
 
 The groups that were the target left the lists. No lane's `size_value` is
 past 8 ns on seeds 1 to 3 (62 endpoints in four groups on seed 1 of the
-base), `header_error` is gone, and `columns_used` and `next_filled` are at
-8.1 to 8.2 and 8.2 to 9.1 ns. The offset check now ends in
+base), `header_error` is gone, `columns_used` is at 8.2 ns at most and
+`next_filled` at 8.2 to 9.1 ns. The offset check now ends in
 `offsets_failed` and `partition_failed`, and these are still the worst
 endpoints on seeds 1 to 3:
 
@@ -158,10 +158,10 @@ no change added a cycle on any measured path:
 (`flow/unit_sizes.py`, CCU2C as two, DPR16X4 as four), against 20,426 for
 the base built the same way, and the whole design 51,515 against 51,476
 (40,209 LUT4, 4,157 CCU2C and 27,828 flip-flops against 40,020, 4,232 and
-27,852), over the 51,000 estimate in both. Out of
-context the front end is 17,925 LUT4 with CCU2C as two (13,373 LUT4, 2,276
-CCU2C), 79 more than the base, and 8,189 flip-flops, 24 fewer, since the
-offset limit register is gone.
+27,852), over the 51,000 estimate in both. Out of context the front end is
+17,925 LUT4 with CCU2C as two (13,373 LUT4, 2,276 CCU2C), 79 more than the
+base, and 8,189 flip-flops, 24 fewer, since the offset limit register is
+gone.
 
 ## Checks
 
