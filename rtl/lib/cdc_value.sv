@@ -20,13 +20,12 @@ module cdc_value #(
 
   // A destination whose reset is tied off (the receiver's, which must keep
   // its value across rx resets) starts from these power-up values.
-  logic             acknowledge;
+  logic             acknowledge = 1'b0;
+  logic [WIDTH-1:0] received = '0;
+  logic             received_new = 1'b0;
 
-  initial begin
-    destination_value  = '0;
-    destination_update = 1'b0;
-    acknowledge        = 1'b0;
-  end
+  assign destination_value  = received;
+  assign destination_update = received_new;
 
   // source side
   always_ff @(posedge source_clk)
@@ -55,15 +54,15 @@ module cdc_value #(
 
   always_ff @(posedge destination_clk)
     if (destination_rst) begin
-      destination_value  <= '0;
-      destination_update <= 1'b0;
-      acknowledge        <= 1'b0;
+      received     <= '0;
+      received_new <= 1'b0;
+      acknowledge  <= 1'b0;
     end else begin
-      destination_update <= 1'b0;
+      received_new <= 1'b0;
       if (request_sync != acknowledge) begin
-        destination_value  <= held;
-        destination_update <= 1'b1;
-        acknowledge        <= request_sync;
+        received     <= held;
+        received_new <= 1'b1;
+        acknowledge  <= request_sync;
       end
     end
 

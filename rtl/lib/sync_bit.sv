@@ -7,10 +7,9 @@ module sync_bit #(
   output logic out
 );
 
-  (* async_reg = "true" *) logic [1:0] stages;
-
   // power-up value, for the synchronizers whose reset is tied off
-  initial stages = {2{RESET_VALUE}};
+  (* async_reg = "true" *)
+  logic [1:0] stages = {2{RESET_VALUE}};
 
   always_ff @(posedge clk)
     if (rst) stages <= {2{RESET_VALUE}};
