@@ -16,8 +16,10 @@ The test command, which CI runs through `.ci/run`, is
 It lints the whole design with Verilator, runs the reference model's pytest,
 checks the pin plan against the Trellis database and the LPF, runs the unit
 testbenches and the top-level testbench on the short cases, synthesizes the
-whole design with Yosys (`synth_ecp5 -nowidelut`), packs it with nextpnr-ecp5
-and runs the planted-bug checks of `tests/mutants/table.csv`. `.ci/run`
+whole design with Yosys (`synth_ecp5 -nowidelut`), checks in the netlist
+that the 300 MHz edge clocks reach only edge clock and IOLOGIC cells, packs
+the design with nextpnr-ecp5 and runs the planted-bug checks of
+`tests/mutants/table.csv`. `.ci/run`
 installs the Debian and Python packages it uses. Yosys, nextpnr-ecp5,
 ecppack, Verilator and Icarus come with this kind of machine and are checked
 for, not installed.
@@ -26,11 +28,15 @@ for, not installed.
 |---|---|---|
 | `make test` | all of the above | yes |
 | `make model` | Murphi models of the link protocol and the cursor pipeline (needs Debian's `rumur`) | no |
-| `make ooc` | out-of-context timing at 125 MHz of the cursor engine, the crossbar with the staging banks, the front end, the egress builder and the write watermark, and of the links at their clocks, and a check that synthesis keeps one lane data copy per RAM row in the crossbar | no |
-| `make pnr` | full place and route on the committed seed, timing check, bitstream | no |
+| `make ooc` | out-of-context timing at 125 MHz of the cursor engine, the crossbar with the staging banks, the front end, the egress builder, the write watermark, batch control and the status unit, and of the links at their clocks, and a check that synthesis keeps the sweep command's copies apart | no |
+| `make pnr` | full place and route on the committed seed, timing and crossing check, bitstream (`REGIONS=1` applies the unit regions) | no |
 | `make seeds` | place and route on four seeds side by side | no |
 | `make rate` | the rate and latency model's tables | no |
-| `make coverage` | line coverage of the RTL by the top-level testbench over the CI cases | no |
+| `make fullrate` | full-length rate runs of 120 workloads on the RTL in Verilator, with the rate model's figure beside each | no |
+| `make coverage` | line coverage of the RTL by the top-level testbench over the CI cases, at least 90% | no |
+| `make gate` | the top-level testbench on the synthesized netlist | no |
+| `make fourstate` | a four-state Icarus run of the synthesized netlist, no unknown control output after reset | no |
+| `make release` | every full-size check in turn, with a summary in `build/release/summary.md` | no |
 
 `build/` holds every generated file and is never committed. Stages that take
 long (synthesis) are redone when the content of their inputs changes, not
@@ -40,14 +46,14 @@ their dates (`scripts/cached`).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, link, link protocol, batch path, cursor pipeline, staging memory, egress, rate and latency budget, design review, verification |
+| `doc/` | specification, interface, pin and bank plan, clocks and resets, I/O budgets, floorplan, link, link protocol, batch path, cursor pipeline, staging memory, egress, rate and latency budget, design review, verification |
 | `rtl/` | the design (`c2r_pkg.sv`, `lib/`, `link/`, `core/`, `regs/`, `top/`) |
 | `sim/ecp5/` | behavioural models of the ECP5 I/O and clock primitives |
 | `constraints/` | the LPF |
 | `flow/` | synthesis, place and route, floorplan, timing checks, out-of-context runs |
 | `formal/` | Murphi models and their runner |
 | `model/` | the bit-exact reference model, case generator and rate model |
-| `tests/` | unit testbenches, top-level testbench, cases, planted bugs |
+| `tests/` | unit testbenches, top-level testbench, full-length rate runs, gate-level and four-state runs, release script, cases, planted bugs |
 | `runs/` | records of the runs that decided something |
 
 ## Status
