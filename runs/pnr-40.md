@@ -38,3 +38,59 @@ header register (6.79 ns).
 So registering the boundaries alone did not raise core_clk: the late paths
 are now inside units whose cells are spread over the die, which the unit
 regions of the floorplan must hold together.
+
+## Run 41, the merged boundaries without the write queues
+
+`make seeds` and `C2R_REGIONS=1 flow/pnr.sh` on seeds 1 and 2 side by side,
+at `d8ec5e5`: both halves' unit boundaries as merged, the write watermark
+fix and the shorter cursor readout, without the write queues and the
+parser's check rewrites. The first regions runs stopped in the pre-place
+script, because the floorplan's unit patterns still named the base tables of
+the cursor engine and the back half's registers filled the control region
+to 82%; the patterns and the cursor and control regions were changed
+(`f5835ac`) and the regions runs started again on the same netlist. The
+machine ran at a load of 10 to 60.
+
+| Seed | core_clk | rx_sclk | tx_sclk | reg_clk | Failing crossing |
+|---|---|---|---|---|---|
+| 1 | 66.71 | 154.04 | 131.32 | 117.07 | none |
+| 2 | 88.94 | 160.31 | 146.50 | 110.85 | none |
+| 3 | 78.23 | 158.58 | 161.11 | 125.00 | none |
+| 4 | 81.41 | 141.04 | 170.33 | 112.01 | none |
+| 1, regions | 93.08 | 154.06 | 172.65 | 120.22 | reg_clk to rx_sclk, 6.79 ns against 6.67 |
+| 2, regions | 93.77 | 152.93 | 173.82 | 110.60 | reg_clk to rx_sclk, 7.05 ns against 6.67 |
+
+No hold violation on any run. The regions runs came within 1% of core_clk
+and met it on seed 2, but the register block's path into rx_sclk missed its
+crossing bound on both.
+
+## Run 42, `make seeds` at `bacfa87`
+
+The tree of run 41 with the per-bank write queues (`runs/write-queues.md`)
+and the parser's check rewrites (`runs/front-timing-2.md`), regions off
+(`REGIONS ?= 0`). 65,296 of 83,640 LUT cells (78%), 29,290 flip-flops,
+1,602 TRELLIS_RAMW, 176 of 208 DP16KD, 6 MULT18X18D.
+
+    timing: every clock and crossing met        (seeds 1 and 2)
+    seeds met: 1 2
+    seeds missed: 3 4
+
+| Seed | core_clk | rx_sclk | tx_sclk | reg_clk | Late core_clk inputs | nextpnr | Bitstream |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 95.31 | 162.95 | 156.45 | 117.63 | 0 | 1,976 s | 1,716,113 B |
+| 2 | 95.48 | 163.45 | 156.05 | 119.25 | 0 | 2,331 s | 1,715,905 B |
+| 3 | 85.30 | 145.01 | 166.94 | 126.37 | 12 | 2,119 s | 1,719,594 B |
+| 4 | 93.40 | 156.37 | 179.24 | 121.68 | 2 | 2,258 s | 1,710,862 B |
+
+Seeds 1 and 2 meet every clock with no hold violation and every one of the
+11 crossings within its bound, and the edge clocks pass the netlist check.
+Seed 4 misses core_clk by 0.4% on two parser enables, and seed 3 misses
+core_clk on the crossbar's room decision (`blocked`, 11.72 ns) and the
+chunker's row stage, and rx_sclk on the trainer's lane states (6.90 ns).
+The late core_clk inputs of `flow/endpoints.py` fell from 292 to 715 in
+run 39 to 0 to 12. Which of the changes since run 41 made the difference
+was not separated by a run of its own: the write queues take the bank
+conflicts' hold off the crossbar's centre, whose decision enabled about 900
+flip-flops, and the parser rewrites removed its 33-bit subtract. The unit
+regions did not apply to this netlist, because the write queues fill the
+scatter region to 112% of its 80% limit; they were not redrawn.
