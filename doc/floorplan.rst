@@ -343,14 +343,19 @@ MHz after routing. Late inputs are core_clk inputs later than 10.67 ns.
      - 443 s
 
 On seed 2 core_clk is slower and rx_sclk misses, so ``make pnr`` and
-``make seeds`` keep the regions off (``REGIONS ?= 0``). The worst core_clk
+``make seeds`` keep the regions off (``REGIONS ?= 0``). With the write queues
+the scatter region holds 112% of its 80% fill limit, and the netlist of
+``bacfa87`` meets every clock on seeds 1 and 2 without regions
+(``runs/pnr-40.md``, run 42). The worst core_clk
 path on both seeds is the combinational batch drop handshake between the
 parser in the front region and batch control in the control region, about
 50 columns apart, and the worst rx_sclk paths run from the receiver to the
 register block's lane selection and the status counters at the right.
 
-.. figure:: ../runs/floorplan-seed1.png
+.. figure:: ../runs/pnr-42-placement.png
 
-   Placement of run 9, seed 1 (``runs/floorplan.md``, ``b7a6d6b``). Each
-   tile has the colour of the unit with most cells in it. Solid outlines
-   constrain logic, dashed ones hold only block RAM and multiplier sites.
+   Placement of ``make seeds`` at ``bacfa87``, seed 1 (run 42,
+   ``runs/pnr-40.md``), which meets every clock with the regions off. Each
+   tile has the colour of the unit with most cells in it. The outlines are
+   the floorplan's regions, drawn for comparison and not applied in this
+   run.

@@ -210,7 +210,7 @@ receiver to the register block at the top right. Both need either a
 register on the crossing (RTL) or these units moved next to the parser and
 the receiver, and neither was tried.
 
-`runs/floorplan-seed1.png` maps run 9, seed 1.
+The map of run 9, seed 1 was replaced by that of run 42 (`runs/pnr-42-placement.png`, `runs/pnr-40.md`).
 
 ## Checks
 
