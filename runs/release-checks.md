@@ -219,3 +219,19 @@ seed 1 run above, which gave the figures of run 39 (`runs/pnr-38.md`):
   checked. Its 200 us default was run only from the build made for 40 us
   (the length is a plusarg).
 - `make rate` fails at once: `model/rate.py` requires a subcommand.
+
+## Four-state run after the synchronizer power-up values
+
+`cdc_value` and `sync_bit` now declare the power-up value of their
+destination registers (`received`, `received_new`, `acknowledge`,
+`stages`), which `tests/gate/unknown_start.py` keeps as configuration gives
+them, so the receiver's crossing, whose destination reset is tied off, no
+longer starts unknown.
+
+    make fourstate              (at a173cf5)
+    unknown_start: 29290 flip-flops, 252 keep the initial value of the RTL
+    samples 1174020, unknowns 0
+    RESULT PASS fourstate at 201000000 ps
+
+The Icarus build took 1,251 s and the run 906 s on an otherwise idle
+machine.
