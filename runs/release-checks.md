@@ -233,5 +233,5 @@ longer starts unknown.
     samples 1174020, unknowns 0
     RESULT PASS fourstate at 201000000 ps
 
-The Icarus build took 1,251 s and the run 906 s on an otherwise idle
-machine.
+The Icarus build took 1,251 s and the run 906 s, beside a full-length
+rate run and four place and route runs.
