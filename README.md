@@ -63,14 +63,14 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME) | pass, within 20 min | CI_FIGURE | CI_MET | CI_SOURCE |
-| reference model tests | pass | 174 passed | yes | `make test` at `6b7260e` |
+| CI (`.ci/run` from a clean clone, empty HOME) | pass, within 20 min | passed in 7 min 3 s | yes | `.ci/run` at `8e2164c` |
+| reference model tests | pass | 174 passed | yes | `make test` at `8e2164c` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 178 s | yes | `make model` on the readout branch, `runs/prefix-readout.md` |
 | cursor pipeline model | no error, under 5 min | 2,997,277 states, 128 s (readout length rule, drops, scrub and generations) | yes | `runs/prefix-readout.md`, `f28abdd` |
-| unit testbenches | pass | 14 benches, all pass, none listed | yes | `make test` at `6b7260e` |
-| top-level short cases | pass | 55 of 58 runs pass; `header_only_p256` (8,825 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,081 ns against the specification's 4.04 us) are listed misses | no | `make test` at `6b7260e` |
-| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `6b7260e` |
-| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `6b7260e` |
+| unit testbenches | pass | 14 benches, all pass, none listed | yes | `make test` at `8e2164c` |
+| top-level short cases | pass | 55 of 58 runs pass; `header_only_p256` (7,204 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,081 ns against the specification's 4.04 us) are listed misses | no | `make test` at `8e2164c` |
+| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `8e2164c` |
+| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `8e2164c` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` |
 | LUT estimate | 51,000 | 58,442 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,290 FF, 176 EBR | no | `make synth` at `a173cf5` |
 | device fit | whole design placed and routed on the LFE5U-85F | routed with router1 on four seeds, 65,296 of 83,640 LUT cells (78%), 29,290 FF, 176 of 208 EBR, 6 MULT18, bitstream packed (1,716,113 bytes on seed 1) | yes | `runs/pnr-40.md` run 42, `bacfa87` |
@@ -83,7 +83,7 @@ records in `runs/` give the commands and report lines.
 | links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 164.77, tx_sclk 176.58, core side 139.30 MHz | yes | `runs/timing-reset.md`, `12c62a6` |
 | 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of at least four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s, the slowest `bytes_32_one` at 0.696 GB/s | no | `runs/fullrate.md`, `make fullrate` at `a173cf5` |
 | 1.0 GB/s behind the assumed 1.3 us host (rate model) | every workload | 314 of 314 workloads miss at the 8-unit window (48 at 16 units, not taken) | no | `runs/ratemodel.md`, `runs/ingress-window.md` |
-| first block within 2 us | every batch | CI cases: `header_only_p256` 8,825 ns, the rest within the limit with at least about 600 ns to spare on the former tight cases; full-length runs: `nullbyte_1_uniform` 2,335 ns and `bytes_32_uniform` 2,023 ns | no | `make test` at `6b7260e`, `runs/fullrate.md`, `make fullrate` at `a173cf5` |
+| first block within 2 us | every batch | CI cases: `header_only_p256` 7,204 ns, every other within 1,590 ns (`malformed_each` 1,328 and 1,322 ns, `bases_before_grant` 1,322 ns); full-length runs: `nullbyte_1_uniform` 2,335 ns and `bytes_32_uniform` 2,023 ns | no | `make test` at `8e2164c`, `runs/fullrate.md`, `make fullrate` at `a173cf5` |
 | failure detection | within 10 us | 1,038 to 4,081 ns for a lost clock and each lane fault | yes | `runs/recovery.md` |
 | gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases, 40 of 42 CI lines with the 2 listed misses of that commit | yes | `runs/release-checks.md`, `6c115c4` |
 | four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on 44 control outputs in 1,174,020 samples | yes | `make fourstate` at `a173cf5`, `runs/release-checks.md` |
@@ -174,7 +174,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    counted nowhere; a simulation assertion bounds the backlog's rise to eight
    slices.
 8. **Header-only batch of 256 partitions.** `header_only_p256` stays a listed
-   miss at 8,825 ns: its slices are written in row order, so each of the
+   miss at 7,204 ns at `8e2164c` (8,825 ns before the write queues): its slices are written in row order, so each of the
    first three blocks is complete only near the end of the batch, and its 256
    block table entries drain for 2.1 us before the take. A slice release in
    block order would fix it and is not built. `header_only_nulls_p3` passes
@@ -283,7 +283,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     and cursor benches repeat set-up sequences, and the out-of-context
     scripts repeat the same seed loop. The fullrate probe hard-codes the
     parser's state codes.
-22. **CI time and the planted-bug time-out.** CI_TEXT Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 3 s in a clean clone with an empty HOME at `8e2164c`, beside four place and route runs, against the 20-minute aim (8 min 59 s at `6b7260e` under load). Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
