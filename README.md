@@ -111,13 +111,13 @@ Every missed target, failing test and unbuilt part, with its cause.
 2. **Floorplan.** The static placer legalizes every unit region alone but not
    all together (strict legalization did not finish with the cursor region
    beside the front, scatter and ingress regions), and with a region made of
-   several rectangles its refinement stopped after one iteration. With the
+   several rectangles its refinement stopped after one iteration. The cause
+   was not found (the log is silent and the binary has no symbols). The heap
+   placer stopped within 85 s on a carry chain and a LUT RAM cluster. With the
    write queues the scatter region is 112% of its 80% fill limit, so
    `REGIONS=1` stops in the pre-place script on the present netlist; on the
    netlist before the queues it gave 93.08 and 93.77 MHz with the register
-   block's path into rx_sclk over its crossing bound (run 41). The cause
-   was not found (the log is silent and the binary has no symbols). The heap
-   placer stopped within 85 s on a carry chain and a LUT RAM cluster.
+   block's path into rx_sclk over its crossing bound (run 41).
    `make pnr` and `make seeds` therefore place with only the staging EBR
    and the PLLs fixed (`REGIONS ?= 0`); `REGIONS=1` applies the ingress,
    cursor, control and egress regions and fixes the other units' block RAM
@@ -147,8 +147,8 @@ Every missed target, failing test and unbuilt part, with its cause.
    a prefix-only batch keeps the parser in FINISH until its slices are
    written, so the next batch cannot overlap them, and the followed egress
    holds the crossbar while it reads (`bytes_8`, `bytes_32`, `nullbyte_1`);
-   `nullbyte_1` at three skews also misses 2 us (2,816 to 2,942 ns at
-   `d7962e9`). Each workload runs on one seed. The only workload whose row
+   `nullbyte_1_uniform` (2,335 ns) and `bytes_32_uniform` (2,023 ns) also
+   miss 2 us. Each workload runs on one seed. The only workload whose row
    form is 10% larger than its columnar form is `nullbyte_1_uniform`; a full
    batch of 2,048 rows can never be larger in row form (arithmetic in
    `runs/fullrate.md`).
@@ -159,7 +159,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    puts all 314 workloads below the target there (`runs/ratemodel.md`). A
    16-unit window cuts that to 48 but let a short batch at an idle card
    arrive whole before its header was read, which put `malformed_each` at
-   2,663 ns (`runs/ingress-window.md`). The window was built again with the work gate as built, and with a limit of 2 units on credit past the batch being read (`runs/work-gate-2.md`). The limit made short batches later and was dropped, and the window was not taken, because after an rx flush the host keeps up to 12 units granted for the dropped batch, twice the work the gate allows a batch whose header is unread. The testbench host answers
+   2,663 ns at `9616864` (`runs/ingress-window.md`); on a later tree the
+   window alone left it at 1,982 ns, and what changed between was not
+   traced. The window was built again with the work gate as built, and with a limit of 2 units on credit past the batch being read (`runs/work-gate-2.md`). The limit made short batches later and was dropped, and the window was not taken, because after an rx flush the host keeps up to 12 units granted for the dropped batch, twice the work the gate allows a batch whose header is unread. The testbench host answers
    in 28 cycles, so the full-length runs do not show this.
 7. **Work gate as built.** It drops the plan's `min(122, Wp)` term and adds a
    fallback grant ("Link protocol", section "Card choices"). It prices a word
