@@ -74,7 +74,7 @@ records in `runs/` give the commands and report lines.
 | pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` |
 | LUT estimate | 51,000 | 58,442 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,290 FF, 176 EBR | no | `make synth` at `a173cf5` |
 | device fit | whole design placed and routed on the LFE5U-85F | routed with router1 on four seeds, 65,296 of 83,640 LUT cells (78%), 29,290 FF, 176 of 208 EBR, 6 MULT18, bitstream packed (1,716,113 bytes on seed 1) | yes | `runs/pnr-40.md` run 42, `bacfa87` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz, no hold violation, every crossing within its bound | seed 1: core_clk 95.31, rx_sclk 162.95, tx_sclk 156.45 MHz; seed 2: 95.48, 163.45, 156.05 MHz; both with no hold violation, all 11 crossings within their bounds and the edge clocks passed by the netlist check; seed 3 misses core_clk (85.30) and rx_sclk (145.01), seed 4 core_clk (93.40) | yes, seeds 1 and 2 | `runs/pnr-40.md` run 42, `make seeds` at `bacfa87` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz, no hold violation, every crossing within its bound | seed 1: core_clk 95.31, rx_sclk 162.95, tx_sclk 156.45 MHz; seed 2: 95.48, 163.45, 156.05 MHz; both with no hold violation, all 11 crossings within their bounds and the edge clocks passed by the netlist check; seed 3 misses core_clk (85.30) and rx_sclk (145.01), seed 4 core_clk (93.40) | yes at `bacfa87`; no at `8e2164c` (run 43: seeds 2 to 4 at 80.07 to 92.27 MHz, seed 1 not finished) | `runs/pnr-40.md` runs 42 and 43 |
 | cursor engine out of context | 125 MHz | 146.50 and 144.03 MHz on seeds 1 and 2 | yes | `runs/prefix-readout.md`, `e48070c` |
 | crossbar and staging banks out of context | 125 MHz | 131.79 to 133.51 MHz on seeds 1 to 3 with the write queues | yes | `runs/write-queues.md`, `f02d03a` |
 | batch path front end out of context | 125 MHz | 103.59, 91.95, 104.04, 112.18, 106.24 and 103.51 MHz on seeds 1 to 6 | no | `runs/front-timing-2.md`, `e9c865b` |
@@ -102,7 +102,12 @@ Every missed target, failing test and unbuilt part, with its cause.
    room decision and the chunker's row stage) and rx_sclk at 145.01 MHz (the
    trainer's lane states), and seed 4 misses core_clk at 93.40 MHz (two
    parser enables). The margin is thin and seed-dependent, so a later change
-   can lose it. RUN43_TEXT Between run 39 (67.61 to 77.60 MHz) and run 42 the
+   can lose it, and it did: at `8e2164c` (run 43), whose RTL differs from
+   `bacfa87` only in the synchronizers' declared power-up values, seeds 2 to
+   4 miss core_clk at 80.08, 92.27 and 80.07 MHz (seed 4 also rx_sclk at
+   142.73 MHz), and seed 1 had not finished routing when the session ended.
+   The sign-off of the committed seed and one other is therefore not met at
+   the current commit. Between run 39 (67.61 to 77.60 MHz) and run 42 the
    core's unit boundaries were registered, the cursor readout shortened, the
    crossbar given write queues and the parser's checks rewritten; which
    change gave most of the gain was not separated. nextpnr does not time

@@ -94,3 +94,25 @@ conflicts' hold off the crossbar's centre, whose decision enabled about 900
 flip-flops, and the parser rewrites removed its 33-bit subtract. The unit
 regions did not apply to this netlist, because the write queues fill the
 scatter region to 112% of its 80% limit; they were not redrawn.
+
+## Run 43, `make seeds` at `8e2164c`
+
+The tree of run 42 with the synchronizers' declared power-up values
+(`cdc_value` and `sync_bit`, `a173cf5`), which the four-state run needs; the
+rest of the commits after `bacfa87` change documents and tests only. The
+machine was otherwise idle.
+
+| Seed | core_clk | rx_sclk | tx_sclk | Hold violations |
+|---|---|---|---|---|
+| 1 (committed) | not finished: router1 left 85,717 arcs after 45 minutes and the run was stopped with the session | | | |
+| 2 | 80.08 | 152.58 | 171.17 | 0 |
+| 3 | 92.27 | 150.72 | 162.47 | 0 |
+| 4 | 80.07 | 142.73 | 154.44 | 0 |
+
+A change of a few register names and initial values in two small modules
+moved every seed by up to 15 MHz, so the closure of run 42 rests on the
+placer's luck with thin margins, not on slack. The sign-off is therefore not
+met at `8e2164c`. Its next step is margin: the late groups of seeds 3 and 4
+in run 42 (the crossbar's room decision, the chunker's row stage, the
+parser's enables and the trainer's lane states), and unit regions that fit
+the write queues.
