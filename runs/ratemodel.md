@@ -77,7 +77,7 @@ alone: 6,343 against 4,935 cycles a batch), so it must come with the queues.
 The model's latencies of the followed header-only batches behind the
 testbench host are 1,826 ns (`header_only_p1`) and 8,610 ns
 (`header_only_p256`), against 1,843 and 8,965 ns measured by the top-level
-testbench on the same batches (README, known issue 2).
+testbench on the same batches (README, known issues, item 2).
 
 ## Before and after
 
