@@ -288,8 +288,12 @@ Every missed target, failing test and unbuilt part, with its cause.
 21. **Repeated code in the benches and flow scripts.** The `link_tx` and
     `link_rx` benches carry their own bit-serial reference CRCs, the register
     and cursor benches repeat set-up sequences, and the out-of-context
-    scripts repeat the same seed loop. The fullrate probe hard-codes the
-    parser's state codes.
+    scripts repeat the same seed loop. The staging bench's new cases, the
+    four-state bench's checks and the recovery tasks of the top-level
+    testbench repeat their set-up lines, the four-state bench repeats the top
+    testbench's SPI task, and the gate-level DP16KD model repeats the port
+    mapping of the cursor engine's block RAM. The fullrate probe hard-codes
+    the parser's state codes.
 22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 3 s in a clean clone with an empty HOME at `8e2164c`, beside four place and route runs, against the 20-minute aim (8 min 59 s at `6b7260e` under load). Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
