@@ -10,13 +10,14 @@ import sys
 CLOCKS = {
     "reg_clk": (25.0, r"^ref_clk\$TRELLIS_IO_IN$"),
     "core_clk": (93.75, r"^core_clk$"),
-    "rx_eclk": (300.0, r"^rx_gear\.eclk$"),
+    "rx_eclk": (300.0, None),
     "rx_sclk": (150.0, r"^rx_sclk$"),
-    "tx_eclk": (300.0, r"^tx_gear\.bank3_eclk$"),
+    "tx_eclk": (300.0, None),
     "tx_sclk": (150.0, r"^tx_sclk$"),
 }
 
-# clocks that nextpnr does not time, passed by the netlist check instead
+# clocks that nextpnr does not time, passed by the netlist check instead, so
+# they have no net pattern
 EDGE_CLOCKS = ("rx_eclk", "tx_eclk")
 
 # clock pairs of the crossing table, each bounded by the shorter period.
