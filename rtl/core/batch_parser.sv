@@ -127,10 +127,12 @@ module batch_parser
   logic [7:0]   word_narrow_bytes;
   logic [3:0][6:0] word_wide_quarter;
   logic [4:0]   word_nullable_count;
-  // fixed columns in use, one bit a column from the header's column count,
-  // shifted on by 16 columns with each descriptor word taken, so the check of
-  // a descriptor reads a register instead of comparing its column number
+  // fixed columns in use, one bit a column from the header's column count.
+  // the check of a descriptor word reads its group of 16 by the header word
+  // count, so the register is loaded only while idle and needs no enable from
+  // the take
   logic [63:0]  columns_used;
+  logic [15:0]  columns_now;
   logic         descriptor_error;
   logic [15:0]  descriptor_nullable;
   logic [15:0][1:0] descriptor_narrow_value;
@@ -146,6 +148,8 @@ module batch_parser
     return 11'(third[0]) + 11'(third[1]);
   endfunction
 
+  assign columns_now = columns_used[16 * 2'(header_word - 3'd1) +: 16];
+
   // the classes of the descriptors of the word being taken
   always_ff @(posedge clk) begin
     descriptor_error <= 1'b0;
@@ -157,7 +161,7 @@ module batch_parser
       descriptor_narrow_value[i] <= '0;
       descriptor_wide_value[i] <= '0;
       descriptor_nullable[i] <= 1'b0;
-      if (columns_used[i]) begin
+      if (columns_now[i]) begin
         if (!width_ok(descriptor[6:0])) descriptor_error <= 1'b1;
         word_narrow[i] <= descriptor[6:0] <= 7'd2;
         word_wide[i] <= descriptor[6:0] > 7'd2;
@@ -923,11 +927,8 @@ module batch_parser
   // only on the take, because the take's enable from the input slots did not
   // fit the cycle. the descriptor checks read the register only in HEADER.
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (state == IDLE)
       for (int k = 0; k < 64; k++) columns_used[k] <= 8'(k) < byte_at(word, 1);
-    end else if (state == HEADER && take_header && header_word >= 3'd1 && header_word <= 3'd4) begin
-      columns_used <= columns_used >> 16;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -1306,7 +1307,7 @@ module batch_parser
   always_ff @(posedge clk) begin
     if (!rst && state == DECODE) assert (header_error_taken == (header_error || head_nonzero))
       else $error("batch_parser: header check applied late differs from the check of the taken word");
-    if (!rst && state == HEADER) assert (columns_used == columns_used_taken)
+    if (!rst && state == HEADER && header_word >= 3'd1 && header_word <= 3'd4) assert (columns_now == columns_used_taken[15:0])
       else $error("batch_parser: column count decoded in IDLE differs from the taken header");
   end
 
