@@ -128,12 +128,12 @@ module batch_parser
   logic [3:0][6:0] word_wide_quarter;
   logic [4:0]   word_nullable_count;
   // fixed columns in use, one bit a column from the header's column count.
-  // the check of a descriptor word reads its group of 16 by the header word
-  // count, so the register is loaded only while idle and needs no enable from
-  // the take
+  // the descriptors are classified without it and masked a cycle later by
+  // the group of the word taken, so the register loads only while idle and
+  // neither the take nor the input word reaches it
   logic [63:0]  columns_used;
-  logic [15:0]  columns_now;
-  logic         descriptor_error;
+  logic [15:0]  columns_taken;
+  logic [15:0]  descriptor_bad, descriptor_nonzero, descriptor_narrow;
   logic [15:0]  descriptor_nullable;
   logic [15:0][1:0] descriptor_narrow_value;
   logic [15:0][4:0] descriptor_wide_value;
@@ -148,31 +148,40 @@ module batch_parser
     return 11'(third[0]) + 11'(third[1]);
   endfunction
 
-  assign columns_now = columns_used[16 * 2'(header_word - 3'd1) +: 16];
+  function automatic logic [15:0][6:0] narrow_class(input logic [127:0] value, input logic [15:0] used);
+    for (int i = 0; i < 16; i++)
+      narrow_class[i] = used[i] && value[8*i +: 7] <= 7'd2 ? 7'(value[8*i +: 2]) : 7'd0;
+  endfunction
 
-  // the classes of the descriptors of the word being taken
+  function automatic logic [15:0][6:0] wide_class(input logic [127:0] value, input logic [15:0] used);
+    for (int i = 0; i < 16; i++)
+      wide_class[i] = used[i] && value[8*i +: 7] > 7'd2 ? 7'(value[8*i + 2 +: 5]) : 7'd0;
+  endfunction
+
+  function automatic logic [15:0][6:0] nullable_class(input logic [127:0] value, input logic [15:0] used);
+    for (int i = 0; i < 16; i++)
+      nullable_class[i] = 7'(used[i] && value[8*i + 7]);
+  endfunction
+
+  // the classes of the descriptors of the word being taken. an unused
+  // descriptor must be zero, and a zero descriptor adds nothing to the sums,
+  // so only the narrow mask and the error need the column mask.
   always_ff @(posedge clk) begin
-    descriptor_error <= 1'b0;
+    columns_taken <= columns_used[16 * 2'(header_word - 3'd1) +: 16];
     for (int i = 0; i < 16; i++) begin
       logic [7:0] descriptor;
       descriptor = byte_at(word, i);
-      word_narrow[i] <= 1'b0;
-      word_wide[i] <= 1'b0;
-      descriptor_narrow_value[i] <= '0;
-      descriptor_wide_value[i] <= '0;
-      descriptor_nullable[i] <= 1'b0;
-      if (columns_now[i]) begin
-        if (!width_ok(descriptor[6:0])) descriptor_error <= 1'b1;
-        word_narrow[i] <= descriptor[6:0] <= 7'd2;
-        word_wide[i] <= descriptor[6:0] > 7'd2;
-        if (descriptor[6:0] <= 7'd2) descriptor_narrow_value[i] <= descriptor[1:0];
-        else descriptor_wide_value[i] <= descriptor[6:2];
-        descriptor_nullable[i] <= descriptor[7];
-      end else if (descriptor != 8'd0) begin
-        descriptor_error <= 1'b1;
-      end
+      descriptor_bad[i] <= !width_ok(descriptor[6:0]);
+      descriptor_nonzero[i] <= descriptor != 8'd0;
+      descriptor_narrow[i] <= descriptor[6:0] <= 7'd2;
+      word_wide[i] <= descriptor[6:0] > 7'd2;
+      descriptor_narrow_value[i] <= descriptor[6:0] <= 7'd2 ? descriptor[1:0] : 2'd0;
+      descriptor_wide_value[i] <= descriptor[6:0] > 7'd2 ? descriptor[6:2] : 5'd0;
+      descriptor_nullable[i] <= descriptor[7];
     end
   end
+
+  assign word_narrow = descriptor_narrow & columns_taken;
 
   always_comb begin
     logic [15:0][6:0] narrow_value, wide_value, nullable_value;
@@ -181,7 +190,7 @@ module batch_parser
       wide_value[i] = 7'(descriptor_wide_value[i]);
       nullable_value[i] = 7'(descriptor_nullable[i]);
     end
-    words_error = descriptor_error;
+    words_error = |(descriptor_bad & columns_taken) || |(descriptor_nonzero & ~columns_taken);
     word_narrow_bytes = 8'(sum16(narrow_value));
     for (int k = 0; k < 4; k++)
       word_wide_quarter[k] = 7'(wide_value[4*k]) + 7'(wide_value[4*k + 1]) + 7'(wide_value[4*k + 2]) +
@@ -1304,11 +1313,49 @@ module batch_parser
     end
   end
 
+  // the classes masked a cycle late agree with the classes of the taken word
+  // under its own column count, and so do the sums where the word is good
+  logic        classes_taken;
+  logic        error_taken;
+  logic [15:0] narrow_taken, wide_taken;
+  logic [7:0]  narrow_bytes_taken;
+  logic [12:0] wide_bytes_taken;
+  logic [4:0]  nullable_taken;
+
+  always_ff @(posedge clk) begin
+    classes_taken <= !rst && state == HEADER && take_header && header_word >= 3'd1 && header_word <= 3'd4;
+    error_taken <= 1'b0;
+    narrow_bytes_taken <= '0;
+    wide_bytes_taken <= '0;
+    nullable_taken <= '0;
+    for (int i = 0; i < 16; i++) begin
+      logic [7:0] descriptor;
+      descriptor = byte_at(word, i);
+      narrow_taken[i] <= columns_used_taken[i] && descriptor[6:0] <= 7'd2;
+      wide_taken[i] <= columns_used_taken[i] && descriptor[6:0] > 7'd2;
+      if (columns_used_taken[i]) begin
+        if (!width_ok(descriptor[6:0])) error_taken <= 1'b1;
+      end else if (descriptor != 8'd0) begin
+        error_taken <= 1'b1;
+      end
+    end
+    narrow_bytes_taken <= 8'(sum16(narrow_class(word, columns_used_taken[15:0])));
+    wide_bytes_taken <= 13'(sum16(wide_class(word, columns_used_taken[15:0])));
+    nullable_taken <= 5'(sum16(nullable_class(word, columns_used_taken[15:0])));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && state == DECODE) assert (header_error_taken == (header_error || head_nonzero))
       else $error("batch_parser: header check applied late differs from the check of the taken word");
-    if (!rst && state == HEADER && header_word >= 3'd1 && header_word <= 3'd4) assert (columns_now == columns_used_taken[15:0])
-      else $error("batch_parser: column count decoded in IDLE differs from the taken header");
+    if (!rst && classes_taken) begin
+      assert (descriptor_valid && words_error == error_taken && word_narrow == narrow_taken &&
+              (error_taken || word_wide == wide_taken))
+        else $error("batch_parser: descriptor classes masked late differ from the taken word's");
+      assert (error_taken || word_narrow_bytes == narrow_bytes_taken && word_nullable_count == nullable_taken &&
+              13'(word_wide_quarter[0]) + 13'(word_wide_quarter[1]) + 13'(word_wide_quarter[2]) +
+              13'(word_wide_quarter[3]) == wide_bytes_taken)
+        else $error("batch_parser: descriptor sums differ from the taken word's");
+    end
   end
 
   // the offsets word that holds offset[N] is the section's last
