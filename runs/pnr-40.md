@@ -116,3 +116,34 @@ met at `8e2164c`. Its next step is margin: the late groups of seeds 3 and 4
 in run 42 (the crossbar's room decision, the chunker's row stage, the
 parser's enables and the trainer's lane states), and unit regions that fit
 the write queues.
+
+## Run 44, the parser's column mask selected ahead, at `8b3beaf`
+
+The late core_clk input of run 43's seeds 2 and 4 was the enable of the
+parser's 64-bit column mask (`columns_used`, 12.49 ns): the take of a header
+word, formed from the input slots and the drop decision, shifted the mask by
+16 columns, and two high fan-out nets carried 7 ns of routing. The mask now
+loads only while the parser is idle, and the descriptor check read its group
+of 16 through a multiplexer selected by the header word count. The machine
+ran at a load of 20 to 38, beside out-of-context runs and simulations.
+
+| Seed | core_clk | rx_sclk | tx_sclk | Late core_clk inputs | Worst input |
+|---|---|---|---|---|---|
+| 1 (committed) | 89.00 | 156.54 | 151.63 | 5 | `core.front.slot_full` DI, 11.24 ns |
+| 2 | 85.70 | 153.59 | 161.63 | 15 | `parser.descriptor_error` DI, 11.67 ns |
+| 3 | 78.35 | 158.23 | 158.53 | 121 | `parser.descriptor_error` DI, 12.76 ns |
+| 4 | stopped after 44 minutes, 190,000 arcs left, to free the machine | | | | |
+
+No hold violation, and every crossing within its bound. The enable path is
+gone, but the multiplexer moved the delay rather than removing it: on
+seed 3 the header word count's register drove the multiplexers with 4.29 ns
+of routing, and their outputs reached the classification beside the input
+slots with 4.59 ns more. So the mask was taken off the input path entirely
+(`570626b`): the descriptors are classified from the input word alone, the
+group's mask is registered from the count in every cycle, and the narrow
+mask and the error are masked a cycle later. An unused descriptor must be
+zero, and a zero descriptor adds nothing to the byte and nullable sums, so
+the sums need no mask. Simulation assertions hold the masked classes, the
+error and, for a word without error, the sums against those of the taken
+word under its own column count; they fired on a mask selected one group
+off and on a nullable flag taken from the wrong bit.
