@@ -179,6 +179,13 @@ notice never overtakes the blocks or end notice of an earlier batch.
 
 A confirmation pops the head only when its sequence equals the head's. Any
 other confirmation is ignored and raises ``confirm_mismatch`` for a cycle.
+The head's sequence is compared from flip-flops: the LUT RAM read at the
+next head, the value written in the same cycle and a bypass flag are
+registered apart, and the bypass selects between them. Each half keeps the
+index of the record granted into it. A held half's record is the only ended
+record of that half, so the half is freed by a confirmation when its index
+equals the head's, without reading the head record's state. A simulation
+assertion checks that compare against the head record's state and half.
 Each pop emits one event (end, drop or abort, with reason, sequence and rows)
 for the counters and the error log, so every batch is counted once even when
 its notice is sent twice.
@@ -199,6 +206,9 @@ so stale entries from an earlier batch are never read.
 
 The walk loads the 16 group flags, then takes the lowest group that remains
 and walks its occupancy word lowest bit first, one partition a cycle. The
+group taken is cleared from the pending flags as ``pending & (pending - 1)``,
+which a Yosys SAT proof (``formal/equiv/pending_rest.ys``) shows equal to
+clearing the bit that the priority encoder selects. The
 next group is loaded in the cycle that the current group's last partition is
 taken, so the walk runs at one block a cycle for any spread of partitions.
 Each partition found reads its table entry, and up to four entries wait in a

@@ -115,7 +115,10 @@ run of its good taps (the later one of two equally wide runs) and the centre
 of that run, which for a run of n taps lies (n - 1)/2 taps, rounded down,
 below its last tap. A scan takes about 19,000 cycles (126 us). A lane
 registers each nibble together with whether it repeats the one before, and
-judges it from those registers a cycle after it arrives.
+judges it from those registers a cycle after it arrives. The run lengths
+that end a lane's alignment steps (3, 8 and 15) and the end of each step of
+the return are registered a cycle ahead, and simulation assertions check
+each flag against the count it stands for.
 
 The scan and the return to the centre take the same cycles on every lane, so
 one sequencer times them for all lanes. After the scan it loads every DELAYF
@@ -152,7 +155,8 @@ data term of the CRC-32, which is linear in its inputs. After a header the
 receiver counts its payload words, runs the CRC-32 over header and payload, and compares the CRC word
 with the running value and its complement. While hunting, any other word is
 skipped. A word with the magic that directly follows a check word but is not
-a valid header is an illegal header. It counts as a bad frame, like a failing
+a valid header is an illegal header. Its flag (magic without a valid header)
+is registered in the header stage beside the valid flag. It counts as a bad frame, like a failing
 check word, and raises ``header_error``. A notice frame is read to its end,
 discarded and also raises ``header_error``. Status that follows the check
 word (``trained``, the far end's fields and the bad-frame count) is updated a

@@ -148,8 +148,10 @@ registers, the lane register's valid flag and ``blocked``. The centre keeps
 two flags one cycle ahead: empty, and conflict (three pending owners in one
 bank). When a set enters, conflict is taken from the lane stage. When a set
 is held, it is formed from the owners that remain after the cycle's issue.
-``blocked`` is registered from the next conflict flag, the queues' room and
-the outstanding sets (see "Write queues").
+``blocked`` is the OR of three registers, formed a cycle ahead from the
+next conflict flag, the queues' room and the outstanding sets (see "Write
+queues"), so the queue counts from the banks do not pass through the
+conflict logic.
 
 The centre registers, for each part, the bank word, the byte mask and the
 bank, and for the set its half and its set number. The four rotated lane
@@ -558,16 +560,22 @@ Room
 
 The centre takes a set from the lane register when it is empty or issues the
 last owners of its set in the same cycle, the queues have room and at most
-13 sets were outstanding in the previous cycle. The decision stays one LUT from registers,
-because the three conditions are held in one register (``blocked``) formed
-in the cycle before.
+13 sets were outstanding in the previous cycle. The decision stays one LUT
+from registers, because each of the three conditions is held in a register
+of its own (``conflict``, ``blocked_room`` and ``blocked_sets``)
+formed in the cycle before. Each queue registers its own room flag from the
+count it will hold (``count_next`` at most 18), so ``room`` is the AND of 16
+flip-flops and equals, cycle for cycle, the compare of the 16 counts that
+it stands for. Simulation assertions check the flags against the counts,
+and the OR of the three registers against the same terms registered
+together.
 
 A queue's count covers the entries written into its RAMs. A write issued by
 the centre in cycle t is held in the push register at the end of t, written
-into the RAM at the end of t+1 and counted from t+2. ``room`` is registered
-high when every count is at most 18, so a set taken in cycle t was judged on
-the counts of cycle t-1. Those counts miss the writes issued in cycles t-2,
-t-1 and t, at most two a bank in each, and the set taken adds at most eight
+into the RAM at the end of t+1 and counted from t+2. ``blocked_room`` is
+registered low when every count is at most 18, so a set taken in cycle t was
+judged on the counts of cycle t-1. Those counts miss the writes issued in
+cycles t-2, t-1 and t, at most two a bank in each, and the set taken adds at most eight
 writes to one bank, one for each of its eight parts. A queue therefore never
 holds more than 18 + 6 + 8 = 32 entries. Pops are not counted, so the bound
 holds under a stall. A simulation assertion checks every count against 32.

@@ -83,6 +83,8 @@ module batch_control
   logic          record_half [RECORDS];
   logic [7:0]    record_reason [RECORDS];
   logic [11:0]   record_rows [RECORDS];
+  logic [INDEX_BITS-1:0] half_record [2];
+  logic [1:0]    held_at_head;
 
   // record ring in grant order
   logic [INDEX_BITS:0] head;
@@ -150,10 +152,16 @@ module batch_control
   assign convert = flush_state == FLUSH_WAIT && egress_read_idle;
 
   // confirmation
-  // The sequence of the head record is held in a register, so the notice is
-  // compared with a register and not with a LUT RAM read.
+  // The sequence of the head record is held in registers, so the notice is
+  // compared with registers and not with a LUT RAM read. The write bypass is
+  // registered apart from the read, because Yosys takes a bypass in front of
+  // one register as a transparent read and moves that register to the LUT
+  // RAM address, which put the read back on the confirm path.
   logic                  confirm;
   logic [15:0]           head_sequence;
+  logic [15:0]           head_stored;
+  logic [15:0]           head_written;
+  logic                  head_bypass;
   logic [INDEX_BITS-1:0] head_index_next;
 
   assign confirm = notice_sent && !convert && head != issue && head_sequence == notice_sent_sequence;
@@ -221,11 +229,13 @@ module batch_control
 
   assign head_index_next = rst ? '0 : head_index + INDEX_BITS'(confirm);
 
-  always_ff @(posedge clk)
-    if (record_write && record_write_index == head_index_next)
-      head_sequence <= grant_take ? batch_begin_sequence : batch_drop_sequence;
-    else
-      head_sequence <= record_sequence[head_index_next];
+  always_ff @(posedge clk) begin
+    head_bypass  <= record_write && record_write_index == head_index_next;
+    head_written <= grant_take ? batch_begin_sequence : batch_drop_sequence;
+    head_stored  <= record_sequence[head_index_next];
+  end
+
+  assign head_sequence = head_bypass ? head_written : head_stored;
 
   assign job_half = record_half[issue_index];
   assign job_sequence = record_sequence[issue_index];
@@ -275,6 +285,7 @@ module batch_control
 
       if (grant_take) begin
         record_half[tail_index] <= batch_half;
+        half_record[batch_half] <= tail_index;
         filling_index <= tail_index;
         filling_sequence <= batch_begin_sequence;
         filling_half <= batch_half;
@@ -335,6 +346,13 @@ module batch_control
     end
   end
 
+  // A held half's batch is the only ended record of that half, so whether it
+  // is the head is read from the half's own record index. The state and half
+  // of the head record are then not selected on the way to the half states.
+  for (genvar h = 0; h < 2; h++) begin : held
+    assign held_at_head[h] = half_record[h] == head_index;
+  end
+
   // halves
   logic        sweep_active;
   logic        sweep_ending;
@@ -385,8 +403,7 @@ module batch_control
           else if (job_done) half_next[h] = HALF_HELD;
         HALF_HELD:
           if (convert) half_next[h] = HALF_ABORTED;
-          else if (confirm && record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0])
-            half_next[h] = HALF_FREE;
+          else if (confirm && held_at_head[h]) half_next[h] = HALF_FREE;
         HALF_DROPPED, HALF_ABORTED:
           if (release_ready[h] && !half_written[h]) half_next[h] = HALF_FREE;
         default: ;
@@ -477,8 +494,7 @@ module batch_control
     // a half free in the next cycle, unless a grant takes it
     for (int h = 0; h < 2; h++)
       free_next[h] = half_state[h] == HALF_FREE ||
-                     half_state[h] == HALF_HELD && !convert && confirm &&
-                     record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0] ||
+                     half_state[h] == HALF_HELD && !convert && confirm && held_at_head[h] ||
                      (half_state[h] == HALF_DROPPED || half_state[h] == HALF_ABORTED) &&
                      release_ready[h] && !half_written[h] ||
                      half_state[h] == HALF_SWEEPING && sweep_active && sweep_ending;
@@ -587,6 +603,14 @@ module batch_control
       assert (!(batch_begin && batch_drop))
         else $error("batch_control: request and drop in one cycle");
     end
+
+  // the held half's record index against the head record it replaces
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int h = 0; h < 2; h++)
+        if (half_state[h] == HALF_HELD && head != issue)
+          assert (held_at_head[h] == (record_state[head_index] == RECORD_ENDED && record_half[head_index] == h[0]))
+            else $error("batch_control: half %0d record index %0d disagrees with the head record %0d", h, half_record[h], head_index);
 
   // a followed batch is committed, so nothing may drop it, and its notice waits for the seal
   always_ff @(posedge clk)

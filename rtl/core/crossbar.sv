@@ -179,6 +179,8 @@ module crossbar
   logic                   centre_empty;
   logic                   conflict;
   logic                   blocked;
+  logic                   blocked_room;
+  logic                   blocked_sets;
   logic                   stall;
 
   logic [PARTS-1:0]       issued;
@@ -211,9 +213,11 @@ module crossbar
 
   assign outstanding = newest - oldest;
 
-  // Conflict, room and the outstanding sets are folded into one register a
-  // cycle ahead, so the hold decision is one LUT from registers. It enables
+  // Conflict, room and the outstanding sets each have a register formed a
+  // cycle ahead, so the hold decision is one LUT from registers and the
+  // queue counts from the banks do not meet the conflict logic. It enables
   // about 900 flip-flops.
+  assign blocked = conflict || blocked_room || blocked_sets;
   assign advance = lane_valid && !blocked;
 
   always_ff @(posedge clk) begin
@@ -222,7 +226,8 @@ module crossbar
       part_pending <= '0;
       centre_empty <= 1'b1;
       conflict <= 1'b0;
-      blocked <= 1'b0;
+      blocked_room <= 1'b0;
+      blocked_sets <= 1'b0;
     end else begin
       if (advance) begin
         pending <= owner_next;
@@ -235,7 +240,8 @@ module crossbar
         centre_empty <= !conflict;
         conflict <= conflict_left;
       end
-      blocked <= (advance ? conflict_next : conflict_left) || !room || 32'(outstanding) > SETS_TAKEN;
+      blocked_room <= !room;
+      blocked_sets <= 32'(outstanding) > SETS_TAKEN;
     end
     if (advance) begin
       same_bank <= same_bank_next;
@@ -298,6 +304,7 @@ module crossbar
   logic [BANKS-1:0]    popped;
   logic [QUEUE_BITS:0] queue_count [BANKS];
   logic [QUEUE_BITS:0] queue_count_next [BANKS];
+  logic [BANKS-1:0]    queue_room;
   logic [1:0]          slot_valid [BANKS];
   entry_t              slot_entry [BANKS][2];
 
@@ -374,6 +381,15 @@ module crossbar
 
     assign filled = count != '0;
 
+    // room of this queue, from the count it will hold
+    logic room_here;
+
+    always_ff @(posedge clk)
+      if (rst) room_here <= 1'b1;
+      else     room_here <= 32'(count_next) <= WRITE_QUEUE_ROOM;
+
+    assign queue_room[b] = room_here;
+
     always_ff @(posedge clk)
       if (rst) begin
         tail_slot <= '0;
@@ -407,10 +423,7 @@ module crossbar
     assign slot_entry[b][1] = write_entry[!tail_slot[0]];
   end
 
-  always_comb begin
-    room = 1'b1;
-    for (int b = 0; b < BANKS; b++) room &= 32'(queue_count[b]) <= WRITE_QUEUE_ROOM;
-  end
+  assign room = &queue_room;
 
   // the egress holds the queues for a cycle to read a half that is still filling
   always_ff @(posedge clk) stall <= !rst && hold;
@@ -516,6 +529,29 @@ module crossbar
             assert (bank_word[k] == bank_word[j])
               else $error("crossbar: parts %0d and %0d give bank %0d two words in one slot", k, j, $clog2(target[k]));
         end
+
+  // room flags against the counts they were formed from
+  logic room_counted;
+
+  always_comb begin
+    room_counted = 1'b1;
+    for (int b = 0; b < BANKS; b++) room_counted &= 32'(queue_count[b]) <= WRITE_QUEUE_ROOM;
+  end
+
+  // the split hold decision against the single register it replaced
+  logic blocked_single;
+
+  always_ff @(posedge clk)
+    if (rst) blocked_single <= 1'b0;
+    else     blocked_single <= (advance ? conflict_next : conflict_left) || !room_counted || 32'(outstanding) > SETS_TAKEN;
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (room == room_counted)
+        else $error("crossbar: registered room %0d differs from the queue counts", room);
+      assert (blocked == blocked_single)
+        else $error("crossbar: hold decision %0d differs from the single register", blocked);
+    end
 
   // room and order of the queues against a model queue of each bank
   entry_t model_queue [BANKS][$];

@@ -156,6 +156,7 @@ module egress_builder
   logic        walk_emit;
   logic        walk_last;
   logic [15:0] group_rest;
+  logic [15:0] pending_rest;
   logic        read_pending;
   logic [7:0]  pending_partition;
   logic        pending_last;
@@ -170,6 +171,11 @@ module egress_builder
   logic [13:0] next_words;
 
   assign group_rest = group_bits & (group_bits - 16'd1);
+
+  // The lowest pending group is cleared through a carry chain, not through
+  // the decode of lowest_of, to keep the priority encoder off the register
+  // input. An empty pending set stays empty, so it needs no test.
+  assign pending_rest = group_pending & (group_pending - 16'd1);
   assign walk_emit = walk_active && group_bits != '0 &&
                      32'(block_count) + 32'(read_pending) < BLOCK_SLOTS;
   assign walk_last = group_rest == '0 && group_pending == '0;
@@ -195,13 +201,13 @@ module egress_builder
         group_bits <= '0;
       end else if (walk_active && (group_bits == '0 || walk_emit)) begin
         if (group_rest == '0) begin
+          group_pending <= pending_rest;
           if (group_pending == '0) begin
             walk_active <= 1'b0;
             group_bits <= '0;
           end else begin
             group_index <= lowest_of(group_pending);
             group_bits <= group_read;
-            group_pending[lowest_of(group_pending)] <= 1'b0;
           end
         end else begin
           group_bits <= group_rest;

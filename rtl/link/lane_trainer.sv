@@ -126,8 +126,20 @@ module lane_trainer #(
       assert (window_end == (observing && count == COUNT_WIDTH'(WINDOW - 1))) else $error("lane_trainer: window_end out of step");
 `endif
 
-  assign choosing   = scan == CHOOSE;
-  assign centre_end = (scan == LOAD_CENTRE || scan == STEP_CENTRE) && count == 3;
+  assign choosing = scan == CHOOSE;
+
+  // The end of each step of the return is registered a cycle ahead as well.
+  // The count never leaves 2 in those states other than by counting.
+  always_ff @(posedge clk)
+    if (rst) centre_end <= 1'b0;
+    else     centre_end <= (scan == LOAD_CENTRE || scan == STEP_CENTRE) && count == 2;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (centre_end == ((scan == LOAD_CENTRE || scan == STEP_CENTRE) && count == 3))
+        else $error("lane_trainer: centre_end out of step");
+`endif
 
   // lanes
   typedef enum logic [2:0] {SCAN, CENTRE, SETTLE_ALIGN, ALIGN, SLIP, DONE, FAIL} lane_t;
@@ -150,6 +162,9 @@ module lane_trainer #(
     logic                    one_hot;
     logic                    repeated;
     logic                    even;
+    logic                    run_at_3;
+    logic                    run_at_8;
+    logic                    run_settled;
 
     assign nibble  = nibbles[4*lane +: 4];
     assign one_hot = nibble == 4'b0001 || nibble == 4'b0010 || nibble == 4'b0100 || nibble == 4'b1000;
@@ -168,15 +183,34 @@ module lane_trainer #(
     always_comb
       case (state)
         SCAN:         counting = observing && repeated;
-        SETTLE_ALIGN: counting = run != RUN_WIDTH'(SETTLE - 1);
-        ALIGN:        counting = repeated && run != 8;
-        SLIP:         counting = run != 3;
+        SETTLE_ALIGN: counting = !run_settled;
+        ALIGN:        counting = repeated && !run_at_8;
+        SLIP:         counting = !run_at_3;
         default:      counting = 1'b0;
       endcase
 
     always_ff @(posedge clk)
       if (rst) run <= '0;
       else     run <= counting ? run + 1'b1 : '0;
+
+    // the run ends that the state reads, a cycle ahead of the count
+    always_ff @(posedge clk)
+      if (rst) begin
+        run_at_3    <= 1'b0;
+        run_at_8    <= 1'b0;
+        run_settled <= 1'b0;
+      end else begin
+        run_at_3    <= counting && run == 2;
+        run_at_8    <= counting && run == 7;
+        run_settled <= counting && run == RUN_WIDTH'(SETTLE - 2);
+      end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst)
+        assert (run_at_3 == (run == 3) && run_at_8 == (run == 8) && run_settled == (run == RUN_WIDTH'(SETTLE - 1)))
+          else $error("lane_trainer: run flags out of step, run %0d", run);
+`endif
 
     // The tap holds for the four cycles of a step, so the centre is compared
     // a cycle ahead of its use.
@@ -237,10 +271,10 @@ module lane_trainer #(
 
           // word boundary: the training nibble must read 4'b0001
           SETTLE_ALIGN:
-            if (run == RUN_WIDTH'(SETTLE - 1)) state <= ALIGN;
+            if (run_settled) state <= ALIGN;
 
           ALIGN:
-            if (run == 8) begin
+            if (run_at_8) begin
               if (observed == 4'b0001) state <= DONE;
               else if (slips == 3'd7) state <= FAIL;
               else begin
@@ -250,7 +284,7 @@ module lane_trainer #(
             end
 
           SLIP:
-            if (run == 3) state <= SETTLE_ALIGN;
+            if (run_at_3) state <= SETTLE_ALIGN;
 
           default: ;
         endcase

@@ -239,6 +239,7 @@ module link_rx
   // header stage
   logic [63:0] word;
   logic        header_ok;
+  logic        header_broken;
   logic [7:0]  header_check;
   logic        length_ok;
 
@@ -268,11 +269,13 @@ module link_rx
 
   always_ff @(posedge clk)
     if (rst) begin
-      word      <= '0;
-      header_ok <= 1'b0;
+      word          <= '0;
+      header_ok     <= 1'b0;
+      header_broken <= 1'b0;
     end else begin
-      word      <= lane_word;
-      header_ok <= aligned && lane_word[63:60] == FRAME_MAGIC && header_check == lane_word[7:0] && length_ok;
+      word          <= lane_word;
+      header_ok     <= aligned && lane_word[63:60] == FRAME_MAGIC && header_check == lane_word[7:0] && length_ok;
+      header_broken <= lane_word[63:60] == FRAME_MAGIC && !(aligned && header_check == lane_word[7:0] && length_ok);
     end
 
   // Comparisons for the next header are made here as well. Each register they
@@ -550,7 +553,14 @@ module link_rx
 
   // A word with the magic right after a check word that is not a valid
   // header counts as a bad frame, and a notice frame is only counted.
-  assign illegal_header = frame_state == HUNT && checked && word[63:60] == FRAME_MAGIC && !header_ok;
+  assign illegal_header = frame_state == HUNT && checked && header_broken;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (header_broken == (word[63:60] == FRAME_MAGIC && !header_ok))
+        else $error("link_rx: header_broken differs from the header word");
+`endif
 
   always_ff @(posedge clk)
     if (rst) begin
