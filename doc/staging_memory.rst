@@ -115,8 +115,15 @@ Each chunk is split into a low part (word ``address / 8``) and a high part
 The high part exists only when the chunk crosses a word boundary. The
 word and the bank of every pair of parts are compared at the same point, and
 the lane register and the skid hold the split form with the comparison bits.
-The chunk inputs therefore see a 13-bit increment and three LUT levels before
-the skid select, which the path from the scatter lanes must allow for.
+Words are compared from the chunk addresses: two low or two high parts by
+their addresses, and a high part with a low part by testing x = y + 1 as
+x + ~y = 0, where every sum bit must equal the carry into it. That test has
+no carry chain. A Yosys SAT proof (``formal/equiv/word_after.ys``) shows it
+equal to the compare with the increment, and a simulation assertion checks
+every word relation against the incremented words. The banks of high parts
+still need the 13-bit increment, so the chunk inputs see it and three LUT
+levels before the skid select, which the path from the scatter lanes must
+allow for.
 
 In the lane stage each chunk is rotated within a 32-bit lane word by its
 byte offset modulo 4. A chunk's bytes take four consecutive positions of
@@ -563,10 +570,13 @@ last owners of its set in the same cycle, the queues have room and at most
 13 sets were outstanding in the previous cycle. The decision stays one LUT
 from registers, because each of the three conditions is held in a register
 of its own (``conflict``, ``blocked_room`` and ``blocked_sets``)
-formed in the cycle before. Each queue registers its own room flag from the
-count it will hold (``count_next`` at most 18), so ``room`` is the AND of 16
-flip-flops and equals, cycle for cycle, the compare of the 16 counts that
-it stands for. Simulation assertions check the flags against the counts,
+formed in the cycle before. Each queue registers its own room flag for the
+count it will hold (``count_next`` at most 18). The count is decoded as at
+most 16, 17, 18 or 19, and the cycle's pushes and pop only select among
+those, so no sum of them meets a compare. A pop needs a count above zero
+and no count passes 32, so the decode equals the compare of ``count_next``
+with 18. ``room`` is the AND of the 16 flags and equals, cycle for cycle,
+the compare of the 16 counts that it stands for. Simulation assertions check the flags against the counts,
 and the OR of the three registers against the same terms registered
 together.
 

@@ -41,6 +41,15 @@ module crossbar
   split_t    incoming [LANES];
   relation_t incoming_relation;
 
+  // x == y + 1 without a carry chain: x + ~y is zero when every sum bit
+  // equals the carry into it, and the carry into bit i is then x[i-1] | ~y[i-1]
+  function automatic logic word_after(input logic [12:0] x, input logic [12:0] y);
+    logic [12:0] sum, carry;
+    sum = x ^ ~y;
+    carry = {x[11:0] | ~y[11:0], 1'b0};
+    return sum == carry;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic [15:0] bytes;
@@ -53,11 +62,19 @@ module crossbar
       incoming[i].data = chunk[i].data;
     end
 
-    // the two parts of one chunk are never one word
+    // The two parts of one chunk are never one word. Words are compared
+    // from the chunk addresses, so the high part's increment stays off the
+    // relation.
     incoming_relation = '0;
     for (int k = 0; k < PARTS; k++)
       for (int j = 0; j < k; j++) begin
-        incoming_relation.word[k][j] = j / 2 != k / 2 && incoming[j / 2].word[j % 2] == incoming[k / 2].word[k % 2];
+        logic [12:0] low_j, low_k;
+        low_j = chunk[j / 2].address[15:3];
+        low_k = chunk[k / 2].address[15:3];
+        if (j / 2 == k / 2)      incoming_relation.word[k][j] = 1'b0;
+        else if (j % 2 == k % 2) incoming_relation.word[k][j] = low_j == low_k;
+        else if (j % 2 == 1)     incoming_relation.word[k][j] = word_after(low_k, low_j);
+        else                     incoming_relation.word[k][j] = word_after(low_j, low_k);
         incoming_relation.bank[k][j] = incoming[j / 2].bank[j % 2] == incoming[k / 2].bank[k % 2];
       end
   end
@@ -381,12 +398,25 @@ module crossbar
 
     assign filled = count != '0;
 
-    // room of this queue, from the count it will hold
+    // Room of this queue in the next cycle, from the count it will hold. The
+    // count is decoded near the limit beside the merge, and the pushes and
+    // pop of the cycle only select, so no sum of them reaches a compare. A
+    // pop needs a count above zero and no count passes 32 (both asserted),
+    // so the decode equals the compare of count_next with 18.
+    logic room_below, room_at_17, room_at_18, room_at_19;
     logic room_here;
+
+    assign room_below = count <= (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM - 2);
+    assign room_at_17 = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM - 1);
+    assign room_at_18 = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM);
+    assign room_at_19 = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM + 1);
 
     always_ff @(posedge clk)
       if (rst) room_here <= 1'b1;
-      else     room_here <= 32'(count_next) <= WRITE_QUEUE_ROOM;
+      else     room_here <= room_below ||
+                            room_at_17 && (pushes != 2'd2 || pop) ||
+                            room_at_18 && (pushes == 2'd0 || pushes == 2'd1 && pop) ||
+                            room_at_19 && pushes == 2'd0 && pop;
 
     assign queue_room[b] = room_here;
 
@@ -529,6 +559,13 @@ module crossbar
             assert (bank_word[k] == bank_word[j])
               else $error("crossbar: parts %0d and %0d give bank %0d two words in one slot", k, j, $clog2(target[k]));
         end
+
+  // word relations against the compare of the incremented words
+  always_ff @(posedge clk)
+    for (int k = 0; k < PARTS; k++)
+      for (int j = 0; j < k; j++)
+        assert (incoming_relation.word[k][j] == (j / 2 != k / 2 && incoming[j / 2].word[j % 2] == incoming[k / 2].word[k % 2]))
+          else $error("crossbar: word relation of parts %0d and %0d differs from the word compare", k, j);
 
   // room flags against the counts they were formed from
   logic room_counted;
