@@ -401,8 +401,8 @@ module crossbar
     // Room of this queue in the next cycle, from the count it will hold. The
     // count is decoded near the limit beside the merge, and the pushes and
     // pop of the cycle only select, so no sum of them reaches a compare. A
-    // pop needs a count above zero and no count passes 32 (both asserted),
-    // so the decode equals the compare of count_next with 18.
+    // pop needs a count above zero and no count passes 32 (asserted), so
+    // the decode equals the compare of count_next with 18.
     logic room_below, room_at_17, room_at_18, room_at_19;
     logic room_here;
 

@@ -18,7 +18,8 @@ RTL and in the out-of-context netlists of `flow/ooc/egress.sh`,
 `flow/ooc/staging.sh` and `flow/ooc/link.sh`, with LUT levels counted by
 `flow/ooc/input_depth.py` (new, counted as in `port_depth.py`). Every change
 below keeps the function bit for bit and adds no cycle to any path. The
-room flag relies on two invariants that simulation assertions check.
+room flag relies on two invariants: a pop needs a filled queue, and no
+count passes 32, which a simulation assertion checks.
 
 ## Causes and fixes
 
@@ -198,9 +199,9 @@ Every new assertion was seen to fire on a planted fault, run on a copy of
 - The crossbar with the banks is 17,160 LUT4 out of context, over the
   17,000 of `check_staging.py`, so `flow/ooc/staging.sh` fails on size
   while it meets 125 MHz.
-- The room decode equals the compare of `count_next` only while no pop
-  meets an empty queue and no count passes 32. Both are simulation
-  assertions, not proofs.
+- The room decode equals the compare of `count_next` only while no count
+  passes 32, which is a simulation assertion, not a proof. A pop of an
+  empty queue is excluded by the pop's own term.
 - The out-of-context runs used seed 1 only, on a machine at a load of 30 to
   40, and a one-seed figure moves by several MHz from placement alone.
 - The planted faults of the first commit's crossbar were run before
