@@ -41,6 +41,15 @@ module crossbar
   split_t    incoming [LANES];
   relation_t incoming_relation;
 
+  // x == y + 1 without a carry chain: x + ~y is zero when every sum bit
+  // equals the carry into it, and the carry into bit i is then x[i-1] | ~y[i-1]
+  function automatic logic word_after(input logic [12:0] x, input logic [12:0] y);
+    logic [12:0] sum, carry;
+    sum = x ^ ~y;
+    carry = {x[11:0] | ~y[11:0], 1'b0};
+    return sum == carry;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic [15:0] bytes;
@@ -53,11 +62,19 @@ module crossbar
       incoming[i].data = chunk[i].data;
     end
 
-    // the two parts of one chunk are never one word
+    // The two parts of one chunk are never one word. Words are compared
+    // from the chunk addresses, so the high part's increment stays off the
+    // relation.
     incoming_relation = '0;
     for (int k = 0; k < PARTS; k++)
       for (int j = 0; j < k; j++) begin
-        incoming_relation.word[k][j] = j / 2 != k / 2 && incoming[j / 2].word[j % 2] == incoming[k / 2].word[k % 2];
+        logic [12:0] low_j, low_k;
+        low_j = chunk[j / 2].address[15:3];
+        low_k = chunk[k / 2].address[15:3];
+        if (j / 2 == k / 2)      incoming_relation.word[k][j] = 1'b0;
+        else if (j % 2 == k % 2) incoming_relation.word[k][j] = low_j == low_k;
+        else if (j % 2 == 1)     incoming_relation.word[k][j] = word_after(low_k, low_j);
+        else                     incoming_relation.word[k][j] = word_after(low_j, low_k);
         incoming_relation.bank[k][j] = incoming[j / 2].bank[j % 2] == incoming[k / 2].bank[k % 2];
       end
   end
@@ -179,6 +196,8 @@ module crossbar
   logic                   centre_empty;
   logic                   conflict;
   logic                   blocked;
+  logic                   blocked_room;
+  logic                   blocked_sets;
   logic                   stall;
 
   logic [PARTS-1:0]       issued;
@@ -211,9 +230,11 @@ module crossbar
 
   assign outstanding = newest - oldest;
 
-  // Conflict, room and the outstanding sets are folded into one register a
-  // cycle ahead, so the hold decision is one LUT from registers. It enables
+  // Conflict, room and the outstanding sets each have a register formed a
+  // cycle ahead, so the hold decision is one LUT from registers and the
+  // queue counts from the banks do not meet the conflict logic. It enables
   // about 900 flip-flops.
+  assign blocked = conflict || blocked_room || blocked_sets;
   assign advance = lane_valid && !blocked;
 
   always_ff @(posedge clk) begin
@@ -222,7 +243,8 @@ module crossbar
       part_pending <= '0;
       centre_empty <= 1'b1;
       conflict <= 1'b0;
-      blocked <= 1'b0;
+      blocked_room <= 1'b0;
+      blocked_sets <= 1'b0;
     end else begin
       if (advance) begin
         pending <= owner_next;
@@ -235,7 +257,8 @@ module crossbar
         centre_empty <= !conflict;
         conflict <= conflict_left;
       end
-      blocked <= (advance ? conflict_next : conflict_left) || !room || 32'(outstanding) > SETS_TAKEN;
+      blocked_room <= !room;
+      blocked_sets <= 32'(outstanding) > SETS_TAKEN;
     end
     if (advance) begin
       same_bank <= same_bank_next;
@@ -298,6 +321,7 @@ module crossbar
   logic [BANKS-1:0]    popped;
   logic [QUEUE_BITS:0] queue_count [BANKS];
   logic [QUEUE_BITS:0] queue_count_next [BANKS];
+  logic [BANKS-1:0]    queue_room;
   logic [1:0]          slot_valid [BANKS];
   entry_t              slot_entry [BANKS][2];
 
@@ -374,6 +398,28 @@ module crossbar
 
     assign filled = count != '0;
 
+    // Room of this queue in the next cycle, from the count it will hold. The
+    // count is decoded near the limit beside the merge, and the pushes and
+    // pop of the cycle only select, so no sum of them reaches a compare. A
+    // pop needs a count above zero and no count passes 32 (asserted), so
+    // the decode equals the compare of count_next with 18.
+    logic room_below, room_at_17, room_at_18, room_at_19;
+    logic room_here;
+
+    assign room_below = count <= (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM - 2);
+    assign room_at_17 = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM - 1);
+    assign room_at_18 = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM);
+    assign room_at_19 = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM + 1);
+
+    always_ff @(posedge clk)
+      if (rst) room_here <= 1'b1;
+      else     room_here <= room_below ||
+                            room_at_17 && (pushes != 2'd2 || pop) ||
+                            room_at_18 && (pushes == 2'd0 || pushes == 2'd1 && pop) ||
+                            room_at_19 && pushes == 2'd0 && pop;
+
+    assign queue_room[b] = room_here;
+
     always_ff @(posedge clk)
       if (rst) begin
         tail_slot <= '0;
@@ -407,10 +453,7 @@ module crossbar
     assign slot_entry[b][1] = write_entry[!tail_slot[0]];
   end
 
-  always_comb begin
-    room = 1'b1;
-    for (int b = 0; b < BANKS; b++) room &= 32'(queue_count[b]) <= WRITE_QUEUE_ROOM;
-  end
+  assign room = &queue_room;
 
   // the egress holds the queues for a cycle to read a half that is still filling
   always_ff @(posedge clk) stall <= !rst && hold;
@@ -516,6 +559,36 @@ module crossbar
             assert (bank_word[k] == bank_word[j])
               else $error("crossbar: parts %0d and %0d give bank %0d two words in one slot", k, j, $clog2(target[k]));
         end
+
+  // word relations against the compare of the incremented words
+  always_ff @(posedge clk)
+    for (int k = 0; k < PARTS; k++)
+      for (int j = 0; j < k; j++)
+        assert (incoming_relation.word[k][j] == (j / 2 != k / 2 && incoming[j / 2].word[j % 2] == incoming[k / 2].word[k % 2]))
+          else $error("crossbar: word relation of parts %0d and %0d differs from the word compare", k, j);
+
+  // room flags against the counts they were formed from
+  logic room_counted;
+
+  always_comb begin
+    room_counted = 1'b1;
+    for (int b = 0; b < BANKS; b++) room_counted &= 32'(queue_count[b]) <= WRITE_QUEUE_ROOM;
+  end
+
+  // the split hold decision against the single register it replaced
+  logic blocked_single;
+
+  always_ff @(posedge clk)
+    if (rst) blocked_single <= 1'b0;
+    else     blocked_single <= (advance ? conflict_next : conflict_left) || !room_counted || 32'(outstanding) > SETS_TAKEN;
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (room == room_counted)
+        else $error("crossbar: registered room %0d differs from the queue counts", room);
+      assert (blocked == blocked_single)
+        else $error("crossbar: hold decision %0d differs from the single register", blocked);
+    end
 
   // room and order of the queues against a model queue of each bank
   entry_t model_queue [BANKS][$];
