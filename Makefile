@@ -4,12 +4,16 @@ PYTHON ?= python3
 SEED ?= 1
 REGIONS ?= 0
 
-.PHONY: test lint pytest pins unit top synth edges pack mutants model ooc pnr seeds rate fullrate coverage gate fourstate release clean
+.PHONY: test lint pytest pins equiv unit top synth edges pack mutants model ooc pnr seeds rate fullrate coverage gate fourstate release clean
 
-test: lint pytest pins unit top synth edges pack mutants
+test: lint pytest pins equiv unit top synth edges pack mutants
 
 lint:
 	flow/lint.sh
+
+# rewritten expressions proved equal to the ones they replace
+equiv:
+	for proof in formal/equiv/*.ys; do yosys -q -s $$proof || exit 1; done
 
 pytest:
 	$(PYTHON) -m pytest -q model/tests
