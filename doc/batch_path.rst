@@ -571,8 +571,9 @@ relative offsets already met it.
    * - ``null_busy``
      - metadata lanes
      - parser
-     - each lane's own busy register
-     - none, an OR of the four lanes in ``front_path``
+     - a register in ``front_path`` loaded with the OR of the lanes' next
+       busy values, equal to the OR of their busy registers
+     - none
      - none
      - 0
 

@@ -69,6 +69,20 @@ module front_chunker
     end
   end
 
+  // the row stage's close comes last, so the counts are found for both of
+  // its choices from registers and it selects one
+  (* keep *) logic [3:0] pending_closed, pending_open;
+  (* keep *) logic       waiting_closed, waiting_open;
+  logic                  tail_arrival;
+
+  always_comb begin
+    tail_arrival = word_done && tail_section;
+    pending_closed = tail_arrival ? rows_pending : rows_pending - 4'd1;
+    pending_open = tail_arrival ? rows_pending + 4'd1 : rows_pending;
+    waiting_closed = tail_arrival ? rows_pending != 4'd0 : rows_pending > 4'd1;
+    waiting_open = tail_arrival || rows_pending != 4'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || restart || start) begin
       buffer_count <= '0;
@@ -98,13 +112,7 @@ module front_chunker
           has_word <= buffer_count != 4'd0;
         end
       endcase
-      // the counts are found before the word is taken and the row stage
-      // decides, which select one
-      case ({word_done && tail_section, row_word_done})
-        2'b10: rows_pending <= rows_pending + 4'd1;
-        2'b01: rows_pending <= rows_pending - 4'd1;
-        default: rows_pending <= rows_pending;
-      endcase
+      rows_pending <= row_word_done ? pending_closed : pending_open;
     end
   end
 
@@ -518,11 +526,7 @@ module front_chunker
     if (rst || restart || start) begin
       words_waiting <= 1'b0;
     end else begin
-      case ({word_done && tail_section, row_word_done})
-        2'b10: words_waiting <= 1'b1;
-        2'b01: words_waiting <= rows_pending > 4'd1;
-        default: words_waiting <= rows_pending != 4'd0;
-      endcase
+      words_waiting <= row_word_done ? waiting_closed : waiting_open;
     end
   end
 
@@ -757,7 +761,10 @@ module front_chunker
     if (rst || restart || start) plan_valid <= 1'b0;
     else if (issue) plan_valid <= 1'b1;
     else if (plan_move) plan_valid <= 1'b0;
-    if (issue) begin
+    // the plan is loaded whenever it is free, not only on an issue, to keep
+    // the row stage off some 300 enables. a load without an issue leaves the
+    // plan invalid, so nothing reads it.
+    if (plan_free) begin
       plan_tails <= tail_section;
       plan_word <= word;
       if (tail_section) begin
@@ -802,6 +809,22 @@ module front_chunker
       plan_wide_slot <= wide_slot;
     end
   end
+
+`ifndef SYNTHESIS
+  logic plan_issued;
+  logic [$bits({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
+                plan_partition, plan_base, plan_wide_slot})-1:0] plan_before;
+
+  always_ff @(posedge clk) begin
+    plan_issued <= issue;
+    plan_before <= {plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
+                    plan_partition, plan_base, plan_wide_slot};
+    if (!rst && !restart && !start && plan_valid && !plan_issued)
+      assert ({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
+               plan_partition, plan_base, plan_wide_slot} == plan_before)
+        else $error("front_chunker: a valid plan changed without an issue");
+  end
+`endif
 
   // one adder and one shifter a step, after the row or slot is selected
   scatter_req_t [3:0] built;

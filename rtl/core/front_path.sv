@@ -57,7 +57,7 @@ module front_path
   logic [5:0]         complete_before, complete_after;
   logic [1:0]         complete_slices;
   logic               groups_space;
-  logic [3:0][1:0]    lane_null_busy;
+  logic [3:0][1:0]    lane_null_busy, lane_null_next;
   logic [1:0]         null_busy;
   logic               emit_enable;
   logic [3:0][5:0]    emit_slice;
@@ -95,8 +95,21 @@ module front_path
   logic               pair_valid, pair_take;
   ingress_pair_t      pair;
 
-  assign null_busy = lane_null_busy[0] | lane_null_busy[1] | lane_null_busy[2] | lane_null_busy[3];
   assign lanes_idle = slice_busy == 4'd0;
+
+  // lane null flags
+  // the OR of the lanes' busy flags is registered from their next values, so
+  // the parser's word stall starts at a register and not at an OR across the
+  // lanes
+  always_ff @(posedge clk)
+    null_busy <= lane_null_next[0] | lane_null_next[1] | lane_null_next[2] | lane_null_next[3];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (null_busy == (lane_null_busy[0] | lane_null_busy[1] | lane_null_busy[2] | lane_null_busy[3]))
+        else $error("front_path: null_busy differs from the OR of the lanes");
+`endif
 
   // input slots
   // The parser's take moves only the read slot and in_ready is a register, so
@@ -175,7 +188,7 @@ module front_path
       .clk, .rst, .restart,
       .prefix_bytes, .slices, .rows(lane_rows[i]), .fixed_bytes, .null_bytes, .variables,
       .cmd(lane_cmd[i]), .section_start, .complete_before, .complete_after, .complete_slices,
-      .null_busy(lane_null_busy[i]),
+      .null_busy(lane_null_busy[i]), .null_busy_next(lane_null_next[i]),
       .size_valid(size_valid[i]), .size_partition(size_partition[i]), .size_value(size_value[i]),
       .relative_valid(offset_valid[i]), .relative_value(offset[i]),
       .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),

@@ -18,6 +18,7 @@ module meta_lane
   input  logic [5:0]   complete_after,
   input  logic [1:0]   complete_slices,
   output logic [1:0]   null_busy,
+  output logic [1:0]   null_busy_next,
 
   output logic         size_valid,
   output logic [7:0]   size_partition,
@@ -263,9 +264,7 @@ module meta_lane
     end
   end
 
-  // busy plane sets, a register the parser reads through one OR of the lanes
-  logic [1:0] null_busy_next;
-
+  // busy plane sets
   always_comb begin
     null_busy_next = null_busy;
     if (merge_step && merge_last) null_busy_next[merge_byte[0]] = 1'b0;
