@@ -252,31 +252,44 @@ module front_chunker
     return flags_at(in_word, zero, under, fits, last_in[1:0]);
   endfunction
 
-  // flags of the lane head against the words in work w, w+1 and w+2,
-  // registered without the closed word of the cycle, which is registered
-  // beside them and picks w or w+1 as the word in work where they are read
-  entry_flags_t [3:0] head_flags, head_flags_now;
+  // flags of the lane head against the words in work w, w+1 and w+2. they
+  // are found without the closed word of the cycle, which selects w or w+1
+  // as the word in work last, just before the register, so the row stage
+  // reads them with no select of its own.
+  entry_flags_t [3:0] head_flags, head_flags_stay;
   logic [3:0]         head_before_after, head_by_after;
-  logic               head_shift;
+
+  always_comb
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [3:0]  coming_low;
+      logic [3:0]  coming_in;
+      logic        take, zero, under, fits;
+      logic [3:0]  in_word;
+      coming_low = head_coming_end[lane][3:0];
+      for (int k = 0; k < 4; k++) coming_in[k] = head_coming_end[lane][16:4] == ahead[k];
+      take = !head_valid[lane] || head_pop[lane];
+      in_word = take ? coming_in : lane_in[lane];
+      zero = take ? coming_low == 4'd0 : lane_zero[lane];
+      under = take ? 5'(coming_low) < last_end : lane_under[lane];
+      fits = take ? 5'(coming_low) <= last_end : lane_fits[lane];
+      head_flags_stay[lane] = flags_at(in_word[2:0], zero, under, fits, last_in[1:0]);
+      head_before_after[lane] = in_word[2] && (!last_in[2] || under);
+      head_by_after[lane] = (in_word[2] && (!last_in[2] || fits)) || (in_word[3] && zero && (!last_in[2] || last_full));
+    end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [3:0]  coming_low;
       logic [4:0]  coming_in;
-      logic        take, zero, under, fits;
-      logic [3:0]  in_word;
       coming_low = head_coming_end[lane][3:0];
       // five equality compares side by side, no carry chain
       for (int k = 0; k < 5; k++) coming_in[k] = head_coming_end[lane][16:4] == ahead[k];
 
-      take = !head_valid[lane] || head_pop[lane];
-      in_word = take ? coming_in[3:0] : lane_in[lane];
-      zero = take ? coming_low == 4'd0 : lane_zero[lane];
-      under = take ? 5'(coming_low) < last_end : lane_under[lane];
-      fits = take ? 5'(coming_low) <= last_end : lane_fits[lane];
-      head_flags[lane] <= flags_at(in_word[2:0], zero, under, fits, last_in[1:0]);
-      head_before_after[lane] <= in_word[2] && (!last_in[2] || under);
-      head_by_after[lane] <= (in_word[2] && (!last_in[2] || fits)) || (in_word[3] && zero && (!last_in[2] || last_full));
+      if (row_word_done)
+        head_flags[lane] <= '{head_flags_stay[lane].before_next, head_flags_stay[lane].by_next,
+                              head_before_after[lane], head_by_after[lane]};
+      else
+        head_flags[lane] <= head_flags_stay[lane];
 
       // the lane replaces its head whenever it is empty or asked
       if (!head_valid[lane] || head_pop[lane]) begin
@@ -436,22 +449,33 @@ module front_chunker
   logic [3:0][4:0] lane_end;
   logic [3:0][2:0] lane_end_slot;
 
-  always_ff @(posedge clk) head_shift <= row_word_done;
+`ifndef SYNTHESIS
+  // the flags registered without the close and shifted where they are read
+  entry_flags_t [3:0] plain_flags;
+  logic [3:0]         plain_before_after, plain_by_after;
+  logic               plain_shift;
 
-  // a closed word moves the relations and the last word's place on by one
-  always_comb
-    for (int lane = 0; lane < 4; lane++) begin
-      head_flags_now[lane].before_now = head_shift ? head_flags[lane].before_next : head_flags[lane].before_now;
-      head_flags_now[lane].by_now = head_shift ? head_flags[lane].by_next : head_flags[lane].by_now;
-      head_flags_now[lane].before_next = head_shift ? head_before_after[lane] : head_flags[lane].before_next;
-      head_flags_now[lane].by_next = head_shift ? head_by_after[lane] : head_flags[lane].by_next;
-    end
+  always_ff @(posedge clk) begin
+    plain_flags <= head_flags_stay;
+    plain_before_after <= head_before_after;
+    plain_by_after <= head_by_after;
+    plain_shift <= row_word_done;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && !restart && !start)
+      for (int lane = 0; lane < 4; lane++)
+        assert (head_flags[lane] == (plain_shift ? {plain_flags[lane].before_next, plain_flags[lane].by_next,
+                                                   plain_before_after[lane], plain_by_after[lane]} :
+                                                  plain_flags[lane]))
+          else $error("front_chunker: lane %0d head flags differ from the shifted flags", lane);
+`endif
 
   always_comb
     for (int lane = 0; lane < 4; lane++) begin
       row_there[lane] = row_held[lane] || head_valid[lane];
-      first_before[lane] = row_held[lane] ? ends_before[lane] : head_valid[lane] && head_flags_now[lane].before_now;
-      first_by[lane] = row_held[lane] ? ends_by[lane] : head_valid[lane] && head_flags_now[lane].by_now;
+      first_before[lane] = row_held[lane] ? ends_before[lane] : head_valid[lane] && head_flags[lane].before_now;
+      first_by[lane] = row_held[lane] ? ends_by[lane] : head_valid[lane] && head_flags[lane].by_now;
     end
 
   always_comb begin
@@ -480,7 +504,7 @@ module front_chunker
       logic         stay_held, after_held, held_next;
       first = held_read[lane];
       second = !first;
-      lane_flags = head_flags_now[lane];
+      lane_flags = head_flags[lane];
       stay_flags = held_count[lane] != 2'd0 ?
                    flags_of(entry_in[lane][first], entry_zero[lane][first], entry_under[lane][first],
                             entry_fits[lane][first]) : lane_flags;
