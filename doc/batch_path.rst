@@ -416,9 +416,9 @@ form a group. The row stage runs while fewer than six groups are held.
 To keep its loop short, the row stage reads registers for each lane: the
 chunker holds a row of the lane, the row ends before the end of the word in
 work, and the row ends by the end of the word. For a lane whose head is used
-in place, the same two flags are registered against the words in work w,
-w+1 and w+2, and the closed word of the cycle before, a register too, picks w
-or w+1. The stage works in lane order, starting at the lane of row r, so the
+in place, the same two flags are found against the words in work w, w+1 and
+w+2, and the closed word of the cycle selects w or w+1 just before the
+register, so the stage reads the flags with no select of its own. The stage works in lane order, starting at the lane of row r, so the
 pops need no rotation. Each held row end is kept as its byte and as whether
 its word is w, w+1 or w+2, and these relations shift when a word closes; a
 copy takes the relation of the lane head without a compare. The flags of the
@@ -426,6 +426,8 @@ next cycle are formed for the first and the second held row against the word
 in work and the next word, and the pops and the closed word select among
 them. The counts of words and groups that the row stage reads are found for
 both choices of the closed word and of a row emit before the stage decides.
+The choices of the word counts are kept apart in synthesis, so the closed word
+reaches them through one LUT.
 
 The cut stage cuts every row of a group on its own. It keeps the place where
 the next group starts, the end of the last row taken, or 0 once a word has
@@ -443,7 +445,10 @@ that a row crosses.
 The issue stage sends the steps of the group at the head of the queue, four a
 cycle, step s of the cycle on scatter lane s, so a group of more than four
 steps takes two cycles. The row of each step is found when the plan is
-loaded, and the chunks are built from the plan in the next cycle. A chunk goes to ``origin + position``, with position
+loaded, and the chunks are built from the plan in the next cycle. The plan's
+fields are loaded in every cycle in which the plan is free, whether or not a
+group or word is issued, so the issue decision drives only the plan's valid
+flag. A load without an issue leaves the plan invalid, and nothing reads it. A chunk goes to ``origin + position``, with position
 the byte's place in the value buffer. The word is released with the last
 group that closes it.
 
