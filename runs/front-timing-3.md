@@ -15,7 +15,11 @@ The routed report keeps one full path a clock, so each input's cone was
 read in the RTL and in the out-of-context runs of `flow/ooc/front.sh`, whose
 paths `flow/ooc/late_endpoints.py` gives from the SDF. The parser's
 `columns_used` block was not changed here. Every run is
-`FRONT_SEEDS="1 2 3" flow/ooc/front.sh` on an export of the commit named.
+`FRONT_SEEDS="1 2 3" flow/ooc/front.sh` on an export of the tree named.
+Runs 1 and 2 and the tests beside them were made before the branch was
+rebased onto the parser's column mask change (`8b3beaf`), so their RTL is
+that of `04952cb` and `137da3b` without that change. Run 3 is the rebased
+tree.
 
 ## Causes and fixes
 
@@ -71,28 +75,31 @@ with the load planted as unconditional.
 | Run | RTL | LUT4 (CCU2C as two) | FF | Seed 1 | Seed 2 | Seed 3 | Past 8 ns | Excess (ns) |
 |---|---|---|---|---|---|---|---|---|
 | base | `cd224e7` | 17,925 | 8,189 | 103.59 | 91.95 | 104.04 | 186, 236, 232 | 50.3, 121.7, 56.6 |
-| 1 | null busy, row counts, plan (`70088e5`) | 17,932 | 8,191 | 102.41 | 109.18 | 106.30 | 240, 95, 81 | 149.4, 22.1, 21.6 |
-| 2 | run 1 with the head flags registered after the select (`91c6e1e`) | 17,966 | 8,183 | 109.28 | 102.49 | 104.77 | 228, 132, 121 | 54.6, 49.6, 33.8 |
+| 1 | null busy, row counts, plan (`04952cb`) | 17,932 | 8,191 | 102.41 | 109.18 | 106.30 | 240, 95, 81 | 149.4, 22.1, 21.6 |
+| 2 | run 1 with the head flags registered after the select (`137da3b`) | 17,966 | 8,183 | 109.28 | 102.49 | 104.77 | 228, 132, 121 | 54.6, 49.6, 33.8 |
+| 3 | run 2 rebased onto `8b3beaf` (`d97e40d`) | 17,976 | 8,183 | 108.96 | 113.40 | 107.57 | 68, 55, 36 | 20.6, 13.3, 10.5 |
 
 The base figures are those of `e9c865b` in `runs/front-timing-2.md`, whose
 front end RTL is the same. `check_front.py` fails every seed on its clock,
 so 125 MHz is not met. The mean of the three seeds rose from 99.86 MHz to
-105.51 MHz, and the worst seed from 91.95 to 102.49 MHz.
+105.51 MHz in run 2, and the worst seed from 91.95 to 102.49 MHz. Run 3
+reaches 109.98 MHz on average. The column mask change alone was not placed,
+so the two changes' shares of run 3 are not separated.
 
 Worst arrival of each group in ns (seeds 1, 2 and 3, `-` where no input of
 the group is past 5 ns):
 
-| Group | base | run 1 | run 2 |
-|---|---|---|---|
-| `chunker.rows_pending` | 8.88, 7.86, 8.30 | 9.29, 7.62, 8.12 | 6.99, 7.40, 7.59 |
-| `chunker.words_waiting` | 8.15, 7.12, 7.40 | 9.26, 7.31, 7.97 | 6.40, 6.94, 7.37 |
-| `read_copies[*].copy` | 8.58, 9.99, 7.85 | 8.57, 7.57, 7.70 | 7.87, 7.55, 7.34 |
-| `parser.discard_after` | 7.64, 9.03, 7.04 | 6.97, 7.21, 7.09 | 7.41, 6.88, 7.15 |
-| `parser.high_row_now` | 7.95, 7.11, 8.01 | 7.22, 7.51, 7.14 | 7.02, 6.97, 7.88 |
-| `chunker.plan_partition` | 8.32, 7.21, 7.72 | -, -, - | 5.11, -, - |
-| `chunker.ends_before` | 9.17, 8.43, 8.42 | 9.74, 8.29, 8.79 | 7.98, 8.06, 9.08 |
-| `chunker.ends_by` | 9.09, 8.43, 8.56 | 9.77, 8.29, 8.62 | 8.18, 8.27, 9.02 |
-| `null_busy` (new) | | 8.11, 8.27, 8.04 | 8.42, 8.18, 8.03 |
+| Group | base | run 1 | run 2 | run 3 |
+|---|---|---|---|---|
+| `chunker.rows_pending` | 8.88, 7.86, 8.30 | 9.29, 7.62, 8.12 | 6.99, 7.40, 7.59 | 7.17, 7.68, 6.84 |
+| `chunker.words_waiting` | 8.15, 7.12, 7.40 | 9.26, 7.31, 7.97 | 6.40, 6.94, 7.37 | 6.81, 7.08, 6.38 |
+| `read_copies[*].copy` | 8.58, 9.99, 7.85 | 8.57, 7.57, 7.70 | 7.87, 7.55, 7.34 | 8.72, 7.48, 8.33 |
+| `parser.discard_after` | 7.64, 9.03, 7.04 | 6.97, 7.21, 7.09 | 7.41, 6.88, 7.15 | 7.33, 6.87, 7.11 |
+| `parser.high_row_now` | 7.95, 7.11, 8.01 | 7.22, 7.51, 7.14 | 7.02, 6.97, 7.88 | 6.90, 7.49, 7.02 |
+| `chunker.plan_partition` | 8.32, 7.21, 7.72 | -, -, - | 5.11, -, - | -, -, - |
+| `chunker.ends_before` | 9.17, 8.43, 8.42 | 9.74, 8.29, 8.79 | 7.98, 8.06, 9.08 | 8.85, 8.52, 8.04 |
+| `chunker.ends_by` | 9.09, 8.43, 8.56 | 9.77, 8.29, 8.62 | 8.18, 8.27, 9.02 | 8.53, 8.70, 8.23 |
+| `null_busy` (new) | | 8.11, 8.27, 8.04 | 8.42, 8.18, 8.03 | 8.47, 8.17, 8.04 |
 
 In run 1 the closed word still arrived late (7.47 ns on seed 1), and the
 row counts gained nothing. Run 2 took the row stage out of the worst
@@ -105,31 +112,36 @@ chunker's `head_flags` from the lane store (8.6 to 8.9 ns). The new
 `null_busy` register is at 8.4 ns, from the lane's merge step through
 `null_busy_next` and the route across the lanes.
 
+In run 3, `columns_used` is at 6.2 to 6.9 ns. The worst paths are then the
+parser's offset and partition checks (8.8 to 9.3 ns), the wide cut and the
+window row of the chunker (9.2 and 9.1 ns on seed 1), the lanes' emitter
+flags (9.1 ns) and the chunker's `head_flags` (8.6 to 8.9 ns).
+
 ## Latency and tests
 
-`JOBS=4 tests/top/run_cases.sh` was run on exports of the base, of run 1
-and of run 2. All three give 55 passed and the 3 listed misses
+`JOBS=4 tests/top/run_cases.sh` was run on exports of the base and of
+runs 1, 2 and 3. All four give 55 passed and the 3 listed misses
 (`header_only_p256` at 7,204 ns, `lane_stuck1_draining`,
 `lane_invert_draining`), with the same check count and the same worst
 first-block latency on every one of the 58 lines, so no change added a
 cycle on any measured path:
 
-| Case | base (ns) | run 1 (ns) | run 2 (ns) |
-|---|---|---|---|
-| `malformed_each +seed=5` | 1,328 | 1,328 | 1,328 |
-| `malformed_each +seed=1` | 1,322 | 1,322 | 1,322 |
-| `bases_before_grant` | 1,322 | 1,322 | 1,322 |
-| `header_only_nulls_p3 +ppm=30` | 1,590 | 1,590 | 1,590 |
-| `late_single_row` | 1,510 | 1,510 | 1,510 |
-| `header_only_p256` (listed) | 7,204 | 7,204 | 7,204 |
+| Case | base (ns) | runs 1, 2 and 3 (ns) |
+|---|---|---|
+| `malformed_each +seed=5` | 1,328 | 1,328 |
+| `malformed_each +seed=1` | 1,322 | 1,322 |
+| `bases_before_grant` | 1,322 | 1,322 |
+| `header_only_nulls_p3 +ppm=30` | 1,590 | 1,590 |
+| `late_single_row` | 1,510 | 1,510 |
+| `header_only_p256` (listed) | 7,204 | 7,204 |
 
-Also run on runs 1 and 2:
+Also run on runs 1, 2 and 3:
 
 - `flow/lint.sh`: clean.
 - `tests/unit/run_all.sh`: 14 benches pass, none listed. The front bench
   passes 58 of 58 cases.
-- `tests/unit/plant.sh front scatter` on run 2: every fault caught, none
-  survived.
+- `tests/unit/plant.sh front scatter` on run 2 only: every fault caught,
+  none survived.
 
 ## Sizes
 
@@ -139,12 +151,14 @@ CCU2C as two and DPR16X4 as four:
 | Tree | Front path | Whole design | CCU2C | FF |
 |---|---|---|---|---|
 | base (`cd224e7`) | 20,437 | 58,442 | 4,423 | 29,290 |
-| run 1 (`70088e5`) | 20,467 | 58,513 | 4,425 | 29,292 |
-| run 2 (`91c6e1e`) | 20,472 | 58,536 | 4,429 | 29,284 |
+| run 1 (`04952cb`) | 20,467 | 58,513 | 4,425 | 29,292 |
+| run 2 (`137da3b`) | 20,472 | 58,536 | 4,429 | 29,284 |
+| run 3 (`d97e40d`) | 20,500 | 58,496 | 4,420 | 29,284 |
 
-The whole design grew by 94 LUT4, and the front path by 35. Out of
-context the front end is 17,966 LUT4, 34 below the 18,000 of
-`check_front.py`. The other units' figures moved by up to 234 LUT4 between
+The whole design grew by 94 LUT4 in run 2, and the front path by 35. Run 3
+holds the column mask change as well, whose tree alone was not
+synthesized. Out of context the front end is 17,966 LUT4 in run 2 and 17,976
+in run 3, under the 18,000 of `check_front.py`. The other units' figures moved by up to 234 LUT4 between
 the trees, although their RTL is the same, because `flow/unit_sizes.py`
 charges a cell to the unit whose net drives it.
 
@@ -152,10 +166,10 @@ charges a cell to the unit whose net drives it.
 
 - No whole-design place and route was run, so the effect on core_clk there
   is not known. The routed arrivals above are from the base.
-- The `null_busy` assertion did not fire with lane 3 left out of the OR,
-  because in every front bench case the lanes' busy flags rise and fall
-  together. A fault in one lane's flag is therefore caught only by the
-  assertion against the replaced expression, not by the bench's data checks.
+- With lane 3 left out of the new `null_busy` OR, the front bench passed
+  and the assertion did not fire, because in every bench case the lanes'
+  busy flags rise and fall together. A fault that drops one lane is
+  therefore not caught by the bench.
 - The Yosys proof covers the row counts of run 1, not the head flags of
   run 2, which rest on the simulation assertion.
 - The parser's take, `discard_after` and `high_row_now` were not changed
