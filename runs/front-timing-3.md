@@ -16,10 +16,11 @@ read in the RTL and in the out-of-context runs of `flow/ooc/front.sh`, whose
 paths `flow/ooc/late_endpoints.py` gives from the SDF. The parser's
 `columns_used` block was not changed here. Every run is
 `FRONT_SEEDS="1 2 3" flow/ooc/front.sh` on an export of the tree named.
-Runs 1 and 2 and the tests beside them were made before the branch was
-rebased onto the parser's column mask change (`8b3beaf`), so their RTL is
-that of `04952cb` and `137da3b` without that change. Run 3 is the rebased
-tree.
+Runs 1 and 2 and the tests beside them were made on `cd224e7`, before the
+branch was rebased onto the parser's column mask changes, so their RTL is
+that of `fb4d847` and `28b70ba` without those changes. Run 3 is run 2 on
+`8b3beaf`, the first column mask change, and run 4 is the branch on
+`630edf1`, which masks the descriptor classes a cycle later.
 
 ## Causes and fixes
 
@@ -75,16 +76,20 @@ with the load planted as unconditional.
 | Run | RTL | LUT4 (CCU2C as two) | FF | Seed 1 | Seed 2 | Seed 3 | Past 8 ns | Excess (ns) |
 |---|---|---|---|---|---|---|---|---|
 | base | `cd224e7` | 17,925 | 8,189 | 103.59 | 91.95 | 104.04 | 186, 236, 232 | 50.3, 121.7, 56.6 |
-| 1 | null busy, row counts, plan (`04952cb`) | 17,932 | 8,191 | 102.41 | 109.18 | 106.30 | 240, 95, 81 | 149.4, 22.1, 21.6 |
-| 2 | run 1 with the head flags registered after the select (`137da3b`) | 17,966 | 8,183 | 109.28 | 102.49 | 104.77 | 228, 132, 121 | 54.6, 49.6, 33.8 |
-| 3 | run 2 rebased onto `8b3beaf` (`d97e40d`) | 17,976 | 8,183 | 108.96 | 113.40 | 107.57 | 68, 55, 36 | 20.6, 13.3, 10.5 |
+| 1 | null busy, row counts, plan (`fb4d847`) | 17,932 | 8,191 | 102.41 | 109.18 | 106.30 | 240, 95, 81 | 149.4, 22.1, 21.6 |
+| 2 | run 1 with the head flags registered after the select (`28b70ba`) | 17,966 | 8,183 | 109.28 | 102.49 | 104.77 | 228, 132, 121 | 54.6, 49.6, 33.8 |
+| 3 | run 2 on `8b3beaf` | 17,976 | 8,183 | 108.96 | 113.40 | 107.57 | 68, 55, 36 | 20.6, 13.3, 10.5 |
+| 4 | the branch on `630edf1` (`e25da2f`) | 17,961 | 8,214 | 106.86 | 114.21 | 104.03 | 45, 80, 219 | 17.0, 23.9, 74.2 |
 
 The base figures are those of `e9c865b` in `runs/front-timing-2.md`, whose
 front end RTL is the same. `check_front.py` fails every seed on its clock,
 so 125 MHz is not met. The mean of the three seeds rose from 99.86 MHz to
 105.51 MHz in run 2, and the worst seed from 91.95 to 102.49 MHz. Run 3
-reaches 109.98 MHz on average. The column mask change alone was not placed,
-so the two changes' shares of run 3 are not separated.
+reaches 109.98 MHz on average and run 4 108.37 MHz. The column mask changes
+alone were not placed, so the shares of runs 3 and 4 are not separated.
+On seed 3 of run 4 the worst paths are the parser's `section_last_word`
+(9.61 ns) and `bitmap_lane_rows` (9.02 ns, 24 inputs), and the worst-group
+table below was not made for run 4.
 
 Worst arrival of each group in ns (seeds 1, 2 and 3, `-` where no input of
 the group is past 5 ns):
@@ -120,13 +125,13 @@ flags (9.1 ns) and the chunker's `head_flags` (8.6 to 8.9 ns).
 ## Latency and tests
 
 `JOBS=4 tests/top/run_cases.sh` was run on exports of the base and of
-runs 1, 2 and 3. All four give 55 passed and the 3 listed misses
+runs 1 to 4. All five give 55 passed and the 3 listed misses
 (`header_only_p256` at 7,204 ns, `lane_stuck1_draining`,
 `lane_invert_draining`), with the same check count and the same worst
 first-block latency on every one of the 58 lines, so no change added a
 cycle on any measured path:
 
-| Case | base (ns) | runs 1, 2 and 3 (ns) |
+| Case | base (ns) | runs 1 to 4 (ns) |
 |---|---|---|
 | `malformed_each +seed=5` | 1,328 | 1,328 |
 | `malformed_each +seed=1` | 1,322 | 1,322 |
@@ -135,7 +140,7 @@ cycle on any measured path:
 | `late_single_row` | 1,510 | 1,510 |
 | `header_only_p256` (listed) | 7,204 | 7,204 |
 
-Also run on runs 1, 2 and 3:
+Also run on runs 1 to 4:
 
 - `flow/lint.sh`: clean.
 - `tests/unit/run_all.sh`: 14 benches pass, none listed. The front bench
@@ -151,14 +156,16 @@ CCU2C as two and DPR16X4 as four:
 | Tree | Front path | Whole design | CCU2C | FF |
 |---|---|---|---|---|
 | base (`cd224e7`) | 20,437 | 58,442 | 4,423 | 29,290 |
-| run 1 (`04952cb`) | 20,467 | 58,513 | 4,425 | 29,292 |
-| run 2 (`137da3b`) | 20,472 | 58,536 | 4,429 | 29,284 |
-| run 3 (`d97e40d`) | 20,500 | 58,496 | 4,420 | 29,284 |
+| run 1 (`fb4d847`) | 20,467 | 58,513 | 4,425 | 29,292 |
+| run 2 (`28b70ba`) | 20,472 | 58,536 | 4,429 | 29,284 |
+| run 3 (run 2 on `8b3beaf`) | 20,500 | 58,496 | 4,420 | 29,284 |
+| run 4 (`e25da2f`) | 20,440 | 58,524 | 4,399 | 29,315 |
 
 The whole design grew by 94 LUT4 in run 2, and the front path by 35. Run 3
 holds the column mask change as well, whose tree alone was not
-synthesized. Out of context the front end is 17,966 LUT4 in run 2 and 17,976
-in run 3, under the 18,000 of `check_front.py`. The other units' figures moved by up to 234 LUT4 between
+synthesized, and run 4 the later one too. Out of context the front end is
+17,966 LUT4 in run 2, 17,976 in run 3 and 17,961 in run 4, under the 18,000
+of `check_front.py`. The other units' figures moved by up to 234 LUT4 between
 the trees, although their RTL is the same, because `flow/unit_sizes.py`
 charges a cell to the unit whose net drives it.
 
