@@ -4,7 +4,7 @@ PYTHON ?= python3
 SEED ?= 1
 REGIONS ?= 0
 
-.PHONY: test lint pytest pins unit top synth edges pack mutants model ooc pnr seeds rate fullrate coverage gate fourstate release clean
+.PHONY: test lint pytest pins unit top synth edges pack mutants model ooc pnr seeds rate fullrate latency coverage gate fourstate release clean
 
 test: lint pytest pins unit top synth edges pack mutants
 
@@ -61,6 +61,9 @@ rate:
 
 fullrate:
 	tests/fullrate/run.sh
+
+latency:
+	tests/top/latency.sh
 
 coverage:
 	tests/top/coverage.sh
