@@ -17,14 +17,16 @@ LINK_PS = 1.0e6 / 150.0
 EVENTS = [
     ("pins_in", None, "start", "last input word at the balls (testbench)"),
     ("previous_end", None, "start", "previous batch's last block word at the balls (testbench)"),
-    ("rx_write", LINK_PS, "ingress link", "receiver.fifo_write with fifo_tags[2]"),
+    ("rx_write", LINK_PS, "ingress gearing and deframing", "receiver.fifo_write with fifo_tags[2]"),
     ("rx_commit", LINK_PS, "frame check", "receiver.fifo_commit"),
-    ("fifo_sync", CORE_PS, "FIFO crossing", "ingress.write_gray_sync past the commit"),
-    ("parser_last", CORE_PS, "parser", "pair_valid && pair_ready && pair.last"),
-    ("rows_done", CORE_PS, "row sizes and prefix sum", "core.rows_done"),
-    ("bases_valid", CORE_PS, "row sizes and prefix sum", "core.bases_valid rise"),
-    ("grant", CORE_PS, "half grant", "core.batch_begin && batch_grant"),
-    ("control_bases", CORE_PS, "row sizes and prefix sum", "core.control_bases_valid"),
+    ("fifo_sync", CORE_PS, "ingress FIFO crossing", "ingress.write_gray_sync past the commit"),
+    ("header", CORE_PS, "header and grant", "pair_valid && pair_ready && pair.first"),
+    ("begin", CORE_PS, "header and grant", "core.batch_begin"),
+    ("grant", CORE_PS, "header and grant", "core.batch_begin && batch_grant"),
+    ("parser_last", CORE_PS, "words ahead of the last word", "pair_valid && pair_ready && pair.last"),
+    ("rows_done", CORE_PS, "row sizes", "core.rows_done"),
+    ("bases_valid", CORE_PS, "prefix sum and block table", "core.bases_valid rise"),
+    ("control_bases", CORE_PS, "prefix sum and block table", "core.control_bases_valid"),
     ("commit", CORE_PS, "commit, seal and take", "core.batch_committed rise"),
     ("first_chunk", CORE_PS, "scatter and staging writes", "core.chunk_taken, first"),
     ("first_bank_write", CORE_PS, "scatter and staging writes", "staging.bank_write[b].valid, first"),
@@ -37,9 +39,9 @@ EVENTS = [
     ("hold", CORE_PS, "egress read", "core.crossbar_hold, first"),
     ("first_read", CORE_PS, "egress read", "core.bank_read[b].valid, first"),
     ("fifo_write", CORE_PS, "egress read", "egress_write with egress_word.first"),
-    ("frame_close", CORE_PS, "egress FIFO and framing", "egress.descriptor_write of the first frame"),
-    ("frame_ready", LINK_PS, "egress FIFO and framing", "frame_valid && frame_first"),
-    ("frame_take", LINK_PS, "egress FIFO and framing", "frame_take"),
+    ("frame_close", CORE_PS, "first frame", "egress.descriptor_write of the first frame"),
+    ("frame_ready", LINK_PS, "first frame", "frame_valid && frame_first"),
+    ("frame_take", LINK_PS, "first frame", "frame_take"),
     ("gearing", LINK_PS, "transmitter and gearing", "tx_word equal to the block header"),
     ("pins_out", None, "transmitter and gearing", "block header word at the balls (testbench)"),
 ]
@@ -133,7 +135,7 @@ def main(argv):
             print(f"FAIL {path}: {error}")
             failed += 1
             continue
-        name = re.sub(r"^\d+_|\.log$", "", path.split("/")[-1])
+        name = re.sub(r"\.log$", "", path.split("/")[-1])
         if not monitor:
             print(f"FAIL {name}: the monitor measured no batch")
             failed += 1

@@ -61,8 +61,11 @@ module latency_probe;
         rx_target.delete(n);
       end
 
+    if (tb_top.dut.pair_valid && tb_top.dut.pair_ready && tb_top.dut.pair.first && !tb_top.dut.pair.abort)
+      note(int'(tb_top.dut.pair.data[47:32]), "header");
     if (tb_top.dut.pair_valid && tb_top.dut.pair_ready && tb_top.dut.pair.last && !tb_top.dut.pair.abort)
       note(reading, "parser_last");
+    if (tb_top.dut.core.batch_begin) note(int'(tb_top.dut.core.batch_begin_sequence), "begin");
     if (tb_top.dut.core.rows_done) note(reading, "rows_done");
     if (tb_top.dut.core.bases_valid && !tb_top.dut.core.bases_last) note(reading, "bases_valid");
     if (tb_top.dut.core.batch_committed && !committed_before) note(reading, "commit");
