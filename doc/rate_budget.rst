@@ -867,207 +867,455 @@ model also that of ``offset_145_one`` and ``offset_145_rr2``.
 Latency budget
 --------------
 
+The latency is measured as the specification defines it, at the balls. The
+path from a batch's last input word to its first block header is cut at the
+events below, each marked by one RTL signal. The latency probe
+(``tests/top/latency_probe.sv``, bound into the top-level testbench by
+``make latency``) time-stamps every event of every batch, and
+``tests/top/latency_parts.py`` sorts them in time and takes each part as the
+time from the event before it. An event that happens before the last input
+word is not on the path and counts zero. For every measured batch the parts
+add up to the figure of the testbench's latency monitor, and the run fails
+if they do not, or if an event of the chain is missing or out of order. The
+figures are from the run record of the latency budget, over every line of
+``tests/top/ci_cases.txt`` at ``0fa8ef9`` (132 measured batches, all with
+matching sums). A cycle is 10.67 ns of core_clk or 6.67 ns of rx_sclk and
+tx_sclk.
+
+.. list-table:: Events of the path
+   :header-rows: 1
+
+   * - Event
+     - RTL signal (``c2r_top`` hierarchy)
+     - Clock
+   * - last input word at the balls
+     - testbench, end of the word on the slowest lane
+     -
+   * - last word written into the ingress FIFO
+     - ``receiver.fifo_write`` with ``fifo_tags[2]``
+     - rx_sclk
+   * - last frame checked and committed
+     - ``receiver.fifo_commit``
+     - rx_sclk
+   * - commit seen by the read side
+     - ``ingress.write_gray_sync`` past the committed pointer
+     - core_clk
+   * - header pair taken, half requested, half granted
+     - ``pair.first`` taken, ``core.batch_begin``, ``batch_begin && batch_grant``
+     - core_clk
+   * - last pair taken by the front end
+     - ``pair_valid && pair_ready && pair.last``
+     - core_clk
+   * - row sizes complete
+     - ``core.rows_done``
+     - core_clk
+   * - bases formed, bases seen by batch control
+     - rise of ``core.bases_valid``, ``core.control_bases_valid``
+     - core_clk
+   * - parser committed
+     - rise of ``core.batch_committed``
+     - core_clk
+   * - first chunk, first bank write, first set landed, first row released
+     - ``core.chunk_taken``, ``staging.bank_write[b].valid``,
+       ``core.set_done``, ``landed.released``
+     - core_clk
+   * - last chunk, end of the batch in the front end
+     - ``core.chunk_taken``, ``core.batch_end``
+     - core_clk
+   * - seal, job take
+     - ``control.seal``, ``control.job_take`` with ``job_drain``
+     - core_clk
+   * - first hold, first staging read, block header into the egress FIFO
+     - ``core.crossbar_hold``, ``core.bank_read[b].valid``,
+       ``egress_write`` with ``egress_word.first``
+     - core_clk
+   * - first frame closed, seen by the transmitter, taken
+     - ``egress.descriptor_write``, ``frame_valid && frame_first``,
+       ``frame_take``
+     - core_clk, tx_sclk
+   * - block header into the gearing
+     - ``tx_word`` equal to the block header
+     - tx_sclk
+   * - block header word at the balls
+     - testbench, start of the word
+     -
+
+Parts
+~~~~~
+
+A sealed batch leaves at its seal, and a batch whose rows are all prefix
+slices is followed from its commit (see "Egress", section Following the
+writes). Both share the ingress and the transmit parts. The cycles of each
+part are measured, and where they vary the range over the CI cases and its
+cause are given. The cycles of the registered unit boundaries lie inside
+the parts named.
+
 .. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ends at
+     - Cycles
+     - ns
+     - What sets it
+   * - ingress gearing and deframing
+     - ``fifo_write`` of the last word
+     - 6.6 rx_sclk
+     - 44
+     - IDDRX2F gearing, deskew, header and payload stages of ``link_rx``
+   * - frame check
+     - ``fifo_commit``
+     - 1 rx_sclk
+     - 7
+     - the check word follows the last payload word
+   * - ingress FIFO crossing
+     - ``write_gray_sync``
+     - 2.6 to 3.6 core_clk
+     - 28 to 39
+     - Gray register, two synchronizer stages and the phase of the clocks
+   * - header and grant
+     - ``batch_begin && batch_grant``
+     - 0, or 12 core_clk
+     - 0 or 128
+     - Taken only by a batch that lies wholly in its last frame, because no
+       word of a frame reaches the FIFO's read side before the frame's check
+       word. The header pair is taken 2 cycles after the crossing and
+       ``batch_begin`` rises 10 cycles later. Every grant in the CI cases
+       came in the cycle of its request.
+   * - words ahead of the last word
+     - the take of the last pair
+     - 2 to 61 core_clk
+     - 21 to 651
+     - The words of the last frame (up to 32 pairs), then those still queued
+       ahead of them. The work gate bounds this part, see Bound below.
+   * - row sizes
+     - ``rows_done``
+     - 2 to 21 core_clk, 7 after the last offset pair of a header-only
+       batch, 21 after the grant of a batch read whole
+     - 21 to 224
+     - Taken when the last row-size section is read after the last input
+       word. The 7 cycles hold the front end's input slot and the row group
+       output stage, one cycle each.
+   * - prefix sum and block table
+     - ``control_bases_valid``
+     - 9 + n core_clk after ``rows_done`` for a readout of n groups, then 2
+       to 6 for few partitions and up to 195 for 256
+     - 128 to 181, 926 after a batch of 256 partitions, 2,571 with 256
+     - The readout starts in the cycle after the group flagged ``row_last``
+       and covers the groups written since the last readout. Batch control
+       sees the bases only once the block table queues hold none of the
+       batch's entries, and they leave one a cycle.
+   * - chunker, scatter and staging writes
+     - ``batch_end`` (sealed), ``landed.released`` (followed)
+     - sealed: up to 19 core_clk to the commit, 2 to ``batch_end``.
+       Followed: 8 to 13 from the take to the first chunk, 6 to the bank
+       write, 1 to ``set_done``, 6 to the release
+     - 21 to 224 sealed, 256 followed with one slice a row, up to 928
+     - The last value words leave the chunker, each wide or variable word a
+       cycle later for the chunked word register. Slices after the last word
+       add their lane cycles (82 in ``late_single_row``), and a prefix of S
+       slices is released only in its last pass (39 cycles more for
+       ``header_only_nulls_p3``).
+   * - seal and take
+     - ``job_take``
+     - 13 to 14 core_clk to the seal, 1 to the take (sealed), 1 after the
+       bases (followed)
+     - 149 to 160, 11
+     - The last writes leave the crossbar and its write queues, then
+       ``crossbar_idle`` must stay high for 4 cycles.
+   * - egress read
+     - ``egress_write`` of the block header
+     - 6 core_clk to the first read, 8 to the FIFO (sealed). Followed: the
+       first hold once 4 words of the first block are released (8 cycles
+       after the first release in ``header_only_p1``), the read 5 after the
+       hold
+     - 149, 139 to 267 followed
+     - The read pipeline of ``READ_LATENCY`` 5 plus the word and output
+       stages. The first hold of a followed batch waits for 4 readable
+       words of its first block.
+   * - first frame
+     - ``frame_take``
+     - 4 to 5 core_clk to close, 5 to 6 tx_sclk to the read side, 0 to 1
+       to the take
+     - 78 to 93
+     - The first data frame of a batch closes at its eighth word.
+   * - transmitter and gearing
+     - block header word at the balls
+     - 5 tx_sclk to ``tx_word``, 1 to the balls
+     - 40
+     - The frame header word goes out ahead of the block header.
+
+None of the registers at the egress side's unit boundaries lies on the path.
+The grant and the drop readiness are formed from the next state of batch
+control and keep their cycle. The table clear, the written flag, the read
+idle flag, the event log input and ``next_batch`` are registered off the
+path.
+
+Cases
+~~~~~
+
+The worst batch of each case, in ns. Cycles follow from the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``basic_mixed``
+     - ``width_sweep``
+     - ``exact_64k_single``
+     - ``malformed_each``
+     - ``bases_before_grant``
+     - ``header_only_p1``
+     - ``header_only_nulls_p3``
+     - ``header_only_p256``
+   * - ingress gearing and deframing
+     - 44
+     - 44
+     - 44
+     - 44
+     - 44
+     - 44
+     - 44
+     - 44
+   * - frame check
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+   * - ingress FIFO crossing
+     - 37
+     - 33
+     - 37
+     - 30
+     - 34
+     - 28
+     - 31
+     - 28
+   * - header and grant
+     - 0
+     - 0
+     - 0
+     - 128
+     - 128
+     - 0
+     - 0
+     - 0
+   * - words ahead of the last word
+     - 341
+     - 395
+     - 309
+     - 53
+     - 53
+     - 171
+     - 341
+     - 171
+   * - row sizes
+     - 0
+     - 0
+     - 0
+     - 224
+     - 224
+     - 75
+     - 75
+     - 75
+   * - prefix sum and block table
+     - 0
+     - 0
+     - 0
+     - 181
+     - 181
+     - 128
+     - 139
+     - 2,571
+   * - chunker, scatter and staging writes
+     - 224
+     - 203
+     - 96
+     - 224
+     - 224
+     - 256
+     - 629
+     - 363
+   * - seal and take
+     - 149
+     - 149
+     - 149
+     - 160
+     - 149
+     - 11
+     - 53
+     - 181
+   * - egress read
+     - 149
+     - 149
+     - 149
+     - 149
+     - 149
+     - 224
+     - 139
+     - 3,541
+   * - first frame
+     - 91
+     - 90
+     - 91
+     - 88
+     - 88
+     - 87
+     - 92
+     - 185
+   * - transmitter and gearing
+     - 40
+     - 40
+     - 40
+     - 40
+     - 40
+     - 40
+     - 40
+     - 40
+   * - total
+     - 1,082
+     - 1,110
+     - 922
+     - 1,328
+     - 1,322
+     - 1,070
+     - 1,590
+     - 7,204
+   * - margin to 2,000
+     - 918
+     - 890
+     - 1,078
+     - 672
+     - 678
+     - 930
+     - 410
+     - miss by 5,204
+
+``malformed_each`` gives 1,328 ns with seed 5 and 1,322 ns with seed 1, and
+the table shows seed 5. ``exact_64k_single`` is the full-size batch (2,048
+rows, 64 KiB, one partition). Among the CI cases the largest latency after
+``header_only_p256`` is that of ``header_only_nulls_p3``, 410 ns inside the
+limit, then ``late_single_row`` at 1,510 ns.
+
+``malformed_each`` and ``bases_before_grant`` end with a short batch that the
+host sends as one frame, so the front end sees nothing of it until its check
+word has crossed. Everything from the header to the last chunk then follows
+the last input word, and the readout of the bases is on the path.
+
+Bound
+~~~~~
+
+The parts that do not depend on the batch add up to 88 ns on the ingress
+side (gearing, check and crossing) and, for a sealed batch, to 442 ns from
+``batch_end`` to the balls (seal and take 160, egress read 149, first frame
+93, transmitter 40). The rest depends on the work left after the last word.
+
+The work gate holds back the unit that carries a batch's last word until the
+queued work, priced from the section costs, is at most 94 cycles
+(``WORK_GATE_CYCLES``, see Work gate), and the slices completed in the last
+two cycles are counted late, at most 8 more. The words ahead of the last
+word and the lane work behind it are therefore bounded by 102 cycles
+(1,088 ns) for a batch whose work can be held back. This bound comes from
+the gate's rule alone. The CI cases reach at most 61 cycles, because the
+testbench host answers a grant in 28 cycles. The gate does not count the
+eight words held in the chunker, whose centre cycles the rate model gives
+(up to four a word).
+
+.. list-table:: Bound for a sealed batch
    :header-rows: 1
 
    * - Part
      - ns
      - Source
-   * - ingress deframing, CRC and FIFO crossing
-     - 100
-     - assumed
-   * - queued core work behind the last word
-     - 1,003
-     - work gate, 94 cycles
-   * - slices the gate has not yet seen
-     - 85
-     - work gate, 8 cycles (see "Link protocol", "Work gate")
-   * - crossbar, bank queue and RMW pipeline
-     - 150
-     - assumed
-   * - seal, first staging read, egress FIFO, framing and gearing
-     - 150
-     - assumed
+   * - ingress gearing, check and crossing
+     - 88
+     - measured, worst
+   * - words ahead and lane work, under the work gate
+     - 1,088
+     - gate rule, 102 cycles
+   * - chunker, commit and ``batch_end``
+     - 224
+     - measured, worst sealed
+   * - ``batch_end`` to the balls
+     - 442
+     - measured, worst
    * - total
-     - 1,488
+     - 1,842
+     -
+   * - margin
+     - 158
      -
 
-The model measures from the batch's last word entering the ingress FIFO, or
-from the end of the previous batch's egress where that is later, to the
-retirement of the batch's last staging write, and adds the three assumed
-parts. The worst latency in the tables, apart from the misses below, is
-1,317 ns at 6 units and 1,328 ns at 8 units.
+A batch whose work after its last word is not gated, because it lies wholly
+in its last frame or because its slices can only follow the prefix sum, is
+bounded by its own size. Its readout of up to 64 groups and the block table
+drain of up to 256 entries are then on the path, together with the slice
+phase up to the first block's fourth word. The rate model is the only
+source for the full-length workloads under the assumed 1.3 us host. It adds
+390 ns of fixed parts outside its cycle count, 100 ns for the emitter,
+scatter lanes, crossbar entry and watermark and 290 ns from the seal or
+first read to the balls, against 280 to 300 ns measured from the seal. Its
+latency columns are given under Rates. The full-length Verilator runs of
+``make fullrate`` measured ``nullbyte_1_uniform`` at 2,335 ns and
+``bytes_32_uniform`` at 2,023 ns, both followed batches of narrow columns.
+The probe was not run on them.
 
-The registers at the unit boundaries of the egress side (see "Egress",
-section Unit boundaries) add the cycles below. None of them lies on the path
-from a batch's last word to its first block, so the parts above do not change.
-The grant and the drop readiness are formed from the next state of batch
-control and keep their cycle, and a sweep still frees its half
-``sweep_top`` + 4 cycles after batch control starts it.
+Header-only batch of 256 partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Cycles added at the egress side's unit boundaries
-   :header-rows: 1
-
-   * - Path
-     - Cycles
-     - Where it shows
-   * - parser's drop of a batch that batch control dropped for oversize
-     - 2
-     - oversize batches, which send no block
-   * - grant to the clear of the half's block table
-     - 1
-     - none, the first table write comes a cycle later
-   * - chunk take to the half's written flag
-     - 1
-     - none, the flag is read after a settle of 4 cycles
-   * - staging reads idle to the FIFO flush acknowledge and the release of
-       an aborted half
-     - 1
-     - tx reset only
-   * - log sources to the event log
-     - 1
-     - register reads of the log
-   * - ``next_batch`` to the receiver crossing
-     - 1
-     - none, the value is held under a handshake of several cycles
-   * - end of a sweep after reset, and of a sweep with a top of 0
-     - -1
-     - the first grant after a core reset
-
-A batch whose rows are prefixes only has no work before its last word that
-the gate could hold back, and all of its slices follow the prefix sum. The
-egress follows such a batch as its rows land (see "Egress"). Its latency
-then has the parts below, measured for ``header_only_p1`` in the run record
-of the followed egress. The two parts marked about are the rest of the
-measured total, split as in "Egress".
-
-.. list-table:: First block of a followed batch (header_only_p1)
-   :header-rows: 1
-
-   * - Part
-     - ns
-   * - last input word at the pins to ``rows_done``
-     - about 455
-   * - prefix sum over 64 groups and block table, to ``bases_valid``
-     - 789
-   * - commit and take of the job
-     - 21
-   * - first slices through the scatter lanes, crossbar and landing, release
-       and watermark
-     - 256
-   * - slices until 4 words of the first block can be read
-     - 53
-   * - crossbar hold, reads and read pipeline to the egress FIFO
-     - 139
-   * - first frame of 8 words to the header word at the pins
-     - about 130
-   * - total
-     - 1,843
-
-The margin was 157 ns, and 212 ns for ``header_only_p2``. With the short
-readout below, the prefix sum of a batch with one partition takes 11 cycles
-(117 ns) instead of 74, and ``header_only_p1`` leaves its first block at
-1,030 ns. A batch whose first
-block starts late gains nothing from following it. With 256 partitions the
-first frame of 8 words spans the first three blocks, each complete only with
-its last row, which may lie anywhere in the batch, and the 256 block table
-entries drain for 2.1 us before the take (``header_only_p256``, 8,965 ns).
-A prefix of S slices completes every row in its last pass only, so the first
-word lands after (S - 1) / S of the slice phase. ``header_only_nulls_p3``
-(64 rows of 3 slices) missed at 2,283 ns for that reason while the readout
-covered all 64 groups. With the short readout below it passes at 1,630 ns,
-and a larger batch of two or more slices a row can still miss. No case
-measures one.
-
-The holds cost the slices a crossbar cycle for every two words read and four
-cycles for each hold. In ``header_only_p1`` the slice phase, from the take
-to ``batch_end``, grows from 512 cycles to about 855, and the case ends
-0.68 us later in simulated time than with the egress at the seal, whose
-reads came after the slices but ran at two words a cycle with no hold. A
-followed batch of narrow columns
-holds the crossbar only for the few slices after its commit, and the short
-narrow cases ended as before. No full-length rate run covers the cost.
-
-Front end boundaries
-~~~~~~~~~~~~~~~~~~~~
-
-The registers between the front end's units (see "Batch path", section Unit
-boundaries) add cycles that the model's fixed parts do not hold. Each costs
-10.7 ns at 93.75 MHz. Two cycles are saved on the same paths.
+``header_only_p256`` is the one listed latency miss of the CI cases,
+7,204 ns. Its parts, in core_clk cycles:
 
 .. list-table::
    :header-rows: 1
 
-   * - Boundary
+   * - Part
      - Cycles
-     - Path it lies on
-   * - input slots of the front end
-     - +1
-     - every pair, so the header and the last input word
-   * - row group output stage
-     - +1
-     - every row group and ``rows_done``
-   * - chunked word register
-     - +1
-     - every wide and variable word; hidden when the tails wait for the bases
-   * - cursor readout after the group flagged ``row_last``
-     - -1
-     - ``rows_done`` to ``bases_valid``
-   * - ingress FIFO fetch on a Gray compare
-     - -1
-     - every pair that meets an empty FIFO
+     - ns
+   * - ingress, last frame and row sizes, as in ``header_only_p1``
+     - 7.6 rx_sclk, 25.6 core_clk
+     - 324
+   * - readout of 64 groups, ``rows_done`` to ``bases_valid``
+     - 73
+     - 779
+   * - 256 block table entries through the queues, to
+       ``control_bases_valid``
+     - 195
+     - 2,080
+   * - take
+     - 1
+     - 11
+   * - slices until 4 words of the first block are released, to the first
+       hold
+     - 326
+     - 3,477
+   * - first read, last slices, ``batch_end`` and the block header into the
+       egress FIFO
+     - 13
+     - 139
+   * - seal, then the first frame of 8 words, closed once the first three
+       blocks are read
+     - 30, then 5.4 tx_sclk
+     - 356
+   * - transmitter and gearing
+     - 6 tx_sclk
+     - 40
+   * - total
+     -
+     - 7,204
 
-A batch that starts on an idle card and whose tails wait for the bases, such
-as the last batches of ``malformed_each`` and ``bases_before_grant``, takes
-the first two additions and both savings, so its latency is unchanged (1,982
-and 1,975 ns, 18 and 25 ns of margin). Among the top-level cases, 27 of 42
-runs give the same worst latency as before the boundaries. ``header_only_p1``
-improves from 1,850 to 1,703 ns and ``written_drops_in_a_row`` from 1,642 to
-1,569 ns, while ``wide_codes_64`` grows from 831 to 1,151 ns. The change in
-``wide_codes_64`` follows the Gray compare alone (851 ns without it), and its
-cause was not traced; the work gate was open for about as many cycles in both
-runs. The
-figures are from the run record of the unit boundaries at ``5dd8c58``.
-
-Cursor readout
-~~~~~~~~~~~~~~
-
-The cursor engine reads out only the groups up to the highest one that holds
-a live cursor (see "Cursor engine pipeline", section Readout length). A
-readout of n groups raises ``bases_valid`` 10 + n cycles after the last row
-group instead of 74, so a batch with up to 4 partitions saves 63 cycles
-(672 ns) and one with up to 8 saves 62 (661 ns) on every path that waits for
-the bases after its last input word. The readout after a drop also covers
-the groups that the dropped batches wrote, and a reset is followed by a scrub
-of all 64 groups. The rate model still charges 79 cycles for every batch,
-which overstates the cost of a batch with few partitions.
-
-.. list-table:: First block after the last input word, ns
-   :header-rows: 1
-
-   * - Case
-     - All 64 groups (``4f181cc``)
-     - Short readout (``d41246b``)
-   * - tail_after_drop, batches 1, 3, 5 and 7
-     - 2,002, 2,062, 2,243, 2,156
-     - 1,342, 1,302, 1,582, 1,482
-   * - malformed_each, seeds 5 and 1
-     - 1,982, 1,982
-     - 1,328, 1,322
-   * - bases_before_grant
-     - 1,975
-     - 1,315
-   * - header_only_p1
-     - 1,703
-     - 1,030
-   * - header_only_nulls_p3
-     - 2,303
-     - 1,630
-
-The paths of ``malformed_each`` and ``bases_before_grant`` now have 672 and
-685 ns of margin. Every CI case is listed in the run record of the short
-readout. Only ``rows_120`` grows, from 1,162 to 1,189 ns, and the cause was
-not traced.
+The slices are written in row order, four rows a cycle, and the rows of
+partition 0 are spread over the whole batch, so the first block holds 4
+readable words only late in the slice phase. The first frame spans the
+first three blocks, each complete only with its last row, so it closes 14
+cycles after the seal. The readout and the table drain are fixed by the
+partition count and take 2.9 us on their own. A slice release in block
+order would remove the wait for the first block, and the drain would still
+exceed the limit together with the readout.
 
 Misses
 ------
@@ -1128,8 +1376,9 @@ The following changes are proposed and are not yet in the specification:
 * a cheaper slice for rows whose prefix is the whole row, for example one
   chunk for two rows of 2 bytes that lie next to each other in staging.
 
-What the model leaves out: the RTL's exact pipeline depths (the fixed
-latency parts are assumed), the egress watermark, frames lost on the link,
+What the model leaves out: the RTL's exact pipeline depths (it adds 390 ns
+of fixed latency parts, set beside the measured parts under Latency budget),
+the egress watermark, frames lost on the link,
 resets, and the egress credit, which is taken as always granted. The prefix
 sum is taken as ``ceil(P / 4) + 4`` cycles. A prefix sum of a fixed 64 cycles
 adds up to 60 cycles to batches with few partitions. The model also leaves out

@@ -27,15 +27,15 @@ EVENTS = [
     ("rows_done", CORE_PS, "row sizes", "core.rows_done"),
     ("bases_valid", CORE_PS, "prefix sum and block table", "core.bases_valid rise"),
     ("control_bases", CORE_PS, "prefix sum and block table", "core.control_bases_valid"),
-    ("commit", CORE_PS, "commit, seal and take", "core.batch_committed rise"),
-    ("first_chunk", CORE_PS, "scatter and staging writes", "core.chunk_taken, first"),
-    ("first_bank_write", CORE_PS, "scatter and staging writes", "staging.bank_write[b].valid, first"),
-    ("first_set_done", CORE_PS, "scatter and staging writes", "core.set_done, first"),
-    ("first_release", CORE_PS, "scatter and staging writes", "landed.released, first"),
-    ("last_chunk", CORE_PS, "scatter and staging writes", "core.chunk_taken, last before batch_end"),
-    ("batch_end", CORE_PS, "scatter and staging writes", "core.batch_end"),
-    ("seal", CORE_PS, "commit, seal and take", "control.seal"),
-    ("take", CORE_PS, "commit, seal and take", "control.job_take && job_drain"),
+    ("commit", CORE_PS, "chunker, scatter and staging writes", "core.batch_committed rise"),
+    ("first_chunk", CORE_PS, "chunker, scatter and staging writes", "core.chunk_taken, first"),
+    ("first_bank_write", CORE_PS, "chunker, scatter and staging writes", "staging.bank_write[b].valid, first"),
+    ("first_set_done", CORE_PS, "chunker, scatter and staging writes", "core.set_done, first"),
+    ("first_release", CORE_PS, "chunker, scatter and staging writes", "landed.released, first"),
+    ("last_chunk", CORE_PS, "chunker, scatter and staging writes", "core.chunk_taken, last before batch_end"),
+    ("batch_end", CORE_PS, "chunker, scatter and staging writes", "core.batch_end"),
+    ("seal", CORE_PS, "seal and take", "control.seal"),
+    ("take", CORE_PS, "seal and take", "control.job_take && job_drain"),
     ("hold", CORE_PS, "egress read", "core.crossbar_hold, first"),
     ("first_read", CORE_PS, "egress read", "core.bank_read[b].valid, first"),
     ("fifo_write", CORE_PS, "egress read", "egress_write with egress_word.first"),
@@ -123,6 +123,7 @@ def cycles(name, span):
 def main(argv):
     markdown = "--markdown" in argv
     paths = [a for a in argv if a != "--markdown"]
+    worst = {}
     if not paths:
         print(__doc__.strip().splitlines()[2])
         print("0 passed, 1 failed")
@@ -167,11 +168,23 @@ def main(argv):
             parts = {}
             for event, span in rows:
                 parts[PART[event]] = parts.get(PART[event], 0.0) + span
+            if name not in worst or monitor[number] > worst[name][0]:
+                worst[name] = (monitor[number], number, parts)
             print("  parts: " + ", ".join(f"{part} {parts[part] / 1000.0:.1f}" for part in PARTS if part in parts))
             if before:
                 print("  before the start: " + ", ".join(before))
             if after:
                 print("  after the first block: " + ", ".join(after))
+    if worst:
+        print()
+        print("worst batch of each log, ns by part")
+        print("| Part | " + " | ".join(worst) + " |")
+        print("|---|" + "---|" * len(worst))
+        for part in PARTS:
+            print(f"| {part} | " + " | ".join(f"{worst[n][2].get(part, 0.0) / 1000.0:.0f}" for n in worst) + " |")
+        print("| total | " + " | ".join(f"{worst[n][0]}" for n in worst) + " |")
+        print("| batch | " + " | ".join(f"{worst[n][1]}" for n in worst) + " |")
+        print()
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 
