@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Split each measured first-block latency of a top-level log into its parts.
-
-usage: latency_parts.py [--markdown] LOG [LOG ...]
-
-Each log comes from tb_top built with latency_probe.sv. A batch passes when
-every event of its chain is present and in order, and its parts add up to
-the latency that the testbench's monitor printed for it.
-"""
 import re
 import sys
 
@@ -63,30 +55,31 @@ MONITOR = re.compile(r"^latency of batch (\d+): (\d+) ns$")
 
 
 def read_log(path):
-    batches, monitor, order = {}, {}, []
+    records, monitor = [], []
     with open(path) as log:
         for line in log:
             line = line.strip()
             match = PROBE.match(line)
             if match:
                 number, name, ps = int(match[1]), match[2], float(match[3])
-                if name not in CLOCK:
-                    raise SystemExit(f"{path}: unknown event in '{line}'")
                 if name == "pins_in":
-                    batches[number] = {}
-                    order.append(number)
-                batches[number][name] = ps
+                    records.append((number, {}))
+                elif name != "exempt" and name not in CLOCK:
+                    raise SystemExit(f"{path}: unknown event in '{line}'")
+                if not records or records[-1][0] != number:
+                    raise SystemExit(f"{path}: event outside its batch's record in '{line}'")
+                records[-1][1][name] = ps
                 continue
             match = MONITOR.match(line)
             if match:
-                monitor[int(match[1])] = int(match[2])
-    return batches, monitor, order
+                monitor.append((int(match[1]), int(match[2])))
+    return records, monitor
 
 
 def breakdown(events):
     start = max(events["pins_in"], events.get("previous_end", -1.0))
     head = "previous_end" if events.get("previous_end", -1.0) > events["pins_in"] else "pins_in"
-    inner = {name: ps for name, ps in events.items() if name not in ("pins_in", "previous_end")}
+    inner = {name: ps for name, ps in events.items() if name not in ("pins_in", "previous_end", "exempt")}
     chain = sorted((ps, RANK[name], name) for name, ps in inner.items() if start <= ps <= events["pins_out"])
     before = sorted(name for name, ps in inner.items() if ps < start)
     after = sorted(name for name, ps in inner.items() if ps > events["pins_out"])
@@ -125,13 +118,13 @@ def main(argv):
     paths = [a for a in argv if a != "--markdown"]
     worst = {}
     if not paths:
-        print(__doc__.strip().splitlines()[2])
+        print("usage: latency_parts.py [--markdown] LOG [LOG ...]")
         print("0 passed, 1 failed")
         return 1
     passed = failed = 0
     for path in paths:
         try:
-            batches, monitor, order = read_log(path)
+            records, monitor = read_log(path)
         except OSError as error:
             print(f"FAIL {path}: {error}")
             failed += 1
@@ -141,22 +134,27 @@ def main(argv):
             print(f"FAIL {name}: the monitor measured no batch")
             failed += 1
             continue
-        for number in sorted(set(monitor) - set(batches)):
-            print(f"FAIL {name} batch {number}: measured by the monitor, no probe record")
-            failed += 1
-        for number in order:
-            if number not in monitor:
+        for number, _ in records:
+            if "exempt" in _:
                 print(f"{name} batch {number}: exempt, not measured by the monitor")
+        measured = [(number, events) for number, events in records if "exempt" not in events]
+        if len(measured) != len(monitor):
+            print(f"FAIL {name}: {len(measured)} probe records against {len(monitor)} monitor figures")
+            failed += 1
+            continue
+        for (number, events), (monitor_number, latency) in zip(measured, monitor):
+            if number != monitor_number:
+                print(f"FAIL {name} batch {number}: paired with the monitor's batch {monitor_number}")
+                failed += 1
                 continue
-            events = batches[number]
-            faults = check(events, monitor[number])
+            faults = check(events, latency)
             if faults:
                 print(f"FAIL {name} batch {number}: " + "; ".join(faults))
                 failed += 1
                 continue
             passed += 1
             head, start, rows, before, after = breakdown(events)
-            print(f"{name} batch {number}: {monitor[number]} ns from {head}, margin {2000 - monitor[number]} ns")
+            print(f"{name} batch {number}: {latency} ns from {head}, margin {2000 - latency} ns")
             if markdown:
                 print("| Event | RTL signal | Cycles | ns |")
                 print("|---|---|---|---|")
@@ -168,8 +166,8 @@ def main(argv):
             parts = {}
             for event, span in rows:
                 parts[PART[event]] = parts.get(PART[event], 0.0) + span
-            if name not in worst or monitor[number] > worst[name][0]:
-                worst[name] = (monitor[number], number, parts)
+            if name not in worst or latency > worst[name][0]:
+                worst[name] = (latency, number, parts)
             print("  parts: " + ", ".join(f"{part} {parts[part] / 1000.0:.1f}" for part in PARTS if part in parts))
             if before:
                 print("  before the start: " + ", ".join(before))

@@ -1,8 +1,5 @@
 `timescale 1ps/1ps
 
-// Time stamps of the first-block path, read from the design by hierarchical
-// names. Each event is kept by batch number and printed when the testbench
-// closes the batch, together with the testbench's own end points.
 /* verilator lint_off UNUSEDSIGNAL */
 module latency_probe;
   import c2r_pkg::*;
@@ -148,7 +145,7 @@ module latency_probe;
   always @(posedge tb_top.dut.core_clk)
     while (reported < tb_top.received.size()) begin
       int  number;
-      real input_ps, previous_ps, first_ps;
+      real input_ps, previous_ps, first_ps, begin_ps;
       real events [string];
       string kind;
       number = tb_top.received[reported].number;
@@ -156,8 +153,13 @@ module latency_probe;
       input_ps = tb_top.received[reported].input_ps;
       previous_ps = tb_top.received[reported].previous_ps;
       first_ps = tb_top.received[reported].first_ps;
+      // the monitor's own exemption, so that the records pair up in order
+      // even where a new epoch numbers the batches from zero again
       if (kind == "end" && first_ps >= 0.0 && input_ps >= 0.0) begin
+        begin_ps = input_ps > previous_ps ? input_ps : previous_ps;
         $display("PROBE batch %0d pins_in %.0f", number, input_ps);
+        if (tb_top.during_fault(begin_ps, first_ps) || tb_top.during_fault(input_ps - 1.0, input_ps))
+          $display("PROBE batch %0d exempt 1", number);
         $display("PROBE batch %0d previous_end %.0f", number, previous_ps);
         if (stamp.exists(number)) begin
           events = stamp[number];
