@@ -46,7 +46,7 @@ module latency_probe;
   endfunction
 
   always @(posedge tb_top.dut.core_clk) begin
-    int   reading;
+    int   reading, parsing;
     logic [9:0] synced;
     reading = int'(tb_top.dut.core.reading_sequence);
 
@@ -63,9 +63,12 @@ module latency_probe;
     if (tb_top.dut.pair_valid && tb_top.dut.pair_ready && tb_top.dut.pair.last && !tb_top.dut.pair.abort)
       note(reading, "parser_last");
     if (tb_top.dut.core.batch_begin) note(int'(tb_top.dut.core.batch_begin_sequence), "begin");
-    if (tb_top.dut.core.rows_done) note(reading, "rows_done");
-    if (tb_top.dut.core.bases_valid && !tb_top.dut.core.bases_last) note(reading, "bases_valid");
-    if (tb_top.dut.core.batch_committed && !committed_before) note(reading, "commit");
+    // The input slots can take the next batch's header while the parser
+    // still finishes this one, so its own events take the parser's number.
+    parsing = int'(tb_top.dut.core.batch_begin_sequence);
+    if (tb_top.dut.core.rows_done) note(parsing, "rows_done");
+    if (tb_top.dut.core.bases_valid && !tb_top.dut.core.bases_last) note(parsing, "bases_valid");
+    if (tb_top.dut.core.batch_committed && !committed_before) note(parsing, "commit");
     committed_before = tb_top.dut.core.batch_committed;
 
     // filling batch
