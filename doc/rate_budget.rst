@@ -877,9 +877,9 @@ time from the event before it. An event that happens before the last input
 word is not on the path and counts zero. For every measured batch the parts
 add up to the figure of the testbench's latency monitor, and the run fails
 if they do not, or if an event of the chain is missing or out of order. The
-figures are from the run record of the latency budget, over every line of
-``tests/top/ci_cases.txt`` at ``0fa8ef9`` (132 measured batches, all with
-matching sums). A cycle is 10.67 ns of core_clk or 6.67 ns of rx_sclk and
+figures are from the run over every line of ``tests/top/ci_cases.txt`` at
+``fc9cd12`` (``runs/latency-budget.md``), 131 measured batches, all with
+matching sums. A cycle is 10.67 ns of core_clk or 6.67 ns of rx_sclk and
 tx_sclk.
 
 .. list-table:: Events of the path
@@ -975,13 +975,16 @@ the parts named.
      - Gray register, two synchronizer stages and the phase of the clocks
    * - header and grant
      - ``batch_begin && batch_grant``
-     - 0, or 12 core_clk
-     - 0 or 128
+     - 0 to 12 core_clk
+     - 0 to 128
      - Taken only by a batch that lies wholly in its last frame, because no
        word of a frame reaches the FIFO's read side before the frame's check
        word. The header pair is taken 2 cycles after the crossing and
-       ``batch_begin`` rises 10 cycles later. Every grant in the CI cases
-       came in the cycle of its request.
+       ``batch_begin`` rises 10 cycles later, or after the last pair in a
+       batch shorter than that. A grant waits while the batch before still
+       fills, 5 cycles in most trains and up to 275 behind a batch of 256
+       partitions (``table_queue_overlap``), but in the CI cases no such
+       wait lay on a measured path.
    * - words ahead of the last word
      - the take of the last pair
      - 2 to 61 core_clk
@@ -1000,7 +1003,8 @@ the parts named.
      - ``control_bases_valid``
      - 9 + n core_clk after ``rows_done`` for a readout of n groups, then 2
        to 6 for few partitions and up to 195 for 256
-     - 128 to 181, 926 after a batch of 256 partitions, 2,571 with 256
+     - 128 to 203 with few partitions, 608 and 926 in the table queue
+       cases, 2,571 in ``header_only_p256``
      - The readout starts in the cycle after the group flagged ``row_last``
        and covers the groups written since the last readout. Batch control
        sees the bases only once the block table queues hold none of the
@@ -1018,8 +1022,8 @@ the parts named.
        ``header_only_nulls_p3``).
    * - seal and take
      - ``job_take``
-     - 13 to 14 core_clk to the seal, 1 to the take (sealed), 1 after the
-       bases (followed)
+     - 13 to 14 core_clk from ``batch_end`` to the seal, 1 to the take
+       (sealed), 1 after the bases (followed)
      - 149 to 160, 11
      - The last writes leave the crossbar and its write queues, then
        ``crossbar_idle`` must stay high for 4 cycles.
@@ -1220,10 +1224,8 @@ queued work, priced from the section costs, is at most 94 cycles
 two cycles are counted late, at most 8 more. The words ahead of the last
 word and the lane work behind it are therefore bounded by 102 cycles
 (1,088 ns) for a batch whose work can be held back. This bound comes from
-the gate's rule alone. The CI cases reach at most 61 cycles, because the
-testbench host answers a grant in 28 cycles. The gate does not count the
-eight words held in the chunker, whose centre cycles the rate model gives
-(up to four a word).
+the gate's rule alone. The CI cases reach at most 61 cycles behind the
+testbench host, which answers a grant in 28 cycles.
 
 .. list-table:: Bound for a sealed batch
    :header-rows: 1
@@ -1249,6 +1251,15 @@ eight words held in the chunker, whose centre cycles the rate model gives
    * - margin
      - 158
      -
+
+The bound holds only while the chunker's last words meet no bank conflict.
+The gate counts none of the eight words held in the chunker, and a word
+whose writes meet in one bank holds the crossbar's centre for up to four
+cycles, so these words can add 32 cycles (341 ns) beyond the measured
+224 ns and take the sealed batch to about 2,180 ns. The rate model finds
+such workloads under Rates (``int32_112_one``, ``int32_144_one``,
+``width_8_rr2`` and ``width_16_rr2``, 2,061 to 2,255 ns behind the
+testbench host, made before the write queues).
 
 A batch whose work after its last word is not gated, because it lies wholly
 in its last frame or because its slices can only follow the prefix sum, is
