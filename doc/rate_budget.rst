@@ -916,18 +916,19 @@ tx_sclk.
      - rise of ``core.batch_committed``
      - core_clk
    * - first chunk, first bank write, first set landed, first row released
-     - ``core.chunk_taken``, ``staging.bank_write[b].valid``,
-       ``core.set_done``, ``landed.released``
+     - ``core.chunk_taken``, ``core.staging.bank_write[b].valid``,
+       ``core.set_done``, ``core.landed.released``
      - core_clk
    * - last chunk, end of the batch in the front end
      - ``core.chunk_taken``, ``core.batch_end``
      - core_clk
    * - seal, job take
-     - ``control.seal``, ``control.job_take`` with ``job_drain``
+     - ``core.control.seal``, ``core.control.job_take`` with
+       ``core.job_drain``
      - core_clk
    * - first hold, first staging read, block header into the egress FIFO
      - ``core.crossbar_hold``, ``core.bank_read[b].valid``,
-       ``egress_write`` with ``egress_word.first``
+       ``core.egress_write`` with ``egress_word.first``
      - core_clk
    * - first frame closed, seen by the transmitter, taken
      - ``egress.descriptor_write``, ``frame_valid && frame_first``,
@@ -1010,7 +1011,7 @@ the parts named.
        sees the bases only once the block table queues hold none of the
        batch's entries, and they leave one a cycle.
    * - chunker, scatter and staging writes
-     - ``batch_end`` (sealed), ``landed.released`` (followed)
+     - ``batch_end`` (sealed), ``core.landed.released`` (followed)
      - sealed: up to 19 core_clk to the commit, 2 to ``batch_end``.
        Followed: 8 to 13 from the take to the first chunk, 6 to the bank
        write, 1 to ``set_done``, 6 to the release

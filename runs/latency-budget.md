@@ -38,7 +38,7 @@ machine at a load of 16 to 60.
 
 | Run | Command | Result |
 |---|---|---|
-| every CI line with the probe | `tests/top/latency.sh $(every line of tests/top/ci_cases.txt)` at `fc9cd12` | 55 passed, 3 listed misses, 0 failed; parts: 131 passed, 5 failed (the five cases that measure no batch), 5 batches exempt |
+| every CI line with the probe | `tests/top/latency.sh $(every line of tests/top/ci_cases.txt)` at `fc9cd12` | 55 passed, 3 listed misses, 0 failed. Parts: 131 passed, 5 failed (the five cases that measure no batch), 5 batches exempt |
 | the same at `546d486` | | the same parts, but the commit of the first batch of `malformed_each` was stamped under the next batch's number (fixed in `fc9cd12`) |
 | the same at `0fa8ef9` | | the same latencies, 132 batches paired by number, before the exemption marker |
 | `make latency` | at `1a37500` | 20 passed, 0 failed, 43 s with the build from ccache |
@@ -99,7 +99,9 @@ run in rx_sclk and tx_sclk, so their parts are fractions here.
 | total | 101.4 | 104.1 | 86.4 | 124.5 | 123.9 | 100.3 | 149.1 | 675.4 |
 
 Event by event for a sealed batch read whole after its last word
-(`malformed_each`, batch 0) and for a followed one (`header_only_p1`):
+(`malformed_each`, batch 0) and for a followed one (`header_only_p1`), in
+core_clk cycles unless marked. Signals inside the core are named without
+their `core.` prefix.
 
 | Event | Signal | malformed_each | header_only_p1 |
 |---|---|---|---|
@@ -114,7 +116,7 @@ Event by event for a sealed batch read whole after its last word
 | `control_bases_valid` | | 6 | 2 after the commit |
 | first chunk, bank write, `set_done`, release | | 3, 1, 1, 6 | 10 after the take, 6, 1, 6 |
 | `batch_committed`, last chunk, `batch_end` | | 8, 0, 2 | commit 1 after `bases_valid`, the rest after the first block |
-| seal, take | `control.seal`, `job_take` | 14, 1 | take 1 after `control_bases_valid` |
+| seal, take | `control.seal`, `control.job_take` | 14, 1 | take 1 after `control_bases_valid` |
 | first hold | `crossbar_hold` | none | 8 after the release |
 | first read, header into the FIFO | `bank_read`, `egress_write` | 6, 8 | 5, 8 |
 | frame closed, ready, taken | `descriptor_write`, `frame_valid`, `frame_take` | 4, 5.8 tx_sclk, 1 tx_sclk | 5, 5.1 tx_sclk, 0 |
@@ -131,14 +133,22 @@ the previous batch's last block, so the wait is not on their path.
 
 ## header_only_p256
 
-7,204 ns, 5,204 ns over. The parts: 324 ns to `rows_done` as in
-`header_only_p1`; the readout of 64 groups, 73 cycles (779 ns); the 256 block
-table entries through the queues until batch control sees the bases, 195
-cycles (2,080 ns); the take, 1 cycle; 326 cycles (3,477 ns) of slices until 4
-words of the first block are released and the first hold starts; 13 cycles
-to the header in the egress FIFO; the seal (16 cycles after `batch_end`) and
-the close of the first frame 14 cycles after it, since its 8 words span the
-first three blocks; 40 ns through the transmitter. The readout and the table
+7,204 ns, 5,204 ns over. The first 324 ns, to `rows_done`, are as in
+`header_only_p1`.
+
+| Part | Cycles | ns |
+|---|---|---|
+| readout of 64 groups, to `bases_valid` | 73 | 779 |
+| 256 block table entries through the queues, to `control_bases_valid` | 195 | 2,080 |
+| take | 1 | 11 |
+| slices until 4 words of the first block are released, to the first hold | 326 | 3,477 |
+| first read, last slices, `batch_end`, header into the egress FIFO | 13 | 139 |
+| seal (16 after `batch_end`), then the first frame closed 14 cycles later | 30 and 5.4 tx_sclk | 356 |
+| transmitter and gearing | 6 tx_sclk | 40 |
+
+The first frame closes 14 cycles after the seal. Its 8 words span the first
+three blocks, and each of them is complete only with its last row, near the
+end of the slice phase. The readout and the table
 drain alone take 2.86 us, so a slice release in block order would not bring
 the batch inside the limit without a shorter drain as well.
 
@@ -165,7 +175,7 @@ from the seal to the balls is 280 to 300 ns, in line with its 290 ns.
 | log of `basic_mixed` with the monitor's line for batch 1 changed from 655 to 700 ns | `FAIL 00_basic_mixed batch 1: parts add up to 655.4 ns, the monitor reports 700 ns` |
 | log of `header_only_p1` with its `gearing` line removed | `FAIL 28_header_only_p1 batch 0: no gearing event` |
 | probe copy that stamps the first staging read under `job_sequence` instead of the job taken, on `basic_mixed`, `width_sweep` and `malformed_each` | not caught: 13 passed. The issue pointer stays on the taken job until it is done, so the fault is equivalent on these cases |
-| probe copy that keys the link events by the core's `reading_sequence` instead of the receiver's `open_sequence`, on `basic_mixed` and `malformed_each +seed=5` | `FAIL 01_malformed_each batch 9: no rx_write event; no rx_commit event; no fifo_sync event`; `basic_mixed` passed, because its batches span several frames and the core already reads the batch when its last frame arrives |
+| probe copy that keys the link events by the core's `reading_sequence` instead of the receiver's `open_sequence`, on `basic_mixed` and `malformed_each +seed=5` | `FAIL 01_malformed_each batch 9: no rx_write event; no rx_commit event; no fifo_sync event`. `basic_mixed` passed, because its batches span several frames and the core already reads the batch when its last frame arrives |
 
 ## CI
 
