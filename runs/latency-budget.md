@@ -5,9 +5,9 @@
 The latency budget of "Rate and latency budget" added the rate model's
 queued work to three assumed figures (100 ns for the ingress, 150 ns for the
 crossbar and RMW pipeline, 150 ns from the seal to the balls), and the
-cycles of the registered unit boundaries stood in lists of their own. The
-top-level cases had been measured only end to end, so no part of the path
-was known from the RTL.
+cycles of the registered unit boundaries stood in lists of their own.
+Earlier splits of the path came from probes kept out of the repository, each
+for one case (`runs/header-latency.md`, `runs/latency-trace.md`).
 
 ## Probe
 
@@ -125,7 +125,9 @@ their `core.` prefix.
 `malformed_each` and `bases_before_grant` end with a short batch sent as a
 single frame, so nothing of it crosses the FIFO before its check word and
 the header, the offsets, the readout and the chunks all follow the last
-input word. In `bases_before_grant` the grant came in the cycle of the
+input word. This is the step traced in `runs/latency-trace.md`, where
+the host's framing alone moved `bases_before_grant` by 132 ns. In
+`bases_before_grant` the grant came in the cycle of the
 request in this run, so the case did not exercise bases ahead of the grant.
 Batch 4 of `table_queue_overlap` (grant 257 cycles after its bases) and
 batch 2 of `tx_reset_two_waiting` (53 cycles) do, but both are measured from
