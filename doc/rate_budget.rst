@@ -1214,8 +1214,8 @@ the last input word, and the readout of the bases is on the path.
 Bound
 ~~~~~
 
-The parts that do not depend on the batch add up to 88 ns on the ingress
-side (gearing, check and crossing) and, for a sealed batch, to 442 ns from
+The parts that do not depend on the batch add up to 79 to 90 ns on the
+ingress side (gearing, check and crossing) and, for a sealed batch, to 442 ns from
 ``batch_end`` to the balls (seal and take 160, egress read 149, first frame
 93, transmitter 40). The rest depends on the work left after the last word.
 
@@ -1235,7 +1235,7 @@ testbench host, which answers a grant in 28 cycles.
      - ns
      - Source
    * - ingress gearing, check and crossing
-     - 88
+     - 90
      - measured, worst
    * - words ahead and lane work, under the work gate
      - 1,088
@@ -1247,17 +1247,17 @@ testbench host, which answers a grant in 28 cycles.
      - 442
      - measured, worst
    * - total
-     - 1,842
+     - 1,844
      -
    * - margin
-     - 158
+     - 156
      -
 
 The bound holds only while the chunker's last words meet no bank conflict.
 The gate counts none of the eight words held in the chunker, and a word
 whose writes meet in one bank holds the crossbar's centre for up to four
 cycles, so these words can add 32 cycles (341 ns) beyond the measured
-224 ns and take the sealed batch to about 2,180 ns. The rate model finds
+224 ns and take the sealed batch to about 2,185 ns. The rate model finds
 such workloads under Rates (``int32_112_one``, ``int32_144_one``,
 ``width_8_rr2`` and ``width_16_rr2``, 2,061 to 2,255 ns behind the
 testbench host, made before the write queues).
@@ -1273,7 +1273,8 @@ scatter lanes, crossbar entry and watermark and 290 ns from the seal or
 first read to the balls, against 280 to 300 ns measured from the seal. Its
 latency columns are given under Rates. The full-length Verilator runs of
 ``make fullrate`` measured ``nullbyte_1_uniform`` at 2,335 ns and
-``bytes_32_uniform`` at 2,023 ns, both followed batches of narrow columns.
+``bytes_32_uniform`` at 2,023 ns, both followed batches of narrow columns
+(``runs/fullrate.md``, ``a173cf5``).
 The probe was not run on them.
 
 Header-only batch of 256 partitions

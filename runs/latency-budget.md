@@ -158,13 +158,13 @@ the batch inside the limit without a shorter drain as well.
 
 | Part | Before (assumed or model) | After (measured or bound) |
 |---|---|---|
-| ingress deframing, CRC and FIFO crossing | 100 ns, assumed | 88 ns worst, measured |
+| ingress deframing, CRC and FIFO crossing | 100 ns, assumed | 90 ns worst, measured |
 | queued work behind the last word | 1,003 ns, gate 94 cycles | 1,088 ns, gate 94 + 8 cycles, unchanged rule |
 | slices the gate has not seen | 85 ns, 8 cycles | inside the line above |
 | crossbar, queues and RMW | 150 ns, assumed | 224 ns worst from the last pair to `batch_end` |
 | seal, read, FIFO, framing, gearing | 150 ns, assumed | 442 ns worst from `batch_end` to the balls |
-| total, sealed batch under the gate | 1,488 ns | 1,842 ns, 158 ns margin |
-| chunker words in bank conflicts | not counted | up to 341 ns more, not gated, about 2,180 ns |
+| total, sealed batch under the gate | 1,488 ns | 1,844 ns, 156 ns margin |
+| chunker words in bank conflicts | not counted | up to 341 ns more, not gated, about 2,185 ns |
 
 The rate model adds 390 ns of fixed parts outside its cycle count (100 and
 290 ns, `FIXED_NS` in `model/c2r_model/ratemodel.py`). The measured time
