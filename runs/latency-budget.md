@@ -43,6 +43,7 @@ machine at a load of 16 to 60.
 | the same at `0fa8ef9` | | the same latencies, 132 batches paired by number, before the exemption marker |
 | `make latency` | at `1a37500` | 20 passed, 0 failed, 43 s with the build from ccache |
 | `CCACHE_DISABLE=1 make latency` | at `fc9cd12` | 20 passed, 0 failed, 5 min 36 s, nearly all of it the Verilator build |
+| `JOBS=4 make top`, without the probe | at `dde7d98` | 55 passed, 3 listed misses, 0 failed, 2 min 37 s, so the CI lines run as before |
 | planted probe faults | see below | one caught, one equivalent |
 
 Report lines of the run at `fc9cd12`:
