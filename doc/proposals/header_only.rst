@@ -7,9 +7,9 @@ the RTL and the tests describe the design without it.
 A batch whose slices are all complete when its readout starts has them
 written in block order. Each metadata lane links its rows into a chain for
 each partition while the partition IDs arrive. After the cursor engine has
-written the bases of a partition's group, the lane emits the rows of that
-partition in row order, every slice of a row in turn, and moves on to the
-next partition in which it holds rows. The write watermark then follows the
+written the bases of a partition's group, each of the lane's two streams
+of rows emits the rows of that partition in row order, every slice of a row
+in turn, and moves on to its next partition. The write watermark then follows the
 lowest address that any lane may still write, so the egress finds the first
 blocks of the batch complete a few cycles after their slices are taken,
 whatever the partitions of the rows. The block table queues drain into four
@@ -63,7 +63,9 @@ Partition chains
 Each lane splits its rows into two streams by the parity of the lane row
 (row r is lane row r / 4), and keeps one chain for each stream and
 partition. The chains are held in a block RAM of the lane,
-``chain_store``, a DP16KD used as 1,024 words of 18 bits.
+``chain_store``, a DP16KD used as 1,024 words of 18 bits. It is
+instantiated as the cursor engine's block RAM is, with ADA1 and ADA0 as the
+byte enables of the 18-bit mode and port A in read-before-write mode.
 
 .. list-table:: chain_store
    :header-rows: 1
@@ -100,13 +102,14 @@ a cycle. For row q of partition p in stream s:
      - the write of the row before, see below
      - reads the bit of (s, p) and sets it
    * - c + 1
-     - the next row, which is in the other stream
+     - the lane's next row, if any, which is in the other stream
      - writes q into the head byte of the same word if the bit was clear,
        otherwise into byte 0 of word old tail
      -
 
-Rows of one stream arrive two cycles apart, so the tail written in cycle c
-is read by the next row of the stream in cycle c + 2 without a bypass. In
+Rows of one stream arrive at least two cycles apart, so the tail written in
+cycle c is read by the next row of the stream in cycle c + 2 or later
+without a bypass. In
 any cycle port A addresses a word of one stream's partition table and port
 B a row word or a head byte of the other stream, so the two ports never
 address one word. The partition store itself is written as today.
@@ -180,6 +183,12 @@ The rule holds for these reasons.
   oldest row that has not landed, or above the end of its last landed row.
 - Once a stream is done, every later row of the lane belongs to the other
   stream, and the lower of the two values is still a bound for it.
+
+A behavioural check of the rule over 3,300 random batches, with random
+stalls and landing delays, found no row byte below the watermark before it
+had landed (run record of the header-only batch of 256 partitions). The
+same check failed 144 of 300 batches with the lane's last landed end alone
+as its bound, and 111 of 300 when a stream was taken out of turn.
 
 So every byte below the watermark that belongs to a row has been written,
 and bytes that belong to no row are padding, which the half holds as zero.
@@ -265,11 +274,11 @@ from ``rows_done``, and one core cycle is 10.67 ns.
      - 24
      - the measured 14 cycles from the bases, counted from group 0
    * - last slice of the first frame's rows taken
-     - 618 (row 2,016)
+     - 598 (row 2,016)
      - 31
      - 8 rows on the slowest lane, one a cycle
    * - watermark over the first frame
-     - 621
+     - 621, over block 1
      - 48
      - measured 13 cycles to landing and 4 to the watermark
    * - ``bases_valid``
@@ -312,13 +321,16 @@ would reach the pins at about 1,853 ns, a margin of 147 ns.
 Other header-only cases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In ``header_only_p1``, ``header_only_p2`` and ``header_only_late_p2`` the
-alternation of the two streams gives the rows of each lane in row order, so
-the slices are taken in the same cycles as today. The rule of the two
+In ``header_only_p1`` and ``header_only_p2`` each lane holds rows of one
+partition, and the alternation of its two streams gives them in row order,
+so the slices are taken in the same cycles as today. The rule of the two
 oldest rows needs the same rows landed as the release of row groups (7 a
 lane for ``header_only_p1``, 14 on lanes 0 and 2 for ``header_only_p2``),
 and its stages are as many, so these cases are expected to keep their
-latency (1,070 ns for ``header_only_p1``). ``header_only_nulls_p3`` (64 rows
+latency (1,070 ns for ``header_only_p1``). In ``header_only_late_p2`` lane
+3 emits the batch's last row among the rows of partition 0 of its stream,
+which makes block 0 complete earlier and leaves the first frame, rows 0 to
+27, as today. ``header_only_nulls_p3`` (64 rows
 of three slices, 3 partitions) needs 2 rows a lane, 6 slice cycles, instead
 of the last pass of all three. Its watermark would cover the first frame
 about 31 cycles earlier, and its first block would leave at about 1,260 ns
@@ -408,8 +420,9 @@ leaves one EBR a bank.
 Timing at 93.75 MHz
 -------------------
 
-No new path runs through more than three LUT levels between registers. The
-block RAM outputs feed a register or a single select.
+The new paths are short. A block RAM output feeds a register or one
+select, and the longest new logic is a LUT RAM read with a 16:1 select or a
+17-bit compare, as on paths that these units have today.
 
 .. list-table::
    :header-rows: 1
@@ -486,10 +499,13 @@ cycles and one for every two words read, as in ``header_only_p1``, whose
 slice phase takes 721 cycles against 512 without holds. ``header_only_p256``
 would take about 840 cycles instead of 520, so header-only batches of many
 partitions would arrive more slowly, since the parser reads the next header
-only after the slices. Rows of 2 to 9 bytes are outside the rate target of 8
-to 512 bytes, and no full-length workload is a header-only batch. If the
-rate of such batches matters, a later hold of a batch in block order can wait
-until the egress FIFO runs low.
+only after the slices. A header-only batch of four variable columns has rows
+of 8 or 9 bytes, inside the rate target's 8 to 512 bytes, and no full-length
+workload is a header-only batch, so the cost is not measured. A full-length
+workload of such batches at 256 partitions (``header_only_8_uniform``) is to
+be added to ``make fullrate``. If it misses, a batch in block order can make
+its later reads after ``batch_end``, as a sealed half is read, which keeps
+the slice phase of today at the cost of a later end notice.
 
 Block table queues
 ~~~~~~~~~~~~~~~~~~
@@ -589,7 +605,8 @@ rows are meant for the design review chapter.
        stream's next row, which lies lower
      - high
      - the two oldest rows that have not landed, with strict alternation
-     - watermark assertion against the starts of unlanded rows, new cases
+     - behavioural check of the rule (144 of 300 random batches fail
+       without it, none of 3,300 with it), watermark assertion, new cases
        with uneven streams
    * - with the end of the last two landed rows as the bound, each lane needs
        two rows more than the release of row groups, 21 ns later in
@@ -659,8 +676,10 @@ The new top-level cases are written by ``model/make_cases.py`` into
        ``header_only_p256``
      - chains cleared at the restart
    * - ``header_only_tiny``
-     - batches of 1 to 8 rows in up to 8 partitions, some with a bitmap
-     - lanes with 0 or 1 row, null merge at FINISH
+     - batches of 1 to 8 rows in up to 8 partitions, some with a bitmap,
+       and one of 4 rows with a 1-byte column
+     - lanes with 0 or 1 row, null merge at FINISH, narrow section read
+       before the readout
    * - ``header_only_waits_for_half``
      - as ``bases_before_grant`` with a header-only batch of 256 partitions
        last
@@ -696,6 +715,10 @@ Simulation assertions:
 Each assertion is to be seen failing once on a planted fault (a stream out
 of order, a lane bound from the last landed end alone, an early read, a table
 write dropped).
+
+A full-length workload ``header_only_8_uniform`` (2,048 rows of four empty
+strings, 256 partitions uniform) is added to ``make fullrate`` for the rate
+of batches in block order.
 
 The watermark in block order is a rule on the order of writes and reads of
 the staging memory across four lanes, the bank queues and the egress. A

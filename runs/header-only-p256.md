@@ -96,9 +96,35 @@ current block, so block 1 needed a hold of its own.
 In `header_only_nulls_p3` every row completes in the last of its three
 slice passes, so the first release comes 46 cycles after the first take.
 
+## Check of the watermark rule of block order
+
+The lane bound proposed for block order was checked with a behavioural
+script outside the repository (`build/probe/bound_check.py`). It makes
+random batches (1 to 2,048 rows, 1 to 256 partitions with skew, rows of 1
+to 16 bytes), orders each lane's rows in two streams by lane row parity,
+takes slices with random stalls, lands sets in take order 6 to 30 cycles
+after their take, and after every cycle checks that every row byte below
+the watermark has landed and that the watermark reaches the end.
+
+    python3 bound_check.py "two oldest" 1 300        # and seeds 2 to 4 with 1,000 batches each
+    python3 bound_check.py "last landed" 1 300
+    python3 bound_check_loose.py loose 5 300
+
+| Rule | Batches | Failed |
+|---|---|---|
+| lower of the two oldest rows not landed (start) or landed last (end), strict alternation | 3,300 | 0 |
+| end of the lane's last landed row alone | 300 | 144 |
+| two oldest rows, streams taken out of turn when the other waits | 300 | 111 |
+
+    FAIL last landed 3 byte 15 below watermark 25 not written (200 rows, size 5, cycle 36)
+    FAIL loose 0 byte 36 below watermark 48 not written (2048 rows, size 12, cycle 33)
+
 ## Not checked
 
-The probe was not committed and counts only the first batch of each case.
+The probe and the check script were not committed. The probe counts only
+the first batch of each case. The check script models no bank queue, hold
+or egress read, only the order of takes and landings that the crossbar
+keeps.
 Block 2 was found complete from the release of its last row, and the
 probe's byte count of the slices taken missed it because its table entry
 was written after some of its slices. The cycle of each step rests on one
