@@ -194,7 +194,9 @@ So every byte below the watermark that belongs to a row has been written,
 and bytes that belong to no row are padding, which the half holds as zero.
 The bound is found in as many register stages as the release of row groups
 (the lane values, the lane bound, a pair minimum and the minimum), so the
-watermark follows a landing by the same number of cycles. In block
+watermark follows a landing by the same number of cycles. The two values of
+each lane are registers, loaded from the queue at the next state of its
+pointers, so the lane bound is one compare of two registers. In block
 order the builder's ``block_end_bytes`` is not applied, because the
 watermark never passes a byte that is still to be written. The watermark
 may then cover several blocks, and one hold of the builder reads them all.
@@ -371,45 +373,84 @@ credit path do not change.
 Cost
 ----
 
-The figures are estimates from the structures above, counted as
-``flow/unit_sizes.py`` counts them (CCU2C as two LUT4, DPR16X4 as four). None
-has been synthesized.
+Two parts were written as sketches in SystemVerilog outside the repository
+and synthesized alone with ``synth_ecp5 -nowidelut`` (Yosys 0.69): the chain
+logic of one lane (build, occupancy, two partition walkers, two row walkers
+and the emitter's alternation) and the bound logic of four lanes with their
+row queues. Neither sketch was simulated, so they give sizes and paths, not
+a checked design. The other figures are estimates from the structures
+above. LUT4 are counted as ``flow/unit_sizes.py`` counts them (CCU2C as two
+LUT4, DPR16X4 as four).
 
-.. list-table::
+.. list-table:: Sketches
+   :header-rows: 1
+
+   * - Sketch
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Flip-flops
+     - DP16KD
+     - LUT4 by unit
+   * - chain logic of one lane
+     - 640
+     - 32
+     - 8
+     - 367
+     - 1
+     - 736
+   * - bounds of four lanes, with their queues of row starts
+     - 855
+     - 208
+     - 120
+     - 520
+     - 0
+     - 1,751
+
+.. list-table:: Cost by unit
    :header-rows: 1
 
    * - Unit
-     - LUT4
+     - LUT4 by unit
      - Flip-flops
      - EBR
+     - Source
    * - ``meta_lane``, four lanes
-     - 1,000
-     - 720
+     - 2,950
+     - 1,470
      - 4
+     - four times the lane sketch
    * - ``write_watermark``
-     - 450
-     - 350
+     - 1,500
+     - 520
      - 0
+     - the bounds sketch less the queue of row ends that the unit has today
    * - ``batch_parser`` and ``front_path``
      - 30
      - 10
      - 0
+     - estimate
    * - ``c2r_core`` table queues
      - 0
      - 150
      - 0
+     - estimate, four write registers in place of one and no pick
    * - ``egress_builder``
      - 120
      - 100
      - 6
+     - estimate, bank select and occupancy nibbles
    * - total
-     - 1,600
-     - 1,330
+     - 4,600
+     - 2,250
      - 10
+     -
 
-The design would grow from 58,442 to about 60,000 LUT4 by unit and from 176
-to 186 of 208 EBR. The front end would exceed the 18,000 LUT4 of
-``check_front.py`` by about 950, so its region and the limit of that check
+The design would grow from 58,442 to about 63,000 LUT4 by unit (7.9%) and
+from 176 to 186 of 208 EBR. Run 42 placed 65,296 of 83,640 LUT cells, so
+about 4,000 more cells would leave about 14,000 for the field upgrade's
+tenth of the image. The front end would exceed the 18,000 LUT4 of
+``check_front.py`` by about 3,000, so its region and the limit of that check
 must be sized again. The lanes sit left of the staging banks, where 56 EBR
 sites are left for 64 EBR today, so the four chain stores, like the cursor
 store, would be placed right of the banks unless the floorplan changes. If
@@ -417,14 +458,46 @@ the six EBR of the table banks are short, the 6 bits of each entry above 36
 can be kept in LUT RAM instead (4 x 128 x 6 bits, about 200 LUT4), which
 leaves one EBR a bank.
 
+The sketches were written for size, not trimmed. Two savings are known. The
+row queues of the watermark are read at three addresses, so Yosys keeps
+copies of them, and every row of a batch in block order has the prefix
+size, so the ends need no storage of their own. The lanes' two partition
+walkers each find the lowest of 16 bits twice, as the egress builder does,
+which is most of their logic.
+
 Timing at 93.75 MHz
 -------------------
 
 The new paths are short. A block RAM output feeds a register or one
 select, and the longest new logic is a LUT RAM read with a 16:1 select or a
-17-bit compare, as on paths that these units have today.
+17-bit compare, as on paths that these units have today. The sketches were
+placed and routed out of context with ``nextpnr-ecp5 --out-of-context
+--placer static`` at 125 MHz, the target of the project's unit runs.
 
-.. list-table::
+.. list-table:: Sketches out of context
+   :header-rows: 1
+
+   * - Sketch
+     - MHz
+     - Worst path
+   * - lane chain logic, seeds 1 to 3
+     - 136.35, 142.88, 141.86
+     - seed 1, the emitter's stream control (``stream_done`` to the row's
+       valid flag)
+   * - lane chain logic with the walk's group found and read in one cycle,
+       default placer
+     - 109.34
+     - lowest pending group, occupancy RAM, first-row flag. The design
+       registers the next group.
+   * - lane bounds, queue read and compare in one cycle
+     - 108.81
+     - landed pointer, queue LUT RAM, 17-bit compare, bound. The design
+       holds the two values in registers.
+   * - lane bounds with the two values in registers, starts only
+     - 131.80
+     - landed pointer to the values' registers
+
+.. list-table:: New paths
    :header-rows: 1
 
    * - Path
@@ -444,6 +517,10 @@ select, and the longest new logic is a LUT RAM read with a 16:1 select or a
    * - row walker partition to the emitter's group gate
      - 6-bit compare, registered
      - the gate is formed a cycle ahead, like the other emitter flags
+   * - queue of a lane to its two value registers
+     - queue read at the next pointers, 4:1 select
+     - the values are loaded as the pointers move, as the core's table
+       queues keep their head and head + 1
    * - watermark lane values to the lane bound, pair minimum, minimum
      - one 17-bit compare and select each
      - as the present maximum of released ends
@@ -545,9 +622,10 @@ Alternatives
        watermark stops after the list.
    * - one chain a lane with pointers in LUT RAM
      - as proposed
-     - about 4,600 LUT4 for the lanes
-     - the loop reads a 512-deep LUT RAM through a 32:1 select every cycle,
-       and the lanes grow more than four times as much as proposed
+     - about 3,800 LUT4 more than proposed for the lanes
+     - the pointers, heads and tails take 192 DPR16X4 a lane with their
+       selects, and the loop reads a 512-deep LUT RAM through a 32:1 select
+       every cycle
    * - one chain a lane in block RAM, one row a cycle
      - as proposed
      - as proposed, one stream
@@ -568,8 +646,7 @@ Alternatives
        builder's walk, its critical path region
 
 Two streams in block RAM give the walk two cycles for each read and keep the
-lanes at one row a cycle, at under a quarter of the LUT cost of pointers in
-LUT RAM. The four banks cost six EBR and remove logic from a path that
+lanes at one row a cycle, without the 3,800 LUT4 of pointers in LUT RAM. The four banks cost six EBR and remove logic from a path that
 today has a pick among four queues.
 
 Cases worked
@@ -738,8 +815,9 @@ Open points
 - The figures of the proposed path are estimates from the measured steps.
   The first slice after the group gate is assumed to take the 14 cycles that
   it takes after ``bases_valid`` today.
-- The cost and timing are estimates, and the size of the front end against
-  its region is the largest risk.
+- The cost and timing rest on two sketches that were not simulated and on
+  estimates. At about 4,600 LUT4 the change is large, and the size of the
+  front end against its region is the largest risk.
 - Header-only batches of many partitions would arrive more slowly because of
   the holds. The rate model does not hold block order, and no full-length
   run covers these batches.

@@ -119,9 +119,35 @@ the watermark has landed and that the watermark reaches the end.
     FAIL last landed 3 byte 15 below watermark 25 not written (200 rows, size 5, cycle 36)
     FAIL loose 0 byte 36 below watermark 48 not written (2048 rows, size 12, cycle 33)
 
+## Size sketches
+
+Two parts of the proposal were written as SystemVerilog sketches under
+`build/sketch/` (not committed, not simulated) to size them: the chain logic
+of one lane and the bound logic of four lanes with their row queues. Each
+was synthesized alone and placed and routed out of context at 125 MHz.
+
+    yosys -p "read_slang -D SYNTHESIS dp16kd_bb.sv chain_sketch.sv --top chain_sketch; synth_ecp5 -nowidelut -top chain_sketch -json chain_sketch.json; stat"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json chain_sketch.json --out-of-context --placer static --freq 125 --seed 1
+
+| Sketch | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MHz out of context |
+|---|---|---|---|---|---|---|
+| lane chains, walk's next group found in the same cycle (default placer) | 609 | 48 | 8 | 359 | 1 | 109.34 (seed 1) |
+| lane chains, next group registered | 640 | 32 | 8 | 367 | 1 | 136.35, 142.88, 141.86 (seeds 1 to 3) |
+| bounds, queue read and compare in one cycle | 750 | 140 | 112 | 380 | 0 | 108.81 (seed 1) |
+| bounds, two values in registers | 855 | 172 | 120 | 520 | 0 | 133.58 (seed 1) |
+| bounds, two values in registers, starts only | 855 | 208 | 120 | 520 | 0 | 131.80 (seed 1) |
+
+    Info: Max frequency for clock 'clk': 136.35 MHz (PASS at 125.00 MHz)
+    ERROR: Max frequency for clock 'clk': 108.81 MHz (FAIL at 125.00 MHz)
+
+The two failing forms showed which paths the design must register: the
+walk's next group before the occupancy RAM, and the two values of each lane
+before the bound's compare. The proposal takes the sizes of the registered
+forms.
+
 ## Not checked
 
-The probe and the check script were not committed. The probe counts only
+The probe, the check script and the sketches were not committed. The probe counts only
 the first batch of each case. The check script models no bank queue, hold
 or egress read, only the order of takes and landings that the crossbar
 keeps.
