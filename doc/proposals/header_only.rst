@@ -142,8 +142,34 @@ In block order the emitter walks the chains instead of counting rows.
        is done. It reads the partition, relative, variable and ring stores at
        the row as it does in row order.
 
-Each stream steps once in two cycles, so a lane still emits one row a cycle,
-and the two streams of a lane differ by at most one row. Every slice of a
+Each stream steps once in two cycles, so a lane still emits one row a cycle
+apart from a bubble at some changes of partition, and the two streams of a
+lane differ by at most one row. The lane sketch of Cost was simulated on 47
+batches of 1 to 512 lane rows, in one, two, skewed and 256 uniform
+partitions, of 1 to 3 slices a row, with stalls of the emitter and groups
+written one a cycle. Every row was emitted once, each stream in order of
+partition and row, the streams strictly in turn and no row before its
+group. Planted faults of an open gate and of a turn given to the stream
+that is not due failed 59 and 67 checks.
+
+.. list-table:: Emission of one lane in the sketch
+   :header-rows: 1
+
+   * - Lane rows, partitions
+     - Cycles for the rows
+     - Cycles for the first 8 rows
+   * - 512, 256 uniform
+     - 533
+     - 9
+   * - 512, one
+     - 513
+     - 9
+   * - 512, skewed
+     - 537
+     - 8
+   * - 300, 256 uniform
+     - 329
+     - 9 Every slice of a
 batch in block order is complete, so the emitter does not use its
 completion flags, and it counts the lane's rows down for ``emit_done``.
 
@@ -277,11 +303,11 @@ from ``rows_done``, and one core cycle is 10.67 ns.
      - the measured 14 cycles from the bases, counted from group 0
    * - last slice of the first frame's rows taken
      - 598 (row 2,016)
-     - 31
-     - 8 rows on the slowest lane, one a cycle
+     - 32
+     - 8 rows on the slowest lane, in 9 cycles as in the sketch
    * - watermark over the first frame
      - 621, over block 1
-     - 48
+     - 49
      - measured 13 cycles to landing and 4 to the watermark
    * - ``bases_valid``
      - 73
@@ -316,9 +342,9 @@ hold's 4 cycles added.
 
 Without the start on written groups, the slices would start from
 ``bases_valid`` and the watermark would cover the first frame at about cycle
-111. With up to one more hold for the blocks that complete after the
-first, the eighth FIFO word would follow at about cycle 135 and the header
-would reach the pins at about 1,853 ns, a margin of 147 ns.
+112. With up to one more hold for the blocks that complete after the
+first, the eighth FIFO word would follow at about cycle 136 and the header
+would reach the pins at about 1,864 ns, a margin of 136 ns.
 
 Other header-only cases
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,11 +401,12 @@ Cost
 
 Two parts were written as sketches in SystemVerilog outside the repository
 and synthesized alone with ``synth_ecp5 -nowidelut`` (Yosys 0.69): the chain
-logic of one lane (build, occupancy, two partition walkers, two row walkers
-and the emitter's alternation) and the bound logic of four lanes with their
-row queues. Neither sketch was simulated, so they give sizes and paths, not
-a checked design. The other figures are estimates from the structures
-above. LUT4 are counted as ``flow/unit_sizes.py`` counts them (CCU2C as two
+logic of one lane (build, occupancy, two partition walkers, two row walkers,
+the group gate and the emitter's alternation) and the bound logic of four
+lanes with their row queues. The lane sketch was simulated in Verilator
+against the order rules (47 batches, see Emission), and the bound sketch
+was not, so the sketches give sizes and paths, not a checked design. The
+other figures are estimates from the structures above. LUT4 are counted as ``flow/unit_sizes.py`` counts them (CCU2C as two
 LUT4, DPR16X4 as four).
 
 .. list-table:: Sketches
@@ -393,12 +420,12 @@ LUT4, DPR16X4 as four).
      - DP16KD
      - LUT4 by unit
    * - chain logic of one lane
-     - 640
-     - 32
+     - 681
+     - 38
      - 8
-     - 367
+     - 371
      - 1
-     - 736
+     - 789
    * - bounds of four lanes, with their queues of row starts
      - 855
      - 208
@@ -416,8 +443,8 @@ LUT4, DPR16X4 as four).
      - EBR
      - Source
    * - ``meta_lane``, four lanes
-     - 2,950
-     - 1,470
+     - 3,150
+     - 1,480
      - 4
      - four times the lane sketch
    * - ``write_watermark``
@@ -441,16 +468,16 @@ LUT4, DPR16X4 as four).
      - 6
      - estimate, bank select and occupancy nibbles
    * - total
-     - 4,600
-     - 2,250
+     - 4,800
+     - 2,260
      - 10
      -
 
-The design would grow from 58,442 to about 63,000 LUT4 by unit (7.9%) and
+The design would grow from 58,442 to about 63,200 LUT4 by unit (8.2%) and
 from 176 to 186 of 208 EBR. Run 42 placed 65,296 of 83,640 LUT cells, so
-about 4,000 more cells would leave about 14,000 for the field upgrade's
+about 4,200 more cells would leave about 14,000 for the field upgrade's
 tenth of the image. The front end would exceed the 18,000 LUT4 of
-``check_front.py`` by about 3,000, so its region and the limit of that check
+``check_front.py`` by about 3,100, so its region and the limit of that check
 must be sized again. The lanes sit left of the staging banks, where 56 EBR
 sites are left for 64 EBR today, so the four chain stores, like the cursor
 store, would be placed right of the banks unless the floorplan changes. If
@@ -481,9 +508,13 @@ placed and routed out of context with ``nextpnr-ecp5 --out-of-context
      - MHz
      - Worst path
    * - lane chain logic, seeds 1 to 3
-     - 136.35, 142.88, 141.86
-     - seed 1, the emitter's stream control (``stream_done`` to the row's
-       valid flag)
+     - 143.00, 140.19, 143.99
+     - the partition walker's mask of pending groups (seeds 1 and 2), the
+       load of a stream's row (seed 3)
+   * - lane chain logic with the group gate on the take path, seeds 1 to 3
+     - 126.14, 116.70, 120.95
+     - a stream's partition through the gate, the take and the row's
+       advance. The design sets the gate with the row.
    * - lane chain logic with the walk's group found and read in one cycle,
        default placer
      - 109.34
@@ -574,7 +605,7 @@ The egress follows the whole slice phase of a batch in block order, because
 its blocks complete from the first. Every later hold costs the slices 4
 cycles and one for every two words read, as in ``header_only_p1``, whose
 slice phase takes 721 cycles against 512 without holds. ``header_only_p256``
-would take about 840 cycles instead of 520, so header-only batches of many
+would take about 860 cycles instead of 520, with the walk's bubbles, so header-only batches of many
 partitions would arrive more slowly, since the parser reads the next header
 only after the slices. A header-only batch of four variable columns has rows
 of 8 or 9 bytes, inside the rate target's 8 to 512 bytes, and no full-length
@@ -815,8 +846,8 @@ Open points
 - The figures of the proposed path are estimates from the measured steps.
   The first slice after the group gate is assumed to take the 14 cycles that
   it takes after ``bases_valid`` today.
-- The cost and timing rest on two sketches that were not simulated and on
-  estimates. At about 4,600 LUT4 the change is large, and the size of the
+- The cost and timing rest on two sketches, of which only the lane's was
+  simulated, and on estimates. At about 4,800 LUT4 the change is large, and the size of the
   front end against its region is the largest risk.
 - Header-only batches of many partitions would arrive more slowly because of
   the holds. The rate model does not hold block order, and no full-length

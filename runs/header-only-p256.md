@@ -119,31 +119,51 @@ the watermark has landed and that the watermark reaches the end.
     FAIL last landed 3 byte 15 below watermark 25 not written (200 rows, size 5, cycle 36)
     FAIL loose 0 byte 36 below watermark 48 not written (2048 rows, size 12, cycle 33)
 
-## Size sketches
+## Sketches
 
 Two parts of the proposal were written as SystemVerilog sketches under
-`build/sketch/` (not committed, not simulated) to size them: the chain logic
-of one lane and the bound logic of four lanes with their row queues. Each
-was synthesized alone and placed and routed out of context at 125 MHz.
+`build/sketch/` (not committed) to size them and to check the walk: the
+chain logic of one lane and the bound logic of four lanes with their row
+queues. Each was synthesized alone and placed and routed out of context at
+125 MHz.
 
     yosys -p "read_slang -D SYNTHESIS dp16kd_bb.sv chain_sketch.sv --top chain_sketch; synth_ecp5 -nowidelut -top chain_sketch -json chain_sketch.json; stat"
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json chain_sketch.json --out-of-context --placer static --freq 125 --seed 1
 
 | Sketch | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MHz out of context |
 |---|---|---|---|---|---|---|
-| lane chains, walk's next group found in the same cycle (default placer) | 609 | 48 | 8 | 359 | 1 | 109.34 (seed 1) |
-| lane chains, next group registered | 640 | 32 | 8 | 367 | 1 | 136.35, 142.88, 141.86 (seeds 1 to 3) |
+| lane chains, first form, walk's next group found in the same cycle (default placer) | 609 | 48 | 8 | 359 | 1 | 109.34 (seed 1) |
+| lane chains, simulated, group gate on the take path | 683 | 32 | 8 | 369 | 1 | 126.14, 116.70, 120.95 (seeds 1 to 3) |
+| lane chains, simulated, gate set with the row | 681 | 38 | 8 | 371 | 1 | 143.00, 140.19, 143.99 (seeds 1 to 3) |
 | bounds, queue read and compare in one cycle | 750 | 140 | 112 | 380 | 0 | 108.81 (seed 1) |
 | bounds, two values in registers | 855 | 172 | 120 | 520 | 0 | 133.58 (seed 1) |
 | bounds, two values in registers, starts only | 855 | 208 | 120 | 520 | 0 | 131.80 (seed 1) |
 
-    Info: Max frequency for clock 'clk': 136.35 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock 'clk': 143.00 MHz (PASS at 125.00 MHz)
     ERROR: Max frequency for clock 'clk': 108.81 MHz (FAIL at 125.00 MHz)
 
-The two failing forms showed which paths the design must register: the
-walk's next group before the occupancy RAM, and the two values of each lane
-before the bound's compare. The proposal takes the sizes of the registered
-forms.
+The failing forms showed which paths the design must register: the walk's
+next group before the occupancy RAM, the group gate of a row, and the two
+values of each lane before the bound's compare. The proposal takes the
+sizes of the registered forms.
+
+The lane sketch was simulated in Verilator 5.046 with a behavioural DP16KD
+(18-bit ports, byte enables on ADx1..0, port A read-before-write) and a
+testbench that builds the chains of a random batch, walks them and checks
+every row once, each stream in order of partition and row, strict turns of
+the two streams and no row taken before its group is written. The first
+version of the walk stopped after two rows, and the first testbench sampled
+the takes a half cycle early; both were fixed before the figures below.
+
+    rows 512 kind 0 slices 1 stalls 0: emitted 512 in 533 cycles from the first, 21 bubbles, eighth row in cycle 9
+    rows 512 kind 1 slices 1 stalls 0: emitted 512 in 513 cycles from the first, 1 bubbles, eighth row in cycle 9
+    failures 0
+
+| Run | Batches | Failed checks |
+|---|---|---|
+| sketch as proposed | 47 (7 fixed, 40 random of 1 to 512 rows, 1 to 3 slices, with and without stalls) | 0 |
+| gate always open | 47 | 59 |
+| turn given to a stream that is not due | 47 | 67 |
 
 ## Not checked
 
