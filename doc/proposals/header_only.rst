@@ -169,9 +169,11 @@ that is not due failed 59 and 67 checks.
      - 8
    * - 300, 256 uniform
      - 329
-     - 9 Every slice of a
-batch in block order is complete, so the emitter does not use its
-completion flags, and it counts the lane's rows down for ``emit_done``.
+     - 9
+
+Every slice of a batch in block order is complete, so the emitter does not
+use its completion flags, and it counts the lane's rows down for
+``emit_done``.
 
 A row is emitted only once its group of four partitions has been written
 into the base tables. ``front_path`` keeps ``bases_group``, the number of
