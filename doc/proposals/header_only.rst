@@ -7,20 +7,20 @@ the RTL and the tests describe the design without it.
 A batch whose slices are all complete when its readout starts has them
 written in block order. Each metadata lane links its rows into a chain for
 each partition while the partition IDs arrive. After the cursor engine has
-written the bases of a partition's group, each of the lane's two streams
-of rows emits the rows of that partition in row order, every slice of a row
-in turn, and moves on to its next partition. The write watermark then follows the
-lowest address that any lane may still write, so the egress finds the first
-blocks of the batch complete a few cycles after their slices are taken,
-whatever the partitions of the rows. The block table queues drain into four
-table banks, one a lane, so the table of a batch with 256 occupied
+written the bases of a partition's group, each of the lane's two streams of
+rows emits the rows of that partition in row order, every slice of a row in
+turn, and moves on to its next partition. The write watermark then follows
+the lowest address that any lane may still write, so the egress finds the
+first blocks of the batch complete a few cycles after their slices are
+taken, whatever the partitions of the rows. The block table queues drain
+into four table banks, one a lane, so the table of a batch with 256 occupied
 partitions is complete two cycles after the readout rather than 195 cycles
 after it.
 
 With these changes the first block of ``header_only_p256`` is estimated to
 leave 1,469 ns after the batch's last input word, against 7,204 ns measured
-and the limit of 2,000 ns. Every other batch keeps its present order and
-timing.
+and the limit of 2,000 ns. Batches that keep row order are unchanged,
+apart from an earlier seal where many partitions are occupied.
 
 Block order
 -----------
@@ -109,10 +109,10 @@ a cycle. For row q of partition p in stream s:
 
 Rows of one stream arrive at least two cycles apart, so the tail written in
 cycle c is read by the next row of the stream in cycle c + 2 or later
-without a bypass. In
-any cycle port A addresses a word of one stream's partition table and port
-B a row word or a head byte of the other stream, so the two ports never
-address one word. The partition store itself is written as today.
+without a bypass. In any cycle port A addresses a word of one stream's
+partition table and port B a row word or a head byte of the other stream, so
+the two ports never address one word. The partition store itself is written
+as today.
 
 Emission
 ~~~~~~~~
@@ -135,6 +135,9 @@ In block order the emitter walks the chains instead of counting rows.
        row on port A and registers it, and a cycle later selects the next
        row or, when the current row equals the tail, the head of the next
        queued partition. The two streams use port A in alternate cycles.
+       The read is made for the row last loaded even when that row has
+       already been emitted, and its data then goes straight into the
+       current row.
    * - emitter
      - takes rows from the two streams in strict alternation and emits all
        slices of a row in turn, slice 0 first. It waits when the stream due
@@ -191,9 +194,11 @@ Write watermark in block order
 Within a stream the rows lie in increasing address order, because the
 partitions are walked in increasing order and the rows of a partition lie in
 its block in row order. ``write_watermark`` keeps, for each lane, the start
-and end of every row that has been taken and not yet landed (written at the
-take of its last slice), and the ends of the two rows landed last. A row has
-landed when its last slice has, by the set queue and ``set_done`` as today.
+of every row that has been taken and not yet landed (written at the take of
+its last slice), and the ends of the two rows landed last. Every row of a
+batch in block order has the prefix size, so a row's end is its start plus
+``prefix_bytes``. A row has landed when its last slice has, by the set queue
+and ``set_done`` as today.
 
 For each lane it takes the two oldest rows in take order that have not
 landed. Where fewer than two have been taken, it takes the rows landed last
@@ -357,14 +362,13 @@ so the slices are taken in the same cycles as today. The rule of the two
 oldest rows needs the same rows landed as the release of row groups (7 a
 lane for ``header_only_p1``, 14 on lanes 0 and 2 for ``header_only_p2``),
 and its stages are as many, so these cases are expected to keep their
-latency (1,070 ns for ``header_only_p1``). In ``header_only_late_p2`` lane
-3 emits the batch's last row among the rows of partition 0 of its stream,
+latency (1,070 ns for ``header_only_p1``). In ``header_only_late_p2`` lane 3
+emits the batch's last row among the rows of partition 0 of its stream,
 which makes block 0 complete earlier and leaves the first frame, rows 0 to
-27, as today. ``header_only_nulls_p3`` (64 rows
-of three slices, 3 partitions) needs 2 rows a lane, 6 slice cycles, instead
-of the last pass of all three. Its watermark would cover the first frame
-about 31 cycles earlier, and its first block would leave at about 1,260 ns
-against 1,588 ns.
+27, as today. ``header_only_nulls_p3`` (64 rows of three slices, 3
+partitions) needs 2 rows a lane, 6 slice cycles, instead of the last pass of
+all three. Its watermark would cover the first frame about 31 cycles
+earlier, and its first block would leave at about 1,260 ns against 1,588 ns.
 
 Changes by unit
 ---------------
@@ -376,8 +380,8 @@ Changes by unit
      - Change
    * - ``batch_parser``
      - ``block_order`` flag, set as above and passed to the lanes and to
-       ``write_watermark``; in block order the emitter enable follows
-       ``bases_group`` instead of ``bases_valid``
+       ``write_watermark``. In block order the emitter enable follows
+       ``bases_group`` instead of ``bases_valid``.
    * - ``front_path``
      - ``bases_group`` from ``base_write`` and ``base_group``, one register
        for the four lanes
@@ -386,8 +390,9 @@ Changes by unit
        build on ``LANE_PID`` commands, two partition walkers and two row
        walkers, the emitter's block order mode
    * - ``write_watermark``
-     - the row queue holds the start and end of each row, the lane bounds
-       and their minimum in block order, the take count of a row's slices
+     - in block order the row queue holds the start of each row, and the
+       lane values, lane bounds and their minimum follow it. The last slice
+       of a row is found by a count of its slices.
    * - ``c2r_core``
      - four table writes a cycle, one from each queue, ``queues_empty`` and
        ``control_bases_valid`` over the four
@@ -406,10 +411,10 @@ and synthesized alone with ``synth_ecp5 -nowidelut`` (Yosys 0.69): the chain
 logic of one lane (build, occupancy, two partition walkers, two row walkers,
 the group gate and the emitter's alternation) and the bound logic of four
 lanes with their row queues. The lane sketch was simulated in Verilator
-against the order rules (47 batches, see Emission), and the bound sketch
-was not, so the sketches give sizes and paths, not a checked design. The
-other figures are estimates from the structures above. LUT4 are counted as ``flow/unit_sizes.py`` counts them (CCU2C as two
-LUT4, DPR16X4 as four).
+against the order rules (47 batches, see Emission), and the bound sketch was
+not, so the sketches give sizes and paths, not a checked design. The other
+figures are estimates from the structures above. LUT4 are counted as
+``flow/unit_sizes.py`` counts them (CCU2C as two LUT4, DPR16X4 as four).
 
 .. list-table:: Sketches
    :header-rows: 1
@@ -547,9 +552,9 @@ placed and routed out of context with ``nextpnr-ecp5 --out-of-context
        occupancy RAM
      - occupancy read and a 16:1 select into the first-row register
      - port B is driven from registers in the next cycle
-   * - row walker partition to the emitter's group gate
-     - 6-bit compare, registered
-     - the gate is formed a cycle ahead, like the other emitter flags
+   * - partition of a queued entry to the row's group gate
+     - 6-bit compare into a register
+     - set when the row is loaded, so the take does not wait on the compare
    * - queue of a lane to its two value registers
      - queue read at the next pointers, 4:1 select
      - the values are loaded as the pointers move, as the core's table
@@ -559,8 +564,9 @@ placed and routed out of context with ``nextpnr-ecp5 --out-of-context
      - as the present maximum of released ends
    * - table bank output to the block queue
      - 4:1 select by the registered partition
-     - the one added level on a block RAM output; the builder's worst path
-       out of context runs elsewhere (block queue to the issue decision)
+     - the one added level on a block RAM output. The builder's worst path
+       out of context runs elsewhere, from the block queue to the issue
+       decision.
    * - queue head to the table bank address
      - ``filling`` and the queue's own flag
      - one input less than today's pick among four flags
@@ -607,15 +613,16 @@ The egress follows the whole slice phase of a batch in block order, because
 its blocks complete from the first. Every later hold costs the slices 4
 cycles and one for every two words read, as in ``header_only_p1``, whose
 slice phase takes 721 cycles against 512 without holds. ``header_only_p256``
-would take about 860 cycles instead of 520, with the walk's bubbles, so header-only batches of many
-partitions would arrive more slowly, since the parser reads the next header
-only after the slices. A header-only batch of four variable columns has rows
-of 8 or 9 bytes, inside the rate target's 8 to 512 bytes, and no full-length
-workload is a header-only batch, so the cost is not measured. A full-length
-workload of such batches at 256 partitions (``header_only_8_uniform``) is to
-be added to ``make fullrate``. If it misses, a batch in block order can make
-its later reads after ``batch_end``, as a sealed half is read, which keeps
-the slice phase of today at the cost of a later end notice.
+would take about 860 cycles instead of 520, with the walk's bubbles, so
+header-only batches of many partitions would arrive more slowly, since the
+parser reads the next header only after the slices. A header-only batch of
+four variable columns has rows of 8 or 9 bytes, inside the rate target's 8
+to 512 bytes, and no full-length workload is a header-only batch, so the
+cost is not measured. A full-length workload of such batches at 256
+partitions (``header_only_8_uniform``) is to be added to ``make fullrate``.
+If it misses, a batch in block order can make its later reads after
+``batch_end``, as a sealed half is read, which keeps the slice phase of
+today at the cost of a later end notice.
 
 Block table queues
 ~~~~~~~~~~~~~~~~~~
@@ -679,8 +686,9 @@ Alternatives
        builder's walk, its critical path region
 
 Two streams in block RAM give the walk two cycles for each read and keep the
-lanes at one row a cycle, without the 3,800 LUT4 of pointers in LUT RAM. The four banks cost six EBR and remove logic from a path that
-today has a pick among four queues.
+lanes at one row a cycle, without the 3,800 LUT4 of pointers in LUT RAM. The
+four banks cost six EBR and remove logic from a path that today has a pick
+among four queues.
 
 Cases worked
 ------------
@@ -744,6 +752,18 @@ rows are meant for the design review chapter.
      - medium
      - ``null_busy`` low as a condition of block order, otherwise row order
      - ``header_only_tiny``
+   * - a stream whose row is emitted in the other stream's cycle has not yet
+       read the row's successor, and a walk that reads only for a row still
+       waiting to be emitted stops (the first lane sketch stopped after two
+       rows)
+     - high
+     - the successor is read for the row last loaded, emitted or not
+     - lane sketch simulation, ``tests/unit/front`` block order cases
+   * - the group gate formed from the current row in the take's cycle puts
+       a compare on the take path (116.70 MHz out of context in the sketch)
+     - low
+     - the gate is set when the row is loaded and rises while it waits
+     - out-of-context run of the front end
    * - slices emitted before ``bases_valid`` would write a half that the
        parser never lets an oversize batch write
      - none
@@ -849,8 +869,8 @@ Open points
   The first slice after the group gate is assumed to take the 14 cycles that
   it takes after ``bases_valid`` today.
 - The cost and timing rest on two sketches, of which only the lane's was
-  simulated, and on estimates. At about 4,800 LUT4 the change is large, and the size of the
-  front end against its region is the largest risk.
+  simulated, and on estimates. At about 4,800 LUT4 the change is large,
+  and the size of the front end against its region is the largest risk.
 - Header-only batches of many partitions would arrive more slowly because of
   the holds. The rate model does not hold block order, and no full-length
   run covers these batches.
