@@ -152,8 +152,11 @@ The lane sketch was simulated in Verilator 5.046 with a behavioural DP16KD
 testbench that builds the chains of a random batch, walks them and checks
 every row once, each stream in order of partition and row, strict turns of
 the two streams and no row taken before its group is written. The first
-version of the walk stopped after two rows, and the first testbench sampled
-the takes a half cycle early; both were fixed before the figures below.
+version of the walk stopped after two rows, because a stream whose row was
+taken in the other stream's cycle never read the row's successor. The first
+testbench read the takes from signals that had not settled after it changed
+its inputs. Both were fixed before the figures below, and the two planted
+faults were run on the final sketch.
 
     rows 512 kind 0 slices 1 stalls 0: emitted 512 in 533 cycles from the first, 21 bubbles, eighth row in cycle 9
     rows 512 kind 1 slices 1 stalls 0: emitted 512 in 513 cycles from the first, 1 bubbles, eighth row in cycle 9
@@ -167,11 +170,12 @@ the takes a half cycle early; both were fixed before the figures below.
 
 ## Not checked
 
-The probe, the check script and the sketches were not committed. The probe counts only
-the first batch of each case. The check script models no bank queue, hold
-or egress read, only the order of takes and landings that the crossbar
-keeps.
-Block 2 was found complete from the release of its last row, and the
-probe's byte count of the slices taken missed it because its table entry
-was written after some of its slices. The cycle of each step rests on one
-run of each case with the default seed.
+The probe, the check script and the sketches were not committed. The probe
+counts only the first batch of each case. Block 2 was found complete from
+the release of its last row, and the probe's byte count of the slices taken
+missed it because its table entry was written after some of its slices.
+The cycle of each step rests on one run of each case with the default seed.
+
+The check script models no bank queue, hold or egress read, only the order
+of takes and landings that the crossbar keeps. The bound sketch was not
+simulated, and neither sketch was placed inside the whole design.
