@@ -401,7 +401,10 @@ Changes by unit
        walk read
 
 The crossbar, the staging banks, the cursor engine, batch control and the
-credit path do not change.
+credit path do not change. Once the change is built, "Batch path" (sections
+Slice rule and Early release), "Egress" (Block walk and Following the
+writes), "Cursor engine pipeline" (the block table queues) and "Rate and
+latency budget" (followed batches and the misses) change with it.
 
 Cost
 ----
