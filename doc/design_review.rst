@@ -1171,3 +1171,123 @@ their target. Where no test exists yet, the cell says so.
      - none
      - None needed. The least margin seen is 15 ns.
      - bases_before_grant, malformed_each, header_only_p1
+   * - 75
+     - Header-only proposal, rate of batches in block order. Every block
+       completes from the start of the slices, so the builder follows the
+       whole slice phase, and with blocks of 2 to 3 words each later hold
+       starts at the block's end instead of at 32 words. A model of the
+       proposed walk with the builder's hold rule puts the slice phase of
+       header_only_p256 at 1,265 cycles (92 holds) against the 860 of the
+       proposal. 2,048 rows of four empty strings in 256 uniform partitions
+       (8-byte rows) take 2,572 input words and about 2,600 cycles of
+       slices, 0.74 GB/s, since the parser reads the next header only after
+       the slices.
+     - must fix before build
+     - In block order the builder follows a batch only until its first
+       frame is written, and reads the rest after the seal. The model then
+       gives 1,033 cycles of slices and 1.06 GB/s for the 8-byte batch.
+     - not yet covered: header_only_8_uniform is planned for ``make
+       fullrate``
+   * - 76
+     - Header-only proposal, a first block in one stream of one lane.
+       2,048 rows of one empty string, partition 0 in every eighth row
+       (lane 0, even lane rows) and the others uniform over 1 to 255, so
+       block 0 grows by a word every 8 cycles. The first hold starts at 4
+       readable words and ends at the limit it started with, and later holds
+       wait for 32 words or the block's end, so the first frame's eighth
+       word waits for the second hold. The model of the proposal gives
+       4,317 ns. The RTL at ``ad176a7`` gives 3,590 ns for this batch and
+       4,231 ns with partition 1 in place of 1 to 255, so the builder has
+       the fault without block order.
+     - must fix before build
+     - The first hold's threshold of 4 words applies until the batch's
+       first frame has its 8 words. On a copy of the RTL the two-partition
+       batch leaves at 1,843 ns and the header-only CI cases keep their
+       latencies. The model of the proposal with the fix gives 1,928 ns.
+     - not yet covered: top-level cases of both batches and a slow first
+       block in ``tests/unit/egress`` are planned
+   * - 77
+     - Header-only proposal, strict alternation with the group gate. The
+       batch of row 76 with lane 0's odd lane rows in partitions 252 to 255.
+       Their stream waits for group 63, written in cycle 73 after
+       ``rows_done``, and the stream that holds block 0 waits for it after
+       its first row. The model gives 4,893 ns, and 2,504 ns with the fix
+       of row 76.
+     - must fix before build
+     - A lane may take from one stream while the other waits for its group.
+       ``write_watermark`` keeps a bound for each stream, which is the start
+       of its oldest row not landed, else the end of its last landed row,
+       else, before its first take, the base of the first group that the
+       readout has not written. The model then gives 1,928 ns, and its check
+       of the rule passed 30 random batches and failed all 30 with the
+       waiting stream's bound one group too high.
+     - not yet covered: the planned Murphi model of the watermark with
+       streams out of turn, the ``write_watermark`` shadow-list assertion
+       and a top-level case of this batch
+   * - 78
+     - Header-only proposal, lifetime of ``block_order``. The parser holds
+       it until ``batch_end`` and ``write_watermark`` takes it. The last
+       slice is taken in the cycle before ``batch_end``, its set lands about
+       13 cycles later and the builder follows the half until a cycle after
+       the seal. In those cycles the watermark would release the queue of
+       row starts by the row-order rule, one landed entry a lane at a time,
+       and keep the largest inside the builder's block, so a landed row of
+       one lane can lift it over a lower row of another lane that has not
+       landed.
+     - must fix before build
+     - ``write_watermark`` latches block order at the first take after its
+       restart and keeps it until its next restart.
+     - not yet covered: the ``write_watermark`` assertion of the proposal
+       kept until the seal, and landings after ``batch_end`` in
+       ``tests/unit/egress``, are planned
+   * - 79
+     - Header-only proposal, floorplan with the field upgrade. The proposal
+       adds about 3,180 LUT4 to the front region. With the region figures of
+       "Floorplan", front and cursors would hold 27,160 + 3,180 LUTs and the
+       upgrade's tenth of about 6,060 in 38,368 sites, 95% against the
+       pre-place limit of 90% (85% without the proposal), and the front
+       region alone 80.4% against 80%. The regions cover all 83,640 LUT
+       sites, and the scatter region is already over its limit.
+     - blocking
+     - None in the proposal. The front region's share must come down to
+       about 1,480 LUT4 (the lane sketch has 3,150 for four lanes), or a
+       redrawn region plan must pass the pre-place checks with block order
+       and the upgrade's tenth, before the RTL is written.
+     - not yet covered: the pre-place checks of ``flow/floorplan/units.py``
+       on a netlist with block order
+   * - 80
+     - Header-only proposal, chain store sites. The front region uses all
+       44 of its EBR sites, so the four chain stores would sit right of the
+       staging banks (x 91 to 114), 57 or more columns from the lanes (x 2
+       to 34). Both legs of a stream's walk pass through the store without
+       its output register, from the row walker's compare and select to the
+       address, and from the output (4.07 ns clock to output) to the row
+       walker. The out-of-context figures of 140 to 144 MHz have the store
+       beside its lane.
+     - must fix before build
+     - The front region takes four of the eight EBR sites that the ingress
+       rectangle leaves unused, the chain stores are fixed beside their
+       lanes, and the walk is timed in a whole-design run before the lanes'
+       RTL is written.
+     - not yet covered: ``make seeds`` with the regions and the site check
+       of the pre-place script
+   * - 81
+     - Header-only proposal, the estimate of 1,469 ns for header_only_p256.
+       With the take in cycle 77 the builder's first block is valid in cycle
+       82, the hold is decided in 82 and ``crossbar_hold`` is high from 83,
+       so the first read is in 87. The proposal counts the hold from 82.
+     - minor
+     - The first FIFO write is in cycle 96 and the eighth word in 100,
+       1,480 ns after the last input word, a margin of 520 ns.
+     - header_only_p256 under the latency check, once block order is built
+   * - 82
+     - Header-only proposal, the chain build's port B. In cycle c + 1 port B
+       writes byte 0 of the word at the old tail, which port A's
+       read-before-write returned in cycle c without an output register, so
+       the store's output reaches its own port B address through the select
+       of the head word or the old tail in one cycle. The timing section
+       says that port B is driven from registers and lists no such path.
+     - minor
+     - The path is listed and timed. It runs from one EBR through one LUT
+       back to the same EBR.
+     - not yet covered: the planned out-of-context run of the front end
