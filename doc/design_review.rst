@@ -1291,3 +1291,23 @@ their target. Where no test exists yet, the cell says so.
      - The path is listed and timed. It runs from one EBR through one LUT
        back to the same EBR.
      - not yet covered: the planned out-of-context run of the front end
+   * - 83
+     - Header-only proposal, a first occupied block in a late group. The
+       batch of row 76 with partitions 0 to 199 empty, partition 200 in lane
+       0's even lane rows and the others uniform over 201 to 255. The
+       readout writes group 50 in cycle 60 after ``rows_done``, so block
+       200's stream starts in cycle 74 and gives a row every two cycles. The
+       model gives 4,765 ns for the proposal and 2,376 ns with the fixes of
+       rows 76 and 77. The RTL at ``ad176a7`` gives 4,911 ns, and 2,524 ns
+       with the fix of row 76.
+     - must fix before build
+     - The cursor engine reads out only the groups that a row has written
+       since the last readout or scrub, as it already stops at the highest.
+       A group without rows has a total of zero and leaves the running base
+       as it is, so the first occupied group's bases come 10 cycles after
+       ``rows_done``. The group gate of the proposal then compares with the
+       highest group written instead of a count. The model gives 1,928 ns,
+       as for the same batch without partitions 0 to 199.
+     - not yet covered: a top-level case of this batch, a readout with gaps
+       in ``tests/unit/cursor`` and the cursor model of ``make model`` with
+       the changed readout rule are planned

@@ -6,7 +6,7 @@ RTL is that of `cd224e7`. The cases below were worked through the proposed
 design against the RTL it changes (`meta_lane`, `write_watermark`,
 `egress_builder`, the block table queues of `c2r_core`, `cursor_engine` and
 the parser's FINISH state), with two small models and three top-level runs
-on new batches. Eight faults were found. They are rows 75 to 82 of the
+on new batches. Nine faults were found. They are rows 75 to 83 of the
 design review. The verdict is to build with the fixes listed, once row 79
 is settled.
 
@@ -22,6 +22,7 @@ is settled.
 | 80 | Chain store sites. The front region uses 44 of its 44 EBR sites, so the four chain stores would sit right of the staging banks (x 91 to 114), 57 or more columns from the lanes (x 2 to 34). Both legs of a stream's walk pass through the store without its output register: the row walker's compare and select to the store's address, and the store's output (4.07 ns clock to output) to the row walker. The out-of-context figures (140 to 144 MHz) have the store beside the lane. | must fix before build | The front region takes four of the eight EBR sites that the ingress rectangle leaves unused, the chain stores are fixed beside their lanes, and the walk is timed in a whole-design run before the lanes' RTL is written. | planned: `make seeds` with the regions, the site check of the pre-place script |
 | 81 | The 1,469 ns of header_only_p256. With the take in cycle 77 the first block is valid in cycle 82 (walk, table read, push, pop), the hold is decided in 82 and `crossbar_hold` is high from 83, and the first read follows in 87. The proposal counts the hold from 82. | minor | The first FIFO write is in cycle 96 and the eighth word in 100, 1,480 ns after the last input word, a margin of 520 ns. | header_only_p256 under the latency check once block order is built |
 | 82 | Chain build, port B. In cycle c + 1 port B writes byte 0 of the word at the old tail, which port A's read-before-write gave in cycle c without an output register. The store's output then reaches its own port B address through the select of the head word or the old tail in one cycle. The timing section says that port B is driven from registers and lists no such path. | minor | The path is listed and timed in the lane's out-of-context run. It stays between one EBR and one LUT. | planned: out-of-context run of the front end |
+| 83 | First occupied block in a late group: as row 76 with partitions 0 to 199 empty, partition 200 in lane 0's even lane rows and the rest uniform over 201 to 255. The readout writes group 50 in cycle 60, so block 200's stream starts in cycle 74 and gives a row every two cycles. Model of the proposal 4,765 ns, and 2,376 ns with the fixes of rows 76 and 77. The RTL gives 4,911 ns, and 2,524 ns with the fix of row 76. | must fix before build | The cursor engine reads out only the groups that a row has written since the last readout or scrub, as it already stops at the highest. A group without rows has a total of zero and leaves the running base as it is. The first occupied group's bases then come 10 cycles after `rows_done`, and the proposal's group gate compares with the highest group written instead of a count. The model gives 1,928 ns, the figure of the same batch with partitions 0 to 199 removed. | planned: a top-level case of this batch, `tests/unit/cursor` (readout with gaps), `make model` with the cursor model's readout rule changed |
 
 ## First block of header_only_p256 recomputed
 
@@ -73,19 +74,28 @@ issued since the take and keeps the first hold's threshold of 4 words until
     pass .../review_one_stream_p2 (1088 checks, 1 batches measured, worst 1843 ns, 0 exempt around faults)
     FAIL .../review_one_stream_p256: MISS review_one_stream_p256: batch 0: first block 3590 ns after its last input word
 
+Two more batches, the late sibling of row 77 and the late first block of
+row 83, were run on both trees in the same way:
+
+    FAIL .../review_late_first_block: MISS review_late_first_block: batch 0: first block 4911 ns after its last input word
+    FAIL .../review_late_first_block: MISS review_late_first_block: batch 0: first block 2524 ns after its last input word
+
 First block after the last input word, in ns:
 
 | Case | RTL at `ad176a7` | copy with the first-frame threshold |
 |---|---|---|
 | review_one_stream_p2 | 4,231 | 1,843 |
 | review_one_stream_p256 | 3,590 | 3,590 |
+| review_late_sibling | 3,590 | 3,590 |
+| review_late_first_block | 4,911 | 2,524 |
 | header_only_p1 | 1,070 | 1,070 |
 | header_only_p2 +ppm=-80 | 1,182 | 1,182 |
 | header_only_late_p2 +seed=23 | 1,211 | 1,211 |
 | header_only_nulls_p3 +ppm=30 | 1,590 | 1,590 |
 | header_only_p256 (listed) | 7,204 | 7,204 |
 
-review_one_stream_p256 keeps its figure because the egress takes it only
+review_one_stream_p256 and review_late_sibling keep their figure because
+the egress takes them only
 after its 256 block table entries have drained (cycle 269 in
 header_only_p256), when block 0 already holds more than 8 readable words.
 
@@ -100,25 +110,30 @@ the take to the pop at the earliest, 7 from the pop to the landing).
 cycle that no row start below the watermark belongs to a row that has not
 landed. None of them models the walk's bubbles, so their figures are early.
 
-They were held against the RTL where the RTL does the same thing:
-header_only_p1, whose lanes each walk one partition, comes out at 1,085 ns
-(1,070 ns measured), review_one_stream_p2 with the first-frame threshold at
-1,842 ns (1,843 ns), and the slice phase of header_only_p1 at 771 cycles
-(721 measured). The check of `free.py` passed 30 random batches (1 to 2,048
+They were held against the RTL on batches that the proposed walk takes in
+the same order as the present one. `phase.py` gives header_only_p1 at
+1,074 ns (1,070 ns measured) with a slice phase of 771 cycles (721 in
+`runs/header-only-p256.md`), review_one_stream_p2 at 4,232 ns (4,231 ns),
+and with the first-frame threshold 1,842 ns (1,843 ns). The check of `free.py` passed 30 random batches (1 to 2,048
 rows, six skews, prefixes of 2 to 16 bytes, some with a partition in one
 stream and its sibling in the last group), and failed all 30 with a waiting
 stream's bound taken one group too high.
 
-| Batch, model | Proposal as written | Rows 75 to 77 fixed |
+| Batch, model | Proposal as written | Fixed |
 |---|---|---|
 | header_only_p256, first block | 1,480 ns | 1,480 ns |
 | header_only_p256, slice phase | 1,265 cycles | 521 cycles |
 | 8-byte rows, 256 uniform, slice phase | 2,600 cycles | 1,033 cycles |
 | partition 0 in one stream, first block | 4,317 ns | 1,928 ns |
 | the same, sibling stream in group 63 | 4,893 ns | 1,928 ns |
+| late first block (row 83), fixes of rows 76 and 77 | | 2,376 ns |
+| late first block, readout of written groups only | | 1,928 ns |
 
-The batch with its first block in one stream of 2-byte rows is the slowest
-that the walk allows, and it keeps only about 70 ns of margin with every fix.
+The fixed column has the fixes of rows 75 to 77, and the last line also
+that of row 83, modelled as the same batch with the empty partitions 0 to
+199 removed, which is what a readout of written groups only gives. A first
+block in one stream of 2-byte rows is the slowest that the two-stream walk
+allows, and it keeps only about 70 ns of margin with every fix.
 
 ## Cases worked without a fault
 
@@ -154,11 +169,12 @@ The budget of the whole device holds: 186 of 208 EBR, and about 69,500 of
 
 ## Verdict
 
-Build with the fixes of rows 75 to 78 and 80 to 82, once row 79 is settled.
+Build with the fixes of rows 75 to 78 and 80 to 83, once row 79 is settled.
 The walk, the chains and the four table banks are sound, and the
 proposal's rule of the two oldest rows is correct for strict alternation.
-Row 76 is a fault of today's builder as well and should be fixed whatever
-is decided. Row 79 is settled when a trimmed lane sketch and the region
+Row 76 is a fault of today's builder and should be fixed whatever is
+decided. The batch of row 83 misses 2 us in row order too (4,911 ns, and
+2,524 ns with the fix of row 76). Row 79 is settled when a trimmed lane sketch and the region
 plan pass the pre-place checks with the upgrade's tenth.
 
 If it cannot be settled, block order should not be built. The rows of a
