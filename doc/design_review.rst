@@ -1186,8 +1186,8 @@ their target. Where no test exists yet, the cell says so.
      - In block order the builder follows a batch only until its first
        frame is written, and reads the rest after the seal. The model then
        gives 1,033 cycles of slices and 1.06 GB/s for the 8-byte batch.
-     - not yet covered: header_only_8_uniform is planned for ``make
-       fullrate``
+     - ``runs/review-header-only.md`` (model). Not yet covered:
+       header_only_8_uniform is planned for ``make fullrate``
    * - 76
      - Header-only proposal, a first block in one stream of one lane.
        2,048 rows of one empty string, partition 0 in every eighth row
@@ -1204,8 +1204,9 @@ their target. Where no test exists yet, the cell says so.
        first frame has its 8 words. On a copy of the RTL the two-partition
        batch leaves at 1,843 ns and the header-only CI cases keep their
        latencies. The model of the proposal with the fix gives 1,928 ns.
-     - not yet covered: top-level cases of both batches and a slow first
-       block in ``tests/unit/egress`` are planned
+     - ``runs/review-header-only.md`` (both batches on the RTL and on a
+       copy with the fix). Not yet covered: top-level cases of both batches
+       and a slow first block in ``tests/unit/egress`` are planned
    * - 77
      - Header-only proposal, strict alternation with the group gate. The
        batch of row 76 with lane 0's odd lane rows in partitions 252 to 255.
@@ -1221,13 +1222,14 @@ their target. Where no test exists yet, the cell says so.
        readout has not written. The model then gives 1,928 ns, and its check
        of the rule passed 30 random batches and failed all 30 with the
        waiting stream's bound one group too high.
-     - not yet covered: the planned Murphi model of the watermark with
-       streams out of turn, the ``write_watermark`` shadow-list assertion
-       and a top-level case of this batch
+     - ``runs/review-header-only.md`` (model). Not yet covered: the
+       planned Murphi model of the watermark with streams out of turn, the
+       ``write_watermark`` shadow-list assertion and a top-level case of
+       this batch
    * - 78
      - Header-only proposal, lifetime of ``block_order``. The parser holds
        it until ``batch_end`` and ``write_watermark`` takes it. The last
-       slice is taken in the cycle before ``batch_end``, its set lands about
+       slice is taken at ``batch_end``, its set lands about
        13 cycles later and the builder follows the half until a cycle after
        the seal. In those cycles the watermark would release the queue of
        row starts by the row-order rule, one landed entry a lane at a time,
@@ -1308,6 +1310,7 @@ their target. Where no test exists yet, the cell says so.
        ``rows_done``. The group gate of the proposal then compares with the
        highest group written instead of a count. The model gives 1,928 ns,
        as for the same batch without partitions 0 to 199.
-     - not yet covered: a top-level case of this batch, a readout with gaps
-       in ``tests/unit/cursor`` and the cursor model of ``make model`` with
-       the changed readout rule are planned
+     - ``runs/review-header-only.md`` (the batch on the RTL, model). Not
+       yet covered: a top-level case of this batch, a readout with gaps in
+       ``tests/unit/cursor`` and the cursor model of ``make model`` with the
+       changed readout rule are planned
