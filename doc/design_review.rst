@@ -1229,13 +1229,12 @@ their target. Where no test exists yet, the cell says so.
    * - 78
      - Header-only proposal, lifetime of ``block_order``. The parser holds
        it until ``batch_end`` and ``write_watermark`` takes it. The last
-       slice is taken at ``batch_end``, its set lands about
-       13 cycles later and the builder follows the half until a cycle after
-       the seal. In those cycles the watermark would release the queue of
-       row starts by the row-order rule, one landed entry a lane at a time,
-       and keep the largest inside the builder's block, so a landed row of
-       one lane can lift it over a lower row of another lane that has not
-       landed.
+       slice is taken at ``batch_end``, its set lands about 13 cycles later
+       and the builder follows the half until a cycle after the seal. In
+       those cycles the watermark would release the queue of row starts by
+       the row-order rule, one landed entry a lane at a time, and keep the
+       largest inside the builder's block, so a landed row of one lane can
+       lift it over a lower row of another lane that has not landed.
      - must fix before build
      - ``write_watermark`` latches block order at the first take after its
        restart and keeps it until its next restart.
