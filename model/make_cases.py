@@ -178,6 +178,28 @@ def header_only_nulls_p3():
     return [item_from_batch(make_batch(1, [], [True, True, False, False], pids, 3, rng, [[0] * 64] * 4))]
 
 
+def header_only_ids(pids, partitions, seed):
+    rng = random.Random(seed)
+    return [item_from_batch(make_batch(1, [], [False], pids, partitions, rng, [[0] * len(pids)]))]
+
+
+def one_stream_p2():
+    # partition 0 holds every eighth row, all in lane 0, so block 0 grows a
+    # word every eight rows while partition 1 fills the rest
+    return header_only_ids([0 if row % 8 == 0 else 1 for row in range(2048)], 2, 46)
+
+
+def one_stream_p256():
+    rng = random.Random(7)
+    return header_only_ids([0 if row % 8 == 0 else rng.randrange(1, 256) for row in range(2048)], 256, 47)
+
+
+def late_first_block():
+    # partitions 0 to 199 empty, so the first block belongs to group 50
+    rng = random.Random(13)
+    return header_only_ids([200 if row % 8 == 0 else rng.randrange(201, 256) for row in range(2048)], 256, 48)
+
+
 def single_column(width, first_seed):
     # one narrow or word column at every row count up to two groups of four, and
     # a few neighbours; a lane then holds at most two rows, so its last slices
@@ -246,6 +268,9 @@ def all_cases():
     cases["wide_codes_64"] = wide_codes_64
     cases["header_only_late_p2"] = header_only_late_p2
     cases["header_only_nulls_p3"] = header_only_nulls_p3
+    cases["one_stream_p2"] = one_stream_p2
+    cases["one_stream_p256"] = one_stream_p256
+    cases["late_first_block"] = late_first_block
     cases["one_byte_column"] = single_column(I8, 400)
     cases["two_byte_column"] = single_column(I16, 440)
     cases["four_byte_column"] = single_column(I32, 480)
