@@ -71,7 +71,7 @@ gate: synth
 fourstate: synth
 	tests/gate/fourstate.sh
 
-# every full-size check in turn, each one run even when an earlier one fails
+# every full-size check, each one run even when another fails
 release:
 	tests/release/run.sh
 

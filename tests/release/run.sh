@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # usage: tests/release/run.sh
 # RELEASE_STEPS names the steps to run (default: all), the others are reported
-# not run; RELEASE_SEEDS=reuse reads the reports of an earlier make seeds
+# not run; RELEASE_SEEDS=reuse reads the reports of an earlier make seeds;
+# RELEASE_FULLRATE_JOBS sets the rate runs side by side (6)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=build/release
 mkdir -p "$out"
-rm -f "$out"/*.log "$out/summary.md"
+rm -f "$out"/*.log "$out"/*.exit "$out/summary.md"
 export TMPDIR=/tmp
 
 steps=${RELEASE_STEPS:-test synth seeds fullrate gate fourstate coverage model ooc}
@@ -25,18 +26,33 @@ row() {
   [ "$2" = met ] || failures=$((failures + 1))
 }
 
-# runs a command into its log and sets status and seconds
+# runs a command into its log and keeps its exit status and seconds, so that
+# a step run in the background is reported like the others
 run() {
-  local log=$out/$1.log
+  local name=$1
   shift
-  echo "release: $*"
+  echo "release: $name: $*"
   local started
   started=$(date +%s)
-  "$@" > "$log" 2>&1
-  status=$?
-  seconds=$(( $(date +%s) - started ))
-  echo "release: exit $status after $seconds s, log $log"
+  "$@" > "$out/$name.log" 2>&1
+  local code=$?
+  echo "$code $(( $(date +%s) - started ))" > "$out/$name.exit"
+  echo "release: $name: exit $code after $(( $(date +%s) - started )) s, log $out/$name.log"
 }
+
+# sets status and seconds of a finished step
+finished() {
+  status=missing
+  seconds=-
+  [ -s "$out/$1.exit" ] && read -r status seconds < "$out/$1.exit"
+}
+
+wanted() {
+  case " $steps " in *" $1 "*) return 0 ;; esac
+  return 1
+}
+
+verdict() { [ "$1" = 0 ] && echo met || echo "not met"; }
 
 declare -A labels=(
   [test]="make test (lint, model tests, pins, unit and top-level benches, synthesis, edge clocks, pack, planted bugs)"
@@ -50,13 +66,7 @@ declare -A labels=(
   [ooc]="out-of-context runs"
 )
 
-wanted() {
-  case " $steps " in *" $1 "*) return 0 ;; esac
-  row "${labels[$1]}" "not met" "not run (RELEASE_STEPS)" "-"
-  return 1
-}
-
-verdict() { [ "$1" -eq 0 ] && echo met || echo "not met"; }
+skipped() { row "${labels[$1]}" "not met" "not run (RELEASE_STEPS)" "-"; }
 
 # lines of a log joined for a table cell
 cell() { grep -E "$1" "$2" 2>/dev/null | sed 's/|/\//g; s/^ *//' | tr -s ' ' | head -"${3:-6}" | paste -sd ';' | sed 's/;/; /g'; }
@@ -64,6 +74,78 @@ cell() { grep -E "$1" "$2" 2>/dev/null | sed 's/|/\//g; s/^ *//' | tr -s ' ' | h
 # CI checks, every part run even after a failure
 if wanted test; then
   run test make -k -j4 test
+fi
+
+if wanted synth; then
+  run synth make synth
+fi
+
+# the steps that read the netlist are not started after a failed synthesis,
+# because their make targets would each rerun it into the same folder
+netlist=yes
+finished synth
+if wanted synth && [ "$status" != 0 ]; then
+  netlist=no
+fi
+if [ "$netlist" = yes ] && ! wanted synth; then
+  echo "release: synthesis not run, the steps read build/synth as it is"
+fi
+
+mapfile -t commands < <(make -n ooc 2>/dev/null | grep -v '^make')
+
+# seeds, then the out-of-context runs
+# Both are one nextpnr per core and run after each other in the background, so
+# that at most four nextpnr of this run are placing at any time.
+(
+  if wanted seeds && [ "${RELEASE_SEEDS:-run}" != reuse ] && [ "$netlist" = yes ]; then
+    rm -rf build/pnr/seed[1-4] build/pnr/seed[1-4].status
+    run seeds make -o synth seeds
+  fi
+
+  if wanted ooc; then
+    running=0
+    for command in "${commands[@]}"; do
+      if [ "$running" -ge 4 ]; then
+        wait -n
+        running=$((running - 1))
+      fi
+      run "ooc-$(basename "${command%% *}" .sh)" bash -c "$command" &
+      running=$((running + 1))
+    done
+    wait
+  fi
+) &
+
+if wanted fourstate && [ "$netlist" = yes ]; then
+  run fourstate make -o synth fourstate &
+fi
+
+# 15 cores less four seeds and the four-state run leave ten, and six of them
+# go to the rate runs to keep room for their build and the benches that follow
+if wanted fullrate; then
+  run fullrate env JOBS="${RELEASE_FULLRATE_JOBS:-6}" make fullrate
+fi
+
+if wanted gate && [ "$netlist" = yes ]; then
+  run gate make -o synth gate
+fi
+
+if wanted coverage; then
+  run coverage make coverage
+fi
+
+if wanted model; then
+  run model make model
+fi
+
+wait
+echo "release: every step ended after $(( $(date +%s) - started_all )) s"
+
+# results in the order of the steps
+no_netlist="not run, whole-design synthesis failed"
+
+if wanted test; then
+  finished test
   figures=$(awk '/^[0-9]+ passed in / { print "model tests " $1 " passed" }
                  /^[0-9]+ benches, / { print "unit " $0 }
                  top { print "top-level runs " $0; top = 0 }
@@ -71,21 +153,30 @@ if wanted test; then
                  /^mutants: [0-9]+ caught/ || /^FAIL/ || /^make: \*\*\*/' "$out/test.log" \
             | head -10 | paste -sd ';' | sed 's/;/; /g')
   row "${labels[test]}" \
-    "$(verdict $status)" "${figures:-no summary line}" "$seconds"
+    "$(verdict "$status")" "${figures:-no summary line}" "$seconds"
   edges=$(grep -m1 -E '^edge clocks:' "$out/test.log" | sed 's/^edge clocks: //')
   row "300 MHz edge clocks reach only IOLOGIC and edge clock cells (in place of their timing)" \
     "$( [ -n "$edges" ] && ! grep -q '^FAIL: edge clock' "$out/test.log" && echo met || echo 'not met')" "${edges:-no result line}" "-"
+else
+  skipped test
 fi
 
 if wanted synth; then
-  run synth make synth
+  finished synth
   figures="$(cell ' (LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$' build/synth/utilization.txt 4)"
   figures="$figures; $(awk '$1 == "total" { print "LUT4 by unit " $2 " against " $3 " estimated, EBR " $4 }' build/synth/units.txt 2>/dev/null)"
-  row "${labels[synth]}" "$(verdict $status)" "$figures" "$seconds"
+  row "${labels[synth]}" "$(verdict "$status")" "$figures" "$seconds"
+else
+  skipped synth
 fi
 
 # four seeds, each judged by flow/check_timing.py, with a bitstream each
-if wanted seeds; then
+if ! wanted seeds; then
+  skipped seeds
+elif [ "${RELEASE_SEEDS:-run}" != reuse ] && [ "$netlist" = no ]; then
+  row "make seeds: seed 1 and one other meet every clock" "not met" "$no_netlist" "-"
+  row "bitstreams pack" "not met" "$no_netlist" "-"
+else
   if [ "${RELEASE_SEEDS:-run}" = reuse ]; then
     echo "release: make seeds not run, reports of an earlier run read from build/pnr"
     status=0
@@ -94,7 +185,7 @@ if wanted seeds; then
     done
     seconds="(earlier run)"
   else
-    run seeds make seeds
+    finished seeds
   fi
   packed=0
   for seed in 1 2 3 4; do
@@ -116,55 +207,69 @@ if wanted seeds; then
     row "place and route, seed $seed$([ "$seed" = 1 ] && echo ' (committed)')" "$( [ "$seed_status" = 0 ] && echo met || echo 'not met')" \
       "${clocks:-no clock lines}; ${hold:-no hold line}; $size" "-"
   done
-  row "make seeds: seed 1 and one other meet every clock" "$(verdict $status)" \
+  row "make seeds: seed 1 and one other meet every clock" "$(verdict "$status")" \
     "core_clk target 93.75 MHz, rx_sclk and tx_sclk 150 MHz; the 300 MHz edge clocks are untimed by nextpnr and stand on the edge clock netlist check" "$seconds"
   row "bitstreams pack" "$( [ "$packed" -eq 4 ] && echo met || echo 'not met')" "$packed of 4 seeds packed by ecppack" "-"
 fi
 
 # full-length rate runs in Verilator
 if wanted fullrate; then
-  run fullrate make fullrate
+  finished fullrate
   if grep -q "No rule to make target 'fullrate'" "$out/fullrate.log"; then
     figures="make has no fullrate target"
   else
     figures="$(cell 'GB/s|passed|failed|^FAIL' "$out/fullrate.log" 8)"
   fi
-  row "${labels[fullrate]}" "$(verdict $status)" "${figures:-no summary line}" "$seconds"
+  row "${labels[fullrate]}" "$(verdict "$status")" "${figures:-no summary line}" "$seconds"
+else
+  skipped fullrate
 fi
 
-if wanted gate; then
-  run gate make gate
-  row "${labels[gate]}" "$(verdict $status)" \
+if ! wanted gate; then
+  skipped gate
+elif [ "$netlist" = no ]; then
+  row "${labels[gate]}" "not met" "$no_netlist" "-"
+else
+  finished gate
+  row "${labels[gate]}" "$(verdict "$status")" \
     "$(cell '^build |^FAIL|^wall time|passed, [0-9]+ failed' "$out/gate.log" 6)" "$seconds"
 fi
 
-if wanted fourstate; then
-  run fourstate make fourstate
-  row "${labels[fourstate]}" "$(verdict $status)" \
+if ! wanted fourstate; then
+  skipped fourstate
+elif [ "$netlist" = no ]; then
+  row "${labels[fourstate]}" "not met" "$no_netlist" "-"
+else
+  finished fourstate
+  row "${labels[fourstate]}" "$(verdict "$status")" \
     "$(cell '^build |^pass:|^FAIL|^receiver ' "$out/fourstate.log" 4)" "$seconds"
 fi
 
 if wanted coverage; then
-  run coverage make coverage
-  row "${labels[coverage]}" "$(verdict $status)" \
+  finished coverage
+  row "${labels[coverage]}" "$(verdict "$status")" \
     "$(cell '^RTL total|^coverage:|^FAIL|^no coverage data' "$out/coverage.log" 4)" "$seconds"
+else
+  skipped coverage
 fi
 
 if wanted model; then
-  run model make model
-  row "${labels[model]}" "$(verdict $status)" "$(cell '^PASS:|^FAIL' "$out/model.log" 4)" "$seconds"
+  finished model
+  row "${labels[model]}" "$(verdict "$status")" "$(cell '^PASS:|^FAIL' "$out/model.log" 4)" "$seconds"
+else
+  skipped model
 fi
 
 # each out-of-context run on its own, so that one miss hides none of the others
-if wanted ooc; then
-  mapfile -t commands < <(make -n ooc 2>/dev/null | grep -v '^make')
-  if [ ${#commands[@]} -eq 0 ]; then
-    row "out-of-context runs" "not met" "make -n ooc lists no command" "-"
-  fi
+if ! wanted ooc; then
+  skipped ooc
+elif [ ${#commands[@]} -eq 0 ]; then
+  row "out-of-context runs" "not met" "make -n ooc lists no command" "-"
+else
   for command in "${commands[@]}"; do
     name=$(basename "${command%% *}" .sh)
-    run "ooc-$name" bash -c "$command"
-    row "out-of-context: $name" "$(verdict $status)" \
+    finished "ooc-$name"
+    row "out-of-context: $name" "$(verdict "$status")" \
       "$(cell 'reaches .* MHz|^PASS|^FAIL' "$out/ooc-$name.log" 4)" "$seconds"
   done
 fi
