@@ -179,15 +179,12 @@ elif [ "${RELEASE_SEEDS:-run}" != reuse ] && [ "$netlist" = no ]; then
 else
   if [ "${RELEASE_SEEDS:-run}" = reuse ]; then
     echo "release: make seeds not run, reports of an earlier run read from build/pnr"
-    status=0
-    for seed in 1 2 3 4; do
-      [ "$(cat "build/pnr/seed$seed.status" 2>/dev/null)" = 0 ] || status=1
-    done
     seconds="(earlier run)"
   else
     finished seeds
   fi
   packed=0
+  met=""
   for seed in 1 2 3 4; do
     timing=build/pnr/seed$seed/timing.txt
     bitstream=build/pnr/seed$seed/c2r_top.bit
@@ -195,18 +192,38 @@ else
       row "place and route, seed $seed" "not met" "no timing report" "-"
       continue
     fi
-    clocks=$(awk '$1 ~ /^(core_clk|rx_sclk|tx_sclk|reg_clk|rx_eclk|tx_eclk)$/ && $2 != "->" && NF == 5 {
-                    printf "%s%s %s", sep, $1, ($2 == "(missing)" ? "untimed" : $4 " MHz " $5); sep = ", " }' "$timing")
+    clocks=$(awk '$1 ~ /^(core_clk|rx_sclk|tx_sclk|reg_clk|rx_eclk|tx_eclk)$/ && $2 != "->" {
+                    achieved = $(NF - 1)
+                    printf "%s%s %s %s", sep, $1, ($2 == "(missing)" ? "untimed" : achieved == "-" ? "netlist check" : achieved " MHz"), $NF
+                    sep = ", " }' "$timing")
+    listed=$(awk '$1 ~ /^(core_clk|rx_sclk|tx_sclk|reg_clk|rx_eclk|tx_eclk)$/ && $2 != "->"' "$timing" | wc -l)
+    crossings=$(awk '$2 == "->" && NF == 6 { count++; if ($6 == "PASS") met++; else late = late ", " $1 " to " $3 " " $5 " ns against " $4 }
+                     END { if (count) printf "%d of %d crossings within their bound%s", met, count, late }' "$timing")
     hold=$(grep -m1 -E '^hold: ' "$timing" | sed 's/ after routing//')
     seed_status=$(cat "build/pnr/seed$seed.status" 2>/dev/null || echo missing)
+    if [ "$listed" -ne 6 ] || [ -z "$crossings" ]; then
+      clocks="${clocks:+$clocks, }$listed of 6 clock lines"
+      seed_status=unparsed
+    fi
+    if [ "$seed_status" = 0 ] && { grep -q FAIL "$timing" || ! grep -q '^timing: every clock and crossing met' "$timing"; }; then
+      seed_status=disagrees
+      hold="${hold:-no hold line}; status 0 against a report that is not met"
+    fi
+    [ "$seed_status" = 0 ] && met="$met $seed"
     size="no bitstream"
     if [ -s "$bitstream" ]; then
       size="bitstream $(stat -c %s "$bitstream") B"
       packed=$((packed + 1))
     fi
     row "place and route, seed $seed$([ "$seed" = 1 ] && echo ' (committed)')" "$( [ "$seed_status" = 0 ] && echo met || echo 'not met')" \
-      "${clocks:-no clock lines}; ${hold:-no hold line}; $size" "-"
+      "${clocks:-no clock lines}; ${crossings:-no crossing lines}; ${hold:-no hold line}; $size" "-"
   done
+
+  # the rule of flow/seeds.sh, which an earlier run's reports must also pass
+  if [ "${RELEASE_SEEDS:-run}" = reuse ]; then
+    status=1
+    case " $met " in *" 1 "*) [ "$(echo $met | wc -w)" -ge 2 ] && status=0 ;; esac
+  fi
   row "make seeds: seed 1 and one other meet every clock" "$(verdict "$status")" \
     "core_clk target 93.75 MHz, rx_sclk and tx_sclk 150 MHz; the 300 MHz edge clocks are untimed by nextpnr and stand on the edge clock netlist check" "$seconds"
   row "bitstreams pack" "$( [ "$packed" -eq 4 ] && echo met || echo 'not met')" "$packed of 4 seeds packed by ecppack" "-"
