@@ -72,8 +72,9 @@ skipped() { row "${labels[$1]}" "not met" "not run (RELEASE_STEPS)" "-"; }
 cell() { grep -E "$1" "$2" 2>/dev/null | sed 's/|/\//g; s/^ *//' | tr -s ' ' | head -"${3:-6}" | paste -sd ';' | sed 's/;/; /g'; }
 
 # CI checks, every part run even after a failure
+# JOBS=4 holds the top-level cases to four at a time, where CI runs up to 12.
 if wanted test; then
-  run test make -k -j4 test
+  run test env JOBS=4 make -k -j4 test
 fi
 
 if wanted synth; then
