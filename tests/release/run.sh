@@ -165,7 +165,7 @@ fi
 if wanted synth; then
   finished synth
   figures="$(cell ' (LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$' build/synth/utilization.txt 4)"
-  figures="$figures; $(awk '$1 == "total" { print "LUT4 by unit " $2 " against " $3 " estimated, EBR " $4 }' build/synth/units.txt 2>/dev/null)"
+  figures="$figures; $(awk '$1 == "total" { print "LUT4 by unit (a CCU2C as two, a DPR16X4 as four) " $2 " against " $3 " estimated, EBR " $4 " against " $5 }' build/synth/units.txt 2>/dev/null)"
   row "${labels[synth]}" "$(verdict "$status")" "$figures" "$seconds"
 else
   skipped synth
@@ -288,7 +288,7 @@ else
     name=$(basename "${command%% *}" .sh)
     finished "ooc-$name"
     row "out-of-context: $name" "$(verdict "$status")" \
-      "$(cell 'reaches .* MHz|^PASS|^FAIL' "$out/ooc-$name.log" 4)" "$seconds"
+      "$(cell '(^|: )(PASS|FAIL)| MHz against |^[0-9]+ passed, [0-9]+ failed' "$out/ooc-$name.log" 6)" "$seconds"
   done
 fi
 
