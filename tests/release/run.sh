@@ -69,7 +69,7 @@ declare -A labels=(
 skipped() { row "${labels[$1]}" "not met" "not run (RELEASE_STEPS)" "-"; }
 
 # lines of a log joined for a table cell
-cell() { grep -E "$1" "$2" 2>/dev/null | sed 's/|/\//g; s/^ *//' | tr -s ' ' | head -"${3:-6}" | paste -sd ';' | sed 's/;/; /g'; }
+cell() { grep -E "$1" "$2" 2>/dev/null | sed "s|$root/||g; s/|/\//g; s/^ *//" | tr -s ' ' | head -"${3:-6}" | paste -sd ';' | sed 's/;/; /g'; }
 
 # CI checks, every part run even after a failure
 # JOBS=4 holds the top-level cases to four at a time, where CI runs up to 12.
@@ -233,12 +233,15 @@ fi
 # full-length rate runs in Verilator
 if wanted fullrate; then
   finished fullrate
-  if grep -q "No rule to make target 'fullrate'" "$out/fullrate.log"; then
-    figures="make has no fullrate target"
-  else
-    figures="$(cell 'GB/s|passed|failed|^FAIL' "$out/fullrate.log" 8)"
-  fi
-  row "${labels[fullrate]}" "$(verdict "$status")" "${figures:-no summary line}" "$seconds"
+  figures="$(cell '^[0-9]+ passed, [0-9]+ failed|^[0-9]+ listed misses|^build failed|failed$' "$out/fullrate.log" 4)"
+  rates=$(awk -F'|' 'NF == 14 && $8 ~ /^ *[0-9.]+ *$/ { count++; if ($8 + 0 >= 1.0) fast++; if ($9 + 0 <= 2000) early++ }
+                     END { if (count) printf "%d of %d workloads at or above 1.0 GB/s, %d with the first block within 2000 ns", fast, count, early }' \
+            build/fullrate/summary.md 2>/dev/null)
+  misses=$(sed -n 's/^\([0-9]*\) listed misses, each with its cause .*/\1/p' "$out/fullrate.log" | tail -1)
+
+  # a listed miss passes make fullrate but leaves the rate target unmet
+  [ "$status" = 0 ] && [ "${misses:-missing}" != 0 ] && status=listed
+  row "${labels[fullrate]}" "$(verdict "$status")" "${figures:-no summary line}${rates:+; $rates}" "$seconds"
 else
   skipped fullrate
 fi
@@ -249,8 +252,9 @@ elif [ "$netlist" = no ]; then
   row "${labels[gate]}" "not met" "$no_netlist" "-"
 else
   finished gate
-  row "${labels[gate]}" "$(verdict "$status")" \
-    "$(cell '^build |^FAIL|^wall time|passed, [0-9]+ failed' "$out/gate.log" 6)" "$seconds"
+  figures="$(cell '^build |^FAIL|^wall time|passed, [0-9]+ failed' "$out/gate.log" 6)"
+  error="$(cell '^%Error' "$out/gate.log" 1)"
+  row "${labels[gate]}" "$(verdict "$status")" "${figures:-no summary line}${error:+; first error $error}" "$seconds"
 fi
 
 if ! wanted fourstate; then
@@ -288,7 +292,7 @@ else
     name=$(basename "${command%% *}" .sh)
     finished "ooc-$name"
     row "out-of-context: $name" "$(verdict "$status")" \
-      "$(cell '(^|: )(PASS|FAIL)| MHz against |^[0-9]+ passed, [0-9]+ failed' "$out/ooc-$name.log" 6)" "$seconds"
+      "$(cell '(^|: )(PASS|FAIL)|^ERROR: | MHz against |^[0-9]+ passed, [0-9]+ failed' "$out/ooc-$name.log" 6)" "$seconds"
   done
 fi
 
