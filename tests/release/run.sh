@@ -121,8 +121,8 @@ if wanted fourstate && [ "$netlist" = yes ]; then
   run fourstate make -o synth fourstate &
 fi
 
-# 15 cores less four seeds and the four-state run leave ten, and six of them
-# go to the rate runs to keep room for their build and the benches that follow
+# 15 cores less four seeds and the four-state run leave ten. The rate runs take
+# six, so that the four out-of-context runs after the seeds still fit.
 if wanted fullrate; then
   run fullrate env JOBS="${RELEASE_FULLRATE_JOBS:-6}" make fullrate
 fi
