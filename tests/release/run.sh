@@ -165,6 +165,7 @@ fi
 if wanted synth; then
   finished synth
   figures="$(cell ' (LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$' build/synth/utilization.txt 4)"
+  grep -q '^cached: .* is up to date' "$out/synth.log" && figures="netlist of make test, $figures"
   figures="$figures; $(awk '$1 == "total" { print "LUT4 by unit (a CCU2C as two, a DPR16X4 as four) " $2 " against " $3 " estimated, EBR " $4 " against " $5 }' build/synth/units.txt 2>/dev/null)"
   row "${labels[synth]}" "$(verdict "$status")" "$figures" "$seconds"
 else
