@@ -221,10 +221,11 @@ else
       "${clocks:-no clock lines}; ${crossings:-no crossing lines}; ${hold:-no hold line}; $size" "-"
   done
 
-  # the rule of flow/seeds.sh, which an earlier run's reports must also pass
-  if [ "${RELEASE_SEEDS:-run}" = reuse ]; then
-    status=1
-    case " $met " in *" 1 "*) [ "$(echo $met | wc -w)" -ge 2 ] && status=0 ;; esac
+  # the rule of flow/seeds.sh on the rows above, for reused reports in place of its exit status
+  rule=1
+  case " $met " in *" 1 "*) [ "$(echo $met | wc -w)" -ge 2 ] && rule=0 ;; esac
+  if [ "${RELEASE_SEEDS:-run}" = reuse ] || [ "$status" = 0 ]; then
+    status=$rule
   fi
   row "make seeds: seed 1 and one other meet every clock" "$(verdict "$status")" \
     "core_clk target 93.75 MHz, rx_sclk and tx_sclk 150 MHz; the 300 MHz edge clocks are untimed by nextpnr and stand on the edge clock netlist check" "$seconds"
