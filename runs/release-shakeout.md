@@ -39,7 +39,8 @@ linked to an empty folder under `/var/cache`:
 
 The seeds were left out, because four whole-design place and route runs
 were already on the machine. Run 1 was at `231b744`, the first version of the
-parallel script. Run 2 was at `12e0450`, with every fix below but the last. The report-phase fixes were checked by reading the logs of run 1 again
+parallel script. Run 2 was at `12e0450`. The last two fixes of the table below came after it
+and change only the report. The report-phase fixes were checked by reading the logs of run 1 again
 with the final script. The machine load was 14 to 60 during run 1 and 10 to
 27 during run 2.
 
@@ -109,6 +110,7 @@ were not run through the script.
 | gate row gave no cause | run 1 | `FAIL: build` | first build error added |
 | figures held the clone's absolute paths | run 1 | `/tmp/...` | paths relative to the checkout |
 | synthesis row showed 0 s unexplained | run 1 | 0 s | `netlist of make test` |
+| an exit of 0 from make seeds was trusted against the seed rows | reading | met | the rule of `flow/seeds.sh` applied to the rows as well |
 
 The seed part was also seen to fail on planted reports, copied from the
 reports of run 42 and then altered: seed 2's status set to 1, one crossing of
@@ -119,6 +121,9 @@ make seeds row not met:
     | place and route, seed 1 (committed) | not met | ...; 10 of 11 crossings within their bound, core_clk to rx_sclk 7.13 ns against 6.67; hold: 0 violations; status 0 against a report that is not met; ... |
     | place and route, seed 4 | not met | ..., tx_sclk 179.24 MHz PASS, 5 of 6 clock lines; ... |
     | make seeds: seed 1 and one other meet every clock | not met | ... | (earlier run) |
+
+The same altered crossing with a `make seeds` exit status of 0 was reported
+not met in the make seeds row as well.
 
 With the unaltered copies the reuse run reports seeds 1 and 2 met (core_clk
 95.31 and 95.48 MHz, 11 of 11 crossings, no hold violation), seeds 3 and 4
