@@ -40,8 +40,8 @@ linked to an empty folder under `/var/cache`:
 The seeds were left out, because four whole-design place and route runs
 were already on the machine. Run 1 was at `231b744`, the first version of the
 parallel script. Run 2 was at `12e0450`. The last two fixes of the table below came after it
-and change only the report. The report-phase fixes were checked by reading the logs of run 1 again
-with the final script. The machine load was 14 to 60 during run 1 and 10 to
+and change only the report. The report-phase fixes were checked by reading
+the logs of run 1 again with the final script. The machine load was 14 to 60 during run 1 and 10 to
 27 during run 2.
 
 ## Results
@@ -85,15 +85,16 @@ exist in the RTL hierarchy but not in the flat netlist. Its README row (12 of
 | coverage | 392 | 314 |
 | model | 183 | 156 |
 | ooc, all seven side by side | 1,038 (staging) | 525 (staging) |
-| fourstate | 3,571 | still running |
-| whole run | 4,247 | still running |
+| fourstate | 3,571 (build 2,256) | 2,427 (build 1,411) |
+| whole run | 4,247 | 3,016 |
 
-In sequence the steps of run 1 add up to 8,630 s, against 4,247 s side by
-side. The four-state run sets the end of both runs. With the seeds, the seed
-chain is expected to take about as long. The test step (about 600 s), the
-seeds (nextpnr alone took 1,976 to 2,331 s a seed in run 42) and the
-out-of-context runs (525 to 1,038 s) come to 4,100 to 4,500 s, so a whole
-release should take about 75 minutes. This is an estimate, because the seeds
+In sequence the steps add up to 8,630 s in run 1 and 5,576 s in run 2,
+against 4,247 s and 3,016 s side by side. Run 2 gave the same verdicts and
+figures as run 1. The four-state run sets the end of both runs. With the
+seeds, the seed chain should take about as long. The test step (about
+600 s), the seeds (nextpnr alone took 1,976 to 2,331 s a seed in run 42) and
+the out-of-context runs (525 to 1,038 s) come to 3,500 to 4,100 s, so a whole
+release should take 60 to 75 minutes. This is an estimate, because the seeds
 were not run through the script.
 
 ## Faults found and fixed
