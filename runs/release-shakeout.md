@@ -130,6 +130,9 @@ With the unaltered copies the reuse run reports seeds 1 and 2 met (core_clk
 95.31 and 95.48 MHz, 11 of 11 crossings, no hold violation), seeds 3 and 4
 not met (85.30 and 93.40 MHz) and four bitstreams packed. Those copies are
 the reports of run 42 at `bacfa87`, so they are not figures of this commit.
+At `07f7468` a fresh clone ran `RELEASE_STEPS="model seeds"
+RELEASE_SEEDS=reuse make release` over them in 148 s and gave the same seed
+rows.
 
 ## Not run or not checked
 
@@ -139,7 +142,8 @@ the reports of run 42 at `bacfa87`, so they are not figures of this commit.
   nextpnr stops before writing a new one, which the removal avoids here.
 - The seeds have no time-out. A router1 run that does not converge (seed 1
   of run 43) holds the release until it is stopped.
-- `make model` builds its checkers with rumur's default thread count (every
-  hardware thread), so the load rises above 15 for about three minutes.
+- `make model` builds its checkers with rumur's default thread count, which
+  is every hardware thread, and can push the load above 15 for about three
+  minutes while the seeds run.
 - The gate-level smoke test did not build, so no gate case ran.
 - The flash image with the golden fallback was not built.
