@@ -147,3 +147,25 @@ the sums need no mask. Simulation assertions hold the masked classes, the
 error and, for a word without error, the sums against those of the taken
 word under its own column count; they fired on a mask selected one group
 off and on a nullable flag taken from the wrong bit.
+
+## Run 45, the column mask off the input path, at `570626b`
+
+`make seeds` on the tree of run 44 with the mask applied a cycle after the
+classification. The machine ran at a load of 15 to 30.
+
+| Seed | core_clk | rx_sclk | tx_sclk | reg_clk | Late core_clk inputs | Worst input | nextpnr |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 92.72 | 151.52 | 162.23 | 119.16 | 4 | `chunker.ends_before` DI, 10.78 ns | 3,089 s |
+| 2 | 86.32 | 150.76 | 154.04 | 114.40 | 5 | `chunker.held` M, 11.59 ns | 2,644 s |
+| 3 | 96.30 | 158.91 | 159.62 | 126.90 | 0 | | 1,960 s |
+| 4 | 91.85 | 153.63 | 149.12 | 115.67 | 13 | `credits.section_credit` M, 10.89 ns | 1,830 s |
+
+No hold violation, and every crossing within its bound. Seed 3 meets every
+clock, seed 1 misses core_clk by 1.1%, so the sign-off (seed 1 and one
+other) is not met. The parser's classification left the late lists. What
+remains is spread over the chunker's row stage, the credit gate and the
+egress FIFO. On seed 4 the work gate's product took the parser's work cost
+through a subtracting carry chain, 1.49 ns of routing and the multiplier
+(3.07 ns) in one cycle, and tx_sclk missed on the egress FIFO's fetch
+decision, which ran through five LUT levels into the block RAMs' enables
+with 1.90 ns of routing. Both were changed for run 47.
