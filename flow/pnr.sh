@@ -36,9 +36,12 @@ awk '$1 == "Info:" && $3 ~ /^[0-9]+\/$/ && $5 ~ /%$/ {
 # placement, where router1 finishes in about 20 minutes
 # nextpnr ends with an error when a clock misses, after writing its outputs,
 # so the timing check below decides, and a missing output fails the run
+# outputs of an earlier run must not stand in for a run that stops early, and
+# a router that stalls is stopped after PNR_SECONDS and fails
+rm -f "$out/report.json" "$out/c2r_top.config" "$out/cells.csv" "$out/timing.txt" "$out/c2r_top.bit"
 routed=0
 start=$(date +%s)
-C2R_PLACED_CELLS="$out/cells.csv" nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf \
+C2R_PLACED_CELLS="$out/cells.csv" timeout "${PNR_SECONDS:-5400}" nextpnr-ecp5 $device --json "$netlist" --lpf constraints/c2r.lpf \
   --placer static --router router1 --seed "$mode" --pre-place flow/floorplan.py \
   --pre-route flow/floorplan/placed_cells.py \
   --report "$out/report.json" --detailed-timing-report \

@@ -1216,7 +1216,11 @@ module tb_top;
         bound = CLOCK_DETECT_NS;
         path = "lost clock";
         failure_cause = 1;
+`ifndef GATE_LEVEL
       end else if (dut.monitor.lane_failed_sync) begin
+`else
+      end else if (1'b0) begin
+`endif
         bound = BAD_FRAMES_NS;
         path = "three bad frames";
         failure_cause = 2;
@@ -1362,6 +1366,8 @@ module tb_top;
 
   localparam logic [63:0] UPSET_MASK = 64'h0000_1000_0000_0080;
 
+  // the flat netlist has no staging bank arrays to upset
+`ifndef GATE_LEVEL
   for (genvar b = 0; b < 16; b++) begin : staging_upsets
     always @(upset_go)
       if (upset_bank == b) begin
@@ -1374,6 +1380,7 @@ module tb_top;
         end
       end
   end
+`endif
 
   task automatic staging_upset(input int number, input int word);
     outcome      want;
