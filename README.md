@@ -129,17 +129,20 @@ Every missed target, failing test and unbuilt part, with its cause.
    and multiplier sites. The staging banks leave 56 EBR sites on the left
    against the 64 that the ingress, lanes and cursor store need, so the
    cursor store sits right of the banks.
-3. **Front end out of context.** 91.95 to 112.18 MHz over six seeds at
-   `e9c865b` (`runs/front-timing-2.md`), against 125 MHz, after the unit
-   boundaries (104.46 to 108.98) and the parser's check rewrites. The worst
+3. **Front end out of context.** 106.86, 114.21 and 104.03 MHz on seeds 1
+   to 3 at `630edf1` (`runs/front-timing-3.md`), against 125 MHz, after the
+   lanes' null-busy flag was registered, the chunker's row counts and head
+   flags selected before their registers and the parser's column mask taken
+   off its input path (91.95 to 112.18 MHz over six seeds before). The worst
    paths start at the parser's selected input pair, whose 128 bits drive the
-   lanes' commands, the chunked word, the descriptor classes and the checks.
-   Registering the pair costs a first-block cycle; a copy for the checks cost
-   165 LUT4 and was within the spread of the seeds. The chunker's row stage
-   (8.8 to 9.2 ns) and the lanes' emitter flags (up to 9.5 ns) are not
-   touched. The front end is 17,925 LUT4 out of context against the 18,000
-   of `check_front.py`. Units are synthesized with their hierarchy kept out
-   of context, while the whole design is flattened.
+   lanes' commands, the chunked word, the offset and partition checks (8.6 to
+   9.4 ns) and the section counters; the new null-busy register is at 8.0 to
+   8.7 ns. Registering the pair costs a first-block cycle. The front end is
+   17,961 LUT4 out of context against the 18,000 of `check_front.py`. Units
+   are synthesized with their hierarchy kept out of context, while the whole
+   design is flattened. With lane 3 left out of the registered null-busy OR,
+   the front bench passes and the assertion stays silent, because the lanes'
+   busy flags move together in every bench case.
 4. **Size.** 58,442 LUT4 by unit against the estimate of 51,000 at `a173cf5` (50,684 at `29efba6`). The crossbar and banks are 20,549 against 17,000, the front path 20,422 against 18,000, and batch control with the egress builder and watermark 4,400 against 2,000. Packed, the design fills 78% of the LUT cells, which leaves about 18,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
    (`runs/write-queues.md`), the base tables moved from the cursor engine to
    the scatter lanes, and the back half's boundary registers added about 400.
@@ -179,13 +182,33 @@ Every missed target, failing test and unbuilt part, with its cause.
    600 ns in `width_sweep` at intermediate front-end commits. Since its
    backlog and section cost are registered, up to two cycles of words are
    counted nowhere; a simulation assertion bounds the backlog's rise to eight
-   slices.
-8. **Header-only batch of 256 partitions.** `header_only_p256` stays a listed
-   miss at 7,204 ns at `8e2164c` (8,825 ns before the write queues): its slices are written in row order, so each of the
-   first three blocks is complete only near the end of the batch, and its 256
-   block table entries drain for 2.1 us before the take. A slice release in
-   block order would fix it and is not built. `header_only_nulls_p3` passes
-   since the shorter readout.
+   slices. The eight words that the chunker can hold are not counted either;
+   with bank conflicts they can add about 341 ns, which would take a sealed
+   batch under the gate to about 2,185 ns, over 2 us (bound in "Rate and
+   latency budget", `runs/latency-budget.md`). No case shows it.
+8. **Header-only batches.** `header_only_p256` stays a listed miss at
+   7,204 ns. Measured part by part (`runs/header-only-p256.md`,
+   `runs/latency-budget.md`), the readout of 64 groups takes 779 ns and the
+   256 block table entries drain for 2,080 ns before the take, and the first
+   block's fourth word then comes 3,477 ns later, because the slices are
+   written in row order and each of the first three blocks is complete only
+   with its last row. A slice release in block order alone would therefore
+   not meet 2 us without a shorter table drain. The design note
+   `doc/proposals/header_only.rst` (partition chains in the metadata lanes,
+   a block table in four banks, about 4,800 LUT4 and 10 EBR) was reviewed
+   before any build (design review rows 75 to 83, `runs/review-header-only.md`):
+   it needs fixes to its follow rule, its stream alternation, the watermark's
+   block-order flag and the readout of late groups, and the front region
+   cannot hold it with the field upgrade's tenth (row 79, blocking), so it is
+   not built. The review found two faults of the present design, now CI
+   cases: `one_stream_p2` (4,231 ns) and `one_stream_p256` (3,590 ns), whose
+   block 0 lies in one lane and grows a word every eight rows, and
+   `late_first_block` (4,911 ns), whose first occupied partition is in group
+   50 of the readout. The builder's hold rule was changed so that the holds
+   start at 4 readable words until the first 8 words are issued (row 76),
+   which lets `one_stream_p2` pass at 1,843 ns and brings
+   `late_first_block` to 2,524 ns; `one_stream_p256` and `late_first_block`
+   stay listed misses. `header_only_nulls_p3` passes.
 9. **Failure detection figure.** The specification gives 4.04 us for the
    quiet timer. It counts from the last good frame as the receiver checks
    it, 46 ns after that frame's check word crosses the balls, so a failure
@@ -224,7 +247,13 @@ Every missed target, failing test and unbuilt part, with its cause.
     not caught by the bench. The rate model does not hold the limit of two
     pushes a bank a cycle or the room rule, and its tables are made without
     queues. Writes reach a bank two cycles later and `set_done` three, which
-    costs followed header-only batches up to 40 ns.
+    costs followed header-only batches up to 40 ns. Each bank registers its
+    own room flag from its count (`runs/back-timing-3.md`); the decode matches
+    the compare it replaced only while no count passes 32, which a simulation
+    assertion holds, not a proof. With those flags the crossbar and banks are
+    17,160 LUT4 out of context, so `flow/ooc/staging.sh` fails its size check
+    against the specification's 17,000 while it meets 125 MHz (143.64 MHz on
+    seed 1).
 13. **Cursor engine.** The readout ends at the highest group written since
     the last readout or scrub (`runs/prefix-readout.md`), so a dropped batch
     that wrote a high group makes the next readout long, up to 64 groups; no
@@ -258,7 +287,17 @@ Every missed target, failing test and unbuilt part, with its cause.
     bench does not drive the watermark from the builder's bound, and a
     planted fault that ignores `second_ready` passed it. The front bench's
     `rows_done` check failed in `table_queue_overlap` once with the in-word
-    length check removed; not traced.
+    length check removed; not traced. Since the grant comes in the cycle of
+    the request, `bases_before_grant` no longer has its bases before the
+    grant; two batches of other cases do (`table_queue_overlap` batch 4,
+    `tx_reset_two_waiting` batch 2), but neither wait lies on a measured path.
+    The latency probe (`make latency`, outside CI because it needs its own
+    build of about 6 minutes) checks that its parts add up to the monitor's
+    figure, which tests how events are assigned to batches, not the pin
+    timing; a planted fault that stamps reads under `job_sequence` passed it,
+    and it reads internal signal names that a retiming can rename. It was not
+    run on the full-length workloads, so `nullbyte_1_uniform` and
+    `bytes_32_uniform` are not split into parts.
 17. **Assertions without proofs.** The lane stores' read-during-write rules,
     the staging bank's byte-enable check-bit update (every byte of a half is
     zero when its batch starts and is written once), the registered flags of
