@@ -169,3 +169,46 @@ through a subtracting carry chain, 1.49 ns of routing and the multiplier
 (3.07 ns) in one cycle, and tx_sclk missed on the egress FIFO's fetch
 decision, which ran through five LUT levels into the block RAMs' enables
 with 1.90 ns of routing. Both were changed for run 47.
+
+## Runs 46 and 47, the third timing pass
+
+Run 46 is `make seeds` at `9f6a64b`, the tree of run 45 with the third
+front end pass (`runs/front-timing-3.md`: registered null-busy flag, chunker
+row counts and head flags, plan loaded whenever free) and the back half and
+receiver pass (`runs/back-timing-3.md`: batch control's head sequence and
+held-half release, the builder's pending groups, the crossbar's per-bank
+room flags, the trainer's run ends). Seed 1 was stopped after 2,050 s of
+routing, with 61,595 arcs left, to free the machine for run 49. Run 47 is
+`make seeds` at `bdf8581`, run 46's tree with two fixes for run 45's seed 4:
+the work gate's multiplier operand 4 - cost registered in the parser, and
+the egress FIFO's banks reading the fetch address in every cycle so that the
+fetch decision leaves the block RAM enables. Both ran beside each other and
+beside runs 48 and 49 at a load of 12 to 20.
+
+| Run, seed | core_clk | rx_sclk | tx_sclk | reg_clk | Late core_clk inputs | Worst input |
+|---|---|---|---|---|---|---|
+| 46, 2 | 93.06 | 149.77 | 158.73 | 125.63 | 1 | `credits.section_credit` M, 10.75 ns |
+| 46, 3 | 92.09 | 160.08 | 152.21 | 126.98 | 1 | `control.record_state` DI, 10.86 ns |
+| 46, 4 | 87.15 | 154.63 | 179.18 | 126.55 | 2 | `landed.present` CE, 11.48 ns |
+| 47, 1 | 88.51 | 154.44 | 164.18 | 121.74 | 5 | `front.null_busy` DI, 11.30 ns |
+| 47, 2 | 79.71 | 141.84 | 177.56 | 124.83 | 53 | `core` and `next_batch_held`, 12.55 ns |
+| 47, 3 | 76.92 | 146.91 | 157.36 | 123.85 | 55 | `parser.offsets_failed` DI, 13.00 ns |
+| 47, 4 | 88.39 | 140.57 | 163.13 | 125.00 | 8 | `parser.work_step` DI, 11.31 ns |
+
+No hold violation, and every crossing within its bound. Run 46 missed
+core_clk by 0.7 to 7% on each seed it finished, each time on a different
+path: the work gate's product, batch control's drop decision behind its
+reset register (5.85 ns of routing on two nets), and the watermark's read
+pointer into its present flags (3.56 ns on one net). Run 47 was worse on
+every seed, and rx_sclk missed on three of them in the receiver and its
+reset synchronizer, which the two fixes do not touch. The new `work_step`
+register is itself late on seed 4, because the cost's decode and the
+subtraction now lie before it. Seed 3's worst path is the known one of the
+front end: an input slot bit through a lane's command decode and its 33-bit
+offset carry chain into the parser's offset check, with 4.16 and 2.82 ns of
+routing.
+
+From run 42 to run 47 the same design families give core_clk from 76.92 to
+96.30 MHz on different seeds, and each fix of a late path moves the worst
+path elsewhere rather than lifting the spread. The remaining lever within
+the flow is margin for the placer and router, tried in run 49.
