@@ -66,6 +66,7 @@ module batch_parser
 
   output logic [12:0]         work_backlog,
   output logic [5:0]          work_cost,
+  output logic signed [7:0]   work_step,
   output logic [13:0]         work_section_words
 );
 
@@ -1256,6 +1257,7 @@ module batch_parser
   always_ff @(posedge clk) begin
     work_section_words <= walking ? section_words - word_index : 14'd0;
     work_cost <= cost_now;
+    work_step <= 8'sd4 - signed'({2'b00, cost_now});
   end
 
 `ifndef SYNTHESIS

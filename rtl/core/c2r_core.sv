@@ -32,6 +32,7 @@ module c2r_core
   // work gate for the ingress credit
   output logic [12:0]   work_backlog,
   output logic [5:0]    work_cost,
+  output logic signed [7:0] work_step,
   output logic [13:0]   work_section_words,
   output logic [15:0]   batch_words_left,
 
@@ -129,6 +130,7 @@ module c2r_core
     .crossbar_ready,
     .work_backlog       (front_backlog),
     .work_cost,
+    .work_step,
     .work_section_words,
     .prefix_bytes,
     .slices,

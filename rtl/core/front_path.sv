@@ -39,6 +39,7 @@ module front_path
 
   output logic [12:0]         work_backlog,
   output logic [5:0]          work_cost,
+  output logic signed [7:0]   work_step,
   output logic [13:0]         work_section_words,
 
   output logic [7:0]          prefix_bytes,
@@ -181,7 +182,7 @@ module front_path
     .stream_start, .stream_column, .stream_enable,
     .chunk_start, .chunk_tails, .chunk_width, .chunk_field_offset, .chunk_buffer_bytes,
     .chunk_word_valid, .chunk_word, .chunk_word_index, .chunk_word_room, .chunk_idle, .scatter_busy(|scatter_busy),
-    .work_backlog, .work_cost, .work_section_words);
+    .work_backlog, .work_cost, .work_step, .work_section_words);
 
   for (genvar i = 0; i < 4; i++) begin : lanes
     meta_lane lane (

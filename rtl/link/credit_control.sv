@@ -23,6 +23,7 @@ module credit_control
   // work behind the fifo
   input  logic [12:0]      work_backlog,
   input  logic [5:0]       work_cost,
+  input  logic signed [7:0] work_step,
   input  logic [13:0]      work_section_words,
   input  logic [15:0]      batch_words_left,
 
@@ -147,10 +148,9 @@ module credit_control
   logic [14:0]        backlog_quarters;
   logic [15:0]        batch_pairs, batch_pairs_before;
   logic signed [21:0] section_credit;
-  logic signed [7:0]  cost_step;
 
-  // the sign goes into the multiplier's operand, so no adder follows the product
-  assign cost_step = 8'sd4 - signed'({2'b00, work_cost});
+  // the parser registers 4 - cost beside the cost, so the product has a
+  // register on each operand and no adder on either side
 
   always_ff @(posedge clk) begin
     outstanding_pairs <= outstanding > WINDOW + 9'd1 ? 9'(UNIT_PAIRS * (INGRESS_WINDOW_UNITS + 1))
@@ -164,7 +164,7 @@ module credit_control
     // the parser registers its section's words and cost, so the batch's
     // words left are compared a cycle late to match
     batch_pairs_before <= batch_pairs;
-    section_credit    <= signed'({1'b0, work_section_words}) * cost_step;
+    section_credit    <= signed'({1'b0, work_section_words}) * work_step;
   end
 
   // The gate asks for Q + c(n) <= 94 cycles, in quarters. Inside the section
@@ -274,5 +274,11 @@ module credit_control
 
   always_ff @(posedge clk)
     words[2] <= {16'd0, 16'((present_work + 17'd3) >> 2)};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) assert (work_step == 8'sd4 - signed'({2'b00, work_cost}))
+      else $error("credit_control: work step apart from the work cost");
+`endif
 
 endmodule

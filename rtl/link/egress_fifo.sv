@@ -369,13 +369,14 @@ module egress_fifo
       if (head_free && !behind_empty) behind_read  <= behind_read + 4'd1;
     end
 
+  // the banks read the fetch address in every cycle, since only the read of
+  // a fetch cycle is taken into landing, so the fetch decision does not
+  // reach the block RAMs' enables
   always_ff @(posedge read_clk) begin
-    if (fetch) begin
-      fetched_odd <= fetch_pointer[0];
-      even_word   <= even_bank[fetch_pointer[9:1]];
-      odd_word    <= odd_bank[fetch_pointer[9:1]];
-    end
-    landing <= fetched_odd ? odd_word : even_word;
+    if (fetch) fetched_odd <= fetch_pointer[0];
+    even_word <= even_bank[fetch_pointer[9:1]];
+    odd_word  <= odd_bank[fetch_pointer[9:1]];
+    landing   <= fetched_odd ? odd_word : even_word;
     if (landed && !pass_by) behind[behind_write] <= landing;
     if (head_free && !behind_empty) head_word <= behind[behind_read];
     else if (pass_by)               head_word <= landing;

@@ -260,6 +260,7 @@ module c2r_top
   logic         ingress_enable, egress_enable, counter_clear;
   logic [12:0]  work_backlog;
   logic [5:0]   work_cost;
+  logic signed [7:0] work_step;
   logic [13:0]  work_section_words;
   logic [15:0]  batch_words_left;
 
@@ -296,6 +297,7 @@ module c2r_top
     .next_batch,
     .work_backlog,
     .work_cost,
+    .work_step,
     .work_section_words,
     .batch_words_left,
     .batch_event,
@@ -337,6 +339,7 @@ module c2r_top
     .ingress_enable,
     .work_backlog,
     .work_cost,
+    .work_step,
     .work_section_words,
     .batch_words_left,
     .egress_flushing,

@@ -26,6 +26,8 @@ module tb_credit;
   logic [1:0]       pair_units;
   logic [12:0]      work_backlog;
   logic [5:0]       work_cost;
+  logic signed [7:0] work_step;
+  assign work_step = 8'sd4 - signed'({2'b00, work_cost});
   logic [13:0]      work_section_words;
   logic [15:0]      batch_words_left;
   logic             egress_flushing, units_restart, egress_credit, host_trained;
@@ -49,7 +51,7 @@ module tb_credit;
     .clk, .rst, .rx_clk, .rx_rst,
     .far_update, .far_epoch, .far_grant, .far_sent, .far_received, .far_trained,
     .ingress_flushing, .pair_taken, .pair_taken_units, .ingress_enable,
-    .work_backlog, .work_cost, .work_section_words, .batch_words_left,
+    .work_backlog, .work_cost, .work_step, .work_section_words, .batch_words_left,
     .egress_flushing, .units_restart, .units_written, .egress_credit,
     .host_trained, .epoch, .grant, .words
   );

@@ -39,6 +39,7 @@ module tb_front;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [12:0]         work_backlog;
   logic [5:0]          work_cost;
+  logic signed [7:0]   work_step;
   logic [13:0]         work_section_words;
   logic                batch_committed;
   logic [7:0]          prefix_bytes;
@@ -57,7 +58,7 @@ module tb_front;
     .batch_start, .row_valid, .row_partition, .row_size, .row_last, .row_ready, .rows_done,
     .offset_valid, .offset, .bases_valid, .oversize, .base_write, .base_group, .base_words,
     .chunk, .crossbar_ready,
-    .work_backlog, .work_cost, .work_section_words,
+    .work_backlog, .work_cost, .work_step, .work_section_words,
     .batch_committed, .prefix_bytes, .slices, .lane_rows
   );
 
