@@ -360,14 +360,20 @@ module egress_builder
   end
 
   // Every held cycle costs the slices a crossbar cycle and a hold needs four
-  // before its first read, so holds are long and few. The batch's first hold
-  // starts at 4 readable words for the latency, later ones at 32 or at the
-  // block's end, and a hold ends at the limit it started with.
+  // before its first read, so holds are long and few. Holds start at 4
+  // readable words until the batch's first 8 words are issued, so that a
+  // slowly growing first block still fills the first frame, and later ones at
+  // 32 or at the block's end. A hold ends at the limit it started with.
   logic [13:0] hold_limit;
   logic        hold_start;
+  logic [3:0]  first_words;
+
+  always_ff @(posedge clk)
+    if (rst || abort || job_take) first_words <= '0;
+    else if (phase == PHASE_BLOCKS && first_words < 4'd8) first_words <= first_words + 4'(issue_count);
 
   assign hold_start = block_word < limit &&
-                      (block_word + (batch_first ? 14'd4 : 14'd32) <= limit || limit >= block_end);
+                      (block_word + (first_words < 4'd8 ? 14'd4 : 14'd32) <= limit || limit >= block_end);
 
   always_comb begin
     hold_next = 1'b0;
