@@ -76,9 +76,10 @@ def main():
             continue
         names[nets[0]] = clock
         entry = report["fmax"][nets[0]]
-        # nextpnr keeps periods in whole picoseconds, so 150 MHz reads 150.015
-        if abs(entry["constraint"] - target) > 0.001 * target:
-            failures.append(f"{clock}: constrained at {entry['constraint']:.2f} MHz, not {target}")
+        # nextpnr keeps periods in whole picoseconds, so 150 MHz reads 150.015;
+        # a constraint above the target is allowed, one below it is not
+        if entry["constraint"] < 0.999 * target:
+            failures.append(f"{clock}: constrained at {entry['constraint']:.2f} MHz, below {target}")
         verdict = "PASS" if entry["achieved"] >= target else "FAIL"
         if verdict == "FAIL":
             failures.append(f"{clock}: {entry['achieved']:.2f} MHz against {target}")
