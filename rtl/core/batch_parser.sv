@@ -1232,6 +1232,7 @@ module batch_parser
 
   // section cost, registered with the section's words
   logic [5:0]  cost_now;
+  logic signed [7:0] step_now;
   logic [2:0]  slices_per_row;
   logic [17:0] buffered;
 
@@ -1254,10 +1255,33 @@ module batch_parser
     endcase
   end
 
+  // the gate's step 4 - cost, formed per choice of the cost so that no
+  // subtraction follows the choice
+  function automatic logic signed [7:0] step_of(input logic [5:0] cost);
+    return 8'sd4 - signed'({2'b00, cost});
+  endfunction
+
+  always_comb begin
+    case (section)
+      SECTION_NARROW: begin
+        if (slices_per_row == 3'd0) step_now = 8'sd0;
+        else if (width == 7'd1) step_now = step_of(6'd16 * 6'(slices_per_row));
+        else step_now = step_of(6'd8 * 6'(slices_per_row));
+      end
+      SECTION_VAR: begin
+        if (buffered >= 18'({rows, 4'b0000})) step_now = -8'sd1;
+        else if (buffered >= 18'({rows, 2'b00})) step_now = -8'sd4;
+        else if (buffered >= 18'(rows)) step_now = -8'sd16;
+        else step_now = -8'sd32;
+      end
+      default: step_now = 8'sd0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     work_section_words <= walking ? section_words - word_index : 14'd0;
     work_cost <= cost_now;
-    work_step <= 8'sd4 - signed'({2'b00, cost_now});
+    work_step <= step_now;
   end
 
 `ifndef SYNTHESIS
