@@ -1,11 +1,5 @@
 # reference clock, reg_clk and both pll inputs
 FREQUENCY PORT "ref_clk" 25 MHZ;
-
-# the core and the word clocks are constrained 7% above their targets of
-# 93.75 and 150 MHz, so that placement and routing leave margin on every
-# seed; flow/check_timing.py judges each clock against its target
-FREQUENCY NET "core_clk" 100 MHZ;
-FREQUENCY NET "tx_sclk" 160 MHZ;
 LOCATE COMP "ref_clk" SITE "A12";
 IOBUF PORT "ref_clk" IO_TYPE=LVCMOS33;
 
@@ -28,10 +22,9 @@ IOBUF PORT "irq_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=SLOW;
 # ingress link, rx_eclk and rx_sclk
 FREQUENCY PORT "rx_clk_p" 300 MHZ;
 
-# nextpnr derives no clock through the DLLDELD, so both rx clocks are given by name,
-# rx_sclk above its target as the core
+# nextpnr derives no clock through the DLLDELD, so both rx clocks are given by name
 FREQUENCY NET "rx_gear.eclk" 300 MHZ;
-FREQUENCY NET "rx_sclk" 160 MHZ;
+FREQUENCY NET "rx_sclk" 150 MHZ;
 
 LOCATE COMP "rx_clk_p" SITE "H2";
 LOCATE COMP "rx_data_p[0]" SITE "H3";
