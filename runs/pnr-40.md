@@ -212,3 +212,48 @@ From run 42 to run 47 the same design families give core_clk from 76.92 to
 96.30 MHz on different seeds, and each fix of a late path moves the worst
 path elsewhere rather than lifting the spread. The remaining lever within
 the flow is margin for the placer and router, tried in run 49.
+
+## Run 48, the builder's first-frame hold rule, at `36eca2c`
+
+`make seeds` on run 47's tree with the egress builder's holds starting at 4
+readable words until the batch's first 8 words are issued (design review
+row 76). The machine ran at a load of 12 to 20.
+
+| Seed | core_clk | rx_sclk | tx_sclk | reg_clk | Late core_clk inputs | Worst inputs | nextpnr |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 90.45 | 151.65 | 158.65 | 128.32 | 19 | `control.record_state` DI 11.01, `control.drop_open` DI 10.99 ns | 2,076 s |
+| 2 | 89.29 | 150.58 | 154.70 | 117.54 | 11 | `parser.work_step` DI 11.20, `lanes[2].lane.emit_flags` DI 10.94 ns | 2,377 s |
+| 3 | 90.97 | 159.72 | 164.80 | 127.84 | 4 | `parser.work_step` DI 10.99 ns | 2,199 s |
+| 4 | 85.57 | 166.64 | 175.13 | 117.21 | 37 | `control.head_bypass` DI 11.69, `parser.work_step` DI 11.54 ns | 2,288 s |
+
+No hold violation, and every crossing within its bound. The spread closed
+(85.57 to 90.97 MHz), but every seed misses. The `work_step` register of
+run 47 is late on three seeds, so the step is now chosen with the cost in
+the same decode instead of subtracted after it (`e127f07`), and batch
+control's drop and record state paths behind its reset register remain.
+
+## Run 49, the clocks over-constrained by 7%, at `24b3208`
+
+`make seeds` on run 48's netlist with core_clk constrained at 100 MHz and
+rx_sclk and tx_sclk at 160 MHz in the LPF, and `flow/check_timing.py`
+judging each clock against its target. nextpnr kept the user constraints
+(its warning names the derived and the user figures the other way round).
+
+    Info: Max frequency for clock '$glbnet$core_clk': 67.26 MHz (FAIL at 100.00 MHz)   (run 49, seed 1, placed)
+    Info: Max frequency for clock '$glbnet$core_clk': 67.26 MHz (FAIL at 93.76 MHz)    (run 48, seed 1, placed)
+
+Every seed gave exactly the placement estimate and the routed figures of
+run 48, to the last digit on every clock. The static placer and router1
+weigh a path by its delay against the worst path of its clock, not against
+the constraint, so a tighter constraint on a clock that already misses
+changes nothing. The constraints went back to the targets (`a17b19e`).
+
+So three kinds of approach leave core_clk short: registered unit
+boundaries with a floorplan (runs 40 and 41), fixes of the late paths at
+their cause (runs 42 to 48), and margin for the tools (run 49). Across runs
+42 to 48 the best seed reached 96.30 MHz and the committed seed 95.31 MHz,
+but never two seeds with seed 1 at the same commit after run 42. The cause
+that stays is the front end's input pair, whose 128 bits reach the lanes'
+command decode, the chunked word and the parser's checks in one cycle
+(README known issue 3), with routing of 3 to 4 ns on each long net, and
+batch control's decisions behind its reset register.
