@@ -251,8 +251,9 @@ changes nothing. The constraints went back to the targets (`a17b19e`).
 So three kinds of approach leave core_clk short: registered unit
 boundaries with a floorplan (runs 40 and 41), fixes of the late paths at
 their cause (runs 42 to 48), and margin for the tools (run 49). Across runs
-42 to 48 the best seed reached 96.30 MHz and the committed seed 95.31 MHz,
-but never two seeds with seed 1 at the same commit after run 42. The cause
+42 to 48 the best seed reached 96.30 MHz (run 45, seed 3), and the
+committed seed and one other met every clock only in run 42, at `bacfa87`
+(95.31 and 95.48 MHz). The cause
 that stays is the front end's input pair, whose 128 bits reach the lanes'
 command decode, the chunked word and the parser's checks in one cycle
 (README known issue 3), with routing of 3 to 4 ns on each long net, and
