@@ -14,7 +14,8 @@ The test command, which CI runs through `.ci/run`, is
     make -j4 test
 
 It lints the whole design with Verilator, runs the reference model's pytest,
-checks the pin plan against the Trellis database and the LPF, runs the unit
+checks the pin plan against the Trellis database and the LPF, runs the SAT
+proofs of rewritten expressions in `formal/equiv`, runs the unit
 testbenches and the top-level testbench on the short cases, synthesizes the
 whole design with Yosys (`synth_ecp5 -nowidelut`), checks in the netlist
 that the 300 MHz edge clocks reach only edge clock and IOLOGIC cells, packs
@@ -33,10 +34,11 @@ for, not installed.
 | `make seeds` | place and route on four seeds side by side | no |
 | `make rate` | the rate and latency model's tables | no |
 | `make fullrate` | full-length rate runs of 120 workloads on the RTL in Verilator, with the rate model's figure beside each | no |
+| `make latency` | the first-block latency of nine top-level lines split into measured parts, each checked to add up to the testbench monitor's figure | no |
 | `make coverage` | line coverage of the RTL by the top-level testbench over the CI cases, at least 90% | no |
 | `make gate` | the top-level testbench on the synthesized netlist | no |
 | `make fourstate` | a four-state Icarus run of the synthesized netlist, no unknown control output after reset | no |
-| `make release` | every full-size check in turn, with a summary in `build/release/summary.md` | no |
+| `make release` | every full-size check, the single-core ones side by side, with a summary in `build/release/summary.md` | no |
 
 `build/` holds every generated file and is never committed. Stages that take
 long (synthesis) are redone when the content of their inputs changes, not
