@@ -65,56 +65,65 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME) | pass, within 20 min | passed in 7 min 3 s | yes | `.ci/run` at `8e2164c` |
-| reference model tests | pass | 174 passed | yes | `make test` at `8e2164c` |
-| link protocol model | no error, under 5 min | 3,440,393 states, 178 s | yes | `make model` on the readout branch, `runs/prefix-readout.md` |
-| cursor pipeline model | no error, under 5 min | 2,997,277 states, 128 s (readout length rule, drops, scrub and generations) | yes | `runs/prefix-readout.md`, `f28abdd` |
-| unit testbenches | pass | 14 benches, all pass, none listed | yes | `make test` at `8e2164c` |
-| top-level short cases | pass | 55 of 58 runs pass; `header_only_p256` (7,204 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,081 ns against the specification's 4.04 us) are listed misses | no | `make test` at `8e2164c` |
-| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `8e2164c` |
-| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `8e2164c` |
-| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` |
-| LUT estimate | 51,000 | 58,442 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,290 FF, 176 EBR | no | `make synth` at `a173cf5` |
-| device fit | whole design placed and routed on the LFE5U-85F | routed with router1 on four seeds, 65,296 of 83,640 LUT cells (78%), 29,290 FF, 176 of 208 EBR, 6 MULT18, bitstream packed (1,716,113 bytes on seed 1) | yes | `runs/pnr-40.md` run 42, `bacfa87` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz, no hold violation, every crossing within its bound | seed 1: core_clk 95.31, rx_sclk 162.95, tx_sclk 156.45 MHz; seed 2: 95.48, 163.45, 156.05 MHz; both with no hold violation, all 11 crossings within their bounds and the edge clocks passed by the netlist check; seed 3 misses core_clk (85.30) and rx_sclk (145.01), seed 4 core_clk (93.40) | yes at `bacfa87`; no at `8e2164c` (run 43: seeds 2 to 4 at 80.07 to 92.27 MHz, seed 1 not finished) | `runs/pnr-40.md` runs 42 and 43 |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 7 min 46 s | yes | `.ci/run` at `0c63231` |
+| release run (`make release` from a clean clone) | every check | ran in @RELEASE_TIME@; not met: seed 1 and one other seed, the front end out of context, the staging size check, the rate runs' listed misses, the flash image | no | `make release` at `54adee1`, `runs/release-1.0.md` |
+| reference model tests | pass | 180 passed | yes | `make test` at `54adee1` |
+| link protocol model | no error, under 5 min | 3,440,393 states, 81 s | yes | `make model` at `54adee1` |
+| cursor pipeline model | no error, under 5 min | 2,997,277 states, 41 s (readout length rule, drops, scrub and generations) | yes | `make model` at `54adee1` |
+| unit testbenches | pass | 14 benches, all pass, none listed | yes | `make test` at `54adee1` |
+| top-level short cases | pass | 56 of 61 runs pass; `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns), `late_first_block` (2,524 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,080 ns against the specification's 4.04 us) are listed misses | no | `make test` at `54adee1` |
+| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `54adee1` |
+| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `54adee1` |
+| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `54adee1` |
+| LUT estimate | 51,000 | 58,688 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,415 FF, 176 EBR | no | `make synth` at `54adee1` |
+| device fit | whole design placed and routed on the LFE5U-85F | routed with router1, 65,494 of 83,640 LUT cells (78%), 29,415 FF, 176 of 208 EBR, 6 MULT18, bitstreams packed (1,713,284 bytes on seed 2) | yes | `make release` at `54adee1` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | @SEEDS_FIGURE@ | no at `54adee1`; yes at `bacfa87` (run 42: seeds 1 and 2 at 95.31 and 95.48 MHz) | `runs/release-1.0.md`, `runs/pnr-40.md` runs 42 to 49 |
 | cursor engine out of context | 125 MHz | 146.50 and 144.03 MHz on seeds 1 and 2 | yes | `runs/prefix-readout.md`, `e48070c` |
-| crossbar and staging banks out of context | 125 MHz | 131.79 to 133.51 MHz on seeds 1 to 3 with the write queues | yes | `runs/write-queues.md`, `f02d03a` |
-| batch path front end out of context | 125 MHz | 103.59, 91.95, 104.04, 112.18, 106.24 and 103.51 MHz on seeds 1 to 6 | no | `runs/front-timing-2.md`, `e9c865b` |
-| batch control, watermark, status out of context | 125 MHz | 144.26 to 148.74, 157.98 to 167.64 and 170.94 to 172.38 MHz on seeds 1 to 3 | yes | `runs/boundaries-back.md`, `14c3a95` |
-| egress builder out of context | 125 MHz | 139.43, 138.52 and 140.53 MHz on seeds 1 to 3 (132.75 on seed 1 with the registered bound) | yes | `runs/boundaries-back.md`, `runs/watermark-fix.md` |
-| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 164.77, tx_sclk 176.58, core side 139.30 MHz | yes | `runs/timing-reset.md`, `12c62a6` |
-| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of at least four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s, the slowest `bytes_32_one` at 0.696 GB/s | no | `runs/fullrate.md`, `make fullrate` at `a173cf5` |
+| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 143.64 MHz on seed 1 with the per-bank room flags; 17,160 LUT4 | no (size) | `runs/back-timing-3.md`, `f8679e5` |
+| batch path front end out of context | 125 MHz | 106.86, 114.21 and 104.03 MHz on seeds 1 to 3 | no | `runs/front-timing-3.md`, `630edf1` |
+| batch control, watermark, status out of context | 125 MHz | 143.66 MHz for batch control on seed 1; 157.98 to 167.64 and 170.94 to 172.38 MHz for the watermark and status on seeds 1 to 3 | yes | `runs/back-timing-3.md`, `runs/boundaries-back.md` |
+| egress builder out of context | 125 MHz | 131.72 MHz on seed 1 | yes | `runs/back-timing-3.md`, `f8679e5` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 178.54, core side 136.44 MHz | yes | `runs/back-timing-3.md`, `f8679e5` |
+| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of at least four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s, the slowest `bytes_32_one` at 0.696 GB/s | no | `make fullrate` at `54adee1`, `runs/fullrate.md` |
 | 1.0 GB/s behind the assumed 1.3 us host (rate model) | every workload | 314 of 314 workloads miss at the 8-unit window (48 at 16 units, not taken) | no | `runs/ratemodel.md`, `runs/ingress-window.md` |
-| first block within 2 us | every batch | CI cases: `header_only_p256` 7,204 ns, every other within 1,590 ns (`malformed_each` 1,328 and 1,322 ns, `bases_before_grant` 1,322 ns); full-length runs: `nullbyte_1_uniform` 2,335 ns and `bytes_32_uniform` 2,023 ns | no | `make test` at `8e2164c`, `runs/fullrate.md`, `make fullrate` at `a173cf5` |
+| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,843 ns (`one_stream_p2`), `malformed_each` 1,328 and 1,322 ns; full-length runs: `nullbyte_1_uniform` 2,335 ns and `bytes_32_uniform` 2,023 ns; a sealed batch under the work gate is bounded at 1,844 ns, without the chunker's words | no | `make test` and `make fullrate` at `54adee1`, `runs/latency-budget.md` |
 | failure detection | within 10 us | 1,038 to 4,081 ns for a lost clock and each lane fault | yes | `runs/recovery.md` |
-| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases, 40 of 42 CI lines with the 2 listed misses of that commit | yes | `runs/release-checks.md`, `6c115c4` |
-| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on 44 control outputs in 1,174,020 samples | yes | `make fourstate` at `a173cf5`, `runs/release-checks.md` |
-| testbench line coverage | 90% | 97.5% of 4,175 Verilator line points over the CI cases | yes | `runs/release-checks.md`, `afe55e5` |
-| release run (`make release` from a clean checkout) | every check | not run | no | |
+| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `54adee1` |
+| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `54adee1` |
+| testbench line coverage | 90% | 97.8% of 4,631 Verilator line points over the CI cases | yes | `make coverage` at `54adee1` |
 | flash image with both images | packed | not built, the field upgrade is not built | no | |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **Whole-design timing.** `make seeds` at `bacfa87` (run 42,
-   `runs/pnr-40.md`) meets every clock, hold and crossing on the committed
-   seed 1 (core_clk 95.31 MHz) and on seed 2 (95.48 MHz), with 1.7% and 1.8%
-   of core_clk to spare. Seed 3 misses core_clk at 85.30 MHz (the crossbar's
-   room decision and the chunker's row stage) and rx_sclk at 145.01 MHz (the
-   trainer's lane states), and seed 4 misses core_clk at 93.40 MHz (two
-   parser enables). The margin is thin and seed-dependent, so a later change
-   can lose it, and it did: at `8e2164c` (run 43), whose RTL differs from
-   `bacfa87` only in the synchronizers' declared power-up values, seeds 2 to
-   4 miss core_clk at 80.08, 92.27 and 80.07 MHz (seed 4 also rx_sclk at
-   142.73 MHz), and seed 1 had not finished routing when the session ended.
-   The sign-off of the committed seed and one other is therefore not met at
-   the current commit. Between run 39 (67.61 to 77.60 MHz) and run 42 the
-   core's unit boundaries were registered, the cursor readout shortened, the
-   crossbar given write queues and the parser's checks rewritten; which
-   change gave most of the gain was not separated. nextpnr does not time
-   the 300 MHz edge clocks, so `flow/check_timing.py` passes them only on
-   the netlist check of `flow/check_edge_clocks.py`.
+1. **Whole-design timing.** core_clk is a listed miss. At the release
+   commit `54adee1` (`make release`, `runs/release-1.0.md`) seed 2 meets
+   every clock with no hold violation and every crossing within its bound
+   (core_clk 95.99 MHz), but @SEED1_TEXT@, seed 3 misses core_clk at
+   92.76 MHz (batch control's record and half states) and seed 4 misses
+   core_clk at 81.47 MHz (the parser's offset check behind the input pair)
+   and tx_sclk at 144.20 MHz (the egress FIFO's landing register). The
+   sign-off of seed 1 and one other was met once, at `bacfa87` (run 42,
+   seeds 1 and 2 at 95.31 and 95.48 MHz). Three kinds of approach were made
+   (`runs/pnr-40.md`): registered unit boundaries with unit regions (runs 40
+   and 41), fixes of each late path at its cause (runs 42 to 48, with the
+   third front end and back half passes of `runs/front-timing-3.md` and
+   `runs/back-timing-3.md`), and a 7% over-constraint of every clock
+   (run 49), which left every placement and routed figure exactly as
+   before, because the placer and router1 weigh a path against the worst
+   path of its clock. From run 42 on, the seeds spread from 76.92 to
+   96.30 MHz, and each fix moved the worst path to another unit rather than
+   lifting the spread. The cause that stays is the front end's input pair,
+   whose 128 bits reach the lanes' command decode and offset carry chain,
+   the chunked word and the parser's checks in one cycle with 3 to 4 ns of
+   routing on each long net (item 3), and batch control's decisions behind
+   its reset register. Registering the pair would cost a first-block cycle,
+   which the latency margins of 400 ns and more now allow; it is the next
+   step. nextpnr does not time the 300 MHz edge clocks, so
+   `flow/check_timing.py` passes them only on the netlist check of
+   `flow/check_edge_clocks.py`. `flow/pnr.sh` stops a router that runs past
+   90 minutes and fails that seed.
 2. **Floorplan.** The static placer legalizes every unit region alone but not
    all together (strict legalization did not finish with the cursor region
    beside the front, scatter and ingress regions), and with a region made of
@@ -145,14 +154,14 @@ Every missed target, failing test and unbuilt part, with its cause.
    design is flattened. With lane 3 left out of the registered null-busy OR,
    the front bench passes and the assertion stays silent, because the lanes'
    busy flags move together in every bench case.
-4. **Size.** 58,442 LUT4 by unit against the estimate of 51,000 at `a173cf5` (50,684 at `29efba6`). The crossbar and banks are 20,549 against 17,000, the front path 20,422 against 18,000, and batch control with the egress builder and watermark 4,400 against 2,000. Packed, the design fills 78% of the LUT cells, which leaves about 18,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
+4. **Size.** 58,688 LUT4 by unit against the estimate of 51,000 at `54adee1` (58,442 at `a173cf5`, 50,684 at `29efba6`). The crossbar and banks are 20,549 against 17,000, the front path 20,422 against 18,000, and batch control with the egress builder and watermark 4,400 against 2,000. Packed, the design fills 78% of the LUT cells, which leaves about 18,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
    (`runs/write-queues.md`), the base tables moved from the cursor engine to
    the scatter lanes, and the back half's boundary registers added about 400.
    `flow/unit_sizes.py` charges a cell to the unit whose net it drives, so
    cells move between units when only names change. The design takes 176 of
    208 EBR against the estimate of 134, because each staging bank keeps its
    check bits in block RAMs of its own, and the cursor engine takes 16.
-5. **Full-length rate.** `make fullrate` at `a173cf5` (`runs/fullrate.md`) passes with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
+5. **Full-length rate.** `make fullrate` at `54adee1`, in the release run, gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
    chunker two to three cycles a word (`mixed_24`, `string_8`, `string_16`);
    a prefix-only batch keeps the parser in FINISH until its slices are
    written, so the next batch cannot overlap them, and the followed egress
@@ -222,14 +231,19 @@ Every missed target, failing test and unbuilt part, with its cause.
    with lane 4's marker never within three words; not traced. If the failure
    spoils a frame of the batch in progress, that batch is dropped with
    reason 1 (frame) before the detection, not reason 7.
-10. **Four-state run.** The 200 us run passes at `a173cf5` after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
+10. **Four-state run.** The 200 us run passes at `54adee1` (and at `a173cf5`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
     decode the card's lanes, so the egress never leaves training; LUT RAM
     starts unknown. Icarus 13 cannot compile the top-level testbench, so the
     run has a bench of its own. The gate-level run uses no SDF, and the
     block RAM model follows Yosys's layout of the 36-bit read, which the
     project has not settled against nextpnr's (the cursor store takes the low
     half of a word from the A output, as Yosys maps it, while nextpnr's
-    lowering of PDPW16KD puts it on the B output).
+    lowering of PDPW16KD puts it on the B output). The gate-level build
+    compiles every part of the model without optimization (320 s), because
+    one group of its evaluation code ran for more than an hour at -Os, so
+    its cases take 145 to 181 s each. The testbench leaves out its staging
+    upsets and the monitor's lane flag in that build (`GATE_LEVEL`), since
+    the flat netlist has neither.
 11. **Receiver clocking.** nextpnr-ecp5 0.11.1 has no DLLDELD cell and cannot
     route a DELAYF into ECLKSYNCB, so the forwarded clock drives ECLKSYNCB
     directly and each lane's eye search absorbs the half-bit offset. nextpnr
@@ -335,10 +349,10 @@ Every missed target, failing test and unbuilt part, with its cause.
     testbench's SPI task, and the gate-level DP16KD model repeats the port
     mapping of the cursor engine's block RAM. The fullrate probe hard-codes
     the parser's state codes.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 3 s in a clean clone with an empty HOME at `8e2164c`, beside four place and route runs, against the 20-minute aim (8 min 59 s at `6b7260e` under load). Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 46 s in a clean clone with an empty HOME and an empty environment at `0c63231`, beside the release run, against the 20-minute aim (8 min 59 s at `6b7260e` under load). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
     operator of `scripts/mutants.py` changes a clock.
-23. **Not built.** The release run from a clean checkout, the flash image
-    with both images, and the key-hashing field upgrade.
+23. **Not built.** The flash image with both images and the key-hashing
+    field upgrade.
