@@ -705,7 +705,8 @@ order, and closes them as the host does:
    * - drop or abort notice of an open batch
      - drop or abort with its reason, and its blocks are discarded
    * - drop or abort notice of a closed batch
-     - none (a repeat)
+     - none (a repeat), and the batch must lie one or two behind the oldest
+       open batch, or behind the next batch to send when none is open
    * - good card header that names a batch 1 or 2 ahead of an open one
      - lost, for each open batch below the named one
    * - first header of a new card epoch
@@ -844,6 +845,17 @@ domain.
        host receiver has trained
      - write and read of SCRATCH
      - waits until its receiver has trained again, then sends the batch
+   * - ``tx_reset_unconfirmed 0``
+     - after the batch's last word, tx reset placed by the testbench in the
+       time step in which the host takes the batch's end notice, held for
+       10.72 us (see Notice confirmations)
+     - write and read of SCRATCH
+     - waits until its receiver has trained again and the abort of the
+       batch has arrived, then sends the rest
+   * - ``confirm_stall 0``
+     - every notice confirmation is held back by ``+confirm_delay_ns``
+     - none
+     - keeps to two open batches from then on
 
 The testbench measures the time from a link fault to the rise of the rx
 domain's reset. The fault starts at the last forwarded clock edge, or at
@@ -889,8 +901,8 @@ reset is on the lanes in that cycle by construction (training runs on, and
 the host reacts to the first grant), and what is checked is that it is
 taken, by the link training in one scan and by the batch ending.
 
-``reg_reset``, ``lose_frame``, ``lose_notice``, ``staging_double`` and the
-lane, egress and ``tx_reset_`` kinds are fault kinds of this testbench in
+``reg_reset``, ``lose_frame``, ``lose_notice``, ``staging_double``,
+``confirm_stall`` and the lane, egress and ``tx_reset_`` kinds are fault kinds of this testbench in
 addition to those of the case format. The fault cases are written by
 ``tests/top/make_fault_cases.py`` with the reference model's batches, and
 their outcomes by ``case_outcomes`` in ``model/c2r_model/faults.py``, which
@@ -898,7 +910,9 @@ follows the reset rules of the specification and "Link protocol". A
 ``tx_reset`` aborts the batch that drains before its own, and a
 ``tx_reset_notices`` aborts its batch and the next, whose end notices are
 both unconfirmed in the egress FIFO at the reset, and a ``tx_reset_blocks``
-aborts its own batch alone.
+aborts its own batch alone. A ``tx_reset_unconfirmed`` and a
+``confirm_stall`` change no outcome, because the host has accepted the batch
+before its abort arrives.
 
 .. list-table::
    :header-rows: 1
@@ -961,6 +975,14 @@ aborts its own batch alone.
      - word 7,400 of a single block of 7,600 words upset after the egress
        has begun on the batch
      - 0 end with that word as read and bit 0 of the bitmap set, 1 end
+   * - ``tx_reset_unconfirmed_notice``
+     - tx reset placed by the testbench when the host takes the end notice
+       of batch 1 and its confirmation has not reached the core
+     - all end, and one abort of batch 1 with reason 9, ignored as a repeat
+   * - ``notice_confirm_stall``
+     - every confirmation held 4 us (``+confirm_delay_ns=4000``), two batches
+       that end, two of the key-hash format and two that end
+     - 0 end, 1 end, 2 drop 2, 3 drop 2, 4 end, 5 end
 
 Note that a lane fault that spoils a frame of the batch in progress drops
 the batch with reason 1 at that frame's check, before the failure is
@@ -1019,6 +1041,9 @@ failure.
    * - ``+egress_wander_ps=X``
      - 0
      - amplitude of the egress lane wander, in ps, at most 333
+   * - ``+confirm_delay_ns=X``
+     - 0
+     - time each notice confirmation is held in its crossing, in ns
    * - ``+trace``, ``+progress``
      -
      - print every frame, or a line every 10 us
@@ -1169,13 +1194,56 @@ given in ``runs/byte-column.md``.
 The oversize cases (``oversize_65537``, ``oversize_81920`` and
 ``two_partitions_40k``) measure no latency, since their batches are dropped.
 The first-block latency of every line is given in the run record of the
-followed egress. Of the counterexamples of "Link protocol" that need a lost
-egress frame or a tx reset at a chosen notice, ``lost_end_notice``,
-``tx_reset_two_batches`` (as ``tx_reset_two_notices``) and
-``lost_frame_credit`` are top-level cases. ``tx_reset_unconfirmed_notice``,
-whose notice reaches the host before its confirmation reaches the core, and
-``notice_confirm_stall`` are not, because the window between the two is a
-few core cycles and a CONTROL write cannot be placed in it.
+followed egress. The counterexamples of "Link protocol" that need a lost
+egress frame or a tx reset at a chosen notice are top-level cases:
+``lost_end_notice``, ``tx_reset_two_batches`` (as ``tx_reset_two_notices``),
+``lost_frame_credit``, ``tx_reset_unconfirmed_notice`` and
+``notice_confirm_stall``.
+
+Notice confirmations
+~~~~~~~~~~~~~~~~~~~~
+
+In every run of the RTL the testbench counts, in each core_clk cycle, the
+records of batch control between its head and issue pointers, which are the
+notices written into the egress FIFO and not yet confirmed, and the cycles
+in which the count is two and batch control offers the builder a further
+job. The largest count is printed with the most batches the host held open.
+"Link protocol" (section "Notices") allows two, and the bound is checked in
+``notice_confirm_stall``, whose host keeps to two open batches. The host of
+the other cases sends batches whenever it holds credit, and in
+``malformed_each`` (both seeds) and ``table_queue_overlap`` three notices are
+unconfirmed at once without any confirmation held back. The gate-level
+build has no such names, so a case that needs them fails there.
+
+``tx_reset_unconfirmed_notice`` needs a tx reset after the host has taken
+the end notice of batch 1 and before its confirmation reaches batch
+control. In the RTL the host takes the notice about 26 ns after
+``link_tx`` raises ``notice_sent``, and the confirmation takes a few core
+cycles more to cross, which is too short a window for a CONTROL write. The
+reset is therefore placed by the testbench and not by the register: in the
+time step in which the host takes the notice, it forces ``tx_soft_reset`` in
+``c2r_top`` high for 10.72 us, as long as a CONTROL write holds it (the
+400 ns of spi_cs_n high and the releasing transfer). The reset generator
+and the notice crossing take the reset asynchronously, so both sides of the
+crossing are in reset in the same time step. The case fails unless, at that
+step, ``link_tx`` has sent the notice and no confirmation of the batch has
+reached the core, ``tx_rst`` and the crossing's reset are high one
+picosecond later, no confirmation of the batch arrives during the reset,
+and exactly one abort of the batch reaches the host afterwards. The card
+counts such a batch as aborted, because its record pops with the abort, so
+the closing counter reads expect one ended batch less and one aborted batch
+more for each end that was repeated as an abort.
+
+``notice_confirm_stall`` holds every confirmation in its crossing for
+``+confirm_delay_ns``: at each toggle of the crossing's request the core
+side's synchronized request is forced to its old value until the delay has
+passed or the crossing is reset. The transmitter sends no notice while the
+crossing is busy, so notices are written faster than they are confirmed.
+From the case's ``confirm_stall`` line on, the host keeps to two open
+batches, as "Link protocol" requires, and each hold counts as a fault
+interval for the latency monitor, since a held half waits for its
+confirmation. The case fails when no confirmation was held or no job was
+offered while two notices were unconfirmed.
 
 Line coverage
 ~~~~~~~~~~~~~

@@ -14,8 +14,9 @@ UPSET_MASK = 0x0000_1000_0000_0080
 FRAME_FAULTS = ("crc", "lose_frame", "lane_spoil")
 LINK_FAULTS = ("rx_reset", "clock_stop", "lane_stuck0", "lane_stuck1", "lane_invert")
 
-# no effect on the outcomes
-QUIET_FAULTS = ("reg_reset", "egress_hold", "tx_reset_waiting")
+# no effect on the outcomes; a tx_reset_unconfirmed falls after the host has
+# accepted its batch, so the abort that follows is a repeat
+QUIET_FAULTS = ("reg_reset", "egress_hold", "tx_reset_waiting", "tx_reset_unconfirmed", "confirm_stall")
 
 
 def dropped(sequence, reason):

@@ -7,9 +7,10 @@ import sys
 root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(root, "model"))
 
+from c2r_model import formats as f
 from c2r_model.cases import item_from_batch, write_case
 from c2r_model.faults import case_outcomes
-from c2r_model.workloads import I8, I32, WORKLOADS, cols, make_batch, width_batch
+from c2r_model.workloads import I8, I16, I32, WORKLOADS, cols, make_batch, width_batch
 
 GENERATOR = "tests/top/make_fault_cases.py"
 
@@ -107,6 +108,30 @@ def tx_reset_followed():
     return [followed, small(1)]
 
 
+def tx_reset_unconfirmed_notice():
+    # the testbench resets the tx domain once the host has taken batch 1's
+    # end notice and before its confirmation reaches the core, so an abort
+    # for batch 1 follows and the host must take it as a repeat
+    return [small(0), faulted(1, [("tx_reset_unconfirmed", 0)]), small(2), small(3, 64)]
+
+
+def other_format(sequence):
+    # a batch of the key-hash format, which the parser drops at its header
+    # before it asks for a half
+    rng = random.Random(660 + sequence)
+    made = make_batch(sequence, cols(I32, I16), [], [rng.randrange(4) for _ in range(16)], 4, rng,
+                      fmt=f.FORMAT_KEY_HASH, key_widths=(8,))
+    return item_from_batch(made)
+
+
+def notice_confirm_stall():
+    # with the confirmations held back (+confirm_delay_ns), both halves wait
+    # with their end notices unconfirmed while the two drops behind them ask
+    # for a third notice
+    return [faulted(0, [("confirm_stall", 0)], 32, 24, "p4"), small(1), other_format(2), other_format(3),
+            small(4, 64, 40, "p8"), small(5)]
+
+
 def staging_double_late():
     # one block of 7,600 words; word 7,400 is upset after the egress has
     # begun on the batch
@@ -152,6 +177,8 @@ CASES = {
     "tx_reset_two_waiting": tx_reset_two_waiting,
     "tx_reset_followed": tx_reset_followed,
     "staging_double_late": staging_double_late,
+    "tx_reset_unconfirmed_notice": tx_reset_unconfirmed_notice,
+    "notice_confirm_stall": notice_confirm_stall,
     "rx_reset_in_tails": rx_reset_in_tails,
     "core_reset_in_tails": core_reset_in_tails,
 }

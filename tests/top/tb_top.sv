@@ -162,7 +162,8 @@ module tb_top;
       if (first == "fault" && fields == 3 && current == null
           && second inside {"crc", "rx_reset", "tx_reset", "core_reset", "reg_reset", "clock_stop",
                              "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil", "lose_frame", "lose_notice",
-                             "staging_double", "tx_reset_notices", "tx_reset_blocks", "egress_hold", "tx_reset_waiting"}
+                             "staging_double", "tx_reset_notices", "tx_reset_blocks", "egress_hold", "tx_reset_waiting",
+                             "tx_reset_unconfirmed", "confirm_stall"}
           && $sscanf(third, "%d", argument) == 1) begin
         pending_kind.push_back(second);
         pending_arg.push_back(argument);
@@ -393,6 +394,23 @@ module tb_top;
   int          upset_word = 0;
   int          upsets = 0;
 
+  // notice confirmations and repeats
+  int          unconfirmed_target = -1;
+  bit          unconfirmed_accepted = 0;
+  bit          unconfirmed_done = 0;
+  bit          tx_reset_forced = 0;
+  int          late_confirms = 0;
+  real         confirm_delay_ns = 0.0;
+  int          confirm_holds = 0;
+  bit          stall_armed = 0;
+  int          unconfirmed_most = 0;
+  int          notice_due_cycles = 0;
+  int          repeat_notices = 0;
+  int          open_most = 0;
+  int          repeat_aborts [int];
+  real         notice_out_ps [int];
+  real         notice_confirmed_ps [int];
+
   // host link state
 
   bit        card_seen = 0;
@@ -508,6 +526,7 @@ module tb_top;
     held_words.delete(number);
     held_units.delete(number);
     closed[number] = 1;
+    if (number == unconfirmed_target && kind == "end") unconfirmed_accepted = 1;
     foreach (in_flight[i])
       if (in_flight[i] == number) begin
         in_flight.delete(i);
@@ -523,6 +542,7 @@ module tb_top;
     foreach (lost[i]) close_batch(lost[i], "drop", int'(REASON_RESET), 0, '0);
     next_link = 0;
     oldest_unsent = '0;
+    repeat_aborts.delete();
     closed.delete();
     held_words.delete();
     held_units.delete();
@@ -626,6 +646,7 @@ module tb_top;
       end else if (notice_kind == int'(NOTICE_DROP) || notice_kind == int'(NOTICE_ABORT)) begin
         check(length == 1, $sformatf("drop or abort notice of %0d words", length));
         // repeats and aborts of batches already closed are ignored, as the host does
+        if (closed.exists(notice_number)) repeat_notice(notice_number, notice_kind, int'(notice[15:8]));
         if (!closed.exists(notice_number)) begin
           if (!(notice_number inside {in_flight}))
             check(0, $sformatf("notice for batch %0d, which was never sent", notice_number));
@@ -1007,6 +1028,8 @@ module tb_top;
       lane_fault(kind);
     end else if (kind == "tx_reset_waiting") begin
       reset_waiting_batches();
+    end else if (kind == "tx_reset_unconfirmed") begin
+      reset_unconfirmed(link_of[number]);
     end else begin
       fault_done = 0;
       fault_request = kind.substr(0, kind.len() - 7);
@@ -1037,6 +1060,8 @@ module tb_top;
     string       cut_kind;
     int          cut_argument;
 
+    // with confirmations held back the host keeps to its two open batches
+    while (stall_armed && in_flight.size() >= 2) idle_step();
     epoch_at_start = epochs_seen;
     number = next_link;
     next_link = (next_link + 1) % 65536;
@@ -1052,8 +1077,13 @@ module tb_top;
     cut_kind = "";
     foreach (batch.fault_kind[i]) begin
       if (batch.fault_kind[i] == "crc") crc_frame = batch.fault_arg[i];
-      else if (batch.fault_kind[i] inside {"lose_frame", "lose_notice", "staging_double", "tx_reset_notices", "tx_reset_blocks"})
+      else if (batch.fault_kind[i] inside {"lose_frame", "lose_notice", "staging_double", "tx_reset_notices", "tx_reset_blocks",
+                                           "confirm_stall"})
         background_fault(batch.fault_kind[i], batch.fault_arg[i], number);
+      else if (batch.fault_kind[i] == "tx_reset_unconfirmed") begin
+        cut = link.size();
+        cut_kind = batch.fault_kind[i];
+      end
       else if (batch.fault_kind[i] == "clock_stop") begin
         cut = (link.size() / 4) * 2;
         cut_kind = "clock_stop";
@@ -1091,6 +1121,7 @@ module tb_top;
       corrupt_header = number == lost_frame_batch && frame == lost_frame_index;
       if (corrupt_header) $display("%0t: host spoils the header of frame %0d of batch %0d", $time, frame, number);
       if (position == 0) in_flight.push_back(number);
+      if (in_flight.size() > open_most) open_most = in_flight.size();
       // a batch the card has already closed is not sent further
       if (closed.exists(number) || epochs_seen != epoch_at_start) break;
       send_frame(int'(FRAME_DATA), payload, 16'(number), position == 0, position + length == link.size(), flip);
@@ -1154,6 +1185,13 @@ module tb_top;
       else if (received[i].kind == "abort") aborted++;
       else if (received[i].reason < 10) dropped[received[i].reason]++;
     end
+    // a batch repeated as an abort after the host took its end notice is
+    // counted by the card as aborted, since its record pops with the abort
+    for (int i = since; i < received.size(); i++)
+      if (received[i].kind == "end" && repeat_aborts.exists(received[i].number)) begin
+        ended--;
+        aborted++;
+      end
     spi_read(16'h0100, value, "batches ended");
     check(value == 32'(ended), $sformatf("ended-batch counter %0d, expected %0d", value, ended));
     spi_read(16'h0138, value, "batches aborted");
@@ -1170,6 +1208,7 @@ module tb_top;
     string verdict;
     latency_report();
     check(received.size() == expected.size(), $sformatf("%0d records received, expected %0d", received.size(), expected.size()));
+    notice_report();
     if (checks == 0) fatal_miss("nothing was checked");
     $display("latency: %0d batches measured, worst %.0f ns, %0d exempt around faults", latency_measured, latency_worst, latency_exempt);
     $display("checks %0d, misses %0d, bad egress frames %0d, stray words %0d, new epochs %0d", checks, misses, bad_frames, junk_words, epochs_seen);
@@ -1279,6 +1318,7 @@ module tb_top;
         lost_frame_index = argument;
       end
       "lose_notice": notice_to_lose[number] = 1;
+      "confirm_stall": stall_armed = 1;
       "staging_double": fork
         begin
           int at_number = number;
@@ -1360,6 +1400,134 @@ module tb_top;
     bad_frames_allowed = 0;
     fault_end[$] = $realtime;
   endtask
+
+  // notice confirmations, from link_tx's notice_sent to batch control
+
+  // a CONTROL write holds a domain in reset for the 400 ns of spi_cs_n high
+  // and the whole releasing transfer
+  localparam real TX_RESET_NS = 400.0 + 64.0 * 160.0 + 80.0;
+
+  initial void'($value$plusargs("confirm_delay_ns=%f", confirm_delay_ns));
+
+  // a notice for a closed batch must lie one or two behind the oldest open one
+  function automatic void repeat_notice(input int number, input int kind, input int reason);
+    int oldest, behind;
+    oldest = in_flight.size() > 0 ? in_flight[0] : next_link;
+    behind = (oldest - number + 65536) % 65536;
+    repeat_notices++;
+    if (kind == int'(NOTICE_ABORT)) repeat_aborts[number] = repeat_aborts.exists(number) ? repeat_aborts[number] + 1 : 1;
+    $display("%0t: %s notice (reason %0d) for closed batch %0d, %0d behind the oldest open batch %0d, ignored",
+             $time, kind == int'(NOTICE_ABORT) ? "abort" : kind == int'(NOTICE_DROP) ? "drop" : "end", reason, number, behind, oldest);
+    check(behind inside {[1:2]}, $sformatf("notice for closed batch %0d, %0d behind the oldest open batch %0d", number, behind, oldest));
+  endfunction
+
+`ifndef GATE_LEVEL
+  always @(posedge dut.tx_sclk)
+    if (dut.notice_sent) notice_out_ps[int'(dut.notice_sequence)] = $realtime;
+
+  always @(posedge dut.core_clk)
+    if (dut.notice_sent_core) begin
+      notice_confirmed_ps[int'(dut.notice_sequence_core)] = $realtime;
+      if (tx_reset_forced && int'(dut.notice_sequence_core) == unconfirmed_target) late_confirms++;
+    end
+
+  // records between head and issue have their last notice in the egress FIFO
+  always @(posedge dut.core_clk)
+    if (!dut.core_rst) begin
+      int unconfirmed;
+      unconfirmed = int'(4'(dut.core.control.issue - dut.core.control.head));
+      if (unconfirmed > unconfirmed_most) unconfirmed_most = unconfirmed;
+      if (unconfirmed >= 2 && dut.core.control.job_valid) notice_due_cycles++;
+    end
+
+  // +confirm_delay_ns holds the request of the notice crossing at its old
+  // value on the core side, as a slower synchronizer would. The hold ends
+  // early when the crossing is reset, since a forced request would then
+  // deliver a confirmation that the reset has cleared.
+  always @(dut.notice_crossing.request)
+    if (confirm_delay_ns > 0.0 && !dut.notice_crossing.source_rst) begin
+      real held_from;
+      int  interval;
+      held_from = $realtime;
+      interval = -1;
+      if (stall_armed) begin
+        fault_start.push_back(held_from);
+        fault_end.push_back(1.0e30);
+        interval = fault_start.size() - 1;
+      end
+      if (dut.notice_crossing.request) force dut.notice_crossing.request_sync = 1'b0;
+      else force dut.notice_crossing.request_sync = 1'b1;
+      while ($realtime - held_from < confirm_delay_ns * 1000.0 && !dut.notice_crossing.destination_rst) #1000;
+      release dut.notice_crossing.request_sync;
+      if (interval >= 0) fault_end[interval] = $realtime;
+      confirm_holds++;
+    end
+
+  // The tx reset is placed by the testbench, by a force on the CONTROL bit,
+  // in the time step in which the host takes the end notice. A CONTROL write
+  // cannot land there, because the confirmation reaches batch control a few
+  // core cycles after the notice reaches the host.
+  initial begin
+    int  number;
+    bit  sent, confirmed;
+    wait (unconfirmed_target >= 0 && unconfirmed_accepted);
+    number = unconfirmed_target;
+    sent = notice_out_ps.exists(number);
+    confirmed = sent && notice_confirmed_ps.exists(number) && notice_confirmed_ps[number] >= notice_out_ps[number]
+                || dut.notice_sent_core && int'(dut.notice_sequence_core) == number;
+    $display("%0t: end notice of batch %0d taken by the host %.0f ns after link_tx sent it, confirmation %s",
+             $time, number, sent ? ($realtime - notice_out_ps[number]) / 1000.0 : -1.0,
+             confirmed ? $sformatf("at the core %.0f ns earlier", ($realtime - notice_confirmed_ps[number]) / 1000.0)
+                       : "not yet at the core");
+    check(sent && !confirmed, $sformatf("tx reset missed its window: end notice of batch %0d %s", number,
+                                        sent ? "already confirmed at the core" : "never sent by link_tx"));
+    force dut.tx_soft_reset = 1'b1;
+    tx_reset_forced = 1;
+    #1;
+    check(dut.tx_rst && dut.notice_crossing.destination_rst,
+          "tx reset forced, but tx_rst or the crossing's reset did not follow in the same time step");
+    #(TX_RESET_NS * 1000.0);
+    watch_release("tx");
+    release dut.tx_soft_reset;
+    wait (released);
+    tx_reset_forced = 0;
+    first_cycle_access("tx");
+    unconfirmed_done = 1;
+  end
+`endif
+
+  // the host waits for the reset and its retraining, then for the repeat
+  task automatic reset_unconfirmed(input int number);
+`ifdef GATE_LEVEL
+    fatal_miss($sformatf("tx_reset_unconfirmed of batch %0d forces design signals, which the netlist does not have", number));
+`else
+    real started;
+    unconfirmed_target = number;
+    while (!unconfirmed_done) idle_step();
+    while (!host_trained) idle_step();
+    $display("%0t: egress retrained after the tx reset at the end notice of batch %0d", $time, number);
+    started = $realtime;
+    while (!repeat_aborts.exists(number) && $realtime - started < 50.0e6) idle_step();
+    check(late_confirms == 0, $sformatf("%0d confirmations of batch %0d reached the core during the tx reset", late_confirms, number));
+    check(repeat_aborts.exists(number) && repeat_aborts[number] == 1,
+          $sformatf("%0d abort notices of batch %0d after the tx reset, expected 1", repeat_aborts.exists(number) ? repeat_aborts[number] : 0, number));
+`endif
+  endtask
+
+  function automatic void notice_report();
+`ifndef GATE_LEVEL
+    $display("notices: at most %0d unconfirmed, %0d cycles with a job due at two, %0d confirmations held, %0d repeats ignored, at most %0d batches open at the host",
+             unconfirmed_most, notice_due_cycles, confirm_holds, repeat_notices, open_most);
+    // only a host that keeps to two open batches is owed the bound
+    if (stall_armed) begin
+      check(unconfirmed_most <= 2, $sformatf("%0d notices unconfirmed at once, at most 2 allowed", unconfirmed_most));
+      check(confirm_holds > 0, "confirm_stall without a confirmation held (+confirm_delay_ns)");
+      check(notice_due_cycles > 0, "no notice job was due while two notices were unconfirmed");
+    end
+`else
+    if (stall_armed) fatal_miss("confirm_stall holds the notice crossing, which the netlist does not have");
+`endif
+  endfunction
 
   // two bits of one staging word, after the egress has begun on the batch
   // and before it reads the word
