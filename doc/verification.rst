@@ -1217,10 +1217,12 @@ build has no such names, so a case that needs them fails there.
 
 ``tx_reset_unconfirmed_notice`` needs a tx reset after the host has taken
 the end notice of batch 1 and before its confirmation reaches batch
-control. In the RTL the host takes the notice about 26 ns after
-``link_tx`` raises ``notice_sent``, and the confirmation takes a few core
-cycles more to cross, which is too short a window for a CONTROL write. The
-reset is therefore placed by the testbench and not by the register: in the
+control. The host takes the notice 26 ns after ``link_tx`` raises
+``notice_sent``, and the confirmation reaches the core less than 13 ns
+later: with the host's lanes delayed by up to 10 bits
+(``+egress_skew_ps=15000``) the host takes the notice at 39 ns and the
+confirmation is already there. A CONTROL write cannot be placed in so short
+a window, so the reset is placed by the testbench and not by the register: in the
 time step in which the host takes the notice, it forces ``tx_soft_reset`` in
 ``c2r_top`` high for 10.72 us, as long as a CONTROL write holds it (the
 400 ns of spi_cs_n high and the releasing transfer). The reset generator
@@ -1244,6 +1246,31 @@ batches, as "Link protocol" requires, and each hold counts as a fault
 interval for the latency monitor, since a held half waits for its
 confirmation. The case fails when no confirmation was held or no job was
 offered while two notices were unconfirmed.
+
+On the design as built ``notice_confirm_stall`` is a listed miss. Batch
+control offers the builder a job whenever its ring of eight records holds
+one, so three notices were unconfirmed at once, while every batch arrived as
+expected. ``tx_reset_unconfirmed_notice`` passes.
+
+Each check of this section was seen to fail once (``runs/notice-cases.md``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Checks that failed
+   * - notice crossing reset by the core domain only, in a scratch copy of
+       ``c2r_top``
+     - crossing not in reset with ``tx_rst``, a confirmation during the tx
+       reset, no abort of the batch afterwards
+   * - ``+egress_skew_ps=15000`` in ``tx_reset_unconfirmed_notice``
+     - the window (confirmation already at the core)
+   * - repeat rule of 2 to 3 behind, in a scratch copy of the testbench
+     - the repeat of batch 1, 1 behind batch 2
+   * - ``notice_confirm_stall`` without ``+confirm_delay_ns``
+     - no confirmation held, no job offered at two
+   * - the design as built, in ``notice_confirm_stall``
+     - at most two unconfirmed notices
 
 Line coverage
 ~~~~~~~~~~~~~

@@ -1477,8 +1477,9 @@ module tb_top;
                 || dut.notice_sent_core && int'(dut.notice_sequence_core) == number;
     $display("%0t: end notice of batch %0d taken by the host %.0f ns after link_tx sent it, confirmation %s",
              $time, number, sent ? ($realtime - notice_out_ps[number]) / 1000.0 : -1.0,
-             confirmed ? $sformatf("at the core %.0f ns earlier", ($realtime - notice_confirmed_ps[number]) / 1000.0)
-                       : "not yet at the core");
+             !confirmed ? "not yet at the core"
+             : notice_confirmed_ps.exists(number) ? $sformatf("at the core %.0f ns earlier", ($realtime - notice_confirmed_ps[number]) / 1000.0)
+             : "at the core in this cycle");
     check(sent && !confirmed, $sformatf("tx reset missed its window: end notice of batch %0d %s", number,
                                         sent ? "already confirmed at the core" : "never sent by link_tx"));
     force dut.tx_soft_reset = 1'b1;
