@@ -902,17 +902,17 @@ the host reacts to the first grant), and what is checked is that it is
 taken, by the link training in one scan and by the batch ending.
 
 ``reg_reset``, ``lose_frame``, ``lose_notice``, ``staging_double``,
-``confirm_stall`` and the lane, egress and ``tx_reset_`` kinds are fault kinds of this testbench in
-addition to those of the case format. The fault cases are written by
-``tests/top/make_fault_cases.py`` with the reference model's batches, and
-their outcomes by ``case_outcomes`` in ``model/c2r_model/faults.py``, which
-follows the reset rules of the specification and "Link protocol". A
-``tx_reset`` aborts the batch that drains before its own, and a
-``tx_reset_notices`` aborts its batch and the next, whose end notices are
-both unconfirmed in the egress FIFO at the reset, and a ``tx_reset_blocks``
-aborts its own batch alone. A ``tx_reset_unconfirmed`` and a
-``confirm_stall`` change no outcome, because the host has accepted the batch
-before its abort arrives.
+``confirm_stall`` and the lane, egress and ``tx_reset_`` kinds are fault
+kinds of this testbench in addition to those of the case format. The fault
+cases are written by ``tests/top/make_fault_cases.py`` with the reference
+model's batches, and their outcomes by ``case_outcomes`` in
+``model/c2r_model/faults.py``, which follows the reset rules of the
+specification and "Link protocol". A ``tx_reset`` aborts the batch that
+drains before its own, and a ``tx_reset_notices`` aborts its batch and the
+next, whose end notices are both unconfirmed in the egress FIFO at the
+reset, and a ``tx_reset_blocks`` aborts its own batch alone. A
+``tx_reset_unconfirmed`` and a ``confirm_stall`` change no outcome, because
+the host has accepted the batch before its abort arrives.
 
 .. list-table::
    :header-rows: 1
@@ -1221,11 +1221,12 @@ control. The host takes the notice 26 ns after ``link_tx`` raises
 ``notice_sent``, and the confirmation reaches the core less than 13 ns
 later: with the host's lanes delayed by up to 10 bits
 (``+egress_skew_ps=15000``) the host takes the notice at 39 ns and the
-confirmation is already there. A CONTROL write cannot be placed in so short
-a window, so the reset is placed by the testbench and not by the register: in the
-time step in which the host takes the notice, it forces ``tx_soft_reset`` in
-``c2r_top`` high for 10.72 us, as long as a CONTROL write holds it (the
-400 ns of spi_cs_n high and the releasing transfer). The reset generator
+confirmation is already there. A CONTROL write cannot be placed in so
+short a window, so the reset is placed by the testbench and not by the
+register: in the time step in which the host takes the notice, the
+testbench forces ``tx_soft_reset`` in ``c2r_top`` high for 10.72 us, as
+long as a CONTROL write holds it (the 400 ns of spi_cs_n high and the
+releasing transfer). The reset generator
 and the notice crossing take the reset asynchronously, so both sides of the
 crossing are in reset in the same time step. The case fails unless, at that
 step, ``link_tx`` has sent the notice and no confirmation of the batch has
@@ -1244,8 +1245,9 @@ crossing is busy, so notices are written faster than they are confirmed.
 From the case's ``confirm_stall`` line on, the host keeps to two open
 batches, as "Link protocol" requires, and each hold counts as a fault
 interval for the latency monitor, since a held half waits for its
-confirmation. The case fails when no confirmation was held or no job was
-offered while two notices were unconfirmed.
+confirmation. The case fails when more than two notices are unconfirmed at
+once, when no confirmation was held and when no job was offered while two
+notices were unconfirmed.
 
 On the design as built ``notice_confirm_stall`` is a listed miss. Batch
 control offers the builder a job whenever its ring of eight records holds

@@ -1463,10 +1463,10 @@ module tb_top;
       confirm_holds++;
     end
 
-  // The tx reset is placed by the testbench, by a force on the CONTROL bit,
-  // in the time step in which the host takes the end notice. A CONTROL write
-  // cannot land there, because the confirmation reaches batch control a few
-  // core cycles after the notice reaches the host.
+  // the tx reset is placed by the testbench, by a force on the CONTROL bit's
+  // output, in the time step in which the host takes the end notice. A
+  // CONTROL write cannot land there, because the confirmation reaches batch
+  // control less than 13 ns after the notice reaches the host.
   initial begin
     int  number;
     bit  sent, confirmed;

@@ -8,8 +8,8 @@ register write can give, so the testbench reaches into `c2r_top` (inside the
 
     JOBS=2 tests/top/run_cases.sh
 
-at `dbead3d` and its parent tree on a machine shared with the release run
-(load 11 to 15).
+on the working tree before `dbead3d`, at `dbead3d` and at `a6af743`, on a
+machine shared with the release run (load 11 to 15).
 
 ## tx_reset_unconfirmed_notice
 
@@ -36,8 +36,12 @@ accepted it. The testbench now expects that. The interface specification
 does not state this outcome of its counters.
 
 With the host's lanes delayed by up to 10 bits (`+egress_skew_ps=15000`)
-the host took the notice 39 ns after `notice_sent` and the confirmation was
-already at the core, so the window at the host is under 13 ns wide.
+the host took the notice 39 ns after `notice_sent`, in the cycle in which
+the confirmation reached the core, so the window at the host is under 13 ns
+wide:
+
+    145684600: end notice of batch 1 taken by the host 39 ns after link_tx sent it, confirmation at the core in this cycle
+    MISS tx_reset_unconfirmed_notice: tx reset missed its window: end notice of batch 1 already confirmed at the core
 
 ## notice_confirm_stall
 
@@ -83,6 +87,7 @@ against 480 ns), since that bound leaves out egress skew.
 |---|---|---|---|---|---|
 | first run, bound in every case | 63 | 54 | 6 | 3 | 352 s |
 | `dbead3d` | 63 | 57 | 6 | 0 | 343 s |
+| `a6af743`, the two new lines and the skew run | 3 | 1 | 1 | 1 (the skew run, as intended) | 23 s |
 
 The listed misses at `dbead3d` are the five of `a9e976d` and
 `notice_confirm_stall`. The run before these cases was not repeated here.
