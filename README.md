@@ -67,11 +67,11 @@ records in `runs/` give the commands and report lines.
 |---|---|---|---|---|
 | CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 7 min 46 s | yes | `.ci/run` at `0c63231` |
 | release run (`make release` from a clean clone) | every check | ran in @RELEASE_TIME@; not met: seed 1 and one other seed, the front end out of context, the staging size check, the rate runs' listed misses, the flash image | no | `make release` at `54adee1`, `runs/release-1.0.md` |
-| reference model tests | pass | 180 passed | yes | `make test` at `54adee1` |
+| reference model tests | pass | 180 passed (184 at `718da4c`) | yes | `make test` at `54adee1` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 81 s | yes | `make model` at `54adee1` |
 | cursor pipeline model | no error, under 5 min | 2,997,277 states, 41 s (readout length rule, drops, scrub and generations) | yes | `make model` at `54adee1` |
 | unit testbenches | pass | 14 benches, all pass, none listed | yes | `make test` at `54adee1` |
-| top-level short cases | pass | 56 of 61 runs pass; `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns), `late_first_block` (2,524 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,080 ns against the specification's 4.04 us) are listed misses | no | `make test` at `54adee1` |
+| top-level short cases | pass | 56 of 61 runs pass at `54adee1`; `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns), `late_first_block` (2,524 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,080 ns against the specification's 4.04 us) are listed misses; at `718da4c` 57 of 63, with `notice_confirm_stall` (three unconfirmed notices against two) listed too | no | `make test` at `54adee1`, `runs/notice-cases.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `54adee1` |
 | edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `54adee1` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `54adee1` |
@@ -291,8 +291,11 @@ Every missed target, failing test and unbuilt part, with its cause.
     make the next batch wait up to about 512 cycles for a half; no case has
     that sequence. An aborted half is swept to the top of its whole batch.
 16. **Coverage gaps.** `tx_reset_unconfirmed_notice` and
-    `notice_confirm_stall` are covered by the link model only, because their
-    window is a few core cycles and a CONTROL write cannot land in it. No case
+    `notice_confirm_stall` run at the top level with the tx reset and the
+    confirmation hold placed by the testbench (hierarchical forces), not by
+    the CONTROL register, so the gate-level build cannot run them; the reset
+    case's window at the host is under 13 ns and its own check fails it with
+    egress skew (`runs/notice-cases.md`). No case
     stops the forwarded clock during a register read, puts a staging error in
     a batch still being written, or cuts an egress data frame with a core
     reset shorter than the frame. For rx and core the first access after the
@@ -356,3 +359,14 @@ Every missed target, failing test and unbuilt part, with its cause.
     operator of `scripts/mutants.py` changes a clock.
 23. **Not built.** The flash image with both images and the key-hashing
     field upgrade.
+24. **Unconfirmed notices.** The link protocol's rule that the egress
+    builder waits while two notices are unconfirmed is not built: batch
+    control only limits its ring of 8 records, and `notice_confirm_stall`,
+    with confirmations held 4 us, reaches three unconfirmed notices (listed
+    miss). The testbench host keeps up to 7 batches open, not two, and with
+    that `malformed_each` and `table_queue_overlap` reach three unconfirmed
+    notices without any hold, so the bound is checked only in the stall
+    case. A batch that the host accepted and then sees again as an abort is
+    counted by the card as aborted, which "Interface specification" does not
+    state. The 480 ns lock bound after a tx reset leaves out egress skew (a
+    skewed run locked at 486 ns).
