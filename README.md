@@ -66,7 +66,7 @@ records in `runs/` give the commands and report lines.
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
 | CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 7 min 46 s | yes | `.ci/run` at `0c63231` |
-| release run (`make release` from a clean clone) | every check | ran in @RELEASE_TIME@; not met: seed 1 and one other seed, the front end out of context, the staging size check, the rate runs' listed misses, the flash image | no | `make release` at `54adee1`, `runs/release-1.0.md` |
+| release run (`make release` from a clean clone) | every check | ran in 1 h 47 min, 13 of 22 checks met; not met: seed 1 and one other seed, the front end out of context, the staging size check, the rate runs' listed misses, the flash image | no | `make release` at `54adee1`, `runs/release-1.0.md` |
 | reference model tests | pass | 180 passed (184 at `718da4c`) | yes | `make test` at `54adee1` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 81 s | yes | `make model` at `54adee1` |
 | cursor pipeline model | no error, under 5 min | 2,997,277 states, 41 s (readout length rule, drops, scrub and generations) | yes | `make model` at `54adee1` |
@@ -77,7 +77,7 @@ records in `runs/` give the commands and report lines.
 | pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `54adee1` |
 | LUT estimate | 51,000 | 58,688 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,415 FF, 176 EBR | no | `make synth` at `54adee1` |
 | device fit | whole design placed and routed on the LFE5U-85F | routed with router1, 65,494 of 83,640 LUT cells (78%), 29,415 FF, 176 of 208 EBR, 6 MULT18, bitstreams packed (1,713,284 bytes on seed 2) | yes | `make release` at `54adee1` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | @SEEDS_FIGURE@ | no at `54adee1`; yes at `bacfa87` (run 42: seeds 1 and 2 at 95.31 and 95.48 MHz) | `runs/release-1.0.md`, `runs/pnr-40.md` runs 42 to 49 |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 2 meets every clock (core_clk 95.99, rx_sclk 158.05, tx_sclk 155.79 MHz) with no hold violation and 11 of 11 crossings; seed 1 did not finish routing in 90 minutes; seed 3 misses core_clk (92.76), seed 4 core_clk (81.47) and tx_sclk (144.20) | no at `54adee1`; yes at `bacfa87` (run 42: seeds 1 and 2 at 95.31 and 95.48 MHz) | `runs/release-1.0.md`, `runs/pnr-40.md` runs 42 to 49 |
 | cursor engine out of context | 125 MHz | 146.50 and 144.03 MHz on seeds 1 and 2 | yes | `runs/prefix-readout.md`, `e48070c` |
 | crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 143.64 MHz on seed 1 with the per-bank room flags; 17,160 LUT4 | no (size) | `runs/back-timing-3.md`, `f8679e5` |
 | batch path front end out of context | 125 MHz | 106.86, 114.21 and 104.03 MHz on seeds 1 to 3 | no | `runs/front-timing-3.md`, `630edf1` |
@@ -100,7 +100,7 @@ Every missed target, failing test and unbuilt part, with its cause.
 1. **Whole-design timing.** core_clk is a listed miss. At the release
    commit `54adee1` (`make release`, `runs/release-1.0.md`) seed 2 meets
    every clock with no hold violation and every crossing within its bound
-   (core_clk 95.99 MHz), but @SEED1_TEXT@, seed 3 misses core_clk at
+   (core_clk 95.99 MHz), but seed 1, the committed seed, did not finish routing: router1 had 77,745 arcs left when `flow/pnr.sh` stopped it after 90 minutes (it also stalled at `8e2164c`), seed 3 misses core_clk at
    92.76 MHz (batch control's record and half states) and seed 4 misses
    core_clk at 81.47 MHz (the parser's offset check behind the input pair)
    and tx_sclk at 144.20 MHz (the egress FIFO's landing register). The
