@@ -202,7 +202,7 @@ not run beside `make top`.
   the gate's rule. The CI cases reach 61 cycles behind a host that answers
   in 28 cycles, and no run measured the assumed 1.3 us host.
 - The words held in the chunker are counted by no gate and are outside the
-  bound (known issue 7 of the README).
+  bound ("Work gate as built" in the README).
 - The sum check uses the testbench's own end points, so it tests the
   attribution and order of the events, not the testbench's pin timing.
 - `first_set_done` takes the first `set_done` after the batch's first bank

@@ -256,5 +256,5 @@ committed seed and one other met every clock only in run 42, at `bacfa87`
 (95.31 and 95.48 MHz). The cause
 that stays is the front end's input pair, whose 128 bits reach the lanes'
 command decode, the chunked word and the parser's checks in one cycle
-(README known issue 3), with routing of 3 to 4 ns on each long net, and
+("Front end out of context" in the README), with routing of 3 to 4 ns on each long net, and
 batch control's decisions behind its reset register.
