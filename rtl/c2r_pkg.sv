@@ -132,4 +132,13 @@ package c2r_pkg;
     return (words + 7'd31) >> 5;
   endfunction
 
+  // x == y + 1 without a carry chain: x + ~y is zero when every sum bit
+  // equals the carry into it, and the carry into bit i is then x[i-1] | ~y[i-1]
+  function automatic logic word_after(input logic [12:0] x, input logic [12:0] y);
+    logic [12:0] sum, carry;
+    sum = x ^ ~y;
+    carry = {x[11:0] | ~y[11:0], 1'b0};
+    return sum == carry;
+  endfunction
+
 endpackage

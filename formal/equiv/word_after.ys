@@ -1,4 +1,4 @@
-read_slang formal/equiv/word_after.sv --top word_after_miter
+read_slang rtl/c2r_pkg.sv formal/equiv/word_after.sv --top word_after_miter
 proc
 flatten
 opt

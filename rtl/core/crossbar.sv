@@ -41,15 +41,6 @@ module crossbar
   split_t    incoming [LANES];
   relation_t incoming_relation;
 
-  // x == y + 1 without a carry chain: x + ~y is zero when every sum bit
-  // equals the carry into it, and the carry into bit i is then x[i-1] | ~y[i-1]
-  function automatic logic word_after(input logic [12:0] x, input logic [12:0] y);
-    logic [12:0] sum, carry;
-    sum = x ^ ~y;
-    carry = {x[11:0] | ~y[11:0], 1'b0};
-    return sum == carry;
-  endfunction
-
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic [15:0] bytes;
