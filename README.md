@@ -65,7 +65,7 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 11 min 33 s (see item 22 for the commit after it) | yes | `.ci/run` at `df0d848` |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 9 min 23 s | yes | `.ci/run` at `243c7df` |
 | release run (`make release` from a clean clone) | every check | ran in 1 h 47 min, 13 of 22 checks met; not met: seed 1 and one other seed, the front end out of context, the staging size check, the rate runs' listed misses, the flash image | no | `make release` at `54adee1`, `runs/release-1.0.md` |
 | reference model tests | pass | 180 passed (184 at `718da4c`) | yes | `make test` at `54adee1` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 81 s | yes | `make model` at `54adee1` |
@@ -358,7 +358,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     copies `lowest_of` from `egress_builder.sv` as its reference, and the
     release script forms the gate-level and four-state rows with the same
     few lines.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 11 min 33 s in a clean clone with an empty HOME and an empty environment at `df0d848` (7 min 46 s at `0c63231`, beside the release run), most of the rise in the top-level testbench's build after its new notice cases, against the 20-minute aim (8 min 59 s at `6b7260e` under load). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 9 min 23 s in a clean clone with an empty HOME and an empty environment at `243c7df` (11 min 33 s at `df0d848` and 7 min 46 s at `0c63231`, beside other runs), most of the rise in the top-level testbench's build after its new notice cases, against the 20-minute aim (8 min 59 s at `6b7260e` under load). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
