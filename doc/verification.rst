@@ -301,7 +301,9 @@ below 1.10, the figures given in the design review.
 The checks were each seen to fail on planted faults. ``tests/unit/plant.sh``
 copies the RTL, changes one line, runs the bench and fails when the bench
 passes. A bench with listed misses counts as passing when exactly its listed
-cases fail.
+cases fail and every MISS line of a listed case matches the figure of its row
+in ``tests/unit/known_misses.txt``, with a value no worse than the row's
+ceiling.
 
 .. list-table::
    :header-rows: 1
@@ -1106,10 +1108,11 @@ block leaves while the egress is held, and the uncorrectable and corrected
 counters were not seen to fail.
 
 A case in ``tests/top/known_misses.txt`` counts as a listed miss only when
-it ends with its result line and without a design error, so an assertion or a
-hang fails the run even for a listed case. Before, any failure of a listed
-case was taken as its listed miss, and ``header_only_nulls_p3`` hid the
-assertion of the first planted fault above.
+it ends with its result line and without a design error, shows every miss it
+counted, and each MISS line matches the figure that its row names (an
+extended regular expression) with a value no worse than the row's ceiling.
+An assertion, a hang, a wrong block word, notice or register value, or a
+figure worse than listed fails the run even for a listed case.
 
 Two directed cases load the block table queues of the core. In
 ``table_queue_p256`` a batch of 256 rows, one in each partition, is followed

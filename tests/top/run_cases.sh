@@ -62,19 +62,49 @@ passed=0
 failed=0
 listed=0
 misses=$root/tests/top/known_misses.txt
-reason_of() {
+field_of() {
   [ -f "$misses" ] || return 0
-  grep -v '^\s*#' "$misses" | awk -F' [|] ' -v label="$1" '$1 == label { print $2 }' | head -1
+  grep -v '^\s*#' "$misses" | awk -F' [|] ' -v label="$1" -v field="$2" '$1 == label { print $field }' | head -1
+}
+# a listed case is a listed miss only when it shows every miss it counted and
+# each is of the figure its row names, with a value no worse than the row's
+unlisted_miss() {
+  local log=$1 name=$2 figure=$3 ceiling=$4 shown counted line message value
+  shown=$(grep -c "^MISS $name: " "$log")
+  counted=$(sed -n 's/^checks [0-9]*, misses \([0-9]*\),.*/\1/p' "$log" | tail -1)
+  if [ "$shown" -eq 0 ]; then
+    echo "no MISS line to match the listed figure"; return
+  fi
+  if [ "${counted:-0}" != "$shown" ]; then
+    echo "$shown of ${counted:-?} misses shown, the rest cannot be matched to the listed figure"; return
+  fi
+  while IFS= read -r line; do
+    message=${line#MISS $name: }
+    if ! grep -Eq -- "$figure" <<< "$message"; then
+      echo "$line"; return
+    fi
+    [ "$ceiling" = "-" ] && continue
+    value=$(sed -E "s/$figure/\1/" <<< "$message")
+    if ! [[ "$value" =~ ^[0-9]+$ ]] || [ "$value" -gt "$ceiling" ]; then
+      echo "$line (listed up to $ceiling)"; return
+    fi
+  done < <(grep "^MISS $name: " "$log")
 }
 verdict() {
-  local label=$1 outcome=$2 detail=$3 reason
-  reason=$(reason_of "$label")
-  if [ "$outcome" = pass ] && [ -n "$reason" ]; then
+  local label=$1 outcome=$2 detail=$3 reason figure ceiling other
+  figure=$(field_of "$label" 2)
+  ceiling=$(field_of "$label" 3)
+  reason=$(field_of "$label" 4)
+  if [ -n "$figure" ] && [ -z "$reason" ]; then
+    echo "FAIL $label: its row in tests/top/known_misses.txt lacks a figure or a cause"; failed=$((failed + 1))
+  elif [ "$outcome" = pass ] && [ -n "$reason" ]; then
     echo "FAIL $label: passes but is listed as a miss, take it off tests/top/known_misses.txt"; failed=$((failed + 1))
   elif [ "$outcome" = pass ]; then
     echo "pass $label ($detail)"; passed=$((passed + 1))
-  elif [ -n "$reason" ] && [ "$listable" = 1 ]; then
+  elif [ -n "$reason" ] && [ "$listable" = 1 ] && other=$(unlisted_miss "$log" "$name" "$figure" "$ceiling") && [ -z "$other" ]; then
     echo "listed miss $label: $detail [$reason]"; listed=$((listed + 1))
+  elif [ -n "$reason" ] && [ "$listable" = 1 ]; then
+    echo "FAIL $label: a miss other than its listed figure, or worse: $other"; failed=$((failed + 1))
   else
     echo "FAIL $label: $detail"; failed=$((failed + 1))
   fi
