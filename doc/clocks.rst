@@ -96,8 +96,9 @@ The LPF sets 25 MHz on ``ref_clk`` and 300 MHz on ``rx_clk_p``, and names
 ``rx_gear.eclk`` (300 MHz) and ``rx_sclk`` (150 MHz) because nextpnr derives
 no clock through the receiver's edge clock primitives. ``flow/check_timing.py``
 holds the target of every clock (``CLOCKS``). nextpnr-ecp5 0.11.1 does not
-report the two 300 MHz edge clocks, so the script fails them as missing.
-Their only loads are the gearing primitives.
+report the two 300 MHz edge clocks, so the script passes them only on the
+netlist check of ``flow/check_edge_clocks.py``, which shows that their only
+loads are the gearing primitives.
 
 Clock crossings
 ---------------

@@ -692,7 +692,8 @@ STATUS
      -
    * - 8
      - link_failed
-     - a failure has been detected and the link has not trained since
+     - a failure has been detected and the link has not trained since. A core
+       reset clears link_failed and failure_cause.
    * - 10:9
      - failure_cause
      - cause of the last failure, as the detail of log kind 7
@@ -714,7 +715,9 @@ An event sets its IRQ_STATUS bit, and writing 1 to a bit clears it. IRQ_ENABLE
 has the same layout. Bits 0 to 5 are set by the events that enter the error
 log, so an event that the core does not log (see the specification's error
 log) sets no bit. Bits 6 and 7 are set when the trained flag of their link
-rises, and a link that stays trained through a reg reset sets neither.
+rises, and a link that stays trained through a reg reset sets neither. Bit 8
+is set in every cycle in which the log holds an entry, and only a write of 1
+clears it.
 
 .. list-table::
    :header-rows: 1
@@ -772,7 +775,7 @@ cycle.
      - Counts
    * - ``16'h0100``
      - 64
-     - batches ended with an end notice
+     - batches whose end notice was confirmed sent
    * - ``16'h0108``
      - 64
      - rows of those batches
@@ -800,7 +803,8 @@ cycle.
      - uncorrectable staging errors
    * - ``16'h0138``
      - 32
-     - batches aborted
+     - batches aborted, including those whose end notice was sent but not
+       confirmed before a tx reset
    * - ``16'h013C``
      - 32
      - ingress link failures

@@ -368,9 +368,10 @@ line goes out first, so during a data frame the change rides in the header of
 the next frame, which follows the check word.
 
 The sequence field of a notice frame carries its batch number, and that of an
-idle frame ``notice_next``, the number after the last notice frame sent. It
-is loaded from ``notice_start`` at reset and at a flush, and is held for the
-core side as a level.
+idle frame ``notice_next``, the number after the last notice frame sent. An
+idle frame planned while a notice frame is on the line carries that notice's
+number. ``notice_next`` is loaded from ``notice_start`` at reset and at a
+flush, and is held for the core side as a level.
 
 A zero word is sent in a cycle with nothing planned. Each header carries the
 epoch, grant and receiver state from core_clk as they stand when the frame is

@@ -161,7 +161,7 @@ written whole or marked, and writes a marker only when m + 1 is ahead of
    * - sent field differs from the previous header's sent plus its units,
        while in a batch
      - marker for the batch in progress, leave the batch
-   * - frame fails its CRC while in a batch
+   * - a data frame of the batch fails its CRC while in a batch
      - the same
    * - first frame while in a batch
      - the same, then start the new batch
@@ -271,9 +271,12 @@ header carrying it.
        at zero, both FIFOs are flushed from both sides, every half is swept,
        and ``link_tx`` restarts its sent count and notice number at zero.
        ``link_rx``, which receives the card epoch as a held value, discards
-       every frame whose epoch is not the card's and leaves its batch, but
-       neither link retrains. ``credit_control`` ignores
-       held values of another epoch.
+       every frame whose epoch is not the card's and leaves its batch.
+       The core reset also resets the link monitor, which holds the rx
+       domain in reset until the forwarded clock has run 94 cycles, so the
+       ingress trains again (one eye scan, about 130 us) while the egress
+       keeps its training. ``credit_control`` ignores held values of another
+       epoch.
      - On the new epoch it closes every open batch, restarts its sent count,
        egress R and F at zero and numbers batches from zero.
    * - rx reset, lost forwarded clock, failed lane

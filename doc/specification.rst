@@ -225,7 +225,9 @@ when it has nothing else to send.
    * - 24:9
      - sequence
      - batch number of a data frame or notice frame. In an idle frame the
-       card sends the number after its last notice frame sent, and the host
+       card sends the number after its last notice frame sent, or the number
+       of the notice frame on the line when the idle frame is planned, and
+       the host
        the oldest batch it has not yet sent whole (see "Link protocol")
    * - 8
      - trained
@@ -775,8 +777,12 @@ of one domain has these effects, as seen at the ports:
        not confirmed sent is sent again. Sealed batches not yet started
        follow in order. Credit counts and the epoch do not change.
    * - core
-     - While the core is in reset, the card grants no credit and sends only
-       idle frames. After it, the card starts a new epoch, credit counts
+     - While the core is in reset, the card sends only idle frames. Their
+       headers carry the old epoch and grant 0, and frames sent on that grant
+       are discarded. The core reset also resets the link monitor, which holds
+       the rx domain in reset until the forwarded clock has run 94 cycles, so
+       the ingress trains again (one eye scan, about 130 us) while the egress
+       keeps its training. After it, the card starts a new epoch, credit counts
        restart on both links once both ends have seen it, both staging halves
        are swept, and both FIFOs are flushed from both sides. A frame cut
        by the flush ends with a failing CRC word. Every batch in the card is

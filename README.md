@@ -135,7 +135,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    netlist before the queues it gave 93.08 and 93.77 MHz with the register
    block's path into rx_sclk over its crossing bound (run 41).
    `make pnr` and `make seeds` therefore place with only the staging EBR
-   and the PLLs fixed (`REGIONS ?= 0`); `REGIONS=1` applies the ingress,
+   and the tx PLL fixed (`REGIONS ?= 0`); `REGIONS=1` applies the ingress,
    cursor, control and egress regions and fixes the other units' block RAM
    and multiplier sites. The staging banks leave 56 EBR sites on the left
    against the 64 that the ingress, lanes and cursor store need, so the
