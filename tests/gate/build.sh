@@ -22,7 +22,7 @@ started=$(date +%s)
 rm -rf "$out/obj"
 command -v ccache > /dev/null && export OBJCACHE=ccache
 if ! verilator --binary --timing -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-     -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O0" +define+NO_INCLUDES +define+GATE_LEVEL --top-module tb_top -Mdir "$out/obj" -o tb_top \
+     -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O0" +define+NO_INCLUDES +define+GATE_LEVEL --top-module tb_top -I"$root/tests/top" -Mdir "$out/obj" -o tb_top \
      "$root/rtl/c2r_pkg.sv" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$root"/sim/ecp5/*.v \
      "$root/tests/gate/dp16kd.v" "$root/tests/gate/mult18x18d.v" "$out/c2r_top.v" \
      "$root/tests/top/tb_top.sv" > "$out/build.log" 2>&1; then

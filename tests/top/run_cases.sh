@@ -32,7 +32,7 @@ sources+=("$tree"/sim/ecp5/*.v ${TOPTB_EXTRA:-} "$root/tests/top/tb_top.sv")
 rm -rf "$out/obj"
 command -v ccache > /dev/null && export OBJCACHE=ccache
 if ! verilator --binary --timing -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-     --top-module tb_top -Mdir "$out/obj" -o tb_top "${sources[@]}" > "$out/build.log" 2>&1; then
+     --top-module tb_top -I"$root/tests/top" -Mdir "$out/obj" -o tb_top "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -5
   echo "build failed, see $out/build.log"
   echo "0 passed, ${#list[@]} failed"

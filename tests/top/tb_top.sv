@@ -163,7 +163,7 @@ module tb_top;
           && second inside {"crc", "rx_reset", "tx_reset", "core_reset", "reg_reset", "clock_stop",
                              "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil", "lose_frame", "lose_notice",
                              "staging_double", "tx_reset_notices", "tx_reset_blocks", "egress_hold", "tx_reset_waiting",
-                             "tx_reset_unconfirmed", "confirm_stall"}
+                             "tx_reset_unconfirmed", "confirm_stall", "progress_watch", "frame_format", "header_sequence"}
           && $sscanf(third, "%d", argument) == 1) begin
         pending_kind.push_back(second);
         pending_arg.push_back(argument);
@@ -821,7 +821,7 @@ module tb_top;
     header = '0;
     header[63:60] = FRAME_MAGIC;
     header[59:58] = 2'(kind);
-    header[57:56] = 2'd1;
+    header[57:56] = frame_image_format(kind, number, first);
     header[55] = first;
     header[54] = last;
     header[53:47] = 7'(length);
@@ -1067,7 +1067,7 @@ module tb_top;
     next_link = (next_link + 1) % 65536;
     link_of[batch.number] = number;
     case_of[number] = batch.number;
-    batch.words[0][47:32] = 16'(number);
+    batch.words[0][47:32] = 16'(number) + header_sequence_offset(batch);
     foreach (batch.words[i]) begin
       link.push_back(batch.words[i][63:0]);
       link.push_back(batch.words[i][127:64]);
@@ -1080,6 +1080,8 @@ module tb_top;
       else if (batch.fault_kind[i] inside {"lose_frame", "lose_notice", "staging_double", "tx_reset_notices", "tx_reset_blocks",
                                            "confirm_stall"})
         background_fault(batch.fault_kind[i], batch.fault_arg[i], number);
+      else if (batch.fault_kind[i] inside {"progress_watch", "frame_format", "header_sequence"})
+        data_fault(batch.fault_kind[i], batch.fault_arg[i], number);
       else if (batch.fault_kind[i] == "tx_reset_unconfirmed") begin
         cut = link.size();
         cut_kind = batch.fault_kind[i];
@@ -1798,6 +1800,8 @@ module tb_top;
     check(count_diff(grant_seen, host_sent) == rest_credit,
           $sformatf("host holds %0d units of ingress credit at rest, %0d before the first batch", count_diff(grant_seen, host_sent), rest_credit));
   endfunction
+
+`include "tb_data.svh"
 
   // run
 
