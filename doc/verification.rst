@@ -639,8 +639,9 @@ Top-level testbench
 The top-level testbench drives ``c2r_top`` at its pins, with the primitive
 models of ``sim/ecp5``, and plays the host and the board controller. It reads
 one case folder, sends the case's batches on the ingress lanes and compares
-every frame the card sends with ``expect.txt``. It is one SystemVerilog file,
-``tests/top/tb_top.sv``, built by Verilator with ``--binary --timing``.
+every frame the card sends with ``expect.txt``. It is ``tests/top/tb_top.sv``
+and the file it includes, ``tests/top/tb_data.svh``, built by Verilator with
+``--binary --timing``.
 
 Host transmitter
 ~~~~~~~~~~~~~~~~
@@ -989,6 +990,82 @@ the batch with reason 1 at that frame's check, before the failure is
 detected, so its reason is 7 only when the fault starts between the batch's
 frames. This is how ``link_rx`` writes its markers ("Link protocol",
 section "Abort markers").
+
+Data path cases
+~~~~~~~~~~~~~~~
+
+The data path cases check rules of "Malformed input" and "Link protocol"
+that a batch right after a dropped one, or a stream that the card cannot
+finish, brings out. They are written by ``tests/top/make_data_cases.py``, and
+their fault kinds are kept in ``tests/top/tb_data.svh``, which
+``tb_top.sv`` includes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Applied as
+   * - ``progress_watch 0``
+     - from this batch on, the case fails when a batch is open and neither a
+       host data frame nor a card data or notice frame has been sent for
+       10 us
+   * - ``frame_format F``
+     - the batch's data frames after its first carry image format F
+   * - ``header_sequence D``
+     - the batch header carries the batch number plus D, while its frames
+       carry the batch number
+
+The 10 us of ``progress_watch`` is the 2 us first-block latency, one sweep of
+512 core cycles (5.46 us), the 1 us between link frames and the work gate's
+1.0 us, rounded up. A card that is slow but keeps moving passes it, so it
+finds a stall and names the open batch, where the case's time-out would
+come hundreds of microseconds later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected
+   * - ``prefix_only_700``
+     - 700 rows of 5 bytes in one partition (null byte, one length, a 2-byte
+       field), every offset 0, between two small batches
+     - all end
+   * - ``drop_then_long_batch``
+     - four pairs of a 21-row batch dropped for its length (stated length
+       one word short, stream one word short, stated length one word long,
+       two words past the stated length) and a batch of 1,415 rows with one
+       variable column (tails of 0 to 16 bytes), run with ``+seed=2`` and
+       ``+seed=3``
+     - each pair drop 3, end
+   * - ``discard_then_lost_first``
+     - 400 rows dropped at word 8 for a partition ID of 9 with P = 4, after
+       which the host sends none of its frames, then 300 rows whose first
+       frame is lost, and nothing after them
+     - 0 drop 4, 1 drop 1
+   * - ``narrow_cut_then_batch``
+     - eight pairs of a batch of 40 to 80 rows in six partitions whose stream
+       or stated length ends inside its first narrow section, and a good
+       batch of the same schema (three fixed and two variable columns)
+     - each pair drop 3, end, with no staging byte written twice
+   * - ``frame_format_2``
+     - ``frame_format 2`` on a batch of five frames, then a small batch
+     - 0 drop 2, 1 end
+   * - ``header_sequence_ahead``
+     - ``header_sequence 1`` on a batch, then a small batch
+     - 0 drop 3, 1 end
+   * - ``oversize_wrapped_buffer``
+     - one variable column, two rows of 65,533 and 65,524 bytes in one
+       partition (``offset[N]`` of 131,057), then a small batch
+     - 0 drop 6, 1 end
+   * - ``one_word_batch``
+     - a batch whose only frame carries its first word, with the first and
+       last flags, then a small batch
+     - 0 drop 3, 1 end
+
+Whether the drop in ``drop_then_long_batch`` meets the next batch's first
+pair in the parser depends on the phase of the stream, so the case runs with
+two seeds and four ways of ending the dropped batch.
 
 Running
 ~~~~~~~

@@ -71,7 +71,7 @@ records in `runs/` give the commands and report lines.
 | link protocol model | no error, under 5 min | 3,440,393 states, 81 s | yes | `make model` at `54adee1` |
 | cursor pipeline model | no error, under 5 min | 2,997,277 states, 41 s (readout length rule, drops, scrub and generations) | yes | `make model` at `54adee1` |
 | unit testbenches | pass | 14 benches, all pass, none listed at `54adee1`; at `718da4c` the front bench's `table_queue_overlap` is a listed miss (not traced) | no | `make test` at `54adee1` and after |
-| top-level short cases | pass | 56 of 61 runs pass at `54adee1`; `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns), `late_first_block` (2,524 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,080 ns against the specification's 4.04 us) are listed misses; at `718da4c` 57 of 63, with `notice_confirm_stall` (three unconfirmed notices against two) listed too | no | `make test` at `54adee1`, `runs/notice-cases.md` |
+| top-level short cases | pass | 56 of 61 runs pass at `54adee1`; `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns), `late_first_block` (2,524 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,080 ns against the specification's 4.04 us) are listed misses; at `718da4c` 57 of 63, with `notice_confirm_stall` (three unconfirmed notices against two) listed too; at `dc0142b` 57 of 72, the 9 lines of item 25 failing | no | `make test` at `54adee1`, `runs/notice-cases.md`, `runs/top-data-cases.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `54adee1` |
 | edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `54adee1` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `54adee1` |
@@ -376,3 +376,16 @@ Every missed target, failing test and unbuilt part, with its cause.
     counted by the card as aborted, which "Interface specification" does not
     state. The 480 ns lock bound after a tx reset leaves out egress skew (a
     skewed run locked at 486 ns).
+25. **Data path cases.** Nine CI lines of eight cases fail on the design as
+    built and are not listed, since each rule is being mended in the RTL
+    (`runs/top-data-cases.md`): `prefix_only_700` (the work gate withholds
+    the last unit of a prefix-only batch), `drop_then_long_batch` with seeds
+    2 and 3 (a batch after a length drop stalls in its narrow values),
+    `discard_then_lost_first` (abort markers taken while the parser
+    discards a dropped batch), `narrow_cut_then_batch` (staging bytes
+    written twice after a batch cut in its narrow values),
+    `frame_format_2` (frames of image format 2 taken),
+    `header_sequence_ahead` (the header's sequence used in place of the
+    frames'), `oversize_wrapped_buffer` (a value buffer of 131,057 bytes
+    dropped with reason 3, not 6) and `one_word_batch` (reason 1 in place
+    of 3).
