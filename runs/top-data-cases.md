@@ -60,9 +60,21 @@ The committed case has four pairs, one for each way of ending the dropped
 batch (stated length one word short, stream one word short, stated length
 one word long, two words past the stated length). Over seeds 1 to 6, seeds
 3 and 4 stop at the first pair and seeds 2 and 5 at the third, while seeds 1
-and 6 pass, so CI runs seeds 2 and 3. The stalled batch was in its narrow
-value section in each case. That the drop cleared the words left of the
-next batch was not probed in these runs.
+and 6 pass, so CI runs seeds 2 and 3.
+
+A probe bound into a separate build (not committed) printed `drop_held`
+and the words left in `c2r_core` at every first pair and every registered
+drop. With seed 3 the drop of batch 0 was registered one core cycle after
+batch 1's first pair was taken, and it cleared batch 1's count:
+
+    PROBE 137686132 drop_held 0 taken_first 1 words_left_held 0 batch_words_left 1609
+    PROBE 137696798 drop_held 1 taken_first 0 words_left_held 1609 batch_words_left 0
+
+With seed 1, which passes, the drop of batch 2 came three cycles after
+batch 3's first pair and cleared its count of 1,520 words as well, yet
+batch 3 ended. The ports therefore show the cleared count only when the
+batch that lost it also holds slices that cannot drain without more input,
+and a mend that left the count wrong could still pass a seed.
 
 ## Checks seen to fail, and not
 
