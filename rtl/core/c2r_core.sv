@@ -221,7 +221,7 @@ module c2r_core
   // The parser's take arrives late in the cycle, so only this register and
   // link_marker see it. The words left, the credit's freed units and the
   // traffic counter follow from the registered take.
-  logic        reset_held, taken_held, marker_held, drop_held;
+  logic        reset_held, taken_held, drop_held;
   logic        taken_first, taken_abort, taken_long;
   logic [15:0] taken_length;
   logic [1:0]  taken_units;
@@ -229,7 +229,6 @@ module c2r_core
   always_ff @(posedge clk) begin
     reset_held   <= local_rst;
     taken_held   <= taken;
-    marker_held  <= link_marker;
     drop_held    <= batch_drop && batch_drop_ready;
     taken_first  <= front_pair.first;
     taken_abort  <= front_pair.abort;
@@ -238,8 +237,8 @@ module c2r_core
     taken_units  <= in_pair.units;
   end
 
-  // a pair of the fifo taken in the previous cycle, as the credit counts it
-  assign pair_taken       = !reset_held && taken_held && !marker_held;
+  // batch pairs taken in the previous cycle, markers left out
+  assign pair_taken       = !reset_held && taken_held && !taken_abort;
   assign pair_taken_units = taken_units;
 
   // words of the batch being read, from the length in its first header word
