@@ -226,10 +226,13 @@ module c2r_core
   logic [15:0] taken_length;
   logic [1:0]  taken_units;
 
+  // A drop clears the words left only when it names their batch, because the
+  // next batch's first pair can reach the front's input slots before the
+  // parser drops the one ahead of it.
   always_ff @(posedge clk) begin
     reset_held   <= local_rst;
     taken_held   <= taken;
-    drop_held    <= batch_drop && batch_drop_ready;
+    drop_held    <= batch_drop && batch_drop_ready && batch_drop_sequence == reading_sequence;
     taken_first  <= front_pair.first;
     taken_abort  <= front_pair.abort;
     taken_long   <= front_pair.data[127:112] != '0;
