@@ -464,9 +464,13 @@ Dropped and aborted records keep their state, so their notices are written
 again. Sealed and filling records are not touched and follow in order.
 ``egress_hold`` falls once ``tx_trained`` has been seen low after the flush
 began and is high again, so nothing reaches the FIFO until the link has
-trained. The host ignores an abort, or a repeated drop, for a sequence whose
-end or drop notice it has already received, which covers a notice that was
-sent but whose confirmation was lost in the reset.
+trained. The host's flag reaches the core only in good ingress frames, so
+while the ingress retrains its fall is never seen. The hold therefore also
+falls with ``tx_trained`` high once 938 core_clk cycles (10 us) have passed
+since the flush ended, which is never before the transmitter has ended its
+own training under the same limit. The host ignores an abort, or a repeated
+drop, for a sequence whose end or drop notice it has already received, which
+covers a notice that was sent but whose confirmation was lost in the reset.
 
 A core reset clears every record, as the specification's reset table states.
 The egress FIFO's flush handshake is still running when the reset ends, so

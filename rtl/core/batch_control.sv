@@ -149,6 +149,24 @@ module batch_control
   logic         reset_flush;
   logic         convert;
 
+  // The wait for the host's flag to fall ends 10 us after the flush, because
+  // the flag reaches the core only in good ingress frames and cannot fall
+  // while the ingress retrains. link_tx ends its own training under the same
+  // limit, counted from the earlier end of the tx reset.
+  localparam int RETRAIN_WAIT_CYCLES = 938;
+
+  logic [9:0]   retrain_count;
+  logic         retrain_overdue;
+
+  always_ff @(posedge clk)
+    if (rst || flush_state != FLUSH_RETRAIN) begin
+      retrain_count   <= '0;
+      retrain_overdue <= 1'b0;
+    end else if (!retrain_overdue) begin
+      retrain_count   <= retrain_count + 10'd1;
+      retrain_overdue <= retrain_count == 10'(RETRAIN_WAIT_CYCLES - 1);
+    end
+
   assign convert = flush_state == FLUSH_WAIT && egress_read_idle;
 
   // confirmation
@@ -554,7 +572,7 @@ module batch_control
         FLUSH_RETRAIN:
           if (tx_flush) begin
             flush_state <= FLUSH_WAIT;
-          end else if ((trained_low_seen || reset_flush) && tx_trained) begin
+          end else if ((trained_low_seen || reset_flush || retrain_overdue) && tx_trained) begin
             egress_hold <= 1'b0;
             flush_state <= FLUSH_NONE;
           end
@@ -602,6 +620,8 @@ module batch_control
         else $error("batch_control: drop taken with a compare of other fields");
       assert (!(batch_begin && batch_drop))
         else $error("batch_control: request and drop in one cycle");
+      assert (retrain_overdue == (retrain_count == 10'(RETRAIN_WAIT_CYCLES)))
+        else $error("batch_control: registered retrain limit differs from the count");
     end
 
   // the held half's record index against the head record it replaces
