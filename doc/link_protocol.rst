@@ -363,7 +363,11 @@ The parser may need the first words of that unit to reach the last section,
 and the host sends a frame only when it holds credit for all of it. Once the
 ingress FIFO is empty (R = F) and the host holds less than two units of unused
 credit, the unit is therefore granted as soon as Q alone is at most 94
-cycles.
+cycles, or as soon as no lane can emit a completed slice before a later
+command writes its row or null byte (``work_waiting``). A lane emits slice by
+slice over its rows, so in a batch of prefix slices the later slices of the
+early rows wait for the first slice of the last rows, and holding the unit
+back cannot shorten them.
 
 The plan allowed that unit ``94 + min(122, Wp)`` cycles, adding the work the
 core finishes while the last unit travels, on the assumption that no host

@@ -41,6 +41,7 @@ module link_ooc
   input  logic [5:0]    work_cost,
   input  logic [13:0]   work_section_words,
   input  logic [15:0]   batch_words_left,
+  input  logic          work_waiting,
   output logic          core_status
 );
 
@@ -109,7 +110,7 @@ module link_ooc
     .clk (core_clk), .rst (core_rst), .rx_clk (rx_sclk), .rx_rst, .far_update, .far_epoch,
     .far_grant, .far_sent, .far_received, .far_trained (far_trained_rx), .ingress_flushing,
     .pair_taken, .pair_taken_units, .ingress_enable,
-    .work_backlog, .work_cost, .work_section_words, .batch_words_left, .egress_flushing,
+    .work_backlog, .work_cost, .work_section_words, .batch_words_left, .work_waiting, .egress_flushing,
     .units_restart, .units_written, .egress_credit, .host_trained, .epoch (card_epoch),
     .grant (ingress_grant), .words (credit_words)
   );

@@ -35,6 +35,7 @@ module c2r_core
   output logic signed [7:0] work_step,
   output logic [13:0]   work_section_words,
   output logic [15:0]   batch_words_left,
+  output logic          work_waiting,
 
   // status
   output logic          batch_event,
@@ -132,6 +133,7 @@ module c2r_core
     .work_cost,
     .work_step,
     .work_section_words,
+    .work_waiting,
     .prefix_bytes,
     .slices,
     .lane_rows

@@ -41,6 +41,7 @@ module front_path
   output logic [5:0]          work_cost,
   output logic signed [7:0]   work_step,
   output logic [13:0]         work_section_words,
+  output logic                work_waiting,
 
   output logic [7:0]          prefix_bytes,
   output logic [5:0]          slices,
@@ -66,6 +67,7 @@ module front_path
   logic [3:0]         emit_done;
   logic [3:0][14:0]   pending;
   logic [3:0]         slice_busy;
+  logic [3:0]         slices_waiting;
   logic               stream_start;
   logic [1:0]         stream_column;
   logic               stream_enable;
@@ -97,6 +99,7 @@ module front_path
   ingress_pair_t      pair;
 
   assign lanes_idle = slice_busy == 4'd0;
+  assign work_waiting = &slices_waiting;
 
   // lane null flags
   // the OR of the lanes' busy flags is registered from their next values, so
@@ -194,7 +197,7 @@ module front_path
       .relative_valid(offset_valid[i]), .relative_value(offset[i]),
       .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),
       .slice_req(slice_req[i]), .slice_ready(slice_ready[i]), .pending(pending[i]),
-      .slice_busy(slice_busy[i]),
+      .slice_busy(slice_busy[i]), .slices_waiting(slices_waiting[i]),
       .stream_start, .stream_column, .stream_enable,
       .head_valid(head_valid[i]), .head(head[i]), .head_coming_end(head_coming_end[i]),
       .head_pop(head_pop[i]));

@@ -35,6 +35,7 @@ module meta_lane
   input  logic         slice_ready,
   output logic [14:0]  pending,
   output logic         slice_busy,
+  output logic         slices_waiting,
 
   input  logic         stream_start,
   input  logic [1:0]   stream_column,
@@ -635,6 +636,13 @@ module meta_lane
 
   // a slice read in the last cycles is still on its way to the queue, and the batch must not end before it
   assign slice_busy = issued || loaded || queue_count != 4'd0;
+
+  // completed slices waiting for a later command
+  always_ff @(posedge clk)
+    if (rst || restart) slices_waiting <= 1'b1;
+    else slices_waiting <= pending == '0 ||
+                           emit_enable && !emit_done && !slice_complete && !cmd.valid && !staged.valid &&
+                           !merge_queued && !merge_active;
 
   // row stream for wide fields and tails: a read, two sum stages and a queue of eight
   logic        stream_active;

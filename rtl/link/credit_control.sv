@@ -26,6 +26,7 @@ module credit_control
   input  logic signed [7:0] work_step,
   input  logic [13:0]      work_section_words,
   input  logic [15:0]      batch_words_left,
+  input  logic             work_waiting,
 
   // egress fifo, write side
   input  logic             egress_flushing,
@@ -179,7 +180,7 @@ module credit_control
   logic [10:0]        granted_quarters;
   logic signed [21:0] whole_room, over_room;
   logic [14:0]        backlog_delayed;
-  logic               batch_known, batch_covered, last_section, starved;
+  logic               batch_known, batch_covered, last_section, starved, stuck;
 
   always_ff @(posedge clk) begin
     granted_whole    <= 16'(outstanding_pairs) * 16'(cost);
@@ -192,6 +193,7 @@ module credit_control
     batch_covered    <= 16'(outstanding_pairs) >= batch_pairs;
     last_section     <= 16'(section_pairs) >= batch_pairs_before;
     starved          <= queued_units == '0 && grant - sent_count < 9'd2;
+    stuck            <= work_waiting;
   end
 
   // A unit that may hold a batch's last word waits until the parser is in the
@@ -200,6 +202,8 @@ module credit_control
   // is empty and the host holds less than a two-unit frame of credit, the unit
   // follows the queued work alone, because the parser may need its first
   // words to reach the last section and the host may need it to send at all.
+  // A stuck backlog opens that gate too, because slices that wait in the
+  // lanes for rows still to come cannot be shortened by holding the unit.
   logic gate_open, priced_in;
 
   assign priced_in = granted_over ? signed'(22'(granted_quarters)) <= over_room
@@ -207,7 +211,7 @@ module credit_control
 
   always_ff @(posedge clk)
     gate_open <= batch_known && !batch_covered
-              || starved && backlog_quarters <= 15'(4 * WORK_GATE_CYCLES)
+              || starved && (backlog_quarters <= 15'(4 * WORK_GATE_CYCLES) || stuck)
               || (!batch_known || last_section) && priced_in;
 
   // queued work for the status word, two stages behind the counts

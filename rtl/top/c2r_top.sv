@@ -263,6 +263,7 @@ module c2r_top
   logic signed [7:0] work_step;
   logic [13:0]  work_section_words;
   logic [15:0]  batch_words_left;
+  logic         work_waiting;
 
   logic             batch_event;
   logic [7:0]       batch_kind, batch_reason;
@@ -300,6 +301,7 @@ module c2r_top
     .work_step,
     .work_section_words,
     .batch_words_left,
+    .work_waiting,
     .batch_event,
     .batch_kind,
     .batch_reason,
@@ -342,6 +344,7 @@ module c2r_top
     .work_step,
     .work_section_words,
     .batch_words_left,
+    .work_waiting,
     .egress_flushing,
     .units_restart,
     .units_written,
