@@ -35,6 +35,7 @@ module c2r_core
   output logic signed [7:0] work_step,
   output logic [13:0]   work_section_words,
   output logic [15:0]   batch_words_left,
+  output logic          work_waiting,
 
   // status
   output logic          batch_event,
@@ -132,6 +133,7 @@ module c2r_core
     .work_cost,
     .work_step,
     .work_section_words,
+    .work_waiting,
     .prefix_bytes,
     .slices,
     .lane_rows
@@ -221,16 +223,18 @@ module c2r_core
   // The parser's take arrives late in the cycle, so only this register and
   // link_marker see it. The words left, the credit's freed units and the
   // traffic counter follow from the registered take.
-  logic        reset_held, taken_held, marker_held, drop_held;
+  logic        reset_held, taken_held, drop_held;
   logic        taken_first, taken_abort, taken_long;
   logic [15:0] taken_length;
   logic [1:0]  taken_units;
 
+  // A drop clears the words left only when it names their batch, because the
+  // next batch's first pair can reach the front's input slots before the
+  // parser drops the one ahead of it.
   always_ff @(posedge clk) begin
     reset_held   <= local_rst;
     taken_held   <= taken;
-    marker_held  <= link_marker;
-    drop_held    <= batch_drop && batch_drop_ready;
+    drop_held    <= batch_drop && batch_drop_ready && batch_drop_sequence == reading_sequence;
     taken_first  <= front_pair.first;
     taken_abort  <= front_pair.abort;
     taken_long   <= front_pair.data[127:112] != '0;
@@ -238,8 +242,8 @@ module c2r_core
     taken_units  <= in_pair.units;
   end
 
-  // a pair of the fifo taken in the previous cycle, as the credit counts it
-  assign pair_taken       = !reset_held && taken_held && !marker_held;
+  // batch pairs taken in the previous cycle, markers left out
+  assign pair_taken       = !reset_held && taken_held && !taken_abort;
   assign pair_taken_units = taken_units;
 
   // words of the batch being read, from the length in its first header word
