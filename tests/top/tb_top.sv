@@ -163,7 +163,8 @@ module tb_top;
           && second inside {"crc", "rx_reset", "tx_reset", "core_reset", "reg_reset", "clock_stop",
                              "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil", "lose_frame", "lose_notice",
                              "staging_double", "tx_reset_notices", "tx_reset_blocks", "egress_hold", "tx_reset_waiting",
-                             "tx_reset_unconfirmed", "confirm_stall"}
+                             "tx_reset_unconfirmed", "confirm_stall", "abandon", "crc_run", "short_frames", "power_up_access",
+                             "reg_first_cycle"}
           && $sscanf(third, "%d", argument) == 1) begin
         pending_kind.push_back(second);
         pending_arg.push_back(argument);
@@ -831,6 +832,7 @@ module tb_top;
     header[24:9] = number;
     header[8] = host_trained;
     header[7:0] = header_check(header);
+    regs_frame_sent(kind, length, header, flip >= 0 || corrupt_header);
     crc = crc_step(32'hFFFF_FFFF, header);
     foreach (payload[i]) crc = crc_step(crc, payload[i]);
     if (trace_frames && kind != 0)
@@ -1010,6 +1012,10 @@ module tb_top;
   // the board controller is done and the link is back
   task automatic apply_fault(input string kind, input int argument, input int number);
     real    started;
+    if (regs_owns(kind)) begin
+      regs_fault(kind, number);
+      return;
+    end
     if (kind == "egress_hold") begin
       hold_egress();
       return;
@@ -1076,6 +1082,7 @@ module tb_top;
     crc_frame = -1;
     cut_kind = "";
     foreach (batch.fault_kind[i]) begin
+      if (regs_background(batch.fault_kind[i], batch.fault_arg[i], number)) continue;
       if (batch.fault_kind[i] == "crc") crc_frame = batch.fault_arg[i];
       else if (batch.fault_kind[i] inside {"lose_frame", "lose_notice", "staging_double", "tx_reset_notices", "tx_reset_blocks",
                                            "confirm_stall"})
@@ -1101,6 +1108,7 @@ module tb_top;
         apply_fault(cut_kind, cut_argument, batch.number);
         cut = -1;
       end
+      if (cut < 0 && regs_ends_batch(cut_kind)) break;
       // the card closes a batch cut by an rx or core reset or a lost clock,
       // and the host then sends none of its remaining frames
       if (cut_kind inside {"rx_reset", "core_reset", "clock_stop", "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil"}
@@ -1112,6 +1120,7 @@ module tb_top;
       length = link.size() - position;
       if (length > FRAME_PAYLOAD_WORDS) length = FRAME_PAYLOAD_WORDS;
       if ($urandom_range(99) < stall_percent && length > 2) length = 2 * $urandom_range(1, (length - 1) / 2);
+      regs_frame_plan(number, frame == crc_frame, length);
       if (cut > position && position + length > cut) length = cut - position;
       while (!credit_for(units_of(length))) idle_step();
       if ($urandom_range(99) < stall_percent) repeat ($urandom_range(1, 24)) emit('0);
@@ -1202,6 +1211,7 @@ module tb_top;
     end
     recovery_reads();
     credit_at_rest();
+    regs_closing_reads();
   endtask
 
   task automatic finish_case();
@@ -1798,6 +1808,8 @@ module tb_top;
     check(count_diff(grant_seen, host_sent) == rest_credit,
           $sformatf("host holds %0d units of ingress credit at rest, %0d before the first batch", count_diff(grant_seen, host_sent), rest_credit));
   endfunction
+
+`include "tb_regs.svh"
 
   // run
 
