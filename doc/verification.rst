@@ -765,9 +765,9 @@ controller or for the link to come back. A soft reset is two CONTROL writes,
 one that sets the reset bit and one that clears it. Between them the
 controller reads a register of the domain in reset (LANE 0 for rx, the
 ended-batch counter for core), which must be answered ``8'hA0`` with zero
-data. In the first reg_clk cycle after the domain's reset ends (taken from
-the domain's reset in ``c2r_top``), the controller starts a transfer to that
-domain.
+data. 1 ns after the first reg_clk edge that follows the end of the domain's
+reset (taken from the domain's reset in ``c2r_top``), the controller starts a
+transfer to that domain.
 
 .. list-table::
    :header-rows: 1
@@ -856,6 +856,31 @@ domain.
      - every notice confirmation is held back by ``+confirm_delay_ns``
      - none
      - keeps to two open batches from then on
+   * - ``abandon N``
+     - the host stops sending the batch after word N
+     - none
+     - starts the next batch
+   * - ``crc_run 0``
+     - before the batch, three data frames of 2 words in a row with bit 5
+       of the first payload word inverted, while no batch is open
+     - none
+     - waits for the rx reset and until the card has reported untrained and
+       trained again, then sends the batch
+   * - ``short_frames N``
+     - data frames of 2 to N words, the bad frame of a ``crc`` line sent
+       with three units of credit and the frame after it of 2 words
+     - none
+     - goes on
+   * - ``power_up_access D``
+     - ID read with spi_cs_n falling D ns after the reg_clk edge that ends
+       the reg reset of the board reset
+     - the read itself
+     - goes on
+   * - ``reg_first_cycle N``
+     - two CONTROL reg_reset writes after word N
+     - SCRATCH write 5 ns and ID read 35 ns after the edge that ends each
+       reset, and a read of SCRATCH
+     - sends the rest of the batch
 
 The testbench measures the time from a link fault to the rise of the rx
 domain's reset. The fault starts at the last forwarded clock edge, or at
@@ -895,8 +920,10 @@ The ports are checked around every domain reset as follows.
        and its write is ignored
      - a transfer whose spi_cs_n falls in the first reg_clk cycle is served
 
-The rx check holds after power-up as well. Only the tx check measures the
-first cycle directly at the pins. For rx and core, the first word after the
+The rx check holds after power-up as well. The tx check and the case
+``first_cycle_access`` measure the first cycle directly at the pins. A
+``reg_reset`` transfer starts in the second reg_clk cycle after the reset,
+because that reset ends on a reg_clk edge. For rx and core, the first word after the
 reset is on the lanes in that cycle by construction (training runs on, and
 the host reacts to the first grant), and what is checked is that it is
 taken, by the link training in one scan and by the batch ending.
@@ -989,6 +1016,53 @@ the batch with reason 1 at that frame's check, before the failure is
 detected, so its reason is 7 only when the fault starts between the batch's
 frames. This is how ``link_rx`` writes its markers ("Link protocol",
 section "Abort markers").
+
+The register and counter cases are written by
+``tests/top/make_regs_cases.py``, and their fault kinds are handled in
+``tests/top/tb_regs.svh``. Each check is made at the end of the case over
+SPI, except where noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Checked
+   * - ``bytes_in_abandoned``
+     - batches 0 and 2 abandoned by the host after a first frame of 8 words
+       (``abandon``), each followed by a good batch
+     - 0 and 2 drop 1, and counter ``16'h0110`` is 8 bytes for every data
+       word the host sent in a good frame
+   * - ``first_cycle_access``
+     - ID read with spi_cs_n falling 20 ns after the reg_clk edge that ends
+       the power-up reset, then two CONTROL reg resets in batch 1
+       (``reg_first_cycle``), followed by a SCRATCH write 5 ns and an ID read
+       35 ns after that edge
+     - status ``8'hA5``, the SCRATCH value and ID, and that spi_cs_n fell
+       within 40 ns of the edge
+   * - ``frame_counts_failure``
+     - one bad frame in each of batches 1 and 2, then three in a row ahead
+       of batch 3 (``crc_run``), which fail the link
+     - rx reset within 3.35 us of the first of the three, ``16'h0128``
+       reads 5, and ``16'h0120`` lies between the good frames the receiver
+       had checked 1 us before the 23rd SCK edge of the read and those it
+       had checked by the 28th
+   * - ``bad_frame_log``
+     - frames of 2 to 6 words (``short_frames``) and one bad frame in each
+       of batches 1 to 4
+     - one log entry of kind 3 for each bad frame, whose argument is the sent
+       count of the last good header the host sent before it
+   * - ``random_start``
+     - every register of the design starts at a random value
+       (``+verilator+rand+reset+2``)
+     - no assertion fires once every domain has taken a clock edge in reset
+
+The good-frame reference counts ``frame_good`` of ``c2r_top`` in rx_sclk,
+because which idle frames of the training bursts the receiver takes cannot
+be seen at the pins. ``random_start`` switches the assertions off until
+every domain has taken an edge in reset, because a reset generator that
+starts low lets the checks of the first edge read registers that no reset
+has set yet.
 
 Running
 ~~~~~~~
