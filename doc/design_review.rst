@@ -271,8 +271,9 @@ their target. Where no test exists yet, the cell says so.
        takes bit 21 as the first command bit and can write another
        register.
      - medium
-     - The spi_cs_n synchronizer resets to high, so a transfer that started
-       in reset is ignored until spi_cs_n rises.
+     - The spi_cs_n synchronizer samples through the reset, and a transfer
+       opens only on a high sample taken on the reset's last edge or later,
+       so one that started in reset is ignored until spi_cs_n rises.
      - not yet covered: reg_reset_mid_batch starts its transfer after the
        reset has ended, and ``register_block`` has no unit testbench
    * - 22

@@ -541,9 +541,10 @@ it.
        reset without raising IRQ_STATUS bits 6 and 7
    * - ``registers``, a transfer whose spi_cs_n was low when the reset ended
      - specification, "Resets": such a transfer is discarded
-     - the spi_cs_n synchronizer restarts low, so only a high spi_cs_n
-       sampled after the reset opens a transfer. One whose spi_cs_n falls in
-       the first cycle after the reset is still served.
+     - the spi_cs_n synchronizer samples through the reset, and only a high
+       spi_cs_n sampled on the reset's last edge or later opens a transfer.
+       One whose spi_cs_n falls in the first cycle after the reset is
+       served.
 
 Settled points
 ~~~~~~~~~~~~~~

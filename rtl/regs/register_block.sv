@@ -57,8 +57,19 @@ module register_block
   logic core_locked_sync, tx_locked_sync;
 
   sync_bit sck_synchronizer  (.clk(clk), .rst(rst), .in(spi_sck),  .out(sck_sync));
-  sync_bit cs_synchronizer   (.clk(clk), .rst(rst), .in(spi_cs_n), .out(cs_n_sync));
   sync_bit mosi_synchronizer (.clk(clk), .rst(rst), .in(spi_mosi), .out(mosi_sync));
+
+  // The spi_cs_n synchronizer runs through the reg reset, and a transfer
+  // opens only on a high sample taken on the last edge of the reset or
+  // later. A transfer whose spi_cs_n falls in the first cycle after the
+  // reset is then served, and one whose spi_cs_n was low when the reset
+  // ended is not.
+  logic cs_n_fresh;
+
+  sync_bit #(.RESET_VALUE(1'b1)) cs_synchronizer (.clk(clk), .rst(1'b0), .in(spi_cs_n), .out(cs_n_sync));
+
+  always_ff @(posedge clk) cs_n_fresh <= !rst;
+
   sync_bit #(.RESET_VALUE(1'b1)) rx_reset_synchronizer   (.clk(clk), .rst(rst), .in(rx_in_reset),   .out(rx_in_reset_sync));
   sync_bit #(.RESET_VALUE(1'b1)) tx_reset_synchronizer   (.clk(clk), .rst(rst), .in(tx_in_reset),   .out(tx_in_reset_sync));
   sync_bit #(.RESET_VALUE(1'b1)) core_reset_synchronizer (.clk(clk), .rst(rst), .in(core_in_reset), .out(core_in_reset_sync));
@@ -252,7 +263,7 @@ module register_block
       sck_seen <= sck_sync;
       if (cs_n_sync) begin
         edges          <= '0;
-        transfer_valid <= 1'b1;
+        transfer_valid <= cs_n_fresh;
       end else if (sck_rise && transfer_valid) begin
         if (edges != 7'd127) edges <= edges + 1'b1;
         if (edges < 7'd24)   command_address <= {command_address[22:0], mosi_sync};
@@ -352,11 +363,6 @@ module register_block
 
   assign lane_taken = lane_request && lane_acknowledge_sync;
   assign lane_word  = lane_taken ? lane_held : '0;
-
-  // The spi_cs_n synchronizer restarts low, so transfer_valid sets only on a
-  // high spi_cs_n sampled after the reset. A transfer whose spi_cs_n was low
-  // when the reset ended is discarded, and one whose spi_cs_n falls in the
-  // first cycle after it is served.
 
   typedef enum logic [1:0] {DOMAIN_REG, DOMAIN_CORE, DOMAIN_RX} domain_e;
 
