@@ -125,7 +125,8 @@ Every crossing goes through one of the primitives described in "Link"
    * - rx_sclk
      - core_clk
      - frame counts and the host's sent count, for counters and log
-     - ``cdc_value``
+     - ``cdc_value``, rx side cleared after configuration only, not by an rx
+       reset
    * - rx_sclk
      - core_clk
      - ``lane_failed``, good-frame toggle, receiver trained
@@ -361,7 +362,7 @@ it.
      - rx_sclk
      - board_rst_n low, rx gearing not ready, ``link_monitor`` (clock not yet
        run for 1 us, or a failure), CONTROL bit 0
-     - 7
+     - 6
    * - core PLL reset
      - \-
      - board_rst_n low

@@ -34,7 +34,6 @@ module core_status
 
   // frame events in rx_sclk
   input  logic        rx_clk,
-  input  logic        rx_rst,
   input  logic        rx_frame_good,
   input  logic        rx_frame_bad,
   input  logic        rx_header_error,
@@ -50,16 +49,25 @@ module core_status
   input  logic              event_ready
 );
 
-  // frame counts, free running in rx_sclk
-  // The counts are eight bits wide. A frame takes at least two rx_sclk cycles
-  // and one round of the crossing about ten, which keeps the difference of
-  // two successive values far below 256.
+  // frame counts in rx_sclk
+  // The counts and their crossing are cleared on the first rx_sclk edge
+  // after configuration only. They run on through rx resets, so a frame
+  // counted just before a link failure still reaches the core. The counts
+  // are eight bits wide. A frame takes at least two rx_sclk cycles and one
+  // round of the crossing about ten, which keeps the difference of two
+  // successive values far below 256.
   localparam int FRAME_BITS = 8;
+
+  /* verilator lint_off PROCASSINIT */
+  logic counts_start = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rx_clk) counts_start <= 1'b0;
 
   logic [FRAME_BITS-1:0] good_count, bad_count, header_count, overflow_count;
 
   always_ff @(posedge rx_clk)
-    if (rx_rst) begin
+    if (counts_start) begin
       good_count     <= '0;
       bad_count      <= '0;
       header_count   <= '0;
@@ -77,7 +85,7 @@ module core_status
 
   cdc_value #(.WIDTH(4 * FRAME_BITS + 9)) frame_counts (
     .source_clk         (rx_clk),
-    .source_rst         (rx_rst),
+    .source_rst         (counts_start),
     .source_value       ({good_count, bad_count, header_count, overflow_count, rx_far_sent}),
     .destination_clk    (clk),
     .destination_rst    (rst),
@@ -85,17 +93,13 @@ module core_status
     .destination_update (frames_update)
   );
 
-  // the first value after either reset is only a baseline, because the rx
-  // counts restart with the rx domain and not with the core
+  // the first value after a core reset is only a baseline
   logic [FRAME_BITS-1:0] good_last, bad_last, header_last, overflow_last;
   logic                  baseline;
-  logic                  rx_in_reset;
   logic [FRAME_BITS-1:0] good_delta, bad_delta, header_delta, overflow_delta;
 
-  sync_bit #(.RESET_VALUE(1'b1)) rx_reset_synchronizer (.clk(clk), .rst(rst), .in(rx_rst), .out(rx_in_reset));
-
   always_ff @(posedge clk)
-    if (rst || rx_in_reset) begin
+    if (rst) begin
       baseline      <= 1'b1;
       good_last     <= '0;
       bad_last      <= '0;
@@ -114,7 +118,7 @@ module core_status
     bad_delta      = '0;
     header_delta   = '0;
     overflow_delta = '0;
-    if (frames_update && !baseline && !rx_in_reset) begin
+    if (frames_update && !baseline) begin
       good_delta     = good_seen - good_last;
       bad_delta      = bad_seen - bad_last;
       header_delta   = header_seen - header_last;

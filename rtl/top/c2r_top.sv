@@ -120,13 +120,13 @@ module c2r_top
   // The link domains reach their logic through a register for each unit,
   // because a single reset net from the middle of the device was the longest
   // path of both clocks. Only these registers take rx_rst and tx_rst.
-  logic receiver_rst, ingress_rst, credit_rx_rst, status_rx_rst, lane_status_rst, registers_rx_rst;
+  logic receiver_rst, ingress_rst, credit_rx_rst, lane_status_rst, registers_rx_rst;
   logic transmitter_rst, egress_rst, crossing_tx_rst, notice_tx_rst, registers_tx_rst;
 
-  reset_tree #(.COPIES(7)) rx_reset_branches (
+  reset_tree #(.COPIES(6)) rx_reset_branches (
     .clk    (rx_sclk),
     .rst    (rx_rst),
-    .copies ({gearing_rx_rst, receiver_rst, ingress_rst, credit_rx_rst, status_rx_rst, lane_status_rst, registers_rx_rst})
+    .copies ({gearing_rx_rst, receiver_rst, ingress_rst, credit_rx_rst, lane_status_rst, registers_rx_rst})
   );
 
   reset_tree #(.COPIES(6)) tx_reset_branches (
@@ -532,7 +532,6 @@ module c2r_top
     .failure_clock,
     .failure_lane,
     .rx_clk               (rx_sclk),
-    .rx_rst               (status_rx_rst),
     .rx_frame_good        (frame_good),
     .rx_frame_bad         (frame_bad),
     .rx_header_error      (header_error),
