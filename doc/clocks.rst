@@ -124,7 +124,8 @@ Every crossing goes through one of the primitives described in "Link"
      - ``cdc_value``, core side held in reset through an ingress flush
    * - rx_sclk
      - core_clk
-     - frame counts and the host's sent count, for counters and log
+     - frame counts, and the host's sent count at the last bad frame and at
+       the last overrun, for counters and log
      - ``cdc_value``, rx side cleared after configuration only, not by an rx
        reset
    * - rx_sclk

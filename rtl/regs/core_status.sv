@@ -50,12 +50,12 @@ module core_status
 );
 
   // frame counts in rx_sclk
-  // The counts and their crossing are cleared on the first rx_sclk edge
-  // after configuration only. They run on through rx resets, so a frame
-  // counted just before a link failure still reaches the core. The counts
-  // are eight bits wide. A frame takes at least two rx_sclk cycles and one
-  // round of the crossing about ten, which keeps the difference of two
-  // successive values far below 256.
+  // The counts, the sent counts taken with bad and overrun frames and their
+  // crossing are cleared on the first rx_sclk edge after configuration only.
+  // They run on through rx resets, so a frame counted just before a link
+  // failure still reaches the core. The counts are eight bits wide. A frame
+  // takes at least two rx_sclk cycles and one round of the crossing about
+  // ten, which keeps the difference of two successive values far below 256.
   localparam int FRAME_BITS = 8;
 
   /* verilator lint_off PROCASSINIT */
@@ -65,6 +65,7 @@ module core_status
   always_ff @(posedge rx_clk) counts_start <= 1'b0;
 
   logic [FRAME_BITS-1:0] good_count, bad_count, header_count, overflow_count;
+  logic [8:0]            bad_sent, overflow_sent;
 
   always_ff @(posedge rx_clk)
     if (counts_start) begin
@@ -72,24 +73,28 @@ module core_status
       bad_count      <= '0;
       header_count   <= '0;
       overflow_count <= '0;
+      bad_sent       <= '0;
+      overflow_sent  <= '0;
     end else begin
       good_count     <= good_count + FRAME_BITS'(rx_frame_good);
       bad_count      <= bad_count + FRAME_BITS'(rx_frame_bad);
       header_count   <= header_count + FRAME_BITS'(rx_header_error);
       overflow_count <= overflow_count + FRAME_BITS'(rx_overflow);
+      if (rx_frame_bad) bad_sent      <= rx_far_sent;
+      if (rx_overflow)  overflow_sent <= rx_far_sent;
     end
 
   logic [FRAME_BITS-1:0] good_seen, bad_seen, header_seen, overflow_seen;
-  logic [8:0]            far_sent;
+  logic [8:0]            bad_sent_seen, overflow_sent_seen;
   logic                  frames_update;
 
-  cdc_value #(.WIDTH(4 * FRAME_BITS + 9)) frame_counts (
+  cdc_value #(.WIDTH(4 * FRAME_BITS + 18)) frame_counts (
     .source_clk         (rx_clk),
     .source_rst         (counts_start),
-    .source_value       ({good_count, bad_count, header_count, overflow_count, rx_far_sent}),
+    .source_value       ({good_count, bad_count, header_count, overflow_count, bad_sent, overflow_sent}),
     .destination_clk    (clk),
     .destination_rst    (rst),
-    .destination_value  ({good_seen, bad_seen, header_seen, overflow_seen, far_sent}),
+    .destination_value  ({good_seen, bad_seen, header_seen, overflow_seen, bad_sent_seen, overflow_sent_seen}),
     .destination_update (frames_update)
   );
 
@@ -223,7 +228,7 @@ module core_status
   logic [15:0] log_sequence;
   logic        log_egress_half, log_corrected_half;
   logic [12:0] log_egress_word, log_corrected_address;
-  logic [8:0]  log_far;
+  logic [8:0]  log_bad_sent, log_overflow_sent;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -254,7 +259,8 @@ module core_status
     log_egress_word       <= egress_word;
     log_corrected_half    <= error_half[corrected_bank];
     log_corrected_address <= corrected_address;
-    log_far               <= far_sent;
+    log_bad_sent          <= bad_sent_seen;
+    log_overflow_sent     <= overflow_sent_seen;
   end
 
   // log events, one a cycle into a small queue
@@ -270,9 +276,9 @@ module core_status
     else if (log_lane)      entry = {8'd7, 8'd2, 32'd0};
     else if (log_egress)    entry = {8'd6, log_partition, 18'd0, log_egress_half, log_egress_word};
     else if (log_corrected) entry = {8'd5, 8'd0, 18'd0, log_corrected_half, log_corrected_address};
-    else if (log_bad)       entry = {8'd3, 8'd1, 23'd0, log_far};
+    else if (log_bad)       entry = {8'd3, 8'd1, 23'd0, log_bad_sent};
     else if (log_header)    entry = {8'd4, 8'd0, 32'd0};
-    else if (log_overflow)  entry = {8'd9, 8'd0, 23'd0, log_far};
+    else if (log_overflow)  entry = {8'd9, 8'd0, 23'd0, log_overflow_sent};
     else                    push  = 1'b0;
   end
 
