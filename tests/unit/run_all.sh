@@ -2,7 +2,7 @@
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 
-benches=(crc secded staging staging_bytes cursor egress link link_rx front credit scatter egress_fifo link_tx registers)
+benches=(crc secded staging staging_bytes cursor egress link link_rx lane_trainer front credit scatter egress_fifo link_tx registers)
 
 # a listed case must fail, and nothing else may; a listed case that passes fails the run
 source "$here/misses.sh"
