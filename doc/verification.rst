@@ -151,6 +151,13 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        naming later and older batches, frames of another epoch, a frame
        without FIFO room, a new host epoch, three bad frames for
        ``lane_failed``, and reset in mid-frame with ``rx_next_start``
+   * - ``lane_trainer``
+     - ``lane_trainer`` with one lane and a scan of four taps
+     - word alignment from each bit offset of 0 to 3, started at each of
+       the 66 words of a line of 63 training words, the marker and two words
+       whose nibble is zero, so that a run of eight ends on every word of the
+       line once. The lane must finish with the training nibble at
+       ``4'b0001``
    * - ``front``
      - ``front_path`` (parser, metadata lanes, groups, chunker, scatter
        lanes)
@@ -983,6 +990,56 @@ the host has accepted the batch before its abort arrives.
      - every confirmation held 4 us (``+confirm_delay_ns=4000``), two batches
        that end, two of the key-hash format and two that end
      - 0 end, 1 end, 2 drop 2, 3 drop 2, 4 end, 5 end
+
+The link cases below are written by ``tests/top/make_link_cases.py``. Each
+fault runs with the links trained and before batch 0 is sent, and the two
+small batches behind it must end as expected. The testbench fails a case
+with a miss naming the batch when a batch sent whole has no notice within
+the 2 us latency limit and twice the drain time of the longest expected
+batch after its last input word, so that a held egress fails at once and not
+at the time-out. A CONTROL bit is set and cleared by two SPI writes, which
+hold the domain in reset for at least 10.72 us at 6.25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Checked
+   * - ``tx_reset_ingress_retrain``
+     - core reset, then a tx reset about 10 us after it, while the ingress
+       retrains
+     - both batches end after the egress has trained again
+   * - ``lane_slip_aligned``
+     - rx reset, training bursts without idle frames until the lanes are
+       deskewed, then host lane 15, which carries the frame magic, one bit
+       later
+     - the card trains within 160 us of the slip (the 10 us failure limit and
+       one eye scan with its alignment)
+   * - ``rx_reset_no_failure``
+     - rx soft reset of about 21 us with a STATUS read in it
+     - STATUS shows rx_in_reset and no failure, and the failure counter,
+       IRQ_STATUS bit 5 and the log show none after retraining
+   * - ``rx_reset_flags``
+     - rx soft reset with a STATUS read in it, then the forwarded clock
+       stopped for 3 us with a STATUS read deciding 2.2 us into the outage
+     - STATUS bits 1 and 31:16 are 0 and bit 2 is 1 in both reads, card
+       headers carry trained = 0 from 573 ns after the rx reset starts until
+       it ends, and IRQ_STATUS bit 7 stays 0
+   * - ``board_reset_clock_stopped``
+     - board reset, forwarded clock stopped 0.5 us later, reset released
+       3 us after the clock stopped, STATUS read 20 us after the release
+     - STATUS reads ``32'h38``, and the failure counter, IRQ_STATUS bit 5 and
+       the log show no failure
+   * - ``core_reset_held_idle``
+     - core held in reset for 20 us with the egress idle
+     - at most one egress frame fails its check word from the start of the
+       reset to 1 us after its end, and a frame arrives at least once a
+       microsecond
+
+The 573 ns is the frame on the line (66 words), the idle frame's planning
+(8 cycles), a synchronizer (3 cycles), the gearing and the host's sampler
+(7 words) and the idle frame's header and check word.
 
 Note that a lane fault that spoils a frame of the batch in progress drops
 the batch with reason 1 at that frame's check, before the failure is

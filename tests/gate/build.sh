@@ -21,7 +21,7 @@ yosys -q -p "read_json $root/build/synth/c2r_top.json; hierarchy -top c2r_top; w
 started=$(date +%s)
 rm -rf "$out/obj"
 command -v ccache > /dev/null && export OBJCACHE=ccache
-if ! verilator --binary --timing -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -I"$root/tests/top" \
      -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O0" +define+NO_INCLUDES +define+GATE_LEVEL --top-module tb_top -Mdir "$out/obj" -o tb_top \
      "$root/rtl/c2r_pkg.sv" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$root"/sim/ecp5/*.v \
      "$root/tests/gate/dp16kd.v" "$root/tests/gate/mult18x18d.v" "$out/c2r_top.v" \

@@ -25,7 +25,7 @@ for file in common_sim.vh ccu2c_sim.vh; do
   [ -s "$cells/$file" ] || { echo "FAIL: $cells/$file missing"; exit 1; }
 done
 "$root/scripts/cached" "$out/stamp" "$out/obj/tb_top" "$root/build/synth/c2r_top.json" \
-  "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$root/sim/ecp5" "$root/rtl/c2r_pkg.sv" "$root/tests/top/tb_top.sv" \
+  "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$root/sim/ecp5" "$root/rtl/c2r_pkg.sv" "$root/tests/top/tb_top.sv" "$root/tests/top/tb_link.svh" \
   "$root/tests/gate/build.sh" "$root/tests/gate/dp16kd.v" "$root/tests/gate/mult18x18d.v" \
   -- "$root/tests/gate/build.sh" || { echo "FAIL: build"; exit 1; }
 

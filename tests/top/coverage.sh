@@ -27,7 +27,7 @@ done
 sources+=("$root"/sim/ecp5/*.v "$root/tests/top/tb_top.sv")
 
 command -v ccache > /dev/null && export OBJCACHE=ccache
-if ! verilator --binary --timing --coverage-line -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --coverage-line -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -I"$root/tests/top" \
      --top-module tb_top -Mdir "$out/obj" -o tb_top "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -5
   echo "build failed, see $out/build.log"

@@ -31,7 +31,7 @@ sources+=("$tree"/sim/ecp5/*.v ${TOPTB_EXTRA:-} "$root/tests/top/tb_top.sv")
 # compiles (cc1plus bus errors), so every build starts clean
 rm -rf "$out/obj"
 command -v ccache > /dev/null && export OBJCACHE=ccache
-if ! verilator --binary --timing -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "$jobs" -O3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -I"$root/tests/top" \
      --top-module tb_top -Mdir "$out/obj" -o tb_top "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -5
   echo "build failed, see $out/build.log"

@@ -160,10 +160,10 @@ module tb_top;
       second = fields > 1 ? parts[1] : "";
       third = fields > 2 ? parts[2] : "";
       if (first == "fault" && fields == 3 && current == null
-          && second inside {"crc", "rx_reset", "tx_reset", "core_reset", "reg_reset", "clock_stop",
+          && (second inside {"crc", "rx_reset", "tx_reset", "core_reset", "reg_reset", "clock_stop",
                              "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil", "lose_frame", "lose_notice",
                              "staging_double", "tx_reset_notices", "tx_reset_blocks", "egress_hold", "tx_reset_waiting",
-                             "tx_reset_unconfirmed", "confirm_stall"}
+                             "tx_reset_unconfirmed", "confirm_stall"} || link_fault_kind(second))
           && $sscanf(third, "%d", argument) == 1) begin
         pending_kind.push_back(second);
         pending_arg.push_back(argument);
@@ -1062,6 +1062,7 @@ module tb_top;
 
     // with confirmations held back the host keeps to its two open batches
     while (stall_armed && in_flight.size() >= 2) idle_step();
+    link_faults(batch);
     epoch_at_start = epochs_seen;
     number = next_link;
     next_link = (next_link + 1) % 65536;
@@ -1886,5 +1887,7 @@ module tb_top;
     closing_reads();
     finish_case();
   end
+
+`include "tb_link.svh"
 
 endmodule
