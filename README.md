@@ -389,3 +389,16 @@ Every missed target, failing test and unbuilt part, with its cause.
     frames'), `oversize_wrapped_buffer` (a value buffer of 131,057 bytes
     dropped with reason 3, not 6) and `one_word_batch` (reason 1 in place
     of 3).
+26. **Link reset cases.** Six top-level cases of `tests/top/make_link_cases.py`
+    and the `lane_trainer` unit bench fail on the present RTL and are not
+    listed as misses, since the mends of the link, reset and register units
+    are expected to make them pass: a tx reset while the ingress retrains
+    holds the egress (`tx_reset_ingress_retrain`), a lane aligned one bit
+    off never retrains (`lane_slip_aligned`, and the trainer's decision in
+    the unit bench), an rx soft reset is reported as a failed lane
+    (`rx_reset_no_failure`), STATUS and the card headers keep the trained
+    flags through an rx reset (`rx_reset_flags`), a board reset with the
+    forwarded clock stopped reports a lost clock
+    (`board_reset_clock_stopped`), and every frame fails its check word
+    while the core is held in reset (`core_reset_held_idle`). The misses are
+    in `runs/top-link-cases.md`.
