@@ -88,13 +88,49 @@ and rx_clk 150 MHz):
 The unit grows from 359 to 365 LUT4 and from 1,138 to 1,182 flip-flops, with
 454 CCU2C before and after.
 
+## Suite, top-level cases and whole design
+
+`make -j4 test` at `3e7dd44` passed as on main: lint clean, 184 model
+tests, 14 unit benches with `table_queue_overlap` as the one listed miss,
+57 top-level runs passed with the 6 listed misses, 4 of 4 planted bugs
+caught, 58,716 LUT4 by unit, packed.
+
+The register cases of the top-level testbench were merged in afterwards
+(`ac8b5ff`) and run with `JOBS=2 tests/top/run_cases.sh`. Each failed on
+the tree before the mends, as their own run record shows.
+
+    pass first_cycle_access (918 checks, ...)
+    pass frame_counts_failure +seed=4 (1264 checks, ...)
+    pass bad_frame_log +stall=0 (1015 checks, ...)
+    pass frame_counts_failure +seed=3 (1268 checks, ...)
+
+`tests/gate/fourstate.sh` on the synthesized netlist of `3e7dd44` passed
+(1,174,020 samples, no x on a control output, `counts_start` kept at its
+initial value). `make pnr SEED=2` on the same netlist routed in 1,911 s and
+missed core_clk:
+
+    core_clk   $glbnet$core_clk                93.75     93.22  FAIL
+    rx_sclk    $glbnet$rx_sclk                150.00    159.16  PASS
+    tx_sclk    $glbnet$tx_sclk                150.00    160.95  PASS
+    hold: 0 violations after routing
+
+Every crossing met its bound. The worst core_clk path runs from batch
+control's `record_state` to the clock enable of its `half_state` (10.73 ns,
+8.71 ns of it routing), the path that seed 3 missed at the release, and no
+path of `core_status` or `register_block` is near it. Seed 2 gave 95.99 MHz
+at `54adee1`; `e4d118a` was not placed on seed 2 here, so how much of the
+change comes from these mends and how much from the commits between was not
+measured.
+
 ## Not checked
 
 The log argument was checked in the `core_status` probe only, not at the
 pins. Several bad frames inside one snapshot and an overrun in the same
 snapshot as a bad frame were not exercised. The committed top-level cases
 for these three points are written on another branch and were not run
-here. The whole-design place and route, the gate-level run and the
-four-state run were not repeated. In the four-state run the flip-flops of
-the frame counts start unknown until the first rx_sclk edge, as the old
-ones did until the first edge of the rx reset.
+here. Seeds 1, 3 and 4 were not placed, and the gate-level run was not repeated.
+The frame-count flip-flops start unknown until the first rx_sclk edge, as
+the old ones did until the first edge of the rx reset, and the four-state
+run does not read the counters. `make -j4 test` was not repeated after the
+merge, where `bytes_in_abandoned` and `random_start` (other points) are
+expected to fail.
