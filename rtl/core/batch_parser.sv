@@ -984,6 +984,8 @@ module batch_parser
       seen_near <= 1'b0;
       format_ok <= 1'b0;
       header_error <= 1'b0;
+      complete_before <= '0;
+      complete_after <= '0;
     end else begin
       if (cursor_rows_done) prefix_pending <= 1'b1;
       if (bases_valid && prefix_pending) begin
