@@ -829,6 +829,11 @@ module batch_parser
         drop_reason_now = in_pair.data[23:16];
         drop_sequence_now = in_pair.data[15:0];
         drop_discard = 1'b0;
+      end else if (in_valid && in_pair.first && in_pair.last && !prefix_pending) begin
+        drop_now = 1'b1;
+        drop_reason_now = first_format_error ? REASON_FORMAT : REASON_HEADER;
+        drop_sequence_now = word[47:32];
+        drop_discard = 1'b0;
       end
       HEADER, WALK: begin
         if (in_valid && in_pair.abort) begin
@@ -842,9 +847,7 @@ module batch_parser
           drop_discard = 1'b0;
         end else if (state == HEADER && in_valid && in_pair.last) begin
           drop_now = 1'b1;
-          drop_reason_now = (header_word == 3'd0 && first_format_error) || !format_ok ?
-                            REASON_FORMAT : REASON_HEADER;
-          if (header_word == 3'd0) drop_sequence_now = word[47:32];
+          drop_reason_now = !format_ok ? REASON_FORMAT : REASON_HEADER;
           drop_discard = 1'b0;
         end else if (state == WALK && oversize_seen) begin
           drop_now = 1'b1;
