@@ -470,11 +470,13 @@ module batch_parser
   assign buffer_end = word[32*rows[1:0] +: 17];
   assign buffer_end_words = 14'((buffer_end + 17'd15) >> 4);
 
-  // the rounded size is nonzero unless the end is 0 or the 17-bit add wraps,
-  // found without the adder so the flags do not wait for its carry. the word
-  // that holds offset[N] is the section's last.
+  // the flag takes the whole of offset[N], because the 17-bit size and its
+  // round-up wrap from 131,057 bytes on. such a buffer makes the batch
+  // oversize, and the walk waits for the bases before it takes a buffer word,
+  // so only the flag must be right. the word that holds offset[N] is the
+  // section's last.
   logic buffer_end_filled;
-  assign buffer_end_filled = buffer_end != 17'd0 && !(&buffer_end[16:4] && buffer_end[3:0] != 4'd0);
+  assign buffer_end_filled = word[32*rows[1:0] +: 32] != 32'd0;
   assign buffer_write = walking && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
                         !in_pair.first && section_last_word;
 
