@@ -687,7 +687,9 @@ taken section word (a length, partition or offset fault) is registered, and
 the drop follows in the next cycle, in which no pair is taken. It raises
 ``batch_drop`` with the reason and sequence until ``batch_drop_ready``, clears
 every lane, queue and scatter lane, and then discards the remaining words of
-the batch up to its last pair. No chunk of the batch is issued after the drop.
+the batch up to its last pair or an abort marker. A marker for the dropped
+batch is discarded with its words, and a marker for another batch is left for
+the idle state, which reports it. No chunk of the batch is issued after the drop.
 The crossbar may still hold earlier chunks, so the half must not be swept
 or freed before ``crossbar_idle``.
 

@@ -780,13 +780,24 @@ module batch_parser
   assign take_header = (state == IDLE && in_valid && !in_pair.abort && in_pair.first && !prefix_pending) ||
                        (state == HEADER && in_valid && !in_pair.abort && !in_pair.first);
 
+  // a marker ends the discard. the one for the dropped batch is taken, and
+  // any other is left for IDLE to report. the marker's sequence is compared
+  // in the cycle before it is acted on, from a pair that waits at the head,
+  // to keep the compare off the take.
+  logic marker_waiting, marker_dropped;
+
+  always_ff @(posedge clk) begin
+    marker_waiting <= !rst && in_valid && !in_ready;
+    marker_dropped <= in_pair.data[15:0] == batch_drop_sequence;
+  end
+
   always_comb begin
     in_ready = 1'b0;
     case (state)
       IDLE: in_ready = in_valid && (in_pair.abort || !in_pair.first || !prefix_pending);
       HEADER: in_ready = in_valid && !in_pair.first;
       WALK: in_ready = in_valid && !fault_pending && (in_pair.abort || (!in_pair.first && walk_take));
-      DISCARD: in_ready = in_valid && !in_pair.first;
+      DISCARD: in_ready = in_valid && !in_pair.first && (!in_pair.abort || marker_waiting && marker_dropped);
       default: in_ready = 1'b0;
     endcase
   end
@@ -1215,6 +1226,7 @@ module batch_parser
           DISCARD: begin
             if (in_valid && in_pair.first) begin state <= IDLE; walking <= 1'b0; end
             else if (in_valid && in_pair.last) begin state <= IDLE; walking <= 1'b0; end
+            else if (in_valid && in_pair.abort && marker_waiting) begin state <= IDLE; walking <= 1'b0; end
           end
           default: begin state <= IDLE; walking <= 1'b0; end
         endcase
@@ -1396,6 +1408,13 @@ module batch_parser
     if (!rst && walking && section == SECTION_OFFSETS)
       assert (section_last_word == ({word_index[10:0], rows[1:0]} == 13'(rows)))
         else $error("batch_parser: the last offsets word is not the word of offset[N]");
+  end
+
+  // the marker compare registered in DISCARD is that of the pair at the head
+  always_ff @(posedge clk) begin
+    if (!rst && state == DISCARD && in_valid && in_pair.abort && marker_waiting)
+      assert (marker_dropped == (in_pair.data[15:0] == batch_drop_sequence))
+        else $error("batch_parser: registered marker compare differs from the marker at the head");
   end
 
   // the walk flag follows the state
