@@ -195,6 +195,13 @@ that does not continue the batch in progress is discarded, and when its CRC
 word is good it is followed by a marker for its own sequence. A good idle
 frame while no batch is in progress is followed by a marker for its sequence
 minus one. The last frame of a batch sets ``rx_next`` to the batch plus one.
+
+A data frame whose image format is not 1 is never taken. When it continues the
+batch in progress, the marker that ends that batch carries reason 2, and when
+it is a first frame, so does the marker for its own sequence. A first frame
+whose batch header gives another sequence (payload word 0, bits 47:32) than
+the frame is rolled back at its check word and followed by a marker for the
+frame's sequence with reason 3, or with reason 2 when header byte 0 is not 1.
 A data frame is taken only when the FIFO has room for its payload and three
 markers (6 words).
 

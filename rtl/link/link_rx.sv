@@ -222,6 +222,8 @@ module link_rx
   logic         keep;
   logic         accepted;
   logic         lost_seen;
+  logic         renumbered;
+  logic         batch_format_bad;
   logic [15:0]  open_next;
   logic [15:0]  header_next;
   logic [15:0]  header_before;
@@ -286,6 +288,7 @@ module link_rx
   logic        card_match;
   logic        open_match;
   logic        room;
+  logic        format_match;
   logic        complement_ok;
   logic [31:0] data_term;
   logic [31:0] data_term_next;
@@ -302,6 +305,7 @@ module link_rx
     card_match    <= lane_word[46:43] == card_epoch;
     open_match    <= lane_word[24:9] == open_sequence;
     room          <= fifo_space >= 11'(lane_word[53:47]) + 11'd6;
+    format_match  <= lane_word[57:56] == 2'(FORMAT_PARTITION_ID);
     complement_ok <= lane_word[63:32] == ~lane_word[31:0];
     data_term     <= data_term_next;
   end
@@ -358,8 +362,8 @@ module link_rx
   assign lost           = sent_known && epoch_match && !sent_match;
   assign continuing     = batch_open && !lost && !h_first && open_match;
   assign close_open     = card_match && batch_open
-                       && (h_kind == FRAME_DATA ? !continuing || !room : 1'b0);
-  assign keep_new       = card_match && h_kind == FRAME_DATA && (h_first || continuing) && room;
+                       && (h_kind == FRAME_DATA ? !continuing || !room || !format_match : 1'b0);
+  assign keep_new       = card_match && h_kind == FRAME_DATA && (h_first || continuing) && room && format_match;
 
   // Markers and rx_next follow the check word a cycle later, from candidates
   // registered at the check word and its registered outcome. The cycle after
@@ -376,11 +380,13 @@ module link_rx
   logic        later_close;
   logic        later_ahead;
   logic        later_good;
+  logic        later_renumbered;
   logic        header_closed;
   logic        bad_kept;
   logic        stray_marker;
   logic        idle_marker;
   logic        close_after;
+  logic        renumber_marker;
 
   // both distances are taken from registers and the frame type picks the
   // result, so no selection lies ahead of the subtraction
@@ -404,6 +410,7 @@ module link_rx
       later_close <= 1'b0;
       later_ahead <= 1'b0;
       later_good  <= 1'b0;
+      later_renumbered <= 1'b0;
       header_closed <= 1'b0;
     end else begin
       later_kept  <= frame_state == CHECK && keep;
@@ -413,6 +420,7 @@ module link_rx
       later_close <= frame_state == CHECK && accepted && batch_open && header[59:58] == FRAME_IDLE && lost_seen;
       later_ahead <= ahead;
       later_good  <= crc_good;
+      later_renumbered <= frame_state == CHECK && keep && renumbered;
       header_closed <= starting && close_open;
     end
 
@@ -420,6 +428,7 @@ module link_rx
   assign stray_marker = later_stray && later_good && later_ahead;
   assign idle_marker  = later_idle && later_good && later_ahead;
   assign close_after  = later_close && later_good;
+  assign renumber_marker = later_renumbered && later_good;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -432,6 +441,7 @@ module link_rx
       keep          <= 1'b0;
       accepted      <= 1'b0;
       lost_seen     <= 1'b0;
+      renumbered    <= 1'b0;
       sent_known    <= 1'b0;
       epoch_seen    <= '0;
       expected_sent <= '0;
@@ -458,6 +468,7 @@ module link_rx
             keep        <= keep_new;
             accepted    <= card_match;
             lost_seen   <= lost;
+            renumbered  <= 1'b0;
             frame_state <= h_length == '0 ? CHECK : PAYLOAD;
 
             // frames of another card epoch are discarded and leave the batch
@@ -483,14 +494,20 @@ module link_rx
           crc       <= crc_next;
           remaining <= remaining - 1'b1;
           index     <= index + 1'b1;
+          // the batch is numbered by its frames, so a first frame whose batch
+          // header gives another sequence is rolled back at its check word
+          if (index == 7'd0) begin
+            renumbered       <= header[55] && word[47:32] != header[24:9];
+            batch_format_bad <= word[7:0] != FORMAT_PARTITION_ID;
+          end
           if (remaining == 7'd1) frame_state <= CHECK;
         end
 
         CHECK: begin
           frame_state <= HUNT;
           crc         <= '1;
-          if (keep && crc_good) received <= received + 9'(header_units);
-          if (keep && (!crc_good || header[54]) || idle_close) batch_open <= 1'b0;
+          if (keep && crc_good && !renumbered) received <= received + 9'(header_units);
+          if (keep && (!crc_good || header[54] || renumbered) || idle_close) batch_open <= 1'b0;
         end
 
         default: begin
@@ -499,7 +516,8 @@ module link_rx
         end
       endcase
 
-      if (header_closed || later_kept && later_good && later_last || bad_kept || close_after) rx_next <= open_next;
+      if (header_closed || later_kept && later_good && later_last || bad_kept || close_after || renumber_marker)
+        rx_next <= open_next;
       if (stray_marker) rx_next <= header_next;
       if (idle_marker)  rx_next <= header[24:9];
     end
@@ -512,9 +530,20 @@ module link_rx
   end
 
   // fifo operations leave through a register stage, all in the same order
-  logic close_marker;
+  logic       close_marker;
+  logic [7:0] marker_reason;
 
   assign close_marker = starting && close_open;
+
+  // a frame of another image format is never kept. it gives reason 2 to the
+  // batch it continues, or to its own batch when it is a first frame. the
+  // header register still holds the frame in the cycle after its check word.
+  always_comb
+    if (close_marker)         marker_reason = continuing && !format_match ? REASON_FORMAT : REASON_FRAME;
+    else if (renumber_marker) marker_reason = batch_format_bad ? REASON_FORMAT : REASON_HEADER;
+    else if (stray_marker)    marker_reason = header[55] && header[57:56] != 2'(FORMAT_PARTITION_ID) ?
+                                              REASON_FORMAT : REASON_FRAME;
+    else                      marker_reason = REASON_FRAME;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -534,10 +563,10 @@ module link_rx
         fifo_tags[2]   <= header[54] && remaining == 7'd1;
         fifo_tags[1:0] <= remaining == 7'd1 ? 2'(credit_units(header[53:47])) : 2'd0;
       end
-      fifo_commit      <= frame_state == CHECK && keep && crc_good;
-      fifo_rollback    <= bad_kept;
-      fifo_marker      <= close_marker || bad_kept || stray_marker || idle_marker || close_after;
-      fifo_marker_data <= {REASON_FRAME, stray_marker ? header[24:9]
+      fifo_commit      <= frame_state == CHECK && keep && crc_good && !renumbered;
+      fifo_rollback    <= bad_kept || renumber_marker;
+      fifo_marker      <= close_marker || bad_kept || stray_marker || idle_marker || close_after || renumber_marker;
+      fifo_marker_data <= {marker_reason, stray_marker ? header[24:9]
                                        : idle_marker  ? header_before
                                        : open_sequence};
     end
@@ -560,6 +589,11 @@ module link_rx
     if (!rst)
       assert (header_broken == (word[63:60] == FRAME_MAGIC && !header_ok))
         else $error("link_rx: header_broken differs from the header word");
+
+  always_ff @(posedge clk)
+    if (!rst && starting)
+      assert (format_match == (word[57:56] == 2'(FORMAT_PARTITION_ID)))
+        else $error("link_rx: format_match differs from the header word");
 `endif
 
   always_ff @(posedge clk)

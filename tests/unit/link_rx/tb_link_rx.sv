@@ -134,6 +134,8 @@ module tb_link_rx;
 
   function automatic logic [63:0] payload_word(input logic [15:0] sequence_number, input logic [7:0] frame,
                                                input logic [7:0] n);
+    // word 0 stands for a batch header of format 1 with the frame's sequence
+    if (n == 8'd0) return {sequence_number, sequence_number, 24'($urandom), 8'd1};
     return {sequence_number, frame, n, $urandom};
   endfunction
 
