@@ -470,11 +470,13 @@ module batch_parser
   assign buffer_end = word[32*rows[1:0] +: 17];
   assign buffer_end_words = 14'((buffer_end + 17'd15) >> 4);
 
-  // the rounded size is nonzero unless the end is 0 or the 17-bit add wraps,
-  // found without the adder so the flags do not wait for its carry. the word
-  // that holds offset[N] is the section's last.
+  // the flag takes the whole of offset[N], because the 17-bit size and its
+  // round-up wrap from 131,057 bytes on. such a buffer makes the batch
+  // oversize, and the walk waits for the bases before it takes a buffer word,
+  // so only the flag must be right. the word that holds offset[N] is the
+  // section's last.
   logic buffer_end_filled;
-  assign buffer_end_filled = buffer_end != 17'd0 && !(&buffer_end[16:4] && buffer_end[3:0] != 4'd0);
+  assign buffer_end_filled = word[32*rows[1:0] +: 32] != 32'd0;
   assign buffer_write = walking && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
                         !in_pair.first && section_last_word;
 
@@ -778,13 +780,24 @@ module batch_parser
   assign take_header = (state == IDLE && in_valid && !in_pair.abort && in_pair.first && !prefix_pending) ||
                        (state == HEADER && in_valid && !in_pair.abort && !in_pair.first);
 
+  // a marker ends the discard. the one for the dropped batch is taken, and
+  // any other is left for IDLE to report. the marker's sequence is compared
+  // in the cycle before it is acted on, from a pair that waits at the head,
+  // to keep the compare off the take.
+  logic marker_waiting, marker_dropped;
+
+  always_ff @(posedge clk) begin
+    marker_waiting <= !rst && in_valid && !in_ready;
+    marker_dropped <= in_pair.data[15:0] == batch_drop_sequence;
+  end
+
   always_comb begin
     in_ready = 1'b0;
     case (state)
       IDLE: in_ready = in_valid && (in_pair.abort || !in_pair.first || !prefix_pending);
       HEADER: in_ready = in_valid && !in_pair.first;
       WALK: in_ready = in_valid && !fault_pending && (in_pair.abort || (!in_pair.first && walk_take));
-      DISCARD: in_ready = in_valid && !in_pair.first;
+      DISCARD: in_ready = in_valid && !in_pair.first && (!in_pair.abort || marker_waiting && marker_dropped);
       default: in_ready = 1'b0;
     endcase
   end
@@ -829,6 +842,11 @@ module batch_parser
         drop_reason_now = in_pair.data[23:16];
         drop_sequence_now = in_pair.data[15:0];
         drop_discard = 1'b0;
+      end else if (in_valid && in_pair.first && in_pair.last && !prefix_pending) begin
+        drop_now = 1'b1;
+        drop_reason_now = first_format_error ? REASON_FORMAT : REASON_HEADER;
+        drop_sequence_now = word[47:32];
+        drop_discard = 1'b0;
       end
       HEADER, WALK: begin
         if (in_valid && in_pair.abort) begin
@@ -842,9 +860,7 @@ module batch_parser
           drop_discard = 1'b0;
         end else if (state == HEADER && in_valid && in_pair.last) begin
           drop_now = 1'b1;
-          drop_reason_now = (header_word == 3'd0 && first_format_error) || !format_ok ?
-                            REASON_FORMAT : REASON_HEADER;
-          if (header_word == 3'd0) drop_sequence_now = word[47:32];
+          drop_reason_now = !format_ok ? REASON_FORMAT : REASON_HEADER;
           drop_discard = 1'b0;
         end else if (state == WALK && oversize_seen) begin
           drop_now = 1'b1;
@@ -984,6 +1000,8 @@ module batch_parser
       seen_near <= 1'b0;
       format_ok <= 1'b0;
       header_error <= 1'b0;
+      complete_before <= '0;
+      complete_after <= '0;
     end else begin
       if (cursor_rows_done) prefix_pending <= 1'b1;
       if (bases_valid && prefix_pending) begin
@@ -1208,6 +1226,7 @@ module batch_parser
           DISCARD: begin
             if (in_valid && in_pair.first) begin state <= IDLE; walking <= 1'b0; end
             else if (in_valid && in_pair.last) begin state <= IDLE; walking <= 1'b0; end
+            else if (in_valid && in_pair.abort && marker_waiting) begin state <= IDLE; walking <= 1'b0; end
           end
           default: begin state <= IDLE; walking <= 1'b0; end
         endcase
@@ -1389,6 +1408,13 @@ module batch_parser
     if (!rst && walking && section == SECTION_OFFSETS)
       assert (section_last_word == ({word_index[10:0], rows[1:0]} == 13'(rows)))
         else $error("batch_parser: the last offsets word is not the word of offset[N]");
+  end
+
+  // the marker compare registered in DISCARD is that of the pair at the head
+  always_ff @(posedge clk) begin
+    if (!rst && state == DISCARD && in_valid && in_pair.abort && marker_waiting)
+      assert (marker_dropped == (in_pair.data[15:0] == batch_drop_sequence))
+        else $error("batch_parser: registered marker compare differs from the marker at the head");
   end
 
   // the walk flag follows the state
