@@ -239,7 +239,10 @@ module tb_top;
 
   // frame checks
 
+  // the frame checks stay calls, because inlined at every send they made the
+  // host process too large to compile in CI time
   function automatic logic [7:0] header_check(input logic [63:0] header);
+    /*verilator no_inline_task*/
     logic [7:0] c;
     c = '0;
     for (int i = 63; i >= 8; i--)
@@ -248,6 +251,7 @@ module tb_top;
   endfunction
 
   function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [63:0] word);
+    /*verilator no_inline_task*/
     logic [31:0] c;
     c = crc;
     for (int i = 0; i < 64; i++)
