@@ -154,7 +154,9 @@ synthesis, which otherwise adds the base to the row stream's sum of the three
 lengths and puts three chains in a row. A group leaves the queues into an
 output register with a spare behind it, and the cursor engine takes it from
 there. The last group carries ``row_last``, and ``rows_done`` is a one-cycle
-pulse in the cycle after it is taken.
+pulse in the cycle after it is taken. A restart clears that pulse, so
+``row_last`` is held low in the cycle of a restart, and a batch dropped then
+is abandoned by the cursor engine like one dropped during its rows.
 
 Relative offsets return on ``offset_valid`` and are written to the lane's
 relative store in arrival order.

@@ -101,7 +101,10 @@ module front_groups (
     if (out_open && out_valid && !out_take) group_spare <= group_next;
   end
 
-  assign row_last = group_out.last;
+  // the last flag is withheld in a restart cycle, or the cursor engine starts
+  // a readout of the dropped batch while the restart clears its rows_done, and
+  // the parser then takes the next header without waiting for the bases
+  assign row_last = group_out.last && !restart;
 
   always_comb
     for (int i = 0; i < 4; i++) begin

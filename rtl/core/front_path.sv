@@ -222,6 +222,20 @@ module front_path
     .request(data_req), .request_ready(data_ready));
 
 `ifndef SYNTHESIS
+  // no bases show between a batch_start and the batch's rows_done
+  logic rows_awaited;
+
+  always_ff @(posedge clk) begin
+    if (rst) rows_awaited <= 1'b0;
+    else if (batch_start) rows_awaited <= 1'b1;
+    else if (rows_done) rows_awaited <= 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!(rows_awaited && bases_valid))
+        else $error("front_path: bases_valid high before the rows_done of the batch started last");
+
   // every chunk of a batch has reached the crossbar by its batch_end
   logic ended;
 
