@@ -70,7 +70,7 @@ records in `runs/` give the commands and report lines.
 | reference model tests | pass | 180 passed (184 at `718da4c`) | yes | `make test` at `54adee1` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 81 s | yes | `make model` at `54adee1` |
 | cursor pipeline model | no error, under 5 min | 2,997,277 states, 41 s (readout length rule, drops, scrub and generations) | yes | `make model` at `54adee1` |
-| unit testbenches | pass | 14 benches, all pass, none listed at `54adee1`; at `718da4c` the front bench's `table_queue_overlap` is a listed miss (not traced) | no | `make test` at `54adee1` and after |
+| unit testbenches | pass | 14 benches, all pass, none listed | yes | `make test` at `5a47e72`, `runs/drop-last-group.md` |
 | top-level short cases | pass | 56 of 61 runs pass at `54adee1`; `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns), `late_first_block` (2,524 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,080 ns against the specification's 4.04 us) are listed misses; at `718da4c` 57 of 63, with `notice_confirm_stall` (three unconfirmed notices against two) listed too | no | `make test` at `54adee1`, `runs/notice-cases.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `54adee1` |
 | edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `54adee1` |
@@ -304,12 +304,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     reset sends only idle frames, block words arrive during the outage, no
     block leaves while the egress is held, the error counters). The egress
     bench does not drive the watermark from the builder's bound, and a
-    planted fault that ignores `second_ready` passed it. The front bench's
-    `rows_done` check failed in `table_queue_overlap` once with the in-word
-    length check removed, and fails again on the design as built since the
-    two notice cases joined the case list and changed the bench's random
-    gaps and stalls before it (a listed unit miss); the case passes alone and
-    at the top level, and the cause was not traced. Since the grant comes in the cycle of
+    planted fault that ignores `second_ready` passed it. Since the grant comes in the cycle of
     the request, `bases_before_grant` no longer has its bases before the
     grant; two batches of other cases do (`table_queue_overlap` batch 4,
     `tx_reset_two_waiting` batch 2), but neither wait lies on a measured path.
