@@ -66,6 +66,12 @@ Only the cut by the last frame shows the fault, because a cut by the stated
 length discards the rest of the batch and the readout ends before the next
 header. In `nf_1` the stale bases were replaced before any slice was emitted.
 
+The top-level case `narrow_cut_then_batch` of the data path cases (`dc0142b`,
+not merged) was run with that commit's testbench on the trees before and
+after the fix. Before, the staging banks report 56 bytes written twice and
+batch 1 has 26 wrong words (`batch 1 word 25: 5c324b0000000000, expected
+5c324b0010000200`). After, it passes with 3,074 checks and no miss.
+
 The front bench (`tests/unit/front/run.sh`) gives 62 passed, 1 failed
 (`table_queue_overlap`, "rows_done 0 after a group taken with row_last 1")
 before and 63 passed after.
