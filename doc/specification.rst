@@ -837,8 +837,10 @@ the reg domain. The log holds 512 entries and keeps the oldest when it is
 full, counting the events it could not keep. The core takes at most one event
 a cycle, by priority (kinds 1, 2, 7, 6, 5, 3, 4, then 9), into a queue of 16
 entries that the register block empties one entry at a time. An event that
-meets a higher one in the same cycle is counted but not logged. An event that
-finds the queue full is lost and counted with the events the log could not
+meets a higher one in the same cycle is counted but not logged. Ingress frame
+events of one kind (3, 4 or 9) less than one sample of the frame counts apart
+(about 60 ns) are each counted but logged as one entry. An event that finds
+the queue full is lost and counted with the events the log could not
 keep. The queue is part of the core domain, so it keeps its entries through a
 reg reset, and they reach the log in order once the reset has ended. This is
 the register block as built, which holds the handshake to the core while the
