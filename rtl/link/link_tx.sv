@@ -321,11 +321,13 @@ module link_tx
           if (remaining == 7'd1) state <= CHECK;
         end
 
-        // a frame cut short by a flush ends with a failing check word
+        // A frame cut short by a flush ends with a failing check word. An
+        // idle frame reads nothing from the fifo, so the hold, which lasts
+        // as long as a core reset, leaves it whole.
         CHECK: begin
           stage_word  <= '0;
           stage_kind  <= WORD_CHECK;
-          stage_spoil    <= spoiled || fifo_hold;
+          stage_spoil    <= (spoiled || fifo_hold) && sending != PLAN_IDLE;
           sending_notice <= 1'b0;
           state          <= GAP;
           if (sending == PLAN_NOTICE && !spoiled && !fifo_hold) begin
