@@ -22,7 +22,7 @@ IOBUF PORT "irq_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=SLOW;
 # ingress link, rx_eclk and rx_sclk
 FREQUENCY PORT "rx_clk_p" 300 MHZ;
 
-# nextpnr derives no clock through the DLLDELD, so both rx clocks are given by name
+# nextpnr derives no clock through ECLKSYNCB and CLKDIVF, so both rx clocks are given by name
 FREQUENCY NET "rx_gear.eclk" 300 MHZ;
 FREQUENCY NET "rx_sclk" 150 MHZ;
 
