@@ -141,7 +141,10 @@ first nibble, one of them the register after the deskew. The marker
 nibbles are registered before the search looks at them, so the search acts
 on every lane one cycle late, which leaves the deskew unchanged. Eight failed
 attempts, or a failed lane, restart the training of all lanes. The receiver is aligned once the deskewed marker is seen, and
-trained once it has accepted a good frame of any kind.
+trained once it has accepted a good frame of any kind. An aligned receiver
+that accepts no good frame within 600 rx_sclk cycles (4 us) restarts the
+training of all lanes, because a lane aligned one bit off passes the deskew
+but no frame header.
 
 Receiving frames
 ----------------

@@ -161,6 +161,7 @@ module lane_trainer #(
     logic [2:0]              slips;
     logic                    one_hot;
     logic                    repeated;
+    logic                    run_marked;
     logic                    even;
     logic                    run_at_3;
     logic                    run_at_8;
@@ -177,6 +178,11 @@ module lane_trainer #(
       observed <= nibble;
       repeated <= one_hot && nibble == observed;
     end
+
+    // When run_at_8 rises, observed already holds the nibble after the run,
+    // which may be the first of the marker. The word boundary is therefore
+    // judged on the last nibble counted, kept here a cycle longer.
+    always_ff @(posedge clk) run_marked <= observed == 4'b0001;
 
     // The run counter also times the settling and the slips of the word
     // alignment. In the scan it may wrap once stable is set.
@@ -275,7 +281,7 @@ module lane_trainer #(
 
           ALIGN:
             if (run_at_8) begin
-              if (observed == 4'b0001) state <= DONE;
+              if (run_marked) state <= DONE;
               else if (slips == 3'd7) state <= FAIL;
               else begin
                 slips <= slips + 1'b1;

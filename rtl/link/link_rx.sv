@@ -76,6 +76,8 @@ module link_rx
   );
 
   // deskew by the marker word
+  localparam int UNTRAINED_LIMIT = 600;
+
   typedef enum logic [2:0] {TRAIN, WAIT_MARK, COLLECT, VERIFY, ALIGNED} align_state_t;
 
   align_state_t align_state;
@@ -87,6 +89,8 @@ module link_rx
   logic [8:0]   verify_count;
   logic         mark_seen;
   logic [3:0]   attempts;
+  logic [9:0]   untrained_cycles;
+  logic         untrained_end;
   logic [63:0]  deskewed;
   logic [63:0]  lane_word;
   logic [15:0]  lane_marked;
@@ -201,13 +205,32 @@ module link_rx
           end
         end
 
-        ALIGNED: ;
+        ALIGNED: retrain <= untrained_end;
 
         default: align_state <= TRAIN;
       endcase
     end
 
   assign aligned = align_state == ALIGNED;
+
+  // A lane aligned a bit off still passes the deskew, and then no header is
+  // ever good, so no bad frame ends the link either. An aligned receiver that
+  // accepts no good frame for 4 us therefore trains again.
+  always_ff @(posedge clk)
+    if (trainer_rst) begin
+      untrained_cycles <= '0;
+      untrained_end    <= 1'b0;
+    end else begin
+      untrained_cycles <= aligned && !trained ? untrained_cycles + 1'b1 : '0;
+      untrained_end    <= aligned && !trained && untrained_cycles == 10'(UNTRAINED_LIMIT - 2);
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!trainer_rst)
+      assert (untrained_end == (untrained_cycles == 10'(UNTRAINED_LIMIT - 1)))
+        else $error("link_rx: untrained_end out of step, count %0d", untrained_cycles);
+`endif
 
   // frame state
   typedef enum logic [1:0] {HUNT, PAYLOAD, CHECK} frame_state_t;
