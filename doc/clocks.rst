@@ -128,7 +128,8 @@ Every crossing goes through one of the primitives described in "Link"
      - ``cdc_value``
    * - rx_sclk
      - core_clk
-     - ``lane_failed``, good-frame toggle, receiver trained
+     - ``lane_failed``, good-frame toggle, receiver trained, rx domain in
+       reset
      - ``sync_bit``
    * - rx_sclk
      - core_clk
@@ -180,8 +181,9 @@ Every crossing goes through one of the primitives described in "Link"
      - ``flush_handshake``
    * - rx_sclk
      - tx_sclk
-     - receiver trained, for the trained flag of the card's headers
-     - ``sync_bit``
+     - receiver trained and rx domain in reset, for the trained flag of the
+       card's headers
+     - ``sync_bit`` each
    * - reg_clk
      - core_clk
      - ``ingress_enable``, ``egress_enable``
@@ -210,7 +212,8 @@ Every crossing goes through one of the primitives described in "Link"
      - four-phase handshake, entry held
    * - core_clk
      - reg_clk
-     - tx PLL locked and egress gearing started (``tx_ready``)
+     - tx PLL locked and egress gearing started (``tx_ready``), and the
+       host's trained flag
      - ``sync_bit``
    * - rx_sclk
      - reg_clk
@@ -218,8 +221,8 @@ Every crossing goes through one of the primitives described in "Link"
      - word held under a four-phase handshake, ``sync_bit`` each way
    * - rx_sclk
      - reg_clk
-     - trained flags of the receiver, the host and every lane
-     - ``cdc_value``
+     - trained flags of the receiver and every lane
+     - ``cdc_value``, read only after an update that follows the rx reset
    * - rx_sclk, tx_sclk, core_clk
      - reg_clk
      - domain in reset

@@ -671,10 +671,10 @@ STATUS
      - the forwarded clock has run for at least 1 us
    * - 1
      - ingress_trained
-     - the card's receiver is trained
+     - the card's receiver is trained, 0 while the rx domain is in reset
    * - 2
      - egress_trained
-     - the host reports its receiver trained
+     - the host reports its receiver trained, kept through rx and core resets
    * - 3
      - core_pll_locked
      -
@@ -698,7 +698,8 @@ STATUS
      - cause of the last failure, as the detail of log kind 7
    * - 31:16
      - lane_trained
-     - bit L of LANE L, so all bits are set once the receiver is aligned
+     - bit L of LANE L, so all bits are set once the receiver is aligned,
+       and 0 while the rx domain is in reset
 
 HASH_SEED
 ~~~~~~~~~

@@ -419,6 +419,9 @@ and resets the rx domain when:
 * ``lane_failed`` is set, or the link is up and no good frame has arrived for
   375 cycles (``failure_lane``), after which the reset lasts 16 cycles.
 
+While another source holds the rx domain in reset (CONTROL rx_reset, for
+example), the monitor reports nothing and waits for the link to train again.
+
 The rx domain reset combines ``rx_reset``, the core reset, any soft reset and
 ``ready`` of the receiver gearing. It asserts at once through ``reset_sync``,
 even while rx_sclk is stopped, and releases on the third rx_sclk edge after
@@ -439,7 +442,8 @@ the reset generator ends at a flip-flop.
      - Registers for
    * - rx
      - gearing, ``link_rx``, ingress FIFO write side, credit control, core
-       status counters, lane status, register block
+       status counters, lane status, register block, link monitor, the
+       trained flag of the card's headers
    * - tx
      - gearing, ``link_tx``, egress FIFO read side, the crossings of grant,
        trained bits and notice start, the notice crossing's reset, register

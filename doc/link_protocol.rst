@@ -399,8 +399,9 @@ Held values
 ``link_rx`` holds S, R, the host's egress grant, the host's epoch and its
 trained flag in registers that change together after a good frame, and one
 ``cdc_value`` carries all five to core_clk. The trained flag is kept there
-through rx and core resets and is what ``link_tx`` and batch control see, so
-that the egress neither trains nor stops while the ingress retrains. Its core side is held in reset while the
+through rx and core resets, is cleared only by the board reset, and is what
+``link_tx``, batch control and STATUS see, so that the egress neither trains
+nor stops while the ingress retrains. Its core side is held in reset while the
 ingress FIFO is flushed, so a value sampled before the flush never arrives
 after it. The ingress grant and the card epoch reach ``link_tx``, and the
 card epoch and ``rx_next_start`` reach ``link_rx``, each through one

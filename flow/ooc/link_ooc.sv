@@ -106,7 +106,7 @@ module link_ooc
   end
 
   credit_control credits (
-    .clk (core_clk), .rst (core_rst), .rx_clk (rx_sclk), .rx_rst, .far_update, .far_epoch,
+    .clk (core_clk), .rst (core_rst), .board_rst (core_rst), .rx_clk (rx_sclk), .rx_rst, .far_update, .far_epoch,
     .far_grant, .far_sent, .far_received, .far_trained (far_trained_rx), .ingress_flushing,
     .pair_taken, .pair_taken_units, .ingress_enable,
     .work_backlog, .work_cost, .work_section_words, .batch_words_left, .egress_flushing,
@@ -118,7 +118,7 @@ module link_ooc
 
   link_monitor monitor (
     .clk (core_clk), .rst (core_rst), .rx_sclk, .rx_lane_failed (lane_failed), .rx_good_toggle (good_toggle),
-    .rx_trained (trained), .rx_reset (monitor_rx_reset), .gearing_restart, .clock_active,
+    .rx_trained (trained), .rx_in_reset (rx_rst), .rx_reset (monitor_rx_reset), .gearing_restart, .clock_active,
     .trained (monitor_trained), .link_up, .failure_clock, .failure_lane
   );
 

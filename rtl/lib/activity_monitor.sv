@@ -25,23 +25,29 @@ module activity_monitor #(
   end
 
   logic toggle_sync;
-  logic toggle_seen;
   logic [COUNT_WIDTH-1:0] quiet_cycles;
 
+  // The synchronizer and toggle_seen keep following the toggle through the
+  // reset. A toggle frozen at 1 by a stopped clock would otherwise pass for
+  // an edge once the reset ends.
   sync_bit toggle_synchronizer (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .in  (toggle),
     .out (toggle_sync)
   );
 
+  /* verilator lint_off PROCASSINIT */
+  logic toggle_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) toggle_seen <= toggle_sync;
+
   always_ff @(posedge clk)
     if (rst) begin
-      toggle_seen  <= 1'b0;
       quiet_cycles <= COUNT_WIDTH'(TIMEOUT_CYCLES);
       active       <= 1'b0;
     end else begin
-      toggle_seen <= toggle_sync;
       if (toggle_sync != toggle_seen) begin
         quiet_cycles <= '0;
         active       <= 1'b1;

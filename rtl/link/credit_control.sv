@@ -3,6 +3,7 @@ module credit_control
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             board_rst,
 
   // last good host header, rx_sclk
   input  logic             rx_clk,
@@ -114,12 +115,14 @@ module credit_control
 
   // The host's receiver state outlives rx and core resets, so the egress keeps
   // sending while the ingress retrains and a core reset retrains neither link.
+  // Only the board reset, which restarts the egress too, clears it.
   /* verilator lint_off PROCASSINIT */
   logic receiver_trained = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
-    if (host_update && host_valid) receiver_trained <= host_receiver_trained;
+    if (board_rst)                      receiver_trained <= 1'b0;
+    else if (host_update && host_valid) receiver_trained <= host_receiver_trained;
 
   assign host_trained = receiver_trained;
 

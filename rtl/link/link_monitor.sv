@@ -11,6 +11,7 @@ module link_monitor #(
   input  logic rx_lane_failed,
   input  logic rx_good_toggle,
   input  logic rx_trained,
+  input  logic rx_in_reset,
 
   output logic rx_reset,
   output logic gearing_restart,
@@ -51,6 +52,17 @@ module link_monitor #(
     .rst (rst),
     .in  (rx_trained),
     .out (trained)
+  );
+
+  // The rx domain may be held by another source, such as CONTROL rx_reset.
+  // The link then only has to train again, and nothing is reported.
+  logic rx_in_reset_sync;
+
+  sync_bit rx_reset_synchronizer (
+    .clk (clk),
+    .rst (rst),
+    .in  (rx_in_reset),
+    .out (rx_in_reset_sync)
   );
 
   typedef enum logic [1:0] {HELD, TRAINING, UP} state_t;
@@ -97,6 +109,8 @@ module link_monitor #(
             failure_clock  <= 1'b1;
             restart_target <= 7'(CLOCK_RESTART);
             state          <= HELD;
+          end else if (rx_in_reset_sync) begin
+            state <= TRAINING;
           end else if (lane_lost) begin
             failure_lane   <= 1'b1;
             restart_target <= 7'(LANE_RESTART);

@@ -38,13 +38,13 @@ module register_block
   input  logic        event_valid,
   input  logic [47:0] event_entry,
   output logic        event_ready,
+  input  logic        host_trained,
 
   // rx_sclk side
   input  logic        rx_clk,
   input  logic        rx_rst,
   input  logic [15:0][16:0] rx_lanes,
-  input  logic        rx_trained,
-  input  logic        rx_far_trained
+  input  logic        rx_trained
 );
 
   localparam int LOG_BITS = $clog2(LOG_DEPTH);
@@ -89,23 +89,40 @@ module register_block
   assign core_bits = core_fresh ? core_bits_crossed : '0;
 
   // rx flags, sampled continuously for STATUS
-  logic [15:0] lane_trained, rx_lane_trained;
-  logic        ingress_trained, far_trained;
+  logic [15:0] lane_trained, lane_trained_crossed, rx_lane_trained;
+  logic        ingress_trained, ingress_trained_crossed;
   logic        rx_update;
 
   for (genvar lane = 0; lane < 16; lane++) begin : trained_bits
     assign rx_lane_trained[lane] = rx_lanes[lane][16];
   end
 
-  cdc_value #(.WIDTH(18)) rx_status_crossing (
+  cdc_value #(.WIDTH(17)) rx_status_crossing (
     .source_clk         (rx_clk),
     .source_rst         (rx_rst),
-    .source_value       ({rx_lane_trained, rx_trained, rx_far_trained}),
+    .source_value       ({rx_lane_trained, rx_trained}),
     .destination_clk    (clk),
     .destination_rst    (rst),
-    .destination_value  ({lane_trained, ingress_trained, far_trained}),
+    .destination_value  ({lane_trained_crossed, ingress_trained_crossed}),
     .destination_update (rx_update)
   );
+
+  // The crossing cannot reset its own copy, and its source side stops with
+  // rx_sclk, so the copy is read only after an update that follows the rx
+  // reset. Every sample taken after the reset began carries its reset values.
+  logic rx_live;
+
+  always_ff @(posedge clk)
+    if (rst || rx_in_reset_sync) rx_live <= 1'b0;
+    else if (rx_update)          rx_live <= 1'b1;
+
+  assign lane_trained    = rx_live && !rx_in_reset_sync ? lane_trained_crossed : '0;
+  assign ingress_trained = rx_live && !rx_in_reset_sync && ingress_trained_crossed;
+
+  // the host's trained flag as core_clk keeps it through rx and core resets
+  logic egress_trained;
+
+  sync_bit host_trained_synchronizer (.clk(clk), .rst(1'b0), .in(host_trained), .out(egress_trained));
 
   // registers
   logic [31:0] scratch;
@@ -173,19 +190,23 @@ module register_block
   logic core_event;
   assign core_event = event_request_sync && !event_request_seen;
 
-  // The trained flags start from the first rx snapshot after a reg reset, so
-  // links that stayed trained through it raise no IRQ_STATUS bit.
-  logic       rx_fresh;
-  logic [1:0] trained_seen;
+  // The trained flags raise IRQ_STATUS bits only from their first valid copy
+  // after a reg reset, so links that stayed trained through it raise none.
+  // The host flag's synchronizer keeps running through the reset.
+  logic rx_fresh;
+  logic ingress_seen;
+  logic egress_seen;
 
   always_ff @(posedge clk)
     if (rst) begin
       rx_fresh     <= 1'b0;
-      trained_seen <= '0;
+      ingress_seen <= 1'b0;
     end else begin
-      if (rx_update) rx_fresh <= 1'b1;
-      trained_seen <= {far_trained, ingress_trained};
+      if (rx_live) rx_fresh <= 1'b1;
+      ingress_seen <= ingress_trained;
     end
+
+  always_ff @(posedge clk) egress_seen <= egress_trained;
 
   logic        log_push;
   logic [47:0] log_entry;
@@ -385,7 +406,7 @@ module register_block
   logic        word_missing;
   assign status_word = {lane_trained, 5'd0, core_bits[3:1], core_in_reset_sync,
                         tx_in_reset_sync, rx_in_reset_sync, tx_locked_sync, core_locked_sync,
-                        far_trained, ingress_trained, core_bits[0]};
+                        egress_trained, ingress_trained, core_bits[0]};
 
   always_comb begin
     read_value   = '0;
@@ -500,8 +521,8 @@ module register_block
       irq_events[4] = entry_kind == 8'd6;
       irq_events[5] = entry_kind == 8'd7;
     end
-    irq_events[6]  = rx_fresh && ingress_trained && !trained_seen[0];
-    irq_events[7]  = rx_fresh && far_trained && !trained_seen[1];
+    irq_events[6]  = rx_fresh && ingress_trained && !ingress_seen;
+    irq_events[7]  = egress_trained && !egress_seen;
     irq_events[8]  = log_level != 0;
     irq_events[9]  = log_push && log_full;
     irq_events[10] = write_ignored;

@@ -121,12 +121,14 @@ module c2r_top
   // because a single reset net from the middle of the device was the longest
   // path of both clocks. Only these registers take rx_rst and tx_rst.
   logic receiver_rst, ingress_rst, credit_rx_rst, status_rx_rst, lane_status_rst, registers_rx_rst;
+  logic monitor_rx_rst, crossing_rx_rst;
   logic transmitter_rst, egress_rst, crossing_tx_rst, notice_tx_rst, registers_tx_rst;
 
-  reset_tree #(.COPIES(7)) rx_reset_branches (
+  reset_tree #(.COPIES(9)) rx_reset_branches (
     .clk    (rx_sclk),
     .rst    (rx_rst),
-    .copies ({gearing_rx_rst, receiver_rst, ingress_rst, credit_rx_rst, status_rx_rst, lane_status_rst, registers_rx_rst})
+    .copies ({gearing_rx_rst, receiver_rst, ingress_rst, credit_rx_rst, status_rx_rst, lane_status_rst, registers_rx_rst,
+              monitor_rx_rst, crossing_rx_rst})
   );
 
   reset_tree #(.COPIES(6)) tx_reset_branches (
@@ -241,6 +243,7 @@ module c2r_top
     .rx_lane_failed (lane_failed),
     .rx_good_toggle (good_toggle),
     .rx_trained     (rx_trained),
+    .rx_in_reset    (monitor_rx_rst),
     .rx_reset       (monitor_rx_reset),
     .gearing_restart,
     .clock_active,
@@ -325,6 +328,7 @@ module c2r_top
   credit_control credits (
     .clk                (core_clk),
     .rst                (credit_core_rst),
+    .board_rst          (gearing_rst),
     .rx_clk             (rx_sclk),
     .rx_rst             (credit_rx_rst),
     .far_update,
@@ -391,6 +395,7 @@ module c2r_top
   logic [8:0]  tx_grant;
   logic        tx_values_update;
   logic        rx_trained_tx, host_trained_tx;
+  logic        rx_trained_sync, rx_in_reset_tx;
 
   cdc_value #(.WIDTH(13)) grant_crossing (
     .source_clk         (core_clk),
@@ -402,8 +407,15 @@ module c2r_top
     .destination_update (tx_values_update)
   );
 
-  sync_bit rx_trained_synchronizer   (.clk(tx_sclk), .rst(crossing_tx_rst), .in(rx_trained),  .out(rx_trained_tx));
+  sync_bit rx_trained_synchronizer   (.clk(tx_sclk), .rst(crossing_tx_rst), .in(rx_trained),  .out(rx_trained_sync));
   sync_bit host_trained_tx_synchronizer (.clk(tx_sclk), .rst(crossing_tx_rst), .in(host_trained_core), .out(host_trained_tx));
+  sync_bit #(.RESET_VALUE(1'b1)) rx_reset_tx_synchronizer (.clk(tx_sclk), .rst(crossing_tx_rst), .in(crossing_rx_rst), .out(rx_in_reset_tx));
+
+  // rx_trained keeps its last value while rx_sclk is stopped, so the headers
+  // take the receiver as untrained whenever its domain is in reset
+  always_ff @(posedge tx_sclk)
+    if (crossing_tx_rst) rx_trained_tx <= 1'b0;
+    else                 rx_trained_tx <= rx_trained_sync && !rx_in_reset_tx;
 
   logic        notice_busy, notice_sent, sent_data_frame;
   logic [15:0] notice_sequence, notice_next;
@@ -585,11 +597,11 @@ module c2r_top
     .event_valid,
     .event_entry,
     .event_ready,
+    .host_trained    (host_trained_core),
     .rx_clk          (rx_sclk),
     .rx_rst          (registers_rx_rst),
     .rx_lanes        (lanes),
-    .rx_trained,
-    .rx_far_trained  (far_trained)
+    .rx_trained
   );
 
 endmodule

@@ -48,7 +48,7 @@ module tb_credit;
   end
 
   credit_control dut (
-    .clk, .rst, .rx_clk, .rx_rst,
+    .clk, .rst, .board_rst (1'b0), .rx_clk, .rx_rst,
     .far_update, .far_epoch, .far_grant, .far_sent, .far_received, .far_trained,
     .ingress_flushing, .pair_taken, .pair_taken_units, .ingress_enable,
     .work_backlog, .work_cost, .work_step, .work_section_words, .batch_words_left,

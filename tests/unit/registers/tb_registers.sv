@@ -17,7 +17,7 @@ module tb_registers;
   logic                event_valid, event_ready;
   logic [47:0]         event_entry;
   logic [15:0][16:0]   rx_lanes;
-  logic                rx_trained, rx_far_trained;
+  logic                rx_trained, host_trained;
 
   // reg_clk, core_clk and rx_sclk at unrelated phases
   initial begin
@@ -51,7 +51,7 @@ module tb_registers;
     .rx_reset, .tx_reset, .core_reset, .reg_reset,
     .core_clk, .core_rst, .core_words, .ingress_enable, .egress_enable, .counter_clear,
     .event_valid, .event_entry, .event_ready,
-    .rx_clk, .rx_rst, .rx_lanes, .rx_trained, .rx_far_trained
+    .host_trained, .rx_clk, .rx_rst, .rx_lanes, .rx_trained
   );
 
   localparam logic [7:0] STATUS_READY     = 8'hA5;
@@ -338,7 +338,7 @@ module tb_registers;
     core_pll_locked = 1'b1;
     tx_pll_locked = 1'b1;
     rx_trained = 1'b0;
-    rx_far_trained = 1'b0;
+    host_trained = 1'b0;
     miso_timing = 1'b1;
     for (int k = 0; k < 30; k++) core_words[k] = {$urandom};
     core_words[29] = 32'h0;
@@ -622,7 +622,7 @@ module tb_registers;
     expect_read(STATUS, 32'hFFFF_051B, "STATUS, receiver trained, link failed with cause 2, clock present");
     read_register(IRQ_STATUS, value, status);
     check(value[6] && !value[7], $sformatf("IRQ_STATUS %h, bit 6 alone of the two after the receiver trained", value));
-    rx_far_trained = 1'b1;
+    host_trained = 1'b1;
     core_pll_locked = 1'b0;
     core_words[29] = 32'h0000_0005;
     rx_lanes[5][16] = 1'b0;
@@ -728,7 +728,7 @@ module tb_registers;
 
     begin_case("domain resets and link training are not logged by this image");
     rx_trained = 1'b0;
-    rx_far_trained = 1'b0;
+    host_trained = 1'b0;
     reg_cycles(50);
     reg_reset_now(20);
     reg_cycles(50);
@@ -740,7 +740,7 @@ module tb_registers;
     tx_in_reset = 1'b0;
     reg_cycles(30);
     rx_trained = 1'b1;
-    rx_far_trained = 1'b1;
+    host_trained = 1'b1;
     reg_cycles(100);
     expect_read(LOG_LEVEL, 32'd0, "LOG_LEVEL after domain resets and training");
     end_case();
@@ -755,7 +755,7 @@ module tb_registers;
 
     begin_case("reg reset: reset values, irq_n high, status 00 with MISO low, a transfer in progress discarded");
     rx_trained = 1'b0;
-    rx_far_trained = 1'b0;
+    host_trained = 1'b0;
     reg_reset_now(20);
     reg_cycles(100);
     expect_write(SCRATCH, 32'h7777_7777, "SCRATCH");
