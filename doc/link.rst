@@ -141,7 +141,10 @@ first nibble, one of them the register after the deskew. The marker
 nibbles are registered before the search looks at them, so the search acts
 on every lane one cycle late, which leaves the deskew unchanged. Eight failed
 attempts, or a failed lane, restart the training of all lanes. The receiver is aligned once the deskewed marker is seen, and
-trained once it has accepted a good frame of any kind.
+trained once it has accepted a good frame of any kind. An aligned receiver
+that accepts no good frame within 600 rx_sclk cycles (4 us) restarts the
+training of all lanes, because a lane aligned one bit off passes the deskew
+but no frame header.
 
 Receiving frames
 ----------------
@@ -424,6 +427,9 @@ and resets the rx domain when:
 * ``lane_failed`` is set, or the link is up and no good frame has arrived for
   375 cycles (``failure_lane``), after which the reset lasts 16 cycles.
 
+While another source holds the rx domain in reset (CONTROL rx_reset, for
+example), the monitor reports nothing and waits for the link to train again.
+
 The rx domain reset combines ``rx_reset``, the core reset, any soft reset and
 ``ready`` of the receiver gearing. It asserts at once through ``reset_sync``,
 even while rx_sclk is stopped, and releases on the third rx_sclk edge after
@@ -444,7 +450,8 @@ the reset generator ends at a flip-flop.
      - Registers for
    * - rx
      - gearing, ``link_rx``, ingress FIFO write side, credit control, core
-       status counters, lane status, register block
+       status counters, lane status, register block, link monitor, the
+       trained flag of the card's headers
    * - tx
      - gearing, ``link_tx``, egress FIFO read side, the crossings of grant,
        trained bits and notice start, the notice crossing's reset, register
