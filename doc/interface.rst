@@ -640,8 +640,9 @@ CONTROL
    * - 3
      - reg_reset
      - 0
-     - writing 1 resets the reg domain for 16 reg_clk cycles after the
-       transfer ends, reads 0
+     - writing 1 resets the reg domain from about two reg_clk cycles after
+       spi_cs_n rises, for 20 reg_clk cycles, so the port answers again
+       about 0.9 us after the write. Reads 0
    * - 8
      - ingress_enable
      - 1
