@@ -127,9 +127,10 @@ the steps, and starts its word alignment, once it has reached its centre.
 Every lane's delay controls and its cycle of leaving are those that a
 trainer of its own would give.
 
-Each lane then aligns its word boundary. It waits for eight equal one-hot
-nibbles and, unless the nibble is ``4'b0001``, pulses ALIGNWD, which moves the
-boundary by one bit, and tries again. A lane that finds no good tap or needs
+Each lane then aligns its word boundary. It waits for a one-hot nibble
+repeated eight times (nine equal nibbles) and, unless that nibble is
+``4'b0001``, pulses ALIGNWD, which moves the boundary by one bit, and tries
+again. A lane that finds no good tap or needs
 more than seven slips fails.
 
 When all 16 lanes are aligned, the receiver deskews them by the marker word.

@@ -190,7 +190,12 @@ Every missed target, failing test and unbuilt part, with its cause.
    pass its last-section test while a later section is unread (seen in one
    cycle of `malformed_each`, no unit granted). With the FIFO empty and the
    host holding less than a frame of credit it stays closed, which cost up to
-   600 ns in `width_sweep` at intermediate front-end commits. Since its
+   600 ns in `width_sweep` at intermediate front-end commits, unless every
+   metadata lane reports that its next slice waits for rows still to come
+   (`slices_waiting`), which opens the starved term as well. That flag does
+   not see a section start that the parser has yet to make or pairs in the
+   front end's input slots, so in those cycles the gate can grant up to two
+   units early; no case measures it. Since its
    backlog and section cost are registered, up to two cycles of words are
    counted nowhere; a simulation assertion bounds the backlog's rise to eight
    slices. The eight words that the chunker can hold are not counted either;
@@ -285,11 +290,22 @@ Every missed target, failing test and unbuilt part, with its cause.
     batch's entries at a time. The 4-bit epoch that keeps a dropped batch's
     entries out is untested: a planted fault without it passes every case
     (`runs/table-queue.md`).
-15. **Latency after drops.** A dropped or aborted half is swept up to the
-    highest bank word its batch reached, one half at a time, so two large
-    batches dropped in a row after most of their chunks were written can
-    make the next batch wait up to about 512 cycles for a half; no case has
-    that sequence. An aborted half is swept to the top of its whole batch.
+15. **First-block latency as built.** The bounds below hold for a batch
+    that is in none of the listed cases. The sealed-batch bound adds the
+    eight words the chunker can hold, which the work gate does not count
+    (item 7), and no case reaches it.
+
+    | Batch | First block after its last input word |
+    |---|---|
+    | sealed or prefix-only batch | about 2,185 ns, plus one core cycle for each occupied partition while the block table queue drains (item 14), plus up to 576 core cycles (a half's sweep and a long readout) after a dropped or aborted batch |
+    | prefix-only batch of 256 partitions | 2,409 to 2,982 ns in probes of 300 to 700 rows (`runs/gate-drop-flush.md`) |
+    | header-only batch | 7,204 ns (`header_only_p256`, item 8) |
+
+    A dropped or aborted half is swept up to the highest bank word its batch
+    reached, one half at a time, so two large batches dropped in a row after
+    most of their chunks were written can make the next batch wait up to
+    about 512 cycles for a half; no case has that sequence. An aborted half
+    is swept to the top of its whole batch.
 16. **Coverage gaps.** `tx_reset_unconfirmed_notice` and
     `notice_confirm_stall` run at the top level with the tx reset and the
     confirmation hold placed by the testbench (hierarchical forces), not by
@@ -323,7 +339,8 @@ Every missed target, failing test and unbuilt part, with its cause.
     simulation assertions only. A flipped check bit is overwritten without a
     report when the next write of its word is a full write.
 18. **Registers and log.** One event a cycle is logged by priority; events of
-    the same cycle are counted but not logged. The LANE register's word-delay
+    the same cycle are counted but not logged, and ingress frame events of
+    one kind within one sample of the frame counts give one entry. The LANE register's word-delay
     bit reads zero. The high-word latch of a counter is not cleared by a core
     reset. Reading LOG_WORD1 after a LOG_WORD0 of kind zero removes an entry
     whose kind was never read, so software reads LOG_WORD1 only after a
@@ -367,33 +384,57 @@ Every missed target, failing test and unbuilt part, with its cause.
     miss). The testbench host keeps up to 7 batches open, not two, and with
     that `malformed_each` and `table_queue_overlap` reach three unconfirmed
     notices without any hold, so the bound is checked only in the stall
-    case. A batch that the host accepted and then sees again as an abort is
-    counted by the card as aborted, which "Interface specification" does not
-    state. The 480 ns lock bound after a tx reset leaves out egress skew (a
+    case. The 480 ns lock bound after a tx reset leaves out egress skew (a
     skewed run locked at 486 ns).
-25. **Data path cases.** Nine CI lines of eight cases fail on the design as
-    built and are not listed, since each rule is being mended in the RTL
-    (`runs/top-data-cases.md`): `prefix_only_700` (the work gate withholds
-    the last unit of a prefix-only batch), `drop_then_long_batch` with seeds
-    2 and 3 (a batch after a length drop stalls in its narrow values),
-    `discard_then_lost_first` (abort markers taken while the parser
-    discards a dropped batch), `narrow_cut_then_batch` (staging bytes
-    written twice after a batch cut in its narrow values),
-    `frame_format_2` (frames of image format 2 taken),
-    `header_sequence_ahead` (the header's sequence used in place of the
-    frames'), `oversize_wrapped_buffer` (a value buffer of 131,057 bytes
-    dropped with reason 3, not 6) and `one_word_batch` (reason 1 in place
-    of 3).
-26. **Link reset cases.** Six top-level cases of `tests/top/make_link_cases.py`
-    and the `lane_trainer` unit bench fail on the present RTL and are not
-    listed as misses, since the mends of the link, reset and register units
-    are expected to make them pass: a tx reset while the ingress retrains
-    holds the egress (`tx_reset_ingress_retrain`), a lane aligned one bit
-    off never retrains (`lane_slip_aligned`, and the trainer's decision in
-    the unit bench), an rx soft reset is reported as a failed lane
-    (`rx_reset_no_failure`), STATUS and the card headers keep the trained
-    flags through an rx reset (`rx_reset_flags`), a board reset with the
-    forwarded clock stopped reports a lost clock
-    (`board_reset_clock_stopped`), and every frame fails its check word
-    while the core is held in reset (`core_reset_held_idle`). The misses are
-    in `runs/top-link-cases.md`.
+25. **Grant through a core reset.** `core_reset_in_tails` is a listed miss.
+    The grant crossing into tx_sclk resets only its core side, so the card's
+    headers keep the last grant (11 in the case) through the core reset
+    whenever request and acknowledge agree, and the grant falls to 0 after
+    the reset while the link monitor still holds the rx domain, against the
+    specification's grant 0 during the reset. The case sees it since idle
+    frames under a core reset pass their check word. Zeroing the grant in
+    tx_sclk until the first update after the core reset, and crossing the
+    grant apart from the epoch with its tx side reset with the core, each
+    made the case pass but put `header_only_p256`, `one_stream_p256` and
+    `late_first_block` 140 to 147 ns over their listed figures, and the
+    second also kept `lane_stuck0_draining` from detecting its fault within
+    12 us (`runs/link-resets.md`). Neither was traced, and neither was taken.
+26. **Limits of the defect cases and mends.** Each top-level case of the
+    register, link and data path rules was seen to fail on the design before
+    its mend (`runs/top-data-cases.md`, `runs/top-regs-cases.md`,
+    `runs/top-link-cases.md`). What they leave open:
+    * `drop_then_long_batch` may pass on the work gate's stuck term alone.
+      The mend that keeps a drop from clearing the next batch's word count
+      was shown by a probe of `c2r_core` only (`runs/gate-drop-flush.md`).
+    * A lane aligned one bit off was produced only in the `lane_trainer`
+      unit bench. `lane_slip_aligned` builds the aligned, untrained state by
+      moving a host lane by one bit after the deskew.
+    * The frame-count case compares the good-frame counter with the
+      receiver's own count within about three idle frames, and reads that
+      count inside `c2r_top`. The bad-frame log case shows its fault only
+      where the crossing's sample falls between the bad frame and the next
+      good header. The first-cycle SPI case times its `spi_cs_n` fall from
+      the internal reg reset.
+    * The progress watch of the data path cases finds a stall only. A batch
+      that is slow but keeps moving passes it.
+    * The parser leaves a discard on an abort marker and takes it only when
+      the marker names the dropped batch. After an ingress flush during the
+      discard, a marker with that number would be taken as the dropped
+      batch's own.
+    * `row_size` holds four 17-bit sizes, while four tails can reach 262,140
+      bytes. Whether that wrap can hide an oversize batch was not checked.
+    * After a drop, the dropped batch's late relative offsets are still
+      written into the lanes. The next header's restart clears them about
+      three cycles after the last can arrive, which holds by timing only.
+    * After an rx reset `link_rx` starts its far sent count at 0, so a bad
+      frame before the first good header logs argument 0. Bad frames within
+      one sample of the frame counts give one log entry.
+    * A host whose receiver takes more than 10 us to train after a tx reset
+      would lose the first egress frames after batch control releases the
+      egress. The loss rules cover them, and no case runs it.
+    * The CONTROL rx reset was held for the length of `rx_reset_mid_batch`
+      and `rx_reset_no_failure` only, not over 3 to 30 us, and the stale
+      STATUS of one such reset in eight was not forced.
+    * The frame counts in rx_sclk start from their power-up values, so the
+      four-state run, which reads no counter, has them unknown until the
+      first rx_sclk edge.

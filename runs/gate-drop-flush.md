@@ -92,7 +92,7 @@ Out of context, seed 1, before (`e4d118a`) and after:
 | `flow/ooc/front.sh` | 112.27 MHz, 13,438 LUT4 | 109.39 MHz, 13,412 LUT4 |
 
 Both front end runs end at `parser.offsets_failed`, behind the input pair
-(README known issue 3), not at the new flag. The link harness now drives
+(README known issue "Front end out of context"), not at the new flag. The link harness now drives
 `work_waiting`, and still leaves `work_step` undriven.
 
 ## Not checked

@@ -88,7 +88,7 @@ Not run or not shown:
 * No case was run on a mended RTL, so none has been seen to pass.
 * A 450-row prefix-only batch with P = 256 did not stall, but its first
   block came 3,003 ns after its last input word, the header-only latency
-  problem of the README's item 8, so it is not a case.
+  problem of the README's known issue "Header-only batches", so it is not a case.
 * The build scripts of the coverage, gate-level and full-length runs now
   pass `-I tests/top` for the include, but none of them was run.
 * The close of a batch is bounded only against a hang (10 us without a

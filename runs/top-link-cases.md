@@ -69,7 +69,7 @@ now idles in one process of its own while a case waits (11.8 MB).
 
 ## Not checked
 
-The rule of item 6 that the decision is made on a nibble of the counted
+The rule that the lane decision is made on a nibble of the counted
 run is checked only in the unit bench, since at the pins it occurs in about
 one board reset in 500. The top-level case builds the aligned state by
 moving a lane. The stale STATUS of one rx soft reset in eight is not forced.
