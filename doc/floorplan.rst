@@ -352,10 +352,10 @@ parser in the front region and batch control in the control region, about
 50 columns apart, and the worst rx_sclk paths run from the receiver to the
 register block's lane selection and the status counters at the right.
 
-.. figure:: ../runs/pnr-42-placement.png
+.. figure:: ../runs/pnr-50-placement.png
 
-   Placement of ``make seeds`` at ``bacfa87``, seed 1 (run 42,
-   ``runs/pnr-40.md``), which meets every clock with the regions off. Each
-   tile has the colour of the unit with most cells in it. The outlines are
-   the floorplan's regions, drawn for comparison and not applied in this
-   run.
+   Placement of ``make seeds`` at ``339353f``, seed 4 (run 50,
+   ``runs/pnr-50.md``), which misses core_clk and rx_sclk with the regions
+   off. Each tile has the colour of the unit with most cells in it. The
+   outlines are the floorplan's regions, drawn for comparison and not
+   applied in this run.

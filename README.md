@@ -66,44 +66,51 @@ records in `runs/` give the commands and report lines.
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
 | CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 9 min 23 s | yes | `.ci/run` at `243c7df` |
-| release run (`make release` from a clean clone) | every check | ran in 1 h 47 min, 13 of 22 checks met; not met: seed 1 and one other seed, the front end out of context, the staging size check, the rate runs' listed misses, the flash image | no | `make release` at `54adee1`, `runs/release-1.0.md` |
-| reference model tests | pass | 180 passed (184 at `718da4c`) | yes | `make test` at `54adee1` |
-| link protocol model | no error, under 5 min | 3,440,393 states, 81 s | yes | `make model` at `54adee1` |
-| cursor pipeline model | no error, under 5 min | 2,997,277 states, 41 s (readout length rule, drops, scrub and generations) | yes | `make model` at `54adee1` |
-| unit testbenches | pass | 14 benches, all pass, none listed | yes | `make test` at `5a47e72`, `runs/drop-last-group.md` |
-| top-level short cases | pass | 56 of 61 runs pass at `54adee1`; `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns), `late_first_block` (2,524 ns), `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 to 4,080 ns against the specification's 4.04 us) are listed misses; at `718da4c` 57 of 63, with `notice_confirm_stall` (three unconfirmed notices against two) listed too | no | `make test` at `54adee1`, `runs/notice-cases.md` |
-| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `54adee1` |
-| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `54adee1` |
-| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `54adee1` |
-| LUT estimate | 51,000 | 58,688 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,415 FF, 176 EBR | no | `make synth` at `54adee1` |
-| device fit | whole design placed and routed on the LFE5U-85F | routed with router1, 65,494 of 83,640 LUT cells (78%), 29,415 FF, 176 of 208 EBR, 6 MULT18, bitstreams packed (1,713,284 bytes on seed 2) | yes | `make release` at `54adee1` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 2 meets every clock (core_clk 95.99, rx_sclk 158.05, tx_sclk 155.79 MHz) with no hold violation and 11 of 11 crossings; seed 1 did not finish routing in 90 minutes; seed 3 misses core_clk (92.76), seed 4 core_clk (81.47) and tx_sclk (144.20) | no at `54adee1`; yes at `bacfa87` (run 42: seeds 1 and 2 at 95.31 and 95.48 MHz) | `runs/release-1.0.md`, `runs/pnr-40.md` runs 42 to 49 |
-| cursor engine out of context | 125 MHz | 146.50 and 144.03 MHz on seeds 1 and 2 | yes | `runs/prefix-readout.md`, `e48070c` |
-| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 143.64 MHz on seed 1 with the per-bank room flags; 17,160 LUT4 | no (size) | `runs/back-timing-3.md`, `f8679e5` |
-| batch path front end out of context | 125 MHz | 106.86, 114.21 and 104.03 MHz on seeds 1 to 3 | no | `runs/front-timing-3.md`, `630edf1` |
-| batch control, watermark, status out of context | 125 MHz | 143.66 MHz for batch control on seed 1; 157.98 to 167.64 and 170.94 to 172.38 MHz for the watermark and status on seeds 1 to 3 | yes | `runs/back-timing-3.md`, `runs/boundaries-back.md` |
-| egress builder out of context | 125 MHz | 131.72 MHz on seed 1 | yes | `runs/back-timing-3.md`, `f8679e5` |
-| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 178.54, core side 136.44 MHz | yes | `runs/back-timing-3.md`, `f8679e5` |
-| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of at least four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s, the slowest `bytes_32_one` at 0.696 GB/s | no | `make fullrate` at `54adee1`, `runs/fullrate.md` |
+| sign-off run (`make release` from a clean clone) | every check | ran in 1 h 47 min, 12 of 22 checks met; not met: seed 1 and one other seed (seeds 1 to 3 not routed in 90 minutes, seed 4 misses core_clk and rx_sclk), bitstreams of seeds 1 to 3, the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `339353f`, `runs/pnr-50.md` |
+| reference model tests | pass | 204 passed | yes | `make test` at `339353f` |
+| link protocol model | no error, under 5 min | 3,440,393 states, 70 s | yes | `make model` at `339353f` |
+| cursor pipeline model | no error, under 5 min | 2,997,277 states, 39 s (readout length rule, drops, scrub and generations) | yes | `make model` at `339353f` |
+| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `339353f` |
+| top-level short cases | pass | 76 of 83 runs pass; listed misses: `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns) and `late_first_block` (2,524 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 and 4,080 ns against the specification's 4.04 us), `notice_confirm_stall` (three unconfirmed notices against two) and `core_reset_in_tails` (the grant falls from 11 to 0 while the rx domain is held after a core reset) | no | `make test` at `339353f`, `runs/top-defects.md` |
+| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `339353f` |
+| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `339353f` |
+| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `339353f` |
+| LUT estimate | 51,000 | 58,831 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,518 FF, 176 EBR | no | `make synth` at `339353f` |
+| device fit | whole design placed and routed on the LFE5U-85F | seed 4 routed with router1, 65,653 of 83,640 LUT cells (78%), 29,518 FF, 176 of 208 EBR, 6 MULT18, bitstream packed (1,715,588 bytes); seeds 1 to 3 not routed within the 90-minute limit | no | `make release` at `339353f` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 4: core_clk 91.52 and rx_sclk 147.21 MHz miss, tx_sclk 154.39 MHz, no hold violation, 11 of 11 crossings; seeds 1, 2 and 3 stopped by the router limit with 119,014, 27,047 and 41,152 arcs left | no at `339353f`; yes at `bacfa87` (run 42) | `runs/pnr-50.md`, `runs/pnr-40.md` |
+| cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `339353f`, `runs/pnr-50.md` |
+| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 143.64 MHz on seed 1; 17,160 LUT4 | no (size) | `make ooc` at `339353f`, `runs/back-timing-3.md` |
+| batch path front end out of context | 125 MHz | 111.16 MHz on seed 1 (106.86, 114.21 and 104.03 MHz on seeds 1 to 3 at `630edf1`) | no | `make ooc` at `339353f`, `runs/front-timing-3.md` |
+| batch control, watermark, status out of context | 125 MHz | seed 1: batch control 155.01, watermark 160.23, status 188.54 MHz (rx side 414.08 MHz) | yes | `make ooc` at `339353f` |
+| egress builder out of context | 125 MHz | 142.31 MHz on seed 1 | yes | `make ooc` at `339353f` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 171.14, tx_sclk 176.21, core side 134.90 MHz | yes | `make ooc` at `339353f` |
+| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.696 GB/s over the train and 0.619 GB/s from the end of the first batch to the end of the fourth | no | `make fullrate` at `339353f`, `runs/pnr-50.md` |
 | 1.0 GB/s behind the assumed 1.3 us host (rate model) | every workload | 314 of 314 workloads miss at the 8-unit window (48 at 16 units, not taken) | no | `runs/ratemodel.md`, `runs/ingress-window.md` |
-| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,843 ns (`one_stream_p2`), `malformed_each` 1,328 and 1,322 ns; full-length runs: `nullbyte_1_uniform` 2,335 ns and `bytes_32_uniform` 2,023 ns; a sealed batch under the work gate is bounded at 1,844 ns, without the chunker's words | no | `make test` and `make fullrate` at `54adee1`, `runs/latency-budget.md` |
-| failure detection | within 10 us | 1,038 to 4,081 ns for a lost clock and each lane fault | yes | `runs/recovery.md` |
-| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `54adee1` |
-| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `54adee1` |
-| testbench line coverage | 90% | 97.8% of 4,631 Verilator line points over the CI cases | yes | `make coverage` at `54adee1` |
+| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,843 ns (`one_stream_p2`); full-length runs: `nullbyte_1_uniform` 2,335 ns and `bytes_32_uniform` 2,023 ns; bounds as built in known issue "First-block latency as built" | no | `make test` and `make fullrate` at `339353f`, `runs/latency-budget.md` |
+| failure detection | within 10 us | 1,038 to 4,080 ns for a lost clock and each lane fault | yes | `make test` at `339353f`, `runs/recovery.md` |
+| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `339353f` |
+| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `339353f` |
+| testbench line coverage | 90% | 98.0% of 4,699 Verilator line points over the CI cases | yes | `make coverage` at `339353f` |
 | flash image with both images | packed | not built, the field upgrade is not built | no | |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **Whole-design timing.** core_clk is a listed miss. At the release
-   commit `54adee1` (`make release`, `runs/release-1.0.md`) seed 2 meets
-   every clock with no hold violation and every crossing within its bound
-   (core_clk 95.99 MHz), but seed 1, the committed seed, did not finish routing: router1 had 77,745 arcs left when `flow/pnr.sh` stopped it after 90 minutes (it also stalled at `8e2164c`), seed 3 misses core_clk at
-   92.76 MHz (batch control's record and half states) and seed 4 misses
-   core_clk at 81.47 MHz (the parser's offset check behind the input pair)
-   and tx_sclk at 144.20 MHz (the egress FIFO's landing register). The
+1. **Whole-design timing.** core_clk and rx_sclk are listed misses. In the
+   sign-off run at `339353f` (`make release`, `runs/pnr-50.md`), which
+   follows the top-level defect mends, seeds 1, 2 and 3 did not finish
+   routing within the 90-minute limit of `flow/pnr.sh` (119,014, 27,047 and
+   41,152 arcs left, on a machine that also ran the rate, gate-level and
+   four-state runs), and seed 4 misses core_clk at 91.52 MHz (the crossbar's
+   pending flags through the part selection into a write queue, 9.09 ns of
+   its 10.93 ns in routing) and rx_sclk at 147.21 MHz. The rx_sclk paths are
+   new: the marker reason that `link_rx` now chooses for frames of another
+   image format and for renumbered batches, seven LUT levels into
+   `fifo_marker_data` (6.79 ns), and the reset of the rx reset generator's
+   synchronizer (6.95 ns). At the release commit `54adee1`
+   (`runs/release-1.0.md`) seed 2 met every clock at core_clk 95.99 MHz,
+   seed 1 did not finish routing, and seeds 3 and 4 missed core_clk. The
    sign-off of seed 1 and one other was met once, at `bacfa87` (run 42,
    seeds 1 and 2 at 95.31 and 95.48 MHz). Three kinds of approach were made
    (`runs/pnr-40.md`): registered unit boundaries with unit regions (runs 40
@@ -140,8 +147,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    and multiplier sites. The staging banks leave 56 EBR sites on the left
    against the 64 that the ingress, lanes and cursor store need, so the
    cursor store sits right of the banks.
-3. **Front end out of context.** 106.86, 114.21 and 104.03 MHz on seeds 1
-   to 3 at `630edf1` (`runs/front-timing-3.md`), against 125 MHz, after the
+3. **Front end out of context.** 111.16 MHz on seed 1 at `339353f`
+   (`runs/pnr-50.md`), and 106.86, 114.21 and 104.03 MHz on seeds 1 to 3 at
+   `630edf1` (`runs/front-timing-3.md`), against 125 MHz, after the
    lanes' null-busy flag was registered, the chunker's row counts and head
    flags selected before their registers and the parser's column mask taken
    off its input path (91.95 to 112.18 MHz over six seeds before). The worst
@@ -154,14 +162,14 @@ Every missed target, failing test and unbuilt part, with its cause.
    design is flattened. With lane 3 left out of the registered null-busy OR,
    the front bench passes and the assertion stays silent, because the lanes'
    busy flags move together in every bench case.
-4. **Size.** 58,688 LUT4 by unit against the estimate of 51,000 at `54adee1` (58,442 at `a173cf5`, 50,684 at `29efba6`). The crossbar and banks are 20,549 against 17,000, the front path 20,422 against 18,000, and batch control with the egress builder and watermark 4,400 against 2,000. Packed, the design fills 78% of the LUT cells, which leaves about 18,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
+4. **Size.** 58,831 LUT4 by unit against the estimate of 51,000 at `339353f` (58,688 at `54adee1`, 50,684 at `29efba6`). The crossbar and banks are 20,549 against 17,000, the front path 20,422 against 18,000, and batch control with the egress builder and watermark 4,400 against 2,000. Packed, the design fills 78% of the LUT cells (65,653 of 83,640 on seed 4 at `339353f`), which leaves about 18,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
    (`runs/write-queues.md`), the base tables moved from the cursor engine to
    the scatter lanes, and the back half's boundary registers added about 400.
    `flow/unit_sizes.py` charges a cell to the unit whose net it drives, so
    cells move between units when only names change. The design takes 176 of
    208 EBR against the estimate of 134, because each staging bank keeps its
    check bits in block RAMs of its own, and the cursor engine takes 16.
-5. **Full-length rate.** `make fullrate` at `54adee1`, in the release run, gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
+5. **Full-length rate.** `make fullrate` at `339353f`, in the sign-off run (`runs/pnr-50.md`), gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
    chunker two to three cycles a word (`mixed_24`, `string_8`, `string_16`);
    a prefix-only batch keeps the parser in FINISH until its slices are
    written, so the next batch cannot overlap them, and the followed egress
@@ -229,14 +237,14 @@ Every missed target, failing test and unbuilt part, with its cause.
    quiet timer. It counts from the last good frame as the receiver checks
    it, 46 ns after that frame's check word crosses the balls, so a failure
    that starts between frames is found up to 4.08 us after it starts
-   (`lane_stuck1_draining` 4,081 ns, `lane_invert_draining` 4,071 ns, both
+   (`lane_stuck1_draining` 4,071 ns, `lane_invert_draining` 4,080 ns, both
    listed). The requirements' 10 us is met with 5.9 us to spare. In
    `lane_stuck1_draining` the card trained only after a second eye scan,
    262.7 us after the rx reset, because the deskew search failed eight times
    with lane 4's marker never within three words; not traced. If the failure
    spoils a frame of the batch in progress, that batch is dropped with
    reason 1 (frame) before the detection, not reason 7.
-10. **Four-state run.** The 200 us run passes at `54adee1` (and at `a173cf5`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
+10. **Four-state run.** The 200 us run passes at `339353f` (and at `54adee1`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
     decode the card's lanes, so the egress never leaves training; LUT RAM
     starts unknown. Icarus 13 cannot compile the top-level testbench, so the
     run has a bench of its own. The gate-level run uses no SDF, and the
@@ -370,7 +378,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     copies `lowest_of` from `egress_builder.sv` as its reference, and the
     release script forms the gate-level and four-state rows with the same
     few lines.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 9 min 23 s in a clean clone with an empty HOME and an empty environment at `243c7df` (11 min 33 s at `df0d848` and 7 min 46 s at `0c63231`, beside other runs), most of the rise in the top-level testbench's build after its new notice cases, against the 20-minute aim (8 min 59 s at `6b7260e` under load). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 12 s in a clean clone with an empty HOME and an empty environment at `4173dc7`, beside the sign-off run (9 min 23 s at `243c7df`), against the 20-minute aim. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
