@@ -65,7 +65,7 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 9 min 23 s | yes | `.ci/run` at `243c7df` |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 41 s, beside three routing seeds | yes | `.ci/run` at `3196edf` |
 | sign-off run (`make release` from a clean clone) | every check | ran in 1 h 47 min, 12 of 22 checks met; not met: seed 1 and one other seed (seeds 1 to 3 not routed in 90 minutes, seed 4 misses core_clk and rx_sclk), bitstreams of seeds 1 to 3, the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `339353f`, `runs/pnr-50.md` |
 | reference model tests | pass | 204 passed | yes | `make test` at `339353f` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 70 s | yes | `make model` at `339353f` |
@@ -378,7 +378,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     copies `lowest_of` from `egress_builder.sv` as its reference, and the
     release script forms the gate-level and four-state rows with the same
     few lines.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 12 s in a clean clone with an empty HOME and an empty environment at `4173dc7`, beside the sign-off run (9 min 23 s at `243c7df`), against the 20-minute aim. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 41 s in a clean clone with an empty HOME and an empty environment at `3196edf`, beside three routing seeds (7 min 12 s at `4173dc7` beside the sign-off run, 9 min 23 s at `243c7df`), against the 20-minute aim. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
