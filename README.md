@@ -77,7 +77,7 @@ records in `runs/` give the commands and report lines.
 | pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `339353f` |
 | LUT estimate | 51,000 | 58,831 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,518 FF, 176 EBR | no | `make synth` at `339353f` |
 | device fit | whole design placed and routed on the LFE5U-85F | seed 4 routed with router1, 65,653 of 83,640 LUT cells (78%), 29,518 FF, 176 of 208 EBR, 6 MULT18, bitstream packed (1,715,588 bytes); seeds 1 to 3 not routed within the 90-minute limit | no | `make release` at `339353f` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 4: core_clk 91.52 and rx_sclk 147.21 MHz miss, tx_sclk 154.39 MHz, no hold violation, 11 of 11 crossings; seeds 1, 2 and 3 stopped by the router limit with 119,014, 27,047 and 41,152 arcs left | no at `339353f`; yes at `bacfa87` (run 42) | `runs/pnr-50.md`, `runs/pnr-40.md` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 4: core_clk 91.52 and rx_sclk 147.21 MHz miss, tx_sclk 154.39 MHz, no hold violation, 11 of 11 crossings; seeds 1, 2 and 3 stopped by the router limit with 119,014, 27,047 and 41,152 arcs left; seed 2 routed again with a 3-hour limit misses core_clk (84.13) and rx_sclk (143.95 MHz) | no at `339353f`; yes at `bacfa87` (run 42) | `runs/pnr-50.md`, `runs/pnr-40.md` |
 | cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `339353f`, `runs/pnr-50.md` |
 | crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 143.64 MHz on seed 1; 17,160 LUT4 | no (size) | `make ooc` at `339353f`, `runs/back-timing-3.md` |
 | batch path front end out of context | 125 MHz | 111.16 MHz on seed 1 (106.86, 114.21 and 104.03 MHz on seeds 1 to 3 at `630edf1`) | no | `make ooc` at `339353f`, `runs/front-timing-3.md` |
@@ -108,7 +108,10 @@ Every missed target, failing test and unbuilt part, with its cause.
    new: the marker reason that `link_rx` now chooses for frames of another
    image format and for renumbered batches, seven LUT levels into
    `fifo_marker_data` (6.79 ns), and the reset of the rx reset generator's
-   synchronizer (6.95 ns). At the release commit `54adee1`
+   synchronizer (6.95 ns). Seed 2, routed again with a 3-hour limit, misses
+   core_clk at 84.13 MHz (the front end behind its input pair) and rx_sclk
+   at 143.95 MHz (the rx reset generator's reset at 8.41 ns). At the release
+   commit `54adee1`
    (`runs/release-1.0.md`) seed 2 met every clock at core_clk 95.99 MHz,
    seed 1 did not finish routing, and seeds 3 and 4 missed core_clk. The
    sign-off of seed 1 and one other was met once, at `bacfa87` (run 42,

@@ -76,3 +76,29 @@ The unit regions were not applied (`REGIONS ?= 0`). Registering the front
 end's input pair and moving the marker reason of `link_rx` ahead of its
 check word were not tried, because this run had to show the mends as they
 are.
+
+## Seeds 1 to 3 with a longer router limit
+
+Seeds 1 to 3 were placed and routed again from the same netlist with the
+limit raised to 3 hours (`PNR_SECONDS=10800 flow/pnr.sh N` in a clone of
+`339353f`), beside the rest of the release run. Seed 2 finished; seeds 1 and
+3 were still routing when the results were written (96,280 and 25,163 arcs
+left after about 6,200 s of routing) and are not reported.
+
+| Seed | core_clk | rx_sclk | tx_sclk | reg_clk | Hold | Crossings | Bitstream |
+|---|---|---|---|---|---|---|---|
+| 2 | 84.13 MHz, fail | 143.95 MHz, fail | 176.46 MHz | 123.75 MHz | 0 violations | 11 of 11 | 1,741,901 B |
+
+    core_clk: 31 inputs later than 10.667 ns
+        10  11.89 core.front.lanes[]
+        16  11.57 core.front.chunker
+         2  11.01 core.front
+         3  11.00 core.front.parser
+    rx_sclk: 7 inputs later than 6.667 ns
+         2   8.41 rx_reset_generator.synchronizer
+         1   8.41 rx_reset_generator
+         4   6.95 receiver
+
+On seed 2 the late core_clk inputs are the front end's, behind its input
+pair, as in the earlier runs, and rx_sclk misses on the rx reset generator's
+reset (8.41 ns) and the receiver's batch flag (6.95 ns).
