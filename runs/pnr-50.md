@@ -81,7 +81,7 @@ are.
 
 Seeds 1 to 3 were placed and routed again from the same netlist with the
 limit raised to 3 hours (`PNR_SECONDS=10800 flow/pnr.sh N` in a clone of
-`339353f`), beside the rest of the release run. Seed 2 finished; seeds 1 and
+`339353f`), beside the rest of the release run. Seed 2 finished in 6,478 s; seeds 1 and
 3 were still routing when the results were written (96,280 and 25,163 arcs
 left after about 6,200 s of routing) and are not reported.
 
