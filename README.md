@@ -380,7 +380,11 @@ Every missed target, failing test and unbuilt part, with its cause.
     the parser's state codes. The SAT miter of the builder's pending groups
     copies `lowest_of` from `egress_builder.sv` as its reference, and the
     release script forms the gate-level and four-state rows with the same
-    few lines.
+    few lines. The case generators `tests/top/make_data_cases.py`,
+    `make_link_cases.py` and `make_regs_cases.py` repeat the lines of
+    `make_fault_cases.py` that write a case folder, and the `lane_trainer`
+    bench's run script and port list follow those of the other unit benches
+    line for line.
 22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 41 s in a clean clone with an empty HOME and an empty environment at `3196edf`, beside three routing seeds (7 min 12 s at `4173dc7` beside the sign-off run, 9 min 23 s at `243c7df`), against the 20-minute aim. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
@@ -446,6 +450,10 @@ Every missed target, failing test and unbuilt part, with its cause.
     * The CONTROL rx reset was held for the length of `rx_reset_mid_batch`
       and `rx_reset_no_failure` only, not over 3 to 30 us, and the stale
       STATUS of one such reset in eight was not forced.
+    * A soft reset is two SPI transfers at 6.25 MHz, so it lasts at least
+      10.72 us. `tx_reset_ingress_retrain` holds its core and tx resets that
+      long, not 2 us and 1 to 4 us, and `rx_reset_no_failure` holds the rx
+      reset 21.6 us, since a STATUS read falls inside it.
     * The frame counts in rx_sclk start from their power-up values, so the
       four-state run, which reads no counter, has them unknown until the
       first rx_sclk edge.

@@ -55,3 +55,19 @@ now carry `verilator no_inline_task`, which they allow because they read
 nothing outside their arguments. The largest file fell to 5.9 MB and the
 coroutine to 78,621 lines; the C++ of the whole testbench compiled in 51 s
 with 8 jobs, and the top-level suite took 3 min 17 s in all, build included.
+
+## New assertions seen to fail
+
+Each new simulation assertion of the mends was run once on a planted fault
+in a copy of the tree (`tests/top/run_cases.sh` in that copy):
+
+| Assertion | Planted fault | Case | Result |
+|---|---|---|---|
+| `link_rx: untrained_end out of step` | limit compare at 597 in place of 598 | `lane_slip_aligned` | fires at count 598 |
+| `batch_parser: registered marker compare differs from the marker at the head` | registered compare inverted | `discard_then_lost_first` | fires |
+
+A first parser plant, which compared the marker's number without its low
+bit, did not fire in `discard_then_lost_first`, whose two batch numbers
+differ above bit 0. The assertions of batch control's retrain limit and of
+the front end's bases after a restart were seen to fire in their own run
+records (`runs/gate-drop-flush.md`, `runs/drop-last-group.md`).
