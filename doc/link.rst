@@ -514,3 +514,10 @@ does not honour false paths.
      - domain reset release
      - reset input to the stages (asynchronous assertion)
      - not timed
+
+The source side of ``cdc_value`` has no reset. It takes a new sample as soon
+as the last one is acknowledged, also while its own domain is in reset, so
+the destination receives the source's present value, reset values included,
+and never a cleared or stale sample. Through a core reset the card's headers
+therefore carry the old epoch and grant 0, and the new epoch from the first
+sample after the reset ends.

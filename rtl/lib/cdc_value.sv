@@ -4,7 +4,6 @@ module cdc_value #(
   parameter int WIDTH = 8
 ) (
   input  logic             source_clk,
-  input  logic             source_rst,
   input  logic [WIDTH-1:0] source_value,
 
   input  logic             destination_clk,
@@ -13,13 +12,16 @@ module cdc_value #(
   output logic             destination_update
 );
 
-  logic [WIDTH-1:0] held;
-  logic             request;
   logic             acknowledge_sync;
   logic             request_sync;
 
-  // A destination whose reset is tied off (the receiver's, which must keep
-  // its value across rx resets) starts from these power-up values.
+  // The source side has no reset and samples its value through a reset of
+  // its own domain, so the destination receives that domain's reset values
+  // rather than a cleared sample or a stale one. A destination whose reset is
+  // tied off (the receiver's, which must keep its value across rx resets)
+  // starts from these power-up values as well.
+  logic [WIDTH-1:0] held = '0;
+  logic             request = 1'b0;
   logic             acknowledge = 1'b0;
   logic [WIDTH-1:0] received = '0;
   logic             received_new = 1'b0;
@@ -29,17 +31,14 @@ module cdc_value #(
 
   // source side
   always_ff @(posedge source_clk)
-    if (source_rst) begin
-      held    <= '0;
-      request <= 1'b0;
-    end else if (request == acknowledge_sync) begin
+    if (request == acknowledge_sync) begin
       held    <= source_value;
       request <= ~request;
     end
 
   sync_bit acknowledge_synchronizer (
     .clk (source_clk),
-    .rst (source_rst),
+    .rst (1'b0),
     .in  (acknowledge),
     .out (acknowledge_sync)
   );

@@ -75,7 +75,6 @@ module credit_control
 
   cdc_value #(.WIDTH(33)) host_crossing (
     .source_clk         (rx_clk),
-    .source_rst         (rx_rst),
     .source_value       ({far_valid, far_epoch, far_grant, far_sent, far_received, far_trained}),
     .destination_clk    (clk),
     .destination_rst    (rst || ingress_flushing),

@@ -88,10 +88,10 @@ module core_status
   logic [8:0]            bad_sent_seen, overflow_sent_seen;
   logic                  frames_update;
 
+  // the crossing samples from the first rx_clk edge, before the counts are cleared
   cdc_value #(.WIDTH(4 * FRAME_BITS + 18)) frame_counts (
     .source_clk         (rx_clk),
-    .source_rst         (counts_start),
-    .source_value       ({good_count, bad_count, header_count, overflow_count, bad_sent, overflow_sent}),
+    .source_value       (counts_start ? '0 : {good_count, bad_count, header_count, overflow_count, bad_sent, overflow_sent}),
     .destination_clk    (clk),
     .destination_rst    (rst),
     .destination_value  ({good_seen, bad_seen, header_seen, overflow_seen, bad_sent_seen, overflow_sent_seen}),

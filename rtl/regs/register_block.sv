@@ -82,7 +82,6 @@ module register_block
 
   cdc_value #(.WIDTH(4)) core_status_crossing (
     .source_clk         (core_clk),
-    .source_rst         (core_rst),
     .source_value       (core_words[WORD_STATUS][3:0]),
     .destination_clk    (clk),
     .destination_rst    (rst),
@@ -110,7 +109,6 @@ module register_block
 
   cdc_value #(.WIDTH(17)) rx_status_crossing (
     .source_clk         (rx_clk),
-    .source_rst         (rx_rst),
     .source_value       ({rx_lane_trained, rx_trained}),
     .destination_clk    (clk),
     .destination_rst    (rst),
@@ -151,7 +149,6 @@ module register_block
 
   cdc_value #(.WIDTH(2)) control_crossing (
     .source_clk         (clk),
-    .source_rst         (rst),
     .source_value       ({!control_egress, !control_ingress}),
     .destination_clk    (core_clk),
     .destination_rst    (core_rst),

@@ -166,7 +166,6 @@ module c2r_top
 
   cdc_value #(.WIDTH(20)) receiver_crossing (
     .source_clk         (core_clk),
-    .source_rst         (crossing_core_rst),
     .source_value       ({card_epoch, next_batch_held}),
     .destination_clk    (rx_sclk),
     .destination_rst    (1'b0),
@@ -402,7 +401,6 @@ module c2r_top
 
   cdc_value #(.WIDTH(13)) grant_crossing (
     .source_clk         (core_clk),
-    .source_rst         (crossing_core_rst),
     .source_value       ({card_epoch, ingress_grant}),
     .destination_clk    (tx_sclk),
     .destination_rst    (crossing_tx_rst),
@@ -434,7 +432,6 @@ module c2r_top
 
   cdc_value #(.WIDTH(16)) notice_start_crossing (
     .source_clk         (core_clk),
-    .source_rst         (crossing_core_rst),
     .source_value       (notice_start_core),
     .destination_clk    (tx_sclk),
     .destination_rst    (crossing_tx_rst),
