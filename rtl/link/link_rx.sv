@@ -247,6 +247,8 @@ module link_rx
   logic         lost_seen;
   logic         renumbered;
   logic         batch_format_bad;
+  logic         renumbered_now;
+  logic         check_close;
   logic [15:0]  open_next;
   logic [15:0]  header_next;
   logic [15:0]  header_before;
@@ -395,7 +397,6 @@ module link_rx
   // closed by a data header moves rx_next a cycle after the header as well,
   // still ahead of the frame's check word.
   logic        ahead;
-  logic        idle_close;
   logic        later_kept;
   logic        later_last;
   logic        later_stray;
@@ -421,8 +422,20 @@ module link_rx
 
   assign ahead      = header[59:58] == FRAME_DATA ? within_three(header_next, rx_next)
                                                  : within_three(header[24:9], rx_next);
-  assign idle_close = frame_state == CHECK && accepted && crc_good && batch_open
-                   && header[59:58] == FRAME_IDLE && lost_seen;
+  // The batch closes at a good check word on a last, renumbered or lost-idle
+  // frame, and at a bad one on any kept frame. The good case is registered the
+  // cycle before the check word so that crc_good only selects. An idle frame
+  // goes straight from its header to its check word and leaves batch_open as
+  // it was when accepted, so its term is taken at the header.
+  assign renumbered_now = index == 7'd0 ? header[55] && word[47:32] != header[24:9] : renumbered;
+
+  always_ff @(posedge clk)
+    if (rst) check_close <= 1'b0;
+    else case (frame_state)
+      HUNT:    check_close <= card_match && batch_open && h_kind == FRAME_IDLE && lost;
+      PAYLOAD: check_close <= keep && (header[54] || renumbered_now);
+      default: check_close <= 1'b0;
+    endcase
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -519,10 +532,8 @@ module link_rx
           index     <= index + 1'b1;
           // the batch is numbered by its frames, so a first frame whose batch
           // header gives another sequence is rolled back at its check word
-          if (index == 7'd0) begin
-            renumbered       <= header[55] && word[47:32] != header[24:9];
-            batch_format_bad <= word[7:0] != FORMAT_PARTITION_ID;
-          end
+          renumbered <= renumbered_now;
+          if (index == 7'd0) batch_format_bad <= word[7:0] != FORMAT_PARTITION_ID;
           if (remaining == 7'd1) frame_state <= CHECK;
         end
 
@@ -530,7 +541,7 @@ module link_rx
           frame_state <= HUNT;
           crc         <= '1;
           if (keep && crc_good && !renumbered) received <= received + 9'(header_units);
-          if (keep && (!crc_good || header[54] || renumbered) || idle_close) batch_open <= 1'b0;
+          if (crc_good ? check_close : keep) batch_open <= 1'b0;
         end
 
         default: begin
@@ -561,12 +572,27 @@ module link_rx
   // a frame of another image format is never kept. it gives reason 2 to the
   // batch it continues, or to its own batch when it is a first frame. the
   // header register still holds the frame in the cycle after its check word.
-  always_comb
-    if (close_marker)         marker_reason = continuing && !format_match ? REASON_FORMAT : REASON_FRAME;
-    else if (renumber_marker) marker_reason = batch_format_bad ? REASON_FORMAT : REASON_HEADER;
-    else if (stray_marker)    marker_reason = header[55] && header[57:56] != 2'(FORMAT_PARTITION_ID) ?
-                                              REASON_FORMAT : REASON_FRAME;
-    else                      marker_reason = REASON_FRAME;
+  // A header marker never meets a marker of the check word before it, so the
+  // reasons are ORed rather than chained, and the check-word terms come from
+  // registers.
+  logic later_format;
+  logic later_stray_format;
+  logic reason_format;
+  logic reason_header;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      later_format       <= 1'b0;
+      later_stray_format <= 1'b0;
+    end else begin
+      later_format       <= frame_state == CHECK && keep && renumbered && batch_format_bad;
+      later_stray_format <= header[55] && header[57:56] != 2'(FORMAT_PARTITION_ID);
+    end
+
+  assign reason_format = close_marker && continuing && !format_match
+                      || later_good && (later_format || later_stray && later_ahead && later_stray_format);
+  assign reason_header = renumber_marker && !later_format;
+  assign marker_reason = reason_format ? REASON_FORMAT : reason_header ? REASON_HEADER : REASON_FRAME;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -612,6 +638,17 @@ module link_rx
     if (!rst)
       assert (header_broken == (word[63:60] == FRAME_MAGIC && !header_ok))
         else $error("link_rx: header_broken differs from the header word");
+
+  always_ff @(posedge clk)
+    if (!rst && frame_state == CHECK)
+      assert (check_close == (keep && (header[54] || renumbered) || accepted && batch_open
+                              && header[59:58] == FRAME_IDLE && lost_seen))
+        else $error("link_rx: check_close differs from the frame it closes");
+
+  always_ff @(posedge clk)
+    if (!rst && close_marker)
+      assert (!(bad_kept || stray_marker || idle_marker || close_after || renumber_marker))
+        else $error("link_rx: header marker meets a check word marker");
 
   always_ff @(posedge clk)
     if (!rst && starting)
