@@ -126,13 +126,21 @@
     return 2.0 * latency_limit_ns + 2.0 * real'(longest + 2 * (longest / FRAME_PAYLOAD_WORDS + 2) + 8) * WORD_NS;
   endfunction
 
+  // a batch that a later core reset drops while it drains has no notice to wait for
+  function automatic bit reset_drop_expected(input int number);
+    if (!case_of.exists(number)) return 0;
+    foreach (expected[i])
+      if (expected[i].number == case_of[number]) return expected[i].kind == "drop" && expected[i].reason == int'(REASON_RESET);
+    return 0;
+  endfunction
+
   initial begin
     wait (link_notice_watch);
     link_notice_ns = notice_bound_ns();
     forever begin
       #1000000;
       foreach (input_end[number])
-        if (!closed.exists(number) && $realtime - input_end[number] > link_notice_ns * 1000.0) begin
+        if (!closed.exists(number) && !reset_drop_expected(number) && $realtime - input_end[number] > link_notice_ns * 1000.0) begin
           fatal_miss($sformatf("batch %0d: no notice %.0f ns after its last input word, bound %.0f ns",
                                number, ($realtime - input_end[number]) / 1000.0, link_notice_ns));
           finish_case();

@@ -164,7 +164,8 @@ module tb_top;
                              "lane_stuck0", "lane_stuck1", "lane_invert", "lane_spoil", "lose_frame", "lose_notice",
                              "staging_double", "tx_reset_notices", "tx_reset_blocks", "egress_hold", "tx_reset_waiting",
                              "tx_reset_unconfirmed", "confirm_stall", "progress_watch", "frame_format", "header_sequence",
-                             "abandon", "crc_run", "short_frames", "power_up_access", "reg_first_cycle"} || link_fault_kind(second))
+                             "abandon", "crc_run", "short_frames", "power_up_access", "reg_first_cycle", "core_reset_gap"}
+                             || link_fault_kind(second))
           && $sscanf(third, "%d", argument) == 1) begin
         pending_kind.push_back(second);
         pending_arg.push_back(argument);
@@ -577,6 +578,7 @@ module tb_top;
                header[54] ? " last" : "", length, epoch, grant, sent, header[8],
                kind == 2 ? $sformatf(", notice %016h", payload[0]) : "");
     check(header[57:56] == 2'd1, $sformatf("egress frame of image format %0d", header[57:56]));
+    epoch_follow(epoch);
 
     if (!card_seen || epoch != host_epoch) begin
       if (card_seen) begin
@@ -971,6 +973,10 @@ module tb_top;
   string fault_request = "";
   bit    fault_done = 0;
 
+  // time between the two CONTROL transfers of the next core reset, in place
+  // of the read that otherwise checks the not-ready answer
+  int    core_gap_ns = -1;
+
   task automatic reset_sequence(input string domain);
     logic [31:0] value;
     logic [31:0] bit_of;
@@ -995,7 +1001,9 @@ module tb_top;
       fault_end[hold_fault] = $realtime;
     end else begin
       spi_write(REG_CONTROL, CONTROL_RESET | bit_of, {"CONTROL ", domain, "_reset"});
-      in_reset_access(domain);
+      if (domain == "core" && core_gap_ns >= 0) #(real'(core_gap_ns) * 1000.0);
+      else in_reset_access(domain);
+      core_gap_ns = -1;
       watch_release(domain);
       spi_write(REG_CONTROL, CONTROL_RESET, "CONTROL release");
       first_cycle_access(domain);
@@ -1089,6 +1097,7 @@ module tb_top;
     foreach (batch.fault_kind[i]) begin
       if (regs_background(batch.fault_kind[i], batch.fault_arg[i], number)) continue;
       if (batch.fault_kind[i] == "crc") crc_frame = batch.fault_arg[i];
+      else if (batch.fault_kind[i] == "core_reset_gap") core_gap_ns = batch.fault_arg[i];
       else if (batch.fault_kind[i] inside {"lose_frame", "lose_notice", "staging_double", "tx_reset_notices", "tx_reset_blocks",
                                            "confirm_stall"})
         background_fault(batch.fault_kind[i], batch.fault_arg[i], number);
@@ -1226,6 +1235,7 @@ module tb_top;
     latency_report();
     check(received.size() == expected.size(), $sformatf("%0d records received, expected %0d", received.size(), expected.size()));
     notice_report();
+    epoch_close();
     if (checks == 0) fatal_miss("nothing was checked");
     $display("latency: %0d batches measured, worst %.0f ns, %0d exempt around faults", latency_measured, latency_worst, latency_exempt);
     $display("checks %0d, misses %0d, bad egress frames %0d, stray words %0d, new epochs %0d", checks, misses, bad_frames, junk_words, epochs_seen);
@@ -1690,6 +1700,56 @@ module tb_top;
     check(grant == frozen_grant, $sformatf("ingress grant moved from %0d to %0d while the %s domain was in reset",
                                            frozen_grant, grant, domain));
     if (core_held) check(kind == int'(FRAME_IDLE), $sformatf("frame of type %0d while the core was in reset", kind));
+  endfunction
+
+  // core resets as written at the SPI pins
+  logic [63:0] pin_mosi = '0;
+  logic [63:0] pin_miso = '0;
+  int          pin_edges = 0;
+  bit          pin_core_reset = 0;
+
+  always @(negedge spi_cs_n) pin_edges = 0;
+
+  always @(posedge spi_sck)
+    if (!spi_cs_n) begin
+      pin_mosi = {pin_mosi[62:0], spi_mosi};
+      pin_miso = {pin_miso[62:0], spi_miso};
+      pin_edges++;
+    end
+
+  always @(posedge spi_cs_n)
+    if (pin_edges == 64 && pin_mosi[63:56] == 8'h00 && pin_mosi[55:40] == REG_CONTROL && pin_miso[39:32] == 8'hA5) begin
+      if (pin_mosi[2] && !pin_core_reset) epoch_start();
+      pin_core_reset = pin_mosi[2];
+    end
+
+  // The epochs of the good card headers from one core reset to the next must
+  // read E, then E + 1. Headers sent before the reset reached the transmitter
+  // still carry E.
+  int epoch_resets = 0;
+  int epoch_trail [$];
+  bit epoch_open = 0;
+
+  function automatic void epoch_close();
+    string trail;
+    if (!epoch_open) return;
+    epoch_open = 0;
+    trail = "";
+    foreach (epoch_trail[i]) trail = {trail, i > 0 ? ", " : "", $sformatf("%0d", epoch_trail[i])};
+    $display("%0t: card epoch went %s across core reset %0d", $time, trail, epoch_resets);
+    check(epoch_trail.size() == 2 && epoch_trail[1] == (epoch_trail[0] + 1) % 16,
+          $sformatf("card epoch went %s across core reset %0d", trail, epoch_resets));
+  endfunction
+
+  function automatic void epoch_start();
+    epoch_close();
+    epoch_resets++;
+    epoch_open = card_seen;
+    epoch_trail = {host_epoch};
+  endfunction
+
+  function automatic void epoch_follow(input int epoch);
+    if (epoch_open && epoch != epoch_trail[$]) epoch_trail.push_back(epoch);
   endfunction
 
   // a read of a register of the domain is answered not ready
