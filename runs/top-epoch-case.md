@@ -104,6 +104,24 @@ None of them is listed in `tests/top/known_misses.txt`, because they pass
 once the crossing keeps the epoch through a core reset. The suite was not
 timed without the new case in the same session.
 
+## With the mend
+
+The mend (`df3ea33`) takes the reset off the source side of every
+`cdc_value`, so the source side samples its value through its own domain's
+reset. The grant crossing then carries the old epoch with grant 0, the core's
+reset value of the grant, for the whole core reset and the new epoch after
+it. Run at `e5934f1`:
+
+| Case | Result |
+| --- | --- |
+| core_reset_epochs | pass, 3,405 checks, every window E, E + 1 |
+| core_reset_in_tails | pass, no longer listed |
+| core_reset_mid_batch, core_reset_held_idle, tx_reset_ingress_retrain | pass |
+| whole suite (before `core_reset_epochs` was added) | 77 passed, 6 listed misses |
+
+The temporary edit above differed in keeping a source reset that stopped the
+sampling, which left the last grant in the headers.
+
 ## Not checked
 
 - A glitch to epoch 0 cannot be seen when E is 0 (reset 16 above).
