@@ -119,8 +119,8 @@ it. Run at `e5934f1`:
 | core_reset_mid_batch, core_reset_held_idle, tx_reset_ingress_retrain | pass |
 | whole suite (before `core_reset_epochs` was added) | 77 passed, 6 listed misses |
 
-The temporary edit above differed in keeping a source reset that stopped the
-sampling, which left the last grant in the headers.
+Why the temporary edit above left the last grant in the headers was not
+traced, because its copy was not kept.
 
 ## Not checked
 
