@@ -62,9 +62,9 @@ of the idle close left out), because no case of the bench sends an idle
 frame after a lost frame while a batch is open, so that assertion is not
 yet seen to fail.
 
-Not run: the link, lane_trainer and credit unit benches, the rest of
-`tests/unit/run_all.sh`, the top-level suite `tests/top/run_cases.sh`, and
-the whole-device place and route, so the seed 2 and seed 4 paths of run 50
-are not shown to be gone. The other rx_sclk units (lane_trainer,
+With the crossing mend, at `e5934f1`, the link, lane_trainer and credit
+benches pass, and `make test` in the sign-off run passes every unit bench
+and 78 top-level cases with 6 listed misses. The whole-device figures are in
+the record of that run. The other rx_sclk units (lane_trainer,
 rx_gearing, the ingress FIFO write side, link_monitor and credit_control)
 were not searched for deep paths.
