@@ -920,7 +920,9 @@ The ports are checked around every domain reset as follows.
      - the grant does not move and the card sends only idle frames, from
        1 us after the reset starts
      - the host sends its first data frame as soon as the card's grant
-       allows, and the batch must end as expected
+       allows, and the batch must end as expected. From one core reset
+       written at the SPI pins to the next, the epochs of the good card
+       headers read E and then E + 1, and no other value
    * - tx
      - tx_clk and tx_data stay low from 200 ns after the reset starts
      - the host receiver locks within 72 words (480 ns) of the reset's end,
@@ -1037,6 +1039,12 @@ hold the domain in reset for at least 10.72 us at 6.25 MHz.
    * - Case
      - Fault
      - Checked
+   * - ``core_reset_epochs``
+     - 17 core resets, so the epoch wraps, two of them cutting a batch in
+       flight, two behind a draining batch and the rest on idle links, with
+       1 to 12 us between the two CONTROL transfers
+     - one epoch step at the host for each reset, and the draining batches
+       taken as dropped with reason 8
    * - ``tx_reset_ingress_retrain``
      - core reset, then a tx reset about 10 us after it, while the ingress
        retrains

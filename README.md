@@ -67,15 +67,15 @@ records in `runs/` give the commands and report lines.
 |---|---|---|---|---|
 | CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 41 s, beside three routing seeds | yes | `.ci/run` at `3196edf` |
 | sign-off run (`make release` from a clean clone) | every check | ran in 1 h 47 min, 12 of 22 checks met; not met: seed 1 and one other seed (seeds 1 to 3 not routed in 90 minutes, seed 4 misses core_clk and rx_sclk), bitstreams of seeds 1 to 3, the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `339353f`, `runs/pnr-50.md` |
-| reference model tests | pass | 204 passed | yes | `make test` at `339353f` |
+| reference model tests | pass | 204 passed | yes | `make test` at `e5934f1` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 70 s | yes | `make model` at `339353f` |
 | cursor pipeline model | no error, under 5 min | 2,997,277 states, 39 s (readout length rule, drops, scrub and generations) | yes | `make model` at `339353f` |
-| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `339353f` |
-| top-level short cases | pass | 76 of 83 runs pass; listed misses: `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns) and `late_first_block` (2,524 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 and 4,080 ns against the specification's 4.04 us), `notice_confirm_stall` (three unconfirmed notices against two) and `core_reset_in_tails` (the grant falls from 11 to 0 while the rx domain is held after a core reset) | no | `make test` at `339353f`, `runs/top-defects.md` |
-| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `339353f` |
-| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `339353f` |
-| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `339353f` |
-| LUT estimate | 51,000 | 58,831 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,518 FF, 176 EBR | no | `make synth` at `339353f` |
+| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `e5934f1` |
+| top-level short cases | pass | 78 of 84 runs pass; listed misses: `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns) and `late_first_block` (2,524 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 and 4,080 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` at `e5934f1`, `runs/top-epoch-case.md` |
+| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `e5934f1` |
+| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `e5934f1` |
+| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `e5934f1` |
+| LUT estimate | 51,000 | 58,846 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,521 FF, 176 EBR | no | `make synth` at `e5934f1` |
 | device fit | whole design placed and routed on the LFE5U-85F | seed 4 routed with router1, 65,653 of 83,640 LUT cells (78%), 29,518 FF, 176 of 208 EBR, 6 MULT18, bitstream packed (1,715,588 bytes); seeds 1 to 3 not routed within the 90-minute limit | no | `make release` at `339353f` |
 | whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 4: core_clk 91.52 and rx_sclk 147.21 MHz miss, tx_sclk 154.39 MHz, no hold violation, 11 of 11 crossings; seeds 1, 2 and 3 stopped by the router limit with 119,014, 27,047 and 41,152 arcs left; seed 2 routed again with a 3-hour limit misses core_clk (84.13) and rx_sclk (143.95 MHz) | no at `339353f`; yes at `bacfa87` (run 42) | `runs/pnr-50.md`, `runs/pnr-40.md` |
 | cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `339353f`, `runs/pnr-50.md` |
@@ -401,20 +401,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     notices without any hold, so the bound is checked only in the stall
     case. The 480 ns lock bound after a tx reset leaves out egress skew (a
     skewed run locked at 486 ns).
-25. **Grant through a core reset.** `core_reset_in_tails` is a listed miss.
-    The grant crossing into tx_sclk resets only its core side, so the card's
-    headers keep the last grant (11 in the case) through the core reset
-    whenever request and acknowledge agree, and the grant falls to 0 after
-    the reset while the link monitor still holds the rx domain, against the
-    specification's grant 0 during the reset. The case sees it since idle
-    frames under a core reset pass their check word. Zeroing the grant in
-    tx_sclk until the first update after the core reset, and crossing the
-    grant apart from the epoch with its tx side reset with the core, each
-    made the case pass but put `header_only_p256`, `one_stream_p256` and
-    `late_first_block` 140 to 147 ns over their listed figures, and the
-    second also kept `lane_stuck0_draining` from detecting its fault within
-    12 us (`runs/link-resets.md`). Neither was traced, and neither was taken.
-26. **Limits of the defect cases and mends.** Each top-level case of the
+25. **Limits of the defect cases and mends.** Each top-level case of the
     register, link and data path rules was seen to fail on the design before
     its mend (`runs/top-data-cases.md`, `runs/top-regs-cases.md`,
     `runs/top-link-cases.md`). What they leave open:
@@ -457,3 +444,21 @@ Every missed target, failing test and unbuilt part, with its cause.
     * The frame counts in rx_sclk start from their power-up values, so the
       four-state run, which reads no counter, has them unknown until the
       first rx_sclk edge.
+    * The epoch check of the top-level testbench opens its window on a
+      CONTROL write at the SPI pins, so core resets from a board reset or a
+      loss of PLL lock are not checked, and a step to epoch 0 cannot be seen
+      when the old epoch is 0 (reset 16 of `core_reset_epochs`). A hold of
+      less than 10.72 us cannot be written through the port, so the case
+      spreads 1 to 12 us over the time between the two CONTROL transfers.
+      The case adds 55 s of simulation on one core. Before the mend, a
+      copy of the crossing without its source reset was tried outside the
+      tree and kept the last grant in the headers; why was not traced
+      (`runs/top-epoch-case.md`).
+    * `link_rx` now registers the batch close of a check word a cycle
+      ahead (`check_close`). The assertion that compares it with the close
+      it replaces has not been seen to fire, because no case of the
+      `link_rx` bench sends an idle frame after a lost frame while a batch
+      is open. Out of context the receiver reaches 168.49, 163.85 and
+      173.79 MHz on seeds 1 to 3 (171.14, 170.53 and 177.09 MHz before),
+      below the 200 MHz aim for a 150 MHz unit, and `check_close`'s input
+      of seven LUT levels is now its worst path (`runs/timing-link-rx.md`).
