@@ -65,75 +65,75 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 41 s, beside three routing seeds | yes | `.ci/run` at `3196edf` |
-| sign-off run (`make release` from a clean clone) | every check | ran in 1 h 47 min, 12 of 22 checks met; not met: seed 1 and one other seed (seeds 1 to 3 not routed in 90 minutes, seed 4 misses core_clk and rx_sclk), bitstreams of seeds 1 to 3, the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `339353f`, `runs/pnr-50.md` |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 7 min 30 s, beside the sign-off run | yes | `.ci/run` at `e5934f1` |
+| sign-off run (`make release` from a clean clone) | every check | ran in 1 h 58 min, 12 of 22 checks met; not met: seed 1 and one other seed (seed 1 not routed in 100 minutes, seeds 2 to 4 miss core_clk), the bitstream of seed 1, the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `e5934f1`, `runs/pnr-51.md` |
 | reference model tests | pass | 204 passed | yes | `make test` at `e5934f1` |
-| link protocol model | no error, under 5 min | 3,440,393 states, 70 s | yes | `make model` at `339353f` |
-| cursor pipeline model | no error, under 5 min | 2,997,277 states, 39 s (readout length rule, drops, scrub and generations) | yes | `make model` at `339353f` |
+| link protocol model | no error, under 5 min | 3,440,393 states, 80 s | yes | `make model` at `e5934f1` |
+| cursor pipeline model | no error, under 5 min | 2,997,277 states, 43 s (readout length rule, drops, scrub and generations) | yes | `make model` at `e5934f1` |
 | unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `e5934f1` |
 | top-level short cases | pass | 78 of 84 runs pass; listed misses: `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns) and `late_first_block` (2,524 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 and 4,080 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` at `e5934f1`, `runs/top-epoch-case.md` |
 | planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `e5934f1` |
 | edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `e5934f1` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `e5934f1` |
 | LUT estimate | 51,000 | 58,846 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,521 FF, 176 EBR | no | `make synth` at `e5934f1` |
-| device fit | whole design placed and routed on the LFE5U-85F | seed 4 routed with router1, 65,653 of 83,640 LUT cells (78%), 29,518 FF, 176 of 208 EBR, 6 MULT18, bitstream packed (1,715,588 bytes); seeds 1 to 3 not routed within the 90-minute limit | no | `make release` at `339353f` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 4: core_clk 91.52 and rx_sclk 147.21 MHz miss, tx_sclk 154.39 MHz, no hold violation, 11 of 11 crossings; seeds 1, 2 and 3 stopped by the router limit with 119,014, 27,047 and 41,152 arcs left; seed 2 routed again with a 3-hour limit misses core_clk (84.13) and rx_sclk (143.95 MHz) | no at `339353f`; yes at `bacfa87` (run 42) | `runs/pnr-50.md`, `runs/pnr-40.md` |
-| cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `339353f`, `runs/pnr-50.md` |
-| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 143.64 MHz on seed 1; 17,160 LUT4 | no (size) | `make ooc` at `339353f`, `runs/back-timing-3.md` |
-| batch path front end out of context | 125 MHz | 111.16 MHz on seed 1 (106.86, 114.21 and 104.03 MHz on seeds 1 to 3 at `630edf1`) | no | `make ooc` at `339353f`, `runs/front-timing-3.md` |
-| batch control, watermark, status out of context | 125 MHz | seed 1: batch control 155.01, watermark 160.23, status 188.54 MHz (rx side 414.08 MHz) | yes | `make ooc` at `339353f` |
-| egress builder out of context | 125 MHz | 142.31 MHz on seed 1 | yes | `make ooc` at `339353f` |
-| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 171.14, tx_sclk 176.21, core side 134.90 MHz | yes | `make ooc` at `339353f` |
-| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.696 GB/s over the train and 0.619 GB/s from the end of the first batch to the end of the fourth | no | `make fullrate` at `339353f`, `runs/pnr-50.md` |
+| device fit | whole design placed and routed on the LFE5U-85F | seeds 2, 3 and 4 routed with router1, 65,656 of 83,640 LUT cells (78%), 29,521 FF, 176 of 208 EBR, 6 MULT18, bitstreams packed (1,713,002 to 1,730,742 bytes); seed 1 not routed within the 100-minute limit | no | `make release` at `e5934f1`, `runs/pnr-51.md` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seeds 2, 3 and 4: core_clk 86.32, 89.76 and 93.16 MHz miss, rx_sclk 156.54, 151.42 and 154.42 MHz, tx_sclk 157.26, 156.91 and 156.86 MHz, no hold violation, 11 of 11 crossings; seed 1 stopped by the router limit with 92,061 arcs left | no at `e5934f1`; yes at `bacfa87` (run 42) | `runs/pnr-51.md`, `runs/pnr-40.md` |
+| cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `e5934f1`, `runs/pnr-51.md` |
+| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 143.64 MHz on seed 1 (146.52 and 147.86 MHz on seeds 2 and 3); 17,160 LUT4 | no (size) | `make ooc` at `e5934f1`, `runs/back-timing-4.md` |
+| batch path front end out of context | 125 MHz, 18,000 LUT4 | 111.16 MHz on seed 1 (111.01 and 109.48 MHz on seeds 2 and 3 with the same RTL at `9649a1b`); 18,011 LUT4 | no | `make ooc` at `e5934f1`, `runs/pnr-51.md` |
+| batch control, watermark, status out of context | 125 MHz | seed 1: batch control 155.01, watermark 160.23, status 175.59 MHz (rx side 307.41 MHz) | yes | `make ooc` at `e5934f1` |
+| egress builder out of context | 125 MHz | 142.31 MHz on seed 1 | yes | `make ooc` at `e5934f1` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 177.84, tx_sclk 172.50, core side 138.24 MHz | yes | `make ooc` at `e5934f1` |
+| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.696 GB/s over the train and 0.619 GB/s from the end of the first batch to the end of the fourth | no | `make fullrate` at `e5934f1`, `runs/pnr-51.md`; the 0.619 GB/s from a traced run at `339353f`, `runs/pnr-50.md` |
 | 1.0 GB/s behind the assumed 1.3 us host (rate model) | every workload | 314 of 314 workloads miss at the 8-unit window (48 at 16 units, not taken) | no | `runs/ratemodel.md`, `runs/ingress-window.md` |
-| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,843 ns (`one_stream_p2`); full-length runs: `nullbyte_1_uniform` 2,335 ns and `bytes_32_uniform` 2,023 ns; bounds as built in known issue "First-block latency as built" | no | `make test` and `make fullrate` at `339353f`, `runs/latency-budget.md` |
+| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,843 ns (`one_stream_p2`); full-length runs: `nullbyte_1_uniform` 2,335 ns and `bytes_32_uniform` 2,023 ns; bounds as built in known issue "First-block latency as built" | no | `make test` and `make fullrate` at `e5934f1`, `runs/latency-budget.md` |
 | failure detection | within 10 us | 1,038 to 4,080 ns for a lost clock and each lane fault | yes | `make test` at `339353f`, `runs/recovery.md` |
-| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `339353f` |
-| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `339353f` |
-| testbench line coverage | 90% | 98.0% of 4,699 Verilator line points over the CI cases | yes | `make coverage` at `339353f` |
+| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `e5934f1` |
+| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `e5934f1` |
+| testbench line coverage | 90% | 98.0% of 4,710 Verilator line points over the CI cases | yes | `make coverage` at `e5934f1` |
 | flash image with both images | packed | not built, the field upgrade is not built | no | |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **Whole-design timing.** core_clk and rx_sclk are listed misses. In the
-   sign-off run at `339353f` (`make release`, `runs/pnr-50.md`), which
-   follows the top-level defect mends, seeds 1, 2 and 3 did not finish
-   routing within the 90-minute limit of `flow/pnr.sh` (119,014, 27,047 and
-   41,152 arcs left, on a machine that also ran the rate, gate-level and
-   four-state runs), and seed 4 misses core_clk at 91.52 MHz (the crossbar's
-   pending flags through the part selection into a write queue, 9.09 ns of
-   its 10.93 ns in routing) and rx_sclk at 147.21 MHz. The rx_sclk paths are
-   new: the marker reason that `link_rx` now chooses for frames of another
-   image format and for renumbered batches, seven LUT levels into
-   `fifo_marker_data` (6.79 ns), and the reset of the rx reset generator's
-   synchronizer (6.95 ns). Seed 2, routed again with a 3-hour limit, misses
-   core_clk at 84.13 MHz (the front end behind its input pair) and rx_sclk
-   at 143.95 MHz (the rx reset generator's reset at 8.41 ns). At the release
-   commit `54adee1`
-   (`runs/release-1.0.md`) seed 2 met every clock at core_clk 95.99 MHz,
-   seed 1 did not finish routing, and seeds 3 and 4 missed core_clk. The
-   sign-off of seed 1 and one other was met once, at `bacfa87` (run 42,
-   seeds 1 and 2 at 95.31 and 95.48 MHz). Three kinds of approach were made
+1. **Whole-design timing.** core_clk is a listed miss. In the sign-off run
+   at `e5934f1` (`make release`, `runs/pnr-51.md`), seeds 2, 3 and 4 meet
+   rx_sclk (156.54, 151.42 and 154.42 MHz) and tx_sclk, with no hold
+   violation and every crossing within its bound, and miss core_clk at
+   86.32, 89.76 and 93.16 MHz. Seed 1 was stopped by the router limit (`PNR_SECONDS=6000`) with 92,061 arcs left after 5,464 s of routing, so the sign-off of seed 1 and one other is not met. The rx_sclk misses of run 50 (the
+   batch close and the marker reason of `link_rx`) are gone, since both are
+   now registered a cycle ahead of the check word. The core_clk paths are
+   routing for at least 80% of their delay: seed 4 misses by 0.06 ns on the
+   parser's `buffer_filled` behind the read slot copy and lane 0's command
+   decode, seed 3 on the register that holds `next_batch` for the receiver
+   crossing (the core's take length through two carry chains, 11.14 ns), and
+   seed 2 on 123 inputs spread over the front end, the egress builder and
+   the crossbar. At the release commit `54adee1` (`runs/release-1.0.md`)
+   seed 2 met every clock at core_clk 95.99 MHz, and the sign-off of seed 1
+   and one other was met once, at `bacfa87` (run 42, seeds 1 and 2 at 95.31
+   and 95.48 MHz). Three kinds of approach were made before
    (`runs/pnr-40.md`): registered unit boundaries with unit regions (runs 40
    and 41), fixes of each late path at its cause (runs 42 to 48, with the
    third front end and back half passes of `runs/front-timing-3.md` and
    `runs/back-timing-3.md`), and a 7% over-constraint of every clock
    (run 49), which left every placement and routed figure exactly as
    before, because the placer and router1 weigh a path against the worst
-   path of its clock. From run 42 on, the seeds spread from 76.92 to
-   96.30 MHz, and each fix moved the worst path to another unit rather than
-   lifting the spread. The cause that stays is the front end's input pair,
+   path of its clock. The cause that stays is the front end's input pair,
    whose 128 bits reach the lanes' command decode and offset carry chain,
    the chunked word and the parser's checks in one cycle with 3 to 4 ns of
-   routing on each long net (item 3), and batch control's decisions behind
-   its reset register. Registering the pair would cost a first-block cycle,
-   which the latency margins of 400 ns and more now allow; it is the next
-   step. nextpnr does not time the 300 MHz edge clocks, so
-   `flow/check_timing.py` passes them only on the netlist check of
-   `flow/check_edge_clocks.py`. `flow/pnr.sh` stops a router that runs past
-   90 minutes and fails that seed.
+   routing on each long net (item 3). Registering the pair costs a
+   first-block cycle and is the next step, with a register between
+   `next_batch` and the receiver crossing and a registered part selection
+   in the crossbar (`runs/back-timing-4.md`); none of them is in the
+   sign-off commit. Router1 took 42 minutes on seeds 3 and 4 and 77 on
+   seed 2, and seed 1 routes slowest on every run since run 50. Router2
+   with four threads diverged on seed 1 (17,472 overused wires at its tenth
+   iteration, 39,880 at its 21st, `runs/router2-seed1.md`). nextpnr does not
+   time the 300 MHz edge clocks, so `flow/check_timing.py` passes them only
+   on the netlist check of `flow/check_edge_clocks.py`. `flow/pnr.sh` stops
+   a router that runs past `PNR_SECONDS` (90 minutes unless set) and fails
+   that seed.
 2. **Floorplan.** The static placer legalizes every unit region alone but not
    all together (strict legalization did not finish with the cursor region
    beside the front, scatter and ingress regions), and with a region made of
@@ -150,8 +150,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    and multiplier sites. The staging banks leave 56 EBR sites on the left
    against the 64 that the ingress, lanes and cursor store need, so the
    cursor store sits right of the banks.
-3. **Front end out of context.** 111.16 MHz on seed 1 at `339353f`
-   (`runs/pnr-50.md`), and 106.86, 114.21 and 104.03 MHz on seeds 1 to 3 at
+3. **Front end out of context.** 111.16 MHz on seed 1 at `e5934f1`
+   (`runs/pnr-51.md`), 111.16, 111.01 and 109.48 MHz on seeds 1 to 3 at
+   `9649a1b`, and 106.86, 114.21 and 104.03 MHz on seeds 1 to 3 at
    `630edf1` (`runs/front-timing-3.md`), against 125 MHz, after the
    lanes' null-busy flag was registered, the chunker's row counts and head
    flags selected before their registers and the parser's column mask taken
@@ -160,19 +161,20 @@ Every missed target, failing test and unbuilt part, with its cause.
    lanes' commands, the chunked word, the offset and partition checks (8.6 to
    9.4 ns) and the section counters; the new null-busy register is at 8.0 to
    8.7 ns. Registering the pair costs a first-block cycle. The front end is
-   17,961 LUT4 out of context against the 18,000 of `check_front.py`. Units
+   18,011 LUT4 out of context at `e5934f1` against the 18,000 of
+   `check_front.py` (17,961 at `e25da2f`). Units
    are synthesized with their hierarchy kept out of context, while the whole
    design is flattened. With lane 3 left out of the registered null-busy OR,
    the front bench passes and the assertion stays silent, because the lanes'
    busy flags move together in every bench case.
-4. **Size.** 58,831 LUT4 by unit against the estimate of 51,000 at `339353f` (58,688 at `54adee1`, 50,684 at `29efba6`). The crossbar and banks are 20,549 against 17,000, the front path 20,422 against 18,000, and batch control with the egress builder and watermark 4,400 against 2,000. Packed, the design fills 78% of the LUT cells (65,653 of 83,640 on seed 4 at `339353f`), which leaves about 18,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
+4. **Size.** 58,846 LUT4 by unit against the estimate of 51,000 at `e5934f1` (58,831 at `339353f`, 58,688 at `54adee1`, 50,684 at `29efba6`). The crossbar and banks are 20,549 against 17,000, the front path 20,422 against 18,000, and batch control with the egress builder and watermark 4,400 against 2,000. Packed, the design fills 78% of the LUT cells (65,656 of 83,640 at `e5934f1`), which leaves about 18,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
    (`runs/write-queues.md`), the base tables moved from the cursor engine to
    the scatter lanes, and the back half's boundary registers added about 400.
    `flow/unit_sizes.py` charges a cell to the unit whose net it drives, so
    cells move between units when only names change. The design takes 176 of
    208 EBR against the estimate of 134, because each staging bank keeps its
    check bits in block RAMs of its own, and the cursor engine takes 16.
-5. **Full-length rate.** `make fullrate` at `339353f`, in the sign-off run (`runs/pnr-50.md`), gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
+5. **Full-length rate.** `make fullrate` at `e5934f1`, in the sign-off run (`runs/pnr-51.md`), gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
    chunker two to three cycles a word (`mixed_24`, `string_8`, `string_16`);
    a prefix-only batch keeps the parser in FINISH until its slices are
    written, so the next batch cannot overlap them, and the followed egress
@@ -247,7 +249,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    with lane 4's marker never within three words; not traced. If the failure
    spoils a frame of the batch in progress, that batch is dropped with
    reason 1 (frame) before the detection, not reason 7.
-10. **Four-state run.** The 200 us run passes at `339353f` (and at `54adee1`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
+10. **Four-state run.** The 200 us run passes at `e5934f1` (and at `339353f` and `54adee1`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
     decode the card's lanes, so the egress never leaves training; LUT RAM
     starts unknown. Icarus 13 cannot compile the top-level testbench, so the
     run has a bench of its own. The gate-level run uses no SDF, and the

@@ -67,7 +67,7 @@ the host's last data frames of batches 0 to 2 at 200.02, 319.36 and
 438.69 us and the last input word at 558.19 us, so batches 1 to 3 (221,568
 bytes) took 358.17 us, 0.619 GB/s, against 0.696 GB/s over the train.
 
-The placement map of seed 4 is `runs/pnr-50-placement.png`, which replaces
+The placement map of seed 4 was `runs/pnr-50-placement.png`, since replaced by that of run 51, which replaced
 that of run 42.
 
 ## Not run
