@@ -133,7 +133,8 @@ Every missed target, failing test and unbuilt part, with its cause.
    time the 300 MHz edge clocks, so `flow/check_timing.py` passes them only
    on the netlist check of `flow/check_edge_clocks.py`. `flow/pnr.sh` stops
    a router that runs past `PNR_SECONDS` (90 minutes unless set) and fails
-   that seed.
+   that seed. No ECO script or netlist patch exists, so every
+   mend is in the RTL.
 2. **Floorplan.** The static placer legalizes every unit region alone but not
    all together (strict legalization did not finish with the cursor region
    beside the front, scatter and ingress regions), and with a region made of
@@ -387,7 +388,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     `make_fault_cases.py` that write a case folder, and the `lane_trainer`
     bench's run script and port list follow those of the other unit benches
     line for line.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 41 s in a clean clone with an empty HOME and an empty environment at `3196edf`, beside three routing seeds (7 min 12 s at `4173dc7` beside the sign-off run, 9 min 23 s at `243c7df`), against the 20-minute aim. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 30 s in a clean clone with an empty HOME and an empty environment at `e5934f1`, beside the sign-off run (8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
