@@ -384,8 +384,9 @@ Every missed target, failing test and unbuilt part, with its cause.
     copies `lowest_of` from `egress_builder.sv` as its reference, and the
     release script forms the gate-level and four-state rows with the same
     few lines. The case generators `tests/top/make_data_cases.py`,
-    `make_link_cases.py` and `make_regs_cases.py` repeat the lines of
-    `make_fault_cases.py` that write a case folder, and the `lane_trainer`
+    `make_link_cases.py`, `make_regs_cases.py` and `make_epoch_cases.py`
+    repeat the lines of `make_fault_cases.py` that write a case folder and
+    their command-line `main`, and the `lane_trainer`
     bench's run script and port list follow those of the other unit benches
     line for line.
 22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 30 s in a clean clone with an empty HOME and an empty environment at `e5934f1`, beside the sign-off run (8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of

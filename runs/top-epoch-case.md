@@ -117,7 +117,9 @@ it. Run at `e5934f1`:
 | core_reset_epochs | pass, 3,405 checks, every window E, E + 1 |
 | core_reset_in_tails | pass, no longer listed |
 | core_reset_mid_batch, core_reset_held_idle, tx_reset_ingress_retrain | pass |
+| whole suite, mend alone (at `df3ea33`) | 76 passed, 1 failed: `core_reset_in_tails` passes while still listed, so it was taken off the list |
 | whole suite (before `core_reset_epochs` was added) | 77 passed, 6 listed misses |
+| whole suite in `make test` of the sign-off run | 78 passed, 6 listed misses |
 
 Why the temporary edit above left the last grant in the headers was not
 traced, because its copy was not kept.
