@@ -778,8 +778,8 @@ of one domain has these effects, as seen at the ports:
        follow in order. Credit counts and the epoch do not change.
    * - core
      - While the core is in reset, the card sends only idle frames. Their
-       headers carry the old epoch and grant 0, and frames sent on that grant
-       are discarded. The core reset also resets the link monitor, which holds
+       headers carry the old epoch and grant 0, idle frames name batch 0, and
+       frames sent on that grant are discarded. The core reset also resets the link monitor, which holds
        the rx domain in reset until the forwarded clock has run 94 cycles, so
        the ingress trains again (one eye scan, about 130 us) while the egress
        keeps its training. After it, the card starts a new epoch, credit counts

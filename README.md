@@ -454,10 +454,7 @@ Every missed target, failing test and unbuilt part, with its cause.
       when the old epoch is 0 (reset 16 of `core_reset_epochs`). A hold of
       less than 10.72 us cannot be written through the port, so the case
       spreads 1 to 12 us over the time between the two CONTROL transfers.
-      The case adds 55 s of simulation on one core. Before the mend, a
-      copy of the crossing without its source reset was tried outside the
-      tree and kept the last grant in the headers; why was not traced
-      (`runs/top-epoch-case.md`).
+      The case adds 55 s of simulation on one core.
     * `link_rx` now registers the batch close of a check word a cycle
       ahead (`check_close`). The assertion that compares it with the close
       it replaces has not been seen to fire, because no case of the
