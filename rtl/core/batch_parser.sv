@@ -41,7 +41,7 @@ module batch_parser
   output logic [1:0]          complete_slices,
   input  logic                groups_space,
   input  logic [1:0]          null_busy,
-  output logic                emit_enable,
+  output logic [3:0]          emit_enable,
   input  logic [3:0][5:0]     emit_slice,
   input  logic [3:0][8:0]     emit_row,
   input  logic [3:0]          emit_done,
@@ -50,7 +50,7 @@ module batch_parser
 
   output logic                stream_start,
   output logic [1:0]          stream_column,
-  output logic                stream_enable,
+  output logic [3:0]          stream_enable,
 
   output logic                chunk_start,
   output logic                chunk_tails,
@@ -302,11 +302,14 @@ module batch_parser
 
   logic         oversize_seen;
 
-  // bases seen without oversize, a register of its own for the lanes
-  logic         bases_usable;
+  // bases seen without oversize, a register of its own for the parser and
+  // one copy for each lane, each kept on its own process so that Yosys does
+  // not merge them and the placer can put each beside its lane
+  logic         bases_usable, usable_next;
+  logic [3:0]   lane_usable;
 
-  assign stream_enable = bases_usable;
-  assign emit_enable = bases_usable;
+  assign stream_enable = lane_usable;
+  assign emit_enable = lane_usable;
 
   function automatic logic [5:0] complete_of(input logic [7:0] bytes_filled, input logic [7:0] prefix);
     return bytes_filled >= prefix ? 6'((prefix + 8'd3) >> 2) : 6'(bytes_filled >> 2);
@@ -986,6 +989,26 @@ module batch_parser
     taken_word <= state == IDLE ? 3'd0 : header_word;
   end
 
+  // a header taken in IDLE clears the flag after the bases of the last batch
+  // set it, as in the process below
+  assign usable_next = state == IDLE && take_header ? 1'b0 :
+                       bases_valid && prefix_pending ? !oversize : bases_usable;
+
+  always_ff @(posedge clk)
+    if (rst) bases_usable <= 1'b0;
+    else     bases_usable <= usable_next;
+
+  for (genvar i = 0; i < 4; i++) begin : usable_copies
+    (* keep *) always_ff @(posedge clk)
+      if (rst) lane_usable[i] <= 1'b0;
+      else     lane_usable[i] <= usable_next;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst) assert (lane_usable[i] == bases_usable) else $error("batch_parser: lane %0d usable copy differs", i);
+`endif
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       section <= SECTION_IDS;
@@ -993,7 +1016,6 @@ module batch_parser
       prefix_pending <= 1'b0;
       bases_seen <= 1'b0;
       oversize_seen <= 1'b0;
-      bases_usable <= 1'b0;
       words_left <= '0;
       seen_equal <= 1'b0;
       seen_reached <= 1'b0;
@@ -1008,7 +1030,6 @@ module batch_parser
         prefix_pending <= 1'b0;
         bases_seen <= 1'b1;
         oversize_seen <= oversize;
-        bases_usable <= !oversize;
       end
 
       // a pair is taken in HEADER, or in WALK as an abort or on the walk's take
@@ -1055,7 +1076,6 @@ module batch_parser
         fixed_nullable <= '0;
         bases_seen <= 1'b0;
         oversize_seen <= 1'b0;
-        bases_usable <= 1'b0;
       end
 
       if (header_taken && (taken_word == 3'd0 && first_failed || taken_word == 3'd5 && fifth_failed ||

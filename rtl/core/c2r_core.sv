@@ -178,6 +178,7 @@ module c2r_core
   // being read counts as ended, because an rx reset that loads this number
   // also drops that batch with a link marker.
   logic [15:0] begun_sequence, settled_next;
+  logic        words_left_any;
 
   always_ff @(posedge clk)
     if (local_rst) begin
@@ -189,7 +190,10 @@ module c2r_core
       else if (batch_end)                 settled_next <= begun_sequence + 1'b1;
     end
 
-  assign next_batch = batch_words_left != '0 ? reading_sequence + 16'd1 : settled_next;
+  // next_batch is registered in c2r_top for the receiver crossing, so its
+  // choice is made from words_left_any, which is formed from registers
+  // without the count's subtraction
+  assign next_batch = words_left_any ? reading_sequence + 16'd1 : settled_next;
 
   // A flush of the ingress fifo loses the rest of the batch being read, so a
   // marker with reason link is put ahead of the fifo for it. The link's own
@@ -215,7 +219,7 @@ module c2r_core
       flushing_seen <= 1'b0;
     end else begin
       flushing_seen <= in_flushing;
-      if (in_flushing && !flushing_seen && batch_words_left != '0) link_marker <= 1'b1;
+      if (in_flushing && !flushing_seen && words_left_any) link_marker <= 1'b1;
       else if (front_ready)                                        link_marker <= 1'b0;
     end
 
@@ -224,7 +228,7 @@ module c2r_core
   // link_marker see it. The words left, the credit's freed units and the
   // traffic counter follow from the registered take.
   logic        reset_held, taken_held, drop_held;
-  logic        taken_first, taken_abort, taken_long;
+  logic        taken_first, taken_abort, taken_long, taken_several;
   logic [15:0] taken_length;
   logic [1:0]  taken_units;
 
@@ -239,6 +243,7 @@ module c2r_core
     taken_abort  <= front_pair.abort;
     taken_long   <= front_pair.data[127:112] != '0;
     taken_length <= front_pair.data[111:96];
+    taken_several <= front_pair.data[111:96] != 16'd1;
     taken_units  <= in_pair.units;
   end
 
@@ -265,6 +270,33 @@ module c2r_core
       batch_words_left = words_left_held;
 
   always_ff @(posedge clk) words_left_held <= batch_words_left;
+
+  // whether batch_words_left is not zero, from registers: a first pair leaves
+  // length - 1 words, which is zero only for a length of 1, and a take leaves
+  // held - 1, which is zero only for a count of 1
+  logic held_any, held_several;
+
+  always_ff @(posedge clk) held_several <= batch_words_left > 16'd1;
+  assign held_any = words_left_held != '0;
+
+  always_comb
+    if (reset_held)
+      words_left_any = 1'b0;
+    else if (taken_held && !taken_abort && taken_first)
+      words_left_any = taken_long || taken_several;
+    else if (taken_held && taken_abort || drop_held)
+      words_left_any = 1'b0;
+    else if (taken_held && held_any)
+      words_left_any = held_several;
+    else
+      words_left_any = held_any;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!reset_held)
+      assert (words_left_any == (batch_words_left != '0))
+        else $error("c2r_core: words_left_any differs from the words left");
+`endif
 
   always_ff @(posedge clk)
     if (taken && !front_pair.abort && front_pair.first) reading_sequence <= front_pair.data[47:32];

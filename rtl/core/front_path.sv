@@ -61,7 +61,7 @@ module front_path
   logic               groups_space;
   logic [3:0][1:0]    lane_null_busy, lane_null_next;
   logic [1:0]         null_busy;
-  logic               emit_enable;
+  logic [3:0]         emit_enable;
   logic [3:0][5:0]    emit_slice;
   logic [3:0][8:0]    emit_row;
   logic [3:0]         emit_done;
@@ -70,7 +70,7 @@ module front_path
   logic [3:0]         slices_waiting;
   logic               stream_start;
   logic [1:0]         stream_column;
-  logic               stream_enable;
+  logic [3:0]         stream_enable;
   logic               chunk_start;
   logic               chunk_tails;
   logic [6:0]         chunk_width;
@@ -195,10 +195,10 @@ module front_path
       .null_busy(lane_null_busy[i]), .null_busy_next(lane_null_next[i]),
       .size_valid(size_valid[i]), .size_partition(size_partition[i]), .size_value(size_value[i]),
       .relative_valid(offset_valid[i]), .relative_value(offset[i]),
-      .emit_enable, .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),
+      .emit_enable(emit_enable[i]), .emit_slice(emit_slice[i]), .emit_row(emit_row[i]), .emit_done(emit_done[i]),
       .slice_req(slice_req[i]), .slice_ready(slice_ready[i]), .pending(pending[i]),
       .slice_busy(slice_busy[i]), .slices_waiting(slices_waiting[i]),
-      .stream_start, .stream_column, .stream_enable,
+      .stream_start, .stream_column, .stream_enable(stream_enable[i]),
       .head_valid(head_valid[i]), .head(head[i]), .head_coming_end(head_coming_end[i]),
       .head_pop(head_pop[i]));
 
