@@ -415,8 +415,8 @@ those workloads without a cost.
 
 Each queue is built from two LUT RAMs of 16 words (below), so it holds 32
 entries at no extra cost. The centre stops taking sets while any queue holds
-more than 18, which leaves 14 entries of margin for the writes already on
-their way (see "Room"). A queue therefore absorbs at least 18 writes, more
+more than 16, which leaves 16 entries of margin for the writes already on
+their way (see "Room"). A queue therefore absorbs at least 16 writes, more
 than the depth of 8 that the figures call for.
 
 Write ports
@@ -571,27 +571,28 @@ last owners of its set in the same cycle, the queues have room and at most
 from registers, because each of the three conditions is held in a register
 of its own (``conflict``, ``blocked_room`` and ``blocked_sets``)
 formed in the cycle before. Each queue registers its own room flag for the
-count it will hold (``count_next`` at most 18). The count is decoded as at
-most 16, 17, 18 or 19, and the cycle's pushes and pop only select among
+count it will hold (``count_next`` at most 16). The count is decoded as at
+most 14, 15, 16 or 17, and the cycle's pushes and pop only select among
 those, so no sum of them meets a compare. A pop needs a count above zero
 and no count passes 32, so the decode equals the compare of ``count_next``
-with 18. ``room`` is the AND of the 16 flags and equals, cycle for cycle,
+with 16. ``room`` is the AND of the 16 flags and equals, cycle for cycle,
 the compare of the 16 counts that it stands for. Simulation assertions check the flags against the counts,
 and the OR of the three registers against the same terms registered
 together.
 
 A queue's count covers the entries written into its RAMs. A write issued by
-the centre in cycle t is held in the push register at the end of t, written
-into the RAM at the end of t+1 and counted from t+2. ``blocked_room`` is
-registered low when every count is at most 18, so a set taken in cycle t was
-judged on the counts of cycle t-1. Those counts miss the writes issued in
-cycles t-2, t-1 and t, at most two a bank in each, and the set taken adds at most eight
-writes to one bank, one for each of its eight parts. A queue therefore never
-holds more than 18 + 6 + 8 = 32 entries. Pops are not counted, so the bound
-holds under a stall. A simulation assertion checks every count against 32.
+the centre in cycle t is held in the centre's select register at the end of
+t and in the push register at the end of t+1, written into the RAM at the
+end of t+2 and counted from t+3. ``blocked_room`` is registered low when
+every count is at most 16, so a set taken in cycle t was judged on the
+counts of cycle t-1. Those counts miss the writes issued in cycles t-3 to t,
+at most two a bank in each, and the set taken adds at most eight writes to
+one bank, one for each of its eight parts. A queue therefore never holds
+more than 16 + 8 + 8 = 32 entries. Pops are not counted, so the bound holds
+under a stall. A simulation assertion checks every count against 32.
 
 ``room`` is global. A set that writes no full bank also waits while any
-queue holds more than 18 entries, which the model does not show.
+queue holds more than 16 entries, which the model does not show.
 
 A set is outstanding from the cycle it enters the centre until its
 ``set_done``. At most 15 sets are outstanding, because a set is taken only
@@ -675,11 +676,9 @@ their half like any other writes, and the half is swept only after
 Latency
 ~~~~~~~
 
-A write issued by the centre in cycle t can pop in cycle t+2 at the
-earliest, so a write reaches its bank two cycles later than before, and a
-chunk taken with empty queues is a bank write 6 cycles after its take
-instead of 4. ``set_done`` follows the last pop by at least three cycles,
-two more than it followed the last issue. Each
+A write issued by the centre in cycle t can pop in cycle t+3 at the
+earliest, so a chunk taken with empty queues is a bank write 7 cycles after
+its take. ``set_done`` follows the last pop by at least three cycles. Each
 cycle is 10.7 ns on the first block of a batch whose last write decides its
 seal, and every entry ahead of a write in its queue adds a cycle more.
 
@@ -694,7 +693,7 @@ Cases worked
    * - Four words of bank 5 in every set for 64 sets
      - Each set takes two cycles to push and its queue grows by two
        entries in those two cycles. Sets stop entering once the count
-       exceeds 18 and enter again when it is back at 18, so the queue never
+       exceeds 16 and enter again when it is back at 16, so the queue never
        passes 32 and a set enters about every four cycles, the rate of the
        bank.
    * - One bank hot for a whole batch
@@ -703,7 +702,7 @@ Cases worked
        and the batch ends at the rate of the hot bank.
    * - Egress hold on a followed batch
      - No queue pops from the cycle after ``crossbar_hold``, and the centre
-       fills the queues to 18 entries and then holds. The builder's reads
+       fills the queues past 16 entries and then holds. The builder's reads
        start four cycles after the hold, as before, and its watermark
        counts only sets whose writes have popped.
    * - Batch dropped with writes queued

@@ -11,7 +11,7 @@ package c2r_pkg;
   // A set enters the crossbar's centre only while every write queue holds at
   // most WRITE_QUEUE_ROOM entries and at most SETS_TAKEN sets are outstanding.
   localparam int WRITE_QUEUE_DEPTH = 32;
-  localparam int WRITE_QUEUE_ROOM  = 18;
+  localparam int WRITE_QUEUE_ROOM  = 16;
   localparam int SETS_TAKEN        = 13;
 
   // link

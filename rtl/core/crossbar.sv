@@ -276,9 +276,27 @@ module crossbar
 
   always_ff @(posedge clk) ring_data <= rotated;
 
-  // The push registers keep the issued parts, and each bank merges its
-  // writes from them as it writes its queue. Merging before the register
-  // put the issue and the 16-bank merge in one cycle.
+  // The issued parts are registered once at the centre and again in the
+  // push registers, and each bank merges its writes from the second as it
+  // writes its queue. The centre's register keeps the issue logic off the
+  // long routes to the banks' copies, at the cost of a write cycle.
+  logic [PARTS-1:0]    select_part, select_second;
+  logic [BANKS-1:0]    select_target [PARTS];
+  logic [8:0]          select_word [PARTS];
+  logic [7:0]          select_mask [PARTS];
+  logic                select_half;
+  logic [SET_BITS-1:0] select_set;
+
+  always_ff @(posedge clk) begin
+    select_part <= rst ? '0 : part_issued;
+    select_second <= part_second;
+    select_target <= target;
+    select_word <= bank_word;
+    select_mask <= centre_mask;
+    select_half <= centre_half;
+    select_set <= centre_set;
+  end
+
   logic [PARTS-1:0]    push_part;
   logic [8:0]          push_word [PARTS];
   logic [7:0]          push_mask [PARTS];
@@ -286,11 +304,11 @@ module crossbar
   logic [SET_BITS-1:0] push_set;
 
   always_ff @(posedge clk) begin
-    push_part <= rst ? '0 : part_issued;
-    push_word <= bank_word;
-    push_mask <= centre_mask;
-    push_half <= centre_half;
-    push_set <= centre_set;
+    push_part <= rst ? '0 : select_part;
+    push_word <= select_word;
+    push_mask <= select_mask;
+    push_half <= select_half;
+    push_set <= select_set;
   end
 
   // Each queue keeps its even and odd slots in a LUT RAM of their own, so
@@ -328,7 +346,7 @@ module crossbar
     port_t                 popped_write;
 
     // Lane data of every outstanding set, written in the cycle after the set
-    // enters the centre, two cycles before its first write can pop. Each
+    // enters the centre, three cycles before its first write can pop. Each
     // bank keeps a copy of its own, so that every copy is a LUT RAM with one
     // read port, and its own write enable, so that no register drives all
     // 512 of them.
@@ -349,9 +367,9 @@ module crossbar
 
     (* keep *) always_ff @(posedge clk)
       for (int k = 0; k < PARTS; k++) begin
-        issued_here[k] <= !rst && part_issued[k];
-        second_here[k] <= part_second[k];
-        target_here[k] <= target[k][b];
+        issued_here[k] <= !rst && select_part[k];
+        second_here[k] <= select_second[k];
+        target_here[k] <= select_target[k][b];
       end
 
     // The first push of a cycle takes the slot at the tail and the second
@@ -393,21 +411,21 @@ module crossbar
     // count is decoded near the limit beside the merge, and the pushes and
     // pop of the cycle only select, so no sum of them reaches a compare. A
     // pop needs a count above zero and no count passes 32 (asserted), so
-    // the decode equals the compare of count_next with 18.
-    logic room_below, room_at_17, room_at_18, room_at_19;
+    // the decode equals the compare of count_next with WRITE_QUEUE_ROOM.
+    logic room_below, room_under, room_at, room_over;
     logic room_here;
 
     assign room_below = count <= (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM - 2);
-    assign room_at_17 = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM - 1);
-    assign room_at_18 = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM);
-    assign room_at_19 = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM + 1);
+    assign room_under = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM - 1);
+    assign room_at    = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM);
+    assign room_over  = count == (QUEUE_BITS+1)'(WRITE_QUEUE_ROOM + 1);
 
     always_ff @(posedge clk)
       if (rst) room_here <= 1'b1;
       else     room_here <= room_below ||
-                            room_at_17 && (pushes != 2'd2 || pop) ||
-                            room_at_18 && (pushes == 2'd0 || pushes == 2'd1 && pop) ||
-                            room_at_19 && pushes == 2'd0 && pop;
+                            room_under && (pushes != 2'd2 || pop) ||
+                            room_at && (pushes == 2'd0 || pushes == 2'd1 && pop) ||
+                            room_over && pushes == 2'd0 && pop;
 
     assign queue_room[b] = room_here;
 
@@ -456,7 +474,7 @@ module crossbar
   // pair that matches the oldest set by then, so a set can be done in every
   // cycle and set_done comes one cycle later.
   logic [1:0]       behind;
-  logic [1:0]       centre_holds, push_holds;
+  logic [1:0]       centre_holds, select_holds, push_holds;
   logic [BANKS-1:0] queue_holds [2];
   logic             advanced;
   logic             done;
@@ -467,12 +485,13 @@ module crossbar
       number = oldest + SET_BITS'(n);
       behind[n] <= !rst && 32'(outstanding) > n;
       centre_holds[n] <= !centre_empty && centre_set == number;
+      select_holds[n] <= select_part != '0 && select_set == number;
       push_holds[n] <= push_part != '0 && push_set == number;
       for (int b = 0; b < BANKS; b++) queue_holds[n][b] <= occupied[b] && queue_head[b].set == number;
     end
 
-  assign done = advanced ? behind[1] && !centre_holds[1] && !push_holds[1] && queue_holds[1] == '0
-                         : behind[0] && !centre_holds[0] && !push_holds[0] && queue_holds[0] == '0;
+  assign done = advanced ? behind[1] && !centre_holds[1] && !select_holds[1] && !push_holds[1] && queue_holds[1] == '0
+                         : behind[0] && !centre_holds[0] && !select_holds[0] && !push_holds[0] && queue_holds[0] == '0;
 
   always_ff @(posedge clk)
     if (rst) begin

@@ -628,7 +628,7 @@ module tb_staging;
     readback(1'b0, "offsets read again");
     end_case();
 
-    begin_case("latencies: chunk to bank write 6, bytes 2 and check bits 4 after it, read to data 5, clear 2");
+    begin_case("latencies: chunk to bank write 7, bytes 2 and check bits 4 after it, read to data 5, clear 2");
     reset_counts();
     plan.delete();
     begin
@@ -648,7 +648,7 @@ module tb_staging;
       check(reference_check(want) != 8'h00, "latency word has zero check bits");
       bytes_cycle = -1;
       check_cycle = -1;
-      repeat (10) begin
+      repeat (11) begin
         logic [71:0] word;
         word = stored(6, fill_half, w);
         if (bytes_cycle < 0 && word[63:0] == want) bytes_cycle = cycle;
@@ -656,7 +656,7 @@ module tb_staging;
         @(negedge clk);
       end
       settle("latency");
-      check(first_write_cycle - take_cycle == 6,
+      check(first_write_cycle - take_cycle == 7,
             $sformatf("bank write %0d cycles after the take", first_write_cycle - take_cycle));
       check(bytes_cycle - first_write_cycle == 2,
             $sformatf("new bytes in the RAM %0d cycles after the bank write", bytes_cycle - first_write_cycle));
