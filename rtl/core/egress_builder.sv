@@ -446,7 +446,7 @@ module egress_builder
     issue_count = 2'(issue_slot[0].valid) + 2'(issue_slot[1].valid);
   end
 
-  // the rows of the headers issued are summed a cycle later, off the issue path
+  // the headers issued and their rows are summed a cycle later, off the issue path
   logic [1:0]  header_issued;
   logic [11:0] header_rows [2];
 
@@ -478,8 +478,7 @@ module egress_builder
 
       if (phase == PHASE_BLOCKS) begin
         if (issue_slot[0].valid && issue_slot[0].read == 1'b0) batch_first <= 1'b0;
-        blocks_sent <= blocks_sent + 9'(issue_slot[0].valid && !issue_slot[0].read)
-                                   + 9'(issue_slot[1].valid && !issue_slot[1].read);
+        blocks_sent <= blocks_sent + 9'(header_issued[0]) + 9'(header_issued[1]);
         job_rows <= job_rows + (header_issued[0] ? header_rows[0] : 12'd0) + (header_issued[1] ? header_rows[1] : 12'd0);
 
         if (block_pop) begin
@@ -741,6 +740,22 @@ module egress_builder
         else $error("egress_builder: registered limit compare disagrees with the limit");
     end
   end
+`endif
+
+`ifndef SYNTHESIS
+  // the header count against a count of the issue itself
+  logic [8:0] blocks_issued;
+
+  always_ff @(posedge clk)
+    if (rst || abort || job_take) blocks_issued <= '0;
+    else if (phase == PHASE_BLOCKS)
+      blocks_issued <= blocks_issued + 9'(issue_slot[0].valid && !issue_slot[0].read)
+                                     + 9'(issue_slot[1].valid && !issue_slot[1].read);
+
+  always_ff @(posedge clk)
+    if (!rst && !abort && phase == PHASE_NOTICE)
+      assert (blocks_sent == blocks_issued)
+        else $error("egress_builder: %0d headers counted, %0d issued", blocks_sent, blocks_issued);
 `endif
 
 endmodule
