@@ -25,6 +25,8 @@ faults=(
   "link|link/ingress_fifo.sv|s/<= {5'b10000, 64'd0};/<= {5'b00000, 64'd0};/"
   "link_rx|link/link_rx.sv|s/index == 7'd1;/index == 7'd3;/"
   "link_rx|link/link_rx.sv|s/epoch_match .. !sent_match;/!sent_match;/"
+  "link_rx|link/link_rx.sv|s/h_kind == FRAME_IDLE .. lost;/h_kind == FRAME_IDLE;/"
+  "link_rx|link/link_rx.sv|s/check_close <= card_match .. batch_open .. /check_close <= card_match \\&\\& /"
   "front|core/scatter_lane.sv|s/<= base + looked.offset\\[15:0\\];/<= looked.offset[15:0];/"
   "front|core/meta_lane.sv|s/remaining > 8'd4 ? 3'd4 : remaining\\[2:0\\];/remaining > 8'd4 ? 3'd4 : remaining[2:0] + 3'd1;/"
   "scatter|core/scatter_lane.sv|s/<= base + looked.offset\\[15:0\\];/<= looked.offset[15:0];/"

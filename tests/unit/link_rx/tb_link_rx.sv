@@ -127,6 +127,13 @@ module tb_link_rx;
     host_sent += 9'(units_of(length));
   endtask
 
+  // a frame whose header fails its CRC-8 never starts, so the receiver later counts it lost
+  task automatic break_header(input int length);
+    int at;
+    at = line.size() - length - 2;
+    line[at] = line[at] ^ 64'h1;
+  endtask
+
   task automatic send_idle(input logic [15:0] sequence_number);
     logic [63:0] none [$];
     send_frame(FRAME_IDLE, 1'b0, 1'b0, sequence_number, none);
@@ -585,6 +592,35 @@ module tb_link_rx;
     data_frame(16'd42, 0, 2, 1'b1, 1'b1, 1'b1);
     compare("after reset");
     expect_counts("after reset", 3, 0, 0, 0, 0);
+    end_case();
+
+    begin_case("idle frames in a batch: one without a loss keeps it, one after a broken header ends it");
+    clear_counts();
+    batch = 16'd43;
+    data_frame(batch, 0, 64, 1'b1, 1'b0, 1'b1);
+    send_idle(batch);
+    data_frame(batch, 1, 40, 1'b0, 1'b0, 1'b1);
+    data_frame(batch, 2, 64, 1'b0, 1'b1, 1'b0);
+    break_header(64);
+    // the broken header follows a check word, so it is also an illegal header, and the
+    // host has sent the batch whole, so its idle frame names the next batch
+    send_idle(batch + 16'd1);
+    expect_marker(batch, REASON_FRAME);
+    data_frame(batch + 16'd1, 0, 8, 1'b1, 1'b1, 1'b1);
+    compare("idle in a batch");
+    expect_counts("idle in a batch", 5, 1, 1, 0, 1);
+    check(!lane_failed, "lane_failed after one broken header");
+    end_case();
+
+    begin_case("an idle frame that shows a loss outside a batch gives only the marker for its number minus one");
+    clear_counts();
+    batch = 16'd45;
+    lose_frame(8);
+    send_idle(batch + 16'd1);
+    expect_marker(batch, REASON_FRAME);
+    data_frame(batch + 16'd1, 0, 8, 1'b1, 1'b1, 1'b1);
+    compare("loss outside a batch");
+    expect_counts("loss outside a batch", 2, 0, 1, 0, 0);
     end_case();
 
     finish_report();
