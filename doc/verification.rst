@@ -148,7 +148,9 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        after a check word, first, last and unit tags over three frames, a
        bad CRC word, a lost frame seen at a data header and at an idle
        header, a first frame inside a batch, stray data frames, idle frames
-       naming later and older batches, frames of another epoch, a frame
+       naming later and older batches, an idle frame inside a batch with and
+       without a loss (the lost frame's header broken), an idle frame that
+       shows a loss outside a batch, frames of another epoch, a frame
        without FIFO room, a new host epoch, three bad frames for
        ``lane_failed``, and reset in mid-frame with ``rx_next_start``
    * - ``lane_trainer``
@@ -373,10 +375,16 @@ ceiling.
      - 6 of 10 cases fail
    * - ``link_rx``
      - first tag on the second pair of a frame
-     - 13 of 15 cases fail
+     - 15 of 17 cases fail
    * - ``link_rx``
      - a loss found across a change of host epoch
-     - 1 of 15 cases fails
+     - 1 of 17 cases fails
+   * - ``link_rx``
+     - ``check_close`` of an idle frame without the loss term
+     - the ``check_close`` assertion stops the bench
+   * - ``link_rx``
+     - ``check_close`` of an idle frame without the ``batch_open`` term
+     - the ``check_close`` assertion stops the bench
    * - ``front``
      - chunk address without the block base
      - 34 of 43 cases fail
@@ -426,8 +434,21 @@ scatter`` at commit ``5646e67``, those of ``egress_fifo``, ``link_tx`` and
 of ``secded`` and ``staging`` from its run at ``62e3210``, the row of the
 written flag from the run of ``plant.sh egress`` at commit ``6eb7784``, in
 which the other egress rows were caught too, the rows of the sweep top from
-the run of ``plant.sh staging_bytes egress`` at commit ``351c646``, and the
-others from earlier runs of their benches.
+the run of ``plant.sh staging_bytes egress`` at commit ``351c646``, the
+``link_rx`` rows from the run of ``plant.sh link_rx`` at commit ``108828d``,
+and the others from earlier runs of their benches.
+
+Both ``check_close`` faults stop the bench at the assertion, the one
+without the loss term in the case of idle frames inside a batch and the one
+without ``batch_open`` in the case of a loss outside a batch. With the assertions left out of a copy of the RTL, the fault without
+the loss term still fails the case of idle frames inside a batch, because
+the batch is closed at a good idle frame and its next frame is discarded.
+The fault without ``batch_open`` changes no output, since it only clears a
+``batch_open`` that is already low, so the assertion is its only check. The
+idle frame compare of the same term cannot be caught, because only an idle
+header has length zero and no other frame reaches the check state straight
+from its header. Left out in a copy of the RTL, it passed all 17 cases, so
+it has no row.
 
 The planted fault of row 3 of ``tests/mutants/table.csv`` takes the
 ``forwarded`` tag of a partial write from ``match0 && match1 || match2``.

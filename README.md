@@ -457,9 +457,9 @@ Every missed target, failing test and unbuilt part, with its cause.
       The case adds 55 s of simulation on one core.
     * `link_rx` now registers the batch close of a check word a cycle
       ahead (`check_close`). The assertion that compares it with the close
-      it replaces has not been seen to fire, because no case of the
-      `link_rx` bench sends an idle frame after a lost frame while a batch
-      is open. Out of context the receiver reaches 168.49, 163.85 and
+      it replaces stops the `link_rx` bench on the two planted faults of
+      the idle term, and is the only check of the one without
+      `batch_open`. Out of context the receiver reaches 168.49, 163.85 and
       173.79 MHz on seeds 1 to 3 (171.14, 170.53 and 177.09 MHz before),
       below the 200 MHz aim for a 150 MHz unit, and `check_close`'s input
       of seven LUT levels is now its worst path (`runs/timing-link-rx.md`).

@@ -62,6 +62,16 @@ of the idle close left out), because no case of the bench sends an idle
 frame after a lost frame while a batch is open, so that assertion is not
 yet seen to fail.
 
+That reason does not hold. The bench already had an idle frame after a lost
+frame inside a batch, and there the loss term is true, so leaving it out
+changes nothing. The fault shows only at an idle frame without a loss inside
+a batch. With that case and an idle loss outside a batch added to the bench
+(`108828d`), the bench stops at the assertion under
+`tests/unit/plant.sh link_rx` with either the loss term or the `batch_open`
+term left out:
+
+    [403505] %Error: link_rx.sv:646: Assertion failed in tb_link_rx.dut: link_rx: check_close differs from the frame it closes
+
 With the crossing mend, at `e5934f1`, the link, lane_trainer and credit
 benches pass, and `make test` in the sign-off run passes every unit bench
 and 78 top-level cases with 6 listed misses. The whole-device figures are in
