@@ -191,7 +191,7 @@ module batch_control
     job_valid = 1'b0;
     job_drain = 1'b0;
     job_kind = NOTICE_END;
-    if (!rst && egress_enable && !egress_hold && !job_busy && issue != tail) begin
+    if (egress_enable && !egress_hold && !job_busy && issue != tail) begin
       case (record_state[issue_index])
         RECORD_SEALED: begin
           job_valid = 1'b1;
@@ -216,10 +216,17 @@ module batch_control
   end
 
   // The take is formed here from the builder's registered readiness, so the
-  // job's own select does not travel to the builder and back.
+  // job's own select does not travel to the builder and back. The job is
+  // offered under reset too, because the builder takes its reset from a
+  // copy of the same register and is never ready then.
   logic job_take;
 
   assign job_take = job_valid && job_ready;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst) assert (!job_ready) else $error("batch_control: builder ready while batch control is in reset");
+`endif
 
   // sequences and reasons, one write a cycle
   // Grants and drops of a batch not filling write at the tail, drops of the

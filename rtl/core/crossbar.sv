@@ -104,7 +104,8 @@ module crossbar
       crossbar_ready <= !(skid_valid && !lane_load) && !(take && !lane_load);
       if (lane_load) lane_valid <= skid_valid || take;
     end
-    if (take && !lane_load) begin
+    // an empty skid follows the input, so its enable does not wait for the take
+    if (!skid_valid) begin
       skid <= incoming;
       skid_relation <= incoming_relation;
       skid_half <= fill_half;
