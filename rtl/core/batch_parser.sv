@@ -428,6 +428,26 @@ module batch_parser
   logic [6:0]  next_width;
   logic [7:0]  next_fill;
 
+  // The row count's word counts are registered a cycle after the count, which
+  // is written at the first header word, many cycles before a section is
+  // picked. Synthesis otherwise shares their adders with the group unit's.
+  logic [13:0] bitmap_words, offset_words, bit_words, byte_words;
+
+  always_ff @(posedge clk) begin
+    bitmap_words <= 14'((14'(rows) + 14'd127) >> 7);
+    offset_words <= 14'((13'(rows) + 13'd4) >> 2);
+    bit_words <= 14'((14'(rows) + 14'd15) >> 4);
+    byte_words <= 14'((14'(rows) + 14'd7) >> 3);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state inside {DECODE, NEXT, WALK, FINISH})
+      assert (bitmap_words == 14'((14'(rows) + 14'd127) >> 7) && offset_words == 14'((13'(rows) + 13'd4) >> 2) &&
+              bit_words == 14'((14'(rows) + 14'd15) >> 4) && byte_words == 14'((14'(rows) + 14'd7) >> 3))
+        else $error("batch_parser: registered word counts differ from the row count in state %0d", state);
+`endif
+
   // whether the size is nonzero is found from the row count and the width
   // alone, so the flag does not wait for the multiplier
   always_ff @(posedge clk) begin
@@ -443,16 +463,16 @@ module batch_parser
     words = '0;
     case (pick_section)
       SECTION_BITMAP: begin
-        words = 14'((14'(rows) + 14'd127) >> 7);
+        words = bitmap_words;
         if (pick_index + 7'd1 == nullable_total) next_fill <= 8'(null_count_bytes);
         else if (pick_index[2:0] == 3'd7) next_fill <= 8'((pick_index + 7'd1) >> 3);
       end
       SECTION_OFFSETS: begin
-        words = 14'((13'(rows) + 13'd4) >> 2);
+        words = offset_words;
         next_fill <= 8'(null_count_bytes) + {pick_index, 1'b0} + 8'd2;
       end
       SECTION_NARROW: begin
-        words = narrow_width == 7'd1 ? 14'((14'(rows) + 14'd15) >> 4) : 14'((14'(rows) + 14'd7) >> 3);
+        words = narrow_width == 7'd1 ? bit_words : byte_words;
         next_fill <= fill + 8'(pick_width);
       end
       default: words = '0;
