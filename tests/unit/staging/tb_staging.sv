@@ -154,6 +154,16 @@ module tb_staging;
     hold_window = {crossbar_hold, hold_window[3:1]};
   end
 
+  // largest count of each write queue since the last clear
+  int queue_peak [BANKS];
+  int hold_release = -1;
+
+  always @(negedge clk) begin
+    if (cycle == hold_release) crossbar_hold = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      if (!rst && int'(dut.crossbar.queue_count[b]) > queue_peak[b]) queue_peak[b] = int'(dut.crossbar.queue_count[b]);
+  end
+
   // egress read capture
   bank_data_t captured [BANKS][$];
   int         captured_cycle [BANKS][$];
@@ -562,6 +572,67 @@ module tb_staging;
   set_t   plan [$];
   chunk_t pieces [$];
 
+  // run beside the main process, whose coroutine Verilator cannot split further
+  bit six_words_go, six_words_done;
+
+  initial begin : six_words_of_one_bank
+    wait (six_words_go);
+    // Only words 0x7F and 0x80 (with the same bits 12:8 on both) share a bank,
+    // so a set writes at most six words of one bank: two straddling chunks
+    // and two single words. Bank b takes b mod 4 single words and then
+    // b / 4 + 4 sets of four words before its six-word set, so that set
+    // meets the room decision at every count near the threshold.
+    begin_case("queue peak under the hold: sets of four words of one bank, then one of six");
+    reset_counts();
+    plan.delete();
+    for (int b = 0; b < BANKS; b++) queue_peak[b] = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      automatic int single [$];
+      automatic int pair [$];
+      for (int w = 0; w + 1 < HALF_WORDS; w++) begin
+        if (map_bank(w) != 4'(b)) continue;
+        if (map_bank(w + 1) == 4'(b)) pair.push_back(w);
+        else if (w % 256 != 128 || map_bank(w - 1) != 4'(b)) single.push_back(w);
+      end
+      check(pair.size() == 2, $sformatf("bank %0d has %0d pairs of neighbouring words", b, pair.size()));
+      if (b % 4 != 0) begin
+        set_t set;
+        set = '{default: '0};
+        for (int i = 0; i < b % 4; i++) set[i] = make_chunk(8 * single[100 + i], 4);
+        plan.push_back(set);
+      end
+      for (int n = 0; n < b / 4 + 9; n++) begin
+        set_t set;
+        if (n == b / 4 + 4) begin
+          set[0] = make_chunk(8 * pair[0] + 5, 4);
+          set[1] = make_chunk(8 * pair[1] + 6, 4);
+          set[2] = make_chunk(8 * single[4 * n], 4);
+          set[3] = make_chunk(8 * single[4 * n + 1], 4);
+        end else
+          for (int i = 0; i < LANES; i++) set[i] = make_chunk(8 * single[4 * n + i], 4);
+        plan.push_back(set);
+      end
+      crossbar_hold = 1'b1;
+      hold_release = cycle + 60;
+      run_plan(plan);
+      while (crossbar_hold) @(negedge clk);
+      plan.delete();
+      settle($sformatf("six words of bank %0d", b));
+    end
+    begin
+      int peak;
+      peak = 0;
+      for (int b = 0; b < BANKS; b++) if (queue_peak[b] > peak) peak = queue_peak[b];
+      $display("note: largest queue count %0d", peak);
+      check(peak <= WRITE_QUEUE_DEPTH, $sformatf("a queue held %0d entries", peak));
+      check(peak == WRITE_QUEUE_ROOM + 14, $sformatf("queue peak %0d, the room threshold plus 14 expected", peak));
+    end
+    fill_half = !fill_half;
+    readback(!fill_half, "six words of one bank");
+    end_case();
+    six_words_done = 1'b1;
+  end
+
   initial begin : main
 
     idle_inputs();
@@ -751,6 +822,9 @@ module tb_staging;
     fill_half = !fill_half;
     readback(!fill_half, "two words a bank");
     end_case();
+
+    six_words_go = 1'b1;
+    wait (six_words_done);
 
     begin_case("egress hold with writes queued: no bank write under the hold, all land after it");
     reset_counts();
