@@ -1314,3 +1314,74 @@ their target. Where no test exists yet, the cell says so.
        yet covered: a top-level case of this batch, a readout with gaps in
        ``tests/unit/cursor`` and the cursor model of ``make model`` with the
        changed readout rule are planned
+   * - 84
+     - Select registers, queue bound. The bank map puts word w and w + 1 in
+       one bank only when w[7:0] is 0x7F, with two such pairs a bank (0x7F
+       and 0x147F in bank 1), so one set writes at most six words of one
+       bank: two chunks that straddle a pair and two single words. Sets of
+       four single words of bank b are offered under a hold that stops
+       every pop, then a set of six, with 0 to 3 single words ahead of them
+       so that the set of six meets each count near the threshold. A set
+       taken in cycle t was judged on the counts of t-1, the writes issued
+       in t-3 to t add 8 and the set of six adds 6, so the largest count is
+       the threshold plus 14. The bench gives 30 with the threshold of 16.
+       On a copy of the RTL it gives 32 with 18 and stops on the overflow
+       assertion with 19 (queue 11, 33 entries).
+     - none
+     - None. The written bound of 16 + 8 + 8 holds and is not tight. The
+       old threshold of 18 would also hold with this bank map, but 16 keeps
+       the bound for any map, including the proposed one.
+     - ``tests/unit/staging`` (queue peak under the hold, which expects the
+       threshold plus 14 and at most 32)
+   * - 85
+     - Select registers, ``set_done`` and the lane data ring. One set of one
+       write, taken in cycle t with empty queues: issued in t+1, in the
+       select register in t+2, in the push register in t+3, in the queue
+       and popped in t+4, in the port register in t+5. Each stage holds the
+       write for exactly one cycle and is searched, so the registered search
+       of t+4 finds it at the queue head, the search of t+5 finds nothing,
+       ``done`` is high in t+6 and ``set_done`` in t+7, three cycles after
+       the pop. The ring entry is written at the end of t+1 and read at the
+       pop in t+4. A set number is reused only by a take with at most 13
+       sets outstanding in the cycle before, so the set that last used it
+       has had its ``set_done`` and every one of its writes has popped.
+       ``set_done`` still follows the last pop by three cycles, and the
+       hold that stops the pops ends at a limit fixed when it starts, so no
+       wait on ``set_done`` can hold the pops.
+     - none
+     - None.
+     - ``tests/unit/staging`` (``set_done`` against the bank writes in
+       every case, readback of every half), 30 cases passed
+   * - 86
+     - Select registers, staging memory chapter. "Entries and storage" still
+       says that a set's first write pops two cycles after its lane data
+       is written into the ring, which is three cycles since the select
+       register. The ``set_done`` section names the centre, the push
+       registers and the queue heads as the places searched, "the three
+       searches", and says no write appears after its set has left the
+       centre and the push registers, without the select register that
+       ``select_holds`` now searches. "``crossbar_idle`` and batch end"
+       names the queues and push registers only. The comment above the
+       search in ``crossbar.sv`` also leaves out the select register.
+     - minor
+     - The four places were brought up to date. ``crossbar_idle`` already
+       covers the select register, because a set there is outstanding and
+       ``newest`` differs from ``oldest``.
+     - reading only
+   * - 87
+     - Select registers, other users of the write timing. The watermark
+       takes rows as landed only through ``set_done``, whose distance from
+       the last pop is unchanged, and its set queue of 32 holds at most 17
+       sets (15 outstanding, the skid and the lane register). Batch control
+       counts its settle from ``crossbar_idle``, which stays low from the
+       take until the oldest set moves on, with no gap at the select
+       register. The egress read rule is stated in pops, which the change
+       does not move. The staging bench's latency case gives 7 cycles from
+       take to bank write, as the chapter states.
+     - none
+     - None found. Not checked: the one added core_clk cycle (10.7 ns) in
+       the fixed latency parts of the rate budget and in the top-level
+       latency cases, the rate model, and the timing of the change, which
+       was not run.
+     - ``tests/unit/staging``, ``tests/unit/staging_bytes`` (11 cases
+       passed). No top-level case, ``make rate`` or place and route was run

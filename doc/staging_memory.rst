@@ -104,9 +104,9 @@ three LUT levels and no carry chain.
 Crossbar
 --------
 
-The crossbar is pipelined in five register stages: the lane register, the
-centre, the push registers, the write queues with the port register of each
-bank, and the head register beside each bank. Routing between the RAM rows
+The crossbar is pipelined in six register stages: the lane register, the
+centre, the select registers, the push registers, the write queues with the
+port register of each bank, and the head register beside each bank. Routing between the RAM rows
 sets its delay, so the long nets run from the port registers to the heads,
 with no logic in between.
 
@@ -163,9 +163,11 @@ conflict logic.
 The centre registers, for each part, the bank word, the byte mask and the
 bank, and for the set its half and its set number. The four rotated lane
 words are registered once more and written into every bank's lane data ring
-at the set's number in the following cycle. The push registers keep the
-parts issued in a cycle with their words and masks, and every bank keeps
-its own copy of which of them it takes and in which push. In the next cycle
+at the set's number in the following cycle. The select registers keep the
+parts issued in a cycle with their words, masks and target banks, so the
+issue logic ends at registers beside the centre. In the next cycle the push
+registers take the parts, and every bank keeps its own copy of which of
+them it takes and in which push. In the cycle after that
 each bank merges its first and its second write from them, with a 2-bit
 lane number for each byte, and writes them into its queue. Merging before
 the push registers would put the issue and a merge that fans out to all 16
@@ -511,7 +513,7 @@ bytes themselves.
 
 The lane data of a set, its four rotated 32-bit lane words, is written
 into a ring of 16 entries of 128 bits, at the set's number, in the cycle
-after the set enters the centre. Its first write pops two cycles later at
+after the set enters the centre. Its first write pops three cycles later at
 the earliest. When a queue pops, its bank reads the ring at the
 entry's set number, selects byte l from byte ``l mod 4`` of the lane that
 ``source`` names, and registers the word into the port register with the
@@ -626,16 +628,16 @@ centre apart from its owner.
 
 ``set_done`` still marks the end of one set at a time, in the order the sets
 were taken. The crossbar keeps the number of the oldest outstanding set. It
-is complete when the centre holds no owner of it, the push registers hold
-no part of it, and no queue's head carries its number. A queue that holds a
+is complete when the centre holds no owner of it, the select and push
+registers hold no part of it, and no queue's head carries its number. A queue that holds a
 write of the oldest set holds it at its head, because sets are pushed in
-order and older sets are complete. The three searches and the 16-bank
+order and older sets are complete. The four searches and the 16-bank
 reduction do not fit one cycle behind the queue's LUT RAM, so each is
 registered for the oldest set and for the one after it. In the next cycle
 the crossbar decides with the pair that names the oldest set by then, which
 is the second one when the oldest set moved on in the cycle before. No write
-of a set appears after the set has left the centre and the push registers,
-so a search that is a cycle old is still true. ``set_done`` is registered
+of a set appears after the set has left the centre and the select and push
+registers, so a search that is a cycle old is still true. ``set_done`` is registered
 high when the oldest set is found complete, and the oldest number then moves
 on, so it rises at the earliest three cycles after the pop of the set's
 last write, and one set a cycle at most. That is two cycles later than after
@@ -645,8 +647,8 @@ cycles after they land, which is safe.
 ``crossbar_idle`` and batch end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``crossbar_idle`` is also low while any queue or push register holds a
-write. Batch control seals a half and releases a dropped one only after
+``crossbar_idle`` is also low while any queue, select or push register
+holds a write, since the set of that write is still outstanding. Batch control seals a half and releases a dropped one only after
 ``crossbar_idle`` has settled, so the queues drain before the seal, before
 the end notice and before a sweep.
 

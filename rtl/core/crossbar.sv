@@ -468,7 +468,7 @@ module crossbar
   // the egress holds the queues for a cycle to read a half that is still filling
   always_ff @(posedge clk) stall <= !rst && hold;
 
-  // The oldest set is done once no owner, push or queue head carries its
+  // The oldest set is done once no owner, select, push or queue head carries its
   // number. Sets enter the queues in order, so a queue that still holds a
   // write of the oldest set has it at its head. The search is registered for
   // the oldest set and the one after it, and the next cycle decides with the
