@@ -275,14 +275,18 @@ Every missed target, failing test and unbuilt part, with its cause.
     10 ns SPI input skew bound is unchecked, and `spi_mosi` must now be held
     50 ns after each SCK rising edge.
 12. **Write queues.** The crossbar queues 32 writes a bank and stops taking
-    sets while any queue holds more than 18 (`runs/write-queues.md`). Write
+    sets while any queue holds more than 16 (`runs/write-queues.md`). The
+    issued parts pass a select register at the centre before the banks'
+    copies take them, so a chunk taken with empty queues is a bank write 7
+    cycles after its take. Write
     order is checked by simulation assertions and the staging bench only; no
     Murphi model covers the queues. The global room rule also holds sets
-    that do not touch the full bank. A room threshold of 27 instead of 18 is
-    not caught by the bench. The rate model does not hold the limit of two
+    that do not touch the full bank. The bench's queue peak case reaches 30
+    entries with the threshold of 16 and stops on the overflow assertion
+    with a threshold of 19 (design review row 84); a larger threshold is
+    caught only by that assertion. The rate model does not hold the limit of two
     pushes a bank a cycle or the room rule, and its tables are made without
-    queues. Writes reach a bank two cycles later and `set_done` three, which
-    costs followed header-only batches up to 40 ns. Each bank registers its
+    queues. Each bank registers its
     own room flag from its count (`runs/back-timing-3.md`); the decode matches
     the compare it replaced only while no count passes 32, which a simulation
     assertion holds, not a proof. With those flags the crossbar and banks are
