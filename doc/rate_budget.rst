@@ -1060,6 +1060,9 @@ Cases
 ~~~~~
 
 The worst batch of each case, in ns. Cycles follow from the table above.
+The figures were measured before the crossbar's select register, which
+puts every bank write one core_clk cycle (10.7 ns) later. The top-level
+cases give 7,218 ns for ``header_only_p256`` with it, 14 ns more.
 
 .. list-table::
    :header-rows: 1
@@ -1281,7 +1284,8 @@ Header-only batch of 256 partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``header_only_p256`` is the one listed latency miss of the CI cases,
-7,204 ns. Its parts, in core_clk cycles:
+7,218 ns. Its parts, in core_clk cycles, were measured at 7,204 ns before
+the crossbar's select register added a cycle to every bank write:
 
 .. list-table::
    :header-rows: 1
