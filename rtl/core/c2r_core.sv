@@ -487,10 +487,30 @@ module c2r_core
     end
 
   // The filling batch's entries have all left once the queues are empty or
-  // hold a later readout, which starts only on empty queues.
-  assign queues_empty        = queue_head == queue_tail && block_valid == '0;
+  // hold a later readout, which starts only on empty queues. The compare of
+  // the heads with the tails is registered from their next values, because
+  // batch control's record update follows control_bases_valid.
+  logic heads_at_tails;
+
+  always_ff @(posedge clk)
+    if (local_rst) heads_at_tails <= 1'b1;
+    else begin
+      logic [3:0][6:0] tail_next;
+      for (int lane = 0; lane < LANES; lane++)
+        tail_next[lane] = queue_tail[lane] + 7'(block_valid[lane] && block_entry[lane].rows != '0);
+      heads_at_tails <= queue_head_next == tail_next;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!local_rst)
+      assert (heads_at_tails == (queue_head == queue_tail))
+        else $error("c2r_core: registered queue compare differs from the heads and tails");
+`endif
+
+  assign queues_empty        = heads_at_tails && block_valid == '0;
   assign control_bases_valid = filling && (filling_bases || queue_own && bases_known) &&
-                               (queue_head == queue_tail || readout_epoch != filling_epoch) && !table_write;
+                               (heads_at_tails || readout_epoch != filling_epoch) && !table_write;
   assign control_oversize    = filling_bases ? filling_oversize : bases_oversize;
 
   // The first row group of a batch waits for empty queues.

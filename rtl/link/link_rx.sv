@@ -429,6 +429,17 @@ module link_rx
   // it was when accepted, so its term is taken at the header.
   assign renumbered_now = index == 7'd0 ? header[55] && word[47:32] != header[24:9] : renumbered;
 
+  // The received count's sum and its enable are registered in the payload,
+  // so the check word's crc_good only selects the new count. The count does
+  // not change in the payload, and a frame without payload adds no unit.
+  logic [8:0] received_plus;
+  logic       add_ready;
+
+  always_ff @(posedge clk) begin
+    received_plus <= received + 9'(header_units);
+    add_ready <= !rst && frame_state == PAYLOAD && keep && !renumbered_now && header_units != '0;
+  end
+
   always_ff @(posedge clk)
     if (rst) check_close <= 1'b0;
     else case (frame_state)
@@ -540,7 +551,7 @@ module link_rx
         CHECK: begin
           frame_state <= HUNT;
           crc         <= '1;
-          if (keep && crc_good && !renumbered) received <= received + 9'(header_units);
+          if (add_ready && crc_good) received <= received_plus;
           if (crc_good ? check_close : keep) batch_open <= 1'b0;
         end
 
@@ -634,6 +645,12 @@ module link_rx
   assign illegal_header = frame_state == HUNT && checked && header_broken;
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && frame_state == CHECK)
+      assert ((add_ready && crc_good ? received_plus : received) ==
+              (keep && crc_good && !renumbered ? received + 9'(header_units) : received))
+        else $error("link_rx: registered received sum differs from the count it replaced");
+
   always_ff @(posedge clk)
     if (!rst)
       assert (header_broken == (word[63:60] == FRAME_MAGIC && !header_ok))
