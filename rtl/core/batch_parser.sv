@@ -7,7 +7,9 @@ module batch_parser
 
   input  logic                in_valid,
   input  ingress_pair_t       in_pair,
+  input  pair_checks_t        in_checks,
   output logic                in_ready,
+  output logic [8:0]          partitions,
 
   output logic                batch_begin,
   output logic [15:0]         batch_begin_sequence,
@@ -90,7 +92,6 @@ module batch_parser
   logic         walking;
   logic [7:0]   var_columns;
   logic [15:0]  sequence_number;
-  logic [8:0]   partitions;
   logic [63:0]  two_bytes;
   logic [63:0]  narrow_mask, wide_mask;
   logic [2:0]   var_nullable_count;
@@ -222,30 +223,18 @@ module batch_parser
     sum_nullable <= word_nullable_count;
   end
 
-  // checks of word 0 and word 5
+  // checks of word 0 and word 5, from the checks made as the pair entered
+  // its slot
   logic first_error, first_format_error;
   logic fifth_error;
 
+  assign first_format_error = in_checks.format_bad;
+  assign first_error = in_checks.header_bad;
+
   always_comb begin
-    logic [7:0]  fixed_count, var_count;
-    logic [15:0] row_count, partition_count;
-    fixed_count = byte_at(word, 1);
-    var_count = byte_at(word, 2);
-    row_count = word[63:48];
-    partition_count = word[79:64];
-    first_format_error = byte_at(word, 0) != FORMAT_PARTITION_ID;
-    first_error = fixed_count > 8'd64 || var_count > 8'd4 || (fixed_count == 8'd0 && var_count == 8'd0) ||
-                  byte_at(word, 3) != 8'd0 || row_count == 16'd0 || row_count > 16'd2048 ||
-                  partition_count == 16'd0 || partition_count > 16'd256 || word[95:80] != 16'd0 ||
-                  word[127:96] <= 32'd8;
-    fifth_error = word[127:32] != '0;
-    for (int c = 0; c < 4; c++) begin
-      if (8'(c) < var_columns) begin
-        if (word[8*c +: 7] != 7'd0) fifth_error = 1'b1;
-      end else if (byte_at(word, c) != 8'd0) begin
-        fifth_error = 1'b1;
-      end
-    end
+    fifth_error = in_checks.nonzero[3:1] != 3'd0;
+    for (int c = 0; c < 4; c++)
+      if (in_checks.low_nonzero[c] || 8'(c) >= var_columns && word[8*c + 7]) fifth_error = 1'b1;
   end
 
   // derived sizes, registered in two steps. the nullable flags of word 5 and
@@ -298,7 +287,6 @@ module batch_parser
   logic         last_seen;
   logic         prefix_pending;
   logic         bases_seen;
-  logic [31:0]  previous_offset;
 
   logic         oversize_seen;
 
@@ -479,7 +467,7 @@ module batch_parser
   // so only the flag must be right. the word that holds offset[N] is the
   // section's last.
   logic buffer_end_filled;
-  assign buffer_end_filled = word[32*rows[1:0] +: 32] != 32'd0;
+  assign buffer_end_filled = in_checks.nonzero[rows[1:0]];
   assign buffer_write = walking && section == SECTION_OFFSETS && in_valid && !in_pair.abort &&
                         !in_pair.first && section_last_word;
 
@@ -594,7 +582,6 @@ module batch_parser
   always_comb begin
     logic [31:0] value [4];
     logic [16:0] finish;
-    logic [15:0] start;
     logic [3:0][15:0] length;
     logic [1:0]  second;
     logic [6:0]  ring_row;
@@ -622,9 +609,8 @@ module batch_parser
 
       // offsets, lane 3 ends the last row of the previous group
       finish = value[(i + 1) % 4][16:0];
-      start = i == 3 ? previous_offset[15:0] : value[i][15:0];
       lane_raw[i].column = section_index[1:0];
-      length[i] = finish[15:0] - start;
+      length[i] = in_checks.length[i];
       lane_raw[i].end_offset = finish;
       lane_raw[i].length = length[i];
 
@@ -656,7 +642,7 @@ module batch_parser
         for (int i = 0; i < 4; i++) begin
           if (quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
-            partition_bad[i] = value[i][31:9] != '0 || value[i][8:0] >= partitions;
+            partition_bad[i] = in_checks.partition_bad[i];
           end
         end
       end
@@ -672,10 +658,10 @@ module batch_parser
           if (i == 3 ? word_nonzero && quad_reached : quad_more[i]) begin
             lane_raw[i].valid = 1'b1;
             lane_raw[i].rows = 6'd1;
-            offset_bad[i] = length_bad(value[(i + 1) % 4], i == 3 ? previous_offset : value[i]);
+            offset_bad[i] = i == 3 ? in_checks.wrap_bad : in_checks.offset_bad[i];
           end
         end
-        offset_start_bad = !word_nonzero && value[0] != 32'd0;
+        offset_start_bad = !word_nonzero && in_checks.nonzero[0];
       end
       SECTION_NARROW: begin
         for (int i = 0; i < 4; i++) begin
@@ -941,9 +927,6 @@ module batch_parser
     end
     if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
     else if (walk_take) last_seen <= in_pair.last;
-    if (walk_take && section == SECTION_OFFSETS) begin
-      previous_offset <= word[127:96];
-    end
   end
 
   // in the last state no drop but oversize remains, and that is settled with the bases
@@ -984,7 +967,7 @@ module batch_parser
   always_ff @(posedge clk) begin
     first_failed <= first_error;
     fifth_failed <= fifth_error;
-    head_nonzero <= word != '0;
+    head_nonzero <= in_checks.nonzero != 4'd0;
     header_taken <= !rst && take_header;
     taken_word <= state == IDLE ? 3'd0 : header_word;
   end
@@ -1060,10 +1043,10 @@ module batch_parser
       if (state == IDLE && take_header) begin
         header_word <= 3'd1;
         words_left <= {1'b0, word[127:96]} - 33'd1;
-        seen_equal <= word[127:96] == 32'd1;
-        seen_reached <= word[127:96] <= 32'd1;
-        seen_near <= word[127:96] <= 32'd2;
-        format_ok <= byte_at(word, 0) == FORMAT_PARTITION_ID;
+        seen_equal <= in_checks.count_one;
+        seen_reached <= in_checks.count_one || !in_checks.nonzero[3];
+        seen_near <= in_checks.count_two;
+        format_ok <= !in_checks.format_bad;
         var_columns <= byte_at(word, 2);
         sequence_number <= word[47:32];
         rows <= word[59:48];
@@ -1429,6 +1412,65 @@ module batch_parser
       assert (section_last_word == ({word_index[10:0], rows[1:0]} == 13'(rows)))
         else $error("batch_parser: the last offsets word is not the word of offset[N]");
   end
+
+  // the checks made as the pair was written into its slot agree with the pair
+  // wherever they are read
+  logic [31:0] previous_offset;
+
+  always_ff @(posedge clk)
+    if (walk_take && section == SECTION_OFFSETS) previous_offset <= word[127:96];
+
+  always_ff @(posedge clk) begin
+    if (!rst && in_valid)
+      for (int k = 0; k < 4; k++) begin
+        assert (in_checks.nonzero[k] == (word[32*k +: 32] != 32'd0))
+          else $error("batch_parser: stored zero check of slice %0d differs from the pair", k);
+        if (k < 3)
+          assert (in_checks.offset_bad[k] == length_bad(word[32*(k + 1) +: 32], word[32*k +: 32]) &&
+                  in_checks.length[k] == word[32*(k + 1) +: 16] - word[32*k +: 16])
+            else $error("batch_parser: stored offset check or length of lane %0d differs from the pair", k);
+      end
+    if (!rst && walking && in_valid && !in_pair.abort && !in_pair.first && section == SECTION_IDS)
+      for (int k = 0; k < 4; k++)
+        assert (in_checks.partition_bad[k] == (word[32*k + 9 +: 23] != '0 || word[32*k +: 9] >= partitions))
+          else $error("batch_parser: stored partition check of lane %0d differs from the pair", k);
+    if (!rst && walking && in_valid && !in_pair.abort && !in_pair.first && section == SECTION_OFFSETS && word_nonzero)
+      assert (in_checks.wrap_bad == length_bad(word[31:0], previous_offset) &&
+              in_checks.length[3] == word[15:0] - previous_offset[15:0])
+        else $error("batch_parser: stored offset check or length of lane 3 differs from the previous word's last offset");
+  end
+
+  // the header checks formed from the stored checks agree with the pair
+  logic first_error_word, fifth_error_word;
+
+  always_comb begin
+    logic [7:0]  fixed_count, var_count;
+    logic [15:0] row_count, partition_count;
+    fixed_count = byte_at(word, 1);
+    var_count = byte_at(word, 2);
+    row_count = word[63:48];
+    partition_count = word[79:64];
+    first_error_word = fixed_count > 8'd64 || var_count > 8'd4 || (fixed_count == 8'd0 && var_count == 8'd0) ||
+                       byte_at(word, 3) != 8'd0 || row_count == 16'd0 || row_count > 16'd2048 ||
+                       partition_count == 16'd0 || partition_count > 16'd256 || word[95:80] != 16'd0 ||
+                       word[127:96] <= 32'd8;
+    fifth_error_word = word[127:32] != '0;
+    for (int c = 0; c < 4; c++) begin
+      if (8'(c) < var_columns) begin
+        if (word[8*c +: 7] != 7'd0) fifth_error_word = 1'b1;
+      end else if (byte_at(word, c) != 8'd0) begin
+        fifth_error_word = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && in_valid)
+      assert (first_format_error == (byte_at(word, 0) != FORMAT_PARTITION_ID) && first_error == first_error_word &&
+              fifth_error == fifth_error_word && in_checks.count_one == (word[127:96] == 32'd1) &&
+              (in_checks.count_one || !in_checks.nonzero[3]) == (word[127:96] <= 32'd1) &&
+              in_checks.count_two == (word[127:96] <= 32'd2))
+        else $error("batch_parser: stored header checks differ from the pair");
 
   // the marker compare registered in DISCARD is that of the pair at the head
   always_ff @(posedge clk) begin

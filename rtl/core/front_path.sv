@@ -121,35 +121,17 @@ module front_path
   // whether or not in_valid is high, to keep in_valid off the data enables.
   // Only reset clears the slots, because their pairs belong to the stream.
   ingress_pair_t input_slot [2];
-  logic [1:0]    slot_full;
-  logic          read_slot, write_slot, input_open, push;
+  pair_checks_t  slot_checks [2];
+  logic [1:0]    slot_full, full_next;
+  logic          read_slot, write_slot, input_open, push, read_next;
 
   assign in_ready = input_open && !rst;
   assign push = in_valid && in_ready;
-  assign pair_valid = slot_full[read_slot];
 
-  // read slot copies
-  // One copy of the read slot for every 16 bits of the pair, each kept on its
-  // own process so that Yosys does not merge them, to shorten the route into
-  // the parser's checks.
-  localparam int PAIR_BITS = $bits(ingress_pair_t);
-  localparam int READ_COPIES = (PAIR_BITS + 15) / 16;
-
-  for (genvar c = 0; c < READ_COPIES; c++) begin : read_copies
-    localparam int LOW = 16 * c;
-    localparam int WIDTH = PAIR_BITS - LOW < 16 ? PAIR_BITS - LOW : 16;
-    logic copy;
-
-    (* keep *) always_ff @(posedge clk)
-      if (rst) copy <= 1'b0;
-      else if (pair_take) copy <= !copy;
-
-    assign pair[LOW +: WIDTH] = copy ? input_slot[1][LOW +: WIDTH] : input_slot[0][LOW +: WIDTH];
-
-`ifndef SYNTHESIS
-    always_ff @(posedge clk)
-      if (!rst) assert (copy == read_slot) else $error("front_path: read slot copy %0d differs", c);
-`endif
+  always_comb begin
+    read_next = rst ? 1'b0 : read_slot ^ pair_take;
+    for (int s = 0; s < 2; s++)
+      full_next[s] = push && write_slot == 1'(s) || slot_full[s] && !(pair_take && read_slot == 1'(s));
   end
 
   always_ff @(posedge clk) begin
@@ -160,22 +142,131 @@ module front_path
       input_open <= 1'b1;
     end else begin
       if (push) write_slot <= !write_slot;
-      if (pair_take) read_slot <= !read_slot;
-      for (int s = 0; s < 2; s++)
-        slot_full[s] <= push && write_slot == 1'(s) || slot_full[s] && !(pair_take && read_slot == 1'(s));
+      read_slot <= read_next;
+      slot_full <= full_next;
       input_open <= 2'(slot_full[0]) + 2'(slot_full[1]) + 2'(push) - 2'(pair_take) < 2'd2;
     end
   end
 
+  // pair checks
+  // The parser's header, offset, partition and zero checks and the offset
+  // lengths are made here from the incoming pair and kept beside it, because
+  // formed behind the read slot's select they set the parser's critical path.
+  // Lane 3's length runs from the last offset of the pair pushed before, which
+  // in an offsets section is the word the parser took before. The partition
+  // count is set by the header's first word, which is taken long before a
+  // partition ID pair is pushed.
+  pair_checks_t incoming_checks;
+  logic [31:0]  pushed_last;
+  logic [8:0]   partitions;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      incoming_checks.nonzero[k] = in_pair.data[32*k +: 32] != 32'd0;
+      incoming_checks.partition_bad[k] = in_pair.data[32*k + 9 +: 23] != '0 || in_pair.data[32*k +: 9] >= partitions;
+    end
+    // each length shares its carry chain with the low half compare of its check
+    for (int k = 0; k < 3; k++) begin
+      incoming_checks.offset_bad[k] = length_bad(in_pair.data[32*(k + 1) +: 32], in_pair.data[32*k +: 32]);
+      incoming_checks.length[k] = in_pair.data[32*(k + 1) +: 16] - in_pair.data[32*k +: 16];
+    end
+    incoming_checks.wrap_bad = length_bad(in_pair.data[31:0], pushed_last);
+    incoming_checks.length[3] = in_pair.data[15:0] - pushed_last[15:0];
+
+    // header word 0 and the low bytes of word 5
+    incoming_checks.format_bad = in_pair.data[7:0] != FORMAT_PARTITION_ID;
+    incoming_checks.header_bad = in_pair.data[15:8] > 8'd64 || in_pair.data[23:16] > 8'd4 ||
+                                 in_pair.data[23:8] == 16'd0 || in_pair.data[31:24] != 8'd0 ||
+                                 in_pair.data[63:48] == 16'd0 || in_pair.data[63:48] > 16'd2048 ||
+                                 in_pair.data[79:64] == 16'd0 || in_pair.data[79:64] > 16'd256 ||
+                                 in_pair.data[95:80] != 16'd0 || in_pair.data[127:96] <= 32'd8;
+    for (int c = 0; c < 4; c++) incoming_checks.low_nonzero[c] = in_pair.data[8*c +: 7] != 7'd0;
+    incoming_checks.count_one = in_pair.data[127:96] == 32'd1;
+    incoming_checks.count_two = in_pair.data[127:96] <= 32'd2;
+  end
+
+  always_ff @(posedge clk)
+    if (push) pushed_last <= in_pair.data[127:96];
+
   always_ff @(posedge clk)
     for (int s = 0; s < 2; s++)
-      if (input_open && write_slot == 1'(s)) input_slot[s] <= in_pair;
+      if (input_open && write_slot == 1'(s)) begin
+        input_slot[s] <= in_pair;
+        slot_checks[s] <= incoming_checks;
+      end
+
+  // pair at the read slot
+  // Its valid and frame flags are registered from the slots' next contents,
+  // so the parser's take starts at flip-flops and not at the read slot's
+  // select. The flags leave out reset in the slot select, so that the take
+  // reaches each of them through one LUT. They are read only with
+  // waiting_valid, which is low in the first cycle after reset.
+  logic            waiting_valid, waiting_abort, waiting_first, waiting_last;
+  logic [1:0][2:0] slot_flags;
+
+  always_comb
+    for (int s = 0; s < 2; s++)
+      if (input_open && write_slot == 1'(s)) slot_flags[s] = {in_pair.abort, in_pair.first, in_pair.last};
+      else slot_flags[s] = {input_slot[s].abort, input_slot[s].first, input_slot[s].last};
+
+  always_ff @(posedge clk) begin
+    waiting_valid <= !rst && full_next[read_next];
+    {waiting_abort, waiting_first, waiting_last} <= slot_flags[read_slot ^ pair_take];
+  end
+
+  assign pair_valid = waiting_valid;
+  assign pair.abort = waiting_abort;
+  assign pair.first = waiting_first;
+  assign pair.last = waiting_last;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (waiting_valid == slot_full[read_slot] &&
+              (!waiting_valid || waiting_abort == input_slot[read_slot].abort &&
+               waiting_first == input_slot[read_slot].first && waiting_last == input_slot[read_slot].last))
+        else $error("front_path: registered frame flags differ from the read slot");
+`endif
+
+  // read slot copies
+  // One copy of the read slot for every 16 bits of the data, credit units
+  // and checks, each kept on its own process so that Yosys does not merge
+  // them, to shorten the route into the lanes' commands.
+  localparam int MUXED_BITS = $bits(pair_checks_t) + $bits(in_pair.units) + $bits(in_pair.data);
+  localparam int READ_COPIES = (MUXED_BITS + 15) / 16;
+
+  logic [1:0][MUXED_BITS-1:0] slot_bits;
+  logic [MUXED_BITS-1:0]      read_bits;
+  pair_checks_t               read_checks;
+
+  for (genvar s = 0; s < 2; s++) begin : slot_words
+    assign slot_bits[s] = {slot_checks[s], input_slot[s].units, input_slot[s].data};
+  end
+
+  for (genvar c = 0; c < READ_COPIES; c++) begin : read_copies
+    localparam int LOW = 16 * c;
+    localparam int WIDTH = MUXED_BITS - LOW < 16 ? MUXED_BITS - LOW : 16;
+    logic copy;
+
+    (* keep *) always_ff @(posedge clk)
+      if (rst) copy <= 1'b0;
+      else if (pair_take) copy <= !copy;
+
+    assign read_bits[LOW +: WIDTH] = copy ? slot_bits[1][LOW +: WIDTH] : slot_bits[0][LOW +: WIDTH];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst) assert (copy == read_slot) else $error("front_path: read slot copy %0d differs", c);
+`endif
+  end
+
+  assign {read_checks, pair.units, pair.data} = read_bits;
 
   assign set_ready = &data_ready;
 
   batch_parser parser (
     .clk, .rst,
-    .in_valid(pair_valid), .in_pair(pair), .in_ready(pair_take),
+    .in_valid(pair_valid), .in_pair(pair), .in_checks(read_checks), .in_ready(pair_take), .partitions,
     .batch_begin, .batch_begin_sequence, .batch_grant, .batch_end,
     .batch_drop, .batch_drop_sequence, .batch_drop_reason, .batch_drop_ready, .granted, .batch_committed,
     .cursor_batch_start(batch_start), .cursor_rows_done(rows_done), .bases_valid, .oversize,

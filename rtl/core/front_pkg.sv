@@ -30,6 +30,21 @@ package front_pkg;
     logic [31:0]      null_bits;
   } lane_cmd_t;
 
+  // checks and offset lengths of an input pair that the parser would
+  // otherwise form from the pair itself, made as the pair is written into its
+  // input slot
+  typedef struct packed {
+    logic [3:0] nonzero;
+    logic [2:0] offset_bad;
+    logic       wrap_bad;
+    logic [3:0] partition_bad;
+    logic       format_bad;
+    logic       header_bad;
+    logic [3:0] low_nonzero;
+    logic       count_one, count_two;
+    logic [3:0][15:0] length;
+  } pair_checks_t;
+
   // row record of a row stream, read in row order during wide and tail sections;
   // origin is relative + tail offset - first offset, so a tail byte at buffer
   // position x goes to origin + x
