@@ -327,9 +327,12 @@ Every missed target, failing test and unbuilt part, with its cause.
 16. **Coverage gaps.** `tx_reset_unconfirmed_notice` and
     `notice_confirm_stall` run at the top level with the tx reset and the
     confirmation hold placed by the testbench (hierarchical forces), not by
-    the CONTROL register, so the gate-level build cannot run them; the reset
-    case's window at the host is under 13 ns and its own check fails it with
-    egress skew (`runs/notice-cases.md`). No case
+    the CONTROL register, so the gate-level build cannot run them. The host
+    takes the end notice in the same core cycle as its confirmation, so
+    `tx_reset_unconfirmed_notice` holds every confirmation 100 ns
+    (`+confirm_delay_ns=100`, as a slower synchronizer would) to leave its
+    reset a window; without the hold its own window check fails it
+    (`runs/notice-cases.md`). No case
     stops the forwarded clock during a register read, puts a staging error in
     a batch still being written, or cuts an egress data frame with a core
     reset shorter than the frame. For rx and core the first access after the
@@ -467,3 +470,31 @@ Every missed target, failing test and unbuilt part, with its cause.
       173.79 MHz on seeds 1 to 3 (171.14, 170.53 and 177.09 MHz before),
       below the 200 MHz aim for a 150 MHz unit, and `check_close`'s input
       of seven LUT levels is now its worst path (`runs/timing-link-rx.md`).
+26. **Registers formed ahead for core_clk and rx_sclk.** The core's
+    words-left flag for `next_batch`, the lanes' copies of `bases_usable`,
+    the crossbar's select registers, the egress builder's header count, the
+    job offer without its reset term, the skid loaded while empty, the
+    parser's word counts, the block table queues' head and tail compare,
+    the receiver's `received` sum and enable, and the front end's pair
+    checks made at the slot write (`runs/front-timing-4.md`) each have a
+    simulation assertion against the expression they replaced, except the
+    crossbar's select registers and the skid, which the staging bench's
+    order and queue checks cover. The assertions of the words-left flag,
+    the usable copies, the header count, the job offer, the queue compare
+    and the received count were each seen to fire on a planted fault in a
+    copy of the RTL, and the word counts' assertion fired before its
+    condition was limited to the states that read the counts. The words-left
+    flag's term for a batch of one pair (`taken_several`) is not exercised:
+    planted as a compare with 2, it passed `basic_mixed` and
+    `header_only_p1`. The receiver's renumbered term is caught by
+    `header_sequence_ahead` at the top level only, not by the `link_rx`
+    bench. Three front end plants were not caught
+    by any bench, because no bench pair has the value that tells them apart:
+    a nonzero flag that leaves out bit 31, a row limit of 2,049, and `>` for
+    `>=` in the word 5 byte check. The front end's pair checks now lie on
+    the path from the ingress FIFO's read and the link marker select into
+    the input slots, which the out-of-context run does not time. The latency
+    tables of the rate budget were measured before the crossbar's select
+    register added a core_clk cycle to every bank write, and only
+    `header_only_p256` was measured again.
+
