@@ -523,7 +523,9 @@ relative offsets already met it.
      - 2 pairs. ``input_open`` is set when at most one slot is full after the
        cycle, so the pair that arrives while the parser stops finds the
        second slot. While the parser takes every cycle one slot is full, so
-       one pair passes each cycle. The take moves only the read slot.
+       one pair passes each cycle. The take moves only the read slot. The
+       parser's pair checks and the lanes' offset lengths are formed from
+       ``in_pair`` as it is written and kept beside it in its slot.
      - 1 on every pair
    * - ``row_valid``, ``row_partition``, ``row_size``, ``rows_done``
      - ``front_groups`` size queues
@@ -726,9 +728,11 @@ between 0 and 65,535 exactly when the high halves of its end and start
 offsets are equal and the low half of the end is not below that of the start,
 or when the high half of the end is one above that of the start and its low
 half is below. The test for one above needs no carry chain, so a 16-bit
-compare is the only chain between the input slots and the fault registers.
-Lane 3 checks against the last offset of the previous word, which is held in
-a register. The front bench proves the test equal to the 33-bit borrow test
+compare is the only chain in the check. The checks are made as the pair is
+written into its input slot and stored with it, so the parser's fault
+registers read them through the read slot's select alone. Lane 3 checks
+against the last offset of the pair written before (``pushed_last``), which
+in an offsets section is the word taken before. The front bench proves the test equal to the 33-bit borrow test
 with a SAT solver. Length, partition and offset faults have a register each.
 
 An abort marker that arrives with no batch open is reported as a drop with the
