@@ -65,76 +65,68 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 7 min 30 s, beside the sign-off run | yes | `.ci/run` at `e5934f1` |
-| sign-off run (`make release` from a clean clone) | every check | ran in 1 h 58 min, 12 of 22 checks met; not met: seed 1 and one other seed (seed 1 not routed in 100 minutes, seeds 2 to 4 miss core_clk), the bitstream of seed 1, the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `e5934f1`, `runs/pnr-51.md` |
-| reference model tests | pass | 204 passed | yes | `make test` at `e5934f1` |
-| link protocol model | no error, under 5 min | 3,440,393 states, 80 s | yes | `make model` at `e5934f1` |
-| cursor pipeline model | no error, under 5 min | 2,997,277 states, 43 s (readout length rule, drops, scrub and generations) | yes | `make model` at `e5934f1` |
-| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `e5934f1` |
-| top-level short cases | pass | 78 of 84 runs pass; listed misses: `header_only_p256` (7,204 ns), `one_stream_p256` (3,590 ns) and `late_first_block` (2,524 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,071 and 4,080 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` at `e5934f1`, `runs/top-epoch-case.md` |
-| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `e5934f1` |
-| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `e5934f1` |
-| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `e5934f1` |
-| LUT estimate | 51,000 | 58,846 LUT4 by unit (CCU2C as two, DPR16X4 as four), 29,521 FF, 176 EBR | no | `make synth` at `e5934f1` |
-| device fit | whole design placed and routed on the LFE5U-85F | seeds 2, 3 and 4 routed with router1, 65,656 of 83,640 LUT cells (78%), 29,521 FF, 176 of 208 EBR, 6 MULT18, bitstreams packed (1,713,002 to 1,730,742 bytes); seed 1 not routed within the 100-minute limit | no | `make release` at `e5934f1`, `runs/pnr-51.md` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seeds 2, 3 and 4: core_clk 86.32, 89.76 and 93.16 MHz miss, rx_sclk 156.54, 151.42 and 154.42 MHz, tx_sclk 157.26, 156.91 and 156.86 MHz, no hold violation, 11 of 11 crossings; seed 1 stopped by the router limit with 92,061 arcs left | no at `e5934f1`; yes at `bacfa87` (run 42) | `runs/pnr-51.md`, `runs/pnr-40.md` |
-| cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `e5934f1`, `runs/pnr-51.md` |
-| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 143.64 MHz on seed 1 (146.52 and 147.86 MHz on seeds 2 and 3); 17,160 LUT4 | no (size) | `make ooc` at `e5934f1`, `runs/back-timing-4.md` |
-| batch path front end out of context | 125 MHz, 18,000 LUT4 | 111.16 MHz on seed 1 (111.01 and 109.48 MHz on seeds 2 and 3 with the same RTL at `9649a1b`); 18,011 LUT4 | no | `make ooc` at `e5934f1`, `runs/pnr-51.md` |
-| batch control, watermark, status out of context | 125 MHz | seed 1: batch control 155.01, watermark 160.23, status 175.59 MHz (rx side 307.41 MHz) | yes | `make ooc` at `e5934f1` |
-| egress builder out of context | 125 MHz | 142.31 MHz on seed 1 | yes | `make ooc` at `e5934f1` |
-| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 177.84, tx_sclk 172.50, core side 138.24 MHz | yes | `make ooc` at `e5934f1` |
-| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.696 GB/s over the train and 0.619 GB/s from the end of the first batch to the end of the fourth | no | `make fullrate` at `e5934f1`, `runs/pnr-51.md`; the 0.619 GB/s from a traced run at `339353f`, `runs/pnr-50.md` |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 10 min 11 s, beside the sign-off run | yes | `.ci/run` at `db5cef3` |
+| sign-off run (`make release` from a clean clone) | every check | ran in 1 h 23 min, 14 of 22 checks met; not met: seed 1 and one other seed (seed 2 meets every clock, seed 1 misses tx_sclk by 0.04 ns, seeds 3 and 4 miss core_clk), the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `db5cef3`, `runs/pnr-52.md` |
+| reference model tests | pass | 204 passed | yes | `make test` at `db5cef3` |
+| link protocol model | no error, under 5 min | 3,440,393 states, 73 s | yes | `make model` at `db5cef3` |
+| cursor pipeline model | no error, under 5 min | 2,997,277 states, 39 s (readout length rule, drops, scrub and generations) | yes | `make model` at `db5cef3` |
+| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `db5cef3` |
+| top-level short cases | pass | 78 of 84 runs pass; listed misses: `header_only_p256` (7,218 ns), `one_stream_p256` (3,597 ns) and `late_first_block` (2,537 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,075 and 4,071 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` at `db5cef3`, `runs/pnr-52.md` |
+| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `db5cef3` |
+| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `db5cef3` |
+| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `db5cef3` |
+| LUT estimate | 51,000 | 59,437 LUT4 by unit (CCU2C as two, DPR16X4 as four), 30,137 FF, 176 EBR | no | `make synth` at `db5cef3` |
+| device fit | whole design placed and routed on the LFE5U-85F | seeds 1 to 4 routed with router1, 66,295 of 83,640 LUT cells (79%), 176 of 208 EBR, 6 MULT18, bitstreams packed (1,722,986 to 1,734,968 bytes) | yes | `make release` at `db5cef3`, `runs/pnr-52.md` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 2 meets every clock (core_clk 94.01, rx_sclk 160.69, tx_sclk 171.03 MHz); seed 1 meets core_clk (94.34 MHz) and rx_sclk (159.54 MHz) and misses tx_sclk at 149.12 MHz; seeds 3 and 4 miss core_clk at 89.15 and 78.85 MHz; no hold violation and 11 of 11 crossings on every seed | no at `db5cef3`; yes at `bacfa87` (run 42) | `runs/pnr-52.md`, `runs/pnr-40.md` |
+| cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `db5cef3` |
+| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 17,708 LUT4, so the check stops before place and route; 143.64 to 147.86 MHz on seeds 1 to 3 before the select registers | no (size) | `make ooc` at `db5cef3`, `runs/back-timing-4.md` |
+| batch path front end out of context | 125 MHz, 18,000 LUT4 | 112.40 MHz on seed 1; 103.10, 110.79 and 111.72 MHz on seeds 1 to 3 with the same front end RTL; 17,996 LUT4 | no (frequency) | `make ooc` at `db5cef3`, `runs/front-timing-4.md` |
+| batch control, watermark, status out of context | 125 MHz | seed 1: batch control 143.99, watermark 160.23, status 175.59 MHz (rx side 307.41 MHz) | yes | `make ooc` at `db5cef3` |
+| egress builder out of context | 125 MHz | 139.94 MHz on seed 1 | yes | `make ooc` at `db5cef3` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 159.34, tx_sclk 173.01, core side 136.57 MHz | yes | `make ooc` at `db5cef3` |
+| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.698 GB/s over the train (0.619 GB/s from the end of the first batch to the end of the fourth at `339353f`) | no | `make fullrate` at `db5cef3`, `runs/pnr-52.md`; the 0.619 GB/s from a traced run at `339353f`, `runs/pnr-50.md` |
 | 1.0 GB/s behind the assumed 1.3 us host (rate model) | every workload | 314 of 314 workloads miss at the 8-unit window (48 at 16 units, not taken) | no | `runs/ratemodel.md`, `runs/ingress-window.md` |
-| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,843 ns (`one_stream_p2`); full-length runs: `nullbyte_1_uniform` 2,335 ns and `bytes_32_uniform` 2,023 ns; bounds as built in known issue "First-block latency as built" | no | `make test` and `make fullrate` at `e5934f1`, `runs/latency-budget.md` |
+| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,850 ns (`one_stream_p2`); full-length runs: `nullbyte_1_uniform` 2,342 ns and `bytes_32_uniform` 2,030 ns; bounds as built in known issue "First-block latency as built" | no | `make test` and `make fullrate` at `db5cef3`, `runs/latency-budget.md` |
 | failure detection | within 10 us | 1,038 to 4,080 ns for a lost clock and each lane fault | yes | `make test` at `339353f`, `runs/recovery.md` |
-| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `e5934f1` |
-| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `e5934f1` |
-| testbench line coverage | 90% | 98.0% of 4,710 Verilator line points over the CI cases | yes | `make coverage` at `e5934f1` |
+| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `db5cef3` |
+| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `db5cef3` |
+| testbench line coverage | 90% | 98.1% of 4,810 Verilator line points over the CI cases | yes | `make coverage` at `db5cef3` |
 | flash image with both images | packed | not built, the field upgrade is not built | no | |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **Whole-design timing.** core_clk is a listed miss. In the sign-off run
-   at `e5934f1` (`make release`, `runs/pnr-51.md`), seeds 2, 3 and 4 meet
-   rx_sclk (156.54, 151.42 and 154.42 MHz) and tx_sclk, with no hold
-   violation and every crossing within its bound, and miss core_clk at
-   86.32, 89.76 and 93.16 MHz. Seed 1 was stopped by the router limit (`PNR_SECONDS=6000`) with 92,061 arcs left after 5,464 s of routing, so the sign-off of seed 1 and one other is not met. The rx_sclk misses of run 50 (the
-   batch close and the marker reason of `link_rx`) are gone, since both are
-   now registered a cycle ahead of the check word. The core_clk paths are
-   routing for at least 80% of their delay: seed 4 misses by 0.06 ns on the
-   parser's `buffer_filled` behind the read slot copy and lane 0's command
-   decode, seed 3 on the register that holds `next_batch` for the receiver
-   crossing (the core's take length through two carry chains, 11.14 ns), and
-   seed 2 on 123 inputs spread over the front end, the egress builder and
-   the crossbar. At the release commit `54adee1` (`runs/release-1.0.md`)
-   seed 2 met every clock at core_clk 95.99 MHz, and the sign-off of seed 1
-   and one other was met once, at `bacfa87` (run 42, seeds 1 and 2 at 95.31
-   and 95.48 MHz). Three kinds of approach were made before
-   (`runs/pnr-40.md`): registered unit boundaries with unit regions (runs 40
-   and 41), fixes of each late path at its cause (runs 42 to 48, with the
-   third front end and back half passes of `runs/front-timing-3.md` and
-   `runs/back-timing-3.md`), and a 7% over-constraint of every clock
-   (run 49), which left every placement and routed figure exactly as
-   before, because the placer and router1 weigh a path against the worst
-   path of its clock. The cause that stays is the front end's input pair,
-   whose 128 bits reach the lanes' command decode and offset carry chain,
-   the chunked word and the parser's checks in one cycle with 3 to 4 ns of
-   routing on each long net (item 3). Registering the pair costs a
-   first-block cycle and is the next step, with a register between
-   `next_batch` and the receiver crossing and a registered part selection
-   in the crossbar (`runs/back-timing-4.md`); none of them is in the
-   sign-off commit. Router1 took 42 minutes on seeds 3 and 4 and 77 on
-   seed 2, and seed 1 routes slowest on every run since run 50. Router2
-   with four threads diverged on seed 1 (17,472 overused wires at its tenth
-   iteration, 39,880 at its 21st, `runs/router2-seed1.md`). nextpnr does not
-   time the 300 MHz edge clocks, so `flow/check_timing.py` passes them only
-   on the netlist check of `flow/check_edge_clocks.py`. `flow/pnr.sh` stops
-   a router that runs past `PNR_SECONDS` (90 minutes unless set) and fails
-   that seed. No ECO script or netlist patch exists, so every
-   mend is in the RTL.
+1. **Whole-design timing.** The sign-off of seed 1 and one other is a
+   listed miss. In the sign-off run at `db5cef3` (`make release`,
+   `runs/pnr-52.md`) seed 2 meets every clock (core_clk 94.01, rx_sclk
+   160.69, tx_sclk 171.03 MHz). Seed 1 meets core_clk at 94.34 MHz and
+   rx_sclk at 159.54 MHz and misses tx_sclk at 149.12 MHz by 0.04 ns on one
+   input, the header check that `link_tx` plans from the trained flag, whose
+   synchronizer register lies 4.03 ns of routing away by the receiver.
+   Seeds 3 and 4 miss core_clk at 89.15 MHz (one input, the egress
+   builder's `walk_active` enable) and 78.85 MHz (147 inputs in the
+   chunker). Hold is clean and every crossing is within its bound on every
+   seed. The late inputs of run 51 and of three trial placements
+   (`runs/pnr-52-trials.md`) were mended at their cause: `next_batch` for
+   the receiver crossing, the lanes' enable, the crossbar's issue into the
+   banks' copies, the egress header count, the job offer, the skid, the
+   parser's word counts, the block table queues' compare, the receiver's
+   `received` count and the front end's pair checks (item 26). Each mend
+   moves every placement, and the late inputs left on each seed are
+   different ones, at least 80% routing, and most within 0.6 ns. Earlier
+   approaches (`runs/pnr-40.md`) were registered unit boundaries with unit
+   regions (runs 40 and 41), fixes of each late path (runs 42 to 48), and a
+   7% over-constraint of every clock (run 49), which left every figure as
+   before because the placer and router1 weigh a path against the worst
+   path of its clock. Seed 1 routed in 64 minutes beside the other seeds,
+   where run 51 stopped it at 100. Router2 with four threads diverged on
+   seed 1 in run 51 (`runs/router2-seed1.md`). nextpnr does not time the
+   300 MHz edge clocks, so `flow/check_timing.py` passes them only on the
+   netlist check of `flow/check_edge_clocks.py`. `flow/pnr.sh` stops a
+   router that runs past `PNR_SECONDS` (90 minutes unless set) and fails
+   that seed. No ECO script or netlist patch exists, so every mend is in
+   the RTL.
 2. **Floorplan.** The static placer legalizes every unit region alone but not
    all together (strict legalization did not finish with the cursor region
    beside the front, scatter and ingress regions), and with a region made of
@@ -151,31 +143,29 @@ Every missed target, failing test and unbuilt part, with its cause.
    and multiplier sites. The staging banks leave 56 EBR sites on the left
    against the 64 that the ingress, lanes and cursor store need, so the
    cursor store sits right of the banks.
-3. **Front end out of context.** 111.16 MHz on seed 1 at `e5934f1`
-   (`runs/pnr-51.md`), 111.16, 111.01 and 109.48 MHz on seeds 1 to 3 at
-   `9649a1b`, and 106.86, 114.21 and 104.03 MHz on seeds 1 to 3 at
-   `630edf1` (`runs/front-timing-3.md`), against 125 MHz, after the
-   lanes' null-busy flag was registered, the chunker's row counts and head
-   flags selected before their registers and the parser's column mask taken
-   off its input path (91.95 to 112.18 MHz over six seeds before). The worst
-   paths start at the parser's selected input pair, whose 128 bits drive the
-   lanes' commands, the chunked word, the offset and partition checks (8.6 to
-   9.4 ns) and the section counters; the new null-busy register is at 8.0 to
-   8.7 ns. Registering the pair costs a first-block cycle. The front end is
-   18,011 LUT4 out of context at `e5934f1` against the 18,000 of
-   `check_front.py` (17,961 at `e25da2f`). Units
-   are synthesized with their hierarchy kept out of context, while the whole
-   design is flattened. With lane 3 left out of the registered null-busy OR,
-   the front bench passes and the assertion stays silent, because the lanes'
-   busy flags move together in every bench case.
-4. **Size.** 58,846 LUT4 by unit against the estimate of 51,000 at `e5934f1` (58,831 at `339353f`, 58,688 at `54adee1`, 50,684 at `29efba6`). The crossbar and banks are 20,549 against 17,000, the front path 20,422 against 18,000, and batch control with the egress builder and watermark 4,400 against 2,000. Packed, the design fills 78% of the LUT cells (65,656 of 83,640 at `e5934f1`), which leaves about 18,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
+3. **Front end out of context.** 112.40 MHz on seed 1 at `db5cef3`
+   (`make ooc` in `runs/pnr-52.md`), and 103.10, 110.79 and 111.72 MHz on
+   seeds 1 to 3 with the same front end RTL (`runs/front-timing-4.md`),
+   against 125 MHz. The parser's checks of the input pair and the lanes'
+   offset lengths are now made as the pair is written into its input slot,
+   and the pair's valid and frame flags are registers, so none of the paths
+   that started at the read slot's select is among the 40 latest groups.
+   What sets the figure now are the lanes' merge step into `null_busy`
+   (9.70 ns), the chunker's `ends_by` and `head_flags` (8.95 to 9.03 ns) and
+   the lanes' `emit_flags` (8.7 to 9.3 ns). The front end is 17,996 LUT4 out
+   of context, under the 18,000 of `check_front.py`. Units are synthesized
+   with their hierarchy kept out of context, while the whole design is
+   flattened. With lane 3 left out of the registered null-busy OR, the front
+   bench passes and the assertion stays silent, because the lanes' busy
+   flags move together in every bench case.
+4. **Size.** 59,437 LUT4 by unit against the estimate of 51,000 at `db5cef3` (58,846 at `e5934f1`, 58,831 at `339353f`, 58,688 at `54adee1`, 50,684 at `29efba6`). The crossbar and banks are 20,314 against 17,000, the front path 21,543 against 18,000, and batch control with the egress builder and watermark 4,454 against 2,000, at `db5cef3`. Packed, the design fills 79% of the LUT cells (66,295 of 83,640 at `db5cef3`), which leaves about 17,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
    (`runs/write-queues.md`), the base tables moved from the cursor engine to
    the scatter lanes, and the back half's boundary registers added about 400.
    `flow/unit_sizes.py` charges a cell to the unit whose net it drives, so
    cells move between units when only names change. The design takes 176 of
    208 EBR against the estimate of 134, because each staging bank keeps its
    check bits in block RAMs of its own, and the cursor engine takes 16.
-5. **Full-length rate.** `make fullrate` at `e5934f1`, in the sign-off run (`runs/pnr-51.md`), gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
+5. **Full-length rate.** `make fullrate` at `db5cef3`, in the sign-off run (`runs/pnr-52.md`), gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
    chunker two to three cycles a word (`mixed_24`, `string_8`, `string_16`);
    a prefix-only batch keeps the parser in FINISH until its slices are
    written, so the next batch cannot overlap them, and the followed egress
@@ -250,7 +240,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    with lane 4's marker never within three words; not traced. If the failure
    spoils a frame of the batch in progress, that batch is dropped with
    reason 1 (frame) before the detection, not reason 7.
-10. **Four-state run.** The 200 us run passes at `e5934f1` (and at `339353f` and `54adee1`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
+10. **Four-state run.** The 200 us run passes at `db5cef3` (and at `e5934f1`, `339353f` and `54adee1`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
     decode the card's lanes, so the egress never leaves training; LUT RAM
     starts unknown. Icarus 13 cannot compile the top-level testbench, so the
     run has a bench of its own. The gate-level run uses no SDF, and the
@@ -396,7 +386,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     their command-line `main`, and the `lane_trainer`
     bench's run script and port list follow those of the other unit benches
     line for line.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 30 s in a clean clone with an empty HOME and an empty environment at `e5934f1`, beside the sign-off run (8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 10 min 11 s in a clean clone with an empty HOME and an empty environment at `db5cef3`, beside the sign-off run and two trial placements (7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
