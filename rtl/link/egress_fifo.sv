@@ -328,7 +328,8 @@ module egress_fifo
   logic        landed;
   logic [63:0] even_word;
   logic [63:0] odd_word;
-  logic [63:0] landing;
+  logic [63:0] landing, landing_even, landing_odd;
+  logic        landing_from_odd;
   logic [2:0]  queued;
   logic [63:0] head_word;
   logic [63:0] behind [16];
@@ -369,6 +370,10 @@ module egress_fifo
       if (head_free && !behind_empty) behind_read  <= behind_read + 4'd1;
     end
 
+  // The block RAM outputs are registered before the bank select, because
+  // their clock to output leaves too little of the tx_sclk cycle for a LUT.
+  assign landing = landing_from_odd ? landing_odd : landing_even;
+
   // the banks read the fetch address in every cycle, since only the read of
   // a fetch cycle is taken into landing, so the fetch decision does not
   // reach the block RAMs' enables
@@ -376,7 +381,9 @@ module egress_fifo
     if (fetch) fetched_odd <= fetch_pointer[0];
     even_word <= even_bank[fetch_pointer[9:1]];
     odd_word  <= odd_bank[fetch_pointer[9:1]];
-    landing   <= fetched_odd ? odd_word : even_word;
+    landing_even     <= even_word;
+    landing_odd      <= odd_word;
+    landing_from_odd <= fetched_odd;
     if (landed && !pass_by) behind[behind_write] <= landing;
     if (head_free && !behind_empty) head_word <= behind[behind_read];
     else if (pass_by)               head_word <= landing;

@@ -86,8 +86,14 @@ module link_tx
 
   assign may_plan = !planned && (state == GAP || state == CHECK || payload_tail);
 
+  // the trained flag comes from a synchronizer placed by the receiver, so it
+  // is registered here once more before the header fields and their check
+  logic trained_here;
+
+  always_ff @(posedge clk) trained_here <= rx_trained;
+
   // values last planned into a header, compared a cycle early
-  assign fields_changed = grant != grant_sent || epoch != epoch_sent || rx_trained != trained_sent;
+  assign fields_changed = grant != grant_sent || epoch != epoch_sent || trained_here != trained_sent;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -137,7 +143,7 @@ module link_tx
     // during a data frame carries the count after it
     idle_bits[33-8 -: 9]  = sent_count;
     idle_bits[24-8 -: 16] = notice_next;
-    idle_bits[8-8]        = rx_trained;
+    idle_bits[8-8]        = trained_here;
 
     frame_bits = idle_bits;
     frame_bits[59-8 -: 2]  = frame_notice ? FRAME_NOTICE : FRAME_DATA;
@@ -181,7 +187,7 @@ module link_tx
       if (choice != PLAN_BURST) begin
         grant_sent   <= grant;
         epoch_sent   <= epoch;
-        trained_sent <= rx_trained;
+        trained_sent <= trained_here;
       end
       plan            <= choice;
       plan_header     <= {header_bits, header_check};
