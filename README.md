@@ -65,32 +65,32 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 10 min 11 s, beside the sign-off run | yes | `.ci/run` at `db5cef3` |
-| sign-off run (`make release` from a clean clone) | every check | ran in 1 h 23 min, 14 of 22 checks met; not met: seed 1 and one other seed (seed 2 meets every clock, seed 1 misses tx_sclk by 0.04 ns, seeds 3 and 4 miss core_clk), the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `db5cef3`, `runs/pnr-52.md` |
-| reference model tests | pass | 204 passed | yes | `make test` at `db5cef3` |
-| link protocol model | no error, under 5 min | 3,440,393 states, 73 s | yes | `make model` at `db5cef3` |
-| cursor pipeline model | no error, under 5 min | 2,997,277 states, 39 s (readout length rule, drops, scrub and generations) | yes | `make model` at `db5cef3` |
-| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `db5cef3` |
-| top-level short cases | pass | 78 of 84 runs pass; listed misses: `header_only_p256` (7,218 ns), `one_stream_p256` (3,597 ns) and `late_first_block` (2,537 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,075 and 4,071 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` at `db5cef3`, `runs/pnr-52.md` |
-| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `db5cef3` |
-| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `db5cef3` |
-| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `db5cef3` |
-| LUT estimate | 51,000 | 59,437 LUT4 by unit (CCU2C as two, DPR16X4 as four), 30,137 FF, 176 EBR | no | `make synth` at `db5cef3` |
-| device fit | whole design placed and routed on the LFE5U-85F | seeds 1 to 4 routed with router1, 66,295 of 83,640 LUT cells (79%), 176 of 208 EBR, 6 MULT18, bitstreams packed (1,722,986 to 1,734,968 bytes) | yes | `make release` at `db5cef3`, `runs/pnr-52.md` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 2 meets every clock (core_clk 94.01, rx_sclk 160.69, tx_sclk 171.03 MHz); seed 1 meets core_clk (94.34 MHz) and rx_sclk (159.54 MHz) and misses tx_sclk at 149.12 MHz; seeds 3 and 4 miss core_clk at 89.15 and 78.85 MHz; no hold violation and 11 of 11 crossings on every seed | no at `db5cef3`; yes at `bacfa87` (run 42) | `runs/pnr-52.md`, `runs/pnr-40.md` |
-| cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `db5cef3` |
-| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 17,708 LUT4, so the check stops before place and route; 143.64 to 147.86 MHz on seeds 1 to 3 before the select registers | no (size) | `make ooc` at `db5cef3`, `runs/back-timing-4.md` |
-| batch path front end out of context | 125 MHz, 18,000 LUT4 | 112.40 MHz on seed 1; 103.10, 110.79 and 111.72 MHz on seeds 1 to 3 with the same front end RTL; 17,996 LUT4 | no (frequency) | `make ooc` at `db5cef3`, `runs/front-timing-4.md` |
-| batch control, watermark, status out of context | 125 MHz | seed 1: batch control 143.99, watermark 160.23, status 175.59 MHz (rx side 307.41 MHz) | yes | `make ooc` at `db5cef3` |
-| egress builder out of context | 125 MHz | 139.94 MHz on seed 1 | yes | `make ooc` at `db5cef3` |
-| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 159.34, tx_sclk 173.01, core side 136.57 MHz | yes | `make ooc` at `db5cef3` |
-| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.698 GB/s over the train (0.619 GB/s from the end of the first batch to the end of the fourth at `339353f`) | no | `make fullrate` at `db5cef3`, `runs/pnr-52.md`; the 0.619 GB/s from a traced run at `339353f`, `runs/pnr-50.md` |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 36 s (10 min 11 s at `db5cef3` beside the sign-off run) | yes | `.ci/run` at `0f51541` |
+| sign-off run (`make release` from a clean clone) | every check | ran in 1 h 20 min, 14 of 22 checks met; not met: seed 1 and one other seed (seed 1 meets every clock, seeds 2 to 4 miss core_clk), the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `cc2ee61`, `runs/pnr-53.md` |
+| reference model tests | pass | 204 passed | yes | `make test` at `cc2ee61` |
+| link protocol model | no error, under 5 min | 3,440,393 states, 76 s | yes | `make model` at `cc2ee61` |
+| cursor pipeline model | no error, under 5 min | 2,997,277 states, 42 s (readout length rule, drops, scrub and generations) | yes | `make model` at `cc2ee61` |
+| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `cc2ee61` |
+| top-level short cases | pass | 78 of 84 runs pass; listed misses: `header_only_p256` (7,218 ns), `one_stream_p256` (3,597 ns) and `late_first_block` (2,537 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,075 and 4,071 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` at `cc2ee61`, `runs/pnr-53.md` |
+| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `cc2ee61` |
+| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `cc2ee61` |
+| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `cc2ee61` |
+| LUT estimate | 51,000 | 59,471 LUT4 by unit (CCU2C as two, DPR16X4 as four), 30,203 FF, 176 EBR | no | `make synth` at `cc2ee61` |
+| device fit | whole design placed and routed on the LFE5U-85F | seeds 1 to 4 routed with router1, 66,329 of 83,640 LUT cells (79%), 176 of 208 EBR, 6 MULT18, bitstreams packed (1,726,608 to 1,734,781 bytes) | yes | `make release` at `cc2ee61`, `runs/pnr-53.md` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 1 meets every clock (core_clk 99.48, rx_sclk 158.98, tx_sclk 186.50 MHz); seeds 2, 3 and 4 miss core_clk at 88.05, 90.74 and 83.41 MHz, and seed 4 rx_sclk at 149.84 MHz; no hold violation and 11 of 11 crossings on every seed. At `db5cef3` seed 2 met every clock and seed 1 missed tx_sclk at 149.12 MHz | no at `cc2ee61`; yes at `bacfa87` (run 42) | `runs/pnr-53.md`, `runs/pnr-52.md`, `runs/pnr-40.md` |
+| cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `cc2ee61` |
+| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 17,708 LUT4, so the check stops before place and route; 143.64 to 147.86 MHz on seeds 1 to 3 before the select registers | no (size) | `make ooc` at `cc2ee61`, `runs/back-timing-4.md` |
+| batch path front end out of context | 125 MHz, 18,000 LUT4 | 112.40 MHz on seed 1; 103.10, 110.79 and 111.72 MHz on seeds 1 to 3 with the same front end RTL; 17,996 LUT4 | no (frequency) | `make ooc` at `cc2ee61`, `runs/front-timing-4.md` |
+| batch control, watermark, status out of context | 125 MHz | seed 1: batch control 143.99, watermark 160.23, status 175.59 MHz (rx side 307.41 MHz) | yes | `make ooc` at `cc2ee61` |
+| egress builder out of context | 125 MHz | 139.94 MHz on seed 1 | yes | `make ooc` at `cc2ee61` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 173.85, tx_sclk 189.79, core side 128.11 MHz | yes | `make ooc` at `cc2ee61` |
+| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.698 GB/s over the train (0.619 GB/s from the end of the first batch to the end of the fourth at `339353f`) | no | `make fullrate` at `cc2ee61`, `runs/pnr-53.md`; the 0.619 GB/s from a traced run at `339353f`, `runs/pnr-50.md` |
 | 1.0 GB/s behind the assumed 1.3 us host (rate model) | every workload | 314 of 314 workloads miss at the 8-unit window (48 at 16 units, not taken) | no | `runs/ratemodel.md`, `runs/ingress-window.md` |
-| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,850 ns (`one_stream_p2`); full-length runs: `nullbyte_1_uniform` 2,342 ns and `bytes_32_uniform` 2,030 ns; bounds as built in known issue "First-block latency as built" | no | `make test` and `make fullrate` at `db5cef3`, `runs/latency-budget.md` |
+| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,850 ns (`one_stream_p2`); full-length runs: `nullbyte_1_uniform` 2,342 ns and `bytes_32_uniform` 2,030 ns; bounds as built in known issue "First-block latency as built" | no | `make test` and `make fullrate` at `cc2ee61`, `runs/latency-budget.md` |
 | failure detection | within 10 us | 1,038 to 4,080 ns for a lost clock and each lane fault | yes | `make test` at `339353f`, `runs/recovery.md` |
-| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `db5cef3` |
-| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `db5cef3` |
-| testbench line coverage | 90% | 98.1% of 4,810 Verilator line points over the CI cases | yes | `make coverage` at `db5cef3` |
+| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `cc2ee61` |
+| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `cc2ee61` |
+| testbench line coverage | 90% | 98.1% of 4,814 Verilator line points over the CI cases | yes | `make coverage` at `cc2ee61` |
 | flash image with both images | packed | not built, the field upgrade is not built | no | |
 
 ## Known issues
@@ -98,16 +98,18 @@ records in `runs/` give the commands and report lines.
 Every missed target, failing test and unbuilt part, with its cause.
 
 1. **Whole-design timing.** The sign-off of seed 1 and one other is a
-   listed miss. In the sign-off run at `db5cef3` (`make release`,
-   `runs/pnr-52.md`) seed 2 meets every clock (core_clk 94.01, rx_sclk
-   160.69, tx_sclk 171.03 MHz). Seed 1 meets core_clk at 94.34 MHz and
-   rx_sclk at 159.54 MHz and misses tx_sclk at 149.12 MHz by 0.04 ns on one
-   input, the header check that `link_tx` plans from the trained flag, whose
-   synchronizer register lies 4.03 ns of routing away by the receiver.
-   Seeds 3 and 4 miss core_clk at 89.15 MHz (one input, the egress
-   builder's `walk_active` enable) and 78.85 MHz (147 inputs in the
-   chunker). Hold is clean and every crossing is within its bound on every
-   seed. The late inputs of run 51 and of three trial placements
+   listed miss. In the sign-off run at `cc2ee61` (`make release`,
+   `runs/pnr-53.md`) the committed seed 1 meets every clock (core_clk 99.48,
+   rx_sclk 158.98, tx_sclk 186.50 MHz). Seeds 2, 3 and 4 miss core_clk at
+   88.05, 90.74 and 83.41 MHz, on the chunker's `ends_by`, `ends_before` and
+   `wide_cut`, the watermark's `present` enable and batch control's
+   `half_state` enable, and seed 4 misses rx_sclk at 149.84 MHz on the rx
+   reset generator's synchronizer reset. Hold is clean and every crossing
+   is within its bound on every seed. In run 52 at `db5cef3`
+   (`runs/pnr-52.md`) seed 2 met every clock and seed 1 missed tx_sclk by
+   0.04 ns, from the trained flag into the header check of `link_tx`; that
+   flag and the egress FIFO's block RAM outputs are registered in
+   `cc2ee61`. The late inputs of run 51 and of three trial placements
    (`runs/pnr-52-trials.md`) were mended at their cause: `next_batch` for
    the receiver crossing, the lanes' enable, the crossbar's issue into the
    banks' copies, the egress header count, the job offer, the skid, the
@@ -119,7 +121,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    regions (runs 40 and 41), fixes of each late path (runs 42 to 48), and a
    7% over-constraint of every clock (run 49), which left every figure as
    before because the placer and router1 weigh a path against the worst
-   path of its clock. Seed 1 routed in 64 minutes beside the other seeds,
+   path of its clock. Seed 1 routed in 50 minutes beside the other seeds,
    where run 51 stopped it at 100. Router2 with four threads diverged on
    seed 1 in run 51 (`runs/router2-seed1.md`). nextpnr does not time the
    300 MHz edge clocks, so `flow/check_timing.py` passes them only on the
@@ -143,8 +145,8 @@ Every missed target, failing test and unbuilt part, with its cause.
    and multiplier sites. The staging banks leave 56 EBR sites on the left
    against the 64 that the ingress, lanes and cursor store need, so the
    cursor store sits right of the banks.
-3. **Front end out of context.** 112.40 MHz on seed 1 at `db5cef3`
-   (`make ooc` in `runs/pnr-52.md`), and 103.10, 110.79 and 111.72 MHz on
+3. **Front end out of context.** 112.40 MHz on seed 1 at `cc2ee61`
+   (`make ooc` in `runs/pnr-53.md`), and 103.10, 110.79 and 111.72 MHz on
    seeds 1 to 3 with the same front end RTL (`runs/front-timing-4.md`),
    against 125 MHz. The parser's checks of the input pair and the lanes'
    offset lengths are now made as the pair is written into its input slot,
@@ -158,14 +160,14 @@ Every missed target, failing test and unbuilt part, with its cause.
    flattened. With lane 3 left out of the registered null-busy OR, the front
    bench passes and the assertion stays silent, because the lanes' busy
    flags move together in every bench case.
-4. **Size.** 59,437 LUT4 by unit against the estimate of 51,000 at `db5cef3` (58,846 at `e5934f1`, 58,831 at `339353f`, 58,688 at `54adee1`, 50,684 at `29efba6`). The crossbar and banks are 20,314 against 17,000, the front path 21,543 against 18,000, and batch control with the egress builder and watermark 4,454 against 2,000, at `db5cef3`. Packed, the design fills 79% of the LUT cells (66,295 of 83,640 at `db5cef3`), which leaves about 17,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
+4. **Size.** 59,471 LUT4 by unit against the estimate of 51,000 at `cc2ee61` (58,846 at `e5934f1`, 58,831 at `339353f`, 58,688 at `54adee1`, 50,684 at `29efba6`). The crossbar and banks are 20,320 against 17,000, the front path 21,527 against 18,000, and batch control with the egress builder and watermark 4,421 against 2,000, at `cc2ee61`. Packed, the design fills 79% of the LUT cells (66,329 of 83,640 at `cc2ee61`), which leaves about 17,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
    (`runs/write-queues.md`), the base tables moved from the cursor engine to
    the scatter lanes, and the back half's boundary registers added about 400.
    `flow/unit_sizes.py` charges a cell to the unit whose net it drives, so
    cells move between units when only names change. The design takes 176 of
    208 EBR against the estimate of 134, because each staging bank keeps its
    check bits in block RAMs of its own, and the cursor engine takes 16.
-5. **Full-length rate.** `make fullrate` at `db5cef3`, in the sign-off run (`runs/pnr-52.md`), gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
+5. **Full-length rate.** `make fullrate` at `cc2ee61`, in the sign-off run (`runs/pnr-53.md`), gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
    chunker two to three cycles a word (`mixed_24`, `string_8`, `string_16`);
    a prefix-only batch keeps the parser in FINISH until its slices are
    written, so the next batch cannot overlap them, and the followed egress
@@ -240,7 +242,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    with lane 4's marker never within three words; not traced. If the failure
    spoils a frame of the batch in progress, that batch is dropped with
    reason 1 (frame) before the detection, not reason 7.
-10. **Four-state run.** The 200 us run passes at `db5cef3` (and at `e5934f1`, `339353f` and `54adee1`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
+10. **Four-state run.** The 200 us run passes at `cc2ee61` (and at `db5cef3`, `e5934f1`, `339353f` and `54adee1`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
     decode the card's lanes, so the egress never leaves training; LUT RAM
     starts unknown. Icarus 13 cannot compile the top-level testbench, so the
     run has a bench of its own. The gate-level run uses no SDF, and the
@@ -386,7 +388,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     their command-line `main`, and the `lane_trainer`
     bench's run script and port list follow those of the other unit benches
     line for line.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 10 min 11 s in a clean clone with an empty HOME and an empty environment at `db5cef3`, beside the sign-off run and two trial placements (7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 36 s in a clean clone with an empty HOME and an empty environment at `0f51541` (10 min 11 s at `db5cef3` beside the sign-off run and two trial placements, 7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
@@ -486,5 +488,10 @@ Every missed target, failing test and unbuilt part, with its cause.
     the input slots, which the out-of-context run does not time. The latency
     tables of the rate budget were measured before the crossbar's select
     register added a core_clk cycle to every bank write, and only
-    `header_only_p256` was measured again.
+    `header_only_p256` was measured again. For tx_sclk, `link_tx` takes the
+    trained flag through one more register, so it reaches the headers a
+    tx_sclk cycle later, and the egress FIFO selects its landing word after
+    registering both block RAM outputs, which gives the same word in every
+    cycle. Neither has an assertion of its own. The benches and the
+    top-level cases passed with both.
 

@@ -90,4 +90,4 @@ flow/ooc/staging.sh`).
 
 The front end's worst paths are the parser's `offsets_failed` and
 `null_busy` (9.00 to 9.13 ns). The placement map of seed 4 is
-`runs/pnr-51-placement.png`, which replaces that of run 50.
+`runs/pnr-51-placement.png`, which replaced that of run 50 and was replaced by that of run 53, seed 1.

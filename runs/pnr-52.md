@@ -59,5 +59,6 @@ of seed 1.
 
 The trained flag is registered once more inside `link_tx`, and the egress
 FIFO registers both block RAM outputs before its bank select, the other
-tx_sclk path that missed in the trials. Both are in run 53. The egress
-builder's walk and the chunker were not changed.
+tx_sclk path that missed in the trials. Both are in run 53
+(`runs/pnr-53.md`), where seed 1 meets every clock and seeds 2 to 4 miss
+core_clk. The egress builder's walk and the chunker were not changed.
