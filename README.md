@@ -110,11 +110,8 @@ Every missed target, failing test and unbuilt part, with its cause.
    0.04 ns, from the trained flag into the header check of `link_tx`; that
    flag and the egress FIFO's block RAM outputs are registered in
    `cc2ee61`. The late inputs of run 51 and of three trial placements
-   (`runs/pnr-52-trials.md`) were mended at their cause: `next_batch` for
-   the receiver crossing, the lanes' enable, the crossbar's issue into the
-   banks' copies, the egress header count, the job offer, the skid, the
-   parser's word counts, the block table queues' compare, the receiver's
-   `received` count and the front end's pair checks (item 26). Each mend
+   (`runs/pnr-52-trials.md`) were mended at their cause, each with a
+   register formed ahead (item 26). Each mend
    moves every placement, and the late inputs left on each seed are
    different ones, at least 80% routing, and most within 0.6 ns. Earlier
    approaches (`runs/pnr-40.md`) were registered unit boundaries with unit
