@@ -363,21 +363,22 @@ module c2r_core
 
   epoch_t                start_epoch, readout_epoch, filling_epoch;
   epoch_t                readout_epoch_next, filling_epoch_next;
-  logic                  epoch_match;
+  logic                  epoch_match, epoch_match_next;
   logic                  bases_last, bases_known, bases_oversize;
   logic                  filling_bases, filling_oversize;
+  logic                  bases_known_next, filling_bases_next, bases_oversize_next;
   logic                  queue_own, queue_stale;
 
   logic [3:0][6:0]       queue_tail, queue_head, queue_next, queue_visible;
   logic [3:0][6:0]       queue_after, queue_head_next;
   logic [3:0][5:0]       queue_address;
-  logic [3:0]            queue_filled, queue_ready;
+  logic [3:0]            queue_filled, queue_ready, queue_push;
   table_item_t [3:0]     queue_out;
   logic                  table_write;
   logic [7:0]            table_partition;
   block_entry_t          table_entry;
   logic                  queues_empty;
-  logic                  control_bases_valid, control_oversize;
+  logic                  control_bases_valid, control_oversize, bases_written;
   logic                  queue_found;
   logic [1:0]            queue_pick;
 
@@ -395,6 +396,11 @@ module c2r_core
     readout_epoch_next = rows_done ? start_epoch : readout_epoch;
     filling_epoch_next = filling_epoch;
     if (batch_begin && batch_grant) filling_epoch_next = cursor_start ? start_epoch + 1'b1 : start_epoch;
+    epoch_match_next = readout_epoch_next == filling_epoch_next;
+
+    bases_known_next    = !(rows_done || cursor_start) && (bases_known || bases_valid && !bases_last);
+    filling_bases_next  = !(batch_begin && batch_grant) && (filling_bases || queue_own && bases_known);
+    bases_oversize_next = bases_valid && !bases_last ? oversize : bases_oversize;
   end
 
   always_ff @(posedge clk)
@@ -411,17 +417,14 @@ module c2r_core
       if (cursor_start) start_epoch <= start_epoch + 1'b1;
       filling_epoch <= filling_epoch_next;
       readout_epoch <= readout_epoch_next;
-      epoch_match   <= readout_epoch_next == filling_epoch_next;
+      epoch_match   <= epoch_match_next;
 
-      if (rows_done || cursor_start)       bases_known <= 1'b0;
-      else if (bases_valid && !bases_last) bases_known <= 1'b1;
-
-      if (batch_begin && batch_grant)        filling_bases <= 1'b0;
-      else if (queue_own && bases_known)     filling_bases <= 1'b1;
+      bases_known   <= bases_known_next;
+      filling_bases <= filling_bases_next;
     end
 
   always_ff @(posedge clk) begin
-    if (bases_valid && !bases_last) bases_oversize <= oversize;
+    bases_oversize <= bases_oversize_next;
     if (!filling_bases) filling_oversize <= bases_oversize;
   end
 
@@ -436,9 +439,10 @@ module c2r_core
   for (genvar lane = 0; lane < LANES; lane++) begin : table_queues
     (* no_rw_check *) table_item_t queue [64];
 
+    assign queue_push[lane] = block_valid[lane] && block_entry[lane].rows != '0;
+
     always_ff @(posedge clk) begin
-      if (block_valid[lane] && block_entry[lane].rows != '0)
-        queue[queue_tail[lane][5:0]] <= {block_partition[lane], block_entry[lane]};
+      if (queue_push[lane]) queue[queue_tail[lane][5:0]] <= {block_partition[lane], block_entry[lane]};
       queue_out[lane] <= queue[queue_address[lane]];
     end
   end
@@ -471,7 +475,7 @@ module c2r_core
       table_write   <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (block_valid[lane] && block_entry[lane].rows != '0) queue_tail[lane] <= queue_tail[lane] + 1'b1;
+        if (queue_push[lane]) queue_tail[lane] <= queue_tail[lane] + 1'b1;
         queue_after[lane]  <= queue_head_next[lane] + 7'd1;
         queue_filled[lane] <= queue_head_next[lane] != queue_tail[lane];
       end
@@ -497,7 +501,7 @@ module c2r_core
     else begin
       logic [3:0][6:0] tail_next;
       for (int lane = 0; lane < LANES; lane++)
-        tail_next[lane] = queue_tail[lane] + 7'(block_valid[lane] && block_entry[lane].rows != '0);
+        tail_next[lane] = queue_tail[lane] + 7'(queue_push[lane]);
       heads_at_tails <= queue_head_next == tail_next;
     end
 
@@ -508,10 +512,34 @@ module c2r_core
         else $error("c2r_core: registered queue compare differs from the heads and tails");
 `endif
 
-  assign queues_empty        = heads_at_tails && block_valid == '0;
-  assign control_bases_valid = filling && (filling_bases || queue_own && bases_known) &&
-                               (heads_at_tails || readout_epoch != filling_epoch) && !table_write;
-  assign control_oversize    = filling_bases ? filling_oversize : bases_oversize;
+  assign queues_empty = heads_at_tails && block_valid == '0;
+
+  // bases for batch control
+  // Both are registered from next values, to avoid a trip from filling out
+  // to the queues and back into batch control in one cycle. Without a table
+  // write the heads are at the tails in the next cycle only if nothing is
+  // pushed, because a head never passes its tail. This keeps the wide
+  // compare of the next heads off the path.
+  always_ff @(posedge clk) begin
+    bases_written    <= !local_rst && !queue_found &&
+                        (filling_bases_next || epoch_match_next && bases_known_next) &&
+                        (!epoch_match_next || queue_push == '0 && (queue_stale || heads_at_tails));
+    control_oversize <= filling_bases_next && !local_rst ?
+                        (filling_bases ? filling_oversize : bases_oversize) : bases_oversize_next;
+  end
+
+  assign control_bases_valid = filling && bases_written;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!local_rst) begin
+      assert (control_bases_valid == (filling && (filling_bases || queue_own && bases_known) &&
+                                      (heads_at_tails || readout_epoch != filling_epoch) && !table_write))
+        else $error("c2r_core: registered control_bases_valid differs from the queues and bases");
+      assert (control_oversize == (filling_bases ? filling_oversize : bases_oversize))
+        else $error("c2r_core: registered control_oversize differs from the held oversize bits");
+    end
+`endif
 
   // The first row group of a batch waits for empty queues.
   logic rows_taken, rows_open;
@@ -539,8 +567,7 @@ module c2r_core
       assert (!(rows_done && !queues_empty))
         else $error("c2r_core: rows_done with block table entries queued");
       for (int lane = 0; lane < LANES; lane++)
-        assert (!(block_valid[lane] && block_entry[lane].rows != '0 &&
-                  queue_tail[lane] - queue_head[lane] == 7'd64))
+        assert (!(queue_push[lane] && queue_tail[lane] - queue_head[lane] == 7'd64))
           else $error("c2r_core: block table queue %0d overflows", lane);
     end
 `endif
