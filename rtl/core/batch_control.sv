@@ -414,8 +414,7 @@ module batch_control
         HALF_FREE:
           if (grant_take && batch_half == h[0]) half_next[h] = HALF_FILLING;
         HALF_FILLING:
-          if (overflow_open) half_next[h] = HALF_DROPPED;
-          else if (job_take && job_drain && job_half == h[0]) half_next[h] = seal_open ? HALF_DRAINING : HALF_FOLLOWED;
+          if (job_take && job_drain && job_half == h[0]) half_next[h] = seal_open ? HALF_DRAINING : HALF_FOLLOWED;
           else if (seal_open) half_next[h] = HALF_SEALED;
         HALF_FOLLOWED:
           if (convert) half_next[h] = HALF_ABORTED;
@@ -456,9 +455,10 @@ module batch_control
       sweep_count <= 10'd511;
       sweep_ending <= 1'b0;
     end else begin
-      // the parser's drop arrives late and is applied last
+      // The parser's drop and the oversize bases arrive late and are applied
+      // last. No sweep can pick a filling half, so nothing overrides them.
       for (int h = 0; h < 2; h++)
-        half_state[h] <= drop_filling && half_state[h] == HALF_FILLING ? HALF_DROPPED : half_next[h];
+        half_state[h] <= (drop_filling || overflow_open) && half_state[h] == HALF_FILLING ? HALF_DROPPED : half_next[h];
 
       if (chunk_taken) half_written[chunk_taken_half] <= 1'b1;
       if (chunk_reach && chunk_reach_word > half_top[chunk_reach_half]) half_top[chunk_reach_half] <= chunk_reach_word;
