@@ -152,7 +152,9 @@ module write_watermark
   for (genvar l = 0; l < LANES; l++) begin : queues
     logic [16:0] ends [QUEUE_DEPTH];
 
-    assign full[l] = write_pointer[l] - read_pointer[l] == (QUEUE_BITS+1)'(QUEUE_DEPTH);
+    // a difference of QUEUE_DEPTH compared bitwise, to keep a carry chain off
+    // the registered release
+    assign full[l] = write_pointer[l] == {!read_pointer[l][QUEUE_BITS], read_pointer[l][QUEUE_BITS-1:0]};
 
     always_ff @(posedge clk)
       if (staged_marked[l] && !full[l]) ends[write_pointer[l][QUEUE_BITS-1:0]] <= staged_end[l];
@@ -161,16 +163,41 @@ module write_watermark
   end
 
   // release four rows at a time, in row order
-  // Each lane counts its rows left and keeps whether it has a row in the
-  // next group as a flag, so no compare lies before the release.
+  // Each lane counts its rows left and keeps as flags whether it has a row
+  // in the next group and whether that row is its last. The release of each
+  // lane (advance) is registered a cycle ahead for both outcomes of the
+  // current release, because the pointer compare over all lanes and its
+  // fan-out to every lane's pointer and count missed core_clk in one cycle.
   logic [LANES-1:0][9:0] rows_left;
-  logic [LANES-1:0]      present, ready;
+  logic [LANES-1:0]      present, last_row, advance;
   logic                  release_group;
 
+  assign release_group = advance[0];
+
+  // next release for a held and for a moved group
+  logic [LANES-1:0][QUEUE_BITS:0] landed_next;
+  logic [LANES-1:0]               present_held, present_moved, ready_held, ready_moved;
+  logic                           lost_next, group_held, group_moved;
+  logic [LANES-1:0]               advance_next;
+
   always_comb begin
-    for (int l = 0; l < LANES; l++) ready[l] = !present[l] || landed_pointer[l] != read_pointer[l];
-    release_group = !lost && present[0] && ready == '1;
+    lost_next = lost || (staged_marked & full) != '0;
+    for (int l = 0; l < LANES; l++) begin
+      landed_next[l]   = landed_pointer[l] + (QUEUE_BITS+1)'(landing[LANDING-1][l]);
+      present_held[l]  = present[l];
+      present_moved[l] = present[l] && !last_row[l];
+      ready_held[l]    = !present_held[l] || landed_next[l] != read_pointer[l];
+      ready_moved[l]   = !present_moved[l] || landed_next[l] != read_pointer[l] + 1'b1;
+    end
+    group_held  = !lost_next && present_held[0] && ready_held == '1;
+    group_moved = !lost_next && present_moved[0] && ready_moved == '1;
+
+    if (rst || restart)     advance_next = '0;
+    else if (release_group) advance_next = group_moved ? present_moved : '0;
+    else                    advance_next = group_held ? present_held : '0;
   end
+
+  always_ff @(posedge clk) advance <= advance_next;
 
   logic [LANES-1:0]       released, released_inside;
   logic [LANES-1:0][16:0] released_end;
@@ -185,20 +212,22 @@ module write_watermark
       for (int l = 0; l < LANES; l++) begin
         rows_left[l] <= rst ? '0 : lane_rows[l];
         present[l]   <= !rst && lane_rows[l] != '0;
+        last_row[l]  <= !rst && lane_rows[l] == 10'd1;
       end
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (staged_marked[l]) write_pointer[l] <= write_pointer[l] + 1'b1;
         if (landing[LANDING-1][l]) landed_pointer[l] <= landed_pointer[l] + 1'b1;
-        if (release_group && present[l]) begin
+        if (advance[l]) begin
           read_pointer[l] <= read_pointer[l] + 1'b1;
           rows_left[l]    <= rows_left[l] - 10'd1;
-          present[l]      <= rows_left[l] != 10'd1;
+          present[l]      <= !last_row[l];
+          last_row[l]     <= rows_left[l] == 10'd2;
         end
       end
       // a lane far ahead of the others stops the watermark, the seal then covers the batch
       if ((staged_marked & full) != '0) lost <= 1'b1;
-      released <= release_group ? present : '0;
+      released <= advance;
     end
     released_end <= head_end;
     for (int l = 0; l < LANES; l++) released_inside[l] <= head_end[l] <= block_end_bytes;
@@ -296,6 +325,27 @@ module write_watermark
       assert (slices == slices_at_start && lane_rows == rows_at_start)
         else $error("write_watermark: slices or lane rows changed in the cycle after the grant");
   end
+
+  // registered release, last row flag and full test against the expressions
+  // they replaced
+  logic [LANES-1:0] ready_compared, advance_compared;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) ready_compared[l] = !present[l] || landed_pointer[l] != read_pointer[l];
+    advance_compared = !lost && present[0] && ready_compared == '1 ? present : '0;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (advance == advance_compared)
+        else $error("write_watermark: release %b, the pointer compare gives %b", advance, advance_compared);
+      for (int l = 0; l < LANES; l++) begin
+        assert (last_row[l] == (rows_left[l] == 10'd1))
+          else $error("write_watermark: lane %0d last row flag %b with %0d rows left", l, last_row[l], rows_left[l]);
+        assert (full[l] == (write_pointer[l] - read_pointer[l] == (QUEUE_BITS+1)'(QUEUE_DEPTH)))
+          else $error("write_watermark: lane %0d full %b with write %0d and read %0d", l, full[l], write_pointer[l], read_pointer[l]);
+      end
+    end
 
   always_ff @(posedge clk)
     if (!rst) begin
