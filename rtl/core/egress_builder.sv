@@ -73,11 +73,21 @@ module egress_builder
 
   typedef enum logic [1:0] {PHASE_IDLE, PHASE_BLOCKS, PHASE_NOTICE} phase_e;
 
+  // Each nibble is searched on its own and the lowest occupied nibble picks
+  // its result, which gives fewer LUT levels than a 16-way priority chain.
   function automatic logic [3:0] lowest_of(input logic [15:0] bits);
+    logic [3:0] empty;
+    logic [1:0] offset [4];
     logic [3:0] index;
-    index = '0;
-    for (int i = 15; i >= 0; i--)
-      if (bits[i]) index = 4'(i);
+    for (int n = 0; n < 4; n++) begin
+      empty[n] = bits[4*n +: 4] == '0;
+      offset[n] = bits[4*n] ? 2'd0 : bits[4*n+1] ? 2'd1 : bits[4*n+2] ? 2'd2 : 2'd3;
+    end
+    if (!empty[0]) index = {2'd0, offset[0]};
+    else if (!empty[1]) index = {2'd1, offset[1]};
+    else if (!empty[2]) index = {2'd2, offset[2]};
+    else if (!empty[3]) index = {2'd3, offset[3]};
+    else index = '0;
     return index;
   endfunction
 
@@ -158,6 +168,9 @@ module egress_builder
   logic [15:0] group_rest;
   logic [15:0] pending_rest;
   logic        read_pending;
+  logic        walk_started;
+  logic [15:0] start_pending;
+  logic [15:0] pending;
   logic [7:0]  pending_partition;
   logic        pending_last;
 
@@ -175,13 +188,25 @@ module egress_builder
   // The lowest pending group is cleared through a carry chain, not through
   // the decode of lowest_of, to keep the priority encoder off the register
   // input. An empty pending set stays empty, so it needs no test.
-  assign pending_rest = group_pending & (group_pending - 16'd1);
+  assign pending_rest = pending & (pending - 16'd1);
   assign walk_emit = walk_active && group_bits != '0 &&
                      32'(block_count) + 32'(read_pending) < BLOCK_SLOTS;
-  assign walk_last = group_rest == '0 && group_pending == '0;
+  assign walk_last = group_rest == '0 && pending == '0;
   assign table_read = walk_emit;
   assign table_address = {active_half, group_index, lowest_of(group_bits)};
-  assign group_read_address = {active_half, lowest_of(group_pending)};
+  assign group_read_address = {active_half, lowest_of(pending)};
+
+  // The occupancy of the job's half is captured in every cycle and taken
+  // into the walk in its first step, so the job's late valid and drain
+  // reach walk_started alone instead of the 16 pending bits. group_pending
+  // and group_bits are zero whenever the walk is idle, so a take leaves
+  // them as they are.
+  assign pending = walk_started ? start_pending : group_pending;
+
+  always_ff @(posedge clk) begin
+    start_pending <= group_nonzero[job_half];
+    walk_started <= job_take && job_drain;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -195,24 +220,22 @@ module egress_builder
       pending_partition <= table_address[7:0];
       pending_last <= walk_last;
 
-      if (job_take && job_drain) begin
-        walk_active <= 1'b1;
-        group_pending <= group_nonzero[job_half];
-        group_bits <= '0;
-      end else if (walk_active && (group_bits == '0 || walk_emit)) begin
+      // a take never meets an active walk, so the take is left out of the step's enables
+      if (walk_active && (group_bits == '0 || walk_emit)) begin
         if (group_rest == '0) begin
           group_pending <= pending_rest;
-          if (group_pending == '0) begin
+          if (pending == '0) begin
             walk_active <= 1'b0;
             group_bits <= '0;
           end else begin
-            group_index <= lowest_of(group_pending);
+            group_index <= lowest_of(pending);
             group_bits <= group_read;
           end
         end else begin
           group_bits <= group_rest;
         end
       end
+      if (job_take && job_drain) walk_active <= 1'b1;
     end
   end
 
@@ -714,6 +737,15 @@ module egress_builder
   assign data_words_written = 2'(fifo_write[0] && !fifo_word[0].notice) + 2'(fifo_write[1] && !fifo_word[1].notice);
 
 `ifndef SYNTHESIS
+  // the pending groups as a walk that loads them at the take holds them
+  logic [15:0] pending_loaded;
+
+  always_ff @(posedge clk)
+    if (rst || abort) pending_loaded <= '0;
+    else if (job_take && job_drain) pending_loaded <= group_nonzero[job_half];
+    else if (walk_active && (group_bits == '0 || walk_emit) && group_rest == '0)
+      pending_loaded <= pending_loaded & (pending_loaded - 16'd1);
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(issue_count == 2'd2 && issue_slot[0].read && issue_slot[1].read &&
@@ -738,6 +770,12 @@ module egress_builder
           else $error("egress_builder: bank %0d enable disagrees with the slots", b);
       assert (word_readable == (block_word < limit) && (block_word[0] || pair_readable == (block_word + 14'd2 <= limit)))
         else $error("egress_builder: registered limit compare disagrees with the limit");
+      assert (!(job_take && walk_active))
+        else $error("egress_builder: job taken during a walk");
+      assert (walk_active || group_pending == '0 && group_bits == '0)
+        else $error("egress_builder: pending groups left while the walk is idle");
+      assert (pending == pending_loaded)
+        else $error("egress_builder: pending groups %h, loaded at the take %h", pending, pending_loaded);
     end
   end
 `endif
