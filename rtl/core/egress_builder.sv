@@ -264,24 +264,27 @@ module egress_builder
   logic [13:0] block_word;
   logic [13:0] block_end;
   logic [13:0] words_left;
+  logic        left_one;
+  logic        left_two;
 
   slot_t       issue_slot [2];
   logic [1:0]  issue_count;
   logic        issue_ok;
-  logic [5:0]  reserved;
+  logic [6:0]  spare;
   logic [1:0]  written;
   logic        walk_finished;
   logic        block_go;
-  logic        left_one;
-  logic        left_two;
   logic        pair_possible;
+  logic        pair_blocked;
   logic        pair;
   logic        block_finished;
   logic        next_header_issued;
   logic        notice_go;
   logic [13:0] next_start;
 
-  assign issue_ok = 32'(reserved) + 2 <= QUEUE_DEPTH;
+  // The output queue's reservation is kept as the room left for a pair of
+  // words, so issue_ok is its sign bit rather than a compare.
+  assign issue_ok = !spare[6];
   assign walk_finished = !walk_active && !read_pending && block_count == '0 && !block_valid;
 
   function automatic slot_t header_slot(input logic [7:0] partition, input logic [16:0] bytes,
@@ -312,6 +315,15 @@ module egress_builder
   // output leaves no time for the adder at the push.
   assign next_start = {1'b0, next_block.entry.start_word};
   assign next_words = 14'((next_block.entry.bytes + 17'd7) >> 3);
+
+  // words_left of 1 and 2 taken from the bytes, beside the adder
+  logic next_one;
+  logic next_two;
+
+  assign next_one = next_block.entry.bytes[16:3] == '0 && next_block.entry.bytes[2:0] != '0 ||
+                    next_block.entry.bytes == 17'd8;
+  assign next_two = next_block.entry.bytes[16:4] == '0 && next_block.entry.bytes[3] && next_block.entry.bytes[2:0] != '0 ||
+                    next_block.entry.bytes == 17'd16;
 
   // a followed half still fills: words below the limit only, and only under the crossbar hold
   logic        following;
@@ -348,10 +360,6 @@ module egress_builder
   logic unused_bytes;
   assign unused_bytes = ^watermark[2:0];
 
-  // a read in cycle t meets no write on the half's ports when the centre
-  // issued nothing in cycles t-2 and t-4, which the hold of two and four
-  // cycles before the issue gives
-  assign read_allowed = held[2] && held[4];
   assign first_ready = !following || read_allowed && word_readable;
   assign second_ready = !following || read_allowed && pair_readable;
 
@@ -404,23 +412,29 @@ module egress_builder
       hold_next = crossbar_hold ? block_word < hold_limit : hold_start;
   end
 
+  // A read in cycle t meets no write on the half's ports when the centre
+  // issued nothing in cycles t-2 and t-4, which the hold of two and four
+  // cycles before the issue gives. read_allowed is held[2] && held[4],
+  // registered from the bits that shift into them.
   always_ff @(posedge clk) begin
     if (rst || abort) begin
       crossbar_hold <= 1'b0;
       held <= '0;
+      read_allowed <= 1'b0;
     end else begin
       crossbar_hold <= hold_next;
       held <= {held[3:1], crossbar_hold};
+      read_allowed <= held[1] && held[3];
     end
     if (!crossbar_hold) hold_limit <= limit;
   end
 
   // The slot contents depend on registers only, and the issue decision drives
   // the valid bits, the block pop and the block registers alone. The block's
-  // end is found from the words left.
-  assign left_one = words_left == 14'd1;
-  assign left_two = words_left == 14'd2;
-  assign pair_possible = !block_header && !block_word[0] && !left_one;
+  // end is found from the words left. Their compares with 1 and 2, and
+  // the inverse of pair_possible, are registered with the block registers.
+  // The inverse is kept so that it agrees with them from power-up.
+  assign pair_possible = !pair_blocked;
   assign pair = pair_possible && second_ready;
   assign block_finished = pair ? left_two : left_one;
 
@@ -511,6 +525,9 @@ module egress_builder
           block_word <= next_start;
           block_end <= next_start + next_words;
           words_left <= next_words;
+          left_one <= next_one;
+          left_two <= next_two;
+          pair_blocked <= !next_header_issued || next_start[0] || next_one;
         end else if (!block_valid) begin
           if (walk_finished) phase <= PHASE_NOTICE;
         end else if (block_go) begin
@@ -520,6 +537,9 @@ module egress_builder
             block_header <= 1'b0;
             block_word <= pair ? block_word + 14'd2 : block_word + 14'd1;
             words_left <= pair ? words_left - 14'd2 : words_left - 14'd1;
+            left_one <= pair ? words_left == 14'd3 : words_left == 14'd2;
+            left_two <= pair ? words_left == 14'd4 : words_left == 14'd3;
+            pair_blocked <= pair ? block_word[0] || words_left == 14'd3 : !block_word[0] || words_left == 14'd2;
           end
         end
       end
@@ -718,12 +738,12 @@ module egress_builder
       queue_read <= '0;
       queue_count <= '0;
       out_valid <= '0;
-      reserved <= '0;
+      spare <= 7'(QUEUE_DEPTH - 2);
     end else begin
       queue_write <= queue_write + QUEUE_BITS'(push_count);
       queue_read <= queue_read + QUEUE_BITS'(pop_count);
       queue_count <= queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(pop_count);
-      reserved <= reserved + 6'(issue_count) - 6'(written);
+      spare <= spare - 7'(issue_count) + 7'(written);
 
       if (!out_valid[0] || accept) begin
         out_valid <= {pop_count == 2'd2, pop_count != 2'd0};
@@ -737,6 +757,13 @@ module egress_builder
   assign data_words_written = 2'(fifo_write[0] && !fifo_word[0].notice) + 2'(fifo_write[1] && !fifo_word[1].notice);
 
 `ifndef SYNTHESIS
+  // the reservation that spare replaced
+  logic [5:0] reserved;
+
+  always_ff @(posedge clk)
+    if (rst || abort) reserved <= '0;
+    else reserved <= reserved + 6'(issue_count) - 6'(written);
+
   // the pending groups as a walk that loads them at the take holds them
   logic [15:0] pending_loaded;
 
@@ -770,8 +797,17 @@ module egress_builder
           else $error("egress_builder: bank %0d enable disagrees with the slots", b);
       assert (word_readable == (block_word < limit) && (block_word[0] || pair_readable == (block_word + 14'd2 <= limit)))
         else $error("egress_builder: registered limit compare disagrees with the limit");
+      // every pop loads them, so they agree from the first block on whatever the power-up values
+      assert (!block_valid || pair_blocked == (block_header || block_word[0] || left_one))
+        else $error("egress_builder: registered pair_blocked disagrees with the block registers");
+      assert (!block_valid || left_one == (words_left == 14'd1) && left_two == (words_left == 14'd2))
+        else $error("egress_builder: registered words-left compares disagree with words_left");
+      assert (read_allowed == (held[2] && held[4]))
+        else $error("egress_builder: registered read_allowed disagrees with the hold history");
       assert (!(job_take && walk_active))
         else $error("egress_builder: job taken during a walk");
+      assert (issue_ok == (32'(reserved) + 2 <= QUEUE_DEPTH) && spare == 7'(QUEUE_DEPTH - 2) - 7'(reserved))
+        else $error("egress_builder: spare room %0d disagrees with the reservation %0d", $signed(spare), reserved);
       assert (walk_active || group_pending == '0 && group_bits == '0)
         else $error("egress_builder: pending groups left while the walk is idle");
       assert (pending == pending_loaded)
