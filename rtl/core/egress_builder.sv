@@ -119,6 +119,30 @@ module egress_builder
     if (!rst && table_write && table_enable) group_memory[group_write_address] <= group_new;
   end
 
+  // A write's occupancy flag is registered once and reaches group_nonzero a
+  // cycle later, so the compare after the group read no longer drives all 32
+  // flags. group_occupied is group_nonzero with that write applied, which is
+  // what group_nonzero held before.
+  logic        nonzero_write;
+  logic        nonzero_half;
+  logic [3:0]  nonzero_group;
+  logic        nonzero_value;
+  logic [15:0] group_occupied [2];
+
+  always_ff @(posedge clk) begin
+    nonzero_write <= !rst && table_write && table_enable;
+    nonzero_half <= table_half;
+    nonzero_group <= table_partition[7:4];
+    nonzero_value <= group_new != '0;
+  end
+
+  always_comb
+    for (int h = 0; h < 2; h++) begin
+      group_occupied[h] = group_nonzero[h];
+      if (nonzero_write && nonzero_half == h[0]) group_occupied[h][nonzero_group] = nonzero_value;
+    end
+
+  // a clear follows the delayed write, as it followed the write itself
   always_ff @(posedge clk) begin
     if (rst) begin
       group_live[0] <= '0;
@@ -126,14 +150,12 @@ module egress_builder
       group_nonzero[0] <= '0;
       group_nonzero[1] <= '0;
     end else begin
+      if (nonzero_write) group_nonzero[nonzero_half][nonzero_group] <= nonzero_value;
       if (table_clear) begin
         group_live[table_clear_half] <= '0;
         group_nonzero[table_clear_half] <= '0;
       end
-      if (table_write && table_enable) begin
-        group_live[table_half][table_partition[7:4]] <= 1'b1;
-        group_nonzero[table_half][table_partition[7:4]] <= group_new != '0;
-      end
+      if (table_write && table_enable) group_live[table_half][table_partition[7:4]] <= 1'b1;
     end
   end
 
@@ -204,7 +226,7 @@ module egress_builder
   assign pending = walk_started ? start_pending : group_pending;
 
   always_ff @(posedge clk) begin
-    start_pending <= group_nonzero[job_half];
+    start_pending <= group_occupied[job_half];
     walk_started <= job_take && job_drain;
   end
 
@@ -764,12 +786,24 @@ module egress_builder
     if (rst || abort) reserved <= '0;
     else reserved <= reserved + 6'(issue_count) - 6'(written);
 
+  // the occupancy flags written in the cycle of the table write
+  logic [15:0] nonzero_direct [2];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      nonzero_direct[0] <= '0;
+      nonzero_direct[1] <= '0;
+    end else begin
+      if (table_clear) nonzero_direct[table_clear_half] <= '0;
+      if (table_write && table_enable) nonzero_direct[table_half][table_partition[7:4]] <= group_new != '0;
+    end
+
   // the pending groups as a walk that loads them at the take holds them
   logic [15:0] pending_loaded;
 
   always_ff @(posedge clk)
     if (rst || abort) pending_loaded <= '0;
-    else if (job_take && job_drain) pending_loaded <= group_nonzero[job_half];
+    else if (job_take && job_drain) pending_loaded <= nonzero_direct[job_half];
     else if (walk_active && (group_bits == '0 || walk_emit) && group_rest == '0)
       pending_loaded <= pending_loaded & (pending_loaded - 16'd1);
 
@@ -810,6 +844,9 @@ module egress_builder
         else $error("egress_builder: spare room %0d disagrees with the reservation %0d", $signed(spare), reserved);
       assert (walk_active || group_pending == '0 && group_bits == '0)
         else $error("egress_builder: pending groups left while the walk is idle");
+      assert (group_occupied[0] == nonzero_direct[0] && group_occupied[1] == nonzero_direct[1])
+        else $error("egress_builder: occupancy %h %h, written directly %h %h", group_occupied[1], group_occupied[0],
+                    nonzero_direct[1], nonzero_direct[0]);
       assert (pending == pending_loaded)
         else $error("egress_builder: pending groups %h, loaded at the take %h", pending, pending_loaded);
     end
