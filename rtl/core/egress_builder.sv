@@ -119,10 +119,10 @@ module egress_builder
     if (!rst && table_write && table_enable) group_memory[group_write_address] <= group_new;
   end
 
-  // A write's occupancy flag is registered once and reaches group_nonzero a
-  // cycle later, so the compare after the group read no longer drives all 32
-  // flags. group_occupied is group_nonzero with that write applied, which is
-  // what group_nonzero held before.
+  // The occupancy flag of a table write is registered once and reaches
+  // group_nonzero a cycle later, which keeps the compare after the group read
+  // off the inputs of all 32 flags. group_occupied is group_nonzero with that
+  // write applied, the value that group_nonzero held before.
   logic        nonzero_write;
   logic        nonzero_half;
   logic [3:0]  nonzero_group;
@@ -219,10 +219,10 @@ module egress_builder
   assign group_read_address = {active_half, lowest_of(pending)};
 
   // The occupancy of the job's half is captured in every cycle and taken
-  // into the walk in its first step, so the job's late valid and drain
-  // reach walk_started alone instead of the 16 pending bits. group_pending
-  // and group_bits are zero whenever the walk is idle, so a take leaves
-  // them as they are.
+  // into the walk in its first step. The job's late valid and drain then
+  // reach walk_started alone instead of the 16 pending bits. A take leaves
+  // group_pending and group_bits as they are, because both are zero
+  // whenever the walk is idle.
   assign pending = walk_started ? start_pending : group_pending;
 
   always_ff @(posedge clk) begin
@@ -242,7 +242,7 @@ module egress_builder
       pending_partition <= table_address[7:0];
       pending_last <= walk_last;
 
-      // a take never meets an active walk, so the take is left out of the step's enables
+      // the take is left out of the step's enables because it never meets an active walk
       if (walk_active && (group_bits == '0 || walk_emit)) begin
         if (group_rest == '0) begin
           group_pending <= pending_rest;
@@ -305,7 +305,7 @@ module egress_builder
   logic [13:0] next_start;
 
   // The output queue's reservation is kept as the room left for a pair of
-  // words, so issue_ok is its sign bit rather than a compare.
+  // words, and issue_ok is the sign of that room.
   assign issue_ok = !spare[6];
   assign walk_finished = !walk_active && !read_pending && block_count == '0 && !block_valid;
 
@@ -831,7 +831,7 @@ module egress_builder
           else $error("egress_builder: bank %0d enable disagrees with the slots", b);
       assert (word_readable == (block_word < limit) && (block_word[0] || pair_readable == (block_word + 14'd2 <= limit)))
         else $error("egress_builder: registered limit compare disagrees with the limit");
-      // every pop loads them, so they agree from the first block on whatever the power-up values
+      // every pop loads them, which makes them agree from the first block on
       assert (!block_valid || pair_blocked == (block_header || block_word[0] || left_one))
         else $error("egress_builder: registered pair_blocked disagrees with the block registers");
       assert (!block_valid || left_one == (words_left == 14'd1) && left_two == (words_left == 14'd2))
