@@ -73,11 +73,21 @@ module egress_builder
 
   typedef enum logic [1:0] {PHASE_IDLE, PHASE_BLOCKS, PHASE_NOTICE} phase_e;
 
+  // Each nibble is searched on its own and the lowest occupied nibble picks
+  // its result, which gives fewer LUT levels than a 16-way priority chain.
   function automatic logic [3:0] lowest_of(input logic [15:0] bits);
+    logic [3:0] empty;
+    logic [1:0] offset [4];
     logic [3:0] index;
-    index = '0;
-    for (int i = 15; i >= 0; i--)
-      if (bits[i]) index = 4'(i);
+    for (int n = 0; n < 4; n++) begin
+      empty[n] = bits[4*n +: 4] == '0;
+      offset[n] = bits[4*n] ? 2'd0 : bits[4*n+1] ? 2'd1 : bits[4*n+2] ? 2'd2 : 2'd3;
+    end
+    if (!empty[0]) index = {2'd0, offset[0]};
+    else if (!empty[1]) index = {2'd1, offset[1]};
+    else if (!empty[2]) index = {2'd2, offset[2]};
+    else if (!empty[3]) index = {2'd3, offset[3]};
+    else index = '0;
     return index;
   endfunction
 
@@ -109,6 +119,30 @@ module egress_builder
     if (!rst && table_write && table_enable) group_memory[group_write_address] <= group_new;
   end
 
+  // The occupancy flag of a table write is registered once and reaches
+  // group_nonzero a cycle later, which keeps the compare after the group read
+  // off the inputs of all 32 flags. group_occupied is group_nonzero with that
+  // write applied, the value that group_nonzero held before.
+  logic        nonzero_write;
+  logic        nonzero_half;
+  logic [3:0]  nonzero_group;
+  logic        nonzero_value;
+  logic [15:0] group_occupied [2];
+
+  always_ff @(posedge clk) begin
+    nonzero_write <= !rst && table_write && table_enable;
+    nonzero_half <= table_half;
+    nonzero_group <= table_partition[7:4];
+    nonzero_value <= group_new != '0;
+  end
+
+  always_comb
+    for (int h = 0; h < 2; h++) begin
+      group_occupied[h] = group_nonzero[h];
+      if (nonzero_write && nonzero_half == h[0]) group_occupied[h][nonzero_group] = nonzero_value;
+    end
+
+  // a clear follows the delayed write, as it followed the write itself
   always_ff @(posedge clk) begin
     if (rst) begin
       group_live[0] <= '0;
@@ -116,14 +150,12 @@ module egress_builder
       group_nonzero[0] <= '0;
       group_nonzero[1] <= '0;
     end else begin
+      if (nonzero_write) group_nonzero[nonzero_half][nonzero_group] <= nonzero_value;
       if (table_clear) begin
         group_live[table_clear_half] <= '0;
         group_nonzero[table_clear_half] <= '0;
       end
-      if (table_write && table_enable) begin
-        group_live[table_half][table_partition[7:4]] <= 1'b1;
-        group_nonzero[table_half][table_partition[7:4]] <= group_new != '0;
-      end
+      if (table_write && table_enable) group_live[table_half][table_partition[7:4]] <= 1'b1;
     end
   end
 
@@ -158,6 +190,9 @@ module egress_builder
   logic [15:0] group_rest;
   logic [15:0] pending_rest;
   logic        read_pending;
+  logic        walk_started;
+  logic [15:0] start_pending;
+  logic [15:0] pending;
   logic [7:0]  pending_partition;
   logic        pending_last;
 
@@ -175,13 +210,25 @@ module egress_builder
   // The lowest pending group is cleared through a carry chain, not through
   // the decode of lowest_of, to keep the priority encoder off the register
   // input. An empty pending set stays empty, so it needs no test.
-  assign pending_rest = group_pending & (group_pending - 16'd1);
+  assign pending_rest = pending & (pending - 16'd1);
   assign walk_emit = walk_active && group_bits != '0 &&
                      32'(block_count) + 32'(read_pending) < BLOCK_SLOTS;
-  assign walk_last = group_rest == '0 && group_pending == '0;
+  assign walk_last = group_rest == '0 && pending == '0;
   assign table_read = walk_emit;
   assign table_address = {active_half, group_index, lowest_of(group_bits)};
-  assign group_read_address = {active_half, lowest_of(group_pending)};
+  assign group_read_address = {active_half, lowest_of(pending)};
+
+  // The occupancy of the job's half is captured in every cycle and taken
+  // into the walk in its first step. The job's late valid and drain then
+  // reach walk_started alone instead of the 16 pending bits. A take leaves
+  // group_pending and group_bits as they are, because both are zero
+  // whenever the walk is idle.
+  assign pending = walk_started ? start_pending : group_pending;
+
+  always_ff @(posedge clk) begin
+    start_pending <= group_occupied[job_half];
+    walk_started <= job_take && job_drain;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -195,24 +242,22 @@ module egress_builder
       pending_partition <= table_address[7:0];
       pending_last <= walk_last;
 
-      if (job_take && job_drain) begin
-        walk_active <= 1'b1;
-        group_pending <= group_nonzero[job_half];
-        group_bits <= '0;
-      end else if (walk_active && (group_bits == '0 || walk_emit)) begin
+      // the take is left out of the step's enables because it never meets an active walk
+      if (walk_active && (group_bits == '0 || walk_emit)) begin
         if (group_rest == '0) begin
           group_pending <= pending_rest;
-          if (group_pending == '0) begin
+          if (pending == '0) begin
             walk_active <= 1'b0;
             group_bits <= '0;
           end else begin
-            group_index <= lowest_of(group_pending);
+            group_index <= lowest_of(pending);
             group_bits <= group_read;
           end
         end else begin
           group_bits <= group_rest;
         end
       end
+      if (job_take && job_drain) walk_active <= 1'b1;
     end
   end
 
@@ -241,24 +286,27 @@ module egress_builder
   logic [13:0] block_word;
   logic [13:0] block_end;
   logic [13:0] words_left;
+  logic        left_one;
+  logic        left_two;
 
   slot_t       issue_slot [2];
   logic [1:0]  issue_count;
   logic        issue_ok;
-  logic [5:0]  reserved;
+  logic [6:0]  spare;
   logic [1:0]  written;
   logic        walk_finished;
   logic        block_go;
-  logic        left_one;
-  logic        left_two;
   logic        pair_possible;
+  logic        pair_blocked;
   logic        pair;
   logic        block_finished;
   logic        next_header_issued;
   logic        notice_go;
   logic [13:0] next_start;
 
-  assign issue_ok = 32'(reserved) + 2 <= QUEUE_DEPTH;
+  // The output queue's reservation is kept as the room left for a pair of
+  // words, and issue_ok is the sign of that room.
+  assign issue_ok = !spare[6];
   assign walk_finished = !walk_active && !read_pending && block_count == '0 && !block_valid;
 
   function automatic slot_t header_slot(input logic [7:0] partition, input logic [16:0] bytes,
@@ -289,6 +337,15 @@ module egress_builder
   // output leaves no time for the adder at the push.
   assign next_start = {1'b0, next_block.entry.start_word};
   assign next_words = 14'((next_block.entry.bytes + 17'd7) >> 3);
+
+  // words_left of 1 and 2 taken from the bytes, beside the adder
+  logic next_one;
+  logic next_two;
+
+  assign next_one = next_block.entry.bytes[16:3] == '0 && next_block.entry.bytes[2:0] != '0 ||
+                    next_block.entry.bytes == 17'd8;
+  assign next_two = next_block.entry.bytes[16:4] == '0 && next_block.entry.bytes[3] && next_block.entry.bytes[2:0] != '0 ||
+                    next_block.entry.bytes == 17'd16;
 
   // a followed half still fills: words below the limit only, and only under the crossbar hold
   logic        following;
@@ -325,10 +382,6 @@ module egress_builder
   logic unused_bytes;
   assign unused_bytes = ^watermark[2:0];
 
-  // a read in cycle t meets no write on the half's ports when the centre
-  // issued nothing in cycles t-2 and t-4, which the hold of two and four
-  // cycles before the issue gives
-  assign read_allowed = held[2] && held[4];
   assign first_ready = !following || read_allowed && word_readable;
   assign second_ready = !following || read_allowed && pair_readable;
 
@@ -381,23 +434,29 @@ module egress_builder
       hold_next = crossbar_hold ? block_word < hold_limit : hold_start;
   end
 
+  // A read in cycle t meets no write on the half's ports when the centre
+  // issued nothing in cycles t-2 and t-4, which the hold of two and four
+  // cycles before the issue gives. read_allowed is held[2] && held[4],
+  // registered from the bits that shift into them.
   always_ff @(posedge clk) begin
     if (rst || abort) begin
       crossbar_hold <= 1'b0;
       held <= '0;
+      read_allowed <= 1'b0;
     end else begin
       crossbar_hold <= hold_next;
       held <= {held[3:1], crossbar_hold};
+      read_allowed <= held[1] && held[3];
     end
     if (!crossbar_hold) hold_limit <= limit;
   end
 
   // The slot contents depend on registers only, and the issue decision drives
   // the valid bits, the block pop and the block registers alone. The block's
-  // end is found from the words left.
-  assign left_one = words_left == 14'd1;
-  assign left_two = words_left == 14'd2;
-  assign pair_possible = !block_header && !block_word[0] && !left_one;
+  // end is found from the words left. Their compares with 1 and 2, and
+  // the inverse of pair_possible, are registered with the block registers.
+  // The inverse is kept so that it agrees with them from power-up.
+  assign pair_possible = !pair_blocked;
   assign pair = pair_possible && second_ready;
   assign block_finished = pair ? left_two : left_one;
 
@@ -488,6 +547,9 @@ module egress_builder
           block_word <= next_start;
           block_end <= next_start + next_words;
           words_left <= next_words;
+          left_one <= next_one;
+          left_two <= next_two;
+          pair_blocked <= !next_header_issued || next_start[0] || next_one;
         end else if (!block_valid) begin
           if (walk_finished) phase <= PHASE_NOTICE;
         end else if (block_go) begin
@@ -497,6 +559,9 @@ module egress_builder
             block_header <= 1'b0;
             block_word <= pair ? block_word + 14'd2 : block_word + 14'd1;
             words_left <= pair ? words_left - 14'd2 : words_left - 14'd1;
+            left_one <= pair ? words_left == 14'd3 : words_left == 14'd2;
+            left_two <= pair ? words_left == 14'd4 : words_left == 14'd3;
+            pair_blocked <= pair ? block_word[0] || words_left == 14'd3 : !block_word[0] || words_left == 14'd2;
           end
         end
       end
@@ -695,12 +760,12 @@ module egress_builder
       queue_read <= '0;
       queue_count <= '0;
       out_valid <= '0;
-      reserved <= '0;
+      spare <= 7'(QUEUE_DEPTH - 2);
     end else begin
       queue_write <= queue_write + QUEUE_BITS'(push_count);
       queue_read <= queue_read + QUEUE_BITS'(pop_count);
       queue_count <= queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(pop_count);
-      reserved <= reserved + 6'(issue_count) - 6'(written);
+      spare <= spare - 7'(issue_count) + 7'(written);
 
       if (!out_valid[0] || accept) begin
         out_valid <= {pop_count == 2'd2, pop_count != 2'd0};
@@ -714,6 +779,34 @@ module egress_builder
   assign data_words_written = 2'(fifo_write[0] && !fifo_word[0].notice) + 2'(fifo_write[1] && !fifo_word[1].notice);
 
 `ifndef SYNTHESIS
+  // the reservation that spare replaced
+  logic [5:0] reserved;
+
+  always_ff @(posedge clk)
+    if (rst || abort) reserved <= '0;
+    else reserved <= reserved + 6'(issue_count) - 6'(written);
+
+  // the occupancy flags written in the cycle of the table write
+  logic [15:0] nonzero_direct [2];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      nonzero_direct[0] <= '0;
+      nonzero_direct[1] <= '0;
+    end else begin
+      if (table_clear) nonzero_direct[table_clear_half] <= '0;
+      if (table_write && table_enable) nonzero_direct[table_half][table_partition[7:4]] <= group_new != '0;
+    end
+
+  // the pending groups as a walk that loads them at the take holds them
+  logic [15:0] pending_loaded;
+
+  always_ff @(posedge clk)
+    if (rst || abort) pending_loaded <= '0;
+    else if (job_take && job_drain) pending_loaded <= nonzero_direct[job_half];
+    else if (walk_active && (group_bits == '0 || walk_emit) && group_rest == '0)
+      pending_loaded <= pending_loaded & (pending_loaded - 16'd1);
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(issue_count == 2'd2 && issue_slot[0].read && issue_slot[1].read &&
@@ -738,6 +831,24 @@ module egress_builder
           else $error("egress_builder: bank %0d enable disagrees with the slots", b);
       assert (word_readable == (block_word < limit) && (block_word[0] || pair_readable == (block_word + 14'd2 <= limit)))
         else $error("egress_builder: registered limit compare disagrees with the limit");
+      // every pop loads them, which makes them agree from the first block on
+      assert (!block_valid || pair_blocked == (block_header || block_word[0] || left_one))
+        else $error("egress_builder: registered pair_blocked disagrees with the block registers");
+      assert (!block_valid || left_one == (words_left == 14'd1) && left_two == (words_left == 14'd2))
+        else $error("egress_builder: registered words-left compares disagree with words_left");
+      assert (read_allowed == (held[2] && held[4]))
+        else $error("egress_builder: registered read_allowed disagrees with the hold history");
+      assert (!(job_take && walk_active))
+        else $error("egress_builder: job taken during a walk");
+      assert (issue_ok == (32'(reserved) + 2 <= QUEUE_DEPTH) && spare == 7'(QUEUE_DEPTH - 2) - 7'(reserved))
+        else $error("egress_builder: spare room %0d disagrees with the reservation %0d", $signed(spare), reserved);
+      assert (walk_active || group_pending == '0 && group_bits == '0)
+        else $error("egress_builder: pending groups left while the walk is idle");
+      assert (group_occupied[0] == nonzero_direct[0] && group_occupied[1] == nonzero_direct[1])
+        else $error("egress_builder: occupancy %h %h, written directly %h %h", group_occupied[1], group_occupied[0],
+                    nonzero_direct[1], nonzero_direct[0]);
+      assert (pending == pending_loaded)
+        else $error("egress_builder: pending groups %h, loaded at the take %h", pending, pending_loaded);
     end
   end
 `endif
