@@ -339,7 +339,6 @@ module front_chunker
   logic [3:0]  wide_live;
   logic [3:0][1:0] wide_lane;
   logic [3:0][3:0] wide_slot;
-  logic [3:0]  wide_pop;
   logic        wide_ready;
   logic        wide_issue;
   logic [2:0]  wide_used;
@@ -408,29 +407,69 @@ module front_chunker
   // from its own next field slot. a section starts at field slot 0, and its
   // cut follows the width two cycles late, so the first word waits for it.
   // the width holds for the section, so the cut then holds until an issue.
-  wide_cut_t  wide_cut;
+  wide_cut_t  wide_cut, cut_issued, cut_held;
   logic [1:0] wide_settled;
 
+  assign cut_issued = cut_at(wide_cut.next, field_multiple);
+  assign cut_held = wide_settled[1] ? wide_cut : cut_at(4'd0, field_multiple);
+
   always_ff @(posedge clk) begin
-    if (wide_issue) wide_cut <= cut_at(wide_cut.next, field_multiple);
-    else if (!wide_settled[1]) wide_cut <= cut_at(4'd0, field_multiple);
+    wide_cut <= wide_issue ? cut_issued : cut_held;
     if (rst || restart || start) wide_settled <= '0;
     else wide_settled <= {wide_settled[0], 1'b1};
   end
 
-  always_comb begin
-    logic [1:0] lane;
-    wide_ready = wide_settled[1];
-    wide_pop = '0;
+  // lanes that the live slots of a cut read, and the lanes whose row it ends
+  typedef struct packed {
+    logic [3:0] need;
+    logic [3:0] ends;
+  } wide_lanes_t;
+
+  function automatic wide_lanes_t lanes_of(input logic [1:0] first_lane, input logic [3:0][2:0] step,
+                                           input logic [3:0] last, input logic [2:0] near_rows);
+    wide_lanes_t lanes;
+    logic [1:0]  lane;
+    lanes = '0;
     for (int s = 0; s < 4; s++) begin
-      lane = row[1:0] + wide_cut.step[s][1:0];
-      wide_lane[s] = lane;
+      lane = first_lane + step[s][1:0];
+      if (step[s] < near_rows) begin
+        lanes.need[lane] = 1'b1;
+        if (last[s]) lanes.ends[lane] = 1'b1;
+      end
+    end
+    return lanes;
+  endfunction
+
+  // The lanes of the cut are registered for both choices of an issue, so
+  // the issue no longer runs through the row count compares and the lane
+  // rotation. Their next value leaves out the reset and the tail rows,
+  // because the cut settles for two cycles after every start and is read
+  // only in a wide section.
+  wide_lanes_t wide_lanes;
+  logic [2:0]  rows_near_issued;
+
+  assign rows_near_issued = near(rows_left - 12'(wide_used));
+
+  always_ff @(posedge clk)
+    wide_lanes <= wide_issue ?
+                  lanes_of(row[1:0] + wide_used[1:0], cut_issued.step, cut_issued.last, rows_near_issued) :
+                  lanes_of(row[1:0], cut_held.step, cut_held.last, rows_near);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && !tail_section && wide_settled[1])
+      assert (wide_lanes == lanes_of(row[1:0], wide_cut.step, wide_cut.last, rows_near))
+        else $error("front_chunker: registered wide lanes differ from the cut");
+`endif
+
+  always_comb begin
+    wide_ready = wide_settled[1];
+    for (int lane = 0; lane < 4; lane++)
+      if (wide_lanes.need[lane] && !row_there[lane]) wide_ready = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      wide_lane[s] = row[1:0] + wide_cut.step[s][1:0];
       wide_slot[s] = wide_cut.slot[s];
       wide_live[s] = wide_cut.step[s] < rows_near;
-      if (wide_live[s]) begin
-        if (!row_there[lane]) wide_ready = 1'b0;
-        if (wide_cut.last[s]) wide_pop[lane] = 1'b1;
-      end
     end
     wide_used = wide_cut.used;
   end
@@ -496,12 +535,15 @@ module front_chunker
 
 
   // the head after this cycle is the first held entry, or the second after
-  // a pop, or the lane head when it is copied behind them
+  // a pop, or the lane head when it is copied behind them. no word closes in
+  // a wide section, so the wide issue selects between two values found
+  // without the row stage, and the section kind selects last.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic         first, second;
-      entry_flags_t lane_flags, stay_flags, after_flags, flags;
-      logic         stay_held, after_held, held_next;
+      entry_flags_t lane_flags, stay_flags, after_flags;
+      logic         stay_held, after_held;
+      logic [2:0]   stay_now, stay_next, after_now, after_next, tail_next, wide_next;
       first = held_read[lane];
       second = !first;
       lane_flags = head_flags[lane];
@@ -513,17 +555,37 @@ module front_chunker
                              entry_fits[lane][second]) : lane_flags;
       stay_held = held_count[lane] != 2'd0 || held_push[lane];
       after_held = held_count[lane] == 2'd2 || (held_count[lane] == 2'd1 && held_push[lane]);
-      flags = held_pop[lane] ? after_flags : stay_flags;
-      held_next = held_pop[lane] ? after_held : stay_held;
+
+      // row_held, ends_before, ends_by
+      stay_now = {stay_held, stay_held && stay_flags.before_now, stay_held && stay_flags.by_now};
+      stay_next = {stay_held, stay_held && stay_flags.before_next, stay_held && stay_flags.by_next};
+      after_now = {after_held, after_held && after_flags.before_now, after_held && after_flags.by_now};
+      after_next = {after_held, after_held && after_flags.before_next, after_held && after_flags.by_next};
+      if (tail_pop[lane]) tail_next = row_word_done ? after_next : after_now;
+      else tail_next = row_word_done ? stay_next : stay_now;
+      wide_next = wide_issue && wide_lanes.ends[lane] ? after_now : stay_now;
+
       if (rst || restart || start) begin
         row_held[lane] <= 1'b0;
         ends_before[lane] <= 1'b0;
         ends_by[lane] <= 1'b0;
       end else begin
-        row_held[lane] <= held_next;
-        ends_before[lane] <= held_next && (row_word_done ? flags.before_next : flags.before_now);
-        ends_by[lane] <= held_next && (row_word_done ? flags.by_next : flags.by_now);
+        {row_held[lane], ends_before[lane], ends_by[lane]} <= tail_section ? tail_next : wide_next;
       end
+
+`ifndef SYNTHESIS
+      begin
+        entry_flags_t flags;
+        logic         held_next;
+        flags = held_pop[lane] ? after_flags : stay_flags;
+        held_next = held_pop[lane] ? after_held : stay_held;
+        if (!rst && !restart && !start)
+          assert ((tail_section ? tail_next : wide_next) ==
+                  {held_next, held_next && (row_word_done ? flags.before_next : flags.before_now),
+                   held_next && (row_word_done ? flags.by_next : flags.by_now)})
+            else $error("front_chunker: lane %0d row flags differ from the flags of its pop", lane);
+      end
+`endif
     end
   end
 
@@ -776,7 +838,7 @@ module front_chunker
       held_pop = tail_pop;
       finished = tail_issue && tail_last && queue_head.last;
     end else if (wide_issue) begin
-      held_pop = wide_pop;
+      held_pop = wide_lanes.ends;
       finished = 1'b1;
     end
   end
@@ -946,7 +1008,7 @@ module front_chunker
     end else if (wide_issue) begin
       row <= row + 12'(wide_used);
       rows_left <= rows_left - 12'(wide_used);
-      rows_near <= near(rows_left - 12'(wide_used));
+      rows_near <= rows_near_issued;
     end
   end
 

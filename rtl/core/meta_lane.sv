@@ -658,7 +658,7 @@ module meta_lane
   logic [16:0] sum_near, sum_lengths;
   row_record_t record;
   logic [3:0]  stream_held;
-  logic        head_take, head_fill;
+  logic        head_take, head_fill, head_full;
   logic [3:0]  count_taken, count_kept;
 
   // records in flight from the read to the head, counted as they go so the read port choice
@@ -667,7 +667,7 @@ module meta_lane
                        !command_read;
 
   // the queue head is a register of its own, filled from the queue or straight from the sums
-  assign head_take = !head_valid || head_pop;
+  assign head_take = !head_full || head_pop;
   assign head_fill = fifo_count != 4'd0 || finished_sum;
 
   // the pop arrives late from the chunker, so it only selects between counts found without it
@@ -723,7 +723,7 @@ module meta_lane
       fifo_write <= '0;
       fifo_count <= '0;
       stream_held <= '0;
-      head_valid <= 1'b0;
+      head_full <= 1'b0;
     end else begin
       fetched <= stream_read;
       summed <= fetched;
@@ -737,11 +737,18 @@ module meta_lane
         fifo_write <= fifo_write + 3'd1;
       end
       if (head_take) fifo_read <= fifo_read + 3'(head_fill);
-      head_valid <= head_take ? head_fill : 1'b1;
+      head_full <= head_take ? head_fill : 1'b1;
       fifo_count <= head_take ? count_taken : count_kept;
-      stream_held <= head_valid && head_pop ? stream_held + 4'(stream_read) - 4'd1 : stream_held + 4'(stream_read);
+      stream_held <= head_full && head_pop ? stream_held + 4'(stream_read) - 4'd1 : stream_held + 4'(stream_read);
     end
   end
+
+  // The chunker reads its own copy of the head flag, and the lane reads
+  // head_full. The keep stops yosys from merging them, so that the copy can
+  // be placed beside the chunker's row stage.
+  (* keep *) always_ff @(posedge clk)
+    if (rst || restart || stream_start) head_valid <= 1'b0;
+    else head_valid <= head_take ? head_fill : 1'b1;
 
   // the head is loaded on every take, so the late pop reaches its enable through one gate. a head
   // loaded without a record is not valid, and the chunker does not read it
@@ -756,6 +763,8 @@ module meta_lane
 
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (head_valid == head_full)
+        else $error("meta_lane: head flag copy %0d differs from the head flag", head_valid);
       assert (!(staged.valid && staged.op == LANE_PID && (size_taken || stream_read || emit_read) &&
                 partition_read_address == staged.row))
         else $error("meta_lane: partition store read and written at row %0d", staged.row);
