@@ -670,7 +670,7 @@ module front_chunker
   logic [1:0]      cut_first_lane;
   logic [3:0][4:0] cut_start, cut_end;
   logic [3:0]      cut_empty;
-  logic [3:0][2:0] cut_steps;
+  logic [3:0][2:0] cut_steps, cut_last_step;
   logic [3:0][7:0]  cut_partition;
   logic [3:0][16:0] cut_origin;
   logic [4:0][3:0] steps_before;
@@ -712,6 +712,7 @@ module front_chunker
       cut_start[i] <= row_first;
       cut_end[i] <= row_last;
       cut_empty[i] <= chunks == 3'd0;
+      cut_last_step[i] <= chunks - 3'd1;
       if (!group_reached[i]) cut_steps[i] <= '0;
       else if (group_finishes[i] && chunks == 3'd0) cut_steps[i] <= 3'd1;
       else cut_steps[i] <= chunks;
@@ -738,6 +739,7 @@ module front_chunker
     logic [3:0][4:0]  start;
     logic [3:0][4:0]  stop;
     logic [3:0]       empty;
+    logic [3:0][2:0]  last_step;
     logic [4:0][3:0]  steps;
     logic [3:0][7:0]  partition;
     logic [3:0][16:0] origin;
@@ -760,6 +762,7 @@ module front_chunker
     queue_entry.start = cut_start;
     queue_entry.stop = cut_end;
     queue_entry.empty = cut_empty;
+    queue_entry.last_step = cut_last_step;
     queue_entry.steps = steps_before;
     queue_entry.partition = cut_partition;
     queue_entry.origin = cut_origin;
@@ -805,7 +808,7 @@ module front_chunker
   logic [3:0][4:0]   plan_first, plan_stop;
   logic [3:0]        plan_live;
   logic [3:0][1:0]   plan_lane;
-  logic [3:0][2:0]   plan_step;
+  logic [3:0][2:0]   plan_step, plan_last_step;
   logic [3:0][7:0]   plan_partition;
   logic [3:0][16:0]  plan_base;
   logic [3:0][3:0]   plan_wide_slot;
@@ -864,6 +867,7 @@ module front_chunker
           plan_first[s] <= '0;
           plan_stop[s] <= '0;
           plan_step[s] <= '0;
+          plan_last_step[s] <= '0;
           for (int i = 0; i < 4; i++) begin
             // an empty row's step carries no chunk
             if (place >= queue_head.steps[i] && place < queue_head.steps[i + 1] && !queue_head.empty[i]) begin
@@ -872,6 +876,7 @@ module front_chunker
               plan_first[s] <= queue_head.start[i];
               plan_stop[s] <= queue_head.stop[i];
               plan_step[s] <= 3'(place - queue_head.steps[i]);
+              plan_last_step[s] <= queue_head.last_step[i];
             end
           end
         end
@@ -890,6 +895,7 @@ module front_chunker
           plan_first[s] <= {3'(s), 2'b00};
           plan_stop[s] <= {3'(s), 2'b00} + 5'd4;
           plan_step[s] <= '0;
+          plan_last_step[s] <= '0;
         end
       end
       plan_wide_slot <= wide_slot;
@@ -898,15 +904,15 @@ module front_chunker
 
 `ifndef SYNTHESIS
   logic plan_issued;
-  logic [$bits({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
+  logic [$bits({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step, plan_last_step,
                 plan_partition, plan_base, plan_wide_slot})-1:0] plan_before;
 
   always_ff @(posedge clk) begin
     plan_issued <= issue;
-    plan_before <= {plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
+    plan_before <= {plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step, plan_last_step,
                     plan_partition, plan_base, plan_wide_slot};
     if (!rst && !restart && !start && plan_valid && !plan_issued)
-      assert ({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
+      assert ({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step, plan_last_step,
                plan_partition, plan_base, plan_wide_slot} == plan_before)
         else $error("front_chunker: a valid plan changed without an issue");
   end
@@ -916,29 +922,52 @@ module front_chunker
   scatter_req_t [3:0] built;
 
   always_comb begin
-    logic [4:0] chunk_start, chunk_stop;
-    logic [2:0] slot;
+    logic [3:0] chunk_start;
+    logic [1:0] slot;
     logic [31:0] slot_word;
     logic [2:0] step;
+    logic [2:0] length;
     logic [1:0] lane;
     logic [16:0] addend;
     for (int s = 0; s < 4; s++) begin
       lane = plan_lane[s];
       step = plan_step[s];
-      slot = plan_first[s][4:2] + step;
-      chunk_start = step == 3'd0 ? plan_first[s] : {slot, 2'b00};
-      chunk_stop = {slot, 2'b00} + 5'd4;
-      if (plan_stop[s] < chunk_stop) chunk_stop = plan_stop[s];
-      addend = plan_tails ? {plan_index, chunk_start[3:0]} : {11'd0, plan_wide_slot[s], 2'b00};
+      slot = plan_first[s][3:2] + step[1:0];
+      chunk_start = step == 3'd0 ? plan_first[s][3:0] : {slot, 2'b00};
+
+      // The length is found from the step's place in its row, because the
+      // adder and compare of the chunk's end made it the latest input of
+      // the output sets.
+      if (step == 3'd0)
+        length = plan_last_step[s] == 3'd0 ? plan_stop[s][2:0] - plan_first[s][2:0] : 3'd4 - 3'(plan_first[s][1:0]);
+      else if (step == plan_last_step[s])
+        length = plan_stop[s][1:0] == 2'd0 ? 3'd4 : 3'(plan_stop[s][1:0]);
+      else
+        length = 3'd4;
+
+      addend = plan_tails ? {plan_index, chunk_start} : {11'd0, plan_wide_slot[s], 2'b00};
       built[s].valid = plan_live[s];
       built[s].partition = plan_partition[lane];
       built[s].offset = plan_base[lane] + addend;
       // a chunk never crosses a slot, so only its slot is shifted
       slot_word = plan_word[32*chunk_start[3:2] +: 32];
       built[s].data = slot_word >> (8 * chunk_start[1:0]);
-      built[s].length = 3'(chunk_stop - chunk_start);
+      built[s].length = length;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && plan_valid)
+      for (int s = 0; s < 4; s++) begin
+        logic [4:0] slot_start, chunk_start, chunk_stop;
+        slot_start = {plan_first[s][4:2] + plan_step[s], 2'b00};
+        chunk_start = plan_step[s] == 3'd0 ? plan_first[s] : slot_start;
+        chunk_stop = plan_stop[s] < slot_start + 5'd4 ? plan_stop[s] : slot_start + 5'd4;
+        assert (built[s].length == 3'(chunk_stop - chunk_start))
+          else $error("front_chunker: step %0d length %0d differs from its chunk's bytes", s, built[s].length);
+      end
+`endif
 
   // chunks leave from registers, two sets in turn. the scatter lanes read
   // their base tables at the offer, so its valid and partition are
