@@ -407,14 +407,14 @@ module front_chunker
   // from its own next field slot. a section starts at field slot 0, and its
   // cut follows the width two cycles late, so the first word waits for it.
   // the width holds for the section, so the cut then holds until an issue.
-  wide_cut_t  wide_cut, cut_issued, cut_held;
+  wide_cut_t  wide_cut, cut_first, cut_after;
   logic [1:0] wide_settled;
 
-  assign cut_issued = cut_at(wide_cut.next, field_multiple);
-  assign cut_held = wide_settled[1] ? wide_cut : cut_at(4'd0, field_multiple);
+  assign cut_first = cut_at(4'd0, field_multiple);
 
   always_ff @(posedge clk) begin
-    wide_cut <= wide_issue ? cut_issued : cut_held;
+    if (wide_issue) wide_cut <= cut_after;
+    else if (!wide_settled[1]) wide_cut <= cut_first;
     if (rst || restart || start) wide_settled <= '0;
     else wide_settled <= {wide_settled[0], 1'b1};
   end
@@ -440,26 +440,40 @@ module front_chunker
     return lanes;
   endfunction
 
-  // The lanes of the cut are registered for both choices of an issue, so
-  // the issue no longer runs through the row count compares and the lane
-  // rotation. Their next value leaves out the reset and the tail rows,
-  // because the cut settles for two cycles after every start and is read
-  // only in a wide section.
+  // The cut after the one in work, the rows near the window after an
+  // issue, and the lanes of the cut are registers, so the issue no longer
+  // runs through the row count compares and the lane rotation, and the
+  // lanes of the next cut come from registers. They follow neither a reset
+  // nor the tail rows and are found again while the cut settles, because
+  // the cut settles for two cycles after every start and is read only in a
+  // wide section. The cut after is found in the second of those cycles,
+  // from the first cut, which the width sets by then.
   wide_lanes_t wide_lanes;
-  logic [2:0]  rows_near_issued;
+  logic [2:0]  rows_near_after;
 
-  assign rows_near_issued = near(rows_left - 12'(wide_used));
+  always_ff @(posedge clk) begin
+    if (wide_issue || !wide_settled[1])
+      cut_after <= cut_at(wide_settled[1] ? cut_after.next : wide_cut.next, field_multiple);
 
-  always_ff @(posedge clk)
-    wide_lanes <= wide_issue ?
-                  lanes_of(row[1:0] + wide_used[1:0], cut_issued.step, cut_issued.last, rows_near_issued) :
-                  lanes_of(row[1:0], cut_held.step, cut_held.last, rows_near);
+    if (wide_issue) begin
+      rows_near_after <= near(rows_left - 12'(4'(wide_used) + 4'(cut_after.used)));
+      wide_lanes <= lanes_of(row[1:0] + wide_used[1:0], cut_after.step, cut_after.last, rows_near_after);
+    end else if (!wide_settled[1]) begin
+      rows_near_after <= near(rows_left - 12'(cut_first.used));
+      wide_lanes <= lanes_of(2'd0, cut_first.step, cut_first.last, rows_near);
+    end
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && !tail_section && wide_settled[1])
+    if (!rst && !tail_section && wide_settled[1]) begin
       assert (wide_lanes == lanes_of(row[1:0], wide_cut.step, wide_cut.last, rows_near))
         else $error("front_chunker: registered wide lanes differ from the cut");
+      assert (cut_after == cut_at(wide_cut.next, field_multiple))
+        else $error("front_chunker: registered next cut differs from the cut of the next field slot");
+      assert (rows_near_after == near(rows_left - 12'(wide_used)))
+        else $error("front_chunker: registered rows near after an issue differ from the rows left");
+    end
 `endif
 
   always_comb begin
@@ -1037,7 +1051,7 @@ module front_chunker
     end else if (wide_issue) begin
       row <= row + 12'(wide_used);
       rows_left <= rows_left - 12'(wide_used);
-      rows_near <= rows_near_issued;
+      rows_near <= rows_near_after;
     end
   end
 
