@@ -440,14 +440,12 @@ module front_chunker
     return lanes;
   endfunction
 
-  // The cut after the one in work, the rows near the window after an
-  // issue, and the lanes of the cut are registers, so the issue no longer
-  // runs through the row count compares and the lane rotation, and the
-  // lanes of the next cut come from registers. They follow neither a reset
-  // nor the tail rows and are found again while the cut settles, because
-  // the cut settles for two cycles after every start and is read only in a
-  // wide section. The cut after is found in the second of those cycles,
-  // from the first cut, which the width sets by then.
+  // the next cut, the rows near the window after an issue and the lanes of
+  // the cut are registers, so the issue waits only on the lanes' rows. they
+  // skip a reset and the tail rows, because after every start they are found
+  // again while the cut settles, and they are read only in a settled wide
+  // section. the next cut is found in the second settling cycle from the
+  // first cut, so the width must be set by the start.
   wide_lanes_t wide_lanes;
   logic [2:0]  rows_near_after;
 
@@ -918,16 +916,16 @@ module front_chunker
 
 `ifndef SYNTHESIS
   logic plan_issued;
-  logic [$bits({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step, plan_last_step,
-                plan_partition, plan_base, plan_wide_slot})-1:0] plan_before;
+  logic [$bits({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
+                plan_last_step, plan_partition, plan_base, plan_wide_slot})-1:0] plan_before;
 
   always_ff @(posedge clk) begin
     plan_issued <= issue;
-    plan_before <= {plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step, plan_last_step,
-                    plan_partition, plan_base, plan_wide_slot};
+    plan_before <= {plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
+                    plan_last_step, plan_partition, plan_base, plan_wide_slot};
     if (!rst && !restart && !start && plan_valid && !plan_issued)
-      assert ({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step, plan_last_step,
-               plan_partition, plan_base, plan_wide_slot} == plan_before)
+      assert ({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
+               plan_last_step, plan_partition, plan_base, plan_wide_slot} == plan_before)
         else $error("front_chunker: a valid plan changed without an issue");
   end
 `endif
@@ -949,11 +947,11 @@ module front_chunker
       slot = plan_first[s][3:2] + step[1:0];
       chunk_start = step == 3'd0 ? plan_first[s][3:0] : {slot, 2'b00};
 
-      // The length is found from the step's place in its row, because the
-      // adder and compare of the chunk's end made it the latest input of
-      // the output sets.
+      // the length comes from the step's place in its row, not from the
+      // chunk's end, to keep an adder and a compare off the output sets
       if (step == 3'd0)
-        length = plan_last_step[s] == 3'd0 ? plan_stop[s][2:0] - plan_first[s][2:0] : 3'd4 - 3'(plan_first[s][1:0]);
+        length = plan_last_step[s] == 3'd0 ? plan_stop[s][2:0] - plan_first[s][2:0] :
+                                             3'd4 - 3'(plan_first[s][1:0]);
       else if (step == plan_last_step[s])
         length = plan_stop[s][1:0] == 2'd0 ? 3'd4 : 3'(plan_stop[s][1:0]);
       else
