@@ -449,16 +449,25 @@ module front_chunker
   wide_lanes_t wide_lanes;
   logic [2:0]  rows_near_after;
 
+  // an issue needs the cut settled, so the settled flag selects the inputs
+  // and the issue only enables
   always_ff @(posedge clk) begin
-    if (wide_issue || !wide_settled[1])
-      cut_after <= cut_at(wide_settled[1] ? cut_after.next : wide_cut.next, field_multiple);
+    logic [3:0]      rows_used;
+    logic [3:0][2:0] step;
+    logic [3:0]      last;
+    if (wide_settled[1]) begin
+      rows_used = 4'(wide_used) + 4'(cut_after.used);
+      {step, last} = {cut_after.step, cut_after.last};
+    end else begin
+      rows_used = 4'(cut_first.used);
+      {step, last} = {cut_first.step, cut_first.last};
+    end
 
-    if (wide_issue) begin
-      rows_near_after <= near(rows_left - 12'(4'(wide_used) + 4'(cut_after.used)));
-      wide_lanes <= lanes_of(row[1:0] + wide_used[1:0], cut_after.step, cut_after.last, rows_near_after);
-    end else if (!wide_settled[1]) begin
-      rows_near_after <= near(rows_left - 12'(cut_first.used));
-      wide_lanes <= lanes_of(2'd0, cut_first.step, cut_first.last, rows_near);
+    if (wide_issue || !wide_settled[1]) begin
+      cut_after <= cut_at(wide_settled[1] ? cut_after.next : wide_cut.next, field_multiple);
+      rows_near_after <= near(rows_left - 12'(rows_used));
+      wide_lanes <= lanes_of(wide_settled[1] ? row[1:0] + wide_used[1:0] : 2'd0, step, last,
+                             wide_settled[1] ? rows_near_after : rows_near);
     end
   end
 
