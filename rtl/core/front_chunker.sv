@@ -410,9 +410,8 @@ module front_chunker
   wide_cut_t  wide_cut, cut_first, cut_after;
   logic [1:0] wide_settled;
 
-  assign cut_first = cut_at(4'd0, field_multiple);
-
   always_ff @(posedge clk) begin
+    cut_first <= cut_at(4'd0, field_multiple);
     if (wide_issue) wide_cut <= cut_after;
     else if (!wide_settled[1]) wide_cut <= cut_first;
     if (rst || restart || start) wide_settled <= '0;
@@ -444,8 +443,8 @@ module front_chunker
   // the cut are registers, so the issue waits only on the lanes' rows. they
   // skip a reset and the tail rows, because after every start they are found
   // again while the cut settles, and they are read only in a settled wide
-  // section. the next cut is found in the second settling cycle from the
-  // first cut, so the width must be set by the start.
+  // section. the first cut is a register, so the second settling cycle
+  // finds them from it, and the width must be set by the start.
   wide_lanes_t wide_lanes;
   logic [2:0]  rows_near_after;
 
@@ -464,7 +463,7 @@ module front_chunker
     end
 
     if (wide_issue || !wide_settled[1]) begin
-      cut_after <= cut_at(wide_settled[1] ? cut_after.next : wide_cut.next, field_multiple);
+      cut_after <= cut_at(wide_settled[1] ? cut_after.next : cut_first.next, field_multiple);
       rows_near_after <= near(rows_left - 12'(rows_used));
       wide_lanes <= lanes_of(wide_settled[1] ? row[1:0] + wide_used[1:0] : 2'd0, step, last,
                              wide_settled[1] ? rows_near_after : rows_near);
@@ -472,6 +471,11 @@ module front_chunker
   end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && wide_settled == 2'b01)
+      assert (cut_first == cut_at(4'd0, field_multiple))
+        else $error("front_chunker: registered first cut differs from the cut of field slot 0");
+
   always_ff @(posedge clk)
     if (!rst && !tail_section && wide_settled[1]) begin
       assert (wide_lanes == lanes_of(row[1:0], wide_cut.step, wide_cut.last, rows_near))
