@@ -339,7 +339,6 @@ module front_chunker
   logic [3:0]  wide_live;
   logic [3:0][1:0] wide_lane;
   logic [3:0][3:0] wide_slot;
-  logic [3:0]  wide_pop;
   logic        wide_ready;
   logic        wide_issue;
   logic [2:0]  wide_used;
@@ -408,29 +407,94 @@ module front_chunker
   // from its own next field slot. a section starts at field slot 0, and its
   // cut follows the width two cycles late, so the first word waits for it.
   // the width holds for the section, so the cut then holds until an issue.
-  wide_cut_t  wide_cut;
+  wide_cut_t  wide_cut, cut_first, cut_after;
   logic [1:0] wide_settled;
 
   always_ff @(posedge clk) begin
-    if (wide_issue) wide_cut <= cut_at(wide_cut.next, field_multiple);
-    else if (!wide_settled[1]) wide_cut <= cut_at(4'd0, field_multiple);
+    cut_first <= cut_at(4'd0, field_multiple);
+    if (wide_issue) wide_cut <= cut_after;
+    else if (!wide_settled[1]) wide_cut <= cut_first;
     if (rst || restart || start) wide_settled <= '0;
     else wide_settled <= {wide_settled[0], 1'b1};
   end
 
-  always_comb begin
-    logic [1:0] lane;
-    wide_ready = wide_settled[1];
-    wide_pop = '0;
+  // lanes that the live slots of a cut read, and the lanes whose row it ends
+  typedef struct packed {
+    logic [3:0] need;
+    logic [3:0] ends;
+  } wide_lanes_t;
+
+  function automatic wide_lanes_t lanes_of(input logic [1:0] first_lane, input logic [3:0][2:0] step,
+                                           input logic [3:0] last, input logic [2:0] near_rows);
+    wide_lanes_t lanes;
+    logic [1:0]  lane;
+    lanes = '0;
     for (int s = 0; s < 4; s++) begin
-      lane = row[1:0] + wide_cut.step[s][1:0];
-      wide_lane[s] = lane;
+      lane = first_lane + step[s][1:0];
+      if (step[s] < near_rows) begin
+        lanes.need[lane] = 1'b1;
+        if (last[s]) lanes.ends[lane] = 1'b1;
+      end
+    end
+    return lanes;
+  endfunction
+
+  // the next cut, the rows near the window after an issue and the lanes of
+  // the cut are registers, so the issue waits only on the lanes' rows. they
+  // skip a reset and the tail rows, because after every start they are found
+  // again while the cut settles, and they are read only in a settled wide
+  // section. the first cut is a register, so the second settling cycle
+  // finds them from it, and the width must be set by the start.
+  wide_lanes_t wide_lanes;
+  logic [2:0]  rows_near_after;
+
+  // an issue needs the cut settled, so the settled flag selects the inputs
+  // and the issue only enables
+  always_ff @(posedge clk) begin
+    logic [3:0]      rows_used;
+    logic [3:0][2:0] step;
+    logic [3:0]      last;
+    if (wide_settled[1]) begin
+      rows_used = 4'(wide_used) + 4'(cut_after.used);
+      {step, last} = {cut_after.step, cut_after.last};
+    end else begin
+      rows_used = 4'(cut_first.used);
+      {step, last} = {cut_first.step, cut_first.last};
+    end
+
+    if (wide_issue || !wide_settled[1]) begin
+      cut_after <= cut_at(wide_settled[1] ? cut_after.next : cut_first.next, field_multiple);
+      rows_near_after <= near(rows_left - 12'(rows_used));
+      wide_lanes <= lanes_of(wide_settled[1] ? row[1:0] + wide_used[1:0] : 2'd0, step, last,
+                             wide_settled[1] ? rows_near_after : rows_near);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && wide_settled == 2'b01)
+      assert (cut_first == cut_at(4'd0, field_multiple))
+        else $error("front_chunker: registered first cut differs from the cut of field slot 0");
+
+  always_ff @(posedge clk)
+    if (!rst && !tail_section && wide_settled[1]) begin
+      assert (wide_lanes == lanes_of(row[1:0], wide_cut.step, wide_cut.last, rows_near))
+        else $error("front_chunker: registered wide lanes differ from the cut");
+      assert (cut_after == cut_at(wide_cut.next, field_multiple))
+        else $error("front_chunker: registered next cut differs from the cut of the next field slot");
+      assert (rows_near_after == near(rows_left - 12'(wide_used)))
+        else $error("front_chunker: registered rows near after an issue differ from the rows left");
+    end
+`endif
+
+  always_comb begin
+    wide_ready = wide_settled[1];
+    for (int lane = 0; lane < 4; lane++)
+      if (wide_lanes.need[lane] && !row_there[lane]) wide_ready = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      wide_lane[s] = row[1:0] + wide_cut.step[s][1:0];
       wide_slot[s] = wide_cut.slot[s];
       wide_live[s] = wide_cut.step[s] < rows_near;
-      if (wide_live[s]) begin
-        if (!row_there[lane]) wide_ready = 1'b0;
-        if (wide_cut.last[s]) wide_pop[lane] = 1'b1;
-      end
     end
     wide_used = wide_cut.used;
   end
@@ -496,12 +560,15 @@ module front_chunker
 
 
   // the head after this cycle is the first held entry, or the second after
-  // a pop, or the lane head when it is copied behind them
+  // a pop, or the lane head when it is copied behind them. no word closes in
+  // a wide section, so the wide issue selects between two values found
+  // without the row stage, and the section kind selects last.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic         first, second;
-      entry_flags_t lane_flags, stay_flags, after_flags, flags;
-      logic         stay_held, after_held, held_next;
+      entry_flags_t lane_flags, stay_flags, after_flags;
+      logic         stay_held, after_held;
+      logic [2:0]   stay_now, stay_next, after_now, after_next, tail_next, wide_next;
       first = held_read[lane];
       second = !first;
       lane_flags = head_flags[lane];
@@ -513,17 +580,37 @@ module front_chunker
                              entry_fits[lane][second]) : lane_flags;
       stay_held = held_count[lane] != 2'd0 || held_push[lane];
       after_held = held_count[lane] == 2'd2 || (held_count[lane] == 2'd1 && held_push[lane]);
-      flags = held_pop[lane] ? after_flags : stay_flags;
-      held_next = held_pop[lane] ? after_held : stay_held;
+
+      // row_held, ends_before, ends_by
+      stay_now = {stay_held, stay_held && stay_flags.before_now, stay_held && stay_flags.by_now};
+      stay_next = {stay_held, stay_held && stay_flags.before_next, stay_held && stay_flags.by_next};
+      after_now = {after_held, after_held && after_flags.before_now, after_held && after_flags.by_now};
+      after_next = {after_held, after_held && after_flags.before_next, after_held && after_flags.by_next};
+      if (tail_pop[lane]) tail_next = row_word_done ? after_next : after_now;
+      else tail_next = row_word_done ? stay_next : stay_now;
+      wide_next = wide_issue && wide_lanes.ends[lane] ? after_now : stay_now;
+
       if (rst || restart || start) begin
         row_held[lane] <= 1'b0;
         ends_before[lane] <= 1'b0;
         ends_by[lane] <= 1'b0;
       end else begin
-        row_held[lane] <= held_next;
-        ends_before[lane] <= held_next && (row_word_done ? flags.before_next : flags.before_now);
-        ends_by[lane] <= held_next && (row_word_done ? flags.by_next : flags.by_now);
+        {row_held[lane], ends_before[lane], ends_by[lane]} <= tail_section ? tail_next : wide_next;
       end
+
+`ifndef SYNTHESIS
+      begin
+        entry_flags_t flags;
+        logic         held_next;
+        flags = held_pop[lane] ? after_flags : stay_flags;
+        held_next = held_pop[lane] ? after_held : stay_held;
+        if (!rst && !restart && !start)
+          assert ((tail_section ? tail_next : wide_next) ==
+                  {held_next, held_next && (row_word_done ? flags.before_next : flags.before_now),
+                   held_next && (row_word_done ? flags.by_next : flags.by_now)})
+            else $error("front_chunker: lane %0d row flags differ from the flags of its pop", lane);
+      end
+`endif
     end
   end
 
@@ -608,7 +695,7 @@ module front_chunker
   logic [1:0]      cut_first_lane;
   logic [3:0][4:0] cut_start, cut_end;
   logic [3:0]      cut_empty;
-  logic [3:0][2:0] cut_steps;
+  logic [3:0][2:0] cut_steps, cut_last_step;
   logic [3:0][7:0]  cut_partition;
   logic [3:0][16:0] cut_origin;
   logic [4:0][3:0] steps_before;
@@ -650,6 +737,7 @@ module front_chunker
       cut_start[i] <= row_first;
       cut_end[i] <= row_last;
       cut_empty[i] <= chunks == 3'd0;
+      cut_last_step[i] <= chunks - 3'd1;
       if (!group_reached[i]) cut_steps[i] <= '0;
       else if (group_finishes[i] && chunks == 3'd0) cut_steps[i] <= 3'd1;
       else cut_steps[i] <= chunks;
@@ -676,6 +764,7 @@ module front_chunker
     logic [3:0][4:0]  start;
     logic [3:0][4:0]  stop;
     logic [3:0]       empty;
+    logic [3:0][2:0]  last_step;
     logic [4:0][3:0]  steps;
     logic [3:0][7:0]  partition;
     logic [3:0][16:0] origin;
@@ -698,6 +787,7 @@ module front_chunker
     queue_entry.start = cut_start;
     queue_entry.stop = cut_end;
     queue_entry.empty = cut_empty;
+    queue_entry.last_step = cut_last_step;
     queue_entry.steps = steps_before;
     queue_entry.partition = cut_partition;
     queue_entry.origin = cut_origin;
@@ -743,7 +833,7 @@ module front_chunker
   logic [3:0][4:0]   plan_first, plan_stop;
   logic [3:0]        plan_live;
   logic [3:0][1:0]   plan_lane;
-  logic [3:0][2:0]   plan_step;
+  logic [3:0][2:0]   plan_step, plan_last_step;
   logic [3:0][7:0]   plan_partition;
   logic [3:0][16:0]  plan_base;
   logic [3:0][3:0]   plan_wide_slot;
@@ -776,7 +866,7 @@ module front_chunker
       held_pop = tail_pop;
       finished = tail_issue && tail_last && queue_head.last;
     end else if (wide_issue) begin
-      held_pop = wide_pop;
+      held_pop = wide_lanes.ends;
       finished = 1'b1;
     end
   end
@@ -802,6 +892,7 @@ module front_chunker
           plan_first[s] <= '0;
           plan_stop[s] <= '0;
           plan_step[s] <= '0;
+          plan_last_step[s] <= '0;
           for (int i = 0; i < 4; i++) begin
             // an empty row's step carries no chunk
             if (place >= queue_head.steps[i] && place < queue_head.steps[i + 1] && !queue_head.empty[i]) begin
@@ -810,6 +901,7 @@ module front_chunker
               plan_first[s] <= queue_head.start[i];
               plan_stop[s] <= queue_head.stop[i];
               plan_step[s] <= 3'(place - queue_head.steps[i]);
+              plan_last_step[s] <= queue_head.last_step[i];
             end
           end
         end
@@ -828,6 +920,7 @@ module front_chunker
           plan_first[s] <= {3'(s), 2'b00};
           plan_stop[s] <= {3'(s), 2'b00} + 5'd4;
           plan_step[s] <= '0;
+          plan_last_step[s] <= '0;
         end
       end
       plan_wide_slot <= wide_slot;
@@ -837,15 +930,15 @@ module front_chunker
 `ifndef SYNTHESIS
   logic plan_issued;
   logic [$bits({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
-                plan_partition, plan_base, plan_wide_slot})-1:0] plan_before;
+                plan_last_step, plan_partition, plan_base, plan_wide_slot})-1:0] plan_before;
 
   always_ff @(posedge clk) begin
     plan_issued <= issue;
     plan_before <= {plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
-                    plan_partition, plan_base, plan_wide_slot};
+                    plan_last_step, plan_partition, plan_base, plan_wide_slot};
     if (!rst && !restart && !start && plan_valid && !plan_issued)
       assert ({plan_tails, plan_word, plan_index, plan_first, plan_stop, plan_live, plan_lane, plan_step,
-               plan_partition, plan_base, plan_wide_slot} == plan_before)
+               plan_last_step, plan_partition, plan_base, plan_wide_slot} == plan_before)
         else $error("front_chunker: a valid plan changed without an issue");
   end
 `endif
@@ -854,29 +947,52 @@ module front_chunker
   scatter_req_t [3:0] built;
 
   always_comb begin
-    logic [4:0] chunk_start, chunk_stop;
-    logic [2:0] slot;
+    logic [3:0] chunk_start;
+    logic [1:0] slot;
     logic [31:0] slot_word;
     logic [2:0] step;
+    logic [2:0] length;
     logic [1:0] lane;
     logic [16:0] addend;
     for (int s = 0; s < 4; s++) begin
       lane = plan_lane[s];
       step = plan_step[s];
-      slot = plan_first[s][4:2] + step;
-      chunk_start = step == 3'd0 ? plan_first[s] : {slot, 2'b00};
-      chunk_stop = {slot, 2'b00} + 5'd4;
-      if (plan_stop[s] < chunk_stop) chunk_stop = plan_stop[s];
-      addend = plan_tails ? {plan_index, chunk_start[3:0]} : {11'd0, plan_wide_slot[s], 2'b00};
+      slot = plan_first[s][3:2] + step[1:0];
+      chunk_start = step == 3'd0 ? plan_first[s][3:0] : {slot, 2'b00};
+
+      // the length comes from the step's place in its row, not from the
+      // chunk's end, to keep an adder and a compare off the output sets
+      if (step == 3'd0)
+        length = plan_last_step[s] == 3'd0 ? plan_stop[s][2:0] - plan_first[s][2:0] :
+                                             3'd4 - 3'(plan_first[s][1:0]);
+      else if (step == plan_last_step[s])
+        length = plan_stop[s][1:0] == 2'd0 ? 3'd4 : 3'(plan_stop[s][1:0]);
+      else
+        length = 3'd4;
+
+      addend = plan_tails ? {plan_index, chunk_start} : {11'd0, plan_wide_slot[s], 2'b00};
       built[s].valid = plan_live[s];
       built[s].partition = plan_partition[lane];
       built[s].offset = plan_base[lane] + addend;
       // a chunk never crosses a slot, so only its slot is shifted
       slot_word = plan_word[32*chunk_start[3:2] +: 32];
       built[s].data = slot_word >> (8 * chunk_start[1:0]);
-      built[s].length = 3'(chunk_stop - chunk_start);
+      built[s].length = length;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && plan_valid)
+      for (int s = 0; s < 4; s++) begin
+        logic [4:0] slot_start, chunk_start, chunk_stop;
+        slot_start = {plan_first[s][4:2] + plan_step[s], 2'b00};
+        chunk_start = plan_step[s] == 3'd0 ? plan_first[s] : slot_start;
+        chunk_stop = plan_stop[s] < slot_start + 5'd4 ? plan_stop[s] : slot_start + 5'd4;
+        assert (built[s].length == 3'(chunk_stop - chunk_start))
+          else $error("front_chunker: step %0d length %0d differs from its chunk's bytes", s, built[s].length);
+      end
+`endif
 
   // chunks leave from registers, two sets in turn. the scatter lanes read
   // their base tables at the offer, so its valid and partition are
@@ -946,7 +1062,7 @@ module front_chunker
     end else if (wide_issue) begin
       row <= row + 12'(wide_used);
       rows_left <= rows_left - 12'(wide_used);
-      rows_near <= near(rows_left - 12'(wide_used));
+      rows_near <= rows_near_after;
     end
   end
 
