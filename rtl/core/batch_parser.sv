@@ -381,8 +381,8 @@ module batch_parser
   end
 
   // a narrow column keeps a flag for 2 bytes, and a wide column the code
-  // width / 4 - 1 in distributed RAM, one memory for each descriptor place of
-  // a header word. both widths are read beside the search and one is taken
+  // width / 4 mod 16 in distributed RAM, one memory for each descriptor place
+  // of a header word. both widths are read beside the search and one is taken
   // after the register, because the code select behind the section choice did
   // not fit the cycle. the width matters for narrow and wide sections only.
   logic [6:0]       narrow_width, wide_width;
@@ -395,20 +395,36 @@ module batch_parser
     logic [3:0] memory [4];
 
     always_ff @(posedge clk) begin
-      if (codes_write) memory[descriptor_group] <= 4'((descriptor_word[8*i +: 7] >> 2) - 7'd1);
+      if (codes_write) memory[descriptor_group] <= descriptor_word[8*i + 2 +: 4];
     end
 
     assign wide_codes[i] = memory[wide_first[5:4]];
   end
 
+  // a code of 0 stands for 64 bytes, so no increment follows the code select
+  // into the register
   always_ff @(posedge clk) begin
     pick_section <= search_section;
     pick_index <= search_index;
     narrow_width <= two_bytes[narrow_first[5:0]] ? 7'd2 : 7'd1;
-    wide_width <= {wide_codes[wide_first[3:0]] + 5'd1, 2'b00};
+    wide_width <= {wide_codes[wide_first[3:0]] == 4'd0, wide_codes[wide_first[3:0]], 2'b00};
   end
 
   assign pick_width = pick_section == SECTION_NARROW ? narrow_width : wide_width;
+
+`ifndef SYNTHESIS
+  logic [3:0] codes_stored [4][16];
+  logic [6:0] wide_width_stored;
+
+  always_ff @(posedge clk) begin
+    if (codes_write)
+      for (int i = 0; i < 16; i++) codes_stored[descriptor_group][i] <= 4'((descriptor_word[8*i +: 7] >> 2) - 7'd1);
+    wide_width_stored <= {codes_stored[wide_first[5:4]][wide_first[3:0]] + 5'd1, 2'b00};
+    if (!rst && state inside {DECODE, NEXT, WALK, FINISH})
+      assert (wide_width == wide_width_stored)
+        else $error("batch_parser: wide width %0d differs from the stored code's %0d", wide_width, wide_width_stored);
+  end
+`endif
 
   // size of the chosen section
   logic [13:0] next_words, fixed_words;
@@ -520,6 +536,24 @@ module batch_parser
 
   assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] :
                       next_section == SECTION_WIDE ? 14'((wide_product + 19'd15) >> 4) : fixed_words;
+
+  // a one-word wide section holds 1 to 16 bytes, which is checked on the
+  // product itself to keep the round-up's carry chain off the last-word flag
+  logic next_single;
+
+  always_comb
+    case (next_section)
+      SECTION_VAR: next_single = buffer_words[next_index[1:0]] == 14'd1;
+      SECTION_WIDE: next_single = wide_product[18:5] == '0 &&
+                                  (wide_product[4] ? wide_product[3:0] == 4'd0 : wide_product[3:0] != 4'd0);
+      default: next_single = fixed_words == 14'd1;
+    endcase
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) assert (next_single == (next_words == 14'd1))
+      else $error("batch_parser: one-word flag differs from the next section's words %0d", next_words);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunker_empty)) choice_age <= '0;
@@ -927,7 +961,7 @@ module batch_parser
       word_before <= '1;
       // whether the word in work is the section's last, set with the section's size
       if (decode_go) section_last_word <= 14'((14'(rows) + 14'd3) >> 2) == 14'd1;
-      else if (next_go) section_last_word <= next_words == 14'd1;
+      else if (next_go) section_last_word <= next_single;
       else section_last_word <= section_words == 14'd1;
     end else if (walk_take) begin
       word_index <= word_index + 14'd1;
