@@ -274,7 +274,7 @@ module batch_parser
   logic [3:0][16:0] buffer_bytes;
   logic [32:0]  words_left;
   logic         seen_equal, seen_reached, seen_near;
-  logic         walk_take;
+  logic         walk_take, take_bitmap, take_quad, take_ring;
   logic         section_last_word;
 
   // the section that gives the cursor engine its rows, set with the section
@@ -771,7 +771,7 @@ module batch_parser
   assign stall_after = ring_behind(emit_slice, emit_row, narrow_used_after, ring_reuse, high_row_after);
 
   always_ff @(posedge clk) begin
-    if (walking) ring_stall <= ring_wraps && (walk_take ? stall_after : stall_stay);
+    if (walking) ring_stall <= ring_wraps && (take_ring ? stall_after : stall_stay);
     else ring_stall <= ring_high(fill, next_width) >= 6'd4;
   end
 
@@ -950,15 +950,6 @@ module batch_parser
       narrow_used <= single ? start_used[1] : start_used[0];
       narrow_used_after <= single ? start_used_after[1] : start_used_after[0];
       narrow_left_far <= single ? start_left_far[1] : start_left_far[0];
-      high_row_now <= single ? 9'd3 : 9'd1;
-      high_row_after <= single ? 9'd7 : 9'd3;
-      bitmap_lane_rows <= bitmap_rows_of(14'(rows));
-      bitmap_left_after <= 14'(rows) - 14'd128;
-      for (int i = 0; i < 4; i++) quad_more[i] <= rows > 12'(i);
-      quad_reached <= 1'b1;
-      word_nonzero <= 1'b0;
-      quad_left_after <= 15'(rows) - 15'd4;
-      word_before <= '1;
       // whether the word in work is the section's last, set with the section's size
       if (decode_go) section_last_word <= 14'((14'(rows) + 14'd3) >> 2) == 14'd1;
       else if (next_go) section_last_word <= next_single;
@@ -968,20 +959,67 @@ module batch_parser
       narrow_used <= narrow_used_after;
       narrow_used_after <= narrow_rows(narrow_left_far, single_bytes, word_index[0]);
       narrow_left_far <= narrow_left_far - (single_bytes ? 13'd16 : 13'd8);
-      high_row_now <= high_row_after;
-      high_row_after <= high_row_after + (single_bytes ? 9'd4 : 9'd2);
-      bitmap_lane_rows <= bitmap_rows_of(bitmap_left_after);
-      bitmap_left_after <= bitmap_left_after - 14'd128;
-      for (int i = 0; i < 4; i++) quad_more[i] <= $signed(quad_left_after) > $signed(15'(i));
-      quad_reached <= !quad_left_after[14];
-      word_nonzero <= 1'b1;
-      quad_left_after <= quad_left_after - 15'd4;
-      word_before <= word_index[8:0];
       section_last_word <= word_index + 14'd2 == section_words;
     end
     if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
     else if (walk_take) last_seen <= in_pair.last;
   end
+
+  // The bitmap, quad and ring row registers are read only in their own kind
+  // of section and are loaded again between sections. Each group therefore
+  // advances on a take that holds only its own section's stalls, which keeps
+  // the other stalls and the chunker's room off their enables.
+  assign take_bitmap = walk_word && !(stall_nulls[0] && null_busy[0]) && !(stall_nulls[1] && null_busy[1]);
+  assign take_quad = walk_word && !(stall_groups && !groups_space);
+  assign take_ring = walk_word && !ring_stall;
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      bitmap_lane_rows <= bitmap_rows_of(14'(rows));
+      bitmap_left_after <= 14'(rows) - 14'd128;
+    end else if (take_bitmap) begin
+      bitmap_lane_rows <= bitmap_rows_of(bitmap_left_after);
+      bitmap_left_after <= bitmap_left_after - 14'd128;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      for (int i = 0; i < 4; i++) quad_more[i] <= rows > 12'(i);
+      quad_reached <= 1'b1;
+      word_nonzero <= 1'b0;
+      quad_left_after <= 15'(rows) - 15'd4;
+      word_before <= '1;
+    end else if (take_quad) begin
+      for (int i = 0; i < 4; i++) quad_more[i] <= $signed(quad_left_after) > $signed(15'(i));
+      quad_reached <= !quad_left_after[14];
+      word_nonzero <= 1'b1;
+      quad_left_after <= quad_left_after - 15'd4;
+      word_before <= word_index[8:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      high_row_now <= next_width == 7'd1 ? 9'd3 : 9'd1;
+      high_row_after <= next_width == 7'd1 ? 9'd7 : 9'd3;
+    end else if (take_ring) begin
+      high_row_now <= high_row_after;
+      high_row_after <= high_row_after + (single_bytes ? 9'd4 : 9'd2);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && walking) begin
+      if (section == SECTION_BITMAP)
+        assert (take_bitmap == walk_take) else $error("batch_parser: bitmap take differs from the walk's take");
+      if (section inside {SECTION_IDS, SECTION_OFFSETS})
+        assert (take_quad == walk_take) else $error("batch_parser: quad take differs from the walk's take");
+      if (section == SECTION_NARROW)
+        assert (take_ring == walk_take) else $error("batch_parser: ring take differs from the walk's take");
+    end
+`endif
 
   // in the last state no drop but oversize remains, and that is settled with the bases
   assign batch_committed = state == FINISH && granted && bases_seen && !oversize_seen;
