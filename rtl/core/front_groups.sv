@@ -98,8 +98,21 @@ module front_groups (
       end
     end
     if (!out_valid || out_take) group_out <= spare_valid ? group_spare : group_next;
-    if (out_open && out_valid && !out_take) group_spare <= group_next;
+    // the spare is read only while spare_valid is set, and is written in the
+    // cycle that sets it, so it loads on out_open alone to keep row_ready off
+    // its enable
+    if (out_open) group_spare <= group_next;
   end
+
+`ifndef SYNTHESIS
+  group_t spare_held;
+
+  always_ff @(posedge clk) begin
+    if (out_open && out_valid && !out_take) spare_held <= group_next;
+    if (!rst && spare_valid)
+      assert (group_spare == spare_held) else $error("front_groups: spare group differs from the group held");
+  end
+`endif
 
   // the last flag is withheld in a restart cycle, or the cursor engine starts
   // a readout of the dropped batch while the restart clears its rows_done, and
