@@ -1053,6 +1053,18 @@ module batch_parser
   assign next_go = state == NEXT && chunker_empty && choice_age == 2'd3;
   assign decode_go = state == DECODE && format_ok && !header_error && !head_nonzero && !fault_pending;
 
+  // No word is taken in HEADER, so no fault is pending in DECODE. The begin
+  // sequence loads without the fault term and the rest of the drop logic,
+  // which kept its 16 enables late.
+  always_ff @(posedge clk)
+    if (!rst && state == DECODE && format_ok && !header_error && !head_nonzero)
+      batch_begin_sequence <= sequence_number;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == DECODE) assert (!fault_pending) else $error("batch_parser: a fault is pending in DECODE");
+`endif
+
   // each header check is registered from the head word in every cycle and
   // applied a cycle after the take, since header_error is read only in
   // DECODE. word 7 is taken in the cycle before DECODE, which reads its check.
@@ -1279,7 +1291,6 @@ module batch_parser
           DECODE: begin
             size_reads <= 1'b0;
             batch_begin <= 1'b1;
-            batch_begin_sequence <= sequence_number;
             cursor_batch_start <= 1'b1;
             state <= WALK;
             walking <= 1'b1;
