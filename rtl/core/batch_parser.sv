@@ -965,10 +965,10 @@ module batch_parser
     else if (walk_take) last_seen <= in_pair.last;
   end
 
-  // The bitmap, quad and ring row registers are read only in their own kind
-  // of section and are loaded again between sections. Each group therefore
-  // advances on a take that holds only its own section's stalls, which keeps
-  // the other stalls and the chunker's room off their enables.
+  // the bitmap, quad and ring row registers are read only in their own kind
+  // of section and are loaded again between sections, so each group advances
+  // on a take with only its own section's stalls. this keeps the other stalls
+  // and the chunker's room off their enables.
   assign take_bitmap = walk_word && !(stall_nulls[0] && null_busy[0]) && !(stall_nulls[1] && null_busy[1]);
   assign take_quad = walk_word && !(stall_groups && !groups_space);
   assign take_ring = walk_word && !ring_stall;
@@ -1053,7 +1053,7 @@ module batch_parser
   assign next_go = state == NEXT && chunker_empty && choice_age == 2'd3;
   assign decode_go = state == DECODE && format_ok && !header_error && !head_nonzero && !fault_pending;
 
-  // No word is taken in HEADER, so no fault is pending in DECODE. The begin
+  // no word is taken in HEADER, so no fault is pending in DECODE. the begin
   // sequence loads without the fault term and the rest of the drop logic,
   // which kept its 16 enables late.
   always_ff @(posedge clk)
@@ -1061,8 +1061,15 @@ module batch_parser
       batch_begin_sequence <= sequence_number;
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
+  logic [15:0] begin_sequence_held;
+
+  always_ff @(posedge clk) begin
     if (!rst && state == DECODE) assert (!fault_pending) else $error("batch_parser: a fault is pending in DECODE");
+    if (!rst && !(drop_now && state != DROPPING) && state == DECODE) begin_sequence_held <= sequence_number;
+    if (!rst)
+      assert (batch_begin_sequence == begin_sequence_held)
+        else $error("batch_parser: begin sequence differs from the one loaded under the drop");
+  end
 `endif
 
   // each header check is registered from the head word in every cycle and
