@@ -1061,12 +1061,18 @@ module batch_parser
       batch_begin_sequence <= sequence_number;
 
 `ifndef SYNTHESIS
+  // neither register is reset, so they are compared from the first load after reset on
   logic [15:0] begin_sequence_held;
+  logic        begin_sequence_loaded;
 
   always_ff @(posedge clk) begin
     if (!rst && state == DECODE) assert (!fault_pending) else $error("batch_parser: a fault is pending in DECODE");
-    if (!rst && !(drop_now && state != DROPPING) && state == DECODE) begin_sequence_held <= sequence_number;
-    if (!rst)
+    if (rst) begin_sequence_loaded <= 1'b0;
+    if (!rst && !(drop_now && state != DROPPING) && state == DECODE) begin
+      begin_sequence_held <= sequence_number;
+      begin_sequence_loaded <= 1'b1;
+    end
+    if (!rst && begin_sequence_loaded)
       assert (batch_begin_sequence == begin_sequence_held)
         else $error("batch_parser: begin sequence differs from the one loaded under the drop");
   end
