@@ -274,7 +274,7 @@ module batch_parser
   logic [3:0][16:0] buffer_bytes;
   logic [32:0]  words_left;
   logic         seen_equal, seen_reached, seen_near;
-  logic         walk_take;
+  logic         walk_take, take_bitmap, take_quad, take_ring;
   logic         section_last_word;
 
   // the section that gives the cursor engine its rows, set with the section
@@ -381,8 +381,8 @@ module batch_parser
   end
 
   // a narrow column keeps a flag for 2 bytes, and a wide column the code
-  // width / 4 - 1 in distributed RAM, one memory for each descriptor place of
-  // a header word. both widths are read beside the search and one is taken
+  // width / 4 mod 16 in distributed RAM, one memory for each descriptor place
+  // of a header word. both widths are read beside the search and one is taken
   // after the register, because the code select behind the section choice did
   // not fit the cycle. the width matters for narrow and wide sections only.
   logic [6:0]       narrow_width, wide_width;
@@ -395,20 +395,36 @@ module batch_parser
     logic [3:0] memory [4];
 
     always_ff @(posedge clk) begin
-      if (codes_write) memory[descriptor_group] <= 4'((descriptor_word[8*i +: 7] >> 2) - 7'd1);
+      if (codes_write) memory[descriptor_group] <= descriptor_word[8*i + 2 +: 4];
     end
 
     assign wide_codes[i] = memory[wide_first[5:4]];
   end
 
+  // a code of 0 stands for 64 bytes, so no increment follows the code select
+  // into the register
   always_ff @(posedge clk) begin
     pick_section <= search_section;
     pick_index <= search_index;
     narrow_width <= two_bytes[narrow_first[5:0]] ? 7'd2 : 7'd1;
-    wide_width <= {wide_codes[wide_first[3:0]] + 5'd1, 2'b00};
+    wide_width <= {wide_codes[wide_first[3:0]] == 4'd0, wide_codes[wide_first[3:0]], 2'b00};
   end
 
   assign pick_width = pick_section == SECTION_NARROW ? narrow_width : wide_width;
+
+`ifndef SYNTHESIS
+  logic [3:0] codes_stored [4][16];
+  logic [6:0] wide_width_stored;
+
+  always_ff @(posedge clk) begin
+    if (codes_write)
+      for (int i = 0; i < 16; i++) codes_stored[descriptor_group][i] <= 4'((descriptor_word[8*i +: 7] >> 2) - 7'd1);
+    wide_width_stored <= {codes_stored[wide_first[5:4]][wide_first[3:0]] + 5'd1, 2'b00};
+    if (!rst && state inside {DECODE, NEXT, WALK, FINISH})
+      assert (wide_width == wide_width_stored)
+        else $error("batch_parser: wide width %0d differs from the stored code's %0d", wide_width, wide_width_stored);
+  end
+`endif
 
   // size of the chosen section
   logic [13:0] next_words, fixed_words;
@@ -520,6 +536,24 @@ module batch_parser
 
   assign next_words = next_section == SECTION_VAR ? buffer_words[next_index[1:0]] :
                       next_section == SECTION_WIDE ? 14'((wide_product + 19'd15) >> 4) : fixed_words;
+
+  // a one-word wide section holds 1 to 16 bytes, which is checked on the
+  // product itself to keep the round-up's carry chain off the last-word flag
+  logic next_single;
+
+  always_comb
+    case (next_section)
+      SECTION_VAR: next_single = buffer_words[next_index[1:0]] == 14'd1;
+      SECTION_WIDE: next_single = wide_product[18:5] == '0 &&
+                                  (wide_product[4] ? wide_product[3:0] == 4'd0 : wide_product[3:0] != 4'd0);
+      default: next_single = fixed_words == 14'd1;
+    endcase
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) assert (next_single == (next_words == 14'd1))
+      else $error("batch_parser: one-word flag differs from the next section's words %0d", next_words);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst || state == DECODE || (state == NEXT && choice_age == 2'd3 && chunker_empty)) choice_age <= '0;
@@ -737,7 +771,7 @@ module batch_parser
   assign stall_after = ring_behind(emit_slice, emit_row, narrow_used_after, ring_reuse, high_row_after);
 
   always_ff @(posedge clk) begin
-    if (walking) ring_stall <= ring_wraps && (walk_take ? stall_after : stall_stay);
+    if (walking) ring_stall <= ring_wraps && (take_ring ? stall_after : stall_stay);
     else ring_stall <= ring_high(fill, next_width) >= 6'd4;
   end
 
@@ -916,38 +950,76 @@ module batch_parser
       narrow_used <= single ? start_used[1] : start_used[0];
       narrow_used_after <= single ? start_used_after[1] : start_used_after[0];
       narrow_left_far <= single ? start_left_far[1] : start_left_far[0];
-      high_row_now <= single ? 9'd3 : 9'd1;
-      high_row_after <= single ? 9'd7 : 9'd3;
-      bitmap_lane_rows <= bitmap_rows_of(14'(rows));
-      bitmap_left_after <= 14'(rows) - 14'd128;
-      for (int i = 0; i < 4; i++) quad_more[i] <= rows > 12'(i);
-      quad_reached <= 1'b1;
-      word_nonzero <= 1'b0;
-      quad_left_after <= 15'(rows) - 15'd4;
-      word_before <= '1;
       // whether the word in work is the section's last, set with the section's size
       if (decode_go) section_last_word <= 14'((14'(rows) + 14'd3) >> 2) == 14'd1;
-      else if (next_go) section_last_word <= next_words == 14'd1;
+      else if (next_go) section_last_word <= next_single;
       else section_last_word <= section_words == 14'd1;
     end else if (walk_take) begin
       word_index <= word_index + 14'd1;
       narrow_used <= narrow_used_after;
       narrow_used_after <= narrow_rows(narrow_left_far, single_bytes, word_index[0]);
       narrow_left_far <= narrow_left_far - (single_bytes ? 13'd16 : 13'd8);
-      high_row_now <= high_row_after;
-      high_row_after <= high_row_after + (single_bytes ? 9'd4 : 9'd2);
-      bitmap_lane_rows <= bitmap_rows_of(bitmap_left_after);
-      bitmap_left_after <= bitmap_left_after - 14'd128;
-      for (int i = 0; i < 4; i++) quad_more[i] <= $signed(quad_left_after) > $signed(15'(i));
-      quad_reached <= !quad_left_after[14];
-      word_nonzero <= 1'b1;
-      quad_left_after <= quad_left_after - 15'd4;
-      word_before <= word_index[8:0];
       section_last_word <= word_index + 14'd2 == section_words;
     end
     if (rst || (state == IDLE && take_header)) last_seen <= 1'b0;
     else if (walk_take) last_seen <= in_pair.last;
   end
+
+  // the bitmap, quad and ring row registers are read only in their own kind
+  // of section and are loaded again between sections, so each group advances
+  // on a take with only its own section's stalls. this keeps the other stalls
+  // and the chunker's room off their enables.
+  assign take_bitmap = walk_word && !(stall_nulls[0] && null_busy[0]) && !(stall_nulls[1] && null_busy[1]);
+  assign take_quad = walk_word && !(stall_groups && !groups_space);
+  assign take_ring = walk_word && !ring_stall;
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      bitmap_lane_rows <= bitmap_rows_of(14'(rows));
+      bitmap_left_after <= 14'(rows) - 14'd128;
+    end else if (take_bitmap) begin
+      bitmap_lane_rows <= bitmap_rows_of(bitmap_left_after);
+      bitmap_left_after <= bitmap_left_after - 14'd128;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      for (int i = 0; i < 4; i++) quad_more[i] <= rows > 12'(i);
+      quad_reached <= 1'b1;
+      word_nonzero <= 1'b0;
+      quad_left_after <= 15'(rows) - 15'd4;
+      word_before <= '1;
+    end else if (take_quad) begin
+      for (int i = 0; i < 4; i++) quad_more[i] <= $signed(quad_left_after) > $signed(15'(i));
+      quad_reached <= !quad_left_after[14];
+      word_nonzero <= 1'b1;
+      quad_left_after <= quad_left_after - 15'd4;
+      word_before <= word_index[8:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      high_row_now <= next_width == 7'd1 ? 9'd3 : 9'd1;
+      high_row_after <= next_width == 7'd1 ? 9'd7 : 9'd3;
+    end else if (take_ring) begin
+      high_row_now <= high_row_after;
+      high_row_after <= high_row_after + (single_bytes ? 9'd4 : 9'd2);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && walking) begin
+      if (section == SECTION_BITMAP)
+        assert (take_bitmap == walk_take) else $error("batch_parser: bitmap take differs from the walk's take");
+      if (section inside {SECTION_IDS, SECTION_OFFSETS})
+        assert (take_quad == walk_take) else $error("batch_parser: quad take differs from the walk's take");
+      if (section == SECTION_NARROW)
+        assert (take_ring == walk_take) else $error("batch_parser: ring take differs from the walk's take");
+    end
+`endif
 
   // in the last state no drop but oversize remains, and that is settled with the bases
   assign batch_committed = state == FINISH && granted && bases_seen && !oversize_seen;
@@ -980,6 +1052,31 @@ module batch_parser
 
   assign next_go = state == NEXT && chunker_empty && choice_age == 2'd3;
   assign decode_go = state == DECODE && format_ok && !header_error && !head_nonzero && !fault_pending;
+
+  // no word is taken in HEADER, so no fault is pending in DECODE. the begin
+  // sequence loads without the fault term and the rest of the drop logic,
+  // which kept its 16 enables late.
+  always_ff @(posedge clk)
+    if (!rst && state == DECODE && format_ok && !header_error && !head_nonzero)
+      batch_begin_sequence <= sequence_number;
+
+`ifndef SYNTHESIS
+  // neither register is reset, so they are compared from the first load after reset on
+  logic [15:0] begin_sequence_held;
+  logic        begin_sequence_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst && state == DECODE) assert (!fault_pending) else $error("batch_parser: a fault is pending in DECODE");
+    if (rst) begin_sequence_loaded <= 1'b0;
+    if (!rst && !(drop_now && state != DROPPING) && state == DECODE) begin
+      begin_sequence_held <= sequence_number;
+      begin_sequence_loaded <= 1'b1;
+    end
+    if (!rst && begin_sequence_loaded)
+      assert (batch_begin_sequence == begin_sequence_held)
+        else $error("batch_parser: begin sequence differs from the one loaded under the drop");
+  end
+`endif
 
   // each header check is registered from the head word in every cycle and
   // applied a cycle after the take, since header_error is read only in
@@ -1207,7 +1304,6 @@ module batch_parser
           DECODE: begin
             size_reads <= 1'b0;
             batch_begin <= 1'b1;
-            batch_begin_sequence <= sequence_number;
             cursor_batch_start <= 1'b1;
             state <= WALK;
             walking <= 1'b1;
