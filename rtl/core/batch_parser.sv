@@ -759,13 +759,43 @@ module batch_parser
   logic [1:0][3:0][3:0] start_used, start_used_after;
   logic [1:0][12:0]     start_left_far;
 
+  // they come from a copy of the row count, so the wide fan-out of rows
+  // leaves their inputs. the copy adds a cycle, and the row count is set at
+  // the header, several cycles before the first narrow section.
+  logic [11:0] rows_narrow;
+
   always_ff @(posedge clk) begin
+    rows_narrow <= rows;
     for (int single = 0; single < 2; single++) begin
-      start_used[single] <= narrow_rows({1'b0, rows}, 1'(single), 1'b0);
-      start_used_after[single] <= narrow_rows({1'b0, rows} - (single == 1 ? 13'd16 : 13'd8), 1'(single), 1'b1);
-      start_left_far[single] <= {1'b0, rows} - (single == 1 ? 13'd32 : 13'd16);
+      start_used[single] <= narrow_rows({1'b0, rows_narrow}, 1'(single), 1'b0);
+      start_used_after[single] <= narrow_rows({1'b0, rows_narrow} - (single == 1 ? 13'd16 : 13'd8), 1'(single), 1'b1);
+      start_left_far[single] <= {1'b0, rows_narrow} - (single == 1 ? 13'd32 : 13'd16);
     end
   end
+
+`ifndef SYNTHESIS
+  // the start values loaded in the last cycle before a walk, against the
+  // row count of that cycle
+  logic            start_loaded;
+  logic [3:0][3:0] start_used_loaded, start_used_direct, start_after_loaded, start_after_direct;
+  logic [12:0]     start_left_loaded, start_left_direct;
+
+  always_ff @(posedge clk) begin
+    logic single;
+    single = next_width == 7'd1;
+    start_loaded <= !rst && !walking;
+    start_used_loaded <= single ? start_used[1] : start_used[0];
+    start_used_direct <= narrow_rows({1'b0, rows}, single, 1'b0);
+    start_after_loaded <= single ? start_used_after[1] : start_used_after[0];
+    start_after_direct <= narrow_rows({1'b0, rows} - (single ? 13'd16 : 13'd8), single, 1'b1);
+    start_left_loaded <= single ? start_left_far[1] : start_left_far[0];
+    start_left_direct <= {1'b0, rows} - (single ? 13'd32 : 13'd16);
+    if (!rst && walking && start_loaded && stall_ring)
+      assert (start_used_loaded == start_used_direct && start_after_loaded == start_after_direct &&
+              start_left_loaded == start_left_direct)
+        else $error("batch_parser: narrow start values differ from the row count at the walk start");
+  end
+`endif
 
   assign stall_stay = ring_behind(emit_slice, emit_row, narrow_used, ring_reuse, high_row_now);
   assign stall_after = ring_behind(emit_slice, emit_row, narrow_used_after, ring_reuse, high_row_after);
