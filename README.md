@@ -65,7 +65,7 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 36 s (10 min 11 s at `db5cef3` beside the sign-off run) | yes | `.ci/run` at `0f51541` |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 24 s (8 min 36 s at `0f51541`) | yes | `.ci/run` at `dd16ac5` |
 | sign-off run (`make release` from a clean clone) | every check | ran in 1 h 20 min, 14 of 22 checks met; not met: seed 1 and one other seed (seed 1 meets every clock, seeds 2 to 4 miss core_clk), the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `cc2ee61`, `runs/pnr-53.md` |
 | reference model tests | pass | 204 passed | yes | `make test` at `cc2ee61` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 76 s | yes | `make model` at `cc2ee61` |
@@ -385,7 +385,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     their command-line `main`, and the `lane_trainer`
     bench's run script and port list follow those of the other unit benches
     line for line.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 36 s in a clean clone with an empty HOME and an empty environment at `0f51541` (10 min 11 s at `db5cef3` beside the sign-off run and two trial placements, 7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 24 s in a clean clone with an empty HOME and an empty environment at `dd16ac5`, beside the synthesis of the sign-off run (8 min 36 s at `0f51541`, 10 min 11 s at `db5cef3` beside the sign-off run and two trial placements, 7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
@@ -490,5 +490,29 @@ Every missed target, failing test and unbuilt part, with its cause.
     tx_sclk cycle later, and the egress FIFO selects its landing word after
     registering both block RAM outputs, which gives the same word in every
     cycle. Neither has an assertion of its own. The benches and the
-    top-level cases passed with both.
+    top-level cases passed with both. A later pass formed more registers
+    ahead in five units, each keeping its ports cycle for cycle (the
+    top-level case logs were equal line for line to those before): the
+    chunker's wide lanes, next cut, first cut and rows near, its row flags
+    selected by section kind last, its own copy of each lane's head flag and
+    a chunk length taken from the step's place in its row; the parser's wide
+    code, its takes for the bitmap, quad and ring rows, its begin sequence
+    and its narrow start values; the group queue's spare group; the core's
+    `bases_written` and `control_oversize` for batch control; the
+    watermark's per-lane release and last-row flag; and the egress builder's
+    pending groups, spare room, words-left compares, pair flag, read
+    permission and delayed occupancy write. Each has an assertion that was
+    seen to fire on a planted fault. Plants that no case caught: in the
+    core, `queue_found` left out of `bases_written` (no reachable state
+    shows it), the push check left out and `bases_known` for its next
+    value; in the watermark, the overrun term of the next `lost` (no case
+    fills a lane queue); in the egress builder, a table clear ordered before
+    the delayed occupancy write and a job taken during a walk, which batch
+    control never produces; in the parser, the bitmap take without its null
+    stalls, because no bench stalls a bitmap word on a lane's null flag.
+    The chunker's next cut is right only because the parser sets the width
+    in the cycle of the chunker's start, which its assertion checks. The
+    run records are `runs/timing-chunk-5.md`, `runs/timing-parser-5.md`,
+    `runs/timing-control-5.md`, `runs/timing-watermark-5.md` and
+    `runs/timing-egress-5.md`.
 
