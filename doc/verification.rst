@@ -462,9 +462,9 @@ the wrong check bits as errors at the egress read. ``scripts/mutants.py run
 ``staging`` benches was also seen to fail on a copy of its bench with the
 expected value changed, as recorded in ``runs/bench-bytes.md``.
 
-Results of the last run of ``tests/unit/run_all.sh``, at commit ``26632aa``:
-the 14 benches took 3 min 30 s on a shared machine, rebuilt from a build
-folder that held earlier builds of each, and none has a listed miss.
+Results of the last run of ``tests/unit/run_all.sh``, in ``make test`` of the
+sign-off run at commit ``dd16ac5`` (``runs/pnr-54.md``): the 15 benches pass
+and none has a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -479,31 +479,34 @@ folder that held earlier builds of each, and none has a listed miss.
      - 12
      - 0
    * - ``staging``
-     - 23
+     - 30
      - 0
    * - ``staging_bytes``
      - 11
      - 0
    * - ``cursor``
-     - 55
+     - 61
      - 0
    * - ``egress``
      - 18
      - 0
    * - ``link``
-     - 11
+     - 12
      - 0
    * - ``link_rx``
-     - 15
+     - 17
+     - 0
+   * - ``lane_trainer``
+     - 4
      - 0
    * - ``front``
-     - 43
+     - 83
      - 0
    * - ``credit``
      - 12
      - 0
    * - ``scatter``
-     - 10
+     - 11
      - 0
    * - ``egress_fifo``
      - 14

@@ -66,66 +66,63 @@ records in `runs/` give the commands and report lines.
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
 | CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 24 s (8 min 36 s at `0f51541`) | yes | `.ci/run` at `dd16ac5` |
-| sign-off run (`make release` from a clean clone) | every check | ran in 1 h 20 min, 14 of 22 checks met; not met: seed 1 and one other seed (seed 1 meets every clock, seeds 2 to 4 miss core_clk), the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `cc2ee61`, `runs/pnr-53.md` |
-| reference model tests | pass | 204 passed | yes | `make test` at `cc2ee61` |
-| link protocol model | no error, under 5 min | 3,440,393 states, 76 s | yes | `make model` at `cc2ee61` |
-| cursor pipeline model | no error, under 5 min | 2,997,277 states, 42 s (readout length rule, drops, scrub and generations) | yes | `make model` at `cc2ee61` |
-| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `cc2ee61` |
-| top-level short cases | pass | 78 of 84 runs pass; listed misses: `header_only_p256` (7,218 ns), `one_stream_p256` (3,597 ns) and `late_first_block` (2,537 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,075 and 4,071 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` at `cc2ee61`, `runs/pnr-53.md` |
-| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `cc2ee61` |
-| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `cc2ee61` |
-| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `cc2ee61` |
-| LUT estimate | 51,000 | 59,471 LUT4 by unit (CCU2C as two, DPR16X4 as four), 30,203 FF, 176 EBR | no | `make synth` at `cc2ee61` |
-| device fit | whole design placed and routed on the LFE5U-85F | seeds 1 to 4 routed with router1, 66,329 of 83,640 LUT cells (79%), 176 of 208 EBR, 6 MULT18, bitstreams packed (1,726,608 to 1,734,781 bytes) | yes | `make release` at `cc2ee61`, `runs/pnr-53.md` |
-| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seed 1 meets every clock (core_clk 99.48, rx_sclk 158.98, tx_sclk 186.50 MHz); seeds 2, 3 and 4 miss core_clk at 88.05, 90.74 and 83.41 MHz, and seed 4 rx_sclk at 149.84 MHz; no hold violation and 11 of 11 crossings on every seed. At `db5cef3` seed 2 met every clock and seed 1 missed tx_sclk at 149.12 MHz | no at `cc2ee61`; yes at `bacfa87` (run 42) | `runs/pnr-53.md`, `runs/pnr-52.md`, `runs/pnr-40.md` |
-| cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `cc2ee61` |
-| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 17,708 LUT4, so the check stops before place and route; 143.64 to 147.86 MHz on seeds 1 to 3 before the select registers | no (size) | `make ooc` at `cc2ee61`, `runs/back-timing-4.md` |
-| batch path front end out of context | 125 MHz, 18,000 LUT4 | 112.40 MHz on seed 1; 103.10, 110.79 and 111.72 MHz on seeds 1 to 3 with the same front end RTL; 17,996 LUT4 | no (frequency) | `make ooc` at `cc2ee61`, `runs/front-timing-4.md` |
-| batch control, watermark, status out of context | 125 MHz | seed 1: batch control 143.99, watermark 160.23, status 175.59 MHz (rx side 307.41 MHz) | yes | `make ooc` at `cc2ee61` |
-| egress builder out of context | 125 MHz | 139.94 MHz on seed 1 | yes | `make ooc` at `cc2ee61` |
-| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 173.85, tx_sclk 189.79, core side 128.11 MHz | yes | `make ooc` at `cc2ee61` |
-| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.698 GB/s over the train (0.619 GB/s from the end of the first batch to the end of the fourth at `339353f`) | no | `make fullrate` at `cc2ee61`, `runs/pnr-53.md`; the 0.619 GB/s from a traced run at `339353f`, `runs/pnr-50.md` |
+| sign-off run (`make seeds`, then `RELEASE_SEEDS=reuse make release`, in a clean clone) | every check | 16 of 22 checks met, the release in 46 min after `make seeds`; met: seed 1 and one other (seeds 1 and 4); not met: seeds 2 and 3 each (core_clk), the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `dd16ac5`, `runs/pnr-54.md` |
+| reference model tests | pass | 204 passed | yes | `make test` at `dd16ac5` |
+| link protocol model | no error, under 5 min | 3,440,393 states, 72 s | yes | `make model` at `dd16ac5` |
+| cursor pipeline model | no error, under 5 min | 2,997,277 states, 33 s (readout length rule, drops, scrub and generations) | yes | `make model` at `dd16ac5` |
+| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `dd16ac5` |
+| top-level short cases | pass | 78 of 84 runs pass; listed misses: `header_only_p256` (7,218 ns), `one_stream_p256` (3,597 ns) and `late_first_block` (2,537 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,075 and 4,071 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` at `dd16ac5`, `runs/pnr-54.md` |
+| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `dd16ac5` |
+| edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `dd16ac5` |
+| pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `dd16ac5` |
+| LUT estimate | 51,000 | 59,599 LUT4 by unit (CCU2C as two, DPR16X4 as four), 30,336 FF, 176 EBR | no | `make synth` at `dd16ac5` |
+| device fit | whole design placed and routed on the LFE5U-85F | seeds 1 to 4 routed with router1, 66,431 of 83,640 LUT cells (79%), 176 of 208 EBR, 6 MULT18, bitstreams packed (1,722,262 to 1,738,284 bytes) | yes | `make seeds` at `dd16ac5`, `runs/pnr-54.md` |
+| whole design, every clock | core_clk 93.75, rx_sclk and tx_sclk 150 MHz on seed 1 and one other, no hold violation, every crossing within its bound | seeds 1 and 4 meet every clock (seed 1: core_clk 97.23, rx_sclk 156.40, tx_sclk 180.80 MHz; seed 4: 95.56, 157.60 and 182.62 MHz); seeds 2 and 3 miss core_clk at 93.29 and 92.47 MHz; no hold violation and 11 of 11 crossings on every seed | yes | `make seeds` at `dd16ac5`, `runs/pnr-54.md` |
+| cursor engine out of context | 125 MHz | 146.50 MHz on seed 1 | yes | `make ooc` in the sign-off run at `dd16ac5` |
+| crossbar and staging banks out of context | 125 MHz, 17,000 LUT4 | 17,708 LUT4, so the check stops before place and route; 143.64 to 147.86 MHz on seeds 1 to 3 before the select registers | no (size) | `make ooc` at `dd16ac5`, `runs/back-timing-4.md` |
+| batch path front end out of context | 125 MHz, 18,000 LUT4 | 114.38 MHz on seed 1; 18,065 LUT4 | no (frequency and size) | `make ooc` at `dd16ac5`, `runs/pnr-54.md` |
+| batch control, watermark, status out of context | 125 MHz | seed 1: batch control 148.04, watermark 163.69, status 175.59 MHz (rx side 307.41 MHz) | yes | `make ooc` at `dd16ac5` |
+| egress builder out of context | 125 MHz | 140.15 MHz on seed 1 | yes | `make ooc` at `dd16ac5` |
+| links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 173.85, tx_sclk 189.79, core side 128.11 MHz | yes | `make ooc` at `dd16ac5` |
+| 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 92 meet 1.0 GB/s, 2 us and every check, 28 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.698 GB/s over the train (0.619 GB/s from the end of the first batch to the end of the fourth at `339353f`) | no | `make fullrate` at `dd16ac5`, `runs/pnr-54.md`; the 0.619 GB/s from a traced run at `339353f`, `runs/pnr-50.md` |
 | 1.0 GB/s behind the assumed 1.3 us host (rate model) | every workload | 314 of 314 workloads miss at the 8-unit window (48 at 16 units, not taken) | no | `runs/ratemodel.md`, `runs/ingress-window.md` |
-| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,850 ns (`one_stream_p2`); full-length runs: `nullbyte_1_uniform` 2,342 ns and `bytes_32_uniform` 2,030 ns; bounds as built in known issue "First-block latency as built" | no | `make test` and `make fullrate` at `cc2ee61`, `runs/latency-budget.md` |
+| first block within 2 us | every batch | CI cases: the three listed misses above, every other within 1,850 ns (`one_stream_p2`); full-length runs: `nullbyte_1_uniform` 2,342 ns and `bytes_32_uniform` 2,030 ns; bounds as built in known issue "First-block latency as built" | no | `make test` and `make fullrate` at `dd16ac5`, `runs/latency-budget.md` |
 | failure detection | within 10 us | 1,038 to 4,080 ns for a lost clock and each lane fault | yes | `make test` at `339353f`, `runs/recovery.md` |
-| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `cc2ee61` |
-| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `cc2ee61` |
-| testbench line coverage | 90% | 98.1% of 4,814 Verilator line points over the CI cases | yes | `make coverage` at `cc2ee61` |
+| gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` at `dd16ac5` |
+| four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` at `dd16ac5` |
+| testbench line coverage | 90% | 98.2% of 4,981 Verilator line points over the CI cases | yes | `make coverage` at `dd16ac5` |
 | flash image with both images | packed | not built, the field upgrade is not built | no | |
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its cause.
 
-1. **Whole-design timing.** The sign-off of seed 1 and one other is a
-   listed miss. In the sign-off run at `cc2ee61` (`make release`,
-   `runs/pnr-53.md`) the committed seed 1 meets every clock (core_clk 99.48,
-   rx_sclk 158.98, tx_sclk 186.50 MHz). Seeds 2, 3 and 4 miss core_clk at
-   88.05, 90.74 and 83.41 MHz, on the chunker's `ends_by`, `ends_before` and
-   `wide_cut`, the watermark's `present` enable and batch control's
-   `half_state` enable, and seed 4 misses rx_sclk at 149.84 MHz on the rx
-   reset generator's synchronizer reset. Hold is clean and every crossing
-   is within its bound on every seed. In run 52 at `db5cef3`
-   (`runs/pnr-52.md`) seed 2 met every clock and seed 1 missed tx_sclk by
-   0.04 ns, from the trained flag into the header check of `link_tx`; that
-   flag and the egress FIFO's block RAM outputs are registered in
-   `cc2ee61`. The late inputs of run 51 and of three trial placements
-   (`runs/pnr-52-trials.md`) were mended at their cause, each with a
-   register formed ahead (item 26). Each mend
-   moves every placement, and the late inputs left on each seed are
-   different ones, at least 80% routing, and most within 0.6 ns. Earlier
-   approaches (`runs/pnr-40.md`) were registered unit boundaries with unit
-   regions (runs 40 and 41), fixes of each late path (runs 42 to 48), and a
-   7% over-constraint of every clock (run 49), which left every figure as
+1. **Whole-design timing.** The sign-off of seed 1 and one other is met at
+   `dd16ac5` (`runs/pnr-54.md`): seeds 1 and 4 meet every clock with hold
+   clean and every crossing within its bound. Seeds 2 and 3 miss core_clk
+   by 0.05 and 0.15 ns (93.29 and 92.47 MHz), on batch control's
+   `half_state` enable through the job offer and on the core's registered
+   heads-at-tails compare, which were not changed. The margin is small:
+   seed 1 has 0.38 ns of slack on core_clk, and six trial seeds of the
+   commit before (`runs/pnr-54-trials.md`) met core_clk on two and missed
+   by up to 0.49 ns on three, with one stopped in the router. Every mend
+   moves every placement, so a later RTL change must be signed off again.
+   The late inputs of runs 51 to 53 and of five trial placements
+   (`runs/pnr-52-trials.md`, `runs/pnr-54-trials.md`) were mended at their
+   cause, each with a register formed ahead (item 26). Earlier approaches
+   (`runs/pnr-40.md`) were registered unit boundaries with unit regions
+   (runs 40 and 41), fixes of each late path (runs 42 to 48), and a 7%
+   over-constraint of every clock (run 49), which left every figure as
    before because the placer and router1 weigh a path against the worst
-   path of its clock. Seed 1 routed in 50 minutes beside the other seeds,
-   where run 51 stopped it at 100. Router2 with four threads diverged on
-   seed 1 in run 51 (`runs/router2-seed1.md`). nextpnr does not time the
-   300 MHz edge clocks, so `flow/check_timing.py` passes them only on the
-   netlist check of `flow/check_edge_clocks.py`. `flow/pnr.sh` stops a
-   router that runs past `PNR_SECONDS` (90 minutes unless set) and fails
-   that seed. No ECO script or netlist patch exists, so every mend is in
-   the RTL.
+   path of its clock. Router2 with four threads diverged on seed 1 in run
+   51 (`runs/router2-seed1.md`). nextpnr does not time the 300 MHz edge
+   clocks, so `flow/check_timing.py` passes them only on the netlist check
+   of `flow/check_edge_clocks.py`. `flow/pnr.sh` stops a router that runs
+   past `PNR_SECONDS` (90 minutes unless set) and fails that seed. The
+   seeds of run 54 were placed by `make seeds` and read by
+   `RELEASE_SEEDS=reuse make release` in the same clean clone, not placed
+   a second time inside `make release`. No ECO script or netlist patch
+   exists, so every mend is in the RTL.
 2. **Floorplan.** The static placer legalizes every unit region alone but not
    all together (strict legalization did not finish with the cursor region
    beside the front, scatter and ingress regions), and with a region made of
@@ -142,29 +139,30 @@ Every missed target, failing test and unbuilt part, with its cause.
    and multiplier sites. The staging banks leave 56 EBR sites on the left
    against the 64 that the ingress, lanes and cursor store need, so the
    cursor store sits right of the banks.
-3. **Front end out of context.** 112.40 MHz on seed 1 at `cc2ee61`
-   (`make ooc` in `runs/pnr-53.md`), and 103.10, 110.79 and 111.72 MHz on
-   seeds 1 to 3 with the same front end RTL (`runs/front-timing-4.md`),
-   against 125 MHz. The parser's checks of the input pair and the lanes'
-   offset lengths are now made as the pair is written into its input slot,
-   and the pair's valid and frame flags are registers, so none of the paths
-   that started at the read slot's select is among the 40 latest groups.
-   What sets the figure now are the lanes' merge step into `null_busy`
-   (9.70 ns), the chunker's `ends_by` and `head_flags` (8.95 to 9.03 ns) and
-   the lanes' `emit_flags` (8.7 to 9.3 ns). The front end is 17,996 LUT4 out
-   of context, under the 18,000 of `check_front.py`. Units are synthesized
-   with their hierarchy kept out of context, while the whole design is
-   flattened. With lane 3 left out of the registered null-busy OR, the front
-   bench passes and the assertion stays silent, because the lanes' busy
-   flags move together in every bench case.
-4. **Size.** 59,471 LUT4 by unit against the estimate of 51,000 at `cc2ee61` (58,846 at `e5934f1`, 58,831 at `339353f`, 58,688 at `54adee1`, 50,684 at `29efba6`). The crossbar and banks are 20,320 against 17,000, the front path 21,527 against 18,000, and batch control with the egress builder and watermark 4,421 against 2,000, at `cc2ee61`. Packed, the design fills 79% of the LUT cells (66,329 of 83,640 at `cc2ee61`), which leaves about 17,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
+3. **Front end out of context.** 114.38 MHz on seed 1 at `dd16ac5`
+   (`make ooc` in `runs/pnr-54.md`) against 125 MHz, and 18,065 LUT4
+   against the 18,000 of `check_front.py`, so the check misses both. The
+   fifth timing pass raised the figure from 112.40 MHz (`cc2ee61`) and took
+   the parser's inputs off the top of the list, but its chunker registers
+   cost about 70 LUT4, and on its own the chunker's change set gave 109.41
+   MHz (`runs/timing-chunk-5.md`). One seed can differ from another by more
+   than 10 MHz with the same RTL (103.10 to 111.72 MHz in
+   `runs/front-timing-4.md`). What sets the figure now are the lanes'
+   null counts and merge into `null_busy` (8.57 to 8.74 ns), the chunker's
+   `head_flags` and cut stage (8.34 to 8.51 ns) and the lanes'
+   `emit_flags` (8.46 ns). Units are synthesized with their hierarchy kept
+   out of context, while the whole design is flattened. With lane 3 left out
+   of the registered null-busy OR, the front bench passes and the assertion
+   stays silent, because the lanes' busy flags move together in every bench
+   case.
+4. **Size.** 59,599 LUT4 by unit against the estimate of 51,000 at `dd16ac5` (59,471 at `cc2ee61`, 58,846 at `e5934f1`, 58,831 at `339353f`, 58,688 at `54adee1`, 50,684 at `29efba6`). The crossbar and banks are 20,274 against 17,000, the front path 21,614 against 18,000, and batch control with the egress builder and watermark 4,554 against 2,000, at `dd16ac5`. Packed, the design fills 79% of the LUT cells (66,431 of 83,640 at `dd16ac5`), which leaves about 17,000 for the field upgrade's tenth. The per-bank write queues add about 6,700 LUT4 by unit
    (`runs/write-queues.md`), the base tables moved from the cursor engine to
    the scatter lanes, and the back half's boundary registers added about 400.
    `flow/unit_sizes.py` charges a cell to the unit whose net it drives, so
    cells move between units when only names change. The design takes 176 of
    208 EBR against the estimate of 134, because each staging bank keeps its
    check bits in block RAMs of its own, and the cursor engine takes 16.
-5. **Full-length rate.** `make fullrate` at `cc2ee61`, in the sign-off run (`runs/pnr-53.md`), gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
+5. **Full-length rate.** `make fullrate` at `dd16ac5`, in the sign-off run (`runs/pnr-54.md`), gives the figures of `a173cf5` (`runs/fullrate.md`), with 92 of 120 workloads meeting every target and 28 listed misses, each with its cause in `tests/fullrate/known_misses.txt`; 93 reach 1.0 GB/s. The causes left: short tails cost the
    chunker two to three cycles a word (`mixed_24`, `string_8`, `string_16`);
    a prefix-only batch keeps the parser in FINISH until its slices are
    written, so the next batch cannot overlap them, and the followed egress
@@ -239,7 +237,7 @@ Every missed target, failing test and unbuilt part, with its cause.
    with lane 4's marker never within three words; not traced. If the failure
    spoils a frame of the batch in progress, that batch is dropped with
    reason 1 (frame) before the detection, not reason 7.
-10. **Four-state run.** The 200 us run passes at `cc2ee61` (and at `db5cef3`, `e5934f1`, `339353f` and `54adee1`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
+10. **Four-state run.** The 200 us run passes at `dd16ac5` (and at `cc2ee61`, `db5cef3`, `e5934f1`, `339353f` and `54adee1`) after the synchronizers were given their power-up values (the receiver's crossing has its destination reset tied off, and its 23 flip-flops were unknown after training). The bench sends no batches and does not
     decode the card's lanes, so the egress never leaves training; LUT RAM
     starts unknown. Icarus 13 cannot compile the top-level testbench, so the
     run has a bench of its own. The gate-level run uses no SDF, and the

@@ -210,7 +210,7 @@ receiver to the register block at the top right. Both need either a
 register on the crossing (RTL) or these units moved next to the parser and
 the receiver, and neither was tried.
 
-The map of run 9, seed 1 was replaced by that of run 42 and then by that of run 50, seed 4 (`runs/pnr-50-placement.png`, `runs/pnr-50.md`), then by that of run 51, seed 4, and then by that of run 53, seed 1 (`runs/pnr-53-placement.png`, `runs/pnr-53.md`).
+The map of run 9, seed 1 was replaced by that of run 42 and then by that of run 50, seed 4 (`runs/pnr-50-placement.png`, `runs/pnr-50.md`), then by that of run 51, seed 4, then by that of run 53, seed 1, and then by that of run 54, seed 1 (`runs/pnr-54-placement.png`, `runs/pnr-54.md`).
 
 ## Checks
 

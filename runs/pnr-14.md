@@ -98,7 +98,7 @@ After placement nextpnr estimates core_clk at 47.30 MHz, rx_sclk at
     Info: 	          MULT18X18D:      10/    156     6%
 
 A map of the placed cells per tile of run 22 was made; the repository keeps
-only the latest one, `runs/pnr-53-placement.png`.
+only the latest one, `runs/pnr-54-placement.png`.
 
 The crossbar with the banks out of context (`flow/ooc/staging.sh`, which
 uses the same floorplan script) with the four rows at `0a8d493`:

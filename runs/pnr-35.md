@@ -39,7 +39,7 @@ Against run 34 (`c3bb933`, seeds 2 and 3) core_clk rose from 50.24 and
 50.96 MHz to 61.38 and 66.47 MHz, tx_sclk meets 150 MHz on three seeds of
 four, and rx_sclk is unchanged within the spread of the seeds. Router1 took
 547 to 650 s against 995 to 1,216 s before. A map of the placed cells per tile of seed 1 was made; the repository keeps
-only the latest one, `runs/pnr-53-placement.png` (`runs/pnr-50.md`).
+only the latest one, `runs/pnr-54-placement.png` (`runs/pnr-50.md`).
 
 ## Worst paths
 

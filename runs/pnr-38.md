@@ -55,7 +55,7 @@ at 67.61 to 77.60 MHz against 58.99 to 66.47 MHz in run 35. Router1 took
 43 minutes on seed 1, which came down slowly from about 49,000 arcs left
 after 1,500 s, against 10 to 14 minutes on the other seeds.
 The placement map of seed 1 of this run was replaced by the
-map of run 42, later by that of run 50 then by that of run 51 and then by that of run 53 (`runs/pnr-53-placement.png`, `runs/pnr-53.md`).
+map of run 42, later by that of run 50 then by that of run 51 and then by that of run 53 and then by that of run 54 (`runs/pnr-54-placement.png`, `runs/pnr-54.md`).
 
 Every clock crossing stays within its bound on every seed.
 

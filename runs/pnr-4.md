@@ -45,7 +45,7 @@ machine it ran on was shut down; router2 had not converged and no routed
 result, hold figure or bitstream came out of it.
 
 A map of the placed cells per tile was made for this run (`flow/placement_map.py`); the
-repository keeps only the latest one, `runs/pnr-53-placement.png` (`runs/pnr-50.md`).
+repository keeps only the latest one, `runs/pnr-54-placement.png` (`runs/pnr-50.md`).
 
 ## Netlist at `b6c1b3f`
 

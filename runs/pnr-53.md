@@ -56,8 +56,8 @@ enable and batch control's `half_state` enable were late in the trials.
 | out of context | cursor 146.50 MHz, link rx_sclk 173.85, tx_sclk 189.79, core side 128.11 MHz, egress units 139.94 to 175.59 MHz; front end 112.40 MHz against 125; staging 17,708 LUT4 against 17,000, so its place and route is not run | no (front end, staging size) |
 | flash image | not built | no |
 
-The placement map of seed 1 is `runs/pnr-53-placement.png`, which replaces
-that of run 51.
+The placement map of seed 1 was `runs/pnr-53-placement.png`, which replaced
+that of run 51 and was replaced by that of run 54 (`runs/pnr-54-placement.png`).
 
 ## Not run or not changed
 
