@@ -65,7 +65,7 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 24 s (8 min 36 s at `0f51541`) | yes | `.ci/run` at `dd16ac5` |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 20 s (8 min 24 s at `dd16ac5` beside the sign-off synthesis) | yes | `.ci/run` at `e464c08` |
 | sign-off run (`make seeds`, then `RELEASE_SEEDS=reuse make release`, in a clean clone) | every check | 16 of 22 checks met, the release in 46 min after `make seeds`; met: seed 1 and one other (seeds 1 and 4); not met: seeds 2 and 3 each (core_clk), the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `dd16ac5`, `runs/pnr-54.md` |
 | reference model tests | pass | 204 passed | yes | `make test` at `dd16ac5` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 72 s | yes | `make model` at `dd16ac5` |
@@ -105,7 +105,9 @@ Every missed target, failing test and unbuilt part, with its cause.
    heads-at-tails compare, which were not changed. The margin is small:
    seed 1 has 0.38 ns of slack on core_clk, and six trial seeds of the
    commit before (`runs/pnr-54-trials.md`) met core_clk on two and missed
-   by up to 0.49 ns on three, with one stopped in the router. Every mend
+   by up to 0.49 ns on three, with one stopped in the router. Seeds 5 and
+   6 of `dd16ac5`, placed beside the release, did not finish routing within
+   7,200 s, so some placements of this netlist do not converge in router1. Every mend
    moves every placement, so a later RTL change must be signed off again.
    The late inputs of runs 51 to 53 and of five trial placements
    (`runs/pnr-52-trials.md`, `runs/pnr-54-trials.md`) were mended at their
@@ -383,7 +385,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     their command-line `main`, and the `lane_trainer`
     bench's run script and port list follow those of the other unit benches
     line for line.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 24 s in a clean clone with an empty HOME and an empty environment at `dd16ac5`, beside the synthesis of the sign-off run (8 min 36 s at `0f51541`, 10 min 11 s at `db5cef3` beside the sign-off run and two trial placements, 7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 20 s in a clean clone with an empty HOME and an empty environment at `e464c08` (8 min 24 s at `dd16ac5` beside the synthesis of the sign-off run, 8 min 36 s at `0f51541`, 10 min 11 s at `db5cef3` beside the sign-off run and two trial placements, 7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no

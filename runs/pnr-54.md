@@ -40,6 +40,12 @@ core_clk by 0.05 and 0.15 ns:
     seed 3: core_clk: 1 inputs later than 10.667 ns
          1  10.81 core                     (heads_at_tails)
 
+Seeds 5 and 6 of the same netlist were placed beside the release for
+information (`C2R_PNR_OUT=build/pnr-extra/seedN PNR_SECONDS=7200
+flow/pnr.sh N`). Neither finished routing within its 7,200 s, so neither
+gives a figure. Seed 2 of the trial before (`runs/pnr-54-trials.md`) also
+stalled in the router.
+
 The placement map of seed 1 is `runs/pnr-54-placement.png`, which replaces
 that of run 53.
 
