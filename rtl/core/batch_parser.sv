@@ -759,9 +759,9 @@ module batch_parser
   logic [1:0][3:0][3:0] start_used, start_used_after;
   logic [1:0][12:0]     start_left_far;
 
-  // they come from a copy of the row count, so the wide fan-out of rows
-  // leaves their inputs. the copy adds a cycle, and the row count is set at
-  // the header, several cycles before the first narrow section.
+  // they come from a copy of the row count, a cycle late. yosys merges the
+  // copy with the chunker's rows_copy, and the row count is set at the
+  // header, several cycles before the first narrow section.
   logic [11:0] rows_narrow;
 
   always_ff @(posedge clk) begin

@@ -743,9 +743,9 @@ module meta_lane
     end
   end
 
-  // the chunker reads its own copy of the head flag. the keep stops yosys
-  // from merging it with head_full, so that it can be placed beside the
-  // chunker's row stage
+  // a second head flag for the chunker. yosys merges it with head_full in
+  // spite of the keep, so the netlist holds one register and the copy does
+  // not place a flag beside the chunker's row stage
   (* keep *) always_ff @(posedge clk)
     if (rst || restart || stream_start) head_valid <= 1'b0;
     else head_valid <= head_take ? head_fill : 1'b1;

@@ -511,7 +511,19 @@ Every missed target, failing test and unbuilt part, with its cause.
     control never produces; in the parser, the bitmap take without its null
     stalls, because no bench stalls a bitmap word on a lane's null flag.
     The chunker's next cut is right only because the parser sets the width
-    in the cycle of the chunker's start, which its assertion checks. The
+    in the cycle of the chunker's start, which its assertion checks. Two of
+    these copies do not exist in the netlist, because Yosys merges a
+    flip-flop with an identical one: the lane's head flag copy for the
+    chunker is merged with `head_full` in spite of its `keep`, and the
+    parser's copy of the row count is merged with the chunker's
+    `rows_copy`. In the same way the copy of `bases_usable` for lane 3 is
+    merged with `bases_usable` itself, so lanes 0 to 2 have copies of their
+    own and lane 3 shares the parser's register. These merges were found by
+    comparing the flip-flop outputs of the netlist of `dd16ac5` name by
+    name. The signed-off netlist therefore has one head flag
+    register for each lane, and one row count copy shared by the chunker and
+    the parser's narrow start values. The head flag copy should be removed
+    or made to hold at the next RTL change, which needs a new sign-off. The
     run records are `runs/timing-chunk-5.md`, `runs/timing-parser-5.md`,
     `runs/timing-control-5.md`, `runs/timing-watermark-5.md` and
     `runs/timing-egress-5.md`.

@@ -53,7 +53,8 @@ figure.
 ## What followed
 
 `dd16ac5` adds to `7dbd04d` the parser's narrow start values formed from a
-copy of the row count (the `start_used` input of seed 1). A registered
+copy of the row count (the `start_used` input of seed 1). Yosys merges that
+copy with the chunker's `rows_copy`, so the netlist has one copy for both. A registered
 compare of each value buffer size with the row count was also tried for
 `work_cost` (seed 3). Its assertion fired in `rx_reset_in_tails`, where the
 row count changes while the section is still a value section, so the cost

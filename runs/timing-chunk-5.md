@@ -46,6 +46,12 @@ in the lane. On seed 2 the chunker's `row_there` was packed beside it:
 
 `ends_by` (11.22 ns) and `row_held` (10.56 ns) followed the same path.
 
+The copy of the head flag added for this path does not survive synthesis of
+the whole design: in the netlist of `dd16ac5` the lane's `head_full` and
+`head_valid` are one flip-flop, because Yosys merges identical flip-flops in
+spite of the `keep` on the copy. The chunker's paths of this kind met in run
+54 without it.
+
 **Chunk length.** The 16 late inputs of seed 4 were all length bits of the
 output sets (`held` M 11.51 ns on `built[124]`, then `built[2]`, `[62]`,
 `[185]`). The length was `chunk_stop - chunk_start`, where `chunk_stop` is
