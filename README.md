@@ -123,8 +123,10 @@ Every missed target, failing test and unbuilt part, with its cause.
    past `PNR_SECONDS` (90 minutes unless set) and fails that seed. The
    seeds of run 54 were placed by `make seeds` and read by
    `RELEASE_SEEDS=reuse make release` in the same clean clone, not placed
-   a second time inside `make release`. No ECO script or netlist patch
-   exists, so every mend is in the RTL.
+   a second time inside `make release`. The RTL after `dd16ac5` changes
+   only comments, and `flow/synth.sh` at `5a2ead3` gives a netlist equal to
+   the signed-off one. No ECO script or netlist patch exists, so every mend
+   is in the RTL.
 2. **Floorplan.** The static placer legalizes every unit region alone but not
    all together (strict legalization did not finish with the cursor region
    beside the front, scatter and ingress regions), and with a region made of
