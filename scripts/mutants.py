@@ -31,6 +31,7 @@ OPERATORS = {
     "plus-to-minus": (r"(?<=[\w\])]) \+ (?=[\w(])", " - "),
     "minus-to-plus": (r"(?<=[\w\])]) - (?=[\w(])", " + "),
     "invert-if": (r"\bif \((.*)\)(\s*(begin)?\s*)$", r"if (!(\1))\2"),
+    "invert-if-statement": (r"\bif \(([^()]*)\) (?=\w)", r"if (!(\1)) "),
     "const-plus-one": (r"(?<![\w'.])(\d+)(?![\w'.])", None),
     "hold-register": (r"^(\s*)(\w+(\[[^\]]*\])*) <= [^;]+;", r"\1\2 <= \2;"),
     "lpf-io-type": (r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),

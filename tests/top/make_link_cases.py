@@ -7,7 +7,7 @@ here = os.path.dirname(os.path.abspath(__file__))
 root = os.path.dirname(os.path.dirname(here))
 sys.path.insert(0, here)
 
-from make_fault_cases import predicted, small, write_case
+from make_fault_cases import faulted, predicted, small, write_case
 
 GENERATOR = "tests/top/make_link_cases.py"
 
@@ -32,8 +32,22 @@ CASES = {
     "core_reset_held_idle": ("core_reset_idle", 20),
 }
 
+# An rx soft reset between batches, after batch 1 was dropped for a bad CRC
+# and batch 2 ended. The receiver restarts from the batch after the last one
+# the parser ended or dropped, 3, which the host's idle frames name, so no
+# marker follows. Restarting from the batch after the last drop, 2, the idle
+# frames would be one ahead of it, and their marker would drop batch 2 a
+# second time, after its end notice.
+AFTER_DROP = {
+    "rx_reset_after_drop": ("rx_reset_quiet", 0),
+}
+
 
 def case_items(name):
+    if name in AFTER_DROP:
+        items = predicted([small(0), faulted(1, [("crc", 0)]), small(2), small(3)])
+        items[3].faults = [AFTER_DROP[name]]
+        return items
     items = predicted([small(0), small(1)])
     items[0].faults = [CASES[name]]
     return items
@@ -44,7 +58,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
-    for name in args.names or sorted(CASES):
+    for name in args.names or sorted(CASES) + sorted(AFTER_DROP):
         items = case_items(name)
         write_case(os.path.join(args.out, name), items, GENERATOR)
         print(f"{name}: " + ", ".join(f"{i.sequence} {i.outcome.kind} {i.outcome.reason}" for i in items))
