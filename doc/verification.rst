@@ -1089,10 +1089,10 @@ hold the domain in reset for at least 10.72 us at 6.25 MHz.
        frames name batch 3
      - the receiver restarts from batch 3, the number after the last batch
        ended, so no marker follows the idle frames: batch 2 gets no second
-       notice, the drop counter of reason 1 (frame) reads 1 and batch 3 ends. Row 5 of
-       ``tests/mutants/table.csv`` restarts the receiver from the batch after
-       the last drop instead, and this case fails on it with that counter
-       at 2
+       notice, the drop counter of reason 1 (frame) reads 1 and batch 3
+       ends. Row 5 of ``tests/mutants/table.csv`` restarts the receiver from
+       the batch after the last drop instead, and this case fails on it with
+       that counter at 2
    * - ``rx_reset_flags``
      - rx soft reset with a STATUS read in it, then the forwarded clock
        stopped for 3 us with a STATUS read deciding 2.2 us into the outage

@@ -65,14 +65,14 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 20 s (8 min 24 s at `dd16ac5` beside the sign-off synthesis) | yes | `.ci/run` at `e464c08` |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 7 min 24 s (8 min 20 s at `e464c08`, 8 min 24 s at `dd16ac5` beside the sign-off synthesis) | yes | `.ci/run` at `3aa3faa` |
 | sign-off run (`make seeds`, then `RELEASE_SEEDS=reuse make release`, in a clean clone) | every check | 16 of 22 checks met, the release in 46 min after `make seeds`; met: seed 1 and one other (seeds 1 and 4); not met: seeds 2 and 3 each (core_clk), the rate runs' listed misses, the staging size check, the front end out of context, the flash image | no | `make release` at `dd16ac5`, `runs/pnr-54.md` |
 | reference model tests | pass | 204 passed | yes | `make test` at `dd16ac5` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 72 s | yes | `make model` at `dd16ac5` |
 | cursor pipeline model | no error, under 5 min | 2,997,277 states, 33 s (readout length rule, drops, scrub and generations) | yes | `make model` at `dd16ac5` |
 | unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `dd16ac5` |
-| top-level short cases | pass | 78 of 84 runs pass; listed misses: `header_only_p256` (7,218 ns), `one_stream_p256` (3,597 ns) and `late_first_block` (2,537 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,075 and 4,071 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` at `dd16ac5`, `runs/pnr-54.md` |
-| planted bugs | every row caught | 4 of 4 caught | yes | `make test` at `dd16ac5` |
+| top-level short cases | pass | 79 of 85 runs pass; listed misses: `header_only_p256` (7,218 ns), `one_stream_p256` (3,597 ns) and `late_first_block` (2,537 ns) over 2 us, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,075 and 4,071 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` in `.ci/run` at `3aa3faa` (78 of 84 at `dd16ac5`, `runs/pnr-54.md`) |
+| planted bugs | every row caught | 5 of 5 caught | yes | `make test` in `.ci/run` at `3aa3faa`, `runs/top-rx-reset-after-drop.md` |
 | edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `dd16ac5` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` at `dd16ac5` |
 | LUT estimate | 51,000 | 59,599 LUT4 by unit (CCU2C as two, DPR16X4 as four), 30,336 FF, 176 EBR | no | `make synth` at `dd16ac5` |
@@ -387,9 +387,10 @@ Every missed target, failing test and unbuilt part, with its cause.
     their command-line `main`, and the `lane_trainer`
     bench's run script and port list follow those of the other unit benches
     line for line.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 20 s in a clean clone with an empty HOME and an empty environment at `e464c08` (8 min 24 s at `dd16ac5` beside the synthesis of the sign-off run, 8 min 36 s at `0f51541`, 10 min 11 s at `db5cef3` beside the sign-off run and two trial placements, 7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 24 s in a clean clone with an empty HOME and an empty environment at `3aa3faa` (8 min 20 s at `e464c08`, 8 min 24 s at `dd16ac5` beside the synthesis of the sign-off run, 8 min 36 s at `0f51541`, 10 min 11 s at `db5cef3` beside the sign-off run and two trial placements, 7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
-    exceed (a time-out counts as a failure, not a catch). The edge-clock
+    exceed (a time-out counts as a failure, not a catch). Row 5 builds the
+    top-level testbench once more for its case (72 s alone). The edge-clock
     planted fault has no row in `tests/mutants/table.csv`, because no
     operator of `scripts/mutants.py` changes a clock.
 23. **Not built.** The flash image with both images and the key-hashing
@@ -436,9 +437,15 @@ Every missed target, failing test and unbuilt part, with its cause.
     * A host whose receiver takes more than 10 us to train after a tx reset
       would lose the first egress frames after batch control releases the
       egress. The loss rules cover them, and no case runs it.
-    * The CONTROL rx reset was held for the length of `rx_reset_mid_batch`
-      and `rx_reset_no_failure` only, not over 3 to 30 us, and the stale
-      STATUS of one such reset in eight was not forced.
+    * The CONTROL rx reset was held for the length of `rx_reset_mid_batch`,
+      `rx_reset_no_failure` and `rx_reset_after_drop` only, not over 3 to
+      30 us, and the stale STATUS of one such reset in eight was not forced.
+    * The batch number that `link_rx` restarts from after an rx reset shows
+      at the ports only through a marker, when the host's idle or stray
+      frames are one to three batches ahead of it. `rx_reset_after_drop`
+      runs a restart one behind the idle frames in a design with that fault
+      (`runs/top-rx-reset-after-drop.md`); no case runs a restart two or
+      three behind, or one after a core reset with drops before it.
     * A soft reset is two SPI transfers at 6.25 MHz, so it lasts at least
       10.72 us. `tx_reset_ingress_retrain` holds its core and tx resets that
       long, not 2 us and 1 to 4 us, and `rx_reset_no_failure` holds the rx
