@@ -1050,7 +1050,8 @@ the host has accepted the batch before its abort arrives.
 
 The link cases below are written by ``tests/top/make_link_cases.py``. Each
 fault runs with the links trained and before batch 0 is sent, and the two
-small batches behind it must end as expected. The testbench fails a case
+small batches behind it must end as expected, except in
+``rx_reset_after_drop``, whose fault runs before batch 3 of four. The testbench fails a case
 with a miss naming the batch when a batch sent whole has no notice within
 the 2 us latency limit and twice the drain time of the longest expected
 batch after its last input word, so that a held egress fails at once and not

@@ -11,10 +11,10 @@ from make_fault_cases import faulted, predicted, small, write_case
 
 GENERATOR = "tests/top/make_link_cases.py"
 
-# Each fault runs with the links trained, before the first batch is sent, and
-# the two small batches behind it must end as if nothing had happened. The
-# outcomes are predicted without the fault, which the reference model does not
-# know, and the fault is attached afterwards.
+# Each fault of CASES runs with the links trained, before the first batch is
+# sent, and the two small batches behind it must end as if nothing had
+# happened. The outcomes are predicted without the fault, which the reference
+# model does not know, and the fault is attached afterwards.
 
 CASES = {
     # core reset, then a tx reset while the ingress retrains
