@@ -462,9 +462,11 @@ the wrong check bits as errors at the egress read. ``scripts/mutants.py run
 ``staging`` benches was also seen to fail on a copy of its bench with the
 expected value changed, as recorded in ``runs/bench-bytes.md``.
 
-Results of the last run of ``tests/unit/run_all.sh``, in ``make test`` of the
-sign-off run at commit ``dd16ac5`` (``runs/pnr-54.md``): the 15 benches pass
-and none has a listed miss.
+Results of the last run of ``tests/unit/run_all.sh``, in ``make test`` of
+``.ci/run`` at commit ``3aa3faa`` (``runs/top-rx-reset-after-drop.md``): the
+15 benches pass and none has a listed miss. The ``front`` bench runs every
+case folder, so it has one more than in the sign-off run at ``dd16ac5``
+(``runs/pnr-54.md``), which gave the same counts with 83 for ``front``.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +502,7 @@ and none has a listed miss.
      - 4
      - 0
    * - ``front``
-     - 83
+     - 84
      - 0
    * - ``credit``
      - 12
@@ -1051,8 +1053,8 @@ the host has accepted the batch before its abort arrives.
 The link cases below are written by ``tests/top/make_link_cases.py``. Each
 fault runs with the links trained and before batch 0 is sent, and the two
 small batches behind it must end as expected, except in
-``rx_reset_after_drop``, whose fault runs before batch 3 of four. The testbench fails a case
-with a miss naming the batch when a batch sent whole has no notice within
+``rx_reset_after_drop``, whose fault runs before batch 3 of four. The
+testbench fails a case with a miss naming the batch when a batch sent whole has no notice within
 the 2 us latency limit and twice the drain time of the longest expected
 batch after its last input word, so that a held egress fails at once and not
 at the time-out. A CONTROL bit is set and cleared by two SPI writes, which
