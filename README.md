@@ -445,7 +445,9 @@ Every missed target, failing test and unbuilt part, with its cause.
       frames are one to three batches ahead of it. `rx_reset_after_drop`
       runs a restart one behind the idle frames in a design with that fault
       (`runs/top-rx-reset-after-drop.md`); no case runs a restart two or
-      three behind.
+      three behind. The host model ignores a drop notice for a batch it has
+      already closed, as a repeat, so that case fails on the fault only
+      through its closing check of the reason-1 drop counter.
     * A soft reset is two SPI transfers at 6.25 MHz, so it lasts at least
       10.72 us. `tx_reset_ingress_retrain` holds its core and tx resets that
       long, not 2 us and 1 to 4 us, and `rx_reset_no_failure` holds the rx
