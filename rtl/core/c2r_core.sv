@@ -335,10 +335,10 @@ module c2r_core
 
   // Block table queues
   //
-  // The cursor engine writes four block table entries a cycle and the egress
-  // builder takes one, so the entries of occupied partitions are queued, one
-  // queue of 64 for each lane, and written one a cycle into the table of the
-  // filling half.
+  // The cursor engine writes four block table entries a cycle, one for each
+  // lane, and the egress builder's table has a bank for each lane. Every
+  // entry of a readout is queued, empty ones too, one queue of 64 for each
+  // lane, and each queue writes its own bank of the filling half's table.
   //
   // The first row group of a batch waits until every queue is empty and no
   // entry is on the lanes, so the queues hold the entries of one readout at a
@@ -372,15 +372,13 @@ module c2r_core
   logic [3:0][6:0]       queue_tail, queue_head, queue_next, queue_visible;
   logic [3:0][6:0]       queue_after, queue_head_next;
   logic [3:0][5:0]       queue_address;
-  logic [3:0]            queue_filled, queue_ready, queue_push;
+  logic [3:0]            queue_filled, queue_go, queue_push;
   table_item_t [3:0]     queue_out;
-  logic                  table_write;
-  logic [7:0]            table_partition;
-  block_entry_t          table_entry;
+  logic [LANES-1:0]      table_write;
+  logic [7:0]            table_partition [LANES];
+  block_entry_t          table_entry [LANES];
   logic                  queues_empty;
   logic                  control_bases_valid, control_oversize, bases_written;
-  logic                  queue_found;
-  logic [1:0]            queue_pick;
 
   // Epochs count the batch_start pulses. A batch's rows_done follows its
   // batch_start and comes before the next one, and its readout writes its
@@ -439,7 +437,7 @@ module c2r_core
   for (genvar lane = 0; lane < LANES; lane++) begin : table_queues
     (* no_rw_check *) table_item_t queue [64];
 
-    assign queue_push[lane] = block_valid[lane] && block_entry[lane].rows != '0;
+    assign queue_push[lane] = block_valid[lane];
 
     always_ff @(posedge clk) begin
       if (queue_push[lane]) queue[queue_tail[lane][5:0]] <= {block_partition[lane], block_entry[lane]};
@@ -447,23 +445,13 @@ module c2r_core
     end
   end
 
-  always_comb begin
-    queue_ready = '0;
-    queue_found = 1'b0;
-    queue_pick  = '0;
+  always_comb
     for (int lane = 0; lane < LANES; lane++) begin
-      queue_ready[lane] = queue_own && queue_filled[lane];
-      if (queue_ready[lane] && !queue_found) begin
-        queue_found = 1'b1;
-        queue_pick  = 2'(lane);
-      end
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      queue_next[lane]      = queue_found && queue_pick == 2'(lane) ? queue_after[lane] : queue_head[lane];
+      queue_go[lane]        = queue_own && queue_filled[lane];
+      queue_next[lane]      = queue_go[lane] ? queue_after[lane] : queue_head[lane];
       queue_address[lane]   = queue_next[lane][5:0];
       queue_head_next[lane] = queue_stale ? queue_tail[lane] : queue_next[lane];
     end
-  end
 
   always_ff @(posedge clk)
     if (local_rst) begin
@@ -472,7 +460,7 @@ module c2r_core
       queue_head    <= '0;
       queue_after   <= {LANES{7'd1}};
       queue_filled  <= '0;
-      table_write   <= 1'b0;
+      table_write   <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (queue_push[lane]) queue_tail[lane] <= queue_tail[lane] + 1'b1;
@@ -481,14 +469,15 @@ module c2r_core
       end
       queue_visible <= queue_tail;
       queue_head    <= queue_head_next;
-      table_write   <= queue_found;
+      table_write   <= queue_go;
     end
 
   always_ff @(posedge clk)
-    if (queue_found) begin
-      table_partition <= queue_out[queue_pick].partition;
-      table_entry     <= queue_out[queue_pick].entry;
-    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (queue_go[lane]) begin
+        table_partition[lane] <= queue_out[lane].partition;
+        table_entry[lane]     <= queue_out[lane].entry;
+      end
 
   // The filling batch's entries have all left once the queues are empty or
   // hold a later readout, which starts only on empty queues. The compare of
@@ -521,7 +510,7 @@ module c2r_core
   // pushed, because a head never passes its tail. This keeps the wide
   // compare of the next heads off the path.
   always_ff @(posedge clk) begin
-    bases_written    <= !local_rst && !queue_found &&
+    bases_written    <= !local_rst && queue_go == '0 &&
                         (filling_bases_next || epoch_match_next && bases_known_next) &&
                         (!epoch_match_next || queue_push == '0 && (queue_stale || heads_at_tails));
     control_oversize <= filling_bases_next && !local_rst ?
@@ -534,7 +523,7 @@ module c2r_core
   always_ff @(posedge clk)
     if (!local_rst) begin
       assert (control_bases_valid == (filling && (filling_bases || queue_own && bases_known) &&
-                                      (heads_at_tails || readout_epoch != filling_epoch) && !table_write))
+                                      (heads_at_tails || readout_epoch != filling_epoch) && table_write == '0))
         else $error("c2r_core: registered control_bases_valid differs from the queues and bases");
       assert (control_oversize == (filling_bases ? filling_oversize : bases_oversize))
         else $error("c2r_core: registered control_oversize differs from the held oversize bits");
@@ -679,8 +668,9 @@ module c2r_core
   // followed reads against the released rows
   // A word read from a filling half is cleared, so the slices that land in it
   // later are lost. Each followed read must lie below the end of a released
-  // row of the builder's own block, or come once every row is released. The
-  // ends are kept here from the watermark's releases, apart from its bound.
+  // row of the builder's own block, or in its last word once the row that
+  // ends at its last byte is released, or come once every row is released.
+  // The ends are kept here from the watermark's releases, apart from its bound.
   logic [16:0] released_ends [2048];
   int          released_count;
   logic        released_half;
@@ -689,7 +679,9 @@ module c2r_core
     if (!local_rst && egress.block_go) begin
       int          top_word;
       logic [16:0] reach;
+      logic [16:0] last_byte;
       top_word = int'(egress.block_word) + int'(egress.second_read);
+      last_byte = 17'({egress.block.entry.start_word, 3'b000}) + egress.block.entry.bytes;
       reach    = '0;
       for (int k = 0; k < released_count; k++)
         if (released_ends[k] <= {egress.block_end, 3'b000} && released_ends[k] > reach) reach = released_ends[k];
@@ -698,7 +690,8 @@ module c2r_core
       assert (!egress.following || egress.active_half == released_half)
         else $error("c2r_core: followed read of half %0d while the releases are of half %0d",
                     egress.active_half, released_half);
-      assert (!egress.following || landed.rows_landed || 8 * (top_word + 1) <= int'(reach))
+      assert (!egress.following || landed.rows_landed || 8 * (top_word + 1) <= int'(reach) ||
+              reach == last_byte && 8 * top_word < int'(last_byte))
         else $error("c2r_core: followed word %0d read with the released rows of its block ending at byte %0d",
                     top_word, reach);
     end

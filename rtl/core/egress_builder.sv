@@ -7,9 +7,9 @@ module egress_builder
   input  logic         clk,
   input  logic         rst,
 
-  input  logic         table_write,
-  input  logic [7:0]   table_partition,
-  input  block_entry_t table_entry,
+  input  logic [LANES-1:0] table_write,
+  input  logic [7:0]   table_partition [LANES],
+  input  block_entry_t table_entry [LANES],
   input  logic         table_enable,
   input  logic         table_half,
   input  logic         table_clear,
@@ -95,74 +95,106 @@ module egress_builder
 
   assign abort = tx_flush || hold;
 
-  // block tables and occupancy, a 16-bit word for each group of 16 partitions
-  block_entry_t table_memory [512];
+  // block tables and occupancy
+  // Each lane writes a bank of its own, the partitions whose low two bits
+  // are the lane, so the four table queues drain together. A group of 16
+  // partitions has a 4-bit occupancy word in each lane's bank. Every
+  // partition of a read-out group has an entry, empty ones too, so a group
+  // that any lane writes is written by every lane, and no lane's word of it
+  // is left from an earlier batch.
   block_entry_t table_data;
+  block_entry_t lane_data [LANES];
+  logic [1:0]   table_lane;
   logic         table_read;
   logic [8:0]   table_address;
-  logic [15:0]  group_memory [32];
-  logic [15:0]  group_live [2];
-  logic [15:0]  group_nonzero [2];
-  logic [15:0]  group_old;
-  logic [15:0]  group_new;
-  logic [4:0]   group_write_address;
   logic [4:0]   group_read_address;
   logic [15:0]  group_read;
+  logic [LANES-1:0] table_stored;
+  logic [LANES-1:0][1:0][15:0] group_live;
+  logic [LANES-1:0][1:0][15:0] group_nonzero;
+  logic [LANES-1:0][3:0] group_new;
 
-  assign group_write_address = {table_half, table_partition[7:4]};
-  assign group_old = group_live[table_half][table_partition[7:4]] ? group_memory[group_write_address] : '0;
-  assign group_new = table_entry.rows != '0 ? group_old | (16'd1 << table_partition[3:0])
-                                            : group_old & ~(16'd1 << table_partition[3:0]);
-  assign group_read = group_memory[group_read_address];
+  assign table_stored = table_write & {LANES{!rst && table_enable}};
 
-  always_ff @(posedge clk) begin
-    if (!rst && table_write && table_enable) group_memory[group_write_address] <= group_new;
+  for (genvar lane = 0; lane < LANES; lane++) begin : banks
+    (* ram_style = "block" *) block_entry_t table_memory [128];
+    block_entry_t entry_read;
+    logic [3:0] group_memory [32];
+    logic [4:0] group_write_address;
+    logic [3:0] group_old;
+    logic [3:0] group_bit;
+
+    assign group_write_address = {table_half, table_partition[lane][7:4]};
+    assign group_old = group_live[lane][table_half][table_partition[lane][7:4]] ? group_memory[group_write_address] : '0;
+    assign group_bit = 4'd1 << table_partition[lane][3:2];
+    assign group_new[lane] = table_entry[lane].rows != '0 ? group_old | group_bit : group_old & ~group_bit;
+
+    always_ff @(posedge clk)
+      if (table_stored[lane]) group_memory[group_write_address] <= group_new[lane];
+
+    for (genvar k = 0; k < 4; k++) begin : bits
+      assign group_read[4*k+lane] = group_memory[group_read_address][k];
+    end
+
+    always_ff @(posedge clk) begin
+      if (table_stored[lane]) table_memory[{table_half, table_partition[lane][7:2]}] <= table_entry[lane];
+      if (table_read) entry_read <= table_memory[table_address[8:2]];
+    end
+
+    assign lane_data[lane] = entry_read;
   end
+
+  // the lane's entry is selected into a register, because the block RAM
+  // output and the select leave no time for the block queue's write
+  always_ff @(posedge clk)
+    if (table_read) table_lane <= table_address[1:0];
+
+  always_ff @(posedge clk) table_data <= lane_data[table_lane];
 
   // The occupancy flag of a table write is registered once and reaches
   // group_nonzero a cycle later, which keeps the compare after the group read
   // off the inputs of all 32 flags. group_occupied is group_nonzero with that
   // write applied, the value that group_nonzero held before.
-  logic        nonzero_write;
-  logic        nonzero_half;
-  logic [3:0]  nonzero_group;
-  logic        nonzero_value;
-  logic [15:0] group_occupied [2];
+  logic [LANES-1:0] nonzero_write;
+  logic             nonzero_half;
+  logic [3:0]       nonzero_group [LANES];
+  logic [LANES-1:0] nonzero_value;
+  logic [15:0]      group_occupied [2];
 
   always_ff @(posedge clk) begin
-    nonzero_write <= !rst && table_write && table_enable;
+    nonzero_write <= table_stored;
     nonzero_half <= table_half;
-    nonzero_group <= table_partition[7:4];
-    nonzero_value <= group_new != '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      nonzero_group[lane] <= table_partition[lane][7:4];
+      nonzero_value[lane] <= group_new[lane] != '0;
+    end
   end
 
   always_comb
     for (int h = 0; h < 2; h++) begin
-      group_occupied[h] = group_nonzero[h];
-      if (nonzero_write && nonzero_half == h[0]) group_occupied[h][nonzero_group] = nonzero_value;
+      group_occupied[h] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [15:0] occupied;
+        occupied = group_nonzero[lane][h];
+        if (nonzero_write[lane] && nonzero_half == h[0]) occupied[nonzero_group[lane]] = nonzero_value[lane];
+        group_occupied[h] |= occupied;
+      end
     end
 
   // a clear follows the delayed write, as it followed the write itself
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (rst) begin
-      group_live[0] <= '0;
-      group_live[1] <= '0;
-      group_nonzero[0] <= '0;
-      group_nonzero[1] <= '0;
-    end else begin
-      if (nonzero_write) group_nonzero[nonzero_half][nonzero_group] <= nonzero_value;
-      if (table_clear) begin
-        group_live[table_clear_half] <= '0;
-        group_nonzero[table_clear_half] <= '0;
+      group_live <= '0;
+      group_nonzero <= '0;
+    end else
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (nonzero_write[lane]) group_nonzero[lane][nonzero_half][nonzero_group[lane]] <= nonzero_value[lane];
+        if (table_clear) begin
+          group_live[lane][table_clear_half] <= '0;
+          group_nonzero[lane][table_clear_half] <= '0;
+        end
+        if (table_stored[lane]) group_live[lane][table_half][table_partition[lane][7:4]] <= 1'b1;
       end
-      if (table_write && table_enable) group_live[table_half][table_partition[7:4]] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && table_write && table_enable) table_memory[{table_half, table_partition}] <= table_entry;
-    if (table_read) table_data <= table_memory[table_address];
-  end
 
   // job
   phase_e      phase;
@@ -190,11 +222,14 @@ module egress_builder
   logic [15:0] group_rest;
   logic [15:0] pending_rest;
   logic        read_pending;
+  logic        read_landed;
   logic        walk_started;
   logic [15:0] start_pending;
   logic [15:0] pending;
   logic [7:0]  pending_partition;
   logic        pending_last;
+  logic [7:0]  landed_partition;
+  logic        landed_last;
 
   block_t      block_queue [BLOCK_SLOTS];
   logic [1:0]  block_head;
@@ -212,7 +247,7 @@ module egress_builder
   // input. An empty pending set stays empty, so it needs no test.
   assign pending_rest = pending & (pending - 16'd1);
   assign walk_emit = walk_active && group_bits != '0 &&
-                     32'(block_count) + 32'(read_pending) < BLOCK_SLOTS;
+                     32'(block_count) + 32'(read_pending) + 32'(read_landed) < BLOCK_SLOTS;
   assign walk_last = group_rest == '0 && pending == '0;
   assign table_read = walk_emit;
   assign table_address = {active_half, group_index, lowest_of(group_bits)};
@@ -237,10 +272,14 @@ module egress_builder
       group_bits <= '0;
       group_index <= '0;
       read_pending <= 1'b0;
+      read_landed <= 1'b0;
     end else begin
       read_pending <= walk_emit;
+      read_landed <= read_pending;
       pending_partition <= table_address[7:0];
       pending_last <= walk_last;
+      landed_partition <= pending_partition;
+      landed_last <= pending_last;
 
       // the take is left out of the step's enables because it never meets an active walk
       if (walk_active && (group_bits == '0 || walk_emit)) begin
@@ -261,7 +300,7 @@ module egress_builder
     end
   end
 
-  assign block_push = read_pending;
+  assign block_push = read_landed;
   assign next_block = block_queue[block_head];
 
   always_ff @(posedge clk) begin
@@ -271,7 +310,7 @@ module egress_builder
       block_count <= '0;
     end else begin
       if (block_push) begin
-        block_queue[block_tail] <= '{partition: pending_partition, last: pending_last, entry: table_data};
+        block_queue[block_tail] <= '{partition: landed_partition, last: landed_last, entry: table_data};
         block_tail <= block_tail + 2'd1;
       end
       if (block_pop) block_head <= block_head + 2'd1;
@@ -307,7 +346,7 @@ module egress_builder
   // The output queue's reservation is kept as the room left for a pair of
   // words, and issue_ok is the sign of that room.
   assign issue_ok = !spare[6];
-  assign walk_finished = !walk_active && !read_pending && block_count == '0 && !block_valid;
+  assign walk_finished = !walk_active && !read_pending && !read_landed && block_count == '0 && !block_valid;
 
   function automatic slot_t header_slot(input logic [7:0] partition, input logic [16:0] bytes,
                                         input logic [11:0] rows, input logic first);
@@ -370,11 +409,12 @@ module egress_builder
   // The watermark takes a release only against a block of the half it
   // tracks, so the bound is zero unless the builder holds a block of a
   // followed half. Otherwise a later batch's rows are counted against an
-  // earlier block's end. The bound is registered, and a bound a cycle old
-  // only leaves a release out.
-  always_ff @(posedge clk) block_end_bytes <= following && block_valid ? {block_end, 3'b000} : '0;
+  // earlier block's end. The bound is the block's last byte, registered,
+  // and a bound a cycle old only leaves a release out.
+  always_ff @(posedge clk)
+    block_end_bytes <= following && block_valid ? 17'({block.entry.start_word, 3'b000}) + block.entry.bytes : '0;
 
-  // a partly written last word waits for the last release or the seal
+  // a partly written word waits until the watermark reaches its block's last byte
   assign limit_next = rows_landed ? 14'h3FFF : watermark[16:3];
 
   always_ff @(posedge clk) limit <= limit_next;
@@ -413,20 +453,20 @@ module egress_builder
   end
 
   // Every held cycle costs the slices a crossbar cycle and a hold needs four
-  // before its first read, so holds are long and few. Holds start at 4
-  // readable words until the batch's first 8 words are issued, so that a
-  // slowly growing first block still fills the first frame, and later ones at
-  // 32 or at the block's end. A hold ends at the limit it started with.
+  // before its first read, so holds are long and few. The first hold of a
+  // batch starts at the first readable word, which is all the short first
+  // frame needs, and later ones at 32 or at the block's end. A hold ends at
+  // the limit it started with.
   logic [13:0] hold_limit;
   logic        hold_start;
   logic [3:0]  first_words;
 
   always_ff @(posedge clk)
     if (rst || abort || job_take) first_words <= '0;
-    else if (phase == PHASE_BLOCKS && first_words < 4'd8) first_words <= first_words + 4'(issue_count);
+    else if (phase == PHASE_BLOCKS && first_words < 4'd2) first_words <= first_words + 4'(issue_count);
 
   assign hold_start = block_word < limit &&
-                      (block_word + (first_words < 4'd8 ? 14'd4 : 14'd32) <= limit || limit >= block_end);
+                      (first_words < 4'd2 || block_word + 14'd32 <= limit || limit >= block_end);
 
   always_comb begin
     hold_next = 1'b0;
@@ -786,17 +826,21 @@ module egress_builder
     if (rst || abort) reserved <= '0;
     else reserved <= reserved + 6'(issue_count) - 6'(written);
 
-  // the occupancy flags written in the cycle of the table write
-  logic [15:0] nonzero_direct [2];
+  // the occupancy of each half from a flag for each partition
+  logic [1:0][255:0] written_rows;
+  logic [15:0]       nonzero_direct [2];
 
   always_ff @(posedge clk)
-    if (rst) begin
-      nonzero_direct[0] <= '0;
-      nonzero_direct[1] <= '0;
-    end else begin
-      if (table_clear) nonzero_direct[table_clear_half] <= '0;
-      if (table_write && table_enable) nonzero_direct[table_half][table_partition[7:4]] <= group_new != '0;
+    if (rst) written_rows <= '0;
+    else begin
+      if (table_clear) written_rows[table_clear_half] <= '0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (table_write[lane] && table_enable) written_rows[table_half][table_partition[lane]] <= table_entry[lane].rows != '0;
     end
+
+  always_comb
+    for (int h = 0; h < 2; h++)
+      for (int g = 0; g < 16; g++) nonzero_direct[h][g] = written_rows[h][16*g +: 16] != '0;
 
   // the pending groups as a walk that loads them at the take holds them
   logic [15:0] pending_loaded;

@@ -199,8 +199,8 @@ module write_watermark
 
   always_ff @(posedge clk) advance <= advance_next;
 
-  logic [LANES-1:0]       released, released_inside;
-  logic [LANES-1:0][16:0] released_end;
+  logic [LANES-1:0]       released, released_inside, released_whole;
+  logic [LANES-1:0][16:0] released_end, released_word_end;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -230,7 +230,11 @@ module write_watermark
       released <= advance;
     end
     released_end <= head_end;
-    for (int l = 0; l < LANES; l++) released_inside[l] <= head_end[l] <= block_end_bytes;
+    for (int l = 0; l < LANES; l++) begin
+      released_inside[l]   <= head_end[l] <= block_end_bytes;
+      released_whole[l]    <= head_end[l] == block_end_bytes;
+      released_word_end[l] <= {head_end[l][16:3] + 14'(head_end[l][2:0] != '0), 3'b000};
+    end
   end
 
   // largest released end inside the builder's block
@@ -238,7 +242,10 @@ module write_watermark
   // builder formed a cycle before. The bound is zero unless the builder holds
   // a block of the followed half, and within that batch it only grows, so an
   // older bound can only leave a release out, which keeps the watermark
-  // lower, never higher.
+  // lower, never higher. Rows are released in row order and a block's rows
+  // lie in row order, so the release that ends at the block's last byte
+  // completes the block, and its end is rounded up to the word, which lets
+  // the builder read the block's partly filled last word.
   logic [1:0][16:0] pair_most;
   logic [16:0]      most;
 
@@ -249,8 +256,10 @@ module write_watermark
     end else begin
       for (int p = 0; p < 2; p++) begin
         logic [16:0] low, high;
-        low  = released[2*p] && released_inside[2*p] ? released_end[2*p] : '0;
-        high = released[2*p+1] && released_inside[2*p+1] ? released_end[2*p+1] : '0;
+        low  = !(released[2*p] && released_inside[2*p]) ? '0 :
+               released_whole[2*p] ? released_word_end[2*p] : released_end[2*p];
+        high = !(released[2*p+1] && released_inside[2*p+1]) ? '0 :
+               released_whole[2*p+1] ? released_word_end[2*p+1] : released_end[2*p+1];
         pair_most[p] <= low > high ? low : high;
       end
       most <= pair_most[0] > pair_most[1] ? pair_most[0] : pair_most[1];

@@ -38,9 +38,10 @@ module egress_fifo
   localparam int DESCRIPTORS = 32;
 
   // A frame leaves only once it is closed, and 64 words take 32 core cycles
-  // to write. The first frame of a batch is closed early so that its first
-  // block header is not held back by them.
-  localparam logic [6:0] FIRST_FRAME_WORDS = 7'd8;
+  // to write. The first frame of a batch is closed at the shortest legal
+  // length, so that its first block header waits only for the block's first
+  // word.
+  localparam logic [6:0] FIRST_FRAME_WORDS = 7'd2;
 
   typedef struct packed {
     logic        notice;
@@ -149,7 +150,7 @@ module egress_fifo
     for (int k = 0; k < 2; k++) begin
       logic after_first;
       after_first  = k == 1 && write[0] && write_ready;
-      at_first[k]  = after_first ? open && current.length == FIRST_FRAME_WORDS - 7'd2
+      at_first[k]  = after_first ? (open ? current.length == FIRST_FRAME_WORDS - 7'd2 : FIRST_FRAME_WORDS == 7'd2)
                                  : current.length == FIRST_FRAME_WORDS - 7'd1;
       at_notice[k] = after_first ? open && current.length == 7'd6 : current.length == 7'd7;
       at_full[k]   = after_first ? open && current.length == 7'd62 : current.length == 7'd63;

@@ -31,9 +31,9 @@ module tb_egress;
   logic         followable;
   logic [16:0]  watermark;
   logic         rows_landed;
-  logic         table_write;
-  logic [7:0]   table_partition;
-  block_entry_t table_entry;
+  logic [LANES-1:0] table_write;
+  logic [7:0]   table_partition [LANES];
+  block_entry_t table_entry [LANES];
 
   // staging side
   logic         sweep_start, sweep_half, sweep_busy;
@@ -445,9 +445,10 @@ module tb_egress;
         count++;
         total_rows += blocks[p].rows;
       end
-      table_write = 1'b1;
-      table_partition = 8'(p);
-      table_entry = '{start_word: 13'(start), bytes: 17'(blocks[p].bytes), rows: 12'(blocks[p].rows)};
+      table_write = '0;
+      table_write[p % LANES] = 1'b1;
+      table_partition[p % LANES] = 8'(p);
+      table_entry[p % LANES] = '{start_word: 13'(start), bytes: 17'(blocks[p].bytes), rows: 12'(blocks[p].rows)};
       chunk_taken = !too_large && words != 0;
       chunk_reach = chunk_taken;
       chunk_reach_half = 1'(r.half);
@@ -455,7 +456,7 @@ module tb_egress;
       @(negedge clk);
       start += words;
     end
-    table_write = 1'b0;
+    table_write = '0;
     chunk_taken = 1'b0;
     chunk_reach = 1'b0;
     staged_words = start;
@@ -605,9 +606,9 @@ module tb_egress;
     followable = 1'b0;
     watermark = '0;
     rows_landed = 1'b0;
-    table_write = 1'b0;
-    table_partition = '0;
-    table_entry = '0;
+    table_write = '0;
+    table_partition = '{default: '0};
+    table_entry = '{default: '0};
     tx_flush = 1'b0;
     tx_trained = 1'b1;
     egress_enable = 1'b1;

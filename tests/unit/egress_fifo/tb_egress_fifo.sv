@@ -78,7 +78,7 @@ module tb_egress_fifo;
     end
     open_frame.words.push_back(entry.data);
     open_frame.last = !entry.notice && entry.last;
-    limit = open_frame.notice ? 8 : open_frame.first ? 8 : 64;
+    limit = open_frame.notice ? 8 : open_frame.first ? 2 : 64;
     if (entry.last || open_frame.words.size() == limit) begin
       if (!open_frame.notice) units = (units + (open_frame.words.size() + 31) / 32) % 512;
       frames.push_back(open_frame);
@@ -287,7 +287,7 @@ module tb_egress_fifo;
     wait_flush_done("power-up");
     units_restart = 1'b0;
 
-    begin_case("frames cut at the last word, at 64 words and at 8 for a batch's first frame");
+    begin_case("frames cut at the last word, at 64 words and at 2 for a batch's first frame");
     foreach (lengths[i]) add_batch(lengths[i], 5);
     add_batch(0, 1);
     add_batch(0, 1);
