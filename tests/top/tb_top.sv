@@ -48,6 +48,7 @@ module tb_top;
   real   latency_limit_ns = 2000.0;
   real   timeout_us = 0.0;
   int    stall_percent = 12;
+  int    frame_words = FRAME_PAYLOAD_WORDS;
   bit    trace_frames = 0;
 
   int    skew_ps [16];
@@ -842,8 +843,8 @@ module tb_top;
     crc = crc_step(32'hFFFF_FFFF, header);
     foreach (payload[i]) crc = crc_step(crc, payload[i]);
     if (trace_frames && kind != 0)
-      $display("%0t: host %s frame, batch %0d%s%s, %0d words, sent %0d, grant seen %0d%s", $time, kind == 1 ? "data" : "other",
-               number, first ? " first" : "", last ? " last" : "", length, host_sent, grant_seen, flip >= 0 ? ", corrupted" : "");
+      $display("%0t: host %s frame at word %0d, batch %0d%s%s, %0d words, sent %0d, grant seen %0d%s", $time, kind == 1 ? "data" : "other",
+               next_word, number, first ? " first" : "", last ? " last" : "", length, host_sent, grant_seen, flip >= 0 ? ", corrupted" : "");
     emit(corrupt_header ? header ^ 64'h1 : header);
     foreach (payload[i]) emit(i == 0 && flip >= 0 ? payload[i] ^ (64'd1 << flip) : payload[i]);
     payload_end_word = next_word;
@@ -1134,7 +1135,7 @@ module tb_top;
         return;
       end
       length = link.size() - position;
-      if (length > FRAME_PAYLOAD_WORDS) length = FRAME_PAYLOAD_WORDS;
+      if (length > frame_words) length = frame_words;
       if ($urandom_range(99) < stall_percent && length > 2) length = 2 * $urandom_range(1, (length - 1) / 2);
       regs_frame_plan(number, frame == crc_frame, length);
       if (cut > position && position + length > cut) length = cut - position;
@@ -1897,6 +1898,9 @@ module tb_top;
     void'($value$plusargs("skew_ps=%d", skew_spread_ps));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("frame_words=%d", frame_words));
+    if (frame_words < 2 || frame_words > FRAME_PAYLOAD_WORDS || frame_words % 2 != 0)
+      $fatal(1, "+frame_words=%0d: the host's data frames carry an even 2 to %0d payload words", frame_words, FRAME_PAYLOAD_WORDS);
     void'($value$plusargs("lane=%d", fault_lane));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     // the latency limit can be tightened for a run, never raised
@@ -1932,8 +1936,8 @@ module tb_top;
       foreach (batches[i]) foreach (batches[i].fault_kind[j]) timeout_us += 400.0;
     end
     limit_ps = timeout_us * 1.0e6;
-    $display("case %s: %0d batches, %0d words, %0d records expected, ppm %.1f, wander %.1f, lane skew up to %0d ps",
-             case_name, batches.size(), batch_words, expected.size(), host_ppm, wander_ppm, skew_max_ps);
+    $display("case %s: %0d batches, %0d words, %0d records expected, ppm %.1f, wander %.1f, lane skew up to %0d ps, frames up to %0d words, stall %0d%%",
+             case_name, batches.size(), batch_words, expected.size(), host_ppm, wander_ppm, skew_max_ps, frame_words, stall_percent);
 
     fork
       begin
