@@ -17,7 +17,7 @@ LATENCY_MISS = re.compile(r"^MISS \S+: batch \d+: first block [\d.]+ ns after it
 
 
 def read_misses(path):
-    """Listed workloads as name -> (kinds, cause)."""
+    """Listed workloads as name -> (kinds, latency ceiling in ns or None, cause)."""
     listed = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -25,10 +25,17 @@ def read_misses(path):
             if not line or line.startswith("#"):
                 continue
             fields = [field.strip() for field in line.split(" | ")]
-            kinds = set(fields[1].split()) if len(fields) == 3 else set()
-            if len(fields) != 3 or not fields[2] or not kinds or not kinds <= set(KINDS):
-                sys.exit(f"{path}:{number}: expected 'workload | kinds | cause' with kinds among {' '.join(KINDS)}")
-            listed[fields[0]] = (kinds, fields[2])
+            kinds = set(fields[1].split()) if len(fields) == 4 else set()
+            if len(fields) != 4 or not fields[3] or not kinds or not kinds <= set(KINDS):
+                sys.exit(f"{path}:{number}: expected 'workload | kinds | latency ceiling | cause' "
+                         f"with kinds among {' '.join(KINDS)}")
+            # a listed latency miss needs its ceiling, and nothing else has one
+            if "latency" in kinds and not fields[2].isdigit():
+                sys.exit(f"{path}:{number}: a latency miss needs its ceiling in ns, not '{fields[2]}'")
+            if "latency" not in kinds and fields[2] != "-":
+                sys.exit(f"{path}:{number}: a ceiling '{fields[2]}' without a latency miss, write -")
+            ceiling = int(fields[2]) if "latency" in kinds else None
+            listed[fields[0]] = (kinds, ceiling, fields[3])
     return listed
 
 
@@ -129,7 +136,7 @@ def main():
                 kinds.add("checks")
                 details.append(run["check_miss"])
         shown = ", ".join(details)
-        listed_kinds, cause = listed.get(name, (set(), ""))
+        listed_kinds, ceiling, cause = listed.get(name, (set(), None, ""))
 
         if run["problem"] is not None:
             verdict = "FAIL"
@@ -140,6 +147,9 @@ def main():
         elif not kinds:
             verdict = "pass"
             lines.append(f"pass {name}: {run['gbps']:.3f} GB/s, {run['latency']:.0f} ns")
+        elif kinds == listed_kinds and ceiling is not None and run["latency"] > ceiling:
+            verdict = "FAIL"
+            lines.append(f"FAIL {name}: first block {run['latency']:.0f} ns, listed up to {ceiling} ns ({shown})")
         elif kinds == listed_kinds:
             verdict = "listed miss"
             lines.append(f"listed miss {name}: {shown} [{cause}]")
