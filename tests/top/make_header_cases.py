@@ -15,8 +15,10 @@ GENERATOR = "tests/top/make_header_cases.py"
 ROWS = 2048
 PARTITIONS = 256
 
-# ID seeds of the committed cases, the worst of seeds 1 to 96 at bcaee7c
-SEEDS = (56, 58, 64)
+# ID seeds of the committed cases: 56, 58 and 64 came out worst of seeds 1 to
+# 96 when the first frame waited for the first three blocks, and 2421 and
+# 19513 have the lowest partition's first word filled by one of the last rows
+SEEDS = (56, 58, 64, 2421, 19513)
 
 
 def partition_ids(seed):
@@ -40,6 +42,13 @@ def first_blocks(seed, count=3):
     return [(pid, last[pid]) for pid in sorted(last)[:count]]
 
 
+def first_word_row(seed):
+    """Row that fills the lowest occupied partition's first word: its fourth row, or its last."""
+    pids, _ = partition_ids(seed)
+    rows = [row for row, pid in enumerate(pids) if pid == min(pids)]
+    return rows[min(3, len(rows) - 1)]
+
+
 def main():
     parser = argparse.ArgumentParser(description="write header-only cases of 2,048 rows over 256 random partition IDs")
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
@@ -53,7 +62,7 @@ def main():
         write_case(os.path.join(args.out, name), items, GENERATOR, f"partition ID seed {seed}")
         blocks = ", ".join(f"partition {pid} to row {row}" for pid, row in first_blocks(seed))
         print(f"{name}: " + ", ".join(f"batch {i.sequence} {i.outcome.kind} {i.outcome.blocks}" for i in items)
-              + f"; first blocks {blocks}")
+              + f"; first blocks {blocks}; first word filled by row {first_word_row(seed)}")
 
 
 if __name__ == "__main__":
