@@ -96,11 +96,19 @@ module tb_egress;
     .confirm_mismatch, .halves_free
   );
 
+  // table clear registered after the grant, as in the core
+  logic table_clear, table_clear_half;
+
+  always @(posedge clk) begin
+    table_clear <= !rst && batch_begin && batch_grant;
+    table_clear_half <= batch_half;
+  end
+
   egress_builder #(.READ_LATENCY(READ_LATENCY)) builder (
     .clk, .rst,
     .table_write, .table_partition, .table_entry,
     .table_enable (filling), .table_half (filling_half),
-    .table_clear (batch_begin && batch_grant), .table_clear_half (batch_half),
+    .table_clear, .table_clear_half,
     .job_valid, .job_drain, .job_half, .job_sequence, .job_kind, .job_reason,
     .job_ready, .job_done, .job_rows,
     .hold (egress_hold), .tx_flush, .read_idle (egress_read_idle),
@@ -412,6 +420,8 @@ module tb_egress;
     @(negedge clk);
     batch_begin = 1'b0;
     bases_valid = 1'b0;
+    // the core's first table write comes a cycle after the clear
+    @(negedge clk);
   endtask
 
   // stage the blocks, write the table, raise bases_valid and end the batch
@@ -546,6 +556,7 @@ module tb_egress;
     batch_begin = 1'b0;
     confirm_now(number - 1);
     auto_confirm = 1'b1;
+    @(negedge clk);
   endtask
 
   task automatic good_batch(input int number, input int parts, input int used, input int largest);
