@@ -405,6 +405,10 @@ module tb_egress;
     end
   endtask
 
+  task automatic no_blocks();
+    for (int p = 0; p < MAX_PARTS; p++) blocks[p] = '{rows: 0, bytes: 0};
+  endtask
+
   task automatic begin_batch(input int number, output record r);
     batch_begin = 1'b1;
     batch_begin_sequence = 16'(number);
@@ -424,20 +428,25 @@ module tb_egress;
     @(negedge clk);
   endtask
 
-  // stage the blocks, write the table, raise bases_valid and end the batch
-  task automatic fill_batch(input record r, input bit too_large, input bit finish);
-    int start, total_rows, count;
-    logic [255:0] bitmap;
+  // blocks laid out in partition order, and the words the host must see
+  int           block_start [MAX_PARTS];
+  logic [255:0] staged_bad;
+  int           staged_blocks;
+  int           staged_rows;
+
+  task automatic stage_blocks(input record r, input bit too_large);
+    int start;
     start = 0;
-    total_rows = 0;
-    count = 0;
-    bitmap = '0;
+    staged_rows = 0;
+    staged_blocks = 0;
+    staged_bad = '0;
     for (int w = 0; w < HALF_WORDS; w++) was_read[r.half][w] = 1'b0;
     for (int p = 0; p < MAX_PARTS; p++) begin
       int words;
       words = (blocks[p].bytes + 7) / 8;
+      block_start[p] = start;
       if (blocks[p].rows != 0) begin
-        r.words.push_back(word_of(1'b0, count == 0, 1'b0, r.sequence_number,
+        r.words.push_back(word_of(1'b0, staged_blocks == 0, 1'b0, r.sequence_number,
                                   {16'(r.sequence_number), 11'h0, 17'(blocks[p].bytes), 12'(blocks[p].rows), 8'(p)}));
         for (int k = 0; k < words; k++) begin
           logic [63:0] data;
@@ -450,32 +459,24 @@ module tb_egress;
         foreach (bad_partitions[i])
           if (bad_partitions[i] == p) begin
             bad[r.half][start + words / 2] = 1'b1;
-            bitmap[p] = 1'b1;
+            staged_bad[p] = 1'b1;
           end
-        count++;
-        total_rows += blocks[p].rows;
+        staged_blocks++;
+        staged_rows += blocks[p].rows;
       end
-      table_write = '0;
-      table_write[p % LANES] = 1'b1;
-      table_partition[p % LANES] = 8'(p);
-      table_entry[p % LANES] = '{start_word: 13'(start), bytes: 17'(blocks[p].bytes), rows: 12'(blocks[p].rows)};
-      chunk_taken = !too_large && words != 0;
-      chunk_reach = chunk_taken;
-      chunk_reach_half = 1'(r.half);
-      chunk_reach_word = 9'((start + words - 1) / 16);
-      @(negedge clk);
       start += words;
     end
-    table_write = '0;
-    chunk_taken = 1'b0;
-    chunk_reach = 1'b0;
     staged_words = start;
+  endtask
+
+  // end notice, bases_valid and the end of the batch
+  task automatic close_batch(input record r, input bit too_large, input bit finish);
     r.words[r.words.size() - 1].last = 1'b1;
     r.words.push_back(word_of(1'b1, 1'b1, 1'b0, r.sequence_number,
-                              {16'(r.sequence_number), 23'h0, 9'(count), 8'h00, 8'h01}));
+                              {16'(r.sequence_number), 23'h0, 9'(staged_blocks), 8'h00, 8'h01}));
     for (int i = 0; i < 4; i++)
-      r.words.push_back(word_of(1'b1, 1'b0, i == 3, r.sequence_number, bitmap[64*i +: 64]));
-    r.rows = total_rows;
+      r.words.push_back(word_of(1'b1, 1'b0, i == 3, r.sequence_number, staged_bad[64*i +: 64]));
+    r.rows = staged_rows;
     bases_valid = 1'b1;
     oversize = too_large;
     if (too_large) drop_record(r, 6);
@@ -492,6 +493,66 @@ module tb_egress;
       repeat (3) @(negedge clk);
       crossbar_idle = 1'b1;
     end
+  endtask
+
+  // one table write a cycle, partition p on lane p % 4
+  task automatic fill_batch(input record r, input bit too_large, input bit finish);
+    stage_blocks(r, too_large);
+    for (int p = 0; p < MAX_PARTS; p++) begin
+      int words;
+      words = (blocks[p].bytes + 7) / 8;
+      table_write = '0;
+      table_write[p % LANES] = 1'b1;
+      table_partition[p % LANES] = 8'(p);
+      table_entry[p % LANES] = '{start_word: 13'(block_start[p]), bytes: 17'(blocks[p].bytes), rows: 12'(blocks[p].rows)};
+      chunk_taken = !too_large && words != 0;
+      chunk_reach = chunk_taken;
+      chunk_reach_half = 1'(r.half);
+      chunk_reach_word = 9'((block_start[p] + words - 1) / 16);
+      @(negedge clk);
+    end
+    table_write = '0;
+    chunk_taken = 1'b0;
+    chunk_reach = 1'b0;
+    close_batch(r, too_large, finish);
+  endtask
+
+  // The core's four table queues write a read-out group a cycle, every lane
+  // at once and empty entries too, up to the highest group of the readout.
+  // A gap of a few idle cycles follows a group with the given percentage.
+  task automatic fill_groups(input record r, input int top_group, input int gaps);
+    stage_blocks(r, 1'b0);
+    for (int p = 4 * (top_group + 1); p < MAX_PARTS; p++)
+      check(blocks[p].rows == 0, $sformatf("partition %0d occupied above read-out group %0d", p, top_group));
+    for (int g = 0; g <= top_group; g++) begin
+      int reach;
+      reach = -1;
+      table_write = '1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [7:0] p;
+        int         words;
+        p = 8'(4 * g + lane);
+        words = (blocks[p].bytes + 7) / 8;
+        table_partition[lane] = p;
+        table_entry[lane] = '{start_word: 13'(block_start[p]), bytes: 17'(blocks[p].bytes), rows: 12'(blocks[p].rows)};
+        if (words != 0) reach = block_start[p] + words - 1;
+      end
+      chunk_taken = reach >= 0;
+      chunk_reach = chunk_taken;
+      chunk_reach_half = 1'(r.half);
+      chunk_reach_word = reach >= 0 ? 9'(reach / 16) : '0;
+      @(negedge clk);
+      if (int'($urandom_range(99, 0)) < gaps) begin
+        table_write = '0;
+        chunk_taken = 1'b0;
+        chunk_reach = 1'b0;
+        repeat (1 + int'($urandom_range(3, 0))) @(negedge clk);
+      end
+    end
+    table_write = '0;
+    chunk_taken = 1'b0;
+    chunk_reach = 1'b0;
+    close_batch(r, 1'b0, 1'b1);
   endtask
 
   function automatic void drop_record(input record r, input int reason);
@@ -671,6 +732,93 @@ module tb_egress;
     begin_batch(number++, r);
     fill_batch(r, 1'b0, 1'b1);
     drain("256 blocks", 5000);
+    end_case();
+
+    begin_case("four lanes written together, a read-out group a cycle or with gaps, with FIFO back-pressure");
+    back_pressure = 30;
+    for (int t = 0; t < 12; t++) begin
+      int parts;
+      parts = t % 4 == 0 ? 256 : 1 + int'($urandom_range(120, 0));
+      random_blocks(parts, 1 + int'($urandom_range(300, 0)), t % 4 == 1 ? 16 : 200);
+      begin_batch(number++, r);
+      fill_groups(r, (parts - 1) / 4, t % 2 == 0 ? 0 : 20);
+    end
+    drain("four lanes", 40000);
+    back_pressure = 0;
+    for (int p = 0; p < MAX_PARTS; p++) blocks[p] = '{rows: 1 + p % 3, bytes: 1 + (7 * p) % 16};
+    begin_batch(number++, r);
+    fill_groups(r, 63, 0);
+    drain("four lanes, 256 blocks", 5000);
+    end_case();
+
+    begin_case("a half reused by a smaller batch sends exactly that batch's blocks");
+    for (int t = 0; t < 6; t++) begin
+      int used_half, top;
+      // The later readout ends inside a group of 16, below the first
+      // batch's highest group, and the first batch occupies the rest of it.
+      top = t == 0 ? 18 : t == 1 ? 16 : 4 + int'($urandom_range(50, 0));
+      if (top % 4 == 3) top--;
+      if (t < 2) for (int p = 0; p < MAX_PARTS; p++) blocks[p] = '{rows: 1, bytes: 8 + p % 9};
+      else random_blocks(256, 900, 40);
+      blocks[4 * top + 4 + int'($urandom_range(3, 0))] = '{rows: 2, bytes: 24};
+      begin_batch(number++, r);
+      used_half = r.half;
+      fill_groups(r, 63, 0);
+      drain("first batch of the half", 8000);
+
+      no_blocks();
+      if (t == 0) begin
+        int picked [6];
+        picked = '{1, 6, 19, 37, 40, 70};
+        foreach (picked[i]) blocks[picked[i]] = '{rows: 2, bytes: 30 + i};
+      end else if (t == 1) blocks[64] = '{rows: 3, bytes: 50};
+      else random_blocks(4 * top + 4, 1 + top / 3, 100);
+      begin_batch(number++, r);
+      check(r.half == used_half, $sformatf("later batch in half %0d, first in %0d", r.half, used_half));
+      fill_groups(r, top, 0);
+      drain("later batch of the half", 5000);
+    end
+    end_case();
+
+    begin_case("groups of 16 with one lane occupied, the walk over the four lanes' words");
+    no_blocks();
+    for (int g = 0; g < 16; g++) blocks[16 * g + 4 * ((g / 4) % 4) + g % 4] = '{rows: 1 + g % 3, bytes: 9 + 5 * g};
+    begin_batch(number++, r);
+    fill_groups(r, 63, 0);
+    no_blocks();
+    for (int k = 0; k < 4; k++) blocks[80 + 4 * k + 3] = '{rows: 1, bytes: 17 + k};
+    begin_batch(number++, r);
+    fill_groups(r, 23, 0);
+    no_blocks();
+    blocks[255] = '{rows: 4, bytes: 100};
+    begin_batch(number++, r);
+    fill_groups(r, 63, 0);
+    no_blocks();
+    blocks[0] = '{rows: 1, bytes: 3};
+    begin_batch(number++, r);
+    fill_groups(r, 0, 0);
+    drain("one lane", 8000);
+    end_case();
+
+    begin_case("a sealed table stays whole while the other half is cleared and written");
+    for (int t = 0; t < 2; t++) begin
+      int words_before;
+      egress_enable = 1'b0;
+      words_before = words_seen;
+      if (t == 0) random_blocks(256, 500, 40);
+      else random_blocks(40, 8, 80);
+      begin_batch(number++, r);
+      fill_groups(r, t == 0 ? 63 : 9, 0);
+      if (t == 0) random_blocks(40, 8, 80);
+      else random_blocks(256, 500, 40);
+      begin_batch(number++, held);
+      check(held.half != r.half, "both batches in one half");
+      fill_groups(held, t == 0 ? 9 : 63, 0);
+      repeat (30) @(negedge clk);
+      check(words_seen == words_before, "words written with the egress disabled");
+      egress_enable = 1'b1;
+      drain("sealed table", 8000);
+    end
     end_case();
 
     begin_case("uncorrectable words set bits in the end notice bitmap");
