@@ -112,17 +112,24 @@ prefix sum. A single entry a cycle would take 256 cycles (2.7 us), which alone
 is longer than the latency limit of 2 us for a batch with few rows and many
 partitions.
 
-The core queues the entries of occupied partitions, one queue of 64 for each
-lane, and writes one a cycle into the egress block table (see the
-specification's "Cursor engine" section). It holds ``row_valid`` and the
-front's ``row_ready`` low for the first group of a batch until every queue is
-empty and no entry is on the block lanes. The entries of a readout of n groups
-are on the lanes from t+10 to t+9+n, so the hold covers the last group of a
-readout that is still in stage 10 when the next batch's first group is offered
-at t+9+n, and the queues never hold the entries of two batches. With 256 occupied
-partitions this holds the next batch's rows for up to 256 cycles after the
-readout, while the filling batch's table is written. The engine itself does
-not see the hold.
+The core queues every entry of a readout, empty ones too, one queue of 64 for
+each lane, and each queue writes its own bank of the egress block table, one
+entry a cycle (see the specification's "Cursor engine" section). While the
+batch's half fills, an entry on the lanes in cycle x is written into the
+table at the end of x+3. The core holds ``row_valid`` and the front's
+``row_ready`` low for the first group of a batch until every queue is empty
+and no entry is on the block lanes. The entries of a readout of n groups are
+on the lanes from t+10 to t+9+n, so the hold covers the last group of a
+readout that is still in stage 10 when the next batch's first group is
+offered at t+9+n, and the queues never hold the entries of two batches. The
+queues of a filling batch are empty from t+12+n, so the hold ends three
+cycles after the readout, or later when the batch still waits for its half.
+A probe bound into the top-level testbench for one run over every line of
+``tests/top/ci_cases.txt`` at ``8067bec``, and not kept, found the queues
+already empty whenever a batch's first group was offered, apart from the
+reset of ``random_start``, whose registers start at random values, and it
+gave the three cycles from an entry on the lanes to its table write. The
+engine itself does not see the hold.
 
 Widths
 ------
@@ -368,14 +375,16 @@ generation anywhere.
      - t
    * - readout groups 0 to n-1 enter stage 1
      - t+2 to t+1+n
-   * - block table entries written
+   * - block table entries on the lanes
      - t+10 to t+9+n
    * - ``bases_valid`` high
      - t+10+n
+   * - block table entries written, while the half fills
+     - t+13 to t+12+n
    * - earliest restart for the next batch, ``row_ready`` high
      - t+8+n, t+9+n
    * - next batch's first group taken, with the core's hold
-     - t+10+n at the earliest, later while block table entries are queued
+     - t+12+n at the earliest, later while the batch waits for its half
 
 Readout length
 --------------
@@ -396,8 +405,8 @@ The rule is sound for three reasons.
 
 - Every partition with rows in the batch lies in groups 0 to n-1, so every
   total, block entry and base that is used is produced. A partition in a
-  higher group has no rows in the batch. The core queues no block entry
-  without rows, the scatter lanes read no base of it, and its total is zero,
+  higher group has no rows in the batch. The engine presents no block entry
+  for it, the scatter lanes read no base of it, and its total is zero,
   so the run over the groups read equals the run over all 256 partitions and
   ``oversize`` is the same as with a full readout.
 - A readout writes back every entry that may hold a live word, so no word is

@@ -302,6 +302,8 @@ their target. Where no test exists yet, the cell says so.
        only while it holds the crossbar, so neither the partial write's read
        nor the clear on read meets another access on the half's ports. Block
        headers wait for their first word and the end notice for the seal.
+       The builder now also reads a block's partly filled last word once the
+       block's last row is released.
      - header_only_p1, header_only_p2 and header_only_late_p2 (the egress
        waits in the middle of block 0 for the batch's last row) pass under
        the latency monitor. header_only_nulls_p3 (three slices a row) checks
@@ -342,7 +344,10 @@ their target. Where no test exists yet, the cell says so.
        in four queues of 64 (two EBR each) and writes one a cycle into the
        egress builder's table, and batch control sees ``bases_valid`` only
        once the queues have drained. A batch with every partition occupied
-       therefore still waits up to 256 cycles before its seal.
+       therefore still waits up to 256 cycles before its seal. The design
+       now queues every entry of a readout and gives each queue its own bank
+       of the egress table, so the table is written four entries a cycle in
+       step with the readout.
      - ``tests/unit/cursor`` (reads of all 256 bases, block lanes),
        header_only_p256 and round_robin_p8. Not yet covered: a batch of few
        rows over 256 partitions.
@@ -393,7 +398,9 @@ their target. Where no test exists yet, the cell says so.
      - high
      - The first data frame of a batch is closed at 8 words, which costs one
        frame header, one check word and at most one unit a batch. The header
-       leaves about 0.29 us after the seal.
+       leaves about 0.29 us after the seal. The design now closes the first
+       data frame at 2 words, the block's header and its first word, and the
+       header leaves about 0.26 us after the seal.
      - int64_aligned, narrow_bytes_8, late_single_row under the latency
        monitor
    * - 31
@@ -482,7 +489,8 @@ their target. Where no test exists yet, the cell says so.
        high only once none of its entries is left in a queue. The hold delays
        the next batch's rows by up to 256 cycles after a readout of 256
        entries, while the filling batch's table is written; no other case
-       changes its first-block latency.
+       changes its first-block latency. With a table bank for each queue the
+       queues now empty three cycles after the readout.
      - table_queue_p256 (batch 0 1,442 ns, batch 1 60 ns),
        table_queue_overlap (two batches of 256 partitions back to back and a
        batch of 12 rows, each held for the queues, then a batch dropped
@@ -1205,6 +1213,9 @@ their target. Where no test exists yet, the cell says so.
        first frame has its 8 words. On a copy of the RTL the two-partition
        batch leaves at 1,843 ns and the header-only CI cases keep their
        latencies. The model of the proposal with the fix gives 1,928 ns.
+       The design now starts a batch's first hold at its first readable
+       word, since the first frame closes at 2 words, and later holds at 32
+       readable words or the block's end.
      - ``runs/review-header-only.md`` (both batches on the RTL and on a
        copy with the fix). Not yet covered: top-level cases of both batches
        and a slow first block in ``tests/unit/egress`` are planned

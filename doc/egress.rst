@@ -110,19 +110,18 @@ A batch that waits for a half, for example while both halves are swept after
 two drops, can have its bases before its grant. Batch control therefore reads
 ``bases_valid`` and ``oversize`` as levels while the half fills. They do not
 come from the cursor engine directly. The engine's ``bases_valid`` is cleared
-by the next batch's ``batch_start``, which can come while the filling batch's
-block table entries are still queued: with 256 occupied partitions they leave
-the queues one a cycle for 256 cycles, longer than a short batch takes to end.
-The core therefore numbers the batches by their ``batch_start`` pulses and
-gives batch control a flag of the filling batch's own bases, raised at the
-rise of the engine's ``bases_valid`` for the batch's readout and kept for the
-filling batch until the next grant, together with the ``oversize`` bit of
-those bases. Batch control sees the flag high only once no entry of the batch
-is left in the queues and the last one has been written into the table, so
-the half is sealed, or dropped for oversize, only with the whole table of its
-own batch. The flag is low in the cycle after a grant, because the granted
-batch's entries are written into its table only while its half fills, which
-starts in that cycle.
+by the next batch's ``batch_start``, which does not wait for the filling
+batch's block table entries to leave the queues, for example when they waited
+there for the batch's grant. The core therefore numbers the batches by their
+``batch_start`` pulses and gives batch control a flag of the filling batch's
+own bases, raised at the rise of the engine's ``bases_valid`` for the batch's
+readout and kept for the filling batch until the next grant, together with the
+``oversize`` bit of those bases. Batch control sees the flag high only once no
+entry of the batch is left in the queues and the last one has been written
+into the table, so the half is sealed, or dropped for oversize, only with the
+whole table of its own batch. The flag is low in the cycle after a grant,
+because the granted batch's entries are written into its table only while its
+half fills, which starts in that cycle.
 
 The core keeps a batch's block table entries queued until its half fills,
 writes them only into that half's table and discards them at once when the
@@ -198,11 +197,25 @@ Block walk
 ----------
 
 The cursor engine writes one ``block_entry_t`` per partition into the block
-table of the filling half (512 entries of 42 bits in two EBR). Each write also
-sets or clears the partition's bit in a 16-bit occupancy word for its group of
-16 partitions, held in LUT RAM, and a flag per group records whether the group
-has any partition with rows. The grant clears the flags of the granted half,
-so stale entries from an earlier batch are never read.
+table of the filling half. The table has a bank for each cursor lane, holding
+the partitions whose low two bits are the lane, each of 128 entries of 42 bits
+(64 partitions in each half) in two DP16KD, 8 in all. Each lane's table queue
+in the core writes its own bank, so four entries a cycle leave the queues, in
+step with the readout, and every entry of a readout is written, empty ones
+too.
+
+Each write also sets or clears the partition's bit in its lane's 4-bit
+occupancy word for the partition's group of 16, held in LUT RAM. The write is
+a read-modify-write, and a live flag for each lane, half and group makes the
+first write of a group in a batch start from zero. The walk reads the four
+lanes' words of a group together as its 16 bits, bit ``p[3:0]`` for partition
+p, without the live flags. Because every partition of a read-out group has an
+entry, a group that any lane writes is written by every lane, so no lane's
+word of it is left from an earlier batch. A flag for each lane and group
+records whether the lane's word has a partition with rows, and a group is
+occupied when any of its four flags is set. The grant clears the live and
+occupancy flags of the granted half, so stale entries from an earlier batch
+are never read.
 
 The walk loads the 16 group flags, then takes the lowest group that remains
 and walks its occupancy word lowest bit first, one partition a cycle. The
@@ -211,9 +224,13 @@ which a Yosys SAT proof (``formal/equiv/pending_rest.ys``) shows equal to
 clearing the bit that the priority encoder selects. The
 next group is loaded in the cycle that the current group's last partition is
 taken, so the walk runs at one block a cycle for any spread of partitions.
-Each partition found reads its table entry, and up to four entries wait in a
-block queue ahead of the read stage. The last partition found is marked, so
-the batch's last block word carries ``last``.
+Each partition found reads its table entry from its lane's bank, and up to
+four entries wait in a block queue ahead of the read stage. The lane's entry
+is selected into a register after the block RAM output, because the output
+and the select leave no time for the block queue's write, so a table read
+reaches the block queue two cycles after it is issued. The walk counts the
+reads in both stages against the four block slots. The last partition found
+is marked, so the batch's last block word carries ``last``.
 
 Read pipeline
 -------------
@@ -228,8 +245,7 @@ The issue stage keeps the number of words left in the current block, so the
 block's end is found by comparing that count with 1 and 2, and the contents of
 both slots follow from registers alone. The decision of the cycle sets only
 the slots' valid bits, the block pop and the block registers. A block's length
-in words is formed when the block leaves the block queue, because the table's
-block RAM output leaves no time for the adder when the entry is queued.
+in words is formed when the block leaves the block queue.
 
 .. list-table::
    :header-rows: 1
@@ -269,19 +285,21 @@ cycle. The builder issues two words a cycle within a block. A block loses at
 most one cycle, when it starts on an even word and has three or more words,
 because its second word is odd and has no partner. A batch of 8-word blocks at
 even starts therefore runs at 9 words in 6 cycles, 1.5 words a cycle, above
-the required 1.47. Each batch also spends about 14 cycles between its take
-and its first header and 3 cycles on its end notice.
+the required 1.47. Each batch also spends 15 cycles between its take and its
+first header and 3 cycles on its end notice.
 
 Latency
 ~~~~~~~
 
 A sealed half is taken in the cycle after its seal when the egress is idle.
-The seal itself follows ``batch_end`` by about 11 cycles, the time the
-crossbar and the bank pipelines take to drain plus the four settling cycles.
-In the top-level runs the first header reaches the FIFO 14 cycles (0.15 us)
-after the take. The egress FIFO closes the first data frame of a batch at
-eight words (see "Link"), so the header word reaches the egress pins about
-0.29 us after the seal.
+The seal itself follows ``batch_end`` by 14 cycles in nearly every top-level
+case, the time the crossbar, its write queues and the bank pipelines take to
+drain plus the four settling cycles. The first header reaches the FIFO 15
+cycles (0.16 us) after the take. The egress FIFO closes the first data frame
+of a batch at its second word (see "Link"), so the header word reaches the
+egress pins about 0.26 us after the seal. The figures below are from the
+latency probe at ``8067bec`` (see "Rate and latency budget", section Latency
+budget).
 
 .. list-table:: First block, from the seal (clock_stop_mid_batch, batch 0)
    :header-rows: 1
@@ -291,19 +309,22 @@ eight words (see "Link"), so the header word reaches the egress pins about
    * - take
      - 11 ns
    * - first FIFO write
-     - 160 ns
+     - 171 ns
+   * - first frame closed
+     - 181 ns
    * - first frame header at the pins
-     - about 283 ns
+     - about 255 ns
    * - first block header at the pins
-     - about 290 ns
+     - 262 ns
 
-Before the short first frame, the header waited for 64 words to be written
-and the same step took about 0.68 us (int64_aligned).
+A first frame of 64 words would hold the header for the 32 cycles that its
+words take to write.
 
 A followed batch is taken in the cycle after it is committed, with no seal in
 its path. Its first header then waits for the first word of its first block
-to land, for one hold of the crossbar and for the short first frame, so its
-latency depends on where the rows of its first partition lie in the batch.
+to become readable, for one hold of the crossbar and for the short first
+frame, so its latency depends on where the rows of its first partition lie
+in the batch.
 
 Following the writes
 --------------------
@@ -351,32 +372,39 @@ Watermark
        row of a released group, and every row before it, is in staging.
    * - watermark
      - The largest end of a released row that does not exceed the builder's
-       bound (``block_end_bytes``). It only rises during a batch.
+       bound (``block_end_bytes``), where an end equal to the bound counts
+       rounded up to the word. It only rises during a batch.
 
-The bound is the padded end of the builder's current block while the
-builder holds a block of a followed half, and zero whenever it holds none,
-for example while it drains the batch before, from its take of the followed
-batch to its first block, and after the seal. A release therefore counts only
-against a block of the batch that the watermark tracks. This matters at a
-change of batch, because the last block of the batch before can end above
-the first block of the next one, and rows of the next batch's later blocks
-would then lift the watermark past its first block. The builder registers
-the bound, so a release is compared with the bound of the cycle before.
+The bound is the end of the bytes of the builder's current block, before
+padding (its start word times 8 plus its byte count), while the builder holds
+a block of a followed half, and zero whenever it holds none, for example while
+it drains the batch before, from its take of the followed batch to its first
+block, and after the seal. A release therefore counts only against a block of
+the batch that the watermark tracks. This matters at a change of batch,
+because the last block of the batch before can end above the first block of
+the next one, and rows of the next batch's later blocks would then lift the
+watermark past its first block. The builder registers the bound, so a release
+is compared with the bound of the cycle before.
 
 A partition's rows lie in its block in batch order, and rows are released in
 row order, so every byte of the current block below the watermark has been
-written, and word w can be read once ``8 (w + 1) <= watermark``. A word
-shared by two rows is read only after the later row is released, and no word
-is read before its last write has landed, so the clear on read never removes
-a byte that is still to be merged. A row released while the bound is zero,
-or while the builder is on an earlier block, does not count when the builder
-reaches its block, so that block waits for its next released row or for the
-last release. Once every group is released (``rows_landed``) every word of
-the batch can be read, padding included. Within a followed batch the bound
-only grows, apart from the zero between blocks, and a released end is
-compared a cycle before it counts, so a bound up to two cycles old only
-leaves rows out. A simulation assertion in the core checks every read of a
-followed half against the ends of the released rows of the builder's block.
+written, and word w can be read once ``8 (w + 1) <= watermark``. The release
+whose end equals the bound is the block's last row, so the block is then
+whole, and its end is rounded up to the word, which makes the block's partly
+filled last word readable at once instead of at ``rows_landed`` or the seal. A
+word shared by two rows is read only after the later row is released, and no
+word is read before its last write has landed, so the clear on read never
+removes a byte that is still to be merged. A row released while the bound is
+zero, or while the builder is on an earlier block, does not count when the
+builder reaches its block, so that block waits for its next released row or
+for the last release. Once every group is released (``rows_landed``) every
+word of the batch can be read, padding included. Within a followed batch the
+bound only grows, apart from the zero between blocks, and a released end is
+compared a cycle before it counts, so a bound up to two cycles old only leaves
+rows out. A simulation assertion in the core checks every read of a followed
+half against the ends of the released rows of the builder's block. A read must
+lie below such an end, or in the block's last word once the block's last row
+is released, or come after ``rows_landed``.
 
 The queues hold 16 rows for each lane. If a lane's last slices run more than
 16 rows ahead of the slowest lane, the watermark stops rising for the batch
@@ -397,13 +425,15 @@ builder reads a filling half only when ``crossbar_hold`` was high 2 and 4
 cycles before the cycle in which it issues the read. The assertions of
 ``staging_bank`` on both ports check the rule in every simulation.
 
-No write reaches the banks during a hold, so each read cycle costs the
-slices one crossbar cycle and each hold another 4 cycles before its first
-read. Holds are therefore few and long. The batch's first hold starts when
-4 words of its first block can be read, which keeps the first header early.
-Every later hold starts when 32 words can be read, or every word left in the
-block. A hold ends when the builder reaches the limit it started with or the
-egress FIFO is almost full. A sealed half is read without a hold.
+No write reaches the banks during a hold, so each read cycle costs the slices
+one crossbar cycle and each hold another 4 cycles before its first read. Holds
+are therefore few and long. The batch's first hold starts as soon as one word
+of its first block can be read, because the short first frame needs only the
+block's header and that word. This rule applies until the batch's first two
+words are issued. Every later hold starts when 32 words can be read, or every
+word left in the block. A hold ends when the builder reaches the limit it
+started with or the egress FIFO is almost full. A sealed half is read without
+a hold.
 
 ``following`` is a register, set when the builder takes a drain job whose
 half is still filling and cleared in the cycle after the seal.
@@ -559,8 +589,9 @@ before.
      - registered in the core
      - none needed
      - The clear lands on the edge ending cycle g + 1 of a grant in cycle g.
-       ``filling`` rises at the end of g, an entry is picked in g + 1 at the
-       earliest and written at the end of g + 2, so 1 cycle is left.
+       ``filling`` rises at the end of g, an entry leaves its queue in g + 1
+       at the earliest and is written at the end of g + 2, so 1 cycle is
+       left.
      - 1, on no latency path
    * - ``start`` (grant of a half)
      - core
@@ -584,8 +615,8 @@ before.
      - each queue keeps its head and head + 1 and a not-empty flag in
        flip-flops, and the match of the readout epoch with the filling
        batch's epoch is a flip-flop. Only ``filling`` (a flip-flop of batch
-       control) and the pick among four flags remain before the address.
-     - unchanged, one entry a cycle
+       control) and the queue's own flag remain before the address.
+     - one entry a cycle from each queue into its own bank
      - None. The flags are formed from the next state of the pointers and
        epochs.
      - 0
@@ -765,8 +796,8 @@ No handshake completes while ``rst`` is high.
      - Meaning
    * - ``table_write``, ``table_partition``, ``table_entry``
      - in
-     - 1, 8, 42
-     - block table write from the cursor engine
+     - 4, 4 x 8, 4 x 42
+     - block table writes from the core's four queues, lane i into bank i
    * - ``table_enable``, ``table_half``
      - in
      - 1, 1
@@ -786,7 +817,9 @@ No handshake completes while ``rst`` is high.
    * - ``block_end_bytes``
      - out
      - 17
-     - registered padded end of the current block of a followed half, a byte address, zero while no such block is held
+     - registered end of the bytes of the current block of a followed half,
+       before padding (start word times 8 plus its bytes), zero while no such
+       block is held
    * - ``crossbar_hold``
      - out
      - 1
@@ -863,8 +896,10 @@ Resources
 ``core_status`` are synthesized alone with ``synth_ecp5 -nowidelut``
 (Yosys 0.69) and placed and routed out of context with a 125 MHz clock by
 ``flow/ooc/egress.sh`` (nextpnr-ecp5 0.11.1, seeds 1 to 3), ``core_status``
-with its rx side at 150 MHz. The figures are those of the run record of the
-back half's unit boundaries at ``14c3a95``.
+with its rx side at 150 MHz. The figures of ``egress_builder`` and
+``write_watermark`` are from that script at ``8067bec``, those of
+``batch_control`` and ``core_status`` from the run record of the back half's
+unit boundaries at ``14c3a95``.
 
 .. list-table::
    :header-rows: 1
@@ -877,19 +912,19 @@ back half's unit boundaries at ``14c3a95``.
      - EBR
      - Out of context, seeds 1 to 3 (MHz)
    * - ``egress_builder``
-     - 2,752
+     - 3,560
      - 71
-     - 1,867
-     - 122
-     - 2
-     - 139.43, 138.52, 140.53
+     - 2,446
+     - 134
+     - 8
+     - 139.98, 132.29, 137.97
    * - ``write_watermark``
-     - 581
+     - 651
      - 22
-     - 489
-     - 203
+     - 557
+     - 231
      - 0
-     - 160.23, 167.64, 157.98
+     - 155.30, 165.70, 163.51
    * - ``batch_control``
      - 580
      - 15
@@ -905,12 +940,14 @@ back half's unit boundaries at ``14c3a95``.
      - 0
      - 170.94, 171.12, 172.38
 
-The builder's critical path runs from its block queue through the issue
-decision into the clock enable of the block registers, mostly routing. The
-words left in a block, the slot contents that depend on registers only and
-the registered compares with the read limit keep every adder and compare off
-that path. ``flow/ooc/port_depth.py`` gives the LUT levels between each port
-of a synthesized unit and its registers. The inputs of batch control other
-than its reset reach at most 7 levels through its next-state logic. Every signal of the table in
-Unit boundaries leaves a flip-flop, the grant and the drop readiness through
-one gate with the reset.
+The builder's critical path depends on the seed: from a bank's block RAM
+output through the lane select into the table data register (seed 1), from the
+captured occupancy into the walk's group bits (seed 2), and from the block
+queue through the issue decision into the registered read-limit compares (seed
+3), mostly routing in each. The words left in a block, the slot contents that
+depend on registers only and the registered compares with the read limit keep
+every adder and compare off that path. ``flow/ooc/port_depth.py`` gives the
+LUT levels between each port of a synthesized unit and its registers. The
+inputs of batch control other than its reset reach at most 7 levels through
+its next-state logic. Every signal of the table in Unit boundaries leaves a
+flip-flop, the grant and the drop readiness through one gate with the reset.

@@ -81,10 +81,10 @@ columns of the staging banks.
      - (45, 20, 89, 93) and the EBR rows from x 35 to 44
      - scatter lanes, crossbar, staging banks and their decoders
    * - cursors
-     - (90, 16, 115, 57)
+     - (90, 16, 115, 52)
      - cursor engine with its base table copies
    * - control
-     - (90, 58, 115, 93)
+     - (90, 53, 115, 93)
      - batch control, egress builder, write watermark, block table queues,
        credit control
    * - egress
@@ -95,7 +95,8 @@ columns of the staging banks.
      - register block, status counters
 
 The sizes below are from the pre-place script's report on the netlist of
-``afe55e5``. LUTs count every packed LUT of the region's cells, with two for
+``8067bec`` (``make synth``, then nextpnr with ``C2R_REGIONS=1`` stopped after
+the script). LUTs count every packed LUT of the region's cells, with two for
 each LUT RAM write port, which takes the LUTs of its slice.
 
 .. list-table::
@@ -109,56 +110,60 @@ each LUT RAM write port, which takes the LUTs of its slice.
      - EBR used of sites
      - MULT18 used of sites
    * - ingress
-     - 4,014
+     - 4,068
      - 5,104
-     - 79%
-     - 2,342
+     - 80%
+     - 2,432
      - 4 of 12
      - 0 of 0
    * - front
-     - 21,161
+     - 21,052
      - 30,256
      - 70%
-     - 7,202
+     - 7,608
      - 44 of 44
      - 2 of 76
    * - scatter
-     - 14,718
+     - 28,132
      - 24,480
-     - 60%
-     - 9,317
+     - 115%
+     - 11,397
      - 96 of 96
      - 0 of 38
    * - cursors
-     - 5,999
-     - 8,112
-     - 74%
-     - 2,059
+     - 3,682
+     - 7,072
+     - 52%
+     - 2,037
      - 16 of 22
      - 0 of 12
    * - control
-     - 5,198
-     - 6,864
-     - 76%
-     - 2,851
-     - 10 of 22
+     - 6,648
+     - 7,904
+     - 84%
+     - 3,655
+     - 16 of 22
      - 4 of 12
    * - egress
-     - 2,059
+     - 2,051
      - 4,752
      - 43%
-     - 1,096
+     - 1,162
      - 4 of 9
      - 0 of 4
    * - registers
-     - 2,695
+     - 2,751
      - 4,072
-     - 66%
-     - 1,645
+     - 68%
+     - 1,768
      - 2 of 3
      - 0 of 14
 
-1,523 logic cells belong to no unit and are left to the placer.
+3,038 logic cells belong to no unit and are left to the placer.
+
+The scatter and control regions are above the fill limit below, so the
+script stops a run with the regions on. ``make pnr`` and ``make seeds`` keep
+them off (see Results).
 
 Sizing rules
 ------------
@@ -168,11 +173,11 @@ Every unit can then grow by a tenth and stay below 90%, which covers the
 pipeline registers still being added at the unit boundaries (those add
 flip-flops, of which every region has more than half free).
 
-The field upgrade grows the image by at most a tenth, about 5,600 LUTs of
-the packed 55,650, in the metadata lanes and the cursor engine. The front
-and cursors regions together must hold their present cells and the whole
-tenth at 90% or less. They hold 27,160 LUTs in 38,368 sites, 85% with the
-upgrade. The upgrade's Murmur3 mixers need 48 MULT18X18D inside the lanes'
+The field upgrade grows the image by at most a tenth, about 6,840 LUTs of
+the 68,384 in the regions, in the metadata lanes and the cursor engine. The
+front and cursors regions together must hold their present cells and the
+whole tenth at 90% or less. They hold 24,734 LUTs in 37,328 sites, 85% with
+the upgrade. The upgrade's Murmur3 mixers need 48 MULT18X18D inside the lanes'
 region. The front region holds 76 sites in MULT18 rows 10, 34 and 58, of
 which the parser and the chunker use 2.
 
@@ -187,7 +192,7 @@ use, so the cursor engine's store (16) cannot also sit on the left. It
 takes rows 22 and 46 at x 91 to 114, and its region touches the top of the
 front region at x 89 and 90, where the lanes hand it partition IDs and row
 sizes. The right sites also hold the block table queues and the egress
-table (10), the egress FIFO (4) and the error log (2), 32 of 56.
+table (16), the egress FIFO (4) and the error log (2), 38 of 56.
 
 Fixed sites
 -----------
@@ -209,7 +214,7 @@ Fixed sites
      - row 22 at x 91 to 114, then row 46 at x 105 to 114
      - serpentine
    * - block table queues, egress table
-     - row 70, x 91 to 114
+     - row 70 at x 91 to 114, then row 82 at x 105 to 114
      - serpentine
    * - ingress FIFO
      - row 82, x 4 to 10
@@ -344,7 +349,7 @@ MHz after routing. Late inputs are core_clk inputs later than 10.67 ns.
 
 On seed 2 core_clk is slower and rx_sclk misses, so ``make pnr`` and
 ``make seeds`` keep the regions off (``REGIONS ?= 0``). With the write queues
-the scatter region holds 112% of its 80% fill limit, and the netlist of
+the scatter region is filled above its limit of 80%, and the netlist of
 ``bacfa87`` meets every clock on seeds 1 and 2 without regions
 (``runs/pnr-40.md``, run 42). The worst core_clk
 path on both seeds is the combinational batch drop handshake between the

@@ -288,10 +288,12 @@ The egress FIFO cuts the ``egress_word_t`` stream into frames on its write
 side. A data frame ends at a word with ``last`` set or at its 64th word, and
 a notice frame at a word with ``last`` set or at its eighth word. The first
 data frame of a batch (the one that starts with a ``first`` word) already ends
-at its eighth word. A frame leaves only once it is closed, and the builder
-needs 32 core cycles (0.34 us) to write 64 words, so the short first frame
-keeps them out of the first-block latency. It costs one frame header, one
-check word and at most one credit unit a batch. A batch's data must end with
+at its second word, the first block's header and the block's first word. A
+frame leaves only once it is closed, and the builder needs 32 core cycles
+(0.34 us) to write 64 words, so the short first frame keeps them out of the
+first-block latency, and the header waits only for the block's first word to
+be readable. It costs one frame header, one check word and at most one credit
+unit a batch. A batch's data must end with
 a ``last`` word before its notice. Each closed frame is
 described in a descriptor queue (32 entries in LUT RAM) with its type, flags,
 length, sequence and the units sent before it, which the write side counts as

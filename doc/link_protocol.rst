@@ -119,9 +119,9 @@ FIFO holds. ``credit_control`` raises G only while the core work queued behind
 the FIFO is under ``WORK_GATE_CYCLES`` (94 cycles, 1.0 us).
 
 On the egress side ``credit_control`` also keeps I, the units the egress builder
-has written into the egress FIFO, counted with the transmitter's rule of one
-frame for every 64 words of a batch and one unit for every 32 words or part of
-them in a frame. The builder writes a frame's words only while the host's
+has written into the egress FIFO, counted as the FIFO cuts its data frames
+(see "Link", section Transmitting frames), one unit for every 32 words or part
+of them in a frame. The builder writes a frame's words only while the host's
 grant is ahead of I by at least their units. ``link_tx`` counts the sent field
 itself and loads it from I when it leaves reset.
 

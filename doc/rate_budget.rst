@@ -89,11 +89,12 @@ followed by the egress from its commit, the cycle in which its last word has
 been read, its bases are valid and its block table entries have left the
 queues. The egress then reads behind the row watermark and holds the crossbar
 while it reads. A hold stops the centre for 4 cycles before its first read
-and for every cycle of two words read. The batch's first hold starts when
-4 words of the first block can be read, each later one when 32 can, or the
-rest of the block. A hold ends at the limit it started with or when the egress
-FIFO (1,020 words, drained at 1.164 GB/s) is full. A sealed half is read
-without holds.
+and for every cycle of two words read. The model starts the batch's first
+hold when 4 words of the first block can be read, where the RTL starts it at
+the first readable word, and each later one when 32 can, or the rest of the
+block. A hold ends at the limit it started with or when the egress FIFO
+(1,020 words, drained at 1.164 GB/s) is full. A sealed half is read without
+holds.
 
 The host sends frames of up to 32 words (2 credit units), never across a
 batch, and only when it holds credit for the whole frame. Without such
@@ -109,9 +110,11 @@ emitted in one lane, plus 64 while the prefix sum runs. It does not count the
 words held in the chunker.
 
 A batch's chunks and slices wait for its staging half, which is free once
-the egress has sent the batch two places before. The cursor engine's block
-table entries leave one a cycle from 10 cycles after ``rows_done``, and both
-the seal and the next batch's first row group wait for them. The egress
+the egress has sent the batch two places before. In the model the cursor
+engine's block table entries leave one a cycle from 10 cycles after
+``rows_done``, and both the seal and the next batch's first row group wait
+for them. The RTL writes them four a cycle, three cycles behind the readout
+("Cursor engine pipeline"). The egress
 sends a batch at 1.164 GB/s from its seal, or from its first read when the
 batch is followed.
 
@@ -878,9 +881,12 @@ word is not on the path and counts zero. For every measured batch the parts
 add up to the figure of the testbench's latency monitor, and the run fails
 if they do not, or if an event of the chain is missing or out of order. The
 figures are from the run over every line of ``tests/top/ci_cases.txt`` at
-``fc9cd12`` (``runs/latency-budget.md``), 131 measured batches, all with
-matching sums. A cycle is 10.67 ns of core_clk or 6.67 ns of rx_sclk and
-tx_sclk.
+``8067bec`` (``tests/top/latency.sh`` with all 103 lines): 241 measured
+batches, all with matching sums, of which 151 are measured from their last
+input word and the others from the previous batch's last block. The six lines
+whose batches are all dropped or exempt measure none and are reported as
+failures of the parts check. A cycle is 10.67 ns of core_clk or 6.67 ns of
+rx_sclk and tx_sclk.
 
 .. list-table:: Events of the path
    :header-rows: 1
@@ -972,7 +978,7 @@ the parts named.
    * - ingress FIFO crossing
      - ``write_gray_sync``
      - 2.6 to 3.6 core_clk
-     - 28 to 39
+     - 28 to 38
      - Gray register, two synchronizer stages and the phase of the clocks
    * - header and grant
      - ``batch_begin && batch_grant``
@@ -983,15 +989,16 @@ the parts named.
        word. The header pair is taken 2 cycles after the crossing and
        ``batch_begin`` rises 10 cycles later, or after the last pair in a
        batch shorter than that. A grant waits while the batch before still
-       fills, 5 cycles in most trains and up to 275 behind a batch of 256
-       partitions (``table_queue_overlap``), but in the CI cases no such
-       wait lay on a measured path.
+       fills, but in the CI cases no such wait lay on a measured path.
    * - words ahead of the last word
      - the take of the last pair
      - 2 to 61 core_clk
      - 21 to 651
      - The words of the last frame (up to 32 pairs), then those still queued
-       ahead of them. The work gate bounds this part, see Bound below.
+       ahead of them. Behind full 64-word frames the frame before the last
+       is still being read when the last one commits, so the last pair comes
+       30 cycles after the crossing, against 16 behind random frames. The
+       work gate bounds this part, see Bound below.
    * - row sizes
      - ``rows_done``
      - 2 to 21 core_clk, 7 after the last offset pair of a header-only
@@ -1002,52 +1009,60 @@ the parts named.
        output stage, one cycle each.
    * - prefix sum and block table
      - ``control_bases_valid``
-     - 9 + n core_clk after ``rows_done`` for a readout of n groups, then 2
-       to 6 for few partitions and up to 195 for 256
-     - 128 to 203 with few partitions, 608 and 926 in the table queue
-       cases, 2,571 in ``header_only_p256``
+     - 9 + n core_clk after ``rows_done`` for a readout of n groups, then 3
+       to ``control_bases_valid``
+     - 117 to 149 with few partitions, 800 with 256
      - The readout starts in the cycle after the group flagged ``row_last``
        and covers the groups written since the last readout. Batch control
        sees the bases only once the block table queues hold none of the
-       batch's entries, and they leave one a cycle.
+       batch's entries. Each queue writes its own bank, so the last entry is
+       written three cycles after it leaves the engine.
    * - chunker, scatter and staging writes
      - ``batch_end`` (sealed), ``core.landed.released`` (followed)
-     - sealed: up to 19 core_clk to the commit, 2 to ``batch_end``.
-       Followed: 8 to 13 from the take to the first chunk, 6 to the bank
-       write, 1 to ``set_done``, 6 to the release
-     - 21 to 224 sealed, 256 followed with one slice a row, up to 928
+     - sealed: 2 to 27 core_clk to the commit, up to 64 more to the last
+       chunk, 2 to ``batch_end``. Followed: 2 to 10 from the take to the
+       first chunk, 7 to the bank write, 0 to 2 to ``set_done``, 2 to 39 to
+       the release
+     - 96 to 811 sealed. Followed: 267 with one slice a row, 928 in
+       ``late_single_row``, 1,280 in ``bytes_32_uniform``, and up to 5,717
+       where the first word waits for the whole slice pass
      - The last value words leave the chunker, each wide or variable word a
        cycle later for the chunked word register. Slices after the last word
        add their lane cycles (82 in ``late_single_row``), and a prefix of S
-       slices is released only in its last pass (39 cycles more for
-       ``header_only_nulls_p3``).
+       slices is released only in its last pass (39 cycles for
+       ``header_only_nulls_p3``). Where one of a batch's last rows completes
+       the first word of its first block (``header_only_random_2421`` and
+       ``header_only_random_19513``), the part runs to the batch's seal.
    * - seal and take
      - ``job_take``
-     - 13 to 14 core_clk from ``batch_end`` to the seal, 1 to the take
-       (sealed), 1 after the bases (followed)
-     - 149 to 160, 11
+     - 14 core_clk from ``batch_end`` to the seal in nearly every batch, 15
+       at most, 1 to the take (sealed), 1 after the bases (followed)
+     - 160 to 171, 11
      - The last writes leave the crossbar and its write queues, then
        ``crossbar_idle`` must stay high for 4 cycles.
    * - egress read
      - ``egress_write`` of the block header
-     - 6 core_clk to the first read, 8 to the FIFO (sealed). Followed: the
-       first hold once 4 words of the first block are released (8 cycles
-       after the first release in ``header_only_p1``), the read 5 after the
-       hold
-     - 149, 139 to 267 followed
-     - The read pipeline of ``READ_LATENCY`` 5 plus the word and output
-       stages. The first hold of a followed batch waits for 4 readable
-       words of its first block.
+     - 7 core_clk to the first read, 8 to the FIFO (sealed). Followed: the
+       first hold once the first word of the first block is readable (5
+       cycles after the first release in ``header_only_p1``), the read 5
+       after the hold, the FIFO 8 after the read
+     - 160, 107 to 3,744 followed
+     - The walk's table read, the lane select, the read pipeline of
+       ``READ_LATENCY`` 5 and the word and output stages. A followed batch
+       waits for the row that completes the first word of its first block,
+       which in a header-only batch of 256 partitions can lie anywhere in
+       the batch.
    * - first frame
      - ``frame_take``
-     - 4 to 5 core_clk to close, 5 to 6 tx_sclk to the read side, 0 to 1
-       to the take
-     - 78 to 93
-     - The first data frame of a batch closes at its eighth word.
+     - 1 core_clk to close, 5 to 6 tx_sclk to the read side, 0 to 1 to the
+       take
+     - 44 to 55
+     - The first data frame of a batch closes at its second word, the block
+       header and the block's first word.
    * - transmitter and gearing
      - block header word at the balls
-     - 5 tx_sclk to ``tx_word``, 1 to the balls
-     - 40
+     - 5 to 6 tx_sclk to ``tx_word``, 1 to the balls
+     - 40 to 47
      - The frame header word goes out ahead of the block header.
 
 None of the registers at the egress side's unit boundaries lies on the path.
@@ -1059,10 +1074,9 @@ path.
 Cases
 ~~~~~
 
-The worst batch of each case, in ns. Cycles follow from the table above.
-The figures were measured before the crossbar's select register, which
-puts every bank write one core_clk cycle (10.7 ns) later. The top-level
-cases give 7,218 ns for ``header_only_p256`` with it, 14 ns more.
+The worst batch of each line of ``tests/top/latency_cases.txt``, in ns, from
+``make latency`` at ``8067bec``, which gave the same figures as the run over
+every CI line. Cycles follow from the table above.
 
 .. list-table::
    :header-rows: 1
@@ -1096,7 +1110,7 @@ cases give 7,218 ns for ``header_only_p256`` with it, 14 ns more.
      - 7
    * - ingress FIFO crossing
      - 37
-     - 33
+     - 31
      - 37
      - 30
      - 34
@@ -1114,7 +1128,7 @@ cases give 7,218 ns for ``header_only_p256`` with it, 14 ns more.
      - 0
    * - words ahead of the last word
      - 341
-     - 395
+     - 416
      - 309
      - 53
      - 53
@@ -1134,80 +1148,82 @@ cases give 7,218 ns for ``header_only_p256`` with it, 14 ns more.
      - 0
      - 0
      - 0
-     - 181
-     - 181
+     - 149
+     - 149
      - 128
-     - 139
-     - 2,571
+     - 117
+     - 800
    * - chunker, scatter and staging writes
      - 224
-     - 203
+     - 213
      - 96
-     - 224
-     - 224
      - 256
-     - 629
-     - 363
+     - 256
+     - 267
+     - 651
+     - 267
    * - seal and take
-     - 149
-     - 149
-     - 149
      - 160
-     - 149
+     - 160
+     - 160
+     - 160
+     - 160
      - 11
-     - 53
-     - 181
+     - 64
+     - 11
    * - egress read
-     - 149
-     - 149
-     - 149
-     - 149
-     - 149
-     - 224
-     - 139
-     - 3,541
+     - 160
+     - 160
+     - 160
+     - 160
+     - 160
+     - 192
+     - 128
+     - 1,909
    * - first frame
-     - 91
-     - 90
-     - 91
-     - 88
-     - 88
-     - 87
-     - 92
-     - 185
+     - 50
+     - 45
+     - 49
+     - 50
+     - 47
+     - 49
+     - 46
+     - 47
    * - transmitter and gearing
-     - 40
-     - 40
-     - 40
-     - 40
-     - 40
-     - 40
-     - 40
-     - 40
+     - 47
+     - 47
+     - 47
+     - 47
+     - 47
+     - 47
+     - 47
+     - 47
    * - total
-     - 1,082
-     - 1,110
-     - 922
-     - 1,328
-     - 1,322
-     - 1,070
-     - 1,590
-     - 7,204
+     - 1,068
+     - 1,123
+     - 908
+     - 1,308
+     - 1,308
+     - 1,017
+     - 1,550
+     - 3,404
    * - margin to 2,000
-     - 918
-     - 890
-     - 1,078
-     - 672
-     - 678
-     - 930
-     - 410
-     - miss by 5,204
+     - 932
+     - 877
+     - 1,092
+     - 692
+     - 692
+     - 983
+     - 450
+     - miss by 1,404
 
-``malformed_each`` gives 1,328 ns with seed 5 and 1,322 ns with seed 1, and
-the table shows seed 5. ``exact_64k_single`` is the full-size batch (2,048
-rows, 64 KiB, one partition). Among the CI cases the largest latency after
-``header_only_p256`` is that of ``header_only_nulls_p3``, 410 ns inside the
-limit, then ``late_single_row`` at 1,510 ns.
+``malformed_each`` gives 1,308 ns with seed 5 and with seed 1, and the table
+shows seed 5. ``exact_64k_single`` is the full-size batch (2,048 rows, 64 KiB,
+one partition). Among the CI lines that pass, the largest latencies are those
+of ``fullrate/bytes_32_uniform +stall=0`` (1,990 ns), of ``one_stream_p256``
+and ``late_first_block`` behind full 64-word frames (1,917 ns) and behind
+random frames (1,763 ns), then ``drop_then_long_batch +seed=2`` (1,555 ns)
+and ``header_only_nulls_p3`` (1,550 ns).
 
 ``malformed_each`` and ``bases_before_grant`` end with a short batch that the
 host sends as one frame, so the front end sees nothing of it until its check
@@ -1217,10 +1233,11 @@ the last input word, and the readout of the bases is on the path.
 Bound
 ~~~~~
 
-The parts that do not depend on the batch add up to 79 to 90 ns on the
-ingress side (gearing, check and crossing) and, for a sealed batch, to 442 ns from
-``batch_end`` to the balls (seal and take 160, egress read 149, first frame
-93, transmitter 40). The rest depends on the work left after the last word.
+The parts that do not depend on the batch add up to 79 to 89 ns on the
+ingress side (gearing, check and crossing) and, for a sealed batch, to at
+most 431 ns from ``batch_end`` to the balls (seal and take 171, egress read
+160, first frame 53, transmitter 47). The rest depends on the work left after
+the last word.
 
 The work gate holds back the unit that carries a batch's last word until the
 queued work, priced from the section costs, is at most 94 cycles
@@ -1238,54 +1255,111 @@ testbench host, which answers a grant in 28 cycles.
      - ns
      - Source
    * - ingress gearing, check and crossing
-     - 90
+     - 89
      - measured, worst
    * - words ahead and lane work, under the work gate
      - 1,088
      - gate rule, 102 cycles
    * - chunker, commit and ``batch_end``
      - 224
-     - measured, worst sealed
+     - measured, ``basic_mixed``
    * - ``batch_end`` to the balls
-     - 442
-     - measured, worst
+     - 431
+     - measured, worst of each part
    * - total
-     - 1,844
+     - 1,832
      -
    * - margin
-     - 156
+     - 168
      -
+
+The probe counts the lane work that follows the last word in the chunker
+part, so the two middle rows are measured only together. Their sum reached
+at most 1,056 ns (99 cycles, ``drop_then_long_batch +seed=2``, batch 3)
+against the 1,312 ns of the table.
 
 The bound holds only while the chunker's last words meet no bank conflict.
 The gate counts none of the eight words held in the chunker, and a word
 whose writes meet in one bank holds the crossbar's centre for up to four
 cycles, so these words can add 32 cycles (341 ns) beyond the measured
-224 ns and take the sealed batch to about 2,185 ns. The rate model finds
+224 ns and take the sealed batch to about 2,173 ns. The rate model finds
 such workloads under Rates (``int32_112_one``, ``int32_144_one``,
 ``width_8_rr2`` and ``width_16_rr2``, 2,061 to 2,255 ns behind the
 testbench host, made before the write queues).
 
 A batch whose work after its last word is not gated, because it lies wholly
 in its last frame or because its slices can only follow the prefix sum, is
-bounded by its own size. Its readout of up to 64 groups and the block table
-drain of up to 256 entries are then on the path, together with the slice
-phase up to the first block's fourth word. The rate model is the only
-source for the full-length workloads under the assumed 1.3 us host. It adds
-390 ns of fixed parts outside its cycle count, 100 ns for the emitter,
-scatter lanes, crossbar entry and watermark and 290 ns from the seal or
-first read to the balls, against 280 to 300 ns measured from the seal. Its
-latency columns are given under Rates. The full-length Verilator runs of
-``make fullrate`` measured ``nullbyte_1_uniform`` at 2,335 ns and
-``bytes_32_uniform`` at 2,023 ns, both followed batches of narrow columns
-(``runs/fullrate.md``, ``a173cf5``).
-The probe was not run on them.
+bounded by its own size. Its readout of up to 64 groups, with the block
+table written three cycles behind it, is then on the path, together with the
+slice phase up to the row that completes the first word of the first block.
+The rate model is the only source for the full-length workloads under the
+assumed 1.3 us host. It adds 390 ns of fixed parts outside its cycle count,
+100 ns for the emitter, scatter lanes, crossbar entry and watermark and
+290 ns from the seal or first read to the balls, against 255 to 271 ns
+measured from the seal. Its latency columns are given under Rates.
 
-Header-only batch of 256 partitions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Two full-length workloads of ``make fullrate``, both followed batches of
+narrow columns, also run whole in the top-level suite, written word for word
+from the rate list (``tests/cases/fullrate``). Their worst batches at
+``8067bec``:
 
-``header_only_p256`` is the one listed latency miss of the CI cases,
-7,218 ns. Its parts, in core_clk cycles, were measured at 7,204 ns before
-the crossbar's select register added a cycle to every bank write:
+.. list-table::
+   :header-rows: 1
+
+   * - Case line
+     - Frames
+     - Worst first block, ns
+     - Largest part
+   * - ``fullrate/nullbyte_1_uniform +stall=0``
+     - 64 words
+     - 1,260 (batch 7, from the previous batch's last block)
+     - egress read 1,003, the first hold 86 cycles after the take
+   * - ``fullrate/nullbyte_1_uniform +stall=0 +frame_words=32``
+     - 32 words
+     - 1,282 (batch 0)
+     - egress read 875
+   * - ``fullrate/bytes_32_uniform +stall=0``
+     - 64 words
+     - 1,990 (batch 2)
+     - chunker, scatter and staging writes 1,280
+   * - ``fullrate/bytes_32_uniform +stall=0 +frame_words=32``
+     - 32 words
+     - 1,524 (batch 2)
+     - chunker, scatter and staging writes 981
+   * - ``fullrate/bytes_32_uniform +seed=4``
+     - random
+     - 2,184 (batch 2), a miss
+     - chunker, scatter and staging writes 1,408
+   * - ``fullrate/bytes_32_uniform +seed=7``
+     - random
+     - 2,171 (batch 2), a miss
+     - chunker, scatter and staging writes 1,397
+
+A row of ``bytes_32_uniform`` is a 32-byte prefix of eight slices, and a row
+is released only in its last pass, so the first word of a followed batch's
+first block is readable only near the end of the slice pass, and the first
+hold of batch 2 comes after its last chunk. Behind full 64-word frames the
+batch meets 2 us by 10 ns, and behind the host's random frames with seeds 4
+and 7 it misses, which no CI line shows (the two seeded lines were run with
+``tests/top/latency.sh`` and are not in ``tests/top/ci_cases.txt``). The rate
+harness on these two workloads at ``8067bec`` (``tests/fullrate/run.sh
+nullbyte_1_uniform bytes_32_uniform``) gave 1,990 and 1,260 ns, and it fails
+both, because ``tests/fullrate/known_misses.txt`` still lists their latency
+misses: ``bytes_32_uniform`` meets every target and ``nullbyte_1_uniform``
+misses only its rate (0.750 GB/s).
+
+Header-only batches of 256 partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The header-only batches of 2,048 rows over 256 partitions are the listed
+latency misses of the CI lines. A row is its 2-byte length, so the first word
+of the lowest occupied partition's block holds four of its rows and becomes
+readable only once the fourth of them, or the partition's last row, is
+released. The slices are written in row order, four rows a cycle, after the
+readout of 64 groups, and the first frame takes the block's header and that
+word, so the latency follows the row that fills the word. Parts of
+``header_only_p256`` behind random frames at ``8067bec``, where that row is
+row 631:
 
 .. list-table::
    :header-rows: 1
@@ -1299,40 +1373,74 @@ the crossbar's select register added a cycle to every bank write:
    * - readout of 64 groups, ``rows_done`` to ``bases_valid``
      - 73
      - 779
-   * - 256 block table entries through the queues, to
-       ``control_bases_valid``
-     - 195
-     - 2,080
+   * - last block table entries written, to ``control_bases_valid``
+     - 3
+     - 32
    * - take
      - 1
      - 11
-   * - slices until 4 words of the first block are released, to the first
+   * - slices until the first word of block 0 is released, to the first
        hold
-     - 326
-     - 3,477
-   * - first read, last slices, ``batch_end`` and the block header into the
-       egress FIFO
+     - 190
+     - 2,027
+   * - first read and the block header into the egress FIFO
      - 13
      - 139
-   * - seal, then the first frame of 8 words, closed once the first three
-       blocks are read
-     - 30, then 5.4 tx_sclk
-     - 356
+   * - first frame of 2 words, closed, seen and taken
+     - 1, then 5.4 tx_sclk
+     - 47
    * - transmitter and gearing
-     - 6 tx_sclk
-     - 40
+     - 7 tx_sclk
+     - 47
    * - total
      -
-     - 7,204
+     - 3,404
 
-The slices are written in row order, four rows a cycle, and the rows of
-partition 0 are spread over the whole batch, so the first block holds 4
-readable words only late in the slice phase. The first frame spans the
-first three blocks, each complete only with its last row, so it closes 14
-cycles after the seal. The readout and the table drain are fixed by the
-partition count and take 2.9 us on their own. A slice release in block
-order would remove the wait for the first block, and the drain would still
-exceed the limit together with the readout.
+The readout takes 0.78 us on its own, fixed by the partition count. Behind
+full frames only the words ahead of the last word change. The random
+header-only cases of ``tests/cases`` (``tests/top/make_header_cases.py``)
+place the filling row elsewhere. The row numbers are those of the causes in
+``tests/top/known_misses.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case line
+     - Frames
+     - Row that completes the first word
+     - First block, ns
+   * - ``header_only_p256``
+     - random, 64 and 32 words
+     - 631
+     - 3,404, 3,557 and 3,384
+   * - ``header_only_random_56 +seed=3``, ``+stall=0 +seed=2``
+     - random, 64 words
+     - 303
+     - 2,697 and 2,690
+   * - ``header_only_random_58 +stall=0 +seed=3``
+     - 64 words
+     - 728
+     - 3,811
+   * - ``header_only_random_64 +seed=3``
+     - random
+     - 1,302
+     - 5,391
+   * - ``header_only_random_2421 +stall=0``, ``+seed=3``
+     - 64 words, random
+     - the last row
+     - 7,331 and 7,332
+   * - ``header_only_random_19513 +stall=0``, ``+stall=0 +frame_words=32``
+     - 64 and 32 words
+     - 2,046
+     - 7,378 and 7,204
+
+Where one of the last rows fills the word, the first frame waits for the
+whole slice pass and the batch's seal, and bank conflicts in the pass of
+``header_only_random_19513`` add 12 cycles. Such a batch misses 2 us by up
+to about 5.4 us. The header-only lines are held to 7,204 ns in
+``tests/top/known_misses.txt``, and the three lines above that figure to
+their own. Slices released in block order (proposed under Misses) would remove
+the wait for the filling row, which is the largest part.
 
 Misses
 ------
@@ -1398,9 +1506,10 @@ of fixed latency parts, set beside the measured parts under Latency budget),
 the egress watermark, frames lost on the link,
 resets, and the egress credit, which is taken as always granted. The prefix
 sum is taken as ``ceil(P / 4) + 4`` cycles. A prefix sum of a fixed 64 cycles
-adds up to 60 cycles to batches with few partitions. The model also leaves out
-the core's hold of a batch's first row group while the block table entries of
-the batch before are queued, which lasts up to 256 cycles after a readout
-with 256 occupied partitions. It reaches a batch only when the batch before
-ends within about 256 cycles of its readout, which no rate workload does, since
-each batch of 2,048 rows or 64 KiB takes longer from its readout to its end.
+adds up to 60 cycles to batches with few partitions. The model drains the
+block table one entry a cycle from 10 cycles after ``rows_done`` and starts
+a followed batch's first hold at 4 readable words, where the RTL writes the
+table four entries a cycle, three cycles behind the readout, and starts the
+first hold at the first readable word. On these two points its latency
+columns are pessimistic for followed batches and for batches of many
+partitions.

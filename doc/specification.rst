@@ -486,9 +486,13 @@ total up to 8 bytes, forms the block bases and presents four
 readout. The readout ends at the highest group that a row has written since
 the last readout or scrub, so it takes one cycle a group up to that group
 (64 cycles for 256 partitions, "Cursor pipeline", section "Readout length"). It raises ``bases_valid`` with ``oversize`` when the blocks
-need more than 65,536 bytes. The core queues the entries of partitions with
-rows, one queue of 64 for each lane, and writes one a cycle into the egress
-block table of the filling half. The first row group of a batch is taken only
+need more than 65,536 bytes. The core queues every entry of the readout in
+one queue of 64 for each lane, empty entries too, so that no lane keeps an
+occupancy word of an earlier batch (see "Egress", section Block walk). The
+egress block table has a bank for each lane, which holds the partitions whose
+low two bits are the lane, and each queue writes its own bank of the filling
+half's table, so four entries a cycle reach the table in step with the
+readout. The first row group of a batch is taken only
 once every queue is empty and no entry is on the engine's lanes, so the
 queues hold the entries of one batch at a time, at most 64 on a lane, and the
 next batch's entries are written only after the previous batch's have left.
@@ -544,9 +548,10 @@ Egress FIFO
 The egress builder writes ``egress_word_t`` entries: a batch's block headers
 and block words with ``notice`` low, and each notice's words with ``notice``
 high. The FIFO cuts a batch's data into data frames on its write side, 1 to 64
-words long, and closes the first data frame of a batch at 8 words, so that the
-first block header does not wait for 64 words to be written. Each notice is
-sent as one notice frame. The transmitter sends only closed frames.
+words long, and closes the first data frame of a batch at 2 words (the first
+block header and the block's first word), so that the first block header
+waits only for that word. Each notice is sent as one notice frame. The
+transmitter sends only closed frames.
 
 Link training and failure detection
 -----------------------------------
@@ -926,7 +931,7 @@ At 1.0 GB/s of columnar input and a row form 10% larger, headers and padding
 included, the egress must carry 1.1 GB/s. A full data frame carries 64 payload
 words in 66, so the payload rate is 64/66 x 1.2 GB/s = 1.164 GB/s. The margin
 is 5.5% of the payload rate. The end notice frame (7 words), the short first
-data frame (8 words in 10) and the shorter last frame of each batch come out
+data frame (2 words in 4) and the shorter last frame of each batch come out
 of this margin.
 
 Ingress credit window
@@ -944,8 +949,9 @@ also governs the grant is derived in "Rate and latency budget".
 Egress credit
 ~~~~~~~~~~~~~
 
-A full batch leaves as at most 8,192 block words and 256 block headers. With
-the first data frame closed at 8 words that is 133 frames and 265 units. Two
+A full batch leaves as at most 8,192 block words and 256 block headers, 8,448
+words. With the first data frame closed at 2 words they take 133 frames (one
+of 2 words, 131 of 64 and one of 62) and 265 units (1, 262 and 2). Two
 such batches need 530 units, more than the 511 that a count modulo 512 can
 carry, which is why a grant is kept within
 511 units of the reported sent count. The host grants the next batch's output
@@ -1003,8 +1009,9 @@ Block RAM
      - 8
      - four queues of 64 entries in the core
    * - egress builder
-     - 2
-     - block tables of both halves
+     - 8
+     - block table, a bank of 128 entries of 42 bits for each lane, both
+       halves
    * - egress FIFO
      - 4
      - 1,024 words
@@ -1012,8 +1019,10 @@ Block RAM
      - 2
      - error log, 512 entries of 48 bits
    * - total
-     - 176
-     - 84.6% of 208
+     - 182
+     - 87.5% of 208
+
+``make synth`` at ``8067bec`` maps the design to these 182 DP16KD.
 
 Logic
 ~~~~~

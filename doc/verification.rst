@@ -184,7 +184,7 @@ Stimulus is driven and outputs are sampled on the falling edge of the clock.
        restart and reset, and no request taken in reset
    * - ``egress_fifo``
      - ``egress_fifo``
-     - frames cut at ``last``, at 64 words and at 8 for a batch's first
+     - frames cut at ``last``, at 64 words and at 2 for a batch's first
        frame, notice frames at 8 words, every descriptor field with the
        units sent before it past 512, random traffic at two words a cycle
        against a slower reader, at least 1,020 words and 28 frames held
@@ -436,7 +436,11 @@ written flag from the run of ``plant.sh egress`` at commit ``6eb7784``, in
 which the other egress rows were caught too, the rows of the sweep top from
 the run of ``plant.sh staging_bytes egress`` at commit ``351c646``, the
 ``link_rx`` rows from the run of ``plant.sh link_rx`` at commit ``108828d``,
-and the others from earlier runs of their benches.
+and the others from earlier runs of their benches. At ``8067bec`` the first
+data frame closes at 2 words, and the expression of the fault that closed it
+at 9 words (from 8) no longer changes the file, so ``plant.sh egress_fifo``
+reports that fault as surviving and fails. Its other two faults are caught
+there, with 14 and 6 of 14 cases failing.
 
 Both ``check_close`` faults stop the bench at the assertion, the one
 without the loss term in the case of idle frames inside a batch and the one
@@ -462,11 +466,10 @@ the wrong check bits as errors at the egress read. ``scripts/mutants.py run
 ``staging`` benches was also seen to fail on a copy of its bench with the
 expected value changed, as recorded in ``runs/bench-bytes.md``.
 
-Results of the last run of ``tests/unit/run_all.sh``, in ``make test`` of
-``.ci/run`` at commit ``3aa3faa`` (``runs/top-rx-reset-after-drop.md``): the
-15 benches pass and none has a listed miss. The ``front`` bench runs every
-case folder, so it has one more than in the sign-off run at ``dd16ac5``
-(``runs/pnr-54.md``), which gave the same counts with 83 for ``front``.
+Results of the last run of ``tests/unit/run_all.sh``, run alone at
+``8067bec``: the 15 benches pass and none has a listed miss. The ``front``
+bench runs every case folder, so its count grows with the cases (83 in the
+sign-off run at ``dd16ac5``, ``runs/pnr-54.md``).
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +505,7 @@ case folder, so it has one more than in the sign-off run at ``dd16ac5``
      - 4
      - 0
    * - ``front``
-     - 84
+     - 89
      - 0
    * - ``credit``
      - 12
@@ -691,8 +694,8 @@ specification and the field rules of "Link protocol":
 
 * while the card's last header reports untrained, a training burst and an
   idle frame in turn;
-* data frames of one batch, 64 words long except for the last one, under the
-  card's grant with the window rule of "Link protocol";
+* data frames of one batch, of ``+frame_words`` payload words except for the
+  last one, under the card's grant with the window rule of "Link protocol";
 * an idle frame when 100 words have passed since the last header, or when
   the egress grant or the trained flag to send has changed, and zero words
   otherwise.
@@ -1285,6 +1288,10 @@ failure.
    * - ``+stall=N``
      - 12
      - stall percentage
+   * - ``+frame_words=N``
+     - 64
+     - payload words of a data frame, even, 2 to 64; any other value stops
+       the run
    * - ``+timeout_us=X``
      - 400 us, 0.05 us a word, 5 us a batch, 400 us a fault
      - simulated time limit
@@ -1312,25 +1319,25 @@ with one bit changed in one expected word (``batch 0 word 36`` reported), with
 one expected word added (``258 data words, expected 259``), with an unparsed
 line in ``ingress.txt``, an empty case, and a run given too short a time
 limit. The latency monitor failed int64_aligned, narrow_bytes_8,
-narrow_shorts_8, narrow_mixed_8 and late_single_row (2,115 to 2,770 ns)
-before the egress closed the first data frame of a batch at 8 words.
+narrow_shorts_8, narrow_mixed_8 and late_single_row (2,115 to 2,770 ns) on a
+design whose egress closed every data frame at 64 words.
 
-Two directed cases make the egress wait for the watermark in the middle of
-a block. In ``header_only_late_p2`` (2,048 header-only rows) partition 0
-holds rows 0 to 1,023 and row 2,047, partition 1 the rows between, so the
-builder reads block 0 while its rows land and then waits for the last row of
-the batch before the last word of block 0. In ``header_only_nulls_p3``
-(64 rows, two nullable and two plain empty variable columns, P = 3) a prefix
-is 9 bytes in three slices, so a row is complete only in the last pass of
-its lane. It checks that watermark byte for byte and misses the latency
-limit (2,283 ns), so it is a listed miss. ``staging_double_late`` upsets a
-word of a sealed half, so an uncorrectable error in a followed block is
-covered by the bad-block bitmap test of ``tests/unit/egress`` only. A tx
-reset placed on a word of the next batch cannot fall while a batch is
-followed: with the fault on word k, k of 40 or less left the host before the
-batch's commit and k of 56 or more only after its seal, because the work
-gate holds the credit while the slices drain. ``tx_reset_followed`` places
-the reset by the block words received instead.
+Two directed cases make the egress wait for the watermark in the middle of a
+block. In ``header_only_late_p2`` (2,048 header-only rows) partition 0 holds
+rows 0 to 1,023 and row 2,047, partition 1 the rows between, so the builder
+reads block 0 while its rows land and then waits for the last row of the batch
+before the last word of block 0. In ``header_only_nulls_p3`` (64 rows, two
+nullable and two plain empty variable columns, P = 3) a prefix is 9 bytes in
+three slices, so a row is complete only in the last pass of its lane. It
+checks that watermark byte for byte, and its first block leaves 1,550 ns after
+its last input word at ``8067bec``. ``staging_double_late`` upsets a word of a
+sealed half, so an uncorrectable error in a followed block is covered by the
+bad-block bitmap test of ``tests/unit/egress`` only. A tx reset placed on a
+word of the next batch cannot fall while a batch is followed: with the fault
+on word k, k of 40 or less left the host before the batch's commit and k of 56
+or more only after its seal, because the work gate holds the credit while the
+slices drain. ``tx_reset_followed`` places the reset by the block words
+received instead.
 
 Two top-level faults were planted in copies of the design. Reading a filling
 half with only the hold of 2 cycles before (not the one of 4) raised the
@@ -1373,15 +1380,16 @@ figure worse than listed fails the run even for a listed case.
 
 Two directed cases load the block table queues of the core. In
 ``table_queue_p256`` a batch of 256 rows, one in each partition, is followed
-by a batch of 12 rows. The first batch's 256 entries are written into its
-table one a cycle for 256 cycles after its readout, longer than the batch
-takes to end, so the second batch's first row group waits for them.
-``table_queue_overlap`` follows two batches of 256
-partitions with a batch of 12 rows, each held for the queues, then a batch of
-12 rows in partitions 244 to 255 that is dropped for its length after its
-readout while no half is free, so its entries wait in the queues until the
-next ``batch_start`` discards them, and a batch of 12 rows that must get none
-of them. Three faults were planted in copies of ``c2r_core``. Without the
+by a batch of 12 rows. The first batch's 256 entries reach its table four a
+cycle, three cycles behind its readout, so at ``8067bec`` the queues are empty
+before the second batch's first row group is offered, and the hold is not
+reached in this case. ``table_queue_overlap`` follows two batches of
+256 partitions with a batch of 12 rows, then a batch of 12 rows in partitions
+244 to 255 that is dropped for its length after its readout while no half is
+free, so its entries wait in the queues until the next ``batch_start``
+discards them, and a batch of 12 rows that must get none of them. Three faults
+were planted in copies of ``c2r_core`` while the queues wrote the table one
+entry a cycle, and they were not planted again at ``8067bec``. Without the
 hold of a batch's first row group, ``table_queue_p256`` sent blocks of the
 wrong batch (``batch 0 word 206``, 217 of 256 blocks) and
 ``table_queue_overlap`` overflowed queue 3 (assertion). With the cursor
@@ -1422,43 +1430,67 @@ last input word (design review row 48). A sweep now stops at the highest
 bank word that the batch's chunks reached, word 3 for these batches, and
 the third batch's first block leaves at 1,622 ns.
 
-Results of the last run (``runs/recovery.md``): 50 of 54 runs pass, two are
-listed misses of the latency limit and two of the detection time. The
-first-block latency of every line before and after the fix of row 41 is
-given in ``runs/byte-column.md``.
+Results of the last run over every line of ``tests/top/ci_cases.txt``, at
+``8067bec`` with the latency probe bound in (``tests/top/latency.sh``, 8 runs
+at a time, 4 min 23 s): 89 of 103 lines pass and 14 are listed misses, 11 of
+the latency limit, two of the detection time and one of the notice bound.
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
+   * - Case line
      - Result
      - First difference
-   * - every line of ``tests/top/ci_cases.txt`` but the four below
+   * - every line but those below
      - pass
-     - worst latency 1,982 ns (``malformed_each``, both seeds)
-   * - ``header_only_p256``
+     - worst latency 1,990 ns (``fullrate/bytes_32_uniform +stall=0``,
+       batch 2)
+   * - ``header_only_p256``, the same with ``+stall=0`` and with
+       ``+stall=0 +frame_words=32``
      - listed miss
-     - first block 8,965 ns after the last input word
-   * - ``header_only_nulls_p3``
+     - first block 3,404, 3,557 and 3,384 ns after the last input word
+   * - ``header_only_random_56 +seed=3``, ``header_only_random_56 +stall=0
+       +seed=2``
      - listed miss
-     - first block 2,283 ns after the last input word
-   * - ``lane_stuck1_draining``
+     - 2,697 and 2,690 ns
+   * - ``header_only_random_64 +seed=3``
      - listed miss
-     - rx reset 4,081 ns after the fault against 4.04 us, and the card
-       trained only after a second eye scan (262.7 us)
-   * - ``lane_invert_draining``
+     - 5,391 ns
+   * - ``header_only_random_58 +stall=0 +seed=3``
      - listed miss
-     - rx reset 4,071 ns after the fault against 4.04 us
+     - 3,811 ns
+   * - ``header_only_random_2421 +stall=0``, ``header_only_random_2421
+       +seed=3``
+     - listed miss
+     - 7,331 and 7,332 ns, over the 7,204 ns to which the other header-only
+       lines are held
+   * - ``header_only_random_19513 +stall=0``, the same with
+       ``+frame_words=32``
+     - listed miss
+     - 7,378 ns, over 7,204 ns, and 7,204 ns
+   * - ``lane_stuck1_draining +lane=15``
+     - listed miss
+     - rx reset 4,074 ns after the fault against 4.04 us
+   * - ``lane_invert_draining +lane=0 +seed=31``
+     - listed miss
+     - rx reset 4,080 ns after the fault against 4.04 us
+   * - ``notice_confirm_stall +confirm_delay_ns=4000``
+     - listed miss
+     - three notices unconfirmed at once against two
 
+The header-only misses are those of a batch of 2,048 rows over 256
+partitions, whose first block waits for the readout and for the row that
+completes the first word of its lowest partition ("Rate and latency budget",
+section Header-only batches of 256 partitions).
 
 The oversize cases (``oversize_65537``, ``oversize_81920`` and
 ``two_partitions_40k``) measure no latency, since their batches are dropped.
-The first-block latency of every line is given in the run record of the
-followed egress. The counterexamples of "Link protocol" that need a lost
-egress frame or a tx reset at a chosen notice are top-level cases:
-``lost_end_notice``, ``tx_reset_two_batches`` (as ``tx_reset_two_notices``),
-``lost_frame_credit``, ``tx_reset_unconfirmed_notice`` and
-``notice_confirm_stall``.
+The parts of the first blocks of these lines are summarized in "Rate and
+latency budget", section Latency budget. The counterexamples of "Link
+protocol" that need a lost egress frame or a tx reset at a chosen notice are
+top-level cases: ``lost_end_notice``, ``tx_reset_two_batches`` (as
+``tx_reset_two_notices``), ``lost_frame_credit``,
+``tx_reset_unconfirmed_notice`` and ``notice_confirm_stall``.
 
 Notice confirmations
 ~~~~~~~~~~~~~~~~~~~~

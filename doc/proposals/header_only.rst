@@ -1,8 +1,9 @@
 Header-only batches in block order
 ==================================
 
-This chapter is a design proposal. It is not built, and the other chapters,
-the RTL and the tests describe the design without it.
+This chapter is a design proposal. Of its parts only the block table banks
+are built (see "Egress", section Block walk). Block order is not built, and
+the other chapters, the RTL and the tests describe the design without it.
 
 A batch whose slices are all complete when its readout starts has them
 written in block order. Each metadata lane links its rows into a chain for
@@ -254,7 +255,7 @@ batch's entries.
    :header-rows: 1
 
    * - Item
-     - Today
+     - Single table
      - Proposed
    * - writes into the table
      - one a cycle, lowest lane first
@@ -281,6 +282,14 @@ keep their rules and see every queue empty sooner. The hold of the next
 batch's first row group, which waits for empty queues, ends 2 cycles after
 the readout when the batch fills, instead of up to 256 cycles after it, and
 at most 66 cycles after the grant when the batch waited for its half.
+
+The banks are built with two differences. The lane's entry is selected into
+a register ahead of the block queue, because the block RAM output and the
+select leave no time for the queue's write, so every table read reaches the
+block queue a cycle later. Every entry of a readout is queued and written,
+empty ones too, so that no lane keeps an occupancy nibble from an earlier
+batch, and the last entry is written three cycles after it leaves the
+engine.
 
 First block of header_only_p256
 -------------------------------
