@@ -32,7 +32,7 @@ faults=(
   "scatter|core/scatter_lane.sv|s/<= base + looked.offset\\[15:0\\];/<= looked.offset[15:0];/"
   "scatter|core/scatter_lane.sv|s/assign slice_ready = space .. !data_req.valid;/assign slice_ready = space;/"
   "scatter|core/scatter_lane.sv|s/: held_next < 3'd4;/: held_next < 3'd3;/"
-  "egress_fifo|link/egress_fifo.sv|s/FIRST_FRAME_WORDS = 7'd8;/FIRST_FRAME_WORDS = 7'd9;/"
+  "egress_fifo|link/egress_fifo.sv|s/FIRST_FRAME_WORDS = 7'd2;/FIRST_FRAME_WORDS = 7'd4;/"
   "egress_fifo|link/egress_fifo.sv|s/: current.length == FIRST_FRAME_WORDS - 7'd1;/: current.length == FIRST_FRAME_WORDS - 7'd2;/"
   "egress_fifo|link/egress_fifo.sv|s/if (units_restart) units_written <= '0;/units_written <= '0;/"
   "link_tx|link/link_tx.sv|s/assign notice_in_flight = notice_busy ||/assign notice_in_flight = 1'b0 ||/"
