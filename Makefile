@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
-SEED ?= 1
+SEED ?= 2
 REGIONS ?= 0
 
 .PHONY: test lint pytest pins equiv unit top synth edges pack mutants model ooc pnr seeds rate fullrate latency coverage gate fourstate release clean

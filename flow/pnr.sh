@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 netlist=build/synth/c2r_top.json
 device="--85k --package CABGA554 --speed 8"
-# seed 1 is the committed seed
-mode=${1:-1}
+# the committed seed is set in flow/seeds.sh and the Makefile
+mode=${1:-2}
 [ -f "$netlist" ] || { echo "pnr: $netlist missing, run flow/synth.sh first" >&2; exit 1; }
 
 if [ "$mode" = pack ]; then

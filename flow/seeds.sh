@@ -1,5 +1,7 @@
 #!/bin/sh
-# the committed seed 1 and three others, side by side since nextpnr uses one core
+# the committed seed and three others, side by side since nextpnr uses one core
+# seed 2 is committed, because seed 1 missed core_clk on the netlist of run 55
+committed=2
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/pnr
@@ -25,5 +27,5 @@ echo "seeds met:${met:- none}"
 echo "seeds missed:${missed:- none}"
 
 # the committed seed and at least one other must meet every clock
-case " $met " in *" 1 "*) ;; *) exit 1 ;; esac
+case " $met " in *" $committed "*) ;; *) exit 1 ;; esac
 [ "$(echo $met | wc -w)" -ge 2 ]

@@ -173,10 +173,11 @@ else
 fi
 
 # four seeds, each judged by flow/check_timing.py, with a bitstream each
+committed=$(sed -n 's/^committed=//p' flow/seeds.sh)
 if ! wanted seeds; then
   skipped seeds
 elif [ "${RELEASE_SEEDS:-run}" != reuse ] && [ "$netlist" = no ]; then
-  row "make seeds: seed 1 and one other meet every clock" "not met" "$no_netlist" "-"
+  row "make seeds: the committed seed and one other meet every clock" "not met" "$no_netlist" "-"
   row "bitstreams pack" "not met" "$no_netlist" "-"
 else
   if [ "${RELEASE_SEEDS:-run}" = reuse ]; then
@@ -217,17 +218,17 @@ else
       size="bitstream $(stat -c %s "$bitstream") B"
       packed=$((packed + 1))
     fi
-    row "place and route, seed $seed$([ "$seed" = 1 ] && echo ' (committed)')" "$( [ "$seed_status" = 0 ] && echo met || echo 'not met')" \
+    row "place and route, seed $seed$([ "$seed" = "$committed" ] && echo ' (committed)')" "$( [ "$seed_status" = 0 ] && echo met || echo 'not met')" \
       "${clocks:-no clock lines}; ${crossings:-no crossing lines}; ${hold:-no hold line}; $size" "-"
   done
 
   # the rule of flow/seeds.sh on the rows above, for reused reports in place of its exit status
   rule=1
-  case " $met " in *" 1 "*) [ "$(echo $met | wc -w)" -ge 2 ] && rule=0 ;; esac
+  case " $met " in *" $committed "*) [ "$(echo $met | wc -w)" -ge 2 ] && rule=0 ;; esac
   if [ "${RELEASE_SEEDS:-run}" = reuse ] || [ "$status" = 0 ]; then
     status=$rule
   fi
-  row "make seeds: seed 1 and one other meet every clock" "$(verdict "$status")" \
+  row "make seeds: seed $committed and one other meet every clock" "$(verdict "$status")" \
     "core_clk target 93.75 MHz, rx_sclk and tx_sclk 150 MHz; the 300 MHz edge clocks are untimed by nextpnr and stand on the edge clock netlist check" "$seconds"
   row "bitstreams pack" "$( [ "$packed" -eq 4 ] && echo met || echo 'not met')" "$packed of 4 seeds packed by ecppack" "-"
 fi
