@@ -357,9 +357,10 @@ parser in the front region and batch control in the control region, about
 50 columns apart, and the worst rx_sclk paths run from the receiver to the
 register block's lane selection and the status counters at the right.
 
-.. figure:: ../runs/pnr-54-placement.png
+.. figure:: ../runs/pnr-55-placement.png
 
-   Placement of ``make seeds`` at ``dd16ac5``, seed 1 (run 54,
-   ``runs/pnr-54.md``), which meets every clock with the regions off. Each tile has the colour of the unit with most cells in it. The
+   Placement of ``make seeds`` at ``8067bec``, seed 2, the committed seed
+   (run 55, ``runs/pnr-55.md``), which meets every clock with the regions
+   off. Each tile has the colour of the unit with most cells in it. The
    outlines are the floorplan's regions, drawn for comparison and not
    applied in this run.
