@@ -1434,6 +1434,10 @@ Results of the last run over every line of ``tests/top/ci_cases.txt``, at
 ``8067bec`` with the latency probe bound in (``tests/top/latency.sh``, 8 runs
 at a time, 4 min 23 s): 89 of 103 lines pass and 14 are listed misses, 11 of
 the latency limit, two of the detection time and one of the notice bound.
+The line ``fullrate/bytes_32_uniform +seed=4`` was added after that run and
+is a listed miss at 2,184 ns (batch 2), over 2 us and the 2,023 ns figure of
+the workload, behind the host's random frames (``tests/top/run_cases.sh`` at
+``409a492``).
 
 .. list-table::
    :header-rows: 1
