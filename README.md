@@ -65,14 +65,14 @@ records in `runs/` give the commands and report lines.
 
 | Item | Target | Figure | Met | Source |
 |---|---|---|---|---|
-| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 7 min 24 s (8 min 20 s at `e464c08`, 8 min 24 s at `dd16ac5` beside the sign-off synthesis) | yes | `.ci/run` at `3aa3faa` |
+| CI (`.ci/run` from a clean clone, empty HOME and environment) | pass, within 20 min | passed in 8 min 53 s (7 min 24 s at `3aa3faa` before the full-frame, random header-only and full-length cases) | yes | `.ci/run` at `c7efd2d` |
 | sign-off run (`make seeds`, then `RELEASE_SEEDS=reuse make release`, in a clean clone) | every check | 16 of 22 checks met, the release in 43 min after `make seeds`; met: the committed seed 2 and one other (seeds 2, 3 and 4); not met: seed 1 (core_clk), the rate runs' listed misses, the staging size check, the front end out of context, the flash image; the seed rule was read again from the same reports once seed 2 was committed | no | `make release` at `c2d0400` (RTL of `8067bec`), `runs/pnr-55.md` |
 | reference model tests | pass | 224 passed | yes | `make test` at `8067bec` and in the release at `c2d0400` |
 | link protocol model | no error, under 5 min | 3,440,393 states, 65 s | yes | `make model` in the release at `c2d0400` |
 | cursor pipeline model | no error, under 5 min | 2,997,277 states, 38 s (readout length rule, drops, scrub and generations) | yes | `make model` in the release at `c2d0400` |
-| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` at `8067bec` |
-| top-level short cases | pass | 89 of 104 runs pass; listed misses: the 12 first-block lines of the first-block row, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,074 and 4,080 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` in `.ci/run` at `CIHEAD` |
-| planted bugs | every row caught | 5 of 5 caught | yes | `make test` in `.ci/run` at `CIHEAD` |
+| unit testbenches | pass | 15 benches, all pass, none listed | yes | `make test` in `.ci/run` at `c7efd2d` |
+| top-level short cases | pass | 89 of 104 runs pass; listed misses: the 12 first-block lines of the first-block row, `lane_stuck1_draining` and `lane_invert_draining` (detection 4,074 and 4,080 ns against the specification's 4.04 us) and `notice_confirm_stall` (three unconfirmed notices against two) | no | `make test` in `.ci/run` at `c7efd2d` |
+| planted bugs | every row caught | 5 of 5 caught | yes | `make test` in `.ci/run` at `c7efd2d` |
 | edge clocks | reach only edge clock and IOLOGIC cells | 5 nets, no fabric load | yes | `make edges` (in `make test`) at `8067bec` |
 | pin plan | every port on its ball and standard | 41 ports on 75 balls, `doc/pins.rst` matches the LPF and the Trellis database | yes | `make pins` (in `make test`) at `8067bec` |
 | LUT estimate | 51,000 | 60,344 LUT4 by unit (CCU2C as two, DPR16X4 as four), 31,079 FF, 182 EBR | no | `make synth` at `8067bec` |
@@ -86,7 +86,7 @@ records in `runs/` give the commands and report lines.
 | links out of context | 150 MHz sclk, core side 125 MHz | seed 1: rx_sclk 177.53, tx_sclk 179.28, core side 138.54 MHz | yes | `make ooc` in the release at `c2d0400` |
 | 1.0 GB/s, full-length runs on the RTL | every workload | 120 workloads of four full batches: 93 meet 1.0 GB/s, 2 us and every check, 27 are listed misses; 93 reach 1.0 GB/s. Each figure averages a four-batch train whose first batch starts on an idle card: the slowest, `bytes_32_one`, gives 0.696 GB/s over the train (0.619 GB/s from the end of the first batch to the end of the fourth at `339353f`) | no | `make fullrate` at `8067bec`, `runs/first-block-mend.md`; the 0.619 GB/s from a traced run at `339353f`, `runs/pnr-50.md` |
 | 1.0 GB/s behind the assumed 1.3 us host (rate model) | every workload | 314 of 314 workloads miss at the 8-unit window (48 at 16 units, not taken) | no | `runs/ratemodel.md`, `runs/ingress-window.md` |
-| first block within 2 us | every batch | listed CI lines: `header_only_p256` 3,404 ns behind random frames, 3,557 behind full 64-word and 3,384 behind full 32-word frames; header-only batches over random partition IDs 2,690 to 7,378 ns (item 8); `bytes_32_uniform` behind random frames (item 5). Every other CI batch within 2 us, among them `one_stream_p256` and `late_first_block` (1,917 ns behind 64-word frames) and the full-length `nullbyte_1_uniform` behind full 64 and 32-word frames (1,260 and 1,282 ns) and `bytes_32_uniform` behind full 64-word frames (1,990 ns); full-length runs: every workload within 2 us | no | `make test` and `make fullrate` at `8067bec`, `runs/first-block-mend.md` |
+| first block within 2 us | every batch | listed CI lines: `header_only_p256` 3,404 ns behind random frames, 3,557 behind full 64-word and 3,384 behind full 32-word frames; header-only batches over random partition IDs, two of whose ID seeds are over the 7,204 ns figure (item 8); `bytes_32_uniform` behind random frames (item 5). Every other CI batch within 2 us, among them `one_stream_p256` and `late_first_block` (1,917 ns behind 64-word frames) and the full-length `nullbyte_1_uniform` behind full 64 and 32-word frames (1,260 and 1,282 ns) and `bytes_32_uniform` behind full 64-word frames (1,990 ns); full-length runs: every workload within 2 us | no | `make test` and `make fullrate` at `8067bec`, `runs/first-block-mend.md` |
 | failure detection | within 10 us | 1,038 to 4,080 ns for a lost clock and each lane fault | yes | `make test` at `339353f`, `runs/recovery.md` |
 | gate-level smoke test | a top-level case on the synthesized netlist | 12 of 12 gate cases | yes | `make gate` in the release at `c2d0400` |
 | four-state run | no unknown control output after reset | 200 us after the board reset, no x or z on the control outputs in 1,174,020 samples | yes | `make fourstate` in the release at `c2d0400` |
@@ -402,7 +402,7 @@ Every missed target, failing test and unbuilt part, with its cause.
     their command-line `main`, and the `lane_trainer`
     bench's run script and port list follow those of the other unit benches
     line for line.
-22. **CI time and the planted-bug time-out.** `.ci/run` took 7 min 24 s in a clean clone with an empty HOME and an empty environment at `3aa3faa` (8 min 20 s at `e464c08`, 8 min 24 s at `dd16ac5` beside the synthesis of the sign-off run, 8 min 36 s at `0f51541`, 10 min 11 s at `db5cef3` beside the sign-off run and two trial placements, 7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
+22. **CI time and the planted-bug time-out.** `.ci/run` took 8 min 53 s in a clean clone with an empty HOME and an empty environment at `c7efd2d` (7 min 24 s at `3aa3faa`, 8 min 20 s at `e464c08`, 8 min 24 s at `dd16ac5` beside the synthesis of the sign-off run, 8 min 36 s at `0f51541`, 10 min 11 s at `db5cef3` beside the sign-off run and two trial placements, 7 min 30 s at `e5934f1`, 8 min 41 s at `3196edf` beside three routing seeds, 9 min 23 s at `243c7df`), against the 20-minute aim. The new case `core_reset_epochs` takes 55 s of one core. The top-level testbench's frame check functions are kept as calls (`verilator no_inline_task`), because inlined at each of the host's 85 frame sends they made one process of 233,341 lines that took about 24 minutes to compile on the loaded machine (`runs/top-defects.md`). With an empty environment the Debian python refuses a system-wide pip install, so `.ci/run` then installs with `--break-system-packages`. Synthesis takes most of
     it. The mutant harness gives each bench 900 s, which a loaded machine can
     exceed (a time-out counts as a failure, not a catch). Row 5 builds the
     top-level testbench once more for its case (72 s alone). The edge-clock
