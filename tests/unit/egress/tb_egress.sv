@@ -564,6 +564,12 @@ module tb_egress;
   endfunction
 
   // a drop, of the filling batch (r given) or of a batch that never got a half
+  // a batch whose table is written as the core's queues write it
+  task automatic grouped_batch(inout int number, output record r, input int top_group, input int gaps);
+    begin_batch(number++, r);
+    fill_groups(r, top_group, gaps);
+  endtask
+
   task automatic drop(input int number, input int reason, input record r, input bit lone);
     batch_drop = 1'b1;
     batch_drop_sequence = 16'(number);
@@ -740,14 +746,12 @@ module tb_egress;
       int parts;
       parts = t % 4 == 0 ? 256 : 1 + int'($urandom_range(120, 0));
       random_blocks(parts, 1 + int'($urandom_range(300, 0)), t % 4 == 1 ? 16 : 200);
-      begin_batch(number++, r);
-      fill_groups(r, (parts - 1) / 4, t % 2 == 0 ? 0 : 20);
+      grouped_batch(number, r, (parts - 1) / 4, t % 2 == 0 ? 0 : 20);
     end
     drain("four lanes", 40000);
     back_pressure = 0;
     for (int p = 0; p < MAX_PARTS; p++) blocks[p] = '{rows: 1 + p % 3, bytes: 1 + (7 * p) % 16};
-    begin_batch(number++, r);
-    fill_groups(r, 63, 0);
+    grouped_batch(number, r, 63, 0);
     drain("four lanes, 256 blocks", 5000);
     end_case();
 
@@ -783,20 +787,16 @@ module tb_egress;
     begin_case("groups of 16 with one lane occupied, the walk over the four lanes' words");
     no_blocks();
     for (int g = 0; g < 16; g++) blocks[16 * g + 4 * ((g / 4) % 4) + g % 4] = '{rows: 1 + g % 3, bytes: 9 + 5 * g};
-    begin_batch(number++, r);
-    fill_groups(r, 63, 0);
+    grouped_batch(number, r, 63, 0);
     no_blocks();
     for (int k = 0; k < 4; k++) blocks[80 + 4 * k + 3] = '{rows: 1, bytes: 17 + k};
-    begin_batch(number++, r);
-    fill_groups(r, 23, 0);
+    grouped_batch(number, r, 23, 0);
     no_blocks();
     blocks[255] = '{rows: 4, bytes: 100};
-    begin_batch(number++, r);
-    fill_groups(r, 63, 0);
+    grouped_batch(number, r, 63, 0);
     no_blocks();
     blocks[0] = '{rows: 1, bytes: 3};
-    begin_batch(number++, r);
-    fill_groups(r, 0, 0);
+    grouped_batch(number, r, 0, 0);
     drain("one lane", 8000);
     end_case();
 
@@ -807,8 +807,7 @@ module tb_egress;
       words_before = words_seen;
       if (t == 0) random_blocks(256, 500, 40);
       else random_blocks(40, 8, 80);
-      begin_batch(number++, r);
-      fill_groups(r, t == 0 ? 63 : 9, 0);
+      grouped_batch(number, r, t == 0 ? 63 : 9, 0);
       if (t == 0) random_blocks(40, 8, 80);
       else random_blocks(256, 500, 40);
       begin_batch(number++, held);
