@@ -34,7 +34,7 @@ for, not installed.
 | `make seeds` | place and route on four seeds side by side | no |
 | `make rate` | the rate and latency model's tables | no |
 | `make fullrate` | full-length rate runs of 120 workloads on the RTL in Verilator, with the rate model's figure beside each | no |
-| `make latency` | the first-block latency of nine top-level lines split into measured parts, each checked to add up to the testbench monitor's figure | no |
+| `make latency` | the first-block latency of twelve top-level lines split into measured parts, each checked to add up to the testbench monitor's figure | no |
 | `make coverage` | line coverage of the RTL by the top-level testbench over the CI cases, at least 90% | no |
 | `make gate` | the top-level testbench on the synthesized netlist | no |
 | `make fourstate` | a four-state Icarus run of the synthesized netlist, no unknown control output after reset | no |
@@ -351,9 +351,10 @@ Every missed target, failing test and unbuilt part, with its cause.
     build of about 6 minutes) checks that its parts add up to the monitor's
     figure, which tests how events are assigned to batches, not the pin
     timing; a planted fault that stamps reads under `job_sequence` passed it,
-    and it reads internal signal names that a retiming can rename. It was not
-    run on the full-length workloads in `make latency`; their parts at
-    `8067bec` are in "Rate and latency budget".
+    and it reads internal signal names that a retiming can rename. `make latency`
+    runs one full-length workload, `nullbyte_1_uniform` behind full 64-word
+    frames, and the worst random header-only line (on the RTL of `8067bec`:
+    9 lines pass and 3 are listed, and all 38 batches' parts add up).
 17. **Assertions without proofs.** The lane stores' read-during-write rules,
     the staging bank's byte-enable check-bit update (every byte of a half is
     zero when its batch starts and is written once), the registered flags of
