@@ -530,7 +530,8 @@ Every missed target, failing test and unbuilt part, with its cause.
     seen to fire on a planted fault. Plants that no case caught: in the
     core, `queue_found` left out of `bases_written` (no reachable state
     shows it), the push check left out and `bases_known` for its next
-    value; in the watermark, the overrun term of the next `lost` (no case
+    value, all planted before the table banks, where the term is now
+    `queue_go == '0`, and not planted again; in the watermark, the overrun term of the next `lost` (no case
     fills a lane queue); in the egress builder, a table clear ordered before
     the delayed occupancy write and a job taken during a walk, which batch
     control never produces; in the parser, the bitmap take without its null
